@@ -1,0 +1,13 @@
+rtl/common/secded_encode.v
+rtl/common/secded_decode.v
+rtl/common/vote3.v
+rtl/common/sync_bit.v
+rtl/common/reset_sync.v
+rtl/common/sync_pulse.v
+rtl/common/sync_bus.v
+rtl/common/ram_sdp.v
+rtl/common/ram_sdp_dc.v
+rtl/common/ram_lut_dc.v
+rtl/common/ecc_ram_sdp.v
+rtl/common/async_fifo.v
+rtl/common/frame_fifo_async.v

@@ -1,0 +1,362 @@
+// ============================================================================
+// frame_fifo_async.v  SECDED frame FIFO with protected descriptors
+// ============================================================================
+
+module frame_fifo_async #(
+    parameter ADDR_WIDTH      = 9,
+    parameter DESC_ADDR_WIDTH = 5,
+    parameter META_WIDTH      = 20,
+    parameter SCRUB_INTERVAL  = 64
+) (
+    input  wire                  wr_clk,
+    input  wire                  wr_rst,
+    input  wire                  in_valid,
+    output wire                  in_ready,
+    input  wire [63:0]           in_data,
+    input  wire                  in_last,
+    input  wire [3:0]            in_count,
+    input  wire [META_WIDTH-1:0] in_meta,
+    input  wire                  in_drop,
+    input  wire                  in_abort,
+    output reg                   in_pointer_error,
+
+    input  wire                  rd_clk,
+    input  wire                  rd_rst,
+    output wire                  out_valid,
+    input  wire                  out_ready,
+    output wire [63:0]           out_data,
+    output wire                  out_first,
+    output wire                  out_last,
+    output wire [3:0]            out_count,
+    output wire [META_WIDTH-1:0] out_meta,
+    output wire                  out_error,
+    output wire                  next_meta_valid,
+    output wire [META_WIDTH-1:0] next_meta,
+    output reg                   pointer_error,
+    output reg                   ecc_corrected,
+    output reg                   ecc_uncorrectable,
+    output reg                   scrub_wrap
+);
+
+    localparam DEPTH       = 1 << ADDR_WIDTH;
+    localparam DESC_WIDTH  = META_WIDTH + 2 * (ADDR_WIDTH + 1) + 3;
+    localparam DESC_CHECK  = (DESC_WIDTH <= 11) ? 5 : (DESC_WIDTH <= 26) ? 6 :
+                             (DESC_WIDTH <= 57) ? 7 : 8;
+
+    // joint reset of both sides
+    wire wr_side_rst;
+    wire rd_side_rst;
+
+    reset_sync wr_reset (
+        .clk     (wr_clk),
+        .arst_in (wr_rst | rd_rst),
+        .rst     (wr_side_rst)
+    );
+
+    reset_sync rd_reset (
+        .clk     (rd_clk),
+        .arst_in (wr_rst | rd_rst),
+        .rst     (rd_side_rst)
+    );
+
+    function [ADDR_WIDTH:0] to_gray;
+        input [ADDR_WIDTH:0] value;
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [ADDR_WIDTH:0] from_gray;
+        input [ADDR_WIDTH:0] value;
+        integer i;
+        begin
+            from_gray[ADDR_WIDTH] = value[ADDR_WIDTH];
+            for (i = ADDR_WIDTH - 1; i >= 0; i = i - 1)
+                from_gray[i] = from_gray[i+1] ^ value[i];
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------------
+
+    reg  [ADDR_WIDTH:0] wr_pointer;
+    reg  [ADDR_WIDTH:0] frame_start;
+    reg  [ADDR_WIDTH:0] word_count;
+    reg  [ADDR_WIDTH:0] released_gray;
+    (* async_reg = "true" *) reg [ADDR_WIDTH:0] released_gray_meta;
+    (* async_reg = "true" *) reg [ADDR_WIDTH:0] released_gray_sync;
+    wire [ADDR_WIDTH:0] released_seen = from_gray(released_gray_sync);
+    wire [ADDR_WIDTH:0] used = wr_pointer - released_seen;
+    wire                desc_wr_ready;
+    wire                write = in_valid && in_ready;
+
+    assign in_ready = !wr_side_rst && desc_wr_ready && (used < DEPTH);
+
+    // The descriptor is checked against the pointer, so one upset in wr_pointer,
+    // frame_start or word_count drops at most the frame being written.
+    wire consistent = (wr_pointer == frame_start + word_count);
+    wire commit     = write && in_last && !in_drop && consistent;
+
+    wire [DESC_WIDTH-1:0] desc_word = {in_meta, frame_start, word_count + 1'b1, in_count[2:0] - 3'd1};
+    wire [DESC_CHECK-1:0] desc_check;
+
+    secded_encode #(.DATA_WIDTH(DESC_WIDTH)) desc_encoder (
+        .data  (desc_word),
+        .check (desc_check)
+    );
+
+    always @(posedge wr_clk or posedge wr_side_rst)
+        if (wr_side_rst) begin
+            wr_pointer         <= 0;
+            frame_start        <= 0;
+            word_count         <= 0;
+            released_gray_meta <= 0;
+            released_gray_sync <= 0;
+            in_pointer_error   <= 1'b0;
+        end else begin
+            released_gray_meta <= released_gray;
+            released_gray_sync <= released_gray_meta;
+            in_pointer_error   <= 1'b0;
+
+            if (in_abort) begin
+                wr_pointer <= frame_start;
+                word_count <= 0;
+            end else if (write && in_last) begin
+                if (commit) begin
+                    wr_pointer  <= wr_pointer + 1'b1;
+                    frame_start <= wr_pointer + 1'b1;
+                end else
+                    wr_pointer <= frame_start;
+                word_count       <= 0;
+                in_pointer_error <= !in_drop && !consistent;
+            end else if (write) begin
+                wr_pointer <= wr_pointer + 1'b1;
+                word_count <= word_count + 1'b1;
+            end
+        end
+
+    // data words
+    wire [7:0]  data_check;
+    wire [71:0] memory_word;
+    reg         memory_read;
+    reg  [ADDR_WIDTH-1:0] memory_address;
+
+    secded_encode #(.DATA_WIDTH(64)) data_encoder (
+        .data  (in_data),
+        .check (data_check)
+    );
+
+    ram_sdp_dc #(.WIDTH(72), .ADDR_WIDTH(ADDR_WIDTH)) data_memory (
+        .wr_clk  (wr_clk),
+        .wr_en   (write && !in_abort),
+        .wr_addr (wr_pointer[ADDR_WIDTH-1:0]),
+        .wr_data ({data_check, in_data}),
+        .rd_clk  (rd_clk),
+        .rd_en   (memory_read),
+        .rd_addr (memory_address),
+        .rd_data (memory_word)
+    );
+
+    // descriptors
+    wire                              desc_valid;
+    wire                              desc_pop;
+    wire [DESC_CHECK+DESC_WIDTH-1:0]  desc_raw;
+
+    async_fifo #(
+        .WIDTH      (DESC_CHECK + DESC_WIDTH),
+        .ADDR_WIDTH (DESC_ADDR_WIDTH),
+        .LUTRAM     (1)
+    ) desc_fifo (
+        .wr_clk   (wr_clk),
+        .wr_rst   (wr_rst),
+        .wr_valid (commit),
+        .wr_ready (desc_wr_ready),
+        .wr_data  ({desc_check, desc_word}),
+        .wr_level (),
+        .rd_clk   (rd_clk),
+        .rd_rst   (rd_rst),
+        .rd_valid (desc_valid),
+        .rd_ready (desc_pop),
+        .rd_data  (desc_raw),
+        .rd_level ()
+    );
+
+    // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+
+    wire [DESC_WIDTH-1:0] desc;
+    wire                  desc_single;
+    wire                  desc_double;
+
+    secded_decode #(.DATA_WIDTH(DESC_WIDTH)) desc_decoder (
+        .data_in      (desc_raw[DESC_WIDTH-1:0]),
+        .check_in     (desc_raw[DESC_CHECK+DESC_WIDTH-1:DESC_WIDTH]),
+        .data_out     (desc),
+        .single_error (desc_single),
+        .double_error (desc_double)
+    );
+
+    wire [META_WIDTH-1:0] desc_meta  = desc[DESC_WIDTH-1 -: META_WIDTH];
+    wire [ADDR_WIDTH:0]   desc_start = desc[2*(ADDR_WIDTH+1)+2 -: ADDR_WIDTH+1];
+    wire [ADDR_WIDTH:0]   desc_words = desc[ADDR_WIDTH+3 -: ADDR_WIDTH+1];
+    wire [2:0]            desc_tail  = desc[2:0];
+
+    // current frame
+    reg                  active;
+    reg [META_WIDTH-1:0] frame_meta;
+    reg [ADDR_WIDTH:0]   frame_base;
+    reg [ADDR_WIDTH:0]   frame_words;
+    reg [2:0]            frame_tail;
+    reg [ADDR_WIDTH:0]   offset;
+    reg [ADDR_WIDTH:0]   released;
+    reg                  frame_bad;
+
+    // output buffer, two entries, fed one cycle after each issued read
+    reg [63:0]           buffer_data  [0:1];
+    reg [5:0]            buffer_flags [0:1];
+    reg                  buffer_head;
+    reg                  buffer_tail;
+    reg [1:0]            buffer_count;
+    reg                  inflight;
+    reg                  inflight_scrub;
+    reg                  inflight_first;
+    reg                  inflight_last;
+    reg [3:0]            inflight_count;
+    reg                  frame_done;
+
+    wire [63:0] word_data;
+    wire        word_single;
+    wire        word_double;
+
+    secded_decode #(.DATA_WIDTH(64)) data_decoder (
+        .data_in      (memory_word[63:0]),
+        .check_in     (memory_word[71:64]),
+        .data_out     (word_data),
+        .single_error (word_single),
+        .double_error (word_double)
+    );
+
+    wire pop   = out_valid && out_ready;
+    wire room  = (buffer_count + inflight < 2) || (buffer_count + inflight == 2 && pop);
+    wire issue = active && room && !rd_side_rst;
+    wire load  = !active && !frame_done && desc_valid && !rd_side_rst;
+
+    assign desc_pop = load;
+
+    // scrub schedule
+    reg [6:0]            scrub_timer;
+    reg [ADDR_WIDTH-1:0] scrub_address;
+    wire                 scrub_read = !issue && scrub_timer == 0 && !rd_side_rst;
+
+    always @* begin
+        memory_read    = issue || scrub_read;
+        memory_address = issue ? frame_base[ADDR_WIDTH-1:0] + offset[ADDR_WIDTH-1:0] : scrub_address;
+    end
+
+    always @(posedge rd_clk or posedge rd_side_rst)
+        if (rd_side_rst) begin
+            active            <= 1'b0;
+            frame_meta        <= 0;
+            frame_base        <= 0;
+            frame_words       <= 0;
+            frame_tail        <= 0;
+            offset            <= 0;
+            released          <= 0;
+            released_gray     <= 0;
+            frame_bad         <= 1'b0;
+            frame_done        <= 1'b0;
+            inflight          <= 1'b0;
+            inflight_scrub    <= 1'b0;
+            inflight_first    <= 1'b0;
+            inflight_last     <= 1'b0;
+            inflight_count    <= 0;
+            buffer_head       <= 1'b0;
+            buffer_tail       <= 1'b0;
+            buffer_count      <= 0;
+            scrub_timer       <= SCRUB_INTERVAL - 1;
+            scrub_address     <= 0;
+            pointer_error     <= 1'b0;
+            ecc_corrected     <= 1'b0;
+            ecc_uncorrectable <= 1'b0;
+            scrub_wrap        <= 1'b0;
+        end else begin
+            pointer_error     <= 1'b0;
+            ecc_corrected     <= 1'b0;
+            ecc_uncorrectable <= 1'b0;
+            scrub_wrap        <= 1'b0;
+
+            // take the next descriptor
+            if (load) begin
+                if (desc_double) begin
+                    ecc_uncorrectable <= 1'b1;
+                end else begin
+                    active        <= 1'b1;
+                    frame_meta    <= desc_meta;
+                    frame_base    <= desc_start;
+                    frame_words   <= desc_words;
+                    frame_tail    <= desc_tail;
+                    offset        <= 0;
+                    frame_bad     <= 1'b0;
+                    ecc_corrected <= desc_single;
+                    pointer_error <= desc_start != released;
+                end
+            end
+
+            // issue data reads
+            inflight       <= issue;
+            inflight_scrub <= scrub_read;
+            if (issue) begin
+                inflight_first <= offset == 0;
+                inflight_last  <= offset == frame_words - 1'b1;
+                inflight_count <= (offset == frame_words - 1'b1) ? {1'b0, frame_tail} + 4'd1 : 4'd8;
+                offset         <= offset + 1'b1;
+                if (offset == frame_words - 1'b1) begin
+                    active        <= 1'b0;
+                    frame_done    <= 1'b1;
+                    released      <= frame_base + frame_words;
+                    released_gray <= to_gray(frame_base + frame_words);
+                end
+            end
+
+            // returned words
+            if (inflight) begin
+                buffer_data[buffer_tail]  <= word_data;
+                buffer_flags[buffer_tail] <= {frame_bad | word_double, inflight_first, inflight_last, inflight_count[2:0]};
+                buffer_tail               <= !buffer_tail;
+                frame_bad                 <= frame_bad | word_double;
+            end
+            if (inflight || inflight_scrub) begin
+                ecc_corrected     <= word_single;
+                ecc_uncorrectable <= word_double;
+            end
+
+            if (pop) begin
+                buffer_head <= !buffer_head;
+                if (out_last)
+                    frame_done <= 1'b0;
+            end
+            buffer_count <= buffer_count + inflight - pop;
+
+            // read-only scrub, never written back
+            if (scrub_read) begin
+                scrub_timer   <= SCRUB_INTERVAL - 1;
+                scrub_address <= scrub_address + 1'b1;
+                scrub_wrap    <= &scrub_address;
+            end else if (scrub_timer != 0)
+                scrub_timer <= scrub_timer - 1'b1;
+        end
+
+    // outputs
+    wire [5:0] head_flags = buffer_flags[buffer_head];
+
+    assign out_valid       = (buffer_count != 0) && !rd_side_rst;
+    assign out_data        = buffer_data[buffer_head];
+    assign out_error       = head_flags[5];
+    assign out_first       = head_flags[4];
+    assign out_last        = head_flags[3];
+    assign out_count       = (head_flags[2:0] == 3'd0) ? 4'd8 : {1'b0, head_flags[2:0]};
+    assign out_meta        = frame_meta;
+    assign next_meta_valid = desc_valid && !desc_double && (active || frame_done);
+    assign next_meta       = desc_meta;
+
+endmodule

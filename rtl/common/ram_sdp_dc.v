@@ -1,0 +1,29 @@
+// ============================================================================
+// ram_sdp_dc.v  Dual-clock simple dual-port RAM
+// ============================================================================
+
+module ram_sdp_dc #(
+    parameter WIDTH      = 72,
+    parameter ADDR_WIDTH = 9
+) (
+    input  wire                  wr_clk,
+    input  wire                  wr_en,
+    input  wire [ADDR_WIDTH-1:0] wr_addr,
+    input  wire [WIDTH-1:0]      wr_data,
+    input  wire                  rd_clk,
+    input  wire                  rd_en,
+    input  wire [ADDR_WIDTH-1:0] rd_addr,
+    output reg  [WIDTH-1:0]      rd_data
+);
+
+    reg [WIDTH-1:0] memory [0:(1<<ADDR_WIDTH)-1];
+
+    always @(posedge wr_clk)
+        if (wr_en)
+            memory[wr_addr] <= wr_data;
+
+    always @(posedge rd_clk)
+        if (rd_en)
+            rd_data <= memory[rd_addr];
+
+endmodule

@@ -1,0 +1,16 @@
+// ============================================================================
+// vote3.v  Bitwise two-of-three majority voter
+// ============================================================================
+
+module vote3 #(
+    parameter WIDTH = 1
+) (
+    input  wire [WIDTH-1:0] a,
+    input  wire [WIDTH-1:0] b,
+    input  wire [WIDTH-1:0] c,
+    output wire [WIDTH-1:0] y
+);
+
+    assign y = (a & b) | (a & c) | (b & c);
+
+endmodule

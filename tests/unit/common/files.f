@@ -1,0 +1,2 @@
+rtl/common/files.f
+tests/unit/common/tb_common.v
