@@ -1,0 +1,330 @@
+# ============================================================================
+# stimulus.py  Seeded stimulus for the top-level testbench
+# ============================================================================
+"""Seeded stimulus for the top-level testbench, written as $readmemh files.
+
+``generate(seed, ...)`` draws connections and front-end frames, and
+``Stimulus.write(directory)`` writes the files below.  The same seed always
+gives the same files.  Every connection is carried by exactly one link (one
+of links 2p and 2p+1 of its port), so its frame order is fixed and the
+expected delivery does not depend on link timing.
+
+link<N>.hex (one per link, N = 0..7)
+    The frame file of the behavioural front-end sender.  One 32-bit word
+    per line, eight hex digits, with a tag in the top digit:
+
+    ==========  ====================================================
+    1ECCLLLL    frame header: E error to inject (0 none, 1 code
+                error on the middle payload byte, 2 CRC error),
+                CC connection, LLLL class * 0x1000 + length
+    200000BB    one payload byte, in wire order after its header
+    3000NNNN    NNNN extra K28.5 idles
+    00000000    end of the stimulus
+    ==========  ====================================================
+
+    The sender adds SOF, the CRC-16, EOF and one K28.5 idle after every
+    frame.  ``FrameSpec.idles`` extra idles are written before a frame.
+
+expected.hex
+    One 32-bit word per line, eight hex digits.  Each good frame is a
+    record: a header word ``{4'hA, port[1:0], class, ordered, conn[7:0],
+    length[15:0]}`` followed by ceil(length / 4) data words, each holding
+    four payload bytes with the first byte in bits [31:24] (the last word
+    is padded with zeros).  Records are grouped by port and connection,
+    each connection's frames in the order it sent them.  Frames with an
+    injected error are left out.  The word 0xFFFFFFFF ends the file.
+
+open.hex
+    One 48-bit register write per line, twelve hex digits:
+    ``{address[15:0], data[31:0]}``, written over SPI in file order.  The
+    word 0xFFFFFFFFFFFF ends the file.  Each connection open writes the
+    target, quota and window registers of its port and then the command
+    register with op 1 (open).  The writer must wait for the command to
+    complete before the next open of the same port.
+
+open.txt
+    The same opens as text, one per line, for reading by people and by
+    ``read_open_script()``:
+    ``OPEN port=<p> conn=<c> inc=<i> ordered=<0|1> quota=<q> reqwin=<r> datawin=<d>``
+"""
+
+import os
+import random
+from dataclasses import dataclass, field
+
+
+# ============================================================================
+# Register layout
+# ============================================================================
+
+PORT_BASE = 0x1000
+PORT_STRIDE = 0x400
+
+# Port block offsets and the op codes of the connection command
+REG_CONN_TARGET = 0x040
+REG_CONN_QUOTA = 0x044
+REG_CONN_WINDOWS = 0x048
+REG_CONN_COMMAND = 0x04C
+CONN_OP_OPEN = 1
+CONN_OP_CLOSE = 2
+
+TAG_FRAME = 0x1
+TAG_BYTE = 0x2
+TAG_IDLES = 0x3
+END_LINK = 0x00000000
+INJECT_CODES = {"": 0, "code": 1, "crc": 2}
+END_EXPECTED = 0xFFFFFFFF
+END_OPEN = 0xFFFFFFFFFFFF
+
+# ============================================================================
+# Records
+# ============================================================================
+
+
+@dataclass
+class ConnectionSpec:
+    """One connection and the link that carries it."""
+    port: int
+    conn: int
+    link: int
+    incarnation: int
+    ordered: bool
+    quota: int
+    req_window: int
+    data_window: int
+
+
+@dataclass
+class FrameSpec:
+    """One front-end frame; ``error`` is '', 'crc' or 'code'."""
+    link: int
+    conn: int
+    klass: int
+    payload: bytes
+    idles: int = 0
+    error: str = ""
+
+
+@dataclass
+class Stimulus:
+    seed: int
+    connections: list = field(default_factory=list)
+    frames: list = field(default_factory=list)
+
+    def link_frames(self, link):
+        return [frame for frame in self.frames if frame.link == link]
+
+    def connection(self, port, conn):
+        for spec in self.connections:
+            if spec.port == port and spec.conn == conn:
+                return spec
+        raise KeyError((port, conn))
+
+    def expected_frames(self):
+        """{(port, conn): [(class, payload), ...]} of frames that arrive."""
+        expected = {(spec.port, spec.conn): [] for spec in self.connections}
+        for frame in self.frames:
+            if not frame.error:
+                expected[(frame.link // 2, frame.conn)].append((frame.klass, frame.payload))
+        return expected
+
+    def write(self, directory, links=8):
+        """Write link<N>.hex, expected.hex, open.hex and open.txt."""
+        os.makedirs(directory, exist_ok=True)
+        for link in range(links):
+            with open(os.path.join(directory, f"link{link}.hex"), "w") as handle:
+                handle.write(f"// link {link} frames, generated by stimulus.py seed {self.seed}\n")
+                for word in link_words(self.link_frames(link)):
+                    handle.write(f"{word:08x}\n")
+        with open(os.path.join(directory, "expected.hex"), "w") as handle:
+            handle.write(f"// expected frames, generated by stimulus.py seed {self.seed}\n")
+            for word in expected_words(self):
+                handle.write(f"{word:08x}\n")
+        with open(os.path.join(directory, "open.hex"), "w") as handle:
+            handle.write(f"// connection opens, generated by stimulus.py seed {self.seed}\n")
+            for address, data in open_writes(self.connections):
+                handle.write(f"{address:04x}{data:08x}\n")
+            handle.write(f"{END_OPEN:012x}\n")
+        with open(os.path.join(directory, "open.txt"), "w") as handle:
+            handle.write(f"# connection opens, generated by stimulus.py seed {self.seed}\n")
+            for spec in self.connections:
+                handle.write(open_line(spec) + "\n")
+
+
+# ============================================================================
+# Generation
+# ============================================================================
+
+
+def generate(seed, links=8, connections_per_port=4, frames_per_link=24,
+             max_payload=256, max_idles=8, error_rate=0.0, ordered_share=0.5,
+             quota=64, req_window=16, data_window=16):
+    """Draw a Stimulus; every argument is a plain size or share."""
+    rng = random.Random(seed)
+    ports = links // 2
+    stimulus = Stimulus(seed)
+
+    # Connections
+    for port in range(ports):
+        numbers = sorted(rng.sample(range(256), connections_per_port))
+        for index, conn in enumerate(numbers):
+            stimulus.connections.append(ConnectionSpec(
+                port=port, conn=conn, link=2 * port + index % 2,
+                incarnation=rng.randrange(1, 1 << 16),
+                ordered=rng.random() < ordered_share, quota=quota,
+                req_window=req_window, data_window=data_window))
+
+    # Frames per link
+    for link in range(links):
+        carried = [spec for spec in stimulus.connections if spec.link == link]
+        if not carried:
+            continue
+        for _ in range(frames_per_link):
+            spec = rng.choice(carried)
+            length = rng.randint(1, max_payload)
+            error = ""
+            if rng.random() < error_rate:
+                error = rng.choice(("crc", "code"))
+            stimulus.frames.append(FrameSpec(
+                link=link, conn=spec.conn, klass=rng.randrange(2),
+                payload=bytes(rng.randrange(256) for _ in range(length)),
+                idles=rng.randint(0, max_idles), error=error))
+    return stimulus
+
+
+# ============================================================================
+# File words
+# ============================================================================
+
+
+def link_words(frames):
+    """32-bit words of one link's frame file, ending with END_LINK."""
+    words = []
+    for frame in frames:
+        if frame.idles:
+            words.append((TAG_IDLES << 28) | frame.idles)
+        words.append((TAG_FRAME << 28) | (INJECT_CODES[frame.error] << 24)
+                     | (frame.conn << 16) | (frame.klass << 12) | len(frame.payload))
+        words.extend((TAG_BYTE << 28) | byte for byte in frame.payload)
+    words.append(END_LINK)
+    return words
+
+
+def expected_words(stimulus):
+    """32-bit words of expected.hex, ending with END_EXPECTED."""
+    words = []
+    for (port, conn), frames in stimulus.expected_frames().items():
+        ordered = stimulus.connection(port, conn).ordered
+        for klass, payload in frames:
+            words.append((0xA << 28) | (port << 26) | (klass << 25)
+                         | (int(ordered) << 24) | (conn << 16) | len(payload))
+            padded = payload + bytes(-len(payload) % 4)
+            for offset in range(0, len(padded), 4):
+                words.append(int.from_bytes(padded[offset:offset + 4], "big"))
+    words.append(END_EXPECTED)
+    return words
+
+
+def open_writes(connections):
+    """(address, data) register writes that open each connection."""
+    writes = []
+    for spec in connections:
+        base = PORT_BASE + PORT_STRIDE * spec.port
+        writes.append((base + REG_CONN_TARGET,
+                       (spec.incarnation << 16) | (int(spec.ordered) << 8) | spec.conn))
+        writes.append((base + REG_CONN_QUOTA, spec.quota & 0x1FFF))
+        writes.append((base + REG_CONN_WINDOWS, (spec.data_window << 16) | spec.req_window))
+        writes.append((base + REG_CONN_COMMAND, CONN_OP_OPEN))
+    return writes
+
+
+def open_line(spec):
+    return (f"OPEN port={spec.port} conn={spec.conn} inc={spec.incarnation} "
+            f"ordered={int(spec.ordered)} quota={spec.quota} "
+            f"reqwin={spec.req_window} datawin={spec.data_window}")
+
+
+# ============================================================================
+# Readers
+# ============================================================================
+
+
+def read_hex(path):
+    """Words of a $readmemh file (comments and blank lines skipped)."""
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("//")[0].strip()
+            if text:
+                words.extend(int(token, 16) for token in text.split())
+    return words
+
+
+def read_expected(path):
+    """Inverse of expected.hex: {(port, conn): [(class, payload), ...]}."""
+    words = read_hex(path)
+    expected = {}
+    index = 0
+    while True:
+        if index >= len(words):
+            raise ValueError(f"{path}: no end word")
+        header = words[index]
+        if header == END_EXPECTED:
+            return expected
+        if header >> 28 != 0xA:
+            raise ValueError(f"{path}: word {index} is not a record header")
+        port = (header >> 26) & 3
+        klass = (header >> 25) & 1
+        conn = (header >> 16) & 0xFF
+        length = header & 0xFFFF
+        count = (length + 3) // 4
+        data = b"".join(word.to_bytes(4, "big") for word in words[index + 1:index + 1 + count])
+        expected.setdefault((port, conn), []).append((klass, data[:length]))
+        index += 1 + count
+
+
+def read_open_script(path):
+    """ConnectionSpec list from open.txt (link is not recorded, so -1)."""
+    connections = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            keyword, *pairs = text.split()
+            if keyword != "OPEN":
+                raise ValueError(f"{path}: unknown line {text!r}")
+            fields = dict(pair.split("=", 1) for pair in pairs)
+            connections.append(ConnectionSpec(
+                port=int(fields["port"]), conn=int(fields["conn"]), link=-1,
+                incarnation=int(fields["inc"]), ordered=fields["ordered"] == "1",
+                quota=int(fields["quota"]), req_window=int(fields["reqwin"]),
+                data_window=int(fields["datawin"])))
+    return connections
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+
+def main(argv=None):
+    import argparse
+    parser = argparse.ArgumentParser(description="Write top-level stimulus files.")
+    parser.add_argument("directory")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--frames", type=int, default=24, help="frames per link")
+    parser.add_argument("--connections", type=int, default=4, help="connections per port")
+    parser.add_argument("--max-payload", type=int, default=256)
+    parser.add_argument("--error-rate", type=float, default=0.0)
+    arguments = parser.parse_args(argv)
+    stimulus = generate(arguments.seed, frames_per_link=arguments.frames,
+                        connections_per_port=arguments.connections,
+                        max_payload=arguments.max_payload,
+                        error_rate=arguments.error_rate)
+    stimulus.write(arguments.directory)
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())

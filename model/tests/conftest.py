@@ -1,0 +1,8 @@
+# ============================================================================
+# conftest.py  Puts the model package on the import path
+# ============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
