@@ -1,0 +1,521 @@
+=====================================
+Readout Transport Endpoint: Interface
+=====================================
+
+The endpoint is seen from outside through its pins, the SPI register port of
+the crate controller, and the transport packets on its four Ethernet ports.
+Formats, rules and figures named here are defined in the specification, which
+is cited by section.
+
+-------
+1  Pins
+-------
+
+Ball assignments are in the LPF. The following tables give every top-level
+signal with its bank, I/O standard and direction. Index p is the Ethernet
+port (0 to 3), c the SDRAM channel (0 or 1) and n the front-end link (0 to
+7). The bank plan is in the specification, Section 9, Pin and bank plan.
+
+1.1  Ethernet
+=============
+
+The following table gives the RGMII and management pins. Ports 0 and 1 are
+in bank 0 and ports 2 and 3 in bank 1.
+
+=====================  ======  ============  =========  ===========================================
+Signal                 Bank    I/O standard  Direction  Use
+=====================  ======  ============  =========  ===========================================
+rgmii_txc[p]           0, 1    LVCMOS25      out        transmit clock, 125 MHz, centred in data
+rgmii_tx_ctl[p]        0, 1    LVCMOS25      out        TX_EN on the rising edge, TX_ERR xor TX_EN
+                                                        on the falling edge
+rgmii_txd[4p+3:4p]     0, 1    LVCMOS25      out        transmit data, DDR
+rgmii_rxc[p]           0, 1    LVCMOS25      in         receive clock on PCLKT0_0, PCLKT0_1,
+                                                        PCLKT1_0, PCLKT1_1 for p = 0 to 3
+rgmii_rx_ctl[p]        0, 1    LVCMOS25      in         RX_DV and RX_ERR, DDR
+rgmii_rxd[4p+3:4p]     0, 1    LVCMOS25      in         receive data, DDR
+mdc                    0       LVCMOS25      out        management clock, 2.5 MHz or less
+mdio                   0       LVCMOS25      inout      management data, shared by the four PHYs
+phy_rst_n              0       LVCMOS25      out        PHY reset, low while CONTROL bit 0 is 1
+=====================  ======  ============  =========  ===========================================
+
+1.2  SDRAM
+==========
+
+The following table gives the pins of SDRAM channel c. Channel 0 uses bank 2
+and 18 pins of bank 3, and channel 1 uses 46 pins of bank 3 and 20 of bank 4.
+The control and address pins of channel 0 are in bank 2 and those of channel 1
+in bank 3.
+
+=====================  ======  ============  =========  ===========================================
+Signal                 Bank    I/O standard  Direction  Use
+=====================  ======  ============  =========  ===========================================
+sdram{c}_clk           2 to 4  LVCMOS33      out        100 MHz clock, forwarded by ODDRX1F
+sdram{c}_cke           2 to 4  LVCMOS33      out        clock enable
+sdram{c}_cs_n          2 to 4  LVCMOS33      out        chip select
+sdram{c}_ras_n         2 to 4  LVCMOS33      out        command
+sdram{c}_cas_n         2 to 4  LVCMOS33      out        command
+sdram{c}_we_n          2 to 4  LVCMOS33      out        command
+sdram{c}_ba[1:0]       2 to 4  LVCMOS33      out        bank address
+sdram{c}_a[12:0]       2 to 4  LVCMOS33      out        row and column address
+sdram{c}_dqm[4:0]      2 to 4  LVCMOS33      out        held low, because byte masks are never used
+sdram{c}_dq[31:0]      2 to 4  LVCMOS33      inout      data, in banks 2 and 3 (channel 0) or 3 and
+                                                        4 (channel 1)
+sdram{c}_cb[7:0]       2 to 4  LVCMOS33      inout      check bits, in bank 3 (channel 0) or 4
+                                                        (channel 1)
+=====================  ======  ============  =========  ===========================================
+
+1.3  Front-end links
+====================
+
+The following table gives the LVDS inputs, all in bank 7 at 2.5 V. Each is
+named by its true pin, and the LPF places the pair.
+
+=====================  ======  ============  =========  ===========================================
+Signal                 Bank    I/O standard  Direction  Use
+=====================  ======  ============  =========  ===========================================
+fe_clk_p               7       LVDS          in         forwarded 200 MHz clock on a PCLK pair
+fe_link_p[n]           7       LVDS          in         link n, 400 Mb/s, 8b/10b
+=====================  ======  ============  =========  ===========================================
+
+1.4  System
+===========
+
+The following table gives the system pins, all in bank 6 at 3.3 V.
+
+=====================  ======  ============  =========  ===========================================
+Signal                 Bank    I/O standard  Direction  Use
+=====================  ======  ============  =========  ===========================================
+osc_25m                6       LVCMOS33      in         25 MHz oscillator on LLC_GPLL0T_IN
+spi_sck                6       LVCMOS33      in         SPI clock, 10 MHz or less
+spi_cs_n               6       LVCMOS33      in         SPI chip select
+spi_mosi               6       LVCMOS33      in         SPI data in
+spi_miso               6       LVCMOS33      out        SPI data out, low while spi_cs_n is high
+wdog_reload_n          6       LVCMOS33      out        held low from watchdog expiry, wired to
+                                                        PROGRAMN
+led[3:0]               6       LVCMOS33      out        status, active high (Section 3.1)
+=====================  ======  ============  =========  ===========================================
+
+---------------
+2  SPI protocol
+---------------
+
+2.1  Frames
+===========
+
+The SPI port is a slave in mode 0 (clock idle low, data sampled on the rising
+edge), most significant bit first. A frame starts when spi_cs_n falls and ends
+when it rises. The following table gives the two frames. Addresses are 16-bit
+byte addresses of 32-bit registers, and data is sent most significant byte
+first.
+
+======  =====================================  ==========================================
+Frame   MOSI bytes                             MISO bytes
+======  =====================================  ==========================================
+write   0x02, address (2), data (4)            zero
+read    0x03, address (2), dummy (1)           zero for 4 bytes, then data (4)
+======  =====================================  ==========================================
+
+A write is performed when the last data bit has been received. A frame that
+ends earlier writes nothing. Bytes after the last data byte are ignored. A
+frame with another command byte is ignored and returns zero.
+
+2.2  Timing
+===========
+
+SPI is oversampled by the 50 MHz register clock. The following table gives
+the timing at the pins.
+
+=========================================================  =======  =========
+Parameter                                                  Limit    Unit
+=========================================================  =======  =========
+SCK frequency                                              10       MHz, max
+SCK high time, SCK low time                                40       ns, min
+spi_cs_n low to first SCK rising edge                      100      ns, min
+last SCK falling edge to spi_cs_n high                     100      ns, min
+spi_cs_n high between frames                               100      ns, min
+MISO valid after the SCK rising edge of the previous bit   80       ns, max
+=========================================================  =======  =========
+
+At 10 MHz the MISO limit leaves 20 ns for the board and the master's setup
+time.
+
+2.3  Access outcomes
+====================
+
+A read of an unmapped address returns 0, and a write to it or to a read-only
+register is ignored. A read returns a value sampled during the dummy byte. An
+access to a core register that gets no answer within 30 reg cycles (600 ns),
+for example while the core domain is in reset, times out. A read then returns
+0xDEAD0BAD, a write is lost, and BUS_STATUS bit 0 is set.
+
+----------------
+3  Register map
+----------------
+
+The following table gives the address blocks. Bits 1:0 of an address are
+ignored.
+
+=================  ============================================  =========
+Addresses          Block                                         Domain
+=================  ============================================  =========
+0x0000 to 0x00FF   system, watchdog, MDIO, clock monitors        reg
+0x0100 to 0x01FF   scrubber and upset counters                   core
+0x0200 to 0x027F   front-end links, 0x10 per link                core
+0x1000 + 0x400 p   Ethernet port p, 0x400 bytes each             core
+=================  ============================================  =========
+
+Counters are 16 bits and wrap. They are not cleared by a read, and are
+cleared by a core reset. Where a register holds two counters, the second is
+in bits 31:16.
+
+3.1  System registers
+=====================
+
+The following table gives the system registers.
+
+=======  ==================  ====  ==========  ===============================================
+Offset   Name                Type  Reset       Content
+=======  ==================  ====  ==========  ===============================================
+0x0000   ID                  RO    0x52540100  design identifier
+0x0004   PLL_LOCK            RO    (none)      bit 0 core, bit 1 Ethernet, bit 2 SDRAM PLL
+                                               locked
+0x0008   CLOCK_PRESENT       RO    (none)      bits 3:0 RXC present per port, bit 4
+                                               forwarded clock present
+0x000C   CONTROL             RW    0           bit 0: 1 drives phy_rst_n low
+0x0010   BUS_STATUS          RW1C  0           bit 0 a core access timed out
+0x0020   WDOG_KICK           WO    (none)      0x4B49434B reloads the watchdog, other
+                                               values are ignored
+0x0024   WDOG_TIMEOUT        RW    2400        bits 15:0 timeout in units of 1,024
+                                               oscillator cycles (2,400 is about 1 s)
+0x0028   WDOG_STATUS         RO    (none)      bit 0 expired
+0x0030   MDIO_COMMAND        WO    (none)      bit 30 1 read and 0 write, bits 25:21 PHY
+                                               address, bits 20:16 register, bits 15:0
+                                               write data, and a write starts it
+0x0034   MDIO_STATUS         RO    0           bit 31 busy, bits 15:0 data of the last
+                                               read
+0x0040   CLOCK_COUNT         RO    (none)      at 0x0040 + 4 i, divided edges of RXC i
+                                               (i = 0 to 3) or the forwarded clock (i = 4)
+                                               in the last 2 us window
+=======  ==================  ====  ==========  ===============================================
+
+A write to WDOG_TIMEOUT also reloads the watchdog. The watchdog keeps its
+value through a reset of reg or core, but WDOG_TIMEOUT reads the value last
+written since the last reg reset. The status LEDs show core PLL lock
+(led[0]), Ethernet PLL lock (led[1]), SDRAM PLL lock (led[2]) and the
+forwarded clock present (led[3]).
+
+3.2  Scrubber and upset counters
+================================
+
+The RAMs are counted in 22 groups, one per unit instance. The following
+table gives the groups.
+
+========  ==========================================================
+Group g   RAMs
+========  ==========================================================
+0 to 7    link FIFO and descriptors of link g
+8 to 11   connection tables and tracker of port g - 8
+12 to 15  staging buffer of port g - 12
+16 to 19  MAC transmit and receive FIFOs of port g - 16
+20, 21    SDRAM buffers and array of channel g - 20
+========  ==========================================================
+
+The following table gives the registers of the block.
+
+================  ===============  ====  ====================================================
+Address           Name             Type  Content
+================  ===============  ====  ====================================================
+0x0100 + 8 g      SCRUB_ECC        RO    bits 15:0 corrected, bits 31:16 uncorrectable
+0x0104 + 8 g      SCRUB_PASS       RO    bits 15:0 passes, bits 31:16 coverage misses
+0x01F0            SCRUB_MISSED     RW1C  bit g set when group g missed a 10 ms window
+0x01F4            SCRUB_POISON     RO    poisoned SDRAM words, channel 0 in bits 15:0
+================  ===============  ====  ====================================================
+
+The SDRAM array is not scrubbed, so its errors appear only as reads are made.
+
+3.3  Link registers
+===================
+
+The following table gives the registers of link n at 0x0200 + 0x10 n.
+
+=======  ==============  ====  ======  ==================================================
+Offset   Name            Type  Reset   Content
+=======  ==============  ====  ======  ==================================================
+0x0      LINK_DELAY      RW    0       bits 6:0 DELAYF tap, bit 16 aligned (RO)
+0x4      LINK_FRAMES     RO    0       good frames, CRC errors
+0x8      LINK_ERRORS     RO    0       code, disparity, length and header errors,
+                                       frames dropped with the FIFO full
+0xC      LINK_POINTER    RO    0       frame FIFO pointer errors
+=======  ==============  ====  ======  ==================================================
+
+A new tap is loaded into the DELAYF when it is written and after every fe
+reset.
+
+3.4  Port registers
+===================
+
+The following table gives the configuration and status registers of port p
+at offsets from 0x1000 + 0x400 p. The configuration is triplicated in core.
+
+========  ==================  ====  ========  ==========================================
+Offset    Name                Type  Reset     Content
+========  ==================  ====  ========  ==========================================
+0x000     LOCAL_MAC_HIGH      RW    0         bits 15:0 MAC address bits 47:32
+0x004     LOCAL_MAC_LOW       RW    0         MAC address bits 31:0
+0x008     REMOTE_MAC_HIGH     RW    0         far-end MAC address bits 47:32
+0x00C     REMOTE_MAC_LOW      RW    0         far-end MAC address bits 31:0
+0x010     LOCAL_IP            RW    0         IPv4 address of the port
+0x014     REMOTE_IP           RW    0         IPv4 address of the far end
+0x018     UDP_PORTS           RW    0         bits 31:16 far-end port, bits 15:0
+                                              local port
+0x020     RETRANSMIT          RW    0xF0004   bits 5:0 timeout in sweeps, bits 19:16
+                                              retry limit
+0x024     PROBE_INTERVAL      RW    3516      bits 15:0 in units of 256 core cycles
+                                              (3,516 is about 10 ms)
+0x028     FLUSH_CYCLES        RW    900       bits 15:0 flush time-out in core
+                                              cycles (900 is 10 us)
+0x02C     PORT_STATUS         RO    (none)    bit 0 port down
+========  ==================  ====  ========  ==========================================
+
+The specification gives the use of the timeout and the retry limit in Section
+4.8, Timeout and retry, of the probe interval in Section 4.9, Probe, and of
+the flush time-out in Section 3.2, Packet builder. A retry limit above 7 is
+never reached, because the retry field of a tracker entry holds 3 bits. A
+change takes effect for the next decision that uses it.
+
+3.5  Connection commands
+========================
+
+A connection is opened, configured or closed by writing its parameters and
+then the command. The following table gives the registers, at offsets from
+0x1000 + 0x400 p.
+
+=======  ==================  ====  ======  ============================================
+Offset   Name                Type  Reset   Content
+=======  ==================  ====  ======  ============================================
+0x040    CONN_TARGET         RW    0       bits 31:16 incarnation, bit 8 ordered, bits
+                                           7:0 connection
+0x044    CONN_QUOTA          RW    0       bits 12:0 quota (1 to 4,095)
+0x048    CONN_WINDOWS        RW    0       bits 31:16 data window, bits 15:0 request
+                                           window (1 to 4,095 each)
+0x04C    CONN_COMMAND        RW    0       write: bits 1:0 operation (1 open, 2 close,
+                                           3 configure) on the connection of
+                                           CONN_TARGET. Read: bits 15:8 connection of
+                                           the last completed command, bit 4 pending,
+                                           bits 1:0 result
+=======  ==================  ====  ======  ============================================
+
+The following table gives the result codes.
+
+====  ========  ===================================================================
+Code  Result    Cause
+====  ========  ===================================================================
+0     ok        the command was carried out
+1     rejected  open on a connection that is not CLOSED, close or configure on a
+                CLOSED one, a quota or window outside 1 to 4,095, or operation 0
+2     busy      open while the entries of an earlier close are still being freed
+====  ========  ===================================================================
+
+A command written while a command is pending is ignored. The controller polls
+CONN_COMMAND until pending is clear and the connection field names the
+connection. Open, configure and close follow the specification, Section 4.1,
+Connection states and incarnation, and Section 4.10, Close. The incarnation
+must differ from the one the connection last used.
+
+3.6  Port counters
+==================
+
+The following table gives the counters of port p, at offsets from
+0x1000 + 0x400 p. Each counter has its own register.
+
+==============  ==========================  ============================================================
+Offset          Name                        Counts
+==============  ==========================  ============================================================
+0x100 + 4 i     ENGINE_COUNT, i = 0 to 15   engine events, in the next table
+0x140 + 4 i     DATAPATH_COUNT, i = 0 to 7  datapath events, in the table after it
+0x160 + 4 i     MAC_COUNT, i = 0 to 7       MAC events, in the last table
+0x180           CONN_RESETS                 connections reset by a double error
+==============  ==========================  ============================================================
+
+The following table gives the engine events.
+
+===  ========================================================================
+i    Counts
+===  ========================================================================
+0    new packets accepted
+1    new packets dropped, connection CLOSED
+2    new packets dropped, connection at its quota
+3    new packets dropped, no free slot
+4    new packets and control records dropped for bad parity
+5    first releases
+6    retransmissions by timeout
+7    retransmissions by NAK
+8    entries whose retry count reached the retry limit
+9    ACK records applied
+10   CREDIT records that raised the limit
+11   records ignored (out of range, NAK for an entry not SENT, stale CREDIT)
+12   records whose incarnation differs from the connection's
+13   PROBEs requested
+14   connections aborted with entries freed
+15   commands rejected or busy
+===  ========================================================================
+
+The following table gives the datapath events.
+
+===  ========================================================================
+i    Counts
+===  ========================================================================
+0    packets written to staging
+1    sends from staging
+2    sends read from SDRAM
+3    PROBE packets sent
+4    staging buffers given up before the first send
+5    SDRAM reads with an uncorrectable word or a header mismatch
+6    reserved, reads 0
+7    packets dropped by the engine
+===  ========================================================================
+
+The following table gives the MAC events.
+
+===  ========================================================================
+i    Counts
+===  ========================================================================
+0    frames sent, ARP replies excluded
+1    ARP replies sent
+2    frames received with a good FCS
+3    frames received with a bad FCS
+4    CONTROL frames accepted
+5    good frames not addressed to the endpoint or not CONTROL
+6    CONTROL frames dropped with the receive FIFO full
+7    control records of an unknown type
+===  ========================================================================
+
+---------------------------
+4  Transport wire protocol
+---------------------------
+
+4.1  Packets from the endpoint
+==============================
+
+Port p sends DATA and PROBE packets from LOCAL_MAC, LOCAL_IP and the local
+UDP port to REMOTE_MAC, REMOTE_IP and the far-end UDP port, in the format of
+the specification, Section 2.3, Transport packet, and Section 2.4, Transport
+header. A DATA packet carries 1 to 1,024 payload bytes of one connection and
+class. A retransmission is identical to the first send except for flag bit 0
+and the IPv4 identification. A PROBE carries no payload, and its class,
+sequence and order fields are 0. The endpoint sends ARP replies but no ARP
+requests, and never sends CONTROL.
+
+4.2  Packets to the endpoint
+============================
+
+The endpoint accepts on port p an Ethernet II frame with a good FCS to
+LOCAL_MAC, carrying IPv4 without options and unfragmented to LOCAL_IP and UDP
+to the local port, whose transport header has version 1 and type CONTROL and
+whose UDP length is 24 + 8 N for N records (1 to 64). The source addresses
+and the IPv4 header checksum are not checked, because the FCS covers the
+frame. The records (specification, Section 2.5, Control records) are applied
+in the order they appear. Every other frame is counted and dropped, except
+an ARP request for LOCAL_IP, which is answered.
+
+4.3  Far-end duties
+===================
+
+The far end keeps, per connection, the incarnation, the next expected
+sequence number of each class, the next order index on an ordered connection,
+and the credit limit it grants. It must:
+
+1. on a PROBE whose incarnation differs from the one it holds, take the new
+   incarnation and reset its state of the connection (both next expected
+   sequence numbers, the order index and the credit limit back to 0),
+2. discard DATA whose incarnation differs from the one it holds,
+3. deliver each DATA payload once, discard duplicates by sequence number, and
+   on an ordered connection deliver in order index across both classes,
+4. send ACK records with the next expected sequence number of a class, and
+   CREDIT records with a limit that never moves back, carrying the
+   connection's incarnation,
+5. answer every PROBE with an ACK record for each class and a CREDIT record,
+   carrying the probe's incarnation,
+6. send a NAK for a gap if a faster repair than the timeout is wanted.
+
+The endpoint sends data of a connection only after it has received a record
+with the connection's current incarnation, so the far end has reset its state
+before the first DATA of an incarnation arrives. The rule for PROBE assumes
+that frames are not reordered between the endpoint and the far end, so a
+PROBE with another incarnation is newer than every frame before it. Sequence numbers start at 0
+at each open and wrap modulo 2^16, and the far end compares them as the
+specification defines in Section 4, Transport rules.
+
+4.4  Opening a connection
+=========================
+
+The crate controller opens connection k of port p as follows.
+
+1. Write CONN_TARGET with connection k, a new incarnation and the ordered
+   flag, then CONN_QUOTA and CONN_WINDOWS.
+2. Write CONN_COMMAND with operation 1.
+3. Read CONN_COMMAND until pending is clear with connection k in bits 15:8,
+   and check result 0.
+
+The connection then sends PROBEs until the far end answers, and data flows
+once it is OPEN. Frames of connection k that arrive while it is CLOSED are
+counted as dropped with the connection CLOSED (engine event 1).
+
+-----------------------
+5  Concurrent requests
+-----------------------
+
+The engine takes one event per cycle in the priority order of the
+specification, Section 3.4, Admission engine, and holds back an event whose
+connection is in the pipeline, so events on one connection are applied one
+after the other. The following table gives the outcome wherever requests can
+meet on one address or resource.
+
+=============================================  ================================================================
+Requests                                       Outcome
+=============================================  ================================================================
+an ACK and a new packet of one connection in   The ACK is applied first. The new packet enters after it and gets
+one cycle                                      the next sequence number, and the ACK cannot cover it, because
+                                               its value is checked against the release frontier.
+an open command to a connection with packets   Rejected (result 1), and nothing changes.
+outstanding
+a close command to a connection with packets   Completed (result 0). SENT, WAITING and ADMITTED entries are
+outstanding                                    freed, BUSY entries become ACKED_BUSY and are freed on done, and
+                                               a packet already queued may still go out with the old
+                                               incarnation, which the far end discards after the next open.
+an open command while a close is still         Busy (result 2). The controller writes the command again.
+freeing entries
+a scrub slot and a functional write of one     The order is that of the pipeline. The scrub waits in S0 while
+connection table word                          the connection is in flight, so its write-back never overwrites
+                                               a newer write.
+a scrub of a staging word and a functional     The functional write wins, and the scrub write-back is cancelled.
+write of that word
+a sweep read-modify-write and a functional     The first access completes, and the second waits and sees its
+write of one tracker entry                     write.
+an ACK for a slot whose retransmission is      The slot becomes ACKED_BUSY. The retransmission is sent or
+queued                                         cancelled (the order is free), and the slot returns to the free
+                                               list only on done.
+a NAK for an entry that is being               If the ACK is applied first, the NAK falls outside the range and
+acknowledged                                   is ignored and counted. If the NAK is first, the entry is sent
+                                               again and the ACK makes it ACKED_BUSY. Which comes first is the
+                                               order of the records in the CONTROL packet.
+a NAK and a timeout for one entry              The first makes the entry BUSY, and the second finds it BUSY and
+                                               does nothing, so one retransmission goes out.
+two ports' SDRAM writes to one channel         Served round robin, one whole burst at a time. The order between
+                                               ports is free, and each port's writes keep their order.
+an SDRAM read and a write of one slot          A read accepted after the last word of the write returns the
+                                               written data.
+a CREDIT and a timeout for one connection      The CREDIT is applied first and may release one packet. The
+                                               retransmission follows, and further packets that the CREDIT
+                                               admitted are released by continuation events after it.
+a control record with a stale incarnation      Dropped and counted (engine event 12), with no change
+                                               in any state, also while the connection is OPENING.
+a close command and a control record of one    The command is applied first, and the record then finds the
+connection in one cycle                        connection CLOSED and is dropped and counted.
+frames of links 2p and 2p+1                    Served round robin at packet boundaries. The order between the
+                                               links is free, and each link's frames keep their order.
+a register read and a counter increment        The read returns the count before or after the increment, and
+                                               the order is free.
+a watchdog kick and expiry in one cycle        The order is free. If the expiry wins, the image is reloaded.
+a register access and a core reset             The access times out (Section 2.3).
+=============================================  ================================================================

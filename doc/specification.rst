@@ -1,0 +1,1117 @@
+=========================================
+Readout Transport Endpoint: Specification
+=========================================
+
+---------
+1  Design
+---------
+
+The endpoint takes detector data from eight LVDS front-end links and sends it
+to the counting room over four RGMII gigabit Ethernet ports with a reliable
+transport. Links 2p and 2p+1 feed port p. Each link receiver decodes 8b/10b,
+checks each frame and queues it for the packet builder of its port, which
+packs consecutive frames of one connection and class into a transport packet
+of at most 1,024 payload bytes.
+
+Every packet is accepted on arrival. The retransmit tracker of the port gives
+it a slot, the port datapath writes it to staging and to SDRAM, and the
+admission engine assigns its sequence number and order index and appends it
+to its connection's list for its class. The admission engine releases the
+packet to the scheduler once the window, the credit and, on an ordered
+connection, the release order allow it. A released packet is sent from
+staging if it is still held there and otherwise read back from SDRAM. The
+packet stays in its slot until the far end acknowledges it, and is sent again
+on a negative acknowledgement or a timeout.
+
+The admission and retransmit control, the connection state of the events in
+flight and the configuration registers are triplicated and voted in every
+feedback path. Every block RAM carries SECDED and is scrubbed.
+
+1.1  Device and resources
+=========================
+
+The device is an LFE5U-85F, speed grade 8, in the CABGA756 package (83,640
+LUTs, 208 EBRs, 365 user I/O). The following table gives the units with their
+estimated size. The estimates are neither padded nor cut to match a total.
+
+=================================================  =====  =========  =========  ==========
+Unit                                               Count  LUTs each  EBRs each  EBRs total
+=================================================  =====  =========  =========  ==========
+Ethernet MAC with IP/UDP framing                       4      3,000          4          16
+Front-end link receiver (with packet builder)          8        700          2          16
+Admission engine, triplicated control                  4      4,500          8          32
+Retransmit tracker                                     4      1,800         16          64
+Transmit staging and scheduler                         4        600          8          32
+SDRAM controller with ECC                              2      1,900          4           8
+RAM scrubber and upset counters                        1      1,200          0           0
+Register bus, watchdog, clock monitors                 1      1,000          0           0
+Total                                                        51,200                    168
+=================================================  =====  =========  =========  ==========
+
+The requirement gives 148 EBRs. Two units need more, so the figure of 168
+(81% of the device) is kept with its arithmetic. Each SDRAM controller holds
+a write buffer and a read buffer written from different clock domains, and a
+512 x 72 buffer needs two EBRs, so the controller needs 4 EBRs rather than 2.
+The admission engine needs 256 bits of state per connection (Section 2.8),
+which is four 72-bit codewords read in one cycle. Each of its two state
+tables is therefore two codewords wide and takes 4 EBRs, so the engine needs
+8 EBRs rather than 4. The LUT total is 61% of the device.
+
+---------------
+2  Data formats
+---------------
+
+Multi-byte fields are big-endian, with the most significant byte first on the
+wire. Bit 0 is the least significant bit of a field.
+
+2.1  Front-end frame
+====================
+
+Each link carries 8b/10b symbols (standard code, running disparity starting
+negative, bit a of ``abcdei fghj`` first on the wire) at 400 Mb/s, one bit on
+each edge of the shared 200 MHz forwarded clock, with the clock edge centred
+in the bit. Frames are separated by at least one K28.5 idle. The following
+table gives the frame.
+
+==========  ===========  ================================================
+Position    Length       Content
+==========  ===========  ================================================
+SOF         1 symbol     K27.7
+Header      4 bytes      byte 0 connection (0 to 255), byte 1 bit 0 class
+                         (0 request, 1 data) with bits 7:1 zero, bytes 2
+                         and 3 payload length (1 to 1,024)
+Payload     1 to 1,024
+CRC         2 bytes      CRC-16/CCITT-FALSE over header and payload
+EOF         1 symbol     K29.7
+==========  ===========  ================================================
+
+The CRC uses polynomial 0x1021, initial value 0xFFFF, no reflection and no
+final XOR, and is sent most significant byte first. A frame with a code
+error, a disparity error, a length outside 1 to 1,024, an EOF that does not
+follow the stated length, a nonzero reserved header bit or a CRC error is
+dropped and counted. The receiver acquires word alignment after three K28.5
+symbols at one bit offset with no code error between them. It loses alignment
+after four code or disparity errors, where each run of 16 good symbols cancels
+one error.
+
+2.2  Stream word and descriptor
+===============================
+
+Inside the core, frames and packets move as 64-bit words on valid/ready
+interfaces with a ``first``, a ``last`` and a 4-bit ``count`` beside the
+data. A word moves when valid and ready are both high. Byte i of the stream
+is ``data[8*i+7:8*i]``, and ``count`` is the number of valid bytes (1 to 8),
+which are the low bytes. Every word except the last has a count of 8.
+
+Each stream FIFO holds data words as (72,64) SECDED codewords in EBR, and a
+descriptor per frame in a SECDED-protected LUT RAM beside it. The descriptor
+holds the frame's metadata, its start address, its length in words and the
+byte count of its last word, under one code. It is written when the last word
+of the frame is written, and a frame marked for drop at that point leaves no
+trace on the read side. At every frame start the read side compares the
+descriptor's start address with its read pointer. On a mismatch it drops the
+frame, reloads the read pointer from the next descriptor and counts a pointer
+error. The metadata of each FIFO is given with its unit in Section 3.
+
+2.3  Transport packet
+=====================
+
+A transport packet is an Ethernet II frame carrying IPv4 (20-byte header
+without options, TTL 64, DF set, protocol 17, identification incrementing per
+frame) and UDP (checksum 0). The UDP payload is the 24-byte transport header
+of Section 2.4 followed by the packet payload. Frames shorter than 60 bytes
+before the FCS are padded with zeros. The MAC addresses, IPv4 addresses and
+UDP ports are set per port by registers.
+
+2.4  Transport header
+=====================
+
+The following table gives the transport header. Stream word 0 holds bytes 0
+to 7, word 1 bytes 8 to 15 and word 2 bytes 16 to 23.
+
+========  ==================  =================================================
+Bytes     Field               Values
+========  ==================  =================================================
+0         version             1
+1         type                1 DATA, 2 PROBE, 3 CONTROL
+2         class               0 request, 1 data (DATA only, else 0)
+3         flags               bit 0 retransmission, bits 7:1 zero
+4 to 5    connection          0 to 255
+6 to 7    incarnation         set by the open command of the connection
+8 to 9    sequence number     per connection and class (DATA only)
+10 to 11  order index         per connection across both classes (DATA only)
+12 to 13  payload length      DATA 1 to 1,024, PROBE 0, CONTROL 8 x records
+14        port                0 to 3, the sending port
+15 to 23  reserved            0
+========  ==================  =================================================
+
+2.5  Control records
+====================
+
+The far end sends CONTROL packets whose payload is 1 to 64 records of 8 bytes.
+Acknowledgements and credit limits are cumulative, so a lost or repeated
+record is harmless. The following table gives a record.
+
+=======  ============  ==========================================================
+Bytes    Field         Values
+=======  ============  ==========================================================
+0        type          1 ACK, 2 CREDIT, 3 NAK
+1        class         0 request, 1 data (ignored for CREDIT, which is data)
+2 to 3   connection    0 to 255
+4 to 5   value         ACK: next expected sequence number. CREDIT: credit
+                       limit. NAK: sequence number to send again.
+6 to 7   incarnation   the incarnation the far end holds for the connection
+=======  ============  ==========================================================
+
+Inside the core a record moves as the fields ``type``, ``class``, ``conn``,
+``value`` and ``incarnation`` with one even parity bit over all of them. The
+receive FIFO of the MAC holds the records of one CONTROL packet as a frame,
+with the record count as metadata.
+
+2.6  SDRAM slot
+===============
+
+Tracker slot s of port p is stored in SDRAM channel s mod 2 at channel slot
+index k = {p[1:0], s[11:1]} (13 bits, 8,192 slots of 2 KB, 16 MB per
+channel). The assumed part has 4 banks of 8,192 rows of 256 columns of 40 bits
+(32 data and 8 check), so a page holds 1 KB of data. Slot k uses row k >> 1 in
+the bank pair {2(k & 1), 2(k & 1) + 1}. Its first 1 KB lies in the even bank
+and the rest in the odd bank, so the second page is activated during the
+first burst.
+
+A slot holds the UDP payload as first sent, which is the three header words
+followed by the payload words. Each 64-bit word is two beats, low 32 bits first. Each beat
+carries its own SECDED(39,32) code in check bits 6:0, and check bit 7 is 0.
+A poisoned beat is written with check bits 0 and 1 inverted, which decodes
+as a double error. The read side learns the payload length from header word
+1 (bytes 12 and 13) and ends the burst after 3 + ceil(length / 8) words.
+Byte masks are never used.
+
+2.7  Tracker entry
+==================
+
+A tracker entry is one 64-bit word under one (72,64) SECDED code. The header
+and length of the packet are held in SDRAM with the payload, not in the entry.
+The following table gives the layout.
+
+=======  ============  ===========================================================
+Bits     Field         Use
+=======  ============  ===========================================================
+63:61    state         code from the next table
+60:53    connection    owner of the slot
+52       class         0 request, 1 data
+51:36    sequence      sequence number of the packet
+35:24    next          next slot on the class list or the free list
+23:8     order         order index of the packet
+7:3      age           sweeps since the last send, counted while SENT and the
+                       port is up, saturating at 31
+2:0      retry         retransmissions so far, saturating at 7
+=======  ============  ===========================================================
+
+The following table gives the state codes. A free entry holds only its state
+and its next pointer, and its other fields are zero.
+
+====  ==========  ========================================================
+Code  State       Meaning
+====  ==========  ========================================================
+0     FREE        on the free list
+1     WAITING     on its class list, not admitted
+2     ADMITTED    passes window and credit, and waits on an ordered
+                  connection for an earlier packet to be released
+3     BUSY        released, and its send or SDRAM read is queued or running
+4     SENT        sent and not yet acknowledged
+5     ACKED_BUSY  acknowledged or aborted while BUSY, freed on done
+6, 7  (none)      never written, and handled like a double error
+====  ==========  ========================================================
+
+2.8  Connection table entry
+===========================
+
+Each connection has four 64-bit words, each under its own (72,64) SECDED
+code. The request state table holds the request list word and the connection
+word, and the data state table holds the data list word and the release word.
+Both tables are 256 entries of two codewords and are read and written whole
+by every event. The following table gives the list word, which has the same
+layout for both classes.
+
+=======  =================  =====================================================
+Bits     Field              Use
+=======  =================  =====================================================
+63:48    next sequence      sequence number of the next new packet of the class
+47:36    outstanding        entries on the class list (0 to 4,095)
+35:24    head               oldest entry on the class list
+23:12    tail               newest entry on the class list
+11:0     window             window of the class (1 to 4,095)
+=======  =================  =====================================================
+
+The following table gives the connection word.
+
+=======  =================  =====================================================
+Bits     Field              Use
+=======  =================  =====================================================
+63:62    state              0 CLOSED, 1 OPENING, 2 OPEN (3 never written, and
+                            handled like a double error)
+61       ordered            1 for release in arrival order across both classes
+60       reserved           0
+59:48    quota              most list entries the connection may hold (1 to 4,095)
+47:32    incarnation        from the open command
+31:16    next order         order index of the next new packet
+15:0     credit limit       data packets with a sequence number before it may
+                            be sent
+=======  =================  =====================================================
+
+The following table gives the release word.
+
+=======  =================  =====================================================
+Bits     Field              Use
+=======  =================  =====================================================
+63:52    request release    first unreleased request entry
+51:40    data release       first unreleased data entry
+39:28    request released   released request entries still on the list
+27:16    data released      released data entries still on the list
+15:14    probe epoch        probe interval in which the last PROBE was sent
+13:0     reserved           0
+=======  =================  =====================================================
+
+The other quantities of a class are derived. The acknowledged sequence number
+is the next sequence minus the outstanding count, the release frontier is the
+acknowledged sequence number plus the released count, and the unreleased
+count is the outstanding count minus the released count. A release pointer is
+valid only while the unreleased count of its class is nonzero. The slots held
+by a connection are the two outstanding counts together. A core reset writes
+every word to zero, which is a CLOSED connection.
+
+--------
+3  Units
+--------
+
+3.1  Front-end link receiver
+============================
+
+Each of the eight receivers takes one LVDS input through a DELAYF with a
+static tap (0 to 127, from its link register) into an IDDRX2F on the 200 MHz
+edge clock, which gives four bits per 100 MHz ``fe_clk`` cycle. A gearbox
+forms 10-bit symbols, the comma detector aligns them (Section 2.1), and the
+decoder checks code and running disparity. The frame parser checks each frame
+and writes its payload into the link FIFO (512 words, SECDED, ``fe`` to
+``core``), whose descriptor metadata is the connection, the class and the
+payload length. A frame that fails a check or finds the FIFO full is dropped
+and counted. The receiver also offers the descriptor of the frame after the
+current one, so that the packet builder can decide whether the next frame
+fits.
+
+3.2  Packet builder
+===================
+
+One packet builder per port takes the frames of links 2p and 2p+1 and serves
+them round robin at packet boundaries. A packet holds consecutive frames of
+one link, one connection and one class, with payload bytes packed without
+gaps, and at most 1,024 payload bytes. The builder closes a packet when it is
+full, when the next frame would not fit, when the next frame belongs to
+another connection or class, or when no next frame has arrived for the flush
+time-out (in core cycles, from the port register). A flush time-out of 0
+closes a packet as soon as the link has no complete frame waiting. A packet
+whose frame is cut by a reset of the link FIFO is dropped and never reaches
+the engine.
+
+3.3  Ethernet MAC with IP/UDP framing
+=====================================
+
+The transmitter takes the UDP payload from the port datapath into its
+transmit FIFO (512 words, SECDED, ``core`` to ``eth_tx``, metadata length and
+poison), so the IPv4 and UDP lengths are known before the frame starts. On
+``eth_tx`` it sends preamble, SFD, the Ethernet, IPv4 and UDP headers, the
+payload, padding and the FCS, then a 12-byte gap, through ODDRX1F cells. TXC
+is forwarded by an ODDRX1F on the 90-degree clock so that it is centred in
+the data. A poisoned frame or a frame with a double error in the FIFO is sent
+with an inverted FCS.
+
+The receiver captures RGMII with IDDRX1F on its own RXC (the PHY delays RXC
+so that it is centred in the data, an assumed PHY setting). It checks
+preamble, FCS, destination MAC (local, or broadcast for ARP), IPv4
+destination, UDP port, transport version and type CONTROL with a record count
+that matches the UDP length. The records of a good CONTROL frame go through
+the receive FIFO (512 words, SECDED, ``eth_rx[p]`` to ``core``) and leave it
+one per cycle with parity. An ARP request for the local IPv4 address is
+answered by the transmitter between frames, ahead of the next data frame.
+Every other frame is dropped and counted.
+
+3.4  Admission engine
+=====================
+
+The admission engine of a port holds the connection tables of Section 2.8
+and decides acceptance, admission, release, acknowledgement, credit,
+retransmission and probes by the rules of Section 4. It is a pipeline that
+takes one event per cycle.
+
+========  ===============================================================
+Stage     Work
+========  ===============================================================
+S0        selects one event by the priority of the next table
+S1        reads both state tables
+S1R       output register of the tables (added for timing)
+S2        decodes ECC in each copy
+S3        computes the next state and decisions in each copy
+S4        votes, encodes and writes both tables back
+========  ===============================================================
+
+The following table gives the event sources in priority order. A source
+that loses waits. None can starve, because the sources above the new packets
+together take at most 69% of core cycles even in the worst case (Section 8.6).
+
+========  ======================  ===============================================
+Priority  Source                  Rate bound
+========  ======================  ===============================================
+1         scrub slot              one per 64 core cycles
+2         register command        one per register access
+3         control record          one per cycle from the receive FIFO
+4         timeout                 one per two cycles from the tracker sweep
+5         new packet              one per packet from the port datapath
+6         release continuation    one per connection with admissible packets
+========  ======================  ===============================================
+
+An event releases at most one packet. A connection that still has an
+admissible packet after an event is queued as a release continuation, which
+enters S0 like any other event. An event whose connection is in S1, S1R, S2,
+S3 or S4, or in an added write register, waits in S0. This interlock is the
+only stall, and there is no bypass, so events on one connection enter S1 at
+most once per interlock length (5 cycles, 6 with a write register). No
+port-wide count is read in S3 and written in S4. The slot allocator reserves
+the head of the free list in S0 and returns the slot to the head of the free
+list if the packet is then dropped.
+
+The control of the engine has three copies (``copy_a``, ``copy_b``,
+``copy_c``) under the rules of Section 6.1. Each copy decodes the table words
+with its own decoder. The tables and the ECC encoder are single.
+
+3.5  Retransmit tracker
+=======================
+
+The tracker holds 4,096 entries (Section 2.7) in one SECDED RAM, the free
+list, the per-class lists of every connection and the timer sweep. After a
+core reset it links every entry onto the free list in slot order (0 first) and
+is not ready until this is done, 4,096 core cycles later. Freed slots are
+appended at the tail of the free list. The timer sweep reads one entry at
+least every two core cycles, so it visits every entry once per 8,192 cycles,
+and serves as the scrub of the table. Each read-modify-write of an entry is
+atomic, so a second access to the same entry waits until the first has
+written back. The tracker's control is triplicated with the engine's.
+
+3.6  Transmit staging and scheduler
+===================================
+
+The port datapath holds 16 staging buffers of 128 words (1,024 payload bytes
+each) in one SECDED RAM of 2,048 words. A packet from the builder is written
+to a free buffer, and once it is whole the datapath asks the engine for a
+slot. An accepted packet is written to its SDRAM slot with the header built
+from the engine's answer. The buffer is freed when the packet has been sent
+and its SDRAM write is complete, or earlier when all 16 buffers are taken and
+the write is complete, in which case the first send is read from SDRAM. A
+packet is not accepted from the builder while no buffer is free.
+
+The scheduler sends the released packets of each connection in release order,
+so a packet that waits for its SDRAM read holds back the later packets of its
+connection. Packets of different connections go out in release order too,
+except that a packet waiting for SDRAM lets later connections pass. The
+header is sent with flag bit 0 set for a retransmission. A read whose header
+does not match the connection, class and sequence number of its release is
+handled as an uncorrectable read. PROBE packets are header only and are sent
+between data packets. When a send or SDRAM read has finished or was cancelled,
+the datapath reports done for the slot.
+
+3.7  SDRAM controller with ECC
+==============================
+
+Each of the two controllers drives one 40-bit SDR SDRAM channel at 100 MHz
+and serves the four ports' writes and reads round robin at burst granularity,
+so neither writes nor reads starve. Each packet is one burst as long as the
+packet, in full-page mode with burst terminate, and the two pages of a slot
+lie in different banks (Section 2.6). A read accepted after the last word of a
+write to the same slot returns the written data. Address, command and data
+leave through I/O registers, the SDRAM clock is forwarded by an ODDRX1F, and
+read data is captured with the phase-shifted PLL clock. The write buffer and
+the read buffer (512 words each, SECDED, ``core`` to ``sdram`` and back) take
+4 EBRs. Refresh is issued at the assumed interval, and the initialization
+sequence (200 us wait, precharge all, 8 auto refresh, mode register) runs
+after every ``sdram`` reset. The following table gives the assumed timing of
+the part, which the load budget of Section 8.3 uses.
+
+==========  =========  ============================================
+Parameter   Cycles     Note
+==========  =========  ============================================
+CL          2          the load budget takes 3 to cover a slower part
+tRCD        2          20 ns
+tRP         2          20 ns
+tRAS        4          40 ns
+tRC         6          60 ns
+tRRD        2          20 ns
+tWR         2          20 ns
+tRFC        7          70 ns
+tMRD        2          20 ns
+tREFI       780        7.8 us
+==========  =========  ============================================
+
+3.8  RAM scrubber and upset counters
+====================================
+
+The scrubber sends a scrub tick to every RAM owner once per 64 core cycles,
+counts the corrected and uncorrectable errors and the completed passes per RAM
+group, and checks that every RAM of every group completes a pass within each
+10 ms window (900,000 core cycles). A group that misses a window sets its
+coverage flag, which stays set until cleared by a register write. The scrub
+rules are in Section 6.3.
+
+3.9  Register bus, watchdog and clock monitors
+==============================================
+
+The crate controller reaches the registers over SPI, which is oversampled in
+the ``reg`` domain. The register bus carries accesses to the ``reg``, ``core``
+and ``wdog`` domains by the crossings of Section 5.4. The configuration
+registers of the ports are held triplicated in ``core``, and the watchdog
+registers triplicated in ``wdog``. The clock monitors and the watchdog are
+described in Section 7. The MDIO master runs MDC at 2.5 MHz or less and is
+driven by registers. The protocol and the register map are in the interface
+specification.
+
+------------------
+4  Transport rules
+------------------
+
+These rules hold per port. Sequence arithmetic is modulo 2^16. Sequence a is
+before b when (b - a) mod 2^16 lies in 1 to 2^15.
+
+4.1  Connection states and incarnation
+======================================
+
+A connection is CLOSED, OPENING or OPEN. An open command on a CLOSED
+connection writes its ordered flag, quota, windows and incarnation, sets both
+next sequence numbers, the next order index and the credit limit to 0, and
+moves it to OPENING. An open command on a connection that is not CLOSED, or
+with a quota or window outside 1 to 4,095, is rejected. A configure command on
+a connection that is not CLOSED replaces its quota and windows and changes
+nothing else, and on a CLOSED connection it is rejected. A lower quota or
+window only holds back later packets. An OPENING connection accepts and
+admits packets but releases none, and sends PROBEs (Section 4.9). The first control record that carries
+the connection's incarnation moves it to OPEN and is then applied. A control
+record whose incarnation differs from the connection's is dropped and counted,
+in every state. Every DATA, PROBE and CONTROL packet carries the incarnation,
+so data from before a reset is never acknowledged by the far end's new
+state.
+
+4.2  Sequence numbers and wrap
+==============================
+
+Sequence numbers are assigned per connection and class in arrival order, from
+0 at each open, and wrap modulo 2^16. The order index is assigned per
+connection across both classes in arrival order and wraps the same way. A
+window never exceeds 4,095, far below half of the sequence space, so the
+"before" relation is never ambiguous.
+
+4.3  Acceptance and quota
+=========================
+
+A new packet is dropped and counted when its connection is CLOSED, when the
+connection already holds its quota of list entries, when no slot is free, or
+when its parity is wrong. Otherwise it takes a slot, gets the next sequence
+number of its class and the next order index, enters the state WAITING and is
+appended to its class list. A slot that is ACKED_BUSY no longer counts
+against the quota.
+
+Slots are handed out in free-list order, but a slot reserved for a dropped
+packet returns to the head of the list, so the slot numbers depend on the
+timing of events in flight. The reference model checks slot numbers for
+ownership only (a slot is never handed out while in use).
+
+4.4  Admission and release
+==========================
+
+A packet of class c with sequence number q is admitted when (q - acked[c])
+mod 2^16 is less than the window of c and, for the data class, q is before
+the credit limit. Admission is tested at the release frontier of each class
+in list order. Because the acknowledged sequence number and the credit limit
+only move forward, a packet that passes stays admissible until it is
+released.
+
+Only an OPEN connection releases. An unordered connection releases a packet
+as soon as it is admitted. An ordered connection releases in order index
+across both classes, so an admitted packet whose connection still has an
+earlier unreleased packet enters ADMITTED and waits. A released packet enters
+BUSY and is sent, and enters SENT on done. A port that is down releases
+nothing (Section 7).
+
+4.5  Acknowledgement
+====================
+
+An ACK of class c with value v frees the entries of class c from the head of
+its list while their sequence number is before v. A value outside the range
+from acked[c] to the release frontier of c is ignored and counted. A freed
+entry in SENT returns to the free list. A freed entry in BUSY enters
+ACKED_BUSY and returns to the free list only on done, so a slot whose send or
+read is still queued is never reused. An ACK of one class never frees an entry
+of the other class.
+
+4.6  Credit
+===========
+
+A CREDIT with value v sets the credit limit to v when the limit is before v,
+and is otherwise ignored. A CREDIT equal to the limit is not counted, and one
+behind it is counted as stale.
+
+4.7  Negative acknowledgement
+=============================
+
+A NAK of class c with value v sends the entry of class c with sequence number
+v again if that entry is SENT. The entry enters BUSY and is released as a
+retransmission. A NAK for an entry that is not SENT, or with a value outside
+the range from acked[c] to the release frontier, is ignored and counted. A
+NAK is a hint, and the timeout covers its loss.
+
+4.8  Timeout and retry
+======================
+
+The sweep adds one to the age of every SENT entry at each visit while its
+port is up. An entry whose age reaches the retransmit timeout (in sweeps,
+from the port register) is sent again as a retransmission with its age set to
+0. The retransmission therefore follows the end of the previous send by
+between (timeout - 1) and timeout sweeps of 8,192 core cycles, plus the
+queueing time. A timeout of 0 disables retransmission by timeout, and a
+timeout above 31 acts as 31, because the age saturates there. Each
+retransmission by timeout raises the retry count by one up to the retry limit
+(0 to 7, from the port register), and reaching the limit is counted once. The
+entry keeps being sent and is never dropped by the timeout.
+
+4.9  Probe
+==========
+
+A global probe timer divides time into probe intervals (in units of 256 core
+cycles, from the port register, where 0 acts as 1), numbered modulo 4 as the
+probe epoch. A PROBE carrying the connection's incarnation is sent for an OPENING
+connection, and for an OPEN connection that has packets waiting for window or
+credit with none released and unacknowledged. At most one PROBE per connection
+is sent per probe interval. While the condition holds, a PROBE is sent within
+one probe interval plus one connection table pass (16,384 core cycles) after
+the previous one. The far end answers every PROBE with an ACK record for each
+class and a CREDIT record.
+
+4.10  Close
+===========
+
+A close command on a connection that is not CLOSED moves it to CLOSED and
+frees every entry of the connection. Entries in BUSY enter ACKED_BUSY and are
+freed on done. The command completes when the connection is CLOSED, and the
+tracker frees the entries in the background. An open command on that
+connection while the freeing is still running is answered busy. A close on a
+CLOSED connection is rejected. A double error in a connection table word or
+a tracker entry resets the connection as a close does (Section 6.4).
+
+-----------------------
+5  Clock and reset plan
+-----------------------
+
+5.1  Clocks
+===========
+
+All PLLs take one 25 MHz board oscillator (an assumed part) on the dedicated
+input of the lower-left PLL, and the other two PLLs take it from the primary
+clock network. The following table gives the clock domains. Twelve primary
+clocks are used.
+
+==============  ==========  ====================================  =====================================
+Domain          Frequency   Source                                Used by
+==============  ==========  ====================================  =====================================
+core            90 MHz      core PLL, lower left                  admission, tracker, staging, packets
+reg             50 MHz      core PLL                              SPI, register bus, clock monitors
+wdog            2.4 MHz     OSCG internal oscillator              watchdog only
+eth_tx          125 MHz     Ethernet PLL, upper corner            four MAC transmitters
+eth_tx_clk90    125 MHz     Ethernet PLL, 90 degrees              TXC forwarding only
+eth_rx[0..3]    125 MHz     RXC of each PHY                       one MAC receiver each
+fe_eclk         200 MHz     forwarded LVDS clock, edge clock      IDDRX2F gearing
+fe              100 MHz     CLKDIVF, fe_eclk / 2                  eight link receivers
+sdram           100 MHz     SDRAM PLL, lower right                two SDRAM controllers
+sdram_capture   100 MHz     SDRAM PLL, phase shifted              read data capture
+==============  ==========  ====================================  =====================================
+
+The SPI clock (at most 10 MHz) is oversampled in ``reg`` and is not a clock
+of the design. The link receivers get ``fe_clk`` itself at their boundary,
+and ``fe_eclk`` only at the IDDRX2F.
+
+5.2  Resets
+===========
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously by a two-flop synchronizer in the domain. A domain is held in
+reset while its PLL is unlocked. The core domain has one synchronizer per
+triplicated copy. The ``eth_rx[p]`` reset is also held while the clock
+monitor reports RXC p lost, and the ``fe`` reset while the forwarded clock is
+lost. The watchdog has a power-on reset only. A reset on either side of an
+asynchronous FIFO resets both sides, and neither side is ready until both
+have left reset. No interface accepts a transfer while the logic behind it
+is in reset.
+
+5.3  Reset of one domain alone
+==============================
+
+The following table gives the effect of a reset of each domain while the
+others run.
+
+===============  ============================================================
+Domain           Effect
+===============  ============================================================
+core             Every connection becomes CLOSED and every slot free, the
+                 port configuration returns to its reset values, and the core
+                 counters clear. Every FIFO with a core side is emptied on
+                 both sides. The engine is not ready until the tracker has
+                 been rebuilt (Section 3.5). Register accesses to the core
+                 during the reset time out, and writes are lost.
+reg              An SPI frame in progress is discarded, and a write whose last
+                 data byte had not arrived is not performed. An MDIO
+                 transaction is cut. The clock monitors restart in the state
+                 present. Core and watchdog registers keep their values.
+wdog             Power-on only.
+eth_tx           The four transmitters stop, a frame on the wire is cut and
+                 reaches the far end with a bad FCS, and the transmit FIFOs
+                 are emptied. Lost packets are recovered by timeout.
+eth_rx[p]        The receiver of port p and its receive FIFO are emptied.
+                 Control records in flight are lost, which is harmless.
+fe               The eight link receivers lose alignment and the link FIFOs
+                 are emptied. A frame being received is lost, and a packet
+                 whose frame is cut in the builder is dropped (Section 3.2).
+sdram            Both controllers rerun their initialization (200 us) and
+                 their buffers are emptied. Writes not yet in the array are
+                 lost and their slots are caught by the header check on
+                 read (Section 3.6). Staging fills in about 200 us at full
+                 rate, after which frames are dropped and counted.
+===============  ============================================================
+
+5.4  Clock crossings
+====================
+
+Crossings use four forms only: an asynchronous FIFO with Gray-coded pointers,
+a two-flop synchronizer for a level, a toggle synchronizer for a rare pulse
+(pulses at least three destination cycles apart), and a toggle handshake with
+held data for a multi-bit value. The following table gives every crossing.
+Because nextpnr does not honour false paths, every crossing path is bounded
+below the destination clock period in the routed timing report.
+
+===============  ===============  ===========================================  =================
+From             To               Signal                                       Method
+===============  ===============  ===========================================  =================
+fe               core             link frames, x8                              frame FIFO
+fe               core             frame and error strobes, x8                  toggle pulse
+fe               core             aligned, x8                                  two-flop level
+core             fe               DELAYF tap, x8                               handshake
+core             eth_tx           UDP payloads, x4                             frame FIFO
+core             eth_tx           addresses and UDP ports, x4                  handshake
+eth_tx           core             frame and error strobes, x4                  toggle pulse
+eth_rx[p]        core             control records                              frame FIFO
+eth_rx[p]        core             frame and error strobes                      toggle pulse
+core             eth_rx[p]        addresses and UDP port                       handshake
+eth_rx[p]        eth_tx           ARP request (sender MAC and IPv4)            handshake
+core             sdram            write words, x2                              FIFO
+core             sdram            read requests, x2                            FIFO
+sdram            core             read words, x2                               FIFO
+sdram            core             error and poison strobes, x2                 toggle pulse
+sdram            core             initialization done, x2                      two-flop level
+sdram_capture    sdram            read data, x2                                fixed phase, timed
+reg              core             register writes and commands, per copy       handshake
+core             reg              register read data and command results       handshake
+reg              core             clock-loss flags, per copy                   two-flop level
+eth_rx[p]        reg              divided RXC toggle, x4                       two-flop level
+fe               reg              divided fe_clk toggle                        two-flop level
+reg              wdog             kick, per copy                               toggle pulse
+reg              wdog             timeout value, per copy                      handshake
+wdog             reg              expired flag, voted                          two-flop level
+pins             reg              SPI SCK, CS_N, MOSI and MDIO in              two-flop level
+any              any              reset release                                reset synchronizer
+===============  ===============  ===========================================  =================
+
+The capture of SDRAM read data is the one transfer outside the four forms.
+The ``sdram_capture`` clock has the frequency of ``sdram`` and a fixed phase
+from the same PLL, so the transfer is timed as a related path, not
+synchronized.
+
+----------------------
+6  Radiation tolerance
+----------------------
+
+6.1  Triplication
+=================
+
+Triplicated are the control of the admission engine and the tracker
+(sequencers, pipeline registers, pointers, allocator, timers), the connection
+state in the pipeline, the configuration registers, the watchdog, and every
+flip-flop whose upset would reach all three copies at once: the core reset
+synchronizers, the command and configuration synchronizers and the
+clock-loss flags. Events that enter from units that are not triplicated
+carry parity from the point where their CRC or ECC was last checked, and an
+event with bad parity is dropped and counted. The per-connection and
+per-packet tables are single, in SECDED RAM. Triplication follows these
+rules.
+
+1. The copies are separate instances ``copy_a``, ``copy_b`` and ``copy_c`` of
+   one module with a copy parameter, kept as hierarchy through synthesis.
+   The synthesized netlist must hold three copies with equal cell counts.
+2. Each feedback register of a copy is loaded from that copy's own voter of
+   the three copies.
+3. A RAM shared by the copies takes its address, write enable and write data
+   from a voter with no register in between. Write data is encoded after the
+   vote and may be registered once after the encoder.
+4. Each copy decodes RAM read data with its own decoder.
+5. Every signal to a unit that is not triplicated is voted.
+6. The copies are placed in the three stripes of Section 10.
+
+6.2  SECDED
+===========
+
+Every EBR word is a (72,64) extended Hamming codeword, every descriptor FIFO
+word is a SECDED codeword of its width, and every SDRAM beat is a SECDED(39,32)
+codeword. A single error is corrected on every read and counted. A double
+error is counted and handled by Section 6.4.
+
+6.3  Scrubbing
+==============
+
+In a RAM whose ports share one clock (connection tables, tracker, staging)
+the owner performs a read-correct-write in its own port schedule, so a scrub
+write never overwrites a newer functional write. The connection tables take
+the scrub slot as a pipeline event. Staging cancels a scrub write-back when a
+functional write reaches the same word between the scrub read and its
+write-back. Dual-clock FIFOs are scrubbed read-only from the read side in
+the first idle read cycle after each 64-cycle tick, and are never written
+back. SDRAM is not scrubbed. The following table gives the pass time of each
+RAM.
+
+======================  ==========  ===============================  =========
+RAM                     Words       Pass                             Time
+======================  ==========  ===============================  =========
+tracker                 4,096       sweep, one read per 2 cycles     91 us
+connection tables       256         one scrub slot per 64 cycles     182 us
+staging                 2,048       one word per 64 cycles           1.46 ms
+link FIFO               512         one word per 64 core cycles      364 us
+MAC transmit FIFO       512         one word per 64 eth_tx cycles    262 us
+MAC receive FIFO        512         one word per 64 core cycles      364 us
+SDRAM write buffer      512         one word per 64 sdram cycles     328 us
+SDRAM read buffer       512         one word per 64 core cycles      364 us
+======================  ==========  ===============================  =========
+
+Every pass completes well within the 10 ms of the requirement when the read
+ports of the FIFOs are idle at least one cycle in 64.
+
+6.4  Double errors
+==================
+
+A double error is counted and reported, and its effect stays within one
+connection. The following table gives the effect in each RAM.
+
+======================  ==================================================================
+RAM                     Effect of a double error
+======================  ==================================================================
+link FIFO data          the frame is dropped and counted like a CRC error, before it has
+                        a sequence number
+link FIFO descriptor    the frame is dropped and the read pointer is reloaded from the
+                        next descriptor
+staging                 the SDRAM copy of the word is written poisoned and the first send
+                        goes out with a bad FCS, and the connection is reset when the
+                        poisoned slot is read back
+SDRAM write buffer      the word is written poisoned, and the connection is reset when it
+                        is read back
+SDRAM array             the read reports an uncorrectable word and the connection is reset
+SDRAM read buffer       handled like an uncorrectable SDRAM word
+MAC transmit FIFO       the frame goes out with a bad FCS and the retransmission from SDRAM
+                        recovers it
+MAC receive FIFO        the control frame is dropped, which is harmless
+connection table        the connection is reset as by a close
+tracker entry           the owner is found from the entry whose next pointer reaches the
+                        entry or the connection whose head it is (at most 4,096 reads),
+                        that connection is reset, and every entry holding its number is
+                        freed by a scan. If the entry was on the free list, the free
+                        list is rebuilt by a scan.
+======================  ==================================================================
+
+A connection reset by a double error is counted, and ``ev_conn_reset`` pulses.
+The crate controller reopens it with a new incarnation.
+
+--------------------------
+7  Clock loss and watchdog
+--------------------------
+
+Each RXC and ``fe_clk`` drive a divided toggle that is counted in ``reg`` in
+windows of 2 us (100 reg cycles). A clock with no toggle in two consecutive
+windows is declared lost, between 4 us and 6 us after its last edge plus the
+synchronizer delay, within the 10 us of the requirement. A lost clock is
+declared present again after 50 consecutive windows with toggles (100 us).
+
+A lost RXC p holds ``eth_rx[p]`` in reset and sets the port-down flag of port
+p. While a port is down, its engine releases nothing, the ages of its entries
+are frozen, new packets are accepted up to the quota, and the sweep and the
+scrub continue. When the port returns, its outstanding packets are sent again
+as their timeouts expire. A lost ``fe_clk`` holds the ``fe`` domain in reset,
+which drops the eight links and leaves the ports running. A PLL that loses
+lock holds its domains in reset.
+
+The watchdog runs on OSCG at about 2.4 MHz with a power-on reset only, in
+three voted copies, and counts on while the core PLL is unlocked. It starts
+at power-on with its reset timeout, and a write of the kick key reloads it.
+On expiry it drives the reload output low and holds it low. The board wires this output to PROGRAMN (an assumed board connection), and the
+image is packed with a boot address that points at the golden image in
+flash.
+
+--------------------------
+8  Rates and buffer depths
+--------------------------
+
+8.1  Front-end rate
+===================
+
+A link carries 400 Mb/s of 8b/10b symbols, which is 40 MB/s of bytes. Each
+frame adds 9 bytes (SOF, header, CRC, EOF and one idle), so with 1,024-byte
+frames a link delivers 40 x 1,024 / 1,033 = 39.65 MB/s of payload, and the
+eight links 317.2 MB/s. The requirement states 320 MB/s of payload, which is
+the link rate without framing. The external link rate is kept, and every
+budget below uses 317.2 MB/s, which is 79.3 MB/s and 77,400 packets/s per
+port with 1,024-byte packets. Smaller frames deliver less payload, so using
+this figure at every packet size overstates the load slightly.
+
+8.2  Port load
+==============
+
+The following table gives the wire bytes of one packet of P payload bytes.
+
+=========================  =====
+Item                       Bytes
+=========================  =====
+transport header           24
+UDP header                 8
+IPv4 header                20
+Ethernet header            14
+FCS                        4
+preamble and SFD           8
+inter-frame gap            12
+overhead per packet        90
+=========================  =====
+
+With P = 1,024 a port carries 79.3 x 1,114 / 1,024 = 86.3 MB/s of 125 MB/s
+(69%), and 94.9 MB/s (76%) with 10% retransmissions. The four ports carry
+345 MB/s.
+
+8.3  SDRAM load
+===============
+
+Two channels of 32 bits at 100 MHz give 800 MB/s raw. In normal operation
+SDRAM takes every packet once (317 MB/s of writes) and 10% retransmit reads
+(32 MB/s), while first sends come from staging. After a stall of all ports,
+for example a credit stall, staging is full and every first send is read from
+SDRAM, so the load is 317 MB/s of writes, 317 MB/s of first reads and 32 MB/s
+of retransmit reads, 666 MB/s or 83.3% of raw. The controller must therefore
+carry payload at more than 83.3% of raw with bank interleave.
+
+The per-burst overhead follows from the assumed timing of Section 3.7. With
+the next burst's activate issued during the current burst, the data bus is
+idle for at most CL + 1 = 4 cycles at a change between read and write, plus
+tWR + tRP + tRCD = 6 cycles when the next burst needs a bank that the current
+one holds open, so at most 10 cycles per burst. Refresh costs about 15 cycles
+(terminate, precharge all, tRFC, activate) every 780 cycles, 1.9%. A
+1,024-byte packet is 131 words with its header, 262 beats, so a burst takes at
+most 272 cycles. In the stall case each channel carries 325,300 bursts/s,
+which is 88.5% of its cycles, and with refresh 90.4%. The available cycles
+give 301 per burst, so the overhead may reach 39 cycles before the channel
+saturates. The payload efficiency at 1,024 bytes is 1,024 / (272 x 4) x
+(1 - 0.019) = 92.3% of raw, above the 83.3% needed. In normal operation the
+channels are 48% busy.
+
+8.4  Smallest mean packet
+=========================
+
+For a mean packet of P payload bytes (a multiple of 8) a burst takes
+2 (3 + P / 8) + 10 cycles. The smallest P at full rate is set by each limit
+as follows.
+
+=====================================  =====================================================  ======
+Limit                                  Condition                                              P
+=====================================  =====================================================  ======
+wire, with 10% retransmissions         (P + 90) / P x 79.3 x 1.1 <= 125 MB/s                  208 B
+SDRAM, normal operation                1.1 x 158.6 MB/s / P x (16 + P / 4) x 10 ns <= 0.981   56 B
+SDRAM, recovery after a stall          2.1 x 158.6 MB/s / P x (16 + P / 4) x 10 ns <= 0.981   360 B
+=====================================  =====================================================  ======
+
+The smallest mean packet at full rate is therefore 360 bytes, set by the
+recovery from a stall of all ports. The steady state alone allows 208 bytes.
+The detector data is assumed to give a mean packet of at least 360 bytes at
+full rate. Below 208 bytes the wire saturates, the tracker fills to the
+quotas and frames are dropped and counted.
+
+8.5  Buffer depths
+==================
+
+The following table gives the depth of each buffer and the time it covers
+at full rate.
+
+======================  ==========================  ===============================================
+Buffer                  Depth                       Covers
+======================  ==========================  ===============================================
+link FIFO               512 words (4 KB), 32        103 us of one link, against a wait of at most one
+                        descriptors                 packet of the other link (1.4 us) and one staging
+                                                    buffer (Section 8.3, about 22 us at worst)
+staging                 16 x 1,024 bytes per port   207 us of the port with 1,024-byte packets
+tracker                 4,096 slots per port        52.9 ms with 1,024-byte packets, 18.6 ms with 360
+SDRAM                   2 x 16 MB                   one 2 KB slot for every tracker slot
+MAC transmit FIFO       512 words                   3 packets, so a whole packet is held before send
+MAC receive FIFO        512 words                   7 CONTROL packets of 64 records
+SDRAM buffers           512 words each              3 bursts of 1,024-byte packets
+======================  ==========================  ===============================================
+
+The 32 descriptors of a link FIFO fill before its data for frames under 128
+bytes. With 64-byte frames they still cover 32 x 73 / 40 MB/s = 58 us. A
+credit stall of 1 ms leaves 77 packets of 1,024 bytes (220 of 360 bytes)
+outstanding per port, far inside the tracker. The wire's spare 30 MB/s per
+port then drains that backlog in 2.9 ms at full input.
+
+8.6  Engine load and sweep
+==========================
+
+A packet costs about four engine events (new packet, release and shares of
+ACK, CREDIT and done), which is 0.3% of core cycles with 1,024-byte packets and
+1% with 360-byte packets. With 64-byte frames that are not packed a port sees
+1.1 M packets/s (5% of cycles), and with 1-byte frames 8 M packets/s (36%),
+though the wire then limits the rate long before the engine. Scrub slots take
+1.6% of cycles. Timeouts take at most 50%, when every entry times out at each
+sweep, and control records at most 17%, when the far end sends nothing but
+8-byte records at 125 MB/s. The sources above the new packets thus take at
+most 69%, and a few percent at the stated packet size. The timer sweep visits each of the 4,096 entries once per
+8,192 cycles, 91 us.
+
+--------------------
+9  Pin and bank plan
+--------------------
+
+The board fixes the sides and voltages. The following table gives the bank
+plan. Ball assignments are in the LPF.
+
+=============  ======  ======  =====  ===========================================  ====
+Side           Bank    Pins    VCCIO  Use                                          Used
+=============  ======  ======  =====  ===========================================  ====
+Top            0       56      2.5 V  RGMII ports 0 and 1, MDC, MDIO, PHY reset    27
+Top            1       48      2.5 V  RGMII ports 2 and 3                          24
+Right          2       48      3.3 V  SDRAM channel 0                              48
+Right          3       64      3.3 V  SDRAM channels 0 (18 pins) and 1 (46 pins)   64
+Bottom         4       24      3.3 V  SDRAM channel 1                              20
+Left           7       48      2.5 V  eight LVDS pairs, forwarded clock pair       18
+Left           6       64      3.3 V  oscillator, SPI, reload, status LEDs         10
+Configuration  8       13      (n/a)  configuration flash                          0
+=============  ======  ======  =====  ===========================================  ====
+
+An RGMII port has 12 pins (TXC, TX_CTL, TXD[3:0], RXC, RX_CTL, RXD[3:0]), and
+an SDRAM channel 66 (clock, CKE, CS_N, RAS_N, CAS_N, WE_N, BA[1:0], A[12:0],
+DQM[4:0], DQ[31:0], CB[7:0]), so SDRAM takes 132 of the 136 pins of banks 2, 3
+and 4. The four RXC inputs use the primary clock pins PCLKT0_0, PCLKT0_1,
+PCLKT1_0 and PCLKT1_1. The forwarded clock uses a PCLK pair of bank 7 that
+drives the bank's edge clock. The oscillator uses LLC_GPLL0T_IN, the
+dedicated input of the lower-left PLL, in bank 6. The PHY, SDRAM and
+oscillator figures are for assumed parts.
+
+-------------
+10  Floorplan
+-------------
+
+The logic columns of the device are 2 to 124, with 85 logic tiles each (8
+LUTs per tile). The three copies of the triplicated logic are placed in three
+vertical stripes of 14 columns with five free columns between them, so they
+share neither logic tiles nor configuration frames. The following table gives
+the stripes.
+
+======  ========  ======  ============  ===================
+Stripe  Columns   Copy    LUTs          Estimated use
+======  ========  ======  ============  ===================
+A       36 to 49  copy_a  9,520         about 6,700 (70%)
+B       55 to 68  copy_b  9,520         about 6,700 (70%)
+C       74 to 87  copy_c  9,520         about 6,700 (70%)
+======  ========  ======  ============  ===================
+
+Each stripe is split into four row bands, one per port, at the EBR rows. The
+following table gives the bands.
+
+====  ========  ===============================
+Port  Rows      LUTs per copy in the band
+====  ========  ===============================
+0     1 to 22   2,128
+1     23 to 46  2,464
+2     47 to 70  2,464
+3     71 to 94  2,464
+====  ========  ===============================
+
+The estimate takes about 1,200 LUTs per copy of an admission engine and 400
+per copy of a tracker's control, so one copy of one port fills 65% to 75% of
+its band. The tables of port p are placed in an EBR row within or beside its
+band, so the paths from a table to each copy are of similar length. The
+voters for the RAM inputs and the single logic between the copies are placed
+in the gaps and beside the stripes. The pre-place script constrains every
+cell of a copy to its stripe and band, and a check on the placed design fails
+on any cell outside it.
+
+--------------------
+11  Protocol models
+--------------------
+
+Two Murphi models check the transport protocol and the admission pipeline at
+the smallest sizes at which requests collide. Each counterexample becomes a
+test case. The run figures and the decisions that each model forced are
+entered in this section from the run records.
+
+11.1  Transport message model
+=============================
+
+The model covers the messages between the endpoint and the far end at two
+connections (one ordered, one unordered), window two and both classes, with
+credit on the data class, loss and repetition of DATA and control frames,
+PROBE, sequence wrap in a small sequence space, the incarnation across a
+connection reset, and the ACKED_BUSY rule. A message that a state does not
+expect is an error. It checks slot ownership, exactly-once delivery, order,
+the window and credit bounds, and that no state with pending packets is
+stuck. It leaves out the timing of the timeout (a retransmission may happen
+at any time), windows above two, full 16-bit sequence numbers, more than two
+connections, the pipeline and the SDRAM path. The following table lists what
+its writer had to decide.
+
+=====  ==============================================  ============================
+Item   Decision                                        Source
+=====  ==============================================  ============================
+1      not yet entered                                 transport message model run
+=====  ==============================================  ============================
+
+11.2  Admission pipeline model
+==============================
+
+The model covers the admission pipeline cycle by cycle with its tables
+(connection table, tracker entries with list pointers, free list), the slot
+allocator outside the S3 to S4 loop, the single interlock including the
+output and write registers, and the scrub slot, with only the stalls that
+Section 3.4 states. It checks slot ownership, no lost or doubled entry, no
+stale read, order, the window and credit bounds and deadlock. Its seeded
+variants (an interlock one stage short, a port-wide count read in S3 and
+written in S4, a scrub write-back outside the owner's schedule) must fail. It
+leaves out payload data, the far end, more than two connections and four
+slots, and the other ports. The following table lists what its writer had to
+decide.
+
+=====  ==============================================  ============================
+Item   Decision                                        Source
+=====  ==============================================  ============================
+1      not yet entered                                 admission pipeline model run
+=====  ==============================================  ============================
+
+11.3  Results
+=============
+
+The following table holds the figures of the model runs. Entries marked
+"not yet run" are filled from the run records.
+
+===========================  ========  =============  ============  ============  ===========
+Model                        Expected  States         Rules fired   Time          Result
+===========================  ========  =============  ============  ============  ===========
+transport messages           pass      not yet run    not yet run   not yet run   not yet run
+transport, seeded variants   fail      not yet run    not yet run   not yet run   not yet run
+admission pipeline           pass      not yet run    not yet run   not yet run   not yet run
+pipeline, short interlock    fail      not yet run    not yet run   not yet run   not yet run
+pipeline, count in S3/S4     fail      not yet run    not yet run   not yet run   not yet run
+pipeline, scrub write-back   fail      not yet run    not yet run   not yet run   not yet run
+===========================  ========  =============  ============  ============  ===========
