@@ -24,7 +24,7 @@ Tracker entries
     send or SDRAM read still queued), SENT (released and the send finished)
     or ACKED_BUSY (acknowledged or aborted while BUSY).  An ACKED_BUSY entry
     has left its class list and is freed by ``done()``.  A slot counts
-    against its connection's quota until it is FREE.
+    against its connection's quota until it is FREE or ACKED_BUSY.
 
 Slot allocation
     ``allocation="lowest"`` (the default) takes the lowest-numbered free
@@ -64,7 +64,7 @@ Probes
 
 Decisions not fixed elsewhere
     The following choices are made here and the RTL must match them.
-    An open with a window above 2**15 is rejected.  An open on a CLOSED
+    An open with a window above 4,095 (the table field) is rejected.  An open on a CLOSED
     connection that still holds ACKED_BUSY slots returns BUSY.  A NAK for an
     entry that is BUSY, unreleased or not found, or that arrives while the
     port is down, is ignored and counted.
@@ -83,6 +83,7 @@ from dataclasses import dataclass, field
 
 SEQ_MOD = 1 << 16
 SEQ_HALF = 1 << 15
+WINDOW_MAX = (1 << 12) - 1
 
 CLOSED = "CLOSED"
 OPENING = "OPENING"
@@ -200,6 +201,7 @@ class Connection:
     limit: int = 0
     next_order: int = 0
     held: int = 0
+    lingering: int = 0
     lists: list = field(default_factory=lambda: [[], []])
     released: list = field(default_factory=lambda: [0, 0])
 
@@ -299,10 +301,10 @@ class Engine:
             if connection.state != CLOSED:
                 self.count("cmd_reject")
                 return REJECT
-            if connection.held:
+            if connection.held or connection.lingering:
                 self.count("cmd_busy")
                 return BUSY_RESULT
-            if not (0 <= req_window <= SEQ_HALF and 0 <= data_window <= SEQ_HALF):
+            if not (0 <= req_window <= WINDOW_MAX and 0 <= data_window <= WINDOW_MAX):
                 self.count("cmd_reject")
                 return REJECT
             connection.state = OPENING
@@ -332,7 +334,7 @@ class Engine:
             for slot in connection.lists[klass]:
                 entry = self.entries[slot]
                 if entry.state == BUSY:
-                    entry.state = ACKED_BUSY
+                    self._linger(entry)
                 else:
                     self._free(entry)
             connection.lists[klass] = []
@@ -362,9 +364,19 @@ class Engine:
         self.free_set.remove(slot)
         return slot
 
+    def _linger(self, entry):
+        # an acknowledged or aborted slot leaves the quota at once
+        connection = self.connections[entry.conn]
+        entry.state = ACKED_BUSY
+        connection.held -= 1
+        connection.lingering += 1
+
     def _free(self, entry):
         connection = self.connections[entry.conn]
-        connection.held -= 1
+        if entry.state == ACKED_BUSY:
+            connection.lingering -= 1
+        else:
+            connection.held -= 1
         entry.state = FREE
         entry.admitted = False
         entry.age = 0
@@ -467,7 +479,8 @@ class Engine:
         return status
 
     def _acknowledge(self, connection, klass, value):
-        span = (connection.next_seq[klass] - connection.acked[klass]) % SEQ_MOD
+        # only released packets can be acknowledged
+        span = connection.released[klass]
         if (value - connection.acked[klass]) % SEQ_MOD > span:
             self.count("ack_range")
             return "ignored"
@@ -477,7 +490,7 @@ class Engine:
                 self.entries[class_list[freed]].seq, value):
             entry = self.entries[class_list[freed]]
             if entry.state == BUSY:
-                entry.state = ACKED_BUSY
+                self._linger(entry)
             else:
                 self._free(entry)
             freed += 1

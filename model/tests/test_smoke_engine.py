@@ -92,7 +92,8 @@ def test_ack_busy_rule():
     assert engine.entry(slot).state == BUSY
     engine.control(ACK, 0, 3, 1, 7)
     assert engine.entry(slot).state == ACKED_BUSY
-    assert engine.connection(3).held == 1
+    assert engine.connection(3).held == 0
+    assert engine.connection(3).lingering == 1
     assert engine.done(slot)
     assert engine.entry(slot).state == FREE
     assert engine.connection(3).held == 0

@@ -84,19 +84,23 @@ module frame_fifo_async #(
     reg  [ADDR_WIDTH:0] released_gray;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] released_gray_meta;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] released_gray_sync;
-    wire [ADDR_WIDTH:0] released_seen = from_gray(released_gray_sync);
-    wire [ADDR_WIDTH:0] used = wr_pointer - released_seen;
+    reg  [ADDR_WIDTH:0] released_seen;
+    reg                 space;
+    wire [DESC_ADDR_WIDTH:0] desc_level;
     wire                desc_wr_ready;
     wire                write = in_valid && in_ready;
 
-    assign in_ready = !wr_side_rst && desc_wr_ready && (used < DEPTH);
+    // Ready comes from registers and lags one write, so two words of the
+    // data RAM and two descriptors are held in reserve.
+    assign in_ready = !wr_side_rst && space;
 
     // The descriptor is checked against the pointer, so one upset in wr_pointer,
     // frame_start or word_count drops at most the frame being written.
     wire consistent = (wr_pointer == frame_start + word_count);
     wire commit     = write && in_last && !in_drop && consistent;
 
-    wire [DESC_WIDTH-1:0] desc_word = {in_meta, frame_start, word_count + 1'b1, in_count[2:0] - 3'd1};
+    reg                   desc_push;
+    reg  [DESC_WIDTH-1:0] desc_word;
     wire [DESC_CHECK-1:0] desc_check;
 
     secded_encode #(.DATA_WIDTH(DESC_WIDTH)) desc_encoder (
@@ -111,11 +115,20 @@ module frame_fifo_async #(
             word_count         <= 0;
             released_gray_meta <= 0;
             released_gray_sync <= 0;
+            released_seen      <= 0;
+            space              <= 1'b0;
+            desc_push          <= 1'b0;
+            desc_word          <= 0;
             in_pointer_error   <= 1'b0;
         end else begin
             released_gray_meta <= released_gray;
             released_gray_sync <= released_gray_meta;
+            released_seen      <= from_gray(released_gray_sync);
+            space              <= (wr_pointer - released_seen) < DEPTH - 2 &&
+                                  desc_level < (1 << DESC_ADDR_WIDTH) - 2;
             in_pointer_error   <= 1'b0;
+            desc_push          <= commit;
+            desc_word          <= {in_meta, frame_start, word_count + 1'b1, in_count[2:0] - 3'd1};
 
             if (in_abort) begin
                 wr_pointer <= frame_start;
@@ -168,10 +181,10 @@ module frame_fifo_async #(
     ) desc_fifo (
         .wr_clk   (wr_clk),
         .wr_rst   (wr_rst),
-        .wr_valid (commit),
+        .wr_valid (desc_push),
         .wr_ready (desc_wr_ready),
         .wr_data  ({desc_check, desc_word}),
-        .wr_level (),
+        .wr_level (desc_level),
         .rd_clk   (rd_clk),
         .rd_rst   (rd_rst),
         .rd_valid (desc_valid),
@@ -210,36 +223,37 @@ module frame_fifo_async #(
     reg [ADDR_WIDTH:0]   offset;
     reg [ADDR_WIDTH:0]   released;
     reg                  frame_bad;
-
-    // output buffer, two entries, fed one cycle after each issued read
-    reg [63:0]           buffer_data  [0:1];
-    reg [5:0]            buffer_flags [0:1];
-    reg                  buffer_head;
-    reg                  buffer_tail;
-    reg [1:0]            buffer_count;
-    reg                  inflight;
-    reg                  inflight_scrub;
-    reg                  inflight_first;
-    reg                  inflight_last;
-    reg [3:0]            inflight_count;
     reg                  frame_done;
+
+    // Reads go RAM -> RAM output register -> pipeline register -> decoder ->
+    // four-entry output buffer. Issue depends on registered state only.
+    reg [63:0]  buffer_data  [0:3];
+    reg [5:0]   buffer_flags [0:3];
+    reg [1:0]   buffer_head;
+    reg [1:0]   buffer_tail;
+    reg [2:0]   buffer_count;
+    reg [1:0]   stage_valid;       // [0] RAM output, [1] pipeline register
+    reg [1:0]   stage_scrub;
+    reg [4:0]   stage_tag [0:1];   // {first, last, count[2:0]}
+    reg [71:0]  stage_word;
 
     wire [63:0] word_data;
     wire        word_single;
     wire        word_double;
 
     secded_decode #(.DATA_WIDTH(64)) data_decoder (
-        .data_in      (memory_word[63:0]),
-        .check_in     (memory_word[71:64]),
+        .data_in      (stage_word[63:0]),
+        .check_in     (stage_word[71:64]),
         .data_out     (word_data),
         .single_error (word_single),
         .double_error (word_double)
     );
 
     wire pop   = out_valid && out_ready;
-    wire room  = (buffer_count + inflight < 2) || (buffer_count + inflight == 2 && pop);
-    wire issue = active && room && !rd_side_rst;
+    wire issue = active && !rd_side_rst &&
+                 (buffer_count + stage_valid[0] + stage_valid[1] < 4);
     wire load  = !active && !frame_done && desc_valid && !rd_side_rst;
+    wire last_word = offset == frame_words - 1'b1;
 
     assign desc_pop = load;
 
@@ -253,6 +267,9 @@ module frame_fifo_async #(
         memory_address = issue ? frame_base[ADDR_WIDTH-1:0] + offset[ADDR_WIDTH-1:0] : scrub_address;
     end
 
+    always @(posedge rd_clk)
+        stage_word <= memory_word;
+
     always @(posedge rd_clk or posedge rd_side_rst)
         if (rd_side_rst) begin
             active            <= 1'b0;
@@ -265,13 +282,12 @@ module frame_fifo_async #(
             released_gray     <= 0;
             frame_bad         <= 1'b0;
             frame_done        <= 1'b0;
-            inflight          <= 1'b0;
-            inflight_scrub    <= 1'b0;
-            inflight_first    <= 1'b0;
-            inflight_last     <= 1'b0;
-            inflight_count    <= 0;
-            buffer_head       <= 1'b0;
-            buffer_tail       <= 1'b0;
+            stage_valid       <= 0;
+            stage_scrub       <= 0;
+            stage_tag[0]      <= 0;
+            stage_tag[1]      <= 0;
+            buffer_head       <= 0;
+            buffer_tail       <= 0;
             buffer_count      <= 0;
             scrub_timer       <= SCRUB_INTERVAL - 1;
             scrub_address     <= 0;
@@ -303,14 +319,13 @@ module frame_fifo_async #(
             end
 
             // issue data reads
-            inflight       <= issue;
-            inflight_scrub <= scrub_read;
+            stage_valid <= {stage_valid[0], issue};
+            stage_scrub <= {stage_scrub[0], scrub_read};
+            stage_tag[1] <= stage_tag[0];
             if (issue) begin
-                inflight_first <= offset == 0;
-                inflight_last  <= offset == frame_words - 1'b1;
-                inflight_count <= (offset == frame_words - 1'b1) ? {1'b0, frame_tail} + 4'd1 : 4'd8;
-                offset         <= offset + 1'b1;
-                if (offset == frame_words - 1'b1) begin
+                stage_tag[0] <= {offset == 0, last_word, last_word ? frame_tail + 3'd1 : 3'd0};
+                offset       <= offset + 1'b1;
+                if (last_word) begin
                     active        <= 1'b0;
                     frame_done    <= 1'b1;
                     released      <= frame_base + frame_words;
@@ -319,23 +334,23 @@ module frame_fifo_async #(
             end
 
             // returned words
-            if (inflight) begin
+            if (stage_valid[1]) begin
                 buffer_data[buffer_tail]  <= word_data;
-                buffer_flags[buffer_tail] <= {frame_bad | word_double, inflight_first, inflight_last, inflight_count[2:0]};
-                buffer_tail               <= !buffer_tail;
+                buffer_flags[buffer_tail] <= {frame_bad | word_double, stage_tag[1]};
+                buffer_tail               <= buffer_tail + 1'b1;
                 frame_bad                 <= frame_bad | word_double;
             end
-            if (inflight || inflight_scrub) begin
+            if (stage_valid[1] || stage_scrub[1]) begin
                 ecc_corrected     <= word_single;
                 ecc_uncorrectable <= word_double;
             end
 
             if (pop) begin
-                buffer_head <= !buffer_head;
+                buffer_head <= buffer_head + 1'b1;
                 if (out_last)
                     frame_done <= 1'b0;
             end
-            buffer_count <= buffer_count + inflight - pop;
+            buffer_count <= buffer_count + stage_valid[1] - pop;
 
             // read-only scrub, never written back
             if (scrub_read) begin

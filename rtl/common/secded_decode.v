@@ -18,26 +18,33 @@ module secded_decode #(
 
     localparam HAMMING_BITS = CHECK_WIDTH - 1;
 
-    reg [HAMMING_BITS-1:0] syndrome;
-    reg                    parity;
-    integer bit_index;
-    integer data_index;
+    function [DATA_WIDTH-1:0] coverage;
+        input integer n;
+        integer j;
+        begin
+            coverage = {DATA_WIDTH{1'b0}};
+            for (j = 0; j < DATA_WIDTH; j = j + 1)
+                coverage[j] = ((secded_position(j) >> n) & 1) == 1;
+        end
+    endfunction
 
-    always @* begin
-        for (bit_index = 0; bit_index < HAMMING_BITS; bit_index = bit_index + 1) begin
-            syndrome[bit_index] = check_in[bit_index];
-            for (data_index = 0; data_index < DATA_WIDTH; data_index = data_index + 1)
-                if ((secded_position(data_index) & (1 << bit_index)) != 0)
-                    syndrome[bit_index] = syndrome[bit_index] ^ data_in[data_index];
+    wire [HAMMING_BITS-1:0] syndrome;
+    wire                    parity = ^data_in ^ ^check_in;
+
+    genvar index;
+    generate
+        for (index = 0; index < HAMMING_BITS; index = index + 1) begin : syndrome_bit
+            localparam [DATA_WIDTH-1:0] MASK = coverage(index);
+            assign syndrome[index] = check_in[index] ^ ^(data_in & MASK);
         end
 
-        parity = ^data_in ^ ^check_in;
-
         // flip the data bit the syndrome points at
-        for (data_index = 0; data_index < DATA_WIDTH; data_index = data_index + 1)
-            data_out[data_index] = data_in[data_index] ^
-                (parity && (syndrome == secded_position(data_index)));
-    end
+        for (index = 0; index < DATA_WIDTH; index = index + 1) begin : correct_bit
+            localparam [HAMMING_BITS-1:0] POSITION = secded_position(index);
+            always @*
+                data_out[index] = data_in[index] ^ (parity && syndrome == POSITION);
+        end
+    endgenerate
 
     // A set parity with a zero syndrome is an error in the parity bit itself.
     assign single_error = parity;

@@ -15,22 +15,28 @@ module secded_encode #(
 
     localparam HAMMING_BITS = CHECK_WIDTH - 1;
 
-    reg [HAMMING_BITS:0] check_bits;
-    integer bit_index;
-    integer data_index;
-
-    always @* begin
-        for (bit_index = 0; bit_index < HAMMING_BITS; bit_index = bit_index + 1) begin
-            check_bits[bit_index] = 1'b0;
-            for (data_index = 0; data_index < DATA_WIDTH; data_index = data_index + 1)
-                if ((secded_position(data_index) & (1 << bit_index)) != 0)
-                    check_bits[bit_index] = check_bits[bit_index] ^ data[data_index];
+    // data bits covered by Hamming bit n
+    function [DATA_WIDTH-1:0] coverage;
+        input integer n;
+        integer j;
+        begin
+            coverage = {DATA_WIDTH{1'b0}};
+            for (j = 0; j < DATA_WIDTH; j = j + 1)
+                coverage[j] = ((secded_position(j) >> n) & 1) == 1;
         end
+    endfunction
 
-        // overall parity over data and Hamming bits
-        check_bits[HAMMING_BITS] = ^data ^ ^check_bits[HAMMING_BITS-1:0];
-    end
+    wire [HAMMING_BITS-1:0] hamming;
 
-    assign check = check_bits;
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < HAMMING_BITS; bit_index = bit_index + 1) begin : hamming_bit
+            localparam [DATA_WIDTH-1:0] MASK = coverage(bit_index);
+            assign hamming[bit_index] = ^(data & MASK);
+        end
+    endgenerate
+
+    // overall parity over data and Hamming bits
+    assign check = {^data ^ ^hamming, hamming};
 
 endmodule

@@ -1,0 +1,415 @@
+// ============================================================================
+// eth_mac.v  RGMII MAC with IPv4/UDP framing and ARP reply
+// ============================================================================
+
+module eth_mac #(
+    parameter PORT = 0
+) (
+    input  wire        core_clk,
+    input  wire        core_rst,
+    input  wire        eth_tx_clk,
+    input  wire        eth_tx_clk90,
+    input  wire        eth_tx_rst,
+    input  wire        eth_rx_clk,
+    input  wire        eth_rx_rst,
+
+    output wire        rgmii_txc,
+    output wire        rgmii_tx_ctl,
+    output wire [3:0]  rgmii_txd,
+    input  wire        rgmii_rx_ctl,
+    input  wire [3:0]  rgmii_rxd,
+
+    input  wire [47:0] cfg_local_mac,
+    input  wire [47:0] cfg_remote_mac,
+    input  wire [31:0] cfg_local_ip,
+    input  wire [31:0] cfg_remote_ip,
+    input  wire [15:0] cfg_local_udp,
+    input  wire [15:0] cfg_remote_udp,
+
+    input  wire        tx_valid,
+    output wire        tx_ready,
+    input  wire [63:0] tx_data,
+    input  wire        tx_first,
+    input  wire        tx_last,
+    input  wire [3:0]  tx_count,
+    input  wire        tx_poison,
+
+    output reg         ctrl_valid,
+    input  wire        ctrl_ready,
+    output reg  [1:0]  ctrl_type,
+    output reg         ctrl_class,
+    output reg  [7:0]  ctrl_conn,
+    output reg  [15:0] ctrl_value,
+    output reg  [15:0] ctrl_incarnation,
+    output reg         ctrl_parity,
+
+    input  wire        scrub_tick,
+    output wire        ev_ecc_corrected,
+    output wire        ev_ecc_uncorrectable,
+    output reg         ev_scrub_wrap,
+    output wire [7:0]  ev_counts
+);
+
+    // ========================================================================
+    // Configuration crossings
+    // ========================================================================
+
+    // The source offers the static configuration again after every
+    // handshake, so each side reloads it after its own reset. Both sides
+    // keep a copy that a reset of the other side does not clear.
+    wire         tx_config_ready;
+    wire         tx_config_valid;
+    wire [191:0] tx_config_data;
+    wire         rx_config_ready;
+    wire         rx_config_valid;
+    wire [95:0]  rx_config_data;
+
+    sync_bus #(.WIDTH(192)) tx_config_sync (
+        .src_clk   (core_clk),
+        .src_rst   (core_rst),
+        .src_valid (1'b1),
+        .src_data  ({cfg_local_mac, cfg_remote_mac, cfg_local_ip, cfg_remote_ip,
+                     cfg_local_udp, cfg_remote_udp}),
+        .src_ready (tx_config_ready),
+        .dst_clk   (eth_tx_clk),
+        .dst_rst   (eth_tx_rst),
+        .dst_valid (tx_config_valid),
+        .dst_data  (tx_config_data)
+    );
+
+    sync_bus #(.WIDTH(96)) rx_config_sync (
+        .src_clk   (core_clk),
+        .src_rst   (core_rst),
+        .src_valid (1'b1),
+        .src_data  ({cfg_local_mac, cfg_local_ip, cfg_local_udp}),
+        .src_ready (rx_config_ready),
+        .dst_clk   (eth_rx_clk),
+        .dst_rst   (eth_rx_rst),
+        .dst_valid (rx_config_valid),
+        .dst_data  (rx_config_data)
+    );
+
+    reg         tx_config_loaded;
+    reg [191:0] tx_config;
+    reg         rx_config_loaded;
+    reg [95:0]  rx_config;
+
+    always @(posedge eth_tx_clk or posedge eth_tx_rst)
+        if (eth_tx_rst)
+            tx_config_loaded <= 1'b0;
+        else if (tx_config_valid)
+            tx_config_loaded <= 1'b1;
+
+    always @(posedge eth_tx_clk)
+        if (tx_config_valid)
+            tx_config <= tx_config_data;
+
+    always @(posedge eth_rx_clk or posedge eth_rx_rst)
+        if (eth_rx_rst)
+            rx_config_loaded <= 1'b0;
+        else if (rx_config_valid)
+            rx_config_loaded <= 1'b1;
+
+    always @(posedge eth_rx_clk)
+        if (rx_config_valid)
+            rx_config <= rx_config_data;
+
+    // ========================================================================
+    // Transmit FIFO, core to eth_tx
+    // ========================================================================
+
+    reg  [10:0] tx_length;
+    reg         tx_poisoned;
+
+    wire [10:0] frame_length   = (tx_first ? 11'd0 : tx_length) + {7'd0, tx_count};
+    wire        frame_poisoned = (!tx_first && tx_poisoned) || tx_poison;
+    wire        tx_take        = tx_valid && tx_ready;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            tx_length   <= 11'd0;
+            tx_poisoned <= 1'b0;
+        end else if (tx_take) begin
+            tx_length   <= tx_last ? 11'd0 : frame_length;
+            tx_poisoned <= !tx_last && frame_poisoned;
+        end
+
+    wire        payload_valid;
+    wire        payload_ready;
+    wire [63:0] payload_data;
+    wire        payload_first;
+    wire        payload_last;
+    wire [3:0]  payload_count;
+    wire [11:0] payload_meta;
+    wire        payload_error;
+    wire        tx_fifo_write_error;
+    wire        tx_fifo_pointer_error;
+    wire        tx_fifo_corrected;
+    wire        tx_fifo_uncorrectable;
+    wire        tx_fifo_scrub_wrap;
+
+    frame_fifo_async #(
+        .ADDR_WIDTH      (9),
+        .DESC_ADDR_WIDTH (5),
+        .META_WIDTH      (12)
+    ) tx_fifo (
+        .wr_clk            (core_clk),
+        .wr_rst            (core_rst),
+        .in_valid          (tx_valid),
+        .in_ready          (tx_ready),
+        .in_data           (tx_data),
+        .in_last           (tx_last),
+        .in_count          (tx_count),
+        .in_meta           ({frame_poisoned, frame_length}),
+        .in_drop           (1'b0),
+        .in_abort          (1'b0),
+        .in_pointer_error  (tx_fifo_write_error),
+        .rd_clk            (eth_tx_clk),
+        .rd_rst            (eth_tx_rst),
+        .out_valid         (payload_valid),
+        .out_ready         (payload_ready),
+        .out_data          (payload_data),
+        .out_first         (payload_first),
+        .out_last          (payload_last),
+        .out_count         (payload_count),
+        .out_meta          (payload_meta),
+        .out_error         (payload_error),
+        .next_meta_valid   (),
+        .next_meta         (),
+        .pointer_error     (tx_fifo_pointer_error),
+        .ecc_corrected     (tx_fifo_corrected),
+        .ecc_uncorrectable (tx_fifo_uncorrectable),
+        .scrub_wrap        (tx_fifo_scrub_wrap)
+    );
+
+    // ========================================================================
+    // Transmitter
+    // ========================================================================
+
+    wire        arp_request_valid;
+    wire [79:0] arp_request_data;
+    wire        tx_frame_sent;
+    wire        tx_arp_sent;
+
+    eth_mac_tx transmitter (
+        .eth_tx_clk     (eth_tx_clk),
+        .eth_tx_clk90   (eth_tx_clk90),
+        .eth_tx_rst     (eth_tx_rst),
+        .rgmii_txc      (rgmii_txc),
+        .rgmii_tx_ctl   (rgmii_tx_ctl),
+        .rgmii_txd      (rgmii_txd),
+        .cfg_loaded     (tx_config_loaded),
+        .cfg_local_mac  (tx_config[191:144]),
+        .cfg_remote_mac (tx_config[143:96]),
+        .cfg_local_ip   (tx_config[95:64]),
+        .cfg_remote_ip  (tx_config[63:32]),
+        .cfg_local_udp  (tx_config[31:16]),
+        .cfg_remote_udp (tx_config[15:0]),
+        .payload_valid  (payload_valid),
+        .payload_ready  (payload_ready),
+        .payload_data   (payload_data),
+        .payload_first  (payload_first),
+        .payload_last   (payload_last),
+        .payload_count  (payload_count),
+        .payload_meta   (payload_meta),
+        .payload_error  (payload_error),
+        .arp_valid      (arp_request_valid),
+        .arp_data       (arp_request_data),
+        .ev_frame_sent  (tx_frame_sent),
+        .ev_arp_sent    (tx_arp_sent)
+    );
+
+    // ========================================================================
+    // Receiver
+    // ========================================================================
+
+    wire        record_valid;
+    wire        record_ready;
+    wire [63:0] record_data;
+    wire        record_last;
+    wire        record_abort;
+    wire        arp_found;
+    wire        arp_ready;
+    wire [79:0] arp_found_data;
+    wire        rx_frame_good;
+    wire        rx_fcs_error;
+    wire        rx_control;
+    wire        rx_dropped;
+    wire        rx_overflow;
+
+    eth_mac_rx receiver (
+        .eth_rx_clk    (eth_rx_clk),
+        .eth_rx_rst    (eth_rx_rst),
+        .rgmii_rx_ctl  (rgmii_rx_ctl),
+        .rgmii_rxd     (rgmii_rxd),
+        .cfg_loaded    (rx_config_loaded),
+        .cfg_local_mac (rx_config[95:48]),
+        .cfg_local_ip  (rx_config[47:16]),
+        .cfg_local_udp (rx_config[15:0]),
+        .record_valid  (record_valid),
+        .record_ready  (record_ready),
+        .record_data   (record_data),
+        .record_last   (record_last),
+        .record_abort  (record_abort),
+        .arp_valid     (arp_found),
+        .arp_ready     (arp_ready),
+        .arp_data      (arp_found_data),
+        .ev_frame_good (rx_frame_good),
+        .ev_fcs_error  (rx_fcs_error),
+        .ev_control    (rx_control),
+        .ev_dropped    (rx_dropped),
+        .ev_overflow   (rx_overflow)
+    );
+
+    sync_bus #(.WIDTH(80)) arp_sync (
+        .src_clk   (eth_rx_clk),
+        .src_rst   (eth_rx_rst),
+        .src_valid (arp_found),
+        .src_data  (arp_found_data),
+        .src_ready (arp_ready),
+        .dst_clk   (eth_tx_clk),
+        .dst_rst   (eth_tx_rst),
+        .dst_valid (arp_request_valid),
+        .dst_data  (arp_request_data)
+    );
+
+    // ========================================================================
+    // Receive FIFO, eth_rx to core
+    // ========================================================================
+
+    wire        rx_fifo_valid;
+    wire        rx_fifo_ready;
+    wire [63:0] rx_fifo_data;
+    wire        rx_fifo_write_error;
+    wire        rx_fifo_pointer_error;
+    wire        rx_fifo_corrected;
+    wire        rx_fifo_uncorrectable;
+    wire        rx_fifo_scrub_wrap;
+
+    frame_fifo_async #(
+        .ADDR_WIDTH      (9),
+        .DESC_ADDR_WIDTH (5),
+        .META_WIDTH      (1)
+    ) rx_fifo (
+        .wr_clk            (eth_rx_clk),
+        .wr_rst            (eth_rx_rst),
+        .in_valid          (record_valid),
+        .in_ready          (record_ready),
+        .in_data           (record_data),
+        .in_last           (record_last),
+        .in_count          (4'd8),
+        .in_meta           (1'b0),
+        .in_drop           (1'b0),
+        .in_abort          (record_abort),
+        .in_pointer_error  (rx_fifo_write_error),
+        .rd_clk            (core_clk),
+        .rd_rst            (core_rst),
+        .out_valid         (rx_fifo_valid),
+        .out_ready         (rx_fifo_ready),
+        .out_data          (rx_fifo_data),
+        .out_first         (),
+        .out_last          (),
+        .out_count         (),
+        .out_meta          (),
+        .out_error         (),
+        .next_meta_valid   (),
+        .next_meta         (),
+        .pointer_error     (rx_fifo_pointer_error),
+        .ecc_corrected     (rx_fifo_corrected),
+        .ecc_uncorrectable (rx_fifo_uncorrectable),
+        .scrub_wrap        (rx_fifo_scrub_wrap)
+    );
+
+    // ========================================================================
+    // Control records to the engine
+    // ========================================================================
+
+    // Each record carries its own SECDED code from the receiver, so a double
+    // error in the FIFO word drops that record alone, and the parity below
+    // starts from checked data.
+    wire [43:0] record;
+    wire        record_single;
+    wire        record_double;
+
+    secded_decode #(.DATA_WIDTH(44)) record_decode (
+        .data_in      (rx_fifo_data[43:0]),
+        .check_in     (rx_fifo_data[50:44]),
+        .data_out     (record),
+        .single_error (record_single),
+        .double_error (record_double)
+    );
+
+    wire record_reject = record[43] || record_double;
+    wire record_take   = rx_fifo_valid && rx_fifo_ready;
+
+    assign rx_fifo_ready = !ctrl_valid || ctrl_ready;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            ctrl_valid <= 1'b0;
+        else if (rx_fifo_ready)
+            ctrl_valid <= rx_fifo_valid && !record_reject;
+
+    always @(posedge core_clk)
+        if (rx_fifo_ready) begin
+            ctrl_type        <= record[42:41];
+            ctrl_class       <= record[40];
+            ctrl_conn        <= record[39:32];
+            ctrl_value       <= record[31:16];
+            ctrl_incarnation <= record[15:0];
+            ctrl_parity      <= ^record[42:0];
+        end
+
+    // ========================================================================
+    // Events
+    // ========================================================================
+
+    wire [4:0] tx_events;
+    wire [5:0] rx_events;
+
+    eth_mac_event_bridge #(.COUNT(5)) tx_event_bridge (
+        .src_clk   (eth_tx_clk),
+        .src_rst   (eth_tx_rst),
+        .src_event ({tx_fifo_scrub_wrap, tx_fifo_uncorrectable | tx_fifo_pointer_error,
+                     tx_fifo_corrected, tx_arp_sent, tx_frame_sent}),
+        .dst_clk   (core_clk),
+        .dst_rst   (core_rst),
+        .dst_event (tx_events)
+    );
+
+    eth_mac_event_bridge #(.COUNT(6)) rx_event_bridge (
+        .src_clk   (eth_rx_clk),
+        .src_rst   (eth_rx_rst),
+        .src_event ({rx_fifo_write_error, rx_overflow, rx_dropped, rx_control,
+                     rx_fcs_error, rx_frame_good}),
+        .dst_clk   (core_clk),
+        .dst_rst   (core_rst),
+        .dst_event (rx_events)
+    );
+
+    assign ev_counts = {record_take && record_reject, rx_events[4:0], tx_events[1:0]};
+
+    assign ev_ecc_corrected     = tx_events[2] | rx_fifo_corrected |
+                                  (record_take && record_single);
+    assign ev_ecc_uncorrectable = tx_events[3] | rx_events[5] | rx_fifo_uncorrectable |
+                                  rx_fifo_pointer_error | tx_fifo_write_error |
+                                  (record_take && record_double);
+
+    // A scrub pass counts once both FIFOs have been covered
+    reg  tx_wrapped;
+    reg  rx_wrapped;
+    wire tx_covered = tx_wrapped || tx_events[4];
+    wire rx_covered = rx_wrapped || rx_fifo_scrub_wrap;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            tx_wrapped    <= 1'b0;
+            rx_wrapped    <= 1'b0;
+            ev_scrub_wrap <= 1'b0;
+        end else begin
+            ev_scrub_wrap <= tx_covered && rx_covered;
+            tx_wrapped    <= tx_covered && !rx_covered;
+            rx_wrapped    <= rx_covered && !tx_covered;
+        end
+
+endmodule

@@ -1,0 +1,70 @@
+// ============================================================================
+// eth_mac_event_bridge.v  Event strobes into the core domain
+// ============================================================================
+
+module eth_mac_event_bridge #(
+    parameter COUNT = 4
+) (
+    input  wire             src_clk,
+    input  wire             src_rst,
+    input  wire [COUNT-1:0] src_event,
+
+    input  wire             dst_clk,
+    input  wire             dst_rst,
+    output wire [COUNT-1:0] dst_event
+);
+
+    // Both sides are reset together, because a toggle cleared on one side
+    // alone would arrive as a false event.
+    wire src_side_rst;
+    wire dst_side_rst;
+
+    reset_sync src_reset (
+        .clk     (src_clk),
+        .arst_in (src_rst | dst_rst),
+        .rst     (src_side_rst)
+    );
+
+    reset_sync dst_reset (
+        .clk     (dst_clk),
+        .arst_in (src_rst | dst_rst),
+        .rst     (dst_side_rst)
+    );
+
+    // Pulses leave at most once every eight source cycles, which keeps them
+    // at least three core cycles apart. Up to seven events wait per bit.
+    reg [2:0] slot;
+
+    always @(posedge src_clk or posedge src_side_rst)
+        if (src_side_rst)
+            slot <= 3'd0;
+        else
+            slot <= slot + 3'd1;
+
+    genvar event_index;
+    generate
+        for (event_index = 0; event_index < COUNT; event_index = event_index + 1) begin : lane
+            reg [2:0] pending;
+            wire      send = (slot == 3'd0) && (pending != 3'd0);
+
+            always @(posedge src_clk or posedge src_side_rst)
+                if (src_side_rst)
+                    pending <= 3'd0;
+                else if (src_event[event_index] && !send) begin
+                    if (pending != 3'd7)
+                        pending <= pending + 3'd1;
+                end else if (!src_event[event_index] && send)
+                    pending <= pending - 3'd1;
+
+            sync_pulse crossing (
+                .src_clk   (src_clk),
+                .src_rst   (src_side_rst),
+                .src_pulse (send),
+                .dst_clk   (dst_clk),
+                .dst_rst   (dst_side_rst),
+                .dst_pulse (dst_event[event_index])
+            );
+        end
+    endgenerate
+
+endmodule

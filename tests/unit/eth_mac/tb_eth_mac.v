@@ -1,0 +1,945 @@
+// ============================================================================
+// tb_eth_mac.v  Self-checking testbench of the Ethernet MAC
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_eth_mac;
+
+    // ========================================================================
+    // Configuration
+    // ========================================================================
+
+    localparam [47:0] LOCAL_MAC  = 48'h02005E000010;
+    localparam [47:0] REMOTE_MAC = 48'h02005E000080;
+    localparam [31:0] LOCAL_IP   = 32'h0A000010;
+    localparam [31:0] REMOTE_IP  = 32'h0A000080;
+    localparam [15:0] LOCAL_UDP  = 16'h4A10;
+    localparam [15:0] REMOTE_UDP = 16'h5B20;
+    localparam [47:0] ASKER_MAC  = 48'h021122334455;
+    localparam [31:0] ASKER_IP   = 32'h0A000099;
+
+    // ========================================================================
+    // Clocks and resets
+    // ========================================================================
+
+    // Stimulus changes 1 ns after a rising edge. A coroutine that assigns on
+    // the edge itself races the clocked logic under Verilator.
+
+    reg core_clk     = 1'b0;
+    reg eth_tx_clk   = 1'b0;
+    reg eth_tx_clk90 = 1'b0;
+    reg core_rst     = 1'b1;
+    reg eth_tx_rst   = 1'b1;
+    reg eth_rx_rst   = 1'b1;
+
+    always #5.555 core_clk = !core_clk;
+    always #4.0   eth_tx_clk = !eth_tx_clk;
+
+    initial begin
+        #2.0;
+        forever #4.0 eth_tx_clk90 = !eth_tx_clk90;
+    end
+
+    // ========================================================================
+    // Device and PHY
+    // ========================================================================
+
+    wire        rgmii_txc;
+    wire        rgmii_tx_ctl;
+    wire [3:0]  rgmii_txd;
+    wire        rgmii_rxc;
+    wire        rgmii_rx_ctl;
+    wire [3:0]  rgmii_rxd;
+    wire        eth_rx_clk = rgmii_rxc;
+
+    reg         tx_valid  = 1'b0;
+    wire        tx_ready;
+    reg  [63:0] tx_data   = 64'd0;
+    reg         tx_first  = 1'b0;
+    reg         tx_last   = 1'b0;
+    reg  [3:0]  tx_count  = 4'd0;
+    reg         tx_poison = 1'b0;
+
+    wire        ctrl_valid;
+    reg         ctrl_ready = 1'b1;
+    wire [1:0]  ctrl_type;
+    wire        ctrl_class;
+    wire [7:0]  ctrl_conn;
+    wire [15:0] ctrl_value;
+    wire [15:0] ctrl_incarnation;
+    wire        ctrl_parity;
+
+    wire        ev_ecc_corrected;
+    wire        ev_ecc_uncorrectable;
+    wire        ev_scrub_wrap;
+    wire [7:0]  ev_counts;
+
+    eth_mac #(.PORT(0)) dut (
+        .core_clk             (core_clk),
+        .core_rst             (core_rst),
+        .eth_tx_clk           (eth_tx_clk),
+        .eth_tx_clk90         (eth_tx_clk90),
+        .eth_tx_rst           (eth_tx_rst),
+        .eth_rx_clk           (eth_rx_clk),
+        .eth_rx_rst           (eth_rx_rst),
+        .rgmii_txc            (rgmii_txc),
+        .rgmii_tx_ctl         (rgmii_tx_ctl),
+        .rgmii_txd            (rgmii_txd),
+        .rgmii_rx_ctl         (rgmii_rx_ctl),
+        .rgmii_rxd            (rgmii_rxd),
+        .cfg_local_mac        (LOCAL_MAC),
+        .cfg_remote_mac       (REMOTE_MAC),
+        .cfg_local_ip         (LOCAL_IP),
+        .cfg_remote_ip        (REMOTE_IP),
+        .cfg_local_udp        (LOCAL_UDP),
+        .cfg_remote_udp       (REMOTE_UDP),
+        .tx_valid             (tx_valid),
+        .tx_ready             (tx_ready),
+        .tx_data              (tx_data),
+        .tx_first             (tx_first),
+        .tx_last              (tx_last),
+        .tx_count             (tx_count),
+        .tx_poison            (tx_poison),
+        .ctrl_valid           (ctrl_valid),
+        .ctrl_ready           (ctrl_ready),
+        .ctrl_type            (ctrl_type),
+        .ctrl_class           (ctrl_class),
+        .ctrl_conn            (ctrl_conn),
+        .ctrl_value           (ctrl_value),
+        .ctrl_incarnation     (ctrl_incarnation),
+        .ctrl_parity          (ctrl_parity),
+        .scrub_tick           (1'b0),
+        .ev_ecc_corrected     (ev_ecc_corrected),
+        .ev_ecc_uncorrectable (ev_ecc_uncorrectable),
+        .ev_scrub_wrap        (ev_scrub_wrap),
+        .ev_counts            (ev_counts)
+    );
+
+    wire        peer_rx_clk;
+    wire        peer_rx_valid;
+    wire [7:0]  peer_rx_byte;
+    wire        peer_rx_end;
+    wire        peer_rx_fcs_ok;
+    wire        peer_rx_preamble_ok;
+    wire        peer_rx_error;
+    wire [15:0] peer_rx_length;
+    wire [15:0] peer_rx_gap;
+    wire        peer_tx_clk;
+    reg         peer_tx_valid   = 1'b0;
+    wire        peer_tx_ready;
+    reg  [7:0]  peer_tx_byte    = 8'h00;
+    reg         peer_tx_last    = 1'b0;
+    reg         peer_tx_bad_fcs = 1'b0;
+
+    rgmii_phy #(
+        .RX_PERIOD_NS (8.0),
+        .RX_PPM       (100),
+        .RX_PHASE_NS  (1.3)
+    ) phy (
+        .rgmii_txc           (rgmii_txc),
+        .rgmii_tx_ctl        (rgmii_tx_ctl),
+        .rgmii_txd           (rgmii_txd),
+        .rgmii_rxc           (rgmii_rxc),
+        .rgmii_rx_ctl        (rgmii_rx_ctl),
+        .rgmii_rxd           (rgmii_rxd),
+        .peer_rx_clk         (peer_rx_clk),
+        .peer_rx_valid       (peer_rx_valid),
+        .peer_rx_byte        (peer_rx_byte),
+        .peer_rx_end         (peer_rx_end),
+        .peer_rx_fcs_ok      (peer_rx_fcs_ok),
+        .peer_rx_preamble_ok (peer_rx_preamble_ok),
+        .peer_rx_error       (peer_rx_error),
+        .peer_rx_length      (peer_rx_length),
+        .peer_rx_gap         (peer_rx_gap),
+        .peer_tx_clk         (peer_tx_clk),
+        .peer_tx_valid       (peer_tx_valid),
+        .peer_tx_ready       (peer_tx_ready),
+        .peer_tx_byte        (peer_tx_byte),
+        .peer_tx_last        (peer_tx_last),
+        .peer_tx_bad_fcs     (peer_tx_bad_fcs)
+    );
+
+    // ========================================================================
+    // Scoreboard
+    // ========================================================================
+
+    integer passed = 0;
+    integer failed = 0;
+
+    task check;
+        input         condition;
+        input [8*56-1:0] label;
+        begin
+            if (condition)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL %0t ns: %0s", $time, label);
+            end
+        end
+    endtask
+
+    function [7:0] payload_byte;
+        input integer seed;
+        input integer offset;
+        begin
+            payload_byte = (seed * 37 + offset * 13 + (offset >> 8)) & 8'hFF;
+        end
+    endfunction
+
+    // ========================================================================
+    // Frames seen by the peer
+    // ========================================================================
+
+    reg [7:0] captured      [0:16*2048-1];
+    integer   captured_len  [0:15];
+    reg       captured_fcs  [0:15];
+    reg       captured_pre  [0:15];
+    integer   captured_gap  [0:15];
+    integer   frames_seen   = 0;
+    integer   bytes_seen    = 0;
+
+    always @(posedge peer_rx_clk) begin
+        if (peer_rx_valid) begin
+            if (bytes_seen < 2048)
+                captured[(frames_seen % 16) * 2048 + bytes_seen] = peer_rx_byte;
+            bytes_seen = bytes_seen + 1;
+        end
+        if (peer_rx_end) begin
+            captured_len[frames_seen % 16] = peer_rx_length;
+            captured_fcs[frames_seen % 16] = peer_rx_fcs_ok && !peer_rx_error;
+            captured_pre[frames_seen % 16] = peer_rx_preamble_ok;
+            captured_gap[frames_seen % 16] = peer_rx_gap;
+            frames_seen = frames_seen + 1;
+            bytes_seen  = 0;
+        end
+    end
+
+    function [7:0] frame_byte;
+        input integer frame;
+        input integer offset;
+        begin
+            frame_byte = captured[(frame % 16) * 2048 + offset];
+        end
+    endfunction
+
+    function [15:0] frame_word;
+        input integer frame;
+        input integer offset;
+        begin
+            frame_word = {frame_byte(frame, offset), frame_byte(frame, offset + 1)};
+        end
+    endfunction
+
+    function [47:0] frame_mac;
+        input integer frame;
+        input integer offset;
+        begin
+            frame_mac = {frame_word(frame, offset), frame_word(frame, offset + 2),
+                         frame_word(frame, offset + 4)};
+        end
+    endfunction
+
+    function [31:0] frame_ip;
+        input integer frame;
+        input integer offset;
+        begin
+            frame_ip = {frame_word(frame, offset), frame_word(frame, offset + 2)};
+        end
+    endfunction
+
+    task wait_frames;
+        input integer count;
+        integer cycles;
+        begin
+            cycles = 0;
+            while (frames_seen < count && cycles < 40000) begin
+                @(posedge core_clk);
+                cycles = cycles + 1;
+            end
+        end
+    endtask
+
+    // UDP frame layout, checksum, payload, padding and FCS
+    task check_udp_frame;
+        input integer frame;
+        input integer length;
+        input integer seed;
+        input [15:0]  identification;
+        input         poisoned;
+        integer errors;
+        integer i;
+        integer padded;
+        reg [19:0] sum;
+        reg [15:0] folded;
+        begin
+            errors = 0;
+            padded = (42 + length < 60) ? 60 : 42 + length;
+            if (captured_len[frame % 16] != padded + 4) errors = errors + 1;
+            if (frame_mac(frame, 0) != REMOTE_MAC) errors = errors + 1;
+            if (frame_mac(frame, 6) != LOCAL_MAC) errors = errors + 1;
+            if (frame_word(frame, 12) != 16'h0800) errors = errors + 1;
+            if (frame_word(frame, 14) != 16'h4500) errors = errors + 1;
+            if (frame_word(frame, 16) != length + 28) errors = errors + 1;
+            if (frame_word(frame, 18) != identification) errors = errors + 1;
+            if (frame_word(frame, 20) != 16'h4000) errors = errors + 1;
+            if (frame_word(frame, 22) != 16'h4011) errors = errors + 1;
+            if (frame_ip(frame, 26) != LOCAL_IP) errors = errors + 1;
+            if (frame_ip(frame, 30) != REMOTE_IP) errors = errors + 1;
+            if (frame_word(frame, 34) != LOCAL_UDP) errors = errors + 1;
+            if (frame_word(frame, 36) != REMOTE_UDP) errors = errors + 1;
+            if (frame_word(frame, 38) != length + 8) errors = errors + 1;
+            if (frame_word(frame, 40) != 16'h0000) errors = errors + 1;
+            if (errors != 0)
+                $display("  header mismatch in frame %0d (%0d)", frame, errors);
+            check(errors == 0, "UDP frame header fields");
+
+            sum = 20'd0;
+            for (i = 14; i < 34; i = i + 2)
+                sum = sum + frame_word(frame, i);
+            folded = sum[15:0] + sum[19:16];
+            check(folded == 16'hFFFF, "IPv4 header checksum");
+
+            errors = 0;
+            for (i = 0; i < length; i = i + 1)
+                if (frame_byte(frame, 42 + i) != payload_byte(seed, i))
+                    errors = errors + 1;
+            check(errors == 0, "UDP payload bytes");
+
+            errors = 0;
+            for (i = 42 + length; i < padded; i = i + 1)
+                if (frame_byte(frame, i) != 8'h00)
+                    errors = errors + 1;
+            check(errors == 0, "padding bytes are zero");
+
+            check(captured_pre[frame % 16], "preamble and SFD");
+            check(captured_fcs[frame % 16] == !poisoned,
+                  poisoned ? "poisoned frame has a bad FCS" : "FCS good");
+        end
+    endtask
+
+    // ========================================================================
+    // Core-side transmit stream
+    // ========================================================================
+
+    task send_payload;
+        input integer length;
+        input integer seed;
+        input         poison;
+        integer offset;
+        integer lane;
+        reg     accepted;
+        begin
+            offset = 0;
+            while (offset < length) begin
+                for (lane = 0; lane < 8; lane = lane + 1)
+                    tx_data[8 * lane +: 8] <= (offset + lane < length) ?
+                                              payload_byte(seed, offset + lane) : 8'h00;
+                tx_valid  <= 1'b1;
+                tx_first  <= offset == 0;
+                tx_last   <= offset + 8 >= length;
+                tx_count  <= (offset + 8 >= length) ? length - offset : 8;
+                tx_poison <= poison && offset + 8 >= length;
+                accepted = 1'b0;
+                while (!accepted) begin
+                    @(negedge core_clk);
+                    accepted = tx_ready;
+                    @(posedge core_clk);
+                    #1;
+                end
+                offset = offset + 8;
+            end
+            tx_valid  <= 1'b0;
+            tx_first  <= 1'b0;
+            tx_last   <= 1'b0;
+            tx_poison <= 1'b0;
+        end
+    endtask
+
+    // ========================================================================
+    // Frames from the peer
+    // ========================================================================
+
+    reg [7:0] peer_frame [0:2047];
+    integer   peer_length;
+
+    task put_word;
+        input integer offset;
+        input [15:0]  value;
+        begin
+            peer_frame[offset]     = value[15:8];
+            peer_frame[offset + 1] = value[7:0];
+        end
+    endtask
+
+    task put_mac;
+        input integer offset;
+        input [47:0]  value;
+        begin
+            put_word(offset,     value[47:32]);
+            put_word(offset + 2, value[31:16]);
+            put_word(offset + 4, value[15:0]);
+        end
+    endtask
+
+    // records to send and to expect
+    reg [7:0]  record_type   [0:63];
+    reg [7:0]  record_class  [0:63];
+    reg [15:0] record_conn   [0:63];
+    reg [15:0] record_value  [0:63];
+    reg [15:0] record_inc    [0:63];
+
+    reg [1:0]  expect_type   [0:255];
+    reg        expect_class  [0:255];
+    reg [7:0]  expect_conn   [0:255];
+    reg [15:0] expect_value  [0:255];
+    reg [15:0] expect_inc    [0:255];
+    integer    expect_head = 0;
+    integer    expect_tail = 0;
+
+    task set_record;
+        input integer index;
+        input [7:0]   kind;
+        input [7:0]   class_value;
+        input [15:0]  conn;
+        input [15:0]  value;
+        input [15:0]  incarnation;
+        begin
+            record_type[index]  = kind;
+            record_class[index] = class_value;
+            record_conn[index]  = conn;
+            record_value[index] = value;
+            record_inc[index]   = incarnation;
+        end
+    endtask
+
+    task expect_record;
+        input integer k;
+        begin
+            if (record_type[k] >= 1 && record_type[k] <= 3 && record_class[k] <= 1 &&
+                record_conn[k] <= 255) begin
+                expect_type[expect_tail % 256]  = record_type[k][1:0];
+                expect_class[expect_tail % 256] = record_class[k][0];
+                expect_conn[expect_tail % 256]  = record_conn[k][7:0];
+                expect_value[expect_tail % 256] = record_value[k];
+                expect_inc[expect_tail % 256]   = record_inc[k];
+                expect_tail = expect_tail + 1;
+            end
+        end
+    endtask
+
+    task expect_records;
+        input integer count;
+        integer k;
+        begin
+            for (k = 0; k < count; k = k + 1)
+                expect_record(k);
+        end
+    endtask
+
+    task build_control;
+        input integer count;
+        input [47:0]  destination;
+        input [15:0]  port;
+        integer k;
+        integer i;
+        reg [19:0] sum;
+        reg [15:0] folded;
+        begin
+            put_mac(0, destination);
+            put_mac(6, REMOTE_MAC);
+            put_word(12, 16'h0800);
+            put_word(14, 16'h4500);
+            put_word(16, 20 + 8 + 24 + 8 * count);
+            put_word(18, 16'h1234);
+            put_word(20, 16'h4000);
+            put_word(22, 16'h4011);
+            put_word(24, 16'h0000);
+            put_word(26, REMOTE_IP[31:16]);
+            put_word(28, REMOTE_IP[15:0]);
+            put_word(30, LOCAL_IP[31:16]);
+            put_word(32, LOCAL_IP[15:0]);
+            sum = 20'd0;
+            for (i = 14; i < 34; i = i + 2)
+                sum = sum + {peer_frame[i], peer_frame[i + 1]};
+            folded = sum[15:0] + sum[19:16];
+            put_word(24, ~folded);
+            put_word(34, REMOTE_UDP);
+            put_word(36, port);
+            put_word(38, 8 + 24 + 8 * count);
+            put_word(40, 16'h0000);
+            for (i = 42; i < 66; i = i + 1)
+                peer_frame[i] = 8'h00;
+            peer_frame[42] = 8'h01;
+            peer_frame[43] = 8'h03;
+            put_word(54, 8 * count);
+            for (k = 0; k < count; k = k + 1) begin
+                peer_frame[66 + 8 * k]     = record_type[k];
+                peer_frame[66 + 8 * k + 1] = record_class[k];
+                put_word(66 + 8 * k + 2, record_conn[k]);
+                put_word(66 + 8 * k + 4, record_value[k]);
+                put_word(66 + 8 * k + 6, record_inc[k]);
+            end
+            peer_length = 66 + 8 * count;
+        end
+    endtask
+
+    task build_arp_request;
+        input [31:0] target;
+        integer i;
+        begin
+            put_mac(0, 48'hFFFFFFFFFFFF);
+            put_mac(6, ASKER_MAC);
+            put_word(12, 16'h0806);
+            put_word(14, 16'h0001);
+            put_word(16, 16'h0800);
+            put_word(18, 16'h0604);
+            put_word(20, 16'h0001);
+            put_mac(22, ASKER_MAC);
+            put_word(28, ASKER_IP[31:16]);
+            put_word(30, ASKER_IP[15:0]);
+            put_mac(32, 48'h000000000000);
+            put_word(38, target[31:16]);
+            put_word(40, target[15:0]);
+            for (i = 42; i < 60; i = i + 1)
+                peer_frame[i] = 8'h00;
+            peer_length = 60;
+        end
+    endtask
+
+    task peer_send;
+        input bad_fcs;
+        integer offset;
+        reg     accepted;
+        begin
+            offset = 0;
+            @(posedge peer_tx_clk);
+            #1;
+            while (offset < peer_length) begin
+                peer_tx_valid   <= 1'b1;
+                peer_tx_byte    <= peer_frame[offset];
+                peer_tx_last    <= offset == peer_length - 1;
+                peer_tx_bad_fcs <= bad_fcs;
+                accepted = 1'b0;
+                while (!accepted) begin
+                    @(negedge peer_tx_clk);
+                    accepted = peer_tx_ready;
+                    @(posedge peer_tx_clk);
+                    #1;
+                end
+                offset = offset + 1;
+            end
+            peer_tx_valid <= 1'b0;
+            peer_tx_last  <= 1'b0;
+            // wait for the FCS and the gap
+            repeat (20) @(posedge peer_tx_clk);
+        end
+    endtask
+
+    // ========================================================================
+    // Control record monitor
+    // ========================================================================
+
+    integer records_seen   = 0;
+    integer record_errors  = 0;
+    reg     random_stall   = 1'b0;
+    reg     hold_ready     = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (ctrl_valid && ctrl_ready) begin
+            records_seen = records_seen + 1;
+            if (expect_head == expect_tail) begin
+                record_errors = record_errors + 1;
+                $display("  unexpected record type %0d conn %0d value %h", ctrl_type,
+                         ctrl_conn, ctrl_value);
+            end else begin
+                if (ctrl_type != expect_type[expect_head % 256] ||
+                    ctrl_class != expect_class[expect_head % 256] ||
+                    ctrl_conn != expect_conn[expect_head % 256] ||
+                    ctrl_value != expect_value[expect_head % 256] ||
+                    ctrl_incarnation != expect_inc[expect_head % 256]) begin
+                    record_errors = record_errors + 1;
+                    $display("  record mismatch: got %0d/%0d/%0d/%h/%h", ctrl_type, ctrl_class,
+                             ctrl_conn, ctrl_value, ctrl_incarnation);
+                end
+                if (^{ctrl_type, ctrl_class, ctrl_conn, ctrl_value, ctrl_incarnation,
+                      ctrl_parity} !== 1'b0) begin
+                    record_errors = record_errors + 1;
+                    $display("  record parity wrong");
+                end
+                expect_head = expect_head + 1;
+            end
+        end
+    end
+
+    always @(negedge core_clk)
+        ctrl_ready <= hold_ready ? 1'b0 : random_stall ? ($random & 3) != 0 : 1'b1;
+
+    task wait_records;
+        integer cycles;
+        begin
+            cycles = 0;
+            while (expect_head != expect_tail && cycles < 4000) begin
+                @(posedge core_clk);
+                cycles = cycles + 1;
+            end
+            repeat (200) @(posedge core_clk);
+        end
+    endtask
+
+    // ========================================================================
+    // Event counts
+    // ========================================================================
+
+    integer event_total [0:7];
+    integer event_index;
+    integer corrected_total     = 0;
+    integer uncorrectable_total = 0;
+
+    initial
+        for (event_index = 0; event_index < 8; event_index = event_index + 1)
+            event_total[event_index] = 0;
+
+    always @(posedge core_clk) begin
+        for (event_index = 0; event_index < 8; event_index = event_index + 1)
+            if (ev_counts[event_index] === 1'b1)
+                event_total[event_index] = event_total[event_index] + 1;
+        if (ev_ecc_corrected === 1'b1)
+            corrected_total = corrected_total + 1;
+        if (ev_ecc_uncorrectable === 1'b1)
+            uncorrectable_total = uncorrectable_total + 1;
+    end
+
+    // ========================================================================
+    // Reset watch
+    // ========================================================================
+
+    integer reset_violations = 0;
+
+    always @(posedge core_clk)
+        if (core_rst && (tx_ready !== 1'b0 || ctrl_valid !== 1'b0))
+            reset_violations = reset_violations + 1;
+
+    integer unknown_outputs = 0;
+
+    always @(posedge core_clk)
+        if (!core_rst && (^{tx_ready, ctrl_valid, ev_counts, ev_ecc_corrected,
+                            ev_ecc_uncorrectable, ev_scrub_wrap} === 1'bx))
+        begin
+            if (unknown_outputs == 0)
+                $display("  unknown output: ready %b valid %b events %b %b %b %b", tx_ready,
+                         ctrl_valid, ev_counts, ev_ecc_corrected, ev_ecc_uncorrectable,
+                         ev_scrub_wrap);
+            unknown_outputs = unknown_outputs + 1;
+        end
+
+    // ========================================================================
+    // Block RAM contents after configuration
+    // ========================================================================
+
+    // The bitstream loads every EBR with zeros, which is a valid codeword.
+    // The read-only scrub reads words that were never written, so the FIFO
+    // memories start from that state here instead of from unknowns.
+    integer address;
+
+    initial
+        for (address = 0; address < 512; address = address + 1) begin
+            dut.tx_fifo.data_memory.memory[address] = 72'd0;
+            dut.rx_fifo.data_memory.memory[address] = 72'd0;
+        end
+
+    // ========================================================================
+    // Sequence
+    // ========================================================================
+
+    integer base;
+    integer saved;
+    integer saved_fcs;
+    integer saved_sent;
+    integer k;
+    integer good_after;
+
+    initial begin
+        repeat (5) @(posedge core_clk);
+        @(posedge core_clk) #1 core_rst = 1'b0;
+        @(posedge eth_tx_clk) #1 eth_tx_rst = 1'b0;
+        @(posedge eth_rx_clk) #1 eth_rx_rst = 1'b0;
+        repeat (40) @(posedge core_clk);
+
+        // --------------------------------------------------------------------
+        // UDP transmit
+        // --------------------------------------------------------------------
+
+        base = frames_seen;
+        saved_sent = event_total[0];
+        send_payload(100, 1, 1'b0);
+        send_payload(5, 2, 1'b0);
+        send_payload(18, 3, 1'b0);
+        send_payload(1048, 4, 1'b0);
+        wait_frames(base + 4);
+        check(frames_seen == base + 4, "four UDP frames sent");
+        check_udp_frame(base,     100,  1, 16'd0, 1'b0);
+        check_udp_frame(base + 1, 5,    2, 16'd1, 1'b0);
+        check_udp_frame(base + 2, 18,   3, 16'd2, 1'b0);
+        check_udp_frame(base + 3, 1048, 4, 16'd3, 1'b0);
+        check(captured_len[(base + 1) % 16] == 64, "short frame padded to 64 bytes");
+        check(captured_gap[(base + 1) % 16] >= 12 && captured_gap[(base + 2) % 16] >= 12 &&
+              captured_gap[(base + 3) % 16] >= 12, "inter-frame gap of 12 bytes");
+        repeat (100) @(posedge core_clk);
+        check(event_total[0] == saved_sent + 4, "frames-sent events");
+
+        // poisoned frame, then a clean one
+        base = frames_seen;
+        send_payload(64, 5, 1'b1);
+        send_payload(40, 6, 1'b0);
+        wait_frames(base + 2);
+        check(frames_seen == base + 2, "poisoned and clean frame sent");
+        check_udp_frame(base,     64, 5, 16'd4, 1'b1);
+        check_udp_frame(base + 1, 40, 6, 16'd5, 1'b0);
+
+        // --------------------------------------------------------------------
+        // Control frames
+        // --------------------------------------------------------------------
+
+        random_stall = 1'b1;
+        set_record(0, 8'd1, 8'd0, 16'd7,   16'h0102, 16'hA001);
+        set_record(1, 8'd2, 8'd1, 16'd200, 16'h8000, 16'hA002);
+        set_record(2, 8'd3, 8'd1, 16'd255, 16'hFFFF, 16'h0000);
+        build_control(3, LOCAL_MAC, LOCAL_UDP);
+        expect_records(3);
+        saved = records_seen;
+        peer_send(1'b0);
+        wait_records;
+        check(records_seen == saved + 3 && record_errors == 0, "three control records and parity");
+
+        // bad FCS: nothing delivered
+        saved_fcs = event_total[3];
+        set_record(0, 8'd1, 8'd1, 16'd9, 16'h1111, 16'h2222);
+        build_control(1, LOCAL_MAC, LOCAL_UDP);
+        saved = records_seen;
+        peer_send(1'b1);
+        repeat (300) @(posedge core_clk);
+        check(records_seen == saved && record_errors == 0, "bad FCS frame dropped");
+        check(event_total[3] == saved_fcs + 1, "FCS error counted");
+
+        // wrong address, wrong port: nothing delivered
+        build_control(1, 48'h02005E0000FF, LOCAL_UDP);
+        peer_send(1'b0);
+        build_control(1, LOCAL_MAC, LOCAL_UDP + 16'd1);
+        peer_send(1'b0);
+        repeat (300) @(posedge core_clk);
+        check(records_seen == saved && record_errors == 0, "foreign frames dropped");
+
+        // a bad record is dropped alone
+        set_record(0, 8'd1, 8'd0, 16'd1,   16'h0010, 16'h0001);
+        set_record(1, 8'd4, 8'd0, 16'd2,   16'h0020, 16'h0001);
+        set_record(2, 8'd2, 8'd0, 16'd256, 16'h0030, 16'h0001);
+        set_record(3, 8'd3, 8'd0, 16'd3,   16'h0040, 16'h0001);
+        for (k = 4; k < 64; k = k + 1)
+            set_record(k, 8'd1 + k % 3, k % 2, k, 16'h1000 + k, 16'h0100 + k);
+        build_control(64, LOCAL_MAC, LOCAL_UDP);
+        expect_records(64);
+        saved = records_seen;
+        peer_send(1'b0);
+        wait_records;
+        check(records_seen == saved + 62 && record_errors == 0, "64 records, two malformed dropped");
+        random_stall = 1'b0;
+
+        // upsets in records that wait in the receive FIFO
+        for (k = 0; k < 6; k = k + 1)
+            set_record(k, 8'd1, 8'd1, 16'd60 + k, 16'h6000 + k, 16'h0060 + k);
+        build_control(6, LOCAL_MAC, LOCAL_UDP);
+        for (k = 0; k < 6; k = k + 1)
+            if (k != 4)
+                expect_record(k);
+        saved      = records_seen;
+        saved_fcs  = event_total[7];
+        good_after = uncorrectable_total;
+        base       = corrected_total;
+        address    = dut.rx_fifo.wr_pointer[8:0];
+        hold_ready = 1'b1;
+        peer_send(1'b0);
+        repeat (100) @(posedge core_clk);
+        dut.rx_fifo.data_memory.memory[(address + 4) % 512] =
+            dut.rx_fifo.data_memory.memory[(address + 4) % 512] ^ 72'h000000000000000003;
+        dut.rx_fifo.data_memory.memory[(address + 5) % 512] =
+            dut.rx_fifo.data_memory.memory[(address + 5) % 512] ^ 72'h000000000000000400;
+        #1 hold_ready = 1'b0;
+        wait_records;
+        check(records_seen == saved + 5 && record_errors == 0, "double error drops one record");
+        check(event_total[7] == saved_fcs + 1, "dropped record counted");
+        check(uncorrectable_total > good_after, "uncorrectable error reported");
+        check(corrected_total > base, "single error corrected and reported");
+
+        // --------------------------------------------------------------------
+        // ARP
+        // --------------------------------------------------------------------
+
+        base = frames_seen;
+        build_arp_request(LOCAL_IP);
+        peer_send(1'b0);
+        wait_frames(base + 1);
+        check(frames_seen == base + 1, "ARP reply sent");
+        check(captured_len[base % 16] == 64 && captured_fcs[base % 16], "ARP reply length and FCS");
+        check(frame_mac(base, 0) == ASKER_MAC && frame_mac(base, 6) == LOCAL_MAC &&
+              frame_word(base, 12) == 16'h0806, "ARP reply Ethernet header");
+        check(frame_word(base, 14) == 16'h0001 && frame_word(base, 16) == 16'h0800 &&
+              frame_word(base, 18) == 16'h0604 && frame_word(base, 20) == 16'h0002,
+              "ARP reply operation fields");
+        check(frame_mac(base, 22) == LOCAL_MAC && frame_ip(base, 28) == LOCAL_IP &&
+              frame_mac(base, 32) == ASKER_MAC && frame_ip(base, 38) == ASKER_IP,
+              "ARP reply addresses");
+
+        // request for another address is ignored
+        build_arp_request(LOCAL_IP + 32'd1);
+        peer_send(1'b0);
+        repeat (400) @(posedge core_clk);
+        check(frames_seen == base + 1, "ARP for another address ignored");
+
+        // a reply goes between two queued data frames
+        base = frames_seen;
+        fork
+            begin
+                send_payload(400, 7, 1'b0);
+                send_payload(400, 8, 1'b0);
+            end
+            begin
+                wait (frames_seen == base && bytes_seen > 100);
+                build_arp_request(LOCAL_IP);
+                peer_send(1'b0);
+            end
+        join
+        wait_frames(base + 3);
+        check(frames_seen == base + 3, "two data frames and an ARP reply");
+        check_udp_frame(base, 400, 7, 16'd6, 1'b0);
+        check(frame_word(base + 1, 12) == 16'h0806 && captured_fcs[(base + 1) % 16],
+              "ARP reply ahead of the next data frame");
+        check_udp_frame(base + 2, 400, 8, 16'd7, 1'b0);
+
+        // --------------------------------------------------------------------
+        // Reset of eth_rx alone
+        // --------------------------------------------------------------------
+
+        set_record(0, 8'd1, 8'd0, 16'd40, 16'h4000, 16'h0040);
+        set_record(1, 8'd1, 8'd1, 16'd41, 16'h4100, 16'h0041);
+        set_record(2, 8'd2, 8'd0, 16'd42, 16'h4200, 16'h0042);
+        set_record(3, 8'd3, 8'd1, 16'd43, 16'h4300, 16'h0043);
+        build_control(4, LOCAL_MAC, LOCAL_UDP);
+        saved = records_seen;
+        fork
+            peer_send(1'b0);
+            begin
+                repeat (80) @(posedge eth_rx_clk);
+                #1 eth_rx_rst = 1'b1;
+                repeat (6) @(posedge eth_rx_clk);
+                #1 eth_rx_rst = 1'b0;
+            end
+        join
+        repeat (300) @(posedge core_clk);
+        check(records_seen == saved && record_errors == 0, "frame cut by eth_rx reset dropped");
+
+        // frame whose preamble starts in the first cycle after the reset
+        @(posedge eth_rx_clk) #1 eth_rx_rst = 1'b1;
+        repeat (10) @(posedge eth_rx_clk);
+        expect_records(4);
+        fork
+            peer_send(1'b0);
+            begin
+                @(posedge peer_tx_clk);
+                @(posedge peer_tx_clk);
+                @(posedge eth_rx_clk) #1 eth_rx_rst = 1'b0;
+            end
+        join
+        wait_records;
+        check(records_seen == saved + 4 && record_errors == 0,
+              "frame in first cycle after eth_rx reset received");
+
+        // --------------------------------------------------------------------
+        // Reset of core alone
+        // --------------------------------------------------------------------
+
+        base = frames_seen;
+        set_record(0, 8'd1, 8'd0, 16'd50, 16'h5000, 16'h0050);
+        build_control(1, LOCAL_MAC, LOCAL_UDP);
+        saved = records_seen;
+        send_payload(600, 9, 1'b0);
+        send_payload(300, 10, 1'b0);
+        wait (bytes_seen > 200);
+        fork
+            peer_send(1'b0);
+            begin
+                repeat (20) @(posedge core_clk);
+                #1 core_rst = 1'b1;
+                repeat (150) @(posedge core_clk);
+                #1 core_rst = 1'b0;
+                send_payload(200, 11, 1'b0);
+            end
+        join
+        wait_frames(base + 2);
+        repeat (300) @(posedge core_clk);
+        check(frames_seen == base + 2, "cut frame and new frame after core reset");
+        check(!captured_fcs[base % 16], "frame cut by core reset has a bad FCS");
+        check_udp_frame(base + 1, 200, 11, 16'd9, 1'b0);
+        check(records_seen == saved && record_errors == 0, "control frame during core reset dropped");
+        check(reset_violations == 0, "no ready or valid during core reset");
+
+        set_record(0, 8'd2, 8'd1, 16'd51, 16'h5100, 16'h0051);
+        build_control(1, LOCAL_MAC, LOCAL_UDP);
+        expect_records(1);
+        peer_send(1'b0);
+        wait_records;
+        check(records_seen == saved + 1 && record_errors == 0, "control frame after core reset");
+
+        // --------------------------------------------------------------------
+        // Reset of eth_tx alone
+        // --------------------------------------------------------------------
+
+        base = frames_seen;
+        send_payload(600, 12, 1'b0);
+        wait (bytes_seen > 300);
+        @(posedge eth_tx_clk) #1 eth_tx_rst = 1'b1;
+        repeat (20) @(posedge eth_tx_clk);
+        #1 eth_tx_rst = 1'b0;
+        @(posedge core_clk) #1;
+        send_payload(120, 13, 1'b0);
+        wait_frames(base + 2);
+        check(frames_seen == base + 2, "cut frame and new frame after eth_tx reset");
+        check(!captured_fcs[base % 16], "frame cut by eth_tx reset has a bad FCS");
+        check_udp_frame(base + 1, 120, 13, 16'd0, 1'b0);
+
+        // --------------------------------------------------------------------
+        // Double error in a queued transmit frame
+        // --------------------------------------------------------------------
+
+        base = frames_seen;
+        send_payload(1048, 14, 1'b0);
+        address = dut.tx_fifo.wr_pointer[8:0];
+        send_payload(100, 15, 1'b0);
+        wait (bytes_seen > 200);
+        dut.tx_fifo.data_memory.memory[(address + 3) % 512] =
+            dut.tx_fifo.data_memory.memory[(address + 3) % 512] ^ 72'h000000000000110000;
+        wait_frames(base + 2);
+        check(frames_seen == base + 2, "frames around a transmit upset sent");
+        check_udp_frame(base, 1048, 14, 16'd1, 1'b0);
+        check(captured_len[(base + 1) % 16] == 146 && !captured_fcs[(base + 1) % 16],
+              "double error in transmit FIFO poisons FCS");
+
+        // --------------------------------------------------------------------
+        // Result
+        // --------------------------------------------------------------------
+
+        check(unknown_outputs == 0, "no unknown core-side outputs after reset");
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    initial begin
+        #5000000;
+        $display("FAIL time-out");
+        failed = failed + 1;
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+endmodule
