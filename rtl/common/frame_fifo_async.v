@@ -116,7 +116,7 @@ module frame_fifo_async #(
             released_gray_meta <= 0;
             released_gray_sync <= 0;
             released_seen      <= 0;
-            space              <= 1'b0;
+            space              <= 1'b1;
             desc_push          <= 1'b0;
             desc_word          <= 0;
             in_pointer_error   <= 1'b0;

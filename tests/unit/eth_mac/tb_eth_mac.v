@@ -747,11 +747,11 @@ module tb_eth_mac;
         random_stall = 1'b0;
 
         // upsets in records that wait in the receive FIFO
-        for (k = 0; k < 6; k = k + 1)
+        for (k = 0; k < 10; k = k + 1)
             set_record(k, 8'd1, 8'd1, 16'd60 + k, 16'h6000 + k, 16'h0060 + k);
-        build_control(6, LOCAL_MAC, LOCAL_UDP);
-        for (k = 0; k < 6; k = k + 1)
-            if (k != 4)
+        build_control(10, LOCAL_MAC, LOCAL_UDP);
+        for (k = 0; k < 10; k = k + 1)
+            if (k != 7)
                 expect_record(k);
         saved      = records_seen;
         saved_fcs  = event_total[7];
@@ -761,13 +761,13 @@ module tb_eth_mac;
         hold_ready = 1'b1;
         peer_send(1'b0);
         repeat (100) @(posedge core_clk);
-        dut.rx_fifo.data_memory.memory[(address + 4) % 512] =
-            dut.rx_fifo.data_memory.memory[(address + 4) % 512] ^ 72'h000000000000000003;
-        dut.rx_fifo.data_memory.memory[(address + 5) % 512] =
-            dut.rx_fifo.data_memory.memory[(address + 5) % 512] ^ 72'h000000000000000400;
+        dut.rx_fifo.data_memory.memory[(address + 7) % 512] =
+            dut.rx_fifo.data_memory.memory[(address + 7) % 512] ^ 72'h000000000000000003;
+        dut.rx_fifo.data_memory.memory[(address + 8) % 512] =
+            dut.rx_fifo.data_memory.memory[(address + 8) % 512] ^ 72'h000000000000000400;
         #1 hold_ready = 1'b0;
         wait_records;
-        check(records_seen == saved + 5 && record_errors == 0, "double error drops one record");
+        check(records_seen == saved + 9 && record_errors == 0, "double error drops one record");
         check(event_total[7] == saved_fcs + 1, "dropped record counted");
         check(uncorrectable_total > good_after, "uncorrectable error reported");
         check(corrected_total > base, "single error corrected and reported");
