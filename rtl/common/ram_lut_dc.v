@@ -16,6 +16,12 @@ module ram_lut_dc #(
 
     (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:(1<<ADDR_WIDTH)-1];
 
+    // Block and distributed RAM hold zeros after configuration.
+    integer word;
+    initial
+        for (word = 0; word < (1 << ADDR_WIDTH); word = word + 1)
+            memory[word] = {WIDTH{1'b0}};
+
     always @(posedge wr_clk)
         if (wr_en)
             memory[wr_addr] <= wr_data;

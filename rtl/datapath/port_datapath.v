@@ -17,6 +17,7 @@ module port_datapath #(
     input  wire [3:0]   pkt_count,
     input  wire [7:0]   pkt_conn,
     input  wire         pkt_class,
+    input  wire         pkt_error,
 
     // engine: new packet
     output reg          new_valid,
@@ -313,7 +314,7 @@ module port_datapath #(
 
     ram_lut_dc #(.WIDTH(24), .ADDR_WIDTH(4)) answer_queue (
         .wr_clk  (core_clk),
-        .wr_en   (ingest && pkt_last),
+        .wr_en   (ingest && pkt_last && !pkt_error),
         .wr_addr (answer_tail),
         .wr_data ({ingest_target, ingest_active ? ingest_conn : pkt_conn,
                    ingest_active ? ingest_class : pkt_class, ingest_bytes + {7'd0, pkt_count}}),
@@ -563,7 +564,11 @@ module port_datapath #(
                 ingest_active <= !pkt_last;
                 ingest_word   <= pkt_last ? 7'd0 : ingest_word + 1'b1;
                 ingest_bytes  <= pkt_last ? 11'd0 : ingest_bytes + pkt_count;
-                if (pkt_last) begin
+                // a packet with an uncorrectable front-end word is dropped before it has a sequence number
+                if (pkt_last && pkt_error) begin
+                    buffer_state[ingest_target] <= FREE;
+                    ev_counts[6]                <= 1'b1;
+                end else if (pkt_last) begin
                     buffer_state[ingest_target] <= WAITING;
                     new_valid                   <= 1'b1;
                     new_conn                    <= ingest_active ? ingest_conn : pkt_conn;
@@ -599,7 +604,7 @@ module port_datapath #(
                     ev_counts[7]                            <= 1'b1;
                 end
             end
-            answer_count <= answer_count + (ingest && pkt_last) - resp_valid;
+            answer_count <= answer_count + (ingest && pkt_last && !pkt_error) - resp_valid;
             copy_count   <= copy_count + (resp_valid && resp_accept) - copy_start;
 
             // ---------------- SDRAM copy ----------------

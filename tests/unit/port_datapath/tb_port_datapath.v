@@ -120,7 +120,7 @@ module tb_port_datapath;
         .core_clk (core_clk), .core_rst (core_rst),
         .pkt_valid (pkt_valid), .pkt_ready (pkt_ready), .pkt_data (pkt_data),
         .pkt_first (pkt_first), .pkt_last (pkt_last), .pkt_count (pkt_count),
-        .pkt_conn (pkt_conn), .pkt_class (pkt_class),
+        .pkt_conn (pkt_conn), .pkt_class (pkt_class), .pkt_error (1'b0),
         .new_valid (new_valid), .new_ready (new_ready), .new_conn (new_conn),
         .new_class (new_class), .new_length (new_length), .new_parity (new_parity),
         .resp_valid (resp_valid), .resp_accept (resp_accept), .resp_slot (resp_slot),

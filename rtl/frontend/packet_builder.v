@@ -1,0 +1,261 @@
+// ============================================================================
+// packet_builder.v  Packs link frames into transport packets
+// ============================================================================
+
+module packet_builder #(
+    parameter MAX_BYTES     = 1024,
+    parameter STARVE_CYCLES = 384
+) (
+    input  wire        core_clk,
+    input  wire        core_rst,
+    input  wire [15:0] cfg_flush_cycles,
+
+    input  wire        a_frame_valid,
+    output wire        a_frame_ready,
+    input  wire [63:0] a_frame_data,
+    input  wire        a_frame_first,
+    input  wire        a_frame_last,
+    input  wire [3:0]  a_frame_count,
+    input  wire [7:0]  a_frame_conn,
+    input  wire        a_frame_class,
+    input  wire [10:0] a_frame_length,
+    input  wire        a_frame_error,
+    input  wire        a_next_valid,
+    input  wire [7:0]  a_next_conn,
+    input  wire        a_next_class,
+    input  wire [10:0] a_next_length,
+
+    input  wire        b_frame_valid,
+    output wire        b_frame_ready,
+    input  wire [63:0] b_frame_data,
+    input  wire        b_frame_first,
+    input  wire        b_frame_last,
+    input  wire [3:0]  b_frame_count,
+    input  wire [7:0]  b_frame_conn,
+    input  wire        b_frame_class,
+    input  wire [10:0] b_frame_length,
+    input  wire        b_frame_error,
+    input  wire        b_next_valid,
+    input  wire [7:0]  b_next_conn,
+    input  wire        b_next_class,
+    input  wire [10:0] b_next_length,
+
+    output wire        pkt_valid,
+    input  wire        pkt_ready,
+    output wire [63:0] pkt_data,
+    output wire        pkt_first,
+    output wire        pkt_last,
+    output wire [3:0]  pkt_count,
+    output wire [7:0]  pkt_conn,
+    output wire        pkt_class,
+    output wire        pkt_error
+);
+
+    localparam [1:0] IDLE  = 2'd0,
+                     FRAME = 2'd1,
+                     GAP   = 2'd2,
+                     CLOSE = 2'd3;
+
+    reg  [1:0] state;
+    reg        link;
+    reg        last_link;
+
+    // ------------------------------------------------------------------------
+    // Selected link
+    // ------------------------------------------------------------------------
+
+    wire        head_valid  = link ? b_frame_valid  : a_frame_valid;
+    wire [63:0] head_data   = link ? b_frame_data   : a_frame_data;
+    wire        head_last   = link ? b_frame_last   : a_frame_last;
+    wire [3:0]  head_count  = link ? b_frame_count  : a_frame_count;
+    wire [7:0]  head_conn   = link ? b_frame_conn   : a_frame_conn;
+    wire        head_class  = link ? b_frame_class  : a_frame_class;
+    wire [10:0] head_length = link ? b_frame_length : a_frame_length;
+    wire        head_error  = link ? b_frame_error  : a_frame_error;
+    wire        other_valid = link ? a_frame_valid  : b_frame_valid;
+
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+
+    reg        out_valid;
+    reg [63:0] out_data;
+    reg        out_first;
+    reg        out_last;
+    reg [3:0]  out_count;
+    reg [7:0]  out_conn;
+    reg        out_class;
+    reg        out_error;
+
+    wire       out_free = !out_valid || pkt_ready;
+
+    assign pkt_valid = out_valid;
+    assign pkt_data  = out_data;
+    assign pkt_first = out_first;
+    assign pkt_last  = out_last;
+    assign pkt_count = out_count;
+    assign pkt_conn  = out_conn;
+    assign pkt_class = out_class;
+    assign pkt_error = out_error;
+
+    // ------------------------------------------------------------------------
+    // Byte packer
+    // ------------------------------------------------------------------------
+
+    // The held bytes (1 to 8 of them once a packet has started) are never
+    // sent until more bytes or the close arrive, so the last word of a packet
+    // can always be marked.
+    reg [63:0] held;
+    reg [3:0]  fill;
+
+    wire take = state == FRAME && head_valid && out_free;
+
+    assign a_frame_ready = take && !link;
+    assign b_frame_ready = take && link;
+
+    // rotate the incoming word up by the held byte count
+    wire [63:0] rotate_1 = fill[0] ? {head_data[55:0], head_data[63:56]} : head_data;
+    wire [63:0] rotate_2 = fill[1] ? {rotate_1[47:0], rotate_1[63:48]}   : rotate_1;
+    wire [63:0] rotated  = fill[2] ? {rotate_2[31:0], rotate_2[63:32]}   : rotate_2;
+
+    reg  [63:0] merged;
+    integer byte_index;
+
+    always @* begin
+        for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1)
+            merged[8*byte_index +: 8] = (byte_index < fill) ? held[8*byte_index +: 8]
+                                                            : rotated[8*byte_index +: 8];
+    end
+
+    wire [4:0] total    = fill + head_count;
+    wire       overflow = total > 5'd8;
+
+    // ------------------------------------------------------------------------
+    // Packet control
+    // ------------------------------------------------------------------------
+
+    reg [7:0]  packet_conn;
+    reg        packet_class;
+    reg [10:0] packet_bytes;
+    reg        packet_first;
+    reg        packet_error;
+    reg [15:0] flush_timer;
+    reg [9:0]  starve_timer;
+
+    // round robin at packet boundaries
+    wire       prefer_b  = last_link ? !a_frame_valid : b_frame_valid;
+    wire       any_valid = a_frame_valid || b_frame_valid;
+
+    wire [11:0] joined   = packet_bytes + head_length;
+    wire        fits     = joined <= MAX_BYTES;
+    wire        same     = head_conn == packet_conn && head_class == packet_class;
+    wire        starving = starve_timer >= STARVE_CYCLES;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            state        <= IDLE;
+            link         <= 1'b0;
+            last_link    <= 1'b1;
+            held         <= 64'd0;
+            fill         <= 4'd0;
+            packet_conn  <= 8'd0;
+            packet_class <= 1'b0;
+            packet_bytes <= 11'd0;
+            packet_first <= 1'b0;
+            packet_error <= 1'b0;
+            flush_timer  <= 16'd0;
+            starve_timer <= 10'd0;
+            out_valid    <= 1'b0;
+            out_data     <= 64'd0;
+            out_first    <= 1'b0;
+            out_last     <= 1'b0;
+            out_count    <= 4'd0;
+            out_conn     <= 8'd0;
+            out_class    <= 1'b0;
+            out_error    <= 1'b0;
+        end else begin
+            if (pkt_ready)
+                out_valid <= 1'b0;
+
+            // time the other link has waited while this packet is open
+            if (state == IDLE || !other_valid)
+                starve_timer <= 10'd0;
+            else if (!starving)
+                starve_timer <= starve_timer + 10'd1;
+
+            case (state)
+            IDLE:
+                if (any_valid) begin
+                    link  <= prefer_b;
+                    state <= FRAME;
+                    if (prefer_b) begin
+                        packet_conn  <= b_frame_conn;
+                        packet_class <= b_frame_class;
+                        packet_bytes <= b_frame_length;
+                    end else begin
+                        packet_conn  <= a_frame_conn;
+                        packet_class <= a_frame_class;
+                        packet_bytes <= a_frame_length;
+                    end
+                    packet_first <= 1'b1;
+                    packet_error <= 1'b0;
+                    fill         <= 4'd0;
+                end
+
+            FRAME:
+                if (take) begin
+                    packet_error <= packet_error | head_error;
+                    if (overflow) begin
+                        out_valid    <= 1'b1;
+                        out_data     <= merged;
+                        out_first    <= packet_first;
+                        out_last     <= 1'b0;
+                        out_count    <= 4'd8;
+                        out_conn     <= packet_conn;
+                        out_class    <= packet_class;
+                        out_error    <= packet_error | head_error;
+                        packet_first <= 1'b0;
+                        held         <= rotated;
+                        fill         <= total - 5'd8;
+                    end else begin
+                        held <= merged;
+                        fill <= total;
+                    end
+                    if (head_last) begin
+                        state       <= GAP;
+                        flush_timer <= 16'd0;
+                    end
+                end
+
+            GAP:
+                if (packet_bytes == MAX_BYTES || starving)
+                    state <= CLOSE;
+                else if (head_valid) begin
+                    if (same && fits) begin
+                        packet_bytes <= joined[10:0];
+                        state        <= FRAME;
+                    end else
+                        state <= CLOSE;
+                end else if (flush_timer >= cfg_flush_cycles)
+                    state <= CLOSE;
+                else
+                    flush_timer <= flush_timer + 16'd1;
+
+            default:
+                if (out_free) begin
+                    out_valid    <= 1'b1;
+                    out_data     <= held;
+                    out_first    <= packet_first;
+                    out_last     <= 1'b1;
+                    out_count    <= fill;
+                    out_conn     <= packet_conn;
+                    out_class    <= packet_class;
+                    out_error    <= packet_error;
+                    packet_first <= 1'b0;
+                    last_link    <= link;
+                    state        <= IDLE;
+                end
+            endcase
+        end
+
+endmodule
