@@ -1,0 +1,57 @@
+# ============================================================================
+# Makefile  Build, test and implementation targets
+# ============================================================================
+
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+
+UNITS_ICARUS    := common fe_link_receiver packet_builder eth_mac sdram_controller \
+                   transport_engine port_datapath system_regbus system_watchdog \
+                   system_clock_monitor system_scrubber
+UNITS_VERILATOR := common transport_engine port_datapath
+
+.PHONY: ci lint unit pytest top synth pack mutation model pnr seeds full clean
+
+# continuous integration: everything that fits in twenty minutes
+ci: lint pytest unit top synth pack mutation
+
+lint:
+	flow/lint.sh
+
+pytest:
+	$(PYTHON) -m pytest -q model/tests
+
+unit:
+	@set -e; for unit in $(UNITS_ICARUS); do tests/run_unit.sh $$unit icarus; done
+	@set -e; for unit in $(UNITS_VERILATOR); do tests/run_unit.sh $$unit verilator; done
+
+top:
+	tests/top/run_top.sh short
+
+synth:
+	flow/synth.sh
+
+pack: synth
+	flow/pack.sh
+
+mutation:
+	flow/mutation.sh
+
+# outside continuous integration
+model:
+	formal/run_model.sh
+
+pnr: synth
+	flow/pnr.sh $(SEED)
+
+seeds: synth
+	@for seed in $(SEEDS); do flow/pnr.sh $$seed > build/pnr-seed$$seed.out 2>&1 & done; wait; \
+	for seed in $(SEEDS); do echo "seed $$seed"; tail -3 build/pnr-seed$$seed.out; done
+
+full: ci model seeds
+	tests/top/run_top.sh full
+
+clean:
+	rm -rf build/*

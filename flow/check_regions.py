@@ -1,0 +1,48 @@
+# ============================================================================
+# check_regions.py  Post-route check of the copy stripes
+# ============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, "flow")
+import tmr_regions
+
+inside = {}
+outside = []
+columns = {}
+
+for name, cell in ctx.cells:
+    region = tmr_regions.region_of(name)
+    if region is None:
+        continue
+    port, copy = region
+    location = ctx.getBelLocation(cell.bel)
+    x0, y0, x1, y1 = tmr_regions.bounds(port, copy)
+    key = "engine%d_copy_%s" % (port, copy)
+    if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+        inside[key] = inside.get(key, 0) + 1
+    else:
+        outside.append("%s at x%d y%d outside %s" % (name, location.x, location.y, key))
+    span = columns.setdefault(copy, [999, -1])
+    span[0] = min(span[0], location.x)
+    span[1] = max(span[1], location.x)
+
+lines = ["%-18s %6d cells inside" % (key, inside[key]) for key in sorted(inside)]
+copies = sorted(columns)
+for left, right in zip(copies, copies[1:]):
+    gap = columns[right][0] - columns[left][1] - 1
+    lines.append("gap %s-%s: %d columns (placed x%d..x%d and x%d..x%d)" % (
+        left, right, gap, columns[left][0], columns[left][1], columns[right][0], columns[right][1]))
+    if gap < tmr_regions.MINIMUM_GAP:
+        outside.append("copies %s and %s only %d columns apart" % (left, right, gap))
+lines += outside
+lines.append("RESULT %s: %d cells outside their stripe" % ("FAIL" if outside or len(inside) != 12 else "PASS", len(outside)))
+
+report = os.environ.get("REGION_REPORT", "regions.txt")
+with open(report, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print("\n".join(lines[-3:]))
+
+if outside or len(inside) != 12:
+    raise RuntimeError("copy placement check failed, see %s" % report)

@@ -1,0 +1,2 @@
+rtl/system/scrubber.v
+tests/unit/system_scrubber/tb_system_scrubber.v
