@@ -748,6 +748,7 @@ module readout_top #(
                 .pkt_count            (pkt_count),
                 .pkt_conn             (pkt_conn),
                 .pkt_class            (pkt_class),
+                .pkt_error            (pkt_error),
                 .new_valid            (new_valid),
                 .new_ready            (new_ready),
                 .new_conn             (new_conn),

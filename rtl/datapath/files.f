@@ -1,0 +1,1 @@
+rtl/datapath/port_datapath.v
