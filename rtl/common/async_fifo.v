@@ -67,11 +67,12 @@ module async_fifo #(
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] rd_gray_meta;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] rd_gray_sync;
     wire [ADDR_WIDTH:0] rd_pointer_seen = from_gray(rd_gray_sync);
-    wire                full = (wr_pointer - rd_pointer_seen) == (1 << ADDR_WIDTH);
+    wire [ADDR_WIDTH:0] wr_used = wr_pointer - rd_pointer_seen;
+    wire                full = wr_used[ADDR_WIDTH];
     wire                write = wr_valid && wr_ready;
 
     assign wr_ready = !wr_side_rst && !full;
-    assign wr_level = wr_pointer - rd_pointer_seen;
+    assign wr_level = wr_used;
 
     always @(posedge wr_clk or posedge wr_side_rst)
         if (wr_side_rst) begin

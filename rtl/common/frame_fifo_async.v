@@ -86,6 +86,7 @@ module frame_fifo_async #(
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] released_gray_sync;
     reg  [ADDR_WIDTH:0] released_seen;
     reg                 space;
+    wire [ADDR_WIDTH:0] used = wr_pointer - released_seen;
     wire [DESC_ADDR_WIDTH:0] desc_level;
     wire                desc_wr_ready;
     wire                write = in_valid && in_ready;
@@ -124,7 +125,7 @@ module frame_fifo_async #(
             released_gray_meta <= released_gray;
             released_gray_sync <= released_gray_meta;
             released_seen      <= from_gray(released_gray_sync);
-            space              <= (wr_pointer - released_seen) < DEPTH - 2 &&
+            space              <= used < DEPTH - 2 &&
                                   desc_level < (1 << DESC_ADDR_WIDTH) - 2;
             in_pointer_error   <= 1'b0;
             desc_push          <= commit;

@@ -1,0 +1,704 @@
+// ============================================================================
+// sdram_controller.v  One SDRAM channel with ECC and port arbitration
+// ============================================================================
+
+module sdram_controller #(
+    parameter CHANNEL        = 0,
+
+    // assumed part, -7 grade, in cycles of 10 ns
+    parameter CAS_LATENCY    = 2,
+    parameter T_RCD          = 2,
+    parameter T_RP           = 2,
+    parameter T_RAS          = 4,
+    parameter T_RC           = 6,
+    parameter T_RRD          = 2,
+    parameter T_WR           = 2,
+    parameter T_RFC          = 7,
+    parameter T_MRD          = 2,
+    parameter REFRESH_CYCLES = 780,
+    parameter INIT_CYCLES    = 20000,
+
+    // Cycles from a command leaving its fabric register to its read beat
+    // reaching read_beat, less the CAS latency. Four holds for the pin
+    // registers as modelled and a capture lag below 180 degrees.
+    parameter CAPTURE_CYCLES = 4
+) (
+    input  wire         core_clk,
+    input  wire         core_rst,
+    input  wire         sdram_clk,
+    input  wire         sdram_capture_clk,
+    input  wire         sdram_rst,
+
+    input  wire [3:0]   wr_valid,
+    output wire [3:0]   wr_ready,
+    input  wire [255:0] wr_data,
+    input  wire [3:0]   wr_first,
+    input  wire [3:0]   wr_last,
+    input  wire [43:0]  wr_slot,
+    input  wire [3:0]   wr_poison,
+
+    input  wire [3:0]   rd_req_valid,
+    output wire [3:0]   rd_req_ready,
+    input  wire [43:0]  rd_req_slot,
+
+    output wire [3:0]   rd_valid,
+    input  wire [3:0]   rd_ready,
+    output wire [255:0] rd_data,
+    output wire [3:0]   rd_first,
+    output wire [3:0]   rd_last,
+    output wire [15:0]  rd_count,
+    output wire [3:0]   rd_error,
+
+    output wire         sdram_clk_pad,
+    output wire         sdram_cke,
+    output wire         sdram_cs_n,
+    output wire         sdram_ras_n,
+    output wire         sdram_cas_n,
+    output wire         sdram_we_n,
+    output wire [1:0]   sdram_ba,
+    output wire [12:0]  sdram_a,
+    output wire [4:0]   sdram_dqm,
+    inout  wire [31:0]  sdram_dq,
+    inout  wire [7:0]   sdram_cb,
+
+    input  wire         scrub_tick,
+    output wire         ev_ecc_corrected,
+    output wire         ev_ecc_uncorrectable,
+    output wire         ev_scrub_wrap,
+    output wire         ev_poison_written
+);
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    // The buffers and everything that counts their words share one reset from
+    // either side. The sequencer itself resets with sdram_rst only, so a core
+    // reset never stops refresh.
+    wire core_link_rst;
+    wire sdram_link_rst;
+    wire sdram_lost;
+
+    reset_sync core_link_reset (
+        .clk     (core_clk),
+        .arst_in (core_rst | sdram_rst),
+        .rst     (core_link_rst)
+    );
+
+    reset_sync sdram_link_reset (
+        .clk     (sdram_clk),
+        .arst_in (core_rst | sdram_rst),
+        .rst     (sdram_link_rst)
+    );
+
+    reset_sync sdram_lost_reset (
+        .clk     (core_clk),
+        .arst_in (sdram_rst),
+        .rst     (sdram_lost)
+    );
+
+    // ------------------------------------------------------------------------
+    // Write arbitration, core side
+    // ------------------------------------------------------------------------
+
+    reg        write_busy;
+    reg        write_discard;
+    reg [1:0]  write_port;
+    reg [1:0]  write_turn;
+    reg [10:0] write_slot_held;
+    reg [8:0]  write_count;
+    reg        write_poisoned;
+    reg [8:0]  write_poison_at;
+
+    wire [3:0] write_request = wr_valid;
+    reg  [1:0] write_grant;
+    reg        write_grant_valid;
+    integer    offset;
+
+    always @* begin
+        write_grant       = write_turn;
+        write_grant_valid = 1'b0;
+        for (offset = 3; offset >= 0; offset = offset - 1)
+            if (write_request[write_turn + offset[1:0]]) begin
+                write_grant       = write_turn + offset[1:0];
+                write_grant_valid = 1'b1;
+            end
+    end
+
+    // A frame cut by a reset continues without its first word. It is taken
+    // and dropped up to its last word, so the port does not hang.
+    wire        write_in_ready;
+    wire        write_in_valid = write_busy && !write_discard && wr_valid[write_port] && !core_link_rst;
+    wire        write_in_last  = wr_last[write_port];
+    wire        write_take     = write_discard || write_in_ready;
+    wire        write_move     = write_busy && wr_valid[write_port] && write_take && !core_link_rst;
+    wire [10:0] write_slot_now = (write_count == 0) ? wr_slot[11*write_port +: 11] : write_slot_held;
+    wire        poison_now     = write_poisoned || wr_poison[write_port];
+    wire [8:0]  poison_at_now  = write_poisoned ? write_poison_at : write_count;
+    wire [8:0]  words_now      = (write_count == 9'd511) ? write_count : write_count + 1'b1;
+    wire [31:0] write_meta_in  = {write_port, write_slot_now, words_now, poison_now, poison_at_now};
+
+    assign wr_ready = (write_busy && write_take && !core_link_rst) ? (4'b0001 << write_port) : 4'b0000;
+
+    always @(posedge core_clk or posedge core_link_rst)
+        if (core_link_rst) begin
+            write_busy      <= 1'b0;
+            write_discard   <= 1'b0;
+            write_port      <= 2'd0;
+            write_turn      <= 2'd0;
+            write_slot_held <= 11'd0;
+            write_count     <= 9'd0;
+            write_poisoned  <= 1'b0;
+            write_poison_at <= 9'd0;
+        end else if (!write_busy) begin
+            if (write_grant_valid) begin
+                write_busy     <= 1'b1;
+                write_discard  <= !wr_first[write_grant];
+                write_port     <= write_grant;
+                write_count    <= 9'd0;
+                write_poisoned <= 1'b0;
+            end
+        end else if (write_move) begin
+            write_slot_held <= write_slot_now;
+            write_poisoned  <= poison_now;
+            write_poison_at <= poison_at_now;
+            write_count     <= words_now;
+            if (write_in_last) begin
+                write_busy <= 1'b0;
+                write_turn <= write_port + 1'b1;
+            end
+        end
+
+    // ------------------------------------------------------------------------
+    // Write buffer
+    // ------------------------------------------------------------------------
+
+    wire        write_out_valid;
+    wire        write_out_pop;
+    wire [63:0] write_out_data;
+    wire        write_out_first;
+    wire        write_out_last;
+    wire        write_out_error;
+    wire [31:0] write_out_meta;
+    wire        write_buffer_corrected;
+    wire        write_buffer_uncorrectable;
+    wire        write_buffer_pointer_error;
+    wire        write_buffer_wrap;
+
+    frame_fifo_async #(
+        .ADDR_WIDTH      (9),
+        .DESC_ADDR_WIDTH (5),
+        .META_WIDTH      (32)
+    ) write_buffer (
+        .wr_clk            (core_clk),
+        .wr_rst            (core_rst),
+        .in_valid          (write_in_valid),
+        .in_ready          (write_in_ready),
+        .in_data           (wr_data[64*write_port +: 64]),
+        .in_last           (write_in_last),
+        .in_count          (4'd8),
+        .in_meta           (write_meta_in),
+        .in_drop           (1'b0),
+        .in_abort          (1'b0),
+        .in_pointer_error  (),
+        .rd_clk            (sdram_clk),
+        .rd_rst            (sdram_rst),
+        .out_valid         (write_out_valid),
+        .out_ready         (write_out_pop),
+        .out_data          (write_out_data),
+        .out_first         (write_out_first),
+        .out_last          (write_out_last),
+        .out_count         (),
+        .out_meta          (write_out_meta),
+        .out_error         (write_out_error),
+        .next_meta_valid   (),
+        .next_meta         (),
+        .pointer_error     (write_buffer_pointer_error),
+        .ecc_corrected     (write_buffer_corrected),
+        .ecc_uncorrectable (write_buffer_uncorrectable),
+        .scrub_wrap        (write_buffer_wrap)
+    );
+
+    // ------------------------------------------------------------------------
+    // Read requests, core side
+    // ------------------------------------------------------------------------
+
+    reg  [6:0] outstanding [0:3];
+    reg  [3:0] in_frame;
+    reg        flushing;
+    reg  [1:0] request_turn;
+    reg  [1:0] request_grant;
+    reg        request_grant_valid;
+
+    always @* begin
+        request_grant       = request_turn;
+        request_grant_valid = 1'b0;
+        for (offset = 3; offset >= 0; offset = offset - 1)
+            if (rd_req_valid[request_turn + offset[1:0]]) begin
+                request_grant       = request_turn + offset[1:0];
+                request_grant_valid = 1'b1;
+            end
+    end
+
+    wire        request_in_ready;
+    wire        request_open = request_in_ready && !flushing && !core_link_rst;
+    wire        request_move = request_grant_valid && request_open;
+    wire [10:0] request_slot_in = rd_req_slot[11*request_grant +: 11];
+    wire [5:0]  request_check_in;
+
+    // A request carries the count of write frames accepted before it and is
+    // served once that many have started, so a read never overtakes a write.
+    reg  [11:0] write_frames_accepted;
+
+    always @(posedge core_clk or posedge core_link_rst)
+        if (core_link_rst)
+            write_frames_accepted <= 12'd0;
+        else if (write_move && write_in_last && !write_discard)
+            write_frames_accepted <= write_frames_accepted + 1'b1;
+
+    secded_encode #(.DATA_WIDTH(25)) request_encoder (
+        .data  ({write_frames_accepted, request_grant, request_slot_in}),
+        .check (request_check_in)
+    );
+
+    assign rd_req_ready = request_open ? (4'b0001 << request_grant) : 4'b0000;
+
+    // The port is also held three times, so a request whose code is
+    // uncorrectable can still be answered with an error to its own port.
+    wire [36:0] request_word_in = {{3{request_grant}}, request_check_in, write_frames_accepted,
+                                   request_grant, request_slot_in};
+
+    wire        request_out_valid;
+    wire        request_out_pop;
+    wire [36:0] request_word_out;
+
+    async_fifo #(
+        .WIDTH      (37),
+        .ADDR_WIDTH (4),
+        .LUTRAM     (1)
+    ) request_fifo (
+        .wr_clk   (core_clk),
+        .wr_rst   (core_rst),
+        .wr_valid (request_move),
+        .wr_ready (request_in_ready),
+        .wr_data  (request_word_in),
+        .wr_level (),
+        .rd_clk   (sdram_clk),
+        .rd_rst   (sdram_rst),
+        .rd_valid (request_out_valid),
+        .rd_ready (request_out_pop),
+        .rd_data  (request_word_out),
+        .rd_level ()
+    );
+
+    // ------------------------------------------------------------------------
+    // Read requests, sdram side
+    // ------------------------------------------------------------------------
+
+    wire [24:0] request_fields;
+    wire        request_single;
+    wire        request_double;
+
+    secded_decode #(.DATA_WIDTH(25)) request_decoder (
+        .data_in      (request_word_out[24:0]),
+        .check_in     (request_word_out[30:25]),
+        .data_out     (request_fields),
+        .single_error (request_single),
+        .double_error (request_double)
+    );
+
+    wire [1:0] request_port_voted;
+
+    vote3 #(.WIDTH(2)) request_port_vote (
+        .a (request_word_out[32:31]),
+        .b (request_word_out[34:33]),
+        .c (request_word_out[36:35]),
+        .y (request_port_voted)
+    );
+
+    // decoded request, held for the sequencer
+    reg        request_held;
+    reg [1:0]  request_port;
+    reg [10:0] request_slot;
+    reg        request_error;
+    reg [11:0] request_after;
+    reg        request_corrected;
+    reg        request_lost;
+    wire       request_taken;
+
+    assign request_out_pop = !request_held || request_taken;
+
+    always @(posedge sdram_clk or posedge sdram_link_rst)
+        if (sdram_link_rst) begin
+            request_held      <= 1'b0;
+            request_port      <= 2'd0;
+            request_slot      <= 11'd0;
+            request_error     <= 1'b0;
+            request_after     <= 12'd0;
+            request_corrected <= 1'b0;
+            request_lost      <= 1'b0;
+        end else begin
+            request_corrected <= 1'b0;
+            request_lost      <= 1'b0;
+            if (request_out_valid && request_out_pop) begin
+                request_held      <= 1'b1;
+                request_port      <= request_double ? request_port_voted : request_fields[12:11];
+                request_slot      <= request_fields[10:0];
+                request_error     <= request_double;
+                request_after     <= request_fields[24:13];
+                request_corrected <= request_single;
+                request_lost      <= request_double;
+            end else if (request_taken)
+                request_held <= 1'b0;
+        end
+
+    // ------------------------------------------------------------------------
+    // Sequencer and pins
+    // ------------------------------------------------------------------------
+
+    wire        push_valid;
+    wire [63:0] push_data;
+    wire        push_last;
+    wire [3:0]  push_count;
+    wire [1:0]  push_port;
+    wire        push_error;
+    wire [15:0] popped_seen;
+
+    wire        command_cke;
+    wire        command_cs_n;
+    wire        command_ras_n;
+    wire        command_cas_n;
+    wire        command_we_n;
+    wire [1:0]  command_ba;
+    wire [12:0] command_a;
+    wire [39:0] write_beat;
+    wire        write_drive;
+    wire [39:0] read_beat;
+
+    wire        beat_corrected;
+    wire        beat_uncorrectable;
+    wire        poison_written;
+
+    sdram_sequencer #(
+        .CAS_LATENCY    (CAS_LATENCY),
+        .T_RCD          (T_RCD),
+        .T_RP           (T_RP),
+        .T_RAS          (T_RAS),
+        .T_RC           (T_RC),
+        .T_RRD          (T_RRD),
+        .T_WR           (T_WR),
+        .T_RFC          (T_RFC),
+        .T_MRD          (T_MRD),
+        .REFRESH_CYCLES (REFRESH_CYCLES),
+        .INIT_CYCLES    (INIT_CYCLES),
+        .CAPTURE_CYCLES (CAPTURE_CYCLES)
+    ) sequencer (
+        .clk                 (sdram_clk),
+        .rst                 (sdram_rst),
+        .link_rst            (sdram_link_rst),
+        .write_valid         (write_out_valid),
+        .write_first         (write_out_first),
+        .write_last          (write_out_last),
+        .write_error         (write_out_error),
+        .write_data          (write_out_data),
+        .write_port          (write_out_meta[31:30]),
+        .write_slot          (write_out_meta[29:19]),
+        .write_words         (write_out_meta[18:10]),
+        .write_poison        (write_out_meta[9]),
+        .write_poison_index  (write_out_meta[8:0]),
+        .write_pop           (write_out_pop),
+        .request_valid       (request_held),
+        .request_port        (request_port),
+        .request_slot        (request_slot),
+        .request_error       (request_error),
+        .request_after       (request_after),
+        .request_pop         (request_taken),
+        .push_valid          (push_valid),
+        .push_data           (push_data),
+        .push_last           (push_last),
+        .push_count          (push_count),
+        .push_port           (push_port),
+        .push_error          (push_error),
+        .popped_words        (popped_seen[9:0]),
+        .popped_frames       (popped_seen[15:10]),
+        .command_cke         (command_cke),
+        .command_cs_n        (command_cs_n),
+        .command_ras_n       (command_ras_n),
+        .command_cas_n       (command_cas_n),
+        .command_we_n        (command_we_n),
+        .command_ba          (command_ba),
+        .command_a           (command_a),
+        .write_beat          (write_beat),
+        .write_drive         (write_drive),
+        .read_beat           (read_beat),
+        .event_corrected     (beat_corrected),
+        .event_uncorrectable (beat_uncorrectable),
+        .event_poison        (poison_written)
+    );
+
+    sdram_pads pads (
+        .sdram_clk         (sdram_clk),
+        .sdram_capture_clk (sdram_capture_clk),
+        .command_cke       (command_cke),
+        .command_cs_n      (command_cs_n),
+        .command_ras_n     (command_ras_n),
+        .command_cas_n     (command_cas_n),
+        .command_we_n      (command_we_n),
+        .command_ba        (command_ba),
+        .command_a         (command_a),
+        .write_beat        (write_beat),
+        .write_drive       (write_drive),
+        .read_beat         (read_beat),
+        .sdram_clk_pad     (sdram_clk_pad),
+        .sdram_cke         (sdram_cke),
+        .sdram_cs_n        (sdram_cs_n),
+        .sdram_ras_n       (sdram_ras_n),
+        .sdram_cas_n       (sdram_cas_n),
+        .sdram_we_n        (sdram_we_n),
+        .sdram_ba          (sdram_ba),
+        .sdram_a           (sdram_a),
+        .sdram_dqm         (sdram_dqm),
+        .sdram_dq          (sdram_dq),
+        .sdram_cb          (sdram_cb)
+    );
+
+    // ------------------------------------------------------------------------
+    // Read buffer
+    // ------------------------------------------------------------------------
+
+    wire        read_out_valid;
+    wire        read_out_ready;
+    wire [63:0] read_out_data;
+    wire        read_out_first;
+    wire        read_out_last;
+    wire [3:0]  read_out_count;
+    wire [2:0]  read_out_meta;
+    wire        read_out_error;
+    wire        read_buffer_corrected;
+    wire        read_buffer_uncorrectable;
+    wire        read_buffer_pointer_error;
+    wire        read_buffer_wrap;
+
+    frame_fifo_async #(
+        .ADDR_WIDTH      (9),
+        .DESC_ADDR_WIDTH (5),
+        .META_WIDTH      (3)
+    ) read_buffer (
+        .wr_clk            (sdram_clk),
+        .wr_rst            (sdram_rst),
+        .in_valid          (push_valid),
+        .in_ready          (),
+        .in_data           (push_data),
+        .in_last           (push_last),
+        .in_count          (push_count),
+        .in_meta           ({push_port, push_error}),
+        .in_drop           (1'b0),
+        .in_abort          (1'b0),
+        .in_pointer_error  (),
+        .rd_clk            (core_clk),
+        .rd_rst            (core_rst),
+        .out_valid         (read_out_valid),
+        .out_ready         (read_out_ready),
+        .out_data          (read_out_data),
+        .out_first         (read_out_first),
+        .out_last          (read_out_last),
+        .out_count         (read_out_count),
+        .out_meta          (read_out_meta),
+        .out_error         (read_out_error),
+        .next_meta_valid   (),
+        .next_meta         (),
+        .pointer_error     (read_buffer_pointer_error),
+        .ecc_corrected     (read_buffer_corrected),
+        .ecc_uncorrectable (read_buffer_uncorrectable),
+        .scrub_wrap        (read_buffer_wrap)
+    );
+
+    // ------------------------------------------------------------------------
+    // Read delivery and flush after an sdram reset
+    // ------------------------------------------------------------------------
+
+    wire [1:0] head_port = read_out_meta[2:1];
+    wire       head_pop  = read_out_valid && read_out_ready;
+
+    assign read_out_ready = !flushing && rd_ready[head_port];
+
+    reg [3:0] flush_valid;
+    integer   port;
+
+    always @* begin
+        for (port = 0; port < 4; port = port + 1)
+            flush_valid[port] = flushing && outstanding[port] != 0;
+    end
+
+    wire [3:0] normal_valid = (read_out_valid && !flushing) ? (4'b0001 << head_port) : 4'b0000;
+    wire [3:0] frame_done   = (normal_valid & rd_ready & {4{read_out_last}}) | (flush_valid & rd_ready);
+    wire [3:0] frame_begun  = normal_valid & rd_ready & {4{read_out_first && !read_out_last}};
+
+    assign rd_valid = flushing ? flush_valid : normal_valid;
+    assign rd_data  = flushing ? 256'd0 : {4{read_out_data}};
+    assign rd_first = flushing ? ~in_frame : {4{read_out_first}};
+    assign rd_last  = flushing ? 4'b1111 : {4{read_out_last}};
+    assign rd_count = flushing ? {4{4'd8}} : {4{read_out_count}};
+    assign rd_error = flushing ? 4'b1111 : {4{read_out_meta[0] | read_out_error}};
+
+    // Requests lost in an sdram reset are answered with one error word each,
+    // which ends a frame that was cut off or stands as a frame of its own.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : read_count
+            always @(posedge core_clk or posedge core_rst)
+                if (core_rst)
+                    outstanding[lane] <= 7'd0;
+                else
+                    outstanding[lane] <= outstanding[lane] + (request_move && request_grant == lane)
+                                         - frame_done[lane];
+        end
+    endgenerate
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            in_frame     <= 4'b0000;
+            flushing     <= 1'b0;
+            request_turn <= 2'd0;
+        end else begin
+            in_frame <= (in_frame | frame_begun) & ~frame_done;
+            if (request_move)
+                request_turn <= request_grant + 1'b1;
+            if (sdram_lost)
+                flushing <= 1'b1;
+            else if (flush_valid == 4'b0000)
+                flushing <= 1'b0;
+        end
+
+    // ------------------------------------------------------------------------
+    // Read buffer occupancy back to the sequencer
+    // ------------------------------------------------------------------------
+
+    reg [9:0] popped_words;
+    reg [5:0] popped_frames;
+
+    always @(posedge core_clk or posedge core_link_rst)
+        if (core_link_rst) begin
+            popped_words  <= 10'd0;
+            popped_frames <= 6'd0;
+        end else if (head_pop) begin
+            popped_words  <= popped_words + 1'b1;
+            popped_frames <= popped_frames + read_out_last;
+        end
+
+    sync_bus #(.WIDTH(16)) popped_crossing (
+        .src_clk   (core_clk),
+        .src_rst   (core_rst),
+        .src_valid (1'b1),
+        .src_data  ({popped_frames, popped_words}),
+        .src_ready (),
+        .dst_clk   (sdram_clk),
+        .dst_rst   (sdram_rst),
+        .dst_valid (),
+        .dst_data  (popped_seen)
+    );
+
+    // ------------------------------------------------------------------------
+    // Events
+    // ------------------------------------------------------------------------
+
+    // sdram-side events are counted and the counts cross as a bus, so that
+    // events closer together than the handshake are not lost.
+    reg [7:0] sdram_corrected_count;
+    reg [7:0] sdram_uncorrectable_count;
+    reg [7:0] sdram_poison_count;
+    reg [7:0] sdram_wrap_count;
+
+    always @(posedge sdram_clk or posedge sdram_link_rst)
+        if (sdram_link_rst) begin
+            sdram_corrected_count     <= 8'd0;
+            sdram_uncorrectable_count <= 8'd0;
+            sdram_poison_count        <= 8'd0;
+            sdram_wrap_count          <= 8'd0;
+        end else begin
+            sdram_corrected_count <= sdram_corrected_count + beat_corrected + write_buffer_corrected +
+                                     request_corrected;
+            sdram_uncorrectable_count <= sdram_uncorrectable_count + beat_uncorrectable +
+                                         write_buffer_uncorrectable + write_buffer_pointer_error +
+                                         request_lost;
+            sdram_poison_count <= sdram_poison_count + poison_written;
+            sdram_wrap_count   <= sdram_wrap_count + write_buffer_wrap;
+        end
+
+    wire [31:0] event_counts;
+
+    sync_bus #(.WIDTH(32)) event_crossing (
+        .src_clk   (sdram_clk),
+        .src_rst   (sdram_rst),
+        .src_valid (1'b1),
+        .src_data  ({sdram_wrap_count, sdram_poison_count, sdram_uncorrectable_count, sdram_corrected_count}),
+        .src_ready (),
+        .dst_clk   (core_clk),
+        .dst_rst   (core_rst),
+        .dst_valid (),
+        .dst_data  (event_counts)
+    );
+
+    reg [7:0] corrected_told;
+    reg [7:0] uncorrectable_told;
+    reg [7:0] poison_told;
+    reg [7:0] wrap_told;
+    reg       corrected_strobe;
+    reg       uncorrectable_strobe;
+    reg       poison_strobe;
+    reg       write_buffer_wrapped;
+    reg       read_buffer_wrapped;
+    reg       wrap_strobe;
+
+    wire corrected_due     = corrected_told != event_counts[7:0];
+    wire uncorrectable_due = uncorrectable_told != event_counts[15:8];
+    wire read_corrected    = read_buffer_corrected;
+    wire read_bad          = read_buffer_uncorrectable || read_buffer_pointer_error;
+
+    always @(posedge core_clk or posedge core_link_rst)
+        if (core_link_rst) begin
+            corrected_told       <= 8'd0;
+            uncorrectable_told   <= 8'd0;
+            poison_told          <= 8'd0;
+            wrap_told            <= 8'd0;
+            corrected_strobe     <= 1'b0;
+            uncorrectable_strobe <= 1'b0;
+            poison_strobe        <= 1'b0;
+            write_buffer_wrapped <= 1'b0;
+            read_buffer_wrapped  <= 1'b0;
+            wrap_strobe          <= 1'b0;
+        end else begin
+            // a core-side event takes the cycle, a crossed one waits
+            corrected_strobe <= read_corrected || corrected_due;
+            if (!read_corrected && corrected_due)
+                corrected_told <= corrected_told + 1'b1;
+
+            uncorrectable_strobe <= read_bad || uncorrectable_due;
+            if (!read_bad && uncorrectable_due)
+                uncorrectable_told <= uncorrectable_told + 1'b1;
+
+            poison_strobe <= poison_told != event_counts[23:16];
+            if (poison_told != event_counts[23:16])
+                poison_told <= poison_told + 1'b1;
+
+            // one wrap once both buffers have completed a pass
+            wrap_strobe <= 1'b0;
+            if (wrap_told != event_counts[31:24]) begin
+                wrap_told            <= wrap_told + 1'b1;
+                write_buffer_wrapped <= 1'b1;
+            end
+            if (read_buffer_wrap)
+                read_buffer_wrapped <= 1'b1;
+            if (write_buffer_wrapped && read_buffer_wrapped) begin
+                wrap_strobe          <= 1'b1;
+                write_buffer_wrapped <= 1'b0;
+                read_buffer_wrapped  <= 1'b0;
+            end
+        end
+
+    assign ev_ecc_corrected     = corrected_strobe;
+    assign ev_ecc_uncorrectable = uncorrectable_strobe;
+    assign ev_poison_written    = poison_strobe;
+    assign ev_scrub_wrap        = wrap_strobe;
+
+endmodule
