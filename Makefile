@@ -41,7 +41,7 @@ mutation:
 
 # outside continuous integration
 model:
-	formal/run_model.sh
+	$(MAKE) -C formal model
 
 pnr: synth
 	flow/pnr.sh $(SEED)
