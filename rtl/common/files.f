@@ -1,6 +1,8 @@
 rtl/common/secded_encode.v
 rtl/common/secded_decode.v
 rtl/common/vote3.v
+rtl/common/tmr_register_copy.v
+rtl/common/tmr_register.v
 rtl/common/sync_bit.v
 rtl/common/reset_sync.v
 rtl/common/sync_pulse.v

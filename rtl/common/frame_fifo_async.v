@@ -78,10 +78,16 @@ module frame_fifo_async #(
     // Write side
     // ------------------------------------------------------------------------
 
-    reg  [ADDR_WIDTH:0] wr_pointer;
-    reg  [ADDR_WIDTH:0] frame_start;
-    reg  [ADDR_WIDTH:0] word_count;
+    // The write pointer, frame start and word count are triplicated, so an
+    // upset in one copy is voted away and never shifts a frame.
+    wire [ADDR_WIDTH:0] wr_pointer;
+    wire [ADDR_WIDTH:0] frame_start;
+    wire [ADDR_WIDTH:0] word_count;
+    reg  [ADDR_WIDTH:0] wr_pointer_next;
+    reg  [ADDR_WIDTH:0] frame_start_next;
+    reg  [ADDR_WIDTH:0] word_count_next;
     reg  [ADDR_WIDTH:0] released_gray;
+    reg                 discard;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] released_gray_meta;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] released_gray_sync;
     reg  [ADDR_WIDTH:0] released_seen;
@@ -98,7 +104,35 @@ module frame_fifo_async #(
     // The descriptor is checked against the pointer, so one upset in wr_pointer,
     // frame_start or word_count drops at most the frame being written.
     wire consistent = (wr_pointer == frame_start + word_count);
-    wire commit     = write && in_last && !in_drop && consistent;
+    wire commit     = write && in_last && !in_drop && !in_abort && consistent && !discard;
+
+    always @* begin
+        wr_pointer_next  = wr_pointer;
+        frame_start_next = frame_start;
+        word_count_next  = word_count;
+        if (in_abort || !consistent) begin
+            wr_pointer_next = frame_start;
+            word_count_next = 0;
+        end else if (write && in_last) begin
+            if (commit) begin
+                wr_pointer_next  = wr_pointer + 1'b1;
+                frame_start_next = wr_pointer + 1'b1;
+            end else
+                wr_pointer_next = frame_start;
+            word_count_next = 0;
+        end else if (write) begin
+            wr_pointer_next = wr_pointer + 1'b1;
+            word_count_next = word_count + 1'b1;
+        end
+    end
+
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) wr_pointer_register (
+        .clk (wr_clk), .rst (wr_side_rst), .d (wr_pointer_next), .q (wr_pointer));
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) frame_start_register (
+        .clk (wr_clk), .rst (wr_side_rst), .d (frame_start_next), .q (frame_start));
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) word_count_register (
+        .clk (wr_clk), .rst (wr_side_rst), .d (word_count_next), .q (word_count));
+
 
     reg                   desc_push;
     reg  [DESC_WIDTH-1:0] desc_word;
@@ -111,9 +145,7 @@ module frame_fifo_async #(
 
     always @(posedge wr_clk or posedge wr_side_rst)
         if (wr_side_rst) begin
-            wr_pointer         <= 0;
-            frame_start        <= 0;
-            word_count         <= 0;
+            discard            <= 1'b0;
             released_gray_meta <= 0;
             released_gray_sync <= 0;
             released_seen      <= 0;
@@ -131,21 +163,12 @@ module frame_fifo_async #(
             desc_push          <= commit;
             desc_word          <= {in_meta, frame_start, word_count + 1'b1, in_count[2:0] - 3'd1};
 
-            if (in_abort) begin
-                wr_pointer <= frame_start;
-                word_count <= 0;
-            end else if (write && in_last) begin
-                if (commit) begin
-                    wr_pointer  <= wr_pointer + 1'b1;
-                    frame_start <= wr_pointer + 1'b1;
-                end else
-                    wr_pointer <= frame_start;
-                word_count       <= 0;
-                in_pointer_error <= !in_drop && !consistent;
-            end else if (write) begin
-                wr_pointer <= wr_pointer + 1'b1;
-                word_count <= word_count + 1'b1;
-            end
+            if (!consistent && !in_abort)
+                in_pointer_error <= 1'b1;
+            if (in_abort || (write && in_last))
+                discard <= 1'b0;
+            else if (!consistent)
+                discard <= 1'b1;
         end
 
     // data words
@@ -161,7 +184,7 @@ module frame_fifo_async #(
 
     ram_sdp_dc #(.WIDTH(72), .ADDR_WIDTH(ADDR_WIDTH)) data_memory (
         .wr_clk  (wr_clk),
-        .wr_en   (write && !in_abort),
+        .wr_en   (write && !in_abort && consistent && !discard),
         .wr_addr (wr_pointer[ADDR_WIDTH-1:0]),
         .wr_data ({data_check, in_data}),
         .rd_clk  (rd_clk),
@@ -218,10 +241,14 @@ module frame_fifo_async #(
     // current frame
     reg                  active;
     reg [META_WIDTH-1:0] frame_meta;
-    reg [ADDR_WIDTH:0]   frame_base;
-    reg [ADDR_WIDTH:0]   frame_words;
+    // frame base, length and read offset are triplicated like the write side
+    wire [ADDR_WIDTH:0]  frame_base;
+    wire [ADDR_WIDTH:0]  frame_words;
+    wire [ADDR_WIDTH:0]  offset;
+    reg  [ADDR_WIDTH:0]  frame_base_next;
+    reg  [ADDR_WIDTH:0]  frame_words_next;
+    reg  [ADDR_WIDTH:0]  offset_next;
     reg [2:0]            frame_tail;
-    reg [ADDR_WIDTH:0]   offset;
     reg [ADDR_WIDTH:0]   released;
     reg                  frame_bad;
     reg                  frame_done;
@@ -271,14 +298,30 @@ module frame_fifo_async #(
     always @(posedge rd_clk)
         stage_word <= memory_word;
 
+    always @* begin
+        frame_base_next  = frame_base;
+        frame_words_next = frame_words;
+        offset_next      = offset;
+        if (load && !desc_double) begin
+            frame_base_next  = desc_start;
+            frame_words_next = desc_words;
+            offset_next      = 0;
+        end else if (issue)
+            offset_next = offset + 1'b1;
+    end
+
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) frame_base_register (
+        .clk (rd_clk), .rst (rd_side_rst), .d (frame_base_next), .q (frame_base));
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) frame_words_register (
+        .clk (rd_clk), .rst (rd_side_rst), .d (frame_words_next), .q (frame_words));
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) offset_register (
+        .clk (rd_clk), .rst (rd_side_rst), .d (offset_next), .q (offset));
+
     always @(posedge rd_clk or posedge rd_side_rst)
         if (rd_side_rst) begin
             active            <= 1'b0;
             frame_meta        <= 0;
-            frame_base        <= 0;
-            frame_words       <= 0;
             frame_tail        <= 0;
-            offset            <= 0;
             released          <= 0;
             released_gray     <= 0;
             frame_bad         <= 1'b0;
@@ -309,10 +352,7 @@ module frame_fifo_async #(
                 end else begin
                     active        <= 1'b1;
                     frame_meta    <= desc_meta;
-                    frame_base    <= desc_start;
-                    frame_words   <= desc_words;
                     frame_tail    <= desc_tail;
-                    offset        <= 0;
                     frame_bad     <= 1'b0;
                     ecc_corrected <= desc_single;
                     pointer_error <= desc_start != released;
@@ -325,7 +365,6 @@ module frame_fifo_async #(
             stage_tag[1] <= stage_tag[0];
             if (issue) begin
                 stage_tag[0] <= {offset == 0, last_word, last_word ? frame_tail + 3'd1 : 3'd0};
-                offset       <= offset + 1'b1;
                 if (last_word) begin
                     active        <= 1'b0;
                     frame_done    <= 1'b1;

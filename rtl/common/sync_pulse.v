@@ -11,46 +11,32 @@ module sync_pulse (
     output wire dst_pulse
 );
 
-    // A reset on either side clears both toggles, so no false pulse follows it.
-    wire src_side_rst;
-    wire dst_side_rst;
+    // The toggle and the synchronizer chain have no reset, so a reset of one
+    // side alone neither makes a false pulse nor loses one after it ends.
+    reg src_toggle = 1'b0;
 
-    reset_sync src_reset (
-        .clk     (src_clk),
-        .arst_in (src_rst | dst_rst),
-        .rst     (src_side_rst)
-    );
-
-    reset_sync dst_reset (
-        .clk     (dst_clk),
-        .arst_in (src_rst | dst_rst),
-        .rst     (dst_side_rst)
-    );
-
-    reg src_toggle;
-
-    always @(posedge src_clk or posedge src_side_rst)
-        if (src_side_rst)
-            src_toggle <= 1'b0;
-        else if (src_pulse)
+    always @(posedge src_clk)
+        if (src_pulse && !src_rst)
             src_toggle <= !src_toggle;
 
-    wire dst_toggle;
-    reg  dst_toggle_last;
+    (* async_reg = "true" *) reg [1:0] chain = 2'b00;
 
-    sync_bit sync (
-        .clk (dst_clk),
-        .rst (dst_side_rst),
-        .d   (src_toggle),
-        .q   (dst_toggle)
-    );
+    always @(posedge dst_clk)
+        chain <= {chain[0], src_toggle};
 
-    always @(posedge dst_clk or posedge dst_side_rst)
-        if (dst_side_rst)
-            dst_toggle_last <= 1'b0;
-        else
-            dst_toggle_last <= dst_toggle;
+    // after a destination reset the first cycle only takes the reference
+    reg last;
+    reg settled;
 
-    assign dst_pulse = dst_toggle ^ dst_toggle_last;
+    always @(posedge dst_clk or posedge dst_rst)
+        if (dst_rst) begin
+            last    <= 1'b0;
+            settled <= 1'b0;
+        end else begin
+            last    <= chain[1];
+            settled <= 1'b1;
+        end
+
+    assign dst_pulse = settled && (chain[1] != last);
 
 endmodule

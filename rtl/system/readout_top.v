@@ -174,7 +174,7 @@ module readout_top #(
         .CLKINTFB     ()
     );
 
-    // SDRAM PLL, VCO 600 MHz; the capture clock lags by 5 ns (180 degrees)
+    // SDRAM PLL, VCO 600 MHz; the capture clock lags by 2.5 ns (90 degrees)
     (* BEL = "X124/Y94/EHXPLL_LR" *)
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "100" *)
@@ -186,9 +186,11 @@ module readout_top #(
         .CLKOP_CPHASE (2),
         .CLKOP_FPHASE (0),
         .CLKOP_ENABLE ("ENABLED"),
+        // capture clock 90 degrees behind (1.5 VCO periods), the phase the
+        // controller's capture latency is set for
         .CLKOS_DIV    (6),
-        .CLKOS_CPHASE (5),
-        .CLKOS_FPHASE (0),
+        .CLKOS_CPHASE (3),
+        .CLKOS_FPHASE (4),
         .CLKOS_ENABLE ("ENABLED"),
         .FEEDBK_PATH  ("CLKOP")
     ) sdram_pll (
