@@ -7,10 +7,10 @@ PYTHON ?= /usr/bin/python3
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-UNITS_ICARUS    := common fe_link_receiver packet_builder eth_mac sdram_controller \
-                   transport_engine port_datapath system_regbus system_watchdog \
-                   system_clock_monitor system_scrubber
-UNITS_VERILATOR := common transport_engine port_datapath
+UNITS_ICARUS    := common common_ecc common_fifo fe_link_receiver packet_builder eth_mac \
+                   sdram_controller transport_engine port_datapath system_regbus \
+                   system_watchdog system_clock_monitor system_scrubber
+UNITS_VERILATOR := transport_engine
 
 .PHONY: ci lint unit pytest top synth pack mutation model pnr seeds full clean
 
@@ -21,14 +21,14 @@ lint:
 	flow/lint.sh
 
 pytest:
-	$(PYTHON) -m pytest -q model/tests
+	$(PYTHON) -m pytest -q model/tests tests/unit/system_lpf tests/top/test_check_delivery.py
 
 unit:
-	@set -e; for unit in $(UNITS_ICARUS); do tests/run_unit.sh $$unit icarus; done
-	@set -e; for unit in $(UNITS_VERILATOR); do tests/run_unit.sh $$unit verilator; done
+	flow/run_tests.sh $(foreach unit,$(UNITS_ICARUS),$(unit)-icarus="tests/run_unit.sh $(unit) icarus") \
+	                  $(foreach unit,$(UNITS_VERILATOR),$(unit)-verilator="tests/run_unit.sh $(unit) verilator")
 
 top:
-	tests/top/run_top.sh short
+	flow/run_tests.sh top-short="tests/top/run_top.sh short"
 
 synth:
 	flow/synth.sh

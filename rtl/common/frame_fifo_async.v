@@ -255,8 +255,7 @@ module frame_fifo_async #(
 
     // Reads go RAM -> RAM output register -> pipeline register -> decoder ->
     // four-entry output buffer. Issue depends on registered state only.
-    reg [63:0]  buffer_data  [0:3];
-    reg [5:0]   buffer_flags [0:3];
+    wire [69:0] buffer_word;
     reg [1:0]   buffer_head;
     reg [1:0]   buffer_tail;
     reg [2:0]   buffer_count;
@@ -375,8 +374,6 @@ module frame_fifo_async #(
 
             // returned words
             if (stage_valid[1]) begin
-                buffer_data[buffer_tail]  <= word_data;
-                buffer_flags[buffer_tail] <= {frame_bad | word_double, stage_tag[1]};
                 buffer_tail               <= buffer_tail + 1'b1;
                 frame_bad                 <= frame_bad | word_double;
             end
@@ -402,10 +399,20 @@ module frame_fifo_async #(
         end
 
     // outputs
-    wire [5:0] head_flags = buffer_flags[buffer_head];
+    // the output buffer sits in distributed RAM, read asynchronously at the head
+    ram_lut_dc #(.WIDTH(70), .ADDR_WIDTH(2)) output_buffer (
+        .wr_clk  (rd_clk),
+        .wr_en   (stage_valid[1] && !rd_side_rst),
+        .wr_addr (buffer_tail),
+        .wr_data ({frame_bad | word_double, stage_tag[1], word_data}),
+        .rd_addr (buffer_head),
+        .rd_data (buffer_word)
+    );
+
+    wire [5:0] head_flags = buffer_word[69:64];
 
     assign out_valid       = (buffer_count != 0) && !rd_side_rst;
-    assign out_data        = buffer_data[buffer_head];
+    assign out_data        = buffer_word[63:0];
     assign out_error       = head_flags[5];
     assign out_first       = head_flags[4];
     assign out_last        = head_flags[3];

@@ -235,19 +235,27 @@ module port_datapath #(
     // Release queue
     // ========================================================================
 
-    reg  [11:0] release_slot  [0:7];
-    reg         release_retx  [0:7];
-    reg  [7:0]  release_conn  [0:7];
-    reg         release_class [0:7];
-    reg  [15:0] release_seq   [0:7];
+    wire [37:0] release_entry;
     reg  [2:0]  release_head;
     reg  [2:0]  release_tail;
     reg  [3:0]  release_count;
 
     assign rel_ready = !core_rst && release_count < 8;
 
-    wire [11:0] head_slot = release_slot[release_head];
-    wire        head_retx = release_retx[release_head];
+    ram_lut_dc #(.WIDTH(38), .ADDR_WIDTH(3)) release_queue (
+        .wr_clk  (core_clk),
+        .wr_en   (rel_valid && rel_ready),
+        .wr_addr (release_tail),
+        .wr_data ({rel_slot, rel_retransmit, rel_conn, rel_class, rel_seq}),
+        .rd_addr (release_head),
+        .rd_data (release_entry)
+    );
+
+    wire [11:0] head_slot  = release_entry[37:26];
+    wire        head_retx  = release_entry[25];
+    wire [7:0]  head_conn  = release_entry[24:17];
+    wire        head_class = release_entry[16];
+    wire [15:0] head_seq   = release_entry[15:0];
     reg  [BUFFERS-1:0] head_match;
     reg         head_found;
     reg  [3:0]  head_buffer;
@@ -330,47 +338,54 @@ module port_datapath #(
     // SDRAM copy queue
     // ========================================================================
 
-    reg [3:0] copy_queue [0:BUFFERS-1];
+    wire [3:0] copy_queue_head;
     reg [3:0] copy_head;
     reg [3:0] copy_tail;
     reg [4:0] copy_count;
+
+    ram_lut_dc #(.WIDTH(4), .ADDR_WIDTH(4)) copy_queue (
+        .wr_clk  (core_clk),
+        .wr_en   (resp_valid && resp_accept),
+        .wr_addr (copy_tail),
+        .wr_data (answer_buffer),
+        .rd_addr (copy_head),
+        .rd_data (copy_queue_head)
+    );
 
     // ========================================================================
     // Output word buffers (two entries each)
     // ========================================================================
 
     // copy path: {buffer, poison, channel, slot, first, last, data}
-    reg [63:0] copy_data  [0:1];
-    reg [18:0] copy_flags [0:1];
+    wire [82:0] copy_entry;
     reg        copy_out_head;
     reg        copy_in_tail;
     reg [1:0]  copy_fill;
 
     // transmit path: {poison, first, last, count, data}
-    reg [63:0] send_data  [0:1];
-    reg [6:0]  send_flags [0:1];
+    wire [70:0] send_entry;
     reg        send_out_head;
     reg        send_in_tail;
     reg [1:0]  send_fill;
 
-    wire [18:0] copy_head_flags = copy_flags[copy_out_head];
+    wire [18:0] copy_head_flags = copy_entry[82:64];
     wire        copy_out_valid  = copy_fill != 0;
     wire        copy_channel    = copy_head_flags[13];
     wire        copy_pop        = copy_out_valid && sd_wr_ready[copy_channel];
 
     assign sd_wr_valid  = copy_out_valid ? (copy_channel ? 2'b10 : 2'b01) : 2'b00;
-    assign sd_wr_data   = copy_data[copy_out_head];
+    assign sd_wr_data   = copy_entry[63:0];
     assign sd_wr_poison = copy_head_flags[14];
     assign sd_wr_slot   = copy_head_flags[12:2];
     assign sd_wr_first  = copy_head_flags[1];
     assign sd_wr_last   = copy_head_flags[0];
 
-    wire [6:0] send_head_flags = send_flags[send_out_head];
+    wire [6:0] send_head_flags = send_entry[70:64];
     wire       send_out_valid  = send_fill != 0;
     wire       send_pop        = send_out_valid && tx_ready;
 
     assign tx_valid  = send_out_valid;
-    assign tx_data   = send_data[send_out_head];
+    assign tx_data   = send_entry[63:0];
     assign tx_poison = send_head_flags[6];
     assign tx_first  = send_head_flags[5];
     assign tx_last   = send_head_flags[4];
@@ -426,6 +441,63 @@ module port_datapath #(
                              (send_channel ? 2'b10 : 2'b01) : 2'b00;
     assign sd_rd_req_valid = send_state == SEND_REQUEST ? (send_channel ? 2'b10 : 2'b01) : 2'b00;
     assign sd_rd_req_slot  = send_slot[11:1];
+
+    // ========================================================================
+    // Word buffer pushes
+    // ========================================================================
+
+    wire       copy_header_push = copy_active && copy_word < 3 && copy_room;
+    wire       copy_push        = copy_header_push || copy_read_pending;
+    reg [82:0] copy_push_entry;
+
+    always @*
+        if (copy_header_push)
+            copy_push_entry = {copy_buffer, copy_desc_double, copy_slot[0], copy_slot[11:1], copy_word == 0, 1'b0,
+                               copy_word == 0 ? header_word0(8'd1, copy_class, 1'b0, copy_conn, copy_inc) :
+                               copy_word == 1 ? header_word1(copy_seq, copy_order, copy_len) : 64'd0};
+        else
+            copy_push_entry = {copy_buffer, stage_double | copy_desc_double, copy_slot[0], copy_slot[11:1], 1'b0,
+                               copy_read_last, stage_rd_data};
+
+    ram_lut_dc #(.WIDTH(83), .ADDR_WIDTH(1)) copy_words_buffer (
+        .wr_clk  (core_clk),
+        .wr_en   (copy_push && !core_rst),
+        .wr_addr (copy_in_tail),
+        .wr_data (copy_push_entry),
+        .rd_addr (copy_out_head),
+        .rd_data (copy_entry)
+    );
+
+    wire       probe_push  = send_state == SEND_PROBE && send_room;
+    wire       staged_push = send_state == SEND_STAGED && send_word < 3 && send_room;
+    wire       send_push   = probe_push || staged_push || sdram_take || send_read_pending;
+    reg [70:0] send_push_entry;
+
+    always @*
+        if (probe_push)
+            send_push_entry = {1'b0, send_word == 0, send_word == 2, 4'd8,
+                               send_word == 0 ? header_word0(8'd2, 1'b0, 1'b0, probe_conn_held, probe_inc_held) :
+                               send_word == 1 ? header_word1(16'd0, 16'd0, 11'd0) : 64'd0};
+        else if (staged_push)
+            send_push_entry = {send_desc_double, send_word == 0, 1'b0, 4'd8,
+                               send_word == 0 ? header_word0(8'd1, send_class, send_retx, send_conn, send_inc) :
+                               send_word == 1 ? header_word1(send_seq, send_order, send_len) : 64'd0};
+        else if (sdram_take)
+            // the stored header has a clear retransmission flag, so it is set here
+            send_push_entry = {sdram_bad, sdram_word_first, sdram_word_last, sdram_word_count,
+                               sdram_word_first ? {sdram_word[63:25], sdram_word[24] | send_retx, sdram_word[23:0]}
+                                                : sdram_word};
+        else
+            send_push_entry = {stage_double, 1'b0, send_read_last, send_read_count, stage_rd_data};
+
+    ram_lut_dc #(.WIDTH(71), .ADDR_WIDTH(1)) send_words_buffer (
+        .wr_clk  (core_clk),
+        .wr_en   (send_push && !core_rst),
+        .wr_addr (send_in_tail),
+        .wr_data (send_push_entry),
+        .rd_addr (send_out_head),
+        .rd_data (send_entry)
+    );
 
     // ========================================================================
     // Staging read port: send, copy, scrub
@@ -597,7 +669,6 @@ module port_datapath #(
                     buffer_slot[answer_buffer]  <= resp_slot;
                     copied[answer_buffer]       <= 1'b0;
                     sent[answer_buffer]         <= 1'b0;
-                    copy_queue[copy_tail]       <= answer_buffer;
                     copy_tail                               <= copy_tail + 1'b1;
                 end else begin
                     buffer_state[answer_buffer] <= FREE;
@@ -610,7 +681,7 @@ module port_datapath #(
             // ---------------- SDRAM copy ----------------
             if (copy_start) begin
                 copy_active <= 1'b1;
-                copy_buffer <= copy_queue[copy_head];
+                copy_buffer <= copy_queue_head;
                 copy_word   <= 0;
                 copy_head   <= copy_head + 1'b1;
             end
@@ -618,43 +689,27 @@ module port_datapath #(
             copy_read_pending <= copy_read_grant;
             copy_read_last    <= copy_word == copy_words - 1'b1;
 
-            if (copy_active && copy_word < 3 && copy_room) begin
-                copy_data[copy_in_tail]  <= copy_word == 0 ?
-                    header_word0(8'd1, copy_class, 1'b0, copy_conn, copy_inc) :
-                    copy_word == 1 ?
-                    header_word1(copy_seq, copy_order, copy_len) : 64'd0;
-                copy_flags[copy_in_tail] <= {copy_buffer, copy_desc_double, copy_slot[0], copy_slot[11:1],
-                                             copy_word == 0, 1'b0};
-                copy_in_tail             <= !copy_in_tail;
-                copy_word                <= copy_word + 1'b1;
+            if (copy_header_push) begin
+                copy_word <= copy_word + 1'b1;
             end else if (copy_read_grant) begin
                 copy_word <= copy_word + 1'b1;
                 if (copy_word == copy_words - 1'b1)
                     copy_active <= 1'b0;
             end
 
-            if (copy_read_pending) begin
-                copy_data[copy_in_tail]  <= stage_rd_data;
-                copy_flags[copy_in_tail] <= {copy_buffer, stage_double | copy_desc_double, copy_slot[0], copy_slot[11:1],
-                                             1'b0, copy_read_last};
-                copy_in_tail             <= !copy_in_tail;
-            end
+            if (copy_push)
+                copy_in_tail <= !copy_in_tail;
 
             // copied once the last word is with the controller, so a later read sees it
             if (copy_pop && copy_head_flags[0])
                 copied[copy_head_flags[18:15]] <= 1'b1;
 
-            copy_fill <= copy_fill + ((copy_active && copy_word < 3 && copy_room) || copy_read_pending) - copy_pop;
+            copy_fill <= copy_fill + copy_push - copy_pop;
             if (copy_pop)
                 copy_out_head <= !copy_out_head;
 
             // ---------------- release queue ----------------
             if (rel_valid && rel_ready) begin
-                release_slot[release_tail]  <= rel_slot;
-                release_retx[release_tail]  <= rel_retransmit;
-                release_conn[release_tail]  <= rel_conn;
-                release_class[release_tail] <= rel_class;
-                release_seq[release_tail]   <= rel_seq;
                 release_tail               <= release_tail + 1'b1;
             end
 
@@ -675,9 +730,9 @@ module port_datapath #(
                         end else if (release_count != 0) begin
                             send_slot    <= head_slot;
                             send_retx    <= head_retx;
-                            expect_conn  <= release_conn[release_head];
-                            expect_class <= release_class[release_head];
-                            expect_seq   <= release_seq[release_head];
+                            expect_conn  <= head_conn;
+                            expect_class <= head_class;
+                            expect_seq   <= head_seq;
                             header_word  <= 2'd0;
                             send_channel <= head_slot[0];
                             send_word    <= 0;
@@ -694,10 +749,6 @@ module port_datapath #(
 
                 SEND_PROBE:
                     if (send_room) begin
-                        send_data[send_in_tail]  <= send_word == 0 ? header_word0(8'd2, 1'b0, 1'b0, probe_conn_held, probe_inc_held) :
-                                                    send_word == 1 ? header_word1(16'd0, 16'd0, 11'd0) : 64'd0;
-                        send_flags[send_in_tail] <= {1'b0, send_word == 0, send_word == 2, 4'd8};
-                        send_in_tail             <= !send_in_tail;
                         send_word                <= send_word + 1'b1;
                         if (send_word == 2) begin
                             send_state   <= SEND_IDLE;
@@ -707,12 +758,6 @@ module port_datapath #(
 
                 SEND_STAGED: begin
                     if (send_word < 3 && send_room) begin
-                        send_data[send_in_tail]  <= send_word == 0 ?
-                            header_word0(8'd1, send_class, send_retx, send_conn, send_inc) :
-                            send_word == 1 ?
-                            header_word1(send_seq, send_order, send_len) : 64'd0;
-                        send_flags[send_in_tail] <= {send_desc_double, send_word == 0, 1'b0, 4'd8};
-                        send_in_tail             <= !send_in_tail;
                         send_word                <= send_word + 1'b1;
                     end else if (send_wants_read) begin
                         send_word <= send_word + 1'b1;
@@ -727,11 +772,6 @@ module port_datapath #(
 
                 SEND_SDRAM:
                     if (sdram_take) begin
-                        // the stored header has a clear retransmission flag, so it is set here
-                        send_data[send_in_tail]  <= sdram_word_first ?
-                            {sdram_word[63:25], sdram_word[24] | send_retx, sdram_word[23:0]} : sdram_word;
-                        send_flags[send_in_tail] <= {sdram_bad, sdram_word_first, sdram_word_last, sdram_word_count};
-                        send_in_tail             <= !send_in_tail;
                         send_error               <= sdram_bad;
                         if (header_word != 2'd2)
                             header_word <= header_word + 1'b1;
@@ -761,17 +801,10 @@ module port_datapath #(
                     send_state <= SEND_IDLE;
             endcase
 
-            if (send_read_pending) begin
-                send_data[send_in_tail]  <= stage_rd_data;
-                send_flags[send_in_tail] <= {stage_double, 1'b0, send_read_last, send_read_count};
-                send_in_tail             <= !send_in_tail;
-            end
+            if (send_push)
+                send_in_tail <= !send_in_tail;
 
-            send_fill <= send_fill
-                       + ((send_state == SEND_PROBE && send_room) ||
-                          (send_state == SEND_STAGED && send_word < 3 && send_room) ||
-                          sdram_take || send_read_pending)
-                       - send_pop;
+            send_fill <= send_fill + send_push - send_pop;
             if (send_pop)
                 send_out_head <= !send_out_head;
 
