@@ -89,13 +89,19 @@ module tb_common;
         .out_meta(out_meta), .out_error(out_error), .next_meta_valid(next_valid), .next_meta(next_meta),
         .pointer_error(), .ecc_corrected(), .ecc_uncorrectable(), .scrub_wrap());
 
-    // frame f has f%9+1 words, data word w = {f, w}, dropped when f%5 == 3
+    // frame f has f%9+1 words, data word w = {f, w}, dropped when f%5 == 3;
+    // frame 22 loses two copies of its write pointer in mid-frame and must vanish
     task send_frame;
         input integer frame;
         integer word, words;
         begin
             words = frame % 9 + 1;
             for (word = 0; word < words; word = word + 1) begin
+                if (frame == 22 && word == 3) begin
+                    #1;
+                    fifo.wr_pointer_register.register_a.q = fifo.wr_pointer_register.register_a.q ^ 7'd1;
+                    fifo.wr_pointer_register.register_b.q = fifo.wr_pointer_register.register_b.q ^ 7'd1;
+                end
                 in_valid <= 1;
                 in_data  <= {frame[31:0], word[31:0]};
                 in_last  <= word == words - 1;
@@ -134,9 +140,8 @@ module tb_common;
 
     always @(posedge rd_clk)
         if (out_valid && out_ready) begin
-            if (expected_frame % 5 == 3) begin
+            while (expected_frame % 5 == 3 || expected_frame == 22)
                 expected_frame = expected_frame + 1;
-            end
             if (out_data != {expected_frame[31:0], expected_word[31:0]} || out_meta != expected_frame ||
                 out_first != (expected_word == 0) || out_error) begin
                 fifo_ok = 0;
@@ -154,7 +159,7 @@ module tb_common;
     initial begin
         #60000;
         check(fifo_ok, "frame fifo data, order and drop");
-        check(frames_seen == 48, "frame fifo frame count");
+        check(frames_seen == 47, "frame fifo frame count");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
