@@ -1,0 +1,2 @@
+rtl/transport/admission_copy.v
+rtl/transport/transport_engine.v

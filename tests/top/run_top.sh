@@ -1,0 +1,170 @@
+#!/bin/bash
+# ============================================================================
+# run_top.sh  Build, run and check one top-level case
+# ============================================================================
+# usage: tests/top/run_top.sh <case> [verilator|icarus]
+set -uo pipefail
+
+case_name=${1:?usage: run_top.sh <case> [verilator|icarus]}
+simulator=${2:-verilator}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$root/build/top/$case_name-$simulator
+list=$(realpath -m "${TOP_FILE_LIST:-$root/rtl/system/files.f}")
+started=$(date +%s)
+
+passed=0
+failed=0
+pass() { passed=$((passed + 1)); echo "PASS $*"; }
+fail() { failed=$((failed + 1)); echo "FAIL $*"; }
+finish() {
+    echo "wall time $(( $(date +%s) - started )) s"
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+    exit
+}
+
+# ============================================================================
+# Cases
+# ============================================================================
+# stimulus: arguments of refmodel.stimulus
+# plusargs: scenario of the testbench (times from the start of traffic)
+# pages:    SDRAM model pages per channel
+# limit:    wall-clock limit of the simulation in seconds
+starve=""
+case $case_name in
+    short)
+        stimulus="--seed 1 --frames 24 --connections 4 --max-payload 256 --error-rate 0.05"
+        plusargs="+data_loss=30 +control_loss=60 +mute_at_us=15 +mute_us=20
+                  +stop_port=3 +stop_at_us=25 +stop_us=30 +starve_port=1 +starve_at_us=5 +starve_us=40
+                  +timeout_us=1500"
+        starve=1; pages=1024; limit=420 ;;
+    dr01)
+        stimulus="--seed 2 --frames 100 --connections 4 --max-payload 1024"
+        plusargs="+starve_port=0 +starve_at_us=5 +starve_us=600 +credit_window=16 +timeout_us=4000"
+        starve=0; pages=4096; limit=1800 ;;
+    retransmit)
+        stimulus="--seed 3 --frames 60 --connections 2 --max-payload 1024"
+        plusargs="+data_loss=100 +control_loss=100 +stall_at_us=5 +stall_us=300 +timeout_us=6000"
+        pages=4096; limit=1800 ;;
+    stall)
+        stimulus="--seed 4 --frames 120 --connections 4 --max-payload 1024"
+        plusargs="+stall_at_us=5 +stall_us=800 +timeout_us=8000"
+        pages=4096; limit=3600 ;;
+    full)
+        stimulus="--seed 5 --frames 400 --connections 4 --max-payload 1024 --error-rate 0.01"
+        plusargs="+data_loss=10 +control_loss=10 +timeout_us=20000"
+        pages=16384; limit=14400 ;;
+    *)
+        echo "unknown case $case_name (short, dr01, retransmit, stall, full)"
+        fail "case name"; finish ;;
+esac
+
+# ============================================================================
+# Stimulus
+# ============================================================================
+rm -rf "$work"
+mkdir -p "$work"
+cd "$work" || exit 2
+PYTHONPATH=$root/model /usr/bin/python3 -m refmodel.stimulus "$work" $stimulus \
+    || { fail "stimulus generation"; finish; }
+
+# Lead-in idles let every receiver align before the first SOF, because the
+# senders start the frame files as soon as the traffic gate opens.
+for link in 0 1 2 3 4 5 6 7; do
+    [ -f link$link.hex ] || { fail "stimulus file link$link.hex"; finish; }
+    { echo "30000040"; cat link$link.hex; } > link$link.tmp && mv link$link.tmp link$link.hex
+done
+for name in expected.hex open.hex open.txt; do
+    [ -s $name ] || { fail "stimulus file $name"; finish; }
+done
+
+# the credit-starved connection is the first one opened on its port
+if [ -n "$starve" ]; then
+    conn=$(awk -v port="$starve" '$1 == "OPEN" && $2 == "port=" port { sub("conn=", "", $3); print $3; exit }' open.txt)
+    [ -n "$conn" ] || { fail "no connection on port $starve to starve"; finish; }
+    plusargs="$plusargs +starve_conn=$conn"
+fi
+
+# ============================================================================
+# Build
+# ============================================================================
+expand() {
+    while read -r line; do
+        line=${line%%#*}
+        [ -z "${line// }" ] && continue
+        case $line in
+            *.f) if [ -f "$root/$line" ]; then expand < "$root/$line"; else echo "$root/$line"; fi ;;
+            /*)  echo "$line" ;;
+            *)   echo "$root/$line" ;;
+        esac
+    done
+}
+
+[ -f "$list" ] || { fail "file list $list missing"; finish; }
+sources=$( { expand < "$list"; ls "$root"/sim/models/ecp5/*.v
+             echo "$root/sim/models/fe_sender.v"; echo "$root/sim/models/rgmii_phy.v"
+             echo "$root/sim/models/sdram_model.v"; echo "$root/sim/models/spi_master.v"
+             echo "$root/sim/models/far_end_peer.v"; echo "$root/tests/top/tb_readout_top.v"; } | awk '!seen[$0]++')
+for file in $sources; do
+    [ -f "$file" ] || { fail "source $file missing"; finish; }
+done
+
+case $simulator in
+    verilator)
+        # X assignment stays at its default, because fast would hide unknowns
+        # that the four-state run must see.
+        verilator --binary --timing -O2 -j 15 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+            -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-DEFPARAM --timescale 1ns/1ps \
+            -I"$root/rtl/include" --top-module tb_readout_top -GSDRAM_PAGES=$pages \
+            -Mdir "$work/obj" -o sim $sources > build.log 2>&1 \
+            || { tail -30 build.log; fail "verilator build"; finish; }
+        command=("$work/obj/sim")
+        ;;
+    icarus)
+        iverilog -g2005 -I"$root/rtl/include" -s tb_readout_top -P tb_readout_top.SDRAM_PAGES=$pages \
+            -o sim.vvp $sources > build.log 2>&1 \
+            || { tail -30 build.log; fail "icarus build"; finish; }
+        command=(vvp -n sim.vvp)
+        limit=$((limit * 8))
+        ;;
+    *)
+        fail "unknown simulator $simulator"; finish ;;
+esac
+echo "build done after $(( $(date +%s) - started )) s"
+
+# ============================================================================
+# Run
+# ============================================================================
+timeout $limit "${command[@]}" $plusargs > sim.log 2>&1
+status=$?
+grep -E "PEER|RATE|SIM|FAIL|TIMEOUT|stopped|running again|withheld|silent|opened" sim.log
+[ $status -eq 124 ] && fail "simulation wall-clock limit of $limit s"
+[ $status -ne 0 ] && [ $status -ne 124 ] && fail "simulation exit status $status"
+
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' sim.log | tail -1)
+if [ -z "$summary" ]; then
+    fail "testbench summary line"
+else
+    tb_passed=${summary%% passed*}
+    tb_failed=${summary#*, }; tb_failed=${tb_failed%% failed*}
+    passed=$((passed + tb_passed))
+    failed=$((failed + tb_failed))
+    echo "testbench: $summary"
+fi
+
+# ============================================================================
+# Checks
+# ============================================================================
+/usr/bin/python3 "$root/tests/top/test_check_delivery.py" > check_selftest.log 2>&1
+[ $? -eq 0 ] && pass "delivery check rejects its bad cases" || { cat check_selftest.log; fail "delivery check self-test"; }
+
+/usr/bin/python3 "$root/tests/top/check_delivery.py" --expected expected.hex \
+    delivery_port0.txt delivery_port1.txt delivery_port2.txt delivery_port3.txt
+[ $? -eq 0 ] && pass "delivery" || fail "delivery"
+
+for port in 0 1 2 3; do
+    PYTHONPATH=$root/model /usr/bin/python3 -m refmodel.replay --events trace_port$port.txt --alloc any
+    [ $? -eq 0 ] && pass "engine trace port $port" || fail "engine trace port $port"
+done
+
+finish

@@ -1,0 +1,1060 @@
+// ============================================================================
+// tb_readout_top.v  Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_readout_top #(
+    parameter integer SDRAM_PAGES       = 1024,
+    parameter integer PRESENT_WINDOWS   = 50,
+    parameter integer LINK_FILE_DEPTH   = 65536,
+    parameter integer EXPECTED_DEPTH    = 262144,
+    parameter integer OPEN_DEPTH        = 4096
+) ();
+
+    `include "register_map.vh"
+
+    // ========================================================================
+    // Board clocks
+    // ========================================================================
+
+    // oscillator 25 MHz at +40 ppm, forwarded front-end clock 200 MHz at -60 ppm
+    localparam real OSC_HALF_NS = 20.0 * (1.0 + 40.0e-6);
+    localparam real FWD_HALF_NS = 2.5 * (1.0 - 60.0e-6);
+
+    reg osc_25m;
+    reg fe_clk_p;
+    reg traffic_on;
+
+    initial begin
+        osc_25m = 1'b0;
+        #(3.1);
+        forever #(OSC_HALF_NS) osc_25m = !osc_25m;
+    end
+
+    initial begin
+        fe_clk_p = 1'b0;
+        #(1.7);
+        forever #(FWD_HALF_NS) fe_clk_p = !fe_clk_p;
+    end
+
+    // The senders see the forwarded clock only once traffic starts, and the
+    // gate opens while the clock is low so no edge is cut.
+    reg sender_gate;
+
+    initial sender_gate = 1'b0;
+
+    always @(negedge fe_clk_p)
+        sender_gate <= traffic_on;
+
+    wire sender_clk = fe_clk_p & sender_gate;
+
+    // ========================================================================
+    // Pins
+    // ========================================================================
+    wire [3:0]  rgmii_txc;
+    wire [3:0]  rgmii_tx_ctl;
+    wire [15:0] rgmii_txd;
+    wire [3:0]  phy_rxc;
+    wire [3:0]  rgmii_rxc;
+    wire [3:0]  rgmii_rx_ctl;
+    wire [15:0] rgmii_rxd;
+    wire        mdc;
+    wire        mdio;
+    wire        phy_rst_n;
+    wire [7:0]  fe_link_p;
+    wire        spi_sck;
+    wire        spi_cs_n;
+    wire        spi_mosi;
+    wire        spi_miso;
+    wire        wdog_reload_n;
+    wire [3:0]  led;
+
+    wire        sdram0_clk, sdram0_cke, sdram0_cs_n, sdram0_ras_n, sdram0_cas_n, sdram0_we_n;
+    wire [1:0]  sdram0_ba;
+    wire [12:0] sdram0_a;
+    wire [4:0]  sdram0_dqm;
+    wire [31:0] sdram0_dq;
+    wire [7:0]  sdram0_cb;
+    wire        sdram1_clk, sdram1_cke, sdram1_cs_n, sdram1_ras_n, sdram1_cas_n, sdram1_we_n;
+    wire [1:0]  sdram1_ba;
+    wire [12:0] sdram1_a;
+    wire [4:0]  sdram1_dqm;
+    wire [31:0] sdram1_dq;
+    wire [7:0]  sdram1_cb;
+
+    // board pull-up on the shared management line
+    pullup (mdio);
+
+    // a stopped RXC holds its last level at the pin
+    reg [3:0] rxc_running;
+
+    initial rxc_running = 4'b1111;
+
+    assign rgmii_rxc = phy_rxc & rxc_running;
+
+    // ========================================================================
+    // Device under test
+    // ========================================================================
+    readout_top #(
+        .CLOCK_PRESENT_WINDOWS (PRESENT_WINDOWS)
+    ) dut (
+        .osc_25m       (osc_25m),
+        .rgmii_txc     (rgmii_txc),
+        .rgmii_tx_ctl  (rgmii_tx_ctl),
+        .rgmii_txd     (rgmii_txd),
+        .rgmii_rxc     (rgmii_rxc),
+        .rgmii_rx_ctl  (rgmii_rx_ctl),
+        .rgmii_rxd     (rgmii_rxd),
+        .mdc           (mdc),
+        .mdio          (mdio),
+        .phy_rst_n     (phy_rst_n),
+        .fe_clk_p      (fe_clk_p),
+        .fe_link_p     (fe_link_p),
+        .sdram0_clk    (sdram0_clk),
+        .sdram0_cke    (sdram0_cke),
+        .sdram0_cs_n   (sdram0_cs_n),
+        .sdram0_ras_n  (sdram0_ras_n),
+        .sdram0_cas_n  (sdram0_cas_n),
+        .sdram0_we_n   (sdram0_we_n),
+        .sdram0_ba     (sdram0_ba),
+        .sdram0_a      (sdram0_a),
+        .sdram0_dqm    (sdram0_dqm),
+        .sdram0_dq     (sdram0_dq),
+        .sdram0_cb     (sdram0_cb),
+        .sdram1_clk    (sdram1_clk),
+        .sdram1_cke    (sdram1_cke),
+        .sdram1_cs_n   (sdram1_cs_n),
+        .sdram1_ras_n  (sdram1_ras_n),
+        .sdram1_cas_n  (sdram1_cas_n),
+        .sdram1_we_n   (sdram1_we_n),
+        .sdram1_ba     (sdram1_ba),
+        .sdram1_a      (sdram1_a),
+        .sdram1_dqm    (sdram1_dqm),
+        .sdram1_dq     (sdram1_dq),
+        .sdram1_cb     (sdram1_cb),
+        .spi_sck       (spi_sck),
+        .spi_cs_n      (spi_cs_n),
+        .spi_mosi      (spi_mosi),
+        .spi_miso      (spi_miso),
+        .wdog_reload_n (wdog_reload_n),
+        .led           (led)
+    );
+
+    // ========================================================================
+    // Front-end senders
+    // ========================================================================
+    fe_sender #(.SKEW( 0.00), .HEX_FILE("link0.hex"), .FILE_DEPTH(LINK_FILE_DEPTH), .START_BITS(0))
+        sender0 (.fwd_clk(sender_clk), .link_data(fe_link_p[0]));
+    fe_sender #(.SKEW( 0.12), .HEX_FILE("link1.hex"), .FILE_DEPTH(LINK_FILE_DEPTH), .START_BITS(3))
+        sender1 (.fwd_clk(sender_clk), .link_data(fe_link_p[1]));
+    fe_sender #(.SKEW(-0.15), .HEX_FILE("link2.hex"), .FILE_DEPTH(LINK_FILE_DEPTH), .START_BITS(7))
+        sender2 (.fwd_clk(sender_clk), .link_data(fe_link_p[2]));
+    fe_sender #(.SKEW( 0.25), .HEX_FILE("link3.hex"), .FILE_DEPTH(LINK_FILE_DEPTH), .START_BITS(1))
+        sender3 (.fwd_clk(sender_clk), .link_data(fe_link_p[3]));
+    fe_sender #(.SKEW(-0.25), .HEX_FILE("link4.hex"), .FILE_DEPTH(LINK_FILE_DEPTH), .START_BITS(5))
+        sender4 (.fwd_clk(sender_clk), .link_data(fe_link_p[4]));
+    fe_sender #(.SKEW( 0.05), .HEX_FILE("link5.hex"), .FILE_DEPTH(LINK_FILE_DEPTH), .START_BITS(9))
+        sender5 (.fwd_clk(sender_clk), .link_data(fe_link_p[5]));
+    fe_sender #(.SKEW(-0.08), .HEX_FILE("link6.hex"), .FILE_DEPTH(LINK_FILE_DEPTH), .START_BITS(2))
+        sender6 (.fwd_clk(sender_clk), .link_data(fe_link_p[6]));
+    fe_sender #(.SKEW( 0.20), .HEX_FILE("link7.hex"), .FILE_DEPTH(LINK_FILE_DEPTH), .START_BITS(6))
+        sender7 (.fwd_clk(sender_clk), .link_data(fe_link_p[7]));
+
+    wire [7:0] link_idle = {
+        sender7.queue_read == sender7.queue_write, sender6.queue_read == sender6.queue_write,
+        sender5.queue_read == sender5.queue_write, sender4.queue_read == sender4.queue_write,
+        sender3.queue_read == sender3.queue_write, sender2.queue_read == sender2.queue_write,
+        sender1.queue_read == sender1.queue_write, sender0.queue_read == sender0.queue_write};
+
+    // ========================================================================
+    // PHYs and far-end peers
+    // ========================================================================
+    // RXC drift and phase per port, against the oscillator's own offset
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : side
+            wire       peer_rx_clk;
+            wire       peer_rx_valid;
+            wire [7:0] peer_rx_byte;
+            wire       peer_rx_end;
+            wire       peer_rx_fcs_ok;
+            wire       peer_rx_preamble_ok;
+            wire       peer_rx_error;
+            wire       peer_tx_clk;
+            wire       peer_tx_valid;
+            wire       peer_tx_ready;
+            wire [7:0] peer_tx_byte;
+            wire       peer_tx_last;
+            wire       peer_tx_bad_fcs;
+
+            rgmii_phy #(
+                .RX_PERIOD_NS (8.0),
+                .RX_PPM       ((p == 0) ? 250 : (p == 1) ? -180 : (p == 2) ? 320 : -90),
+                .RX_PHASE_NS  (0.7 + 1.9 * p)
+            ) phy (
+                .rgmii_txc           (rgmii_txc[p]),
+                .rgmii_tx_ctl        (rgmii_tx_ctl[p]),
+                .rgmii_txd           (rgmii_txd[4*p +: 4]),
+                .rgmii_rxc           (phy_rxc[p]),
+                .rgmii_rx_ctl        (rgmii_rx_ctl[p]),
+                .rgmii_rxd           (rgmii_rxd[4*p +: 4]),
+                .peer_rx_clk         (peer_rx_clk),
+                .peer_rx_valid       (peer_rx_valid),
+                .peer_rx_byte        (peer_rx_byte),
+                .peer_rx_end         (peer_rx_end),
+                .peer_rx_fcs_ok      (peer_rx_fcs_ok),
+                .peer_rx_preamble_ok (peer_rx_preamble_ok),
+                .peer_rx_error       (peer_rx_error),
+                .peer_rx_length      (),
+                .peer_rx_gap         (),
+                .peer_tx_clk         (peer_tx_clk),
+                .peer_tx_valid       (peer_tx_valid),
+                .peer_tx_ready       (peer_tx_ready),
+                .peer_tx_byte        (peer_tx_byte),
+                .peer_tx_last        (peer_tx_last),
+                .peer_tx_bad_fcs     (peer_tx_bad_fcs)
+            );
+
+            far_end_peer #(
+                .PORT         (p),
+                .ENDPOINT_MAC (48'h02_52_54_00_01_00 + p),
+                .PEER_MAC     (48'h02_43_52_00_02_00 + p),
+                .ENDPOINT_IP  (32'h0A_00_10_01 + (p << 8)),
+                .PEER_IP      (32'h0A_00_10_80 + (p << 8)),
+                .ENDPOINT_UDP (16'd47000 + p),
+                .PEER_UDP     (16'd48000 + p),
+                .SEED         (11 + p)
+            ) peer (
+                .rx_clk         (peer_rx_clk),
+                .rx_valid       (peer_rx_valid),
+                .rx_byte        (peer_rx_byte),
+                .rx_end         (peer_rx_end),
+                .rx_fcs_ok      (peer_rx_fcs_ok),
+                .rx_preamble_ok (peer_rx_preamble_ok),
+                .rx_error       (peer_rx_error),
+                .tx_clk         (peer_tx_clk),
+                .tx_valid       (peer_tx_valid),
+                .tx_ready       (peer_tx_ready),
+                .tx_byte        (peer_tx_byte),
+                .tx_last        (peer_tx_last),
+                .tx_bad_fcs     (peer_tx_bad_fcs)
+            );
+        end
+    endgenerate
+
+    // ========================================================================
+    // SDRAM and SPI
+    // ========================================================================
+    // The SDRAM keeps its full 200 us power-up wait, which runs while the
+    // ports are configured over SPI.
+    sdram_model #(
+        .PAGES (SDRAM_PAGES)
+    ) memory0 (
+        .clk   (sdram0_clk),
+        .cke   (sdram0_cke),
+        .cs_n  (sdram0_cs_n),
+        .ras_n (sdram0_ras_n),
+        .cas_n (sdram0_cas_n),
+        .we_n  (sdram0_we_n),
+        .ba    (sdram0_ba),
+        .a     (sdram0_a),
+        .dqm   (sdram0_dqm),
+        .dq    (sdram0_dq),
+        .cb    (sdram0_cb)
+    );
+
+    sdram_model #(
+        .PAGES (SDRAM_PAGES)
+    ) memory1 (
+        .clk   (sdram1_clk),
+        .cke   (sdram1_cke),
+        .cs_n  (sdram1_cs_n),
+        .ras_n (sdram1_ras_n),
+        .cas_n (sdram1_cas_n),
+        .we_n  (sdram1_we_n),
+        .ba    (sdram1_ba),
+        .a     (sdram1_a),
+        .dqm   (sdram1_dqm),
+        .dq    (sdram1_dq),
+        .cb    (sdram1_cb)
+    );
+
+    spi_master #(
+        .HALF_PERIOD (50.0)
+    ) crate (
+        .sck  (spi_sck),
+        .cs_n (spi_cs_n),
+        .mosi (spi_mosi),
+        .miso (spi_miso)
+    );
+
+    // ========================================================================
+    // Checks and summary
+    // ========================================================================
+    integer passed;
+    integer failed;
+
+    initial begin
+        passed = 0;
+        failed = 0;
+    end
+
+    task check;
+        input            condition;
+        input [8*64-1:0] text;
+        begin
+            if (condition)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("%0t FAIL %0s", $time, text);
+            end
+        end
+    endtask
+
+    // progress for runs that end at the wall-clock limit
+    initial
+        forever begin
+            #(50000.0);
+            $display("%0t running", $time);
+            $fflush;
+        end
+
+    // ========================================================================
+    // Engine event trace, one file per port
+    // ========================================================================
+    reg [63:0] cycle;
+    reg        trace_on;
+
+    initial begin
+        cycle    = 64'd0;
+        trace_on = 1'b0;
+    end
+
+    always @(posedge dut.core_clk)
+        cycle <= cycle + 64'd1;
+
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : trace
+            integer    handle;
+            reg [71:0] command_queue [0:15];
+            integer    command_head;
+            integer    command_tail;
+            reg [20:0] new_queue [0:63];
+            integer    new_head;
+            integer    new_tail;
+            reg [2:0]  reason_queue [0:63];
+            integer    reason_head;
+            integer    reason_tail;
+            reg [25:0] configuration;
+            reg        port_down;
+            reg        core_reset;
+            reg [71:0] command;
+            reg [20:0] packet;
+            reg [2:0]  reason;
+
+            wire [25:0] engine_cfg = dut.port[p].engine.cfg_tmr[25:0];
+            wire        engine_down = dut.port[p].engine.port_down_tmr[0] & dut.port[p].engine.port_down_tmr[1] |
+                                      dut.port[p].engine.port_down_tmr[1] & dut.port[p].engine.port_down_tmr[2] |
+                                      dut.port[p].engine.port_down_tmr[0] & dut.port[p].engine.port_down_tmr[2];
+            wire [2:0]  command_valid = dut.port[p].engine.cmd_valid_tmr;
+            wire [2:0]  command_done  = dut.port[p].engine.cmd_done_tmr;
+            wire [1:0]  command_result = dut.port[p].engine.cmd_result_tmr[1:0];
+            wire [15:0] events = dut.port[p].engine.ev_counts;
+
+            initial begin
+                handle       = 0;
+                command_head = 0;
+                command_tail = 0;
+                new_head     = 0;
+                new_tail     = 0;
+                reason_head  = 0;
+                reason_tail  = 0;
+                configuration = 26'h3FFFFFF;
+                port_down    = 1'b0;
+                core_reset   = 1'b0;
+            end
+
+            task open_trace;
+                begin
+                    case (p)
+                        0: handle = $fopen("trace_port0.txt", "w");
+                        1: handle = $fopen("trace_port1.txt", "w");
+                        2: handle = $fopen("trace_port2.txt", "w");
+                        default: handle = $fopen("trace_port3.txt", "w");
+                    endcase
+                    $fdisplay(handle, "# engine trace of port %0d", p);
+                end
+            endtask
+
+            // drop reasons follow the engine event strobes
+            function [8*8-1:0] reason_name;
+                input [2:0] code;
+                case (code)
+                    3'd1:    reason_name = "closed";
+                    3'd2:    reason_name = "quota";
+                    3'd3:    reason_name = "noslot";
+                    default: reason_name = "parity";
+                endcase
+            endfunction
+
+            function [8*8-1:0] control_name;
+                input [1:0] code;
+                case (code)
+                    2'd1:    control_name = "ACK";
+                    2'd2:    control_name = "CREDIT";
+                    2'd3:    control_name = "NAK";
+                    default: control_name = "UNKNOWN";
+                endcase
+            endfunction
+
+            function [8*8-1:0] result_name;
+                input [1:0] code;
+                case (code)
+                    2'd0:    result_name = "OK";
+                    2'd1:    result_name = "REJECT";
+                    2'd2:    result_name = "BUSY";
+                    default: result_name = "ERROR";
+                endcase
+            endfunction
+
+            always @(posedge dut.core_clk) if (trace_on && handle != 0) begin
+                // core reset and configuration
+                if (dut.core_rst && !core_reset)
+                    $fdisplay(handle, "RESET t=%0d port=%0d", cycle, p);
+                core_reset = dut.core_rst;
+
+                if (engine_cfg != configuration && !core_reset) begin
+                    configuration = engine_cfg;
+                    $fdisplay(handle, "CFG t=%0d port=%0d timeout=%0d probe=%0d retry=%0d",
+                              cycle, p, configuration[25:20], configuration[19:4], configuration[3:0]);
+                end
+
+                if (engine_down != port_down && !core_reset) begin
+                    port_down = engine_down;
+                    $fdisplay(handle, "PORT t=%0d port=%0d state=%0s", cycle, p, port_down ? "DOWN" : "UP");
+                end
+
+                // commands, answered by a per-copy done pulse
+                if (command_valid[0]) begin
+                    command_queue[command_tail % 16] = dut.port[p].engine.cmd_data_tmr[71:0];
+                    command_tail = command_tail + 1;
+                end
+                if (command_done[0]) begin
+                    if (command_head == command_tail)
+                        $fdisplay(handle, "# command done with no command pending t=%0d", cycle);
+                    else begin
+                        command = command_queue[command_head % 16];
+                        command_head = command_head + 1;
+                        if (command[71:70] == 2'd1)
+                            $fdisplay(handle, "CMD t=%0d port=%0d op=OPEN conn=%0d inc=%0d ordered=%0d quota=%0d reqwin=%0d datawin=%0d -> %0s",
+                                      cycle, p, command[68:61], command[60:45], command[69], command[44:32],
+                                      command[31:16], command[15:0], result_name(command_result));
+                        else
+                            $fdisplay(handle, "CMD t=%0d port=%0d op=CLOSE conn=%0d -> %0s",
+                                      cycle, p, command[68:61], result_name(command_result));
+                    end
+                end
+
+                // new packets, answered in order
+                if (dut.port[p].engine.new_valid && dut.port[p].engine.new_ready) begin
+                    new_queue[new_tail % 64] = {dut.port[p].engine.new_parity, dut.port[p].engine.new_conn,
+                                                dut.port[p].engine.new_class, dut.port[p].engine.new_length};
+                    new_tail = new_tail + 1;
+                end
+                if (events[1] || events[2] || events[3] || events[4]) begin
+                    reason_queue[reason_tail % 64] = events[1] ? 3'd1 : events[2] ? 3'd2 : events[3] ? 3'd3 : 3'd4;
+                    reason_tail = reason_tail + 1;
+                end
+                if (dut.port[p].engine.resp_valid) begin
+                    if (new_head == new_tail)
+                        $fdisplay(handle, "# response with no packet pending t=%0d", cycle);
+                    else begin
+                        packet   = new_queue[new_head % 64];
+                        new_head = new_head + 1;
+                        if (dut.port[p].engine.resp_accept)
+                            $fdisplay(handle, "NEW t=%0d port=%0d conn=%0d class=%0d len=%0d parity=%0d -> ACCEPT slot=%0d seq=%0d order=%0d inc=%0d",
+                                      cycle, p, packet[19:12], packet[11], packet[10:0], packet[20],
+                                      dut.port[p].engine.resp_slot, dut.port[p].engine.resp_seq,
+                                      dut.port[p].engine.resp_order, dut.port[p].engine.resp_incarnation);
+                        else if (reason_head == reason_tail)
+                            $fdisplay(handle, "NEW t=%0d port=%0d conn=%0d class=%0d len=%0d parity=%0d -> DROP reason=unknown",
+                                      cycle, p, packet[19:12], packet[11], packet[10:0], packet[20]);
+                        else begin
+                            reason      = reason_queue[reason_head % 64];
+                            reason_head = reason_head + 1;
+                            $fdisplay(handle, "NEW t=%0d port=%0d conn=%0d class=%0d len=%0d parity=%0d -> DROP reason=%0s",
+                                      cycle, p, packet[19:12], packet[11], packet[10:0], packet[20], reason_name(reason));
+                        end
+                    end
+                end
+
+                // control records as the engine takes them
+                if (dut.port[p].engine.ctrl_valid && dut.port[p].engine.ctrl_ready)
+                    $fdisplay(handle, "CTRL t=%0d port=%0d type=%0s class=%0d conn=%0d value=%0d inc=%0d parity=%0d",
+                              cycle, p, control_name(dut.port[p].engine.ctrl_type), dut.port[p].engine.ctrl_class,
+                              dut.port[p].engine.ctrl_conn, dut.port[p].engine.ctrl_value,
+                              dut.port[p].engine.ctrl_incarnation, dut.port[p].engine.ctrl_parity);
+
+                if (dut.port[p].engine.done_valid)
+                    $fdisplay(handle, "DONE t=%0d port=%0d slot=%0d", cycle, p, dut.port[p].engine.done_slot);
+
+                if (dut.port[p].engine.rd_error_valid)
+                    $fdisplay(handle, "RDERR t=%0d port=%0d slot=%0d", cycle, p, dut.port[p].engine.rd_error_slot);
+
+                // decisions
+                if (dut.port[p].engine.rel_valid && dut.port[p].engine.rel_ready)
+                    $fdisplay(handle, "REL t=%0d port=%0d slot=%0d conn=%0d class=%0d seq=%0d retx=%0d",
+                              cycle, p, dut.port[p].engine.rel_slot, dut.port[p].engine.rel_conn,
+                              dut.port[p].engine.rel_class, dut.port[p].engine.rel_seq,
+                              dut.port[p].engine.rel_retransmit);
+
+                if (dut.port[p].engine.probe_valid && dut.port[p].engine.probe_ready)
+                    $fdisplay(handle, "PROBE t=%0d port=%0d conn=%0d inc=%0d",
+                              cycle, p, dut.port[p].engine.probe_conn, dut.port[p].engine.probe_incarnation);
+            end
+        end
+    endgenerate
+
+    // ========================================================================
+    // Unknown values on control outputs after reset
+    // ========================================================================
+    reg     x_watch;
+    integer x_events;
+
+    initial begin
+        x_watch  = 1'b0;
+        x_events = 0;
+    end
+
+    wire [63:0] watched = {
+        rgmii_tx_ctl, rgmii_txd, mdc, phy_rst_n, spi_miso, wdog_reload_n, led,
+        sdram0_cke, sdram0_cs_n, sdram0_ras_n, sdram0_cas_n, sdram0_we_n, sdram0_dqm,
+        sdram1_cke, sdram1_cs_n, sdram1_ras_n, sdram1_cas_n, sdram1_we_n, sdram1_dqm,
+        dut.port[0].engine.rel_valid, dut.port[1].engine.rel_valid,
+        dut.port[2].engine.rel_valid, dut.port[3].engine.rel_valid,
+        dut.port[0].engine.new_ready, dut.port[1].engine.new_ready,
+        dut.port[2].engine.new_ready, dut.port[3].engine.new_ready,
+        dut.port[0].engine.resp_valid, dut.port[1].engine.resp_valid,
+        dut.port[2].engine.resp_valid, dut.port[3].engine.resp_valid};
+
+    always @(posedge dut.core_clk)
+        if (x_watch && ^watched === 1'bx) begin
+            x_events = x_events + 1;
+            if (x_events <= 5)
+                $display("%0t unknown value on a control output: %b", $time, watched);
+        end
+
+    // ========================================================================
+    // Expected payload per port
+    // ========================================================================
+    reg [31:0] expected_words [0:EXPECTED_DEPTH-1];
+    integer    expected_bytes [0:3];
+    integer    expected_frames [0:3];
+
+    task read_expected;
+        integer index;
+        integer port;
+        integer length;
+        begin
+            for (index = 0; index < EXPECTED_DEPTH; index = index + 1)
+                expected_words[index] = 32'hFFFFFFFF;
+            for (port = 0; port < 4; port = port + 1) begin
+                expected_bytes[port]  = 0;
+                expected_frames[port] = 0;
+            end
+            $readmemh("expected.hex", expected_words);
+            index = 0;
+            while (index < EXPECTED_DEPTH && expected_words[index] != 32'hFFFFFFFF) begin
+                port   = expected_words[index][27:26];
+                length = expected_words[index][15:0];
+                expected_bytes[port]  = expected_bytes[port] + length;
+                expected_frames[port] = expected_frames[port] + 1;
+                index = index + 1 + (length + 3) / 4;
+            end
+            check(index < EXPECTED_DEPTH, "expected.hex ends with its end word");
+        end
+    endtask
+
+    // ========================================================================
+    // Register access
+    // ========================================================================
+    reg [31:0] read_data;
+
+    task write_register;
+        input [15:0] address;
+        input [31:0] data;
+        crate.write(address, data);
+    endtask
+
+    task read_register;
+        input  [15:0] address;
+        output [31:0] data;
+        crate.read(address, data);
+    endtask
+
+    function [15:0] port_register;
+        input integer port;
+        input [15:0]  offset;
+        port_register = REG_PORT_BASE + REG_PORT_STRIDE * port + offset;
+    endfunction
+
+    task configure_port;
+        input integer port;
+        input integer timeout_sweeps;
+        input integer probe_interval;
+        begin
+            write_register(port_register(port, REG_LOCAL_MAC_HIGH),  32'h0000_0252);
+            write_register(port_register(port, REG_LOCAL_MAC_LOW),   32'h5400_0100 + port);
+            write_register(port_register(port, REG_REMOTE_MAC_HIGH), 32'h0000_0243);
+            write_register(port_register(port, REG_REMOTE_MAC_LOW),  32'h5200_0200 + port);
+            write_register(port_register(port, REG_LOCAL_IP),        32'h0A00_1001 + (port << 8));
+            write_register(port_register(port, REG_REMOTE_IP),       32'h0A00_1080 + (port << 8));
+            write_register(port_register(port, REG_UDP_PORTS),       {16'd48000 + port[15:0], 16'd47000 + port[15:0]});
+            write_register(port_register(port, REG_RETRANSMIT),      {12'd0, 4'd7, 10'd0, timeout_sweeps[5:0]});
+            write_register(port_register(port, REG_PROBE_INTERVAL),  probe_interval);
+            read_register(port_register(port, REG_UDP_PORTS), read_data);
+            check(read_data == {16'd48000 + port[15:0], 16'd47000 + port[15:0]}, "UDP_PORTS reads back");
+        end
+    endtask
+
+    task peer_expect;
+        input integer port;
+        input integer conn;
+        input integer incarnation;
+        input integer ordered;
+        case (port)
+            0: side[0].peer.expect_connection(conn, incarnation, ordered);
+            1: side[1].peer.expect_connection(conn, incarnation, ordered);
+            2: side[2].peer.expect_connection(conn, incarnation, ordered);
+            default: side[3].peer.expect_connection(conn, incarnation, ordered);
+        endcase
+    endtask
+
+    reg [47:0] open_writes [0:OPEN_DEPTH-1];
+    integer    opens;
+
+    task open_connections;
+        integer index;
+        integer port;
+        integer polls;
+        reg [15:0] address;
+        reg [31:0] data;
+        begin
+            for (index = 0; index < OPEN_DEPTH; index = index + 1)
+                open_writes[index] = 48'hFFFFFFFFFFFF;
+            $readmemh("open.hex", open_writes);
+            index = 0;
+            opens = 0;
+            while (index < OPEN_DEPTH && open_writes[index] != 48'hFFFFFFFFFFFF) begin
+                address = open_writes[index][47:32];
+                data    = open_writes[index][31:0];
+                port    = (address - REG_PORT_BASE) / REG_PORT_STRIDE;
+                if ((address & 16'h03FF) == REG_CONN_TARGET)
+                    peer_expect(port, data[7:0], data[31:16], data[8]);
+                write_register(address, data);
+                if ((address & 16'h03FF) == REG_CONN_COMMAND) begin
+                    polls = 0;
+                    read_register(address, read_data);
+                    while (read_data[4] && polls < 50) begin
+                        polls = polls + 1;
+                        read_register(address, read_data);
+                    end
+                    check(!read_data[4] && read_data[1:0] == 2'd0, "connection open completes with result ok");
+                    opens = opens + 1;
+                end
+                index = index + 1;
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Scenario
+    // ========================================================================
+    integer timeout_us;
+    integer data_loss;
+    integer control_loss;
+    integer credit_window;
+    integer ack_every;
+    integer credit_every;
+    integer credit_period_us;
+    integer retransmit_sweeps;
+    integer probe_interval;
+    integer stop_port;
+    integer stop_at_us;
+    integer stop_us;
+    integer starve_port;
+    integer starve_conn;
+    integer starve_at_us;
+    integer starve_us;
+    integer stall_at_us;
+    integer stall_us;
+    integer mute_at_us;
+    integer mute_us;
+    real    start_ns;
+    real    locked_ns;
+    real    inputs_done_ns;
+    reg     timed_out;
+
+    initial begin
+        timeout_us        = 3000;
+        data_loss         = 0;
+        control_loss      = 0;
+        credit_window     = 8;
+        ack_every         = 1;
+        credit_every      = 1;
+        credit_period_us  = 20;
+        retransmit_sweeps = 2;
+        probe_interval    = 24;
+        stop_port         = -1;
+        stop_at_us        = 0;
+        stop_us           = 0;
+        starve_port       = -1;
+        starve_conn       = -1;
+        starve_at_us      = 0;
+        starve_us         = 0;
+        stall_at_us       = 0;
+        stall_us          = 0;
+        mute_at_us        = 0;
+        mute_us           = 0;
+        if ($value$plusargs("timeout_us=%d", timeout_us)) ;
+        if ($value$plusargs("data_loss=%d", data_loss)) ;
+        if ($value$plusargs("control_loss=%d", control_loss)) ;
+        if ($value$plusargs("credit_window=%d", credit_window)) ;
+        if ($value$plusargs("ack_every=%d", ack_every)) ;
+        if ($value$plusargs("credit_every=%d", credit_every)) ;
+        if ($value$plusargs("credit_period_us=%d", credit_period_us)) ;
+        if ($value$plusargs("retransmit_sweeps=%d", retransmit_sweeps)) ;
+        if ($value$plusargs("probe_interval=%d", probe_interval)) ;
+        if ($value$plusargs("stop_port=%d", stop_port)) ;
+        if ($value$plusargs("stop_at_us=%d", stop_at_us)) ;
+        if ($value$plusargs("stop_us=%d", stop_us)) ;
+        if ($value$plusargs("starve_port=%d", starve_port)) ;
+        if ($value$plusargs("starve_conn=%d", starve_conn)) ;
+        if ($value$plusargs("starve_at_us=%d", starve_at_us)) ;
+        if ($value$plusargs("starve_us=%d", starve_us)) ;
+        if ($value$plusargs("stall_at_us=%d", stall_at_us)) ;
+        if ($value$plusargs("stall_us=%d", stall_us)) ;
+        if ($value$plusargs("mute_at_us=%d", mute_at_us)) ;
+        if ($value$plusargs("mute_us=%d", mute_us)) ;
+    end
+
+    // peer settings, the same on every port
+    task set_peers;
+        begin
+            side[0].peer.data_loss_permille = data_loss;
+            side[1].peer.data_loss_permille = data_loss;
+            side[2].peer.data_loss_permille = data_loss;
+            side[3].peer.data_loss_permille = data_loss;
+            side[0].peer.control_loss_permille = control_loss;
+            side[1].peer.control_loss_permille = control_loss;
+            side[2].peer.control_loss_permille = control_loss;
+            side[3].peer.control_loss_permille = control_loss;
+            side[0].peer.credit_window = credit_window;
+            side[1].peer.credit_window = credit_window;
+            side[2].peer.credit_window = credit_window;
+            side[3].peer.credit_window = credit_window;
+            side[0].peer.ack_every = ack_every;
+            side[1].peer.ack_every = ack_every;
+            side[2].peer.ack_every = ack_every;
+            side[3].peer.ack_every = ack_every;
+            side[0].peer.credit_every = credit_every;
+            side[1].peer.credit_every = credit_every;
+            side[2].peer.credit_every = credit_every;
+            side[3].peer.credit_every = credit_every;
+            side[0].peer.credit_period_ns = credit_period_us * 1000.0;
+            side[1].peer.credit_period_ns = credit_period_us * 1000.0;
+            side[2].peer.credit_period_ns = credit_period_us * 1000.0;
+            side[3].peer.credit_period_ns = credit_period_us * 1000.0;
+        end
+    endtask
+
+    task open_logs;
+        begin
+            side[0].peer.open_log("delivery_port0.txt");
+            side[1].peer.open_log("delivery_port1.txt");
+            side[2].peer.open_log("delivery_port2.txt");
+            side[3].peer.open_log("delivery_port3.txt");
+        end
+    endtask
+
+    function integer peer_bytes;
+        input integer port;
+        case (port)
+            0: peer_bytes = side[0].peer.delivered_bytes;
+            1: peer_bytes = side[1].peer.delivered_bytes;
+            2: peer_bytes = side[2].peer.delivered_bytes;
+            default: peer_bytes = side[3].peer.delivered_bytes;
+        endcase
+    endfunction
+
+    function peer_quiet;
+        input integer port;
+        case (port)
+            0: peer_quiet = side[0].peer.record_head == side[0].peer.record_tail && !side[0].peer.sending;
+            1: peer_quiet = side[1].peer.record_head == side[1].peer.record_tail && !side[1].peer.sending;
+            2: peer_quiet = side[2].peer.record_head == side[2].peer.record_tail && !side[2].peer.sending;
+            default: peer_quiet = side[3].peer.record_head == side[3].peer.record_tail && !side[3].peer.sending;
+        endcase
+    endfunction
+
+    function all_delivered;
+        input dummy;
+        integer port;
+        begin
+            all_delivered = 1'b1;
+            for (port = 0; port < 4; port = port + 1)
+                if (peer_bytes(port) < expected_bytes[port] || !peer_quiet(port))
+                    all_delivered = 1'b0;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Timed disturbances, from the start of traffic
+    // ------------------------------------------------------------------------
+    reg stop_seen_lost;
+    reg stop_seen_down;
+    reg stop_seen_up;
+
+    initial begin
+        stop_seen_lost = 1'b0;
+        stop_seen_down = 1'b0;
+        stop_seen_up   = 1'b0;
+    end
+
+    task stop_rxc;
+        begin
+            #(stop_at_us * 1000.0);
+            $display("%0t RXC of port %0d stopped for %0d us", $time, stop_port, stop_us);
+            rxc_running[stop_port] = 1'b0;
+            #(stop_us * 1000.0);
+            rxc_running[stop_port] = 1'b1;
+            $display("%0t RXC of port %0d running again", $time, stop_port);
+        end
+    endtask
+
+    // clock-loss flag and port-down state seen at the engine
+    always @(posedge dut.core_clk)
+        if (stop_port >= 0 && traffic_on) begin
+            if (dut.clock_lost[stop_port[1:0]])
+                stop_seen_lost <= 1'b1;
+            if (dut.port_down[stop_port[1:0]] && stop_seen_lost)
+                stop_seen_down <= 1'b1;
+            if (!dut.port_down[stop_port[1:0]] && stop_seen_down)
+                stop_seen_up <= 1'b1;
+        end
+
+    task starve_connection;
+        real end_ns;
+        begin
+            #(starve_at_us * 1000.0);
+            end_ns = $realtime + starve_us * 1000.0;
+            $display("%0t credit of port %0d connection %0d withheld for %0d us", $time, starve_port, starve_conn, starve_us);
+            case (starve_port)
+                0: begin side[0].peer.hold_conn = starve_conn; side[0].peer.hold_conn_until = end_ns; end
+                1: begin side[1].peer.hold_conn = starve_conn; side[1].peer.hold_conn_until = end_ns; end
+                2: begin side[2].peer.hold_conn = starve_conn; side[2].peer.hold_conn_until = end_ns; end
+                default: begin side[3].peer.hold_conn = starve_conn; side[3].peer.hold_conn_until = end_ns; end
+            endcase
+            #(starve_us * 1000.0);
+            case (starve_port)
+                0: side[0].peer.release_held_credit;
+                1: side[1].peer.release_held_credit;
+                2: side[2].peer.release_held_credit;
+                default: side[3].peer.release_held_credit;
+            endcase
+        end
+    endtask
+
+    task stall_all;
+        real end_ns;
+        begin
+            #(stall_at_us * 1000.0);
+            end_ns = $realtime + stall_us * 1000.0;
+            $display("%0t credit withheld on every port for %0d us", $time, stall_us);
+            side[0].peer.hold_all_until = end_ns;
+            side[1].peer.hold_all_until = end_ns;
+            side[2].peer.hold_all_until = end_ns;
+            side[3].peer.hold_all_until = end_ns;
+            #(stall_us * 1000.0);
+            side[0].peer.release_held_credit;
+            side[1].peer.release_held_credit;
+            side[2].peer.release_held_credit;
+            side[3].peer.release_held_credit;
+        end
+    endtask
+
+    task mute_all;
+        real end_ns;
+        begin
+            #(mute_at_us * 1000.0);
+            end_ns = $realtime + mute_us * 1000.0;
+            $display("%0t far ends silent for %0d us", $time, mute_us);
+            side[0].peer.mute_until = end_ns;
+            side[1].peer.mute_until = end_ns;
+            side[2].peer.mute_until = end_ns;
+            side[3].peer.mute_until = end_ns;
+        end
+    endtask
+
+    initial begin
+        wait (traffic_on === 1'b1);
+        if (stop_port >= 0)
+            stop_rxc;
+    end
+
+    initial begin
+        wait (traffic_on === 1'b1);
+        if (starve_port >= 0)
+            starve_connection;
+    end
+
+    initial begin
+        wait (traffic_on === 1'b1);
+        if (stall_us > 0)
+            stall_all;
+    end
+
+    initial begin
+        wait (traffic_on === 1'b1);
+        if (mute_us > 0)
+            mute_all;
+    end
+
+    // ========================================================================
+    // Main sequence
+    // ========================================================================
+    integer port;
+    integer link;
+    integer polls;
+    real    now_us;
+
+    initial begin
+        traffic_on = 1'b0;
+        timed_out  = 1'b0;
+        start_ns   = 0.0;
+        inputs_done_ns = 0.0;
+
+        // power-up and lock
+        read_expected;
+        wait (dut.core_locked === 1'b1 && dut.eth_locked === 1'b1 && dut.sdram_locked === 1'b1);
+        locked_ns = $realtime;
+        wait (dut.reg_rst === 1'b0);
+        #(2000.0);
+        x_watch = 1'b1;
+        read_register(REG_ID, read_data);
+        check(read_data == REG_ID_VALUE, "ID register");
+        read_register(REG_PLL_LOCK, read_data);
+        check(read_data[2:0] == 3'b111, "all three PLLs locked");
+        polls = 0;
+        read_register(REG_CLOCK_PRESENT, read_data);
+        while (read_data[4:0] != 5'b11111 && polls < 100) begin
+            polls = polls + 1;
+            #(5000.0);
+            read_register(REG_CLOCK_PRESENT, read_data);
+        end
+        check(read_data[4:0] == 5'b11111, "every RXC and the forwarded clock present");
+
+        // ports and connections
+        trace[0].open_trace;
+        trace[1].open_trace;
+        trace[2].open_trace;
+        trace[3].open_trace;
+        trace_on = 1'b1;
+        open_logs;
+        set_peers;
+        for (port = 0; port < 4; port = port + 1)
+            configure_port(port, retransmit_sweeps, probe_interval);
+        side[0].peer.arp_request_pending = 1'b1;
+        open_connections;
+        while ($realtime < locked_ns + 230000.0)
+            #(1000.0);
+        $display("%0t %0d connections opened, traffic starts", $time, opens);
+
+        // traffic
+        start_ns   = $realtime;
+        traffic_on = 1'b1;
+        while (link_idle != 8'hFF || $realtime < start_ns + 2000.0)
+            #(1000.0);
+        inputs_done_ns = $realtime;
+        $display("%0t front-end stimulus sent", $time);
+
+        while (!all_delivered(0) && $realtime < start_ns + timeout_us * 1000.0)
+            #(1000.0);
+        if (!all_delivered(0)) begin
+            timed_out = 1'b1;
+            $display("%0t TIMEOUT after %0d us of traffic", $time, timeout_us);
+        end
+        #(20000.0);
+        finish_run;
+    end
+
+    task finish_run;
+        real in_rate;
+        real out_rate;
+        real span;
+        begin
+            trace_on = 1'b0;
+            for (port = 0; port < 4; port = port + 1) begin
+                case (port)
+                    0: side[0].peer.report;
+                    1: side[1].peer.report;
+                    2: side[2].peer.report;
+                    default: side[3].peer.report;
+                endcase
+            end
+            side[0].peer.close_log;
+            side[1].peer.close_log;
+            side[2].peer.close_log;
+            side[3].peer.close_log;
+            for (port = 0; port < 4; port = port + 1)
+                case (port)
+                    0: $fclose(trace[0].handle);
+                    1: $fclose(trace[1].handle);
+                    2: $fclose(trace[2].handle);
+                    default: $fclose(trace[3].handle);
+                endcase
+
+            // rates over the time the front end was sending
+            span = inputs_done_ns - start_ns;
+            for (port = 0; port < 4; port = port + 1) begin
+                in_rate = (span > 0.0) ? expected_bytes[port] * 1000.0 / span : 0.0;
+                case (port)
+                    0: out_rate = side[0].peer.delivered_bytes * 1000.0 / (side[0].peer.last_delivery_ns - start_ns + 1.0);
+                    1: out_rate = side[1].peer.delivered_bytes * 1000.0 / (side[1].peer.last_delivery_ns - start_ns + 1.0);
+                    2: out_rate = side[2].peer.delivered_bytes * 1000.0 / (side[2].peer.last_delivery_ns - start_ns + 1.0);
+                    default: out_rate = side[3].peer.delivered_bytes * 1000.0 / (side[3].peer.last_delivery_ns - start_ns + 1.0);
+                endcase
+                $display("RATE port=%0d in_bytes=%0d in_MBps=%0.1f delivered_bytes=%0d delivered_MBps=%0.1f",
+                         port, expected_bytes[port], in_rate, peer_bytes(port), out_rate);
+            end
+
+            check(!timed_out, "every expected payload delivered before the time-out");
+            for (port = 0; port < 4; port = port + 1) begin
+                if (peer_bytes(port) != expected_bytes[port])
+                    $display("port %0d delivered %0d of %0d bytes", port, peer_bytes(port), expected_bytes[port]);
+                check(peer_bytes(port) == expected_bytes[port], "delivered bytes equal the expected bytes");
+            end
+            check(side[0].peer.protocol_errors == 0 && side[1].peer.protocol_errors == 0 &&
+                  side[2].peer.protocol_errors == 0 && side[3].peer.protocol_errors == 0,
+                  "no transport protocol error at the far ends");
+            check(side[0].peer.order_errors == 0 && side[1].peer.order_errors == 0 &&
+                  side[2].peer.order_errors == 0 && side[3].peer.order_errors == 0,
+                  "first sends leave in release order");
+            check(side[0].peer.arp_replies_seen == 1, "ARP request answered");
+            check(memory0.errors == 0, "SDRAM channel 0 timing and protocol");
+            check(memory1.errors == 0, "SDRAM channel 1 timing and protocol");
+            check(memory0.write_beats > 0 && memory1.write_beats > 0, "both SDRAM channels written");
+            check(x_events == 0, "no unknown value on a control output after reset");
+            if (stop_port >= 0) begin
+                check(stop_seen_lost, "stopped RXC declared lost");
+                check(stop_seen_down && stop_seen_up, "stopped port went down and came back");
+            end
+            $display("SIM time_us=%0.1f traffic_us=%0.1f", $realtime / 1000.0, ($realtime - start_ns) / 1000.0);
+            $display("%0d passed, %0d failed", passed, failed);
+            $finish;
+        end
+    endtask
+
+endmodule
