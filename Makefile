@@ -27,8 +27,12 @@ unit:
 	flow/run_tests.sh $(foreach unit,$(UNITS_ICARUS),$(unit)-icarus="tests/run_unit.sh $(unit) icarus") \
 	                  $(foreach unit,$(UNITS_VERILATOR),$(unit)-verilator="tests/run_unit.sh $(unit) verilator")
 
+# the second run puts the behavioural engine model in place of the RTL engine
 top:
-	flow/run_tests.sh top-short="tests/top/run_top.sh short"
+	mkdir -p build/top
+	sed 's#^rtl/transport/files.f#sim/models/transport_engine_model.v#' rtl/system/files.f > build/top/engine_model.f
+	flow/run_tests.sh top-short="tests/top/run_top.sh short" \
+	    top-short-engine-model="TOP_TAG=model TOP_FILE_LIST=build/top/engine_model.f tests/top/run_top.sh short"
 
 synth:
 	flow/synth.sh

@@ -6,7 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/lint
 
-sources=$(flow/expand_files.sh rtl/system/files.f)
+sources=$(flow/expand_files.sh rtl/system/files.f | tr "\n" " ")
 primitives=$(ls sim/models/ecp5/*.v)
 
 # Width and naming warnings are left to review; every other warning fails.

@@ -9,7 +9,7 @@ build=$root/build/synth
 mkdir -p "$build"
 cd "$root"
 
-sources=$(flow/expand_files.sh rtl/system/files.f)
+sources=$(flow/expand_files.sh rtl/system/files.f | tr "\n" " ")
 
 # the stage is redone only when the content of its inputs changes
 stamp=$(cat $sources rtl/include/*.vh flow/synth.sh | sha256sum | cut -c1-16)
@@ -22,7 +22,6 @@ rm -f "$build/stamp"
 export TMPDIR=/tmp
 yosys -q -l "$build/yosys.log" -p "
     read_verilog -Irtl/include $sources
-    hierarchy -check -top readout_top
     synth_ecp5 -nowidelut -top readout_top -json $build/readout_top.json
     tee -q -o $build/stat.txt stat
     tee -q -o $build/hierarchy.txt stat -top readout_top

@@ -8,7 +8,7 @@ set -uo pipefail
 case_name=${1:?usage: run_top.sh <case> [verilator|icarus]}
 simulator=${2:-verilator}
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/top/$case_name-$simulator
+work=$root/build/top/$case_name-$simulator${TOP_TAG:+-$TOP_TAG}
 list=$(realpath -m "${TOP_FILE_LIST:-$root/rtl/system/files.f}")
 started=$(date +%s)
 
