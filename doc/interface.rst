@@ -164,9 +164,36 @@ Addresses          Block                                         Domain
 0x1000 + 0x400 p   Ethernet port p, 0x400 bytes each             core
 =================  ============================================  =========
 
-Counters are 16 bits and wrap. They are not cleared by a read, and are
-cleared by a core reset. Where a register holds two counters, the second is
-in bits 31:16.
+Event counters are held in SECDED block RAM, two to a 64-bit word, and are
+32 bits wide. A register that holds one counter returns all 32 bits. Where a
+register holds two counters, it returns bits 15:0 of each, and the second is
+in bits 31:16. Counters wrap, are not cleared by a read, and are cleared by a
+core reset.
+
+An event is first held in a pending count of its own. Each counter RAM visits
+its words round robin, one word per core cycle, and adds the pending counts
+of the word in a read-correct-write that also scrubs it. The following table
+gives the figures that follow from this.
+
+==========================================  ==========  ==========
+Quantity                                    Port block  Scrubber
+==========================================  ==========  ==========
+counter words                               94          47
+core cycles between visits of a word        94          94
+pending events held per counter, at most    6           6
+rated event rate per counter, at most       1 in 16     1 in 16
+                                            cycles      cycles
+==========================================  ==========  ==========
+
+A counter loses no event while its source fires at most six times between
+two visits of its word, which the rated rate ensures. Sources that fire at
+the same time never delay one another. Engine events can come in bursts at
+one per cycle, for example for a CONTROL frame of many records, and a burst
+of more than six events of one counter between two visits loses the excess.
+
+A count appears in its register at most 100 core cycles (1.1 us) after its
+event. For 100 core cycles after a core reset every counter reads 0 while
+its RAM is cleared.
 
 3.1  System registers
 =====================
@@ -207,8 +234,8 @@ forwarded clock present (led[3]).
 3.2  Scrubber and upset counters
 ================================
 
-The RAMs are counted in 22 groups, one per unit instance. The following
-table gives the groups.
+The RAMs are counted in 24 groups, one per unit instance and one for each
+counter RAM. The following table gives the groups.
 
 ========  ==========================================================
 Group g   RAMs
@@ -218,6 +245,8 @@ Group g   RAMs
 12 to 15  staging buffer of port g - 12
 16 to 19  MAC transmit and receive FIFOs of port g - 16
 20, 21    SDRAM buffers and array of channel g - 20
+22        counter RAM of the scrubber block
+23        counter RAM of the port and link blocks
 ========  ==========================================================
 
 The following table gives the registers of the block.
@@ -227,11 +256,15 @@ Address           Name             Type  Content
 ================  ===============  ====  ====================================================
 0x0100 + 8 g      SCRUB_ECC        RO    bits 15:0 corrected, bits 31:16 uncorrectable
 0x0104 + 8 g      SCRUB_PASS       RO    bits 15:0 passes, bits 31:16 coverage misses
-0x01F0            SCRUB_MISSED     RW1C  bit g set when group g missed a 10 ms window
+0x01F0            SCRUB_MISSED     RW1C  bit g set when group g (0 to 22) missed a 10 ms
+                                           window
 0x01F4            SCRUB_POISON     RO    poisoned SDRAM words, channel 0 in bits 15:0
 ================  ===============  ====  ====================================================
 
 The SDRAM array is not scrubbed, so its errors appear only as reads are made.
+A counter RAM is scrubbed by its own round robin (Section 3), so group 23
+never counts a coverage miss and has no SCRUB_MISSED bit. A double error in
+a counter word clears both counters of the word.
 
 3.3  Link registers
 ===================
@@ -515,7 +548,8 @@ connection in one cycle                        connection CLOSED and is dropped 
 frames of links 2p and 2p+1                    Served round robin at packet boundaries. The order between the
                                                links is free, and each link's frames keep their order.
 a register read and a counter increment        The read returns the count before or after the increment, and
-                                               the order is free.
+                                               the order is free. The count is in the RAM at most 100 core
+                                               cycles after the event.
 a watchdog kick and expiry in one cycle        The order is free. If the expiry wins, the image is reloaded.
 a register access and a core reset             The access times out (Section 2.3).
 =============================================  ================================================================

@@ -5,7 +5,6 @@
 module core_registers #(
     parameter PORTS         = 4,
     parameter LINKS         = 8,
-    parameter COUNTER_WIDTH = 16,
     parameter CMD_BITS      = 72,
     parameter CFG_BITS      = 26
 ) (
@@ -65,11 +64,17 @@ module core_registers #(
     localparam PORT_BITS   = 317;
     localparam LINK_BASE   = PORTS * PORT_BITS;
     localparam STATE_BITS  = LINK_BASE + 7 * LINKS + 2;
-    localparam EVENTS      = 5 * LINKS + 32 * PORTS + PORTS;
-    localparam ENGINE_BASE = 5 * LINKS;
-    localparam PATH_BASE   = ENGINE_BASE + 16 * PORTS;
-    localparam MAC_BASE    = PATH_BASE + 8 * PORTS;
-    localparam RESET_BASE  = MAC_BASE + 8 * PORTS;
+
+    // counter words, two counters each
+    localparam PORT_WORDS  = 17;
+    localparam PORT_WORD   = 3 * LINKS;
+    localparam OWN_WORD    = PORT_WORD + PORT_WORDS * PORTS;
+    localparam WORDS       = OWN_WORD + 2;
+    localparam WORD_BITS   = 7;
+    localparam READ_CYCLES = 12;
+
+    // upset counts of this RAM, read as scrubber group 23
+    localparam [15:0] REG_SCRUB_OWN = 16'h01B8;
 
     wire core_rst;
 
@@ -81,14 +86,17 @@ module core_registers #(
     );
 
     // ========================================================================
-    // Register crossing, one chain per copy
+    // Register crossing and configuration copies
     // ========================================================================
-    wire [2:0]      src_ready;
-    wire [2:0]      request_valid;
-    wire [3*49-1:0] request_data;
-    wire [2:0]      issue;
+    wire [2:0]              src_ready;
+    wire [2:0]              request_valid;
+    wire [3*49-1:0]         request_data;
+    wire [2:0]              seen;
     wire [3*STATE_BITS-1:0] state;
     wire [3*PORTS-1:0]      copy_cmd_valid;
+    wire [STATE_BITS-1:0]   next;
+    wire [PORTS-1:0]        command;
+    wire                    issue;
 
     assign req_ready = &src_ready;
 
@@ -119,15 +127,12 @@ module core_registers #(
                 .core_clk      (core_clk),
                 .core_rst      (core_rst_tmr[c]),
                 .request_valid (request_valid[c]),
-                .request_data  (request_data[49*c +: 49]),
-                .issue         (issue[c]),
-                .state_a       (state[0 +: STATE_BITS]),
-                .state_b       (state[STATE_BITS +: STATE_BITS]),
-                .state_c       (state[2*STATE_BITS +: STATE_BITS]),
+                .issue         (issue),
+                .seen          (seen[c]),
+                .next          (next),
+                .command       (command),
                 .state         (state[c*STATE_BITS +: STATE_BITS]),
-                .cmd_valid     (copy_cmd_valid[c*PORTS +: PORTS]),
-                .cmd_done      (done_of_copy(cmd_done_tmr, c)),
-                .cmd_result    (result_of_copy(cmd_result_tmr, c))
+                .cmd_valid     (copy_cmd_valid[c*PORTS +: PORTS])
             );
 
             for (p = 0; p < PORTS; p = p + 1) begin : port
@@ -161,32 +166,17 @@ module core_registers #(
         end
     endgenerate
 
-    function [PORTS-1:0] done_of_copy;
-        input [3*PORTS-1:0] done;
-        input integer       which;
-        integer             i;
-        begin
-            for (i = 0; i < PORTS; i = i + 1)
-                done_of_copy[i] = done[3*i + which];
-        end
-    endfunction
-
-    function [2*PORTS-1:0] result_of_copy;
-        input [6*PORTS-1:0] result;
-        input integer       which;
-        integer             i;
-        begin
-            for (i = 0; i < PORTS; i = i + 1)
-                result_of_copy[2*i +: 2] = result[6*i + 2*which +: 2];
-        end
-    endfunction
-
     // ========================================================================
-    // Voted outputs
+    // Shared voters and next state
     // ========================================================================
+    // One voter per bit feeds the next state of all three copies. The
+    // per-copy voter of the engine would triple this logic, and an upset in
+    // any one copy's flip-flops is still outvoted and repaired in one cycle.
     wire [STATE_BITS-1:0] voted;
     wire [48:0]           request;
-    wire                  issue_voted;
+    wire                  request_seen;
+    wire [PORTS-1:0]      cmd_done;
+    wire [2*PORTS-1:0]    cmd_result;
 
     vote3 #(.WIDTH(STATE_BITS)) state_voter (
         .a (state[0 +: STATE_BITS]),
@@ -196,12 +186,41 @@ module core_registers #(
     );
 
     vote3 #(.WIDTH(50)) request_voter (
-        .a ({issue[0], request_data[0 +: 49]}),
-        .b ({issue[1], request_data[49 +: 49]}),
-        .c ({issue[2], request_data[98 +: 49]}),
-        .y ({issue_voted, request})
+        .a ({seen[0] | request_valid[0], request_data[0 +: 49]}),
+        .b ({seen[1] | request_valid[1], request_data[49 +: 49]}),
+        .c ({seen[2] | request_valid[2], request_data[98 +: 49]}),
+        .y ({request_seen, request})
     );
 
+    generate
+        for (p = 0; p < PORTS; p = p + 1) begin : done_vote
+            vote3 #(.WIDTH(3)) voter (
+                .a ({cmd_done_tmr[3*p],     cmd_result_tmr[6*p +: 2]}),
+                .b ({cmd_done_tmr[3*p + 1], cmd_result_tmr[6*p + 2 +: 2]}),
+                .c ({cmd_done_tmr[3*p + 2], cmd_result_tmr[6*p + 4 +: 2]}),
+                .y ({cmd_done[p], cmd_result[2*p +: 2]})
+            );
+        end
+    endgenerate
+
+    config_next #(
+        .PORTS      (PORTS),
+        .LINKS      (LINKS),
+        .STATE_BITS (STATE_BITS)
+    ) update (
+        .voted        (voted),
+        .request      (request),
+        .request_seen (request_seen),
+        .cmd_done     (cmd_done),
+        .cmd_result   (cmd_result),
+        .issue        (issue),
+        .next         (next),
+        .command      (command)
+    );
+
+    // ========================================================================
+    // Voted outputs
+    // ========================================================================
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : voted_port
             localparam B = p * PORT_BITS;
@@ -227,33 +246,62 @@ module core_registers #(
     // ========================================================================
     // Event counters
     // ========================================================================
-    wire [EVENTS-1:0]               events = {conn_reset_events, mac_events, datapath_events,
-                                              engine_events, link_events};
-    reg  [EVENTS*COUNTER_WIDTH-1:0] counts;
-    integer e;
+    // Word 3n and 3n + 1 of link n hold its counters in register order, word
+    // 3n + 2 its pointer errors. Port p has 17 words from PORT_WORD + 17 p:
+    // eight engine, four datapath, four MAC and one for connection resets.
+    // The last two count upsets and passes of the counter RAM itself.
+    wire [2*WORDS-1:0] lanes;
+    wire               own_corrected;
+    wire               own_uncorrectable;
+    wire               own_pass;
 
-    always @(posedge core_clk or posedge core_rst)
-        if (core_rst)
-            counts <= {EVENTS*COUNTER_WIDTH{1'b0}};
-        else
-            for (e = 0; e < EVENTS; e = e + 1)
-                if (events[e])
-                    counts[e*COUNTER_WIDTH +: COUNTER_WIDTH] <=
-                        counts[e*COUNTER_WIDTH +: COUNTER_WIDTH] + 1'b1;
+    generate
+        for (p = 0; p < LINKS; p = p + 1) begin : link_lanes
+            assign lanes[6*p +: 6] = {1'b0, link_events[5*p +: 5]};
+        end
+
+        for (p = 0; p < PORTS; p = p + 1) begin : port_lanes
+            localparam L = 2 * (PORT_WORD + PORT_WORDS * p);
+            assign lanes[L +: 2*PORT_WORDS] = {1'b0, conn_reset_events[p],
+                                               mac_events[8*p +: 8],
+                                               datapath_events[8*p +: 8],
+                                               engine_events[16*p +: 16]};
+        end
+    endgenerate
+
+    assign lanes[2*OWN_WORD +: 4] = {1'b0, own_pass, own_uncorrectable, own_corrected};
+
+    reg                  counter_read;
+    reg  [WORD_BITS-1:0] counter_word;
+    reg                  counter_lane;
+    wire [63:0]          counter_pair;
+
+    counter_ram #(
+        .WORDS     (WORDS),
+        .WORD_BITS (WORD_BITS)
+    ) counters (
+        .clk              (core_clk),
+        .rst              (core_rst),
+        .events           (lanes),
+        .read_request     (counter_read),
+        .read_word        (counter_word),
+        .read_done        (),
+        .read_data        (counter_pair),
+        .ev_corrected     (own_corrected),
+        .ev_uncorrectable (own_uncorrectable),
+        .ev_pass          (own_pass)
+    );
 
     // ========================================================================
     // Read pipeline
     // ========================================================================
-    // A read takes four stages after the address (per-port words, block
-    // words, final word, response) because the counters spread over much of
-    // the die. The answer is needed within the SPI dummy byte, so the extra
-    // cycles cost nothing.
-    localparam W = COUNTER_WIDTH;
-
+    // The counter RAM and the scrubber answer within ten cycles, so the answer
+    // is taken a fixed READ_CYCLES after the request. That is still well
+    // inside the SPI dummy byte.
     reg        word_stage;
-    reg        block_stage;
     reg        final_stage;
     reg        respond;
+    reg [3:0]  read_timer;
     reg [15:0] read_address;
     reg [31:0] read_data;
 
@@ -263,24 +311,45 @@ module core_registers #(
     wire [9:0] read_offset = read_address[9:0];
     wire [2:0] read_link   = read_address[6:4];
 
-    wire engine_hit = (read_offset >= REG_ENGINE_COUNT[9:0]) && (read_offset < REG_DATAPATH_COUNT[9:0]);
-    wire path_hit   = (read_offset >= REG_DATAPATH_COUNT[9:0]) && (read_offset < REG_MAC_COUNT[9:0]);
-    wire mac_hit    = (read_offset >= REG_MAC_COUNT[9:0]) && (read_offset < REG_CONN_RESETS[9:0]);
+    // counter word of the address
+    reg  [WORD_BITS-1:0] port_word;
+    reg                  port_counter;
+    reg  [WORD_BITS-1:0] link_word;
+    reg  [6:0]           port_start;
 
-    // stage one: per-port and per-link words, cut with constant slices
+    always @(*) begin
+        port_start = PORT_WORD + PORT_WORDS * read_port;
+        if (read_offset >= REG_ENGINE_COUNT[9:0] && read_offset < REG_DATAPATH_COUNT[9:0]) begin
+            port_counter = 1'b1;
+            port_word    = port_start + read_offset[5:3];
+        end else if (read_offset >= REG_DATAPATH_COUNT[9:0] && read_offset < REG_MAC_COUNT[9:0]) begin
+            port_counter = 1'b1;
+            port_word    = port_start + 7'd8 + read_offset[4:3];
+        end else if (read_offset >= REG_MAC_COUNT[9:0] && read_offset < REG_CONN_RESETS[9:0]) begin
+            port_counter = 1'b1;
+            port_word    = port_start + 7'd12 + read_offset[4:3];
+        end else begin
+            port_counter = (read_offset == REG_CONN_RESETS[9:0]);
+            port_word    = port_start + 7'd16;
+        end
+        link_word = 3 * read_link + read_address[3:2] - 1'b1;
+    end
+
+    wire port_block  = (read_address[15:12] == 4'h1);
+    wire link_block  = (read_address[15:8] == 8'h02) && !read_address[7];
+    wire own_block   = (read_address[15:3] == REG_SCRUB_OWN[15:3]);
+    wire counter_hit = (port_block && port_counter)
+                       || (link_block && read_address[3:2] != 2'd0)
+                       || own_block;
+
+    // configuration words
     reg [32*PORTS-1:0] config_word;
-    reg [W*PORTS-1:0]  engine_word;
-    reg [W*PORTS-1:0]  path_word;
-    reg [W*PORTS-1:0]  mac_word;
-    reg [32*LINKS-1:0] link_word;
+    reg [31:0]         link_config;
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : port_read
             localparam B = p * PORT_BITS;
-            reg  [31:0]   value;
-            wire [16*W-1:0] engine = counts[(ENGINE_BASE + 16*p)*W +: 16*W];
-            wire [8*W-1:0]  path   = counts[(PATH_BASE + 8*p)*W +: 8*W];
-            wire [8*W-1:0]  mac    = counts[(MAC_BASE + 8*p)*W +: 8*W];
+            reg [31:0] value;
 
             always @(*)
                 case (read_offset)
@@ -301,101 +370,68 @@ module core_registers #(
                     REG_CONN_WINDOWS[9:0]    : value = {voted[B + 288 +: 16], voted[B + 272 +: 16]};
                     REG_CONN_COMMAND[9:0]    : value = {16'd0, voted[B + 307 +: 8], 3'd0, voted[B + 304],
                                                         2'd0, voted[B + 305 +: 2]};
-                    REG_CONN_RESETS[9:0]     : value = widen(counts[(RESET_BASE + p)*W +: W]);
                     default                  : value = 32'd0;
                 endcase
 
             always @(posedge core_clk)
-                if (word_stage) begin
-                    config_word[32*p +: 32] <= value;
-                    engine_word[W*p +: W]   <= engine[W*read_offset[5:2] +: W];
-                    path_word[W*p +: W]     <= path[W*read_offset[4:2] +: W];
-                    mac_word[W*p +: W]      <= mac[W*read_offset[4:2] +: W];
-                end
-        end
-
-        for (p = 0; p < LINKS; p = p + 1) begin : link_read
-            reg [31:0] value;
-
-            always @(*)
-                case (read_address[3:0])
-                    4'h0    : value = {15'd0, link_aligned[p], 9'd0, voted[LINK_BASE + 7*p +: 7]};
-                    4'h4    : value = {half(counts[(5*p + 1)*W +: W]), half(counts[5*p*W +: W])};
-                    4'h8    : value = {half(counts[(5*p + 3)*W +: W]), half(counts[(5*p + 2)*W +: W])};
-                    4'hC    : value = widen(counts[(5*p + 4)*W +: W]);
-                    default : value = 32'd0;
-                endcase
-
-            always @(posedge core_clk)
                 if (word_stage)
-                    link_word[32*p +: 32] <= value;
+                    config_word[32*p +: 32] <= value;
         end
     endgenerate
 
-    function [31:0] widen;
-        input [W-1:0] count;
-        begin
-            widen = 32'd0;
-            widen[W-1:0] = count;
-        end
-    endfunction
-
-    function [15:0] half;
-        input [W-1:0] count;
-        begin
-            half = widen(count);
-        end
-    endfunction
-
-    // stage two: one word per block
-    reg [31:0] port_block;
-    reg [31:0] link_block;
-    reg [31:0] scrub_block;
-
     always @(posedge core_clk)
-        if (block_stage) begin
-            if (engine_hit)
-                port_block <= widen(engine_word[W*read_port +: W]);
-            else if (path_hit)
-                port_block <= widen(path_word[W*read_port +: W]);
-            else if (mac_hit)
-                port_block <= widen(mac_word[W*read_port +: W]);
-            else
-                port_block <= config_word[32*read_port +: 32];
-            link_block  <= (read_address[7] == 1'b0) ? link_word[32*read_link +: 32] : 32'd0;
-            scrub_block <= scrub_rdata;
+        if (word_stage) begin
+            link_config  <= {15'd0, link_aligned[read_link], 9'd0, voted[LINK_BASE + 7*read_link +: 7]};
+            counter_word <= own_block  ? OWN_WORD + read_address[2] :
+                            port_block ? port_word : link_word;
+            counter_lane <= read_address[2];
         end
 
-    // stage three: the answer
+    // answer
+    wire [31:0] counter_value = counter_lane ? counter_pair[63:32] : counter_pair[31:0];
+    wire [31:0] counter_halves = {counter_pair[47:32], counter_pair[15:0]};
+
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             word_stage       <= 1'b0;
-            block_stage      <= 1'b0;
             final_stage      <= 1'b0;
             respond          <= 1'b0;
+            read_timer       <= 4'd0;
+            counter_read     <= 1'b0;
             read_address     <= 16'd0;
             read_data        <= 32'd0;
             scrub_clear      <= 1'b0;
             scrub_clear_mask <= 32'd0;
         end else begin
-            word_stage  <= issue_voted;
-            block_stage <= word_stage;
-            final_stage <= block_stage;
-            respond     <= final_stage;
-            scrub_clear <= 1'b0;
-            if (issue_voted) begin
+            word_stage   <= issue;
+            counter_read <= word_stage && counter_hit;
+            final_stage  <= (read_timer == 4'd2);
+            respond      <= final_stage;
+            scrub_clear  <= 1'b0;
+            if (issue) begin
+                read_timer   <= READ_CYCLES;
                 read_address <= {request[47:34], 2'b00};
                 if (request[48] && {request[47:34], 2'b00} == REG_SCRUB_MISSED) begin
                     scrub_clear      <= 1'b1;
                     scrub_clear_mask <= request[31:0];
                 end
-            end
+            end else if (read_timer != 4'd0)
+                read_timer <= read_timer - 4'd1;
             if (final_stage)
-                case (read_address[15:8])
-                    8'h01   : read_data <= scrub_block;
-                    8'h02   : read_data <= link_block;
-                    default : read_data <= (read_address[15:12] == 4'h1) ? port_block : 32'd0;
-                endcase
+                if (own_block)
+                    read_data <= counter_halves;
+                else if (read_address[15:8] == 8'h01)
+                    read_data <= scrub_rdata;
+                else if (link_block)
+                    case (read_address[3:2])
+                        2'd0    : read_data <= link_config;
+                        2'd3    : read_data <= counter_pair[31:0];
+                        default : read_data <= counter_halves;
+                    endcase
+                else if (port_block)
+                    read_data <= port_counter ? counter_value : config_word[32*read_port +: 32];
+                else
+                    read_data <= 32'd0;
         end
 
     sync_bus #(.WIDTH(32)) response (

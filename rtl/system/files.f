@@ -8,6 +8,8 @@ rtl/system/copy_flag.v
 rtl/system/spi_slave.v
 rtl/system/regbus.v
 rtl/system/config_copy.v
+rtl/system/config_next.v
+rtl/system/counter_ram.v
 rtl/system/core_registers.v
 rtl/system/scrubber.v
 rtl/system/clock_monitor.v

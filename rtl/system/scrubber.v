@@ -24,6 +24,11 @@ module scrubber #(
     input  wire [31:0]       clear_mask
 );
 
+    // The counter RAM of this block is counted as one more group.
+    localparam ALL       = GROUPS + 1;
+    localparam WORDS     = 2 * ALL + 1;
+    localparam WORD_BITS = 6;
+
     // ========================================================================
     // Tick generator
     // ========================================================================
@@ -57,69 +62,91 @@ module scrubber #(
         end
 
     // ========================================================================
-    // Per-group counters
+    // Coverage age and miss flags
     // ========================================================================
-    reg [16*GROUPS-1:0] corrected;
-    reg [16*GROUPS-1:0] uncorrectable;
-    reg [16*GROUPS-1:0] passes;
-    reg [16*GROUPS-1:0] misses;
-    reg [5*GROUPS-1:0]  age;
-    reg [GROUPS-1:0]    missed;
-    reg [31:0]          poisoned;
+    wire [ALL-1:0]   corrected;
+    wire [ALL-1:0]   uncorrectable;
+    wire [ALL-1:0]   wrap;
+    reg  [5*ALL-1:0] age;
+    reg  [ALL-1:0]   missed;
+    reg  [ALL-1:0]   miss;
     integer g;
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
-            corrected     <= {16*GROUPS{1'b0}};
-            uncorrectable <= {16*GROUPS{1'b0}};
-            passes        <= {16*GROUPS{1'b0}};
-            misses        <= {16*GROUPS{1'b0}};
-            age           <= {5*GROUPS{1'b0}};
-            missed        <= {GROUPS{1'b0}};
-            poisoned      <= 32'd0;
-        end else begin
-            for (g = 0; g < GROUPS; g = g + 1) begin
-                if (ev_ecc_corrected[g])
-                    corrected[16*g +: 16] <= corrected[16*g +: 16] + 16'd1;
-                if (ev_ecc_uncorrectable[g])
-                    uncorrectable[16*g +: 16] <= uncorrectable[16*g +: 16] + 16'd1;
+            age    <= {5*ALL{1'b0}};
+            missed <= {ALL{1'b0}};
+            miss   <= {ALL{1'b0}};
+        end else
+            for (g = 0; g < ALL; g = g + 1) begin
+                miss[g] <= 1'b0;
 
                 if (clear && clear_mask[g])
                     missed[g] <= 1'b0;
 
-                if (ev_scrub_wrap[g]) begin
-                    passes[16*g +: 16] <= passes[16*g +: 16] + 16'd1;
-                    age[5*g +: 5]      <= 5'd0;
-                end else if (coverage_tick) begin
+                if (wrap[g])
+                    age[5*g +: 5] <= 5'd0;
+                else if (coverage_tick) begin
                     if (age[5*g +: 5] == COVERAGE_LIMIT - 1) begin
-                        age[5*g +: 5]      <= 5'd0;
-                        missed[g]          <= 1'b1;
-                        misses[16*g +: 16] <= misses[16*g +: 16] + 16'd1;
+                        age[5*g +: 5] <= 5'd0;
+                        missed[g]     <= 1'b1;
+                        miss[g]       <= 1'b1;
                     end else
                         age[5*g +: 5] <= age[5*g +: 5] + 5'd1;
                 end
             end
 
-            if (ev_poison_written[0])
-                poisoned[15:0] <= poisoned[15:0] + 16'd1;
-            if (ev_poison_written[1])
-                poisoned[31:16] <= poisoned[31:16] + 16'd1;
+    // ========================================================================
+    // Counters
+    // ========================================================================
+    // Group g has word 2g (corrected, uncorrectable) and word 2g + 1 (passes,
+    // coverage misses). The last word counts poisoned SDRAM words.
+    wire [2*WORDS-1:0]   lanes;
+    wire [WORD_BITS-1:0] read_word = (address == 8'hF4) ? 2 * ALL : address[WORD_BITS+1:2];
+    wire [63:0]          pair;
+    wire                 read_done;
+
+    genvar index;
+    generate
+        for (index = 0; index < ALL; index = index + 1) begin : group
+            assign lanes[4*index +: 4] = {miss[index], wrap[index],
+                                          uncorrectable[index], corrected[index]};
         end
+    endgenerate
+
+    assign lanes[4*ALL +: 2] = ev_poison_written;
+
+    // The block RAM is read every other cycle at the register address, so a
+    // read answers within six cycles of an address change.
+    counter_ram #(
+        .WORDS     (WORDS),
+        .WORD_BITS (WORD_BITS)
+    ) counters (
+        .clk              (core_clk),
+        .rst              (core_rst),
+        .events           (lanes),
+        .read_request     (1'b1),
+        .read_word        (read_word),
+        .read_done        (read_done),
+        .read_data        (pair),
+        .ev_corrected     (corrected[GROUPS]),
+        .ev_uncorrectable (uncorrectable[GROUPS]),
+        .ev_pass          (wrap[GROUPS])
+    );
+
+    assign corrected[GROUPS-1:0]     = ev_ecc_corrected;
+    assign uncorrectable[GROUPS-1:0] = ev_ecc_uncorrectable;
+    assign wrap[GROUPS-1:0]          = ev_scrub_wrap;
 
     // ========================================================================
-    // Register read, one cycle after the address
+    // Register read
     // ========================================================================
-    wire [4:0] group = address[7:3];
-
     always @(posedge core_clk)
         if (address == 8'hF0)
-            rdata <= {{(32-GROUPS){1'b0}}, missed};
-        else if (address == 8'hF4)
-            rdata <= poisoned;
-        else if (group < GROUPS)
-            rdata <= address[2] ? {misses[16*group +: 16], passes[16*group +: 16]}
-                                : {uncorrectable[16*group +: 16], corrected[16*group +: 16]};
-        else
+            rdata <= {{(32-ALL){1'b0}}, missed};
+        else if (address[7:3] >= ALL && address != 8'hF4)
             rdata <= 32'd0;
+        else if (read_done)
+            rdata <= {pair[47:32], pair[15:0]};
 
 endmodule

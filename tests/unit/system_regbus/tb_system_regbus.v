@@ -207,6 +207,7 @@ module tb_system_regbus;
     // ========================================================================
     reg [31:0] value;
     reg [31:0] previous;
+    reg [71:0] saved;
     integer    offset;
     integer    i;
     integer    good;
@@ -268,6 +269,42 @@ module tb_system_regbus;
         check(value == 32'd5, "engine counter of port 2");
         master.read(16'h0234, value);
         check(value == 32'h0002_0000, "link 3 CRC error counter");
+
+        // every link and engine source at once, 40 times, at the rated 16 cycles apart
+        for (i = 0; i < 40; i = i + 1) begin
+            @(negedge core_clk) begin
+                link_events   = {40{1'b1}};
+                engine_events = {64{1'b1}};
+            end
+            @(negedge core_clk) begin
+                link_events   = 40'd0;
+                engine_events = 64'd0;
+            end
+            repeat (14) @(negedge core_clk);
+        end
+        master.read(PORT2 + REG_ENGINE_COUNT + 16'd12, value);
+        check(value == 32'd45, "engine counter after simultaneous events");
+        master.read(PORT0 + REG_ENGINE_COUNT, value);
+        check(value == 32'd40, "port 0 first engine counter");
+        master.read(16'h1C00 + REG_ENGINE_COUNT + 16'd60, value);
+        check(value == 32'd40, "port 3 last engine counter");
+        master.read(16'h0234, value);
+        check(value == 32'h002A_0028, "link 3 frame counters");
+        master.read(16'h0208, value);
+        check(value == 32'h0028_0028, "link 0 error counters");
+        master.read(16'h027C, value);
+        check(value == 32'd40, "link 7 pointer error counter");
+
+        // single-bit upset in the counter RAM, word of port 2 engine events 2 and 3
+        saved = dut.counters.memory.memory.memory[59];
+        dut.counters.memory.memory.memory[59][35] = !saved[35];
+        master.read(PORT2 + REG_ENGINE_COUNT + 16'd12, value);
+        check(value == 32'd45, "counter corrected after upset");
+        check(dut.counters.memory.memory.memory[59] == saved, "counter word rewritten");
+        master.read(16'h01B8, value);
+        check(value == 32'h0000_0001, "counter RAM upset counted");
+        master.read(16'h01BC, value);
+        check(value[15:0] != 16'd0 && value[31:16] == 16'd0, "counter RAM passes");
 
         // connection command
         master.write(PORT1 + REG_CONN_TARGET, 32'hBEEF_0117);
@@ -377,6 +414,8 @@ module tb_system_regbus;
         check(value == {16'd0, DEFAULT_FLUSH}, "core reset restores defaults");
         master.read(PORT1 + REG_LOCAL_IP, value);
         check(value == 32'd0, "core reset clears the configuration");
+        master.read(PORT2 + REG_ENGINE_COUNT + 16'd12, value);
+        check(value == 32'd0, "core reset clears the counters");
 
         check(ready_in_reset == 0, "no request accepted in reset");
         check(deliveries_in_reset == 0, "no request delivered in reset");

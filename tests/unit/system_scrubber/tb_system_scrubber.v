@@ -105,20 +105,33 @@ module tb_system_scrubber;
         end
     endtask
 
+    // Counts reach the RAM within one pass of 94 cycles, and a read answers
+    // within seven cycles of its address.
+    task drain;
+        begin
+            repeat (200) @(posedge core_clk);
+        end
+    endtask
+
     task read;
         input  [7:0]  where;
         output [31:0] value;
         begin
             @(negedge core_clk);
             address = where;
-            @(posedge core_clk);
+            repeat (8) @(posedge core_clk);
             #1;
             value = rdata;
         end
     endtask
 
     reg [31:0] value;
+    reg [31:0] previous;
+    reg [31:0] start_count [0:22];
+    reg [71:0] saved;
     integer    missed_at;
+    integer    i;
+    integer    lost;
 
     initial begin
         repeat (5) @(posedge core_clk);
@@ -130,6 +143,7 @@ module tb_system_scrubber;
         strobe(20, 5, 1'b1);
         @(negedge core_clk) poison = 2'b10;
         @(negedge core_clk) poison = 2'b00;
+        drain;
         read(8'h18, value);
         check(value == {16'd2, 16'd7}, "group 3 ECC counts");
         read(8'hA0, value);
@@ -153,6 +167,7 @@ module tb_system_scrubber;
         check(cycle - missed_at >= 1900 && cycle - missed_at <= 2001, "miss flagged at the limit");
         read(8'hF0, value);
         check(value == 32'h0020_0000, "only group 21 flagged");
+        drain;
         read(8'hAC, value);
         check(value[31:16] == 16'd1, "group 21 miss counted");
 
@@ -167,17 +182,75 @@ module tb_system_scrubber;
         core_rst = 1'b1;
         repeat (3) @(posedge core_clk);
         check(ticks_in_reset == 0, "no tick in reset");
-        read(8'h18, value);
-        check(value == 32'd0, "counters cleared by reset");
 
         // an event in the first cycle after the reset ends is counted
         @(negedge core_clk) begin core_rst = 1'b0; corrected[3] = 1'b1; end
         @(negedge core_clk) corrected = 22'd0;
         last_tick = -1;
+        drain;
         read(8'h18, value);
         check(value == 32'd1, "count right after reset");
+        read(8'hA0, value);
+        check(value == 32'd0, "counters cleared by reset");
         repeat (200) @(posedge core_clk);
         check(bad_spacing == 0, "tick spacing after reset");
+
+        // ====================================================================
+        // Counter RAM
+        // ====================================================================
+        // every source at once, 40 times, 17 cycles apart so that events meet every slot phase
+        for (i = 0; i < 22; i = i + 1) begin
+            read(8 * i, value);
+            start_count[i] = value;
+        end
+        read(8'hF4, value);
+        start_count[22] = value;
+        for (i = 0; i < 40; i = i + 1) begin
+            @(negedge core_clk) begin
+                corrected     = {22{1'b1}};
+                uncorrectable = {22{1'b1}};
+                poison        = 2'b11;
+            end
+            @(negedge core_clk) begin
+                corrected     = 22'd0;
+                uncorrectable = 22'd0;
+                poison        = 2'b00;
+            end
+            repeat (15) @(negedge core_clk);
+        end
+        drain;
+        lost = 0;
+        for (i = 0; i < 22; i = i + 1) begin
+            read(8 * i, value);
+            if (value != start_count[i] + 32'h0028_0028)
+                lost = lost + 1;
+        end
+        read(8'hF4, value);
+        if (value != start_count[22] + 32'h0028_0028)
+            lost = lost + 1;
+        check(lost == 0, "simultaneous increments all counted");
+
+        // a single-bit upset in the word of group 3 is corrected in one pass
+        read(8'h18, previous);
+        saved = dut.counters.memory.memory.memory[6];
+        dut.counters.memory.memory.memory[6][9] = !saved[9];
+        drain;
+        check(dut.counters.memory.memory.memory[6] == saved, "counter word rewritten");
+        read(8'h18, value);
+        check(value == previous, "counter intact after upset");
+        read(8'hB0, value);
+        check(value == 32'h0000_0001, "upset counted in group 22");
+
+        // a double error clears its word and is counted
+        saved = dut.counters.memory.memory.memory[46];
+        dut.counters.memory.memory.memory[46][3:2] = ~saved[3:2];
+        drain;
+        read(8'hF4, value);
+        check(value == 32'd0, "double error clears the word");
+        read(8'hB0, value);
+        check(value == 32'h0001_0001, "double error counted in group 22");
+        read(8'hB4, value);
+        check(value[15:0] > 16'd0 && value[31:16] == 16'd0, "group 22 passes, no miss");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
