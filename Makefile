@@ -12,10 +12,10 @@ UNITS_ICARUS    := common common_ecc common_fifo fe_link_receiver packet_builder
                    system_watchdog system_clock_monitor system_scrubber
 UNITS_VERILATOR := transport_engine
 
-.PHONY: ci lint unit pytest top synth pack mutation model pnr seeds full clean
+.PHONY: ci lint unit pytest top upset synth pack mutation model pnr seeds full clean
 
 # continuous integration: everything that fits in twenty minutes
-ci: lint pytest unit top synth pack mutation
+ci: lint pytest unit top upset synth pack mutation
 
 lint:
 	flow/lint.sh
@@ -33,6 +33,9 @@ top:
 	sed 's#^rtl/transport/files.f#sim/models/transport_engine_model.v#' rtl/system/files.f > build/top/engine_model.f
 	flow/run_tests.sh top-short="tests/top/run_top.sh short" \
 	    top-short-engine-model="TOP_TAG=model TOP_FILE_LIST=build/top/engine_model.f tests/top/run_top.sh short"
+
+upset:
+	flow/run_tests.sh upset-engine="tests/upset/run_campaign.sh verilator"
 
 synth:
 	flow/synth.sh

@@ -10,7 +10,7 @@ passed=0
 failed=0
 missed=()
 
-for stage in lint pytest unit top synth pack mutation; do
+for stage in lint pytest unit top upset synth pack mutation; do
     started=$(date +%s)
     if make --no-print-directory "$stage" > "build/ci/$stage.log" 2>&1; then
         passed=$((passed + 1))

@@ -1,0 +1,19 @@
+# Planted-Fault Runs
+
+## 1. Table and first run
+
+The table in tests/mutations/table.csv was drawn by `flow/mutation.py draw --count 5 --seed 20261220` and committed before its first run. Each row names a line, an operator from the fixed list in flow/mutation.py and the check that must fail on the changed copy. The first run of `flow/mutation.py run` gave the following result.
+
+| Row | File                          | Operator          | Check                         | Result   |
+|-----|-------------------------------|-------------------|-------------------------------|----------|
+| 1   | rtl/common/secded_decode.v    | and_to_or         | common unit testbench         | caught   |
+| 2   | constraints/readout_top.lpf   | swap_io_standard  | pin, bank and standard check  | caught   |
+| 3   | rtl/datapath/port_datapath.v  | invert_condition  | datapath unit testbench       | caught   |
+| 4   | rtl/common/frame_fifo_async.v | and_to_or         | common unit testbench         | MISSED   |
+| 5   | flow/tmr_regions.py           | narrow_stripe_gap | stripe plan check             | caught   |
+
+Row 4 changes the condition that ends the discard of a frame whose triplicated pointers disagree. No test made two copies of a pointer disagree, so the discard path never ran. The fault is not equivalent: with it, the rest of such a frame is written from the frame start and committed short.
+
+## 2. Fix and second run
+
+The common smoke testbench now flips the same bit in two copies of the write pointer in the middle of frame 22 and expects that frame, and no other, to be missing. The rerun of row 4 reported it caught, and every row of the table is now caught. Row 2 was run against the netlist of the synthesis run in build/synth at that time, because the pin check reads the top-level ports from it.
