@@ -41,7 +41,7 @@ synth:
 	flow/synth.sh
 
 pack: synth
-	flow/pack.sh
+	flow/run_tests.sh pack="flow/pack.sh" pins="python3 flow/check_lpf.py build/synth/readout_top.json constraints/readout_top.lpf"
 
 mutation:
 	flow/mutation.sh

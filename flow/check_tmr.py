@@ -18,8 +18,13 @@ def cell_count(modules, module_name, cache):
         return cache[module_name]
     total = 0
     for cell in modules[module_name]["cells"].values():
-        if cell["type"] in modules:
-            total += cell_count(modules, cell["type"], cache)
+        kind = cell["type"]
+        if kind == "$scopeinfo":
+            continue
+        child = modules.get(kind)
+        # primitives appear as empty blackbox modules and count as one cell
+        if child is not None and child.get("cells") and not child.get("attributes", {}).get("blackbox"):
+            total += cell_count(modules, kind, cache)
         else:
             total += 1
     cache[module_name] = total
