@@ -21,81 +21,99 @@ class in the release logic, get the same review and add rows.
 ----------------
 
 The following table lists every finding with its fix and the test or run
-that covers it. A covering test that does not exist yet is marked "not yet
-written" (or "not yet run" for a run).
+that covers it. Each test or run is marked "passes", "fails (listed miss)",
+"not yet written" or "not yet run". A seeded model variant "fails as it
+must" when the checker reports the error that the variant was seeded for. A
+part of a fix that has no RTL yet is marked "not built".
 
-=====  =========================================  ========  =========================================  ==========================================
+=====  =========================================  ========  =========================================  ================================================
 ID     Failing case                               Severity  Fix                                        Covered by
-=====  =========================================  ========  =========================================  ==========================================
-DR-01  A data frame without credit had nowhere    high      Every packet gets a slot and its SDRAM     top-level test with one connection starved
-       to wait. Holding it stopped the whole                copy on arrival and waits on its           of credit while the others run at full
-       port and overflowed the link FIFOs in                connection's list. A quota per             rate (not yet written)
-       about 100 us, and dropping it lost data.             connection bounds its slots.
-DR-02  With one mixed list per connection, a      high      One list per class per connection, freed   engine test with a lost request and later
-       data ACK behind a lost request either                by that class's ACK. Ordered release       data acknowledged (not yet written)
-       freed the request or left acknowledged               merges the two heads by order index.
-       data timing out.
-DR-03  Two new packets in S3 and S4 both saw      high      Port-wide resources are allocated outside  engine test at a full tracker with several
-       the last free slot, and the second                   the pipeline or reserved in S0.            connections (not yet written), pipeline
-       overwrote a live entry.                                                                         model variant (not yet run)
-DR-04  A retransmission from a 1 KB slot could    high      Header and payload share a 2 KB slot,      retransmission test on an ordered
-       not rebuild its header, and the tracker              and the tracker entry is one 64-bit        connection (not yet written)
-       entry needed 69 bits in a 58-bit word.               codeword.
-DR-05  A scrub write-back into a dual-clock       high      Dual-clock FIFOs are scrubbed read-only.   upset test with a scrub pass over a FIFO
-       FIFO landed after a newer word and sent              Read-correct-write is used only in         under traffic (not yet written)
-       corrupt data with good ECC.                          single-clock RAMs by their owner.
-DR-06  A packet waiting for SDRAM was overtaken   medium    The scheduler sends each connection's      test with staging full on an ordered
-       by later packets of its ordered                      packets in release order.                  connection (not yet written)
-       connection still in staging.
-DR-07  With a register after the encoder, the     high      The interlock covers every stage up to     pipeline model variant (not yet run),
-       next event of a connection read the old              the EBR write, and a timing register       engine test with back-to-back events on
-       word and reused a sequence number.                   lengthens it.                              one connection (not yet written)
-DR-08  The watchdog ran on a PLL clock, so a      high      The watchdog runs on the internal          watchdog test with the core PLL lock held
-       lost lock held it in reset and the                   oscillator with a power-on reset only.     low (not yet written)
-       reload never came.
-DR-09  A double error before the SDRAM copy was   high      Such a frame is dropped like a CRC error.  double-error injection in the link FIFO,
-       retransmitted poisoned for ever, stalling            A poisoned SDRAM word resets its           SDRAM write buffer and SDRAM model (not
-       an ordered connection.                               connection when read.                      yet written)
-DR-10  Single reset, command and clock-loss       high      These flip-flops are triplicated per       upset campaign including these flip-flops
-       flip-flops fed all three copies, so one              copy, a core reset rebuilds the tables,    (not yet written)
-       upset could clear them all or repeat an              and events from single units carry
-       open command.                                        parity.
-DR-11  64-byte frames gave 1.1 M packets/s per    high      The builder packs frames of a              full-length runs at the smallest mean
-       port, 135% of the wire, against a claimed            connection, bursts are as long as the      packet and below it, where frames are
-       812,000.                                             packet, and the smallest mean packet is    dropped and counted (not yet run)
-                                                            derived and stated.
-DR-12  A tracker entry split over two words did   high      One codeword per entry, and the owner is   double-error injection into a tracker
-       not fit, and a double error loses the                found from the list pointer that reaches   entry (not yet written)
-       owner.                                               the entry.
-DR-13  An SDRAM controller cannot hold a write    medium    Four EBRs per controller, with the         utilization report of the full-size run
-       and a read buffer from two clock domains             arithmetic recorded in the                 (not yet run)
-       in two EBRs.                                         specification.
-DR-14  A 64-bit word with start, end and count    medium    Each stream FIFO has a SECDED descriptor   double-error injection into a descriptor
-       needs 77 bits with ECC, and in-band                  FIFO in LUT RAM.                           (not yet written)
+=====  =========================================  ========  =========================================  ================================================
+DR-01  A data frame without credit had nowhere    high      Every packet gets a slot and its SDRAM     top-level case ``dr01`` of tests/top/run_top.sh
+       to wait. Holding it stopped the whole                copy on arrival and waits on its           (not yet run)
+       port and overflowed the link FIFOs in                connection's list. A quota per connection
+       about 100 us, and dropping it lost data.             bounds its slots.
+DR-02  With one mixed list per connection, a      high      One list per class per connection, freed   tests/unit/transport_engine, lost request with
+       data ACK behind a lost request either                by that class's ACK. Ordered release       later data acknowledged (passes).
+       freed the request or left acknowledged               merges the two heads by order index.       model/tests/test_engine_rules.py covers the rule
+       data timing out.                                                                                (passes).
+DR-03  Two new packets in S3 and S4 both saw the  high      Port-wide resources are allocated outside  tests/unit/transport_engine, full tracker from 4
+       last free slot, and the second overwrote             the pipeline or reserved in S0.            connections (passes). Pipeline model variant
+       a live entry.                                                                                   admission_pipeline_late_allocation (fails as it
+                                                                                                       must, Specification, Section 11.3).
+DR-04  A retransmission from a 1 KB slot could    high      Header and payload share a 2 KB slot, and  tests/unit/port_datapath, retransmission from
+       not rebuild its header, and the tracker              the tracker entry is one 64-bit codeword.  SDRAM with the stored header (passes). Top-level
+       entry needed 69 bits in a 58-bit word.                                                          case ``retransmit`` (not yet run).
+DR-05  A scrub write-back into a dual-clock FIFO  high      Dual-clock FIFOs are scrubbed read-only.   tests/unit/common_fifo checks that the scrub
+       landed after a newer word and sent                   Read-correct-write is used only in         never writes the RAM (passes). Pipeline model
+       corrupt data with good ECC.                          single-clock RAMs by their owner.          variant admission_pipeline_outside_scrub (fails
+                                                                                                       as it must).
+DR-06  A packet waiting for SDRAM was overtaken   medium    The scheduler sends each connection's      tests/unit/port_datapath, releases held back and
+       by later packets of its ordered                      packets in release order.                  shuffled, sends in release order (passes). The
+       connection still in staging.                                                                    far-end peer checks that first sends follow
+                                                                                                       release order in top-level case ``short`` with
+                                                                                                       the behavioural engine (passes).
+DR-07  With a register after the encoder, the     high      The interlock covers S1 to S4. A pass in   Pipeline model variant
+       next event of a connection read the old              the write register needs none, because     admission_pipeline_short_interlock (fails as it
+       word and reused a sequence number.                   its write lands before the waiting pass    must). tests/unit/transport_engine, back-to-back
+                                                            reads.                                     events on one connection (passes).
+DR-08  The watchdog ran on a PLL clock, so a      high      The watchdog runs on the internal          tests/unit/system_watchdog with the core PLL
+       lost lock held it in reset and the reload            oscillator with a power-on reset only.     lock held low (passes)
+       never came.
+DR-09  A double error before the SDRAM copy was   high      Such a frame is dropped like a CRC error.  tests/unit/sdram_controller, double error to
+       retransmitted poisoned for ever, stalling            A poisoned SDRAM word resets its           ``rd_error`` and poison (passes).
+       an ordered connection.                               connection when read.                      tests/unit/port_datapath, ``rd_error`` to a
+                                                                                                       poisoned frame and ``rd_error_valid`` (passes).
+                                                                                                       Drop of a packet with ``pkt_error`` (not yet
+                                                                                                       written). Connection reset by the engine on
+                                                                                                       ``rd_error`` (not built).
+DR-10  Single reset, command and clock-loss       high      These flip-flops are triplicated per       Upset injection into these flip-flops in
+       flip-flops fed all three copies, so one              copy, a core reset rebuilds the tables,    core_registers and clock_monitor (not yet run).
+       upset could clear them all or repeat an              and events from single units carry         Upset Injection on the Transport Engine, Section
+       open command.                                        parity.                                    4, leaves them out.
+DR-11  64-byte frames gave 1.1 M packets/s per    high      The builder packs frames of a connection,  full-length runs at the smallest mean packet and
+       port, 135% of the wire, against a claimed            bursts are as long as the packet, and the  below it, where frames are dropped and counted
+       812,000.                                             smallest mean packet is derived and        (not yet run)
+                                                            stated.
+DR-12  A tracker entry split over two words did   high      One codeword per entry, and the owner is   A double error in a tracker entry in the upset
+       not fit, and a double error loses the                found from the list pointer that reaches   campaign (Upset Injection on the Transport
+       owner.                                               the entry.                                 Engine, Section 3) fails (listed miss), because
+                                                                                                       the owner search is not built.
+DR-13  An SDRAM controller cannot hold a write    medium    Four EBRs per controller, with the         ``make synth`` gives 180 DP16KD of 208, more
+       and a read buffer from two clock domains             arithmetic recorded in the specification.  than the 152 of the plan and the 168 of the
+       in two EBRs.                                                                                    estimate, because the connection record needs
+                                                                                                       five table words (Specification, Section 1.2).
+                                                                                                       The LUT check of ``make pack`` fails (listed
+                                                                                                       miss).
+DR-14  A 64-bit word with start, end and count    medium    Each stream FIFO has a SECDED descriptor   tests/unit/common_fifo, descriptor single and
+       needs 77 bits with ECC, and in-band                  FIFO in LUT RAM.                           double errors (passes)
        boundaries let one double error misframe
        every later frame.
-DR-15  The tracker scrub stopped while a port     medium    The sweep and the scrub run on while a     clock-loss test of several milliseconds
-       was down, and a PHY re-link takes                    port is down, with ages frozen.            with scrub counts checked (not yet
-       seconds, beyond the 10 ms coverage.                                                             written)
-DR-16  After a connection reset the far end       high      Each open takes a new incarnation, which   transport message model with the check
-       acknowledged new data under its old                  every DATA, PROBE and control frame        removed (not yet run), top-level reopen
-       state and discarded it, so data was                  carries. Mismatches are discarded, and     test with old frames in flight (not yet
-       lost.                                                data is sent only after the far end        written)
-                                                            confirms (OPENING).
-DR-17  After a stall of all ports every first     high      The controller interleaves banks and       SDRAM controller throughput figure (not
-       send is an SDRAM read, so SDRAM must                 bursts as long as the packet, and          yet written), full-length recovery run at
-       carry 666 MB/s where the plan had 560                sustains over 83% of the 800 MB/s raw.     full input after a 1 ms credit stall (not
-       usable.                                                                                         yet run)
-DR-18  An upset in a stream FIFO pointer          high      Each descriptor holds its frame's start    upset injection into the FIFO pointers
-       shifted every later frame, with data                 address, compared with the read pointer    (not yet written)
-       that looked valid.                                   at every frame start. A mismatch drops
-                                                            the frame and reloads the pointer.
-DR-19  A slot was reused while its                high      A slot with a queued read or send is       transport message model (not yet run),
-       retransmission read was still queued, so             BUSY. An ACK makes it ACKED_BUSY, and      engine test with an ACK for a slot whose
-       a packet that was never admitted went                it is freed only on done.                  retransmission is queued (not yet
-       out.                                                                                            written)
-DR-20  A lost CREDIT record blocked its           high      While packets wait for window or credit    top-level test with a CREDIT record lost
-       connection for ever, because nothing                 and none are outstanding, a PROBE goes     (not yet written), model variant without
-       else made the far end send another.                  out every probe interval, and the far      the probe (not yet run)
-                                                            end answers with its ACK and CREDIT.
-=====  =========================================  ========  =========================================  ==========================================
+DR-15  The tracker scrub stopped while a port     medium    The sweep and the scrub run on while a     clock-loss test of several milliseconds with
+       was down, and a PHY re-link takes                    port is down, with ages frozen.            scrub counts checked (not yet written)
+       seconds, beyond the 10 ms coverage.
+DR-16  After a connection reset the far end       high      Each open takes a new incarnation, which   Message model variant
+       acknowledged new data under its old state            every DATA, PROBE and control frame        transport_messages_no_incarnation_check (fails
+       and discarded it, so data was lost.                  carries. Mismatches are discarded, and     as it must, Murphi Model Runs, Section 2).
+                                                            data is sent only after the far end        Top-level reopen test with old frames in flight
+                                                            confirms (OPENING).                        (not yet written).
+DR-17  After a stall of all ports every first     high      The controller interleaves banks and       tests/unit/sdram_controller measures 97.0% of
+       send is an SDRAM read, so SDRAM must                 bursts as long as the packet, and          400 MB/s for 1 KB packet writes and 93.1% with
+       carry 666 MB/s where the plan had 560                sustains over 83% of the 800 MB/s raw.     one read per write (passes). Top-level case
+       usable.                                                                                         ``stall``, recovery after a credit stall (not
+                                                                                                       yet run).
+DR-18  An upset in a stream FIFO pointer shifted  high      The write pointer, frame start, word       tests/unit/common_fifo, upsets in each pointer
+       every later frame, with data that looked             count, frame base, frame length and read   between and within frames (passes).
+       valid.                                               offset of the frame FIFO are triplicated   tests/unit/common, upset in two copies of the
+                                                            with voted feedback. A frame whose         write pointer (passes).
+                                                            pointers disagree is dropped.
+DR-19  A slot was reused while its                high      A slot with a queued read or send is       Message model variant
+       retransmission read was still queued, so             BUSY. An ACK makes it ACKED_BUSY, and it   transport_messages_free_busy_on_ack (fails as it
+       a packet that was never admitted went                is freed only on done. The datapath keeps  must). model/tests/test_engine_rules.py,
+       out.                                                 a buffer until its send is done.           test_ack_of_busy_slot_frees_it_only_on_done
+                                                                                                       (passes).
+DR-20  A lost CREDIT record blocked its           high      While packets wait for window or credit    Message model variant
+       connection for ever, because nothing else            and none are outstanding, a PROBE goes     transport_messages_no_probe (fails as it must).
+       made the far end send another.                       out every probe interval, and the far end  tests/unit/transport_engine, PROBE check (not
+                                                            answers with its ACK and CREDIT.           yet run in the top-level test).
+=====  =========================================  ========  =========================================  ================================================

@@ -55,7 +55,51 @@ a write buffer and a read buffer written from different clock domains, and a
 The admission engine needs 256 bits of state per connection (Section 2.8),
 which is four 72-bit codewords read in one cycle. Each of its two state
 tables is therefore two codewords wide and takes 4 EBRs, so the engine needs
-8 EBRs rather than 4. The LUT total is 61% of the device.
+8 EBRs rather than 4. The LUT total of the estimates is 61% of the device.
+
+1.2  Synthesized size
+=====================
+
+The full design was synthesized with ``make synth`` and packed with ``make
+pack``. It does not fit the device as built, and it has not been placed. The
+following table gives the figures of the pack.
+
+============  =======  =======  ====
+Resource         Used   Device   Use
+============  =======  =======  ====
+TRELLIS_COMB  133,318   83,640  159%
+TRELLIS_FF     77,386   83,640   92%
+DP16KD            180      208   86%
+TRELLIS_IO        202      365   55%
+EHXPLLL             3        4   75%
+============  =======  =======  ====
+
+Most of the excess is in the twelve engine copies, three per port, of about
+7,700 cells each. The EBR count is 12 above the 168 of Section 1.1. The
+engine's connection record takes five table words, each a 256 x 72 table in
+2 EBRs, so an engine takes 10 EBRs rather than 8. The two event counter RAMs
+take 2 EBRs each.
+
+Every unit exceeds the estimate of the requirement, the MAC and the scrubber
+by a few percent and the others by half or more. The following table gives
+each unit synthesized alone with yosys (``synth_ecp5``) beside its estimate.
+
+======================================  =============  ===========  =====
+Unit                                    Estimate       LUT4         CCU2C
+======================================  =============  ===========  =====
+frame FIFO                              (in its unit)          735     64
+front-end link receiver                           700  about 1,300
+packet builder                          (in receiver)          568
+Ethernet MAC with IP/UDP framing                3,000  about 3,100    288
+SDRAM controller with ECC                       1,900        2,947    316
+port datapath (staging and scheduler)             600        2,681     58
+register block                                  1,000        5,765
+RAM scrubber                                    1,200        1,243
+admission engine, one copy                      2,100  about 4,000
+======================================  =============  ===========  =====
+
+The engine estimate is a third of the 6,300 LUTs that the requirement gives
+to the triplicated admission control and the retransmit tracker together.
 
 ---------------
 2  Data formats
@@ -108,10 +152,20 @@ descriptor per frame in a SECDED-protected LUT RAM beside it. The descriptor
 holds the frame's metadata, its start address, its length in words and the
 byte count of its last word, under one code. It is written when the last word
 of the frame is written, and a frame marked for drop at that point leaves no
-trace on the read side. At every frame start the read side compares the
-descriptor's start address with its read pointer. On a mismatch it drops the
-frame, reloads the read pointer from the next descriptor and counts a pointer
-error. The metadata of each FIFO is given with its unit in Section 3.
+trace on the read side. The metadata of each FIFO is given with its unit in
+Section 3.
+
+The six pointer registers are triplicated, and every copy is loaded from a
+vote of the three. They are the write pointer, frame start and word count on
+the write side and the frame base, frame length and read offset on the read
+side. A frame whose write pointer disagrees with its frame start plus its word
+count is dropped up to its last word, so an upset in two copies of one
+pointer costs at most the frame being written. The read side addresses each
+word as the frame base plus the offset. A descriptor whose start address
+differs from the pointer released after the previous frame is reported
+(``pointer_error``), and the frame is read from its descriptor. Read words
+leave through a four-entry output buffer in distributed RAM. The input ready
+is registered and keeps two data words and two descriptors in reserve.
 
 2.3  Transport packet
 =====================
@@ -312,7 +366,8 @@ another connection or class, or when no next frame has arrived for the flush
 time-out (in core cycles, from the port register). A flush time-out of 0
 closes a packet as soon as the link has no complete frame waiting. A packet
 whose frame is cut by a reset of the link FIFO is dropped and never reaches
-the engine.
+the engine. A double error in a link FIFO word is flagged on the last word of
+its packet (``pkt_error``).
 
 3.3  Ethernet MAC with IP/UDP framing
 =====================================
@@ -352,7 +407,8 @@ S1        reads both state tables
 S1R       output register of the tables (added for timing)
 S2        decodes ECC in each copy
 S3        computes the next state and decisions in each copy
-S4        votes, encodes and writes both tables back
+S4        votes and encodes
+W         write register after the encoder, writes both tables back
 ========  ===============================================================
 
 The following table gives the event sources in priority order. A source
@@ -373,10 +429,10 @@ Priority  Source                  Rate bound
 An event releases at most one packet. A connection that still has an
 admissible packet after an event is queued as a release continuation, which
 enters S0 like any other event. An event whose connection is in S1, S1R, S2,
-S3 or S4, or in an added write register, waits in S0. This interlock is the
-only stall, and there is no bypass, so events on one connection enter S1 at
-most once per interlock length (5 cycles, 6 with a write register). No
-port-wide count is read in S3 and written in S4. The slot allocator reserves
+S3 or S4 waits in S0. A pass in W does not hold it, because the write of W
+lands at the clock edge before the waiting event's read in S1. This
+interlock is the only stall, and there is no bypass, so events on one
+connection enter S1 at most once per 5 cycles. No port-wide count is read in S3 and written in S4. The slot allocator reserves
 the head of the free list in S0 and returns the slot to the head of the free
 list if the packet is then dropped.
 
@@ -407,15 +463,17 @@ slot. An accepted packet is written to its SDRAM slot with the header built
 from the engine's answer. The buffer is freed when the packet has been sent
 and its SDRAM write is complete, or earlier when all 16 buffers are taken and
 the write is complete, in which case the first send is read from SDRAM. A
-packet is not accepted from the builder while no buffer is free.
+packet is not accepted from the builder while no buffer is free. A packet
+whose last word carries ``pkt_error`` is dropped before the engine is asked
+for a slot, so it never gets a sequence number.
 
 The scheduler sends the released packets of each connection in release order,
 so a packet that waits for its SDRAM read holds back the later packets of its
 connection. Packets of different connections go out in release order too,
 except that a packet waiting for SDRAM lets later connections pass. The
-header is sent with flag bit 0 set for a retransmission. A read whose header
-does not match the connection, class and sequence number of its release is
-handled as an uncorrectable read. PROBE packets are header only and are sent
+header is sent with flag bit 0 set for a retransmission. The connection,
+class and sequence number of every header read back from SDRAM are checked
+against its release, and a mismatch is handled as an uncorrectable read. PROBE packets are header only and are sent
 between data packets. When a send or SDRAM read has finished or was cancelled,
 the datapath reports done for the slot.
 
@@ -429,7 +487,10 @@ packet, in full-page mode with burst terminate, and the two pages of a slot
 lie in different banks (Section 2.6). A read accepted after the last word of a
 write to the same slot returns the written data. Address, command and data
 leave through I/O registers, the SDRAM clock is forwarded by an ODDRX1F, and
-read data is captured with the phase-shifted PLL clock. The write buffer and
+read data is captured on ``sdram_capture_clk``. That clock lags ``sdram_clk``
+by 90 degrees (PLL output CLKOS at 1.5 VCO periods), the phase for which the
+capture latency of the controller is set. The phase suits the assumed board
+delays of clock and data and is an assumed board figure. The write buffer and
 the read buffer (512 words each, SECDED, ``core`` to ``sdram`` and back) take
 4 EBRs. Refresh is issued at the assumed interval, and the initialization
 sequence (200 us wait, precharge all, 8 auto refresh, mode register) runs
@@ -628,7 +689,7 @@ eth_rx[0..3]    125 MHz     RXC of each PHY                       one MAC receiv
 fe_eclk         200 MHz     forwarded LVDS clock, edge clock      IDDRX2F gearing
 fe              100 MHz     CLKDIVF, fe_eclk / 2                  eight link receivers
 sdram           100 MHz     SDRAM PLL, lower right                two SDRAM controllers
-sdram_capture   100 MHz     SDRAM PLL, phase shifted              read data capture
+sdram_capture   100 MHz     SDRAM PLL, 90 degrees behind          read data capture
 ==============  ==========  ====================================  =====================================
 
 The SPI clock (at most 10 MHz) is oversampled in ``reg`` and is not a clock
@@ -725,6 +786,14 @@ pins             reg              SPI SCK, CS_N, MOSI and MDIO in              t
 any              any              reset release                                reset synchronizer
 ===============  ===============  ===========================================  =================
 
+A toggle pulse synchronizer keeps its toggle and its synchronizer chain
+through a reset of either side, since neither has a reset. A reset of one
+domain alone therefore invents no event, and an event in flight when the
+source is reset still arrives. After its own reset the destination takes one
+cycle to settle, in which it takes the toggle as its reference and gives no
+pulse, so an event that reaches it during its reset or in that cycle is not
+seen.
+
 The capture of SDRAM read data is the one transfer outside the four forms.
 The ``sdram_capture`` clock has the frequency of ``sdram`` and a fixed phase
 from the same PLL, so the transfer is timed as a related path, not
@@ -759,6 +828,14 @@ rules.
 4. Each copy decodes RAM read data with its own decoder.
 5. Every signal to a unit that is not triplicated is voted.
 6. The copies are placed in the three stripes of Section 10.
+
+The configuration registers depart from rule 2 to save area. Their three
+copies share one voter and one next-state path per bit, which would
+otherwise be built three times. An upset in the flip-flops of one copy is
+still outvoted and repaired in the next cycle, but a fault in the shared
+voter or next-state logic reaches all three copies at once. The event
+counters are not triplicated. They are held in SECDED block RAM and scrubbed
+by their own read-correct-write (Interface, Section 3).
 
 6.2  SECDED
 ===========
@@ -808,8 +885,8 @@ RAM                     Effect of a double error
 ======================  ==================================================================
 link FIFO data          the frame is dropped and counted like a CRC error, before it has
                         a sequence number
-link FIFO descriptor    the frame is dropped and the read pointer is reloaded from the
-                        next descriptor
+link FIFO descriptor    the frame is dropped, and the next frame is read from its own
+                        descriptor
 staging                 the SDRAM copy of the word is written poisoned and the first send
                         goes out with a bad FCS, and the connection is reset when the
                         poisoned slot is read back
@@ -1041,7 +1118,9 @@ Port  Rows      LUTs per copy in the band
 
 The estimate takes about 1,200 LUTs per copy of an admission engine and 400
 per copy of a tracker's control, so one copy of one port fills 65% to 75% of
-its band. The tables of port p are placed in an EBR row within or beside its
+its band. One engine copy as built has about 7,700 cells (Section 1.2), far
+more than its band holds, so the stripes must be drawn again once the design
+fits the device. The tables of port p are placed in an EBR row within or beside its
 band, so the paths from a table to each copy are of similar length. The
 voters for the RAM inputs and the single logic between the copies are placed
 in the gaps and beside the stripes. The pre-place script constrains every
@@ -1053,65 +1132,132 @@ on any cell outside it.
 --------------------
 
 Two Murphi models check the transport protocol and the admission pipeline at
-the smallest sizes at which requests collide. Each counterexample becomes a
-test case. The run figures and the decisions that each model forced are
-entered in this section from the run records.
+the smallest sizes at which requests collide. Both are run by ``make model``
+outside CI, each with seeded variants that must fail. Each counterexample is
+kept as a test case.
 
 11.1  Transport message model
 =============================
 
-The model covers the messages between the endpoint and the far end at two
-connections (one ordered, one unordered), window two and both classes, with
-credit on the data class, loss and repetition of DATA and control frames,
-PROBE, sequence wrap in a small sequence space, the incarnation across a
-connection reset, and the ACKED_BUSY rule. A message that a state does not
-expect is an error. It checks slot ownership, exactly-once delivery, order,
-the window and credit bounds, and that no state with pending packets is
-stuck. It leaves out the timing of the timeout (a retransmission may happen
-at any time), windows above two, full 16-bit sequence numbers, more than two
-connections, the pipeline and the SDRAM path. The following table lists what
-its writer had to decide.
+The model covers the admission engine and the retransmit tracker as seen from
+the wire, and the far end that takes their packets and returns control
+frames. It has two connections (connection 0 ordered, connection 1
+unordered), both classes, a window of two per class, a quota of two slots per
+connection and three tracker slots for the port. Sequence numbers run in a
+space of 4 from 3, so they wrap, and the order index in a space of 8. The far
+end grants credit for one data packet. Connection 0 sends three packets,
+connection 1 two, and connection 0 is closed and reopened once under a new
+incarnation. One frame is in flight in each direction. Any frame can be lost
+or repeated, and any single record of a control frame lost, at every step.
+Timeouts, NAK records and PROBEs are modelled, and a timer expires only while
+the wire is quiet. A message that a state does not expect is an error. The
+model checks slot ownership, exactly-once delivery, order, the window and
+credit bounds, and deadlock once new traffic stops.
 
-=====  ==============================================  ============================
-Item   Decision                                        Source
-=====  ==============================================  ============================
-1      not yet entered                                 transport message model run
-=====  ==============================================  ============================
+The model leaves out reordering on the wire, more than one frame in flight in
+each direction, timeouts and probes that expire while a frame is on the wire,
+and livelock. It also leaves out a reset of the unordered connection, the
+port-down state, the retry limit, a send cancelled before it reaches the
+wire, other events between the records of one control frame, and the choice
+between staging and SDRAM for a send. The first configuration, with two
+frames each way, unbounded traffic and a liveness property, ran past 600 s
+and was cut down to the one above.
+
+The seeded variants confirm four rules. A control record is taken only with
+the connection's own incarnation, and only such a record moves OPENING to
+OPEN. A PROBE is sent while packets wait for window or credit with none
+outstanding. A slot acknowledged while its send is queued stays allocated
+until done. The far end of an ordered connection delivers only the next order
+index. The following table lists what the model forced or its writer had to
+decide.
+
+=====  ==========================================================  ==============
+Item   Decision                                                    Origin
+=====  ==========================================================  ==============
+1      The far end identifies a duplicate by its class sequence    counterexample
+       number, and on an ordered connection delivers a packet
+       only when both its sequence number and its order index
+       are next. Matching by order index alone fails when a
+       request stays unacknowledged while the data class runs a
+       whole order space ahead (65,536 packets at full size).
+2      The far end adopts a new incarnation only from a PROBE      model writing
+       whose incarnation is ahead of its own, drops frames of
+       older incarnations, and treats data of an incarnation it
+       has not adopted as an error.
+3      A timeout or NAK never queues a slot that is already        model writing
+       queued, so the release queue needs one entry per tracker
+       slot.
+4      The quota counts only the slots on a connection's lists,    model writing
+       not ACKED_BUSY slots that wait for their send.
+5      An ACK or NAK that covers a packet never released is an     model writing
+       error of the far end.
+=====  ==========================================================  ==============
 
 11.2  Admission pipeline model
 ==============================
 
-The model covers the admission pipeline cycle by cycle with its tables
-(connection table, tracker entries with list pointers, free list), the slot
-allocator outside the S3 to S4 loop, the single interlock including the
-output and write registers, and the scrub slot, with only the stalls that
-Section 3.4 states. It checks slot ownership, no lost or doubled entry, no
-stale read, order, the window and credit bounds and deadlock. Its seeded
-variants (an interlock one stage short, a port-wide count read in S3 and
-written in S4, a scrub write-back outside the owner's schedule) must fail. It
-leaves out payload data, the far end, more than two connections and four
-slots, and the other ports. The following table lists what its writer had to
+The model follows the admission pipeline cycle by cycle through S0, S1, S1R,
+S2, S3, S4 and W with its tables (connection records, tracker entries with
+list pointers, free slots) at two connections (one ordered), three slots, a
+quota of two and a window of two. Its events are new packets, ACK and CREDIT
+records, commands and the scrub slot. A read in S1 and a write in W of the
+same cycle meet at one clock edge, so the read gets the old word. The model
+checks slot ownership, list contents, stale reads, release order, the window
+and credit bounds, and a bounded wait in S0. The seeded variants end the
+interlock at S3 (short interlock), find a free slot in S3 and take it in S4
+(late allocation), and read and write back the scrub outside the pipeline
+(outside scrub).
+
+The model leaves out the tracker sweep and timeouts, NAK records, probes and
+the port-down state. An ACK or a release is one pass in the model, where the
+RTL takes continuation passes. Sequence numbers are kept relative to the
+oldest unacknowledged one, because their modular arithmetic is checked by the
+message model. The free list is a set, with the slot reserved in S0, rather
+than the linked list of the tracker. Idle cycles are left out, because a gap
+between events only separates them further, so the clock idles only while S0
+waits. The following table lists what the model forced or its writer had to
 decide.
 
-=====  ==============================================  ============================
-Item   Decision                                        Source
-=====  ==============================================  ============================
-1      not yet entered                                 admission pipeline model run
-=====  ==============================================  ============================
+=====  ==========================================================  ===============
+Item   Decision                                                    Origin
+=====  ==========================================================  ===============
+1      The interlock is decided in S0 over S1 to S4. A pass in W   short interlock
+       does not block, because its write lands at the clock edge
+       before the waiting pass reads in S1.
+2      The slot of a new packet is reserved in S0, outside the S3  late allocation
+       to S4 loop, and returned if the packet is dropped.
+3      The scrub of the connection records is a pass of the        outside scrub
+       pipeline under the interlock, never a separate read and
+       write-back.
+4      The order index of an entry on the ordered connection is    model writing
+       kept as its age, the number of newer live entries of its
+       connection.
+=====  ==========================================================  ===============
 
 11.3  Results
 =============
 
-The following table holds the figures of the model runs. Entries marked
-"not yet run" are filled from the run records.
+The following table gives the model runs. The message model figures are those
+of Murphi Model Runs, Section 2, on 15 threads. The pipeline figures are from
+a later run of ``make model``, in which the passing pipeline model fired
+21,769,870 rules. The state counts of the failing variants change from run to
+run, because the first error found depends on the thread schedule.
 
-===========================  ========  =============  ============  ============  ===========
-Model                        Expected  States         Rules fired   Time          Result
-===========================  ========  =============  ============  ============  ===========
-transport messages           pass      not yet run    not yet run   not yet run   not yet run
-transport, seeded variants   fail      not yet run    not yet run   not yet run   not yet run
-admission pipeline           pass      not yet run    not yet run   not yet run   not yet run
-pipeline, short interlock    fail      not yet run    not yet run   not yet run   not yet run
-pipeline, count in S3/S4     fail      not yet run    not yet run   not yet run   not yet run
-pipeline, scrub write-back   fail      not yet run    not yet run   not yet run   not yet run
-===========================  ========  =============  ============  ============  ===========
+=========================================  ======  ======  ==========  ====  ===========================================
+Model                                      Expect  Result  States      Time  Error reported
+=========================================  ======  ======  ==========  ====  ===========================================
+transport_messages                         pass    pass    15,275,650  172
+transport_messages_no_incarnation_check    fail    fail    29,554      1     data of an incarnation the far end never
+                                                                             opened
+transport_messages_no_probe                fail    fail    13,494      0     deadlock
+transport_messages_free_busy_on_ack        fail    fail    122,156     2     invariant "slot queued exactly while busy"
+                                                                             failed
+transport_messages_far_end_ignores_order   fail    fail    54,407      0     payload delivered out of order or twice
+admission_pipeline                         pass    pass    6,794,150   84
+admission_pipeline_short_interlock         fail    fail    7,055             pass computed from a stale read
+admission_pipeline_late_allocation         fail    fail    6,812             invariant "slot ownership" failed
+admission_pipeline_outside_scrub           fail    fail    81,917            scrub write-back overwrote a newer word
+=========================================  ======  ======  ==========  ====  ===========================================
+
+Times are in seconds. The times of the pipeline variants were not kept. Both
+passing models stay under the five-minute limit.
