@@ -4,9 +4,10 @@
 -- expect: pass
 
 -- Stages after S0 are S1 (read issued), S1R (EBR output register), S2
--- (decode), S3 (next state), S4 (vote and encode) and W (registered write).
--- A read in S1 and a write in W of the same cycle meet at one clock edge, so
--- the reading pass gets the old word.
+-- (decode), S3 (next state), S3C (chain-step inputs), S3B (release
+-- decision), S4 (vote and encode) and W (registered write). A read in S1 and
+-- a write in W of the same cycle meet at one clock edge, so the reading pass
+-- gets the old word.
 --
 -- Sequence numbers are kept relative to the oldest unacknowledged one and the
 -- credit limit relative to that of the data class, because their modular
@@ -21,9 +22,11 @@ const
   SLOTS:         3;
   QUOTA:         2;
   WINDOW:        2;
-  STAGES:        6;
-  INTERLOCK:     5;      -- S0 waits while its connection is in S1 .. S4
+  STAGES:        8;
+  INTERLOCK:     7;      -- S0 waits while its connection is in S1 .. S4
   ALLOC_IN_S3:   false;  -- slot found free in S3 and taken in S4
+  CHECK_STAGE:   4;      -- S3
+  TAKE_STAGE:    7;      -- S4
   SCRUB_OUTSIDE: false;  -- scrub read and write-back outside the pipeline
   SCRUB_DELAY:   2;
 
@@ -345,11 +348,11 @@ begin
 
   -- port-wide free state read in S3 and written in S4
   if ALLOC_IN_S3 then
-    if pipe[4].valid & pipe[4].kind = NEW & pipe[4].has_slot then
-      if !free[pipe[4].slot] then pipe[4].has_slot := false; endif;
+    if pipe[CHECK_STAGE].valid & pipe[CHECK_STAGE].kind = NEW & pipe[CHECK_STAGE].has_slot then
+      if !free[pipe[CHECK_STAGE].slot] then pipe[CHECK_STAGE].has_slot := false; endif;
     endif;
-    if pipe[5].valid & pipe[5].kind = NEW & pipe[5].has_slot then
-      free[pipe[5].slot] := false;
+    if pipe[TAKE_STAGE].valid & pipe[TAKE_STAGE].kind = NEW & pipe[TAKE_STAGE].has_slot then
+      free[pipe[TAKE_STAGE].slot] := false;
     endif;
   endif;
 
@@ -514,7 +517,7 @@ begin
   endif;
   for i: stage_t do
     if pipe[i].valid & pipe[i].kind = NEW & pipe[i].has_slot then
-      if pipe[i].slot = s & (!ALLOC_IN_S3 | i > 5) then n := n + 1; endif;
+      if pipe[i].slot = s & (!ALLOC_IN_S3 | i > TAKE_STAGE) then n := n + 1; endif;
     endif;
   endfor;
   for c: conn_t do

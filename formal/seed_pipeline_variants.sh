@@ -22,7 +22,7 @@ derive() {
 
 derive short_interlock "Interlock that misses the write register" \
     "pass computed from a stale read" \
-    -e 's/^  INTERLOCK:     5;.*/  INTERLOCK:     4;      -- S0 waits while its connection is in S1 .. S3/'
+    -e 's/^  INTERLOCK:     7;.*/  INTERLOCK:     6;      -- S0 waits while its connection is in S1 .. S3B/'
 derive late_allocation "Slot found in S3 and taken in S4" \
     'invariant "slot ownership" failed' \
     -e 's/^  ALLOC_IN_S3:   false;/  ALLOC_IN_S3:   true; /'

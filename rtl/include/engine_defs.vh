@@ -67,6 +67,7 @@
 `define K_SWEEP    4'd12
 `define K_TIMEOUT  4'd13
 `define K_REBUILD  4'd14
+`define K_RDERR    4'd15
 
 // ============================================================================
 // Pass record
@@ -122,6 +123,7 @@
 `define L_REL        94:83
 `define L_TAIL       106:95
 `define L_REL_ORDER  119:107
+`define C_EPOCH      318:317
 `define LIST_BASE    77
 `define LIST_WIDTH   120
 `define RECORD_WIDTH 320

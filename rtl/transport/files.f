@@ -1,2 +1,3 @@
+rtl/transport/admission_core.v
 rtl/transport/admission_copy.v
 rtl/transport/transport_engine.v

@@ -66,7 +66,7 @@ module transport_engine #(
     input  wire [11:0] rd_error_slot
 );
 
-    localparam FB_WIDTH = 232;
+    localparam FB_WIDTH = 297;
 
     // ========================================================================
     // Copy buses
@@ -92,6 +92,10 @@ module transport_engine #(
     wire [15:0]              counts      [0:2];
     wire [3:0]               flags       [0:2];
     wire                     wrap        [0:2];
+    wire [2:0]               probe_out;
+    wire [3*8-1:0]           probe_conns;
+    wire [3*16-1:0]          probe_incs;
+    wire                     probe_take;
 
     wire [5*72-1:0] record_raw;
     wire [71:0]     entry_raw;
@@ -109,6 +113,7 @@ module transport_engine #(
         .ctrl_conn (ctrl_conn), .ctrl_value (ctrl_value), .ctrl_incarnation (ctrl_incarnation),
         .ctrl_parity (ctrl_parity),
         .done_valid (done_valid), .done_slot (done_slot), .rel_take (rel_take),
+        .probe_take (probe_take), .rd_error_valid (rd_error_valid), .rd_error_slot (rd_error_slot),
         .cmd_valid (cmd_valid_tmr[0]), .cmd_data (cmd_data_tmr[0 +: `CMD_WIDTH]),
         .cfg (cfg_tmr[0 +: `CFG_WIDTH]), .port_down (port_down_tmr[0]), .scrub_tick (scrub_tick),
         .fb_out (fb[0]), .fb_a (fb[0]), .fb_b (fb[1]), .fb_c (fb[2]),
@@ -122,7 +127,9 @@ module transport_engine #(
         .wr_slot (wr_slot[0]),
         .rel_valid (rel_out[0]), .rel_word (rel_word[0]), .resp_valid (resp_out[0]), .resp_word (resp_word[0]),
         .cmd_done (cmd_done_tmr[0]), .cmd_result (cmd_result_tmr[1:0]),
-        .ev_counts (counts[0]), .ev_flags (flags[0]), .sweep_wrap (wrap[0])
+        .ev_counts (counts[0]), .ev_flags (flags[0]), .sweep_wrap (wrap[0]),
+        .probe_valid (probe_out[0]), .probe_conn (probe_conns[0 +: 8]),
+        .probe_incarnation (probe_incs[0 +: 16])
     );
 
     (* keep_hierarchy *)
@@ -134,6 +141,7 @@ module transport_engine #(
         .ctrl_conn (ctrl_conn), .ctrl_value (ctrl_value), .ctrl_incarnation (ctrl_incarnation),
         .ctrl_parity (ctrl_parity),
         .done_valid (done_valid), .done_slot (done_slot), .rel_take (rel_take),
+        .probe_take (probe_take), .rd_error_valid (rd_error_valid), .rd_error_slot (rd_error_slot),
         .cmd_valid (cmd_valid_tmr[1]), .cmd_data (cmd_data_tmr[`CMD_WIDTH +: `CMD_WIDTH]),
         .cfg (cfg_tmr[`CFG_WIDTH +: `CFG_WIDTH]), .port_down (port_down_tmr[1]), .scrub_tick (scrub_tick),
         .fb_out (fb[1]), .fb_a (fb[0]), .fb_b (fb[1]), .fb_c (fb[2]),
@@ -147,7 +155,9 @@ module transport_engine #(
         .wr_slot (wr_slot[1]),
         .rel_valid (rel_out[1]), .rel_word (rel_word[1]), .resp_valid (resp_out[1]), .resp_word (resp_word[1]),
         .cmd_done (cmd_done_tmr[1]), .cmd_result (cmd_result_tmr[3:2]),
-        .ev_counts (counts[1]), .ev_flags (flags[1]), .sweep_wrap (wrap[1])
+        .ev_counts (counts[1]), .ev_flags (flags[1]), .sweep_wrap (wrap[1]),
+        .probe_valid (probe_out[1]), .probe_conn (probe_conns[8 +: 8]),
+        .probe_incarnation (probe_incs[16 +: 16])
     );
 
     (* keep_hierarchy *)
@@ -159,6 +169,7 @@ module transport_engine #(
         .ctrl_conn (ctrl_conn), .ctrl_value (ctrl_value), .ctrl_incarnation (ctrl_incarnation),
         .ctrl_parity (ctrl_parity),
         .done_valid (done_valid), .done_slot (done_slot), .rel_take (rel_take),
+        .probe_take (probe_take), .rd_error_valid (rd_error_valid), .rd_error_slot (rd_error_slot),
         .cmd_valid (cmd_valid_tmr[2]), .cmd_data (cmd_data_tmr[2*`CMD_WIDTH +: `CMD_WIDTH]),
         .cfg (cfg_tmr[2*`CFG_WIDTH +: `CFG_WIDTH]), .port_down (port_down_tmr[2]), .scrub_tick (scrub_tick),
         .fb_out (fb[2]), .fb_a (fb[0]), .fb_b (fb[1]), .fb_c (fb[2]),
@@ -172,7 +183,9 @@ module transport_engine #(
         .wr_slot (wr_slot[2]),
         .rel_valid (rel_out[2]), .rel_word (rel_word[2]), .resp_valid (resp_out[2]), .resp_word (resp_word[2]),
         .cmd_done (cmd_done_tmr[2]), .cmd_result (cmd_result_tmr[5:4]),
-        .ev_counts (counts[2]), .ev_flags (flags[2]), .sweep_wrap (wrap[2])
+        .ev_counts (counts[2]), .ev_flags (flags[2]), .sweep_wrap (wrap[2]),
+        .probe_valid (probe_out[2]), .probe_conn (probe_conns[16 +: 8]),
+        .probe_incarnation (probe_incs[32 +: 16])
     );
 
     // ========================================================================
@@ -341,9 +354,16 @@ module transport_engine #(
     assign ev_conn_reset        = flags_voted[3];
     assign ev_scrub_wrap        = wrap_voted;
 
-    // probe generation is not implemented
-    assign probe_valid       = 1'b0;
-    assign probe_conn        = 8'd0;
-    assign probe_incarnation = 16'd0;
+    wire probe_valid_voted;
+
+    vote3 #(.WIDTH(25)) probe_voter (
+        .a ({probe_out[0], probe_conns[7:0],   probe_incs[15:0]}),
+        .b ({probe_out[1], probe_conns[15:8],  probe_incs[31:16]}),
+        .c ({probe_out[2], probe_conns[23:16], probe_incs[47:32]}),
+        .y ({probe_valid_voted, probe_conn, probe_incarnation})
+    );
+
+    assign probe_valid = probe_valid_voted;
+    assign probe_take  = probe_valid_voted && probe_ready;
 
 endmodule

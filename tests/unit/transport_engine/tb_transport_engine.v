@@ -57,6 +57,8 @@ module tb_transport_engine;
     wire [5:0]              cmd_result_tmr;
     reg  [`CFG_WIDTH-1:0]   config_word = {6'd2, 16'd64, 4'd15};
     reg  [2:0]              port_down_tmr = 3'd0;
+    reg                     rd_error_valid = 1'b0;
+    reg  [11:0]             rd_error_slot = 12'd0;
     reg                     scrub_tick = 1'b0;
     wire                    ev_ecc_corrected, ev_ecc_uncorrectable, ev_scrub_wrap, ev_conn_reset;
     wire [15:0]             ev_counts;
@@ -80,7 +82,7 @@ module tb_transport_engine;
         .scrub_tick (scrub_tick), .ev_ecc_corrected (ev_ecc_corrected),
         .ev_ecc_uncorrectable (ev_ecc_uncorrectable), .ev_scrub_wrap (ev_scrub_wrap),
         .ev_conn_reset (ev_conn_reset), .ev_counts (ev_counts),
-        .rd_error_valid (1'b0), .rd_error_slot (12'd0)
+        .rd_error_valid (rd_error_valid), .rd_error_slot (rd_error_slot)
     );
 
     // ========================================================================
@@ -146,6 +148,15 @@ module tb_transport_engine;
     reg         result_seen = 1'b0;
     integer     drops_noslot = 0;
 
+    reg         probe_seen    [0:255];
+    reg  [15:0] probe_inc_log [0:255];
+    integer     probe_index;
+    integer     conn_resets = 0;
+
+    initial
+        for (probe_index = 0; probe_index < 256; probe_index = probe_index + 1)
+            probe_seen[probe_index] = 1'b0;
+
     always @(posedge clk) begin
         if (resp_valid) begin
             resp_accept_log[resp_count] = resp_accept;
@@ -183,6 +194,18 @@ module tb_transport_engine;
 
         if (done_valid)
             $fdisplay(trace, "DONE t=%0d port=0 slot=%0d", cycle, done_slot);
+
+        if (rd_error_valid)
+            $fdisplay(trace, "RDERR t=%0d port=0 slot=%0d", cycle, rd_error_slot);
+
+        if (ev_conn_reset)
+            conn_resets = conn_resets + 1;
+
+        if (probe_valid) begin
+            $fdisplay(trace, "PROBE t=%0d port=0 conn=%0d inc=%0d", cycle, probe_conn, probe_incarnation);
+            probe_seen[probe_conn] = 1'b1;
+            probe_inc_log[probe_conn] = probe_incarnation;
+        end
 
         if (cmd_done_tmr[0]) begin
             last_result = cmd_result_tmr[1:0];
@@ -302,6 +325,19 @@ module tb_transport_engine;
                 limit = limit + 1;
             end
             @(posedge clk);
+        end
+    endtask
+
+    task wait_probe;
+        input [7:0] conn;
+        integer limit;
+        begin
+            probe_seen[conn] = 1'b0;
+            limit = 0;
+            while (!probe_seen[conn] && limit < 40000) begin
+                @(posedge clk);
+                limit = limit + 1;
+            end
         end
     endtask
 
@@ -484,6 +520,42 @@ module tb_transport_engine;
         send_new(8'd20, 1'b0, 11'd10, 1'b0);
         wait_responses;
         check(resp_accept_log[resp_count-1], "slots return after close");
+
+        // probes while opening and while starved of credit
+        run_command(2'd1, 8'd30, 16'd11, 1'b0, 13'd4, 16'd4, 16'd4);
+        wait_probe(8'd30);
+        check(probe_seen[30] && probe_inc_log[30] == 16'd11, "opening connection probed");
+        send_ctrl(2'd1, 1'b0, 8'd30, 16'd0, 16'd11);
+        send_new(8'd30, 1'b1, 11'd80, 1'b0);
+        wait_responses;
+        wait_probe(8'd30);
+        check(probe_seen[30], "connection without credit probed");
+        releases_before = rel_count;
+        send_ctrl(2'd2, 1'b1, 8'd30, 16'd1, 16'd11);
+        idle(60);
+        check(rel_count == releases_before + 1 && rel_conn_log[rel_count-1] == 8'd30,
+              "credit after probe releases");
+
+        // uncorrectable SDRAM read resets the owner of the slot
+        run_command(2'd1, 8'd31, 16'd12, 1'b0, 13'd4, 16'd4, 16'd4);
+        send_ctrl(2'd2, 1'b1, 8'd31, 16'd4, 16'd12);
+        first = resp_count;
+        send_new(8'd31, 1'b1, 11'd100, 1'b0);
+        wait_responses;
+        idle(40);
+        count = conn_resets;
+        @(negedge clk);
+        rd_error_valid = 1'b1;
+        rd_error_slot  = resp_slot_log[first];
+        @(negedge clk);
+        rd_error_valid = 1'b0;
+        idle(60);
+        check(conn_resets == count + 1, "read error resets the connection");
+        send_new(8'd31, 1'b0, 11'd10, 1'b0);
+        wait_responses;
+        check(!resp_accept_log[resp_count-1], "connection closed after read error");
+        run_command(2'd1, 8'd31, 16'd13, 1'b0, 13'd4, 16'd4, 16'd4);
+        check(last_result == 2'd0, "connection opens again after read error");
 
         $fclose(trace);
         $display("%0d passed, %0d failed", passed, failed);
