@@ -132,9 +132,13 @@ def run(only):
         lines = open(path).read().split("\n")
         index = int(row["line"]) - 1
         if index >= len(lines) or lines[index].strip() != row["original"]:
-            print("%3s %-30s line %s gone, row not run" % (row["id"], row["file"], row["line"]))
-            failures += 1
-            continue
+            # the line may have moved; it is gone unless it appears exactly once
+            matches = [number for number, text in enumerate(lines) if text.strip() == row["original"]]
+            if len(matches) != 1:
+                print("%3s %-30s line %s gone, row not run" % (row["id"], row["file"], row["line"]))
+                failures += 1
+                continue
+            index = matches[0]
         indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
         lines[index] = indent + row["mutated"]
         open(path, "w").write("\n".join(lines))

@@ -103,7 +103,10 @@ module frame_fifo_async #(
 
     // The descriptor is checked against the pointer, so one upset in wr_pointer,
     // frame_start or word_count drops at most the frame being written.
-    wire consistent = (wr_pointer == frame_start + word_count);
+    // The check is registered to keep the adder off the pointer loop, so a
+    // disagreement is acted on one cycle after it appears.
+    reg  disagree;
+    wire consistent = !disagree;
     wire commit     = write && in_last && !in_drop && !in_abort && consistent && !discard;
 
     always @* begin
@@ -146,6 +149,7 @@ module frame_fifo_async #(
     always @(posedge wr_clk or posedge wr_side_rst)
         if (wr_side_rst) begin
             discard            <= 1'b0;
+            disagree           <= 1'b0;
             released_gray_meta <= 0;
             released_gray_sync <= 0;
             released_seen      <= 0;
@@ -160,6 +164,7 @@ module frame_fifo_async #(
             space              <= used < DEPTH - 2 &&
                                   desc_level < (1 << DESC_ADDR_WIDTH) - 2;
             in_pointer_error   <= 1'b0;
+            disagree           <= wr_pointer != frame_start + word_count;
             desc_push          <= commit;
             desc_word          <= {in_meta, frame_start, word_count + 1'b1, in_count[2:0] - 3'd1};
 

@@ -124,10 +124,13 @@ module port_datapath #(
     reg [11:0] send_slot;
     reg        send_channel;
     reg        send_error;
+    reg        send_read_issued;
     reg        send_read_pending;
     reg        send_read_first;
     reg        send_read_last;
     reg [3:0]  send_read_count;
+    reg        send_issued_last;
+    reg [3:0]  send_issued_count;
     reg [7:0]  probe_conn_held;
     reg [15:0] probe_inc_held;
 
@@ -195,19 +198,37 @@ module port_datapath #(
         .double_error (send_desc_double)
     );
 
-    wire [7:0]  copy_conn  = copy_desc[79:72];
-    wire        copy_class = copy_desc[71];
-    wire [10:0] copy_len   = copy_desc[70:60];
-    wire [11:0] copy_slot  = copy_desc[59:48];
-    wire [15:0] copy_seq   = copy_desc[47:32];
-    wire [15:0] copy_order = copy_desc[31:16];
-    wire [15:0] copy_inc   = copy_desc[15:0];
-    wire [7:0]  send_conn  = send_desc[79:72];
-    wire        send_class = send_desc[71];
-    wire [10:0] send_len   = send_desc[70:60];
-    wire [15:0] send_seq   = send_desc[47:32];
-    wire [15:0] send_order = send_desc[31:16];
-    wire [15:0] send_inc   = send_desc[15:0];
+    // The decoded descriptors are registered, so each sequencer waits one
+    // settling cycle after it changes buffer before it uses them.
+    reg  [DESC_WIDTH-1:0] copy_desc_held;
+    reg  [DESC_WIDTH-1:0] send_desc_held;
+    reg                   copy_desc_bad;
+    reg                   send_desc_bad;
+
+    always @(posedge core_clk) begin
+        copy_desc_held <= copy_desc;
+        send_desc_held <= send_desc;
+        copy_desc_bad  <= copy_desc_double;
+        send_desc_bad  <= send_desc_double;
+    end
+
+    wire [7:0]  copy_conn  = copy_desc_held[79:72];
+    wire        copy_class = copy_desc_held[71];
+    wire [10:0] copy_len   = copy_desc_held[70:60];
+    wire [11:0] copy_slot  = copy_desc_held[59:48];
+    wire [15:0] copy_seq   = copy_desc_held[47:32];
+    wire [15:0] copy_order = copy_desc_held[31:16];
+    wire [15:0] copy_inc   = copy_desc_held[15:0];
+    wire [7:0]  send_conn  = send_desc_held[79:72];
+    wire        send_class = send_desc_held[71];
+    wire [10:0] send_len   = send_desc_held[70:60];
+    wire [15:0] send_seq   = send_desc_held[47:32];
+    wire [15:0] send_order = send_desc_held[31:16];
+    wire [15:0] send_inc   = send_desc_held[15:0];
+    wire [7:0]  copy_words = 8'd3 + ((copy_len + 11'd7) >> 3);
+    wire [7:0]  send_words = 8'd3 + ((send_len + 11'd7) >> 3);
+    reg         copy_settle;
+    reg         send_settle;
 
     // staging RAM, 16 buffers of 128 words
     reg         stage_wr_en;
@@ -219,7 +240,8 @@ module port_datapath #(
     wire        stage_single;
     wire        stage_double;
 
-    ecc_ram_sdp #(.ADDR_WIDTH(11)) staging (
+    // the RAM output is registered ahead of the decoder, so a read takes two cycles
+    ecc_ram_sdp #(.ADDR_WIDTH(11), .REGISTER_OUTPUT(1)) staging (
         .clk       (core_clk),
         .wr_en     (stage_wr_en),
         .wr_addr   (stage_wr_addr),
@@ -285,8 +307,7 @@ module port_datapath #(
         first_evict = 0;
         for (b = BUFFERS - 1; b >= 0; b = b - 1) begin
             free_mask[b]  = buffer_state[b] == FREE;
-            evict_mask[b] = buffer_state[b] == HELD && copied[b] && !sending[b] &&
-                            !(send_state == SEND_IDLE && head_found && head_buffer == b);
+            evict_mask[b] = buffer_state[b] == HELD && copied[b] && !sending[b];
             if (free_mask[b])
                 first_free = b;
             if (evict_mask[b])
@@ -313,7 +334,10 @@ module port_datapath #(
     assign pkt_ready = !core_rst && ingest_buffer_ok && ingest_end_ok && answer_count < BUFFERS;
     wire ingest = pkt_valid && pkt_ready;
     wire [3:0] ingest_target = ingest_active ? ingest_buffer : first_free;
-    wire evict = pkt_valid && !ingest_active && !(|free_mask) && (|evict_mask);
+    // No buffer is evicted in a cycle where the scheduler may pick one, which
+    // keeps the slot lookup out of the eviction path.
+    wire scheduler_picking = send_state == SEND_IDLE && !port_down && release_count != 0;
+    wire evict = pkt_valid && !ingest_active && !(|free_mask) && (|evict_mask) && !scheduler_picking;
 
     // {buffer, connection, class, length} of each packet waiting for its answer
     wire [23:0] answer_entry;
@@ -358,15 +382,15 @@ module port_datapath #(
 
     // copy path: {buffer, poison, channel, slot, first, last, data}
     wire [82:0] copy_entry;
-    reg        copy_out_head;
-    reg        copy_in_tail;
-    reg [1:0]  copy_fill;
+    reg [1:0]  copy_out_head;
+    reg [1:0]  copy_in_tail;
+    reg [2:0]  copy_fill;
 
     // transmit path: {poison, first, last, count, data}
     wire [70:0] send_entry;
-    reg        send_out_head;
-    reg        send_in_tail;
-    reg [1:0]  send_fill;
+    reg [1:0]  send_out_head;
+    reg [1:0]  send_in_tail;
+    reg [2:0]  send_fill;
 
     wire [18:0] copy_head_flags = copy_entry[82:64];
     wire        copy_out_valid  = copy_fill != 0;
@@ -397,23 +421,23 @@ module port_datapath #(
 
     reg        copy_active;
     reg [7:0]  copy_word;          // 0..2 header, then payload
+    reg        copy_read_issued;
     reg        copy_read_pending;
+    reg        copy_issued_last;
     reg        copy_read_last;
-    wire [7:0] copy_words = 8'd3 + ((copy_len + 11'd7) >> 3);
-    wire       copy_room  = (copy_fill + copy_read_pending < 2) ||
-                            (copy_fill + copy_read_pending == 2 && copy_pop);
-    wire       copy_wants_read = copy_active && copy_word >= 3 && copy_room;
+    wire       copy_room  = copy_fill + copy_read_issued + copy_read_pending < 4;
+    wire       copy_wants_read = copy_active && !copy_settle && copy_word >= 3 && copy_room;
     wire       copy_read_grant;
-    wire       copy_start      = !copy_active && copy_count != 0;
+    // the next packet starts once the last reads of the previous one have landed,
+    // because their words are tagged from the current descriptor
+    wire       copy_start      = !copy_active && copy_count != 0 && !copy_read_issued && !copy_read_pending;
 
     // ========================================================================
     // Send sequencer
     // ========================================================================
 
-    wire [7:0] send_words = 8'd3 + ((send_len + 11'd7) >> 3);
-    wire       send_room  = (send_fill + send_read_pending < 2) ||
-                            (send_fill + send_read_pending == 2 && send_pop);
-    wire       send_wants_read = send_state == SEND_STAGED && send_word >= 3 && send_room;
+    wire       send_room  = send_fill + send_read_issued + send_read_pending < 4;
+    wire       send_wants_read = send_state == SEND_STAGED && !send_settle && send_word >= 3 && send_room;
 
     assign probe_ready = !core_rst && send_state == SEND_IDLE && !port_down;
 
@@ -435,9 +459,9 @@ module port_datapath #(
         (header_word == 2'd1 && sdram_word[15:0] != {expect_seq[7:0], expect_seq[15:8]});
     wire        sdram_bad = send_error | sdram_word_error | header_mismatch;
     wire       sdram_take       = send_state == SEND_SDRAM && sdram_word_valid &&
-                                  (send_fill < 2 || send_pop);
+                                  send_fill < 4;
 
-    assign sd_rd_ready     = (send_state == SEND_SDRAM && (send_fill < 2 || send_pop)) ?
+    assign sd_rd_ready     = (send_state == SEND_SDRAM && send_fill < 4) ?
                              (send_channel ? 2'b10 : 2'b01) : 2'b00;
     assign sd_rd_req_valid = send_state == SEND_REQUEST ? (send_channel ? 2'b10 : 2'b01) : 2'b00;
     assign sd_rd_req_slot  = send_slot[11:1];
@@ -446,20 +470,22 @@ module port_datapath #(
     // Word buffer pushes
     // ========================================================================
 
-    wire       copy_header_push = copy_active && copy_word < 3 && copy_room;
+    // header words wait until the previous packet's reads have landed
+    wire       copy_header_push = copy_active && !copy_settle && copy_word < 3 && copy_room &&
+                                  !copy_read_issued && !copy_read_pending;
     wire       copy_push        = copy_header_push || copy_read_pending;
     reg [82:0] copy_push_entry;
 
     always @*
         if (copy_header_push)
-            copy_push_entry = {copy_buffer, copy_desc_double, copy_slot[0], copy_slot[11:1], copy_word == 0, 1'b0,
+            copy_push_entry = {copy_buffer, copy_desc_bad, copy_slot[0], copy_slot[11:1], copy_word == 0, 1'b0,
                                copy_word == 0 ? header_word0(8'd1, copy_class, 1'b0, copy_conn, copy_inc) :
                                copy_word == 1 ? header_word1(copy_seq, copy_order, copy_len) : 64'd0};
         else
-            copy_push_entry = {copy_buffer, stage_double | copy_desc_double, copy_slot[0], copy_slot[11:1], 1'b0,
+            copy_push_entry = {copy_buffer, stage_double | copy_desc_bad, copy_slot[0], copy_slot[11:1], 1'b0,
                                copy_read_last, stage_rd_data};
 
-    ram_lut_dc #(.WIDTH(83), .ADDR_WIDTH(1)) copy_words_buffer (
+    ram_lut_dc #(.WIDTH(83), .ADDR_WIDTH(2)) copy_words_buffer (
         .wr_clk  (core_clk),
         .wr_en   (copy_push && !core_rst),
         .wr_addr (copy_in_tail),
@@ -469,7 +495,7 @@ module port_datapath #(
     );
 
     wire       probe_push  = send_state == SEND_PROBE && send_room;
-    wire       staged_push = send_state == SEND_STAGED && send_word < 3 && send_room;
+    wire       staged_push = send_state == SEND_STAGED && !send_settle && send_word < 3 && send_room;
     wire       send_push   = probe_push || staged_push || sdram_take || send_read_pending;
     reg [70:0] send_push_entry;
 
@@ -479,7 +505,7 @@ module port_datapath #(
                                send_word == 0 ? header_word0(8'd2, 1'b0, 1'b0, probe_conn_held, probe_inc_held) :
                                send_word == 1 ? header_word1(16'd0, 16'd0, 11'd0) : 64'd0};
         else if (staged_push)
-            send_push_entry = {send_desc_double, send_word == 0, 1'b0, 4'd8,
+            send_push_entry = {send_desc_bad, send_word == 0, 1'b0, 4'd8,
                                send_word == 0 ? header_word0(8'd1, send_class, send_retx, send_conn, send_inc) :
                                send_word == 1 ? header_word1(send_seq, send_order, send_len) : 64'd0};
         else if (sdram_take)
@@ -490,7 +516,7 @@ module port_datapath #(
         else
             send_push_entry = {stage_double, 1'b0, send_read_last, send_read_count, stage_rd_data};
 
-    ram_lut_dc #(.WIDTH(71), .ADDR_WIDTH(1)) send_words_buffer (
+    ram_lut_dc #(.WIDTH(71), .ADDR_WIDTH(2)) send_words_buffer (
         .wr_clk  (core_clk),
         .wr_en   (send_push && !core_rst),
         .wr_addr (send_in_tail),
@@ -505,8 +531,12 @@ module port_datapath #(
 
     reg [10:0] scrub_address;
     reg        scrub_due;
+    reg        scrub_issued;
+    reg [10:0] scrub_issued_address;
+    reg        scrub_issued_dirty;
     reg        scrub_pending;
     reg [10:0] scrub_pending_address;
+    reg        scrub_pending_dirty;
     reg        scrub_writeback;
     reg [10:0] scrub_writeback_address;
     reg [63:0] scrub_writeback_data;
@@ -569,16 +599,20 @@ module port_datapath #(
             release_head      <= 0;
             release_tail      <= 0;
             release_count     <= 0;
-            copy_out_head     <= 1'b0;
-            copy_in_tail      <= 1'b0;
+            copy_out_head     <= 0;
+            copy_in_tail      <= 0;
             copy_fill         <= 0;
-            send_out_head     <= 1'b0;
-            send_in_tail      <= 1'b0;
+            send_out_head     <= 0;
+            send_in_tail      <= 0;
             send_fill         <= 0;
             copy_active       <= 1'b0;
             copy_buffer       <= 0;
             copy_word         <= 0;
+            copy_settle       <= 1'b0;
+            send_settle       <= 1'b0;
+            copy_read_issued  <= 1'b0;
             copy_read_pending <= 1'b0;
+            copy_issued_last  <= 1'b0;
             copy_read_last    <= 1'b0;
             send_state        <= SEND_IDLE;
             send_buffer       <= 0;
@@ -591,7 +625,10 @@ module port_datapath #(
             expect_class      <= 1'b0;
             expect_seq        <= 0;
             header_word       <= 0;
+            send_read_issued  <= 1'b0;
             send_read_pending <= 1'b0;
+            send_issued_last  <= 1'b0;
+            send_issued_count <= 0;
             send_read_first   <= 1'b0;
             send_read_last    <= 1'b0;
             send_read_count   <= 0;
@@ -603,8 +640,12 @@ module port_datapath #(
             rd_error_slot     <= 0;
             scrub_address     <= 0;
             scrub_due         <= 1'b0;
+            scrub_issued      <= 1'b0;
+            scrub_issued_address <= 0;
+            scrub_issued_dirty <= 1'b0;
             scrub_pending     <= 1'b0;
             scrub_pending_address <= 0;
+            scrub_pending_dirty <= 1'b0;
             scrub_writeback   <= 1'b0;
             scrub_writeback_address <= 0;
             scrub_writeback_data <= 0;
@@ -679,6 +720,7 @@ module port_datapath #(
             copy_count   <= copy_count + (resp_valid && resp_accept) - copy_start;
 
             // ---------------- SDRAM copy ----------------
+            copy_settle <= copy_start;
             if (copy_start) begin
                 copy_active <= 1'b1;
                 copy_buffer <= copy_queue_head;
@@ -686,8 +728,10 @@ module port_datapath #(
                 copy_head   <= copy_head + 1'b1;
             end
 
-            copy_read_pending <= copy_read_grant;
-            copy_read_last    <= copy_word == copy_words - 1'b1;
+            copy_read_issued  <= copy_read_grant;
+            copy_issued_last  <= copy_word == copy_words - 1'b1;
+            copy_read_pending <= copy_read_issued;
+            copy_read_last    <= copy_issued_last;
 
             if (copy_header_push) begin
                 copy_word <= copy_word + 1'b1;
@@ -698,7 +742,7 @@ module port_datapath #(
             end
 
             if (copy_push)
-                copy_in_tail <= !copy_in_tail;
+                copy_in_tail <= copy_in_tail + 1'b1;
 
             // copied once the last word is with the controller, so a later read sees it
             if (copy_pop && copy_head_flags[0])
@@ -706,7 +750,7 @@ module port_datapath #(
 
             copy_fill <= copy_fill + copy_push - copy_pop;
             if (copy_pop)
-                copy_out_head <= !copy_out_head;
+                copy_out_head <= copy_out_head + 1'b1;
 
             // ---------------- release queue ----------------
             if (rel_valid && rel_ready) begin
@@ -714,9 +758,13 @@ module port_datapath #(
             end
 
             // ---------------- send sequencer ----------------
-            send_read_pending <= send_wants_read;
-            send_read_last    <= send_word == send_words - 1'b1;
-            send_read_count   <= (send_word == send_words - 1'b1) ?
+            send_read_issued  <= send_wants_read;
+            send_settle       <= send_state == SEND_IDLE;
+            send_read_pending <= send_read_issued;
+            send_read_last    <= send_issued_last;
+            send_read_count   <= send_issued_count;
+            send_issued_last  <= send_word == send_words - 1'b1;
+            send_issued_count <= (send_word == send_words - 1'b1) ?
                                  ((send_len[2:0] == 3'd0) ? 4'd8 : {1'b0, send_len[2:0]}) : 4'd8;
 
             case (send_state)
@@ -757,7 +805,7 @@ module port_datapath #(
                     end
 
                 SEND_STAGED: begin
-                    if (send_word < 3 && send_room) begin
+                    if (staged_push) begin
                         send_word                <= send_word + 1'b1;
                     end else if (send_wants_read) begin
                         send_word <= send_word + 1'b1;
@@ -788,7 +836,7 @@ module port_datapath #(
 
                 SEND_DONE:
                     // wait until the last staged word has reached the buffer
-                    if (!send_read_pending) begin
+                    if (!send_read_issued && !send_read_pending) begin
                         done_valid           <= 1'b1;
                         done_slot            <= send_slot;
                         sent[send_buffer]    <= 1'b1;
@@ -802,11 +850,11 @@ module port_datapath #(
             endcase
 
             if (send_push)
-                send_in_tail <= !send_in_tail;
+                send_in_tail <= send_in_tail + 1'b1;
 
             send_fill <= send_fill + send_push - send_pop;
             if (send_pop)
-                send_out_head <= !send_out_head;
+                send_out_head <= send_out_head + 1'b1;
 
             release_count <= release_count + (rel_valid && rel_ready)
                            - (send_state == SEND_IDLE && !port_down && !probe_valid && release_count != 0);
@@ -819,8 +867,15 @@ module port_datapath #(
             // ---------------- scrub (read, correct, write back) ----------------
             if (scrub_tick)
                 scrub_due <= 1'b1;
-            scrub_pending         <= scrub_read;
-            scrub_pending_address <= scrub_address;
+            // an ingest write to the word between its scrub read and write-back
+            // makes the read stale, so that write-back is dropped
+            scrub_issued          <= scrub_read;
+            scrub_issued_address  <= scrub_address;
+            scrub_issued_dirty    <= 1'b0;
+            scrub_pending         <= scrub_issued;
+            scrub_pending_address <= scrub_issued_address;
+            scrub_pending_dirty   <= scrub_issued_dirty ||
+                                     (ingest && {ingest_target, ingest_word} == scrub_issued_address);
             if (scrub_read) begin
                 scrub_due     <= 1'b0;
                 scrub_address <= scrub_address + 1'b1;
@@ -830,7 +885,7 @@ module port_datapath #(
             if (scrub_pending) begin
                 ev_ecc_corrected     <= stage_single;
                 ev_ecc_uncorrectable <= stage_double;
-                if (stage_single && buffer_state[scrub_pending_address[10:7]] != FILLING &&
+                if (stage_single && buffer_state[scrub_pending_address[10:7]] != FILLING && !scrub_pending_dirty &&
                     !(ingest && {ingest_target, ingest_word} == scrub_pending_address)) begin
                     scrub_writeback         <= 1'b1;
                     scrub_writeback_address <= scrub_pending_address;

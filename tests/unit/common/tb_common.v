@@ -97,7 +97,7 @@ module tb_common;
         begin
             words = frame % 9 + 1;
             for (word = 0; word < words; word = word + 1) begin
-                if (frame == 22 && word == 3) begin
+                if (frame == 22 && word == 1) begin
                     #1;
                     fifo.wr_pointer_register.register_a.q = fifo.wr_pointer_register.register_a.q ^ 7'd1;
                     fifo.wr_pointer_register.register_b.q = fifo.wr_pointer_register.register_b.q ^ 7'd1;

@@ -1144,7 +1144,9 @@ module tb_port_datapath;
         source_gap = 10; tx_rate = 70; sdram_rate = 75; drop_rate = 10;
         probes_wanted = 2;
         source_budget = 60;
-        wait_cycles(1500);
+        wait_cycles(600);
+        // the reset is placed on the next send in progress while packets still arrive
+        repeat (2000) if (!(source_budget > 0 && tx_active)) @(negedge core_clk);
         check(source_budget > 0 && tx_active, "reset falls in mid-traffic");
         present_at_reset = 1;
         source_budget = 1;
