@@ -406,7 +406,9 @@ S0        selects one event by the priority of the next table
 S1        reads both state tables
 S1R       output register of the tables (added for timing)
 S2        decodes ECC in each copy
-S3        computes the next state and decisions in each copy
+S3        applies the event to the record in each copy
+S3C       registers the inputs of the release choice
+S3B       decides the release and the next continuation
 S4        votes and encodes
 W         write register after the encoder, writes both tables back
 ========  ===============================================================
@@ -429,10 +431,10 @@ Priority  Source                  Rate bound
 An event releases at most one packet. A connection that still has an
 admissible packet after an event is queued as a release continuation, which
 enters S0 like any other event. An event whose connection is in S1, S1R, S2,
-S3 or S4 waits in S0. A pass in W does not hold it, because the write of W
+S3, S3C, S3B or S4 waits in S0. A pass in W does not hold it, because the write of W
 lands at the clock edge before the waiting event's read in S1. This
 interlock is the only stall, and there is no bypass, so events on one
-connection enter S1 at most once per 5 cycles. No port-wide count is read in S3 and written in S4. The slot allocator reserves
+connection enter S1 at most once per 7 cycles. No port-wide count is read in S3 and written in S4. The slot allocator reserves
 the head of the free list in S0 and returns the slot to the head of the free
 list if the packet is then dropped.
 
@@ -1197,7 +1199,7 @@ Item   Decision                                                    Origin
 ==============================
 
 The model follows the admission pipeline cycle by cycle through S0, S1, S1R,
-S2, S3, S4 and W with its tables (connection records, tracker entries with
+S2, S3, S3C, S3B, S4 and W with its tables (connection records, tracker entries with
 list pointers, free slots) at two connections (one ordered), three slots, a
 quota of two and a window of two. Its events are new packets, ACK and CREDIT
 records, commands and the scrub slot. A read in S1 and a write in W of the
@@ -1221,9 +1223,10 @@ decide.
 =====  ==========================================================  ===============
 Item   Decision                                                    Origin
 =====  ==========================================================  ===============
-1      The interlock is decided in S0 over S1 to S4. A pass in W   short interlock
-       does not block, because its write lands at the clock edge
-       before the waiting pass reads in S1.
+1      The interlock is decided in S0 over S1 to S4, seven         short interlock
+       stages. A pass in W does not block, because its write
+       lands at the clock edge before the waiting pass reads in
+       S1.
 2      The slot of a new packet is reserved in S0, outside the S3  late allocation
        to S4 loop, and returned if the packet is dropped.
 3      The scrub of the connection records is a pass of the        outside scrub
@@ -1237,27 +1240,25 @@ Item   Decision                                                    Origin
 11.3  Results
 =============
 
-The following table gives the model runs. The message model figures are those
-of Murphi Model Runs, Section 2, on 15 threads. The pipeline figures are from
-a later run of ``make model``, in which the passing pipeline model fired
-21,769,870 rules. The state counts of the failing variants change from run to
-run, because the first error found depends on the thread schedule.
+The following table gives the last run of ``make model``, recorded in Murphi
+Model Runs, Section 5, after the split of S3 lengthened the interlock to seven
+stages. The state counts of the failing variants change from run to run,
+because the first error found depends on the thread schedule.
 
 =========================================  ======  ======  ==========  ====  ===========================================
 Model                                      Expect  Result  States      Time  Error reported
 =========================================  ======  ======  ==========  ====  ===========================================
-transport_messages                         pass    pass    15,275,650  172
-transport_messages_no_incarnation_check    fail    fail    29,554      1     data of an incarnation the far end never
+transport_messages                         pass    pass    15,275,650  138
+transport_messages_no_incarnation_check    fail    fail    49,663      0     data of an incarnation the far end never
                                                                              opened
-transport_messages_no_probe                fail    fail    13,494      0     deadlock
-transport_messages_free_busy_on_ack        fail    fail    122,156     2     invariant "slot queued exactly while busy"
+transport_messages_no_probe                fail    fail    5,552       0     deadlock
+transport_messages_free_busy_on_ack        fail    fail    193,165     1     invariant "slot queued exactly while busy"
                                                                              failed
-transport_messages_far_end_ignores_order   fail    fail    54,407      0     payload delivered out of order or twice
-admission_pipeline                         pass    pass    6,794,150   84
-admission_pipeline_short_interlock         fail    fail    7,055             pass computed from a stale read
-admission_pipeline_late_allocation         fail    fail    6,812             invariant "slot ownership" failed
-admission_pipeline_outside_scrub           fail    fail    81,917            scrub write-back overwrote a newer word
+transport_messages_far_end_ignores_order   fail    fail    18,625      0     payload delivered out of order or twice
+admission_pipeline                         pass    pass    9,036,558   92
+admission_pipeline_short_interlock         fail    fail    20,283      0     pass computed from a stale read
+admission_pipeline_late_allocation         fail    fail    7,801       0     invariant "slot ownership" failed
+admission_pipeline_outside_scrub           fail    fail    5,361       0     scrub write-back overwrote a newer word
 =========================================  ======  ======  ==========  ====  ===========================================
 
-Times are in seconds. The times of the pipeline variants were not kept. Both
-passing models stay under the five-minute limit.
+Times are in seconds. Both passing models stay under the five-minute limit.

@@ -73,3 +73,25 @@ The ordered connection first failed with the far end matching a retransmitted re
 The seeded variants confirm four rules. A control record is taken only with the connection's own incarnation, and only such a record moves OPENING to OPEN. A PROBE is sent in OPEN while packets wait for window or credit with none outstanding. A slot acknowledged while its send is queued stays allocated until the send is done. The far end of an ordered connection delivers only the next order index and drops packets that arrive ahead.
 
 The following were decided while writing the model. The far end adopts a new incarnation only from a PROBE whose incarnation is ahead of its own, drops frames of older incarnations, and treats data of an incarnation it has not adopted as an error. A timeout or NAK never queues a slot that is already queued, so the release queue needs one entry per tracker slot. The slot quota counts only slots on a connection's lists, not acknowledged slots that wait for their send. An acknowledgement or NAK that covers a packet never released is an error.
+
+## 5. Admission pipeline model
+
+The admission pipeline model (formal/admission_pipeline.m) follows one port's pipeline cycle by cycle through S0, S1, S1R (registered EBR output), S2, S3, S3C, S3B, S4 and the registered write W, at two connections (one ordered), three slots, quota two, window two and both classes, with the connection table, the tracker entries and their lists, the slot reserved in S0 and the scrub slot. The interlock is decided in S0 and covers S1 to S4 (seven stages); a pass in W does not block, because its write lands at the clock edge before the waiting pass reads. The first version had five stages and an interlock of five (6,794,150 states, 84 s); the split of S3 in the engine lengthened both, and the model was changed with it.
+
+The following table is the last run of `make -C formal model`, after that change, on the loaded machine.
+
+| Model                                   | Expect | Result | States     | Rules fired | Time (s) | Error reported |
+|-----------------------------------------|--------|--------|------------|-------------|----------|----------------|
+| admission_pipeline                      | pass   | pass   | 9,036,558  | 24,012,278  | 92       |                |
+| admission_pipeline_short_interlock      | fail   | fail   | 20,283     | 24,032      | 0        | pass computed from a stale read |
+| admission_pipeline_late_allocation      | fail   | fail   | 7,801      | 9,067       | 0        | invariant "slot ownership" failed |
+| admission_pipeline_outside_scrub        | fail   | fail   | 5,361      | 6,544       | 0        | scrub write-back overwrote a newer word |
+| transport_messages                      | pass   | pass   | 15,275,650 | 124,699,623 | 138      |                |
+| transport_messages_far_end_ignores_order | fail  | fail   | 18,625     | 98,979      | 0        | payload delivered out of order or twice |
+| transport_messages_free_busy_on_ack     | fail   | fail   | 193,165    | 1,150,944   | 1        | invariant "slot queued exactly while busy" failed |
+| transport_messages_no_incarnation_check | fail   | fail   | 49,663     | 268,203     | 0        | data of an incarnation the far end never opened |
+| transport_messages_no_probe             | fail   | fail   | 5,552      | 23,061      | 0        | deadlock |
+
+The short-interlock variant uses an interlock of six, one stage short, and finds the stale read of DR-07. The late-allocation variant takes the slot in S3 and writes it in S4, and finds two packets on one slot (DR-03). The outside-scrub variant writes a scrub correction back outside the owner's schedule. Each counterexample is kept in tests/cases (pipeline_short_interlock.txt, pipeline_late_allocation.txt, pipeline_outside_scrub.txt).
+
+The pipeline model leaves out the tracker sweep and timeouts, NAK, probes and the pending-probe lock, port down, read-error passes, the RTL's continuation passes (an ACK or a release is one pass in the model), modular sequence arithmetic (sequence numbers are relative to the oldest unacknowledged one), the real free-list structure (a set with the slot reserved in S0) and idle cycles.
