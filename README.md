@@ -50,5 +50,36 @@ missing.
 
 ## Status
 
-Status and figures are in the section below, which names the commit and run
-each figure comes from.
+The design is complete at full size in RTL and simulates self-checking at the
+top level, but it does not fit the device. Every figure below names the run
+record or test it comes from; the records name their commits.
+
+### Met
+
+| Item | Evidence |
+|---|---|
+| All units at full size: 8 link receivers, 4 packet builders, 4 triplicated engines with 4,096-entry trackers, 4 port datapaths, 2 SDRAM controllers, 4 MACs, register side | `rtl/system/readout_top.v`, synthesized by `make synth` |
+| Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
+| Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md` (44 passed, 0 failed) |
+| Unit testbenches (13 units, Icarus; engine also Verilator) | `make unit` |
+| Protocol models: message model and admission pipeline model pass, all seven seeded variants fail as they must, each under five minutes | `runs/formal-models.md`, `make model` |
+| Reference model with 127 pytest cases written from the specification | `make pytest` |
+| Three engine copies kept apart in the netlist with equal cell counts; the check rejects a netlist with two copies merged | `flow/check_tmr.py` in `make synth` |
+| Single upsets in one engine copy: 240 flips under traffic, all masked cycle for cycle; single RAM flips corrected | `runs/upset-campaign.md` |
+| SDRAM controller sustains 97.0% of the raw rate for 1 KB writes, 93.1% with one read per write | `tests/unit/sdram_controller` |
+| Planted faults: five rows, each caught | `runs/planted-faults.md`, `make mutation` |
+
+### Open
+
+| Item | Best figure and cause |
+|---|---|
+| Fit | The full design needs about 159% of the LUTs (TRELLIS_COMB 133,318 of 83,640) at `make pack`; the twelve engine copies take about 7,700 cells each. It has not been placed or routed, so no clock has a routed figure and no bitstream is packed. Specification, Section 1.2 |
+| Core clock 90 MHz | Engine alone routes at 66 to 70 MHz (S0 selection loop); port datapath alone at 96.8 MHz; register block 89 to 92 MHz. `runs/unit-timing.md` |
+| Other unit clocks | Every unit meets its real clock alone except the MAC receive side (116 MHz of 125, frame FIFO write side). No unit reaches the one-third margin except the packet builder. `runs/unit-timing.md` |
+| Double error in a tracker entry | counted, but the owner search is not built, so the connection is not reset; one connection-word double error changed two other connections' output. Listed miss `upset-engine` |
+| NAK | not built in the engine (hint only; the timeout covers it) |
+| Block RAMs | 180 DP16KD against the 152 of the plan, because the engine's connection record needs five table words |
+| Release runs | four seeds, hold, crossing delays in the routed design, line coverage, netlist smoke, four-state run, full-length rate runs and the DR-01, retransmit and stall cases were not run |
+
+The known misses that CI runs and reports without failing are listed in
+`tests/known_misses.txt`.

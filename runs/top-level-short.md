@@ -1,0 +1,36 @@
+# Top-Level Short Case
+
+## 1. Run
+
+The short case of tests/top/run_top.sh ran under Verilator on commit 2ec0da8 (the engine with probes), with the real top level, all eight links, four ports and both SDRAM channels. Front-end frames come from `refmodel.stimulus --seed 1 --frames 24 --connections 4 --max-payload 256 --error-rate 0.05`, and the far-end peers lose data frames and control frames at their configured rates, withhold the credit of one connection for 40 us, go silent for 20 us, and the RXC of port 3 stops for 30 us. The build took 45 s and the run 140 s of wall time for 1,232 us of simulated time (391 us of traffic).
+
+The following table lists what each far-end peer counted.
+
+| Port | Delivered | Bytes | Retransmissions | Duplicates dropped | Data frames lost | Control frames lost | Probes answered |
+|------|-----------|-------|-----------------|--------------------|------------------|---------------------|-----------------|
+| 0    | 36        | 6,174 | 0               | 0                  | 0                | 5                   | 4               |
+| 1    | 41        | 4,590 | 6               | 4                  | 2                | 2                   | 4               |
+| 2    | 36        | 5,842 | 3               | 2                  | 1                | 4                   | 4               |
+| 3    | 40        | 6,264 | 9               | 8                  | 1                | 5                   | 4               |
+
+```
+check_delivery: 16 connections, 186 frames in 153 packets, 22870 bytes, all delivered once and in order
+trace_port1.txt: 275 events replayed, all match (CFG=3 CMD=4 CTRL=129 DONE=47 NEW=41 PROBE=4 REL=47)
+testbench: 38 passed, 0 failed
+44 passed, 0 failed
+```
+
+Every payload arrived exactly once, in order on the ordered connections, no protocol or order error was seen, and every port's engine trace replays against the reference model. The same case with the behavioural engine model in place of the RTL engine also passes (117 s wall).
+
+## 2. Before and after
+
+| Engine           | Result                | Cause                                              |
+|------------------|-----------------------|----------------------------------------------------|
+| commit cfae200   | nothing delivered     | no PROBE, so no connection left OPENING            |
+| commit 2ec0da8   | 44 passed, 0 failed   | probes decided at each connection's scrub visit    |
+
+An earlier run with the behavioural engine found every SDRAM read shifted by one 32-bit beat. The capture clock of the top level lagged by 180 degrees while the controller's capture latency was set for 90; the PLL phase was changed to 90 degrees.
+
+## 3. Not run
+
+The cases dr01, retransmit, stall and full, the four-state run under Icarus (about 1.5 us of simulated time per second, so the short case would take 20 to 30 minutes), the run on the synthesized netlist and line coverage were not run. The replay does not check timeouts, because the trace has no SWEEP lines, and slot numbers are checked for ownership only (`--alloc any`).
