@@ -139,3 +139,15 @@ Setting `REGISTER_OUTPUT` to 1 on the staging RAM and adding one cycle to the se
 ## 5. Not run or not checked
 
 Hold was not reported by nextpnr in any of these runs and was not checked. The DELAYF and IDDRX2F of the link receiver and the `fe_eclk` domain were not timed, because stand-ins replace them. The IDDRX1F and ODDRX1F timing of the MAC pads and the RGMII interface budget were not checked by these runs. The MAC harness and its LPF are not in the repository, so the MAC figures cannot be rerun from a checkout. The SDRAM controller `core_clk` figure was run at 133 MHz rather than 120 MHz, because its script sets one frequency for every clock. For the link receiver, ABC aborted in its `&mfs` step (assertion in `Abc_LitIsCompl`) and yosys went on with the netlist that ABC had written after `&if`, so that netlist lacks the `&mfs` optimization. No seed other than 1 and 2 was run, and no RTL change was tried.
+
+## After the fixes
+
+Two of the causes above were removed and the units timed again with seed 1 only. The datapath's staging RAM output is now registered with a two-stage read, its decoded descriptors are registered, and the slot lookup left the eviction path. The frame FIFO's pointer agreement check is registered.
+
+| Unit           | Clock    | Before (seed 1) | After (seed 1) | Target | Real |
+|----------------|----------|-----------------|----------------|--------|------|
+| port_datapath  | core_clk | 68.00           | 96.80          | 120    | 90   |
+| frame_fifo_async | wr_clk | 138.87          | 138.77         | 167    | 125  |
+| frame_fifo_async | rd_clk | 137.42          | 133.40         | 167    | 125  |
+
+The datapath now meets its real clock alone but not the one-third margin; its worst path runs from the release queue head through the slot lookup to the scheduler's state. The FIFO alone kept its figure, so the MAC receive side, where the FIFO's write side was the worst path at 116 MHz, was not timed again and remains a listed weakness.
