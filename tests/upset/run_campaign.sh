@@ -128,4 +128,4 @@ for key in $(printf '%s\n' "${!tally[@]}" | sort); do
     printf '%-24s %d\n' "$key" "${tally[$key]}"
 done
 echo "$passed passed, $failed failed"
-[ "${hard:-0}" = 0 ]
+[ "${hard:-0}" = 0 ] && [ "$failed" -eq 0 ]
