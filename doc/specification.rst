@@ -61,21 +61,22 @@ tables is therefore two codewords wide and takes 4 EBRs, so the engine needs
 =====================
 
 The full design was synthesized with ``make synth`` and packed with ``make
-pack``. It does not fit the device as built, and it has not been placed. The
-following table gives the figures of the pack.
+pack`` (Full-Design Synthesis and Pack, Section 1). It does not fit the device
+as built, and it has not been placed. The following table gives the figures
+of the pack.
 
 ============  =======  =======  ====
 Resource         Used   Device   Use
 ============  =======  =======  ====
-TRELLIS_COMB  133,318   83,640  159%
-TRELLIS_FF     77,386   83,640   92%
+TRELLIS_COMB  135,942   83,640  162%
+TRELLIS_FF     78,710   83,640   94%
 DP16KD            180      208   86%
 TRELLIS_IO        202      365   55%
 EHXPLLL             3        4   75%
 ============  =======  =======  ====
 
 Most of the excess is in the twelve engine copies, three per port, of about
-7,700 cells each. The EBR count is 12 above the 168 of Section 1.1. The
+7,800 cells each (4,354 LUT4 and 3,072 flip-flops). The EBR count is 12 above the 168 of Section 1.1. The
 engine's connection record takes five table words, each a 256 x 72 table in
 2 EBRs, so an engine takes 10 EBRs rather than 8. The two event counter RAMs
 take 2 EBRs each.
@@ -95,7 +96,7 @@ SDRAM controller with ECC                       1,900        2,947    316
 port datapath (staging and scheduler)             600        2,681     58
 register block                                  1,000        5,765
 RAM scrubber                                    1,200        1,243
-admission engine, one copy                      2,100  about 4,000
+admission engine, one copy                      2,100        4,354    352
 ======================================  =============  ===========  =====
 
 The engine estimate is a third of the 6,300 LUTs that the requirement gives
