@@ -17,3 +17,7 @@ Row 4 changes the condition that ends the discard of a frame whose triplicated p
 ## 2. Fix and second run
 
 The common smoke testbench now flips the same bit in two copies of the write pointer in the middle of frame 22 and expects that frame, and no other, to be missing. The rerun of row 4 reported it caught, and every row of the table is now caught. Row 2 was run against the netlist of the synthesis run in build/synth at that time, because the pin check reads the top-level ports from it.
+
+## 3. After the registered pointer check
+
+Registering the frame FIFO's pointer agreement check moved row 4's line and delayed the discard by one cycle, so the two-copy upset at word 3 of frame 22 was seen only at the frame's last word and row 4 went uncaught again. The upset now lands at word 1, which leaves two words for the discard path, and the runner finds a row's line when it has moved. The mutation stage of the CI run on a clean clone of 7cdbaee caught all five rows in 56 s.
