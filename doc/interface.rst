@@ -35,7 +35,8 @@ rgmii_rx_ctl[p]        0, 1    LVCMOS25      in         RX_DV and RX_ERR, DDR
 rgmii_rxd[4p+3:4p]     0, 1    LVCMOS25      in         receive data, DDR
 mdc                    0       LVCMOS25      out        management clock, 2.5 MHz or less
 mdio                   0       LVCMOS25      inout      management data, shared by the four PHYs
-phy_rst_n              0       LVCMOS25      out        PHY reset, low while CONTROL bit 0 is 1
+phy_rst_n              0       LVCMOS25      out        PHY reset, low while CONTROL bit 0 is 1 or
+                                                        the reg domain is in reset
 =====================  ======  ============  =========  ===========================================
 
 1.2  SDRAM
@@ -117,7 +118,9 @@ read    0x03, address (2), dummy (1)           zero for 4 bytes, then data (4)
 
 A write is performed when the last data bit has been received. A frame that
 ends earlier writes nothing. Bytes after the last data byte are ignored. A
-frame with another command byte is ignored and returns zero.
+frame with another command byte is ignored and returns zero. Note that a read
+frame that ends before its last data bit leaves the unsent bits in the MISO
+shift register, and they are returned at the start of the next frame.
 
 2.2  Timing
 ===========
@@ -217,17 +220,27 @@ Offset   Name                Type  Reset       Content
 0x0028   WDOG_STATUS         RO    (none)      bit 0 expired
 0x0030   MDIO_COMMAND        WO    (none)      bit 30 1 read and 0 write, bits 25:21 PHY
                                                address, bits 20:16 register, bits 15:0
-                                               write data, and a write starts it
+                                               write data. A write starts a frame and is
+                                               ignored while MDIO_STATUS shows busy.
 0x0034   MDIO_STATUS         RO    0           bit 31 busy, bits 15:0 data of the last
                                                read
-0x0040   CLOCK_COUNT         RO    (none)      at 0x0040 + 4 i, divided edges of RXC i
-                                               (i = 0 to 3) or the forwarded clock (i = 4)
-                                               in the last 2 us window
+0x0040   CLOCK_COUNT         RO    0           at 0x0040 + 4 i, bits 7:0 count the
+                                               transitions of RXC i (i = 0 to 3) or of the
+                                               100 MHz front-end word clock (i = 4),
+                                               divided by 16, in the last 2 us window
 =======  ==================  ====  ==========  ===============================================
 
-A write to WDOG_TIMEOUT also reloads the watchdog. The watchdog keeps its
-value through a reset of reg or core, but WDOG_TIMEOUT reads the value last
-written since the last reg reset. The status LEDs show core PLL lock
+A write to WDOG_TIMEOUT changes the limit at once but does not reload the
+watchdog, so a value at or below the elapsed count makes it expire. Only the
+power-on reset of the watchdog clears an expiry. The watchdog keeps its count
+and limit through a reset of reg or core, but WDOG_TIMEOUT reads the value
+last written since the last reg reset.
+
+A 125 MHz RXC reads about 31 in CLOCK_COUNT and the front-end word clock
+about 25, and the count saturates at 255. A clock is reported absent in
+CLOCK_PRESENT after two 2 us windows without a transition, and present again
+after 50 windows in a row with transitions, so every clock reads absent for
+about the first 100 us after a reg reset. The status LEDs show core PLL lock
 (led[0]), Ethernet PLL lock (led[1]), SDRAM PLL lock (led[2]) and the
 forwarded clock present (led[3]).
 
@@ -258,7 +271,8 @@ Address           Name             Type  Content
 0x0104 + 8 g      SCRUB_PASS       RO    bits 15:0 passes, bits 31:16 coverage misses
 0x01F0            SCRUB_MISSED     RW1C  bit g set when group g (0 to 22) missed a 10 ms
                                            window
-0x01F4            SCRUB_POISON     RO    poisoned SDRAM words, channel 0 in bits 15:0
+0x01F4            SCRUB_POISON     RO    poisoned SDRAM words written, bits 15:0 channel
+                                           0, bits 31:16 channel 1
 ================  ===============  ====  ====================================================
 
 The SDRAM array is not scrubbed, so its errors appear only as reads are made.
@@ -275,14 +289,17 @@ The following table gives the registers of link n at 0x0200 + 0x10 n.
 Offset   Name            Type  Reset   Content
 =======  ==============  ====  ======  ==================================================
 0x0      LINK_DELAY      RW    0       bits 6:0 DELAYF tap, bit 16 aligned (RO)
-0x4      LINK_FRAMES     RO    0       good frames, CRC errors
-0x8      LINK_ERRORS     RO    0       code, disparity, length and header errors,
-                                       frames dropped with the FIFO full
-0xC      LINK_POINTER    RO    0       frame FIFO pointer errors
+0x4      LINK_FRAMES     RO    0       bits 15:0 good frames, bits 31:16 frames with
+                                       a CRC, header or length error
+0x8      LINK_ERRORS     RO    0       bits 15:0 code errors, bits 31:16 frames
+                                       dropped with the FIFO full
+0xC      LINK_POINTER    RO    0       frame FIFO pointer errors, 32 bits
 =======  ==============  ====  ======  ==================================================
 
-A new tap is loaded into the DELAYF when it is written and after every fe
-reset.
+A code error is an 8b/10b code or disparity error, a control symbol out of
+place, a data byte outside a frame, or loss of alignment within a frame. A
+new tap is loaded into the DELAYF when the value of LINK_DELAY changes and
+after every fe reset.
 
 3.4  Port registers
 ===================
@@ -312,15 +329,15 @@ Offset    Name                Type  Reset     Content
 
 The specification gives the use of the timeout and the retry limit in Section
 4.8, Timeout and retry, of the probe interval in Section 4.9, Probe, and of
-the flush time-out in Section 3.2, Packet builder. A retry limit above 7 is
-never reached, because the retry field of a tracker entry holds 3 bits. A
-change takes effect for the next decision that uses it.
+the flush time-out in Section 3.2, Packet builder. The retry count of a
+tracker entry holds 4 bits, so every retry limit from 0 to 15 can be reached.
+A change takes effect for the next decision that uses it.
 
 3.5  Connection commands
 ========================
 
-A connection is opened, configured or closed by writing its parameters and
-then the command. The following table gives the registers, at offsets from
+A connection is opened or closed by writing its parameters and then the
+command. The following table gives the registers, at offsets from
 0x1000 + 0x400 p.
 
 =======  ==================  ====  ======  ============================================
@@ -328,14 +345,14 @@ Offset   Name                Type  Reset   Content
 =======  ==================  ====  ======  ============================================
 0x040    CONN_TARGET         RW    0       bits 31:16 incarnation, bit 8 ordered, bits
                                            7:0 connection
-0x044    CONN_QUOTA          RW    0       bits 12:0 quota (1 to 4,095)
+0x044    CONN_QUOTA          RW    0       bits 12:0 quota
 0x048    CONN_WINDOWS        RW    0       bits 31:16 data window, bits 15:0 request
-                                           window (1 to 4,095 each)
+                                           window
 0x04C    CONN_COMMAND        RW    0       write: bits 1:0 operation (1 open, 2 close,
                                            3 configure) on the connection of
-                                           CONN_TARGET. Read: bits 15:8 connection of
-                                           the last completed command, bit 4 pending,
-                                           bits 1:0 result
+                                           CONN_TARGET. Read: bits 15:8 count of
+                                           completed commands, bit 4 pending, bits
+                                           1:0 result of the last completed command
 =======  ==================  ====  ======  ============================================
 
 The following table gives the result codes.
@@ -344,16 +361,26 @@ The following table gives the result codes.
 Code  Result    Cause
 ====  ========  ===================================================================
 0     ok        the command was carried out
-1     rejected  open on a connection that is not CLOSED, close or configure on a
-                CLOSED one, a quota or window outside 1 to 4,095, or operation 0
-2     busy      open while the entries of an earlier close are still being freed
+1     rejected  open on a connection that is not CLOSED or with a window above
+                32,768, close on a CLOSED connection, and every configure
+2     busy      open while entries of the connection are still held, for example
+                while an earlier close is still freeing them
 ====  ========  ===================================================================
 
-A command written while a command is pending is ignored. The controller polls
-CONN_COMMAND until pending is clear and the connection field names the
-connection. Open, configure and close follow the specification, Section 4.1,
-Connection states and incarnation, and Section 4.10, Close. The incarnation
-must differ from the one the connection last used.
+The quota is used as written and is not range-checked. A window from 4,096
+to 32,768 acts as 4,096. Operation 3 (configure) is always rejected, so the
+quota and windows of a connection are changed by closing and opening it
+again. Rejected commands are counted (engine event 15), and busy ones are
+not.
+
+A write with operation 0 is ignored, and so is a command written while one is
+pending. The count of completed commands is 8 bits wide, wraps, and is
+cleared by a core reset with the rest of the port configuration. To issue a
+command, the controller reads CONN_COMMAND, checks that pending is clear and
+notes the count, writes the command, and polls until pending is clear and the
+count has advanced by one. Open and close follow the specification, Section
+4.1, Connection states and incarnation, and Section 4.10, Close. The
+incarnation must differ from the one the connection last used.
 
 3.6  Port counters
 ==================
@@ -370,27 +397,30 @@ Offset          Name                        Counts
 0x180           CONN_RESETS                 connections reset by a double error
 ==============  ==========================  ============================================================
 
-The following table gives the engine events.
+The following table gives the engine events. Index i is the bit of the
+engine's event strobes.
 
 ===  ========================================================================
 i    Counts
 ===  ========================================================================
 0    new packets accepted
-1    new packets dropped, connection CLOSED
+1    new packets dropped, connection CLOSED or its table word lost to a
+     double error
 2    new packets dropped, connection at its quota
 3    new packets dropped, no free slot
-4    new packets and control records dropped for bad parity
+4    new packets dropped for bad parity
 5    first releases
 6    retransmissions by timeout
-7    retransmissions by NAK
-8    entries whose retry count reached the retry limit
-9    ACK records applied
-10   CREDIT records that raised the limit
-11   records ignored (out of range, NAK for an entry not SENT, stale CREDIT)
-12   records whose incarnation differs from the connection's
-13   PROBEs requested
-14   connections aborted with entries freed
-15   commands rejected or busy
+7    control records dropped for bad parity
+8    control records whose incarnation differs from the connection's
+9    control records ignored (connection CLOSED, ACK value out of range,
+     or NAK)
+10   done reports for a slot that is neither BUSY nor ACKED_BUSY
+11   connections opened
+12   connections closed by command
+13   entries whose retry count reached the retry limit
+14   CREDIT records behind the current limit
+15   commands rejected
 ===  ========================================================================
 
 The following table gives the datapath events.
@@ -404,7 +434,7 @@ i    Counts
 3    PROBE packets sent
 4    staging buffers given up before the first send
 5    SDRAM reads with an uncorrectable word or a header mismatch
-6    reserved, reads 0
+6    packets dropped for an uncorrectable front-end word
 7    packets dropped by the engine
 ===  ========================================================================
 
@@ -416,11 +446,13 @@ i    Counts
 0    frames sent, ARP replies excluded
 1    ARP replies sent
 2    frames received with a good FCS
-3    frames received with a bad FCS
+3    frames received with a bad FCS or with RX_ERR
 4    CONTROL frames accepted
-5    good frames not addressed to the endpoint or not CONTROL
+5    good frames dropped as not a CONTROL frame to the port, including ARP
+     requests that are not answered
 6    CONTROL frames dropped with the receive FIFO full
-7    control records of an unknown type
+7    control records dropped by the MAC (type 0 or above 3, class above 1,
+     connection above 255, or an uncorrectable receive FIFO word)
 ===  ========================================================================
 
 ---------------------------
@@ -442,14 +474,15 @@ requests, and never sends CONTROL.
 4.2  Packets to the endpoint
 ============================
 
-The endpoint accepts on port p an Ethernet II frame with a good FCS to
-LOCAL_MAC, carrying IPv4 without options and unfragmented to LOCAL_IP and UDP
-to the local port, whose transport header has version 1 and type CONTROL and
-whose UDP length is 24 + 8 N for N records (1 to 64). The source addresses
-and the IPv4 header checksum are not checked, because the FCS covers the
-frame. The records (specification, Section 2.5, Control records) are applied
-in the order they appear. Every other frame is counted and dropped, except
-an ARP request for LOCAL_IP, which is answered.
+The endpoint accepts on port p an Ethernet II frame with a good FCS and no
+RX_ERR to LOCAL_MAC, carrying IPv4 without options and unfragmented to
+LOCAL_IP and UDP to the local port, whose transport header has version 1,
+type CONTROL and a payload length of 8 N for N records (1 to 64). The IPv4
+total length must be 52 + 8 N, the UDP length 32 + 8 N, and the IPv4 header
+checksum must be correct. The source addresses are not checked. The records
+(specification, Section 2.5, Control records) are applied in the order they
+appear. Every other frame is counted and dropped, except an ARP request for
+LOCAL_IP, which is answered.
 
 4.3  Far-end duties
 ===================
@@ -468,27 +501,31 @@ and the credit limit it grants. It must:
    CREDIT records with a limit that never moves back, carrying the
    connection's incarnation,
 5. answer every PROBE with an ACK record for each class and a CREDIT record,
-   carrying the probe's incarnation,
-6. send a NAK for a gap if a faster repair than the timeout is wanted.
+   carrying the probe's incarnation.
+
+NAK is not built in the engine. A NAK record is counted as ignored (engine
+event 9) and changes nothing, so a gap is repaired only by the timeout.
 
 The endpoint sends data of a connection only after it has received a record
 with the connection's current incarnation, so the far end has reset its state
 before the first DATA of an incarnation arrives. The rule for PROBE assumes
 that frames are not reordered between the endpoint and the far end, so a
-PROBE with another incarnation is newer than every frame before it. Sequence numbers start at 0
-at each open and wrap modulo 2^16, and the far end compares them as the
-specification defines in Section 4, Transport rules.
+PROBE with another incarnation is newer than every frame before it. Sequence
+numbers start at 0 at each open and wrap modulo 2^16, and the far end
+compares them as the specification defines in Section 4, Transport rules.
 
 4.4  Opening a connection
 =========================
 
 The crate controller opens connection k of port p as follows.
 
-1. Write CONN_TARGET with connection k, a new incarnation and the ordered
+1. Read CONN_COMMAND, check that pending is clear and note the count in bits
+   15:8.
+2. Write CONN_TARGET with connection k, a new incarnation and the ordered
    flag, then CONN_QUOTA and CONN_WINDOWS.
-2. Write CONN_COMMAND with operation 1.
-3. Read CONN_COMMAND until pending is clear with connection k in bits 15:8,
-   and check result 0.
+3. Write CONN_COMMAND with operation 1.
+4. Read CONN_COMMAND until pending is clear and bits 15:8 hold the noted
+   count plus one (modulo 256), and check result 0.
 
 The connection then sends PROBEs until the far end answers, and data flows
 once it is OPEN. Frames of connection k that arrive while it is CLOSED are
@@ -509,7 +546,8 @@ Requests                                       Outcome
 =============================================  ================================================================
 an ACK and a new packet of one connection in   The ACK is applied first. The new packet enters after it and gets
 one cycle                                      the next sequence number, and the ACK cannot cover it, because
-                                               its value is checked against the release frontier.
+                                               its value is checked against the next sequence number held
+                                               before the packet entered.
 an open command to a connection with packets   Rejected (result 1), and nothing changes.
 outstanding
 a close command to a connection with packets   Completed (result 0). SENT, WAITING and ADMITTED entries are
@@ -528,12 +566,8 @@ write of one tracker entry                     write.
 an ACK for a slot whose retransmission is      The slot becomes ACKED_BUSY. The retransmission is sent or
 queued                                         cancelled (the order is free), and the slot returns to the free
                                                list only on done.
-a NAK for an entry that is being               If the ACK is applied first, the NAK falls outside the range and
-acknowledged                                   is ignored and counted. If the NAK is first, the entry is sent
-                                               again and the ACK makes it ACKED_BUSY. Which comes first is the
-                                               order of the records in the CONTROL packet.
-a NAK and a timeout for one entry              The first makes the entry BUSY, and the second finds it BUSY and
-                                               does nothing, so one retransmission goes out.
+a NAK and an ACK or a timeout for one entry    The NAK is ignored and counted (engine event 9) in either order,
+                                               so only the ACK or the timeout acts on the entry.
 two ports' SDRAM writes to one channel         Served round robin, one whole burst at a time. The order between
                                                ports is free, and each port's writes keep their order.
 an SDRAM read and a write of one slot          A read accepted after the last word of the write returns the
@@ -541,10 +575,10 @@ an SDRAM read and a write of one slot          A read accepted after the last wo
 a CREDIT and a timeout for one connection      The CREDIT is applied first and may release one packet. The
                                                retransmission follows, and further packets that the CREDIT
                                                admitted are released by continuation events after it.
-a control record with a stale incarnation      Dropped and counted (engine event 12), with no change
+a control record with a stale incarnation      Dropped and counted (engine event 8), with no change
                                                in any state, also while the connection is OPENING.
 a close command and a control record of one    The command is applied first, and the record then finds the
-connection in one cycle                        connection CLOSED and is dropped and counted.
+connection in one cycle                        connection CLOSED and is dropped and counted (engine event 9).
 frames of links 2p and 2p+1                    Served round robin at packet boundaries. The order between the
                                                links is free, and each link's frames keep their order.
 a register read and a counter increment        The read returns the count before or after the increment, and

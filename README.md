@@ -78,6 +78,7 @@ record or test it comes from; the records name their commits.
 | Other unit clocks | Every unit meets its real clock alone except the MAC receive side (116 MHz of 125, frame FIFO write side). No unit reaches the one-third margin except the packet builder. `runs/unit-timing.md` |
 | Double error in a tracker entry | counted, but the owner search is not built, so the connection is not reset; one connection-word double error changed two other connections' output. Listed miss `upset-engine` |
 | NAK | not built in the engine (hint only; the timeout covers it) |
+| Engine against the specification | the engine checks an ACK against the next sequence number rather than the release frontier of Specification, Section 4.5; the configure command is always rejected; the quota is not range-checked; a window from 4,096 to 32,768 acts as 4,096. Interface, Section 3.5 |
 | Block RAMs | 180 DP16KD against the 152 of the plan, because the engine's connection record needs five table words |
 | Release runs | four seeds, hold, crossing delays in the routed design, line coverage, netlist smoke, four-state run, full-length rate runs and the DR-01, retransmit and stall cases were not run |
 
