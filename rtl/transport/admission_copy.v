@@ -7,7 +7,7 @@
 (* keep_hierarchy *)
 module admission_copy #(
     parameter COPY = 0,
-    parameter FB_WIDTH = 297
+    parameter FB_WIDTH = 333
 ) (
     input  wire                    clk,
     input  wire                    rst,

@@ -6,7 +6,7 @@
 
 (* keep_hierarchy *)
 module admission_core #(
-    parameter FB_WIDTH = 297
+    parameter FB_WIDTH = 333
 ) (
     input  wire                    clk,
     input  wire                    rst,
@@ -133,6 +133,21 @@ module admission_core #(
     wire                    rderr_due      = fb[283];
     wire [11:0]             rderr_slot     = fb[295:284];
     wire                    cmd_window_bad = fb[296];
+    wire [1:0]              fix_phase      = fb[298:297];
+    wire [11:0]             fix_slot       = fb[310:299];
+    wire [7:0]              fix_owner      = fb[318:311];
+    wire                    fix_found      = fb[319];
+    wire [12:0]             fix_count      = fb[332:320];
+
+    // tracker repair phases
+    localparam FIX_IDLE   = 2'd0;
+    localparam FIX_SEARCH = 2'd1;
+    localparam FIX_RESET  = 2'd2;
+    localparam FIX_PURGE  = 2'd3;
+
+    // A phase ends after this many sweep passes, one full sweep plus the
+    // passes that were beyond S3 when it began.
+    localparam FIX_SPAN = 13'd4104;
 
     // ========================================================================
     // Continuation and release queues
@@ -228,7 +243,9 @@ module admission_core #(
     wire pick_scrub   = free_slot_0 && scrub_due && !blocked(scrub_ptr, stage_locks, stage_conns);
     wire pick_cmd     = free_slot_0 && !pick_scrub && cmd_due && !blocked(command[`CMD_CONN], stage_locks, stage_conns);
     wire pick_rderr   = free_slot_0 && !pick_scrub && !pick_cmd && rderr_due;
-    wire free_slot_1  = free_slot_0 && !pick_scrub && !pick_cmd && !rderr_due;
+    wire pick_repair  = free_slot_0 && !pick_scrub && !pick_cmd && !rderr_due && fix_phase == FIX_RESET &&
+                        !blocked(fix_owner, stage_locks, stage_conns);
+    wire free_slot_1  = free_slot_0 && !pick_scrub && !pick_cmd && !rderr_due && !pick_repair;
     wire pick_sweep_1 = free_slot_1 && sweep_turn;
     wire pick_ctrl    = free_slot_1 && !sweep_turn && ctrl_valid && !blocked(ctrl_conn, stage_locks, stage_conns);
     wire pick_new     = free_slot_1 && !sweep_turn && !pick_ctrl && new_valid &&
@@ -237,7 +254,7 @@ module admission_core #(
 
     // Each stage carries its lock bit, so the interlock needs no kind decode.
     wire s0_lock = pick_cont ? locks(cont_head[`P_KIND], cont_head[`P_FLAG]) :
-                   (pick_scrub || pick_cmd || pick_ctrl || pick_new);
+                   (pick_scrub || pick_cmd || pick_repair || pick_ctrl || pick_new);
 
     assign new_take  = pick_new;
     assign ctrl_take = pick_ctrl;
@@ -266,6 +283,12 @@ module admission_core #(
         end else if (pick_rderr) begin
             s0_pass[`P_KIND]  = `K_RDERR;
             s0_pass[`P_SLOT]  = rderr_slot;
+        end else if (pick_repair) begin
+            s0_pass[`P_KIND]  = `K_RDERR;
+            s0_pass[`P_FLAG]  = 1'b1;
+            s0_pass[`P_TYPE]  = 2'd1;
+            s0_pass[`P_CONN]  = fix_owner;
+            s0_pass[`P_SLOT]  = fix_slot;
         end else if (pick_cmd) begin
             s0_pass[`P_KIND]  = `K_COMMAND;
             s0_pass[`P_CONN]  = command[`CMD_CONN];
@@ -287,6 +310,7 @@ module admission_core #(
         end else if (pick_sweep) begin
             s0_pass[`P_KIND]  = `K_SWEEP;
             s0_pass[`P_SLOT]  = sweep_ptr;
+            s0_pass[`P_CONN]  = sweep_ptr[7:0];
         end else begin
             s0_valid = 1'b0;
         end
@@ -502,6 +526,18 @@ module admission_core #(
     reg                     accepted, link_spawn;
     reg                     probe_candidate;
     wire [15:0]             cfg_probe = cfg[`CFG_PROBE];
+    reg                     entry_live, entry_broken;
+    reg                     fix_trigger, fix_match;
+    reg [7:0]               fix_match_owner;
+    reg [119:0]             request_list, data_list;
+
+    function list_reaches;
+        input [119:0] l;
+        input [11:0]  target;
+        begin
+            list_reaches = l[`L_LENGTH] != 13'd0 && (l[`L_HEAD] == target || l[`L_TAIL] == target);
+        end
+    endfunction
 
     always @* begin
         kind   = s3_pass[`P_KIND];
@@ -539,6 +575,31 @@ module admission_core #(
         ack_high      = 16'd0;
         age           = pass_count - s3_entry[`E_STAMP];
 
+        // tracker double errors
+        entry_live   = s3_entry[`E_STATE] == `S_WAITING || s3_entry[`E_STATE] == `S_BUSY ||
+                       s3_entry[`E_STATE] == `S_SENT;
+        entry_broken = s3_entry_double &&
+                       (kind == `K_LINK || kind == `K_FREE || kind == `K_RELEASE || kind == `K_FINISH ||
+                        kind == `K_TIMEOUT || kind == `K_DONE ||
+                        ((kind == `K_CLOSE || kind == `K_RDERR) && !s3_pass[`P_FLAG]));
+        fix_trigger  = entry_broken || (kind == `K_SWEEP && s3_entry_double);
+
+        // owner search on the sweep, by a live next pointer or a list end
+        request_list    = list_of(s3_record, 1'b0);
+        data_list       = list_of(s3_record, 1'b1);
+        fix_match       = 1'b0;
+        fix_match_owner = conn;
+        if (kind == `K_SWEEP) begin
+            if (!s3_entry_double && entry_live && s3_entry[`E_HAS_NEXT] && s3_entry[`E_NEXT] == fix_slot &&
+                slot != fix_slot) begin
+                fix_match       = 1'b1;
+                fix_match_owner = s3_entry[`E_CONN];
+            end else if (!s3_record_double && (list_reaches(request_list, fix_slot) ||
+                                               list_reaches(data_list, fix_slot))) begin
+                fix_match = 1'b1;
+            end
+        end
+
         // per-kind update of the working list and the connection word
         if (locks(kind, s3_pass[`P_FLAG]) && kind != `K_COMMAND && s3_record_double) begin
             // A double error in a connection word resets the connection. Its
@@ -553,6 +614,10 @@ module admission_core #(
                 entry = 64'd0;
                 counts[`EV_DROP_CLOSED] = 1'b1;
             end
+        end else if (entry_broken) begin
+            // The entry is left as it is and the chain ends here, so no pass
+            // acts on a corrupt state or follows a corrupt pointer.
+            record_en = 1'b0;
         end else begin
             case (kind)
             `K_REBUILD: begin
@@ -677,11 +742,30 @@ module admission_core #(
 
             `K_CLOSE: begin
                 record_en = 1'b1;
-                if (owned && list[`L_LENGTH] != 13'd0 && list[`L_HEAD] == slot && !link_pending) begin
-                    unlink_head;
-                    free_or_hold;
+                if (s3_pass[`P_FLAG]) begin
+                    // purge after a tracker double error, the lists are already gone
+                    if (record[`C_STATE] == `CONN_CLOSED) begin
+                        if (s3_pass[`P_HAS_SLOT] && s3_entry_double) begin
+                            entry      = 64'd0;
+                            entry_en   = 1'b1;
+                            entry_push = 1'b1;
+                        end else if (!s3_entry_double && entry_live && s3_entry[`E_CONN] == conn) begin
+                            entry[`E_STATE] = s3_entry[`E_STATE] == `S_BUSY ? `S_ACKED_BUSY : `S_FREE;
+                            entry_en   = 1'b1;
+                            entry_push = s3_entry[`E_STATE] != `S_BUSY;
+                        end
+
+                        // held is kept from before the reset, unless a connection word was lost too
+                        if (entry_push && record[`C_HELD] != 13'd0)
+                            record[`C_HELD] = record[`C_HELD] - 13'd1;
+                    end
+                end else begin
+                    if (owned && list[`L_LENGTH] != 13'd0 && list[`L_HEAD] == slot && !link_pending) begin
+                        unlink_head;
+                        free_or_hold;
+                    end
+                    evaluate_step = 1'b1;
                 end
-                evaluate_step = 1'b1;
             end
 
             `K_RELEASE: begin
@@ -716,8 +800,16 @@ module admission_core #(
             end
 
             `K_SWEEP: begin
-                if (s3_entry[`E_STATE] == `S_SENT && cfg_timeout != 6'd0 && age >= cfg_timeout &&
-                    !port_down) begin
+                if (fix_phase == FIX_PURGE &&
+                    (s3_entry_double ? slot == fix_slot : entry_live && s3_entry[`E_CONN] == fix_owner)) begin
+                    spawn_valid         = 1'b1;
+                    spawn[`P_KIND]      = `K_CLOSE;
+                    spawn[`P_FLAG]      = 1'b1;
+                    spawn[`P_CONN]      = fix_owner;
+                    spawn[`P_SLOT]      = slot;
+                    spawn[`P_HAS_SLOT]  = s3_entry_double;
+                end else if (!s3_entry_double && s3_entry[`E_STATE] == `S_SENT && cfg_timeout != 6'd0 &&
+                             age >= cfg_timeout && !port_down) begin
                     spawn_valid     = 1'b1;
                     spawn[`P_KIND]  = `K_TIMEOUT;
                     spawn[`P_CONN]  = s3_entry[`E_CONN];
@@ -751,6 +843,14 @@ module admission_core #(
                         spawn[`P_CONN]  = s3_entry[`E_CONN];
                         spawn[`P_SLOT]  = slot;
                     end
+                end else if (s3_pass[`P_TYPE] == 2'd1) begin
+                    // owner of a broken tracker entry, its lists are dropped
+                    // and the sweep frees its entries
+                    record[`LIST_BASE +: 2*`LIST_WIDTH] = {2*`LIST_WIDTH{1'b0}};
+                    record[`C_STATE] = `CONN_CLOSED;
+                    list          = 120'd0;
+                    record_en     = 1'b1;
+                    conn_reset    = 1'b1;
                 end else if (record[`C_STATE] != `CONN_CLOSED) begin
                     record[`C_STATE] = `CONN_CLOSED;
                     record_en     = 1'b1;
@@ -765,7 +865,8 @@ module admission_core #(
                     if (!s3_record_double && record[`C_STATE] != `CONN_CLOSED) begin
                         done_result = 2'd1;
                         counts[`EV_CMD_REJECT] = 1'b1;
-                    end else if (!s3_record_double && record[`C_HELD] != 13'd0) begin
+                    end else if ((!s3_record_double && record[`C_HELD] != 13'd0) ||
+                                 (fix_phase[1] && fix_owner == conn)) begin
                         done_result = 2'd2;
                     end else if (cmd_window_bad) begin
                         done_result = 2'd1;
@@ -854,6 +955,7 @@ module admission_core #(
     reg                     s3c_probe;
 
     reg [12:0]              s3c_next_order;
+    reg [9:0]               s3c_fix, s3b_fix, s4_fix, w_fix;
     always @(posedge clk) begin
         s3c_pass           <= s3_pass;
         s3c_record         <= record;
@@ -875,8 +977,9 @@ module admission_core #(
         s3c_counts         <= counts;
         s3c_flags          <= {conn_reset,
                              locks(kind, s3_pass[`P_FLAG]) ? s3_record_double : s3_entry_double,
-                             s3_entry_double || s3_record_double,
-                             s3_entry_single || s3_record_single};
+                             s3_entry_double || (s3_record_double && kind != `K_SWEEP),
+                             s3_entry_single || (s3_record_single && kind != `K_SWEEP)};
+        s3c_fix            <= {fix_trigger, fix_match, fix_match_owner};
         s3c_alloc          <= alloc_done;
         s3c_pool_return    <= pool_return;
         s3c_alloc_next     <= s3_entry[`E_NEXT];
@@ -951,6 +1054,7 @@ module admission_core #(
         s3b_alloc_has_next <= s3c_alloc_has_next;
         s3b_seq            <= s3c_seq;
         s3b_probe          <= s3c_probe;
+        s3b_fix            <= s3c_fix;
     end
 
     wire        s3b_klass = s3b_pass[`P_CLASS];
@@ -1146,6 +1250,7 @@ module admission_core #(
         s4_alloc_has_next <= s3b_alloc_has_next;
         s4_probe          <= out_probe;
         s4_probe_inc      <= s3b_record[`C_INC];
+        s4_fix            <= s3b_fix;
 
         w_record_en      <= s4_record_en;
         w_entry_en       <= s4_entry_en || s4_pool_return;
@@ -1163,6 +1268,7 @@ module admission_core #(
         w_alloc          <= s4_alloc;
         w_alloc_next     <= s4_alloc_next;
         w_alloc_has_next <= s4_alloc_has_next;
+        w_fix            <= s4_fix;
     end
 
     // ========================================================================
@@ -1193,6 +1299,12 @@ module admission_core #(
     reg                  n_rderr_due;
     reg [11:0]           n_rderr_slot;
     reg                  n_cmd_window_bad;
+    reg [1:0]            n_fix_phase;
+    reg [11:0]           n_fix_slot;
+    reg [7:0]            n_fix_owner;
+    reg                  n_fix_found;
+    reg [12:0]           n_fix_count;
+    reg                  w_sweep;
 
     always @* begin
         n_cq_wr = cq_wr;  n_cq_rd = cq_rd;  n_cq_count = cq_count;
@@ -1213,6 +1325,8 @@ module admission_core #(
         n_probe_target = probe_target;  n_probe_inc = probe_inc;
         n_probe_prescale = probe_prescale + 8'd1;
         n_probe_count = probe_count;  n_probe_epoch = probe_epoch;
+        n_fix_phase = fix_phase;  n_fix_slot = fix_slot;  n_fix_owner = fix_owner;
+        n_fix_found = fix_found;  n_fix_count = fix_count;
 
         // continuation queue
         if (spawn_voted[`PASS_WIDTH]) begin
@@ -1308,6 +1422,39 @@ module admission_core #(
             n_probe_inc     = s4_probe_inc;
         end
 
+        // tracker repair, search and purge ride on the sweep
+        w_sweep = w_valid && w_pass[`P_KIND] == `K_SWEEP;
+        case (fix_phase)
+        FIX_IDLE:
+            if (w_valid && w_fix[9]) begin
+                n_fix_phase = FIX_SEARCH;
+                n_fix_slot  = w_pass[`P_SLOT];
+                n_fix_found = 1'b0;
+                n_fix_count = 13'd0;
+            end
+        FIX_SEARCH:
+            if (w_sweep) begin
+                n_fix_count = fix_count + 13'd1;
+                if (w_fix[8]) begin
+                    n_fix_found = 1'b1;
+                    n_fix_owner = w_fix[7:0];
+                end
+                if (fix_count == FIX_SPAN - 13'd1)
+                    n_fix_phase = (fix_found || w_fix[8]) ? FIX_RESET : FIX_IDLE;
+            end
+        FIX_RESET:
+            if (pick_repair) begin
+                n_fix_phase = FIX_PURGE;
+                n_fix_count = 13'd0;
+            end
+        default:
+            if (w_sweep) begin
+                n_fix_count = fix_count + 13'd1;
+                if (fix_count == FIX_SPAN - 13'd1)
+                    n_fix_phase = FIX_IDLE;
+            end
+        endcase
+
         // table rebuild after reset
         if (pick_rebuild) begin
             n_rebuild = rebuild + 13'd1;
@@ -1329,7 +1476,8 @@ module admission_core #(
             state <= {FB_WIDTH{1'b0}};
             state[231] <= 1'b1;
         end else begin
-            state <= {n_cmd_window_bad, n_rderr_slot, n_rderr_due, n_probe_epoch, n_probe_count, n_probe_prescale, n_probe_inc, n_probe_target,
+            state <= {n_fix_count, n_fix_found, n_fix_owner, n_fix_slot, n_fix_phase,
+                      n_cmd_window_bad, n_rderr_slot, n_rderr_due, n_probe_epoch, n_probe_count, n_probe_prescale, n_probe_inc, n_probe_target,
                       n_probe_pending, n_rebuilding, n_rebuild, n_cmd_due, n_command, n_scrub_due, n_scrub_ptr,
                       n_sweep_turn, n_pass_count, n_sweep_ptr, n_alloc_busy, n_free_total,
                       n_b_valid, n_b_head, n_a_valid, n_a_head, n_pool_count, n_pool,

@@ -66,7 +66,7 @@ module transport_engine #(
     input  wire [11:0] rd_error_slot
 );
 
-    localparam FB_WIDTH = 297;
+    localparam FB_WIDTH = 333;
 
     // ========================================================================
     // Copy buses

@@ -152,6 +152,8 @@ module tb_transport_engine;
     reg  [15:0] probe_inc_log [0:255];
     integer     probe_index;
     integer     conn_resets = 0;
+    reg         broken_armed = 1'b0;
+    reg  [11:0] broken_slot = 12'd0;
 
     initial
         for (probe_index = 0; probe_index < 256; probe_index = probe_index + 1)
@@ -200,6 +202,12 @@ module tb_transport_engine;
 
         if (ev_conn_reset)
             conn_resets = conn_resets + 1;
+
+        // the reset is where the engine acts on a broken tracker entry
+        if (ev_conn_reset && broken_armed) begin
+            $fdisplay(trace, "DERR t=%0d port=0 target=entry index=%0d", cycle, broken_slot);
+            broken_armed = 1'b0;
+        end
 
         if (probe_valid) begin
             $fdisplay(trace, "PROBE t=%0d port=0 conn=%0d inc=%0d", cycle, probe_conn, probe_incarnation);
@@ -556,6 +564,49 @@ module tb_transport_engine;
         check(!resp_accept_log[resp_count-1], "connection closed after read error");
         run_command(2'd1, 8'd31, 16'd13, 1'b0, 13'd4, 16'd4, 16'd4);
         check(last_result == 2'd0, "connection opens again after read error");
+
+        // double error in a live tracker entry resets its owner only
+        run_command(2'd1, 8'd40, 16'd21, 1'b0, 13'd8, 16'd8, 16'd8);
+        run_command(2'd1, 8'd41, 16'd22, 1'b0, 13'd8, 16'd8, 16'd8);
+        send_ctrl(2'd2, 1'b1, 8'd40, 16'd8, 16'd21);
+        send_ctrl(2'd2, 1'b1, 8'd41, 16'd8, 16'd22);
+        first = resp_count;
+        send_new(8'd40, 1'b1, 11'd100, 1'b0);
+        send_new(8'd40, 1'b1, 11'd100, 1'b0);
+        send_new(8'd40, 1'b1, 11'd100, 1'b0);
+        wait_responses;
+        idle(60);
+        count = conn_resets;
+        slot_data = resp_slot_log[first+1];
+        @(negedge clk);
+        broken_slot  = slot_data;
+        broken_armed = 1'b1;
+        dut.tracker_table.memory[slot_data] = dut.tracker_table.memory[slot_data] ^ 72'h4000_0010;
+        index = 0;
+        while (conn_resets == count && index < 30000) begin
+            @(posedge clk);
+            index = index + 1;
+        end
+        check(conn_resets == count + 1, "tracker double error resets the owner");
+        releases_before = rel_count;
+        send_new(8'd41, 1'b1, 11'd60, 1'b0);
+        wait_responses;
+        idle(60);
+        check(resp_accept_log[resp_count-1] && rel_count == releases_before + 1 &&
+              rel_conn_log[rel_count-1] == 8'd41, "other connection continues after tracker double error");
+        send_new(8'd40, 1'b1, 11'd10, 1'b0);
+        wait_responses;
+        check(!resp_accept_log[resp_count-1], "owner closed after tracker double error");
+        idle(9000);
+        run_command(2'd1, 8'd40, 16'd23, 1'b0, 13'd8, 16'd8, 16'd8);
+        check(last_result == 2'd0, "owner opens again after tracker purge");
+        send_ctrl(2'd2, 1'b1, 8'd40, 16'd8, 16'd23);
+        releases_before = rel_count;
+        send_new(8'd40, 1'b1, 11'd10, 1'b0);
+        wait_responses;
+        idle(60);
+        check(resp_accept_log[resp_count-1] && rel_count == releases_before + 1,
+              "owner runs again after tracker purge");
 
         $fclose(trace);
         $display("%0d passed, %0d failed", passed, failed);

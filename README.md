@@ -76,7 +76,7 @@ record or test it comes from; the records name their commits.
 | Fit | The full design needs about 162% of the LUTs (TRELLIS_COMB 135,942 of 83,640) and 94% of the flip-flops at `make pack` on commit 7cdbaee; the twelve engine copies take about 7,800 cells each. `runs/synthesis-pack.md`. It has not been placed or routed, so no clock has a routed figure and no bitstream is packed. Specification, Section 1.2 |
 | Core clock 90 MHz | Engine alone routes at 66 to 70 MHz (S0 selection loop); port datapath alone at 96.8 MHz; register block 89 to 92 MHz. `runs/unit-timing.md` |
 | Other unit clocks | Every unit meets its real clock alone except the MAC receive side (116 MHz of 125, frame FIFO write side). No unit reaches the one-third margin except the packet builder. `runs/unit-timing.md` |
-| Double error in a tracker entry | counted, but the owner search is not built, so the connection is not reset; one connection-word double error changed two other connections' output. Listed miss `upset-engine` |
+| Double errors | a double error in a tracker entry resets its owner, found by the timer sweep, about one sweep after detection; one double error in a connection word changed the order of two first sends of another connection (not analysed), listed miss `upset-engine`. Broken free and acknowledged-busy entries are only counted, and their slot can be lost |
 | NAK | not built in the engine (hint only; the timeout covers it) |
 | Engine against the specification | the engine checks an ACK against the next sequence number rather than the release frontier of Specification, Section 4.5; the configure command is always rejected; the quota is not range-checked; a window from 4,096 to 32,768 acts as 4,096. Interface, Section 3.5 |
 | Block RAMs | 180 DP16KD against the 152 of the plan, because the engine's connection record needs five table words |

@@ -46,3 +46,15 @@ NAK records are ignored (rtl/transport/admission_core.v, line 624), so the far e
 ## 4. Not covered
 
 Flip-flops outside the three copies were not injected: the voters, the encoders, the write-data register after the encoder, the EBR output register and the RAM read registers. The plan does not triplicate these. An upset in the encoded write word or in the read register appears as a single error in one word and is covered by the ram1 runs only in effect. The reset synchronizers, command synchronizers and clock-loss flags sit in the core registers, not in the engine, and were not injected. Units that are not triplicated (link receivers, MAC, datapath, SDRAM controller) and the frame FIFO were not injected. Upsets at a clock edge, multiple-bit upsets in flip-flops and flips during reset or the table rebuild were not tried. The probe output was constant in every run. The Icarus build of the same campaign was started with a reduced run list to confirm the mechanism under a second simulator.
+
+
+## Owner search for tracker double errors
+
+The first campaign found that a double error in a live tracker entry was counted but never reset its connection (runs entry3 and entry6), and that run entry3 stalled the engine. The engine now leaves a broken entry unchanged, takes its owner from the timer sweep (a live entry whose next pointer reaches the slot, or a connection whose head or tail is the slot) and resets that connection, then frees its entries over a second sweep. The engine testbench flips two bits in an entry in the middle of a data list and expects exactly that connection to be reset while another keeps running. It failed 3 checks on the previous engine and passes 34 of 34 now.
+
+| Campaign run (seed 1, Verilator) | entry3 | entry6 | record4 | Final line |
+|---|---|---|---|---|
+| before the owner search | missed | missed | spread | 34 passed, 3 failed |
+| after | detected, connection 3 reset, others unchanged | detected, connection 6 reset, others unchanged | spread | 36 passed, 1 failed |
+
+Run record4 flips two bits of connection 4's table word. Connection 4 is reset as it must be, but the order of a request and a data first send of connection 3 differs from the clean run, so the run counts as spread. It failed the same way before the change. Whether the engine or the comparison, which does not tie the two classes of an ordered connection together, is at fault has not been analysed.
