@@ -901,11 +901,13 @@ MAC transmit FIFO       the frame goes out with a bad FCS and the retransmission
                         recovers it
 MAC receive FIFO        the control frame is dropped, which is harmless
 connection table        the connection is reset as by a close
-tracker entry           the owner is found from the entry whose next pointer reaches the
-                        entry or the connection whose head it is (at most 4,096 reads),
-                        that connection is reset, and every entry holding its number is
-                        freed by a scan. If the entry was on the free list, the free
-                        list is rebuilt by a scan.
+tracker entry           the entry is left unchanged and the chain that read it ends. The
+                        timer sweep, which also reads the connection table, finds the
+                        owner from the live entry whose next pointer reaches the slot or
+                        the connection whose head or tail it is (one sweep, 4,104
+                        passes), resets that connection and frees its entries over a
+                        second sweep. A broken free or ACKED_BUSY entry is counted only,
+                        and its slot is lost until a core reset.
 ======================  ==================================================================
 
 A connection reset by a double error is counted, and ``ev_conn_reset`` pulses.
