@@ -77,8 +77,8 @@ DR-11  64-byte frames gave 1.1 M packets/s per    high      The builder packs fr
                                                             stated.
 DR-12  A tracker entry split over two words did   high      One codeword per entry, and the owner is   A double error in a tracker entry in the upset
        not fit, and a double error loses the                found from the list pointer that reaches   campaign (Upset Injection on the Transport
-       owner.                                               the entry.                                 Engine, Section 3) fails (listed miss), because
-                                                                                                       the owner search is not built.
+       owner.                                               the entry.                                 Engine) resets only its owner (passes); the
+                                                                                                       engine testbench checks it (passes).
 DR-13  An SDRAM controller cannot hold a write    medium    Four EBRs per controller, with the         ``make synth`` gives 180 DP16KD of 208, more
        and a read buffer from two clock domains             arithmetic recorded in the specification.  than the 152 of the plan and the 168 of the
        in two EBRs.                                                                                    estimate, because the connection record needs
