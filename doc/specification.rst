@@ -68,15 +68,15 @@ of the pack.
 ============  =======  =======  ====
 Resource         Used   Device   Use
 ============  =======  =======  ====
-TRELLIS_COMB  135,942   83,640  162%
-TRELLIS_FF     78,710   83,640   94%
+TRELLIS_COMB  141,630   83,640  169%
+TRELLIS_FF     79,742   83,640   95%
 DP16KD            180      208   86%
 TRELLIS_IO        202      365   55%
 EHXPLLL             3        4   75%
 ============  =======  =======  ====
 
 Most of the excess is in the twelve engine copies, three per port, of about
-7,800 cells each (4,354 LUT4 and 3,072 flip-flops). The EBR count is 12 above the 168 of Section 1.1. The
+8,400 cells each on commit adf2ba7, after the tracker repair was added (4,354 LUT4 and 3,072 flip-flops each on commit 7cdbaee, before it). The EBR count is 12 above the 168 of Section 1.1. The
 engine's connection record takes five table words, each a 256 x 72 table in
 2 EBRs, so an engine takes 10 EBRs rather than 8. The two event counter RAMs
 take 2 EBRs each.

@@ -73,7 +73,7 @@ record or test it comes from; the records name their commits.
 
 | Item | Best figure and cause |
 |---|---|
-| Fit | The full design needs about 162% of the LUTs (TRELLIS_COMB 135,942 of 83,640) and 94% of the flip-flops at `make pack` on commit 7cdbaee; the twelve engine copies take about 7,800 cells each. `runs/synthesis-pack.md`. It has not been placed or routed, so no clock has a routed figure and no bitstream is packed. Specification, Section 1.2 |
+| Fit | The full design needs about 169% of the LUTs (TRELLIS_COMB 141,630 of 83,640) and 95% of the flip-flops at `make pack` on commit adf2ba7; the twelve engine copies take about 8,400 cells each. `runs/synthesis-pack.md`. It has not been placed or routed, so no clock has a routed figure and no bitstream is packed. Specification, Section 1.2 |
 | Core clock 90 MHz | Engine alone routes at 66 to 70 MHz (S0 selection loop); port datapath alone at 96.8 MHz; register block 89 to 92 MHz. `runs/unit-timing.md` |
 | Other unit clocks | Every unit meets its real clock alone except the MAC receive side (116 MHz of 125, frame FIFO write side). No unit reaches the one-third margin except the packet builder. `runs/unit-timing.md` |
 | Double errors | a double error in a tracker entry resets its owner, found by the timer sweep, about one sweep after detection; one double error in a connection word changed the order of two first sends of another connection (not analysed), listed miss `upset-engine`. Broken free and acknowledged-busy entries are only counted, and their slot can be lost |

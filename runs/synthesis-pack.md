@@ -32,6 +32,15 @@ Each engine copy is about 4,350 LUT4 and 3,070 flip-flops, so one port's engine 
 
 A synthesis of the working tree at 16:54, with the first engine, gave 129,606 LUT cells (154%), and one at 17:15, with a partly reworked engine, gave 133,318 (159%). Neither was from a commit. Before the register block moved its counters into block RAM and shared its next-state logic, that block alone took about 16,400 LUT cells; it now takes about 5,900.
 
-## 4. Not done
+## 4. Last run
+
+The same CI entry on a clean clone of commit adf2ba7, which adds the engine's repair of tracker entries with a double error, passed all eight stages (pack and the upset campaign as listed misses) in about 23 minutes: lint 10 s, pytest 6 s, unit 341 s, top 201 s, upset 68 s, synth 690 s, pack 24 s, planted faults 51 s. The repair grew each engine copy from 7,803 to 8,410 cells.
+
+```
+Info:           TRELLIS_FF:   79742/  83640    95%
+Info:         TRELLIS_COMB:  141630/  83640   169%
+```
+
+## 5. Not done
 
 No placement, routing, timing, hold or bitstream exists for the full design. The copy stripes of flow/tmr_regions.py were drawn for copies of about 1,500 LUTs and are too small for copies of this size.
