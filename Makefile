@@ -12,7 +12,7 @@ UNITS_ICARUS    := common common_ecc common_fifo fe_link_receiver packet_builder
                    system_watchdog system_clock_monitor system_scrubber
 UNITS_VERILATOR := transport_engine
 
-.PHONY: ci lint unit pytest top upset synth pack mutation model pnr seeds full clean
+.PHONY: ci lint unit pytest top upset synth pack mutation model area pnr seeds full clean
 
 # continuous integration: everything that fits in twenty minutes
 ci: lint pytest unit top upset synth pack mutation
@@ -49,6 +49,10 @@ mutation:
 # outside continuous integration
 model:
 	$(MAKE) -C formal model
+
+# size of every unit, hierarchy kept
+area:
+	flow/area_by_unit.sh
 
 pnr: synth
 	flow/pnr.sh $(SEED)

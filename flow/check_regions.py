@@ -12,7 +12,13 @@ inside = {}
 outside = []
 columns = {}
 
+dump_path = os.environ.get("PLACEMENT_DUMP")
+dump = open(dump_path, "w") if dump_path else None
+
 for name, cell in ctx.cells:
+    if dump and cell.bel:
+        spot = ctx.getBelLocation(cell.bel)
+        dump.write("%d %d %s %s\n" % (spot.x, spot.y, cell.type, name))
     region = tmr_regions.region_of(name)
     if region is None:
         continue
@@ -27,6 +33,9 @@ for name, cell in ctx.cells:
     span = columns.setdefault(copy, [999, -1])
     span[0] = min(span[0], location.x)
     span[1] = max(span[1], location.x)
+
+if dump:
+    dump.close()
 
 lines = ["%-18s %6d cells inside" % (key, inside[key]) for key in sorted(inside)]
 copies = sorted(columns)

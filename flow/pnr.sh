@@ -15,16 +15,22 @@ cd "$root"
 
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
 
-stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/check_regions.py flow/pnr.sh | sha256sum | cut -c1-16)
+stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/tmr_regions.py flow/check_regions.py \
+        flow/pnr.sh flow/timing_summary.py | sha256sum | cut -c1-16)
 stamp="$stamp $seed $*"
-if [ -f "$build/readout_top.bit" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
+if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr seed $seed: up to date"
-    exit 0
+    cat "$build/timing.txt"
+    grep -q "^RESULT PASS" "$build/timing.txt"
+    exit
 fi
-rm -f "$build/stamp" "$build/readout_top.bit"
+rm -f "$build/stamp" "$build/timing.txt" "$build/report.json" "$build/readout_top.config" "$build/readout_top.bit"
 
 # place and route
-REGION_REPORT=$build/regions.txt \
+# A missed clock makes nextpnr exit with an error after it has written its
+# report and configuration, so the figures are still read below.
+status=0
+REGION_REPORT=$build/regions.txt PLACEMENT_DUMP=$build/placement.txt \
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" \
     --lpf constraints/readout_top.lpf \
@@ -35,10 +41,21 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --report "$build/report.json" \
     --textcfg "$build/readout_top.config" \
     --log "$build/nextpnr.log" \
-    "$@" > /dev/null 2>&1 || { tail -40 "$build/nextpnr.log"; exit 1; }
+    "$@" > /dev/null 2>&1 || status=$?
+
+[ -f "$build/report.json" ] || { tail -40 "$build/nextpnr.log"; echo "pnr seed $seed: no report"; exit 1; }
+grep -q "RESULT PASS" "$build/regions.txt" || { echo "pnr seed $seed: region check failed"; exit 1; }
 
 # bitstream, starting the golden image on a watchdog reload
-ecppack --compress --bootaddr 0x200000 "$build/readout_top.config" "$build/readout_top.bit"
+if [ -f "$build/readout_top.config" ]; then
+    ecppack --compress --bootaddr 0x200000 "$build/readout_top.config" "$build/readout_top.bit"
+fi
 
-python3 flow/timing_summary.py "$build/report.json" "$build/nextpnr.log" | tee "$build/timing.txt"
+python3 flow/placement_picture.py "$build/placement.txt" "$build/placement.png"
+
+summary=0
+python3 flow/timing_summary.py "$build/report.json" "$build/nextpnr.log" > "$build/timing.txt" || summary=$?
+cat "$build/timing.txt"
+echo "nextpnr exit status $status" | tee -a "$build/timing.txt"
 echo "$stamp" > "$build/stamp"
+[ "$status" -eq 0 ] && [ "$summary" -eq 0 ] && [ -f "$build/readout_top.bit" ]

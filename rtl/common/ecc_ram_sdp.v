@@ -4,7 +4,8 @@
 
 module ecc_ram_sdp #(
     parameter ADDR_WIDTH      = 9,
-    parameter REGISTER_OUTPUT = 0
+    parameter REGISTER_OUTPUT = 0,
+    parameter COLLISION_FREE  = 0
 ) (
     input  wire                  clk,
     input  wire                  wr_en,
@@ -25,7 +26,7 @@ module ecc_ram_sdp #(
         .check (wr_check)
     );
 
-    ram_sdp #(.WIDTH(72), .ADDR_WIDTH(ADDR_WIDTH)) memory (
+    ram_sdp #(.WIDTH(72), .ADDR_WIDTH(ADDR_WIDTH), .COLLISION_FREE(COLLISION_FREE)) memory (
         .clk     (clk),
         .wr_en   (wr_en),
         .wr_addr (wr_addr),

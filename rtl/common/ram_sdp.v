@@ -3,8 +3,9 @@
 // ============================================================================
 
 module ram_sdp #(
-    parameter WIDTH      = 72,
-    parameter ADDR_WIDTH = 9
+    parameter WIDTH          = 72,
+    parameter ADDR_WIDTH     = 9,
+    parameter COLLISION_FREE = 0
 ) (
     input  wire                  clk,
     input  wire                  wr_en,
@@ -15,6 +16,10 @@ module ram_sdp #(
     output reg  [WIDTH-1:0]      rd_data
 );
 
+    // With COLLISION_FREE set the owner never reads the address it writes in
+    // the same cycle, so synthesis drops the old-data bypass. Such a read
+    // returns unknown data in simulation to expose a broken promise.
+    (* no_rw_check = COLLISION_FREE *)
     reg [WIDTH-1:0] memory [0:(1<<ADDR_WIDTH)-1];
 
     // Block and distributed RAM hold zeros after configuration.
@@ -28,6 +33,10 @@ module ram_sdp #(
             memory[wr_addr] <= wr_data;
         if (rd_en)
             rd_data <= memory[rd_addr];
+`ifndef SYNTHESIS
+        if (COLLISION_FREE && rd_en && wr_en && rd_addr == wr_addr)
+            rd_data <= {WIDTH{1'bx}};
+`endif
     end
 
 endmodule
