@@ -10,18 +10,40 @@ passed=0
 failed=0
 missed=()
 
-for stage in lint pytest unit top upset synth pack mutation; do
-    started=$(date +%s)
-    if make --no-print-directory "$stage" > "build/ci/$stage.log" 2>&1; then
+record() {
+    local stage=$1 result=$2 started=$3
+    if [ "$result" = 0 ]; then
         passed=$((passed + 1))
-        result=pass
+        printf '%-10s %-5s %5d s\n' "$stage" pass $(( $(date +%s) - started ))
     else
         failed=$((failed + 1))
         missed+=("$stage")
-        result=FAIL
+        printf '%-10s %-5s %5d s\n' "$stage" FAIL $(( $(date +%s) - started ))
+        tail -25 "build/ci/$stage.log"
     fi
-    printf '%-10s %-5s %5d s\n' "$stage" "$result" $(( $(date +%s) - started ))
-    [ "$result" = pass ] || tail -25 "build/ci/$stage.log"
+}
+
+run_stage() {
+    local started
+    started=$(date +%s)
+    make --no-print-directory "$1" > "build/ci/$1.log" 2>&1
+    record "$1" $? "$started"
+}
+
+# synthesis runs beside the simulations, on its own core
+synth_started=$(date +%s)
+make --no-print-directory synth > build/ci/synth.log 2>&1 &
+synth_job=$!
+
+for stage in lint pytest unit top upset; do
+    run_stage "$stage"
+done
+
+wait "$synth_job"
+record synth $? "$synth_started"
+
+for stage in pack mutation; do
+    run_stage "$stage"
 done
 
 [ ${#missed[@]} -eq 0 ] || echo "failed stages: ${missed[*]}"
