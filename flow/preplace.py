@@ -19,7 +19,7 @@ for name, cell in ctx.cells:
     port, copy = region
     region_name = "engine%d_copy_%s" % (port, copy)
     if region_name not in created:
-        ctx.createRectangularRegion(region_name, *tmr_regions.bounds(port, copy))
+        ctx.createRectangularRegion(region_name, *tmr_regions.placement_bounds(port, copy))
         created.add(region_name)
     ctx.constrainCellToRegion(name, region_name)
     constrained[region_name] = constrained.get(region_name, 0) + 1

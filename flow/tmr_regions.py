@@ -39,6 +39,16 @@ def bounds(port, copy):
     return x0, y0, x1, y1
 
 
+def placement_bounds(port, copy):
+    """Region given to the placer, one column inside the stripe on the left.
+
+    The placer may put the feed-in LUT of a carry chain one column left of
+    the chain, outside the region of the chain's own cells.
+    """
+    x0, y0, x1, y1 = bounds(port, copy)
+    return x0 + 1, y0, x1, y1
+
+
 def check_plan():
     spans = sorted(STRIPES.values())
     for (left_start, left_end), (right_start, right_end) in zip(spans, spans[1:]):
