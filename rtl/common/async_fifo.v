@@ -54,25 +54,27 @@ module async_fifo #(
     endfunction
 
     // pointers
-    reg  [ADDR_WIDTH:0] rd_pointer;
-    reg  [ADDR_WIDTH:0] rd_gray;
-    (* async_reg = "true" *) reg [ADDR_WIDTH:0] wr_gray_meta;
-    (* async_reg = "true" *) reg [ADDR_WIDTH:0] wr_gray_sync;
-    wire [WIDTH-1:0]    memory_data;
-    wire                fetch;
-
-    // write side
     reg  [ADDR_WIDTH:0] wr_pointer;
     reg  [ADDR_WIDTH:0] wr_gray;
+    reg  [ADDR_WIDTH:0] rd_pointer;
+    reg  [ADDR_WIDTH:0] rd_gray;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] rd_gray_meta;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] rd_gray_sync;
-    wire [ADDR_WIDTH:0] rd_pointer_seen = from_gray(rd_gray_sync);
-    wire [ADDR_WIDTH:0] wr_used = wr_pointer - rd_pointer_seen;
-    wire                full = wr_used[ADDR_WIDTH];
-    wire                write = wr_valid && wr_ready;
+    (* async_reg = "true" *) reg [ADDR_WIDTH:0] wr_gray_meta;
+    (* async_reg = "true" *) reg [ADDR_WIDTH:0] wr_gray_sync;
+
+    // ------------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------------
+
+    // Full is compared in Gray code, which keeps the conversion and the
+    // subtraction off the write enable. One lap ahead differs in the two
+    // top bits only.
+    wire full  = wr_gray == {~rd_gray_sync[ADDR_WIDTH:ADDR_WIDTH-1], rd_gray_sync[ADDR_WIDTH-2:0]};
+    wire write = wr_valid && wr_ready;
 
     assign wr_ready = !wr_side_rst && !full;
-    assign wr_level = wr_used;
+    assign wr_level = wr_pointer - from_gray(rd_gray_sync);
 
     always @(posedge wr_clk or posedge wr_side_rst)
         if (wr_side_rst) begin
@@ -89,10 +91,53 @@ module async_fifo #(
             end
         end
 
-    // storage
+    // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+
+    wire                empty = rd_gray == wr_gray_sync;
+    wire                fetch;
+
+    always @(posedge rd_clk or posedge rd_side_rst)
+        if (rd_side_rst) begin
+            rd_pointer   <= 0;
+            rd_gray      <= 0;
+            wr_gray_meta <= 0;
+            wr_gray_sync <= 0;
+        end else begin
+            wr_gray_meta <= wr_gray;
+            wr_gray_sync <= wr_gray_meta;
+            if (fetch) begin
+                rd_pointer <= rd_pointer + 1'b1;
+                rd_gray    <= to_gray(rd_pointer + 1'b1);
+            end
+        end
+
+    // ------------------------------------------------------------------------
+    // Storage and output
+    // ------------------------------------------------------------------------
+
+    // The block RAM output register is the fall-through stage. Distributed
+    // RAM is read asynchronously and gets a register of its own.
+    reg                 out_valid;
+    wire [WIDTH-1:0]    memory_data;
+
+    assign fetch    = !rd_side_rst && !empty && (!out_valid || rd_ready);
+    assign rd_valid = out_valid && !rd_side_rst;
+    assign rd_level = from_gray(wr_gray_sync) - rd_pointer + out_valid;
+
+    always @(posedge rd_clk or posedge rd_side_rst)
+        if (rd_side_rst)
+            out_valid <= 1'b0;
+        else if (fetch)
+            out_valid <= 1'b1;
+        else if (rd_ready)
+            out_valid <= 1'b0;
 
     generate
         if (LUTRAM) begin : lut_storage
+            reg [WIDTH-1:0] out_data;
+
             ram_lut_dc #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) memory (
                 .wr_clk  (wr_clk),
                 .wr_en   (write),
@@ -101,6 +146,12 @@ module async_fifo #(
                 .rd_addr (rd_pointer[ADDR_WIDTH-1:0]),
                 .rd_data (memory_data)
             );
+
+            always @(posedge rd_clk)
+                if (fetch)
+                    out_data <= memory_data;
+
+            assign rd_data = out_data;
         end else begin : block_storage
             ram_sdp_dc #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) memory (
                 .wr_clk  (wr_clk),
@@ -112,45 +163,7 @@ module async_fifo #(
                 .rd_addr (rd_pointer[ADDR_WIDTH-1:0]),
                 .rd_data (memory_data)
             );
-        end
-    endgenerate
 
-    // read side
-    wire [ADDR_WIDTH:0] wr_pointer_seen = from_gray(wr_gray_sync);
-    wire                empty = rd_pointer == wr_pointer_seen;
-    reg                 out_valid;
-    reg  [WIDTH-1:0]    out_data;
-
-    assign fetch    = !rd_side_rst && !empty && (!out_valid || rd_ready);
-    assign rd_valid = out_valid && !rd_side_rst;
-    assign rd_level = wr_pointer_seen - rd_pointer + out_valid;
-
-    always @(posedge rd_clk or posedge rd_side_rst)
-        if (rd_side_rst) begin
-            rd_pointer   <= 0;
-            rd_gray      <= 0;
-            wr_gray_meta <= 0;
-            wr_gray_sync <= 0;
-            out_valid    <= 1'b0;
-        end else begin
-            wr_gray_meta <= wr_gray;
-            wr_gray_sync <= wr_gray_meta;
-            if (fetch) begin
-                rd_pointer <= rd_pointer + 1'b1;
-                rd_gray    <= to_gray(rd_pointer + 1'b1);
-                out_valid  <= 1'b1;
-            end else if (rd_ready)
-                out_valid <= 1'b0;
-        end
-
-    // the block RAM output register is the FWFT stage; LUT RAM needs one of its own
-    generate
-        if (LUTRAM) begin : lut_output
-            always @(posedge rd_clk)
-                if (fetch)
-                    out_data <= memory_data;
-            assign rd_data = out_data;
-        end else begin : block_output
             assign rd_data = memory_data;
         end
     endgenerate

@@ -38,10 +38,11 @@ module frame_fifo_async #(
     output reg                   scrub_wrap
 );
 
-    localparam DEPTH       = 1 << ADDR_WIDTH;
-    localparam DESC_WIDTH  = META_WIDTH + 2 * (ADDR_WIDTH + 1) + 3;
-    localparam DESC_CHECK  = (DESC_WIDTH <= 11) ? 5 : (DESC_WIDTH <= 26) ? 6 :
-                             (DESC_WIDTH <= 57) ? 7 : 8;
+    localparam DEPTH      = 1 << ADDR_WIDTH;
+    localparam DESC_DEPTH = 1 << DESC_ADDR_WIDTH;
+    localparam DESC_WIDTH = META_WIDTH + 2 * (ADDR_WIDTH + 1) + 3;
+    localparam DESC_CHECK = (DESC_WIDTH <= 11) ? 5 : (DESC_WIDTH <= 26) ? 6 :
+                            (DESC_WIDTH <= 57) ? 7 : 8;
 
     // joint reset of both sides
     wire wr_side_rst;
@@ -78,8 +79,7 @@ module frame_fifo_async #(
     // Write side
     // ------------------------------------------------------------------------
 
-    // The write pointer, frame start and word count are triplicated, so an
-    // upset in one copy is voted away and never shifts a frame.
+    // triplicated pointers
     wire [ADDR_WIDTH:0] wr_pointer;
     wire [ADDR_WIDTH:0] frame_start;
     wire [ADDR_WIDTH:0] word_count;
@@ -94,39 +94,29 @@ module frame_fifo_async #(
     reg                 space;
     wire [ADDR_WIDTH:0] used = wr_pointer - released_seen;
     wire [DESC_ADDR_WIDTH:0] desc_level;
-    wire                desc_wr_ready;
     wire                write = in_valid && in_ready;
 
     // Ready comes from registers and lags one write, so two words of the
     // data RAM and two descriptors are held in reserve.
     assign in_ready = !wr_side_rst && space;
 
-    // The descriptor is checked against the pointer, so one upset in wr_pointer,
-    // frame_start or word_count drops at most the frame being written.
-    // The check is registered to keep the adder off the pointer loop, so a
+    // The write pointer must equal the frame start plus the word count. The
+    // check is registered to keep the adder off the pointer loop, so a
     // disagreement is acted on one cycle after it appears.
     reg  disagree;
     wire consistent = !disagree;
     wire commit     = write && in_last && !in_drop && !in_abort && consistent && !discard;
 
+    // A frame is rewound to its start on an abort, on a disagreement and
+    // at a last word that is not committed.
+    wire                rewind          = in_abort || !consistent || (write && in_last && !commit);
+    wire                advance         = write && !rewind;
+    wire [ADDR_WIDTH:0] wr_pointer_step = wr_pointer + advance;
+
     always @* begin
-        wr_pointer_next  = wr_pointer;
-        frame_start_next = frame_start;
-        word_count_next  = word_count;
-        if (in_abort || !consistent) begin
-            wr_pointer_next = frame_start;
-            word_count_next = 0;
-        end else if (write && in_last) begin
-            if (commit) begin
-                wr_pointer_next  = wr_pointer + 1'b1;
-                frame_start_next = wr_pointer + 1'b1;
-            end else
-                wr_pointer_next = frame_start;
-            word_count_next = 0;
-        end else if (write) begin
-            wr_pointer_next = wr_pointer + 1'b1;
-            word_count_next = word_count + 1'b1;
-        end
+        wr_pointer_next  = rewind ? frame_start : wr_pointer_step;
+        frame_start_next = commit ? wr_pointer_step : frame_start;
+        word_count_next  = (rewind || (write && in_last)) ? {(ADDR_WIDTH + 1){1'b0}} : word_count + write;
     end
 
     tmr_register #(.WIDTH(ADDR_WIDTH + 1)) wr_pointer_register (
@@ -136,16 +126,6 @@ module frame_fifo_async #(
     tmr_register #(.WIDTH(ADDR_WIDTH + 1)) word_count_register (
         .clk (wr_clk), .rst (wr_side_rst), .d (word_count_next), .q (word_count));
 
-
-    reg                   desc_push;
-    reg  [DESC_WIDTH-1:0] desc_word;
-    wire [DESC_CHECK-1:0] desc_check;
-
-    secded_encode #(.DATA_WIDTH(DESC_WIDTH)) desc_encoder (
-        .data  (desc_word),
-        .check (desc_check)
-    );
-
     always @(posedge wr_clk or posedge wr_side_rst)
         if (wr_side_rst) begin
             discard            <= 1'b0;
@@ -154,19 +134,14 @@ module frame_fifo_async #(
             released_gray_sync <= 0;
             released_seen      <= 0;
             space              <= 1'b1;
-            desc_push          <= 1'b0;
-            desc_word          <= 0;
             in_pointer_error   <= 1'b0;
         end else begin
             released_gray_meta <= released_gray;
             released_gray_sync <= released_gray_meta;
             released_seen      <= from_gray(released_gray_sync);
-            space              <= used < DEPTH - 2 &&
-                                  desc_level < (1 << DESC_ADDR_WIDTH) - 2;
+            space              <= used < DEPTH - 2 && desc_level < DESC_DEPTH - 2;
             in_pointer_error   <= 1'b0;
             disagree           <= wr_pointer != frame_start + word_count;
-            desc_push          <= commit;
-            desc_word          <= {in_meta, frame_start, word_count + 1'b1, in_count[2:0] - 3'd1};
 
             if (!consistent && !in_abort)
                 in_pointer_error <= 1'b1;
@@ -177,10 +152,10 @@ module frame_fifo_async #(
         end
 
     // data words
-    wire [7:0]  data_check;
-    wire [71:0] memory_word;
-    reg         memory_read;
-    reg  [ADDR_WIDTH-1:0] memory_address;
+    wire [7:0]            data_check;
+    wire [71:0]           memory_word;
+    wire                  memory_read;
+    wire [ADDR_WIDTH-1:0] memory_address;
 
     secded_encode #(.DATA_WIDTH(64)) data_encoder (
         .data  (in_data),
@@ -198,10 +173,30 @@ module frame_fifo_async #(
         .rd_data (memory_word)
     );
 
-    // descriptors
-    wire                              desc_valid;
-    wire                              desc_pop;
-    wire [DESC_CHECK+DESC_WIDTH-1:0]  desc_raw;
+    // The descriptor holds the addresses of the first and the last word and
+    // the byte count of the last word modulo 8. It is registered before the
+    // encoder to keep the metadata of the user off the LUT RAM inputs.
+    reg                   desc_push;
+    reg  [DESC_WIDTH-1:0] desc_word;
+    wire [DESC_CHECK-1:0] desc_check;
+
+    always @(posedge wr_clk or posedge wr_side_rst)
+        if (wr_side_rst) begin
+            desc_push <= 1'b0;
+            desc_word <= 0;
+        end else begin
+            desc_push <= commit;
+            desc_word <= {in_meta, frame_start, wr_pointer, in_count[2:0]};
+        end
+
+    secded_encode #(.DATA_WIDTH(DESC_WIDTH)) desc_encoder (
+        .data  (desc_word),
+        .check (desc_check)
+    );
+
+    wire                             desc_valid;
+    wire                             desc_pop;
+    wire [DESC_CHECK+DESC_WIDTH-1:0] desc_raw;
 
     async_fifo #(
         .WIDTH      (DESC_CHECK + DESC_WIDTH),
@@ -211,7 +206,7 @@ module frame_fifo_async #(
         .wr_clk   (wr_clk),
         .wr_rst   (wr_rst),
         .wr_valid (desc_push),
-        .wr_ready (desc_wr_ready),
+        .wr_ready (),
         .wr_data  ({desc_check, desc_word}),
         .wr_level (desc_level),
         .rd_clk   (rd_clk),
@@ -240,34 +235,37 @@ module frame_fifo_async #(
 
     wire [META_WIDTH-1:0] desc_meta  = desc[DESC_WIDTH-1 -: META_WIDTH];
     wire [ADDR_WIDTH:0]   desc_start = desc[2*(ADDR_WIDTH+1)+2 -: ADDR_WIDTH+1];
-    wire [ADDR_WIDTH:0]   desc_words = desc[ADDR_WIDTH+3 -: ADDR_WIDTH+1];
+    wire [ADDR_WIDTH:0]   desc_end   = desc[ADDR_WIDTH+3 -: ADDR_WIDTH+1];
     wire [2:0]            desc_tail  = desc[2:0];
 
     // current frame
     reg                  active;
-    reg [META_WIDTH-1:0] frame_meta;
-    // frame base, length and read offset are triplicated like the write side
-    wire [ADDR_WIDTH:0]  frame_base;
-    wire [ADDR_WIDTH:0]  frame_words;
-    wire [ADDR_WIDTH:0]  offset;
-    reg  [ADDR_WIDTH:0]  frame_base_next;
-    reg  [ADDR_WIDTH:0]  frame_words_next;
-    reg  [ADDR_WIDTH:0]  offset_next;
-    reg [2:0]            frame_tail;
-    reg [ADDR_WIDTH:0]   released;
-    reg                  frame_bad;
     reg                  frame_done;
+    reg                  issue_first;
+    reg                  frame_bad;
+    reg [META_WIDTH-1:0] frame_meta;
+    reg [2:0]            frame_tail;
+
+    // The read pointer and the frame end are triplicated. A word is released
+    // when it leaves the output, so the released pointer is the read pointer
+    // less the words in flight. It moves in single steps and jumps only when
+    // a descriptor disagrees with the read pointer.
+    wire [ADDR_WIDTH:0] read_pointer;
+    wire [ADDR_WIDTH:0] frame_end;
+    reg  [ADDR_WIDTH:0] read_pointer_next;
+    reg  [ADDR_WIDTH:0] frame_end_next;
 
     // Reads go RAM -> RAM output register -> pipeline register -> decoder ->
     // four-entry output buffer. Issue depends on registered state only.
-    wire [69:0] buffer_word;
-    reg [1:0]   buffer_head;
-    reg [1:0]   buffer_tail;
-    reg [2:0]   buffer_count;
-    reg [1:0]   stage_valid;       // [0] RAM output, [1] pipeline register
-    reg [1:0]   stage_scrub;
-    reg [4:0]   stage_tag [0:1];   // {first, last, count[2:0]}
-    reg [71:0]  stage_word;
+    wire [66:0] buffer_word;
+    reg  [1:0]  buffer_head;
+    reg  [1:0]  buffer_tail;
+    reg  [2:0]  buffer_count;
+    reg  [1:0]  stage_valid;
+    reg  [1:0]  stage_scrub;
+    reg  [1:0]  stage_first;
+    reg  [1:0]  stage_last;
+    reg  [71:0] stage_word;
 
     wire [63:0] word_data;
     wire        word_single;
@@ -281,11 +279,13 @@ module frame_fifo_async #(
         .double_error (word_double)
     );
 
-    wire pop   = out_valid && out_ready;
-    wire issue = active && !rd_side_rst &&
-                 (buffer_count + stage_valid[0] + stage_valid[1] < 4);
-    wire load  = !active && !frame_done && desc_valid && !rd_side_rst;
-    wire last_word = offset == frame_words - 1'b1;
+    wire [2:0] in_flight = buffer_count + stage_valid[0] + stage_valid[1];
+    wire       pop       = out_valid && out_ready;
+    wire       issue     = active && !rd_side_rst && in_flight < 4;
+    wire       load      = !active && !frame_done && desc_valid && !rd_side_rst;
+    wire       take      = load && !desc_double;
+    wire       last_word = read_pointer == frame_end;
+    wire       returned  = stage_valid[1] || stage_scrub[1];
 
     assign desc_pop = load;
 
@@ -294,46 +294,35 @@ module frame_fifo_async #(
     reg [ADDR_WIDTH-1:0] scrub_address;
     wire                 scrub_read = !issue && scrub_timer == 0 && !rd_side_rst;
 
-    always @* begin
-        memory_read    = issue || scrub_read;
-        memory_address = issue ? frame_base[ADDR_WIDTH-1:0] + offset[ADDR_WIDTH-1:0] : scrub_address;
-    end
+    assign memory_read    = issue || scrub_read;
+    assign memory_address = issue ? read_pointer[ADDR_WIDTH-1:0] : scrub_address;
 
     always @(posedge rd_clk)
         stage_word <= memory_word;
 
     always @* begin
-        frame_base_next  = frame_base;
-        frame_words_next = frame_words;
-        offset_next      = offset;
-        if (load && !desc_double) begin
-            frame_base_next  = desc_start;
-            frame_words_next = desc_words;
-            offset_next      = 0;
-        end else if (issue)
-            offset_next = offset + 1'b1;
+        read_pointer_next = take ? desc_start : read_pointer + issue;
+        frame_end_next    = take ? desc_end : frame_end;
     end
 
-    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) frame_base_register (
-        .clk (rd_clk), .rst (rd_side_rst), .d (frame_base_next), .q (frame_base));
-    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) frame_words_register (
-        .clk (rd_clk), .rst (rd_side_rst), .d (frame_words_next), .q (frame_words));
-    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) offset_register (
-        .clk (rd_clk), .rst (rd_side_rst), .d (offset_next), .q (offset));
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) read_pointer_register (
+        .clk (rd_clk), .rst (rd_side_rst), .d (read_pointer_next), .q (read_pointer));
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) frame_end_register (
+        .clk (rd_clk), .rst (rd_side_rst), .d (frame_end_next), .q (frame_end));
 
     always @(posedge rd_clk or posedge rd_side_rst)
         if (rd_side_rst) begin
             active            <= 1'b0;
+            frame_done        <= 1'b0;
+            issue_first       <= 1'b0;
+            frame_bad         <= 1'b0;
             frame_meta        <= 0;
             frame_tail        <= 0;
-            released          <= 0;
             released_gray     <= 0;
-            frame_bad         <= 1'b0;
-            frame_done        <= 1'b0;
             stage_valid       <= 0;
             stage_scrub       <= 0;
-            stage_tag[0]      <= 0;
-            stage_tag[1]      <= 0;
+            stage_first       <= 0;
+            stage_last        <= 0;
             buffer_head       <= 0;
             buffer_tail       <= 0;
             buffer_count      <= 0;
@@ -344,49 +333,39 @@ module frame_fifo_async #(
             ecc_uncorrectable <= 1'b0;
             scrub_wrap        <= 1'b0;
         end else begin
-            pointer_error     <= 1'b0;
-            ecc_corrected     <= 1'b0;
-            ecc_uncorrectable <= 1'b0;
+            released_gray     <= to_gray(read_pointer - {{(ADDR_WIDTH - 2){1'b0}}, in_flight});
+            pointer_error     <= take && desc_start != read_pointer;
+            ecc_corrected     <= (take && desc_single) || (returned && word_single);
+            ecc_uncorrectable <= (load && desc_double) || (returned && word_double);
             scrub_wrap        <= 1'b0;
 
-            // take the next descriptor
-            if (load) begin
-                if (desc_double) begin
-                    ecc_uncorrectable <= 1'b1;
-                end else begin
-                    active        <= 1'b1;
-                    frame_meta    <= desc_meta;
-                    frame_tail    <= desc_tail;
-                    frame_bad     <= 1'b0;
-                    ecc_corrected <= desc_single;
-                    pointer_error <= desc_start != released;
-                end
+            // next descriptor
+            if (take) begin
+                active      <= 1'b1;
+                issue_first <= 1'b1;
+                frame_bad   <= 1'b0;
+                frame_meta  <= desc_meta;
+                frame_tail  <= desc_tail;
             end
 
-            // issue data reads
+            // data reads
             stage_valid <= {stage_valid[0], issue};
             stage_scrub <= {stage_scrub[0], scrub_read};
-            stage_tag[1] <= stage_tag[0];
+            stage_first <= {stage_first[0], issue_first};
+            stage_last  <= {stage_last[0], last_word};
             if (issue) begin
-                stage_tag[0] <= {offset == 0, last_word, last_word ? frame_tail + 3'd1 : 3'd0};
+                issue_first <= 1'b0;
                 if (last_word) begin
-                    active        <= 1'b0;
-                    frame_done    <= 1'b1;
-                    released      <= frame_base + frame_words;
-                    released_gray <= to_gray(frame_base + frame_words);
+                    active     <= 1'b0;
+                    frame_done <= 1'b1;
                 end
             end
 
             // returned words
             if (stage_valid[1]) begin
-                buffer_tail               <= buffer_tail + 1'b1;
-                frame_bad                 <= frame_bad | word_double;
+                buffer_tail <= buffer_tail + 1'b1;
+                frame_bad   <= frame_bad | word_double;
             end
-            if (stage_valid[1] || stage_scrub[1]) begin
-                ecc_corrected     <= word_single;
-                ecc_uncorrectable <= word_double;
-            end
-
             if (pop) begin
                 buffer_head <= buffer_head + 1'b1;
                 if (out_last)
@@ -403,25 +382,25 @@ module frame_fifo_async #(
                 scrub_timer <= scrub_timer - 1'b1;
         end
 
-    // outputs
-    // the output buffer sits in distributed RAM, read asynchronously at the head
-    ram_lut_dc #(.WIDTH(70), .ADDR_WIDTH(2)) output_buffer (
+    // The output buffer sits in distributed RAM, read asynchronously at the
+    // head. The byte count of the last word comes from frame_tail, which
+    // holds until that word has left, since the next descriptor is taken
+    // only after it.
+    ram_lut_dc #(.WIDTH(67), .ADDR_WIDTH(2)) output_buffer (
         .wr_clk  (rd_clk),
         .wr_en   (stage_valid[1] && !rd_side_rst),
         .wr_addr (buffer_tail),
-        .wr_data ({frame_bad | word_double, stage_tag[1], word_data}),
+        .wr_data ({frame_bad | word_double, stage_first[1], stage_last[1], word_data}),
         .rd_addr (buffer_head),
         .rd_data (buffer_word)
     );
 
-    wire [5:0] head_flags = buffer_word[69:64];
-
     assign out_valid       = (buffer_count != 0) && !rd_side_rst;
     assign out_data        = buffer_word[63:0];
-    assign out_error       = head_flags[5];
-    assign out_first       = head_flags[4];
-    assign out_last        = head_flags[3];
-    assign out_count       = (head_flags[2:0] == 3'd0) ? 4'd8 : {1'b0, head_flags[2:0]};
+    assign out_last        = buffer_word[64];
+    assign out_first       = buffer_word[65];
+    assign out_error       = buffer_word[66];
+    assign out_count       = (out_last && frame_tail != 0) ? {1'b0, frame_tail} : 4'd8;
     assign out_meta        = frame_meta;
     assign next_meta_valid = desc_valid && !desc_double && (active || frame_done);
     assign next_meta       = desc_meta;

@@ -150,7 +150,7 @@ module eth_mac #(
 
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
-        .DESC_ADDR_WIDTH (5),
+        .DESC_ADDR_WIDTH (4),
         .META_WIDTH      (12)
     ) tx_fifo (
         .wr_clk            (core_clk),
@@ -288,7 +288,7 @@ module eth_mac #(
 
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
-        .DESC_ADDR_WIDTH (5),
+        .DESC_ADDR_WIDTH (4),
         .META_WIDTH      (1)
     ) rx_fifo (
         .wr_clk            (eth_rx_clk),

@@ -4,9 +4,10 @@
 `timescale 1ns/1ps
 
 module frame_fifo_bench #(
-    parameter real WR_HALF  = 5.5556,
-    parameter real RD_HALF  = 4.0,
-    parameter real RD_START = 1.1
+    parameter real WR_HALF         = 5.5556,
+    parameter real RD_HALF         = 4.0,
+    parameter real RD_START        = 1.1,
+    parameter      DESC_ADDR_WIDTH = 5
 ) (
     output reg [31:0] passed,
     output reg [31:0] failed,
@@ -77,7 +78,7 @@ module frame_fifo_bench #(
     wire        ecc_uncorrectable;
     wire        scrub_wrap;
 
-    frame_fifo_async #(.ADDR_WIDTH(9), .DESC_ADDR_WIDTH(5), .META_WIDTH(20)) dut (
+    frame_fifo_async #(.ADDR_WIDTH(9), .DESC_ADDR_WIDTH(DESC_ADDR_WIDTH), .META_WIDTH(20)) dut (
         .wr_clk            (wr_clk),
         .wr_rst            (wr_rst),
         .in_valid          (in_valid),
@@ -382,6 +383,26 @@ module frame_fifo_bench #(
             ready_in_reset = ready_in_reset + 1;
     end
 
+    // The released pointer crosses in Gray code, so on clean traffic it may
+    // change in one bit per read cycle at most.
+    reg       watch_gray = 0;
+    integer   gray_jumps = 0;
+    integer   gray_bits;
+    integer   gray_index;
+    reg [9:0] gray_last = 0;
+
+    always @(posedge rd_clk) begin
+        gray_bits = 0;
+        for (gray_index = 0; gray_index < 10; gray_index = gray_index + 1)
+            gray_bits = gray_bits + (dut.released_gray[gray_index] ^ gray_last[gray_index]);
+        if (watch_gray && !wr_rst && !rd_rst && gray_bits > 1) begin
+            gray_jumps = gray_jumps + 1;
+            if (gray_jumps < 4)
+                $display("  %0s: released_gray %b after %b", scenario, dut.released_gray, gray_last);
+        end
+        gray_last = dut.released_gray;
+    end
+
     // ------------------------------------------------------------------------
     // Sequencing tasks
     // ------------------------------------------------------------------------
@@ -496,9 +517,9 @@ module frame_fifo_bench #(
         input integer bit_index;
         begin
             case (target)
-                0: dut.offset_register.register_a.q = dut.offset_register.register_a.q ^ (10'd1 << bit_index);
-                1: dut.frame_base_register.register_a.q = dut.frame_base_register.register_a.q ^ (10'd1 << bit_index);
-                2: dut.released    = dut.released    ^ (10'd1 << bit_index);
+                0: dut.frame_end_register.register_a.q = dut.frame_end_register.register_a.q ^ (10'd1 << bit_index);
+                1: dut.read_pointer_register.register_a.q = dut.read_pointer_register.register_a.q ^ (10'd1 << bit_index);
+                2: dut.released_gray = dut.released_gray ^ (10'd1 << bit_index);
                 3: dut.wr_pointer_register.register_a.q = dut.wr_pointer_register.register_a.q ^ (10'd1 << bit_index);
                 4: dut.frame_start_register.register_a.q = dut.frame_start_register.register_a.q ^ (10'd1 << bit_index);
                 5: dut.word_count_register.register_a.q = dut.word_count_register.register_a.q ^ (10'd1 << bit_index);
@@ -509,9 +530,9 @@ module frame_fifo_bench #(
     function [8*12-1:0] target_name;
         input integer target;
         case (target)
-            0: target_name = "offset";
-            1: target_name = "frame_base";
-            2: target_name = "released";
+            0: target_name = "frame_end";
+            1: target_name = "read_pointer";
+            2: target_name = "released_gray";
             3: target_name = "wr_pointer";
             4: target_name = "frame_start";
             default: target_name = "word_count";
@@ -553,7 +574,7 @@ module frame_fifo_bench #(
             end else begin
                 // read side, inside a frame or as its last word is taken
                 @(posedge rd_clk);
-                while (!(mid_frame ? dut.active && dut.offset >= 1 && dut.offset + 1 < dut.frame_words
+                while (!(mid_frame ? dut.active && !dut.issue_first && dut.read_pointer != dut.frame_end
                                    : out_valid && out_ready && out_last) && waited < 5000) begin
                     @(posedge rd_clk);
                     waited = waited + 1;
@@ -606,6 +627,7 @@ module frame_fifo_bench #(
         // --------------------------------------------------------------------
 
         scenario = "random traffic";
+        watch_gray = 1;
         for (segment = 0; segment < 8; segment = segment + 1) begin
             reset_fifo(3, 0);
             words_accepted = 0;
@@ -626,6 +648,8 @@ module frame_fifo_bench #(
         check(lookahead_seen > 0,     "look-ahead exercised");
         check(count_pointer_error == 0 && count_in_pointer_error == 0 && count_uncorrectable == 0,
               "no error strobes on clean traffic");
+        check(gray_jumps == 0, "released pointer steps one Gray bit at a time");
+        watch_gray = 0;
 
         // --------------------------------------------------------------------
         // Full back-pressure on data words and on descriptors
@@ -837,12 +861,16 @@ module frame_fifo_bench #(
         sink_idle_percent   = 25;
         drop_percent        = 10;
         abort_percent       = 10;
+        gray_jumps = 0;
+        watch_gray = 1;
         start_traffic(150, 1, 131);
         drain(4000);
+        watch_gray = 0;
         $display("frame_fifo wr %0.1f ns: long traffic, %0d words written, %0d frames out",
                  2 * WR_HALF, words_accepted, frames_good);
         traffic_checks;
         check(lookahead_errors == 0, "next_meta equals the following frame across laps");
+        check(gray_jumps == 0, "released pointer steps one Gray bit at a time across laps");
 
         done = 1;
     end
