@@ -4,12 +4,13 @@
 # ============================================================================
 # Usage: formal/run_model.sh [model.m ...]   (default: formal/*.m)
 # Each model carries "-- expect: pass" or "-- expect: fail <error text>", and
-# may carry "-- rumur-options: <options>" for the generator.
+# may carry "-- rumur-options: <options>" for the generator. MODEL_BUILD names
+# the build folder (default build/formal).
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/formal"
+out=${MODEL_BUILD:-$root/build/formal}
 limit=${MODEL_TIME_LIMIT:-300}
 mkdir -p "$out"
 

@@ -1,61 +1,108 @@
 #!/usr/bin/env python3
 # ============================================================================
-# trace_steps.py  Cycle table from a rumur counterexample
+# trace_steps.py  Cycle table from a sequencer counterexample
 # ============================================================================
-"""Print a rumur error trace of the admission pipeline model as one line per
-clock, showing the input, the event in S0 and the pass in every stage.
+"""Print a rumur error trace of the admission sequencer model as one line per
+fired rule: the clock count, the rule, the sequencer phase and event after it,
+the tracker entries, the free list and the queues.
 
 Generate the model with ``rumur --symmetry-reduction off``, because with
 symmetry reduction the slot names of a trace can change from step to step.
-The cases in tests/cases/pipeline_*.txt come from::
+The cases in tests/cases/model_sequencer_*.txt come from::
 
-    rumur --symmetry-reduction off --output v.c formal/admission_pipeline_<name>.m
-    cc -O2 -mcx16 -o v v.c -lpthread && ./v -t 1 > v.log
-    formal/trace_steps.py v.log > tests/cases/pipeline_<name>.txt
+    rumur --symmetry-reduction off --output v.c formal/admission_sequencer_<name>.m
+    cc -O2 -mcx16 -o v v.c -lpthread && ./v > v.log
+    formal/trace_steps.py v.log model_sequencer_<name>.txt > tests/cases/model_sequencer_<name>.txt
 """
 
 import re
 import sys
 
-STAGES = ["S1", "S1R", "S2", "S3", "S4", "W"]
+STATE_NAMES = {"FREE": "free", "WAITING": "wait", "BUSY": "busy", "SENT": "sent",
+               "ACKED_BUSY": "acked"}
 
 
-def stage_text(state, name):
-    if state.get(f"{name}.valid") != "true":
+def slot_name(value):
+    if value.startswith("SlotId_"):
+        value = value.rsplit("_", 1)[-1]
+    return "s" + value if value.isdigit() else value
+
+
+def defined(state, key):
+    value = state.get(key, "Undefined")
+    return None if value == "Undefined" else value
+
+
+def entry_text(state, slot):
+    prefix = f"tracker[SlotId_{slot}]"
+    kind = defined(state, f"{prefix}.state")
+    if kind is None:
+        return "?"
+    text = STATE_NAMES.get(kind, kind)
+    if kind != "FREE":
+        text += f" c{state.get(prefix + '.conn', '?')}k{state.get(prefix + '.class', '?')}" \
+                f"#{state.get(prefix + '.seq', '?')}"
+        order = defined(state, prefix + ".order")
+        if order is not None:
+            text += f"o{order}"
+    return text
+
+
+def queue_text(state, name, width, field=None):
+    count = int(state.get(f"{name}.count", "0"))
+    items = []
+    for i in range(min(count, width)):
+        key = f"{name}.entry[{i}]" + (f".{field}" if field else "")
+        items.append(slot_name(state.get(key, "?")) if field else "c" + state.get(key, "?"))
+    return "[" + " ".join(items) + "]"
+
+
+def event_text(state):
+    kind = defined(state, "event.kind")
+    if kind is None:
         return "-"
-    text = f"{state.get(f'{name}.kind', '?')} c{state.get(f'{name}.conn', '?')}"
-    klass = state.get(f"{name}.class", "Undefined")
-    if klass != "Undefined":
-        text += f" k{klass}"
-    slot = state.get(f"{name}.slot", "Undefined")
-    if slot != "Undefined" and state.get(f"{name}.has_slot") == "true":
-        text += " s" + slot.rsplit("_", 1)[-1]
-    if state.get(f"{name}.stale") == "true":
-        text += " STALE"
+    text = kind.lower()
+    conn = defined(state, "event.conn")
+    if conn is not None:
+        text += f" c{conn}"
+    klass = defined(state, "event.class")
+    if klass is not None:
+        text += f"k{klass}"
+    value = defined(state, "event.value")
+    if value is not None:
+        text += f" v{value}"
+    slot = defined(state, "event.slot")
+    if slot is not None:
+        text += " " + slot_name(slot)
     return text
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: trace_steps.py <rumur output>")
+    if len(sys.argv) != 3:
+        sys.exit("usage: trace_steps.py <rumur output> <case file name>")
     lines = open(sys.argv[1]).read().splitlines()
     try:
         start = next(i for i, line in enumerate(lines) if "error trace for the error" in line)
     except StopIteration:
         sys.exit("no error trace in " + sys.argv[1])
     error = next(line.strip() for line in lines[start + 1:] if line.strip())
+
+    # replay the state differences
     state = {}
     rows = []
     rule = None
     for line in lines[start + 2:]:
         if line.startswith("End of the error trace"):
             break
-        match = re.match(r'(Startstate \d+|Rule "([^"]+)"(.*)) fired\.', line)
+        match = re.match(r'(Startstate "[^"]*"|Rule "([^"]+)"(.*)) fired\.', line)
         if match:
             if rule is not None:
                 rows.append((rule, dict(state)))
-            rule = "reset" if match.group(1).startswith("Startstate") else \
-                (match.group(2) + match.group(3).replace(",", "").replace(": ", "=").replace("slot_t_", ""))
+            if match.group(1).startswith("Startstate"):
+                rule = "reset"
+            else:
+                rule = match.group(2) + match.group(3).replace(",", "").replace(": ", "=")
+                rule = rule.replace("SlotId_", "s")
             continue
         if ":" in line and not line.startswith(("-", " ", "\t")):
             key, value = line.split(":", 1)
@@ -65,18 +112,40 @@ def main():
     if not rows:
         sys.exit("error trace has no steps")
 
+    slots = sorted({int(m.group(1)) for _, snapshot in rows for key in snapshot
+                    for m in [re.match(r"tracker\[SlotId_(\d+)\]", key)] if m})
+    width = len(slots)
+
     error = re.sub(r"^.*?\.m:[0-9.-]+: ", "", error)
-    print("Counterexample: " + error)
-    print("The state shown is after each clock. The last clock fails.")
+    rule_line = "# " + "=" * 76
+    print(rule_line)
+    print(f"# {sys.argv[2]}  Sequencer counterexample, generated by trace_steps.py")
+    print(rule_line)
     print()
-    scrub = any("scrub.valid" in snapshot for _, snapshot in rows)
-    print(f"{'clock':>5}  {'input':<30}{'S0':<16}" + "".join(f"{s:<18}" for s in STAGES)
-          + ("scrub outside" if scrub else "").rstrip())
-    for cycle, (rule, snapshot) in enumerate(rows):
-        cells = [stage_text(snapshot, f"pipe[{i + 1}]") for i in range(len(STAGES))]
-        line = f"{cycle:>5}  {rule:<30}{stage_text(snapshot, 's0'):<16}" + "".join(f"{c:<18}" for c in cells)
-        if scrub:
-            line += stage_text(snapshot, "scrub")
+    print("Counterexample: " + error)
+    print("The state shown is after each step, and the last step fails. Only clock")
+    print("steps are core cycles. Free shows the list head and the free count.")
+    print()
+    print(f"{'step':>4} {'clock':>5}  {'rule':<34}{'phase':<20}{'event':<20}"
+          + "".join(f"{'s' + str(s):<16}" for s in slots)
+          + f"{'free':<10}{'release':<10}{'done':<10}{'timeout':<9}continue")
+    cycle = 0
+    for number, (rule, snapshot) in enumerate(rows):
+        if rule.startswith("clock"):
+            cycle += 1
+        phase = snapshot.get("phase", "?")
+        word = defined(snapshot, "word")
+        if phase in ("WORD_READ", "WORD_WRITE") and word is not None:
+            phase += f" {word}"
+        head = defined(snapshot, "free_head")
+        free = f"{slot_name(head) if head else '-'} n{snapshot.get('free_count', '?')}"
+        line = (f"{number:>4} {cycle:>5}  {rule:<34}{phase:<20}{event_text(snapshot):<20}"
+                + "".join(f"{entry_text(snapshot, s):<16}" for s in slots)
+                + f"{free:<10}"
+                + f"{queue_text(snapshot, 'releases', width, 'slot'):<10}"
+                + f"{queue_text(snapshot, 'dones', width, 'slot'):<10}"
+                + f"{queue_text(snapshot, 'timeouts', width, 'slot'):<9}"
+                + queue_text(snapshot, "continuations", width))
         print(line.rstrip())
 
 

@@ -74,24 +74,78 @@ The seeded variants confirm four rules. A control record is taken only with the 
 
 The following were decided while writing the model. The far end adopts a new incarnation only from a PROBE whose incarnation is ahead of its own, drops frames of older incarnations, and treats data of an incarnation it has not adopted as an error. A timeout or NAK never queues a slot that is already queued, so the release queue needs one entry per tracker slot. The slot quota counts only slots on a connection's lists, not acknowledged slots that wait for their send. An acknowledgement or NAK that covers a packet never released is an error.
 
-## 5. Admission pipeline model
+## 6. Admission sequencer model
 
-The admission pipeline model (formal/admission_pipeline.m) follows one port's pipeline cycle by cycle through S0, S1, S1R (registered EBR output), S2, S3, S3C, S3B, S4 and the registered write W, at two connections (one ordered), three slots, quota two, window two and both classes, with the connection table, the tracker entries and their lists, the slot reserved in S0 and the scrub slot. The interlock is decided in S0 and covers S1 to S4 (seven stages); a pass in W does not block, because its write lands at the clock edge before the waiting pass reads. The first version had five stages and an interlock of five (6,794,150 states, 84 s); the split of S3 in the engine lengthened both, and the model was changed with it.
+The admission sequencer model (formal/admission_sequencer.m) follows one port's sequential engine cycle by cycle. An event is selected by priority (register command, control record, done, timeout, new packet, continuation), the four connection words are read one per cycle into the record registers, the event reads and writes the tracker entries it needs, one bounded step frees one acknowledged entry or releases one packet, and the words are written back one per cycle before the next event is selected. The model holds the connection table, the tracker entries with their class lists and the free list linked through them (freed slots pushed at the head), the timeout, done, continuation and release queues, and the sweep, which may read an entry in any cycle in which the sequencer leaves the tracker read port idle. It replaces the admission pipeline model, whose interlock, S0 allocation and scrub slot no longer exist in the engine.
 
-The following table is the last run of `make -C formal model`, after that change, on the loaded machine.
+The following table gives the size that was checked.
+
+| Quantity                          | Value                                            |
+|-----------------------------------|--------------------------------------------------|
+| Connections                       | 2 (0 ordered with both classes, 1 unordered with requests only) |
+| Tracker slots                     | 3                                                |
+| Slot quota, window per class      | 2, 2                                             |
+| Packets per connection            | 2, over all its openings                         |
+| Close commands                    | 1, on either connection, which may then be reopened |
+| Timeouts found by the sweep       | 2                                                |
+| Entries freed or released per event | 1                                              |
+| Continuation queue                | 1 place                                          |
+| Timeout queue                     | 1 place                                          |
+| Release and done queues           | 3 places each, one per slot                      |
+
+The model checks slot ownership (every slot is on the free list, on exactly one class list, or ACKED_BUSY in flight), that a new packet never takes a slot in use, that a queued send still names the packet in its slot, consecutive sequence numbers on every class list, release inside the window and credit, release on the ordered connection in order index, and that a timeout never retransmits a slot that is not SENT or that holds another packet. Once traffic stops, a state in which nothing can change is reported as a deadlock unless every admissible packet is released, every acknowledged entry freed and every queue empty.
+
+The following table is the run of `make -C formal model` on the loaded machine.
 
 | Model                                   | Expect | Result | States     | Rules fired | Time (s) | Error reported |
 |-----------------------------------------|--------|--------|------------|-------------|----------|----------------|
-| admission_pipeline                      | pass   | pass   | 9,036,558  | 24,012,278  | 92       |                |
-| admission_pipeline_short_interlock      | fail   | fail   | 20,283     | 24,032      | 0        | pass computed from a stale read |
-| admission_pipeline_late_allocation      | fail   | fail   | 7,801      | 9,067       | 0        | invariant "slot ownership" failed |
-| admission_pipeline_outside_scrub        | fail   | fail   | 5,361      | 6,544       | 0        | scrub write-back overwrote a newer word |
-| transport_messages                      | pass   | pass   | 15,275,650 | 124,699,623 | 138      |                |
-| transport_messages_far_end_ignores_order | fail  | fail   | 18,625     | 98,979      | 0        | payload delivered out of order or twice |
-| transport_messages_free_busy_on_ack     | fail   | fail   | 193,165    | 1,150,944   | 1        | invariant "slot queued exactly while busy" failed |
-| transport_messages_no_incarnation_check | fail   | fail   | 49,663     | 268,203     | 0        | data of an incarnation the far end never opened |
-| transport_messages_no_probe             | fail   | fail   | 5,552      | 23,061      | 0        | deadlock |
+| admission_sequencer                     | pass   | pass   | 37,075,580 | 61,462,875  | 105      |                |
+| admission_sequencer_drop_continuation   | fail   | fail   | 3,526,534  | 5,691,269   | 12       | deadlock |
+| admission_sequencer_free_busy           | fail   | fail   | 2,167      | 3,246       | 0        | invariant "queued send matches its slot" failed |
+| admission_sequencer_no_order_merge      | fail   | fail   | 8,657      | 13,203      | 0        | release out of order index |
+| admission_sequencer_no_timeout_recheck  | fail   | fail   | 29,803     | 46,092      | 0        | retransmission of a slot that is not SENT |
+| transport_messages                      | pass   | pass   | 15,275,650 | 124,699,623 | 188      |                |
+| transport_messages_far_end_ignores_order | fail  | fail   | 36,733     | 195,905     | 0        | payload delivered out of order or twice |
+| transport_messages_free_busy_on_ack     | fail   | fail   | 59,761     | 340,690     | 0        | invariant "slot queued exactly while busy" failed |
+| transport_messages_no_incarnation_check | fail   | fail   | 53,686     | 297,452     | 1        | data of an incarnation the far end never opened |
+| transport_messages_no_probe             | fail   | fail   | 2,229      | 7,187       | 0        | deadlock |
 
-The short-interlock variant uses an interlock of six, one stage short, and finds the stale read of DR-07. The late-allocation variant takes the slot in S3 and writes it in S4, and finds two packets on one slot (DR-03). The outside-scrub variant writes a scrub correction back outside the owner's schedule. Each counterexample is kept in tests/cases (pipeline_short_interlock.txt, pipeline_late_allocation.txt, pipeline_outside_scrub.txt).
+The no-timeout-recheck variant retransmits what the sweep saw without reading the entry again, and the entry was freed by an ACK after the sweep read it. The free-busy variant returns a BUSY entry to the free list when it is acknowledged, while its send is still queued. The drop-continuation variant selects events while the continuation queue is full and drops the continuation, so an acknowledged entry is never freed. The no-order-merge variant releases the first admissible class head on the ordered connection without reading the other head, and a data packet overtakes an earlier request. Each counterexample is kept as a cycle table in tests/cases (model_sequencer_no_timeout_recheck.txt, model_sequencer_free_busy.txt, model_sequencer_drop_continuation.txt, model_sequencer_no_order_merge.txt), made by formal/trace_steps.py from a run without symmetry reduction. The state counts of the failing variants change from run to run, but each variant reported the same error in at least three runs.
 
-The pipeline model leaves out the tracker sweep and timeouts, NAK, probes and the pending-probe lock, port down, read-error passes, the RTL's continuation passes (an ACK or a release is one pass in the model), modular sequence arithmetic (sequence numbers are relative to the oldest unacknowledged one), the real free-list structure (a set with the slot reserved in S0) and idle cycles.
+### 6.1 Cutting the model down
+
+The first configuration took inputs in every cycle and let the sweep find any SENT entry due in every idle port cycle without bound. It was stopped past 125 million states. Inputs and the scheduler were then moved between events, because the sequencer only looks at them when it selects, and the sweep reads were limited to the cycle that selects an event and the last cycle of an event. These stand for every idle port cycle, because an entry changes only at a tracker write, the sequencer never leaves an idle port cycle between its read and write of one entry, and a queued timeout is only taken at the next selection. Scrub events were left out last, because a scrub event only rereads and rewrites one connection's words through the sequencer and so only delays other events, which the inputs already do.
+
+The following table compares the configurations.
+
+| Configuration                                                                | States       | Time (s)  |
+|------------------------------------------------------------------------------|--------------|-----------|
+| 3 + 2 packets, both classes on both connections, 2 continuation places, 1 close, scrub and timeouts unbounded, inputs in any cycle | over 125 M | over 300 |
+| Same, inputs and scheduler between events only                              | over 92 M    | over 300  |
+| Same, 2 timeouts and 1 scrub event                                           | over 49 M    | over 120  |
+| Same, sweep at selection and end of event only                               | over 27 M    | over 120  |
+| 2 + 2 packets, no close, 1 timeout                                           | over 43 M    | over 120  |
+| Same, connection 1 requests only, 1 continuation place                       | 10.1 M       | 31        |
+| Same with one close                                                          | over 50 M    | over 120  |
+| Same without scrub events, no close                                          | 2.5 M        | 8         |
+| Without scrub events, one close, 1 timeout                                   | 19.8 M       | 50        |
+| Without scrub events, one close, 2 timeouts (kept)                           | 37.1 M       | 105       |
+
+### 6.2 What the model leaves out
+
+The following are not covered by the kept configuration.
+
+- Scrub events, NAK records, probes, the OPENING state and incarnations, the port-down state, double errors and SDRAM read errors, and the retry count.
+- The three copies and their voters, and SECDED. The model is one copy with error-free RAM.
+- The ADMITTED state. An admitted packet that waits on the ordered connection stays WAITING.
+- The age and the sweep position. In a cycle where the sweep may read, any SENT entry may be found due.
+- RAM latency and compute cycles, which are folded into the cycles around them.
+- The data class on connection 1, and modular sequence arithmetic. Sequence numbers and order indices start at 0 at each open and never wrap.
+- Interleaving of other connections between the continuation steps of one connection. With one place in the continuation queue, only done events run between them, and an open command never meets a connection whose close is still freeing entries.
+- Livelock. Only states in which nothing can change are found.
+
+### 6.3 Findings and decisions
+
+The plan leaves the following open, and the model takes the simplest choice. Every event of a connection ends with one bounded step that frees one acknowledged entry or else releases one packet, and a step that did work with more pending queues its connection as a continuation. An ACK records the entries it covers in the release word (a count per class), and a close marks every list entry, so both are freed by steps. Acknowledged entries that are not yet freed still count against the quota. While the continuation queue is full, only a continuation or a done is selected, so the queue never overflows. Done is an event of its own that reads and writes only the tracker entry, and it sits after the control records in priority. The release and done queues have one place per slot.
+
+The sweep never writes. A timeout carries the slot with the connection, class and sequence number that the sweep read, and the timeout event reads the entry again and retransmits only if the entry is still SENT and unchanged. Because the timeout sits above new packets in priority and events do not overlap, a slot freed after its sweep read is never reused before its timeout event runs in this model, so the recheck only had to catch a freed slot. In the RTL the reused case also needs the identity check if the sweep takes longer from its read to its queue write than an event takes to free a slot and the next to take it.
