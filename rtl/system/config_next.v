@@ -5,16 +5,19 @@
 module config_next #(
     parameter PORTS      = 4,
     parameter LINKS      = 8,
-    parameter STATE_BITS = PORTS * 317 + 7 * LINKS + 2
+    parameter STATE_BITS = PORTS * 315 + 7 * LINKS + 2
 ) (
     input  wire [STATE_BITS-1:0]  voted,
     input  wire [48:0]            request,
     input  wire                   request_seen,
+    input  wire [31:0]            current,
     input  wire [PORTS-1:0]       cmd_done,
     input  wire [2*PORTS-1:0]     cmd_result,
 
+    output wire                   prepare,
     output wire                   issue,
     output wire [STATE_BITS-1:0]  next,
+    output wire [5*PORTS-1:0]     enable,
     output wire [PORTS-1:0]       command
 );
 
@@ -42,8 +45,7 @@ module config_next #(
     localparam F_PENDING     = 304;
     localparam F_RESULT      = 305;
     localparam F_COMPLETED   = 307;
-    localparam F_OP          = 315;
-    localparam PORT_BITS     = 317;
+    localparam PORT_BITS     = 315;
     localparam LINK_BASE     = PORTS * PORT_BITS;
     localparam STAGE_BASE    = LINK_BASE + 7 * LINKS;
 
@@ -52,13 +54,15 @@ module config_next #(
     // ========================================================================
     // The three synchronizer chains can resolve one cycle apart. A count
     // starts once two copies have seen the request, and the write is made two
-    // cycles later, when every chain holds the complete data.
+    // cycles later, when every chain holds the complete data. The register at
+    // the request address is sampled in the cycle before.
     wire [1:0] stage = voted[STAGE_BASE +: 2];
 
-    assign issue = (stage == 2'd3);
+    assign prepare = (stage == 2'd2);
+    assign issue   = (stage == 2'd3);
 
-    assign next[STAGE_BASE +: 2] = (stage != 2'd0) ? stage + 2'd1 :
-                                   request_seen ? 2'd1 : 2'd0;
+    assign next[STAGE_BASE +: 2]   = (stage != 2'd0) ? stage + 2'd1 :
+                                     request_seen ? 2'd1 : 2'd0;
 
     // ========================================================================
     // Register writes
@@ -67,9 +71,19 @@ module config_next #(
     wire [15:0] address  = {request[47:34], 2'b00};
     wire [31:0] wdata    = request[31:0];
     wire [9:0]  offset   = address[9:0];
-    wire        port_hit = issue && write && (address[15:12] == 4'h1);
-    wire        link_hit = issue && write && (address[15:8] == 8'h02)
+    wire        writing  = issue && write;
+    wire        port_hit = writing && (address[15:12] == 4'h1);
+    wire        link_hit = writing && (address[15:8] == 8'h02)
                            && (address[3:0] == REG_LINK_DELAY[3:0]);
+
+    // The fields that only the engine copies read are written by inverting
+    // the bits that change, with only the written register enabled, so that
+    // the vote and the write of a bit share one LUT. The value before the
+    // write comes from the copies' own samples of the register. The fields
+    // voted out to other units keep a plain write multiplexer, because the
+    // inversion shows for one cycle on every register at the same bit
+    // positions.
+    wire [31:0] toggle = writing ? wdata ^ current : 32'd0;
 
     genvar p;
     generate
@@ -85,9 +99,9 @@ module config_next #(
             wire local_ip        = hit && (offset == REG_LOCAL_IP[9:0]);
             wire remote_ip       = hit && (offset == REG_REMOTE_IP[9:0]);
             wire udp_ports       = hit && (offset == REG_UDP_PORTS[9:0]);
+            wire flush           = hit && (offset == REG_FLUSH_CYCLES[9:0]);
             wire retransmit      = hit && (offset == REG_RETRANSMIT[9:0]);
             wire probe           = hit && (offset == REG_PROBE_INTERVAL[9:0]);
-            wire flush           = hit && (offset == REG_FLUSH_CYCLES[9:0]);
             wire target          = hit && (offset == REG_CONN_TARGET[9:0]);
             wire quota           = hit && (offset == REG_CONN_QUOTA[9:0]);
             wire windows         = hit && (offset == REG_CONN_WINDOWS[9:0]);
@@ -98,6 +112,7 @@ module config_next #(
 
             assign command[p] = start;
 
+            // voted outputs
             assign next[B + F_LOCAL_MAC + 32 +: 16]  = local_mac_high  ? wdata[15:0]  : voted[B + F_LOCAL_MAC + 32 +: 16];
             assign next[B + F_LOCAL_MAC +: 32]       = local_mac_low   ? wdata        : voted[B + F_LOCAL_MAC +: 32];
             assign next[B + F_REMOTE_MAC + 32 +: 16] = remote_mac_high ? wdata[15:0]  : voted[B + F_REMOTE_MAC + 32 +: 16];
@@ -106,17 +121,24 @@ module config_next #(
             assign next[B + F_REMOTE_IP +: 32]       = remote_ip       ? wdata        : voted[B + F_REMOTE_IP +: 32];
             assign next[B + F_LOCAL_UDP +: 16]       = udp_ports       ? wdata[15:0]  : voted[B + F_LOCAL_UDP +: 16];
             assign next[B + F_REMOTE_UDP +: 16]      = udp_ports       ? wdata[31:16] : voted[B + F_REMOTE_UDP +: 16];
-            assign next[B + F_RETX +: 6]             = retransmit      ? wdata[5:0]   : voted[B + F_RETX +: 6];
-            assign next[B + F_MAX_RETRY +: 4]        = retransmit      ? wdata[19:16] : voted[B + F_MAX_RETRY +: 4];
-            assign next[B + F_PROBE +: 16]           = probe           ? wdata[15:0]  : voted[B + F_PROBE +: 16];
             assign next[B + F_FLUSH +: 16]           = flush           ? wdata[15:0]  : voted[B + F_FLUSH +: 16];
-            assign next[B + F_CONN +: 8]             = target          ? wdata[7:0]   : voted[B + F_CONN +: 8];
-            assign next[B + F_ORDERED]               = target          ? wdata[8]     : voted[B + F_ORDERED];
-            assign next[B + F_INCARNATION +: 16]     = target          ? wdata[31:16] : voted[B + F_INCARNATION +: 16];
-            assign next[B + F_QUOTA +: 13]           = quota           ? wdata[12:0]  : voted[B + F_QUOTA +: 13];
-            assign next[B + F_REQ_WINDOW +: 16]      = windows         ? wdata[15:0]  : voted[B + F_REQ_WINDOW +: 16];
-            assign next[B + F_DATA_WINDOW +: 16]     = windows         ? wdata[31:16] : voted[B + F_DATA_WINDOW +: 16];
-            assign next[B + F_OP +: 2]               = start           ? wdata[1:0]   : voted[B + F_OP +: 2];
+
+
+            // engine fields
+            assign next[B + F_RETX +: 6]             = voted[B + F_RETX +: 6]          ^ toggle[5:0];
+            assign next[B + F_MAX_RETRY +: 4]        = voted[B + F_MAX_RETRY +: 4]     ^ toggle[19:16];
+            assign next[B + F_PROBE +: 16]           = voted[B + F_PROBE +: 16]        ^ toggle[15:0];
+            assign next[B + F_CONN +: 8]             = voted[B + F_CONN +: 8]          ^ toggle[7:0];
+            assign next[B + F_ORDERED]               = voted[B + F_ORDERED]            ^ toggle[8];
+            assign next[B + F_INCARNATION +: 16]     = voted[B + F_INCARNATION +: 16]  ^ toggle[31:16];
+            assign next[B + F_QUOTA +: 13]           = voted[B + F_QUOTA +: 13]        ^ toggle[12:0];
+            assign next[B + F_REQ_WINDOW +: 16]      = voted[B + F_REQ_WINDOW +: 16]   ^ toggle[15:0];
+            assign next[B + F_DATA_WINDOW +: 16]     = voted[B + F_DATA_WINDOW +: 16]  ^ toggle[31:16];
+
+            assign enable[5*p +: 5] = {!writing || windows, !writing || quota, !writing || target,
+                                       !writing || probe, !writing || retransmit};
+
+            // command status
             assign next[B + F_PENDING]               = start || (voted[B + F_PENDING] && !cmd_done[p]);
             assign next[B + F_RESULT +: 2]           = cmd_done[p] ? cmd_result[2*p +: 2] : voted[B + F_RESULT +: 2];
             assign next[B + F_COMPLETED +: 8]        = voted[B + F_COMPLETED +: 8] + cmd_done[p];

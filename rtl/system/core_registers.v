@@ -56,22 +56,36 @@ module core_registers #(
     output wire [7:0]                  scrub_address,
     input  wire [31:0]                 scrub_rdata,
     output reg                         scrub_clear,
-    output reg  [31:0]                 scrub_clear_mask
+    output wire [31:0]                 scrub_clear_mask
 );
 
     `include "register_map.vh"
 
-    localparam PORT_BITS   = 317;
+    localparam PORT_BITS   = 315;
     localparam LINK_BASE   = PORTS * PORT_BITS;
     localparam STATE_BITS  = LINK_BASE + 7 * LINKS + 2;
 
-    // counter words, two counters each
-    localparam PORT_WORDS  = 17;
-    localparam PORT_WORD   = 3 * LINKS;
-    localparam OWN_WORD    = PORT_WORD + PORT_WORDS * PORTS;
-    localparam WORDS       = OWN_WORD + 2;
-    localparam WORD_BITS   = 7;
-    localparam READ_CYCLES = 12;
+    // counter words
+    localparam POINTER_WORD  = LINKS;
+    localparam PORT_WORD     = LINKS + LINKS / 2;
+    localparam PORT_WORDS    = 17;
+    localparam WORDS         = PORT_WORD + PORT_WORDS * PORTS;
+    localparam OWN_ECC_WORD  = WORDS - 1;
+    localparam OWN_PASS_WORD = WORDS - 1 - PORT_WORDS;
+    localparam WORD_BITS     = 7;
+    localparam READ_CYCLES   = 12;
+
+    function [2*WORDS-1:0] carry_map;
+        input integer first;
+        integer word;
+        begin
+            carry_map = {2*WORDS{1'b0}};
+            for (word = first; word < WORDS; word = word + 1)
+                carry_map[2*word +: 2] = 2'b11;
+            carry_map[2*OWN_ECC_WORD + 1]  = 1'b0;
+            carry_map[2*OWN_PASS_WORD + 1] = 1'b0;
+        end
+    endfunction
 
     // upset counts of this RAM, read as scrubber group 23
     localparam [15:0] REG_SCRUB_OWN = 16'h01B8;
@@ -95,8 +109,12 @@ module core_registers #(
     wire [3*STATE_BITS-1:0] state;
     wire [3*PORTS-1:0]      copy_cmd_valid;
     wire [STATE_BITS-1:0]   next;
+    wire [5*PORTS-1:0]      enable;
     wire [PORTS-1:0]        command;
+    wire                    prepare;
     wire                    issue;
+    wire [3*32-1:0]         current;
+    reg  [31:0]             config_value;
 
     assign req_ready = &src_ready;
 
@@ -129,7 +147,11 @@ module core_registers #(
                 .request_valid (request_valid[c]),
                 .issue         (issue),
                 .seen          (seen[c]),
+                .prepare       (prepare),
+                .value         (config_value),
+                .current       (current[32*c +: 32]),
                 .next          (next),
+                .enable        (enable),
                 .command       (command),
                 .state         (state[c*STATE_BITS +: STATE_BITS]),
                 .cmd_valid     (copy_cmd_valid[c*PORTS +: PORTS])
@@ -141,18 +163,18 @@ module core_registers #(
 
                 assign cmd_valid_tmr[3*p + c] = copy_cmd_valid[c*PORTS + p];
                 assign cmd_data_tmr[(3*p + c)*CMD_BITS +: CMD_BITS] = {
-                    own[B + 315 +: 2],      // op
-                    own[B + 242],           // ordered
-                    own[B + 234 +: 8],      // connection
-                    own[B + 243 +: 16],     // incarnation
-                    own[B + 259 +: 13],     // quota
-                    own[B + 272 +: 16],     // request window
-                    own[B + 288 +: 16]      // data window
+                    request_data[49*c +: 2],    // op, from the command write
+                    own[B + 242],               // ordered
+                    own[B + 234 +: 8],          // connection
+                    own[B + 243 +: 16],         // incarnation
+                    own[B + 259 +: 13],         // quota
+                    own[B + 272 +: 16],         // request window
+                    own[B + 288 +: 16]          // data window
                 };
                 assign cfg_tmr[(3*p + c)*CFG_BITS +: CFG_BITS] = {
-                    own[B + 192 +: 6],      // retransmit time-out in sweeps
-                    own[B + 202 +: 16],     // probe interval
-                    own[B + 198 +: 4]       // max retry
+                    own[B + 192 +: 6],          // retransmit time-out in sweeps
+                    own[B + 202 +: 16],         // probe interval
+                    own[B + 198 +: 4]           // max retry
                 };
 
                 (* keep_hierarchy *)
@@ -175,6 +197,7 @@ module core_registers #(
     wire [STATE_BITS-1:0] voted;
     wire [48:0]           request;
     wire                  request_seen;
+    wire [31:0]           current_voted;
     wire [PORTS-1:0]      cmd_done;
     wire [2*PORTS-1:0]    cmd_result;
 
@@ -183,6 +206,13 @@ module core_registers #(
         .b (state[STATE_BITS +: STATE_BITS]),
         .c (state[2*STATE_BITS +: STATE_BITS]),
         .y (voted)
+    );
+
+    vote3 #(.WIDTH(32)) current_voter (
+        .a (current[0 +: 32]),
+        .b (current[32 +: 32]),
+        .c (current[64 +: 32]),
+        .y (current_voted)
     );
 
     vote3 #(.WIDTH(50)) request_voter (
@@ -211,10 +241,13 @@ module core_registers #(
         .voted        (voted),
         .request      (request),
         .request_seen (request_seen),
+        .current      (current_voted),
         .cmd_done     (cmd_done),
         .cmd_result   (cmd_result),
+        .prepare      (prepare),
         .issue        (issue),
         .next         (next),
+        .enable       (enable),
         .command      (command)
     );
 
@@ -246,46 +279,60 @@ module core_registers #(
     // ========================================================================
     // Event counters
     // ========================================================================
-    // Word 3n and 3n + 1 of link n hold its counters in register order, word
-    // 3n + 2 its pointer errors. Port p has 17 words from PORT_WORD + 17 p:
-    // eight engine, four datapath, four MAC and one for connection resets.
-    // The last two count upsets and passes of the counter RAM itself.
-    wire [2*WORDS-1:0] lanes;
-    wire               own_corrected;
-    wire               own_uncorrectable;
-    wire               own_pass;
+    // Word n holds the four 16-bit counters of link n in register order, and
+    // the pointer errors of links 2m and 2m + 1 are the two 32-bit counters of
+    // word POINTER_WORD + m. Port p has 17 words of two 32-bit counters from
+    // PORT_WORD + 17 p: eight engine, four datapath, four MAC and one for
+    // connection resets. The upsets of the counter RAM itself are counted in
+    // the spare upper half of the last word of ports 2 and 3.
+    wire [4*WORDS-1:0]   lanes;
+    wire                 own_corrected;
+    wire                 own_uncorrectable;
+    wire                 own_pass;
+    wire [2*PORTS-1:0]   own_lanes = {own_uncorrectable, own_corrected, 1'b0, own_pass,
+                                      {2*(PORTS-2){1'b0}}};
+    genvar k;
 
     generate
         for (p = 0; p < LINKS; p = p + 1) begin : link_lanes
-            assign lanes[6*p +: 6] = {1'b0, link_events[5*p +: 5]};
+            assign lanes[4*p +: 4] = link_events[5*p +: 4];
+        end
+
+        for (p = 0; p < LINKS / 2; p = p + 1) begin : pointer_lanes
+            assign lanes[4*(POINTER_WORD + p) +: 4] = {1'b0, link_events[5*(2*p + 1) + 4],
+                                                       1'b0, link_events[5*(2*p) + 4]};
         end
 
         for (p = 0; p < PORTS; p = p + 1) begin : port_lanes
-            localparam L = 2 * (PORT_WORD + PORT_WORDS * p);
-            assign lanes[L +: 2*PORT_WORDS] = {1'b0, conn_reset_events[p],
-                                               mac_events[8*p +: 8],
-                                               datapath_events[8*p +: 8],
-                                               engine_events[16*p +: 16]};
+            localparam W = PORT_WORD + PORT_WORDS * p;
+            wire [31:0] source = {mac_events[8*p +: 8], datapath_events[8*p +: 8],
+                                  engine_events[16*p +: 16]};
+
+            for (k = 0; k < PORT_WORDS - 1; k = k + 1) begin : word
+                assign lanes[4*(W + k) +: 4] = {1'b0, source[2*k + 1], 1'b0, source[2*k]};
+            end
+
+            assign lanes[4*(W + PORT_WORDS - 1) +: 4] = {own_lanes[2*p +: 2], 1'b0, conn_reset_events[p]};
         end
     endgenerate
 
-    assign lanes[2*OWN_WORD +: 4] = {1'b0, own_pass, own_uncorrectable, own_corrected};
-
     reg                  counter_read;
     reg  [WORD_BITS-1:0] counter_word;
-    reg                  counter_lane;
+    reg                  counter_half;
+    wire                 counter_done;
     wire [63:0]          counter_pair;
 
     counter_ram #(
         .WORDS     (WORDS),
-        .WORD_BITS (WORD_BITS)
+        .WORD_BITS (WORD_BITS),
+        .CARRY     (carry_map(POINTER_WORD))
     ) counters (
         .clk              (core_clk),
         .rst              (core_rst),
         .events           (lanes),
         .read_request     (counter_read),
         .read_word        (counter_word),
-        .read_done        (),
+        .read_done        (counter_done),
         .read_data        (counter_pair),
         .ev_corrected     (own_corrected),
         .ev_uncorrectable (own_uncorrectable),
@@ -295,17 +342,23 @@ module core_registers #(
     // ========================================================================
     // Read pipeline
     // ========================================================================
-    // The counter RAM and the scrubber answer within ten cycles, so the answer
-    // is taken a fixed READ_CYCLES after the request. That is still well
-    // inside the SPI dummy byte.
+    // The configuration is sampled in the cycle before the request is issued,
+    // the counter RAM answers within seven cycles and the scrubber within
+    // ten, so the answer is sent a fixed READ_CYCLES after the request. That
+    // is still well inside the SPI dummy byte.
     reg        word_stage;
     reg        final_stage;
     reg        respond;
     reg [3:0]  read_timer;
-    reg [15:0] read_address;
     reg [31:0] read_data;
 
-    assign scrub_address = read_address[7:0];
+    // The request stays in the crossing until the answer has been sent. Its
+    // address is registered once more for timing, one cycle after two copies
+    // hold it and one cycle before the configuration is sampled.
+    reg  [15:0] read_address;
+
+    assign scrub_address    = read_address[7:0];
+    assign scrub_clear_mask = request[31:0];
 
     wire [1:0] read_port   = read_address[11:10];
     wire [9:0] read_offset = read_address[9:0];
@@ -314,124 +367,126 @@ module core_registers #(
     // counter word of the address
     reg  [WORD_BITS-1:0] port_word;
     reg                  port_counter;
+    reg  [WORD_BITS-1:0] port_start;
     reg  [WORD_BITS-1:0] link_word;
-    reg  [6:0]           port_start;
+    reg                  link_half;
 
     always @(*) begin
-        port_start = PORT_WORD + PORT_WORDS * read_port;
-        if (read_offset >= REG_ENGINE_COUNT[9:0] && read_offset < REG_DATAPATH_COUNT[9:0]) begin
-            port_counter = 1'b1;
-            port_word    = port_start + read_offset[5:3];
-        end else if (read_offset >= REG_DATAPATH_COUNT[9:0] && read_offset < REG_MAC_COUNT[9:0]) begin
-            port_counter = 1'b1;
-            port_word    = port_start + 7'd8 + read_offset[4:3];
-        end else if (read_offset >= REG_MAC_COUNT[9:0] && read_offset < REG_CONN_RESETS[9:0]) begin
-            port_counter = 1'b1;
-            port_word    = port_start + 7'd12 + read_offset[4:3];
-        end else begin
+        case (read_port)
+            2'd0    : port_start = PORT_WORD;
+            2'd1    : port_start = PORT_WORD + PORT_WORDS;
+            2'd2    : port_start = PORT_WORD + 2 * PORT_WORDS;
+            default : port_start = PORT_WORD + 3 * PORT_WORDS;
+        endcase
+        port_counter = 1'b1;
+        if (read_offset[9:6] == REG_ENGINE_COUNT[9:6])
+            port_word = port_start + read_offset[5:3];
+        else if (read_offset[9:5] == REG_DATAPATH_COUNT[9:5])
+            port_word = port_start + 7'd8 + read_offset[4:3];
+        else if (read_offset[9:5] == REG_MAC_COUNT[9:5])
+            port_word = port_start + 7'd12 + read_offset[4:3];
+        else begin
             port_counter = (read_offset == REG_CONN_RESETS[9:0]);
             port_word    = port_start + 7'd16;
         end
-        link_word = 3 * read_link + read_address[3:2] - 1'b1;
+        if (read_address[3:2] == 2'd3) begin
+            link_word = POINTER_WORD + read_link[2:1];
+            link_half = read_link[0];
+        end else begin
+            link_word = read_link;
+            link_half = read_address[3];
+        end
     end
 
     wire port_block  = (read_address[15:12] == 4'h1);
     wire link_block  = (read_address[15:8] == 8'h02) && !read_address[7];
     wire own_block   = (read_address[15:3] == REG_SCRUB_OWN[15:3]);
+    wire scrub_block = (read_address[15:8] == 8'h01) && !own_block;
     wire counter_hit = (port_block && port_counter)
                        || (link_block && read_address[3:2] != 2'd0)
                        || own_block;
 
     // configuration words
-    reg [32*PORTS-1:0] config_word;
-    reg [31:0]         link_config;
+    // The engine fields are read from their next state, which holds their
+    // vote outside a write cycle.
+    reg [32*PORTS-1:0] port_value;
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : port_read
             localparam B = p * PORT_BITS;
-            reg [31:0] value;
 
             always @(*)
                 case (read_offset)
-                    REG_LOCAL_MAC_HIGH[9:0]  : value = {16'd0, voted[B + 32 +: 16]};
-                    REG_LOCAL_MAC_LOW[9:0]   : value = voted[B + 0 +: 32];
-                    REG_REMOTE_MAC_HIGH[9:0] : value = {16'd0, voted[B + 80 +: 16]};
-                    REG_REMOTE_MAC_LOW[9:0]  : value = voted[B + 48 +: 32];
-                    REG_LOCAL_IP[9:0]        : value = voted[B + 96 +: 32];
-                    REG_REMOTE_IP[9:0]       : value = voted[B + 128 +: 32];
-                    REG_UDP_PORTS[9:0]       : value = {voted[B + 176 +: 16], voted[B + 160 +: 16]};
-                    REG_RETRANSMIT[9:0]      : value = {12'd0, voted[B + 198 +: 4], 10'd0, voted[B + 192 +: 6]};
-                    REG_PROBE_INTERVAL[9:0]  : value = {16'd0, voted[B + 202 +: 16]};
-                    REG_FLUSH_CYCLES[9:0]    : value = {16'd0, voted[B + 218 +: 16]};
-                    REG_PORT_STATUS[9:0]     : value = {31'd0, port_down[p]};
-                    REG_CONN_TARGET[9:0]     : value = {voted[B + 243 +: 16], 7'd0, voted[B + 242],
-                                                        voted[B + 234 +: 8]};
-                    REG_CONN_QUOTA[9:0]      : value = {19'd0, voted[B + 259 +: 13]};
-                    REG_CONN_WINDOWS[9:0]    : value = {voted[B + 288 +: 16], voted[B + 272 +: 16]};
-                    REG_CONN_COMMAND[9:0]    : value = {16'd0, voted[B + 307 +: 8], 3'd0, voted[B + 304],
-                                                        2'd0, voted[B + 305 +: 2]};
-                    default                  : value = 32'd0;
+                    REG_LOCAL_MAC_HIGH[9:0]  : port_value[32*p +: 32] = {16'd0, voted[B + 32 +: 16]};
+                    REG_LOCAL_MAC_LOW[9:0]   : port_value[32*p +: 32] = voted[B + 0 +: 32];
+                    REG_REMOTE_MAC_HIGH[9:0] : port_value[32*p +: 32] = {16'd0, voted[B + 80 +: 16]};
+                    REG_REMOTE_MAC_LOW[9:0]  : port_value[32*p +: 32] = voted[B + 48 +: 32];
+                    REG_LOCAL_IP[9:0]        : port_value[32*p +: 32] = voted[B + 96 +: 32];
+                    REG_REMOTE_IP[9:0]       : port_value[32*p +: 32] = voted[B + 128 +: 32];
+                    REG_UDP_PORTS[9:0]       : port_value[32*p +: 32] = {voted[B + 176 +: 16], voted[B + 160 +: 16]};
+                    REG_RETRANSMIT[9:0]      : port_value[32*p +: 32] = {12'd0, next[B + 198 +: 4], 10'd0, next[B + 192 +: 6]};
+                    REG_PROBE_INTERVAL[9:0]  : port_value[32*p +: 32] = {16'd0, next[B + 202 +: 16]};
+                    REG_FLUSH_CYCLES[9:0]    : port_value[32*p +: 32] = {16'd0, voted[B + 218 +: 16]};
+                    REG_PORT_STATUS[9:0]     : port_value[32*p +: 32] = {31'd0, port_down[p]};
+                    REG_CONN_TARGET[9:0]     : port_value[32*p +: 32] = {next[B + 243 +: 16], 7'd0, next[B + 242],
+                                                                         next[B + 234 +: 8]};
+                    REG_CONN_QUOTA[9:0]      : port_value[32*p +: 32] = {19'd0, next[B + 259 +: 13]};
+                    REG_CONN_WINDOWS[9:0]    : port_value[32*p +: 32] = {next[B + 288 +: 16], next[B + 272 +: 16]};
+                    REG_CONN_COMMAND[9:0]    : port_value[32*p +: 32] = {16'd0, voted[B + 307 +: 8], 3'd0, voted[B + 304],
+                                                                         2'd0, voted[B + 305 +: 2]};
+                    default                  : port_value[32*p +: 32] = 32'd0;
                 endcase
-
-            always @(posedge core_clk)
-                if (word_stage)
-                    config_word[32*p +: 32] <= value;
         end
     endgenerate
 
-    always @(posedge core_clk)
-        if (word_stage) begin
-            link_config  <= {15'd0, link_aligned[read_link], 9'd0, voted[LINK_BASE + 7*read_link +: 7]};
-            counter_word <= own_block  ? OWN_WORD + read_address[2] :
-                            port_block ? port_word : link_word;
-            counter_lane <= read_address[2];
-        end
+    always @(*)
+        if (port_block)
+            config_value = port_value[32*read_port +: 32];
+        else if (link_block && read_address[3:2] == 2'd0)
+            config_value = {15'd0, link_aligned[read_link], 9'd0, voted[LINK_BASE + 7*read_link +: 7]};
+        else
+            config_value = 32'd0;
 
     // answer
-    wire [31:0] counter_value = counter_lane ? counter_pair[63:32] : counter_pair[31:0];
-    wire [31:0] counter_halves = {counter_pair[47:32], counter_pair[15:0]};
-
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
-            word_stage       <= 1'b0;
-            final_stage      <= 1'b0;
-            respond          <= 1'b0;
-            read_timer       <= 4'd0;
-            counter_read     <= 1'b0;
-            read_address     <= 16'd0;
-            read_data        <= 32'd0;
-            scrub_clear      <= 1'b0;
-            scrub_clear_mask <= 32'd0;
+            word_stage     <= 1'b0;
+            final_stage    <= 1'b0;
+            respond        <= 1'b0;
+            read_timer     <= 4'd0;
+            counter_read   <= 1'b0;
+            counter_word   <= {WORD_BITS{1'b0}};
+            counter_half   <= 1'b0;
+            read_data      <= 32'd0;
+            read_address   <= 16'd0;
+            scrub_clear    <= 1'b0;
         end else begin
             word_stage   <= issue;
             counter_read <= word_stage && counter_hit;
             final_stage  <= (read_timer == 4'd2);
             respond      <= final_stage;
-            scrub_clear  <= 1'b0;
-            if (issue) begin
-                read_timer   <= READ_CYCLES;
-                read_address <= {request[47:34], 2'b00};
-                if (request[48] && {request[47:34], 2'b00} == REG_SCRUB_MISSED) begin
-                    scrub_clear      <= 1'b1;
-                    scrub_clear_mask <= request[31:0];
-                end
-            end else if (read_timer != 4'd0)
+            read_address <= {request[47:34], 2'b00};
+            scrub_clear  <= issue && request[48] && read_address == REG_SCRUB_MISSED;
+
+            if (issue)
+                read_timer <= READ_CYCLES;
+            else if (read_timer != 4'd0)
                 read_timer <= read_timer - 4'd1;
-            if (final_stage)
-                if (own_block)
-                    read_data <= counter_halves;
-                else if (read_address[15:8] == 8'h01)
-                    read_data <= scrub_rdata;
-                else if (link_block)
-                    case (read_address[3:2])
-                        2'd0    : read_data <= link_config;
-                        2'd3    : read_data <= counter_pair[31:0];
-                        default : read_data <= counter_halves;
-                    endcase
-                else if (port_block)
-                    read_data <= port_counter ? counter_value : config_word[32*read_port +: 32];
-                else
-                    read_data <= 32'd0;
+
+            if (prepare)
+                read_data <= config_value;
+
+            if (word_stage) begin
+                counter_word <= own_block  ? (read_address[2] ? OWN_PASS_WORD : OWN_ECC_WORD) :
+                                port_block ? port_word : link_word;
+                counter_half <= own_block || (port_block ? read_address[2] : link_half);
+            end
+
+            if (counter_done)
+                read_data <= counter_half ? counter_pair[63:32] : counter_pair[31:0];
+
+            if (final_stage && scrub_block)
+                read_data <= scrub_rdata;
         end
 
     sync_bus #(.WIDTH(32)) response (

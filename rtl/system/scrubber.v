@@ -64,63 +64,86 @@ module scrubber #(
     // ========================================================================
     // Coverage age and miss flags
     // ========================================================================
+    // Ages count coverage ticks in a five-bit linear feedback sequence, which
+    // needs no carry. LIMIT_STATE is the age after COVERAGE_LIMIT - 1 ticks.
+    function [4:0] age_step;
+        input [4:0] age;
+        age_step = {age[3:0], !(age[4] ^ age[2])};
+    endfunction
+
+    function [4:0] age_after;
+        input integer ticks;
+        integer count;
+        begin
+            age_after = 5'd0;
+            for (count = 0; count < ticks; count = count + 1)
+                age_after = age_step(age_after);
+        end
+    endfunction
+
+    localparam [4:0] LIMIT_STATE = age_after(COVERAGE_LIMIT - 1);
+
     wire [ALL-1:0]   corrected;
     wire [ALL-1:0]   uncorrectable;
     wire [ALL-1:0]   wrap;
+    wire [ALL-1:0]   miss;
     reg  [5*ALL-1:0] age;
     reg  [ALL-1:0]   missed;
-    reg  [ALL-1:0]   miss;
     integer g;
 
+    genvar index;
+    generate
+        for (index = 0; index < ALL; index = index + 1) begin : coverage
+            wire [4:0] own_age = age[5*index +: 5];
+
+            assign miss[index] = coverage_tick && !wrap[index] && own_age == LIMIT_STATE;
+
+            always @(posedge core_clk)
+                if (core_rst || wrap[index] || miss[index])
+                    age[5*index +: 5] <= 5'd0;
+                else if (coverage_tick)
+                    age[5*index +: 5] <= age_step(own_age);
+        end
+    endgenerate
+
     always @(posedge core_clk or posedge core_rst)
-        if (core_rst) begin
-            age    <= {5*ALL{1'b0}};
+        if (core_rst)
             missed <= {ALL{1'b0}};
-            miss   <= {ALL{1'b0}};
-        end else
-            for (g = 0; g < ALL; g = g + 1) begin
-                miss[g] <= 1'b0;
-
-                if (clear && clear_mask[g])
+        else
+            for (g = 0; g < ALL; g = g + 1)
+                if (miss[g])
+                    missed[g] <= 1'b1;
+                else if (clear && clear_mask[g])
                     missed[g] <= 1'b0;
-
-                if (wrap[g])
-                    age[5*g +: 5] <= 5'd0;
-                else if (coverage_tick) begin
-                    if (age[5*g +: 5] == COVERAGE_LIMIT - 1) begin
-                        age[5*g +: 5] <= 5'd0;
-                        missed[g]     <= 1'b1;
-                        miss[g]       <= 1'b1;
-                    end else
-                        age[5*g +: 5] <= age[5*g +: 5] + 5'd1;
-                end
-            end
 
     // ========================================================================
     // Counters
     // ========================================================================
     // Group g has word 2g (corrected, uncorrectable) and word 2g + 1 (passes,
-    // coverage misses). The last word counts poisoned SDRAM words.
-    wire [2*WORDS-1:0]   lanes;
+    // coverage misses) in lanes 0 and 2. The last word counts poisoned SDRAM
+    // words. Every register shows 16 bits of a counter.
+    wire [4*WORDS-1:0]   lanes;
     wire [WORD_BITS-1:0] read_word = (address == 8'hF4) ? 2 * ALL : address[WORD_BITS+1:2];
     wire [63:0]          pair;
     wire                 read_done;
 
-    genvar index;
     generate
         for (index = 0; index < ALL; index = index + 1) begin : group
-            assign lanes[4*index +: 4] = {miss[index], wrap[index],
-                                          uncorrectable[index], corrected[index]};
+            assign lanes[8*index +: 8] = {1'b0, miss[index], 1'b0, wrap[index],
+                                          1'b0, uncorrectable[index], 1'b0, corrected[index]};
         end
     endgenerate
 
-    assign lanes[4*ALL +: 2] = ev_poison_written;
+    assign lanes[8*ALL +: 4] = {1'b0, ev_poison_written[1], 1'b0, ev_poison_written[0]};
 
-    // The block RAM is read every other cycle at the register address, so a
-    // read answers within six cycles of an address change.
+    // The block RAM is read every third cycle at the register address, so a
+    // read answers within seven cycles of an address change, and a word is
+    // visited at least every 71 cycles.
     counter_ram #(
         .WORDS     (WORDS),
-        .WORD_BITS (WORD_BITS)
+        .WORD_BITS (WORD_BITS),
+        .READ_GAP  (3),
+        .LANES     (4'b0101)
     ) counters (
         .clk              (core_clk),
         .rst              (core_rst),
