@@ -48,7 +48,7 @@ module port_datapath #(
     input  wire [7:0]   probe_conn,
     input  wire [15:0]  probe_incarnation,
     output reg          rd_error_valid,
-    output reg  [11:0]  rd_error_slot,
+    output wire [11:0]  rd_error_slot,
 
     // SDRAM write, to the channel of the slot's low bit
     output wire [1:0]   sd_wr_valid,
@@ -91,146 +91,48 @@ module port_datapath #(
     localparam BUFFERS = 16;
 
     integer b;
-
-    // header word 0 and 1 of a transport packet, bytes in wire order
-    function [63:0] header_word0;
-        input [7:0]  packet_type;
-        input        packet_class;
-        input        retransmission;
-        input [7:0]  connection;
-        input [15:0] incarnation;
-        header_word0 = {incarnation[7:0], incarnation[15:8], connection, 8'd0,
-                        7'd0, retransmission, 7'd0, packet_class, packet_type, 8'd1};
-    endfunction
-
-    function [63:0] header_word1;
-        input [15:0] sequence_number;
-        input [15:0] order;
-        input [10:0] length;
-        header_word1 = {8'd0, PORT[7:0], length[7:0], 5'd0, length[10:8],
-                        order[7:0], order[15:8], sequence_number[7:0], sequence_number[15:8]};
-    endfunction
+    integer i;
 
     // ========================================================================
-    // Staging buffers
+    // Buffer state
     // ========================================================================
 
-    localparam SEND_IDLE = 3'd0, SEND_PROBE = 3'd1, SEND_STAGED = 3'd2,
-               SEND_REQUEST = 3'd3, SEND_SDRAM = 3'd4, SEND_DONE = 3'd5;
+    // A buffer is free when in_use is clear. held marks a buffer that the
+    // engine accepted, whose slot is in buffer_slots and may be looked up.
+    reg [BUFFERS-1:0]    in_use;
+    reg [BUFFERS-1:0]    held;
+    reg [BUFFERS-1:0]    copied;
+    reg [BUFFERS-1:0]    sent;
+    reg [BUFFERS-1:0]    sending;
+    reg [12*BUFFERS-1:0] buffer_slots;
 
-    reg [2:0]  send_state;
-    reg [7:0]  send_word;
-    reg        send_retx;
-    reg [11:0] send_slot;
-    reg        send_channel;
-    reg        send_error;
-    reg        send_read_issued;
-    reg        send_read_pending;
-    reg        send_read_first;
-    reg        send_read_last;
-    reg [3:0]  send_read_count;
-    reg        send_issued_last;
-    reg [3:0]  send_issued_count;
-    reg [7:0]  probe_conn_held;
-    reg [15:0] probe_inc_held;
+    // lowest free and lowest evictable buffer
+    wire [BUFFERS-1:0] free_mask  = ~in_use;
+    wire [BUFFERS-1:0] evict_mask = held & copied & ~sending;
+    reg  [BUFFERS-1:0] free_first;
+    reg  [BUFFERS-1:0] evict_first;
+    reg  [3:0]         first_free;
+    reg                free_seen;
+    reg                evict_seen;
 
-    localparam FREE = 2'd0, FILLING = 2'd1, WAITING = 2'd2, HELD = 2'd3;
-
-    reg [1:0]  buffer_state [0:BUFFERS-1];
-    reg        copied       [0:BUFFERS-1];
-    reg        sent         [0:BUFFERS-1];
-    reg        sending      [0:BUFFERS-1];
-    reg [11:0] buffer_slot  [0:BUFFERS-1];
-
-    // buffer descriptors in SECDED LUT RAM, one read copy for each sequencer
-    // {connection, class, length, slot, sequence, order, incarnation}
-    localparam DESC_WIDTH = 80;
-
-    reg  [3:0]            desc_write_buffer;
-    reg  [DESC_WIDTH-1:0] desc_write_data;
-    reg                   desc_write;
-    wire [7:0]            desc_write_check;
-    wire [87:0]           copy_desc_raw;
-    wire [87:0]           send_desc_raw;
-    wire [DESC_WIDTH-1:0] copy_desc;
-    wire [DESC_WIDTH-1:0] send_desc;
-    wire                  copy_desc_double;
-    wire                  send_desc_double;
-    reg  [3:0]            copy_buffer;
-    reg  [3:0]            send_buffer;
-
-    secded_encode #(.DATA_WIDTH(DESC_WIDTH)) desc_encoder (
-        .data  (desc_write_data),
-        .check (desc_write_check)
-    );
-
-    ram_lut_dc #(.WIDTH(88), .ADDR_WIDTH(4)) copy_desc_ram (
-        .wr_clk  (core_clk),
-        .wr_en   (desc_write),
-        .wr_addr (desc_write_buffer),
-        .wr_data ({desc_write_check, desc_write_data}),
-        .rd_addr (copy_buffer),
-        .rd_data (copy_desc_raw)
-    );
-
-    ram_lut_dc #(.WIDTH(88), .ADDR_WIDTH(4)) send_desc_ram (
-        .wr_clk  (core_clk),
-        .wr_en   (desc_write),
-        .wr_addr (desc_write_buffer),
-        .wr_data ({desc_write_check, desc_write_data}),
-        .rd_addr (send_buffer),
-        .rd_data (send_desc_raw)
-    );
-
-    secded_decode #(.DATA_WIDTH(DESC_WIDTH)) copy_desc_decoder (
-        .data_in      (copy_desc_raw[DESC_WIDTH-1:0]),
-        .check_in     (copy_desc_raw[87:DESC_WIDTH]),
-        .data_out     (copy_desc),
-        .single_error (),
-        .double_error (copy_desc_double)
-    );
-
-    secded_decode #(.DATA_WIDTH(DESC_WIDTH)) send_desc_decoder (
-        .data_in      (send_desc_raw[DESC_WIDTH-1:0]),
-        .check_in     (send_desc_raw[87:DESC_WIDTH]),
-        .data_out     (send_desc),
-        .single_error (),
-        .double_error (send_desc_double)
-    );
-
-    // The decoded descriptors are registered, so each sequencer waits one
-    // settling cycle after it changes buffer before it uses them.
-    reg  [DESC_WIDTH-1:0] copy_desc_held;
-    reg  [DESC_WIDTH-1:0] send_desc_held;
-    reg                   copy_desc_bad;
-    reg                   send_desc_bad;
-
-    always @(posedge core_clk) begin
-        copy_desc_held <= copy_desc;
-        send_desc_held <= send_desc;
-        copy_desc_bad  <= copy_desc_double;
-        send_desc_bad  <= send_desc_double;
+    always @* begin
+        free_seen  = 1'b0;
+        evict_seen = 1'b0;
+        first_free = 0;
+        for (b = 0; b < BUFFERS; b = b + 1) begin
+            free_first[b]  = free_mask[b] && !free_seen;
+            evict_first[b] = evict_mask[b] && !evict_seen;
+            free_seen      = free_seen || free_mask[b];
+            evict_seen     = evict_seen || evict_mask[b];
+            if (free_first[b])
+                first_free = first_free | b[3:0];
+        end
     end
 
-    wire [7:0]  copy_conn  = copy_desc_held[79:72];
-    wire        copy_class = copy_desc_held[71];
-    wire [10:0] copy_len   = copy_desc_held[70:60];
-    wire [11:0] copy_slot  = copy_desc_held[59:48];
-    wire [15:0] copy_seq   = copy_desc_held[47:32];
-    wire [15:0] copy_order = copy_desc_held[31:16];
-    wire [15:0] copy_inc   = copy_desc_held[15:0];
-    wire [7:0]  send_conn  = send_desc_held[79:72];
-    wire        send_class = send_desc_held[71];
-    wire [10:0] send_len   = send_desc_held[70:60];
-    wire [15:0] send_seq   = send_desc_held[47:32];
-    wire [15:0] send_order = send_desc_held[31:16];
-    wire [15:0] send_inc   = send_desc_held[15:0];
-    wire [7:0]  copy_words = 8'd3 + ((copy_len + 11'd7) >> 3);
-    wire [7:0]  send_words = 8'd3 + ((send_len + 11'd7) >> 3);
-    reg         copy_settle;
-    reg         send_settle;
+    // ========================================================================
+    // Staging RAM, 16 buffers of 128 words
+    // ========================================================================
 
-    // staging RAM, 16 buffers of 128 words
     reg         stage_wr_en;
     reg  [10:0] stage_wr_addr;
     reg  [63:0] stage_wr_data;
@@ -240,8 +142,10 @@ module port_datapath #(
     wire        stage_single;
     wire        stage_double;
 
-    // the RAM output is registered ahead of the decoder, so a read takes two cycles
-    ecc_ram_sdp #(.ADDR_WIDTH(11), .REGISTER_OUTPUT(1)) staging (
+    // Collision free: ingest writes only a buffer that no sequencer reads,
+    // a scrub read waits while ingest writes, and no read is issued in the
+    // cycle of a scrub write-back.
+    ecc_ram_sdp #(.ADDR_WIDTH(11), .REGISTER_OUTPUT(1), .COLLISION_FREE(1)) staging (
         .clk       (core_clk),
         .wr_en     (stage_wr_en),
         .wr_addr   (stage_wr_addr),
@@ -252,68 +156,6 @@ module port_datapath #(
         .rd_single (stage_single),
         .rd_double (stage_double)
     );
-
-    // ========================================================================
-    // Release queue
-    // ========================================================================
-
-    wire [37:0] release_entry;
-    reg  [2:0]  release_head;
-    reg  [2:0]  release_tail;
-    reg  [3:0]  release_count;
-
-    assign rel_ready = !core_rst && release_count < 8;
-
-    ram_lut_dc #(.WIDTH(38), .ADDR_WIDTH(3)) release_queue (
-        .wr_clk  (core_clk),
-        .wr_en   (rel_valid && rel_ready),
-        .wr_addr (release_tail),
-        .wr_data ({rel_slot, rel_retransmit, rel_conn, rel_class, rel_seq}),
-        .rd_addr (release_head),
-        .rd_data (release_entry)
-    );
-
-    wire [11:0] head_slot  = release_entry[37:26];
-    wire        head_retx  = release_entry[25];
-    wire [7:0]  head_conn  = release_entry[24:17];
-    wire        head_class = release_entry[16];
-    wire [15:0] head_seq   = release_entry[15:0];
-    reg  [BUFFERS-1:0] head_match;
-    reg         head_found;
-    reg  [3:0]  head_buffer;
-
-    always @* begin
-        head_found  = 1'b0;
-        head_buffer = 0;
-        for (b = BUFFERS - 1; b >= 0; b = b - 1) begin
-            head_match[b] = buffer_state[b] == HELD && buffer_slot[b] == head_slot;
-            if (head_match[b]) begin
-                head_found  = 1'b1;
-                head_buffer = b;
-            end
-        end
-    end
-
-    // free and evictable buffers
-    reg [BUFFERS-1:0] free_mask;
-    reg [BUFFERS-1:0] evict_mask;
-    reg [3:0]         first_free;
-    reg [3:0]         first_evict;
-
-    always @* begin
-        free_mask   = 0;
-        evict_mask  = 0;
-        first_free  = 0;
-        first_evict = 0;
-        for (b = BUFFERS - 1; b >= 0; b = b - 1) begin
-            free_mask[b]  = buffer_state[b] == FREE;
-            evict_mask[b] = buffer_state[b] == HELD && copied[b] && !sending[b];
-            if (free_mask[b])
-                first_free = b;
-            if (evict_mask[b])
-                first_evict = b;
-        end
-    end
 
     // ========================================================================
     // Ingest
@@ -331,45 +173,181 @@ module port_datapath #(
 
     wire ingest_buffer_ok = ingest_active || (|free_mask);
     wire ingest_end_ok    = !pkt_last || !new_valid;
-    assign pkt_ready = !core_rst && ingest_buffer_ok && ingest_end_ok && answer_count < BUFFERS;
-    wire ingest = pkt_valid && pkt_ready;
-    wire [3:0] ingest_target = ingest_active ? ingest_buffer : first_free;
+    wire scrub_writeback;
+
+    assign pkt_ready = !core_rst && ingest_buffer_ok && ingest_end_ok && answer_count < BUFFERS &&
+                       !scrub_writeback;
+
+    wire        ingest        = pkt_valid && pkt_ready;
+    wire [3:0]  ingest_target = ingest_active ? ingest_buffer : first_free;
+    wire [10:0] ingest_length = ingest_bytes + {7'd0, pkt_count};
+    wire        ingest_whole  = ingest && pkt_last && !pkt_error;
+
     // No buffer is evicted in a cycle where the scheduler may pick one, which
     // keeps the slot lookup out of the eviction path.
-    wire scheduler_picking = send_state == SEND_IDLE && !port_down && release_count != 0;
-    wire evict = pkt_valid && !ingest_active && !(|free_mask) && (|evict_mask) && !scheduler_picking;
+    reg  [2:0] send_state;
+    wire       scheduler_picking;
+    wire       evict = pkt_valid && !ingest_active && !(|free_mask) && (|evict_mask) && !scheduler_picking;
 
-    // {buffer, connection, class, length} of each packet waiting for its answer
+    // {buffer, connection, class, length}
     wire [23:0] answer_entry;
-    reg  [7:0]  ingest_conn;
-    reg         ingest_class;
 
     ram_lut_dc #(.WIDTH(24), .ADDR_WIDTH(4)) answer_queue (
         .wr_clk  (core_clk),
-        .wr_en   (ingest && pkt_last && !pkt_error),
+        .wr_en   (ingest_whole),
         .wr_addr (answer_tail),
-        .wr_data ({ingest_target, ingest_active ? ingest_conn : pkt_conn,
-                   ingest_active ? ingest_class : pkt_class, ingest_bytes + {7'd0, pkt_count}}),
+        .wr_data ({ingest_target, pkt_conn, pkt_class, ingest_length}),
         .rd_addr (answer_head),
         .rd_data (answer_entry)
     );
 
     wire [3:0] answer_buffer = answer_entry[23:20];
+    wire       resp_taken    = resp_valid && resp_accept;
 
     assign new_parity = ^{new_conn, new_class, new_length};
+
+    // ========================================================================
+    // Buffer descriptors
+    // ========================================================================
+
+    // {connection, class, length, slot, sequence, order, incarnation}
+    localparam DESC_WIDTH = 80;
+
+    wire [DESC_WIDTH-1:0] desc_write_data = {answer_entry[19:0], resp_slot, resp_seq, resp_order,
+                                             resp_incarnation};
+    wire [7:0]            desc_write_check;
+    wire [87:0]           desc_raw;
+    wire [DESC_WIDTH-1:0] desc;
+    wire                  desc_double;
+    reg  [3:0]            desc_read_buffer;
+
+    secded_encode #(.DATA_WIDTH(DESC_WIDTH)) desc_encoder (
+        .data  (desc_write_data),
+        .check (desc_write_check)
+    );
+
+    ram_lut_dc #(.WIDTH(88), .ADDR_WIDTH(4)) desc_ram (
+        .wr_clk  (core_clk),
+        .wr_en   (resp_taken),
+        .wr_addr (answer_buffer),
+        .wr_data ({desc_write_check, desc_write_data}),
+        .rd_addr (desc_read_buffer),
+        .rd_data (desc_raw)
+    );
+
+    secded_decode #(.DATA_WIDTH(DESC_WIDTH)) desc_decoder (
+        .data_in      (desc_raw[DESC_WIDTH-1:0]),
+        .check_in     (desc_raw[87:DESC_WIDTH]),
+        .data_out     (desc),
+        .single_error (),
+        .double_error (desc_double)
+    );
+
+    wire [10:0] desc_length = desc[70:60];
+    wire [11:0] desc_slot   = desc[59:48];
+
+    // ========================================================================
+    // Header port
+    // ========================================================================
+
+    // The copy and send sequencers take turns on the descriptor read and the
+    // header fields. The owner fetches the descriptor, waits one cycle for the
+    // decoded fields, then pushes header words 0 to 2 into its word buffer.
+    reg        header_busy;
+    reg        header_fetch;
+    reg        header_ready;
+    reg        header_for_copy;
+    reg        header_probe;
+    reg        header_retx;
+    reg [1:0]  header_word;
+    reg [7:0]  header_conn;
+    reg        header_class;
+    reg [10:0] header_length;
+    reg [15:0] header_seq;
+    reg [15:0] header_order;
+    reg [15:0] header_inc;
+
+    reg [63:0] header_data;
+
+    always @*
+        case (header_word)
+            2'd0:    header_data = {header_inc[7:0], header_inc[15:8], header_conn, 8'd0,
+                                    7'd0, header_retx, 7'd0, header_class,
+                                    6'd0, header_probe, !header_probe, 8'd1};
+            2'd1:    header_data = {8'd0, PORT[7:0], header_length[7:0], 5'd0, header_length[10:8],
+                                    header_order[7:0], header_order[15:8], header_seq[7:0], header_seq[15:8]};
+            default: header_data = 64'd0;
+        endcase
+
+    wire header_last_word = header_word == 2'd2;
+
+    // ========================================================================
+    // Release queue
+    // ========================================================================
+
+    // {slot, retransmission, connection, class, sequence}
+    wire [37:0] release_entry;
+    reg  [3:0]  release_head;
+    reg  [3:0]  release_tail;
+    reg  [3:0]  release_count;
+
+    // The packet in service keeps its entry at the head until it is done,
+    // so nine entries leave eight waiting.
+    assign rel_ready = !core_rst && release_count < 9;
+
+    ram_lut_dc #(.WIDTH(38), .ADDR_WIDTH(4)) release_queue (
+        .wr_clk  (core_clk),
+        .wr_en   (rel_valid && rel_ready),
+        .wr_addr (release_tail),
+        .wr_data ({rel_slot, rel_retransmit, rel_conn, rel_class, rel_seq}),
+        .rd_addr (release_head),
+        .rd_data (release_entry)
+    );
+
+    wire [11:0] head_slot  = release_entry[37:26];
+    wire        head_retx  = release_entry[25];
+    wire [7:0]  head_conn  = release_entry[24:17];
+    wire        head_class = release_entry[16];
+    wire [15:0] head_seq   = release_entry[15:0];
+
+    // ========================================================================
+    // Slot match
+    // ========================================================================
+
+    // One comparator bank serves the retire of a stale buffer that names the
+    // slot just answered, one cycle after the answer, and the scheduler's
+    // lookup, which waits in that cycle. The lookup result is registered.
+    reg                retire;
+    reg  [11:0]        retire_slot;
+    reg  [3:0]         retire_keep;
+    reg  [BUFFERS-1:0] lookup_match;
+    wire [11:0]        match_slot = retire ? retire_slot : head_slot;
+    reg  [BUFFERS-1:0] slot_match;
+    reg  [3:0]         head_buffer;
+
+    always @* begin
+        head_buffer = 0;
+        for (b = 0; b < BUFFERS; b = b + 1) begin
+            slot_match[b] = held[b] && buffer_slots[12*b +: 12] == match_slot;
+            if (lookup_match[b])
+                head_buffer = head_buffer | b[3:0];
+        end
+    end
+
+    wire head_found = |lookup_match;
 
     // ========================================================================
     // SDRAM copy queue
     // ========================================================================
 
     wire [3:0] copy_queue_head;
-    reg [3:0] copy_head;
-    reg [3:0] copy_tail;
-    reg [4:0] copy_count;
+    reg  [3:0] copy_head;
+    reg  [3:0] copy_tail;
+    reg  [4:0] copy_count;
 
     ram_lut_dc #(.WIDTH(4), .ADDR_WIDTH(4)) copy_queue (
         .wr_clk  (core_clk),
-        .wr_en   (resp_valid && resp_accept),
+        .wr_en   (resp_taken),
         .wr_addr (copy_tail),
         .wr_data (answer_buffer),
         .rd_addr (copy_head),
@@ -377,153 +355,106 @@ module port_datapath #(
     );
 
     // ========================================================================
-    // Output word buffers (two entries each)
-    // ========================================================================
-
-    // copy path: {buffer, poison, channel, slot, first, last, data}
-    wire [82:0] copy_entry;
-    reg [1:0]  copy_out_head;
-    reg [1:0]  copy_in_tail;
-    reg [2:0]  copy_fill;
-
-    // transmit path: {poison, first, last, count, data}
-    wire [70:0] send_entry;
-    reg [1:0]  send_out_head;
-    reg [1:0]  send_in_tail;
-    reg [2:0]  send_fill;
-
-    wire [18:0] copy_head_flags = copy_entry[82:64];
-    wire        copy_out_valid  = copy_fill != 0;
-    wire        copy_channel    = copy_head_flags[13];
-    wire        copy_pop        = copy_out_valid && sd_wr_ready[copy_channel];
-
-    assign sd_wr_valid  = copy_out_valid ? (copy_channel ? 2'b10 : 2'b01) : 2'b00;
-    assign sd_wr_data   = copy_entry[63:0];
-    assign sd_wr_poison = copy_head_flags[14];
-    assign sd_wr_slot   = copy_head_flags[12:2];
-    assign sd_wr_first  = copy_head_flags[1];
-    assign sd_wr_last   = copy_head_flags[0];
-
-    wire [6:0] send_head_flags = send_entry[70:64];
-    wire       send_out_valid  = send_fill != 0;
-    wire       send_pop        = send_out_valid && tx_ready;
-
-    assign tx_valid  = send_out_valid;
-    assign tx_data   = send_entry[63:0];
-    assign tx_poison = send_head_flags[6];
-    assign tx_first  = send_head_flags[5];
-    assign tx_last   = send_head_flags[4];
-    assign tx_count  = send_head_flags[3:0];
-
-    // ========================================================================
     // Copy sequencer
     // ========================================================================
 
     reg        copy_active;
-    reg [7:0]  copy_word;          // 0..2 header, then payload
+    reg        copy_payload;
+    reg [3:0]  copy_buffer;
+    reg [11:0] copy_slot;
+    reg [10:0] copy_length;
+    reg        copy_bad;
+    reg [6:0]  copy_word;
     reg        copy_read_issued;
     reg        copy_read_pending;
     reg        copy_issued_last;
     reg        copy_read_last;
-    wire       copy_room  = copy_fill + copy_read_issued + copy_read_pending < 4;
-    wire       copy_wants_read = copy_active && !copy_settle && copy_word >= 3 && copy_room;
-    wire       copy_read_grant;
-    // the next packet starts once the last reads of the previous one have landed,
-    // because their words are tagged from the current descriptor
-    wire       copy_start      = !copy_active && copy_count != 0 && !copy_read_issued && !copy_read_pending;
+
+    // copy word buffer: {poison, first, last, data}
+    wire [66:0] copy_entry;
+    reg  [1:0]  copy_out_head;
+    reg  [1:0]  copy_in_tail;
+    reg  [2:0]  copy_fill;
+
+    wire copy_room  = copy_fill + copy_read_issued + copy_read_pending < 4;
+    wire copy_idle  = copy_fill == 0 && !copy_read_issued && !copy_read_pending;
+    wire copy_grant = !copy_active && copy_count != 0 && copy_idle && !header_busy;
+    wire copy_last_word = copy_word == copy_length[9:3] - (copy_length[2:0] == 3'd0);
 
     // ========================================================================
     // Send sequencer
     // ========================================================================
 
-    wire       send_room  = send_fill + send_read_issued + send_read_pending < 4;
-    wire       send_wants_read = send_state == SEND_STAGED && !send_settle && send_word >= 3 && send_room;
+    localparam SEND_IDLE    = 3'd0,
+               SEND_WAIT    = 3'd1,
+               SEND_HEADER  = 3'd2,
+               SEND_STAGED  = 3'd3,
+               SEND_DONE    = 3'd4,
+               SEND_REQUEST = 3'd5,
+               SEND_SDRAM   = 3'd6,
+               SEND_LOOKUP  = 3'd7;
 
-    assign probe_ready = !core_rst && send_state == SEND_IDLE && !port_down;
+    reg [3:0]  send_buffer;
+    reg [10:0] send_length;
+    reg        send_bad;
+    reg [6:0]  send_word;
+    reg        send_error;
+    reg [1:0]  sdram_word_index;
+    reg        send_read_issued;
+    reg        send_read_pending;
+    reg        send_issued_last;
+    reg        send_read_last;
 
-    wire       sdram_word_valid = sd_rd_valid[send_channel];
-    wire [63:0] sdram_word      = send_channel ? sd_rd_data[127:64] : sd_rd_data[63:0];
-    wire       sdram_word_first = sd_rd_first[send_channel];
-    wire       sdram_word_last  = sd_rd_last[send_channel];
-    wire [3:0] sdram_word_count = send_channel ? sd_rd_count[7:4] : sd_rd_count[3:0];
-    wire       sdram_word_error = sd_rd_error[send_channel];
+    // send word buffer: {poison, first, last, count, data}
+    wire [70:0] send_entry;
+    reg  [1:0]  send_out_head;
+    reg  [1:0]  send_in_tail;
+    reg  [2:0]  send_fill;
+
+    wire send_room = send_fill + send_read_issued + send_read_pending < 4;
+    wire send_idle = send_fill == 0 && !send_read_issued && !send_read_pending;
+    wire send_last_word = send_word == send_length[9:3] - (send_length[2:0] == 3'd0);
+    wire [3:0] send_last_count = send_length[2:0] == 3'd0 ? 4'd8 : {1'b0, send_length[2:0]};
+
+    assign scheduler_picking = (send_state == SEND_IDLE && !port_down && release_count != 0) ||
+                               send_state == SEND_LOOKUP;
+
+    wire probe_grant = send_state == SEND_IDLE && !port_down && probe_valid && send_idle &&
+                       !header_busy && !copy_grant;
+    wire lookup      = send_state == SEND_IDLE && !port_down && !probe_valid && release_count != 0 &&
+                       !retire;
+    wire send_grant  = send_state == SEND_WAIT && send_idle && !header_busy && !copy_grant;
+
+    assign probe_ready = !core_rst && probe_grant;
+
+    // a read error is reported with the done of its slot
+    assign rd_error_slot = done_slot;
+
+    // the last staged word has reached the word buffer
+    wire send_complete = send_state == SEND_DONE && !send_read_issued && !send_read_pending;
+
+    // SDRAM read of the channel that holds the slot
+    wire        send_channel     = head_slot[0];
+    wire        sdram_word_valid = sd_rd_valid[send_channel];
+    wire [63:0] sdram_word       = send_channel ? sd_rd_data[127:64] : sd_rd_data[63:0];
+    wire        sdram_word_first = sd_rd_first[send_channel];
+    wire        sdram_word_last  = sd_rd_last[send_channel];
+    wire [3:0]  sdram_word_count = send_channel ? sd_rd_count[7:4] : sd_rd_count[3:0];
+    wire        sdram_word_error = sd_rd_error[send_channel];
+
     // A slot whose header is not the released packet's (a write lost in an
     // SDRAM reset) is handled like an uncorrectable read.
-    reg  [7:0]  expect_conn;
-    reg         expect_class;
-    reg  [15:0] expect_seq;
-    reg  [1:0]  header_word;
-    wire        header_mismatch =
-        (header_word == 2'd0 && (sdram_word[15:8] != 8'd1 || sdram_word[23:16] != {7'd0, expect_class} ||
-                                 sdram_word[47:32] != {expect_conn, 8'd0})) ||
-        (header_word == 2'd1 && sdram_word[15:0] != {expect_seq[7:0], expect_seq[15:8]});
-    wire        sdram_bad = send_error | sdram_word_error | header_mismatch;
-    wire       sdram_take       = send_state == SEND_SDRAM && sdram_word_valid &&
-                                  send_fill < 4;
+    wire header_mismatch =
+        (sdram_word_index == 2'd0 && (sdram_word[15:8] != 8'd1 || sdram_word[23:16] != {7'd0, head_class} ||
+                                      sdram_word[47:32] != {head_conn, 8'd0})) ||
+        (sdram_word_index == 2'd1 && sdram_word[15:0] != {head_seq[7:0], head_seq[15:8]});
+    wire sdram_bad  = send_error | sdram_word_error | header_mismatch;
+    wire sdram_take = send_state == SEND_SDRAM && sdram_word_valid && send_fill < 4;
 
     assign sd_rd_ready     = (send_state == SEND_SDRAM && send_fill < 4) ?
                              (send_channel ? 2'b10 : 2'b01) : 2'b00;
     assign sd_rd_req_valid = send_state == SEND_REQUEST ? (send_channel ? 2'b10 : 2'b01) : 2'b00;
-    assign sd_rd_req_slot  = send_slot[11:1];
-
-    // ========================================================================
-    // Word buffer pushes
-    // ========================================================================
-
-    // header words wait until the previous packet's reads have landed
-    wire       copy_header_push = copy_active && !copy_settle && copy_word < 3 && copy_room &&
-                                  !copy_read_issued && !copy_read_pending;
-    wire       copy_push        = copy_header_push || copy_read_pending;
-    reg [82:0] copy_push_entry;
-
-    always @*
-        if (copy_header_push)
-            copy_push_entry = {copy_buffer, copy_desc_bad, copy_slot[0], copy_slot[11:1], copy_word == 0, 1'b0,
-                               copy_word == 0 ? header_word0(8'd1, copy_class, 1'b0, copy_conn, copy_inc) :
-                               copy_word == 1 ? header_word1(copy_seq, copy_order, copy_len) : 64'd0};
-        else
-            copy_push_entry = {copy_buffer, stage_double | copy_desc_bad, copy_slot[0], copy_slot[11:1], 1'b0,
-                               copy_read_last, stage_rd_data};
-
-    ram_lut_dc #(.WIDTH(83), .ADDR_WIDTH(2)) copy_words_buffer (
-        .wr_clk  (core_clk),
-        .wr_en   (copy_push && !core_rst),
-        .wr_addr (copy_in_tail),
-        .wr_data (copy_push_entry),
-        .rd_addr (copy_out_head),
-        .rd_data (copy_entry)
-    );
-
-    wire       probe_push  = send_state == SEND_PROBE && send_room;
-    wire       staged_push = send_state == SEND_STAGED && !send_settle && send_word < 3 && send_room;
-    wire       send_push   = probe_push || staged_push || sdram_take || send_read_pending;
-    reg [70:0] send_push_entry;
-
-    always @*
-        if (probe_push)
-            send_push_entry = {1'b0, send_word == 0, send_word == 2, 4'd8,
-                               send_word == 0 ? header_word0(8'd2, 1'b0, 1'b0, probe_conn_held, probe_inc_held) :
-                               send_word == 1 ? header_word1(16'd0, 16'd0, 11'd0) : 64'd0};
-        else if (staged_push)
-            send_push_entry = {send_desc_bad, send_word == 0, 1'b0, 4'd8,
-                               send_word == 0 ? header_word0(8'd1, send_class, send_retx, send_conn, send_inc) :
-                               send_word == 1 ? header_word1(send_seq, send_order, send_len) : 64'd0};
-        else if (sdram_take)
-            // the stored header has a clear retransmission flag, so it is set here
-            send_push_entry = {sdram_bad, sdram_word_first, sdram_word_last, sdram_word_count,
-                               sdram_word_first ? {sdram_word[63:25], sdram_word[24] | send_retx, sdram_word[23:0]}
-                                                : sdram_word};
-        else
-            send_push_entry = {stage_double, 1'b0, send_read_last, send_read_count, stage_rd_data};
-
-    ram_lut_dc #(.WIDTH(71), .ADDR_WIDTH(2)) send_words_buffer (
-        .wr_clk  (core_clk),
-        .wr_en   (send_push && !core_rst),
-        .wr_addr (send_in_tail),
-        .wr_data (send_push_entry),
-        .rd_addr (send_out_head),
-        .rd_data (send_entry)
-    );
+    assign sd_rd_req_slot  = head_slot[11:1];
 
     // ========================================================================
     // Staging read port: send, copy, scrub
@@ -532,163 +463,279 @@ module port_datapath #(
     reg [10:0] scrub_address;
     reg        scrub_due;
     reg        scrub_issued;
-    reg [10:0] scrub_issued_address;
-    reg        scrub_issued_dirty;
     reg        scrub_pending;
-    reg [10:0] scrub_pending_address;
-    reg        scrub_pending_dirty;
-    reg        scrub_writeback;
-    reg [10:0] scrub_writeback_address;
+    reg        scrub_dirty;
+    reg        scrub_finish;
+    reg        scrub_correct;
     reg [63:0] scrub_writeback_data;
-    wire       scrub_buffer_quiet = buffer_state[scrub_address[10:7]] != FILLING;
-    wire       scrub_read = scrub_due && !send_wants_read && !copy_wants_read;
+
+    wire scrub_target  = ingest && {ingest_target, ingest_word} == scrub_address;
+    wire scrub_filling = ingest_active && ingest_buffer == scrub_address[10:7];
 
     // the send sequencer has the read port first
-    assign copy_read_grant = copy_wants_read && !send_wants_read;
+    wire send_wants_read = send_state == SEND_STAGED && send_room && !scrub_finish;
+    wire copy_wants_read = copy_payload && copy_room && !scrub_finish;
+    wire copy_read_grant = copy_wants_read && !send_wants_read;
+    wire scrub_read      = scrub_due && !scrub_issued && !scrub_pending && !scrub_finish &&
+                           !send_wants_read && !copy_wants_read && !ingest;
 
     always @* begin
         stage_rd_en   = send_wants_read || copy_wants_read || scrub_read;
-        stage_rd_addr = send_wants_read ? {send_buffer, send_word[6:0] - 7'd3} :
-                        copy_wants_read ? {copy_buffer, copy_word[6:0] - 7'd3} :
+        stage_rd_addr = send_wants_read ? {send_buffer, send_word} :
+                        copy_wants_read ? {copy_buffer, copy_word} :
                                           scrub_address;
     end
 
-    // Ingest owns the write port. A scrub write-back goes only to a buffer that
-    // is not filling, and only when ingest leaves the port free.
-    wire scrub_writeback_allowed = scrub_writeback && buffer_state[scrub_writeback_address[10:7]] != FILLING;
+    // A scrub write-back holds off ingest for its cycle, so the write port
+    // select comes from a register. It goes only to a buffer that is not
+    // filling, and an ingest write between read and write-back cancels it.
+    assign scrub_writeback = scrub_finish && scrub_correct;
 
     always @* begin
-        stage_wr_en   = ingest || scrub_writeback_allowed;
-        stage_wr_addr = ingest ? {ingest_target, ingest_word} : scrub_writeback_address;
-        stage_wr_data = ingest ? pkt_data : scrub_writeback_data;
+        stage_wr_en   = ingest || (scrub_writeback && !scrub_filling);
+        stage_wr_addr = scrub_writeback ? scrub_address : {ingest_target, ingest_word};
+        stage_wr_data = scrub_writeback ? scrub_writeback_data : pkt_data;
     end
+
+    // ========================================================================
+    // Word buffers
+    // ========================================================================
+
+    wire header_push_copy = header_ready && header_for_copy;
+    wire header_push_send = header_ready && !header_for_copy && send_room;
+    wire header_push      = header_push_copy || header_push_send;
+
+    // copy path
+    wire copy_push = header_push_copy || copy_read_pending;
+    wire copy_pop  = copy_fill != 0 && sd_wr_ready[copy_slot[0]];
+
+    wire [66:0] copy_push_entry = header_push_copy ?
+                                  {copy_bad, header_word == 2'd0, 1'b0, header_data} :
+                                  {stage_double | copy_bad, 1'b0, copy_read_last, stage_rd_data};
+
+    ram_lut_dc #(.WIDTH(67), .ADDR_WIDTH(2)) copy_words (
+        .wr_clk  (core_clk),
+        .wr_en   (copy_push && !core_rst),
+        .wr_addr (copy_in_tail),
+        .wr_data (copy_push_entry),
+        .rd_addr (copy_out_head),
+        .rd_data (copy_entry)
+    );
+
+    assign sd_wr_valid  = copy_fill == 0 ? 2'b00 : copy_slot[0] ? 2'b10 : 2'b01;
+    assign sd_wr_data   = copy_entry[63:0];
+    assign sd_wr_poison = copy_entry[66];
+    assign sd_wr_first  = copy_entry[65];
+    assign sd_wr_last   = copy_entry[64];
+    assign sd_wr_slot   = copy_slot[11:1];
+
+    // send path
+    wire send_push = header_push_send || sdram_take || send_read_pending;
+    wire send_pop  = send_fill != 0 && tx_ready;
+    reg [70:0] send_push_entry;
+
+    always @*
+        if (header_push_send)
+            send_push_entry = {send_bad, header_word == 2'd0, header_probe && header_last_word, 4'd8,
+                               header_data};
+        else if (sdram_take)
+            // the stored header has a clear retransmission flag, so it is set here
+            send_push_entry = {sdram_bad, sdram_word_first, sdram_word_last, sdram_word_count,
+                               sdram_word[63:25], sdram_word[24] | (head_retx && sdram_word_first),
+                               sdram_word[23:0]};
+        else
+            send_push_entry = {stage_double, 1'b0, send_read_last, send_read_last ? send_last_count : 4'd8,
+                               stage_rd_data};
+
+    ram_lut_dc #(.WIDTH(71), .ADDR_WIDTH(2)) send_words (
+        .wr_clk  (core_clk),
+        .wr_en   (send_push && !core_rst),
+        .wr_addr (send_in_tail),
+        .wr_data (send_push_entry),
+        .rd_addr (send_out_head),
+        .rd_data (send_entry)
+    );
+
+    assign tx_valid  = send_fill != 0;
+    assign tx_data   = send_entry[63:0];
+    assign tx_poison = send_entry[70];
+    assign tx_first  = send_entry[69];
+    assign tx_last   = send_entry[68];
+    assign tx_count  = send_entry[67:64];
+
+    // ========================================================================
+    // Buffer state update
+    // ========================================================================
+
+    wire copy_finished = copy_pop && copy_entry[64];
+    wire send_finished = send_complete;
+    wire send_claim    = send_state == SEND_LOOKUP && head_found;
+    wire fill_start    = ingest && !ingest_active;
+    wire fill_drop     = ingest && pkt_last && pkt_error;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            in_use       <= 0;
+            held         <= 0;
+            copied       <= 0;
+            sent         <= 0;
+            sending      <= 0;
+            buffer_slots <= 0;
+        end else
+            for (i = 0; i < BUFFERS; i = i + 1) begin
+                // a buffer both copied and sent, or retired and copied, is no longer needed
+                if ((in_use[i] && copied[i] && !sending[i] && (sent[i] || !held[i]) &&
+                     !(send_claim && lookup_match[i])) ||
+                    (evict && evict_first[i])) begin
+                    in_use[i] <= 1'b0;
+                    held[i]   <= 1'b0;
+                end
+
+                if (fill_start && free_first[i]) begin
+                    in_use[i] <= 1'b1;
+                    copied[i] <= 1'b0;
+                    sent[i]   <= 1'b0;
+                end
+
+                // a packet with an uncorrectable front-end word is dropped before it has a sequence number
+                if (fill_drop && ingest_target == i)
+                    in_use[i] <= 1'b0;
+
+                // A slot taken again retires any stale buffer that still names it.
+                // The buffer stays in use until its queued SDRAM copy has read it,
+                // so ingest cannot overwrite it under the copy.
+                if (retire && slot_match[i] && retire_keep != i)
+                    held[i] <= 1'b0;
+
+                if (resp_valid && answer_buffer == i) begin
+                    if (resp_accept) begin
+                        held[i]                  <= 1'b1;
+                        buffer_slots[12*i +: 12] <= resp_slot;
+                    end else
+                        in_use[i] <= 1'b0;
+                end
+
+                // copied once the last word is with the controller, so a later read sees it
+                if (copy_finished && copy_buffer == i)
+                    copied[i] <= 1'b1;
+
+                if (send_claim && lookup_match[i])
+                    sending[i] <= 1'b1;
+
+                if (send_finished && send_buffer == i) begin
+                    sent[i]    <= 1'b1;
+                    sending[i] <= 1'b0;
+                end
+            end
 
     // ========================================================================
     // Sequential
     // ========================================================================
 
-    integer i;
-
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
-            for (i = 0; i < BUFFERS; i = i + 1) begin
-                buffer_state[i] <= FREE;
-                copied[i]       <= 1'b0;
-                sent[i]         <= 1'b0;
-                sending[i]      <= 1'b0;
-            end
             ingest_active     <= 1'b0;
             ingest_buffer     <= 0;
             ingest_word       <= 0;
             ingest_bytes      <= 0;
             new_valid         <= 1'b0;
-            ingest_conn       <= 0;
-            ingest_class      <= 1'b0;
-            desc_write        <= 1'b0;
-            desc_write_buffer <= 0;
-            desc_write_data   <= 0;
             new_conn          <= 0;
             new_class         <= 1'b0;
             new_length        <= 0;
             answer_head       <= 0;
             answer_tail       <= 0;
+            retire            <= 1'b0;
+            retire_slot       <= 0;
+            retire_keep       <= 0;
+            lookup_match      <= 0;
             answer_count      <= 0;
-            copy_head         <= 0;
-            copy_tail         <= 0;
-            copy_count        <= 0;
+            desc_read_buffer  <= 0;
+            header_busy       <= 1'b0;
+            header_fetch      <= 1'b0;
+            header_ready      <= 1'b0;
+            header_for_copy   <= 1'b0;
+            header_probe      <= 1'b0;
+            header_retx       <= 1'b0;
+            header_word       <= 0;
+            header_conn       <= 0;
+            header_class      <= 1'b0;
+            header_length     <= 0;
+            header_seq        <= 0;
+            header_order      <= 0;
+            header_inc        <= 0;
             release_head      <= 0;
             release_tail      <= 0;
             release_count     <= 0;
-            copy_out_head     <= 0;
-            copy_in_tail      <= 0;
-            copy_fill         <= 0;
-            send_out_head     <= 0;
-            send_in_tail      <= 0;
-            send_fill         <= 0;
+            copy_head         <= 0;
+            copy_tail         <= 0;
+            copy_count        <= 0;
             copy_active       <= 1'b0;
+            copy_payload      <= 1'b0;
             copy_buffer       <= 0;
+            copy_slot         <= 0;
+            copy_length       <= 0;
+            copy_bad          <= 1'b0;
             copy_word         <= 0;
-            copy_settle       <= 1'b0;
-            send_settle       <= 1'b0;
             copy_read_issued  <= 1'b0;
             copy_read_pending <= 1'b0;
             copy_issued_last  <= 1'b0;
             copy_read_last    <= 1'b0;
+            copy_out_head     <= 0;
+            copy_in_tail      <= 0;
+            copy_fill         <= 0;
             send_state        <= SEND_IDLE;
             send_buffer       <= 0;
+            send_length       <= 0;
+            send_bad          <= 1'b0;
             send_word         <= 0;
-            send_retx         <= 1'b0;
-            send_slot         <= 0;
-            send_channel      <= 1'b0;
             send_error        <= 1'b0;
-            expect_conn       <= 0;
-            expect_class      <= 1'b0;
-            expect_seq        <= 0;
-            header_word       <= 0;
+            sdram_word_index  <= 0;
             send_read_issued  <= 1'b0;
             send_read_pending <= 1'b0;
             send_issued_last  <= 1'b0;
-            send_issued_count <= 0;
-            send_read_first   <= 1'b0;
             send_read_last    <= 1'b0;
-            send_read_count   <= 0;
-            probe_conn_held   <= 0;
-            probe_inc_held    <= 0;
+            send_out_head     <= 0;
+            send_in_tail      <= 0;
+            send_fill         <= 0;
             done_valid        <= 1'b0;
             done_slot         <= 0;
             rd_error_valid    <= 1'b0;
-            rd_error_slot     <= 0;
             scrub_address     <= 0;
             scrub_due         <= 1'b0;
             scrub_issued      <= 1'b0;
-            scrub_issued_address <= 0;
-            scrub_issued_dirty <= 1'b0;
             scrub_pending     <= 1'b0;
-            scrub_pending_address <= 0;
-            scrub_pending_dirty <= 1'b0;
-            scrub_writeback   <= 1'b0;
-            scrub_writeback_address <= 0;
+            scrub_dirty       <= 1'b0;
+            scrub_finish      <= 1'b0;
+            scrub_correct     <= 1'b0;
             scrub_writeback_data <= 0;
             ev_ecc_corrected  <= 1'b0;
             ev_ecc_uncorrectable <= 1'b0;
             ev_scrub_wrap     <= 1'b0;
             ev_counts         <= 0;
         end else begin
-            done_valid           <= 1'b0;
-            rd_error_valid       <= 1'b0;
-            ev_ecc_corrected     <= 1'b0;
-            ev_ecc_uncorrectable <= 1'b0;
-            ev_scrub_wrap        <= 1'b0;
-            ev_counts            <= 0;
+            done_valid     <= 1'b0;
+            rd_error_valid <= 1'b0;
+            ev_scrub_wrap  <= 1'b0;
+            ev_counts      <= 0;
+
+            ev_counts[4] <= evict;
 
             // ---------------- ingest ----------------
-            if (evict) begin
-                buffer_state[first_evict] <= FREE;
-                ev_counts[4]              <= 1'b1;
-            end
-
             if (ingest) begin
-                if (!ingest_active) begin
-                    buffer_state[first_free] <= FILLING;
-                    ingest_conn              <= pkt_conn;
-                    ingest_class             <= pkt_class;
-                    ingest_buffer            <= first_free;
-                end
+                if (!ingest_active)
+                    ingest_buffer <= first_free;
                 ingest_active <= !pkt_last;
                 ingest_word   <= pkt_last ? 7'd0 : ingest_word + 1'b1;
-                ingest_bytes  <= pkt_last ? 11'd0 : ingest_bytes + pkt_count;
-                // a packet with an uncorrectable front-end word is dropped before it has a sequence number
+                ingest_bytes  <= pkt_last ? 11'd0 : ingest_length;
                 if (pkt_last && pkt_error) begin
-                    buffer_state[ingest_target] <= FREE;
-                    ev_counts[6]                <= 1'b1;
+                    ev_counts[6] <= 1'b1;
                 end else if (pkt_last) begin
-                    buffer_state[ingest_target] <= WAITING;
-                    new_valid                   <= 1'b1;
-                    new_conn                    <= ingest_active ? ingest_conn : pkt_conn;
-                    new_class                   <= ingest_active ? ingest_class : pkt_class;
-                    new_length                  <= ingest_bytes + pkt_count;
-                    answer_tail                 <= answer_tail + 1'b1;
-                    ev_counts[0]                <= 1'b1;
+                    new_valid    <= 1'b1;
+                    new_conn     <= pkt_conn;
+                    new_class    <= pkt_class;
+                    new_length   <= ingest_length;
+                    answer_tail  <= answer_tail + 1'b1;
+                    ev_counts[0] <= 1'b1;
                 end
             end
 
@@ -696,123 +743,166 @@ module port_datapath #(
                 new_valid <= 1'b0;
 
             // ---------------- engine answer ----------------
-            desc_write        <= resp_valid && resp_accept;
-            desc_write_buffer <= answer_buffer;
-            desc_write_data   <= {answer_entry[19:0], resp_slot, resp_seq, resp_order, resp_incarnation};
             if (resp_valid) begin
                 answer_head <= answer_head + 1'b1;
-                if (resp_accept) begin
-                    // a slot taken again retires any stale buffer that still names it
-                    for (i = 0; i < BUFFERS; i = i + 1)
-                        if (buffer_state[i] == HELD && buffer_slot[i] == resp_slot)
-                            buffer_state[i] <= FREE;
-                    buffer_state[answer_buffer] <= HELD;
-                    buffer_slot[answer_buffer]  <= resp_slot;
-                    copied[answer_buffer]       <= 1'b0;
-                    sent[answer_buffer]         <= 1'b0;
-                    copy_tail                               <= copy_tail + 1'b1;
-                end else begin
-                    buffer_state[answer_buffer] <= FREE;
-                    ev_counts[7]                            <= 1'b1;
+                if (resp_accept)
+                    copy_tail <= copy_tail + 1'b1;
+                else
+                    ev_counts[7] <= 1'b1;
+            end
+            retire       <= resp_taken;
+            retire_slot  <= resp_slot;
+            retire_keep  <= answer_buffer;
+            // a buffer both copied and sent is freed at this edge, so it is not a match
+            lookup_match <= {BUFFERS{lookup}} & slot_match & ~(copied & sent);
+
+            answer_count <= answer_count + ingest_whole - resp_valid;
+            copy_count   <= copy_count + resp_taken - copy_grant;
+
+            // ---------------- header port ----------------
+            header_fetch <= copy_grant || send_grant;
+            if (copy_grant || send_grant) begin
+                header_busy      <= 1'b1;
+                header_for_copy  <= copy_grant;
+                header_probe     <= 1'b0;
+                header_retx      <= send_grant && head_retx;
+                header_word      <= 0;
+                desc_read_buffer <= copy_grant ? copy_queue_head : send_buffer;
+            end
+
+            if (probe_grant) begin
+                header_busy     <= 1'b1;
+                header_ready    <= 1'b1;
+                header_for_copy <= 1'b0;
+                header_probe    <= 1'b1;
+                header_retx     <= 1'b0;
+                header_word     <= 0;
+                header_conn     <= probe_conn;
+                header_class    <= 1'b0;
+                header_length   <= 0;
+                header_seq      <= 0;
+                header_order    <= 0;
+                header_inc      <= probe_incarnation;
+            end
+
+            if (header_fetch) begin
+                header_ready  <= 1'b1;
+                header_conn   <= desc[79:72];
+                header_class  <= desc[71];
+                header_length <= desc_length;
+                header_seq    <= desc[47:32];
+                header_order  <= desc[31:16];
+                header_inc    <= desc[15:0];
+            end
+
+            if (header_push) begin
+                header_word <= header_word + 1'b1;
+                if (header_last_word) begin
+                    header_busy  <= 1'b0;
+                    header_ready <= 1'b0;
                 end
             end
-            answer_count <= answer_count + (ingest && pkt_last && !pkt_error) - resp_valid;
-            copy_count   <= copy_count + (resp_valid && resp_accept) - copy_start;
 
             // ---------------- SDRAM copy ----------------
-            copy_settle <= copy_start;
-            if (copy_start) begin
+            if (copy_grant) begin
                 copy_active <= 1'b1;
                 copy_buffer <= copy_queue_head;
-                copy_word   <= 0;
                 copy_head   <= copy_head + 1'b1;
             end
 
+            if (header_fetch && header_for_copy) begin
+                copy_slot   <= desc_slot;
+                copy_length <= desc_length;
+                copy_bad    <= desc_double;
+            end
+
+            if (header_push_copy && header_last_word) begin
+                copy_payload <= 1'b1;
+                copy_word    <= 0;
+            end
+
+            if (copy_read_grant) begin
+                copy_word <= copy_word + 1'b1;
+                if (copy_last_word) begin
+                    copy_payload <= 1'b0;
+                    copy_active  <= 1'b0;
+                end
+            end
+
             copy_read_issued  <= copy_read_grant;
-            copy_issued_last  <= copy_word == copy_words - 1'b1;
+            copy_issued_last  <= copy_last_word;
             copy_read_pending <= copy_read_issued;
             copy_read_last    <= copy_issued_last;
 
-            if (copy_header_push) begin
-                copy_word <= copy_word + 1'b1;
-            end else if (copy_read_grant) begin
-                copy_word <= copy_word + 1'b1;
-                if (copy_word == copy_words - 1'b1)
-                    copy_active <= 1'b0;
-            end
-
             if (copy_push)
                 copy_in_tail <= copy_in_tail + 1'b1;
-
-            // copied once the last word is with the controller, so a later read sees it
-            if (copy_pop && copy_head_flags[0])
-                copied[copy_head_flags[18:15]] <= 1'b1;
 
             copy_fill <= copy_fill + copy_push - copy_pop;
             if (copy_pop)
                 copy_out_head <= copy_out_head + 1'b1;
 
-            // ---------------- release queue ----------------
-            if (rel_valid && rel_ready) begin
-                release_tail               <= release_tail + 1'b1;
-            end
-
             // ---------------- send sequencer ----------------
+            if (rel_valid && rel_ready)
+                release_tail <= release_tail + 1'b1;
+
             send_read_issued  <= send_wants_read;
-            send_settle       <= send_state == SEND_IDLE;
+            send_issued_last  <= send_last_word;
             send_read_pending <= send_read_issued;
             send_read_last    <= send_issued_last;
-            send_read_count   <= send_issued_count;
-            send_issued_last  <= send_word == send_words - 1'b1;
-            send_issued_count <= (send_word == send_words - 1'b1) ?
-                                 ((send_len[2:0] == 3'd0) ? 4'd8 : {1'b0, send_len[2:0]}) : 4'd8;
+
+            if (header_fetch && !header_for_copy) begin
+                send_length <= desc_length;
+                send_bad    <= desc_double;
+            end
+
+            if (probe_grant) begin
+                send_bad   <= 1'b0;
+                send_state <= SEND_HEADER;
+            end
 
             case (send_state)
                 SEND_IDLE:
-                    if (!port_down) begin
-                        if (probe_valid) begin
-                            probe_conn_held <= probe_conn;
-                            probe_inc_held  <= probe_incarnation;
-                            send_word       <= 0;
-                            send_state      <= SEND_PROBE;
-                        end else if (release_count != 0) begin
-                            send_slot    <= head_slot;
-                            send_retx    <= head_retx;
-                            expect_conn  <= head_conn;
-                            expect_class <= head_class;
-                            expect_seq   <= head_seq;
-                            header_word  <= 2'd0;
-                            send_channel <= head_slot[0];
-                            send_word    <= 0;
-                            send_error   <= 1'b0;
-                            release_head <= release_head + 1'b1;
-                            if (head_found) begin
-                                send_buffer           <= head_buffer;
-                                sending[head_buffer]  <= 1'b1;
-                                send_state            <= SEND_STAGED;
-                            end else
-                                send_state <= SEND_REQUEST;
-                        end
+                    if (lookup) begin
+                        send_error       <= 1'b0;
+                        sdram_word_index <= 0;
+                        send_state       <= SEND_LOOKUP;
                     end
 
-                SEND_PROBE:
-                    if (send_room) begin
-                        send_word                <= send_word + 1'b1;
-                        if (send_word == 2) begin
+                SEND_LOOKUP: begin
+                    send_buffer <= head_buffer;
+                    send_state  <= head_found ? SEND_WAIT : SEND_REQUEST;
+                end
+
+                SEND_WAIT:
+                    if (send_grant)
+                        send_state <= SEND_HEADER;
+
+                SEND_HEADER:
+                    if (header_push_send && header_last_word) begin
+                        send_word <= 0;
+                        if (header_probe) begin
                             send_state   <= SEND_IDLE;
                             ev_counts[3] <= 1'b1;
-                        end
+                        end else
+                            send_state <= SEND_STAGED;
                     end
 
-                SEND_STAGED: begin
-                    if (staged_push) begin
-                        send_word                <= send_word + 1'b1;
-                    end else if (send_wants_read) begin
+                SEND_STAGED:
+                    if (send_wants_read) begin
                         send_word <= send_word + 1'b1;
-                        if (send_word == send_words - 1'b1)
+                        if (send_last_word)
                             send_state <= SEND_DONE;
                     end
-                end
+
+                SEND_DONE:
+                    // wait until the last staged word has reached the buffer
+                    if (send_complete) begin
+                        done_valid           <= 1'b1;
+                        done_slot            <= head_slot;
+                        release_head         <= release_head + 1'b1;
+                        send_state           <= SEND_IDLE;
+                        ev_counts[1]         <= 1'b1;
+                    end
 
                 SEND_REQUEST:
                     if (sd_rd_req_ready[send_channel])
@@ -820,34 +910,27 @@ module port_datapath #(
 
                 SEND_SDRAM:
                     if (sdram_take) begin
-                        send_error               <= sdram_bad;
-                        if (header_word != 2'd2)
-                            header_word <= header_word + 1'b1;
+                        send_error <= sdram_bad;
+                        if (sdram_word_index != 2'd2)
+                            sdram_word_index <= sdram_word_index + 1'b1;
                         if (sdram_word_last) begin
                             done_valid     <= 1'b1;
-                            done_slot      <= send_slot;
+                            done_slot      <= head_slot;
                             rd_error_valid <= sdram_bad;
-                            rd_error_slot  <= send_slot;
+                            release_head   <= release_head + 1'b1;
                             send_state     <= SEND_IDLE;
                             ev_counts[2]   <= 1'b1;
                             ev_counts[5]   <= sdram_bad;
                         end
                     end
 
-                SEND_DONE:
-                    // wait until the last staged word has reached the buffer
-                    if (!send_read_issued && !send_read_pending) begin
-                        done_valid           <= 1'b1;
-                        done_slot            <= send_slot;
-                        sent[send_buffer]    <= 1'b1;
-                        sending[send_buffer] <= 1'b0;
-                        send_state           <= SEND_IDLE;
-                        ev_counts[1]         <= 1'b1;
-                    end
-
                 default:
                     send_state <= SEND_IDLE;
             endcase
+
+            release_count <= release_count + (rel_valid && rel_ready)
+                           - (send_complete ||
+                              (sdram_take && sdram_word_last));
 
             if (send_push)
                 send_in_tail <= send_in_tail + 1'b1;
@@ -856,45 +939,27 @@ module port_datapath #(
             if (send_pop)
                 send_out_head <= send_out_head + 1'b1;
 
-            release_count <= release_count + (rel_valid && rel_ready)
-                           - (send_state == SEND_IDLE && !port_down && !probe_valid && release_count != 0);
-
-            // a buffer both copied and sent is no longer needed
-            for (i = 0; i < BUFFERS; i = i + 1)
-                if (buffer_state[i] == HELD && copied[i] && sent[i] && !sending[i])
-                    buffer_state[i] <= FREE;
-
             // ---------------- scrub (read, correct, write back) ----------------
             if (scrub_tick)
                 scrub_due <= 1'b1;
-            // an ingest write to the word between its scrub read and write-back
-            // makes the read stale, so that write-back is dropped
-            scrub_issued          <= scrub_read;
-            scrub_issued_address  <= scrub_address;
-            scrub_issued_dirty    <= 1'b0;
-            scrub_pending         <= scrub_issued;
-            scrub_pending_address <= scrub_issued_address;
-            scrub_pending_dirty   <= scrub_issued_dirty ||
-                                     (ingest && {ingest_target, ingest_word} == scrub_issued_address);
             if (scrub_read) begin
                 scrub_due     <= 1'b0;
-                scrub_address <= scrub_address + 1'b1;
                 ev_scrub_wrap <= &scrub_address;
             end
-            scrub_writeback <= 1'b0;
-            if (scrub_pending) begin
-                ev_ecc_corrected     <= stage_single;
-                ev_ecc_uncorrectable <= stage_double;
-                if (stage_single && buffer_state[scrub_pending_address[10:7]] != FILLING && !scrub_pending_dirty &&
-                    !(ingest && {ingest_target, ingest_word} == scrub_pending_address)) begin
-                    scrub_writeback         <= 1'b1;
-                    scrub_writeback_address <= scrub_pending_address;
-                    scrub_writeback_data    <= stage_rd_data;
-                end
-            end else if ((copy_read_pending || send_read_pending) && (stage_single || stage_double)) begin
-                ev_ecc_corrected     <= stage_single;
-                ev_ecc_uncorrectable <= stage_double;
-            end
+
+            // An ingest write to the word between its scrub read and write-back
+            // makes the read stale, so that write-back is dropped.
+            scrub_issued  <= scrub_read;
+            scrub_pending <= scrub_issued;
+            scrub_finish  <= scrub_pending;
+            scrub_dirty   <= scrub_issued && scrub_target;
+            scrub_correct <= stage_single && !scrub_dirty && !scrub_target && !scrub_filling;
+            scrub_writeback_data <= stage_rd_data;
+            if (scrub_finish)
+                scrub_address <= scrub_address + 1'b1;
+
+            ev_ecc_corrected     <= (scrub_pending || copy_read_pending || send_read_pending) && stage_single;
+            ev_ecc_uncorrectable <= (scrub_pending || copy_read_pending || send_read_pending) && stage_double;
         end
 
 endmodule

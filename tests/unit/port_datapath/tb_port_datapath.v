@@ -993,6 +993,75 @@ module tb_port_datapath;
     integer held_slots [0:7];
     integer stale_errors;
 
+    // ========================================================================
+    // Staging upsets
+    // ========================================================================
+
+    integer     corrected_seen = 0;
+    integer     uncorrectable_seen = 0;
+    reg  [10:0] upset_address = 11'd0;
+    reg  [63:0] upset_data = 64'd0;
+    wire [7:0]  upset_check;
+    reg  [63:0] writeback_data = 64'd0;
+    integer     writeback_seen = 0;
+    integer     writeback_held_off = 0;
+    integer     tries;
+
+    secded_encode #(.DATA_WIDTH(64)) upset_encoder (
+        .data  (upset_data),
+        .check (upset_check)
+    );
+
+    always @(posedge core_clk)
+        if (!core_rst) begin
+            corrected_seen = corrected_seen + ev_ecc_corrected;
+            uncorrectable_seen = uncorrectable_seen + ev_ecc_uncorrectable;
+            if (dut.scrub_writeback && pkt_valid)
+                writeback_held_off = writeback_held_off + 1;
+            if (dut.stage_wr_en && !dut.ingest && dut.stage_wr_addr == upset_address) begin
+                writeback_seen = writeback_seen + 1;
+                writeback_data = dut.stage_wr_data;
+            end
+        end
+
+    // Write a word with one flipped data bit through the staging write port,
+    // just ahead of the scrub and into a free buffer.
+    task upset_next_scrub;
+        input integer bit_index;
+        begin
+            guard = 0;
+            while (dut.in_use[dut.scrub_address[10:7] + (dut.scrub_address[6:0] == 7'h7F)] && guard < 20000) begin
+                @(negedge core_clk);
+                guard = guard + 1;
+            end
+            upset_address = dut.scrub_address + 11'd1;
+            upset_data = {$random, $random};
+            #1;
+            force dut.staging.memory.wr_en = 1'b1;
+            force dut.staging.memory.wr_addr = upset_address;
+            force dut.staging.memory.wr_data = {upset_check, upset_data ^ (64'd1 << bit_index)};
+            @(posedge core_clk);
+            #1;
+            release dut.staging.memory.wr_en;
+            release dut.staging.memory.wr_addr;
+            release dut.staging.memory.wr_data;
+            // the forced write itself may show on the collapsed port nets
+            writeback_seen = 0;
+        end
+    endtask
+
+    task wait_scrub_past;
+        begin
+            guard = 0;
+            while (dut.scrub_address != upset_address + 11'd1 && guard < 2000) begin
+                @(negedge core_clk);
+                guard = guard + 1;
+            end
+            check(guard < 2000, "scrub reaches the upset word");
+            wait_cycles(4);
+        end
+    endtask
+
     initial begin
         conn_number[0] = 8'd0;   conn_number[1] = 8'd1;   conn_number[2] = 8'd2;
         conn_number[3] = 8'd37;  conn_number[4] = 8'd128; conn_number[5] = 8'd200;
@@ -1138,6 +1207,34 @@ module tb_port_datapath;
         down_watch = 0;
         port_down = 1'b0;
         drain("drain after port up");
+
+        // ---------------- scrub correction ----------------
+        $display("scrub correction");
+        m = corrected_seen;
+        upset_next_scrub(37);
+        wait_scrub_past;
+        check(corrected_seen == m + 1, "scrub reports the corrected word");
+        if (!(writeback_seen == 1 && writeback_data === upset_data))
+            $display("  write-back seen %0d, %h, expected %h at %h", writeback_seen, writeback_data, upset_data, upset_address);
+        check(writeback_seen == 1 && writeback_data === upset_data, "scrub writes the corrected word back");
+
+        // the write-back holds ingest off for its cycle while packets arrive
+        source_gap = 0; tx_rate = 80; sdram_rate = 80;
+        for (tries = 0; tries < 4; tries = tries + 1) begin
+            upset_next_scrub(tries * 17);
+            // packets start as the scrub read lands, so the write-back meets them
+            guard = 0;
+            while (!(dut.scrub_issued && dut.scrub_address == upset_address) && guard < 2000) begin
+                @(negedge core_clk);
+                guard = guard + 1;
+            end
+            source_budget = 4;
+            wait_scrub_past;
+            drain("drain after a scrub correction under traffic");
+        end
+        $display("  %0d write-backs met a packet word", writeback_held_off);
+        check(writeback_held_off > 0, "a scrub write-back meets a packet word");
+        check(uncorrectable_seen == 0, "no uncorrectable staging word");
 
         // ---------------- reset in mid-traffic ----------------
         $display("reset in mid-traffic");
