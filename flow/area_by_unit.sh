@@ -17,8 +17,9 @@ export TMPDIR=/tmp
 yosys -q -l "$build/yosys.log" -p "
     read_verilog -Irtl/include $sources
     hierarchy -top readout_top
-    setattr -mod -set keep_hierarchy 1 fe_link_receiver packet_builder port_datapath transport_engine eth_mac \
-        sdram_controller core_registers scrubber frame_fifo_async clock_monitor watchdog regbus spi_slave mdio_master
+    setattr -mod -set keep_hierarchy 1 *fe_link_receiver* *packet_builder* *port_datapath* *transport_engine* \
+        *eth_mac* *sdram_controller* *core_registers* *scrubber* *clock_monitor* *watchdog* *regbus* \
+        *spi_slave* *mdio_master*
     synth_ecp5 -nowidelut -top readout_top
     tee -q -o $build/stat.txt stat
 "

@@ -16,7 +16,7 @@ cd "$root"
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
 
 stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/tmr_regions.py flow/check_regions.py \
-        flow/pnr.sh flow/timing_summary.py | sha256sum | cut -c1-16)
+        flow/pnr.sh flow/timing_summary.py flow/check_crossings.py | sha256sum | cut -c1-16)
 stamp="$stamp $seed $*"
 if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr seed $seed: up to date"
@@ -55,6 +55,7 @@ python3 flow/placement_picture.py "$build/placement.txt" "$build/placement.png"
 
 summary=0
 python3 flow/timing_summary.py "$build/report.json" "$build/nextpnr.log" > "$build/timing.txt" || summary=$?
+python3 flow/check_crossings.py "$build/report.json" >> "$build/timing.txt" || summary=1
 cat "$build/timing.txt"
 echo "nextpnr exit status $status" | tee -a "$build/timing.txt"
 echo "$stamp" > "$build/stamp"
