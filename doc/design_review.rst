@@ -30,33 +30,52 @@ part of a fix that has no RTL yet is marked "not built".
 ID     Failing case                               Severity  Fix                                        Covered by
 =====  =========================================  ========  =========================================  ================================================
 DR-01  A data frame without credit had nowhere    high      Every packet gets a slot and its SDRAM     top-level case ``dr01`` of tests/top/run_top.sh
-       to wait. Holding it stopped the whole                copy on arrival and waits on its           (not yet run)
-       port and overflowed the link FIFOs in                connection's list. A quota per connection
-       about 100 us, and dropping it lost data.             bounds its slots.
+       to wait. Holding it stopped the whole                copy on arrival and waits on its           (not yet run). tests/unit/transport_engine_spec,
+       port and overflowed the link FIFOs in                connection's list. A quota per connection  others_released_beside_starved_connection,
+       about 100 us, and dropping it lost data.             bounds its slots.                          starved_connection_releases_nothing and
+                                                                                                       starved_connection_drops_at_quota (pass against
+                                                                                                       the engine of commit c2f68e1).
 DR-02  With one mixed list per connection, a      high      One list per class per connection, freed   tests/unit/transport_engine, lost request with
        data ACK behind a lost request either                by that class's ACK. Ordered release       later data acknowledged (passes).
-       freed the request or left acknowledged               merges the two heads by order index.       model/tests/test_engine_rules.py covers the rule
-       data timing out.                                                                                (passes).
+       freed the request or left acknowledged               merges the two heads by order index.       tests/unit/transport_engine_spec,
+       data timing out.                                                                                lost_request_retransmitted and
+                                                                                                       acknowledged_data_not_retransmitted (pass
+                                                                                                       against the engine of commit c2f68e1).
+                                                                                                       model/tests/test_engine_rules.py covers the rule
+                                                                                                       (passes).
 DR-03  Two new packets in S3 and S4 both saw the  high      Port-wide resources are allocated outside  tests/unit/transport_engine, full tracker from 4
-       last free slot, and the second overwrote             the pipeline or reserved in S0.            connections (passes). Pipeline model variant
-       a live entry.                                                                                   admission_pipeline_late_allocation (fails as it
-                                                                                                       must, Specification, Section 11.3).
+       last free slot, and the second overwrote             the pipeline or reserved in S0.            connections (passes).
+       a live entry.                                                                                   tests/unit/transport_engine_spec,
+                                                                                                       full_tracker_no_slot_twice and the invariant
+                                                                                                       slot_never_handed_out_twice (pass against the
+                                                                                                       engine of commit c2f68e1). Sequencer model
+                                                                                                       checks slot ownership and that a new packet
+                                                                                                       never takes a slot in use (passes,
+                                                                                                       Specification, Section 11.3). No seeded variant
+                                                                                                       covers it.
 DR-04  A retransmission from a 1 KB slot could    high      Header and payload share a 2 KB slot, and  tests/unit/port_datapath, retransmission from
        not rebuild its header, and the tracker              the tracker entry is one 64-bit codeword.  SDRAM with the stored header (passes). Top-level
        entry needed 69 bits in a 58-bit word.                                                          case ``retransmit`` (not yet run).
 DR-05  A scrub write-back into a dual-clock FIFO  high      Dual-clock FIFOs are scrubbed read-only.   tests/unit/common_fifo checks that the scrub
-       landed after a newer word and sent                   Read-correct-write is used only in         never writes the RAM (passes). Pipeline model
-       corrupt data with good ECC.                          single-clock RAMs by their owner.          variant admission_pipeline_outside_scrub (fails
-                                                                                                       as it must).
+       landed after a newer word and sent                   Read-correct-write is used only in         never writes the RAM (passes).
+       corrupt data with good ECC.                          single-clock RAMs by their owner.          tests/unit/port_datapath, staging scrub
+                                                                                                       write-back with packets arriving (passes). The
+                                                                                                       sequencer model leaves scrub events out, so no
+                                                                                                       model covers the scrub of the connection tables.
 DR-06  A packet waiting for SDRAM was overtaken   medium    The scheduler sends each connection's      tests/unit/port_datapath, releases held back and
        by later packets of its ordered                      packets in release order.                  shuffled, sends in release order (passes). The
        connection still in staging.                                                                    far-end peer checks that first sends follow
                                                                                                        release order in top-level case ``short`` with
                                                                                                        the behavioural engine (passes).
-DR-07  With a register after the encoder, the     high      The interlock covers S1 to S4. A pass in   Pipeline model variant
-       next event of a connection read the old              the write register needs none, because     admission_pipeline_short_interlock (fails as it
-       word and reused a sequence number.                   its write lands before the waiting pass    must). tests/unit/transport_engine, back-to-back
-                                                            reads.                                     events on one connection (passes).
+DR-07  With a register after the encoder, the     high      The interlock covers S1 to S4. A pass in   tests/unit/transport_engine, back-to-back events
+       next event of a connection read the old              the write register needs none, because     on one connection (passes).
+       word and reused a sequence number.                   its write lands before the waiting pass    tests/unit/transport_engine_spec,
+                                                            reads.                                     back_to_back_all_accepted,
+                                                                                                       back_to_back_sequence_numbers and
+                                                                                                       back_to_back_all_released (pass against the
+                                                                                                       engine of commit c2f68e1). Sequencer model
+                                                                                                       invariant "list holds its own consecutive
+                                                                                                       sequence numbers" (passes).
 DR-08  The watchdog ran on a PLL clock, so a      high      The watchdog runs on the internal          tests/unit/system_watchdog with the core PLL
        lost lock held it in reset and the reload            oscillator with a power-on reset only.     lock held low (passes)
        never came.
@@ -102,15 +121,20 @@ DR-17  After a stall of all ports every first     high      The controller inter
        carry 666 MB/s where the plan had 560                sustains over 83% of the 800 MB/s raw.     one read per write (passes). Top-level case
        usable.                                                                                         ``stall``, recovery after a credit stall (not
                                                                                                        yet run).
-DR-18  An upset in a stream FIFO pointer shifted  high      The write pointer, frame start, word       tests/unit/common_fifo, upsets in each pointer
-       every later frame, with data that looked             count, frame base, frame length and read   between and within frames (passes).
-       valid.                                               offset of the frame FIFO are triplicated   tests/unit/common, upset in two copies of the
-                                                            with voted feedback. A frame whose         write pointer (passes).
-                                                            pointers disagree is dropped.
+DR-18  An upset in a stream FIFO pointer shifted  high      The write pointer, frame start and word    tests/unit/common_fifo, upsets in each of the
+       every later frame, with data that looked             count on the write side and the read       five pointers and in the released pointer,
+       valid.                                               pointer and frame end on the read side of  between and within frames (passes).
+                                                            the frame FIFO are triplicated with voted  tests/unit/common, upset in two copies of the
+                                                            feedback. A frame being written whose      write pointer (passes).
+                                                            pointers disagree is dropped, and a read
+                                                            pointer that disagrees with the next
+                                                            descriptor is reloaded from it.
 DR-19  A slot was reused while its                high      A slot with a queued read or send is       Message model variant
-       retransmission read was still queued, so             BUSY. An ACK makes it ACKED_BUSY, and it   transport_messages_free_busy_on_ack (fails as it
-       a packet that was never admitted went                is freed only on done. The datapath keeps  must). model/tests/test_engine_rules.py,
-       out.                                                 a buffer until its send is done.           test_ack_of_busy_slot_frees_it_only_on_done
+       retransmission read was still queued, so             BUSY. An ACK makes it ACKED_BUSY, and it   transport_messages_free_busy_on_ack and
+       a packet that was never admitted went                is freed only on done. The datapath keeps  sequencer model variant
+       out.                                                 a buffer until its send is done.           admission_sequencer_free_busy (fail as they
+                                                                                                       must). model/tests/test_engine_rules.py,
+                                                                                                       test_ack_of_busy_slot_frees_it_only_on_done
                                                                                                        (passes).
 DR-20  A lost CREDIT record blocked its           high      While packets wait for window or credit    Message model variant
        connection for ever, because nothing else            and none are outstanding, a PROBE goes     transport_messages_no_probe (fails as it must).

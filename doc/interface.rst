@@ -167,36 +167,51 @@ Addresses          Block                                         Domain
 0x1000 + 0x400 p   Ethernet port p, 0x400 bytes each             core
 =================  ============================================  =========
 
-Event counters are held in SECDED block RAM, two to a 64-bit word, and are
-32 bits wide. A register that holds one counter returns all 32 bits. Where a
-register holds two counters, it returns bits 15:0 of each, and the second is
-in bits 31:16. Counters wrap, are not cleared by a read, and are cleared by a
-core reset.
+Event counters are held in SECDED block RAM as 16-bit lanes, four to a
+64-bit word. A counter that has a register of its own joins two lanes and is
+32 bits wide. A register that holds two counters holds two 16-bit counters,
+the first in bits 15:0 and the second in bits 31:16. The following table
+gives the width of every counter.
+
+=====================================================  ========  =======
+Registers                                              Counters  Width
+=====================================================  ========  =======
+ENGINE_COUNT, DATAPATH_COUNT, MAC_COUNT, CONN_RESETS   1         32 bits
+LINK_POINTER                                           1         32 bits
+LINK_FRAMES, LINK_ERRORS                               2         16 bits
+SCRUB_ECC, SCRUB_PASS, SCRUB_POISON                    2         16 bits
+=====================================================  ========  =======
+
+Counters wrap, are not cleared by a read, and are cleared by a core reset.
 
 An event is first held in a pending count of its own. Each counter RAM visits
-its words round robin, one word per core cycle, and adds the pending counts
-of the word in a read-correct-write that also scrubs it. The following table
-gives the figures that follow from this.
+its words round robin, one word in every core cycle that no register read
+takes, and adds the pending counts of the word and any event in the cycle of
+the visit in a read-correct-write that also scrubs it. The RAM of the port and
+link blocks is read only on a register access, and the RAM of the scrubber
+block is read at the register address in every third cycle. The following
+table gives the figures that follow from this.
 
-==========================================  ==========  ==========
-Quantity                                    Port block  Scrubber
-==========================================  ==========  ==========
-counter words                               94          47
-core cycles between visits of a word        94          94
-pending events held per counter, at most    6           6
-rated event rate per counter, at most       1 in 16     1 in 16
-                                            cycles      cycles
-==========================================  ==========  ==========
+=====================================  ==========================  ==============
+Quantity                               Port and link blocks        Scrubber block
+=====================================  ==========================  ==============
+counter words                          80                          47
+core cycles between visits, at most    80, or 81 with a read       71
+pending events held per counter        5                           5
+rated event rate per counter, at most  1 in 16 cycles              1 in 16 cycles
+=====================================  ==========================  ==============
 
-A counter loses no event while its source fires at most six times between
-two visits of its word, which the rated rate ensures. Sources that fire at
-the same time never delay one another. Engine events can come in bursts at
-one per cycle, for example for a CONTROL frame of many records, and a burst
-of more than six events of one counter between two visits loses the excess.
+A counter loses no event while its source fires at most five times between
+two visits of its word and once more in the cycle of the visit, which the
+rated rate ensures. Sources that fire at the same time never delay one
+another. Engine events can come in bursts at one per cycle, for example for
+a CONTROL frame of many records, and a burst loses whatever exceeds five
+events of one counter between two visits, plus the one taken in the visit
+cycle.
 
 A count appears in its register at most 100 core cycles (1.1 us) after its
-event. For 100 core cycles after a core reset every counter reads 0 while
-its RAM is cleared.
+event. The first pass of each counter RAM after a core reset clears it, and
+every counter reads 0 until that pass has ended.
 
 3.1  System registers
 =====================
@@ -278,7 +293,7 @@ Address           Name             Type  Content
 The SDRAM array is not scrubbed, so its errors appear only as reads are made.
 A counter RAM is scrubbed by its own round robin (Section 3), so group 23
 never counts a coverage miss and has no SCRUB_MISSED bit. A double error in
-a counter word clears both counters of the word.
+a counter word clears every counter of the word.
 
 3.3  Link registers
 ===================
@@ -559,8 +574,22 @@ freeing entries
 a scrub slot and a functional write of one     The order is that of the pipeline. The scrub waits in S0 while
 connection table word                          the connection is in flight, so its write-back never overwrites
                                                a newer write.
-a scrub of a staging word and a functional     The functional write wins, and the scrub write-back is cancelled.
-write of that word
+a scrub of a staging word and a packet write   The packet write wins. A packet write to the word between the
+of that word                                   scrub read and its write-back cancels the write-back, and the
+                                               write-back cycle holds pkt_ready low, so the two never meet at the
+                                               write port.
+staging reads for a send, an SDRAM copy and a  The send reads first, then the copy, then the scrub, which also
+scrub in one cycle                             waits while a packet word is written. No read is issued in the
+                                               cycle in which a scrub may write back.
+an SDRAM copy and a send that both need the    The copy takes the descriptor RAM and header generator first,
+staging descriptor and header path             and the send waits for the copy's three header words.
+a PROBE request and a waiting release          The PROBE goes first once the send path is empty, and
+                                               probe_ready is raised only then. The release waits.
+releases of different connections              Sent strictly in release order. A release that is read from
+                                               SDRAM holds back every later release of the port.
+an engine answer that reuses a slot still      The stale buffer is retired in the cycle after the answer, and
+named by a staging buffer, and the lookup of   the lookup waits in that cycle. The stale buffer stays in use
+that slot for a send                           until its queued SDRAM copy has read it.
 a sweep read-modify-write and a functional     The first access completes, and the second waits and sees its
 write of one tracker entry                     write.
 an ACK for a slot whose retransmission is      The slot becomes ACKED_BUSY. The retransmission is sent or

@@ -150,23 +150,42 @@ which are the low bytes. Every word except the last has a count of 8.
 
 Each stream FIFO holds data words as (72,64) SECDED codewords in EBR, and a
 descriptor per frame in a SECDED-protected LUT RAM beside it. The descriptor
-holds the frame's metadata, its start address, its length in words and the
-byte count of its last word, under one code. It is written when the last word
-of the frame is written, and a frame marked for drop at that point leaves no
-trace on the read side. The metadata of each FIFO is given with its unit in
-Section 3.
+holds the frame's metadata, the addresses of its first and last word and the
+byte count of its last word modulo 8 (0 stands for 8), under one code. It is
+written when the last word of the frame is written, and a frame marked for
+drop at that point leaves no trace on the read side. The metadata of each
+FIFO is given with its unit in Section 3. The following table gives the depth
+of each FIFO.
 
-The six pointer registers are triplicated, and every copy is loaded from a
-vote of the three. They are the write pointer, frame start and word count on
-the write side and the frame base, frame length and read offset on the read
-side. A frame whose write pointer disagrees with its frame start plus its word
+==================  ==========  ===========
+FIFO                Data words  Descriptors
+==================  ==========  ===========
+link FIFO           512         32
+MAC transmit FIFO   512         16
+MAC receive FIFO    512         16
+SDRAM write buffer  512         16
+SDRAM read buffer   512         32
+==================  ==========  ===========
+
+Five pointer registers are triplicated, and every copy is loaded from one
+vote of the three. The write side keeps the write pointer, the frame start
+and the word count, and the read side keeps the read pointer and the frame
+end. A frame whose write pointer disagrees with its frame start plus its word
 count is dropped up to its last word, so an upset in two copies of one
-pointer costs at most the frame being written. The read side addresses each
-word as the frame base plus the offset. A descriptor whose start address
-differs from the pointer released after the previous frame is reported
-(``pointer_error``), and the frame is read from its descriptor. Read words
-leave through a four-entry output buffer in distributed RAM. The input ready
-is registered and keeps two data words and two descriptors in reserve.
+pointer costs at most the frame being written. When the read side takes a
+descriptor, the read pointer is loaded from the first-word address and the
+frame end from the last-word address. The read pointer then steps once per
+word read until it equals the frame end. A descriptor whose first-word
+address differs from the read pointer at that point is reported
+(``pointer_error``), and the frame is read from its descriptor.
+
+Read words leave through a four-entry output buffer in distributed RAM. A
+word is released to the write side when it leaves the output buffer, so the
+released pointer is the read pointer less the words still in flight in the
+RAM output register, the pipeline register and the output buffer. It crosses
+in Gray code and moves at most one step per cycle, except that it jumps when
+a descriptor disagrees with the read pointer. The input ready is registered
+and keeps two data words and two descriptors in reserve.
 
 2.3  Transport packet
 =====================
@@ -462,23 +481,53 @@ written back. The tracker's control is triplicated with the engine's.
 The port datapath holds 16 staging buffers of 128 words (1,024 payload bytes
 each) in one SECDED RAM of 2,048 words. A packet from the builder is written
 to a free buffer, and once it is whole the datapath asks the engine for a
-slot. An accepted packet is written to its SDRAM slot with the header built
-from the engine's answer. The buffer is freed when the packet has been sent
-and its SDRAM write is complete, or earlier when all 16 buffers are taken and
-the write is complete, in which case the first send is read from SDRAM. A
-packet is not accepted from the builder while no buffer is free. A packet
-whose last word carries ``pkt_error`` is dropped before the engine is asked
-for a slot, so it never gets a sequence number.
+slot. The engine's answer is stored with the packet's connection, class and
+length in a SECDED descriptor RAM of one entry per buffer. An accepted packet
+is written to its SDRAM slot with the header built from this descriptor. The
+buffer is freed when the packet has been sent and its SDRAM write is
+complete, or earlier when all 16 buffers are taken and the write is
+complete, in which case the first send is read from SDRAM. A packet that
+the engine drops frees its buffer at once. A packet is not accepted from the
+builder while no buffer is free. A packet whose last word carries
+``pkt_error`` is dropped before the engine is asked for a slot, so it never
+gets a sequence number.
 
-The scheduler sends the released packets of each connection in release order,
-so a packet that waits for its SDRAM read holds back the later packets of its
-connection. Packets of different connections go out in release order too,
-except that a packet waiting for SDRAM lets later connections pass. The
-header is sent with flag bit 0 set for a retransmission. The connection,
-class and sequence number of every header read back from SDRAM are checked
-against its release, and a mismatch is handled as an uncorrectable read. PROBE packets are header only and are sent
-between data packets. When a send or SDRAM read has finished or was cancelled,
-the datapath reports done for the slot.
+The SDRAM copy and the send share the descriptor RAM, its decoder and one
+header generator, and the copy is served first when both ask. A PROBE takes
+the same header path as a send from staging. When the engine hands out a slot
+that a held buffer still names for an earlier packet, that stale buffer is
+retired in the next cycle. It stays in use until its queued SDRAM copy has
+read it, so a new packet cannot overwrite it under the copy.
+
+The staging RAM has no read-write bypass, and its accesses are arranged so
+that a read and a write never meet on one word. Ingest writes only a buffer
+that is free or filling, which no sequencer reads. The scrub reads one word
+per scrub tick, after the send and copy reads and never while ingest writes.
+A word with a single error is written back three cycles after its read, and
+no read is issued in the cycle in which a scrub may write back. The
+write-back takes the write port, so it holds ``pkt_ready`` low for its one
+cycle. It is cancelled when ingest writes the word between the scrub read
+and the write-back, and it is never made to a buffer that is filling.
+
+Releases from the engine enter a release queue. The packet in service keeps
+its entry until it is done, so ``rel_ready`` allows nine entries, the packet
+in service and eight waiting. The scheduler serves the queue strictly in
+release order. It looks the slot of the head up among the held buffers and
+sends the packet from staging if it is found, or else reads it from SDRAM,
+and the next release waits until the head is done. A packet that waits for
+its SDRAM read therefore holds back every later release of the port. The
+result of the lookup is registered, and the lookup waits in the cycle after
+an accepted engine answer, in which the slot comparators serve the retire of
+a stale buffer. Nothing is sent while the port is down.
+
+A PROBE is header only. It is taken when ``probe_valid`` is high and the send
+path is empty, ahead of a waiting release, and ``probe_ready`` is raised only
+in that cycle. The header is sent with flag bit 0 set for a retransmission.
+The connection, class and sequence number of every header read back from
+SDRAM are checked against its release, and a mismatch is handled as an
+uncorrectable read. The datapath reports done for the slot when the last
+word of a send from staging has entered the send buffer, or when the last
+word of an SDRAM read has been taken.
 
 3.7  SDRAM controller with ECC
 ==============================
@@ -519,10 +568,14 @@ tREFI       780        7.8 us
 ====================================
 
 The scrubber sends a scrub tick to every RAM owner once per 64 core cycles,
-counts the corrected and uncorrectable errors and the completed passes per RAM
-group, and checks that every RAM of every group completes a pass within each
-10 ms window (900,000 core cycles). A group that misses a window sets its
-coverage flag, which stays set until cleared by a register write. The scrub
+and counts the corrected and uncorrectable errors and the completed passes per
+RAM group. A unit reports a pass of its group once every RAM that it scrubs
+has completed a pass since its last report. Coverage is timed in ticks of
+45,000 core cycles (0.5 ms), and a group that completes no pass for 20 ticks,
+between 9.5 ms and 10 ms, sets its coverage flag, which stays set until
+cleared by a register write. The counts are 16-bit counters in a SECDED block
+RAM inside the scrubber, which is read at the register address every third
+cycle and scrubbed by its own round robin (Interface, Section 3). The scrub
 rules are in Section 6.3.
 
 3.9  Register bus, watchdog and clock monitors
@@ -811,14 +864,14 @@ synchronized.
 
 Triplicated are the control of the admission engine and the tracker
 (sequencers, pipeline registers, pointers, allocator, timers), the connection
-state in the pipeline, the configuration registers, the watchdog, and every
-flip-flop whose upset would reach all three copies at once: the core reset
-synchronizers, the command and configuration synchronizers and the
-clock-loss flags. Events that enter from units that are not triplicated
-carry parity from the point where their CRC or ECC was last checked, and an
-event with bad parity is dropped and counted. The per-connection and
-per-packet tables are single, in SECDED RAM. Triplication follows these
-rules.
+state in the pipeline, the configuration registers, the pointer registers of
+every frame FIFO, the watchdog, and every flip-flop whose upset would reach
+all three copies at once: the core reset synchronizers, the command and
+configuration synchronizers and the clock-loss flags. Events that enter from
+units that are not triplicated carry parity from the point where their CRC or
+ECC was last checked, and an event with bad parity is dropped and counted. The
+per-connection and per-packet tables are single, in SECDED RAM. Triplication
+follows these rules.
 
 1. The copies are separate instances ``copy_a``, ``copy_b`` and ``copy_c`` of
    one module with a copy parameter, kept as hierarchy through synthesis.
@@ -834,11 +887,27 @@ rules.
 
 The configuration registers depart from rule 2 to save area. Their three
 copies share one voter and one next-state path per bit, which would
-otherwise be built three times. An upset in the flip-flops of one copy is
-still outvoted and repaired in the next cycle, but a fault in the shared
-voter or next-state logic reaches all three copies at once. The event
-counters are not triplicated. They are held in SECDED block RAM and scrubbed
-by their own read-correct-write (Interface, Section 3).
+otherwise be built three times. The fields that only the engine copies read
+(the RETRANSMIT, PROBE_INTERVAL, CONN_TARGET, CONN_QUOTA and CONN_WINDOWS
+registers of the interface specification) are written by inverting the bits
+that change, with only the written register enabled, so the vote and the
+write of a bit share one LUT. The value before the write is sampled by each
+copy through the shared read multiplexer and voted. The operation of a
+connection command is not stored, and each copy takes it from its own end of
+the register crossing.
+
+An upset in the flip-flops of one copy is outvoted and repaired in the next
+cycle. In an engine field the repair waits one more cycle when another
+register is written in that cycle, because the copy then holds its value. A
+fault in the shared voter, in the shared enable and inversion logic or in the
+read multiplexer reaches all three copies at once, and these are the listed
+departures from rule 2. The pointer registers of the frame FIFOs (Section
+2.2) share one voter and one next-state path in the same way. The FIFO
+pointers and the configuration registers are not placed in the stripes of
+Section 10, which hold only the engine copies.
+
+The event counters are not triplicated. They are held in SECDED block RAM
+and scrubbed by their own read-correct-write (Interface, Section 3).
 
 6.2  SECDED
 ===========
@@ -1136,8 +1205,8 @@ on any cell outside it.
 11  Protocol models
 --------------------
 
-Two Murphi models check the transport protocol and the admission pipeline at
-the smallest sizes at which requests collide. Both are run by ``make model``
+Two Murphi models check the transport protocol and the admission sequencer
+at the smallest sizes at which requests collide. Both are run by ``make model``
 outside CI, each with seeded variants that must fail. Each counterexample is
 kept as a test case.
 
@@ -1198,70 +1267,150 @@ Item   Decision                                                    Origin
        error of the far end.
 =====  ==========================================================  ==============
 
-11.2  Admission pipeline model
-==============================
+11.2  Admission sequencer model
+===============================
 
-The model follows the admission pipeline cycle by cycle through S0, S1, S1R,
-S2, S3, S3C, S3B, S4 and W with its tables (connection records, tracker entries with
-list pointers, free slots) at two connections (one ordered), three slots, a
-quota of two and a window of two. Its events are new packets, ACK and CREDIT
-records, commands and the scrub slot. A read in S1 and a write in W of the
-same cycle meet at one clock edge, so the read gets the old word. The model
-checks slot ownership, list contents, stale reads, release order, the window
-and credit bounds, and a bounded wait in S0. The seeded variants end the
-interlock at S3 (short interlock), find a free slot in S3 and take it in S4
-(late allocation), and read and write back the scrub outside the pipeline
-(outside scrub).
+The model follows the sequential admission engine of one port cycle by
+cycle, as one copy with error-free RAM. An event is selected by priority
+(register command, control record, done, timeout, new packet, continuation),
+the four connection words are read one per cycle, the event reads and writes
+the tracker entries it needs, one bounded step frees one acknowledged entry
+or releases one packet, and the words are written back one per cycle before
+the next event is selected. The model holds the connection table, the
+tracker entries with their class lists and the free list linked through them
+(freed slots pushed at the head), and the timeout, done, continuation and
+release queues. The sweep may read an entry in any cycle in which the
+sequencer leaves the tracker read port idle, and it may then find any SENT
+entry due. The following table gives the size that was checked.
 
-The model leaves out the tracker sweep and timeouts, NAK records, probes and
-the port-down state. An ACK or a release is one pass in the model, where the
-RTL takes continuation passes. Sequence numbers are kept relative to the
-oldest unacknowledged one, because their modular arithmetic is checked by the
-message model. The free list is a set, with the slot reserved in S0, rather
-than the linked list of the tracker. Idle cycles are left out, because a gap
-between events only separates them further, so the clock idles only while S0
-waits. The following table lists what the model forced or its writer had to
-decide.
+==================================  ==========================================
+Quantity                            Value
+==================================  ==========================================
+connections                         2, connection 0 ordered with both classes,
+                                    connection 1 unordered with requests only
+tracker slots                       3
+slot quota, window per class        2, 2
+packets per connection              2, over all its openings
+close commands                      1, on either connection, which may then be
+                                    reopened
+timeouts found by the sweep         2
+continuation queue                  1 place
+timeout queue                       1 place
+release and done queues             3 places each, one per slot
+==================================  ==========================================
 
-=====  ==========================================================  ===============
+The model checks slot ownership (every slot is on the free list, on exactly
+one class list, or ACKED_BUSY in flight), that a new packet never takes a
+slot in use, that a queued send still names the packet in its slot,
+consecutive sequence numbers on every class list, release inside the window
+and credit, release in order index on the ordered connection, and that a
+timeout never retransmits a slot that is not SENT or that holds another
+packet. Once traffic stops, a state in which nothing can change is reported
+as a deadlock unless every admissible packet is released, every acknowledged
+entry freed and every queue empty.
+
+The seeded variants each break one rule, and each fails as it must. The
+following table gives what each shows.
+
+=====================  ==========================================================
+Variant                Fault and what it shows
+=====================  ==========================================================
+no_timeout_recheck     The timeout event retransmits what the sweep saw without
+                       reading the entry again, and an ACK freed the entry after
+                       the sweep read it. The timeout event must read the entry
+                       again.
+free_busy              An acknowledged BUSY entry returns to the free list while
+                       its send is still queued. It must wait in ACKED_BUSY
+                       until done.
+drop_continuation      Events are selected while the continuation queue is full
+                       and the continuation is dropped, so an acknowledged entry
+                       is never freed. Selection must hold back every event but
+                       continuations and done while the queue is full.
+no_order_merge         The ordered connection releases the first admissible
+                       class head without reading the other head, and a data
+                       packet overtakes an earlier request. Both heads must be
+                       compared by order index.
+=====================  ==========================================================
+
+Each counterexample is kept as a cycle table in tests/cases
+(model_sequencer_no_timeout_recheck.txt, model_sequencer_free_busy.txt,
+model_sequencer_drop_continuation.txt, model_sequencer_no_order_merge.txt).
+No testbench replays them cycle by cycle. The rules that they break are
+checked at the engine ports by the engine specification testbench, for
+example by acked_busy_slot_not_reused, ordered_release_by_order_index and
+retransmission_only_of_sent_entry (Transport Engine Specification
+Testbench, Section 3).
+
+The model leaves out scrub events, NAK records, probes, the OPENING state and
+incarnations, the port-down state, double errors and SDRAM read errors, the
+retry count, and the three copies with their voters and SECDED. An admitted
+packet that waits on the ordered connection stays WAITING, because the
+ADMITTED state is not modelled. The age and the sweep position are left out,
+and RAM latency and compute cycles are folded into the cycles around them.
+Connection 1 carries no data class, and sequence numbers and order indices
+start at 0 at each open and never wrap. With one continuation place, only
+done events run between the continuation steps of one connection, and an
+open command never meets a connection whose close is still freeing entries.
+Livelock is not checked. The first configuration took inputs in every cycle,
+let the sweep find a due entry in every idle port cycle without bound and
+included scrub events. It was stopped past 125 million states and was cut
+down to the one above (Murphi Model Runs, Section 6.1).
+
+The following table lists what the plan left open and the model writer
+decided.
+
+=====  ==========================================================  ==================
 Item   Decision                                                    Origin
-=====  ==========================================================  ===============
-1      The interlock is decided in S0 over S1 to S4, seven         short interlock
-       stages. A pass in W does not block, because its write
-       lands at the clock edge before the waiting pass reads in
-       S1.
-2      The slot of a new packet is reserved in S0, outside the S3  late allocation
-       to S4 loop, and returned if the packet is dropped.
-3      The scrub of the connection records is a pass of the        outside scrub
-       pipeline under the interlock, never a separate read and
-       write-back.
-4      The order index of an entry on the ordered connection is    model writing
-       kept as its age, the number of newer live entries of its
-       connection.
-=====  ==========================================================  ===============
+=====  ==========================================================  ==================
+1      Every event of a connection ends with one bounded step      model writing
+       that frees one acknowledged entry or else releases one
+       packet. A step that did work with more pending queues its
+       connection as a continuation.
+2      An ACK records the entries it covers in the release word    model writing
+       (a count per class), and a close marks every list entry,
+       so both are freed by steps. Acknowledged entries that are
+       not yet freed still count against the quota.
+3      While the continuation queue is full, only a continuation   drop_continuation
+       or a done is selected, so the queue never overflows.
+4      Done is an event of its own that reads and writes only the  model writing
+       tracker entry, after the control records in priority.
+5      The release and done queues have one place per slot.        model writing
+6      The sweep never writes. A timeout carries the slot with     no_timeout_recheck
+       the connection, class and sequence number that the sweep
+       read, and the timeout event retransmits only if the entry
+       is still SENT and unchanged.
+=====  ==========================================================  ==================
+
+In the model a slot freed after its sweep read is never reused before its
+timeout event runs, because the timeout sits above new packets in priority
+and events do not overlap. The recheck therefore only had to catch a freed
+slot. The RTL also needs the identity check of item 6 for a reused slot if
+the sweep takes longer from its read to its queue write than an event takes
+to free a slot and the next event to take it.
 
 11.3  Results
 =============
 
 The following table gives the last run of ``make model``, recorded in Murphi
-Model Runs, Section 5, after the split of S3 lengthened the interlock to seven
-stages. The state counts of the failing variants change from run to run,
-because the first error found depends on the thread schedule.
+Model Runs, Section 6. The state counts of the failing variants change from
+run to run, because the first error found depends on the thread schedule.
 
-=========================================  ======  ======  ==========  ====  ===========================================
-Model                                      Expect  Result  States      Time  Error reported
-=========================================  ======  ======  ==========  ====  ===========================================
-transport_messages                         pass    pass    15,275,650  138
-transport_messages_no_incarnation_check    fail    fail    49,663      0     data of an incarnation the far end never
-                                                                             opened
-transport_messages_no_probe                fail    fail    5,552       0     deadlock
-transport_messages_free_busy_on_ack        fail    fail    193,165     1     invariant "slot queued exactly while busy"
-                                                                             failed
-transport_messages_far_end_ignores_order   fail    fail    18,625      0     payload delivered out of order or twice
-admission_pipeline                         pass    pass    9,036,558   92
-admission_pipeline_short_interlock         fail    fail    20,283      0     pass computed from a stale read
-admission_pipeline_late_allocation         fail    fail    7,801       0     invariant "slot ownership" failed
-admission_pipeline_outside_scrub           fail    fail    5,361       0     scrub write-back overwrote a newer word
-=========================================  ======  ======  ==========  ====  ===========================================
+===========================================  ======  ======  ==========  ====  ===========================================
+Model                                        Expect  Result  States      Time  Error reported
+===========================================  ======  ======  ==========  ====  ===========================================
+admission_sequencer                          pass    pass    37,075,580  105
+admission_sequencer_drop_continuation        fail    fail    3,526,534   12    deadlock
+admission_sequencer_free_busy                fail    fail    2,167       0     invariant "queued send matches its slot"
+                                                                               failed
+admission_sequencer_no_order_merge           fail    fail    8,657       0     release out of order index
+admission_sequencer_no_timeout_recheck       fail    fail    29,803      0     retransmission of a slot that is not SENT
+transport_messages                           pass    pass    15,275,650  188
+transport_messages_far_end_ignores_order     fail    fail    36,733      0     payload delivered out of order or twice
+transport_messages_free_busy_on_ack          fail    fail    59,761      0     invariant "slot queued exactly while busy"
+                                                                               failed
+transport_messages_no_incarnation_check      fail    fail    53,686      1     data of an incarnation the far end never
+                                                                               opened
+transport_messages_no_probe                  fail    fail    2,229       0     deadlock
+===========================================  ======  ======  ==========  ====  ===========================================
 
 Times are in seconds. Both passing models stay under the five-minute limit.
