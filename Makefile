@@ -9,8 +9,9 @@ SEEDS ?= 1 2 3 4
 
 UNITS_ICARUS    := common common_ecc common_fifo fe_link_receiver packet_builder eth_mac \
                    sdram_controller transport_engine port_datapath system_regbus \
-                   system_watchdog system_clock_monitor system_scrubber system_counters
-UNITS_VERILATOR := transport_engine
+                   system_watchdog system_clock_monitor system_scrubber system_counters \
+                   transport_engine_spec
+UNITS_VERILATOR := transport_engine transport_engine_spec
 
 .PHONY: ci lint unit pytest top upset synth pack mutation model area pnr seeds full clean
 

@@ -50,86 +50,72 @@
 `define EV_CMD_REJECT     15
 
 // ============================================================================
-// Pass kinds
-// ============================================================================
-`define K_NONE     4'd0
-`define K_NEW      4'd1
-`define K_LINK     4'd2
-`define K_CTRL     4'd3
-`define K_FREE     4'd4
-`define K_RELEASE  4'd5
-`define K_DONE     4'd6
-`define K_FINISH   4'd7
-`define K_COMMAND  4'd8
-`define K_CLOSE    4'd9
-`define K_ALLOC    4'd10
-`define K_SCRUB    4'd11
-`define K_SWEEP    4'd12
-`define K_TIMEOUT  4'd13
-`define K_REBUILD  4'd14
-`define K_RDERR    4'd15
-
-// ============================================================================
-// Pass record
-// ============================================================================
-// kind, conn, class, slot, value, aux, ctrl type, parity or slot flag
-`define PASS_WIDTH   60
-`define P_KIND       3:0
-`define P_CONN       11:4
-`define P_CLASS      12
-`define P_SLOT       24:13
-`define P_VALUE      40:25
-`define P_AUX        56:41
-`define P_TYPE       58:57
-`define P_FLAG       59
-`define P_HAS_SLOT   25
-
-// ============================================================================
 // Tracker entry, one 64-bit word
 // ============================================================================
-`define E_STATE      2:0
-`define E_CONN       10:3
-`define E_CLASS      11
-`define E_SEQ        27:12
-`define E_NEXT       39:28
-`define E_NEXT_ORDER 52:40
-`define E_HAS_NEXT   53
-`define E_STAMP      59:54
-`define E_RETRY      63:60
+`define E_STATE      63:61
+`define E_CONN       60:53
+`define E_CLASS      52
+`define E_SEQ        51:36
+`define E_NEXT       35:24
+`define E_ORDER      23:8
+`define E_STAMP      7:3
+`define E_RETRY      2:0
 
 `define S_FREE       3'd0
 `define S_WAITING    3'd1
-`define S_BUSY       3'd2
-`define S_SENT       3'd3
-`define S_ACKED_BUSY 3'd4
+`define S_ADMITTED   3'd2
+`define S_BUSY       3'd3
+`define S_SENT       3'd4
+`define S_ACKED_BUSY 3'd5
 
 // ============================================================================
-// Connection record, five 64-bit words
+// Connection table, four 64-bit words at {conn, word}
 // ============================================================================
-`define C_STATE      1:0
-`define C_ORDERED    2
-`define C_INC        18:3
-`define C_NEXT_ORDER 34:19
-`define C_QUOTA      47:35
-`define C_HELD       60:48
-`define C_LIMIT      76:61
-// per class, base 77 + 120 * class
-`define L_WINDOW     12:0
-`define L_NEXT_SEQ   28:13
-`define L_ACKED      44:29
-`define L_LENGTH     57:45
-`define L_RELEASED   70:58
-`define L_HEAD       82:71
-`define L_REL        94:83
-`define L_TAIL       106:95
-`define L_REL_ORDER  119:107
-`define C_EPOCH      318:317
-`define LIST_BASE    77
-`define LIST_WIDTH   120
-`define RECORD_WIDTH 320
+`define W_REQUEST    2'd0
+`define W_CONNECTION 2'd1
+`define W_DATA       2'd2
+`define W_RELEASE    2'd3
+
+// list word, one per class
+`define L_SEQ        63:48
+`define L_OUT        47:36
+`define L_HEAD       35:24
+`define L_TAIL       23:12
+`define L_WINDOW     11:0
+
+// connection word
+`define C_STATE      63:62
+`define C_ORDERED    61
+`define C_QUOTA      59:48
+`define C_INC        47:32
+`define C_ORDER      31:16
+`define C_LIMIT      15:0
+
+// release word
+`define R_REL0       63:52
+`define R_REL1       51:40
+`define R_RLS0       39:28
+`define R_RLS1       27:16
+`define R_EPOCH      15:14
+`define R_LINGER     11:0
 
 `define CONN_CLOSED  2'd0
 `define CONN_OPENING 2'd1
 `define CONN_OPEN    2'd2
+
+// ============================================================================
+// Copy interface
+// ============================================================================
+// release queue word {slot, conn, class, seq, retransmit}
+`define RELEASE_WIDTH 38
+// continuation word {kind[1:0], conn, class, value}
+`define CONT_WIDTH    27
+`define CONT_ACK      2'd0
+`define CONT_CLOSE    2'd1
+`define CONT_RELEASE  2'd2
+// pushes {release valid, release word, continuation valid, continuation word}
+`define PUSH_WIDTH    67
+// voted state of one copy, checked against the field list in admission_core
+`define ENGINE_STATE_BITS 612
 
 `endif

@@ -1,364 +1,366 @@
 // ============================================================================
-// admission_core.v  Admission and tracker control of one copy
+// admission_core.v  Sequential admission and tracker control of one copy
 // ============================================================================
 
 `include "engine_defs.vh"
 
 (* keep_hierarchy *)
 module admission_core #(
-    parameter FB_WIDTH = 333
+    parameter FB_WIDTH = `ENGINE_STATE_BITS
 ) (
-    input  wire                    clk,
-    input  wire                    rst,
+    input  wire                      clk,
+    input  wire                      rst,
 
     // new packets
-    input  wire                    new_valid,
-    output wire                    new_take,
-    input  wire [7:0]              new_conn,
-    input  wire                    new_class,
-    input  wire [10:0]             new_length,
-    input  wire                    new_parity,
+    input  wire                      new_valid,
+    output reg                       new_take,
+    input  wire [7:0]                new_conn,
+    input  wire                      new_class,
+    input  wire [10:0]               new_length,
+    input  wire                      new_parity,
 
     // control records
-    input  wire                    ctrl_valid,
-    output wire                    ctrl_take,
-    input  wire [1:0]              ctrl_type,
-    input  wire                    ctrl_class,
-    input  wire [7:0]              ctrl_conn,
-    input  wire [15:0]             ctrl_value,
-    input  wire [15:0]             ctrl_incarnation,
-    input  wire                    ctrl_parity,
+    input  wire                      ctrl_valid,
+    output reg                       ctrl_take,
+    input  wire [1:0]                ctrl_type,
+    input  wire                      ctrl_class,
+    input  wire [7:0]                ctrl_conn,
+    input  wire [15:0]               ctrl_value,
+    input  wire [15:0]               ctrl_incarnation,
+    input  wire                      ctrl_parity,
 
-    input  wire                    done_valid,
-    input  wire [11:0]             done_slot,
-    input  wire                    rel_take,
-    input  wire                    probe_take,
-    input  wire                    rd_error_valid,
-    input  wire [11:0]             rd_error_slot,
+    input  wire                      done_valid,
+    input  wire [11:0]               done_slot,
+    input  wire                      rel_take,
+    input  wire                      probe_take,
+    input  wire                      rd_error_valid,
+    input  wire [11:0]               rd_error_slot,
 
-    input  wire                    cmd_valid,
-    input  wire [`CMD_WIDTH-1:0]   cmd_data,
-    input  wire [`CFG_WIDTH-1:0]   cfg,
-    input  wire                    port_down,
-    input  wire                    scrub_tick,
+    input  wire                      cmd_valid,
+    input  wire [`CMD_WIDTH-1:0]     cmd_data,
+    input  wire [`CFG_WIDTH-1:0]     cfg,
+    input  wire                      port_down,
+    input  wire                      scrub_tick,
 
     // voted feedback
-    output wire [FB_WIDTH-1:0]     fb_out,
-    input  wire [FB_WIDTH-1:0]     fb_a,
-    input  wire [FB_WIDTH-1:0]     fb_b,
-    input  wire [FB_WIDTH-1:0]     fb_c,
-    output wire [`PASS_WIDTH:0]    spawn_out,
-    input  wire [`PASS_WIDTH:0]    spawn_a,
-    input  wire [`PASS_WIDTH:0]    spawn_b,
-    input  wire [`PASS_WIDTH:0]    spawn_c,
-    output wire [38:0]             release_out,
-    input  wire [38:0]             release_a,
-    input  wire [38:0]             release_b,
-    input  wire [38:0]             release_c,
+    output wire [FB_WIDTH-1:0]       fb_out,
+    input  wire [FB_WIDTH-1:0]       fb_a,
+    input  wire [FB_WIDTH-1:0]       fb_b,
+    input  wire [FB_WIDTH-1:0]       fb_c,
+    output wire [`PUSH_WIDTH-1:0]    push_out,
+    input  wire [`PUSH_WIDTH-1:0]    push_a,
+    input  wire [`PUSH_WIDTH-1:0]    push_b,
+    input  wire [`PUSH_WIDTH-1:0]    push_c,
 
-    // table reads in S1
-    output wire                    rd_en,
-    output wire [7:0]              rd_conn,
-    output wire [11:0]             rd_slot,
+    // connection table
+    output reg                       crd_en,
+    output reg  [9:0]                crd_addr,
+    input  wire [71:0]               record_raw,
+    output reg                       cwr_en,
+    output reg  [9:0]                cwr_addr,
+    output reg  [63:0]               cwr_data,
 
-    // raw read words in S2
-    input  wire [5*72-1:0]         record_raw,
-    input  wire [71:0]             entry_raw,
-
-    // S4 words for the voter and encoder
-    output wire [`RECORD_WIDTH-1:0] wr_record,
-    output wire [63:0]             wr_entry,
-
-    // W stage
-    output wire                    wr_record_en,
-    output wire [7:0]              wr_conn,
-    output wire                    wr_entry_en,
-    output wire [11:0]             wr_slot,
+    // tracker
+    output reg                       trd_en,
+    output reg  [11:0]               trd_addr,
+    input  wire [71:0]               entry_raw,
+    output reg                       twr_en,
+    output reg  [11:0]               twr_addr,
+    output reg  [63:0]               twr_data,
 
     // outputs, voted outside
-    output wire                    rel_valid,
-    output wire [37:0]             rel_word,
-    output wire                    resp_valid,
-    output wire [60:0]             resp_word,
-    output wire                    cmd_done,
-    output wire [1:0]              cmd_result,
-    output wire [15:0]             ev_counts,
-    output wire [3:0]              ev_flags,
-    output wire                    probe_valid,
-    output wire [7:0]              probe_conn,
-    output wire [15:0]             probe_incarnation,
-    output reg                     sweep_wrap
+    output wire                      rel_valid,
+    output wire [`RELEASE_WIDTH-1:0] rel_word,
+    output reg                       resp_valid,
+    output reg  [60:0]               resp_word,
+    output reg                       cmd_done,
+    output reg  [1:0]                cmd_result,
+    output reg  [15:0]               ev_counts,
+    output reg  [3:0]                ev_flags,
+    output wire                      probe_valid,
+    output wire [7:0]                probe_conn,
+    output wire [15:0]               probe_incarnation,
+    output reg                       sweep_wrap
 );
 
-    localparam DEPTH = 16;
+    // ========================================================================
+    // Phases, kinds and repair modes
+    // ========================================================================
+    localparam P_REBUILD = 4'd0;
+    localparam P_IDLE    = 4'd1;
+    localparam P_LOAD    = 4'd2;
+    localparam P_WALK    = 4'd3;
+    localparam P_NAK     = 4'd4;
+    localparam P_ADVANCE = 4'd5;
+    localparam P_STORE   = 4'd6;
+    localparam P_ENTRY   = 4'd7;
+    localparam P_LINGER  = 4'd8;
+    localparam P_START   = 4'd9;
+
+    localparam K_NEW      = 4'd0;
+    localparam K_CTRL     = 4'd1;
+    localparam K_COMMAND  = 4'd2;
+    localparam K_SCRUB    = 4'd3;
+    localparam K_ACK      = 4'd4;
+    localparam K_CLOSE    = 4'd5;
+    localparam K_RELEASE  = 4'd6;
+    localparam K_FIXRESET = 4'd7;
+    localparam K_RDRESET  = 4'd8;
+    localparam K_DONE     = 4'd9;
+    localparam K_TIMEOUT  = 4'd10;
+    localparam K_PURGE    = 4'd11;
+    localparam K_RDERR    = 4'd12;
+    localparam K_REFREE   = 4'd13;
+
+    localparam FIX_IDLE   = 3'd0;
+    localparam FIX_SEARCH = 3'd1;
+    localparam FIX_RESET  = 3'd2;
+    localparam FIX_PURGE  = 3'd3;
+    localparam FIX_REFREE = 3'd4;
+
+    localparam [11:0] WALK_LIMIT = 12'd64;
 
     // ========================================================================
-    // Voted feedback state
+    // Voted state
     // ========================================================================
-    wire [FB_WIDTH-1:0] fb;
+    wire [FB_WIDTH-1:0] state;
 
-    vote3 #(.WIDTH(FB_WIDTH)) feedback_voter (
-        .a (fb_a), .b (fb_b), .c (fb_c), .y (fb)
+    vote3 #(.WIDTH(FB_WIDTH)) state_voter (
+        .a (fb_a), .b (fb_b), .c (fb_c), .y (state)
     );
 
-    wire [3:0]              cq_wr      = fb[3:0];
-    wire [3:0]              cq_rd      = fb[7:4];
-    wire [4:0]              cq_count   = fb[12:8];
-    wire [3:0]              rq_wr      = fb[16:13];
-    wire [3:0]              rq_rd      = fb[20:17];
-    wire [4:0]              rq_count   = fb[25:21];
-    wire [47:0]             pool       = fb[73:26];
-    wire [2:0]              pool_count = fb[76:74];
-    wire [11:0]             a_head     = fb[88:77];
-    wire                    a_valid    = fb[89];
-    wire [11:0]             b_head     = fb[101:90];
-    wire                    b_valid    = fb[102];
-    wire [12:0]             free_total = fb[115:103];
-    wire                    alloc_busy = fb[116];
-    wire [11:0]             sweep_ptr  = fb[128:117];
-    wire [5:0]              pass_count = fb[134:129];
-    wire                    sweep_turn = fb[135];
-    wire [7:0]              scrub_ptr  = fb[143:136];
-    wire                    scrub_due  = fb[144];
-    wire [`CMD_WIDTH-1:0]   command    = fb[216:145];
-    wire                    cmd_due    = fb[217];
-    wire [12:0]             rebuild    = fb[230:218];
-    wire                    rebuilding = fb[231];
-    wire                    probe_pending  = fb[232];
-    wire [7:0]              probe_target   = fb[240:233];
-    wire [15:0]             probe_inc      = fb[256:241];
-    wire [7:0]              probe_prescale = fb[264:257];
-    wire [15:0]             probe_count    = fb[280:265];
-    wire [1:0]              probe_epoch    = fb[282:281];
-    wire                    rderr_due      = fb[283];
-    wire [11:0]             rderr_slot     = fb[295:284];
-    wire                    cmd_window_bad = fb[296];
-    wire [1:0]              fix_phase      = fb[298:297];
-    wire [11:0]             fix_slot       = fb[310:299];
-    wire [7:0]              fix_owner      = fb[318:311];
-    wire                    fix_found      = fb[319];
-    wire [12:0]             fix_count      = fb[332:320];
+    wire [3:0]  phase, step, kind;
+    wire [7:0]  ev_conn;
+    wire        ev_class;
+    wire [15:0] ev_value, ev_inc;
+    wire [1:0]  ev_type;
+    wire [11:0] ev_slot, link, count;
+    wire [6:0]  iter;
+    wire        pick, both, free_ok, link_pending, rec_double, turn;
+    wire [15:0] r_seq0, r_seq1, r_inc, r_order, r_limit;
+    wire [11:0] r_out0, r_out1, r_head0, r_head1, r_tail0, r_tail1, r_win0, r_win1;
+    wire [1:0]  r_state, r_pepoch;
+    wire        r_ordered;
+    wire [11:0] r_quota, r_rel0, r_rel1, r_rls0, r_rls1, r_linger;
+    wire [11:0] free_head;
+    wire [12:0] free_count;
+    wire [3:0]  rq_wr, rq_rd, dq_wr, dq_rd, cq_wr, cq_rd;
+    wire [4:0]  rq_count, dq_count, cq_count;
+    wire [11:0] sweep_ptr, post_slot;
+    wire [4:0]  epoch, epoch_div;
+    wire        sweep_pass, post_valid, post_kind;
+    wire [2:0]  fix_phase;
+    wire [11:0] fix_slot, fix_start;
+    wire [7:0]  fix_owner;
+    wire        fix_found, fix_hasslot;
+    wire [12:0] fix_count;
+    wire [8:0]  fix_scrub;
+    wire [7:0]  scrub_ptr;
+    wire        scrub_due, scrub_pass;
+    wire [7:0]  prescale;
+    wire [15:0] probe_count;
+    wire [1:0]  probe_epoch;
+    wire        probe_pending;
+    wire [7:0]  probe_target;
+    wire [15:0] probe_inc;
+    wire        cmd_pending;
+    wire [1:0]  cmd_op;
+    wire [7:0]  cmd_conn;
+    wire        rderr_pending;
+    wire [11:0] rderr_slot;
+    wire        bg_active, bg_step;
+    wire [7:0]  bg_conn;
 
-    // tracker repair phases
-    localparam FIX_IDLE   = 2'd0;
-    localparam FIX_SEARCH = 2'd1;
-    localparam FIX_RESET  = 2'd2;
-    localparam FIX_PURGE  = 2'd3;
+    assign {phase, step, kind, ev_conn, ev_class, ev_value, ev_inc, ev_type, ev_slot, link, count, iter,
+            pick, both, free_ok, link_pending, rec_double, turn,
+            r_seq0, r_out0, r_head0, r_tail0, r_win0,
+            r_state, r_ordered, r_quota, r_inc, r_order, r_limit,
+            r_seq1, r_out1, r_head1, r_tail1, r_win1,
+            r_rel0, r_rel1, r_rls0, r_rls1, r_pepoch, r_linger,
+            free_head, free_count,
+            rq_wr, rq_rd, rq_count, dq_wr, dq_rd, dq_count, cq_wr, cq_rd, cq_count,
+            sweep_ptr, epoch, epoch_div, sweep_pass, post_valid, post_kind, post_slot,
+            fix_phase, fix_slot, fix_owner, fix_found, fix_hasslot, fix_count, fix_scrub, fix_start,
+            scrub_ptr, scrub_due, scrub_pass,
+            prescale, probe_count, probe_epoch, probe_pending, probe_target, probe_inc,
+            cmd_pending, cmd_op, cmd_conn,
+            rderr_pending, rderr_slot,
+            bg_active, bg_step, bg_conn} = state;
 
-    // A phase ends after this many sweep passes, one full sweep plus the
-    // passes that were beyond S3 when it began.
-    localparam FIX_SPAN = 13'd4104;
+    reg [3:0]  n_phase, n_step, n_kind;
+    reg [7:0]  n_ev_conn;
+    reg        n_ev_class;
+    reg [15:0] n_ev_value, n_ev_inc;
+    reg [1:0]  n_ev_type;
+    reg [11:0] n_ev_slot, n_link, n_count;
+    reg [6:0]  n_iter;
+    reg        n_pick, n_both, n_free_ok, n_link_pending, n_rec_double, n_turn;
+    reg [15:0] n_seq0, n_seq1, n_inc, n_order, n_limit;
+    reg [11:0] n_out0, n_out1, n_head0, n_head1, n_tail0, n_tail1, n_win0, n_win1;
+    reg [1:0]  n_state, n_pepoch;
+    reg        n_ordered;
+    reg [11:0] n_quota, n_rel0, n_rel1, n_rls0, n_rls1, n_linger;
+    reg [11:0] n_free_head;
+    reg [12:0] n_free_count;
+    reg [3:0]  n_rq_wr, n_rq_rd, n_dq_wr, n_dq_rd, n_cq_wr, n_cq_rd;
+    reg [4:0]  n_rq_count, n_dq_count, n_cq_count;
+    reg [11:0] n_sweep_ptr, n_post_slot;
+    reg [4:0]  n_epoch, n_epoch_div;
+    reg        n_sweep_pass, n_post_valid, n_post_kind;
+    reg [2:0]  n_fix_phase;
+    reg [11:0] n_fix_slot, n_fix_start;
+    reg [7:0]  n_fix_owner;
+    reg        n_fix_found, n_fix_hasslot;
+    reg [12:0] n_fix_count;
+    reg [8:0]  n_fix_scrub;
+    reg [7:0]  n_scrub_ptr;
+    reg        n_scrub_due, n_scrub_pass;
+    reg [7:0]  n_prescale;
+    reg [15:0] n_probe_count;
+    reg [1:0]  n_probe_epoch;
+    reg        n_probe_pending;
+    reg [7:0]  n_probe_target;
+    reg [15:0] n_probe_inc;
+    reg        n_cmd_pending;
+    reg [1:0]  n_cmd_op;
+    reg [7:0]  n_cmd_conn;
+    reg        n_rderr_pending;
+    reg [11:0] n_rderr_slot;
+    reg        n_bg_active, n_bg_step;
+    reg [7:0]  n_bg_conn;
+
+    wire [FB_WIDTH-1:0] next_state = {
+            n_phase, n_step, n_kind, n_ev_conn, n_ev_class, n_ev_value, n_ev_inc, n_ev_type, n_ev_slot, n_link,
+            n_count, n_iter,
+            n_pick, n_both, n_free_ok, n_link_pending, n_rec_double, n_turn,
+            n_seq0, n_out0, n_head0, n_tail0, n_win0,
+            n_state, n_ordered, n_quota, n_inc, n_order, n_limit,
+            n_seq1, n_out1, n_head1, n_tail1, n_win1,
+            n_rel0, n_rel1, n_rls0, n_rls1, n_pepoch, n_linger,
+            n_free_head, n_free_count,
+            n_rq_wr, n_rq_rd, n_rq_count, n_dq_wr, n_dq_rd, n_dq_count, n_cq_wr, n_cq_rd, n_cq_count,
+            n_sweep_ptr, n_epoch, n_epoch_div, n_sweep_pass, n_post_valid, n_post_kind, n_post_slot,
+            n_fix_phase, n_fix_slot, n_fix_owner, n_fix_found, n_fix_hasslot, n_fix_count, n_fix_scrub,
+            n_fix_start,
+            n_scrub_ptr, n_scrub_due, n_scrub_pass,
+            n_prescale, n_probe_count, n_probe_epoch, n_probe_pending, n_probe_target, n_probe_inc,
+            n_cmd_pending, n_cmd_op, n_cmd_conn,
+            n_rderr_pending, n_rderr_slot,
+            n_bg_active, n_bg_step, n_bg_conn};
+
+    // Held as two registers, because the upset injection reaches at most
+    // 512 bits of one register.
+    localparam LOW_WIDTH = 256;
+
+    reg [LOW_WIDTH-1:0]          state_low;
+    reg [FB_WIDTH-1:LOW_WIDTH]   state_high;
+
+    // A reset leaves every field zero, which is the rebuild phase.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state_low  <= {LOW_WIDTH{1'b0}};
+            state_high <= {(FB_WIDTH-LOW_WIDTH){1'b0}};
+        end else begin
+            state_low  <= next_state[LOW_WIDTH-1:0];
+            state_high <= next_state[FB_WIDTH-1:LOW_WIDTH];
+        end
+    end
+
+    assign fb_out = {state_high, state_low};
 
     // ========================================================================
-    // Continuation and release queues
+    // Queues in distributed RAM
     // ========================================================================
-    // Each copy keeps its own LUT-RAM queues and writes them with the voted
-    // word, so an upset in one copy's word is outvoted when it is read.
-    wire [`PASS_WIDTH:0] spawn_voted;
-    wire [38:0]          release_voted;
+    // Each copy writes its own queues with the voted push, so one upset copy
+    // is outvoted at every use and rewritten by the next push.
+    wire [`PUSH_WIDTH-1:0] push;
 
-    vote3 #(.WIDTH(`PASS_WIDTH+1)) spawn_voter (
-        .a (spawn_a), .b (spawn_b), .c (spawn_c), .y (spawn_voted)
-    );
-    vote3 #(.WIDTH(39)) release_voter (
-        .a (release_a), .b (release_b), .c (release_c), .y (release_voted)
+    vote3 #(.WIDTH(`PUSH_WIDTH)) push_voter (
+        .a (push_a), .b (push_b), .c (push_c), .y (push)
     );
 
-    reg [`PASS_WIDTH-1:0] cont_queue [0:DEPTH-1];
-    reg [37:0]            rel_queue  [0:DEPTH-1];
+    wire                      rel_push      = push[`PUSH_WIDTH-1];
+    wire [`RELEASE_WIDTH-1:0] rel_push_word = push[`PUSH_WIDTH-2 -: `RELEASE_WIDTH];
+    wire                      cont_push      = push[`CONT_WIDTH];
+    wire [`CONT_WIDTH-1:0]    cont_push_word = push[`CONT_WIDTH-1:0];
+
+    reg [`RELEASE_WIDTH-1:0] release_queue [0:15];
+    reg [`CONT_WIDTH-1:0]    cont_queue    [0:15];
+    reg [11:0]               done_queue    [0:15];
 
     always @(posedge clk) begin
-        if (spawn_voted[`PASS_WIDTH])
-            cont_queue[cq_wr] <= spawn_voted[`PASS_WIDTH-1:0];
-        if (release_voted[38])
-            rel_queue[rq_wr] <= release_voted[37:0];
+        if (rel_push)
+            release_queue[rq_wr] <= rel_push_word;
+        if (cont_push)
+            cont_queue[cq_wr] <= cont_push_word;
+        if (done_valid && dq_count != 5'd16)
+            done_queue[dq_wr] <= done_slot;
     end
 
-    wire [`PASS_WIDTH-1:0] cont_head = cont_queue[cq_rd];
-    assign rel_valid = (rq_count != 5'd0) && !rebuilding;
-    assign rel_word  = rel_queue[rq_rd];
+    wire [`CONT_WIDTH-1:0] cont_head = cont_queue[cq_rd];
+    wire [11:0]            done_head = done_queue[dq_rd];
+
+    assign rel_valid = rq_count != 5'd0;
+    assign rel_word  = release_queue[rq_rd];
+
+    assign probe_valid       = probe_pending;
+    assign probe_conn        = probe_target;
+    assign probe_incarnation = probe_inc;
 
     // ========================================================================
-    // Pipeline registers
+    // Read data
     // ========================================================================
-    reg                     s1_valid, s1r_valid, s2_valid, s3_valid, s3c_valid, s3b_valid, s4_valid, w_valid;
-    reg [`PASS_WIDTH-1:0]   s1_pass, s1r_pass, s2_pass, s3_pass, s3c_pass, s3b_pass, s4_pass, w_pass;
+    wire [63:0] record_fixed, entry_fixed;
+    wire        record_single, record_double, entry_single, entry_double;
 
-    // ========================================================================
-    // S0 select
-    // ========================================================================
-    // The first read-error pass only reads the entry, its second pass
-    // (flag set) resets the owner and locks like any connection pass.
-    function locks;
-        input [3:0] kind;
-        input       flag;
-        begin
-            locks = !(kind == `K_DONE || kind == `K_SWEEP || kind == `K_ALLOC ||
-                      kind == `K_REBUILD || kind == `K_NONE || (kind == `K_RDERR && !flag));
-        end
-    endfunction
-
-    // The pass in W does not block S0, because its write lands at the end of
-    // that cycle, before the waiting pass reads in S1. A pending probe blocks
-    // its connection until it leaves, so no later event of that connection
-    // is taken ahead of it.
-    reg        s1_lock, s1r_lock, s2_lock, s3_lock, s3c_lock, s3b_lock, s4_lock;
-    wire [7:0] stage_locks = {probe_pending, s1_lock, s1r_lock, s2_lock, s3_lock, s3c_lock, s3b_lock,
-                              s4_lock};
-    wire [63:0] stage_conns = {probe_target, s1_pass[`P_CONN], s1r_pass[`P_CONN], s2_pass[`P_CONN],
-                               s3_pass[`P_CONN], s3c_pass[`P_CONN], s3b_pass[`P_CONN], s4_pass[`P_CONN]};
-
-    function blocked;
-        input [7:0]  conn;
-        input [7:0]  busy;
-        input [63:0] conns;
-        integer      stage;
-        begin
-            blocked = 1'b0;
-            for (stage = 0; stage < 8; stage = stage + 1)
-                if (busy[stage] && conns[8*stage +: 8] == conn)
-                    blocked = 1'b1;
-        end
-    endfunction
-
-    wire [3:0] in_flight = {3'd0, s1_valid} + {3'd0, s1r_valid} + {3'd0, s2_valid} + {3'd0, s3_valid} +
-                           {3'd0, s3c_valid} + {3'd0, s3b_valid} + {3'd0, s4_valid} + {3'd0, w_valid};
-
-    // room for every pass in flight to spawn and to release once more
-    wire room_rq = {1'b0, rq_count} + {2'd0, in_flight} < 6'd15;
-    wire room    = room_rq && ({1'b0, cq_count} + {2'd0, in_flight} < 6'd14);
-
-    wire new_bad_parity  = ^{new_conn, new_class, new_length, new_parity};
-    wire ctrl_bad_parity = ^{ctrl_type, ctrl_class, ctrl_conn, ctrl_value, ctrl_incarnation, ctrl_parity};
-    wire new_has_slot    = pool_count != 3'd0;
-    wire new_waits_slot  = !new_has_slot && free_total != 13'd0;
-
-    wire pick_rebuild = rebuilding;
-    wire pick_done    = !pick_rebuild && done_valid;
-    wire pick_cont    = !pick_rebuild && !pick_done && cq_count != 5'd0 && room_rq &&
-                        !blocked(cont_head[`P_CONN], stage_locks, stage_conns);
-    wire quiet        = !pick_rebuild && !pick_done && !pick_cont && room;
-    wire pick_alloc   = quiet && !alloc_busy && pool_count < 3'd4 && a_valid;
-    wire free_slot_0  = quiet && !pick_alloc;
-    wire pick_scrub   = free_slot_0 && scrub_due && !blocked(scrub_ptr, stage_locks, stage_conns);
-    wire pick_cmd     = free_slot_0 && !pick_scrub && cmd_due && !blocked(command[`CMD_CONN], stage_locks, stage_conns);
-    wire pick_rderr   = free_slot_0 && !pick_scrub && !pick_cmd && rderr_due;
-    wire pick_repair  = free_slot_0 && !pick_scrub && !pick_cmd && !rderr_due && fix_phase == FIX_RESET &&
-                        !blocked(fix_owner, stage_locks, stage_conns);
-    wire free_slot_1  = free_slot_0 && !pick_scrub && !pick_cmd && !rderr_due && !pick_repair;
-    wire pick_sweep_1 = free_slot_1 && sweep_turn;
-    wire pick_ctrl    = free_slot_1 && !sweep_turn && ctrl_valid && !blocked(ctrl_conn, stage_locks, stage_conns);
-    wire pick_new     = free_slot_1 && !sweep_turn && !pick_ctrl && new_valid &&
-                        !new_waits_slot && !blocked(new_conn, stage_locks, stage_conns);
-    wire pick_sweep   = pick_sweep_1 || (free_slot_1 && !sweep_turn && !pick_ctrl && !pick_new);
-
-    // Each stage carries its lock bit, so the interlock needs no kind decode.
-    wire s0_lock = pick_cont ? locks(cont_head[`P_KIND], cont_head[`P_FLAG]) :
-                   (pick_scrub || pick_cmd || pick_repair || pick_ctrl || pick_new);
-
-    assign new_take  = pick_new;
-    assign ctrl_take = pick_ctrl;
-
-    reg [`PASS_WIDTH-1:0] s0_pass;
-    reg                   s0_valid;
-
-    always @* begin
-        s0_pass  = {`PASS_WIDTH{1'b0}};
-        s0_valid = 1'b1;
-        if (pick_rebuild) begin
-            s0_pass[`P_KIND]  = `K_REBUILD;
-            s0_pass[`P_SLOT]  = rebuild[11:0];
-            s0_pass[`P_CONN]  = rebuild[7:0];
-        end else if (pick_done) begin
-            s0_pass[`P_KIND]  = `K_DONE;
-            s0_pass[`P_SLOT]  = done_slot;
-        end else if (pick_cont) begin
-            s0_pass = cont_head;
-        end else if (pick_alloc) begin
-            s0_pass[`P_KIND]  = `K_ALLOC;
-            s0_pass[`P_SLOT]  = a_head;
-        end else if (pick_scrub) begin
-            s0_pass[`P_KIND]  = `K_SCRUB;
-            s0_pass[`P_CONN]  = scrub_ptr;
-        end else if (pick_rderr) begin
-            s0_pass[`P_KIND]  = `K_RDERR;
-            s0_pass[`P_SLOT]  = rderr_slot;
-        end else if (pick_repair) begin
-            s0_pass[`P_KIND]  = `K_RDERR;
-            s0_pass[`P_FLAG]  = 1'b1;
-            s0_pass[`P_TYPE]  = 2'd1;
-            s0_pass[`P_CONN]  = fix_owner;
-            s0_pass[`P_SLOT]  = fix_slot;
-        end else if (pick_cmd) begin
-            s0_pass[`P_KIND]  = `K_COMMAND;
-            s0_pass[`P_CONN]  = command[`CMD_CONN];
-        end else if (pick_ctrl) begin
-            s0_pass[`P_KIND]  = `K_CTRL;
-            s0_pass[`P_CONN]  = ctrl_conn;
-            s0_pass[`P_CLASS] = ctrl_class;
-            s0_pass[`P_VALUE] = ctrl_value;
-            s0_pass[`P_AUX]   = ctrl_incarnation;
-            s0_pass[`P_TYPE]  = ctrl_type;
-            s0_pass[`P_FLAG]  = ctrl_bad_parity;
-        end else if (pick_new) begin
-            s0_pass[`P_KIND]  = `K_NEW;
-            s0_pass[`P_CONN]  = new_conn;
-            s0_pass[`P_CLASS] = new_class;
-            s0_pass[`P_SLOT]  = pool[11:0];
-            s0_pass[`P_VALUE] = {15'd0, new_has_slot};
-            s0_pass[`P_FLAG]  = new_bad_parity;
-        end else if (pick_sweep) begin
-            s0_pass[`P_KIND]  = `K_SWEEP;
-            s0_pass[`P_SLOT]  = sweep_ptr;
-            s0_pass[`P_CONN]  = sweep_ptr[7:0];
-        end else begin
-            s0_valid = 1'b0;
-        end
-    end
-
-    // ========================================================================
-    // S1 read, S1R output register, S2 decode
-    // ========================================================================
-    assign rd_en   = s1_valid;
-    assign rd_conn = s1_pass[`P_CONN];
-    assign rd_slot = s1_pass[`P_SLOT];
-
-    wire [`RECORD_WIDTH-1:0] record_read;
-    wire [4:0]               record_single, record_double;
-    wire [63:0]              entry_read;
-    wire                     entry_single, entry_double;
-
-    genvar word;
-    generate
-        for (word = 0; word < 5; word = word + 1) begin : record_decoders
-            secded_decode #(.DATA_WIDTH(64)) decoder (
-                .data_in      (record_raw[72*word +: 64]),
-                .check_in     (record_raw[72*word+64 +: 8]),
-                .data_out     (record_read[64*word +: 64]),
-                .single_error (record_single[word]),
-                .double_error (record_double[word])
-            );
-        end
-    endgenerate
+    secded_decode #(.DATA_WIDTH(64)) record_decoder (
+        .data_in      (record_raw[63:0]),
+        .check_in     (record_raw[71:64]),
+        .data_out     (record_fixed),
+        .single_error (record_single),
+        .double_error (record_double)
+    );
 
     secded_decode #(.DATA_WIDTH(64)) entry_decoder (
         .data_in      (entry_raw[63:0]),
         .check_in     (entry_raw[71:64]),
-        .data_out     (entry_read),
+        .data_out     (entry_fixed),
         .single_error (entry_single),
         .double_error (entry_double)
     );
 
-    reg [`RECORD_WIDTH-1:0] s3_record;
-    reg [63:0]              s3_entry;
-    reg                     s3_record_single, s3_record_double, s3_entry_single, s3_entry_double;
+    // Decoded words are registered in every cycle. Table data arrives three
+    // cycles after its read, tracker data four (see the tracker address).
+    reg [63:0] rec, ent;
+    reg [15:0] order_prev;
+    reg        rec_bad, ent_bad, ent_fix, prev_bad, rec_fix;
+    reg [2:0]  rec_tag1, rec_tag2, rec_tag3;
+    reg        ent_tag1, ent_tag2, ent_tag3;
+    reg        sweep_v0, sweep_v1, sweep_v2, sweep_v3;
+    reg [11:0] sweep_s0, sweep_s1, sweep_s2, sweep_s3;
+    reg        dirty1, dirty2, dirty3;
+    reg        rewind_q;
+    reg [11:0] rewind_slot;
+    reg        free_q, free_q_push;
+    reg [11:0] free_q_slot;
+    reg        repair_q_owner, repair_q_unknown;
+    reg [11:0] repair_q_slot;
+    reg [7:0]  repair_q_conn;
+
+    always @(posedge clk) begin
+        rec          <= record_fixed;
+        rec_fix      <= record_single;
+        rec_bad      <= record_double;
+        ent          <= entry_fixed;
+        ent_fix      <= entry_single;
+        ent_bad      <= entry_double;
+        order_prev   <= ent[`E_ORDER];
+        prev_bad     <= ent_bad;
+    end
 
     // ========================================================================
-    // S3 next state
+    // Derived record figures, registered for the next decision
     // ========================================================================
-    wire [5:0]  cfg_timeout   = cfg[`CFG_TIMEOUT];
-    wire [3:0]  cfg_max_retry = cfg[`CFG_RETRY];
-
     function seq_before;
         input [15:0] a;
         input [15:0] b;
@@ -369,1126 +371,1325 @@ module admission_core #(
         end
     endfunction
 
-    function [119:0] list_of;
-        input [`RECORD_WIDTH-1:0] rec;
-        input                     klass;
+    function live;
+        input [2:0] code;
         begin
-            list_of = klass ? rec[`LIST_BASE+`LIST_WIDTH +: `LIST_WIDTH]
-                            : rec[`LIST_BASE +: `LIST_WIDTH];
+            live = code == `S_WAITING || code == `S_ADMITTED || code == `S_BUSY || code == `S_SENT;
         end
     endfunction
 
-    reg [`RECORD_WIDTH-1:0] record;
-    reg [63:0]              entry;
-    reg [119:0]             list;
-    reg [119:0]             old_list;
-    reg                     record_en, entry_en, entry_push;
-    reg                     spawn_valid;
-    reg [`PASS_WIDTH-1:0]   spawn;
-    reg                     release_valid;
-    reg [37:0]              release_word;
-    reg                     resp_en;
-    reg [60:0]              resp_data;
-    reg                     done_en;
-    reg [1:0]               done_result;
-    reg [15:0]              counts;
-    reg                     alloc_done;
-    reg                     conn_reset;
-    reg                     pool_return;
+    wire [11:0] unreleased0 = r_out0 - r_rls0;
+    wire [11:0] unreleased1 = r_out1 - r_rls1;
+    wire [11:0] out_c       = ev_class ? r_out1 : r_out0;
+    wire [11:0] rls_c       = ev_class ? r_rls1 : r_rls0;
+    wire [15:0] seq_c       = ev_class ? r_seq1 : r_seq0;
+    wire [15:0] acked_c     = seq_c - {4'd0, out_c};
+    wire [15:0] span        = ev_value - acked_c;
+    wire [15:0] credit_gap  = r_limit - r_seq1 + {4'd0, unreleased1};
+    wire [12:0] held        = {1'b0, r_out0} + {1'b0, r_out1};
 
-    reg [3:0]   kind;
-    reg [7:0]   conn;
-    reg         klass;
-    reg [11:0]  slot;
-    reg         owned;
-    reg         link_pending;
-    reg [15:0]  seq_value;
-    reg [15:0]  ack_low, ack_high;
-    reg [5:0]   age;
+    wire [12:0] cmd_quota  = cmd_data[`CMD_QUOTA];
+    wire [15:0] cmd_req    = cmd_data[`CMD_REQ_WINDOW];
+    wire [15:0] cmd_dat    = cmd_data[`CMD_DATA_WINDOW];
+    wire        cmd_ranges = cmd_quota != 13'd0 && cmd_quota < 13'd4096 && cmd_req != 16'd0 &&
+                             cmd_req < 16'd4096 && cmd_dat != 16'd0 && cmd_dat < 16'd4096;
 
-    // distance within half the sequence space, the test behind seq_before
-    function in_half;
-        input [15:0] d;
-        begin
-            in_half = d != 16'd0 && d <= 16'h8000;
-        end
-    endfunction
+    reg        f_u0, f_u1, f_adm0, f_adm1, f_full, f_inc_ok, f_ack_ok, f_nak_ok;
+    reg        f_closed, f_busy, f_fix_idle, f_noslot, f_release;
 
-    // {pending, admissible, freeable} of one class list. With bump set the
-    // list is taken as if one more entry were released. The sums are split
-    // so that no more than two adders are in series before a compare.
-    function [2:0] class_inputs;
-        input [119:0] l;
-        input [15:0]  limit;
-        input         data;
-        input         bump;
-        reg   [15:0]  span, ahead, credit, behind;
-        reg   [12:0]  unreleased;
-        reg           pending;
-        begin
-            span       = l[`L_NEXT_SEQ] - l[`L_ACKED];
-            unreleased = bump ? l[`L_LENGTH] + ~l[`L_RELEASED] : l[`L_LENGTH] - l[`L_RELEASED];
-            pending    = l[`L_RELEASED] < l[`L_LENGTH] && (!bump || unreleased != 13'd0);
-            ahead      = span - {3'd0, unreleased};
-            credit     = (limit - l[`L_NEXT_SEQ]) + {3'd0, unreleased};
-            behind     = {3'd0, l[`L_LENGTH]} - span;
-            class_inputs = {pending,
-                            pending && ahead < {3'd0, l[`L_WINDOW]} && (!data || in_half(credit)),
-                            l[`L_LENGTH] != 13'd0 && in_half(behind)};
-        end
-    endfunction
-
-    // chain-step inputs of a record: {state, ordered, request first,
-    // length nonzero 1/0, freeable 1/0, admissible 1/0, head 1/0, release 1/0},
-    // with after set as if the entry at the release pointer of class k were
-    // released and the pointer moved to the entry behind it (moved)
-    function [57:0] step_inputs;
-        input [`RECORD_WIDTH-1:0] rec;
-        input                     after;
-        input                     k;
-        input [24:0]              moved;
-        reg   [119:0] l0, l1;
-        reg   [2:0]   c0, c1;
-        reg   [11:0]  rel0, rel1;
-        reg   [12:0]  order0, order1;
-        reg           first1;
-        begin
-            l0 = list_of(rec, 1'b0);
-            l1 = list_of(rec, 1'b1);
-            c0 = class_inputs(l0, rec[`C_LIMIT], 1'b0, after && !k);
-            c1 = class_inputs(l1, rec[`C_LIMIT], 1'b1, after && k);
-            rel0   = after && !k ? moved[11:0]  : l0[`L_REL];
-            rel1   = after && k  ? moved[11:0]  : l1[`L_REL];
-            order0 = after && !k ? moved[24:12] : l0[`L_REL_ORDER];
-            order1 = after && k  ? moved[24:12] : l1[`L_REL_ORDER];
-            first1 = c1[2] && (!c0[2] || ((order1 - order0) & 13'h1000) != 13'd0);
-            step_inputs = {rec[`C_STATE], rec[`C_ORDERED], first1,
-                           l1[`L_LENGTH] != 13'd0, l0[`L_LENGTH] != 13'd0,
-                           c1[0], c0[0], c1[1], c0[1],
-                           l1[`L_HEAD], l0[`L_HEAD], rel1, rel0};
-        end
-    endfunction
-
-    // next chain step as {valid, kind, class, slot}
-    function [17:0] step_of;
-        input [57:0] f;
-        input        hold;
-        reg          use1;
-        begin
-            step_of = 18'd0;
-            if (f[57:56] == `CONN_CLOSED) begin
-                if (f[53] || f[52]) begin
-                    use1 = !f[52];
-                    step_of = {1'b1, `K_CLOSE, use1, use1 ? f[47:36] : f[35:24]};
-                end
-            end else if (f[50]) begin
-                step_of = {1'b1, `K_FREE, 1'b0, f[35:24]};
-            end else if (f[51]) begin
-                step_of = {1'b1, `K_FREE, 1'b1, f[47:36]};
-            end else if (f[57:56] == `CONN_OPEN && !hold) begin
-                use1 = f[55] ? f[54] : !f[48];
-                if (use1 ? f[49] : f[48])
-                    step_of = {1'b1, `K_RELEASE, use1, use1 ? f[23:12] : f[11:0]};
-            end
-        end
-    endfunction
-
-    task free_or_hold;
-        begin
-            if (entry[`E_STATE] == `S_BUSY) begin
-                entry[`E_STATE] = `S_ACKED_BUSY;
-            end else begin
-                entry[`E_STATE] = `S_FREE;
-                entry_push = 1'b1;
-                record[`C_HELD] = record[`C_HELD] - 13'd1;
-            end
-            entry_en = 1'b1;
-        end
-    endtask
-
-    // remove the head entry of the working list
-    task unlink_head;
-        begin
-            list[`L_HEAD] = entry[`E_NEXT];
-            if (list[`L_RELEASED] != 13'd0) begin
-                list[`L_RELEASED] = list[`L_RELEASED] - 13'd1;
-            end else begin
-                list[`L_REL]       = entry[`E_NEXT];
-                list[`L_REL_ORDER] = entry[`E_NEXT_ORDER];
-            end
-            list[`L_LENGTH] = list[`L_LENGTH] - 13'd1;
-        end
-    endtask
-
-    reg [57:0]              inputs_before, inputs_after;
-    reg [17:0]              step_before, step_after, step;
-    reg                     evaluate_step, release_candidate, release_hit;
-    reg                     accepted, link_spawn;
-    reg                     probe_candidate;
-    wire [15:0]             cfg_probe = cfg[`CFG_PROBE];
-    reg                     entry_live, entry_broken;
-    reg                     fix_trigger, fix_match;
-    reg [7:0]               fix_match_owner;
-    reg [119:0]             request_list, data_list;
-
-    function list_reaches;
-        input [119:0] l;
-        input [11:0]  target;
-        begin
-            list_reaches = l[`L_LENGTH] != 13'd0 && (l[`L_HEAD] == target || l[`L_TAIL] == target);
-        end
-    endfunction
-
-    always @* begin
-        kind   = s3_pass[`P_KIND];
-        conn   = s3_pass[`P_CONN];
-        klass  = s3_pass[`P_CLASS];
-        slot   = s3_pass[`P_SLOT];
-        record = s3_record;
-        entry  = s3_entry;
-        list   = list_of(s3_record, klass);
-        old_list = list;
-
-        record_en     = 1'b0;
-        entry_en      = 1'b0;
-        entry_push    = 1'b0;
-        spawn_valid   = 1'b0;
-        spawn         = {`PASS_WIDTH{1'b0}};
-        release_valid = 1'b0;
-        release_word  = 38'd0;
-        resp_en       = 1'b0;
-        resp_data     = 61'd0;
-        done_en       = 1'b0;
-        done_result   = 2'd0;
-        counts        = 16'd0;
-        alloc_done    = 1'b0;
-        conn_reset    = 1'b0;
-        pool_return   = 1'b0;
-        evaluate_step = 1'b0;
-        release_candidate = 1'b0;
-        accepted      = 1'b0;
-        owned         = s3_entry[`E_STATE] != `S_FREE && s3_entry[`E_CONN] == conn &&
-                        s3_entry[`E_CLASS] == klass;
-        link_pending  = s3_entry[`E_HAS_NEXT] == 1'b0 && list[`L_TAIL] != slot;
-        seq_value     = s3_entry[`E_SEQ];
-        ack_low       = 16'd0;
-        ack_high      = 16'd0;
-        age           = pass_count - s3_entry[`E_STAMP];
-
-        // tracker double errors
-        entry_live   = s3_entry[`E_STATE] == `S_WAITING || s3_entry[`E_STATE] == `S_BUSY ||
-                       s3_entry[`E_STATE] == `S_SENT;
-        entry_broken = s3_entry_double &&
-                       (kind == `K_LINK || kind == `K_FREE || kind == `K_RELEASE || kind == `K_FINISH ||
-                        kind == `K_TIMEOUT || kind == `K_DONE ||
-                        ((kind == `K_CLOSE || kind == `K_RDERR) && !s3_pass[`P_FLAG]));
-        fix_trigger  = entry_broken || (kind == `K_SWEEP && s3_entry_double);
-
-        // owner search on the sweep, by a live next pointer or a list end
-        request_list    = list_of(s3_record, 1'b0);
-        data_list       = list_of(s3_record, 1'b1);
-        fix_match       = 1'b0;
-        fix_match_owner = conn;
-        if (kind == `K_SWEEP) begin
-            if (!s3_entry_double && entry_live && s3_entry[`E_HAS_NEXT] && s3_entry[`E_NEXT] == fix_slot &&
-                slot != fix_slot) begin
-                fix_match       = 1'b1;
-                fix_match_owner = s3_entry[`E_CONN];
-            end else if (!s3_record_double && (list_reaches(request_list, fix_slot) ||
-                                               list_reaches(data_list, fix_slot))) begin
-                fix_match = 1'b1;
-            end
-        end
-
-        // per-kind update of the working list and the connection word
-        if (locks(kind, s3_pass[`P_FLAG]) && kind != `K_COMMAND && s3_record_double) begin
-            // A double error in a connection word resets the connection. Its
-            // tracker entries are left behind because their list is lost.
-            record     = {`RECORD_WIDTH{1'b0}};
-            list       = 120'd0;
-            record_en  = 1'b1;
-            conn_reset = 1'b1;
-            if (kind == `K_NEW) begin
-                resp_en = 1'b1;
-                pool_return = s3_pass[`P_HAS_SLOT];
-                entry = 64'd0;
-                counts[`EV_DROP_CLOSED] = 1'b1;
-            end
-        end else if (entry_broken) begin
-            // The entry is left as it is and the chain ends here, so no pass
-            // acts on a corrupt state or follows a corrupt pointer.
-            record_en = 1'b0;
-        end else begin
-            case (kind)
-            `K_REBUILD: begin
-                entry = 64'd0;
-                entry[`E_NEXT]     = slot + 12'd1;
-                entry[`E_HAS_NEXT] = slot != 12'hFFF;
-                entry_en = 1'b1;
-                record = {`RECORD_WIDTH{1'b0}};
-                list   = 120'd0;
-                record_en = slot < 12'd256;
-            end
-
-            `K_ALLOC: begin
-                alloc_done = 1'b1;
-            end
-
-            `K_SCRUB: begin
-                record_en = 1'b1;
-            end
-
-            `K_NEW: begin
-                resp_en = 1'b1;
-                if (s3_pass[`P_FLAG]) begin
-                    counts[`EV_DROP_PARITY] = 1'b1;
-                    pool_return = s3_pass[`P_HAS_SLOT];
-                    entry = 64'd0;
-                end else if (record[`C_STATE] == `CONN_CLOSED) begin
-                    counts[`EV_DROP_CLOSED] = 1'b1;
-                    pool_return = s3_pass[`P_HAS_SLOT];
-                    entry = 64'd0;
-                end else if (record[`C_HELD] >= record[`C_QUOTA]) begin
-                    counts[`EV_DROP_QUOTA] = 1'b1;
-                    pool_return = s3_pass[`P_HAS_SLOT];
-                    entry = 64'd0;
-                end else if (!s3_pass[`P_HAS_SLOT]) begin
-                    counts[`EV_DROP_NOSLOT] = 1'b1;
-                end else begin
-                    accepted = 1'b1;
-                    counts[`EV_ACCEPTED] = 1'b1;
-                    seq_value = list[`L_NEXT_SEQ];
-                    resp_data = {1'b1, slot, seq_value, record[`C_NEXT_ORDER], record[`C_INC]};
-                    entry = 64'd0;
-                    entry[`E_STATE] = `S_WAITING;
-                    entry[`E_CONN]  = conn;
-                    entry[`E_CLASS] = klass;
-                    entry[`E_SEQ]   = seq_value;
-                    entry[`E_STAMP] = pass_count;
-                    entry_en  = 1'b1;
-                    record_en = 1'b1;
-
-                    // append, linking the old tail in a later pass
-                    if (list[`L_LENGTH] == 13'd0)
-                        list[`L_HEAD] = slot;
-                    if (list[`L_RELEASED] == list[`L_LENGTH]) begin
-                        list[`L_REL]       = slot;
-                        list[`L_REL_ORDER] = record[31:19];
-                    end
-                    list[`L_TAIL]     = slot;
-                    list[`L_NEXT_SEQ] = seq_value + 16'd1;
-                    list[`L_LENGTH]   = list[`L_LENGTH] + 13'd1;
-                    record[`C_NEXT_ORDER] = record[`C_NEXT_ORDER] + 16'd1;
-                    record[`C_HELD]       = record[`C_HELD] + 13'd1;
-                    evaluate_step     = 1'b1;
-                    release_candidate = 1'b1;
-                end
-            end
-
-            `K_LINK: begin
-                record_en = 1'b1;
-                if (owned) begin
-                    entry[`E_NEXT]       = s3_pass[36:25];
-                    entry[`E_NEXT_ORDER] = s3_pass[53:41];
-                    entry[`E_HAS_NEXT]   = 1'b1;
-                    entry_en = 1'b1;
-                end
-                evaluate_step = 1'b1;
-            end
-
-            `K_CTRL: begin
-                if (s3_pass[`P_FLAG]) begin
-                    counts[`EV_CTRL_PARITY] = 1'b1;
-                end else if (record[`C_STATE] == `CONN_CLOSED) begin
-                    counts[`EV_CTRL_IGNORED] = 1'b1;
-                end else if (s3_pass[`P_AUX] != record[`C_INC]) begin
-                    counts[`EV_CTRL_STALE] = 1'b1;
-                end else begin
-                    record_en = 1'b1;
-                    record[`C_STATE] = `CONN_OPEN;
-                    seq_value = s3_pass[`P_VALUE];
-                    case (s3_pass[`P_TYPE])
-                    2'd1: begin
-                        // both distances stay below 2^15 exactly when the
-                        // value lies from acked to next, since the span is short
-                        ack_low  = seq_value - list[`L_ACKED];
-                        ack_high = list[`L_NEXT_SEQ] - seq_value;
-                        if (ack_low[15] || ack_high[15])
-                            counts[`EV_CTRL_IGNORED] = 1'b1;
-                        else
-                            list[`L_ACKED] = seq_value;
-                    end
-                    2'd2: begin
-                        if (seq_before(record[`C_LIMIT], seq_value))
-                            record[`C_LIMIT] = seq_value;
-                        else if (seq_value != record[`C_LIMIT])
-                            counts[`EV_CREDIT_STALE] = 1'b1;
-                    end
-                    default: counts[`EV_CTRL_IGNORED] = 1'b1;
-                    endcase
-                    evaluate_step = 1'b1;
-                end
-            end
-
-            `K_FREE: begin
-                record_en = 1'b1;
-                if (owned && list[`L_LENGTH] != 13'd0 && list[`L_HEAD] == slot && !link_pending &&
-                    seq_before(s3_entry[`E_SEQ], list[`L_ACKED])) begin
-                    unlink_head;
-                    free_or_hold;
-                end
-                evaluate_step = 1'b1;
-            end
-
-            `K_CLOSE: begin
-                record_en = 1'b1;
-                if (s3_pass[`P_FLAG]) begin
-                    // purge after a tracker double error, the lists are already gone
-                    if (record[`C_STATE] == `CONN_CLOSED) begin
-                        if (s3_pass[`P_HAS_SLOT] && s3_entry_double) begin
-                            entry      = 64'd0;
-                            entry_en   = 1'b1;
-                            entry_push = 1'b1;
-                        end else if (!s3_entry_double && entry_live && s3_entry[`E_CONN] == conn) begin
-                            entry[`E_STATE] = s3_entry[`E_STATE] == `S_BUSY ? `S_ACKED_BUSY : `S_FREE;
-                            entry_en   = 1'b1;
-                            entry_push = s3_entry[`E_STATE] != `S_BUSY;
-                        end
-
-                        // held is kept from before the reset, unless a connection word was lost too
-                        if (entry_push && record[`C_HELD] != 13'd0)
-                            record[`C_HELD] = record[`C_HELD] - 13'd1;
-                    end
-                end else begin
-                    if (owned && list[`L_LENGTH] != 13'd0 && list[`L_HEAD] == slot && !link_pending) begin
-                        unlink_head;
-                        free_or_hold;
-                    end
-                    evaluate_step = 1'b1;
-                end
-            end
-
-            `K_RELEASE: begin
-                record_en = 1'b1;
-                evaluate_step     = 1'b1;
-                release_candidate = owned && !link_pending;
-            end
-
-            `K_DONE: begin
-                if (s3_entry[`E_STATE] == `S_BUSY || s3_entry[`E_STATE] == `S_ACKED_BUSY) begin
-                    spawn_valid     = 1'b1;
-                    spawn[`P_KIND]  = `K_FINISH;
-                    spawn[`P_CONN]  = s3_entry[`E_CONN];
-                    spawn[`P_CLASS] = s3_entry[`E_CLASS];
-                    spawn[`P_SLOT]  = slot;
-                end else
-                    counts[`EV_DONE_UNEXPECT] = 1'b1;
-            end
-
-            `K_FINISH: begin
-                record_en = 1'b1;
-                if (s3_entry[`E_STATE] == `S_BUSY && s3_entry[`E_CONN] == conn) begin
-                    entry[`E_STATE] = `S_SENT;
-                    entry[`E_STAMP] = pass_count;
-                    entry_en = 1'b1;
-                end else if (s3_entry[`E_STATE] == `S_ACKED_BUSY && s3_entry[`E_CONN] == conn) begin
-                    entry[`E_STATE] = `S_FREE;
-                    entry_en   = 1'b1;
-                    entry_push = 1'b1;
-                    record[`C_HELD] = record[`C_HELD] - 13'd1;
-                end
-            end
-
-            `K_SWEEP: begin
-                if (fix_phase == FIX_PURGE &&
-                    (s3_entry_double ? slot == fix_slot : entry_live && s3_entry[`E_CONN] == fix_owner)) begin
-                    spawn_valid         = 1'b1;
-                    spawn[`P_KIND]      = `K_CLOSE;
-                    spawn[`P_FLAG]      = 1'b1;
-                    spawn[`P_CONN]      = fix_owner;
-                    spawn[`P_SLOT]      = slot;
-                    spawn[`P_HAS_SLOT]  = s3_entry_double;
-                end else if (!s3_entry_double && s3_entry[`E_STATE] == `S_SENT && cfg_timeout != 6'd0 &&
-                             age >= cfg_timeout && !port_down) begin
-                    spawn_valid     = 1'b1;
-                    spawn[`P_KIND]  = `K_TIMEOUT;
-                    spawn[`P_CONN]  = s3_entry[`E_CONN];
-                    spawn[`P_CLASS] = s3_entry[`E_CLASS];
-                    spawn[`P_SLOT]  = slot;
-                end
-            end
-
-            `K_TIMEOUT: begin
-                record_en = 1'b1;
-                if (s3_entry[`E_STATE] == `S_SENT && s3_entry[`E_CONN] == conn && !port_down &&
-                    record[`C_STATE] == `CONN_OPEN && age >= cfg_timeout) begin
-                    entry[`E_STATE] = `S_BUSY;
-                    if (s3_entry[`E_RETRY] < cfg_max_retry) begin
-                        entry[`E_RETRY] = s3_entry[`E_RETRY] + 4'd1;
-                        counts[`EV_RETRY_LIMIT] = s3_entry[`E_RETRY] + 4'd1 == cfg_max_retry;
-                    end
-                    entry_en = 1'b1;
-                    release_valid = 1'b1;
-                    release_word  = {slot, conn, s3_entry[`E_CLASS], s3_entry[`E_SEQ], 1'b1};
-                    counts[`EV_RETRANSMIT] = 1'b1;
-                end
-            end
-
-            `K_RDERR: begin
-                if (!s3_pass[`P_FLAG]) begin
-                    if (s3_entry[`E_STATE] != `S_FREE && s3_entry[`E_STATE] != `S_ACKED_BUSY) begin
-                        spawn_valid     = 1'b1;
-                        spawn[`P_KIND]  = `K_RDERR;
-                        spawn[`P_FLAG]  = 1'b1;
-                        spawn[`P_CONN]  = s3_entry[`E_CONN];
-                        spawn[`P_SLOT]  = slot;
-                    end
-                end else if (s3_pass[`P_TYPE] == 2'd1) begin
-                    // owner of a broken tracker entry, its lists are dropped
-                    // and the sweep frees its entries
-                    record[`LIST_BASE +: 2*`LIST_WIDTH] = {2*`LIST_WIDTH{1'b0}};
-                    record[`C_STATE] = `CONN_CLOSED;
-                    list          = 120'd0;
-                    record_en     = 1'b1;
-                    conn_reset    = 1'b1;
-                end else if (record[`C_STATE] != `CONN_CLOSED) begin
-                    record[`C_STATE] = `CONN_CLOSED;
-                    record_en     = 1'b1;
-                    conn_reset    = 1'b1;
-                    evaluate_step = 1'b1;
-                end
-            end
-
-            `K_COMMAND: begin
-                done_en = 1'b1;
-                if (command[`CMD_OP] == 2'd1) begin
-                    if (!s3_record_double && record[`C_STATE] != `CONN_CLOSED) begin
-                        done_result = 2'd1;
-                        counts[`EV_CMD_REJECT] = 1'b1;
-                    end else if ((!s3_record_double && record[`C_HELD] != 13'd0) ||
-                                 (fix_phase[1] && fix_owner == conn)) begin
-                        done_result = 2'd2;
-                    end else if (cmd_window_bad) begin
-                        done_result = 2'd1;
-                        counts[`EV_CMD_REJECT] = 1'b1;
-                    end else begin
-                        record = {`RECORD_WIDTH{1'b0}};
-                        record[`C_STATE]   = `CONN_OPENING;
-                        record[`C_ORDERED] = command[`CMD_ORDERED];
-                        record[`C_INC]     = command[`CMD_INC];
-                        record[`C_QUOTA]   = command[`CMD_QUOTA];
-                        record[`LIST_BASE+`LIST_WIDTH +: 13] = |command[15:12] ? 13'h1000 : command[12:0];
-                        list = 120'd0;
-                        list[`L_WINDOW] = |command[31:28] ? 13'h1000 : command[28:16];
-                        record_en = 1'b1;
-                        counts[`EV_OPEN] = 1'b1;
-                    end
-                end else if (command[`CMD_OP] == 2'd2) begin
-                    if (s3_record_double || record[`C_STATE] == `CONN_CLOSED) begin
-                        done_result = 2'd1;
-                        counts[`EV_CMD_REJECT] = 1'b1;
-                    end else begin
-                        record[`C_STATE] = `CONN_CLOSED;
-                        record_en = 1'b1;
-                        counts[`EV_CLOSE] = 1'b1;
-                        evaluate_step = 1'b1;
-                    end
-                end else begin
-                    done_result = 2'd1;
-                    counts[`EV_CMD_REJECT] = 1'b1;
-                end
-            end
-
-            default: ;
-            endcase
-        end
-
-        // working list back into the record
-        if (klass)
-            record[`LIST_BASE+`LIST_WIDTH +: `LIST_WIDTH] = list;
-        else
-            record[`LIST_BASE +: `LIST_WIDTH] = list;
-
-        link_spawn = accepted && old_list[`L_LENGTH] != 13'd0;
-        if (link_spawn) begin
-            spawn_valid     = 1'b1;
-            spawn           = {`PASS_WIDTH{1'b0}};
-            spawn[`P_KIND]  = `K_LINK;
-            spawn[`P_CONN]  = conn;
-            spawn[`P_CLASS] = klass;
-            spawn[`P_SLOT]  = old_list[`L_TAIL];
-            spawn[`P_VALUE] = {4'd0, slot};
-            spawn[`P_AUX]   = {3'd0, s3_record[31:19]};
-        end
-
-        // probe at the scrub visit, unless a release step is due
-        probe_candidate = kind == `K_SCRUB && !s3_record_double && !port_down &&
-                          (cfg_probe < 16'd64 || s3_record[`C_EPOCH] != probe_epoch) &&
-                          (s3_record[`C_STATE] == `CONN_OPENING ||
-                           (s3_record[`C_STATE] == `CONN_OPEN &&
-                            s3_record[`LIST_BASE+58 +: 13] == 13'd0 &&
-                            s3_record[`LIST_BASE+`LIST_WIDTH+58 +: 13] == 13'd0 &&
-                            (s3_record[`LIST_BASE+45 +: 13] != 13'd0 ||
-                             s3_record[`LIST_BASE+`LIST_WIDTH+45 +: 13] != 13'd0)));
-    end
-
-    // ========================================================================
-    // S3C chain-step inputs
-    // ========================================================================
-    reg [`RECORD_WIDTH-1:0] s3c_record;
-    reg [63:0]              s3c_entry;
-    reg                     s3c_record_en, s3c_entry_en, s3c_push;
-    reg                     s3c_spawn_valid, s3c_link, s3c_evaluate, s3c_candidate;
-    reg [`PASS_WIDTH-1:0]   s3c_spawn;
-    reg                     s3c_release_valid;
-    reg [37:0]              s3c_release;
-    reg                     s3c_resp;
-    reg [60:0]              s3c_resp_data;
-    reg                     s3c_done;
-    reg [1:0]               s3c_done_result;
-    reg [15:0]              s3c_counts;
-    reg [3:0]               s3c_flags;
-    reg                     s3c_alloc, s3c_pool_return;
-    reg [11:0]              s3c_alloc_next;
-    reg                     s3c_alloc_has_next;
-    reg [15:0]              s3c_seq;
-    reg                     s3c_probe;
-
-    reg [12:0]              s3c_next_order;
-    reg [9:0]               s3c_fix, s3b_fix, s4_fix, w_fix;
-    always @(posedge clk) begin
-        s3c_pass           <= s3_pass;
-        s3c_record         <= record;
-        s3c_entry          <= entry;
-        s3c_record_en      <= record_en;
-        s3c_entry_en       <= entry_en;
-        s3c_push           <= entry_push;
-        s3c_spawn_valid    <= spawn_valid;
-        s3c_link           <= link_spawn;
-        s3c_evaluate       <= evaluate_step;
-        s3c_candidate      <= release_candidate;
-        s3c_spawn          <= spawn;
-        s3c_release_valid  <= release_valid;
-        s3c_release        <= release_word;
-        s3c_resp           <= resp_en;
-        s3c_resp_data      <= resp_data;
-        s3c_done           <= done_en;
-        s3c_done_result    <= done_result;
-        s3c_counts         <= counts;
-        s3c_flags          <= {conn_reset,
-                             locks(kind, s3_pass[`P_FLAG]) ? s3_record_double : s3_entry_double,
-                             s3_entry_double || (s3_record_double && kind != `K_SWEEP),
-                             s3_entry_single || (s3_record_single && kind != `K_SWEEP)};
-        s3c_fix            <= {fix_trigger, fix_match, fix_match_owner};
-        s3c_alloc          <= alloc_done;
-        s3c_pool_return    <= pool_return;
-        s3c_alloc_next     <= s3_entry[`E_NEXT];
-        s3c_alloc_has_next <= s3_entry[`E_HAS_NEXT];
-        s3c_seq            <= seq_value;
-        s3c_probe          <= probe_candidate;
-        s3c_next_order     <= s3_entry[`E_NEXT_ORDER];
-    end
-
-    reg [119:0] list_next;
-    reg [24:0]  moved;
-
-    always @* begin
-        list_next = list_of(s3c_record, s3c_pass[`P_CLASS]);
-        moved = {list_next[`L_REL_ORDER], list_next[`L_REL]};
-        if (list_next[`L_RELEASED] + 13'd1 != list_next[`L_LENGTH])
-            moved = {s3c_next_order, s3c_alloc_next};
-        inputs_before = step_inputs(s3c_record, 1'b0, s3c_pass[`P_CLASS], 25'd0);
-        inputs_after  = step_inputs(s3c_record, 1'b1, s3c_pass[`P_CLASS], {s3c_next_order, s3c_alloc_next});
-    end
-
-    // ========================================================================
-    // S3B release decision
-    // ========================================================================
-    reg [`RECORD_WIDTH-1:0] s3b_record;
-    reg [37:0]              s3b_released;
-    reg [63:0]              s3b_entry;
-    reg [57:0]              s3b_before, s3b_after;
-    reg                     s3b_record_en, s3b_entry_en, s3b_push;
-    reg                     s3b_spawn_valid, s3b_link, s3b_evaluate, s3b_candidate;
-    reg [`PASS_WIDTH-1:0]   s3b_spawn;
-    reg                     s3b_release_valid;
-    reg [37:0]              s3b_release;
-    reg                     s3b_resp;
-    reg [60:0]              s3b_resp_data;
-    reg                     s3b_done;
-    reg [1:0]               s3b_done_result;
-    reg [15:0]              s3b_counts;
-    reg [3:0]               s3b_flags;
-    reg                     s3b_alloc, s3b_pool_return;
-    reg [11:0]              s3b_alloc_next;
-    reg                     s3b_alloc_has_next;
-    reg [15:0]              s3b_seq;
-    reg                     s3b_probe;
+    // The decision step and the kind, registered the step before, so the
+    // decision starts from local flip-flops.
+    reg        decide, is_new, is_ctrl, is_command, is_scrub, is_ack, is_close, is_release, is_fixreset;
 
     always @(posedge clk) begin
-        s3b_pass           <= s3c_pass;
-        s3b_record         <= s3c_record;
-        s3b_released       <= {moved, list_next[`L_RELEASED] + 13'd1};
-        s3b_entry          <= s3c_entry;
-        s3b_before         <= inputs_before;
-        s3b_after          <= inputs_after;
-        s3b_record_en      <= s3c_record_en;
-        s3b_entry_en       <= s3c_entry_en;
-        s3b_push           <= s3c_push;
-        s3b_spawn_valid    <= s3c_spawn_valid;
-        s3b_link           <= s3c_link;
-        s3b_evaluate       <= s3c_evaluate;
-        s3b_candidate      <= s3c_candidate;
-        s3b_spawn          <= s3c_spawn;
-        s3b_release_valid  <= s3c_release_valid;
-        s3b_release        <= s3c_release;
-        s3b_resp           <= s3c_resp;
-        s3b_resp_data      <= s3c_resp_data;
-        s3b_done           <= s3c_done;
-        s3b_done_result    <= s3c_done_result;
-        s3b_counts         <= s3c_counts;
-        s3b_flags          <= s3c_flags;
-        s3b_alloc          <= s3c_alloc;
-        s3b_pool_return    <= s3c_pool_return;
-        s3b_alloc_next     <= s3c_alloc_next;
-        s3b_alloc_has_next <= s3c_alloc_has_next;
-        s3b_seq            <= s3c_seq;
-        s3b_probe          <= s3c_probe;
-        s3b_fix            <= s3c_fix;
+        decide      <= phase == P_LOAD && step == 4'd7;
+        is_new      <= kind == K_NEW;
+        is_ctrl     <= kind == K_CTRL;
+        is_command  <= kind == K_COMMAND;
+        is_scrub    <= kind == K_SCRUB;
+        is_ack      <= kind == K_ACK;
+        is_close    <= kind == K_CLOSE;
+        is_release  <= kind == K_RELEASE;
+        is_fixreset <= kind == K_FIXRESET;
+    end
+    reg        f_credit_ahead, f_credit_same, f_probe, f_search, f_range, f_work;
+    reg [11:0] f_span;
+
+    always @(posedge clk) begin
+        f_u0           <= unreleased0 != 12'd0;
+        f_u1           <= unreleased1 != 12'd0;
+        f_adm0         <= r_rls0 < r_win0;
+        f_adm1         <= r_rls1 < r_win1 && credit_gap != 16'd0 && credit_gap <= 16'h8000;
+        f_full         <= held >= {1'b0, r_quota};
+        f_inc_ok       <= ev_inc == r_inc;
+        f_ack_ok       <= span[15:12] == 4'd0 && span[11:0] <= rls_c;
+        f_nak_ok       <= span[15:6] == 10'd0 && span[11:0] < rls_c;
+        f_span         <= span[11:0];
+        f_credit_ahead <= seq_before(r_limit, ev_value);
+        f_credit_same  <= r_limit == ev_value;
+        f_probe        <= r_state == `CONN_OPENING ||
+                          (r_state == `CONN_OPEN && (unreleased0 != 12'd0 || unreleased1 != 12'd0) &&
+                           r_rls0 == 12'd0 && r_rls1 == 12'd0);
+        f_search       <= fix_phase == FIX_SEARCH && fix_hasslot &&
+                          ((r_out0 != 12'd0 && r_head0 == fix_slot) || (r_out1 != 12'd0 && r_head1 == fix_slot));
+        f_range        <= cmd_ranges;
+        f_closed       <= r_state == `CONN_CLOSED;
+        f_busy         <= held != 13'd0 || r_linger != 12'd0 ||
+                          (fix_owner == ev_conn && (fix_phase == FIX_RESET || fix_phase == FIX_PURGE));
+        f_fix_idle     <= fix_phase == FIX_IDLE;
+        f_noslot       <= !free_ok || free_count == 13'd0;
+        // a new packet is released at once when its list has nothing
+        // unreleased, it is admissible and, if ordered, the other list has
+        // nothing unreleased either
+        f_release      <= r_state == `CONN_OPEN && !port_down &&
+                          (ev_class ? unreleased1 == 12'd0 && r_rls1 < r_win1 && credit_gap != 16'd0 &&
+                                      credit_gap <= 16'h8000
+                                    : unreleased0 == 12'd0 && r_rls0 < r_win0) &&
+                          (!r_ordered || (ev_class ? unreleased0 : unreleased1) == 12'd0);
+        f_work         <= r_state == `CONN_OPEN && !port_down &&
+                          ((unreleased0 != 12'd0 && r_rls0 < r_win0) || (unreleased1 != 12'd0 && r_rls1 < r_win1));
     end
 
-    wire        s3b_klass = s3b_pass[`P_CLASS];
-    wire [11:0] s3b_slot  = s3b_pass[`P_SLOT];
+    // ========================================================================
+    // Configuration
+    // ========================================================================
+    wire [5:0]  cfg_timeout = cfg[`CFG_TIMEOUT];
+    wire [15:0] cfg_probe   = cfg[`CFG_PROBE];
+    wire [3:0]  cfg_retry   = cfg[`CFG_RETRY];
 
-    reg [`RECORD_WIDTH-1:0] out_record;
-    reg [63:0]              out_entry;
-    reg                     out_entry_en, out_release_valid, out_spawn_valid, out_probe;
-    reg [37:0]              out_release;
-    reg [`PASS_WIDTH-1:0]   out_spawn;
-    reg [15:0]              out_counts;
+    // Configuration is static, so its derived values are registered.
+    reg [4:0]  timeout;
+    reg [2:0]  retry_limit;
+    reg [15:0] probe_last;
+    reg        probe_short;
+
+    always @(posedge clk) begin
+        timeout     <= cfg_timeout > 6'd31 ? 5'd31 : cfg_timeout[4:0];
+        retry_limit <= cfg_retry > 4'd7 ? 3'd7 : cfg_retry[2:0];
+        probe_last  <= cfg_probe == 16'd0 ? 16'd0 : cfg_probe - 16'd1;
+        probe_short <= cfg_probe < 16'd64;
+    end
+
+    // Bit j is set when an entry stamped in epoch j is due for a timeout, so
+    // the check at a visit is a lookup rather than a subtraction.
+    reg [31:0] due;
+    integer    stamp;
+
+    always @(posedge clk)
+        for (stamp = 0; stamp < 32; stamp = stamp + 1)
+            due[stamp] <= timeout != 5'd0 && !port_down && ((epoch - stamp[4:0]) & 5'h1F) >= timeout;
+
+    // ========================================================================
+    // Event selection
+    // ========================================================================
+    // Room in the queues, one cycle old, with a margin for that cycle
+    reg rq_room, cq_room;
+
+    always @(posedge clk) begin
+        rq_room <= rq_count < 5'd12;
+        cq_room <= cq_count < 5'd13;
+    end
+
+    wire new_bad_parity  = ^{new_conn, new_class, new_length, new_parity};
+    wire ctrl_bad_parity = ^{ctrl_type, ctrl_class, ctrl_conn, ctrl_value, ctrl_incarnation, ctrl_parity};
+
+    wire idle      = phase == P_IDLE;
+    wire sel_done  = idle && dq_count != 5'd0;
+    wire sel_rderr = idle && !sel_done && rderr_pending;
+    wire sel_scrub = idle && !sel_done && !rderr_pending && scrub_due && cq_room;
+    wire quiet_1   = idle && !sel_done && !rderr_pending && !sel_scrub;
+    wire sel_cmd   = quiet_1 && cmd_pending && cq_room;
+    wire sel_fix   = quiet_1 && !sel_cmd && fix_phase == FIX_RESET;
+    wire sel_post  = quiet_1 && !sel_cmd && !sel_fix && post_valid && rq_room;
+    wire quiet_2   = quiet_1 && !sel_cmd && !sel_fix && !sel_post;
+    wire sel_cont  = quiet_2 && cq_count != 5'd0 && (turn || !(ctrl_valid && cq_room) && !(new_valid && rq_room));
+    wire sel_ctrl  = quiet_2 && !sel_cont && ctrl_valid && cq_room;
+    wire sel_new   = quiet_2 && !sel_cont && !sel_ctrl && new_valid && rq_room;
+
+    // choice and taken inputs, used in the start cycle after the choice
+    reg [8:0]  chose;
+    reg [43:0] ctrl_taken;
+    reg [9:0]  new_taken;
+
+    always @(posedge clk) begin
+        chose      <= {sel_done, sel_rderr, sel_scrub, sel_cmd, sel_fix, sel_post, sel_cont, sel_ctrl, sel_new};
+        ctrl_taken <= {ctrl_bad_parity, ctrl_type, ctrl_conn, ctrl_class, ctrl_value, ctrl_incarnation};
+        new_taken  <= {new_bad_parity, new_conn, new_class};
+    end
+
+    // ========================================================================
+    // Tracker reads
+    // ========================================================================
+    wire [11:0] walk_head  = pick ? r_head1 : r_head0;
+    wire [11:0] rel_c      = pick ? r_rel1 : r_rel0;
+
+    // Steps in which the sequencer may read the tracker, which the sweep leaves
+    // alone whether or not the read is made.
+    wire read_step = (phase == P_LOAD && kind == K_NEW && (step == 4'd0 || step == 4'd6)) ||
+                     ((phase == P_WALK || phase == P_NAK || phase == P_ENTRY) && step == 4'd0) ||
+                     (phase == P_ADVANCE && (step == 4'd2 || step == 4'd3 || step == 4'd8));
+
+    // tracker reads of the sequencer, by phase and step
+    reg        fsm_read;
+    reg [11:0] fsm_slot;
 
     always @* begin
-        step_before = step_of(s3b_before, port_down);
-        step_after  = step_of(s3b_after, port_down);
-        release_hit = s3b_candidate && step_before[17] && step_before[16:13] == `K_RELEASE &&
-                      step_before[11:0] == s3b_slot && step_before[12] == s3b_klass;
-
-        out_record        = s3b_record;
-        out_entry         = s3b_entry;
-        out_entry_en      = s3b_entry_en;
-        out_release_valid = s3b_release_valid;
-        out_release       = s3b_release;
-        out_counts        = s3b_counts;
-        if (release_hit) begin
-            if (s3b_klass)
-                out_record[`LIST_BASE+`LIST_WIDTH+58 +: 13] = s3b_released[12:0];
-            else
-                out_record[`LIST_BASE+58 +: 13] = s3b_released[12:0];
-            if (s3b_klass)
-                {out_record[`LIST_BASE+`LIST_WIDTH+107 +: 13], out_record[`LIST_BASE+`LIST_WIDTH+83 +: 12]} =
-                    s3b_released[37:13];
-            else
-                {out_record[`LIST_BASE+107 +: 13], out_record[`LIST_BASE+83 +: 12]} = s3b_released[37:13];
-            out_entry[`E_STATE] = `S_BUSY;
-            out_entry_en        = 1'b1;
-            out_release_valid   = 1'b1;
-            out_release         = {s3b_slot, s3b_pass[`P_CONN], s3b_klass, s3b_seq, 1'b0};
-            out_counts[`EV_RELEASE] = 1'b1;
-        end
-
-        step = release_hit ? step_after : step_before;
-        out_spawn_valid = s3b_spawn_valid;
-        out_spawn       = s3b_spawn;
-        if (s3b_evaluate && !s3b_link) begin
-            out_spawn = {`PASS_WIDTH{1'b0}};
-            out_spawn[`P_CONN]  = s3b_pass[`P_CONN];
-            out_spawn[`P_KIND]  = step[16:13];
-            out_spawn[`P_CLASS] = step[12];
-            out_spawn[`P_SLOT]  = step[11:0];
-            out_spawn_valid     = step[17];
-
-            // a stale or early release step ends its chain, the link pass resumes it
-            if (s3b_pass[`P_KIND] == `K_RELEASE && !release_hit && step[16:13] == `K_RELEASE)
-                out_spawn_valid = step[17] && !(step[11:0] == s3b_slot && step[12] == s3b_klass);
-        end
-
-        out_probe = s3b_probe && !probe_pending && !port_down &&
-                    (s3b_record[`C_STATE] == `CONN_OPENING || !step_before[17]);
-        if (out_probe)
-            out_record[`C_EPOCH] = probe_epoch;
+        fsm_read = 1'b0;
+        fsm_slot = ev_slot;
+        case (phase)
+        P_LOAD:
+            if (kind == K_NEW && step == 4'd0 && free_count != 13'd0) begin
+                fsm_read = 1'b1;
+                fsm_slot = free_head;
+            end else if (kind == K_NEW && step == 4'd6 && out_c != 12'd0) begin
+                fsm_read = 1'b1;
+                fsm_slot = ev_class ? r_tail1 : r_tail0;
+            end
+        P_WALK:
+            if (step == 4'd0 && count != 12'd0 && iter != 7'd64) begin
+                fsm_read = kind == K_CLOSE ? (r_out0 != 12'd0 || r_out1 != 12'd0) : out_c != 12'd0;
+                fsm_slot = kind == K_CLOSE ? (r_out0 != 12'd0 ? r_head0 : r_head1) : (ev_class ? r_head1 : r_head0);
+            end
+        P_NAK:
+            if (step == 4'd0 && (count != 12'd0 || rq_room)) begin
+                fsm_read = 1'b1;
+                fsm_slot = link;
+            end
+        P_ADVANCE:
+            if (step == 4'd2 && both) begin
+                fsm_read = 1'b1;
+                fsm_slot = r_rel0;
+            end else if (step == 4'd3) begin
+                fsm_read = 1'b1;
+                fsm_slot = both ? r_rel1 : rel_c;
+            end else if (step == 4'd8 && (pick ? f_adm1 : f_adm0)) begin
+                fsm_read = 1'b1;
+                fsm_slot = rel_c;
+            end
+        P_ENTRY:
+            if (step == 4'd0 && (kind != K_TIMEOUT || rq_room))
+                fsm_read = 1'b1;
+        default: ;
+        endcase
     end
 
     // ========================================================================
-    // S4 and W registers
+    // Sweep
     // ========================================================================
-    reg [`RECORD_WIDTH-1:0] s4_record;
-    reg [63:0]              s4_entry;
-    reg                     s4_record_en, s4_entry_en, s4_push;
-    reg                     s4_spawn_valid;
-    reg [`PASS_WIDTH-1:0]   s4_spawn;
-    reg                     s4_release_valid;
-    reg [37:0]              s4_release;
-    reg                     s4_resp;
-    reg [60:0]              s4_resp_data;
-    reg                     s4_done;
-    reg [1:0]               s4_done_result;
-    reg [15:0]              s4_counts;
-    reg [3:0]               s4_flags;
-    reg                     s4_alloc, s4_pool_return;
-    reg [11:0]              s4_alloc_next;
-    reg                     s4_alloc_has_next;
-    reg                     s4_probe;
-    reg [15:0]              s4_probe_inc;
+    // The sweep takes the tracker read port in every cycle the sequencer
+    // leaves. A visit whose slot the sequencer wrote while it was in flight,
+    // or that must post while the post register is full, is read again.
+    wire       timed_out = due[ent[`E_STAMP]];
 
-    reg                     w_record_en, w_entry_en, w_push;
-    reg                     w_spawn_valid;
-    reg [`PASS_WIDTH-1:0]   w_spawn;
-    reg                     w_release_valid;
-    reg [37:0]              w_release;
-    reg                     w_resp;
-    reg [60:0]              w_resp_data;
-    reg                     w_done;
-    reg [1:0]               w_done_result;
-    reg [15:0]              w_counts;
-    reg [3:0]               w_flags;
-    reg                     w_alloc;
-    reg [11:0]              w_alloc_next;
-    reg                     w_alloc_has_next;
+    wire sweep_cleanup = sweep_v3 &&
+                         ((fix_phase == FIX_PURGE && !ent_bad && live(ent[`E_STATE]) && ent[`E_CONN] == fix_owner) ||
+                          (fix_phase == FIX_REFREE && !ent_bad && ent[`E_STATE] == `S_FREE) ||
+                          (ent_bad && fix_hasslot && sweep_s3 == fix_slot &&
+                           (fix_phase == FIX_PURGE || fix_phase == FIX_REFREE)));
+    wire sweep_post    = sweep_cleanup || sweep_v3 && !ent_bad && ent[`E_STATE] == `S_SENT && timed_out;
+    wire stale         = dirty3 || (twr_en && twr_addr == sweep_s3);
+    wire rewind        = sweep_v3 && !rewind_q && (sweep_post && (post_valid || stale) ||
+                                                   stale && fix_phase == FIX_REFREE);
+    wire sweep_visit   = sweep_v3 && !rewind_q && !rewind;
+    wire sweep_read    = phase != P_REBUILD && !read_step && !rewind_q;
 
-    // a freed entry joins the push list, forwarded past a push in W
-    wire [11:0] push_next  = (w_valid && w_push) ? w_pass[`P_SLOT] : b_head;
-    wire        push_chain = (w_valid && w_push) || b_valid;
+    // The sequencer leaves the tracker write port free in these steps.
+    wire port_free     = !free_q && phase != P_REBUILD && !(phase == P_LOAD && step == 4'd8) &&
+                         !(phase == P_STORE && step == 4'd1) &&
+                         !(phase == P_ADVANCE && (step == 4'd7 || step == 4'd12)) &&
+                         !((phase == P_WALK || phase == P_NAK || phase == P_ENTRY) && step == 4'd4);
 
-    assign wr_record = s4_record;
-    assign wr_entry  = s4_push ? {s4_entry[63:54], push_chain, 13'd0, push_next, s4_entry[27:0]}
-                               : s4_entry;
-
-    assign wr_record_en = w_valid && w_record_en;
-    assign wr_conn      = w_pass[`P_CONN];
-    assign wr_entry_en  = w_valid && w_entry_en;
-    assign wr_slot      = w_pass[`P_SLOT];
-
-    assign spawn_out    = {w_valid && w_spawn_valid, w_spawn};
-    assign release_out  = {w_valid && w_release_valid, w_release};
-    assign resp_valid   = w_valid && w_resp;
-    assign resp_word    = w_resp_data;
-    assign cmd_done     = w_valid && w_done;
-    assign cmd_result   = w_done_result;
-    assign ev_counts    = w_valid ? w_counts : 16'd0;
-    assign ev_flags     = w_valid ? w_flags : 4'd0;
-
+    // The tracker address is registered, because it fans out to sixteen
+    // block RAMs. Tracker data therefore arrives four cycles after the
+    // decision to read, one cycle later than table data.
     always @(posedge clk or posedge rst) begin
         if (rst)
-            sweep_wrap <= 1'b0;
+            trd_en <= 1'b0;
         else
-            sweep_wrap <= pick_sweep && sweep_ptr == 12'hFFF;
+            trd_en <= fsm_read || sweep_read;
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            {s1_lock, s1r_lock, s2_lock, s3_lock, s3c_lock, s3b_lock, s4_lock} <= 7'd0;
-            s1_valid <= 1'b0;
-            s1r_valid <= 1'b0;
-            s2_valid <= 1'b0;
-            s3_valid <= 1'b0;
-            s3c_valid <= 1'b0;
-            s3b_valid <= 1'b0;
-            s4_valid <= 1'b0;
-            w_valid  <= 1'b0;
-        end else begin
-            s1_lock   <= s0_lock;
-            s1r_lock  <= s1_lock;
-            s2_lock   <= s1r_lock;
-            s3_lock   <= s2_lock;
-            s3c_lock  <= s3_lock;
-            s3b_lock  <= s3c_lock;
-            s4_lock   <= s3b_lock;
-            s1_valid  <= s0_valid;
-            s1r_valid <= s1_valid;
-            s2_valid  <= s1r_valid;
-            s3_valid  <= s2_valid;
-            s3c_valid <= s3_valid;
-            s3b_valid <= s3c_valid;
-            s4_valid  <= s3b_valid;
-            w_valid   <= s4_valid;
+    always @(posedge clk)
+        trd_addr <= fsm_read ? fsm_slot : sweep_ptr;
+
+    // ========================================================================
+    // Connection table reads
+    // ========================================================================
+    always @* begin
+        crd_en   = 1'b0;
+        crd_addr = {ev_conn, step[1:0]};
+        if (phase == P_LOAD && step < 4'd4)
+            crd_en = 1'b1;
+        if (phase == P_LINGER && step == 4'd0) begin
+            crd_en   = 1'b1;
+            crd_addr = {ev_conn, `W_RELEASE};
         end
     end
 
-    always @(posedge clk) begin
-        s1_pass  <= s0_pass;
-        s1r_pass <= s1_pass;
-        s2_pass  <= s1r_pass;
-        s3_pass  <= s2_pass;
-        s4_pass  <= s3b_pass;
-        w_pass   <= s4_pass;
-
-        s3_record        <= record_read;
-        s3_entry         <= entry_read;
-        s3_record_single <= |record_single;
-        s3_record_double <= |record_double;
-        s3_entry_single  <= entry_single;
-        s3_entry_double  <= entry_double;
-
-        s4_record         <= out_record;
-        s4_entry          <= out_entry;
-        s4_record_en      <= s3b_record_en;
-        s4_entry_en       <= out_entry_en;
-        s4_push           <= s3b_push || s3b_pool_return;
-        s4_spawn_valid    <= out_spawn_valid;
-        s4_spawn          <= out_spawn;
-        s4_release_valid  <= out_release_valid;
-        s4_release        <= out_release;
-        s4_resp           <= s3b_resp;
-        s4_resp_data      <= s3b_resp_data;
-        s4_done           <= s3b_done;
-        s4_done_result    <= s3b_done_result;
-        s4_counts         <= out_counts;
-        s4_flags          <= s3b_flags;
-        s4_alloc          <= s3b_alloc;
-        s4_pool_return    <= s3b_pool_return;
-        s4_alloc_next     <= s3b_alloc_next;
-        s4_alloc_has_next <= s3b_alloc_has_next;
-        s4_probe          <= out_probe;
-        s4_probe_inc      <= s3b_record[`C_INC];
-        s4_fix            <= s3b_fix;
-
-        w_record_en      <= s4_record_en;
-        w_entry_en       <= s4_entry_en || s4_pool_return;
-        w_push           <= s4_push;
-        w_spawn_valid    <= s4_spawn_valid;
-        w_spawn          <= s4_spawn;
-        w_release_valid  <= s4_release_valid;
-        w_release        <= s4_release;
-        w_resp           <= s4_resp;
-        w_resp_data      <= s4_resp_data;
-        w_done           <= s4_done;
-        w_done_result    <= s4_done_result;
-        w_counts         <= s4_counts;
-        w_flags          <= s4_flags;
-        w_alloc          <= s4_alloc;
-        w_alloc_next     <= s4_alloc_next;
-        w_alloc_has_next <= s4_alloc_has_next;
-        w_fix            <= s4_fix;
-    end
-
     // ========================================================================
-    // Feedback next state
+    // Next state
     // ========================================================================
-    reg [3:0]            n_cq_wr, n_cq_rd, n_rq_wr, n_rq_rd;
-    reg [4:0]            n_cq_count, n_rq_count;
-    reg [47:0]           n_pool;
-    reg [2:0]            n_pool_count;
-    reg [11:0]           n_a_head, n_b_head;
-    reg                  n_a_valid, n_b_valid;
-    reg [12:0]           n_free_total;
-    reg                  n_alloc_busy;
-    reg [11:0]           n_sweep_ptr;
-    reg [5:0]            n_pass_count;
-    reg                  n_sweep_turn;
-    reg [7:0]            n_scrub_ptr;
-    reg                  n_scrub_due;
-    reg [`CMD_WIDTH-1:0] n_command;
-    reg                  n_cmd_due;
-    reg [12:0]           n_rebuild;
-    reg                  n_rebuilding;
-    reg                  w_push_now, swap;
-    reg                  n_probe_pending;
-    reg [7:0]            n_probe_target, n_probe_prescale;
-    reg [15:0]           n_probe_inc, n_probe_count;
-    reg [1:0]            n_probe_epoch;
-    reg                  n_rderr_due;
-    reg [11:0]           n_rderr_slot;
-    reg                  n_cmd_window_bad;
-    reg [1:0]            n_fix_phase;
-    reg [11:0]           n_fix_slot;
-    reg [7:0]            n_fix_owner;
-    reg                  n_fix_found;
-    reg [12:0]           n_fix_count;
-    reg                  w_sweep;
+    reg                       o_cwr_en, o_twr_en;
+    reg [9:0]                 o_cwr_addr;
+    reg [11:0]                o_twr_addr;
+    reg [63:0]                o_cwr_data, o_twr_data;
+    reg                       o_resp;
+    reg [60:0]                o_resp_word;
+    reg                       o_cmd_done;
+    reg [1:0]                 o_cmd_result;
+    reg [15:0]                o_counts;
+    reg                       o_conn_reset;
+    reg                       o_rel_push, o_cont_push;
+    reg [`RELEASE_WIDTH-1:0]  o_rel_word;
+    reg [`CONT_WIDTH-1:0]     o_cont_word;
+    reg                       o_wrap;
+
+    reg         release_now, owned, walk_done, push_free, refree_start;
+    reg [2:0]   next_retry;
+    reg [11:0]  free_slot;
+    reg         free_now, allocate, free_push;
+    reg         repair_unknown, repair_owner;
+    reg [11:0]  repair_slot;
+
+    // push a freed slot, except during a free-list rebuild for a slot the
+    // rebuild pass has not visited yet, which that pass will collect
+    function visited;
+        input [11:0] slot;
+        input [11:0] start;
+        input [12:0] done;
+        reg   [11:0] offset;
+        begin
+            offset  = slot - start;
+            visited = {1'b0, offset} < done;
+        end
+    endfunction
+
+    task free_entry;
+        input [11:0] slot;
+        begin
+            free_now  = 1'b1;
+            free_slot = slot;
+        end
+    endtask
+
+    task zero_record;
+        begin
+            n_seq0 = 16'd0; n_out0 = 12'd0; n_head0 = 12'd0; n_tail0 = 12'd0; n_win0 = 12'd0;
+            n_seq1 = 16'd0; n_out1 = 12'd0; n_head1 = 12'd0; n_tail1 = 12'd0; n_win1 = 12'd0;
+            n_state = `CONN_CLOSED; n_ordered = 1'b0; n_quota = 12'd0; n_inc = 16'd0; n_order = 16'd0;
+            n_limit = 16'd0;
+            n_rel0 = 12'd0; n_rel1 = 12'd0; n_rls0 = 12'd0; n_rls1 = 12'd0; n_pepoch = 2'd0;
+            n_linger = 12'd0;
+        end
+    endtask
+
+    task release_entry;
+        input [63:0] word;
+        input        klass;
+        input [11:0] slot;
+        begin
+            o_twr_en   = 1'b1;
+            o_twr_addr = slot;
+            o_twr_data = word;
+            o_twr_data[`E_STATE] = `S_BUSY;
+            o_rel_push = 1'b1;
+            o_rel_word = {slot, ev_conn, klass, word[`E_SEQ], 1'b0};
+            o_counts[`EV_RELEASE] = 1'b1;
+            if (klass) begin
+                n_rls1 = r_rls1 + 12'd1;
+                n_rel1 = word[`E_NEXT];
+            end else begin
+                n_rls0 = r_rls0 + 12'd1;
+                n_rel0 = word[`E_NEXT];
+            end
+            n_iter = iter + 7'd1;
+            n_step = 4'd0;
+        end
+    endtask
+
+    task post_continuation;
+        input [1:0] which;
+        begin
+            o_cont_push = 1'b1;
+            o_cont_word = {which, ev_conn, ev_class, ev_value};
+        end
+    endtask
 
     always @* begin
-        n_cq_wr = cq_wr;  n_cq_rd = cq_rd;  n_cq_count = cq_count;
-        n_rq_wr = rq_wr;  n_rq_rd = rq_rd;  n_rq_count = rq_count;
-        n_pool = pool;  n_pool_count = pool_count;
-        n_a_head = a_head;  n_a_valid = a_valid;
-        n_b_head = b_head;  n_b_valid = b_valid;
-        n_free_total = free_total;
-        n_alloc_busy = alloc_busy;
-        n_sweep_ptr = sweep_ptr;  n_pass_count = pass_count;
-        n_sweep_turn = !sweep_turn;
-        n_scrub_ptr = scrub_ptr;  n_scrub_due = scrub_due || scrub_tick;
-        n_command = command;  n_cmd_due = cmd_due;  n_cmd_window_bad = cmd_window_bad;
-        n_rebuild = rebuild;  n_rebuilding = rebuilding;
-        n_probe_pending = probe_pending && !probe_take && !port_down;
-        n_rderr_due  = (rderr_due && !pick_rderr) || rd_error_valid;
-        n_rderr_slot = rd_error_valid && !(rderr_due && !pick_rderr) ? rd_error_slot : rderr_slot;
-        n_probe_target = probe_target;  n_probe_inc = probe_inc;
-        n_probe_prescale = probe_prescale + 8'd1;
-        n_probe_count = probe_count;  n_probe_epoch = probe_epoch;
-        n_fix_phase = fix_phase;  n_fix_slot = fix_slot;  n_fix_owner = fix_owner;
-        n_fix_found = fix_found;  n_fix_count = fix_count;
+        // hold everything by default
+        {n_phase, n_step, n_kind, n_ev_conn, n_ev_class, n_ev_value, n_ev_inc, n_ev_type, n_ev_slot, n_link,
+         n_count, n_iter, n_pick, n_both, n_free_ok, n_link_pending, n_rec_double, n_turn,
+         n_seq0, n_out0, n_head0, n_tail0, n_win0,
+         n_state, n_ordered, n_quota, n_inc, n_order, n_limit,
+         n_seq1, n_out1, n_head1, n_tail1, n_win1,
+         n_rel0, n_rel1, n_rls0, n_rls1, n_pepoch, n_linger,
+         n_free_head, n_free_count,
+         n_rq_wr, n_rq_rd, n_rq_count, n_dq_wr, n_dq_rd, n_dq_count, n_cq_wr, n_cq_rd, n_cq_count,
+         n_sweep_ptr, n_epoch, n_epoch_div, n_sweep_pass, n_post_valid, n_post_kind, n_post_slot,
+         n_fix_phase, n_fix_slot, n_fix_owner, n_fix_found, n_fix_hasslot, n_fix_count, n_fix_scrub,
+         n_fix_start,
+         n_scrub_ptr, n_scrub_due, n_scrub_pass,
+         n_prescale, n_probe_count, n_probe_epoch, n_probe_pending, n_probe_target, n_probe_inc,
+         n_cmd_pending, n_cmd_op, n_cmd_conn,
+         n_rderr_pending, n_rderr_slot,
+         n_bg_active, n_bg_step, n_bg_conn} = state;
 
-        // continuation queue
-        if (spawn_voted[`PASS_WIDTH]) begin
-            n_cq_wr = cq_wr + 4'd1;
-            n_cq_count = n_cq_count + 5'd1;
-        end
-        if (pick_cont) begin
-            n_cq_rd = cq_rd + 4'd1;
-            n_cq_count = n_cq_count - 5'd1;
+        o_cwr_en = 1'b0;  o_cwr_addr = {ev_conn, 2'd0};  o_cwr_data = 64'd0;
+        o_twr_en = 1'b0;  o_twr_addr = ev_slot;          o_twr_data = 64'd0;
+        o_resp = 1'b0;    o_resp_word = 61'd0;
+        o_cmd_done = 1'b0;  o_cmd_result = 2'd0;
+        o_counts = 16'd0;  o_conn_reset = 1'b0;
+        o_rel_push = 1'b0;  o_rel_word = {`RELEASE_WIDTH{1'b0}};
+        o_cont_push = 1'b0; o_cont_word = {`CONT_WIDTH{1'b0}};
+        o_wrap = 1'b0;
+        new_take = 1'b0;  ctrl_take = 1'b0;
+        free_now = 1'b0;  free_slot = 12'd0;  allocate = 1'b0;  free_push = 1'b0;
+        repair_unknown = 1'b0;  repair_owner = 1'b0;  repair_slot = 12'd0;
+        release_now = 1'b0;  owned = 1'b0;  walk_done = 1'b0;
+        push_free = 1'b0;
+        refree_start = 1'b0;
+        next_retry = ent[`E_RETRY] < retry_limit ? ent[`E_RETRY] + 3'd1 : ent[`E_RETRY];
+
+        // ====================================================================
+        // Inputs without handshake
+        // ====================================================================
+        if (done_valid && dq_count != 5'd16) begin
+            n_dq_wr = dq_wr + 4'd1;
+            n_dq_count = n_dq_count + 5'd1;
         end
 
-        // release queue
-        if (release_voted[38]) begin
+        if (rd_error_valid && !rderr_pending) begin
+            n_rderr_pending = 1'b1;
+            n_rderr_slot    = rd_error_slot;
+        end
+
+        if (cmd_valid && !cmd_pending) begin
+            n_cmd_pending = 1'b1;
+            n_cmd_op      = cmd_data[`CMD_OP];
+            n_cmd_conn    = cmd_data[`CMD_CONN];
+        end
+
+        if (scrub_tick)
+            n_scrub_due = 1'b1;
+
+        // ====================================================================
+        // Queue pointers
+        // ====================================================================
+        if (rel_push) begin
             n_rq_wr = rq_wr + 4'd1;
             n_rq_count = n_rq_count + 5'd1;
         end
-        if (rel_take && rq_count != 5'd0 && !rebuilding) begin
+        if (rel_take && rq_count != 5'd0) begin
             n_rq_rd = rq_rd + 4'd1;
             n_rq_count = n_rq_count - 5'd1;
         end
-
-        // slot pool, filled from the pop list and taken in S0
-        if (pick_new && new_has_slot) begin
-            n_pool = {12'd0, pool[47:12]};
-            n_pool_count = pool_count - 3'd1;
-            n_free_total = free_total - 13'd1;
-        end
-        if (pick_alloc) begin
-            n_alloc_busy = 1'b1;
-        end
-        if (w_valid && w_alloc) begin
-            case (n_pool_count[1:0])
-            2'd0: n_pool[11:0]  = w_pass[`P_SLOT];
-            2'd1: n_pool[23:12] = w_pass[`P_SLOT];
-            2'd2: n_pool[35:24] = w_pass[`P_SLOT];
-            2'd3: n_pool[47:36] = w_pass[`P_SLOT];
-            endcase
-            n_pool_count = n_pool_count + 3'd1;
-            n_a_head  = w_alloc_next;
-            n_a_valid = w_alloc_has_next;
-            n_alloc_busy = 1'b0;
+        if (cont_push) begin
+            n_cq_wr = cq_wr + 4'd1;
+            n_cq_count = n_cq_count + 5'd1;
         end
 
-        // push list, swapped in when the pop list runs dry
-        w_push_now = w_valid && w_push;
-        if (w_push_now) begin
-            n_b_head = w_pass[`P_SLOT];
-            n_b_valid = 1'b1;
-            n_free_total = n_free_total + 13'd1;
-        end
-        swap = !n_a_valid && !alloc_busy && !(s4_valid && s4_push) && n_b_valid && !pick_alloc;
-        if (swap) begin
-            n_a_head  = n_b_head;
-            n_a_valid = 1'b1;
-            n_b_valid = 1'b0;
-        end
-
-        // sweep
-        if (pick_sweep) begin
-            n_sweep_ptr = sweep_ptr + 12'd1;
-            if (sweep_ptr == 12'hFFF && !port_down)
-                n_pass_count = pass_count + 6'd1;
-        end
-
-        // scrub slot
-        if (pick_scrub) begin
-            n_scrub_ptr = scrub_ptr + 8'd1;
-            n_scrub_due = scrub_tick;
-        end
-
-        // commands
-        if (cmd_valid && !cmd_due) begin
-            n_command = cmd_data;
-            n_cmd_window_bad = cmd_data[`CMD_REQ_WINDOW] > 16'h8000 || cmd_data[`CMD_DATA_WINDOW] > 16'h8000;
-            n_cmd_due = 1'b1;
-        end
-        if (pick_cmd)
-            n_cmd_due = 1'b0;
-
-        // probe interval timer, 0 acting as 1
-        if (probe_prescale == 8'hFF) begin
-            if (probe_count + 16'd1 >= cfg_probe) begin
+        // ====================================================================
+        // Timers
+        // ====================================================================
+        // One prescaler of 256 cycles drives the probe interval and, while
+        // the port is up, the sweep epoch of 8,192 cycles.
+        n_prescale = prescale + 8'd1;
+        if (prescale == 8'hFF) begin
+            if (probe_count >= probe_last) begin
                 n_probe_count = 16'd0;
                 n_probe_epoch = probe_epoch + 2'd1;
             end else
                 n_probe_count = probe_count + 16'd1;
-        end
-
-        // probe handed over from S4
-        if (s4_valid && s4_probe) begin
-            n_probe_pending = 1'b1;
-            n_probe_target  = s4_pass[`P_CONN];
-            n_probe_inc     = s4_probe_inc;
-        end
-
-        // tracker repair, search and purge ride on the sweep
-        w_sweep = w_valid && w_pass[`P_KIND] == `K_SWEEP;
-        case (fix_phase)
-        FIX_IDLE:
-            if (w_valid && w_fix[9]) begin
-                n_fix_phase = FIX_SEARCH;
-                n_fix_slot  = w_pass[`P_SLOT];
-                n_fix_found = 1'b0;
-                n_fix_count = 13'd0;
+            if (!port_down) begin
+                n_epoch_div = epoch_div + 5'd1;
+                if (epoch_div == 5'd31)
+                    n_epoch = epoch + 5'd1;
             end
-        FIX_SEARCH:
-            if (w_sweep) begin
-                n_fix_count = fix_count + 13'd1;
-                if (w_fix[8]) begin
-                    n_fix_found = 1'b1;
-                    n_fix_owner = w_fix[7:0];
+        end
+
+        if (probe_take && probe_pending)
+            n_probe_pending = 1'b0;
+
+        // ====================================================================
+        // Background write of the last two record words
+        // ====================================================================
+        if (bg_active) begin
+            o_cwr_en   = 1'b1;
+            o_cwr_addr = {bg_conn, bg_step ? `W_RELEASE : `W_DATA};
+            o_cwr_data = bg_step ? {r_rel0, r_rel1, r_rls0, r_rls1, r_pepoch, 2'd0, r_linger}
+                                 : {r_seq1, r_out1, r_head1, r_tail1, r_win1};
+            n_bg_step   = !bg_step;
+            n_bg_active = !bg_step;
+        end
+
+        // ====================================================================
+        // Record words arriving from a load
+        // ====================================================================
+        if (rec_tag3[2]) begin
+            n_rec_double = rec_double || rec_bad;
+            case (rec_tag3[1:0])
+            `W_REQUEST: {n_seq0, n_out0, n_head0, n_tail0, n_win0} = rec;
+            `W_CONNECTION: begin
+                n_state   = rec[`C_STATE];
+                n_ordered = rec[`C_ORDERED];
+                n_quota   = rec[`C_QUOTA];
+                n_inc     = rec[`C_INC];
+                n_order   = rec[`C_ORDER];
+                n_limit   = rec[`C_LIMIT];
+            end
+            `W_DATA: {n_seq1, n_out1, n_head1, n_tail1, n_win1} = rec;
+            default: begin
+                n_rel0   = rec[`R_REL0];
+                n_rel1   = rec[`R_REL1];
+                n_rls0   = rec[`R_RLS0];
+                n_rls1   = rec[`R_RLS1];
+                n_pepoch = rec[`R_EPOCH];
+                n_linger = rec[`R_LINGER];
+            end
+            endcase
+        end
+
+        // ====================================================================
+        // Sequencer
+        // ====================================================================
+        case (phase)
+
+        // --------------------------------------------------------------------
+        // Table rebuild after reset
+        // --------------------------------------------------------------------
+        P_REBUILD: begin
+            o_twr_en   = 1'b1;
+            o_twr_addr = ev_slot;
+            o_twr_data = 64'd0;
+            o_twr_data[`E_NEXT] = ev_slot + 12'd1;
+            o_cwr_en   = ev_slot[11:10] == 2'd0;
+            o_cwr_addr = ev_slot[9:0];
+            o_cwr_data = 64'd0;
+            n_ev_slot  = ev_slot + 12'd1;
+            if (ev_slot == 12'hFFF) begin
+                n_phase      = P_IDLE;
+                n_free_head  = 12'd0;
+                n_free_count = 13'd4096;
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Event selection
+        // --------------------------------------------------------------------
+        P_IDLE: begin
+            n_step = 4'd0;
+            n_iter = 7'd0;
+            n_link_pending = 1'b0;
+            ctrl_take = sel_ctrl;
+            new_take  = sel_new;
+            if (sel_done || sel_rderr || sel_scrub || sel_cmd || sel_fix || sel_post || sel_cont || sel_ctrl ||
+                sel_new)
+                n_phase = P_START;
+            if (sel_cont)
+                n_turn = 1'b0;
+            if (sel_ctrl || sel_new)
+                n_turn = 1'b1;
+        end
+
+        // The event chosen in the cycle before is loaded here, from the
+        // inputs captured then or from the state that chose it.
+        P_START: begin
+            n_phase = P_IDLE;
+            if (chose[8]) begin
+                n_kind    = K_DONE;
+                n_ev_slot = done_head;
+                n_dq_rd   = dq_rd + 4'd1;
+                n_dq_count = n_dq_count - 5'd1;
+                n_phase   = P_ENTRY;
+            end
+            if (chose[7]) begin
+                n_kind    = K_RDERR;
+                n_ev_slot = rderr_slot;
+                n_rderr_pending = rd_error_valid;
+                n_rderr_slot    = rd_error_slot;
+                n_phase   = P_ENTRY;
+            end
+            if (chose[6]) begin
+                n_kind      = K_SCRUB;
+                n_ev_conn   = scrub_ptr;
+                n_ev_class  = 1'b0;
+                n_scrub_ptr = scrub_ptr + 8'd1;
+                n_scrub_due = scrub_tick;
+                n_phase     = P_LOAD;
+            end
+            if (chose[5]) begin
+                n_kind     = K_COMMAND;
+                n_ev_conn  = cmd_conn;
+                n_ev_type  = cmd_op;
+                n_ev_class = 1'b0;
+                n_cmd_pending = cmd_valid;
+                n_cmd_op      = cmd_data[`CMD_OP];
+                n_cmd_conn    = cmd_data[`CMD_CONN];
+                n_phase    = P_LOAD;
+            end
+            if (chose[4]) begin
+                n_kind     = K_FIXRESET;
+                n_ev_conn  = fix_owner;
+                n_ev_class = 1'b0;
+                n_phase    = P_LOAD;
+            end
+            if (chose[3]) begin
+                n_kind       = post_kind ? (fix_phase == FIX_REFREE ? K_REFREE : K_PURGE) : K_TIMEOUT;
+                n_ev_slot    = post_slot;
+                n_post_valid = 1'b0;
+                n_phase      = P_ENTRY;
+            end
+            if (chose[2]) begin
+                n_kind     = cont_head[26:25] == `CONT_ACK ? K_ACK :
+                             cont_head[26:25] == `CONT_CLOSE ? K_CLOSE : K_RELEASE;
+                n_ev_conn  = cont_head[24:17];
+                n_ev_class = cont_head[16];
+                n_ev_value = cont_head[15:0];
+                n_cq_rd    = cq_rd + 4'd1;
+                n_cq_count = n_cq_count - 5'd1;
+                n_phase    = P_LOAD;
+            end
+            if (chose[1]) begin
+                n_kind     = K_CTRL;
+                n_ev_conn  = ctrl_taken[40:33];
+                n_ev_class = ctrl_taken[32];
+                n_ev_value = ctrl_taken[31:16];
+                n_ev_inc   = ctrl_taken[15:0];
+                n_ev_type  = ctrl_taken[42:41];
+                if (ctrl_taken[43])
+                    o_counts[`EV_CTRL_PARITY] = 1'b1;
+                else
+                    n_phase = P_LOAD;
+            end
+            if (chose[0]) begin
+                n_kind     = K_NEW;
+                n_ev_conn  = new_taken[8:1];
+                n_ev_class = new_taken[0];
+                if (new_taken[9]) begin
+                    o_resp = 1'b1;
+                    o_counts[`EV_DROP_PARITY] = 1'b1;
+                end else
+                    n_phase = P_LOAD;
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Record load, check and decision
+        // --------------------------------------------------------------------
+        P_LOAD: begin
+            n_step = step + 4'd1;
+            if (step == 4'd0)
+                n_rec_double = 1'b0;
+
+            // head of the free list, read in step 0
+            if (kind == K_NEW && step == 4'd4) begin
+                n_free_ok = free_count != 13'd0 && !ent_bad && ent[`E_STATE] == `S_FREE;
+                n_link    = ent[`E_NEXT];
+                if (free_count != 13'd0 && ent_bad) begin
+                    repair_unknown = 1'b1;
+                    repair_slot    = free_head;
                 end
-                if (fix_count == FIX_SPAN - 13'd1)
-                    n_fix_phase = (fix_found || w_fix[8]) ? FIX_RESET : FIX_IDLE;
             end
-        FIX_RESET:
-            if (pick_repair) begin
-                n_fix_phase = FIX_PURGE;
-                n_fix_count = 13'd0;
+
+            if (decide) begin
+                n_step = 4'd0;
+                n_phase = P_IDLE;
+                n_iter = 7'd0;
+
+                if (rec_double) begin
+                    // A connection word with a double error resets the
+                    // connection. Its lists may be lost, so the sweep frees
+                    // every entry that names it.
+                    zero_record;
+                    o_conn_reset = 1'b1;
+                    if (f_fix_idle) begin
+                        n_fix_phase   = FIX_PURGE;
+                        n_fix_owner   = ev_conn;
+                        n_fix_hasslot = 1'b0;
+                        n_fix_count   = 13'd0;
+                    end
+                    if (is_new) begin
+                        o_resp = 1'b1;
+                        o_counts[`EV_DROP_CLOSED] = 1'b1;
+                    end
+                    if (is_command) begin
+                        o_cmd_done   = 1'b1;
+                        o_cmd_result = ev_type == 2'd2 ? 2'd0 : ev_type == 2'd1 ? 2'd2 : 2'd1;
+                    end
+                    n_phase = P_STORE;
+                end else begin
+                    case (1'b1)
+                    is_new: begin
+                        o_resp = 1'b1;
+                        if (f_closed)
+                            o_counts[`EV_DROP_CLOSED] = 1'b1;
+                        else if (f_full)
+                            o_counts[`EV_DROP_QUOTA] = 1'b1;
+                        else if (f_noslot)
+                            o_counts[`EV_DROP_NOSLOT] = 1'b1;
+                        else begin
+                            release_now = f_release;
+                            o_resp_word = {1'b1, free_head, seq_c, r_order, r_inc};
+                            o_counts[`EV_ACCEPTED] = 1'b1;
+
+                            o_twr_en   = 1'b1;
+                            o_twr_addr = free_head;
+                            o_twr_data = {release_now ? `S_BUSY : `S_WAITING, ev_conn, ev_class, seq_c, free_head,
+                                          r_order, epoch, 3'd0};
+                            if (release_now) begin
+                                o_rel_push = 1'b1;
+                                o_rel_word = {free_head, ev_conn, ev_class, seq_c, 1'b0};
+                                o_counts[`EV_RELEASE] = 1'b1;
+                            end
+
+                            if (ev_class) begin
+                                n_seq1  = r_seq1 + 16'd1;
+                                n_out1  = r_out1 + 12'd1;
+                                n_tail1 = free_head;
+                                if (r_out1 == 12'd0)
+                                    n_head1 = free_head;
+                                if (!f_u1) begin
+                                    if (release_now)
+                                        n_rls1 = r_rls1 + 12'd1;
+                                    else
+                                        n_rel1 = free_head;
+                                end
+                            end else begin
+                                n_seq0  = r_seq0 + 16'd1;
+                                n_out0  = r_out0 + 12'd1;
+                                n_tail0 = free_head;
+                                if (r_out0 == 12'd0)
+                                    n_head0 = free_head;
+                                if (!f_u0) begin
+                                    if (release_now)
+                                        n_rls0 = r_rls0 + 12'd1;
+                                    else
+                                        n_rel0 = free_head;
+                                end
+                            end
+                            n_order        = r_order + 16'd1;
+                            n_free_head    = link;
+                            allocate       = 1'b1;
+                            n_ev_slot      = free_head;
+                            n_count        = ev_class ? r_tail1 : r_tail0;
+                            n_link_pending = out_c != 12'd0;
+                            n_phase        = P_STORE;
+                        end
+                    end
+
+                    is_ctrl: begin
+                        if (f_closed)
+                            o_counts[`EV_CTRL_IGNORED] = 1'b1;
+                        else if (!f_inc_ok)
+                            o_counts[`EV_CTRL_STALE] = 1'b1;
+                        else begin
+                            n_state = `CONN_OPEN;
+                            n_phase = P_ADVANCE;
+                            case (ev_type)
+                            2'd1:
+                                if (!f_ack_ok)
+                                    o_counts[`EV_CTRL_IGNORED] = 1'b1;
+                                else if (f_span != 12'd0) begin
+                                    n_count = f_span;
+                                    n_phase = P_WALK;
+                                end
+                            2'd2:
+                                if (f_credit_ahead)
+                                    n_limit = ev_value;
+                                else if (!f_credit_same)
+                                    o_counts[`EV_CREDIT_STALE] = 1'b1;
+                            2'd3:
+                                if (!f_nak_ok)
+                                    o_counts[`EV_CTRL_IGNORED] = 1'b1;
+                                else begin
+                                    n_count = f_span;
+                                    n_link  = ev_class ? r_head1 : r_head0;
+                                    n_phase = P_NAK;
+                                end
+                            default:
+                                o_counts[`EV_CTRL_IGNORED] = 1'b1;
+                            endcase
+                        end
+                    end
+
+                    is_command: begin
+                        o_cmd_done = 1'b1;
+                        case (ev_type)
+                        2'd1:
+                            if (!f_closed) begin
+                                o_cmd_result = 2'd1;
+                                o_counts[`EV_CMD_REJECT] = 1'b1;
+                            end else if (f_busy) begin
+                                o_cmd_result = 2'd2;
+                            end else if (!f_range) begin
+                                o_cmd_result = 2'd1;
+                                o_counts[`EV_CMD_REJECT] = 1'b1;
+                            end else begin
+                                zero_record;
+                                n_state   = `CONN_OPENING;
+                                n_ordered = cmd_data[`CMD_ORDERED];
+                                n_quota   = cmd_data[43:32];
+                                n_inc     = cmd_data[`CMD_INC];
+                                n_win0    = cmd_data[27:16];
+                                n_win1    = cmd_data[11:0];
+                                o_counts[`EV_OPEN] = 1'b1;
+                                n_phase = P_STORE;
+                            end
+                        2'd2:
+                            if (r_state == `CONN_CLOSED) begin
+                                o_cmd_result = 2'd1;
+                                o_counts[`EV_CMD_REJECT] = 1'b1;
+                            end else begin
+                                n_state = `CONN_CLOSED;
+                                o_counts[`EV_CLOSE] = 1'b1;
+                                if (r_out0 != 12'd0 || r_out1 != 12'd0)
+                                    post_continuation(`CONT_CLOSE);
+                                n_phase = P_STORE;
+                            end
+                        2'd3:
+                            if (r_state == `CONN_CLOSED || !f_range) begin
+                                o_cmd_result = 2'd1;
+                                o_counts[`EV_CMD_REJECT] = 1'b1;
+                            end else begin
+                                n_quota = cmd_data[43:32];
+                                n_win0  = cmd_data[27:16];
+                                n_win1  = cmd_data[11:0];
+                                n_phase = P_ADVANCE;
+                            end
+                        default: begin
+                            o_cmd_result = 2'd1;
+                            o_counts[`EV_CMD_REJECT] = 1'b1;
+                        end
+                        endcase
+                    end
+
+                    is_scrub: begin
+                        if (f_search) begin
+                            n_fix_found = 1'b1;
+                            n_fix_owner = ev_conn;
+                        end
+                        if (fix_phase == FIX_SEARCH && !fix_scrub[8])
+                            n_fix_scrub = fix_scrub + 9'd1;
+                        if (ev_conn == 8'hFF)
+                            n_scrub_pass = 1'b1;
+                        n_phase = f_work ? P_ADVANCE : P_STORE;
+                    end
+
+                    is_ack:
+                        if (r_state != `CONN_CLOSED && f_ack_ok && f_span != 12'd0) begin
+                            n_count = f_span;
+                            n_phase = P_WALK;
+                        end else
+                            n_phase = P_ADVANCE;
+
+                    is_close: begin
+                        n_count = 12'd1;
+                        n_phase = P_WALK;
+                    end
+
+                    is_release:
+                        n_phase = P_ADVANCE;
+
+                    is_fixreset: begin
+                        zero_record;
+                        o_conn_reset  = 1'b1;
+                        n_fix_phase   = FIX_PURGE;
+                        n_fix_count   = 13'd0;
+                        n_phase       = P_STORE;
+                    end
+
+                    default:
+                        // connection of a slot with an uncorrectable SDRAM read
+                        if (r_state != `CONN_CLOSED) begin
+                            n_state = `CONN_CLOSED;
+                            o_conn_reset = 1'b1;
+                            if (r_out0 != 12'd0 || r_out1 != 12'd0)
+                                post_continuation(`CONT_CLOSE);
+                            n_phase = P_STORE;
+                        end
+                    endcase
+                end
             end
+        end
+
+        // --------------------------------------------------------------------
+        // Freeing from the head of a class list
+        // --------------------------------------------------------------------
+        // An acknowledgement walks its class while count is nonzero, and a
+        // close walks the request list and then the data list to the end.
+        P_WALK: begin
+            n_step = step + 4'd1;
+            if (step == 4'd0) begin
+                n_pick = kind == K_CLOSE ? r_out0 == 12'd0 : ev_class;
+                walk_done = kind == K_CLOSE ? (r_out0 == 12'd0 && r_out1 == 12'd0) : (count == 12'd0 || out_c == 12'd0);
+                if (walk_done || iter == 7'd64) begin
+                    if (!walk_done)
+                        post_continuation(kind == K_CLOSE ? `CONT_CLOSE : `CONT_ACK);
+                    if (kind == K_CLOSE && walk_done) begin
+                        n_rls0 = 12'd0;
+                        n_rls1 = 12'd0;
+                    end
+                    n_step = 4'd0;
+                    n_iter = 7'd0;
+                    n_phase = kind == K_CLOSE ? P_STORE : P_ADVANCE;
+                end
+            end else if (step == 4'd4) begin
+                n_step = 4'd0;
+                owned = !ent_bad && live(ent[`E_STATE]) && ent[`E_CONN] == ev_conn && ent[`E_CLASS] == pick;
+                if (!owned) begin
+                    repair_owner = 1'b1;
+                    repair_slot  = walk_head;
+                    n_phase      = P_STORE;
+                end else begin
+                    o_twr_en   = 1'b1;
+                    o_twr_addr = walk_head;
+                    if (ent[`E_STATE] == `S_BUSY) begin
+                        o_twr_data = ent;
+                        o_twr_data[`E_STATE] = `S_ACKED_BUSY;
+                        n_linger = r_linger + 12'd1;
+                    end else
+                        free_entry(walk_head);
+                    if (pick) begin
+                        n_head1 = ent[`E_NEXT];
+                        n_out1  = r_out1 - 12'd1;
+                        if (r_rls1 != 12'd0)
+                            n_rls1 = r_rls1 - 12'd1;
+                    end else begin
+                        n_head0 = ent[`E_NEXT];
+                        n_out0  = r_out0 - 12'd1;
+                        if (r_rls0 != 12'd0)
+                            n_rls0 = r_rls0 - 12'd1;
+                    end
+                    if (kind != K_CLOSE)
+                        n_count = count - 12'd1;
+                    n_iter = iter + 7'd1;
+                end
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Negative acknowledgement, found by walking from the head
+        // --------------------------------------------------------------------
+        P_NAK: begin
+            if (step == 4'd0) begin
+                if (fsm_read)
+                    n_step = 4'd1;
+            end else if (step != 4'd4)
+                n_step = step + 4'd1;
+            else begin
+                n_step = 4'd0;
+                owned = !ent_bad && live(ent[`E_STATE]) && ent[`E_CONN] == ev_conn && ent[`E_CLASS] == ev_class;
+                if (!owned) begin
+                    repair_owner = 1'b1;
+                    repair_slot  = link;
+                    n_phase      = P_STORE;
+                end else if (count != 12'd0) begin
+                    n_link  = ent[`E_NEXT];
+                    n_count = count - 12'd1;
+                end else begin
+                    if (ent[`E_STATE] == `S_SENT && !port_down) begin
+                        o_twr_en   = 1'b1;
+                        o_twr_addr = link;
+                        o_twr_data = ent;
+                        o_twr_data[`E_STATE] = `S_BUSY;
+                        o_rel_push = 1'b1;
+                        o_rel_word = {link, ev_conn, ev_class, ent[`E_SEQ], 1'b1};
+                    end else
+                        o_counts[`EV_CTRL_IGNORED] = 1'b1;
+                    n_phase = P_ADVANCE;
+                end
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Release loop
+        // --------------------------------------------------------------------
+        // Step 0 lets the figures of the record settle, step 1 decides and
+        // step 3 reads the head entry, which is released in step 7. When both
+        // classes wait on an ordered connection, steps 2 and 3 read both
+        // heads, step 7 compares their order indices, and the earlier head is
+        // read again in step 8 and released in step 12.
+        P_ADVANCE: begin
+            n_step = step + 4'd1;
+            case (step)
+            4'd1: begin
+                n_both = r_ordered && f_u0 && f_u1;
+                n_pick = !(f_u0 && f_adm0);
+                if (r_state != `CONN_OPEN || port_down || !rq_room || iter == 7'd64 ||
+                    !(r_ordered && f_u0 && f_u1) && !(f_u0 && f_adm0) && !(f_u1 && f_adm1)) begin
+                    if (f_work && r_state == `CONN_OPEN && !port_down)
+                        post_continuation(`CONT_RELEASE);
+                    n_step  = 4'd0;
+                    n_phase = P_STORE;
+                end
+            end
+            4'd7, 4'd12:
+                if (both && step == 4'd7) begin
+                    // both heads read, the earlier order index goes first
+                    n_pick = !prev_bad && !ent_bad && seq_before(ent[`E_ORDER], order_prev);
+                end else begin
+                    owned = !ent_bad && ent[`E_STATE] == `S_WAITING && ent[`E_CONN] == ev_conn &&
+                            ent[`E_CLASS] == pick;
+                    if (!owned) begin
+                        repair_owner = 1'b1;
+                        repair_slot  = rel_c;
+                        n_step  = 4'd0;
+                        n_phase = P_STORE;
+                    end else if (pick ? f_adm1 : f_adm0)
+                        release_entry(ent, pick, rel_c);
+                    else begin
+                        n_step = 4'd0;
+                        n_phase = P_STORE;
+                    end
+                end
+            4'd8:
+                if (!(pick ? f_adm1 : f_adm0)) begin
+                    n_step = 4'd0;
+                    n_phase = P_STORE;
+                end
+            default: ;
+            endcase
+        end
+
+        // --------------------------------------------------------------------
+        // Record store
+        // --------------------------------------------------------------------
+        P_STORE: begin
+            o_cwr_en = 1'b1;
+            if (step == 4'd0) begin
+                o_cwr_addr = {ev_conn, `W_REQUEST};
+                o_cwr_data = {r_seq0, r_out0, r_head0, r_tail0, r_win0};
+                n_step = 4'd1;
+
+                // probe at the scrub visit, from the figures of the final record
+                if (kind == K_SCRUB && !rec_double && f_probe && !port_down && !probe_pending &&
+                    (probe_short || r_pepoch != probe_epoch)) begin
+                    n_probe_pending = 1'b1;
+                    n_probe_target  = ev_conn;
+                    n_probe_inc     = r_inc;
+                    n_pepoch        = probe_epoch;
+                end
+
+            end else begin
+                o_cwr_addr  = {ev_conn, `W_CONNECTION};
+                o_cwr_data  = {r_state, r_ordered, 1'b0, r_quota, r_inc, r_order, r_limit};
+                n_bg_active = 1'b1;
+                n_bg_step   = 1'b0;
+                n_bg_conn   = ev_conn;
+                n_step      = 4'd0;
+                n_phase     = P_IDLE;
+
+                // link the old tail of a new packet's list, read in the load
+                if (link_pending) begin
+                    if (!ent_bad && live(ent[`E_STATE]) && ent[`E_CONN] == ev_conn && ent[`E_CLASS] == ev_class) begin
+                        o_twr_en   = 1'b1;
+                        o_twr_addr = count;
+                        o_twr_data = ent;
+                        o_twr_data[`E_NEXT] = ev_slot;
+                    end else begin
+                        repair_owner = 1'b1;
+                        repair_slot  = count;
+                    end
+                end
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Single tracker entry
+        // --------------------------------------------------------------------
+        P_ENTRY: begin
+            if (step == 4'd0) begin
+                if (fsm_read)
+                    n_step = 4'd1;
+            end else if (step != 4'd4)
+                n_step = step + 4'd1;
+            else begin
+                n_step  = 4'd0;
+                n_phase = P_IDLE;
+                if (ent_bad) begin
+                    if (!(kind == K_PURGE && fix_hasslot && ev_slot == fix_slot)) begin
+                        repair_unknown = 1'b1;
+                        repair_slot    = ev_slot;
+                    end
+                end
+                case (kind)
+                K_DONE:
+                    if (!ent_bad && ent[`E_STATE] == `S_BUSY) begin
+                        o_twr_en   = 1'b1;
+                        o_twr_data = ent;
+                        o_twr_data[`E_STATE] = `S_SENT;
+                        o_twr_data[`E_STAMP] = epoch;
+                    end else if (!ent_bad && ent[`E_STATE] == `S_ACKED_BUSY) begin
+                        free_entry(ev_slot);
+                        n_ev_conn = ent[`E_CONN];
+                        n_phase   = P_LINGER;
+                    end else if (!ent_bad)
+                        o_counts[`EV_DONE_UNEXPECT] = 1'b1;
+
+                K_TIMEOUT:
+                    if (!ent_bad && ent[`E_STATE] == `S_SENT && timed_out) begin
+                        o_twr_en   = 1'b1;
+                        o_twr_data = ent;
+                        o_twr_data[`E_STATE] = `S_BUSY;
+                        o_twr_data[`E_RETRY] = next_retry;
+                        o_rel_push = 1'b1;
+                        o_rel_word = {ev_slot, ent[`E_CONN], ent[`E_CLASS], ent[`E_SEQ], 1'b1};
+                        o_counts[`EV_RETRANSMIT]   = 1'b1;
+                        o_counts[`EV_RETRY_LIMIT]  = next_retry != ent[`E_RETRY] && next_retry == retry_limit;
+                    end
+
+                K_PURGE:
+                    if (ent_bad) begin
+                        if (fix_hasslot && ev_slot == fix_slot)
+                            free_entry(ev_slot);
+                    end else if (live(ent[`E_STATE]) && ent[`E_CONN] == fix_owner) begin
+                        if (ent[`E_STATE] == `S_BUSY) begin
+                            o_twr_en   = 1'b1;
+                            o_twr_data = ent;
+                            o_twr_data[`E_STATE] = `S_ACKED_BUSY;
+                        end else
+                            free_entry(ev_slot);
+                    end
+
+                K_REFREE:
+                    if (ent_bad || ent[`E_STATE] == `S_FREE) begin
+                        free_entry(ev_slot);
+                        free_push = 1'b1;
+                    end
+
+                default:
+                    if (!ent_bad && live(ent[`E_STATE])) begin
+                        n_kind     = K_RDRESET;
+                        n_ev_conn  = ent[`E_CONN];
+                        n_ev_class = 1'b0;
+                        n_phase    = P_LOAD;
+                    end
+                endcase
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Count of an acknowledged slot that finished
+        // --------------------------------------------------------------------
+        P_LINGER: begin
+            n_step = step + 4'd1;
+            if (step == 4'd3) begin
+                n_step  = 4'd0;
+                n_phase = P_IDLE;
+                if (!rec_bad) begin
+                    o_cwr_en   = 1'b1;
+                    o_cwr_addr = {ev_conn, `W_RELEASE};
+                    o_cwr_data = rec;
+                    if (rec[`R_LINGER] != 12'd0)
+                        o_cwr_data[`R_LINGER] = rec[`R_LINGER] - 12'd1;
+                end
+            end
+        end
+
         default:
-            if (w_sweep) begin
-                n_fix_count = fix_count + 13'd1;
-                if (fix_count == FIX_SPAN - 13'd1)
-                    n_fix_phase = FIX_IDLE;
-            end
+            n_phase = P_IDLE;
         endcase
 
-        // table rebuild after reset
-        if (pick_rebuild) begin
-            n_rebuild = rebuild + 13'd1;
-            if (rebuild == 13'd4095) begin
-                n_rebuilding = 1'b0;
-                n_a_head     = 12'd0;
-                n_a_valid    = 1'b1;
-                n_b_valid    = 1'b0;
-                n_free_total = 13'd4096;
-                n_pool_count = 3'd0;
+        // ====================================================================
+        // Freed slots
+        // ====================================================================
+        // The write and the push of a freed slot follow one cycle after the
+        // decision, in a step where the sequencer never writes the tracker.
+        if (free_q) begin
+            push_free = free_q_push || fix_phase != FIX_REFREE || visited(free_q_slot, fix_start, fix_count);
+            o_twr_en   = 1'b1;
+            o_twr_addr = free_q_slot;
+            o_twr_data = 64'd0;
+            o_twr_data[`E_NEXT] = push_free ? free_head : free_q_slot;
+            if (push_free)
+                n_free_head = free_q_slot;
+        end
+        if (allocate && !push_free)
+            n_free_count = free_count - 13'd1;
+        else if (push_free && !allocate)
+            n_free_count = free_count + 13'd1;
+
+        // ====================================================================
+        // Sweep
+        // ====================================================================
+        if (rewind_q)
+            n_sweep_ptr = rewind_slot;
+        else if (sweep_read)
+            n_sweep_ptr = sweep_ptr + 12'd1;
+
+        if (sweep_visit) begin
+            if (sweep_post) begin
+                n_post_valid = 1'b1;
+                n_post_kind  = sweep_cleanup;
+                n_post_slot  = sweep_s3;
             end
+
+            if (ent_bad && !(fix_hasslot && sweep_s3 == fix_slot)) begin
+                repair_unknown = 1'b1;
+                repair_slot    = sweep_s3;
+            end
+
+            if (fix_phase == FIX_SEARCH && !ent_bad && live(ent[`E_STATE]) && ent[`E_NEXT] == fix_slot &&
+                sweep_s3 != fix_slot) begin
+                n_fix_found = 1'b1;
+                n_fix_owner = ent[`E_CONN];
+            end
+
+            if (fix_phase == FIX_SEARCH || fix_phase == FIX_PURGE || fix_phase == FIX_REFREE)
+                n_fix_count = fix_count + 13'd1;
+
+            if (sweep_s3 == 12'hFFF)
+                n_sweep_pass = 1'b1;
+
+            // a corrected entry is written back when the write port is free
+            if (ent_fix && !ent_bad && !stale && port_free) begin
+                o_twr_en   = 1'b1;
+                o_twr_addr = sweep_s3;
+                o_twr_data = ent;
+            end
+        end
+
+        // ====================================================================
+        // Tracker repair
+        // ====================================================================
+        case (fix_phase)
+        FIX_IDLE:
+            if (repair_q_owner) begin
+                n_fix_phase   = FIX_RESET;
+                n_fix_slot    = repair_q_slot;
+                n_fix_hasslot = 1'b1;
+                n_fix_owner   = repair_q_conn;
+            end else if (repair_q_unknown) begin
+                n_fix_phase   = FIX_SEARCH;
+                n_fix_slot    = repair_q_slot;
+                n_fix_hasslot = 1'b1;
+                n_fix_found   = 1'b0;
+                n_fix_count   = 13'd0;
+                n_fix_scrub   = 9'd0;
+            end
+        FIX_SEARCH:
+            if (fix_count[12] && fix_scrub[8]) begin
+                if (fix_found)
+                    n_fix_phase = FIX_RESET;
+                else begin
+                    // No live entry owns the slot, so it was free or waiting
+                    // for its done. The free list is collected again in one
+                    // pass, because its chain may end at the broken entry.
+                    n_fix_phase  = FIX_REFREE;
+                    refree_start = 1'b1;
+                    n_fix_count  = 13'd0;
+                    n_fix_start  = sweep_ptr;
+                    n_free_count = 13'd0;
+                end
+            end
+        FIX_PURGE, FIX_REFREE:
+            if (fix_count[12] && !post_valid)
+                n_fix_phase = FIX_IDLE;
+        default: ;
+        endcase
+
+        // ====================================================================
+        // Scrub pass mark
+        // ====================================================================
+        if (scrub_pass && sweep_pass) begin
+            o_wrap = 1'b1;
+            n_scrub_pass = 1'b0;
+            n_sweep_pass = 1'b0;
         end
     end
 
-    reg [FB_WIDTH-1:0] state;
+    // ========================================================================
+    // Read tags and sweep pipeline
+    // ========================================================================
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rec_tag1 <= 3'd0;  rec_tag2 <= 3'd0;  rec_tag3 <= 3'd0;
+            ent_tag1 <= 1'b0;  ent_tag2 <= 1'b0;  ent_tag3 <= 1'b0;
+            sweep_v0 <= 1'b0;  sweep_v1 <= 1'b0;  sweep_v2 <= 1'b0;  sweep_v3 <= 1'b0;
+            rewind_q <= 1'b0;  free_q <= 1'b0;
+            repair_q_owner <= 1'b0;  repair_q_unknown <= 1'b0;
+        end else begin
+            rec_tag1 <= {crd_en && phase == P_LOAD, crd_addr[1:0]};
+            rec_tag2 <= rec_tag1;
+            rec_tag3 <= rec_tag2;
+            ent_tag1 <= trd_en;
+            ent_tag2 <= ent_tag1;
+            ent_tag3 <= ent_tag2;
+            sweep_v0 <= sweep_read;
+            sweep_v1 <= sweep_v0 && !rewind_q;
+            sweep_v2 <= sweep_v1 && !rewind_q;
+            sweep_v3 <= sweep_v2 && !rewind_q;
+            // a rebuild of the free list restarts the sweep at its first slot
+            rewind_q <= rewind || refree_start;
+            free_q   <= free_now;
+            repair_q_owner   <= repair_owner;
+            repair_q_unknown <= repair_unknown;
+        end
+    end
+
+    // Dirty marks a visit whose slot was written from one cycle before the
+    // read on, so the read may have missed the write.
+    always @(posedge clk) begin
+        sweep_s0 <= sweep_ptr;
+        sweep_s1 <= sweep_s0;
+        sweep_s2 <= sweep_s1;
+        sweep_s3 <= sweep_s2;
+        dirty1   <= twr_en && twr_addr == sweep_s0;
+        dirty2   <= dirty1 || (twr_en && twr_addr == sweep_s1);
+        dirty3   <= dirty2 || (twr_en && twr_addr == sweep_s2);
+        rewind_slot   <= refree_start ? sweep_ptr : sweep_s3;
+        free_q_slot   <= free_slot;
+        free_q_push   <= free_push;
+        repair_q_slot <= repair_slot;
+        repair_q_conn <= ev_conn;
+    end
+
+    // ========================================================================
+    // Output registers
+    // ========================================================================
+    wire                     linger_read = phase == P_LINGER && step == 4'd3;
+    reg                      rel_push_q, cont_push_q;
+    reg [`RELEASE_WIDTH-1:0] rel_word_q;
+    reg [`CONT_WIDTH-1:0]    cont_word_q;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state <= {FB_WIDTH{1'b0}};
-            state[231] <= 1'b1;
+            cwr_en      <= 1'b0;
+            twr_en      <= 1'b0;
+            resp_valid  <= 1'b0;
+            cmd_done    <= 1'b0;
+            ev_counts   <= 16'd0;
+            ev_flags    <= 4'd0;
+            rel_push_q  <= 1'b0;
+            cont_push_q <= 1'b0;
+            sweep_wrap  <= 1'b0;
         end else begin
-            state <= {n_fix_count, n_fix_found, n_fix_owner, n_fix_slot, n_fix_phase,
-                      n_cmd_window_bad, n_rderr_slot, n_rderr_due, n_probe_epoch, n_probe_count, n_probe_prescale, n_probe_inc, n_probe_target,
-                      n_probe_pending, n_rebuilding, n_rebuild, n_cmd_due, n_command, n_scrub_due, n_scrub_ptr,
-                      n_sweep_turn, n_pass_count, n_sweep_ptr, n_alloc_busy, n_free_total,
-                      n_b_valid, n_b_head, n_a_valid, n_a_head, n_pool_count, n_pool,
-                      n_rq_count, n_rq_rd, n_rq_wr, n_cq_count, n_cq_rd, n_cq_wr};
+            cwr_en      <= o_cwr_en;
+            twr_en      <= o_twr_en;
+            resp_valid  <= o_resp;
+            cmd_done    <= o_cmd_done;
+            ev_counts   <= o_counts;
+            ev_flags    <= {o_conn_reset, 1'b0,
+                            (rec_tag3[2] || linger_read) && rec_bad || ent_tag3 && ent_bad,
+                            (rec_tag3[2] || linger_read) && rec_fix && !rec_bad ||
+                            ent_tag3 && ent_fix && !ent_bad};
+            rel_push_q  <= o_rel_push;
+            cont_push_q <= o_cont_push;
+            sweep_wrap  <= o_wrap;
         end
     end
 
-    assign fb_out = state;
+    always @(posedge clk) begin
+        cwr_addr    <= o_cwr_addr;
+        cwr_data    <= o_cwr_data;
+        twr_addr    <= o_twr_addr;
+        twr_data    <= o_twr_data;
+        resp_word   <= o_resp_word;
+        cmd_result  <= o_cmd_result;
+        rel_word_q  <= o_rel_word;
+        cont_word_q <= o_cont_word;
+    end
 
-    assign probe_valid       = state[232];
-    assign probe_conn        = state[240:233];
-    assign probe_incarnation = state[256:241];
+    assign push_out = {rel_push_q, rel_word_q, cont_push_q, cont_word_q};
 
 endmodule

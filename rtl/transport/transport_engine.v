@@ -66,40 +66,40 @@ module transport_engine #(
     input  wire [11:0] rd_error_slot
 );
 
-    localparam FB_WIDTH = 333;
+    localparam FB_WIDTH = `ENGINE_STATE_BITS;
 
     // ========================================================================
     // Copy buses
     // ========================================================================
-    wire [FB_WIDTH-1:0]      fb          [0:2];
-    wire [`PASS_WIDTH:0]     spawn       [0:2];
-    wire [38:0]              release_bus [0:2];
-    wire                     take_new    [0:2];
-    wire                     take_ctrl   [0:2];
-    wire                     rd_en       [0:2];
-    wire [7:0]               rd_conn     [0:2];
-    wire [11:0]              rd_slot     [0:2];
-    wire [`RECORD_WIDTH-1:0] wr_record   [0:2];
-    wire [63:0]              wr_entry    [0:2];
-    wire                     wr_record_en[0:2];
-    wire [7:0]               wr_conn     [0:2];
-    wire                     wr_entry_en [0:2];
-    wire [11:0]              wr_slot     [0:2];
-    wire                     rel_out     [0:2];
-    wire [37:0]              rel_word    [0:2];
-    wire                     resp_out    [0:2];
-    wire [60:0]              resp_word   [0:2];
-    wire [15:0]              counts      [0:2];
-    wire [3:0]               flags       [0:2];
-    wire                     wrap        [0:2];
-    wire [2:0]               probe_out;
-    wire [3*8-1:0]           probe_conns;
-    wire [3*16-1:0]          probe_incs;
-    wire                     probe_take;
+    wire [FB_WIDTH-1:0]       fb         [0:2];
+    wire [`PUSH_WIDTH-1:0]    push       [0:2];
+    wire                      take_new   [0:2];
+    wire                      take_ctrl  [0:2];
+    wire                      crd_en     [0:2];
+    wire [9:0]                crd_addr   [0:2];
+    wire                      cwr_en     [0:2];
+    wire [9:0]                cwr_addr   [0:2];
+    wire [63:0]               cwr_data   [0:2];
+    wire                      trd_en     [0:2];
+    wire [11:0]               trd_addr   [0:2];
+    wire                      twr_en     [0:2];
+    wire [11:0]               twr_addr   [0:2];
+    wire [63:0]               twr_data   [0:2];
+    wire                      rel_out    [0:2];
+    wire [`RELEASE_WIDTH-1:0] rel_word   [0:2];
+    wire                      resp_out   [0:2];
+    wire [60:0]               resp_word  [0:2];
+    wire [15:0]               counts     [0:2];
+    wire [3:0]                flags      [0:2];
+    wire                      wrap       [0:2];
+    wire                      probe_out  [0:2];
+    wire [7:0]                probe_conns[0:2];
+    wire [15:0]               probe_incs [0:2];
+    wire                      probe_take;
+    wire                      rel_take;
 
-    wire [5*72-1:0] record_raw;
-    wire [71:0]     entry_raw;
-    wire            rel_take;
+    wire [71:0] record_raw;
+    wire [71:0] entry_raw;
 
     // ========================================================================
     // Three copies
@@ -114,22 +114,18 @@ module transport_engine #(
         .ctrl_parity (ctrl_parity),
         .done_valid (done_valid), .done_slot (done_slot), .rel_take (rel_take),
         .probe_take (probe_take), .rd_error_valid (rd_error_valid), .rd_error_slot (rd_error_slot),
-        .cmd_valid (cmd_valid_tmr[0]), .cmd_data (cmd_data_tmr[0 +: `CMD_WIDTH]),
-        .cfg (cfg_tmr[0 +: `CFG_WIDTH]), .port_down (port_down_tmr[0]), .scrub_tick (scrub_tick),
+        .cmd_valid (cmd_valid_tmr[0]), .cmd_data (cmd_data_tmr[0*`CMD_WIDTH +: `CMD_WIDTH]),
+        .cfg (cfg_tmr[0*`CFG_WIDTH +: `CFG_WIDTH]), .port_down (port_down_tmr[0]), .scrub_tick (scrub_tick),
         .fb_out (fb[0]), .fb_a (fb[0]), .fb_b (fb[1]), .fb_c (fb[2]),
-        .spawn_out (spawn[0]), .spawn_a (spawn[0]), .spawn_b (spawn[1]), .spawn_c (spawn[2]),
-        .release_out (release_bus[0]), .release_a (release_bus[0]), .release_b (release_bus[1]),
-        .release_c (release_bus[2]),
-        .rd_en (rd_en[0]), .rd_conn (rd_conn[0]), .rd_slot (rd_slot[0]),
-        .record_raw (record_raw), .entry_raw (entry_raw),
-        .wr_record (wr_record[0]), .wr_entry (wr_entry[0]),
-        .wr_record_en (wr_record_en[0]), .wr_conn (wr_conn[0]), .wr_entry_en (wr_entry_en[0]),
-        .wr_slot (wr_slot[0]),
+        .push_out (push[0]), .push_a (push[0]), .push_b (push[1]), .push_c (push[2]),
+        .crd_en (crd_en[0]), .crd_addr (crd_addr[0]), .record_raw (record_raw),
+        .cwr_en (cwr_en[0]), .cwr_addr (cwr_addr[0]), .cwr_data (cwr_data[0]),
+        .trd_en (trd_en[0]), .trd_addr (trd_addr[0]), .entry_raw (entry_raw),
+        .twr_en (twr_en[0]), .twr_addr (twr_addr[0]), .twr_data (twr_data[0]),
         .rel_valid (rel_out[0]), .rel_word (rel_word[0]), .resp_valid (resp_out[0]), .resp_word (resp_word[0]),
-        .cmd_done (cmd_done_tmr[0]), .cmd_result (cmd_result_tmr[1:0]),
+        .cmd_done (cmd_done_tmr[0]), .cmd_result (cmd_result_tmr[2*0 +: 2]),
         .ev_counts (counts[0]), .ev_flags (flags[0]), .sweep_wrap (wrap[0]),
-        .probe_valid (probe_out[0]), .probe_conn (probe_conns[0 +: 8]),
-        .probe_incarnation (probe_incs[0 +: 16])
+        .probe_valid (probe_out[0]), .probe_conn (probe_conns[0]), .probe_incarnation (probe_incs[0])
     );
 
     (* keep_hierarchy *)
@@ -142,22 +138,18 @@ module transport_engine #(
         .ctrl_parity (ctrl_parity),
         .done_valid (done_valid), .done_slot (done_slot), .rel_take (rel_take),
         .probe_take (probe_take), .rd_error_valid (rd_error_valid), .rd_error_slot (rd_error_slot),
-        .cmd_valid (cmd_valid_tmr[1]), .cmd_data (cmd_data_tmr[`CMD_WIDTH +: `CMD_WIDTH]),
-        .cfg (cfg_tmr[`CFG_WIDTH +: `CFG_WIDTH]), .port_down (port_down_tmr[1]), .scrub_tick (scrub_tick),
+        .cmd_valid (cmd_valid_tmr[1]), .cmd_data (cmd_data_tmr[1*`CMD_WIDTH +: `CMD_WIDTH]),
+        .cfg (cfg_tmr[1*`CFG_WIDTH +: `CFG_WIDTH]), .port_down (port_down_tmr[1]), .scrub_tick (scrub_tick),
         .fb_out (fb[1]), .fb_a (fb[0]), .fb_b (fb[1]), .fb_c (fb[2]),
-        .spawn_out (spawn[1]), .spawn_a (spawn[0]), .spawn_b (spawn[1]), .spawn_c (spawn[2]),
-        .release_out (release_bus[1]), .release_a (release_bus[0]), .release_b (release_bus[1]),
-        .release_c (release_bus[2]),
-        .rd_en (rd_en[1]), .rd_conn (rd_conn[1]), .rd_slot (rd_slot[1]),
-        .record_raw (record_raw), .entry_raw (entry_raw),
-        .wr_record (wr_record[1]), .wr_entry (wr_entry[1]),
-        .wr_record_en (wr_record_en[1]), .wr_conn (wr_conn[1]), .wr_entry_en (wr_entry_en[1]),
-        .wr_slot (wr_slot[1]),
+        .push_out (push[1]), .push_a (push[0]), .push_b (push[1]), .push_c (push[2]),
+        .crd_en (crd_en[1]), .crd_addr (crd_addr[1]), .record_raw (record_raw),
+        .cwr_en (cwr_en[1]), .cwr_addr (cwr_addr[1]), .cwr_data (cwr_data[1]),
+        .trd_en (trd_en[1]), .trd_addr (trd_addr[1]), .entry_raw (entry_raw),
+        .twr_en (twr_en[1]), .twr_addr (twr_addr[1]), .twr_data (twr_data[1]),
         .rel_valid (rel_out[1]), .rel_word (rel_word[1]), .resp_valid (resp_out[1]), .resp_word (resp_word[1]),
-        .cmd_done (cmd_done_tmr[1]), .cmd_result (cmd_result_tmr[3:2]),
+        .cmd_done (cmd_done_tmr[1]), .cmd_result (cmd_result_tmr[2*1 +: 2]),
         .ev_counts (counts[1]), .ev_flags (flags[1]), .sweep_wrap (wrap[1]),
-        .probe_valid (probe_out[1]), .probe_conn (probe_conns[8 +: 8]),
-        .probe_incarnation (probe_incs[16 +: 16])
+        .probe_valid (probe_out[1]), .probe_conn (probe_conns[1]), .probe_incarnation (probe_incs[1])
     );
 
     (* keep_hierarchy *)
@@ -173,113 +165,106 @@ module transport_engine #(
         .cmd_valid (cmd_valid_tmr[2]), .cmd_data (cmd_data_tmr[2*`CMD_WIDTH +: `CMD_WIDTH]),
         .cfg (cfg_tmr[2*`CFG_WIDTH +: `CFG_WIDTH]), .port_down (port_down_tmr[2]), .scrub_tick (scrub_tick),
         .fb_out (fb[2]), .fb_a (fb[0]), .fb_b (fb[1]), .fb_c (fb[2]),
-        .spawn_out (spawn[2]), .spawn_a (spawn[0]), .spawn_b (spawn[1]), .spawn_c (spawn[2]),
-        .release_out (release_bus[2]), .release_a (release_bus[0]), .release_b (release_bus[1]),
-        .release_c (release_bus[2]),
-        .rd_en (rd_en[2]), .rd_conn (rd_conn[2]), .rd_slot (rd_slot[2]),
-        .record_raw (record_raw), .entry_raw (entry_raw),
-        .wr_record (wr_record[2]), .wr_entry (wr_entry[2]),
-        .wr_record_en (wr_record_en[2]), .wr_conn (wr_conn[2]), .wr_entry_en (wr_entry_en[2]),
-        .wr_slot (wr_slot[2]),
+        .push_out (push[2]), .push_a (push[0]), .push_b (push[1]), .push_c (push[2]),
+        .crd_en (crd_en[2]), .crd_addr (crd_addr[2]), .record_raw (record_raw),
+        .cwr_en (cwr_en[2]), .cwr_addr (cwr_addr[2]), .cwr_data (cwr_data[2]),
+        .trd_en (trd_en[2]), .trd_addr (trd_addr[2]), .entry_raw (entry_raw),
+        .twr_en (twr_en[2]), .twr_addr (twr_addr[2]), .twr_data (twr_data[2]),
         .rel_valid (rel_out[2]), .rel_word (rel_word[2]), .resp_valid (resp_out[2]), .resp_word (resp_word[2]),
-        .cmd_done (cmd_done_tmr[2]), .cmd_result (cmd_result_tmr[5:4]),
+        .cmd_done (cmd_done_tmr[2]), .cmd_result (cmd_result_tmr[2*2 +: 2]),
         .ev_counts (counts[2]), .ev_flags (flags[2]), .sweep_wrap (wrap[2]),
-        .probe_valid (probe_out[2]), .probe_conn (probe_conns[16 +: 8]),
-        .probe_incarnation (probe_incs[32 +: 16])
+        .probe_valid (probe_out[2]), .probe_conn (probe_conns[2]), .probe_incarnation (probe_incs[2])
     );
 
     // ========================================================================
-    // Table reads
+    // Connection table
     // ========================================================================
-    wire        read_en;
-    wire [7:0]  read_conn;
-    wire [11:0] read_slot;
+    wire        record_read;
+    wire [9:0]  record_read_addr;
+    wire        record_write;
+    wire [9:0]  record_write_addr;
+    wire [63:0] record_write_data;
+    wire [7:0]  record_check;
 
-    vote3 #(.WIDTH(21)) read_voter (
-        .a ({rd_en[0], rd_conn[0], rd_slot[0]}),
-        .b ({rd_en[1], rd_conn[1], rd_slot[1]}),
-        .c ({rd_en[2], rd_conn[2], rd_slot[2]}),
-        .y ({read_en, read_conn, read_slot})
+    vote3 #(.WIDTH(11)) record_read_voter (
+        .a ({crd_en[0], crd_addr[0]}),
+        .b ({crd_en[1], crd_addr[1]}),
+        .c ({crd_en[2], crd_addr[2]}),
+        .y ({record_read, record_read_addr})
+    );
+
+    vote3 #(.WIDTH(75)) record_write_voter (
+        .a ({cwr_en[0], cwr_addr[0], cwr_data[0]}),
+        .b ({cwr_en[1], cwr_addr[1], cwr_data[1]}),
+        .c ({cwr_en[2], cwr_addr[2], cwr_data[2]}),
+        .y ({record_write, record_write_addr, record_write_data})
+    );
+
+    secded_encode #(.DATA_WIDTH(64)) record_encoder (
+        .data  (record_write_data),
+        .check (record_check)
+    );
+
+    wire [71:0] record_ram;
+
+    ram_sdp #(.WIDTH(72), .ADDR_WIDTH(10)) connection_table (
+        .clk     (core_clk),
+        .wr_en   (record_write),
+        .wr_addr (record_write_addr),
+        .wr_data ({record_check, record_write_data}),
+        .rd_en   (record_read),
+        .rd_addr (record_read_addr),
+        .rd_data (record_ram)
     );
 
     // ========================================================================
-    // Table writes
+    // Tracker
     // ========================================================================
-    wire [`RECORD_WIDTH-1:0] record_voted;
-    wire [63:0]              entry_voted;
+    wire        entry_read;
+    wire [11:0] entry_read_addr;
+    wire        entry_write;
+    wire [11:0] entry_write_addr;
+    wire [63:0] entry_write_data;
+    wire [7:0]  entry_check;
 
-    vote3 #(.WIDTH(`RECORD_WIDTH + 64)) data_voter (
-        .a ({wr_record[0], wr_entry[0]}),
-        .b ({wr_record[1], wr_entry[1]}),
-        .c ({wr_record[2], wr_entry[2]}),
-        .y ({record_voted, entry_voted})
+    vote3 #(.WIDTH(13)) entry_read_voter (
+        .a ({trd_en[0], trd_addr[0]}),
+        .b ({trd_en[1], trd_addr[1]}),
+        .c ({trd_en[2], trd_addr[2]}),
+        .y ({entry_read, entry_read_addr})
     );
 
-    wire        write_record;
-    wire [7:0]  write_conn;
-    wire        write_entry;
-    wire [11:0] write_slot;
-
-    vote3 #(.WIDTH(22)) write_voter (
-        .a ({wr_record_en[0], wr_conn[0], wr_entry_en[0], wr_slot[0]}),
-        .b ({wr_record_en[1], wr_conn[1], wr_entry_en[1], wr_slot[1]}),
-        .c ({wr_record_en[2], wr_conn[2], wr_entry_en[2], wr_slot[2]}),
-        .y ({write_record, write_conn, write_entry, write_slot})
+    vote3 #(.WIDTH(77)) entry_write_voter (
+        .a ({twr_en[0], twr_addr[0], twr_data[0]}),
+        .b ({twr_en[1], twr_addr[1], twr_data[1]}),
+        .c ({twr_en[2], twr_addr[2], twr_data[2]}),
+        .y ({entry_write, entry_write_addr, entry_write_data})
     );
-
-    wire [5*72-1:0] record_ram;
-    wire [71:0]     entry_ram;
-
-    // encode after the vote, registered once into W
-    wire [5*8-1:0] record_check;
-    wire [7:0]     entry_check;
-    reg  [5*72-1:0] record_code;
-    reg  [71:0]     entry_code;
-
-    genvar word;
-    generate
-        for (word = 0; word < 5; word = word + 1) begin : record_words
-            secded_encode #(.DATA_WIDTH(64)) encoder (
-                .data  (record_voted[64*word +: 64]),
-                .check (record_check[8*word +: 8])
-            );
-
-            always @(posedge core_clk)
-                record_code[72*word +: 72] <= {record_check[8*word +: 8], record_voted[64*word +: 64]};
-
-            ram_sdp #(.WIDTH(72), .ADDR_WIDTH(8)) record_table (
-                .clk     (core_clk),
-                .wr_en   (write_record),
-                .wr_addr (write_conn),
-                .wr_data (record_code[72*word +: 72]),
-                .rd_en   (read_en),
-                .rd_addr (read_conn),
-                .rd_data (record_ram[72*word +: 72])
-            );
-        end
-    endgenerate
 
     secded_encode #(.DATA_WIDTH(64)) entry_encoder (
-        .data  (entry_voted),
+        .data  (entry_write_data),
         .check (entry_check)
     );
 
-    always @(posedge core_clk)
-        entry_code <= {entry_check, entry_voted};
+    wire [71:0] entry_ram;
 
     ram_sdp #(.WIDTH(72), .ADDR_WIDTH(12)) tracker_table (
         .clk     (core_clk),
-        .wr_en   (write_entry),
-        .wr_addr (write_slot),
-        .wr_data (entry_code),
-        .rd_en   (read_en),
-        .rd_addr (read_slot),
+        .wr_en   (entry_write),
+        .wr_addr (entry_write_addr),
+        .wr_data ({entry_check, entry_write_data}),
+        .rd_en   (entry_read),
+        .rd_addr (entry_read_addr),
         .rd_data (entry_ram)
     );
 
-    // EBR output register
-    reg [5*72-1:0] record_held;
-    reg [71:0]     entry_held;
+    // ========================================================================
+    // Read data registers
+    // ========================================================================
+    // Held once for all copies. An upset here is a single-bit error of the
+    // word, which every copy corrects.
+    reg [71:0] record_held;
+    reg [71:0] entry_held;
 
     always @(posedge core_clk) begin
         record_held <= record_ram;
@@ -292,30 +277,23 @@ module transport_engine #(
     // ========================================================================
     // Voted outputs
     // ========================================================================
-    wire take_new_voted, take_ctrl_voted;
-
     vote3 #(.WIDTH(2)) ready_voter (
         .a ({take_new[0], take_ctrl[0]}),
         .b ({take_new[1], take_ctrl[1]}),
         .c ({take_new[2], take_ctrl[2]}),
-        .y ({take_new_voted, take_ctrl_voted})
+        .y ({new_ready, ctrl_ready})
     );
 
-    assign new_ready  = take_new_voted;
-    assign ctrl_ready = take_ctrl_voted;
+    wire [`RELEASE_WIDTH-1:0] rel_voted;
 
-    wire [37:0] rel_voted;
-    wire        rel_valid_voted;
-
-    vote3 #(.WIDTH(39)) release_output_voter (
+    vote3 #(.WIDTH(`RELEASE_WIDTH + 1)) release_voter (
         .a ({rel_out[0], rel_word[0]}),
         .b ({rel_out[1], rel_word[1]}),
         .c ({rel_out[2], rel_word[2]}),
-        .y ({rel_valid_voted, rel_voted})
+        .y ({rel_valid, rel_voted})
     );
 
-    assign rel_valid      = rel_valid_voted;
-    assign rel_take       = rel_valid_voted && rel_ready;
+    assign rel_take       = rel_valid && rel_ready;
     assign rel_slot       = rel_voted[37:26];
     assign rel_conn       = rel_voted[25:18];
     assign rel_class      = rel_voted[17];
@@ -323,16 +301,14 @@ module transport_engine #(
     assign rel_retransmit = rel_voted[0];
 
     wire [60:0] resp_voted;
-    wire        resp_valid_voted;
 
     vote3 #(.WIDTH(62)) response_voter (
         .a ({resp_out[0], resp_word[0]}),
         .b ({resp_out[1], resp_word[1]}),
         .c ({resp_out[2], resp_word[2]}),
-        .y ({resp_valid_voted, resp_voted})
+        .y ({resp_valid, resp_voted})
     );
 
-    assign resp_valid       = resp_valid_voted;
     assign resp_accept      = resp_voted[60];
     assign resp_slot        = resp_voted[59:48];
     assign resp_seq         = resp_voted[47:32];
@@ -340,30 +316,25 @@ module transport_engine #(
     assign resp_incarnation = resp_voted[15:0];
 
     wire [3:0] flags_voted;
-    wire       wrap_voted;
 
     vote3 #(.WIDTH(21)) status_voter (
         .a ({counts[0], flags[0], wrap[0]}),
         .b ({counts[1], flags[1], wrap[1]}),
         .c ({counts[2], flags[2], wrap[2]}),
-        .y ({ev_counts, flags_voted, wrap_voted})
+        .y ({ev_counts, flags_voted, ev_scrub_wrap})
     );
 
     assign ev_ecc_corrected     = flags_voted[0];
     assign ev_ecc_uncorrectable = flags_voted[1];
     assign ev_conn_reset        = flags_voted[3];
-    assign ev_scrub_wrap        = wrap_voted;
-
-    wire probe_valid_voted;
 
     vote3 #(.WIDTH(25)) probe_voter (
-        .a ({probe_out[0], probe_conns[7:0],   probe_incs[15:0]}),
-        .b ({probe_out[1], probe_conns[15:8],  probe_incs[31:16]}),
-        .c ({probe_out[2], probe_conns[23:16], probe_incs[47:32]}),
-        .y ({probe_valid_voted, probe_conn, probe_incarnation})
+        .a ({probe_out[0], probe_conns[0], probe_incs[0]}),
+        .b ({probe_out[1], probe_conns[1], probe_incs[1]}),
+        .c ({probe_out[2], probe_conns[2], probe_incs[2]}),
+        .y ({probe_valid, probe_conn, probe_incarnation})
     );
 
-    assign probe_valid = probe_valid_voted;
-    assign probe_take  = probe_valid_voted && probe_ready;
+    assign probe_take = probe_valid && probe_ready;
 
 endmodule

@@ -422,16 +422,8 @@ module tb_engine_upset;
         input integer word;
         input integer address;
         input [127:0] mask;
-        integer result;
         begin
-            case (word)
-            0: result = `UPSET_FLIP_WORD({`TOP, ".dut.record_words[0].record_table.memory"}, address, mask);
-            1: result = `UPSET_FLIP_WORD({`TOP, ".dut.record_words[1].record_table.memory"}, address, mask);
-            2: result = `UPSET_FLIP_WORD({`TOP, ".dut.record_words[2].record_table.memory"}, address, mask);
-            3: result = `UPSET_FLIP_WORD({`TOP, ".dut.record_words[3].record_table.memory"}, address, mask);
-            default: result = `UPSET_FLIP_WORD({`TOP, ".dut.record_words[4].record_table.memory"}, address, mask);
-            endcase
-            if (result != 0) begin
+            if (`UPSET_FLIP_WORD({`TOP, ".dut.connection_table.memory"}, 4 * address + word, mask) != 0) begin
                 $display("ERROR record flip failed");
                 $finish;
             end
@@ -478,7 +470,7 @@ module tb_engine_upset;
     integer injected = 0;
 
     initial begin : upsets
-        integer index, target, address, word, first, second, result;
+        integer index, target, address, word, first, second, result, tries;
         upset_state = seed * 32'd2654435761 + 32'd1;
         result = `UPSET_LOG(log_name);
         if (flops_name != "")
@@ -523,7 +515,7 @@ module tb_engine_upset;
                 while (cycle < injection_cycle[index]) @(negedge clk);
                 first = pick(72);
                 if (pick(2) == 0) begin
-                    word = pick(5);
+                    word = pick(4);
                     address = 1 + pick(CONNECTIONS);
                     $display("INJECT cycle=%0d record=%0d conn=%0d bit=%0d", cycle, word, address, first);
                     flip_record(word, address, two_bits(first, first));
@@ -544,11 +536,19 @@ module tb_engine_upset;
                 first = pick(72);
                 second = (first + 1 + pick(71)) % 72;
                 if (mode == "ram2record") begin
-                    word = pick(5);
+                    word = pick(4);
                     $display("INJECT cycle=%0d record=%0d conn=%0d bits=%0d,%0d", cycle, word, victim, first, second);
                     flip_record(word, victim, two_bits(first, second));
                 end else begin
+                    // The victim may hold no entry at this moment, so the
+                    // search is repeated for a while before the run fails.
                     address = live_entry(victim, pick(4096));
+                    tries = 0;
+                    while (address < 0 && tries < 200) begin
+                        repeat (50) @(negedge clk);
+                        address = live_entry(victim, pick(4096));
+                        tries = tries + 1;
+                    end
                     if (address < 0) begin
                         $display("ERROR no live tracker entry of connection %0d", victim);
                         $finish;
@@ -566,8 +566,9 @@ module tb_engine_upset;
         end
     end
 
-    // a run that stalls ends as incomplete
-    localparam CYCLE_LIMIT = 150000;
+    // A run that stalls ends as incomplete. The engine takes about 55 cycles
+    // per packet of this traffic, so the traffic alone lasts about 140,000.
+    localparam CYCLE_LIMIT = 300000;
 
     always @(posedge clk)
         if (cycle == CYCLE_LIMIT) begin

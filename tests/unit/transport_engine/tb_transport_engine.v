@@ -496,7 +496,7 @@ module tb_transport_engine;
         run_command(2'd2, 8'd5, 16'd0, 1'b0, 13'd0, 16'd0, 16'd0);
         idle(400);
         for (index = 10; index < 14; index = index + 1)
-            run_command(2'd1, index, 16'd2, 1'b0, 13'd4096, 16'd1, 16'd1);
+            run_command(2'd1, index, 16'd2, 1'b0, 13'd4095, 16'd1, 16'd1);
         first = resp_count;
         drops_noslot = 0;
         count = 0;
