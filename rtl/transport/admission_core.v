@@ -450,6 +450,9 @@ module admission_core #(
                           ((unreleased0 != 12'd0 && r_rls0 < r_win0) || (unreleased1 != 12'd0 && r_rls1 < r_win1));
     end
 
+    // release loop has a head to try, credit included
+    wire admissible = r_ordered && f_u0 && f_u1 || f_u0 && f_adm0 || f_u1 && f_adm1;
+
     // ========================================================================
     // Configuration
     // ========================================================================
@@ -879,6 +882,7 @@ module admission_core #(
         P_IDLE: begin
             n_step = 4'd0;
             n_iter = 7'd0;
+            n_count = 12'd0;
             n_link_pending = 1'b0;
             ctrl_take = sel_ctrl;
             new_take  = sel_new;
@@ -1229,6 +1233,8 @@ module admission_core #(
                         n_rls0 = 12'd0;
                         n_rls1 = 12'd0;
                     end
+                    if (walk_done)
+                        n_count = 12'd0;
                     n_step = 4'd0;
                     n_iter = 7'd0;
                     n_phase = kind == K_CLOSE ? P_STORE : P_ADVANCE;
@@ -1315,9 +1321,12 @@ module admission_core #(
             4'd1: begin
                 n_both = r_ordered && f_u0 && f_u1;
                 n_pick = !(f_u0 && f_adm0);
-                if (r_state != `CONN_OPEN || port_down || !rq_room || iter == 7'd64 ||
-                    !(r_ordered && f_u0 && f_u1) && !(f_u0 && f_adm0) && !(f_u1 && f_adm1)) begin
-                    if (f_work && r_state == `CONN_OPEN && !port_down)
+                if (r_state != `CONN_OPEN || port_down || !rq_room || iter == 7'd64 || !admissible) begin
+                    // Repost only while a head is admissible, or a connection held by
+                    // credit reposts itself until the queue locks out control records.
+                    // An acknowledgement walk that posted its own continuation leaves
+                    // count nonzero, so an event never posts twice.
+                    if (admissible && count == 12'd0 && r_state == `CONN_OPEN && !port_down)
                         post_continuation(`CONT_RELEASE);
                     n_step  = 4'd0;
                     n_phase = P_STORE;
