@@ -14,6 +14,10 @@ REQUIRED_CLOCKS = {
     "eth_tx_clk": 125.0,
     "fe_clk": 100.0,
     "sdram_clk": 100.0,
+    "rgmii_rxc[0]": 125.0,
+    "rgmii_rxc[1]": 125.0,
+    "rgmii_rxc[2]": 125.0,
+    "rgmii_rxc[3]": 125.0,
 }
 
 
