@@ -46,11 +46,14 @@ def main():
             failures.append("%s absent" % wanted)
             print("%-40s %10s %10.2f %8s" % (wanted, "-", REQUIRED_CLOCKS[wanted], "ABSENT"))
 
-    # nextpnr prints hold violations in its log
+    # Hold counts as checked only when the log carries a hold report.
     hold = re.findall(r"(?i)hold.*violat.*", log)
-    print("hold: %s" % ("; ".join(hold[:5]) if hold else "no hold violation reported"))
     if hold:
+        print("hold: %s" % "; ".join(hold[:5]))
         failures.append("hold")
+    else:
+        print("hold: not analysed (the log has no hold report)")
+        failures.append("hold not analysed")
 
     print()
     for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW", "TRELLIS_IO", "EHXPLLL", "MULT18X18D"):
