@@ -1,3 +1,4 @@
-rtl/transport/admission_core.v
-rtl/transport/admission_copy.v
+rtl/transport/lean_microcode.v
+rtl/transport/lean_microcode_rom.v
+rtl/transport/admission_copy_lean.v
 rtl/transport/transport_engine.v

@@ -18,13 +18,13 @@ rm -rf "$build"
 mkdir -p "$build/runs"
 
 # the engine's own file list, without its testbench
-paths=$(grep -v '^tests/' "$root/tests/unit/transport_engine/files.f" | sed "s|^|$root/|")
-copy_paths=$(echo "$paths" | grep -v -e transport_engine.v -e ram_sdp.v)
+paths=$("$root/flow/expand_files.sh" rtl/common/files.f; "$root/flow/expand_files.sh" rtl/transport/files.f)
+copy_paths=$("$root/flow/expand_files.sh" rtl/transport/files.f | grep -v transport_engine.v)
 
 # ============================================================================
 # Flip-flop list and simulator build
 # ============================================================================
-/usr/bin/python3 "$root/tests/upset/flop_list.py" "$build/flops.txt" "$root/rtl/include" admission_copy \
+/usr/bin/python3 "$root/tests/upset/flop_list.py" "$build/flops.txt" "$root/rtl/include" admission_copy_lean \
     $copy_paths || { echo "flip-flop list failed"; exit 1; }
 
 case $simulator in

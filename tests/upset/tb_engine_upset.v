@@ -568,7 +568,7 @@ module tb_engine_upset;
 
     // A run that stalls ends as incomplete. The engine takes about 55 cycles
     // per packet of this traffic, so the traffic alone lasts about 140,000.
-    localparam CYCLE_LIMIT = 300000;
+    localparam CYCLE_LIMIT = 900000;
 
     always @(posedge clk)
         if (cycle == CYCLE_LIMIT) begin

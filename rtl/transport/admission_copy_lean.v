@@ -1,0 +1,670 @@
+// ============================================================================
+// admission_copy_lean.v  One copy of the micro-sequenced admission control
+// ============================================================================
+
+`include "engine_defs.vh"
+`include "../transport/lean_defs.vh"
+
+module admission_copy_lean #(
+    parameter COPY = 0
+) (
+    input  wire                        clk,
+    input  wire                        rst,
+
+    // event sources
+    input  wire                        new_valid,
+    input  wire [7:0]                  new_conn,
+    input  wire                        new_class,
+    input  wire [10:0]                 new_length,
+    input  wire                        new_parity,
+    input  wire                        ctrl_valid,
+    input  wire [1:0]                  ctrl_type,
+    input  wire                        ctrl_class,
+    input  wire [7:0]                  ctrl_conn,
+    input  wire [15:0]                 ctrl_value,
+    input  wire [15:0]                 ctrl_incarnation,
+    input  wire                        ctrl_parity,
+    input  wire                        rel_ready,
+    input  wire                        probe_ready,
+    input  wire                        done_valid,
+    input  wire [11:0]                 done_slot,
+    input  wire                        rd_error_valid,
+    input  wire [11:0]                 rd_error_slot,
+    input  wire                        cmd_valid,
+    input  wire [`CMD_WIDTH-1:0]       cmd_data,
+    input  wire [`CFG_WIDTH-1:0]       cfg,
+    input  wire                        port_down,
+    input  wire                        scrub_tick,
+
+    // voted feedback
+    output wire [`LEAN_STATE_BITS-1:0] state_out,
+    input  wire [`LEAN_STATE_BITS-1:0] state_a,
+    input  wire [`LEAN_STATE_BITS-1:0] state_b,
+    input  wire [`LEAN_STATE_BITS-1:0] state_c,
+    output wire [8:0]                  next_out,
+    input  wire [8:0]                  next_a,
+    input  wire [8:0]                  next_b,
+    input  wire [8:0]                  next_c,
+    output wire [`LEAN_WRITE_BITS-1:0] write_out,
+    input  wire [`LEAN_WRITE_BITS-1:0] write_a,
+    input  wire [`LEAN_WRITE_BITS-1:0] write_b,
+    input  wire [`LEAN_WRITE_BITS-1:0] write_c,
+
+    // shared RAMs, voted outside
+    input  wire [71:0]                 word_raw,
+    input  wire [17:0]                 free_raw,
+    output wire                        table_rd,
+    output wire                        tracker_rd,
+    output wire [11:0]                 rd_addr,
+    output wire                        table_wr,
+    output wire                        tracker_wr,
+    output wire [11:0]                 wr_addr,
+    output wire [63:0]                 wr_data,
+    output wire                        free_rd,
+    output wire [11:0]                 free_raddr,
+    output wire                        free_wr,
+    output wire [11:0]                 free_waddr,
+    output wire [11:0]                 free_wdata,
+    output wire                        read_tracker,
+
+    // outputs, voted outside
+    output wire                        new_take,
+    output wire                        ctrl_take,
+    output wire                        resp_valid,
+    output wire [60:0]                 resp_word,
+    output wire                        rel_valid,
+    output wire [37:0]                 rel_word,
+    output wire                        probe_valid,
+    output wire [23:0]                 probe_word,
+    output wire                        cmd_done,
+    output wire [1:0]                  cmd_result,
+    output wire [15:0]                 ev_counts,
+    output wire [3:0]                  ev_flags
+);
+
+`include "../transport/lean_entries.vh"
+
+    // ========================================================================
+    // Voted state
+    // ========================================================================
+    wire [`LEAN_STATE_BITS-1:0] voted;
+
+    vote3 #(.WIDTH(`LEAN_STATE_BITS)) state_voter (
+        .a (state_a), .b (state_b), .c (state_c), .y (voted)
+    );
+
+    wire [8:0]  pc, ret_pc;
+    wire [15:0] acc, flags, interval;
+    wire [7:0]  conn, scrub_ptr, prescale, probe_epoch;
+    wire        klass, derr, serr, ready, sweep_phase, scrub_pending, cmd_pending, rderr_pending;
+    wire        read_last;
+    wire [1:0]  ctype, kind, blocked, sweep_pipe, wrote;
+    wire [2:0]  chunk;
+    wire [12:0] free_head, free_tail, linger;
+    wire [4:0]  done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd;
+    wire [11:0] sweep_ptr, rderr_slot;
+    wire [3:0]  epoch, scrub_pass;
+
+    assign {pc, ret_pc, acc, conn, klass, ctype, kind, flags, chunk, blocked, derr, serr, ready,
+            free_head, free_tail, done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd,
+            sweep_ptr, sweep_phase, sweep_pipe, epoch, prescale, interval, probe_epoch,
+            scrub_pending, scrub_ptr, scrub_pass, cmd_pending, rderr_pending, rderr_slot, linger, read_last,
+            wrote} = voted;
+
+    reg [8:0]  pc_next, ret_next;
+    reg [15:0] acc_next, flags_next, interval_next;
+    reg [7:0]  conn_next, scrub_ptr_next, prescale_next, probe_epoch_next;
+    reg        klass_next, derr_next, serr_next, ready_next, scrub_pending_next, cmd_pending_next;
+    reg        rderr_pending_next;
+    reg [1:0]  ctype_next, kind_next, blocked_next, sweep_pipe_next;
+    reg [2:0]  chunk_next;
+    reg [12:0] free_head_next, free_tail_next, linger_next;
+    reg [4:0]  done_wr_next, done_rd_next, attn_wr_next, attn_rd_next, cont_wr_next, cont_rd_next;
+    reg [11:0] sweep_ptr_next, rderr_slot_next;
+    reg [3:0]  epoch_next, scrub_pass_next;
+
+    // ========================================================================
+    // Control store
+    // ========================================================================
+    wire [3:0] u_ra, u_msel, u_op, u_wa;
+    wire [1:0] u_lane, u_asrc, u_wl, u_rd, u_rd_word, u_wr, u_linger, u_result, u_conn_ld, u_class_ld;
+    wire [2:0] u_st, u_wmode;
+    wire [3:0] u_fl_op;
+    wire [4:0] u_ev;
+    wire [5:0] u_cond;
+    wire [8:0] u_target;
+    wire       u_ra_c, u_lane_c, u_acc_we, u_wa_c, u_wl_c;
+    wire       u_push_free, u_pop_free, u_pop_done, u_pop_attn, u_push_cont;
+    wire       u_clr_rderr, u_clr_cmd, u_chunk_clr, u_chunk_inc, u_blk_set;
+    wire       u_err_clr, u_ready_set, u_take_new, u_take_ctrl, u_resp, u_rel, u_probe, u_cmd_done;
+    wire       u_conn_reset, u_hold, u_inv, u_call, u_tail, u_ret, u_retc, u_dispatch;
+
+    // The block RAM part of the store is addressed with the voted next
+    // address, so its output is the word of the voted address in every copy.
+    // A copy in reset fetches the first word, as its own address is then 0.
+    wire [8:0] next_voted;
+
+    vote3 #(.WIDTH(9)) next_voter (
+        .a (next_a), .b (next_b), .c (next_c), .y (next_voted)
+    );
+
+    assign next_out = pc_next;
+
+    lean_microcode_rom rom (
+        .clk (clk), .address (rst ? 9'd0 : next_voted),
+        .target (u_target), .cond (u_cond), .inv (u_inv), .ra (u_ra), .ra_c (u_ra_c), .lane (u_lane),
+        .lane_c (u_lane_c), .asrc (u_asrc), .wmode (u_wmode), .wa (u_wa), .wl (u_wl), .acc_we (u_acc_we)
+    );
+
+    lean_microcode store (
+        .pc (pc),
+        .msel (u_msel), .op (u_op), .st (u_st), .wa_c (u_wa_c), .wl_c (u_wl_c),
+        .rd (u_rd), .rd_word (u_rd_word),
+        .wr (u_wr),
+        .push_free (u_push_free), .pop_free (u_pop_free), .pop_done (u_pop_done), .pop_attn (u_pop_attn),
+        .push_cont (u_push_cont),
+        .clr_rderr (u_clr_rderr), .clr_cmd (u_clr_cmd),
+        .conn_ld (u_conn_ld), .class_ld (u_class_ld),
+        .fl_op (u_fl_op), .chunk_clr (u_chunk_clr), .chunk_inc (u_chunk_inc), .blk_set (u_blk_set),
+        .linger (u_linger), .err_clr (u_err_clr), .ready_set (u_ready_set),
+        .take_new (u_take_new), .take_ctrl (u_take_ctrl), .resp (u_resp), .rel (u_rel), .probe (u_probe),
+        .cmd_done (u_cmd_done), .result (u_result), .ev (u_ev), .conn_reset (u_conn_reset),
+        .hold (u_hold), .call (u_call), .tail (u_tail), .ret (u_ret), .retc (u_retc), .dispatch (u_dispatch)
+    );
+
+    // ========================================================================
+    // Register file and small queues
+    // ========================================================================
+    // The register file holds the connection record, two tracker entries, a
+    // zero word and temporaries, in 16-bit lanes with nibble enables.
+    reg [63:0] file [0:15];
+    reg [11:0] done_queue [0:15];
+    reg [11:0] attn_queue [0:15];
+    reg [7:0]  cont_queue [0:15];
+
+    wire        loading = u_wmode == WM_LOAD;
+    wire        clearing = u_wmode == WM_CLEAR;
+    wire [3:0]  write_word = u_wa_c ? {u_wa[3:1], klass} : u_wa;
+    wire [3:0]  read_word = u_ra_c ? {u_ra[3:1], klass} : u_ra;
+    wire [63:0] rf = file[read_word];
+    wire [1:0]  lane_index = u_lane_c ? {u_lane[1], klass} : u_lane;
+    wire [15:0] lane_value = rf[16*lane_index +: 16];
+
+    // ========================================================================
+    // Decoders
+    // ========================================================================
+    wire [63:0] word;
+    wire        word_single, word_double;
+    wire [11:0] free_slot;
+    wire        free_single, free_double;
+
+    secded_decode #(.DATA_WIDTH(64)) word_decoder (
+        .data_in (word_raw[63:0]), .check_in (word_raw[71:64]),
+        .data_out (word), .single_error (word_single), .double_error (word_double)
+    );
+
+    secded_decode #(.DATA_WIDTH(12)) free_decoder (
+        .data_in (free_raw[11:0]), .check_in (free_raw[17:12]),
+        .data_out (free_slot), .single_error (free_single), .double_error (free_double)
+    );
+
+    // ========================================================================
+    // Operand and arithmetic unit
+    // ========================================================================
+    wire [`CMD_WIDTH-1:0] command = cmd_data;
+    reg  [15:0] misc;
+
+    always @* begin
+        case (u_msel)
+            M_ACC:    misc = acc;
+            M_NEWL3:  misc = {`LS_WAITING, conn, klass, 4'd0};
+            M_CVAL:   misc = ctrl_value;
+            M_CMDINC: misc = command[`CMD_INC];
+            M_CMDQ:   misc = {3'd0, command[`CMD_QUOTA]};
+            M_CMDW0:  misc = command[`CMD_REQ_WINDOW];
+            M_CMDW1:  misc = command[`CMD_DATA_WINDOW];
+            M_FLAGS:  misc = flags;
+            M_FSLOT:  misc = {4'd0, free_slot};
+            M_DSLOT:  misc = {4'd0, done_queue[done_rd[3:0]]};
+            M_ASLOT:  misc = {4'd0, attn_queue[attn_rd[3:0]]};
+            M_RSLOT:  misc = {4'd0, rderr_slot};
+            default:  misc = 16'bx;
+        endcase
+    end
+
+    wire [15:0] operand = u_asrc == 2'd0 ? lane_value :
+                          u_asrc == 2'd1 ? {4'd0, lane_value[11:0]} : misc;
+
+    // one adder for pass, add, subtract both ways, increment and decrement
+    wire [15:0] adder_x = (u_op == OP_ADD || u_op == OP_SUB) ? acc :
+                          u_op == OP_RSUB ? ~acc :
+                          u_op == OP_DEC ? 16'hFFFF : 16'd0;
+    wire [15:0] adder_y = u_op == OP_SUB ? ~operand : operand;
+    wire        adder_in = u_op == OP_SUB || u_op == OP_RSUB || u_op == OP_INC;
+    wire [16:0] sum = {1'b0, adder_x} + {1'b0, adder_y} + {16'd0, adder_in};
+
+    wire [3:0]  max_retry = cfg[`CFG_RETRY];
+    wire [2:0]  retry = operand[15:13];
+    wire        retry_room = {1'b0, retry} < max_retry && retry != 3'd7;
+    wire        retry_hit = retry_room && {1'b0, retry + 3'd1} == max_retry;
+
+    reg [15:0] result;
+
+    always @*
+        case (u_op)
+            OP_TOPSET: result = {1'b1, operand[14:0]};
+            OP_SETST: result = {u_st, operand[12:4], epoch};
+            OP_RETRY: result = {retry_room ? retry + 3'd1 : retry, operand[12:0]};
+            OP_CLR:   result = 16'd0;
+            default:  result = sum[15:0];
+        endcase
+
+    wire result_zero = result == 16'd0;
+    wire ahead = !result_zero && (!result[15] || result[14:0] == 15'd0);
+
+    // ========================================================================
+    // Timeout test
+    // ========================================================================
+    wire [5:0] timeout = cfg[`CFG_TIMEOUT];
+    wire [3:0] timeout_cap = timeout > 6'd15 ? 4'd15 : timeout[3:0];
+
+    function due;
+        input [63:0] entry;
+        reg   [3:0]  age;
+        begin
+            age = epoch - entry[`LE_STAMP];
+            due = entry[`LE_STATE] == `LS_SENT && !port_down && timeout != 6'd0 && age >= timeout_cap &&
+                  !word_double;
+        end
+    endfunction
+
+    // ========================================================================
+    // Conditions and sequencing
+    // ========================================================================
+    wire [1:0] state = flags[`LF_STATE];
+    wire       hu0 = flags[`LF_HU0];
+    wire       hu1 = flags[`LF_HU1];
+    wire [2:0] entry_state = rf[`LE_STATE];
+    wire       new_bad = ^{new_conn, new_class, new_length, new_parity};
+    wire       ctrl_bad = ^{ctrl_type, ctrl_class, ctrl_conn, ctrl_value, ctrl_incarnation, ctrl_parity};
+    wire [1:0] command_op = command[`CMD_OP];
+
+    wire cand0 = hu0 && !blocked[0];
+    wire cand1 = hu1 && !blocked[1];
+    wire derr_now = derr || (loading && word_double);
+    wire word_busy = rf[`LE_STATE] == `LS_BUSY;
+    wire quota_full = sum[16];
+
+    reg condition;
+
+    always @*
+        case (u_cond)
+            C_ALWAYS:  condition = 1'b1;
+            C_AZ:      condition = operand == 16'd0;
+            C_Z:       condition = result_zero;
+            C_CARRY:   condition = sum[16];
+            C_AHEAD:   condition = ahead;
+            C_GT:      condition = sum[16] && !result_zero;
+            C_CLOSED:  condition = state == `CONN_CLOSED;
+            C_OPENING: condition = state == `CONN_OPENING;
+            C_ORDERED: condition = flags[`LF_ORDERED];
+            C_HU0:     condition = hu0;
+            C_HU1:     condition = hu1;
+            C_HUC:     condition = klass ? hu1 : hu0;
+            C_HUANY:   condition = hu0 || hu1;
+            C_CONT:    condition = flags[`LF_CONT];
+            C_DRAIN:   condition = flags[`LF_DRAIN];
+            C_CAND0:   condition = cand0;
+            C_CANDANY: condition = cand0 || cand1;
+            C_STAMPEQ: condition = flags[`LF_STAMP] == probe_epoch;
+            C_CLASS:   condition = klass;
+            C_DOWN:    condition = port_down;
+            C_NEWPAR:  condition = new_bad;
+            C_CTRLPAR: condition = ctrl_bad;
+            C_DERRC:   condition = derr_now;
+            C_SERR:    condition = serr;
+            C_CHUNK:   condition = chunk == 3'd7;
+            C_RELRDY:  condition = rel_ready;
+            C_PRBRDY:  condition = probe_ready;
+            C_LINGER:  condition = linger != 13'd0;
+            C_EFREE:   condition = entry_state == `LS_FREE;
+            C_EBUSY:   condition = word_busy;
+            C_ESENT:   condition = entry_state == `LS_SENT;
+            C_EACKED:  condition = entry_state == `LS_ACKED;
+            C_DUEW:    condition = due(word);
+            C_RHIT:    condition = retry_hit;
+            C_KCMD:    condition = kind == 2'd2;
+            C_KCTRL:   condition = kind == 2'd1;
+            C_ACCLAST: condition = acc[11:0] == 12'hFFF;
+            C_FERR:    condition = free_double;
+            C_TCRED:   condition = ctype == 2'd2;
+            C_TNAK:    condition = ctype == 2'd3;
+            C_COPEN:   condition = command_op == 2'd1;
+            C_CCLOSE:  condition = command_op == 2'd2;
+            C_CCFG:    condition = command_op == 2'd3;
+            C_RANGE:   condition = result[15:12] != 4'd0 || result[11:0] == 12'hFFF;
+            C_NEWDROP: condition = new_bad || state == `CONN_CLOSED || quota_full || free_head == free_tail;
+            C_CTRLBAD: condition = ctrl_bad || state == `CONN_CLOSED || lane_value != ctrl_incarnation;
+            C_NOREL:   condition = state != `CONN_OPEN || port_down || !(hu0 || hu1);
+            C_STOPREL: condition = port_down || !(cand0 || cand1) || chunk == 3'd7;
+            C_BYTEZ:   condition = result[7:0] == 8'd0;
+            C_BADENT:  condition = derr_now || word[`LE_STATE] == `LS_FREE;
+            C_SCRUBALL: condition = word[63:62] != `CONN_CLOSED || word_single || word_double ||
+                                    scrub_pass == 4'd0;
+            default:   condition = 1'b0;
+        endcase
+
+    wire taken = condition ^ u_inv;
+    wire advance = !u_hold || condition;
+
+    // event selection, highest first
+    wire done_waiting = done_wr != done_rd;
+    wire attn_waiting = attn_wr != attn_rd;
+    wire cont_waiting = cont_wr != cont_rd;
+    wire cont_room = !(cont_wr[4] != cont_rd[4] && cont_wr[3:0] == cont_rd[3:0]);
+
+    reg [8:0] entry, entry_return;
+    reg [1:0] entry_kind;
+    reg [2:0] source;
+
+    localparam S_NONE = 3'd0, S_NEW = 3'd1, S_CTRL = 3'd2, S_SCRUB = 3'd3, S_CONT = 3'd4;
+
+    always @* begin
+        entry_kind = 2'd0;
+        entry_return = ENTRY_IDLE;
+        source = S_NONE;
+        if (done_waiting)
+            entry = ENTRY_DONE;
+        else if (rderr_pending)
+            entry = ENTRY_RDERR;
+        else if (cmd_pending) begin
+            entry = ENTRY_CMD;
+            entry_kind = 2'd2;
+        end else if (scrub_pending && cont_room) begin
+            entry = ENTRY_SCRUB;
+            source = S_SCRUB;
+        end else if (attn_waiting)
+            entry = ENTRY_ATTN;
+        else if (ctrl_valid && cont_room) begin
+            entry = ENTRY_LOADREC;
+            entry_return = ENTRY_CTRL_POST;
+            entry_kind = 2'd1;
+            source = S_CTRL;
+        end else if (new_valid && cont_room) begin
+            entry = ENTRY_LOADREC;
+            entry_return = ENTRY_NEW_POST;
+            entry_kind = 2'd3;
+            source = S_NEW;
+        end else if (cont_waiting) begin
+            entry = ENTRY_LOADREC;
+            entry_return = ENTRY_CONT_POST;
+            source = S_CONT;
+        end else
+            entry = ENTRY_IDLE;
+    end
+
+    wire dispatching = u_dispatch;
+    wire [2:0] started = dispatching ? source : S_NONE;
+
+    always @* begin
+        ret_next = ret_pc;
+        kind_next = kind;
+        if (dispatching) begin
+            pc_next = entry;
+            ret_next = entry_return;
+            kind_next = entry_kind;
+        end else if (u_hold)
+            pc_next = !condition ? pc : u_target != 9'd0 ? u_target : pc + 9'd1;
+        else if (u_cond != C_NONE && taken)
+            pc_next = u_retc ? ret_pc : u_target;
+        else if (u_call) begin
+            pc_next = u_target;
+            ret_next = u_tail ? ENTRY_STOREREC : pc + 9'd1;
+        end else if (u_ret)
+            pc_next = ret_pc;
+        else
+            pc_next = pc + 9'd1;
+    end
+
+    // ========================================================================
+    // Working registers
+    // ========================================================================
+
+    always @* begin
+        acc_next = u_acc_we ? result : acc;
+
+        case (started)
+            S_NEW:   conn_next = new_conn;
+            S_CTRL:  conn_next = ctrl_conn;
+            S_SCRUB: conn_next = scrub_ptr;
+            S_CONT:  conn_next = cont_queue[cont_rd[3:0]];
+            default:
+                case (u_conn_ld)
+                    CONN_CMD:   conn_next = command[`CMD_CONN];
+                    CONN_ENTRY: conn_next = rf[`LE_CONN];
+                    CONN_ACC:   conn_next = acc[7:0];
+                    default:    conn_next = conn;
+                endcase
+        endcase
+
+        case (started)
+            S_NEW:  klass_next = new_class;
+            S_CTRL: klass_next = ctrl_class;
+            default:
+                case (u_class_ld)
+                    CLASS_ENTRY: klass_next = rf[`LE_CLASS];
+                    CLASS_ZERO:  klass_next = 1'b0;
+                    CLASS_ONE:   klass_next = 1'b1;
+                    default:     klass_next = klass;
+                endcase
+        endcase
+
+        ctype_next = started == S_CTRL ? ctrl_type : ctype;
+
+        // connection flags
+        flags_next = flags;
+        if ((loading || clearing) && write_word == 4'd3)
+            flags_next = loading ? word[63:48] : 16'd0;
+        if (advance)
+            case (u_fl_op)
+                FL_SET_OPEN:  flags_next[`LF_STATE] = `CONN_OPEN;
+                FL_CLOSE: begin
+                    flags_next[`LF_STATE] = `CONN_CLOSED;
+                    flags_next[`LF_CONT]  = 1'b0;
+                    flags_next[`LF_DRAIN] = 1'b1;
+                    flags_next[`LF_HU0]   = 1'b0;
+                    flags_next[`LF_HU1]   = 1'b0;
+                end
+                FL_INIT_OPEN: flags_next = {`CONN_OPENING, command[`CMD_ORDERED], 5'd0, ~probe_epoch};
+                FL_CLR_CONT:  flags_next[`LF_CONT] = 1'b0;
+                FL_SET_CONT:  flags_next[`LF_CONT] = 1'b1;
+                FL_SET_HU:    flags_next[klass ? `LF_HU1 : `LF_HU0] = 1'b1;
+                FL_CLR_HU_Z:  if (result_zero) flags_next[klass ? `LF_HU1 : `LF_HU0] = 1'b0;
+                FL_STAMP:     flags_next[`LF_STAMP] = probe_epoch;
+                default: ;
+            endcase
+
+        chunk_next = chunk;
+        blocked_next = blocked;
+        if (u_chunk_clr) begin
+            chunk_next = 3'd0;
+            blocked_next = 2'd0;
+        end
+        if (u_chunk_inc && advance && chunk != 3'd7)
+            chunk_next = chunk + 3'd1;
+        if (u_blk_set)
+            blocked_next[klass] = 1'b1;
+
+        // errors of the sequencer's reads
+        derr_next = (u_err_clr ? 1'b0 : derr) | (loading && word_double);
+        serr_next = (u_err_clr ? 1'b0 : serr) | (loading && word_single);
+
+        ready_next = ready | u_ready_set;
+
+        linger_next = linger;
+        if (u_linger == LINGER_INC)
+            linger_next = linger + 13'd1;
+        else if (u_linger == LINGER_DEC && linger != 13'd0)
+            linger_next = linger - 13'd1;
+    end
+
+    // ========================================================================
+    // Queues and pending events
+    // ========================================================================
+    wire done_full = done_wr[4] != done_rd[4] && done_wr[3:0] == done_rd[3:0];
+    wire done_push = done_valid && !done_full;
+
+    wire       sequencer_write = u_wr == WR_TRACKER || u_wr == WR_REBUILD;
+
+    // three places are kept free for the two sweep reads in flight
+    wire [4:0] attn_count = attn_wr - attn_rd;
+    wire       sweep_issue = ready && sweep_phase && u_rd == 2'd0 && !sequencer_write && attn_count < 5'd14;
+    wire [11:0] sweep_slot = sweep_ptr - 12'd1;
+
+    // A corrected word goes straight back unless the sequencer wrote the
+    // tracker since the sweep read it, because that write may be newer. It
+    // is then left for the next pass, so the sequencer never spends an event
+    // on a single error.
+    wire       sweep_fix = sweep_pipe[1] && word_single && !due(word) && !sequencer_write && wrote == 2'd0 &&
+                           u_rd != RD_TRACKER;
+    wire       sweep_finding = sweep_pipe[1] && (due(word) || word_double);
+    wire       sweep_wrap = sweep_issue && sweep_ptr == 12'hFFF;
+
+    always @* begin
+        free_head_next = free_head + {12'd0, u_pop_free};
+        free_tail_next = free_tail + {12'd0, u_push_free};
+        done_wr_next   = done_wr + {4'd0, done_push};
+        done_rd_next   = done_rd + {4'd0, u_pop_done};
+        attn_wr_next   = attn_wr + {4'd0, sweep_finding};
+        attn_rd_next   = attn_rd + {4'd0, u_pop_attn};
+        cont_wr_next   = cont_wr + {4'd0, u_push_cont};
+        cont_rd_next   = cont_rd + {4'd0, started == S_CONT};
+
+        sweep_ptr_next  = sweep_ptr + {11'd0, sweep_issue};
+        sweep_pipe_next = {sweep_pipe[0], sweep_issue};
+        epoch_next      = epoch + {3'd0, sweep_wrap && !port_down};
+
+        scrub_pending_next = (scrub_pending && started != S_SCRUB) || scrub_tick;
+        scrub_ptr_next     = scrub_ptr + {7'd0, started == S_SCRUB};
+        scrub_pass_next    = scrub_pass + {3'd0, started == S_SCRUB && scrub_ptr == 8'hFF};
+        cmd_pending_next   = (cmd_pending && !u_clr_cmd) || cmd_valid;
+        rderr_pending_next = (rderr_pending && !u_clr_rderr) || rd_error_valid;
+        rderr_slot_next    = rd_error_valid && (!rderr_pending || u_clr_rderr) ? rd_error_slot : rderr_slot;
+    end
+
+    // probe intervals of 256 cycles times the configured count
+    wire [15:0] probe_units = cfg[`CFG_PROBE] == 16'd0 ? 16'd1 : cfg[`CFG_PROBE];
+    wire        interval_end = prescale == 8'hFF && interval + 16'd1 >= probe_units;
+
+    always @* begin
+        prescale_next = prescale + 8'd1;
+        interval_next = prescale == 8'hFF ? (interval_end ? 16'd0 : interval + 16'd1) : interval;
+        probe_epoch_next = probe_epoch + {7'd0, interval_end};
+    end
+
+    // ========================================================================
+    // Register file and queue writes, voted
+    // ========================================================================
+    // A loaded word comes from the copy's own decoder. Every copy decodes the
+    // same held codeword, so only the enables, the address and the arithmetic
+    // result, which depend on the copy's register file, are voted.
+    wire        rf_write = u_wmode != WM_NONE;
+    wire [1:0]  write_lane = u_wl_c ? {u_wl[1], klass} : u_wl;
+    wire        write_all = loading || clearing;
+    wire        write_low = u_wmode == WM_LANE12;
+
+    assign write_out = {rf_write, write_all, loading, write_low, write_lane, write_word, result};
+
+    wire [`LEAN_WRITE_BITS-1:0] write;
+
+    vote3 #(.WIDTH(`LEAN_WRITE_BITS)) write_voter (
+        .a (write_a), .b (write_b), .c (write_c), .y (write)
+    );
+
+    wire        v_rf_write, v_write_all, v_loading, v_write_low;
+    wire [1:0]  v_write_lane;
+    wire [3:0]  v_write_word;
+    wire [15:0] v_result;
+
+    assign {v_rf_write, v_write_all, v_loading, v_write_low, v_write_lane, v_write_word, v_result} = write;
+
+    genvar nibble;
+    generate
+        for (nibble = 0; nibble < 16; nibble = nibble + 1) begin : rf_nibble
+            wire enable = v_rf_write && (v_write_all ||
+                          (nibble / 4 == v_write_lane && (!v_write_low || nibble % 4 != 3)));
+
+            always @(posedge clk)
+                if (enable)
+                    file[v_write_word][4*nibble +: 4] <= !v_write_all ? v_result[4*(nibble % 4) +: 4] :
+                                                         v_loading ? word[4*nibble +: 4] : 4'd0;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (done_push)
+            done_queue[done_wr[3:0]] <= done_slot;
+        if (sweep_finding)
+            attn_queue[attn_wr[3:0]] <= sweep_slot;
+        if (u_push_cont)
+            cont_queue[cont_wr[3:0]] <= conn;
+    end
+
+    // ========================================================================
+    // RAM requests
+    // ========================================================================
+    assign table_rd   = u_rd == RD_TABLE;
+    assign tracker_rd = u_rd == RD_TRACKER || sweep_issue;
+    assign rd_addr    = u_rd == RD_TABLE ? {2'd0, conn, u_rd_word} :
+                        u_rd == RD_TRACKER ? operand[11:0] : sweep_ptr;
+    assign read_tracker = read_last;
+
+    assign table_wr   = u_wr == WR_TABLE || u_wr == WR_REBUILD;
+    assign tracker_wr = sequencer_write || sweep_fix;
+    assign wr_addr    = sweep_fix ? sweep_slot : u_wr == WR_TABLE ? {2'd0, conn, u_rd_word} : acc[11:0];
+    assign wr_data    = sweep_fix ? word : rf;
+
+    assign free_rd    = u_rd == RD_FIFO;
+    assign free_raddr = free_head[11:0];
+    assign free_wr    = u_push_free;
+    assign free_waddr = free_tail[11:0];
+    assign free_wdata = acc[11:0];
+
+    // ========================================================================
+    // State register
+    // ========================================================================
+    reg [`LEAN_STATE_BITS-1:0] held;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            held <= {`LEAN_STATE_BITS{1'b0}};
+        else
+            held <= {pc_next, ret_next, acc_next, conn_next, klass_next, ctype_next, kind_next, flags_next,
+                     chunk_next, blocked_next, derr_next, serr_next, ready_next,
+                     free_head_next, free_tail_next, done_wr_next, done_rd_next, attn_wr_next, attn_rd_next,
+                     cont_wr_next, cont_rd_next, sweep_ptr_next, !sweep_phase, sweep_pipe_next, epoch_next,
+                     prescale_next, interval_next, probe_epoch_next, scrub_pending_next, scrub_ptr_next, scrub_pass_next,
+                     cmd_pending_next, rderr_pending_next, rderr_slot_next, linger_next, tracker_rd,
+                     wrote[0], sequencer_write};
+
+    assign state_out = held;
+
+    // ========================================================================
+    // Outputs
+    // ========================================================================
+    assign new_take    = u_take_new;
+    assign ctrl_take   = u_take_ctrl;
+    assign resp_valid  = u_resp;
+    assign resp_word   = {rf[15], rf[11:0], rf[`LE_SEQ], rf[`LE_ORDER], rf[63:48]};
+    assign rel_valid   = u_rel;
+    assign rel_word    = {rf[11:0], conn, klass, rf[`LE_SEQ], rf[15]};
+    assign probe_valid = u_probe;
+    assign probe_word  = {conn, rf[15:0]};
+    assign cmd_done    = u_cmd_done;
+    assign cmd_result  = u_result;
+    assign ev_counts   = (u_ev[4] && advance) ? (16'd1 << u_ev[3:0]) : 16'd0;
+    assign ev_flags    = {sweep_wrap, u_conn_reset,
+                          (loading && word_double) || (u_pop_free && free_double),
+                          (loading && word_single) || (u_pop_free && free_single) || sweep_fix};
+
+endmodule

@@ -1,0 +1,275 @@
+// ============================================================================
+// lean_microcode_rom.v  Control store of the lean engine in block RAM (generated)
+// ============================================================================
+// Written by gen_microcode.py, edit the program there.
+
+module lean_microcode_rom (
+    input  wire        clk,
+    input  wire [8:0]  address,
+    output wire [8:0]   target,
+    output wire [5:0]   cond,
+    output wire         inv,
+    output wire [3:0]   ra,
+    output wire         ra_c,
+    output wire [1:0]   lane,
+    output wire         lane_c,
+    output wire [1:0]   asrc,
+    output wire [2:0]   wmode,
+    output wire [3:0]   wa,
+    output wire [1:0]   wl,
+    output wire         acc_we
+);
+
+    reg [35:0] store [0:511];
+    reg [35:0] control;
+
+    integer index;
+
+    initial begin
+        for (index = 0; index < 512; index = index + 1)
+            store[index] = 36'd0;
+        store[0] = 36'h278;
+        store[1] = 36'hcbf0801;
+        store[2] = 36'h18200000;
+        store[3] = 36'h278;
+        store[4] = 36'h8c0;
+        store[6] = 36'h180;
+        store[7] = 36'h188;
+        store[8] = 36'h2591;
+        store[9] = 36'h52e12599;
+        store[10] = 36'h200;
+        store[11] = 36'h208;
+        store[12] = 36'h10210;
+        store[13] = 36'h20218;
+        store[14] = 36'h30000;
+        store[15] = 36'h89e;
+        store[16] = 36'h10000;
+        store[17] = 36'h20000;
+        store[18] = 36'h18230000;
+        store[19] = 36'h801;
+        store[21] = 36'h1ae001a0;
+        store[22] = 36'hcbc40000;
+        store[23] = 36'hdc040000;
+        store[24] = 36'h18200000;
+        store[25] = 36'h460a6;
+        store[26] = 36'h18240000;
+        store[27] = 36'h182f0000;
+        store[28] = 36'h801;
+        store[30] = 36'h1942001a0;
+        store[31] = 36'h1af00000;
+        store[32] = 36'hf08c8;
+        store[33] = 36'h1;
+        store[34] = 36'h200008ca;
+        store[35] = 36'h180e00000;
+        store[36] = 36'h17040a4c6;
+        store[37] = 36'hc401;
+        store[38] = 36'h308690000;
+        store[39] = 36'h1704860c6;
+        store[40] = 36'h800;
+        store[42] = 36'h1766001a0;
+        store[43] = 36'h40401;
+        store[44] = 36'h308690000;
+        store[45] = 36'h138200000;
+        store[46] = 36'h182600000;
+        store[47] = 36'h120200000;
+        store[48] = 36'h1e492001;
+        store[49] = 36'h110200000;
+        store[50] = 36'h1a45400a0;
+        store[52] = 36'h460a6;
+        store[53] = 36'h40000;
+        store[54] = 36'h8a0;
+        store[55] = 36'h3440000;
+        store[56] = 36'h4ac800000;
+        store[57] = 36'h18200000;
+        store[58] = 36'h801;
+        store[60] = 36'h1ae001a0;
+        store[61] = 36'h1ba40000;
+        store[62] = 36'h1c040000;
+        store[63] = 36'h20040000;
+        store[64] = 36'h308200000;
+        store[65] = 36'h235200000;
+        store[66] = 36'h2bd400000;
+        store[67] = 36'h2d5600000;
+        store[68] = 36'h18200000;
+        store[69] = 36'h18200000;
+        store[70] = 36'h20000000;
+        store[71] = 36'h220f00000;
+        store[72] = 36'h251f00000;
+        store[73] = 36'h22b800000;
+        store[74] = 36'h298000000;
+        store[75] = 36'h200;
+        store[76] = 36'h208;
+        store[77] = 36'h210;
+        store[78] = 36'h218;
+        store[79] = 36'h894;
+        store[80] = 36'h896;
+        store[81] = 36'h898;
+        store[82] = 36'h7820089c;
+        store[83] = 36'h225800800;
+        store[84] = 36'h225800800;
+        store[85] = 36'h225800800;
+        store[87] = 36'h20000000;
+        store[88] = 36'h220e00000;
+        store[89] = 36'h308200000;
+        store[90] = 36'h20000000;
+        store[91] = 36'h220e00000;
+        store[92] = 36'h298000000;
+        store[93] = 36'h894;
+        store[94] = 36'h896;
+        store[95] = 36'h89c;
+        store[96] = 36'h5e0000000;
+        store[98] = 36'h33800a4c6;
+        store[99] = 36'h32a600000;
+        store[100] = 36'h310200000;
+        store[101] = 36'h7c600000;
+        store[102] = 36'h78200000;
+        store[103] = 36'h3384860c6;
+        store[104] = 36'hc401;
+        store[105] = 36'ha502;
+        store[106] = 36'h37e6001a0;
+        store[107] = 36'h36bc40504;
+        store[108] = 36'h3382f0000;
+        store[109] = 36'h460a6;
+        store[110] = 36'h338240000;
+        store[111] = 36'h33af00000;
+        store[112] = 36'h33c900000;
+        store[113] = 36'h308200000;
+        store[114] = 36'h4b5c30000;
+        store[115] = 36'h484e00000;
+        store[116] = 36'h8001;
+        store[117] = 36'ha4c5;
+        store[118] = 36'h800c7;
+        store[119] = 36'h3c9800000;
+        store[120] = 36'h3f020a401;
+        store[121] = 36'h21400;
+        store[123] = 36'h30ae001a0;
+        store[124] = 36'h44001;
+        store[125] = 36'h84001;
+        store[126] = 36'h41d000000;
+        store[127] = 36'h408886000;
+        store[128] = 36'h4a8200000;
+        store[129] = 36'h338000000;
+        store[130] = 36'h4a8200000;
+        store[131] = 36'h402800000;
+        store[132] = 36'h400d86000;
+        store[133] = 36'hc401;
+        store[134] = 36'h4584860c6;
+        store[135] = 36'h800;
+        store[137] = 36'h30ae001a0;
+        store[138] = 36'h430240401;
+        store[139] = 36'h800;
+        store[141] = 36'h30ae001a0;
+        store[142] = 36'h403f40000;
+        store[143] = 36'h1a0200000;
+        store[144] = 36'h32001;
+        store[145] = 36'h4a0a80000;
+        store[146] = 36'h4a8680000;
+        store[147] = 36'h4a8200000;
+        store[148] = 36'h8009a;
+        store[149] = 36'h5e0000000;
+        store[150] = 36'h4d2c00000;
+        store[151] = 36'h4c8e00000;
+        store[152] = 36'h18200000;
+        store[153] = 36'h18200000;
+        store[154] = 36'h18200000;
+        store[155] = 36'h5a5a34400;
+        store[156] = 36'he400;
+        store[157] = 36'h5bcc008c0;
+        store[158] = 36'h1a8;
+        store[159] = 36'h1;
+        store[160] = 36'h100a3;
+        store[161] = 36'h80a4;
+        store[162] = 36'h8080;
+        store[163] = 36'h800a1;
+        store[164] = 36'h300a6;
+        store[165] = 36'h40000;
+        store[166] = 36'ha0;
+        store[167] = 36'h8a6;
+        store[168] = 36'h592e40000;
+        store[169] = 36'h56840a400;
+        store[170] = 36'h80528;
+        store[171] = 36'he401;
+        store[172] = 36'h570250000;
+        store[173] = 36'h80504;
+        store[174] = 36'h80506;
+        store[175] = 36'h58980a502;
+        store[176] = 36'h80510;
+        store[177] = 36'h5e0000000;
+        store[178] = 36'h56840a400;
+        store[179] = 36'h308200000;
+        store[180] = 36'h5caa00220;
+        store[181] = 36'h5d0e00000;
+        store[182] = 36'h5d8834400;
+        store[183] = 36'h220;
+        store[184] = 36'h18240000;
+        store[185] = 36'h18240000;
+        store[186] = 36'h18240000;
+        store[187] = 36'h18240000;
+        store[188] = 36'h5e5e00000;
+        store[189] = 36'h6fe000000;
+        store[190] = 36'h609200000;
+        store[191] = 36'h65a000000;
+        store[192] = 36'h658200000;
+        store[193] = 36'h619400000;
+        store[194] = 36'h658200000;
+        store[195] = 36'h659700000;
+        store[196] = 36'h20400;
+        store[197] = 36'h22400;
+        store[198] = 36'h1a0;
+        store[199] = 36'h1a8;
+        store[200] = 36'h42001;
+        store[201] = 36'h658b52000;
+        store[203] = 36'h21401;
+        store[204] = 36'h8c0;
+        store[205] = 36'h6ee6001a0;
+        store[206] = 36'h8001;
+        store[207] = 36'ha401;
+        store[208] = 36'h44001;
+        store[209] = 36'h6d8825400;
+        store[210] = 36'h6aa700000;
+        store[211] = 36'h32001;
+        store[212] = 36'h6d8b44000;
+        store[213] = 36'h460a6;
+        store[214] = 36'h80001;
+        store[215] = 36'h40510;
+        store[216] = 36'he400;
+        store[217] = 36'h804a0;
+        store[218] = 36'h5eb440000;
+        store[219] = 36'h5e1200000;
+        store[220] = 36'h5e8200000;
+        store[221] = 36'h30ae00000;
+        store[223] = 36'h5e3300000;
+        store[224] = 36'h5e2300000;
+        store[225] = 36'h5e1c00000;
+        store[229] = 36'h73e200198;
+        store[230] = 36'h18200000;
+        store[231] = 36'h20000000;
+        store[232] = 36'h7d0e00000;
+        store[233] = 36'h7c1000000;
+        store[234] = 36'h5e0000000;
+        store[235] = 36'h7a800000;
+        store[236] = 36'h79c00000;
+        store[237] = 36'h79b00000;
+        store[238] = 36'h789400000;
+        store[239] = 36'h78502400;
+        store[240] = 36'h798200000;
+        store[241] = 36'h20401;
+        store[242] = 36'h78704400;
+        store[243] = 36'h7b1600000;
+        store[244] = 36'h78512400;
+        store[245] = 36'h7c0200000;
+        store[246] = 36'h22401;
+        store[247] = 36'h78714400;
+        store[248] = 36'h7a400000;
+        store[249] = 36'h7b630000;
+        store[250] = 36'h1b100000;
+        store[251] = 36'h78200000;
+        store[252] = 36'h5e0000000;
+    end
+
+    always @(posedge clk)
+        control <= store[address];
+
+    assign {target, cond, inv, ra, ra_c, lane, lane_c, asrc, wmode, wa, wl, acc_we} = control;
+
+endmodule
