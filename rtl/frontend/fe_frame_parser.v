@@ -37,6 +37,60 @@ module fe_frame_parser (
                      CHECK   = 3'd4,
                      TAIL    = 3'd5;
 
+    // ------------------------------------------------------------------------
+    // Symbol class
+    // ------------------------------------------------------------------------
+
+    // The symbol is classed one cycle ahead of the state machine, which then
+    // sees exactly one of these flags per symbol and no byte compares.
+    reg       link_up;
+    reg       class_error;
+    reg       class_idle;
+    reg       class_start;
+    reg       class_end;
+    reg       class_other;
+    reg       class_byte;
+    reg [7:0] byte_value;
+    reg       byte_zero;
+    reg       byte_one;
+    reg       byte_class_ok;
+    reg       byte_length_ok;
+
+    wire good_k = symbol_valid && !symbol_error && symbol_k;
+
+    always @(posedge fe_clk or posedge fe_rst)
+        if (fe_rst) begin
+            link_up        <= 1'b0;
+            class_error    <= 1'b0;
+            class_idle     <= 1'b0;
+            class_start    <= 1'b0;
+            class_end      <= 1'b0;
+            class_other    <= 1'b0;
+            class_byte     <= 1'b0;
+            byte_value     <= 8'd0;
+            byte_zero      <= 1'b0;
+            byte_one       <= 1'b0;
+            byte_class_ok  <= 1'b0;
+            byte_length_ok <= 1'b0;
+        end else begin
+            link_up        <= aligned;
+            class_error    <= symbol_valid && symbol_error;
+            class_idle     <= good_k && symbol_data == K_IDLE;
+            class_start    <= good_k && symbol_data == K_SOF;
+            class_end      <= good_k && symbol_data == K_EOF;
+            class_other    <= good_k && symbol_data != K_IDLE && symbol_data != K_SOF && symbol_data != K_EOF;
+            class_byte     <= symbol_valid && !symbol_error && !symbol_k;
+            byte_value     <= symbol_data;
+            byte_zero      <= symbol_data == 8'd0;
+            byte_one       <= symbol_data == 8'd1;
+            byte_class_ok  <= symbol_data[7:1] == 7'd0;
+            byte_length_ok <= symbol_data[7:3] == 5'd0;
+        end
+
+    // ------------------------------------------------------------------------
+    // Frame state
+    // ------------------------------------------------------------------------
+
     reg [2:0]  state;
     reg [1:0]  header_index;
     reg        check_index;
@@ -44,7 +98,9 @@ module fe_frame_parser (
     reg        traffic_class;
     reg [2:0]  length_high;
     reg [10:0] length;
-    reg [10:0] received;
+    reg [10:0] remaining;
+    reg        last_byte;
+    reg [2:0]  lane;
     reg [15:0] crc;
     reg [63:0] lanes;
     reg        overflow;
@@ -62,37 +118,133 @@ module fe_frame_parser (
         end
     endfunction
 
-    wire [15:0] crc_next    = crc_byte(crc, symbol_data);
-    wire [10:0] length_next = {length_high, symbol_data};
-    wire        header_good = length_next != 11'd0 && length_next <= 11'd1024;
-    wire        in_frame    = state == HEADER || state == PAYLOAD || state == CHECK || state == TAIL;
-    wire        data_symbol = symbol_valid && !symbol_error && !symbol_k;
-    wire        last_byte   = received + 11'd1 == length;
+    wire in_header  = state == HEADER;
+    wire in_payload = state == PAYLOAD;
+    wire in_check   = state == CHECK;
+    wire in_tail    = state == TAIL;
+    wire in_frame   = in_header || in_payload || in_check || in_tail;
+
+    // conditions of the symbol in hand
+    wire lost_frame   = !link_up && in_frame;
+    wire take_start   = link_up && class_start;
+    wire take_byte    = link_up && class_byte;
+    wire misplaced_k  = ((class_idle || class_start) && in_frame) || (class_end && !in_tail) || class_other;
+    wire fault        = link_up && (class_error || misplaced_k);
+    wire short_frame  = fault && in_frame && class_end;
+    wire frame_end    = link_up && class_end && in_tail;
+    wire crc_good     = crc == 16'd0;
+
+    wire header_byte  = take_byte && in_header;
+    wire payload_byte = take_byte && in_payload;
+    wire length_good  = !(length_high == 3'd0 && byte_zero) && (!length_high[2] || (length_high == 3'd4 && byte_zero));
+    wire header_bad   = (header_index == 2'd1 && !byte_class_ok)
+                     || (header_index == 2'd2 && !byte_length_ok)
+                     || (header_index == 2'd3 && !length_good);
+    wire length_byte  = header_byte && header_index == 2'd3;
 
     assign in_data  = lanes;
     assign in_count = {1'b0, length[2:0]} + {length[2:0] == 3'd0, 3'd0};
     assign in_meta  = {connection, traffic_class, length};
 
-    // control symbols in their place
-    wire idle_symbol  = symbol_k && symbol_data == K_IDLE;
-    wire start_symbol = symbol_k && symbol_data == K_SOF;
-    wire end_symbol   = symbol_k && symbol_data == K_EOF;
-    wire expected_k   = (!in_frame && (idle_symbol || start_symbol)) || (state == TAIL && end_symbol);
-    wire fault        = symbol_error || (symbol_k && !expected_k);
+    // state
+    always @(posedge fe_clk or posedge fe_rst)
+        if (fe_rst)
+            state <= IDLE;
+        else if (!link_up)
+            state <= IDLE;
+        else if (class_start)
+            state <= HEADER;
+        else if (class_idle || frame_end)
+            state <= IDLE;
+        else if (fault || (class_byte && (state == IDLE || in_tail || (in_header && header_bad))))
+            state <= DISCARD;
+        else if (length_byte)
+            state <= PAYLOAD;
+        else if (payload_byte && last_byte)
+            state <= CHECK;
+        else if (take_byte && in_check && check_index)
+            state <= TAIL;
 
+    // header fields
     always @(posedge fe_clk or posedge fe_rst)
         if (fe_rst) begin
-            state         <= IDLE;
             header_index  <= 2'd0;
-            check_index   <= 1'b0;
             connection    <= 8'd0;
             traffic_class <= 1'b0;
             length_high   <= 3'd0;
             length        <= 11'd0;
-            received      <= 11'd0;
-            crc           <= 16'hFFFF;
-            lanes         <= 64'd0;
-            overflow      <= 1'b0;
+        end else if (take_start)
+            header_index <= 2'd0;
+        else if (header_byte) begin
+            header_index <= header_index + 2'd1;
+            case (header_index)
+            2'd0:    connection    <= byte_value;
+            2'd1:    traffic_class <= byte_value[0];
+            2'd2:    length_high   <= byte_value[2:0];
+            default: length        <= {length_high, byte_value};
+            endcase
+        end
+
+    // Count the payload down from the header length and flag its last byte
+    // one byte ahead, to keep the length compare off the symbol path.
+    always @(posedge fe_clk or posedge fe_rst)
+        if (fe_rst) begin
+            remaining <= 11'd0;
+            last_byte <= 1'b0;
+            lane      <= 3'd0;
+        end else if (length_byte) begin
+            remaining <= {length_high, byte_value};
+            last_byte <= length_high == 3'd0 && byte_one;
+            lane      <= 3'd0;
+        end else if (payload_byte) begin
+            remaining <= remaining - 11'd1;
+            last_byte <= remaining == 11'd2;
+            lane      <= lane + 3'd1;
+        end
+
+    // check bytes
+    always @(posedge fe_clk or posedge fe_rst)
+        if (fe_rst)
+            check_index <= 1'b0;
+        else if (payload_byte)
+            check_index <= 1'b0;
+        else if (take_byte && in_check)
+            check_index <= 1'b1;
+
+    // CRC
+    always @(posedge fe_clk or posedge fe_rst)
+        if (fe_rst)
+            crc <= 16'hFFFF;
+        else if (take_start)
+            crc <= 16'hFFFF;
+        else if (take_byte && (in_header || in_payload || in_check))
+            crc <= crc_byte(crc, byte_value);
+
+    // payload lanes
+    always @(posedge fe_clk or posedge fe_rst)
+        if (fe_rst)
+            lanes <= 64'd0;
+        else if (payload_byte)
+            lanes[8*lane +: 8] <= byte_value;
+
+    // ------------------------------------------------------------------------
+    // FIFO writes and events
+    // ------------------------------------------------------------------------
+
+    // Each word is offered once. A refused word drops the rest of the frame,
+    // because the link cannot be held back.
+    wire refused = in_valid && !in_ready;
+
+    always @(posedge fe_clk or posedge fe_rst)
+        if (fe_rst)
+            overflow <= 1'b0;
+        else if (take_start)
+            overflow <= 1'b0;
+        else if (refused)
+            overflow <= 1'b1;
+
+    always @(posedge fe_clk or posedge fe_rst)
+        if (fe_rst) begin
             in_valid      <= 1'b0;
             in_last       <= 1'b0;
             in_abort      <= 1'b0;
@@ -101,123 +253,17 @@ module fe_frame_parser (
             ev_crc_error  <= 1'b0;
             ev_overflow   <= 1'b0;
         end else begin
-            in_valid      <= 1'b0;
-            in_last       <= 1'b0;
-            in_abort      <= 1'b0;
-            ev_frame_ok   <= 1'b0;
-            ev_code_error <= 1'b0;
-            ev_crc_error  <= 1'b0;
-            ev_overflow   <= 1'b0;
-
-            // Each word is offered once. A refused word drops the rest of the
-            // frame, because the link cannot be held back.
-            if (in_valid && !in_ready) begin
-                in_abort <= 1'b1;
-                overflow <= 1'b1;
-                if (in_last)
-                    ev_overflow <= 1'b1;
-            end else if (in_valid && in_last)
-                ev_frame_ok <= 1'b1;
-
-            if (!aligned) begin
-                if (in_frame) begin
-                    in_abort      <= 1'b1;
-                    ev_code_error <= 1'b1;
-                end
-                state <= IDLE;
-
-            // code errors and misplaced control symbols
-            end else if (symbol_valid && fault) begin
-                if (in_frame && end_symbol && !symbol_error)
-                    ev_crc_error <= 1'b1;
-                else if (state != DISCARD)
-                    ev_code_error <= 1'b1;
-                if (in_frame)
-                    in_abort <= 1'b1;
-                state <= DISCARD;
-                if (!symbol_error && idle_symbol)
-                    state <= IDLE;
-                if (!symbol_error && start_symbol) begin
-                    state        <= HEADER;
-                    header_index <= 2'd0;
-                    crc          <= 16'hFFFF;
-                    overflow     <= 1'b0;
-                end
-
-            end else if (symbol_valid && symbol_k) begin
-                state <= IDLE;
-                if (start_symbol) begin
-                    state        <= HEADER;
-                    header_index <= 2'd0;
-                    crc          <= 16'hFFFF;
-                    overflow     <= 1'b0;
-                end
-                if (end_symbol) begin
-                    if (crc != 16'd0) begin
-                        in_abort     <= 1'b1;
-                        ev_crc_error <= 1'b1;
-                    end else if (overflow) begin
-                        in_abort    <= 1'b1;
-                        ev_overflow <= 1'b1;
-                    end else begin
-                        in_valid <= 1'b1;
-                        in_last  <= 1'b1;
-                    end
-                end
-
-            // data bytes
-            end else if (symbol_valid) begin
-                case (state)
-                IDLE: begin
-                    ev_code_error <= 1'b1;
-                    state         <= DISCARD;
-                end
-                HEADER: begin
-                    crc          <= crc_next;
-                    header_index <= header_index + 2'd1;
-                    case (header_index)
-                    2'd0: connection    <= symbol_data;
-                    2'd1: traffic_class <= symbol_data[0];
-                    2'd2: length_high   <= symbol_data[2:0];
-                    default: begin
-                        length   <= length_next;
-                        received <= 11'd0;
-                        state    <= PAYLOAD;
-                    end
-                    endcase
-                    if ((header_index == 2'd1 && symbol_data[7:1] != 7'd0) ||
-                        (header_index == 2'd2 && symbol_data[7:3] != 5'd0) ||
-                        (header_index == 2'd3 && !header_good)) begin
-                        ev_crc_error <= 1'b1;
-                        state        <= DISCARD;
-                    end
-                end
-                PAYLOAD: begin
-                    crc                         <= crc_next;
-                    lanes[8*received[2:0] +: 8] <= symbol_data;
-                    received                    <= received + 11'd1;
-                    if (received[2:0] == 3'd7 && !last_byte && !overflow)
-                        in_valid <= 1'b1;
-                    if (last_byte) begin
-                        state       <= CHECK;
-                        check_index <= 1'b0;
-                    end
-                end
-                CHECK: begin
-                    crc         <= crc_next;
-                    check_index <= 1'b1;
-                    if (check_index)
-                        state <= TAIL;
-                end
-                TAIL: begin
-                    // a data byte where the end of frame belongs
-                    in_abort     <= 1'b1;
-                    ev_crc_error <= 1'b1;
-                    state        <= DISCARD;
-                end
-                default: ;
-                endcase
-            end
+            in_valid      <= (payload_byte && lane == 3'd7 && !last_byte && !overflow)
+                          || (frame_end && crc_good && !overflow);
+            in_last       <= frame_end && crc_good && !overflow;
+            in_abort      <= refused || lost_frame || (fault && in_frame) || (take_byte && in_tail)
+                          || (frame_end && (!crc_good || overflow));
+            ev_frame_ok   <= in_valid && in_ready && in_last;
+            ev_code_error <= lost_frame || (fault && !short_frame && state != DISCARD)
+                          || (take_byte && state == IDLE);
+            ev_crc_error  <= short_frame || (header_byte && header_bad) || (take_byte && in_tail)
+                          || (frame_end && !crc_good);
+            ev_overflow   <= (refused && in_last) || (frame_end && crc_good && overflow);
         end
 
 endmodule

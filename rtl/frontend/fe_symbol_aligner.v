@@ -35,14 +35,20 @@ module fe_symbol_aligner #(
     wire [15:0] raw_next  = {bits, raw[15:4]};
     wire [3:0]  fill_next = fill + 4'd4;
 
+    // The comma compare runs on the incoming bits and is registered beside
+    // them, so the gearbox cuts its symbol from raw one cycle later and the
+    // compare stays out of the boundary select.
     wire [9:0] window [0:3];
-    wire [3:0] comma_at;
+    wire [3:0] comma_next;
+    reg  [3:0] comma_at;
 
     genvar start;
     generate
         for (start = 0; start < 4; start = start + 1) begin : windows
-            assign window[start]   = raw_next[start + 3 +: 10];
-            assign comma_at[start] = window[start] == COMMA_NEGATIVE || window[start] == COMMA_POSITIVE;
+            wire [9:0] incoming = raw_next[start + 3 +: 10];
+
+            assign window[start]     = raw[start + 3 +: 10];
+            assign comma_next[start] = incoming == COMMA_NEGATIVE || incoming == COMMA_POSITIVE;
         end
     endgenerate
 
@@ -62,11 +68,13 @@ module fe_symbol_aligner #(
     always @(posedge fe_clk or posedge fe_rst)
         if (fe_rst) begin
             raw          <= 16'd0;
+            comma_at     <= 4'd0;
             fill         <= 4'd0;
             symbol       <= 10'd0;
             symbol_ready <= 1'b0;
         end else begin
             raw          <= raw_next;
+            comma_at     <= comma_next;
             symbol_ready <= due || realign;
             if (realign) begin
                 symbol <= window[found];
@@ -82,14 +90,21 @@ module fe_symbol_aligner #(
     // Decode
     // ------------------------------------------------------------------------
 
+    // The decoder holds its 6b results for one cycle, so decoded_* belong
+    // to the symbol taken in the previous cycle (decode_ready).
     reg        disparity;
     reg        symbol_comma;
+    reg        decode_ready;
+    reg        decode_comma;
+    reg        output_comma;
     wire [7:0] decoded_data;
     wire       decoded_k;
     wire       decoded_error;
     wire       disparity_next;
 
-    decode_8b10b decoder (
+    decode_8b10b #(.REGISTERED(1)) decoder (
+        .clk    (fe_clk),
+        .enable (symbol_ready),
         .symbol (symbol),
         .rd_in  (disparity),
         .data   (decoded_data),
@@ -101,6 +116,9 @@ module fe_symbol_aligner #(
     always @(posedge fe_clk or posedge fe_rst)
         if (fe_rst) begin
             symbol_comma <= 1'b0;
+            decode_ready <= 1'b0;
+            decode_comma <= 1'b0;
+            output_comma <= 1'b0;
             disparity    <= 1'b0;
             symbol_valid <= 1'b0;
             symbol_data  <= 8'd0;
@@ -108,9 +126,13 @@ module fe_symbol_aligner #(
             symbol_error <= 1'b0;
         end else begin
             symbol_comma <= realign || in_step;
-            symbol_valid <= symbol_ready;
-            if (symbol_ready) begin
+            decode_ready <= symbol_ready;
+            symbol_valid <= decode_ready;
+            if (symbol_ready)
+                decode_comma <= symbol_comma;
+            if (decode_ready) begin
                 disparity    <= disparity_next;
+                output_comma <= decode_comma;
                 symbol_data  <= decoded_data;
                 symbol_k     <= decoded_k;
                 symbol_error <= decoded_error;
@@ -124,7 +146,19 @@ module fe_symbol_aligner #(
     // A comma in step counts towards lock, a comma out of step moves the
     // boundary while unlocked. Once locked, only code errors can lose lock,
     // and a run of good symbols forgives one error.
-    wire counted_comma = symbol_ready && symbol_comma && !decoded_error;
+    // The counters act on the registered decoder outputs, to keep the decoder
+    // out of the counter enables. The realign strobe is delayed by the same
+    // two cycles, so it still clears the count before the comma that caused
+    // it is counted.
+    reg  [1:0] realign_delay;
+    wire       realigned     = realign_delay[1];
+    wire       counted_comma = symbol_valid && output_comma && !symbol_error;
+
+    always @(posedge fe_clk or posedge fe_rst)
+        if (fe_rst)
+            realign_delay <= 2'd0;
+        else
+            realign_delay <= {realign_delay[0], realign};
 
     always @(posedge fe_clk or posedge fe_rst)
         if (fe_rst) begin
@@ -135,9 +169,9 @@ module fe_symbol_aligner #(
         end else if (!aligned) begin
             error_count <= 3'd0;
             good_count  <= 5'd0;
-            if (realign)
+            if (realigned)
                 comma_count <= 2'd0;
-            else if (symbol_ready && decoded_error)
+            else if (symbol_valid && symbol_error)
                 comma_count <= 2'd0;
             else if (counted_comma) begin
                 if (comma_count == ACQUIRE_COMMAS - 1)
@@ -145,8 +179,8 @@ module fe_symbol_aligner #(
                 else
                     comma_count <= comma_count + 2'd1;
             end
-        end else if (symbol_ready) begin
-            if (decoded_error) begin
+        end else if (symbol_valid) begin
+            if (symbol_error) begin
                 good_count <= 5'd0;
                 if (error_count == LOSS_ERRORS - 1) begin
                     aligned     <= 1'b0;

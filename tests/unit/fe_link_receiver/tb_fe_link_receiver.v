@@ -288,6 +288,8 @@ module tb_fe_link_receiver;
     wire       probe_rd_out;
 
     decode_8b10b probe (
+        .clk    (1'b0),
+        .enable (1'b0),
         .symbol (probe_symbol),
         .rd_in  (probe_rd),
         .data   (probe_data),
@@ -401,6 +403,38 @@ module tb_fe_link_receiver;
         end
     endtask
 
+    // raw symbols for frames that the sender cannot form
+    localparam [7:0] K_IDLE  = 8'hBC;
+    localparam [7:0] K_SOF   = 8'hFB;
+    localparam [7:0] K_EOF   = 8'hFD;
+    localparam [7:0] K_OTHER = 8'h1C;
+
+    task push_k;
+        input [7:0] value;
+        sender.push(1'b0, 1'b1, value);
+    endtask
+
+    task push_header;
+        input [7:0] connection;
+        input [7:0] class_byte;
+        input [7:0] length_high;
+        input [7:0] length_low;
+        begin
+            push_k(K_SOF);
+            sender.push(1'b0, 1'b0, connection);
+            sender.push(1'b0, 1'b0, class_byte);
+            sender.push(1'b0, 1'b0, length_high);
+            sender.push(1'b0, 1'b0, length_low);
+        end
+    endtask
+
+    task push_bytes;
+        input integer count;
+        integer i;
+        for (i = 0; i < count; i = i + 1)
+            sender.push(1'b0, 1'b0, $random);
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -461,6 +495,61 @@ module tb_fe_link_receiver;
         check(count_code - base_code == 1, "code error counted once");
         $display("errors: %0d CRC or length, %0d code", count_crc - base_crc, count_code - base_code);
         check(aligned, "alignment kept through one code error");
+
+        // misplaced control symbols and bad headers
+        base_code = count_code;
+        base_crc  = count_crc;
+        base_ok   = count_ok;
+        push_k(K_IDLE);
+        push_bytes(3);
+        push_k(K_IDLE);
+        push_k(K_EOF);
+        push_k(K_IDLE);
+        push_k(K_OTHER);
+        push_k(K_IDLE);
+        push_header(8'd70, 8'd0, 8'd0, 8'd16);
+        push_bytes(5);
+        send_frame(8'd71, 1'b1, 11'd24, 2'd0, 1'b0);
+        push_header(8'd72, 8'd0, 8'd0, 8'd20);
+        push_bytes(4);
+        push_k(K_IDLE);
+        push_header(8'd73, 8'd1, 8'd0, 8'd20);
+        push_bytes(2);
+        push_k(K_OTHER);
+        push_k(K_IDLE);
+        wait_drained;
+        check(count_code - base_code == 6, "stray data, EOF, K28.0, idle or SOF counted as code errors");
+        check(count_crc == base_crc, "no CRC error counted for misplaced control symbols");
+        check(expected_next == expected_count, "frame after an SOF inside a frame delivered");
+
+        base_code = count_code;
+        push_header(8'd74, 8'd0, 8'd0, 8'd10);
+        push_bytes(3);
+        push_k(K_EOF);
+        push_k(K_IDLE);
+        push_header(8'd75, 8'd0, 8'd0, 8'd4);
+        push_bytes(4 + 2 + 1);
+        push_k(K_EOF);
+        push_k(K_IDLE);
+        push_header(8'd76, 8'd2, 8'd0, 8'd4);
+        push_bytes(4 + 2);
+        push_k(K_EOF);
+        push_k(K_IDLE);
+        push_header(8'd77, 8'd0, 8'd8, 8'd4);
+        push_bytes(4 + 2);
+        push_k(K_EOF);
+        push_k(K_IDLE);
+        push_header(8'd78, 8'd0, 8'd0, 8'd0);
+        send_frame(8'd80, 1'b0, 11'd1, 2'd0, 1'b0);
+        push_header(8'd79, 8'd1, 8'd4, 8'd1);
+        send_frame(8'd81, 1'b1, 11'd1024, 2'd0, 1'b0);
+        wait_drained;
+        check(count_crc - base_crc == 6, "early or missing EOF, bad header bits or length counted");
+        check(count_code == base_code, "no code error counted for frame format errors");
+        check(count_ok - base_ok == 3, "only the three clean frames counted good");
+        check(expected_next == expected_count, "clean frames after the format errors delivered");
+        check(aligned, "alignment kept through format errors");
+        $display("format errors: %0d CRC or length, %0d code", count_crc - base_crc, count_code - base_code);
 
         // back-to-back short frames with a slow reader
         for (i = 0; i < 40; i = i + 1)
