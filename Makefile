@@ -9,7 +9,7 @@ SEEDS ?= 1 2 3 4
 
 UNITS_ICARUS    := common common_ecc common_fifo fe_link_receiver packet_builder eth_mac \
                    sdram_controller transport_engine port_datapath system_regbus \
-                   system_watchdog system_clock_monitor system_scrubber system_counters \
+                   system_watchdog system_clock_monitor system_scrubber system_counters system_config \
                    transport_engine_spec
 UNITS_VERILATOR := transport_engine transport_engine_spec
 

@@ -6,24 +6,24 @@ module config_copy #(
     parameter COPY       = 0,
     parameter PORTS      = 4,
     parameter LINKS      = 8,
-    parameter STATE_BITS = PORTS * 315 + 7 * LINKS + 2
+    parameter STATE_BITS = PORTS * 315 + 7 * LINKS + 2,
+    parameter SELECTS    = PORTS * 14 + LINKS
 ) (
     input  wire                   core_clk,
     input  wire                   core_rst,
 
     // this copy's end of the register crossing
     input  wire                   request_valid,
+    input  wire [48:0]            request,
+    input  wire                   prepare,
     input  wire                   issue,
     output reg                    seen,
 
-    // register at the request address, sampled before a write
-    input  wire                   prepare,
-    input  wire [31:0]            value,
-    output reg  [31:0]            current,
+    // write selects, one cycle ahead of the write
+    output reg  [SELECTS-1:0]     select,
 
     // shared next state
     input  wire [STATE_BITS-1:0]  next,
-    input  wire [5*PORTS-1:0]     enable,
     input  wire [PORTS-1:0]       command,
     output reg  [STATE_BITS-1:0]  state,
     output reg  [PORTS-1:0]       cmd_valid
@@ -31,14 +31,12 @@ module config_copy #(
 
     `include "register_map.vh"
 
-    localparam PORT_BITS = 315;
-    localparam F_RETX    = 192;
-    localparam F_PROBE   = 202;
-    localparam F_FLUSH   = 218;
-    localparam F_CONN    = 234;
-    localparam F_QUOTA   = 259;
-    localparam F_WINDOWS = 272;
-    localparam LINK_BASE = PORTS * PORT_BITS;
+    localparam PORT_BITS    = 315;
+    localparam F_RETX       = 192;
+    localparam F_FLUSH      = 218;
+    localparam LINK_BASE    = PORTS * PORT_BITS;
+    localparam PORT_SELECTS = 14;
+    localparam LINK_SELECT  = PORTS * PORT_SELECTS;
 
     // ========================================================================
     // Reset values
@@ -62,35 +60,58 @@ module config_copy #(
     assign reset_state[LINK_BASE +: STATE_BITS - LINK_BASE] = {(STATE_BITS - LINK_BASE){1'b0}};
 
     // ========================================================================
+    // Write decode
+    // ========================================================================
+    wire        write    = request[48];
+    wire [15:0] address  = {request[47:34], 2'b00};
+    wire [1:0]  op       = request[1:0];
+    wire [9:0]  offset   = address[9:0];
+    wire        writing  = prepare && write;
+    wire        port_hit = writing && (address[15:12] == 4'h1);
+    wire        link_hit = writing && (address[15:8] == 8'h02)
+                           && (address[3:0] == REG_LINK_DELAY[3:0]);
+    wire [SELECTS-1:0] decode;
+
+    generate
+        for (p = 0; p < PORTS; p = p + 1) begin : port_decode
+            wire hit = port_hit && (address[11:10] == p);
+
+            // command select first, local MAC high last
+            assign decode[PORT_SELECTS*p +: PORT_SELECTS] = {
+                hit && (offset == REG_CONN_COMMAND[9:0]) && (op != 2'd0),
+                hit && (offset == REG_CONN_WINDOWS[9:0]),
+                hit && (offset == REG_CONN_QUOTA[9:0]),
+                hit && (offset == REG_CONN_TARGET[9:0]),
+                hit && (offset == REG_FLUSH_CYCLES[9:0]),
+                hit && (offset == REG_PROBE_INTERVAL[9:0]),
+                hit && (offset == REG_RETRANSMIT[9:0]),
+                hit && (offset == REG_UDP_PORTS[9:0]),
+                hit && (offset == REG_REMOTE_IP[9:0]),
+                hit && (offset == REG_LOCAL_IP[9:0]),
+                hit && (offset == REG_REMOTE_MAC_LOW[9:0]),
+                hit && (offset == REG_REMOTE_MAC_HIGH[9:0]),
+                hit && (offset == REG_LOCAL_MAC_LOW[9:0]),
+                hit && (offset == REG_LOCAL_MAC_HIGH[9:0])
+            };
+        end
+
+        for (p = 0; p < LINKS; p = p + 1) begin : link_decode
+            assign decode[LINK_SELECT + p] = link_hit && (address[7:4] == p);
+        end
+    endgenerate
+
+    // ========================================================================
     // Registers
     // ========================================================================
-    integer index;
-
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             state     <= reset_state;
+            select    <= {SELECTS{1'b0}};
             cmd_valid <= {PORTS{1'b0}};
             seen      <= 1'b0;
-            current   <= 32'd0;
         end else begin
-            if (prepare)
-                current <= value;
-
-            // engine registers hold while another register is written
-            state <= next;
-            for (index = 0; index < PORTS; index = index + 1) begin
-                if (!enable[5*index])
-                    state[index*PORT_BITS + F_RETX +: 10]    <= state[index*PORT_BITS + F_RETX +: 10];
-                if (!enable[5*index + 1])
-                    state[index*PORT_BITS + F_PROBE +: 16]   <= state[index*PORT_BITS + F_PROBE +: 16];
-                if (!enable[5*index + 2])
-                    state[index*PORT_BITS + F_CONN +: 25]    <= state[index*PORT_BITS + F_CONN +: 25];
-                if (!enable[5*index + 3])
-                    state[index*PORT_BITS + F_QUOTA +: 13]   <= state[index*PORT_BITS + F_QUOTA +: 13];
-                if (!enable[5*index + 4])
-                    state[index*PORT_BITS + F_WINDOWS +: 32] <= state[index*PORT_BITS + F_WINDOWS +: 32];
-            end
-
+            state     <= next;
+            select    <= decode;
             cmd_valid <= command;
 
             if (issue)

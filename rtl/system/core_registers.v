@@ -64,6 +64,7 @@ module core_registers #(
     localparam PORT_BITS   = 315;
     localparam LINK_BASE   = PORTS * PORT_BITS;
     localparam STATE_BITS  = LINK_BASE + 7 * LINKS + 2;
+    localparam SELECTS     = PORTS * 14 + LINKS;
 
     // counter words
     localparam POINTER_WORD  = LINKS;
@@ -107,14 +108,12 @@ module core_registers #(
     wire [3*49-1:0]         request_data;
     wire [2:0]              seen;
     wire [3*STATE_BITS-1:0] state;
+    wire [3*SELECTS-1:0]    select;
     wire [3*PORTS-1:0]      copy_cmd_valid;
     wire [STATE_BITS-1:0]   next;
-    wire [5*PORTS-1:0]      enable;
     wire [PORTS-1:0]        command;
     wire                    prepare;
     wire                    issue;
-    wire [3*32-1:0]         current;
-    reg  [31:0]             config_value;
 
     assign req_ready = &src_ready;
 
@@ -140,18 +139,18 @@ module core_registers #(
                 .COPY       (c),
                 .PORTS      (PORTS),
                 .LINKS      (LINKS),
-                .STATE_BITS (STATE_BITS)
+                .STATE_BITS (STATE_BITS),
+                .SELECTS    (SELECTS)
             ) registers (
                 .core_clk      (core_clk),
                 .core_rst      (core_rst_tmr[c]),
                 .request_valid (request_valid[c]),
+                .request       (request_data[49*c +: 49]),
+                .prepare       (prepare),
                 .issue         (issue),
                 .seen          (seen[c]),
-                .prepare       (prepare),
-                .value         (config_value),
-                .current       (current[32*c +: 32]),
+                .select        (select[c*SELECTS +: SELECTS]),
                 .next          (next),
-                .enable        (enable),
                 .command       (command),
                 .state         (state[c*STATE_BITS +: STATE_BITS]),
                 .cmd_valid     (copy_cmd_valid[c*PORTS +: PORTS])
@@ -194,10 +193,13 @@ module core_registers #(
     // One voter per bit feeds the next state of all three copies. The
     // per-copy voter of the engine would triple this logic, and an upset in
     // any one copy's flip-flops is still outvoted and repaired in one cycle.
+    // Each copy decodes the write address from its own end of the crossing
+    // into select registers, which are voted here. An upset select or an
+    // upset crossing register therefore writes nothing.
     wire [STATE_BITS-1:0] voted;
+    wire [SELECTS-1:0]    written;
     wire [48:0]           request;
     wire                  request_seen;
-    wire [31:0]           current_voted;
     wire [PORTS-1:0]      cmd_done;
     wire [2*PORTS-1:0]    cmd_result;
 
@@ -208,11 +210,11 @@ module core_registers #(
         .y (voted)
     );
 
-    vote3 #(.WIDTH(32)) current_voter (
-        .a (current[0 +: 32]),
-        .b (current[32 +: 32]),
-        .c (current[64 +: 32]),
-        .y (current_voted)
+    vote3 #(.WIDTH(SELECTS)) select_voter (
+        .a (select[0 +: SELECTS]),
+        .b (select[SELECTS +: SELECTS]),
+        .c (select[2*SELECTS +: SELECTS]),
+        .y (written)
     );
 
     vote3 #(.WIDTH(50)) request_voter (
@@ -236,18 +238,18 @@ module core_registers #(
     config_next #(
         .PORTS      (PORTS),
         .LINKS      (LINKS),
-        .STATE_BITS (STATE_BITS)
+        .STATE_BITS (STATE_BITS),
+        .SELECTS    (SELECTS)
     ) update (
         .voted        (voted),
         .request      (request),
         .request_seen (request_seen),
-        .current      (current_voted),
+        .written      (written),
         .cmd_done     (cmd_done),
         .cmd_result   (cmd_result),
         .prepare      (prepare),
         .issue        (issue),
         .next         (next),
-        .enable       (enable),
         .command      (command)
     );
 
@@ -343,7 +345,7 @@ module core_registers #(
     // Read pipeline
     // ========================================================================
     // The configuration is sampled in the cycle before the request is issued,
-    // the counter RAM answers within seven cycles and the scrubber within
+    // the counter RAM answers within eight cycles and the scrubber within
     // ten, so the answer is sent a fixed READ_CYCLES after the request. That
     // is still well inside the SPI dummy byte.
     reg        word_stage;
@@ -407,9 +409,12 @@ module core_registers #(
                        || own_block;
 
     // configuration words
-    // The engine fields are read from their next state, which holds their
-    // vote outside a write cycle.
+    // Every port's word and the link word are registered before the block
+    // select, so the far nets from the copies end at a register.
     reg [32*PORTS-1:0] port_value;
+    reg [32*PORTS-1:0] port_sample;
+    reg [31:0]         link_sample;
+    reg [31:0]         config_value;
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : port_read
@@ -424,14 +429,14 @@ module core_registers #(
                     REG_LOCAL_IP[9:0]        : port_value[32*p +: 32] = voted[B + 96 +: 32];
                     REG_REMOTE_IP[9:0]       : port_value[32*p +: 32] = voted[B + 128 +: 32];
                     REG_UDP_PORTS[9:0]       : port_value[32*p +: 32] = {voted[B + 176 +: 16], voted[B + 160 +: 16]};
-                    REG_RETRANSMIT[9:0]      : port_value[32*p +: 32] = {12'd0, next[B + 198 +: 4], 10'd0, next[B + 192 +: 6]};
-                    REG_PROBE_INTERVAL[9:0]  : port_value[32*p +: 32] = {16'd0, next[B + 202 +: 16]};
+                    REG_RETRANSMIT[9:0]      : port_value[32*p +: 32] = {12'd0, voted[B + 198 +: 4], 10'd0, voted[B + 192 +: 6]};
+                    REG_PROBE_INTERVAL[9:0]  : port_value[32*p +: 32] = {16'd0, voted[B + 202 +: 16]};
                     REG_FLUSH_CYCLES[9:0]    : port_value[32*p +: 32] = {16'd0, voted[B + 218 +: 16]};
                     REG_PORT_STATUS[9:0]     : port_value[32*p +: 32] = {31'd0, port_down[p]};
-                    REG_CONN_TARGET[9:0]     : port_value[32*p +: 32] = {next[B + 243 +: 16], 7'd0, next[B + 242],
-                                                                         next[B + 234 +: 8]};
-                    REG_CONN_QUOTA[9:0]      : port_value[32*p +: 32] = {19'd0, next[B + 259 +: 13]};
-                    REG_CONN_WINDOWS[9:0]    : port_value[32*p +: 32] = {next[B + 288 +: 16], next[B + 272 +: 16]};
+                    REG_CONN_TARGET[9:0]     : port_value[32*p +: 32] = {voted[B + 243 +: 16], 7'd0, voted[B + 242],
+                                                                         voted[B + 234 +: 8]};
+                    REG_CONN_QUOTA[9:0]      : port_value[32*p +: 32] = {19'd0, voted[B + 259 +: 13]};
+                    REG_CONN_WINDOWS[9:0]    : port_value[32*p +: 32] = {voted[B + 288 +: 16], voted[B + 272 +: 16]};
                     REG_CONN_COMMAND[9:0]    : port_value[32*p +: 32] = {16'd0, voted[B + 307 +: 8], 3'd0, voted[B + 304],
                                                                          2'd0, voted[B + 305 +: 2]};
                     default                  : port_value[32*p +: 32] = 32'd0;
@@ -439,11 +444,16 @@ module core_registers #(
         end
     endgenerate
 
+    always @(posedge core_clk) begin
+        port_sample <= port_value;
+        link_sample <= {15'd0, link_aligned[read_link], 9'd0, voted[LINK_BASE + 7*read_link +: 7]};
+    end
+
     always @(*)
         if (port_block)
-            config_value = port_value[32*read_port +: 32];
+            config_value = port_sample[32*read_port +: 32];
         else if (link_block && read_address[3:2] == 2'd0)
-            config_value = {15'd0, link_aligned[read_link], 9'd0, voted[LINK_BASE + 7*read_link +: 7]};
+            config_value = link_sample;
         else
             config_value = 32'd0;
 
@@ -473,7 +483,7 @@ module core_registers #(
             else if (read_timer != 4'd0)
                 read_timer <= read_timer - 4'd1;
 
-            if (prepare)
+            if (issue)
                 read_data <= config_value;
 
             if (word_stage) begin

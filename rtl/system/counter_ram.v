@@ -105,7 +105,7 @@ module counter_ram #(
     reg                    clearing;
     reg                    read_wanted;
     reg  [1:0]             read_wait;
-    reg  [2:0]             drain_stage;
+    reg  [3:0]             drain_stage;
     reg  [WORD_BITS-1:0]   sum_address;
     wire                   pass_end = drain_slot && pointer == WORDS - 1;
 
@@ -114,7 +114,7 @@ module counter_ram #(
     // pass. The RAM has no read-during-write bypass, so a read slot that
     // would read the word being written waits one cycle.
     assign read_slot = read_wanted && read_wait == 2'd0
-                       && !(drain_stage[2] && sum_address == read_word);
+                       && !(drain_stage[3] && sum_address == read_word);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -140,17 +140,21 @@ module counter_ram #(
     // ========================================================================
     // Read, correct, add, write
     // ========================================================================
-    reg  [1:0]                read_stage;
-    reg  [3:0]                clear_stage;
+    reg  [2:0]                read_stage;
+    reg  [5:0]                clear_stage;
     reg  [WORD_BITS-1:0]      address_1;
     reg  [WORD_BITS-1:0]      address_2;
+    reg  [WORD_BITS-1:0]      address_3;
     reg  [1:0]                linked;
     reg  [11:0]               add_1;
     reg  [11:0]               add_2;
+    reg  [11:0]               add_3;
     reg  [63:0]               sum;
     wire [63:0]               corrected;
     wire                      single_error;
     wire                      double_error;
+    reg  [63:0]               decoded;
+    reg                       decoded_double;
 
     ecc_ram_sdp #(
         .ADDR_WIDTH      (WORD_BITS),
@@ -158,7 +162,7 @@ module counter_ram #(
         .COLLISION_FREE  (1)
     ) memory (
         .clk       (clk),
-        .wr_en     (drain_stage[2]),
+        .wr_en     (drain_stage[3]),
         .wr_addr   (sum_address),
         .wr_data   (sum),
         .rd_en     (1'b1),
@@ -168,45 +172,52 @@ module counter_ram #(
         .rd_double (double_error)
     );
 
+    // The decoded word is registered ahead of the adders for timing, so the
+    // write-back lands four cycles after its slot.
+
     // A double error clears every counter of the word.
-    wire [63:0] base   = (clear_stage[1] || double_error) ? 64'd0 : corrected;
-    wire [16:0] lane_0 = base[15:0] + add_2[2:0];
-    wire [16:0] lane_2 = base[47:32] + add_2[8:6];
+    wire [63:0] base   = (clear_stage[2] || decoded_double) ? 64'd0 : decoded;
+    wire [16:0] lane_0 = base[15:0] + add_3[2:0];
+    wire [16:0] lane_2 = base[47:32] + add_3[8:6];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            drain_stage      <= 3'd0;
-            read_stage       <= 2'd0;
-            clear_stage      <= 4'd0;
+            drain_stage      <= 4'd0;
+            read_stage       <= 3'd0;
+            clear_stage      <= 6'd0;
             ev_corrected     <= 1'b0;
             ev_uncorrectable <= 1'b0;
             ev_pass          <= 1'b0;
         end else begin
-            drain_stage      <= {drain_stage[1:0], drain_slot};
-            read_stage       <= {read_stage[0], read_slot};
-            clear_stage      <= {clear_stage[2:0], drain_slot && clearing};
+            drain_stage      <= {drain_stage[2:0], drain_slot};
+            read_stage       <= {read_stage[1:0], read_slot};
+            clear_stage      <= {clear_stage[4:0], drain_slot && clearing};
             ev_corrected     <= drain_stage[1] && !clear_stage[1] && single_error;
             ev_uncorrectable <= drain_stage[1] && !clear_stage[1] && double_error;
             ev_pass          <= pass_end && !clearing;
         end
 
     always @(posedge clk) begin
-        address_1   <= pointer;
-        address_2   <= address_1;
-        sum_address <= address_2;
-        linked      <= CARRY[2*address_1 +: 2];
-        add_1       <= {count_of(drained[15:12]), count_of(drained[11:8]),
-                        count_of(drained[7:4]), count_of(drained[3:0])};
-        add_2       <= add_1;
-        sum[15:0]   <= LANES[0] ? lane_0[15:0] : 16'd0;
-        sum[31:16]  <= LANES[1] ? base[31:16] + (linked[0] ? lane_0[16] : add_2[5:3]) : 16'd0;
-        sum[47:32]  <= LANES[2] ? lane_2[15:0] : 16'd0;
-        sum[63:48]  <= LANES[3] ? base[63:48] + (linked[1] ? lane_2[16] : add_2[11:9]) : 16'd0;
+        address_1      <= pointer;
+        address_2      <= address_1;
+        address_3      <= address_2;
+        sum_address    <= address_3;
+        linked         <= CARRY[2*address_2 +: 2];
+        add_1          <= {count_of(drained[15:12]), count_of(drained[11:8]),
+                           count_of(drained[7:4]), count_of(drained[3:0])};
+        add_2          <= add_1;
+        add_3          <= add_2;
+        decoded        <= corrected;
+        decoded_double <= double_error;
+        sum[15:0]      <= LANES[0] ? lane_0[15:0] : 16'd0;
+        sum[31:16]     <= LANES[1] ? base[31:16] + (linked[0] ? lane_0[16] : add_3[5:3]) : 16'd0;
+        sum[47:32]     <= LANES[2] ? lane_2[15:0] : 16'd0;
+        sum[63:48]     <= LANES[3] ? base[63:48] + (linked[1] ? lane_2[16] : add_3[11:9]) : 16'd0;
     end
 
     // Valid in the cycle of read_done only. Zero until the last clearing
     // write has landed.
-    assign read_done = read_stage[1];
-    assign read_data = (clearing || clear_stage != 4'd0) ? 64'd0 : corrected;
+    assign read_done = read_stage[2];
+    assign read_data = (clearing || clear_stage != 6'd0) ? 64'd0 : decoded;
 
 endmodule

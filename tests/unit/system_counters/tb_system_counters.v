@@ -232,7 +232,8 @@ module tb_system_counters;
         wait_pointer(8);
         saved = dut.memory.memory.memory[3];
         dut.memory.memory.memory[3][17] = !saved[17];
-        wait_pointer(7);
+        // the write-back lands four cycles after the visit
+        wait_pointer(8);
         check(dut.memory.memory.memory[3] == saved, "single upset rewritten");
         check(corrected_count == 1, "single upset counted");
         wait_pointer(8);
