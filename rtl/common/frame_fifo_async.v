@@ -104,19 +104,25 @@ module frame_fifo_async #(
     // check is registered to keep the adder off the pointer loop, so a
     // disagreement is acted on one cycle after it appears.
     reg  disagree;
-    wire consistent = !disagree;
-    wire commit     = write && in_last && !in_drop && !in_abort && consistent && !discard;
+    wire consistent   = !disagree;
+    wire frame_closed = write && in_last;
 
     // A frame is rewound to its start on an abort, on a disagreement and
     // at a last word that is not committed.
-    wire                rewind          = in_abort || !consistent || (write && in_last && !commit);
-    wire                advance         = write && !rewind;
-    wire [ADDR_WIDTH:0] wr_pointer_step = wr_pointer + advance;
+    wire rewind = in_abort || !consistent || (frame_closed && (in_drop || discard));
+    wire commit = frame_closed && !rewind;
+
+    // Both sums are formed from the voted pointers alone and the strobes
+    // only select among them, so the frame end of the writer never runs
+    // through a carry chain.
+    wire [ADDR_WIDTH:0] wr_pointer_plus = wr_pointer + 1'b1;
+    wire [ADDR_WIDTH:0] word_count_plus = word_count + 1'b1;
 
     always @* begin
-        wr_pointer_next  = rewind ? frame_start : wr_pointer_step;
-        frame_start_next = commit ? wr_pointer_step : frame_start;
-        word_count_next  = (rewind || (write && in_last)) ? {(ADDR_WIDTH + 1){1'b0}} : word_count + write;
+        wr_pointer_next  = rewind ? frame_start : write ? wr_pointer_plus : wr_pointer;
+        frame_start_next = commit ? wr_pointer_plus : frame_start;
+        word_count_next  = (rewind || frame_closed) ? {(ADDR_WIDTH + 1){1'b0}} :
+                           write ? word_count_plus : word_count;
     end
 
     tmr_register #(.WIDTH(ADDR_WIDTH + 1)) wr_pointer_register (
@@ -194,7 +200,7 @@ module frame_fifo_async #(
         .check (desc_check)
     );
 
-    wire                             desc_valid;
+    wire                             desc_present;
     wire                             desc_pop;
     wire [DESC_CHECK+DESC_WIDTH-1:0] desc_raw;
 
@@ -211,7 +217,7 @@ module frame_fifo_async #(
         .wr_level (desc_level),
         .rd_clk   (rd_clk),
         .rd_rst   (rd_rst),
-        .rd_valid (desc_valid),
+        .rd_valid (desc_present),
         .rd_ready (desc_pop),
         .rd_data  (desc_raw),
         .rd_level ()
@@ -221,17 +227,29 @@ module frame_fifo_async #(
     // Read side
     // ------------------------------------------------------------------------
 
-    wire [DESC_WIDTH-1:0] desc;
-    wire                  desc_single;
-    wire                  desc_double;
+    wire [DESC_WIDTH-1:0] desc_corrected;
+    wire                  desc_corrected_single;
+    wire                  desc_corrected_double;
 
     secded_decode #(.DATA_WIDTH(DESC_WIDTH)) desc_decoder (
         .data_in      (desc_raw[DESC_WIDTH-1:0]),
         .check_in     (desc_raw[DESC_CHECK+DESC_WIDTH-1:DESC_WIDTH]),
-        .data_out     (desc),
-        .single_error (desc_single),
-        .double_error (desc_double)
+        .data_out     (desc_corrected),
+        .single_error (desc_corrected_single),
+        .double_error (desc_corrected_double)
     );
+
+    // The decoded head descriptor is registered to keep the decoder off the
+    // pointer load. The register is rewritten from the encoded head every
+    // cycle, so an upset in it lasts one cycle. It is not valid in the
+    // cycle after a pop, when it still shows the descriptor just taken.
+    reg                  desc_valid;
+    reg [DESC_WIDTH-1:0] desc;
+    reg                  desc_single;
+    reg                  desc_double;
+
+    always @(posedge rd_clk)
+        {desc, desc_single, desc_double} <= {desc_corrected, desc_corrected_single, desc_corrected_double};
 
     wire [META_WIDTH-1:0] desc_meta  = desc[DESC_WIDTH-1 -: META_WIDTH];
     wire [ADDR_WIDTH:0]   desc_start = desc[2*(ADDR_WIDTH+1)+2 -: ADDR_WIDTH+1];
@@ -300,8 +318,10 @@ module frame_fifo_async #(
     always @(posedge rd_clk)
         stage_word <= memory_word;
 
+    wire [ADDR_WIDTH:0] read_pointer_plus = read_pointer + 1'b1;
+
     always @* begin
-        read_pointer_next = take ? desc_start : read_pointer + issue;
+        read_pointer_next = take ? desc_start : issue ? read_pointer_plus : read_pointer;
         frame_end_next    = take ? desc_end : frame_end;
     end
 
@@ -318,6 +338,7 @@ module frame_fifo_async #(
             frame_bad         <= 1'b0;
             frame_meta        <= 0;
             frame_tail        <= 0;
+            desc_valid        <= 1'b0;
             released_gray     <= 0;
             stage_valid       <= 0;
             stage_scrub       <= 0;
@@ -333,6 +354,7 @@ module frame_fifo_async #(
             ecc_uncorrectable <= 1'b0;
             scrub_wrap        <= 1'b0;
         end else begin
+            desc_valid        <= desc_present && !desc_pop;
             released_gray     <= to_gray(read_pointer - {{(ADDR_WIDTH - 2){1'b0}}, in_flight});
             pointer_error     <= take && desc_start != read_pointer;
             ecc_corrected     <= (take && desc_single) || (returned && word_single);

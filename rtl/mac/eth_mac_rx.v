@@ -14,10 +14,10 @@ module eth_mac_rx (
     input  wire [31:0] cfg_local_ip,
     input  wire [15:0] cfg_local_udp,
 
-    output wire        record_valid,
+    output reg         record_valid,
     input  wire        record_ready,
     output wire [63:0] record_data,
-    output wire        record_last,
+    output reg         record_last,
     output wire        record_abort,
 
     output reg         arp_valid,
@@ -353,6 +353,8 @@ module eth_mac_rx (
     reg        fcs_good;
     reg        long_enough;
     reg        arp_long_enough;
+    reg        held_valid_next;
+    reg        overflow_next;
 
     // The sender fields hold until byte 22 of the next frame, long after the
     // crossing has taken them.
@@ -366,14 +368,41 @@ module eth_mac_rx (
 
     // Valid never waits on ready here. A final word that finds the FIFO
     // full is lost, and the abort below rewinds the rest of its frame.
-    wire middle_write = packed_strobe && held_valid && !overflow;
-    wire final_write  = closing && held_valid && fcs_good && control_ok && !overflow;
-    wire accept       = final_write && record_ready;
+    wire starting     = state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
+    wire middle_write = record_valid && !record_last;
+    wire accept       = record_last && record_ready;
 
-    assign record_valid = middle_write || final_write;
     assign record_data  = {13'd0, held_word};
-    assign record_last  = final_write;
     assign record_abort = abort;
+
+    always @* begin
+        held_valid_next = held_valid;
+        if (starting)
+            held_valid_next = 1'b0;
+        if (packed_strobe)
+            held_valid_next = 1'b1;
+        if (closing)
+            held_valid_next = 1'b0;
+
+        overflow_next = overflow;
+        if (starting)
+            overflow_next = !record_ready;
+        else if (state == FRAME && !record_ready)
+            overflow_next = 1'b1;
+    end
+
+    // The FIFO write strobes are registered, so the verdict on the last
+    // record is formed in the frame_end cycle. A frame that holds a record
+    // ends at least 18 bytes after its last header field, so the checks have
+    // settled by then. Closing and starting are low inside a frame, which
+    // reduces the next held and overflow states to room_next.
+    wire strobe_next  = frame_byte && records_on && record_lane == 3'd7;
+    wire fcs_next     = (crc == 32'hDEBB20E3) && !error_seen;
+    wire control_next = !ip_bad && address_ok && ip_match && udp_match &&
+                        checksum_ok && length_ok && index >= control_end;
+    wire room_next    = (held_valid || packed_strobe) && !overflow && record_ready;
+    wire middle_next  = strobe_next && room_next;
+    wire final_next   = frame_end && room_next && fcs_next && control_next;
 
     // ========================================================================
     // End of frame
@@ -387,7 +416,7 @@ module eth_mac_rx (
             arp_long_enough <= 1'b0;
         end else begin
             closing         <= frame_end;
-            fcs_good        <= (crc == 32'hDEBB20E3) && !error_seen;
+            fcs_good        <= fcs_next;
             long_enough     <= index >= control_end;
             arp_long_enough <= index >= 11'd46;
         end
@@ -398,6 +427,8 @@ module eth_mac_rx (
             held_word     <= 51'd0;
             frame_written <= 1'b0;
             overflow      <= 1'b0;
+            record_valid  <= 1'b0;
+            record_last   <= 1'b0;
             abort         <= 1'b0;
             arp_valid     <= 1'b0;
             ev_frame_good <= 1'b0;
@@ -414,23 +445,22 @@ module eth_mac_rx (
             ev_dropped    <= 1'b0;
             ev_overflow   <= 1'b0;
 
-            if (state == PREAMBLE && rx_dv && rx_byte == 8'hD5) begin
-                held_valid    <= 1'b0;
+            held_valid   <= held_valid_next;
+            overflow     <= overflow_next;
+            record_valid <= middle_next || final_next;
+            record_last  <= final_next;
+
+            if (starting)
                 frame_written <= 1'b0;
-                overflow      <= !record_ready;
-            end else if (state == FRAME && !record_ready)
-                overflow <= 1'b1;
 
             if (packed_strobe) begin
-                held_valid <= 1'b1;
-                held_word  <= {packed_check, packed_record};
+                held_word <= {packed_check, packed_record};
                 if (middle_write)
                     frame_written <= 1'b1;
             end
 
             if (closing) begin
-                held_valid <= 1'b0;
-                abort      <= frame_written && !accept;
+                abort <= frame_written && !accept;
 
                 ev_frame_good <= fcs_good;
                 ev_fcs_error  <= !fcs_good;

@@ -216,6 +216,7 @@ module async_fifo_bench #(
             if (phase % 4 == 3) begin
                 // full back-pressure, nothing read for a while
                 receiving = 0;
+                source_idle_percent = 0;
                 repeat (3 * DEPTH) @(posedge wr_clk);
                 check(!wr_ready && wr_level == DEPTH, "full FIFO holds the writer");
                 receiving = 1;

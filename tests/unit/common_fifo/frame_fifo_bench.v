@@ -383,6 +383,25 @@ module frame_fifo_bench #(
             ready_in_reset = ready_in_reset + 1;
     end
 
+    // Read cycles from the last word of a frame to the first word of the
+    // next, and the time from a commit to the first word on an empty FIFO
+    integer rd_cycle = 0;
+    integer last_end_cycle = -1;
+    integer widest_gap = 0;
+    real    first_word_time = -1.0;
+
+    always @(posedge rd_clk) begin
+        rd_cycle = rd_cycle + 1;
+        if (out_valid && first_word_time < 0.0)
+            first_word_time = $realtime;
+        if (out_valid && out_ready) begin
+            if (out_first && last_end_cycle >= 0 && rd_cycle - last_end_cycle > widest_gap)
+                widest_gap = rd_cycle - last_end_cycle;
+            if (out_last)
+                last_end_cycle = rd_cycle;
+        end
+    end
+
     // The released pointer crosses in Gray code, so on clean traffic it may
     // change in one bit per read cycle at most.
     reg       watch_gray = 0;
@@ -709,6 +728,44 @@ module frame_fifo_bench #(
         traffic_checks;
 
         // --------------------------------------------------------------------
+        // Frame spacing and fall-through latency
+        // --------------------------------------------------------------------
+
+        scenario = "frame spacing";
+        reset_fifo(3, 0);
+        clear_counts;
+        source_idle_percent = 0;
+        sink_idle_percent   = 0;
+        start_traffic(12, 1, 3);
+        sink_on = 0;
+        repeat (200) @(posedge wr_clk);
+        last_end_cycle = -1;
+        widest_gap     = 0;
+        sink_on = 1;
+        drain(2000);
+        traffic_checks;
+        $display("frame_fifo wr %0.1f ns: back-to-back frames leave %0d read cycles apart at most",
+                 2 * WR_HALF, widest_gap);
+        check(frames_good == 12, "every back-to-back frame out");
+        check(widest_gap > 0 && widest_gap <= 5, "back-to-back frames at most five read cycles apart");
+
+        scenario = "fall-through latency";
+        reset_fifo(3, 0);
+        clear_counts;
+        repeat (20) @(posedge rd_clk);
+        first_word_time = -1.0;
+        start_traffic(1, 2, 2);
+        drain(2000);
+        traffic_checks;
+        $display("frame_fifo wr %0.1f ns: first word %0.1f ns after the commit on an empty FIFO",
+                 2 * WR_HALF, first_word_time - commit_time[(next_id - 1) % 4096]);
+        check(first_word_time > commit_time[(next_id - 1) % 4096], "first word after its commit");
+        check(first_word_time - commit_time[(next_id - 1) % 4096] <= 2 * WR_HALF + 9 * 2 * RD_HALF,
+              "first word within one write and nine read cycles of the commit");
+        source_idle_percent = 20;
+        sink_idle_percent   = 20;
+
+        // --------------------------------------------------------------------
         // Reset of one side alone in mid-frame
         // --------------------------------------------------------------------
 
@@ -799,6 +856,27 @@ module frame_fifo_bench #(
             endcase
             tolerated = -1;
         end
+
+        // An upset in the decoded head descriptor while the reader waits is
+        // overwritten from the encoded copy before the descriptor is taken.
+        scenario = "decoded descriptor upset";
+        reset_fifo(3, 0);
+        clear_counts;
+        start_traffic(3, 4, 8);
+        sink_on = 0;
+        repeat (120) @(posedge rd_clk);
+        check(dut.desc_valid, "second descriptor waits at the head");
+        target = {$random} % 43;
+        #1;
+        dut.desc = dut.desc ^ (43'd1 << target);
+        dut.desc_double = 1'b1;
+        repeat (2) @(posedge rd_clk);
+        sink_on = 1;
+        drain(2000);
+        traffic_checks;
+        check(frames_good == 3, "decoded descriptor upset leaves every frame intact");
+        check(count_pointer_error == 0 && count_uncorrectable == 0 && count_corrected == 0,
+              "decoded descriptor upset raises no error strobe");
 
         // --------------------------------------------------------------------
         // Scrub pass, read-only
