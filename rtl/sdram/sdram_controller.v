@@ -481,7 +481,7 @@ module sdram_controller #(
 
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
-        .DESC_ADDR_WIDTH (5),
+        .DESC_ADDR_WIDTH (4),
         .META_WIDTH      (3)
     ) read_buffer (
         .wr_clk            (sdram_clk),

@@ -89,7 +89,7 @@ module sdram_sequencer #(
     localparam       SLOT_BEATS    = 512;
     localparam [9:0] RESERVE_WORDS = 10'd131;
     localparam       BUFFER_WORDS  = 512;
-    localparam       BUFFER_FRAMES = 32;
+    localparam       BUFFER_FRAMES = 16;
     localparam       READ_DELAY    = CAS_LATENCY + CAPTURE_CYCLES;
     localparam       ROW_CYCLES    = (T_RC - T_RP > T_RAS) ? T_RC - T_RP : T_RAS;
 
