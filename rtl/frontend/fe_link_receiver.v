@@ -231,7 +231,7 @@ module fe_link_receiver #(
 
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
-        .DESC_ADDR_WIDTH (4),
+        .DESC_ADDR_WIDTH (5),
         .META_WIDTH      (20)
     ) link_fifo (
         .wr_clk            (fe_clk),
