@@ -78,7 +78,7 @@ module admission_copy_lean #(
     output wire [23:0]                 probe_word,
     output wire                        cmd_done,
     output wire [1:0]                  cmd_result,
-    output wire [15:0]                 ev_counts,
+    output wire [4:0]                  ev_code,
     output wire [3:0]                  ev_flags
 );
 
@@ -151,25 +151,22 @@ module admission_copy_lean #(
     assign next_out = pc_next;
 
     lean_microcode_rom rom (
-        .clk (clk), .address (rst ? 9'd0 : next_voted),
+        .clk (clk), .rst (rst), .address (rst ? 9'd0 : next_voted),
         .target (u_target), .cond (u_cond), .inv (u_inv), .ra (u_ra), .ra_c (u_ra_c), .lane (u_lane),
-        .lane_c (u_lane_c), .asrc (u_asrc), .wmode (u_wmode), .wa (u_wa), .wl (u_wl), .acc_we (u_acc_we)
+        .lane_c (u_lane_c), .asrc (u_asrc), .wmode (u_wmode), .wa (u_wa), .wl (u_wl), .acc_we (u_acc_we),
+        .op (u_op), .msel (u_msel), .ev (u_ev), .rd (u_rd), .wr (u_wr), .rd_word (u_rd_word),
+        .class_ld (u_class_ld), .fl_op (u_fl_op), .err_clr (u_err_clr), .call (u_call), .retc (u_retc),
+        .wa_c (u_wa_c), .wl_c (u_wl_c), .push_free (u_push_free), .pop_free (u_pop_free),
+        .pop_done (u_pop_done), .pop_attn (u_pop_attn), .push_cont (u_push_cont), .clr_rderr (u_clr_rderr),
+        .clr_cmd (u_clr_cmd), .chunk_clr (u_chunk_clr), .chunk_inc (u_chunk_inc), .blk_set (u_blk_set),
+        .ready_set (u_ready_set), .take_new (u_take_new), .take_ctrl (u_take_ctrl), .resp (u_resp),
+        .probe (u_probe), .cmd_done (u_cmd_done), .conn_reset (u_conn_reset), .tail (u_tail),
+        .dispatch (u_dispatch), .st (u_st), .conn_ld (u_conn_ld), .linger (u_linger), .rel (u_rel),
+        .result (u_result), .hold (u_hold)
     );
 
     lean_microcode store (
-        .pc (pc),
-        .msel (u_msel), .op (u_op), .st (u_st), .wa_c (u_wa_c), .wl_c (u_wl_c),
-        .rd (u_rd), .rd_word (u_rd_word),
-        .wr (u_wr),
-        .push_free (u_push_free), .pop_free (u_pop_free), .pop_done (u_pop_done), .pop_attn (u_pop_attn),
-        .push_cont (u_push_cont),
-        .clr_rderr (u_clr_rderr), .clr_cmd (u_clr_cmd),
-        .conn_ld (u_conn_ld), .class_ld (u_class_ld),
-        .fl_op (u_fl_op), .chunk_clr (u_chunk_clr), .chunk_inc (u_chunk_inc), .blk_set (u_blk_set),
-        .linger (u_linger), .err_clr (u_err_clr), .ready_set (u_ready_set),
-        .take_new (u_take_new), .take_ctrl (u_take_ctrl), .resp (u_resp), .rel (u_rel), .probe (u_probe),
-        .cmd_done (u_cmd_done), .result (u_result), .ev (u_ev), .conn_reset (u_conn_reset),
-        .hold (u_hold), .call (u_call), .tail (u_tail), .ret (u_ret), .retc (u_retc), .dispatch (u_dispatch)
+        .pc (pc), .ret (u_ret)
     );
 
     // ========================================================================
@@ -502,10 +499,8 @@ module admission_copy_lean #(
         ready_next = ready | u_ready_set;
 
         linger_next = linger;
-        if (u_linger == LINGER_INC)
-            linger_next = linger + 13'd1;
-        else if (u_linger == LINGER_DEC && linger != 13'd0)
-            linger_next = linger - 13'd1;
+        if (u_linger == LINGER_INC || (u_linger == LINGER_DEC && linger != 13'd0))
+            linger_next = linger + {{12{u_linger == LINGER_DEC}}, 1'b1};
     end
 
     // ========================================================================
@@ -662,7 +657,7 @@ module admission_copy_lean #(
     assign probe_word  = {conn, rf[15:0]};
     assign cmd_done    = u_cmd_done;
     assign cmd_result  = u_result;
-    assign ev_counts   = (u_ev[4] && advance) ? (16'd1 << u_ev[3:0]) : 16'd0;
+    assign ev_code     = {u_ev[4] && advance, u_ev[3:0]};
     assign ev_flags    = {sweep_wrap, u_conn_reset,
                           (loading && word_double) || (u_pop_free && free_double),
                           (loading && word_single) || (u_pop_free && free_single) || sweep_fix};

@@ -32,9 +32,19 @@ FIELDS = [
     ("call", 1), ("tail", 1), ("ret", 1), ("retc", 1), ("dispatch", 1),
 ]
 
-# Fields held in the block RAM of each copy, 36 bits; the rest stay in LUTs.
+# Fields held in the first block RAM of each copy, 36 bits
 ROM_FIELDS = ["target", "cond", "inv", "ra", "ra_c", "lane", "lane_c", "asrc", "wmode", "wa", "wl",
               "acc_we"]
+
+# Second block RAM: the busiest fields as they are, then one code that
+# numbers the combinations of the sparse fields. The return strobe stays in
+# LUTs, because with it the combinations need a sixth code bit.
+EXTRA_FIELDS = ["op", "msel", "ev", "rd", "wr", "rd_word", "class_ld", "fl_op", "err_clr", "call",
+                "retc"]
+CODED_FIELDS = ["wa_c", "wl_c", "push_free", "pop_free", "pop_done", "pop_attn", "push_cont",
+                "clr_rderr", "clr_cmd", "chunk_clr", "chunk_inc", "blk_set", "ready_set", "take_new",
+                "take_ctrl", "resp", "probe", "cmd_done", "conn_reset", "tail", "dispatch", "st",
+                "conn_ld", "linger", "rel", "result", "hold"]
 
 ASRC = {"lane": 0, "lane12": 1, "misc": 2}
 MSEL = {"ACC": 0, "NEWL3": 1, "CVAL": 2, "CMDINC": 4, "CMDQ": 5, "CMDW0": 6,
@@ -549,17 +559,56 @@ def banner(name, text):
             "// Written by gen_microcode.py, edit the program there.", ""]
 
 
+def pack(fields, layout):
+    value = 0
+    for name, size in layout:
+        value = (value << size) | fields.get(name, 0)
+    return value
+
+
+def code_words(words):
+    codes = {(0,) * len(CODED_FIELDS): 0}
+    for fields in words:
+        combination = tuple(fields.get(name, 0) for name in CODED_FIELDS)
+        codes.setdefault(combination, len(codes))
+    size = max(1, (len(codes) - 1).bit_length())
+    return codes, size
+
+
+def store_lines(name, words, layout):
+    bits = sum(size for _, size in layout)
+    lines = ["    initial begin",
+             "        for (index = 0; index < 512; index = index + 1)",
+             "            %s[index] = %d'd0;" % (name, bits)]
+    for address, fields in enumerate(words):
+        value = pack(fields, layout)
+        if value:
+            lines.append("        %s[%d] = %d'h%x;" % (name, address, bits, value))
+    lines.append("    end")
+    return lines
+
+
 def emit(words, labels, folder):
     width = dict(FIELDS)
-    logic = [(name, size) for name, size in FIELDS if name not in ROM_FIELDS]
+    codes, code_size = code_words(words)
+    held = ROM_FIELDS + EXTRA_FIELDS + CODED_FIELDS
+    logic = [(name, size) for name, size in FIELDS if name not in held]
     rom = [(name, width[name]) for name in ROM_FIELDS]
+    extra = [(name, width[name]) for name in EXTRA_FIELDS] + [("code", code_size)]
+    coded = [(name, width[name]) for name in CODED_FIELDS]
     bits = sum(size for _, size in rom)
-    if bits > 36:
-        raise SystemExit("block RAM fields take %d bits, more than 36" % bits)
+    extra_bits = sum(size for _, size in extra)
+    for layout_bits in (bits, extra_bits):
+        if layout_bits > 36:
+            raise SystemExit("block RAM fields take %d bits, more than 36" % layout_bits)
+    for fields in words:
+        fields["code"] = codes[tuple(fields.get(name, 0) for name in CODED_FIELDS)]
+    if pack(words[0], extra):
+        raise SystemExit("word 0 must hold no field of the second block RAM")
 
     lines = banner("lean_microcode.v", "Control store of the lean engine in LUTs (generated)")
     lines.append("module lean_microcode (")
-    lines.append("    input  wire [8:0]  pc,")
+    lines.append("    input  wire [8:0]  pc" + ("," if logic else ""))
     lines.append(",\n".join("    output reg  %-7s %s" % ("[%d:0]" % (size - 1) if size > 1 else "", name)
                             for name, size in logic))
     lines.append(");")
@@ -569,10 +618,13 @@ def emit(words, labels, folder):
         lines.append("        %-10s = %d'd0;" % (name, size))
     lines.append("        case (pc)")
     for address, fields in enumerate(words):
+        body = " ".join("%s = %d'd%d;" % (name, width[name], value)
+                        for name, value in sorted(fields.items())
+                        if name in width and name not in held and value)
+        if not body:
+            continue
         names = [key for key in labels if labels[key] == address]
         note = "  // " + ", ".join(names) if names else ""
-        body = " ".join("%s = %d'd%d;" % (name, width[name], value)
-                        for name, value in sorted(fields.items()) if name not in ROM_FIELDS)
         lines.append("            9'd%d: begin %s end%s" % (address, body, note))
     lines.append("            default: ;")
     lines.append("        endcase")
@@ -585,31 +637,55 @@ def emit(words, labels, folder):
     lines = banner("lean_microcode_rom.v", "Control store of the lean engine in block RAM (generated)")
     lines.append("module lean_microcode_rom (")
     lines.append("    input  wire        clk,")
+    lines.append("    input  wire        rst,")
     lines.append("    input  wire [8:0]  address,")
-    lines.append(",\n".join("    output wire %-7s %s" % ("[%d:0]" % (size - 1) if size > 1 else "", name)
-                            for name, size in rom))
+    ports = ["    output wire %-7s %s" % ("[%d:0]" % (size - 1) if size > 1 else "", name)
+             for name, size in rom + extra[:-1]]
+    ports += ["    output reg  %-7s %s" % ("[%d:0]" % (size - 1) if size > 1 else "", name)
+              for name, size in coded]
+    lines.append(",\n".join(ports))
     lines.append(");")
     lines.append("")
     lines.append("    reg [%d:0] store [0:511];" % (bits - 1))
+    lines.append("    reg [%d:0] extra_store [0:511];" % (extra_bits - 1))
     lines.append("    reg [%d:0] control;" % (bits - 1))
+    lines.append("    reg [%d:0] extra;" % (extra_bits - 1))
+    lines.append("    wire [%d:0] code;" % (code_size - 1))
     lines.append("")
     lines.append("    integer index;")
     lines.append("")
-    lines.append("    initial begin")
-    lines.append("        for (index = 0; index < 512; index = index + 1)")
-    lines.append("            store[index] = %d'd0;" % bits)
-    for address, fields in enumerate(words):
-        value = 0
-        for name, size in rom:
-            value = (value << size) | fields.get(name, 0)
-        if value:
-            lines.append("        store[%d] = %d'h%x;" % (address, bits, value))
-    lines.append("    end")
+    lines += store_lines("store", words, rom)
+    lines.append("")
+    lines += store_lines("extra_store", words, extra)
     lines.append("")
     lines.append("    always @(posedge clk)")
     lines.append("        control <= store[address];")
     lines.append("")
+    lines.append("    // The strobes of the second word act outside the copy, so reset clears")
+    lines.append("    // them at once rather than one cycle later through the address.")
+    lines.append("    always @(posedge clk or posedge rst)")
+    lines.append("        if (rst)")
+    lines.append("            extra <= %d'd0;" % extra_bits)
+    lines.append("        else")
+    lines.append("            extra <= extra_store[address];")
+    lines.append("")
     lines.append("    assign {%s} = control;" % ", ".join(name for name, _ in rom))
+    lines.append("    assign {%s} = extra;" % ", ".join(name for name, _ in extra))
+    lines.append("")
+    lines.append("    // Sparse fields")
+    lines.append("    always @* begin")
+    for name, size in coded:
+        lines.append("        %-10s = %d'd0;" % (name, size))
+    lines.append("        case (code)")
+    for combination, number in sorted(codes.items(), key=lambda item: item[1]):
+        if not number:
+            continue
+        body = " ".join("%s = %d'd%d;" % (name, width[name], value)
+                        for name, value in zip(CODED_FIELDS, combination) if value)
+        lines.append("            %d'd%d: begin %s end" % (code_size, number, body))
+    lines.append("            default: ;")
+    lines.append("        endcase")
+    lines.append("    end")
     lines.append("")
     lines.append("endmodule")
     with open(os.path.join(folder, "lean_microcode_rom.v"), "w") as handle:

@@ -5,6 +5,7 @@
 
 module lean_microcode_rom (
     input  wire        clk,
+    input  wire        rst,
     input  wire [8:0]  address,
     output wire [8:0]   target,
     output wire [5:0]   cond,
@@ -17,11 +18,52 @@ module lean_microcode_rom (
     output wire [2:0]   wmode,
     output wire [3:0]   wa,
     output wire [1:0]   wl,
-    output wire         acc_we
+    output wire         acc_we,
+    output wire [3:0]   op,
+    output wire [3:0]   msel,
+    output wire [4:0]   ev,
+    output wire [1:0]   rd,
+    output wire [1:0]   wr,
+    output wire [1:0]   rd_word,
+    output wire [1:0]   class_ld,
+    output wire [3:0]   fl_op,
+    output wire         err_clr,
+    output wire         call,
+    output wire         retc,
+    output reg          wa_c,
+    output reg          wl_c,
+    output reg          push_free,
+    output reg          pop_free,
+    output reg          pop_done,
+    output reg          pop_attn,
+    output reg          push_cont,
+    output reg          clr_rderr,
+    output reg          clr_cmd,
+    output reg          chunk_clr,
+    output reg          chunk_inc,
+    output reg          blk_set,
+    output reg          ready_set,
+    output reg          take_new,
+    output reg          take_ctrl,
+    output reg          resp,
+    output reg          probe,
+    output reg          cmd_done,
+    output reg          conn_reset,
+    output reg          tail,
+    output reg          dispatch,
+    output reg  [2:0]   st,
+    output reg  [1:0]   conn_ld,
+    output reg  [1:0]   linger,
+    output reg          rel,
+    output reg  [1:0]   result,
+    output reg          hold
 );
 
     reg [35:0] store [0:511];
+    reg [32:0] extra_store [0:511];
     reg [35:0] control;
+    reg [32:0] extra;
+    wire [4:0] code;
 
     integer index;
 
@@ -267,9 +309,233 @@ module lean_microcode_rom (
         store[252] = 36'h5e0000000;
     end
 
+    initial begin
+        for (index = 0; index < 512; index = index + 1)
+            extra_store[index] = 33'd0;
+        extra_store[1] = 33'h80030001;
+        extra_store[2] = 33'h2;
+        extra_store[3] = 33'h3;
+        extra_store[4] = 33'h4040080;
+        extra_store[5] = 33'h44000;
+        extra_store[6] = 33'h48000;
+        extra_store[7] = 33'h4c000;
+        extra_store[9] = 33'h20000000;
+        extra_store[11] = 33'h10000;
+        extra_store[12] = 33'h14000;
+        extra_store[13] = 33'h18000;
+        extra_store[14] = 33'h1c004;
+        extra_store[15] = 33'h10010000;
+        extra_store[16] = 33'h14000;
+        extra_store[17] = 33'h18000;
+        extra_store[18] = 33'h1c000;
+        extra_store[19] = 33'h14080085;
+        extra_store[24] = 33'h1a00000;
+        extra_store[25] = 33'he0000006;
+        extra_store[26] = 33'h20000;
+        extra_store[27] = 33'h20007;
+        extra_store[28] = 33'h16080088;
+        extra_store[32] = 33'h20000;
+        extra_store[33] = 33'h120000000;
+        extra_store[34] = 33'h49;
+        extra_store[35] = 33'h2000;
+        extra_store[36] = 33'ha0000000;
+        extra_store[38] = 33'h40000000;
+        extra_store[39] = 33'ha0000000;
+        extra_store[40] = 33'h80080;
+        extra_store[44] = 33'h40000000;
+        extra_store[46] = 33'h3000;
+        extra_store[48] = 33'h80000000;
+        extra_store[50] = 33'h10000100a;
+        extra_store[51] = 33'h1d00000;
+        extra_store[52] = 33'he000000b;
+        extra_store[53] = 33'h20000;
+        extra_store[54] = 33'hc0000000;
+        extra_store[55] = 33'h160000c;
+        extra_store[58] = 33'h1808008d;
+        extra_store[63] = 33'h4a;
+        extra_store[65] = 33'he;
+        extra_store[68] = 33'h1f0000f;
+        extra_store[69] = 33'h10;
+        extra_store[70] = 33'h40;
+        extra_store[74] = 33'h40;
+        extra_store[79] = 33'hc000000;
+        extra_store[80] = 33'he000000;
+        extra_store[81] = 33'h8000000;
+        extra_store[82] = 33'hbb00311;
+        extra_store[83] = 33'haa000000;
+        extra_store[84] = 33'hac000000;
+        extra_store[85] = 33'hae000000;
+        extra_store[87] = 33'h40;
+        extra_store[89] = 33'h1c00011;
+        extra_store[90] = 33'h40;
+        extra_store[92] = 33'h40;
+        extra_store[93] = 33'hc000000;
+        extra_store[94] = 33'he000000;
+        extra_store[95] = 33'ha000011;
+        extra_store[96] = 33'h52;
+        extra_store[97] = 33'h2000;
+        extra_store[98] = 33'h40;
+        extra_store[99] = 33'h3000;
+        extra_store[101] = 33'h200;
+        extra_store[102] = 33'h4;
+        extra_store[103] = 33'ha0000020;
+        extra_store[104] = 33'h80080;
+        extra_store[105] = 33'ha0000013;
+        extra_store[107] = 33'h13;
+        extra_store[108] = 33'h20001;
+        extra_store[109] = 33'he0000014;
+        extra_store[110] = 33'h20000;
+        extra_store[111] = 33'h20;
+        extra_store[112] = 33'h20;
+        extra_store[114] = 33'h15;
+        extra_store[115] = 33'h100;
+        extra_store[117] = 33'h40000000;
+        extra_store[118] = 33'h60000000;
+        extra_store[121] = 33'h80080;
+        extra_store[125] = 33'h40000000;
+        extra_store[127] = 33'h40000000;
+        extra_store[128] = 33'h1900000;
+        extra_store[129] = 33'h40;
+        extra_store[132] = 33'h40000000;
+        extra_store[134] = 33'ha0000000;
+        extra_store[135] = 33'h80080;
+        extra_store[139] = 33'h80080;
+        extra_store[145] = 33'h60000000;
+        extra_store[146] = 33'h60000000;
+        extra_store[147] = 33'h1e00000;
+        extra_store[149] = 33'h52;
+        extra_store[152] = 33'h1800000;
+        extra_store[153] = 33'h1900000;
+        extra_store[154] = 33'h1700000;
+        extra_store[155] = 33'h400c0016;
+        extra_store[156] = 33'h80080;
+        extra_store[157] = 33'h12000017;
+        extra_store[160] = 33'h20000000;
+        extra_store[162] = 33'h80000013;
+        extra_store[163] = 33'hc0000000;
+        extra_store[165] = 33'h1000018;
+        extra_store[166] = 33'h120000000;
+        extra_store[167] = 33'h2000000;
+        extra_store[168] = 33'h20000;
+        extra_store[172] = 33'h20000;
+        extra_store[173] = 33'h13;
+        extra_store[174] = 33'h13;
+        extra_store[175] = 33'h80000013;
+        extra_store[176] = 33'h619;
+        extra_store[177] = 33'h52;
+        extra_store[182] = 33'h40000000;
+        extra_store[184] = 33'h1300018;
+        extra_store[185] = 33'h1400018;
+        extra_store[186] = 33'h1100018;
+        extra_store[187] = 33'h1200018;
+        extra_store[188] = 33'h3a;
+        extra_store[191] = 33'h2000;
+        extra_store[192] = 33'h3000;
+        extra_store[194] = 33'h3000;
+        extra_store[195] = 33'h2000;
+        extra_store[196] = 33'h80080;
+        extra_store[197] = 33'h80000;
+        extra_store[201] = 33'h40002000;
+        extra_store[202] = 33'h3000;
+        extra_store[203] = 33'h80080;
+        extra_store[207] = 33'h40000000;
+        extra_store[208] = 33'h60000000;
+        extra_store[209] = 33'h40000000;
+        extra_store[212] = 33'h40000000;
+        extra_store[213] = 33'he000000b;
+        extra_store[215] = 33'h20019;
+        extra_store[216] = 33'h40000700;
+        extra_store[218] = 33'h150001b;
+        extra_store[219] = 33'h3c;
+        extra_store[223] = 33'h20;
+        extra_store[224] = 33'h20;
+        extra_store[225] = 33'h20;
+        extra_store[226] = 33'h51d;
+        extra_store[227] = 33'h4c080;
+        extra_store[231] = 33'h40;
+        extra_store[234] = 33'h40;
+        extra_store[242] = 33'h40000000;
+        extra_store[247] = 33'h40000000;
+        extra_store[249] = 33'h81e;
+        extra_store[252] = 33'h452;
+    end
+
     always @(posedge clk)
         control <= store[address];
 
+    // The strobes of the second word act outside the copy, so reset clears
+    // them at once rather than one cycle later through the address.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            extra <= 33'd0;
+        else
+            extra <= extra_store[address];
+
     assign {target, cond, inv, ra, ra_c, lane, lane_c, asrc, wmode, wa, wl, acc_we} = control;
+    assign {op, msel, ev, rd, wr, rd_word, class_ld, fl_op, err_clr, call, retc, code} = extra;
+
+    // Sparse fields
+    always @* begin
+        wa_c       = 1'd0;
+        wl_c       = 1'd0;
+        push_free  = 1'd0;
+        pop_free   = 1'd0;
+        pop_done   = 1'd0;
+        pop_attn   = 1'd0;
+        push_cont  = 1'd0;
+        clr_rderr  = 1'd0;
+        clr_cmd    = 1'd0;
+        chunk_clr  = 1'd0;
+        chunk_inc  = 1'd0;
+        blk_set    = 1'd0;
+        ready_set  = 1'd0;
+        take_new   = 1'd0;
+        take_ctrl  = 1'd0;
+        resp       = 1'd0;
+        probe      = 1'd0;
+        cmd_done   = 1'd0;
+        conn_reset = 1'd0;
+        tail       = 1'd0;
+        dispatch   = 1'd0;
+        st         = 3'd0;
+        conn_ld    = 2'd0;
+        linger     = 2'd0;
+        rel        = 1'd0;
+        result     = 2'd0;
+        hold       = 1'd0;
+        case (code)
+            5'd1: begin push_free = 1'd1; end
+            5'd2: begin ready_set = 1'd1; end
+            5'd3: begin dispatch = 1'd1; end
+            5'd4: begin conn_reset = 1'd1; end
+            5'd5: begin pop_done = 1'd1; end
+            5'd6: begin st = 3'd4; end
+            5'd7: begin push_free = 1'd1; linger = 2'd2; end
+            5'd8: begin pop_attn = 1'd1; end
+            5'd9: begin conn_ld = 2'd3; end
+            5'd10: begin conn_ld = 2'd2; end
+            5'd11: begin st = 3'd3; end
+            5'd12: begin rel = 1'd1; hold = 1'd1; end
+            5'd13: begin clr_rderr = 1'd1; end
+            5'd14: begin clr_cmd = 1'd1; conn_ld = 2'd1; end
+            5'd15: begin cmd_done = 1'd1; result = 2'd1; end
+            5'd16: begin cmd_done = 1'd1; result = 2'd2; end
+            5'd17: begin cmd_done = 1'd1; end
+            5'd18: begin tail = 1'd1; end
+            5'd19: begin wa_c = 1'd1; end
+            5'd20: begin st = 3'd5; linger = 2'd1; end
+            5'd21: begin take_ctrl = 1'd1; end
+            5'd22: begin take_new = 1'd1; end
+            5'd23: begin pop_free = 1'd1; end
+            5'd24: begin resp = 1'd1; end
+            5'd25: begin wl_c = 1'd1; end
+            5'd26: begin chunk_clr = 1'd1; end
+            5'd27: begin chunk_inc = 1'd1; rel = 1'd1; hold = 1'd1; end
+            5'd28: begin blk_set = 1'd1; end
+            5'd29: begin push_cont = 1'd1; end
+            5'd30: begin probe = 1'd1; hold = 1'd1; end
+            default: ;
+        endcase
+    end
 
 endmodule

@@ -94,7 +94,7 @@ module transport_engine #(
     wire [37:0] rel_word   [0:2];
     wire        probe_out  [0:2];
     wire [23:0] probe_word [0:2];
-    wire [15:0] counts     [0:2];
+    wire [4:0]  codes      [0:2];
     wire [3:0]  flags      [0:2];
 
     wire [71:0] word_raw;
@@ -126,7 +126,7 @@ module transport_engine #(
         .resp_valid (resp_out[0]), .resp_word (resp_word[0]), .rel_valid (rel_out[0]), .rel_word (rel_word[0]),
         .probe_valid (probe_out[0]), .probe_word (probe_word[0]),
         .cmd_done (cmd_done_tmr[0]), .cmd_result (cmd_result_tmr[0 +: 2]),
-        .ev_counts (counts[0]), .ev_flags (flags[0])
+        .ev_code (codes[0]), .ev_flags (flags[0])
     );
 
     (* keep_hierarchy *)
@@ -152,7 +152,7 @@ module transport_engine #(
         .resp_valid (resp_out[1]), .resp_word (resp_word[1]), .rel_valid (rel_out[1]), .rel_word (rel_word[1]),
         .probe_valid (probe_out[1]), .probe_word (probe_word[1]),
         .cmd_done (cmd_done_tmr[1]), .cmd_result (cmd_result_tmr[2 +: 2]),
-        .ev_counts (counts[1]), .ev_flags (flags[1])
+        .ev_code (codes[1]), .ev_flags (flags[1])
     );
 
     (* keep_hierarchy *)
@@ -178,7 +178,7 @@ module transport_engine #(
         .resp_valid (resp_out[2]), .resp_word (resp_word[2]), .rel_valid (rel_out[2]), .rel_word (rel_word[2]),
         .probe_valid (probe_out[2]), .probe_word (probe_word[2]),
         .cmd_done (cmd_done_tmr[2]), .cmd_result (cmd_result_tmr[4 +: 2]),
-        .ev_counts (counts[2]), .ev_flags (flags[2])
+        .ev_code (codes[2]), .ev_flags (flags[2])
     );
 
     // ========================================================================
@@ -317,11 +317,15 @@ module transport_engine #(
         .y ({probe_valid, probe_conn, probe_incarnation})
     );
 
-    vote3 #(.WIDTH(20)) status_voter (
-        .a ({counts[0], flags[0]}),
-        .b ({counts[1], flags[1]}),
-        .c ({counts[2], flags[2]}),
-        .y ({ev_counts, ev_scrub_wrap, ev_conn_reset, ev_ecc_uncorrectable, ev_ecc_corrected})
+    wire [4:0] ev_code;
+
+    vote3 #(.WIDTH(9)) status_voter (
+        .a ({codes[0], flags[0]}),
+        .b ({codes[1], flags[1]}),
+        .c ({codes[2], flags[2]}),
+        .y ({ev_code, ev_scrub_wrap, ev_conn_reset, ev_ecc_uncorrectable, ev_ecc_corrected})
     );
+
+    assign ev_counts = ev_code[4] ? 16'd1 << ev_code[3:0] : 16'd0;
 
 endmodule
