@@ -4,12 +4,12 @@
 
 import re
 
-# Tile columns of each copy's stripe; the gaps of five columns keep the copies
+# Tile columns of each copy's stripe; the gaps of four columns keep the copies
 # out of each other's logic tiles and configuration frames.
 STRIPES = {
-    "a": (36, 49),
-    "b": (55, 68),
-    "c": (74, 87),
+    "a": (28, 45),
+    "b": (50, 67),
+    "c": (72, 89),
 }
 
 # Tile rows of each port's band, split at the block RAM rows 22, 46 and 70.
