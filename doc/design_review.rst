@@ -13,18 +13,23 @@ out to break the plan by working concrete cases through it step by step
 recomputing its budgets. Only faults that could be shown with a failing case
 were reported. The plan was then fixed, and no requirement was eased. The
 first round found DR-01 to DR-15, and a second round on the fixed plan found
-DR-16 to DR-20. Later changes to the architecture, such as the priority
-class in the release logic, get the same review and add rows.
+DR-16 to DR-20. The change of the admission engine from a pipeline to a
+sequential engine was reviewed in the same way and found DR-21 to DR-30.
+Later changes to the architecture, such as the priority class in the release
+logic, get the same review and add rows.
 
 ----------------
 2  Review table
 ----------------
 
-The following table lists every finding with its fix and the test or run
-that covers it. Each test or run is marked "passes", "fails (listed miss)",
-"not yet written" or "not yet run". A seeded model variant "fails as it
-must" when the checker reports the error that the variant was seeded for. A
-part of a fix that has no RTL yet is marked "not built".
+The following table lists every finding with its fix and the test or run that
+covers it. Rows DR-21 to DR-30 come from the review of the change to a
+sequential engine, and their fixes are those of the micro-sequenced engine
+that was built (Specification, Section 3.4). Each test or run is marked
+"passes", "fails (listed miss)", "not yet written" or "not yet run". A seeded
+model variant "fails as it must" when the checker reports the error that the
+variant was seeded for. A part of a fix that has no RTL yet is marked "not
+built".
 
 =====  =========================================  ========  =========================================  ================================================
 ID     Failing case                               Severity  Fix                                        Covered by
@@ -33,26 +38,25 @@ DR-01  A data frame without credit had nowhere    high      Every packet gets a 
        to wait. Holding it stopped the whole                copy on arrival and waits on its           (not yet run). tests/unit/transport_engine_spec,
        port and overflowed the link FIFOs in                connection's list. A quota per connection  others_released_beside_starved_connection,
        about 100 us, and dropping it lost data.             bounds its slots.                          starved_connection_releases_nothing and
-                                                                                                       starved_connection_drops_at_quota (pass against
-                                                                                                       the engine of commit c2f68e1).
+                                                                                                       starved_connection_drops_at_quota (pass on
+                                                                                                       commit cc998b2).
 DR-02  With one mixed list per connection, a      high      One list per class per connection, freed   tests/unit/transport_engine, lost request with
        data ACK behind a lost request either                by that class's ACK. Ordered release       later data acknowledged (passes).
        freed the request or left acknowledged               merges the two heads by order index.       tests/unit/transport_engine_spec,
        data timing out.                                                                                lost_request_retransmitted and
-                                                                                                       acknowledged_data_not_retransmitted (pass
-                                                                                                       against the engine of commit c2f68e1).
+                                                                                                       acknowledged_data_not_retransmitted (pass on
+                                                                                                       commit cc998b2).
                                                                                                        model/tests/test_engine_rules.py covers the rule
                                                                                                        (passes).
-DR-03  Two new packets in S3 and S4 both saw the  high      Port-wide resources are allocated outside  tests/unit/transport_engine, full tracker from 4
-       last free slot, and the second overwrote             the pipeline or reserved in S0.            connections (passes).
-       a live entry.                                                                                   tests/unit/transport_engine_spec,
-                                                                                                       full_tracker_no_slot_twice and the invariant
-                                                                                                       slot_never_handed_out_twice (pass against the
-                                                                                                       engine of commit c2f68e1). Sequencer model
-                                                                                                       checks slot ownership and that a new packet
-                                                                                                       never takes a slot in use (passes,
-                                                                                                       Specification, Section 11.3). No seeded variant
-                                                                                                       covers it.
+DR-03  Two new packets in S3 and S4 both saw the  high      The engine takes one event at a time, and  tests/unit/transport_engine, full tracker from 4
+       last free slot, and the second overwrote             only the new-packet event pops a slot      connections (passes).
+       a live entry.                                        from the free-slot queue, so no two        tests/unit/transport_engine_spec,
+                                                            events see the same free slot.             full_tracker_no_slot_twice and the invariant
+                                                                                                       slot_never_handed_out_twice (pass on commit
+                                                                                                       cc998b2). Sequencer model checks slot ownership
+                                                                                                       and that a new packet never takes a slot in use
+                                                                                                       (passes, Specification, Section 11.3). No seeded
+                                                                                                       variant covers it.
 DR-04  A retransmission from a 1 KB slot could    high      Header and payload share a 2 KB slot, and  tests/unit/port_datapath, retransmission from
        not rebuild its header, and the tracker              the tracker entry is one 64-bit codeword.  SDRAM with the stored header (passes). Top-level
        entry needed 69 bits in a 58-bit word.                                                          case ``retransmit`` (not yet run).
@@ -67,15 +71,14 @@ DR-06  A packet waiting for SDRAM was overtaken   medium    The scheduler sends 
        connection still in staging.                                                                    far-end peer checks that first sends follow
                                                                                                        release order in top-level case ``short`` with
                                                                                                        the behavioural engine (passes).
-DR-07  With a register after the encoder, the     high      The interlock covers S1 to S4. A pass in   tests/unit/transport_engine, back-to-back events
-       next event of a connection read the old              the write register needs none, because     on one connection (passes).
-       word and reused a sequence number.                   its write lands before the waiting pass    tests/unit/transport_engine_spec,
-                                                            reads.                                     back_to_back_all_accepted,
-                                                                                                       back_to_back_sequence_numbers and
-                                                                                                       back_to_back_all_released (pass against the
-                                                                                                       engine of commit c2f68e1). Sequencer model
-                                                                                                       invariant "list holds its own consecutive
-                                                                                                       sequence numbers" (passes).
+DR-07  With a register after the encoder, the     high      The engine takes one event at a time and   tests/unit/transport_engine, back-to-back events
+       next event of a connection read the old              writes a connection's words back before    on one connection (passes).
+       word and reused a sequence number.                   it selects the next event, so no event     tests/unit/transport_engine_spec,
+                                                            reads a stale word and no interlock is     back_to_back_all_accepted,
+                                                            needed.                                    back_to_back_sequence_numbers and
+                                                                                                       back_to_back_all_released (pass on commit
+                                                                                                       cc998b2). Sequencer model invariant "list holds
+                                                                                                       its own consecutive sequence numbers" (passes).
 DR-08  The watchdog ran on a PLL clock, so a      high      The watchdog runs on the internal          tests/unit/system_watchdog with the core PLL
        lost lock held it in reset and the reload            oscillator with a power-on reset only.     lock held low (passes)
        never came.
@@ -84,8 +87,10 @@ DR-09  A double error before the SDRAM copy was   high      Such a frame is drop
        an ordered connection.                               connection when read.                      tests/unit/port_datapath, ``rd_error`` to a
                                                                                                        poisoned frame and ``rd_error_valid`` (passes).
                                                                                                        Drop of a packet with ``pkt_error`` (not yet
-                                                                                                       written). Connection reset by the engine on
-                                                                                                       ``rd_error`` (not built).
+                                                                                                       written). tests/unit/transport_engine_spec,
+                                                                                                       read_error_resets_connection and
+                                                                                                       read_error_leaves_other_connections (pass on
+                                                                                                       commit cc998b2).
 DR-10  Single reset, command and clock-loss       high      These flip-flops are triplicated per       Upset injection into these flip-flops in
        flip-flops fed all three copies, so one              copy, a core reset rebuilds the tables,    core_registers and clock_monitor (not yet run).
        upset could clear them all or repeat an              and events from single units carry         Upset Injection on the Transport Engine, Section
@@ -94,16 +99,17 @@ DR-11  64-byte frames gave 1.1 M packets/s per    high      The builder packs fr
        port, 135% of the wire, against a claimed            bursts are as long as the packet, and the  below it, where frames are dropped and counted
        812,000.                                             smallest mean packet is derived and        (not yet run)
                                                             stated.
-DR-12  A tracker entry split over two words did   high      One codeword per entry, and the owner is   A double error in a tracker entry in the upset
-       not fit, and a double error loses the                found from the list pointer that reaches   campaign (Upset Injection on the Transport
-       owner.                                               the entry.                                 Engine) resets only its owner (passes); the
-                                                                                                       engine testbench checks it (passes).
+DR-12  A tracker entry split over two words did   high      One codeword per entry. The owner is       tests/unit/transport_engine, tracker double
+       not fit, and a double error loses the                found from the list that reaches the       error resets the owner (passes) and other
+       owner.                                               entry and is closed, but entries behind    connection continues after tracker double error
+                                                            the broken one are not freed               (fails, listed miss). Upset campaign ram2entry
+                                                            (Specification, Section 4.11).             runs (pass on commit cc998b2).
 DR-13  An SDRAM controller cannot hold a write    medium    Four EBRs per controller, with the         ``make synth`` gives 180 DP16KD of 208, more
        and a read buffer from two clock domains             arithmetic recorded in the specification.  than the 152 of the plan and the 168 of the
-       in two EBRs.                                                                                    estimate, because the connection record needs
-                                                                                                       five table words (Specification, Section 1.2).
-                                                                                                       The LUT check of ``make pack`` fails (listed
-                                                                                                       miss).
+       in two EBRs.                                                                                    estimate, because the record of the earlier
+                                                                                                       pipelined engine took five table words
+                                                                                                       (Specification, Section 1.2). The LUT check of
+                                                                                                       ``make pack`` fails (listed miss).
 DR-14  A 64-bit word with start, end and count    medium    Each stream FIFO has a SECDED descriptor   tests/unit/common_fifo, descriptor single and
        needs 77 bits with ECC, and in-band                  FIFO in LUT RAM.                           double errors (passes)
        boundaries let one double error misframe
@@ -140,4 +146,75 @@ DR-20  A lost CREDIT record blocked its           high      While packets wait f
        connection for ever, because nothing else            and none are outstanding, a PROBE goes     transport_messages_no_probe (fails as it must).
        made the far end send another.                       out every probe interval, and the far end  tests/unit/transport_engine, PROBE check (not
                                                             answers with its ACK and CREDIT.           yet run in the top-level test).
+DR-21  The sweep read an entry between an ACK's   high      The sweep only reads. A due entry or a     tests/unit/transport_engine_spec,
+       read and write, wrote the corrected old              double error goes to a findings queue,     retransmission_only_of_sent_entry,
+       SENT word back over the freed entry and              and its event reads the entry again and    timeout_retransmission_timing and the
+       queued a timeout, so an acknowledged or              acts only if it is due by its own stamp.   reset_mid_traffic checks (pass on commit
+       reused slot was sent again.                          A single error is written back only if     cc998b2). Sequencer model variant
+                                                            the sequencer has not written the tracker  admission_sequencer_no_timeout_recheck (fails as
+                                                            since the sweep read. The sweep starts     it must). Upset campaign ram1 runs (pass on
+                                                            after the rebuild.                         commit cc998b2). No test places a sweep read
+                                                                                                       between an event's read and write of one entry.
+DR-22  With free slots linked through the         high      Free slots sit in their own SECDED queue   tests/unit/transport_engine_spec,
+       entries, two packets that closed during              of 4,096 x 18, which only the new-packet   full_tracker_no_slot_twice,
+       one long event both took slot 100, or a              event pops.                                full_tracker_takes_every_free_slot and
+       late head update lost a freed slot.                                                             slot_never_handed_out_twice (pass on commit
+                                                                                                       cc998b2). The sequencer model links its free
+                                                                                                       list and does not cover the queue. Top-level
+                                                                                                       test with packets closing on both links at once
+                                                                                                       (not yet written).
+DR-23  A late ACK freed a slot whose              high      ACK and close turn a BUSY entry into       tests/unit/transport_engine_spec,
+       retransmission read was queued, the slot             ACKED_BUSY, which is freed only on done.   acked_busy_slot_not_reused,
+       was reused, and the read sent another                Done carries only the slot and is not      acked_busy_slot_held_until_done,
+       connection's packet before its admission.            matched on connection and sequence, which  acked_busy_slot_returns_on_done and
+                                                            is safe because a BUSY slot is never       retransmitting_slot_not_reused_before_done (pass
+                                                            reused.                                    on commit cc998b2). Variants
+                                                                                                       admission_sequencer_free_busy and
+                                                                                                       transport_messages_free_busy_on_ack (fail as
+                                                                                                       they must).
+DR-24  A double error in the next pointer of a    high      Free entries hold no pointer. A double     None. No test injects an error into the
+       free entry cut off the rest of the free              error in a free-slot queue word loses      free-slot queue.
+       list, and the port dropped every frame               that slot only, and the packet that pops
+       until a core reset.                                  it is dropped as finding no slot and
+                                                            counted. The queue is not scrubbed
+                                                            (Specification, Section 4.11).
+DR-25  A double error in a list word or a next    medium    Partly fixed. A tracker double error met   tests/unit/transport_engine, other connection
+       pointer left the entries of a reset                  on the lists of the connection in hand     continues after tracker double error (fails,
+       connection on no list. They kept timing              closes it, and one found by the sweep      listed miss). Upset campaign ram2record and
+       out after the reopen and leaked slots.               clears the entry and closes the owner      ram2entry runs (pass on commit cc998b2). No test
+                                                            found by a search of every list. Entries   checks the free slot count after a double error
+                                                            behind the broken one, and every entry     in a list word.
+                                                            after a double error in a connection
+                                                            word, are not freed and keep timing out
+                                                            until a core reset.
+DR-26  An owner search or a long close walked up  medium    Partly fixed. Releases are bounded at      None. No test runs a long walk at full rate.
+       to 4,096 entries in one event while new              seven per event, with a continuation for
+       packets waited, and a link FIFO                      the rest. Freeing by ACK and close, the
+       overflowed.                                          NAK walk and the owner search each still
+                                                            run as one event of up to about 25,000
+                                                            cycles, 32,000 for the owner search
+                                                            (Specification, Section 4.11).
+DR-27  A control frame that needed 64             medium    A continuation queue of 16 places and a    Sequencer model variant
+       continuations overflowed the small                   flag in the record, so a connection is     admission_sequencer_drop_continuation (fails as
+       continuation queue, and a lost CREDIT                queued once. Control records, new packets  it must). No test fills the queue.
+       continuation left admitted packets                   and scrub slots start only while the
+       unreleased for good.                                 queue has room. A configure command is
+                                                            not held back and can overflow a full
+                                                            queue (Specification, Section 4.11).
+DR-28  An event costs at least 12 cycles rather   medium    The budget is restated from measured       Cycle counts under the upset testbench traffic
+       than 8, and scrub slots as events took               event costs, about 1.1 M packets/s per     on commit cc998b2. Full-length run with a busy
+       20% of the engine, so the claimed 1.5 to             port with one control record per two       count per engine (not yet run).
+       2.2 M packets/s was not reached.                     packets and 0.82 M with 1.5, and a CLOSED
+                                                            connection costs a scrub slot of one
+                                                            word. The priority is stated
+                                                            (Specification, Sections 3.4 and 8.6).
+DR-29  One arithmetic unit shared by the copies   low       Each copy has its own 16-bit adder and     Synthesis of commit cc998b2 alone gives 2,220
+       gave all three the same wrong credit                 operand path, counted with the copy's      LUT cells in each copy. Upset campaign flop runs
+       limit after one upset in its operand                 cells.                                     into one copy (pass on commit cc998b2).
+       register.
+DR-30  The plan's budgets and its pipeline model  low       A sequencer model replaces the pipeline    make model, admission_sequencer passes and its
+       still described the pipeline, and that               model. It was written for the plan, so it  four variants fail as they must (Specification,
+       model could not find DR-21 to DR-23.                 does not cover the free-slot queue, the    Section 11.3).
+                                                            findings queue or the sweep write-back of
+                                                            the RTL (Specification, Section 11.2).
 =====  =========================================  ========  =========================================  ================================================

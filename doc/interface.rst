@@ -204,10 +204,10 @@ rated event rate per counter, at most  1 in 16 cycles              1 in 16 cycle
 A counter loses no event while its source fires at most five times between
 two visits of its word and once more in the cycle of the visit, which the
 rated rate ensures. Sources that fire at the same time never delay one
-another. Engine events can come in bursts at one per cycle, for example for
-a CONTROL frame of many records, and a burst loses whatever exceeds five
-events of one counter between two visits, plus the one taken in the visit
-cycle.
+another. An engine event counter fires at most once in 7 core cycles, and a
+burst above the rated rate, for example for a CONTROL frame of many stale
+records, loses whatever exceeds five events of one counter between two
+visits, plus the one taken in the visit cycle.
 
 A count appears in its register at most 100 core cycles (1.1 us) after its
 event. The first pass of each counter RAM after a core reset clears it, and
@@ -265,17 +265,17 @@ forwarded clock present (led[3]).
 The RAMs are counted in 24 groups, one per unit instance and one for each
 counter RAM. The following table gives the groups.
 
-========  ==========================================================
+========  =============================================================
 Group g   RAMs
-========  ==========================================================
+========  =============================================================
 0 to 7    link FIFO and descriptors of link g
-8 to 11   connection tables and tracker of port g - 8
+8 to 11   connection table, tracker and free-slot queue of port g - 8
 12 to 15  staging buffer of port g - 12
 16 to 19  MAC transmit and receive FIFOs of port g - 16
 20, 21    SDRAM buffers and array of channel g - 20
 22        counter RAM of the scrubber block
 23        counter RAM of the port and link blocks
-========  ==========================================================
+========  =============================================================
 
 The following table gives the registers of the block.
 
@@ -291,6 +291,10 @@ Address           Name             Type  Content
 ================  ===============  ====  ====================================================
 
 The SDRAM array is not scrubbed, so its errors appear only as reads are made.
+An engine reports a pass of its group at the end of each tracker sweep, so
+the pass count of groups 8 to 11 does not show the connection table pass.
+The free-slot queue and the engine's control stores are not scrubbed (the
+specification, Section 4.11, Departures of the engine).
 A counter RAM is scrubbed by its own round robin (Section 3), so group 23
 never counts a coverage miss and has no SCRUB_MISSED bit. A double error in
 a counter word clears every counter of the word.
@@ -344,15 +348,17 @@ Offset    Name                Type  Reset     Content
 
 The specification gives the use of the timeout and the retry limit in Section
 4.8, Timeout and retry, of the probe interval in Section 4.9, Probe, and of
-the flush time-out in Section 3.2, Packet builder. The retry count of a
-tracker entry holds 4 bits, so every retry limit from 0 to 15 can be reached.
-A change takes effect for the next decision that uses it.
+the flush time-out in Section 3.2, Packet builder. A timeout above 15 acts
+as 15. The retry count of a tracker entry holds 3 bits and stops at the
+limit, so reaching a limit of 1 to 7 is counted once, and a limit of 0 or
+above 7 is never counted. A change takes effect for the next decision that
+uses it.
 
 3.5  Connection commands
 ========================
 
-A connection is opened or closed by writing its parameters and then the
-command. The following table gives the registers, at offsets from
+A connection is opened, configured or closed by writing its parameters and
+then the command. The following table gives the registers, at offsets from
 0x1000 + 0x400 p.
 
 =======  ==================  ====  ======  ============================================
@@ -376,26 +382,41 @@ The following table gives the result codes.
 Code  Result    Cause
 ====  ========  ===================================================================
 0     ok        the command was carried out
-1     rejected  open on a connection that is not CLOSED or with a window above
-                32,768, close on a CLOSED connection, and every configure
-2     busy      open while entries of the connection are still held, for example
-                while an earlier close is still freeing them
+1     rejected  open on a connection that is not CLOSED, close or configure on a
+                CLOSED connection, and open or configure with a quota or window
+                outside 1 to 4,095
+2     busy      open on a connection that was closed since its last open, while
+                any tracker entry of the port is ACKED_BUSY (the specification,
+                Section 4.11, Departures of the engine)
 ====  ========  ===================================================================
 
-The quota is used as written and is not range-checked. A window from 4,096
-to 32,768 acts as 4,096. Operation 3 (configure) is always rejected, so the
-quota and windows of a connection are changed by closing and opening it
-again. Rejected commands are counted (engine event 15), and busy ones are
-not.
+Configure replaces the quota and both windows of a connection that is not
+CLOSED and keeps its state, sequence numbers, order index, credit limit,
+incarnation and ordered flag. It takes the connection from CONN_TARGET and
+ignores the incarnation and ordered flag there. A raised window or quota
+takes effect at once, and a lower one only holds back later packets. Rejected
+commands are counted (engine event 15), and busy ones are not.
+
+The engine reads the command fields when it carries the command out, not
+when the command is written. It takes the connection, ordered flag,
+incarnation, quota and windows from CONN_TARGET, CONN_QUOTA and CONN_WINDOWS,
+and the operation from bits 1:0 of the data of the last register access that
+crossed into the core domain. A command can wait for the running engine event
+for up to about 32,000 core cycles (360 us). The controller must therefore
+write no register from the command write until pending reads clear. Note that
+a register read carries the data of the last SPI write across, so a write to
+any register, a watchdog kick included, followed by a poll of CONN_COMMAND
+can change the operation.
 
 A write with operation 0 is ignored, and so is a command written while one is
 pending. The count of completed commands is 8 bits wide, wraps, and is
 cleared by a core reset with the rest of the port configuration. To issue a
 command, the controller reads CONN_COMMAND, checks that pending is clear and
 notes the count, writes the command, and polls until pending is clear and the
-count has advanced by one. Open and close follow the specification, Section
-4.1, Connection states and incarnation, and Section 4.10, Close. The
-incarnation must differ from the one the connection last used.
+count has advanced by one. Open, configure and close follow the
+specification, Section 4.1, Connection states and incarnation, and Section
+4.10, Close. The incarnation must differ from the one the connection last
+used.
 
 3.6  Port counters
 ==================
@@ -428,8 +449,8 @@ i    Counts
 6    retransmissions by timeout
 7    control records dropped for bad parity
 8    control records whose incarnation differs from the connection's
-9    control records ignored (connection CLOSED, ACK value out of range,
-     or NAK)
+9    control records ignored (connection CLOSED, ACK or NAK value out of
+     range, NAK of an entry that is not SENT, or NAK while the port is down)
 10   done reports for a slot that is neither BUSY nor ACKED_BUSY
 11   connections opened
 12   connections closed by command
@@ -518,8 +539,14 @@ and the credit limit it grants. It must:
 5. answer every PROBE with an ACK record for each class and a CREDIT record,
    carrying the probe's incarnation.
 
-NAK is not built in the engine. A NAK record is counted as ignored (engine
-event 9) and changes nothing, so a gap is repaired only by the timeout.
+A NAK record asks for the SENT entry of its class with the given sequence
+number to be sent again as a retransmission. The engine finds the entry by
+walking the class list from its head, at 5 core cycles per entry, so a NAK
+far behind the head holds the engine for up to about 20,000 cycles. A NAK of
+an entry that is not SENT, with a value outside the range from the
+acknowledged sequence number to the release frontier, or while the port is
+down, is ignored and counted (engine event 9). A NAK is a hint, and the
+timeout covers its loss.
 
 The endpoint sends data of a connection only after it has received a record
 with the connection's current incarnation, so the far end has reset its state
@@ -550,30 +577,33 @@ counted as dropped with the connection CLOSED (engine event 1).
 5  Concurrent requests
 -----------------------
 
-The engine takes one event per cycle in the priority order of the
-specification, Section 3.4, Admission engine, and holds back an event whose
-connection is in the pipeline, so events on one connection are applied one
-after the other. The following table gives the outcome wherever requests can
-meet on one address or resource.
+The engine takes one event at a time in the priority order of the
+specification, Section 3.4, Admission engine, and writes back the words of
+its connection before it selects the next, so events are applied one after
+the other. The following table gives the outcome wherever requests can meet
+on one address or resource.
 
 =============================================  ================================================================
 Requests                                       Outcome
 =============================================  ================================================================
 an ACK and a new packet of one connection in   The ACK is applied first. The new packet enters after it and gets
 one cycle                                      the next sequence number, and the ACK cannot cover it, because
-                                               its value is checked against the next sequence number held
-                                               before the packet entered.
+                                               its value is checked against the release frontier held before
+                                               the packet entered.
 an open command to a connection with packets   Rejected (result 1), and nothing changes.
 outstanding
-a close command to a connection with packets   Completed (result 0). SENT, WAITING and ADMITTED entries are
-outstanding                                    freed, BUSY entries become ACKED_BUSY and are freed on done, and
-                                               a packet already queued may still go out with the old
+a close command to a connection with packets   Completed (result 0). SENT and WAITING entries are freed in the
+outstanding                                    same event, BUSY entries become ACKED_BUSY and are freed on done,
+                                               and a packet already queued may still go out with the old
                                                incarnation, which the far end discards after the next open.
-an open command while a close is still         Busy (result 2). The controller writes the command again.
-freeing entries
-a scrub slot and a functional write of one     The order is that of the pipeline. The scrub waits in S0 while
-connection table word                          the connection is in flight, so its write-back never overwrites
-                                               a newer write.
+an open command after a close while an entry   Busy (result 2). The controller writes the command again.
+of the port is ACKED_BUSY
+a command and a register write while it is     The write can change the command (Section 3.5).
+pending
+a configure command while the continuation     The command is carried out, and a continuation that it posts
+queue is full                                  overwrites a queued one (the specification, Section 4.11).
+a scrub slot and a functional write of one     The scrub slot is an event of its own and waits for the running
+connection table word                          event, so its write-back never overwrites a newer write.
 a scrub of a staging word and a packet write   The packet write wins. A packet write to the word between the
 of that word                                   scrub read and its write-back cancels the write-back, and the
                                                write-back cycle holds pkt_ready low, so the two never meet at the
@@ -590,20 +620,23 @@ releases of different connections              Sent strictly in release order. A
 an engine answer that reuses a slot still      The stale buffer is retired in the cycle after the answer, and
 named by a staging buffer, and the lookup of   the lookup waits in that cycle. The stale buffer stays in use
 that slot for a send                           until its queued SDRAM copy has read it.
-a sweep read-modify-write and a functional     The first access completes, and the second waits and sees its
-write of one tracker entry                     write.
+a sweep read and a functional write of one     The sweep writes a corrected single error back only if the
+tracker entry                                  engine has not written the tracker since the sweep read. An event
+                                               that acts on a sweep finding reads the entry again and acts only
+                                               if it is still due.
 an ACK for a slot whose retransmission is      The slot becomes ACKED_BUSY. The retransmission is sent or
-queued                                         cancelled (the order is free), and the slot returns to the free
-                                               list only on done.
-a NAK and an ACK or a timeout for one entry    The NAK is ignored and counted (engine event 9) in either order,
-                                               so only the ACK or the timeout acts on the entry.
+queued                                         cancelled (the order is free), and the slot returns to the
+                                               free-slot queue only on done.
+a NAK and an ACK or a timeout for one entry    The first to be applied acts. After an ACK the NAK is out of
+                                               range, and after a retransmission the entry is BUSY, so the
+                                               other request is ignored (a NAK is counted as engine event 9).
 two ports' SDRAM writes to one channel         Served round robin, one whole burst at a time. The order between
                                                ports is free, and each port's writes keep their order.
 an SDRAM read and a write of one slot          A read accepted after the last word of the write returns the
                                                written data.
-a CREDIT and a timeout for one connection      The CREDIT is applied first and may release one packet. The
-                                               retransmission follows, and further packets that the CREDIT
-                                               admitted are released by continuation events after it.
+a CREDIT and a timeout for one connection      A sweep finding that is queued when the CREDIT arrives is served
+                                               first. The CREDIT then releases up to seven packets, and a
+                                               continuation event releases the rest.
 a control record with a stale incarnation      Dropped and counted (engine event 8), with no change
                                                in any state, also while the connection is OPENING.
 a close command and a control record of one    The command is applied first, and the record then finds the

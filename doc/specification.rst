@@ -39,47 +39,50 @@ Unit                                               Count  LUTs each  EBRs each  
 =================================================  =====  =========  =========  ==========
 Ethernet MAC with IP/UDP framing                       4      3,000          4          16
 Front-end link receiver (with packet builder)          8        700          2          16
-Admission engine, triplicated control                  4      4,500          8          32
-Retransmit tracker                                     4      1,800         16          64
+Admission engine, triplicated control                  4      4,500         10          40
+Retransmit tracker                                     4      1,800         20          80
 Transmit staging and scheduler                         4        600          8          32
 SDRAM controller with ECC                              2      1,900          4           8
 RAM scrubber and upset counters                        1      1,200          0           0
 Register bus, watchdog, clock monitors                 1      1,000          0           0
-Total                                                        51,200                    168
+Total                                                        51,200                    192
 =================================================  =====  =========  =========  ==========
 
-The requirement gives 148 EBRs. Two units need more, so the figure of 168
-(81% of the device) is kept with its arithmetic. Each SDRAM controller holds
+The requirement gives 148 EBRs. Three units need more, so the figure of 192
+(92% of the device) is kept with its arithmetic. Each SDRAM controller holds
 a write buffer and a read buffer written from different clock domains, and a
 512 x 72 buffer needs two EBRs, so the controller needs 4 EBRs rather than 2.
-The admission engine needs 256 bits of state per connection (Section 2.8),
-which is four 72-bit codewords read in one cycle. Each of its two state
-tables is therefore two codewords wide and takes 4 EBRs, so the engine needs
-8 EBRs rather than 4. The LUT total of the estimates is 61% of the device.
+The admission engine keeps its connection records in one table of
+1,024 x 72 (4 EBRs) and adds two block RAMs per copy for its control store
+(Section 3.4), so it needs 10 EBRs rather than 4. The tracker adds its
+free-slot queue of 4,096 x 18 (4 EBRs) to the 16 EBRs of its entries, so it
+needs 20 rather than 16. The LUT total of the estimates is 61% of the device.
 
 1.2  Synthesized size
 =====================
 
 The full design was synthesized with ``make synth`` and packed with ``make
-pack`` (Full-Design Synthesis and Pack, Section 1). It does not fit the device
-as built, and it has not been placed. The following table gives the figures
-of the pack.
+pack`` on commit ebaf619 (Full-Design Synthesis and Pack, Section 1). The
+following table gives the figures of the pack.
 
-============  =======  =======  ====
-Resource         Used   Device   Use
-============  =======  =======  ====
-TRELLIS_COMB  141,630   83,640  169%
-TRELLIS_FF     79,742   83,640   95%
-DP16KD            180      208   86%
-TRELLIS_IO        202      365   55%
-EHXPLLL             3        4   75%
-============  =======  =======  ====
+============  =======  =======  =====
+Resource         Used   Device    Use
+============  =======  =======  =====
+TRELLIS_COMB   82,517   83,640  98.7%
+TRELLIS_FF     36,465   83,640    44%
+DP16KD            196      208    94%
+TRELLIS_IO        202      365    55%
+EHXPLLL             3        4    75%
+============  =======  =======  =====
 
-Most of the excess is in the twelve engine copies, three per port, of about
-8,400 cells each on commit adf2ba7, after the tracker repair was added (4,354 LUT4 and 3,072 flip-flops each on commit 7cdbaee, before it). The EBR count is 12 above the 168 of Section 1.1. The
-engine's connection record takes five table words, each a 256 x 72 table in
-2 EBRs, so an engine takes 10 EBRs rather than 8. The two event counter RAMs
-take 2 EBRs each.
+The design fits, but only just. Each engine copy takes 1,969 LUT cells and
+two control-store block RAMs, a port's engine and tracker 6,465 LUT cells and
+30 EBRs. The engines of the earlier designs took 149% (wide sequencer) and
+169% (pipeline) of the device together with the rest. Of the 82,517 LUT sites,
+3,296 are carry cells that nextpnr adds at the ends of carry chains, and
+6,960 hold the 1,160 distributed RAMs (six sites each). The 196 EBRs exceed
+the 192 of Section 1.1 by the two event counter RAMs of the register block and
+the scrubber (2 EBRs each), for which the estimate gives none.
 
 Every unit exceeds the estimate of the requirement, the MAC and the scrubber
 by a few percent and the others by half or more. The following table gives
@@ -96,7 +99,7 @@ SDRAM controller with ECC                       1,900        2,947    316
 port datapath (staging and scheduler)             600        2,681     58
 register block                                  1,000        5,765
 RAM scrubber                                    1,200        1,243
-admission engine, one copy                      2,100        4,354    352
+pipelined admission engine, one copy            2,100        4,354    352
 ======================================  =============  ===========  =====
 
 The engine estimate is a third of the 6,300 LUTs that the requirement gives
@@ -266,7 +269,8 @@ Byte masks are never used.
 
 A tracker entry is one 64-bit word under one (72,64) SECDED code. The header
 and length of the packet are held in SDRAM with the payload, not in the entry.
-The following table gives the layout.
+The fields lie on the 16-bit lanes of the engine's register file. The
+following table gives the layout.
 
 =======  ============  ===========================================================
 Bits     Field         Use
@@ -274,86 +278,78 @@ Bits     Field         Use
 63:61    state         code from the next table
 60:53    connection    owner of the slot
 52       class         0 request, 1 data
-51:36    sequence      sequence number of the packet
-35:24    next          next slot on the class list or the free list
-23:8     order         order index of the packet
-7:3      age           sweeps since the last send, counted while SENT and the
-                       port is up, saturating at 31
-2:0      retry         retransmissions so far, saturating at 7
+51:48    stamp         sweep epoch at the last change of state, which for a SENT
+                       entry is its done (Section 4.8)
+47:32    sequence      sequence number of the packet
+31:16    order         order index of the packet
+15:13    retry         retransmissions by timeout, stopping at the retry limit
+12       reserved      0
+11:0     next          next slot on the class list
 =======  ============  ===========================================================
 
-The following table gives the state codes. A free entry holds only its state
-and its next pointer, and its other fields are zero.
+The following table gives the state codes. Free slots are held in the
+free-slot queue (Section 3.5), and a free entry is all zero.
 
 ====  ==========  ========================================================
 Code  State       Meaning
 ====  ==========  ========================================================
-0     FREE        on the free list
-1     WAITING     on its class list, not admitted
-2     ADMITTED    passes window and credit, and waits on an ordered
-                  connection for an earlier packet to be released
+0     FREE        not in use
+1     WAITING     on its class list and not yet released, admitted or not
 3     BUSY        released, and its send or SDRAM read is queued or running
 4     SENT        sent and not yet acknowledged
 5     ACKED_BUSY  acknowledged or aborted while BUSY, freed on done
-6, 7  (none)      never written, and handled like a double error
 ====  ==========  ========================================================
+
+Codes 2, 6 and 7 are never written.
 
 2.8  Connection table entry
 ===========================
 
-Each connection has four 64-bit words, each under its own (72,64) SECDED
-code. The request state table holds the request list word and the connection
-word, and the data state table holds the data list word and the release word.
-Both tables are 256 entries of two codewords and are read and written whole
-by every event. The following table gives the list word, which has the same
-layout for both classes.
+Each connection has four 64-bit words at address 4 x conn + word of one
+1,024 x 72 table, each under its own (72,64) SECDED code. An event that
+works on a connection reads the four words, one per cycle, and an event that
+changes the record writes all four back. Each word holds four 16-bit lanes,
+and the 12-bit fields lie in bits 11:0 of their lane with the upper bits
+zero. The following table gives the lanes. Lane 0 is bits 15:0 and lane 3
+bits 63:48.
 
-=======  =================  =====================================================
-Bits     Field              Use
-=======  =================  =====================================================
-63:48    next sequence      sequence number of the next new packet of the class
-47:36    outstanding        entries on the class list (0 to 4,095)
-35:24    head               oldest entry on the class list
-23:12    tail               newest entry on the class list
-11:0     window             window of the class (1 to 4,095)
-=======  =================  =====================================================
+====  ===================  ===================  ===================  ===================
+Word  Lane 0               Lane 1               Lane 2               Lane 3
+====  ===================  ===================  ===================  ===================
+0     request next         request count (12)   request head (12)    request tail (12)
+      sequence
+1     data next sequence   data count (12)      data head (12)       data tail (12)
+2     request release      data release (12)    request window (12)  data window (12)
+      (12)
+3     incarnation          credit limit         quota (12)           flags
+====  ===================  ===================  ===================  ===================
 
-The following table gives the connection word.
+The count of a class is the number of entries on its list. The release
+pointer of a class names its first unreleased entry and is valid only while
+the unreleased flag of the class is set. Windows and quota lie in 1 to 4,095.
+The following table gives the flags, which are bits 63:48 of word 3.
 
-=======  =================  =====================================================
-Bits     Field              Use
-=======  =================  =====================================================
-63:62    state              0 CLOSED, 1 OPENING, 2 OPEN (3 never written, and
-                            handled like a double error)
-61       ordered            1 for release in arrival order across both classes
-60       reserved           0
-59:48    quota              most list entries the connection may hold (1 to 4,095)
-47:32    incarnation        from the open command
-31:16    next order         order index of the next new packet
-15:0     credit limit       data packets with a sequence number before it may
-                            be sent
-=======  =================  =====================================================
-
-The following table gives the release word.
-
-=======  =================  =====================================================
-Bits     Field              Use
-=======  =================  =====================================================
-63:52    request release    first unreleased request entry
-51:40    data release       first unreleased data entry
-39:28    request released   released request entries still on the list
-27:16    data released      released data entries still on the list
-15:14    probe epoch        probe interval in which the last PROBE was sent
-13:0     reserved           0
-=======  =================  =====================================================
+=======  =====================  ==================================================
+Bits     Field                  Use
+=======  =====================  ==================================================
+15:14    state                  0 CLOSED, 1 OPENING, 2 OPEN (3 never written)
+13       ordered                1 for release in arrival order across both classes
+12       continuation queued    the connection is in the continuation queue
+11       closed                 set by a close, cleared by the next open
+10       request unreleased     the request list has an unreleased entry
+9        data unreleased        the data list has an unreleased entry
+8        reserved               0
+7:0      probe epoch            probe interval of the last PROBE (Section 4.9)
+=======  =====================  ==================================================
 
 The other quantities of a class are derived. The acknowledged sequence number
-is the next sequence minus the outstanding count, the release frontier is the
-acknowledged sequence number plus the released count, and the unreleased
-count is the outstanding count minus the released count. A release pointer is
-valid only while the unreleased count of its class is nonzero. The slots held
-by a connection are the two outstanding counts together. A core reset writes
-every word to zero, which is a CLOSED connection.
+is the next sequence number minus the count. The release frontier is the
+sequence number of the entry at the release pointer, or the next sequence
+number when nothing is unreleased. The order index of a new packet is the sum
+of the two next sequence numbers, because both start at 0 at the open and
+every packet advances one of them, so it is not stored. The slots held by a
+connection are the two counts together. A core reset writes every word to
+zero, which is a CLOSED connection.
 
 --------
 3  Units
@@ -414,66 +410,136 @@ Every other frame is dropped and counted.
 3.4  Admission engine
 =====================
 
-The admission engine of a port holds the connection tables of Section 2.8
-and decides acceptance, admission, release, acknowledgement, credit,
-retransmission and probes by the rules of Section 4. It is a pipeline that
-takes one event per cycle.
+The admission engine of a port applies the rules of Section 4 to one event at
+a time. Each of its three copies (``copy_a``, ``copy_b`` and ``copy_c``,
+instances of ``admission_copy_lean``) runs a micro-sequencer that moves
+16-bit fields through one adder, so no copy holds a whole connection record
+or tracker entry in flip-flops. An event reads the four words of its
+connection record into the register file of each copy, works on them and on
+the tracker entries it needs, and writes the changed words back before the
+next event is selected. Events never overlap, so the engine has no interlock
+and no bypass.
 
-========  ===============================================================
-Stage     Work
-========  ===============================================================
-S0        selects one event by the priority of the next table
-S1        reads both state tables
-S1R       output register of the tables (added for timing)
-S2        decodes ECC in each copy
-S3        applies the event to the record in each copy
-S3C       registers the inputs of the release choice
-S3B       decides the release and the next continuation
-S4        votes and encodes
-W         write register after the encoder, writes both tables back
-========  ===============================================================
+The register file of a copy holds 16 words of 64 bits in LUT RAM and is
+written in 4-bit nibbles. It contains the connection record in hand, two
+tracker entries, temporaries and a zero word. Beside it are a 16-bit
+accumulator, the flag and pointer registers, and three queues of 16 places in
+LUT RAM for done reports, sweep findings and release continuations. The
+control store has 253 words held in two block RAMs of 512 x 36 per copy.
+The first holds the densest fields (branch target and condition,
+register-file address and lane, operand select, write mode and accumulator
+enable), the second the busiest control fields as they are and a 5-bit code
+for the 30 combinations of the sparse strobes, decoded after the read. Only
+the return strobe is decoded from the program counter in LUTs. The output
+register of the second store resets to zero, so no strobe leaves a copy in
+the cycle it enters reset. ``gen_microcode.py`` assembles the program into
+``lean_microcode.v``, ``lean_microcode_rom.v`` and ``lean_entries.vh``, which
+are generated and are not edited by hand.
 
-The following table gives the event sources in priority order. A source
-that loses waits. None can starve, because the sources above the new packets
-together take at most 69% of core cycles even in the worst case (Section 8.6).
+A RAM read is issued in cycle t and decoded by each copy in cycle t + 2 from
+one held word, which a voted select takes from the connection table or the
+tracker. The following table gives the RAMs of one port.
 
-========  ======================  ===============================================
-Priority  Source                  Rate bound
-========  ======================  ===============================================
-1         scrub slot              one per 64 core cycles
-2         register command        one per register access
-3         control record          one per cycle from the receive FIFO
-4         timeout                 one per two cycles from the tracker sweep
-5         new packet              one per packet from the port datapath
-6         release continuation    one per connection with admissible packets
-========  ======================  ===============================================
+===================  =======================  ====  ==========================================
+RAM                  Words                    EBRs  Contents
+===================  =======================  ====  ==========================================
+connection table     1,024 x 72               4     four words per connection (Section 2.8)
+tracker              4,096 x 72               16    one entry per slot (Section 2.7)
+free-slot queue      4,096 x 18               4     free slot numbers, (18,12) SECDED code
+control store        512 x 36, two per copy   6     microcode fields, no code
+===================  =======================  ====  ==========================================
 
-An event releases at most one packet. A connection that still has an
-admissible packet after an event is queued as a release continuation, which
-enters S0 like any other event. An event whose connection is in S1, S1R, S2,
-S3, S3C, S3B or S4 waits in S0. A pass in W does not hold it, because the write of W
-lands at the clock edge before the waiting event's read in S1. This
-interlock is the only stall, and there is no bypass, so events on one
-connection enter S1 at most once per 7 cycles. No port-wide count is read in S3 and written in S4. The slot allocator reserves
-the head of the free list in S0 and returns the slot to the head of the free
-list if the packet is then dropped.
+The dispatcher starts the first ready source of the following table when the
+previous event has ended. Control records, new packets and scrub slots wait
+while the continuation queue is full, so that the continuation which such an
+event may post always finds a place. The cycle counts include the dispatch.
+They are the averages seen under the traffic of the upset testbench on commit
+cc998b2, in which most new packets are released in their own event.
 
-The control of the engine has three copies (``copy_a``, ``copy_b``,
-``copy_c``) under the rules of Section 6.1. Each copy decodes the table words
-with its own decoder. The tables and the ECC encoder are single.
+========  ====================  ================================================  ======
+Priority  Source                Work                                              Cycles
+========  ====================  ================================================  ======
+1         done report           BUSY to SENT, or ACKED_BUSY freed                      7
+2         SDRAM read error      entry read, owner closed as by a close                22
+3         register command      open, configure or close                              28
+4         scrub slot            one connection word, or the whole record when         6
+                                the connection is open
+5         sweep finding         timeout retransmission or tracker double error       11
+6         control record        ACK, CREDIT or NAK and the releases it allows         27
+7         new packet            accept or drop, append, release in place              52
+8         release continuation  up to seven first sends                               12
+========  ====================  ================================================  ======
+
+An event releases at most seven packets. A connection that still has an
+admissible packet after that is posted to the continuation queue, unless its
+continuation flag (Section 2.8) shows that it is queued already. On an
+ordered connection with unreleased packets of both classes, the entries at
+both release pointers are read and the one with the earlier order index is
+released. Freeing by ACK or close costs 6 cycles per entry, and every first
+send after the first about 18.
+
+Freeing by ACK and by close, the walk of a NAK from the head of its class list
+(5 cycles per entry) and the search for the owner of a broken tracker entry
+each run in one event, bounded only by the length of the lists. Freeing the
+4,095 entries of one connection takes about 24,600 cycles. The owner search
+reads up to 256 records and 4,096 entries in about 32,000 cycles
+(Section 4.11, item 3).
+
+The following table gives the size and speed of one port's engine with its
+tracker, synthesized alone from commit cc998b2 with ``synth_ecp5 -nowidelut``
+and placed and routed out of context with nextpnr-ecp5.
+
+=====================  ===========================
+Quantity               Value
+=====================  ===========================
+LUT cells              7,206 (2,220 per copy)
+flip-flops             755
+DP16KD                 27
+fmax, seed 1           43.6 MHz
+fmax, seed 2           44.6 MHz
+=====================  ===========================
+
+The LUT figure compares with the 6,300 LUTs that the requirement gives to the
+admission engine and tracker of a port. The engine does not meet the 90 MHz
+of the core clock. The critical path, about 23 ns, runs from the output of
+the control-store RAM through the register-file read, the operand select, the
+adder and the branch condition to the next address, which is voted across
+the three copies.
+
+The control of the engine has three copies under the rules of Section 6.1.
+The tables, the free-slot queue, the encoders and the held read words are
+single.
 
 3.5  Retransmit tracker
 =======================
 
-The tracker holds 4,096 entries (Section 2.7) in one SECDED RAM, the free
-list, the per-class lists of every connection and the timer sweep. After a
-core reset it links every entry onto the free list in slot order (0 first) and
-is not ready until this is done, 4,096 core cycles later. Freed slots are
-appended at the tail of the free list. The timer sweep reads one entry at
-least every two core cycles, so it visits every entry once per 8,192 cycles,
-and serves as the scrub of the table. Each read-modify-write of an entry is
-atomic, so a second access to the same entry waits until the first has
-written back. The tracker's control is triplicated with the engine's.
+The tracker holds 4,096 entries (Section 2.7) in one SECDED RAM, and the free
+slots in a free-slot queue of 4,096 words of 18 bits. The queue is a ring
+whose head and tail pointers are voted registers of each copy. The class
+lists run through the next pointers of the entries, and a free entry holds no
+pointer. After a core reset the engine writes every connection table word
+and every tracker entry to zero and pushes slots 0 to 4,095 into the queue in
+order, one per cycle. It takes no new packet or control record until this is
+done, 4,096 core cycles later. The new-packet event pops a slot only after the
+packet has passed the drop checks, so a dropped packet takes no slot. Freed
+slots are pushed at the tail.
+
+The timer sweep starts after the rebuild. It may read one tracker entry every
+second cycle, and does so when the sequencer reads no RAM and writes no
+tracker entry in that cycle, so a pass takes at least 8,192 cycles (91 us)
+and has no upper bound under load. A 4-bit sweep epoch advances at the end of each pass while the port is
+up. The sweep never holds an entry. It posts a SENT entry that is due
+(Section 4.8), or an entry with a double error, to the findings queue, and it
+waits while fewer than three places are free there. The finding event reads
+the entry again and acts only if the entry now in the slot is due by its own
+stamp, so an entry that was freed or reused after the sweep read is left
+alone. A single error is written back by the sweep two cycles after its read,
+unless the sequencer has written the tracker since that read, in which case
+the word is left for the next pass.
+
+The free-slot queue is read only when a slot is popped and is not scrubbed
+(Section 4.11, item 8). The tracker's control is triplicated with the
+engine's.
 
 3.6  Transmit staging and scheduler
 ===================================
@@ -634,10 +700,10 @@ number of its class and the next order index, enters the state WAITING and is
 appended to its class list. A slot that is ACKED_BUSY no longer counts
 against the quota.
 
-Slots are handed out in free-list order, but a slot reserved for a dropped
-packet returns to the head of the list, so the slot numbers depend on the
-timing of events in flight. The reference model checks slot numbers for
-ownership only (a slot is never handed out while in use).
+Slots are handed out in the order of the free-slot queue (Section 3.5),
+which holds slots 0 to 4,095 in order after a core reset and then takes freed
+slots in the order they are freed. The reference model checks slot numbers
+for ownership only (a slot is never handed out while in use).
 
 4.4  Admission and release
 ==========================
@@ -649,12 +715,11 @@ in list order. Because the acknowledged sequence number and the credit limit
 only move forward, a packet that passes stays admissible until it is
 released.
 
-Only an OPEN connection releases. An unordered connection releases a packet
-as soon as it is admitted. An ordered connection releases in order index
-across both classes, so an admitted packet whose connection still has an
-earlier unreleased packet enters ADMITTED and waits. A released packet enters
-BUSY and is sent, and enters SENT on done. A port that is down releases
-nothing (Section 7).
+Only an OPEN connection releases. An unordered connection releases a packet as
+soon as it is admitted. An ordered connection releases in order index across
+both classes, so an admitted packet whose connection still has an earlier
+unreleased packet stays WAITING. A released packet enters BUSY and is sent,
+and enters SENT on done. A port that is down releases nothing (Section 7).
 
 4.5  Acknowledgement
 ====================
@@ -662,8 +727,8 @@ nothing (Section 7).
 An ACK of class c with value v frees the entries of class c from the head of
 its list while their sequence number is before v. A value outside the range
 from acked[c] to the release frontier of c is ignored and counted. A freed
-entry in SENT returns to the free list. A freed entry in BUSY enters
-ACKED_BUSY and returns to the free list only on done, so a slot whose send or
+entry in SENT returns to the free-slot queue. A freed entry in BUSY enters
+ACKED_BUSY and returns to the queue only on done, so a slot whose send or
 read is still queued is never reused. An ACK of one class never frees an entry
 of the other class.
 
@@ -679,47 +744,99 @@ behind it is counted as stale.
 
 A NAK of class c with value v sends the entry of class c with sequence number
 v again if that entry is SENT. The entry enters BUSY and is released as a
-retransmission. A NAK for an entry that is not SENT, or with a value outside
-the range from acked[c] to the release frontier, is ignored and counted. A
-NAK is a hint, and the timeout covers its loss.
+retransmission. A NAK for an entry that is not SENT, with a value outside
+the range from acked[c] to the release frontier, or while the port is down,
+is ignored and counted. A NAK is a hint, and the timeout covers its loss.
 
 4.8  Timeout and retry
 ======================
 
-The sweep adds one to the age of every SENT entry at each visit while its
-port is up. An entry whose age reaches the retransmit timeout (in sweeps,
-from the port register) is sent again as a retransmission with its age set to
-0. The retransmission therefore follows the end of the previous send by
-between (timeout - 1) and timeout sweeps of 8,192 core cycles, plus the
-queueing time. A timeout of 0 disables retransmission by timeout, and a
-timeout above 31 acts as 31, because the age saturates there. Each
-retransmission by timeout raises the retry count by one up to the retry limit
-(0 to 7, from the port register), and reaching the limit is counted once. The
-entry keeps being sent and is never dropped by the timeout.
+Every entry keeps the sweep epoch of its last change of state as its stamp,
+so a SENT entry carries the epoch of its done. The epoch advances at the end
+of each sweep pass while the port is up. A SENT entry is due when the epoch
+has moved on from its stamp by the retransmit timeout (in sweeps, from the
+port register), and the sweep then has it sent again as a retransmission.
+The retransmission therefore follows the done by between (timeout - 1) and
+(timeout + 1) sweep passes of at least 8,192 core cycles, plus the queueing
+time. A timeout of 0 disables retransmission by timeout, and a timeout above
+15 acts as 15, because the epoch is 4 bits wide. Each retransmission by
+timeout raises the retry count by one up to the retry limit (0 to 7, from the
+port register), and reaching a limit of 1 or more is counted once. The entry
+keeps being sent and is never dropped by the timeout.
 
 4.9  Probe
 ==========
 
 A global probe timer divides time into probe intervals (in units of 256 core
-cycles, from the port register, where 0 acts as 1), numbered modulo 4 as the
-probe epoch. A PROBE carrying the connection's incarnation is sent for an OPENING
-connection, and for an OPEN connection that has packets waiting for window or
-credit with none released and unacknowledged. At most one PROBE per connection
-is sent per probe interval. While the condition holds, a PROBE is sent within
-one probe interval plus one connection table pass (16,384 core cycles) after
-the previous one. The far end answers every PROBE with an ACK record for each
+cycles, from the port register, where 0 acts as 1), numbered modulo 256 as the
+probe epoch. PROBEs are decided in the scrub slots of Section 6.3. A PROBE
+carrying the connection's incarnation is sent for an OPENING connection, and
+for an OPEN connection that has packets waiting for window or credit with none
+released and unacknowledged. At most one PROBE per connection is sent per
+probe interval. While the condition holds, a PROBE is sent within one probe
+interval plus one connection table pass (16,384 core cycles) after the
+previous one. The far end answers every PROBE with an ACK record for each
 class and a CREDIT record.
 
 4.10  Close
 ===========
 
 A close command on a connection that is not CLOSED moves it to CLOSED and
-frees every entry of the connection. Entries in BUSY enter ACKED_BUSY and are
-freed on done. The command completes when the connection is CLOSED, and the
-tracker frees the entries in the background. An open command on that
-connection while the freeing is still running is answered busy. A close on a
-CLOSED connection is rejected. A double error in a connection table word or
+frees every entry of the connection in the same event. Entries in BUSY enter
+ACKED_BUSY and are freed on done. The command is answered when the freeing
+starts. An open command on that connection is answered busy while entries
+in ACKED_BUSY remain (Section 4.11, item 4). A close on a CLOSED connection
+is rejected. A double error in a connection table word or
 a tracker entry resets the connection as a close does (Section 6.4).
+
+4.11  Departures of the engine
+==============================
+
+The admission engine of commit cc998b2 departs from this specification in
+the following points.
+
+1. A double error in a connection table word clears the record, which closes
+   the connection, and ``ev_conn_reset`` pulses, but the entries of the
+   connection are not freed. They are on no list, a SENT one is
+   retransmitted at every timeout under its old header, and their slots are
+   lost until a core reset.
+2. A double error in a tracker entry that an event meets on the lists of its
+   own connection closes that connection. One that the sweep finds is
+   cleared and its slot is lost, and the connection whose list head is the
+   slot or whose entry links to it is closed. In both cases the entries
+   behind the broken one are not freed and behave as in item 1. The engine
+   unit testbench lists this as a known miss, because an entry of the reset
+   connection is still released.
+3. Freeing by ACK and by close, the NAK walk and the owner search run in one
+   event each, bounded only by the length of the lists (Section 3.4). No
+   other event runs in that time, so in the longest of them (about 32,000
+   cycles, 356 us) staging can fill and the link FIFOs can overflow, and
+   frames are then dropped and counted.
+4. An open on a connection that was closed since its last open is answered
+   busy while any entry of the port is ACKED_BUSY, not only an entry of that
+   connection.
+5. A sweep pass takes at least 8,192 cycles and has no upper bound under
+   load, so the tracker scrub time of Section 6.3 and the timeout of Section
+   4.8 hold only while the sequencer leaves the tracker idle often enough.
+6. The command fields must stay unchanged from the write of a command until
+   its result (Interface, Section 3.5).
+7. A done report that finds the done queue full is lost, and so is a second
+   SDRAM read error while one is pending. The done queue holds 16 reports,
+   which is the nine releases that the datapath can hold plus the seven of
+   one event, so it does not overflow with the datapath of Section 3.6. An
+   uncorrectable slot is reported again when it is next read.
+8. The free-slot queue is not scrubbed. A word that gathers two upsets while
+   it waits loses its slot (Section 6.4).
+9. The control store in block RAM carries no SECDED code and is not
+   scrubbed. An upset in one copy's store is outvoted, because each copy
+   fetches from its own store, but it persists until the device is
+   configured again.
+10. A configure command is not held back while the continuation queue is
+    full. If it posts a continuation, the oldest one in the queue is
+    overwritten, and the queue pointers then show room, so later posts can
+    overwrite further continuations until the queue has drained. A connection
+    whose continuation is lost keeps its continuation flag and is released
+    only by its own events, at most seven packets each, until it is closed.
 
 -----------------------
 5  Clock and reset plan
@@ -863,13 +980,14 @@ synchronized.
 =================
 
 Triplicated are the control of the admission engine and the tracker
-(sequencers, pipeline registers, pointers, allocator, timers), the connection
-state in the pipeline, the configuration registers, the pointer registers of
-every frame FIFO, the watchdog, and every flip-flop whose upset would reach
-all three copies at once: the core reset synchronizers, the command and
-configuration synchronizers and the clock-loss flags. Events that enter from
-units that are not triplicated carry parity from the point where their CRC or
-ECC was last checked, and an event with bad parity is dropped and counted. The
+(micro-sequencer, register file, queues, pointers, sweep, timers), the
+connection record and tracker entries while an event works on them, the
+configuration registers, the pointer registers of every frame FIFO, the
+watchdog, and every flip-flop whose upset would reach all three copies at
+once: the core reset synchronizers, the command and configuration
+synchronizers and the clock-loss flags. Events that enter from units that are
+not triplicated carry parity from the point where their CRC or ECC was last
+checked, and an event with bad parity is dropped and counted. The
 per-connection and per-packet tables are single, in SECDED RAM. Triplication
 follows these rules.
 
@@ -884,6 +1002,21 @@ follows these rules.
 4. Each copy decodes RAM read data with its own decoder.
 5. Every signal to a unit that is not triplicated is voted.
 6. The copies are placed in the three stripes of Section 10.
+
+In the engine every flip-flop of a copy is loaded from that copy's vote of
+the three copies' state. Each copy fetches from its own control store at the
+vote of the three copies' next addresses, and a copy in reset fetches word 0.
+Register-file writes take the vote of the three copies' enables, word, lane
+and arithmetic result, and a word loaded from a RAM comes from the copy's own
+decoder, because every copy decodes the same held codeword. The queues are
+written from voted state or from shared inputs. Each copy has its own adder,
+which the netlist check counts with the copy's cells. RAM requests and the
+outputs to the datapath are voted in ``transport_engine``, and write data is
+encoded after the vote with no register in between. An upset in a copy's
+register file or queues is outvoted and remains until that word is written
+again. The two held read words after the RAMs are single registers, and an
+upset there is a single error of the codeword, which every copy corrects. The
+control store carries no code and is not scrubbed (Section 4.11, item 9).
 
 The configuration registers depart from rule 2 to save area. Their three
 copies share one voter and one next-state path per bit, which would
@@ -914,27 +1047,37 @@ and scrubbed by their own read-correct-write (Interface, Section 3).
 
 Every EBR word is a (72,64) extended Hamming codeword, every descriptor FIFO
 word is a SECDED codeword of its width, and every SDRAM beat is a SECDED(39,32)
-codeword. A single error is corrected on every read and counted. A double
+codeword. The free-slot queue words are (18,12) codewords, and the control
+stores of the engine carry no code (Section 4.11, item 9). A single error is corrected on every read and counted. A double
 error is counted and handled by Section 6.4.
 
 6.3  Scrubbing
 ==============
 
-In a RAM whose ports share one clock (connection tables, tracker, staging)
-the owner performs a read-correct-write in its own port schedule, so a scrub
-write never overwrites a newer functional write. The connection tables take
-the scrub slot as a pipeline event. Staging cancels a scrub write-back when a
-functional write reaches the same word between the scrub read and its
-write-back. Dual-clock FIFOs are scrubbed read-only from the read side in
-the first idle read cycle after each 64-cycle tick, and are never written
-back. SDRAM is not scrubbed. The following table gives the pass time of each
-RAM.
+In a RAM whose ports share one clock (connection table, tracker, staging) the
+owner performs a read-correct-write in its own port schedule, so a scrub write
+never overwrites a newer functional write. The connection table takes the
+scrub slot as an event of the engine, which visits one connection per slot. A
+CLOSED connection without errors costs one read of word 3, which holds its
+state, and every sixteenth pass reads all four words. An OPEN or OPENING
+connection has its whole record read and written back. A scrub slot waits for
+the running event, and ticks that arrive meanwhile are merged, so a long event
+lengthens the pass. The tracker is scrubbed by its sweep (Section 3.5).
+Staging cancels a scrub write-back when a functional write reaches the same
+word between the scrub read and its write-back. Dual-clock FIFOs are scrubbed
+read-only from the read side in the first idle read cycle after each 64-cycle
+tick, and are never written back. SDRAM is not scrubbed. The following table
+gives the pass time of each RAM.
 
 ======================  ==========  ===============================  =========
 RAM                     Words       Pass                             Time
 ======================  ==========  ===============================  =========
-tracker                 4,096       sweep, one read per 2 cycles     91 us
-connection tables       256         one scrub slot per 64 cycles     182 us
+tracker                 4,096       sweep, one read per 2 idle       91 us or
+                                    cycles                           more
+connection table        1,024       one connection per 64 cycles,    2.9 ms
+                                    all words every 16th pass
+free-slot queue         4,096       not scrubbed (Section 4.11)
+control stores          3 x 512     not scrubbed (Section 4.11)
 staging                 2,048       one word per 64 cycles           1.46 ms
 link FIFO               512         one word per 64 core cycles      364 us
 MAC transmit FIFO       512         one word per 64 eth_tx cycles    262 us
@@ -944,7 +1087,8 @@ SDRAM read buffer       512         one word per 64 core cycles      364 us
 ======================  ==========  ===============================  =========
 
 Every pass completes well within the 10 ms of the requirement when the read
-ports of the FIFOs are idle at least one cycle in 64.
+ports of the FIFOs are idle at least one cycle in 64 and the engine leaves
+room for its sweep and scrub slots.
 
 6.4  Double errors
 ==================
@@ -969,14 +1113,18 @@ SDRAM read buffer       handled like an uncorrectable SDRAM word
 MAC transmit FIFO       the frame goes out with a bad FCS and the retransmission from SDRAM
                         recovers it
 MAC receive FIFO        the control frame is dropped, which is harmless
-connection table        the connection is reset as by a close
-tracker entry           the entry is left unchanged and the chain that read it ends. The
-                        timer sweep, which also reads the connection table, finds the
-                        owner from the live entry whose next pointer reaches the slot or
-                        the connection whose head or tail it is (one sweep, 4,104
-                        passes), resets that connection and frees its entries over a
-                        second sweep. A broken free or ACKED_BUSY entry is counted only,
-                        and its slot is lost until a core reset.
+connection table        the record is cleared, which closes the connection, but its
+                        entries are not freed (Section 4.11, item 1)
+tracker entry           met by an event on the lists of its own connection, that
+                        connection is closed as by a close. Found by the sweep, the
+                        entry is cleared and its slot lost, and the connection whose list
+                        head is the slot or whose entry links to it is closed. Entries
+                        behind the broken one are not freed (Section 4.11, item 2). A
+                        done report or SDRAM read error that reads the entry leaves it
+                        to the sweep.
+free-slot queue         the slot is lost, and the new packet that popped it is dropped
+                        and counted as finding no free slot
+control store           no code, so an error is not detected (Section 4.11, item 9)
 ======================  ==================================================================
 
 A connection reset by a double error is counted, and ``ev_conn_reset`` pulses.
@@ -993,9 +1141,9 @@ synchronizer delay, within the 10 us of the requirement. A lost clock is
 declared present again after 50 consecutive windows with toggles (100 us).
 
 A lost RXC p holds ``eth_rx[p]`` in reset and sets the port-down flag of port
-p. While a port is down, its engine releases nothing, the ages of its entries
-are frozen, new packets are accepted up to the quota, and the sweep and the
-scrub continue. When the port returns, its outstanding packets are sent again
+p. While a port is down, its engine releases nothing, the sweep epoch stops,
+so no entry falls due, new packets are accepted up to the quota, and the
+sweep and the scrub continue. When the port returns, its outstanding packets are sent again
 as their timeouts expire. A lost ``fe_clk`` holds the ``fe`` domain in reset,
 which drops the eight links and leaves the ports running. A PLL that loses
 lock holds its domains in reset.
@@ -1120,16 +1268,33 @@ port then drains that backlog in 2.9 ms at full input.
 8.6  Engine load and sweep
 ==========================
 
-A packet costs about four engine events (new packet, release and shares of
-ACK, CREDIT and done), which is 0.3% of core cycles with 1,024-byte packets and
-1% with 360-byte packets. With 64-byte frames that are not packed a port sees
-1.1 M packets/s (5% of cycles), and with 1-byte frames 8 M packets/s (36%),
-though the wire then limits the rate long before the engine. Scrub slots take
-1.6% of cycles. Timeouts take at most 50%, when every entry times out at each
-sweep, and control records at most 17%, when the far end sends nothing but
-8-byte records at 125 MB/s. The sources above the new packets thus take at
-most 69%, and a few percent at the stated packet size. The timer sweep visits each of the 4,096 entries once per
-8,192 cycles, 91 us.
+The engine takes one event at a time with the cycle counts of Section 3.4. A
+packet costs its new-packet event, in which it is usually released, its done
+report and a share of the control records. The following table derives the
+load of one port's engine at 90 MHz.
+
+==========================================  ==============================  ==================
+Quantity                                    Derivation                      Value
+==========================================  ==============================  ==================
+scrub slots                                 6 cycles per 64                 9.4% of cycles
+packet, one control record per two packets  52 + 7 + 27 / 2                 73 cycles
+sustained rate                              90 MHz x 0.906 / 73             about 1.1 M
+                                                                            packets/s
+packet, 1.5 control records per packet      52 + 7 + 1.5 x 27               100 cycles
+sustained rate                              90 MHz x 0.906 / 100            0.82 M packets/s
+load with 1,024-byte packets                77,400 packets/s x 73 cycles    6% of cycles
+load with 360-byte packets                  220,000 packets/s x 73 cycles   18% of cycles
+==========================================  ==============================  ==================
+
+A retransmission by timeout adds a sweep finding and a done report (18
+cycles). With 64-byte frames that are not packed a port sees 1.1 M
+packets/s, the limit of the engine, but the wire saturates first below 208
+bytes (Section 8.4). Control records are served ahead of new packets, so a
+far end that sends more than one record per 27 cycles, about 3.3 M records/s
+per port, holds new packets back until staging fills. The figures leave out
+the unbounded events of Section 4.11, item 3. The sweep visits each of the
+4,096 entries at most once per 8,192 cycles (91 us), and less often under
+load. None of these rates has been measured in a full-length run.
 
 --------------------
 9  Pin and bank plan
@@ -1192,9 +1357,9 @@ Port  Rows      LUTs per copy in the band
 
 The estimate takes about 1,200 LUTs per copy of an admission engine and 400
 per copy of a tracker's control, so one copy of one port fills 65% to 75% of
-its band. One engine copy as built has about 7,700 cells (Section 1.2), far
-more than its band holds, so the stripes must be drawn again once the design
-fits the device. The tables of port p are placed in an EBR row within or beside its
+its band. One copy of the micro-sequenced engine with its tracker control
+has 2,220 LUT cells on commit cc998b2 (Section 3.4), 104% of the band of port
+0 and 90% of the others, so the bands must be drawn again before placement. The tables of port p are placed in an EBR row within or beside its
 band, so the paths from a table to each copy are of similar length. The
 voters for the RAM inputs and the single logic between the copies are placed
 in the gaps and beside the stripes. The pre-place script constrains every
@@ -1384,9 +1549,31 @@ Item   Decision                                                    Origin
 In the model a slot freed after its sweep read is never reused before its
 timeout event runs, because the timeout sits above new packets in priority
 and events do not overlap. The recheck therefore only had to catch a freed
-slot. The RTL also needs the identity check of item 6 for a reused slot if
-the sweep takes longer from its read to its queue write than an event takes
-to free a slot and the next event to take it.
+slot.
+
+The model was written for the plan of a sequential engine before the
+micro-sequenced RTL of Section 3.4, and it has not been compared with that
+RTL. Its results hold for the RTL where the RTL follows the same rule: an
+ACKED_BUSY entry is freed only on done, an ordered connection compares both
+class heads by order index, a timeout is acted on only after its entry has
+been read again, and control records and new packets wait while the
+continuation queue is full. The RTL differs in the following points, which
+the model does not cover.
+
+- Free slots come from the free-slot queue and are pushed at its tail,
+  where the model links free entries and pushes them at the head.
+- The sweep posts findings to a queue of 16 places and writes single errors
+  back, where the model's sweep never writes and its timeout queue has one
+  place.
+- A finding is acted on when the entry now in the slot is due by its own
+  stamp, not when it is the entry that the sweep read. This also covers a
+  reused slot.
+- An event releases up to seven packets, and freeing by ACK or close runs
+  through the whole range in one event, where the model takes one bounded
+  step per event.
+- The priority order differs (Section 3.4), and commands, done reports, read
+  errors and sweep findings run while the continuation queue is full, where
+  the model lets only continuations and done reports run.
 
 11.3  Results
 =============

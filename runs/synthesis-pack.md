@@ -1,46 +1,23 @@
 # Full-Design Synthesis and Pack
 
-## 1. Run
+## 1. Runs
 
-The CI entry (`bash .ci/run`) ran on a clean clone of commit 7cdbaee with an empty home folder. `make synth` (yosys `synth_ecp5 -nowidelut`, 727 s) synthesized the whole design, the copy check kept three equal engine copies of 7,803 cells per port and rejected the netlist with copy_b of port 0 removed, and the pin check placed all 202 top-level pins in their planned banks with their I/O standards. `make pack` then packed the netlist with the LPF for the LFE5U-85F in CABGA756.
+Each run synthesized the whole design with `make synth` (yosys 0.69, `synth_ecp5 -nowidelut`) on a clean export of the named commit and packed it with `flow/pack.sh` (nextpnr-ecp5 0.11.1 `--pack-only` with the LPF, LFE5U-85F, CABGA756). `flow/check_tmr.py` found three equal copies in every engine and rejected the netlist with one copy removed in every run, and `flow/check_lpf.py` placed all 202 pins in their banks with their I/O standards. The following table gives the packed figures.
 
-```
-Info:           TRELLIS_IO:     202/    365    55%
-Info:               DP16KD:     180/    208    86%
-Info:              EHXPLLL:       3/      4    75%
-Info:           TRELLIS_FF:   78710/  83640    94%
-Info:         TRELLIS_COMB:  135942/  83640   162%
-pack: over the device: TRELLIS_COMB:
-```
+| Commit  | Engine                              | TRELLIS_COMB      | TRELLIS_FF      | DP16KD | Cells per copy |
+|---------|-------------------------------------|-------------------|-----------------|-------:|---------------:|
+| adf2ba7 | pipelined, five-word record         | 141,630 (169%)    | 79,742 (95%)    | 180    | 8,410          |
+| e344be6 | wide sequencer, four-word record    | 125,096 (149%)    | 50,012 (59%)    | 156    | 6,166          |
+| cc998b2 | micro-sequenced, narrow datapath    | 85,404 (102%)     | 34,924 (41%)    | 184    | 2,222          |
+| c707945 | the same, 16 link FIFO descriptors  | 84,493 (101%)     | 36,401 (43%)    | 184    | 2,222          |
+| ebaf619 | micro-sequenced, two control stores | 82,517 (98.7%)    | 36,465 (44%)    | 196    | 1,969 LUT cells |
 
-The design needs 162% of the device's LUTs and does not fit, so it was not placed or routed. The pack stage is a listed miss.
+The run of c707945 also carries the timing fixes of the register block (+590 LUT cells), the link receiver and the frame FIFO. Its 16-descriptor link FIFOs dropped two frames of the top-level short case and were taken back in 12f1a4d. Commit ebaf619 moved most of the engine's microcode control bits into a second block RAM per copy and is the first that packs into the device. The same netlist synthesized with `-abc2` packed to the same figures, and `-dff` stopped yosys on an internal assertion (abc9_ops.cc:1039).
 
-## 2. Where the LUTs go
+## 2. Where the LUT sites go
 
-The following table splits the synthesized cells between the twelve engine copies and the rest of the design, from the hierarchy of the same run.
+nextpnr packs each TRELLIS_DPR16X4 into 6 LUT sites and a RAMW site (a test with eight DPR16X4 packed into 48 TRELLIS_COMB and 8 RAMW), and each CCU2C into 2. With these weights the cells of the c707945 netlist account for 81,194 sites (66,392 LUT4, 3,921 CCU2C, 1,160 DPR16X4), and nextpnr packed 3,299 more, about 4%, which were not traced to their source. A flow test with empty engines packed into 47,619 sites (runs/area-reduction.md), so the four micro-sequenced engines take about 37,800, about 9,400 per port.
 
-| Part                          | LUT4    | CCU2C | DPR16X4 | FF     | DP16KD |
-|-------------------------------|---------|-------|---------|--------|--------|
-| 12 engine copies (admission_core) | 52,248 | 4,224 | 300  | 36,864 | 0      |
-| 3 configuration copies        | 6       | 0     | 0       | 3,993  | 0      |
-| Everything else               | 54,030  | 3,163 | 1,220   | 33,701 | 180    |
-| Total                         | 106,581 | 7,387 | 1,520   | 78,710 | 180    |
+## 3. Earlier record
 
-Each engine copy is about 4,350 LUT4 and 3,070 flip-flops, so one port's engine with its voters and encoders is about 16,800 LUT cells against the estimate of 6,300 for the admission engine and tracker together. The copies work on a 320-bit connection record read as five 64-bit words and decode all five in each copy. The rest of the design is also over its estimates, chiefly the frame FIFOs (about 860 LUT cells each, twenty of them) and the port datapath.
-
-## 3. Earlier runs
-
-A synthesis of the working tree at 16:54, with the first engine, gave 129,606 LUT cells (154%), and one at 17:15, with a partly reworked engine, gave 133,318 (159%). Neither was from a commit. Before the register block moved its counters into block RAM and shared its next-state logic, that block alone took about 16,400 LUT cells; it now takes about 5,900.
-
-## 4. Last run
-
-The same CI entry on a clean clone of commit adf2ba7, which adds the engine's repair of tracker entries with a double error, passed all eight stages (pack and the upset campaign as listed misses) in about 23 minutes: lint 10 s, pytest 6 s, unit 341 s, top 201 s, upset 68 s, synth 690 s, pack 24 s, planted faults 51 s. The repair grew each engine copy from 7,803 to 8,410 cells.
-
-```
-Info:           TRELLIS_FF:   79742/  83640    95%
-Info:         TRELLIS_COMB:  141630/  83640   169%
-```
-
-## 5. Not done
-
-No placement, routing, timing, hold or bitstream exists for the full design. The copy stripes of flow/tmr_regions.py were drawn for copies of about 1,500 LUTs and are too small for copies of this size.
+Before this work the design needed 169% of the device at commit adf2ba7, and the register block alone took about 16,400 LUT cells before its counters moved into block RAM.
