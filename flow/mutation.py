@@ -41,7 +41,7 @@ OPERATORS = [
 
 # file groups: where lines are drawn from and which check must catch a fault
 TARGETS = [
-    ("rtl",  "rtl/common/frame_fifo_async.v", "tests/run_unit.sh common icarus"),
+    ("rtl",  "rtl/common/frame_fifo_async.v", "tests/run_unit.sh common icarus && tests/run_unit.sh common_fifo icarus"),
     ("rtl",  "rtl/common/secded_decode.v",    "tests/run_unit.sh common icarus"),
     ("rtl",  "rtl/datapath/port_datapath.v",  "tests/run_unit.sh port_datapath icarus"),
     ("lpf",  "constraints/readout_top.lpf",   "python3 flow/check_lpf.py build/synth/readout_top.json constraints/readout_top.lpf"),
