@@ -86,6 +86,10 @@ Every figure below names the run record or commit it comes from.
 | Hold | nextpnr-ecp5 0.11.1 printed no hold analysis, so hold is not checked |
 | Engine departures | Listed once in Specification, Section 4.11: control stores in block RAM without SECDED or scrub, free-slot queue not scrubbed, long single events for ACK walks and owner search, timeouts above 15 sweeps act as 15, and the entries of a connection reset by a double error are not all freed (listed miss of the engine unit testbench) |
 | Register block | One voter in front of the shared next-state logic, a departure from rule 2 of Specification, Section 6.1 |
+| Engine commands | The engine reads a command's fields when it runs it, up to about 32,000 cycles after the request, so a register write while a command is pending can change it; Interface, Section 3.5 forbids such writes |
+| Tracker scrub under load | The sweep pass has no upper bound while the sequencer is busy, so the 10 ms coverage of the tracker is not guaranteed (Specification, Section 4.11) |
+| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED; the frame FIFO's decoded head descriptor is exposed for one cycle; an upset in its single buffer count can skew the released pointer by up to four words |
+| Testbenches | The MAC testbench does not build under Verilator (C++ error from its fork), so it runs under Icarus only; the frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4) |
 | SDRAM overload recovery after a stall of all ports | the `stall` top-level case exists and has not been run |
 | Release runs | four seeds, routed crossing delays with the engines, line coverage, netlist smoke, four-state run, full-length rate runs and the DR-01, retransmit and stall top-level cases were not run |
 
