@@ -20,7 +20,9 @@ yosys -q -l "$build/yosys.log" -p "
     setattr -mod -set keep_hierarchy 1 *fe_link_receiver* *packet_builder* *port_datapath* *transport_engine* \
         *eth_mac* *sdram_controller* *core_registers* *scrubber* *clock_monitor* *watchdog* *regbus* \
         *spi_slave* *mdio_master*
-    synth_ecp5 -nowidelut -top readout_top
+    synth_ecp5 -nowidelut -top readout_top -run :map_gates
+    techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=14 %i
+    synth_ecp5 -nowidelut -top readout_top -run map_gates:
     tee -q -o $build/stat.txt stat
 "
 

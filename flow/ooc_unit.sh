@@ -40,7 +40,9 @@ yosys -q -l "$build/yosys.log" -p "
     chtype -map IDDRX2F ooc_gearing_standin
     read_verilog $build/standin.v
     hierarchy -top $top
-    synth_ecp5 -nowidelut -top $top -json $build/$top.json
+    synth_ecp5 -nowidelut -top $top -run :map_gates
+    techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=14 %i
+    synth_ecp5 -nowidelut -top $top -run map_gates: -json $build/$top.json
     tee -q -o $build/stat.txt stat
 "
 

@@ -19,10 +19,15 @@ if [ -f "$build/readout_top.json" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "
 fi
 rm -f "$build/stamp"
 
+# Adders and comparators up to 14 bits are built from LUTs. On a carry
+# chain most of them need feed-in or feed-out LUTs at pack, which cost about
+# 3,000 LUT sites in the full design.
 export TMPDIR=/tmp
 yosys -q -l "$build/yosys.log" -p "
     read_verilog -Irtl/include $sources
-    synth_ecp5 -nowidelut -top readout_top -json $build/readout_top.json
+    synth_ecp5 -nowidelut -top readout_top -run :map_gates
+    techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=14 %i
+    synth_ecp5 -nowidelut -top readout_top -run map_gates: -json $build/readout_top.json
     tee -q -o $build/stat.txt stat
     tee -q -o $build/hierarchy.txt stat -top readout_top
 "
