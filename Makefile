@@ -22,7 +22,7 @@ lint:
 	flow/lint.sh
 
 pytest:
-	$(PYTHON) -m pytest -q model/tests tests/unit/system_lpf tests/top/test_check_delivery.py
+	$(PYTHON) -m pytest -q model/tests tests/unit/system_lpf tests/top/test_check_delivery.py tests/flow
 
 unit:
 	flow/run_tests.sh $(foreach unit,$(UNITS_ICARUS),$(unit)-icarus="tests/run_unit.sh $(unit) icarus") \

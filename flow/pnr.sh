@@ -16,7 +16,7 @@ cd "$root"
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
 
 stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/tmr_regions.py flow/check_regions.py \
-        flow/pnr.sh flow/timing_summary.py flow/check_crossings.py | sha256sum | cut -c1-16)
+        flow/pnr.sh flow/timing_summary.py flow/check_crossings.py flow/check_hold.py | sha256sum | cut -c1-16)
 stamp="$stamp $seed $*"
 if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr seed $seed: up to date"
@@ -24,7 +24,8 @@ if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp
     grep -q "^RESULT PASS" "$build/timing.txt"
     exit
 fi
-rm -f "$build/stamp" "$build/timing.txt" "$build/report.json" "$build/readout_top.config" "$build/readout_top.bit"
+rm -f "$build/stamp" "$build/timing.txt" "$build/report.json" "$build/readout_top.config" "$build/readout_top.bit" \
+      "$build/routed.json"
 
 # place and route
 # A missed clock makes nextpnr exit with an error after it has written its
@@ -40,6 +41,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --post-route flow/check_regions.py \
     --report "$build/report.json" \
     --textcfg "$build/readout_top.config" \
+    --write "$build/routed.json" \
     --log "$build/nextpnr.log" \
     "$@" > /dev/null 2>&1 || status=$?
 
@@ -53,8 +55,13 @@ fi
 
 python3 flow/placement_picture.py "$build/placement.txt" "$build/placement.png"
 
+# hold, on the routed netlist
+rm -f "$build/hold.txt"
+HOLD_REPORT=$build/hold.txt nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json "$build/routed.json" --run flow/check_hold.py --log "$build/hold.log" > /dev/null 2>&1 || true
+
 summary=0
-python3 flow/timing_summary.py "$build/report.json" "$build/nextpnr.log" > "$build/timing.txt" || summary=$?
+python3 flow/timing_summary.py "$build/report.json" "$build/hold.txt" > "$build/timing.txt" || summary=$?
 python3 flow/check_crossings.py "$build/report.json" >> "$build/timing.txt" || summary=1
 cat "$build/timing.txt"
 echo "nextpnr exit status $status" | tee -a "$build/timing.txt"

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import json
+import os
 import re
 import sys
 
@@ -23,7 +24,6 @@ REQUIRED_CLOCKS = {
 
 def main():
     report = json.load(open(sys.argv[1]))
-    log = open(sys.argv[2]).read() if len(sys.argv) > 2 else ""
     failures = []
 
     fmax = report.get("fmax")
@@ -46,14 +46,21 @@ def main():
             failures.append("%s absent" % wanted)
             print("%-40s %10s %10.2f %8s" % (wanted, "-", REQUIRED_CLOCKS[wanted], "ABSENT"))
 
-    # Hold counts as checked only when the log carries a hold report.
-    hold = re.findall(r"(?i)hold.*violat.*", log)
-    if hold:
-        print("hold: %s" % "; ".join(hold[:5]))
-        failures.append("hold")
-    else:
-        print("hold: not analysed (the log has no hold report)")
+    # Hold is read from the report of check_hold.py. A missing report, or
+    # one without its result line, fails.
+    hold_path = sys.argv[2] if len(sys.argv) > 2 else None
+    hold_text = open(hold_path).read() if hold_path and os.path.exists(hold_path) else ""
+    hold_result = re.search(r"^HOLD (PASS|FAIL): (.*)$", hold_text, re.M)
+    if not hold_result:
+        print("hold: not analysed (no hold report)")
         failures.append("hold not analysed")
+    else:
+        for line in hold_text.splitlines():
+            if line.startswith("hold "):
+                print(line)
+        print("hold: %s, %s" % (hold_result.group(1), hold_result.group(2)))
+        if hold_result.group(1) != "PASS":
+            failures.append("hold")
 
     print()
     for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW", "TRELLIS_IO", "EHXPLLL", "MULT18X18D"):
