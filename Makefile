@@ -11,7 +11,7 @@ UNITS_ICARUS    := common common_ecc common_fifo fe_link_receiver packet_builder
                    sdram_controller transport_engine port_datapath system_regbus \
                    system_watchdog system_clock_monitor system_scrubber system_counters system_config \
                    transport_engine_spec
-UNITS_VERILATOR := transport_engine transport_engine_spec
+UNITS_VERILATOR := transport_engine transport_engine_spec eth_mac
 
 .PHONY: ci lint unit pytest top upset synth pack mutation model area pnr seeds full clean
 

@@ -175,7 +175,7 @@ module tb_eth_mac;
                 passed = passed + 1;
             else begin
                 failed = failed + 1;
-                $display("FAIL %0t ns: %0s", $time, label);
+                $display("FAIL %0d ns: %0s", $time, label);
             end
         end
     endtask
@@ -508,32 +508,60 @@ module tb_eth_mac;
         end
     endtask
 
-    task peer_send;
-        input bad_fcs;
+    // Run the peer transmitter as a separate process and start it from the
+    // sequence, so the sequence can act while a frame is on the line. A fork
+    // in the long sequence does not compile under Verilator 5.046, which
+    // splits the block into several C++ functions and loses the join counter.
+    reg peer_busy    = 1'b0;
+    reg peer_bad_fcs = 1'b0;
+
+    always begin : peer_transmitter
         integer offset;
         reg     accepted;
-        begin
-            offset = 0;
-            @(posedge peer_tx_clk);
-            #1;
-            while (offset < peer_length) begin
-                peer_tx_valid   <= 1'b1;
-                peer_tx_byte    <= peer_frame[offset];
-                peer_tx_last    <= offset == peer_length - 1;
-                peer_tx_bad_fcs <= bad_fcs;
-                accepted = 1'b0;
-                while (!accepted) begin
-                    @(negedge peer_tx_clk);
-                    accepted = peer_tx_ready;
-                    @(posedge peer_tx_clk);
-                    #1;
-                end
-                offset = offset + 1;
+
+        wait (peer_busy);
+        offset = 0;
+        @(posedge peer_tx_clk);
+        #1;
+        while (offset < peer_length) begin
+            peer_tx_valid   <= 1'b1;
+            peer_tx_byte    <= peer_frame[offset];
+            peer_tx_last    <= offset == peer_length - 1;
+            peer_tx_bad_fcs <= peer_bad_fcs;
+            accepted = 1'b0;
+            while (!accepted) begin
+                @(negedge peer_tx_clk);
+                accepted = peer_tx_ready;
+                @(posedge peer_tx_clk);
+                #1;
             end
-            peer_tx_valid <= 1'b0;
-            peer_tx_last  <= 1'b0;
-            // wait for the FCS and the gap
-            repeat (20) @(posedge peer_tx_clk);
+            offset = offset + 1;
+        end
+        peer_tx_valid <= 1'b0;
+        peer_tx_last  <= 1'b0;
+
+        // wait for the FCS and the gap
+        repeat (20) @(posedge peer_tx_clk);
+        peer_busy = 1'b0;
+    end
+
+    task peer_start;
+        input bad_fcs;
+        begin
+            peer_bad_fcs = bad_fcs;
+            peer_busy    = 1'b1;
+        end
+    endtask
+
+    task peer_wait;
+        wait (!peer_busy);
+    endtask
+
+    task peer_send;
+        input bad_fcs;
+        begin
+            peer_start(bad_fcs);
+            peer_wait;
         end
     endtask
 
@@ -659,6 +687,17 @@ module tb_eth_mac;
     integer saved_sent;
     integer k;
     integer good_after;
+
+    // ARP request once the first of two queued data frames is on the line
+    reg arp_in_gap = 1'b0;
+
+    always begin : arp_request_in_gap
+        wait (arp_in_gap);
+        wait (frames_seen == base && bytes_seen > 100);
+        build_arp_request(LOCAL_IP);
+        peer_send(1'b0);
+        arp_in_gap = 1'b0;
+    end
 
     initial begin
         repeat (5) @(posedge core_clk);
@@ -799,17 +838,10 @@ module tb_eth_mac;
 
         // a reply goes between two queued data frames
         base = frames_seen;
-        fork
-            begin
-                send_payload(400, 7, 1'b0);
-                send_payload(400, 8, 1'b0);
-            end
-            begin
-                wait (frames_seen == base && bytes_seen > 100);
-                build_arp_request(LOCAL_IP);
-                peer_send(1'b0);
-            end
-        join
+        arp_in_gap = 1'b1;
+        send_payload(400, 7, 1'b0);
+        send_payload(400, 8, 1'b0);
+        wait (!arp_in_gap);
         wait_frames(base + 3);
         check(frames_seen == base + 3, "two data frames and an ARP reply");
         check_udp_frame(base, 400, 7, 16'd6, 1'b0);
@@ -827,15 +859,12 @@ module tb_eth_mac;
         set_record(3, 8'd3, 8'd1, 16'd43, 16'h4300, 16'h0043);
         build_control(4, LOCAL_MAC, LOCAL_UDP);
         saved = records_seen;
-        fork
-            peer_send(1'b0);
-            begin
-                repeat (80) @(posedge eth_rx_clk);
-                #1 eth_rx_rst = 1'b1;
-                repeat (6) @(posedge eth_rx_clk);
-                #1 eth_rx_rst = 1'b0;
-            end
-        join
+        peer_start(1'b0);
+        repeat (80) @(posedge eth_rx_clk);
+        #1 eth_rx_rst = 1'b1;
+        repeat (6) @(posedge eth_rx_clk);
+        #1 eth_rx_rst = 1'b0;
+        peer_wait;
         repeat (300) @(posedge core_clk);
         check(records_seen == saved && record_errors == 0, "frame cut by eth_rx reset dropped");
 
@@ -843,14 +872,11 @@ module tb_eth_mac;
         @(posedge eth_rx_clk) #1 eth_rx_rst = 1'b1;
         repeat (10) @(posedge eth_rx_clk);
         expect_records(4);
-        fork
-            peer_send(1'b0);
-            begin
-                @(posedge peer_tx_clk);
-                @(posedge peer_tx_clk);
-                @(posedge eth_rx_clk) #1 eth_rx_rst = 1'b0;
-            end
-        join
+        peer_start(1'b0);
+        @(posedge peer_tx_clk);
+        @(posedge peer_tx_clk);
+        @(posedge eth_rx_clk) #1 eth_rx_rst = 1'b0;
+        peer_wait;
         wait_records;
         check(records_seen == saved + 4 && record_errors == 0,
               "frame in first cycle after eth_rx reset received");
@@ -866,16 +892,13 @@ module tb_eth_mac;
         send_payload(600, 9, 1'b0);
         send_payload(300, 10, 1'b0);
         wait (bytes_seen > 200);
-        fork
-            peer_send(1'b0);
-            begin
-                repeat (20) @(posedge core_clk);
-                #1 core_rst = 1'b1;
-                repeat (150) @(posedge core_clk);
-                #1 core_rst = 1'b0;
-                send_payload(200, 11, 1'b0);
-            end
-        join
+        peer_start(1'b0);
+        repeat (20) @(posedge core_clk);
+        #1 core_rst = 1'b1;
+        repeat (150) @(posedge core_clk);
+        #1 core_rst = 1'b0;
+        send_payload(200, 11, 1'b0);
+        peer_wait;
         wait_frames(base + 2);
         repeat (300) @(posedge core_clk);
         check(frames_seen == base + 2, "cut frame and new frame after core reset");
