@@ -11,8 +11,19 @@ Each run synthesized the whole design with `make synth` (yosys 0.69, `synth_ecp5
 | cc998b2 | micro-sequenced, narrow datapath    | 85,404 (102%)     | 34,924 (41%)    | 184    | 2,222          |
 | c707945 | the same, 16 link FIFO descriptors  | 84,493 (101%)     | 36,401 (43%)    | 184    | 2,222          |
 | ebaf619 | micro-sequenced, two control stores | 82,517 (98.7%)    | 36,465 (44%)    | 196    | 1,969 LUT cells |
+| 411fa7d | the same, short adders in LUTs      | 79,463 (95.0%)    | 36,465 (44%)    | 196    | 2,097 cells     |
 
-The run of c707945 also carries the timing fixes of the register block (+590 LUT cells), the link receiver and the frame FIFO. Its 16-descriptor link FIFOs dropped two frames of the top-level short case and were taken back in 12f1a4d. Commit ebaf619 moved most of the engine's microcode control bits into a second block RAM per copy and is the first that packs into the device. The same netlist synthesized with `-abc2` packed to the same figures, and `-dff` stopped yosys on an internal assertion (abc9_ops.cc:1039).
+The run of c707945 also carries the timing fixes of the register block (+590 LUT cells), the link receiver and the frame FIFO. Its 16-descriptor link FIFOs dropped two frames of the top-level short case and were taken back in 12f1a4d. Commit ebaf619 moved most of the engine's microcode control bits into a second block RAM per copy and is the first that packs into the device. The same netlist synthesized with `-abc2` packed to the same figures, and `-dff` stopped yosys on an internal assertion (abc9_ops.cc:1039). With `-noccu2` it packed into 79,160 sites, which located the 3,296 cells that nextpnr had added at pack in the carry chains. Commit 411fa7d therefore maps every `$alu` cell of up to 14 bits to LUTs before the carry mapping, and keeps the wider adders of the engine datapath on carry chains. The following table gives the trial runs of that threshold on the RTL of commit 1bf5247.
+
+| `$alu` cells mapped to LUTs  | Cells | TRELLIS_COMB   | Carry LUTs |
+|------------------------------|------:|---------------:|-----------:|
+| none                         | 0     | 82,517 (98.7%) | 7,672      |
+| up to 6 bits                 | 605   | 81,093 (97.0%) | 6,452      |
+| up to 10 bits                | 928   | 79,724 (95.3%) | 3,268      |
+| up to 14 bits                | 1,015 | 79,463 (95.0%) | 1,694      |
+| all (`-noccu2`)              | all   | 79,160 (94.6%) | 0          |
+
+The engine alone, timed out of context with the 14-bit threshold, reached 44.8 MHz against 45.9 MHz before, within the spread of seeds. Synthesis without `-nowidelut` and with the 14-bit threshold packed into 84,341 sites (100.8%), so the wide-LUT muxes do not help.
 
 ## 2. Where the LUT sites go
 
