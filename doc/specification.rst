@@ -62,27 +62,29 @@ needs 20 rather than 16. The LUT total of the estimates is 61% of the device.
 =====================
 
 The full design was synthesized with ``make synth`` and packed with ``make
-pack`` on commit ebaf619 (Full-Design Synthesis and Pack, Section 1). The
+pack`` on commit 411fa7d (Full-Design Synthesis and Pack, Section 1). The
 following table gives the figures of the pack.
 
 ============  =======  =======  =====
 Resource         Used   Device    Use
 ============  =======  =======  =====
-TRELLIS_COMB   82,517   83,640  98.7%
+TRELLIS_COMB   79,463   83,640  95.0%
 TRELLIS_FF     36,465   83,640    44%
 DP16KD            196      208    94%
 TRELLIS_IO        202      365    55%
 EHXPLLL             3        4    75%
 ============  =======  =======  =====
 
-The design fits, but only just. Each engine copy takes 1,969 LUT cells and
-two control-store block RAMs, a port's engine and tracker 6,465 LUT cells and
-30 EBRs. The engines of the earlier designs took 149% (wide sequencer) and
-169% (pipeline) of the device together with the rest. Of the 82,517 LUT sites,
-3,296 are carry cells that nextpnr adds at the ends of carry chains, and
-6,960 hold the 1,160 distributed RAMs (six sites each). The 196 EBRs exceed
-the 192 of Section 1.1 by the two event counter RAMs of the register block and
-the scrubber (2 EBRs each), for which the estimate gives none.
+The design fits, but only just. Each engine copy takes 2,097 cells and two
+control-store block RAMs, a port's engine and tracker about 6,400 LUT sites
+and 30 EBRs. The engines of the earlier designs took 149% (wide sequencer) and
+169% (pipeline) of the device together with the rest. Adders and comparators
+of up to 14 bits are built from LUTs, because on carry chains nextpnr added
+about 3,300 feed-in and feed-out cells for them (98.7% of the LUT sites before
+this). Of the 79,463 LUT sites, 1,694 are carry cells and 7,584 hold the 1,264
+distributed RAMs (six sites each). The 196 EBRs exceed the 192 of Section 1.1
+by the two event counter RAMs of the register block and the scrubber (2 EBRs
+each), for which the estimate gives none.
 
 Every unit exceeds the estimate of the requirement, the MAC and the scrubber
 by a few percent and the others by half or more. The following table gives
