@@ -109,6 +109,15 @@ for file in $sources; do
     [ -f "$file" ] || { fail "source $file missing"; finish; }
 done
 
+# file arrays sized to the stimulus, at least the testbench defaults
+depth_for() {
+    local lines=$1 depth=$2
+    while [ "$depth" -lt "$lines" ]; do depth=$((depth * 2)); done
+    echo $depth
+}
+link_depth=$(depth_for "$(for file in link?.hex; do wc -l < $file; done | sort -n | tail -1)" 65536)
+expected_depth=$(depth_for "$(wc -l < expected.hex)" 262144)
+
 case $simulator in
     verilator)
         # X assignment stays at its default, because fast would hide unknowns
@@ -116,12 +125,14 @@ case $simulator in
         verilator --binary --timing -O2 -j 15 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
             -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-DEFPARAM --timescale 1ns/1ps \
             -I"$root/rtl/include" --top-module tb_readout_top -GSDRAM_PAGES=$pages \
+            -GLINK_FILE_DEPTH=$link_depth -GEXPECTED_DEPTH=$expected_depth \
             -Mdir "$work/obj" -o sim $sources > build.log 2>&1 \
             || { tail -30 build.log; fail "verilator build"; finish; }
         command=("$work/obj/sim")
         ;;
     icarus)
         iverilog -g2005 -I"$root/rtl/include" -s tb_readout_top -P tb_readout_top.SDRAM_PAGES=$pages \
+            -P tb_readout_top.LINK_FILE_DEPTH=$link_depth -P tb_readout_top.EXPECTED_DEPTH=$expected_depth \
             -o sim.vvp $sources > build.log 2>&1 \
             || { tail -30 build.log; fail "icarus build"; finish; }
         command=(vvp -n sim.vvp)
