@@ -31,6 +31,28 @@ Every payload arrived exactly once, in order on the ordered connections, no prot
 
 An earlier run with the behavioural engine found every SDRAM read shifted by one 32-bit beat. The capture clock of the top level lagged by 180 degrees while the controller's capture latency was set for 90; the PLL phase was changed to 90 degrees.
 
-## 3. Not run
+## 3. Longer cases
 
-The cases dr01, retransmit, stall and full, the four-state run under Icarus (about 1.5 us of simulated time per second, so the short case would take 20 to 30 minutes), the run on the synthesized netlist and line coverage were not run. The replay does not check timeouts, because the trace has no SWEEP lines, and slot numbers are checked for ownership only (`--alloc any`).
+The cases dr01, retransmit and stall ran under Verilator on a clean export of commit 3dafb38, side by side with place-and-route runs. The stall case first stopped at its file read, because one link needs 71,166 stimulus words and the testbench held 65,536, and the runner now sizes the arrays to the stimulus (commit after 3dafb38). The following table gives the results.
+
+| Case       | Stimulus                                  | Scenario                                           | Frames in packets | Result               | Wall time |
+|------------|-------------------------------------------|----------------------------------------------------|-------------------|----------------------|----------:|
+| dr01       | seed 2, 100 frames per link, 1 KB payload | credit of one connection on port 0 withheld 600 us | 800 in 747        | 42 passed, 0 failed  | 390 s     |
+| retransmit | seed 3, 60 frames, 2 connections per port | 10% of data and control frames lost, credit of every port withheld 300 us | 480 in 424 | 34 passed, 0 failed | 307 s |
+| stall      | seed 4, 120 frames, 1 KB payload          | credit of every port withheld for 800 us           | 900 on 4 ports    | 39 passed, 3 failed  | 1,363 s   |
+
+In the dr01 case every port delivered 70 to 76 MB/s while the one connection waited, and in the retransmit case the peers lost 49 data frames and 65 control frames, and every payload still arrived exactly once and in order. The stall case failed on port 2:
+
+```
+RATE port=2 in_bytes=116809 in_MBps=64.4 delivered_bytes=113275 delivered_MBps=73.2
+check_delivery: delivery_port2.txt:145: port 2 conn 99 order 39 differs from frame 39 at packet byte 0
+check_delivery: delivery_port2.txt:159: port 2 conn 139 order 38 differs from frame 41 at packet byte 0
+check_delivery: failed with 4 finding(s)
+trace_port2.txt: 1562 events replayed, all match (CFG=3 CMD=4 CTRL=868 DONE=225 NEW=225 PROBE=12 REL=225)
+```
+
+Four of the 225 packets of port 2 carried the payload of another packet, while the engine trace of the port replays without a mismatch, so the admission decisions were right and the fault lies in the datapath that fetches a released packet from staging or SDRAM. The other three ports passed in the same run. The fault is listed in the README.
+
+## 4. Not run
+
+The full case, the four-state run under Icarus (about 1.5 us of simulated time per second, so the short case would take 20 to 30 minutes), the run on the synthesized netlist and line coverage were not run. The replay does not check timeouts, because the trace has no SWEEP lines, and slot numbers are checked for ownership only (`--alloc any`).
