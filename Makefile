@@ -67,3 +67,18 @@ full: ci model seeds
 
 clean:
 	rm -rf build/*
+
+# ============================================================================
+# release checks
+# ============================================================================
+.PHONY: fourstate coverage
+
+# Icarus run of the top level: unknown outputs after every reset
+fourstate:
+	tests/release/fourstate.sh
+
+# line coverage of rtl/ by the top-level short case, at least 90%
+coverage:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/release/test_line_coverage.py
+	tests/release/coverage.sh
+
