@@ -100,10 +100,12 @@ DR-11  64-byte frames gave 1.1 M packets/s per    high      The builder packs fr
        812,000.                                             smallest mean packet is derived and        (not yet run)
                                                             stated.
 DR-12  A tracker entry split over two words did   high      One codeword per entry. The owner is       tests/unit/transport_engine, tracker double
-       not fit, and a double error loses the                found from the list that reaches the       error resets the owner (passes) and other
-       owner.                                               entry and is closed, but entries behind    connection continues after tracker double error
-                                                            the broken one are not freed               (fails, listed miss). Upset campaign ram2entry
-                                                            (Specification, Section 4.11).             runs (pass on commit cc998b2).
+       not fit, and a double error loses the                found from the list that reaches the       error resets the owner and other connection
+       owner.                                               entry, and the connection is closed and    continues after tracker double error (both
+                                                            purged: every tracker entry is read and    pass). Upset campaign ram2entry runs (pass).
+                                                            each live entry of the connection freed
+                                                            (Specification, Section 3.4). The broken
+                                                            entry's own slot is lost.
 DR-13  An SDRAM controller cannot hold a write    medium    Four EBRs per controller, with the         ``make synth`` gives 180 DP16KD of 208, more
        and a read buffer from two clock domains             arithmetic recorded in the specification.  than the 152 of the plan and the 168 of the
        in two EBRs.                                                                                    estimate, because the record of the earlier
@@ -178,15 +180,14 @@ DR-24  A double error in the next pointer of a    high      Free entries hold no
        until a core reset.                                  it is dropped as finding no slot and
                                                             counted. The queue is not scrubbed
                                                             (Specification, Section 4.11).
-DR-25  A double error in a list word or a next    medium    Partly fixed. A tracker double error met   tests/unit/transport_engine, other connection
-       pointer left the entries of a reset                  on the lists of the connection in hand     continues after tracker double error (fails,
-       connection on no list. They kept timing              closes it, and one found by the sweep      listed miss). Upset campaign ram2record and
-       out after the reopen and leaked slots.               clears the entry and closes the owner      ram2entry runs (pass on commit cc998b2). No test
-                                                            found by a search of every list. Entries   checks the free slot count after a double error
-                                                            behind the broken one, and every entry     in a list word.
-                                                            after a double error in a connection
-                                                            word, are not freed and keep timing out
-                                                            until a core reset.
+DR-25  A double error in a list word or a next    medium    Fixed. A connection reset by a double      tests/unit/transport_engine, other connection
+       pointer left the entries of a reset                  error in a list word, a next pointer or a  continues after tracker double error (passes).
+       connection on no list. They kept timing              connection word is purged: every tracker   Upset campaign ram2record and ram2entry runs
+       out after the reopen and leaked slots.               entry is read, and each live entry of the  (pass). No test in the repository checks the
+                                                            connection is freed, BUSY ones on done.    free slot count after a double error in a list
+                                                            The sweep is held during the event. The    word.
+                                                            broken entry's slot is lost
+                                                            (Specification, Section 4.11).
 DR-26  An owner search or a long close walked up  medium    Partly fixed. Releases are bounded at      None. No test runs a long walk at full rate.
        to 4,096 entries in one event while new              seven per event, with a continuation for
        packets waited, and a link FIFO                      the rest. Freeing by ACK and close, the

@@ -427,7 +427,7 @@ written in 4-bit nibbles. It contains the connection record in hand, two
 tracker entries, temporaries and a zero word. Beside it are a 16-bit
 accumulator, the flag and pointer registers, and three queues of 16 places in
 LUT RAM for done reports, sweep findings and release continuations. The
-control store has 253 words held in two block RAMs of 512 x 36 per copy.
+control store has 270 words held in two block RAMs of 512 x 36 per copy.
 The first holds the densest fields (branch target and condition,
 register-file address and lane, operand select, write mode and accumulator
 enable), the second the busiest control fields as they are and a 5-bit code
@@ -485,7 +485,12 @@ Freeing by ACK and by close, the walk of a NAK from the head of its class list
 each run in one event, bounded only by the length of the lists. Freeing the
 4,095 entries of one connection takes about 24,600 cycles. The owner search
 reads up to 256 records and 4,096 entries in about 32,000 cycles
-(Section 4.11, item 3).
+(Section 4.11, item 3). A connection reset by a double error is then purged
+in the same event: every tracker entry is read, from slot 4,095 down, two
+cycles each, and each live entry of the connection is freed, BUSY ones on
+done. The purge takes about 8,200 cycles, and the sweep is held from the
+start of such an event to its end, so that the timeouts it would find in
+that time are not sent at once after the reset.
 
 The following table gives the size and speed of one port's engine with its
 tracker, synthesized alone from commit cc998b2 with ``synth_ecp5 -nowidelut``
@@ -797,18 +802,15 @@ a tracker entry resets the connection as a close does (Section 6.4).
 The admission engine of commit cc998b2 departs from this specification in
 the following points.
 
-1. A double error in a connection table word clears the record, which closes
-   the connection, and ``ev_conn_reset`` pulses, but the entries of the
-   connection are not freed. They are on no list, a SENT one is
-   retransmitted at every timeout under its old header, and their slots are
-   lost until a core reset.
-2. A double error in a tracker entry that an event meets on the lists of its
-   own connection closes that connection. One that the sweep finds is
-   cleared and its slot is lost, and the connection whose list head is the
-   slot or whose entry links to it is closed. In both cases the entries
-   behind the broken one are not freed and behave as in item 1. The engine
-   unit testbench lists this as a known miss, because an entry of the reset
-   connection is still released.
+1. A double error in a connection table word clears the record without the
+   closed flag, after the purge of Section 3.4. An open that follows is
+   therefore not answered busy while purged entries of the connection are
+   still ACKED_BUSY (Section 4.10).
+2. The broken tracker entry itself is not freed. One that the sweep finds is
+   cleared and its slot is lost. One that an event meets stays in place until
+   the sweep clears it, and its slot is then lost as well. A list walk stops
+   at an entry that names another connection, because only a broken link
+   leads there.
 3. Freeing by ACK and by close, the NAK walk and the owner search run in one
    event each, bounded only by the length of the lists (Section 3.4). No
    other event runs in that time, so in the longest of them (about 32,000
@@ -1115,15 +1117,14 @@ SDRAM read buffer       handled like an uncorrectable SDRAM word
 MAC transmit FIFO       the frame goes out with a bad FCS and the retransmission from SDRAM
                         recovers it
 MAC receive FIFO        the control frame is dropped, which is harmless
-connection table        the record is cleared, which closes the connection, but its
-                        entries are not freed (Section 4.11, item 1)
-tracker entry           met by an event on the lists of its own connection, that
-                        connection is closed as by a close. Found by the sweep, the
-                        entry is cleared and its slot lost, and the connection whose list
-                        head is the slot or whose entry links to it is closed. Entries
-                        behind the broken one are not freed (Section 4.11, item 2). A
-                        done report or SDRAM read error that reads the entry leaves it
-                        to the sweep.
+connection table        the connection is purged and its record cleared (Section 3.4,
+                        Section 4.11, item 1)
+tracker entry           met by an event on the lists of a connection, that connection's
+                        lists are emptied, and it is closed and purged. Found by the
+                        sweep, the entry is cleared and its slot lost, and the connection
+                        whose list head is the slot or whose entry links to it is closed
+                        and purged (Section 4.11, item 2). A done report or SDRAM read
+                        error that reads the entry leaves it to the sweep.
 free-slot queue         the slot is lost, and the new packet that popped it is dropped
                         and counted as finding no free slot
 control store           no code, so an error is not detected (Section 4.11, item 9)

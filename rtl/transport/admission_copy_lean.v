@@ -97,7 +97,7 @@ module admission_copy_lean #(
     wire [15:0] acc, flags, interval;
     wire [7:0]  conn, scrub_ptr, prescale, probe_epoch;
     wire        klass, derr, serr, ready, sweep_phase, scrub_pending, cmd_pending, rderr_pending;
-    wire        read_last;
+    wire        read_last, sweep_held;
     wire [1:0]  ctype, kind, blocked, sweep_pipe, wrote;
     wire [2:0]  chunk;
     wire [12:0] free_head, free_tail, linger;
@@ -109,13 +109,13 @@ module admission_copy_lean #(
             free_head, free_tail, done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd,
             sweep_ptr, sweep_phase, sweep_pipe, epoch, prescale, interval, probe_epoch,
             scrub_pending, scrub_ptr, scrub_pass, cmd_pending, rderr_pending, rderr_slot, linger, read_last,
-            wrote} = voted;
+            wrote, sweep_held} = voted;
 
     reg [8:0]  pc_next, ret_next;
     reg [15:0] acc_next, flags_next, interval_next;
     reg [7:0]  conn_next, scrub_ptr_next, prescale_next, probe_epoch_next;
     reg        klass_next, derr_next, serr_next, ready_next, scrub_pending_next, cmd_pending_next;
-    reg        rderr_pending_next;
+    reg        rderr_pending_next, sweep_held_next;
     reg [1:0]  ctype_next, kind_next, blocked_next, sweep_pipe_next;
     reg [2:0]  chunk_next;
     reg [12:0] free_head_next, free_tail_next, linger_next;
@@ -345,7 +345,8 @@ module admission_copy_lean #(
             C_NOREL:   condition = state != `CONN_OPEN || port_down || !(hu0 || hu1);
             C_STOPREL: condition = port_down || !(cand0 || cand1) || chunk == 3'd7;
             C_BYTEZ:   condition = result[7:0] == 8'd0;
-            C_BADENT:  condition = derr_now || word[`LE_STATE] == `LS_FREE;
+            // only a broken link leads a list walk to an entry of another connection
+            C_BADENT:  condition = derr_now || word[`LE_STATE] == `LS_FREE || word[`LE_CONN] != conn;
             C_SCRUBALL: condition = word[63:62] != `CONN_CLOSED || word_single || word_double ||
                                     scrub_pass == 4'd0;
             default:   condition = 1'b0;
@@ -513,7 +514,8 @@ module admission_copy_lean #(
 
     // three places are kept free for the two sweep reads in flight
     wire [4:0] attn_count = attn_wr - attn_rd;
-    wire       sweep_issue = ready && sweep_phase && u_rd == 2'd0 && !sequencer_write && attn_count < 5'd14;
+    wire       sweep_issue = ready && sweep_phase && !sweep_held && u_rd == 2'd0 && !sequencer_write &&
+                             attn_count < 5'd14;
     wire [11:0] sweep_slot = sweep_ptr - 12'd1;
 
     // A corrected word goes straight back unless the sequencer wrote the
@@ -537,6 +539,7 @@ module admission_copy_lean #(
 
         sweep_ptr_next  = sweep_ptr + {11'd0, sweep_issue};
         sweep_pipe_next = {sweep_pipe[0], sweep_issue};
+        sweep_held_next = (sweep_held && !dispatching) || u_fl_op == FL_SWEEP_OFF;
         epoch_next      = epoch + {3'd0, sweep_wrap && !port_down};
 
         scrub_pending_next = (scrub_pending && started != S_SCRUB) || scrub_tick;
@@ -640,7 +643,7 @@ module admission_copy_lean #(
                      cont_wr_next, cont_rd_next, sweep_ptr_next, !sweep_phase, sweep_pipe_next, epoch_next,
                      prescale_next, interval_next, probe_epoch_next, scrub_pending_next, scrub_ptr_next, scrub_pass_next,
                      cmd_pending_next, rderr_pending_next, rderr_slot_next, linger_next, tracker_rd,
-                     wrote[0], sequencer_write};
+                     wrote[0], sequencer_write, sweep_held_next};
 
     assign state_out = held;
 

@@ -58,7 +58,7 @@ WR = {"table": 1, "tracker": 2, "rebuild": 3}
 CONN = {"cmd": 1, "entry": 2, "acc": 3}
 CLASS = {"entry": 1, "zero": 2, "one": 3}
 FLAG = {"SET_OPEN": 1, "CLOSE": 2, "INIT_OPEN": 3, "CLR_CONT": 4, "SET_CONT": 5,
-        "SET_HU": 6, "CLR_HU_Z": 7, "STAMP": 8}
+        "SET_HU": 6, "CLR_HU_Z": 7, "STAMP": 8, "SWEEP_OFF": 9}
 LINGER = {"inc": 1, "dec": 2}
 EV = {"ACCEPTED": 0, "DROP_CLOSED": 1, "DROP_QUOTA": 2, "DROP_NOSLOT": 3,
       "DROP_PARITY": 4, "RELEASE": 5, "RETRANSMIT": 6, "CTRL_PARITY": 7,
@@ -160,7 +160,7 @@ v(rd="table", rd_word=1)
 v(rd="table", rd_word=2, **load(R0))
 v(rd="table", rd_word=3, **load(R1))
 v(a(R0, 1, w12=True), op("PASS"), acc_we=1, **load(R2))
-v(a(R1, 1, w12=True), op("ADD"), acc_we=1, ret=1, **merge(load(R3), br("DERRC", "rec_derr")))
+v(a(R1, 1, w12=True), op("ADD"), acc_we=1, ret=1, **merge(load(R3), br("DERRC", "rec_purge")))
 label("rec_derr")
 v(clear(R0))
 v(ra=R0, wr="table", rd_word=0, **clear(R1))
@@ -198,8 +198,11 @@ v(br("DERRC", "idle", inv=True))
 
 # Double error in an entry: the entry is cleared, its slot is lost, and the
 # owner is searched for on every list. The connection whose head or
-# whose entry links to the slot is closed as by a close.
-v(ra=ZW, wr="tracker", **merge(m("ACC"), op("PASS"), w(S, 0)))
+# whose entry links to the slot is reset and purged. The sweep is held off
+# until the event ends, because in a search and purge of this length it
+# would come round to the timeouts of other connections and send them all
+# at once after the reset.
+v(ra=ZW, wr="tracker", fl_op="SWEEP_OFF", **merge(m("ACC"), op("PASS"), w(S, 0)))
 v(op("CLR"), acc_we=1)
 label("search_conn")
 v(m("ACC"), op("PASS"), w(S, 1), conn_ld="acc", call=1, target="loadrec")
@@ -207,14 +210,14 @@ v(class_ld="zero", **br("CLOSED", "search_next"))
 label("search_class")
 v(a(R0, 1, w12=True, cw=True), op("DEC"), w(T, 3), **br("AZ", "search_class_next"))
 v(a(R0, 2, w12=True, cw=True), op("PASS"), acc_we=1)
-v(a(S, 0), op("SUB"), **br("Z", "closewalk"))
+v(a(S, 0), op("SUB"), **br("Z", "reset_purge"))
 label("search_hop")
 v(a(T, 3), op("DEC"), w(T, 3), **br("AZ", "search_class_next"))
 v(m("ACC"), rd="tracker", err_clr=1)
 v()
 v(load(E0), **br("BADENT", "search_class_next"))
 v(a(E0, 0, w12=True), op("PASS"), acc_we=1)
-v(a(S, 0), op("SUB"), **br("Z", "closewalk"))
+v(a(S, 0), op("SUB"), **br("Z", "reset_purge"))
 v(goto("search_hop"))
 label("search_class_next")
 v(class_ld="one", **br("CLASS", "search_next"))
@@ -299,6 +302,7 @@ v(class_ld="one", **br("CLASS", "cw_end"))
 v(goto("cw_class"))
 label("cw_end")
 v(fl_op="CLOSE", **br("KCMD", "storerec"))
+label("reset_end")
 v(conn_reset=1, **goto("storerec"))
 
 # Free the first T3 entries of the class list, BUSY ones on done
@@ -314,8 +318,11 @@ v(a(E0, 3), op("SETST", "ACKED"), w(E0, 3), linger="inc")
 v(ra=E0, wr="tracker", **goto("walk"))
 label("walk_bad")
 v(retc=1, **br("DERRC", "walk", inv=True))
-v(retc=1, **br("KCTRL", "walk", inv=True))
-v(goto("closewalk"))
+
+# Reset from a broken list: lists emptied, connection closed and purged
+label("reset_purge")
+v(fl_op="CLOSE", class_ld="one", **clear(R0))
+v(clear(R1), **goto("purge"))
 
 # Control records
 label("ctrl_post")
@@ -514,6 +521,39 @@ v(goto("storerec"))
 # Continuation of a connection with more to release
 label("cont_post")
 v(fl_op="CLR_CONT", call=1, tail=1, target="release")
+
+# Purge of a connection reset by a double error
+# A broken link leaves entries of the connection on no list, so every slot
+# is read, from 4095 down, and each live entry of the connection is freed,
+# BUSY ones on done. A broken entry is left to the sweep. T0 names the slot
+# being read and acc the one after it, so a match first steps acc back.
+# The class register tells the two callers apart at the end: a reset from
+# the lists arrives with class 1, a record error with class 0.
+label("rec_purge")
+v(class_ld="zero")
+label("purge")
+v(a(ZW, 0), op("DEC"), w(T, 0), fl_op="SWEEP_OFF")
+v(a(T, 0, w12=True), op("PASS"), acc_we=1, rd="tracker")
+label("purge_step")
+v(a(T, 0, w12=True), op("DEC"), w(T, 0, w12=True), err_clr=1, **br("AZ", "purge_last"))
+v(a(T, 0, w12=True), op("PASS"), acc_we=1, rd="tracker", **merge(load(E0), br("BADENT", "purge_step")))
+v(m("ACC"), op("INC"), acc_we=1)
+label("purge_entry")
+v(ra=E0, **br("EBUSY", "purge_busy"))
+v(ra=E0, **br("EACKED", "purge_next"))
+v(ra=ZW, wr="tracker", push_free=1, **goto("purge_next"))
+label("purge_busy")
+v(a(E0, 3), op("SETST", "ACKED"), w(E0, 3), linger="inc")
+v(ra=E0, wr="tracker")
+label("purge_next")
+v(m("ACC"), op("PASS"), **br("AZ", "purge_end"))
+v(a(T, 0, w12=True), op("PASS"), acc_we=1, rd="tracker", **goto("purge_step"))
+label("purge_last")
+v(load(E0), **br("BADENT", "purge_end"))
+v(goto("purge_entry"))
+label("purge_end")
+v(br("CLASS", "reset_end"))
+v(goto("rec_derr"))
 
 # ============================================================================
 # Assembly

@@ -113,5 +113,6 @@ localparam FL_SET_CONT   = 5;
 localparam FL_SET_HU     = 6;
 localparam FL_CLR_HU_Z   = 7;
 localparam FL_STAMP      = 8;
+localparam FL_SWEEP_OFF  = 9;
 localparam LINGER_INC        = 1;
 localparam LINGER_DEC        = 2;

@@ -78,7 +78,7 @@ module lean_microcode_rom (
         store[6] = 36'h180;
         store[7] = 36'h188;
         store[8] = 36'h2591;
-        store[9] = 36'h52e12599;
+        store[9] = 36'h7eae12599;
         store[10] = 36'h200;
         store[11] = 36'h208;
         store[12] = 36'h10210;
@@ -105,12 +105,12 @@ module lean_microcode_rom (
         store[35] = 36'h180e00000;
         store[36] = 36'h17040a4c6;
         store[37] = 36'hc401;
-        store[38] = 36'h308690000;
+        store[38] = 36'h380690000;
         store[39] = 36'h1704860c6;
         store[40] = 36'h800;
         store[42] = 36'h1766001a0;
         store[43] = 36'h40401;
-        store[44] = 36'h308690000;
+        store[44] = 36'h380690000;
         store[45] = 36'h138200000;
         store[46] = 36'h182600000;
         store[47] = 36'h120200000;
@@ -174,8 +174,8 @@ module lean_microcode_rom (
         store[109] = 36'h460a6;
         store[110] = 36'h338240000;
         store[111] = 36'h33af00000;
-        store[112] = 36'h33c900000;
-        store[113] = 36'h308200000;
+        store[112] = 36'h200;
+        store[113] = 36'h7f0200208;
         store[114] = 36'h4b5c30000;
         store[115] = 36'h484e00000;
         store[116] = 36'h8001;
@@ -307,6 +307,22 @@ module lean_microcode_rom (
         store[250] = 36'h1b100000;
         store[251] = 36'h78200000;
         store[252] = 36'h5e0000000;
+        store[254] = 36'hf00c0;
+        store[255] = 36'h80401;
+        store[256] = 36'h850480540;
+        store[257] = 36'h8066805a1;
+        store[258] = 36'h801;
+        store[259] = 36'h833c40000;
+        store[260] = 36'h844040000;
+        store[261] = 36'h8402f0000;
+        store[262] = 36'h460a6;
+        store[263] = 36'h40000;
+        store[264] = 36'h860400800;
+        store[265] = 36'h800280401;
+        store[266] = 36'h8666001a0;
+        store[267] = 36'h818200000;
+        store[268] = 36'h332600000;
+        store[269] = 36'h50200000;
     end
 
     initial begin
@@ -334,7 +350,7 @@ module lean_microcode_rom (
         extra_store[26] = 33'h20000;
         extra_store[27] = 33'h20007;
         extra_store[28] = 33'h16080088;
-        extra_store[32] = 33'h20000;
+        extra_store[32] = 33'h20900;
         extra_store[33] = 33'h120000000;
         extra_store[34] = 33'h49;
         extra_store[35] = 33'h2000;
@@ -386,7 +402,7 @@ module lean_microcode_rom (
         extra_store[109] = 33'he0000014;
         extra_store[110] = 33'h20000;
         extra_store[111] = 33'h20;
-        extra_store[112] = 33'h20;
+        extra_store[112] = 33'h3200;
         extra_store[114] = 33'h15;
         extra_store[115] = 33'h100;
         extra_store[117] = 33'h40000000;
@@ -458,6 +474,16 @@ module lean_microcode_rom (
         extra_store[247] = 33'h40000000;
         extra_store[249] = 33'h81e;
         extra_store[252] = 33'h452;
+        extra_store[253] = 33'h2000;
+        extra_store[254] = 33'ha0000900;
+        extra_store[255] = 33'h80000;
+        extra_store[256] = 33'ha0000080;
+        extra_store[257] = 33'h80000;
+        extra_store[258] = 33'h80000000;
+        extra_store[261] = 33'h20001;
+        extra_store[262] = 33'he0000014;
+        extra_store[263] = 33'h20000;
+        extra_store[265] = 33'h80000;
     end
 
     always @(posedge clk)
