@@ -553,8 +553,11 @@ engine's.
 
 The port datapath holds 16 staging buffers of 128 words (1,024 payload bytes
 each) in one SECDED RAM of 2,048 words. A packet from the builder is written
-to a free buffer, and once it is whole the datapath asks the engine for a
-slot. The engine's answer is stored with the packet's connection, class and
+to a free buffer, and once it is whole it joins a queue of packets that wait
+for the engine. The queue offers one packet at a time on ``new_*`` and holds
+it until the engine answers, and ingest goes on meanwhile, because after a
+long credit stall the engine can take longer to answer than the link FIFOs
+last (Section 8). The engine's answer is stored with the packet's connection, class and
 length in a SECDED descriptor RAM of one entry per buffer. An accepted packet
 is written to its SDRAM slot with the header built from this descriptor. The
 buffer is freed when the packet has been sent and its SDRAM write is

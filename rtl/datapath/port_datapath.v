@@ -166,17 +166,19 @@ module port_datapath #(
     reg [6:0]  ingest_word;
     reg [10:0] ingest_bytes;
 
-    // buffers waiting for the engine's answer, in request order
+    // Whole packets wait here for the engine's answer, in arrival order. One
+    // at a time is offered on new_*, which with answer_buffer holds its
+    // fields until the answer comes.
     reg [3:0] answer_head;
     reg [3:0] answer_tail;
     reg [4:0] answer_count;
+    reg [3:0] answer_buffer;
+    reg       answer_wait;
 
     wire ingest_buffer_ok = ingest_active || (|free_mask);
-    wire ingest_end_ok    = !pkt_last || !new_valid;
     wire scrub_writeback;
 
-    assign pkt_ready = !core_rst && ingest_buffer_ok && ingest_end_ok && answer_count < BUFFERS &&
-                       !scrub_writeback;
+    assign pkt_ready = !core_rst && ingest_buffer_ok && answer_count < BUFFERS && !scrub_writeback;
 
     wire        ingest        = pkt_valid && pkt_ready;
     wire [3:0]  ingest_target = ingest_active ? ingest_buffer : first_free;
@@ -201,8 +203,11 @@ module port_datapath #(
         .rd_data (answer_entry)
     );
 
-    wire [3:0] answer_buffer = answer_entry[23:20];
-    wire       resp_taken    = resp_valid && resp_accept;
+    // Ingest does not wait for the engine. After a credit stall the engine
+    // can hold new_ready low for longer than the link FIFOs last while it
+    // releases the backlog, so packets gather in staging instead.
+    wire offer      = answer_count != 0 && !answer_wait;
+    wire resp_taken = resp_valid && resp_accept;
 
     assign new_parity = ^{new_conn, new_class, new_length};
 
@@ -213,8 +218,8 @@ module port_datapath #(
     // {connection, class, length, slot, sequence, order, incarnation}
     localparam DESC_WIDTH = 80;
 
-    wire [DESC_WIDTH-1:0] desc_write_data = {answer_entry[19:0], resp_slot, resp_seq, resp_order,
-                                             resp_incarnation};
+    wire [DESC_WIDTH-1:0] desc_write_data = {new_conn, new_class, new_length, resp_slot, resp_seq,
+                                             resp_order, resp_incarnation};
     wire [7:0]            desc_write_check;
     wire [87:0]           desc_raw;
     wire [DESC_WIDTH-1:0] desc;
@@ -644,6 +649,8 @@ module port_datapath #(
             new_length        <= 0;
             answer_head       <= 0;
             answer_tail       <= 0;
+            answer_buffer     <= 0;
+            answer_wait       <= 1'b0;
             retire            <= 1'b0;
             retire_slot       <= 0;
             retire_keep       <= 0;
@@ -730,13 +737,17 @@ module port_datapath #(
                 if (pkt_last && pkt_error) begin
                     ev_counts[6] <= 1'b1;
                 end else if (pkt_last) begin
-                    new_valid    <= 1'b1;
-                    new_conn     <= pkt_conn;
-                    new_class    <= pkt_class;
-                    new_length   <= ingest_length;
                     answer_tail  <= answer_tail + 1'b1;
                     ev_counts[0] <= 1'b1;
                 end
+            end
+
+            // ---------------- engine request ----------------
+            if (offer) begin
+                new_valid   <= 1'b1;
+                answer_wait <= 1'b1;
+                answer_head <= answer_head + 1'b1;
+                {answer_buffer, new_conn, new_class, new_length} <= answer_entry;
             end
 
             if (new_valid && new_ready)
@@ -744,7 +755,7 @@ module port_datapath #(
 
             // ---------------- engine answer ----------------
             if (resp_valid) begin
-                answer_head <= answer_head + 1'b1;
+                answer_wait <= 1'b0;
                 if (resp_accept)
                     copy_tail <= copy_tail + 1'b1;
                 else

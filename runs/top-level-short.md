@@ -51,7 +51,18 @@ check_delivery: failed with 4 finding(s)
 trace_port2.txt: 1562 events replayed, all match (CFG=3 CMD=4 CTRL=868 DONE=225 NEW=225 PROBE=12 REL=225)
 ```
 
-Four of the 225 packets of port 2 carried the payload of another packet, while the engine trace of the port replays without a mismatch, so the admission decisions were right and the fault lies in the datapath that fetches a released packet from staging or SDRAM. The other three ports passed in the same run. The fault is listed in the README.
+No packet carried a wrong payload. Five front-end frames of port 2 were dropped when the link FIFOs of links 4 and 5 overflowed (`ev_overflow` at 1,749 to 1,860 us, fill up to 510 of 512 words), and each flagged packet is the first one after a gap. The missing frames add up to 3,534 bytes, exactly the shortfall. After the credit came back at 1,646 us the engine released the backlog one send at a time, inside control-record events that wait for room in the release queue, so it did not take a new packet for about 124 us. The port datapath, however, took no further packet from the builder while one waited for the engine's answer, so ingest stopped with 13 staging buffers free, and the link FIFOs, which last about 103 us, overflowed.
+
+The datapath now takes packets into staging while the engine has not answered and offers them to the engine one at a time from its answer queue (commit after 5737095). The following table gives the cases before and after.
+
+| Case       | Before               | After                |
+|------------|----------------------|----------------------|
+| short      | 44 passed, 0 failed  | 44 passed, 0 failed  |
+| dr01       | 42 passed, 0 failed  | 42 passed, 0 failed  |
+| retransmit | 34 passed, 0 failed  | 34 passed, 0 failed  |
+| stall      | 39 passed, 3 failed  | 42 passed, 0 failed  |
+
+In the stall case after the fix, port 2 filled all 16 staging buffers while packets waited for the engine, and links 4 and 5 peaked at 225 and 266 of 512 words, which leaves about 50 us of further engine wait. A longer backlog can still overflow the link FIFOs, because new packets rank below control records in the engine's dispatch. The testbench does not check the link overflow counters, so a drop shows up as a payload mismatch.
 
 ## 4. Not run
 
