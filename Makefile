@@ -62,8 +62,9 @@ seeds: synth
 	@for seed in $(SEEDS); do flow/pnr.sh $$seed > build/pnr-seed$$seed.out 2>&1 & done; wait; \
 	for seed in $(SEEDS); do echo "seed $$seed"; tail -3 build/pnr-seed$$seed.out; done
 
-full: ci model seeds
-	tests/top/run_top.sh full
+full: ci model seeds fourstate coverage netlist-smoke
+	flow/run_tests.sh dr01="tests/top/run_top.sh dr01" retransmit="tests/top/run_top.sh retransmit" \
+	                  stall="tests/top/run_top.sh stall" full="tests/top/run_top.sh full"
 
 clean:
 	rm -rf build/*
@@ -82,3 +83,7 @@ coverage:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/release/test_line_coverage.py
 	tests/release/coverage.sh
 
+# top-level smoke case on the synthesized netlist, in Verilator
+.PHONY: netlist-smoke
+netlist-smoke: synth
+	tests/netlist/run_netlist.sh verilator

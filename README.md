@@ -39,7 +39,10 @@ a listed test that passes fails the run until the list is updated.
 | `make area` | synthesized size of every unit, hierarchy kept |
 | `make pnr SEED=n` | place, route and pack the full design for one seed, with the copy stripes |
 | `make seeds` | seeds 1 to 4 side by side |
-| `make full` | CI, models, four seeds and the long top-level cases |
+| `make fourstate` | the top level under Icarus after every reset, failing on any unknown output |
+| `make coverage` | line coverage of the RTL by the top-level short case, at least 90% |
+| `make netlist-smoke` | a small top-level case on the synthesized netlist, in Verilator |
+| `make full` | CI, models, four seeds, the release checks above and the long top-level cases (dr01, retransmit, stall, full) |
 
 Build products go to `build/`, which may be a link to a cache folder. A
 stage is redone when the content of its inputs changes.
