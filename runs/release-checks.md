@@ -186,3 +186,35 @@ unknown that clears within the 16 settling cycles after a reset, or that
 lasts less than half a clock period between two samples, is not reported.
 The line figure counts only lines that carry a Verilator coverage point, so
 continuous assignments are not part of it.
+
+## 4. Netlist smoke test
+
+`make netlist-smoke` runs `tests/netlist/run_netlist.sh` on the netlist of
+`make synth`, which must carry the stamp of the current sources. yosys writes
+the netlist as Verilog with the ECP5 cells as instances, and LUT RAM contents
+that synthesis left undefined are set to zero, as the device powers up. The
+cells come from the yosys simulation library, except DP16KD, MULT18X18D and
+TRELLIS_IO, for which `sim/models/netlist/` has models of its own. The DP16KD
+model is first checked on a small design with the block RAM shapes of the
+full design against its RTL (5,997 reads), and a copy of the model with its
+36-bit halves swapped must fail the same check. A generated wrapper gives
+the top-level testbench the internal signals that it reads, voting eight of
+them per port from the three copies where synthesis merged the voter away.
+
+The case is small: seed 7, four frames per link, one connection per port and
+payloads of up to 128 bytes, without loss, stall or reset. The following table
+gives the runs.
+
+| Netlist of commit | Result               | Build   | Run   |
+|-------------------|----------------------|---------|-------|
+| b8892f2           | 32 passed, 0 failed  | 676 s   | 193 s |
+| 5737095           | 32 passed, 0 failed  | 662 s   | 208 s |
+
+On b8892f2 the engine traces and delivery logs were identical, cycle for
+cycle, to an RTL run with the same stimulus. The generated evaluation code is
+compiled at `-O1`, because one 21,000-line function took 47 minutes at the
+default level. Icarus needed about 28 minutes to elaborate the netlist and
+had not reached 50 us after 17 minutes, so only Verilator is used, and an
+unknown value cannot be seen in this run. The run is a zero-delay functional
+simulation.
+
