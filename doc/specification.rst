@@ -1271,6 +1271,14 @@ credit stall of 1 ms leaves 77 packets of 1,024 bytes (220 of 360 bytes)
 outstanding per port, far inside the tracker. The wire's spare 30 MB/s per
 port then drains that backlog in 2.9 ms at full input.
 
+The engine does not take new packets while it releases a backlog, because
+new packets rank below control records (Section 3.4), and a release waits
+for room in the release queue, which frees one place per send. After a
+credit stall of 800 us the engine of one port took no new packet for about
+124 us. Staging holds the packets that arrive in that time (207 us), so the
+link FIFOs do not fill, but the margin of the link FIFO row above does not
+count this wait, and a longer backlog can exceed the staging margin.
+
 8.6  Engine load and sweep
 ==========================
 
