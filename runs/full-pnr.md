@@ -45,3 +45,30 @@ The netlist of commit ebaf619 (82,517 TRELLIS_COMB, 98.7%; runs/synthesis-pack.m
 | heap, seed 1               | `--placer heap`                       | no      | the same error, so the copy regions are not the limit |
 
 The design is at the placer's utilisation limit. What fills it is the engine (about 6,700 LUT sites per port in nextpnr, 27,000 in all) and everything else at about twice its estimate; the distributed RAMs take 7,584 sites (1,264 of them, six sites each) and the carry cells that nextpnr adds at chain ends another 3,296. No routed figure with the engines exists.
+
+## 4. Full design at 95% of the LUT sites
+
+Commit 411fa7d builds the adders and comparators of up to 14 bits from LUTs, which took the pack from 82,517 to 79,463 TRELLIS_COMB sites (runs/synthesis-pack.md). The netlist of commit 3dafb38, the same design with the hold check added to the flow, was placed and routed by `flow/pnr.sh` (nextpnr-ecp5 0.11.1, `--placer static`, the copy stripes of `flow/tmr_regions.py`) on clean exports, several runs side by side. The following table gives the runs.
+
+| Run           | Router and options                      | Placement                                   | Routing |
+|---------------|-----------------------------------------|---------------------------------------------|---------|
+| seed 1        | router1                                 | legal, SA refinement 1,730 s                | 328,376 of 349,834 arcs still unrouted after 77,000 iterations, falling by a few hundred per thousand; stopped |
+| seeds 2 and 3 | router1                                 | legal                                       | stopped before routing to free the machine |
+| seed 4        | router1                                 | overlap still 25.8% after 2,061 iterations  | stopped |
+| seed 1        | router2                                 | legal, SA refinement 1,689 s                | overused wires 138,047, 104,051, 87,667, 82,304, 83,716 in iterations 1 to 5, about 10 minutes each; stopped |
+| seed 2        | router2                                 | legal                                       | overused wires 137,777 to 84,427 in iterations 1 to 4; stopped |
+| seed 3        | router2, `--threads 10 --parallel-refine` | legal, SA refinement 1,179 s              | overused wires 136,966, 102,175, 87,289 in iterations 1 to 3 |
+| seed 1        | heap placer, `--threads 8`              | `ERROR: Unable to find legal placement for all cells` | - |
+
+The static placer now legalises the design with every engine copy inside its stripe, which it did not at 98.7%. After placement nextpnr estimated the following clocks for seed 1:
+
+```
+Info: Max frequency for clock                  '$glbnet$sdram_clk': 93.07 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock                 '$glbnet$eth_tx_clk': 90.66 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                   '$glbnet$core_clk': 27.23 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock                     '$glbnet$fe_clk': 89.36 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rxc[2]$TRELLIS_IO_IN': 65.84 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                    '$glbnet$reg_clk': 100.19 MHz (PASS at 50.00 MHz)
+```
+
+Neither router resolves the congestion. Router1 leaves over 90% of the arcs unrouted for hours, and router2 stops gaining after its fourth iteration with about 83,000 wires still overused, so no routed netlist, bitstream, routed timing, crossing check or hold check of the full design exists. The hold check (`flow/check_hold.py`) was therefore run only on the small designs of its test and on the frame FIFO alone, which met hold with 453 ps of slack at the worst of 1,981 clocked inputs.
