@@ -71,4 +71,25 @@ Info: Max frequency for clock '$glbnet$rgmii_rxc[2]$TRELLIS_IO_IN': 65.84 MHz (F
 Info: Max frequency for clock                    '$glbnet$reg_clk': 100.19 MHz (PASS at 50.00 MHz)
 ```
 
-Neither router resolves the congestion. Router1 leaves over 90% of the arcs unrouted for hours, and router2 stops gaining after its fourth iteration with about 83,000 wires still overused, so no routed netlist, bitstream, routed timing, crossing check or hold check of the full design exists. The hold check (`flow/check_hold.py`) was therefore run only on the small designs of its test and on the frame FIFO alone, which met hold with 453 ps of slack at the worst of 1,981 clocked inputs.
+The placement also breaks the copy stripes. The placement of seed 1, written after placement and checked by `flow/check_regions.py`, has 1,862 of the 27,192 engine-copy cells outside their stripe, all of them LUT cells, 546 one column out and 30 more than 20 columns out, most of them of copy a (the report also counts the two stripe gaps). The static placer keeps the region constraints in global placement and loses them in strict legalisation at this density, while the heap placer, which keeps them, finds no legal placement. The following picture shows that placement (copies a, b and c in red, green and blue, lighter for higher ports; block RAMs in yellow).
+
+![Placement of the netlist of 3dafb38, seed 1](placement-3dafb38-seed1.png)
+
+```
+engine0_copy_a       2088 cells inside
+copies a and b only -31 columns apart
+RESULT FAIL: 1864 cells outside their stripe
+```
+
+Neither router resolves the congestion. Router1 leaves over 90% of the arcs unrouted for hours, and router2 stops gaining after its fourth iteration with about 83,000 wires still overused, so no routed netlist, bitstream, routed timing, crossing check or hold check of the full design exists.
+
+Two diagnostic runs of seed 1 with router2 and its congestion maps (`--router2-heatmap`) looked for the cause, one with and one without the copy regions. They are not results of the design, which must keep its copies apart. The following table gives the congestion per tile in the first router2 iteration, over the columns 28 to 89 of the stripes and over the rest of the device.
+
+| Run             | Overused wires, iterations 1 to 5               | Congestion per tile, stripe columns | Congestion per tile, elsewhere |
+|-----------------|-------------------------------------------------|------------------------------------:|-------------------------------:|
+| with regions    | 138,047, 104,051, 87,667, 82,304, 83,716        | 29.2                                | 20.4 to 21.2                   |
+| without regions | 128,278, 87,731, 67,092, 56,229, 51,776         | 24.0                                | 19.9 to 23.9                   |
+
+The stripes hold the twelve copies and the voting between them, and with the regions they carry 40% more congestion than the rest of the device. Without the regions the overuse kept falling through the fifth iteration, though more slowly each time, so the stripes are a large part of the congestion. Whether that run would converge was not seen. The most congested single nets are the high-fanout resets on general routing (`core_rst`, `core_rst_tmr[0..2]`, `link_rst`, the MAC configuration reset), each with several hundred overused wires.
+
+Three ways forward follow from this. The LUT count must come down further, towards 85 to 90% of the sites, so that the placer keeps the stripes and the router has room. The resets of high fanout can move to spare global networks (13 of 56 DCCAs are in use). The stripes can be shaped so that the voted state crosses a shorter distance. The hold check (`flow/check_hold.py`) was therefore run only on the small designs of its test and on the frame FIFO alone, which met hold with 453 ps of slack at the worst of 1,981 clocked inputs.
