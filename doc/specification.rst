@@ -1345,40 +1345,44 @@ oscillator figures are for assumed parts.
 
 The logic columns of the device are 2 to 124, with 85 logic tiles each (8
 LUTs per tile). The three copies of the triplicated logic are placed in three
-vertical stripes of 14 columns with five free columns between them, so they
+vertical stripes of 18 columns with four free columns between them, so they
 share neither logic tiles nor configuration frames. The following table gives
-the stripes.
+the stripes (``flow/tmr_regions.py``).
 
-======  ========  ======  ============  ===================
-Stripe  Columns   Copy    LUTs          Estimated use
-======  ========  ======  ============  ===================
-A       36 to 49  copy_a  9,520         about 6,700 (70%)
-B       55 to 68  copy_b  9,520         about 6,700 (70%)
-C       74 to 87  copy_c  9,520         about 6,700 (70%)
-======  ========  ======  ============  ===================
+======  ========  ======  ==================================
+Stripe  Columns   Copy    Cells of the copy, all four ports
+======  ========  ======  ==================================
+A       28 to 45  copy_a  8,388
+B       50 to 67  copy_b  8,388
+C       72 to 89  copy_c  8,388
+======  ========  ======  ==================================
 
 Each stripe is split into four row bands, one per port, at the EBR rows. The
 following table gives the bands.
 
-====  ========  ===============================
-Port  Rows      LUTs per copy in the band
-====  ========  ===============================
-0     1 to 22   2,128
-1     23 to 46  2,464
-2     47 to 70  2,464
-3     71 to 94  2,464
-====  ========  ===============================
+====  ========
+Port  Rows
+====  ========
+0     1 to 22
+1     23 to 46
+2     47 to 70
+3     71 to 94
+====  ========
 
-The estimate takes about 1,200 LUTs per copy of an admission engine and 400
-per copy of a tracker's control, so one copy of one port fills 65% to 75% of
-its band. One copy of the micro-sequenced engine with its tracker control
-has 2,220 LUT cells on commit cc998b2 (Section 3.4), 104% of the band of port
-0 and 90% of the others, so the bands must be drawn again before placement. The tables of port p are placed in an EBR row within or beside its
-band, so the paths from a table to each copy are of similar length. The
-voters for the RAM inputs and the single logic between the copies are placed
-in the gaps and beside the stripes. The pre-place script constrains every
-cell of a copy to its stripe and band, and a check on the placed design fails
-on any cell outside it.
+One copy of one port's engine with its tracker control has 2,097 cells on
+commit 411fa7d, about two thirds of the LUT sites of its band. The tables of
+port p are placed in an EBR row within or beside its band, so the paths from
+a table to each copy are of similar length. The voters for the RAM inputs and
+the single logic between the copies are placed in the gaps and beside the
+stripes. The pre-place script constrains every cell of a copy to its stripe
+and band, one column inside on the left, because the placer may put the
+feed-in LUT of a carry chain one column left of the chain. A check on the
+placed design fails on any cell outside its stripe and band.
+
+At 95% of the LUT sites the static placer of nextpnr-ecp5 keeps these regions
+in global placement and loses them in strict legalisation, which put 1,862
+of the 27,192 copy cells outside their stripes, and the heap placer, which
+keeps them, finds no legal placement (Full-Device Place and Route, Section 4).
 
 --------------------
 11  Protocol models

@@ -57,10 +57,12 @@ missing.
 ## Status
 
 The design is complete at full size in RTL, simulates self-checking at the
-top level in CI, passes the release simulations, and packs into 95% of the
-device's LUT sites. The static placer places it legally, but only by
-moving 7% of the engine-copy cells out of their stripes, and it has not been
-routed: the routers do not resolve the congestion. Every figure below names the run record or commit it comes from.
+top level in CI, passes the long top-level cases and the release simulations
+that were run, and packs into 95% of the device's LUT sites. The static
+placer places it legally, but only by moving 7% of the engine-copy cells out
+of their stripes, and it has not been routed, because the routers do not
+resolve the congestion. Every figure below names the run record or commit it
+comes from.
 
 ### Met
 
