@@ -991,11 +991,23 @@ module tb_readout_top #(
     end
 
     task finish_run;
-        real in_rate;
-        real out_rate;
-        real span;
+        real    in_rate;
+        real    out_rate;
+        real    span;
+        integer link;
+        integer overflows;
         begin
             trace_on = 1'b0;
+
+            // A frame is dropped at a link FIFO only when its consumer falls
+            // behind, which none of the cases forces.
+            overflows = 0;
+            for (link = 0; link < 8; link = link + 1) begin
+                read_register(REG_LINK_BASE + 16'h0010 * link + REG_LINK_ERRORS, read_data);
+                if (read_data[31:16] != 0)
+                    $display("link %0d: %0d frames lost to a full link FIFO", link, read_data[31:16]);
+                overflows = overflows + read_data[31:16];
+            end
             for (port = 0; port < 4; port = port + 1) begin
                 case (port)
                     0: side[0].peer.report;
@@ -1031,6 +1043,7 @@ module tb_readout_top #(
             end
 
             check(!timed_out, "every expected payload delivered before the time-out");
+            check(overflows == 0, "no frame lost to a full link FIFO");
             for (port = 0; port < 4; port = port + 1) begin
                 if (peer_bytes(port) != expected_bytes[port])
                     $display("port %0d delivered %0d of %0d bytes", port, peer_bytes(port), expected_bytes[port]);

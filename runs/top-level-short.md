@@ -62,7 +62,18 @@ The datapath now takes packets into staging while the engine has not answered an
 | retransmit | 34 passed, 0 failed  | 34 passed, 0 failed  |
 | stall      | 39 passed, 3 failed  | 42 passed, 0 failed  |
 
-In the stall case after the fix, port 2 filled all 16 staging buffers while packets waited for the engine, and links 4 and 5 peaked at 225 and 266 of 512 words, which leaves about 50 us of further engine wait. A longer backlog can still overflow the link FIFOs, because new packets rank below control records in the engine's dispatch. The testbench does not check the link overflow counters, so a drop shows up as a payload mismatch.
+In the stall case after the fix, port 2 filled all 16 staging buffers while packets waited for the engine, and links 4 and 5 peaked at 225 and 266 of 512 words, which leaves about 50 us of further engine wait. A longer backlog can still overflow the link FIFOs, because new packets rank below control records in the engine's dispatch.
+
+The testbench now reads the overflow counter of every link (LINK_ERRORS) at the end of each case and fails if a frame was lost to a full link FIFO, so such a drop no longer shows up only as a payload mismatch. With the datapath before the fix the stall case fails the new check as it must:
+
+```
+link 4: 3 frames lost to a full link FIFO
+link 5: 2 frames lost to a full link FIFO
+8914823000 FAIL no frame lost to a full link FIFO
+39 passed, 4 failed
+```
+
+With the fix, on the RTL of commit 1a5ff0f, the short case gave 45 passed, dr01 43, retransmit 35 and stall 43, each with no failure.
 
 ## 4. Not run
 
