@@ -100,7 +100,7 @@ comes from.
 | Register block | One voter in front of the shared next-state logic, a departure from rule 2 of Specification, Section 6.1 |
 | Engine commands | The engine reads a command's fields when it runs it, up to about 32,000 cycles after the request, so a register write while a command is pending can change it; Interface, Section 3.5 forbids such writes |
 | Tracker scrub under load | The sweep pass has no upper bound while the sequencer is busy, so the 10 ms coverage of the tracker is not guaranteed (Specification, Section 4.11) |
-| Link FIFO margin after a long stall | New packets rank below control records in the engine's dispatch, so after the 800 us stall the engine took no new packet for about 124 us; staging now absorbs it with about 50 us to spare, and a longer backlog can still overflow the link FIFOs. The top-level testbench does not check the link overflow counters (`runs/top-level-short.md`, Section 3) |
+| Link FIFO margin after a long stall | New packets rank below control records in the engine's dispatch, so after the 800 us stall the engine took no new packet for about 124 us; staging now absorbs it with about 50 us to spare, and a longer backlog can still overflow the link FIFOs. The top-level testbench fails on any frame lost to a full link FIFO (`runs/top-level-short.md`, Section 3) |
 | Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED; the frame FIFO's decoded head descriptor is exposed for one cycle; an upset in its single buffer count can skew the released pointer by up to four words |
 | Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset |
 | Release runs | four seeds with routed figures, routed crossing delays with the engines, full-length rate runs (the `full` case) were not run |
