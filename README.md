@@ -73,9 +73,9 @@ comes from.
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 44 passed, 0 failed in every CI run of this work |
 | Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order | `runs/top-level-short.md`, Section 3; stall on commit fc0172a |
-| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output | `runs/release-checks.md`, `make fourstate` |
-| Line coverage of the RTL by the top-level short case: 92.8% | `runs/release-checks.md`, `make coverage` |
-| Smoke case on the synthesized netlist: 32 passed, 0 failed | `runs/release-checks.md`, Section 4, `make netlist-smoke` |
+| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed on commit 7cc5222 | `runs/release-checks.md`, `make fourstate` |
+| Line coverage of the RTL by the top-level short case: 93.0% on commit 7cc5222 | `runs/release-checks.md`, `make coverage` |
+| Smoke case on the synthesized netlist: 33 passed, 0 failed on commit 7cc5222 | `runs/release-checks.md`, Section 4, `make netlist-smoke` |
 | Engine testbench written from the specification, 126 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07): 126 passed under Icarus and Verilator | `tests/unit/transport_engine_spec` |
 | A connection reset by a double error is purged: every live tracker entry of it is freed, also behind a broken list link | engine unit testbench, 34 passed under Icarus and Verilator (commit 5737095) |
 | Unit testbenches of every unit, Icarus; engine and MAC also Verilator | `make unit` |
@@ -107,6 +107,7 @@ comes from.
 
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which is empty at present. The last run of
-`bash .ci/run` on a clean clone of commit 1488bff with an empty home folder
-passed 8 of 8 stages in 18 minutes (unit 237 s, top 176 s, upset 109 s,
-synthesis 880 s beside them, pack 22 s, planted faults 166 s).
+`bash .ci/run` on a clean clone of commit 7cc5222 with an empty home folder
+passed 8 of 8 stages in 19 minutes (lint 18 s, pytest 36 s, unit 319 s, top
+188 s, upset 111 s, synthesis 938 s beside them, pack 25 s, planted faults
+184 s), with the release checks running beside it on the same machine.

@@ -187,6 +187,13 @@ lasts less than half a clock period between two samples, is not reported.
 The line figure counts only lines that carry a Verilator coverage point, so
 continuous assignments are not part of it.
 
+### 3.4 Repeat on commit 7cc5222
+
+Both checks ran again on a clean export of commit 7cc5222, which carries the
+engine purge, the datapath fix and the link overflow check of the top-level
+testbench. `make fourstate` passed with 13 checks and no failure in 863 s,
+and `make coverage` gave 2,909 of 3,128 lines, 93.0%.
+
 ## 4. Netlist smoke test
 
 `make netlist-smoke` runs `tests/netlist/run_netlist.sh` on the netlist of
@@ -209,8 +216,9 @@ gives the runs.
 |-------------------|----------------------|---------|-------|
 | b8892f2           | 32 passed, 0 failed  | 676 s   | 193 s |
 | 5737095           | 32 passed, 0 failed  | 662 s   | 208 s |
+| 7cc5222           | 33 passed, 0 failed  | 1,040 s in all, synthesis included | |
 
-On b8892f2 the engine traces and delivery logs were identical, cycle for
+The run on 7cc5222 includes the link overflow check of the testbench, hence one more check. On b8892f2 the engine traces and delivery logs were identical, cycle for
 cycle, to an RTL run with the same stimulus. The generated evaluation code is
 compiled at `-O1`, because one 21,000-line function took 47 minutes at the
 default level. Icarus needed about 28 minutes to elaborate the netlist and
