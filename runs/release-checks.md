@@ -216,7 +216,7 @@ gives the runs.
 |-------------------|----------------------|---------|-------|
 | b8892f2           | 32 passed, 0 failed  | 676 s   | 193 s |
 | 5737095           | 32 passed, 0 failed  | 662 s   | 208 s |
-| 7cc5222           | 33 passed, 0 failed  | 1,040 s in all, synthesis included | |
+| 7cc5222           | 33 passed, 0 failed  | 696 s   | 219 s |
 
 The run on 7cc5222 includes the link overflow check of the testbench, hence one more check. On b8892f2 the engine traces and delivery logs were identical, cycle for
 cycle, to an RTL run with the same stimulus. The generated evaluation code is
