@@ -71,7 +71,7 @@ comes from.
 | All units at full size: 8 link receivers, 4 packet builders, 4 triplicated micro-sequenced engines with 4,096-entry trackers, 4 port datapaths, 2 SDRAM controllers, 4 MACs, register side | `rtl/system/readout_top.v`, synthesized by `make synth` |
 | The whole design packs into the LFE5U-85F: 79,463 TRELLIS_COMB (95.0%), 36,465 flip-flops (44%), 196 DP16KD (94%), 202 I/O, 3 PLLs, on commit 411fa7d | `runs/synthesis-pack.md` |
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
-| Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 44 passed, 0 failed in every CI run of this work |
+| Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 7cc5222 (44 before the check of the link overflow counters) |
 | Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order | `runs/top-level-short.md`, Section 3; stall on commit fc0172a |
 | Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed on commit 7cc5222 | `runs/release-checks.md`, `make fourstate` |
 | Line coverage of the RTL by the top-level short case: 93.0% on commit 7cc5222 | `runs/release-checks.md`, `make coverage` |
