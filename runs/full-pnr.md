@@ -88,8 +88,8 @@ Two diagnostic runs of seed 1 with router2 and its congestion maps (`--router2-h
 | Run             | Overused wires, iterations 1 to 5               | Congestion per tile, stripe columns | Congestion per tile, elsewhere |
 |-----------------|-------------------------------------------------|------------------------------------:|-------------------------------:|
 | with regions    | 138,047, 104,051, 87,667, 82,304, 83,716        | 29.2                                | 20.4 to 21.2                   |
-| without regions | 128,278, 87,731, 67,092, 56,229, 51,776, then 50,489, 51,384, 54,091 | 24.0                 | 19.9 to 23.9                   |
+| without regions | 128,278, 87,731, 67,092, 56,229, 51,776, then 50,489 at iteration 6 and 72,397 at iteration 12 | 24.0 | 19.9 to 23.9           |
 
-The stripes hold the twelve copies and the voting between them, and with the regions they carry 40% more congestion than the rest of the device. Without the regions the overuse fell further, to about 50,000 wires, but it also stopped falling after the sixth iteration and rose again, so the regions add to the congestion but the density of the whole device is what stops the router. The most congested single nets are the high-fanout resets on general routing (`core_rst`, `core_rst_tmr[0..2]`, `link_rst`, the MAC configuration reset), each with several hundred overused wires.
+The stripes hold the twelve copies and the voting between them, and with the regions they carry 40% more congestion than the rest of the device. Without the regions the overuse fell further, to about 50,000 wires, but it also stopped falling after the sixth iteration and rose again, so the regions add to the congestion but the density of the whole device is what stops the router. The heap placer without the regions, unlike with them, legalised the design in each of its first ten iterations (legal wirelength 2.88 M) before it was stopped, so its failure is due to the regions. The most congested single nets are the high-fanout resets on general routing (`core_rst`, `core_rst_tmr[0..2]`, `link_rst`, the MAC configuration reset), each with several hundred overused wires.
 
 Three ways forward follow from this. The LUT count must come down further, towards 85 to 90% of the sites, so that the placer keeps the stripes and the router has room. The heap placer with the regions also failed with a density target of 0.9. The resets of high fanout can move to spare global networks (13 of 56 DCCAs are in use). The stripes can be shaped so that the voted state crosses a shorter distance. The hold check (`flow/check_hold.py`) was therefore run only on the small designs of its test and on the frame FIFO alone, which met hold with 453 ps of slack at the worst of 1,981 clocked inputs.
