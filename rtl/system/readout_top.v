@@ -80,14 +80,41 @@ module readout_top #(
     wire fe_eclk;
     wire fe_clk;
     wire wdog_clk;
-    wire osc_global;
+    wire reg_clk_pll;
+    wire eth_tx_clk90_pll;
+    wire sdram_capture_clk_pll;
+    wire wdog_clk_oscillator;
 
-    // The oscillator reaches the lower-left PLL on its dedicated input and
-    // the two far PLLs through this buffer on the primary clock network.
-    DCCA osc_buffer (
-        .CLKI (osc_25m),
+    // Only the eight low primary clocks reach block RAM clock pins, and
+    // nextpnr hands them out in the order it routes the clocks. The clocks it
+    // promotes itself are routed first, so the eight clocks that drive block
+    // RAMs (core, eth_tx, fe, sdram and the four RXCs) are left to it, and the
+    // four clocks below, which reach only flip-flops and I/O cells, get their
+    // buffers here and are routed after them. The oscillator reaches the
+    // lower-left PLL on its dedicated input and the two far PLLs on general
+    // routing, because all sixteen primary clocks would otherwise be needed.
+    DCCA reg_clk_buffer (
+        .CLKI (reg_clk_pll),
         .CE   (1'b1),
-        .CLKO (osc_global)
+        .CLKO (reg_clk)
+    );
+
+    DCCA eth_tx_clk90_buffer (
+        .CLKI (eth_tx_clk90_pll),
+        .CE   (1'b1),
+        .CLKO (eth_tx_clk90)
+    );
+
+    DCCA sdram_capture_clk_buffer (
+        .CLKI (sdram_capture_clk_pll),
+        .CE   (1'b1),
+        .CLKO (sdram_capture_clk)
+    );
+
+    DCCA wdog_clk_buffer (
+        .CLKI (wdog_clk_oscillator),
+        .CE   (1'b1),
+        .CLKO (wdog_clk)
     );
 
     // core PLL, 25 MHz on its dedicated input, VCO 450 MHz
@@ -123,7 +150,7 @@ module readout_top #(
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .CLKOP        (core_clk),
-        .CLKOS        (reg_clk),
+        .CLKOS        (reg_clk_pll),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (core_locked),
@@ -150,7 +177,7 @@ module readout_top #(
         .CLKOS_ENABLE ("ENABLED"),
         .FEEDBK_PATH  ("CLKOP")
     ) eth_pll (
-        .CLKI         (osc_global),
+        .CLKI         (osc_25m),
         .CLKFB        (eth_tx_clk),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
@@ -165,7 +192,7 @@ module readout_top #(
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .CLKOP        (eth_tx_clk),
-        .CLKOS        (eth_tx_clk90),
+        .CLKOS        (eth_tx_clk90_pll),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (eth_locked),
@@ -194,7 +221,7 @@ module readout_top #(
         .CLKOS_ENABLE ("ENABLED"),
         .FEEDBK_PATH  ("CLKOP")
     ) sdram_pll (
-        .CLKI         (osc_global),
+        .CLKI         (osc_25m),
         .CLKFB        (sdram_clk),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
@@ -209,7 +236,7 @@ module readout_top #(
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .CLKOP        (sdram_clk),
-        .CLKOS        (sdram_capture_clk),
+        .CLKOS        (sdram_capture_clk_pll),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (sdram_locked),
@@ -222,7 +249,7 @@ module readout_top #(
     OSCG #(
         .DIV (128)
     ) wdog_oscillator (
-        .OSC (wdog_clk)
+        .OSC (wdog_clk_oscillator)
     );
 
     // front-end edge clock and its divided word clock
