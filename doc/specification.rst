@@ -852,10 +852,10 @@ the following points.
 5.1  Clocks
 ===========
 
-All PLLs take one 25 MHz board oscillator (an assumed part) on the dedicated
-input of the lower-left PLL, and the other two PLLs take it from the primary
-clock network. The following table gives the clock domains. Twelve primary
-clocks are used.
+All PLLs take one 25 MHz board oscillator (an assumed part). The lower-left
+PLL takes it on its dedicated input and the other two on general routing,
+which leaves the primary clocks to the domains. The following table gives the
+clock domains. Twelve primary clocks are used.
 
 ==============  ==========  ====================================  =====================================
 Domain          Frequency   Source                                Used by
@@ -875,6 +875,15 @@ sdram_capture   100 MHz     SDRAM PLL, 90 degrees behind          read data capt
 The SPI clock (at most 10 MHz) is oversampled in ``reg`` and is not a clock
 of the design. The link receivers get ``fe_clk`` itself at their boundary,
 and ``fe_eclk`` only at the IDDRX2F.
+
+Only primary clocks 0 to 7 reach the clock pins of block RAMs in nextpnr, and
+eight domains drive block RAMs (core, eth_tx, fe, sdram and the four
+eth_rx). nextpnr routes the clocks that it buffers itself before those with a
+buffer in the netlist, so these eight are left to it, and ``reg``, ``wdog``,
+``eth_tx_clk90`` and ``sdram_capture``, which reach only flip-flops and I/O
+cells, have a DCCA in the top level. A check on the place-and-route log
+(``flow/check_globals.py``) fails unless all twelve are routed on primary
+clocks.
 
 5.2  Resets
 ===========
@@ -1344,45 +1353,38 @@ oscillator figures are for assumed parts.
 -------------
 
 The logic columns of the device are 2 to 124, with 85 logic tiles each (8
-LUTs per tile). The three copies of the triplicated logic are placed in three
-vertical stripes of 18 columns with four free columns between them, so they
-share neither logic tiles nor configuration frames. The following table gives
-the stripes (``flow/tmr_regions.py``).
+LUTs per tile) in rows 2 to 93. The three copies of each port's engine are
+placed in three vertical stripes of six columns that run the full height of
+the logic array. The copies of ports 0 and 1 interleave in columns 16 to 51,
+and those of ports 2 and 3 in columns 74 to 109, so the copies of one port
+are six columns apart with a copy of the other port between them. They share
+neither logic tiles nor configuration frames. The following table gives the
+stripes (``flow/tmr_regions.py``).
 
-======  ========  ======  ==================================
-Stripe  Columns   Copy    Cells of the copy, all four ports
-======  ========  ======  ==================================
-A       28 to 45  copy_a  8,388
-B       50 to 67  copy_b  8,388
-C       72 to 89  copy_c  8,388
-======  ========  ======  ==================================
+====  =========  =========  =========
+Port  copy_a     copy_b     copy_c
+====  =========  =========  =========
+0     16 to 21   28 to 33   40 to 45
+1     22 to 27   34 to 39   46 to 51
+2     74 to 79   86 to 91   98 to 103
+3     80 to 85   92 to 97   104 to 109
+====  =========  =========  =========
 
-Each stripe is split into four row bands, one per port, at the EBR rows. The
-following table gives the bands.
+One copy of one port's engine with its tracker control has 2,076 cells, about
+half of the 4,080 LUT sites of its stripe, and the rest of each stripe takes
+other logic. Every copy sends its state registers to the two other copies,
+whose voters take them (222 state bits, 26 write bits and 9 sequencer bits),
+so each copy receives 514 wires from the others. Full-height stripes give these wires 85 rows to cross
+in and a distance of 12 columns at most. The first plan, with stripes of 18
+columns split into four bands of 23 rows, gave them 23 rows and up to 44
+columns, and its stripes carried 40% more routing congestion than the rest
+of the device (Full-Device Place and Route, Section 4).
 
-====  ========
-Port  Rows
-====  ========
-0     1 to 22
-1     23 to 46
-2     47 to 70
-3     71 to 94
-====  ========
-
-One copy of one port's engine with its tracker control has 2,097 cells on
-commit 411fa7d, about two thirds of the LUT sites of its band. The tables of
-port p are placed in an EBR row within or beside its band, so the paths from
-a table to each copy are of similar length. The voters for the RAM inputs and
-the single logic between the copies are placed in the gaps and beside the
-stripes. The pre-place script constrains every cell of a copy to its stripe
-and band, one column inside on the left, because the placer may put the
-feed-in LUT of a carry chain one column left of the chain. A check on the
-placed design fails on any cell outside its stripe and band.
-
-At 95% of the LUT sites the static placer of nextpnr-ecp5 keeps these regions
-in global placement and loses them in strict legalisation, which put 1,862
-of the 27,192 copy cells outside their stripes, and the heap placer, which
-keeps them, finds no legal placement (Full-Device Place and Route, Section 4).
+The pre-place script constrains every cell of a copy to its stripe, one
+column inside on the left, because the placer may put the feed-in LUT of a
+carry chain one column left of the chain. A check on the placed design, run
+before routing, fails on any cell outside its stripe and on copies of one
+port less than four columns apart.
 
 --------------------
 11  Protocol models

@@ -30,7 +30,7 @@ for name, cell in ctx.cells:
         inside[key] = inside.get(key, 0) + 1
     else:
         outside.append("%s at x%d y%d outside %s" % (name, location.x, location.y, key))
-    span = columns.setdefault(copy, [999, -1])
+    span = columns.setdefault((port, copy), [999, -1])
     span[0] = min(span[0], location.x)
     span[1] = max(span[1], location.x)
 
@@ -38,13 +38,14 @@ if dump:
     dump.close()
 
 lines = ["%-18s %6d cells inside" % (key, inside[key]) for key in sorted(inside)]
-copies = sorted(columns)
-for left, right in zip(copies, copies[1:]):
-    gap = columns[right][0] - columns[left][1] - 1
-    lines.append("gap %s-%s: %d columns (placed x%d..x%d and x%d..x%d)" % (
-        left, right, gap, columns[left][0], columns[left][1], columns[right][0], columns[right][1]))
-    if gap < tmr_regions.MINIMUM_GAP:
-        outside.append("copies %s and %s only %d columns apart" % (left, right, gap))
+for port in sorted({port for port, copy in columns}):
+    placed = sorted((span, copy) for (owner, copy), span in columns.items() if owner == port)
+    for (left, left_copy), (right, right_copy) in zip(placed, placed[1:]):
+        gap = right[0] - left[1] - 1
+        lines.append("port %d gap %s-%s: %d columns (placed x%d..x%d and x%d..x%d)" % (
+            port, left_copy, right_copy, gap, left[0], left[1], right[0], right[1]))
+        if gap < tmr_regions.MINIMUM_GAP:
+            outside.append("port %d copies %s and %s only %d columns apart" % (port, left_copy, right_copy, gap))
 lines += outside
 lines.append("RESULT %s: %d cells outside their stripe" % ("FAIL" if outside or len(inside) != 12 else "PASS", len(outside)))
 

@@ -16,7 +16,7 @@ cd "$root"
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
 
 stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/tmr_regions.py flow/check_regions.py \
-        flow/pnr.sh flow/timing_summary.py flow/check_crossings.py flow/check_hold.py | sha256sum | cut -c1-16)
+        flow/pnr.sh flow/timing_summary.py flow/check_crossings.py flow/check_hold.py flow/check_globals.py | sha256sum | cut -c1-16)
 stamp="$stamp $seed $*"
 if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr seed $seed: up to date"
@@ -25,7 +25,7 @@ if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp
     exit
 fi
 rm -f "$build/stamp" "$build/timing.txt" "$build/report.json" "$build/readout_top.config" "$build/readout_top.bit" \
-      "$build/routed.json"
+      "$build/routed.json" "$build/regions.txt" "$build/placement.txt"
 
 # place and route
 # A missed clock makes nextpnr exit with an error after it has written its
@@ -38,15 +38,17 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --placer static \
     --seed "$seed" \
     --pre-place flow/preplace.py \
-    --post-route flow/check_regions.py \
+    --pre-route flow/check_regions.py \
     --report "$build/report.json" \
     --textcfg "$build/readout_top.config" \
     --write "$build/routed.json" \
     --log "$build/nextpnr.log" \
     "$@" > /dev/null 2>&1 || status=$?
 
+grep -q "RESULT PASS" "$build/regions.txt" || { tail -5 "$build/regions.txt"; echo "pnr seed $seed: region check failed"; exit 1; }
+python3 flow/check_globals.py "$build/nextpnr.log" > "$build/globals.txt" \
+    || { cat "$build/globals.txt"; echo "pnr seed $seed: clock left off the primary clocks"; exit 1; }
 [ -f "$build/report.json" ] || { tail -40 "$build/nextpnr.log"; echo "pnr seed $seed: no report"; exit 1; }
-grep -q "RESULT PASS" "$build/regions.txt" || { echo "pnr seed $seed: region check failed"; exit 1; }
 
 # bitstream, starting the golden image on a watchdog reload
 if [ -f "$build/readout_top.config" ]; then

@@ -4,21 +4,19 @@
 
 import re
 
-# Tile columns of each copy's stripe; the gaps of four columns keep the copies
-# out of each other's logic tiles and configuration frames.
+# Tile columns of each copy's stripe. The copies of two ports interleave, so
+# the copies of one port are six columns apart and never share a logic tile
+# or a configuration frame, while their voting crosses 12 columns at most.
 STRIPES = {
-    "a": (28, 45),
-    "b": (50, 67),
-    "c": (72, 89),
+    0: {"a": (16, 21), "b": (28, 33), "c": (40, 45)},
+    1: {"a": (22, 27), "b": (34, 39), "c": (46, 51)},
+    2: {"a": (74, 79), "b": (86, 91), "c": (98, 103)},
+    3: {"a": (80, 85), "b": (92, 97), "c": (104, 109)},
 }
 
-# Tile rows of each port's band, split at the block RAM rows 22, 46 and 70.
-BANDS = {
-    0: (1, 22),
-    1: (23, 46),
-    2: (47, 70),
-    3: (71, 94),
-}
+# every stripe runs the full height of the logic array
+ROWS = (2, 93)
+COLUMNS = (2, 124)
 
 MINIMUM_GAP = 4
 
@@ -34,9 +32,8 @@ def region_of(cell_name):
 
 
 def bounds(port, copy):
-    x0, x1 = STRIPES[copy]
-    y0, y1 = BANDS[port]
-    return x0, y0, x1, y1
+    x0, x1 = STRIPES[port][copy]
+    return x0, ROWS[0], x1, ROWS[1]
 
 
 def placement_bounds(port, copy):
@@ -50,7 +47,20 @@ def placement_bounds(port, copy):
 
 
 def check_plan():
-    spans = sorted(STRIPES.values())
-    for (left_start, left_end), (right_start, right_end) in zip(spans, spans[1:]):
-        if right_start - left_end - 1 < MINIMUM_GAP:
-            raise ValueError("stripes closer than %d columns" % MINIMUM_GAP)
+    stripes = []
+    for port, copies in sorted(STRIPES.items()):
+        if sorted(copies) != ["a", "b", "c"]:
+            raise ValueError("port %d needs copies a, b and c" % port)
+        spans = sorted(copies.values())
+        for (left_start, left_end), (right_start, right_end) in zip(spans, spans[1:]):
+            if right_start - left_end - 1 < MINIMUM_GAP:
+                raise ValueError("copies of port %d closer than %d columns" % (port, MINIMUM_GAP))
+        stripes += [(span, port, copy) for copy, span in copies.items()]
+
+    stripes.sort()
+    for ((left_start, left_end), *_), ((right_start, right_end), *_) in zip(stripes, stripes[1:]):
+        if right_start <= left_end:
+            raise ValueError("stripes overlap at column %d" % right_start)
+    for (start, end), port, copy in stripes:
+        if start > end or start < COLUMNS[0] or end > COLUMNS[1]:
+            raise ValueError("stripe of port %d copy %s outside the array" % (port, copy))

@@ -2,6 +2,9 @@
 // reset_sync.v  Asynchronous-assert synchronous-release reset
 // ============================================================================
 
+// Every instance keeps its own flip-flops, so a reset net stays local to its
+// unit instead of being merged with its twins into one net across the device.
+(* keep_hierarchy *)
 module reset_sync #(
     parameter STAGES = 2
 ) (
