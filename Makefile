@@ -22,7 +22,7 @@ lint:
 	flow/lint.sh
 
 pytest:
-	$(PYTHON) -m pytest -q model/tests tests/unit/system_lpf tests/top/test_check_delivery.py tests/flow
+	$(PYTHON) -m pytest -q model/tests tests/unit/system_lpf tests/top/test_check_delivery.py tests/top/test_check_rates.py tests/flow
 
 unit:
 	flow/run_tests.sh $(foreach unit,$(UNITS_ICARUS),$(unit)-icarus="tests/run_unit.sh $(unit) icarus") \
@@ -64,7 +64,8 @@ seeds: synth
 
 full: ci model seeds fourstate coverage netlist-smoke
 	flow/run_tests.sh dr01="tests/top/run_top.sh dr01" retransmit="tests/top/run_top.sh retransmit" \
-	                  stall="tests/top/run_top.sh stall" full="tests/top/run_top.sh full"
+	                  stall="tests/top/run_top.sh stall" full="tests/top/run_top.sh full" \
+	                  rate="tests/top/run_top.sh rate"
 
 clean:
 	rm -rf build/*

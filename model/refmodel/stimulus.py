@@ -157,7 +157,7 @@ class Stimulus:
 
 
 def generate(seed, links=8, connections_per_port=4, frames_per_link=24,
-             max_payload=256, max_idles=8, error_rate=0.0, ordered_share=0.5,
+             max_payload=256, max_idles=8, error_rate=0.0, ordered_share=0.5, min_payload=1,
              quota=64, req_window=16, data_window=16):
     """Draw a Stimulus; every argument is a plain size or share."""
     rng = random.Random(seed)
@@ -181,7 +181,7 @@ def generate(seed, links=8, connections_per_port=4, frames_per_link=24,
             continue
         for _ in range(frames_per_link):
             spec = rng.choice(carried)
-            length = rng.randint(1, max_payload)
+            length = rng.randint(min_payload, max_payload)
             error = ""
             if rng.random() < error_rate:
                 error = rng.choice(("crc", "code"))
@@ -315,12 +315,16 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--frames", type=int, default=24, help="frames per link")
     parser.add_argument("--connections", type=int, default=4, help="connections per port")
+    parser.add_argument("--min-payload", type=int, default=1)
     parser.add_argument("--max-payload", type=int, default=256)
+    parser.add_argument("--max-idles", type=int, default=8, help="extra idles before a frame, at most")
     parser.add_argument("--error-rate", type=float, default=0.0)
     arguments = parser.parse_args(argv)
     stimulus = generate(arguments.seed, frames_per_link=arguments.frames,
                         connections_per_port=arguments.connections,
+                        min_payload=arguments.min_payload,
                         max_payload=arguments.max_payload,
+                        max_idles=arguments.max_idles,
                         error_rate=arguments.error_rate)
     stimulus.write(arguments.directory)
     return 0

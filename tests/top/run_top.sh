@@ -54,8 +54,12 @@ case $case_name in
         stimulus="--seed 5 --frames 400 --connections 4 --max-payload 1024 --error-rate 0.01"
         plusargs="+data_loss=10 +control_loss=10 +timeout_us=20000"
         pages=16384; limit=14400 ;;
+    rate)
+        stimulus="--seed 6 --frames 300 --connections 4 --min-payload 1024 --max-payload 1024 --max-idles 0"
+        plusargs="+timeout_us=20000"
+        pages=16384; limit=7200 ;;
     *)
-        echo "unknown case $case_name (short, dr01, retransmit, stall, full)"
+        echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate)"
         fail "case name"; finish ;;
 esac
 
@@ -172,6 +176,12 @@ fi
 /usr/bin/python3 "$root/tests/top/check_delivery.py" --expected expected.hex \
     delivery_port0.txt delivery_port1.txt delivery_port2.txt delivery_port3.txt
 [ $? -eq 0 ] && pass "delivery" || fail "delivery"
+
+# the rate case must offer and deliver the front-end rate of the specification
+if [ "$case_name" = rate ]; then
+    /usr/bin/python3 "$root/tests/top/check_rates.py" sim.log
+    [ $? -eq 0 ] && pass "rates" || fail "rates"
+fi
 
 for port in 0 1 2 3; do
     PYTHONPATH=$root/model /usr/bin/python3 -m refmodel.replay --events trace_port$port.txt --alloc any

@@ -75,6 +75,21 @@ link 5: 2 frames lost to a full link FIFO
 
 With the fix, on the RTL of commit 1a5ff0f, the short case gave 45 passed, dr01 43, retransmit 35 and stall 43, each with no failure.
 
-## 4. Not run
+## 4. Full case
 
-The full case, the four-state run under Icarus (about 1.5 us of simulated time per second, so the short case would take 20 to 30 minutes), the run on the synthesized netlist and line coverage were not run. The replay does not check timeouts, because the trace has no SWEEP lines, and slot numbers are checked for ownership only (`--alloc any`).
+The full case ran under Verilator on a clean export of commit b9e103b (`tests/top/run_top.sh full`: seed 5, 400 frames per link with payloads of 1 to 1,024 bytes and up to 8 extra idles before each frame, 1% of frames with a CRC error, 10% of data and control frames lost by the peers, 16 connections). It passed in 1,108 s of wall time for 6.5 ms of simulated time:
+
+```
+RATE port=0 in_bytes=411261 in_MBps=73.4 delivered_bytes=411261 delivered_MBps=76.0
+RATE port=1 in_bytes=426360 in_MBps=76.1 delivered_bytes=426360 delivered_MBps=75.9
+RATE port=2 in_bytes=410266 in_MBps=73.2 delivered_bytes=410266 delivered_MBps=76.2
+RATE port=3 in_bytes=409910 in_MBps=73.2 delivered_bytes=409910 delivered_MBps=76.7
+check_delivery: 16 connections, 3170 frames in 2934 packets, 1657797 bytes, all delivered once and in order
+43 passed, 0 failed
+```
+
+The front end offered 296 MB/s of payload over the 5.7 ms of traffic and the four ports delivered it at the same rate, with 36 retransmissions. The offered rate is below the 317.2 MB/s of the Specification, Section 8.1. With its mean payload of 523 bytes, 9 framing bytes and a mean of 4 extra idles per frame, this stimulus can offer at most about 312 MB/s at the 400 Mb/s line rate; the remaining 5% between that and the measured 296 MB/s was not analysed. A case with 1,024-byte payloads and no extra idles, which would offer the full 317.2 MB/s, was not run.
+
+## 5. Not run
+
+The four-state run under Icarus (about 1.5 us of simulated time per second, so the short case would take 20 to 30 minutes), the run on the synthesized netlist and line coverage were not run. The replay does not check timeouts, because the trace has no SWEEP lines, and slot numbers are checked for ownership only (`--alloc any`).
