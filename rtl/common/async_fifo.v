@@ -117,26 +117,15 @@ module async_fifo #(
     // Storage and output
     // ------------------------------------------------------------------------
 
-    // The block RAM output register is the fall-through stage. Distributed
-    // RAM is read asynchronously and gets a register of its own.
-    reg                 out_valid;
-    wire [WIDTH-1:0]    memory_data;
-
-    assign fetch    = !rd_side_rst && !empty && (!out_valid || rd_ready);
-    assign rd_valid = out_valid && !rd_side_rst;
-    assign rd_level = from_gray(wr_gray_sync) - rd_pointer + out_valid;
-
-    always @(posedge rd_clk or posedge rd_side_rst)
-        if (rd_side_rst)
-            out_valid <= 1'b0;
-        else if (fetch)
-            out_valid <= 1'b1;
-        else if (rd_ready)
-            out_valid <= 1'b0;
-
+    // Distributed RAM is read asynchronously at the read pointer, so the
+    // head word is presented straight from the RAM. A slot becomes visible
+    // only after its write has crossed two synchronizer stages, and the
+    // writer never reuses a slot that is still held.
     generate
         if (LUTRAM) begin : lut_storage
-            reg [WIDTH-1:0] out_data;
+            assign fetch    = !rd_side_rst && !empty && rd_ready;
+            assign rd_valid = !rd_side_rst && !empty;
+            assign rd_level = from_gray(wr_gray_sync) - rd_pointer;
 
             ram_lut_dc #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) memory (
                 .wr_clk  (wr_clk),
@@ -144,15 +133,25 @@ module async_fifo #(
                 .wr_addr (wr_pointer[ADDR_WIDTH-1:0]),
                 .wr_data (wr_data),
                 .rd_addr (rd_pointer[ADDR_WIDTH-1:0]),
-                .rd_data (memory_data)
+                .rd_data (rd_data)
             );
-
-            always @(posedge rd_clk)
-                if (fetch)
-                    out_data <= memory_data;
-
-            assign rd_data = out_data;
         end else begin : block_storage
+            // the block RAM output register is the fall-through stage
+            reg              out_valid;
+            wire [WIDTH-1:0] memory_data;
+
+            assign fetch    = !rd_side_rst && !empty && (!out_valid || rd_ready);
+            assign rd_valid = out_valid && !rd_side_rst;
+            assign rd_level = from_gray(wr_gray_sync) - rd_pointer + out_valid;
+
+            always @(posedge rd_clk or posedge rd_side_rst)
+                if (rd_side_rst)
+                    out_valid <= 1'b0;
+                else if (fetch)
+                    out_valid <= 1'b1;
+                else if (rd_ready)
+                    out_valid <= 1'b0;
+
             ram_sdp_dc #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) memory (
                 .wr_clk  (wr_clk),
                 .wr_en   (write),

@@ -101,9 +101,13 @@ module frame_fifo_async #(
     assign in_ready = !wr_side_rst && space;
 
     // The write pointer must equal the frame start plus the word count. The
-    // check is registered to keep the adder off the pointer loop, so a
-    // disagreement is acted on one cycle after it appears.
-    reg  disagree;
+    // sum is checked without a carry chain: if it holds, the carry out of
+    // every bit follows from that bit of the three pointers alone. The check
+    // is registered, so a disagreement is acted on one cycle after it
+    // appears.
+    wire [ADDR_WIDTH:0] sum_carry = (frame_start & word_count) | ((frame_start | word_count) & ~wr_pointer);
+    wire [ADDR_WIDTH:0] sum_error = frame_start ^ word_count ^ wr_pointer ^ {sum_carry[ADDR_WIDTH-1:0], 1'b0};
+    reg                 disagree;
     wire consistent   = !disagree;
     wire frame_closed = write && in_last;
 
@@ -147,7 +151,7 @@ module frame_fifo_async #(
             released_seen      <= from_gray(released_gray_sync);
             space              <= used < DEPTH - 2 && desc_level < DESC_DEPTH - 2;
             in_pointer_error   <= 1'b0;
-            disagree           <= wr_pointer != frame_start + word_count;
+            disagree           <= |sum_error;
 
             if (!consistent && !in_abort)
                 in_pointer_error <= 1'b1;
@@ -182,9 +186,15 @@ module frame_fifo_async #(
     // The descriptor holds the addresses of the first and the last word and
     // the byte count of the last word modulo 8. It is registered before the
     // encoder to keep the metadata of the user off the LUT RAM inputs.
+    //
+    // The descriptor is coded as a data word with its upper bits zero, so the
+    // read side can decode it with the data decoder. Up to 26 bits leave the
+    // top two Hamming bits at zero and up to 57 bits the top one, and those
+    // bits are not stored. META_WIDTH must not exceed 41.
     reg                   desc_push;
     reg  [DESC_WIDTH-1:0] desc_word;
-    wire [DESC_CHECK-1:0] desc_check;
+    wire [63:0]           desc_padded = desc_word;
+    wire [7:0]            desc_check;
 
     always @(posedge wr_clk or posedge wr_side_rst)
         if (wr_side_rst) begin
@@ -195,8 +205,8 @@ module frame_fifo_async #(
             desc_word <= {in_meta, frame_start, wr_pointer, in_count[2:0]};
         end
 
-    secded_encode #(.DATA_WIDTH(DESC_WIDTH)) desc_encoder (
-        .data  (desc_word),
+    secded_encode #(.DATA_WIDTH(64)) desc_encoder (
+        .data  (desc_padded),
         .check (desc_check)
     );
 
@@ -213,7 +223,7 @@ module frame_fifo_async #(
         .wr_rst   (wr_rst),
         .wr_valid (desc_push),
         .wr_ready (),
-        .wr_data  ({desc_check, desc_word}),
+        .wr_data  ({desc_check[7], desc_check[DESC_CHECK-2:0], desc_word}),
         .wr_level (desc_level),
         .rd_clk   (rd_clk),
         .rd_rst   (rd_rst),
@@ -227,29 +237,28 @@ module frame_fifo_async #(
     // Read side
     // ------------------------------------------------------------------------
 
-    wire [DESC_WIDTH-1:0] desc_corrected;
-    wire                  desc_corrected_single;
-    wire                  desc_corrected_double;
-
-    secded_decode #(.DATA_WIDTH(DESC_WIDTH)) desc_decoder (
-        .data_in      (desc_raw[DESC_WIDTH-1:0]),
-        .check_in     (desc_raw[DESC_CHECK+DESC_WIDTH-1:DESC_WIDTH]),
-        .data_out     (desc_corrected),
-        .single_error (desc_corrected_single),
-        .double_error (desc_corrected_double)
-    );
-
-    // The decoded head descriptor is registered to keep the decoder off the
-    // pointer load. The register is rewritten from the encoded head every
-    // cycle, so an upset in it lasts one cycle. It is not valid in the
-    // cycle after a pop, when it still shows the descriptor just taken.
+    // The head descriptor goes through the data decoder in every cycle in
+    // which no RAM word reaches the pipeline register, and the result is held
+    // in desc. The copy is rewritten at each such gap, so an upset in it
+    // lasts until the next gap, and the gaps before a frame is taken refresh
+    // it. It is not valid from a pop until the new head has been decoded.
     reg                  desc_valid;
     reg [DESC_WIDTH-1:0] desc;
     reg                  desc_single;
     reg                  desc_double;
 
-    always @(posedge rd_clk)
-        {desc, desc_single, desc_double} <= {desc_corrected, desc_corrected_single, desc_corrected_double};
+    // stored descriptor back to a full codeword
+    function [71:0] desc_codeword;
+        input [DESC_CHECK+DESC_WIDTH-1:0] stored;
+        integer i;
+        begin
+            desc_codeword = 72'd0;
+            desc_codeword[DESC_WIDTH-1:0] = stored[DESC_WIDTH-1:0];
+            for (i = 0; i < DESC_CHECK - 1; i = i + 1)
+                desc_codeword[64+i] = stored[DESC_WIDTH+i];
+            desc_codeword[71] = stored[DESC_CHECK+DESC_WIDTH-1];
+        end
+    endfunction
 
     wire [META_WIDTH-1:0] desc_meta  = desc[DESC_WIDTH-1 -: META_WIDTH];
     wire [ADDR_WIDTH:0]   desc_start = desc[2*(ADDR_WIDTH+1)+2 -: ADDR_WIDTH+1];
@@ -281,6 +290,7 @@ module frame_fifo_async #(
     reg  [2:0]  buffer_count;
     reg  [1:0]  stage_valid;
     reg  [1:0]  stage_scrub;
+    reg         stage_desc;
     reg  [1:0]  stage_first;
     reg  [1:0]  stage_last;
     reg  [71:0] stage_word;
@@ -297,26 +307,39 @@ module frame_fifo_async #(
         .double_error (word_double)
     );
 
-    wire [2:0] in_flight = buffer_count + stage_valid[0] + stage_valid[1];
-    wire       pop       = out_valid && out_ready;
-    wire       issue     = active && !rd_side_rst && in_flight < 4;
-    wire       load      = !active && !frame_done && desc_valid && !rd_side_rst;
-    wire       take      = load && !desc_double;
-    wire       last_word = read_pointer == frame_end;
-    wire       returned  = stage_valid[1] || stage_scrub[1];
+    // A new head descriptor that finds the pipeline busy holds back one
+    // read, which leaves the gap its decode needs.
+    wire       memory_valid = stage_valid[0] || stage_scrub[0];
+    wire       desc_wait    = desc_present && !desc_valid && !stage_desc && memory_valid;
+    wire [2:0] in_flight    = buffer_count + stage_valid[0] + stage_valid[1];
+    wire       pop          = out_valid && out_ready;
+    wire       issue        = active && !rd_side_rst && in_flight < 4 && !desc_wait;
+    wire       load         = !active && !frame_done && desc_valid && !rd_side_rst;
+    wire       take         = load && !desc_double;
+    wire       last_word    = read_pointer == frame_end;
+    wire       returned     = stage_valid[1] || stage_scrub[1];
+    wire       desc_sample  = !memory_valid && desc_present && !desc_pop;
 
     assign desc_pop = load;
 
     // scrub schedule
     reg [6:0]            scrub_timer;
     reg [ADDR_WIDTH-1:0] scrub_address;
-    wire                 scrub_read = !issue && scrub_timer == 0 && !rd_side_rst;
+    wire                 scrub_read = !issue && !desc_wait && scrub_timer == 0 && !rd_side_rst;
 
     assign memory_read    = issue || scrub_read;
     assign memory_address = issue ? read_pointer[ADDR_WIDTH-1:0] : scrub_address;
 
+    // pipeline register, shared by data and descriptors
     always @(posedge rd_clk)
-        stage_word <= memory_word;
+        if (memory_valid)
+            stage_word <= memory_word;
+        else
+            stage_word <= desc_codeword(desc_raw);
+
+    always @(posedge rd_clk)
+        if (stage_desc && !desc_pop)
+            {desc, desc_single, desc_double} <= {word_data[DESC_WIDTH-1:0], word_single, word_double};
 
     wire [ADDR_WIDTH:0] read_pointer_plus = read_pointer + 1'b1;
 
@@ -342,6 +365,7 @@ module frame_fifo_async #(
             released_gray     <= 0;
             stage_valid       <= 0;
             stage_scrub       <= 0;
+            stage_desc        <= 1'b0;
             stage_first       <= 0;
             stage_last        <= 0;
             buffer_head       <= 0;
@@ -354,12 +378,18 @@ module frame_fifo_async #(
             ecc_uncorrectable <= 1'b0;
             scrub_wrap        <= 1'b0;
         end else begin
-            desc_valid        <= desc_present && !desc_pop;
             released_gray     <= to_gray(read_pointer - {{(ADDR_WIDTH - 2){1'b0}}, in_flight});
             pointer_error     <= take && desc_start != read_pointer;
             ecc_corrected     <= (take && desc_single) || (returned && word_single);
             ecc_uncorrectable <= (load && desc_double) || (returned && word_double);
             scrub_wrap        <= 1'b0;
+
+            // decoded head descriptor
+            stage_desc <= desc_sample;
+            if (desc_pop)
+                desc_valid <= 1'b0;
+            else if (stage_desc)
+                desc_valid <= 1'b1;
 
             // next descriptor
             if (take) begin
