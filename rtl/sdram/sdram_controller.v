@@ -110,6 +110,9 @@ module sdram_controller #(
     reg        write_poisoned;
     reg [8:0]  write_poison_at;
 
+    wire [63:0] write_word;
+    wire [10:0] write_slot_in;
+
     wire [3:0] write_request = wr_valid;
     reg  [1:0] write_grant;
     reg        write_grant_valid;
@@ -132,11 +135,16 @@ module sdram_controller #(
     wire        write_in_last  = wr_last[write_port];
     wire        write_take     = write_discard || write_in_ready;
     wire        write_move     = write_busy && wr_valid[write_port] && write_take && !core_link_rst;
-    wire [10:0] write_slot_now = (write_count == 0) ? wr_slot[11*write_port +: 11] : write_slot_held;
+    wire [10:0] write_slot_now = (write_count == 0) ? write_slot_in : write_slot_held;
     wire        poison_now     = write_poisoned || wr_poison[write_port];
     wire [8:0]  poison_at_now  = write_poisoned ? write_poison_at : write_count;
-    wire [8:0]  words_now      = (write_count == 9'd511) ? write_count : write_count + 1'b1;
-    wire [31:0] write_meta_in  = {write_port, write_slot_now, words_now, poison_now, poison_at_now};
+    wire [8:0]  words_now      = write_count[8] ? write_count : write_count + 1'b1;
+
+    // The meta holds the index of the first poisoned word, or 511 for a clean
+    // frame. The count stops at 256, the first word past a slot, so the two
+    // never meet.
+    wire [8:0]  clean_words    = poison_now ? poison_at_now : 9'd511;
+    wire [21:0] write_meta_in  = {write_port, write_slot_now, clean_words};
 
     assign wr_ready = (write_busy && write_take && !core_link_rst) ? (4'b0001 << write_port) : 4'b0000;
 
@@ -179,7 +187,7 @@ module sdram_controller #(
     wire        write_out_first;
     wire        write_out_last;
     wire        write_out_error;
-    wire [31:0] write_out_meta;
+    wire [21:0] write_out_meta;
     wire        write_buffer_corrected;
     wire        write_buffer_uncorrectable;
     wire        write_buffer_pointer_error;
@@ -188,13 +196,13 @@ module sdram_controller #(
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
         .DESC_ADDR_WIDTH (4),
-        .META_WIDTH      (32)
+        .META_WIDTH      (22)
     ) write_buffer (
         .wr_clk            (core_clk),
         .wr_rst            (core_rst),
         .in_valid          (write_in_valid),
         .in_ready          (write_in_ready),
-        .in_data           (wr_data[64*write_port +: 64]),
+        .in_data           (write_word),
         .in_last           (write_in_last),
         .in_count          (4'd8),
         .in_meta           (write_meta_in),
@@ -223,7 +231,6 @@ module sdram_controller #(
     // Read requests, core side
     // ------------------------------------------------------------------------
 
-    reg  [6:0] outstanding [0:3];
     reg  [3:0] in_frame;
     reg        flushing;
     reg  [1:0] request_turn;
@@ -240,117 +247,149 @@ module sdram_controller #(
             end
     end
 
-    wire        request_in_ready;
-    wire        request_open = request_in_ready && !flushing && !core_link_rst;
+    wire        request_queue_full;
+    wire        request_open = !request_queue_full && !flushing && !core_link_rst;
     wire        request_move = request_grant_valid && request_open;
-    wire [10:0] request_slot_in = rd_req_slot[11*request_grant +: 11];
-    wire [5:0]  request_check_in;
-
-    // A request carries the count of write frames accepted before it and is
-    // served once that many have started, so a read never overtakes a write.
-    reg  [11:0] write_frames_accepted;
-
-    always @(posedge core_clk or posedge core_link_rst)
-        if (core_link_rst)
-            write_frames_accepted <= 12'd0;
-        else if (write_move && write_in_last && !write_discard)
-            write_frames_accepted <= write_frames_accepted + 1'b1;
-
-    secded_encode #(.DATA_WIDTH(25)) request_encoder (
-        .data  ({write_frames_accepted, request_grant, request_slot_in}),
-        .check (request_check_in)
-    );
+    wire [10:0] request_slot_in;
 
     assign rd_req_ready = request_open ? (4'b0001 << request_grant) : 4'b0000;
 
-    // The port is also held three times, so a request whose code is
-    // uncorrectable can still be answered with an error to its own port.
-    wire [36:0] request_word_in = {{3{request_grant}}, request_check_in, write_frames_accepted,
-                                   request_grant, request_slot_in};
+    // A request carries the count of write frames accepted before it and is
+    // served once that many have started, so a read never overtakes a write.
+    // Nine bits cover the 16 frames of the write buffer with a wide margin
+    // for frames lost to pointer upsets.
+    reg  [8:0] write_frames_accepted;
 
-    wire        request_out_valid;
-    wire        request_out_pop;
-    wire [36:0] request_word_out;
+    always @(posedge core_clk or posedge core_link_rst)
+        if (core_link_rst)
+            write_frames_accepted <= 9'd0;
+        else if (write_move && write_in_last && !write_discard)
+            write_frames_accepted <= write_frames_accepted + 1'b1;
 
-    async_fifo #(
-        .WIDTH      (37),
-        .ADDR_WIDTH (4),
-        .LUTRAM     (1)
-    ) request_fifo (
-        .wr_clk   (core_clk),
-        .wr_rst   (core_rst),
-        .wr_valid (request_move),
-        .wr_ready (request_in_ready),
-        .wr_data  (request_word_in),
-        .wr_level (),
-        .rd_clk   (sdram_clk),
-        .rd_rst   (sdram_rst),
-        .rd_valid (request_out_valid),
-        .rd_ready (request_out_pop),
-        .rd_data  (request_word_out),
-        .rd_level ()
+    // request queue, four entries in flip-flops
+    reg  [87:0] queue_fields;
+    reg  [2:0]  queue_head;
+    reg  [2:0]  queue_tail;
+    wire [21:0] queue_out;
+    wire        queue_pop;
+
+    assign request_queue_full = (queue_tail - queue_head) == 3'd4;
+
+    integer entry;
+
+    always @(posedge core_clk)
+        for (entry = 0; entry < 4; entry = entry + 1)
+            if (request_move && queue_tail[1:0] == entry)
+                queue_fields[22*entry +: 22] <= {write_frames_accepted, request_grant, request_slot_in};
+
+    always @(posedge core_clk or posedge core_link_rst)
+        if (core_link_rst) begin
+            queue_head <= 3'd0;
+            queue_tail <= 3'd0;
+        end else begin
+            if (request_move)
+                queue_tail <= queue_tail + 1'b1;
+            if (queue_pop)
+                queue_head <= queue_head + 1'b1;
+        end
+
+    // One request crosses at a time. The next is sent once the sequencer has
+    // taken the last, which its toggle reports back.
+    reg  request_sent;
+    wire request_seen;
+    wire request_bus_ready;
+
+    assign queue_pop = queue_head != queue_tail && request_bus_ready && request_sent == request_seen &&
+                       !core_link_rst;
+
+    always @(posedge core_clk or posedge core_link_rst)
+        if (core_link_rst)
+            request_sent <= 1'b0;
+        else if (queue_pop)
+            request_sent <= !request_sent;
+
+    wire        request_arrived;
+    wire [21:0] request_fields;
+
+    sync_bus #(.WIDTH(22)) request_crossing (
+        .src_clk   (core_clk),
+        .src_rst   (core_rst),
+        .src_valid (queue_pop),
+        .src_data  (queue_out),
+        .src_ready (request_bus_ready),
+        .dst_clk   (sdram_clk),
+        .dst_rst   (sdram_rst),
+        .dst_valid (request_arrived),
+        .dst_data  (request_fields)
     );
+
+    // ------------------------------------------------------------------------
+    // Port selection
+    // ------------------------------------------------------------------------
+
+    // Synthesis maps a four-way pick to three LUTs a bit. Two suffice when the
+    // first LUT passes the low select bit through for the upper pair, but the
+    // mapper undoes that split, so the two LUTs are instantiated directly.
+    // The simulation branch has the same structure.
+    wire [107:0] pick_port0 = {queue_fields[21:0],  rd_req_slot[10:0],  wr_slot[10:0],  wr_data[63:0]};
+    wire [107:0] pick_port1 = {queue_fields[43:22], rd_req_slot[21:11], wr_slot[21:11], wr_data[127:64]};
+    wire [107:0] pick_port2 = {queue_fields[65:44], rd_req_slot[32:22], wr_slot[32:22], wr_data[191:128]};
+    wire [107:0] pick_port3 = {queue_fields[87:66], rd_req_slot[43:33], wr_slot[43:33], wr_data[255:192]};
+    wire [107:0] picked;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 108; lane = lane + 1) begin : pick
+            wire [1:0] select = (lane < 75) ? write_port : (lane < 86) ? request_grant : queue_head[1:0];
+            wire       lower;
+`ifdef SYNTHESIS
+            LUT4 #(.INIT(16'hf0ca)) lower_lut (
+                .A (pick_port0[lane]), .B (pick_port1[lane]), .C (select[0]), .D (select[1]), .Z (lower));
+            LUT4 #(.INIT(16'hcaf0)) upper_lut (
+                .A (pick_port2[lane]), .B (pick_port3[lane]), .C (lower), .D (select[1]), .Z (picked[lane]));
+`else
+            assign lower        = select[1] ? select[0] : select[0] ? pick_port1[lane] : pick_port0[lane];
+            assign picked[lane] = select[1] ? (lower ? pick_port3[lane] : pick_port2[lane]) : lower;
+`endif
+        end
+    endgenerate
+
+    assign {queue_out, request_slot_in, write_slot_in, write_word} = picked;
 
     // ------------------------------------------------------------------------
     // Read requests, sdram side
     // ------------------------------------------------------------------------
 
-    wire [24:0] request_fields;
-    wire        request_single;
-    wire        request_double;
-
-    secded_decode #(.DATA_WIDTH(25)) request_decoder (
-        .data_in      (request_word_out[24:0]),
-        .check_in     (request_word_out[30:25]),
-        .data_out     (request_fields),
-        .single_error (request_single),
-        .double_error (request_double)
-    );
-
-    wire [1:0] request_port_voted;
-
-    vote3 #(.WIDTH(2)) request_port_vote (
-        .a (request_word_out[32:31]),
-        .b (request_word_out[34:33]),
-        .c (request_word_out[36:35]),
-        .y (request_port_voted)
-    );
-
-    // decoded request, held for the sequencer
     reg        request_held;
     reg [1:0]  request_port;
     reg [10:0] request_slot;
-    reg        request_error;
-    reg [11:0] request_after;
-    reg        request_corrected;
-    reg        request_lost;
+    reg [8:0]  request_after;
+    reg        request_taken_toggle;
     wire       request_taken;
-
-    assign request_out_pop = !request_held || request_taken;
 
     always @(posedge sdram_clk or posedge sdram_link_rst)
         if (sdram_link_rst) begin
-            request_held      <= 1'b0;
-            request_port      <= 2'd0;
-            request_slot      <= 11'd0;
-            request_error     <= 1'b0;
-            request_after     <= 12'd0;
-            request_corrected <= 1'b0;
-            request_lost      <= 1'b0;
-        end else begin
-            request_corrected <= 1'b0;
-            request_lost      <= 1'b0;
-            if (request_out_valid && request_out_pop) begin
-                request_held      <= 1'b1;
-                request_port      <= request_double ? request_port_voted : request_fields[12:11];
-                request_slot      <= request_fields[10:0];
-                request_error     <= request_double;
-                request_after     <= request_fields[24:13];
-                request_corrected <= request_single;
-                request_lost      <= request_double;
-            end else if (request_taken)
-                request_held <= 1'b0;
+            request_held         <= 1'b0;
+            request_port         <= 2'd0;
+            request_slot         <= 11'd0;
+            request_after        <= 9'd0;
+            request_taken_toggle <= 1'b0;
+        end else if (request_arrived) begin
+            request_held  <= 1'b1;
+            request_port  <= request_fields[12:11];
+            request_slot  <= request_fields[10:0];
+            request_after <= request_fields[21:13];
+        end else if (request_taken) begin
+            request_held         <= 1'b0;
+            request_taken_toggle <= !request_taken_toggle;
         end
+
+    sync_bit request_taken_crossing (
+        .clk (core_clk),
+        .rst (core_link_rst),
+        .d   (request_taken_toggle),
+        .q   (request_seen)
+    );
 
     // ------------------------------------------------------------------------
     // Sequencer and pins
@@ -362,7 +401,7 @@ module sdram_controller #(
     wire [3:0]  push_count;
     wire [1:0]  push_port;
     wire        push_error;
-    wire [15:0] popped_seen;
+    wire [1:0]  popped_seen;
 
     wire        command_cke;
     wire        command_cs_n;
@@ -401,16 +440,13 @@ module sdram_controller #(
         .write_last          (write_out_last),
         .write_error         (write_out_error),
         .write_data          (write_out_data),
-        .write_port          (write_out_meta[31:30]),
-        .write_slot          (write_out_meta[29:19]),
-        .write_words         (write_out_meta[18:10]),
-        .write_poison        (write_out_meta[9]),
+        .write_port          (write_out_meta[21:20]),
+        .write_slot          (write_out_meta[19:9]),
         .write_poison_index  (write_out_meta[8:0]),
         .write_pop           (write_out_pop),
         .request_valid       (request_held),
         .request_port        (request_port),
         .request_slot        (request_slot),
-        .request_error       (request_error),
         .request_after       (request_after),
         .request_pop         (request_taken),
         .push_valid          (push_valid),
@@ -419,8 +455,7 @@ module sdram_controller #(
         .push_count          (push_count),
         .push_port           (push_port),
         .push_error          (push_error),
-        .popped_words        (popped_seen[9:0]),
-        .popped_frames       (popped_seen[15:10]),
+        .popped_frames       (popped_seen),
         .command_cke         (command_cke),
         .command_cs_n        (command_cs_n),
         .command_ras_n       (command_ras_n),
@@ -522,20 +557,17 @@ module sdram_controller #(
 
     assign read_out_ready = !flushing && rd_ready[head_port];
 
-    reg [3:0] flush_valid;
-    integer   port;
-
-    always @* begin
-        for (port = 0; port < 4; port = port + 1)
-            flush_valid[port] = flushing && outstanding[port] != 0;
-    end
+    wire [3:0] pending;
+    wire [3:0] flush_valid = flushing ? pending : 4'b0000;
 
     wire [3:0] normal_valid = (read_out_valid && !flushing) ? (4'b0001 << head_port) : 4'b0000;
     wire [3:0] frame_done   = (normal_valid & rd_ready & {4{read_out_last}}) | (flush_valid & rd_ready);
     wire [3:0] frame_begun  = normal_valid & rd_ready & {4{read_out_first && !read_out_last}};
 
+    // The data of a flush word is left as the buffer head shows it, because
+    // the error flag already condemns the word and a gate would cost 64 LUTs.
     assign rd_valid = flushing ? flush_valid : normal_valid;
-    assign rd_data  = flushing ? 256'd0 : {4{read_out_data}};
+    assign rd_data  = {4{read_out_data}};
     assign rd_first = flushing ? ~in_frame : {4{read_out_first}};
     assign rd_last  = flushing ? 4'b1111 : {4{read_out_last}};
     assign rd_count = flushing ? {4{4'd8}} : {4{read_out_count}};
@@ -543,15 +575,21 @@ module sdram_controller #(
 
     // Requests lost in an sdram reset are answered with one error word each,
     // which ends a frame that was cut off or stands as a frame of its own.
-    genvar lane;
+    // At most eight reads of one port are open (four queued, one crossing or
+    // held, three in the sequencer or the buffer), so 4 bits suffice.
+    genvar port;
     generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : read_count
+        for (port = 0; port < 4; port = port + 1) begin : read_count
+            reg  [3:0] outstanding;
+            wire       accepted = request_move && request_grant == port;
+
             always @(posedge core_clk or posedge core_rst)
                 if (core_rst)
-                    outstanding[lane] <= 7'd0;
-                else
-                    outstanding[lane] <= outstanding[lane] + (request_move && request_grant == lane)
-                                         - frame_done[lane];
+                    outstanding <= 4'd0;
+                else if (accepted != frame_done[port])
+                    outstanding <= outstanding + {{3{frame_done[port]}}, 1'b1};
+
+            assign pending[port] = outstanding != 4'd0;
         end
     endgenerate
 
@@ -574,23 +612,19 @@ module sdram_controller #(
     // Read buffer occupancy back to the sequencer
     // ------------------------------------------------------------------------
 
-    reg [9:0] popped_words;
-    reg [5:0] popped_frames;
+    reg [1:0] popped_frames;
 
     always @(posedge core_clk or posedge core_link_rst)
-        if (core_link_rst) begin
-            popped_words  <= 10'd0;
-            popped_frames <= 6'd0;
-        end else if (head_pop) begin
-            popped_words  <= popped_words + 1'b1;
-            popped_frames <= popped_frames + read_out_last;
-        end
+        if (core_link_rst)
+            popped_frames <= 2'd0;
+        else if (head_pop && read_out_last)
+            popped_frames <= popped_frames + 1'b1;
 
-    sync_bus #(.WIDTH(16)) popped_crossing (
+    sync_bus #(.WIDTH(2)) popped_crossing (
         .src_clk   (core_clk),
         .src_rst   (core_rst),
         .src_valid (1'b1),
-        .src_data  ({popped_frames, popped_words}),
+        .src_data  (popped_frames),
         .src_ready (),
         .dst_clk   (sdram_clk),
         .dst_rst   (sdram_rst),
@@ -604,30 +638,32 @@ module sdram_controller #(
 
     // sdram-side events are counted and the counts cross as a bus, so that
     // events closer together than the handshake are not lost.
+    // Corrected and uncorrectable events can come on every beat for a whole
+    // burst, faster than the core drains them, so their counts keep 8 bits.
     reg [7:0] sdram_corrected_count;
     reg [7:0] sdram_uncorrectable_count;
-    reg [7:0] sdram_poison_count;
-    reg [7:0] sdram_wrap_count;
+    reg [5:0] sdram_poison_count;
+    reg [3:0] sdram_wrap_count;
+
+    wire [1:0] corrected_new     = beat_corrected + write_buffer_corrected;
+    wire [1:0] uncorrectable_new = beat_uncorrectable + write_buffer_uncorrectable + write_buffer_pointer_error;
 
     always @(posedge sdram_clk or posedge sdram_link_rst)
         if (sdram_link_rst) begin
             sdram_corrected_count     <= 8'd0;
             sdram_uncorrectable_count <= 8'd0;
-            sdram_poison_count        <= 8'd0;
-            sdram_wrap_count          <= 8'd0;
+            sdram_poison_count        <= 6'd0;
+            sdram_wrap_count          <= 4'd0;
         end else begin
-            sdram_corrected_count <= sdram_corrected_count + beat_corrected + write_buffer_corrected +
-                                     request_corrected;
-            sdram_uncorrectable_count <= sdram_uncorrectable_count + beat_uncorrectable +
-                                         write_buffer_uncorrectable + write_buffer_pointer_error +
-                                         request_lost;
-            sdram_poison_count <= sdram_poison_count + poison_written;
-            sdram_wrap_count   <= sdram_wrap_count + write_buffer_wrap;
+            sdram_corrected_count     <= sdram_corrected_count + corrected_new;
+            sdram_uncorrectable_count <= sdram_uncorrectable_count + uncorrectable_new;
+            sdram_poison_count        <= sdram_poison_count + poison_written;
+            sdram_wrap_count          <= sdram_wrap_count + write_buffer_wrap;
         end
 
-    wire [31:0] event_counts;
+    wire [25:0] event_counts;
 
-    sync_bus #(.WIDTH(32)) event_crossing (
+    sync_bus #(.WIDTH(26)) event_crossing (
         .src_clk   (sdram_clk),
         .src_rst   (sdram_rst),
         .src_valid (1'b1),
@@ -641,8 +677,8 @@ module sdram_controller #(
 
     reg [7:0] corrected_told;
     reg [7:0] uncorrectable_told;
-    reg [7:0] poison_told;
-    reg [7:0] wrap_told;
+    reg [5:0] poison_told;
+    reg [3:0] wrap_told;
     reg       corrected_strobe;
     reg       uncorrectable_strobe;
     reg       poison_strobe;
@@ -659,8 +695,8 @@ module sdram_controller #(
         if (core_link_rst) begin
             corrected_told       <= 8'd0;
             uncorrectable_told   <= 8'd0;
-            poison_told          <= 8'd0;
-            wrap_told            <= 8'd0;
+            poison_told          <= 6'd0;
+            wrap_told            <= 4'd0;
             corrected_strobe     <= 1'b0;
             uncorrectable_strobe <= 1'b0;
             poison_strobe        <= 1'b0;
@@ -677,13 +713,13 @@ module sdram_controller #(
             if (!read_bad && uncorrectable_due)
                 uncorrectable_told <= uncorrectable_told + 1'b1;
 
-            poison_strobe <= poison_told != event_counts[23:16];
-            if (poison_told != event_counts[23:16])
+            poison_strobe <= poison_told != event_counts[21:16];
+            if (poison_told != event_counts[21:16])
                 poison_told <= poison_told + 1'b1;
 
             // one wrap once both buffers have completed a pass
             wrap_strobe <= 1'b0;
-            if (wrap_told != event_counts[31:24]) begin
+            if (wrap_told != event_counts[25:22]) begin
                 wrap_told            <= wrap_told + 1'b1;
                 write_buffer_wrapped <= 1'b1;
             end

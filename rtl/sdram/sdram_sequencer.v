@@ -28,8 +28,6 @@ module sdram_sequencer #(
     input  wire [63:0] write_data,
     input  wire [1:0]  write_port,
     input  wire [10:0] write_slot,
-    input  wire [8:0]  write_words,
-    input  wire        write_poison,
     input  wire [8:0]  write_poison_index,
     output wire        write_pop,
 
@@ -37,8 +35,7 @@ module sdram_sequencer #(
     input  wire        request_valid,
     input  wire [1:0]  request_port,
     input  wire [10:0] request_slot,
-    input  wire        request_error,
-    input  wire [11:0] request_after,
+    input  wire [8:0]  request_after,
     output wire        request_pop,
 
     // read buffer
@@ -48,8 +45,7 @@ module sdram_sequencer #(
     output reg  [3:0]  push_count,
     output reg  [1:0]  push_port,
     output reg         push_error,
-    input  wire [9:0]  popped_words,
-    input  wire [5:0]  popped_frames,
+    input  wire [1:0]  popped_frames,
 
     // pin registers
     output reg         command_cke,
@@ -87,11 +83,18 @@ module sdram_sequencer #(
 
     localparam       PAGE_BEATS    = 256;
     localparam       SLOT_BEATS    = 512;
-    localparam [9:0] RESERVE_WORDS = 10'd131;
-    localparam       BUFFER_WORDS  = 512;
-    localparam       BUFFER_FRAMES = 16;
     localparam       READ_DELAY    = CAS_LATENCY + CAPTURE_CYCLES;
     localparam       ROW_CYCLES    = (T_RC - T_RP > T_RAS) ? T_RC - T_RP : T_RAS;
+
+    // The power-up wait runs on the refresh timer, a first part of INIT_REST
+    // cycles and then INIT_LAPS whole intervals, so wait_count only has to
+    // span the command timings.
+    localparam INIT_LAPS    = (INIT_CYCLES - 1) / REFRESH_CYCLES;
+    localparam INIT_REST    = INIT_CYCLES - INIT_LAPS * REFRESH_CYCLES;
+    localparam WAIT_RP_RFC  = (T_RP > T_RFC) ? T_RP : T_RFC;
+    localparam WAIT_MRD_RCD = (T_MRD > T_RCD) ? T_MRD : T_RCD;
+    localparam WAIT_WIDTH   = $clog2(((WAIT_RP_RFC > WAIT_MRD_RCD) ? WAIT_RP_RFC : WAIT_MRD_RCD) + 1);
+    localparam COUNT_WIDTH  = $clog2(((INIT_LAPS > 8) ? INIT_LAPS : 8) + 1);
 
     localparam [3:0] ST_INIT_WAIT    = 4'd0;
     localparam [3:0] ST_INIT_REFRESH = 4'd1;
@@ -102,23 +105,22 @@ module sdram_sequencer #(
     localparam [3:0] ST_CLOSE        = 4'd6;
 
     reg [3:0]  state;
-    reg [14:0] wait_count;
-    reg [3:0]  init_refreshes;
+    reg [WAIT_WIDTH-1:0]  wait_count;
+    reg [COUNT_WIDTH-1:0] init_count;
 
     // transfer
     reg        is_write;
     reg [11:0] row;
     reg        bank_pair;
     reg [9:0]  beat;
-    reg [9:0]  beats_total;
-    reg        beats_known;
+    reg [7:0]  last_word;
+    reg        length_known;
     reg        second_bank_open;
     reg [1:0]  transfer_port;
-    reg        transfer_error;
-    reg        poison_all_from;
     reg [8:0]  poison_index;
+    reg        poisoning;
     reg        prefer_read;
-    reg        overlong;
+    reg        last_taken;
     reg        transfer_cut;
     reg        draining;
 
@@ -132,11 +134,10 @@ module sdram_sequencer #(
     reg [2:0]  refresh_debt;
     reg        refresh_tick;
 
-    // read buffer space
-    reg [9:0]  committed_words;
-    reg [5:0]  committed_frames;
-    wire [9:0] words_held  = committed_words - popped_words;
-    wire [5:0] frames_held = committed_frames - popped_frames;
+    // The read buffer takes three frames of the largest size (3 x 131 words
+    // of 512), and a read starts only while it holds two or fewer.
+    reg  [1:0] committed_frames;
+    wire [1:0] frames_held = committed_frames - popped_frames;
 
     // Registered, and stale for one cycle after a start, which is safe
     // because a start leaves the idle state for at least tRCD.
@@ -144,17 +145,16 @@ module sdram_sequencer #(
 
     // length learnt from the header
     wire       length_valid;
-    wire [7:0] length_words;
+    wire [7:0] length_last;
 
     // ------------------------------------------------------------------------
     // Write beat source
     // ------------------------------------------------------------------------
 
     wire        write_phase  = is_write && (state == ST_BURST || (state == ST_ACTIVATE && wait_count == 0));
-    wire        beat_in_page = beat < beats_total;
     wire [8:0]  word_index   = beat[9:1];
-    wire        word_poison  = transfer_cut || !write_valid || write_error ||
-                               (poison_all_from && word_index >= poison_index);
+    wire        poison_start = word_index == poison_index;
+    wire        word_poison  = transfer_cut || !write_valid || write_error || poisoning || poison_start;
     wire [31:0] write_half   = beat[0] ? write_data[63:32] : write_data[31:0];
     wire [6:0]  write_check;
 
@@ -167,30 +167,31 @@ module sdram_sequencer #(
     // which every decoder reports as a double error.
     wire [7:0] beat_check = {1'b0, write_check} ^ (word_poison ? 8'h03 : 8'h00);
 
-    // A read cut by a link reset ends at once, and its beats are not tagged.
+    // A write ends after the high half of its last word and a read at the
+    // length from its header. A read cut by a link reset ends at once, and its
+    // beats are not tagged.
     wire burst_end = state == ST_BURST &&
-                     ((beats_known && beat >= beats_total) || beat == SLOT_BEATS ||
+                     ((is_write ? last_taken : length_known && word_index > last_word) || beat == SLOT_BEATS ||
                       (!is_write && (link_rst || transfer_cut)));
 
-    wire beat_issued = write_phase && !burst_end && beat_in_page;
+    wire beat_issued = write_phase && !burst_end;
 
     // A word leaves the buffer with its high half. The decision is registered
-    // a cycle ahead, which keeps the beat compare off the buffer's read path.
-    // A burst cut by a link reset finishes on poison and never takes words of
-    // frames that arrive after the reset.
+    // a cycle ahead, which keeps the beat logic off the buffer's read path.
+    // A write cut by a link reset takes no more words and poisons the whole
+    // slot, because its length went with the buffer.
     reg  write_pop_due;
-    wire [9:0] beat_next = beat + 1'b1;
 
     always @(posedge clk or posedge rst)
         if (rst)
             write_pop_due <= 1'b0;
         else
-            write_pop_due <= is_write && ((state == ST_ACTIVATE && wait_count == 0 && beats_total > 10'd1) ||
-                                          (state == ST_BURST && !burst_end && beat_next[0] &&
-                                           beat_next < beats_total));
+            write_pop_due <= is_write && ((state == ST_ACTIVATE && wait_count == 0) ||
+                                          (state == ST_BURST && !burst_end && !beat[0]));
 
-    assign write_pop = (write_pop_due && write_valid && !transfer_cut) ||
-                       (draining && write_valid);
+    wire burst_pop = write_pop_due && write_valid && !transfer_cut;
+
+    assign write_pop = burst_pop || (draining && write_valid);
 
     // ------------------------------------------------------------------------
     // Transfer choice
@@ -201,10 +202,10 @@ module sdram_sequencer #(
 
     // The head request waits while writes accepted before it have not
     // started. Once clear it stays clear, so the counters may wrap later.
-    reg  [11:0] write_frames_started;
+    reg  [8:0]  write_frames_started;
     reg         head_clear;
-    wire [11:0] writes_ahead = request_after - write_frames_started;
-    wire        head_ready   = head_clear || writes_ahead == 0 || writes_ahead[11];
+    wire [8:0]  writes_ahead = request_after - write_frames_started;
+    wire        head_ready   = head_clear || writes_ahead == 0 || writes_ahead[8];
 
     // A write frame lost to a pointer upset is never started, so a request
     // that waits on an empty write buffer for 64 cycles is let through.
@@ -218,8 +219,6 @@ module sdram_sequencer #(
 
     assign request_pop = start_read;
 
-    wire [8:0] write_words_capped = (write_words > 9'd256) ? 9'd256 : write_words;
-
     // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
@@ -227,8 +226,8 @@ module sdram_sequencer #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             state                 <= ST_INIT_WAIT;
-            wait_count            <= INIT_CYCLES - 1;
-            init_refreshes        <= 4'd0;
+            wait_count            <= 0;
+            init_count            <= INIT_LAPS;
             command_cke           <= 1'b0;
             {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_INHIBIT;
             command_ba            <= 2'd0;
@@ -239,26 +238,24 @@ module sdram_sequencer #(
             row                   <= 12'd0;
             bank_pair             <= 1'b0;
             beat                  <= 10'd0;
-            beats_total           <= 10'd0;
-            beats_known           <= 1'b0;
+            last_word             <= 8'd0;
+            length_known          <= 1'b0;
             second_bank_open      <= 1'b0;
             transfer_port         <= 2'd0;
-            transfer_error        <= 1'b0;
-            poison_all_from       <= 1'b0;
             poison_index          <= 9'd0;
+            poisoning             <= 1'b0;
             prefer_read           <= 1'b0;
-            overlong              <= 1'b0;
+            last_taken            <= 1'b0;
             transfer_cut          <= 1'b0;
             draining              <= 1'b0;
             since_first_activate  <= 4'd15;
             since_second_activate <= 4'd15;
             since_write_data      <= 4'd15;
-            refresh_timer         <= REFRESH_CYCLES - 1;
+            refresh_timer         <= INIT_REST - 1;
             refresh_debt          <= 3'd0;
             refresh_tick          <= 1'b0;
-            committed_words       <= 10'd0;
-            committed_frames      <= 6'd0;
-            write_frames_started  <= 12'd0;
+            committed_frames      <= 2'd0;
+            write_frames_started  <= 9'd0;
             head_clear            <= 1'b0;
             space_ok              <= 1'b0;
             empty_wait            <= 6'd0;
@@ -281,10 +278,10 @@ module sdram_sequencer #(
 
             // refresh interval, counted from the end of initialization
             refresh_tick <= 1'b0;
-            if (state != ST_INIT_WAIT && state != ST_INIT_REFRESH && state != ST_INIT_MODE) begin
+            if (state != ST_INIT_REFRESH && state != ST_INIT_MODE) begin
                 if (refresh_timer == 0) begin
                     refresh_timer <= REFRESH_CYCLES - 1;
-                    refresh_tick  <= 1'b1;
+                    refresh_tick  <= state != ST_INIT_WAIT;
                 end else
                     refresh_timer <= refresh_timer - 1'b1;
             end
@@ -301,20 +298,24 @@ module sdram_sequencer #(
 
                 // power-up wait, then precharge all
                 ST_INIT_WAIT:
-                    if (wait_count == 0) begin
-                        {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_PRECHARGE;
-                        command_a[10]  <= 1'b1;
-                        wait_count     <= T_RP - 1;
-                        init_refreshes <= 4'd8;
-                        state          <= ST_INIT_REFRESH;
+                    if (refresh_timer == 0) begin
+                        if (init_count != 0)
+                            init_count <= init_count - 1'b1;
+                        else begin
+                            {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_PRECHARGE;
+                            command_a[10] <= 1'b1;
+                            wait_count    <= T_RP - 1;
+                            init_count    <= 8;
+                            state         <= ST_INIT_REFRESH;
+                        end
                     end
 
                 ST_INIT_REFRESH:
                     if (wait_count == 0) begin
-                        if (init_refreshes != 0) begin
+                        if (init_count != 0) begin
                             {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_REFRESH;
-                            wait_count     <= T_RFC - 1;
-                            init_refreshes <= init_refreshes - 1'b1;
+                            wait_count <= T_RFC - 1;
+                            init_count <= init_count - 1'b1;
                         end else begin
                             {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_MODE;
                             command_ba <= 2'd0;
@@ -338,6 +339,8 @@ module sdram_sequencer #(
                             {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_ACTIVE;
                             is_write             <= start_write;
                             transfer_cut         <= 1'b0;
+                            last_taken           <= 1'b0;
+                            poisoning            <= 1'b0;
                             prefer_read          <= start_write;
                             beat                 <= 10'd0;
                             second_bank_open     <= 1'b0;
@@ -352,23 +355,17 @@ module sdram_sequencer #(
                                 bank_pair       <= write_slot[0];
                                 command_ba      <= {write_slot[0], 1'b0};
                                 command_a       <= {1'b0, write_port, write_slot[10:1]};
-                                beats_total     <= {write_words_capped, 1'b0};
-                                beats_known     <= 1'b1;
                                 transfer_port   <= write_port;
-                                poison_all_from <= write_poison;
                                 poison_index    <= write_poison_index;
-                                overlong        <= write_words > 9'd256;
                                 write_drive     <= 1'b1;
                             end else begin
                                 row              <= {request_port, request_slot[10:1]};
                                 bank_pair        <= request_slot[0];
                                 command_ba       <= {request_slot[0], 1'b0};
                                 command_a        <= {1'b0, request_port, request_slot[10:1]};
-                                beats_total      <= 10'd0;
-                                beats_known      <= 1'b0;
+                                last_word        <= 8'd0;
+                                length_known     <= 1'b0;
                                 transfer_port    <= request_port;
-                                transfer_error   <= request_error;
-                                committed_words  <= committed_words + RESERVE_WORDS;
                                 committed_frames <= committed_frames + 1'b1;
                             end
                         end
@@ -389,14 +386,14 @@ module sdram_sequencer #(
                     write_drive <= is_write;
                     if (burst_end) begin
                         {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_TERMINATE;
-                        draining <= is_write && overlong;
+                        draining <= is_write && !last_taken && !transfer_cut;
                         state    <= ST_CLOSE;
                     end else begin
                         beat <= beat + 1'b1;
                         if (beat == PAGE_BEATS) begin
                             {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= is_write ? CMD_WRITE : CMD_READ;
                             command_ba <= {bank_pair, 1'b1};
-                        end else if (beats_known && beats_total > PAGE_BEATS && !second_bank_open &&
+                        end else if ((is_write || length_known && last_word[7]) && !second_bank_open &&
                                      since_first_activate >= T_RRD) begin
                             {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_ACTIVE;
                             command_ba            <= {bank_pair, 1'b1};
@@ -424,24 +421,27 @@ module sdram_sequencer #(
 
             endcase
 
+            if (burst_pop && write_last)
+                last_taken <= 1'b1;
+
             // write data, one beat per cycle of the burst
             if (beat_issued) begin
+                poisoning        <= poisoning || poison_start;
                 write_beat       <= {beat_check, write_half};
                 since_write_data <= 4'd1;
                 event_poison     <= beat[0] && word_poison;
             end
 
             // read length from the header
-            if (state == ST_BURST && !is_write && !beats_known && length_valid) begin
-                beats_known     <= 1'b1;
-                beats_total     <= {1'b0, length_words, 1'b0};
-                committed_words <= committed_words - (RESERVE_WORDS - {2'b00, length_words});
+            if (state == ST_BURST && !is_write && !length_known && length_valid) begin
+                length_known <= 1'b1;
+                last_word    <= length_last;
             end
 
             if (start_write)
                 write_frames_started <= write_frames_started + 1'b1;
             head_clear <= request_valid && !start_read && (head_ready || empty_wait == 6'd63);
-            space_ok   <= words_held <= BUFFER_WORDS - RESERVE_WORDS && frames_held <= BUFFER_FRAMES - 3;
+            space_ok   <= frames_held != 2'd3;
             if (request_valid && !head_ready && !write_valid)
                 empty_wait <= empty_wait + 1'b1;
             else
@@ -449,10 +449,9 @@ module sdram_sequencer #(
 
             if (link_rst) begin
                 transfer_cut         <= 1'b1;
-                write_frames_started <= 12'd0;
+                write_frames_started <= 9'd0;
                 head_clear           <= 1'b0;
-                committed_words      <= 10'd0;
-                committed_frames     <= 6'd0;
+                committed_frames     <= 2'd0;
                 draining             <= 1'b0;
             end
         end
@@ -464,16 +463,16 @@ module sdram_sequencer #(
     // One tag per issued read beat, delayed to the cycle its data reaches read_beat.
     wire       read_beat_issued = !is_write && !transfer_cut && !link_rst &&
                                   ((state == ST_ACTIVATE && wait_count == 0) || (state == ST_BURST && !burst_end));
-    wire [4:0] tag_in = {read_beat_issued, state == ST_ACTIVATE, transfer_port, transfer_error};
-    reg  [5*READ_DELAY-1:0] tag_pipe;
+    wire [3:0] tag_in = {read_beat_issued, state == ST_ACTIVATE, transfer_port};
+    reg  [4*READ_DELAY-1:0] tag_pipe;
 
     always @(posedge clk or posedge rst)
         if (rst)
-            tag_pipe <= {5*READ_DELAY{1'b0}};
+            tag_pipe <= {4*READ_DELAY{1'b0}};
         else
-            tag_pipe <= {tag_pipe[5*READ_DELAY-6:0], tag_in};
+            tag_pipe <= {tag_pipe[4*READ_DELAY-5:0], tag_in};
 
-    wire [4:0] tag_out = tag_pipe[5*READ_DELAY-1 -: 5];
+    wire [3:0] tag_out = tag_pipe[4*READ_DELAY-1 -: 4];
 
     // ------------------------------------------------------------------------
     // Read beat path
@@ -495,7 +494,7 @@ module sdram_sequencer #(
     reg [31:0] read_data;
     reg        read_single;
     reg        read_double;
-    reg [4:0]  read_tag;
+    reg [3:0]  read_tag;
 
     always @(posedge clk) begin
         read_data   <= read_data_raw;
@@ -505,27 +504,27 @@ module sdram_sequencer #(
 
     always @(posedge clk or posedge rst)
         if (rst)
-            read_tag <= 5'd0;
+            read_tag <= 4'd0;
         else
             read_tag <= tag_out;
 
-    wire tag_valid = read_tag[4];
-    wire tag_first = read_tag[3];
+    wire tag_valid = read_tag[3];
+    wire tag_first = read_tag[2];
 
     reg        frame_active;
     reg [8:0]  frame_beat;
     reg [31:0] low_half;
     reg        frame_error;
     reg [1:0]  frame_port;
-    reg [7:0]  frame_words;
+    reg [7:0]  frame_last;
     reg [3:0]  tail_count;
     reg        length_strobe;
-    reg [7:0]  length_value;
 
     wire [15:0] header_length = {read_data[7:0], read_data[15:8]};
-    wire [15:0] header_words  = 16'd3 + ((header_length + 16'd7) >> 3);
+    // index of the last word, 2 + ceil(length / 8) for lengths up to 1,024
+    wire [7:0]  header_last   = header_length[10:3] + ((header_length[2:0] != 3'd0) ? 8'd3 : 8'd2);
     wire        header_bad    = read_double || header_length > 16'd1024;
-    wire [7:0]  decided_words = read_double ? 8'd3 : header_bad ? 8'd131 : header_words[7:0];
+    wire [7:0]  decided_last  = read_double ? 8'd2 : header_bad ? 8'd130 : header_last;
     wire [3:0]  decided_tail  = (read_double || header_length[2:0] == 3'd0) ? 4'd8 : {1'b0, header_length[2:0]};
 
     // The header word is never the last, because every frame has three or more.
@@ -533,12 +532,12 @@ module sdram_sequencer #(
     wire [8:0]  beat_number = tag_first ? 9'd0 : frame_beat;
     wire [7:0]  word_number = beat_number[8:1];
     wire        header_word = beat_number == 9'd3;
-    wire        word_last   = beat_number[0] && !header_word && word_number == frame_words - 1'b1;
-    wire        error_now   = (tag_first ? read_tag[0] : frame_error) || read_double ||
+    wire        word_last   = beat_number[0] && !header_word && word_number == frame_last;
+    wire        error_now   = (frame_error && !tag_first) || read_double ||
                               (header_word && header_bad);
 
     assign length_valid = length_strobe;
-    assign length_words = length_value;
+    assign length_last  = frame_last;
 
     always @(posedge clk or posedge link_rst)
         if (link_rst) begin
@@ -547,10 +546,9 @@ module sdram_sequencer #(
             low_half            <= 32'd0;
             frame_error         <= 1'b0;
             frame_port          <= 2'd0;
-            frame_words         <= 8'd0;
+            frame_last          <= 8'd0;
             tail_count          <= 4'd8;
             length_strobe       <= 1'b0;
-            length_value        <= 8'd0;
             push_valid          <= 1'b0;
             push_data           <= 64'd0;
             push_last           <= 1'b0;
@@ -570,8 +568,8 @@ module sdram_sequencer #(
                 frame_error <= error_now;
                 if (tag_first) begin
                     frame_active <= 1'b1;
-                    frame_port   <= read_tag[2:1];
-                    frame_words  <= 8'd131;
+                    frame_port   <= read_tag[1:0];
+                    frame_last   <= 8'd130;
                 end
 
                 if (!beat_number[0])
@@ -588,10 +586,9 @@ module sdram_sequencer #(
                 end
 
                 if (header_word) begin
-                    frame_words   <= decided_words;
+                    frame_last    <= decided_last;
                     tail_count    <= decided_tail;
                     length_strobe <= 1'b1;
-                    length_value  <= decided_words;
                 end
             end
         end
