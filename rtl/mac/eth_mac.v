@@ -367,7 +367,12 @@ module eth_mac #(
     wire [4:0] tx_events;
     wire [5:0] rx_events;
 
-    eth_mac_event_bridge #(.COUNT(5)) tx_event_bridge (
+    // Frames sent, ARP replies and scrub passes come at most once in 84
+    // cycles, so their lanes hold a single pending flag.
+    eth_mac_event_bridge #(
+        .COUNT (5),
+        .RARE  (5'b10011)
+    ) tx_event_bridge (
         .src_clk   (eth_tx_clk),
         .src_rst   (eth_tx_rst),
         .src_event ({tx_fifo_scrub_wrap, tx_fifo_uncorrectable | tx_fifo_pointer_error,

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module eth_mac_event_bridge #(
-    parameter COUNT = 4
+    parameter             COUNT = 4,
+    parameter [COUNT-1:0] RARE  = 0
 ) (
     input  wire             src_clk,
     input  wire             src_rst,
@@ -32,7 +33,9 @@ module eth_mac_event_bridge #(
     );
 
     // Pulses leave at most once every eight source cycles, which keeps them
-    // at least three core cycles apart. Up to seven events wait per bit.
+    // at least three core cycles apart. Up to seven events wait per bit. A
+    // rare event comes at most once in eight source cycles, so a single
+    // pending flag loses none.
     reg [2:0] slot;
 
     always @(posedge src_clk or posedge src_side_rst)
@@ -44,17 +47,32 @@ module eth_mac_event_bridge #(
     genvar event_index;
     generate
         for (event_index = 0; event_index < COUNT; event_index = event_index + 1) begin : lane
-            reg [2:0] pending;
-            wire      send = (slot == 3'd0) && (pending != 3'd0);
+            wire send;
 
-            always @(posedge src_clk or posedge src_side_rst)
-                if (src_side_rst)
-                    pending <= 3'd0;
-                else if (src_event[event_index] && !send) begin
-                    if (pending != 3'd7)
-                        pending <= pending + 3'd1;
-                end else if (!src_event[event_index] && send)
-                    pending <= pending - 3'd1;
+            if (RARE[event_index]) begin : flag
+                reg pending;
+
+                assign send = (slot == 3'd0) && pending;
+
+                always @(posedge src_clk or posedge src_side_rst)
+                    if (src_side_rst)
+                        pending <= 1'b0;
+                    else
+                        pending <= src_event[event_index] || (pending && !send);
+            end else begin : counter
+                reg [2:0] pending;
+
+                assign send = (slot == 3'd0) && (pending != 3'd0);
+
+                always @(posedge src_clk or posedge src_side_rst)
+                    if (src_side_rst)
+                        pending <= 3'd0;
+                    else if (src_event[event_index] && !send) begin
+                        if (pending != 3'd7)
+                            pending <= pending + 3'd1;
+                    end else if (!src_event[event_index] && send)
+                        pending <= pending - 3'd1;
+            end
 
             sync_pulse crossing (
                 .src_clk   (src_clk),

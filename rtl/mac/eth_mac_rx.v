@@ -86,7 +86,8 @@ module eth_mac_rx (
                      FRAME     = 2'd3;
 
     reg [1:0]  state;
-    reg [10:0] index;
+    reg [65:0] position;
+    reg        arp_minimum_seen;
     reg [31:0] crc;
     reg        error_seen;
 
@@ -104,7 +105,6 @@ module eth_mac_rx (
     always @(posedge eth_rx_clk or posedge eth_rx_rst)
         if (eth_rx_rst) begin
             state      <= WAIT_IDLE;
-            index      <= 11'd0;
             crc        <= 32'hFFFFFFFF;
             error_seen <= 1'b0;
         end else begin
@@ -128,16 +128,26 @@ module eth_mac_rx (
             endcase
 
             if (state != FRAME) begin
-                index      <= 11'd0;
                 crc        <= 32'hFFFFFFFF;
                 error_seen <= 1'b0;
             end else if (rx_dv) begin
-                if (index != 11'h7FF)
-                    index <= index + 11'd1;
                 crc <= crc_next;
                 if (rx_er)
                     error_seen <= 1'b1;
             end
+        end
+
+    // One-hot byte position, up to the last transport header byte (65).
+    // Positions past it read as zero. The register needs no reset because
+    // it is reloaded in every cycle outside a frame.
+    always @(posedge eth_rx_clk)
+        if (state != FRAME) begin
+            position         <= 66'd1;
+            arp_minimum_seen <= 1'b0;
+        end else if (rx_dv) begin
+            position <= position << 1;
+            if (position[45])
+                arp_minimum_seen <= 1'b1;
         end
 
     // ========================================================================
@@ -149,85 +159,82 @@ module eth_mac_rx (
     // while the configuration is still crossing.
     reg [47:0] destination_mac;
     reg [31:0] target_ip;
-    reg [31:0] arp_target_ip;
     reg [15:0] target_udp;
     reg [15:0] ip_total_length;
     reg [15:0] udp_length;
     reg [15:0] transport_length;
     reg [47:0] sender_mac;
     reg [31:0] sender_ip;
-    reg [7:0]  previous_byte;
-    reg [19:0] ip_sum;
+    reg [16:0] ip_sum;
     reg        ip_bad;
     reg        arp_bad;
+    reg        broadcast;
 
     always @(posedge eth_rx_clk)
         if (frame_byte) begin
-            previous_byte <= rx_byte;
-            case (index)
-                11'd0, 11'd1, 11'd2, 11'd3, 11'd4, 11'd5:
-                    destination_mac <= {destination_mac[39:0], rx_byte};
-                11'd16, 11'd17:
-                    ip_total_length <= {ip_total_length[7:0], rx_byte};
-                11'd22, 11'd23, 11'd24, 11'd25, 11'd26, 11'd27:
-                    sender_mac <= {sender_mac[39:0], rx_byte};
-                11'd28, 11'd29, 11'd30, 11'd31:
-                    sender_ip <= {sender_ip[23:0], rx_byte};
-                11'd36, 11'd37:
-                    target_udp <= {target_udp[7:0], rx_byte};
-                11'd38, 11'd39:
-                    udp_length <= {udp_length[7:0], rx_byte};
-                11'd54, 11'd55:
-                    transport_length <= {transport_length[7:0], rx_byte};
-                default: ;
-            endcase
+            if (|position[5:0])
+                destination_mac <= {destination_mac[39:0], rx_byte};
+            if (|position[17:16])
+                ip_total_length <= {ip_total_length[7:0], rx_byte};
+            if (|position[27:22])
+                sender_mac <= {sender_mac[39:0], rx_byte};
+            if (|position[31:28])
+                sender_ip <= {sender_ip[23:0], rx_byte};
+            if (|position[37:36])
+                target_udp <= {target_udp[7:0], rx_byte};
+            if (|position[39:38])
+                udp_length <= {udp_length[7:0], rx_byte};
+            if (|position[55:54])
+                transport_length <= {transport_length[7:0], rx_byte};
 
-            // Target IP: 30..33 in IPv4, 38..41 in ARP
-            if (index >= 11'd30 && index <= 11'd33)
+            // The target address of an ARP frame (bytes 38 to 41) replaces
+            // that of IPv4 (bytes 30 to 33) once the frame is known not to be
+            // IPv4. Both frame kinds differ by byte 13, so the choice is made
+            // long before byte 38.
+            if ((|position[33:30]) || (ip_bad && (|position[41:38])))
                 target_ip <= {target_ip[23:0], rx_byte};
-            if (index >= 11'd38 && index <= 11'd41)
-                arp_target_ip <= {arp_target_ip[23:0], rx_byte};
         end
 
-    // IPv4 header checksum over bytes 14..33
+    // IPv4 header checksum over bytes 14 to 33. Each step turns the sum by a
+    // byte and adds the new byte and the carry, which adds every byte in its
+    // word lane modulo 0xFFFF.
     always @(posedge eth_rx_clk)
         if (state != FRAME)
-            ip_sum <= 20'd0;
-        else if (rx_dv && index[0] && index >= 11'd15 && index <= 11'd33)
-            ip_sum <= ip_sum + {4'h0, previous_byte, rx_byte};
+            ip_sum <= 17'd0;
+        else if (rx_dv && (|position[33:14]))
+            ip_sum <= {1'b0, ip_sum[7:0], ip_sum[15:8]} + {8'd0, ip_sum[16], rx_byte};
+
+    // Broadcast destination, for ARP requests only
+    always @(posedge eth_rx_clk)
+        if (state != FRAME)
+            broadcast <= 1'b1;
+        else if (frame_byte && (|position[5:0]) && rx_byte != 8'hFF)
+            broadcast <= 1'b0;
 
     // Fixed bytes of both frame kinds
     reg ip_mismatch;
     reg arp_mismatch;
 
     always @(*) begin
-        ip_mismatch = 1'b0;
-        case (index)
-            11'd12: ip_mismatch = rx_byte != 8'h08;
-            11'd13: ip_mismatch = rx_byte != 8'h00;
-            11'd14: ip_mismatch = rx_byte != 8'h45;
-            11'd20: ip_mismatch = rx_byte[7] || rx_byte[5] || (rx_byte[4:0] != 5'd0);
-            11'd21: ip_mismatch = rx_byte != 8'h00;
-            11'd23: ip_mismatch = rx_byte != 8'h11;
-            11'd42: ip_mismatch = rx_byte != 8'h01;
-            11'd43: ip_mismatch = rx_byte != 8'h03;
-            default: ip_mismatch = 1'b0;
-        endcase
+        ip_mismatch = (position[12] && rx_byte != 8'h08) ||
+                      (position[13] && rx_byte != 8'h00) ||
+                      (position[14] && rx_byte != 8'h45) ||
+                      (position[20] && (rx_byte[7] || rx_byte[5] || rx_byte[4:0] != 5'd0)) ||
+                      (position[21] && rx_byte != 8'h00) ||
+                      (position[23] && rx_byte != 8'h11) ||
+                      (position[42] && rx_byte != 8'h01) ||
+                      (position[43] && rx_byte != 8'h03);
 
-        arp_mismatch = 1'b0;
-        case (index)
-            11'd12: arp_mismatch = rx_byte != 8'h08;
-            11'd13: arp_mismatch = rx_byte != 8'h06;
-            11'd14: arp_mismatch = rx_byte != 8'h00;
-            11'd15: arp_mismatch = rx_byte != 8'h01;
-            11'd16: arp_mismatch = rx_byte != 8'h08;
-            11'd17: arp_mismatch = rx_byte != 8'h00;
-            11'd18: arp_mismatch = rx_byte != 8'h06;
-            11'd19: arp_mismatch = rx_byte != 8'h04;
-            11'd20: arp_mismatch = rx_byte != 8'h00;
-            11'd21: arp_mismatch = rx_byte != 8'h01;
-            default: arp_mismatch = 1'b0;
-        endcase
+        arp_mismatch = (position[12] && rx_byte != 8'h08) ||
+                       (position[13] && rx_byte != 8'h06) ||
+                       (position[14] && rx_byte != 8'h00) ||
+                       (position[15] && rx_byte != 8'h01) ||
+                       (position[16] && rx_byte != 8'h08) ||
+                       (position[17] && rx_byte != 8'h00) ||
+                       (position[18] && rx_byte != 8'h06) ||
+                       (position[19] && rx_byte != 8'h04) ||
+                       (position[20] && rx_byte != 8'h00) ||
+                       (position[21] && rx_byte != 8'h01);
     end
 
     always @(posedge eth_rx_clk or posedge eth_rx_rst)
@@ -251,24 +258,29 @@ module eth_mac_rx (
     reg        length_ok;
     reg        checksum_ok;
     reg        address_ok;
-    reg        broadcast;
     reg        ip_match;
     reg        udp_match;
-    reg [10:0] control_end;
 
-    wire [16:0] sum_fold1 = {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
-    wire [15:0] sum_fold2 = sum_fold1[15:0] + {15'd0, sum_fold1[16]};
+    // Lengths in units of 8 bytes. The record area holds 1 to 64 records,
+    // the IPv4 length is 52 bytes more and the UDP length 32 bytes more.
+    wire [6:0] records    = transport_length[9:3];
+    wire       records_ok = transport_length[15:10] == 6'd0 && transport_length[2:0] == 3'd0 &&
+                            (transport_length[9] ? records[5:0] == 6'd0 : records[5:0] != 6'd0);
+
+    wire ip_length_ok  = ip_total_length[15:10] == 6'd0 && ip_total_length[2:0] == 3'd4 &&
+                         ip_total_length[9:3] == records + 7'd6;
+    wire udp_length_ok = udp_length[15:10] == 6'd0 && udp_length[2:0] == 3'd0 &&
+                         udp_length[9:3] == records + 7'd4;
+
+    // A sum of 0xFFFF or 0x1FFFE is zero modulo 0xFFFF. An all-zero header
+    // leaves the sum at zero and fails, as it must.
+    wire sum_zero = ip_sum[16] ? (ip_sum[15:0] == 16'hFFFE) : (ip_sum[15:0] == 16'hFFFF);
 
     always @(posedge eth_rx_clk) begin
-        length_ok   <= (transport_length[2:0] == 3'd0) &&
-                       (transport_length >= 16'd8) && (transport_length <= 16'd512) &&
-                       (ip_total_length == transport_length + 16'd52) &&
-                       (udp_length == transport_length + 16'd32);
-        control_end <= transport_length[10:0] + 11'd70;
-        checksum_ok <= sum_fold2 == 16'hFFFF;
+        length_ok   <= records_ok && ip_length_ok && udp_length_ok;
+        checksum_ok <= sum_zero;
         address_ok  <= cfg_loaded && (destination_mac == cfg_local_mac);
-        broadcast   <= destination_mac == 48'hFFFFFFFFFFFF;
-        ip_match    <= (ip_bad ? arp_target_ip : target_ip) == cfg_local_ip;
+        ip_match    <= target_ip == cfg_local_ip;
         udp_match   <= target_udp == cfg_local_udp;
     end
 
@@ -278,6 +290,8 @@ module eth_mac_rx (
 
     reg        records_on;
     reg [6:0]  records_left;
+    reg        records_done;
+    reg [2:0]  trailer_bytes;
     reg [2:0]  record_lane;
     reg [55:0] record_shift;
     reg        packed_strobe;
@@ -294,14 +308,19 @@ module eth_mac_rx (
         if (eth_rx_rst) begin
             records_on    <= 1'b0;
             records_left  <= 7'd0;
+            records_done  <= 1'b0;
+            trailer_bytes <= 3'd0;
             record_lane   <= 3'd0;
             packed_strobe <= 1'b0;
         end else begin
             packed_strobe <= 1'b0;
             if (!frame_byte) begin
-                if (state != FRAME)
-                    records_on <= 1'b0;
-            end else if (index == 11'd65) begin
+                if (state != FRAME) begin
+                    records_on    <= 1'b0;
+                    records_done  <= 1'b0;
+                    trailer_bytes <= 3'd0;
+                end
+            end else if (position[65]) begin
                 records_on   <= !ip_bad && length_ok;
                 records_left <= transport_length[9:3];
                 record_lane  <= 3'd0;
@@ -310,11 +329,17 @@ module eth_mac_rx (
                 if (record_lane == 3'd7) begin
                     packed_strobe <= 1'b1;
                     records_left  <= records_left - 7'd1;
-                    if (records_left == 7'd1)
-                        records_on <= 1'b0;
+                    if (records_left == 7'd1) begin
+                        records_on   <= 1'b0;
+                        records_done <= 1'b1;
+                    end
                 end
-            end
+            end else if (records_done && trailer_bytes != 3'd4)
+                trailer_bytes <= trailer_bytes + 3'd1;
         end
+
+    // The frame is long enough once the four FCS bytes follow the last record
+    wire records_closed = records_done && trailer_bytes == 3'd4;
 
     // Record packing {bad, type, class, connection, value, incarnation}
     always @(posedge eth_rx_clk) begin
@@ -399,7 +424,7 @@ module eth_mac_rx (
     wire strobe_next  = frame_byte && records_on && record_lane == 3'd7;
     wire fcs_next     = (crc == 32'hDEBB20E3) && !error_seen;
     wire control_next = !ip_bad && address_ok && ip_match && udp_match &&
-                        checksum_ok && length_ok && index >= control_end;
+                        checksum_ok && length_ok && records_closed;
     wire room_next    = (held_valid || packed_strobe) && !overflow && record_ready;
     wire middle_next  = strobe_next && room_next;
     wire final_next   = frame_end && room_next && fcs_next && control_next;
@@ -417,8 +442,8 @@ module eth_mac_rx (
         end else begin
             closing         <= frame_end;
             fcs_good        <= fcs_next;
-            long_enough     <= index >= control_end;
-            arp_long_enough <= index >= 11'd46;
+            long_enough     <= records_closed;
+            arp_long_enough <= arp_minimum_seen;
         end
 
     always @(posedge eth_rx_clk or posedge eth_rx_rst)

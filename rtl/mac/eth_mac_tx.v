@@ -54,7 +54,7 @@ module eth_mac_tx (
 
     reg [2:0]  state;
     reg [5:0]  count;
-    reg [10:0] position;
+    reg [5:0]  position;
     reg [2:0]  lane;
     reg        frame_arp;
     reg        frame_poison;
@@ -74,72 +74,103 @@ module eth_mac_tx (
     // IPv4 header checksum
     // ========================================================================
 
-    reg  [15:0] total_length;
-    reg  [15:0] udp_length;
+    // The sum takes one header byte per cycle and turns its 16-bit word by a
+    // byte each time, which adds bytes in their word lanes modulo 0xFFFF.
+    // The carry is added back in the next step. During the preamble the
+    // header select reads the addresses (bytes 26 to 33), and the constant
+    // words 0x4500, 0x4000 and 0x4011 are preloaded as 0xC511. Three empty
+    // steps after byte 19 clear the carry and leave the sum byte-swapped.
+    reg  [7:0]  header_byte;
+    reg         checksum_add;
+    reg         checksum_step;
+    reg  [16:0] checksum_sum;
+    wire [15:0] checksum = ~{checksum_sum[7:0], checksum_sum[15:8]};
 
-    reg [19:0] checksum_sum;
-    reg [16:0] checksum_fold;
-    reg [15:0] checksum;
-    reg [15:0] checksum_term;
-
-    // Version, DF, TTL and protocol words add up to 0xC511. The sum runs as
-    // a short pipeline during the preamble and is settled long before the
-    // checksum bytes leave at header byte 24.
     always @(posedge eth_tx_clk)
-        if (state != PREAMBLE)
-            checksum_term <= 16'h0000;
-        else
-            case (count[2:0])
-                3'd0:    checksum_term <= 16'hC511;
-                3'd1:    checksum_term <= total_length;
-                3'd2:    checksum_term <= identification;
-                3'd3:    checksum_term <= cfg_local_ip[31:16];
-                3'd4:    checksum_term <= cfg_local_ip[15:0];
-                3'd5:    checksum_term <= cfg_remote_ip[31:16];
-                3'd6:    checksum_term <= cfg_remote_ip[15:0];
-                default: checksum_term <= 16'h0000;
-            endcase
-
-    always @(posedge eth_tx_clk) begin
         if (state == IDLE)
-            checksum_sum <= 20'd0;
-        else
-            checksum_sum <= checksum_sum + {4'h0, checksum_term};
-        checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
-        checksum      <= ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
-    end
+            checksum_sum <= 17'h0C511;
+        else if (checksum_step)
+            checksum_sum <= {1'b0, checksum_sum[7:0], checksum_sum[15:8]} +
+                            {8'd0, checksum_sum[16], checksum_add ? header_byte : 8'h00};
 
     // ========================================================================
     // Header bytes
     // ========================================================================
 
-    wire [335:0] udp_header = {
-        cfg_remote_mac, cfg_local_mac, 16'h0800,
-        16'h4500, total_length, identification, 16'h4000, 16'h4011, checksum,
-        cfg_local_ip, cfg_remote_ip,
-        cfg_local_udp, cfg_remote_udp, udp_length, 16'h0000
-    };
+    // The IPv4 length (bytes 16 and 17) and the UDP length (bytes 38 and
+    // 39) share one adder. It is registered one byte ahead of use, and
+    // count[5] tells the two halves of the header apart.
+    reg  [10:0] payload_length;
+    reg  [11:0] header_length;
 
-    wire [335:0] arp_header = {
-        arp_mac, cfg_local_mac, 16'h0806,
-        16'h0001, 16'h0800, 16'h0604, 16'h0002,
-        cfg_local_mac, cfg_local_ip, arp_mac, arp_ip
-    };
+    always @(posedge eth_tx_clk)
+        header_length <= {1'b0, payload_length} + (count[5] ? 12'd8 : 12'd28);
 
-    // Byte order is reversed so that the select index needs no subtraction
-    wire [335:0] udp_bytes;
-    wire [335:0] arp_bytes;
+    // One-hot header positions, one register per frame kind. The UDP
+    // register also walks bytes 26 to 33 during the preamble for the
+    // checksum. There is no asynchronous reset, so the IDLE load maps onto
+    // the sync set and clear of the flip-flops. IDLE holds through a reset.
+    reg  [41:0] udp_select;
+    reg  [41:0] arp_select;
+    wire        header_start = state == PREAMBLE && count == 6'd33;
 
-    genvar byte_index;
-    generate
-        for (byte_index = 0; byte_index < 42; byte_index = byte_index + 1) begin : header_order
-            assign udp_bytes[8 * byte_index +: 8] = udp_header[335 - 8 * byte_index -: 8];
-            assign arp_bytes[8 * byte_index +: 8] = arp_header[335 - 8 * byte_index -: 8];
+    always @(posedge eth_tx_clk)
+        if (state == IDLE) begin
+            udp_select <= 42'd1 << 26;
+            arp_select <= 42'd0;
+        end else if (header_start) begin
+            udp_select <= {41'd0, !frame_arp};
+            arp_select <= {41'd0, frame_arp};
+        end else begin
+            udp_select <= udp_select << 1;
+            arp_select <= arp_select << 1;
         end
-    endgenerate
 
-    wire [7:0] udp_byte = udp_bytes[{count, 3'b000} +: 8];
-    wire [7:0] arp_byte = arp_bytes[{count, 3'b000} +: 8];
+    // Field byte i is taken where select bit i is set. Fields are big-endian
+    // and left-aligned in the value.
+    function [7:0] pick;
+        input [47:0] value;
+        input [5:0]  select;
+        integer i;
+        begin
+            pick = 8'h00;
+            for (i = 0; i < 6; i = i + 1)
+                pick = pick | (value[47 - 8 * i -: 8] & {8{select[i]}});
+        end
+    endfunction
+
+    // UDP frame
+    wire [7:0] udp_byte =
+        pick(cfg_remote_mac,                        udp_select[5:0]) |
+        pick({32'h08004500, 16'd0},                 {2'd0, udp_select[15:12]}) |
+        pick({4'd0, header_length, 32'd0},          {4'd0, udp_select[17:16] | udp_select[39:38]}) |
+        pick({identification, 32'd0},               {4'd0, udp_select[19:18]}) |
+        pick({32'h40004011, 16'd0},                 {2'd0, udp_select[23:20]}) |
+        pick({checksum, 32'd0},                     {4'd0, udp_select[25:24]}) |
+        pick({cfg_remote_ip, 16'd0},                {2'd0, udp_select[33:30]}) |
+        pick({cfg_local_udp, cfg_remote_udp, 16'd0}, {2'd0, udp_select[37:34]});
+
+    // ARP reply
+    wire [7:0] arp_byte =
+        pick(arp_mac,                               arp_select[5:0] | arp_select[37:32]) |
+        pick(48'h080600010800,                      arp_select[17:12]) |
+        pick({32'h06040002, 16'd0},                 {2'd0, arp_select[21:18]}) |
+        pick({arp_ip, 16'd0},                       {2'd0, arp_select[41:38]});
+
+    // Fields of both
+    wire [7:0] shared_byte =
+        pick(cfg_local_mac,                         udp_select[11:6] | arp_select[11:6] | arp_select[27:22]) |
+        pick({cfg_local_ip, 16'd0},                 {2'd0, udp_select[29:26] | arp_select[31:28]});
+
+    wire [7:0] next_byte = udp_byte | arp_byte | shared_byte;
+
+    always @(posedge eth_tx_clk) begin
+        header_byte   <= next_byte;
+        checksum_add  <= state == PREAMBLE ||
+                         (state == HEADER && count >= 6'd16 && count <= 6'd19);
+        checksum_step <= state == PREAMBLE ||
+                         (state == HEADER && count >= 6'd16 && count <= 6'd22);
+    end
 
     // ========================================================================
     // Sequencer
@@ -149,7 +180,9 @@ module eth_mac_tx (
     // valid, to keep the FIFO read path short.
     reg  [2:0] bytes_left;
     wire       lane_done   = bytes_left == 3'd0;
-    wire       next_short  = position < 11'd59;
+    // Bytes sent so far, counted only up to the 60 that need no padding
+    wire       next_short  = position != 6'd59;
+    wire [5:0] position_up = position + {5'd0, next_short};
     wire       word_usable = payload_valid && !payload_first;
 
     always @(*) begin
@@ -170,12 +203,11 @@ module eth_mac_tx (
         if (eth_tx_rst) begin
             state          <= IDLE;
             count          <= 6'd0;
-            position       <= 11'd0;
+            position       <= 6'd0;
             lane           <= 3'd0;
             frame_arp      <= 1'b0;
             frame_poison   <= 1'b0;
-            total_length   <= 16'd0;
-            udp_length     <= 16'd0;
+            payload_length <= 11'd0;
             identification <= 16'd0;
             word           <= 64'd0;
             bytes_left     <= 3'd0;
@@ -203,7 +235,7 @@ module eth_mac_tx (
                 IDLE: begin
                     send_kind <= KIND_IDLE;
                     send_byte <= 8'h00;
-                    count     <= 6'd0;
+                    count     <= 6'd26;
                     if (arp_pending && cfg_loaded) begin
                         state        <= PREAMBLE;
                         frame_arp    <= 1'b1;
@@ -212,17 +244,16 @@ module eth_mac_tx (
                         state          <= PREAMBLE;
                         frame_arp      <= 1'b0;
                         frame_poison   <= payload_meta[11];
-                        total_length   <= {5'd0, payload_meta[10:0]} + 16'd28;
-                        udp_length     <= {5'd0, payload_meta[10:0]} + 16'd8;
+                        payload_length <= payload_meta[10:0];
                     end
                 end
 
                 PREAMBLE: begin
                     send_kind <= KIND_PREAMBLE;
-                    send_byte <= (count == 6'd7) ? 8'hD5 : 8'h55;
+                    send_byte <= (count == 6'd33) ? 8'hD5 : 8'h55;
                     count     <= count + 6'd1;
-                    position  <= 11'd0;
-                    if (count == 6'd7) begin
+                    position  <= 6'd0;
+                    if (count == 6'd33) begin
                         state <= HEADER;
                         count <= 6'd0;
                     end
@@ -230,9 +261,9 @@ module eth_mac_tx (
 
                 HEADER: begin
                     send_kind <= KIND_DATA;
-                    send_byte <= frame_arp ? arp_byte : udp_byte;
+                    send_byte <= next_byte;
                     count     <= count + 6'd1;
-                    position  <= position + 11'd1;
+                    position  <= position_up;
                     if (count == 6'd41) begin
                         lane <= 3'd0;
                         if (frame_arp)
@@ -255,7 +286,7 @@ module eth_mac_tx (
                 PAYLOAD: begin
                     send_kind <= KIND_DATA;
                     send_byte <= word[8 * lane +: 8];
-                    position  <= position + 11'd1;
+                    position  <= position_up;
                     lane       <= lane + 3'd1;
                     bytes_left <= bytes_left - 3'd1;
                     if (lane_done) begin
@@ -279,7 +310,7 @@ module eth_mac_tx (
                 PAD: begin
                     send_kind <= KIND_DATA;
                     send_byte <= 8'h00;
-                    position  <= position + 11'd1;
+                    position  <= position_up;
                     count     <= 6'd0;
                     if (!next_short)
                         state <= FCS;

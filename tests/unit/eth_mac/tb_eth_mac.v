@@ -684,6 +684,7 @@ module tb_eth_mac;
     integer base;
     integer saved;
     integer saved_fcs;
+    integer saved_dropped;
     integer saved_sent;
     integer k;
     integer good_after;
@@ -769,6 +770,18 @@ module tb_eth_mac;
         peer_send(1'b0);
         repeat (300) @(posedge core_clk);
         check(records_seen == saved && record_errors == 0, "foreign frames dropped");
+
+        // bad IPv4 header checksum, odd and even byte lane: nothing delivered
+        saved_dropped = event_total[5];
+        build_control(1, LOCAL_MAC, LOCAL_UDP);
+        peer_frame[25] = peer_frame[25] ^ 8'h01;
+        peer_send(1'b0);
+        build_control(1, LOCAL_MAC, LOCAL_UDP);
+        peer_frame[24] = peer_frame[24] ^ 8'h80;
+        peer_send(1'b0);
+        repeat (300) @(posedge core_clk);
+        check(records_seen == saved && record_errors == 0, "bad IPv4 checksum dropped");
+        check(event_total[5] == saved_dropped + 2, "bad IPv4 checksum counted as dropped");
 
         // a bad record is dropped alone
         set_record(0, 8'd1, 8'd0, 16'd1,   16'h0010, 16'h0001);
