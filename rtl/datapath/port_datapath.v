@@ -164,16 +164,16 @@ module port_datapath #(
     reg        ingest_active;
     reg [3:0]  ingest_buffer;
     reg [6:0]  ingest_word;
-    reg [10:0] ingest_bytes;
 
     // Whole packets wait here for the engine's answer, in arrival order. One
     // at a time is offered on new_*, which with answer_buffer holds its
     // fields until the answer comes.
-    reg [3:0] answer_head;
-    reg [3:0] answer_tail;
-    reg [4:0] answer_count;
-    reg [3:0] answer_buffer;
-    reg       answer_wait;
+    reg [3:0]         answer_head;
+    reg [3:0]         answer_tail;
+    reg [4:0]         answer_count;
+    reg [3:0]         answer_buffer;
+    reg [BUFFERS-1:0] answer_select;
+    reg               answer_wait;
 
     wire ingest_buffer_ok = ingest_active || (|free_mask);
     wire scrub_writeback;
@@ -182,7 +182,10 @@ module port_datapath #(
 
     wire        ingest        = pkt_valid && pkt_ready;
     wire [3:0]  ingest_target = ingest_active ? ingest_buffer : first_free;
-    wire [10:0] ingest_length = ingest_bytes + {7'd0, pkt_count};
+    // Every word but the last carries eight bytes, so the length follows
+    // from the word count and the last count.
+    wire [7:0]  ingest_eights = {1'b0, ingest_word} + {7'd0, pkt_count[3]};
+    wire [10:0] ingest_length = {ingest_eights, pkt_count[2:0]};
     wire        ingest_whole  = ingest && pkt_last && !pkt_error;
 
     // No buffer is evicted in a cycle where the scheduler may pick one, which
@@ -251,20 +254,23 @@ module port_datapath #(
     wire [10:0] desc_length = desc[70:60];
     wire [11:0] desc_slot   = desc[59:48];
 
+    // index of the last payload word, 127 for 1,024 bytes
+    wire [6:0]  desc_last_word = desc_length[9:3] - (desc_length[2:0] == 3'd0);
+
     // ========================================================================
     // Header port
     // ========================================================================
 
     // The copy and send sequencers take turns on the descriptor read and the
     // header fields. The owner fetches the descriptor, waits one cycle for the
-    // decoded fields, then pushes header words 0 to 2 into its word buffer.
+    // decoded fields, then pushes header words 0 to 2 into its output word.
     reg        header_busy;
     reg        header_fetch;
     reg        header_ready;
     reg        header_for_copy;
     reg        header_probe;
     reg        header_retx;
-    reg [1:0]  header_word;
+    reg [2:0]  header_word;        // one-hot, words 0 to 2
     reg [7:0]  header_conn;
     reg        header_class;
     reg [10:0] header_length;
@@ -275,16 +281,14 @@ module port_datapath #(
     reg [63:0] header_data;
 
     always @*
-        case (header_word)
-            2'd0:    header_data = {header_inc[7:0], header_inc[15:8], header_conn, 8'd0,
-                                    7'd0, header_retx, 7'd0, header_class,
-                                    6'd0, header_probe, !header_probe, 8'd1};
-            2'd1:    header_data = {8'd0, PORT[7:0], header_length[7:0], 5'd0, header_length[10:8],
-                                    header_order[7:0], header_order[15:8], header_seq[7:0], header_seq[15:8]};
-            default: header_data = 64'd0;
-        endcase
+        header_data = {64{header_word[0]}} & {header_inc[7:0], header_inc[15:8], header_conn, 8'd0,
+                                              7'd0, header_retx, 7'd0, header_class,
+                                              6'd0, header_probe, !header_probe, 8'd1} |
+                      {64{header_word[1]}} & {8'd0, PORT[7:0], header_length[7:0], 5'd0, header_length[10:8],
+                                              header_order[7:0], header_order[15:8], header_seq[7:0], header_seq[15:8]};
 
-    wire header_last_word = header_word == 2'd2;
+    wire header_first_word = header_word[0];
+    wire header_last_word  = header_word[2];
 
     // ========================================================================
     // Release queue
@@ -324,16 +328,30 @@ module port_datapath #(
     // lookup, which waits in that cycle. The lookup result is registered.
     reg                retire;
     reg  [11:0]        retire_slot;
-    reg  [3:0]         retire_keep;
+    reg  [BUFFERS-1:0] retire_keep;
     reg  [BUFFERS-1:0] lookup_match;
     wire [11:0]        match_slot = retire ? retire_slot : head_slot;
     reg  [BUFFERS-1:0] slot_match;
     reg  [3:0]         head_buffer;
 
+    // Each two-bit compare is kept as its own net, so that every LUT takes
+    // two bit pairs. Synthesis otherwise spends about 15 LUTs per buffer.
+    (* keep *) wire [6*BUFFERS-1:0] slot_pairs;
+
+    genvar pair_buffer, pair_bit;
+    generate
+        for (pair_buffer = 0; pair_buffer < BUFFERS; pair_buffer = pair_buffer + 1) begin : slot_compare
+            for (pair_bit = 0; pair_bit < 6; pair_bit = pair_bit + 1) begin : pair
+                assign slot_pairs[6*pair_buffer + pair_bit] =
+                    buffer_slots[12*pair_buffer + 2*pair_bit +: 2] == match_slot[2*pair_bit +: 2];
+            end
+        end
+    endgenerate
+
     always @* begin
         head_buffer = 0;
         for (b = 0; b < BUFFERS; b = b + 1) begin
-            slot_match[b] = held[b] && buffer_slots[12*b +: 12] == match_slot;
+            slot_match[b] = held[b] && &slot_pairs[6*b +: 6];
             if (lookup_match[b])
                 head_buffer = head_buffer | b[3:0];
         end
@@ -367,24 +385,25 @@ module port_datapath #(
     reg        copy_payload;
     reg [3:0]  copy_buffer;
     reg [11:0] copy_slot;
-    reg [10:0] copy_length;
+    reg [6:0]  copy_last;
     reg        copy_bad;
     reg [6:0]  copy_word;
+    reg        copy_issue_done;
     reg        copy_read_issued;
     reg        copy_read_pending;
+    reg [6:0]  copy_issued_index;
+    reg [6:0]  copy_pending_index;
     reg        copy_issued_last;
     reg        copy_read_last;
 
-    // copy word buffer: {poison, first, last, data}
-    wire [66:0] copy_entry;
-    reg  [1:0]  copy_out_head;
-    reg  [1:0]  copy_in_tail;
-    reg  [2:0]  copy_fill;
+    // copy output word: {poison, first, last, data}
+    reg  [66:0] copy_entry;
+    reg         copy_held;
+    reg         copy_ready_seen;
 
-    wire copy_room  = copy_fill + copy_read_issued + copy_read_pending < 4;
-    wire copy_idle  = copy_fill == 0 && !copy_read_issued && !copy_read_pending;
+    wire copy_idle  = !copy_held && !copy_read_issued && !copy_read_pending;
     wire copy_grant = !copy_active && copy_count != 0 && copy_idle && !header_busy;
-    wire copy_last_word = copy_word == copy_length[9:3] - (copy_length[2:0] == 3'd0);
+    wire copy_last_word = copy_word == copy_last;
 
     // ========================================================================
     // Send sequencer
@@ -399,27 +418,30 @@ module port_datapath #(
                SEND_SDRAM   = 3'd6,
                SEND_LOOKUP  = 3'd7;
 
-    reg [3:0]  send_buffer;
-    reg [10:0] send_length;
-    reg        send_bad;
-    reg [6:0]  send_word;
-    reg        send_error;
-    reg [1:0]  sdram_word_index;
-    reg        send_read_issued;
-    reg        send_read_pending;
-    reg        send_issued_last;
-    reg        send_read_last;
+    reg [3:0]         send_buffer;
+    reg [BUFFERS-1:0] send_select;
+    reg [6:0]         send_last;
+    reg [2:0]         send_tail;
+    reg               send_bad;
+    reg [6:0]         send_word;
+    reg               send_issue_done;
+    reg               send_error;
+    reg [1:0]         sdram_word_index;
+    reg               send_read_issued;
+    reg               send_read_pending;
+    reg [6:0]         send_issued_index;
+    reg [6:0]         send_pending_index;
+    reg               send_issued_last;
+    reg               send_read_last;
 
-    // send word buffer: {poison, first, last, count, data}
-    wire [70:0] send_entry;
-    reg  [1:0]  send_out_head;
-    reg  [1:0]  send_in_tail;
-    reg  [2:0]  send_fill;
+    // send output word: {poison, first, last, count, data}
+    reg  [70:0] send_entry;
+    reg         send_held;
+    reg         send_ready_seen;
 
-    wire send_room = send_fill + send_read_issued + send_read_pending < 4;
-    wire send_idle = send_fill == 0 && !send_read_issued && !send_read_pending;
-    wire send_last_word = send_word == send_length[9:3] - (send_length[2:0] == 3'd0);
-    wire [3:0] send_last_count = send_length[2:0] == 3'd0 ? 4'd8 : {1'b0, send_length[2:0]};
+    wire send_idle = !send_held && !send_read_issued && !send_read_pending;
+    wire send_last_word = send_word == send_last;
+    wire [3:0] send_last_count = {send_tail == 3'd0, send_tail};
 
     assign scheduler_picking = (send_state == SEND_IDLE && !port_down && release_count != 0) ||
                                send_state == SEND_LOOKUP;
@@ -435,7 +457,7 @@ module port_datapath #(
     // a read error is reported with the done of its slot
     assign rd_error_slot = done_slot;
 
-    // the last staged word has reached the word buffer
+    // the last staged word has reached the output word
     wire send_complete = send_state == SEND_DONE && !send_read_issued && !send_read_pending;
 
     // SDRAM read of the channel that holds the slot
@@ -454,9 +476,9 @@ module port_datapath #(
                                       sdram_word[47:32] != {head_conn, 8'd0})) ||
         (sdram_word_index == 2'd1 && sdram_word[15:0] != {head_seq[7:0], head_seq[15:8]});
     wire sdram_bad  = send_error | sdram_word_error | header_mismatch;
-    wire sdram_take = send_state == SEND_SDRAM && sdram_word_valid && send_fill < 4;
+    wire sdram_take = send_state == SEND_SDRAM && sdram_word_valid && !send_held;
 
-    assign sd_rd_ready     = (send_state == SEND_SDRAM && send_fill < 4) ?
+    assign sd_rd_ready     = (send_state == SEND_SDRAM && !send_held) ?
                              (send_channel ? 2'b10 : 2'b01) : 2'b00;
     assign sd_rd_req_valid = send_state == SEND_REQUEST ? (send_channel ? 2'b10 : 2'b01) : 2'b00;
     assign sd_rd_req_slot  = head_slot[11:1];
@@ -477,9 +499,14 @@ module port_datapath #(
     wire scrub_target  = ingest && {ingest_target, ingest_word} == scrub_address;
     wire scrub_filling = ingest_active && ingest_buffer == scrub_address[10:7];
 
-    // the send sequencer has the read port first
-    wire send_wants_read = send_state == SEND_STAGED && send_room && !scrub_finish;
-    wire copy_wants_read = copy_payload && copy_room && !scrub_finish;
+    // The send sequencer has the read port first. Reads run ahead of the
+    // single output word and are replayed when a word lands on a full
+    // output. A path that saw its consumer stall stops issuing, so a long
+    // stall leaves the port to the other path and the scrub.
+    wire send_wants_read = send_state == SEND_STAGED && !send_issue_done && (!send_held || send_ready_seen) &&
+                           !scrub_finish;
+    wire copy_wants_read = copy_payload && !copy_issue_done && (!copy_held || copy_ready_seen) &&
+                           !scrub_finish;
     wire copy_read_grant = copy_wants_read && !send_wants_read;
     wire scrub_read      = scrub_due && !scrub_issued && !scrub_pending && !scrub_finish &&
                            !send_wants_read && !copy_wants_read && !ingest;
@@ -503,31 +530,49 @@ module port_datapath #(
     end
 
     // ========================================================================
-    // Word buffers
+    // Output words
     // ========================================================================
 
-    wire header_push_copy = header_ready && header_for_copy;
-    wire header_push_send = header_ready && !header_for_copy && send_room;
+    // A header word and a staging read word share one bus into the output
+    // words, so a header word waits while a read lands. The bus select is
+    // a register, which keeps the consumers' ready inputs off the 64-bit mux.
+    wire copy_pop         = copy_held && sd_wr_ready[copy_slot[0]];
+    wire send_pop         = send_held && tx_ready;
+    wire copy_open        = !copy_held || copy_pop;
+    wire send_open        = !send_held || send_pop;
+
+    wire stage_landing    = copy_read_pending || send_read_pending;
+    wire header_push_copy = header_ready && header_for_copy && copy_open && !stage_landing;
+    wire header_push_send = header_ready && !header_for_copy && send_open && !stage_landing;
     wire header_push      = header_push_copy || header_push_send;
+    wire [63:0] staged_word = stage_landing ? stage_rd_data : header_data;
+
+    // A word that lands on a full output is read again, and the reads
+    // behind it are cancelled.
+    wire copy_accept = copy_read_pending && copy_open;
+    wire send_accept = send_read_pending && send_open;
+    wire copy_reject = copy_read_pending && !copy_open;
+    wire send_reject = send_read_pending && !send_open;
 
     // copy path
-    wire copy_push = header_push_copy || copy_read_pending;
-    wire copy_pop  = copy_fill != 0 && sd_wr_ready[copy_slot[0]];
+    wire copy_push = header_push_copy || copy_accept;
 
-    wire [66:0] copy_push_entry = header_push_copy ?
-                                  {copy_bad, header_word == 2'd0, 1'b0, header_data} :
-                                  {stage_double | copy_bad, 1'b0, copy_read_last, stage_rd_data};
+    wire [66:0] copy_push_entry = {copy_bad | (stage_double && !header_push_copy),
+                                   header_push_copy && header_first_word,
+                                   copy_read_last && !header_push_copy,
+                                   staged_word};
 
-    ram_lut_dc #(.WIDTH(67), .ADDR_WIDTH(2)) copy_words (
-        .wr_clk  (core_clk),
-        .wr_en   (copy_push && !core_rst),
-        .wr_addr (copy_in_tail),
-        .wr_data (copy_push_entry),
-        .rd_addr (copy_out_head),
-        .rd_data (copy_entry)
-    );
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            copy_entry <= 0;
+            copy_held  <= 1'b0;
+        end else begin
+            if (copy_push)
+                copy_entry <= copy_push_entry;
+            copy_held <= copy_push || (copy_held && !copy_pop);
+        end
 
-    assign sd_wr_valid  = copy_fill == 0 ? 2'b00 : copy_slot[0] ? 2'b10 : 2'b01;
+    assign sd_wr_valid  = !copy_held ? 2'b00 : copy_slot[0] ? 2'b10 : 2'b01;
     assign sd_wr_data   = copy_entry[63:0];
     assign sd_wr_poison = copy_entry[66];
     assign sd_wr_first  = copy_entry[65];
@@ -535,33 +580,33 @@ module port_datapath #(
     assign sd_wr_slot   = copy_slot[11:1];
 
     // send path
-    wire send_push = header_push_send || sdram_take || send_read_pending;
-    wire send_pop  = send_fill != 0 && tx_ready;
+    wire send_push = header_push_send || sdram_take || send_accept;
     reg [70:0] send_push_entry;
 
     always @*
-        if (header_push_send)
-            send_push_entry = {send_bad, header_word == 2'd0, header_probe && header_last_word, 4'd8,
-                               header_data};
-        else if (sdram_take)
+        if (sdram_take)
             // the stored header has a clear retransmission flag, so it is set here
             send_push_entry = {sdram_bad, sdram_word_first, sdram_word_last, sdram_word_count,
                                sdram_word[63:25], sdram_word[24] | (head_retx && sdram_word_first),
                                sdram_word[23:0]};
+        else if (header_push_send)
+            send_push_entry = {send_bad, header_first_word, header_probe && header_last_word, 4'd8,
+                               staged_word};
         else
             send_push_entry = {stage_double, 1'b0, send_read_last, send_read_last ? send_last_count : 4'd8,
-                               stage_rd_data};
+                               staged_word};
 
-    ram_lut_dc #(.WIDTH(71), .ADDR_WIDTH(2)) send_words (
-        .wr_clk  (core_clk),
-        .wr_en   (send_push && !core_rst),
-        .wr_addr (send_in_tail),
-        .wr_data (send_push_entry),
-        .rd_addr (send_out_head),
-        .rd_data (send_entry)
-    );
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            send_entry <= 0;
+            send_held  <= 1'b0;
+        end else begin
+            if (send_push)
+                send_entry <= send_push_entry;
+            send_held <= send_push || (send_held && !send_pop);
+        end
 
-    assign tx_valid  = send_fill != 0;
+    assign tx_valid  = send_held;
     assign tx_data   = send_entry[63:0];
     assign tx_poison = send_entry[70];
     assign tx_first  = send_entry[69];
@@ -609,10 +654,10 @@ module port_datapath #(
                 // A slot taken again retires any stale buffer that still names it.
                 // The buffer stays in use until its queued SDRAM copy has read it,
                 // so ingest cannot overwrite it under the copy.
-                if (retire && slot_match[i] && retire_keep != i)
+                if (retire && slot_match[i] && !retire_keep[i])
                     held[i] <= 1'b0;
 
-                if (resp_valid && answer_buffer == i) begin
+                if (resp_valid && answer_select[i]) begin
                     if (resp_accept) begin
                         held[i]                  <= 1'b1;
                         buffer_slots[12*i +: 12] <= resp_slot;
@@ -627,7 +672,7 @@ module port_datapath #(
                 if (send_claim && lookup_match[i])
                     sending[i] <= 1'b1;
 
-                if (send_finished && send_buffer == i) begin
+                if (send_finished && send_select[i]) begin
                     sent[i]    <= 1'b1;
                     sending[i] <= 1'b0;
                 end
@@ -639,86 +684,90 @@ module port_datapath #(
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
-            ingest_active     <= 1'b0;
-            ingest_buffer     <= 0;
-            ingest_word       <= 0;
-            ingest_bytes      <= 0;
-            new_valid         <= 1'b0;
-            new_conn          <= 0;
-            new_class         <= 1'b0;
-            new_length        <= 0;
-            answer_head       <= 0;
-            answer_tail       <= 0;
-            answer_buffer     <= 0;
-            answer_wait       <= 1'b0;
-            retire            <= 1'b0;
-            retire_slot       <= 0;
-            retire_keep       <= 0;
-            lookup_match      <= 0;
-            answer_count      <= 0;
-            desc_read_buffer  <= 0;
-            header_busy       <= 1'b0;
-            header_fetch      <= 1'b0;
-            header_ready      <= 1'b0;
-            header_for_copy   <= 1'b0;
-            header_probe      <= 1'b0;
-            header_retx       <= 1'b0;
-            header_word       <= 0;
-            header_conn       <= 0;
-            header_class      <= 1'b0;
-            header_length     <= 0;
-            header_seq        <= 0;
-            header_order      <= 0;
-            header_inc        <= 0;
-            release_head      <= 0;
-            release_tail      <= 0;
-            release_count     <= 0;
-            copy_head         <= 0;
-            copy_tail         <= 0;
-            copy_count        <= 0;
-            copy_active       <= 1'b0;
-            copy_payload      <= 1'b0;
-            copy_buffer       <= 0;
-            copy_slot         <= 0;
-            copy_length       <= 0;
-            copy_bad          <= 1'b0;
-            copy_word         <= 0;
-            copy_read_issued  <= 1'b0;
-            copy_read_pending <= 1'b0;
-            copy_issued_last  <= 1'b0;
-            copy_read_last    <= 1'b0;
-            copy_out_head     <= 0;
-            copy_in_tail      <= 0;
-            copy_fill         <= 0;
-            send_state        <= SEND_IDLE;
-            send_buffer       <= 0;
-            send_length       <= 0;
-            send_bad          <= 1'b0;
-            send_word         <= 0;
-            send_error        <= 1'b0;
-            sdram_word_index  <= 0;
-            send_read_issued  <= 1'b0;
-            send_read_pending <= 1'b0;
-            send_issued_last  <= 1'b0;
-            send_read_last    <= 1'b0;
-            send_out_head     <= 0;
-            send_in_tail      <= 0;
-            send_fill         <= 0;
-            done_valid        <= 1'b0;
-            done_slot         <= 0;
-            rd_error_valid    <= 1'b0;
-            scrub_address     <= 0;
-            scrub_due         <= 1'b0;
-            scrub_issued      <= 1'b0;
-            scrub_pending     <= 1'b0;
-            scrub_dirty       <= 1'b0;
-            scrub_finish      <= 1'b0;
-            scrub_correct     <= 1'b0;
+            ingest_active        <= 1'b0;
+            ingest_buffer        <= 0;
+            ingest_word          <= 0;
+            new_valid            <= 1'b0;
+            new_conn             <= 0;
+            new_class            <= 1'b0;
+            new_length           <= 0;
+            answer_head          <= 0;
+            answer_tail          <= 0;
+            answer_buffer        <= 0;
+            answer_select        <= 0;
+            answer_wait          <= 1'b0;
+            retire               <= 1'b0;
+            retire_slot          <= 0;
+            retire_keep          <= 0;
+            lookup_match         <= 0;
+            answer_count         <= 0;
+            desc_read_buffer     <= 0;
+            header_busy          <= 1'b0;
+            header_fetch         <= 1'b0;
+            header_ready         <= 1'b0;
+            header_for_copy      <= 1'b0;
+            header_probe         <= 1'b0;
+            header_retx          <= 1'b0;
+            header_word          <= 3'b001;
+            header_conn          <= 0;
+            header_class         <= 1'b0;
+            header_length        <= 0;
+            header_seq           <= 0;
+            header_order         <= 0;
+            header_inc           <= 0;
+            release_head         <= 0;
+            release_tail         <= 0;
+            release_count        <= 0;
+            copy_head            <= 0;
+            copy_tail            <= 0;
+            copy_count           <= 0;
+            copy_active          <= 1'b0;
+            copy_payload         <= 1'b0;
+            copy_buffer          <= 0;
+            copy_slot            <= 0;
+            copy_last            <= 0;
+            copy_bad             <= 1'b0;
+            copy_word            <= 0;
+            copy_issue_done      <= 1'b0;
+            copy_read_issued     <= 1'b0;
+            copy_read_pending    <= 1'b0;
+            copy_issued_index    <= 0;
+            copy_pending_index   <= 0;
+            copy_issued_last     <= 1'b0;
+            copy_read_last       <= 1'b0;
+            copy_ready_seen      <= 1'b0;
+            send_state           <= SEND_IDLE;
+            send_buffer          <= 0;
+            send_select          <= 0;
+            send_last            <= 0;
+            send_tail            <= 0;
+            send_bad             <= 1'b0;
+            send_word            <= 0;
+            send_issue_done      <= 1'b0;
+            send_issued_index    <= 0;
+            send_pending_index   <= 0;
+            send_ready_seen      <= 1'b0;
+            send_error           <= 1'b0;
+            sdram_word_index     <= 0;
+            send_read_issued     <= 1'b0;
+            send_read_pending    <= 1'b0;
+            send_issued_last     <= 1'b0;
+            send_read_last       <= 1'b0;
+            done_valid           <= 1'b0;
+            done_slot            <= 0;
+            rd_error_valid       <= 1'b0;
+            scrub_address        <= 0;
+            scrub_due            <= 1'b0;
+            scrub_issued         <= 1'b0;
+            scrub_pending        <= 1'b0;
+            scrub_dirty          <= 1'b0;
+            scrub_finish         <= 1'b0;
+            scrub_correct        <= 1'b0;
             scrub_writeback_data <= 0;
-            ev_ecc_corrected  <= 1'b0;
+            ev_ecc_corrected     <= 1'b0;
             ev_ecc_uncorrectable <= 1'b0;
-            ev_scrub_wrap     <= 1'b0;
-            ev_counts         <= 0;
+            ev_scrub_wrap        <= 1'b0;
+            ev_counts            <= 0;
         end else begin
             done_valid     <= 1'b0;
             rd_error_valid <= 1'b0;
@@ -733,7 +782,6 @@ module port_datapath #(
                     ingest_buffer <= first_free;
                 ingest_active <= !pkt_last;
                 ingest_word   <= pkt_last ? 7'd0 : ingest_word + 1'b1;
-                ingest_bytes  <= pkt_last ? 11'd0 : ingest_length;
                 if (pkt_last && pkt_error) begin
                     ev_counts[6] <= 1'b1;
                 end else if (pkt_last) begin
@@ -748,6 +796,7 @@ module port_datapath #(
                 answer_wait <= 1'b1;
                 answer_head <= answer_head + 1'b1;
                 {answer_buffer, new_conn, new_class, new_length} <= answer_entry;
+                answer_select <= 1'b1 << answer_entry[23:20];
             end
 
             if (new_valid && new_ready)
@@ -763,7 +812,7 @@ module port_datapath #(
             end
             retire       <= resp_taken;
             retire_slot  <= resp_slot;
-            retire_keep  <= answer_buffer;
+            retire_keep  <= answer_select;
             // a buffer both copied and sent is freed at this edge, so it is not a match
             lookup_match <= {BUFFERS{lookup}} & slot_match & ~(copied & sent);
 
@@ -777,7 +826,7 @@ module port_datapath #(
                 header_for_copy  <= copy_grant;
                 header_probe     <= 1'b0;
                 header_retx      <= send_grant && head_retx;
-                header_word      <= 0;
+                header_word      <= 3'b001;
                 desc_read_buffer <= copy_grant ? copy_queue_head : send_buffer;
             end
 
@@ -787,7 +836,7 @@ module port_datapath #(
                 header_for_copy <= 1'b0;
                 header_probe    <= 1'b1;
                 header_retx     <= 1'b0;
-                header_word     <= 0;
+                header_word     <= 3'b001;
                 header_conn     <= probe_conn;
                 header_class    <= 1'b0;
                 header_length   <= 0;
@@ -807,7 +856,7 @@ module port_datapath #(
             end
 
             if (header_push) begin
-                header_word <= header_word + 1'b1;
+                header_word <= {header_word[1:0], 1'b0};
                 if (header_last_word) begin
                     header_busy  <= 1'b0;
                     header_ready <= 1'b0;
@@ -823,46 +872,55 @@ module port_datapath #(
 
             if (header_fetch && header_for_copy) begin
                 copy_slot   <= desc_slot;
-                copy_length <= desc_length;
+                copy_last   <= desc_last_word;
                 copy_bad    <= desc_double;
             end
 
             if (header_push_copy && header_last_word) begin
-                copy_payload <= 1'b1;
-                copy_word    <= 0;
+                copy_payload    <= 1'b1;
+                copy_word       <= 0;
+                copy_issue_done <= 1'b0;
             end
 
             if (copy_read_grant) begin
                 copy_word <= copy_word + 1'b1;
-                if (copy_last_word) begin
-                    copy_payload <= 1'b0;
-                    copy_active  <= 1'b0;
-                end
+                if (copy_last_word)
+                    copy_issue_done <= 1'b1;
             end
 
-            copy_read_issued  <= copy_read_grant;
-            copy_issued_last  <= copy_last_word;
-            copy_read_pending <= copy_read_issued;
-            copy_read_last    <= copy_issued_last;
+            if (copy_reject) begin
+                copy_word       <= copy_pending_index;
+                copy_issue_done <= 1'b0;
+            end
 
-            if (copy_push)
-                copy_in_tail <= copy_in_tail + 1'b1;
+            if (copy_accept && copy_read_last) begin
+                copy_payload <= 1'b0;
+                copy_active  <= 1'b0;
+            end
 
-            copy_fill <= copy_fill + copy_push - copy_pop;
-            if (copy_pop)
-                copy_out_head <= copy_out_head + 1'b1;
+            copy_read_issued   <= copy_read_grant && !copy_reject;
+            copy_issued_index  <= copy_word;
+            copy_issued_last   <= copy_last_word;
+            copy_read_pending  <= copy_read_issued && !copy_reject;
+            copy_pending_index <= copy_issued_index;
+            copy_read_last     <= copy_issued_last;
+            copy_ready_seen    <= sd_wr_ready[copy_slot[0]];
 
             // ---------------- send sequencer ----------------
             if (rel_valid && rel_ready)
                 release_tail <= release_tail + 1'b1;
 
-            send_read_issued  <= send_wants_read;
-            send_issued_last  <= send_last_word;
-            send_read_pending <= send_read_issued;
-            send_read_last    <= send_issued_last;
+            send_read_issued   <= send_wants_read && !send_reject;
+            send_issued_index  <= send_word;
+            send_issued_last   <= send_last_word;
+            send_read_pending  <= send_read_issued && !send_reject;
+            send_pending_index <= send_issued_index;
+            send_read_last     <= send_issued_last;
+            send_ready_seen    <= tx_ready;
 
             if (header_fetch && !header_for_copy) begin
-                send_length <= desc_length;
+                send_last   <= desc_last_word;
+                send_tail   <= desc_length[2:0];
                 send_bad    <= desc_double;
             end
 
@@ -881,6 +939,7 @@ module port_datapath #(
 
                 SEND_LOOKUP: begin
                     send_buffer <= head_buffer;
+                    send_select <= lookup_match;
                     send_state  <= head_found ? SEND_WAIT : SEND_REQUEST;
                 end
 
@@ -890,7 +949,8 @@ module port_datapath #(
 
                 SEND_HEADER:
                     if (header_push_send && header_last_word) begin
-                        send_word <= 0;
+                        send_word       <= 0;
+                        send_issue_done <= 1'b0;
                         if (header_probe) begin
                             send_state   <= SEND_IDLE;
                             ev_counts[3] <= 1'b1;
@@ -898,12 +958,21 @@ module port_datapath #(
                             send_state <= SEND_STAGED;
                     end
 
-                SEND_STAGED:
+                SEND_STAGED: begin
                     if (send_wants_read) begin
                         send_word <= send_word + 1'b1;
                         if (send_last_word)
-                            send_state <= SEND_DONE;
+                            send_issue_done <= 1'b1;
                     end
+
+                    if (send_reject) begin
+                        send_word       <= send_pending_index;
+                        send_issue_done <= 1'b0;
+                    end
+
+                    if (send_accept && send_read_last)
+                        send_state <= SEND_DONE;
+                end
 
                 SEND_DONE:
                     // wait until the last staged word has reached the buffer
@@ -943,12 +1012,6 @@ module port_datapath #(
                            - (send_complete ||
                               (sdram_take && sdram_word_last));
 
-            if (send_push)
-                send_in_tail <= send_in_tail + 1'b1;
-
-            send_fill <= send_fill + send_push - send_pop;
-            if (send_pop)
-                send_out_head <= send_out_head + 1'b1;
 
             // ---------------- scrub (read, correct, write back) ----------------
             if (scrub_tick)
@@ -969,8 +1032,9 @@ module port_datapath #(
             if (scrub_finish)
                 scrub_address <= scrub_address + 1'b1;
 
-            ev_ecc_corrected     <= (scrub_pending || copy_read_pending || send_read_pending) && stage_single;
-            ev_ecc_uncorrectable <= (scrub_pending || copy_read_pending || send_read_pending) && stage_double;
+            // replayed and discarded reads are not counted
+            ev_ecc_corrected     <= (scrub_pending || copy_accept || send_accept) && stage_single;
+            ev_ecc_uncorrectable <= (scrub_pending || copy_accept || send_accept) && stage_double;
         end
 
 endmodule
