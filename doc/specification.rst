@@ -169,7 +169,7 @@ link FIFO           512         32
 MAC transmit FIFO   512         16
 MAC receive FIFO    512         16
 SDRAM write buffer  512         16
-SDRAM read buffer   512         32
+SDRAM read buffer   512         16
 ==================  ==========  ===========
 
 Five pointer registers are triplicated, and every copy is loaded from one
@@ -183,6 +183,16 @@ frame end from the last-word address. The read pointer then steps once per
 word read until it equals the frame end. A descriptor whose first-word
 address differs from the read pointer at that point is reported
 (``pointer_error``), and the frame is read from its descriptor.
+
+The descriptor is coded as a (72,64) data word whose unused upper bits are
+zero, and the check bits that such a word always leaves at zero are not
+stored, so a descriptor of up to 26 bits carries 6 check bits and one of up
+to 57 bits carries 7. The read side decodes the head descriptor with the data
+decoder in a cycle in which no RAM word enters the pipeline register, and
+holds the decoded descriptor until the next such cycle. A new head descriptor
+that arrives while a frame is being read holds back one data read to make
+that cycle. A descriptor FIFO holds at most the number of descriptors in the
+table, the head included.
 
 Read words leave through a four-entry output buffer in distributed RAM. A
 word is released to the write side when it leaves the output buffer, so the
@@ -245,7 +255,7 @@ Bytes    Field         Values
 Inside the core a record moves as the fields ``type``, ``class``, ``conn``,
 ``value`` and ``incarnation`` with one even parity bit over all of them. The
 receive FIFO of the MAC holds the records of one CONTROL packet as a frame,
-with the record count as metadata.
+one record per word, and carries no count.
 
 2.6  SDRAM slot
 ===============
@@ -575,6 +585,15 @@ that a held buffer still names for an earlier packet, that stale buffer is
 retired in the next cycle. It stays in use until its queued SDRAM copy has
 read it, so a new packet cannot overwrite it under the copy.
 
+The SDRAM copy and the send each hold one output word, and staging reads run
+ahead of it. A word that arrives while its output word is full is read again,
+together with the reads behind it, and a path issues no read after a cycle in
+which its consumer did not take a word. A header word enters its output word
+in a cycle in which no staging read arrives. A word read from SDRAM is taken
+only while the send output word is empty, so ``sd_rd_ready`` is high at most
+in every other cycle. Each staging word counts toward the ECC events once,
+when it enters an output word or is read by the scrub.
+
 The staging RAM has no read-write bypass, and its accesses are arranged so
 that a read and a write never meet on one word. Ingest writes only a buffer
 that is free or filling, which no sequencer reads. The scrub reads one word
@@ -602,8 +621,8 @@ in that cycle. The header is sent with flag bit 0 set for a retransmission.
 The connection, class and sequence number of every header read back from
 SDRAM are checked against its release, and a mismatch is handled as an
 uncorrectable read. The datapath reports done for the slot when the last
-word of a send from staging has entered the send buffer, or when the last
-word of an SDRAM read has been taken.
+word of a send from staging has entered the send output word, or when the
+last word of an SDRAM read has been taken.
 
 3.7  SDRAM controller with ECC
 ==============================
@@ -622,8 +641,18 @@ delays of clock and data and is an assumed board figure. The write buffer and
 the read buffer (512 words each, SECDED, ``core`` to ``sdram`` and back) take
 4 EBRs. Refresh is issued at the assumed interval, and the initialization
 sequence (200 us wait, precharge all, 8 auto refresh, mode register) runs
-after every ``sdram`` reset. The following table gives the assumed timing of
-the part, which the load budget of Section 8.3 uses.
+after every ``sdram`` reset.
+
+Read requests wait in a four-entry queue in the ``core`` domain and cross
+one at a time, and the next crosses when the sequencer's taken toggle has
+come back. A read starts only while the read buffer holds two frames or
+fewer, which leaves room for a third of the largest size (131 words). A write
+opens both banks of its pair, because its length is known only at its last
+word. The data of a word that answers a request lost in an ``sdram`` reset is
+undefined, and its error flag is set.
+
+The following table gives the assumed timing of the part, which the load
+budget of Section 8.3 uses.
 
 ==========  =========  ============================================
 Parameter   Cycles     Note
@@ -958,9 +987,11 @@ eth_rx[p]        core             frame and error strobes                      t
 core             eth_rx[p]        addresses and UDP port                       handshake
 eth_rx[p]        eth_tx           ARP request (sender MAC and IPv4)            handshake
 core             sdram            write words, x2                              FIFO
-core             sdram            read requests, x2                            FIFO
+core             sdram            read requests, x2                            handshake
+sdram            core             read request taken, x2                       two-flop level
+core             sdram            read buffer frames taken, x2                 handshake
 sdram            core             read words, x2                               FIFO
-sdram            core             error and poison strobes, x2                 toggle pulse
+sdram            core             error and poison counts, x2                  handshake
 sdram            core             initialization done, x2                      two-flop level
 sdram_capture    sdram            read data, x2                                fixed phase, timed
 reg              core             register writes and commands, per copy       handshake
@@ -1062,7 +1093,8 @@ and scrubbed by their own read-correct-write (Interface, Section 3).
 ===========
 
 Every EBR word is a (72,64) extended Hamming codeword, every descriptor FIFO
-word is a SECDED codeword of its width, and every SDRAM beat is a SECDED(39,32)
+word is a (72,64) codeword shortened to the descriptor and the check bits it
+can set, and every SDRAM beat is a SECDED(39,32)
 codeword. The free-slot queue words are (18,12) codewords, and the control
 stores of the engine carry no code (Section 4.11, item 9). A single error is corrected on every read and counted. A double
 error is counted and handled by Section 6.4.
@@ -1128,7 +1160,7 @@ SDRAM array             the read reports an uncorrectable word and the connectio
 SDRAM read buffer       handled like an uncorrectable SDRAM word
 MAC transmit FIFO       the frame goes out with a bad FCS and the retransmission from SDRAM
                         recovers it
-MAC receive FIFO        the control frame is dropped, which is harmless
+MAC receive FIFO        the record is dropped, which is harmless
 connection table        the connection is purged and its record cleared (Section 3.4,
                         Section 4.11, item 1)
 tracker entry           met by an event on the lists of a connection, that connection's

@@ -88,7 +88,19 @@ check_delivery: 16 connections, 3170 frames in 2934 packets, 1657797 bytes, all 
 43 passed, 0 failed
 ```
 
-The front end offered 296 MB/s of payload over the 5.7 ms of traffic and the four ports delivered it at the same rate, with 36 retransmissions. The offered rate is below the 317.2 MB/s of the Specification, Section 8.1. With its mean payload of 523 bytes, 9 framing bytes and a mean of 4 extra idles per frame, this stimulus can offer at most about 312 MB/s at the 400 Mb/s line rate; the remaining 5% between that and the measured 296 MB/s was not analysed. A case with 1,024-byte payloads and no extra idles, which would offer the full 317.2 MB/s, was not run.
+The front end offered 296 MB/s of payload over the 5.7 ms of traffic and the four ports delivered it at the same rate, with 36 retransmissions. The offered rate is below the 317.2 MB/s of the Specification, Section 8.1. With its mean payload of 523 bytes, 9 framing bytes and a mean of 4 extra idles per frame, this stimulus can offer at most about 312 MB/s at the 400 Mb/s line rate, and the testbench divides each port's bytes by the span until the last of the eight links has finished, while the links carry different byte counts.
+
+The rate case (`tests/top/run_top.sh rate`: seed 6, 300 frames of 1,024 bytes per link, no extra idles, no losses) was added for the stated rate and ran on a clean export of commit d2ecffb in 1,133 s of wall time for 8.7 ms of simulated time. Every port was offered and delivered its share of the front-end rate:
+
+```
+RATE port=0 in_bytes=614400 in_MBps=79.3 delivered_bytes=614400 delivered_MBps=79.1
+port   offered MB/s delivered MB/s
+total         317.2        316.4
+RESULT PASS
+44 passed, 0 failed
+```
+
+`tests/top/check_rates.py` fails the case unless it offers at least 97% of 317.2 MB/s and every port delivers all its bytes at 97% of its offered rate or more. On the figures of the full case above it fails as it must (`the case offered 295.9 MB/s, below 97% of 317.2`).
 
 ## 5. Not run
 
