@@ -62,50 +62,50 @@ needs 20 rather than 16. The LUT total of the estimates is 61% of the device.
 =====================
 
 The full design was synthesized with ``make synth`` and packed with ``make
-pack`` on commit 411fa7d (Full-Design Synthesis and Pack, Section 1). The
+pack`` on commit f5cb3f1 (Full-Design Synthesis and Pack, Section 1). The
 following table gives the figures of the pack.
 
 ============  =======  =======  =====
 Resource         Used   Device    Use
 ============  =======  =======  =====
-TRELLIS_COMB   79,463   83,640  95.0%
-TRELLIS_FF     36,465   83,640    44%
+TRELLIS_COMB   73,830   83,640  88.3%
+TRELLIS_FF     36,624   83,640    44%
 DP16KD            196      208    94%
 TRELLIS_IO        202      365    55%
 EHXPLLL             3        4    75%
 ============  =======  =======  =====
 
-The design fits, but only just. Each engine copy takes 2,097 cells and two
-control-store block RAMs, a port's engine and tracker about 6,400 LUT sites
-and 30 EBRs. The engines of the earlier designs took 149% (wide sequencer) and
+Each engine copy takes 2,076 cells and two control-store block RAMs, a
+port's engine and tracker about 6,400 LUT sites and 30 EBRs. The engines of the earlier designs took 149% (wide sequencer) and
 169% (pipeline) of the device together with the rest. Adders and comparators
 of up to 14 bits are built from LUTs, because on carry chains nextpnr added
 about 3,300 feed-in and feed-out cells for them (98.7% of the LUT sites before
-this). Of the 79,463 LUT sites, 1,694 are carry cells and 7,584 hold the 1,264
-distributed RAMs (six sites each). The 196 EBRs exceed the 192 of Section 1.1
+this). Of the 73,830 LUT sites, 6,588 hold the 1,098 distributed RAMs (six
+sites each). The 196 EBRs exceed the 192 of Section 1.1
 by the two event counter RAMs of the register block and the scrubber (2 EBRs
 each), for which the estimate gives none.
 
-Every unit exceeds the estimate of the requirement, the MAC and the scrubber
-by a few percent and the others by half or more. The following table gives
-each unit synthesized alone with yosys (``synth_ecp5``) beside its estimate.
+Most units exceed the estimate of the requirement. The following table gives
+each unit synthesized with its hierarchy kept (``make area`` on commit
+e40230c), in LUT sites (LUT4, two per CCU2C and six per DPR16X4), beside its
+estimate.
 
-======================================  =============  ===========  =====
-Unit                                    Estimate       LUT4         CCU2C
-======================================  =============  ===========  =====
-frame FIFO                              (in its unit)          735     64
-front-end link receiver                           700  about 1,300
-packet builder                          (in receiver)          568
-Ethernet MAC with IP/UDP framing                3,000  about 3,100    288
-SDRAM controller with ECC                       1,900        2,947    316
-port datapath (staging and scheduler)             600        2,681     58
-register block                                  1,000        5,765
-RAM scrubber                                    1,200        1,243
-pipelined admission engine, one copy            2,100        4,354    352
-======================================  =============  ===========  =====
+========================================  =====  ========  =========
+Unit                                      Count  Estimate  LUT sites
+========================================  =====  ========  =========
+admission engine and tracker              4      6,300         6,550
+front-end link receiver                   8      700           1,540
+Ethernet MAC with IP/UDP framing          4      3,000         2,902
+port datapath (staging and scheduler)     4      600           2,057
+packet builder                            4      (none)          639
+SDRAM controller with ECC                 2      1,900         2,696
+register block (configuration, counters)  1      (none)        5,613
+RAM scrubber and upset counters           1      1,200           925
+register bus, watchdog, clock monitors    5      1,000         1,244
+========================================  =====  ========  =========
 
-The engine estimate is a third of the 6,300 LUTs that the requirement gives
-to the triplicated admission control and the retransmit tracker together.
+The engine's estimate is the sum of the requirement's 4,500 for the
+triplicated admission control and 1,800 for the retransmit tracker.
 
 ---------------
 2  Data formats

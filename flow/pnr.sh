@@ -2,7 +2,7 @@
 # ============================================================================
 # pnr.sh  Place, route and pack the full design for one seed
 # ============================================================================
-# usage: flow/pnr.sh <seed> [extra nextpnr options]
+# usage: [PLACER=heap] flow/pnr.sh <seed> [extra nextpnr options]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -17,7 +17,7 @@ cd "$root"
 
 stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/tmr_regions.py flow/check_regions.py \
         flow/pnr.sh flow/timing_summary.py flow/check_crossings.py flow/check_hold.py flow/check_globals.py | sha256sum | cut -c1-16)
-stamp="$stamp $seed $*"
+stamp="$stamp $seed ${PLACER:-static} $*"
 if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr seed $seed: up to date"
     cat "$build/timing.txt"
@@ -35,7 +35,7 @@ REGION_REPORT=$build/regions.txt PLACEMENT_DUMP=$build/placement.txt \
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" \
     --lpf constraints/readout_top.lpf \
-    --placer static \
+    --placer "${PLACER:-static}" \
     --seed "$seed" \
     --pre-place flow/preplace.py \
     --pre-route flow/check_regions.py \

@@ -12,6 +12,8 @@ Each run synthesized the whole design with `make synth` (yosys 0.69, `synth_ecp5
 | c707945 | the same, 16 link FIFO descriptors  | 84,493 (101%)     | 36,401 (43%)    | 184    | 2,222          |
 | ebaf619 | micro-sequenced, two control stores | 82,517 (98.7%)    | 36,465 (44%)    | 196    | 1,969 LUT cells |
 | 411fa7d | the same, short adders in LUTs      | 79,463 (95.0%)    | 36,465 (44%)    | 196    | 2,097 cells     |
+| b9e103b | the same, reset synchronizers kept apart, clock buffers | 79,312 (94.8%) | 36,778 (44%) | 196 | 2,076 cells |
+| f5cb3f1 | the same, smaller frame FIFO, SDRAM controller, MAC and datapath | 73,830 (88.3%) | 36,624 (44%) | 196 | 2,076 cells |
 
 The run of c707945 also carries the timing fixes of the register block (+590 LUT cells), the link receiver and the frame FIFO. Its 16-descriptor link FIFOs dropped two frames of the top-level short case and were taken back in 12f1a4d. Commit ebaf619 moved most of the engine's microcode control bits into a second block RAM per copy and is the first that packs into the device. The same netlist synthesized with `-abc2` packed to the same figures, and `-dff` stopped yosys on an internal assertion (abc9_ops.cc:1039). With `-noccu2` it packed into 79,160 sites, which located the 3,296 cells that nextpnr had added at pack in the carry chains. Commit 411fa7d therefore maps every `$alu` cell of up to 14 bits to LUTs before the carry mapping, and keeps the wider adders of the engine datapath on carry chains. The following table gives the trial runs of that threshold on the RTL of commit 1bf5247.
 
@@ -22,6 +24,17 @@ The run of c707945 also carries the timing fixes of the register block (+590 LUT
 | up to 10 bits                | 928   | 79,724 (95.3%) | 3,268      |
 | up to 14 bits                | 1,015 | 79,463 (95.0%) | 1,694      |
 | all (`-noccu2`)              | all   | 79,160 (94.6%) | 0          |
+
+Commit b9e103b keeps every reset synchronizer as its own instance, because yosys had merged the equal synchronizers of all eight links or all four MACs into single nets of up to 2,394 loads across the device, and adds four clock buffers (+87 LUT sites, +313 flip-flops). The next four commits reduce the frame FIFO (one decoder for data and descriptors), the SDRAM controller (request queue in flip-flops, narrower counters), the MAC (byte-serial checksum, one-hot header positions) and the port datapath (one output word per path instead of 4-word LUT-RAM buffers), which took 5,482 LUT sites and 166 distributed RAMs out of the pack (1,098 DPR16X4 left). The following table gives each unit synthesized alone before and after.
+
+| Unit, instances          | LUT sites before | LUT sites after |
+|--------------------------|-----------------:|----------------:|
+| frame FIFO, 20           | 19,422           | 17,888          |
+| SDRAM controller, 2      | 3,400 each       | 2,774 each      |
+| Ethernet MAC, 4          | 3,294 each       | 2,938 each      |
+| port datapath, 4         | about 2,506 each | about 2,079 each |
+
+The MAC and SDRAM figures include their frame FIFOs before the FIFO change.
 
 The engine alone, timed out of context with the 14-bit threshold, reached 44.8 MHz against 45.9 MHz before, within the spread of seeds. Synthesis without `-nowidelut` and with the 14-bit threshold packed into 84,341 sites (100.8%), so the wide-LUT muxes do not help.
 
