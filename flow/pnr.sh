@@ -15,7 +15,7 @@ cd "$root"
 
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
 
-stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/tmr_regions.py flow/check_regions.py \
+stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/tmr_regions.py flow/check_regions.py flow/restore_regions.py flow/preroute.py \
         flow/pnr.sh flow/timing_summary.py flow/check_crossings.py flow/check_hold.py flow/check_globals.py | sha256sum | cut -c1-16)
 stamp="$stamp $seed ${PLACER:-static} $*"
 if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
@@ -25,20 +25,20 @@ if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp
     exit
 fi
 rm -f "$build/stamp" "$build/timing.txt" "$build/report.json" "$build/readout_top.config" "$build/readout_top.bit" \
-      "$build/routed.json" "$build/regions.txt" "$build/placement.txt"
+      "$build/routed.json" "$build/regions.txt" "$build/restore.txt" "$build/placement.txt"
 
 # place and route
 # A missed clock makes nextpnr exit with an error after it has written its
 # report and configuration, so the figures are still read below.
 status=0
-REGION_REPORT=$build/regions.txt PLACEMENT_DUMP=$build/placement.txt \
+REGION_REPORT=$build/regions.txt RESTORE_REPORT=$build/restore.txt PLACEMENT_DUMP=$build/placement.txt \
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" \
     --lpf constraints/readout_top.lpf \
     --placer "${PLACER:-static}" \
     --seed "$seed" \
     --pre-place flow/preplace.py \
-    --pre-route flow/check_regions.py \
+    --pre-route flow/preroute.py \
     --report "$build/report.json" \
     --textcfg "$build/readout_top.config" \
     --write "$build/routed.json" \
