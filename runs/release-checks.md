@@ -194,6 +194,13 @@ engine purge, the datapath fix and the link overflow check of the top-level
 testbench. `make fourstate` passed with 13 checks and no failure in 863 s,
 and `make coverage` gave 2,909 of 3,128 lines, 93.0%.
 
+### 3.5 Repeat on commit 8b71f18
+
+Both checks ran again on a clean export of commit 8b71f18, whose RTL carries
+the smaller frame FIFO, SDRAM controller, MAC and port datapath and the new
+clock buffers. `make fourstate` passed with 13 checks and no failure in 617 s,
+and `make coverage` gave 2,943 of 3,160 lines, 93.1%.
+
 ## 4. Netlist smoke test
 
 `make netlist-smoke` runs `tests/netlist/run_netlist.sh` on the netlist of
@@ -217,6 +224,7 @@ gives the runs.
 | b8892f2           | 32 passed, 0 failed  | 676 s   | 193 s |
 | 5737095           | 32 passed, 0 failed  | 662 s   | 208 s |
 | 7cc5222           | 33 passed, 0 failed  | 696 s   | 219 s |
+| 8b71f18           | 33 passed, 0 failed  | 598 s   | 249 s |
 
 The run on 7cc5222 includes the link overflow check of the testbench, hence one more check. On b8892f2 the engine traces and delivery logs were identical, cycle for
 cycle, to an RTL run with the same stimulus. The generated evaluation code is
