@@ -441,12 +441,25 @@ control store has 270 words held in two block RAMs of 512 x 36 per copy.
 The first holds the densest fields (branch target and condition,
 register-file address and lane, operand select, write mode and accumulator
 enable), the second the busiest control fields as they are and a 5-bit code
-for the 30 combinations of the sparse strobes, decoded after the read. Only
-the return strobe is decoded from the program counter in LUTs. The output
-register of the second store resets to zero, so no strobe leaves a copy in
-the cycle it enters reset. ``gen_microcode.py`` assembles the program into
-``lean_microcode.v``, ``lean_microcode_rom.v`` and ``lean_entries.vh``, which
-are generated and are not edited by hand.
+for the 30 combinations of the sparse strobes and the return strobe, decoded
+after the read. The output register of the second store resets to zero, so no
+strobe leaves a copy in the cycle it enters reset. ``gen_microcode.py``
+assembles the program into ``lean_microcode_rom.v`` and ``lean_entries.vh``,
+which are generated and are not edited by hand.
+
+Each micro-step takes an operand cycle and an execute cycle. In the operand
+cycle the copy reads its register file, latches the operand, the adder
+inputs, the register-file word and the settled condition inputs into
+registers of its own, and fetches the successor that the program marks as
+likely. In the execute cycle the adder runs, the condition selects the
+successor, the voted state is loaded and the other successor is fetched. A
+step that branches against its prediction costs one refetch cycle. The
+control word is held in flip-flops after the store, because the block RAM
+output (4.26 ns clock to out) is too slow to use in the same cycle. RAM
+writes leave each copy through a register and land in the cycle after the
+execute cycle, in which no read is issued. The rebuild after a reset clears
+one slot in every operand cycle. ``gen_microcode.py`` fails when a step that
+reads a RAM word is followed, after a refetch, by a step that loads it.
 
 A RAM read is issued in cycle t and decoded by each copy in cycle t + 2 from
 one held word, which a voted select takes from the connection table or the
@@ -465,21 +478,23 @@ The dispatcher starts the first ready source of the following table when the
 previous event has ended. Control records, new packets and scrub slots wait
 while the continuation queue is full, so that the continuation which such an
 event may post always finds a place. The cycle counts include the dispatch.
-They are the averages seen under the traffic of the upset testbench on commit
-cc998b2, in which most new packets are released in their own event.
+They are the averages seen under the traffic of the upset testbench with the
+two-cycle steps, in which most new packets are released in their own event.
+The SDRAM read error and the release continuation were not exercised by that
+traffic, and their figures are estimates.
 
 ========  ====================  ================================================  ======
 Priority  Source                Work                                              Cycles
 ========  ====================  ================================================  ======
-1         done report           BUSY to SENT, or ACKED_BUSY freed                      7
-2         SDRAM read error      entry read, owner closed as by a close                22
-3         register command      open, configure or close                              28
-4         scrub slot            one connection word, or the whole record when         6
+1         done report           BUSY to SENT, or ACKED_BUSY freed                     14
+2         SDRAM read error      entry read, owner closed as by a close                45
+3         register command      open, configure or close                              56
+4         scrub slot            one connection word, or the whole record when       12.9
                                 the connection is open
-5         sweep finding         timeout retransmission or tracker double error       11
-6         control record        ACK, CREDIT or NAK and the releases it allows         27
-7         new packet            accept or drop, append, release in place              52
-8         release continuation  up to seven first sends                               12
+5         sweep finding         timeout retransmission or tracker double error       24
+6         control record        ACK, CREDIT or NAK and the releases it allows         55
+7         new packet            accept or drop, append, release in place             107
+8         release continuation  up to seven first sends                               25
 ========  ====================  ================================================  ======
 
 An event releases at most seven packets. A connection that still has an
@@ -487,8 +502,10 @@ admissible packet after that is posted to the continuation queue, unless its
 continuation flag (Section 2.8) shows that it is queued already. On an
 ordered connection with unreleased packets of both classes, the entries at
 both release pointers are read and the one with the earlier order index is
-released. Freeing by ACK or close costs 6 cycles per entry, and every first
-send after the first about 18.
+released. With one cycle per step, freeing by ACK or close cost 6 cycles per
+entry and every first send after the first about 18. These and the figures of
+the next paragraph were measured with one cycle per step and were not
+measured again; two-cycle steps take about 2.2 times as many cycles.
 
 Freeing by ACK and by close, the walk of a NAK from the head of its class list
 (5 cycles per entry) and the search for the owner of a broken tracker entry
@@ -503,25 +520,30 @@ start of such an event to its end, so that the timeouts it would find in
 that time are not sent at once after the reset.
 
 The following table gives the size and speed of one port's engine with its
-tracker, synthesized alone from commit cc998b2 with ``synth_ecp5 -nowidelut``
-and placed and routed out of context with nextpnr-ecp5.
+tracker, synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
+routed out of context with nextpnr-ecp5 at a 120 MHz target
+(``flow/ooc_unit.sh``), with one cycle per step (commit b9e103b) and with two.
 
-=====================  ===========================
-Quantity               Value
-=====================  ===========================
-LUT cells              7,206 (2,220 per copy)
-flip-flops             755
-DP16KD                 27
-fmax, seed 1           43.6 MHz
-fmax, seed 2           44.6 MHz
-=====================  ===========================
+=======================  ================  ================
+Quantity                 One-cycle steps   Two-cycle steps
+=======================  ================  ================
+LUT sites                6,550             7,436
+LUT sites per copy       1,997             2,296
+flip-flops               758               2,315
+DP16KD                   30                30
+fmax, seed 1             43.5 MHz          104.9 MHz
+fmax, seed 2             43.2 MHz          103.5 MHz
+=======================  ================  ================
 
 The LUT figure compares with the 6,300 LUTs that the requirement gives to the
-admission engine and tracker of a port. The engine does not meet the 90 MHz
-of the core clock. The critical path, about 23 ns, runs from the output of
-the control-store RAM through the register-file read, the operand select, the
-adder and the branch condition to the next address, which is voted across
-the three copies.
+admission engine and tracker of a port. With one cycle per step, the critical
+path, about 23 ns, ran from the output of the control-store RAM through the
+register-file read, the operand select, the adder and the branch condition to
+the next address, voted across the three copies. With two, it is about
+9.5 ns, from the adder inputs through the low carry bits and the zero test to
+the condition and the next flags, followed by the register-file read of the
+operand cycle and the vote of the fetch address (about 10.5 ns). The engine
+alone meets 90 MHz but not the 120 MHz that leaves room for the full device.
 
 The control of the engine has three copies under the rules of Section 6.1.
 The tables, the free-slot queue, the encoders and the held read words are
@@ -1050,9 +1072,15 @@ follows these rules.
 5. Every signal to a unit that is not triplicated is voted.
 6. The copies are placed in the three stripes of Section 10.
 
-In the engine every flip-flop of a copy is loaded from that copy's vote of
-the three copies' state. Each copy fetches from its own control store at the
-vote of the three copies' next addresses, and a copy in reset fetches word 0.
+In the engine every persistent flip-flop of a copy, the step phase included,
+is loaded from that copy's vote of the three copies' state. The operand,
+control-word, decoded-word and write-request registers of a copy are
+reloaded in every step from voted state, the store at the voted address or
+the shared RAMs, and they are not voted, because an upset there spoils one
+step of one copy and is outvoted. Each copy fetches from its own control
+store at the vote of the three copies' fetch addresses, and a copy in reset
+fetches word 0. Each copy registers its RAM write request before the voter in
+``transport_engine``, so the voter still feeds the RAM directly.
 Register-file writes take the vote of the three copies' enables, word, lane
 and arithmetic result, and a word loaded from a RAM comes from the copy's own
 decoder, because every copy decodes the same held codeword. The queues are
@@ -1331,25 +1359,28 @@ load of one port's engine at 90 MHz.
 ==========================================  ==============================  ==================
 Quantity                                    Derivation                      Value
 ==========================================  ==============================  ==================
-scrub slots                                 6 cycles per 64                 9.4% of cycles
-packet, one control record per two packets  52 + 7 + 27 / 2                 73 cycles
-sustained rate                              90 MHz x 0.906 / 73             about 1.1 M
-                                                                            packets/s
-packet, 1.5 control records per packet      52 + 7 + 1.5 x 27               100 cycles
-sustained rate                              90 MHz x 0.906 / 100            0.82 M packets/s
-load with 1,024-byte packets                77,400 packets/s x 73 cycles    6% of cycles
-load with 360-byte packets                  220,000 packets/s x 73 cycles   18% of cycles
+scrub slots                                 12.9 cycles per 64              20% of cycles
+packet, one control record per two packets  107 + 14 + 55 / 2               149 cycles
+sustained rate                              90 MHz x 0.80 / 149             0.48 M packets/s
+packet, 1.5 control records per packet      107 + 14 + 1.5 x 55             204 cycles
+sustained rate                              90 MHz x 0.80 / 204             0.35 M packets/s
+load with 1,024-byte packets                77,400 packets/s x 149 cycles   13% of cycles
+load with 360-byte packets                  220,000 packets/s x 149 cycles  36% of cycles
 ==========================================  ==============================  ==================
 
-A retransmission by timeout adds a sweep finding and a done report (18
-cycles). With 64-byte frames that are not packed a port sees 1.1 M
-packets/s, the limit of the engine, but the wire saturates first below 208
-bytes (Section 8.4). Control records are served ahead of new packets, so a
-far end that sends more than one record per 27 cycles, about 3.3 M records/s
-per port, holds new packets back until staging fills. The figures leave out
-the unbounded events of Section 4.11, item 3. The sweep visits each of the
-4,096 entries at most once per 8,192 cycles (91 us), and less often under
-load. None of these rates has been measured in a full-length run.
+A retransmission by timeout adds a sweep finding and a done report (38
+cycles). At the full 79.3 MB/s of a port the engine keeps up with packets of
+165 bytes and more on average (79.3 MB/s / 0.48 M packets/s), below the 208
+bytes at which the wire saturates (Section 8.4). With 64-byte frames that are
+not packed a port sees 1.1 M packets/s, more than the engine takes. Control
+records are served ahead of new packets, so a far end that sends more than
+one record per 55 cycles, about 1.6 M records/s per port, holds new packets
+back until staging fills. The figures leave out the unbounded events of
+Section 4.11, item 3. The sweep reads at most once per step, so it visits
+each of the 4,096 entries less often than once per 8,192 cycles (91 us), the
+figure with one-cycle steps, and its pass time under load was not measured.
+The rate case of the top-level testbench (1,024-byte packets at the full
+front-end rate) is the only full-length measurement.
 
 --------------------
 9  Pin and bank plan
@@ -1402,11 +1433,11 @@ Port  copy_a     copy_b     copy_c
 3     80 to 85   92 to 97   104 to 109
 ====  =========  =========  =========
 
-One copy of one port's engine with its tracker control has 2,076 cells, about
-half of the 4,080 LUT sites of its stripe, and the rest of each stripe takes
-other logic. Every copy sends its state registers to the two other copies,
-whose voters take them (222 state bits, 26 write bits and 9 sequencer bits),
-so each copy receives 514 wires from the others. Full-height stripes give these wires 85 rows to cross
+One copy of one port's engine with its tracker control takes about 2,300 LUT
+sites, a little over half of the 4,080 of its stripe, and the rest of each
+stripe takes other logic. Every copy sends its state registers to the two other copies,
+whose voters take them (237 state bits, 26 write bits and 9 sequencer bits),
+so each copy receives 544 wires from the others. Full-height stripes give these wires 85 rows to cross
 in and a distance of 12 columns at most. The first plan, with stripes of 18
 columns split into four bands of 23 rows, gave them 23 rows and up to 44
 columns, and its stripes carried 40% more routing congestion than the rest

@@ -93,35 +93,55 @@ module admission_copy_lean #(
         .a (state_a), .b (state_b), .c (state_c), .y (voted)
     );
 
-    wire [8:0]  pc, ret_pc;
+    wire [8:0]  pc, pc_step, ret_pc;
     wire [15:0] acc, flags, interval;
     wire [7:0]  conn, scrub_ptr, prescale, probe_epoch;
-    wire        klass, derr, serr, ready, sweep_phase, scrub_pending, cmd_pending, rderr_pending;
+    wire        klass, derr, serr, ready, scrub_pending, cmd_pending, rderr_pending;
     wire        read_last, sweep_held;
-    wire [1:0]  ctype, kind, blocked, sweep_pipe, wrote;
-    wire [2:0]  chunk;
+    wire [1:0]  ctype, kind, blocked, phase, read_pipe;
+    wire [2:0]  chunk, wrote;
+    wire [3:0]  sweep_pipe;
     wire [12:0] free_head, free_tail, linger;
     wire [4:0]  done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd;
     wire [11:0] sweep_ptr, rderr_slot;
     wire [3:0]  epoch, scrub_pass;
 
-    assign {pc, ret_pc, acc, conn, klass, ctype, kind, flags, chunk, blocked, derr, serr, ready,
+    assign {pc, pc_step, ret_pc, acc, conn, klass, ctype, kind, flags, chunk, blocked, derr, serr, ready,
             free_head, free_tail, done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd,
-            sweep_ptr, sweep_phase, sweep_pipe, epoch, prescale, interval, probe_epoch,
+            sweep_ptr, phase, sweep_pipe, epoch, prescale, interval, probe_epoch,
             scrub_pending, scrub_ptr, scrub_pass, cmd_pending, rderr_pending, rderr_slot, linger, read_last,
-            wrote, sweep_held} = voted;
+            wrote, sweep_held, read_pipe} = voted;
 
-    reg [8:0]  pc_next, ret_next;
+    reg [8:0]  pc_next, pc_step_next, ret_next;
     reg [15:0] acc_next, flags_next, interval_next;
     reg [7:0]  conn_next, scrub_ptr_next, prescale_next, probe_epoch_next;
     reg        klass_next, derr_next, serr_next, ready_next, scrub_pending_next, cmd_pending_next;
     reg        rderr_pending_next, sweep_held_next;
-    reg [1:0]  ctype_next, kind_next, blocked_next, sweep_pipe_next;
+    reg [1:0]  ctype_next, kind_next, blocked_next, phase_next;
     reg [2:0]  chunk_next;
+    reg [3:0]  sweep_pipe_next;
     reg [12:0] free_head_next, free_tail_next, linger_next;
     reg [4:0]  done_wr_next, done_rd_next, attn_wr_next, attn_rd_next, cont_wr_next, cont_rd_next;
     reg [11:0] sweep_ptr_next, rderr_slot_next;
     reg [3:0]  epoch_next, scrub_pass_next;
+
+    // ========================================================================
+    // Step phases
+    // ========================================================================
+    // Every step takes an operand cycle and an execute cycle. The next word
+    // is fetched during the operand cycle on the expected side of the
+    // branch and the other side during the execute cycle, so a step that
+    // goes the other way costs one refetch cycle. The refetch code is zero,
+    // which is also the phase out of reset.
+    localparam [1:0] PH_REFETCH = 2'd0, PH_OPERAND = 2'd1, PH_EXECUTE = 2'd2;
+
+    wire operand_cycle = phase == PH_OPERAND;
+    wire execute = phase == PH_EXECUTE;
+
+    // The rebuild step clears one slot in every operand cycle and stays in
+    // that phase up to the last slot, which it executes as programmed. This
+    // keeps the rebuild after a core reset at one cycle per slot.
+    wire burst;
 
     // ========================================================================
     // Control store
@@ -133,29 +153,30 @@ module admission_copy_lean #(
     wire [4:0] u_ev;
     wire [5:0] u_cond;
     wire [8:0] u_target;
-    wire       u_ra_c, u_lane_c, u_acc_we, u_wa_c, u_wl_c;
+    wire       u_ra_c, u_lane_c, u_acc_we, u_wa_c, u_wl_c, u_likely;
     wire       u_push_free, u_pop_free, u_pop_done, u_pop_attn, u_push_cont;
     wire       u_clr_rderr, u_clr_cmd, u_chunk_clr, u_chunk_inc, u_blk_set;
     wire       u_err_clr, u_ready_set, u_take_new, u_take_ctrl, u_resp, u_rel, u_probe, u_cmd_done;
     wire       u_conn_reset, u_hold, u_inv, u_call, u_tail, u_ret, u_retc, u_dispatch;
 
-    // The block RAM part of the store is addressed with the voted next
-    // address, so its output is the word of the voted address in every copy.
-    // A copy in reset fetches the first word, as its own address is then 0.
-    wire [8:0] next_voted;
+    // The store is addressed with the vote of the three copies' fetch
+    // addresses, and a copy in reset fetches the first word.
+    wire [8:0] fetch;
+    wire [8:0] fetch_voted;
 
     vote3 #(.WIDTH(9)) next_voter (
-        .a (next_a), .b (next_b), .c (next_c), .y (next_voted)
+        .a (next_a), .b (next_b), .c (next_c), .y (fetch_voted)
     );
 
-    assign next_out = pc_next;
+    assign next_out = fetch;
 
     lean_microcode_rom rom (
-        .clk (clk), .rst (rst), .address (rst ? 9'd0 : next_voted),
+        .clk (clk), .rst (rst), .address (rst ? 9'd0 : fetch_voted), .load (!operand_cycle),
         .target (u_target), .cond (u_cond), .inv (u_inv), .ra (u_ra), .ra_c (u_ra_c), .lane (u_lane),
         .lane_c (u_lane_c), .asrc (u_asrc), .wmode (u_wmode), .wa (u_wa), .wl (u_wl), .acc_we (u_acc_we),
         .op (u_op), .msel (u_msel), .ev (u_ev), .rd (u_rd), .wr (u_wr), .rd_word (u_rd_word),
         .class_ld (u_class_ld), .fl_op (u_fl_op), .err_clr (u_err_clr), .call (u_call), .retc (u_retc),
+        .likely (u_likely), .ret (u_ret),
         .wa_c (u_wa_c), .wl_c (u_wl_c), .push_free (u_push_free), .pop_free (u_pop_free),
         .pop_done (u_pop_done), .pop_attn (u_pop_attn), .push_cont (u_push_cont), .clr_rderr (u_clr_rderr),
         .clr_cmd (u_clr_cmd), .chunk_clr (u_chunk_clr), .chunk_inc (u_chunk_inc), .blk_set (u_blk_set),
@@ -165,9 +186,7 @@ module admission_copy_lean #(
         .result (u_result), .hold (u_hold)
     );
 
-    lean_microcode store (
-        .pc (pc), .ret (u_ret)
-    );
+    assign burst = operand_cycle && u_wr == WR_REBUILD && acc[11:0] != 12'hFFF;
 
     // ========================================================================
     // Register file and small queues
@@ -183,30 +202,54 @@ module admission_copy_lean #(
     wire        clearing = u_wmode == WM_CLEAR;
     wire [3:0]  write_word = u_wa_c ? {u_wa[3:1], klass} : u_wa;
     wire [3:0]  read_word = u_ra_c ? {u_ra[3:1], klass} : u_ra;
-    wire [63:0] rf = file[read_word];
+    wire [63:0] rf_read = file[read_word];
     wire [1:0]  lane_index = u_lane_c ? {u_lane[1], klass} : u_lane;
-    wire [15:0] lane_value = rf[16*lane_index +: 16];
+    wire [15:0] lane_read = rf_read[16*lane_index +: 16];
 
     // ========================================================================
     // Decoders
     // ========================================================================
-    wire [63:0] word;
-    wire        word_single, word_double;
-    wire [11:0] free_slot;
-    wire        free_single, free_double;
+    wire [63:0] word_decoded;
+    wire        word_decoded_single, word_decoded_double;
+    wire [11:0] free_decoded;
+    wire        free_decoded_single, free_decoded_double;
 
     secded_decode #(.DATA_WIDTH(64)) word_decoder (
         .data_in (word_raw[63:0]), .check_in (word_raw[71:64]),
-        .data_out (word), .single_error (word_single), .double_error (word_double)
+        .data_out (word_decoded), .single_error (word_decoded_single), .double_error (word_decoded_double)
     );
 
     secded_decode #(.DATA_WIDTH(12)) free_decoder (
         .data_in (free_raw[11:0]), .check_in (free_raw[17:12]),
-        .data_out (free_slot), .single_error (free_single), .double_error (free_double)
+        .data_out (free_decoded), .single_error (free_decoded_single), .double_error (free_decoded_double)
     );
 
+    // Decoded words are registered in the copy, each taken two cycles after
+    // its own read and kept until the next one, so the sequencer's reads and
+    // the sweep's reads do not replace each other's words.
+    reg [63:0] word, swept;
+    reg        word_single, word_double, swept_single, swept_double;
+    reg [11:0] free_slot;
+    reg        free_single, free_double;
+
+    always @(posedge clk) begin
+        if (read_pipe[1]) begin
+            word        <= word_decoded;
+            word_single <= word_decoded_single;
+            word_double <= word_decoded_double;
+        end
+        if (sweep_pipe[1]) begin
+            swept        <= word_decoded;
+            swept_single <= word_decoded_single;
+            swept_double <= word_decoded_double;
+        end
+        free_slot    <= free_decoded;
+        free_single  <= free_decoded_single;
+        free_double  <= free_decoded_double;
+    end
+
     // ========================================================================
-    // Operand and arithmetic unit
+    // Operands
     // ========================================================================
     wire [`CMD_WIDTH-1:0] command = cmd_data;
     reg  [15:0] misc;
@@ -229,133 +272,19 @@ module admission_copy_lean #(
         endcase
     end
 
-    wire [15:0] operand = u_asrc == 2'd0 ? lane_value :
-                          u_asrc == 2'd1 ? {4'd0, lane_value[11:0]} : misc;
+    wire [15:0] operand_read = u_asrc == 2'd0 ? lane_read :
+                               u_asrc == 2'd1 ? {4'd0, lane_read[11:0]} : misc;
 
     // one adder for pass, add, subtract both ways, increment and decrement
-    wire [15:0] adder_x = (u_op == OP_ADD || u_op == OP_SUB) ? acc :
-                          u_op == OP_RSUB ? ~acc :
-                          u_op == OP_DEC ? 16'hFFFF : 16'd0;
-    wire [15:0] adder_y = u_op == OP_SUB ? ~operand : operand;
-    wire        adder_in = u_op == OP_SUB || u_op == OP_RSUB || u_op == OP_INC;
-    wire [16:0] sum = {1'b0, adder_x} + {1'b0, adder_y} + {16'd0, adder_in};
-
-    wire [3:0]  max_retry = cfg[`CFG_RETRY];
-    wire [2:0]  retry = operand[15:13];
-    wire        retry_room = {1'b0, retry} < max_retry && retry != 3'd7;
-    wire        retry_hit = retry_room && {1'b0, retry + 3'd1} == max_retry;
-
-    reg [15:0] result;
-
-    always @*
-        case (u_op)
-            OP_TOPSET: result = {1'b1, operand[14:0]};
-            OP_SETST: result = {u_st, operand[12:4], epoch};
-            OP_RETRY: result = {retry_room ? retry + 3'd1 : retry, operand[12:0]};
-            OP_CLR:   result = 16'd0;
-            default:  result = sum[15:0];
-        endcase
-
-    wire result_zero = result == 16'd0;
-    wire ahead = !result_zero && (!result[15] || result[14:0] == 15'd0);
+    wire [15:0] adder_x_read = (u_op == OP_ADD || u_op == OP_SUB) ? acc :
+                               u_op == OP_RSUB ? ~acc :
+                               u_op == OP_DEC ? 16'hFFFF : 16'd0;
+    wire [15:0] adder_y_read = u_op == OP_SUB ? ~operand_read : operand_read;
+    wire        adder_in_read = u_op == OP_SUB || u_op == OP_RSUB || u_op == OP_INC;
 
     // ========================================================================
-    // Timeout test
+    // Event selection, highest first
     // ========================================================================
-    wire [5:0] timeout = cfg[`CFG_TIMEOUT];
-    wire [3:0] timeout_cap = timeout > 6'd15 ? 4'd15 : timeout[3:0];
-
-    function due;
-        input [63:0] entry;
-        reg   [3:0]  age;
-        begin
-            age = epoch - entry[`LE_STAMP];
-            due = entry[`LE_STATE] == `LS_SENT && !port_down && timeout != 6'd0 && age >= timeout_cap &&
-                  !word_double;
-        end
-    endfunction
-
-    // ========================================================================
-    // Conditions and sequencing
-    // ========================================================================
-    wire [1:0] state = flags[`LF_STATE];
-    wire       hu0 = flags[`LF_HU0];
-    wire       hu1 = flags[`LF_HU1];
-    wire [2:0] entry_state = rf[`LE_STATE];
-    wire       new_bad = ^{new_conn, new_class, new_length, new_parity};
-    wire       ctrl_bad = ^{ctrl_type, ctrl_class, ctrl_conn, ctrl_value, ctrl_incarnation, ctrl_parity};
-    wire [1:0] command_op = command[`CMD_OP];
-
-    wire cand0 = hu0 && !blocked[0];
-    wire cand1 = hu1 && !blocked[1];
-    wire derr_now = derr || (loading && word_double);
-    wire word_busy = rf[`LE_STATE] == `LS_BUSY;
-    wire quota_full = sum[16];
-
-    reg condition;
-
-    always @*
-        case (u_cond)
-            C_ALWAYS:  condition = 1'b1;
-            C_AZ:      condition = operand == 16'd0;
-            C_Z:       condition = result_zero;
-            C_CARRY:   condition = sum[16];
-            C_AHEAD:   condition = ahead;
-            C_GT:      condition = sum[16] && !result_zero;
-            C_CLOSED:  condition = state == `CONN_CLOSED;
-            C_OPENING: condition = state == `CONN_OPENING;
-            C_ORDERED: condition = flags[`LF_ORDERED];
-            C_HU0:     condition = hu0;
-            C_HU1:     condition = hu1;
-            C_HUC:     condition = klass ? hu1 : hu0;
-            C_HUANY:   condition = hu0 || hu1;
-            C_CONT:    condition = flags[`LF_CONT];
-            C_DRAIN:   condition = flags[`LF_DRAIN];
-            C_CAND0:   condition = cand0;
-            C_CANDANY: condition = cand0 || cand1;
-            C_STAMPEQ: condition = flags[`LF_STAMP] == probe_epoch;
-            C_CLASS:   condition = klass;
-            C_DOWN:    condition = port_down;
-            C_NEWPAR:  condition = new_bad;
-            C_CTRLPAR: condition = ctrl_bad;
-            C_DERRC:   condition = derr_now;
-            C_SERR:    condition = serr;
-            C_CHUNK:   condition = chunk == 3'd7;
-            C_RELRDY:  condition = rel_ready;
-            C_PRBRDY:  condition = probe_ready;
-            C_LINGER:  condition = linger != 13'd0;
-            C_EFREE:   condition = entry_state == `LS_FREE;
-            C_EBUSY:   condition = word_busy;
-            C_ESENT:   condition = entry_state == `LS_SENT;
-            C_EACKED:  condition = entry_state == `LS_ACKED;
-            C_DUEW:    condition = due(word);
-            C_RHIT:    condition = retry_hit;
-            C_KCMD:    condition = kind == 2'd2;
-            C_KCTRL:   condition = kind == 2'd1;
-            C_ACCLAST: condition = acc[11:0] == 12'hFFF;
-            C_FERR:    condition = free_double;
-            C_TCRED:   condition = ctype == 2'd2;
-            C_TNAK:    condition = ctype == 2'd3;
-            C_COPEN:   condition = command_op == 2'd1;
-            C_CCLOSE:  condition = command_op == 2'd2;
-            C_CCFG:    condition = command_op == 2'd3;
-            C_RANGE:   condition = result[15:12] != 4'd0 || result[11:0] == 12'hFFF;
-            C_NEWDROP: condition = new_bad || state == `CONN_CLOSED || quota_full || free_head == free_tail;
-            C_CTRLBAD: condition = ctrl_bad || state == `CONN_CLOSED || lane_value != ctrl_incarnation;
-            C_NOREL:   condition = state != `CONN_OPEN || port_down || !(hu0 || hu1);
-            C_STOPREL: condition = port_down || !(cand0 || cand1) || chunk == 3'd7;
-            C_BYTEZ:   condition = result[7:0] == 8'd0;
-            // only a broken link leads a list walk to an entry of another connection
-            C_BADENT:  condition = derr_now || word[`LE_STATE] == `LS_FREE || word[`LE_CONN] != conn;
-            C_SCRUBALL: condition = word[63:62] != `CONN_CLOSED || word_single || word_double ||
-                                    scrub_pass == 4'd0;
-            default:   condition = 1'b0;
-        endcase
-
-    wire taken = condition ^ u_inv;
-    wire advance = !u_hold || condition;
-
-    // event selection, highest first
     wire done_waiting = done_wr != done_rd;
     wire attn_waiting = attn_wr != attn_rd;
     wire cont_waiting = cont_wr != cont_rd;
@@ -401,35 +330,263 @@ module admission_copy_lean #(
             entry = ENTRY_IDLE;
     end
 
-    wire dispatching = u_dispatch;
-    wire [2:0] started = dispatching ? source : S_NONE;
+    // ========================================================================
+    // Next addresses
+    // ========================================================================
+    // Both successors of the step are worked out in the operand cycle, and
+    // the condition picks one in the execute cycle. The address after pc is
+    // kept as voted state, so no incrementer lies on the way to the store.
+    wire [8:0] fall = u_call ? u_target : u_ret ? ret_pc : pc_step;
+    wire [8:0] fall_return = u_call ? (u_tail ? ENTRY_STOREREC : pc_step) : ret_pc;
+    wire [8:0] jump = u_retc ? ret_pc : u_target;
+
+    reg [8:0] when_true, when_false, return_true, return_false, expected;
+    reg       expect_true;
 
     always @* begin
-        ret_next = ret_pc;
-        kind_next = kind;
-        if (dispatching) begin
-            pc_next = entry;
-            ret_next = entry_return;
-            kind_next = entry_kind;
-        end else if (u_hold)
-            pc_next = !condition ? pc : u_target != 9'd0 ? u_target : pc + 9'd1;
-        else if (u_cond != C_NONE && taken)
-            pc_next = u_retc ? ret_pc : u_target;
-        else if (u_call) begin
-            pc_next = u_target;
-            ret_next = u_tail ? ENTRY_STOREREC : pc + 9'd1;
-        end else if (u_ret)
-            pc_next = ret_pc;
+        return_true = ret_pc;
+        return_false = ret_pc;
+        expect_true = 1'b1;
+        if (u_dispatch) begin
+            when_true = entry;
+            when_false = entry;
+            return_true = entry_return;
+            return_false = entry_return;
+        end else if (u_hold) begin
+            when_true = u_target != 9'd0 ? u_target : pc_step;
+            when_false = pc;
+        end else if (u_cond == C_NONE) begin
+            when_true = fall;
+            when_false = fall;
+            return_true = fall_return;
+            return_false = fall_return;
+        end else begin
+            when_true = u_inv ? fall : jump;
+            when_false = u_inv ? jump : fall;
+            return_true = u_inv ? fall_return : ret_pc;
+            return_false = u_inv ? ret_pc : fall_return;
+            expect_true = u_likely ^ u_inv;
+        end
+
+        if (u_dispatch)
+            expected = entry;
+        else if (u_hold)
+            expected = u_target != 9'd0 ? u_target : pc_step;
+        else if (u_cond != C_NONE && u_likely)
+            expected = jump;
         else
-            pc_next = pc + 9'd1;
+            expected = fall;
     end
+
+    wire [8:0] true_step = when_true + 9'd1;
+    wire [8:0] false_step = when_false + 9'd1;
+
+    // ========================================================================
+    // Conditions settled in the operand cycle
+    // ========================================================================
+    wire [1:0] state = flags[`LF_STATE];
+    wire       hu0 = flags[`LF_HU0];
+    wire       hu1 = flags[`LF_HU1];
+    wire       new_bad = ^{new_conn, new_class, new_length, new_parity};
+    wire       ctrl_bad = ^{ctrl_type, ctrl_class, ctrl_conn, ctrl_value, ctrl_incarnation, ctrl_parity};
+    wire [1:0] command_op = command[`CMD_OP];
+    wire       cand0 = hu0 && !blocked[0];
+    wire       cand1 = hu1 && !blocked[1];
+    wire       derr_now = derr || (loading && word_double);
+
+    wire [5:0] timeout = cfg[`CFG_TIMEOUT];
+    wire [3:0] timeout_cap = timeout > 6'd15 ? 4'd15 : timeout[3:0];
+
+    function due;
+        input [63:0] entry;
+        input        double;
+        reg   [3:0]  age;
+        begin
+            age = epoch - entry[`LE_STAMP];
+            due = entry[`LE_STATE] == `LS_SENT && !port_down && timeout != 6'd0 && age >= timeout_cap &&
+                  !double;
+        end
+    endfunction
+
+    reg settled;
+
+    always @*
+        case (u_cond)
+            C_ALWAYS:  settled = 1'b1;
+            C_CLOSED:  settled = state == `CONN_CLOSED;
+            C_OPENING: settled = state == `CONN_OPENING;
+            C_ORDERED: settled = flags[`LF_ORDERED];
+            C_HU0:     settled = hu0;
+            C_HU1:     settled = hu1;
+            C_HUC:     settled = klass ? hu1 : hu0;
+            C_HUANY:   settled = hu0 || hu1;
+            C_CONT:    settled = flags[`LF_CONT];
+            C_DRAIN:   settled = flags[`LF_DRAIN];
+            C_CAND0:   settled = cand0;
+            C_CANDANY: settled = cand0 || cand1;
+            C_STAMPEQ: settled = flags[`LF_STAMP] == probe_epoch;
+            C_CLASS:   settled = klass;
+            C_DOWN:    settled = port_down;
+            C_NEWPAR:  settled = new_bad;
+            C_CTRLPAR: settled = ctrl_bad;
+            C_DERRC:   settled = derr_now;
+            C_SERR:    settled = serr;
+            C_CHUNK:   settled = chunk == 3'd7;
+            C_LINGER:  settled = linger != 13'd0;
+            C_DUEW:    settled = due(word, word_double);
+            C_KCMD:    settled = kind == 2'd2;
+            C_KCTRL:   settled = kind == 2'd1;
+            C_ACCLAST: settled = acc[11:0] == 12'hFFF;
+            C_FERR:    settled = free_double;
+            C_TCRED:   settled = ctype == 2'd2;
+            C_TNAK:    settled = ctype == 2'd3;
+            C_COPEN:   settled = command_op == 2'd1;
+            C_CCLOSE:  settled = command_op == 2'd2;
+            C_CCFG:    settled = command_op == 2'd3;
+            C_NEWDROP: settled = new_bad || state == `CONN_CLOSED || free_head == free_tail;
+            C_CTRLBAD: settled = ctrl_bad || state == `CONN_CLOSED;
+            C_NOREL:   settled = state != `CONN_OPEN || port_down || !(hu0 || hu1);
+            C_STOPREL: settled = port_down || !(cand0 || cand1) || chunk == 3'd7;
+            // only a broken link leads a list walk to an entry of another connection
+            C_BADENT:  settled = derr_now || word[`LE_STATE] == `LS_FREE || word[`LE_CONN] != conn;
+            C_SCRUBALL: settled = word[63:62] != `CONN_CLOSED || word_single || word_double ||
+                                  scrub_pass == 4'd0;
+            default:   settled = 1'b0;
+        endcase
+
+    // results that bypass the adder
+    wire [2:0] retry_read = operand_read[15:13];
+    wire       retry_room_read = {1'b0, retry_read} < cfg[`CFG_RETRY] && retry_read != 3'd7;
+    reg [15:0] other_read;
+
+    always @*
+        case (u_op)
+            OP_TOPSET: other_read = {1'b1, operand_read[14:0]};
+            OP_SETST:  other_read = {u_st, operand_read[12:4], epoch};
+            OP_RETRY:  other_read = {retry_room_read ? retry_read + 3'd1 : retry_read, operand_read[12:0]};
+            default:   other_read = 16'd0;
+        endcase
+
+    // ========================================================================
+    // Operand registers
+    // ========================================================================
+    // Loaded in every operand cycle from voted state and the held control
+    // word, so they need no voter. An upset here spoils one step of one copy.
+    reg [15:0] operand, lane_value, adder_x, adder_y, other;
+    reg        adder_in, settled_q, expect_q, split_q;
+    reg [63:0] rf;
+    reg [8:0]  true_q, false_q, return_true_q, return_false_q, true_step_q, false_step_q;
+    reg [8:0]  entry_return_q;
+    reg [1:0]  entry_kind_q;
+    reg [2:0]  source_q;
+
+    always @(posedge clk)
+        if (operand_cycle) begin
+            operand        <= operand_read;
+            other          <= other_read;
+            lane_value     <= lane_read;
+            adder_x        <= adder_x_read;
+            adder_y        <= adder_y_read;
+            adder_in       <= adder_in_read;
+            rf             <= rf_read;
+            settled_q      <= settled;
+            true_q         <= when_true;
+            false_q        <= when_false;
+            true_step_q    <= true_step;
+            false_step_q   <= false_step;
+            return_true_q  <= return_true;
+            return_false_q <= return_false;
+            expect_q       <= expect_true;
+            split_q        <= when_true != when_false;
+            entry_kind_q   <= entry_kind;
+            source_q       <= source;
+        end
+
+    // ========================================================================
+    // Arithmetic unit
+    // ========================================================================
+    wire [16:0] sum = {1'b0, adder_x} + {1'b0, adder_y} + {16'd0, adder_in};
+
+    wire [3:0]  max_retry = cfg[`CFG_RETRY];
+    wire [2:0]  retry = operand[15:13];
+    wire        retry_room = {1'b0, retry} < max_retry && retry != 3'd7;
+    wire        retry_hit = retry_room && {1'b0, retry + 3'd1} == max_retry;
+
+    wire        alternative = u_op == OP_TOPSET || u_op == OP_SETST || u_op == OP_RETRY || u_op == OP_CLR;
+    wire [15:0] result = alternative ? other : sum[15:0];
+
+    // Zero tests of the sum straight from the adder inputs, in parallel with
+    // the carry chain. With every lower sum bit zero, the carry into bit i
+    // is x[i-1] | y[i-1], so bit i is zero exactly when x[i] ^ y[i] equals it.
+    wire [15:0] carry_if_zero = {adder_x[14:0] | adder_y[14:0], adder_in};
+    wire [15:0] bit_zero = ~(adder_x ^ adder_y ^ carry_if_zero);
+    wire        low_zero = alternative ? other[14:0] == 15'd0 : &bit_zero[14:0];
+    wire        byte_zero = alternative ? other[7:0] == 8'd0 : &bit_zero[7:0];
+    wire        result_zero = low_zero && !result[15];
+    wire        ahead = low_zero == result[15];
+
+    // ========================================================================
+    // Conditions of the execute cycle
+    // ========================================================================
+    wire [2:0] entry_state = rf[`LE_STATE];
+    wire       word_busy = entry_state == `LS_BUSY;
+    wire       quota_full = sum[16];
+
+    reg condition;
+
+    always @*
+        case (u_cond)
+            C_AZ:      condition = operand == 16'd0;
+            C_Z:       condition = result_zero;
+            C_CARRY:   condition = sum[16];
+            C_AHEAD:   condition = ahead;
+            C_GT:      condition = sum[16] && !result_zero;
+            C_RELRDY:  condition = rel_ready;
+            C_PRBRDY:  condition = probe_ready;
+            C_EFREE:   condition = entry_state == `LS_FREE;
+            C_EBUSY:   condition = word_busy;
+            C_ESENT:   condition = entry_state == `LS_SENT;
+            C_EACKED:  condition = entry_state == `LS_ACKED;
+            C_RHIT:    condition = retry_hit;
+            // operand - 1 above 4,095, taken from the operand itself
+            C_RANGE:   condition = operand[15:12] != 4'd0 || operand[11:0] == 12'd0;
+            C_NEWDROP: condition = settled_q || quota_full;
+            C_CTRLBAD: condition = settled_q || lane_value != ctrl_incarnation;
+            C_BYTEZ:   condition = byte_zero;
+            default:   condition = settled_q;
+        endcase
+
+    wire advance = !u_hold || condition;
+    wire miss = split_q && condition != expect_q;
 
     // ========================================================================
     // Working registers
     // ========================================================================
+    wire [2:0] started = execute && u_dispatch ? source_q : S_NONE;
 
     always @* begin
-        acc_next = u_acc_we ? result : acc;
+        pc_next = pc;
+        pc_step_next = pc_step;
+        ret_next = ret_pc;
+        kind_next = kind;
+        phase_next = PH_OPERAND;
+        if (operand_cycle && !burst)
+            phase_next = PH_EXECUTE;
+        if (execute) begin
+            pc_next = condition ? true_q : false_q;
+            pc_step_next = condition ? true_step_q : false_step_q;
+            ret_next = condition ? return_true_q : return_false_q;
+            if (u_dispatch)
+                kind_next = entry_kind_q;
+            if (miss)
+                phase_next = PH_REFETCH;
+        end
+    end
+
+    assign fetch = operand_cycle ? expected : expect_q ? false_q : true_q;
+
+    always @* begin
+        acc_next = burst ? acc + 16'd1 : execute && u_acc_we ? result : acc;
 
         case (started)
             S_NEW:   conn_next = new_conn;
@@ -437,7 +594,7 @@ module admission_copy_lean #(
             S_SCRUB: conn_next = scrub_ptr;
             S_CONT:  conn_next = cont_queue[cont_rd[3:0]];
             default:
-                case (u_conn_ld)
+                case (execute ? u_conn_ld : 2'd0)
                     CONN_CMD:   conn_next = command[`CMD_CONN];
                     CONN_ENTRY: conn_next = rf[`LE_CONN];
                     CONN_ACC:   conn_next = acc[7:0];
@@ -449,7 +606,7 @@ module admission_copy_lean #(
             S_NEW:  klass_next = new_class;
             S_CTRL: klass_next = ctrl_class;
             default:
-                case (u_class_ld)
+                case (execute ? u_class_ld : 2'd0)
                     CLASS_ENTRY: klass_next = rf[`LE_CLASS];
                     CLASS_ZERO:  klass_next = 1'b0;
                     CLASS_ONE:   klass_next = 1'b1;
@@ -461,9 +618,9 @@ module admission_copy_lean #(
 
         // connection flags
         flags_next = flags;
-        if ((loading || clearing) && write_word == 4'd3)
+        if (execute && (loading || clearing) && write_word == 4'd3)
             flags_next = loading ? word[63:48] : 16'd0;
-        if (advance)
+        if (execute && advance)
             case (u_fl_op)
                 FL_SET_OPEN:  flags_next[`LF_STATE] = `CONN_OPEN;
                 FL_CLOSE: begin
@@ -484,23 +641,27 @@ module admission_copy_lean #(
 
         chunk_next = chunk;
         blocked_next = blocked;
-        if (u_chunk_clr) begin
+        if (execute && u_chunk_clr) begin
             chunk_next = 3'd0;
             blocked_next = 2'd0;
         end
-        if (u_chunk_inc && advance && chunk != 3'd7)
+        if (execute && u_chunk_inc && advance && chunk != 3'd7)
             chunk_next = chunk + 3'd1;
-        if (u_blk_set)
+        if (execute && u_blk_set)
             blocked_next[klass] = 1'b1;
 
         // errors of the sequencer's reads
-        derr_next = (u_err_clr ? 1'b0 : derr) | (loading && word_double);
-        serr_next = (u_err_clr ? 1'b0 : serr) | (loading && word_single);
+        derr_next = derr;
+        serr_next = serr;
+        if (execute) begin
+            derr_next = (u_err_clr ? 1'b0 : derr) | (loading && word_double);
+            serr_next = (u_err_clr ? 1'b0 : serr) | (loading && word_single);
+        end
 
-        ready_next = ready | u_ready_set;
+        ready_next = ready | (execute && u_ready_set);
 
         linger_next = linger;
-        if (u_linger == LINGER_INC || (u_linger == LINGER_DEC && linger != 13'd0))
+        if (execute && (u_linger == LINGER_INC || (u_linger == LINGER_DEC && linger != 13'd0)))
             linger_next = linger + {{12{u_linger == LINGER_DEC}}, 1'b1};
     end
 
@@ -510,44 +671,56 @@ module admission_copy_lean #(
     wire done_full = done_wr[4] != done_rd[4] && done_wr[3:0] == done_rd[3:0];
     wire done_push = done_valid && !done_full;
 
-    wire       sequencer_write = u_wr == WR_TRACKER || u_wr == WR_REBUILD;
+    wire sequencer_read = execute && u_rd == RD_TRACKER;
+    wire sequencer_write = (execute && (u_wr == WR_TRACKER || u_wr == WR_REBUILD)) || burst;
 
-    // three places are kept free for the two sweep reads in flight
-    wire [4:0] attn_count = attn_wr - attn_rd;
-    wire       sweep_issue = ready && sweep_phase && !sweep_held && u_rd == 2'd0 && !sequencer_write &&
-                             attn_count < 5'd14;
-    wire [11:0] sweep_slot = sweep_ptr - 12'd1;
+    // The sweep reads in execute cycles that leave the tracker port free,
+    // judges the word three cycles later and acts on it in the fourth. Three
+    // places of the finding queue are kept free for the reads in flight.
+    wire [4:0]  attn_count = attn_wr - attn_rd;
+    wire        sweep_issue = execute && ready && !sweep_held && u_rd == 2'd0 && !sequencer_write &&
+                              attn_count < 5'd14;
+    wire [1:0]  sweep_later = {1'b0, sweep_pipe[0]} + {1'b0, sweep_pipe[1]} + {1'b0, sweep_pipe[2]};
+    wire [11:0] sweep_slot = sweep_ptr - 12'd1 - {10'd0, sweep_later};
+
+    reg fix_ready, finding_ready;
+
+    always @(posedge clk) begin
+        fix_ready     <= sweep_pipe[2] && swept_single && !due(swept, swept_double);
+        finding_ready <= sweep_pipe[2] && (due(swept, swept_double) || swept_double);
+    end
 
     // A corrected word goes straight back unless the sequencer wrote the
     // tracker since the sweep read it, because that write may be newer. It
     // is then left for the next pass, so the sequencer never spends an event
     // on a single error.
-    wire       sweep_fix = sweep_pipe[1] && word_single && !due(word) && !sequencer_write && wrote == 2'd0 &&
-                           u_rd != RD_TRACKER;
-    wire       sweep_finding = sweep_pipe[1] && (due(word) || word_double);
+    wire       sweep_fix = sweep_pipe[3] && execute && fix_ready && !sequencer_write && wrote == 3'd0 &&
+                           !sequencer_read;
+    wire       sweep_finding = sweep_pipe[3] && finding_ready;
     wire       sweep_wrap = sweep_issue && sweep_ptr == 12'hFFF;
 
     always @* begin
-        free_head_next = free_head + {12'd0, u_pop_free};
-        free_tail_next = free_tail + {12'd0, u_push_free};
+        free_head_next = free_head + {12'd0, execute && u_pop_free};
+        free_tail_next = free_tail + {12'd0, free_wr};
         done_wr_next   = done_wr + {4'd0, done_push};
-        done_rd_next   = done_rd + {4'd0, u_pop_done};
+        done_rd_next   = done_rd + {4'd0, execute && u_pop_done};
         attn_wr_next   = attn_wr + {4'd0, sweep_finding};
-        attn_rd_next   = attn_rd + {4'd0, u_pop_attn};
-        cont_wr_next   = cont_wr + {4'd0, u_push_cont};
+        attn_rd_next   = attn_rd + {4'd0, execute && u_pop_attn};
+        cont_wr_next   = cont_wr + {4'd0, execute && u_push_cont};
         cont_rd_next   = cont_rd + {4'd0, started == S_CONT};
 
         sweep_ptr_next  = sweep_ptr + {11'd0, sweep_issue};
-        sweep_pipe_next = {sweep_pipe[0], sweep_issue};
-        sweep_held_next = (sweep_held && !dispatching) || u_fl_op == FL_SWEEP_OFF;
+        sweep_pipe_next = {sweep_pipe[2:0], sweep_issue};
+        sweep_held_next = (sweep_held && !(execute && u_dispatch)) || (execute && u_fl_op == FL_SWEEP_OFF);
         epoch_next      = epoch + {3'd0, sweep_wrap && !port_down};
 
         scrub_pending_next = (scrub_pending && started != S_SCRUB) || scrub_tick;
         scrub_ptr_next     = scrub_ptr + {7'd0, started == S_SCRUB};
         scrub_pass_next    = scrub_pass + {3'd0, started == S_SCRUB && scrub_ptr == 8'hFF};
-        cmd_pending_next   = (cmd_pending && !u_clr_cmd) || cmd_valid;
-        rderr_pending_next = (rderr_pending && !u_clr_rderr) || rd_error_valid;
-        rderr_slot_next    = rd_error_valid && (!rderr_pending || u_clr_rderr) ? rd_error_slot : rderr_slot;
+        cmd_pending_next   = (cmd_pending && !(execute && u_clr_cmd)) || cmd_valid;
+        rderr_pending_next = (rderr_pending && !(execute && u_clr_rderr)) || rd_error_valid;
+        rderr_slot_next    = rd_error_valid && (!rderr_pending || (execute && u_clr_rderr)) ? rd_error_slot :
+                             rderr_slot;
     end
 
     // probe intervals of 256 cycles times the configured count
@@ -566,7 +739,7 @@ module admission_copy_lean #(
     // A loaded word comes from the copy's own decoder. Every copy decodes the
     // same held codeword, so only the enables, the address and the arithmetic
     // result, which depend on the copy's register file, are voted.
-    wire        rf_write = u_wmode != WM_NONE;
+    wire        rf_write = execute && u_wmode != WM_NONE;
     wire [1:0]  write_lane = u_wl_c ? {u_wl[1], klass} : u_wl;
     wire        write_all = loading || clearing;
     wire        write_low = u_wmode == WM_LANE12;
@@ -604,27 +777,48 @@ module admission_copy_lean #(
             done_queue[done_wr[3:0]] <= done_slot;
         if (sweep_finding)
             attn_queue[attn_wr[3:0]] <= sweep_slot;
-        if (u_push_cont)
+        if (execute && u_push_cont)
             cont_queue[cont_wr[3:0]] <= conn;
     end
 
     // ========================================================================
     // RAM requests
     // ========================================================================
-    assign table_rd   = u_rd == RD_TABLE;
-    assign tracker_rd = u_rd == RD_TRACKER || sweep_issue;
+    assign table_rd   = execute && u_rd == RD_TABLE;
+    assign tracker_rd = sequencer_read || sweep_issue;
     assign rd_addr    = u_rd == RD_TABLE ? {2'd0, conn, u_rd_word} :
                         u_rd == RD_TRACKER ? operand[11:0] : sweep_ptr;
     assign read_tracker = read_last;
 
-    assign table_wr   = u_wr == WR_TABLE || u_wr == WR_REBUILD;
-    assign tracker_wr = sequencer_write || sweep_fix;
-    assign wr_addr    = sweep_fix ? sweep_slot : u_wr == WR_TABLE ? {2'd0, conn, u_rd_word} : acc[11:0];
-    assign wr_data    = sweep_fix ? word : rf;
+    // Writes leave the copy through a register and reach the RAM in the
+    // next cycle, which is never an execute cycle, so no read meets them.
+    // The sweep writes back only from an execute cycle for that reason.
+    reg        table_write, tracker_write;
+    reg [11:0] write_addr;
+    reg [63:0] write_data;
 
-    assign free_rd    = u_rd == RD_FIFO;
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            table_write   <= 1'b0;
+            tracker_write <= 1'b0;
+        end else begin
+            table_write   <= (execute && (u_wr == WR_TABLE || u_wr == WR_REBUILD)) || burst;
+            tracker_write <= sequencer_write || sweep_fix;
+        end
+
+    always @(posedge clk) begin
+        write_addr <= sweep_fix ? sweep_slot : u_wr == WR_TABLE ? {2'd0, conn, u_rd_word} : acc[11:0];
+        write_data <= sweep_fix ? swept : burst ? 64'd0 : rf;
+    end
+
+    assign table_wr   = table_write;
+    assign tracker_wr = tracker_write;
+    assign wr_addr    = write_addr;
+    assign wr_data    = write_data;
+
+    assign free_rd    = execute && u_rd == RD_FIFO;
     assign free_raddr = free_head[11:0];
-    assign free_wr    = u_push_free;
+    assign free_wr    = (execute && u_push_free) || burst;
     assign free_waddr = free_tail[11:0];
     assign free_wdata = acc[11:0];
 
@@ -633,36 +827,39 @@ module admission_copy_lean #(
     // ========================================================================
     reg [`LEAN_STATE_BITS-1:0] held;
 
+    // all zero but the step after address 0
+    localparam [`LEAN_STATE_BITS-1:0] RESET_STATE = {9'd0, 9'd1, {(`LEAN_STATE_BITS - 18){1'b0}}};
+
     always @(posedge clk or posedge rst)
         if (rst)
-            held <= {`LEAN_STATE_BITS{1'b0}};
+            held <= RESET_STATE;
         else
-            held <= {pc_next, ret_next, acc_next, conn_next, klass_next, ctype_next, kind_next, flags_next,
+            held <= {pc_next, pc_step_next, ret_next, acc_next, conn_next, klass_next, ctype_next, kind_next, flags_next,
                      chunk_next, blocked_next, derr_next, serr_next, ready_next,
                      free_head_next, free_tail_next, done_wr_next, done_rd_next, attn_wr_next, attn_rd_next,
-                     cont_wr_next, cont_rd_next, sweep_ptr_next, !sweep_phase, sweep_pipe_next, epoch_next,
+                     cont_wr_next, cont_rd_next, sweep_ptr_next, phase_next, sweep_pipe_next, epoch_next,
                      prescale_next, interval_next, probe_epoch_next, scrub_pending_next, scrub_ptr_next, scrub_pass_next,
                      cmd_pending_next, rderr_pending_next, rderr_slot_next, linger_next, tracker_rd,
-                     wrote[0], sequencer_write, sweep_held_next};
+                     wrote[1:0], sequencer_write, sweep_held_next, read_pipe[0], sequencer_read || table_rd};
 
     assign state_out = held;
 
     // ========================================================================
     // Outputs
     // ========================================================================
-    assign new_take    = u_take_new;
-    assign ctrl_take   = u_take_ctrl;
-    assign resp_valid  = u_resp;
+    assign new_take    = execute && u_take_new;
+    assign ctrl_take   = execute && u_take_ctrl;
+    assign resp_valid  = execute && u_resp;
     assign resp_word   = {rf[15], rf[11:0], rf[`LE_SEQ], rf[`LE_ORDER], rf[63:48]};
-    assign rel_valid   = u_rel;
+    assign rel_valid   = execute && u_rel;
     assign rel_word    = {rf[11:0], conn, klass, rf[`LE_SEQ], rf[15]};
-    assign probe_valid = u_probe;
+    assign probe_valid = execute && u_probe;
     assign probe_word  = {conn, rf[15:0]};
-    assign cmd_done    = u_cmd_done;
+    assign cmd_done    = execute && u_cmd_done;
     assign cmd_result  = u_result;
-    assign ev_code     = {u_ev[4] && advance, u_ev[3:0]};
-    assign ev_flags    = {sweep_wrap, u_conn_reset,
-                          (loading && word_double) || (u_pop_free && free_double),
-                          (loading && word_single) || (u_pop_free && free_single) || sweep_fix};
+    assign ev_code     = {u_ev[4] && advance && execute, u_ev[3:0]};
+    assign ev_flags    = {sweep_wrap, execute && u_conn_reset,
+                          execute && ((loading && word_double) || (u_pop_free && free_double)),
+                          (execute && ((loading && word_single) || (u_pop_free && free_single))) || sweep_fix};
 
 endmodule

@@ -1,4 +1,3 @@
-rtl/transport/lean_microcode.v
 rtl/transport/lean_microcode_rom.v
 rtl/transport/admission_copy_lean.v
 rtl/transport/transport_engine.v

@@ -2,8 +2,7 @@
 # ============================================================================
 # gen_microcode.py  Microcode assembler for the lean admission engine
 # ============================================================================
-"""Writes lean_microcode.v, lean_microcode_rom.v and lean_entries.vh from the
-program below.
+"""Writes lean_microcode_rom.v and lean_entries.vh from the program below.
 
 Usage: python3 gen_microcode.py [folder]   (default: the folder of this file)
 """
@@ -29,7 +28,7 @@ FIELDS = [
     ("take_new", 1), ("take_ctrl", 1), ("resp", 1), ("rel", 1), ("probe", 1),
     ("cmd_done", 1), ("result", 2), ("ev", 5), ("conn_reset", 1),
     ("hold", 1), ("cond", 6), ("inv", 1), ("target", 9),
-    ("call", 1), ("tail", 1), ("ret", 1), ("retc", 1), ("dispatch", 1),
+    ("call", 1), ("tail", 1), ("ret", 1), ("retc", 1), ("dispatch", 1), ("likely", 1),
 ]
 
 # Fields held in the first block RAM of each copy, 36 bits
@@ -37,10 +36,9 @@ ROM_FIELDS = ["target", "cond", "inv", "ra", "ra_c", "lane", "lane_c", "asrc", "
               "acc_we"]
 
 # Second block RAM: the busiest fields as they are, then one code that
-# numbers the combinations of the sparse fields. The return strobe stays in
-# LUTs, because with it the combinations need a sixth code bit.
+# numbers the combinations of the sparse fields.
 EXTRA_FIELDS = ["op", "msel", "ev", "rd", "wr", "rd_word", "class_ld", "fl_op", "err_clr", "call",
-                "retc"]
+                "retc", "likely", "ret"]
 CODED_FIELDS = ["wa_c", "wl_c", "push_free", "pop_free", "pop_done", "pop_attn", "push_cont",
                 "clr_rderr", "clr_cmd", "chunk_clr", "chunk_inc", "blk_set", "ready_set", "take_new",
                 "take_ctrl", "resp", "probe", "cmd_done", "conn_reset", "tail", "dispatch", "st",
@@ -141,6 +139,9 @@ def v(*parts, **extra):
 # ============================================================================
 # Program
 # ============================================================================
+# Branches marked likely are taken in most events of the upset testbench
+# traffic, and are fetched ahead on their taken side.
+
 # Rebuild after a core reset: every word of both tables zero, every slot free.
 label("rebuild")
 v(clear(ZW))
@@ -180,7 +181,7 @@ label("done")
 v(m("DSLOT"), op("PASS"), acc_we=1, pop_done=1, rd="tracker", err_clr=1)
 v()
 v(load(E0), **br("DERRC", "idle"))
-v(ra=E0, **br("EBUSY", "done_busy"))
+v(ra=E0, likely=1, **br("EBUSY", "done_busy"))
 v(ra=E0, **br("EACKED", "done_acked"))
 v(ev="DONE_UNEXPECT", **goto("idle"))
 label("done_busy")
@@ -234,7 +235,7 @@ v(a(E0, 3), op("SETST", "BUSY"), w(E0, 3))
 v(ra=E0, wr="tracker")
 v(m("ACC"), op("TOPSET"), w(E0, 0))
 v(ra=E0, rel=1, hold=1, cond="RELRDY", ev="RETRANSMIT")
-v(br("KCTRL", "ctrl_advance"))
+v(likely=1, **br("KCTRL", "ctrl_advance"))
 v(goto("idle"))
 
 # Uncorrectable SDRAM read of a slot
@@ -249,7 +250,7 @@ v(goto("closewalk"))
 
 # Register commands
 label("cmd")
-v(conn_ld="cmd", clr_cmd=1, **br("COPEN", "open"))
+v(conn_ld="cmd", clr_cmd=1, likely=1, **br("COPEN", "open"))
 v(br("CCLOSE", "close"))
 v(br("CCFG", "configure"))
 label("cmd_reject")
@@ -260,7 +261,7 @@ v(cmd_done=1, result=2, **goto("idle"))
 label("open")
 v(call=1, target="loadrec")
 v(br("CLOSED", "cmd_reject", inv=True))
-v(br("DRAIN", "open_range", inv=True))
+v(likely=1, **br("DRAIN", "open_range", inv=True))
 v(br("LINGER", "cmd_busy"))
 label("open_range")
 v(call=1, target="range")
@@ -341,7 +342,7 @@ v(a(E0, 2), op("PASS"), acc_we=1)
 v(a(T, 2), op("SUB"), acc_we=1)
 label("ctrl_range")
 v(br("TNAK", "nak"))
-v(a(T, 3), op("SUB"), **br("CARRY", "ack_free"))
+v(a(T, 3), op("SUB"), likely=1, **br("CARRY", "ack_free"))
 label("ctrl_ignored")
 v(ev="CTRL_IGNORED", **goto("ctrl_advance"))
 label("ack_free")
@@ -353,7 +354,7 @@ v(br("DOWN", "ctrl_ignored"))
 v(a(T, 3), op("SUB"), **br("GT", "ctrl_ignored", inv=True))
 v(a(R0, 2, w12=True, cw=True), op("PASS"), acc_we=1)
 label("nak_walk")
-v(a(T, 3), op("DEC"), w(T, 3), **br("AZ", "nak_found"))
+v(a(T, 3), op("DEC"), w(T, 3), likely=1, **br("AZ", "nak_found"))
 v(m("ACC"), rd="tracker", err_clr=1)
 v()
 v(load(E0), **br("DERRC", "closewalk"))
@@ -367,7 +368,7 @@ v(goto("resend"))
 
 label("credit")
 v(a(R3, 1), op("PASS"), acc_we=1)
-v(a(T, 0), op("RSUB"), **br("AHEAD", "credit_set"))
+v(a(T, 0), op("RSUB"), likely=1, **br("AHEAD", "credit_set"))
 v(a(T, 0), op("RSUB"), **br("Z", "ctrl_advance"))
 v(ev="CREDIT_STALE", **goto("ctrl_advance"))
 label("credit_set")
@@ -400,7 +401,7 @@ v(ra=E0, resp=1, ev="ACCEPTED")
 v(op("CLR"), w(E0, 0))
 v(m("NEWL3"), op("PASS"), w(E0, 3))
 v(ra=E0, wr="tracker", **br("DERRC", "new_broken"))
-v(a(R0, 1, w12=True, cw=True), op("PASS"), **br("AZ", "new_empty"))
+v(a(R0, 1, w12=True, cw=True), op("PASS"), likely=1, **br("AZ", "new_empty"))
 v(a(T, 0, w12=True), op("PASS"), w(E1, 0, w12=True))
 v(a(R0, 3, w12=True, cw=True), op("PASS"), acc_we=1)
 v(ra=E1, wr="tracker", **goto("new_tail"))
@@ -419,7 +420,7 @@ v(goto("closewalk"))
 
 label("new_drop")
 v(clear(E0), **br("NEWPAR", "new_parity"))
-v(br("CLOSED", "new_closed"))
+v(likely=1, **br("CLOSED", "new_closed"))
 v(a(R3, 2, w12=True), op("SUB"), **br("CARRY", "new_quota"))
 label("new_lost")
 v(clear(E0))
@@ -433,7 +434,7 @@ v(ra=E0, resp=1, ev="DROP_QUOTA", **goto("idle"))
 
 # Release routine: at most seven first sends per event
 label("release")
-v(chunk_clr=1, retc=1, **br("NOREL", "release"))
+v(chunk_clr=1, retc=1, likely=1, **br("NOREL", "release"))
 label("rel_loop")
 v(br("STOPREL", "rel_stop"))
 v(br("ORDERED", "rel_ordered"))
@@ -443,7 +444,7 @@ label("rel_ordered")
 v(br("HU0", "rel_o0"))
 v(class_ld="one", **goto("rel_try"))
 label("rel_o0")
-v(class_ld="zero", **br("HU1", "rel_try", inv=True))
+v(class_ld="zero", likely=1, **br("HU1", "rel_try", inv=True))
 v(a(R2, 0, w12=True), op("PASS"), rd="tracker", err_clr=1)
 v(a(R2, 1, w12=True), op("PASS"), rd="tracker")
 v(load(E0))
@@ -476,7 +477,7 @@ label("rel_bad")
 v(br("DERRC", "closewalk"))
 v(ret=1)
 label("rel_stop")
-v(retc=1, **br("CHUNK", "release", inv=True))
+v(retc=1, likely=1, **br("CHUNK", "release", inv=True))
 v(retc=1, **br("CANDANY", "release", inv=True))
 v(retc=1, **br("CONT", "release"))
 v(fl_op="SET_CONT", push_cont=1, ret=1)
@@ -492,12 +493,12 @@ v(goto("idle"))
 label("scrub_all")
 v(call=1, target="loadrec")
 label("scrub_post")
-v(br("CLOSED", "scrub_closed"))
+v(likely=1, **br("CLOSED", "scrub_closed"))
 v(br("OPENING", "scrub_stamp"))
 v(call=1, target="release")
 v(br("DOWN", "storerec"))
 v(br("CONT", "storerec"))
-v(br("HUANY", "storerec", inv=True))
+v(likely=1, **br("HUANY", "storerec", inv=True))
 v(br("HU0", "scrub_h0"))
 v(a(R0, 1, w12=True), op("PASS"), **br("AZ", "storerec", inv=True))
 v(goto("scrub_c1"))
@@ -515,7 +516,7 @@ label("scrub_stamp")
 v(br("STAMPEQ", "storerec"))
 v(ra=R3, probe=1, hold=1, cond="PRBRDY", fl_op="STAMP", target="storerec")
 label("scrub_closed")
-v(br("SERR", "idle", inv=True))
+v(likely=1, **br("SERR", "idle", inv=True))
 v(goto("storerec"))
 
 # Continuation of a connection with more to release
@@ -591,7 +592,75 @@ def assemble():
             if not 0 <= value < (1 << width[name]):
                 raise SystemExit("word %d: %s=%d does not fit" % (address, name, value))
             fields[name] = value
+    predict(words)
+    check_loads(words)
+    for address, fields in enumerate(words):
+        if fields.get("cond") == COND["RANGE"] and fields.get("op") != OP["DEC"]:
+            raise SystemExit("word %d: RANGE is tested on a decrement only" % address)
     return words, labels
+
+
+def successors(address, fields):
+    """Next addresses when the condition is true and when it is false."""
+    target = fields.get("target", 0)
+    if fields.get("dispatch"):
+        return None, None
+    if fields.get("hold"):
+        return (target if target else address + 1), address
+    if fields.get("ret"):
+        fall = None
+    else:
+        fall = target if fields.get("call") else address + 1
+    if not fields.get("cond"):
+        return fall, fall
+    taken = None if fields.get("retc") else target
+    if fields["cond"] == COND["ALWAYS"]:
+        return (fall, fall) if fields.get("inv") else (taken, taken)
+    if fields.get("inv"):
+        return fall, taken
+    return taken, fall
+
+
+# A conditional step is fetched ahead on the side it is expected to take: a
+# hold step on its way out, an unconditional jump taken, a branch marked
+# likely taken and any other branch not taken.
+def predict(words):
+    for fields in words:
+        if fields.get("cond") == COND["ALWAYS"] and not fields.get("hold"):
+            fields.setdefault("likely", 1)
+
+
+def expected(address, fields):
+    """The successor that is fetched ahead, or None when both are equal."""
+    true_next, false_next = successors(address, fields)
+    if true_next == false_next:
+        return None
+    if fields.get("hold"):
+        return true_next
+    taken = false_next if fields.get("inv") else true_next
+    fall = true_next if fields.get("inv") else false_next
+    return taken if fields.get("likely") else fall
+
+
+# A step that loads a read word takes the word of the read issued two steps
+# earlier. When the step between them reads as well and reaches the loading
+# step only after a refetch, the loading step would see the newer read.
+def check_loads(words):
+    word_conds = {COND[name] for name in ("DUEW", "BADENT", "SCRUBALL", "FERR")}
+    for address, fields in enumerate(words):
+        if not fields.get("rd"):
+            continue
+        true_next, false_next = successors(address, fields)
+        if true_next == false_next:
+            continue
+        ahead = expected(address, fields)
+        for other in (true_next, false_next):
+            if other is None or other == ahead or other >= len(words):
+                continue
+            step = words[other]
+            if (step.get("wmode") == WMODE["load"] or step.get("msel") == MSEL["FSLOT"] or
+                    step.get("cond") in word_conds):
+                raise SystemExit("word %d: read followed by a refetched load at word %d" % (address, other))
 
 
 def banner(name, text):
@@ -646,39 +715,14 @@ def emit(words, labels, folder):
     if pack(words[0], extra):
         raise SystemExit("word 0 must hold no field of the second block RAM")
 
-    lines = banner("lean_microcode.v", "Control store of the lean engine in LUTs (generated)")
-    lines.append("module lean_microcode (")
-    lines.append("    input  wire [8:0]  pc" + ("," if logic else ""))
-    lines.append(",\n".join("    output reg  %-7s %s" % ("[%d:0]" % (size - 1) if size > 1 else "", name)
-                            for name, size in logic))
-    lines.append(");")
-    lines.append("")
-    lines.append("    always @* begin")
-    for name, size in logic:
-        lines.append("        %-10s = %d'd0;" % (name, size))
-    lines.append("        case (pc)")
-    for address, fields in enumerate(words):
-        body = " ".join("%s = %d'd%d;" % (name, width[name], value)
-                        for name, value in sorted(fields.items())
-                        if name in width and name not in held and value)
-        if not body:
-            continue
-        names = [key for key in labels if labels[key] == address]
-        note = "  // " + ", ".join(names) if names else ""
-        lines.append("            9'd%d: begin %s end%s" % (address, body, note))
-    lines.append("            default: ;")
-    lines.append("        endcase")
-    lines.append("    end")
-    lines.append("")
-    lines.append("endmodule")
-    with open(os.path.join(folder, "lean_microcode.v"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-
+    if logic:
+        raise SystemExit("fields %s are held in no block RAM" % ", ".join(name for name, _ in logic))
     lines = banner("lean_microcode_rom.v", "Control store of the lean engine in block RAM (generated)")
     lines.append("module lean_microcode_rom (")
     lines.append("    input  wire        clk,")
     lines.append("    input  wire        rst,")
     lines.append("    input  wire [8:0]  address,")
+    lines.append("    input  wire        load,")
     ports = ["    output wire %-7s %s" % ("[%d:0]" % (size - 1) if size > 1 else "", name)
              for name, size in rom + extra[:-1]]
     ports += ["    output reg  %-7s %s" % ("[%d:0]" % (size - 1) if size > 1 else "", name)
@@ -688,6 +732,8 @@ def emit(words, labels, folder):
     lines.append("")
     lines.append("    reg [%d:0] store [0:511];" % (bits - 1))
     lines.append("    reg [%d:0] extra_store [0:511];" % (extra_bits - 1))
+    lines.append("    reg [%d:0] control_read;" % (bits - 1))
+    lines.append("    reg [%d:0] extra_read;" % (extra_bits - 1))
     lines.append("    reg [%d:0] control;" % (bits - 1))
     lines.append("    reg [%d:0] extra;" % (extra_bits - 1))
     lines.append("    wire [%d:0] code;" % (code_size - 1))
@@ -698,16 +744,22 @@ def emit(words, labels, folder):
     lines.append("")
     lines += store_lines("extra_store", words, extra)
     lines.append("")
-    lines.append("    always @(posedge clk)")
-    lines.append("        control <= store[address];")
+    lines.append("    always @(posedge clk) begin")
+    lines.append("        control_read <= store[address];")
+    lines.append("        extra_read   <= extra_store[address];")
+    lines.append("    end")
     lines.append("")
-    lines.append("    // The strobes of the second word act outside the copy, so reset clears")
-    lines.append("    // them at once rather than one cycle later through the address.")
+    lines.append("    // The block RAM output is slow, so the word is held in flip-flops and")
+    lines.append("    // taken from there. Reset clears the strobes at once, as they act")
+    lines.append("    // outside the copy.")
     lines.append("    always @(posedge clk or posedge rst)")
-    lines.append("        if (rst)")
-    lines.append("            extra <= %d'd0;" % extra_bits)
-    lines.append("        else")
-    lines.append("            extra <= extra_store[address];")
+    lines.append("        if (rst) begin")
+    lines.append("            control <= %d'd0;" % bits)
+    lines.append("            extra   <= %d'd0;" % extra_bits)
+    lines.append("        end else if (load) begin")
+    lines.append("            control <= control_read;")
+    lines.append("            extra   <= extra_read;")
+    lines.append("        end")
     lines.append("")
     lines.append("    assign {%s} = control;" % ", ".join(name for name, _ in rom))
     lines.append("    assign {%s} = extra;" % ", ".join(name for name, _ in extra))

@@ -7,6 +7,7 @@ module lean_microcode_rom (
     input  wire        clk,
     input  wire        rst,
     input  wire [8:0]  address,
+    input  wire        load,
     output wire [8:0]   target,
     output wire [5:0]   cond,
     output wire         inv,
@@ -30,6 +31,8 @@ module lean_microcode_rom (
     output wire         err_clr,
     output wire         call,
     output wire         retc,
+    output wire         likely,
+    output wire         ret,
     output reg          wa_c,
     output reg          wl_c,
     output reg          push_free,
@@ -60,9 +63,11 @@ module lean_microcode_rom (
 );
 
     reg [35:0] store [0:511];
-    reg [32:0] extra_store [0:511];
+    reg [34:0] extra_store [0:511];
+    reg [35:0] control_read;
+    reg [34:0] extra_read;
     reg [35:0] control;
-    reg [32:0] extra;
+    reg [34:0] extra;
     wire [4:0] code;
 
     integer index;
@@ -327,178 +332,213 @@ module lean_microcode_rom (
 
     initial begin
         for (index = 0; index < 512; index = index + 1)
-            extra_store[index] = 33'd0;
-        extra_store[1] = 33'h80030001;
-        extra_store[2] = 33'h2;
-        extra_store[3] = 33'h3;
-        extra_store[4] = 33'h4040080;
-        extra_store[5] = 33'h44000;
-        extra_store[6] = 33'h48000;
-        extra_store[7] = 33'h4c000;
-        extra_store[9] = 33'h20000000;
-        extra_store[11] = 33'h10000;
-        extra_store[12] = 33'h14000;
-        extra_store[13] = 33'h18000;
-        extra_store[14] = 33'h1c004;
-        extra_store[15] = 33'h10010000;
-        extra_store[16] = 33'h14000;
-        extra_store[17] = 33'h18000;
-        extra_store[18] = 33'h1c000;
-        extra_store[19] = 33'h14080085;
-        extra_store[24] = 33'h1a00000;
-        extra_store[25] = 33'he0000006;
-        extra_store[26] = 33'h20000;
-        extra_store[27] = 33'h20007;
-        extra_store[28] = 33'h16080088;
-        extra_store[32] = 33'h20900;
-        extra_store[33] = 33'h120000000;
-        extra_store[34] = 33'h49;
-        extra_store[35] = 33'h2000;
-        extra_store[36] = 33'ha0000000;
-        extra_store[38] = 33'h40000000;
-        extra_store[39] = 33'ha0000000;
-        extra_store[40] = 33'h80080;
-        extra_store[44] = 33'h40000000;
-        extra_store[46] = 33'h3000;
-        extra_store[48] = 33'h80000000;
-        extra_store[50] = 33'h10000100a;
-        extra_store[51] = 33'h1d00000;
-        extra_store[52] = 33'he000000b;
-        extra_store[53] = 33'h20000;
-        extra_store[54] = 33'hc0000000;
-        extra_store[55] = 33'h160000c;
-        extra_store[58] = 33'h1808008d;
-        extra_store[63] = 33'h4a;
-        extra_store[65] = 33'he;
-        extra_store[68] = 33'h1f0000f;
-        extra_store[69] = 33'h10;
-        extra_store[70] = 33'h40;
-        extra_store[74] = 33'h40;
-        extra_store[79] = 33'hc000000;
-        extra_store[80] = 33'he000000;
-        extra_store[81] = 33'h8000000;
-        extra_store[82] = 33'hbb00311;
-        extra_store[83] = 33'haa000000;
-        extra_store[84] = 33'hac000000;
-        extra_store[85] = 33'hae000000;
-        extra_store[87] = 33'h40;
-        extra_store[89] = 33'h1c00011;
-        extra_store[90] = 33'h40;
-        extra_store[92] = 33'h40;
-        extra_store[93] = 33'hc000000;
-        extra_store[94] = 33'he000000;
-        extra_store[95] = 33'ha000011;
-        extra_store[96] = 33'h52;
-        extra_store[97] = 33'h2000;
-        extra_store[98] = 33'h40;
-        extra_store[99] = 33'h3000;
-        extra_store[101] = 33'h200;
-        extra_store[102] = 33'h4;
-        extra_store[103] = 33'ha0000020;
-        extra_store[104] = 33'h80080;
-        extra_store[105] = 33'ha0000013;
-        extra_store[107] = 33'h13;
-        extra_store[108] = 33'h20001;
-        extra_store[109] = 33'he0000014;
-        extra_store[110] = 33'h20000;
-        extra_store[111] = 33'h20;
-        extra_store[112] = 33'h3200;
-        extra_store[114] = 33'h15;
-        extra_store[115] = 33'h100;
-        extra_store[117] = 33'h40000000;
-        extra_store[118] = 33'h60000000;
-        extra_store[121] = 33'h80080;
-        extra_store[125] = 33'h40000000;
-        extra_store[127] = 33'h40000000;
-        extra_store[128] = 33'h1900000;
-        extra_store[129] = 33'h40;
-        extra_store[132] = 33'h40000000;
-        extra_store[134] = 33'ha0000000;
-        extra_store[135] = 33'h80080;
-        extra_store[139] = 33'h80080;
-        extra_store[145] = 33'h60000000;
-        extra_store[146] = 33'h60000000;
-        extra_store[147] = 33'h1e00000;
-        extra_store[149] = 33'h52;
-        extra_store[152] = 33'h1800000;
-        extra_store[153] = 33'h1900000;
-        extra_store[154] = 33'h1700000;
-        extra_store[155] = 33'h400c0016;
-        extra_store[156] = 33'h80080;
-        extra_store[157] = 33'h12000017;
-        extra_store[160] = 33'h20000000;
-        extra_store[162] = 33'h80000013;
-        extra_store[163] = 33'hc0000000;
-        extra_store[165] = 33'h1000018;
-        extra_store[166] = 33'h120000000;
-        extra_store[167] = 33'h2000000;
-        extra_store[168] = 33'h20000;
-        extra_store[172] = 33'h20000;
-        extra_store[173] = 33'h13;
-        extra_store[174] = 33'h13;
-        extra_store[175] = 33'h80000013;
-        extra_store[176] = 33'h619;
-        extra_store[177] = 33'h52;
-        extra_store[182] = 33'h40000000;
-        extra_store[184] = 33'h1300018;
-        extra_store[185] = 33'h1400018;
-        extra_store[186] = 33'h1100018;
-        extra_store[187] = 33'h1200018;
-        extra_store[188] = 33'h3a;
-        extra_store[191] = 33'h2000;
-        extra_store[192] = 33'h3000;
-        extra_store[194] = 33'h3000;
-        extra_store[195] = 33'h2000;
-        extra_store[196] = 33'h80080;
-        extra_store[197] = 33'h80000;
-        extra_store[201] = 33'h40002000;
-        extra_store[202] = 33'h3000;
-        extra_store[203] = 33'h80080;
-        extra_store[207] = 33'h40000000;
-        extra_store[208] = 33'h60000000;
-        extra_store[209] = 33'h40000000;
-        extra_store[212] = 33'h40000000;
-        extra_store[213] = 33'he000000b;
-        extra_store[215] = 33'h20019;
-        extra_store[216] = 33'h40000700;
-        extra_store[218] = 33'h150001b;
-        extra_store[219] = 33'h3c;
-        extra_store[223] = 33'h20;
-        extra_store[224] = 33'h20;
-        extra_store[225] = 33'h20;
-        extra_store[226] = 33'h51d;
-        extra_store[227] = 33'h4c080;
-        extra_store[231] = 33'h40;
-        extra_store[234] = 33'h40;
-        extra_store[242] = 33'h40000000;
-        extra_store[247] = 33'h40000000;
-        extra_store[249] = 33'h81e;
-        extra_store[252] = 33'h452;
-        extra_store[253] = 33'h2000;
-        extra_store[254] = 33'ha0000900;
-        extra_store[255] = 33'h80000;
-        extra_store[256] = 33'ha0000080;
-        extra_store[257] = 33'h80000;
-        extra_store[258] = 33'h80000000;
-        extra_store[261] = 33'h20001;
-        extra_store[262] = 33'he0000014;
-        extra_store[263] = 33'h20000;
-        extra_store[265] = 33'h80000;
+            extra_store[index] = 35'd0;
+        extra_store[1] = 35'h2000c0001;
+        extra_store[2] = 35'h42;
+        extra_store[3] = 35'h3;
+        extra_store[4] = 35'h10100200;
+        extra_store[5] = 35'h110000;
+        extra_store[6] = 35'h120000;
+        extra_store[7] = 35'h130000;
+        extra_store[9] = 35'h80000020;
+        extra_store[11] = 35'h40000;
+        extra_store[12] = 35'h50000;
+        extra_store[13] = 35'h60000;
+        extra_store[14] = 35'h70024;
+        extra_store[15] = 35'h40040000;
+        extra_store[16] = 35'h50000;
+        extra_store[17] = 35'h60000;
+        extra_store[18] = 35'h70040;
+        extra_store[19] = 35'h50200205;
+        extra_store[22] = 35'h40;
+        extra_store[24] = 35'h6800040;
+        extra_store[25] = 35'h380000006;
+        extra_store[26] = 35'h80040;
+        extra_store[27] = 35'h80047;
+        extra_store[28] = 35'h58200208;
+        extra_store[32] = 35'h82400;
+        extra_store[33] = 35'h480000000;
+        extra_store[34] = 35'h109;
+        extra_store[35] = 35'h8000;
+        extra_store[36] = 35'h280000000;
+        extra_store[38] = 35'h100000000;
+        extra_store[39] = 35'h280000000;
+        extra_store[40] = 35'h200200;
+        extra_store[44] = 35'h100000000;
+        extra_store[45] = 35'h40;
+        extra_store[46] = 35'hc000;
+        extra_store[47] = 35'h40;
+        extra_store[48] = 35'h200000000;
+        extra_store[49] = 35'h40;
+        extra_store[50] = 35'h40000400a;
+        extra_store[51] = 35'h7400000;
+        extra_store[52] = 35'h38000000b;
+        extra_store[53] = 35'h80000;
+        extra_store[54] = 35'h300000000;
+        extra_store[55] = 35'h580000c;
+        extra_store[56] = 35'h40;
+        extra_store[57] = 35'h40;
+        extra_store[58] = 35'h6020020d;
+        extra_store[63] = 35'h10a;
+        extra_store[64] = 35'h40;
+        extra_store[65] = 35'h4e;
+        extra_store[68] = 35'h7c0004f;
+        extra_store[69] = 35'h50;
+        extra_store[70] = 35'h100;
+        extra_store[72] = 35'h40;
+        extra_store[74] = 35'h100;
+        extra_store[79] = 35'h30000000;
+        extra_store[80] = 35'h38000000;
+        extra_store[81] = 35'h20000000;
+        extra_store[82] = 35'h2ec00c51;
+        extra_store[83] = 35'h2a8000000;
+        extra_store[84] = 35'h2b0000000;
+        extra_store[85] = 35'h2b8000000;
+        extra_store[86] = 35'h20;
+        extra_store[87] = 35'h100;
+        extra_store[89] = 35'h7000051;
+        extra_store[90] = 35'h100;
+        extra_store[92] = 35'h100;
+        extra_store[93] = 35'h30000000;
+        extra_store[94] = 35'h38000000;
+        extra_store[95] = 35'h28000011;
+        extra_store[96] = 35'h112;
+        extra_store[97] = 35'h8000;
+        extra_store[98] = 35'h100;
+        extra_store[99] = 35'hc000;
+        extra_store[100] = 35'h40;
+        extra_store[101] = 35'h800;
+        extra_store[102] = 35'h44;
+        extra_store[103] = 35'h280000080;
+        extra_store[104] = 35'h200200;
+        extra_store[105] = 35'h280000013;
+        extra_store[107] = 35'h13;
+        extra_store[108] = 35'h80041;
+        extra_store[109] = 35'h380000014;
+        extra_store[110] = 35'h80040;
+        extra_store[111] = 35'h80;
+        extra_store[112] = 35'hc800;
+        extra_store[113] = 35'h40;
+        extra_store[114] = 35'h15;
+        extra_store[115] = 35'h400;
+        extra_store[117] = 35'h100000000;
+        extra_store[118] = 35'h180000000;
+        extra_store[120] = 35'h40;
+        extra_store[121] = 35'h200200;
+        extra_store[125] = 35'h100000000;
+        extra_store[127] = 35'h100000040;
+        extra_store[128] = 35'h6400040;
+        extra_store[129] = 35'h100;
+        extra_store[130] = 35'h40;
+        extra_store[132] = 35'h100000000;
+        extra_store[134] = 35'h280000040;
+        extra_store[135] = 35'h200200;
+        extra_store[138] = 35'h40;
+        extra_store[139] = 35'h200200;
+        extra_store[143] = 35'h40;
+        extra_store[145] = 35'h180000040;
+        extra_store[146] = 35'h180000000;
+        extra_store[147] = 35'h7800040;
+        extra_store[149] = 35'h112;
+        extra_store[152] = 35'h6000040;
+        extra_store[153] = 35'h6400040;
+        extra_store[154] = 35'h5c00040;
+        extra_store[155] = 35'h100300016;
+        extra_store[156] = 35'h200200;
+        extra_store[157] = 35'h48000017;
+        extra_store[160] = 35'h80000000;
+        extra_store[162] = 35'h200000013;
+        extra_store[163] = 35'h300000000;
+        extra_store[165] = 35'h4000018;
+        extra_store[166] = 35'h480000000;
+        extra_store[167] = 35'h8000000;
+        extra_store[168] = 35'h80000;
+        extra_store[169] = 35'h40;
+        extra_store[172] = 35'h80040;
+        extra_store[173] = 35'h13;
+        extra_store[174] = 35'h13;
+        extra_store[175] = 35'h200000013;
+        extra_store[176] = 35'h1819;
+        extra_store[177] = 35'h112;
+        extra_store[179] = 35'h40;
+        extra_store[181] = 35'h40;
+        extra_store[182] = 35'h100000000;
+        extra_store[184] = 35'h4c00058;
+        extra_store[185] = 35'h5000058;
+        extra_store[186] = 35'h4400058;
+        extra_store[187] = 35'h4800058;
+        extra_store[188] = 35'hda;
+        extra_store[191] = 35'h8000;
+        extra_store[192] = 35'hc040;
+        extra_store[194] = 35'hc040;
+        extra_store[195] = 35'h8040;
+        extra_store[196] = 35'h200200;
+        extra_store[197] = 35'h200000;
+        extra_store[201] = 35'h100008000;
+        extra_store[202] = 35'hc000;
+        extra_store[203] = 35'h200200;
+        extra_store[207] = 35'h100000000;
+        extra_store[208] = 35'h180000000;
+        extra_store[209] = 35'h100000000;
+        extra_store[212] = 35'h100000000;
+        extra_store[213] = 35'h38000000b;
+        extra_store[215] = 35'h80019;
+        extra_store[216] = 35'h100001c00;
+        extra_store[218] = 35'h540001b;
+        extra_store[219] = 35'h9c;
+        extra_store[220] = 35'h40;
+        extra_store[222] = 35'h20;
+        extra_store[223] = 35'hc0;
+        extra_store[224] = 35'h80;
+        extra_store[225] = 35'h80;
+        extra_store[226] = 35'h143d;
+        extra_store[227] = 35'h130200;
+        extra_store[230] = 35'h40;
+        extra_store[231] = 35'h100;
+        extra_store[232] = 35'h40;
+        extra_store[234] = 35'h100;
+        extra_store[237] = 35'h40;
+        extra_store[240] = 35'h40;
+        extra_store[242] = 35'h100000000;
+        extra_store[245] = 35'h40;
+        extra_store[247] = 35'h100000000;
+        extra_store[249] = 35'h201e;
+        extra_store[250] = 35'h40;
+        extra_store[251] = 35'h40;
+        extra_store[252] = 35'h1112;
+        extra_store[253] = 35'h8000;
+        extra_store[254] = 35'h280002400;
+        extra_store[255] = 35'h200000;
+        extra_store[256] = 35'h280000200;
+        extra_store[257] = 35'h200000;
+        extra_store[258] = 35'h200000000;
+        extra_store[261] = 35'h80041;
+        extra_store[262] = 35'h380000014;
+        extra_store[263] = 35'h80000;
+        extra_store[265] = 35'h200040;
+        extra_store[267] = 35'h40;
+        extra_store[269] = 35'h40;
     end
 
-    always @(posedge clk)
-        control <= store[address];
+    always @(posedge clk) begin
+        control_read <= store[address];
+        extra_read   <= extra_store[address];
+    end
 
-    // The strobes of the second word act outside the copy, so reset clears
-    // them at once rather than one cycle later through the address.
+    // The block RAM output is slow, so the word is held in flip-flops and
+    // taken from there. Reset clears the strobes at once, as they act
+    // outside the copy.
     always @(posedge clk or posedge rst)
-        if (rst)
-            extra <= 33'd0;
-        else
-            extra <= extra_store[address];
+        if (rst) begin
+            control <= 36'd0;
+            extra   <= 35'd0;
+        end else if (load) begin
+            control <= control_read;
+            extra   <= extra_read;
+        end
 
     assign {target, cond, inv, ra, ra_c, lane, lane_c, asrc, wmode, wa, wl, acc_we} = control;
-    assign {op, msel, ev, rd, wr, rd_word, class_ld, fl_op, err_clr, call, retc, code} = extra;
+    assign {op, msel, ev, rd, wr, rd_word, class_ld, fl_op, err_clr, call, retc, likely, ret, code} = extra;
 
     // Sparse fields
     always @* begin

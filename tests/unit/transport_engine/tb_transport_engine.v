@@ -399,7 +399,7 @@ module tb_transport_engine;
 
         // credit opens and releases the request
         send_ctrl(2'd2, 1'b1, 8'd1, 16'd1, 16'd1);
-        idle(40);
+        idle(100);
         check(rel_count == releases_before + 1 && rel_class_log[rel_count-1] == 1'b0 &&
               rel_seq_log[rel_count-1] == 16'd0, "request released after open");
 
@@ -422,12 +422,12 @@ module tb_transport_engine;
         send_new(8'd1, 1'b0, 11'd50, 1'b0);
         wait_responses;
         check(resp_accept_log[resp_count-1] && resp_seq_log[resp_count-1] == 16'd1, "ack frees for quota");
-        idle(40);
+        idle(100);
 
         // more credit releases the waiting data packet
         releases_before = rel_count;
         send_ctrl(2'd2, 1'b1, 8'd1, 16'd2, 16'd1);
-        idle(60);
+        idle(150);
         check(rel_count == releases_before + 1 && rel_class_log[rel_count-1] == 1'b1 &&
               rel_seq_log[rel_count-1] == 16'd1, "credit releases the waiting packet");
 
@@ -442,7 +442,7 @@ module tb_transport_engine;
         idle(60);
         check(rel_count == releases_before, "ordered request waits behind data");
         send_ctrl(2'd2, 1'b1, 8'd2, 16'd1, 16'd7);
-        idle(80);
+        idle(200);
         check(rel_count == releases_before + 2 && rel_conn_log[releases_before] == 8'd2 &&
               rel_class_log[releases_before] == 1'b1 && rel_class_log[releases_before+1] == 1'b0,
               "ordered release in arrival order");
@@ -557,7 +557,7 @@ module tb_transport_engine;
         rd_error_slot  = resp_slot_log[first];
         @(negedge clk);
         rd_error_valid = 1'b0;
-        idle(60);
+        idle(150);
         check(conn_resets == count + 1, "read error resets the connection");
         send_new(8'd31, 1'b0, 11'd10, 1'b0);
         wait_responses;
@@ -583,7 +583,7 @@ module tb_transport_engine;
         broken_armed = 1'b1;
         dut.tracker_table.memory[slot_data] = dut.tracker_table.memory[slot_data] ^ 72'h4000_0010;
         index = 0;
-        while (conn_resets == count && index < 30000) begin
+        while (conn_resets == count && index < 80000) begin
             @(posedge clk);
             index = index + 1;
         end
@@ -591,20 +591,20 @@ module tb_transport_engine;
         releases_before = rel_count;
         send_new(8'd41, 1'b1, 11'd60, 1'b0);
         wait_responses;
-        idle(60);
+        idle(150);
         check(resp_accept_log[resp_count-1] && rel_count == releases_before + 1 &&
               rel_conn_log[rel_count-1] == 8'd41, "other connection continues after tracker double error");
         send_new(8'd40, 1'b1, 11'd10, 1'b0);
         wait_responses;
         check(!resp_accept_log[resp_count-1], "owner closed after tracker double error");
-        idle(9000);
+        idle(20000);
         run_command(2'd1, 8'd40, 16'd23, 1'b0, 13'd8, 16'd8, 16'd8);
         check(last_result == 2'd0, "owner opens again after tracker purge");
         send_ctrl(2'd2, 1'b1, 8'd40, 16'd8, 16'd23);
         releases_before = rel_count;
         send_new(8'd40, 1'b1, 11'd10, 1'b0);
         wait_responses;
-        idle(60);
+        idle(150);
         check(resp_accept_log[resp_count-1] && rel_count == releases_before + 1,
               "owner runs again after tracker purge");
 
