@@ -62,41 +62,41 @@ needs 20 rather than 16. The LUT total of the estimates is 61% of the device.
 =====================
 
 The full design was synthesized with ``make synth`` and packed with ``make
-pack`` on commit f5cb3f1 (Full-Design Synthesis and Pack, Section 1). The
+pack`` on commit 2cf009d (Full-Design Synthesis and Pack, Section 1). The
 following table gives the figures of the pack.
 
 ============  =======  =======  =====
 Resource         Used   Device    Use
 ============  =======  =======  =====
-TRELLIS_COMB   73,830   83,640  88.3%
-TRELLIS_FF     36,624   83,640    44%
+TRELLIS_COMB   77,584   83,640  92.8%
+TRELLIS_FF     42,852   83,640    51%
 DP16KD            196      208    94%
 TRELLIS_IO        202      365    55%
 EHXPLLL             3        4    75%
 ============  =======  =======  =====
 
-Each engine copy takes 2,076 cells and two control-store block RAMs, a
-port's engine and tracker about 6,400 LUT sites and 30 EBRs. The engines of the earlier designs took 149% (wide sequencer) and
+Each engine copy takes 2,882 cells and two control-store block RAMs, a
+port's engine and tracker about 7,400 LUT sites and 30 EBRs. The engines of the earlier designs took 149% (wide sequencer) and
 169% (pipeline) of the device together with the rest. Adders and comparators
 of up to 14 bits are built from LUTs, because on carry chains nextpnr added
 about 3,300 feed-in and feed-out cells for them (98.7% of the LUT sites before
-this). Of the 73,830 LUT sites, 6,588 hold the 1,098 distributed RAMs (six
+this). Of the 77,584 LUT sites, 6,588 hold the 1,098 distributed RAMs (six
 sites each). The 196 EBRs exceed the 192 of Section 1.1
 by the two event counter RAMs of the register block and the scrubber (2 EBRs
 each), for which the estimate gives none.
 
 Most units exceed the estimate of the requirement. The following table gives
 each unit synthesized with its hierarchy kept (``make area`` on commit
-e40230c), in LUT sites (LUT4, two per CCU2C and six per DPR16X4), beside its
+2cf009d), in LUT sites (LUT4, two per CCU2C and six per DPR16X4), beside its
 estimate.
 
 ========================================  =====  ========  =========
 Unit                                      Count  Estimate  LUT sites
 ========================================  =====  ========  =========
-admission engine and tracker              4      6,300         6,550
+admission engine and tracker              4      6,300         7,436
 front-end link receiver                   8      700           1,540
 Ethernet MAC with IP/UDP framing          4      3,000         2,902
-port datapath (staging and scheduler)     4      600           2,057
+port datapath (staging and scheduler)     4      600           2,044
 packet builder                            4      (none)          639
 SDRAM controller with ECC                 2      1,900         2,696
 register block (configuration, counters)  1      (none)        5,613

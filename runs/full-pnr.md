@@ -93,3 +93,15 @@ Two diagnostic runs of seed 1 with router2 and its congestion maps (`--router2-h
 The stripes hold the twelve copies and the voting between them, and with the regions they carry 40% more congestion than the rest of the device. Without the regions the overuse fell further, to about 50,000 wires, but it also stopped falling after the sixth iteration and rose again, so the regions add to the congestion but the density of the whole device is what stops the router. The heap placer without the regions, unlike with them, legalised the design in each of its first ten iterations (legal wirelength 2.88 M) before it was stopped, so its failure is due to the regions. The most congested single nets are the high-fanout resets on general routing (`core_rst`, `core_rst_tmr[0..2]`, `link_rst`, the MAC configuration reset), each with several hundred overused wires.
 
 Three ways forward follow from this. The LUT count must come down further, towards 85 to 90% of the sites, so that the placer keeps the stripes and the router has room. The heap placer with the regions also failed with a density target of 0.9. The resets of high fanout can move to spare global networks (13 of 56 DCCAs are in use). The stripes can be shaped so that the voted state crosses a shorter distance. The hold check (`flow/check_hold.py`) was therefore run only on the small designs of its test and on the frame FIFO alone, which met hold with 453 ps of slack at the worst of 1,981 clocked inputs.
+
+## 5. Full design at 88% of the LUT sites
+
+The netlist of commit f5cb3f1 (73,830 TRELLIS_COMB, 88.3%) was placed with the flow of commits e6d83d3 to 8b71f18, which changed three things. Four clocks that reach only clock pins (reg_clk, the watchdog clock, eth_tx_clk90 and the SDRAM capture clock) get their own DCCA in `readout_top`, because nextpnr routes the clocks it buffers itself first and only global networks 0 to 7 reach block-RAM clock pins. The earlier logs showed core_clk, eth_tx_clk, fe_clk and sdram_clk left on general routing. With the change all twelve clocks are on global networks (0 to 7 for the eight that drive block RAM, 8 to 11 for the rest), which `flow/check_globals.py` checks in every run. The stripes became six columns wide and run the full height, with the copies of two ports interleaved (Specification, Section 10). And the pre-route script `flow/preroute.py` moves copy LUTs that the static placer left outside their stripe back in, to a free site or by a swap with a plain LUT, before `flow/check_regions.py` checks the placement.
+
+| Run                 | Placer and options                        | Placement                                              | Routing (router2) |
+|---------------------|-------------------------------------------|--------------------------------------------------------|-------------------|
+| seeds 1 to 3        | static                                    | legal after about 15 minutes of global placement and 25 of refinement, 1,353 to 1,602 copy LUTs outside their stripe, all moved back by the pre-route script (seed 2: 1,436, seed 3: 1,353), region check passed | overused wires about 136,000, 105,000 and 89,000 in the first three iterations, then 75,000 to 85,000 up to iteration 7, 2 to 5 minutes each; stopped |
+| seed 1              | static, `--no-tmdriv`                     | block-RAM overlap stayed at 20.4% for 11,600 iterations; stopped | - |
+| seed 1              | heap                                      | stopped at the carry cell `$nextpnr_CCU2C_170` that nextpnr had added to a copy's chain without a region; the pre-place script now gives such cells the region of their chain | - |
+
+After placement of seed 2 nextpnr estimated core_clk at 27.7 MHz (one-cycle engine steps), eth_tx_clk 74.1, fe_clk 86.7, sdram_clk 118.0 (met), the RGMII receive clocks 77.5 to 107.5 and reg_clk 104.7 MHz (met). In the placement of seed 3, 7,517 of the 10,455 logic tiles had all eight LUTs in use, so the static placer fills most tiles to the brim and leaves the router no slack inside them. The machine that ran these placements was replaced before the heap placer had run with the carry-cell fix, so their logs are lost and only these figures remain.

@@ -102,6 +102,20 @@ RESULT PASS
 
 `tests/top/check_rates.py` fails the case unless it offers at least 97% of 317.2 MB/s and every port delivers all its bytes at 97% of its offered rate or more. On the figures of the full case above it fails as it must (`the case offered 295.9 MB/s, below 97% of 317.2`).
 
-## 5. Not run
+## 5. Two-cycle engine steps
+
+With the two-cycle micro-steps of commit 2cf009d the engine takes about 2.2 times as many cycles per event (Specification, Section 3.4). The short case and the long cases ran again on that RTL under Verilator, with the following results.
+
+| Case       | Checks               | Delivered                                   |
+|------------|----------------------|---------------------------------------------|
+| short      | 45 passed, 0 failed  | every payload once and in order; also 45 passed with the engine model |
+| dr01       | 43 passed, 0 failed  | 800 frames in 748 packets                   |
+| retransmit | 35 passed, 0 failed  | 480 frames in 424 packets                   |
+| stall      | 43 passed, 0 failed  | 960 frames in 901 packets, no frame lost to a full link FIFO |
+| rate       | 44 passed, 0 failed  | offered 317.2 MB/s, delivered 316.1 MB/s (79.0 to 79.1 MB/s per port) |
+
+The full case was not run again on this RTL.
+
+## 6. Not run
 
 The four-state run under Icarus (about 1.5 us of simulated time per second, so the short case would take 20 to 30 minutes), the run on the synthesized netlist and line coverage were not run. The replay does not check timeouts, because the trace has no SWEEP lines, and slot numbers are checked for ownership only (`--alloc any`).
