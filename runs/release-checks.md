@@ -201,6 +201,12 @@ the smaller frame FIFO, SDRAM controller, MAC and port datapath and the new
 clock buffers. `make fourstate` passed with 13 checks and no failure in 617 s,
 and `make coverage` gave 2,943 of 3,160 lines, 93.1%.
 
+### 3.6 Repeat on commit 262d30e
+
+Both checks ran again on a clean export of commit 262d30e, whose engine takes
+two cycles per micro-step. `make fourstate` passed with 13 checks and no
+failure in 588 s, and `make coverage` gave 3,068 of 3,271 lines, 93.8%.
+
 ## 4. Netlist smoke test
 
 `make netlist-smoke` runs `tests/netlist/run_netlist.sh` on the netlist of
@@ -225,6 +231,7 @@ gives the runs.
 | 5737095           | 32 passed, 0 failed  | 662 s   | 208 s |
 | 7cc5222           | 33 passed, 0 failed  | 696 s   | 219 s |
 | 8b71f18           | 33 passed, 0 failed  | 598 s   | 249 s |
+| 262d30e           | 33 passed, 0 failed  | 573 s   | 169 s |
 
 The run on 7cc5222 includes the link overflow check of the testbench, hence one more check. On b8892f2 the engine traces and delivery logs were identical, cycle for
 cycle, to an RTL run with the same stimulus. The generated evaluation code is
