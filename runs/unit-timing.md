@@ -138,9 +138,13 @@ Setting `REGISTER_OUTPUT` to 1 on the staging RAM and adding one cycle to the se
 
 ## 5. Not run or not checked
 
-Hold was not reported by nextpnr in any of these runs and was not checked. The DELAYF and IDDRX2F of the link receiver and the `fe_eclk` domain were not timed, because stand-ins replace them. The IDDRX1F and ODDRX1F timing of the MAC pads and the RGMII interface budget were not checked by these runs. The MAC harness and its LPF are not in the repository, so the MAC figures cannot be rerun from a checkout. The SDRAM controller `core_clk` figure was run at 133 MHz rather than 120 MHz, because its script sets one frequency for every clock. For the link receiver, ABC aborted in its `&mfs` step (assertion in `Abc_LitIsCompl`) and yosys went on with the netlist that ABC had written after `&if`, so that netlist lacks the `&mfs` optimization. No seed other than 1 and 2 was run, and no RTL change was tried.
+Hold was not reported by nextpnr in any of these runs and was not checked. The DELAYF and IDDRX2F of the link receiver and the `fe_eclk` domain were not timed, because stand-ins replace them. The IDDRX1F and ODDRX1F timing of the MAC pads and the RGMII interface budget were not checked by these runs. In the harness of Section 7 the three internal clocks enter on separate pins, so `eth_tx_clk90` has no phase relation to `eth_tx_clk` and the TXC output is not timed against the data.
 
-## After the fixes
+The MAC figures of Section 2 came from a harness that was not kept, and they cannot be rerun. The harness of Section 7 (`tests/unit/eth_mac/eth_mac_timing.v` with its LPF) and its script `tests/unit/eth_mac/harness_timing.sh` are in the repository and rerun from a checkout. The pin sites and clock sources of the earlier harness were not recorded, so the MAC rows of Sections 2 and 7 compare two different harnesses.
+
+The SDRAM controller `core_clk` figure was run at 133 MHz rather than 120 MHz in both sections, because its script sets one frequency for every clock. That script also synthesizes with `-abc9` and without the LUT adders of the other units. For the link receiver in Section 2, ABC aborted in its `&mfs` step (assertion in `Abc_LitIsCompl`) and yosys went on with the netlist that ABC had written after `&if`, so that netlist lacks the `&mfs` optimization. The abort did not recur on the RTL of Section 7. No seed other than 1 and 2 was run, and apart from the fixes of Section 6 no RTL change was tried.
+
+## 6. After the fixes
 
 Two of the causes above were removed and the units timed again with seed 1 only. The datapath's staging RAM output is now registered with a two-stage read, its decoded descriptors are registered, and the slot lookup left the eviction path. The frame FIFO's pointer agreement check is registered.
 
@@ -151,3 +155,112 @@ Two of the causes above were removed and the units timed again with seed 1 only.
 | frame_fifo_async | rd_clk | 137.42          | 133.40         | 167    | 125  |
 
 The datapath now meets its real clock alone but not the one-third margin; its worst path runs from the release queue head through the slot lookup to the scheduler's state. The FIFO alone kept its figure, so the MAC receive side, where the FIFO's write side was the worst path at 116 MHz, was not timed again and remains a listed weakness.
+
+## 7. Current RTL
+
+### 7.1 Method
+
+The units were timed again on the RTL of commit e6395d5. Since Section 2 the frame FIFO decodes its descriptors with the data decoder (c9cb4d3), the SDRAM controller has narrower counters and a request queue in flip-flops (4fca31b), the MAC forms the IPv4 checksum byte-serially (23f46e7), and the port datapath keeps one output word per path (f5cb3f1). Since commit 411fa7d, `flow/ooc_unit.sh` also builds adders and comparators up to 14 bits from LUTs, as the full-design synthesis does. The five units of Section 1 were run with the same commands and targets for seeds 1 and 2. The SDRAM controller was run by `tests/unit/sdram_controller/ooc_timing.sh` once per seed, so its `core_clk` was again held to 133 MHz.
+
+The MAC was run in the harness `eth_mac_timing` of commit 3508c3a by `tests/unit/eth_mac/harness_timing.sh`. The harness drives the core-side buses of one `eth_mac` from a 192-bit configuration shift register and an 80-bit LFSR, both fed from one input pin, and registers the 57 output bits before folding them into one flip-flop. Its LPF gives the twelve RGMII pins the port-0 sites and I/O standards of the project LPF, all in bank 0, with RXC on PCLKT0_0. The internal clocks `core_clk`, `eth_tx_clk` and `eth_tx_clk90` stand in for the PLL outputs and enter on PCLKT0_1, PCLKT1_0 and PCLKT1_1, which are free because the harness holds port 0 alone. The script synthesizes the harness as `flow/synth.sh` synthesizes the full design, places and routes both seeds in context, and prints the post-route figure of every clock. It exits with 1 when nextpnr fails or a clock has no figure, and with 2 when a target is missed.
+
+The script was seen to fail on two broken inputs. With the RXC site changed to a pin that does not exist, nextpnr stopped while packing and the script exited with 1.
+
+    seed 1: ERROR: IO pin 'rgmii_rxc$tr_io' constrained to pin 'Z99', which does not exist for package 'CABGA756'.
+    seed 1: nextpnr exit status 125
+
+In a copy of the harness whose receiver was clocked from `eth_tx_clk`, the receive clock had no figure and the script exited with 1.
+
+    clock               seed 1    target
+    eth_tx_clk     136.46 miss    167.00
+    rgmii_rxc             none         -
+    core_clk       108.42 miss    120.00
+
+### 7.2 Results
+
+The following table gives the post-route maximum frequencies in MHz, marked as in Section 2. The MAC receive clock is the RXC net `rgmii_rxc`, which is `eth_rx_clk` inside the MAC.
+
+| Unit             | Clock                  | Seed 1        | Seed 2        | Target           | Real |
+|------------------|------------------------|---------------|---------------|------------------|------|
+| frame_fifo_async | wr_clk                 | 161.00 *miss* | 167.64        | 167              | 125  |
+| frame_fifo_async | rd_clk                 | 140.49 *miss* | 137.46 *miss* | 167              | 125  |
+| fe_link_receiver | fe_clk                 | 160.85        | 154.97        | 133              | 100  |
+| fe_link_receiver | core_clk               | 138.26        | 150.15        | 120              | 90   |
+| packet_builder   | core_clk               | 146.13        | 149.43        | 120              | 90   |
+| port_datapath    | core_clk               | 106.76 *miss* | 105.42 *miss* | 120              | 90   |
+| core_registers   | core_clk               | 144.57        | 137.36        | 120              | 90   |
+| core_registers   | reg_clk                | 155.52        | 180.60        | 67               | 50   |
+| sdram_controller | sdram_clk              | 143.18        | 140.29        | 133              | 100  |
+| sdram_controller | core_clk               | 136.91        | 137.57        | 120 (run at 133) | 90   |
+| sdram_controller | sdram_capture_clk      | 1282.05       | 1282.05       | 133              | 100  |
+| eth_mac harness  | eth_tx_clk             | 127.39 *miss* | 133.99 *miss* | 167              | 125  |
+| eth_mac harness  | eth_rx_clk (rgmii_rxc) | 143.23 *miss* | 148.61 *miss* | 167              | 125  |
+| eth_mac harness  | core_clk               | 109.54 *miss* | 118.61 *miss* | 120              | 90   |
+
+Every clock now meets its real frequency in both seeds. The harness script printed the following summary and exited with 2.
+
+    clock               seed 1        seed 2    target
+    eth_tx_clk     127.39 miss   133.99 miss    167.00
+    rgmii_rxc      143.23 miss   148.61 miss    167.00
+    core_clk       109.54 miss   118.61 miss    120.00
+
+Every register-to-register crossing reported by nextpnr is short. The longest is 3.40 ns (MAC harness, seed 1), from the `eth_tx_clk` reset synchronizer to the write-side reset synchronizer of the transmit FIFO. The longest crossing of the SDRAM controller is 2.91 ns, and the pin paths of the MAC harness are at most 4.38 ns.
+
+The following table sets the worse seed of Section 2 beside the worse seed now.
+
+| Unit and clock             | Section 2 | Now    |
+|----------------------------|-----------|--------|
+| frame_fifo_async wr_clk    | 128.40    | 161.00 |
+| frame_fifo_async rd_clk    | 133.71    | 137.46 |
+| fe_link_receiver fe_clk    | 116.46    | 154.97 |
+| fe_link_receiver core_clk  | 129.08    | 138.26 |
+| packet_builder core_clk    | 165.34    | 146.13 |
+| port_datapath core_clk     | 68.00     | 105.42 |
+| core_registers core_clk    | 89.29     | 137.36 |
+| core_registers reg_clk     | 175.75    | 155.52 |
+| sdram_controller sdram_clk | 118.46    | 140.29 |
+| sdram_controller core_clk  | 124.61    | 136.91 |
+| eth_mac eth_tx_clk         | 129.62    | 127.39 |
+| eth_mac eth_rx_clk         | 115.94    | 143.23 |
+| eth_mac core_clk           | 113.52    | 109.54 |
+
+The register block no longer maps any logic to a multiplier, and its `core_clk` path of Section 4 is gone. The RTL of the packet builder has not changed since Section 2, but its figure fell from 165 to 146 MHz. The LUT adders of commit 411fa7d are the only change on its side, although that cause was not isolated. The MAC rows compare two different harnesses.
+
+The following table gives the size of each unit after packing, seed 1. Of the MAC flip-flops, 336 belong to the harness.
+
+| Unit             | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|------------------|--------------|------------|--------------|--------|------------|
+| frame_fifo_async | 1,011        | 473        | 43           | 2      | 0          |
+| fe_link_receiver | 1,502        | 751        | 43           | 2      | 0          |
+| packet_builder   | 649          | 203        | 0            | 0      | 0          |
+| eth_mac harness  | 2,877        | 3,300      | 50           | 4      | 0          |
+| sdram_controller | 2,905        | 1,698      | 55           | 4      | 0          |
+| port_datapath    | 2,075        | 929        | 39           | 8      | 0          |
+| core_registers   | 5,606        | 5,685      | 0            | 2      | 0          |
+
+### 7.3 Critical paths of the misses
+
+**Frame FIFO read side** (`rd_clk` alone in both seeds, `eth_tx_clk` in the MAC in both seeds). This is the path of Section 4. It starts at `stage_word`, passes the 64-bit SECDED decoder (`data_decoder`, rtl/common/frame_fifo_async.v, line 302) and its double-error flag, and ends at the write data of the four-entry LUT-RAM output buffer. Alone it takes 7.12 ns and 7.28 ns with 8 logic levels, and in the MAC 7.85 ns and 7.46 ns with 9. Routing is 73% to 75% of the delay. From the MAC, seed 1:
+
+    Info:   clk-to-q  0.40  0.40 Source mac.tx_fifo.stage_word_TRELLIS_FF_Q_53.Q
+    Info:      logic  0.18  4.23 Source mac.tx_fifo.data_decoder.parity_LUT4_Z.F
+    Info:      setup  0.00  7.85 Source mac.tx_fifo.output_buffer.memory.0.14$DPRAM_COMB3.WD
+    Info: 2.02 ns logic, 5.84 ns routing
+
+A register between the decoder and the output buffer would take the decoder out of this cycle at the cost of one cycle of read latency. It is an RTL change to the common library and was not tried.
+
+**Frame FIFO write side** (`wr_clk` alone, seed 1). The worst write-side path starts at `desc_word`, passes the SECDED encoder of the zero-padded descriptor (`desc_encoder`, line 208) and ends at the write data of the descriptor LUT RAM in `desc_fifo`. It takes 6.21 ns with 7 logic levels, of which 4.56 ns is routing. Seed 2 has the same path at 5.97 ns and meets the target.
+
+**MAC receive side** (`eth_rx_clk`, both seeds). Both paths start at one copy of the triplicated `wr_pointer_register` of the receive FIFO and pass its voter. In seed 1 the path goes on through the 10-bit increment `wr_pointer_plus` (line 122), which the flow builds from LUTs, and the next-state mux into another copy of the write pointer. It takes 6.98 ns with 10 logic levels and 69% routing. In seed 2 it goes on through the subtraction `used` (line 95) and its compare into the `space` register, 6.73 ns with 9 logic levels and 70% routing. Holding the increment as its own triplicated register, or leaving these adders on a carry chain, would shorten both paths. Neither was tried.
+
+**MAC core side** (`core_clk`, both seeds). This is the path of Section 4. It starts at `rx_fifo.buffer_head`, reads the LUT-RAM output buffer of the receive FIFO, passes the 44-bit SECDED decoder of the control record (`record_decode`, rtl/mac/eth_mac.v, line 334) and ends at `ctrl_parity` (line 360). It takes 9.13 ns with 11 logic levels and 74% routing in seed 1, and 8.43 ns with 9 logic levels and 76% routing in seed 2. Seed 2 misses the target by 0.10 ns. Forming the parity from the registered record in a second stage would cut the path, but it changes the timing of the control interface and was not tried.
+
+**Port datapath** (`core_clk`, both seeds). The staging RAM path of Section 4 is gone. The path starts at `desc_read_buffer`, reads the 16-entry LUT-RAM descriptor store (`desc_ram`, rtl/datapath/port_datapath.v, line 237), passes the SECDED decoder of the 80-bit descriptor and the subtraction of `desc_last_word` (line 258), and ends at `copy_last`. It takes 9.37 ns with 10 logic levels in seed 1 and 9.49 ns with 9 in seed 2, and 77% to 79% of it is routing. From seed 1:
+
+    Info:   clk-to-q  0.40  0.40 Source desc_read_buffer_TRELLIS_FF_Q_1.Q
+    Info:      logic  0.18  1.88 Source desc_ram.memory.0.0$DPRAM_COMB3.F
+    Info:      logic  0.18  9.05 Source desc_last_word_LUT4_Z_1.F
+    Info:      setup  0.00  9.37 Source copy_last_word_LUT4_Z_D_LUT4_Z_B_TRELLIS_FF_Q_1.M
+    Info: 2.19 ns logic, 7.17 ns routing
+
+Registering the decoded descriptor ahead of `desc_last_word` would cut the path at the cost of one cycle per descriptor fetch. It was not tried.
