@@ -194,13 +194,25 @@ that arrives while a frame is being read holds back one data read to make
 that cycle. A descriptor FIFO holds at most the number of descriptors in the
 table, the head included.
 
-Read words leave through a four-entry output buffer in distributed RAM. A
-word is released to the write side when it leaves the output buffer, so the
-released pointer is the read pointer less the words still in flight in the
-RAM output register, the pipeline register and the output buffer. It crosses
-in Gray code and moves at most one step per cycle, except that it jumps when
-a descriptor disagrees with the read pointer. The input ready is registered
-and keeps two data words and two descriptors in reserve.
+A read word passes the RAM output register, the pipeline register, the
+decoder and a register for the decoded word, and leaves through an
+eight-entry output buffer in distributed RAM. A read is issued only while
+fewer than five words are in flight, which is one more than a frame needs to
+stream at one word per read cycle. A word is released to the write side when
+it leaves the output buffer, so the released pointer is the read pointer less
+the words still in flight in the three registers and the output buffer. It
+crosses in Gray code and moves at most one step per cycle, except that it
+jumps when a descriptor disagrees with the read pointer. The input ready is
+registered and keeps two data words and two descriptors in reserve.
+
+The next descriptor is taken in the cycle after the last word of a frame
+leaves the output buffer. With the output always ready and the next frame
+already written, the first word of that frame leaves at most six read cycles
+after the last word of the frame before it. On an empty FIFO the first word
+of a frame leaves within one write cycle and ten read cycles of the write of
+its last word. A scrub read is not issued in the cycle in which a descriptor
+is taken, because its word would fill the decode cycle of the new head
+descriptor and delay the next frame by one cycle.
 
 2.3  Transport packet
 =====================

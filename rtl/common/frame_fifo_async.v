@@ -283,17 +283,24 @@ module frame_fifo_async #(
     reg  [ADDR_WIDTH:0] frame_end_next;
 
     // Reads go RAM -> RAM output register -> pipeline register -> decoder ->
-    // four-entry output buffer. Issue depends on registered state only.
+    // decoded register -> output buffer. Issue depends on registered state
+    // only. At full rate four words are in flight, three in the stages and
+    // one at the buffer head, so issue stops at five. The buffer has eight
+    // entries, since its LUT RAM holds sixteen words anyway.
+    localparam IN_FLIGHT_LIMIT = 5;
+
     wire [66:0] buffer_word;
-    reg  [1:0]  buffer_head;
-    reg  [1:0]  buffer_tail;
+    reg  [2:0]  buffer_head;
+    reg  [2:0]  buffer_tail;
     reg  [2:0]  buffer_count;
-    reg  [1:0]  stage_valid;
+    reg  [2:0]  stage_valid;
     reg  [1:0]  stage_scrub;
     reg         stage_desc;
-    reg  [1:0]  stage_first;
-    reg  [1:0]  stage_last;
+    reg  [2:0]  stage_first;
+    reg  [2:0]  stage_last;
     reg  [71:0] stage_word;
+    reg  [63:0] decoded_word;
+    reg         decoded_double;
 
     wire [63:0] word_data;
     wire        word_single;
@@ -311,9 +318,9 @@ module frame_fifo_async #(
     // read, which leaves the gap its decode needs.
     wire       memory_valid = stage_valid[0] || stage_scrub[0];
     wire       desc_wait    = desc_present && !desc_valid && !stage_desc && memory_valid;
-    wire [2:0] in_flight    = buffer_count + stage_valid[0] + stage_valid[1];
+    wire [2:0] in_flight    = buffer_count + stage_valid[0] + stage_valid[1] + stage_valid[2];
     wire       pop          = out_valid && out_ready;
-    wire       issue        = active && !rd_side_rst && in_flight < 4 && !desc_wait;
+    wire       issue        = active && !rd_side_rst && in_flight < IN_FLIGHT_LIMIT && !desc_wait;
     wire       load         = !active && !frame_done && desc_valid && !rd_side_rst;
     wire       take         = load && !desc_double;
     wire       last_word    = read_pointer == frame_end;
@@ -322,10 +329,12 @@ module frame_fifo_async #(
 
     assign desc_pop = load;
 
-    // scrub schedule
+    // A scrub read is held off in the cycle a descriptor is popped. Its word
+    // would fill the decode gap of the new head and delay the first read of
+    // the frame by one cycle.
     reg [6:0]            scrub_timer;
     reg [ADDR_WIDTH-1:0] scrub_address;
-    wire                 scrub_read = !issue && !desc_wait && scrub_timer == 0 && !rd_side_rst;
+    wire                 scrub_read = !issue && !load && !desc_wait && scrub_timer == 0 && !rd_side_rst;
 
     assign memory_read    = issue || scrub_read;
     assign memory_address = issue ? read_pointer[ADDR_WIDTH-1:0] : scrub_address;
@@ -340,6 +349,13 @@ module frame_fifo_async #(
     always @(posedge rd_clk)
         if (stage_desc && !desc_pop)
             {desc, desc_single, desc_double} <= {word_data[DESC_WIDTH-1:0], word_single, word_double};
+
+    // The decoded word is registered ahead of the LUT-RAM write port to keep
+    // the decoder out of the write data setup.
+    always @(posedge rd_clk) begin
+        decoded_word   <= word_data;
+        decoded_double <= word_double;
+    end
 
     wire [ADDR_WIDTH:0] read_pointer_plus = read_pointer + 1'b1;
 
@@ -401,10 +417,10 @@ module frame_fifo_async #(
             end
 
             // data reads
-            stage_valid <= {stage_valid[0], issue};
+            stage_valid <= {stage_valid[1:0], issue};
             stage_scrub <= {stage_scrub[0], scrub_read};
-            stage_first <= {stage_first[0], issue_first};
-            stage_last  <= {stage_last[0], last_word};
+            stage_first <= {stage_first[1:0], issue_first};
+            stage_last  <= {stage_last[1:0], last_word};
             if (issue) begin
                 issue_first <= 1'b0;
                 if (last_word) begin
@@ -414,16 +430,16 @@ module frame_fifo_async #(
             end
 
             // returned words
-            if (stage_valid[1]) begin
+            if (stage_valid[2]) begin
                 buffer_tail <= buffer_tail + 1'b1;
-                frame_bad   <= frame_bad | word_double;
+                frame_bad   <= frame_bad | decoded_double;
             end
             if (pop) begin
                 buffer_head <= buffer_head + 1'b1;
                 if (out_last)
                     frame_done <= 1'b0;
             end
-            buffer_count <= buffer_count + stage_valid[1] - pop;
+            buffer_count <= buffer_count + stage_valid[2] - pop;
 
             // read-only scrub, never written back
             if (scrub_read) begin
@@ -438,11 +454,11 @@ module frame_fifo_async #(
     // head. The byte count of the last word comes from frame_tail, which
     // holds until that word has left, since the next descriptor is taken
     // only after it.
-    ram_lut_dc #(.WIDTH(67), .ADDR_WIDTH(2)) output_buffer (
+    ram_lut_dc #(.WIDTH(67), .ADDR_WIDTH(3)) output_buffer (
         .wr_clk  (rd_clk),
-        .wr_en   (stage_valid[1] && !rd_side_rst),
+        .wr_en   (stage_valid[2] && !rd_side_rst),
         .wr_addr (buffer_tail),
-        .wr_data ({frame_bad | word_double, stage_first[1], stage_last[1], word_data}),
+        .wr_data ({frame_bad | decoded_double, stage_first[2], stage_last[2], decoded_word}),
         .rd_addr (buffer_head),
         .rd_data (buffer_word)
     );

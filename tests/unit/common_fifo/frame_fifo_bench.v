@@ -747,7 +747,7 @@ module frame_fifo_bench #(
         $display("frame_fifo wr %0.1f ns: back-to-back frames leave %0d read cycles apart at most",
                  2 * WR_HALF, widest_gap);
         check(frames_good == 12, "every back-to-back frame out");
-        check(widest_gap > 0 && widest_gap <= 5, "back-to-back frames at most five read cycles apart");
+        check(widest_gap > 0 && widest_gap <= 6, "back-to-back frames at most six read cycles apart");
 
         scenario = "fall-through latency";
         reset_fifo(3, 0);
@@ -760,8 +760,8 @@ module frame_fifo_bench #(
         $display("frame_fifo wr %0.1f ns: first word %0.1f ns after the commit on an empty FIFO",
                  2 * WR_HALF, first_word_time - commit_time[(next_id - 1) % 4096]);
         check(first_word_time > commit_time[(next_id - 1) % 4096], "first word after its commit");
-        check(first_word_time - commit_time[(next_id - 1) % 4096] <= 2 * WR_HALF + 9 * 2 * RD_HALF,
-              "first word within one write and nine read cycles of the commit");
+        check(first_word_time - commit_time[(next_id - 1) % 4096] <= 2 * WR_HALF + 10 * 2 * RD_HALF,
+              "first word within one write and ten read cycles of the commit");
         source_idle_percent = 20;
         sink_idle_percent   = 20;
 
