@@ -613,11 +613,16 @@ builder while no buffer is free. A packet whose last word carries
 gets a sequence number.
 
 The SDRAM copy and the send share the descriptor RAM, its decoder and one
-header generator, and the copy is served first when both ask. A PROBE takes
-the same header path as a send from staging. When the engine hands out a slot
-that a held buffer still names for an earlier packet, that stale buffer is
-retired in the next cycle. It stays in use until its queued SDRAM copy has
-read it, so a new packet cannot overwrite it under the copy.
+header generator, and the copy is served first when both ask. The path that is
+served reads the descriptor in the cycle after its grant, registers the
+decoded fields, and then pushes header words 0 to 2. The index of the last
+payload word is formed from the registered length and loaded with header word
+2, before the first payload read, so the descriptor decode and this
+subtraction fall in different cycles. A PROBE takes the same header path as a
+send from staging. When the engine hands out a slot that a held buffer still
+names for an earlier packet, that stale buffer is retired in the next cycle.
+It stays in use until its queued SDRAM copy has read it, so a new packet
+cannot overwrite it under the copy.
 
 The SDRAM copy and the send each hold one output word, and staging reads run
 ahead of it. A word that arrives while its output word is full is read again,

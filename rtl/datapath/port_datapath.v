@@ -254,9 +254,6 @@ module port_datapath #(
     wire [10:0] desc_length = desc[70:60];
     wire [11:0] desc_slot   = desc[59:48];
 
-    // index of the last payload word, 127 for 1,024 bytes
-    wire [6:0]  desc_last_word = desc_length[9:3] - (desc_length[2:0] == 3'd0);
-
     // ========================================================================
     // Header port
     // ========================================================================
@@ -289,6 +286,11 @@ module port_datapath #(
 
     wire header_first_word = header_word[0];
     wire header_last_word  = header_word[2];
+
+    // The index of the last payload word (127 for 1,024 bytes) is formed
+    // from the registered length and loaded with the last header word, which
+    // keeps the subtraction out of the cycle of the descriptor decode.
+    wire [6:0] header_last_index = header_length[9:3] - (header_length[2:0] == 3'd0);
 
     // ========================================================================
     // Release queue
@@ -872,11 +874,11 @@ module port_datapath #(
 
             if (header_fetch && header_for_copy) begin
                 copy_slot   <= desc_slot;
-                copy_last   <= desc_last_word;
                 copy_bad    <= desc_double;
             end
 
             if (header_push_copy && header_last_word) begin
+                copy_last       <= header_last_index;
                 copy_payload    <= 1'b1;
                 copy_word       <= 0;
                 copy_issue_done <= 1'b0;
@@ -919,7 +921,6 @@ module port_datapath #(
             send_ready_seen    <= tx_ready;
 
             if (header_fetch && !header_for_copy) begin
-                send_last   <= desc_last_word;
                 send_tail   <= desc_length[2:0];
                 send_bad    <= desc_double;
             end
@@ -949,6 +950,7 @@ module port_datapath #(
 
                 SEND_HEADER:
                     if (header_push_send && header_last_word) begin
+                        send_last       <= header_last_index;
                         send_word       <= 0;
                         send_issue_done <= 1'b0;
                         if (header_probe) begin
