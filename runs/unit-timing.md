@@ -264,3 +264,79 @@ A register between the decoder and the output buffer would take the decoder out 
     Info: 2.19 ns logic, 7.17 ns routing
 
 Registering the decoded descriptor ahead of `desc_last_word` would cut the path at the cost of one cycle per descriptor fetch. It was not tried.
+
+## 8. Registers after the decoders
+
+### 8.1 Changes
+
+Two misses of Section 7.3 were cut with a register. In the frame FIFO (commit 3728f4a) the decoded word and its double-error flag are registered ahead of the LUT-RAM output buffer (`decoded_word`, `decoded_double`). The output buffer grew from four to eight entries, which fit in the same LUT RAM, and a read is issued while fewer than five words are in flight, so a frame still streams at one word per read cycle. A scrub read is now held off in the cycle in which a descriptor is popped, because its word would take the decode cycle of the new head descriptor and delay the next frame. Without this hold-off, one bench left two back-to-back frames seven read cycles apart. The read latency grew by one read cycle. Back-to-back frames now leave six read cycles apart, where the old RTL gave five in the bench (six by its logic when a scrub read met the descriptor pop), and the first word on an empty FIFO leaves within one write and ten read cycles of its commit instead of nine. The old bounds, which the specification did not give, failed on the new RTL in all three frame FIFO benches (6 of 1,185 checks). Section 2.2 of the Specification now gives the new bounds, and the bench checks them in place of the old ones.
+
+In the port datapath (commit 09c1490) the index of the last payload word is no longer subtracted from the decoder output. It is formed from `header_length`, which holds the decoded length from the cycle after the fetch, and is loaded into `copy_last` or `send_last` with header word 2, before the first payload read. The datapath has no new register and its header fetch keeps its cycle count.
+
+The new FIFO registers are data and flags of the read pipeline. `decoded_word` and `decoded_double` are covered like `stage_word` by the ECC events and the end-to-end checks. The third bits of `stage_valid`, `stage_first` and `stage_last` are single flip-flops like the two bits before them, so an upset in one of them does what an upset in the second bit did before. The triplicated pointers are unchanged.
+
+### 8.2 Results
+
+The units were run with the commands of Section 1 and the MAC with the harness script of Section 7.1, for seeds 1 and 2. The runs before the change were repeated on commit 677f648 and gave the figures of Section 7.2 to the last digit. After the change the frame FIFO and the MAC were run on commit 3728f4a and the datapath on commit 09c1490. The following table gives the post-route maximum frequencies in MHz.
+
+| Unit             | Clock                  | Before, seed 1 | Before, seed 2 | After, seed 1 | After, seed 2 | Target | Real |
+|------------------|------------------------|----------------|----------------|---------------|---------------|--------|------|
+| frame_fifo_async | rd_clk                 | 140.49 *miss*  | 137.46 *miss*  | 164.37 *miss* | 142.35 *miss* | 167    | 125  |
+| frame_fifo_async | wr_clk                 | 161.00 *miss*  | 167.64         | 155.21 *miss* | 152.56 *miss* | 167    | 125  |
+| eth_mac harness  | eth_tx_clk             | 127.39 *miss*  | 133.99 *miss*  | 131.54 *miss* | 140.47 *miss* | 167    | 125  |
+| eth_mac harness  | eth_rx_clk (rgmii_rxc) | 143.23 *miss*  | 148.61 *miss*  | 143.60 *miss* | 148.61 *miss* | 167    | 125  |
+| eth_mac harness  | core_clk               | 109.54 *miss*  | 118.61 *miss*  | 114.03 *miss* | 115.51 *miss* | 120    | 90   |
+| port_datapath    | core_clk               | 106.76 *miss*  | 105.42 *miss*  | 121.30        | 120.79        | 120    | 90   |
+
+The datapath now meets its target in both seeds, with 0.05 ns to spare in seed 2. Its worst path still reads `desc_ram` through the 80-bit decoder, but it now ends at registers loaded from the decoded fields (`copy_slot`, which drives `sd_wr_slot`, in seed 2), 8.24 ns and 8.28 ns with 9 logic levels and 76% routing:
+
+    Info:   clk-to-q  0.40  0.40 Source desc_read_buffer_TRELLIS_FF_Q_1.Q
+    Info:      logic  0.18  1.64 Source desc_ram.memory.0.13$DPRAM_COMB1.F
+    Info:      logic  0.18  8.16 Source desc_LUT4_Z_14.F
+    Info:      setup  0.00  8.28 Source sd_wr_slot_TRELLIS_FF_Q_7.DI
+    Info: 2.02 ns logic, 6.26 ns routing
+
+The FIFO read side gained 24 MHz in seed 1 and 5 MHz in seed 2 but still misses. The output buffer has left the path, which is now the 64-bit decoder alone, from `stage_word` through the parity tree of `data_decoder` into `decoded_word` or `decoded_double`. It takes 6.08 ns and 7.03 ns with 8 logic levels alone, and 7.60 ns and 7.12 ns with 10 and 9 logic levels in the MAC, with 70% to 74% routing. From the FIFO alone, seed 2:
+
+    Info:   clk-to-q  0.40  0.40 Source stage_word_TRELLIS_FF_Q_2.Q
+    Info:      logic  0.18  1.68 Source data_decoder.parity_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_C_LUT4_Z.F
+    Info:      logic  0.18  6.71 Source word_double_LUT4_Z.F
+    Info:      setup  0.00  7.03 Source decoded_double_TRELLIS_FF_Q.M
+    Info: 1.84 ns logic, 5.19 ns routing
+
+The correction of every data bit waits for the overall parity of 72 bits, which synthesis builds six or seven LUTs deep. Correcting on the syndrome alone would take the parity out of the data path, because a word with a nonzero syndrome and even parity is flagged as uncorrectable anyway. The descriptor of the read side is decoded by the same decoder into `desc` in one cycle, so splitting the decoder with a register would also lengthen the descriptor decode. Neither was tried.
+
+The write side of the FIFO has the same RTL as before, but it lost 6 MHz and 15 MHz and now misses in both seeds. Its worst path is the pointer path of Section 4, from one copy of `wr_pointer_register` through its voter and the next-state logic of `frame_start` and `wr_pointer` into another copy, 6.44 ns and 6.55 ns with 8 logic levels and 72% routing. The loss comes from placement alone, and the fix of Section 4 was not tried. The MAC receive clock moved by less than 1 MHz. The MAC core clock still has the path of Section 7.3 from `rx_fifo.buffer_head` through the output buffer, which now has a third address bit, into `ctrl_parity`, 8.77 ns and 8.66 ns, and it moved by 4.49 MHz and -3.10 MHz.
+
+The following table gives the size of each unit as synthesized alone by `flow/ooc_unit.sh` (`synth_ecp5 -nowidelut`). LUT sites count LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
+
+| Unit             | LUT sites before | LUT sites after | Flip-flops before | Flip-flops after |
+|------------------|------------------|-----------------|-------------------|------------------|
+| frame_fifo_async | 1,009            | 1,008           | 473               | 543              |
+| port_datapath    | 2,065            | 2,091           | 929               | 929              |
+
+The FIFO gained 70 flip-flops (the 64-bit decoded word, its flag, three stage bits and one more bit in each buffer pointer), which is 1,400 flip-flops over its 20 instances. The output buffer kept its 17 TRELLIS_DPR16X4. The datapath gained 26 LUTs with no new register. In the full design synthesized by `flow/synth.sh`, the FIFO change took the flip-flops from 42,852 to 44,204 and the LUT4 cells from 68,947 to 69,096 (commit 677f648 against commit 3728f4a), with CCU2C, TRELLIS_DPR16X4 and DP16KD unchanged. The full design was not synthesized on commit 09c1490.
+
+### 8.3 Tests
+
+The following table gives the tests run on each commit.
+
+| Test                                        | Commit 3728f4a                   | Commit 09c1490                   |
+|---------------------------------------------|----------------------------------|----------------------------------|
+| `tests/run_unit.sh common_fifo icarus`      | 1185 passed, 0 failed            | 1185 passed, 0 failed            |
+| `tests/run_unit.sh fe_link_receiver icarus` | 128 passed, 0 failed             | 128 passed, 0 failed             |
+| `tests/run_unit.sh eth_mac icarus`          | 102 passed, 0 failed             | 102 passed, 0 failed             |
+| `tests/run_unit.sh eth_mac verilator`       | 102 passed, 0 failed             | 102 passed, 0 failed             |
+| `tests/run_unit.sh sdram_controller icarus` | 18 passed, 0 failed              | 18 passed, 0 failed              |
+| `tests/run_unit.sh port_datapath icarus`    | 1572 passed, 0 failed            | 1572 passed, 0 failed            |
+| `tests/top/run_top.sh short`                | 45 passed, 0 failed              | 45 passed, 0 failed              |
+| `flow/lint.sh`                              | PASS                             | PASS                             |
+| `make mutation`                             | RESULT PASS, 5 caught, 1 removed | RESULT PASS, 5 caught, 1 removed |
+
+Mutation row 2 checks the LPF against the netlist of `flow/synth.sh`, which was synthesized from the RTL of commit 3728f4a for both runs. The datapath change does not touch any port of the top level.
+
+### 8.4 Not run or not checked
+
+The link receiver and the SDRAM controller, which hold frame FIFOs, were not timed again, and the full design was not placed. Hold was not checked, and no seed other than 1 and 2 was run. The frame FIFO read and write sides and every MAC clock still miss their targets.
+
+No upset was injected into the new FIFO registers, and the upset campaign was not run. The argument of Section 8.1 rests on their likeness to the existing stage flags. In the datapath `header_length` now also sets the payload word count. An upset in it between the fetch and header word 2, three cycles or more, now changes the number of payload words read as well as the length field of the header, where it changed only the length field before. `copy_last` and `send_last` were already single registers held for the whole payload.
