@@ -42,7 +42,7 @@ a listed test that passes fails the run until the list is updated.
 | `make fourstate` | the top level under Icarus after every reset, failing on any unknown output |
 | `make coverage` | line coverage of the RTL by the top-level short case, at least 90% |
 | `make netlist-smoke` | a small top-level case on the synthesized netlist, in Verilator |
-| `make full` | CI, models, four seeds, the release checks above and the long top-level cases (dr01, retransmit, stall, full) |
+| `make full` | CI, models, four seeds, the release checks above and the long top-level cases (dr01, retransmit, stall, full, rate) |
 
 Build products go to `build/`, which may be a link to a cache folder. A
 stage is redone when the content of its inputs changes.
@@ -57,34 +57,41 @@ missing.
 ## Status
 
 The design is complete at full size in RTL, simulates self-checking at the
-top level in CI, passes the long top-level cases and the release simulations
-that were run, and packs into 95% of the device's LUT sites. The static
-placer places it legally, but only by moving 7% of the engine-copy cells out
-of their stripes, and it has not been routed, because the routers do not
-resolve the congestion. Every figure below names the run record or commit it
-comes from.
+top level in CI, passes the long top-level cases, the rate case and the
+release simulations, and packs into 92.8% of the device's LUT sites. It has
+not been placed and routed: at this density the static placer had not
+finished strict legalisation with the copy stripes after more than an hour,
+the heap placer finds no legal placement, and router2 stops converging on
+every placement it was given, also without the stripes and also with half
+of the engines removed (runs/full-pnr.md, Section 6). Every figure below
+names the run record or commit it comes from.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
 | All units at full size: 8 link receivers, 4 packet builders, 4 triplicated micro-sequenced engines with 4,096-entry trackers, 4 port datapaths, 2 SDRAM controllers, 4 MACs, register side | `rtl/system/readout_top.v`, synthesized by `make synth` |
-| The whole design packs into the LFE5U-85F: 79,463 TRELLIS_COMB (95.0%), 36,465 flip-flops (44%), 196 DP16KD (94%), 202 I/O, 3 PLLs, on commit 411fa7d | `runs/synthesis-pack.md` |
+| The whole design packs into the LFE5U-85F: 77,584 TRELLIS_COMB (92.8%), 42,852 flip-flops (51%), 196 DP16KD (94%), 202 I/O, 3 PLLs, on commit 2cf009d | `runs/synthesis-pack.md`, Specification, Section 1.2 |
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
-| Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 7cc5222 (44 before the check of the link overflow counters) |
-| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order | `runs/top-level-short.md`, Section 3; stall on commit fc0172a |
-| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed on commit 7cc5222 | `runs/release-checks.md`, `make fourstate` |
-| Line coverage of the RTL by the top-level short case: 93.0% on commit 7cc5222 | `runs/release-checks.md`, `make coverage` |
-| Smoke case on the synthesized netlist: 33 passed, 0 failed on commit 7cc5222 | `runs/release-checks.md`, Section 4, `make netlist-smoke` |
-| Engine testbench written from the specification, 126 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07): 126 passed under Icarus and Verilator | `tests/unit/transport_engine_spec` |
-| A connection reset by a double error is purged: every live tracker entry of it is freed, also behind a broken list link | engine unit testbench, 34 passed under Icarus and Verilator (commit 5737095) |
+| All twelve clocks on global networks after placement, checked in every run | `flow/check_globals.py`, runs/full-pnr.md, Section 5 |
+| Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model |
+| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commit 2cf009d |
+| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commit 2cf009d, `tests/top/check_rates.py` |
+| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.6, commit 262d30e, `make fourstate` |
+| Line coverage of the RTL by the top-level short case: 93.8% (3,068 of 3,271 lines) | `runs/release-checks.md`, Section 3.6, commit 262d30e, `make coverage` |
+| Smoke case on the synthesized netlist: 33 passed, 0 failed | `runs/release-checks.md`, Section 4, commit 262d30e, `make netlist-smoke` |
+| Engine testbench written from the specification, 126 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07): 126 passed under Icarus and Verilator | `tests/unit/transport_engine_spec`, commit 2cf009d |
+| A connection reset by a double error is purged: every live tracker entry of it is freed, also behind a broken list link | engine unit testbench, 34 passed under Icarus and Verilator, commit 2cf009d |
 | Unit testbenches of every unit, Icarus; engine and MAC also Verilator | `make unit` |
 | Protocol models: message model and admission sequencer model pass, all eight seeded variants fail as they must, each under five minutes | `runs/formal-models.md`, `make model` |
 | Reference model with 127 pytest cases written from the specification | `make pytest` |
-| Three engine copies kept apart in the netlist with equal cell counts; the check rejects a netlist with two copies merged | `flow/check_tmr.py` in `make synth` |
-| Single upsets in one engine copy under traffic, flip-flops, register files and control stores: all masked; single RAM flips corrected; double errors in table words and tracker entries reset only their connection | `tests/upset`, 37 passed, 0 failed |
+| Three engine copies kept apart in the netlist with equal cell counts (2,882 cells each); the check rejects a netlist with two copies merged | `flow/check_tmr.py` in `make synth` |
+| Single upsets in one engine copy under traffic, flip-flops, register files and control stores: all masked; single RAM flips corrected; double errors in table words and tracker entries reset only their connection | `tests/upset`, 37 passed, 0 failed on commit 2cf009d |
 | SDRAM controller sustains 97.0% of the raw rate for 1 KB writes, 93.1% with one read per write | `tests/unit/sdram_controller` |
+| Every unit but the engine meets its real clock out of context on seeds 1 and 2; the link receiver, packet builder, register block and SDRAM controller (Section 7, commit e6395d5) and the port datapath (121.3 and 120.8 MHz of 120, Section 8, commit 09c1490) also meet the one-third margin | `runs/unit-timing.md` |
 | Hold check of a routed netlist from the routed net delays and the fast-corner figures of the timing database, seen to fail on a database with a large hold time | `flow/check_hold.py`, `tests/flow/test_check_hold.py` |
+| Copy LUTs that the placer leaves outside their stripe are moved back before routing and the region check passes (1,353 to 1,602 cells at 88%, 479 in the 71% diagnostic) | `flow/restore_regions.py`, runs/full-pnr.md, Sections 5 and 6 |
+| Generated files match their generators | `tests/flow/test_generated_files.py` |
 | Planted faults: every open row caught | `runs/planted-faults.md`, `make mutation` |
 | Flow test of the full device with empty engines placed and routed: 38 clock crossings, each below its destination period | `runs/full-pnr.md`, Section 1 |
 
@@ -92,22 +99,26 @@ comes from.
 
 | Item | Best figure and cause |
 |---|---|
-| Route of the full design | Not achieved, three attempts (runs/full-pnr.md, Sections 3 and 4). At 98.7% of the LUT sites no placer found a legal placement. At 95.0% (short adders in LUTs, netlist of commit 3dafb38) the static placer legalises seeds 1 to 3 but puts 1,862 of the 27,192 engine-copy cells outside their stripes, and the heap placer, which keeps the stripes, finds no legal placement. Router1 left over 90% of 349,834 arcs unrouted; router2 stalled at about 83,000 overused wires after four iterations (seeds 1 to 3, also with 10 threads). Congestion in the stripe columns is 40% above the rest of the device, and the high-fanout resets are the most congested nets. What limits it is the LUT count (every unit above its estimate, the engine copies at their share) together with the stripe floorplan. No routed timing, crossing, hold or bitstream figure of the full design exists |
-| Core clock 90 MHz | The micro-sequenced engine reaches 43.5 MHz out of context (commit 5737095; critical path: control store, register file, adder, branch condition, next address voted across copies, about 23 ns). After placement on the full device nextpnr estimated 27.2 MHz for core_clk, with the copies in stripes about 22 columns apart. Specification, Section 3.4 |
-| Other clocks | Placement estimates on the full device (netlist of 3dafb38, seed 1): eth_tx_clk 90.7, fe_clk 89.4, sdram_clk 93.1, rgmii_rxc 65.8 to 116.1 MHz of 125, 100, 100, 125; reg_clk 100.2 of 50 met. No routed figure |
+| Route of the full design | Not achieved in four attempts (runs/full-pnr.md, Sections 3 to 6). At 92.8% of the LUT sites (commit 2cf009d) the static placer with the stripes was still in strict legalisation after more than 90 minutes, with stripes interleaved or side by side, and the heap placer found no legal placement. Without the stripes the static placer placed it, and router2 fell from 137,402 overused wires to 70,387 in five iterations and then rose again. A diagnostic netlist with the engines of two ports removed (71%) also diverged after 28,457 overused wires. A congestion estimate from that placement puts the configuration fan-out, the MAC configuration crossings and the datapath-to-MAC buses at the top beside the engine copies. What limits it is the LUT count together with the device-wide fan-out of wide configuration and data buses. No routed timing, crossing, hold or bitstream figure of the full design exists |
+| Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After placement on the full device nextpnr estimated 37.6 MHz for core_clk (92.8%, without stripes). Specification, Section 3.4 |
+| Engine throughput | Two-cycle steps take about 2.2 times the cycles per event: at the full port rate the engine keeps up with packets of 165 bytes or more on average, and unpacked 64-byte frames exceed it (Specification, Section 8.6). The sweep visits entries less often under load than with one-cycle steps, and its pass time was not measured |
+| Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. Placement estimates on the full device are far below (eth_tx_clk 70.9, fe_clk 66.0 MHz at 92.8% without stripes). No routed figure |
 | Hold | The check exists, but no routed netlist of the full design exists to run it on |
 | Engine departures | Listed once in Specification, Section 4.11: control stores in block RAM without SECDED or scrub, free-slot queue not scrubbed, long single events for ACK walks, owner search and purge, timeouts above 15 sweeps act as 15, the broken tracker entry's own slot is lost |
 | Register block | One voter in front of the shared next-state logic, a departure from rule 2 of Specification, Section 6.1 |
 | Engine commands | The engine reads a command's fields when it runs it, up to about 32,000 cycles after the request, so a register write while a command is pending can change it; Interface, Section 3.5 forbids such writes |
 | Tracker scrub under load | The sweep pass has no upper bound while the sequencer is busy, so the 10 ms coverage of the tracker is not guaranteed (Specification, Section 4.11) |
-| Link FIFO margin after a long stall | New packets rank below control records in the engine's dispatch, so after the 800 us stall the engine took no new packet for about 124 us; staging now absorbs it with about 50 us to spare, and a longer backlog can still overflow the link FIFOs. The top-level testbench fails on any frame lost to a full link FIFO (`runs/top-level-short.md`, Section 3) |
-| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED; the frame FIFO's decoded head descriptor is exposed for one cycle; an upset in its single buffer count can skew the released pointer by up to four words |
+| Link FIFO margin after a long stall | New packets rank below control records in the engine's dispatch. The stall case passes with the two-cycle engine, but the link FIFO peaks were not measured again, and a longer backlog can still overflow the link FIFOs. The top-level testbench fails on any frame lost to a full link FIFO (`runs/top-level-short.md`, Section 3) |
+| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's decoded head descriptor stays exposed until the next gap in its read pipeline, and an upset in its single buffer count can skew the released pointer by up to four words. The SDRAM controller's four-entry read request queue in flip-flops carries no protection, so an upset can send a read to the wrong port or slot |
+| SDRAM read side after frame losses | The read buffer is limited per port by a frame count. A frame lost on the read side by an upset is never counted back, and after three such losses the port issues no further reads |
+| Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its descriptor width limit of 41 bits is not checked at elaboration. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine |
 | Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset |
-| Release runs | four seeds with routed figures, routed crossing delays with the engines, full-length rate runs (the `full` case) were not run |
+| Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run |
 
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which is empty at present. The last run of
-`bash .ci/run` on a clean clone of commit 7cc5222 with an empty home folder
-passed 8 of 8 stages in 19 minutes (lint 18 s, pytest 36 s, unit 319 s, top
-188 s, upset 111 s, synthesis 938 s beside them, pack 25 s, planted faults
-184 s), with the release checks running beside it on the same machine.
+`bash .ci/run` on a clean clone of commit 065a754 with an empty home folder
+passed 8 of 8 stages in 13 minutes 26 seconds (lint 12 s, pytest 67 s, unit
+311 s, top 149 s, upset 115 s, synthesis 654 s beside them, pack 17 s,
+planted faults 132 s), with placement runs and unit timing running beside it
+on the same machine.

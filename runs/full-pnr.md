@@ -105,3 +105,39 @@ The netlist of commit f5cb3f1 (73,830 TRELLIS_COMB, 88.3%) was placed with the f
 | seed 1              | heap                                      | stopped at the carry cell `$nextpnr_CCU2C_170` that nextpnr had added to a copy's chain without a region; the pre-place script now gives such cells the region of their chain | - |
 
 After placement of seed 2 nextpnr estimated core_clk at 27.7 MHz (one-cycle engine steps), eth_tx_clk 74.1, fe_clk 86.7, sdram_clk 118.0 (met), the RGMII receive clocks 77.5 to 107.5 and reg_clk 104.7 MHz (met). In the placement of seed 3, 7,517 of the 10,455 logic tiles had all eight LUTs in use, so the static placer fills most tiles to the brim and leaves the router no slack inside them. The machine that ran these placements was replaced before the heap placer had run with the carry-cell fix, so their logs are lost and only these figures remain.
+
+## 6. Full design at 92.8% with the two-cycle engine
+
+The netlist of commit 2cf009d (77,584 TRELLIS_COMB, 92.8%; runs/synthesis-pack.md) was placed by `flow/pnr.sh` with router2 (`--router router2 --threads 3`), several runs side by side. Besides the committed stripes, in which the copies of ports 0 and 1 and of ports 2 and 3 interleave, a plan with the three copies of each port side by side and four columns between them was tried (port 0 in columns 4 to 29, port 1 in 34 to 59, port 2 in 67 to 92, port 3 in 97 to 122), because in the interleaved plan each gap is crossed by the voting of two ports. The following table gives the runs.
+
+| Run                              | Placer, stripes                     | Placement                                                                  | Routing (router2), overused wires |
+|----------------------------------|-------------------------------------|----------------------------------------------------------------------------|-----------------------------------|
+| seed 1                           | static, interleaved                 | COMB overlap near 26% for about 70 minutes, then strict legalisation, still running after more than 90 minutes | - |
+| seeds 1 and 2                    | static, side by side                | strict legalisation from about 36 and 53 minutes, still running after more than 90 minutes | - |
+| seed 1, each plan                | heap                                | `ERROR: Unable to find legal placement for all cells` after 9 to 23 minutes | - |
+| seed 1, diagnostic               | static, no stripes                  | legal, SA refinement 763 s                                                 | 137,402, 96,326, 77,772, 70,952, 70,387, 73,212, 77,108 in iterations 1 to 7; stopped |
+
+After placement without stripes nextpnr estimated core_clk at 37.6 MHz, eth_tx_clk 70.9, fe_clk 66.0, sdram_clk 109.7 (met), the RGMII receive clocks 69.2 to 99.6 and reg_clk 49.9 MHz. The run without stripes is a diagnostic only, because the design must keep its copies apart, but it shows that the stripes are not what stops the router.
+
+To find the density at which router2 converges, two diagnostic netlists were built from the same RTL with the engines of some ports replaced by outputs tied to zero, which synthesis then also trims behind them. They are not results of the design. The following table gives them, each placed by the static placer with the committed stripes of the remaining engines, seed 1.
+
+| Netlist              | TRELLIS_COMB   | Placement                                             | Router2, overused wires by iteration |
+|----------------------|----------------|-------------------------------------------------------|--------------------------------------|
+| engines of ports 0 to 2 | 68,538 (81%) | legal, 1,072 copy LUTs moved back into their stripes   | 119,473, 80,437, 60,709, 51,471, 48,451 in iterations 1 to 5 |
+| engines of ports 0 and 1 | 59,634 (71%) | legal, SA refinement 485 s, 479 copy LUTs moved back, region check passed | 96,807, 61,478, 42,285, 33,437, 29,634, 28,457, 28,951, 30,477, 31,675, 33,598, 36,260 in iterations 1 to 11; stopped |
+
+Even at 71% router2 turned after its sixth iteration and diverged, while the flow test of Section 1 with empty engines (56%) routed. The density alone therefore does not explain the failure. `flow/congestion_estimate.py` spreads every net's length over its bounding box (as in RUDY) on the 71% placement and sums it by net group:
+
+```
+group            nets     demand   share
+mac             20005     142307   25.3%
+engine copy     17100      93991   16.7%
+configuration    7008      76191   13.6%
+front end       19340      72559   12.9%
+datapath         8534      70992   12.6%
+sdram            7643      35430    6.3%
+reset            1030      34494    6.1%
+engine shared    1642      23006    4.1%
+```
+
+The longest nets are the core reset of the register block (3,791 pins, 211 tiles of bounding box) and its three copy resets, then about a hundred nets of the register block's shared next-state logic with 42 to 62 pins each, 130 to 155 tiles long, which reach the configuration copies spread over the whole device. The largest groups by total length are the datapath's send entry (16,090 tiles over 268 nets), the configuration crossings into each MAC's transmit and receive clocks (`tx_config_sync`, `tx_config_data`, `rx_config_data`, `arp_*`, about 38,000 tiles together) and the configuration words `cfg_local_mac` and `cfg_local_ip`. The hottest 10-by-10 blocks, around columns 10 to 29 and rows 20 to 49, take a third of their demand from the MAC and a third from configuration nets, and a fifth from engine copies. What stops the router is therefore wide configuration and data buses that cross the device, on top of the density: the configuration is held once in the register block and fanned out to every port, and every MAC copies its configuration across two clock domains. Local copies of the configuration at each port, narrower crossings, and a placement that keeps each port's datapath, MAC and engine together are the changes that follow from this. None of them was tried.
