@@ -123,7 +123,7 @@ To find the density at which router2 converges, two diagnostic netlists were bui
 
 | Netlist              | TRELLIS_COMB   | Placement                                             | Router2, overused wires by iteration |
 |----------------------|----------------|-------------------------------------------------------|--------------------------------------|
-| engines of ports 0 to 2 | 68,538 (81%) | legal, 1,072 copy LUTs moved back into their stripes   | 119,473, 80,437, 60,709, 51,471, 48,451 in iterations 1 to 5 |
+| engines of ports 0 to 2 | 68,538 (81%) | legal, 1,072 copy LUTs moved back into their stripes   | 119,473, 80,437, 60,709, 51,471, 48,451, 48,127, 49,752, 52,455 in iterations 1 to 8; stopped |
 | engines of ports 0 and 1 | 59,634 (71%) | legal, SA refinement 485 s, 479 copy LUTs moved back, region check passed | 96,807, 61,478, 42,285, 33,437, 29,634, 28,457, 28,951, 30,477, 31,675, 33,598, 36,260 in iterations 1 to 11; stopped |
 
 Even at 71% router2 turned after its sixth iteration and diverged, while the flow test of Section 1 with empty engines (56%) routed. The density alone therefore does not explain the failure. `flow/congestion_estimate.py` spreads every net's length over its bounding box (as in RUDY) on the 71% placement and sums it by net group:
