@@ -251,6 +251,81 @@ module tb_sdram_controller #(
     endtask
 
     // ------------------------------------------------------------------------
+    // Upsets on the read side
+    // ------------------------------------------------------------------------
+
+    // One cycle of the read buffer's pointer disagreement while a frame of the
+    // port is pushed. The write side drops that frame up to its last word.
+    task lose_read_frame;
+        input [1:0] port_number;
+        integer n;
+        begin
+            n = 0;
+            @(posedge sdram_clk);
+            while (!(dut.push_valid && dut.push_port == port_number) && n < 20000) begin
+                @(posedge sdram_clk);
+                n = n + 1;
+            end
+            @(negedge sdram_clk);
+            if (n < 20000)
+                dut.read_buffer.disagree = 1'b1;
+        end
+    endtask
+
+    // Port 0 stops taking words while three of its frames fill the read
+    // buffer, so later requests wait in the sequencer and in the queue.
+    task fill_read_buffer;
+        input [10:0] first_slot;
+        begin
+            port[0].driver.read_stall_percent = 100;
+            port[0].driver.request_read(first_slot, 1'b0);
+            port[0].driver.request_read(first_slot + 1, 1'b0);
+            port[0].driver.request_read(first_slot + 2, 1'b0);
+            repeat (3000) @(posedge core_clk);
+        end
+    endtask
+
+    // Each group of upsets starts from a core reset, so that a failure of
+    // one group leaves the next one untouched.
+    task restart_channel;
+        begin
+            @(posedge core_clk);
+            core_rst     = 1'b1;
+            driver_abort = 1'b1;
+            repeat (12) @(posedge core_clk);
+            core_rst     = 1'b0;
+            driver_abort = 1'b0;
+            repeat (20) @(posedge core_clk);
+        end
+    endtask
+
+    task drain_read_buffer;
+        port[0].driver.read_stall_percent = 0;
+    endtask
+
+    task request_on_port;
+        input [1:0]  port_number;
+        input [10:0] slot;
+        input        error_allowed;
+        case (port_number)
+            2'd0: port[0].driver.request_read(slot, error_allowed);
+            2'd1: port[1].driver.request_read(slot, error_allowed);
+            2'd2: port[2].driver.request_read(slot, error_allowed);
+            default: port[3].driver.request_read(slot, error_allowed);
+        endcase
+    endtask
+
+    function integer port_pending;
+        input [1:0] port_number;
+        case (port_number)
+            2'd0: port_pending = port[0].driver.pending_tail - port[0].driver.pending_head;
+            2'd1: port_pending = port[1].driver.pending_tail - port[1].driver.pending_head;
+            2'd2: port_pending = port[2].driver.pending_tail - port[2].driver.pending_head;
+            default: port_pending = port[3].driver.pending_tail - port[3].driver.pending_head;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Background traffic, 1 KB packets on every port
     // ------------------------------------------------------------------------
 
@@ -300,6 +375,9 @@ module tb_sdram_controller #(
     integer    n;
     reg        fair;
     reg [10:0] lengths [0:3];
+    integer    losses;
+    integer    served_after [1:3];
+    integer    queue_entry;
 
     initial begin
         lengths[0] = 11'd1;
@@ -518,6 +596,103 @@ module tb_sdram_controller #(
         check(total_mismatches(0) == 0 && model.errors == errors_before,
               "sdram reset: first-cycle access works after initialization");
         check(unknown_outputs == 0, "no unknown control output after reset");
+
+        // one read frame lost on the read side
+        traffic_on    = 1'b0;
+        traffic_ports = 4'b1111;
+        for (n = 0; n < 4; n = n + 1)
+            fork
+                port[0].driver.write_packet(8 + n, 1024, 8'h60 + n, -1);
+                port[1].driver.write_packet(8 + n, 1024, 8'h64 + n, -1);
+                port[2].driver.write_packet(8 + n, 1024, 8'h68 + n, -1);
+                port[3].driver.write_packet(8 + n, 1024, 8'h6C + n, -1);
+            join
+        errors_before = total_error_frames(0);
+        fork
+            port[2].driver.request_read(8, 1'b1);
+            lose_read_frame(2);
+        join
+        wait_reads_done(20000);
+        $display("lost frame: port 2 has %0d reads unanswered, %0d error frames, %0d mismatches",
+                 port_pending(2), total_error_frames(0) - errors_before, total_mismatches(0));
+        check(total_pending(0) == 0 && total_error_frames(0) == errors_before + 1 && total_mismatches(0) == 0,
+              "lost read frame answered with one error word");
+
+        // two more lost frames, each loss followed by a clean read
+        port[3].driver.request_read(10, 1'b0);
+        wait_reads_done(20000);
+        served_after[1] = port_pending(3) == 0;
+        for (losses = 2; losses <= 3; losses = losses + 1) begin
+            fork
+                request_on_port(losses - 2, 9, 1'b1);
+                lose_read_frame(losses - 2);
+            join
+            port[3].driver.request_read(10, 1'b0);
+            wait_reads_done(20000);
+            served_after[losses] = port_pending(3) == 0;
+        end
+        $display("clean read of port 3 served after 1, 2, 3 lost frames: %0d %0d %0d, %0d reads unanswered",
+                 served_after[1], served_after[2], served_after[3], total_pending(0));
+        check(served_after[1] && served_after[2] && served_after[3] && total_pending(0) == 0 &&
+              total_mismatches(0) == 0, "reads go on after three lost frames");
+
+        restart_channel;
+
+        // request cleared in the sequencer while it waits for buffer space
+        fill_read_buffer(8);
+        port[1].driver.request_read(11, 1'b1);
+        repeat (50) @(posedge sdram_clk);
+        @(negedge sdram_clk);
+        dut.request_held = 1'b0;
+        port[2].driver.request_read(11, 1'b0);
+        drain_read_buffer;
+        wait_reads_done(20000);
+        $display("lost request: %0d reads unanswered, %0d mismatches", total_pending(0), total_mismatches(0));
+        check(total_pending(0) == 0 && total_mismatches(0) == 0, "request lost in the sequencer answered");
+
+        restart_channel;
+
+        // queued request of port 2 turned into one of port 3
+        fill_read_buffer(8);
+        port[1].driver.request_read(10, 1'b0);
+        port[2].driver.request_read(9, 1'b1);
+        queue_entry = (dut.queue_tail - 1) % 4;
+        dut.queue_fields = dut.queue_fields ^ (88'd1 << (22 * queue_entry + 11));
+        errors_before = port[2].driver.error_frames;
+        drain_read_buffer;
+        wait_reads_done(20000);
+        $display("queued port flipped: %0d reads unanswered, %0d mismatches, port 2 error frames %0d",
+                 total_pending(0), total_mismatches(0), port[2].driver.error_frames - errors_before);
+        check(total_pending(0) == 0 && total_mismatches(0) == 0 && port[2].driver.error_frames == errors_before + 1,
+              "queued request with a flipped port bit reaches no other port");
+
+        restart_channel;
+
+        // queued request of port 2 turned into one of another slot
+        fill_read_buffer(8);
+        port[1].driver.request_read(10, 1'b0);
+        port[2].driver.request_read(10, 1'b1);
+        queue_entry = (dut.queue_tail - 1) % 4;
+        dut.queue_fields = dut.queue_fields ^ (88'd1 << (22 * queue_entry + 0));
+        errors_before = port[2].driver.error_frames;
+        drain_read_buffer;
+        wait_reads_done(20000);
+        $display("queued slot flipped: %0d reads unanswered, %0d mismatches, port 2 error frames %0d",
+                 total_pending(0), total_mismatches(0), port[2].driver.error_frames - errors_before);
+        check(total_pending(0) == 0 && total_mismatches(0) == 0 && port[2].driver.error_frames == errors_before + 1,
+              "queued request with a flipped slot bit returns no other slot as valid");
+
+        restart_channel;
+
+        // clean reads on every port afterwards
+        fork
+            port[0].driver.request_read(11, 1'b0);
+            port[1].driver.request_read(11, 1'b0);
+            port[2].driver.request_read(11, 1'b0);
+            port[3].driver.request_read(11, 1'b0);
+        join
+        wait_reads_done(20000);
+        check(total_pending(0) == 0 && total_mismatches(0) == 0, "every port reads after the upsets");
 
         $display("model: %0d commands, %0d refreshes, %0d runaway beats in the sdram reset",
                  model.commands, model.refreshes, model.runaway_beats);
