@@ -266,22 +266,35 @@ module sdram_controller #(
         else if (write_move && write_in_last && !write_discard)
             write_frames_accepted <= write_frames_accepted + 1'b1;
 
-    // request queue, four entries in flip-flops
+    // Request queue, four entries in flip-flops. Each entry has even parity,
+    // which is checked on the sdram side up to the start of the read.
     reg  [87:0] queue_fields;
+    reg  [3:0]  queue_parity;
     reg  [2:0]  queue_head;
     reg  [2:0]  queue_tail;
-    wire [21:0] queue_out;
+    wire [22:0] queue_out;
     wire        queue_pop;
+    wire        flush_start;
 
     assign request_queue_full = (queue_tail - queue_head) == 3'd4;
+
+    // The slot parity of each port is formed ahead of the port pick, to keep
+    // the parity tree off the grant path.
+    wire        request_slot_parity;
+    wire [21:0] queue_in     = {write_frames_accepted, request_grant, request_slot_in};
+    wire        queue_in_odd = request_slot_parity ^ (^write_frames_accepted) ^ (^request_grant);
 
     integer entry;
 
     always @(posedge core_clk)
         for (entry = 0; entry < 4; entry = entry + 1)
-            if (request_move && queue_tail[1:0] == entry)
-                queue_fields[22*entry +: 22] <= {write_frames_accepted, request_grant, request_slot_in};
+            if (request_move && queue_tail[1:0] == entry) begin
+                queue_fields[22*entry +: 22] <= queue_in;
+                queue_parity[entry]          <= queue_in_odd;
+            end
 
+    // A flush also drops a request accepted in its first cycle, which the
+    // flush answers.
     always @(posedge core_clk or posedge core_link_rst)
         if (core_link_rst) begin
             queue_head <= 3'd0;
@@ -289,7 +302,9 @@ module sdram_controller #(
         end else begin
             if (request_move)
                 queue_tail <= queue_tail + 1'b1;
-            if (queue_pop)
+            if (flush_start)
+                queue_head <= queue_tail + request_move;
+            else if (queue_pop)
                 queue_head <= queue_head + 1'b1;
         end
 
@@ -298,6 +313,7 @@ module sdram_controller #(
     reg  request_sent;
     wire request_seen;
     wire request_bus_ready;
+    wire request_rearm;
 
     assign queue_pop = queue_head != queue_tail && request_bus_ready && request_sent == request_seen &&
                        !core_link_rst;
@@ -305,13 +321,15 @@ module sdram_controller #(
     always @(posedge core_clk or posedge core_link_rst)
         if (core_link_rst)
             request_sent <= 1'b0;
+        else if (request_rearm)
+            request_sent <= request_seen;
         else if (queue_pop)
             request_sent <= !request_sent;
 
     wire        request_arrived;
-    wire [21:0] request_fields;
+    wire [22:0] request_fields;
 
-    sync_bus #(.WIDTH(22)) request_crossing (
+    sync_bus #(.WIDTH(23)) request_crossing (
         .src_clk   (core_clk),
         .src_rst   (core_rst),
         .src_valid (queue_pop),
@@ -331,16 +349,20 @@ module sdram_controller #(
     // first LUT passes the low select bit through for the upper pair, but the
     // mapper undoes that split, so the two LUTs are instantiated directly.
     // The simulation branch has the same structure.
-    wire [107:0] pick_port0 = {queue_fields[21:0],  rd_req_slot[10:0],  wr_slot[10:0],  wr_data[63:0]};
-    wire [107:0] pick_port1 = {queue_fields[43:22], rd_req_slot[21:11], wr_slot[21:11], wr_data[127:64]};
-    wire [107:0] pick_port2 = {queue_fields[65:44], rd_req_slot[32:22], wr_slot[32:22], wr_data[191:128]};
-    wire [107:0] pick_port3 = {queue_fields[87:66], rd_req_slot[43:33], wr_slot[43:33], wr_data[255:192]};
-    wire [107:0] picked;
+    wire [109:0] pick_port0 = {queue_parity[0], queue_fields[21:0],  ^rd_req_slot[10:0],  rd_req_slot[10:0],
+                               wr_slot[10:0],  wr_data[63:0]};
+    wire [109:0] pick_port1 = {queue_parity[1], queue_fields[43:22], ^rd_req_slot[21:11], rd_req_slot[21:11],
+                               wr_slot[21:11], wr_data[127:64]};
+    wire [109:0] pick_port2 = {queue_parity[2], queue_fields[65:44], ^rd_req_slot[32:22], rd_req_slot[32:22],
+                               wr_slot[32:22], wr_data[191:128]};
+    wire [109:0] pick_port3 = {queue_parity[3], queue_fields[87:66], ^rd_req_slot[43:33], rd_req_slot[43:33],
+                               wr_slot[43:33], wr_data[255:192]};
+    wire [109:0] picked;
 
     genvar lane;
     generate
-        for (lane = 0; lane < 108; lane = lane + 1) begin : pick
-            wire [1:0] select = (lane < 75) ? write_port : (lane < 86) ? request_grant : queue_head[1:0];
+        for (lane = 0; lane < 110; lane = lane + 1) begin : pick
+            wire [1:0] select = (lane < 75) ? write_port : (lane < 87) ? request_grant : queue_head[1:0];
             wire       lower;
 `ifdef SYNTHESIS
             LUT4 #(.INIT(16'hf0ca)) lower_lut (
@@ -354,35 +376,88 @@ module sdram_controller #(
         end
     endgenerate
 
-    assign {queue_out, request_slot_in, write_slot_in, write_word} = picked;
+    assign {queue_out, request_slot_parity, request_slot_in, write_slot_in, write_word} = picked;
 
     // ------------------------------------------------------------------------
     // Read requests, sdram side
     // ------------------------------------------------------------------------
 
     reg        request_held;
+    reg        request_good;
+    reg        request_parity;
     reg [1:0]  request_port;
     reg [10:0] request_slot;
     reg [8:0]  request_after;
     reg        request_taken_toggle;
     wire       request_taken;
+    wire       request_valid = request_held && request_good;
 
+    // The parity is checked on arrival and again in every cycle while the
+    // request waits, one cycle late. A bad request is reported taken without
+    // a read, and the core side answers it once the read side is idle.
     always @(posedge sdram_clk or posedge sdram_link_rst)
         if (sdram_link_rst) begin
             request_held         <= 1'b0;
+            request_good         <= 1'b0;
+            request_parity       <= 1'b0;
             request_port         <= 2'd0;
             request_slot         <= 11'd0;
             request_after        <= 9'd0;
             request_taken_toggle <= 1'b0;
         end else if (request_arrived) begin
-            request_held  <= 1'b1;
-            request_port  <= request_fields[12:11];
-            request_slot  <= request_fields[10:0];
-            request_after <= request_fields[21:13];
-        end else if (request_taken) begin
+            request_held   <= 1'b1;
+            request_good   <= !(^request_fields);
+            request_parity <= request_fields[22];
+            request_port   <= request_fields[12:11];
+            request_slot   <= request_fields[10:0];
+            request_after  <= request_fields[21:13];
+        end else if (request_taken || (request_held && !request_good)) begin
             request_held         <= 1'b0;
             request_taken_toggle <= !request_taken_toggle;
+        end else
+            request_good <= !(^{request_parity, request_after, request_port, request_slot});
+
+    // A read is busy from its start to its last word in the read buffer, and
+    // owed from the arrival of its request. Each is one register, so that
+    // no gap opens at the start of a read between two crossings.
+    wire sequencer_reading;
+    reg  read_busy;
+    reg  read_owed;
+
+    always @(posedge sdram_clk or posedge sdram_link_rst)
+        if (sdram_link_rst) begin
+            read_busy <= 1'b0;
+            read_owed <= 1'b0;
+        end else begin
+            read_busy <= request_taken || sequencer_reading;
+            read_owed <= request_held || sequencer_reading;
         end
+
+    wire read_busy_seen;
+    wire read_owed_seen;
+    wire read_full;
+    wire read_full_seen;
+
+    sync_bit read_busy_crossing (
+        .clk (core_clk),
+        .rst (core_link_rst),
+        .d   (read_busy),
+        .q   (read_busy_seen)
+    );
+
+    sync_bit read_owed_crossing (
+        .clk (core_clk),
+        .rst (core_link_rst),
+        .d   (read_owed),
+        .q   (read_owed_seen)
+    );
+
+    sync_bit read_full_crossing (
+        .clk (sdram_clk),
+        .rst (sdram_link_rst),
+        .d   (read_full),
+        .q   (read_full_seen)
+    );
 
     sync_bit request_taken_crossing (
         .clk (core_clk),
@@ -401,7 +476,6 @@ module sdram_controller #(
     wire [3:0]  push_count;
     wire [1:0]  push_port;
     wire        push_error;
-    wire [1:0]  popped_seen;
 
     wire        command_cke;
     wire        command_cs_n;
@@ -444,7 +518,7 @@ module sdram_controller #(
         .write_slot          (write_out_meta[19:9]),
         .write_poison_index  (write_out_meta[8:0]),
         .write_pop           (write_out_pop),
-        .request_valid       (request_held),
+        .request_valid       (request_valid),
         .request_port        (request_port),
         .request_slot        (request_slot),
         .request_after       (request_after),
@@ -455,7 +529,8 @@ module sdram_controller #(
         .push_count          (push_count),
         .push_port           (push_port),
         .push_error          (push_error),
-        .popped_frames       (popped_seen),
+        .read_full           (read_full_seen),
+        .reading             (sequencer_reading),
         .command_cke         (command_cke),
         .command_cs_n        (command_cs_n),
         .command_ras_n       (command_ras_n),
@@ -602,35 +677,53 @@ module sdram_controller #(
             in_frame <= (in_frame | frame_begun) & ~frame_done;
             if (request_move)
                 request_turn <= request_grant + 1'b1;
-            if (sdram_lost)
+            if (sdram_lost || flush_start)
                 flushing <= 1'b1;
             else if (flush_valid == 4'b0000)
                 flushing <= 1'b0;
         end
 
     // ------------------------------------------------------------------------
-    // Read buffer occupancy back to the sequencer
+    // Read buffer occupancy and recovery of lost reads
     // ------------------------------------------------------------------------
 
-    reg [1:0] popped_frames;
+    // Frames between the start of their read and their last word leaving the
+    // read buffer. The sequencer starts no read while three are counted.
+    reg       request_seen_before;
+    reg [1:0] frames_in_read;
+    reg [6:0] read_quiet;
+
+    wire read_started = request_seen != request_seen_before;
+    wire read_emptied = head_pop && read_out_last && frames_in_read != 2'd0;
+
+    // The read side is quiet while the sequencer has no read in progress and
+    // the read buffer shows no word. After 128 quiet cycles every frame that
+    // was counted is gone, so the count is cleared. A request that crossed and
+    // was never taken is written off, and once no request is queued or held,
+    // every read still owed is answered with an error word.
+    wire quiet         = !read_busy_seen && !read_out_valid && !queue_pop;
+    wire read_recover  = quiet && &read_quiet;
+    wire request_lost  = request_sent != request_seen && !read_owed_seen;
+
+    assign request_rearm = read_recover && request_lost;
+    assign flush_start   = read_recover && pending != 4'b0000 && !read_owed_seen && request_sent == request_seen &&
+                           queue_head == queue_tail;
+    assign read_full     = frames_in_read == 2'd3;
+
+    // A request dropped for bad parity also reports a start, so the count
+    // holds at three instead of wrapping.
+    wire [1:0] frames_kept = read_recover ? 2'd0 : frames_in_read - read_emptied;
 
     always @(posedge core_clk or posedge core_link_rst)
-        if (core_link_rst)
-            popped_frames <= 2'd0;
-        else if (head_pop && read_out_last)
-            popped_frames <= popped_frames + 1'b1;
-
-    sync_bus #(.WIDTH(2)) popped_crossing (
-        .src_clk   (core_clk),
-        .src_rst   (core_rst),
-        .src_valid (1'b1),
-        .src_data  (popped_frames),
-        .src_ready (),
-        .dst_clk   (sdram_clk),
-        .dst_rst   (sdram_rst),
-        .dst_valid (),
-        .dst_data  (popped_seen)
-    );
+        if (core_link_rst) begin
+            request_seen_before <= 1'b0;
+            frames_in_read      <= 2'd0;
+            read_quiet          <= 7'd0;
+        end else begin
+            request_seen_before <= request_seen;
+            frames_in_read      <= frames_kept + (read_started && frames_kept != 2'd3);
+            read_quiet          <= (quiet && !flushing) ? read_quiet + 1'b1 : 7'd0;
+        end
 
     // ------------------------------------------------------------------------
     // Events

@@ -45,7 +45,8 @@ module sdram_sequencer #(
     output reg  [3:0]  push_count,
     output reg  [1:0]  push_port,
     output reg         push_error,
-    input  wire [1:0]  popped_frames,
+    input  wire        read_full,
+    output wire        reading,
 
     // pin registers
     output reg         command_cke,
@@ -135,12 +136,10 @@ module sdram_sequencer #(
     reg        refresh_tick;
 
     // The read buffer takes three frames of the largest size (3 x 131 words
-    // of 512), and a read starts only while it holds two or fewer.
-    reg  [1:0] committed_frames;
-    wire [1:0] frames_held = committed_frames - popped_frames;
-
-    // Registered, and stale for one cycle after a start, which is safe
-    // because a start leaves the idle state for at least tRCD.
+    // of 512), and a read starts only while it holds two or fewer. The core
+    // side counts them, and its level reaches space_ok up to seven cycles
+    // after a start. The shortest read keeps the sequencer out of the idle
+    // state for 17 cycles, so no read starts on a stale level.
     reg        space_ok;
 
     // length learnt from the header
@@ -254,7 +253,6 @@ module sdram_sequencer #(
             refresh_timer         <= INIT_REST - 1;
             refresh_debt          <= 3'd0;
             refresh_tick          <= 1'b0;
-            committed_frames      <= 2'd0;
             write_frames_started  <= 9'd0;
             head_clear            <= 1'b0;
             space_ok              <= 1'b0;
@@ -366,7 +364,6 @@ module sdram_sequencer #(
                                 last_word        <= 8'd0;
                                 length_known     <= 1'b0;
                                 transfer_port    <= request_port;
-                                committed_frames <= committed_frames + 1'b1;
                             end
                         end
                     end
@@ -441,7 +438,7 @@ module sdram_sequencer #(
             if (start_write)
                 write_frames_started <= write_frames_started + 1'b1;
             head_clear <= request_valid && !start_read && (head_ready || empty_wait == 6'd63);
-            space_ok   <= frames_held != 2'd3;
+            space_ok   <= !read_full;
             if (request_valid && !head_ready && !write_valid)
                 empty_wait <= empty_wait + 1'b1;
             else
@@ -451,7 +448,6 @@ module sdram_sequencer #(
                 transfer_cut         <= 1'b1;
                 write_frames_started <= 9'd0;
                 head_clear           <= 1'b0;
-                committed_frames     <= 2'd0;
                 draining             <= 1'b0;
             end
         end
@@ -510,6 +506,10 @@ module sdram_sequencer #(
 
     wire tag_valid = read_tag[3];
     wire tag_first = read_tag[2];
+
+    // from the start of a read to its last word in the read buffer
+    assign reading = (!is_write && (state == ST_ACTIVATE || state == ST_BURST || state == ST_CLOSE)) ||
+                     |(tag_pipe & {READ_DELAY{4'b1000}}) || read_tag[3] || push_valid;
 
     reg        frame_active;
     reg [8:0]  frame_beat;

@@ -612,9 +612,11 @@ module tb_sdram_controller #(
             port[2].driver.request_read(8, 1'b1);
             lose_read_frame(2);
         join
+        time_before = $realtime;
         wait_reads_done(20000);
-        $display("lost frame: port 2 has %0d reads unanswered, %0d error frames, %0d mismatches",
-                 port_pending(2), total_error_frames(0) - errors_before, total_mismatches(0));
+        $display("lost frame: port 2 has %0d reads unanswered, %0d error frames, %0d mismatches, %0.0f ns",
+                 port_pending(2), total_error_frames(0) - errors_before, total_mismatches(0),
+                 $realtime - time_before);
         check(total_pending(0) == 0 && total_error_frames(0) == errors_before + 1 && total_mismatches(0) == 0,
               "lost read frame answered with one error word");
 
@@ -681,6 +683,22 @@ module tb_sdram_controller #(
                  total_pending(0), total_mismatches(0), port[2].driver.error_frames - errors_before);
         check(total_pending(0) == 0 && total_mismatches(0) == 0 && port[2].driver.error_frames == errors_before + 1,
               "queued request with a flipped slot bit returns no other slot as valid");
+
+        restart_channel;
+
+        // request of port 2 turned into one of port 3 while it waits in the sequencer
+        fill_read_buffer(8);
+        port[2].driver.request_read(11, 1'b1);
+        repeat (50) @(posedge sdram_clk);
+        @(negedge sdram_clk);
+        dut.request_port = dut.request_port ^ 2'b01;
+        errors_before = port[2].driver.error_frames;
+        drain_read_buffer;
+        wait_reads_done(20000);
+        $display("held port flipped: %0d reads unanswered, %0d mismatches, port 2 error frames %0d",
+                 total_pending(0), total_mismatches(0), port[2].driver.error_frames - errors_before);
+        check(total_pending(0) == 0 && total_mismatches(0) == 0 && port[2].driver.error_frames == errors_before + 1,
+              "waiting request with a flipped port bit reaches no other port");
 
         restart_channel;
 
