@@ -684,11 +684,14 @@ after every ``sdram`` reset.
 
 Read requests wait in a four-entry queue in the ``core`` domain and cross
 one at a time, and the next crosses when the sequencer's taken toggle has
-come back. A read starts only while the read buffer holds two frames or
-fewer, which leaves room for a third of the largest size (131 words). A write
+come back. A read starts only while fewer than three frames are counted
+between the start of their read and the departure of their last word from the
+read buffer, which leaves room for a third frame of the largest size (131
+words). The count is kept in the ``core`` domain and reaches the sequencer as
+a level up to seven ``sdram`` cycles after a start. The shortest read keeps
+the sequencer busy for 17 cycles, so no read starts on a stale level. A write
 opens both banks of its pair, because its length is known only at its last
-word. The data of a word that answers a request lost in an ``sdram`` reset is
-undefined, and its error flag is set.
+word.
 
 The following table gives the assumed timing of the part, which the load
 budget of Section 8.3 uses.
@@ -707,6 +710,86 @@ tRFC        7          70 ns
 tMRD        2          20 ns
 tREFI       780        7.8 us
 ==========  =========  ============================================
+
+Each queue entry (write-frame count, port and slot, 22 bits) carries one even
+parity bit, which crosses with the request. The ``sdram`` side checks it on
+arrival and again in every cycle while the request waits, one cycle late. A
+request with bad parity is reported taken without a read, so it never reads
+the slot of another port or another slot, and the read it owes is answered by
+the recovery below.
+
+A read can be lost after its request has left the queue, for example when the
+read buffer drops a frame on a pointer disagreement or a descriptor double
+error, or when an upset clears a waiting request. The controller then relies
+on the state of the read side, which is quiet while the sequencer holds no
+read in progress, the read buffer presents no word and no request leaves the
+queue. After 128 consecutive quiet ``core`` cycles (1.4 us), every frame that
+was counted has left or was lost, and the following table gives the actions
+taken in that cycle.
+
+======================================================  ===================================================
+Condition                                               Action
+======================================================  ===================================================
+always                                                  the frame count is cleared
+a request has crossed, and is neither held nor taken    the request handshake is released for the next one
+no request is queued, crossing or held, and a port is   every read still owed to a port is answered with
+owed a read                                             one error word, as after an ``sdram`` reset
+======================================================  ===================================================
+
+The port handles an error word like an uncorrectable read (Section 6.4), so a
+single upset on the read side costs one connection and never stops a port or
+the channel. The data of an error word is undefined, and its error flag is
+set. The answer waits until the read side of the channel is quiet, so a
+continuous stream of reads by the other ports delays it.
+
+The unit testbench injects one upset at a time by a deposit. The following
+table gives the outcome on the RTL of commit e6395d5 and with the parity and
+the recovery (commit 11a24b2), under Icarus and Verilator alike.
+
+==============================================  ===================================  ==============================
+Upset                                           e6395d5                              11a24b2
+==============================================  ===================================  ==============================
+read buffer pointer disagreement during a push  the read is never answered           one error word
+the same, three times in a row                  no later read of the channel starts  every port reads on
+waiting request cleared in the sequencer        no later read of the channel starts  one error word, reads go on
+port bit of a queued request flipped            frame delivered to another port      one error word to the owner
+slot bit of a queued request flipped            another slot delivered as valid      one error word
+port bit of a waiting request flipped           frame delivered to another port      one error word to the owner
+==============================================  ===================================  ==============================
+
+A lost frame of 1 KB is answered 4.06 us after its request was accepted. The
+following table gives the controller before and after the parity and the
+recovery, synthesized alone with the synthesis commands of ``make area`` (LUT
+sites count LUT4, two per CCU2C and six per DPR16X4), and placed and routed
+out of context by ``tests/unit/sdram_controller/ooc_timing.sh`` with seeds 1
+and 2.
+
+==========  =========  ==========  ==================  ==================
+Commit      LUT sites  Flip-flops  core_clk fmax, MHz  sdram_clk fmax, MHz
+==========  =========  ==========  ==================  ==================
+e6395d5     2,701      1,698       136.9, 137.6        143.2, 140.3
+11a24b2     2,736      1,706       129.7, 129.1        139.2, 152.3
+==========  =========  ==========  ==================  ==================
+
+The slot parity of each port is formed ahead of the port pick, which keeps
+the parity off the grant path. The critical path of ``core_clk`` is the same
+before and after, from ``write_port`` through the word pick and the write
+buffer's encoder to the EBR, and it now has about 0.4 ns more routing. Both
+seeds of ``core_clk`` stay above the 120 MHz to which units are timed out of
+context, but below the 133 MHz that the script sets.
+
+The quiet time is counted by a plain 7-bit counter. In the unit testbench
+without upsets, the conditions of the flush other than the quiet time never
+held for more than 6 cycles in a row, and a single upset of the counter still
+leaves at least 57 cycles to count, so it cannot start a flush while a frame
+is on its way.
+
+Two weaknesses remain. The sequencer's own copies of the port during a read
+(``transfer_port``, ``frame_port``) carry no parity, and an upset there
+delivers the frame to another port. The counts of reads owed to each port
+carry no protection either. An upset in one makes the recovery answer a read
+that was never requested, and the flush then holds the read buffer until that
+port takes its word.
 
 3.8  RAM scrubber and upset counters
 ====================================
@@ -1028,7 +1111,8 @@ eth_rx[p]        eth_tx           ARP request (sender MAC and IPv4)            h
 core             sdram            write words, x2                              FIFO
 core             sdram            read requests, x2                            handshake
 sdram            core             read request taken, x2                       two-flop level
-core             sdram            read buffer frames taken, x2                 handshake
+core             sdram            read buffer full, x2                         two-flop level
+sdram            core             read in progress, request held, x2           two-flop level
 sdram            core             read words, x2                               FIFO
 sdram            core             error and poison counts, x2                  handshake
 sdram            core             initialization done, x2                      two-flop level
