@@ -87,7 +87,8 @@ names the run record or commit it comes from.
 | Reference model with 127 pytest cases written from the specification | `make pytest` |
 | Three engine copies kept apart in the netlist with equal cell counts (2,882 cells each); the check rejects a netlist with two copies merged | `flow/check_tmr.py` in `make synth` |
 | Single upsets in one engine copy under traffic, flip-flops, register files and control stores: all masked; single RAM flips corrected; double errors in table words and tracker entries reset only their connection | `tests/upset`, 37 passed, 0 failed on commit 2cf009d |
-| SDRAM controller sustains 97.0% of the raw rate for 1 KB writes, 93.1% with one read per write | `tests/unit/sdram_controller` |
+| SDRAM read side under upsets: a lost read frame, a request with a flipped port or slot bit in the queue or while it waits, and three lost frames in a row each end with every read answered, the bad ones by one error word, and no data of another slot or port delivered as valid (7 checks that fail on the earlier RTL) | `tests/unit/sdram_controller`, 25 passed, 0 failed under Icarus and Verilator on commit 47620ac |
+| SDRAM controller with 1 KB packets: writes alone 387.0 MB/s of slot data (96.8% of the raw 400 MB/s), writes with reads 411.4 MB/s | `tests/unit/sdram_controller` on commit ca2b467 |
 | Every unit but the engine meets its real clock out of context on seeds 1 and 2; the link receiver, packet builder, register block and SDRAM controller (Section 7, commit e6395d5) and the port datapath (121.3 and 120.8 MHz of 120, Section 8, commit 09c1490) also meet the one-third margin | `runs/unit-timing.md` |
 | Hold check of a routed netlist from the routed net delays and the fast-corner figures of the timing database, seen to fail on a database with a large hold time | `flow/check_hold.py`, `tests/flow/test_check_hold.py` |
 | Copy LUTs that the placer leaves outside their stripe are moved back before routing and the region check passes (1,353 to 1,602 cells at 88%, 479 in the 71% diagnostic) | `flow/restore_regions.py`, runs/full-pnr.md, Sections 5 and 6 |
@@ -109,8 +110,8 @@ names the run record or commit it comes from.
 | Engine commands | The engine reads a command's fields when it runs it, up to about 32,000 cycles after the request, so a register write while a command is pending can change it; Interface, Section 3.5 forbids such writes |
 | Tracker scrub under load | The sweep pass has no upper bound while the sequencer is busy, so the 10 ms coverage of the tracker is not guaranteed (Specification, Section 4.11) |
 | Link FIFO margin after a long stall | New packets rank below control records in the engine's dispatch. The stall case passes with the two-cycle engine, but the link FIFO peaks were not measured again, and a longer backlog can still overflow the link FIFOs. The top-level testbench fails on any frame lost to a full link FIFO (`runs/top-level-short.md`, Section 3) |
-| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's decoded head descriptor stays exposed until the next gap in its read pipeline, and an upset in its single buffer count can skew the released pointer by up to four words. The SDRAM controller's four-entry read request queue in flip-flops carries no protection, so an upset can send a read to the wrong port or slot |
-| SDRAM read side after frame losses | The read buffer is limited per port by a frame count. A frame lost on the read side by an upset is never counted back, and after three such losses the port issues no further reads |
+| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's decoded head descriptor stays exposed until the next gap in its read pipeline, and an upset in its single buffer count can skew the released pointer by up to four words; the new decoded-word register and stage bits of the frame FIFO were not included in an upset campaign. In the SDRAM controller the per-port counts of owed reads, the sequencer's own copies of the port of a read in progress (`transfer_port`, `frame_port`, the tag pipe) and the request toggle of the crossing are unprotected, so one upset can send a frame to another port, duplicate a read or make the recovery send an error word that was not asked for. An upset in `header_length` of the port datapath between the descriptor fetch and header word 2 changes the payload word count as well as the header |
+| SDRAM read recovery | A read frame lost on the SDRAM read side, or a request with bad parity, is answered with one error word once the channel's read side has been quiet for 128 core cycles (Specification, Section 3.7), so a steady stream of reads by other ports delays the answer without a fixed bound. The margin of the plain 7-bit quiet counter against an upset rests on the unit testbench, in which the other conditions never held for more than 6 cycles in a row. A spurious `frame_done` or `active` in a frame FIFO can jam the read buffer until a reset (found by reading the RTL, not simulated) |
 | Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its descriptor width limit of 41 bits is not checked at elaboration. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine |
 | Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset |
 | Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run |
