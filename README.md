@@ -75,11 +75,11 @@ names the run record or commit it comes from.
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
 | All twelve clocks on global networks after placement, checked in every run | `flow/check_globals.py`, runs/full-pnr.md, Section 5 |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model |
-| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commit 2cf009d |
-| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commit 2cf009d, `tests/top/check_rates.py` |
-| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.6, commit 262d30e, `make fourstate` |
-| Line coverage of the RTL by the top-level short case: 93.8% (3,068 of 3,271 lines) | `runs/release-checks.md`, Section 3.6, commit 262d30e, `make coverage` |
-| Smoke case on the synthesized netlist: 33 passed, 0 failed | `runs/release-checks.md`, Section 4, commit 262d30e, `make netlist-smoke` |
+| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d and ca2b467 |
+| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d and ca2b467, `tests/top/check_rates.py` |
+| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.7, commit ca2b467, `make fourstate` |
+| Line coverage of the RTL by the top-level short case: 93.7% (3,086 of 3,293 lines) | `runs/release-checks.md`, Section 3.7, commit ca2b467, `make coverage` |
+| Smoke case on the synthesized netlist: 33 passed, 0 failed | `runs/release-checks.md`, Section 4, commit ca2b467, `make netlist-smoke` |
 | Engine testbench written from the specification, 126 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07): 126 passed under Icarus and Verilator | `tests/unit/transport_engine_spec`, commit 2cf009d |
 | A connection reset by a double error is purged: every live tracker entry of it is freed, also behind a broken list link | engine unit testbench, 34 passed under Icarus and Verilator, commit 2cf009d |
 | Unit testbenches of every unit, Icarus; engine and MAC also Verilator | `make unit` |

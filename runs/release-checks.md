@@ -207,6 +207,13 @@ Both checks ran again on a clean export of commit 262d30e, whose engine takes
 two cycles per micro-step. `make fourstate` passed with 13 checks and no
 failure in 588 s, and `make coverage` gave 3,068 of 3,271 lines, 93.8%.
 
+### 3.7 Repeat on commit ca2b467
+
+Both checks ran again on a clean export of commit ca2b467, with the frame
+FIFO's decoded-word register, the datapath's last-word index and the SDRAM
+request parity and read recovery. `make fourstate` passed with 13 checks and
+no failure in 907 s, and `make coverage` gave 3,086 of 3,293 lines, 93.7%.
+
 ## 4. Netlist smoke test
 
 `make netlist-smoke` runs `tests/netlist/run_netlist.sh` on the netlist of
@@ -232,6 +239,7 @@ gives the runs.
 | 7cc5222           | 33 passed, 0 failed  | 696 s   | 219 s |
 | 8b71f18           | 33 passed, 0 failed  | 598 s   | 249 s |
 | 262d30e           | 33 passed, 0 failed  | 573 s   | 169 s |
+| ca2b467           | 33 passed, 0 failed  | 685 s   | 243 s |
 
 The run on 7cc5222 includes the link overflow check of the testbench, hence one more check. On b8892f2 the engine traces and delivery logs were identical, cycle for
 cycle, to an RTL run with the same stimulus. The generated evaluation code is
