@@ -58,9 +58,9 @@ missing.
 
 The design is complete at full size in RTL, simulates self-checking at the
 top level in CI, passes the long top-level cases, the rate case and the
-release simulations, and packs into 92.8% of the device's LUT sites. It has
+release simulations, and packs into 93.1% of the device's LUT sites. It has
 not been placed and routed: at this density the static placer had not
-finished strict legalisation with the copy stripes after more than an hour,
+finished strict legalisation with the copy stripes after three hours,
 the heap placer finds no legal placement, and router2 stops converging on
 every placement it was given, also without the stripes and also with half
 of the engines removed (runs/full-pnr.md, Section 6). Every figure below
@@ -71,7 +71,7 @@ names the run record or commit it comes from.
 | Item | Evidence |
 |---|---|
 | All units at full size: 8 link receivers, 4 packet builders, 4 triplicated micro-sequenced engines with 4,096-entry trackers, 4 port datapaths, 2 SDRAM controllers, 4 MACs, register side | `rtl/system/readout_top.v`, synthesized by `make synth` |
-| The whole design packs into the LFE5U-85F: 77,584 TRELLIS_COMB (92.8%), 42,852 flip-flops (51%), 196 DP16KD (94%), 202 I/O, 3 PLLs, on commit 2cf009d | `runs/synthesis-pack.md`, Specification, Section 1.2 |
+| The whole design packs into the LFE5U-85F: 77,870 TRELLIS_COMB (93.1%), 44,220 flip-flops (53%), 196 DP16KD (94%), 202 I/O, 3 PLLs, on commit cee09ee (92.8% on 2cf009d, the netlist of the placement runs) | `runs/synthesis-pack.md`, Specification, Section 1.2 |
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
 | All twelve clocks on global networks after placement, checked in every run | `flow/check_globals.py`, runs/full-pnr.md, Section 5 |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model |
@@ -100,7 +100,7 @@ names the run record or commit it comes from.
 
 | Item | Best figure and cause |
 |---|---|
-| Route of the full design | Not achieved in four attempts (runs/full-pnr.md, Sections 3 to 6). At 92.8% of the LUT sites (commit 2cf009d) the static placer with the stripes was still in strict legalisation after more than 90 minutes, with stripes interleaved or side by side, and the heap placer found no legal placement. Without the stripes the static placer placed it, and router2 fell from 137,402 overused wires to 70,387 in five iterations and then rose again. A diagnostic netlist with the engines of two ports removed (71%) also diverged after 28,457 overused wires. A congestion estimate from that placement puts the configuration fan-out, the MAC configuration crossings and the datapath-to-MAC buses at the top beside the engine copies. What limits it is the LUT count together with the device-wide fan-out of wide configuration and data buses. No routed timing, crossing, hold or bitstream figure of the full design exists |
+| Route of the full design | Not achieved in four attempts (runs/full-pnr.md, Sections 3 to 6). At 92.8% of the LUT sites (netlist of commit 2cf009d) the static placer with the stripes was still in strict legalisation after more than three hours, with the stripes interleaved or side by side, and the heap placer found no legal placement. Without the stripes the static placer placed it, and router2 fell from 137,402 overused wires to 70,387 in five iterations and then rose again. Diagnostic netlists with the engines of some ports removed also diverged, at 81% after 48,127 and at 71% after 28,457 overused wires, and router1 left 187,662 of 278,984 arcs of the 71% netlist unrouted after 80 minutes. A congestion estimate of the 71% placement (`flow/congestion_estimate.py`) puts the MAC nets, the engine copies and the configuration fan-out at the top, with the register block's reset and shared next-state nets and the MAC configuration crossings spanning the device. What limits it is the LUT count together with device-wide configuration and data buses. No routed timing, crossing, hold or bitstream figure of the full design exists |
 | Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After placement on the full device nextpnr estimated 37.6 MHz for core_clk (92.8%, without stripes). Specification, Section 3.4 |
 | Engine throughput | Two-cycle steps take about 2.2 times the cycles per event: at the full port rate the engine keeps up with packets of 165 bytes or more on average, and unpacked 64-byte frames exceed it (Specification, Section 8.6). The sweep visits entries less often under load than with one-cycle steps, and its pass time was not measured |
 | Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. Placement estimates on the full device are far below (eth_tx_clk 70.9, fe_clk 66.0 MHz at 92.8% without stripes). No routed figure |
@@ -118,8 +118,8 @@ names the run record or commit it comes from.
 
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which is empty at present. The last run of
-`bash .ci/run` on a clean clone of commit 065a754 with an empty home folder
-passed 8 of 8 stages in 13 minutes 26 seconds (lint 12 s, pytest 67 s, unit
-311 s, top 149 s, upset 115 s, synthesis 654 s beside them, pack 17 s,
-planted faults 132 s), with placement runs and unit timing running beside it
-on the same machine.
+`bash .ci/run` on a clean clone of commit cee09ee with an empty home folder
+passed 8 of 8 stages in 22 minutes (lint 17 s, pytest 100 s, unit 567 s, top
+238 s, upset 174 s, synthesis 1,096 s beside them, pack 29 s, planted faults
+195 s), with placement runs and the release checks running beside it on the
+same machine.

@@ -112,8 +112,8 @@ The netlist of commit 2cf009d (77,584 TRELLIS_COMB, 92.8%; runs/synthesis-pack.m
 
 | Run                              | Placer, stripes                     | Placement                                                                  | Routing (router2), overused wires |
 |----------------------------------|-------------------------------------|----------------------------------------------------------------------------|-----------------------------------|
-| seed 1                           | static, interleaved                 | COMB overlap near 26% for about 70 minutes, then strict legalisation, still running after more than 90 minutes | - |
-| seeds 1 and 2                    | static, side by side                | strict legalisation from about 36 and 53 minutes, still running after more than 90 minutes | - |
+| seed 1                           | static, interleaved                 | COMB overlap near 26% for about 70 minutes, then strict legalisation, stopped unfinished after 2 hours 10 minutes of it | - |
+| seeds 1 and 2                    | static, side by side                | strict legalisation from about 36 and 53 minutes, stopped unfinished after 3 hours 47 minutes (seed 1) and 2 hours 26 minutes (seed 2) of it | - |
 | seed 1, each plan                | heap                                | `ERROR: Unable to find legal placement for all cells` after 9 to 23 minutes | - |
 | seed 1, diagnostic               | static, no stripes                  | legal, SA refinement 763 s                                                 | 137,402, 96,326, 77,772, 70,952, 70,387, 73,212, 77,108 in iterations 1 to 7; stopped |
 
@@ -125,6 +125,8 @@ To find the density at which router2 converges, two diagnostic netlists were bui
 |----------------------|----------------|-------------------------------------------------------|--------------------------------------|
 | engines of ports 0 to 2 | 68,538 (81%) | legal, 1,072 copy LUTs moved back into their stripes   | 119,473, 80,437, 60,709, 51,471, 48,451, 48,127, 49,752, 52,455 in iterations 1 to 8; stopped |
 | engines of ports 0 and 1 | 59,634 (71%) | legal, SA refinement 485 s, 479 copy LUTs moved back, region check passed | 96,807, 61,478, 42,285, 33,437, 29,634, 28,457, 28,951, 30,477, 31,675, 33,598, 36,260 in iterations 1 to 11; stopped |
+
+The same 71% netlist was also routed with router1 after a static placement of its own: of 278,984 arcs, 187,662 were still unrouted after 298,000 iterations and 80 minutes, and each thousand iterations took longer, so it was stopped. The heap placer legalised the 71% netlist with the stripes, unlike the full design, but its SA refinement then printed no progress for over an hour after its tenth iteration and was stopped, so that placement was never routed.
 
 Even at 71% router2 turned after its sixth iteration and diverged, while the flow test of Section 1 with empty engines (56%) routed. The density alone therefore does not explain the failure. `flow/congestion_estimate.py` spreads every net's length over its bounding box (as in RUDY) on the 71% placement and sums it by net group:
 
