@@ -1546,7 +1546,17 @@ of the device (Full-Device Place and Route, Section 4).
 
 The pre-place script constrains every cell of a copy to its stripe, one
 column inside on the left, because the placer may put the feed-in LUT of a
-carry chain one column left of the chain. A check on the placed design, run
+carry chain one column left of the chain. It then packs each copy into its
+stripe and fixes it there (``flow/place_copies.py``), because at the density
+of the full design the placers leave the stripes full of other logic that
+their legaliser cannot move. The cells of a copy are grouped into items
+whose cells keep fixed places in a tile: a carry chain, a distributed RAM with
+its write port, a LUT with the flip-flop on its D input, and lone LUTs,
+flip-flops and block RAMs. The items are taken in breadth-first order over the
+copy's own nets and packed into the tiles of the stripe from its middle row
+outwards, every tile checked by the device's legality rules. All copies of a
+port therefore occupy the same rows, about 58 of them, and the rows above and
+below stay free for other logic. A check on the placed design, run
 before routing, fails on any cell outside its stripe and on copies of one
 port less than four columns apart.
 

@@ -15,8 +15,8 @@ cd "$root"
 
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
 
-stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/tmr_regions.py flow/check_regions.py flow/restore_regions.py flow/preroute.py \
-        flow/pnr.sh flow/timing_summary.py flow/check_crossings.py flow/check_hold.py flow/check_globals.py | sha256sum | cut -c1-16)
+stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/place_copies.py flow/tmr_regions.py flow/check_regions.py flow/restore_regions.py flow/route_clocks.py flow/preroute.py \
+        flow/pnr.sh flow/route_settings.py flow/timing_summary.py flow/check_crossings.py flow/check_hold.py flow/check_globals.py | sha256sum | cut -c1-16)
 stamp="$stamp $seed ${PLACER:-static} $*"
 if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr seed $seed: up to date"
@@ -25,25 +25,45 @@ if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp
     exit
 fi
 rm -f "$build/stamp" "$build/timing.txt" "$build/report.json" "$build/readout_top.config" "$build/readout_top.bit" \
-      "$build/routed.json" "$build/regions.txt" "$build/restore.txt" "$build/placement.txt"
+      "$build/routed.json" "$build/copy_placement.txt" "$build/placed.json" "$build/placed_route.json" "$build/regions.txt" "$build/restore.txt" "$build/placement.txt"
 
-# place and route
-# A missed clock makes nextpnr exit with an error after it has written its
-# report and configuration, so the figures are still read below.
+# placement
+# Placement is timing-driven. The placed netlist is written with its
+# settings, which the routing run reads back in place of its own options,
+# and the routing run must not pack it again.
 status=0
-REGION_REPORT=$build/regions.txt RESTORE_REPORT=$build/restore.txt PLACEMENT_DUMP=$build/placement.txt \
+COPY_PLACEMENT_REPORT=$build/copy_placement.txt \
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" \
     --lpf constraints/readout_top.lpf \
     --placer "${PLACER:-static}" \
     --seed "$seed" \
     --pre-place flow/preplace.py \
+    --no-route \
+    --write "$build/placed.json" \
+    --log "$build/place.log" \
+    "$@" > /dev/null 2>&1 || status=$?
+[ -f "$build/placed.json" ] || { tail -20 "$build/place.log"; echo "pnr seed $seed: placement failed"; exit 1; }
+
+# routing
+# Router2 scales the present congestion cost of an arc by one minus the
+# square of its criticality, so arcs near criticality one ignore it. With the
+# core clock far from closure most core arcs are there, and the timing-driven
+# router diverged in every earlier run. Routing is therefore run without
+# timing weights, and the routed timing is still reported in full.
+python3 flow/route_settings.py "$build/placed.json" "$build/placed_route.json"
+REGION_REPORT=$build/regions.txt RESTORE_REPORT=$build/restore.txt PLACEMENT_DUMP=$build/placement.txt \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json "$build/placed_route.json" \
+    --lpf constraints/readout_top.lpf \
+    --no-pack \
+    --no-place \
     --pre-route flow/preroute.py \
     --report "$build/report.json" \
     --textcfg "$build/readout_top.config" \
     --write "$build/routed.json" \
     --log "$build/nextpnr.log" \
-    "$@" > /dev/null 2>&1 || status=$?
+    > /dev/null 2>&1 || status=$?
 
 grep -q "RESULT PASS" "$build/regions.txt" || { tail -5 "$build/regions.txt"; echo "pnr seed $seed: region check failed"; exit 1; }
 python3 flow/check_globals.py "$build/nextpnr.log" > "$build/globals.txt" \

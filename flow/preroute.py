@@ -1,6 +1,6 @@
 # ============================================================================
-# preroute.py  Copy stripes restored and checked before routing
+# preroute.py  Clocks restored, copy stripes restored and checked
 # ============================================================================
 
-for script in ("flow/restore_regions.py", "flow/check_regions.py"):
+for script in ("flow/route_clocks.py", "flow/restore_regions.py", "flow/check_regions.py"):
     exec(open(script).read())

@@ -24,7 +24,8 @@ def place(work, netlist, then):
     if os.path.exists(report):
         os.remove(report)
     environment = dict(os.environ, SCATTER_THEN=then, REGION_REPORT=report,
-                       RESTORE_REPORT=str(work / "restore.txt"))
+                       RESTORE_REPORT=str(work / "restore.txt"), COPY_PLACEMENT_REPORT=str(work / "copies.txt"),
+                       ROUTE_LPF=ROOT + "/tests/cases/route_clock.lpf", ROUTE_CLOCKS="clk")
     result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
                              "--json", netlist, "--placer", "static", "--router", "router2",
                              "--pre-place", "flow/preplace.py",
