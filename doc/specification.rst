@@ -1171,7 +1171,7 @@ follows these rules.
    vote and may be registered once after the encoder.
 4. Each copy decodes RAM read data with its own decoder.
 5. Every signal to a unit that is not triplicated is voted.
-6. The copies are placed in the three stripes of Section 10.
+6. The copies are placed in the three regions of Section 10.
 
 In the engine every persistent flip-flop of a copy, the step phase included,
 is loaded from that copy's vote of the three copies' state. The operand,
@@ -1212,7 +1212,7 @@ fault in the shared voter, in the shared enable and inversion logic or in the
 read multiplexer reaches all three copies at once, and these are the listed
 departures from rule 2. The pointer registers of the frame FIFOs (Section
 2.2) share one voter and one next-state path in the same way. The FIFO
-pointers and the configuration registers are not placed in the stripes of
+pointers and the configuration registers are not placed in the regions of
 Section 10, which hold only the engine copies.
 
 The event counters are not triplicated. They are held in SECDED block RAM
@@ -1518,47 +1518,49 @@ oscillator figures are for assumed parts.
 
 The logic columns of the device are 2 to 124, with 85 logic tiles each (8
 LUTs per tile) in rows 2 to 93. The three copies of each port's engine are
-placed in three vertical stripes of six columns that run the full height of
-the logic array. The copies of ports 0 and 1 interleave in columns 16 to 51,
-and those of ports 2 and 3 in columns 74 to 109, so the copies of one port
-are six columns apart with a copy of the other port between them. They share
-neither logic tiles nor configuration frames. The following table gives the
-stripes (``flow/tmr_regions.py``).
+placed in three regions of 13 columns and 37 rows, side by side with four
+columns between them, so they share neither logic tiles nor configuration
+frames. Ports 0 and 1 take the upper band of rows and ports 2 and 3 the
+lower band, and the 26 columns between the left and right groups are left to
+the datapaths and MACs. The following table gives the regions
+(``flow/tmr_regions.py``).
 
-====  =========  =========  =========
-Port  copy_a     copy_b     copy_c
-====  =========  =========  =========
-0     16 to 21   28 to 33   40 to 45
-1     22 to 27   34 to 39   46 to 51
-2     74 to 79   86 to 91   98 to 103
-3     80 to 85   92 to 97   104 to 109
-====  =========  =========  =========
+====  =========  =========  =========  =========
+Port  copy_a     copy_b     copy_c     Rows
+====  =========  =========  =========  =========
+0     3 to 15    20 to 32   37 to 49   4 to 40
+1     76 to 88   93 to 105  110 to 122 4 to 40
+2     3 to 15    20 to 32   37 to 49   54 to 90
+3     76 to 88   93 to 105  110 to 122 54 to 90
+====  =========  =========  =========  =========
 
 One copy of one port's engine with its tracker control takes about 2,300 LUT
-sites, a little over half of the 4,080 of its stripe, and the rest of each
-stripe takes other logic. Every copy sends its state registers to the two other copies,
-whose voters take them (237 state bits, 26 write bits and 9 sequencer bits),
-so each copy receives 544 wires from the others. Full-height stripes give these wires 85 rows to cross
-in and a distance of 12 columns at most. The first plan, with stripes of 18
-columns split into four bands of 23 rows, gave them 23 rows and up to 44
-columns, and its stripes carried 40% more routing congestion than the rest
-of the device (Full-Device Place and Route, Section 4).
+sites and is packed into 290 of the 408 logic tiles that the placer may
+use in its region. Every copy sends its state
+registers to the two other copies, whose voters take them (237 state bits,
+26 write bits and 9 sequencer bits), so each copy receives 544 wires from the
+others, across 4 to 38 columns. Two earlier plans placed the copies in
+full-height stripes of six columns, interleaved with the copies of another
+port, and before that in stripes of 18 columns split into four bands. At the
+density of the full design a copy packed into a six-column stripe spread its
+own nets over 58 rows, and those nets took 36% of the placed wire length
+against 15% when the placer was free to place the copies
+(Full-Device Place and Route, Sections 4 and 7).
 
-The pre-place script constrains every cell of a copy to its stripe, one
+The pre-place script constrains every cell of a copy to its region, one
 column inside on the left, because the placer may put the feed-in LUT of a
 carry chain one column left of the chain. It then packs each copy into its
-stripe and fixes it there (``flow/place_copies.py``), because at the density
-of the full design the placers leave the stripes full of other logic that
+region and fixes it there (``flow/place_copies.py``), because at the density
+of the full design the placers leave the regions full of other logic that
 their legaliser cannot move. The cells of a copy are grouped into items
 whose cells keep fixed places in a tile: a carry chain, a distributed RAM with
 its write port, a LUT with the flip-flop on its D input, and lone LUTs,
-flip-flops and block RAMs. The items are taken in breadth-first order over the
-copy's own nets and packed into the tiles of the stripe from its middle row
-outwards, every tile checked by the device's legality rules. All copies of a
-port therefore occupy the same rows, about 58 of them, and the rows above and
-below stay free for other logic. A check on the placed design, run
-before routing, fails on any cell outside its stripe and on copies of one
-port less than four columns apart.
+flip-flops and block RAMs. A small force-directed layout of the copy's own
+nets orders the items, and they are packed in that order into the rows of a
+band in the middle of the region, every tile checked by the device's
+legality rules. All copies of a port therefore occupy the same rows. A check
+on the placed design, run before routing, fails on any cell outside its
+region and on copies of one port less than four columns apart.
 
 --------------------
 11  Protocol models

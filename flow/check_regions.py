@@ -1,5 +1,5 @@
 # ============================================================================
-# check_regions.py  Post-route check of the copy stripes
+# check_regions.py  Post-route check of the copy regions
 # ============================================================================
 
 import os
@@ -47,7 +47,7 @@ for port in sorted({port for port, copy in columns}):
         if gap < tmr_regions.MINIMUM_GAP:
             outside.append("port %d copies %s and %s only %d columns apart" % (port, left_copy, right_copy, gap))
 lines += outside
-lines.append("RESULT %s: %d cells outside their stripe" % ("FAIL" if outside or len(inside) != 12 else "PASS", len(outside)))
+lines.append("RESULT %s: %d cells outside their region" % ("FAIL" if outside or len(inside) != 12 else "PASS", len(outside)))
 
 report = os.environ.get("REGION_REPORT", "regions.txt")
 with open(report, "w") as handle:

@@ -1,12 +1,12 @@
 # ============================================================================
-# place_copies.py  Engine copies packed into their stripes
+# place_copies.py  Engine copies packed into their regions
 # ============================================================================
 # Run from preplace.py, before global placement. At the density of the full
-# design the placers leave the copies unlegalised inside their stripes,
-# because their strict legaliser can rip up only free cells, and a stripe
+# design the placers leave the copies unlegalised inside their regions,
+# because their strict legaliser can rip up only free cells, and a region
 # fills with LUT-FF pairs of other logic before the copy cells arrive. Each
-# copy is therefore packed into its own stripe here, tile by tile in the
-# order of a breadth-first walk of its netlist, and fixed there with BEL
+# copy is therefore packed into its own region here, in the raster order of a
+# small force-directed layout of its netlist, and fixed there with BEL
 # attributes. The placer then places the other logic around the copies.
 
 import os
@@ -18,6 +18,10 @@ import tmr_regions
 SLICES = "ABCD"
 WINDOW = 48
 FANOUT_LIMIT = 32
+LAYOUT_ROUNDS = 60
+
+# tiles reserved per 100 tiles of LUTs, for slots that the packing leaves
+TILE_MARGIN = 105
 
 report_path = os.environ.get("COPY_PLACEMENT_REPORT", "copy_placement.txt")
 
@@ -156,8 +160,7 @@ def build_items(names):
     return items
 
 
-def walk_order(items):
-    """Items in breadth-first order over the copy's own nets."""
+def item_neighbours(items):
     owner = {}
     for index, (_, entries) in enumerate(items):
         for _, _, cell_name in entries:
@@ -178,25 +181,49 @@ def walk_order(items):
                     other = owner.get(pin)
                     if other is not None and other != index:
                         neighbours[index].add(other)
+    return [sorted(group) for group in neighbours]
+
+
+def spread(values):
+    """Positions replaced by their ranks, scaled to the unit interval."""
+    order = sorted(range(len(values)), key=lambda index: values[index])
+    result = [0.0] * len(values)
+    for rank, index in enumerate(order):
+        result[index] = rank / max(1, len(values) - 1)
+    return result
+
+
+def layout(items, rows):
+    """Items in raster order of a small force-directed layout.
+
+    Each round moves every item halfway to the mean of its neighbours and
+    then spreads the items evenly again by rank, in x and in y. The items are
+    then read out in as many rows as the copy takes in its region.
+    """
+    neighbours = item_neighbours(items)
+    count = len(items)
+    xs = [(index % 97) / 96.0 for index in range(count)]
+    ys = [(index * 37 % 101) / 100.0 for index in range(count)]
+    for _ in range(LAYOUT_ROUNDS):
+        new_xs = list(xs)
+        new_ys = list(ys)
+        for index, group in enumerate(neighbours):
+            if group:
+                new_xs[index] = 0.5 * xs[index] + 0.5 * sum(xs[other] for other in group) / len(group)
+                new_ys[index] = 0.5 * ys[index] + 0.5 * sum(ys[other] for other in group) / len(group)
+        xs = spread(new_xs)
+        ys = spread(new_ys)
+    by_row = {}
+    for index in range(count):
+        by_row.setdefault(min(rows - 1, int(ys[index] * rows)), []).append(index)
     order = []
-    visited = [False] * len(items)
-    for start in range(len(items)):
-        if visited[start]:
-            continue
-        visited[start] = True
-        queue = [start]
-        while queue:
-            current = queue.pop(0)
-            order.append(current)
-            for other in sorted(neighbours[current]):
-                if not visited[other]:
-                    visited[other] = True
-                    queue.append(other)
+    for row in sorted(by_row):
+        order += sorted(by_row[row], key=lambda index: xs[index])
     return [items[index] for index in order]
 
 
 # ----------------------------------------------------------------------------
-# Tiles of each stripe
+# Tiles of each region
 # ----------------------------------------------------------------------------
 bel_at = {}
 ebr_bels = []
@@ -210,25 +237,24 @@ for bel in ctx.getBels():
         ebr_bels.append((location.x, location.y, bel))
 
 
-def stripe_tiles(region):
-    """Logic tiles of a stripe, from its middle row outwards.
+def region_tiles(region, needed):
+    """Logic tiles of a region in raster order, from the band in its middle.
 
-    Every copy of a port then sits in the same rows, so the voting between
-    them runs straight across, and the rows at the top and bottom of the
-    stripes stay free for the logic beside the I/O banks.
+    The band holds the tiles that the copy needs, so every copy of a port
+    sits in the same rows and the voting between them runs straight across.
+    Rows outside the band follow, should the packing need them.
     """
     x0, y0, x1, y1 = tmr_regions.placement_bounds(*region)
-    middle = (y0 + y1) // 2
-    tiles = []
-    for y in range(y0, y1 + 1):
-        for x in range(x0, x1 + 1):
-            if (x, y, "SLICEA.K0") in bel_at:
-                tiles.append((x, y))
-    return sorted(tiles, key=lambda tile: (abs(tile[1] - middle), tile[1], tile[0]))
+    width = x1 - x0 + 1
+    rows = [y for y in range(y0, y1 + 1) if (x0, y, "SLICEA.K0") in bel_at]
+    band = min(len(rows), -(-needed // width))
+    first = (len(rows) - band) // 2
+    ordered = rows[first:] + rows[:first][::-1]
+    return [(x, y) for y in ordered for x in range(x0, x1 + 1) if (x, y, "SLICEA.K0") in bel_at], band
 
 
 def slot_bel(x, y, slice_offset, suffix, region):
-    """Bel of a slot, or None where the slot lies outside the stripe.
+    """Bel of a slot, or None where the slot lies outside the region.
 
     A carry chain runs on into the tile to the right after slice D.
     """
@@ -290,8 +316,10 @@ placed_cells = {}
 lines = []
 failures = 0
 for region in sorted(cells_by_copy):
-    items = walk_order(build_items(cells_by_copy[region]))
-    tiles = stripe_tiles(region)
+    names = cells_by_copy[region]
+    luts = sum(1 for name in names if ctx.cells[name].type == "TRELLIS_COMB")
+    tiles, band = region_tiles(region, -(-luts * TILE_MARGIN // 800))
+    items = layout(build_items(names), band)
     cursor = 0
     unplaced = 0
     for kind, entries in items:

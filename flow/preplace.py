@@ -1,5 +1,5 @@
 # ============================================================================
-# preplace.py  Constrain engine copies to their stripes
+# preplace.py  Constrain engine copies to their regions
 # ============================================================================
 
 import sys

@@ -1,10 +1,10 @@
 # ============================================================================
-# restore_regions.py  Move stray engine-copy LUTs back into their stripes
+# restore_regions.py  Move stray engine-copy LUTs back into their regions
 # ============================================================================
 # The static placer of nextpnr-ecp5 keeps the copy regions in global
-# placement but may leave LUTs of a copy outside its stripe in strict
-# legalisation, when the stripe is full of other logic. Each such LUT is moved
-# to a free LUT site of its stripe, or swapped with a LUT of other logic
+# placement but may leave LUTs of a copy outside its region in strict
+# legalisation, when the region is full of other logic. Each such LUT is moved
+# to a free LUT site of its region, or swapped with a LUT of other logic
 # there, nearest first, and every move is kept only if both slices stay
 # legal. LUTs in carry chains or distributed RAM and LUTs that feed a
 # flip-flop of their slice are never moved.
@@ -63,14 +63,14 @@ def try_place(cell, bel, other, old_bel):
     return False
 
 
-# LUT sites of every stripe
+# LUT sites of every region
 sites = {}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) != "TRELLIS_COMB":
         continue
     location = ctx.getBelLocation(bel)
-    for port in tmr_regions.STRIPES:
-        for copy in tmr_regions.STRIPES[port]:
+    for port in tmr_regions.REGIONS:
+        for copy in tmr_regions.REGIONS[port]:
             if inside(location, tmr_regions.bounds(port, copy)):
                 sites.setdefault((port, copy), []).append((location.x, location.y, bel))
 
@@ -107,8 +107,8 @@ for name, cell, region in stray:
 
 report = os.environ.get("RESTORE_REPORT", "restore.txt")
 with open(report, "w") as handle:
-    handle.write("copy cells outside their stripe after placement: %d\n" % len(stray))
-    handle.write("moved into their stripe: %d\n" % moved)
+    handle.write("copy cells outside their region after placement: %d\n" % len(stray))
+    handle.write("moved into their region: %d\n" % moved)
     handle.write("not moved: %d\n" % len(failed))
     for name in failed:
         handle.write("  %s\n" % name)

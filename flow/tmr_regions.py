@@ -1,20 +1,23 @@
 # ============================================================================
-# tmr_regions.py  Stripe plan for the three engine copies
+# tmr_regions.py  Region plan for the three engine copies
 # ============================================================================
 
 import re
 
-# Tile columns of each copy's stripe. The copies of two ports interleave, so
-# the copies of one port are six columns apart and never share a logic tile
-# or a configuration frame, while their voting crosses 12 columns at most.
-STRIPES = {
-    0: {"a": (16, 21), "b": (28, 33), "c": (40, 45)},
-    1: {"a": (22, 27), "b": (34, 39), "c": (46, 51)},
-    2: {"a": (74, 79), "b": (86, 91), "c": (98, 103)},
-    3: {"a": (80, 85), "b": (92, 97), "c": (104, 109)},
+# Tile columns of each copy's region. The three copies of a port sit side by
+# side in one band of rows, four columns apart, so they never share a logic
+# tile or a configuration frame. Ports 0 and 1 take the upper band and ports
+# 2 and 3 the lower one, and the columns between the two groups are left to
+# the datapaths and MACs.
+REGIONS = {
+    0: {"a": (3, 15), "b": (20, 32), "c": (37, 49)},
+    1: {"a": (76, 88), "b": (93, 105), "c": (110, 122)},
+    2: {"a": (3, 15), "b": (20, 32), "c": (37, 49)},
+    3: {"a": (76, 88), "b": (93, 105), "c": (110, 122)},
 }
+BANDS = {0: (4, 40), 1: (4, 40), 2: (54, 90), 3: (54, 90)}
 
-# every stripe runs the full height of the logic array
+# the logic array
 ROWS = (2, 93)
 COLUMNS = (2, 124)
 
@@ -32,12 +35,13 @@ def region_of(cell_name):
 
 
 def bounds(port, copy):
-    x0, x1 = STRIPES[port][copy]
-    return x0, ROWS[0], x1, ROWS[1]
+    x0, x1 = REGIONS[port][copy]
+    y0, y1 = BANDS[port]
+    return x0, y0, x1, y1
 
 
 def placement_bounds(port, copy):
-    """Region given to the placer, one column inside the stripe on the left.
+    """Region given to the placer, one column inside the region on the left.
 
     The placer may put the feed-in LUT of a carry chain one column left of
     the chain, outside the region of the chain's own cells.
@@ -47,20 +51,20 @@ def placement_bounds(port, copy):
 
 
 def check_plan():
-    stripes = []
-    for port, copies in sorted(STRIPES.items()):
+    boxes = []
+    for port, copies in sorted(REGIONS.items()):
         if sorted(copies) != ["a", "b", "c"]:
             raise ValueError("port %d needs copies a, b and c" % port)
         spans = sorted(copies.values())
         for (left_start, left_end), (right_start, right_end) in zip(spans, spans[1:]):
             if right_start - left_end - 1 < MINIMUM_GAP:
                 raise ValueError("copies of port %d closer than %d columns" % (port, MINIMUM_GAP))
-        stripes += [(span, port, copy) for copy, span in copies.items()]
+        boxes += [(bounds(port, copy), port, copy) for copy in copies]
 
-    stripes.sort()
-    for ((left_start, left_end), *_), ((right_start, right_end), *_) in zip(stripes, stripes[1:]):
-        if right_start <= left_end:
-            raise ValueError("stripes overlap at column %d" % right_start)
-    for (start, end), port, copy in stripes:
-        if start > end or start < COLUMNS[0] or end > COLUMNS[1]:
-            raise ValueError("stripe of port %d copy %s outside the array" % (port, copy))
+    for index, ((x0, y0, x1, y1), port, copy) in enumerate(boxes):
+        if x0 > x1 or y0 > y1 or x0 < COLUMNS[0] or x1 > COLUMNS[1] or y0 < ROWS[0] or y1 > ROWS[1]:
+            raise ValueError("region of port %d copy %s outside the array" % (port, copy))
+        for (other_x0, other_y0, other_x1, other_y1), other_port, other_copy in boxes[index + 1:]:
+            if x0 <= other_x1 and other_x0 <= x1 and y0 <= other_y1 and other_y0 <= y1:
+                raise ValueError("regions of port %d copy %s and port %d copy %s overlap" % (
+                    port, copy, other_port, other_copy))

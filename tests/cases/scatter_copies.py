@@ -1,5 +1,5 @@
 # ============================================================================
-# scatter_copies.py  Move twenty copy LUTs out of their stripes
+# scatter_copies.py  Move twenty copy LUTs out of their regions
 # ============================================================================
 # A stand-in for a placer that loses the copy regions: plain copy LUTs that
 # feed no flip-flop are moved to free LUT sites right of column 112, and the

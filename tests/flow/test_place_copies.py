@@ -1,5 +1,5 @@
 # ============================================================================
-# test_place_copies.py  Engine copies packed into their stripes
+# test_place_copies.py  Engine copies packed into their regions
 # ============================================================================
 
 import json
@@ -26,7 +26,7 @@ def place(tmp_path, design):
     return result.returncode, report.read_text() if report.exists() else "", placed
 
 
-def test_copies_packed_inside_their_stripes(tmp_path):
+def test_copies_packed_inside_their_regions(tmp_path):
     status, report, placed = place(tmp_path, "region_copies")
     assert status == 0
     assert "RESULT PASS: 624 of 624 copy cells packed" in report
@@ -44,7 +44,7 @@ def test_copies_packed_inside_their_stripes(tmp_path):
     assert checked == 576
 
 
-def test_chain_wider_than_a_stripe_fails(tmp_path):
+def test_chain_wider_than_a_region_fails(tmp_path):
     status, report, placed = place(tmp_path, "region_copies_long_chain")
     assert status != 0
     assert "RESULT FAIL" in report

@@ -1,5 +1,5 @@
 # ============================================================================
-# test_restore_regions.py  Stripe repair and check on a small placed design
+# test_restore_regions.py  Region repair and check on a small placed design
 # ============================================================================
 
 import os
@@ -45,5 +45,5 @@ def test_scattered_copies_fail_the_check(netlist):
 def test_restore_brings_them_back_and_the_design_routes(netlist):
     status, report = place(*netlist, "flow/preroute.py")
     assert status == 0
-    assert "RESULT PASS: 0 cells outside their stripe" in report
-    assert "moved into their stripe: 20" in open(str(netlist[0] / "restore.txt")).read()
+    assert "RESULT PASS: 0 cells outside their region" in report
+    assert "moved into their region: 20" in open(str(netlist[0] / "restore.txt")).read()
