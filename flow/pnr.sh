@@ -33,7 +33,7 @@ rm -f "$build/stamp" "$build/timing.txt" "$build/report.json" "$build/readout_to
 # and the routing run must not pack it again.
 status=0
 COPY_PLACEMENT_REPORT=$build/copy_placement.txt \
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+timeout "${PLACE_LIMIT:-4h}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" \
     --lpf constraints/readout_top.lpf \
     --placer "${PLACER:-static}" \
@@ -43,17 +43,18 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --write "$build/placed.json" \
     --log "$build/place.log" \
     "$@" > /dev/null 2>&1 || status=$?
-[ -f "$build/placed.json" ] || { tail -20 "$build/place.log"; echo "pnr seed $seed: placement failed"; exit 1; }
+[ -f "$build/placed.json" ] || { tail -20 "$build/place.log"; echo "pnr seed $seed: placement failed or not finished within ${PLACE_LIMIT:-4h}"; exit 1; }
 
 # routing
 # Router2 scales the present congestion cost of an arc by one minus the
 # square of its criticality, so arcs near criticality one ignore it. With the
 # core clock far from closure most core arcs are there, and the timing-driven
 # router diverged in every earlier run. Routing is therefore run without
-# timing weights, and the routed timing is still reported in full.
+# timing weights, and the routed timing is still reported in full. Router2
+# has no iteration limit of its own, so each run is given a time limit.
 python3 flow/route_settings.py "$build/placed.json" "$build/placed_route.json"
 REGION_REPORT=$build/regions.txt RESTORE_REPORT=$build/restore.txt PLACEMENT_DUMP=$build/placement.txt \
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+timeout "${ROUTE_LIMIT:-8h}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$build/placed_route.json" \
     --lpf constraints/readout_top.lpf \
     --no-pack \
@@ -68,6 +69,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 grep -q "RESULT PASS" "$build/regions.txt" || { tail -5 "$build/regions.txt"; echo "pnr seed $seed: region check failed"; exit 1; }
 python3 flow/check_globals.py "$build/nextpnr.log" > "$build/globals.txt" \
     || { cat "$build/globals.txt"; echo "pnr seed $seed: clock left off the primary clocks"; exit 1; }
+[ "$status" -ne 124 ] || { grep "iter=" "$build/nextpnr.log" | tail -5; echo "pnr seed $seed: routing not finished within ${ROUTE_LIMIT:-8h}"; exit 1; }
 [ -f "$build/report.json" ] || { tail -40 "$build/nextpnr.log"; echo "pnr seed $seed: no report"; exit 1; }
 
 # bitstream, starting the golden image on a watchdog reload

@@ -2,6 +2,7 @@
 # test_route_stage.py  Routing of a placed netlist read back
 # ============================================================================
 
+import json
 import os
 import re
 import subprocess
@@ -71,3 +72,16 @@ def test_netlist_without_settings_fails(tmp_path):
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     assert result.returncode != 0
     assert "no settings block" in result.stdout
+
+
+def test_clock_only_buffers_renamed_to_be_served_last(tmp_path):
+    netlist = tmp_path / "buffers.json"
+    netlist.write_text(json.dumps({"modules": {"top": {
+        "settings": {"router": "router1", "timing_driven": "0" * 31 + "1"},
+        "cells": {"$gbuf$core_clk": {"type": "DCCA"}, "reg_clk_buffer": {"type": "DCCA"},
+                  "counter": {"type": "TRELLIS_FF"}}}}}))
+    result = subprocess.run([sys.executable, ROOT + "/flow/route_settings.py", str(netlist), str(tmp_path / "out.json")],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    assert result.returncode == 0, result.stdout
+    cells = json.load(open(tmp_path / "out.json"))["modules"]["top"]["cells"]
+    assert sorted(cells) == ["!reg_clk_buffer", "$gbuf$core_clk", "counter"]

@@ -71,9 +71,7 @@ Info: Max frequency for clock '$glbnet$rgmii_rxc[2]$TRELLIS_IO_IN': 65.84 MHz (F
 Info: Max frequency for clock                    '$glbnet$reg_clk': 100.19 MHz (PASS at 50.00 MHz)
 ```
 
-The placement also breaks the copy stripes. The placement of seed 1, written after placement and checked by `flow/check_regions.py`, has 1,862 of the 27,192 engine-copy cells outside their stripe, all of them LUT cells, 546 one column out and 30 more than 20 columns out, most of them of copy a (the report also counts the two stripe gaps). The static placer keeps the region constraints in global placement and loses them in strict legalisation at this density, while the heap placer, which keeps them, finds no legal placement. The following picture shows that placement (copies a, b and c in red, green and blue, lighter for higher ports; block RAMs in yellow).
-
-![Placement of the netlist of 3dafb38, seed 1](placement-3dafb38-seed1.png)
+The placement also breaks the copy stripes. The placement of seed 1, written after placement and checked by `flow/check_regions.py`, has 1,862 of the 27,192 engine-copy cells outside their stripe, all of them LUT cells, 546 one column out and 30 more than 20 columns out, most of them of copy a (the report also counts the two stripe gaps). The static placer keeps the region constraints in global placement and loses them in strict legalisation at this density, while the heap placer, which keeps them, finds no legal placement. A picture of that placement was kept until Section 7's replaced it.
 
 ```
 engine0_copy_a       2088 cells inside
@@ -143,3 +141,28 @@ engine shared    1642      23006    4.1%
 ```
 
 The longest nets are the core reset of the register block (3,791 pins, 211 tiles of bounding box) and its three copy resets, then about a hundred nets of the register block's shared next-state logic with 42 to 62 pins each, 130 to 155 tiles long, which reach the configuration copies spread over the whole device. The largest groups by total length are the datapath's send entry (16,090 tiles over 268 nets), the configuration crossings into each MAC's transmit and receive clocks (`tx_config_sync`, `tx_config_data`, `rx_config_data`, `arp_*`, about 38,000 tiles together) and the configuration words `cfg_local_mac` and `cfg_local_ip`. The hottest 10-by-10 blocks, around columns 10 to 29 and rows 20 to 49, take a third of their demand from the MAC and a third from configuration nets, and a fifth from engine copies. What stops the router is therefore wide configuration and data buses that cross the device, on top of the density: the configuration is held once in the register block and fanned out to every port, and every MAC copies its configuration across two clock domains. Local copies of the configuration at each port, narrower crossings, and a placement that keeps each port's datapath, MAC and engine together are the changes that follow from this. None of them was tried.
+
+## 7. Copies packed before placement
+
+The netlist of commit b5a679d (77,870 TRELLIS_COMB, 93.1%, the RTL of cee09ee) was placed by `flow/pnr.sh` with nextpnr-ecp5 0.11.1 and the static placer. With the copy stripes constrained as regions only, the global placement of seed 1 kept its LUT overlap between 23.9% and 25.7% for 2,800 iterations and never reached the 10% at which the placer starts strict legalisation. The strict legaliser can rip up only cells that belong to no cluster, and most cells of the design are LUT-FF pairs, so a stripe that fills with pairs of other logic keeps out the copy cells that must go there. Two changes follow, in commits 4e646bb and aa6da29.
+
+The pre-place script now packs each copy into its region and fixes it there with BEL attributes (`flow/place_copies.py`, Specification, Section 10), and the placer places the rest around the copies. Routing runs in a second nextpnr run on the placed netlist (`--no-pack --no-place`), with router2 and without timing weights (`flow/route_settings.py`). Router2 multiplies the present congestion cost of an arc by one minus the square of its criticality, so arcs near criticality one ignore the congestion they cause, and with the core clock far from closure most core arcs are there. `flow/route_clocks.py` gives the buffered clock nets their frequencies again, which the placed netlist does not carry.
+
+The following table gives the runs. The wire length is the half-perimeter of every net of up to 500 pins in tiles, taken from the placed netlist, and the share of the copies' own nets in it.
+
+| Run    | Copy plan and packing                                   | Wire length | Copy nets       | core_clk after placement | Router2 overused wires by iteration |
+|--------|---------------------------------------------------------|------------:|----------------:|-------------------------:|-------------------------------------|
+| seed 2 | stripes of Section 6, breadth-first order               | 1,605,825   | 578,364 (36.0%) | 22.8 MHz | 213,117, then iteration 2 unfinished after 80 minutes; stopped |
+| seed 1 | the same stripes, every fourth row left free            | 1,645,362   | 673,932 (41.0%) | 22.3 MHz | 219,011; stopped |
+| seed 1 | stripes side by side (Section 6), every fourth row free | 1,530,816   | 673,906 (44.0%) | 22.8 MHz | 212,886; stopped |
+| seed 1 | regions of 13 by 37 tiles, breadth-first order          | 1,190,461   | 359,944 (30.2%) | 23.9 MHz | 184,288; stopped |
+| seed 4 | regions of 13 by 37 tiles, force-directed order         | 1,013,850   | 190,501 (18.8%) | 29.3 MHz | 160,997, 130,584, 123,389 |
+| diagnostic | no regions, copies placed freely                    | 851,029     | 126,533 (14.9%) | 38.0 MHz | 141,113, 93,575, 72,973, 66,288, 66,204, 68,273; stopped |
+
+Every run with copy regions legalised, in 19 to 25 minutes including pack and refinement, with all 36,996 copy cells inside their regions (`flow/check_regions.py`). The first legal placement of the full design with its copies apart is seed 2. The diagnostic run without regions is not a result of the design, which must keep its copies apart, and it shows that router2 without timing weights also stops gaining near 66,000 overused wires at this density, as the timing-driven router did in Section 6.
+
+Router2's congestion report of seed 2 in its first iteration (`--router2-heatmap`) located the overuse. By wire type, 37,480 of the 96,000 vertical six-tile wires (V06) were overused, 48,044 of the 192,000 V02 wires, 27,856 H06 wires and 56,225 wires inside the tiles. By net, the copies' own nets caused 41.0% of it, the engines' shared logic 18.6% and the configuration block 6.6%. The congestion map was hottest in the copy band, in columns 16 to 51 and 74 to 109 and rows 20 to 60. A copy packed into a stripe five columns wide spread its nets over 58 rows, which the wire-length column shows, so the plan moved to regions of 13 columns, and the breadth-first packing order, which scatters the neighbours of a cell over many rows, gave way to a force-directed layout.
+
+The following picture shows the placement of seed 4 (copies a, b and c in red, green and blue, lighter for higher ports; block RAMs in yellow).
+
+![Placement of the netlist of b5a679d, seed 4](placement-b5a679d-seed4.png)
