@@ -37,7 +37,7 @@ a listed test that passes fails the run until the list is updated.
 |---|---|
 | `make model` | Murphi models (Debian's rumur), each against its expected result, five minutes at most each |
 | `make area` | synthesized size of every unit, hierarchy kept |
-| `make pnr SEED=n` | place, route and pack the full design for one seed, with the copy stripes |
+| `make pnr SEED=n` | place the full design for one seed with the engine copies packed into their regions, then route and pack it in a second nextpnr run (placement 4 hours and routing 8 hours at most) |
 | `make seeds` | seeds 1 to 4 side by side |
 | `make fourstate` | the top level under Icarus after every reset, failing on any unknown output |
 | `make coverage` | line coverage of the RTL by the top-level short case, at least 90% |
@@ -58,13 +58,12 @@ missing.
 
 The design is complete at full size in RTL, simulates self-checking at the
 top level in CI, passes the long top-level cases, the rate case and the
-release simulations, and packs into 93.1% of the device's LUT sites. It has
-not been placed and routed: at this density the static placer had not
-finished strict legalisation with the copy stripes after three hours,
-the heap placer finds no legal placement, and router2 stops converging on
-every placement it was given, also without the stripes and also with half
-of the engines removed (runs/full-pnr.md, Section 6). Every figure below
-names the run record or commit it comes from.
+release simulations, and packs into 93.1% of the device's LUT sites. It is
+placed legally with every engine copy inside its region (netlist of commit
+b5a679d, runs/full-pnr.md, Section 7), but it has not been routed: router2
+stops gaining between 113,000 and 125,000 overused wires on these placements,
+as it stopped near 66,000 without the regions (runs/full-pnr.md, Sections 6
+and 7). Every figure below names the run record or commit it comes from.
 
 ### Met
 
@@ -73,7 +72,8 @@ names the run record or commit it comes from.
 | All units at full size: 8 link receivers, 4 packet builders, 4 triplicated micro-sequenced engines with 4,096-entry trackers, 4 port datapaths, 2 SDRAM controllers, 4 MACs, register side | `rtl/system/readout_top.v`, synthesized by `make synth` |
 | The whole design packs into the LFE5U-85F: 77,870 TRELLIS_COMB (93.1%), 44,220 flip-flops (53%), 196 DP16KD (94%), 202 I/O, 3 PLLs, on commit cee09ee (92.8% on 2cf009d, the netlist of the placement runs) | `runs/synthesis-pack.md`, Specification, Section 1.2 |
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
-| All twelve clocks on global networks after placement, checked in every run | `flow/check_globals.py`, runs/full-pnr.md, Section 5 |
+| All twelve clocks on global networks, checked in every run; in the routing run of the placed netlist the clock-only buffers are served last (`flow/route_settings.py`) | `flow/check_globals.py`, runs/full-pnr.md, Sections 5 and 7 |
+| Full design placed legally with all 36,996 engine-copy cells inside their regions of 13 by 37 tiles, four columns apart, in 19 to 25 minutes per seed (seeds 4 to 6 of the netlist of commit b5a679d, 93.1%) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Section 7 |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model |
 | Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d and ca2b467 |
 | Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d and ca2b467, `tests/top/check_rates.py` |
@@ -91,7 +91,7 @@ names the run record or commit it comes from.
 | SDRAM controller with 1 KB packets: writes alone 387.0 MB/s of slot data (96.8% of the raw 400 MB/s), writes with reads 411.4 MB/s | `tests/unit/sdram_controller` on commit ca2b467 |
 | Every unit but the engine meets its real clock out of context on seeds 1 and 2; the link receiver, packet builder, register block and SDRAM controller (Section 7, commit e6395d5) and the port datapath (121.3 and 120.8 MHz of 120, Section 8, commit 09c1490) also meet the one-third margin | `runs/unit-timing.md` |
 | Hold check of a routed netlist from the routed net delays and the fast-corner figures of the timing database, seen to fail on a database with a large hold time | `flow/check_hold.py`, `tests/flow/test_check_hold.py` |
-| Copy LUTs that the placer leaves outside their stripe are moved back before routing and the region check passes (1,353 to 1,602 cells at 88%, 479 in the 71% diagnostic) | `flow/restore_regions.py`, runs/full-pnr.md, Sections 5 and 6 |
+| Copy LUTs that the placer leaves outside their region are moved back before routing and the region check passes (1,353 to 1,602 cells at 88%, 479 in the 71% diagnostic; none since the copies are packed) | `flow/restore_regions.py`, runs/full-pnr.md, Sections 5 to 7 |
 | Generated files match their generators | `tests/flow/test_generated_files.py` |
 | Planted faults: every open row caught | `runs/planted-faults.md`, `make mutation` |
 | Flow test of the full device with empty engines placed and routed: 38 clock crossings, each below its destination period | `runs/full-pnr.md`, Section 1 |
@@ -100,11 +100,13 @@ names the run record or commit it comes from.
 
 | Item | Best figure and cause |
 |---|---|
-| Route of the full design | Not achieved in four attempts (runs/full-pnr.md, Sections 3 to 6). At 92.8% of the LUT sites (netlist of commit 2cf009d) the static placer with the stripes was still in strict legalisation after more than three hours, with the stripes interleaved or side by side, and the heap placer found no legal placement. Without the stripes the static placer placed it, and router2 fell from 137,402 overused wires to 70,387 in five iterations and then rose again. Diagnostic netlists with the engines of some ports removed also diverged, at 81% after 48,127 and at 71% after 28,457 overused wires, and router1 left 187,662 of 278,984 arcs of the 71% netlist unrouted after 80 minutes. A congestion estimate of the 71% placement (`flow/congestion_estimate.py`) puts the MAC nets, the engine copies and the configuration fan-out at the top, with the register block's reset and shared next-state nets and the MAC configuration crossings spanning the device. What limits it is the LUT count together with device-wide configuration and data buses. No routed timing, crossing, hold or bitstream figure of the full design exists |
-| Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After placement on the full device nextpnr estimated 37.6 MHz for core_clk (92.8%, without stripes). Specification, Section 3.4 |
+| Route of the full design | Not achieved in five attempts (runs/full-pnr.md, Sections 3 to 7). The copies are now packed into their regions before placement, and the static placer places the netlist of commit b5a679d (93.1%) legally in 19 to 25 minutes. Routing runs without timing weights on the placed netlist. On the regions of 13 by 37 tiles router2 fell from about 160,000 overused wires to 118,377 and 120,328 in three iterations (seeds 5 and 6) and rose again in the fourth, and with its alternative weights it stayed between 113,311 and 115,796 (seed 5). The full-height stripes of six columns began at 213,117, and without regions the router stopped near 66,000. By router2's congestion report the overuse is mostly on vertical six-tile and two-tile wires, and by net 41% of it came from the copies' own nets with the stripes and 18.6% from the engines' shared logic. What limits it is the LUT count together with the copies' own wiring, the voting between regions and the device-wide configuration and data buses. The next steps are fewer LUTs, a packing of the copies that follows the placer's own placement of them, local configuration copies per port and narrower MAC configuration crossings. No routed timing, crossing, hold or bitstream figure of the full design exists |
+| Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After placement on the full device nextpnr estimated 29.3 MHz for core_clk with the copies in their regions (seed 4, commit aa6da29) and 37.6 MHz without regions (92.8%). Specification, Section 3.4 |
 | Engine throughput | Two-cycle steps take about 2.2 times the cycles per event: at the full port rate the engine keeps up with packets of 165 bytes or more on average, and unpacked 64-byte frames exceed it (Specification, Section 8.6). The sweep visits entries less often under load than with one-cycle steps, and its pass time was not measured |
-| Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. Placement estimates on the full device are far below (eth_tx_clk 70.9, fe_clk 66.0 MHz at 92.8% without stripes). No routed figure |
+| Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. Placement estimates on the full device are below (seed 4 of aa6da29: eth_tx_clk 95.6, fe_clk 87.4, sdram_clk 96.2, RGMII receive clocks 67.7 to 90.7 MHz). No routed figure |
 | Hold | The check exists, but no routed netlist of the full design exists to run it on |
+| Copy packing | `flow/place_copies.py` orders a copy's cells by a force-directed layout of its own nets, not by timing, and its copies' nets took 190,501 tiles of wire length on seed 4 against 126,533 when the placer placed the copies freely. The voting between the regions of one port crosses 4 to 38 columns (123,351 tiles on seed 4) |
+| Clock buffer order | The routing run serves the clock-only buffers last by renaming them, which relies on nextpnr handing out global networks in reverse name order. `flow/check_globals.py` fails any run in which a clock is left off the global networks |
 | Engine departures | Listed once in Specification, Section 4.11: control stores in block RAM without SECDED or scrub, free-slot queue not scrubbed, long single events for ACK walks, owner search and purge, timeouts above 15 sweeps act as 15, the broken tracker entry's own slot is lost |
 | Register block | One voter in front of the shared next-state logic, a departure from rule 2 of Specification, Section 6.1 |
 | Engine commands | The engine reads a command's fields when it runs it, up to about 32,000 cycles after the request, so a register write while a command is pending can change it; Interface, Section 3.5 forbids such writes |

@@ -163,6 +163,16 @@ Every run with copy regions legalised, in 19 to 25 minutes including pack and re
 
 Router2's congestion report of seed 2 in its first iteration (`--router2-heatmap`) located the overuse. By wire type, 37,480 of the 96,000 vertical six-tile wires (V06) were overused, 48,044 of the 192,000 V02 wires, 27,856 H06 wires and 56,225 wires inside the tiles. By net, the copies' own nets caused 41.0% of it, the engines' shared logic 18.6% and the configuration block 6.6%. The congestion map was hottest in the copy band, in columns 16 to 51 and 74 to 109 and rows 20 to 60. A copy packed into a stripe five columns wide spread its nets over 58 rows, which the wire-length column shows, so the plan moved to regions of 13 columns, and the breadth-first packing order, which scatters the neighbours of a cell over many rows, gave way to a force-directed layout.
 
+The routing runs of the table had a fault of their own. The routing run reads the placed netlist back, and nextpnr then hands out the global networks in the reverse name order of the clock buffers, where the placement run had served its own buffers first. The four buffers that the RTL places for clocks that reach clock pins only took networks 0 to 3, and core_clk, eth_tx_clk, fe_clk and rgmii_rxc[0], which also drive block RAM clocks and need one of networks 0 to 7, were left on general routing (`flow/check_globals.py`: 8 of 12 clocks). Commit c6ff438 renames those four buffers in `flow/route_settings.py` so that they are served last, after which all twelve clocks were on networks 0 to 11. The routing of the placements of seeds 5 and 6 was then run again by hand with the commands of `flow/pnr.sh`, once with router2's alternative weights (`router2/alt-weights`). The following table gives the runs.
+
+| Placement | Router2 weights | Overused wires, iterations 1 to 4 |
+|-----------|-----------------|-----------------------------------|
+| seed 5    | default         | 159,333, 127,952, 118,377, 121,439 |
+| seed 6    | default         | 160,255, 128,738, 120,328, 124,441 |
+| seed 5    | alternative     | 113,311, 115,688, 115,796, 115,648 |
+
+The clocks on general routing had not changed the overuse much, because most of it is on data nets. With the default weights the overuse turns upwards after the third iteration, as in Section 6, and with the alternative weights it stays flat. No run routed the design, so no routed timing, hold, crossing or bitstream figure exists.
+
 The following picture shows the placement of seed 4 (copies a, b and c in red, green and blue, lighter for higher ports; block RAMs in yellow).
 
 ![Placement of the netlist of b5a679d, seed 4](placement-b5a679d-seed4.png)
