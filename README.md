@@ -60,9 +60,10 @@ The design is complete at full size in RTL, simulates self-checking at the
 top level in CI, passes the long top-level cases, the rate case and the
 release simulations, and packs into 93.1% of the device's LUT sites. It is
 placed legally with every engine copy inside its region (netlist of commit
-b5a679d, runs/full-pnr.md, Section 7), but it has not been routed: router2
-stops gaining between 113,000 and 125,000 overused wires on these placements,
-as it stopped near 66,000 without the regions (runs/full-pnr.md, Sections 6
+b5a679d, runs/full-pnr.md, Section 7), but it has not been routed: on
+these placements router2 reaches its lowest overuse, 113,000 to 120,000
+wires, within three iterations and then rises, and a diagnostic netlist with
+two engines removed (71.7%) stops near 44,000 (runs/full-pnr.md, Sections 6
 and 7). Every figure below names the run record or commit it comes from.
 
 ### Met
@@ -100,7 +101,7 @@ and 7). Every figure below names the run record or commit it comes from.
 
 | Item | Best figure and cause |
 |---|---|
-| Route of the full design | Not achieved in five attempts (runs/full-pnr.md, Sections 3 to 7). The copies are now packed into their regions before placement, and the static placer places the netlist of commit b5a679d (93.1%) legally in 19 to 25 minutes. Routing runs without timing weights on the placed netlist. On the regions of 13 by 37 tiles router2 fell from about 160,000 overused wires to 118,377 and 120,328 in three iterations (seeds 5 and 6) and rose again in the fourth, and with its alternative weights it stayed between 113,311 and 115,796 (seed 5). The full-height stripes of six columns began at 213,117, and without regions the router stopped near 66,000. By router2's congestion report the overuse is mostly on vertical six-tile and two-tile wires, and by net 41% of it came from the copies' own nets with the stripes and 18.6% from the engines' shared logic. What limits it is the LUT count together with the copies' own wiring, the voting between regions and the device-wide configuration and data buses. The next steps are fewer LUTs, a packing of the copies that follows the placer's own placement of them, local configuration copies per port and narrower MAC configuration crossings. No routed timing, crossing, hold or bitstream figure of the full design exists |
+| Route of the full design | Not achieved in five attempts (runs/full-pnr.md, Sections 3 to 7). The copies are now packed into their regions before placement, and the static placer places the netlist of commit b5a679d (93.1%) legally in 19 to 25 minutes. Routing runs without timing weights on the placed netlist. On the regions of 13 by 37 tiles router2 fell from about 160,000 overused wires to between 118,377 and 120,780 in three iterations (seeds 5, 6, 8 and 9) and rose in every later iteration, to 155,357 at the seventh (seed 8), and with its alternative weights it went from 113,311 to 121,951 in ten iterations (seed 5). A diagnostic netlist with the engines of ports 2 and 3 removed (71.7%) placed legally and stopped gaining near 44,000 overused wires, so density alone does not explain the failure. The full-height stripes of six columns began at 213,117, and without regions the router stopped near 66,000. By router2's congestion report the overuse is mostly on vertical six-tile and two-tile wires, and by net 41% of it came from the copies' own nets with the stripes and 18.6% from the engines' shared logic. What limits it is the LUT count together with the copies' own wiring, the voting between regions and the device-wide configuration and data buses. In the 71.7% run the most overused wires were those inside the tiles that feed the LUT inputs, and the copies, packed eight LUTs to a tile, the engines' shared logic, the MACs and the configuration block caused most of it. The next steps are fewer LUTs, a packing of the copies that leaves room in each tile and follows the placer's own placement of them, local configuration copies per port and narrower MAC configuration crossings. No routed timing, crossing, hold or bitstream figure of the full design exists |
 | Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After placement on the full device nextpnr estimated 29.3 MHz for core_clk with the copies in their regions (seed 4, commit aa6da29) and 37.6 MHz without regions (92.8%). Specification, Section 3.4 |
 | Engine throughput | Two-cycle steps take about 2.2 times the cycles per event: at the full port rate the engine keeps up with packets of 165 bytes or more on average, and unpacked 64-byte frames exceed it (Specification, Section 8.6). The sweep visits entries less often under load than with one-cycle steps, and its pass time was not measured |
 | Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. Placement estimates on the full device are below (seed 4 of aa6da29: eth_tx_clk 95.6, fe_clk 87.4, sdram_clk 96.2, RGMII receive clocks 67.7 to 90.7 MHz). No routed figure |

@@ -165,13 +165,19 @@ Router2's congestion report of seed 2 in its first iteration (`--router2-heatmap
 
 The routing runs of the table had a fault of their own. The routing run reads the placed netlist back, and nextpnr then hands out the global networks in the reverse name order of the clock buffers, where the placement run had served its own buffers first. The four buffers that the RTL places for clocks that reach clock pins only took networks 0 to 3, and core_clk, eth_tx_clk, fe_clk and rgmii_rxc[0], which also drive block RAM clocks and need one of networks 0 to 7, were left on general routing (`flow/check_globals.py`: 8 of 12 clocks). Commit c6ff438 renames those four buffers in `flow/route_settings.py` so that they are served last, after which all twelve clocks were on networks 0 to 11. The routing of the placements of seeds 5 and 6 was then run again by hand with the commands of `flow/pnr.sh`, once with router2's alternative weights (`router2/alt-weights`). The following table gives the runs.
 
-| Placement | Router2 weights | Overused wires, iterations 1 to 4 |
-|-----------|-----------------|-----------------------------------|
-| seed 5    | default         | 159,333, 127,952, 118,377, 121,439 |
-| seed 6    | default         | 160,255, 128,738, 120,328, 124,441 |
-| seed 5    | alternative     | 113,311, 115,688, 115,796, 115,648 |
+| Placement                     | Router2 weights | Overused wires by iteration |
+|-------------------------------|-----------------|-----------------------------|
+| seed 5                        | default         | 159,333, 127,952, 118,377, 121,439, 128,682, 137,537; stopped |
+| seed 6                        | default         | 160,255, 128,738, 120,328, 124,441, 132,392, 141,851; stopped |
+| seed 5                        | alternative     | 113,311, 115,688, 115,796, 115,648, 116,545, 117,490, 118,413, 119,332, 120,791, 121,951 |
+| seed 8, `flow/pnr.sh` of c6ff438 | default      | 160,562, 128,947, 120,780, 124,473, 133,469, 142,870, 155,357 |
+| seed 9, `flow/pnr.sh` of c6ff438 | default      | 159,877, 128,211, 119,543, 122,648, 130,315, 138,232, 149,943 |
 
-The clocks on general routing had not changed the overuse much, because most of it is on data nets. With the default weights the overuse turns upwards after the third iteration, as in Section 6, and with the alternative weights it stays flat. No run routed the design, so no routed timing, hold, crossing or bitstream figure exists.
+The clocks on general routing had not changed the overuse much, because most of it is on data nets. With the default weights the overuse turns upwards after the third iteration on every seed, as in Section 6, and with the alternative weights it stays near 116,000 and creeps up. No run routed the design, so no routed timing, hold, crossing or bitstream figure exists.
+
+To find the density at which the new flow routes, a diagnostic netlist was built from the same RTL with the engines of ports 2 and 3 tied off (59,968 TRELLIS_COMB, 71.7%), as in Section 6, and placed and routed by the flow of c6ff438 with six copy regions (seed 1). It placed legally, with the copies' own nets at 93,921 of 649,272 tiles of wire length (14.5%). Router2 without timing weights went through 103,478, 67,165, 51,100, 45,336, 44,251 and 45,496 overused wires in iterations 1 to 6, so it stops gaining near 44,000 also at 71.7%, close to where the timing-driven router stopped at 71% in Section 6 (28,457). Density alone therefore does not explain the failure, which agrees with the congestion estimate of Section 6. Router2's congestion report of this run in its second iteration (66,978 overused wires) puts 24,938 of them on wires inside the tiles, which feed the LUT and flip-flop inputs, 11,468 on H06 and 11,017 on V02 wires, and by net 25.0% on the copies' own nets, 18.0% on the engines' shared logic, 15.2% on the MACs and 11.7% on the configuration block. The copies are packed eight LUTs to a tile, with unrelated LUTs side by side, and the tile inputs are the first resource to run out.
+
+Two checks of the flow were seen to fail on real runs. On a run of seed 7 with the routing limit of c6ff438 but the route settings of aa6da29, `flow/check_globals.py` stopped the run with `RESULT FAIL: 8 of 12 clocks on primary clocks`. Seed 7 run again on c6ff438 with a routing limit of 300 seconds stopped with `pnr seed 7: routing not finished within 300s`.
 
 The following picture shows the placement of seed 4 (copies a, b and c in red, green and blue, lighter for higher ports; block RAMs in yellow).
 
