@@ -74,7 +74,7 @@ and 7). Every figure below names the run record or commit it comes from.
 | The whole design packs into the LFE5U-85F: 77,870 TRELLIS_COMB (93.1%), 44,220 flip-flops (53%), 196 DP16KD (94%), 202 I/O, 3 PLLs, on commit cee09ee (92.8% on 2cf009d, the netlist of the placement runs) | `runs/synthesis-pack.md`, Specification, Section 1.2 |
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
 | All twelve clocks on global networks, checked in every run; in the routing run of the placed netlist the clock-only buffers are served last (`flow/route_settings.py`) | `flow/check_globals.py`, runs/full-pnr.md, Sections 5 and 7 |
-| Full design placed legally with all 36,996 engine-copy cells inside their regions of 13 by 37 tiles, four columns apart, in 19 to 25 minutes per seed (seeds 4 to 6 of the netlist of commit b5a679d, 93.1%) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Section 7 |
+| Full design placed legally with all 36,996 engine-copy cells inside their regions of 13 by 37 tiles, four columns apart, in 19 to 25 minutes per seed (seeds 4 to 6, 8 and 9 of the netlist of commit b5a679d, 93.1%) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Section 7 |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model |
 | Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d and ca2b467 |
 | Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d and ca2b467, `tests/top/check_rates.py` |
@@ -121,8 +121,7 @@ and 7). Every figure below names the run record or commit it comes from.
 
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which is empty at present. The last run of
-`bash .ci/run` on a clean clone of commit cee09ee with an empty home folder
-passed 8 of 8 stages in 22 minutes (lint 17 s, pytest 100 s, unit 567 s, top
-238 s, upset 174 s, synthesis 1,096 s beside them, pack 29 s, planted faults
-195 s), with placement runs and the release checks running beside it on the
-same machine.
+`bash .ci/run` on a clean clone of commit 4c9a893 with an empty home folder
+passed 8 of 8 stages in 20 minutes (lint 18 s, pytest 69 s, unit 498 s, top
+210 s, upset 167 s, synthesis 962 s beside them, pack 25 s, planted faults
+195 s), with nothing else running on the machine.

@@ -148,7 +148,7 @@ The netlist of commit b5a679d (77,870 TRELLIS_COMB, 93.1%, the RTL of cee09ee) w
 
 The pre-place script now packs each copy into its region and fixes it there with BEL attributes (`flow/place_copies.py`, Specification, Section 10), and the placer places the rest around the copies. Routing runs in a second nextpnr run on the placed netlist (`--no-pack --no-place`), with router2 and without timing weights (`flow/route_settings.py`). Router2 multiplies the present congestion cost of an arc by one minus the square of its criticality, so arcs near criticality one ignore the congestion they cause, and with the core clock far from closure most core arcs are there. `flow/route_clocks.py` gives the buffered clock nets their frequencies again, which the placed netlist does not carry.
 
-The following table gives the runs. The wire length is the half-perimeter of every net of up to 500 pins in tiles, taken from the placed netlist, and the share of the copies' own nets in it.
+The following table gives the runs. Seeds 2 and 4 ran the committed flow of 4e646bb and aa6da29, and the three rows of seed 1 ran copies of the flow with the plan or the packing changed as stated, which were not committed. The wire length is the half-perimeter of every net of up to 500 pins in tiles, taken from the placed netlist, and the share of the copies' own nets in it.
 
 | Run    | Copy plan and packing                                   | Wire length | Copy nets       | core_clk after placement | Router2 overused wires by iteration |
 |--------|---------------------------------------------------------|------------:|----------------:|-------------------------:|-------------------------------------|
@@ -175,7 +175,7 @@ The routing runs of the table had a fault of their own. The routing run reads th
 
 The clocks on general routing had not changed the overuse much, because most of it is on data nets. With the default weights the overuse turns upwards after the third iteration on every seed, as in Section 6, and with the alternative weights it stays near 116,000 and creeps up. No run routed the design, so no routed timing, hold, crossing or bitstream figure exists.
 
-To find the density at which the new flow routes, a diagnostic netlist was built from the same RTL with the engines of ports 2 and 3 tied off (59,968 TRELLIS_COMB, 71.7%), as in Section 6, and placed and routed by the flow of c6ff438 with six copy regions (seed 1). It placed legally, with the copies' own nets at 93,921 of 649,272 tiles of wire length (14.5%). Router2 without timing weights went through 103,478, 67,165, 51,100, 45,336, 44,251 and 45,496 overused wires in iterations 1 to 6, so it stops gaining near 44,000 also at 71.7%, close to where the timing-driven router stopped at 71% in Section 6 (28,457). Density alone therefore does not explain the failure, which agrees with the congestion estimate of Section 6. Router2's congestion report of this run in its second iteration (66,978 overused wires) puts 24,938 of them on wires inside the tiles, which feed the LUT and flip-flop inputs, 11,468 on H06 and 11,017 on V02 wires, and by net 25.0% on the copies' own nets, 18.0% on the engines' shared logic, 15.2% on the MACs and 11.7% on the configuration block. The copies are packed eight LUTs to a tile, with unrelated LUTs side by side, and the tile inputs are the first resource to run out.
+To find the density at which the new flow routes, a diagnostic netlist was built from the same RTL with the engines of ports 2 and 3 tied off (59,968 TRELLIS_COMB, 71.7%), as in Section 6, and placed and routed by the flow of c6ff438, with the region count of the pre-place script and the region check set to six (seed 1). It placed legally, with the copies' own nets at 93,921 of 649,272 tiles of wire length (14.5%). Router2 without timing weights went through 103,478, 67,165, 51,100, 45,336, 44,251 and 45,496 overused wires in iterations 1 to 6, so it stops gaining near 44,000 also at 71.7%, close to where the timing-driven router stopped at 71% in Section 6 (28,457). Density alone therefore does not explain the failure, which agrees with the congestion estimate of Section 6. Router2's congestion report of this run in its second iteration (66,978 overused wires) puts 24,938 of them on wires inside the tiles, which feed the LUT and flip-flop inputs, 11,468 on H06 and 11,017 on V02 wires, and by net 25.0% on the copies' own nets, 18.0% on the engines' shared logic, 15.2% on the MACs and 11.7% on the configuration block. The copies are packed eight LUTs to a tile, with unrelated LUTs side by side, and the tile inputs are the first resource to run out.
 
 Two checks of the flow were seen to fail on real runs. On a run of seed 7 with the routing limit of c6ff438 but the route settings of aa6da29, `flow/check_globals.py` stopped the run with `RESULT FAIL: 8 of 12 clocks on primary clocks`. Seed 7 run again on c6ff438 with a routing limit of 300 seconds stopped with `pnr seed 7: routing not finished within 300s`.
 
