@@ -133,25 +133,27 @@ module port_datapath #(
     // Staging RAM, 16 buffers of 128 words
     // ========================================================================
 
-    reg         stage_wr_en;
-    reg  [10:0] stage_wr_addr;
-    reg  [63:0] stage_wr_data;
+    wire        stage_wr_en;
+    wire [10:0] stage_wr_addr;
     reg         stage_rd_en;
     reg  [10:0] stage_rd_addr;
+    wire        stage_back_en;
     wire [63:0] stage_rd_data;
     wire        stage_single;
     wire        stage_double;
 
     // Collision free: ingest writes only a buffer that no sequencer reads,
-    // a scrub read waits while ingest writes, and no read is issued in the
-    // cycle of a scrub write-back.
-    ecc_ram_sdp #(.ADDR_WIDTH(11), .REGISTER_OUTPUT(1), .COLLISION_FREE(1)) staging (
+    // a scrub read waits while ingest writes, and the scrub write-back goes
+    // through the read port in a cycle with no read and no ingest.
+    (* keep_hierarchy *)
+    staging_ram #(.ADDR_WIDTH(11)) staging (
         .clk       (core_clk),
         .wr_en     (stage_wr_en),
         .wr_addr   (stage_wr_addr),
-        .wr_data   (stage_wr_data),
+        .wr_data   (pkt_data),
         .rd_en     (stage_rd_en),
         .rd_addr   (stage_rd_addr),
+        .back_en   (stage_back_en),
         .rd_data   (stage_rd_data),
         .rd_single (stage_single),
         .rd_double (stage_double)
@@ -229,6 +231,7 @@ module port_datapath #(
     wire                  desc_double;
     reg  [3:0]            desc_read_buffer;
 
+    (* keep_hierarchy *)
     secded_encode #(.DATA_WIDTH(DESC_WIDTH)) desc_encoder (
         .data  (desc_write_data),
         .check (desc_write_check)
@@ -243,6 +246,7 @@ module port_datapath #(
         .rd_data (desc_raw)
     );
 
+    (* keep_hierarchy *)
     secded_decode #(.DATA_WIDTH(DESC_WIDTH)) desc_decoder (
         .data_in      (desc_raw[DESC_WIDTH-1:0]),
         .check_in     (desc_raw[87:DESC_WIDTH]),
@@ -496,7 +500,6 @@ module port_datapath #(
     reg        scrub_dirty;
     reg        scrub_finish;
     reg        scrub_correct;
-    reg [63:0] scrub_writeback_data;
 
     wire scrub_target  = ingest && {ingest_target, ingest_word} == scrub_address;
     wire scrub_filling = ingest_active && ingest_buffer == scrub_address[10:7];
@@ -520,16 +523,15 @@ module port_datapath #(
                                           scrub_address;
     end
 
-    // A scrub write-back holds off ingest for its cycle, so the write port
-    // select comes from a register. It goes only to a buffer that is not
+    // The scrub write-back reaches the read port at scrub_address, because
+    // no read is issued in its cycle. It goes only to a buffer that is not
     // filling, and an ingest write between read and write-back cancels it.
+    // Ingest is still held off for the write-back cycle, which keeps
+    // pkt_ready as it was when the write-back took the write port.
     assign scrub_writeback = scrub_finish && scrub_correct;
-
-    always @* begin
-        stage_wr_en   = ingest || (scrub_writeback && !scrub_filling);
-        stage_wr_addr = scrub_writeback ? scrub_address : {ingest_target, ingest_word};
-        stage_wr_data = scrub_writeback ? scrub_writeback_data : pkt_data;
-    end
+    assign stage_back_en   = scrub_writeback && !scrub_filling;
+    assign stage_wr_en     = ingest;
+    assign stage_wr_addr   = {ingest_target, ingest_word};
 
     // ========================================================================
     // Output words
@@ -765,7 +767,6 @@ module port_datapath #(
             scrub_dirty          <= 1'b0;
             scrub_finish         <= 1'b0;
             scrub_correct        <= 1'b0;
-            scrub_writeback_data <= 0;
             ev_ecc_corrected     <= 1'b0;
             ev_ecc_uncorrectable <= 1'b0;
             ev_scrub_wrap        <= 1'b0;
@@ -1030,7 +1031,6 @@ module port_datapath #(
             scrub_finish  <= scrub_pending;
             scrub_dirty   <= scrub_issued && scrub_target;
             scrub_correct <= stage_single && !scrub_dirty && !scrub_target && !scrub_filling;
-            scrub_writeback_data <= stage_rd_data;
             if (scrub_finish)
                 scrub_address <= scrub_address + 1'b1;
 

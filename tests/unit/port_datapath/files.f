@@ -1,3 +1,3 @@
 rtl/common/files.f
-rtl/datapath/port_datapath.v
+rtl/datapath/files.f
 tests/unit/port_datapath/tb_port_datapath.v

@@ -1003,6 +1003,7 @@ module tb_port_datapath;
     reg  [63:0] upset_data = 64'd0;
     wire [7:0]  upset_check;
     reg  [63:0] writeback_data = 64'd0;
+    reg  [7:0]  writeback_check = 8'd0;
     integer     writeback_seen = 0;
     integer     writeback_held_off = 0;
     integer     tries;
@@ -1018,13 +1019,14 @@ module tb_port_datapath;
             uncorrectable_seen = uncorrectable_seen + ev_ecc_uncorrectable;
             if (dut.scrub_writeback && pkt_valid)
                 writeback_held_off = writeback_held_off + 1;
-            if (dut.stage_wr_en && !dut.ingest && dut.stage_wr_addr == upset_address) begin
+            if (dut.staging.memory.back_en && dut.staging.memory.rd_addr == upset_address) begin
                 writeback_seen = writeback_seen + 1;
-                writeback_data = dut.stage_wr_data;
+                writeback_data = dut.staging.memory.back_data[63:0];
+                writeback_check = dut.staging.memory.back_data[71:64];
             end
         end
 
-    // Write a word with one flipped data bit through the staging write port,
+    // Write a word with one flipped bit through the staging write port,
     // just ahead of the scrub and into a free buffer.
     task upset_next_scrub;
         input integer bit_index;
@@ -1039,7 +1041,7 @@ module tb_port_datapath;
             #1;
             force dut.staging.memory.wr_en = 1'b1;
             force dut.staging.memory.wr_addr = upset_address;
-            force dut.staging.memory.wr_data = {upset_check, upset_data ^ (64'd1 << bit_index)};
+            force dut.staging.memory.wr_data = {upset_check, upset_data} ^ (72'd1 << bit_index);
             @(posedge core_clk);
             #1;
             release dut.staging.memory.wr_en;
@@ -1217,6 +1219,17 @@ module tb_port_datapath;
         if (!(writeback_seen == 1 && writeback_data === upset_data))
             $display("  write-back seen %0d, %h, expected %h at %h", writeback_seen, writeback_data, upset_data, upset_address);
         check(writeback_seen == 1 && writeback_data === upset_data, "scrub writes the corrected word back");
+        check(writeback_check === upset_check, "scrub writes the check bits of the corrected word");
+
+        // a flipped Hamming check bit, then a flipped overall parity bit
+        for (tries = 0; tries < 2; tries = tries + 1) begin
+            m = corrected_seen;
+            upset_next_scrub(tries ? 71 : 66);
+            wait_scrub_past;
+            check(corrected_seen == m + 1, "scrub reports a corrected check bit");
+            check(writeback_seen == 1 && writeback_data === upset_data && writeback_check === upset_check,
+                  "scrub writes a corrected check bit back");
+        end
 
         // the write-back holds ingest off for its cycle while packets arrive
         source_gap = 0; tx_rate = 80; sdram_rate = 80;
