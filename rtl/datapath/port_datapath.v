@@ -272,21 +272,32 @@ module port_datapath #(
     reg        header_probe;
     reg        header_retx;
     reg [2:0]  header_word;        // one-hot, words 0 to 2
-    reg [7:0]  header_conn;
-    reg        header_class;
     reg [10:0] header_length;
-    reg [15:0] header_seq;
-    reg [15:0] header_order;
-    reg [15:0] header_inc;
+    reg [63:0] header_data;        // the word to push next
+    wire       header_push;
+    wire       probe_grant;
 
-    reg [63:0] header_data;
+    // Word 0 is loaded from the decoded descriptor or the probe request, and
+    // word 1 when word 0 is pushed. Sequence number and order index come
+    // straight from the decoder then, because the descriptor read address
+    // holds until the header is done and nothing writes that entry meanwhile.
+    always @(posedge core_clk)
+        if (probe_grant)
+            header_data <= {probe_incarnation[7:0], probe_incarnation[15:8], probe_conn, 8'd0,
+                            8'd0, 8'd0, 8'h02, 8'd1};
+        else if (header_fetch)
+            header_data <= {desc[7:0], desc[15:8], desc[79:72], 8'd0,
+                            7'd0, header_retx, 7'd0, desc[71], 8'h01, 8'd1};
+        else if (header_push)
+            header_data <= !header_word[0] ? 64'd0 :
+                           {8'd0, PORT[7:0], header_length[7:0], 5'd0, header_length[10:8],
+                            header_probe ? 32'd0 : {desc[23:16], desc[31:24], desc[39:32], desc[47:40]}};
 
-    always @*
-        header_data = {64{header_word[0]}} & {header_inc[7:0], header_inc[15:8], header_conn, 8'd0,
-                                              7'd0, header_retx, 7'd0, header_class,
-                                              6'd0, header_probe, !header_probe, 8'd1} |
-                      {64{header_word[1]}} & {8'd0, PORT[7:0], header_length[7:0], 5'd0, header_length[10:8],
-                                              header_order[7:0], header_order[15:8], header_seq[7:0], header_seq[15:8]};
+    always @(posedge core_clk)
+        if (probe_grant)
+            header_length <= 0;
+        else if (header_fetch)
+            header_length <= desc_length;
 
     wire header_first_word = header_word[0];
     wire header_last_word  = header_word[2];
@@ -452,7 +463,7 @@ module port_datapath #(
     assign scheduler_picking = (send_state == SEND_IDLE && !port_down && release_count != 0) ||
                                send_state == SEND_LOOKUP;
 
-    wire probe_grant = send_state == SEND_IDLE && !port_down && probe_valid && send_idle &&
+    assign probe_grant = send_state == SEND_IDLE && !port_down && probe_valid && send_idle &&
                        !header_busy && !copy_grant;
     wire lookup      = send_state == SEND_IDLE && !port_down && !probe_valid && release_count != 0 &&
                        !retire;
@@ -548,7 +559,7 @@ module port_datapath #(
     wire stage_landing    = copy_read_pending || send_read_pending;
     wire header_push_copy = header_ready && header_for_copy && copy_open && !stage_landing;
     wire header_push_send = header_ready && !header_for_copy && send_open && !stage_landing;
-    wire header_push      = header_push_copy || header_push_send;
+    assign header_push    = header_push_copy || header_push_send;
     wire [63:0] staged_word = stage_landing ? stage_rd_data : header_data;
 
     // A word that lands on a full output is read again, and the reads
@@ -713,12 +724,6 @@ module port_datapath #(
             header_probe         <= 1'b0;
             header_retx          <= 1'b0;
             header_word          <= 3'b001;
-            header_conn          <= 0;
-            header_class         <= 1'b0;
-            header_length        <= 0;
-            header_seq           <= 0;
-            header_order         <= 0;
-            header_inc           <= 0;
             release_head         <= 0;
             release_tail         <= 0;
             release_count        <= 0;
@@ -840,23 +845,10 @@ module port_datapath #(
                 header_probe    <= 1'b1;
                 header_retx     <= 1'b0;
                 header_word     <= 3'b001;
-                header_conn     <= probe_conn;
-                header_class    <= 1'b0;
-                header_length   <= 0;
-                header_seq      <= 0;
-                header_order    <= 0;
-                header_inc      <= probe_incarnation;
             end
 
-            if (header_fetch) begin
-                header_ready  <= 1'b1;
-                header_conn   <= desc[79:72];
-                header_class  <= desc[71];
-                header_length <= desc_length;
-                header_seq    <= desc[47:32];
-                header_order  <= desc[31:16];
-                header_inc    <= desc[15:0];
-            end
+            if (header_fetch)
+                header_ready <= 1'b1;
 
             if (header_push) begin
                 header_word <= {header_word[1:0], 1'b0};
