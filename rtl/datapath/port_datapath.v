@@ -107,27 +107,21 @@ module port_datapath #(
     reg [12*BUFFERS-1:0] buffer_slots;
 
     // lowest free and lowest evictable buffer
-    wire [BUFFERS-1:0] free_mask  = ~in_use;
-    wire [BUFFERS-1:0] evict_mask = held & copied & ~sending;
-    reg  [BUFFERS-1:0] free_first;
-    reg  [BUFFERS-1:0] evict_first;
-    reg  [3:0]         first_free;
-    reg                free_seen;
-    reg                evict_seen;
-
-    always @* begin
-        free_seen  = 1'b0;
-        evict_seen = 1'b0;
-        first_free = 0;
-        for (b = 0; b < BUFFERS; b = b + 1) begin
-            free_first[b]  = free_mask[b] && !free_seen;
-            evict_first[b] = evict_mask[b] && !evict_seen;
-            free_seen      = free_seen || free_mask[b];
-            evict_seen     = evict_seen || evict_mask[b];
-            if (free_first[b])
-                first_free = first_free | b[3:0];
+    function [3:0] lowest;
+        input [BUFFERS-1:0] mask;
+        reg   [1:0]         group;
+        reg   [3:0]         nibble;
+        begin
+            group  = mask[3:0] != 0 ? 2'd0 : mask[7:4] != 0 ? 2'd1 : mask[11:8] != 0 ? 2'd2 : 2'd3;
+            nibble = mask[4*group +: 4];
+            lowest = {group, nibble[0] ? 2'd0 : nibble[1] ? 2'd1 : nibble[2] ? 2'd2 : 2'd3};
         end
-    end
+    endfunction
+
+    wire [BUFFERS-1:0] free_mask   = ~in_use;
+    wire [BUFFERS-1:0] evict_mask  = held & copied & ~sending;
+    wire [3:0]         first_free  = lowest(free_mask);
+    wire [3:0]         first_evict = lowest(evict_mask);
 
     // ========================================================================
     // Staging RAM, 16 buffers of 128 words
@@ -651,12 +645,13 @@ module port_datapath #(
                 // a buffer both copied and sent, or retired and copied, is no longer needed
                 if ((in_use[i] && copied[i] && !sending[i] && (sent[i] || !held[i]) &&
                      !(send_claim && lookup_match[i])) ||
-                    (evict && evict_first[i])) begin
+                    (evict && first_evict == i)) begin
                     in_use[i] <= 1'b0;
                     held[i]   <= 1'b0;
                 end
 
-                if (fill_start && free_first[i]) begin
+                // at the start of a fill the target is the lowest free buffer
+                if (fill_start && ingest_target == i) begin
                     in_use[i] <= 1'b1;
                     copied[i] <= 1'b0;
                     sent[i]   <= 1'b0;
