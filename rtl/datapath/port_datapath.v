@@ -103,7 +103,7 @@ module port_datapath #(
     reg [BUFFERS-1:0]    held;
     reg [BUFFERS-1:0]    copied;
     reg [BUFFERS-1:0]    sent;
-    reg [BUFFERS-1:0]    sending;
+    wire [BUFFERS-1:0]   sending;
     reg [12*BUFFERS-1:0] buffer_slots;
 
     // lowest free and lowest evictable buffer
@@ -431,6 +431,7 @@ module port_datapath #(
 
     reg [3:0]         send_buffer;
     reg [BUFFERS-1:0] send_select;
+    reg               send_staged;
     reg [6:0]         send_last;
     reg [2:0]         send_tail;
     reg               send_bad;
@@ -451,6 +452,10 @@ module port_datapath #(
     reg         send_ready_seen;
 
     wire send_idle = !send_held && !send_read_issued && !send_read_pending;
+
+    // One send from staging runs at a time, so its buffer is the one that
+    // send_select holds from the claim to the end of the send.
+    assign sending = {BUFFERS{send_staged}} & send_select;
     wire send_last_word = send_word == send_last;
     wire [3:0] send_last_count = {send_tail == 3'd0, send_tail};
 
@@ -638,7 +643,6 @@ module port_datapath #(
             held         <= 0;
             copied       <= 0;
             sent         <= 0;
-            sending      <= 0;
             buffer_slots <= 0;
         end else
             for (i = 0; i < BUFFERS; i = i + 1) begin
@@ -679,13 +683,8 @@ module port_datapath #(
                 if (copy_finished && copy_buffer == i)
                     copied[i] <= 1'b1;
 
-                if (send_claim && lookup_match[i])
-                    sending[i] <= 1'b1;
-
-                if (send_finished && send_select[i]) begin
-                    sent[i]    <= 1'b1;
-                    sending[i] <= 1'b0;
-                end
+                if (send_finished && send_select[i])
+                    sent[i] <= 1'b1;
             end
 
     // ========================================================================
@@ -743,6 +742,7 @@ module port_datapath #(
             send_state           <= SEND_IDLE;
             send_buffer          <= 0;
             send_select          <= 0;
+            send_staged          <= 1'b0;
             send_last            <= 0;
             send_tail            <= 0;
             send_bad             <= 1'b0;
@@ -929,6 +929,7 @@ module port_datapath #(
                 SEND_LOOKUP: begin
                     send_buffer <= head_buffer;
                     send_select <= lookup_match;
+                    send_staged <= head_found;
                     send_state  <= head_found ? SEND_WAIT : SEND_REQUEST;
                 end
 
@@ -967,6 +968,7 @@ module port_datapath #(
                 SEND_DONE:
                     // wait until the last staged word has reached the buffer
                     if (send_complete) begin
+                        send_staged          <= 1'b0;
                         done_valid           <= 1'b1;
                         done_slot            <= head_slot;
                         release_head         <= release_head + 1'b1;
