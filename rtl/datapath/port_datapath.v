@@ -225,7 +225,6 @@ module port_datapath #(
     wire                  desc_double;
     reg  [3:0]            desc_read_buffer;
 
-    (* keep_hierarchy *)
     secded_encode #(.DATA_WIDTH(DESC_WIDTH)) desc_encoder (
         .data  (desc_write_data),
         .check (desc_write_check)
@@ -816,8 +815,10 @@ module port_datapath #(
             retire       <= resp_taken;
             retire_slot  <= resp_slot;
             retire_keep  <= answer_select;
-            // a buffer both copied and sent is freed at this edge, so it is not a match
-            lookup_match <= {BUFFERS{lookup}} & slot_match & ~(copied & sent);
+            // A buffer both copied and sent is freed at this edge, so it is not a
+            // match. The result is taken in every cycle and read only in
+            // SEND_LOOKUP, which always follows the cycle of the lookup.
+            lookup_match <= slot_match & ~(copied & sent);
 
             answer_count <= answer_count + ingest_whole - resp_valid;
             copy_count   <= copy_count + resp_taken - copy_grant;
