@@ -614,8 +614,12 @@ gets a sequence number.
 
 The SDRAM copy and the send share the descriptor RAM, its decoder and one
 header generator, and the copy is served first when both ask. The path that is
-served reads the descriptor in the cycle after its grant, registers the
-decoded fields, and then pushes header words 0 to 2. The index of the last
+served reads the descriptor in the cycle after its grant and loads header
+word 0 and the length from the decoded fields into registers. It then pushes
+header words 0 to 2 from one word register, which takes word 1 when word 0
+is pushed. The sequence number and order index of word 1 come from the
+decoder at that point, because the descriptor address holds until the header
+is done and no answer writes that entry meanwhile. The index of the last
 payload word is formed from the registered length and loaded with header word
 2, before the first payload read, so the descriptor decode and this
 subtraction fall in different cycles. A PROBE takes the same header path as a
@@ -636,12 +640,14 @@ when it enters an output word or is read by the scrub.
 The staging RAM has no read-write bypass, and its accesses are arranged so
 that a read and a write never meet on one word. Ingest writes only a buffer
 that is free or filling, which no sequencer reads. The scrub reads one word
-per scrub tick, after the send and copy reads and never while ingest writes.
-A word with a single error is written back three cycles after its read, and
-no read is issued in the cycle in which a scrub may write back. The
-write-back takes the write port, so it holds ``pkt_ready`` low for its one
-cycle. It is cancelled when ingest writes the word between the scrub read
-and the write-back, and it is never made to a buffer that is filling.
+per scrub tick, after the send and copy reads and never while ingest writes. A
+word with a single error is written back three cycles after its read, through
+the read port of the block RAM, and no read is issued in the cycle in which a
+scrub may write back. The write-back carries the corrected data and check
+bits, so a flipped check bit is repaired as well. The write-back cycle also
+holds ``pkt_ready`` low, although the write port is free in that cycle. The
+write-back is cancelled when ingest writes the word between the scrub read and
+the write-back, and it is never made to a buffer that is filling.
 
 Releases from the engine enter a release queue. The packet in service keeps
 its entry until it is done, so ``rel_ready`` allows nine entries, the packet
@@ -662,6 +668,24 @@ SDRAM are checked against its release, and a mismatch is handled as an
 uncorrectable read. The datapath reports done for the slot when the last
 word of a send from staging has entered the send output word, or when the
 last word of an SDRAM read has been taken.
+
+The following table gives the datapath synthesized alone and placed and
+routed out of context by ``flow/ooc_unit.sh`` at 120 MHz, seeds 1 and 2, on
+commit 039a8b0 and on commit a570f7a, which has the write-back through the
+read port and the header word register. LUT sites count LUT4, two per CCU2C
+and six per TRELLIS_DPR16X4.
+
+=======  =========  ==========  ======  ==================
+Commit   LUT sites  Flip-flops  DP16KD  core_clk fmax, MHz
+=======  =========  ==========  ======  ==================
+039a8b0  2,091      929         8       121.30, 120.79
+a570f7a  1,894      924         8       124.27, 123.00
+=======  =========  ==========  ======  ==================
+
+Both commits pass the unit testbench and the top-level short case. The
+critical path still reads ``desc_ram`` through the descriptor decoder, and it
+now ends in ``header_data`` instead of ``copy_slot``. The datapath remains
+about three times the 600 LUTs of its estimate in Section 1.1.
 
 3.7  SDRAM controller with ECC
 ==============================

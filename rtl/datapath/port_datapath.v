@@ -138,7 +138,9 @@ module port_datapath #(
 
     // Collision free: ingest writes only a buffer that no sequencer reads,
     // a scrub read waits while ingest writes, and the scrub write-back goes
-    // through the read port in a cycle with no read and no ingest.
+    // through the read port in a cycle with no read and no ingest. The codec
+    // is kept as hierarchy, because flattened synthesis spreads it into the
+    // output multiplexers and spends over 100 more LUTs.
     (* keep_hierarchy *)
     staging_ram #(.ADDR_WIDTH(11)) staging (
         .clk       (core_clk),
