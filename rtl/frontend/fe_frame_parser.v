@@ -102,8 +102,8 @@ module fe_frame_parser (
     reg        last_byte;
     reg [2:0]  lane;
     reg [15:0] crc;
-    reg [63:0] lanes;
     reg        overflow;
+    wire [63:0] lanes;
 
     function [15:0] crc_byte;
         input [15:0] value;
@@ -220,12 +220,22 @@ module fe_frame_parser (
         else if (take_byte && (in_header || in_payload || in_check))
             crc <= crc_byte(crc, byte_value);
 
-    // payload lanes
-    always @(posedge fe_clk or posedge fe_rst)
-        if (fe_rst)
-            lanes <= 64'd0;
-        else if (payload_byte)
-            lanes[8*lane +: 8] <= byte_value;
+    // Each lane has its own write enable, because a part-select written by
+    // the lane index was synthesized as a shifter of the whole word.
+    genvar index;
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : payload_lanes
+            reg [7:0] value;
+
+            always @(posedge fe_clk or posedge fe_rst)
+                if (fe_rst)
+                    value <= 8'd0;
+                else if (payload_byte && lane == index)
+                    value <= byte_value;
+
+            assign lanes[8*index +: 8] = value;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // FIFO writes and events
