@@ -19,60 +19,64 @@ module decode_8b10b #(
 
     wire [5:0] six = symbol[5:0];
 
-    // 6b sub-block, {low, k28, allowed under rd-, allowed under rd+}
+    // The tables hold each decoded field XORed with the received bits, which
+    // leaves most entries zero and the decoder smaller. Invalid codes keep
+    // the received bits, so data and k are undefined when error is set.
+
+    // 6b sub-block, {low ^ abcde, k28, allowed under rd-, allowed under rd+}
     reg [7:0] six_entry;
 
     always @* begin
         six_entry = 8'b0;
         case (six)
-        6'b000011: six_entry = {5'd28, 1'b1, 1'b0, 1'b1};
-        6'b000101: six_entry = {5'd15, 1'b0, 1'b0, 1'b1};
-        6'b000110: six_entry = {5'd0, 1'b0, 1'b0, 1'b1};
-        6'b000111: six_entry = {5'd7, 1'b0, 1'b1, 1'b0};
-        6'b001001: six_entry = {5'd16, 1'b0, 1'b0, 1'b1};
-        6'b001010: six_entry = {5'd31, 1'b0, 1'b0, 1'b1};
-        6'b001011: six_entry = {5'd11, 1'b0, 1'b1, 1'b1};
-        6'b001100: six_entry = {5'd24, 1'b0, 1'b0, 1'b1};
-        6'b001101: six_entry = {5'd13, 1'b0, 1'b1, 1'b1};
-        6'b001110: six_entry = {5'd14, 1'b0, 1'b1, 1'b1};
-        6'b010001: six_entry = {5'd1, 1'b0, 1'b0, 1'b1};
-        6'b010010: six_entry = {5'd2, 1'b0, 1'b0, 1'b1};
-        6'b010011: six_entry = {5'd19, 1'b0, 1'b1, 1'b1};
-        6'b010100: six_entry = {5'd4, 1'b0, 1'b0, 1'b1};
-        6'b010101: six_entry = {5'd21, 1'b0, 1'b1, 1'b1};
-        6'b010110: six_entry = {5'd22, 1'b0, 1'b1, 1'b1};
-        6'b010111: six_entry = {5'd23, 1'b0, 1'b1, 1'b0};
-        6'b011000: six_entry = {5'd8, 1'b0, 1'b0, 1'b1};
-        6'b011001: six_entry = {5'd25, 1'b0, 1'b1, 1'b1};
-        6'b011010: six_entry = {5'd26, 1'b0, 1'b1, 1'b1};
-        6'b011011: six_entry = {5'd27, 1'b0, 1'b1, 1'b0};
-        6'b011100: six_entry = {5'd28, 1'b0, 1'b1, 1'b1};
-        6'b011101: six_entry = {5'd29, 1'b0, 1'b1, 1'b0};
-        6'b011110: six_entry = {5'd30, 1'b0, 1'b1, 1'b0};
-        6'b100001: six_entry = {5'd30, 1'b0, 1'b0, 1'b1};
-        6'b100010: six_entry = {5'd29, 1'b0, 1'b0, 1'b1};
-        6'b100011: six_entry = {5'd3, 1'b0, 1'b1, 1'b1};
-        6'b100100: six_entry = {5'd27, 1'b0, 1'b0, 1'b1};
-        6'b100101: six_entry = {5'd5, 1'b0, 1'b1, 1'b1};
-        6'b100110: six_entry = {5'd6, 1'b0, 1'b1, 1'b1};
-        6'b100111: six_entry = {5'd8, 1'b0, 1'b1, 1'b0};
-        6'b101000: six_entry = {5'd23, 1'b0, 1'b0, 1'b1};
-        6'b101001: six_entry = {5'd9, 1'b0, 1'b1, 1'b1};
-        6'b101010: six_entry = {5'd10, 1'b0, 1'b1, 1'b1};
-        6'b101011: six_entry = {5'd4, 1'b0, 1'b1, 1'b0};
-        6'b101100: six_entry = {5'd12, 1'b0, 1'b1, 1'b1};
-        6'b101101: six_entry = {5'd2, 1'b0, 1'b1, 1'b0};
-        6'b101110: six_entry = {5'd1, 1'b0, 1'b1, 1'b0};
-        6'b110001: six_entry = {5'd17, 1'b0, 1'b1, 1'b1};
-        6'b110010: six_entry = {5'd18, 1'b0, 1'b1, 1'b1};
-        6'b110011: six_entry = {5'd24, 1'b0, 1'b1, 1'b0};
-        6'b110100: six_entry = {5'd20, 1'b0, 1'b1, 1'b1};
-        6'b110101: six_entry = {5'd31, 1'b0, 1'b1, 1'b0};
-        6'b110110: six_entry = {5'd16, 1'b0, 1'b1, 1'b0};
-        6'b111000: six_entry = {5'd7, 1'b0, 1'b0, 1'b1};
-        6'b111001: six_entry = {5'd0, 1'b0, 1'b1, 1'b0};
-        6'b111010: six_entry = {5'd15, 1'b0, 1'b1, 1'b0};
-        6'b111100: six_entry = {5'd28, 1'b1, 1'b1, 1'b0};
+        6'b000011: six_entry = {5'd31, 1'b1, 1'b0, 1'b1};
+        6'b000101: six_entry = {5'd10, 1'b0, 1'b0, 1'b1};
+        6'b000110: six_entry = {5'd6, 1'b0, 1'b0, 1'b1};
+        6'b000111: six_entry = {5'd0, 1'b0, 1'b1, 1'b0};
+        6'b001001: six_entry = {5'd25, 1'b0, 1'b0, 1'b1};
+        6'b001010: six_entry = {5'd21, 1'b0, 1'b0, 1'b1};
+        6'b001011: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b001100: six_entry = {5'd20, 1'b0, 1'b0, 1'b1};
+        6'b001101: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b001110: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b010001: six_entry = {5'd16, 1'b0, 1'b0, 1'b1};
+        6'b010010: six_entry = {5'd16, 1'b0, 1'b0, 1'b1};
+        6'b010011: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b010100: six_entry = {5'd16, 1'b0, 1'b0, 1'b1};
+        6'b010101: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b010110: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b010111: six_entry = {5'd0, 1'b0, 1'b1, 1'b0};
+        6'b011000: six_entry = {5'd16, 1'b0, 1'b0, 1'b1};
+        6'b011001: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b011010: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b011011: six_entry = {5'd0, 1'b0, 1'b1, 1'b0};
+        6'b011100: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b011101: six_entry = {5'd0, 1'b0, 1'b1, 1'b0};
+        6'b011110: six_entry = {5'd0, 1'b0, 1'b1, 1'b0};
+        6'b100001: six_entry = {5'd31, 1'b0, 1'b0, 1'b1};
+        6'b100010: six_entry = {5'd31, 1'b0, 1'b0, 1'b1};
+        6'b100011: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b100100: six_entry = {5'd31, 1'b0, 1'b0, 1'b1};
+        6'b100101: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b100110: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b100111: six_entry = {5'd15, 1'b0, 1'b1, 1'b0};
+        6'b101000: six_entry = {5'd31, 1'b0, 1'b0, 1'b1};
+        6'b101001: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b101010: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b101011: six_entry = {5'd15, 1'b0, 1'b1, 1'b0};
+        6'b101100: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b101101: six_entry = {5'd15, 1'b0, 1'b1, 1'b0};
+        6'b101110: six_entry = {5'd15, 1'b0, 1'b1, 1'b0};
+        6'b110001: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b110010: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b110011: six_entry = {5'd11, 1'b0, 1'b1, 1'b0};
+        6'b110100: six_entry = {5'd0, 1'b0, 1'b1, 1'b1};
+        6'b110101: six_entry = {5'd10, 1'b0, 1'b1, 1'b0};
+        6'b110110: six_entry = {5'd6, 1'b0, 1'b1, 1'b0};
+        6'b111000: six_entry = {5'd31, 1'b0, 1'b0, 1'b1};
+        6'b111001: six_entry = {5'd25, 1'b0, 1'b1, 1'b0};
+        6'b111010: six_entry = {5'd21, 1'b0, 1'b1, 1'b0};
+        6'b111100: six_entry = {5'd0, 1'b1, 1'b1, 1'b0};
         default: ;
         endcase
     end
@@ -83,7 +87,7 @@ module decode_8b10b #(
     // With REGISTERED set, the 6b results and the 4b bits are registered
     // while enable is high. The outputs then follow one cycle later, and
     // rd_in is taken in that later cycle.
-    wire [13:0] first = {six_entry, six_heavy, six_light, symbol[9:6]};
+    wire [13:0] first = {six_entry ^ {six[4:0], 3'b000}, six_heavy, six_light, symbol[9:6]};
     wire [13:0] second;
 
     generate
@@ -109,7 +113,7 @@ module decode_8b10b #(
     wire [3:0] four          = second[3:0];
     wire       middle        = heavy ? 1'b1 : light ? 1'b0 : rd_in;
 
-    // 4b sub-block
+    // 4b sub-block, high ^ fgh
     reg [2:0] high;
     reg       four_valid;
     reg       a7;
@@ -118,40 +122,40 @@ module decode_8b10b #(
     always @* begin
         {high, four_valid, a7, p7} = 6'b0;
         case ({k28, middle, four})
-        {1'b0, 1'b0, 4'b0011}: {high, four_valid, a7, p7} = {3'd3, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b0, 4'b0101}: {high, four_valid, a7, p7} = {3'd5, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b0, 4'b0110}: {high, four_valid, a7, p7} = {3'd6, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b0, 4'b0111}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b1};
-        {1'b0, 1'b0, 4'b1001}: {high, four_valid, a7, p7} = {3'd1, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b0, 4'b1010}: {high, four_valid, a7, p7} = {3'd2, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b0, 4'b1011}: {high, four_valid, a7, p7} = {3'd4, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b0, 4'b1101}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b0, 4'b1110}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b1, 1'b0};
-        {1'b0, 1'b1, 4'b0001}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b1, 1'b0};
-        {1'b0, 1'b1, 4'b0010}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b1, 4'b0100}: {high, four_valid, a7, p7} = {3'd4, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b1, 4'b0101}: {high, four_valid, a7, p7} = {3'd5, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b1, 4'b0110}: {high, four_valid, a7, p7} = {3'd6, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b0, 4'b0011}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b0, 4'b0101}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b0, 4'b0110}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b0, 4'b0111}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b1};
+        {1'b0, 1'b0, 4'b1001}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b0, 4'b1010}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b0, 4'b1011}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b0, 4'b1101}: {high, four_valid, a7, p7} = {3'd5, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b0, 4'b1110}: {high, four_valid, a7, p7} = {3'd1, 1'b1, 1'b1, 1'b0};
+        {1'b0, 1'b1, 4'b0001}: {high, four_valid, a7, p7} = {3'd6, 1'b1, 1'b1, 1'b0};
+        {1'b0, 1'b1, 4'b0010}: {high, four_valid, a7, p7} = {3'd2, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b1, 4'b0100}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b1, 4'b0101}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b1, 4'b0110}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
         {1'b0, 1'b1, 4'b1000}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b1};
-        {1'b0, 1'b1, 4'b1001}: {high, four_valid, a7, p7} = {3'd1, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b1, 4'b1010}: {high, four_valid, a7, p7} = {3'd2, 1'b1, 1'b0, 1'b0};
-        {1'b0, 1'b1, 4'b1100}: {high, four_valid, a7, p7} = {3'd3, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b0, 4'b0011}: {high, four_valid, a7, p7} = {3'd3, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b0, 4'b0101}: {high, four_valid, a7, p7} = {3'd2, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b0, 4'b0110}: {high, four_valid, a7, p7} = {3'd1, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b0, 4'b1001}: {high, four_valid, a7, p7} = {3'd6, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b0, 4'b1010}: {high, four_valid, a7, p7} = {3'd5, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b0, 4'b1011}: {high, four_valid, a7, p7} = {3'd4, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b0, 4'b1101}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b0, 4'b1110}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b1, 4'b0001}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b1, 4'b0010}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b1, 4'b0100}: {high, four_valid, a7, p7} = {3'd4, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b1, 4'b0101}: {high, four_valid, a7, p7} = {3'd5, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b1, 4'b0110}: {high, four_valid, a7, p7} = {3'd6, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b1, 4'b1001}: {high, four_valid, a7, p7} = {3'd1, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b1, 4'b1010}: {high, four_valid, a7, p7} = {3'd2, 1'b1, 1'b0, 1'b0};
-        {1'b1, 1'b1, 4'b1100}: {high, four_valid, a7, p7} = {3'd3, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b1, 4'b1001}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b1, 4'b1010}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b0, 1'b1, 4'b1100}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b0, 4'b0011}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b0, 4'b0101}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b0, 4'b0110}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b0, 4'b1001}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b0, 4'b1010}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b0, 4'b1011}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b0, 4'b1101}: {high, four_valid, a7, p7} = {3'd5, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b0, 4'b1110}: {high, four_valid, a7, p7} = {3'd1, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b1, 4'b0001}: {high, four_valid, a7, p7} = {3'd6, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b1, 4'b0010}: {high, four_valid, a7, p7} = {3'd2, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b1, 4'b0100}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b1, 4'b0101}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b1, 4'b0110}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b1, 4'b1001}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b1, 4'b1010}: {high, four_valid, a7, p7} = {3'd0, 1'b1, 1'b0, 1'b0};
+        {1'b1, 1'b1, 4'b1100}: {high, four_valid, a7, p7} = {3'd7, 1'b1, 1'b0, 1'b0};
         default: ;
         endcase
     end
@@ -165,7 +169,7 @@ module decode_8b10b #(
     wire misuse    = !k28 && ((a7 && !a7_data && !k_other) || (p7 && a7_data));
 
     assign error = !six_valid || !four_valid || misuse;
-    assign data  = {high, low};
+    assign data  = {high ^ four[2:0], low};
     assign k     = k28 || (a7 && k_other);
 
     // running disparity

@@ -5,7 +5,8 @@
 """Derive the 8b/10b decoder from the encoding rules.
 
 Writes decode_8b10b.v beside this script after checking the rules against
-known symbols and the split decoder against the full table.
+known symbols and the split decoder against the full table. The data and k
+outputs are undefined when error is set.
 usage: gen_decode_8b10b.py [output.v] | --check
 """
 
@@ -211,6 +212,11 @@ def bits(pattern):
     return f"{len(pattern)}'b{pattern[::-1]}"
 
 
+def received(pattern, width):
+    """Value of the first width bits of a pattern, bit a or f at index 0."""
+    return sum(1 << i for i in range(width) if pattern[i] == "1")
+
+
 def verilog():
     six, four = six_table(), four_table()
     out = []
@@ -236,7 +242,11 @@ def verilog():
     add("")
     add("    wire [5:0] six = symbol[5:0];")
     add("")
-    add("    // 6b sub-block, {low, k28, allowed under rd-, allowed under rd+}")
+    add("    // The tables hold each decoded field XORed with the received bits, which")
+    add("    // leaves most entries zero and the decoder smaller. Invalid codes keep")
+    add("    // the received bits, so data and k are undefined when error is set.")
+    add("")
+    add("    // 6b sub-block, {low ^ abcde, k28, allowed under rd-, allowed under rd+}")
     add("    reg [7:0] six_entry;")
     add("")
     add("    always @* begin")
@@ -245,7 +255,7 @@ def verilog():
     for pattern in sorted(six, key=lambda p: int(p[::-1], 2)):
         low, k28, negative, positive = six[pattern]
         add(f"        {bits(pattern)}: six_entry = "
-            f"{{5'd{low}, 1'b{k28}, 1'b{negative}, 1'b{positive}}};")
+            f"{{5'd{low ^ received(pattern, 5)}, 1'b{k28}, 1'b{negative}, 1'b{positive}}};")
     add("        default: ;")
     add("        endcase")
     add("    end")
@@ -256,7 +266,7 @@ def verilog():
     add("    // With REGISTERED set, the 6b results and the 4b bits are registered")
     add("    // while enable is high. The outputs then follow one cycle later, and")
     add("    // rd_in is taken in that later cycle.")
-    add("    wire [13:0] first = {six_entry, six_heavy, six_light, symbol[9:6]};")
+    add("    wire [13:0] first = {six_entry ^ {six[4:0], 3'b000}, six_heavy, six_light, symbol[9:6]};")
     add("    wire [13:0] second;")
     add("")
     add("    generate")
@@ -282,7 +292,7 @@ def verilog():
     add("    wire [3:0] four          = second[3:0];")
     add("    wire       middle        = heavy ? 1'b1 : light ? 1'b0 : rd_in;")
     add("")
-    add("    // 4b sub-block")
+    add("    // 4b sub-block, high ^ fgh")
     add("    reg [2:0] high;")
     add("    reg       four_valid;")
     add("    reg       a7;")
@@ -295,7 +305,7 @@ def verilog():
         k28, middle, pattern = key
         high, a7, p7 = four[key]
         add(f"        {{1'b{k28}, 1'b{middle}, {bits(pattern)}}}: {{high, four_valid, a7, p7}} = "
-            f"{{3'd{high}, 1'b1, 1'b{a7}, 1'b{p7}}};")
+            f"{{3'd{high ^ received(pattern, 3)}, 1'b1, 1'b{a7}, 1'b{p7}}};")
     add("        default: ;")
     add("        endcase")
     add("    end")
@@ -310,7 +320,7 @@ def verilog():
     add("    wire misuse    = !k28 && ((a7 && !a7_data && !k_other) || (p7 && a7_data));")
     add("")
     add("    assign error = !six_valid || !four_valid || misuse;")
-    add("    assign data  = {high, low};")
+    add("    assign data  = {high ^ four[2:0], low};")
     add("    assign k     = k28 || (a7 && k_other);")
     add("")
     add("    // running disparity")
