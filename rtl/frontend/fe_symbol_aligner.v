@@ -38,7 +38,6 @@ module fe_symbol_aligner #(
     // The comma compare runs on the incoming bits and is registered beside
     // them, so the gearbox cuts its symbol from raw one cycle later and the
     // compare stays out of the boundary select.
-    wire [9:0] window [0:3];
     wire [3:0] comma_next;
     reg  [3:0] comma_at;
 
@@ -47,7 +46,6 @@ module fe_symbol_aligner #(
         for (start = 0; start < 4; start = start + 1) begin : windows
             wire [9:0] incoming = raw_next[start + 3 +: 10];
 
-            assign window[start]     = raw[start + 3 +: 10];
             assign comma_next[start] = incoming == COMMA_NEGATIVE || incoming == COMMA_POSITIVE;
         end
     endgenerate
@@ -65,6 +63,12 @@ module fe_symbol_aligner #(
     reg [4:0] good_count;
     wire      realign = !aligned && comma && !in_step;
 
+    // The window is selected in two 2:1 steps, by one bit and then by two,
+    // because a single 4:1 choice of the four windows took about 30 LUTs more.
+    wire [1:0]  select  = realign ? found : current;
+    wire [11:0] halfway = select[0] ? raw[15:4] : raw[14:3];
+    wire [9:0]  shifted = select[1] ? halfway[11:2] : halfway[9:0];
+
     always @(posedge fe_clk or posedge fe_rst)
         if (fe_rst) begin
             raw          <= 16'd0;
@@ -76,13 +80,13 @@ module fe_symbol_aligner #(
             raw          <= raw_next;
             comma_at     <= comma_next;
             symbol_ready <= due || realign;
-            if (realign) begin
-                symbol <= window[found];
-                fill   <= 4'd3 - found;
-            end else if (due) begin
-                symbol <= window[current];
-                fill   <= fill_next - 4'd10;
-            end else
+            if (realign || due)
+                symbol <= shifted;
+            if (realign)
+                fill <= 4'd3 - found;
+            else if (due)
+                fill <= fill_next - 4'd10;
+            else
                 fill <= fill_next;
         end
 
