@@ -454,25 +454,18 @@ module admission_copy_lean #(
             default:   settled = 1'b0;
         endcase
 
-    // results that bypass the adder
+    // retry count of a RETRY step
     wire [2:0] retry_read = operand_read[15:13];
     wire       retry_room_read = {1'b0, retry_read} < cfg[`CFG_RETRY] && retry_read != 3'd7;
-    reg [15:0] other_read;
-
-    always @*
-        case (u_op)
-            OP_TOPSET: other_read = {1'b1, operand_read[14:0]};
-            OP_SETST:  other_read = {u_st, operand_read[12:4], epoch};
-            OP_RETRY:  other_read = {retry_room_read ? retry_read + 3'd1 : retry_read, operand_read[12:0]};
-            default:   other_read = 16'd0;
-        endcase
+    wire [2:0] retry_next_read = retry_room_read ? retry_read + 3'd1 : retry_read;
 
     // ========================================================================
     // Operand registers
     // ========================================================================
     // Loaded in every operand cycle from voted state and the held control
     // word, so they need no voter. An upset here spoils one step of one copy.
-    reg [15:0] operand, lane_value, adder_x, adder_y, other;
+    reg [15:0] operand, lane_value, adder_x, adder_y;
+    reg [2:0]  retry_next;
     reg        adder_in, settled_q, expect_q, split_q;
     reg [63:0] rf;
     reg [8:0]  true_q, false_q, return_true_q, return_false_q, true_step_q, false_step_q;
@@ -483,7 +476,7 @@ module admission_copy_lean #(
     always @(posedge clk)
         if (operand_cycle) begin
             operand        <= operand_read;
-            other          <= other_read;
+            retry_next     <= retry_next_read;
             lane_value     <= lane_read;
             adder_x        <= adder_x_read;
             adder_y        <= adder_y_read;
@@ -512,18 +505,29 @@ module admission_copy_lean #(
     wire        retry_room = {1'b0, retry} < max_retry && retry != 3'd7;
     wire        retry_hit = retry_room && {1'b0, retry + 3'd1} == max_retry;
 
-    wire        alternative = u_op == OP_TOPSET || u_op == OP_SETST || u_op == OP_RETRY || u_op == OP_CLR;
-    wire [15:0] result = alternative ? other : sum[15:0];
+    // The field operations pass the operand through the adder and replace
+    // only their own bits. The program tests no zero flag after them.
+    reg [15:0] result;
+
+    always @* begin
+        result = sum[15:0];
+        case (u_op)
+            OP_TOPSET: result[15] = 1'b1;
+            OP_SETST:  {result[15:13], result[3:0]} = {u_st, epoch};
+            OP_RETRY:  result[15:13] = retry_next;
+            default: ;
+        endcase
+    end
 
     // Zero tests of the sum straight from the adder inputs, in parallel with
     // the carry chain. With every lower sum bit zero, the carry into bit i
     // is x[i-1] | y[i-1], so bit i is zero exactly when x[i] ^ y[i] equals it.
     wire [15:0] carry_if_zero = {adder_x[14:0] | adder_y[14:0], adder_in};
     wire [15:0] bit_zero = ~(adder_x ^ adder_y ^ carry_if_zero);
-    wire        low_zero = alternative ? other[14:0] == 15'd0 : &bit_zero[14:0];
-    wire        byte_zero = alternative ? other[7:0] == 8'd0 : &bit_zero[7:0];
-    wire        result_zero = low_zero && !result[15];
-    wire        ahead = low_zero == result[15];
+    wire        low_zero = &bit_zero[14:0];
+    wire        byte_zero = &bit_zero[7:0];
+    wire        result_zero = low_zero && !sum[15];
+    wire        ahead = low_zero == sum[15];
 
     // ========================================================================
     // Conditions of the execute cycle

@@ -48,7 +48,7 @@ ASRC = {"lane": 0, "lane12": 1, "misc": 2}
 MSEL = {"ACC": 0, "NEWL3": 1, "CVAL": 2, "CMDINC": 4, "CMDQ": 5, "CMDW0": 6,
         "CMDW1": 7, "FLAGS": 8, "FSLOT": 9, "DSLOT": 10, "ASLOT": 11, "RSLOT": 12}
 OP = {"PASS": 0, "ADD": 1, "SUB": 2, "RSUB": 3, "INC": 4, "DEC": 5, "TOPSET": 6,
-      "SETST": 7, "RETRY": 8, "CLR": 9}
+      "SETST": 7, "RETRY": 8}
 ST = {"FREE": 0, "WAITING": 1, "BUSY": 3, "SENT": 4, "ACKED": 5}
 WMODE = {"none": 0, "lane": 1, "lane12": 2, "load": 3, "clear": 4}
 RD = {"table": 1, "tracker": 2, "fifo": 3}
@@ -204,7 +204,7 @@ v(br("DERRC", "idle", inv=True))
 # would come round to the timeouts of other connections and send them all
 # at once after the reset.
 v(ra=ZW, wr="tracker", fl_op="SWEEP_OFF", **merge(m("ACC"), op("PASS"), w(S, 0)))
-v(op("CLR"), acc_we=1)
+v(a(ZW, 0), op("PASS"), acc_we=1)
 label("search_conn")
 v(m("ACC"), op("PASS"), w(S, 1), conn_ld="acc", call=1, target="loadrec")
 v(class_ld="zero", **br("CLOSED", "search_next"))
@@ -398,7 +398,7 @@ v(a(R0, 0, cw=True), op("INC"), w(R0, 0, cw=True))
 v(a(T, 0), op("TOPSET"), acc_we=1, **w(E0, 0))
 v(a(R3, 0), op("PASS"), w(E0, 3))
 v(ra=E0, resp=1, ev="ACCEPTED")
-v(op("CLR"), w(E0, 0))
+v(a(ZW, 0), op("PASS"), w(E0, 0))
 v(m("NEWL3"), op("PASS"), w(E0, 3))
 v(ra=E0, wr="tracker", **br("DERRC", "new_broken"))
 v(a(R0, 1, w12=True, cw=True), op("PASS"), likely=1, **br("AZ", "new_empty"))
@@ -594,9 +594,15 @@ def assemble():
             fields[name] = value
     predict(words)
     check_loads(words)
+    zero_tests = {COND[name] for name in ("Z", "GT", "AHEAD", "BYTEZ")}
+    field_ops = {OP[name] for name in ("TOPSET", "SETST", "RETRY")}
     for address, fields in enumerate(words):
         if fields.get("cond") == COND["RANGE"] and fields.get("op") != OP["DEC"]:
             raise SystemExit("word %d: RANGE is tested on a decrement only" % address)
+        # the zero flags come from the adder inputs and ignore the replaced bits
+        if fields.get("op", 0) in field_ops and (fields.get("cond") in zero_tests or
+                                                 fields.get("fl_op") == FLAG["CLR_HU_Z"]):
+            raise SystemExit("word %d: zero flag tested after a field operation" % address)
     return words, labels
 
 

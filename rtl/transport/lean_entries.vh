@@ -87,7 +87,6 @@ localparam [3:0] OP_DEC    = 4'd5;
 localparam [3:0] OP_TOPSET = 4'd6;
 localparam [3:0] OP_SETST  = 4'd7;
 localparam [3:0] OP_RETRY  = 4'd8;
-localparam [3:0] OP_CLR    = 4'd9;
 localparam WM_NONE       = 0;
 localparam WM_LANE       = 1;
 localparam WM_LANE12     = 2;

@@ -105,7 +105,7 @@ module lean_microcode_rom (
         store[30] = 36'h1942001a0;
         store[31] = 36'h1af00000;
         store[32] = 36'hf08c8;
-        store[33] = 36'h1;
+        store[33] = 36'hf0001;
         store[34] = 36'h200008ca;
         store[35] = 36'h180e00000;
         store[36] = 36'h17040a4c6;
@@ -230,7 +230,7 @@ module lean_microcode_rom (
         store[163] = 36'h800a1;
         store[164] = 36'h300a6;
         store[165] = 36'h40000;
-        store[166] = 36'ha0;
+        store[166] = 36'hf00a0;
         store[167] = 36'h8a6;
         store[168] = 36'h592e40000;
         store[169] = 36'h56840a400;
@@ -357,7 +357,6 @@ module lean_microcode_rom (
         extra_store[27] = 35'h80047;
         extra_store[28] = 35'h58200208;
         extra_store[32] = 35'h82400;
-        extra_store[33] = 35'h480000000;
         extra_store[34] = 35'h109;
         extra_store[35] = 35'h8000;
         extra_store[36] = 35'h280000000;
@@ -450,7 +449,6 @@ module lean_microcode_rom (
         extra_store[162] = 35'h200000013;
         extra_store[163] = 35'h300000000;
         extra_store[165] = 35'h4000018;
-        extra_store[166] = 35'h480000000;
         extra_store[167] = 35'h8000000;
         extra_store[168] = 35'h80000;
         extra_store[169] = 35'h40;
