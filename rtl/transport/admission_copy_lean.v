@@ -336,50 +336,28 @@ module admission_copy_lean #(
     // Both successors of the step are worked out in the operand cycle, and
     // the condition picks one in the execute cycle. The address after pc is
     // kept as voted state, so no incrementer lies on the way to the store.
-    wire [8:0] fall = u_call ? u_target : u_ret ? ret_pc : pc_step;
-    wire [8:0] fall_return = u_call ? (u_tail ? ENTRY_STOREREC : pc_step) : ret_pc;
-    wire [8:0] jump = u_retc ? ret_pc : u_target;
+    reg [8:0] fall, jump;
 
-    reg [8:0] when_true, when_false, return_true, return_false, expected;
-    reg       expect_true;
-
-    always @* begin
-        return_true = ret_pc;
-        return_false = ret_pc;
-        expect_true = 1'b1;
+    always @*
         if (u_dispatch) begin
-            when_true = entry;
-            when_false = entry;
-            return_true = entry_return;
-            return_false = entry_return;
+            fall = entry;
+            jump = entry;
         end else if (u_hold) begin
-            when_true = u_target != 9'd0 ? u_target : pc_step;
-            when_false = pc;
-        end else if (u_cond == C_NONE) begin
-            when_true = fall;
-            when_false = fall;
-            return_true = fall_return;
-            return_false = fall_return;
+            fall = pc;
+            jump = u_target;
         end else begin
-            when_true = u_inv ? fall : jump;
-            when_false = u_inv ? jump : fall;
-            return_true = u_inv ? fall_return : ret_pc;
-            return_false = u_inv ? ret_pc : fall_return;
-            expect_true = u_likely ^ u_inv;
+            fall = u_call ? u_target : u_ret ? ret_pc : pc_step;
+            jump = u_retc ? ret_pc : u_target;
         end
 
-        if (u_dispatch)
-            expected = entry;
-        else if (u_hold)
-            expected = u_target != 9'd0 ? u_target : pc_step;
-        else if (u_cond != C_NONE && u_likely)
-            expected = jump;
-        else
-            expected = fall;
-    end
+    // Only unconditional steps call, so the return address needs no
+    // condition.
+    wire [8:0] return_next = u_dispatch ? entry_return : !u_call ? ret_pc : u_tail ? ENTRY_STOREREC : pc_step;
 
-    wire [8:0] true_step = when_true + 9'd1;
-    wire [8:0] false_step = when_false + 9'd1;
+    wire       expect_jump = u_hold || (u_cond != C_NONE && u_likely);
+    wire [8:0] expected = expect_jump ? jump : fall;
+    wire [8:0] jump_step = jump + 9'd1;
+    wire [8:0] fall_step = fall + 9'd1;
 
     // ========================================================================
     // Conditions settled in the operand cycle
@@ -468,8 +446,7 @@ module admission_copy_lean #(
     reg [2:0]  retry_next;
     reg        adder_in, settled_q, expect_q, split_q;
     reg [63:0] rf;
-    reg [8:0]  true_q, false_q, return_true_q, return_false_q, true_step_q, false_step_q;
-    reg [8:0]  entry_return_q;
+    reg [8:0]  jump_q, fall_q, return_q, jump_step_q, fall_step_q;
     reg [1:0]  entry_kind_q;
     reg [2:0]  source_q;
 
@@ -483,14 +460,13 @@ module admission_copy_lean #(
             adder_in       <= adder_in_read;
             rf             <= rf_read;
             settled_q      <= settled;
-            true_q         <= when_true;
-            false_q        <= when_false;
-            true_step_q    <= true_step;
-            false_step_q   <= false_step;
-            return_true_q  <= return_true;
-            return_false_q <= return_false;
-            expect_q       <= expect_true;
-            split_q        <= when_true != when_false;
+            jump_q         <= jump;
+            fall_q         <= fall;
+            jump_step_q    <= jump_step;
+            fall_step_q    <= fall_step;
+            return_q       <= return_next;
+            expect_q       <= expect_jump;
+            split_q        <= u_cond != C_NONE && jump != fall;
             entry_kind_q   <= entry_kind;
             source_q       <= source;
         end
@@ -561,7 +537,8 @@ module admission_copy_lean #(
         endcase
 
     wire advance = !u_hold || condition;
-    wire miss = split_q && condition != expect_q;
+    wire take = condition ^ u_inv;
+    wire miss = split_q && take != expect_q;
 
     // ========================================================================
     // Working registers
@@ -577,9 +554,9 @@ module admission_copy_lean #(
         if (operand_cycle && !burst)
             phase_next = PH_EXECUTE;
         if (execute) begin
-            pc_next = condition ? true_q : false_q;
-            pc_step_next = condition ? true_step_q : false_step_q;
-            ret_next = condition ? return_true_q : return_false_q;
+            pc_next = take ? jump_q : fall_q;
+            pc_step_next = take ? jump_step_q : fall_step_q;
+            ret_next = return_q;
             if (u_dispatch)
                 kind_next = entry_kind_q;
             if (miss)
@@ -587,7 +564,7 @@ module admission_copy_lean #(
         end
     end
 
-    assign fetch = operand_cycle ? expected : expect_q ? false_q : true_q;
+    assign fetch = operand_cycle ? expected : expect_q ? fall_q : jump_q;
 
     always @* begin
         acc_next = burst ? acc + 16'd1 : execute && u_acc_we ? result : acc;

@@ -631,9 +631,14 @@ def successors(address, fields):
 # hold step on its way out, an unconditional jump taken, a branch marked
 # likely taken and any other branch not taken.
 def predict(words):
-    for fields in words:
+    for address, fields in enumerate(words):
         if fields.get("cond") == COND["ALWAYS"] and not fields.get("hold"):
             fields.setdefault("likely", 1)
+        # the engine jumps to the target of a hold step on its way out
+        if fields.get("hold") and not fields.get("target"):
+            fields["target"] = address + 1
+        if fields.get("call") and fields.get("cond"):
+            raise SystemExit("word %d: a call takes no condition" % address)
 
 
 def expected(address, fields):

@@ -125,7 +125,7 @@ module lean_microcode_rom (
         store[52] = 36'h460a6;
         store[53] = 36'h40000;
         store[54] = 36'h8a0;
-        store[55] = 36'h3440000;
+        store[55] = 36'h1c3440000;
         store[56] = 36'h4ac800000;
         store[57] = 36'h18200000;
         store[58] = 36'h801;
