@@ -336,26 +336,19 @@ module admission_copy_lean #(
     // Both successors of the step are worked out in the operand cycle, and
     // the condition picks one in the execute cycle. The address after pc is
     // kept as voted state, so no incrementer lies on the way to the store.
-    reg [8:0] fall, jump;
-
-    always @*
-        if (u_dispatch) begin
-            fall = entry;
-            jump = entry;
-        end else if (u_hold) begin
-            fall = pc;
-            jump = u_target;
-        end else begin
-            fall = u_call ? u_target : u_ret ? ret_pc : pc_step;
-            jump = u_retc ? ret_pc : u_target;
-        end
+    wire [8:0] fall_plain = u_hold ? pc : u_call ? u_target : u_ret ? ret_pc : pc_step;
+    wire [8:0] jump_plain = u_retc && !u_hold ? ret_pc : u_target;
+    wire [8:0] fall = u_dispatch ? entry : fall_plain;
+    wire [8:0] jump = u_dispatch ? entry : jump_plain;
 
     // Only unconditional steps call, so the return address needs no
     // condition.
     wire [8:0] return_next = u_dispatch ? entry_return : !u_call ? ret_pc : u_tail ? ENTRY_STOREREC : pc_step;
 
+    // The event selection is long, so the entry address reaches the store
+    // through a single multiplexer.
     wire       expect_jump = u_hold || (u_cond != C_NONE && u_likely);
-    wire [8:0] expected = expect_jump ? jump : fall;
+    wire [8:0] expected = u_dispatch ? entry : expect_jump ? jump_plain : fall_plain;
     wire [8:0] jump_step = jump + 9'd1;
     wire [8:0] fall_step = fall + 9'd1;
 
@@ -444,7 +437,7 @@ module admission_copy_lean #(
     // word, so they need no voter. An upset here spoils one step of one copy.
     reg [15:0] operand, lane_value, adder_x, adder_y;
     reg [2:0]  retry_next;
-    reg        adder_in, settled_q, expect_q, split_q;
+    reg        adder_in, settled_q, expect_q, expect_true, split_q;
     reg [63:0] rf;
     reg [8:0]  jump_q, fall_q, return_q, jump_step_q, fall_step_q;
     reg [1:0]  entry_kind_q;
@@ -466,6 +459,7 @@ module admission_copy_lean #(
             fall_step_q    <= fall_step;
             return_q       <= return_next;
             expect_q       <= expect_jump;
+            expect_true    <= expect_jump ^ u_inv;
             split_q        <= u_cond != C_NONE && jump != fall;
             entry_kind_q   <= entry_kind;
             source_q       <= source;
@@ -538,7 +532,7 @@ module admission_copy_lean #(
 
     wire advance = !u_hold || condition;
     wire take = condition ^ u_inv;
-    wire miss = split_q && take != expect_q;
+    wire miss = split_q && condition != expect_true;
 
     // ========================================================================
     // Working registers
