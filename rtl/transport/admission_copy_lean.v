@@ -71,11 +71,9 @@ module admission_copy_lean #(
     output wire                        new_take,
     output wire                        ctrl_take,
     output wire                        resp_valid,
-    output wire [60:0]                 resp_word,
     output wire                        rel_valid,
-    output wire [37:0]                 rel_word,
     output wire                        probe_valid,
-    output wire [23:0]                 probe_word,
+    output wire [72:0]                 out_word,
     output wire                        cmd_done,
     output wire [1:0]                  cmd_result,
     output wire [4:0]                  ev_code,
@@ -825,11 +823,9 @@ module admission_copy_lean #(
     assign new_take    = execute && u_take_new;
     assign ctrl_take   = execute && u_take_ctrl;
     assign resp_valid  = execute && u_resp;
-    assign resp_word   = {rf[15], rf[11:0], rf[`LE_SEQ], rf[`LE_ORDER], rf[63:48]};
     assign rel_valid   = execute && u_rel;
-    assign rel_word    = {rf[11:0], conn, klass, rf[`LE_SEQ], rf[15]};
     assign probe_valid = execute && u_probe;
-    assign probe_word  = {conn, rf[15:0]};
+    assign out_word    = {conn, klass, rf};
     assign cmd_done    = execute && u_cmd_done;
     assign cmd_result  = u_result;
     assign ev_code     = {u_ev[4] && advance && execute, u_ev[3:0]};

@@ -89,11 +89,9 @@ module transport_engine #(
     wire        new_take   [0:2];
     wire        ctrl_take  [0:2];
     wire        resp_out   [0:2];
-    wire [60:0] resp_word  [0:2];
     wire        rel_out    [0:2];
-    wire [37:0] rel_word   [0:2];
     wire        probe_out  [0:2];
-    wire [23:0] probe_word [0:2];
+    wire [72:0] out_word   [0:2];
     wire [4:0]  codes      [0:2];
     wire [3:0]  flags      [0:2];
 
@@ -123,8 +121,8 @@ module transport_engine #(
         .free_rd (free_rd[0]), .free_raddr (free_raddr[0]), .free_wr (free_wr[0]),
         .free_waddr (free_waddr[0]), .free_wdata (free_wdata[0]), .read_tracker (read_last[0]),
         .new_take (new_take[0]), .ctrl_take (ctrl_take[0]),
-        .resp_valid (resp_out[0]), .resp_word (resp_word[0]), .rel_valid (rel_out[0]), .rel_word (rel_word[0]),
-        .probe_valid (probe_out[0]), .probe_word (probe_word[0]),
+        .resp_valid (resp_out[0]), .rel_valid (rel_out[0]), .probe_valid (probe_out[0]),
+        .out_word (out_word[0]),
         .cmd_done (cmd_done_tmr[0]), .cmd_result (cmd_result_tmr[0 +: 2]),
         .ev_code (codes[0]), .ev_flags (flags[0])
     );
@@ -149,8 +147,8 @@ module transport_engine #(
         .free_rd (free_rd[1]), .free_raddr (free_raddr[1]), .free_wr (free_wr[1]),
         .free_waddr (free_waddr[1]), .free_wdata (free_wdata[1]), .read_tracker (read_last[1]),
         .new_take (new_take[1]), .ctrl_take (ctrl_take[1]),
-        .resp_valid (resp_out[1]), .resp_word (resp_word[1]), .rel_valid (rel_out[1]), .rel_word (rel_word[1]),
-        .probe_valid (probe_out[1]), .probe_word (probe_word[1]),
+        .resp_valid (resp_out[1]), .rel_valid (rel_out[1]), .probe_valid (probe_out[1]),
+        .out_word (out_word[1]),
         .cmd_done (cmd_done_tmr[1]), .cmd_result (cmd_result_tmr[2 +: 2]),
         .ev_code (codes[1]), .ev_flags (flags[1])
     );
@@ -175,8 +173,8 @@ module transport_engine #(
         .free_rd (free_rd[2]), .free_raddr (free_raddr[2]), .free_wr (free_wr[2]),
         .free_waddr (free_waddr[2]), .free_wdata (free_wdata[2]), .read_tracker (read_last[2]),
         .new_take (new_take[2]), .ctrl_take (ctrl_take[2]),
-        .resp_valid (resp_out[2]), .resp_word (resp_word[2]), .rel_valid (rel_out[2]), .rel_word (rel_word[2]),
-        .probe_valid (probe_out[2]), .probe_word (probe_word[2]),
+        .resp_valid (resp_out[2]), .rel_valid (rel_out[2]), .probe_valid (probe_out[2]),
+        .out_word (out_word[2]),
         .cmd_done (cmd_done_tmr[2]), .cmd_result (cmd_result_tmr[4 +: 2]),
         .ev_code (codes[2]), .ev_flags (flags[2])
     );
@@ -296,26 +294,25 @@ module transport_engine #(
         .y ({new_ready, ctrl_ready})
     );
 
-    vote3 #(.WIDTH(62)) response_voter (
-        .a ({resp_out[0], resp_word[0]}),
-        .b ({resp_out[1], resp_word[1]}),
-        .c ({resp_out[2], resp_word[2]}),
-        .y ({resp_valid, resp_accept, resp_slot, resp_seq, resp_order, resp_incarnation})
+    // The three outputs are slices of the same held entry word, so one
+    // vote serves them all.
+    wire [63:0] out_entry;
+
+    vote3 #(.WIDTH(76)) output_voter (
+        .a ({resp_out[0], rel_out[0], probe_out[0], out_word[0]}),
+        .b ({resp_out[1], rel_out[1], probe_out[1], out_word[1]}),
+        .c ({resp_out[2], rel_out[2], probe_out[2], out_word[2]}),
+        .y ({resp_valid, rel_valid, probe_valid, rel_conn, rel_class, out_entry})
     );
 
-    vote3 #(.WIDTH(39)) release_voter (
-        .a ({rel_out[0], rel_word[0]}),
-        .b ({rel_out[1], rel_word[1]}),
-        .c ({rel_out[2], rel_word[2]}),
-        .y ({rel_valid, rel_slot, rel_conn, rel_class, rel_seq, rel_retransmit})
-    );
-
-    vote3 #(.WIDTH(25)) probe_voter (
-        .a ({probe_out[0], probe_word[0]}),
-        .b ({probe_out[1], probe_word[1]}),
-        .c ({probe_out[2], probe_word[2]}),
-        .y ({probe_valid, probe_conn, probe_incarnation})
-    );
+    assign {resp_incarnation, resp_seq, resp_order} = out_entry[63:16];
+    assign resp_accept       = out_entry[15];
+    assign resp_slot         = out_entry[11:0];
+    assign rel_slot          = out_entry[11:0];
+    assign rel_seq           = out_entry[47:32];
+    assign rel_retransmit    = out_entry[15];
+    assign probe_conn        = rel_conn;
+    assign probe_incarnation = out_entry[15:0];
 
     wire [4:0] ev_code;
 
