@@ -696,9 +696,10 @@ module admission_copy_lean #(
                              rderr_slot;
     end
 
-    // probe intervals of 256 cycles times the configured count
-    wire [15:0] probe_units = cfg[`CFG_PROBE] == 16'd0 ? 16'd1 : cfg[`CFG_PROBE];
-    wire        interval_end = prescale == 8'hFF && interval + 16'd1 >= probe_units;
+    // Probe intervals of 256 cycles times the configured count. A count of
+    // zero acts as one without a test of its own, because the interval
+    // never reaches 16'hFFFF and so interval + 1 is never below one.
+    wire        interval_end = prescale == 8'hFF && interval + 16'd1 >= cfg[`CFG_PROBE];
 
     always @* begin
         prescale_next = prescale + 8'd1;
