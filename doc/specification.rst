@@ -463,15 +463,22 @@ Each micro-step takes an operand cycle and an execute cycle. In the operand
 cycle the copy reads its register file, latches the operand, the adder
 inputs, the register-file word and the settled condition inputs into
 registers of its own, and fetches the successor that the program marks as
-likely. In the execute cycle the adder runs, the condition selects the
-successor, the voted state is loaded and the other successor is fetched. A
-step that branches against its prediction costs one refetch cycle. The
+likely. The jump and fall successors and the return address are registered
+there, and a hold step carries its exit address in its target field. In the
+execute cycle the adder runs, the condition selects the successor, the voted
+state is loaded and the other successor is fetched. A step that branches
+against its prediction costs one refetch cycle. The field operations of the
+tracker entry (top bit, state with stamp, retry count) pass the operand
+through the adder and replace only their own bits of the sum. The
 control word is held in flip-flops after the store, because the block RAM
 output (4.26 ns clock to out) is too slow to use in the same cycle. RAM
 writes leave each copy through a register and land in the cycle after the
 execute cycle, in which no read is issued. The rebuild after a reset clears
 one slot in every operand cycle. ``gen_microcode.py`` fails when a step that
-reads a RAM word is followed, after a refetch, by a step that loads it.
+reads a RAM word is followed, after a refetch, by a step that loads it. It
+also fails on a call with a condition, because the return address is chosen
+before the condition is known, and on a zero test after a field operation,
+because the zero flags are taken from the adder inputs.
 
 A RAM read is issued in cycle t and decoded by each copy in cycle t + 2 from
 one held word, which a voted select takes from the connection table or the
@@ -534,18 +541,20 @@ that time are not sent at once after the reset.
 The following table gives the size and speed of one port's engine with its
 tracker, synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context with nextpnr-ecp5 at a 120 MHz target
-(``flow/ooc_unit.sh``), with one cycle per step (commit b9e103b) and with two.
+(``flow/ooc_unit.sh``), with one cycle per step (commit b9e103b), with two,
+and with two after the area changes of commit 0281c60 (jump and fall
+successors, field operations through the adder, one output voter).
 
-=======================  ================  ================
-Quantity                 One-cycle steps   Two-cycle steps
-=======================  ================  ================
-LUT sites                6,550             7,436
-LUT sites per copy       1,997             2,296
-flip-flops               758               2,315
-DP16KD                   30                30
-fmax, seed 1             43.5 MHz          104.9 MHz
-fmax, seed 2             43.2 MHz          103.5 MHz
-=======================  ================  ================
+=======================  ================  ================  ================
+Quantity                 One-cycle steps   Two-cycle steps   Commit 0281c60
+=======================  ================  ================  ================
+LUT sites                6,550             7,436             7,078
+LUT sites per copy       1,997             2,296             2,192
+flip-flops               758               2,315             2,252
+DP16KD                   30                30                30
+fmax, seed 1             43.5 MHz          104.9 MHz         102.3 MHz
+fmax, seed 2             43.2 MHz          103.5 MHz         104.2 MHz
+=======================  ================  ================  ================
 
 The LUT figure compares with the 6,300 LUTs that the requirement gives to the
 admission engine and tracker of a port. With one cycle per step, the critical
@@ -554,8 +563,11 @@ register-file read, the operand select, the adder and the branch condition to
 the next address, voted across the three copies. With two, it is about
 9.5 ns, from the adder inputs through the low carry bits and the zero test to
 the condition and the next flags, followed by the register-file read of the
-operand cycle and the vote of the fetch address (about 10.5 ns). The engine
-alone meets 90 MHz but not the 120 MHz that leaves room for the full device.
+operand cycle and the vote of the fetch address (about 10.5 ns). After
+commit 0281c60 the critical path on both seeds still runs from the adder
+inputs or the settled condition to the voted state (9.8 and 9.6 ns). The
+engine alone meets 90 MHz but not the 120 MHz that leaves room for the full
+device.
 
 The control of the engine has three copies under the rules of Section 6.1.
 The tables, the free-slot queue, the encoders and the held read words are
@@ -1212,7 +1224,9 @@ decoder, because every copy decodes the same held codeword. The queues are
 written from voted state or from shared inputs. Each copy has its own adder,
 which the netlist check counts with the copy's cells. RAM requests and the
 outputs to the datapath are voted in ``transport_engine``, and write data is
-encoded after the vote with no register in between. An upset in a copy's
+encoded after the vote with no register in between. The response, release
+and probe outputs are slices of one word of each copy (the entry in hand with
+the connection and class), so one voter serves all three. An upset in a copy's
 register file or queues is outvoted and remains until that word is written
 again. The two held read words after the RAMs are single registers, and an
 upset there is a single error of the codeword, which every copy corrects. The
