@@ -542,11 +542,11 @@ The following table gives the size and speed of one port's engine with its
 tracker, synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context with nextpnr-ecp5 at a 120 MHz target
 (``flow/ooc_unit.sh``), with one cycle per step (commit b9e103b), with two,
-and with two after the area changes of commit 0281c60 (jump and fall
+and with two after the area changes of commit e7e9c0f (jump and fall
 successors, field operations through the adder, one output voter).
 
 =======================  ================  ================  ================
-Quantity                 One-cycle steps   Two-cycle steps   Commit 0281c60
+Quantity                 One-cycle steps   Two-cycle steps   Commit e7e9c0f
 =======================  ================  ================  ================
 LUT sites                6,550             7,436             7,078
 LUT sites per copy       1,997             2,296             2,192
@@ -564,7 +564,7 @@ the next address, voted across the three copies. With two, it is about
 9.5 ns, from the adder inputs through the low carry bits and the zero test to
 the condition and the next flags, followed by the register-file read of the
 operand cycle and the vote of the fetch address (about 10.5 ns). After
-commit 0281c60 the critical path on both seeds still runs from the adder
+commit e7e9c0f the critical path on both seeds still runs from the adder
 inputs or the settled condition to the voted state (9.8 and 9.6 ns). The
 engine alone meets 90 MHz but not the 120 MHz that leaves room for the full
 device.
