@@ -1556,34 +1556,34 @@ oscillator figures are for assumed parts.
 
 The logic columns of the device are 2 to 124, with 85 logic tiles each (8
 LUTs per tile) in rows 2 to 93. The three copies of each port's engine are
-placed in three regions of 13 columns and 37 rows, side by side with four
+placed in three regions of 9 columns and 41 rows, side by side with four
 columns between them, so they share neither logic tiles nor configuration
 frames. Ports 0 and 1 take the upper band of rows and ports 2 and 3 the
-lower band, and the 26 columns between the left and right groups are left to
+lower band, and the 50 columns between the left and right groups are left to
 the datapaths and MACs. The following table gives the regions
 (``flow/tmr_regions.py``).
 
 ====  =========  =========  =========  =========
 Port  copy_a     copy_b     copy_c     Rows
 ====  =========  =========  =========  =========
-0     3 to 15    20 to 32   37 to 49   4 to 40
-1     76 to 88   93 to 105  110 to 122 4 to 40
-2     3 to 15    20 to 32   37 to 49   54 to 90
-3     76 to 88   93 to 105  110 to 122 54 to 90
+0     3 to 11    16 to 24   29 to 37   4 to 44
+1     88 to 96   101 to 109 114 to 122 4 to 44
+2     3 to 11    16 to 24   29 to 37   50 to 90
+3     88 to 96   101 to 109 114 to 122 50 to 90
 ====  =========  =========  =========  =========
 
-One copy of one port's engine with its tracker control takes about 2,300 LUT
-sites and is packed into 290 of the 408 logic tiles that the placer may
-use in its region. Every copy sends its state
-registers to the two other copies, whose voters take them (237 state bits,
-26 write bits and 9 sequencer bits), so each copy receives 544 wires from the
-others, across 4 to 38 columns. Two earlier plans placed the copies in
-full-height stripes of six columns, interleaved with the copies of another
-port, and before that in stripes of 18 columns split into four bands. At the
-density of the full design a copy packed into a six-column stripe spread its
-own nets over 58 rows, and those nets took 36% of the placed wire length
-against 15% when the placer was free to place the copies
-(Full-Device Place and Route, Sections 4 and 7).
+One copy of one port's engine with its tracker control takes about 2,200 LUT
+sites and is packed into about 295 of the 304 logic tiles that the placer may
+use in its region. Every copy sends its state registers to the two other
+copies, whose voters take them (237 state bits, 26 write bits and 9
+sequencer bits), so each copy receives 544 wires from the others, across 4
+to 26 columns. The regions were 13 columns wide before, and the voting then
+crossed up to 38 columns. Earlier plans placed the copies in full-height
+stripes of six columns, interleaved with the copies of another port, and
+before that in stripes of 18 columns split into four bands. A copy packed
+into a region five or six columns wide spreads its own nets over some 60
+rows, which costs more wire than the shorter voting saves (Full-Device Place
+and Route, Sections 7 and 8).
 
 The pre-place script constrains every cell of a copy to its region, one
 column inside on the left, because the placer may put the feed-in LUT of a
@@ -1594,10 +1594,15 @@ their legaliser cannot move. The cells of a copy are grouped into items
 whose cells keep fixed places in a tile: a carry chain, a distributed RAM with
 its write port, a LUT with the flip-flop on its D input, and lone LUTs,
 flip-flops and block RAMs. A small force-directed layout of the copy's own
-nets orders the items, and they are packed in that order into the rows of a
-band in the middle of the region, every tile checked by the device's
-legality rules. All copies of a port therefore occupy the same rows. A check
-on the placed design, run before routing, fails on any cell outside its
+nets orders the items, which are given tiles in that order in a band in the
+middle of the region. An annealing of swaps between single items of equal
+size then shortens the copy's nets, counting every net that leaves the copy
+as reaching the middle column of the port's centre region, so the cells that
+talk to the other copies and to the engine's shared logic gather on the side
+that faces them. The items are then bound in their tiles, carry chains and
+RAMs first, every tile checked by the device's legality rules, and an item
+that finds no legal place in its tile takes the nearest tile that has one. A
+check on the placed design, run before routing, fails on any cell outside its
 region and on copies of one port less than four columns apart.
 
 --------------------

@@ -5,11 +5,15 @@
 # design the placers leave the copies unlegalised inside their regions,
 # because their strict legaliser can rip up only free cells, and a region
 # fills with LUT-FF pairs of other logic before the copy cells arrive. Each
-# copy is therefore packed into its own region here, in the raster order of a
-# small force-directed layout of its netlist, and fixed there with BEL
-# attributes. The placer then places the other logic around the copies.
+# copy is therefore packed into its own region here and fixed there with BEL
+# attributes, and the placer then places the other logic around the copies.
+# The cells are first given tiles in the raster order of a small
+# force-directed layout of the copy's netlist, and an annealing of swaps
+# between items of the same size then shortens the copy's own nets.
 
+import math
 import os
+import random
 import sys
 
 sys.path.insert(0, "flow")
@@ -19,6 +23,9 @@ SLICES = "ABCD"
 WINDOW = 48
 FANOUT_LIMIT = 32
 LAYOUT_ROUNDS = 60
+ANNEAL_MOVES_PER_ITEM = 400
+ANNEAL_SEED = 1
+ANNEAL_NET_LIMIT = 64
 
 # tiles reserved per 100 tiles of LUTs, for slots that the packing leaves
 TILE_MARGIN = 105
@@ -304,9 +311,148 @@ def place_item(kind, entries, tiles, start, region):
     return False
 
 
-def tile_full(x, y, region):
-    return all(not ctx.checkBelAvail(slot_bel(x, y, offset, "K%d" % half, region))
-               for offset in range(4) for half in range(2))
+# ----------------------------------------------------------------------------
+# Tile assignment
+# ----------------------------------------------------------------------------
+def item_size(kind, entries):
+    luts = sum(1 for _, suffix, _ in entries if suffix.startswith("K"))
+    flops = sum(1 for _, suffix, _ in entries if suffix.startswith("FF"))
+    if kind == "ram":
+        luts = 6
+    return luts, flops
+
+
+def assign_tiles(items):
+    """Tile index of every item, filled in the given order.
+
+    A distributed RAM or a carry chain starts on slice A of a fresh tile, and
+    the tile left open before it is filled by the single items that follow.
+    """
+    luts_used = {}
+    flops_used = {}
+    targets = []
+    cursor = 0
+    open_tiles = []
+    for kind, entries in items:
+        luts, flops = item_size(kind, entries)
+        if kind == "ebr":
+            targets.append(cursor)
+            continue
+        if kind in ("ram", "chain"):
+            if luts_used.get(cursor, 0) or flops_used.get(cursor, 0):
+                open_tiles.append(cursor)
+                cursor += 1
+            targets.append(cursor)
+            span = max(1, -(-luts // 8))
+            for step in range(span):
+                luts_used[cursor + step] = min(8, luts - 8 * step)
+                flops_used[cursor + step] = min(8, flops - 8 * step) if flops > 8 * step else 0
+            cursor += span - 1
+            continue
+        placed = None
+        for tile in open_tiles + [cursor]:
+            if luts_used.get(tile, 0) + luts <= 8 and flops_used.get(tile, 0) + flops <= 8:
+                placed = tile
+                break
+        if placed is None:
+            cursor += 1
+            placed = cursor
+        open_tiles = [tile for tile in open_tiles if luts_used.get(tile, 0) < 8]
+        luts_used[placed] = luts_used.get(placed, 0) + luts
+        flops_used[placed] = flops_used.get(placed, 0) + flops
+        targets.append(placed)
+    return targets
+
+
+def anneal(items, targets, tiles, anchor):
+    """Swaps of single items of equal size between tiles, shortening the
+    half-perimeter of the copy's nets of up to ANNEAL_NET_LIMIT items.
+
+    A net that leaves the copy also reaches the column anchor, the middle of
+    the port's centre region, where the voting and the shared logic of the
+    engine lie, so the cells that talk to the other copies gather on the
+    side of the region that faces them.
+    """
+    random_source = random.Random(ANNEAL_SEED)
+    position = [tiles[min(target, len(tiles) - 1)] for target in targets]
+    owner = {}
+    for index, (_, entries) in enumerate(items):
+        for _, _, cell_name in entries:
+            owner[cell_name] = index
+    nets = {}
+    leaving = {}
+    for index, (_, entries) in enumerate(items):
+        for _, _, cell_name in entries:
+            for port_name, port in ctx.cells[cell_name].ports:
+                net = port.net
+                if net is None:
+                    continue
+                nets.setdefault(net.name, set()).add(index)
+                if net.name not in leaving:
+                    outside = net.driver.cell is not None and net.driver.cell.name not in owner
+                    for user in net.users:
+                        outside = outside or user.cell.name not in owner
+                    leaving[net.name] = outside
+    nets = [(sorted(group), leaving[name]) for name, group in nets.items()
+            if (len(group) >= 2 or leaving[name]) and len(group) <= ANNEAL_NET_LIMIT]
+    item_nets = [[] for _ in items]
+    for net_index, (group, _) in enumerate(nets):
+        for index in group:
+            item_nets[index].append(net_index)
+
+    def length(net_index):
+        group, outside = nets[net_index]
+        xs = [position[index][0] for index in group] + ([anchor] if outside else [])
+        ys = [position[index][1] for index in group]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    cost = [length(net_index) for net_index in range(len(nets))]
+    before = sum(cost)
+    groups = {}
+    for index, (kind, entries) in enumerate(items):
+        if kind in ("lut", "ff"):
+            groups.setdefault(item_size(kind, entries), []).append(index)
+    keys = [key for key in sorted(groups) if len(groups[key]) > 1]
+    weights = [len(groups[key]) for key in keys]
+    temperature = 2.0
+    for move in range(ANNEAL_MOVES_PER_ITEM * len(items) if keys else 0):
+        group = groups[random_source.choices(keys, weights)[0]]
+        first = random_source.choice(group)
+        second = random_source.choice(group)
+        (x0, y0), (x1, y1) = position[first], position[second]
+        if (x0, y0) == (x1, y1) or abs(x0 - x1) + abs(y0 - y1) > max(3, int(6 * temperature) + 2):
+            continue
+        touched = set(item_nets[first]) | set(item_nets[second])
+        old = sum(cost[net_index] for net_index in touched)
+        position[first], position[second] = position[second], position[first]
+        new = {net_index: length(net_index) for net_index in touched}
+        change = sum(new.values()) - old
+        if change <= 0 or random_source.random() < math.exp(-change / temperature):
+            for net_index, value in new.items():
+                cost[net_index] = value
+        else:
+            position[first], position[second] = position[second], position[first]
+        if move % 20000 == 0:
+            temperature *= 0.8
+    index_of = {tile: index for index, tile in enumerate(tiles)}
+    return [index_of[tile] for tile in position], before, sum(cost)
+
+
+def nearest_tiles(tiles, target):
+    x, y = tiles[min(target, len(tiles) - 1)]
+    return sorted(range(len(tiles)), key=lambda index: (abs(tiles[index][0] - x) + abs(tiles[index][1] - y), index))
+
+
+def place_single(entries, tiles, target, region):
+    for tile_index in nearest_tiles(tiles, target):
+        x, y = tiles[tile_index]
+        for slice_offset in range(4):
+            for half in "01":
+                bindings = [(slot_bel(x, y, slice_offset, suffix + half, region), cell_name)
+                            for _, suffix, cell_name in entries]
+                if try_bind(bindings):
+                    return True
+    return False
 
 
 # ----------------------------------------------------------------------------
@@ -320,18 +466,26 @@ for region in sorted(cells_by_copy):
     luts = sum(1 for name in names if ctx.cells[name].type == "TRELLIS_COMB")
     tiles, band = region_tiles(region, -(-luts * TILE_MARGIN // 800))
     items = layout(build_items(names), band)
-    cursor = 0
+    centre = tmr_regions.bounds(region[0], "b")
+    targets, before, after = anneal(items, assign_tiles(items), tiles, (centre[0] + centre[2]) // 2)
     unplaced = 0
-    for kind, entries in items:
-        while cursor < len(tiles) and tile_full(*tiles[cursor], region):
-            cursor += 1
-        if not place_item(kind, entries, tiles, cursor, region):
+
+    # carry chains, distributed RAMs and block RAMs first, at slice A
+    for (kind, entries), target in zip(items, targets):
+        if kind in ("ram", "chain", "ebr") and not any(
+                place_item(kind, entries, tiles, start, region)
+                for start in [min(target, len(tiles) - 1)] + list(range(0, len(tiles), WINDOW))):
             unplaced += 1
+    for (kind, entries), target in zip(items, targets):
+        if kind in ("lut", "ff") and not place_single(entries, tiles, target, region):
+            unplaced += 1
+
     used_tiles = sum(1 for x, y in tiles if not all(ctx.checkBelAvail(slot_bel(x, y, offset, "K%d" % half, region))
                                                       for offset in range(4) for half in range(2)))
     count = len(cells_by_copy[region])
-    lines.append("engine%d_copy_%s %6d cells %5d items %4d of %4d tiles used, %d items unplaced" % (
-        region[0], region[1], count, len(items), used_tiles, len(tiles), unplaced))
+    lines.append("engine%d_copy_%s %6d cells %5d items %4d of %4d tiles used, wire length %6d before and %6d after "
+                 "annealing, %d items unplaced" % (region[0], region[1], count, len(items), used_tiles, len(tiles),
+                                                   before, after, unplaced))
     failures += unplaced
 
 # fix every packed cell with a BEL attribute and hand the bels back

@@ -8,14 +8,15 @@ import re
 # side in one band of rows, four columns apart, so they never share a logic
 # tile or a configuration frame. Ports 0 and 1 take the upper band and ports
 # 2 and 3 the lower one, and the columns between the two groups are left to
-# the datapaths and MACs.
+# the datapaths and MACs. A region is nine columns wide, so the state that
+# every copy votes crosses 26 columns from copy a to copy c.
 REGIONS = {
-    0: {"a": (3, 15), "b": (20, 32), "c": (37, 49)},
-    1: {"a": (76, 88), "b": (93, 105), "c": (110, 122)},
-    2: {"a": (3, 15), "b": (20, 32), "c": (37, 49)},
-    3: {"a": (76, 88), "b": (93, 105), "c": (110, 122)},
+    0: {"a": (3, 11), "b": (16, 24), "c": (29, 37)},
+    1: {"a": (88, 96), "b": (101, 109), "c": (114, 122)},
+    2: {"a": (3, 11), "b": (16, 24), "c": (29, 37)},
+    3: {"a": (88, 96), "b": (101, 109), "c": (114, 122)},
 }
-BANDS = {0: (4, 40), 1: (4, 40), 2: (54, 90), 3: (54, 90)}
+BANDS = {0: (4, 44), 1: (4, 44), 2: (50, 90), 3: (50, 90)}
 
 # the logic array
 ROWS = (2, 93)
