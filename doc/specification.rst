@@ -1234,20 +1234,16 @@ control store carries no code and is not scrubbed (Section 4.11, item 9).
 
 The configuration registers depart from rule 2 to save area. Their three
 copies share one voter and one next-state path per bit, which would
-otherwise be built three times. The fields that only the engine copies read
-(the RETRANSMIT, PROBE_INTERVAL, CONN_TARGET, CONN_QUOTA and CONN_WINDOWS
-registers of the interface specification) are written by inverting the bits
-that change, with only the written register enabled, so the vote and the
-write of a bit share one LUT. The value before the write is sampled by each
-copy through the shared read multiplexer and voted. The operation of a
-connection command is not stored, and each copy takes it from its own end of
-the register crossing.
+otherwise be built three times. Each copy decodes the write address from its
+own end of the register crossing into select registers, and the selects are
+voted. The next state of a field is the written word in the cycle in which
+its register is selected and the vote in every other cycle. The operation of
+a connection command is not stored, and each copy takes it from its own end
+of the register crossing.
 
 An upset in the flip-flops of one copy is outvoted and repaired in the next
-cycle. In an engine field the repair waits one more cycle when another
-register is written in that cycle, because the copy then holds its value. A
-fault in the shared voter, in the shared enable and inversion logic or in the
-read multiplexer reaches all three copies at once, and these are the listed
+cycle. A fault in the shared voter or in the shared next-state logic reaches
+all three copies at once, and these are the listed
 departures from rule 2. The pointer registers of the frame FIFOs (Section
 2.2) share one voter and one next-state path in the same way. The FIFO
 pointers and the configuration registers are not placed in the regions of

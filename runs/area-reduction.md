@@ -30,3 +30,20 @@ The same design with the four engines replaced by empty stubs (a flow test only,
 ## 4. Not reached
 
 None of the units reached the target it was given: the frame FIFO is 914 to 1,157 LUT cells against 600, because its SECDED encoder and decoder, descriptor codec, 32-deep descriptor RAM and output buffer alone take about 870; the port datapath is 2,432 against 1,800; the register block 4,990 (flattened) against 3,500. The register block still shares one voter in front of its next-state logic, a listed departure from rule 2 of the Specification, Section 6.1.
+
+## 5. Second pass at 93%
+
+At 93.1% of the LUT sites (commit cee09ee) router2 could not route the full design (runs/full-pnr.md, Sections 7 and 8), so every unit was examined again for LUT sites that could go without a change at its ports. Each unit was synthesized alone as `flow/synth.sh` does it, with its real parameters, before and after. The following table gives the result, in LUT sites (LUT4 + 2 x CCU2C + 6 x DPR16X4).
+
+| Unit, instances               | Before | After  | Commits | Change |
+|-------------------------------|-------:|-------:|---------|--------|
+| engine copy, 12               | 2,296  | 2,192  | b8a99c7 to e7e9c0f | field operations through the adder, jump and fall successors with one return address, the probe interval compared with the count |
+| engine shared logic, 4        | 548    | 502    | a92ca77 | one voter for the response, release and probe words |
+| port datapath, 4              | 2,082  | 1,892  | d8a4c3c to 98d46fe | scrub write-back through the staging RAM's read port, one header word register, buffer search by nibbles |
+| front-end link receiver, 8    | 1,559  | 1,385  | 4299107 to cd64f85 | one write enable per payload lane, 8b/10b tables XORed with the received bits, window select in two steps |
+
+Each changed unit passed its unit testbench, the top-level short case with the RTL engine and with the engine model, lint and pytest, and the engine also its specification bench under both simulators and the upset campaign (37 passed). The changed datapath and link receiver were also run side by side with the old RTL on random stimulus, with every port compared in every cycle and no difference found (a scratch check outside the repository, seen to fail on a planted fault). The engine's port traces under the upset bench matched the old RTL. Out of context the datapath improved (121.3 and 120.8 to 124.3 and 123.0 MHz at 120), the link receiver's fe_clk improved and its core_clk fell from 149.4 to 147.0 MHz at the worst of four seeds (still above 120, on a path in the unchanged frame FIFO), and the engine went from 104.9 and 103.5 to 102.3 and 104.2 MHz.
+
+The full design of commit 9c090f1 packs into 74,657 TRELLIS_COMB sites (89.3%) instead of 77,870 (runs/synthesis-pack.md).
+
+Three more changes were measured and not taken. The MAC saved 50 LUT sites by feeding the FCS back through the CRC and dropping the CRC register's reset, too little against the risk of unknown values after reset. The register block saved 460 by writing the engine fields with a registered toggle word, but an upset in that word in the cycle before a write would corrupt all three copies of the field, a new single point of failure. The frame FIFO, twenty instances of 791 to 1,017 LUT sites, gave nothing within the rules: its SECDED codecs, 32-deep descriptor store, output buffer and triplicated pointers take about 690 of the link FIFO's 1,017 sites, and every smaller change stayed within the 20 LUT4 of yosys's own spread. A read pipeline that stalls on the consumer instead of the output buffer would save about 1,800 sites over the twenty FIFOs, but it changes the read-side timing at the ports and was not made.

@@ -179,6 +179,45 @@ To find the density at which the new flow routes, a diagnostic netlist was built
 
 Two checks of the flow were seen to fail on real runs. On a run of seed 7 with the routing limit of c6ff438 but the route settings of aa6da29, `flow/check_globals.py` stopped the run with `RESULT FAIL: 8 of 12 clocks on primary clocks`. Seed 7 run again on c6ff438 with a routing limit of 300 seconds stopped with `pnr seed 7: routing not finished within 300s`.
 
-The following picture shows the placement of seed 4 (copies a, b and c in red, green and blue, lighter for higher ports; block RAMs in yellow).
+The placement picture of seed 4 was replaced by the one in Section 8.
 
-![Placement of the netlist of b5a679d, seed 4](placement-b5a679d-seed4.png)
+
+## 8. Narrower regions, annealed packing and fewer LUTs
+
+Router2's congestion maps of Section 7 put most of the overuse in the bands of the engine copies, and the wire length of the placed netlist shows why. On seed 8 of Section 7 (regions of 13 by 37 tiles) the half-perimeter of the copies' own nets was 190,501 tiles, the voting from copy to copy 123,351 and the nets between copies and other logic 101,850, against 126,533, 10,779 and 38,240 when the placer was free to place the copies. Three changes were tried on the netlist of b5a679d, each on two or three seeds, and then on a netlist with fewer LUTs.
+
+Router2's settings were tried first, on the placement of seed 8 of Section 7, without gain. The following table gives the runs.
+
+| Router2 settings                                   | Overused wires by iteration |
+|----------------------------------------------------|-----------------------------|
+| default (Section 7)                                | 160,562, 128,947, 120,780, 124,473, 133,469 |
+| `bbMargin` 10, `estimateWeight` 1.0                | 161,284, 127,117, 119,645, 122,291, 130,520; stopped |
+| `bbMargin` 25                                      | 165,824, 129,357, 117,505, 120,683; stopped |
+| `histCongWeight` 3.0, `currCongWeightMult` 1.5     | 160,490, 144,373, 140,279, 144,855; stopped |
+
+A wider search box or a weaker pull towards the target does not find free wires that the default search misses, so the overuse is a shortage of wires where the copies are.
+
+The region shape came next, in copies of the flow of c6ff438 with only the region table changed. Regions of 5 by 82 tiles (columns 4 to 8, 13 to 17 and 22 to 26 for port 0, the other ports alike, rows 8 to 89) shorten the voting, but they spread each copy over about 60 rows, and the placer's own wire length figure rose from 1.02 M to 1.10 M (seed 4). Router2 began at 176,013 to 178,258 overused wires and stood at 147,116 to 149,716 after the second iteration (seeds 4, 8 and 9), worse than the 13-column regions, as the six-column stripes of Section 7 had been. Regions of 9 by 41 tiles, the plan that commit 9c090f1 adopted (Specification, Section 10), placed with 957,940 tiles of wire length (seed 4), of which the voting took 98,628 and the nets to other logic 85,002. Router2 went through 158,316, 119,525, 105,100, 104,271 and 109,891 overused wires (seed 4) and 158,382, 118,893, 104,712, 103,939 and 110,671 (seed 8), and rose from the fifth iteration on.
+
+The packing came last. The force-directed order left the copies' own nets at 1.5 times the placer's length, so `flow/place_copies.py` now gives each item a tile in that order and then anneals swaps of single items of equal size between tiles, about 900,000 moves per copy. A net that leaves the copy counts as reaching the middle of the port's centre region. The following table gives the placed wire length by net group, in tiles, for the 9-column regions on the netlist of b5a679d.
+
+| Run                            | Total   | Copies' own nets | Copy to copy | Copy to other logic | Router2 lowest overuse |
+|--------------------------------|--------:|-----------------:|-------------:|--------------------:|-----------------------:|
+| seed 4, force-directed order   | 957,940 | 189,648          | 98,628       | 85,002              | 104,271 (iteration 4)  |
+| seed 10, annealed              | 901,014 | 129,196          | 95,138       | 82,721              | 84,045 (iteration 4)   |
+| seed 12, annealed, pull to the centre region | 892,188 | 132,679 | 85,416   | 81,343              | 84,825 (iteration 4)   |
+
+Seeds 10, 11 and 12 went through 152,437, 107,309, 88,951 and 84,045 overused wires in four iterations (seed 10) and rose from the fifth. The annealing took 20 to 70 seconds per copy inside the pre-place script.
+
+The RTL of commit 9c090f1 also carries smaller units (runs/area-reduction.md, Section 5) and packs into 74,657 TRELLIS_COMB sites (89.3%) instead of 77,870. The following table gives the routing runs of its placements by `flow/pnr.sh` of 9c090f1.
+
+| Seed | Placed wire length | Overused wires by iteration |
+|------|-------------------:|-----------------------------|
+| 20   | 884,077            | 148,585, 101,884, 83,230, 77,913, 78,716 |
+| 21   | 868,720            | 147,154, 101,165, 82,335, 77,025, 77,219, 81,433 |
+
+Router2 again turned after its fourth iteration, near 77,000 overused wires. Its congestion report of seed 21 in that iteration (76,774 wires) puts 80% of the overuse in the column blocks of the engine copies (columns 2 to 38 and 87 to 123) and 20% in the 48 columns between them. By net, 26.5% falls on the copies' own nets, 24.1% on the engines' shared nets (the voted state crossing between the copies alone 8.5%, then the held table word, the output voters and the write path to the block RAMs), 13.8% on the MACs and 9.1% on the configuration block. By wire type the wires inside the tiles lead (18,306 with more than one net), then V02 (16,648), H06 (12,410) and H02 (10,512). The copies are packed eight LUTs to a tile, so their bands are full while the device as a whole is at 89%. No run routed the design, so no routed timing, hold, crossing or bitstream figure exists.
+
+The following picture shows the placement of seed 21 (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
+
+![Placement of the netlist of 9c090f1, seed 21](placement-9c090f1-seed21.png)
