@@ -6,6 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
+# every yosys run on one thread, as in flow/synth.sh
+export YOSYS_MAX_THREADS=1
+
 passed=0
 failed=0
 missed=()

@@ -23,6 +23,12 @@ rm -f "$build/stamp"
 # chain most of them need feed-in or feed-out LUTs at pack, which cost about
 # 3,000 LUT sites in the full design.
 export TMPDIR=/tmp
+
+# Yosys runs some passes on a thread pool. With it, opt_clean stopped on a
+# segmentation fault in two clean clones of the full design, at different
+# points, while a third run of the same RTL finished, so synthesis runs on
+# one thread.
+export YOSYS_MAX_THREADS=1
 yosys -q -l "$build/yosys.log" -p "
     read_verilog -Irtl/include $sources
     synth_ecp5 -nowidelut -top readout_top -run :map_gates
