@@ -218,6 +218,8 @@ The RTL of commit 9c090f1 also carries smaller units (runs/area-reduction.md, Se
 
 Router2 again turned after its fourth iteration, near 77,000 overused wires. Its congestion report of seed 21 in that iteration (76,774 wires) puts 80% of the overuse in the column blocks of the engine copies (columns 2 to 38 and 87 to 123) and 20% in the 48 columns between them. By net, 26.5% falls on the copies' own nets, 24.1% on the engines' shared nets (the voted state crossing between the copies alone 8.5%, then the held table word, the output voters and the write path to the block RAMs), 13.8% on the MACs and 9.1% on the configuration block. By wire type the wires inside the tiles lead (18,306 with more than one net), then V02 (16,648), H06 (12,410) and H02 (10,512). The copies are packed eight LUTs to a tile, so their bands are full while the device as a whole is at 89%. No run routed the design, so no routed timing, hold, crossing or bitstream figure exists.
 
+Two packings with room in the copy bands were tried on the same netlist, in uncommitted copies of the flow of 9c090f1 with bands of 44 and 45 rows (rows 3 to 46 and 48 to 92). With at most seven LUTs of a copy per tile (seed 20), the placer filled the free sites with other logic, the placed wire length rose from 884,077 to 949,903 tiles (the other logic's own nets from 592,070 to 645,156), and router2 went through 153,429, 108,963 and 92,615 overused wires, worse than eight to a tile. With the other logic also kept out of the copy regions by a region of its own (seed 20), the static placer's strict legalisation of 63,026 cells ran for over 50 minutes without finishing and was stopped, as its legaliser did with region constraints at this density in Section 6.
+
 The following picture shows the placement of seed 21 (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
 
 ![Placement of the netlist of 9c090f1, seed 21](placement-9c090f1-seed21.png)

@@ -39,7 +39,7 @@ Commit b9e103b keeps every reset synchronizer as its own instance, because yosys
 
 The MAC and SDRAM figures include their frame FIFOs before the FIFO change.
 
-Commit 2cf009d gives every engine micro-step an operand and an execute cycle (Specification, Section 3.4). The operand, control-word and write-request registers add 1,557 flip-flops and 886 LUT sites per port, which took the pack from 88.3% to 92.8% of the LUT sites. The pack of 9c090f1 was run in the working tree of that commit, and its area changes are in runs/area-reduction.md, Section 5. The pack of cee09ee comes from the continuous-integration run on a clean clone of that commit; the frame FIFO's decoded-word register adds about 1,350 flip-flops over its twenty instances.
+Commit 2cf009d gives every engine micro-step an operand and an execute cycle (Specification, Section 3.4). The operand, control-word and write-request registers add 1,557 flip-flops and 886 LUT sites per port, which took the pack from 88.3% to 92.8% of the LUT sites. The pack of 9c090f1 was run in the working tree of that commit, and its area changes are in runs/area-reduction.md, Section 5. On two clean clones of that commit yosys then stopped on a segmentation fault in `opt_clean`, at a different point each time, while a third run of the same RTL finished, so commit 48085d6 runs yosys on one thread (`YOSYS_MAX_THREADS=1`), which gave the same netlist figures in 11 minutes 47 seconds. The pack of cee09ee comes from the continuous-integration run on a clean clone of that commit; the frame FIFO's decoded-word register adds about 1,350 flip-flops over its twenty instances.
 
 The engine alone, timed out of context with the 14-bit threshold, reached 44.8 MHz against 45.9 MHz before, within the spread of seeds. Synthesis without `-nowidelut` and with the 14-bit threshold packed into 84,341 sites (100.8%), so the wide-LUT muxes do not help.
 
