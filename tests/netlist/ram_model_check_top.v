@@ -5,12 +5,12 @@
 module ram_model_check_top (
     input  wire         clk,
     input  wire         wr_clk,
-    input  wire [3:0]   wr_en,
+    input  wire [4:0]   wr_en,
     input  wire [11:0]  wr_addr,
     input  wire [71:0]  wr_data,
     input  wire         rd_en,
     input  wire [11:0]  rd_addr,
-    output wire [359:0] rd_data
+    output wire [431:0] rd_data
 );
 
     // ========================================================================
@@ -37,6 +37,19 @@ module ram_model_check_top (
     ram_sdp_dc #(.WIDTH(72), .ADDR_WIDTH(9)) fifo_ram (
         .wr_clk (wr_clk), .wr_en (wr_en[3]), .wr_addr (wr_addr[8:0]), .wr_data (wr_data),
         .rd_clk (clk), .rd_en (rd_en), .rd_addr (rd_addr[8:0]), .rd_data (rd_data[287:216])
+    );
+
+    // ========================================================================
+    // Staging RAM with write-back on the read port, 2,048 words
+    // ========================================================================
+    // Its owner never writes both ports, or writes one and reads the other,
+    // at one address in one cycle.
+    wire apart = wr_addr[10:0] != rd_addr[10:0];
+
+    staging_memory #(.WIDTH(72), .ADDR_WIDTH(11)) write_back (
+        .clk (clk), .wr_en (wr_en[1] && apart), .wr_addr (wr_addr[10:0]), .wr_data (wr_data),
+        .rd_en (rd_en), .rd_addr (rd_addr[10:0]), .rd_data (rd_data[431:360]),
+        .back_en (wr_en[4] && apart), .back_data ({wr_data[35:0], wr_data[71:36]})
     );
 
     // ========================================================================

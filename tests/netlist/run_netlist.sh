@@ -86,7 +86,8 @@ grep -q "module TRELLIS_FF" common_sim.v && ! grep -q "module TRELLIS_IO" common
 # model with the 36-bit halves swapped must then fail the same check.
 step=$(date +%s)
 yosys -q -l ram_check_synth.log -p "
-    read_verilog $root/rtl/common/ram_sdp.v $root/rtl/common/ram_sdp_dc.v $root/tests/netlist/ram_model_check_top.v
+    read_verilog $root/rtl/common/ram_sdp.v $root/rtl/common/ram_sdp_dc.v $root/rtl/datapath/staging_memory.v \
+        $root/tests/netlist/ram_model_check_top.v
     synth_ecp5 -nowidelut -top ram_model_check_top
     rename ram_model_check_top ram_model_check_netlist
     write_verilog -noattr ram_check_netlist.v
@@ -99,11 +100,13 @@ done
 sed 's/out_a <= stored_b;/out_a <= stored_b1;/; s/out_b <= stored_b1;/out_b <= stored_b;/' \
     "$root/sim/models/netlist/DP16KD.v" > DP16KD_swapped.v
 cmp -s DP16KD_swapped.v "$root/sim/models/netlist/DP16KD.v" && { fail "RAM model mutation not applied"; finish; }
+sed 's/if (!WIDE \&\& enable_b \&\& WEB) begin/if (1'"'"'b0) begin/' "$root/sim/models/netlist/DP16KD.v" > DP16KD_no_port_b.v
+cmp -s DP16KD_no_port_b.v "$root/sim/models/netlist/DP16KD.v" && { fail "RAM model mutation not applied"; finish; }
 
 ram_check() {
     iverilog -g2005 -DNO_INCLUDES -s tb_ram_model_check -o ram_check.vvp common_sim.v "$cells/ccu2c_sim.vh" \
         "$1" "$root/sim/models/netlist/TRELLIS_IO.v" "$root/rtl/common/ram_sdp.v" "$root/rtl/common/ram_sdp_dc.v" \
-        "$root/tests/netlist/ram_model_check_top.v" "$root/tests/netlist/tb_ram_model_check.v" ram_check_netlist.v \
+        "$root/rtl/datapath/staging_memory.v" "$root/tests/netlist/ram_model_check_top.v" "$root/tests/netlist/tb_ram_model_check.v" ram_check_netlist.v \
         > ram_check_build.log 2>&1 || { cat ram_check_build.log; return 2; }
     timeout 600 vvp -n ram_check.vvp > "$2" 2>&1
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$2")
@@ -123,6 +126,12 @@ ram_check DP16KD_swapped.v ram_check_swapped.log
 case $? in
     1) pass "RAM check rejects the swapped model ($summary)" ;;
     *) fail "RAM check accepts a broken model"; finish ;;
+esac
+
+ram_check DP16KD_no_port_b.v ram_check_no_port_b.log
+case $? in
+    1) pass "RAM check rejects a model without port B writes ($summary)" ;;
+    *) fail "RAM check accepts a model without port B writes"; finish ;;
 esac
 echo "RAM model check done in $(elapsed $step)"
 

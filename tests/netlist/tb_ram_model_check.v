@@ -8,13 +8,13 @@ module tb_ram_model_check;
 
     reg          clk;
     reg          wr_clk;
-    reg  [3:0]   wr_en;
+    reg  [4:0]   wr_en;
     reg  [11:0]  wr_addr;
     reg  [71:0]  wr_data;
     reg          rd_en;
     reg  [11:0]  rd_addr;
-    wire [359:0] reference_data;
-    wire [359:0] netlist_data;
+    wire [431:0] reference_data;
+    wire [431:0] netlist_data;
 
     initial begin
         clk = 1'b0;
@@ -68,7 +68,7 @@ module tb_ram_model_check;
         seed    = 5;
         passed  = 0;
         failed  = 0;
-        wr_en   = 4'd0;
+        wr_en   = 5'd0;
         wr_addr = 12'd0;
         wr_data = 72'd0;
         rd_en   = 1'b0;

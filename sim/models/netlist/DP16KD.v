@@ -128,8 +128,8 @@ module DP16KD (
         end
 
     always @(posedge clock_b)
-        if (enable_b && WEB) begin
-            $display("FAIL DP16KD %m: write on port B is not modelled");
+        if (WIDE && enable_b && WEB) begin
+            $display("FAIL DP16KD %m: write on port B of a 36-bit RAM is not modelled");
             $finish;
         end
 
@@ -171,24 +171,46 @@ module DP16KD (
     wire [1:0]  lanes_high = address_a[3:2];
     wire [17:0] write_low  = (DATA_WIDTH_A == 9) ? {data_a[8:0], data_a[8:0]} : data_a;
 
+    wire [1:0]  lanes_b    = (DATA_WIDTH_B == 9) ? (address_b[3] ? 2'b10 : 2'b01) : address_b[1:0];
+    wire [17:0] write_b    = (DATA_WIDTH_B == 9) ? {data_b[8:0], data_b[8:0]} : data_b;
+
     wire [17:0] stored_a   = memory[word_a];
     wire [17:0] stored_b   = memory[word_b];
     wire [17:0] stored_b1  = memory[word_b + 10'd1];
     wire [17:0] merged_a   = {lanes_low[1] ? write_low[17:9] : stored_a[17:9],
                               lanes_low[0] ? write_low[8:0]  : stored_a[8:0]};
+    wire [17:0] merged_b   = {lanes_b[1] ? write_b[17:9] : stored_b[17:9],
+                              lanes_b[0] ? write_b[8:0]  : stored_b[8:0]};
 
     // ========================================================================
     // Write, port A
     // ========================================================================
+    // Each port writes only its own half words, because a 9-bit write on the
+    // other port may change the other half of the same word in that cycle.
     always @(posedge clock_a)
         if (enable_a && WEA) begin
-            memory[word_a] <= merged_a;
+            if (lanes_low[0])
+                memory[word_a][8:0] <= write_low[8:0];
+            if (lanes_low[1])
+                memory[word_a][17:9] <= write_low[17:9];
             if (WIDE) begin
                 if (lanes_high[0])
                     memory[word_a + 10'd1][8:0] <= data_b[8:0];
                 if (lanes_high[1])
                     memory[word_a + 10'd1][17:9] <= data_b[17:9];
             end
+        end
+
+    // ========================================================================
+    // Write, port B
+    // ========================================================================
+    // Writes of both ports to one word in one cycle are not modelled.
+    always @(posedge clock_b)
+        if (!WIDE && enable_b && WEB) begin
+            if (lanes_b[0])
+                memory[word_b][8:0] <= write_b[8:0];
+            if (lanes_b[1])
+                memory[word_b][17:9] <= write_b[17:9];
         end
 
     // ========================================================================
@@ -203,7 +225,8 @@ module DP16KD (
 
     wire [17:0] read_a = !WEA || WRITEMODE_A == "READBEFOREWRITE" ? narrow(DATA_WIDTH_A, address_a[3], stored_a) :
                          WRITEMODE_A == "WRITETHROUGH"            ? narrow(DATA_WIDTH_A, address_a[3], merged_a) : out_a;
-    wire [17:0] read_b = narrow(DATA_WIDTH_B, address_b[3], stored_b);
+    wire [17:0] read_b = !WEB || WRITEMODE_B == "READBEFOREWRITE" ? narrow(DATA_WIDTH_B, address_b[3], stored_b) :
+                         WRITEMODE_B == "WRITETHROUGH"            ? narrow(DATA_WIDTH_B, address_b[3], merged_b) : out_b;
 
     // The output latches clear on their port reset, at once in ASYNC mode.
     wire reset_a       = WIDE ? 1'b0 : RSTA;

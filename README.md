@@ -78,7 +78,7 @@ Section 8). Every figure below names the run record or commit it comes from.
 | Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d and ca2b467, `tests/top/check_rates.py` |
 | Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.7, commit ca2b467, `make fourstate` |
 | Line coverage of the RTL by the top-level short case: 93.7% (3,086 of 3,293 lines) | `runs/release-checks.md`, Section 3.7, commit ca2b467, `make coverage` |
-| Smoke case on the synthesized netlist: 33 passed, 0 failed | `runs/release-checks.md`, Section 4, commit ca2b467, `make netlist-smoke` |
+| Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlist of 48085d6, `make netlist-smoke` |
 | Engine testbench written from the specification, 126 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07): 126 passed under Icarus and Verilator | `tests/unit/transport_engine_spec`, commit 2cf009d |
 | A connection reset by a double error is purged: every live tracker entry of it is freed, also behind a broken list link | engine unit testbench, 34 passed under Icarus and Verilator, commit 2cf009d |
 | Unit testbenches of every unit, Icarus; engine and MAC also Verilator | `make unit` |
@@ -114,12 +114,13 @@ Section 8). Every figure below names the run record or commit it comes from.
 | Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's decoded head descriptor stays exposed until the next gap in its read pipeline, and an upset in its single buffer count can skew the released pointer by up to four words; the new decoded-word register and stage bits of the frame FIFO were not included in an upset campaign. In the SDRAM controller the per-port counts of owed reads, the sequencer's own copies of the port of a read in progress (`transfer_port`, `frame_port`, the tag pipe) and the request toggle of the crossing are unprotected, so one upset can send a frame to another port, duplicate a read or make the recovery send an error word that was not asked for. An upset in `header_length` of the port datapath between the descriptor fetch and header word 2 changes the payload word count as well as the header. The frame FIFO's descriptor queue (`async_fifo`) keeps its write and read pointers in single flip-flops, so one upset can create or lose a descriptor (found by reading the RTL). An upset in the port datapath's `buffer_slots` that makes two buffers hold one slot makes the lookup match both, and the wrong data leaves with good framing |
 | SDRAM read recovery | A read frame lost on the SDRAM read side, or a request with bad parity, is answered with one error word once the channel's read side has been quiet for 128 core cycles (Specification, Section 3.7), so a steady stream of reads by other ports delays the answer without a fixed bound. The margin of the plain 7-bit quiet counter against an upset rests on the unit testbench, in which the other conditions never held for more than 6 cycles in a row. A spurious `frame_done` or `active` in a frame FIFO can jam the read buffer until a reset (found by reading the RTL, not simulated) |
 | Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its descriptor width limit of 41 bits is not checked at elaboration. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine. No engine bench checks the length of the probe interval: an off-by-one planted in the compare of commit e7e9c0f passed the specification bench and the port-trace comparison. The port datapath loads header word 1 from the descriptor decoder one or more cycles after the fetch, which is timed as a single cycle and is correct only because the descriptor address holds; no assertion checks it |
-| Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset. The port datapath bench fails its own checks ("packet after reset sent once", "retransmissions of held packets come from staging") with seeds 1, 3, 5 and 7 instead of its committed seed, on the RTL before and after commit 98d46fe alike, so those checks depend on the stimulus of one seed. The netlist smoke case was not run after the engine's voter change (a92ca77), which changed the netlist wrapper's fallbacks |
+| Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset. The port datapath bench fails its own checks ("packet after reset sent once", "retransmissions of held packets come from staging") with seeds 1, 3, 5 and 7 instead of its committed seed, on the RTL before and after commit 98d46fe alike, so those checks depend on the stimulus of one seed. |
 | Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run |
 
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which is empty at present. The last run of
-`bash .ci/run` on a clean clone of commit 4c9a893 with an empty home folder
-passed 8 of 8 stages in 20 minutes (lint 18 s, pytest 69 s, unit 498 s, top
-210 s, upset 167 s, synthesis 962 s beside them, pack 25 s, planted faults
-195 s), with nothing else running on the machine.
+`bash .ci/run` on a clean clone of commit 48085d6 with an empty home folder
+passed 8 of 8 stages in 16 minutes (lint 16 s, pytest 83 s, unit 335 s, top
+191 s, upset 143 s, synthesis 769 s beside them, pack 21 s, planted faults
+166 s), while a netlist simulation ran beside it. Its
+pack gave 74,657 TRELLIS_COMB sites.

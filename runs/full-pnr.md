@@ -220,6 +220,8 @@ Router2 again turned after its fourth iteration, near 77,000 overused wires. Its
 
 Two packings with room in the copy bands were tried on the same netlist, in uncommitted copies of the flow of 9c090f1 with bands of 44 and 45 rows (rows 3 to 46 and 48 to 92). With at most seven LUTs of a copy per tile (seed 20), the placer filled the free sites with other logic, the placed wire length rose from 884,077 to 949,903 tiles (the other logic's own nets from 592,070 to 645,156), and router2 went through 153,429, 108,963 and 92,615 overused wires, worse than eight to a tile. With the other logic also kept out of the copy regions by a region of its own (seed 20), the static placer's strict legalisation of 63,026 cells ran for over 50 minutes without finishing and was stopped, as its legaliser did with region constraints at this density in Section 6.
 
+The heap placer was also tried on the committed flow of 48085d6, with its default density and with `--placer-heap-beta 0.92` (seeds 30 and 31), because it spreads cells to a density limit where the static placer fills tiles to the brim. With the copies fixed it placed 35,878 cells from their constraints and finished its initial analytic placement (396,744 tiles of estimated wire length), then printed nothing for 30 minutes in its main loop on either seed, and both runs were stopped.
+
 The following picture shows the placement of seed 21 (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
 
 ![Placement of the netlist of 9c090f1, seed 21](placement-9c090f1-seed21.png)
