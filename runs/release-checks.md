@@ -214,6 +214,13 @@ FIFO's decoded-word register, the datapath's last-word index and the SDRAM
 request parity and read recovery. `make fourstate` passed with 13 checks and
 no failure in 907 s, and `make coverage` gave 3,086 of 3,293 lines, 93.7%.
 
+### 3.8 Repeat on commit 1376e88
+
+Both checks ran again in the working tree of commit 1376e88, with the smaller
+engine copy, port datapath and link receiver. `make fourstate` passed with 13
+checks and no failure in 701 s, and `make coverage` gave 3,064 of 3,279
+lines, 93.4%.
+
 ## 4. Netlist smoke test
 
 `make netlist-smoke` runs `tests/netlist/run_netlist.sh` on the netlist of
