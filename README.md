@@ -74,8 +74,8 @@ Section 8). Every figure below names the run record or commit it comes from.
 | All twelve clocks on global networks, checked in every run; in the routing run of the placed netlist the clock-only buffers are served last (`flow/route_settings.py`) | `flow/check_globals.py`, runs/full-pnr.md, Sections 5 and 7 |
 | Full design placed legally with every engine-copy cell inside its region of 9 by 41 tiles, four columns apart, in about 20 minutes per seed (seeds 20 and 21 of commit 9c090f1, 89.3%; earlier regions on seeds 4 to 6 and 8 to 13 of b5a679d) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Sections 7 and 8 |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model |
-| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d and ca2b467 |
-| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d and ca2b467, `tests/top/check_rates.py` |
+| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467 and a6e00f2 |
+| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467 and a6e00f2, `tests/top/check_rates.py` |
 | Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.8, commit 1376e88, `make fourstate` |
 | Line coverage of the RTL by the top-level short case: 93.4% (3,064 of 3,279 lines) | `runs/release-checks.md`, Section 3.8, commit 1376e88, `make coverage` |
 | Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlist of 48085d6, `make netlist-smoke` |
@@ -115,7 +115,7 @@ Section 8). Every figure below names the run record or commit it comes from.
 | SDRAM read recovery | A read frame lost on the SDRAM read side, or a request with bad parity, is answered with one error word once the channel's read side has been quiet for 128 core cycles (Specification, Section 3.7), so a steady stream of reads by other ports delays the answer without a fixed bound. The margin of the plain 7-bit quiet counter against an upset rests on the unit testbench, in which the other conditions never held for more than 6 cycles in a row. A spurious `frame_done` or `active` in a frame FIFO can jam the read buffer until a reset (found by reading the RTL, not simulated) |
 | Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its descriptor width limit of 41 bits is not checked at elaboration. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine. No engine bench checks the length of the probe interval: an off-by-one planted in the compare of commit e7e9c0f passed the specification bench and the port-trace comparison. The port datapath loads header word 1 from the descriptor decoder one or more cycles after the fetch, which is timed as a single cycle and is correct only because the descriptor address holds; no assertion checks it |
 | Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset. The port datapath bench fails its own checks ("packet after reset sent once", "retransmissions of held packets come from staging") with seeds 1, 3, 5 and 7 instead of its committed seed, on the RTL before and after commit 98d46fe alike, so those checks depend on the stimulus of one seed. |
-| Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run. The long top-level cases (dr01, retransmit, stall) and the rate case were last run before the area changes of commits d8a4c3c to e7e9c0f and were not repeated on them |
+| Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run |
 
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which is empty at present. The last run of
