@@ -1595,9 +1595,18 @@ middle of the region. An annealing of swaps between single items of equal
 size then shortens the copy's nets, counting every net that leaves the copy
 as reaching the middle column of the port's centre region, so the cells that
 talk to the other copies and to the engine's shared logic gather on the side
-that faces them. The items are then bound in their tiles, carry chains and
-RAMs first, every tile checked by the device's legality rules, and an item
-that finds no legal place in its tile takes the nearest tile that has one. A
+that faces them. The annealing also counts the nets that enter each tile from
+outside it, and every such net above 14 adds 3 to the cost of the tile,
+because router2's overuse at a tile grows with that count (Full-Device Place
+and Route, Section 9). The items are then bound in their tiles, carry chains
+and RAMs first, every tile checked by the device's legality rules, and an
+item that finds no legal place in its tile takes the nearest tile that has
+one.
+
+The connection table, tracker and free-slot queue of each port (24 block
+RAMs) are given sites in the block RAM rows under the port's own columns,
+nearest the middle of its centre region. Left to the placer, with 94% of the
+block RAMs in use, they were spread over the whole width of the device. A
 check on the placed design, run before routing, fails on any cell outside its
 region and on copies of one port less than four columns apart.
 

@@ -9,11 +9,14 @@
 # attributes, and the placer then places the other logic around the copies.
 # The cells are first given tiles in the raster order of a small
 # force-directed layout of the copy's netlist, and an annealing of swaps
-# between items of the same size then shortens the copy's own nets.
+# between items of the same size then shortens the copy's own nets and
+# lowers the number of nets that enter each tile from outside. The engine
+# block RAMs are then given sites under the port's own columns.
 
 import math
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, "flow")
@@ -26,6 +29,8 @@ LAYOUT_ROUNDS = 60
 ANNEAL_MOVES_PER_ITEM = 400
 ANNEAL_SEED = 1
 ANNEAL_NET_LIMIT = 64
+TILE_INPUT_LIMIT = 14
+TILE_INPUT_WEIGHT = 3.0
 
 # tiles reserved per 100 tiles of LUTs, for slots that the packing leaves
 TILE_MARGIN = 105
@@ -406,6 +411,51 @@ def anneal(items, targets, tiles, anchor):
         ys = [position[index][1] for index in group]
         return max(xs) - min(xs) + max(ys) - min(ys)
 
+    # Nets that enter a tile from outside, counted per tile. A tile takes its
+    # inputs from the short wires around it, and router2's overuse grew with
+    # this count, so every input above TILE_INPUT_LIMIT adds to the cost.
+    item_inputs = [set() for _ in items]
+    item_outputs = [set() for _ in items]
+    for index, (_, entries) in enumerate(items):
+        for _, _, cell_name in entries:
+            for port_name, port in ctx.cells[cell_name].ports:
+                if port.net is None or port_name in ("CLK", "WCK"):
+                    continue
+                driver = port.net.driver
+                if driver.cell is not None and driver.cell.name == cell_name and driver.port == port_name:
+                    item_outputs[index].add(port.net.name)
+                else:
+                    item_inputs[index].add(port.net.name)
+    tile_in = {}
+    tile_out = {}
+    tile_external = {}
+
+    def tile_add(index, sign):
+        tile = position[index]
+        uses = tile_in.setdefault(tile, {})
+        drives = tile_out.setdefault(tile, {})
+        external = tile_external.get(tile, 0)
+        for net in item_outputs[index]:
+            count = drives.get(net, 0)
+            if sign > 0 and count == 0 and uses.get(net, 0):
+                external -= 1
+            if sign < 0 and count == 1 and uses.get(net, 0):
+                external += 1
+            drives[net] = count + sign
+        for net in item_inputs[index]:
+            count = uses.get(net, 0)
+            if not drives.get(net, 0) and ((sign > 0 and count == 0) or (sign < 0 and count == 1)):
+                external += sign
+            uses[net] = count + sign
+        tile_external[tile] = external
+
+    def tile_cost(tile):
+        return TILE_INPUT_WEIGHT * max(0, tile_external.get(tile, 0) - TILE_INPUT_LIMIT)
+
+    for index in range(len(items)):
+        tile_add(index, 1)
+    inputs_before = sum(tile_external.values())
+
     cost = [length(net_index) for net_index in range(len(nets))]
     before = sum(cost)
     groups = {}
@@ -423,18 +473,29 @@ def anneal(items, targets, tiles, anchor):
         if (x0, y0) == (x1, y1) or abs(x0 - x1) + abs(y0 - y1) > max(3, int(6 * temperature) + 2):
             continue
         touched = set(item_nets[first]) | set(item_nets[second])
-        old = sum(cost[net_index] for net_index in touched)
+        old = sum(cost[net_index] for net_index in touched) + tile_cost((x0, y0)) + tile_cost((x1, y1))
+        tile_add(first, -1)
+        tile_add(second, -1)
         position[first], position[second] = position[second], position[first]
+        tile_add(first, 1)
+        tile_add(second, 1)
         new = {net_index: length(net_index) for net_index in touched}
-        change = sum(new.values()) - old
+        change = sum(new.values()) + tile_cost((x0, y0)) + tile_cost((x1, y1)) - old
         if change <= 0 or random_source.random() < math.exp(-change / temperature):
             for net_index, value in new.items():
                 cost[net_index] = value
         else:
+            tile_add(first, -1)
+            tile_add(second, -1)
             position[first], position[second] = position[second], position[first]
+            tile_add(first, 1)
+            tile_add(second, 1)
         if move % 20000 == 0:
             temperature *= 0.8
     index_of = {tile: index for index, tile in enumerate(tiles)}
+    external = sorted(tile_external.values())
+    tile_input_notes.append("tile inputs from outside %d before and %d after, median %d, worst %d" % (
+        inputs_before, sum(external), external[len(external) // 2], external[-1]))
     return [index_of[tile] for tile in position], before, sum(cost)
 
 
@@ -460,6 +521,7 @@ def place_single(entries, tiles, target, region):
 # ----------------------------------------------------------------------------
 placed_cells = {}
 lines = []
+tile_input_notes = []
 failures = 0
 for region in sorted(cells_by_copy):
     names = cells_by_copy[region]
@@ -486,10 +548,47 @@ for region in sorted(cells_by_copy):
     lines.append("engine%d_copy_%s %6d cells %5d items %4d of %4d tiles used, wire length %6d before and %6d after "
                  "annealing, %d items unplaced" % (region[0], region[1], count, len(items), used_tiles, len(tiles),
                                                    before, after, unplaced))
+    lines.append("    " + tile_input_notes[-1])
     failures += unplaced
 
+# ----------------------------------------------------------------------------
+# Engine block RAMs
+# ----------------------------------------------------------------------------
+# The connection table, tracker and free-slot queue of a port share wide
+# address and data buses with the voters and the held word in the middle of
+# the port's copies. With 94% of the block RAMs in use the placer scatters
+# them over the whole width of the device, so each one is given a site under
+# the port's own columns, nearest the middle of the centre region first.
+ENGINE_RAM = re.compile(r"port\[(\d)\]\.engine\.(connection_table|tracker_table|free_queue)\.")
+RAM_ORDER = ("connection_table", "tracker_table", "free_queue")
+
+engine_rams = {}
+for name, cell in ctx.cells:
+    match = ENGINE_RAM.search(name)
+    if cell.type == "DP16KD" and match:
+        engine_rams.setdefault(int(match.group(1)), []).append((RAM_ORDER.index(match.group(2)), name))
+
+ram_cells = []
+for port, rams in sorted(engine_rams.items()):
+    left = tmr_regions.bounds(port, "a")[0]
+    right = tmr_regions.bounds(port, "c")[2]
+    x0, y0, x1, y1 = tmr_regions.bounds(port, "b")
+    centre_x, centre_y = (x0 + x1) // 2, (y0 + y1) // 2
+    sites = sorted(ebr_bels, key=lambda site: (not left <= site[0] <= right,
+                                               abs(site[0] - centre_x) + abs(site[1] - centre_y), site[0], site[1]))
+    inside = 0
+    for _, name in sorted(rams):
+        for x, y, bel in sites:
+            if try_bind([(bel, name)]):
+                ram_cells.append(name)
+                inside += left <= x <= right
+                break
+        else:
+            failures += 1
+    lines.append("engine%d block RAMs %3d of %3d under the port's columns" % (port, inside, len(rams)))
+
 # fix every packed cell with a BEL attribute and hand the bels back
-for name in member:
+for name in list(member) + ram_cells:
     cell = ctx.cells[name]
     if cell.bel is not None:
         placed_cells[name] = str(cell.bel)
@@ -498,7 +597,8 @@ for name, bel_name in placed_cells.items():
     ctx.unbindBel(cell.bel)
     cell.setAttr("BEL", bel_name)
 
-lines.append("RESULT %s: %d of %d copy cells packed" % ("FAIL" if failures else "PASS", len(placed_cells), len(member)))
+lines.append("RESULT %s: %d of %d copy cells and %d engine block RAMs placed" % (
+    "FAIL" if failures else "PASS", len(placed_cells) - len(ram_cells), len(member), len(ram_cells)))
 with open(report_path, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join("place_copies: " + line for line in lines))

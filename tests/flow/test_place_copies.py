@@ -29,7 +29,7 @@ def place(tmp_path, design):
 def test_copies_packed_inside_their_regions(tmp_path):
     status, report, placed = place(tmp_path, "region_copies")
     assert status == 0
-    assert "RESULT PASS: 624 of 624 copy cells packed" in report
+    assert "RESULT PASS: 624 of 624 copy cells and 0 engine block RAMs placed" in report
 
     cells = json.load(open(placed))["modules"]["top"]["cells"]
     checked = 0
