@@ -6,7 +6,8 @@ module frame_fifo_async #(
     parameter ADDR_WIDTH      = 9,
     parameter DESC_ADDR_WIDTH = 5,
     parameter META_WIDTH      = 20,
-    parameter SCRUB_INTERVAL  = 64
+    parameter SCRUB_INTERVAL  = 64,
+    parameter FLUSH_ON_STALL  = 1
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -238,7 +239,7 @@ module frame_fifo_async #(
     // ------------------------------------------------------------------------
 
     // The head descriptor goes through the data decoder in every cycle in
-    // which no RAM word reaches the pipeline register, and the result is held
+    // which the pipeline register takes no RAM word, and the result is held
     // in desc. The copy is rewritten at each such gap, so an upset in it
     // lasts until the next gap, and the gaps before a frame is taken refresh
     // it. It is not valid from a pop until the new head has been decoded.
@@ -268,39 +269,38 @@ module frame_fifo_async #(
     // current frame
     reg                  active;
     reg                  frame_done;
-    reg                  issue_first;
+    reg                  issued_all;
+    reg                  first_pending;
     reg                  frame_bad;
     reg [META_WIDTH-1:0] frame_meta;
     reg [2:0]            frame_tail;
 
-    // The read pointer and the frame end are triplicated. A word is released
-    // when it leaves the output, so the released pointer is the read pointer
-    // less the words in flight. It moves in single steps and jumps only when
-    // a descriptor disagrees with the read pointer.
+    // Reads go RAM -> RAM output register -> pipeline register -> decoder ->
+    // output register, and every stage holds while the stage after it is
+    // full. The triplicated read pointer counts the words that have entered
+    // the output register, and the words behind it are read ahead at the
+    // read pointer plus their number. A released word is one that has left
+    // the output, so the released pointer is the read pointer less the
+    // output register.
     wire [ADDR_WIDTH:0] read_pointer;
     wire [ADDR_WIDTH:0] frame_end;
     reg  [ADDR_WIDTH:0] read_pointer_next;
     reg  [ADDR_WIDTH:0] frame_end_next;
 
-    // Reads go RAM -> RAM output register -> pipeline register -> decoder ->
-    // decoded register -> output buffer. Issue depends on registered state
-    // only. At full rate four words are in flight, three in the stages and
-    // one at the buffer head, so issue stops at five. The buffer has eight
-    // entries, since its LUT RAM holds sixteen words anyway.
-    localparam IN_FLIGHT_LIMIT = 5;
-
-    wire [66:0] buffer_word;
-    reg  [2:0]  buffer_head;
-    reg  [2:0]  buffer_tail;
-    reg  [2:0]  buffer_count;
-    reg  [2:0]  stage_valid;
-    reg  [1:0]  stage_scrub;
+    reg         memory_data;
+    reg         memory_scrub;
+    reg         stage_data;
+    reg         stage_scrub;
     reg         stage_desc;
-    reg  [2:0]  stage_first;
-    reg  [2:0]  stage_last;
     reg  [71:0] stage_word;
-    reg  [63:0] decoded_word;
-    reg         decoded_double;
+    reg         output_full;
+    reg  [63:0] output_word;
+    reg         output_first;
+    reg         output_last;
+    reg         output_double;
+    reg         output_bad;
+    reg  [6:0]  scrub_timer;
+    reg  [ADDR_WIDTH-1:0] scrub_address;
 
     wire [63:0] word_data;
     wire        word_single;
@@ -314,53 +314,74 @@ module frame_fifo_async #(
         .double_error (word_double)
     );
 
-    // A new head descriptor that finds the pipeline busy holds back one
-    // read, which leaves the gap its decode needs.
-    wire       memory_valid = stage_valid[0] || stage_scrub[0];
-    wire       desc_wait    = desc_present && !desc_valid && !stage_desc && memory_valid;
-    wire [2:0] in_flight    = buffer_count + stage_valid[0] + stage_valid[1] + stage_valid[2];
-    wire       pop          = out_valid && out_ready;
-    wire       issue        = active && !rd_side_rst && in_flight < IN_FLIGHT_LIMIT && !desc_wait;
-    wire       load         = !active && !frame_done && desc_valid && !rd_side_rst;
-    wire       take         = load && !desc_double;
-    wire       last_word    = read_pointer == frame_end;
-    wire       returned     = stage_valid[1] || stage_scrub[1];
-    wire       desc_sample  = !memory_valid && desc_present && !desc_pop;
+    // pipeline flow
+    wire output_free  = !output_full || out_ready;
+    wire advance      = stage_data && output_free;
+    wire stalled      = stage_data && !output_free;
+    wire memory_valid = memory_data || memory_scrub;
+    wire desc_needed  = desc_present && !desc_valid && !stage_desc;
+    wire scrub_due    = scrub_timer == 0;
+
+    // A stalled output holds the decoder on the pipeline word. A scrub read
+    // that is due then replaces the word read ahead in the RAM output
+    // register. With FLUSH_ON_STALL set, a scrub word or a new head
+    // descriptor that waits for the decoder also drops the pipeline word.
+    // Dropped words are read again at once from the read pointer, which does
+    // not count them, but the next word can then lag a pop by three cycles.
+    // A consumer that needs a word in every cycle of a frame clears
+    // FLUSH_ON_STALL, and its stalls then hold the scrub and the look-ahead.
+    wire flush_ahead  = FLUSH_ON_STALL && stalled && (desc_needed || memory_scrub);
+    wire stage_free   = !stalled || flush_ahead;
+    wire memory_free  = !memory_valid || stage_free;
+    wire keep_memory  = memory_scrub || (memory_data && !flush_ahead);
+    wire scrub_steal  = stalled && memory_data && !flush_ahead && scrub_due;
+
+    // A new head descriptor that finds a RAM word on its way into the
+    // pipeline register holds back one read, which leaves the gap its
+    // decode needs.
+    wire desc_wait    = desc_needed && memory_valid && !flush_ahead;
+
+    wire [1:0]          ahead        = memory_data + stage_data;
+    wire [ADDR_WIDTH:0] read_address = flush_ahead ? read_pointer : read_pointer + ahead;
+    wire                pop          = out_valid && out_ready;
+    wire                issue        = active && (!issued_all || flush_ahead) && memory_free && !desc_wait && !rd_side_rst;
+    wire                load         = !active && !frame_done && desc_valid && !rd_side_rst;
+    wire                take         = load && !desc_double;
+    wire                last_word    = read_pointer == frame_end;
+    wire                returned     = advance || stage_scrub;
+    wire                desc_sample  = stage_free && !keep_memory && desc_present && !desc_pop;
 
     assign desc_pop = load;
 
     // A scrub read is held off in the cycle a descriptor is popped. Its word
     // would fill the decode gap of the new head and delay the first read of
     // the frame by one cycle.
-    reg [6:0]            scrub_timer;
-    reg [ADDR_WIDTH-1:0] scrub_address;
-    wire                 scrub_read = !issue && !load && !desc_wait && scrub_timer == 0 && !rd_side_rst;
+    wire scrub_read = !issue && !load && !desc_wait && scrub_due && (memory_free || scrub_steal) && !rd_side_rst;
 
     assign memory_read    = issue || scrub_read;
-    assign memory_address = issue ? read_pointer[ADDR_WIDTH-1:0] : scrub_address;
+    assign memory_address = issue ? read_address[ADDR_WIDTH-1:0] : scrub_address;
 
     // pipeline register, shared by data and descriptors
     always @(posedge rd_clk)
-        if (memory_valid)
-            stage_word <= memory_word;
-        else
-            stage_word <= desc_codeword(desc_raw);
+        if (stage_free) begin
+            if (keep_memory)
+                stage_word <= memory_word;
+            else
+                stage_word <= desc_codeword(desc_raw);
+        end
 
     always @(posedge rd_clk)
         if (stage_desc && !desc_pop)
             {desc, desc_single, desc_double} <= {word_data[DESC_WIDTH-1:0], word_single, word_double};
 
-    // The decoded word is registered ahead of the LUT-RAM write port to keep
-    // the decoder out of the write data setup.
-    always @(posedge rd_clk) begin
-        decoded_word   <= word_data;
-        decoded_double <= word_double;
-    end
+    always @(posedge rd_clk)
+        if (output_free)
+            output_word <= word_data;
 
     wire [ADDR_WIDTH:0] read_pointer_plus = read_pointer + 1'b1;
 
     always @* begin
-        read_pointer_next = take ? desc_start : issue ? read_pointer_plus : read_pointer;
+        read_pointer_next = take ? desc_start : advance ? read_pointer_plus : read_pointer;
         frame_end_next    = take ? desc_end : frame_end;
     end
 
@@ -373,20 +394,23 @@ module frame_fifo_async #(
         if (rd_side_rst) begin
             active            <= 1'b0;
             frame_done        <= 1'b0;
-            issue_first       <= 1'b0;
+            issued_all        <= 1'b0;
+            first_pending     <= 1'b0;
             frame_bad         <= 1'b0;
             frame_meta        <= 0;
             frame_tail        <= 0;
             desc_valid        <= 1'b0;
             released_gray     <= 0;
-            stage_valid       <= 0;
-            stage_scrub       <= 0;
+            memory_data       <= 1'b0;
+            memory_scrub      <= 1'b0;
+            stage_data        <= 1'b0;
+            stage_scrub       <= 1'b0;
             stage_desc        <= 1'b0;
-            stage_first       <= 0;
-            stage_last        <= 0;
-            buffer_head       <= 0;
-            buffer_tail       <= 0;
-            buffer_count      <= 0;
+            output_full       <= 1'b0;
+            output_first      <= 1'b0;
+            output_last       <= 1'b0;
+            output_double     <= 1'b0;
+            output_bad        <= 1'b0;
             scrub_timer       <= SCRUB_INTERVAL - 1;
             scrub_address     <= 0;
             pointer_error     <= 1'b0;
@@ -394,7 +418,7 @@ module frame_fifo_async #(
             ecc_uncorrectable <= 1'b0;
             scrub_wrap        <= 1'b0;
         end else begin
-            released_gray     <= to_gray(read_pointer - {{(ADDR_WIDTH - 2){1'b0}}, in_flight});
+            released_gray     <= to_gray(read_pointer - output_full);
             pointer_error     <= take && desc_start != read_pointer;
             ecc_corrected     <= (take && desc_single) || (returned && word_single);
             ecc_uncorrectable <= (load && desc_double) || (returned && word_double);
@@ -409,37 +433,46 @@ module frame_fifo_async #(
 
             // next descriptor
             if (take) begin
-                active      <= 1'b1;
-                issue_first <= 1'b1;
-                frame_bad   <= 1'b0;
-                frame_meta  <= desc_meta;
-                frame_tail  <= desc_tail;
+                active        <= 1'b1;
+                issued_all    <= 1'b0;
+                first_pending <= 1'b1;
+                frame_bad     <= 1'b0;
+                frame_meta    <= desc_meta;
+                frame_tail    <= desc_tail;
             end
 
-            // data reads
-            stage_valid <= {stage_valid[1:0], issue};
-            stage_scrub <= {stage_scrub[0], scrub_read};
-            stage_first <= {stage_first[1:0], issue_first};
-            stage_last  <= {stage_last[1:0], last_word};
-            if (issue) begin
-                issue_first <= 1'b0;
+            // reads ahead of the output
+            if (memory_free || scrub_read) begin
+                memory_data  <= issue;
+                memory_scrub <= scrub_read;
+            end
+            if (stage_free) begin
+                stage_data  <= memory_data && !flush_ahead;
+                stage_scrub <= memory_scrub;
+            end
+            if (flush_ahead || (scrub_read && scrub_steal))
+                issued_all <= 1'b0;
+            if (issue && read_address == frame_end)
+                issued_all <= 1'b1;
+
+            // output register
+            if (output_free) begin
+                output_full   <= stage_data;
+                output_first  <= first_pending;
+                output_last   <= last_word;
+                output_double <= word_double;
+                output_bad    <= frame_bad;
+            end
+            if (advance) begin
+                first_pending <= 1'b0;
+                frame_bad     <= frame_bad | word_double;
                 if (last_word) begin
                     active     <= 1'b0;
                     frame_done <= 1'b1;
                 end
             end
-
-            // returned words
-            if (stage_valid[2]) begin
-                buffer_tail <= buffer_tail + 1'b1;
-                frame_bad   <= frame_bad | decoded_double;
-            end
-            if (pop) begin
-                buffer_head <= buffer_head + 1'b1;
-                if (out_last)
-                    frame_done <= 1'b0;
-            end
-            buffer_count <= buffer_count + stage_valid[2] - pop;
+            if (pop && out_last)
+                frame_done <= 1'b0;
 
             // read-only scrub, never written back
             if (scrub_read) begin
@@ -450,24 +483,14 @@ module frame_fifo_async #(
                 scrub_timer <= scrub_timer - 1'b1;
         end
 
-    // The output buffer sits in distributed RAM, read asynchronously at the
-    // head. The byte count of the last word comes from frame_tail, which
-    // holds until that word has left, since the next descriptor is taken
-    // only after it.
-    ram_lut_dc #(.WIDTH(67), .ADDR_WIDTH(3)) output_buffer (
-        .wr_clk  (rd_clk),
-        .wr_en   (stage_valid[2] && !rd_side_rst),
-        .wr_addr (buffer_tail),
-        .wr_data ({frame_bad | decoded_double, stage_first[2], stage_last[2], decoded_word}),
-        .rd_addr (buffer_head),
-        .rd_data (buffer_word)
-    );
-
-    assign out_valid       = (buffer_count != 0) && !rd_side_rst;
-    assign out_data        = buffer_word[63:0];
-    assign out_last        = buffer_word[64];
-    assign out_first       = buffer_word[65];
-    assign out_error       = buffer_word[66];
+    // The byte count of the last word comes from frame_tail, which holds
+    // until that word has left, since the next descriptor is taken only
+    // after it.
+    assign out_valid       = output_full && !rd_side_rst;
+    assign out_data        = output_word;
+    assign out_last        = output_last;
+    assign out_first       = output_first;
+    assign out_error       = output_bad | output_double;
     assign out_count       = (out_last && frame_tail != 0) ? {1'b0, frame_tail} : 4'd8;
     assign out_meta        = frame_meta;
     assign next_meta_valid = desc_valid && !desc_double && (active || frame_done);

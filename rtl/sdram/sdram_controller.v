@@ -193,10 +193,14 @@ module sdram_controller #(
     wire        write_buffer_pointer_error;
     wire        write_buffer_wrap;
 
+    // The sequencer reads the head word one cycle before it pops it, so
+    // after each pop the next word must be there at once. The buffer
+    // therefore never drops its read-ahead words on a stall.
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
         .DESC_ADDR_WIDTH (4),
-        .META_WIDTH      (22)
+        .META_WIDTH      (22),
+        .FLUSH_ON_STALL  (0)
     ) write_buffer (
         .wr_clk            (core_clk),
         .wr_rst            (core_rst),

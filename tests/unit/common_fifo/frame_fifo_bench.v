@@ -7,7 +7,8 @@ module frame_fifo_bench #(
     parameter real WR_HALF         = 5.5556,
     parameter real RD_HALF         = 4.0,
     parameter real RD_START        = 1.1,
-    parameter      DESC_ADDR_WIDTH = 5
+    parameter      DESC_ADDR_WIDTH = 5,
+    parameter      FLUSH_ON_STALL  = 1
 ) (
     output reg [31:0] passed,
     output reg [31:0] failed,
@@ -78,7 +79,8 @@ module frame_fifo_bench #(
     wire        ecc_uncorrectable;
     wire        scrub_wrap;
 
-    frame_fifo_async #(.ADDR_WIDTH(9), .DESC_ADDR_WIDTH(DESC_ADDR_WIDTH), .META_WIDTH(20)) dut (
+    frame_fifo_async #(.ADDR_WIDTH(9), .DESC_ADDR_WIDTH(DESC_ADDR_WIDTH), .META_WIDTH(20),
+                       .FLUSH_ON_STALL(FLUSH_ON_STALL)) dut (
         .wr_clk            (wr_clk),
         .wr_rst            (wr_rst),
         .in_valid          (in_valid),
@@ -219,6 +221,8 @@ module frame_fifo_bench #(
 
     reg     sink_on = 0;
     integer sink_idle_percent = 20;
+    reg     sink_half_rate = 0;
+    integer half_rate_gaps = 0;
     reg     sink_flush = 0;
     integer tolerated = -1;      // frame an upset may drop or flag
 
@@ -258,6 +262,8 @@ module frame_fifo_bench #(
     endfunction
 
     always @(posedge rd_clk) begin
+        if (sink_half_rate && sink_in_frame && !out_valid && !sink_flush)
+            half_rate_gaps = half_rate_gaps + 1;
         if (sink_flush) begin
             sink_in_frame = 0;
             idle_cycles = 0;
@@ -350,7 +356,12 @@ module frame_fifo_bench #(
         end else
             idle_cycles = idle_cycles + 1;
 
-        out_ready <= sink_on && ({$random} % 100) >= sink_idle_percent;
+        // A half-rate sink waits at the first word, then takes a word in
+        // every second cycle and needs one in every cycle until the last.
+        if (sink_half_rate)
+            out_ready <= sink_on && (sink_in_frame ? !out_ready : ({$random} % 100) >= 90);
+        else
+            out_ready <= sink_on && ({$random} % 100) >= sink_idle_percent;
     end
 
     // ------------------------------------------------------------------------
@@ -399,6 +410,50 @@ module frame_fifo_bench #(
                 widest_gap = rd_cycle - last_end_cycle;
             if (out_last)
                 last_end_cycle = rd_cycle;
+        end
+    end
+
+    // A word offered and not taken must stay on the outputs unchanged
+    // until it is taken, because the read pipeline holds behind it.
+    reg        held_before = 0;
+    reg [93:0] held_outputs;
+    integer    hold_violations = 0;
+    integer    hold_cycles = 0;
+    integer    flush_cycles = 0;
+    integer    steal_cycles = 0;
+
+    always @(posedge rd_clk) begin
+        if (held_before && !wr_rst && !rd_rst && !dut.rd_side_rst) begin
+            hold_cycles = hold_cycles + 1;
+            if (!out_valid || {out_data, out_first, out_last, out_count, out_meta, out_error} !== held_outputs) begin
+                hold_violations = hold_violations + 1;
+                if (hold_violations < 4)
+                    $display("  %0s: held word changed while out_ready was low", scenario);
+            end
+        end
+        held_before  = out_valid && !out_ready && !wr_rst && !rd_rst;
+        held_outputs = {out_data, out_first, out_last, out_count, out_meta, out_error};
+        if (dut.flush_ahead)
+            flush_cycles = flush_cycles + 1;
+        if (dut.scrub_read && dut.scrub_steal)
+            steal_cycles = steal_cycles + 1;
+    end
+
+    // Read cycles between two words of one frame, with the output always
+    // ready in the rate scenario
+    integer word_cycle = 0;
+    integer last_word_cycle = -1;
+    integer widest_word_gap = 0;
+    integer word_gaps = 0;
+
+    always @(posedge rd_clk) begin
+        word_cycle = word_cycle + 1;
+        if (out_valid && out_ready) begin
+            if (!out_first && last_word_cycle >= 0 && word_cycle - last_word_cycle > 1)
+                word_gaps = word_gaps + 1;
+            if (!out_first && last_word_cycle >= 0 && word_cycle - last_word_cycle > widest_word_gap)
+                widest_word_gap = word_cycle - last_word_cycle;
+            last_word_cycle = word_cycle;
         end
     end
 
@@ -593,7 +648,7 @@ module frame_fifo_bench #(
             end else begin
                 // read side, inside a frame or as its last word is taken
                 @(posedge rd_clk);
-                while (!(mid_frame ? dut.active && !dut.issue_first && dut.read_pointer != dut.frame_end
+                while (!(mid_frame ? dut.active && !dut.first_pending && dut.read_pointer != dut.frame_end
                                    : out_valid && out_ready && out_last) && waited < 5000) begin
                     @(posedge rd_clk);
                     waited = waited + 1;
@@ -663,11 +718,17 @@ module frame_fifo_bench #(
                  2 * WR_HALF, frames_good, lookahead_seen);
         traffic_checks;
         check(lookahead_errors == 0,  "next_meta equals the following frame");
-        check(lookahead_missing == 0, "next_meta valid once the following frame is committed");
+        if (FLUSH_ON_STALL)
+            check(lookahead_missing == 0, "next_meta valid once the following frame is committed");
         check(lookahead_seen > 0,     "look-ahead exercised");
         check(count_pointer_error == 0 && count_in_pointer_error == 0 && count_uncorrectable == 0,
               "no error strobes on clean traffic");
         check(gray_jumps == 0, "released pointer steps one Gray bit at a time");
+        check(hold_cycles > 0 && hold_violations == 0, "held word unchanged while out_ready is low");
+        if (FLUSH_ON_STALL)
+            check(flush_cycles > 0, "read-ahead flush exercised");
+        else
+            check(flush_cycles == 0, "no read-ahead flush without FLUSH_ON_STALL");
         watch_gray = 0;
 
         // --------------------------------------------------------------------
@@ -719,8 +780,9 @@ module frame_fifo_bench #(
         repeat (200) @(posedge rd_clk);
         check(out_valid && out_first && out_meta == frame_meta[(next_id - 3) % 4096],
               "head frame meta visible before it is taken");
-        check(next_meta_valid && next_meta == frame_meta[(next_id - 2) % 4096],
-              "next_meta holds the second frame");
+        if (FLUSH_ON_STALL)
+            check(next_meta_valid && next_meta == frame_meta[(next_id - 2) % 4096],
+                  "next_meta holds the second frame");
         sink_on = 1;
         drain(2000);
         repeat (20) @(posedge rd_clk);
@@ -748,6 +810,47 @@ module frame_fifo_bench #(
                  2 * WR_HALF, widest_gap);
         check(frames_good == 12, "every back-to-back frame out");
         check(widest_gap > 0 && widest_gap <= 6, "back-to-back frames at most six read cycles apart");
+
+        scenario = "word rate";
+        reset_fifo(3, 0);
+        clear_counts;
+        start_traffic(6, 40, 60);
+        sink_on = 0;
+        repeat (400) @(posedge wr_clk);
+        widest_word_gap = 0;
+        word_gaps = 0;
+        sink_on = 1;
+        drain(2000);
+        traffic_checks;
+        $display("frame_fifo wr %0.1f ns: words of one frame leave %0d read cycles apart at most",
+                 2 * WR_HALF, widest_word_gap);
+        check(frames_good == 6, "every frame out at full rate");
+        // Without FLUSH_ON_STALL a scrub read and a descriptor decode that
+        // waited through the stall each take one read slot after it.
+        if (FLUSH_ON_STALL)
+            check(widest_word_gap == 1 && word_gaps == 0, "one word per read cycle with the output always ready");
+        else
+            check(widest_word_gap <= 3 && word_gaps <= 12, "one word per read cycle but two slots per frame");
+
+        scenario = "half-rate sink";
+        reset_fifo(3, 0);
+        clear_counts;
+        source_idle_percent = 20;
+        sink_half_rate      = 1;
+        half_rate_gaps      = 0;
+        steal_cycles        = 0;
+        start_traffic(120, 1, 40);
+        drain(8000);
+        sink_half_rate = 0;
+        traffic_checks;
+        $display("frame_fifo wr %0.1f ns: half-rate sink, %0d frames, %0d gaps inside frames, %0d scrub reads in place of a word",
+                 2 * WR_HALF, frames_good, half_rate_gaps, steal_cycles);
+        check(frames_good == 120, "every frame out to a half-rate sink");
+        check(steal_cycles > 0, "scrub read in place of a word read ahead");
+        if (!FLUSH_ON_STALL)
+            check(half_rate_gaps == 0, "a half-rate sink finds a word in every cycle of a frame");
+        source_idle_percent = 0;
+        sink_idle_percent   = 0;
 
         scenario = "fall-through latency";
         reset_fifo(3, 0);
@@ -865,7 +968,8 @@ module frame_fifo_bench #(
         start_traffic(3, 4, 8);
         sink_on = 0;
         repeat (120) @(posedge rd_clk);
-        check(dut.desc_valid, "second descriptor waits at the head");
+        if (FLUSH_ON_STALL)
+            check(dut.desc_valid, "second descriptor waits at the head");
         target = {$random} % 43;
         #1;
         dut.desc = dut.desc ^ (43'd1 << target);
@@ -905,10 +1009,13 @@ module frame_fifo_bench #(
                 changed = changed + 1;
         $display("frame_fifo wr %0.1f ns: scrub pass in %0.0f read cycles, %0d corrected, %0d uncorrectable",
                  2 * WR_HALF, (last_wrap_time - reset_end) / (2 * RD_HALF), count_corrected, count_uncorrectable);
-        check(count_scrub_wrap == 1, "scrub_wrap once per pass");
-        check((last_wrap_time - reset_end) / (2 * RD_HALF) < 512 * 64 + 600, "scrub pass within 512 x 64 read cycles");
         check(changed == 0, "scrub never writes the RAM");
-        check(count_corrected >= 1 && count_uncorrectable >= 1, "scrub reports single and double upsets");
+        if (FLUSH_ON_STALL) begin
+            check(count_scrub_wrap == 1, "scrub_wrap once per pass");
+            check((last_wrap_time - reset_end) / (2 * RD_HALF) < 512 * 64 + 600, "scrub pass within 512 x 64 read cycles");
+            check(count_corrected >= 1 && count_uncorrectable >= 1, "scrub reports single and double upsets");
+        end else
+            check(count_scrub_wrap == 0, "scrub held while the output stalls");
         #1;
         dut.data_memory.memory[300] = snapshot[300] ^ (72'd1 << 17);
         dut.data_memory.memory[301] = snapshot[301] ^ (72'd3 << 40);
@@ -940,6 +1047,8 @@ module frame_fifo_bench #(
         drop_percent        = 10;
         abort_percent       = 10;
         gray_jumps = 0;
+        hold_violations = 0;
+        hold_cycles = 0;
         watch_gray = 1;
         start_traffic(150, 1, 131);
         drain(4000);
@@ -949,6 +1058,7 @@ module frame_fifo_bench #(
         traffic_checks;
         check(lookahead_errors == 0, "next_meta equals the following frame across laps");
         check(gray_jumps == 0, "released pointer steps one Gray bit at a time across laps");
+        check(hold_cycles > 0 && hold_violations == 0, "held word unchanged while out_ready is low across laps");
 
         done = 1;
     end

@@ -6,9 +6,9 @@
 module tb_common_fifo;
 
     // 90 MHz and 125 MHz, each way round, with unrelated start phases
-    wire [31:0] passed [0:6];
-    wire [31:0] failed [0:6];
-    wire [6:0]  done;
+    wire [31:0] passed [0:7];
+    wire [31:0] failed [0:7];
+    wire [7:0]  done;
 
     async_fifo_bench #(.LUTRAM(1), .WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(0.7)) lut_up (
         .passed (passed[0]), .failed (failed[0]), .done (done[0]));
@@ -32,6 +32,10 @@ module tb_common_fifo;
     frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(2.3), .DESC_ADDR_WIDTH(4)) frame_short (
         .passed (passed[6]), .failed (failed[6]), .done (done[6]));
 
+    // read-ahead words kept on a stall, as in the SDRAM write buffer
+    frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(5.0), .RD_START(1.7), .DESC_ADDR_WIDTH(4), .FLUSH_ON_STALL(0)) frame_hold (
+        .passed (passed[7]), .failed (failed[7]), .done (done[7]));
+
     integer total_passed;
     integer total_failed;
     integer bench;
@@ -41,7 +45,7 @@ module tb_common_fifo;
         #10;
         total_passed = 0;
         total_failed = 0;
-        for (bench = 0; bench < 7; bench = bench + 1) begin
+        for (bench = 0; bench < 8; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
@@ -54,7 +58,7 @@ module tb_common_fifo;
         #20000000;
         total_passed = 0;
         total_failed = 1;
-        for (bench = 0; bench < 7; bench = bench + 1) begin
+        for (bench = 0; bench < 8; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
