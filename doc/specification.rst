@@ -160,17 +160,18 @@ byte count of its last word modulo 8 (0 stands for 8), under one code. It is
 written when the last word of the frame is written, and a frame marked for
 drop at that point leaves no trace on the read side. The metadata of each
 FIFO is given with its unit in Section 3. The following table gives the depth
-of each FIFO.
+of each FIFO and whether it drops its read-ahead words on a stall
+(``FLUSH_ON_STALL``, described below).
 
-==================  ==========  ===========
-FIFO                Data words  Descriptors
-==================  ==========  ===========
-link FIFO           512         32
-MAC transmit FIFO   512         16
-MAC receive FIFO    512         16
-SDRAM write buffer  512         16
-SDRAM read buffer   512         16
-==================  ==========  ===========
+==================  ==========  ===========  ==============
+FIFO                Data words  Descriptors  FLUSH_ON_STALL
+==================  ==========  ===========  ==============
+link FIFO           512         32           1
+MAC transmit FIFO   512         16           1
+MAC receive FIFO    512         16           1
+SDRAM write buffer  512         16           0
+SDRAM read buffer   512         16           1
+==================  ==========  ===========  ==============
 
 Five pointer registers are triplicated, and every copy is loaded from one
 vote of the three. The write side keeps the write pointer, the frame start
@@ -190,23 +191,41 @@ stored, so a descriptor of up to 26 bits carries 6 check bits and one of up
 to 57 bits carries 7. The read side decodes the head descriptor with the data
 decoder in a cycle in which no RAM word enters the pipeline register, and
 holds the decoded descriptor until the next such cycle. A new head descriptor
-that arrives while a frame is being read holds back one data read to make
-that cycle. A descriptor FIFO holds at most the number of descriptors in the
-table, the head included.
+that arrives while a frame is being read takes the pipeline register in a
+cycle in which the word there moves to the output register, and the word in
+the RAM output register waits one cycle. A descriptor is taken only after a
+decode that followed the last word of the frame before it into the output
+register, so an upset of the decoded copy during a stall is overwritten
+before the next frame is taken. A descriptor FIFO holds at most the number of
+descriptors in the table, the head included.
 
-A read word passes the RAM output register, the pipeline register, the
-decoder and a register for the decoded word, and leaves through an
-eight-entry output buffer in distributed RAM. A read is issued only while
-fewer than five words are in flight, which is one more than a frame needs to
-stream at one word per read cycle. A word is released to the write side when
-it leaves the output buffer, so the released pointer is the read pointer less
-the words still in flight in the three registers and the output buffer. It
-crosses in Gray code and moves at most one step per cycle, except that it
-jumps when a descriptor disagrees with the read pointer. The input ready is
-registered and keeps two data words and two descriptors in reserve.
+A read word passes the RAM output register, the pipeline register and the
+decoder into the output register, which drives the outputs. Each stage holds
+while the stage after it is full, so a word offered on the outputs stays
+unchanged until it is taken, and a frame streams at one word per read cycle
+while ``out_ready`` is held high. The triplicated read pointer counts the
+words that have entered the output register, and the two stages behind it
+are read ahead at the read pointer plus the number of words they hold. A
+word is released to the write side when it leaves the output register, so
+the released pointer is the read pointer less one while the output register
+is full. It crosses in Gray code and moves at most one step per cycle, except
+that it jumps when a descriptor disagrees with the read pointer. The input
+ready is registered and keeps two data words and two descriptors in reserve.
+
+While the output is stalled, the decoder is held on the word in the pipeline
+register. A scrub read that falls due then takes the place of the word in the
+RAM output register. With ``FLUSH_ON_STALL`` set, a scrub word or a new head
+descriptor that waits for the decoder also drops the word in the pipeline
+register, and the dropped words are read again at once. A consumer that
+takes at most one word in two cycles finds the next word in the cycle after
+each pop, except after such a drop, when the next word can lag the pop by
+three read cycles. The SDRAM sequencer reads each word in the cycle before it
+pops it, so the SDRAM write buffer clears ``FLUSH_ON_STALL``. There a stall
+holds the look-ahead and all but one scrub read until the output moves, and
+a frame read at full rate after a stall can have two one-cycle gaps.
 
 The next descriptor is taken in the cycle after the last word of a frame
-leaves the output buffer. With the output always ready and the next frame
+leaves the output register. With the output always ready and the next frame
 already written, the first word of that frame leaves at most six read cycles
 after the last word of the frame before it. On an empty FIFO the first word
 of a frame leaves within one write cycle and ten read cycles of the write of
@@ -1276,8 +1295,9 @@ the running event, and ticks that arrive meanwhile are merged, so a long event
 lengthens the pass. The tracker is scrubbed by its sweep (Section 3.5).
 Staging cancels a scrub write-back when a functional write reaches the same
 word between the scrub read and its write-back. Dual-clock FIFOs are scrubbed
-read-only from the read side in the first idle read cycle after each 64-cycle
-tick, and are never written back. SDRAM is not scrubbed. The following table
+read-only from the read side in the first read cycle after each 64-cycle
+tick in which the RAM output register is free or the output is stalled
+(Section 2.2), and are never written back. SDRAM is not scrubbed. The following table
 gives the pass time of each RAM.
 
 ======================  ==========  ===============================  =========
@@ -1298,8 +1318,13 @@ SDRAM read buffer       512         one word per 64 core cycles      364 us
 ======================  ==========  ===============================  =========
 
 Every pass completes well within the 10 ms of the requirement when the read
-ports of the FIFOs are idle at least one cycle in 64 and the engine leaves
-room for its sweep and scrub slots.
+ports of the FIFOs are idle or stalled at least one cycle in 64 and the
+engine leaves room for its sweep and scrub slots. The SDRAM write buffer
+takes one scrub read per stall of its output, so its pass is 512 times the
+longer of 64 cycles and its longest stall. The sequencer alternates reads
+and writes, which bounds that stall by one read burst and a refresh, about
+300 sdram cycles and a pass of 1.5 ms. This bound is an estimate from the
+sequencer's schedule and is not checked by a test.
 
 6.4  Double errors
 ==================

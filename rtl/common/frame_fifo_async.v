@@ -243,7 +243,11 @@ module frame_fifo_async #(
     // in desc. The copy is rewritten at each such gap, so an upset in it
     // lasts until the next gap, and the gaps before a frame is taken refresh
     // it. It is not valid from a pop until the new head has been decoded.
+    // A stall can leave the pipeline without a gap until the last word of a
+    // frame has gone, so a descriptor is taken only after a decode that
+    // followed that word into the output register.
     reg                  desc_valid;
+    reg                  desc_fresh;
     reg [DESC_WIDTH-1:0] desc;
     reg                  desc_single;
     reg                  desc_double;
@@ -332,20 +336,21 @@ module frame_fifo_async #(
     // FLUSH_ON_STALL, and its stalls then hold the scrub and the look-ahead.
     wire flush_ahead  = FLUSH_ON_STALL && stalled && (desc_needed || memory_scrub);
     wire stage_free   = !stalled || flush_ahead;
-    wire memory_free  = !memory_valid || stage_free;
-    wire keep_memory  = memory_scrub || (memory_data && !flush_ahead);
     wire scrub_steal  = stalled && memory_data && !flush_ahead && scrub_due;
 
-    // A new head descriptor that finds a RAM word on its way into the
-    // pipeline register holds back one read, which leaves the gap its
-    // decode needs.
-    wire desc_wait    = desc_needed && memory_valid && !flush_ahead;
+    // A new head descriptor takes the pipeline register as a word leaves it
+    // for the output, and the word in the RAM output register waits one
+    // cycle. Taken in a stall cycle instead, it would leave the output
+    // empty at the next pop.
+    wire desc_take    = desc_needed && advance && memory_data;
+    wire memory_free  = !memory_valid || (stage_free && !desc_take);
+    wire keep_memory  = memory_scrub || (memory_data && !flush_ahead && !desc_take);
 
     wire [1:0]          ahead        = memory_data + stage_data;
     wire [ADDR_WIDTH:0] read_address = flush_ahead ? read_pointer : read_pointer + ahead;
     wire                pop          = out_valid && out_ready;
-    wire                issue        = active && (!issued_all || flush_ahead) && memory_free && !desc_wait && !rd_side_rst;
-    wire                load         = !active && !frame_done && desc_valid && !rd_side_rst;
+    wire                issue        = active && (!issued_all || flush_ahead) && memory_free && !rd_side_rst;
+    wire                load         = !active && !frame_done && desc_valid && desc_fresh && !rd_side_rst;
     wire                take         = load && !desc_double;
     wire                last_word    = read_pointer == frame_end;
     wire                returned     = advance || stage_scrub;
@@ -356,7 +361,7 @@ module frame_fifo_async #(
     // A scrub read is held off in the cycle a descriptor is popped. Its word
     // would fill the decode gap of the new head and delay the first read of
     // the frame by one cycle.
-    wire scrub_read = !issue && !load && !desc_wait && scrub_due && (memory_free || scrub_steal) && !rd_side_rst;
+    wire scrub_read = !issue && !load && scrub_due && (memory_free || scrub_steal) && !rd_side_rst;
 
     assign memory_read    = issue || scrub_read;
     assign memory_address = issue ? read_address[ADDR_WIDTH-1:0] : scrub_address;
@@ -400,6 +405,7 @@ module frame_fifo_async #(
             frame_meta        <= 0;
             frame_tail        <= 0;
             desc_valid        <= 1'b0;
+            desc_fresh        <= 1'b0;
             released_gray     <= 0;
             memory_data       <= 1'b0;
             memory_scrub      <= 1'b0;
@@ -430,6 +436,10 @@ module frame_fifo_async #(
                 desc_valid <= 1'b0;
             else if (stage_desc)
                 desc_valid <= 1'b1;
+            if (stage_desc && !desc_pop)
+                desc_fresh <= 1'b1;
+            if (advance && last_word)
+                desc_fresh <= 1'b0;
 
             // next descriptor
             if (take) begin
@@ -447,7 +457,7 @@ module frame_fifo_async #(
                 memory_scrub <= scrub_read;
             end
             if (stage_free) begin
-                stage_data  <= memory_data && !flush_ahead;
+                stage_data  <= memory_data && !flush_ahead && !desc_take;
                 stage_scrub <= memory_scrub;
             end
             if (flush_ahead || (scrub_read && scrub_steal))
