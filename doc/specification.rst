@@ -192,8 +192,8 @@ to 57 bits carries 7. The read side decodes the head descriptor with the data
 decoder in a cycle in which no RAM word enters the pipeline register, and
 holds the decoded descriptor until the next such cycle. A new head descriptor
 that arrives while a frame is being read takes the pipeline register in a
-cycle in which the word there moves to the output register, and the word in
-the RAM output register waits one cycle. A descriptor is taken only after a
+cycle in which a word is taken from the output and the pipeline word moves
+up to replace it, and the word in the RAM output register waits one cycle. A descriptor is taken only after a
 decode that followed the last word of the frame before it into the output
 register, so an upset of the decoded copy during a stall is overwritten
 before the next frame is taken. A descriptor FIFO holds at most the number of

@@ -339,10 +339,11 @@ module frame_fifo_async #(
     wire scrub_steal  = stalled && memory_data && !flush_ahead && scrub_due;
 
     // A new head descriptor takes the pipeline register as a word leaves it
-    // for the output, and the word in the RAM output register waits one
-    // cycle. Taken in a stall cycle instead, it would leave the output
-    // empty at the next pop.
-    wire desc_take    = desc_needed && advance && memory_data;
+    // to replace a word taken from the output, and the word in the RAM
+    // output register waits one cycle. Taken in any other cycle, it could
+    // leave the output empty at the next pop of a consumer that takes a
+    // word in every second cycle.
+    wire desc_take    = desc_needed && advance && output_full && out_ready && memory_data;
     wire memory_free  = !memory_valid || (stage_free && !desc_take);
     wire keep_memory  = memory_scrub || (memory_data && !flush_ahead && !desc_take);
 

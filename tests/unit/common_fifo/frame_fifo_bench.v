@@ -832,20 +832,22 @@ module frame_fifo_bench #(
         else
             check(widest_word_gap <= 3 && word_gaps <= 12, "one word per read cycle but two slots per frame");
 
+        // The source is slower than the sink, so new head descriptors
+        // arrive while a frame is being read.
         scenario = "half-rate sink";
         reset_fifo(3, 0);
         clear_counts;
-        source_idle_percent = 20;
+        source_idle_percent = 75;
         sink_half_rate      = 1;
         half_rate_gaps      = 0;
         steal_cycles        = 0;
-        start_traffic(120, 1, 40);
+        start_traffic(200, 1, 40);
         drain(8000);
         sink_half_rate = 0;
         traffic_checks;
         $display("frame_fifo wr %0.1f ns: half-rate sink, %0d frames, %0d gaps inside frames, %0d scrub reads in place of a word",
                  2 * WR_HALF, frames_good, half_rate_gaps, steal_cycles);
-        check(frames_good == 120, "every frame out to a half-rate sink");
+        check(frames_good == 200, "every frame out to a half-rate sink");
         check(steal_cycles > 0, "scrub read in place of a word read ahead");
         if (!FLUSH_ON_STALL)
             check(half_rate_gaps == 0, "a half-rate sink finds a word in every cycle of a frame");
