@@ -193,11 +193,12 @@ decoder in a cycle in which no RAM word enters the pipeline register, and
 holds the decoded descriptor until the next such cycle. A new head descriptor
 that arrives while a frame is being read takes the pipeline register in a
 cycle in which a word is taken from the output and the pipeline word moves
-up to replace it, and the word in the RAM output register waits one cycle. A descriptor is taken only after a
-decode that followed the last word of the frame before it into the output
-register, so an upset of the decoded copy during a stall is overwritten
-before the next frame is taken. A descriptor FIFO holds at most the number of
-descriptors in the table, the head included.
+up to replace it, and the word in the RAM output register waits one cycle.
+A descriptor is taken only after a decode that followed the last word of the
+frame before it into the output register, so an upset of the decoded copy
+during a stall is overwritten before the next frame is taken. A descriptor
+FIFO holds at most the number of descriptors in the table, the head
+included.
 
 A read word passes the RAM output register, the pipeline register and the
 decoder into the output register, which drives the outputs. Each stage holds

@@ -47,3 +47,77 @@ Each changed unit passed its unit testbench, the top-level short case with the R
 The full design of commit 9c090f1 packs into 74,657 TRELLIS_COMB sites (89.3%) instead of 77,870 (runs/synthesis-pack.md).
 
 Three more changes were measured and not taken. The MAC saved 50 LUT sites by feeding the FCS back through the CRC and dropping the CRC register's reset, too little against the risk of unknown values after reset. The register block saved 460 by writing the engine fields with a registered toggle word, but an upset in that word in the cycle before a write would corrupt all three copies of the field, a new single point of failure. The frame FIFO, twenty instances of 791 to 1,017 LUT sites, gave nothing within the rules: its SECDED codecs, 32-deep descriptor store, output buffer and triplicated pointers take about 690 of the link FIFO's 1,017 sites, and every smaller change stayed within the 20 LUT4 of yosys's own spread. A read pipeline that stalls on the consumer instead of the output buffer would save about 1,800 sites over the twenty FIFOs, but it changes the read-side timing at the ports and was not made.
+
+## 6. Stalling read pipeline in the frame FIFO
+
+### 6.1 Cause and fix
+
+At 89.3% of the LUT sites the router still could not route the full design, and the twenty frame FIFOs were the largest block outside the engine copies. Section 5 left one change untried, a read pipeline that stalls on the consumer in place of the eight-entry output buffer, which took 17 TRELLIS_DPR16X4 in every instance.
+
+The buffer is gone (commits d451c96, 7e7497b and 50272a2). The RAM output register, the pipeline register and the decoded output register now hold while the stage after them is full. The triplicated read pointer counts the words that have entered the output register, and the two words behind it are read at the read pointer plus their number, so they can be dropped and read again without touching the pointer. During a stall a due scrub read replaces the word in the RAM output register, and with `FLUSH_ON_STALL` set a scrub word or a new head descriptor that waits for the decoder also drops the pipeline word. The SDRAM write buffer clears `FLUSH_ON_STALL`, because its sequencer reads each word in the cycle before it pops it and poisons a beat that finds no word. Section 2.2 of the Specification gives the new read side and Section 6.3 the scrub of a stalled FIFO.
+
+The first version held back one read for a new head descriptor, as the old RTL did. In the top-level engine-model case that left the SDRAM write buffer empty for one cycle after a scrub read had replaced a read-ahead word. The sequencer poisoned the low half of word 10 of port 3, slot 17, and a later retransmission of that slot reset its connection, so one frame of connection 11 was never delivered:
+
+    924949000 DBG tb_readout_top.dut.sdram0 GAP beat 20 md1 ms0 sd1 ss0 sdesc0 of0 act1 ia0 fd0 dv1 fr1 R514 F523
+    997643000 DBG tb_readout_top.dut.sdram0.sequencer read error beat 20 double 1 hbad 0 len 53392 port 3
+    check_delivery: port 3 conn 11: 1 of 11 frames never delivered, first missing frame 10
+
+The lines come from display statements in a scratch copy, not from the repository. Putting the old FIFO back in the SDRAM write buffer alone made the case pass, and so did the old FIFO in the link receivers alone, which only moved the timing. Commit 7e7497b lets the descriptor take the pipeline register in a cycle in which the word there moves to the output, while the word in the RAM output register waits one cycle. A descriptor is also taken only after a decode that followed the previous frame's last word, because a stall can otherwise leave no gap to refresh the decoded copy before it is used.
+
+The frame FIFO bench did not find this gap at first, because its half-rate sink read from a FIFO that was always ahead of it, so no head descriptor arrived in mid-frame. With a source slower than the sink, the bench failed on the RTL of commit d451c96 (4 gaps) and also on commit 7e7497b (1 gap, and back-to-back frames seven read cycles apart in one bench instance), where a descriptor took the pipeline register as the first word of a frame moved into an empty output register and the sink took that word at once. The descriptor now takes the pipeline register only in a cycle in which a word is taken from the output (commit 50272a2), and the bench finds no gap.
+
+### 6.2 Result
+
+Each instance type was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread), with its parameters set by `chparam`, on exports of commit 697bef4 and of commit 50272a2. The following table gives LUT sites as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, which overstates the packed sites, because a DPR16X4 takes four LUT sites and one RAMW site.
+
+| Instance type, count        | META, descriptors | LUT4 before | LUT4 after | DPR16X4 before | DPR16X4 after | Sites before | Sites after | Change | FF before | FF after |
+|-----------------------------|-------------------|------------:|-----------:|---------------:|--------------:|-------------:|------------:|-------:|----------:|---------:|
+| link FIFO, 8                | 20, 32            | 756         | 786        | 43             | 26            | 1,014        | 942         | -72    | 543       | 533      |
+| MAC transmit FIFO, 4        | 12, 16            | 666         | 724        | 28             | 11            | 834          | 790         | -44    | 511       | 501      |
+| MAC receive FIFO, 4         | 1, 16             | 650         | 688        | 25             | 8             | 800          | 736         | -64    | 478       | 468      |
+| SDRAM write buffer, 2       | 22, 16            | 707         | 721        | 30             | 13            | 887          | 799         | -88    | 541       | 531      |
+| SDRAM read buffer, 2        | 3, 16             | 659         | 700        | 25             | 8             | 809          | 748         | -61    | 484       | 474      |
+
+Over the twenty instances this is 1,306 sites in the counted measure and 200 flip-flops. The 340 DPR16X4 that left take 2,040 of the counted sites but about 1,360 LUT sites and 340 RAMW sites when packed, against 734 more LUT4, so the packed design should gain about 630 LUT sites, less than the counted figure suggests. The following table gives the units that hold the FIFOs, synthesized alone in the same way.
+
+| Unit, instances          | Sites before | Sites after | Change | FF before | FF after |
+|--------------------------|-------------:|------------:|-------:|----------:|---------:|
+| fe_link_receiver, 8      | 1,389        | 1,319       | -70    | 871       | 861      |
+| eth_mac, 4               | 2,840        | 2,701       | -139   | 3,092     | 3,066    |
+| sdram_controller, 2      | 2,756        | 2,613       | -143   | 1,846     | 1,826    |
+
+The units give 1,402 sites over the design. The full design was not synthesized or packed on commit 50272a2, so its TRELLIS_COMB figure is not known.
+
+### 6.3 Tests
+
+The following table gives the tests run on the tree of commit 50272a2.
+
+| Test                                          | Result                                 |
+|-----------------------------------------------|----------------------------------------|
+| `tests/run_unit.sh common_fifo icarus`        | 1624 passed, 0 failed                  |
+| `tests/run_unit.sh common icarus`             | 3 passed, 0 failed                     |
+| `tests/run_unit.sh fe_link_receiver icarus`   | 128 passed, 0 failed                   |
+| `tests/run_unit.sh eth_mac icarus`            | 102 passed, 0 failed                   |
+| `tests/run_unit.sh eth_mac verilator`         | 102 passed, 0 failed                   |
+| `tests/run_unit.sh sdram_controller icarus`   | 25 passed, 0 failed                    |
+| `tests/run_unit.sh packet_builder icarus`     | 18 passed, 0 failed                    |
+| `tests/run_unit.sh port_datapath icarus`      | 1579 passed, 0 failed                  |
+| `make top`, RTL engine                        | 45 passed, 0 failed                    |
+| `make top`, engine model                      | 45 passed, 0 failed                    |
+| `make lint`                                   | pass                                   |
+| `make pytest`                                 | 166 passed                             |
+| `flow/mutation.sh`                            | 5 rows caught, row 5 removed           |
+
+The frame FIFO bench gained an eighth instance without `FLUSH_ON_STALL` and checks that a held word stays unchanged on every output while `out_ready` is low, that a frame waiting in the FIFO streams at one word per read cycle, that the read-ahead flush and the scrub read in place of a word are exercised, and that a sink taking one word in two cycles finds a word in every cycle of a frame when the flush is off. Each new check was seen to fail on a changed copy of the RTL. Loading the output register in every cycle failed the held-word check, removing the flush and the scrub replacement failed the scrub and look-ahead checks under a stall, issuing only into an empty RAM output register failed the word-rate check, and the flush in the SDRAM-buffer mode failed the half-rate check.
+
+The upset campaign (`make upset`) covers the engine only and was not run. The planted-fault table has two rows on this file, both on the write side, which did not change, and both were caught. Row 2 was reported caught in 0 s although no netlist of `flow/synth.sh` existed in the clone. Its check stops on the missing file, and the runner counts that as a catch, because it never runs the check on the unchanged design.
+
+### 6.4 What got worse
+
+Every instance gained 14 to 58 LUT4 for the read-ahead address and the stall control. The consumer's ready now drives the enables of the three read stages, the block RAM clock enable and, through the issue decision, its read address, which is a new combinational path from each consumer into its FIFO. Neither this path nor the FIFO was placed and routed on the new RTL, so no timing figure is given. With `FLUSH_ON_STALL` set, a word can lag the pop before it by three read cycles after a flush. In the SDRAM write buffer a stall holds the look-ahead and all but one scrub read, so its scrub pass rests on the sequencer's alternation of reads and writes, which bounds a stall at about 300 sdram cycles by its schedule but not by a test.
+
+The read latency fell by one read cycle. The first word on an empty FIFO left 75 to 99 ns after its commit in the bench (85 to 114 ns before), and back-to-back frames still leave at most six read cycles apart.
+
+### 6.5 Not taken
+
+The link FIFO keeps 32 descriptors. Section 8.5 of the Specification derives that depth, and 16 would halve its cover of short frames. No other change to the FIFO was measured.
