@@ -114,7 +114,25 @@ The upset campaign (`make upset`) covers the engine only and was not run. The pl
 
 ### 6.4 What got worse
 
-Every instance gained 14 to 58 LUT4 for the read-ahead address and the stall control. The consumer's ready now drives the enables of the three read stages, the block RAM clock enable and, through the issue decision, its read address, which is a new combinational path from each consumer into its FIFO. Neither this path nor the FIFO was placed and routed on the new RTL, so no timing figure is given. With `FLUSH_ON_STALL` set, a word can lag the pop before it by three read cycles after a flush. In the SDRAM write buffer a stall holds the look-ahead and all but one scrub read, so its scrub pass rests on the sequencer's alternation of reads and writes, which bounds a stall at about 300 sdram cycles by its schedule but not by a test.
+Every instance gained 14 to 58 LUT4 for the read-ahead address and the stall control. The consumer's ready now drives the enables of the three read stages, the block RAM clock enable and, through the issue decision, its read address, which is a new combinational path from each consumer into its FIFO.
+
+The MAC harness (`tests/unit/eth_mac/harness_timing.sh`) and the FIFO alone (`flow/ooc_unit.sh`, both sides at 167 MHz) were placed and routed with seed 1 only, on exports of commits 697bef4 and 50272a2. Seed 2 was not run. The following table gives the post-route maximum frequencies in MHz.
+
+| Unit             | Clock       | 697bef4 | 50272a2 | Target | Real |
+|------------------|-------------|--------:|--------:|-------:|-----:|
+| eth_mac harness  | eth_tx_clk  | 131.54  | 129.77  | 167    | 125  |
+| eth_mac harness  | rgmii_rxc   | 143.60  | 140.23  | 167    | 125  |
+| eth_mac harness  | core_clk    | 114.03  | 131.72  | 120    | 90   |
+| frame_fifo_async | rd_clk      | not run | 151.98  | 167    | 125  |
+| frame_fifo_async | wr_clk      | not run | 145.18  | 167    | 125  |
+
+The MAC core clock lost its old path from the receive FIFO's buffer head through the LUT-RAM read. Its transmit clock is now limited by the new path, from the transmit FIFO's stall control through `stage_free` and the issue decision into the read address of the data EBR, 7.71 ns with 2.01 ns of logic, which leaves 0.29 ns at the real 125 MHz:
+
+    Info:   clk-to-q  0.40  0.40 Source mac.tx_fifo.desc_sample_TRELLIS_FF_DI_Q_LUT4_Z_D_LUT4_Z_C_TRELLIS_FF_Q.Q
+    Info:      logic  0.18  3.03 Source mac.tx_fifo.stage_free_LUT4_Z_C_LUT4_Z.F
+    Info:      setup  0.17  7.71 Source mac.tx_fifo.data_memory.memory.0.1.ADB13
+
+The receive clock did not change in RTL and moved by placement. The link receiver and the SDRAM controller were not placed and routed. With `FLUSH_ON_STALL` set, a word can lag the pop before it by three read cycles after a flush. In the SDRAM write buffer a stall holds the look-ahead and all but one scrub read, so its scrub pass rests on the sequencer's alternation of reads and writes, which bounds a stall at about 300 sdram cycles by its schedule but not by a test.
 
 The read latency fell by one read cycle. The first word on an empty FIFO left 75 to 99 ns after its commit in the bench (85 to 114 ns before), and back-to-back frames still leave at most six read cycles apart.
 
