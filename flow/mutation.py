@@ -7,9 +7,11 @@ the project's own checks catch every one.
 
 draw   adds rows to tests/mutations/table.csv: a seeded random line of a
        target file and one operator from the fixed list that applies to it.
-run    applies each open row to a fresh copy of the tree and runs the row's
-       checker, which must fail.  A row whose line is gone is reported and
-       skipped; an uncaught row fails the run unless it is marked equivalent.
+run    first runs every checker on an unchanged copy of the tree, where it
+       must pass, then applies each open row to a fresh copy of the tree and
+       runs the row's checker, which must fail.  A row whose line is gone is
+       reported and skipped; an uncaught row fails the run unless it is
+       marked equivalent.
 """
 
 import argparse
@@ -108,26 +110,45 @@ def draw(count, seed):
     print("drew %d rows, table has %d" % (added, len(rows)))
 
 
+def copy_tree(name):
+    work = os.path.join(ROOT, "build", "mutation", name)
+    shutil.rmtree(work, ignore_errors=True)
+    shutil.copytree(ROOT, work, symlinks=True,
+                    ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+    os.makedirs(os.path.join(work, "build", "synth"), exist_ok=True)
+    netlist = os.path.join(ROOT, "build", "synth", "readout_top.json")
+    if os.path.exists(netlist):
+        shutil.copy(netlist, os.path.join(work, "build", "synth"))
+    return work
+
+
 def run(only):
     rows = load()
     if not rows:
         print("mutation: empty table")
         return 1
     failures = 0
+
+    # A checker that fails on the unchanged design, for instance on a missing
+    # netlist, would count every fault as caught.
+    rows = [row for row in rows if not only or row["id"] in only]
+    for checker in sorted({row["checker"] for row in rows if row["status"] != "removed"}):
+        work = copy_tree("baseline")
+        started = time.time()
+        result = subprocess.run(checker, shell=True, cwd=work,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=1200)
+        verdict = "passes" if result.returncode == 0 else "FAILS UNCHANGED"
+        if result.returncode != 0:
+            failures += 1
+            print(result.stdout.decode(errors="replace")[-2000:])
+        print("  baseline %-60.60s %-15s %4.0f s" % (checker, verdict, time.time() - started))
+        shutil.rmtree(work, ignore_errors=True)
+
     for row in rows:
-        if only and row["id"] not in only:
-            continue
         if row["status"] in ("removed",):
             print("%3s %-30s removed: %s" % (row["id"], row["file"], row["note"]))
             continue
-        work = os.path.join(ROOT, "build", "mutation", row["id"])
-        shutil.rmtree(work, ignore_errors=True)
-        shutil.copytree(ROOT, work, symlinks=True,
-                        ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
-        os.makedirs(os.path.join(work, "build", "synth"), exist_ok=True)
-        netlist = os.path.join(ROOT, "build", "synth", "readout_top.json")
-        if os.path.exists(netlist):
-            shutil.copy(netlist, os.path.join(work, "build", "synth"))
+        work = copy_tree(row["id"])
         path = os.path.join(work, row["file"])
         lines = open(path).read().split("\n")
         index = int(row["line"]) - 1
