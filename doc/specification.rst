@@ -411,8 +411,9 @@ and writes its payload into the link FIFO (512 words, SECDED, ``fe`` to
 ``core``), whose descriptor metadata is the connection, the class and the
 payload length. A frame that fails a check or finds the FIFO full is dropped
 and counted. The receiver also offers the descriptor of the frame after the
-current one, so that the packet builder can decide whether the next frame
-fits.
+current one. The packet builder does not use it, and decides whether a frame
+fits from the frame's own descriptor once that frame is at the head of the
+link FIFO.
 
 3.2  Packet builder
 ===================
