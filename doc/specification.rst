@@ -62,25 +62,25 @@ needs 20 rather than 16. The LUT total of the estimates is 61% of the device.
 =====================
 
 The full design was synthesized with ``make synth`` and packed with ``make
-pack`` on commit cee09ee (Full-Design Synthesis and Pack, Section 1). The
+pack`` on commit db2bde7 (Full-Design Synthesis and Pack, Section 1). The
 following table gives the figures of the pack.
 
 ============  =======  =======  =====
 Resource         Used   Device    Use
 ============  =======  =======  =====
-TRELLIS_COMB   77,870   83,640  93.1%
-TRELLIS_FF     44,220   83,640    53%
+TRELLIS_COMB   73,190   83,640  87.5%
+TRELLIS_FF     43,708   83,640    52%
 DP16KD            196      208    94%
 TRELLIS_IO        202      365    55%
 EHXPLLL             3        4    75%
 ============  =======  =======  =====
 
-Each engine copy takes 2,882 cells and two control-store block RAMs, a
-port's engine and tracker about 7,400 LUT sites and 30 EBRs. The engines of the earlier designs took 149% (wide sequencer) and
+Each engine copy takes 2,757 cells and two control-store block RAMs, a
+port's engine and tracker about 7,100 LUT sites and 30 EBRs. The engines of the earlier designs took 149% (wide sequencer) and
 169% (pipeline) of the device together with the rest. Adders and comparators
 of up to 14 bits are built from LUTs, because on carry chains nextpnr added
 about 3,300 feed-in and feed-out cells for them (98.7% of the LUT sites before
-this). Of the 77,870 LUT sites, 6,588 hold the 1,098 distributed RAMs (six
+this). Of the 73,190 LUT sites, 4,620 hold the 770 distributed RAMs (six
 sites each). The 196 EBRs exceed the 192 of Section 1.1
 by the two event counter RAMs of the register block and the scrubber (2 EBRs
 each), for which the estimate gives none.

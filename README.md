@@ -58,33 +58,34 @@ missing.
 
 The design is complete at full size in RTL, simulates self-checking at the
 top level in CI, passes the long top-level cases, the rate case and the
-release simulations, and packs into 89.3% of the device's LUT sites (commit
-9c090f1). It is placed legally with every engine copy inside its region,
+release simulations, and packs into 87.5% of the device's LUT sites (commit
+db2bde7). It is placed legally with every engine copy inside its region,
 but it has not been routed: router2 reaches its lowest overuse, about
-77,000 wires, in four iterations and then rises (runs/full-pnr.md,
-Section 8). Every figure below names the run record or commit it comes from.
+64,000 wires, in five iterations and then rises, with three quarters of the
+device's two-tile wires in use (runs/full-pnr.md, Section 9). Every figure
+below names the run record or commit it comes from.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
 | All units at full size: 8 link receivers, 4 packet builders, 4 triplicated micro-sequenced engines with 4,096-entry trackers, 4 port datapaths, 2 SDRAM controllers, 4 MACs, register side | `rtl/system/readout_top.v`, synthesized by `make synth` |
-| The whole design packs into the LFE5U-85F: 74,657 TRELLIS_COMB (89.3%), 43,948 flip-flops (53%), 196 DP16KD (94%), 202 I/O, 3 PLLs, on commit 9c090f1 (93.1% on cee09ee) | `runs/synthesis-pack.md`, runs/area-reduction.md, Section 5 |
+| The whole design packs into the LFE5U-85F: 73,190 TRELLIS_COMB (87.5%), 43,708 flip-flops (52%), 196 DP16KD (94%), 202 I/O, 3 PLLs, on commit db2bde7 (89.3% on 9c090f1, 93.1% on cee09ee) | `runs/synthesis-pack.md`, runs/area-reduction.md, Sections 5 and 6 |
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
 | All twelve clocks on global networks, checked in every run; in the routing run of the placed netlist the clock-only buffers are served last (`flow/route_settings.py`) | `flow/check_globals.py`, runs/full-pnr.md, Sections 5 and 7 |
-| Full design placed legally with every engine-copy cell inside its region of 9 by 41 tiles, four columns apart, in about 20 minutes per seed (seeds 20 and 21 of commit 9c090f1, 89.3%; earlier regions on seeds 4 to 6 and 8 to 13 of b5a679d) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Sections 7 and 8 |
+| Full design placed legally with every engine-copy cell inside its region of 9 by 41 tiles, four columns apart, and the engine block RAMs under their port's columns, in about 20 minutes per seed (seeds 60 and 61 of the netlist of db2bde7, 87.5%; seeds 20 and 21 of 9c090f1; earlier regions on seeds 4 to 6 and 8 to 13 of b5a679d) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Sections 7 and 8 |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model |
-| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467 and 1376e88 |
-| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467 and 1376e88, `tests/top/check_rates.py` |
-| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.8, commit 1376e88, `make fourstate` |
-| Line coverage of the RTL by the top-level short case: 93.4% (3,064 of 3,279 lines) | `runs/release-checks.md`, Section 3.8, commit 1376e88, `make coverage` |
-| Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlist of 48085d6, `make netlist-smoke` |
+| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7 |
+| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7, `tests/top/check_rates.py` |
+| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7), `make fourstate` |
+| Line coverage of the RTL by the top-level short case: 93.5% (3,082 of 3,297 lines) | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7), `make coverage` |
+| Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlists of 48085d6 and db2bde7, `make netlist-smoke` |
 | Engine testbench written from the specification, 126 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07): 126 passed under Icarus and Verilator | `tests/unit/transport_engine_spec`, commit 2cf009d |
 | A connection reset by a double error is purged: every live tracker entry of it is freed, also behind a broken list link | engine unit testbench, 34 passed under Icarus and Verilator, commit 2cf009d |
 | Unit testbenches of every unit, Icarus; engine and MAC also Verilator | `make unit` |
 | Protocol models: message model and admission sequencer model pass, all eight seeded variants fail as they must, each under five minutes | `runs/formal-models.md`, `make model` |
 | Reference model with 127 pytest cases written from the specification | `make pytest` |
-| Three engine copies kept apart in the netlist with equal cell counts (2,882 cells each); the check rejects a netlist with two copies merged | `flow/check_tmr.py` in `make synth` |
+| Three engine copies kept apart in the netlist with equal cell counts (2,757 cells each); the check rejects a netlist with two copies merged | `flow/check_tmr.py` in `make synth` |
 | Single upsets in one engine copy under traffic, flip-flops, register files and control stores: all masked; single RAM flips corrected; double errors in table words and tracker entries reset only their connection | `tests/upset`, 37 passed, 0 failed on commit 2cf009d |
 | SDRAM read side under upsets: a lost read frame, a request with a flipped port or slot bit in the queue or while it waits, and three lost frames in a row each end with every read answered, the bad ones by one error word, and no data of another slot or port delivered as valid (7 checks that fail on the earlier RTL) | `tests/unit/sdram_controller`, 25 passed, 0 failed under Icarus and Verilator on commit 47620ac |
 | SDRAM controller with 1 KB packets: writes alone 387.0 MB/s of slot data (96.8% of the raw 400 MB/s), writes with reads 411.4 MB/s | `tests/unit/sdram_controller` on commit ca2b467 |
@@ -92,30 +93,31 @@ Section 8). Every figure below names the run record or commit it comes from.
 | Hold check of a routed netlist from the routed net delays and the fast-corner figures of the timing database, seen to fail on a database with a large hold time | `flow/check_hold.py`, `tests/flow/test_check_hold.py` |
 | Copy LUTs that the placer leaves outside their region are moved back before routing and the region check passes (1,353 to 1,602 cells at 88%, 479 in the 71% diagnostic; none since the copies are packed) | `flow/restore_regions.py`, runs/full-pnr.md, Sections 5 to 7 |
 | Generated files match their generators | `tests/flow/test_generated_files.py` |
-| Planted faults: every open row caught | `runs/planted-faults.md`, `make mutation` |
+| Planted faults: every open row caught, after every check has passed on the unchanged tree (a check that cannot run fails the run, seen on a tree without a netlist) | `runs/planted-faults.md`, `make mutation`, `tests/flow/test_mutation.py` |
 | Flow test of the full device with empty engines placed and routed: 38 clock crossings, each below its destination period | `runs/full-pnr.md`, Section 1 |
 
 ### Open
 
 | Item | Best figure and cause |
 |---|---|
-| Route of the full design | Not achieved in six attempts (runs/full-pnr.md, Sections 3 to 8). The copies are packed into their regions before placement and annealed there, and routing runs without timing weights on the placed netlist. On commit 9c090f1 (89.3%, regions of 9 by 41 tiles) router2 went from about 148,000 overused wires to 77,913 and 77,025 in four iterations (seeds 20 and 21) and then rose. The same flow on the 93.1% netlist stopped near 84,000, the 13-column regions with the force-directed packing near 119,000, and router2's search and congestion settings changed nothing. Router2's congestion report puts 80% of the overuse in the column blocks of the engine copies, whose bands are packed eight LUTs to a tile, and by net 26.5% on the copies' own nets, 24.1% on the engines' shared nets (8.5% on the voted state between the copies), 13.8% on the MACs and 9.1% on the configuration block. What limits it is the density of the copy bands with their voting and shared logic on a device that is 89% full. Next steps: fewer LUTs (the frame FIFO read pipeline, about 1,800 sites), a copy packing below eight LUTs per tile with other logic kept out of the bands, and narrower configuration and MAC crossings. No routed timing, crossing, hold or bitstream figure of the full design exists |
-| Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After the area changes of commit e7e9c0f the engine reaches 102.3 and 104.2 MHz. After placement on the full device nextpnr estimated 26.8 MHz for core_clk with the copies in their regions (seed 21, commit 9c090f1) and 37.6 MHz without regions (92.8%). Specification, Section 3.4 |
+| Route of the full design | Not achieved in seven attempts (runs/full-pnr.md, Sections 3 to 9). The copies are packed into their regions before placement, annealed there by wire length and by the nets that enter each tile, the engine block RAMs are placed under their port's columns, and routing runs without timing weights on the placed netlist. On the netlist of db2bde7 (87.5%) router2 went from about 139,000 overused wires to 64,135 and 65,087 in five iterations (seeds 60 and 61), then rose on every iteration. On 9c090f1 (89.3%) it turned near 77,000 and, run on to iteration 11, rose to about 125,000 with 18% more wires in use, so more iterations do not help. At its best iteration three quarters of the device's V02 and H02 wires are in use, and the overuse at a tile grows with the number of nets that enter it. By net 26% of the overuse falls on the copies' own nets, 23% on the engines' shared nets (the voted state between the copies alone about 8%), 14% on the MACs and 12% on the configuration block, and the centre region of each port, which the voting of its neighbours crosses, is the hottest. Placement changes (block RAM placement, placement without timing, wider gaps, the tile-input cost, seven LUTs per copy tile with blockers, the heap placer) moved the lowest overuse by a few percent or not at all, while the smaller frame FIFO (2% of the LUT sites, 328 distributed RAMs) moved it by 13%. What limits it is the wire that the design asks for. The next steps are fewer distinct nets: the remaining 770 distributed RAMs (288 in the engine copies, 208 in the link FIFO descriptor queues, 152 in the port datapaths), the configuration fan-out to the ports and MAC crossings, and the voting across each port's centre region. No routed timing, crossing, hold or bitstream figure of the full design exists |
+| Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After the area changes of commit e7e9c0f the engine reaches 102.3 and 104.2 MHz. After placement on the full device nextpnr estimated 26.2 MHz for core_clk with the copies in their regions (seed 60, netlist of db2bde7), 26.8 MHz on seed 21 of 9c090f1, and 37.6 MHz without regions (92.8%). Specification, Section 3.4 |
 | Engine throughput | Two-cycle steps take about 2.2 times the cycles per event: at the full port rate the engine keeps up with packets of 165 bytes or more on average, and unpacked 64-byte frames exceed it (Specification, Section 8.6). The sweep visits entries less often under load than with one-cycle steps, and its pass time was not measured |
-| Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. Placement estimates on the full device are below (seed 4 of aa6da29: eth_tx_clk 95.6, fe_clk 87.4, sdram_clk 96.2, RGMII receive clocks 67.7 to 90.7 MHz). No routed figure |
+| Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. The stalling read pipeline of the frame FIFO (commit 50272a2) put a new path from the transmit FIFO's stall control into the read address of its block RAM, which limits the MAC harness's eth_tx_clk to 129.8 MHz, 0.29 ns inside the real 125 MHz (seed 1 only; runs/area-reduction.md, Section 6.4). Placement estimates on the full device are below (seed 60 of the netlist of db2bde7: eth_tx_clk 92.2, fe_clk 107.5, sdram_clk 70.1, RGMII receive clocks 69.3 to 91.6 MHz). No routed figure |
 | Hold | The check exists, but no routed netlist of the full design exists to run it on |
-| Copy packing | `flow/place_copies.py` orders a copy's cells by a force-directed layout and anneals them by wire length, not by timing. The copies' own nets took 126,417 tiles of wire length on seed 21 of 9c090f1, about what the placer reached without regions, and the voting between the regions of one port crosses 4 to 26 columns (84,860 tiles) |
+| Copy packing | `flow/place_copies.py` orders a copy's cells by a force-directed layout and anneals them by wire length and by the nets entering each tile, not by timing. The copies' own nets took 126,417 tiles of wire length on seed 21 of 9c090f1, about what the placer reached without regions, and the voting between the regions of one port crosses 4 to 26 columns (84,860 tiles). The tile-input cost cut the nets entering a copy's tiles by 10% (runs/full-pnr.md, Section 9) |
 | Clock buffer order | The routing run serves the clock-only buffers last by renaming them, which relies on nextpnr handing out global networks in reverse name order. `flow/check_globals.py` fails any run in which a clock is left off the global networks |
 | Engine departures | Listed once in Specification, Section 4.11: control stores in block RAM without SECDED or scrub, free-slot queue not scrubbed, long single events for ACK walks, owner search and purge, timeouts above 15 sweeps act as 15, the broken tracker entry's own slot is lost |
 | Register block | One voter in front of the shared next-state logic, a departure from rule 2 of Specification, Section 6.1 |
+| Configuration regions | Every triplicated item, the configuration registers among them, is to be placed in three separated regions. Only the engine copies have regions. The three configuration copies are kept apart in synthesis but placed freely (Specification, Section 6.1), and no region plan for them was tried |
 | Engine commands | The engine reads a command's fields when it runs it, up to about 32,000 cycles after the request, so a register write while a command is pending can change it; Interface, Section 3.5 forbids such writes |
 | Tracker scrub under load | The sweep pass has no upper bound while the sequencer is busy, so the 10 ms coverage of the tracker is not guaranteed (Specification, Section 4.11) |
 | Link FIFO margin after a long stall | New packets rank below control records in the engine's dispatch. The stall case passes with the two-cycle engine, but the link FIFO peaks were not measured again, and a longer backlog can still overflow the link FIFOs. The top-level testbench fails on any frame lost to a full link FIFO (`runs/top-level-short.md`, Section 3) |
-| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's decoded head descriptor stays exposed until the next gap in its read pipeline, and an upset in its single buffer count can skew the released pointer by up to four words; the new decoded-word register and stage bits of the frame FIFO were not included in an upset campaign. In the SDRAM controller the per-port counts of owed reads, the sequencer's own copies of the port of a read in progress (`transfer_port`, `frame_port`, the tag pipe) and the request toggle of the crossing are unprotected, so one upset can send a frame to another port, duplicate a read or make the recovery send an error word that was not asked for. An upset in `header_length` of the port datapath between the descriptor fetch and header word 2 changes the payload word count as well as the header. The frame FIFO's descriptor queue (`async_fifo`) keeps its write and read pointers in single flip-flops, so one upset can create or lose a descriptor (found by reading the RTL). An upset in the port datapath's `buffer_slots` that makes two buffers hold one slot makes the lookup match both, and the wrong data leaves with good framing |
+| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's decoded head descriptor stays exposed until the next gap in its read pipeline, and an upset in its single buffer count can skew the released pointer by up to four words; the new decoded-word register and stage bits of the frame FIFO were not included in an upset campaign. In the SDRAM controller the per-port counts of owed reads, the sequencer's own copies of the port of a read in progress (`transfer_port`, `frame_port`, the tag pipe) and the request toggle of the crossing are unprotected, so one upset can send a frame to another port, duplicate a read or make the recovery send an error word that was not asked for. An upset in `header_length` of the port datapath between the descriptor fetch and header word 2 changes the payload word count as well as the header. The frame FIFO's descriptor queue (`async_fifo`) keeps its write and read pointers in single flip-flops, so one upset can create or lose a descriptor (found by reading the RTL). An upset in the port datapath's `buffer_slots` that makes two buffers hold one slot makes the lookup match both, and the wrong data leaves with good framing. The frame FIFO's read-ahead flags (`memory_data`, `stage_data`) are single flip-flops that set the read-ahead address, so an upset can repeat or skip one word of a frame without an ECC event, as the stage bits before them could; the stalling read pipeline was not included in an upset campaign |
 | SDRAM read recovery | A read frame lost on the SDRAM read side, or a request with bad parity, is answered with one error word once the channel's read side has been quiet for 128 core cycles (Specification, Section 3.7), so a steady stream of reads by other ports delays the answer without a fixed bound. The margin of the plain 7-bit quiet counter against an upset rests on the unit testbench, in which the other conditions never held for more than 6 cycles in a row. A spurious `frame_done` or `active` in a frame FIFO can jam the read buffer until a reset (found by reading the RTL, not simulated) |
 | Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its descriptor width limit of 41 bits is not checked at elaboration. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine. No engine bench checks the length of the probe interval: an off-by-one planted in the compare of commit e7e9c0f passed the specification bench and the port-trace comparison. The port datapath loads header word 1 from the descriptor decoder one or more cycles after the fetch, which is timed as a single cycle and is correct only because the descriptor address holds; no assertion checks it |
 | Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset. The port datapath bench fails its own checks ("packet after reset sent once", "retransmissions of held packets come from staging") with seeds 1, 3, 5 and 7 instead of its committed seed, on the RTL before and after commit 98d46fe alike, so those checks depend on the stimulus of one seed. |
-| Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run |
+| Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run. The SDRAM write buffer's scrub pass under stalls rests on the sequencer's alternation of reads and writes (about 1.5 ms per pass, an estimate), which no test checks |
 
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which is empty at present. The last run of

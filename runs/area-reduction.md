@@ -86,7 +86,7 @@ Over the twenty instances this is 1,306 sites in the counted measure and 200 fli
 | eth_mac, 4               | 2,840        | 2,701       | -139   | 3,092     | 3,066    |
 | sdram_controller, 2      | 2,756        | 2,613       | -143   | 1,846     | 1,826    |
 
-The units give 1,402 sites over the design. The full design was not synthesized or packed on commit 50272a2, so its TRELLIS_COMB figure is not known.
+The units give 1,402 sites over the design. The full design with these commits (commit db2bde7, the same RTL as 50272a2) packs into 73,190 TRELLIS_COMB sites (87.5%) and 43,708 flip-flops, against 74,657 and 43,948 before, so the packed gain is 1,467 LUT sites, more than the estimate above.
 
 ### 6.3 Tests
 
@@ -110,7 +110,7 @@ The following table gives the tests run on the tree of commit 50272a2.
 
 The frame FIFO bench gained an eighth instance without `FLUSH_ON_STALL` and checks that a held word stays unchanged on every output while `out_ready` is low, that a frame waiting in the FIFO streams at one word per read cycle, that the read-ahead flush and the scrub read in place of a word are exercised, and that a sink taking one word in two cycles finds a word in every cycle of a frame when the flush is off. Each new check was seen to fail on a changed copy of the RTL. Loading the output register in every cycle failed the held-word check, removing the flush and the scrub replacement failed the scrub and look-ahead checks under a stall, issuing only into an empty RAM output register failed the word-rate check, and the flush in the SDRAM-buffer mode failed the half-rate check.
 
-The upset campaign (`make upset`) covers the engine only and was not run. The planted-fault table has two rows on this file, both on the write side, which did not change, and both were caught. Row 2 was reported caught in 0 s although no netlist of `flow/synth.sh` existed in the clone. Its check stops on the missing file, and the runner counts that as a catch, because it never runs the check on the unchanged design.
+The upset campaign (`make upset`) covers the engine only and was not run. The planted-fault table has two rows on this file, both on the write side, which did not change, and both were caught. Row 2 was reported caught in 0 s although no netlist of `flow/synth.sh` existed in the clone. Its check stops on the missing file, and the runner counts that as a catch, because it never runs the check on the unchanged design. Commit 6e09c0b makes the runner run every check on an unchanged copy of the tree first and fail when one fails there.
 
 ### 6.4 What got worse
 

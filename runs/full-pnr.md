@@ -222,6 +222,72 @@ Two packings with room in the copy bands were tried on the same netlist, in unco
 
 The heap placer was also tried on the committed flow of 48085d6, with its default density and with `--placer-heap-beta 0.92` (seeds 30 and 31), because it spreads cells to a density limit where the static placer fills tiles to the brim. With the copies fixed it placed 35,878 cells from their constraints and finished its initial analytic placement (396,744 tiles of estimated wire length), then printed nothing for 30 minutes in its main loop on either seed, and both runs were stopped.
 
-The following picture shows the placement of seed 21 (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
+The placement picture of seed 21 was replaced by the one in Section 9.
 
-![Placement of the netlist of 9c090f1, seed 21](placement-9c090f1-seed21.png)
+
+## 9. Router2 past its turn, and the wires of the device
+
+On the machine of this run router2 takes about a minute per iteration on the full design, so the placements of seeds 20 and 21 of the netlist of 9c090f1 (the netlist of 697bef4 is the same, 74,657 TRELLIS_COMB) were routed by `flow/pnr.sh` of 697bef4 for eleven iterations instead of five or six. The following table gives the overuse.
+
+| Seed | Overused wires by iteration | Wires in use, iterations 1 and 11 |
+|------|-----------------------------|-----------------------------------|
+| 20   | 148,585, 101,884, 83,230, 77,913, 78,716, 83,964, 90,911, 100,013, then 118,894 and 129,248 at iterations 10 and 11 | 1,516,352 and 1,791,264 |
+| 21   | 147,154, 101,165, 82,335, 77,025, 77,219, 81,433, then 114,225 and 122,662 at iterations 10 and 11 | 1,513,249 and 1,781,704 |
+
+After the fourth iteration every iteration adds about 20,000 wires and ends with more overuse, so the router diverges and more time does not help. Router2's wire-type report of seed 20 at iteration 4 (`--router2-heatmap`) shows why. The following table gives the share of each type of general wire in use over the whole device.
+
+| Wire type | Wires   | In use | Overused |
+|-----------|--------:|-------:|---------:|
+| V02       | 192,000 | 77.4%  | 16,815   |
+| H02       | 191,008 | 78.1%  | 10,643   |
+| H06       | 95,504  | 71.9%  | 12,697   |
+| V06       | 96,000  | 65.6%  | 3,611    |
+| V01       | 47,500  | 73.4%  | 4,164    |
+| H01       | 68,604  | 56.0%  | 7,135    |
+| H00       | 47,000  | 66.5%  | 2,813    |
+| V00       | 47,000  | 63.4%  | 1,170    |
+| pins and tile-internal wires | 1,349,704 | 36.0% | 18,006 |
+
+Three quarters of the two-tile wires of the whole device are in use, so the design asks for more wire than the device has wherever it is dense, and not only in a few hot spots. The overuse at a tile also grows with the number of nets that enter the tile from outside (placement of seed 20, congestion at iteration 4, 10,455 logic tiles). The following table gives the mean overuse per tile by that number.
+
+| Nets entering the tile | Tiles | Mean overuse |
+|-----------------------:|------:|-------------:|
+| 0 to 7                 | 557   | 5.8          |
+| 8 to 15                | 2,589 | 7.9          |
+| 16 to 23               | 4,883 | 14.2         |
+| 24 to 31               | 2,261 | 22.8         |
+| 32 to 39               | 160   | 34.1         |
+
+The copy tiles, eight LUTs each, take 22.5 such nets on average against 17.0 for the other tiles. By column, the centre region of each port is the hottest (columns 18 to 23 and 102 to 107 carry 9.8% and 8.8% of the overuse, against 2.2 to 2.8% for each six columns of the middle of the device), because the voting between its two neighbours crosses it.
+
+Five changes were tried on the same netlist, each in an uncommitted copy of the flow of 697bef4 with the change alone, and the following table gives them. The wire length is the placer's own figure at the end of its refinement.
+
+| Seed | Change                                                   | Wire length | Overused wires by iteration |
+|------|----------------------------------------------------------|------------:|-----------------------------|
+| 20   | none                                                     | 885,215     | 148,585, 101,884, 83,230, 77,913 |
+| 21   | none                                                     | 869,882     | 147,154, 101,165, 82,335, 77,025 |
+| 40   | the 24 engine block RAMs of each port fixed under its columns | 848,515 | 147,407, 102,442, 82,821, 77,208, 78,398 |
+| 42   | as 40, placement without timing (`--no-tmdriv`)          | 860,006     | 148,095, 102,953, 83,713, 78,331, 80,007 |
+| 44   | as 40, eight columns between the copies instead of four  | 907,491     | 150,460, 105,105, 86,833, 81,665 |
+| 46   | as 40, the annealing also costs every net above 14 that enters a tile | 872,918 | 145,673, 100,640, 80,001, 73,798 |
+| 48   | as 46, above 8 at twice the weight                       | 867,406     | 144,914, 100,153, 81,136, 74,930, 75,183 |
+
+Without the change of seed 40 the placer had put port 0's tracker block RAMs as far as column 107, and the write data of the connection tables was the longest group of nets in the design (23,622 tiles over 288 nets). Fixing them cut the wire length but not the overuse. A placement without timing alone (seed 22, no block RAMs fixed) kept 18.6% of the block RAMs overlapping for over 8,000 iterations of the static placer, as at 88% in Section 5, and was stopped. The tile-input cost of seed 46 cut the nets entering the copy tiles by 10% (5,387 to 4,864 over a copy's tiles) and the lowest overuse by 4%, and a stronger cost (seed 48) cut them by 13% with no further gain. Commit b15cf6b takes the block RAM placement of seed 40 and the tile-input cost of seed 46 into `flow/place_copies.py`.
+
+Two ways of giving the copy tiles slack were also tried. With regions of 10 columns, the copies packed seven LUTs to a tile and the free LUT sites of their 3,799 tiles held by 3,848 blocker cells, which the routing run would have dropped, the static placer's strict legalisation of the other 63,026 cells ran for 32 minutes without finishing and was stopped, as with the exclusion region of Section 8. The other logic would have been about 93% dense.
+The heap placer was run once more on the flow of seed 46 (seed 52, `PLACER=heap`). This time it finished, in about 50 minutes, with a legal wire length of 889,954 after refinement, and router2 went through 145,185, 99,750, 81,763 and 76,411 overused wires, no better than the static placer.
+
+The stalling read pipeline of the frame FIFO (runs/area-reduction.md, Section 6) then took 1,467 LUT sites and 328 distributed RAMs out of the design (commit db2bde7, 73,190 TRELLIS_COMB, 87.5%). The netlist of db2bde7 was placed and routed by `flow/pnr.sh` of commit 13055c7, which holds the flow of b15cf6b. The following table gives the runs.
+
+| Seed | Wire length | Overused wires by iteration |
+|------|------------:|-----------------------------|
+| 60   | 831,186     | 139,367, 93,442, 73,548, 65,689, 64,135, 67,005, 71,484, 77,919 |
+| 61   | 826,533     | 138,851, 93,725, 73,489, 65,618, 65,087, 67,677, 72,680, 78,822 |
+
+The lowest overuse fell from about 74,000 to 64,135, more than the 2% of LUT sites suggests. Both runs turned after the fifth iteration and were stopped after the eighth. Router2's wire-type report of seed 60 at iteration 4 still shows 74.5% of the V02 and 76.0% of the H02 wires in use over the device, and by net 26.0% of the overuse falls on the copies' own nets, 23.0% on the engines' shared nets, 14.4% on the MACs and 11.6% on the configuration block. After placement nextpnr estimated core_clk at 26.2 MHz, eth_tx_clk 92.2, sdram_clk 70.1, fe_clk 107.5 (met), the RGMII receive clocks 69.3 to 91.6 and reg_clk 107.0 MHz (met).
+
+No run routed the design, so no routed timing, hold, crossing or bitstream figure exists. The two-tile wires are three quarters used across the device at the router's best iteration, and each placement change of this section moved the lowest overuse by a few percent, while the smaller frame FIFO, 2% of the LUT sites and 328 distributed RAMs, moved it by 13%. What the router needs is less wire: the remaining 770 distributed RAMs (288 in the engine copies, 208 in the link FIFOs' descriptor queues, 152 in the port datapaths), the configuration block's fan-out to the ports, and the voting that crosses each port's centre region are where the demand is, and none of them was changed here.
+
+The following picture shows the placement of seed 60 (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow, the engine's under the columns of its copies).
+
+![Placement of the netlist of db2bde7, seed 60](placement-db2bde7-seed60.png)

@@ -221,6 +221,13 @@ engine copy, port datapath and link receiver. `make fourstate` passed with 13
 checks and no failure in 701 s, and `make coverage` gave 3,064 of 3,279
 lines, 93.4%.
 
+### 3.9 Repeat on commit 13055c7
+
+Both checks ran again in the working tree of commit 13055c7, whose RTL is
+that of db2bde7 with the stalling read pipeline of the frame FIFO.
+`make fourstate` passed with 13 checks and no failure in 488 s, and
+`make coverage` gave 3,082 of 3,297 lines, 93.5%.
+
 ## 4. Netlist smoke test
 
 `make netlist-smoke` runs `tests/netlist/run_netlist.sh` on the netlist of
@@ -248,6 +255,7 @@ gives the runs.
 | 262d30e           | 33 passed, 0 failed  | 573 s   | 169 s |
 | ca2b467           | 33 passed, 0 failed  | 685 s   | 243 s |
 | 48085d6 (netlist), 786dc06 (model) | 34 passed, 0 failed | 596 s | 196 s |
+| db2bde7 (netlist), 13055c7 (model) | 34 passed, 0 failed | 465 s | 147 s |
 
 The run on 7cc5222 includes the link overflow check of the testbench, hence one more check. From commit d8a4c3c the port datapath writes its scrub corrections back through the read port of the staging RAM, and the first run on that netlist stopped at the model's check for writes on port B, which it did not model. The model now writes either port of a RAM of 9 or 18 bits, half word by half word, because two 9-bit writes in one cycle may fall into the two halves of one stored word, and a first version that wrote whole words failed the RAM check for that reason. The RAM check design has the staging RAM's shape, and a copy of the model without port B writes must fail it (3,540 passed, 2,457 failed), which makes the one more check of the last run. On b8892f2 the engine traces and delivery logs were identical, cycle for
 cycle, to an RTL run with the same stimulus. The generated evaluation code is

@@ -114,7 +114,7 @@ With the two-cycle micro-steps of commit 2cf009d the engine takes about 2.2 time
 | stall      | 43 passed, 0 failed  | 960 frames in 901 packets, no frame lost to a full link FIFO |
 | rate       | 44 passed, 0 failed  | offered 317.2 MB/s, delivered 316.1 MB/s (79.0 to 79.1 MB/s per port) |
 
-On commit 166d435, which registers the frame FIFO's decoded word and forms the datapath's last-word index from the registered length, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 316.1 of 317.2 MB/s delivered) passed again with no failure. On commit ca2b467, with the SDRAM request parity and read recovery, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 316.1 of 317.2 MB/s delivered) passed again with no failure. On commit 1376e88, with the smaller engine copy, port datapath and link receiver, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 79.0 to 79.1 MB/s delivered per port, 316.1 of 317.2 MB/s) passed again with no failure, in 230, 165, 270 and 925 s of simulation. The full case was not run again on any of these RTLs.
+On commit 166d435, which registers the frame FIFO's decoded word and forms the datapath's last-word index from the registered length, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 316.1 of 317.2 MB/s delivered) passed again with no failure. On commit ca2b467, with the SDRAM request parity and read recovery, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 316.1 of 317.2 MB/s delivered) passed again with no failure. On commit 1376e88, with the smaller engine copy, port datapath and link receiver, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 79.0 to 79.1 MB/s delivered per port, 316.1 of 317.2 MB/s) passed again with no failure, in 230, 165, 270 and 925 s of simulation. On the RTL of commit db2bde7, with the stalling read pipeline of the frame FIFO, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 79.0 to 79.1 MB/s delivered per port, 316.1 of 317.2 MB/s) passed again with no failure, in 289, 255, 344 and 972 s of wall time in the working tree of commit 13055c7. The full case was not run again on any of these RTLs.
 
 ## 6. Not run
 
