@@ -16,7 +16,7 @@ cd "$root"
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
 
 stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/place_copies.py flow/tmr_regions.py flow/check_regions.py flow/restore_regions.py flow/route_clocks.py flow/preroute.py \
-        flow/pnr.sh flow/route_settings.py flow/timing_summary.py flow/check_crossings.py flow/check_hold.py flow/check_globals.py | sha256sum | cut -c1-16)
+        flow/pnr.sh flow/route_settings.py flow/route_watch.py flow/timing_summary.py flow/check_crossings.py flow/check_hold.py flow/check_globals.py | sha256sum | cut -c1-16)
 stamp="$stamp $seed ${PLACER:-static} $*"
 if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr seed $seed: up to date"
@@ -25,7 +25,7 @@ if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp
     exit
 fi
 rm -f "$build/stamp" "$build/timing.txt" "$build/report.json" "$build/readout_top.config" "$build/readout_top.bit" \
-      "$build/routed.json" "$build/copy_placement.txt" "$build/placed.json" "$build/placed_route.json" "$build/regions.txt" "$build/restore.txt" "$build/placement.txt"
+      "$build/routed.json" "$build/copy_placement.txt" "$build/placed.json" "$build/placed_route.json" "$build/regions.txt" "$build/restore.txt" "$build/placement.txt" "$build/route_watch.txt"
 
 # placement
 # Placement is timing-driven. The placed netlist is written with its
@@ -51,7 +51,8 @@ timeout "${PLACE_LIMIT:-4h}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 # core clock far from closure most core arcs are there, and the timing-driven
 # router diverged in every earlier run. Routing is therefore run without
 # timing weights, and the routed timing is still reported in full. Router2
-# has no iteration limit of its own, so each run is given a time limit.
+# has no iteration limit of its own, so each run is given a time limit, and
+# flow/route_watch.py stops a run whose overuse has turned upwards.
 python3 flow/route_settings.py "$build/placed.json" "$build/placed_route.json"
 REGION_REPORT=$build/regions.txt RESTORE_REPORT=$build/restore.txt PLACEMENT_DUMP=$build/placement.txt \
 timeout "${ROUTE_LIMIT:-8h}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
@@ -64,11 +65,23 @@ timeout "${ROUTE_LIMIT:-8h}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --textcfg "$build/readout_top.config" \
     --write "$build/routed.json" \
     --log "$build/nextpnr.log" \
-    > /dev/null 2>&1 || status=$?
+    > /dev/null 2>&1 &
+route_pid=$!
+python3 flow/route_watch.py "$build/nextpnr.log" "$route_pid" > "$build/route_watch.txt" &
+watch_pid=$!
+wait "$route_pid" || status=$?
+kill "$watch_pid" 2> /dev/null || true
+wait "$watch_pid" 2> /dev/null || true
 
 grep -q "RESULT PASS" "$build/regions.txt" || { tail -5 "$build/regions.txt"; echo "pnr seed $seed: region check failed"; exit 1; }
 python3 flow/check_globals.py "$build/nextpnr.log" > "$build/globals.txt" \
     || { cat "$build/globals.txt"; echo "pnr seed $seed: clock left off the primary clocks"; exit 1; }
+if grep -q "RESULT DIVERGED" "$build/route_watch.txt"; then
+    grep "iter=" "$build/nextpnr.log" | tail -8
+    cat "$build/route_watch.txt"
+    echo "pnr seed $seed: routing diverged"
+    exit 1
+fi
 [ "$status" -ne 124 ] || { grep "iter=" "$build/nextpnr.log" | tail -5; echo "pnr seed $seed: routing not finished within ${ROUTE_LIMIT:-8h}"; exit 1; }
 [ -f "$build/report.json" ] || { tail -40 "$build/nextpnr.log"; echo "pnr seed $seed: no report"; exit 1; }
 

@@ -37,7 +37,7 @@ a listed test that passes fails the run until the list is updated.
 |---|---|
 | `make model` | Murphi models (Debian's rumur), each against its expected result, five minutes at most each |
 | `make area` | synthesized size of every unit, hierarchy kept |
-| `make pnr SEED=n` | place the full design for one seed with the engine copies packed into their regions, then route and pack it in a second nextpnr run (placement 4 hours and routing 8 hours at most) |
+| `make pnr SEED=n` | place the full design for one seed with the engine copies packed into their regions, then route and pack it in a second nextpnr run (placement 4 hours and routing 8 hours at most; routing stops and fails once router2's overuse has stayed above its lowest for four iterations and exceeds it by a quarter) |
 | `make seeds` | seeds 1 to 4 side by side |
 | `make fourstate` | the top level under Icarus after every reset, failing on any unknown output |
 | `make coverage` | line coverage of the RTL by the top-level short case, at least 90% |
