@@ -289,6 +289,12 @@ The lowest overuse fell from about 74,000 to 64,135, more than the 2% of LUT sit
 No run routed the design, so no routed timing, hold, crossing or bitstream figure exists. The two-tile wires are three quarters used across the device at the router's best iteration, and each placement change of this section moved the lowest overuse by a few percent, while the smaller frame FIFO, 2% of the LUT sites and 328 distributed RAMs, moved it by 13%. What the router needs is less wire: the remaining 770 distributed RAMs (288 in the engine copies, 208 in the link FIFOs' descriptor queues, 152 in the port datapaths), the configuration block's fan-out to the ports, and the voting that crosses each port's centre region are where the demand is, and none of them was changed here.
 
 A run that turns like these would hold its core for the whole routing limit of eight hours, so `flow/route_watch.py`, started beside the routing run by `flow/pnr.sh`, stops it once the overuse has stayed above its lowest value for four iterations and exceeds it by 25%, and the run then fails with `routing diverged`. On the logs of seed 60 and of seed 46 (run on to iteration 19, 168,280 overused wires) it reports `RESULT DIVERGED`, and on a log that falls to zero with a bump on the way it does not (`tests/flow/test_route_watch.py`).
+`make pnr` of commit 1174fb6 on seeds 62 and 63 went through 138,390, 93,334, 72,739, 65,360, 64,116, 66,321, 70,732, 76,475 and 83,366 overused wires (seed 62) and 140,056, 94,882, 74,460, 67,445, 66,748, 69,641, 74,830, 81,748 and 88,501 (seed 63), and both ended after the ninth iteration with
+
+    RESULT DIVERGED: lowest overuse 64116 at iteration 5, 83366 at iteration 9
+    pnr seed 62: routing diverged
+
+in about half an hour each, placement included.
 
 The following picture shows the placement of seed 60 (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow, the engine's under the columns of its copies).
 
