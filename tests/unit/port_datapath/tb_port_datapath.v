@@ -161,11 +161,40 @@ module tb_port_datapath;
         end
     endfunction
 
-    reg [31:0] rng_source = 32'h1234_5678;
-    reg [31:0] rng_engine = 32'h9E37_79B9;
-    reg [31:0] rng_release = 32'h85EB_CA6B;
-    reg [31:0] rng_sdram = 32'hC2B2_AE35;
-    reg [31:0] rng_mac = 32'h27D4_EB2F;
+    reg [31:0] rng_source;
+    reg [31:0] rng_engine;
+    reg [31:0] rng_release;
+    reg [31:0] rng_sdram;
+    reg [31:0] rng_mac;
+    integer    seed;
+
+    // Seed 0 is the committed stimulus. The states are set here and not in
+    // their declarations, because the order of the two at time zero is free.
+    initial begin
+        rng_source  = 32'h1234_5678;
+        rng_engine  = 32'h9E37_79B9;
+        rng_release = 32'h85EB_CA6B;
+        rng_sdram   = 32'hC2B2_AE35;
+        rng_mac     = 32'h27D4_EB2F;
+        seed        = 0;
+
+        if ($value$plusargs("seed=%d", seed)) begin
+            if (seed != 0) begin
+                rng_source  = xorshift(rng_source ^ (seed * 32'h9E37_79B9));
+                rng_engine  = xorshift(rng_engine ^ (seed * 32'h85EB_CA6B));
+                rng_release = xorshift(rng_release ^ (seed * 32'hC2B2_AE35));
+                rng_sdram   = xorshift(rng_sdram ^ (seed * 32'h27D4_EB2F));
+                rng_mac     = xorshift(rng_mac ^ (seed * 32'h1656_67B1));
+            end
+
+            // xorshift never leaves a state of zero
+            if (rng_source == 0 || rng_engine == 0 || rng_release == 0 || rng_sdram == 0 || rng_mac == 0) begin
+                $display("seed %0d gives a random state of zero", seed);
+                $finish;
+            end
+            $display("seed %0d", seed);
+        end
+    end
 
     // ========================================================================
     // Packets, connections and slots
