@@ -415,6 +415,19 @@ module tb_port_datapath;
     reg [31:0] pick;
     reg        last;
 
+    // a read of the slot is queued in the SDRAM model
+    function read_waiting;
+        input integer slot;
+        integer channel, entry;
+        begin
+            read_waiting = 1'b0;
+            for (channel = 0; channel < 2; channel = channel + 1)
+                for (entry = read_head[channel]; entry < read_tail[channel]; entry = entry + 1)
+                    if (read_queue[channel * 8 + entry % 8] == slot)
+                        read_waiting = 1'b1;
+        end
+    endfunction
+
     // ========================================================================
     // Models, one clocked block so that their updates are ordered
     // ========================================================================
@@ -714,8 +727,15 @@ module tb_port_datapath;
                     end else if (sd_wr_last)
                         write_active[c] = 0;
                 end
+            // The last word of a copy waits for the second send of its slot, so the
+            // buffer is still held when the early retransmission is looked up. A read
+            // request for the slot ends the wait, so that a wrong read cannot deadlock.
             rng_sdram = xorshift(rng_sdram);
-            sd_wr_ready <= {rng_sdram[7:0] % 100 < sdram_rate, rng_sdram[15:8] % 100 < sdram_rate};
+            for (c = 0; c < 2; c = c + 1)
+                sd_wr_ready[c] <= rng_sdram[8*(1-c) +: 8] % 100 < sdram_rate &&
+                                  !(retransmit_early && write_active[c] && write_id[c] >= 0 &&
+                                    write_word[c] == words_of(packet_length[write_id[c]]) - 1 &&
+                                    slot_sends[write_slot[c]] < 2 && !read_waiting(write_slot[c]));
 
             // ---------------- SDRAM: read requests ----------------
             for (c = 0; c < 2; c = c + 1)
@@ -724,6 +744,7 @@ module tb_port_datapath;
                     if (k < 0)
                         fail("SDRAM read of a slot or channel without a packet");
                     else begin
+                        check(write_pending[k] == 0, "no SDRAM read of a packet still held in staging");
                         read_queue[c * 8 + read_tail[c] % 8] = k;
                         read_tail[c] = read_tail[c] + 1;
                     end
@@ -1175,6 +1196,8 @@ module tb_port_datapath;
         sdram_rate = 80;
         check(early_retransmissions > 0 && retransmissions_sent - retx_before == early_retransmissions,
               "retransmissions before the SDRAM copy ends");
+        $display("  %0d retransmissions before the SDRAM copy ends, %0d SDRAM reads",
+                 early_retransmissions, sdram_reads - reads_before);
         check(sdram_reads == reads_before, "retransmissions of held packets come from staging");
 
         // ---------------- uncorrectable SDRAM read ----------------
@@ -1290,6 +1313,8 @@ module tb_port_datapath;
         present_at_reset = 1;
         source_budget = 1;
         probes_wanted = 0;
+        // the engine accepts the packet after reset, so one send of it is due
+        drop_rate = 0;
         core_rst = 1'b1;
         wait_cycles(4);
         @(posedge core_clk);
@@ -1303,6 +1328,7 @@ module tb_port_datapath;
 
         source_budget = 60;
         probes_wanted = 2;
+        drop_rate = 10;
         drain("drain after reset traffic");
 
         for (m = 0; m < SLOTS; m = m + 1)
