@@ -34,3 +34,38 @@ The CI run on a clean clone of b3e7b75 missed row 6: its check, the common smoke
 | 6   | common, then common_fifo            | caught (common_fifo failed, 69 s) |
 
 That the frame FIFO bench does not catch row 4 (a discard cleared on any write) and the smoke bench does not catch row 6 is a weakness of each bench taken alone.
+
+## 5. Port datapath bench on other seeds
+
+The port datapath bench takes its stimulus seed from `+seed=N`, and seed 0 is the committed stimulus. On the RTL of commit 5f5af5e, which this section leaves unchanged, the bench as it was failed 11 of seeds 1 to 40. "Retransmissions of held packets come from staging" failed on seeds 1, 4, 5, 15, 24, 25, 30 and 36, and "packet after reset sent once" on seeds 9, 15, 16, 30 and 34. Both were faults of the bench.
+
+The early retransmission is queued when the first send is done while the slot's SDRAM copy is still running. It then waits in the release queue behind earlier first sends, and the copy can end before it reaches the head. The buffer is then sent and copied and is freed (Specification, Section 3.6), so the lookup misses it and the packet is read from SDRAM, as specified. The trace of seed 1 shows this for slot 718.
+
+```
+cycle 14170  release of slot 718, retransmission
+cycle 14191  last SDRAM write word of slot 718
+cycle 14246  lookup of slot 718, not found
+cycle 14258  SDRAM read request of slot 718
+```
+
+In that phase the SDRAM model now holds the last word of each copy until the slot's second send is done or a read of the slot is requested, so the buffer is still held at the lookup. A new check fails any SDRAM read request for a slot whose copy has not ended, because its buffer cannot have been freed. With the hold taken out, seeds 1, 4, 5, 15, 24, 25, 30 and 36 read 1 to 3 of their 4 early retransmissions from SDRAM and the new check did not fire once, so the RTL chose as specified.
+
+The packet held on the builder port across the reset in mid-traffic was dropped by the engine model, which still had the 10% drop rate of the traffic before the reset, and no send of it was due. The engine model now accepts that packet.
+
+The following table gives the bench before and after the fix on the same RTL.
+
+| Bench  | Seeds   | Passed | Failed | Early retransmissions from staging |
+|--------|---------|--------|--------|------------------------------------|
+| before | 0 to 40 | 30     | 11     | 1 to 4 of 4                        |
+| after  | 0 to 64 | 65     | 0      | 4 of 4 on every seed               |
+
+Two faults were planted by hand in a copy of the RTL and run with `tests/run_unit.sh port_datapath icarus` on seeds 0 and 15. The following table gives the result.
+
+| Planted fault                                                          | Result on seed 0                                                                                                 |
+|------------------------------------------------------------------------|------------------------------------------------------------------------------------------------------------------|
+| the lookup skips a sent buffer whose copy is running (`slot_match & ~sent`) | "no SDRAM read of a packet still held in staging" 4 times and "retransmissions of held packets come from staging", 1616 passed, 5 failed |
+| no done for a send from staging                                        | "packet after reset sent once" among 75 failures, 945 passed                                                      |
+
+Seed 15 gave the same failures. No single-line fault was found that loses only the packet after a reset in mid-traffic, because every reset value of the datapath also sets its state after power-up, so the second fault fails most checks of the bench.
+
+`tests/run_unit.sh` now runs the bench once per seed listed in the unit's seeds file (or in `UNIT_SEEDS`), and each run must pass and show its seed. The port datapath runs seeds 0 and 15, in 12.6 s instead of 7.5 s. The bench was not run under Verilator, which the unit stage does not use for it.
