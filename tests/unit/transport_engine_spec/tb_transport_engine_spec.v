@@ -15,6 +15,9 @@ module tb_transport_engine_spec;
     localparam PROBE_UNITS  = 16;
     localparam PROBE_CYCLES = PROBE_UNITS * 256;
     localparam TABLE_PASS   = 16384;
+    localparam PROBE_LONG_UNITS  = 64;
+    localparam PROBE_LONG_CYCLES = PROBE_LONG_UNITS * 256;
+    localparam PROBE_SPREAD      = 3;
     localparam DOWN_GRACE   = 32;     // releases already in flight when the port drops
     localparam LOG_SIZE     = 32768;
     localparam QUIET        = 400;
@@ -98,8 +101,11 @@ module tb_transport_engine_spec;
         .rd_error_valid (rd_error_valid), .rd_error_slot (rd_error_slot)
     );
 
+    // The tick is held high only to measure the probe interval, so that a
+    // connection is visited many times in one interval.
+    reg scrub_continuous = 1'b0;
     always @(posedge clk)
-        scrub_tick <= (cycle % 64) == 63;
+        scrub_tick <= scrub_continuous || (cycle % 64) == 63;
 
     // ========================================================================
     // Results
@@ -1164,6 +1170,9 @@ module tb_transport_engine_spec;
     reg  [11:0] slot_a, slot_b, lost_slot, acked_slot;
     reg         seen [0:4095];
     reg         flag;
+    integer     probed_at, probed_before, probed_conn, burst, burst_size, burst_start, burst_gap;
+    integer     burst_length, spacing_min, spacing_max, complete_bursts, broken_bursts, probe_group;
+    reg         in_burst [0:255];
 
     initial begin
         config_word = {6'd0, 16'd0, 4'd2};
@@ -1645,6 +1654,87 @@ module tb_transport_engine_spec;
         check(accepted(n2) && first_releases[71] == base + 1, "read_error_leaves_other_connections");
         open_conn(8'd70, 16'h0701, 1'b0, 13'd4, 16'd4, 16'd4, 1'b1, result);
         check(result == 2'd0, "read_error_connection_reopens");
+
+        // ====================================================================
+        // Probe interval length
+        // ====================================================================
+        // Every third connection is left OPENING and the tick is held high,
+        // so a table pass is far shorter than the interval. Each interval
+        // then starts a burst of one PROBE per connection of the group.
+        $display("probe interval length from cycle %0d", cycle);
+        close_all;
+        set_config(6'd0, PROBE_LONG_UNITS, 4'd2);
+        scrub_continuous = 1'b1;
+        first = probe_count;
+        probe_group = 0;
+        for (n0 = 0; n0 < 256; n0 = n0 + PROBE_SPREAD) begin
+            open_conn(n0, 16'h0900 + n0, 1'b0, 13'd4, 16'd4, 16'd4, 1'b0, result);
+            probe_group = probe_group + 1;
+        end
+        idle(4 * PROBE_LONG_CYCLES + PROBE_LONG_CYCLES / 4);
+        scrub_continuous = 1'b0;
+        last = probe_count;
+
+        // bursts split at silences of a quarter interval
+        burst = -1;
+        burst_size = 0;
+        burst_start = 0;
+        burst_gap = 0;
+        burst_length = 0;
+        spacing_min = 1 << 30;
+        spacing_max = 0;
+        complete_bursts = 0;
+        broken_bursts = 0;
+        probed_before = 0;
+        for (position = first; position < last; position = position + 1) begin
+            probed_at = probe_at_log[position % LOG_SIZE];
+            probed_conn = probe_conn_log[position % LOG_SIZE];
+
+            // The first burst holds the PROBEs of the opens and is skipped.
+            if (position == first || probed_at - probed_before > PROBE_LONG_CYCLES / 4) begin
+                if (burst >= 1) begin
+                    if (burst_size == probe_group)
+                        complete_bursts = complete_bursts + 1;
+                    else
+                        broken_bursts = broken_bursts + 1;
+                    if (probed_at - burst_start < spacing_min) spacing_min = probed_at - burst_start;
+                    if (probed_at - burst_start > spacing_max) spacing_max = probed_at - burst_start;
+                end
+                burst = burst + 1;
+                burst_size = 0;
+                burst_start = probed_at;
+                for (n0 = 0; n0 < 256; n0 = n0 + 1)
+                    in_burst[n0] = 1'b0;
+            end else if (burst >= 1) begin
+                if (probed_at - probed_before > burst_gap) burst_gap = probed_at - probed_before;
+                if (probed_at - burst_start > burst_length) burst_length = probed_at - burst_start;
+            end
+
+            // a repeat or a connection outside the group spoils the count
+            if (probed_conn % PROBE_SPREAD == 0 && !in_burst[probed_conn])
+                burst_size = burst_size + 1;
+            else
+                burst_size = burst_size + 256;
+            in_burst[probed_conn] = 1'b1;
+            probed_before = probed_at;
+        end
+        $display("probe interval: %0d bursts of up to %0d cycles, starts %0d to %0d cycles apart for %0d, largest gap %0d",
+                 burst + 1, burst_length, spacing_min, spacing_max, PROBE_LONG_CYCLES, burst_gap);
+
+        // A burst starts in the first slot of a group connection in its
+        // interval, so less than one gap late. Starts one unit off move by
+        // 256 cycles, which the bounds catch while the gap is below 128.
+        check(burst >= 3 && burst_gap > 0 && burst_gap < 128, "probe_interval_resolved_to_half_a_unit");
+        check(complete_bursts >= 2 && broken_bursts == 0, "probe_once_per_connection_per_interval");
+        check(burst >= 3 && spacing_min >= PROBE_LONG_CYCLES - burst_gap, "probe_interval_not_shorter_than_set");
+        check(burst >= 3 && spacing_max <= PROBE_LONG_CYCLES + burst_gap, "probe_interval_not_longer_than_set");
+
+        // Later sections reopen some of these connections, and their PROBE
+        // gaps must not reach back to this section.
+        for (n0 = 0; n0 < 256; n0 = n0 + PROBE_SPREAD) begin
+            probe_last[n0]   = -1;
+            probe_before[n0] = -1;
+        end
 
         // ====================================================================
         // Reset of one copy under traffic
