@@ -1173,6 +1173,9 @@ module tb_transport_engine_spec;
     integer     probed_at, probed_before, probed_conn, burst, burst_size, burst_start, burst_gap;
     integer     burst_length, spacing_min, spacing_max, complete_bursts, broken_bursts, probe_group;
     reg         in_burst [0:255];
+    integer     probes_in_window   [0:255];
+    integer     probe_in_window_at [0:255];
+    integer     fewest_at_zero, zero_gap;
 
     initial begin
         config_word = {6'd0, 16'd0, 4'd2};
@@ -1672,7 +1675,6 @@ module tb_transport_engine_spec;
             probe_group = probe_group + 1;
         end
         idle(4 * PROBE_LONG_CYCLES + PROBE_LONG_CYCLES / 4);
-        scrub_continuous = 1'b0;
         last = probe_count;
 
         // bursts split at silences of a quarter interval
@@ -1728,6 +1730,35 @@ module tb_transport_engine_spec;
         check(complete_bursts >= 2 && broken_bursts == 0, "probe_once_per_connection_per_interval");
         check(burst >= 3 && spacing_min >= PROBE_LONG_CYCLES - burst_gap, "probe_interval_not_shorter_than_set");
         check(burst >= 3 && spacing_max <= PROBE_LONG_CYCLES + burst_gap, "probe_interval_not_longer_than_set");
+
+        // A register of 0 acts as 1. Only a count taken as 32 units or more
+        // is caught, because every scrub slot sends a PROBE while the
+        // interval is shorter than a pass.
+        set_config(6'd0, 16'd0, 4'd2);
+        first = probe_count;
+        idle(2 * PROBE_LONG_CYCLES);
+        scrub_continuous = 1'b0;
+        for (n0 = 0; n0 < 256; n0 = n0 + 1) begin
+            probes_in_window[n0] = 0;
+            probe_in_window_at[n0] = -1;
+        end
+        zero_gap = 0;
+        for (position = first; position < probe_count; position = position + 1) begin
+            probed_at = probe_at_log[position % LOG_SIZE];
+            probed_conn = probe_conn_log[position % LOG_SIZE];
+            if (probe_in_window_at[probed_conn] >= 0 && probed_at - probe_in_window_at[probed_conn] > zero_gap)
+                zero_gap = probed_at - probe_in_window_at[probed_conn];
+            probe_in_window_at[probed_conn] = probed_at;
+            probes_in_window[probed_conn] = probes_in_window[probed_conn] + 1;
+        end
+        fewest_at_zero = 1 << 30;
+        for (n0 = 0; n0 < 256; n0 = n0 + PROBE_SPREAD)
+            if (probes_in_window[n0] < fewest_at_zero)
+                fewest_at_zero = probes_in_window[n0];
+        $display("probe interval of 0: at least %0d PROBEs per connection in %0d cycles, largest gap %0d",
+                 fewest_at_zero, 2 * PROBE_LONG_CYCLES, zero_gap);
+        check(fewest_at_zero >= 3 && zero_gap < PROBE_LONG_CYCLES / 2, "probe_interval_zero_keeps_probing");
+        set_config(6'd0, PROBE_UNITS, 4'd2);
 
         // Later sections reopen some of these connections, and their PROBE
         // gaps must not reach back to this section.
