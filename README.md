@@ -120,9 +120,10 @@ below names the run record or commit it comes from.
 | Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run. The SDRAM write buffer's scrub pass under stalls rests on the sequencer's alternation of reads and writes (about 1.5 ms per pass, an estimate), which no test checks |
 
 The known misses that CI runs and reports without failing are listed in
-`tests/known_misses.txt`, which is empty at present. The last run of
-`bash .ci/run` on a clean clone of commit 1376e88 with an empty home folder
-passed 8 of 8 stages in 17 minutes (lint 18 s, pytest 90 s, unit 348 s, top
-169 s, upset 118 s, synthesis 743 s beside them, pack 19 s, planted faults
-229 s), on eight cores while the four-state run and line coverage ran on the
-others. Its pack gave 74,657 TRELLIS_COMB sites.
+`tests/known_misses.txt`, which is empty at present. The last completed run of
+`bash .ci/run` on a clean clone with an empty home folder, of commit
+5f5af5e, passed 8 of 8 stages in 9.5 minutes (lint 8 s, pytest 42 s, unit
+147 s, top 110 s, upset 92 s, synthesis 399 s beside them, pack 12 s,
+planted faults 156 s). The later commits add the divergence watch, the
+seeded datapath bench and the probe interval checks, and their run was
+started but its result is not recorded here.
