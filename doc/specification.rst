@@ -1238,7 +1238,10 @@ the shared RAMs, and they are not voted, because an upset there spoils one
 step of one copy and is outvoted. Each copy fetches from its own control
 store at the vote of the three copies' fetch addresses, and a copy in reset
 fetches word 0. Each copy registers its RAM write request before the voter in
-``transport_engine``, so the voter still feeds the RAM directly.
+``transport_engine``, so the voter still feeds the RAM directly. The write data
+is the copy's register-file word in hand, which stays unchanged in the cycle
+in which the write lands and is loaded with the swept word for a sweep
+write-back and with zero for a rebuild write.
 Register-file writes take the vote of the three copies' enables, word, lane
 and arithmetic result, and a word loaded from a RAM comes from the copy's own
 decoder, because every copy decodes the same held codeword. The queues are
@@ -1246,8 +1249,12 @@ written from voted state or from shared inputs. Each copy has its own adder,
 which the netlist check counts with the copy's cells. RAM requests and the
 outputs to the datapath are voted in ``transport_engine``, and write data is
 encoded after the vote with no register in between. The response, release
-and probe outputs are slices of one word of each copy (the entry in hand with
-the connection and class), so one voter serves all three. An upset in a copy's
+and probe outputs are slices of the same register-file word as the write
+data, so one voter serves all three and the RAM writes. Their connection and
+class, the pointers and data of the free-slot queue and the read select are
+fields of the voted state, and ``transport_engine`` votes them straight from
+the three copies' state registers. Outside its valid cycles an output word
+can carry a swept word or zero. An upset in a copy's
 register file or queues is outvoted and remains until that word is written
 again. The two held read words after the RAMs are single registers, and an
 upset there is a single error of the codeword, which every copy corrects. The

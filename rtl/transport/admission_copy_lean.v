@@ -59,13 +59,8 @@ module admission_copy_lean #(
     output wire                        table_wr,
     output wire                        tracker_wr,
     output wire [11:0]                 wr_addr,
-    output wire [63:0]                 wr_data,
     output wire                        free_rd,
-    output wire [11:0]                 free_raddr,
     output wire                        free_wr,
-    output wire [11:0]                 free_waddr,
-    output wire [11:0]                 free_wdata,
-    output wire                        read_tracker,
 
     // outputs, voted outside
     output wire                        new_take,
@@ -73,7 +68,7 @@ module admission_copy_lean #(
     output wire                        resp_valid,
     output wire                        rel_valid,
     output wire                        probe_valid,
-    output wire [72:0]                 out_word,
+    output wire [63:0]                 out_word,
     output wire                        cmd_done,
     output wire [1:0]                  cmd_result,
     output wire [4:0]                  ev_code,
@@ -104,11 +99,11 @@ module admission_copy_lean #(
     wire [11:0] sweep_ptr, rderr_slot;
     wire [3:0]  epoch, scrub_pass;
 
-    assign {pc, pc_step, ret_pc, acc, conn, klass, ctype, kind, flags, chunk, blocked, derr, serr, ready,
-            free_head, free_tail, done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd,
+    assign {pc, pc_step, ret_pc, ctype, kind, flags, chunk, blocked, derr, serr, ready,
+            done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd,
             sweep_ptr, phase, sweep_pipe, epoch, prescale, interval, probe_epoch,
-            scrub_pending, scrub_ptr, scrub_pass, cmd_pending, rderr_pending, rderr_slot, linger, read_last,
-            wrote, sweep_held, read_pipe} = voted;
+            scrub_pending, scrub_ptr, scrub_pass, cmd_pending, rderr_pending, rderr_slot, linger,
+            wrote, sweep_held, read_pipe, free_head, free_tail, acc, conn, klass, read_last} = voted;
 
     reg [8:0]  pc_next, pc_step_next, ret_next;
     reg [15:0] acc_next, flags_next, interval_next;
@@ -423,20 +418,14 @@ module admission_copy_lean #(
             default:   settled = 1'b0;
         endcase
 
-    // retry count of a RETRY step
-    wire [2:0] retry_read = operand_read[15:13];
-    wire       retry_room_read = {1'b0, retry_read} < cfg[`CFG_RETRY] && retry_read != 3'd7;
-    wire [2:0] retry_next_read = retry_room_read ? retry_read + 3'd1 : retry_read;
-
     // ========================================================================
     // Operand registers
     // ========================================================================
     // Loaded in every operand cycle from voted state and the held control
     // word, so they need no voter. An upset here spoils one step of one copy.
-    reg [15:0] operand, lane_value, adder_x, adder_y;
-    reg [2:0]  retry_next;
-    reg        adder_in, settled_q, expect_q, expect_true, split_q;
+    reg [15:0] operand, adder_x, adder_y;
     reg [63:0] rf;
+    reg        adder_in, settled_q, expect_q, expect_true, split_q;
     reg [8:0]  jump_q, fall_q, return_q, jump_step_q, fall_step_q;
     reg [1:0]  entry_kind_q;
     reg [2:0]  source_q;
@@ -444,12 +433,9 @@ module admission_copy_lean #(
     always @(posedge clk)
         if (operand_cycle) begin
             operand        <= operand_read;
-            retry_next     <= retry_next_read;
-            lane_value     <= lane_read;
             adder_x        <= adder_x_read;
             adder_y        <= adder_y_read;
             adder_in       <= adder_in_read;
-            rf             <= rf_read;
             settled_q      <= settled;
             jump_q         <= jump;
             fall_q         <= fall;
@@ -482,7 +468,7 @@ module admission_copy_lean #(
         case (u_op)
             OP_TOPSET: result[15] = 1'b1;
             OP_SETST:  {result[15:13], result[3:0]} = {u_st, epoch};
-            OP_RETRY:  result[15:13] = retry_next;
+            OP_RETRY:  result[15:13] = retry_room ? retry + 3'd1 : retry;
             default: ;
         endcase
     end
@@ -523,7 +509,7 @@ module admission_copy_lean #(
             // operand - 1 above 4,095, taken from the operand itself
             C_RANGE:   condition = operand[15:12] != 4'd0 || operand[11:0] == 12'd0;
             C_NEWDROP: condition = settled_q || quota_full;
-            C_CTRLBAD: condition = settled_q || lane_value != ctrl_incarnation;
+            C_CTRLBAD: condition = settled_q || operand != ctrl_incarnation;
             C_BYTEZ:   condition = byte_zero;
             default:   condition = settled_q;
         endcase
@@ -762,14 +748,12 @@ module admission_copy_lean #(
     assign tracker_rd = sequencer_read || sweep_issue;
     assign rd_addr    = u_rd == RD_TABLE ? {2'd0, conn, u_rd_word} :
                         u_rd == RD_TRACKER ? operand[11:0] : sweep_ptr;
-    assign read_tracker = read_last;
 
     // Writes leave the copy through a register and reach the RAM in the
     // next cycle, which is never an execute cycle, so no read meets them.
     // The sweep writes back only from an execute cycle for that reason.
     reg        table_write, tracker_write;
     reg [11:0] write_addr;
-    reg [63:0] write_data;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -780,21 +764,28 @@ module admission_copy_lean #(
             tracker_write <= sequencer_write || sweep_fix;
         end
 
-    always @(posedge clk) begin
+    // The register-file word is also the write data. It stays unchanged in
+    // the cycle after the execute cycle, in which the write lands, and takes
+    // the swept word for a sweep write-back and zero for a rebuild write.
+    always @(posedge clk)
+        if (burst)
+            rf <= 64'd0;
+        else if (operand_cycle)
+            rf <= rf_read;
+        else if (sweep_fix)
+            rf <= swept;
+
+    always @(posedge clk)
         write_addr <= sweep_fix ? sweep_slot : u_wr == WR_TABLE ? {2'd0, conn, u_rd_word} : acc[11:0];
-        write_data <= sweep_fix ? swept : burst ? 64'd0 : rf;
-    end
 
     assign table_wr   = table_write;
     assign tracker_wr = tracker_write;
     assign wr_addr    = write_addr;
-    assign wr_data    = write_data;
 
+    // The free-slot queue takes its pointers and data from the voted state
+    // in the engine.
     assign free_rd    = execute && u_rd == RD_FIFO;
-    assign free_raddr = free_head[11:0];
     assign free_wr    = (execute && u_push_free) || burst;
-    assign free_waddr = free_tail[11:0];
-    assign free_wdata = acc[11:0];
 
     // ========================================================================
     // State register
@@ -808,13 +799,14 @@ module admission_copy_lean #(
         if (rst)
             held <= RESET_STATE;
         else
-            held <= {pc_next, pc_step_next, ret_next, acc_next, conn_next, klass_next, ctype_next, kind_next, flags_next,
+            held <= {pc_next, pc_step_next, ret_next, ctype_next, kind_next, flags_next,
                      chunk_next, blocked_next, derr_next, serr_next, ready_next,
-                     free_head_next, free_tail_next, done_wr_next, done_rd_next, attn_wr_next, attn_rd_next,
+                     done_wr_next, done_rd_next, attn_wr_next, attn_rd_next,
                      cont_wr_next, cont_rd_next, sweep_ptr_next, phase_next, sweep_pipe_next, epoch_next,
                      prescale_next, interval_next, probe_epoch_next, scrub_pending_next, scrub_ptr_next, scrub_pass_next,
-                     cmd_pending_next, rderr_pending_next, rderr_slot_next, linger_next, tracker_rd,
-                     wrote[1:0], sequencer_write, sweep_held_next, read_pipe[0], sequencer_read || table_rd};
+                     cmd_pending_next, rderr_pending_next, rderr_slot_next, linger_next,
+                     wrote[1:0], sequencer_write, sweep_held_next, read_pipe[0], sequencer_read || table_rd,
+                     free_head_next, free_tail_next, acc_next, conn_next, klass_next, tracker_rd};
 
     assign state_out = held;
 
@@ -826,7 +818,7 @@ module admission_copy_lean #(
     assign resp_valid  = execute && u_resp;
     assign rel_valid   = execute && u_rel;
     assign probe_valid = execute && u_probe;
-    assign out_word    = {conn, klass, rf};
+    assign out_word    = rf;
     assign cmd_done    = execute && u_cmd_done;
     assign cmd_result  = u_result;
     assign ev_code     = {u_ev[4] && advance && execute, u_ev[3:0]};

@@ -599,6 +599,9 @@ def assemble():
     for address, fields in enumerate(words):
         if fields.get("cond") == COND["RANGE"] and fields.get("op") != OP["DEC"]:
             raise SystemExit("word %d: RANGE is tested on a decrement only" % address)
+        # the incarnation is compared with the operand register
+        if fields.get("cond") == COND["CTRLBAD"] and fields.get("asrc", 0) != ASRC["lane"]:
+            raise SystemExit("word %d: CTRLBAD takes a whole register-file lane" % address)
         # the zero flags come from the adder inputs and ignore the replaced bits
         if fields.get("op", 0) in field_ops and (fields.get("cond") in zero_tests or
                                                  fields.get("fl_op") == FLAG["CLR_HU_Z"]):

@@ -79,19 +79,14 @@ module transport_engine #(
     wire        table_wr   [0:2];
     wire        tracker_wr [0:2];
     wire [11:0] wr_addr    [0:2];
-    wire [63:0] wr_data    [0:2];
     wire        free_rd    [0:2];
-    wire [11:0] free_raddr [0:2];
     wire        free_wr    [0:2];
-    wire [11:0] free_waddr [0:2];
-    wire [11:0] free_wdata [0:2];
-    wire        read_last  [0:2];
     wire        new_take   [0:2];
     wire        ctrl_take  [0:2];
     wire        resp_out   [0:2];
     wire        rel_out    [0:2];
     wire        probe_out  [0:2];
-    wire [72:0] out_word   [0:2];
+    wire [63:0] out_word   [0:2];
     wire [4:0]  codes      [0:2];
     wire [3:0]  flags      [0:2];
 
@@ -117,9 +112,8 @@ module transport_engine #(
         .write_out (write[0]), .write_a (write[0]), .write_b (write[1]), .write_c (write[2]),
         .word_raw (word_raw), .free_raw (free_raw),
         .table_rd (table_rd[0]), .tracker_rd (tracker_rd[0]), .rd_addr (rd_addr[0]),
-        .table_wr (table_wr[0]), .tracker_wr (tracker_wr[0]), .wr_addr (wr_addr[0]), .wr_data (wr_data[0]),
-        .free_rd (free_rd[0]), .free_raddr (free_raddr[0]), .free_wr (free_wr[0]),
-        .free_waddr (free_waddr[0]), .free_wdata (free_wdata[0]), .read_tracker (read_last[0]),
+        .table_wr (table_wr[0]), .tracker_wr (tracker_wr[0]), .wr_addr (wr_addr[0]),
+        .free_rd (free_rd[0]), .free_wr (free_wr[0]),
         .new_take (new_take[0]), .ctrl_take (ctrl_take[0]),
         .resp_valid (resp_out[0]), .rel_valid (rel_out[0]), .probe_valid (probe_out[0]),
         .out_word (out_word[0]),
@@ -143,9 +137,8 @@ module transport_engine #(
         .write_out (write[1]), .write_a (write[0]), .write_b (write[1]), .write_c (write[2]),
         .word_raw (word_raw), .free_raw (free_raw),
         .table_rd (table_rd[1]), .tracker_rd (tracker_rd[1]), .rd_addr (rd_addr[1]),
-        .table_wr (table_wr[1]), .tracker_wr (tracker_wr[1]), .wr_addr (wr_addr[1]), .wr_data (wr_data[1]),
-        .free_rd (free_rd[1]), .free_raddr (free_raddr[1]), .free_wr (free_wr[1]),
-        .free_waddr (free_waddr[1]), .free_wdata (free_wdata[1]), .read_tracker (read_last[1]),
+        .table_wr (table_wr[1]), .tracker_wr (tracker_wr[1]), .wr_addr (wr_addr[1]),
+        .free_rd (free_rd[1]), .free_wr (free_wr[1]),
         .new_take (new_take[1]), .ctrl_take (ctrl_take[1]),
         .resp_valid (resp_out[1]), .rel_valid (rel_out[1]), .probe_valid (probe_out[1]),
         .out_word (out_word[1]),
@@ -169,9 +162,8 @@ module transport_engine #(
         .write_out (write[2]), .write_a (write[0]), .write_b (write[1]), .write_c (write[2]),
         .word_raw (word_raw), .free_raw (free_raw),
         .table_rd (table_rd[2]), .tracker_rd (tracker_rd[2]), .rd_addr (rd_addr[2]),
-        .table_wr (table_wr[2]), .tracker_wr (tracker_wr[2]), .wr_addr (wr_addr[2]), .wr_data (wr_data[2]),
-        .free_rd (free_rd[2]), .free_raddr (free_raddr[2]), .free_wr (free_wr[2]),
-        .free_waddr (free_waddr[2]), .free_wdata (free_wdata[2]), .read_tracker (read_last[2]),
+        .table_wr (table_wr[2]), .tracker_wr (tracker_wr[2]), .wr_addr (wr_addr[2]),
+        .free_rd (free_rd[2]), .free_wr (free_wr[2]),
         .new_take (new_take[2]), .ctrl_take (ctrl_take[2]),
         .resp_valid (resp_out[2]), .rel_valid (rel_out[2]), .probe_valid (probe_out[2]),
         .out_word (out_word[2]),
@@ -180,11 +172,56 @@ module transport_engine #(
     );
 
     // ========================================================================
+    // Voted outputs and state fields
+    // ========================================================================
+    vote3 #(.WIDTH(2)) ready_voter (
+        .a ({new_take[0], ctrl_take[0]}),
+        .b ({new_take[1], ctrl_take[1]}),
+        .c ({new_take[2], ctrl_take[2]}),
+        .y ({new_ready, ctrl_ready})
+    );
+
+    // The response, release and probe outputs are slices of the entry word
+    // in hand, which is also the write data of the RAMs, so one vote serves
+    // them all.
+    wire [63:0] out_entry;
+
+    vote3 #(.WIDTH(67)) output_voter (
+        .a ({resp_out[0], rel_out[0], probe_out[0], out_word[0]}),
+        .b ({resp_out[1], rel_out[1], probe_out[1], out_word[1]}),
+        .c ({resp_out[2], rel_out[2], probe_out[2], out_word[2]}),
+        .y ({resp_valid, rel_valid, probe_valid, out_entry})
+    );
+
+    // Fields of the copies' state are voted straight from the three state
+    // registers.
+    wire [11:0] free_read_addr, free_write_addr, free_write_data;
+    wire        read_tracker_voted;
+
+    vote3 #(.WIDTH(46)) field_voter (
+        .a ({state[0][`LEAN_FREE_HEAD], state[0][`LEAN_FREE_TAIL], state[0][`LEAN_ACC_SLOT],
+             state[0][`LEAN_CONN], state[0][`LEAN_CLASS], state[0][`LEAN_READ_LAST]}),
+        .b ({state[1][`LEAN_FREE_HEAD], state[1][`LEAN_FREE_TAIL], state[1][`LEAN_ACC_SLOT],
+             state[1][`LEAN_CONN], state[1][`LEAN_CLASS], state[1][`LEAN_READ_LAST]}),
+        .c ({state[2][`LEAN_FREE_HEAD], state[2][`LEAN_FREE_TAIL], state[2][`LEAN_ACC_SLOT],
+             state[2][`LEAN_CONN], state[2][`LEAN_CLASS], state[2][`LEAN_READ_LAST]}),
+        .y ({free_read_addr, free_write_addr, free_write_data, rel_conn, rel_class, read_tracker_voted})
+    );
+
+    assign {resp_incarnation, resp_seq, resp_order} = out_entry[63:16];
+    assign resp_accept       = out_entry[15];
+    assign resp_slot         = out_entry[11:0];
+    assign rel_slot          = out_entry[11:0];
+    assign rel_seq           = out_entry[47:32];
+    assign rel_retransmit    = out_entry[15];
+    assign probe_conn        = rel_conn;
+    assign probe_incarnation = out_entry[15:0];
+
+    // ========================================================================
     // Connection table and tracker
     // ========================================================================
     wire        table_read, tracker_read, table_write, tracker_write;
     wire [11:0] read_addr, write_addr;
-    wire [63:0] write_data;
     wire [7:0]  write_check;
 
     vote3 #(.WIDTH(14)) read_voter (
@@ -194,15 +231,15 @@ module transport_engine #(
         .y ({table_read, tracker_read, read_addr})
     );
 
-    vote3 #(.WIDTH(78)) write_voter (
-        .a ({table_wr[0], tracker_wr[0], wr_addr[0], wr_data[0]}),
-        .b ({table_wr[1], tracker_wr[1], wr_addr[1], wr_data[1]}),
-        .c ({table_wr[2], tracker_wr[2], wr_addr[2], wr_data[2]}),
-        .y ({table_write, tracker_write, write_addr, write_data})
+    vote3 #(.WIDTH(14)) write_voter (
+        .a ({table_wr[0], tracker_wr[0], wr_addr[0]}),
+        .b ({table_wr[1], tracker_wr[1], wr_addr[1]}),
+        .c ({table_wr[2], tracker_wr[2], wr_addr[2]}),
+        .y ({table_write, tracker_write, write_addr})
     );
 
     secded_encode #(.DATA_WIDTH(64)) word_encoder (
-        .data  (write_data),
+        .data  (out_entry),
         .check (write_check)
     );
 
@@ -215,7 +252,7 @@ module transport_engine #(
         .clk     (core_clk),
         .wr_en   (table_write),
         .wr_addr (write_addr[9:0]),
-        .wr_data ({write_check, write_data}),
+        .wr_data ({write_check, out_entry}),
         .rd_en   (table_read),
         .rd_addr (read_addr[9:0]),
         .rd_data (table_q)
@@ -225,7 +262,7 @@ module transport_engine #(
         .clk     (core_clk),
         .wr_en   (tracker_write),
         .wr_addr (write_addr),
-        .wr_data ({write_check, write_data}),
+        .wr_data ({write_check, out_entry}),
         .rd_en   (tracker_read),
         .rd_addr (read_addr),
         .rd_data (tracker_q)
@@ -233,12 +270,6 @@ module transport_engine #(
 
     // One held word serves every copy. An upset in it is a single error of
     // the codeword, which each copy corrects, and the select is voted.
-    wire read_tracker_voted;
-
-    vote3 #(.WIDTH(1)) select_voter (
-        .a (read_last[0]), .b (read_last[1]), .c (read_last[2]), .y (read_tracker_voted)
-    );
-
     reg [71:0] word_held;
 
     always @(posedge core_clk)
@@ -249,15 +280,14 @@ module transport_engine #(
     // ========================================================================
     // Free-slot queue
     // ========================================================================
-    wire        free_read, free_write;
-    wire [11:0] free_read_addr, free_write_addr, free_write_data;
-    wire [5:0]  free_check;
+    wire       free_read, free_write;
+    wire [5:0] free_check;
 
-    vote3 #(.WIDTH(38)) free_voter (
-        .a ({free_rd[0], free_raddr[0], free_wr[0], free_waddr[0], free_wdata[0]}),
-        .b ({free_rd[1], free_raddr[1], free_wr[1], free_waddr[1], free_wdata[1]}),
-        .c ({free_rd[2], free_raddr[2], free_wr[2], free_waddr[2], free_wdata[2]}),
-        .y ({free_read, free_read_addr, free_write, free_write_addr, free_write_data})
+    vote3 #(.WIDTH(2)) free_voter (
+        .a ({free_rd[0], free_wr[0]}),
+        .b ({free_rd[1], free_wr[1]}),
+        .c ({free_rd[2], free_wr[2]}),
+        .y ({free_read, free_write})
     );
 
     secded_encode #(.DATA_WIDTH(12)) free_encoder (
@@ -285,35 +315,8 @@ module transport_engine #(
     assign free_raw = free_held;
 
     // ========================================================================
-    // Voted outputs
+    // Event strobes
     // ========================================================================
-    vote3 #(.WIDTH(2)) ready_voter (
-        .a ({new_take[0], ctrl_take[0]}),
-        .b ({new_take[1], ctrl_take[1]}),
-        .c ({new_take[2], ctrl_take[2]}),
-        .y ({new_ready, ctrl_ready})
-    );
-
-    // The three outputs are slices of the same held entry word, so one
-    // vote serves them all.
-    wire [63:0] out_entry;
-
-    vote3 #(.WIDTH(76)) output_voter (
-        .a ({resp_out[0], rel_out[0], probe_out[0], out_word[0]}),
-        .b ({resp_out[1], rel_out[1], probe_out[1], out_word[1]}),
-        .c ({resp_out[2], rel_out[2], probe_out[2], out_word[2]}),
-        .y ({resp_valid, rel_valid, probe_valid, rel_conn, rel_class, out_entry})
-    );
-
-    assign {resp_incarnation, resp_seq, resp_order} = out_entry[63:16];
-    assign resp_accept       = out_entry[15];
-    assign resp_slot         = out_entry[11:0];
-    assign rel_slot          = out_entry[11:0];
-    assign rel_seq           = out_entry[47:32];
-    assign rel_retransmit    = out_entry[15];
-    assign probe_conn        = rel_conn;
-    assign probe_incarnation = out_entry[15:0];
-
     wire [4:0] ev_code;
 
     vote3 #(.WIDTH(9)) status_voter (
