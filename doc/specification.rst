@@ -502,8 +502,11 @@ before the condition is known, and on a zero test after a field operation,
 because the zero flags are taken from the adder inputs.
 
 A RAM read is issued in cycle t and decoded by each copy in cycle t + 2 from
-one held word, which a voted select takes from the connection table or the
-tracker. The following table gives the RAMs of one port.
+one held word, which a voted select takes from the connection table, the
+tracker or the free-slot queue. A free slot enters the held word with the
+data and check bits that the shortened code leaves out set to zero, so the
+copy decodes it with the decoder of the table words. The following table
+gives the RAMs of one port.
 
 ===================  =======================  ====  ==========================================
 RAM                  Words                    EBRs  Contents
@@ -1286,7 +1289,9 @@ and scrubbed by their own read-correct-write (Interface, Section 3).
 Every EBR word is a (72,64) extended Hamming codeword, every descriptor FIFO
 word is a (72,64) codeword shortened to the descriptor and the check bits it
 can set, and every SDRAM beat is a SECDED(39,32)
-codeword. The free-slot queue words are (18,12) codewords, and the control
+codeword. The free-slot queue words are (18,12) codewords, which are (72,64)
+codewords shortened to 12 data bits, because check bits 5 and 6 of the
+(72,64) code cover none of those bits. The control
 stores of the engine carry no code (Section 4.11, item 9). A single error is corrected on every read and counted. A double
 error is counted and handled by Section 6.4.
 

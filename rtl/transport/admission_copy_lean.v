@@ -52,7 +52,6 @@ module admission_copy_lean #(
 
     // shared RAMs, voted outside
     input  wire [71:0]                 word_raw,
-    input  wire [17:0]                 free_raw,
     output wire                        table_rd,
     output wire                        tracker_rd,
     output wire [11:0]                 rd_addr,
@@ -90,7 +89,7 @@ module admission_copy_lean #(
     wire [15:0] acc, flags, interval;
     wire [7:0]  conn, scrub_ptr, prescale, probe_epoch;
     wire        klass, derr, serr, ready, scrub_pending, cmd_pending, rderr_pending;
-    wire        read_last, sweep_held;
+    wire        read_last, read_free, sweep_held;
     wire [1:0]  ctype, kind, blocked, phase, read_pipe;
     wire [2:0]  chunk, wrote;
     wire [3:0]  sweep_pipe;
@@ -103,7 +102,7 @@ module admission_copy_lean #(
             done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd,
             sweep_ptr, phase, sweep_pipe, epoch, prescale, interval, probe_epoch,
             scrub_pending, scrub_ptr, scrub_pass, cmd_pending, rderr_pending, rderr_slot, linger,
-            wrote, sweep_held, read_pipe, free_head, free_tail, acc, conn, klass, read_last} = voted;
+            wrote, sweep_held, read_pipe, free_head, free_tail, acc, conn, klass, read_free, read_last} = voted;
 
     reg [8:0]  pc_next, pc_step_next, ret_next;
     reg [15:0] acc_next, flags_next, interval_next;
@@ -204,26 +203,19 @@ module admission_copy_lean #(
     // ========================================================================
     wire [63:0] word_decoded;
     wire        word_decoded_single, word_decoded_double;
-    wire [11:0] free_decoded;
-    wire        free_decoded_single, free_decoded_double;
 
     secded_decode #(.DATA_WIDTH(64)) word_decoder (
         .data_in (word_raw[63:0]), .check_in (word_raw[71:64]),
         .data_out (word_decoded), .single_error (word_decoded_single), .double_error (word_decoded_double)
     );
 
-    secded_decode #(.DATA_WIDTH(12)) free_decoder (
-        .data_in (free_raw[11:0]), .check_in (free_raw[17:12]),
-        .data_out (free_decoded), .single_error (free_decoded_single), .double_error (free_decoded_double)
-    );
-
     // Decoded words are registered in the copy, each taken two cycles after
     // its own read and kept until the next one, so the sequencer's reads and
-    // the sweep's reads do not replace each other's words.
+    // the sweep's reads do not replace each other's words. A free slot
+    // arrives as a word of the (72,64) code shortened to its 12 bits, which
+    // is the code of the free-slot queue.
     reg [63:0] word, swept;
     reg        word_single, word_double, swept_single, swept_double;
-    reg [11:0] free_slot;
-    reg        free_single, free_double;
 
     always @(posedge clk) begin
         if (read_pipe[1]) begin
@@ -236,9 +228,6 @@ module admission_copy_lean #(
             swept_single <= word_decoded_single;
             swept_double <= word_decoded_double;
         end
-        free_slot    <= free_decoded;
-        free_single  <= free_decoded_single;
-        free_double  <= free_decoded_double;
     end
 
     // ========================================================================
@@ -257,7 +246,7 @@ module admission_copy_lean #(
             M_CMDW0:  misc = command[`CMD_REQ_WINDOW];
             M_CMDW1:  misc = command[`CMD_DATA_WINDOW];
             M_FLAGS:  misc = flags;
-            M_FSLOT:  misc = {4'd0, free_slot};
+            M_FSLOT:  misc = {4'd0, word[11:0]};
             M_DSLOT:  misc = {4'd0, done_queue[done_rd[3:0]]};
             M_ASLOT:  misc = {4'd0, attn_queue[attn_rd[3:0]]};
             M_RSLOT:  misc = {4'd0, rderr_slot};
@@ -401,7 +390,7 @@ module admission_copy_lean #(
             C_KCMD:    settled = kind == 2'd2;
             C_KCTRL:   settled = kind == 2'd1;
             C_ACCLAST: settled = acc[11:0] == 12'hFFF;
-            C_FERR:    settled = free_double;
+            C_FERR:    settled = word_double;
             C_TCRED:   settled = ctype == 2'd2;
             C_TNAK:    settled = ctype == 2'd3;
             C_COPEN:   settled = command_op == 2'd1;
@@ -805,8 +794,8 @@ module admission_copy_lean #(
                      cont_wr_next, cont_rd_next, sweep_ptr_next, phase_next, sweep_pipe_next, epoch_next,
                      prescale_next, interval_next, probe_epoch_next, scrub_pending_next, scrub_ptr_next, scrub_pass_next,
                      cmd_pending_next, rderr_pending_next, rderr_slot_next, linger_next,
-                     wrote[1:0], sequencer_write, sweep_held_next, read_pipe[0], sequencer_read || table_rd,
-                     free_head_next, free_tail_next, acc_next, conn_next, klass_next, tracker_rd};
+                     wrote[1:0], sequencer_write, sweep_held_next, read_pipe[0], execute && u_rd != 2'd0,
+                     free_head_next, free_tail_next, acc_next, conn_next, klass_next, free_rd, tracker_rd};
 
     assign state_out = held;
 
@@ -823,7 +812,7 @@ module admission_copy_lean #(
     assign cmd_result  = u_result;
     assign ev_code     = {u_ev[4] && advance && execute, u_ev[3:0]};
     assign ev_flags    = {sweep_wrap, execute && u_conn_reset,
-                          execute && ((loading && word_double) || (u_pop_free && free_double)),
-                          (execute && ((loading && word_single) || (u_pop_free && free_single))) || sweep_fix};
+                          execute && (loading || u_pop_free) && word_double,
+                          (execute && (loading || u_pop_free) && word_single) || sweep_fix};
 
 endmodule

@@ -594,6 +594,7 @@ def assemble():
             fields[name] = value
     predict(words)
     check_loads(words)
+    check_free_slot(words)
     zero_tests = {COND[name] for name in ("Z", "GT", "AHEAD", "BYTEZ")}
     field_ops = {OP[name] for name in ("TOPSET", "SETST", "RETRY")}
     for address, fields in enumerate(words):
@@ -675,6 +676,19 @@ def check_loads(words):
             if (step.get("wmode") == WMODE["load"] or step.get("msel") == MSEL["FSLOT"] or
                     step.get("cond") in word_conds):
                 raise SystemExit("word %d: read followed by a refetched load at word %d" % (address, other))
+
+
+# A popped slot is taken from the read word of the free-slot read two steps
+# earlier. The step between them must not branch, because a refetch there
+# lets its own read replace the slot before the pop.
+def check_free_slot(words):
+    for address, fields in enumerate(words):
+        takes = (fields.get("pop_free") or fields.get("cond") == COND["FERR"] or
+                 (fields.get("asrc") == ASRC["misc"] and fields.get("msel") == MSEL["FSLOT"]))
+        if not takes:
+            continue
+        if address < 2 or words[address - 2].get("rd") != RD["fifo"] or words[address - 1].get("cond"):
+            raise SystemExit("word %d: free slot not taken two plain steps after its read" % address)
 
 
 def banner(name, text):

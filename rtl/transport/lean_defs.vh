@@ -8,15 +8,16 @@
 // ============================================================================
 // Copy buses
 // ============================================================================
-`define LEAN_STATE_BITS 237
+`define LEAN_STATE_BITS 238
 `define LEAN_WRITE_BITS 26
 
 // state fields read by the shared logic, at the low end of the state word
-`define LEAN_FREE_HEAD  50:39
-`define LEAN_FREE_TAIL  37:26
-`define LEAN_ACC_SLOT   21:10
-`define LEAN_CONN       9:2
-`define LEAN_CLASS      1
+`define LEAN_FREE_HEAD  51:40
+`define LEAN_FREE_TAIL  38:27
+`define LEAN_ACC_SLOT   22:11
+`define LEAN_CONN       10:3
+`define LEAN_CLASS      2
+`define LEAN_READ_FREE  1
 `define LEAN_READ_LAST  0
 
 // ============================================================================

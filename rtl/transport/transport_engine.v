@@ -91,7 +91,6 @@ module transport_engine #(
     wire [3:0]  flags      [0:2];
 
     wire [71:0] word_raw;
-    wire [17:0] free_raw;
 
     // ========================================================================
     // Three copies
@@ -110,7 +109,7 @@ module transport_engine #(
         .state_out (state[0]), .state_a (state[0]), .state_b (state[1]), .state_c (state[2]),
         .next_out (next[0]), .next_a (next[0]), .next_b (next[1]), .next_c (next[2]),
         .write_out (write[0]), .write_a (write[0]), .write_b (write[1]), .write_c (write[2]),
-        .word_raw (word_raw), .free_raw (free_raw),
+        .word_raw (word_raw),
         .table_rd (table_rd[0]), .tracker_rd (tracker_rd[0]), .rd_addr (rd_addr[0]),
         .table_wr (table_wr[0]), .tracker_wr (tracker_wr[0]), .wr_addr (wr_addr[0]),
         .free_rd (free_rd[0]), .free_wr (free_wr[0]),
@@ -135,7 +134,7 @@ module transport_engine #(
         .state_out (state[1]), .state_a (state[0]), .state_b (state[1]), .state_c (state[2]),
         .next_out (next[1]), .next_a (next[0]), .next_b (next[1]), .next_c (next[2]),
         .write_out (write[1]), .write_a (write[0]), .write_b (write[1]), .write_c (write[2]),
-        .word_raw (word_raw), .free_raw (free_raw),
+        .word_raw (word_raw),
         .table_rd (table_rd[1]), .tracker_rd (tracker_rd[1]), .rd_addr (rd_addr[1]),
         .table_wr (table_wr[1]), .tracker_wr (tracker_wr[1]), .wr_addr (wr_addr[1]),
         .free_rd (free_rd[1]), .free_wr (free_wr[1]),
@@ -160,7 +159,7 @@ module transport_engine #(
         .state_out (state[2]), .state_a (state[0]), .state_b (state[1]), .state_c (state[2]),
         .next_out (next[2]), .next_a (next[0]), .next_b (next[1]), .next_c (next[2]),
         .write_out (write[2]), .write_a (write[0]), .write_b (write[1]), .write_c (write[2]),
-        .word_raw (word_raw), .free_raw (free_raw),
+        .word_raw (word_raw),
         .table_rd (table_rd[2]), .tracker_rd (tracker_rd[2]), .rd_addr (rd_addr[2]),
         .table_wr (table_wr[2]), .tracker_wr (tracker_wr[2]), .wr_addr (wr_addr[2]),
         .free_rd (free_rd[2]), .free_wr (free_wr[2]),
@@ -196,16 +195,17 @@ module transport_engine #(
     // Fields of the copies' state are voted straight from the three state
     // registers.
     wire [11:0] free_read_addr, free_write_addr, free_write_data;
-    wire        read_tracker_voted;
+    wire        read_free_voted, read_tracker_voted;
 
-    vote3 #(.WIDTH(46)) field_voter (
+    vote3 #(.WIDTH(47)) field_voter (
         .a ({state[0][`LEAN_FREE_HEAD], state[0][`LEAN_FREE_TAIL], state[0][`LEAN_ACC_SLOT],
-             state[0][`LEAN_CONN], state[0][`LEAN_CLASS], state[0][`LEAN_READ_LAST]}),
+             state[0][`LEAN_CONN], state[0][`LEAN_CLASS], state[0][`LEAN_READ_FREE], state[0][`LEAN_READ_LAST]}),
         .b ({state[1][`LEAN_FREE_HEAD], state[1][`LEAN_FREE_TAIL], state[1][`LEAN_ACC_SLOT],
-             state[1][`LEAN_CONN], state[1][`LEAN_CLASS], state[1][`LEAN_READ_LAST]}),
+             state[1][`LEAN_CONN], state[1][`LEAN_CLASS], state[1][`LEAN_READ_FREE], state[1][`LEAN_READ_LAST]}),
         .c ({state[2][`LEAN_FREE_HEAD], state[2][`LEAN_FREE_TAIL], state[2][`LEAN_ACC_SLOT],
-             state[2][`LEAN_CONN], state[2][`LEAN_CLASS], state[2][`LEAN_READ_LAST]}),
-        .y ({free_read_addr, free_write_addr, free_write_data, rel_conn, rel_class, read_tracker_voted})
+             state[2][`LEAN_CONN], state[2][`LEAN_CLASS], state[2][`LEAN_READ_FREE], state[2][`LEAN_READ_LAST]}),
+        .y ({free_read_addr, free_write_addr, free_write_data, rel_conn, rel_class, read_free_voted,
+             read_tracker_voted})
     );
 
     assign {resp_incarnation, resp_seq, resp_order} = out_entry[63:16];
@@ -268,15 +268,6 @@ module transport_engine #(
         .rd_data (tracker_q)
     );
 
-    // One held word serves every copy. An upset in it is a single error of
-    // the codeword, which each copy corrects, and the select is voted.
-    reg [71:0] word_held;
-
-    always @(posedge core_clk)
-        word_held <= read_tracker_voted ? tracker_q : table_q;
-
-    assign word_raw = word_held;
-
     // ========================================================================
     // Free-slot queue
     // ========================================================================
@@ -307,12 +298,21 @@ module transport_engine #(
         .rd_data (free_q)
     );
 
-    reg [17:0] free_held;
+    // ========================================================================
+    // Held read word
+    // ========================================================================
+    // One held word serves every copy. An upset in it is a single error of
+    // the codeword, which each copy corrects, and the select is voted. The
+    // (18,12) code of the free-slot queue is the (72,64) code shortened to
+    // its 12 data bits, whose check bits 5 and 6 are zero, so a free slot
+    // takes the same decoder as the table words.
+    wire [71:0] free_word = {free_q[17], 2'b00, free_q[16:12], 52'd0, free_q[11:0]};
+    reg  [71:0] word_held;
 
     always @(posedge core_clk)
-        free_held <= free_q;
+        word_held <= read_tracker_voted ? tracker_q : read_free_voted ? free_word : table_q;
 
-    assign free_raw = free_held;
+    assign word_raw = word_held;
 
     // ========================================================================
     // Event strobes
