@@ -566,19 +566,21 @@ The following table gives the size and speed of one port's engine with its
 tracker, synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context with nextpnr-ecp5 at a 120 MHz target
 (``flow/ooc_unit.sh``), with one cycle per step (commit b9e103b), with two,
-and with two after the area changes of commit e7e9c0f (jump and fall
-successors, field operations through the adder, one output voter).
+with two after the area changes of commit e7e9c0f (jump and fall
+successors, field operations through the adder, one output voter), and after
+those of commit e8e5ce8 (register-file word as write data, shared fields
+voted from state, free slots through the word decoder).
 
-=======================  ================  ================  ================
-Quantity                 One-cycle steps   Two-cycle steps   Commit e7e9c0f
-=======================  ================  ================  ================
-LUT sites                6,550             7,436             7,078
-LUT sites per copy       1,997             2,296             2,192
-flip-flops               758               2,315             2,252
-DP16KD                   30                30                30
-fmax, seed 1             43.5 MHz          104.9 MHz         102.3 MHz
-fmax, seed 2             43.2 MHz          103.5 MHz         104.2 MHz
-=======================  ================  ================  ================
+=======================  ================  ================  ================  ================
+Quantity                 One-cycle steps   Two-cycle steps   Commit e7e9c0f    Commit e8e5ce8
+=======================  ================  ================  ================  ================
+LUT sites                6,550             7,436             7,078             6,777
+LUT sites per copy       1,997             2,296             2,192             2,107
+flip-flops               758               2,315             2,252             1,946
+DP16KD                   30                30                30                30
+fmax, seed 1             43.5 MHz          104.9 MHz         102.3 MHz         107.0 MHz
+fmax, seed 2             43.2 MHz          103.5 MHz         104.2 MHz         104.2 MHz
+=======================  ================  ================  ================  ================
 
 The LUT figure compares with the 6,300 LUTs that the requirement gives to the
 admission engine and tracker of a port. With one cycle per step, the critical
@@ -589,7 +591,9 @@ the next address, voted across the three copies. With two, it is about
 the condition and the next flags, followed by the register-file read of the
 operand cycle and the vote of the fetch address (about 10.5 ns). After
 commit e7e9c0f the critical path on both seeds still runs from the adder
-inputs or the settled condition to the voted state (9.8 and 9.6 ns). The
+inputs or the settled condition to the voted state (9.8 and 9.6 ns), and
+after commit e8e5ce8 from the adder inputs through the zero test and the
+condition to the voted state (9.4 and 9.6 ns). The
 engine alone meets 90 MHz but not the 120 MHz that leaves room for the full
 device.
 

@@ -139,3 +139,69 @@ The read latency fell by one read cycle. The first word on an empty FIFO left 75
 ### 6.5 Not taken
 
 The link FIFO keeps 32 descriptors. Section 8.5 of the Specification derives that depth, and 16 would halve its cover of short frames. No other change to the FIFO was measured.
+
+## 7. Third pass
+
+### 7.1 Admission engine copies
+
+#### 7.1.1 Cause and fix
+
+The twelve copies of `admission_copy_lean` were the largest block of the design at 2,192 LUT sites each, with 502 more in the shared logic of each `transport_engine`. Three changes took LUT sites, flip-flops and copy outputs out without a change of function, protection or clock rate (commits 48356fc and e8e5ce8).
+
+The register-file word register of a copy is now also the write data of the connection table and the tracker. It stays unchanged in the cycle in which a write lands, and it takes the swept word for a sweep write-back and zero for a rebuild write, so the 64-bit write-data register of every copy and the 64-bit write-data voter went, and the output voter now serves the datapath outputs and the RAM writes. The free-slot pointers and data, the connection and class of the outputs and the read select are fields of the voted state, and the shared logic now votes them from the three state registers instead of from copies of them sent out by each copy. The incarnation test of a control record takes the operand register, which holds the same lane, and the retry count of a RETRY step is formed in the execute cycle, so two operand-cycle registers went.
+
+The (18,12) code of the free-slot queue is the (72,64) code shortened to 12 data bits, because check bits 5 and 6 of the (72,64) code cover none of them. The held read word therefore also takes the free-slot queue output, with the missing bits at zero, and each copy decodes a popped slot with its 64-bit decoder. The 12-bit decoder, its 14 registers and the 18-bit free word input of each copy went, at the cost of one voted state bit and a wider select in front of the held word. `gen_microcode.py` now fails when a popped slot is not taken two plain steps after its read, and when the incarnation test does not read a whole lane. Sections 3.4, 6.1 and 6.2 of the Specification describe the new paths.
+
+#### 7.1.2 Result
+
+`transport_engine` was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread, copies kept as hierarchy) on exports of commit 621eb20 and of commit e8e5ce8. The following table gives LUT sites as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
+
+| Instance, count          | LUT4 before | LUT4 after | CCU2C | DPR16X4 | Sites before | Sites after | Change | FF before | FF after |
+|--------------------------|------------:|-----------:|------:|--------:|-------------:|------------:|-------:|----------:|---------:|
+| engine copy, 12          | 1,974       | 1,889      | 37    | 24      | 2,192        | 2,107       | -85    | 720       | 624      |
+| engine shared logic, 4   | 502         | 456        | 0     | 0       | 502          | 456         | -46    | 92        | 74       |
+| engine with copies, 4    | 6,424       | 6,123      | 111   | 72      | 7,078        | 6,777       | -301   | 2,252     | 1,946    |
+| all engines              | 25,696      | 24,492     | 444   | 288     | 28,312       | 27,108      | -1,204 | 9,008     | 7,784    |
+
+The twelve copies give 1,020 of the 1,204 sites and the shared logic 184, with 1,224 fewer flip-flops. The CCU2C and DPR16X4 counts did not change. Each copy now sends 384 output bits instead of 493, of which 111 instead of 221 go to the shared logic, and takes 18 fewer input bits. `flow/check_tmr.py`, run on the engine netlist wrapped in a `readout_top` of four engines, found three equal copies of 2,576 cells (2,757 before) and rejected the netlist with one copy removed. The full design was not synthesized or placed.
+
+The 24 distributed RAMs of a copy stay. The register file needs its 16, because loads and stores move whole 64-bit words and every nibble column holds a lane of a record word or a tracker entry. The done, findings and continuation queues hold 16 places each, which Sections 3.4 and 4.11 of the Specification fix, 16 is also the depth of a DPR16X4, and their widths are a slot number or a connection number.
+
+`flow/ooc_unit.sh transport_engine "core_clk=120"` was run with seeds 1 to 4 on both commits. The following table gives the post-route maximum frequency of `core_clk` in MHz.
+
+| Commit  | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst  |
+|---------|-------:|-------:|-------:|-------:|-------:|
+| 621eb20 | 102.25 | 104.24 | 101.46 | 103.17 | 101.46 |
+| e8e5ce8 | 106.95 | 104.16 | 105.71 | 106.88 | 104.16 |
+
+On seed 2 the critical path is the one of commit 621eb20, from the adder inputs through the carry chain, the zero test and the condition to a voted state register, 9.60 ns against 9.59 ns before. On seeds 3 and 4 the old engine ended at the operand-cycle retry count, which is gone.
+
+    Info:   clk-to-q  0.40  0.40 Source copy_a.adder_in_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.60 Source copy_a.state_out_TRELLIS_FF_Q_51.DI
+    Info: 2.52 ns logic, 7.08 ns routing
+
+#### 7.1.3 Tests
+
+The following table gives the tests run on the tree of commit e8e5ce8.
+
+| Test                                               | Result                        |
+|----------------------------------------------------|-------------------------------|
+| `tests/run_unit.sh transport_engine icarus`        | 34 passed, 0 failed           |
+| `tests/run_unit.sh transport_engine verilator`     | 34 passed, 0 failed           |
+| `tests/run_unit.sh transport_engine_spec icarus`   | 131 passed, 0 failed          |
+| `tests/run_unit.sh transport_engine_spec verilator`| 131 passed, 0 failed          |
+| `tests/upset/run_campaign.sh verilator`            | 37 passed, 0 failed           |
+| `tests/top/run_top.sh short`, RTL engine           | 45 passed, 0 failed           |
+| `tests/top/run_top.sh short`, engine model         | 45 passed, 0 failed           |
+| `flow/lint.sh`                                     | pass                          |
+| `python3 -m pytest -q model/tests tests/flow`      | 154 passed                    |
+
+The upset traces of the 38 runs that inject into one copy or into the RAMs are equal to those of commit 621eb20. The run that flips the same flip-flops in all three copies differs, as expected, because the flip-flop list changed. The old and new engines were also run side by side in a scratch bench outside the repository, on eight seeds of 400,000 cycles each, with random commands, new packets, control records, done reports, SDRAM read errors, port-down periods, configuration changes, ready stalls and single and double bit flips in the tracker, connection table and free-slot queue, written into both engines at once. Every control output and event strobe was compared in every cycle and the response, release and probe words in their valid cycles, with no difference. Outside their valid cycles the output words differed in about 100 to 160 cycles per run, where the register-file word carried a swept word. The bench found a difference with the sweep write-back taken out of the register-file word, and with a popped free slot's double error left out of the event flags. The bench did not exercise every microcode path, and the microcode itself, which did not change, was not compared.
+
+#### 7.1.4 Not taken
+
+Two more changes were measured. Taking the voted step address out of the state (pc + 1 formed from the voted program counter) saved 44 LUT4 and 27 flip-flops per copy, but the incrementer then lay on the way to the control store and the engine fell to 101.63 and 99.78 MHz on seeds 1 and 2, with the critical path ending at the address of the control-store RAM. Renumbering the condition codes so that the execute-cycle conditions share one block, moving one sparse strobe into the spare bit of the second control store, and forming the successor step of a dispatch from the entry address each changed the copy by less than 5 LUT4.
+
+#### 7.1.5 Weaknesses
+
+The response, release and probe words now carry the swept word or zero in some cycles in which their valid is low, which the datapath must continue to ignore. The RAM write data and the datapath words now share one voter, so a fault in it reaches both. A popped free slot now passes through the held word, so the microcode must take it two steps after its read with no branch between, which `gen_microcode.py` checks but the engine does not.
