@@ -163,7 +163,7 @@ The (18,12) code of the free-slot queue is the (72,64) code shortened to 12 data
 | engine with copies, 4    | 6,424       | 6,123      | 111   | 72      | 7,078        | 6,777       | -301   | 2,252     | 1,946    |
 | all engines              | 25,696      | 24,492     | 444   | 288     | 28,312       | 27,108      | -1,204 | 9,008     | 7,784    |
 
-The twelve copies give 1,020 of the 1,204 sites and the shared logic 184, with 1,224 fewer flip-flops. The CCU2C and DPR16X4 counts did not change. Each copy now sends 384 output bits instead of 493, of which 111 instead of 221 go to the shared logic, and takes 18 fewer input bits. `flow/check_tmr.py`, run on the engine netlist wrapped in a `readout_top` of four engines, found three equal copies of 2,576 cells (2,757 before) and rejected the netlist with one copy removed. The full design was not synthesized or placed.
+The twelve copies give 1,020 of the 1,204 sites and the shared logic 184, with 1,224 fewer flip-flops. The CCU2C and DPR16X4 counts did not change. Each copy now has 384 output bits instead of 493 and 18 fewer input bits. The bits that reach only the shared logic fell from 221 to 111, and the shared logic now also reads 47 bits of the state buses, whose nets run between the copies anyway. `flow/check_tmr.py`, run on the engine netlist wrapped in a `readout_top` of four engines, found three equal copies of 2,576 cells (2,757 before) and rejected the netlist with one copy removed. The full design was not synthesized or placed.
 
 The 24 distributed RAMs of a copy stay. The register file needs its 16, because loads and stores move whole 64-bit words and every nibble column holds a lane of a record word or a tracker entry. The done, findings and continuation queues hold 16 places each, which Sections 3.4 and 4.11 of the Specification fix, 16 is also the depth of a DPR16X4, and their widths are a slot number or a connection number.
 
@@ -196,7 +196,7 @@ The following table gives the tests run on the tree of commit e8e5ce8.
 | `flow/lint.sh`                                     | pass                          |
 | `python3 -m pytest -q model/tests tests/flow`      | 154 passed                    |
 
-The upset traces of the 38 runs that inject into one copy or into the RAMs are equal to those of commit 621eb20. The run that flips the same flip-flops in all three copies differs, as expected, because the flip-flop list changed. The old and new engines were also run side by side in a scratch bench outside the repository, on eight seeds of 400,000 cycles each, with random commands, new packets, control records, done reports, SDRAM read errors, port-down periods, configuration changes, ready stalls and single and double bit flips in the tracker, connection table and free-slot queue, written into both engines at once. Every control output and event strobe was compared in every cycle and the response, release and probe words in their valid cycles, with no difference. Outside their valid cycles the output words differed in about 100 to 160 cycles per run, where the register-file word carried a swept word. The bench found a difference with the sweep write-back taken out of the register-file word, and with a popped free slot's double error left out of the event flags. The bench did not exercise every microcode path, and the microcode itself, which did not change, was not compared.
+The traces of 38 of the 39 upset runs, the two clean runs included, are equal to those of commit 621eb20. The run that flips the same flip-flops in all three copies differs, as expected, because the flip-flop list changed. The old and new engines were also run side by side in a scratch bench outside the repository, on eight seeds of 400,000 cycles each, with random commands, new packets, control records, done reports, SDRAM read errors, port-down periods, configuration changes, ready stalls and single and double bit flips in the tracker, connection table and free-slot queue, written into both engines at once. Every control output and event strobe was compared in every cycle and the response, release and probe words in their valid cycles, with no difference. Outside their valid cycles the output words differed in 97 to 167 cycles per run, where the register-file word carried a swept word. The bench found a difference with the sweep write-back taken out of the register-file word, and with a popped free slot's double error left out of the event flags. The bench did not exercise every microcode path, and the microcode itself, which did not change, was not compared.
 
 #### 7.1.4 Not taken
 
