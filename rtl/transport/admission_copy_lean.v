@@ -533,10 +533,8 @@ module admission_copy_lean #(
 
     assign fetch = operand_cycle ? expected : expect_q ? fall_q : jump_q;
 
-    // The rebuild stops at slot 4,095, so its count never carries out of
-    // the low 12 bits, and a 12-bit incrementer keeps it off a carry chain.
     always @* begin
-        acc_next = burst ? {acc[15:12], acc[11:0] + 12'd1} : execute && u_acc_we ? result : acc;
+        acc_next = burst ? acc + 16'd1 : execute && u_acc_we ? result : acc;
 
         case (started)
             S_NEW:   conn_next = new_conn;
