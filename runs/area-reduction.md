@@ -182,7 +182,7 @@ On seed 2 the critical path is the one of commit 621eb20, from the adder inputs 
 
 #### 7.1.3 Tests
 
-The following table gives the tests run on the tree of commit e8e5ce8.
+The following table gives the tests run on the tree of commit e8e5ce8. The four-state run used the tree of commit 4278909, which has the same RTL.
 
 | Test                                               | Result                        |
 |----------------------------------------------------|-------------------------------|
@@ -195,13 +195,16 @@ The following table gives the tests run on the tree of commit e8e5ce8.
 | `tests/top/run_top.sh short`, engine model         | 45 passed, 0 failed           |
 | `flow/lint.sh`                                     | pass                          |
 | `python3 -m pytest -q model/tests tests/flow`      | 154 passed                    |
+| `tests/release/fourstate.sh`                       | 13 passed, 0 failed           |
 
 The traces of 38 of the 39 upset runs, the two clean runs included, are equal to those of commit 621eb20. The run that flips the same flip-flops in all three copies differs, as expected, because the flip-flop list changed. The old and new engines were also run side by side in a scratch bench outside the repository, on eight seeds of 400,000 cycles each, with random commands, new packets, control records, done reports, SDRAM read errors, port-down periods, configuration changes, ready stalls and single and double bit flips in the tracker, connection table and free-slot queue, written into both engines at once. Every control output and event strobe was compared in every cycle and the response, release and probe words in their valid cycles, with no difference. Outside their valid cycles the output words differed in 97 to 167 cycles per run, where the register-file word carried a swept word. The bench found a difference with the sweep write-back taken out of the register-file word, and with a popped free slot's double error left out of the event flags. The bench did not exercise every microcode path, and the microcode itself, which did not change, was not compared.
 
 #### 7.1.4 Not taken
 
-Two more changes were measured. Taking the voted step address out of the state (pc + 1 formed from the voted program counter) saved 44 LUT4 and 27 flip-flops per copy, but the incrementer then lay on the way to the control store and the engine fell to 101.63 and 99.78 MHz on seeds 1 and 2, with the critical path ending at the address of the control-store RAM. Renumbering the condition codes so that the execute-cycle conditions share one block, moving one sparse strobe into the spare bit of the second control store, and forming the successor step of a dispatch from the entry address each changed the copy by less than 5 LUT4.
+Commit 76efe0e incremented only the low 12 bits of the accumulator in the rebuild burst, which never carries further, and so moved the count from a carry chain to LUTs. The copy fell from 2,107 to 2,096 LUT sites (31 CCU2C instead of 37), but out of context the engine reached only 97.65, 94.15, 97.46 and 101.22 MHz on seeds 1 to 4, with the critical path moved to the tracker read enable and to the settled condition, so commit ef6d6a3 took it back. The following changes were measured and not made. Taking the voted step address out of the state (pc + 1 formed from the voted program counter) saved 44 LUT4 and 27 flip-flops per copy, but the incrementer then lay on the way to the control store and the engine fell to 101.63 and 99.78 MHz on seeds 1 and 2, with the critical path ending at the address of the control-store RAM. Renumbering the condition codes so that the execute-cycle conditions share one block, moving one sparse strobe into the spare bit of the second control store, and forming the successor step of a dispatch from the entry address each changed the copy by less than 5 LUT4. Registering the other successor for the execute-cycle fetch gave +18 LUT4 alone and -21 LUT4 together with a miss test on the taken side, both within the spread of yosys between equivalent netlists.
 
 #### 7.1.5 Weaknesses
 
 The response, release and probe words now carry the swept word or zero in some cycles in which their valid is low, which the datapath must continue to ignore. The RAM write data and the datapath words now share one voter, so a fault in it reaches both. A popped free slot now passes through the held word, so the microcode must take it two steps after its read with no branch between, which `gen_microcode.py` checks but the engine does not.
+
+The out-of-context figures moved by up to 10 MHz between netlists that differ in a few cells (Section 7.1.4), so the timing of Section 7.1.2 need not carry over to the full design, which was neither synthesized nor placed with these changes. The packed gain in LUT sites is therefore not known. The upset campaign ran under Verilator only, and the side-by-side bench is not part of the repository.
