@@ -98,6 +98,8 @@ module admission_copy_lean #(
     wire [11:0] sweep_ptr, rderr_slot;
     wire [3:0]  epoch, scrub_pass;
 
+    // The last seven fields are also voted by the shared logic, at the
+    // LEAN_* positions of the state word.
     assign {pc, pc_step, ret_pc, ctype, kind, flags, chunk, blocked, derr, serr, ready,
             done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd,
             sweep_ptr, phase, sweep_pipe, epoch, prescale, interval, probe_epoch,
