@@ -172,6 +172,7 @@ module port_datapath #(
     reg [3:0]         answer_buffer;
     reg [BUFFERS-1:0] answer_select;
     reg               answer_wait;
+    reg               answer_read;
 
     wire ingest_buffer_ok = ingest_active || (|free_mask);
     wire scrub_writeback;
@@ -192,22 +193,26 @@ module port_datapath #(
     wire       scheduler_picking;
     wire       evict = pkt_valid && !ingest_active && !(|free_mask) && (|evict_mask) && !scheduler_picking;
 
-    // {buffer, connection, class, length}
-    wire [23:0] answer_entry;
+    // buffer numbers in arrival order
+    wire [3:0] answer_queue_head;
 
-    ram_lut_dc #(.WIDTH(24), .ADDR_WIDTH(4)) answer_queue (
+    ram_lut_dc #(.WIDTH(4), .ADDR_WIDTH(4)) answer_queue (
         .wr_clk  (core_clk),
         .wr_en   (ingest_whole),
         .wr_addr (answer_tail),
-        .wr_data ({ingest_target, pkt_conn, pkt_class, ingest_length}),
+        .wr_data (ingest_target),
         .rd_addr (answer_head),
-        .rd_data (answer_entry)
+        .rd_data (answer_queue_head)
     );
 
     // Ingest does not wait for the engine. After a credit stall the engine
     // can hold new_ready low for longer than the link FIFOs last while it
     // releases the backlog, so packets gather in staging instead.
-    wire offer      = answer_count != 0 && !answer_wait;
+    // The offer loads the descriptor read address with the head buffer and
+    // takes the packet fields one cycle later. A header grant has that
+    // address first.
+    wire header_grant;
+    wire offer      = answer_count != 0 && !answer_wait && !header_grant;
     wire resp_taken = resp_valid && resp_accept;
 
     assign new_parity = ^{new_conn, new_class, new_length};
@@ -216,13 +221,19 @@ module port_datapath #(
     // Buffer descriptors
     // ========================================================================
 
-    // {connection, class, length, slot, sequence, order, incarnation}
+    // The packet fields {connection, class, length} are written at ingest
+    // into their own RAM, and the answer fields {slot, sequence, order,
+    // incarnation} with the check bits of the whole descriptor once the
+    // engine accepts. The packet fields are unprotected until then, as they
+    // were in the answer queue, and the check is formed from new_*, so a
+    // later upset in them is corrected at the header fetch.
     localparam DESC_WIDTH = 80;
 
     wire [DESC_WIDTH-1:0] desc_write_data = {new_conn, new_class, new_length, resp_slot, resp_seq,
                                              resp_order, resp_incarnation};
     wire [7:0]            desc_write_check;
-    wire [87:0]           desc_raw;
+    wire [19:0]           desc_packet;
+    wire [67:0]           desc_answer;
     wire [DESC_WIDTH-1:0] desc;
     wire                  desc_double;
     reg  [3:0]            desc_read_buffer;
@@ -232,19 +243,28 @@ module port_datapath #(
         .check (desc_write_check)
     );
 
-    ram_lut_dc #(.WIDTH(88), .ADDR_WIDTH(4)) desc_ram (
+    ram_lut_dc #(.WIDTH(20), .ADDR_WIDTH(4)) desc_packet_ram (
+        .wr_clk  (core_clk),
+        .wr_en   (ingest_whole),
+        .wr_addr (ingest_target),
+        .wr_data ({pkt_conn, pkt_class, ingest_length}),
+        .rd_addr (desc_read_buffer),
+        .rd_data (desc_packet)
+    );
+
+    ram_lut_dc #(.WIDTH(68), .ADDR_WIDTH(4)) desc_answer_ram (
         .wr_clk  (core_clk),
         .wr_en   (resp_taken),
         .wr_addr (answer_buffer),
-        .wr_data ({desc_write_check, desc_write_data}),
+        .wr_data ({desc_write_check, desc_write_data[59:0]}),
         .rd_addr (desc_read_buffer),
-        .rd_data (desc_raw)
+        .rd_data (desc_answer)
     );
 
     (* keep_hierarchy *)
     secded_decode #(.DATA_WIDTH(DESC_WIDTH)) desc_decoder (
-        .data_in      (desc_raw[DESC_WIDTH-1:0]),
-        .check_in     (desc_raw[87:DESC_WIDTH]),
+        .data_in      ({desc_packet, desc_answer[59:0]}),
+        .check_in     (desc_answer[67:60]),
         .data_out     (desc),
         .single_error (),
         .double_error (desc_double)
@@ -268,14 +288,15 @@ module port_datapath #(
     reg        header_retx;
     reg [2:0]  header_word;        // one-hot, words 0 to 2
     reg [10:0] header_length;
+    reg [31:0] header_sequence;    // sequence number and order index, as sent
     reg [63:0] header_data;        // the word to push next
     wire       header_push;
     wire       probe_grant;
 
     // Word 0 is loaded from the decoded descriptor or the probe request, and
-    // word 1 when word 0 is pushed. Sequence number and order index come
-    // straight from the decoder then, because the descriptor read address
-    // holds until the header is done and nothing writes that entry meanwhile.
+    // word 1 when word 0 is pushed. The fetch also keeps the sequence number
+    // and order index for word 1, because an offer may move the descriptor
+    // read address before word 0 is pushed.
     always @(posedge core_clk)
         if (probe_grant)
             header_data <= {probe_incarnation[7:0], probe_incarnation[15:8], probe_conn, 8'd0,
@@ -286,13 +307,17 @@ module port_datapath #(
         else if (header_push)
             header_data <= !header_word[0] ? 64'd0 :
                            {8'd0, PORT[7:0], header_length[7:0], 5'd0, header_length[10:8],
-                            header_probe ? 32'd0 : {desc[23:16], desc[31:24], desc[39:32], desc[47:40]}};
+                            header_probe ? 32'd0 : header_sequence};
 
     always @(posedge core_clk)
         if (probe_grant)
             header_length <= 0;
         else if (header_fetch)
             header_length <= desc_length;
+
+    always @(posedge core_clk)
+        if (header_fetch)
+            header_sequence <= {desc[23:16], desc[31:24], desc[39:32], desc[47:40]};
 
     wire header_first_word = header_word[0];
     wire header_last_word  = header_word[2];
@@ -468,6 +493,7 @@ module port_datapath #(
     wire lookup      = send_state == SEND_IDLE && !port_down && !probe_valid && release_count != 0 &&
                        !retire;
     wire send_grant  = send_state == SEND_WAIT && send_idle && !header_busy && !copy_grant;
+    assign header_grant = copy_grant || send_grant;
 
     assign probe_ready = !core_rst && probe_grant;
 
@@ -706,6 +732,7 @@ module port_datapath #(
             answer_buffer        <= 0;
             answer_select        <= 0;
             answer_wait          <= 1'b0;
+            answer_read          <= 1'b0;
             retire               <= 1'b0;
             retire_slot          <= 0;
             retire_keep          <= 0;
@@ -796,11 +823,17 @@ module port_datapath #(
 
             // ---------------- engine request ----------------
             if (offer) begin
-                new_valid   <= 1'b1;
-                answer_wait <= 1'b1;
-                answer_head <= answer_head + 1'b1;
-                {answer_buffer, new_conn, new_class, new_length} <= answer_entry;
-                answer_select <= 1'b1 << answer_entry[23:20];
+                answer_wait      <= 1'b1;
+                answer_head      <= answer_head + 1'b1;
+                answer_buffer    <= answer_queue_head;
+                answer_select    <= 1'b1 << answer_queue_head;
+                desc_read_buffer <= answer_queue_head;
+            end
+
+            answer_read <= offer;
+            if (answer_read) begin
+                new_valid <= 1'b1;
+                {new_conn, new_class, new_length} <= desc_packet;
             end
 
             if (new_valid && new_ready)
@@ -826,8 +859,8 @@ module port_datapath #(
             copy_count   <= copy_count + resp_taken - copy_grant;
 
             // ---------------- header port ----------------
-            header_fetch <= copy_grant || send_grant;
-            if (copy_grant || send_grant) begin
+            header_fetch <= header_grant;
+            if (header_grant) begin
                 header_busy      <= 1'b1;
                 header_for_copy  <= copy_grant;
                 header_probe     <= 1'b0;
