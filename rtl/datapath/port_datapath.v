@@ -288,36 +288,39 @@ module port_datapath #(
     reg        header_retx;
     reg [2:0]  header_word;        // one-hot, words 0 to 2
     reg [10:0] header_length;
+    reg [15:0] header_incarnation;
+    reg [7:0]  header_conn;
+    reg        header_class;
     reg [31:0] header_sequence;    // sequence number and order index, as sent
-    reg [63:0] header_data;        // the word to push next
     wire       header_push;
     wire       probe_grant;
 
-    // Word 0 is loaded from the decoded descriptor or the probe request, and
-    // word 1 when word 0 is pushed. The fetch also keeps the sequence number
-    // and order index for word 1, because an offer may move the descriptor
-    // read address before word 0 is pushed.
+    // The fetch or the probe request loads the header fields, and the word
+    // to push is formed from them and header_word. The fetch takes every
+    // field, because an offer may move the descriptor read address before
+    // the header is done.
     always @(posedge core_clk)
-        if (probe_grant)
-            header_data <= {probe_incarnation[7:0], probe_incarnation[15:8], probe_conn, 8'd0,
-                            8'd0, 8'd0, 8'h02, 8'd1};
-        else if (header_fetch)
-            header_data <= {desc[7:0], desc[15:8], desc[79:72], 8'd0,
-                            7'd0, header_retx, 7'd0, desc[71], 8'h01, 8'd1};
-        else if (header_push)
-            header_data <= !header_word[0] ? 64'd0 :
-                           {8'd0, PORT[7:0], header_length[7:0], 5'd0, header_length[10:8],
-                            header_probe ? 32'd0 : header_sequence};
+        if (probe_grant) begin
+            header_incarnation <= probe_incarnation;
+            header_conn        <= probe_conn;
+            header_class       <= 1'b0;
+            header_length      <= 0;
+            header_sequence    <= 0;
+        end else if (header_fetch) begin
+            header_incarnation <= desc[15:0];
+            header_conn        <= desc[79:72];
+            header_class       <= desc[71];
+            header_length      <= desc_length;
+            header_sequence    <= {desc[23:16], desc[31:24], desc[39:32], desc[47:40]};
+        end
 
-    always @(posedge core_clk)
-        if (probe_grant)
-            header_length <= 0;
-        else if (header_fetch)
-            header_length <= desc_length;
-
-    always @(posedge core_clk)
-        if (header_fetch)
-            header_sequence <= {desc[23:16], desc[31:24], desc[39:32], desc[47:40]};
+    wire [63:0] header_word_0 = {header_incarnation[7:0], header_incarnation[15:8], header_conn, 8'd0,
+                                 7'd0, header_retx, 7'd0, header_class, 6'd0, header_probe, !header_probe,
+                                 8'd1};
+    wire [63:0] header_word_1 = {8'd0, PORT[7:0], header_length[7:0], 5'd0, header_length[10:8],
+                                 header_sequence};
+    wire [63:0] header_data   = ({64{header_word[0]}} & header_word_0) |
+                                ({64{header_word[1]}} & header_word_1);
 
     wire header_first_word = header_word[0];
     wire header_last_word  = header_word[2];
