@@ -133,8 +133,11 @@ module port_datapath #(
     reg  [10:0] stage_rd_addr;
     wire        stage_back_en;
     wire [63:0] stage_rd_data;
+    wire [15:0] stage_rd_high;
     wire        stage_single;
     wire        stage_double;
+    wire        desc_capture;
+    wire [87:0] desc_word;
 
     // Collision free: ingest writes only a buffer that no sequencer reads,
     // a scrub read waits while ingest writes, and the scrub write-back goes
@@ -150,7 +153,10 @@ module port_datapath #(
         .rd_en     (stage_rd_en),
         .rd_addr   (stage_rd_addr),
         .back_en   (stage_back_en),
+        .desc_en   (desc_capture),
+        .desc_word (desc_word),
         .rd_data   (stage_rd_data),
+        .rd_high   (stage_rd_high),
         .rd_single (stage_single),
         .rd_double (stage_double)
     );
@@ -209,10 +215,11 @@ module port_datapath #(
     // can hold new_ready low for longer than the link FIFOs last while it
     // releases the backlog, so packets gather in staging instead.
     // The offer loads the descriptor read address with the head buffer and
-    // takes the packet fields one cycle later. A header grant has that
-    // address first.
+    // takes the packet fields one cycle later. A header fetch has that
+    // address first, from its grant until the descriptor is captured.
     wire header_grant;
-    wire offer      = answer_count != 0 && !answer_wait && !header_grant;
+    reg  header_fetch;
+    wire offer      = answer_count != 0 && !answer_wait && !header_grant && !header_fetch;
     wire resp_taken = resp_valid && resp_accept;
 
     assign new_parity = ^{new_conn, new_class, new_length};
@@ -261,14 +268,12 @@ module port_datapath #(
         .rd_data (desc_answer)
     );
 
-    (* keep_hierarchy *)
-    secded_decode #(.DATA_WIDTH(DESC_WIDTH)) desc_decoder (
-        .data_in      ({desc_packet, desc_answer[59:0]}),
-        .check_in     (desc_answer[67:60]),
-        .data_out     (desc),
-        .single_error (),
-        .double_error (desc_double)
-    );
+    // The descriptor is decoded by the staging RAM decoder, in a cycle in
+    // which no staging word lands there.
+    assign desc_word = {desc_answer[67:60], desc_packet, desc_answer[59:0]};
+
+    assign desc        = {stage_rd_high, stage_rd_data};
+    assign desc_double = stage_double;
 
     wire [10:0] desc_length = desc[70:60];
     wire [11:0] desc_slot   = desc[59:48];
@@ -278,10 +283,12 @@ module port_datapath #(
     // ========================================================================
 
     // The copy and send sequencers take turns on the descriptor read and the
-    // header fields. The owner fetches the descriptor, waits one cycle for the
-    // decoded fields, then pushes header words 0 to 2 into its output word.
+    // header fields. The owner fetches the descriptor, which enters the
+    // staging decoder once no staging word is on its way there, takes the
+    // decoded fields one cycle later, then pushes header words 0 to 2 into
+    // its output word. No staging read is issued during the fetch.
     reg        header_busy;
-    reg        header_fetch;
+    reg        header_decode;
     reg        header_ready;
     reg        header_for_copy;
     reg        header_probe;
@@ -295,10 +302,8 @@ module port_datapath #(
     wire       header_push;
     wire       probe_grant;
 
-    // The fetch or the probe request loads the header fields, and the word
-    // to push is formed from them and header_word. The fetch takes every
-    // field, because an offer may move the descriptor read address before
-    // the header is done.
+    // The decoded descriptor or the probe request loads the header fields,
+    // and the word to push is formed from them and header_word.
     always @(posedge core_clk)
         if (probe_grant) begin
             header_incarnation <= probe_incarnation;
@@ -306,7 +311,7 @@ module port_datapath #(
             header_class       <= 1'b0;
             header_length      <= 0;
             header_sequence    <= 0;
-        end else if (header_fetch) begin
+        end else if (header_decode) begin
             header_incarnation <= desc[15:0];
             header_conn        <= desc[79:72];
             header_class       <= desc[71];
@@ -549,12 +554,15 @@ module port_datapath #(
     // output. A path that saw its consumer stall stops issuing, so a long
     // stall leaves the port to the other path and the scrub.
     wire send_wants_read = send_state == SEND_STAGED && !send_issue_done && (!send_held || send_ready_seen) &&
-                           !scrub_finish;
+                           !scrub_finish && !header_fetch;
     wire copy_wants_read = copy_payload && !copy_issue_done && (!copy_held || copy_ready_seen) &&
-                           !scrub_finish;
+                           !scrub_finish && !header_fetch;
     wire copy_read_grant = copy_wants_read && !send_wants_read;
     wire scrub_read      = scrub_due && !scrub_issued && !scrub_pending && !scrub_finish &&
-                           !send_wants_read && !copy_wants_read && !ingest;
+                           !send_wants_read && !copy_wants_read && !ingest && !header_fetch;
+
+    // the descriptor enters the decoder once the reads before the fetch are through
+    assign desc_capture = header_fetch && !send_read_issued && !copy_read_issued && !scrub_issued;
 
     always @* begin
         stage_rd_en   = send_wants_read || copy_wants_read || scrub_read;
@@ -744,6 +752,7 @@ module port_datapath #(
             desc_read_buffer     <= 0;
             header_busy          <= 1'b0;
             header_fetch         <= 1'b0;
+            header_decode        <= 1'b0;
             header_ready         <= 1'b0;
             header_for_copy      <= 1'b0;
             header_probe         <= 1'b0;
@@ -862,7 +871,12 @@ module port_datapath #(
             copy_count   <= copy_count + resp_taken - copy_grant;
 
             // ---------------- header port ----------------
-            header_fetch <= header_grant;
+            if (header_grant)
+                header_fetch <= 1'b1;
+            else if (desc_capture)
+                header_fetch <= 1'b0;
+            header_decode <= desc_capture;
+
             if (header_grant) begin
                 header_busy      <= 1'b1;
                 header_for_copy  <= copy_grant;
@@ -881,7 +895,7 @@ module port_datapath #(
                 header_word     <= 3'b001;
             end
 
-            if (header_fetch)
+            if (header_decode)
                 header_ready <= 1'b1;
 
             if (header_push) begin
@@ -899,7 +913,7 @@ module port_datapath #(
                 copy_head   <= copy_head + 1'b1;
             end
 
-            if (header_fetch && header_for_copy) begin
+            if (header_decode && header_for_copy) begin
                 copy_slot   <= desc_slot;
                 copy_bad    <= desc_double;
             end
@@ -947,7 +961,7 @@ module port_datapath #(
             send_read_last     <= send_issued_last;
             send_ready_seen    <= tx_ready;
 
-            if (header_fetch && !header_for_copy) begin
+            if (header_decode && !header_for_copy) begin
                 send_tail   <= desc_length[2:0];
                 send_bad    <= desc_double;
             end

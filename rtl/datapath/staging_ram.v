@@ -12,7 +12,10 @@ module staging_ram #(
     input  wire                  rd_en,
     input  wire [ADDR_WIDTH-1:0] rd_addr,
     input  wire                  back_en,
+    input  wire                  desc_en,
+    input  wire [87:0]           desc_word,
     output wire [63:0]           rd_data,
+    output wire [15:0]           rd_high,
     output wire                  rd_single,
     output wire                  rd_double
 );
@@ -21,7 +24,7 @@ module staging_ram #(
 
     wire [7:0]  wr_check;
     wire [71:0] raw;
-    reg  [71:0] codeword;
+    reg  [87:0] codeword;         // {check, data}, data 80 bits wide
     reg  [71:0] corrected;
 
     secded_encode #(.DATA_WIDTH(64)) encoder (
@@ -41,9 +44,12 @@ module staging_ram #(
         .back_data (corrected)
     );
 
-    // pipeline register between the EBR and the decoder
+    // Pipeline register between the EBR and the decoder. A descriptor
+    // codeword takes it in place of the read word. The first 64 data bits
+    // of the 80-bit code are the 64-bit code, so a read word is decoded with
+    // its upper 16 data bits at zero.
     always @(posedge clk)
-        codeword <= raw;
+        codeword <= desc_en ? desc_word : {raw[71:64], 16'd0, raw[63:0]};
 
     // ========================================================================
     // Decoder
@@ -51,35 +57,36 @@ module staging_ram #(
 
     // The decoder of secded_decode is written out here, because the
     // write-back also needs its syndrome to correct a check bit.
-    function [63:0] coverage;
+    function [79:0] coverage;
         input integer n;
         integer j;
         begin
-            coverage = 64'd0;
-            for (j = 0; j < 64; j = j + 1)
+            coverage = 80'd0;
+            for (j = 0; j < 80; j = j + 1)
                 coverage[j] = ((secded_position(j) >> n) & 1) == 1;
         end
     endfunction
 
     wire [6:0] syndrome;
     wire       parity = ^codeword;
-    reg [63:0] data_out;
+    reg [79:0] data_out;
 
     genvar index;
     generate
         for (index = 0; index < 7; index = index + 1) begin : syndrome_bit
-            localparam [63:0] MASK = coverage(index);
-            assign syndrome[index] = codeword[64 + index] ^ ^(codeword[63:0] & MASK);
+            localparam [79:0] MASK = coverage(index);
+            assign syndrome[index] = codeword[80 + index] ^ ^(codeword[79:0] & MASK);
         end
 
-        for (index = 0; index < 64; index = index + 1) begin : correct_bit
+        for (index = 0; index < 80; index = index + 1) begin : correct_bit
             localparam [6:0] POSITION = secded_position(index);
             always @*
                 data_out[index] = codeword[index] ^ (parity && syndrome == POSITION);
         end
     endgenerate
 
-    assign rd_data   = data_out;
+    assign rd_data   = data_out[63:0];
+    assign rd_high   = data_out[79:64];
     assign rd_single = parity;
     assign rd_double = !parity && (syndrome != 0);
 
@@ -99,6 +106,6 @@ module staging_ram #(
     end
 
     always @(posedge clk)
-        corrected <= {codeword[71:64] ^ check_flip, data_out};
+        corrected <= {codeword[87:80] ^ check_flip, data_out[63:0]};
 
 endmodule
