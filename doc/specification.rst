@@ -637,36 +637,51 @@ engine's.
 
 The port datapath holds 16 staging buffers of 128 words (1,024 payload bytes
 each) in one SECDED RAM of 2,048 words. A packet from the builder is written
-to a free buffer, and once it is whole it joins a queue of packets that wait
-for the engine. The queue offers one packet at a time on ``new_*`` and holds
-it until the engine answers, and ingest goes on meanwhile, because after a
-long credit stall the engine can take longer to answer than the link FIFOs
-last (Section 8). The engine's answer is stored with the packet's connection, class and
-length in a SECDED descriptor RAM of one entry per buffer. An accepted packet
-is written to its SDRAM slot with the header built from this descriptor. The
-buffer is freed when the packet has been sent and its SDRAM write is
-complete, or earlier when all 16 buffers are taken and the write is
-complete, in which case the first send is read from SDRAM. A packet that
-the engine drops frees its buffer at once. A packet is not accepted from the
-builder while no buffer is free. A packet whose last word carries
-``pkt_error`` is dropped before the engine is asked for a slot, so it never
-gets a sequence number.
+to a free buffer, and once it is whole its buffer number joins a queue of
+packets that wait for the engine. The queue offers one packet at a time on
+``new_*`` and holds it until the engine answers, and ingest goes on
+meanwhile, because after a long credit stall the engine can take longer to
+answer than the link FIFOs last (Section 8).
 
-The SDRAM copy and the send share the descriptor RAM, its decoder and one
-header generator, and the copy is served first when both ask. The path that is
-served reads the descriptor in the cycle after its grant and loads header
-word 0 and the length from the decoded fields into registers. It then pushes
-header words 0 to 2 from one word register, which takes word 1 when word 0
-is pushed. The sequence number and order index of word 1 come from the
-decoder at that point, because the descriptor address holds until the header
-is done and no answer writes that entry meanwhile. The index of the last
-payload word is formed from the registered length and loaded with header word
-2, before the first payload read, so the descriptor decode and this
-subtraction fall in different cycles. A PROBE takes the same header path as a
-send from staging. When the engine hands out a slot that a held buffer still
-names for an earlier packet, that stale buffer is retired in the next cycle.
-It stays in use until its queued SDRAM copy has read it, so a new packet
-cannot overwrite it under the copy.
+Each buffer has one descriptor, a SECDED codeword of 80 data bits held in two
+distributed RAMs. The packet's connection, class and length are written to
+the first when the packet is whole. The engine's answer (slot, sequence
+number, order index and incarnation) is written to the second together with
+the check bits of the whole codeword, which are formed from ``new_*``. The
+packet fields are unprotected from ingest until the offer reads them, and an
+upset in them after the offer is corrected when the descriptor is read. An
+offer loads the descriptor read address with the buffer at the head of the
+queue, and ``new_valid`` rises in the next cycle with the fields read there.
+An offer does not start in a cycle with a header grant or while a header
+fetch holds the descriptor address.
+
+An accepted packet is written to its SDRAM slot with the header built from
+its descriptor. The buffer is freed when the packet has been sent and its
+SDRAM write is complete, or earlier when all 16 buffers are taken and the
+write is complete, in which case the first send is read from SDRAM. A
+packet that the engine drops frees its buffer at once. A packet is not
+accepted from the builder while no buffer is free. A packet whose last word
+carries ``pkt_error`` is dropped before the engine is asked for a slot, so it
+never gets a sequence number.
+
+The SDRAM copy and the send share the descriptor RAMs and one header
+generator, and the copy is served first when both ask. The descriptor is
+decoded by the staging RAM decoder, which is built for the 80-bit code. The
+first 64 data bits of that code are the 64-bit code of a staging word, so a
+read word is decoded with its upper 16 data bits at zero. From the grant of
+the path that is served, no staging read is issued until the descriptor has
+entered the decoder's pipeline register in place of a read word. It enters
+in the cycle after the grant, or one cycle later if a read was issued in the
+grant cycle. In the next cycle the decoded fields are loaded into the header
+registers, and header words 0 to 2 are formed from them and pushed. The index
+of the last payload word is formed from the registered length and loaded with
+header word 2, before the first payload read, so the descriptor decode and
+this subtraction fall in different cycles. A PROBE loads the header registers
+from the request and takes the same header path as a send from staging. When
+the engine hands out a slot that a held buffer still names for an earlier
+packet, that stale buffer is retired in the next cycle. It stays in use until
+its queued SDRAM copy has read it, so a new packet cannot overwrite it under
+the copy.
 
 The SDRAM copy and the send each hold one output word, and staging reads run
 ahead of it. A word that arrives while its output word is full is read again,
@@ -680,14 +695,15 @@ when it enters an output word or is read by the scrub.
 The staging RAM has no read-write bypass, and its accesses are arranged so
 that a read and a write never meet on one word. Ingest writes only a buffer
 that is free or filling, which no sequencer reads. The scrub reads one word
-per scrub tick, after the send and copy reads and never while ingest writes. A
-word with a single error is written back three cycles after its read, through
-the read port of the block RAM, and no read is issued in the cycle in which a
-scrub may write back. The write-back carries the corrected data and check
-bits, so a flipped check bit is repaired as well. The write-back cycle also
-holds ``pkt_ready`` low, although the write port is free in that cycle. The
-write-back is cancelled when ingest writes the word between the scrub read and
-the write-back, and it is never made to a buffer that is filling.
+per scrub tick, after the send and copy reads and never while ingest writes
+or a descriptor fetch is open. A word with a single error is written back
+three cycles after its read, through the read port of the block RAM, and no
+read is issued in the cycle in which a scrub may write back. The write-back
+carries the corrected data and check bits, so a flipped check bit is repaired
+as well. The write-back cycle also holds ``pkt_ready`` low, although the write
+port is free in that cycle. The write-back is cancelled when ingest writes the
+word between the scrub read and the write-back, and it is never made to a
+buffer that is filling.
 
 Releases from the engine enter a release queue. The packet in service keeps
 its entry until it is done, so ``rel_ready`` allows nine entries, the packet
@@ -711,21 +727,27 @@ last word of an SDRAM read has been taken.
 
 The following table gives the datapath synthesized alone and placed and
 routed out of context by ``flow/ooc_unit.sh`` at 120 MHz, seeds 1 and 2, on
-commit 039a8b0 and on commit a570f7a, which has the write-back through the
-read port and the header word register. LUT sites count LUT4, two per CCU2C
-and six per TRELLIS_DPR16X4.
+commit 039a8b0, on commit a570f7a, which has the write-back through the
+read port and the header word register, on commit 621eb20, and on commit
+08f5b68, which holds the packet fields per buffer and decodes the descriptor
+in the staging decoder. LUT sites count LUT4, two per CCU2C and six per
+TRELLIS_DPR16X4.
 
 =======  =========  ==========  ======  ==================
 Commit   LUT sites  Flip-flops  DP16KD  core_clk fmax, MHz
 =======  =========  ==========  ======  ==================
 039a8b0  2,091      929         8       121.30, 120.79
 a570f7a  1,894      924         8       124.27, 123.00
+621eb20  1,895      924         8       120.73, 121.91
+08f5b68  1,759      940         8       122.07, 132.00
 =======  =========  ==========  ======  ==================
 
-Both commits pass the unit testbench and the top-level short case. The
-critical path still reads ``desc_ram`` through the descriptor decoder, and it
-now ends in ``header_data`` instead of ``copy_slot``. The datapath remains
-about three times the 600 LUTs of its estimate in Section 1.1.
+Commit 621eb20 has 39 TRELLIS_DPR16X4 and commit 08f5b68 has 34. Commits
+039a8b0, a570f7a and 08f5b68 pass the unit testbench and the top-level short
+case. On commit 08f5b68 the critical path of seed 1 runs from the staging
+decoder's pipeline register through the decoder and the selects of the
+staged word and the send output word into ``send_entry``. The datapath
+remains about three times the 600 LUTs of its estimate in Section 1.1.
 
 3.7  SDRAM controller with ECC
 ==============================

@@ -231,9 +231,9 @@ module port_datapath #(
     // The packet fields {connection, class, length} are written at ingest
     // into their own RAM, and the answer fields {slot, sequence, order,
     // incarnation} with the check bits of the whole descriptor once the
-    // engine accepts. The packet fields are unprotected until then, as they
-    // were in the answer queue, and the check is formed from new_*, so a
-    // later upset in them is corrected at the header fetch.
+    // engine accepts. The check is formed from new_*, so an upset in the
+    // packet fields after the offer is corrected when the descriptor is
+    // decoded. Before the offer they have no check bits.
     localparam DESC_WIDTH = 80;
 
     wire [DESC_WIDTH-1:0] desc_write_data = {new_conn, new_class, new_length, resp_slot, resp_seq,

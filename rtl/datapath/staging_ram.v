@@ -1,5 +1,5 @@
 // ============================================================================
-// staging_ram.v  SECDED staging RAM with scrub write-back
+// staging_ram.v  SECDED staging RAM, scrub write-back and descriptor decode
 // ============================================================================
 
 module staging_ram #(
