@@ -208,3 +208,53 @@ Commit 76efe0e incremented only the low 12 bits of the accumulator in the rebuil
 The response, release and probe words now carry the swept word or zero in some cycles in which their valid is low, which the datapath must continue to ignore. The RAM write data and the datapath words now share one voter, so a fault in it reaches both. A popped free slot now passes through the held word, so the microcode must take it two steps after its read with no branch between, which `gen_microcode.py` checks but the engine does not.
 
 The out-of-context figures moved by up to 10 MHz between netlists that differ in a few cells (Section 7.1.4), so the timing of Section 7.1.2 need not carry over to the full design, which was neither synthesized nor placed with these changes. The packed gain in LUT sites is therefore not known. The upset campaign ran under Verilator only, and the side-by-side bench is not part of the repository.
+
+### 7.1 Port datapath
+
+At 87.5% of the LUT sites router2 still could not route the full design (runs/full-pnr.md, Section 9), and every port datapath held 39 TRELLIS_DPR16X4: the descriptor RAM (22, 88 bits), the release queue (10), the answer queue (6) and the copy queue (1). The answer queue carried the connection, class and length of every whole packet, and the descriptor RAM stored the same 20 bits again once the engine had answered. The descriptor also had an 80-bit decoder of its own (195 LUT4) beside the 64-bit decoder of the staging RAM, and the header was pushed from a 64-bit word register that was shifted from word 0 to word 2.
+
+Three commits changed this. In b1a208e the answer queue holds only buffer numbers. The packet fields are written at ingest into a per-buffer RAM that forms the top 20 bits of the descriptor codeword, and the descriptor RAM keeps the answer fields and the check bits of the whole codeword, which are formed from `new_*` as before. An offer now loads the descriptor read address with the head buffer, and `new_valid` rises one cycle later than before. In 37daa5c the header word is selected from the held header fields by `header_word`, so the word register and its shift are gone. In 08f5b68 the staging decoder is built for the 80-bit code, whose first 64 data bits are the 64-bit code of a staging word, and a fetched descriptor takes the decoder's pipeline register in place of a read word. No staging read and no offer is started while a fetch is open, which costs one or two cycles per header. Section 3.6 of the Specification gives the new behaviour.
+
+Each instance was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread), with `PORT` set by `hierarchy -chparam`, on exports of commit 621eb20 and of commit 08f5b68. The following table gives the result, with LUT sites counted as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
+
+| Instance    | LUT4 before | LUT4 after | DPR16X4 before | DPR16X4 after | Sites before | Sites after | Change | FF before | FF after |
+|-------------|------------:|-----------:|---------------:|--------------:|-------------:|------------:|-------:|----------:|---------:|
+| port 0      | 1,644       | 1,548      | 39             | 34            | 1,890        | 1,764       | -126   | 924       | 940      |
+| port 1      | 1,647       | 1,555      | 39             | 34            | 1,893        | 1,771       | -122   | 924       | 940      |
+| port 2      | 1,650       | 1,555      | 39             | 34            | 1,896        | 1,771       | -125   | 924       | 940      |
+| port 3      | 1,657       | 1,551      | 39             | 34            | 1,903        | 1,767       | -136   | 924       | 940      |
+| all four    | 6,598       | 6,209      | 156            | 136           | 7,582        | 7,073       | -509   | 3,696     | 3,760    |
+
+Every instance keeps its 6 CCU2C and 8 DP16KD. For port 0 the steps were 1,890 to 1,867 sites (b1a208e, 5 DPR16X4 fewer, 7 LUT4 and 33 flip-flops more), 1,823 (37daa5c, 44 LUT4 and 34 flip-flops fewer) and 1,764 (08f5b68, 59 LUT4 fewer and 17 flip-flops more). Over the four ports 389 LUT4 and 20 distributed RAMs leave, which by the packing of Section 6.2 is about 470 LUT sites and 20 RAMW sites. The staging codec, which now also holds a 72-bit select in front of the decoder's pipeline register, grew from 249 to 368 LUT4 and replaced the 195 LUT4 of the descriptor decoder.
+
+The unit was placed and routed out of context by `flow/ooc_unit.sh port_datapath "core_clk=120"` on seeds 1 and 2. The following table gives the post-route maximum frequencies in MHz.
+
+| Commit  | Seed 1 | Seed 2 | Target | Real |
+|---------|-------:|-------:|-------:|-----:|
+| 621eb20 | 120.73 | 121.91 | 120    | 90   |
+| 37daa5c | 127.86 | 129.87 | 120    | 90   |
+| 08f5b68 | 122.07 | 132.00 | 120    | 90   |
+
+Before the work the worst path of seed 1 read the descriptor RAM through its decoder into `header_data`, 8.28 ns. On 08f5b68 it starts at the decoder's pipeline register and passes the widened decoder and the selects of the staged word and the send output word, 8.19 ns in seed 1 and 7.58 ns in seed 2:
+
+    Info:   clk-to-q  0.40  0.40 Source staging.codeword_TRELLIS_FF_Q_83.Q
+    Info:      logic  0.18  7.08 Source staged_word_LUT4_Z_45.F
+    Info:      setup  0.00  8.19 Source tx_data_TRELLIS_FF_Q_21.DI
+    Info: 2.02 ns logic, 6.18 ns routing
+
+The following table gives the tests run on the tree of commit 08f5b68.
+
+| Test                                                        | Result                          |
+|-------------------------------------------------------------|---------------------------------|
+| `tests/run_unit.sh port_datapath icarus`, seeds 0 and 15    | 3238 passed, 0 failed           |
+| the same with `UNIT_SEEDS` 0 to 31                          | 52010 passed, 0 failed          |
+| `make top`, RTL engine                                      | 45 passed, 0 failed             |
+| `make top`, engine model                                    | 45 passed, 0 failed             |
+| `flow/lint.sh`                                              | PASS                            |
+| `python3 -m pytest -q model/tests tests/flow`               | 154 passed                      |
+
+Two checks were made in scratch copies outside the repository. The unit bench was run with the RTL of b1a208e and of 37daa5c side by side on the same stimulus, every output compared in every cycle, on seeds 0 to 31 (1,064,728 cycles), with no difference. With the PROBE type bit of the new RTL planted wrong, the same check reported 22 differences on seed 0. The first and third commits change the timing at the ports, so they were checked against the bench's model only. Because the bench injects no upset into the descriptor, one bit of a random held buffer's 88-bit codeword was flipped about every 211 cycles, at most once per descriptor. Seeds 0, 3, 7 and 15 passed on 08f5b68 with 53 to 79 flips each, as did seeds 0 and 15 on 37daa5c. With two bits flipped per descriptor, both RTLs poisoned 48 to 57 SDRAM copies and 45 to 50 sends on each of seeds 0 and 15, and the bench failed as it must.
+
+Four more changes were measured and not taken. A shared word incrementer for the copy and send reads, a one-hot copy buffer select and a free condition without `in_use` each moved the count by 4 LUT4 or less. Sharing the staging encoder with the descriptor encoder would need a select of 64 bits, which costs as much as the encoder. The release queue keeps its 38 bits, because the connection, class and sequence number are needed for the check of every header read back from SDRAM. The descriptor cannot move into the staging block RAM, whose 16 buffers of 128 words fill its 2,048 words. One more DP16KD per port (200 of 208) could hold the descriptors as three 36-bit codewords and take out up to 22 distributed RAMs per port, but it needs a three-cycle write at the answer, a fetch over several cycles and a scrub of its own, and it was not made.
+
+What got worse: `new_valid` rises one cycle later after each offer, an offer also waits for a header fetch, and the other sequencer's staging reads and the scrub pause for one or two cycles per header. Each instance has 16 flip-flops more, mostly the upper data bits of the decoder's pipeline register. The packet fields have no check bits from ingest until the offer reads them, as in the answer queue before. The answer and copy queues of buffer numbers and the release queue still have no ECC. The bench still injects no upset into a descriptor, and the upset campaign (`make upset`), which covers the engine only, was not run. The full design was not synthesized or placed with these commits.
