@@ -166,6 +166,7 @@ module tb_port_datapath;
     reg [31:0] rng_release;
     reg [31:0] rng_sdram;
     reg [31:0] rng_mac;
+    reg [31:0] rng_upset;
     integer    seed;
 
     // Seed 0 is the committed stimulus. The states are set here and not in
@@ -176,6 +177,7 @@ module tb_port_datapath;
         rng_release = 32'h85EB_CA6B;
         rng_sdram   = 32'hC2B2_AE35;
         rng_mac     = 32'h27D4_EB2F;
+        rng_upset   = 32'h1656_67B1;
         seed        = 0;
 
         if ($value$plusargs("seed=%d", seed)) begin
@@ -185,10 +187,12 @@ module tb_port_datapath;
                 rng_release = xorshift(rng_release ^ (seed * 32'hC2B2_AE35));
                 rng_sdram   = xorshift(rng_sdram ^ (seed * 32'h27D4_EB2F));
                 rng_mac     = xorshift(rng_mac ^ (seed * 32'h1656_67B1));
+                rng_upset   = xorshift(rng_upset ^ (seed * 32'h2545_F491));
             end
 
             // xorshift never leaves a state of zero
-            if (rng_source == 0 || rng_engine == 0 || rng_release == 0 || rng_sdram == 0 || rng_mac == 0) begin
+            if (rng_source == 0 || rng_engine == 0 || rng_release == 0 || rng_sdram == 0 || rng_mac == 0 ||
+                rng_upset == 0) begin
                 $display("seed %0d gives a random state of zero", seed);
                 $finish;
             end
@@ -1044,6 +1048,36 @@ module tb_port_datapath;
     integer stale_errors;
 
     // ========================================================================
+    // Descriptor upsets
+    // ========================================================================
+
+    // One bit of a held buffer's descriptor codeword is flipped now and then,
+    // at most once while the buffer stays held, so a fetch sees no more than
+    // a single error. The header and slot checks then cover its correction.
+    reg [BUFFERS-1:0] desc_upset_done = 0;
+    integer           desc_upsets = 0;
+    integer           desc_buffer;
+    integer           desc_bit;
+
+    always @(posedge core_clk)
+        if (!core_rst) begin
+            desc_upset_done = desc_upset_done & dut.held;
+            rng_upset = xorshift(rng_upset);
+            desc_buffer = (rng_upset >> 8) % BUFFERS;
+            desc_bit    = (rng_upset >> 16) % 88;
+            if (rng_upset % 211 == 0 && dut.held[desc_buffer] && !desc_upset_done[desc_buffer]) begin
+                desc_upset_done[desc_buffer] = 1'b1;
+                desc_upsets = desc_upsets + 1;
+                if (desc_bit < 68)
+                    dut.desc_answer_ram.memory[desc_buffer] =
+                        dut.desc_answer_ram.memory[desc_buffer] ^ (68'd1 << desc_bit);
+                else
+                    dut.desc_packet_ram.memory[desc_buffer] =
+                        dut.desc_packet_ram.memory[desc_buffer] ^ (20'd1 << (desc_bit - 68));
+            end
+        end
+
+    // ========================================================================
     // Staging upsets
     // ========================================================================
 
@@ -1334,6 +1368,9 @@ module tb_port_datapath;
         for (m = 0; m < SLOTS; m = m + 1)
             if (slot_error_expected[m] != 0 || slot_outstanding[m] != 0)
                 fail("release without done or expected rd_error at the end");
+
+        $display("%0d descriptor upsets", desc_upsets);
+        check(desc_upsets > 0, "single upsets in held descriptors");
 
         $display("%0d accepted, %0d dropped, %0d sends, %0d SDRAM reads, %0d retransmissions, %0d probes",
                  packets_accepted, packets_dropped, sends_done, sdram_reads,
