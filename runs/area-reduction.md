@@ -242,19 +242,20 @@ Before the work the worst path of seed 1 read the descriptor RAM through its dec
     Info:      setup  0.00  8.19 Source tx_data_TRELLIS_FF_Q_21.DI
     Info: 2.02 ns logic, 6.18 ns routing
 
-The following table gives the tests run on the tree of commit 08f5b68.
+The following table gives the tests run on the RTL of commit 08f5b68. The unit bench was run as it was at 621eb20 and as commit 9459f2c has it, with descriptor upsets.
 
-| Test                                                        | Result                          |
-|-------------------------------------------------------------|---------------------------------|
-| `tests/run_unit.sh port_datapath icarus`, seeds 0 and 15    | 3238 passed, 0 failed           |
-| the same with `UNIT_SEEDS` 0 to 31                          | 52010 passed, 0 failed          |
-| `make top`, RTL engine                                      | 45 passed, 0 failed             |
-| `make top`, engine model                                    | 45 passed, 0 failed             |
-| `flow/lint.sh`                                              | PASS                            |
-| `python3 -m pytest -q model/tests tests/flow`               | 154 passed                      |
+| Test                                                        | Bench of 621eb20        | Bench of 9459f2c        |
+|-------------------------------------------------------------|-------------------------|-------------------------|
+| `tests/run_unit.sh port_datapath icarus`, seeds 0 and 15    | 3238 passed, 0 failed   | 3240 passed, 0 failed   |
+| the same with `UNIT_SEEDS` 0 to 31                          | 52010 passed, 0 failed  | 52042 passed, 0 failed  |
+| `make top`, RTL engine                                      | 45 passed, 0 failed     |                         |
+| `make top`, engine model                                    | 45 passed, 0 failed     |                         |
+| `tests/top/run_top.sh` dr01, retransmit, stall              | 43, 35 and 43 passed, 0 failed |                  |
+| `flow/lint.sh`                                              | PASS                    |                         |
+| `python3 -m pytest -q model/tests tests/flow`               | 154 passed              |                         |
 
-Two checks were made in scratch copies outside the repository. The unit bench was run with the RTL of b1a208e and of 37daa5c side by side on the same stimulus, every output compared in every cycle, on seeds 0 to 31 (1,064,728 cycles), with no difference. With the PROBE type bit of the new RTL planted wrong, the same check reported 22 differences on seed 0. The first and third commits change the timing at the ports, so they were checked against the bench's model only. Because the bench injects no upset into the descriptor, one bit of a random held buffer's 88-bit codeword was flipped about every 211 cycles, at most once per descriptor. Seeds 0, 3, 7 and 15 passed on 08f5b68 with 53 to 79 flips each, as did seeds 0 and 15 on 37daa5c. With two bits flipped per descriptor, both RTLs poisoned 48 to 57 SDRAM copies and 45 to 50 sends on each of seeds 0 and 15, and the bench failed as it must.
+Two checks were made in scratch copies outside the repository. The unit bench was run with the RTL of b1a208e and of 37daa5c side by side on the same stimulus, every output compared in every cycle, on seeds 0 to 31 (1,064,728 cycles), with no difference. With the PROBE type bit of the new RTL planted wrong, the same check reported 22 differences on seed 0. The first and third commits change the timing at the ports, so they were checked against the bench's model only. The bench injected no upset into a descriptor, so in a scratch copy one bit of a random held buffer's 88-bit codeword was flipped about every 211 cycles, at most once per descriptor. Seeds 0, 3, 7 and 15 passed on 08f5b68 with 53 to 79 flips each, as did seeds 0 and 15 on 37daa5c. With two bits flipped per descriptor, both RTLs poisoned 48 to 57 SDRAM copies and 45 to 50 sends on each of seeds 0 and 15, and the bench failed as it must. Commit 9459f2c puts the single flips into the bench, with 56 to 92 per seed over seeds 0 to 31. With the correction of the upper 16 descriptor bits removed from the decoder, the new bench failed on seed 0 and the bench of 621eb20 passed.
 
-Four more changes were measured and not taken. A shared word incrementer for the copy and send reads, a one-hot copy buffer select and a free condition without `in_use` each moved the count by 4 LUT4 or less. Sharing the staging encoder with the descriptor encoder would need a select of 64 bits, which costs as much as the encoder. The release queue keeps its 38 bits, because the connection, class and sequence number are needed for the check of every header read back from SDRAM. The descriptor cannot move into the staging block RAM, whose 16 buffers of 128 words fill its 2,048 words. One more DP16KD per port (200 of 208) could hold the descriptors as three 36-bit codewords and take out up to 22 distributed RAMs per port, but it needs a three-cycle write at the answer, a fetch over several cycles and a scrub of its own, and it was not made.
+Three more changes were measured and not taken. A shared word incrementer for the copy and send reads, a one-hot copy buffer select and a free condition without `in_use` each moved the count by 4 LUT4 or less. Three others were weighed and not made. Sharing the staging encoder with the descriptor encoder would need a select of 64 bits, which costs as much as the encoder. The release queue keeps its 38 bits, because the connection, class and sequence number are needed for the check of every header read back from SDRAM. The descriptor cannot move into the staging block RAM, whose 16 buffers of 128 words fill its 2,048 words. One more DP16KD per port (200 of 208) could hold the descriptors as three 36-bit codewords and take out up to 22 distributed RAMs per port, but it needs a three-cycle write at the answer, a fetch over several cycles and a scrub of its own, and it was not made.
 
-What got worse: `new_valid` rises one cycle later after each offer, an offer also waits for a header fetch, and the other sequencer's staging reads and the scrub pause for one or two cycles per header. Each instance has 16 flip-flops more, mostly the upper data bits of the decoder's pipeline register. The packet fields have no check bits from ingest until the offer reads them, as in the answer queue before. The answer and copy queues of buffer numbers and the release queue still have no ECC. The bench still injects no upset into a descriptor, and the upset campaign (`make upset`), which covers the engine only, was not run. The full design was not synthesized or placed with these commits.
+What got worse: `new_valid` rises one cycle later after each offer, an offer also waits for a header fetch, and the other sequencer's staging reads and the scrub pause for one or two cycles per header. Each instance has 16 flip-flops more, mostly the upper data bits of the decoder's pipeline register. The packet fields have no check bits from ingest until the offer reads them, as in the answer queue before. The answer and copy queues of buffer numbers and the release queue still have no ECC. The bench injects no double error into a descriptor, and the upset campaign (`make upset`), which covers the engine only, was not run. The full design was not synthesized or placed with these commits, and the out-of-context run used seeds 1 and 2 only.
