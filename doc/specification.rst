@@ -668,12 +668,13 @@ The SDRAM copy and the send share the descriptor RAMs and one header
 generator, and the copy is served first when both ask. The descriptor is
 decoded by the staging RAM decoder, which is built for the 80-bit code. The
 first 64 data bits of that code are the 64-bit code of a staging word, so a
-read word is decoded with its upper 16 data bits at zero. From the grant of
-the path that is served, no staging read is issued until the descriptor has
-entered the decoder's pipeline register in place of a read word. It enters
-in the cycle after the grant, or one cycle later if a read was issued in the
-grant cycle. In the next cycle the decoded fields are loaded into the header
-registers, and header words 0 to 2 are formed from them and pushed. The index
+read word is decoded with its upper 16 data bits at zero. The descriptor
+takes the decoder's pipeline register in place of a read word at the end of
+the cycle after the grant of the path that is served, or one cycle later if
+a staging read was issued in the grant cycle. No staging read is issued from
+the cycle after the grant until then. In the next cycle the decoded fields
+are loaded into the header registers, and header words 0 to 2 are formed
+from them and pushed. The index
 of the last payload word is formed from the registered length and loaded with
 header word 2, before the first payload read, so the descriptor decode and
 this subtraction fall in different cycles. A PROBE loads the header registers
