@@ -1293,8 +1293,10 @@ control store carries no code and is not scrubbed (Section 4.11, item 9).
 The configuration registers depart from rule 2 to save area. Their three
 copies share one voter and one next-state path per bit, which would
 otherwise be built three times. Each copy decodes the write address from its
-own end of the register crossing into select registers, and the selects are
-voted. The next state of a field is the written word in the cycle in which
+own end of the register crossing into select registers, one for each port,
+each port register and each link, and the selects are voted. A port register
+is selected when the voted selects of its port and of its register are both
+set. The next state of a field is the written word in the cycle in which
 its register is selected and the vote in every other cycle. The operation of
 a connection command is not stored, and each copy takes it from its own end
 of the register crossing.

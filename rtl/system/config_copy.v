@@ -7,7 +7,7 @@ module config_copy #(
     parameter PORTS      = 4,
     parameter LINKS      = 8,
     parameter STATE_BITS = PORTS * 315 + 7 * LINKS + 2,
-    parameter SELECTS    = PORTS * 14 + LINKS
+    parameter SELECTS    = PORTS + 14 + LINKS
 ) (
     input  wire                   core_clk,
     input  wire                   core_rst,
@@ -19,7 +19,7 @@ module config_copy #(
     input  wire                   issue,
     output reg                    seen,
 
-    // write selects, one cycle ahead of the write
+    // port, field and link write selects, one cycle ahead of the write
     output reg  [SELECTS-1:0]     select,
 
     // shared next state
@@ -35,8 +35,8 @@ module config_copy #(
     localparam F_RETX       = 192;
     localparam F_FLUSH      = 218;
     localparam LINK_BASE    = PORTS * PORT_BITS;
-    localparam PORT_SELECTS = 14;
-    localparam LINK_SELECT  = PORTS * PORT_SELECTS;
+    localparam FIELD_SELECT = PORTS;
+    localparam LINK_SELECT  = PORTS + 14;
 
     // ========================================================================
     // Reset values
@@ -72,27 +72,27 @@ module config_copy #(
                            && (address[3:0] == REG_LINK_DELAY[3:0]);
     wire [SELECTS-1:0] decode;
 
+    // command select first, local MAC high last
+    assign decode[FIELD_SELECT +: 14] = {14{writing}} & {
+        (offset == REG_CONN_COMMAND[9:0]) && (op != 2'd0),
+        offset == REG_CONN_WINDOWS[9:0],
+        offset == REG_CONN_QUOTA[9:0],
+        offset == REG_CONN_TARGET[9:0],
+        offset == REG_FLUSH_CYCLES[9:0],
+        offset == REG_PROBE_INTERVAL[9:0],
+        offset == REG_RETRANSMIT[9:0],
+        offset == REG_UDP_PORTS[9:0],
+        offset == REG_REMOTE_IP[9:0],
+        offset == REG_LOCAL_IP[9:0],
+        offset == REG_REMOTE_MAC_LOW[9:0],
+        offset == REG_REMOTE_MAC_HIGH[9:0],
+        offset == REG_LOCAL_MAC_LOW[9:0],
+        offset == REG_LOCAL_MAC_HIGH[9:0]
+    };
+
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : port_decode
-            wire hit = port_hit && (address[11:10] == p);
-
-            // command select first, local MAC high last
-            assign decode[PORT_SELECTS*p +: PORT_SELECTS] = {
-                hit && (offset == REG_CONN_COMMAND[9:0]) && (op != 2'd0),
-                hit && (offset == REG_CONN_WINDOWS[9:0]),
-                hit && (offset == REG_CONN_QUOTA[9:0]),
-                hit && (offset == REG_CONN_TARGET[9:0]),
-                hit && (offset == REG_FLUSH_CYCLES[9:0]),
-                hit && (offset == REG_PROBE_INTERVAL[9:0]),
-                hit && (offset == REG_RETRANSMIT[9:0]),
-                hit && (offset == REG_UDP_PORTS[9:0]),
-                hit && (offset == REG_REMOTE_IP[9:0]),
-                hit && (offset == REG_LOCAL_IP[9:0]),
-                hit && (offset == REG_REMOTE_MAC_LOW[9:0]),
-                hit && (offset == REG_REMOTE_MAC_HIGH[9:0]),
-                hit && (offset == REG_LOCAL_MAC_LOW[9:0]),
-                hit && (offset == REG_LOCAL_MAC_HIGH[9:0])
-            };
+            assign decode[p] = port_hit && (address[11:10] == p);
         end
 
         for (p = 0; p < LINKS; p = p + 1) begin : link_decode

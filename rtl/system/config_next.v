@@ -6,7 +6,7 @@ module config_next #(
     parameter PORTS      = 4,
     parameter LINKS      = 8,
     parameter STATE_BITS = PORTS * 315 + 7 * LINKS + 2,
-    parameter SELECTS    = PORTS * 14 + LINKS
+    parameter SELECTS    = PORTS + 14 + LINKS
 ) (
     input  wire [STATE_BITS-1:0]  voted,
     input  wire [48:0]            request,
@@ -49,7 +49,10 @@ module config_next #(
     localparam LINK_BASE     = PORTS * PORT_BITS;
     localparam STAGE_BASE    = LINK_BASE + 7 * LINKS;
 
-    // write selects of one port, decoded in the copies
+    // write selects, decoded in the copies
+    // A port field is written when its port select and its field select are
+    // both voted high. The AND folds into the data multiplexer of every bit,
+    // so the copies hold one select per port and one per field.
     localparam S_LOCAL_MAC_HIGH  = 0;
     localparam S_LOCAL_MAC_LOW   = 1;
     localparam S_REMOTE_MAC_HIGH = 2;
@@ -64,8 +67,8 @@ module config_next #(
     localparam S_QUOTA           = 11;
     localparam S_WINDOWS         = 12;
     localparam S_COMMAND         = 13;
-    localparam PORT_SELECTS      = 14;
-    localparam LINK_SELECT       = PORTS * PORT_SELECTS;
+    localparam FIELD_SELECT      = PORTS;
+    localparam LINK_SELECT       = PORTS + 14;
 
     // ========================================================================
     // Request alignment
@@ -92,9 +95,8 @@ module config_next #(
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : port
             localparam B = p * PORT_BITS;
-            localparam S = p * PORT_SELECTS;
 
-            wire [PORT_SELECTS-1:0] select = written[S +: PORT_SELECTS];
+            wire [13:0] select = {14{written[p]}} & written[FIELD_SELECT +: 14];
 
             // a command while one is pending is dropped
             wire start = select[S_COMMAND] && !voted[B + F_PENDING];

@@ -64,7 +64,7 @@ module core_registers #(
     localparam PORT_BITS   = 315;
     localparam LINK_BASE   = PORTS * PORT_BITS;
     localparam STATE_BITS  = LINK_BASE + 7 * LINKS + 2;
-    localparam SELECTS     = PORTS * 14 + LINKS;
+    localparam SELECTS     = PORTS + 14 + LINKS;
 
     // counter words
     localparam POINTER_WORD  = LINKS;

@@ -179,33 +179,46 @@ module tb_system_config;
     endtask
 
     // Flip one bit of one copy, a select bit or a state bit, after the
-    // given number of core cycles counted from the write issue.
+    // given number of core cycles counted from the write issue. A second
+    // select bit of the same copy can be flipped with it.
     integer upset_copy;
     integer upset_bit;
+    integer upset_second;
     integer upset_delay;
     reg     upset_select;
     reg     upset_armed = 1'b0;
     reg     upset_done  = 1'b0;
 
+    task flip;
+        input integer copy;
+        input         in_select;
+        input integer bit_index;
+        begin
+            case (copy)
+                0 : if (in_select)
+                        dut.copy[0].registers.select[bit_index] = !dut.copy[0].registers.select[bit_index];
+                    else
+                        dut.copy[0].registers.state[bit_index] = !dut.copy[0].registers.state[bit_index];
+                1 : if (in_select)
+                        dut.copy[1].registers.select[bit_index] = !dut.copy[1].registers.select[bit_index];
+                    else
+                        dut.copy[1].registers.state[bit_index] = !dut.copy[1].registers.state[bit_index];
+                default :
+                    if (in_select)
+                        dut.copy[2].registers.select[bit_index] = !dut.copy[2].registers.select[bit_index];
+                    else
+                        dut.copy[2].registers.state[bit_index] = !dut.copy[2].registers.state[bit_index];
+            endcase
+        end
+    endtask
+
     always @(negedge core_clk)
         if (upset_armed && dut.issue) begin
             upset_armed = 1'b0;
             repeat (upset_delay) @(negedge core_clk);
-            case (upset_copy)
-                0 : if (upset_select)
-                        dut.copy[0].registers.select[upset_bit] = !dut.copy[0].registers.select[upset_bit];
-                    else
-                        dut.copy[0].registers.state[upset_bit] = !dut.copy[0].registers.state[upset_bit];
-                1 : if (upset_select)
-                        dut.copy[1].registers.select[upset_bit] = !dut.copy[1].registers.select[upset_bit];
-                    else
-                        dut.copy[1].registers.state[upset_bit] = !dut.copy[1].registers.state[upset_bit];
-                default :
-                    if (upset_select)
-                        dut.copy[2].registers.select[upset_bit] = !dut.copy[2].registers.select[upset_bit];
-                    else
-                        dut.copy[2].registers.state[upset_bit] = !dut.copy[2].registers.state[upset_bit];
-            endcase
+            flip(upset_copy, upset_select, upset_bit);
+            if (upset_second >= 0)
+                flip(upset_copy, 1'b1, upset_second);
             upset_done = 1'b1;
         end
 
@@ -218,6 +231,7 @@ module tb_system_config;
             upset_copy   = copy;
             upset_select = in_select;
             upset_bit    = bit_index;
+            upset_second = -1;
             upset_delay  = delay;
             upset_done   = 1'b0;
             upset_armed  = 1'b1;
@@ -250,11 +264,11 @@ module tb_system_config;
     // ========================================================================
     // Sequence
     // ========================================================================
-    // select bits of port 2 and link 5
-    localparam S_LOCAL_IP_2 = 2 * 14 + 4;
-    localparam S_TARGET_2   = 2 * 14 + 10;
-    localparam S_COMMAND_2  = 2 * 14 + 13;
-    localparam S_LINK_5     = 4 * 14 + 5;
+    // select bits of port 2, of two port fields and of link 5
+    localparam S_PORT_2     = 2;
+    localparam S_LOCAL_IP   = 4 + 4;
+    localparam S_COMMAND    = 4 + 13;
+    localparam S_LINK_5     = 4 + 14 + 5;
 
     integer i;
     integer copy;
@@ -293,18 +307,20 @@ module tb_system_config;
         // ====================================================================
         // Upset of a select in one copy at the write cycle
         // ====================================================================
-        // The written select is cleared in one copy: the write still lands.
+        // The port or the field select of the write is cleared in one copy:
+        // the write still lands.
         watching = 1'b1;
         misses = 0;
         disagreements = 0;
-        for (copy = 0; copy < 3; copy = copy + 1) begin
-            arm_upset(copy, 1'b1, S_LOCAL_IP_2, 0);
-            write_port2_ip(32'h0B00_0000 + copy);
-            if (!upset_done || cfg_local_ip[95:64] != 32'h0B00_0000 + copy)
-                misses = misses + 1;
-            if (!copies_agree(0))
-                disagreements = disagreements + 1;
-        end
+        for (copy = 0; copy < 3; copy = copy + 1)
+            for (i = 0; i < 2; i = i + 1) begin
+                arm_upset(copy, 1'b1, i ? S_LOCAL_IP : S_PORT_2, 0);
+                write_port2_ip(32'h0B00_0000 + 2 * copy + i);
+                if (!upset_done || cfg_local_ip[95:64] != 32'h0B00_0000 + 2 * copy + i)
+                    misses = misses + 1;
+                if (!copies_agree(0))
+                    disagreements = disagreements + 1;
+            end
         check(misses == 0, "write lands with one select lost");
         check(disagreements == 0, "copies repaired after a lost select");
 
@@ -322,10 +338,12 @@ module tb_system_config;
         check(misses == 0, "wrong select in one copy writes nothing");
         check(disagreements == 0, "copies repaired after a wrong select");
 
-        // A wrong command select in one copy starts no command.
+        // A wrong command select in one copy starts no command. The port and
+        // the field select are both set, which alone would start one.
         command_pulses = 0;
         for (copy = 0; copy < 3; copy = copy + 1) begin
-            arm_upset(copy, 1'b1, S_COMMAND_2, 1);
+            arm_upset(copy, 1'b1, S_PORT_2, 1);
+            upset_second = S_COMMAND;
             read_register(PORT2 + REG_LOCAL_IP, value);
         end
         check(command_pulses == 0, "wrong command select starts nothing");
@@ -391,7 +409,7 @@ module tb_system_config;
         check(value == 32'h0000_0100, "command completed");
 
         // the command select lost in one copy still starts exactly one command
-        arm_upset(2, 1'b1, S_COMMAND_2, 0);
+        arm_upset(2, 1'b1, S_COMMAND, 0);
         write_register(PORT2 + REG_CONN_COMMAND, {30'd0, CONN_OP_CLOSE});
         check(command_pulses == 2, "command with one select lost");
         check(split_commands == 0, "still no split command");
