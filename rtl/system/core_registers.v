@@ -409,53 +409,82 @@ module core_registers #(
                        || own_block;
 
     // configuration words
-    // Every port's word and the link word are registered before the block
-    // select, so the far nets from the copies end at a register.
-    reg [32*PORTS-1:0] port_value;
-    reg [32*PORTS-1:0] port_sample;
-    reg [31:0]         link_sample;
-    reg [31:0]         config_value;
+    // The register and port of the address are decoded into one-hot
+    // registers, so that each word is an AND-OR of the voted bits, and every
+    // port's word and the link word are registered before the block select,
+    // so the far nets from the copies end at a register. The decode takes
+    // the cycle that the address waits before the configuration is sampled.
+    reg  [14:0]         read_field;
+    reg  [PORTS-1:0]    read_hit;
+    wire [32*PORTS-1:0] port_value;
+    reg  [32*PORTS-1:0] port_sample;
+    reg  [31:0]         link_sample;
+    reg  [31:0]         config_value;
+    integer             port_index;
+
+    always @(posedge core_clk) begin
+        read_field <= {
+            read_offset == REG_CONN_COMMAND[9:0],
+            read_offset == REG_CONN_WINDOWS[9:0],
+            read_offset == REG_CONN_QUOTA[9:0],
+            read_offset == REG_CONN_TARGET[9:0],
+            read_offset == REG_PORT_STATUS[9:0],
+            read_offset == REG_FLUSH_CYCLES[9:0],
+            read_offset == REG_PROBE_INTERVAL[9:0],
+            read_offset == REG_RETRANSMIT[9:0],
+            read_offset == REG_UDP_PORTS[9:0],
+            read_offset == REG_REMOTE_IP[9:0],
+            read_offset == REG_LOCAL_IP[9:0],
+            read_offset == REG_REMOTE_MAC_LOW[9:0],
+            read_offset == REG_REMOTE_MAC_HIGH[9:0],
+            read_offset == REG_LOCAL_MAC_LOW[9:0],
+            read_offset == REG_LOCAL_MAC_HIGH[9:0]
+        };
+    end
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : port_read
             localparam B = p * PORT_BITS;
 
-            always @(*)
-                case (read_offset)
-                    REG_LOCAL_MAC_HIGH[9:0]  : port_value[32*p +: 32] = {16'd0, voted[B + 32 +: 16]};
-                    REG_LOCAL_MAC_LOW[9:0]   : port_value[32*p +: 32] = voted[B + 0 +: 32];
-                    REG_REMOTE_MAC_HIGH[9:0] : port_value[32*p +: 32] = {16'd0, voted[B + 80 +: 16]};
-                    REG_REMOTE_MAC_LOW[9:0]  : port_value[32*p +: 32] = voted[B + 48 +: 32];
-                    REG_LOCAL_IP[9:0]        : port_value[32*p +: 32] = voted[B + 96 +: 32];
-                    REG_REMOTE_IP[9:0]       : port_value[32*p +: 32] = voted[B + 128 +: 32];
-                    REG_UDP_PORTS[9:0]       : port_value[32*p +: 32] = {voted[B + 176 +: 16], voted[B + 160 +: 16]};
-                    REG_RETRANSMIT[9:0]      : port_value[32*p +: 32] = {12'd0, voted[B + 198 +: 4], 10'd0, voted[B + 192 +: 6]};
-                    REG_PROBE_INTERVAL[9:0]  : port_value[32*p +: 32] = {16'd0, voted[B + 202 +: 16]};
-                    REG_FLUSH_CYCLES[9:0]    : port_value[32*p +: 32] = {16'd0, voted[B + 218 +: 16]};
-                    REG_PORT_STATUS[9:0]     : port_value[32*p +: 32] = {31'd0, port_down[p]};
-                    REG_CONN_TARGET[9:0]     : port_value[32*p +: 32] = {voted[B + 243 +: 16], 7'd0, voted[B + 242],
-                                                                         voted[B + 234 +: 8]};
-                    REG_CONN_QUOTA[9:0]      : port_value[32*p +: 32] = {19'd0, voted[B + 259 +: 13]};
-                    REG_CONN_WINDOWS[9:0]    : port_value[32*p +: 32] = {voted[B + 288 +: 16], voted[B + 272 +: 16]};
-                    REG_CONN_COMMAND[9:0]    : port_value[32*p +: 32] = {16'd0, voted[B + 307 +: 8], 3'd0, voted[B + 304],
-                                                                         2'd0, voted[B + 305 +: 2]};
-                    default                  : port_value[32*p +: 32] = 32'd0;
-                endcase
+            assign port_value[32*p +: 32] =
+                  ({32{read_field[0]}}  & {16'd0, voted[B + 32 +: 16]})
+                | ({32{read_field[1]}}  & voted[B + 0 +: 32])
+                | ({32{read_field[2]}}  & {16'd0, voted[B + 80 +: 16]})
+                | ({32{read_field[3]}}  & voted[B + 48 +: 32])
+                | ({32{read_field[4]}}  & voted[B + 96 +: 32])
+                | ({32{read_field[5]}}  & voted[B + 128 +: 32])
+                | ({32{read_field[6]}}  & {voted[B + 176 +: 16], voted[B + 160 +: 16]})
+                | ({32{read_field[7]}}  & {12'd0, voted[B + 198 +: 4], 10'd0, voted[B + 192 +: 6]})
+                | ({32{read_field[8]}}  & {16'd0, voted[B + 202 +: 16]})
+                | ({32{read_field[9]}}  & {16'd0, voted[B + 218 +: 16]})
+                | ({32{read_field[10]}} & {31'd0, port_down[p]})
+                | ({32{read_field[11]}} & {voted[B + 243 +: 16], 7'd0, voted[B + 242], voted[B + 234 +: 8]})
+                | ({32{read_field[12]}} & {19'd0, voted[B + 259 +: 13]})
+                | ({32{read_field[13]}} & {voted[B + 288 +: 16], voted[B + 272 +: 16]})
+                | ({32{read_field[14]}} & {16'd0, voted[B + 307 +: 8], 3'd0, voted[B + 304], 2'd0, voted[B + 305 +: 2]});
+
+            always @(posedge core_clk) begin
+                read_hit[p] <= port_block && read_port == p;
+
+                if (read_hit[p])
+                    port_sample[32*p +: 32] <= port_value[32*p +: 32];
+                else
+                    port_sample[32*p +: 32] <= 32'd0;
+            end
         end
     endgenerate
 
-    always @(posedge core_clk) begin
-        port_sample <= port_value;
-        link_sample <= {15'd0, link_aligned[read_link], 9'd0, voted[LINK_BASE + 7*read_link +: 7]};
-    end
-
-    always @(*)
-        if (port_block)
-            config_value = port_sample[32*read_port +: 32];
-        else if (link_block && read_address[3:2] == 2'd0)
-            config_value = link_sample;
+    always @(posedge core_clk)
+        if (link_block && read_address[3:2] == 2'd0)
+            link_sample <= {15'd0, link_aligned[read_link], 9'd0, voted[LINK_BASE + 7*read_link +: 7]};
         else
-            config_value = 32'd0;
+            link_sample <= 32'd0;
+
+    always @(*) begin
+        config_value = link_sample;
+        for (port_index = 0; port_index < PORTS; port_index = port_index + 1)
+            config_value = config_value | port_sample[32*port_index +: 32];
+    end
 
     // answer
     always @(posedge core_clk or posedge core_rst)
