@@ -410,10 +410,9 @@ module core_registers #(
 
     // configuration words
     // The register and port of the address are decoded into one-hot
-    // registers, so that each word is an AND-OR of the voted bits, and every
-    // port's word and the link word are registered before the block select,
-    // so the far nets from the copies end at a register. The decode takes
-    // the cycle that the address waits before the configuration is sampled.
+    // registers in the cycle that the address waits before the configuration
+    // is sampled. Every port's word and the link word are registered before
+    // the block select, so the far nets from the copies end at a register.
     reg  [14:0]         read_field;
     reg  [PORTS-1:0]    read_hit;
     wire [32*PORTS-1:0] port_value;
@@ -446,22 +445,37 @@ module core_registers #(
         for (p = 0; p < PORTS; p = p + 1) begin : port_read
             localparam B = p * PORT_BITS;
 
-            assign port_value[32*p +: 32] =
-                  ({32{read_field[0]}}  & {16'd0, voted[B + 32 +: 16]})
-                | ({32{read_field[1]}}  & voted[B + 0 +: 32])
-                | ({32{read_field[2]}}  & {16'd0, voted[B + 80 +: 16]})
-                | ({32{read_field[3]}}  & voted[B + 48 +: 32])
-                | ({32{read_field[4]}}  & voted[B + 96 +: 32])
-                | ({32{read_field[5]}}  & voted[B + 128 +: 32])
-                | ({32{read_field[6]}}  & {voted[B + 176 +: 16], voted[B + 160 +: 16]})
-                | ({32{read_field[7]}}  & {12'd0, voted[B + 198 +: 4], 10'd0, voted[B + 192 +: 6]})
-                | ({32{read_field[8]}}  & {16'd0, voted[B + 202 +: 16]})
-                | ({32{read_field[9]}}  & {16'd0, voted[B + 218 +: 16]})
-                | ({32{read_field[10]}} & {31'd0, port_down[p]})
-                | ({32{read_field[11]}} & {voted[B + 243 +: 16], 7'd0, voted[B + 242], voted[B + 234 +: 8]})
-                | ({32{read_field[12]}} & {19'd0, voted[B + 259 +: 13]})
-                | ({32{read_field[13]}} & {voted[B + 288 +: 16], voted[B + 272 +: 16]})
-                | ({32{read_field[14]}} & {16'd0, voted[B + 307 +: 8], 3'd0, voted[B + 304], 2'd0, voted[B + 305 +: 2]});
+            wire [31:0] field [0:14];
+
+            assign field[0]  = {16'd0, voted[B + 32 +: 16]};
+            assign field[1]  = voted[B + 0 +: 32];
+            assign field[2]  = {16'd0, voted[B + 80 +: 16]};
+            assign field[3]  = voted[B + 48 +: 32];
+            assign field[4]  = voted[B + 96 +: 32];
+            assign field[5]  = voted[B + 128 +: 32];
+            assign field[6]  = {voted[B + 176 +: 16], voted[B + 160 +: 16]};
+            assign field[7]  = {12'd0, voted[B + 198 +: 4], 10'd0, voted[B + 192 +: 6]};
+            assign field[8]  = {16'd0, voted[B + 202 +: 16]};
+            assign field[9]  = {16'd0, voted[B + 218 +: 16]};
+            assign field[10] = {31'd0, port_down[p]};
+            assign field[11] = {voted[B + 243 +: 16], 7'd0, voted[B + 242], voted[B + 234 +: 8]};
+            assign field[12] = {19'd0, voted[B + 259 +: 13]};
+            assign field[13] = {voted[B + 288 +: 16], voted[B + 272 +: 16]};
+            assign field[14] = {16'd0, voted[B + 307 +: 8], 3'd0, voted[B + 304], 2'd0, voted[B + 305 +: 2]};
+
+            // Each kept pair of selected fields fills one LUT4. Without the
+            // keep, ABC maps the word as a deeper tree of about 160 more LUTs
+            // over the four ports.
+            (* keep *) wire [31:0] pair_0 = ({32{read_field[1]}} & field[1])   | ({32{read_field[3]}} & field[3]);
+            (* keep *) wire [31:0] pair_1 = ({32{read_field[4]}} & field[4])   | ({32{read_field[5]}} & field[5]);
+            (* keep *) wire [31:0] pair_2 = ({32{read_field[6]}} & field[6])   | ({32{read_field[13]}} & field[13]);
+            (* keep *) wire [31:0] pair_3 = ({32{read_field[11]}} & field[11]) | ({32{read_field[7]}} & field[7]);
+            (* keep *) wire [31:0] pair_4 = ({32{read_field[0]}} & field[0])   | ({32{read_field[2]}} & field[2]);
+            (* keep *) wire [31:0] pair_5 = ({32{read_field[8]}} & field[8])   | ({32{read_field[9]}} & field[9]);
+            (* keep *) wire [31:0] pair_6 = ({32{read_field[12]}} & field[12]) | ({32{read_field[14]}} & field[14]);
+
+            assign port_value[32*p +: 32] = pair_0 | pair_1 | pair_2 | pair_3 | pair_4 | pair_5 | pair_6
+                                            | ({32{read_field[10]}} & field[10]);
 
             always @(posedge core_clk) begin
                 read_hit[p] <= port_block && read_port == p;
