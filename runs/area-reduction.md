@@ -259,3 +259,68 @@ Two checks were made in scratch copies outside the repository. The unit bench wa
 Three more changes were measured and not taken. A shared word incrementer for the copy and send reads, a one-hot copy buffer select and a free condition without `in_use` each moved the count by 4 LUT4 or less. Three others were weighed and not made. Sharing the staging encoder with the descriptor encoder would need a select of 64 bits, which costs as much as the encoder. The release queue keeps its 38 bits, because the connection, class and sequence number are needed for the check of every header read back from SDRAM. The descriptor cannot move into the staging block RAM, whose 16 buffers of 128 words fill its 2,048 words. One more DP16KD per port (200 of 208) could hold the descriptors as three 36-bit codewords and take out up to 22 distributed RAMs per port, but it needs a three-cycle write at the answer, a fetch over several cycles and a scrub of its own, and it was not made.
 
 What got worse: `new_valid` rises one cycle later after each offer, an offer also waits for a header fetch, and the other sequencer's staging reads and the scrub pause for one or two cycles per header. Each instance has 16 flip-flops more, mostly the upper data bits of the decoder's pipeline register. The packet fields have no check bits from ingest until the offer reads them, as in the answer queue before. The answer and copy queues of buffer numbers and the release queue still have no ECC. The bench injects no double error into a descriptor, and the upset campaign (`make upset`), which covers the engine only, was not run. The full design was not synthesized or placed with these commits, and the out-of-context run used seeds 1 and 2 only.
+
+### 7.1 Register block
+
+#### 7.1.1 Cause and fix
+
+The register block (`core_registers` with its three configuration copies, the shared voter and next state, the event counter RAM and the read path) was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread), with PORTS 4, LINKS 8, CMD_BITS 72 and CFG_BITS 26, on exports of commit 621eb20 and of each commit below. Two parts could lose LUTs without a change at the ports.
+
+Each copy registered one write select for every register of every port, 64 with the links. It now registers one select per port, one per port register and one per link, 26 in all, and a port register is written when the voted selects of its port and of its register are both set (commit 65f5487). The data multiplexer of every bit takes the two selects as two of its four inputs, so the AND needs no gate of its own. An upset select in one copy is still outvoted.
+
+The read path decoded the 10-bit register offset in a case statement for every port. The offset and the port are now decoded into one-hot registers in the cycle that the address already waited before the configuration is sampled. Each port word is an AND-OR of the voted fields into a sample register that is cleared unless its port is addressed, and the answer is the OR of the samples (commit b4296c4). ABC still mapped the AND-OR at about 0.9 LUT4 per input bit, so the fields of a word are now taken in kept pairs, each of which fills one LUT4 ahead of the OR (commit dac9b27). The answer is the same word in the same cycle as before.
+
+#### 7.1.2 Result
+
+The following table gives the block after each commit. LUT sites are LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, and since the block has one instance, the figures are also those over the design.
+
+| Commit  | Change                              | LUT4  | CCU2C | DPR16X4 | LUT sites | FF    | DP16KD |
+|---------|-------------------------------------|------:|------:|--------:|----------:|------:|-------:|
+| 621eb20 | before                              | 5,536 | 36    | 0       | 5,608     | 5,685 | 2      |
+| 65f5487 | selects per port, register and link | 5,402 | 36    | 0       | 5,474     | 5,571 | 2      |
+| b4296c4 | one-hot read selects                | 5,342 | 36    | 0       | 5,414     | 5,590 | 2      |
+| dac9b27 | kept pairs in the read words        | 5,179 | 36    | 0       | 5,251     | 5,590 | 2      |
+
+The block loses 357 LUT sites (6.4%) and 95 flip-flops. It holds no distributed RAM before or after. The read selects add 19 flip-flops to the 114 that the copies lose.
+
+The block was timed out of context by `flow/ooc_unit.sh core_registers "core_clk=120 reg_clk=67" rtl/system/files.f` on exports of 621eb20 and dac9b27, with seeds 1 to 5. The following table gives the post-route maximum frequencies in MHz.
+
+| Clock    | Commit  | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Target | Real |
+|----------|---------|-------:|-------:|-------:|-------:|-------:|-------:|-----:|
+| core_clk | 621eb20 | 143.91 | 147.47 | 155.04 | 145.92 | 147.65 | 120    | 90   |
+| core_clk | dac9b27 | 151.22 | 152.60 | 148.85 | 146.39 | 145.45 | 120    | 90   |
+| reg_clk  | 621eb20 | 162.47 | 177.24 | 193.05 | 225.48 | 206.48 | 67     | 50   |
+| reg_clk  | dac9b27 | 206.10 | 230.15 | 188.47 | 192.23 | 208.77 | 67     | 50   |
+
+Before the change, the read path from the address to a port sample was the critical core_clk path of seed 2:
+
+    Info:   clk-to-q  0.40  0.40 Source scrub_address_TRELLIS_FF_Q_4.Q
+    Info:      setup  0.29  6.78 Source port_sample_TRELLIS_FF_Q_93.LSR
+
+After it, every critical core_clk path of the five seeds lies in unchanged logic of the counter RAM (its SECDED decoder, the sum into the RAM, the drain into `add_1`), and every reg_clk path, before and after, in the source side of the register crossing (its reset or request into the enable of `held`). Because these paths did not change, the spread between seeds is as large as the change. The intermediate commit b4296c4 reached 135.89 and 147.02 MHz on seeds 1 and 2, both at the counter RAM's decoder.
+
+#### 7.1.3 Tests
+
+The following table gives the tests run on the tree of commit dac9b27.
+
+| Test                                         | Result                     |
+|----------------------------------------------|----------------------------|
+| `tests/run_unit.sh system_config icarus`     | 28 passed, 0 failed        |
+| `tests/run_unit.sh system_counters icarus`   | 12 passed, 0 failed        |
+| `tests/run_unit.sh system_regbus icarus`     | 47 passed, 0 failed        |
+| `make top`, RTL engine                       | 45 passed, 0 failed        |
+| `make top`, engine model                     | 45 passed, 0 failed        |
+| `make lint`                                  | pass                       |
+| `python3 -m pytest -q model/tests tests/flow`| 154 passed                 |
+| `make pytest`                                | 170 passed                 |
+| `make fourstate`                             | 13 passed, 0 failed        |
+
+The configuration bench now flips the port select and the register select of a write in each copy in turn, and for the stray command it sets both selects in one copy, which alone would start a command. With the select voter replaced by copy 0 alone, the bench failed 8 of its 28 checks. The upset campaign (`make upset`) builds the engine alone and was not run. The planted-fault runner was not run, and none of its rows is on these files.
+
+The old and new RTL were also run side by side in a scratch bench outside the repository, with every output of the block compared on every edge of both clocks. The stimulus was random register traffic over mapped and unmapped addresses (reads, writes with random data, commands with every operation), random command answers, events, link alignment and clock-loss flags, an upset of one state bit of one copy about every 64 core cycles applied to both, and core and register resets in mid-traffic. Four seeds of 4,000 accesses each (about 480,000 core cycles) showed no difference on b4296c4 and on dac9b27. A quota read from a shifted bit and a retransmit read from the probe field were each seen to fail it. Upsets of the select registers were not compared, because their layout changed, and the configuration bench covers them.
+
+#### 7.1.4 Not taken
+
+Every state bit takes one LUT4 for its vote and one for its data multiplexer. The vote is needed by the voted outputs and the read path in any case, and the multiplexer uses all four inputs, so writing one field per cycle through a shared 32-bit path or a toggle word moves that LUT but does not remove it. With `-nowidelut` there is no wider LUT to merge the two. The connection fields are read-write registers of full width in the interface specification, and the engine reads them when it carries the command out, up to about 32,000 cycles after the write, so they can be neither narrowed nor shared between ports without a change of the register map. The 175 counter lanes in use and their drain multiplexer take 736 LUT4 and 595 flip-flops (measured by removing the drain), about four LUT4 per lane, and kept pairs in the drain multiplexer gave 6 LUT4 more. A lane needs its three bits for the five events that it must hold between visits. A shadow of the configuration in the spare words of the counter RAM would remove the read words (about 975 LUT4), but a read would then return the written value rather than the voted state, which is what a controller checks a configuration against, so it was not made.
+
+What crosses the device did not change. Every engine copy reads its command fields directly at the step that uses them and its configuration continuously, so each copy needs its 98 bits held for as long as a command can be pending, and every MAC takes its 192 voted bits in parallel. Inside the block the select outputs of the copies fell from 192 to 78 nets. Nets with 16 or more sinks went from 129 to 124 and sink pins from 25,317 to 25,090 (the block alone, copies and crossings kept as hierarchy). The full design was not synthesized, placed or routed here.
