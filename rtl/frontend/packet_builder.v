@@ -78,14 +78,14 @@ module packet_builder #(
     // Output register
     // ------------------------------------------------------------------------
 
-    reg        out_valid;
-    reg [63:0] out_data;
-    reg        out_first;
-    reg        out_last;
-    reg [3:0]  out_count;
-    reg [7:0]  out_conn;
-    reg        out_class;
-    reg        out_error;
+    reg         out_valid;
+    wire [63:0] out_data;
+    reg         out_first;
+    reg         out_last;
+    reg  [3:0]  out_count;
+    reg  [7:0]  out_conn;
+    reg         out_class;
+    reg         out_error;
 
     wire       out_free = !out_valid || pkt_ready;
 
@@ -105,8 +105,8 @@ module packet_builder #(
     // The held bytes (1 to 8 of them once a packet has started) are never
     // sent until more bytes or the close arrive, so the last word of a packet
     // can always be marked.
-    reg [63:0] held;
-    reg [3:0]  fill;
+    wire [63:0] held;
+    reg  [3:0]  fill;
 
     wire take = state == FRAME && head_valid && out_free;
 
@@ -118,17 +118,46 @@ module packet_builder #(
     wire [63:0] rotate_2 = fill[1] ? {rotate_1[47:0], rotate_1[63:48]}   : rotate_1;
     wire [63:0] rotated  = fill[2] ? {rotate_2[31:0], rotate_2[63:32]}   : rotate_2;
 
-    reg  [63:0] merged;
+    // bytes below the held count, which a take without overflow keeps
+    reg [7:0] below;
     integer byte_index;
 
-    always @* begin
+    always @*
         for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1)
-            merged[8*byte_index +: 8] = (byte_index < fill) ? held[8*byte_index +: 8]
-                                                            : rotated[8*byte_index +: 8];
-    end
+            below[byte_index] = byte_index < fill;
 
     wire [4:0] total    = fill + head_count;
     wire       overflow = total > 5'd8;
+
+    // A held byte is written only where the merged word takes the incoming
+    // byte, so held needs no select of its own. The output word takes held
+    // below the count and the incoming bytes above it, or all of held at the
+    // close.
+    wire closing   = state == CLOSE && out_free;
+    wire send_word = take && overflow;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : byte_lanes
+            reg [7:0] held_byte;
+            reg [7:0] out_byte;
+
+            always @(posedge core_clk or posedge core_rst)
+                if (core_rst)
+                    held_byte <= 8'd0;
+                else if (take && (overflow || !below[lane]))
+                    held_byte <= rotated[8*lane +: 8];
+
+            always @(posedge core_clk or posedge core_rst)
+                if (core_rst)
+                    out_byte <= 8'd0;
+                else if (send_word || closing)
+                    out_byte <= (closing || below[lane]) ? held_byte : rotated[8*lane +: 8];
+
+            assign held[8*lane +: 8]     = held_byte;
+            assign out_data[8*lane +: 8] = out_byte;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Packet control
@@ -156,7 +185,6 @@ module packet_builder #(
             state        <= IDLE;
             link         <= 1'b0;
             last_link    <= 1'b1;
-            held         <= 64'd0;
             fill         <= 4'd0;
             packet_conn  <= 8'd0;
             packet_class <= 1'b0;
@@ -166,7 +194,6 @@ module packet_builder #(
             flush_timer  <= 16'd0;
             starve_timer <= 10'd0;
             out_valid    <= 1'b0;
-            out_data     <= 64'd0;
             out_first    <= 1'b0;
             out_last     <= 1'b0;
             out_count    <= 4'd0;
@@ -207,7 +234,6 @@ module packet_builder #(
                     packet_error <= packet_error | head_error;
                     if (overflow) begin
                         out_valid    <= 1'b1;
-                        out_data     <= merged;
                         out_first    <= packet_first;
                         out_last     <= 1'b0;
                         out_count    <= 4'd8;
@@ -215,12 +241,9 @@ module packet_builder #(
                         out_class    <= packet_class;
                         out_error    <= packet_error | head_error;
                         packet_first <= 1'b0;
-                        held         <= rotated;
                         fill         <= total - 5'd8;
-                    end else begin
-                        held <= merged;
+                    end else
                         fill <= total;
-                    end
                     if (head_last) begin
                         state       <= GAP;
                         flush_timer <= 16'd0;
@@ -244,7 +267,6 @@ module packet_builder #(
             default:
                 if (out_free) begin
                     out_valid    <= 1'b1;
-                    out_data     <= held;
                     out_first    <= packet_first;
                     out_last     <= 1'b1;
                     out_count    <= fill;
