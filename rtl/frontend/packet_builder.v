@@ -180,6 +180,22 @@ module packet_builder #(
     wire        same     = head_conn == packet_conn && head_class == packet_class;
     wire        starving = starve_timer >= STARVE_CYCLES;
 
+    // The timers are cleared synchronously in the states that do not read
+    // them, which maps onto the flip-flop's own reset input instead of a LUT.
+    // They need no asynchronous reset, because IDLE clears them first.
+    always @(posedge core_clk) begin
+        if (state != GAP)
+            flush_timer <= 16'd0;
+        else
+            flush_timer <= flush_timer + 16'd1;
+
+        // time the other link has waited while this packet is open
+        if (state == IDLE || !other_valid)
+            starve_timer <= 10'd0;
+        else if (!starving)
+            starve_timer <= starve_timer + 10'd1;
+    end
+
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             state        <= IDLE;
@@ -191,8 +207,6 @@ module packet_builder #(
             packet_bytes <= 11'd0;
             packet_first <= 1'b0;
             packet_error <= 1'b0;
-            flush_timer  <= 16'd0;
-            starve_timer <= 10'd0;
             out_valid    <= 1'b0;
             out_first    <= 1'b0;
             out_last     <= 1'b0;
@@ -203,12 +217,6 @@ module packet_builder #(
         end else begin
             if (pkt_ready)
                 out_valid <= 1'b0;
-
-            // time the other link has waited while this packet is open
-            if (state == IDLE || !other_valid)
-                starve_timer <= 10'd0;
-            else if (!starving)
-                starve_timer <= starve_timer + 10'd1;
 
             case (state)
             IDLE:
@@ -244,10 +252,8 @@ module packet_builder #(
                         fill         <= total - 5'd8;
                     end else
                         fill <= total;
-                    if (head_last) begin
-                        state       <= GAP;
-                        flush_timer <= 16'd0;
-                    end
+                    if (head_last)
+                        state <= GAP;
                 end
 
             GAP:
@@ -261,8 +267,6 @@ module packet_builder #(
                         state <= CLOSE;
                 end else if (flush_timer >= cfg_flush_cycles)
                     state <= CLOSE;
-                else
-                    flush_timer <= flush_timer + 16'd1;
 
             default:
                 if (out_free) begin
