@@ -180,6 +180,14 @@ module packet_builder #(
     wire        same     = head_conn == packet_conn && head_class == packet_class;
     wire        starving = starve_timer >= STARVE_CYCLES;
 
+    // The byte count takes each frame's length at its last word, through the
+    // adder that also tests whether the next frame fits.
+    always @(posedge core_clk)
+        if (state == IDLE)
+            packet_bytes <= 11'd0;
+        else if (take && head_last)
+            packet_bytes <= joined[10:0];
+
     // The timers are cleared synchronously in the states that do not read
     // them, which maps onto the flip-flop's own reset input instead of a LUT.
     // They need no asynchronous reset, because IDLE clears them first.
@@ -204,7 +212,6 @@ module packet_builder #(
             fill         <= 4'd0;
             packet_conn  <= 8'd0;
             packet_class <= 1'b0;
-            packet_bytes <= 11'd0;
             packet_first <= 1'b0;
             packet_error <= 1'b0;
             out_valid    <= 1'b0;
@@ -226,11 +233,9 @@ module packet_builder #(
                     if (prefer_b) begin
                         packet_conn  <= b_frame_conn;
                         packet_class <= b_frame_class;
-                        packet_bytes <= b_frame_length;
                     end else begin
                         packet_conn  <= a_frame_conn;
                         packet_class <= a_frame_class;
-                        packet_bytes <= a_frame_length;
                     end
                     packet_first <= 1'b1;
                     packet_error <= 1'b0;
@@ -260,10 +265,9 @@ module packet_builder #(
                 if (packet_bytes == MAX_BYTES || starving)
                     state <= CLOSE;
                 else if (head_valid) begin
-                    if (same && fits) begin
-                        packet_bytes <= joined[10:0];
-                        state        <= FRAME;
-                    end else
+                    if (same && fits)
+                        state <= FRAME;
+                    else
                         state <= CLOSE;
                 end else if (flush_timer >= cfg_flush_cycles)
                     state <= CLOSE;
