@@ -98,9 +98,8 @@ module fe_frame_parser (
     reg        traffic_class;
     reg [2:0]  length_high;
     reg [10:0] length;
-    reg [10:0] remaining;
+    reg [10:0] position;
     reg        last_byte;
-    reg [2:0]  lane;
     reg [15:0] crc;
     reg        overflow;
     wire [63:0] lanes;
@@ -166,41 +165,45 @@ module fe_frame_parser (
             state <= TAIL;
 
     // header fields
+    always @(posedge fe_clk)
+        if (take_start)
+            header_index <= 2'd0;
+        else if (header_byte)
+            header_index <= header_index + 2'd1;
+
     always @(posedge fe_clk or posedge fe_rst)
         if (fe_rst) begin
-            header_index  <= 2'd0;
             connection    <= 8'd0;
             traffic_class <= 1'b0;
             length_high   <= 3'd0;
             length        <= 11'd0;
-        end else if (take_start)
-            header_index <= 2'd0;
-        else if (header_byte) begin
-            header_index <= header_index + 2'd1;
+        end else if (header_byte)
             case (header_index)
             2'd0:    connection    <= byte_value;
             2'd1:    traffic_class <= byte_value[0];
             2'd2:    length_high   <= byte_value[2:0];
             default: length        <= {length_high, byte_value};
             endcase
-        end
 
-    // Count the payload down from the header length and flag its last byte
-    // one byte ahead, to keep the length compare off the symbol path.
+    // The payload position counts up from 2, so the byte after the current
+    // one is the last when the position equals the length. The preset is a
+    // constant and goes to the flip-flops' own set and reset inputs. The
+    // lane of a byte is its position minus 2.
+    always @(posedge fe_clk)
+        if (length_byte)
+            position <= 11'd2;
+        else if (payload_byte)
+            position <= position + 11'd1;
+
+    wire [2:0] lane = position[2:0] - 3'd2;
+
     always @(posedge fe_clk or posedge fe_rst)
-        if (fe_rst) begin
-            remaining <= 11'd0;
+        if (fe_rst)
             last_byte <= 1'b0;
-            lane      <= 3'd0;
-        end else if (length_byte) begin
-            remaining <= {length_high, byte_value};
+        else if (length_byte)
             last_byte <= length_high == 3'd0 && byte_one;
-            lane      <= 3'd0;
-        end else if (payload_byte) begin
-            remaining <= remaining - 11'd1;
-            last_byte <= remaining == 11'd2;
-            lane      <= lane + 3'd1;
-        end
+        else if (payload_byte)
+            last_byte <= position == length;
 
     // check bytes
     always @(posedge fe_clk or posedge fe_rst)
@@ -211,11 +214,10 @@ module fe_frame_parser (
         else if (take_byte && in_check)
             check_index <= 1'b1;
 
-    // CRC
-    always @(posedge fe_clk or posedge fe_rst)
-        if (fe_rst)
-            crc <= 16'hFFFF;
-        else if (take_start)
+    // The CRC and the header index are preset by every SOF before they are
+    // read, so neither has a reset.
+    always @(posedge fe_clk)
+        if (take_start)
             crc <= 16'hFFFF;
         else if (take_byte && (in_header || in_payload || in_check))
             crc <= crc_byte(crc, byte_value);
