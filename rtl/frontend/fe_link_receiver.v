@@ -82,7 +82,6 @@ module fe_link_receiver #(
             tap_known   <= 1'b0;
             tap_loaded  <= 7'd0;
             tap_set     <= 1'b0;
-            tap_moves   <= 7'd0;
             delay_loadn <= 1'b0;
             delay_move  <= 1'b0;
         end else begin
@@ -96,7 +95,6 @@ module fe_link_receiver #(
                 if (tap_known && (!tap_set || tap_target != tap_loaded)) begin
                     delay_loadn <= 1'b0;
                     tap_loaded  <= tap_target;
-                    tap_moves   <= tap_target;
                     tap_set     <= 1'b0;
                     tap_state   <= TAP_LOAD;
                 end
@@ -106,7 +104,7 @@ module fe_link_receiver #(
                 tap_state   <= TAP_STEP;
             end
             TAP_STEP:
-                if (tap_moves == 7'd0) begin
+                if (tap_moves == tap_loaded) begin
                     tap_set   <= 1'b1;
                     tap_state <= TAP_IDLE;
                 end else begin
@@ -115,11 +113,18 @@ module fe_link_receiver #(
                 end
             default: begin
                 delay_move <= 1'b0;
-                tap_moves  <= tap_moves - 7'd1;
                 tap_state  <= TAP_STEP;
             end
             endcase
         end
+
+    // The moves are counted up to the loaded tap from a clear in IDLE, which
+    // the flip-flops' own reset input does.
+    always @(posedge fe_clk)
+        if (tap_state == TAP_IDLE)
+            tap_moves <= 7'd0;
+        else if (tap_state == TAP_HOLD)
+            tap_moves <= tap_moves + 7'd1;
 
     // ------------------------------------------------------------------------
     // Input cells
@@ -282,7 +287,9 @@ module fe_link_receiver #(
     );
 
     // Strobes closer than four fe cycles are merged into one, which keeps
-    // every toggle crossing at least three core cycles apart.
+    // every toggle crossing at least three core cycles apart. The holdoff is
+    // loaded with 3 only from 0, so its value 3 marks the cycle after a
+    // strobe and serves as the pulse register.
     wire [4:0] raw_events = {in_pointer_error, fe_events};
     wire [4:0] core_events;
 
@@ -291,30 +298,24 @@ module fe_link_receiver #(
         for (index = 0; index < 5; index = index + 1) begin : events
             reg       pending;
             reg [1:0] holdoff;
-            reg       pulse;
 
             always @(posedge fe_clk or posedge link_rst)
                 if (link_rst) begin
                     pending <= 1'b0;
                     holdoff <= 2'd0;
-                    pulse   <= 1'b0;
-                end else begin
-                    pulse <= 1'b0;
-                    if (holdoff != 2'd0) begin
-                        holdoff <= holdoff - 2'd1;
-                        if (raw_events[index])
-                            pending <= 1'b1;
-                    end else if (raw_events[index] || pending) begin
-                        pulse   <= 1'b1;
-                        pending <= 1'b0;
-                        holdoff <= 2'd3;
-                    end
+                end else if (holdoff != 2'd0) begin
+                    holdoff <= holdoff - 2'd1;
+                    if (raw_events[index])
+                        pending <= 1'b1;
+                end else if (raw_events[index] || pending) begin
+                    pending <= 1'b0;
+                    holdoff <= 2'd3;
                 end
 
             sync_pulse event_crossing (
                 .src_clk   (fe_clk),
                 .src_rst   (link_rst),
-                .src_pulse (pulse),
+                .src_pulse (holdoff == 2'd3),
                 .dst_clk   (core_clk),
                 .dst_rst   (core_rst),
                 .dst_pulse (core_events[index])
