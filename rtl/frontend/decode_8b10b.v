@@ -84,15 +84,23 @@ module decode_8b10b #(
     wire six_heavy = (six[0] + six[1] + six[2] + six[3] + six[4] + six[5]) > 3'd3;
     wire six_light = (six[0] + six[1] + six[2] + six[3] + six[4] + six[5]) < 3'd3;
 
+    // The alternate x.7 rules read only the 6b value, so they are decided
+    // here for both middle disparities.
+    wire [4:0] six_low      = six_entry[7:3] ^ six[4:0];
+    wire       six_a7_minus = six_low == 5'd17 || six_low == 5'd18 || six_low == 5'd20;
+    wire       six_a7_plus  = six_low == 5'd11 || six_low == 5'd13 || six_low == 5'd14;
+    wire       six_k_other  = six_low == 5'd23 || six_low == 5'd27 || six_low == 5'd29 || six_low == 5'd30;
+
     // With REGISTERED set, the 6b results and the 4b bits are registered
     // while enable is high. The outputs then follow one cycle later, and
     // rd_in is taken in that later cycle.
-    wire [13:0] first = {six_entry ^ {six[4:0], 3'b000}, six_heavy, six_light, symbol[9:6]};
-    wire [13:0] second;
+    wire [16:0] first = {six_a7_minus, six_a7_plus, six_k_other, six_entry ^ {six[4:0], 3'b000},
+                         six_heavy, six_light, symbol[9:6]};
+    wire [16:0] second;
 
     generate
         if (REGISTERED) begin : split
-            reg [13:0] held;
+            reg [16:0] held;
 
             always @(posedge clk)
                 if (enable)
@@ -104,6 +112,9 @@ module decode_8b10b #(
         end
     endgenerate
 
+    wire       a7_minus      = second[16];
+    wire       a7_plus       = second[15];
+    wire       k_other       = second[14];
     wire [4:0] low           = second[13:9];
     wire       k28           = second[8];
     wire       six_negative  = second[7];
@@ -160,10 +171,7 @@ module decode_8b10b #(
         endcase
     end
 
-    // alternate x.7 rules
-    wire a7_data = (!middle && (low == 5'd17 || low == 5'd18 || low == 5'd20))
-                || ( middle && (low == 5'd11 || low == 5'd13 || low == 5'd14));
-    wire k_other = low == 5'd23 || low == 5'd27 || low == 5'd29 || low == 5'd30;
+    wire a7_data = middle ? a7_plus : a7_minus;
 
     wire six_valid = rd_in ? six_positive : six_negative;
     wire misuse    = !k28 && ((a7 && !a7_data && !k_other) || (p7 && a7_data));
