@@ -324,3 +324,62 @@ The old and new RTL were also run side by side in a scratch bench outside the re
 Every state bit takes one LUT4 for its vote and one for its data multiplexer. The vote is needed by the voted outputs and the read path in any case, and the multiplexer uses all four inputs, so writing one field per cycle through a shared 32-bit path or a toggle word moves that LUT but does not remove it. With `-nowidelut` there is no wider LUT to merge the two. The connection fields are read-write registers of full width in the interface specification, and the engine reads them when it carries the command out, up to about 32,000 cycles after the write, so they can be neither narrowed nor shared between ports without a change of the register map. The 175 counter lanes in use and their drain multiplexer take 736 LUT4 and 595 flip-flops (measured by removing the drain), about four LUT4 per lane, and kept pairs in the drain multiplexer gave 6 LUT4 more. A lane needs its three bits for the five events that it must hold between visits. A shadow of the configuration in the spare words of the counter RAM would remove the read words (about 975 LUT4), but a read would then return the written value rather than the voted state, which is what a controller checks a configuration against, so it was not made.
 
 What crosses the device did not change. Every engine copy reads its command fields directly at the step that uses them and its configuration continuously, so each copy needs its 98 bits held for as long as a command can be pending, and every MAC takes its 192 voted bits in parallel. Inside the block the select outputs of the copies fell from 192 to 78 nets. Nets with 16 or more sinks went from 129 to 124 and sink pins from 25,317 to 25,090 (the block alone, copies and crossings kept as hierarchy). The full design was not synthesized, placed or routed here.
+
+### 7.1 Link receiver and packet builder
+
+The packet builder wrote its held word and its output word through a select of the merged word in every cycle. A held byte is now written only where the merged word takes the incoming byte, so held has byte enables and no select, and the output word selects held or the incoming bytes per lane (commit f3e5d79). The flush and starve timers are cleared synchronously in the states that do not read them and lost their asynchronous reset, so the clear goes to the flip-flops' own reset input (commit f89c85a). The packet byte count is cleared in IDLE and takes each frame's length at its last word through the adder that also tests whether the next frame fits, which removes the length select at the packet start (commit 8a8cac3).
+
+In the link receiver the frame parser counts the payload position up from 2 and compares it with the header length, so the position is preset to a constant instead of loaded with the length, and the CRC and the header index, which every SOF presets before they are read, lost their reset (commit 8dc63ac). The five event pulse registers are gone, because a holdoff of 3 marks the cycle after a strobe, and the DELAYF tap moves count up to the loaded tap (commit b6cd7be). The 8b/10b generator now decides the alternate x.7 rules from the 6b value ahead of the split register, so the second stage only selects by the middle disparity (commit 0713f72). The ports of both units are unchanged cycle by cycle, so the Specification did not change.
+
+Each unit was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread) on exports of commit 621eb20 and commit 0713f72. The following table gives the result per instance and over all instances, with LUT sites counted as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
+
+| Unit, instances         | LUT4 before | LUT4 after | CCU2C | DPR16X4 | Sites before | Sites after | All before | All after | FF before | FF after | All FF before | All FF after |
+|-------------------------|------------:|-----------:|------:|--------:|-------------:|------------:|-----------:|----------:|----------:|---------:|--------------:|-------------:|
+| packet_builder, 4       | 607         | 489        | 16    | 0       | 639          | 521         | 2,556      | 2,084     | 203       | 203      | 812           | 812          |
+| fe_link_receiver, 8     | 1,163       | 1,182      | 0     | 26      | 1,319        | 1,338       | 10,552     | 10,704    | 861       | 856      | 6,888         | 6,848        |
+
+The builder result holds with the source files read in reverse order (640 to 520). The receiver result does not. Its flattened netlist moves by up to 33 LUT4 with the order of the source files alone, which is more than the change, so the receiver was also measured in three other ways. The following table gives its LUT sites per instance.
+
+| Synthesis of fe_link_receiver                                 | 621eb20 | 0713f72 |
+|---------------------------------------------------------------|--------:|--------:|
+| as `flow/synth.sh`                                            | 1,319   | 1,338   |
+| source files in reverse order                                 | 1,326   | 1,305   |
+| LINK set by `chparam`, every value from 0 to 7                | 1,313   | 1,312   |
+| `flow/ooc_unit.sh`, with its stand-ins for DELAYF and IDDRX2F | 1,302   | 1,273   |
+| mean of the four                                              | 1,315   | 1,307   |
+| hierarchy kept, the receiver's own logic outside the FIFO     | 406     | 387     |
+
+With the hierarchy kept the link FIFO stays at 932 sites and 533 flip-flops, the symbol aligner goes from 187 to 177 sites (its decoder from 99 to 89), the parser from 137 to 130 and the receiver's own top level from 62 to 60. The flip-flops fall by 5 per receiver in every measure, because five pulse registers and three parser registers went and the decoder gained three. Over both units the design should lose about 470 LUT sites in the builders and a figure within the spread in the receivers, and 40 flip-flops. No distributed RAM was removed, because neither unit holds one outside the link FIFO.
+
+Both units were placed and routed out of context by `flow/ooc_unit.sh` (nextpnr-ecp5, fe_clk at 133 MHz and core_clk at 120 MHz) for seeds 1 to 6 on the same two exports. The following table gives the maximum frequencies in MHz.
+
+| Unit and clock             | Seeds 1 to 6, 621eb20                          | Seeds 1 to 6, 0713f72                          | Worst before | Worst after | Mean before | Mean after |
+|----------------------------|------------------------------------------------|------------------------------------------------|-------------:|------------:|------------:|-----------:|
+| packet_builder core_clk    | 146.13, 149.43, 145.43, 136.59, 148.72, 153.52 | 150.20, 143.37, 146.46, 155.69, 137.84, 153.54 | 136.59       | 137.84      | 146.6       | 147.9      |
+| fe_link_receiver fe_clk    | 153.33, 156.62, 144.01, 151.33, 157.18, 146.01 | 143.97, 156.81, 148.92, 149.50, 149.05, 153.85 | 144.01       | 143.97      | 151.4       | 150.4      |
+| fe_link_receiver core_clk  | 138.50, 134.34, 135.12, 130.94, 137.84, 140.90 | 137.16, 129.40, 131.91, 127.65, 140.15, 135.87 | 130.94       | 127.65      | 136.3       | 133.7      |
+
+The builder's worst path is the same before and after, from `link` through the count select and the byte total into an enable of the byte lanes, with one logic level fewer after the change (seed 2):
+
+    Info:   clk-to-q  0.40  0.40 Source link_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  6.97 Source packet_first_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_Z_D_LUT4_D_Z_LUT4_D_B_LUT4_B_Z_TRELLIS_FF_CE_Q_LUT4_B_Z_LUT4_Z_4_B_TRELLIS_FF_Q.CE
+    Info: 1.84 ns logic, 5.14 ns routing
+
+In every run of the receiver, before and after, the worst path of both clocks lies inside the link FIFO (its triplicated write pointers on fe_clk, its read pipeline and scrub control on core_clk), whose RTL did not change. The core_clk figures after the change were also seen at commit b6cd7be (mean 133.2, worst 125.9), before the decoder change. With the FIFO kept as its own hierarchy, core_clk went from a mean of 140.8 to 138.5 and a worst of 133.6 to 135.5, and fe_clk from 161.6 to 153.2 and 156.1 to 143.9, again on FIFO paths only, which differ in routing. Every run meets both targets.
+
+The following table gives the tests run on commit 0713f72. Of the release checks only the four-state run was made.
+
+| Test                                                       | Result                 |
+|------------------------------------------------------------|------------------------|
+| `tests/run_unit.sh packet_builder icarus`                  | 18 passed, 0 failed    |
+| `tests/run_unit.sh fe_link_receiver icarus`                | 128 passed, 0 failed   |
+| `flow/lint.sh`                                             | pass                   |
+| `python3 -m pytest -q model/tests tests/flow`              | 154 passed             |
+| `make top`, RTL engine                                     | 45 passed, 0 failed    |
+| `make top`, engine model                                   | 45 passed, 0 failed    |
+| `make pytest`                                              | 170 passed             |
+| `tests/release/fourstate.sh`                               | 13 passed, 0 failed    |
+
+The old and new RTL were also run side by side in scratch benches outside the repository, with every port compared in every cycle. The builder bench drove both links with random frames of 1 to 1,024 bytes, random stalls of the sink, changes of the flush time-out and resets, for three runs of 2,000,000 cycles (about 20,000 packets each), and found no difference. Each of five planted faults failed it (the held-byte compare, the starve limit, the flush compare, the fit test and the full-packet test). The receiver bench fed both receivers from one sender with random frames, injected code, CRC and length errors, stray symbols, bit slips, tap changes, fe and core resets and stalls long enough to overflow the link FIFO, for two runs of 2 ms and three of 4 ms of fe time. It compared every port in every core cycle and the FIFO write port, the events, the alignment and the DELAYF controls in every fe cycle, and found no difference. A planted fault in the last-byte look-ahead failed it at the ports, a shortened event holdoff failed it at the ports in two cycles of 1 ms, and one extra tap move failed it only at the DELAYF controls. The decoder was compared on all 2,048 inputs, with error and rd_out required equal everywhere and data and k on every valid code, and a swap of the two x.7 tests gave 24 differences.
+
+The benches did not inject upsets or FIFO errors, and the DELAYF and IDDRX2F were the simulation models. The registers that lost their reset (the two builder timers and byte count, the parser CRC, header index and position, and the tap move count) rely on IDLE or SOF to set them before they are read, and hold unknown values in simulation until then. The four-state run of the top level, which covers every reset alone, found no unknown output after them. The packet byte count now takes the frame length at the frame's last word instead of its first, which is the same value only while the link FIFO offers the same descriptor with every word of a frame, as it does now. An upset in a holdoff that sets it to 3 now sends an event, as an upset in the old pulse register did.
