@@ -1,10 +1,9 @@
 // ============================================================================
-// frame_fifo_async.v  SECDED frame FIFO with protected descriptors
+// frame_fifo_async.v  SECDED frame FIFO with in-band frame headers
 // ============================================================================
 
 module frame_fifo_async #(
     parameter ADDR_WIDTH      = 9,
-    parameter DESC_ADDR_WIDTH = 5,
     parameter META_WIDTH      = 20,
     parameter SCRUB_INTERVAL  = 64,
     parameter FLUSH_ON_STALL  = 1
@@ -31,19 +30,20 @@ module frame_fifo_async #(
     output wire [3:0]            out_count,
     output wire [META_WIDTH-1:0] out_meta,
     output wire                  out_error,
-    output wire                  next_meta_valid,
-    output wire [META_WIDTH-1:0] next_meta,
     output reg                   pointer_error,
     output reg                   ecc_corrected,
     output reg                   ecc_uncorrectable,
     output reg                   scrub_wrap
 );
 
-    localparam DEPTH      = 1 << ADDR_WIDTH;
-    localparam DESC_DEPTH = 1 << DESC_ADDR_WIDTH;
-    localparam DESC_WIDTH = META_WIDTH + 2 * (ADDR_WIDTH + 1) + 3;
-    localparam DESC_CHECK = (DESC_WIDTH <= 11) ? 5 : (DESC_WIDTH <= 26) ? 6 :
-                            (DESC_WIDTH <= 57) ? 7 : 8;
+    localparam DEPTH        = 1 << ADDR_WIDTH;
+    localparam HEADER_WIDTH = META_WIDTH + 2 * (ADDR_WIDTH + 1) + 3;
+
+    // The top 16 bits of a header word hold a fixed pattern and the bits
+    // between it and the fields are zero. A word is taken for a header only
+    // if it carries the pattern and its own address, so META_WIDTH must
+    // leave the top 16 bits free.
+    localparam [15:0] MARKER = 16'h5AC3;
 
     // joint reset of both sides
     wire wr_side_rst;
@@ -89,17 +89,20 @@ module frame_fifo_async #(
     reg  [ADDR_WIDTH:0] word_count_next;
     reg  [ADDR_WIDTH:0] released_gray;
     reg                 discard;
+    reg                 reserve;
+    reg                 header_due;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] released_gray_meta;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] released_gray_sync;
     reg  [ADDR_WIDTH:0] released_seen;
     reg                 space;
     wire [ADDR_WIDTH:0] used = wr_pointer - released_seen;
-    wire [DESC_ADDR_WIDTH:0] desc_level;
     wire                write = in_valid && in_ready;
 
     // Ready comes from registers and lags one write, so two words of the
-    // data RAM and two descriptors are held in reserve.
-    assign in_ready = !wr_side_rst && space;
+    // data RAM are held in reserve. It is also low in the cycle that
+    // reserves the header word of the next frame, in which the header of
+    // the frame before is written.
+    assign in_ready = !wr_side_rst && space && !reserve;
 
     // The write pointer must equal the frame start plus the word count. The
     // sum is checked without a carry chain: if it holds, the carry out of
@@ -117,30 +120,34 @@ module frame_fifo_async #(
     wire rewind = in_abort || !consistent || (frame_closed && (in_drop || discard));
     wire commit = frame_closed && !rewind;
 
-    // Both sums are formed from the voted pointers alone and the strobes
-    // only select among them, so the frame end of the writer never runs
-    // through a carry chain.
+    // The frame start is the address of the header word. A reserve cycle
+    // follows every commit and every rewind and moves the frame start to
+    // the write pointer and the write pointer one word on, so both sums are
+    // still formed from the voted pointers alone.
     wire [ADDR_WIDTH:0] wr_pointer_plus = wr_pointer + 1'b1;
     wire [ADDR_WIDTH:0] word_count_plus = word_count + 1'b1;
 
     always @* begin
-        wr_pointer_next  = rewind ? frame_start : write ? wr_pointer_plus : wr_pointer;
-        frame_start_next = commit ? wr_pointer_plus : frame_start;
-        word_count_next  = (rewind || frame_closed) ? {(ADDR_WIDTH + 1){1'b0}} :
+        wr_pointer_next  = reserve ? wr_pointer_plus : rewind ? frame_start : write ? wr_pointer_plus : wr_pointer;
+        frame_start_next = reserve ? wr_pointer : frame_start;
+        word_count_next  = reserve ? {{ADDR_WIDTH{1'b0}}, 1'b1} : rewind ? {(ADDR_WIDTH + 1){1'b0}} :
                            write ? word_count_plus : word_count;
     end
 
-    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) wr_pointer_register (
+    // The header word of the first frame is reserved at reset.
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1), .RESET_VALUE(1)) wr_pointer_register (
         .clk (wr_clk), .rst (wr_side_rst), .d (wr_pointer_next), .q (wr_pointer));
     tmr_register #(.WIDTH(ADDR_WIDTH + 1)) frame_start_register (
         .clk (wr_clk), .rst (wr_side_rst), .d (frame_start_next), .q (frame_start));
-    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) word_count_register (
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1), .RESET_VALUE(1)) word_count_register (
         .clk (wr_clk), .rst (wr_side_rst), .d (word_count_next), .q (word_count));
 
     always @(posedge wr_clk or posedge wr_side_rst)
         if (wr_side_rst) begin
             discard            <= 1'b0;
             disagree           <= 1'b0;
+            reserve            <= 1'b0;
+            header_due         <= 1'b0;
             released_gray_meta <= 0;
             released_gray_sync <= 0;
             released_seen      <= 0;
@@ -150,9 +157,11 @@ module frame_fifo_async #(
             released_gray_meta <= released_gray;
             released_gray_sync <= released_gray_meta;
             released_seen      <= from_gray(released_gray_sync);
-            space              <= used < DEPTH - 2 && desc_level < DESC_DEPTH - 2;
+            space              <= used < DEPTH - 2;
             in_pointer_error   <= 1'b0;
             disagree           <= |sum_error;
+            reserve            <= commit || (rewind && !reserve);
+            header_due         <= commit;
 
             if (!consistent && !in_abort)
                 in_pointer_error <= 1'b1;
@@ -162,140 +171,106 @@ module frame_fifo_async #(
                 discard <= 1'b1;
         end
 
-    // data words
-    wire [7:0]            data_check;
-    wire [71:0]           memory_word;
-    wire                  memory_read;
-    wire [ADDR_WIDTH-1:0] memory_address;
+    // The header holds the metadata, the addresses of the header itself and
+    // of the last word, and the byte count of the last word modulo 8. It is
+    // registered at the last word and written with the data encoder in the
+    // reserve cycle after it.
+    reg  [HEADER_WIDTH-1:0] header;
+    wire [63:0]             memory_input = header_due ? {MARKER, {(48 - HEADER_WIDTH){1'b0}}, header} : in_data;
+    wire [7:0]              memory_check;
+    wire [71:0]             memory_word;
+    wire                    memory_read;
+    wire [ADDR_WIDTH-1:0]   memory_address;
+
+    always @(posedge wr_clk)
+        header <= {in_meta, frame_start, wr_pointer, in_count[2:0]};
 
     secded_encode #(.DATA_WIDTH(64)) data_encoder (
-        .data  (in_data),
-        .check (data_check)
+        .data  (memory_input),
+        .check (memory_check)
     );
 
     ram_sdp_dc #(.WIDTH(72), .ADDR_WIDTH(ADDR_WIDTH)) data_memory (
         .wr_clk  (wr_clk),
-        .wr_en   (write && !in_abort && consistent && !discard),
-        .wr_addr (wr_pointer[ADDR_WIDTH-1:0]),
-        .wr_data ({data_check, in_data}),
+        .wr_en   (header_due || (write && !in_abort && consistent && !discard)),
+        .wr_addr (header_due ? frame_start[ADDR_WIDTH-1:0] : wr_pointer[ADDR_WIDTH-1:0]),
+        .wr_data ({memory_check, memory_input}),
         .rd_clk  (rd_clk),
         .rd_en   (memory_read),
         .rd_addr (memory_address),
         .rd_data (memory_word)
     );
 
-    // The descriptor holds the addresses of the first and the last word and
-    // the byte count of the last word modulo 8. It is registered before the
-    // encoder to keep the metadata of the user off the LUT RAM inputs.
-    //
-    // The descriptor is coded as a data word with its upper bits zero, so the
-    // read side can decode it with the data decoder. Up to 26 bits leave the
-    // top two Hamming bits at zero and up to 57 bits the top one, and those
-    // bits are not stored. META_WIDTH must not exceed 41.
-    reg                   desc_push;
-    reg  [DESC_WIDTH-1:0] desc_word;
-    wire [63:0]           desc_padded = desc_word;
-    wire [7:0]            desc_check;
+    // The committed pointer is the frame start, which moves by a whole frame
+    // at a commit, so it crosses by a toggle handshake with a held value
+    // instead of in Gray code. A new value leaves as soon as the previous
+    // one has been acknowledged.
+    reg                 commit_request;
+    reg                 commit_pending;
+    reg  [ADDR_WIDTH:0] commit_held;
+    reg                 commit_acknowledge;
+    (* async_reg = "true" *) reg commit_acknowledge_meta;
+    (* async_reg = "true" *) reg commit_acknowledge_sync;
+
+    wire commit_free = commit_request == commit_acknowledge_sync;
+    wire publish     = commit_free && (header_due || commit_pending);
 
     always @(posedge wr_clk or posedge wr_side_rst)
         if (wr_side_rst) begin
-            desc_push <= 1'b0;
-            desc_word <= 0;
+            commit_request          <= 1'b0;
+            commit_pending          <= 1'b0;
+            commit_held             <= 0;
+            commit_acknowledge_meta <= 1'b0;
+            commit_acknowledge_sync <= 1'b0;
         end else begin
-            desc_push <= commit;
-            desc_word <= {in_meta, frame_start, wr_pointer, in_count[2:0]};
+            commit_acknowledge_meta <= commit_acknowledge;
+            commit_acknowledge_sync <= commit_acknowledge_meta;
+            commit_pending          <= (header_due || commit_pending) && !commit_free;
+            if (publish) begin
+                commit_request <= !commit_request;
+                commit_held    <= frame_start_next;
+            end
         end
-
-    secded_encode #(.DATA_WIDTH(64)) desc_encoder (
-        .data  (desc_padded),
-        .check (desc_check)
-    );
-
-    wire                             desc_present;
-    wire                             desc_pop;
-    wire [DESC_CHECK+DESC_WIDTH-1:0] desc_raw;
-
-    async_fifo #(
-        .WIDTH      (DESC_CHECK + DESC_WIDTH),
-        .ADDR_WIDTH (DESC_ADDR_WIDTH),
-        .LUTRAM     (1)
-    ) desc_fifo (
-        .wr_clk   (wr_clk),
-        .wr_rst   (wr_rst),
-        .wr_valid (desc_push),
-        .wr_ready (),
-        .wr_data  ({desc_check[7], desc_check[DESC_CHECK-2:0], desc_word}),
-        .wr_level (desc_level),
-        .rd_clk   (rd_clk),
-        .rd_rst   (rd_rst),
-        .rd_valid (desc_present),
-        .rd_ready (desc_pop),
-        .rd_data  (desc_raw),
-        .rd_level ()
-    );
 
     // ------------------------------------------------------------------------
     // Read side
     // ------------------------------------------------------------------------
 
-    // The head descriptor goes through the data decoder in every cycle in
-    // which the pipeline register takes no RAM word, and the result is held
-    // in desc. The copy is rewritten at each such gap, so an upset in it
-    // lasts until the next gap, and the gaps before a frame is taken refresh
-    // it. It is not valid from a pop until the new head has been decoded.
-    // A stall can leave the pipeline without a gap until the last word of a
-    // frame has gone, so a descriptor is taken only after a decode that
-    // followed that word into the output register.
-    reg                  desc_valid;
-    reg                  desc_fresh;
-    reg [DESC_WIDTH-1:0] desc;
-    reg                  desc_single;
-    reg                  desc_double;
-
-    // stored descriptor back to a full codeword
-    function [71:0] desc_codeword;
-        input [DESC_CHECK+DESC_WIDTH-1:0] stored;
-        integer i;
-        begin
-            desc_codeword = 72'd0;
-            desc_codeword[DESC_WIDTH-1:0] = stored[DESC_WIDTH-1:0];
-            for (i = 0; i < DESC_CHECK - 1; i = i + 1)
-                desc_codeword[64+i] = stored[DESC_WIDTH+i];
-            desc_codeword[71] = stored[DESC_CHECK+DESC_WIDTH-1];
-        end
-    endfunction
-
-    wire [META_WIDTH-1:0] desc_meta  = desc[DESC_WIDTH-1 -: META_WIDTH];
-    wire [ADDR_WIDTH:0]   desc_start = desc[2*(ADDR_WIDTH+1)+2 -: ADDR_WIDTH+1];
-    wire [ADDR_WIDTH:0]   desc_end   = desc[ADDR_WIDTH+3 -: ADDR_WIDTH+1];
-    wire [2:0]            desc_tail  = desc[2:0];
-
-    // current frame
-    reg                  active;
-    reg                  frame_done;
-    reg                  issued_all;
-    reg                  first_pending;
-    reg                  frame_bad;
-    reg [META_WIDTH-1:0] frame_meta;
-    reg [2:0]            frame_tail;
-
     // Reads go RAM -> RAM output register -> pipeline register -> decoder ->
     // output register, and every stage holds while the stage after it is
-    // full. The triplicated read pointer counts the words that have entered
-    // the output register, and the words behind it are read ahead at the
-    // read pointer plus their number. A released word is one that has left
-    // the output, so the released pointer is the read pointer less the
-    // output register.
+    // full. The RAM is read as one stream of header and data words up to the
+    // committed pointer. The triplicated read pointer counts the words that
+    // have left the pipeline register, and the words behind it are read
+    // ahead at the read pointer plus their number.
+    //
+    // A header is decoded into the output register while that register is
+    // free, and in the next cycle, the check cycle, it is checked there and
+    // loaded into the frame registers. The pipeline register holds for the
+    // check cycle, which keeps the decoder out of the frame control.
     wire [ADDR_WIDTH:0] read_pointer;
     wire [ADDR_WIDTH:0] frame_end;
+    wire                active;
     reg  [ADDR_WIDTH:0] read_pointer_next;
-    reg  [ADDR_WIDTH:0] frame_end_next;
+    reg  [ADDR_WIDTH+1:0] frame_next;
+
+    (* async_reg = "true" *) reg commit_request_meta;
+    (* async_reg = "true" *) reg commit_request_sync;
+    reg  [ADDR_WIDTH:0] committed;
+    reg  [ADDR_WIDTH:0] unread;
+    reg                 left;
+
+    reg                  first_pending;
+    reg                  frame_bad;
+    reg                  hunting;
+    reg                  checking;
+    reg [ADDR_WIDTH:0]   header_address;
+    reg [META_WIDTH-1:0] frame_meta;
+    reg [2:0]            frame_tail;
 
     reg         memory_data;
     reg         memory_scrub;
     reg         stage_data;
     reg         stage_scrub;
-    reg         stage_desc;
     reg  [71:0] stage_word;
     reg         output_full;
     reg  [63:0] output_word;
@@ -318,67 +293,65 @@ module frame_fifo_async #(
         .double_error (word_double)
     );
 
+    // header fields in the check cycle
+    wire [2:0]            header_tail = output_word[2:0];
+    wire [ADDR_WIDTH:0]   header_last = output_word[ADDR_WIDTH+3:3];
+    wire [ADDR_WIDTH:0]   header_own  = output_word[2*ADDR_WIDTH+4:ADDR_WIDTH+4];
+    wire [META_WIDTH-1:0] header_meta = output_word[HEADER_WIDTH-1:2*ADDR_WIDTH+5];
+    wire header_good = !output_double && header_own == header_address && output_word[63:48] == MARKER;
+
     // pipeline flow
     wire output_free  = !output_full || out_ready;
-    wire advance      = stage_data && output_free;
+    wire leave        = stage_data && output_free && !checking;
+    wire advance      = leave && active;
+    wire take         = leave && !active;
     wire stalled      = stage_data && !output_free;
     wire memory_valid = memory_data || memory_scrub;
-    wire desc_needed  = desc_present && !desc_valid && !stage_desc;
     wire scrub_due    = scrub_timer == 0;
+    wire last_word    = read_pointer == frame_end;
 
     // A stalled output holds the decoder on the pipeline word. A scrub read
     // that is due then replaces the word read ahead in the RAM output
-    // register. With FLUSH_ON_STALL set, a scrub word or a new head
-    // descriptor that waits for the decoder also drops the pipeline word.
-    // Dropped words are read again at once from the read pointer, which does
-    // not count them, but the next word can then lag a pop by three cycles.
-    // A consumer that needs a word in every cycle of a frame clears
-    // FLUSH_ON_STALL, and its stalls then hold the scrub and the look-ahead.
-    wire flush_ahead  = FLUSH_ON_STALL && stalled && (desc_needed || memory_scrub);
-    wire stage_free   = !stalled || flush_ahead;
+    // register. With FLUSH_ON_STALL set, a scrub word that waits for the
+    // decoder also drops the pipeline word. Dropped words are read again at
+    // once from the read pointer, which does not count them, but the next
+    // word can then lag a pop by three cycles. A consumer that needs a word
+    // in every cycle of a frame clears FLUSH_ON_STALL, and its stalls then
+    // hold the scrub and the read-ahead.
+    wire flush_ahead  = FLUSH_ON_STALL && stalled && memory_scrub;
+    wire stage_free   = !(stalled || (stage_data && checking)) || flush_ahead;
     wire scrub_steal  = stalled && memory_data && !flush_ahead && scrub_due;
+    wire memory_free  = !memory_valid || stage_free;
 
-    // A new head descriptor takes the pipeline register as a word leaves it
-    // to replace a word taken from the output, and the word in the RAM
-    // output register waits one cycle. Taken in any other cycle, it could
-    // leave the output empty at the next pop of a consumer that takes a
-    // word in every second cycle.
-    wire desc_take    = desc_needed && advance && output_full && out_ready && memory_data;
-    wire memory_free  = !memory_valid || (stage_free && !desc_take);
-    wire keep_memory  = memory_scrub || (memory_data && !flush_ahead && !desc_take);
-
+    // Words are read while the read address is short of the committed
+    // pointer. The distance to it is registered one cycle behind the read
+    // pointer and corrected by the word that left since, so only a short
+    // compare follows the late flush decision. A distance of half a lap or
+    // more is taken as none.
+    wire                commit_seen  = commit_request_sync != commit_acknowledge;
+    wire [ADDR_WIDTH:0] committed_next = commit_seen ? commit_held : committed;
     wire [1:0]          ahead        = memory_data + stage_data;
+    wire [2:0]          behind       = (flush_ahead ? 2'd0 : ahead) + left;
     wire [ADDR_WIDTH:0] read_address = flush_ahead ? read_pointer : read_pointer + ahead;
-    wire                pop          = out_valid && out_ready;
-    wire                issue        = active && (!issued_all || flush_ahead) && memory_free && !rd_side_rst;
-    wire                load         = !active && !frame_done && desc_valid && desc_fresh && !rd_side_rst;
-    wire                take         = load && !desc_double;
-    wire                last_word    = read_pointer == frame_end;
-    wire                returned     = advance || stage_scrub;
-    wire                desc_sample  = stage_free && !keep_memory && desc_present && !desc_pop;
+    wire                readable     = !unread[ADDR_WIDTH] && (unread[ADDR_WIDTH-1:2] != 0 || unread[1:0] > behind);
 
-    assign desc_pop = load;
-
-    // A scrub read is held off in the cycle a descriptor is popped. Its word
-    // would fill the decode gap of the new head and delay the first read of
-    // the frame by one cycle.
-    wire scrub_read = !issue && !load && scrub_due && (memory_free || scrub_steal) && !rd_side_rst;
+    // A due scrub read takes the RAM read of the cycle in which a header
+    // leaves the pipeline register, and the first data word waiting in the
+    // RAM output register is dropped and read again after it. Under a
+    // steady stream the scrub word then passes the decoder in the gap
+    // between two frames and never inside one.
+    wire scrub_take   = scrub_due && take;
+    wire issue        = readable && memory_free && !scrub_take && !rd_side_rst;
+    wire scrub_read   = !issue && scrub_due && (memory_free || scrub_steal) && !rd_side_rst;
+    wire returned     = leave || stage_scrub;
+    wire pop          = out_valid && out_ready;
 
     assign memory_read    = issue || scrub_read;
     assign memory_address = issue ? read_address[ADDR_WIDTH-1:0] : scrub_address;
 
-    // pipeline register, shared by data and descriptors
     always @(posedge rd_clk)
-        if (stage_free) begin
-            if (keep_memory)
-                stage_word <= memory_word;
-            else
-                stage_word <= desc_codeword(desc_raw);
-        end
-
-    always @(posedge rd_clk)
-        if (stage_desc && !desc_pop)
-            {desc, desc_single, desc_double} <= {word_data[DESC_WIDTH-1:0], word_single, word_double};
+        if (stage_free)
+            stage_word <= memory_word;
 
     always @(posedge rd_clk)
         if (output_free)
@@ -387,69 +360,76 @@ module frame_fifo_async #(
     wire [ADDR_WIDTH:0] read_pointer_plus = read_pointer + 1'b1;
 
     always @* begin
-        read_pointer_next = take ? desc_start : advance ? read_pointer_plus : read_pointer;
-        frame_end_next    = take ? desc_end : frame_end;
+        read_pointer_next = leave ? read_pointer_plus : read_pointer;
+        frame_next        = checking ? {header_good, header_last} :
+                            {active && !(advance && last_word), frame_end};
     end
 
     tmr_register #(.WIDTH(ADDR_WIDTH + 1)) read_pointer_register (
         .clk (rd_clk), .rst (rd_side_rst), .d (read_pointer_next), .q (read_pointer));
-    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) frame_end_register (
-        .clk (rd_clk), .rst (rd_side_rst), .d (frame_end_next), .q (frame_end));
+    tmr_register #(.WIDTH(ADDR_WIDTH + 2)) frame_end_register (
+        .clk (rd_clk), .rst (rd_side_rst), .d (frame_next), .q ({active, frame_end}));
 
+    // A header word is released after its check cycle, in which the output
+    // register is always empty, so the released pointer moves by at most
+    // one word per cycle.
     always @(posedge rd_clk or posedge rd_side_rst)
         if (rd_side_rst) begin
-            active            <= 1'b0;
-            frame_done        <= 1'b0;
-            issued_all        <= 1'b0;
-            first_pending     <= 1'b0;
-            frame_bad         <= 1'b0;
-            frame_meta        <= 0;
-            frame_tail        <= 0;
-            desc_valid        <= 1'b0;
-            desc_fresh        <= 1'b0;
-            released_gray     <= 0;
-            memory_data       <= 1'b0;
-            memory_scrub      <= 1'b0;
-            stage_data        <= 1'b0;
-            stage_scrub       <= 1'b0;
-            stage_desc        <= 1'b0;
-            output_full       <= 1'b0;
-            output_first      <= 1'b0;
-            output_last       <= 1'b0;
-            output_double     <= 1'b0;
-            output_bad        <= 1'b0;
-            scrub_timer       <= SCRUB_INTERVAL - 1;
-            scrub_address     <= 0;
-            pointer_error     <= 1'b0;
-            ecc_corrected     <= 1'b0;
-            ecc_uncorrectable <= 1'b0;
-            scrub_wrap        <= 1'b0;
+            commit_request_meta <= 1'b0;
+            commit_request_sync <= 1'b0;
+            commit_acknowledge  <= 1'b0;
+            committed           <= 0;
+            unread              <= 0;
+            left                <= 1'b0;
+            first_pending       <= 1'b0;
+            frame_bad           <= 1'b0;
+            hunting             <= 1'b0;
+            checking            <= 1'b0;
+            header_address      <= 0;
+            frame_meta          <= 0;
+            frame_tail          <= 0;
+            released_gray       <= 0;
+            memory_data         <= 1'b0;
+            memory_scrub        <= 1'b0;
+            stage_data          <= 1'b0;
+            stage_scrub         <= 1'b0;
+            output_full         <= 1'b0;
+            output_first        <= 1'b0;
+            output_last         <= 1'b0;
+            output_double       <= 1'b0;
+            output_bad          <= 1'b0;
+            scrub_timer         <= SCRUB_INTERVAL - 1;
+            scrub_address       <= 0;
+            pointer_error       <= 1'b0;
+            ecc_corrected       <= 1'b0;
+            ecc_uncorrectable   <= 1'b0;
+            scrub_wrap          <= 1'b0;
         end else begin
-            released_gray     <= to_gray(read_pointer - output_full);
-            pointer_error     <= take && desc_start != read_pointer;
-            ecc_corrected     <= (take && desc_single) || (returned && word_single);
-            ecc_uncorrectable <= (load && desc_double) || (returned && word_double);
+            released_gray     <= to_gray(read_pointer - (output_full | checking));
+            checking          <= take;
+            pointer_error     <= checking && !output_double && !header_good && !hunting;
+            ecc_corrected     <= returned && word_single;
+            ecc_uncorrectable <= returned && word_double;
             scrub_wrap        <= 1'b0;
 
-            // decoded head descriptor
-            stage_desc <= desc_sample;
-            if (desc_pop)
-                desc_valid <= 1'b0;
-            else if (stage_desc)
-                desc_valid <= 1'b1;
-            if (stage_desc && !desc_pop)
-                desc_fresh <= 1'b1;
-            if (advance && last_word)
-                desc_fresh <= 1'b0;
+            // committed pointer
+            commit_request_meta <= commit_request;
+            commit_request_sync <= commit_request_meta;
+            commit_acknowledge  <= commit_request_sync;
+            committed           <= committed_next;
+            unread              <= committed_next - read_pointer;
+            left                <= leave;
 
-            // next descriptor
-            if (take) begin
-                active        <= 1'b1;
-                issued_all    <= 1'b0;
+            // After a bad header every following word is tried as a header
+            // until one carries the pattern and its own address.
+            if (take)
+                header_address <= read_pointer;
+            if (checking) begin
+                hunting       <= !header_good;
                 first_pending <= 1'b1;
                 frame_bad     <= 1'b0;
-                frame_meta    <= desc_meta;
-                frame_tail    <= desc_tail;
+                frame_meta    <= header_meta;
+                frame_tail    <= header_tail;
             end
 
             // reads ahead of the output
@@ -458,17 +438,13 @@ module frame_fifo_async #(
                 memory_scrub <= scrub_read;
             end
             if (stage_free) begin
-                stage_data  <= memory_data && !flush_ahead && !desc_take;
+                stage_data  <= memory_data && !scrub_take;
                 stage_scrub <= memory_scrub;
             end
-            if (flush_ahead || (scrub_read && scrub_steal))
-                issued_all <= 1'b0;
-            if (issue && read_address == frame_end)
-                issued_all <= 1'b1;
 
             // output register
             if (output_free) begin
-                output_full   <= stage_data;
+                output_full   <= advance;
                 output_first  <= first_pending;
                 output_last   <= last_word;
                 output_double <= word_double;
@@ -477,13 +453,7 @@ module frame_fifo_async #(
             if (advance) begin
                 first_pending <= 1'b0;
                 frame_bad     <= frame_bad | word_double;
-                if (last_word) begin
-                    active     <= 1'b0;
-                    frame_done <= 1'b1;
-                end
             end
-            if (pop && out_last)
-                frame_done <= 1'b0;
 
             // read-only scrub, never written back
             if (scrub_read) begin
@@ -494,17 +464,15 @@ module frame_fifo_async #(
                 scrub_timer <= scrub_timer - 1'b1;
         end
 
-    // The byte count of the last word comes from frame_tail, which holds
-    // until that word has left, since the next descriptor is taken only
-    // after it.
-    assign out_valid       = output_full && !rd_side_rst;
-    assign out_data        = output_word;
-    assign out_last        = output_last;
-    assign out_first       = output_first;
-    assign out_error       = output_bad | output_double;
-    assign out_count       = (out_last && frame_tail != 0) ? {1'b0, frame_tail} : 4'd8;
-    assign out_meta        = frame_meta;
-    assign next_meta_valid = desc_valid && !desc_double && (active || frame_done);
-    assign next_meta       = desc_meta;
+    // The metadata and the byte count of the last word come from the frame
+    // registers, which hold until that word has left, since the next header
+    // is taken only into an empty or emptying output register.
+    assign out_valid = output_full && !rd_side_rst;
+    assign out_data  = output_word;
+    assign out_last  = output_last;
+    assign out_first = output_first;
+    assign out_error = output_bad | output_double;
+    assign out_count = (out_last && frame_tail != 0) ? {1'b0, frame_tail} : 4'd8;
+    assign out_meta  = frame_meta;
 
 endmodule

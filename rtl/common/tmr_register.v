@@ -3,7 +3,8 @@
 // ============================================================================
 
 module tmr_register #(
-    parameter WIDTH = 10
+    parameter             WIDTH       = 10,
+    parameter [WIDTH-1:0] RESET_VALUE = 0
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -17,11 +18,11 @@ module tmr_register #(
 
     // The copies are kept as separate modules so synthesis cannot merge
     // flip-flops whose inputs are equal.
-    (* keep_hierarchy *) tmr_register_copy #(.WIDTH(WIDTH)) register_a (
+    (* keep_hierarchy *) tmr_register_copy #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) register_a (
         .clk (clk), .rst (rst), .d (d), .q (copy_a));
-    (* keep_hierarchy *) tmr_register_copy #(.WIDTH(WIDTH)) register_b (
+    (* keep_hierarchy *) tmr_register_copy #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) register_b (
         .clk (clk), .rst (rst), .d (d), .q (copy_b));
-    (* keep_hierarchy *) tmr_register_copy #(.WIDTH(WIDTH)) register_c (
+    (* keep_hierarchy *) tmr_register_copy #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) register_c (
         .clk (clk), .rst (rst), .d (d), .q (copy_c));
 
     vote3 #(.WIDTH(WIDTH)) voter (

@@ -4,7 +4,8 @@
 
 (* keep_hierarchy *)
 module tmr_register_copy #(
-    parameter WIDTH = 10
+    parameter             WIDTH       = 10,
+    parameter [WIDTH-1:0] RESET_VALUE = 0
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -14,7 +15,7 @@ module tmr_register_copy #(
 
     always @(posedge clk or posedge rst)
         if (rst)
-            q <= {WIDTH{1'b0}};
+            q <= RESET_VALUE;
         else
             q <= d;
 

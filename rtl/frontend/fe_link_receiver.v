@@ -23,10 +23,6 @@ module fe_link_receiver #(
     output wire        frame_class,
     output wire [10:0] frame_length,
     output wire        frame_error,
-    output wire        next_valid,
-    output wire [7:0]  next_conn,
-    output wire        next_class,
-    output wire [10:0] next_length,
 
     output wire        aligned,
     output wire        ev_frame_ok,
@@ -231,12 +227,10 @@ module fe_link_receiver #(
     // ------------------------------------------------------------------------
 
     wire [19:0] out_meta;
-    wire [19:0] next_meta;
     wire        read_pointer_error;
 
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
-        .DESC_ADDR_WIDTH (5),
         .META_WIDTH      (20)
     ) link_fifo (
         .wr_clk            (fe_clk),
@@ -260,8 +254,6 @@ module fe_link_receiver #(
         .out_count         (frame_count),
         .out_meta          (out_meta),
         .out_error         (frame_error),
-        .next_meta_valid   (next_valid),
-        .next_meta         (next_meta),
         .pointer_error     (read_pointer_error),
         .ecc_corrected     (ev_ecc_corrected),
         .ecc_uncorrectable (ev_ecc_uncorrectable),
@@ -271,9 +263,6 @@ module fe_link_receiver #(
     assign frame_conn   = out_meta[19:12];
     assign frame_class  = out_meta[11];
     assign frame_length = out_meta[10:0];
-    assign next_conn    = next_meta[19:12];
-    assign next_class   = next_meta[11];
-    assign next_length  = next_meta[10:0];
 
     // ------------------------------------------------------------------------
     // Status to the core domain

@@ -20,10 +20,6 @@ module packet_builder #(
     input  wire        a_frame_class,
     input  wire [10:0] a_frame_length,
     input  wire        a_frame_error,
-    input  wire        a_next_valid,
-    input  wire [7:0]  a_next_conn,
-    input  wire        a_next_class,
-    input  wire [10:0] a_next_length,
 
     input  wire        b_frame_valid,
     output wire        b_frame_ready,
@@ -35,10 +31,6 @@ module packet_builder #(
     input  wire        b_frame_class,
     input  wire [10:0] b_frame_length,
     input  wire        b_frame_error,
-    input  wire        b_next_valid,
-    input  wire [7:0]  b_next_conn,
-    input  wire        b_next_class,
-    input  wire [10:0] b_next_length,
 
     output wire        pkt_valid,
     input  wire        pkt_ready,

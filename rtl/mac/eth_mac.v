@@ -150,7 +150,6 @@ module eth_mac #(
 
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
-        .DESC_ADDR_WIDTH (4),
         .META_WIDTH      (12)
     ) tx_fifo (
         .wr_clk            (core_clk),
@@ -174,8 +173,6 @@ module eth_mac #(
         .out_count         (payload_count),
         .out_meta          (payload_meta),
         .out_error         (payload_error),
-        .next_meta_valid   (),
-        .next_meta         (),
         .pointer_error     (tx_fifo_pointer_error),
         .ecc_corrected     (tx_fifo_corrected),
         .ecc_uncorrectable (tx_fifo_uncorrectable),
@@ -288,7 +285,6 @@ module eth_mac #(
 
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
-        .DESC_ADDR_WIDTH (4),
         .META_WIDTH      (1)
     ) rx_fifo (
         .wr_clk            (eth_rx_clk),
@@ -312,8 +308,6 @@ module eth_mac #(
         .out_count         (),
         .out_meta          (),
         .out_error         (),
-        .next_meta_valid   (),
-        .next_meta         (),
         .pointer_error     (rx_fifo_pointer_error),
         .ecc_corrected     (rx_fifo_corrected),
         .ecc_uncorrectable (rx_fifo_uncorrectable),

@@ -198,7 +198,6 @@ module sdram_controller #(
     // therefore never drops its read-ahead words on a stall.
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
-        .DESC_ADDR_WIDTH (4),
         .META_WIDTH      (22),
         .FLUSH_ON_STALL  (0)
     ) write_buffer (
@@ -223,8 +222,6 @@ module sdram_controller #(
         .out_count         (),
         .out_meta          (write_out_meta),
         .out_error         (write_out_error),
-        .next_meta_valid   (),
-        .next_meta         (),
         .pointer_error     (write_buffer_pointer_error),
         .ecc_corrected     (write_buffer_corrected),
         .ecc_uncorrectable (write_buffer_uncorrectable),
@@ -595,7 +592,6 @@ module sdram_controller #(
 
     frame_fifo_async #(
         .ADDR_WIDTH      (9),
-        .DESC_ADDR_WIDTH (4),
         .META_WIDTH      (3)
     ) read_buffer (
         .wr_clk            (sdram_clk),
@@ -619,8 +615,6 @@ module sdram_controller #(
         .out_count         (read_out_count),
         .out_meta          (read_out_meta),
         .out_error         (read_out_error),
-        .next_meta_valid   (),
-        .next_meta         (),
         .pointer_error     (read_buffer_pointer_error),
         .ecc_corrected     (read_buffer_corrected),
         .ecc_uncorrectable (read_buffer_uncorrectable),

@@ -580,10 +580,6 @@ module readout_top #(
     wire [LINKS-1:0]     frame_class;
     wire [11*LINKS-1:0]  frame_length;
     wire [LINKS-1:0]     frame_error;
-    wire [LINKS-1:0]     next_valid;
-    wire [8*LINKS-1:0]   next_conn;
-    wire [LINKS-1:0]     next_class;
-    wire [11*LINKS-1:0]  next_length;
 
     generate
         for (i = 0; i < LINKS; i = i + 1) begin : link
@@ -607,10 +603,6 @@ module readout_top #(
                 .frame_class          (frame_class[i]),
                 .frame_length         (frame_length[11*i +: 11]),
                 .frame_error          (frame_error[i]),
-                .next_valid           (next_valid[i]),
-                .next_conn            (next_conn[8*i +: 8]),
-                .next_class           (next_class[i]),
-                .next_length          (next_length[11*i +: 11]),
                 .aligned              (link_aligned[i]),
                 .ev_frame_ok          (link_events[5*i]),
                 .ev_crc_error         (link_events[5*i + 1]),
@@ -735,10 +727,6 @@ module readout_top #(
                 .a_frame_class    (frame_class[2*i]),
                 .a_frame_length   (frame_length[11*(2*i) +: 11]),
                 .a_frame_error    (frame_error[2*i]),
-                .a_next_valid     (next_valid[2*i]),
-                .a_next_conn      (next_conn[8*(2*i) +: 8]),
-                .a_next_class     (next_class[2*i]),
-                .a_next_length    (next_length[11*(2*i) +: 11]),
                 .b_frame_valid    (frame_valid[2*i+1]),
                 .b_frame_ready    (frame_ready[2*i+1]),
                 .b_frame_data     (frame_data[64*(2*i+1) +: 64]),
@@ -749,10 +737,6 @@ module readout_top #(
                 .b_frame_class    (frame_class[2*i+1]),
                 .b_frame_length   (frame_length[11*(2*i+1) +: 11]),
                 .b_frame_error    (frame_error[2*i+1]),
-                .b_next_valid     (next_valid[2*i+1]),
-                .b_next_conn      (next_conn[8*(2*i+1) +: 8]),
-                .b_next_class     (next_class[2*i+1]),
-                .b_next_length    (next_length[11*(2*i+1) +: 11]),
                 .pkt_valid        (pkt_valid),
                 .pkt_ready        (pkt_ready),
                 .pkt_data         (pkt_data),

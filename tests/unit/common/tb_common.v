@@ -74,19 +74,19 @@ module tb_common;
     reg  [3:0]  in_count = 8;
     reg  [19:0] in_meta = 0;
     wire        in_ready;
-    wire        out_valid, out_first, out_last, out_error, next_valid;
+    wire        out_valid, out_first, out_last, out_error;
     wire [63:0] out_data;
     wire [3:0]  out_count;
-    wire [19:0] out_meta, next_meta;
+    wire [19:0] out_meta;
     reg         out_ready = 0;
 
-    frame_fifo_async #(.ADDR_WIDTH(6), .DESC_ADDR_WIDTH(3), .META_WIDTH(20)) fifo (
+    frame_fifo_async #(.ADDR_WIDTH(6), .META_WIDTH(20)) fifo (
         .wr_clk(wr_clk), .wr_rst(wr_rst), .in_valid(in_valid), .in_ready(in_ready),
         .in_data(in_data), .in_last(in_last), .in_count(in_count), .in_meta(in_meta),
         .in_drop(in_drop), .in_abort(in_abort), .in_pointer_error(),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .out_valid(out_valid), .out_ready(out_ready),
         .out_data(out_data), .out_first(out_first), .out_last(out_last), .out_count(out_count),
-        .out_meta(out_meta), .out_error(out_error), .next_meta_valid(next_valid), .next_meta(next_meta),
+        .out_meta(out_meta), .out_error(out_error),
         .pointer_error(), .ecc_corrected(), .ecc_uncorrectable(), .scrub_wrap());
 
     // frame f has f%9+1 words, data word w = {f, w}, dropped when f%5 == 3;

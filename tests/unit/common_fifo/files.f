@@ -1,4 +1,3 @@
 rtl/common/files.f
-tests/unit/common_fifo/async_fifo_bench.v
 tests/unit/common_fifo/frame_fifo_bench.v
 tests/unit/common_fifo/tb_common_fifo.v

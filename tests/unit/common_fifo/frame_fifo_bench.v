@@ -7,7 +7,6 @@ module frame_fifo_bench #(
     parameter real WR_HALF         = 5.5556,
     parameter real RD_HALF         = 4.0,
     parameter real RD_START        = 1.1,
-    parameter      DESC_ADDR_WIDTH = 5,
     parameter      FLUSH_ON_STALL  = 1
 ) (
     output reg [31:0] passed,
@@ -72,15 +71,12 @@ module frame_fifo_bench #(
     wire [3:0]  out_count;
     wire [19:0] out_meta;
     wire        out_error;
-    wire        next_meta_valid;
-    wire [19:0] next_meta;
     wire        pointer_error;
     wire        ecc_corrected;
     wire        ecc_uncorrectable;
     wire        scrub_wrap;
 
-    frame_fifo_async #(.ADDR_WIDTH(9), .DESC_ADDR_WIDTH(DESC_ADDR_WIDTH), .META_WIDTH(20),
-                       .FLUSH_ON_STALL(FLUSH_ON_STALL)) dut (
+    frame_fifo_async #(.ADDR_WIDTH(9), .META_WIDTH(20), .FLUSH_ON_STALL(FLUSH_ON_STALL)) dut (
         .wr_clk            (wr_clk),
         .wr_rst            (wr_rst),
         .in_valid          (in_valid),
@@ -102,8 +98,6 @@ module frame_fifo_bench #(
         .out_count         (out_count),
         .out_meta          (out_meta),
         .out_error         (out_error),
-        .next_meta_valid   (next_meta_valid),
-        .next_meta         (next_meta),
         .pointer_error     (pointer_error),
         .ecc_corrected     (ecc_corrected),
         .ecc_uncorrectable (ecc_uncorrectable),
@@ -240,26 +234,8 @@ module frame_fifo_bench #(
     integer tolerated_lost = 0;
     integer tolerated_flagged = 0;
     integer tolerated_bad = 0;
-    integer lookahead_seen = 0;
-    integer lookahead_errors = 0;
-    integer lookahead_missing = 0;
     integer scan;
-    integer following;
     integer distance;
-
-    // frame that should follow frame number 'after', or -1 if none is committed
-    function integer next_committed;
-        input integer after;
-        integer k;
-        begin
-            next_committed = -1;
-            for (k = after + 1; k < next_id && next_committed < 0; k = k + 1)
-                if (fate[k % 4096] == COMMITTED)
-                    next_committed = k;
-                else if (fate[k % 4096] == PENDING)
-                    k = next_id;
-        end
-    endfunction
 
     always @(posedge rd_clk) begin
         if (sink_half_rate && sink_in_frame && !out_valid && !sink_flush)
@@ -314,23 +290,6 @@ module frame_fifo_bench #(
                     $display("  %0s: frame %0d word %0d: data %h meta %h last %b count %0d", scenario,
                              sink_id, sink_index, out_data, out_meta, out_last, out_count);
                 sink_frame_bad = 1'b1;
-            end
-
-            // look-ahead of the following frame
-            following = next_committed(sink_id);
-            if (next_meta_valid) begin
-                lookahead_seen = lookahead_seen + 1;
-                if (tolerated < 0 && (following < 0 || next_meta !== frame_meta[following % 4096])) begin
-                    lookahead_errors = lookahead_errors + 1;
-                    if (lookahead_errors < 4)
-                        $display("  %0s: next_meta %h during frame %0d, want frame %0d", scenario,
-                                 next_meta, sink_id, following);
-                end
-            end else if (tolerated < 0 && following >= 0 && $realtime - commit_time[following % 4096] > 150.0) begin
-                lookahead_missing = lookahead_missing + 1;
-                if (lookahead_missing < 4)
-                    $display("  %0s: no next_meta during frame %0d though frame %0d is committed",
-                             scenario, sink_id, following);
             end
 
             // end of frame: classify
@@ -388,10 +347,21 @@ module frame_fifo_bench #(
             ready_in_reset = ready_in_reset + 1;
     end
 
+    // The header of a frame is written in the cycle after its last word,
+    // and a rewound frame reserves its header word again.
+    reg     closed_before = 0;
+    integer ready_after_last = 0;
+    integer closed_frames = 0;
+
     always @(posedge wr_clk) begin
         if (in_pointer_error) count_in_pointer_error = count_in_pointer_error + 1;
         if ((wr_rst || rd_rst) && in_ready)
             ready_in_reset = ready_in_reset + 1;
+        if (closed_before && in_ready)
+            ready_after_last = ready_after_last + 1;
+        closed_before = (in_valid && in_ready && in_last) || in_abort;
+        if (in_valid && in_ready && in_last)
+            closed_frames = closed_frames + 1;
     end
 
     // Read cycles from the last word of a frame to the first word of the
@@ -421,6 +391,7 @@ module frame_fifo_bench #(
     integer    hold_cycles = 0;
     integer    flush_cycles = 0;
     integer    steal_cycles = 0;
+    integer    streaming_scrubs = 0;
 
     always @(posedge rd_clk) begin
         if (held_before && !wr_rst && !rd_rst && !dut.rd_side_rst) begin
@@ -437,6 +408,8 @@ module frame_fifo_bench #(
             flush_cycles = flush_cycles + 1;
         if (dut.scrub_read && dut.scrub_steal)
             steal_cycles = steal_cycles + 1;
+        if (dut.scrub_read && out_valid && out_ready)
+            streaming_scrubs = streaming_scrubs + 1;
     end
 
     // Read cycles between two words of one frame, with the output always
@@ -491,9 +464,6 @@ module frame_fifo_bench #(
             tolerated_lost = 0;
             tolerated_flagged = 0;
             tolerated_bad = 0;
-            lookahead_seen = 0;
-            lookahead_errors = 0;
-            lookahead_missing = 0;
             count_pointer_error = 0;
             count_in_pointer_error = 0;
             count_corrected = 0;
@@ -682,6 +652,7 @@ module frame_fifo_bench #(
     integer round;
     integer address;
     integer held_words;
+    integer first_frame;
     integer wait_cycles;
     reg [71:0] snapshot [0:DEPTH-1];
     integer    changed;
@@ -714,16 +685,12 @@ module frame_fifo_bench #(
             source_frames = 0;
             drain(4000);
         end
-        $display("frame_fifo wr %0.1f ns: random traffic, %0d frames out, %0d with look-ahead words",
-                 2 * WR_HALF, frames_good, lookahead_seen);
+        $display("frame_fifo wr %0.1f ns: random traffic, %0d frames out", 2 * WR_HALF, frames_good);
         traffic_checks;
-        check(lookahead_errors == 0,  "next_meta equals the following frame");
-        if (FLUSH_ON_STALL)
-            check(lookahead_missing == 0, "next_meta valid once the following frame is committed");
-        check(lookahead_seen > 0,     "look-ahead exercised");
         check(count_pointer_error == 0 && count_in_pointer_error == 0 && count_uncorrectable == 0,
               "no error strobes on clean traffic");
         check(gray_jumps == 0, "released pointer steps one Gray bit at a time");
+        check(closed_frames > 0 && ready_after_last == 0, "in_ready low in the cycle after a last word or an abort");
         check(hold_cycles > 0 && hold_violations == 0, "held word unchanged while out_ready is low");
         if (FLUSH_ON_STALL)
             check(flush_cycles > 0, "read-ahead flush exercised");
@@ -732,7 +699,7 @@ module frame_fifo_bench #(
         watch_gray = 0;
 
         // --------------------------------------------------------------------
-        // Full back-pressure on data words and on descriptors
+        // Full back-pressure on long and on short frames
         // --------------------------------------------------------------------
 
         scenario = "full data";
@@ -741,38 +708,41 @@ module frame_fifo_bench #(
         drop_percent = 0;
         abort_percent = 0;
         source_idle_percent = 0;
+        first_frame = next_id;
         start_traffic(14, 40, 60);
         sink_on = 0;
         repeat (700) @(posedge wr_clk);
-        held_words = words_accepted;
+        held_words = words_accepted + next_id - first_frame;
         wait_cycles = 0;
         repeat (100) @(posedge wr_clk)
             if (in_ready) wait_cycles = wait_cycles + 1;
-        $display("frame_fifo wr %0.1f ns: full FIFO holds %0d words", 2 * WR_HALF, held_words);
-        check(wait_cycles == 0 && words_accepted == held_words, "full FIFO holds in_ready low");
-        check(held_words >= DEPTH - 4 && held_words <= DEPTH, "full FIFO holds nearly 512 words");
+        $display("frame_fifo wr %0.1f ns: full FIFO holds %0d words with the headers", 2 * WR_HALF, held_words);
+        check(wait_cycles == 0 && words_accepted + next_id - first_frame == held_words, "full FIFO holds in_ready low");
+        // The first header has been taken by the stalled reader and released.
+        check(held_words >= DEPTH - 4 && held_words <= DEPTH + 1, "full FIFO holds nearly 512 words");
         sink_on = 1;
         drain(4000);
         traffic_checks;
         check(frames_good == 14, "every frame out after back-pressure");
 
-        scenario = "full descriptors";
+        // A header word per frame fills the RAM before the data words do.
+        scenario = "full of short frames";
         reset_fifo(3, 0);
         clear_counts;
-        start_traffic(60, 1, 2);
+        start_traffic(300, 1, 2);
         sink_on = 0;
-        repeat (300) @(posedge wr_clk);
-        check(!in_ready && source_frames > 0, "descriptor FIFO full holds in_ready low");
+        repeat (800) @(posedge wr_clk);
+        check(!in_ready && source_frames > 0, "RAM full of short frames holds in_ready low");
         sink_on = 1;
         drain(4000);
         traffic_checks;
-        check(frames_good == 60, "every short frame out after back-pressure");
+        check(frames_good == 300, "every short frame out after back-pressure");
 
         // --------------------------------------------------------------------
-        // Look-ahead with frames waiting
+        // Frames waiting at a stalled output
         // --------------------------------------------------------------------
 
-        scenario = "look-ahead";
+        scenario = "frames waiting";
         reset_fifo(3, 0);
         clear_counts;
         start_traffic(3, 5, 9);
@@ -780,13 +750,10 @@ module frame_fifo_bench #(
         repeat (200) @(posedge rd_clk);
         check(out_valid && out_first && out_meta == frame_meta[(next_id - 3) % 4096],
               "head frame meta visible before it is taken");
-        if (FLUSH_ON_STALL)
-            check(next_meta_valid && next_meta == frame_meta[(next_id - 2) % 4096],
-                  "next_meta holds the second frame");
         sink_on = 1;
         drain(2000);
         repeat (20) @(posedge rd_clk);
-        check(!next_meta_valid && !out_valid, "no look-ahead when empty");
+        check(!out_valid, "no word when empty");
         traffic_checks;
 
         // --------------------------------------------------------------------
@@ -809,7 +776,7 @@ module frame_fifo_bench #(
         $display("frame_fifo wr %0.1f ns: back-to-back frames leave %0d read cycles apart at most",
                  2 * WR_HALF, widest_gap);
         check(frames_good == 12, "every back-to-back frame out");
-        check(widest_gap > 0 && widest_gap <= 6, "back-to-back frames at most six read cycles apart");
+        check(widest_gap > 0 && widest_gap <= 4, "back-to-back frames at most four read cycles apart");
 
         scenario = "word rate";
         reset_fifo(3, 0);
@@ -819,21 +786,24 @@ module frame_fifo_bench #(
         repeat (400) @(posedge wr_clk);
         widest_word_gap = 0;
         word_gaps = 0;
+        streaming_scrubs = 0;
         sink_on = 1;
         drain(2000);
         traffic_checks;
-        $display("frame_fifo wr %0.1f ns: words of one frame leave %0d read cycles apart at most",
-                 2 * WR_HALF, widest_word_gap);
+        $display("frame_fifo wr %0.1f ns: words of one frame leave %0d read cycles apart at most, %0d scrub reads while streaming",
+                 2 * WR_HALF, widest_word_gap, streaming_scrubs);
+        if (FLUSH_ON_STALL)
+            check(streaming_scrubs >= 2, "scrub reads go on under a steady stream");
         check(frames_good == 6, "every frame out at full rate");
-        // Without FLUSH_ON_STALL a scrub read and a descriptor decode that
-        // waited through the stall each take one read slot after it.
+        // Without FLUSH_ON_STALL a scrub read that waited through the stall
+        // takes one read slot after it.
         if (FLUSH_ON_STALL)
             check(widest_word_gap == 1 && word_gaps == 0, "one word per read cycle with the output always ready");
         else
             check(widest_word_gap <= 3 && word_gaps <= 12, "one word per read cycle but two slots per frame");
 
-        // The source is slower than the sink, so new head descriptors
-        // arrive while a frame is being read.
+        // The source is slower than the sink, so new frames are committed
+        // while a frame is being read.
         scenario = "half-rate sink";
         reset_fifo(3, 0);
         clear_counts;
@@ -865,8 +835,8 @@ module frame_fifo_bench #(
         $display("frame_fifo wr %0.1f ns: first word %0.1f ns after the commit on an empty FIFO",
                  2 * WR_HALF, first_word_time - commit_time[(next_id - 1) % 4096]);
         check(first_word_time > commit_time[(next_id - 1) % 4096], "first word after its commit");
-        check(first_word_time - commit_time[(next_id - 1) % 4096] <= 2 * WR_HALF + 10 * 2 * RD_HALF,
-              "first word within one write and ten read cycles of the commit");
+        check(first_word_time - commit_time[(next_id - 1) % 4096] <= 2 * WR_HALF + 9 * 2 * RD_HALF,
+              "first word within one write and nine read cycles of the commit");
         source_idle_percent = 20;
         sink_idle_percent   = 20;
 
@@ -897,7 +867,7 @@ module frame_fifo_bench #(
                 wait_cycles = wait_cycles + 1;
             end
             check(wait_cycles <= 3, "in_ready within three cycles of reset end");
-            check(!out_valid && !next_meta_valid, "read side empty after reset");
+            check(!out_valid, "read side empty after reset");
             drain(4000);
             traffic_checks;
             check(frames_good == 6, "frames written after the reset delivered");
@@ -905,15 +875,15 @@ module frame_fifo_bench #(
         check(ready_in_reset == 0, "neither side ready while either is in reset");
 
         // --------------------------------------------------------------------
-        // SECDED on data words and descriptors
+        // SECDED on data words and headers
         // --------------------------------------------------------------------
 
         for (round = 0; round < 4; round = round + 1) begin
             case (round)
                 0: scenario = "data single upset";
                 1: scenario = "data double upset";
-                2: scenario = "descriptor single upset";
-                3: scenario = "descriptor double upset";
+                2: scenario = "header single upset";
+                3: scenario = "header double upset";
             endcase
             reset_fifo(3, 0);
             clear_counts;
@@ -933,8 +903,8 @@ module frame_fifo_bench #(
                 0: dut.data_memory.memory[100] = dut.data_memory.memory[100] ^ (72'd1 << target);
                 1: dut.data_memory.memory[100] = dut.data_memory.memory[100] ^ (72'd1 << target)
                                                                           ^ (72'd1 << ((target + 7) % 72));
-                2: dut.desc_fifo.lut_storage.memory.memory[2] = dut.desc_fifo.lut_storage.memory.memory[2] ^ (50'd1 << (target % 50));
-                3: dut.desc_fifo.lut_storage.memory.memory[2] = dut.desc_fifo.lut_storage.memory.memory[2] ^ (50'd3 << (target % 49));
+                2: dut.data_memory.memory[132] = dut.data_memory.memory[132] ^ (72'd1 << target);
+                3: dut.data_memory.memory[132] = dut.data_memory.memory[132] ^ (72'd3 << (target % 71));
             endcase
             tolerated = (round == 1) ? next_id - 4 : (round == 3) ? next_id - 2 : -1;
             sink_on = 1;
@@ -951,38 +921,37 @@ module frame_fifo_bench #(
                     check(count_uncorrectable == 1 && count_corrected == 0, "double upset counted once");
                 end
                 2: begin
-                    check(frames_good == 4, "descriptor single upset corrected");
-                    check(count_corrected == 1 && count_uncorrectable == 0, "descriptor single upset counted once");
+                    check(frames_good == 4, "header single upset corrected");
+                    check(count_corrected == 1 && count_uncorrectable == 0, "header single upset counted once");
                 end
                 3: begin
-                    check(tolerated_lost == 1 && frames_good == 3, "descriptor double upset drops that frame only");
-                    check(count_uncorrectable == 1, "descriptor double upset counted");
+                    check(tolerated_lost == 1 && frames_good == 3, "header double upset drops that frame only");
+                    check(count_uncorrectable == 1, "header double upset counted");
                 end
             endcase
             tolerated = -1;
         end
 
-        // An upset in the decoded head descriptor while the reader waits is
-        // overwritten from the encoded copy before the descriptor is taken.
-        scenario = "decoded descriptor upset";
+        // A header that waits in the pipeline register behind a stalled
+        // one-word frame is decoded only when it is taken, so an upset of
+        // one bit there is corrected. A scrub read may flush it first.
+        scenario = "waiting header upset";
         reset_fifo(3, 0);
         clear_counts;
-        start_traffic(3, 4, 8);
+        start_traffic(3, 1, 1);
         sink_on = 0;
         repeat (120) @(posedge rd_clk);
-        if (FLUSH_ON_STALL)
-            check(dut.desc_valid, "second descriptor waits at the head");
-        target = {$random} % 43;
+        check(dut.stage_data && !dut.active, "second header waits in the pipeline register");
+        target = {$random} % 72;
         #1;
-        dut.desc = dut.desc ^ (43'd1 << target);
-        dut.desc_double = 1'b1;
+        dut.stage_word = dut.stage_word ^ (72'd1 << target);
         repeat (2) @(posedge rd_clk);
         sink_on = 1;
         drain(2000);
         traffic_checks;
-        check(frames_good == 3, "decoded descriptor upset leaves every frame intact");
-        check(count_pointer_error == 0 && count_uncorrectable == 0 && count_corrected == 0,
-              "decoded descriptor upset raises no error strobe");
+        check(frames_good == 3, "waiting header upset leaves every frame intact");
+        check(count_pointer_error == 0 && count_uncorrectable == 0 && count_corrected <= 1,
+              "waiting header upset raises no pointer or double error");
 
         // --------------------------------------------------------------------
         // Scrub pass, read-only
@@ -1058,7 +1027,6 @@ module frame_fifo_bench #(
         $display("frame_fifo wr %0.1f ns: long traffic, %0d words written, %0d frames out",
                  2 * WR_HALF, words_accepted, frames_good);
         traffic_checks;
-        check(lookahead_errors == 0, "next_meta equals the following frame across laps");
         check(gray_jumps == 0, "released pointer steps one Gray bit at a time across laps");
         check(hold_cycles > 0 && hold_violations == 0, "held word unchanged while out_ready is low across laps");
 

@@ -1,40 +1,28 @@
 // ============================================================================
-// tb_common_fifo.v  Dual-clock FIFO and frame FIFO tests
+// tb_common_fifo.v  Frame FIFO tests
 // ============================================================================
 `timescale 1ns/1ps
 
 module tb_common_fifo;
 
     // 90 MHz and 125 MHz, each way round, with unrelated start phases
-    wire [31:0] passed [0:7];
-    wire [31:0] failed [0:7];
-    wire [7:0]  done;
-
-    async_fifo_bench #(.LUTRAM(1), .WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(0.7)) lut_up (
-        .passed (passed[0]), .failed (failed[0]), .done (done[0]));
-
-    async_fifo_bench #(.LUTRAM(1), .WR_HALF(3.9998), .RD_HALF(5.5556), .RD_START(2.9)) lut_down (
-        .passed (passed[1]), .failed (failed[1]), .done (done[1]));
-
-    async_fifo_bench #(.LUTRAM(0), .WR_HALF(5.5556), .RD_HALF(4.0003), .RD_START(1.9)) block_up (
-        .passed (passed[2]), .failed (failed[2]), .done (done[2]));
-
-    async_fifo_bench #(.LUTRAM(0), .WR_HALF(4.0003), .RD_HALF(5.5556), .RD_START(0.3)) block_down (
-        .passed (passed[3]), .failed (failed[3]), .done (done[3]));
+    wire [31:0] passed [0:3];
+    wire [31:0] failed [0:3];
+    wire [3:0]  done;
 
     frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(1.1)) frame_up (
-        .passed (passed[4]), .failed (failed[4]), .done (done[4]));
+        .passed (passed[0]), .failed (failed[0]), .done (done[0]));
 
     frame_fifo_bench #(.WR_HALF(3.9998), .RD_HALF(5.5556), .RD_START(3.7)) frame_down (
-        .passed (passed[5]), .failed (failed[5]), .done (done[5]));
+        .passed (passed[1]), .failed (failed[1]), .done (done[1]));
 
-    // sixteen descriptors
-    frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(2.3), .DESC_ADDR_WIDTH(4)) frame_short (
-        .passed (passed[6]), .failed (failed[6]), .done (done[6]));
+    // another read clock phase
+    frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(2.3)) frame_phase (
+        .passed (passed[2]), .failed (failed[2]), .done (done[2]));
 
     // read-ahead words kept on a stall, as in the SDRAM write buffer
-    frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(5.0), .RD_START(1.7), .DESC_ADDR_WIDTH(4), .FLUSH_ON_STALL(0)) frame_hold (
-        .passed (passed[7]), .failed (failed[7]), .done (done[7]));
+    frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(5.0), .RD_START(1.7), .FLUSH_ON_STALL(0)) frame_hold (
+        .passed (passed[3]), .failed (failed[3]), .done (done[3]));
 
     integer total_passed;
     integer total_failed;
@@ -45,7 +33,7 @@ module tb_common_fifo;
         #10;
         total_passed = 0;
         total_failed = 0;
-        for (bench = 0; bench < 8; bench = bench + 1) begin
+        for (bench = 0; bench < 4; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
@@ -58,7 +46,7 @@ module tb_common_fifo;
         #20000000;
         total_passed = 0;
         total_failed = 1;
-        for (bench = 0; bench < 8; bench = bench + 1) begin
+        for (bench = 0; bench < 4; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end

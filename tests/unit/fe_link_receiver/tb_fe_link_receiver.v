@@ -61,10 +61,6 @@ module tb_fe_link_receiver;
     wire        frame_class;
     wire [10:0] frame_length;
     wire        frame_error;
-    wire        next_valid;
-    wire [7:0]  next_conn;
-    wire        next_class;
-    wire [10:0] next_length;
     wire        aligned;
     wire        ev_frame_ok;
     wire        ev_code_error;
@@ -93,10 +89,6 @@ module tb_fe_link_receiver;
         .frame_class          (frame_class),
         .frame_length         (frame_length),
         .frame_error          (frame_error),
-        .next_valid           (next_valid),
-        .next_conn            (next_conn),
-        .next_class           (next_class),
-        .next_length          (next_length),
         .aligned              (aligned),
         .ev_frame_ok          (ev_frame_ok),
         .ev_code_error        (ev_code_error),
@@ -589,13 +581,14 @@ module tb_fe_link_receiver;
         check(expected_next == expected_count, "frames after the core reset delivered intact");
         check(word_errors == 0, "word flags and no valid during reset");
 
-        // overflow while the reader stalls
+        // Overflow while the reader stalls. Each frame takes twelve words of
+        // the link FIFO with its header, so 48 of them cannot fit.
         base_overflow = count_overflow;
         base_ok       = count_ok;
         sent_before   = frames_checked;
         @(negedge core_clk) frame_ready = 1'b0;
         for (i = 0; i < 48; i = i + 1)
-            send_frame(8'd60 + i, 1'b0, 11'd3, 2'd0, 1'b1);
+            send_frame(8'd60 + i, 1'b0, 11'd88, 2'd0, 1'b1);
         sender.wait_empty;
         repeat (100) @(posedge core_clk);
         @(negedge core_clk) frame_ready = 1'b1;

@@ -6,7 +6,6 @@
 
 module link_source #(
     parameter LINK        = 0,
-    parameter DESCRIPTORS = 32,
     parameter WORDS       = 512,
     parameter GAP         = 3
 ) (
@@ -21,11 +20,7 @@ module link_source #(
     output wire [7:0]  frame_conn,
     output wire        frame_class,
     output wire [10:0] frame_length,
-    output wire        frame_error,
-    output wire        next_valid,
-    output wire [7:0]  next_conn,
-    output wire        next_class,
-    output wire [10:0] next_length
+    output wire        frame_error
 );
 
     localparam MAX_FRAMES = 16384;
@@ -53,7 +48,8 @@ module link_source #(
         word_count = (length + 7) / 8;
     endfunction
 
-    // a frame arrives; it is dropped like the receiver drops it when full
+    // A frame arrives, with one header word ahead of its data. It is dropped
+    // like the receiver drops it when full.
     task add_frame;
         input [7:0]  connection;
         input        traffic_class;
@@ -61,7 +57,7 @@ module link_source #(
         input        error;
         integer i;
         begin
-            if (tail - head >= DESCRIPTORS || words_added - words_taken + word_count(length) > WORDS)
+            if (words_added - words_taken + word_count(length) + 1 > WORDS)
                 dropped = dropped + 1;
             else begin
                 list_conn[tail % MAX_FRAMES]   = connection;
@@ -72,7 +68,7 @@ module link_source #(
                 for (i = 0; i < length; i = i + 1)
                     list_bytes[(fill + i) % MAX_BYTES] = $random;
                 fill  = fill + length;
-                words_added = words_added + word_count(length);
+                words_added = words_added + word_count(length) + 1;
                 tail  = tail + 1;
             end
         end
@@ -80,7 +76,6 @@ module link_source #(
 
     // head frame
     wire [31:0] slot        = head % MAX_FRAMES;
-    wire [31:0] next_slot   = (head + 1) % MAX_FRAMES;
     wire        present     = head < tail;
     wire [10:0] head_length = list_length[slot];
     wire [31:0] head_words  = (head_length + 7) / 8;
@@ -93,10 +88,6 @@ module link_source #(
     assign frame_class  = list_class[slot];
     assign frame_length = head_length;
     assign frame_error  = list_error[slot] && frame_last;
-    assign next_valid   = head + 1 < tail;
-    assign next_conn    = list_conn[next_slot];
-    assign next_class   = list_class[next_slot];
-    assign next_length  = list_length[next_slot];
 
     integer i_byte;
 
@@ -121,7 +112,7 @@ module link_source #(
                 gap <= gap - 1;
             else if (frame_valid && frame_ready) begin
                 if (frame_last) begin
-                    words_taken <= words_taken + head_words;
+                    words_taken <= words_taken + head_words + 1;
                     head  <= head + 1;
                     word  <= 0;
                     gap   <= GAP;

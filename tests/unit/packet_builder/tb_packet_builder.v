@@ -15,31 +15,29 @@ module tb_packet_builder;
     // Sources, builder and sink
     // ------------------------------------------------------------------------
 
-    wire        a_valid, a_ready, a_first, a_last, a_class, a_error, a_next_valid, a_next_class;
+    wire        a_valid, a_ready, a_first, a_last, a_class, a_error;
     wire [63:0] a_data;
     wire [3:0]  a_count;
-    wire [7:0]  a_conn, a_next_conn;
-    wire [10:0] a_length, a_next_length;
-    wire        b_valid, b_ready, b_first, b_last, b_class, b_error, b_next_valid, b_next_class;
+    wire [7:0]  a_conn;
+    wire [10:0] a_length;
+    wire        b_valid, b_ready, b_first, b_last, b_class, b_error;
     wire [63:0] b_data;
     wire [3:0]  b_count;
-    wire [7:0]  b_conn, b_next_conn;
-    wire [10:0] b_length, b_next_length;
+    wire [7:0]  b_conn;
+    wire [10:0] b_length;
 
     link_source #(.LINK(0)) source_a (
         .clk (core_clk), .rst (core_rst),
         .frame_valid (a_valid), .frame_ready (a_ready), .frame_data (a_data), .frame_first (a_first),
         .frame_last (a_last), .frame_count (a_count), .frame_conn (a_conn), .frame_class (a_class),
-        .frame_length (a_length), .frame_error (a_error), .next_valid (a_next_valid),
-        .next_conn (a_next_conn), .next_class (a_next_class), .next_length (a_next_length)
+        .frame_length (a_length), .frame_error (a_error)
     );
 
     link_source #(.LINK(1)) source_b (
         .clk (core_clk), .rst (core_rst),
         .frame_valid (b_valid), .frame_ready (b_ready), .frame_data (b_data), .frame_first (b_first),
         .frame_last (b_last), .frame_count (b_count), .frame_conn (b_conn), .frame_class (b_class),
-        .frame_length (b_length), .frame_error (b_error), .next_valid (b_next_valid),
-        .next_conn (b_next_conn), .next_class (b_next_class), .next_length (b_next_length)
+        .frame_length (b_length), .frame_error (b_error)
     );
 
     reg  [15:0] cfg_flush_cycles = 16'd200;
@@ -59,12 +57,10 @@ module tb_packet_builder;
         .cfg_flush_cycles (cfg_flush_cycles),
         .a_frame_valid (a_valid), .a_frame_ready (a_ready), .a_frame_data (a_data), .a_frame_first (a_first),
         .a_frame_last (a_last), .a_frame_count (a_count), .a_frame_conn (a_conn), .a_frame_class (a_class),
-        .a_frame_length (a_length), .a_frame_error (a_error), .a_next_valid (a_next_valid),
-        .a_next_conn (a_next_conn), .a_next_class (a_next_class), .a_next_length (a_next_length),
+        .a_frame_length (a_length), .a_frame_error (a_error),
         .b_frame_valid (b_valid), .b_frame_ready (b_ready), .b_frame_data (b_data), .b_frame_first (b_first),
         .b_frame_last (b_last), .b_frame_count (b_count), .b_frame_conn (b_conn), .b_frame_class (b_class),
-        .b_frame_length (b_length), .b_frame_error (b_error), .b_next_valid (b_next_valid),
-        .b_next_conn (b_next_conn), .b_next_class (b_next_class), .b_next_length (b_next_length),
+        .b_frame_length (b_length), .b_frame_error (b_error),
         .pkt_valid (pkt_valid), .pkt_ready (pkt_ready), .pkt_data (pkt_data), .pkt_first (pkt_first),
         .pkt_last (pkt_last), .pkt_count (pkt_count), .pkt_conn (pkt_conn), .pkt_class (pkt_class),
         .pkt_error (pkt_error)
