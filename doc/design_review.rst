@@ -112,10 +112,12 @@ DR-13  An SDRAM controller cannot hold a write    medium    Four EBRs per contro
                                                                                                        pipelined engine took five table words
                                                                                                        (Specification, Section 1.2). The LUT check of
                                                                                                        ``make pack`` fails (listed miss).
-DR-14  A 64-bit word with start, end and count    medium    Each stream FIFO has a SECDED descriptor   tests/unit/common_fifo, descriptor single and
-       needs 77 bits with ECC, and in-band                  FIFO in LUT RAM.                           double errors (passes)
-       boundaries let one double error misframe
-       every later frame.
+DR-14  A 64-bit word with start, end and count    medium    Each frame has a SECDED header word ahead  tests/unit/common_fifo, header single and double
+       needs 77 bits with ECC, and in-band                  of its data in the FIFO RAM, with a fixed  errors (passes)
+       boundaries let one double error misframe             pattern and its own address. A header
+       every later frame.                                   that fails is dropped with its frame, and
+                                                            the read side tries each following word
+                                                            until one passes as a header.
 DR-15  The tracker scrub stopped while a port     medium    The sweep and the scrub run on while a     clock-loss test of several milliseconds with
        was down, and a PHY re-link takes                    port is down, with ages frozen.            scrub counts checked (not yet written)
        seconds, beyond the 10 ms coverage.
@@ -134,9 +136,10 @@ DR-18  An upset in a stream FIFO pointer shifted  high      The write pointer, f
        valid.                                               pointer and frame end on the read side of  between and within frames (passes).
                                                             the frame FIFO are triplicated with voted  tests/unit/common, upset in two copies of the
                                                             feedback. A frame being written whose      write pointer (passes).
-                                                            pointers disagree is dropped, and a read
-                                                            pointer that disagrees with the next
-                                                            descriptor is reloaded from it.
+                                                            pointers disagree is dropped, and a
+                                                            header that disagrees with the read
+                                                            pointer is dropped and the next header is
+                                                            searched for.
 DR-19  A slot was reused while its                high      A slot with a queued read or send is       Message model variant
        retransmission read was still queued, so             BUSY. An ACK makes it ACKED_BUSY, and it   transport_messages_free_busy_on_ack and
        a packet that was never admitted went                is freed only on done. The datapath keeps  sequencer model variant

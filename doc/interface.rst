@@ -268,7 +268,7 @@ counter RAM. The following table gives the groups.
 ========  =============================================================
 Group g   RAMs
 ========  =============================================================
-0 to 7    link FIFO and descriptors of link g
+0 to 7    link FIFO of link g
 8 to 11   connection table, tracker and free-slot queue of port g - 8
 12 to 15  staging buffer of port g - 12
 16 to 19  MAC transmit and receive FIFOs of port g - 16

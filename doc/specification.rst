@@ -144,8 +144,8 @@ symbols at one bit offset with no code error between them. It loses alignment
 after four code or disparity errors, where each run of 16 good symbols cancels
 one error.
 
-2.2  Stream word and descriptor
-===============================
+2.2  Stream word and frame header
+=================================
 
 Inside the core, frames and packets move as 64-bit words on valid/ready
 interfaces with a ``first``, a ``last`` and a 4-bit ``count`` beside the
@@ -153,86 +153,126 @@ data. A word moves when valid and ready are both high. Byte i of the stream
 is ``data[8*i+7:8*i]``, and ``count`` is the number of valid bytes (1 to 8),
 which are the low bytes. Every word except the last has a count of 8.
 
-Each stream FIFO holds data words as (72,64) SECDED codewords in EBR, and a
-descriptor per frame in a SECDED-protected LUT RAM beside it. The descriptor
-holds the frame's metadata, the addresses of its first and last word and the
-byte count of its last word modulo 8 (0 stands for 8), under one code. It is
-written when the last word of the frame is written, and a frame marked for
-drop at that point leaves no trace on the read side. The metadata of each
-FIFO is given with its unit in Section 3. The following table gives the depth
-of each FIFO and whether it drops its read-ahead words on a stall
-(``FLUSH_ON_STALL``, described below).
+Each stream FIFO holds its frames in one block RAM of (72,64) SECDED
+codewords. A frame takes one header word followed by its data words at
+consecutive addresses, modulo the depth of 512 words. Addresses are carried
+with a lap bit above the 9-bit RAM address. The following table gives the
+header word, where M is the metadata width of the FIFO.
 
-==================  ==========  ===========  ==============
-FIFO                Data words  Descriptors  FLUSH_ON_STALL
-==================  ==========  ===========  ==============
-link FIFO           512         32           1
-MAC transmit FIFO   512         16           1
-MAC receive FIFO    512         16           1
-SDRAM write buffer  512         16           0
-SDRAM read buffer   512         16           1
-==================  ==========  ===========  ==============
+==========  ==========================================================
+Bits        Content
+==========  ==========================================================
+2:0         byte count of the last data word modulo 8 (0 stands for 8)
+12:3        address of the last data word, with its lap bit
+22:13       address of the header word itself, with its lap bit
+22+M:23     metadata of the frame
+47:23+M     zero
+63:48       0x5AC3
+==========  ==========================================================
+
+The metadata of each FIFO is given with its unit in Section 3. The following
+table gives the metadata width of each FIFO and whether it drops its
+read-ahead words on a stall (``FLUSH_ON_STALL``, described below).
+
+==================  =====  ========  ==============
+FIFO                Words  Metadata  FLUSH_ON_STALL
+==================  =====  ========  ==============
+link FIFO           512    20 bits   1
+MAC transmit FIFO   512    12 bits   1
+MAC receive FIFO    512    1 bit     1
+SDRAM write buffer  512    22 bits   0
+SDRAM read buffer   512    3 bits    1
+==================  =====  ========  ==============
+
+The write side keeps the header word of the frame being written in reserve
+and writes the data words after it. With the last word it registers the
+header, and in the next write cycle, the reserve cycle, it writes the header
+into the reserved word, commits the frame and reserves the header word of
+the next frame. A frame whose last word carries ``in_drop``, a frame cut by
+``in_abort`` and a frame whose pointers disagree are rewound to their header
+word and leave no trace on the read side, and a reserve cycle follows the
+rewind. ``in_ready`` is low in every reserve cycle, that is in the cycle
+after a last word is accepted and in the cycle after an abort, unless the
+abort itself falls in a reserve cycle. It is also
+registered, so it lags one write and falls when 510 words or more are in
+use, headers included. The header word of the first frame is reserved at
+reset, so ``in_ready`` rises as the reset ends.
+
+The committed pointer is the address of the next header word to be
+written. It moves by a whole frame at a commit, so it crosses to the read
+side by a toggle handshake with a held value (Section 5.4). A new value is
+sent at the commit if the handshake is idle, and otherwise as soon as the
+previous value has been acknowledged, which takes up to three read and three
+write cycles.
+
+The read side reads the RAM in address order up to the committed pointer,
+as one stream of header and data words. A read word passes the RAM output
+register, the pipeline register and the decoder into the output register,
+which drives the outputs. Each stage holds while the stage after it is full,
+so a word offered on the outputs stays unchanged until it is taken, and a
+frame streams at one word per read cycle while ``out_ready`` is held high.
+The triplicated read pointer counts the words that have left the pipeline
+register, headers included, and the two stages behind it are read ahead at
+the read pointer plus the number of words they hold.
+
+The first word after a reset and the word after the last data word of a
+frame are taken as headers. A header is decoded into the output register in
+a cycle in which that register is empty or its word is taken, and is checked
+there in the next cycle, the check cycle, in which the pipeline register
+holds and no word is offered. A header passes if it has no double error,
+carries 0x5AC3 in bits 63:48 and holds its own address in bits 22:13. Its
+metadata, last-word address and byte count then go to the frame registers,
+and its data words follow, with ``out_first`` on the first and ``out_last``
+and the byte count on the one at the last-word address. ``out_meta`` is the
+metadata of the frame registers and holds until the last word is taken.
+
+A header that fails the check is dropped with its frame. It raises
+``ecc_uncorrectable`` if it has a double error and ``pointer_error``
+otherwise. The read side then tries each following word as a header until
+one passes, which costs two read cycles per word, and these tries raise no
+further ``pointer_error``. A double error in a header therefore costs its
+own frame, and the next frame is found by its header. A data word is taken
+for a header only if it carries the pattern and its own address in those
+bits. ``ecc_corrected`` and ``ecc_uncorrectable`` pulse once for each header,
+data word and scrub word that leaves the pipeline register with a single or
+a double error.
 
 Five pointer registers are triplicated, and every copy is loaded from one
 vote of the three. The write side keeps the write pointer, the frame start
-and the word count, and the read side keeps the read pointer and the frame
-end. A frame whose write pointer disagrees with its frame start plus its word
-count is dropped up to its last word, so an upset in two copies of one
-pointer costs at most the frame being written. When the read side takes a
-descriptor, the read pointer is loaded from the first-word address and the
-frame end from the last-word address. The read pointer then steps once per
-word read until it equals the frame end. A descriptor whose first-word
-address differs from the read pointer at that point is reported
-(``pointer_error``), and the frame is read from its descriptor.
+(the address of the header word) and the word count (headers included), and
+the read side keeps the read pointer and the frame end with the flag of an
+open frame. A frame whose write pointer disagrees with its frame start plus
+its word count is dropped up to its last word, so an upset in two copies of
+one pointer costs at most the frame being written. The read pointer only
+ever steps by one word.
 
-The descriptor is coded as a (72,64) data word whose unused upper bits are
-zero, and the check bits that such a word always leaves at zero are not
-stored, so a descriptor of up to 26 bits carries 6 check bits and one of up
-to 57 bits carries 7. The read side decodes the head descriptor with the data
-decoder in a cycle in which no RAM word enters the pipeline register, and
-holds the decoded descriptor until the next such cycle. A new head descriptor
-that arrives while a frame is being read takes the pipeline register in a
-cycle in which a word is taken from the output and the pipeline word moves
-up to replace it, and the word in the RAM output register waits one cycle.
-A descriptor is taken only after a decode that followed the last word of the
-frame before it into the output register, so an upset of the decoded copy
-during a stall is overwritten before the next frame is taken. A descriptor
-FIFO holds at most the number of descriptors in the table, the head
-included.
-
-A read word passes the RAM output register, the pipeline register and the
-decoder into the output register, which drives the outputs. Each stage holds
-while the stage after it is full, so a word offered on the outputs stays
-unchanged until it is taken, and a frame streams at one word per read cycle
-while ``out_ready`` is held high. The triplicated read pointer counts the
-words that have entered the output register, and the two stages behind it
-are read ahead at the read pointer plus the number of words they hold. A
-word is released to the write side when it leaves the output register, so
-the released pointer is the read pointer less one while the output register
-is full. It crosses in Gray code and moves at most one step per cycle, except
-that it jumps when a descriptor disagrees with the read pointer. The input
-ready is registered and keeps two data words and two descriptors in reserve.
+A data word is released to the write side when it leaves the output
+register and a header after its check cycle, so the released pointer is the
+read pointer less one while the output register is full or in a check
+cycle. It crosses in Gray code and moves by at most one word per read cycle.
 
 While the output is stalled, the decoder is held on the word in the pipeline
-register. A scrub read that falls due then takes the place of the word in the
-RAM output register. With ``FLUSH_ON_STALL`` set, a scrub word or a new head
-descriptor that waits for the decoder also drops the word in the pipeline
-register, and the dropped words are read again at once. A consumer that
-takes at most one word in two cycles finds the next word in the cycle after
-each pop, except after such a drop, when the next word can lag the pop by
-three read cycles. The SDRAM sequencer reads each word in the cycle before it
-pops it, so the SDRAM write buffer clears ``FLUSH_ON_STALL``. There a stall
-holds the look-ahead and all but one scrub read until the output moves, and
-a frame read at full rate after a stall can have two one-cycle gaps.
+register. A scrub read that falls due then takes the place of the word in
+the RAM output register. With ``FLUSH_ON_STALL`` set, a scrub word that waits
+for the decoder also drops the word in the pipeline register, and the
+dropped words are read again at once. A consumer that takes at most one word
+in two cycles finds the next word in the cycle after each pop, except after
+such a drop, when the next word can lag the pop by three read cycles. The
+SDRAM sequencer reads each word in the cycle before it pops it, so the SDRAM
+write buffer clears ``FLUSH_ON_STALL``. There a stall holds the read-ahead
+and all but one scrub read until the output moves, and a frame read at full
+rate after a stall can have two one-cycle gaps.
 
-The next descriptor is taken in the cycle after the last word of a frame
-leaves the output register. With the output always ready and the next frame
-already written, the first word of that frame leaves at most six read cycles
-after the last word of the frame before it. On an empty FIFO the first word
-of a frame leaves within one write cycle and ten read cycles of the write of
-its last word. A scrub read is not issued in the cycle in which a descriptor
-is taken, because its word would fill the decode cycle of the new head
-descriptor and delay the next frame by one cycle.
+A scrub read that is due when a header leaves the pipeline register takes that
+cycle's RAM read, and the first data word, read ahead, is dropped and read
+again after it. Under a steady stream the scrub word therefore passes the
+decoder between two frames and never inside one. With the output always ready
+and the next frame committed and seen by the read side, the first word of that
+frame leaves at most three read cycles after the last word of the frame before
+it, or four when a scrub read falls between them. On an empty FIFO the first
+word of a frame leaves within one write cycle and nine read cycles of the
+write of its last word while the handshake is idle, and up to three write and
+three read cycles later when a value for an earlier frame is still on its way.
 
 2.3  Transport packet
 =====================
@@ -408,12 +448,10 @@ edge clock, which gives four bits per 100 MHz ``fe_clk`` cycle. A gearbox
 forms 10-bit symbols, the comma detector aligns them (Section 2.1), and the
 decoder checks code and running disparity. The frame parser checks each frame
 and writes its payload into the link FIFO (512 words, SECDED, ``fe`` to
-``core``), whose descriptor metadata is the connection, the class and the
+``core``), whose frame metadata is the connection, the class and the
 payload length. A frame that fails a check or finds the FIFO full is dropped
-and counted. The receiver also offers the descriptor of the frame after the
-current one. The packet builder does not use it, and decides whether a frame
-fits from the frame's own descriptor once that frame is at the head of the
-link FIFO.
+and counted. The packet builder decides whether a frame fits from the
+frame's own metadata once that frame is at the head of the link FIFO.
 
 3.2  Packet builder
 ===================
@@ -774,7 +812,10 @@ one at a time, and the next crosses when the sequencer's taken toggle has
 come back. A read starts only while fewer than three frames are counted
 between the start of their read and the departure of their last word from the
 read buffer, which leaves room for a third frame of the largest size (131
-words). The count is kept in the ``core`` domain and reaches the sequencer as
+words and a header word). The sequencer pushes a word into the read buffer
+at most every second ``sdram`` cycle, so no push meets the reserve cycle that
+follows a last word (Section 2.2), and the read buffer's ``in_ready`` is not
+used. The count is kept in the ``core`` domain and reaches the sequencer as
 a level up to seven ``sdram`` cycles after a start. The shortest read keeps
 the sequencer busy for 17 cycles, so no read starts on a stale level. A write
 opens both banks of its pair, because its length is known only at its last
@@ -806,7 +847,7 @@ the slot of another port or another slot, and the read it owes is answered by
 the recovery below.
 
 A read can be lost after its request has left the queue, for example when the
-read buffer drops a frame on a pointer disagreement or a descriptor double
+read buffer drops a frame on a pointer disagreement or a header double
 error, or when an upset clears a waiting request. The controller then relies
 on the state of the read side, which is quiet while the sequencer holds no
 read in progress, the read buffer presents no word and no request leaves the
@@ -1216,6 +1257,10 @@ pins             reg              SPI SCK, CS_N, MOSI and MDIO in              t
 any              any              reset release                                reset synchronizer
 ===============  ===============  ===========================================  =================
 
+A frame FIFO crosses its released pointer in Gray code and its committed
+pointer, which moves by a whole frame at a time, by a toggle handshake with
+held data (Section 2.2).
+
 A toggle pulse synchronizer keeps its toggle and its synchronizer chain
 through a reset of either side, since neither has a reset. A reset of one
 domain alone therefore invents no event, and an event in flight when the
@@ -1315,14 +1360,13 @@ and scrubbed by their own read-correct-write (Interface, Section 3).
 6.2  SECDED
 ===========
 
-Every EBR word is a (72,64) extended Hamming codeword, every descriptor FIFO
-word is a (72,64) codeword shortened to the descriptor and the check bits it
-can set, and every SDRAM beat is a SECDED(39,32)
-codeword. The free-slot queue words are (18,12) codewords, which are (72,64)
-codewords shortened to 12 data bits, because check bits 5 and 6 of the
-(72,64) code cover none of those bits. The control
-stores of the engine carry no code (Section 4.11, item 9). A single error is corrected on every read and counted. A double
-error is counted and handled by Section 6.4.
+Every EBR word is a (72,64) extended Hamming codeword, the frame headers of
+the stream FIFOs included, and every SDRAM beat is a SECDED(39,32) codeword.
+The free-slot queue words are (18,12) codewords, which are (72,64) codewords
+shortened to 12 data bits, because check bits 5 and 6 of the (72,64) code
+cover none of those bits. The control stores of the engine carry no code
+(Section 4.11, item 9). A single error is corrected on every read and
+counted. A double error is counted and handled by Section 6.4.
 
 6.3  Scrubbing
 ==============
@@ -1338,10 +1382,10 @@ the running event, and ticks that arrive meanwhile are merged, so a long event
 lengthens the pass. The tracker is scrubbed by its sweep (Section 3.5).
 Staging cancels a scrub write-back when a functional write reaches the same
 word between the scrub read and its write-back. Dual-clock FIFOs are scrubbed
-read-only from the read side in the first read cycle after each 64-cycle
-tick in which the RAM output register is free or the output is stalled
-(Section 2.2), and are never written back. SDRAM is not scrubbed. The following table
-gives the pass time of each RAM.
+read-only from the read side in the first read cycle after each 64-cycle tick
+in which the RAM output register is free, the output is stalled or a header
+leaves the pipeline register (Section 2.2), and are never written back. SDRAM
+is not scrubbed. The following table gives the pass time of each RAM.
 
 ======================  ==========  ===============================  =========
 RAM                     Words       Pass                             Time
@@ -1361,12 +1405,15 @@ SDRAM read buffer       512         one word per 64 core cycles      364 us
 ======================  ==========  ===============================  =========
 
 Every pass completes well within the 10 ms of the requirement when the read
-ports of the FIFOs are idle or stalled at least one cycle in 64 and the
-engine leaves room for its sweep and scrub slots. The SDRAM write buffer
-takes one scrub read per stall of its output, so its pass is 512 times the
-longer of 64 cycles and its longest stall. The sequencer alternates reads
-and writes, which bounds that stall by one read burst and a refresh, about
-300 sdram cycles and a pass of 1.5 ms. This bound is an estimate from the
+ports of the FIFOs are idle or stalled at least one cycle in 64 and the engine
+leaves room for its sweep and scrub slots. Under a steady stream a due scrub
+read of a FIFO waits for the next header, so each word takes at most 64 read
+cycles plus one frame and its gap, 200 cycles with the 128-word frames of a
+link, and a pass of the link FIFO takes at most 1.14 ms. The SDRAM write
+buffer takes one scrub read per stall of its output, so its pass is 512 times
+the longer of 64 cycles and its longest stall. The sequencer alternates reads
+and writes, which bounds that stall by one read burst and a refresh, about 300
+sdram cycles and a pass of 1.5 ms. This bound is an estimate from the
 sequencer's schedule and is not checked by a test.
 
 6.4  Double errors
@@ -1380,8 +1427,8 @@ RAM                     Effect of a double error
 ======================  ==================================================================
 link FIFO data          the frame is dropped and counted like a CRC error, before it has
                         a sequence number
-link FIFO descriptor    the frame is dropped, and the next frame is read from its own
-                        descriptor
+link FIFO header        the frame is dropped, and the next frame is found by its own
+                        header (Section 2.2)
 staging                 the SDRAM copy of the word is written poisoned and the first send
                         goes out with a bad FCS, and the connection is reset when the
                         poisoned slot is read back
@@ -1526,9 +1573,9 @@ at full rate.
 ======================  ==========================  ===============================================
 Buffer                  Depth                       Covers
 ======================  ==========================  ===============================================
-link FIFO               512 words (4 KB), 32        103 us of one link, against a wait of at most one
-                        descriptors                 packet of the other link (1.4 us) and one staging
-                                                    buffer (Section 8.3, about 22 us at worst)
+link FIFO               512 words (4 KB), one       64 us of one link or more, against a wait of at
+                        header word per frame       most one packet of the other link (1.4 us) and one
+                                                    staging buffer (Section 8.3, about 22 us at worst)
 staging                 16 x 1,024 bytes per port   207 us of the port with 1,024-byte packets
 tracker                 4,096 slots per port        52.9 ms with 1,024-byte packets, 18.6 ms with 360
 SDRAM                   2 x 16 MB                   one 2 KB slot for every tracker slot
@@ -1537,11 +1584,15 @@ MAC receive FIFO        512 words                   7 CONTROL packets of 64 reco
 SDRAM buffers           512 words each              3 bursts of 1,024-byte packets
 ======================  ==========================  ===============================================
 
-The 32 descriptors of a link FIFO fill before its data for frames under 128
-bytes. With 64-byte frames they still cover 32 x 73 / 40 MB/s = 58 us. A
-credit stall of 1 ms leaves 77 packets of 1,024 bytes (220 of 360 bytes)
-outstanding per port, far inside the tracker. The wire's spare 30 MB/s per
-port then drains that backlog in 2.9 ms at full input.
+A frame of L payload bytes takes ceil(L / 8) + 1 words of a link FIFO and L +
+9 bytes of the link, so the FIFO covers 512 / (ceil(L / 8) + 1) frames, or 512
+/ (ceil(L / 8) + 1) x (L + 9) / 40 MB/s. The cover is least for 1-byte frames,
+256 x 10 / 40 MB/s = 64 us, and is 102 us for 1,024-byte frames and 104 us for
+64-byte frames. The other FIFOs of the table hold the stated number of frames
+with their header words. A credit stall of 1 ms leaves 77 packets of 1,024
+bytes (220 of 360 bytes) outstanding per port, far inside the tracker. The
+wire's spare 30 MB/s per port then drains that backlog in 2.9 ms at full
+input.
 
 The engine does not take new packets while it releases a backlog, because
 new packets rank below control records (Section 3.4), and a release waits
