@@ -320,7 +320,6 @@ module frame_fifo_async #(
     // hold the scrub and the read-ahead.
     wire flush_ahead  = FLUSH_ON_STALL && stalled && memory_scrub;
     wire stage_free   = !(stalled || (stage_data && checking)) || flush_ahead;
-    wire scrub_steal  = stalled && memory_data && !flush_ahead && scrub_due;
     wire memory_free  = !memory_valid || stage_free;
 
     // Words are read while the read address is short of the committed
@@ -330,24 +329,41 @@ module frame_fifo_async #(
     // more is taken as none.
     wire                commit_seen  = commit_request_sync != commit_acknowledge;
     wire [ADDR_WIDTH:0] committed_next = commit_seen ? commit_held : committed;
-    wire [1:0]          ahead        = memory_data + stage_data;
-    wire [2:0]          behind       = (flush_ahead ? 2'd0 : ahead) + left;
-    wire [ADDR_WIDTH:0] read_address = flush_ahead ? read_pointer : read_pointer + ahead;
-    wire                readable     = !unread[ADDR_WIDTH] && (unread[ADDR_WIDTH-1:2] != 0 || unread[1:0] > behind);
+    wire [1:0]          ahead          = memory_data + stage_data;
+    wire [ADDR_WIDTH:0] ahead_address  = read_pointer + ahead;
+    wire                readable_now   = !unread[ADDR_WIDTH] && (unread[ADDR_WIDTH-1:2] != 0 || unread[1:0] > left);
+    wire                readable_ahead = !unread[ADDR_WIDTH] && (unread[ADDR_WIDTH-1:2] != 0 || unread[1:0] > ahead + left);
 
     // A due scrub read takes the RAM read of the cycle in which a header
     // leaves the pipeline register, and the first data word waiting in the
     // RAM output register is dropped and read again after it. Under a
     // steady stream the scrub word then passes the decoder in the gap
     // between two frames and never inside one.
-    wire scrub_take   = scrub_due && take;
-    wire issue        = readable && memory_free && !scrub_take && !rd_side_rst;
-    wire scrub_read   = !issue && scrub_due && (memory_free || scrub_steal) && !rd_side_rst;
+    wire scrub_take = scrub_due && take;
+
+    // The read is decided for a free and for a full output register from
+    // registers alone, and the consumer's ready only selects between the
+    // two, which keeps it two LUTs from the RAM address.
+    wire holding      = stage_data && checking;
+    wire free_room    = !memory_valid || !holding;
+    wire issue_free   = readable_ahead && free_room && !(scrub_due && stage_data && !checking && !active) && !rd_side_rst;
+    wire scrub_free   = !issue_free && scrub_due && free_room && !rd_side_rst;
+    wire flush_full   = FLUSH_ON_STALL && stage_data && memory_scrub;
+    wire full_room    = !memory_valid || !stage_data || flush_full;
+    wire issue_full   = (flush_full ? readable_now : readable_ahead && full_room) && !rd_side_rst;
+    wire scrub_steal  = stage_data && memory_data && !flush_full && scrub_due;
+    wire scrub_full   = !issue_full && scrub_due && (full_room || scrub_steal) && !rd_side_rst;
+    wire issue        = output_free ? issue_free : issue_full;
+    wire scrub_read   = output_free ? scrub_free : scrub_full;
     wire returned     = leave || stage_scrub;
     wire pop          = out_valid && out_ready;
 
-    assign memory_read    = issue || scrub_read;
-    assign memory_address = issue ? read_address[ADDR_WIDTH-1:0] : scrub_address;
+    wire [ADDR_WIDTH:0] free_address = issue_free ? ahead_address : {1'b0, scrub_address};
+    wire [ADDR_WIDTH:0] full_address = !issue_full ? {1'b0, scrub_address} :
+                                       flush_full ? read_pointer : ahead_address;
+
+    assign memory_read    = output_free ? issue_free || scrub_free : issue_full || scrub_full;
+    assign memory_address = output_free ? free_address[ADDR_WIDTH-1:0] : full_address[ADDR_WIDTH-1:0];
 
     always @(posedge rd_clk)
         if (stage_free)

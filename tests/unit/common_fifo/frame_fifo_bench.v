@@ -406,7 +406,7 @@ module frame_fifo_bench #(
         held_outputs = {out_data, out_first, out_last, out_count, out_meta, out_error};
         if (dut.flush_ahead)
             flush_cycles = flush_cycles + 1;
-        if (dut.scrub_read && dut.scrub_steal)
+        if (dut.scrub_read && dut.scrub_steal && !dut.output_free)
             steal_cycles = steal_cycles + 1;
         if (dut.scrub_read && out_valid && out_ready)
             streaming_scrubs = streaming_scrubs + 1;
