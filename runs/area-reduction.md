@@ -383,3 +383,88 @@ The following table gives the tests run on commit 0713f72. Of the release checks
 The old and new RTL were also run side by side in scratch benches outside the repository, with every port compared in every cycle. The builder bench drove both links with random frames of 1 to 1,024 bytes, random stalls of the sink, changes of the flush time-out and resets, for three runs of 2,000,000 cycles (about 20,000 packets each), and found no difference. Each of five planted faults failed it (the held-byte compare, the starve limit, the flush compare, the fit test and the full-packet test). The receiver bench fed both receivers from one sender with random frames, injected code, CRC and length errors, stray symbols, bit slips, tap changes, fe and core resets and stalls long enough to overflow the link FIFO, for two runs of 2 ms and three of 4 ms of fe time. It compared every port in every core cycle and the FIFO write port, the events, the alignment and the DELAYF controls in every fe cycle, and found no difference. A planted fault in the last-byte look-ahead failed it at the ports, a shortened event holdoff failed it at the ports in two cycles of 1 ms, and one extra tap move failed it only at the DELAYF controls. The decoder was compared on all 2,048 inputs, with error and rd_out required equal everywhere and data and k on every valid code, and a swap of the two x.7 tests gave 24 differences.
 
 The benches did not inject upsets or FIFO errors, and the DELAYF and IDDRX2F were the simulation models. The registers that lost their reset (the two builder timers and byte count, the parser CRC, header index and position, and the tap move count) rely on IDLE or SOF to set them before they are read, and hold unknown values in simulation until then. The four-state run of the top level, which covers every reset alone, found no unknown output after them. The packet byte count now takes the frame length at the frame's last word instead of its first, which is the same value only while the link FIFO offers the same descriptor with every word of a frame, as it does now. An upset in a holdoff that sets it to 3 now sends an event, as an upset in the old pulse register did.
+
+### 7.1 Frame FIFO with in-band headers
+
+#### Cause and fix
+
+The twenty frame FIFOs held 326 of the design's 770 TRELLIS_DPR16X4, all in their descriptor queues, and about a third of each FIFO was the descriptor path (its own 64-bit encoder, the Gray-pointer queue in LUT RAM and the descriptor mux in front of the pipeline register). The descriptor queue is gone (commits 9aead1d and 4977240). Each frame now takes one header word in the data RAM ahead of its data words, with its metadata, its own address, the last-word address, the byte count of the last word and the pattern 0x5AC3 in bits 63:48, coded by the data encoder and read through the data pipeline and decoder. The header is written in a reserve cycle after the last word, in which `in_ready` is low, and the frame is committed then. Section 2.2 of the Specification gives the layout and the rules.
+
+The committed pointer moves by a whole frame, so it crosses by a toggle handshake with a held value and not in Gray code. The released pointer still crosses in Gray code and now never jumps. A header that fails its check (double error, wrong pattern or wrong own address) is dropped with its frame, and the read side tries each following word until one passes as a header, so a double error in a header costs its own frame as the descriptor double error did. The look-ahead outputs `next_meta_valid` and `next_meta` are removed with the link receiver's `next_*` outputs and the packet builder's unused inputs, and `async_fifo.v`, which had no other user, left with its bench.
+
+Two first versions were slower and were changed before the commits. Checking the header in the cycle of its decode put the decoder into the frame control, and `rd_clk` fell to 122.79 and 118.98 MHz, so the header is now checked one cycle later from the output register. Forming the read decision after `out_ready` left the MAC transmit clock at 120.34 and 122.26 MHz, below the real 125 MHz, on a path from the transmitter's ready through the flush into the read address (commit 9aead1d). Commit 4977240 forms the decision for a free and a full output register from registers and lets `out_ready` select:
+
+    Info:   clk-to-q  0.40  0.40 Source mac.tx_fifo.memory_scrub_..._TRELLIS_FF_Q.Q
+    Info:      setup  0.17  7.72 Source mac.tx_fifo.data_memory.memory.0.0.ADB13
+    Info: 2.19 ns logic, 5.53 ns routing
+
+#### Result
+
+Each instance type was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread), with its parameters set by `chparam`, on exports of commit 621eb20 and of commit 4977240. No instance has a CCU2C before or after. The following table gives LUT sites as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
+
+| Instance type, count   | META | LUT4 before | LUT4 after | DPR16X4 before | DPR16X4 after | Sites before | Sites after | Change | FF before | FF after |
+|------------------------|-----:|------------:|-----------:|---------------:|--------------:|-------------:|------------:|-------:|----------:|---------:|
+| link FIFO, 8           | 20   | 785         | 727        | 26             | 0             | 941          | 727         | -214   | 533       | 486      |
+| MAC transmit FIFO, 4   | 12   | 710         | 725        | 11             | 0             | 776          | 725         | -51    | 501       | 470      |
+| MAC receive FIFO, 4    | 1    | 677         | 735        | 8              | 0             | 725          | 735         | +10    | 468       | 448      |
+| SDRAM write buffer, 2  | 22   | 715         | 683        | 13             | 0             | 793          | 683         | -110   | 531       | 490      |
+| SDRAM read buffer, 2   | 3    | 680         | 726        | 8              | 0             | 728          | 726         | -2     | 474       | 452      |
+| All twenty             |      | 14,618      | 14,474     | 326            | 0             | 16,574       | 14,474      | -2,100 | 10,150    | 9,444    |
+
+All 326 DPR16X4 and 706 flip-flops leave, and the LUT4 count falls by 144. The FIFOs with short metadata gained LUT4, because the header mux in front of the shared encoder and the header check cost more than their small descriptor path. Packed, a DPR16X4 takes four LUT sites and one RAMW site, so the design should gain about 1,450 LUT sites and 326 RAMW sites. The same RTL without the read decision of commit 4977240 (commit 9aead1d) gave 13,644 sites, 2,930 fewer than before. The SDRAM controller synthesized and packed out of context by its own script went from 2,830 to 2,700 TRELLIS_COMB and from 21 to 0 RAMW.
+
+The link FIFO alone was placed and routed with `flow/ooc_unit.sh frame_fifo_async "wr_clk=167 rd_clk=167" rtl/common/files.f`, seeds 1 and 2, on the same exports. The MAC harness (`tests/unit/eth_mac/harness_timing.sh`) and the SDRAM channel (`tests/unit/sdram_controller/ooc_timing.sh`, every clock at 133 MHz) were run as well, because both hold FIFOs on their critical paths. The following table gives the post-route maximum frequencies in MHz.
+
+| Unit             | Clock      | Before, seed 1 | Before, seed 2 | After, seed 1 | After, seed 2 | Target | Real |
+|------------------|------------|---------------:|---------------:|--------------:|--------------:|-------:|-----:|
+| frame_fifo_async | wr_clk     | 145.18         | 146.56         | 168.69        | 149.79        | 167    | 125  |
+| frame_fifo_async | rd_clk     | 151.98         | 147.23         | 149.70        | 150.40        | 167    | 125  |
+| eth_mac harness  | eth_tx_clk | 129.77         | 129.97         | 140.11        | 129.52        | 167    | 125  |
+| eth_mac harness  | rgmii_rxc  | 140.23         | 151.26         | 140.85        | 147.12        | 167    | 125  |
+| eth_mac harness  | core_clk   | 131.72         | 130.94         | 129.89        | 133.99        | 120    | 90   |
+| sdram_controller | core_clk   | 122.58         | 122.73         | 129.55        | 132.03        | 133    | 90   |
+| sdram_controller | sdram_clk  | 141.02         | 135.87         | 138.48        | 158.48        | 133    | 100  |
+
+The worse of the two seeds improved for every clock except the MAC transmit clock (129.52 against 129.77 MHz) and the MAC core clock (129.89 against 130.94 MHz). The FIFO's worst paths are now the data decoder into the output register and, on the write side, the header mux and the encoder into the RAM data input. Two seeds resolve only large changes. Runs of intermediate versions of the same logic moved the FIFO's `rd_clk` between 144 and 162 MHz and the MAC transmit clock between 120 and 140 MHz, and deleting one unused wire from commit 4977240 moved the MAC receive clock from 140.85 and 147.12 to 130.31 and 135.24 MHz, so the wire was left in place. Seeds 3 and 4 were therefore run as well on both commits. The following table gives the lowest and the mean of the four seeds in MHz.
+
+| Unit             | Clock      | Before, lowest | Before, mean | After, lowest | After, mean |
+|------------------|------------|---------------:|-------------:|--------------:|------------:|
+| frame_fifo_async | wr_clk     | 145.18         | 153.4        | 149.79        | 157.6       |
+| frame_fifo_async | rd_clk     | 135.28         | 142.8        | 149.63        | 151.3       |
+| eth_mac harness  | eth_tx_clk | 120.21         | 126.0        | 123.00        | 131.5       |
+| eth_mac harness  | rgmii_rxc  | 140.23         | 145.1        | 137.78        | 143.7       |
+| eth_mac harness  | core_clk   | 121.57         | 127.7        | 129.89        | 133.9       |
+
+The MAC transmit clock falls below its real 125 MHz in two seeds of four before the change and in one after it, on the path from the transmitter's ready into the transmit FIFO's read address. The MAC receive clock is 2.5 MHz lower at its worst seed and 1.4 MHz lower on the mean, still 10% above its real clock.
+
+Back-to-back frames leave at most three read cycles apart, four with a scrub read between them, where the old RTL allowed six. On an empty FIFO with an idle handshake the first word leaves within one write and nine read cycles of the last word (77 to 105 ns in the bench, 75 to 99 ns before), and up to three write and three read cycles later when the handshake still carries an earlier frame. That worst case is three write and two read cycles longer than the bound of the old RTL (one write and ten read cycles). The rate case below still delivers every port's offered load.
+
+#### Tests
+
+The following table gives the tests run on the tree of commit 4977240, except the rate case, which ran on commit 9aead1d.
+
+| Test                                          | Result                                         |
+|-----------------------------------------------|------------------------------------------------|
+| `tests/run_unit.sh common_fifo icarus`        | 1530 passed, 0 failed                          |
+| `tests/run_unit.sh common icarus`             | 3 passed, 0 failed                             |
+| `tests/run_unit.sh fe_link_receiver icarus`   | 139 passed, 0 failed                           |
+| `tests/run_unit.sh packet_builder icarus`     | 18 passed, 0 failed                            |
+| `tests/run_unit.sh eth_mac icarus`            | 102 passed, 0 failed                           |
+| `tests/run_unit.sh eth_mac verilator`         | 102 passed, 0 failed                           |
+| `tests/run_unit.sh sdram_controller icarus`   | 25 passed, 0 failed                            |
+| `tests/run_unit.sh port_datapath icarus`      | 3245 passed, 0 failed                          |
+| `tests/top/run_top.sh short`, RTL engine      | 45 passed, 0 failed                            |
+| `tests/top/run_top.sh short`, engine model    | 45 passed, 0 failed                            |
+| `tests/top/run_top.sh rate` (commit 9aead1d)  | 44 passed, 0 failed, 79.0 to 79.1 of 79.3 MB/s delivered per port |
+| `flow/lint.sh`                                | PASS                                           |
+| `python3 -m pytest -q model/tests tests/flow` | 154 passed                                     |
+
+The FIFO bench lost its four `async_fifo` instances and the checks of `next_meta`. Where the old layout forced a check, it was adapted: the RAM is filled with short frames in place of the descriptor queue, the full-FIFO count includes the header words (and one more word, the first header, which the stalled reader has already released), a header word is upset in place of a descriptor, and a header waiting in the pipeline register in place of the decoded descriptor. The bench now also checks that `in_ready` is low after each last word and abort, that scrub reads go on under a steady stream, and the new bounds on the frame gap and the first word. The link receiver bench overflows its FIFO with 48 frames of 88 bytes instead of 3 bytes, because 48 three-byte frames now fit, and the packet builder's link model counts one header word per frame.
+
+Old and new RTL were compared on random stimulus in a scratch bench outside the repository: 3,000 frames of 1 to 131 words with drops, aborts and output stalls, three seeds, about 127,000 words each, with each FIFO driven by its own source through its own `in_ready`. Every word, flag, count and metadata value matched in order, and no error strobe fired. A planted fault (no reserve cycle after a rewind) gave 125,755 mismatches. The timing differs, so this comparison is at the frame level only. The RTL of commits 9aead1d and 4977240 was compared cycle by cycle at every port, for both `FLUSH_ON_STALL` settings and two seeds, with no difference, and a planted fault (no scrub at a header) was found.
+
+#### Not run or open
+
+The upset campaign covers the engine only and was not run. The unused wire `pop` remains in the FIFO, for the reason given above. The full design was neither synthesized nor placed. `make mutation` caught rows 1, 3, 4 and 6, but its result is FAIL because the LPF check of row 2 needs the netlist of `flow/synth.sh`, which does not exist in this clone, and row 2 is reported caught for the same reason. Rows 4 and 6 name write-side lines of the FIFO, which were kept word for word, and `flow/mutation.py run 4 6` passed on commit 4977240 (both caught).
+
+The handshake registers of the committed pointer (`commit_held`, `committed`, `unread`) are single flip-flops, like the pointers of the old descriptor queue. An upset there can let the reader read words that are not yet committed. A distance of half a lap or more stops the reads, and a stale word taken for a header fails its check, but no test injects this upset. A data word is taken for a header during the search only if its top 16 bits are 0x5AC3 and bits 22:13 hold its own address, about one word in 2^26 of random data. The search takes two read cycles per word. The registered `frame_meta`, `frame_tail`, `hunting` and `first_pending` are single flip-flops as their counterparts were before, while the open-frame flag is now triplicated with the frame end. This change to the architecture was not given a separate review, and design review rows DR-14 and DR-18 were rewritten for the new fix.
