@@ -490,6 +490,14 @@ one per cycle with parity. An ARP request for the local IPv4 address is
 answered by the transmitter between frames, ahead of the next data frame.
 Every other frame is dropped and counted.
 
+One reply can wait at a time. The receiver holds the sender addresses of the
+request until its reply has been sent, and the transmitter reads them there,
+so a request that arrives while a reply waits is dropped and counted with
+the other dropped frames. A reply that a reset of ``eth_tx`` cuts is sent
+again after the reset. The port addresses cross from ``core`` through one
+held copy that serves both MAC clocks, and each side keeps its own copy
+through a reset of another domain.
+
 3.4  Admission engine
 =====================
 

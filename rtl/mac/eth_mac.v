@@ -54,65 +54,27 @@ module eth_mac #(
     // Configuration crossings
     // ========================================================================
 
-    // The source offers the static configuration again after every
-    // handshake, so each side reloads it after its own reset. Both sides
-    // keep a copy that a reset of the other side does not clear.
-    wire         tx_config_ready;
-    wire         tx_config_valid;
-    wire [191:0] tx_config_data;
-    wire         rx_config_ready;
-    wire         rx_config_valid;
-    wire [95:0]  rx_config_data;
+    // The configuration is offered again after every transfer, so each side
+    // reloads it after its own reset and keeps it through a reset of another.
+    wire         tx_config_loaded;
+    wire [191:0] tx_config;
+    wire         rx_config_loaded;
+    wire [95:0]  rx_config;
 
-    sync_bus #(.WIDTH(192)) tx_config_sync (
-        .src_clk   (core_clk),
-        .src_rst   (core_rst),
-        .src_valid (1'b1),
-        .src_data  ({cfg_local_mac, cfg_remote_mac, cfg_local_ip, cfg_remote_ip,
-                     cfg_local_udp, cfg_remote_udp}),
-        .src_ready (tx_config_ready),
-        .dst_clk   (eth_tx_clk),
-        .dst_rst   (eth_tx_rst),
-        .dst_valid (tx_config_valid),
-        .dst_data  (tx_config_data)
+    eth_mac_config_sync config_sync (
+        .core_clk    (core_clk),
+        .core_rst    (core_rst),
+        .core_config ({cfg_local_mac, cfg_remote_mac, cfg_local_ip, cfg_remote_ip,
+                       cfg_local_udp, cfg_remote_udp}),
+        .eth_tx_clk  (eth_tx_clk),
+        .eth_tx_rst  (eth_tx_rst),
+        .tx_loaded   (tx_config_loaded),
+        .tx_config   (tx_config),
+        .eth_rx_clk  (eth_rx_clk),
+        .eth_rx_rst  (eth_rx_rst),
+        .rx_loaded   (rx_config_loaded),
+        .rx_config   (rx_config)
     );
-
-    sync_bus #(.WIDTH(96)) rx_config_sync (
-        .src_clk   (core_clk),
-        .src_rst   (core_rst),
-        .src_valid (1'b1),
-        .src_data  ({cfg_local_mac, cfg_local_ip, cfg_local_udp}),
-        .src_ready (rx_config_ready),
-        .dst_clk   (eth_rx_clk),
-        .dst_rst   (eth_rx_rst),
-        .dst_valid (rx_config_valid),
-        .dst_data  (rx_config_data)
-    );
-
-    reg         tx_config_loaded;
-    reg [191:0] tx_config;
-    reg         rx_config_loaded;
-    reg [95:0]  rx_config;
-
-    always @(posedge eth_tx_clk or posedge eth_tx_rst)
-        if (eth_tx_rst)
-            tx_config_loaded <= 1'b0;
-        else if (tx_config_valid)
-            tx_config_loaded <= 1'b1;
-
-    always @(posedge eth_tx_clk)
-        if (tx_config_valid)
-            tx_config <= tx_config_data;
-
-    always @(posedge eth_rx_clk or posedge eth_rx_rst)
-        if (eth_rx_rst)
-            rx_config_loaded <= 1'b0;
-        else if (rx_config_valid)
-            rx_config_loaded <= 1'b1;
-
-    always @(posedge eth_rx_clk)
-        if (rx_config_valid)
-            rx_config <= rx_config_data;
 
     // ========================================================================
     // Transmit FIFO, core to eth_tx
@@ -183,8 +145,8 @@ module eth_mac #(
     // Transmitter
     // ========================================================================
 
-    wire        arp_request_valid;
-    wire [79:0] arp_request_data;
+    wire        arp_pending;
+    wire [79:0] arp_data;
     wire        tx_frame_sent;
     wire        tx_arp_sent;
 
@@ -210,8 +172,8 @@ module eth_mac #(
         .payload_count  (payload_count),
         .payload_meta   (payload_meta),
         .payload_error  (payload_error),
-        .arp_valid      (arp_request_valid),
-        .arp_data       (arp_request_data),
+        .arp_pending    (arp_pending),
+        .arp_data       (arp_data),
         .ev_frame_sent  (tx_frame_sent),
         .ev_arp_sent    (tx_arp_sent)
     );
@@ -225,9 +187,8 @@ module eth_mac #(
     wire [63:0] record_data;
     wire        record_last;
     wire        record_abort;
-    wire        arp_found;
-    wire        arp_ready;
-    wire [79:0] arp_found_data;
+    wire        arp_request;
+    wire        arp_busy;
     wire        rx_frame_good;
     wire        rx_fcs_error;
     wire        rx_control;
@@ -248,9 +209,9 @@ module eth_mac #(
         .record_data   (record_data),
         .record_last   (record_last),
         .record_abort  (record_abort),
-        .arp_valid     (arp_found),
-        .arp_ready     (arp_ready),
-        .arp_data      (arp_found_data),
+        .arp_request   (arp_request),
+        .arp_busy      (arp_busy),
+        .arp_data      (arp_data),
         .ev_frame_good (rx_frame_good),
         .ev_fcs_error  (rx_fcs_error),
         .ev_control    (rx_control),
@@ -258,16 +219,15 @@ module eth_mac #(
         .ev_overflow   (rx_overflow)
     );
 
-    sync_bus #(.WIDTH(80)) arp_sync (
-        .src_clk   (eth_rx_clk),
-        .src_rst   (eth_rx_rst),
-        .src_valid (arp_found),
-        .src_data  (arp_found_data),
-        .src_ready (arp_ready),
-        .dst_clk   (eth_tx_clk),
-        .dst_rst   (eth_tx_rst),
-        .dst_valid (arp_request_valid),
-        .dst_data  (arp_request_data)
+    // The reply reads the sender fields from the receiver, which holds them
+    // until the handshake returns.
+    eth_mac_arp_sync arp_sync (
+        .eth_rx_clk (eth_rx_clk),
+        .rx_request (arp_request),
+        .rx_busy    (arp_busy),
+        .eth_tx_clk (eth_tx_clk),
+        .tx_pending (arp_pending),
+        .tx_done    (tx_arp_sent)
     );
 
     // ========================================================================

@@ -20,8 +20,8 @@ module eth_mac_rx (
     output reg         record_last,
     output wire        record_abort,
 
-    output reg         arp_valid,
-    input  wire        arp_ready,
+    output wire        arp_request,
+    input  wire        arp_busy,
     output wire [79:0] arp_data,
 
     output reg         ev_frame_good,
@@ -170,15 +170,23 @@ module eth_mac_rx (
     reg        arp_bad;
     reg        broadcast;
 
+    // The sender fields stay with an open ARP request until its reply has
+    // been sent. A frame that starts while one is open does not capture them.
+    reg sender_open;
+
+    always @(posedge eth_rx_clk)
+        if (state != FRAME)
+            sender_open <= !arp_busy && !arp_request;
+
     always @(posedge eth_rx_clk)
         if (frame_byte) begin
             if (|position[5:0])
                 destination_mac <= {destination_mac[39:0], rx_byte};
             if (|position[17:16])
                 ip_total_length <= {ip_total_length[7:0], rx_byte};
-            if (|position[27:22])
+            if (sender_open && (|position[27:22]))
                 sender_mac <= {sender_mac[39:0], rx_byte};
-            if (|position[31:28])
+            if (sender_open && (|position[31:28]))
                 sender_ip <= {sender_ip[23:0], rx_byte};
             if (|position[37:36])
                 target_udp <= {target_udp[7:0], rx_byte};
@@ -381,15 +389,15 @@ module eth_mac_rx (
     reg        held_valid_next;
     reg        overflow_next;
 
-    // The sender fields hold until byte 22 of the next frame, long after the
-    // crossing has taken them.
     assign arp_data = {sender_mac, sender_ip};
 
     wire control_ok = !ip_bad && address_ok && ip_match && udp_match &&
                       checksum_ok && length_ok && long_enough;
 
     wire arp_ok = !arp_bad && cfg_loaded && ip_match && arp_long_enough &&
-                  (address_ok || broadcast);
+                  (address_ok || broadcast) && sender_open;
+
+    assign arp_request = closing && fcs_good && !control_ok && arp_ok;
 
     // Valid never waits on ready here. A final word that finds the FIFO
     // full is lost, and the abort below rewinds the rest of its frame.
@@ -455,7 +463,6 @@ module eth_mac_rx (
             record_valid  <= 1'b0;
             record_last   <= 1'b0;
             abort         <= 1'b0;
-            arp_valid     <= 1'b0;
             ev_frame_good <= 1'b0;
             ev_fcs_error  <= 1'b0;
             ev_control    <= 1'b0;
@@ -463,7 +470,6 @@ module eth_mac_rx (
             ev_overflow   <= 1'b0;
         end else begin
             abort         <= 1'b0;
-            arp_valid     <= 1'b0;
             ev_frame_good <= 1'b0;
             ev_fcs_error  <= 1'b0;
             ev_control    <= 1'b0;
@@ -492,12 +498,7 @@ module eth_mac_rx (
                 ev_control    <= accept;
                 ev_overflow   <= fcs_good && control_ok && !accept;
 
-                if (fcs_good && !control_ok) begin
-                    if (arp_ok && arp_ready)
-                        arp_valid <= 1'b1;
-                    else
-                        ev_dropped <= 1'b1;
-                end
+                ev_dropped <= fcs_good && !control_ok && !arp_ok;
             end
         end
 

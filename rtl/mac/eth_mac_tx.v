@@ -28,7 +28,7 @@ module eth_mac_tx (
     input  wire [11:0] payload_meta,
     input  wire        payload_error,
 
-    input  wire        arp_valid,
+    input  wire        arp_pending,
     input  wire [79:0] arp_data,
 
     output reg         ev_frame_sent,
@@ -62,10 +62,6 @@ module eth_mac_tx (
 
     reg [63:0] word;
     reg        word_last;
-
-    reg        arp_pending;
-    reg [47:0] arp_mac;
-    reg [31:0] arp_ip;
 
     reg [7:0]  send_byte;
     reg [1:0]  send_kind;
@@ -150,7 +146,10 @@ module eth_mac_tx (
         pick({cfg_remote_ip, 16'd0},                {2'd0, udp_select[33:30]}) |
         pick({cfg_local_udp, cfg_remote_udp, 16'd0}, {2'd0, udp_select[37:34]});
 
-    // ARP reply
+    // ARP reply, its addresses read from the receiver
+    wire [47:0] arp_mac = arp_data[79:32];
+    wire [31:0] arp_ip  = arp_data[31:0];
+
     wire [7:0] arp_byte =
         pick(arp_mac,                               arp_select[5:0] | arp_select[37:32]) |
         pick(48'h080600010800,                      arp_select[17:12]) |
@@ -212,9 +211,6 @@ module eth_mac_tx (
             word           <= 64'd0;
             bytes_left     <= 3'd0;
             word_last      <= 1'b0;
-            arp_pending    <= 1'b0;
-            arp_mac        <= 48'd0;
-            arp_ip         <= 32'd0;
             send_byte      <= 8'h00;
             send_kind      <= KIND_IDLE;
             ev_frame_sent  <= 1'b0;
@@ -222,14 +218,6 @@ module eth_mac_tx (
         end else begin
             ev_frame_sent <= 1'b0;
             ev_arp_sent   <= 1'b0;
-
-            // A request that arrives while a reply is pending is dropped,
-            // because the requester repeats it.
-            if (arp_valid && !arp_pending) begin
-                arp_pending <= 1'b1;
-                arp_mac     <= arp_data[79:32];
-                arp_ip      <= arp_data[31:0];
-            end
 
             case (state)
                 IDLE: begin
@@ -332,9 +320,7 @@ module eth_mac_tx (
                     if (count == 6'd0) begin
                         ev_frame_sent <= !frame_arp;
                         ev_arp_sent   <= frame_arp;
-                        if (frame_arp)
-                            arp_pending <= 1'b0;
-                        else
+                        if (!frame_arp)
                             identification <= identification + 16'd1;
                     end
                     // The IDLE cycle makes the twelfth gap byte

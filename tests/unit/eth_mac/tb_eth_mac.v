@@ -862,6 +862,7 @@ module tb_eth_mac;
               "ARP reply ahead of the next data frame");
         check_udp_frame(base + 2, 400, 8, 16'd7, 1'b0);
 
+
         // --------------------------------------------------------------------
         // Reset of eth_rx alone
         // --------------------------------------------------------------------
@@ -960,6 +961,24 @@ module tb_eth_mac;
         check_udp_frame(base, 1048, 14, 16'd1, 1'b0);
         check(captured_len[(base + 1) % 16] == 146 && !captured_fcs[(base + 1) % 16],
               "double error in transmit FIFO poisons FCS");
+
+        // --------------------------------------------------------------------
+        // ARP request while a reply waits
+        // --------------------------------------------------------------------
+
+        base = frames_seen;
+        saved_dropped = event_total[5];
+        send_payload(1048, 16, 1'b0);
+        wait (bytes_seen > 100);
+        build_arp_request(LOCAL_IP);
+        peer_send(1'b0);
+        peer_send(1'b0);
+        wait_frames(base + 2);
+        repeat (400) @(posedge core_clk);
+        check(frames_seen == base + 2 && frame_word(base + 1, 12) == 16'h0806 &&
+              frame_mac(base + 1, 32) == ASKER_MAC && frame_ip(base + 1, 38) == ASKER_IP,
+              "one ARP reply for two requests");
+        check(event_total[5] == saved_dropped + 1, "ARP request during a waiting reply counted as dropped");
 
         // --------------------------------------------------------------------
         // Result
