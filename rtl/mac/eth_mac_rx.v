@@ -103,11 +103,9 @@ module eth_mac_rx (
     wire frame_end  = (state == FRAME) && !rx_dv;
 
     always @(posedge eth_rx_clk or posedge eth_rx_rst)
-        if (eth_rx_rst) begin
-            state      <= WAIT_IDLE;
-            crc        <= 32'hFFFFFFFF;
-            error_seen <= 1'b0;
-        end else begin
+        if (eth_rx_rst)
+            state <= WAIT_IDLE;
+        else
             case (state)
                 WAIT_IDLE:
                     if (!rx_dv)
@@ -127,14 +125,16 @@ module eth_mac_rx (
                         state <= IDLE;
             endcase
 
-            if (state != FRAME) begin
-                crc        <= 32'hFFFFFFFF;
-                error_seen <= 1'b0;
-            end else if (rx_dv) begin
-                crc <= crc_next;
-                if (rx_er)
-                    error_seen <= 1'b1;
-            end
+    // The frame checks are preset in every cycle outside a frame, and a
+    // reset holds the state outside one, so they need no reset of their own.
+    always @(posedge eth_rx_clk)
+        if (state != FRAME) begin
+            crc        <= 32'hFFFFFFFF;
+            error_seen <= 1'b0;
+        end else if (rx_dv) begin
+            crc <= crc_next;
+            if (rx_er)
+                error_seen <= 1'b1;
         end
 
     // One-hot byte position, up to the last transport header byte (65).
@@ -245,11 +245,8 @@ module eth_mac_rx (
                        (position[21] && rx_byte != 8'h01);
     end
 
-    always @(posedge eth_rx_clk or posedge eth_rx_rst)
-        if (eth_rx_rst) begin
-            ip_bad  <= 1'b0;
-            arp_bad <= 1'b0;
-        end else if (state != FRAME) begin
+    always @(posedge eth_rx_clk)
+        if (state != FRAME) begin
             ip_bad  <= 1'b0;
             arp_bad <= 1'b0;
         end else if (rx_dv) begin

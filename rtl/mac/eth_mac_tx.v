@@ -342,41 +342,30 @@ module eth_mac_tx (
     reg         tx_en;
     wire [31:0] crc_next;
 
+    // The FCS bytes go through the CRC as data, which shifts the register by
+    // a byte. The register is preset in every cycle outside a frame, so it
+    // needs no reset.
     eth_crc32 frame_crc (
         .crc_in  (crc),
-        .data    (send_byte),
+        .data    (send_kind == KIND_FCS ? crc[7:0] : send_byte),
         .crc_out (crc_next)
     );
+
+    always @(posedge eth_tx_clk)
+        if (send_kind == KIND_DATA || send_kind == KIND_FCS)
+            crc <= crc_next;
+        else
+            crc <= 32'hFFFFFFFF;
 
     // A poisoned frame sends the register without the final inversion,
     // so its FCS is wrong in every bit.
     always @(posedge eth_tx_clk or posedge eth_tx_rst)
         if (eth_tx_rst) begin
-            crc     <= 32'hFFFFFFFF;
             tx_byte <= 8'h00;
             tx_en   <= 1'b0;
         end else begin
-            case (send_kind)
-                KIND_PREAMBLE: begin
-                    crc     <= 32'hFFFFFFFF;
-                    tx_byte <= send_byte;
-                    tx_en   <= 1'b1;
-                end
-                KIND_DATA: begin
-                    crc     <= crc_next;
-                    tx_byte <= send_byte;
-                    tx_en   <= 1'b1;
-                end
-                KIND_FCS: begin
-                    crc     <= {8'h00, crc[31:8]};
-                    tx_byte <= crc[7:0] ^ {8{!frame_poison}};
-                    tx_en   <= 1'b1;
-                end
-                default: begin
-                    tx_byte <= 8'h00;
-                    tx_en   <= 1'b0;
-                end
-            endcase
+            tx_byte <= (send_kind == KIND_FCS) ? crc[7:0] ^ {8{!frame_poison}} : send_byte;
+            tx_en   <= send_kind != KIND_IDLE;
         end
 
     // ========================================================================
