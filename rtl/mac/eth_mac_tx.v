@@ -54,7 +54,6 @@ module eth_mac_tx (
 
     reg [2:0]  state;
     reg [5:0]  count;
-    reg [5:0]  position;
     reg [2:0]  lane;
     reg        frame_arp;
     reg        frame_poison;
@@ -179,9 +178,10 @@ module eth_mac_tx (
     // valid, to keep the FIFO read path short.
     reg  [2:0] bytes_left;
     wire       lane_done   = bytes_left == 3'd0;
-    // Bytes sent so far, counted only up to the 60 that need no padding
-    wire       next_short  = position != 6'd59;
-    wire [5:0] position_up = position + {5'd0, next_short};
+    // From the header on, count holds the bytes sent so far, up to the 60
+    // that need no padding.
+    wire       next_short  = count != 6'd59;
+    wire [5:0] position_up = count + {5'd0, next_short};
     wire       word_usable = payload_valid && !payload_first;
 
     always @(*) begin
@@ -202,7 +202,6 @@ module eth_mac_tx (
         if (eth_tx_rst) begin
             state          <= IDLE;
             count          <= 6'd0;
-            position       <= 6'd0;
             lane           <= 3'd0;
             frame_arp      <= 1'b0;
             frame_poison   <= 1'b0;
@@ -240,7 +239,6 @@ module eth_mac_tx (
                     send_kind <= KIND_PREAMBLE;
                     send_byte <= (count == 6'd33) ? 8'hD5 : 8'h55;
                     count     <= count + 6'd1;
-                    position  <= 6'd0;
                     if (count == 6'd33) begin
                         state <= HEADER;
                         count <= 6'd0;
@@ -251,7 +249,6 @@ module eth_mac_tx (
                     send_kind <= KIND_DATA;
                     send_byte <= next_byte;
                     count     <= count + 6'd1;
-                    position  <= position_up;
                     if (count == 6'd41) begin
                         lane <= 3'd0;
                         if (frame_arp)
@@ -274,7 +271,7 @@ module eth_mac_tx (
                 PAYLOAD: begin
                     send_kind <= KIND_DATA;
                     send_byte <= word[8 * lane +: 8];
-                    position  <= position_up;
+                    count     <= position_up;
                     lane       <= lane + 3'd1;
                     bytes_left <= bytes_left - 3'd1;
                     if (lane_done) begin
@@ -292,16 +289,18 @@ module eth_mac_tx (
                             frame_poison <= 1'b1;
                         end
                     end
-                    count <= 6'd0;
+                    if (lane_done && (word_last || !word_usable) && !next_short)
+                        count <= 6'd0;
                 end
 
                 PAD: begin
                     send_kind <= KIND_DATA;
                     send_byte <= 8'h00;
-                    position  <= position_up;
-                    count     <= 6'd0;
-                    if (!next_short)
+                    count     <= position_up;
+                    if (!next_short) begin
                         state <= FCS;
+                        count <= 6'd0;
+                    end
                 end
 
                 FCS: begin
