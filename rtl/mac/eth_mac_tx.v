@@ -175,7 +175,8 @@ module eth_mac_tx (
     // ========================================================================
 
     // Ready depends on registered state and the head flag only, never on
-    // valid, to keep the FIFO read path short.
+    // valid, to keep the FIFO read path short. The last UDP header byte is
+    // taken from its select bit rather than from count for the same reason.
     reg  [2:0] bytes_left;
     wire       lane_done   = bytes_left == 3'd0;
     // From the header on, count holds the bytes sent so far, up to the 60
@@ -190,7 +191,7 @@ module eth_mac_tx (
             IDLE:
                 payload_ready = !payload_first;
             HEADER:
-                payload_ready = !frame_arp && count == 6'd41 && payload_first;
+                payload_ready = udp_select[41] && payload_first;
             PAYLOAD:
                 payload_ready = lane_done && !word_last && !payload_first;
             default:
