@@ -51,6 +51,42 @@ module eth_mac #(
 );
 
     // ========================================================================
+    // Link resets
+    // ========================================================================
+
+    // The link between core and each MAC clock is reset from both ends, in
+    // each of its two clocks. The configuration crossing and the event
+    // bridge of a link share its synchronizers.
+    wire core_tx_rst;
+    wire core_rx_rst;
+    wire tx_link_rst;
+    wire rx_link_rst;
+
+    reset_sync core_tx_reset (
+        .clk     (core_clk),
+        .arst_in (core_rst | eth_tx_rst),
+        .rst     (core_tx_rst)
+    );
+
+    reset_sync core_rx_reset (
+        .clk     (core_clk),
+        .arst_in (core_rst | eth_rx_rst),
+        .rst     (core_rx_rst)
+    );
+
+    reset_sync tx_link_reset (
+        .clk     (eth_tx_clk),
+        .arst_in (core_rst | eth_tx_rst),
+        .rst     (tx_link_rst)
+    );
+
+    reset_sync rx_link_reset (
+        .clk     (eth_rx_clk),
+        .arst_in (core_rst | eth_rx_rst),
+        .rst     (rx_link_rst)
+    );
+
+    // ========================================================================
     // Configuration crossings
     // ========================================================================
 
@@ -63,15 +99,18 @@ module eth_mac #(
 
     eth_mac_config_sync config_sync (
         .core_clk    (core_clk),
-        .core_rst    (core_rst),
+        .core_tx_rst (core_tx_rst),
+        .core_rx_rst (core_rx_rst),
         .core_config ({cfg_local_mac, cfg_remote_mac, cfg_local_ip, cfg_remote_ip,
                        cfg_local_udp, cfg_remote_udp}),
         .eth_tx_clk  (eth_tx_clk),
         .eth_tx_rst  (eth_tx_rst),
+        .tx_link_rst (tx_link_rst),
         .tx_loaded   (tx_config_loaded),
         .tx_config   (tx_config),
         .eth_rx_clk  (eth_rx_clk),
         .eth_rx_rst  (eth_rx_rst),
+        .rx_link_rst (rx_link_rst),
         .rx_loaded   (rx_config_loaded),
         .rx_config   (rx_config)
     );
@@ -327,23 +366,23 @@ module eth_mac #(
         .COUNT (5),
         .RARE  (5'b10011)
     ) tx_event_bridge (
-        .src_clk   (eth_tx_clk),
-        .src_rst   (eth_tx_rst),
-        .src_event ({tx_fifo_scrub_wrap, tx_fifo_uncorrectable | tx_fifo_pointer_error,
-                     tx_fifo_corrected, tx_arp_sent, tx_frame_sent}),
-        .dst_clk   (core_clk),
-        .dst_rst   (core_rst),
-        .dst_event (tx_events)
+        .src_clk      (eth_tx_clk),
+        .src_side_rst (tx_link_rst),
+        .src_event    ({tx_fifo_scrub_wrap, tx_fifo_uncorrectable | tx_fifo_pointer_error,
+                        tx_fifo_corrected, tx_arp_sent, tx_frame_sent}),
+        .dst_clk      (core_clk),
+        .dst_side_rst (core_tx_rst),
+        .dst_event    (tx_events)
     );
 
     eth_mac_event_bridge #(.COUNT(6)) rx_event_bridge (
-        .src_clk   (eth_rx_clk),
-        .src_rst   (eth_rx_rst),
-        .src_event ({rx_fifo_write_error, rx_overflow, rx_dropped, rx_control,
-                     rx_fcs_error, rx_frame_good}),
-        .dst_clk   (core_clk),
-        .dst_rst   (core_rst),
-        .dst_event (rx_events)
+        .src_clk      (eth_rx_clk),
+        .src_side_rst (rx_link_rst),
+        .src_event    ({rx_fifo_write_error, rx_overflow, rx_dropped, rx_control,
+                        rx_fcs_error, rx_frame_good}),
+        .dst_clk      (core_clk),
+        .dst_side_rst (core_rx_rst),
+        .dst_event    (rx_events)
     );
 
     assign ev_counts = {record_take && record_reject, rx_events[4:0], tx_events[1:0]};

@@ -4,55 +4,26 @@
 
 module eth_mac_config_sync (
     input  wire         core_clk,
-    input  wire         core_rst,
+    input  wire         core_tx_rst,
+    input  wire         core_rx_rst,
     input  wire [191:0] core_config,
 
     input  wire         eth_tx_clk,
     input  wire         eth_tx_rst,
+    input  wire         tx_link_rst,
     output reg          tx_loaded,
     output reg  [191:0] tx_config,
 
     input  wire         eth_rx_clk,
     input  wire         eth_rx_rst,
+    input  wire         rx_link_rst,
     output reg          rx_loaded,
     output reg  [95:0]  rx_config
 );
 
-    // ========================================================================
-    // Link resets
-    // ========================================================================
-
-    // Each link is reset from both of its ends, so no stale request
-    // survives a reset of either. The destination registers keep their
-    // value through a core reset.
-    wire core_tx_rst;
-    wire core_rx_rst;
-    wire tx_link_rst;
-    wire rx_link_rst;
-
-    reset_sync core_tx_reset (
-        .clk     (core_clk),
-        .arst_in (core_rst | eth_tx_rst),
-        .rst     (core_tx_rst)
-    );
-
-    reset_sync core_rx_reset (
-        .clk     (core_clk),
-        .arst_in (core_rst | eth_rx_rst),
-        .rst     (core_rx_rst)
-    );
-
-    reset_sync tx_reset (
-        .clk     (eth_tx_clk),
-        .arst_in (core_rst | eth_tx_rst),
-        .rst     (tx_link_rst)
-    );
-
-    reset_sync rx_reset (
-        .clk     (eth_rx_clk),
-        .arst_in (core_rst | eth_rx_rst),
-        .rst     (rx_link_rst)
-    );
+    // Each link is reset from both of its ends, so no stale request survives
+    // a reset of either. The destination registers keep their value through
+    // a core reset, and only the loaded flags follow the own domain reset.
 
     // ========================================================================
     // Core side

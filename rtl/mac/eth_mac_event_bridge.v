@@ -7,30 +7,16 @@ module eth_mac_event_bridge #(
     parameter [COUNT-1:0] RARE  = 0
 ) (
     input  wire             src_clk,
-    input  wire             src_rst,
+    input  wire             src_side_rst,
     input  wire [COUNT-1:0] src_event,
 
     input  wire             dst_clk,
-    input  wire             dst_rst,
+    input  wire             dst_side_rst,
     output wire [COUNT-1:0] dst_event
 );
 
-    // Both sides are reset together, because a toggle cleared on one side
-    // alone would arrive as a false event.
-    wire src_side_rst;
-    wire dst_side_rst;
-
-    reset_sync src_reset (
-        .clk     (src_clk),
-        .arst_in (src_rst | dst_rst),
-        .rst     (src_side_rst)
-    );
-
-    reset_sync dst_reset (
-        .clk     (dst_clk),
-        .arst_in (src_rst | dst_rst),
-        .rst     (dst_side_rst)
-    );
+    // Both sides are reset together by the link reset synchronizers, because
+    // a toggle cleared on one side alone would arrive as a false event.
 
     // Pulses leave at most once every eight source cycles, which keeps them
     // at least three core cycles apart. Up to seven events wait per bit. A
