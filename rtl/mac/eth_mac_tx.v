@@ -175,8 +175,7 @@ module eth_mac_tx (
     // ========================================================================
 
     // Ready depends on registered state and the head flag only, never on
-    // valid, to keep the FIFO read path short. The last UDP header byte is
-    // taken from its select bit rather than from count for the same reason.
+    // valid, to keep the FIFO read path short.
     reg  [2:0] bytes_left;
     wire       lane_done   = bytes_left == 3'd0;
     // From the header on, count holds the bytes sent so far, up to the 60
@@ -185,19 +184,39 @@ module eth_mac_tx (
     wire [5:0] position_up = count + {5'd0, next_short};
     wire       word_usable = payload_valid && !payload_first;
 
-    always @(*) begin
-        payload_ready = 1'b0;
-        case (state)
-            IDLE:
-                payload_ready = !payload_first;
-            HEADER:
-                payload_ready = udp_select[41] && payload_first;
-            PAYLOAD:
-                payload_ready = lane_done && !word_last && !payload_first;
-            default:
-                payload_ready = 1'b0;
-        endcase
-    end
+    // The ready conditions are registered one cycle ahead, so that ready is
+    // a single LUT on the head flag in front of the FIFO's stall control.
+    // The rest term covers IDLE and a payload word's last byte when more
+    // words follow, and the head term the last UDP header byte.
+    reg  ready_rest;
+    reg  ready_head;
+    wire next_word_done = payload_count[2:0] == 3'd1 && !payload_last;
+
+    always @(posedge eth_tx_clk or posedge eth_tx_rst)
+        if (eth_tx_rst) begin
+            ready_rest <= 1'b1;
+            ready_head <= 1'b0;
+        end else begin
+            ready_head <= state == HEADER && udp_select[40];
+            case (state)
+                IDLE:
+                    ready_rest <= !(cfg_loaded && (arp_pending || (payload_valid && payload_first)));
+                HEADER:
+                    ready_rest <= udp_select[41] && payload_valid && payload_first && next_word_done;
+                PAYLOAD:
+                    ready_rest <= lane_done ? !word_last && word_usable && next_word_done :
+                                              !word_last && bytes_left == 3'd1;
+                PREAMBLE, PAD, FCS:
+                    ready_rest <= 1'b0;
+                GAP:
+                    ready_rest <= count == 6'd10;
+                default:
+                    ready_rest <= 1'b1;
+            endcase
+        end
+
+    always @(*)
+        payload_ready = (ready_rest && !payload_first) || (ready_head && payload_first);
 
     always @(posedge eth_tx_clk or posedge eth_tx_rst)
         if (eth_tx_rst) begin
