@@ -468,3 +468,89 @@ Old and new RTL were compared on random stimulus in a scratch bench outside the 
 The upset campaign covers the engine only and was not run. The unused wire `pop` remains in the FIFO, for the reason given above. The full design was neither synthesized nor placed. `make mutation` caught rows 1, 3, 4 and 6, but its result is FAIL because the LPF check of row 2 needs the netlist of `flow/synth.sh`, which does not exist in this clone, and row 2 is reported caught for the same reason. Rows 4 and 6 name write-side lines of the FIFO, which were kept word for word, and `flow/mutation.py run 4 6` passed on commit 4977240 (both caught).
 
 The handshake registers of the committed pointer (`commit_held`, `committed`, `unread`) are single flip-flops, like the pointers of the old descriptor queue. An upset there can let the reader read words that are not yet committed. A distance of half a lap or more stops the reads, and a stale word taken for a header fails its check, but no test injects this upset. A data word is taken for a header during the search only if its top 16 bits are 0x5AC3 and bits 22:13 hold its own address, about one word in 2^26 of random data. The search takes two read cycles per word. The registered `frame_meta`, `frame_tail`, `hunting` and `first_pending` are single flip-flops as their counterparts were before, while the open-frame flag is now triplicated with the frame end. This change to the architecture was not given a separate review, and design review rows DR-14 and DR-18 were rewritten for the new fix.
+
+### 7.1 Ethernet MAC
+
+#### 7.1.1 Cause and fix
+
+Outside its two frame FIFOs each MAC held the port configuration three times on its way into each MAC clock, as the source copy of a `sync_bus` in core, its destination copy and a local copy that survives a core reset. The 80-bit ARP request was held four times on its way from the receiver to the transmitter. These crossings (`tx_config_sync`, `tx_config_data`, `rx_config_data`, `arp_*`) were among the longest net groups of the full design (runs/full-pnr.md, Section 6).
+
+Commit 168a1db replaces them. One held copy in core (`eth_mac_config_sync`) serves the transmit and the receive link, and each destination register is loaded from it directly. The receiver now holds the sender fields of an ARP request until its reply has been sent, the transmitter reads them there, and `eth_mac_arp_sync` carries only a request and a done toggle, which have no reset. Two behaviours at the ports change. A request that arrives while a reply waits is dropped and counted as a dropped frame (MAC event 5), where it was lost silently in the transmitter before, and a reply cut by a reset of `eth_tx` is sent again. Section 3.3 of the Specification says so.
+
+Commit 2745868 feeds the four FCS bytes back into the transmit CRC as data, which shifts the register by a byte, and presets the transmit and receive CRC registers and the receiver's error and mismatch flags in every cycle outside a frame instead of by a reset. Section 5 rejected a similar change because of unknown values after reset. Here a reset holds both sequencers outside a frame, so the registers are known from the first clock edge of any reset. Commit 65a6592 lets the header count go on counting the bytes for the padding decision. Commit fc63f71 makes the four link reset synchronizers once and shares them between the configuration crossing and the two event bridges.
+
+Commits 26abafc and 37864b3 shorten the path from the transmitter into the transmit FIFO. In the first timing runs of this pass the worst `eth_tx_clk` path of two seeds started at a transmitter state register, took three LUT levels of the ready decode and then the FIFO's stall control into the read address of its data EBR, as it did in seeds 3 and 4 of commit 621eb20. The ready conditions are now registered one cycle ahead, so the ready is one LUT on the FIFO's head flag.
+
+#### 7.1.2 Result
+
+The MAC was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread, `PORT` 0), on exports of commit 621eb20 and of commit 37864b3. The following table gives one instance and the four instances of the design. LUT sites are LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
+
+| Measure           | 621eb20, one | 37864b3, one | 621eb20, four | 37864b3, four | Change, four |
+|-------------------|-------------:|-------------:|--------------:|--------------:|-------------:|
+| LUT4              | 2,538        | 2,505        | 10,152        | 10,020        | -132         |
+| CCU2C             | 26           | 26           | 104           | 104           | 0            |
+| TRELLIS_DPR16X4   | 19           | 19           | 76            | 76            | 0            |
+| LUT sites         | 2,704        | 2,671        | 10,816        | 10,684        | -132         |
+| TRELLIS_FF        | 3,066        | 2,424        | 12,264        | 9,696         | -2,568       |
+
+The following table splits one instance into the two frame FIFOs, which were kept as hierarchy in a second run, and the rest. The FIFOs did not change. The sums are 56 to 63 LUT sites above the flat figures, because the FIFOs are then not optimized together with the rest.
+
+| Part of one MAC                 | LUT sites before | LUT sites after | FF before | FF after |
+|---------------------------------|-----------------:|----------------:|----------:|---------:|
+| transmit FIFO                   | 770              | 770             | 501       | 501      |
+| receive FIFO                    | 729              | 729             | 468       | 468      |
+| MAC logic outside the FIFOs     | 1,268            | 1,228           | 2,127     | 1,486    |
+
+Of the 641 flip-flops, 624 held copies of the configuration and of the ARP request, and the rest belonged to the old handshakes, their reset synchronizers and the position counter. The registered ready costs about 14 LUT4 of the LUT sites that the CRC and count changes saved.
+
+The MAC harness (`tests/unit/eth_mac/harness_timing.sh`, nextpnr-ecp5 0.11.1) was placed and routed on the same two exports with seeds 1 to 4. The following table gives the post-route maximum frequencies in MHz, with targets of 167 MHz for `eth_tx_clk` and `rgmii_rxc` and 120 MHz for `core_clk`.
+
+| Clock       | Seed | 621eb20 | 37864b3 |
+|-------------|-----:|--------:|--------:|
+| eth_tx_clk  | 1    | 129.77  | 131.58  |
+| eth_tx_clk  | 2    | 129.97  | 141.56  |
+| eth_tx_clk  | 3    | 120.21  | 143.04  |
+| eth_tx_clk  | 4    | 124.01  | 138.81  |
+| rgmii_rxc   | 1    | 140.23  | 140.43  |
+| rgmii_rxc   | 2    | 151.26  | 147.97  |
+| rgmii_rxc   | 3    | 142.25  | 142.92  |
+| rgmii_rxc   | 4    | 146.67  | 152.35  |
+| core_clk    | 1    | 131.72  | 122.55  |
+| core_clk    | 2    | 130.94  | 128.16  |
+| core_clk    | 3    | 121.57  | 133.90  |
+| core_clk    | 4    | 126.47  | 134.35  |
+
+Every `eth_tx_clk` path of 37864b3 now lies inside the transmit FIFO, for example from `desc_fifo.rd_pointer` to `scrub_read` in seed 3:
+
+    Info:   clk-to-q  0.40  0.40 Source mac.tx_fifo.desc_fifo.rd_pointer_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.00  6.99 Source mac.tx_fifo.scrub_read_LUT4_Z_C_LUT4_Z_C_LUT4_Z_1_C_LUT4_C_Z_TRELLIS_FF_CE_1_Q_TRELLIS_FF_Q_1.CE
+    Info: 1.84 ns logic, 5.16 ns routing
+
+The receive and core paths are those of Section 7.3 of runs/unit-timing.md, in the receive FIFO's write side, `final_next` and `ctrl_parity`, and none of them changed in RTL. Their figures moved with placement in both directions. Commit fc63f71, the last before the registered ready, gave 124.16, 129.05, 115.11 and 128.21 MHz for `eth_tx_clk` in seeds 1 to 4, with the worst paths of seeds 1 and 3 on the ready path, so the reductions alone would have made the transmit clock slower.
+
+`flow/check_crossings.py` passes on all eight reports. The path from the receiver's sender fields through the ARP bytes of the header select into `header_byte` is a new crossing from `rgmii_rxc` to `eth_tx_clk` of 4.62 to 5.05 ns, against 1.90 to 2.07 ns for the old handshake register, and it is below the 5.99 ns limit of the harness target.
+
+#### 7.1.3 Tests
+
+The following table gives the tests run on the tree of commit 37864b3.
+
+| Test                                          | Result              |
+|-----------------------------------------------|---------------------|
+| `tests/run_unit.sh eth_mac icarus`            | 104 passed, 0 failed |
+| `tests/run_unit.sh eth_mac verilator`         | 104 passed, 0 failed |
+| `flow/lint.sh`                                | pass                |
+| `python3 -m pytest -q model/tests tests/flow` | 154 passed          |
+| `make top`, RTL engine                        | 45 passed, 0 failed |
+| `make top`, engine model                      | 45 passed, 0 failed |
+
+The MAC bench gained one check, that a second ARP request while the first reply waits behind a 1,048-byte frame gives one reply and one dropped-frame event. It fails on commit 621eb20, where the second request is lost without a count.
+
+The old and the new MAC were also run side by side in a scratch bench outside the repository on random stimulus: control frames with up to 64 records and every header fault, malformed records, ARP requests, runts, garbage, RX_ER, short gaps and preambles on the receive side, random frames with stalls and poison on the transmit side, a random `ctrl_ready` and scrub ticks, and in some runs resets of one domain in mid-traffic. Each design had its own transmit driver on its own ready. Without ARP traffic every output was equal in every cycle in nine runs of 400 receive frames, with resets and with a mostly stalled `ctrl_ready`, and so was the ready into the transmit FIFO. With ARP traffic, the requests spaced so that none was dropped, the replies left earlier, and the data frames, ARP replies, control records and event totals were equal in three runs. The bench failed with the local UDP port of the receive configuration taken from the far-end port in a copy of the new RTL. ARP traffic together with resets was not compared, because the two designs then cut different frames, and a change of the configuration during traffic was not compared either.
+
+#### 7.1.4 Not taken
+
+Two changes were measured and left out. Loading the record's last five bytes from the receiver's shift register instead of a 44-bit packed register saved 40 flip-flops but cost 5 to 20 LUT4. One header select register for both frame kinds saved 40 flip-flops and cost 93 LUT4. Three more were not built. A serial configuration crossing would narrow the crossing to one byte, but its 192-to-8 multiplexer in core would take about 130 LUT4 per MAC by the count of its inputs. Dropping the reset of the transmitter's data registers needs its sequencer split into two processes. Single pending flags for the receive event lanes would lose counts of frames closer than eight receive cycles.
+
+#### 7.1.5 Open points
+
+The MAC's own logic gave only 40 LUT sites, because its transmit header multiplexer, receive checks, CRCs and record codec are close to their size for the function. The transmit clock is still limited by the read side of the transmit FIFO. The new crossing from the receiver's sender fields into the transmit header leaves 0.94 ns below the harness limit, and its bound in the full design was not checked. The figures of the unchanged receive and core paths move by up to 9 MHz with placement, and `core_clk` of seeds 1 and 2 fell from 131.72 and 130.94 MHz to 122.55 and 128.16 MHz, still above the target. The full design was not synthesized, packed or routed with these commits, so the effect on router congestion is not measured. The four-state release run, the netlist smoke test, the planted-fault check (`flow/mutation.sh`) and the upset campaign were not run. The ARP handshake toggles have power-up values and no reset, as in `sync_pulse`, and `flow/lint.vlt` waives the power-up values for that file.
