@@ -479,7 +479,7 @@ Commit 168a1db replaces them. One held copy in core (`eth_mac_config_sync`) serv
 
 Commit 2745868 feeds the four FCS bytes back into the transmit CRC as data, which shifts the register by a byte, and presets the transmit and receive CRC registers and the receiver's error and mismatch flags in every cycle outside a frame instead of by a reset. Section 5 rejected a similar change because of unknown values after reset. Here a reset holds both sequencers outside a frame, so the registers are known from the first clock edge of any reset. Commit 65a6592 lets the header count go on counting the bytes for the padding decision. Commit fc63f71 makes the four link reset synchronizers once and shares them between the configuration crossing and the two event bridges.
 
-Commits 26abafc and 37864b3 shorten the path from the transmitter into the transmit FIFO. In the first timing runs of this pass the worst `eth_tx_clk` path of two seeds started at a transmitter state register, took three LUT levels of the ready decode and then the FIFO's stall control into the read address of its data EBR, as it did in seeds 3 and 4 of commit 621eb20. The ready conditions are now registered one cycle ahead, so the ready is one LUT on the FIFO's head flag.
+Commits 26abafc and 37864b3 shorten the path from the transmitter into the transmit FIFO. In the timing runs of commits 2745868 to fc63f71 the worst `eth_tx_clk` path of several seeds started at a transmitter register, took three LUT levels of the ready decode and then the FIFO's stall control into the read address of its data EBR, as it did in seeds 3 and 4 of commit 621eb20. The ready conditions are now registered one cycle ahead, so the ready is one LUT on the FIFO's head flag.
 
 #### 7.1.2 Result
 
