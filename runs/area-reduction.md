@@ -553,4 +553,4 @@ Two changes were measured and left out. Loading the record's last five bytes fro
 
 #### 7.1.5 Open points
 
-The MAC's own logic gave only 40 LUT sites, because its transmit header multiplexer, receive checks, CRCs and record codec are close to their size for the function. The transmit clock is still limited by the read side of the transmit FIFO. The new crossing from the receiver's sender fields into the transmit header leaves 0.94 ns below the harness limit, and its bound in the full design was not checked. The figures of the unchanged receive and core paths move by up to 9 MHz with placement, and `core_clk` of seeds 1 and 2 fell from 131.72 and 130.94 MHz to 122.55 and 128.16 MHz, still above the target. The full design was not synthesized, packed or routed with these commits, so the effect on router congestion is not measured. The four-state release run, the netlist smoke test, the planted-fault check (`flow/mutation.sh`) and the upset campaign were not run. The ARP handshake toggles have power-up values and no reset, as in `sync_pulse`, and `flow/lint.vlt` waives the power-up values for that file.
+The MAC's own logic gave only 40 LUT sites, because its transmit header multiplexer, receive checks, CRCs and record codec are close to their size for the function. The transmit clock is still limited by the read side of the transmit FIFO. The new crossing from the receiver's sender fields into the transmit header leaves 0.94 ns below the harness limit, and its bound in the full design was not checked. Because the held copy is reloaded only when both links have taken it, a receive clock that stops holds back a configuration change for the transmitter of its port until the clock monitor asserts the receive reset, at most 10 us later. The figures of the unchanged receive and core paths move by up to 9 MHz with placement, and `core_clk` of seeds 1 and 2 fell from 131.72 and 130.94 MHz to 122.55 and 128.16 MHz, still above the target. The full design was not synthesized, packed or routed with these commits, so the effect on router congestion is not measured. The four-state release run, the netlist smoke test, the planted-fault check (`flow/mutation.sh`) and the upset campaign were not run. The ARP handshake toggles have power-up values and no reset, as in `sync_pulse`, and `flow/lint.vlt` waives the power-up values for that file.
