@@ -209,7 +209,7 @@ The response, release and probe words now carry the swept word or zero in some c
 
 The out-of-context figures moved by up to 10 MHz between netlists that differ in a few cells (Section 7.1.4), so the timing of Section 7.1.2 need not carry over to the full design, which was neither synthesized nor placed with these changes. The packed gain in LUT sites is therefore not known. The upset campaign ran under Verilator only, and the side-by-side bench is not part of the repository.
 
-### 7.1 Port datapath
+### 7.2 Port datapath
 
 At 87.5% of the LUT sites router2 still could not route the full design (runs/full-pnr.md, Section 9), and every port datapath held 39 TRELLIS_DPR16X4: the descriptor RAM (22, 88 bits), the release queue (10), the answer queue (6) and the copy queue (1). The answer queue carried the connection, class and length of every whole packet, and the descriptor RAM stored the same 20 bits again once the engine had answered. The descriptor also had an 80-bit decoder of its own (195 LUT4) beside the 64-bit decoder of the staging RAM, and the header was pushed from a 64-bit word register that was shifted from word 0 to word 2.
 
@@ -260,9 +260,9 @@ Three more changes were measured and not taken. A shared word incrementer for th
 
 What got worse: `new_valid` rises one cycle later after each offer, an offer also waits for a header fetch, and the other sequencer's staging reads and the scrub pause for one or two cycles per header. Each instance has 16 flip-flops more, mostly the upper data bits of the decoder's pipeline register. The packet fields have no check bits from ingest until the offer reads them, as in the answer queue before. The answer and copy queues of buffer numbers and the release queue still have no ECC. The bench injects no double error into a descriptor, and the upset campaign (`make upset`), which covers the engine only, was not run. The full design was not synthesized or placed with these commits, and the out-of-context run used seeds 1 and 2 only.
 
-### 7.1 Register block
+### 7.3 Register block
 
-#### 7.1.1 Cause and fix
+#### 7.3.1 Cause and fix
 
 The register block (`core_registers` with its three configuration copies, the shared voter and next state, the event counter RAM and the read path) was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread), with PORTS 4, LINKS 8, CMD_BITS 72 and CFG_BITS 26, on exports of commit 621eb20 and of each commit below. Two parts could lose LUTs without a change at the ports.
 
@@ -270,7 +270,7 @@ Each copy registered one write select for every register of every port, 64 with 
 
 The read path decoded the 10-bit register offset in a case statement for every port. The offset and the port are now decoded into one-hot registers in the cycle that the address already waited before the configuration is sampled. Each port word is an AND-OR of the voted fields into a sample register that is cleared unless its port is addressed, and the answer is the OR of the samples (commit b4296c4). ABC still mapped the AND-OR at about 0.9 LUT4 per input bit, so the fields of a word are now taken in kept pairs, each of which fills one LUT4 ahead of the OR (commit dac9b27). The answer is the same word in the same cycle as before.
 
-#### 7.1.2 Result
+#### 7.3.2 Result
 
 The following table gives the block after each commit. LUT sites are LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, and since the block has one instance, the figures are also those over the design.
 
@@ -299,7 +299,7 @@ Before the change, the read path from the address to a port sample was the criti
 
 After it, every critical core_clk path of the five seeds lies in unchanged logic of the counter RAM (its SECDED decoder, the sum into the RAM, the drain into `add_1`), and every reg_clk path, before and after, in the source side of the register crossing (its reset or request into the enable of `held`). Because these paths did not change, the spread between seeds is as large as the change. The intermediate commit b4296c4 reached 135.89 and 147.02 MHz on seeds 1 and 2, both at the counter RAM's decoder.
 
-#### 7.1.3 Tests
+#### 7.3.3 Tests
 
 The following table gives the tests run on the tree of commit dac9b27.
 
@@ -319,13 +319,13 @@ The configuration bench now flips the port select and the register select of a w
 
 The old and new RTL were also run side by side in a scratch bench outside the repository, with every output of the block compared on every edge of both clocks. The stimulus was random register traffic over mapped and unmapped addresses (reads, writes with random data, commands with every operation), random command answers, events, link alignment and clock-loss flags, an upset of one state bit of one copy about every 64 core cycles applied to both, and core and register resets in mid-traffic. Four seeds of 4,000 accesses each (about 480,000 core cycles) showed no difference on b4296c4 and on dac9b27. A quota read from a shifted bit and a retransmit read from the probe field were each seen to fail it. Upsets of the select registers were not compared, because their layout changed, and the configuration bench covers them.
 
-#### 7.1.4 Not taken
+#### 7.3.4 Not taken
 
 Every state bit takes one LUT4 for its vote and one for its data multiplexer. The vote is needed by the voted outputs and the read path in any case, and the multiplexer uses all four inputs, so writing one field per cycle through a shared 32-bit path or a toggle word moves that LUT but does not remove it. With `-nowidelut` there is no wider LUT to merge the two. The connection fields are read-write registers of full width in the interface specification, and the engine reads them when it carries the command out, up to about 32,000 cycles after the write, so they can be neither narrowed nor shared between ports without a change of the register map. The 175 counter lanes in use and their drain multiplexer take 736 LUT4 and 595 flip-flops (measured by removing the drain), about four LUT4 per lane, and kept pairs in the drain multiplexer gave 6 LUT4 more. A lane needs its three bits for the five events that it must hold between visits. A shadow of the configuration in the spare words of the counter RAM would remove the read words (about 975 LUT4), but a read would then return the written value rather than the voted state, which is what a controller checks a configuration against, so it was not made.
 
 What crosses the device did not change. Every engine copy reads its command fields directly at the step that uses them and its configuration continuously, so each copy needs its 98 bits held for as long as a command can be pending, and every MAC takes its 192 voted bits in parallel. Inside the block the select outputs of the copies fell from 192 to 78 nets. Nets with 16 or more sinks went from 129 to 124 and sink pins from 25,317 to 25,090 (the block alone, copies and crossings kept as hierarchy). The full design was not synthesized, placed or routed here.
 
-### 7.1 Link receiver and packet builder
+### 7.4 Link receiver and packet builder
 
 The packet builder wrote its held word and its output word through a select of the merged word in every cycle. A held byte is now written only where the merged word takes the incoming byte, so held has byte enables and no select, and the output word selects held or the incoming bytes per lane (commit f3e5d79). The flush and starve timers are cleared synchronously in the states that do not read them and lost their asynchronous reset, so the clear goes to the flip-flops' own reset input (commit f89c85a). The packet byte count is cleared in IDLE and takes each frame's length at its last word through the adder that also tests whether the next frame fits, which removes the length select at the packet start (commit 8a8cac3).
 
@@ -384,9 +384,9 @@ The old and new RTL were also run side by side in scratch benches outside the re
 
 The benches did not inject upsets or FIFO errors, and the DELAYF and IDDRX2F were the simulation models. The registers that lost their reset (the two builder timers and byte count, the parser CRC, header index and position, and the tap move count) rely on IDLE or SOF to set them before they are read, and hold unknown values in simulation until then. The four-state run of the top level, which covers every reset alone, found no unknown output after them. The packet byte count now takes the frame length at the frame's last word instead of its first, which is the same value only while the link FIFO offers the same descriptor with every word of a frame, as it does now. An upset in a holdoff that sets it to 3 now sends an event, as an upset in the old pulse register did.
 
-### 7.1 Frame FIFO with in-band headers
+### 7.5 Frame FIFO with in-band headers
 
-#### Cause and fix
+#### 7.5.1 Cause and fix
 
 The twenty frame FIFOs held 326 of the design's 770 TRELLIS_DPR16X4, all in their descriptor queues, and about a third of each FIFO was the descriptor path (its own 64-bit encoder, the Gray-pointer queue in LUT RAM and the descriptor mux in front of the pipeline register). The descriptor queue is gone (commits 9aead1d and 4977240). Each frame now takes one header word in the data RAM ahead of its data words, with its metadata, its own address, the last-word address, the byte count of the last word and the pattern 0x5AC3 in bits 63:48, coded by the data encoder and read through the data pipeline and decoder. The header is written in a reserve cycle after the last word, in which `in_ready` is low, and the frame is committed then. Section 2.2 of the Specification gives the layout and the rules.
 
@@ -398,7 +398,7 @@ Two first versions were slower and were changed before the commits. Checking the
     Info:      setup  0.17  7.72 Source mac.tx_fifo.data_memory.memory.0.0.ADB13
     Info: 2.19 ns logic, 5.53 ns routing
 
-#### Result
+#### 7.5.2 Result
 
 Each instance type was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread), with its parameters set by `chparam`, on exports of commit 621eb20 and of commit 4977240. No instance has a CCU2C before or after. The following table gives LUT sites as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
 
@@ -439,7 +439,7 @@ The MAC transmit clock falls below its real 125 MHz in two seeds of four before 
 
 Back-to-back frames leave at most three read cycles apart, four with a scrub read between them, where the old RTL allowed six. On an empty FIFO with an idle handshake the first word leaves within one write and nine read cycles of the last word (77 to 105 ns in the bench, 75 to 99 ns before), and up to three write and three read cycles later when the handshake still carries an earlier frame. That worst case is three write and two read cycles longer than the bound of the old RTL (one write and ten read cycles). The rate case below still delivers every port's offered load.
 
-#### Tests
+#### 7.5.3 Tests
 
 The following table gives the tests run on the tree of commit 4977240, except the rate case, which ran on commit 9aead1d.
 
@@ -463,15 +463,15 @@ The FIFO bench lost its four `async_fifo` instances and the checks of `next_meta
 
 Old and new RTL were compared on random stimulus in a scratch bench outside the repository: 3,000 frames of 1 to 131 words with drops, aborts and output stalls, three seeds, about 127,000 words each, with each FIFO driven by its own source through its own `in_ready`. Every word, flag, count and metadata value matched in order, and no error strobe fired. A planted fault (no reserve cycle after a rewind) gave 125,755 mismatches. The timing differs, so this comparison is at the frame level only. The RTL of commits 9aead1d and 4977240 was compared cycle by cycle at every port, for both `FLUSH_ON_STALL` settings and two seeds, with no difference, and a planted fault (no scrub at a header) was found.
 
-#### Not run or open
+#### 7.5.4 Not run or open
 
 The upset campaign covers the engine only and was not run. The unused wire `pop` remains in the FIFO, for the reason given above. The full design was neither synthesized nor placed. `make mutation` caught rows 1, 3, 4 and 6, but its result is FAIL because the LPF check of row 2 needs the netlist of `flow/synth.sh`, which does not exist in this clone, and row 2 is reported caught for the same reason. Rows 4 and 6 name write-side lines of the FIFO, which were kept word for word, and `flow/mutation.py run 4 6` passed on commit 4977240 (both caught).
 
 The handshake registers of the committed pointer (`commit_held`, `committed`, `unread`) are single flip-flops, like the pointers of the old descriptor queue. An upset there can let the reader read words that are not yet committed. A distance of half a lap or more stops the reads, and a stale word taken for a header fails its check, but no test injects this upset. A data word is taken for a header during the search only if its top 16 bits are 0x5AC3 and bits 22:13 hold its own address, about one word in 2^26 of random data. The search takes two read cycles per word. The registered `frame_meta`, `frame_tail`, `hunting` and `first_pending` are single flip-flops as their counterparts were before, while the open-frame flag is now triplicated with the frame end. This change to the architecture was not given a separate review, and design review rows DR-14 and DR-18 were rewritten for the new fix.
 
-### 7.1 Ethernet MAC
+### 7.6 Ethernet MAC
 
-#### 7.1.1 Cause and fix
+#### 7.6.1 Cause and fix
 
 Outside its two frame FIFOs each MAC held the port configuration three times on its way into each MAC clock, as the source copy of a `sync_bus` in core, its destination copy and a local copy that survives a core reset. The 80-bit ARP request was held four times on its way from the receiver to the transmitter. These crossings (`tx_config_sync`, `tx_config_data`, `rx_config_data`, `arp_*`) were among the longest net groups of the full design (runs/full-pnr.md, Section 6).
 
@@ -481,7 +481,7 @@ Commit 2745868 feeds the four FCS bytes back into the transmit CRC as data, whic
 
 Commits 26abafc and 37864b3 shorten the path from the transmitter into the transmit FIFO. In the timing runs of commits 2745868 to fc63f71 the worst `eth_tx_clk` path of several seeds started at a transmitter register, took three LUT levels of the ready decode and then the FIFO's stall control into the read address of its data EBR, as it did in seeds 3 and 4 of commit 621eb20. The ready conditions are now registered one cycle ahead, so the ready is one LUT on the FIFO's head flag.
 
-#### 7.1.2 Result
+#### 7.6.2 Result
 
 The MAC was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread, `PORT` 0), on exports of commit 621eb20 and of commit 37864b3. The following table gives one instance and the four instances of the design. LUT sites are LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
 
@@ -530,7 +530,7 @@ The receive and core paths are those of Section 7.3 of runs/unit-timing.md, in t
 
 `flow/check_crossings.py` passes on all eight reports. The path from the receiver's sender fields through the ARP bytes of the header select into `header_byte` is a new crossing from `rgmii_rxc` to `eth_tx_clk` of 4.62 to 5.05 ns, against 1.90 to 2.07 ns for the old handshake register, and it is below the 5.99 ns limit of the harness target.
 
-#### 7.1.3 Tests
+#### 7.6.3 Tests
 
 The following table gives the tests run on the tree of commit 37864b3.
 
@@ -547,10 +547,10 @@ The MAC bench gained one check, that a second ARP request while the first reply 
 
 The old and the new MAC were also run side by side in a scratch bench outside the repository on random stimulus: control frames with up to 64 records and every header fault, malformed records, ARP requests, runts, garbage, RX_ER, short gaps and preambles on the receive side, random frames with stalls and poison on the transmit side, a random `ctrl_ready` and scrub ticks, and in some runs resets of one domain in mid-traffic. Each design had its own transmit driver on its own ready. Without ARP traffic every output was equal in every cycle in nine runs of 400 receive frames, with resets and with a mostly stalled `ctrl_ready`, and so was the ready into the transmit FIFO. With ARP traffic, the requests spaced so that none was dropped, the replies left earlier, and the data frames, ARP replies, control records and event totals were equal in three runs. The bench failed with the local UDP port of the receive configuration taken from the far-end port in a copy of the new RTL. ARP traffic together with resets was not compared, because the two designs then cut different frames, and a change of the configuration during traffic was not compared either.
 
-#### 7.1.4 Not taken
+#### 7.6.4 Not taken
 
 Two changes were measured and left out. Loading the record's last five bytes from the receiver's shift register instead of a 44-bit packed register saved 40 flip-flops but cost 5 to 20 LUT4. One header select register for both frame kinds saved 40 flip-flops and cost 93 LUT4. Three more were not built. A serial configuration crossing would narrow the crossing to one byte, but its 192-to-8 multiplexer in core would take about 130 LUT4 per MAC by the count of its inputs. Dropping the reset of the transmitter's data registers needs its sequencer split into two processes. Single pending flags for the receive event lanes would lose counts of frames closer than eight receive cycles.
 
-#### 7.1.5 Open points
+#### 7.6.5 Open points
 
 The MAC's own logic gave only 40 LUT sites, because its transmit header multiplexer, receive checks, CRCs and record codec are close to their size for the function. The transmit clock is still limited by the read side of the transmit FIFO. The new crossing from the receiver's sender fields into the transmit header leaves 0.94 ns below the harness limit, and its bound in the full design was not checked. Because the held copy is reloaded only when both links have taken it, a receive clock that stops holds back a configuration change for the transmitter of its port until the clock monitor asserts the receive reset, at most 10 us later. The figures of the unchanged receive and core paths move by up to 9 MHz with placement, and `core_clk` of seeds 1 and 2 fell from 131.72 and 130.94 MHz to 122.55 and 128.16 MHz, still above the target. The full design was not synthesized, packed or routed with these commits, so the effect on router congestion is not measured. The four-state release run, the netlist smoke test, the planted-fault check (`flow/mutation.sh`) and the upset campaign were not run. The ARP handshake toggles have power-up values and no reset, as in `sync_pulse`, and `flow/lint.vlt` waives the power-up values for that file.
