@@ -14,9 +14,11 @@ recomputing its budgets. Only faults that could be shown with a failing case
 were reported. The plan was then fixed, and no requirement was eased. The
 first round found DR-01 to DR-15, and a second round on the fixed plan found
 DR-16 to DR-20. The change of the admission engine from a pipeline to a
-sequential engine was reviewed in the same way and found DR-21 to DR-30.
-Later changes to the architecture, such as the priority class in the release
-logic, get the same review and add rows.
+sequential engine was reviewed in the same way and found DR-21 to DR-30. The
+change of the stream FIFOs from a descriptor queue in LUT RAM to an in-band
+SECDED frame header in the data RAM was reviewed in the same way and found
+DR-31 to DR-35. Later changes to the architecture, such as the priority class
+in the release logic, get the same review and add rows.
 
 ----------------
 2  Review table
@@ -25,11 +27,13 @@ logic, get the same review and add rows.
 The following table lists every finding with its fix and the test or run that
 covers it. Rows DR-21 to DR-30 come from the review of the change to a
 sequential engine, and their fixes are those of the micro-sequenced engine
-that was built (Specification, Section 3.4). Each test or run is marked
-"passes", "fails (listed miss)", "not yet written" or "not yet run". A seeded
-model variant "fails as it must" when the checker reports the error that the
-variant was seeded for. A part of a fix that has no RTL yet is marked "not
-built".
+that was built (Specification, Section 3.4). Rows DR-31 to DR-35 come from the
+review of the in-band frame headers, and their fixes are not yet in the
+specification. Each test or run is marked "passes", "fails (listed miss)",
+"not yet written", "not yet run" or "to be covered" with the test that should
+be written. A seeded model variant "fails as it must" when the checker reports
+the error that the variant was seeded for. A part of a fix that has no RTL yet
+is marked "not built".
 
 =====  =========================================  ========  =========================================  ================================================
 ID     Failing case                               Severity  Fix                                        Covered by
@@ -221,4 +225,87 @@ DR-30  The plan's budgets and its pipeline model  low       A sequencer model re
        model could not find DR-21 to DR-23.                 does not cover the free-slot queue, the    Section 11.3).
                                                             findings queue or the sweep write-back of
                                                             the RTL (Specification, Section 11.2).
+DR-31  In the SDRAM read buffer frame E of port   high      A header search, and any committed word    to be covered. tests/unit/sdram_controller
+       0 is being sent, and behind it lie frame             not yet read, keep the read side of the    should put a header double error in a frame with
+       F of port 1, whose header has a double               read buffer from counting as quiet, so     a frame of another port behind it and no request
+       error, and frame G of port 2, with no                the recovery acts only on an empty         queued, and check that only the first port gets
+       request queued. The search through the               buffer.                                    an error word and the second gets its frame.
+       131 data words of F takes 262 core cycles
+       with no word presented, so after 128 of
+       them the recovery clears the frame count
+       and answers ports 1 and 2 with error
+       words. The connection of G is reset
+       although G is intact, and G then reaches
+       port 2 unrequested. With a request queued
+       instead, the cleared count lets three
+       more frames in on top of G and the rest
+       of F, and with the ports draining at
+       their wire rate the pushes pass 512
+       words, since ``in_ready`` is not used.
+DR-32  The committed pointer is not among the     high      The held value, the read side's copy and   to be covered. tests/unit/common_fifo should
+       five triplicated pointers. In an empty               both toggles of the handshake are          upset each bit of the read side's copy, of the
+       link FIFO at address 100, an upset of bit            triplicated with voted feedback like the   held value and of each toggle, on an empty FIFO
+       8 of the read side's copy makes it 356.              other five pointers.                       and under traffic, and check that every later
+       The read side fails the stale header at                                                         frame is delivered.
+       100, searches the stale words up to 355
+       and finds none, because each carries the
+       other lap bit. The released pointer then
+       lies 246 words ahead of the write
+       pointer, so the write side sees 778 words
+       in use and holds ``in_ready`` low. No
+       frame commits, the value is never sent
+       again, and the link drops every frame
+       until a reset. An upset of the held value
+       while it crosses does the same, and one
+       of the acknowledge toggle leaves the
+       write side waiting for good.
+DR-33  The metadata and byte count in the frame   medium    The frame registers carry a parity bit     to be covered. tests/unit/common_fifo should
+       registers of the read side are single                formed from the decoded header, which the  upset each bit of the frame registers while a
+       flip-flops without parity, held until the            consumer checks. A link frame that fails   frame is held at the head, and check that the
+       last word is taken. A 1,024-byte link                is dropped like a double error             frame is flagged. tests/unit/packet_builder
+       frame of connection 5 waits at the head              (``pkt_error``), and a write buffer frame  should check the drop.
+       while the builder waits for staging, up              that fails is not written, so its slot is
+       to 124 us after a credit stall. An upset             caught by the header check on read.
+       of bit 1 of its connection field puts its
+       payload in a packet of connection 7,
+       which the far end delivers with no error
+       counted. In the SDRAM write buffer a
+       flipped slot bit writes a packet over
+       another live slot, and the read of that
+       slot then resets an unrelated connection.
+DR-34  The interface promises that a read         high      A read request crosses only when the       to be covered. tests/unit/sdram_controller
+       accepted after the last word of a write              write buffer has no commit pending or      should request a read of a slot one core cycle
+       to one slot returns the written data. The            unacknowledged, and the sequencer serves   after the last word of its write, with the
+       write commits one core cycle after its               every write that it sees when a read       handshake busy with the frame before, and check
+       last word, and while the handshake still             arrives before that read.                  the data.
+       carries the value of the frame before, it
+       waits up to three sdram and three core
+       cycles and then crosses in about three
+       sdram cycles. A read request on an idle
+       handshake arrives in about three sdram
+       cycles. With all 16 buffers taken, the
+       datapath frees the buffer of slot 12 at
+       the last word of its copy, the release at
+       the head of the queue finds no buffer and
+       asks for a read, and the idle sequencer
+       reads slot 12 before it sees the write.
+       The old packet fails the header check and
+       the connection is reset.
+DR-35  An eth_tx reset of a few cycles falls      medium    The write side takes a first flag with     to be covered. tests/unit/common_fifo should
+       after the datapath has written 50 of the             each word, and after a reset it drops      reset the read side in the middle of a frame
+       131 data words of a frame into the MAC               words up to the next word that carries     while the producer holds its word, and check
+       transmit FIFO. The FIFO is emptied and               it, so a frame cut by a reset of either    that no part of the frame is read. The top-level
+       reserves a new header word, and the                  side leaves no trace.                      testbench should add an eth_tx reset in
+       datapath, which is not reset, offers the                                                        mid-traffic.
+       other 81 words when ``in_ready`` rises.
+       They are committed as a frame with the
+       metadata registered at the last word, so
+       the MAC sends them with the IPv4 and UDP
+       lengths of the whole packet and payload
+       in place of the transport header. The
+       SDRAM write buffer keeps a packet tail in
+       the same way after an sdram reset, and
+       the read buffer, whose ``in_ready`` the
+       sequencer does not use, after a core
+       reset.
 =====  =========================================  ========  =========================================  ================================================
