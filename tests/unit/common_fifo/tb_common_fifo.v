@@ -6,9 +6,9 @@
 module tb_common_fifo;
 
     // 90 MHz and 125 MHz, each way round, with unrelated start phases
-    wire [31:0] passed [0:3];
-    wire [31:0] failed [0:3];
-    wire [3:0]  done;
+    wire [31:0] passed [0:6];
+    wire [31:0] failed [0:6];
+    wire [6:0]  done;
 
     frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(1.1)) frame_up (
         .passed (passed[0]), .failed (failed[0]), .done (done[0]));
@@ -24,6 +24,16 @@ module tb_common_fifo;
     frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(5.0), .RD_START(1.7), .FLUSH_ON_STALL(0)) frame_hold (
         .passed (passed[3]), .failed (failed[3]), .done (done[3]));
 
+    // checks from the specification, both clock ratios and both stall modes
+    frame_fifo_spec_bench #(.WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(1.3)) spec_up (
+        .passed (passed[4]), .failed (failed[4]), .done (done[4]));
+
+    frame_fifo_spec_bench #(.WR_HALF(5.0), .RD_HALF(5.5556), .RD_START(2.9)) spec_down (
+        .passed (passed[5]), .failed (failed[5]), .done (done[5]));
+
+    frame_fifo_spec_bench #(.WR_HALF(5.5556), .RD_HALF(5.0), .RD_START(0.7), .FLUSH_ON_STALL(0)) spec_hold (
+        .passed (passed[6]), .failed (failed[6]), .done (done[6]));
+
     integer total_passed;
     integer total_failed;
     integer bench;
@@ -33,7 +43,7 @@ module tb_common_fifo;
         #10;
         total_passed = 0;
         total_failed = 0;
-        for (bench = 0; bench < 4; bench = bench + 1) begin
+        for (bench = 0; bench < 7; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
@@ -46,7 +56,7 @@ module tb_common_fifo;
         #20000000;
         total_passed = 0;
         total_failed = 1;
-        for (bench = 0; bench < 4; bench = bench + 1) begin
+        for (bench = 0; bench < 7; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
