@@ -22,7 +22,7 @@ module frame_fifo_spec_bench #(
 
     task check;
         input            condition;
-        input [8*72-1:0] label;
+        input [8*100-1:0] label;
         begin
             if (condition)
                 passed = passed + 1;
@@ -153,7 +153,7 @@ module frame_fifo_spec_bench #(
     integer wr_cycle = 0;
     integer words_accepted = 0;
     integer frames_committed = 0;
-    integer write_limit = 100000;
+    integer write_limit = 5000;
     real    last_commit_time = 0.0;
     reg     frame_cut = 0;
     integer current_tag = 0;
@@ -161,9 +161,14 @@ module frame_fifo_spec_bench #(
 
     always @(posedge wr_clk) wr_cycle = wr_cycle + 1;
 
-    // One frame, offered word by word. A write reset abandons the frame,
-    // as the source shares that reset. After a read reset alone the source
-    // goes on, so only the words accepted after it are expected.
+    // One frame, offered word by word. Inputs change at the falling edge,
+    // where in_ready is settled, so the bench and the device agree on every
+    // transfer under either simulator. A write reset abandons the frame, as
+    // the source shares that reset. After a read reset alone the source goes
+    // on, so only the words accepted after it are expected.
+    integer    special_index = -1;
+    reg [63:0] special_word = 0;
+
     task put_frame;
         input [15:0]     tag;
         input integer    length;
@@ -174,6 +179,8 @@ module frame_fifo_spec_bench #(
         integer          start;
         integer          epoch;
         integer          waited;
+        reg              accepted;
+        real             accept_time;
         begin
             index = 0;
             start = 0;
@@ -181,25 +188,30 @@ module frame_fifo_spec_bench #(
             frame_cut = 0;
             waited = 0;
             while (index < length && !frame_cut) begin
+                @(negedge wr_clk);
                 if (index == abort_at) begin
-                    in_valid <= 1'b0;
-                    in_last  <= 1'b0;
-                    in_drop  <= 1'b0;
-                    in_abort <= 1'b1;
+                    in_valid = 1'b0;
+                    in_last  = 1'b0;
+                    in_drop  = 1'b0;
+                    in_abort = 1'b1;
                     @(posedge wr_clk);
-                    in_abort <= 1'b0;
+                    #0.1;
+                    in_abort = 1'b0;
                     frame_cut = 1;
                 end else begin
-                    in_valid <= 1'b1;
-                    in_data  <= frame_word(tag, index);
-                    in_last  <= index == length - 1;
-                    in_count <= (index == length - 1) ? count : 4'd8;
-                    in_meta  <= frame_meta(tag);
-                    in_drop  <= drop && index == length - 1;
+                    in_valid = 1'b1;
+                    in_data  = (index == special_index) ? special_word : frame_word(tag, index);
+                    in_last  = index == length - 1;
+                    in_count = (index == length - 1) ? count : 4'd8;
+                    in_meta  = frame_meta(tag);
+                    in_drop  = drop && index == length - 1;
+                    accepted = in_ready;
                     @(posedge wr_clk);
+                    accept_time = $realtime;
+                    #0.1;
                     if (wr_rst) begin
                         if (index > 0) frame_cut = 1;
-                    end else if (in_ready) begin
+                    end else if (accepted) begin
                         if (reset_epoch != epoch) begin
                             start = index;
                             epoch = reset_epoch;
@@ -215,9 +227,9 @@ module frame_fifo_spec_bench #(
                     end
                 end
             end
-            in_valid <= 1'b0;
-            in_last  <= 1'b0;
-            in_drop  <= 1'b0;
+            in_valid = 1'b0;
+            in_last  = 1'b0;
+            in_drop  = 1'b0;
             if (!frame_cut && !drop && reset_epoch == epoch) begin
                 expect_tag[expect_total % 1024]   = tag;
                 expect_start[expect_total % 1024] = start;
@@ -225,7 +237,7 @@ module frame_fifo_spec_bench #(
                 expect_count[expect_total % 1024] = count;
                 expect_meta[expect_total % 1024]  = frame_meta(tag);
                 expect_total = expect_total + 1;
-                last_commit_time = $realtime;
+                last_commit_time = accept_time;
             end
         end
     endtask
@@ -247,6 +259,7 @@ module frame_fifo_spec_bench #(
     localparam SINK_RANDOM = 3;
 
     integer sink_mode = SINK_READY;
+    integer sink_idle = 0;
     integer rd_cycle = 0;
 
     reg [63:0]     take_data  [0:8191];
@@ -273,7 +286,13 @@ module frame_fifo_spec_bench #(
         case (sink_mode)
             SINK_STALL:  out_ready <= 1'b0;
             SINK_READY:  out_ready <= 1'b1;
-            SINK_HALF:   out_ready <= !(out_valid && out_ready);
+            SINK_HALF: begin
+                if (out_valid && out_ready)
+                    sink_idle = 1 + {$random} % 3;
+                else if (sink_idle > 0)
+                    sink_idle = sink_idle - 1;
+                out_ready <= sink_idle == 0;
+            end
             default:     out_ready <= ({$random} % 100) < 70;
         endcase
     end
@@ -285,7 +304,7 @@ module frame_fifo_spec_bench #(
     integer compare_errors;
 
     task compare_frames;
-        input [8*72-1:0] label;
+        input [8*100-1:0] label;
         reg   [15:0]     tag;
         begin
             compare_word   = 0;
@@ -389,6 +408,39 @@ module frame_fifo_spec_bench #(
         held_outputs = {out_data, out_first, out_last, out_count, out_meta, out_error};
     end
 
+    // With the reader stalled after the first header, in_ready follows the
+    // words in use at the start of the cycle before, headers included. The
+    // header of the first frame is reserved at reset.
+    reg     capacity_watch = 0;
+    reg     capacity_started = 0;
+    reg     capacity_reserve = 0;
+    integer capacity_now = 0;
+    integer capacity_before = 0;
+    integer capacity_misses = 0;
+
+    always @(posedge wr_clk) begin
+        if (wr_rst || rd_rst) begin
+            capacity_now     = 1;
+            capacity_before  = 1;
+            capacity_reserve = 0;
+            capacity_started = 0;
+        end else begin
+            if (capacity_watch && !capacity_started) begin
+                capacity_now     = capacity_now - 1;
+                capacity_before  = capacity_before - 1;
+                capacity_started = 1;
+            end
+            if (capacity_watch && in_ready !== (!capacity_reserve && capacity_before < DEPTH - 2)) begin
+                capacity_misses = capacity_misses + 1;
+                if (capacity_misses < 4)
+                    $display("  %0s: in_ready %b with %0d words in use the cycle before", scenario, in_ready, capacity_before);
+            end
+            capacity_before  = capacity_now;
+            capacity_now     = capacity_now + (in_valid && in_ready) + capacity_reserve;
+            capacity_reserve = in_valid && in_ready && in_last;
+        end
+    end
+
     // Read cycles from a pop inside a frame until the next word is offered
     reg     lag_open = 0;
     integer lag = 0;
@@ -461,7 +513,7 @@ module frame_fifo_spec_bench #(
         input [63:0]     data;
         begin
             encode_data = data;
-            #0.01;
+            #1;
             dut.data_memory.memory[address] = {encode_check, data};
         end
     endtask
@@ -472,10 +524,10 @@ module frame_fifo_spec_bench #(
         input integer    last_address;
         input [3:0]      count;
         input [META-1:0] meta;
-        input [8*72-1:0] label;
+        input [8*100-1:0] label;
         begin
             decode_word = dut.data_memory.memory[address % DEPTH];
-            #0.01;
+            #1;
             if (!(!decode_single && !decode_double && decode_data[63:48] == PATTERN &&
                   decode_data[47:23+META] == 0 && decode_data[22+META:23] == meta &&
                   decode_data[22:13] == address % 1024 && decode_data[12:3] == last_address % 1024 &&
@@ -535,6 +587,7 @@ module frame_fifo_spec_bench #(
     integer ticks;
     integer used;
     integer wait_cycles;
+    integer low_cycles;
     integer frames_before;
     integer words_before;
     integer stale_tag;
@@ -569,7 +622,7 @@ module frame_fifo_spec_bench #(
         put_frame(3, 8, 1, 0, -1);
         wait_read(30);
         decode_word = dut.data_memory.memory[1];
-        #0.01;
+        #1;
         check(decode_word[63:0] == frame_word(1, 0) && !decode_single && !decode_double,
               "RAM word holds data in bits 63:0, check bits above");
         check_header(0, 5, 3, frame_meta(1), "first header at address 0 with last address, count, meta, pattern");
@@ -608,10 +661,14 @@ module frame_fifo_spec_bench #(
                     @(posedge rd_clk);
                     if (out_valid) valid_before_commit = 1;
                 end
-                while (!out_valid) @(posedge rd_clk);
+                wait_cycles = 0;
+                while (!out_valid && wait_cycles < 200) begin
+                    @(posedge rd_clk);
+                    wait_cycles = wait_cycles + 1;
+                end
                 decode_word = dut.data_memory.memory[0];
-                #0.01;
-                header_written = decode_data[63:48] == PATTERN && decode_data[12:3] == 30;
+                #1;
+                header_written = out_valid && decode_data[63:48] == PATTERN && decode_data[12:3] == 30;
             end
         join
         check(!valid_before_commit, "no word of a frame offered before its last word");
@@ -642,18 +699,20 @@ module frame_fifo_spec_bench #(
         put_frame(40, 6, 8, 0, -1);
         put_frame(41, 12, 8, 0, 7);
         put_frame(42, 3, 7, 0, -1);
-        in_abort <= 1'b1;
-        @(posedge wr_clk);
-        in_abort <= 1'b0;
+        in_abort = 1'b1;
+        @(negedge wr_clk);
         ready_seen = in_ready;
         @(posedge wr_clk);
+        #0.1;
+        in_abort = 1'b0;
+        @(negedge wr_clk);
         check(!ready_seen, "in_ready low in the reserve cycle that an abort falls in");
         check(in_ready, "an abort in a reserve cycle adds no reserve cycle");
         repeat (3) @(posedge wr_clk);
         put_frame(43, 2, 1, 0, 0);
-        @(posedge wr_clk);
+        @(negedge wr_clk);
         ready_seen = in_ready;
-        @(posedge wr_clk);
+        @(negedge wr_clk);
         check(!ready_seen, "in_ready low in the cycle after an abort between frames");
         check(in_ready, "in_ready high in the second cycle after an abort");
         put_frame(44, 2, 3, 0, -1);
@@ -700,14 +759,22 @@ module frame_fifo_spec_bench #(
             reset_both;
             sink_mode = SINK_STALL;
             frames = 600 / (length + 1) + 2;
+            capacity_misses = 0;
             fork
                 for (frame = 0; frame < frames; frame = frame + 1)
                     put_frame(100 + frame, length, 1 + frame % 8, 0, -1);
                 begin
                     wait_cycles = 0;
-                    while (wait_cycles < 60) begin
+                    while (words_accepted < 100 && wait_cycles < 4000) begin
                         @(posedge wr_clk);
-                        wait_cycles = in_ready ? 0 : wait_cycles + 1;
+                        wait_cycles = wait_cycles + 1;
+                    end
+                    capacity_watch = 1;
+                    low_cycles = 0;
+                    while (low_cycles < 60 && wait_cycles < 4000) begin
+                        @(negedge wr_clk);
+                        wait_cycles = wait_cycles + 1;
+                        low_cycles = in_ready ? 0 : low_cycles + 1;
                     end
                     used = words_accepted + frames_committed;
                     $display("frame_fifo_spec wr %0.1f ns flush %0d: %0d frames of %0d words and %0d words more fit, %0d words in use",
@@ -716,6 +783,8 @@ module frame_fifo_spec_bench #(
                     // One write in the lag and the header reserved after it can
                     // take the count from 510 to the full 512.
                     check(used >= 510 && used <= DEPTH, "in_ready falls at 510 words in use, lagging one write");
+                    check(capacity_misses == 0, "in_ready follows the words in use of the cycle before exactly");
+                    capacity_watch = 0;
                     sink_mode = SINK_READY;
                 end
             join
@@ -808,10 +877,10 @@ module frame_fifo_spec_bench #(
             check(lags <= 2 && widest <= 2, "frame read after a stall has two one-cycle gaps at most");
 
         // --------------------------------------------------------------------
-        // Half-rate consumer
+        // Consumer of at most one word in two cycles
         // --------------------------------------------------------------------
 
-        scenario = "half-rate consumer";
+        scenario = "slow consumer";
         reset_both;
         sink_mode = SINK_STALL;
         for (frame = 0; frame < 6; frame = frame + 1)
@@ -819,10 +888,10 @@ module frame_fifo_spec_bench #(
         lag_late = 0;
         lag_widest = 0;
         sink_mode = SINK_HALF;
-        wait_read(1200);
-        compare_frames("frames delivered to a half-rate consumer");
+        wait_read(2400);
+        compare_frames("frames delivered to a consumer of one word in two to four cycles");
         ticks = (take_cycle[take_total - 1] - take_cycle[0]) / 64 + 1;
-        $display("frame_fifo_spec wr %0.1f ns flush %0d: half-rate consumer, %0d late words, widest lag %0d, %0d scrub ticks",
+        $display("frame_fifo_spec wr %0.1f ns flush %0d: slow consumer, %0d late words, widest lag %0d, %0d scrub ticks",
                  2 * WR_HALF, FLUSH_ON_STALL, lag_late, lag_widest, ticks);
         if (FLUSH_ON_STALL) begin
             check(lag_late <= ticks, "next word in the cycle after each pop except after a scrub drop");
@@ -852,15 +921,22 @@ module frame_fifo_spec_bench #(
             put_frame(501, 30, 6, 0, -1);
             put_frame(502, 10, 4, 0, -1);
             wait_read(10);
-            bit_index = (round * 29 + 11) % 72;
+            // data bits in a field for the single errors, so an uncorrected
+            // header would fail its check
+            case (round)
+                0: bit_index = 37;
+                1: bit_index = 5;
+                2: bit_index = 15;
+                default: bit_index = 20;
+            endcase
             #0.1;
             case (round)
                 0: dut.data_memory.memory[40] = dut.data_memory.memory[40] ^ (72'd1 << bit_index);
                 1: dut.data_memory.memory[40] = dut.data_memory.memory[40] ^ (72'd1 << bit_index)
-                                                                     ^ (72'd1 << ((bit_index + 31) % 72));
+                                                                     ^ (72'd1 << (bit_index + 39));
                 2: dut.data_memory.memory[21] = dut.data_memory.memory[21] ^ (72'd1 << bit_index);
                 3: dut.data_memory.memory[21] = dut.data_memory.memory[21] ^ (72'd1 << bit_index)
-                                                                     ^ (72'd1 << ((bit_index + 31) % 72));
+                                                                     ^ (72'd1 << (bit_index + 30));
                 4: set_word(21, dut.data_memory.memory[21][63:0] ^ 64'h0001_0000_0000_0000);
                 5: set_word(21, dut.data_memory.memory[21][63:0] ^ 64'h0000_0000_0000_2000);
                 default: begin
@@ -929,20 +1005,10 @@ module frame_fifo_spec_bench #(
         reset_both;
         sink_mode = SINK_READY;
         put_frame(510, 3, 8, 0, -1);
-        in_valid <= 1'b1;
-        in_data  <= {PATTERN, 25'd0, 10'd5, 10'd6, 3'd2};
-        in_last  <= 1'b0;
-        in_count <= 4'd8;
-        in_meta  <= frame_meta(511);
-        @(posedge wr_clk);
-        while (!in_ready) @(posedge wr_clk);
-        in_data  <= frame_word(511, 1);
-        in_last  <= 1'b1;
-        in_count <= 4'd6;
-        @(posedge wr_clk);
-        while (!in_ready) @(posedge wr_clk);
-        in_valid <= 1'b0;
-        in_last  <= 1'b0;
+        special_index = 0;
+        special_word  = {PATTERN, 25'd0, 10'd5, 10'd6, 3'd2};
+        put_frame(511, 2, 6, 0, -1);
+        special_index = -1;
         wait_read(60);
         check(take_total == 5 && take_data[3] == {PATTERN, 25'd0, 10'd5, 10'd6, 3'd2} &&
               take_first[3] && !take_last[3] && take_last[4] && take_count[4] == 6 && take_meta[4] == frame_meta(511),
@@ -980,6 +1046,28 @@ module frame_fifo_spec_bench #(
         #0.1;
         dut.data_memory.memory[300] = dut.data_memory.memory[300] ^ (72'd1 << 9);
         dut.data_memory.memory[301] = dut.data_memory.memory[301] ^ (72'd5 << 60);
+
+        // The output stalls on the first word of a frame for more than a
+        // pass. Without FLUSH_ON_STALL the stall holds all but one scrub read.
+        scenario = "scrub through a stall";
+        reset_both;
+        sink_mode = SINK_STALL;
+        put_frame(520, 20, 8, 0, -1);
+        wait_read(20);
+        #0.1;
+        dut.data_memory.memory[300] = dut.data_memory.memory[300] ^ (72'd1 << 9);
+        wait_read(64 * DEPTH + 200);
+        $display("frame_fifo_spec wr %0.1f ns flush %0d: stalled output, %0d scrub passes, corrected %0d",
+                 2 * WR_HALF, FLUSH_ON_STALL, count_scrub_wrap, count_corrected);
+        if (FLUSH_ON_STALL)
+            check(count_scrub_wrap == 1 && count_corrected == 1, "scrub pass completes under a stalled output");
+        else
+            check(count_scrub_wrap == 0 && count_corrected == 0, "stalled output holds the scrub without FLUSH_ON_STALL");
+        #0.1;
+        dut.data_memory.memory[300] = dut.data_memory.memory[300] ^ (72'd1 << 9);
+        sink_mode = SINK_READY;
+        wait_read(100);
+        compare_frames("frame held through the scrub pass delivered");
 
         // --------------------------------------------------------------------
         // Reset of one side alone in mid-traffic
@@ -1024,8 +1112,9 @@ module frame_fifo_spec_bench #(
                     rd_rst = 0;
                     sink_mode = SINK_READY;
                     wait_cycles = 0;
+                    @(negedge wr_clk);
                     while (!in_ready && wait_cycles < 50) begin
-                        @(posedge wr_clk);
+                        @(negedge wr_clk);
                         wait_cycles = wait_cycles + 1;
                     end
                     $display("frame_fifo_spec wr %0.1f ns flush %0d: %0s, in_ready %0d write cycles after the reset",
