@@ -209,9 +209,7 @@ module frame_fifo_spec_bench #(
                     @(posedge wr_clk);
                     accept_time = $realtime;
                     #0.1;
-                    if (wr_rst) begin
-                        if (index > 0) frame_cut = 1;
-                    end else if (accepted) begin
+                    if (accepted) begin
                         if (reset_epoch != epoch) begin
                             start = index;
                             epoch = reset_epoch;
@@ -225,6 +223,8 @@ module frame_fifo_spec_bench #(
                         if (waited >= write_limit)
                             frame_cut = 1;
                     end
+                    if (wr_rst && index > 0)
+                        frame_cut = 1;
                 end
             end
             in_valid = 1'b0;
@@ -394,7 +394,7 @@ module frame_fifo_spec_bench #(
 
     // A word offered and not taken stays unchanged until it is taken.
     reg         held_before = 0;
-    reg [93:0]  held_outputs = 0;
+    reg [90:0]  held_outputs = 0;
     integer     hold_cycles = 0;
     integer     hold_changes = 0;
 
@@ -1160,9 +1160,11 @@ module frame_fifo_spec_bench #(
             repeat (4) @(posedge wr_clk);
             repeat (4) @(posedge rd_clk);
             take_total = 0;
+            // two words, so a word taken during the reset would cut the frame
             fork
-                put_frame(701, 1, 3, 0, -1);
+                put_frame(701, 2, 3, 0, -1);
                 begin
+                    repeat (2) @(posedge wr_clk);
                     #0.9;
                     wr_rst = 0;
                     rd_rst = 0;
