@@ -116,7 +116,8 @@ below names the run record or commit it comes from.
 | Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's decoded head descriptor stays exposed until the next gap in its read pipeline, and an upset in its single buffer count can skew the released pointer by up to four words; the new decoded-word register and stage bits of the frame FIFO were not included in an upset campaign. In the SDRAM controller the per-port counts of owed reads, the sequencer's own copies of the port of a read in progress (`transfer_port`, `frame_port`, the tag pipe) and the request toggle of the crossing are unprotected, so one upset can send a frame to another port, duplicate a read or make the recovery send an error word that was not asked for. An upset in `header_length` of the port datapath between the descriptor fetch and header word 2 changes the payload word count as well as the header. The frame FIFO's descriptor queue (`async_fifo`) keeps its write and read pointers in single flip-flops, so one upset can create or lose a descriptor (found by reading the RTL). An upset in the port datapath's `buffer_slots` that makes two buffers hold one slot makes the lookup match both, and the wrong data leaves with good framing. The frame FIFO's read-ahead flags (`memory_data`, `stage_data`) are single flip-flops that set the read-ahead address, so an upset can repeat or skip one word of a frame without an ECC event, as the stage bits before them could; the stalling read pipeline was not included in an upset campaign |
 | SDRAM read recovery | A read frame lost on the SDRAM read side, or a request with bad parity, is answered with one error word once the channel's read side has been quiet for 128 core cycles (Specification, Section 3.7), so a steady stream of reads by other ports delays the answer without a fixed bound. The margin of the plain 7-bit quiet counter against an upset rests on the unit testbench, in which the other conditions never held for more than 6 cycles in a row. A spurious `frame_done` or `active` in a frame FIFO can jam the read buffer until a reset (found by reading the RTL, not simulated) |
 | Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its descriptor width limit of 41 bits is not checked at elaboration. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine. The specification bench measures the probe interval only at 64 units with the scrub tick held high. It catches an interval compare one unit long or short and a register of 0 taken as 32 units or more, but cannot tell 0 from a count below about 24 units, and it relies on the reading that a connection's first scrub slot in an interval sends its PROBE, which Specification, Section 4.9 does not state. The bench's PROBE gap record is not reset when a connection is reopened. The port datapath loads header word 1 from the descriptor decoder one or more cycles after the fetch, which is timed as a single cycle and is correct only because the descriptor address holds; no assertion checks it |
-| Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset. The port datapath bench runs seeds 0 and 15 in the unit stage, and seeds 0 to 64 passed on the RTL of commit 5f5af5e (runs/planted-faults.md, Section 5). Its check of the packet after a reset in mid-traffic is seen to fail only on a planted fault that fails most of the bench, and its early-retransmission phase holds the SDRAM copy, so a retransmission queued while the copy runs and read from SDRAM after it ends is checked only by the read-request check. The datapath bench was not run under Verilator. |
+| Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset. The port datapath bench runs seeds 0 and 15 in the unit stage, and seeds 0 to 64 passed on the RTL of commit 5f5af5e (runs/planted-faults.md, Section 5). Its check of the packet after a reset in mid-traffic is seen to fail only on a planted fault that fails most of the bench, and its early-retransmission phase holds the SDRAM copy, so a retransmission queued while the copy runs and read from SDRAM after it ends is checked only by the read-request check. The datapath bench was not run under Verilator. The specification bench of the frame FIFO missed 2 of 44 faults planted by hand, one equivalent and one that lengthens a lag within the bound of Specification, Section 2.2, and its bound for in_ready after a reset is its own, because the specification gives none (runs/planted-faults.md, Section 6). |
+| Frame FIFO after a read reset alone | The source on the write side is not told of the reset, so the words of its frame accepted after the reset are committed as a frame of their own with the metadata of the whole frame. After a core reset alone the link FIFO can thus deliver a frame shorter than its payload length. Specification, Sections 3.2 and 5.3 do not say how the packet builder treats it, and no test covers the builder's side (runs/planted-faults.md, Section 6) |
 | Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run. The SDRAM write buffer's scrub pass under stalls rests on the sequencer's alternation of reads and writes (about 1.5 ms per pass, an estimate), which no test checks |
 
 The known misses that CI runs and reports without failing are listed in

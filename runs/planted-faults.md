@@ -69,3 +69,83 @@ Two faults were planted by hand in a copy of the RTL and run with `tests/run_uni
 Seed 15 gave the same failures. No single-line fault was found that loses only the packet after a reset in mid-traffic, because every reset value of the datapath also sets its state after power-up, so the second fault fails most checks of the bench.
 
 `tests/run_unit.sh` now runs the bench once per seed listed in the unit's seeds file (or in `UNIT_SEEDS`), and each run must pass and show its seed. The port datapath runs seeds 0 and 15, in 12.6 s instead of 7.5 s. The bench was not run under Verilator, which the unit stage does not use for it.
+
+## 6. Specification bench of the frame FIFO
+
+A second frame FIFO bench (`frame_fifo_spec_bench.v` in tests/unit/common_fifo) was written from Specification, Sections 2.2, 5.2 to 5.4, 6.2 and 6.3 and the FIFO's port list, without the body of the RTL. It checks the header fields in the RAM, the commit rule, drops and aborts, in_ready in reserve cycles and at capacity, the first-word and frame-gap bounds, FLUSH_ON_STALL, bad headers with their strobes, one scrub pass, and resets of either side alone. Its only internal reference is the RAM array, which it reads for the header fields and writes for error injection. Three instances run in the unit: 90 MHz writes to 125 MHz reads, 100 MHz to 90 MHz (the link FIFO), and 90 MHz to 100 MHz with FLUSH_ON_STALL cleared (the SDRAM write buffer). With the first bench the unit passed 1892 checks, 362 of them new, under Icarus and under Verilator on the RTL of 003552b (bench of commit 1b2656b). No check failed on the RTL. The unit took 44 s under Icarus instead of 30 s.
+
+The following table gives the measured figures against the bounds of Section 2.2.
+
+| Figure                                              | 90 to 125 MHz     | 100 to 90 MHz     | 90 to 100 MHz, no flush |
+|-----------------------------------------------------|-------------------|-------------------|-------------------------|
+| first word after the last word, idle handshake      | 78.8 of 83.1 ns   | 99.8 of 110.0 ns  | 97.5 of 101.1 ns        |
+| first word after the last word, busy handshake      | 97.9 of 140.4 ns  | 139.9 of 173.3 ns | 120.8 of 164.4 ns       |
+| read cycles between frames, widest                  | 4                 | 4                 | 4                       |
+| gaps inside frames at full rate                     | 0                 | 0                 | 0                       |
+| late words, one word in two to four cycles          | 5, widest lag 2   | 5, widest lag 2   | 0                       |
+| write cycles to in_ready after a reset of one side  | 1 to 2            | 1 to 2            | 2                       |
+
+With the reader stalled after the first header, the following frames fit before in_ready stays low. The count of words in use includes the headers and the reserved header word, less the first header, which the reader has released. It reaches the full 512 words when the write in the lag of in_ready is a last word and the reserve cycle after it takes one more word, as Section 2.2 allows.
+
+| Frame length (words) | Frames  | Words of the next frame | Words in use |
+|----------------------|---------|-------------------------|--------------|
+| 1                    | 256     | 0                       | 512          |
+| 2                    | 170     | 1                       | 511          |
+| 7                    | 64      | 0                       | 512          |
+| 8                    | 56      | 7                       | 511          |
+| 63                   | 8       | 0                       | 512          |
+| 128                  | 3       | 124                     | 511          |
+| 200                  | 2       | 109                     | 511          |
+
+Forty-four faults were planted by hand, one at a time, in a copy of rtl/common outside the repository, and the three instances were run on each. Forty-two were caught, and each of the bench's 74 distinct checks failed on at least one fault. The following table gives the faults and the number of distinct checks that failed.
+
+| Fault                                                         | Checks failed | Among them |
+|---------------------------------------------------------------|---------------|------------|
+| header pattern 0x5AC2                                         | 9  | header fields in the RAM, header in the RAM at the first word |
+| byte count 8 stored as 1                                      | 19 | count 8 stored as 0 |
+| header's own address without its lap bit                      | 6  | header after the lap carries its lap bit |
+| data and check bits swapped in the RAM word                   | 50 | RAM word layout |
+| first header word not reserved at reset                      | 39 | first header at address 0 |
+| committed pointer sent at every write, header check off       | 24 | no word offered before the last word |
+| in_drop ignored                                               | 2  | dropped frames leave no trace |
+| abort does not rewind                                         | 3  | aborted frames leave no trace |
+| abort in a reserve cycle reserves again                       | 2  | an abort in a reserve cycle adds no reserve cycle |
+| in_ready high when an abort falls in a reserve cycle          | 2  | in_ready low in the reserve cycle of an abort |
+| abort between frames reserves nothing                         | 5  | in_ready low after an abort between frames |
+| abort in a reserve cycle keeps the frame start                | 3  | frames kept by an abort in a reserve cycle |
+| in_ready low a second cycle after an abort                    | 1  | an abort in a reserve cycle adds no reserve cycle |
+| two reserve cycles per frame                                  | 4  | in_ready high in the second cycle after an abort |
+| in_ready high in reserve cycles                               | 33 | in_ready low in every reserve cycle |
+| in_ready falls at 509 words                                   | 1  | in_ready follows the words in use exactly |
+| in_ready falls at 512 words                                   | 3  | in_ready falls at 510 words |
+| third flop on the commit toggle                               | 1  | first word within one write and nine read cycles |
+| committed value not re-sent after an acknowledge              | 6  | first word behind a busy handshake |
+| check cycle two cycles long                                   | 26 | frames at most four read cycles apart |
+| RAM read at most every second cycle                           | 10 | one word per read cycle inside frames |
+| read-ahead flushed on every stall                             | 20 | next word in the cycle after each pop |
+| flush regardless of FLUSH_ON_STALL                            | 2  | stalled output holds the scrub |
+| dropped words re-read four cycles late                        | 2  | lag of three read cycles at most |
+| no correction on the output                                   | 3  | single data error corrected |
+| header taken without correction                               | 2  | single header error corrected |
+| ecc_corrected for scrub words only                            | 2  | single data error counted once |
+| ecc_corrected for stream words only                           | 2  | scrub word counted once per pass |
+| ecc_uncorrectable for scrub words only                        | 2  | double data error counted once |
+| double error ends the frame                                   | 1  | double data error keeps the framing |
+| search compares the address one word on                       | 3  | next frame found by its header |
+| pointer_error at every try of the search                      | 3  | the search raises no pointer_error |
+| header check without the own address                          | 3  | pattern words never taken as headers |
+| data word with the pattern ends the frame                     | 1  | header-like data passes as data |
+| data word with the pattern raises pointer_error               | 1  | header-like data raises no pointer_error |
+| scrub tick of 65 cycles                                       | 2  | scrub pass in 512 ticks of 64 |
+| scrub writes the corrected word back                          | 3  | scrub never writes back |
+| in_ready not held low in reset                                | 6  | word offered through the reset, neither side ready in reset |
+| in_ready 15 write cycles late after a reset                   | 2  | in_ready within four write and three read cycles |
+| read side not reset by the write reset                        | 7  | first word after the reset starts a frame |
+| write side not reset by the read reset                        | 5  | no word from before the reset after it |
+| output word loaded while held                                 | 15 | word offered stays unchanged until taken |
+| a dropped frame's header written and committed                | 0  | equivalent |
+| dropped words re-read one cycle late                          | 0  | within the bound |
+
+The first of the two faults that were not caught writes the header of a dropped frame into its own reserved word and sends the committed pointer again with the value it already had, so nothing changes at the ports. The second lengthens the lag after a scrub drop from two to three read cycles, which Section 2.2 allows. The bound of four write and three read cycles for in_ready after a reset is the bench's own, taken from the two-flop synchronizers of Section 5.2, because Section 2.2 says only that in_ready rises as the reset ends.
+
+After a reset of the read side alone the source on the write side goes on with its frame, because nothing tells it of the reset. The FIFO then commits the words accepted after the reset as a frame of their own, with out_first on the first of them and the metadata of the whole frame. The bench expects exactly that, and the RTL does it. Sections 3.2 and 5.3 do not say what happens to such a tail after a core reset alone, where the link FIFO's metadata gives a payload length longer than the frame that arrives.
