@@ -372,7 +372,6 @@ module frame_fifo_spec_bench #(
     reg     reserve_due = 0;
     integer reserve_cycles = 0;
     integer reserve_ready = 0;
-    integer abort_reserve_cycles = 0;
 
     always @(posedge wr_clk) begin
         if (wr_rst || rd_rst)
@@ -386,8 +385,6 @@ module frame_fifo_spec_bench #(
                         $display("  %0s: in_ready high in a reserve cycle", scenario);
                 end
             end
-            if (in_abort && reserve_due)
-                abort_reserve_cycles = abort_reserve_cycles + 1;
             reserve_due = (in_valid && in_ready && in_last) || (in_abort && !reserve_due);
         end
     end
@@ -953,7 +950,7 @@ module frame_fifo_spec_bench #(
                      count_pointer_error);
 
             // a lost frame is taken out of the expected list
-            if (round == 3 || round >= 4) begin
+            if (round >= 3) begin
                 expect_tag[1]   = expect_tag[2];
                 expect_words[1] = expect_words[2];
                 expect_count[1] = expect_count[2];
