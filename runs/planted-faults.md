@@ -72,7 +72,7 @@ Seed 15 gave the same failures. No single-line fault was found that loses only t
 
 ## 6. Specification bench of the frame FIFO
 
-A second frame FIFO bench (`frame_fifo_spec_bench.v` in tests/unit/common_fifo) was written from Specification, Sections 2.2, 5.2 to 5.4, 6.2 and 6.3 and the FIFO's port list, without the body of the RTL. It checks the header fields in the RAM, the commit rule, drops and aborts, in_ready in reserve cycles and at capacity, the first-word and frame-gap bounds, FLUSH_ON_STALL, bad headers with their strobes, one scrub pass, and resets of either side alone. Its only internal reference is the RAM array, which it reads for the header fields and writes for error injection. Three instances run in the unit: 90 MHz writes to 125 MHz reads, 100 MHz to 90 MHz (the link FIFO), and 90 MHz to 100 MHz with FLUSH_ON_STALL cleared (the SDRAM write buffer). With the first bench the unit passed 1892 checks, 362 of them new, under Icarus and under Verilator on the RTL of 003552b (bench of commit 1b2656b). No check failed on the RTL. The unit took 44 s under Icarus instead of 30 s.
+A second frame FIFO bench (`frame_fifo_spec_bench.v` in tests/unit/common_fifo) was written from Specification, Sections 2.2, 5.2 to 5.4, 6.2 and 6.3 and the FIFO's port list, without the body of the RTL. It checks the header fields in the RAM, the commit rule, drops and aborts, in_ready in reserve cycles and at capacity, the first-word and frame-gap bounds, FLUSH_ON_STALL, bad headers with their strobes, one scrub pass, and resets of either side alone. Its only internal reference is the RAM array, which it reads for the header fields and writes for error injection. Three instances run in the unit: 90 MHz writes to 125 MHz reads, 100 MHz to 90 MHz (the link FIFO), and 90 MHz to 100 MHz with FLUSH_ON_STALL cleared (the SDRAM write buffer). With the first bench the unit passed 1892 checks, 362 of them new, under Icarus and under Verilator on the RTL of 003552b with the bench of commit 1b2656b, and again with that of 8a3c9c7, which gave the same counts and the same planted-fault results. No check failed on the RTL. The unit took 44 s under Icarus instead of 30 s.
 
 The following table gives the measured figures against the bounds of Section 2.2.
 
