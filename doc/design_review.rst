@@ -242,17 +242,17 @@ DR-31  In the SDRAM read buffer frame E of port   high      A header search, and
        of F, and with the ports draining at
        their wire rate the pushes pass 512
        words, since ``in_ready`` is not used.
-DR-32  The committed pointer is not among the     high      The held value, the read side's copy and   to be covered. tests/unit/common_fifo should
-       five triplicated pointers. In an empty               both toggles of the handshake are          upset each bit of the read side's copy, of the
-       link FIFO at address 100, an upset of bit            triplicated with voted feedback like the   held value and of each toggle, on an empty FIFO
-       8 of the read side's copy makes it 356.              other five pointers.                       and under traffic, and check that every later
-       The read side fails the stale header at                                                         frame is delivered.
-       100, searches the stale words up to 355
-       and finds none, because each carries the
-       other lap bit. The released pointer then
-       lies 246 words ahead of the write
-       pointer, so the write side sees 778 words
-       in use and holds ``in_ready`` low. No
+DR-32  The committed pointer is not among the     high      The held value with its pending flag and   tests/unit/common_fifo, handshake upsets: each
+       five triplicated pointers. In an empty               the request toggle, and the read side's    bit of the held value, the read side's copy and
+       link FIFO at address 100, an upset of bit            copy, its count of unread words, the flag  count and each toggle and synchronizer stage, on
+       8 of the read side's copy makes it 356.              of the word that left and the acknowledge  an empty FIFO and while a commit crosses, with
+       The read side fails the stale header at              toggle, are triplicated with voted         no frame lost (passes; on commit 1d753a0 frames
+       100, searches the stale words up to 355              feedback like the other five pointers.     were lost for 18 of these bits). released_seen
+       and finds none, because each carries the             Each toggle crosses through three voted    upsets on a full FIFO (pass, as before the fix).
+       other lap bit. The released pointer then             synchronizers. The released pointer is
+       lies 246 words ahead of the write                    reloaded from the read pointer in every
+       pointer, so the write side sees 778 words            cycle and stays single (Specification,
+       in use and holds ``in_ready`` low. No                Section 2.2).
        frame commits, the value is never sent
        again, and the link drops every frame
        until a reset. An upset of the held value

@@ -205,6 +205,14 @@ sent at the commit if the handshake is idle, and otherwise as soon as the
 previous value has been acknowledged, which takes up to three read and three
 write cycles.
 
+The handshake state is triplicated with voted feedback like the pointers
+below, because a single upset in it could stop the FIFO until a reset. On the
+write side this is the held value, the flag of a value waiting to be sent and
+the request toggle. On the read side it is the read side's copy of the
+committed pointer, the count of committed words not yet read, the flag of a
+word that left in the last cycle and the acknowledge toggle. Each toggle is
+sampled by three separate two-flop synchronizers whose outputs are voted.
+
 The read side reads the RAM in address order up to the committed pointer,
 as one stream of header and data words. A read word passes the RAM output
 register, the pipeline register and the decoder into the output register,
@@ -250,6 +258,13 @@ A data word is released to the write side when it leaves the output
 register and a header after its check cycle, so the released pointer is the
 read pointer less one while the output register is full or in a check
 cycle. It crosses in Gray code and moves by at most one word per read cycle.
+The released pointer is not triplicated, because every stage of it (the Gray
+value, both synchronizer stages and the write side's binary copy) is loaded
+again in every cycle from the triplicated read pointer. An upset there is
+wrong for one cycle in each later stage. If it lowers the count of words in
+use while the FIFO is full, at most one extra word is written, and it falls
+into a word that has already been released. If it raises the count,
+``in_ready`` is low for a few cycles.
 
 While the output is stalled, the decoder is held on the word in the pipeline
 register. A scrub read that falls due then takes the place of the word in

@@ -4,6 +4,7 @@ rtl/common/vote3.v
 rtl/common/tmr_register_copy.v
 rtl/common/tmr_register.v
 rtl/common/sync_bit.v
+rtl/common/sync_vote.v
 rtl/common/reset_sync.v
 rtl/common/sync_pulse.v
 rtl/common/sync_bus.v

@@ -205,32 +205,28 @@ module frame_fifo_async #(
     // at a commit, so it crosses by a toggle handshake with a held value
     // instead of in Gray code. A new value leaves as soon as the previous
     // one has been acknowledged.
-    reg                 commit_request;
-    reg                 commit_pending;
-    reg  [ADDR_WIDTH:0] commit_held;
-    reg                 commit_acknowledge;
-    (* async_reg = "true" *) reg commit_acknowledge_meta;
-    (* async_reg = "true" *) reg commit_acknowledge_sync;
+    //
+    // The handshake state is triplicated like the pointers, because one
+    // upset there can stop the FIFO for good. Each side samples the voted
+    // toggle of the other through three separate synchronizers.
+    wire                commit_request;
+    wire                commit_pending;
+    wire [ADDR_WIDTH:0] commit_held;
+    wire                commit_acknowledge;
+    wire                commit_acknowledge_sync;
 
     wire commit_free = commit_request == commit_acknowledge_sync;
     wire publish     = commit_free && (header_due || commit_pending);
 
-    always @(posedge wr_clk or posedge wr_side_rst)
-        if (wr_side_rst) begin
-            commit_request          <= 1'b0;
-            commit_pending          <= 1'b0;
-            commit_held             <= 0;
-            commit_acknowledge_meta <= 1'b0;
-            commit_acknowledge_sync <= 1'b0;
-        end else begin
-            commit_acknowledge_meta <= commit_acknowledge;
-            commit_acknowledge_sync <= commit_acknowledge_meta;
-            commit_pending          <= (header_due || commit_pending) && !commit_free;
-            if (publish) begin
-                commit_request <= !commit_request;
-                commit_held    <= frame_start_next;
-            end
-        end
+    tmr_register #(.WIDTH(ADDR_WIDTH + 3)) commit_register (
+        .clk (wr_clk),
+        .rst (wr_side_rst),
+        .d   ({commit_request ^ publish, (header_due || commit_pending) && !commit_free,
+               publish ? frame_start_next : commit_held}),
+        .q   ({commit_request, commit_pending, commit_held}));
+
+    sync_vote acknowledge_sync (
+        .clk (wr_clk), .rst (wr_side_rst), .d (commit_acknowledge), .q (commit_acknowledge_sync));
 
     // ------------------------------------------------------------------------
     // Read side
@@ -253,11 +249,10 @@ module frame_fifo_async #(
     reg  [ADDR_WIDTH:0] read_pointer_next;
     reg  [ADDR_WIDTH+1:0] frame_next;
 
-    (* async_reg = "true" *) reg commit_request_meta;
-    (* async_reg = "true" *) reg commit_request_sync;
-    reg  [ADDR_WIDTH:0] committed;
-    reg  [ADDR_WIDTH:0] unread;
-    reg                 left;
+    wire                commit_request_sync;
+    wire [ADDR_WIDTH:0] committed;
+    wire [ADDR_WIDTH:0] unread;
+    wire                left;
 
     reg                  first_pending;
     reg                  frame_bad;
@@ -386,17 +381,21 @@ module frame_fifo_async #(
     tmr_register #(.WIDTH(ADDR_WIDTH + 2)) frame_end_register (
         .clk (rd_clk), .rst (rd_side_rst), .d (frame_next), .q ({active, frame_end}));
 
+    // committed pointer
+    sync_vote request_sync (
+        .clk (rd_clk), .rst (rd_side_rst), .d (commit_request), .q (commit_request_sync));
+
+    tmr_register #(.WIDTH(2 * ADDR_WIDTH + 4)) committed_register (
+        .clk (rd_clk),
+        .rst (rd_side_rst),
+        .d   ({commit_request_sync, leave, committed_next, committed_next - read_pointer}),
+        .q   ({commit_acknowledge, left, committed, unread}));
+
     // A header word is released after its check cycle, in which the output
     // register is always empty, so the released pointer moves by at most
     // one word per cycle.
     always @(posedge rd_clk or posedge rd_side_rst)
         if (rd_side_rst) begin
-            commit_request_meta <= 1'b0;
-            commit_request_sync <= 1'b0;
-            commit_acknowledge  <= 1'b0;
-            committed           <= 0;
-            unread              <= 0;
-            left                <= 1'b0;
             first_pending       <= 1'b0;
             frame_bad           <= 1'b0;
             hunting             <= 1'b0;
@@ -427,14 +426,6 @@ module frame_fifo_async #(
             ecc_corrected     <= returned && word_single;
             ecc_uncorrectable <= returned && word_double;
             scrub_wrap        <= 1'b0;
-
-            // committed pointer
-            commit_request_meta <= commit_request;
-            commit_request_sync <= commit_request_meta;
-            commit_acknowledge  <= commit_request_sync;
-            committed           <= committed_next;
-            unread              <= committed_next - read_pointer;
-            left                <= leave;
 
             // After a bad header every following word is tried as a header
             // until one carries the pattern and its own address.

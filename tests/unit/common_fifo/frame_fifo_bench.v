@@ -643,6 +643,106 @@ module frame_fifo_bench #(
         end
     endtask
 
+    // flip one bit of the committed-pointer handshake in copy a
+    task handshake_flip;
+        input integer target;
+        input integer bit_index;
+        begin
+            case (target)
+                0: dut.commit_register.register_a.q = dut.commit_register.register_a.q ^ (12'd1 << bit_index);
+                1: dut.committed_register.register_a.q = dut.committed_register.register_a.q ^ (22'd1 << bit_index);
+                2: dut.request_sync.sync_a.q = dut.request_sync.sync_a.q ^ (2'd1 << bit_index);
+                3: dut.acknowledge_sync.sync_a.q = dut.acknowledge_sync.sync_a.q ^ (2'd1 << bit_index);
+            endcase
+        end
+    endtask
+
+    // Handshake registers and their bits: the held value with the pending
+    // flag and the request toggle, the read side's copy and remaining count
+    // with the acknowledge toggle, and both synchronizers.
+    function integer handshake_bits;
+        input integer target;
+        case (target)
+            0: handshake_bits = 12;
+            1: handshake_bits = 22;
+            default: handshake_bits = 2;
+        endcase
+    endfunction
+
+    // One handshake upset on an empty FIFO or while a commit crosses, then
+    // twelve more frames. No frame may be lost or flagged.
+    task handshake_upset;
+        input integer target;
+        input integer bit_index;
+        input         empty;
+        integer       waited;
+        begin
+            $sformat(scenario, "handshake %0d bit %0d %0s", target, bit_index, empty ? "empty" : "crossing");
+            reset_fifo(3, 0);
+            clear_counts;
+            source_idle_percent = 20;
+            sink_idle_percent   = 20;
+            drop_percent        = 0;
+            abort_percent       = 0;
+            start_traffic(6, 4, 24);
+            waited = 0;
+            if (empty) begin
+                drain(2000);
+                repeat (20) @(posedge rd_clk);
+            end else begin
+                repeat (60) @(posedge wr_clk);
+                source_frames = 20;
+                while (dut.commit_request == dut.commit_acknowledge_sync && waited < 5000) begin
+                    @(posedge wr_clk);
+                    waited = waited + 1;
+                end
+            end
+            if (target == 0 || target == 3)
+                @(posedge wr_clk);
+            else
+                @(posedge rd_clk);
+            #1;
+            handshake_flip(target, bit_index);
+            source_frames = source_frames + 12;
+            drain(4000);
+            check(waited < 5000, "handshake crossing reached");
+            traffic_checks;
+            check(tolerated_lost == 0 && count_pointer_error == 0, "handshake upset masked");
+        end
+    endtask
+
+    // A released pointer upset on the write side lasts one cycle and can
+    // let at most one extra word into a full FIFO, which the two reserve
+    // words take.
+    task released_upset;
+        input integer bit_index;
+        integer       waited;
+        begin
+            $sformat(scenario, "released_seen bit %0d full", bit_index);
+            reset_fifo(3, 0);
+            clear_counts;
+            source_idle_percent = 0;
+            drop_percent        = 0;
+            abort_percent       = 0;
+            start_traffic(60, 20, 40);
+            sink_on = 0;
+            waited = 0;
+            while (in_ready && waited < 5000) begin
+                @(posedge wr_clk);
+                waited = waited + 1;
+            end
+            repeat (10) @(posedge wr_clk);
+            #1;
+            dut.released_seen = dut.released_seen ^ (10'd1 << bit_index);
+            repeat (10) @(posedge wr_clk);
+            sink_on = 1;
+            drain(8000);
+            check(waited < 5000, "FIFO filled");
+            traffic_checks;
+            check(count_pointer_error == 0, "released pointer upset masked");
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -1005,6 +1105,19 @@ module frame_fifo_bench #(
             pointer_upset(target, 9, 0);
             pointer_upset(target, 9, 1);
         end
+
+        // --------------------------------------------------------------------
+        // Committed-pointer handshake and released pointer upsets
+        // --------------------------------------------------------------------
+
+        for (target = 0; target < 4; target = target + 1)
+            for (round = 0; round < handshake_bits(target); round = round + 1) begin
+                handshake_upset(target, round, 1);
+                handshake_upset(target, round, 0);
+            end
+        for (round = 0; round < 10; round = round + 1)
+            released_upset(round);
+        sink_on = 1;
 
         // --------------------------------------------------------------------
         // Long random traffic across pointer laps
