@@ -273,21 +273,21 @@ DR-33  The metadata and byte count in the frame   medium    The frame registers 
        flipped slot bit writes a packet over
        another live slot, and the read of that
        slot then resets an unrelated connection.
-DR-34  The interface promises that a read         high      A read request crosses only when the       to be covered. tests/unit/sdram_controller
-       accepted after the last word of a write              write buffer has no commit pending or      should request a read of a slot one core cycle
-       to one slot returns the written data. The            unacknowledged, and the sequencer serves   after the last word of its write, with the
-       write commits one core cycle after its               every write that it sees when a read       handshake busy with the frame before, and check
-       last word, and while the handshake still             arrives before that read.                  the data.
-       carries the value of the frame before, it
-       waits up to three sdram and three core
-       cycles and then crosses in about three
-       sdram cycles. A read request on an idle
-       handshake arrives in about three sdram
-       cycles. With all 16 buffers taken, the
-       datapath frees the buffer of slot 12 at
-       the last word of its copy, the release at
-       the head of the queue finds no buffer and
-       asks for a read, and the idle sequencer
+DR-34  The interface promises that a read         high      The failing case cannot occur as built.    tests/unit/sdram_controller, read right after a
+       accepted after the last word of a write              Each read request carries the count of     write behind another frame, read waits for a
+       to one slot returns the written data. The            write frames accepted before it, and the   write behind a header search, and the monitor
+       write commits one core cycle after its               sequencer starts it only after as many     that no read overtook an earlier write of its
+       last word, and while the handshake still             write frames have started. The datapath    slot (pass; on commit 1d753a0 the read behind a
+       carries the value of the frame before, it            counts a copy finished at the edge at      header search overtook its write).
+       waits up to three sdram and three core               which the controller counts its frame, so
+       cycles and then crosses in about three               the read of slot 12 waits for that write.
+       sdram cycles. A read request on an idle              A request was let through after 64 sdram
+       handshake arrives in about three sdram               cycles with no word presented, which a
+       cycles. With all 16 buffers taken, the               header search after a double error
+       datapath frees the buffer of slot 12 at              outlasts (262 cycles), so the wait now
+       the last word of its copy, the release at            counts only while the write buffer holds
+       the head of the queue finds no buffer and            no committed word (Specification, Section
+       asks for a read, and the idle sequencer              3.7).
        reads slot 12 before it sees the write.
        The old packet fails the header check and
        the connection is reset.

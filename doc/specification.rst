@@ -258,6 +258,9 @@ A data word is released to the write side when it leaves the output
 register and a header after its check cycle, so the released pointer is the
 read pointer less one while the output register is full or in a check
 cycle. It crosses in Gray code and moves by at most one word per read cycle.
+``out_pending`` is high while the read side holds a committed word that has
+not been taken, which includes headers in their check and words passed over
+by a header search.
 The released pointer is not triplicated, because every stage of it (the Gray
 value, both synchronizer stages and the write side's binary copy) is loaded
 again in every cycle from the triplicated read pointer. An upset there is
@@ -829,6 +832,21 @@ the read buffer (512 words each, SECDED, ``core`` to ``sdram`` and back) take
 4 EBRs. Refresh is issued at the assumed interval, and the initialization
 sequence (200 us wait, precharge all, 8 auto refresh, mode register) runs
 after every ``sdram`` reset.
+
+A read is kept behind every write accepted before it in the following way.
+The ``core`` side counts the write frames whose last word the write buffer
+has accepted, and each read request carries that count. The sequencer counts
+the write frames it starts and starts a read only when its own count has
+reached the request's. The port datapath counts its copy of a packet as
+finished at the same edge at which the controller counts the frame, so a
+request for that slot, which can follow three ``core`` cycles later when the
+buffer is evicted at once, always carries the frame in its count. The commit
+of the frame may still be waiting on the write buffer's handshake, and the
+read then waits until the frame has started. A write frame lost to an upset
+is never started, so a request that has waited 64 ``sdram`` cycles while the
+write buffer presents no word and holds no committed word is let through. A
+header search after a double error in the write buffer holds committed words
+for up to 262 cycles, and the read waits for it.
 
 Read requests wait in a four-entry queue in the ``core`` domain and cross
 one at a time, and the next crosses when the sequencer's taken toggle has

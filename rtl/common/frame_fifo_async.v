@@ -30,6 +30,7 @@ module frame_fifo_async #(
     output wire [3:0]            out_count,
     output wire [META_WIDTH-1:0] out_meta,
     output wire                  out_error,
+    output wire                  out_pending,
     output reg                   pointer_error,
     output reg                   ecc_corrected,
     output reg                   ecc_uncorrectable,
@@ -481,5 +482,8 @@ module frame_fifo_async #(
     assign out_error = output_bad | output_double;
     assign out_count = (out_last && frame_tail != 0) ? {1'b0, frame_tail} : 4'd8;
     assign out_meta  = frame_meta;
+
+    // committed words not yet taken, headers and searched words included
+    assign out_pending = output_full || unread != 0;
 
 endmodule

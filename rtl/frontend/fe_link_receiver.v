@@ -254,6 +254,7 @@ module fe_link_receiver #(
         .out_count         (frame_count),
         .out_meta          (out_meta),
         .out_error         (frame_error),
+        .out_pending       (),
         .pointer_error     (read_pointer_error),
         .ecc_corrected     (ev_ecc_corrected),
         .ecc_uncorrectable (ev_ecc_uncorrectable),

@@ -187,6 +187,7 @@ module sdram_controller #(
     wire        write_out_first;
     wire        write_out_last;
     wire        write_out_error;
+    wire        write_out_pending;
     wire [21:0] write_out_meta;
     wire        write_buffer_corrected;
     wire        write_buffer_uncorrectable;
@@ -222,6 +223,7 @@ module sdram_controller #(
         .out_count         (),
         .out_meta          (write_out_meta),
         .out_error         (write_out_error),
+        .out_pending       (write_out_pending),
         .pointer_error     (write_buffer_pointer_error),
         .ecc_corrected     (write_buffer_corrected),
         .ecc_uncorrectable (write_buffer_uncorrectable),
@@ -518,6 +520,7 @@ module sdram_controller #(
         .write_port          (write_out_meta[21:20]),
         .write_slot          (write_out_meta[19:9]),
         .write_poison_index  (write_out_meta[8:0]),
+        .write_pending       (write_out_pending),
         .write_pop           (write_out_pop),
         .request_valid       (request_valid),
         .request_port        (request_port),
@@ -615,6 +618,7 @@ module sdram_controller #(
         .out_count         (read_out_count),
         .out_meta          (read_out_meta),
         .out_error         (read_out_error),
+        .out_pending       (),
         .pointer_error     (read_buffer_pointer_error),
         .ecc_corrected     (read_buffer_corrected),
         .ecc_uncorrectable (read_buffer_uncorrectable),

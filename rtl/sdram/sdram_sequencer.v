@@ -29,6 +29,7 @@ module sdram_sequencer #(
     input  wire [1:0]  write_port,
     input  wire [10:0] write_slot,
     input  wire [8:0]  write_poison_index,
+    input  wire        write_pending,
     output wire        write_pop,
 
     // read requests
@@ -207,7 +208,10 @@ module sdram_sequencer #(
     wire        head_ready   = head_clear || writes_ahead == 0 || writes_ahead[8];
 
     // A write frame lost to a pointer upset is never started, so a request
-    // that waits on an empty write buffer for 64 cycles is let through.
+    // that waits on an empty write buffer for 64 cycles is let through. The
+    // wait does not count while the buffer holds committed words, because a
+    // header search after a double error can take 262 cycles with no word
+    // presented, and a frame behind it must still be written first.
     reg  [5:0]  empty_wait;
 
     // head_clear is registered, so a request is served one cycle after it is
@@ -439,7 +443,7 @@ module sdram_sequencer #(
                 write_frames_started <= write_frames_started + 1'b1;
             head_clear <= request_valid && !start_read && (head_ready || empty_wait == 6'd63);
             space_ok   <= !read_full;
-            if (request_valid && !head_ready && !write_valid)
+            if (request_valid && !head_ready && !write_valid && !write_pending)
                 empty_wait <= empty_wait + 1'b1;
             else
                 empty_wait <= 6'd0;

@@ -251,6 +251,63 @@ module tb_sdram_controller #(
     endtask
 
     // ------------------------------------------------------------------------
+    // Read order against earlier writes of the same slot
+    // ------------------------------------------------------------------------
+
+    // Times by port and slot: the last word of a write accepted, the start
+    // of that write in the sequencer and the acceptance of a read request.
+    // A read that starts while an earlier accepted write of its slot has not
+    // started has overtaken it.
+    real    write_accepted_time [0:8191];
+    real    write_started_time  [0:8191];
+    real    request_time        [0:8191];
+    integer reads_overtaking = 0;
+    integer order_index;
+    integer request_port_index;
+
+    initial
+        for (order_index = 0; order_index < 8192; order_index = order_index + 1) begin
+            write_accepted_time[order_index] = -1.0;
+            write_started_time[order_index]  = -1.0;
+            request_time[order_index]        = -1.0;
+        end
+
+    always @(posedge core_clk) begin
+        if (dut.write_move && dut.write_in_last && !dut.write_discard)
+            write_accepted_time[{dut.write_port, dut.write_slot_now}] = $realtime;
+        for (request_port_index = 0; request_port_index < 4; request_port_index = request_port_index + 1)
+            if (rd_req_valid[request_port_index] && rd_req_ready[request_port_index])
+                request_time[{request_port_index[1:0], rd_req_slot[11*request_port_index +: 11]}] = $realtime;
+    end
+
+    always @(posedge sdram_clk) begin
+        if (dut.sequencer.start_write)
+            write_started_time[{dut.write_out_meta[21:20], dut.write_out_meta[19:9]}] = $realtime;
+        order_index = {dut.request_port, dut.request_slot};
+        if (dut.sequencer.start_read && write_accepted_time[order_index] >= 0.0 &&
+            write_accepted_time[order_index] < request_time[order_index] &&
+            write_started_time[order_index] < write_accepted_time[order_index]) begin
+            reads_overtaking = reads_overtaking + 1;
+            $display("read of port %0d slot %0d overtook its write at %0t", dut.request_port, dut.request_slot, $time);
+        end
+    end
+
+    // A double error is placed in the header word of the next frame that the
+    // write buffer commits, after the header is written and before it is read.
+    reg     spoil_next_header = 1'b0;
+    integer spoil_address;
+
+    always @(negedge core_clk)
+        if (spoil_next_header && dut.write_buffer.header_due) begin
+            spoil_address = dut.write_buffer.frame_start[8:0];
+            @(posedge core_clk);
+            #1;
+            dut.write_buffer.data_memory.memory[spoil_address] =
+                dut.write_buffer.data_memory.memory[spoil_address] ^ 72'h300;
+            spoil_next_header = 1'b0;
+        end
+
+    // ------------------------------------------------------------------------
     // Upsets on the read side
     // ------------------------------------------------------------------------
 
@@ -495,6 +552,35 @@ module tb_sdram_controller #(
               poison_events == events_before + 7,
               "poisoned word written and read back as error");
 
+        // A read requested one cycle after the last word of its write, while
+        // the commit handshake still carries the frame before
+        fork
+            port[2].driver.write_packet(12, 8, 8'h41, -1);
+            begin
+                @(posedge core_clk);
+                port[3].driver.write_packet(12, 8, 8'h42, -1);
+                port[3].driver.request_read(12, 1'b0);
+            end
+        join
+        wait_reads_done(5000);
+        check(total_pending(0) == 0 && total_mismatches(0) == 0 && reads_overtaking == 0,
+              "read right after a write behind another frame");
+
+        // A 1 KB write frame whose header has a double error is searched word
+        // by word, for longer than a request waits on an empty write buffer.
+        // A read of the slot written behind it must still see the new data.
+        port[1].driver.write_packet(13, 64, 8'h43, -1);
+        wait_reads_done(5000);
+        spoil_next_header = 1'b1;
+        port[0].driver.write_packet(13, 1024, 8'h44, -1);
+        port[1].driver.write_packet(13, 64, 8'h45, -1);
+        port[1].driver.request_read(13, 1'b0);
+        wait_reads_done(5000);
+        $display("read behind a header search: %0d reads unanswered, %0d mismatches, %0d reads overtaking",
+                 total_pending(0), total_mismatches(0), reads_overtaking);
+        check(total_pending(0) == 0 && total_mismatches(0) == 0 && reads_overtaking == 0,
+              "read waits for a write behind a header search");
+
         // write throughput, refresh under load
         read_every = 0;
         traffic_on = 1'b1;
@@ -711,6 +797,8 @@ module tb_sdram_controller #(
         join
         wait_reads_done(20000);
         check(total_pending(0) == 0 && total_mismatches(0) == 0, "every port reads after the upsets");
+
+        check(reads_overtaking == 0, "no read overtook an earlier write of its slot");
 
         $display("model: %0d commands, %0d refreshes, %0d runaway beats in the sdram reset",
                  model.commands, model.refreshes, model.runaway_beats);
