@@ -225,12 +225,12 @@ DR-30  The plan's budgets and its pipeline model  low       A sequencer model re
        model could not find DR-21 to DR-23.                 does not cover the free-slot queue, the    Section 11.3).
                                                             findings queue or the sweep write-back of
                                                             the RTL (Specification, Section 11.2).
-DR-31  In the SDRAM read buffer frame E of port   high      A header search, and any committed word    to be covered. tests/unit/sdram_controller
-       0 is being sent, and behind it lie frame             not yet read, keep the read side of the    should put a header double error in a frame with
-       F of port 1, whose header has a double               read buffer from counting as quiet, so     a frame of another port behind it and no request
-       error, and frame G of port 2, with no                the recovery acts only on an empty         queued, and check that only the first port gets
-       request queued. The search through the               buffer.                                    an error word and the second gets its frame.
-       131 data words of F takes 262 core cycles
+DR-31  In the SDRAM read buffer frame E of port   high      A header search, and any committed word    tests/unit/sdram_controller, read buffer header
+       0 is being sent, and behind it lie frame             not yet read, keep the read side of the    search keeps the read side busy: a 1 KB frame of
+       F of port 1, whose header has a double               read buffer from counting as quiet         port 1 with a header double error and a frame of
+       error, and frame G of port 2, with no                (out_pending of the frame FIFO), so the    port 2 behind it, no request queued. Port 1 gets
+       request queued. The search through the               recovery acts only on an empty buffer      one error word and port 2 its frame (passes; on
+       131 data words of F takes 262 core cycles            (Specification, Section 3.7).              commit 8a0e541 port 2 got error words).
        with no word presented, so after 128 of
        them the recovery clears the frame count
        and answers ports 1 and 2 with error

@@ -891,10 +891,13 @@ A read can be lost after its request has left the queue, for example when the
 read buffer drops a frame on a pointer disagreement or a header double
 error, or when an upset clears a waiting request. The controller then relies
 on the state of the read side, which is quiet while the sequencer holds no
-read in progress, the read buffer presents no word and no request leaves the
-queue. After 128 consecutive quiet ``core`` cycles (1.4 us), every frame that
-was counted has left or was lost, and the following table gives the actions
-taken in that cycle.
+read in progress, the read buffer holds no committed word (``out_pending``,
+Section 2.2) and no request leaves the queue. A header search in the read
+buffer therefore keeps the read side from being quiet, because the frames of
+other ports behind the bad header are still delivered, and a search of 131
+words takes 262 ``core`` cycles. After 128 consecutive quiet ``core`` cycles
+(1.4 us), every frame that was counted has left or was lost, and the following
+table gives the actions taken in that cycle.
 
 ======================================================  ===================================================
 Condition                                               Action

@@ -588,6 +588,7 @@ module sdram_controller #(
     wire [3:0]  read_out_count;
     wire [2:0]  read_out_meta;
     wire        read_out_error;
+    wire        read_out_pending;
     wire        read_buffer_corrected;
     wire        read_buffer_uncorrectable;
     wire        read_buffer_pointer_error;
@@ -618,7 +619,7 @@ module sdram_controller #(
         .out_count         (read_out_count),
         .out_meta          (read_out_meta),
         .out_error         (read_out_error),
-        .out_pending       (),
+        .out_pending       (read_out_pending),
         .pointer_error     (read_buffer_pointer_error),
         .ecc_corrected     (read_buffer_corrected),
         .ecc_uncorrectable (read_buffer_uncorrectable),
@@ -699,11 +700,13 @@ module sdram_controller #(
     wire read_emptied = head_pop && read_out_last && frames_in_read != 2'd0;
 
     // The read side is quiet while the sequencer has no read in progress and
-    // the read buffer shows no word. After 128 quiet cycles every frame that
-    // was counted is gone, so the count is cleared. A request that crossed and
-    // was never taken is written off, and once no request is queued or held,
-    // every read still owed is answered with an error word.
-    wire quiet         = !read_busy_seen && !read_out_valid && !queue_pop;
+    // the read buffer holds no committed word, shown or not. After 128 quiet
+    // cycles every frame that was counted is gone, so the count is cleared. A
+    // request that crossed and was never taken is written off, and once no
+    // request is queued or held, every read still owed is answered with an
+    // error word. A header search in the read buffer is not quiet, because
+    // the frames behind the bad header are still to be delivered.
+    wire quiet         = !read_busy_seen && !read_out_pending && !queue_pop;
     wire read_recover  = quiet && &read_quiet;
     wire request_lost  = request_sent != request_seen && !read_owed_seen;
 

@@ -307,6 +307,20 @@ module tb_sdram_controller #(
             spoil_next_header = 1'b0;
         end
 
+    // The same for the next header committed into the read buffer
+    reg     spoil_next_read_header = 1'b0;
+    integer spoil_read_address;
+
+    always @(negedge sdram_clk)
+        if (spoil_next_read_header && dut.read_buffer.header_due) begin
+            spoil_read_address = dut.read_buffer.frame_start[8:0];
+            @(posedge sdram_clk);
+            #1;
+            dut.read_buffer.data_memory.memory[spoil_read_address] =
+                dut.read_buffer.data_memory.memory[spoil_read_address] ^ 72'h300;
+            spoil_next_read_header = 1'b0;
+        end
+
     // ------------------------------------------------------------------------
     // Upsets on the read side
     // ------------------------------------------------------------------------
@@ -581,6 +595,24 @@ module tb_sdram_controller #(
         check(total_pending(0) == 0 && total_mismatches(0) == 0 && reads_overtaking == 0,
               "read waits for a write behind a header search");
 
+        // A 1 KB frame of port 1 whose header has a double error in the read
+        // buffer, and a short frame of port 2 behind it, with no request
+        // queued. Only port 1 may get an error word.
+        port[1].driver.write_packet(14, 1024, 8'h46, -1);
+        port[2].driver.write_packet(14, 8, 8'h47, -1);
+        errors_before = port[1].driver.error_frames;
+        n             = port[2].driver.error_frames;
+        spoil_next_read_header = 1'b1;
+        port[1].driver.request_read(14, 1'b1);
+        port[2].driver.request_read(14, 1'b0);
+        wait_reads_done(20000);
+        repeat (400) @(posedge core_clk);
+        $display("read header search: %0d reads unanswered, %0d mismatches, error frames port 1 %0d port 2 %0d",
+                 total_pending(0), total_mismatches(0), port[1].driver.error_frames - errors_before,
+                 port[2].driver.error_frames - n);
+        check(total_pending(0) == 0 && total_mismatches(0) == 0 && port[1].driver.error_frames == errors_before + 1 &&
+              port[2].driver.error_frames == n, "read buffer header search keeps the read side busy");
+
         // write throughput, refresh under load
         read_every = 0;
         traffic_on = 1'b1;
@@ -631,7 +663,7 @@ module tb_sdram_controller #(
                  port[0].driver.frames_read - frames_before[0], port[1].driver.frames_read - frames_before[1],
                  port[2].driver.frames_read - frames_before[2], port[3].driver.frames_read - frames_before[3]);
         check(fair && frames_in_window > 0, "reads of every port served under write load");
-        check(total_mismatches(0) == 0 && total_error_frames(0) == 3, "traffic data intact");
+        check(total_mismatches(0) == 0 && total_error_frames(0) == 4, "traffic data intact");
 
         // core reset alone in mid-traffic
         errors_before = model.errors;
