@@ -259,17 +259,17 @@ DR-32  The committed pointer is not among the     high      The held value with 
        while it crosses does the same, and one
        of the acknowledge toggle leaves the
        write side waiting for good.
-DR-33  The metadata and byte count in the frame   medium    The frame registers carry a parity bit     to be covered. tests/unit/common_fifo should
-       registers of the read side are single                formed from the decoded header, which the  upset each bit of the frame registers while a
-       flip-flops without parity, held until the            consumer checks. A link frame that fails   frame is held at the head, and check that the
-       last word is taken. A 1,024-byte link                is dropped like a double error             frame is flagged. tests/unit/packet_builder
-       frame of connection 5 waits at the head              (``pkt_error``), and a write buffer frame  should check the drop.
-       while the builder waits for staging, up              that fails is not written, so its slot is
-       to 124 us after a credit stall. An upset             caught by the header check on read.
-       of bit 1 of its connection field puts its
-       payload in a packet of connection 7,
-       which the far end delivers with no error
-       counted. In the SDRAM write buffer a
+DR-33  The metadata and byte count in the frame   medium    The frame registers carry a parity bit     tests/unit/common_fifo, frame register upsets:
+       registers of the read side are single                formed from the decoded header, checked    each of the 23 bits of metadata and byte count
+       flip-flops without parity, held until the            in every cycle and reported on             flipped while a frame waits at the head, and the
+       last word is taken. A 1,024-byte link                out_meta_error and out_error. A link       frame is flagged (passes; on commit f4bfa6f
+       frame of connection 5 waits at the head              frame that fails is dropped like a double  every bit went out unflagged).
+       while the builder waits for staging, up              error (pkt_error), and a write buffer      tests/unit/sdram_controller, write frame with a
+       to 124 us after a credit stall. An upset             frame that fails is drained unwritten by   bad slot parity is not written (passes; on
+       of bit 1 of its connection field puts its            the sequencer, so its slot is caught by    commit f4bfa6f it overwrote the neighbouring
+       payload in a packet of connection 7,                 the header check on read. Specification,   slot). The drop of a flagged link frame is the
+       which the far end delivers with no error             Section 2.2 gives the other FIFOs.         double-error path of tests/unit/packet_builder
+       counted. In the SDRAM write buffer a                                                            (passes).
        flipped slot bit writes a packet over
        another live slot, and the read of that
        slot then resets an unrelated connection.

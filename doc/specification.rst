@@ -234,6 +234,29 @@ and its data words follow, with ``out_first`` on the first and ``out_last``
 and the byte count on the one at the last-word address. ``out_meta`` is the
 metadata of the frame registers and holds until the last word is taken.
 
+The frame registers can hold a frame at the head for a long time (up to
+124 us in the link FIFO after a credit stall), so they carry one parity bit,
+formed from the decoded header in the check cycle. A parity failure is
+reported from the cycle after the upset up to the next header on
+``out_meta_error`` and on ``out_error``, so the last word of the frame is
+marked. The following table gives what each consumer does with such a frame.
+
+==================  ==========================================================
+FIFO                Frame with a parity failure
+==================  ==========================================================
+link FIFO           dropped by the packet builder like a double error
+                    (``pkt_error``)
+MAC transmit FIFO   sent with a bad FCS, as a poisoned packet
+MAC receive FIFO    no effect, because its metadata is a constant 0 and its
+                    ``out_error`` is not used
+SDRAM write buffer  not written (the sequencer drains it), so a read of its
+                    slot fails the header check of the port datapath. A
+                    failure after the write has started poisons the rest of
+                    the frame.
+SDRAM read buffer   delivered with ``rd_error``, which the port handles like
+                    an uncorrectable read
+==================  ==========================================================
+
 A header that fails the check is dropped with its frame. It raises
 ``ecc_uncorrectable`` if it has a double error and ``pointer_error``
 otherwise. The read side then tries each following word as a header until

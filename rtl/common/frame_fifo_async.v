@@ -31,6 +31,7 @@ module frame_fifo_async #(
     output wire [META_WIDTH-1:0] out_meta,
     output wire                  out_error,
     output wire                  out_pending,
+    output reg                   out_meta_error,
     output reg                   pointer_error,
     output reg                   ecc_corrected,
     output reg                   ecc_uncorrectable,
@@ -262,6 +263,7 @@ module frame_fifo_async #(
     reg [ADDR_WIDTH:0]   header_address;
     reg [META_WIDTH-1:0] frame_meta;
     reg [2:0]            frame_tail;
+    reg                  frame_parity;
 
     reg         memory_data;
     reg         memory_scrub;
@@ -404,6 +406,8 @@ module frame_fifo_async #(
             header_address      <= 0;
             frame_meta          <= 0;
             frame_tail          <= 0;
+            frame_parity        <= 1'b0;
+            out_meta_error      <= 1'b0;
             released_gray       <= 0;
             memory_data         <= 1'b0;
             memory_scrub        <= 1'b0;
@@ -438,7 +442,13 @@ module frame_fifo_async #(
                 frame_bad     <= 1'b0;
                 frame_meta    <= header_meta;
                 frame_tail    <= header_tail;
+                frame_parity  <= ^{header_meta, header_tail};
             end
+
+            // The frame registers can wait at the head for a long time, so
+            // they carry a parity bit. A failure marks the frame from the
+            // cycle after the upset up to the next header.
+            out_meta_error <= !checking && (out_meta_error || (^{frame_meta, frame_tail}) != frame_parity);
 
             // reads ahead of the output
             if (memory_free || scrub_read) begin
@@ -479,7 +489,7 @@ module frame_fifo_async #(
     assign out_data  = output_word;
     assign out_last  = output_last;
     assign out_first = output_first;
-    assign out_error = output_bad | output_double;
+    assign out_error = output_bad | output_double | out_meta_error;
     assign out_count = (out_last && frame_tail != 0) ? {1'b0, frame_tail} : 4'd8;
     assign out_meta  = frame_meta;
 

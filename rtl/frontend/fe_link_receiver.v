@@ -255,6 +255,7 @@ module fe_link_receiver #(
         .out_meta          (out_meta),
         .out_error         (frame_error),
         .out_pending       (),
+        .out_meta_error    (),
         .pointer_error     (read_pointer_error),
         .ecc_corrected     (ev_ecc_corrected),
         .ecc_uncorrectable (ev_ecc_uncorrectable),

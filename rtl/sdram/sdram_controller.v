@@ -188,6 +188,7 @@ module sdram_controller #(
     wire        write_out_last;
     wire        write_out_error;
     wire        write_out_pending;
+    wire        write_out_meta_error;
     wire [21:0] write_out_meta;
     wire        write_buffer_corrected;
     wire        write_buffer_uncorrectable;
@@ -224,6 +225,7 @@ module sdram_controller #(
         .out_meta          (write_out_meta),
         .out_error         (write_out_error),
         .out_pending       (write_out_pending),
+        .out_meta_error    (write_out_meta_error),
         .pointer_error     (write_buffer_pointer_error),
         .ecc_corrected     (write_buffer_corrected),
         .ecc_uncorrectable (write_buffer_uncorrectable),
@@ -521,6 +523,7 @@ module sdram_controller #(
         .write_slot          (write_out_meta[19:9]),
         .write_poison_index  (write_out_meta[8:0]),
         .write_pending       (write_out_pending),
+        .write_skip          (write_out_meta_error),
         .write_pop           (write_out_pop),
         .request_valid       (request_valid),
         .request_port        (request_port),
@@ -620,6 +623,7 @@ module sdram_controller #(
         .out_meta          (read_out_meta),
         .out_error         (read_out_error),
         .out_pending       (read_out_pending),
+        .out_meta_error    (),
         .pointer_error     (read_buffer_pointer_error),
         .ecc_corrected     (read_buffer_corrected),
         .ecc_uncorrectable (read_buffer_uncorrectable),

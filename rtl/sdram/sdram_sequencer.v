@@ -30,6 +30,7 @@ module sdram_sequencer #(
     input  wire [10:0] write_slot,
     input  wire [8:0]  write_poison_index,
     input  wire        write_pending,
+    input  wire        write_skip,
     output wire        write_pop,
 
     // read requests
@@ -198,7 +199,11 @@ module sdram_sequencer #(
     // ------------------------------------------------------------------------
 
     wire idle_ready  = state == ST_IDLE && wait_count == 0;
-    wire can_write   = write_valid && write_first && !draining;
+    wire can_write   = write_valid && write_first && !draining && !write_skip;
+
+    // A frame whose port and slot fail their parity is drained unwritten,
+    // so it cannot land on another live slot.
+    wire skip_start  = state == ST_IDLE && write_valid && write_first && write_skip && !draining;
 
     // The head request waits while writes accepted before it have not
     // started. Once clear it stays clear, so the counters may wrap later.
@@ -295,6 +300,8 @@ module sdram_sequencer #(
             // surplus words of an overlong frame
             if (draining && write_valid && write_last)
                 draining <= 1'b0;
+            if (skip_start)
+                draining <= 1'b1;
 
             case (state)
 
@@ -439,7 +446,7 @@ module sdram_sequencer #(
                 last_word    <= length_last;
             end
 
-            if (start_write)
+            if (start_write || skip_start)
                 write_frames_started <= write_frames_started + 1'b1;
             head_clear <= request_valid && !start_read && (head_ready || empty_wait == 6'd63);
             space_ok   <= !read_full;

@@ -219,6 +219,7 @@ module frame_fifo_bench #(
     integer half_rate_gaps = 0;
     reg     sink_flush = 0;
     integer tolerated = -1;      // frame an upset may drop or flag
+    reg     head_is_next = 0;    // the next frame out is the next one expected
 
     reg     sink_in_frame = 0;
     integer sink_id = 0;
@@ -248,7 +249,8 @@ module frame_fifo_bench #(
 
             // start of frame: account for the frames skipped before it
             if (!sink_in_frame) begin
-                sink_id  = sink_next + ((out_meta[19:8] - sink_next) & 12'hFFF);
+                sink_id  = head_is_next ? sink_next : sink_next + ((out_meta[19:8] - sink_next) & 12'hFFF);
+                head_is_next = 0;
                 distance = sink_id - sink_next;
                 sink_frame_bad = 1'b0;
                 if (!out_first) begin
@@ -743,6 +745,45 @@ module frame_fifo_bench #(
         end
     endtask
 
+    // One bit of the frame registers flipped while the first word of a
+    // frame waits at the head. That frame must come out flagged.
+    task frame_register_upset;
+        input integer bit_index;
+        integer       waited;
+        begin
+            $sformat(scenario, "frame register bit %0d", bit_index);
+            reset_fifo(3, 0);
+            clear_counts;
+            source_idle_percent = 20;
+            drop_percent        = 0;
+            abort_percent       = 0;
+            start_traffic(8, 2, 20);
+            sink_on = 0;
+            waited = 0;
+            @(posedge rd_clk);
+            while (!(out_valid && out_first) && waited < 5000) begin
+                @(posedge rd_clk);
+                waited = waited + 1;
+            end
+            repeat (20) @(posedge rd_clk);
+            #1;
+            if (bit_index < 20)
+                dut.frame_meta = dut.frame_meta ^ (20'd1 << bit_index);
+            else
+                dut.frame_tail = dut.frame_tail ^ (3'd1 << (bit_index - 20));
+            tolerated    = sink_next;
+            head_is_next = 1;
+            repeat (2) @(posedge rd_clk);
+            sink_on = 1;
+            drain(4000);
+            check(waited < 5000, "frame held at the head");
+            traffic_checks;
+            check(tolerated_flagged == 1 && tolerated_bad == 0 && tolerated_lost == 0,
+                  "frame with an upset frame register flagged");
+            tolerated = -1;
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -1118,6 +1159,13 @@ module frame_fifo_bench #(
         for (round = 0; round < 10; round = round + 1)
             released_upset(round);
         sink_on = 1;
+
+        // --------------------------------------------------------------------
+        // Frame register upsets
+        // --------------------------------------------------------------------
+
+        for (round = 0; round < 23; round = round + 1)
+            frame_register_upset(round);
 
         // --------------------------------------------------------------------
         // Long random traffic across pointer laps

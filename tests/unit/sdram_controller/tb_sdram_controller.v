@@ -321,6 +321,17 @@ module tb_sdram_controller #(
             spoil_next_read_header = 1'b0;
         end
 
+    // Slot bit 0 of the write buffer's frame registers flipped as the next
+    // frame's header is checked, before the sequencer sees its first word
+    reg spoil_next_slot = 1'b0;
+
+    always @(posedge sdram_clk)
+        if (spoil_next_slot && dut.write_buffer.checking) begin
+            #1;
+            dut.write_buffer.frame_meta = dut.write_buffer.frame_meta ^ (22'd1 << 9);
+            spoil_next_slot = 1'b0;
+        end
+
     // ------------------------------------------------------------------------
     // Upsets on the read side
     // ------------------------------------------------------------------------
@@ -612,6 +623,22 @@ module tb_sdram_controller #(
                  port[2].driver.error_frames - n);
         check(total_pending(0) == 0 && total_mismatches(0) == 0 && port[1].driver.error_frames == errors_before + 1 &&
               port[2].driver.error_frames == n, "read buffer header search keeps the read side busy");
+
+        // A write frame whose slot bit is flipped in the frame registers is
+        // not written, so the neighbouring slot keeps its data.
+        port[3].driver.write_packet(17, 64, 8'h48, -1);
+        port[3].driver.request_read(17, 1'b0);
+        wait_reads_done(5000);
+        time_before = write_started_time[{2'd3, 11'd17}];
+        spoil_next_slot = 1'b1;
+        port[3].driver.write_packet(16, 64, 8'h49, -1);
+        repeat (200) @(posedge core_clk);
+        port[3].driver.request_read(17, 1'b0);
+        wait_reads_done(5000);
+        $display("write buffer slot upset: %0d mismatches, slot 17 written again %0d",
+                 total_mismatches(0), write_started_time[{2'd3, 11'd17}] != time_before);
+        check(total_pending(0) == 0 && total_mismatches(0) == 0 && write_started_time[{2'd3, 11'd17}] == time_before &&
+              write_started_time[{2'd3, 11'd16}] < 0.0, "write frame with a bad slot parity is not written");
 
         // write throughput, refresh under load
         read_every = 0;
