@@ -28,12 +28,12 @@ The following table lists every finding with its fix and the test or run that
 covers it. Rows DR-21 to DR-30 come from the review of the change to a
 sequential engine, and their fixes are those of the micro-sequenced engine
 that was built (Specification, Section 3.4). Rows DR-31 to DR-35 come from the
-review of the in-band frame headers, and their fixes are not yet in the
-specification. Each test or run is marked "passes", "fails (listed miss)",
-"not yet written", "not yet run" or "to be covered" with the test that should
-be written. A seeded model variant "fails as it must" when the checker reports
-the error that the variant was seeded for. A part of a fix that has no RTL yet
-is marked "not built".
+review of the in-band frame headers, and their fixes are in Sections 2.2 and
+3.7 of the specification. Each test or run is marked "passes", "fails (listed
+miss)", "not yet written", "not yet run" or "to be covered" with the test that
+should be written. A seeded model variant "fails as it must" when the checker
+reports the error that the variant was seeded for. A part of a fix that has no
+RTL yet is marked "not built".
 
 =====  =========================================  ========  =========================================  ================================================
 ID     Failing case                               Severity  Fix                                        Covered by
@@ -291,14 +291,14 @@ DR-34  The interface promises that a read         high      The failing case can
        reads slot 12 before it sees the write.
        The old packet fails the header check and
        the connection is reset.
-DR-35  An eth_tx reset of a few cycles falls      medium    The write side takes a first flag with     to be covered. tests/unit/common_fifo should
-       after the datapath has written 50 of the             each word, and after a reset it drops      reset the read side in the middle of a frame
-       131 data words of a frame into the MAC               words up to the next word that carries     while the producer holds its word, and check
-       transmit FIFO. The FIFO is emptied and               it, so a frame cut by a reset of either    that no part of the frame is read. The top-level
-       reserves a new header word, and the                  side leaves no trace.                      testbench should add an eth_tx reset in
-       datapath, which is not reset, offers the                                                        mid-traffic.
-       other 81 words when ``in_ready`` rises.
-       They are committed as a frame with the
+DR-35  An eth_tx reset of a few cycles falls      medium    The write side takes a first flag          tests/unit/common_fifo, write reset and read
+       after the datapath has written 50 of the             (in_first) with each word, and after a     reset under a held word: the source finishes its
+       131 data words of a frame into the MAC               reset it drops words up to the next word   frame after a reset of either side, and no part
+       transmit FIFO. The FIFO is emptied and               that carries it, so a frame cut by a       of it is read (pass; on commit 1e06592 the tail
+       reserves a new header word, and the                  reset of either side leaves no trace. A    came out as a frame). The top-level testbench
+       datapath, which is not reset, offers the             first word inside an open frame drops      case with an eth_tx reset in mid-traffic is not
+       other 81 words when ``in_ready`` rises.              that frame. Every writer gives the flag    yet written.
+       They are committed as a frame with the               (Specification, Section 2.2).
        metadata registered at the last word, so
        the MAC sends them with the IPv4 and UDP
        lengths of the whole packet and payload

@@ -198,6 +198,30 @@ registered, so it lags one write and falls when 510 words or more are in
 use, headers included. The header word of the first frame is reserved at
 reset, so ``in_ready`` rises as the reset ends.
 
+Every word is offered with ``in_first``, which marks the first word of a
+frame. A reset of either side empties the FIFO, but the producer can be
+inside a frame and offer the rest of it once ``in_ready`` rises. After a
+reset the write side therefore takes and drops words until one carries
+``in_first``, so a frame cut by a reset leaves no trace. A word with
+``in_first`` inside an open frame marks that frame for dropping up to its
+last word, so an upset of this state never merges two frames. The following
+table gives the source of ``in_first`` at each FIFO.
+
+==================  ==========================================================
+FIFO                ``in_first``
+==================  ==========================================================
+link FIFO           first word that the frame parser offers for a frame
+MAC transmit FIFO   ``tx_first`` of the port datapath
+MAC receive FIFO    first record that the receiver offers for a frame
+SDRAM write buffer  first word of the frame granted to a port
+SDRAM read buffer   first word that the sequencer pushes for a read
+==================  ==========================================================
+
+The frame parser is reset with either side of the link FIFO, the SDRAM
+controller drops a port's frame that starts without ``wr_first``, and the
+sequencer takes no read beat of a read cut by a reset, so at these three
+FIFOs the flag is a second guard. At the MAC FIFOs it is the only one.
+
 The committed pointer is the address of the next header word to be
 written. It moves by a whole frame at a commit, so it crosses to the read
 side by a toggle handshake with a held value (Section 5.4). A new value is

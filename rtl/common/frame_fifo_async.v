@@ -13,6 +13,7 @@ module frame_fifo_async #(
     input  wire                  in_valid,
     output wire                  in_ready,
     input  wire [63:0]           in_data,
+    input  wire                  in_first,
     input  wire                  in_last,
     input  wire [3:0]            in_count,
     input  wire [META_WIDTH-1:0] in_meta,
@@ -97,8 +98,12 @@ module frame_fifo_async #(
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] released_gray_sync;
     reg  [ADDR_WIDTH:0] released_seen;
     reg                 space;
+    reg                 unsynced;
     wire [ADDR_WIDTH:0] used = wr_pointer - released_seen;
-    wire                write = in_valid && in_ready;
+
+    // After a reset of either side the producer can still be inside a
+    // frame, so words are taken and dropped up to one that starts a frame.
+    wire                write = in_valid && in_ready && (in_first || !unsynced);
 
     // Ready comes from registers and lags one write, so two words of the
     // data RAM are held in reserve. It is also low in the cycle that
@@ -154,6 +159,7 @@ module frame_fifo_async #(
             released_gray_sync <= 0;
             released_seen      <= 0;
             space              <= 1'b1;
+            unsynced           <= 1'b1;
             in_pointer_error   <= 1'b0;
         end else begin
             released_gray_meta <= released_gray;
@@ -167,9 +173,14 @@ module frame_fifo_async #(
 
             if (!consistent && !in_abort)
                 in_pointer_error <= 1'b1;
+            if (write && in_first)
+                unsynced <= 1'b0;
+
+            // A first word inside an open frame, which an upset of unsynced
+            // can cause, discards the frame so that no two frames merge.
             if (in_abort || (write && in_last))
                 discard <= 1'b0;
-            else if (!consistent)
+            else if (!consistent || (write && in_first && word_count != 1))
                 discard <= 1'b1;
         end
 

@@ -15,6 +15,7 @@ module fe_frame_parser (
     output reg         in_valid,
     input  wire        in_ready,
     output wire [63:0] in_data,
+    output reg         in_first,
     output reg         in_last,
     output wire [3:0]  in_count,
     output wire [19:0] in_meta,
@@ -102,6 +103,7 @@ module fe_frame_parser (
     reg        last_byte;
     reg [15:0] crc;
     reg        overflow;
+    reg        word_offered;
     wire [63:0] lanes;
 
     function [15:0] crc_byte;
@@ -258,7 +260,9 @@ module fe_frame_parser (
     always @(posedge fe_clk or posedge fe_rst)
         if (fe_rst) begin
             in_valid      <= 1'b0;
+            in_first      <= 1'b0;
             in_last       <= 1'b0;
+            word_offered  <= 1'b0;
             in_abort      <= 1'b0;
             ev_frame_ok   <= 1'b0;
             ev_code_error <= 1'b0;
@@ -267,7 +271,12 @@ module fe_frame_parser (
         end else begin
             in_valid      <= (payload_byte && lane == 3'd7 && !last_byte && !overflow)
                           || (frame_end && crc_good && !overflow);
+            in_first      <= !word_offered;
             in_last       <= frame_end && crc_good && !overflow;
+            if (take_start)
+                word_offered <= 1'b0;
+            else if (in_valid)
+                word_offered <= 1'b1;
             in_abort      <= refused || lost_frame || (fault && in_frame) || (take_byte && in_tail)
                           || (frame_end && (!crc_good || overflow));
             ev_frame_ok   <= in_valid && in_ready && in_last;

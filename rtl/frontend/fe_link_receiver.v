@@ -194,6 +194,7 @@ module fe_link_receiver #(
     wire        in_valid;
     wire        in_ready;
     wire [63:0] in_data;
+    wire        in_first;
     wire        in_last;
     wire [3:0]  in_count;
     wire [19:0] in_meta;
@@ -212,6 +213,7 @@ module fe_link_receiver #(
         .in_valid      (in_valid),
         .in_ready      (in_ready),
         .in_data       (in_data),
+        .in_first      (in_first),
         .in_last       (in_last),
         .in_count      (in_count),
         .in_meta       (in_meta),
@@ -238,6 +240,7 @@ module fe_link_receiver #(
         .in_valid          (in_valid),
         .in_ready          (in_ready),
         .in_data           (in_data),
+        .in_first          (in_first),
         .in_last           (in_last),
         .in_count          (in_count),
         .in_meta           (in_meta),

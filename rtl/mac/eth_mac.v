@@ -158,6 +158,7 @@ module eth_mac #(
         .in_valid          (tx_valid),
         .in_ready          (tx_ready),
         .in_data           (tx_data),
+        .in_first          (tx_first),
         .in_last           (tx_last),
         .in_count          (tx_count),
         .in_meta           ({frame_poisoned, frame_length}),
@@ -226,6 +227,7 @@ module eth_mac #(
     wire        record_valid;
     wire        record_ready;
     wire [63:0] record_data;
+    wire        record_first;
     wire        record_last;
     wire        record_abort;
     wire        arp_request;
@@ -248,6 +250,7 @@ module eth_mac #(
         .record_valid  (record_valid),
         .record_ready  (record_ready),
         .record_data   (record_data),
+        .record_first  (record_first),
         .record_last   (record_last),
         .record_abort  (record_abort),
         .arp_request   (arp_request),
@@ -293,6 +296,7 @@ module eth_mac #(
         .in_valid          (record_valid),
         .in_ready          (record_ready),
         .in_data           (record_data),
+        .in_first          (record_first),
         .in_last           (record_last),
         .in_count          (4'd8),
         .in_meta           (1'b0),

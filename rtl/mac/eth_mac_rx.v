@@ -17,6 +17,7 @@ module eth_mac_rx (
     output reg         record_valid,
     input  wire        record_ready,
     output wire [63:0] record_data,
+    output reg         record_first,
     output reg         record_last,
     output wire        record_abort,
 
@@ -374,6 +375,7 @@ module eth_mac_rx (
     reg        held_valid;
     reg [50:0] held_word;
     reg        frame_written;
+    reg        record_sent;
     reg        overflow;
     reg        abort;
 
@@ -458,7 +460,9 @@ module eth_mac_rx (
             frame_written <= 1'b0;
             overflow      <= 1'b0;
             record_valid  <= 1'b0;
+            record_first  <= 1'b0;
             record_last   <= 1'b0;
+            record_sent   <= 1'b0;
             abort         <= 1'b0;
             ev_frame_good <= 1'b0;
             ev_fcs_error  <= 1'b0;
@@ -476,7 +480,13 @@ module eth_mac_rx (
             held_valid   <= held_valid_next;
             overflow     <= overflow_next;
             record_valid <= middle_next || final_next;
+            record_first <= !record_sent;
             record_last  <= final_next;
+
+            if (starting)
+                record_sent <= 1'b0;
+            else if (middle_next || final_next)
+                record_sent <= 1'b1;
 
             if (starting)
                 frame_written <= 1'b0;

@@ -208,6 +208,7 @@ module sdram_controller #(
         .in_valid          (write_in_valid),
         .in_ready          (write_in_ready),
         .in_data           (write_word),
+        .in_first          (write_count == 9'd0),
         .in_last           (write_in_last),
         .in_count          (4'd8),
         .in_meta           (write_meta_in),
@@ -477,6 +478,7 @@ module sdram_controller #(
 
     wire        push_valid;
     wire [63:0] push_data;
+    wire        push_first;
     wire        push_last;
     wire [3:0]  push_count;
     wire [1:0]  push_port;
@@ -532,6 +534,7 @@ module sdram_controller #(
         .request_pop         (request_taken),
         .push_valid          (push_valid),
         .push_data           (push_data),
+        .push_first          (push_first),
         .push_last           (push_last),
         .push_count          (push_count),
         .push_port           (push_port),
@@ -606,6 +609,7 @@ module sdram_controller #(
         .in_valid          (push_valid),
         .in_ready          (),
         .in_data           (push_data),
+        .in_first          (push_first),
         .in_last           (push_last),
         .in_count          (push_count),
         .in_meta           ({push_port, push_error}),

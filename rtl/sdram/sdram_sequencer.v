@@ -43,6 +43,7 @@ module sdram_sequencer #(
     // read buffer
     output reg         push_valid,
     output reg  [63:0] push_data,
+    output reg         push_first,
     output reg         push_last,
     output reg  [3:0]  push_count,
     output reg  [1:0]  push_port,
@@ -562,6 +563,7 @@ module sdram_sequencer #(
             length_strobe       <= 1'b0;
             push_valid          <= 1'b0;
             push_data           <= 64'd0;
+            push_first          <= 1'b0;
             push_last           <= 1'b0;
             push_count          <= 4'd8;
             push_port           <= 2'd0;
@@ -588,6 +590,7 @@ module sdram_sequencer #(
                 else begin
                     push_valid <= 1'b1;
                     push_data  <= {read_data, low_half};
+                    push_first <= word_number == 8'd0;
                     push_last  <= word_last;
                     push_count <= word_last ? tail_count : 4'd8;
                     push_port  <= frame_port;

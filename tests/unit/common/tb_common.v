@@ -69,7 +69,7 @@ module tb_common;
     always #5.55 wr_clk = !wr_clk;
     always #4.0  rd_clk = !rd_clk;
 
-    reg         in_valid = 0, in_last = 0, in_drop = 0, in_abort = 0;
+    reg         in_valid = 0, in_first = 0, in_last = 0, in_drop = 0, in_abort = 0;
     reg  [63:0] in_data = 0;
     reg  [3:0]  in_count = 8;
     reg  [19:0] in_meta = 0;
@@ -82,7 +82,7 @@ module tb_common;
 
     frame_fifo_async #(.ADDR_WIDTH(6), .META_WIDTH(20)) fifo (
         .wr_clk(wr_clk), .wr_rst(wr_rst), .in_valid(in_valid), .in_ready(in_ready),
-        .in_data(in_data), .in_last(in_last), .in_count(in_count), .in_meta(in_meta),
+        .in_data(in_data), .in_first(in_first), .in_last(in_last), .in_count(in_count), .in_meta(in_meta),
         .in_drop(in_drop), .in_abort(in_abort), .in_pointer_error(),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .out_valid(out_valid), .out_ready(out_ready),
         .out_data(out_data), .out_first(out_first), .out_last(out_last), .out_count(out_count),
@@ -104,6 +104,7 @@ module tb_common;
                 end
                 in_valid <= 1;
                 in_data  <= {frame[31:0], word[31:0]};
+                in_first <= word == 0;
                 in_last  <= word == words - 1;
                 in_count <= (word == words - 1) ? (frame % 8) + 1 : 8;
                 in_meta  <= frame;

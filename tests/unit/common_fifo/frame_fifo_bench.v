@@ -57,6 +57,7 @@ module frame_fifo_bench #(
     reg         in_valid = 0;
     wire        in_ready;
     reg  [63:0] in_data = 0;
+    reg         in_first = 0;
     reg         in_last = 0;
     reg  [3:0]  in_count = 8;
     reg  [19:0] in_meta = 0;
@@ -82,6 +83,7 @@ module frame_fifo_bench #(
         .in_valid          (in_valid),
         .in_ready          (in_ready),
         .in_data           (in_data),
+        .in_first          (in_first),
         .in_last           (in_last),
         .in_count          (in_count),
         .in_meta           (in_meta),
@@ -146,6 +148,7 @@ module frame_fifo_bench #(
     integer frame_index = 0;
     integer next_id = 0;
     integer words_accepted = 0;
+    integer cut_id = -1;         // frame cut by a reset that the source finishes
     reg     aborting;
 
     always @(posedge wr_clk) begin
@@ -162,7 +165,7 @@ module frame_fifo_bench #(
             if (in_valid && in_ready) begin
                 words_accepted = words_accepted + 1;
                 if (in_last) begin
-                    fate[frame_id % 4096] = in_drop ? DROPPED : COMMITTED;
+                    fate[frame_id % 4096] = (frame_id == cut_id) ? FLUSHED : in_drop ? DROPPED : COMMITTED;
                     commit_time[frame_id % 4096] = $realtime;
                     in_frame = 0;
                 end else
@@ -197,6 +200,7 @@ module frame_fifo_bench #(
                 if (!(in_valid && !in_ready))
                     in_valid <= ({$random} % 100) >= source_idle_percent;
                 in_data  <= frame_word(frame_id, frame_index);
+                in_first <= frame_index == 0;
                 in_last  <= frame_index == frame_length - 1;
                 in_count <= (frame_index == frame_length - 1) ? frame_count[frame_id % 4096] : 4'd8;
                 in_meta  <= frame_meta[frame_id % 4096];
@@ -784,6 +788,55 @@ module frame_fifo_bench #(
         end
     endtask
 
+    // Reset one side (1 write, 2 read) in mid-frame while the source goes on
+    // with its frame. No part of that frame may come out.
+    task reset_under_source;
+        input [1:0] sides;
+        integer     waited;
+        integer     first_id;
+        integer     good_before;
+        begin
+            $sformat(scenario, "%0s reset under a held word", sides == 1 ? "write" : "read");
+            reset_fifo(3, 0);
+            clear_counts;
+            source_idle_percent = 10;
+            sink_idle_percent   = 20;
+            drop_percent        = 0;
+            abort_percent       = 0;
+            first_id = next_id;
+            start_traffic(10, 30, 60);
+            waited = 0;
+            @(posedge wr_clk);
+            while (!(in_frame && frame_index >= 10 && frame_id >= first_id + 2) && waited < 5000) begin
+                @(posedge wr_clk);
+                waited = waited + 1;
+            end
+            #1.7;
+            cut_id = frame_id;
+            if (sides[0]) wr_rst = 1;
+            if (sides[1]) rd_rst = 1;
+            sink_flush = 1;
+            good_before = frames_good;
+            repeat (3) @(posedge wr_clk);
+            repeat (3) @(posedge rd_clk);
+            for (scan = sink_next; scan < cut_id; scan = scan + 1)
+                if (fate[scan % 4096] == COMMITTED)
+                    fate[scan % 4096] = FLUSHED;
+            sink_next = cut_id;
+            #1.3;
+            wr_rst = 0;
+            rd_rst = 0;
+            @(posedge rd_clk);
+            sink_flush = 0;
+            drain(4000);
+            check(waited < 5000, "source in mid-frame");
+            traffic_checks;
+            check(fate[cut_id % 4096] == FLUSHED && frames_good - good_before == 9 - (cut_id - first_id),
+                  "frames after the cut frame delivered");
+            cut_id = -1;
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -1166,6 +1219,13 @@ module frame_fifo_bench #(
 
         for (round = 0; round < 23; round = round + 1)
             frame_register_upset(round);
+
+        // --------------------------------------------------------------------
+        // Reset of one side while the source finishes its frame
+        // --------------------------------------------------------------------
+
+        for (round = 1; round <= 2; round = round + 1)
+            reset_under_source(round);
 
         // --------------------------------------------------------------------
         // Long random traffic across pointer laps
