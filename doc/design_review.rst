@@ -264,15 +264,15 @@ DR-33  The metadata and byte count in the frame   medium    The frame registers 
        flip-flops without parity, held until the            in every cycle and reported on             flipped while a frame waits at the head, and the
        last word is taken. A 1,024-byte link                out_meta_error and out_error. A link       frame is flagged (passes; on commit f4bfa6f
        frame of connection 5 waits at the head              frame that fails is dropped like a double  every bit went out unflagged).
-       while the builder waits for staging, up              error (pkt_error), and a write buffer      tests/unit/sdram_controller, write frame with a
-       to 124 us after a credit stall. An upset             frame that fails is drained unwritten by   bad slot parity is not written (passes; on
-       of bit 1 of its connection field puts its            the sequencer, so its slot is caught by    commit f4bfa6f it overwrote the neighbouring
-       payload in a packet of connection 7,                 the header check on read. Specification,   slot). The drop of a flagged link frame is the
-       which the far end delivers with no error             Section 2.2 gives the other FIFOs.         double-error path of tests/unit/packet_builder
-       counted. In the SDRAM write buffer a                                                            (passes).
-       flipped slot bit writes a packet over
-       another live slot, and the read of that
-       slot then resets an unrelated connection.
+       while the builder waits for staging, up              error (pkt_error), and a write buffer      tests/unit/fe_link_receiver, frame with an upset
+       to 124 us after a credit stall. An upset             frame that fails is drained unwritten by   connection field flagged: the frame leaves the
+       of bit 1 of its connection field puts its            the sequencer, so its slot is caught by    link FIFO with frame_error, which the packet
+       payload in a packet of connection 7,                 the header check on read. Specification,   builder drops as in its double-error cases
+       which the far end delivers with no error             Section 2.2 gives the other FIFOs.         (passes; fails on commit f4bfa6f).
+       counted. In the SDRAM write buffer a                                                            tests/unit/sdram_controller, write frame with a
+       flipped slot bit writes a packet over                                                           bad slot parity is not written (passes; on
+       another live slot, and the read of that                                                         commit f4bfa6f it overwrote the neighbouring
+       slot then resets an unrelated connection.                                                       slot).
 DR-34  The interface promises that a read         high      The failing case cannot occur as built.    tests/unit/sdram_controller, read right after a
        accepted after the last word of a write              Each read request carries the count of     write behind another frame, read waits for a
        to one slot returns the written data. The            write frames accepted before it, and the   write behind a header search, and the monitor

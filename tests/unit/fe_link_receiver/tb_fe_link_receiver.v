@@ -135,6 +135,8 @@ module tb_fe_link_receiver;
     integer    byte_fill      = 0;
     integer    frames_checked = 0;
     integer    frames_skipped = 0;
+    reg        flag_expected  = 1'b0;
+    integer    frames_flagged = 0;
 
     // frame with random payload; only clean frames are expected
     task send_frame;
@@ -190,27 +192,33 @@ module tb_fe_link_receiver;
         reg matched;
         begin
             matched = 1'b0;
-            if (expected_next < expected_count && !frame_matches(expected_next))
-                $display("  mismatch: expected conn %0d class %0d length %0d first %h optional %b, got conn %0d length %0d first %h",
-                         expected_conn[expected_next], expected_class[expected_next], expected_length[expected_next],
-                         expected_bytes[expected_start[expected_next] % MAX_BYTES], expected_optional[expected_next],
-                         received_conn, received_length, received_bytes[0]);
-            while (!matched && expected_next < expected_count) begin
-                if (frame_matches(expected_next))
-                    matched = 1'b1;
-                else if (expected_optional[expected_next]) begin
-                    frames_skipped = frames_skipped + 1;
-                    expected_next  = expected_next + 1;
-                end else
-                    expected_next = expected_count;
+            if (flag_expected && received_error) begin
+                frames_flagged = frames_flagged + 1;
+                expected_next  = expected_next + 1;
+                matched        = 1'b1;
+            end else begin
+                if (expected_next < expected_count && !frame_matches(expected_next))
+                    $display("  mismatch: expected conn %0d class %0d length %0d first %h optional %b, got conn %0d length %0d first %h",
+                             expected_conn[expected_next], expected_class[expected_next], expected_length[expected_next],
+                             expected_bytes[expected_start[expected_next] % MAX_BYTES], expected_optional[expected_next],
+                             received_conn, received_length, received_bytes[0]);
+                while (!matched && expected_next < expected_count) begin
+                    if (frame_matches(expected_next))
+                        matched = 1'b1;
+                    else if (expected_optional[expected_next]) begin
+                        frames_skipped = frames_skipped + 1;
+                        expected_next  = expected_next + 1;
+                    end else
+                        expected_next = expected_count;
+                end
+                check(matched && !received_error, "received frame matches the next expected frame");
+                if (!matched)
+                    $display("  frame conn %0d class %0d length %0d bytes %0d error %b, first %h expected %0d of %0d",
+                             received_conn, received_class, received_length, received_fill, received_error,
+                             received_bytes[0], expected_next, expected_count);
+                else
+                    expected_next = expected_next + 1;
             end
-            check(matched && !received_error, "received frame matches the next expected frame");
-            if (!matched)
-                $display("  frame conn %0d class %0d length %0d bytes %0d error %b, first %h expected %0d of %0d",
-                         received_conn, received_class, received_length, received_fill, received_error,
-                         received_bytes[0], expected_next, expected_count);
-            else
-                expected_next = expected_next + 1;
             frames_checked = frames_checked + 1;
         end
     endtask
@@ -617,6 +625,23 @@ module tb_fe_link_receiver;
         send_frame(8'd122, 1'b1, 11'd64, 2'd0, 1'b0);
         wait_drained;
         check(expected_next == expected_count, "frame after a delay change delivered");
+
+        // Connection bit 1 of a 1 KB frame waiting at the head of the link
+        // FIFO flipped. The frame must come out with frame_error.
+        @(negedge core_clk) frame_ready = 1'b0;
+        flag_expected = 1'b1;
+        send_frame(8'd5, 1'b1, 11'd1024, 2'd0, 1'b0);
+        sender.wait_empty;
+        repeat (100) @(posedge core_clk);
+        #1;
+        dut.link_fifo.frame_meta = dut.link_fifo.frame_meta ^ (20'd1 << 13);
+        @(negedge core_clk) frame_ready = 1'b1;
+        wait_drained;
+        flag_expected = 1'b0;
+        check(frames_flagged == 1 && expected_next == expected_count, "frame with an upset connection field flagged");
+        send_frame(8'd123, 1'b0, 11'd40, 2'd0, 1'b0);
+        wait_drained;
+        check(expected_next == expected_count, "frame after the flagged frame delivered");
 
         check(word_errors == 0, "no word flag errors");
         check(count_pointer == 0, "no pointer events");
