@@ -264,8 +264,7 @@ module frame_fifo_async #(
 
     wire                commit_request_sync;
     wire [ADDR_WIDTH:0] committed;
-    wire                unread_more;
-    wire [1:0]          unread_low;
+    wire [ADDR_WIDTH:0] unread;
     wire                left;
 
     reg                  first_pending;
@@ -335,17 +334,14 @@ module frame_fifo_async #(
     // Words are read while the read address is short of the committed
     // pointer. The distance to it is registered one cycle behind the read
     // pointer and corrected by the word that left since, so only a short
-    // compare follows the late flush decision. It is kept as a flag of more
-    // than three words and the low two bits, which keeps the vote of the
-    // triplicated copy to one LUT before that compare. A distance of half a
-    // lap or more is taken as none.
-    wire                commit_seen    = commit_request_sync != commit_acknowledge;
+    // compare follows the late flush decision. A distance of half a lap or
+    // more is taken as none.
+    wire                commit_seen  = commit_request_sync != commit_acknowledge;
     wire [ADDR_WIDTH:0] committed_next = commit_seen ? commit_held : committed;
-    wire [ADDR_WIDTH:0] unread_next    = committed_next - read_pointer;
     wire [1:0]          ahead          = memory_data + stage_data;
     wire [ADDR_WIDTH:0] ahead_address  = read_pointer + ahead;
-    wire                readable_now   = unread_more || unread_low > left;
-    wire                readable_ahead = unread_more || unread_low > ahead + left;
+    wire                readable_now   = !unread[ADDR_WIDTH] && (unread[ADDR_WIDTH-1:2] != 0 || unread[1:0] > left);
+    wire                readable_ahead = !unread[ADDR_WIDTH] && (unread[ADDR_WIDTH-1:2] != 0 || unread[1:0] > ahead + left);
 
     // A due scrub read takes the RAM read of the cycle in which a header
     // leaves the pipeline register, and the first data word waiting in the
@@ -403,13 +399,11 @@ module frame_fifo_async #(
     sync_vote request_sync (
         .clk (rd_clk), .rst (rd_side_rst), .d (commit_request), .q (commit_request_sync));
 
-    tmr_register #(.WIDTH(ADDR_WIDTH + 6)) committed_register (
+    tmr_register #(.WIDTH(2 * ADDR_WIDTH + 4)) committed_register (
         .clk (rd_clk),
         .rst (rd_side_rst),
-        .d   ({commit_request_sync, leave, committed_next,
-               !unread_next[ADDR_WIDTH] && unread_next[ADDR_WIDTH-1:2] != 0,
-               unread_next[ADDR_WIDTH] ? 2'd0 : unread_next[1:0]}),
-        .q   ({commit_acknowledge, left, committed, unread_more, unread_low}));
+        .d   ({commit_request_sync, leave, committed_next, committed_next - read_pointer}),
+        .q   ({commit_acknowledge, left, committed, unread}));
 
     // A header word is released after its check cycle, in which the output
     // register is always empty, so the released pointer moves by at most
@@ -511,6 +505,6 @@ module frame_fifo_async #(
     assign out_meta  = frame_meta;
 
     // committed words not yet taken, headers and searched words included
-    assign out_pending = output_full || unread_more || unread_low != 0;
+    assign out_pending = output_full || unread != 0;
 
 endmodule

@@ -656,7 +656,7 @@ module frame_fifo_bench #(
         begin
             case (target)
                 0: dut.commit_register.register_a.q = dut.commit_register.register_a.q ^ (12'd1 << bit_index);
-                1: dut.committed_register.register_a.q = dut.committed_register.register_a.q ^ (15'd1 << bit_index);
+                1: dut.committed_register.register_a.q = dut.committed_register.register_a.q ^ (22'd1 << bit_index);
                 2: dut.request_sync.sync_a.q = dut.request_sync.sync_a.q ^ (2'd1 << bit_index);
                 3: dut.acknowledge_sync.sync_a.q = dut.acknowledge_sync.sync_a.q ^ (2'd1 << bit_index);
             endcase
@@ -670,7 +670,7 @@ module frame_fifo_bench #(
         input integer target;
         case (target)
             0: handshake_bits = 12;
-            1: handshake_bits = 15;
+            1: handshake_bits = 22;
             default: handshake_bits = 2;
         endcase
     endfunction
