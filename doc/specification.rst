@@ -880,20 +880,20 @@ the read buffer (512 words each, SECDED, ``core`` to ``sdram`` and back) take
 sequence (200 us wait, precharge all, 8 auto refresh, mode register) runs
 after every ``sdram`` reset.
 
-A read is kept behind every write accepted before it in the following way.
-The ``core`` side counts the write frames whose last word the write buffer
-has accepted, and each read request carries that count. The sequencer counts
-the write frames it starts and starts a read only when its own count has
-reached the request's. The port datapath counts its copy of a packet as
-finished at the same edge at which the controller counts the frame, so a
-request for that slot, which can follow three ``core`` cycles later when the
-buffer is evicted at once, always carries the frame in its count. The commit
-of the frame may still be waiting on the write buffer's handshake, and the
-read then waits until the frame has started. A write frame lost to an upset
-is never started, so a request that has waited 64 ``sdram`` cycles while the
-write buffer presents no word and holds no committed word is let through. A
-header search after a double error in the write buffer holds committed words
-for up to 262 cycles, and the read waits for it.
+A read is kept behind every write accepted before it in the following way. The
+``core`` side counts the write frames whose last word the write buffer has
+accepted, and each read request carries that count. The sequencer counts the
+write frames it starts and starts a read only when its own count has reached
+the request's. The port datapath counts its copy of a packet as finished at
+the same edge at which the controller counts the frame, so a request for that
+slot, which can follow a few ``core`` cycles later when the buffer is evicted
+at once, always carries the frame in its count. The commit of the frame may
+still be waiting on the write buffer's handshake, and the read then waits
+until the frame has started. A write frame lost to an upset is never started,
+so a request that has waited 64 ``sdram`` cycles while the write buffer
+presents no word and holds no committed word is let through. A header search
+after a double error in the write buffer holds committed words for up to 262
+cycles, and the read waits for it.
 
 Read requests wait in a four-entry queue in the ``core`` domain and cross
 one at a time, and the next crosses when the sequencer's taken toggle has

@@ -469,6 +469,77 @@ The upset campaign covers the engine only and was not run. The unused wire `pop`
 
 The handshake registers of the committed pointer (`commit_held`, `committed`, `unread`) are single flip-flops, like the pointers of the old descriptor queue. An upset there can let the reader read words that are not yet committed. A distance of half a lap or more stops the reads, and a stale word taken for a header fails its check, but no test injects this upset. A data word is taken for a header during the search only if its top 16 bits are 0x5AC3 and bits 22:13 hold its own address, about one word in 2^26 of random data. The search takes two read cycles per word. The registered `frame_meta`, `frame_tail`, `hunting` and `first_pending` are single flip-flops as their counterparts were before, while the open-frame flag is now triplicated with the frame end. This change to the architecture was not given a separate review, and design review rows DR-14 and DR-18 were rewritten for the new fix.
 
+#### 7.5.5 Review findings
+
+The review of the in-band headers found five faults (design review rows DR-31 to DR-35). Each was fixed in its own commit, with the RTL, the Specification and the row updated and a bench check that fails on the RTL before it.
+
+The committed-pointer handshake (DR-32) is now triplicated like the five pointers. The held value, its pending flag and the request toggle form one voted register on the write side, and the read side's copy, the 10-bit count of unread words, the flag of the word that left and the acknowledge toggle form another. Each toggle crosses through three two-flop chains with a vote (`sync_vote`). The released pointer stays single, because every stage of it is loaded again in every cycle from the triplicated read pointer (commit db40c99).
+
+The read of DR-34 cannot overtake its write as built. Each read request carries the count of write frames accepted before it, and the sequencer starts it only after as many write frames have started. The datapath marks its copy finished at the edge at which the controller counts the frame. The gap was the 64-cycle escape for lost write frames, which a header search in the write buffer (262 cycles for a 1 KB frame) outlasts. The FIFO now has `out_pending`, high while the read side holds a committed word, and the escape counts only while the write buffer's is low (commit 8a0e541). The same output replaces `out_valid` in the quiet test of the read side, so a header search in the read buffer no longer lets the recovery answer ports whose frames are still behind it (DR-31, commit f4bfa6f).
+
+The frame registers carry a parity bit formed from the decoded header (DR-33). A failure sets `out_meta_error` from the cycle after the upset to the next header and is ORed into `out_error`, and the SDRAM sequencer drains a write-buffer frame with that flag unwritten (commit 1e06592). Every writer now offers `in_first`, and after a reset of either side the write side drops words until one carries it (DR-35, commit 48de223). A first word inside an open frame drops that frame, so an upset of the new flag cannot merge two frames.
+
+A later attempt kept the unread count as a flag of more than three words and two low bits (commit 4862851). It saved 29 LUT4 and 21 flip-flops but put a reduction behind the subtractor, and `rd_clk` fell to 129.50 MHz on seed 3. It was reverted (commit 54de413), so the RTL of the final commit equals that of 48de223.
+
+The link FIFO (`META_WIDTH` 20, `FLUSH_ON_STALL` 1) and the SDRAM controller with both its buffers were each synthesized alone with the commands of `flow/synth.sh` (one thread, adders up to 14 bits from LUTs). The following table gives LUT sites as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4 and flip-flops.
+
+| Commit                       | Link FIFO sites | Link FIFO FF | SDRAM controller sites | SDRAM controller FF |
+|------------------------------|----------------:|-------------:|-----------------------:|--------------------:|
+| 1d753a0, before              |             727 |          486 |                  2,486 |               1,766 |
+| f4bfa6f, DR-32, DR-34, DR-31 |             775 |          562 |                  2,582 |               1,918 |
+| 48de223, all five            |             802 |          565 |                  2,615 |               1,928 |
+| 4862851, reverted            |             773 |          544 |                  2,598 |               1,886 |
+
+The link FIFO grows by 75 LUT4 (10%) and 79 flip-flops, most of it the 34 voted handshake bits with their copies and the parity tree. Neither unit has a DPR16X4, and the SDRAM controller keeps its 4 CCU2C. Over the twenty FIFOs of the design this is about 1,500 LUT4 and 1,600 flip-flops, which the full synthesis has not confirmed.
+
+The link FIFO was placed and routed with `flow/ooc_unit.sh frame_fifo_async "wr_clk=167 rd_clk=167" rtl/common/files.f` on exports of each commit. The following table gives the post-route maximum frequencies in MHz for seeds 1, 2, 3 and 4.
+
+| Commit  | wr_clk                         | rd_clk                         | rd_clk lowest | rd_clk mean |
+|---------|--------------------------------|--------------------------------|--------------:|------------:|
+| 1d753a0 | 168.69, 149.79, 158.86, 152.88 | 149.70, 150.40, 155.59, 149.63 |        149.63 |       151.3 |
+| 48de223 | 150.13, 149.99, 156.62, 153.96 | 146.63, 146.84, 155.88, 146.43 |        146.43 |       148.9 |
+| 4862851 | 147.58, 155.06, 158.05, 151.86 | 142.19, 140.73, 129.50, 135.65 |        129.50 |       137.0 |
+
+The worst `wr_clk` seed is unchanged (149.79 and 149.99 MHz). `rd_clk` loses 3.2 MHz at its worst seed and 2.4 MHz on the mean, and it stays 17% above the MAC transmit clock of 125 MHz, the fastest real read clock of a FIFO. Its critical path at seed 1 now runs from a copy of the read side's handshake register through the vote into the read decision and the RAM address:
+
+    Info:   clk-to-q  0.40  0.40 Source committed_register.register_b.q_TRELLIS_FF_Q_5.Q
+    Info:    routing  0.68  1.07 Net committed_register.copy_b[8] (62,41) -> (62,41)
+    Info:      logic  0.18  5.24 Source data_memory.rd_addr_LUT4_Z_6_D_LUT4_Z_1.F
+
+The MAC harness and the SDRAM channel, whose clocks carry these FIFOs on their critical paths, were not placed and routed again.
+
+The following table gives the tests run on the tree of commit 54de413.
+
+| Test                                                     | Result                |
+|----------------------------------------------------------|-----------------------|
+| `tests/run_unit.sh common_fifo icarus`                   | 5234 passed, 0 failed |
+| `tests/run_unit.sh common icarus`                        | 3 passed, 0 failed    |
+| `tests/run_unit.sh fe_link_receiver icarus`              | 142 passed, 0 failed  |
+| `tests/run_unit.sh packet_builder icarus`                | 18 passed, 0 failed   |
+| `tests/run_unit.sh eth_mac icarus`                       | 104 passed, 0 failed  |
+| `tests/run_unit.sh eth_mac verilator`                    | 104 passed, 0 failed  |
+| `tests/run_unit.sh sdram_controller icarus`              | 30 passed, 0 failed   |
+| `tests/run_unit.sh port_datapath icarus`, seeds 0 and 15 | 3240 passed, 0 failed |
+| `make top`, RTL engine                                   | 45 passed, 0 failed   |
+| `make top`, engine model                                 | 45 passed, 0 failed   |
+| `flow/lint.sh`                                           | PASS                  |
+| `python3 -m pytest -q model/tests tests/flow`            | 154 passed            |
+
+The new checks were each run once against the RTL before their fix, with the results below. The handshake upsets ran against commit 1d753a0 with the old register names substituted in a copy of the bench.
+
+| Check                                                                | RTL     | Result on that RTL                         |
+|----------------------------------------------------------------------|---------|--------------------------------------------|
+| common_fifo, handshake upsets on an empty FIFO and in a crossing     | 1d753a0 | 122 checks failed, frames lost for 18 bits |
+| common_fifo, released_seen upsets on a full FIFO                     | 1d753a0 | passed, as the argument above expects      |
+| sdram_controller, read waits for a write behind a header search      | 1d753a0 | the read overtook its write, 11 mismatches |
+| sdram_controller, read buffer header search keeps the read side busy | 8a0e541 | port 2 got error words                     |
+| common_fifo, frame register upsets                                   | f4bfa6f | all 23 bits went out unflagged (92 checks) |
+| fe_link_receiver, frame with an upset connection field flagged       | f4bfa6f | delivered unflagged                        |
+| sdram_controller, write frame with a bad slot parity is not written  | f4bfa6f | slot 17 overwritten, 11 mismatches         |
+| common_fifo, write and read reset under a held word                  | 1e06592 | the tail came out as a frame (16 checks)   |
+
+Some points stay open. The parity of the frame registers is checked one cycle late, so an upset in the cycle before the word that uses the metadata is taken goes unflagged. A parity failure in the SDRAM write buffer after the sequencer has started the write poisons the rest of the frame, which costs its connection although the write landed in the right slot. The top-level case with an eth_tx reset in mid-traffic (DR-35) is not written, and the upset campaign, the full synthesis and placement, `make mutation`, the MAC harness and the SDRAM channel out of context were not run. The frame FIFO's ports gained `in_first`, `out_pending` and `out_meta_error`, and a bench that instantiates it must drive `in_first`, or no word is taken after reset.
+
 ### 7.6 Ethernet MAC
 
 #### 7.6.1 Cause and fix
