@@ -53,6 +53,7 @@ module frame_fifo_spec_bench #(
     wire            in_ready;
     reg  [63:0]     in_data = 0;
     reg             in_last = 0;
+    reg             in_first = 0;
     reg  [3:0]      in_count = 8;
     reg  [META-1:0] in_meta = 0;
     reg             in_drop = 0;
@@ -78,6 +79,7 @@ module frame_fifo_spec_bench #(
         .in_ready          (in_ready),
         .in_data           (in_data),
         .in_last           (in_last),
+        .in_first          (in_first),
         .in_count          (in_count),
         .in_meta           (in_meta),
         .in_drop           (in_drop),
@@ -201,6 +203,7 @@ module frame_fifo_spec_bench #(
                 end else begin
                     in_valid = 1'b1;
                     in_data  = (index == special_index) ? special_word : frame_word(tag, index);
+                    in_first = index == 0;
                     in_last  = index == length - 1;
                     in_count = (index == length - 1) ? count : 4'd8;
                     in_meta  = frame_meta(tag);
@@ -230,7 +233,8 @@ module frame_fifo_spec_bench #(
             in_valid = 1'b0;
             in_last  = 1'b0;
             in_drop  = 1'b0;
-            if (!frame_cut && !drop && reset_epoch == epoch) begin
+            // words after a reset are dropped up to the next first word
+            if (!frame_cut && !drop && reset_epoch == epoch && start == 0) begin
                 expect_tag[expect_total % 1024]   = tag;
                 expect_start[expect_total % 1024] = start;
                 expect_words[expect_total % 1024] = length - start;
@@ -373,10 +377,14 @@ module frame_fifo_spec_bench #(
     integer reserve_cycles = 0;
     integer reserve_ready = 0;
 
+    // after a reset, words are dropped and leave no header up to the next first word
+    reg     synced = 0;
+
     always @(posedge wr_clk) begin
-        if (wr_rst || rd_rst)
+        if (wr_rst || rd_rst) begin
             reserve_due = 0;
-        else begin
+            synced = 0;
+        end else begin
             if (reserve_due) begin
                 reserve_cycles = reserve_cycles + 1;
                 if (in_ready) begin
@@ -385,7 +393,9 @@ module frame_fifo_spec_bench #(
                         $display("  %0s: in_ready high in a reserve cycle", scenario);
                 end
             end
-            reserve_due = (in_valid && in_ready && in_last) || (in_abort && !reserve_due);
+            reserve_due = (in_valid && in_ready && in_last && (synced || in_first)) || (in_abort && !reserve_due);
+            if (in_valid && in_ready && in_first)
+                synced = 1;
         end
     end
 
