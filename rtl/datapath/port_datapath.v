@@ -133,11 +133,11 @@ module port_datapath #(
     reg  [10:0] stage_rd_addr;
     wire        stage_back_en;
     wire [63:0] stage_rd_data;
-    wire [15:0] stage_rd_high;
     wire        stage_single;
     wire        stage_double;
-    wire        desc_capture;
-    wire [87:0] desc_word;
+    wire [27:0] stage_back_low;
+    reg         desc_capture;
+    wire [35:0] desc_read_word;
 
     // Collision free: ingest writes only a buffer that no sequencer reads,
     // a scrub read waits while ingest writes, and the scrub write-back goes
@@ -154,11 +154,11 @@ module port_datapath #(
         .rd_addr   (stage_rd_addr),
         .back_en   (stage_back_en),
         .desc_en   (desc_capture),
-        .desc_word (desc_word),
+        .desc_word (desc_read_word),
         .rd_data   (stage_rd_data),
-        .rd_high   (stage_rd_high),
         .rd_single (stage_single),
-        .rd_double (stage_double)
+        .rd_double (stage_double),
+        .back_low  (stage_back_low)
     );
 
     // ========================================================================
@@ -182,8 +182,10 @@ module port_datapath #(
 
     wire ingest_buffer_ok = ingest_active || (|free_mask);
     wire scrub_writeback;
+    reg  [2:0] desc_write_part;
 
-    assign pkt_ready = !core_rst && ingest_buffer_ok && answer_count < BUFFERS && !scrub_writeback;
+    assign pkt_ready = !core_rst && ingest_buffer_ok && answer_count < BUFFERS && !scrub_writeback &&
+                       !(|desc_write_part);
 
     wire        ingest        = pkt_valid && pkt_ready;
     wire [3:0]  ingest_target = ingest_active ? ingest_buffer : first_free;
@@ -214,13 +216,18 @@ module port_datapath #(
     // Ingest does not wait for the engine. After a credit stall the engine
     // can hold new_ready low for longer than the link FIFOs last while it
     // releases the backlog, so packets gather in staging instead.
-    // The offer loads the descriptor read address with the head buffer and
-    // takes the packet fields one cycle later. A header fetch has that
-    // address first, from its grant until the descriptor is captured.
-    wire header_grant;
-    reg  header_fetch;
-    wire offer      = answer_count != 0 && !answer_wait && !header_grant && !header_fetch;
-    wire resp_taken = resp_valid && resp_accept;
+    // The offer reads part 0 of the head buffer's descriptor and takes the
+    // packet fields one cycle later, unchecked. It waits for a header fetch
+    // and a descriptor write-back, and the scrub waits for it.
+    wire        header_grant;
+    reg  [2:0]  header_fetch_part;
+    wire        header_fetch = |header_fetch_part;
+    reg  [11:0] scrub_address;
+    reg         scrub_finish;
+    wire        desc_scrub_read;
+    wire        desc_scrub_finish = scrub_finish && scrub_address[11];
+    wire        offer      = answer_count != 0 && !answer_wait && !header_fetch && !desc_scrub_finish;
+    wire        resp_taken = resp_valid && resp_accept;
 
     assign new_parity = ^{new_conn, new_class, new_length};
 
@@ -228,67 +235,75 @@ module port_datapath #(
     // Buffer descriptors
     // ========================================================================
 
-    // The packet fields {connection, class, length} are written at ingest
-    // into their own RAM, and the answer fields {slot, sequence, order,
-    // incarnation} with the check bits of the whole descriptor once the
-    // engine accepts. The check is formed from new_*, so an upset in the
-    // packet fields after the offer is corrected when the descriptor is
-    // decoded. Before the offer they have no check bits.
-    localparam DESC_WIDTH = 80;
+    // Every buffer has three descriptor words at {buffer, part} in one block
+    // RAM. Each word holds 28 data bits and the check bits of the (72,64)
+    // code, whose upper 36 data bits are zero and not stored.
+    //   part 0  {connection, class, length, slot[11:4]}
+    //   part 1  {slot[3:0], sequence, order[15:8]}
+    //   part 2  {order[7:0], incarnation}
+    // Ingest writes part 0 with the packet fields. An accepted answer writes
+    // the three parts in the next three cycles, part 0 again from new_*, so
+    // the descriptor holds the fields that the engine was offered.
+    reg  [3:0]  desc_write_buffer;
+    reg  [47:0] desc_answer;         // sequence, order, incarnation
+    wire        desc_scrub_back;
+    reg  [27:0] desc_write_data;
+    reg  [5:0]  desc_write_address;
+    wire [7:0]  desc_write_check;
+    wire        desc_write_en = ingest_whole || (|desc_write_part) || desc_scrub_back;
+    reg         desc_read_en;
+    reg  [5:0]  desc_read_address;
+    reg  [3:0]  desc_read_buffer;
+    reg  [11:0] retire_slot;
 
-    wire [DESC_WIDTH-1:0] desc_write_data = {new_conn, new_class, new_length, resp_slot, resp_seq,
-                                             resp_order, resp_incarnation};
-    wire [7:0]            desc_write_check;
-    wire [19:0]           desc_packet;
-    wire [67:0]           desc_answer;
-    wire [DESC_WIDTH-1:0] desc;
-    wire                  desc_double;
-    reg  [3:0]            desc_read_buffer;
+    // write sources, at most one per cycle
+    wire desc_ingest_write = !(|desc_write_part) && !desc_scrub_back;
 
-    secded_encode #(.DATA_WIDTH(DESC_WIDTH)) desc_encoder (
-        .data  (desc_write_data),
+    always @* begin
+        desc_write_data    = ({28{desc_write_part[0]}} & {new_conn, new_class, new_length, retire_slot[11:4]}) |
+                             ({28{desc_write_part[1]}} & {retire_slot[3:0], desc_answer[47:24]}) |
+                             ({28{desc_write_part[2]}} & {4'd0, desc_answer[23:0]}) |
+                             ({28{desc_scrub_back}}    & stage_back_low) |
+                             ({28{desc_ingest_write}}  & {pkt_conn, pkt_class, ingest_length, 8'd0});
+        desc_write_address = ({6{|desc_write_part}}   & {desc_write_buffer, desc_write_part[2], desc_write_part[1]}) |
+                             ({6{desc_scrub_back}}    & scrub_address[5:0]) |
+                             ({6{desc_ingest_write}}  & {ingest_target, 2'd0});
+    end
+
+    secded_encode #(.DATA_WIDTH(64)) desc_encoder (
+        .data  ({36'd0, desc_write_data}),
         .check (desc_write_check)
     );
 
-    ram_lut_dc #(.WIDTH(20), .ADDR_WIDTH(4)) desc_packet_ram (
-        .wr_clk  (core_clk),
-        .wr_en   (ingest_whole),
-        .wr_addr (ingest_target),
-        .wr_data ({pkt_conn, pkt_class, ingest_length}),
-        .rd_addr (desc_read_buffer),
-        .rd_data (desc_packet)
+    staging_memory #(.WIDTH(36), .ADDR_WIDTH(6)) desc_memory (
+        .clk       (core_clk),
+        .wr_en     (desc_write_en),
+        .wr_addr   (desc_write_address),
+        .wr_data   ({desc_write_check, desc_write_data}),
+        .rd_en     (desc_read_en),
+        .rd_addr   (desc_read_address),
+        .rd_data   (desc_read_word),
+        .back_en   (1'b0),
+        .back_data (36'd0)
     );
 
-    ram_lut_dc #(.WIDTH(68), .ADDR_WIDTH(4)) desc_answer_ram (
-        .wr_clk  (core_clk),
-        .wr_en   (resp_taken),
-        .wr_addr (answer_buffer),
-        .wr_data ({desc_write_check, desc_write_data[59:0]}),
-        .rd_addr (desc_read_buffer),
-        .rd_data (desc_answer)
-    );
-
-    // The descriptor is decoded by the staging RAM decoder, in a cycle in
-    // which no staging word lands there.
-    assign desc_word = {desc_answer[67:60], desc_packet, desc_answer[59:0]};
-
-    assign desc        = {stage_rd_high, stage_rd_data};
-    assign desc_double = stage_double;
-
-    wire [10:0] desc_length = desc[70:60];
-    wire [11:0] desc_slot   = desc[59:48];
+    // The decoded descriptor leaves the staging decoder one part per cycle.
+    reg  [2:0]  header_capture_part;
+    reg  [2:0]  header_decode_part;
+    wire [27:0] desc_part = stage_rd_data[27:0];
 
     // ========================================================================
     // Header port
     // ========================================================================
 
     // The copy and send sequencers take turns on the descriptor read and the
-    // header fields. The owner fetches the descriptor, which enters the
-    // staging decoder once no staging word is on its way there, takes the
-    // decoded fields one cycle later, then pushes header words 0 to 2 into
-    // its output word. No staging read is issued during the fetch.
+    // header fields. The owner reads descriptor parts 0 to 2 in the three
+    // cycles after its grant, and each enters the staging decoder one cycle
+    // later and loads its header fields the cycle after. Then header words
+    // 0 to 2 are pushed into the owner's output word. No staging read is
+    // issued during the fetch, so a read issued in the grant cycle is the
+    // last one to land before part 0.
     reg        header_busy;
-    reg        header_decode;
     reg        header_ready;
     reg        header_for_copy;
     reg        header_probe;
@@ -311,12 +326,18 @@ module port_datapath #(
             header_class       <= 1'b0;
             header_length      <= 0;
             header_sequence    <= 0;
-        end else if (header_decode) begin
-            header_incarnation <= desc[15:0];
-            header_conn        <= desc[79:72];
-            header_class       <= desc[71];
-            header_length      <= desc_length;
-            header_sequence    <= {desc[23:16], desc[31:24], desc[39:32], desc[47:40]};
+        end else begin
+            if (header_decode_part[0]) begin
+                header_conn   <= desc_part[27:20];
+                header_class  <= desc_part[19];
+                header_length <= desc_part[18:8];
+            end
+            if (header_decode_part[1])
+                header_sequence[23:0] <= {desc_part[7:0], desc_part[15:8], desc_part[23:16]};
+            if (header_decode_part[2]) begin
+                header_sequence[31:24] <= desc_part[23:16];
+                header_incarnation     <= desc_part[15:0];
+            end
         end
 
     wire [63:0] header_word_0 = {header_incarnation[7:0], header_incarnation[15:8], header_conn, 8'd0,
@@ -372,7 +393,6 @@ module port_datapath #(
     // slot just answered, one cycle after the answer, and the scheduler's
     // lookup, which waits in that cycle. The lookup result is registered.
     reg                retire;
-    reg  [11:0]        retire_slot;
     reg  [BUFFERS-1:0] retire_keep;
     reg  [BUFFERS-1:0] lookup_match;
     wire [11:0]        match_slot = retire ? retire_slot : head_slot;
@@ -538,16 +558,22 @@ module port_datapath #(
     // Staging read port: send, copy, scrub
     // ========================================================================
 
-    reg [10:0] scrub_address;
+    localparam SCRUB_LAST = 12'd2111;
+
     reg        scrub_due;
     reg        scrub_issued;
     reg        scrub_pending;
     reg        scrub_dirty;
-    reg        scrub_finish;
     reg        scrub_correct;
+    reg        scrub_single;
 
-    wire scrub_target  = ingest && {ingest_target, ingest_word} == scrub_address;
-    wire scrub_filling = ingest_active && ingest_buffer == scrub_address[10:7];
+    // Scrub addresses 0 to 2,047 are staging words and 2,048 to 2,111 are
+    // descriptor words. Any descriptor write during a descriptor scrub
+    // marks its read stale.
+    wire desc_write_functional = ingest_whole || (|desc_write_part);
+    wire scrub_target  = scrub_address[11] ? desc_write_functional :
+                         ingest && {ingest_target, ingest_word} == scrub_address[10:0];
+    wire scrub_filling = ingest_active && ingest_buffer == scrub_address[10:7] && !scrub_address[11];
 
     // The send sequencer has the read port first. Reads run ahead of the
     // single output word and are replayed when a word lands on a full
@@ -558,17 +584,29 @@ module port_datapath #(
     wire copy_wants_read = copy_payload && !copy_issue_done && (!copy_held || copy_ready_seen) &&
                            !scrub_finish && !header_fetch;
     wire copy_read_grant = copy_wants_read && !send_wants_read;
-    wire scrub_read      = scrub_due && !scrub_issued && !scrub_pending && !scrub_finish &&
-                           !send_wants_read && !copy_wants_read && !ingest && !header_fetch;
+    wire scrub_free      = scrub_due && !scrub_issued && !scrub_pending && !scrub_finish &&
+                           !send_wants_read && !copy_wants_read && !header_fetch;
+    wire stage_scrub_read = scrub_free && !scrub_address[11] && !ingest;
 
-    // the descriptor enters the decoder once the reads before the fetch are through
-    assign desc_capture = header_fetch && !send_read_issued && !copy_read_issued && !scrub_issued;
+    // A descriptor word is not read while a write may reach it in the same
+    // cycle, which for ingest is part 0 of its target buffer.
+    assign desc_scrub_read = scrub_free && scrub_address[11] && !(|desc_write_part) && !offer &&
+                             !(scrub_address[1:0] == 2'd0 && scrub_address[5:2] == ingest_target);
+    wire   scrub_read      = stage_scrub_read || desc_scrub_read;
 
     always @* begin
-        stage_rd_en   = send_wants_read || copy_wants_read || scrub_read;
+        stage_rd_en   = send_wants_read || copy_wants_read || stage_scrub_read;
         stage_rd_addr = send_wants_read ? {send_buffer, send_word} :
                         copy_wants_read ? {copy_buffer, copy_word} :
-                                          scrub_address;
+                                          scrub_address[10:0];
+    end
+
+    // descriptor read: header fetch, offer, scrub
+    always @* begin
+        desc_read_en      = header_fetch || offer || desc_scrub_read;
+        desc_read_address = header_fetch ? {desc_read_buffer, header_fetch_part[2], header_fetch_part[1]} :
+                            offer        ? {answer_queue_head, 2'd0} :
+                                           scrub_address[5:0];
     end
 
     // The scrub write-back reaches the read port at scrub_address, because
@@ -577,7 +615,13 @@ module port_datapath #(
     // Ingest is still held off for the write-back cycle, which keeps
     // pkt_ready as it was when the write-back took the write port.
     assign scrub_writeback = scrub_finish && scrub_correct;
-    assign stage_back_en   = scrub_writeback && !scrub_filling;
+    assign stage_back_en   = scrub_writeback && !scrub_filling && !scrub_address[11];
+
+    // A descriptor write-back goes through the write port, which an answer
+    // may hold in that cycle, and a fetch may read the word. The scrub then
+    // reads the word again at the next tick instead of moving on.
+    assign desc_scrub_back = desc_scrub_finish && scrub_correct && !(|desc_write_part) && !header_fetch;
+    wire   scrub_retry     = desc_scrub_finish && scrub_single && !desc_scrub_back;
     assign stage_wr_en     = ingest;
     assign stage_wr_addr   = {ingest_target, ingest_word};
 
@@ -750,9 +794,14 @@ module port_datapath #(
             lookup_match         <= 0;
             answer_count         <= 0;
             desc_read_buffer     <= 0;
+            desc_write_part      <= 0;
+            desc_write_buffer    <= 0;
+            desc_answer          <= 0;
+            desc_capture         <= 1'b0;
             header_busy          <= 1'b0;
-            header_fetch         <= 1'b0;
-            header_decode        <= 1'b0;
+            header_fetch_part    <= 0;
+            header_capture_part  <= 0;
+            header_decode_part   <= 0;
             header_ready         <= 1'b0;
             header_for_copy      <= 1'b0;
             header_probe         <= 1'b0;
@@ -807,6 +856,7 @@ module port_datapath #(
             scrub_dirty          <= 1'b0;
             scrub_finish         <= 1'b0;
             scrub_correct        <= 1'b0;
+            scrub_single         <= 1'b0;
             ev_ecc_corrected     <= 1'b0;
             ev_ecc_uncorrectable <= 1'b0;
             ev_scrub_wrap        <= 1'b0;
@@ -835,17 +885,16 @@ module port_datapath #(
 
             // ---------------- engine request ----------------
             if (offer) begin
-                answer_wait      <= 1'b1;
-                answer_head      <= answer_head + 1'b1;
-                answer_buffer    <= answer_queue_head;
-                answer_select    <= 1'b1 << answer_queue_head;
-                desc_read_buffer <= answer_queue_head;
+                answer_wait   <= 1'b1;
+                answer_head   <= answer_head + 1'b1;
+                answer_buffer <= answer_queue_head;
+                answer_select <= 1'b1 << answer_queue_head;
             end
 
             answer_read <= offer;
             if (answer_read) begin
                 new_valid <= 1'b1;
-                {new_conn, new_class, new_length} <= desc_packet;
+                {new_conn, new_class, new_length} <= desc_read_word[27:8];
             end
 
             if (new_valid && new_ready)
@@ -860,7 +909,6 @@ module port_datapath #(
                     ev_counts[7] <= 1'b1;
             end
             retire       <= resp_taken;
-            retire_slot  <= resp_slot;
             retire_keep  <= answer_select;
             // A buffer both copied and sent is freed at this edge, so it is not a
             // match. The result is taken in every cycle and read only in
@@ -870,12 +918,19 @@ module port_datapath #(
             answer_count <= answer_count + ingest_whole - resp_valid;
             copy_count   <= copy_count + resp_taken - copy_grant;
 
+            // ---------------- descriptor write ----------------
+            desc_write_part <= {desc_write_part[1:0], resp_taken};
+            if (resp_taken) begin
+                desc_write_buffer <= answer_buffer;
+                retire_slot       <= resp_slot;
+                desc_answer       <= {resp_seq, resp_order, resp_incarnation};
+            end
+
             // ---------------- header port ----------------
-            if (header_grant)
-                header_fetch <= 1'b1;
-            else if (desc_capture)
-                header_fetch <= 1'b0;
-            header_decode <= desc_capture;
+            header_fetch_part   <= {header_fetch_part[1:0], header_grant};
+            header_capture_part <= header_fetch_part;
+            header_decode_part  <= header_capture_part;
+            desc_capture        <= header_fetch || desc_scrub_read;
 
             if (header_grant) begin
                 header_busy      <= 1'b1;
@@ -895,7 +950,7 @@ module port_datapath #(
                 header_word     <= 3'b001;
             end
 
-            if (header_decode)
+            if (header_decode_part[2])
                 header_ready <= 1'b1;
 
             if (header_push) begin
@@ -913,9 +968,15 @@ module port_datapath #(
                 copy_head   <= copy_head + 1'b1;
             end
 
-            if (header_decode && header_for_copy) begin
-                copy_slot   <= desc_slot;
-                copy_bad    <= desc_double;
+            if (header_for_copy) begin
+                if (header_decode_part[0]) begin
+                    copy_slot[11:4] <= desc_part[7:0];
+                    copy_bad        <= stage_double;
+                end
+                if (header_decode_part[1])
+                    copy_slot[3:0] <= desc_part[27:24];
+                if (header_decode_part[1] || header_decode_part[2])
+                    copy_bad <= copy_bad | stage_double;
             end
 
             if (header_push_copy && header_last_word) begin
@@ -961,9 +1022,13 @@ module port_datapath #(
             send_read_last     <= send_issued_last;
             send_ready_seen    <= tx_ready;
 
-            if (header_decode && !header_for_copy) begin
-                send_tail   <= desc_length[2:0];
-                send_bad    <= desc_double;
+            if (!header_for_copy) begin
+                if (header_decode_part[0]) begin
+                    send_tail <= desc_part[10:8];
+                    send_bad  <= stage_double;
+                end
+                if (header_decode_part[1] || header_decode_part[2])
+                    send_bad <= send_bad | stage_double;
             end
 
             if (probe_grant) begin
@@ -1061,20 +1126,21 @@ module port_datapath #(
             // ---------------- scrub (read, correct, write back) ----------------
             if (scrub_tick)
                 scrub_due <= 1'b1;
-            if (scrub_read) begin
-                scrub_due     <= 1'b0;
-                ev_scrub_wrap <= &scrub_address;
-            end
+            if (scrub_read)
+                scrub_due <= 1'b0;
 
-            // An ingest write to the word between its scrub read and write-back
-            // makes the read stale, so that write-back is dropped.
+            // A write to the word between its scrub read and write-back makes
+            // the read stale, so that write-back is dropped.
             scrub_issued  <= scrub_read;
             scrub_pending <= scrub_issued;
             scrub_finish  <= scrub_pending;
             scrub_dirty   <= scrub_issued && scrub_target;
             scrub_correct <= stage_single && !scrub_dirty && !scrub_target && !scrub_filling;
-            if (scrub_finish)
-                scrub_address <= scrub_address + 1'b1;
+            scrub_single  <= stage_single;
+            if (scrub_finish && !scrub_retry) begin
+                scrub_address <= scrub_address == SCRUB_LAST ? 12'd0 : scrub_address + 1'b1;
+                ev_scrub_wrap <= scrub_address == SCRUB_LAST;
+            end
 
             // replayed and discarded reads are not counted
             ev_ecc_corrected     <= (scrub_pending || copy_accept || send_accept) && stage_single;

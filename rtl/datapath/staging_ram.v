@@ -13,18 +13,18 @@ module staging_ram #(
     input  wire [ADDR_WIDTH-1:0] rd_addr,
     input  wire                  back_en,
     input  wire                  desc_en,
-    input  wire [87:0]           desc_word,
+    input  wire [35:0]           desc_word,
     output wire [63:0]           rd_data,
-    output wire [15:0]           rd_high,
     output wire                  rd_single,
-    output wire                  rd_double
+    output wire                  rd_double,
+    output wire [27:0]           back_low
 );
 
 `include "secded_functions.vh"
 
     wire [7:0]  wr_check;
     wire [71:0] raw;
-    reg  [87:0] codeword;         // {check, data}, data 80 bits wide
+    reg  [71:0] codeword;
     reg  [71:0] corrected;
 
     secded_encode #(.DATA_WIDTH(64)) encoder (
@@ -44,12 +44,11 @@ module staging_ram #(
         .back_data (corrected)
     );
 
-    // Pipeline register between the EBR and the decoder. A descriptor
-    // codeword takes it in place of the read word. The first 64 data bits
-    // of the 80-bit code are the 64-bit code, so a read word is decoded with
-    // its upper 16 data bits at zero.
+    // Pipeline register between the EBR and the decoder. A descriptor word
+    // takes it in place of the read word. It holds {check, 28 data bits} of
+    // the same code, decoded with its upper 36 data bits at zero.
     always @(posedge clk)
-        codeword <= desc_en ? desc_word : {raw[71:64], 16'd0, raw[63:0]};
+        codeword <= desc_en ? {desc_word[35:28], 36'd0, desc_word[27:0]} : raw;
 
     // ========================================================================
     // Decoder
@@ -57,36 +56,35 @@ module staging_ram #(
 
     // The decoder of secded_decode is written out here, because the
     // write-back also needs its syndrome to correct a check bit.
-    function [79:0] coverage;
+    function [63:0] coverage;
         input integer n;
         integer j;
         begin
-            coverage = 80'd0;
-            for (j = 0; j < 80; j = j + 1)
+            coverage = 64'd0;
+            for (j = 0; j < 64; j = j + 1)
                 coverage[j] = ((secded_position(j) >> n) & 1) == 1;
         end
     endfunction
 
     wire [6:0] syndrome;
     wire       parity = ^codeword;
-    reg [79:0] data_out;
+    reg [63:0] data_out;
 
     genvar index;
     generate
         for (index = 0; index < 7; index = index + 1) begin : syndrome_bit
-            localparam [79:0] MASK = coverage(index);
-            assign syndrome[index] = codeword[80 + index] ^ ^(codeword[79:0] & MASK);
+            localparam [63:0] MASK = coverage(index);
+            assign syndrome[index] = codeword[64 + index] ^ ^(codeword[63:0] & MASK);
         end
 
-        for (index = 0; index < 80; index = index + 1) begin : correct_bit
+        for (index = 0; index < 64; index = index + 1) begin : correct_bit
             localparam [6:0] POSITION = secded_position(index);
             always @*
                 data_out[index] = codeword[index] ^ (parity && syndrome == POSITION);
         end
     endgenerate
 
-    assign rd_data   = data_out[63:0];
-    assign rd_high   = data_out[79:64];
+    assign rd_data   = data_out;
     assign rd_single = parity;
     assign rd_double = !parity && (syndrome != 0);
 
@@ -106,6 +104,8 @@ module staging_ram #(
     end
 
     always @(posedge clk)
-        corrected <= {codeword[87:80] ^ check_flip, data_out[63:0]};
+        corrected <= {codeword[71:64] ^ check_flip, data_out};
+
+    assign back_low = corrected[27:0];
 
 endmodule

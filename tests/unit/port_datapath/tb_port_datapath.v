@@ -1051,9 +1051,9 @@ module tb_port_datapath;
     // Descriptor upsets
     // ========================================================================
 
-    // One bit of a held buffer's descriptor codeword is flipped now and then,
-    // at most once while the buffer stays held, so a fetch sees no more than
-    // a single error. The header and slot checks then cover its correction.
+    // One bit of a held buffer's three descriptor words is flipped now and
+    // then, at most once while the buffer stays held, so a fetch sees no more
+    // than a single error. The header and slot checks then cover its correction.
     reg [BUFFERS-1:0] desc_upset_done = 0;
     integer           desc_upsets = 0;
     integer           desc_buffer;
@@ -1064,16 +1064,12 @@ module tb_port_datapath;
             desc_upset_done = desc_upset_done & dut.held;
             rng_upset = xorshift(rng_upset);
             desc_buffer = (rng_upset >> 8) % BUFFERS;
-            desc_bit    = (rng_upset >> 16) % 88;
+            desc_bit    = (rng_upset >> 16) % 108;
             if (rng_upset % 211 == 0 && dut.held[desc_buffer] && !desc_upset_done[desc_buffer]) begin
                 desc_upset_done[desc_buffer] = 1'b1;
                 desc_upsets = desc_upsets + 1;
-                if (desc_bit < 68)
-                    dut.desc_answer_ram.memory[desc_buffer] =
-                        dut.desc_answer_ram.memory[desc_buffer] ^ (68'd1 << desc_bit);
-                else
-                    dut.desc_packet_ram.memory[desc_buffer] =
-                        dut.desc_packet_ram.memory[desc_buffer] ^ (20'd1 << (desc_bit - 68));
+                dut.desc_memory.memory[4 * desc_buffer + desc_bit / 36] =
+                    dut.desc_memory.memory[4 * desc_buffer + desc_bit / 36] ^ (36'd1 << (desc_bit % 36));
             end
         end
 
@@ -1116,7 +1112,8 @@ module tb_port_datapath;
         input integer bit_index;
         begin
             guard = 0;
-            while (dut.in_use[dut.scrub_address[10:7] + (dut.scrub_address[6:0] == 7'h7F)] && guard < 20000) begin
+            while ((dut.scrub_address >= 12'd2047 ||
+                    dut.in_use[dut.scrub_address[10:7] + (dut.scrub_address[6:0] == 7'h7F)]) && guard < 20000) begin
                 @(negedge core_clk);
                 guard = guard + 1;
             end
@@ -1133,6 +1130,36 @@ module tb_port_datapath;
             release dut.staging.memory.wr_data;
             // the forced write itself may show on the collapsed port nets
             writeback_seen = 0;
+        end
+    endtask
+
+    // ========================================================================
+    // Descriptor scrub
+    // ========================================================================
+
+    integer     desc_scrub_reads = 0;
+    integer     desc_scrub_backs = 0;
+    integer     desc_scrub_retries = 0;
+    integer     scrub_wraps = 0;
+    integer     desc_scrub_word;
+    reg  [35:0] desc_scrub_flip;
+
+    always @(posedge core_clk)
+        if (!core_rst) begin
+            desc_scrub_reads   = desc_scrub_reads + dut.desc_scrub_read;
+            desc_scrub_backs   = desc_scrub_backs + dut.desc_scrub_back;
+            desc_scrub_retries = desc_scrub_retries + dut.scrub_retry;
+            scrub_wraps        = scrub_wraps + ev_scrub_wrap;
+        end
+
+    // Move the scrub to a word while no scrub read is in flight.
+    task park_scrub;
+        input integer address;
+        begin
+            @(negedge core_clk);
+            while (dut.scrub_issued || dut.scrub_pending || dut.scrub_finish)
+                @(negedge core_clk);
+            dut.scrub_address = address;
         end
     endtask
 
@@ -1168,6 +1195,9 @@ module tb_port_datapath;
         repeat (5) @(posedge core_clk);
         core_rst <= 1'b0;
         wait_cycles(10);
+
+        // the descriptor words are scrubbed first, under the first traffic
+        park_scrub(2048);
 
         // ---------------- sends from staging ----------------
         $display("staged sends");
@@ -1334,6 +1364,44 @@ module tb_port_datapath;
         $display("  %0d write-backs met a packet word", writeback_held_off);
         check(writeback_held_off > 0, "a scrub write-back meets a packet word");
         check(uncorrectable_seen == 0, "no uncorrectable staging word");
+
+        // ---------------- descriptor scrub ----------------
+        $display("descriptor scrub");
+        $display("  %0d descriptor scrub reads, %0d write-backs, %0d retries, %0d scrub passes",
+                 desc_scrub_reads, desc_scrub_backs, desc_scrub_retries, scrub_wraps);
+        check(desc_scrub_reads >= 64, "scrub reads every descriptor word under traffic");
+        check(scrub_wraps >= 1, "scrub pass covers staging and descriptors");
+
+        // Part 3 of a buffer is never written, so only the scrub sees an upset
+        // there: a data bit, a Hamming check bit, the parity bit, then a double error.
+        for (tries = 0; tries < 4; tries = tries + 1) begin
+            desc_scrub_word = 4 * (4 * tries + 1) + 3;
+            desc_scrub_flip = tries == 0 ? 36'd1 << 9 : tries == 1 ? 36'd1 << 30 :
+                              tries == 2 ? 36'd1 << 35 : 36'h3;
+            m = corrected_seen;
+            other_target = uncorrectable_seen;
+            park_scrub(2048 + desc_scrub_word);
+            dut.desc_memory.memory[desc_scrub_word] = desc_scrub_flip;
+            guard = 0;
+            while (dut.scrub_address != 2049 + desc_scrub_word && guard < 2000) begin
+                @(negedge core_clk);
+                guard = guard + 1;
+            end
+            check(guard < 2000, "scrub reaches the descriptor word");
+            wait_cycles(4);
+            if (tries < 3) begin
+                check(corrected_seen == m + 1 && uncorrectable_seen == other_target,
+                      "scrub reports a corrected descriptor word");
+                check(dut.desc_memory.memory[desc_scrub_word] === 36'd0,
+                      "scrub writes the corrected descriptor word back");
+            end else begin
+                check(uncorrectable_seen == other_target + 1 && corrected_seen == m,
+                      "scrub reports an uncorrectable descriptor word");
+                check(dut.desc_memory.memory[desc_scrub_word] === 36'h3,
+                      "scrub leaves an uncorrectable descriptor word");
+                dut.desc_memory.memory[desc_scrub_word] = 36'd0;
+            end
+        end
 
         // ---------------- reset in mid-traffic ----------------
         $display("reset in mid-traffic");
