@@ -591,7 +591,7 @@ module port_datapath #(
     // A descriptor word is not read while a write may reach it in the same
     // cycle, which for ingest is part 0 of its target buffer.
     assign desc_scrub_read = scrub_free && scrub_address[11] && !(|desc_write_part) && !offer &&
-                             !(scrub_address[1:0] == 2'd0 && scrub_address[5:2] == ingest_target);
+                             !(ingest && scrub_address[1:0] == 2'd0 && scrub_address[5:2] == ingest_target);
     wire   scrub_read      = stage_scrub_read || desc_scrub_read;
 
     always @* begin

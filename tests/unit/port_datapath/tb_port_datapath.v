@@ -1143,6 +1143,7 @@ module tb_port_datapath;
     integer     scrub_wraps = 0;
     integer     desc_scrub_word;
     reg  [35:0] desc_scrub_flip;
+    reg  [35:0] desc_scrub_saved;
 
     always @(posedge core_clk)
         if (!core_rst) begin
@@ -1373,15 +1374,18 @@ module tb_port_datapath;
         check(scrub_wraps >= 1, "scrub pass covers staging and descriptors");
 
         // Part 3 of a buffer is never written, so only the scrub sees an upset
-        // there: a data bit, a Hamming check bit, the parity bit, then a double error.
-        for (tries = 0; tries < 4; tries = tries + 1) begin
-            desc_scrub_word = 4 * (4 * tries + 1) + 3;
+        // there: a data bit, a Hamming check bit, the parity bit, then a double
+        // error. Last, a data bit in part 0 of the buffer that ingest fills next,
+        // which the scrub must pass while the link is idle.
+        for (tries = 0; tries < 5; tries = tries + 1) begin
+            desc_scrub_word = tries == 4 ? 4 * dut.first_free : 4 * (4 * tries + 1) + 3;
             desc_scrub_flip = tries == 0 ? 36'd1 << 9 : tries == 1 ? 36'd1 << 30 :
-                              tries == 2 ? 36'd1 << 35 : 36'h3;
+                              tries == 2 ? 36'd1 << 35 : tries == 3 ? 36'h3 : 36'd1 << 3;
+            desc_scrub_saved = tries == 4 ? dut.desc_memory.memory[desc_scrub_word] : 36'd0;
             m = corrected_seen;
             other_target = uncorrectable_seen;
             park_scrub(2048 + desc_scrub_word);
-            dut.desc_memory.memory[desc_scrub_word] = desc_scrub_flip;
+            dut.desc_memory.memory[desc_scrub_word] = desc_scrub_saved ^ desc_scrub_flip;
             guard = 0;
             while (dut.scrub_address != 2049 + desc_scrub_word && guard < 2000) begin
                 @(negedge core_clk);
@@ -1389,10 +1393,10 @@ module tb_port_datapath;
             end
             check(guard < 2000, "scrub reaches the descriptor word");
             wait_cycles(4);
-            if (tries < 3) begin
+            if (tries != 3) begin
                 check(corrected_seen == m + 1 && uncorrectable_seen == other_target,
                       "scrub reports a corrected descriptor word");
-                check(dut.desc_memory.memory[desc_scrub_word] === 36'd0,
+                check(dut.desc_memory.memory[desc_scrub_word] === desc_scrub_saved,
                       "scrub writes the corrected descriptor word back");
             end else begin
                 check(uncorrectable_seen == other_target + 1 && corrected_seen == m,
