@@ -88,6 +88,8 @@ module port_datapath #(
     output reg  [7:0]   ev_counts
 );
 
+`include "secded_functions.vh"
+
     localparam BUFFERS = 16;
 
     integer b;
@@ -224,6 +226,7 @@ module port_datapath #(
     wire        header_fetch = |header_fetch_part;
     reg  [11:0] scrub_address;
     reg         scrub_finish;
+    reg         scrub_correct;
     wire        desc_scrub_read;
     wire        desc_scrub_finish = scrub_finish && scrub_address[11];
     wire        offer      = answer_count != 0 && !answer_wait && !header_fetch && !desc_scrub_finish;
@@ -251,36 +254,59 @@ module port_datapath #(
     reg  [5:0]  desc_write_address;
     wire [7:0]  desc_write_check;
     wire        desc_write_en = ingest_whole || (|desc_write_part) || desc_scrub_back;
-    reg         desc_read_en;
     reg  [5:0]  desc_read_address;
     reg  [3:0]  desc_read_buffer;
     reg  [11:0] retire_slot;
 
-    // write sources, at most one per cycle
-    wire desc_ingest_write = !(|desc_write_part) && !desc_scrub_back;
+    // Write sources, at most one per cycle. The selects come from registers
+    // only, so a write-back that a header fetch blocks still selects its
+    // data but does not write.
+    wire desc_back_select  = desc_scrub_finish && scrub_correct && !(|desc_write_part);
+    wire desc_ingest_write = !(|desc_write_part) && !(desc_scrub_finish && scrub_correct);
 
     always @* begin
         desc_write_data    = ({28{desc_write_part[0]}} & {new_conn, new_class, new_length, retire_slot[11:4]}) |
                              ({28{desc_write_part[1]}} & {retire_slot[3:0], desc_answer[47:24]}) |
                              ({28{desc_write_part[2]}} & {4'd0, desc_answer[23:0]}) |
-                             ({28{desc_scrub_back}}    & stage_back_low) |
+                             ({28{desc_back_select}}   & stage_back_low) |
                              ({28{desc_ingest_write}}  & {pkt_conn, pkt_class, ingest_length, 8'd0});
         desc_write_address = ({6{|desc_write_part}}   & {desc_write_buffer, desc_write_part[2], desc_write_part[1]}) |
-                             ({6{desc_scrub_back}}    & scrub_address[5:0]) |
+                             ({6{desc_back_select}}   & scrub_address[5:0]) |
                              ({6{desc_ingest_write}}  & {ingest_target, 2'd0});
     end
 
-    secded_encode #(.DATA_WIDTH(64)) desc_encoder (
-        .data  ({36'd0, desc_write_data}),
-        .check (desc_write_check)
-    );
+    // Check bits of the (72,64) code for the low 28 data bits. The overall
+    // parity is taken straight from the data bits, not from the Hamming
+    // bits, which keeps the encoder behind the write select two LUTs deep.
+    function [27:0] desc_coverage;
+        input integer n;
+        integer j;
+        integer k;
+        integer weight;
+        begin
+            for (j = 0; j < 28; j = j + 1) begin
+                weight = 0;
+                for (k = 0; k < 7; k = k + 1)
+                    weight = weight + ((secded_position(j) >> k) & 1);
+                desc_coverage[j] = n < 7 ? ((secded_position(j) >> n) & 1) == 1 : weight % 2 == 0;
+            end
+        end
+    endfunction
+
+    genvar check_bit;
+    generate
+        for (check_bit = 0; check_bit < 8; check_bit = check_bit + 1) begin : desc_check
+            localparam [27:0] MASK = desc_coverage(check_bit);
+            assign desc_write_check[check_bit] = ^(desc_write_data & MASK);
+        end
+    endgenerate
 
     staging_memory #(.WIDTH(36), .ADDR_WIDTH(6)) desc_memory (
         .clk       (core_clk),
         .wr_en     (desc_write_en),
         .wr_addr   (desc_write_address),
         .wr_data   ({desc_write_check, desc_write_data}),
-        .rd_en     (desc_read_en),
+        .rd_en     (1'b1),
         .rd_addr   (desc_read_address),
         .rd_data   (desc_read_word),
         .back_en   (1'b0),
@@ -564,7 +590,6 @@ module port_datapath #(
     reg        scrub_issued;
     reg        scrub_pending;
     reg        scrub_dirty;
-    reg        scrub_correct;
     reg        scrub_single;
 
     // Scrub addresses 0 to 2,047 are staging words and 2,048 to 2,111 are
@@ -601,9 +626,11 @@ module port_datapath #(
                                           scrub_address[10:0];
     end
 
-    // descriptor read: header fetch, offer, scrub
+    // The descriptor RAM reads in every cycle, and only the read of a fetch,
+    // an offer or a scrub is taken. This keeps the scrub's collision check
+    // with ingest off the clock enable, and an idle read that meets a write
+    // is never used.
     always @* begin
-        desc_read_en      = header_fetch || offer || desc_scrub_read;
         desc_read_address = header_fetch ? {desc_read_buffer, header_fetch_part[2], header_fetch_part[1]} :
                             offer        ? {answer_queue_head, 2'd0} :
                                            scrub_address[5:0];
