@@ -613,6 +613,15 @@ scrub in one cycle                             waits while a packet word is writ
                                                cycle in which a scrub may write back.
 an SDRAM copy and a send that both need the    The copy takes the descriptor RAM and header generator first,
 staging descriptor and header path             and the send waits for the copy's three header words.
+a packet's last word and the descriptor write  pkt_ready is low in the three cycles after an accepted answer,
+of an engine answer                            so the answer writes its three descriptor words alone.
+an offer, a header fetch and a descriptor      The header fetch reads the descriptor RAM first, then the offer,
+scrub read in one cycle                        then the scrub. An offer also waits in the cycle in which a
+                                               descriptor scrub may write back.
+a scrub of a descriptor word and a write of    The write wins. A descriptor write between the scrub read and
+the descriptor RAM                             its write-back, or an answer's write or a header fetch in the
+                                               write-back cycle, drops the write-back, and the scrub reads the
+                                               word again at the next tick.
 a PROBE request and a waiting release          The PROBE goes first once the send path is empty, and
                                                probe_ready is raised only then. The release waits.
 releases of different connections              Sent strictly in release order. A release that is read from

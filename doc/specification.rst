@@ -41,22 +41,24 @@ Ethernet MAC with IP/UDP framing                       4      3,000          4  
 Front-end link receiver (with packet builder)          8        700          2          16
 Admission engine, triplicated control                  4      4,500         10          40
 Retransmit tracker                                     4      1,800         20          80
-Transmit staging and scheduler                         4        600          8          32
+Transmit staging and scheduler                         4        600          9          36
 SDRAM controller with ECC                              2      1,900          4           8
 RAM scrubber and upset counters                        1      1,200          0           0
 Register bus, watchdog, clock monitors                 1      1,000          0           0
-Total                                                        51,200                    192
+Total                                                        51,200                    196
 =================================================  =====  =========  =========  ==========
 
-The requirement gives 148 EBRs. Three units need more, so the figure of 192
-(92% of the device) is kept with its arithmetic. Each SDRAM controller holds
+The requirement gives 148 EBRs. Four units need more, so the figure of 196
+(94% of the device) is kept with its arithmetic. Each SDRAM controller holds
 a write buffer and a read buffer written from different clock domains, and a
 512 x 72 buffer needs two EBRs, so the controller needs 4 EBRs rather than 2.
 The admission engine keeps its connection records in one table of
 1,024 x 72 (4 EBRs) and adds two block RAMs per copy for its control store
 (Section 3.4), so it needs 10 EBRs rather than 4. The tracker adds its
 free-slot queue of 4,096 x 18 (4 EBRs) to the 16 EBRs of its entries, so it
-needs 20 rather than 16. The LUT total of the estimates is 61% of the device.
+needs 20 rather than 16. The port datapath keeps its buffer descriptors in
+one EBR beside the 8 EBRs of staging (Section 3.6), which saves 22
+distributed RAMs per port, so it needs 9 rather than 8. The LUT total of the estimates is 61% of the device.
 
 1.2  Synthesized size
 =====================
@@ -754,17 +756,31 @@ packets that wait for the engine. The queue offers one packet at a time on
 meanwhile, because after a long credit stall the engine can take longer to
 answer than the link FIFOs last (Section 8).
 
-Each buffer has one descriptor, a SECDED codeword of 80 data bits held in two
-distributed RAMs. The packet's connection, class and length are written to
-the first when the packet is whole. The engine's answer (slot, sequence
-number, order index and incarnation) is written to the second together with
-the check bits of the whole codeword, which are formed from ``new_*``. The
-packet fields are unprotected from ingest until the offer reads them, and an
-upset in them after the offer is corrected when the descriptor is read. An
-offer loads the descriptor read address with the buffer at the head of the
-queue, and ``new_valid`` rises in the next cycle with the fields read there.
-An offer does not start in a cycle with a header grant or while a header
-fetch holds the descriptor address.
+Each buffer has a descriptor of three words in one block RAM of 512 x 36,
+at address 4 x buffer + part. Each word holds 28 data bits and the check bits
+of the (72,64) code of every block RAM, whose upper 36 data bits are zero and
+not stored. The following table gives the layout. Address 4 x buffer + 3 is
+not used and holds zeros.
+
+====  ===========================================================
+Part  Data bits 27 to 0
+====  ===========================================================
+0     connection, class, length, slot bits 11 to 4
+1     slot bits 3 to 0, sequence number, order index bits 15 to 8
+2     zero (4 bits), order index bits 7 to 0, incarnation
+====  ===========================================================
+
+Ingest writes part 0 with the packet's connection, class and length when the
+packet is whole. An accepted answer writes parts 0, 1 and 2 in the next three
+cycles, part 0 again from ``new_*``, so the descriptor always holds the
+fields that the engine was offered. ``pkt_ready`` is low in these three
+cycles, because ingest and the answer share the write port. An offer reads
+part 0 of the buffer at the head of the queue, and ``new_valid`` rises in the
+next cycle with the packet fields as read, without correction. An upset in
+part 0 before the offer can therefore reach the engine, as in a RAM without
+check bits, but the descriptor stays consistent with it. An offer does not
+start while a header fetch reads the descriptor RAM or in the cycle in
+which a descriptor scrub may write back.
 
 An accepted packet is written to its SDRAM slot with the header built from
 its descriptor. The buffer is freed when the packet has been sent and its
@@ -775,17 +791,16 @@ accepted from the builder while no buffer is free. A packet whose last word
 carries ``pkt_error`` is dropped before the engine is asked for a slot, so it
 never gets a sequence number.
 
-The SDRAM copy and the send share the descriptor RAMs and one header
-generator, and the copy is served first when both ask. The descriptor is
-decoded by the staging RAM decoder, which is built for the 80-bit code. The
-first 64 data bits of that code are the 64-bit code of a staging word, so a
-read word is decoded with its upper 16 data bits at zero. The descriptor
-takes the decoder's pipeline register in place of a read word at the end of
-the cycle after the grant of the path that is served, or one cycle later if
-a staging read was issued in the grant cycle. No staging read is issued from
-the cycle after the grant until then. In the next cycle the decoded fields
-are loaded into the header registers, and header words 0 to 2 are formed
-from them and pushed. The index
+The SDRAM copy and the send share the descriptor RAM and one header
+generator, and the copy is served first when both ask. The path that is
+served reads descriptor parts 0, 1 and 2 in the three cycles after its
+grant, and no staging read is issued in these cycles. Each part takes the
+staging decoder's pipeline register in place of a read word one cycle after
+its read, so it is decoded and corrected by the staging decoder with its
+upper data bits at zero. In the next cycle its fields are loaded into the
+header registers, and a double error in any part marks the packet as
+poisoned. The header is ready six cycles after the grant, and header words 0
+to 2 are formed from the header registers and pushed. The index
 of the last payload word is formed from the registered length and loaded with
 header word 2, before the first payload read, so the descriptor decode and
 this subtraction fall in different cycles. A PROBE loads the header registers
@@ -804,9 +819,10 @@ only while the send output word is empty, so ``sd_rd_ready`` is high at most
 in every other cycle. Each staging word counts toward the ECC events once,
 when it enters an output word or is read by the scrub.
 
-The staging RAM has no read-write bypass, and its accesses are arranged so
-that a read and a write never meet on one word. Ingest writes only a buffer
-that is free or filling, which no sequencer reads. The scrub reads one word
+The staging RAM and the descriptor RAM have no read-write bypass, and their
+accesses are arranged so that a read and a write never meet on one word.
+Ingest writes only a staging buffer that is free or filling, which no
+sequencer reads. The scrub reads one word
 per scrub tick, after the send and copy reads and never while ingest writes
 or a descriptor fetch is open. A word with a single error is written back
 three cycles after its read, through the read port of the block RAM, and no
@@ -816,6 +832,19 @@ as well. The write-back cycle also holds ``pkt_ready`` low, although the write
 port is free in that cycle. The write-back is cancelled when ingest writes the
 word between the scrub read and the write-back, and it is never made to a
 buffer that is filling.
+
+One scrub pass reads the 2,048 staging words and then the 64 descriptor
+words, one word per scrub tick, and ``ev_scrub_wrap`` marks the end of the
+pass. A descriptor word takes the staging decoder like a fetched part and is
+read only in a cycle with no staging read, no offer, no header fetch, no
+descriptor write of an answer, and no ingest that could write the same word.
+A word with a single error is written back three cycles after its read
+through the write port, with its data corrected and its check bits formed
+again. The write-back holds ``pkt_ready`` low for its cycle. It is dropped
+when the descriptor RAM is written between the read and the write-back. When
+it is dropped, or when an answer or a header fetch holds the descriptor RAM
+in its cycle, the scrub reads the same word again at the next tick instead
+of moving on, so the error is counted once more.
 
 Releases from the engine enter a release queue. The packet in service keeps
 its entry until it is done, so ``rel_ready`` allows nine entries, the packet
@@ -840,10 +869,11 @@ last word of an SDRAM read has been taken.
 The following table gives the datapath synthesized alone and placed and
 routed out of context by ``flow/ooc_unit.sh`` at 120 MHz, seeds 1 and 2, on
 commit 039a8b0, on commit a570f7a, which has the write-back through the
-read port and the header word register, on commit 621eb20, and on commit
+read port and the header word register, on commit 621eb20, on commit
 08f5b68, which holds the packet fields per buffer and decodes the descriptor
-in the staging decoder. LUT sites count LUT4, two per CCU2C and six per
-TRELLIS_DPR16X4.
+in the staging decoder, on commit 1d753a0, whose datapath RTL is that of
+08f5b68, and on commit 831d9ac, which holds the descriptors in block RAM.
+LUT sites count LUT4, two per CCU2C and six per TRELLIS_DPR16X4.
 
 =======  =========  ==========  ======  ==================
 Commit   LUT sites  Flip-flops  DP16KD  core_clk fmax, MHz
@@ -852,14 +882,18 @@ Commit   LUT sites  Flip-flops  DP16KD  core_clk fmax, MHz
 a570f7a  1,894      924         8       124.27, 123.00
 621eb20  1,895      924         8       120.73, 121.91
 08f5b68  1,759      940         8       122.07, 132.00
+1d753a0  1,759      940         8       128.78, 128.24
+831d9ac  1,646      984         9       132.96, 132.56
 =======  =========  ==========  ======  ==================
 
-Commit 621eb20 has 39 TRELLIS_DPR16X4 and commit 08f5b68 has 34. Commits
-039a8b0, a570f7a and 08f5b68 pass the unit testbench and the top-level short
-case. On commit 08f5b68 the critical path of seed 1 runs from the staging
-decoder's pipeline register through the decoder and the selects of the
-staged word and the send output word into ``send_entry``. The datapath
-remains about three times the 600 LUTs of its estimate in Section 1.1.
+Commit 621eb20 has 39 TRELLIS_DPR16X4, commits 08f5b68 and 1d753a0 have 34,
+and commit 831d9ac has 12. Commits 039a8b0, a570f7a, 08f5b68 and 831d9ac
+pass the unit testbench and the top-level short case. On commit 08f5b68 the
+critical path of seed 1 runs from the staging decoder's pipeline register
+through the decoder and the selects of the staged word and the send output
+word into ``send_entry``. On seeds 3 and 4 commit 1d753a0 reaches 127.24 and 125.83 MHz,
+and commit 831d9ac reaches 129.90 and 132.08 MHz. The datapath remains about
+three times the 600 LUTs of its estimate in Section 1.1.
 
 3.7  SDRAM controller with ECC
 ==============================
@@ -1487,7 +1521,7 @@ connection table        1,024       one connection per 64 cycles,    2.9 ms
                                     all words every 16th pass
 free-slot queue         4,096       not scrubbed (Section 4.11)
 control stores          3 x 512     not scrubbed (Section 4.11)
-staging                 2,048       one word per 64 cycles           1.46 ms
+staging, descriptors    2,112       one word per 64 cycles           1.50 ms
 link FIFO               512         one word per 64 core cycles      364 us
 MAC transmit FIFO       512         one word per 64 eth_tx cycles    262 us
 MAC receive FIFO        512         one word per 64 core cycles      364 us

@@ -625,3 +625,64 @@ Two changes were measured and left out. Loading the record's last five bytes fro
 #### 7.6.5 Open points
 
 The MAC's own logic gave only 40 LUT sites, because its transmit header multiplexer, receive checks, CRCs and record codec are close to their size for the function. The transmit clock is still limited by the read side of the transmit FIFO. The new crossing from the receiver's sender fields into the transmit header leaves 0.94 ns below the harness limit, and its bound in the full design was not checked. Because the held copy is reloaded only when both links have taken it, a receive clock that stops holds back a configuration change for the transmitter of its port until the clock monitor asserts the receive reset, at most 10 us later. The figures of the unchanged receive and core paths move by up to 9 MHz with placement, and `core_clk` of seeds 1 and 2 fell from 131.72 and 130.94 MHz to 122.55 and 128.16 MHz, still above the target. The full design was not synthesized, packed or routed with these commits, so the effect on router congestion is not measured. The four-state release run, the netlist smoke test, the planted-fault check (`flow/mutation.sh`) and the upset campaign were not run. The ARP handshake toggles have power-up values and no reset, as in `sync_pulse`, and `flow/lint.vlt` waives the power-up values for that file.
+
+### 7.7 Port datapath descriptors in block RAM
+
+#### 7.7.1 Cause and fix
+
+After Section 7.2 each port datapath still held 34 TRELLIS_DPR16X4, and 22 of them were the buffer descriptors: 20 bits of packet fields and 68 bits of answer fields and check bits for each of the 16 buffers. Commit cd70ba7 moves the descriptors into one DP16KD per port, used as 512 x 36. Each buffer has three words at address 4 x buffer + part, and each word holds 28 data bits with the check bits of the (72,64) code, whose upper 36 data bits are zero and not stored. A 72-bit word spread over two addresses would have saved one address per buffer, but its scrub would need two reads and two write-backs per codeword. With 28 data bits per address every word is read, corrected and written back alone, and the block RAM count stays at one per port (9 per port, 196 EBRs in the estimate of Section 1.1 of the Specification).
+
+Ingest writes part 0 with the packet fields. An accepted answer writes parts 0 to 2 in the next three cycles from `new_*`, the registered slot and 48 new flip-flops of answer fields, and `pkt_ready` is low in those cycles, because ingest and the answer share the write port. The offer reads part 0 raw, as the distributed RAM was read before, so `new_valid` keeps its timing. A header fetch reads the three parts in the three cycles after its grant through the staging decoder, which now decodes 64 data bits instead of 80, so the header is ready six cycles after the grant instead of three or four. The scrub pass covers the 2,048 staging words and then the 64 descriptor words, one word per tick (1.50 ms per pass at 90 MHz). A descriptor write-back goes through the write port three cycles after its read. When a descriptor write falls between the read and the write-back, or an answer or a fetch holds the descriptor RAM in the write-back cycle, the scrub reads the word again at the next tick.
+
+Two commits followed. In cd70ba7 the scrub waited whenever its word was part 0 of the buffer that ingest would fill next, which on an idle link never changes, so the pass stopped there for good. Commit 0197f61 makes it wait only in a cycle in which a packet word is taken, and the bench gained a check that fails on cd70ba7. Commit 831d9ac takes the write selects from registers only, reads the descriptor RAM in every cycle so that the scrub's collision check stays off its clock enable, and forms the check bits of the 28-bit words locally with the overall parity taken straight from the data bits. The local check bits equal those of `secded_encode` with 64 data bits for each of the 28 single-bit inputs, and the code is linear.
+
+#### 7.7.2 Result
+
+Each instance was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread), with `PORT` set by `hierarchy -chparam`, on checkouts of commit 1d753a0 and of commit 831d9ac. The following table gives the result, with LUT sites counted as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Every instance keeps its 6 CCU2C.
+
+| Instance | LUT4 before | LUT4 after | DPR16X4 before | DPR16X4 after | Sites before | Sites after | Change | FF before | FF after | DP16KD before | DP16KD after |
+|----------|------------:|-----------:|---------------:|--------------:|-------------:|------------:|-------:|----------:|---------:|--------------:|-------------:|
+| port 0   | 1,548       | 1,553      | 34             | 12            | 1,764        | 1,637       | -127   | 940       | 984      | 8             | 9            |
+| port 1   | 1,555       | 1,560      | 34             | 12            | 1,771        | 1,644       | -127   | 940       | 984      | 8             | 9            |
+| port 2   | 1,555       | 1,560      | 34             | 12            | 1,771        | 1,644       | -127   | 940       | 984      | 8             | 9            |
+| port 3   | 1,551       | 1,549      | 34             | 12            | 1,767        | 1,633       | -134   | 940       | 984      | 8             | 9            |
+| all four | 6,209       | 6,222      | 136            | 48            | 7,073        | 6,558       | -515   | 3,760     | 3,936    | 32            | 36           |
+
+Over the four ports 88 distributed RAMs leave for 13 LUT4 more. In the run of `flow/ooc_unit.sh` (default `PORT`) the staging codec fell from 368 to 289 LUT4 and from 160 to 144 flip-flops, because its decoder and pipeline register lost the upper 16 data bits, and the rest of the datapath grew from 1,175 to 1,273 LUT4, mostly the select of the five write sources in front of the new encoder. The 80-bit encoder of the old descriptor is gone. On cd70ba7 and 0197f61 the four instances took 6,290 and 6,302 LUT4.
+
+The unit was placed and routed out of context by `flow/ooc_unit.sh port_datapath "core_clk=120"`. The following table gives the post-route maximum frequencies in MHz.
+
+| Commit  | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Real |
+|---------|-------:|-------:|-------:|-------:|-------:|-----:|
+| 1d753a0 | 128.78 | 128.24 | 127.24 | 125.83 | 120    | 90   |
+| cd70ba7 | 123.55 | 134.34 | 129.03 | 128.62 | 120    | 90   |
+| 0197f61 | 132.86 | 122.14 | 128.55 | 126.10 | 120    | 90   |
+| 831d9ac | 132.96 | 132.56 | 129.90 | 132.08 | 120    | 90   |
+
+A first version before cd70ba7, in which the offer waited for a descriptor scrub read that itself waited for ingest, gave 122.59 MHz on seed 1 with `pkt_last` through `ingest`, `scrub_read` and `offer` into the descriptor read address. On cd70ba7 seed 1 was limited by a path that the change does not touch, from the release queue through the header check of an SDRAM read into the send output word. On 0197f61 seed 2 ran from `header_fetch_part` through the write select and the encoder into the write data (8.19 ns), and with the write select from registers alone seed 1 ran from the ingest target through the new collision check into the read enable (120.35 MHz, not committed). Commit 831d9ac removes both. Its worst paths run into the buffer state flags in seed 1 (7.52 ns) and from the staging decoder into `tx_data` in seed 2:
+
+    Info:   clk-to-q  0.40  0.40 Source staging.codeword_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  7.54 Source tx_data_TRELLIS_FF_Q_24.DI
+    Info: 2.02 ns logic, 5.53 ns routing
+
+#### 7.7.3 Tests
+
+The following table gives the tests run on the RTL of commit 831d9ac.
+
+| Test                                                       | Result                 |
+|------------------------------------------------------------|------------------------|
+| `tests/run_unit.sh port_datapath icarus`, seeds 0 and 15   | 3235 passed, 0 failed  |
+| the same with `UNIT_SEEDS` 0 to 31                         | 52512 passed, 0 failed |
+| `make top`, RTL engine                                     | 45 passed, 0 failed    |
+| `make top`, engine model                                   | 45 passed, 0 failed    |
+| `tests/top/run_top.sh rate`                                | 44 passed, 0 failed    |
+| `flow/lint.sh`                                             | PASS                   |
+| `python3 -m pytest -q model/tests tests/flow`              | 154 passed             |
+
+In the rate case every port was offered 79.3 MB/s and delivered 79.0 to 79.1 MB/s. On cd70ba7 the same unit runs gave 3317 and 52386 passed, `make top` 45 and 45 passed, and `tests/top/run_top.sh rate` 44 passed, 0 failed.
+
+The bench now flips one bit of a held buffer's three descriptor words in the block RAM, 59 to 87 times per seed. It starts the scrub at the descriptor words, so all 64 are scrubbed under the first traffic, with 77 write-backs and 14 repeated reads over seeds 0 to 31. It then places a data bit, a Hamming check bit, the parity bit and a double error in the unused fourth word of four buffers, and a data bit in part 0 of the buffer that ingest fills next on an idle link, and checks the event and the written-back word. In scratch copies outside the repository, the bench failed on seed 0 with the sequence-number bytes of part 1 swapped in the header load, with the descriptor write-back removed, and on the RTL of cd70ba7 with the idle-link check. Old and new RTL were not compared cycle by cycle, because the header timing and `pkt_ready` change at the ports.
+
+#### 7.7.4 Not run or open
+
+What got worse: the header is ready two or three cycles later per fetch, `pkt_ready` is low for three cycles after every accepted answer, and each instance has 44 flip-flops more, mostly the held answer fields. The packet fields of part 0 carry check bits from ingest on and are scrubbed, but the offer still takes them uncorrected, so an upset before the offer reaches the engine as before. A descriptor scrub word that is read again is counted again in `ev_ecc_corrected`. The descriptor scrub waits while packet words of the buffer whose part 0 it has reached are taken, which can hold the pass for one packet. The descriptor RAM now reads in every cycle, which costs some power. The release queue (10 TRELLIS_DPR16X4) and the answer and copy queues (one each) remain in distributed RAM without ECC, and the 448 unused words of the new block RAM are neither used nor scrubbed. The full design was not synthesized, packed or routed, so the change of router overuse is not measured, and the upset campaign (`make upset`) was not run.
