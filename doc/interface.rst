@@ -488,7 +488,8 @@ i    Counts
      requests that are not answered
 6    CONTROL frames dropped with the receive FIFO full
 7    control records dropped by the MAC (type 0 or above 3, class above 1,
-     connection above 255, or an uncorrectable receive FIFO word)
+     connection above 255, a receive FIFO word with a double error, or a
+     record with bad parity)
 ===  ========================================================================
 
 ---------------------------

@@ -557,6 +557,34 @@ one per cycle with parity. An ARP request for the local IPv4 address is
 answered by the transmitter between frames, ahead of the next data frame.
 Every other frame is dropped and counted.
 
+Each record is written into the receive FIFO as one word, which the FIFO
+codes with its own SECDED code. The following table gives the record word.
+
+=======  ===============================================================
+Bits     Content
+=======  ===============================================================
+15:0     incarnation
+31:16    value
+39:32    connection, low byte
+40       class, bit 0
+42:41    type, bits 1:0
+43       malformed (type 0 or above 3, class above 1, connection above 255)
+44       even parity over bits 43:0
+63:45    zero
+=======  ===============================================================
+
+The receiver forms the parity from the record bytes as they arrive, so an
+upset in its record registers or in the FIFO output register shows as a
+parity error. The FIFO pulses ``ecc_uncorrectable`` for a
+data word with a double error in the cycle in which that word is first
+offered, and the MAC keeps the pulse with the word until it is taken. A
+pulse in any other cycle belongs to a header or a scrub word. On ``core`` a
+record is dropped and counted (MAC event 7) when it is malformed, when its
+word has a double error or when its parity is wrong, and the records after it
+are delivered. A parity error without a double error is also reported as an
+uncorrectable error. An accepted record leaves with the parity bit of its
+word as ``ctrl_parity``, which then equals the even parity of its fields.
+
 One reply can wait at a time. The receiver holds the sender addresses of the
 request until its reply has been sent, and the transmitter reads them there,
 so a request that arrives while a reply waits is dropped and counted with

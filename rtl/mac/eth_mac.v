@@ -325,25 +325,30 @@ module eth_mac #(
     // Control records to the engine
     // ========================================================================
 
-    // Each record carries its own SECDED code from the receiver, so a double
-    // error in the FIFO word drops that record alone, and the parity below
-    // starts from checked data.
-    wire [43:0] record;
-    wire        record_single;
-    wire        record_double;
+    // A record word is {parity, bad, type, class, connection, value,
+    // incarnation}. The FIFO pulses ecc_uncorrectable for a word in the cycle
+    // in which that word is first offered, so the pulse is kept with the
+    // word while it waits. A pulse in any other cycle belongs to a header or
+    // a scrub word and drops no record.
+    wire [44:0] record        = rx_fifo_data[44:0];
+    wire        record_parity = ^record;
+    wire        record_take   = rx_fifo_valid && rx_fifo_ready;
+    reg         record_fresh;
+    reg         record_held;
 
-    secded_decode #(.DATA_WIDTH(44)) record_decode (
-        .data_in      (rx_fifo_data[43:0]),
-        .check_in     (rx_fifo_data[50:44]),
-        .data_out     (record),
-        .single_error (record_single),
-        .double_error (record_double)
-    );
-
-    wire record_reject = record[43] || record_double;
-    wire record_take   = rx_fifo_valid && rx_fifo_ready;
+    wire record_double = record_fresh ? rx_fifo_uncorrectable : record_held;
+    wire record_reject = record[43] || record_double || record_parity;
 
     assign rx_fifo_ready = !ctrl_valid || ctrl_ready;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            record_fresh <= 1'b1;
+            record_held  <= 1'b0;
+        end else begin
+            record_fresh <= !rx_fifo_valid || rx_fifo_ready;
+            record_held  <= record_double;
+        end
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst)
@@ -351,6 +356,8 @@ module eth_mac #(
         else if (rx_fifo_ready)
             ctrl_valid <= rx_fifo_valid && !record_reject;
 
+    // The parity of an accepted record equals that of its fields, since
+    // its bad flag is clear and its word parity is even.
     always @(posedge core_clk)
         if (rx_fifo_ready) begin
             ctrl_type        <= record[42:41];
@@ -358,7 +365,7 @@ module eth_mac #(
             ctrl_conn        <= record[39:32];
             ctrl_value       <= record[31:16];
             ctrl_incarnation <= record[15:0];
-            ctrl_parity      <= ^record[42:0];
+            ctrl_parity      <= record[44];
         end
 
     // ========================================================================
@@ -395,11 +402,12 @@ module eth_mac #(
 
     assign ev_counts = {record_take && record_reject, rx_events[4:0], tx_events[1:0]};
 
-    assign ev_ecc_corrected     = tx_events[2] | rx_fifo_corrected |
-                                  (record_take && record_single);
+    // A parity error without a FIFO double error comes from an upset
+    // between the receiver and the FIFO encoder or after the FIFO decoder.
+    assign ev_ecc_corrected     = tx_events[2] | rx_fifo_corrected;
     assign ev_ecc_uncorrectable = tx_events[3] | rx_events[5] | rx_fifo_uncorrectable |
                                   rx_fifo_pointer_error | tx_fifo_write_error |
-                                  (record_take && record_double);
+                                  (record_take && record_parity && !record_double);
 
     // A scrub pass counts once both FIFOs have been covered
     reg  tx_wrapped;

@@ -302,6 +302,9 @@ module eth_mac_rx (
     reg [55:0] record_shift;
     reg        packed_strobe;
     reg [43:0] packed_record;
+    reg        packed_parity;
+    reg        lane_parity;
+    reg        lane_bad;
 
     wire [63:0] record_bytes = {record_shift, rx_byte};
     wire [7:0]  field_type   = record_bytes[63:56];
@@ -356,12 +359,28 @@ module eth_mac_rx (
                               record_bytes[39:0]};
     end
 
-    wire [6:0] packed_check;
-
-    secded_encode #(.DATA_WIDTH(44)) record_encode (
-        .data  (packed_record),
-        .check (packed_check)
-    );
+    // Record parity, formed from the received bytes rather than from the
+    // packed record, so that an upset in the shift or packed register
+    // reaches the core as a parity error. The bad flag is formed again from
+    // the bytes and folded in after the upper connection byte.
+    always @(posedge eth_rx_clk)
+        if (frame_byte && records_on)
+            case (record_lane)
+                3'd0: begin
+                    lane_parity <= ^rx_byte[1:0];
+                    lane_bad    <= rx_byte == 8'd0 || rx_byte > 8'd3;
+                end
+                3'd1: begin
+                    lane_parity <= lane_parity ^ rx_byte[0];
+                    lane_bad    <= lane_bad || rx_byte > 8'd1;
+                end
+                3'd2:
+                    lane_parity <= lane_parity ^ (lane_bad || rx_byte != 8'd0);
+                3'd7:
+                    packed_parity <= lane_parity ^ (^rx_byte);
+                default:
+                    lane_parity <= lane_parity ^ (^rx_byte);
+            endcase
 
     // ========================================================================
     // Receive FIFO writes
@@ -373,7 +392,7 @@ module eth_mac_rx (
     // while either of its sides is in reset, so a frame that sees it not
     // ready at any time is dropped whole rather than delivered in part.
     reg        held_valid;
-    reg [50:0] held_word;
+    reg [44:0] held_word;
     reg        frame_written;
     reg        record_sent;
     reg        overflow;
@@ -404,7 +423,7 @@ module eth_mac_rx (
     wire middle_write = record_valid && !record_last;
     wire accept       = record_last && record_ready;
 
-    assign record_data  = {13'd0, held_word};
+    assign record_data  = {19'd0, held_word};
     assign record_abort = abort;
 
     always @* begin
@@ -456,7 +475,7 @@ module eth_mac_rx (
     always @(posedge eth_rx_clk or posedge eth_rx_rst)
         if (eth_rx_rst) begin
             held_valid    <= 1'b0;
-            held_word     <= 51'd0;
+            held_word     <= 45'd0;
             frame_written <= 1'b0;
             overflow      <= 1'b0;
             record_valid  <= 1'b0;
@@ -492,7 +511,7 @@ module eth_mac_rx (
                 frame_written <= 1'b0;
 
             if (packed_strobe) begin
-                held_word <= {packed_check, packed_record};
+                held_word <= {packed_parity, packed_record};
                 if (middle_write)
                     frame_written <= 1'b1;
             end
