@@ -686,6 +686,7 @@ module tb_eth_mac;
     integer saved_fcs;
     integer saved_dropped;
     integer saved_sent;
+    integer saved_errors;
     integer k;
     integer good_after;
 
@@ -823,6 +824,109 @@ module tb_eth_mac;
         check(event_total[7] == saved_fcs + 1, "dropped record counted");
         check(uncorrectable_total > good_after, "uncorrectable error reported");
         check(corrected_total > base, "single error corrected and reported");
+        dut.rx_fifo.data_memory.memory[(address + 7) % 512] =
+            dut.rx_fifo.data_memory.memory[(address + 7) % 512] ^ 72'h000000000000000003;
+        dut.rx_fifo.data_memory.memory[(address + 8) % 512] =
+            dut.rx_fifo.data_memory.memory[(address + 8) % 512] ^ 72'h000000000000000400;
+
+        expect_head  = expect_tail;
+        saved_errors = record_errors;
+
+        // Double errors in two words of one frame, the first held in the FIFO
+        // output while the core stalls and the second streaming, one of them
+        // in the check bits alone. Each costs its own record.
+        for (k = 0; k < 10; k = k + 1)
+            set_record(k, 8'd2, 8'd0, 16'd70 + k, 16'h7000 + k, 16'h0070 + k);
+        build_control(10, LOCAL_MAC, LOCAL_UDP);
+        for (k = 0; k < 10; k = k + 1)
+            if (k != 1 && k != 4)
+                expect_record(k);
+        saved      = records_seen;
+        saved_fcs  = event_total[7];
+        good_after = uncorrectable_total;
+        address    = dut.rx_fifo.wr_pointer[8:0];
+        hold_ready = 1'b1;
+        peer_start(1'b0);
+        wait (dut.rx_fifo.wr_pointer[8:0] == (address + 5) % 512);
+        dut.rx_fifo.data_memory.memory[(address + 1) % 512] =
+            dut.rx_fifo.data_memory.memory[(address + 1) % 512] ^ 72'h000000100000000010;
+        dut.rx_fifo.data_memory.memory[(address + 4) % 512] =
+            dut.rx_fifo.data_memory.memory[(address + 4) % 512] ^ 72'h030000000000000000;
+        peer_wait;
+        repeat (300) @(posedge core_clk);
+        #1 hold_ready = 1'b0;
+        wait_records;
+        check(records_seen == saved + 8 && record_errors == saved_errors,
+              "double errors drop their own records alone");
+        check(event_total[7] == saved_fcs + 2, "two dropped records counted");
+        check(uncorrectable_total >= good_after + 2, "double errors reported");
+        dut.rx_fifo.data_memory.memory[(address + 1) % 512] =
+            dut.rx_fifo.data_memory.memory[(address + 1) % 512] ^ 72'h000000100000000010;
+        dut.rx_fifo.data_memory.memory[(address + 4) % 512] =
+            dut.rx_fifo.data_memory.memory[(address + 4) % 512] ^ 72'h030000000000000000;
+
+        expect_head  = expect_tail;
+        saved_errors = record_errors;
+
+        // A scrub word with a double error passes the decoder while a good
+        // record waits in the FIFO output. The core takes the record in the
+        // cycle of the error pulse, and the record is kept.
+        for (k = 0; k < 4; k = k + 1)
+            set_record(k, 8'd1, 8'd0, 16'd80 + k, 16'h8000 + k, 16'h0080 + k);
+        build_control(4, LOCAL_MAC, LOCAL_UDP);
+        expect_records(4);
+        saved      = records_seen;
+        saved_fcs  = event_total[7];
+        hold_ready = 1'b1;
+        peer_send(1'b0);
+        repeat (50) @(posedge core_clk);
+        address = (dut.rx_fifo.scrub_address + 1) % 512;
+        dut.rx_fifo.data_memory.memory[address] =
+            dut.rx_fifo.data_memory.memory[address] ^ 72'h000000000000000300;
+        k = 0;
+        while (!(dut.rx_fifo_uncorrectable && dut.rx_fifo_valid && !dut.rx_fifo_ready) && k < 1000) begin
+            @(posedge core_clk) #1;
+            k = k + 1;
+        end
+        hold_ready = 1'b0;
+        check(k < 1000, "scrub double error seen during a stall");
+        dut.rx_fifo.data_memory.memory[address] =
+            dut.rx_fifo.data_memory.memory[address] ^ 72'h000000000000000300;
+        wait_records;
+        check(records_seen == saved + 4 && record_errors == saved_errors,
+              "scrub double error drops no record");
+        check(event_total[7] == saved_fcs, "no record counted as dropped");
+
+        expect_head  = expect_tail;
+        saved_errors = record_errors;
+
+        // Upsets in the receiver's packed and held records are caught by the
+        // record parity, and each costs its own record.
+        for (k = 0; k < 10; k = k + 1)
+            set_record(k, 8'd3, 8'd1, 16'd90 + k, 16'h9000 + k, 16'h0090 + k);
+        build_control(10, LOCAL_MAC, LOCAL_UDP);
+        for (k = 0; k < 10; k = k + 1)
+            if (k != 3 && k != 6)
+                expect_record(k);
+        saved      = records_seen;
+        saved_fcs  = event_total[7];
+        good_after = uncorrectable_total;
+        peer_start(1'b0);
+        for (k = 0; k < 4; k = k + 1)
+            @(posedge dut.receiver.packed_strobe);
+        @(negedge eth_rx_clk);
+        dut.receiver.packed_record[20] = !dut.receiver.packed_record[20];
+        for (k = 4; k < 7; k = k + 1)
+            @(posedge dut.receiver.packed_strobe);
+        @(negedge eth_rx_clk);
+        @(negedge eth_rx_clk);
+        dut.receiver.held_word[36] = !dut.receiver.held_word[36];
+        peer_wait;
+        wait_records;
+        check(records_seen == saved + 8 && record_errors == saved_errors,
+              "receiver upsets drop their own records alone");
+        check(event_total[7] == saved_fcs + 2, "records with bad parity counted");
+        check(uncorrectable_total == good_after + 2, "parity errors reported once");
 
         // --------------------------------------------------------------------
         // ARP
