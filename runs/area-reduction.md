@@ -686,3 +686,72 @@ The bench now flips one bit of a held buffer's three descriptor words in the blo
 #### 7.7.4 Not run or open
 
 What got worse: the header is ready two or three cycles later per fetch, `pkt_ready` is low for three cycles after every accepted answer, and each instance has 44 flip-flops more, mostly the held answer fields. The packet fields of part 0 carry check bits from ingest on and are scrubbed, but the offer still takes them uncorrected, so an upset before the offer reaches the engine as before. A descriptor scrub word that is read again is counted again in `ev_ecc_corrected`. The descriptor scrub waits while packet words of the buffer whose part 0 it has reached are taken, which can hold the pass for one packet. The descriptor RAM now reads in every cycle, which costs some power. The release queue (10 TRELLIS_DPR16X4) and the answer and copy queues (one each) remain in distributed RAM without ECC, and the 448 unused words of the new block RAM are neither used nor scrubbed. The full design was not synthesized, packed or routed, so the change of router overuse is not measured, and the upset campaign (`make upset`) was not run.
+
+### 7.8 Control records of the MAC
+
+#### 7.8.1 Cause and fix
+
+Every control record was coded twice on its way to the engine. The receiver coded the 44-bit record with its own (51,44) SECDED code (`record_encode`), the receive FIFO coded the word again with its (72,64) code, and `eth_mac` decoded the record code once more (`record_decode`) to drop a record with a double error. The FIFO already reports a double error per word, but its `out_error` stays set for the rest of a frame after the first bad word, so it would drop the records behind a bad one as well.
+
+Commit 0dc7a30 removes the record code. The receiver forms one even parity bit over the record (bad flag, type, class, connection, value and incarnation) from the bytes as they arrive, and carries it in bit 44 of the FIFO word. On `core` the MAC takes the FIFO's `ecc_uncorrectable` pulse in the cycle in which a word is first offered, which is the cycle after it leaves the pipeline register, and holds it with the word while the engine stalls. A pulse in any other cycle comes from a header or a scrub word and is ignored. A record is dropped and counted as MAC event 7 when it is malformed, when its word has a double error or when its parity is wrong, and a parity error without a double error is also reported as uncorrectable. The parity bit of an accepted record goes out as `ctrl_parity`. Section 3.3 of the Specification gives the record word and these rules, and MAC event 7 in the Interface names the parity error.
+
+The record code protected the held record register of the receiver, the FIFO input (which feeds the FIFO encoder without a register) and the FIFO output register, where it corrected a single upset. The parity now detects such an upset and the record is dropped, which is harmless because acknowledgements and credit limits are cumulative. It also covers the shift and packed record registers, which the old code, formed from the packed register, did not.
+
+#### 7.8.2 Result
+
+The MAC was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread, `PORT` 0), on exports of commit 1d753a0 and of commit 0dc7a30. The starting figure is below the 2,671 LUT sites of Section 7.6, because the frame FIFOs lost their descriptor FIFOs in Section 7.5. The following table gives one instance and the four instances of the design.
+
+| Measure           | 1d753a0, one | 0dc7a30, one | 1d753a0, four | 0dc7a30, four | Change, four |
+|-------------------|-------------:|-------------:|--------------:|--------------:|-------------:|
+| LUT4              | 2,537        | 2,400        | 10,148        | 9,600         | -548         |
+| CCU2C             | 26           | 26           | 104           | 104           | 0            |
+| TRELLIS_DPR16X4   | 0            | 0            | 0             | 0             | 0            |
+| LUT sites         | 2,589        | 2,452        | 10,356        | 9,808         | -548         |
+| TRELLIS_FF        | 2,390        | 2,386        | 9,560         | 9,544         | -16          |
+| DP16KD            | 4            | 4            | 16            | 16            | 0            |
+
+The MAC harness (`tests/unit/eth_mac/harness_timing.sh`, nextpnr-ecp5 0.11.1) was placed and routed on the same two exports with seeds 1 to 4. The following table gives the post-route maximum frequencies in MHz, with targets of 167 MHz for `eth_tx_clk` and `rgmii_rxc` and 120 MHz for `core_clk`.
+
+| Clock       | Seed | 1d753a0 | 0dc7a30 |
+|-------------|-----:|--------:|--------:|
+| eth_tx_clk  | 1    | 126.58  | 138.39  |
+| eth_tx_clk  | 2    | 143.76  | 141.22  |
+| eth_tx_clk  | 3    | 137.34  | 151.08  |
+| eth_tx_clk  | 4    | 137.38  | 138.60  |
+| rgmii_rxc   | 1    | 138.85  | 148.48  |
+| rgmii_rxc   | 2    | 136.04  | 150.83  |
+| rgmii_rxc   | 3    | 135.21  | 153.80  |
+| rgmii_rxc   | 4    | 140.73  | 149.79  |
+| core_clk    | 1    | 133.21  | 136.46  |
+| core_clk    | 2    | 130.46  | 142.49  |
+| core_clk    | 3    | 128.22  | 137.06  |
+| core_clk    | 4    | 128.32  | 132.19  |
+
+The worst `core_clk` path of 1d753a0 in seed 2 ran from the FIFO output register through the record decoder into `ctrl_parity`:
+
+    Info:   clk-to-q  0.40  0.40 Source mac.rx_fifo.output_word_TRELLIS_FF_Q_41.Q
+    Info:      setup  0.00  7.66 Source mac.ctrl_parity_TRELLIS_FF_Q.DI
+    Info: 2.02 ns logic, 5.65 ns routing
+
+In 0dc7a30 every worst path of the three clocks lies inside a frame FIFO, for `core_clk` into the read address of the receive FIFO's data EBR. The transmit side did not change, and its figure of seed 2 is 2.5 MHz lower by placement alone.
+
+#### 7.8.3 Tests
+
+The following table gives the tests run on the tree of commit cd314f5.
+
+| Test                                          | Result               |
+|-----------------------------------------------|----------------------|
+| `tests/run_unit.sh eth_mac icarus`            | 113 passed, 0 failed |
+| `tests/run_unit.sh eth_mac verilator`         | 113 passed, 0 failed |
+| `flow/lint.sh`                                | pass                 |
+| `python3 -m pytest -q model/tests tests/flow` | 154 passed           |
+| `make top`, RTL engine                        | 45 passed, 0 failed  |
+| `make top`, engine model                      | 45 passed, 0 failed  |
+
+The MAC bench gained nine checks in three cases. Double errors in two words of one frame, one waiting in the FIFO output during a stall and one in the FIFO check bits alone, drop their own records and no others. A scrub double error reported in the cycle in which the engine takes a good waiting record drops nothing. Upsets planted in the receiver's packed and held record registers drop their own records and are reported once each. The cases fail on commit 1d753a0, where the check-bit double error and the two upsets deliver records, on a copy that takes the FIFO pulse in every cycle (scrub case) and on a copy that does not hold the pulse with a waiting word (stall case).
+
+The MAC of commits 1d753a0 and 0dc7a30 was also run side by side in a scratch bench outside the repository on random stimulus, as in Section 7.6.3. In twelve runs of 400 receive frames, with ARP traffic, resets of one domain in mid-traffic and a mostly stalled `ctrl_ready` in some runs, every core output was equal in every cycle, with the record fields compared only while `ctrl_valid` is high, and so were the transmitted frames. The bench failed in all twelve runs on a copy of the new receiver that leaves bit 7 of the last record byte out of the parity. Upsets were not injected in this bench, because the two designs are meant to differ there.
+
+#### 7.8.4 Open points
+
+The MAC relies on the FIFO pulsing `ecc_uncorrectable` for a data word in the cycle in which that word is first offered. Section 2.2 of the Specification says only that the pulse comes once per word, so a change of the FIFO that moves the pulse would drop the wrong record, and the three new bench cases are the guard. The two flags that carry the pulse are single flip-flops, and an upset in them can drop one good record or pass one record with a FIFO double error. A single upset after the FIFO decoder or in the receiver now costs its record where the record code corrected it, and it is counted as uncorrectable where it was counted as corrected. The record shift register was not protected before and now is. The full design was not synthesized, packed or routed, and the upset campaign, the four-state release run, the netlist smoke test and `flow/mutation.sh` were not run.
