@@ -560,9 +560,9 @@ Every other frame is dropped and counted.
 Each record is written into the receive FIFO as one word, which the FIFO
 codes with its own SECDED code. The following table gives the record word.
 
-=======  ===============================================================
+=======  ===================================================================
 Bits     Content
-=======  ===============================================================
+=======  ===================================================================
 15:0     incarnation
 31:16    value
 39:32    connection, low byte
@@ -571,7 +571,7 @@ Bits     Content
 43       malformed (type 0 or above 3, class above 1, connection above 255)
 44       even parity over bits 43:0
 63:45    zero
-=======  ===============================================================
+=======  ===================================================================
 
 The receiver forms the parity from the record bytes as they arrive, so an
 upset in its record registers or in the FIFO output register shows as a
