@@ -58,26 +58,26 @@ missing.
 
 The design is complete at full size in RTL, simulates self-checking at the
 top level in CI, passes the long top-level cases, the rate case and the
-release simulations, and packs into 87.5% of the device's LUT sites (commit
-db2bde7). It is placed legally with every engine copy inside its region,
-but it has not been routed: router2 reaches its lowest overuse, about
-64,000 wires, in five iterations and then rises, with three quarters of the
-device's two-tile wires in use (runs/full-pnr.md, Section 9). Every figure
-below names the run record or commit it comes from.
+release simulations, and packs into 81.9% of the device's LUT sites (commit
+361458c). It is placed legally with every engine copy inside its region,
+but it has not been routed: router2 reaches its lowest overuse, 35,196 to
+37,081 wires on four seeds, in six or seven iterations and then rises
+(runs/full-pnr.md, Section 10). Every figure below names the run record or
+commit it comes from.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
 | All units at full size: 8 link receivers, 4 packet builders, 4 triplicated micro-sequenced engines with 4,096-entry trackers, 4 port datapaths, 2 SDRAM controllers, 4 MACs, register side | `rtl/system/readout_top.v`, synthesized by `make synth` |
-| The whole design packs into the LFE5U-85F: 73,190 TRELLIS_COMB (87.5%), 43,708 flip-flops (52%), 196 DP16KD (94%), 202 I/O, 3 PLLs, on commit db2bde7 (89.3% on 9c090f1, 93.1% on cee09ee) | `runs/synthesis-pack.md`, runs/area-reduction.md, Sections 5 and 6 |
+| The whole design packs into the LFE5U-85F: 68,513 TRELLIS_COMB (81.9%), 40,977 flip-flops (49%), 200 DP16KD (96%), 336 distributed RAMs, 202 I/O, 3 PLLs, on commit 361458c (87.5% on db2bde7, 93.1% on cee09ee) | `runs/synthesis-pack.md`, runs/area-reduction.md, Sections 5 to 7 |
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
 | All twelve clocks on global networks, checked in every run; in the routing run of the placed netlist the clock-only buffers are served last (`flow/route_settings.py`) | `flow/check_globals.py`, runs/full-pnr.md, Sections 5 and 7 |
-| Full design placed legally with every engine-copy cell inside its region of 9 by 41 tiles, four columns apart, and the engine block RAMs under their port's columns, in about 20 minutes per seed (seeds 60 and 61 of the netlist of db2bde7, 87.5%; seeds 20 and 21 of 9c090f1; earlier regions on seeds 4 to 6 and 8 to 13 of b5a679d) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Sections 7 and 8 |
+| Full design placed legally with every engine-copy cell inside its region of 9 by 41 tiles, four columns apart, and the engine block RAMs under their port's columns, in about 20 minutes per seed (seeds 64 to 67 of the netlist of 361458c, 81.9%; seeds 60 and 61 of db2bde7, 87.5%; seeds 20 and 21 of 9c090f1; earlier regions on seeds 4 to 6 and 8 to 13 of b5a679d) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Sections 7 and 8 |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model |
 | Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7 |
 | Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7, `tests/top/check_rates.py` |
-| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7), `make fourstate` |
+| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7); `make fourstate` also passed 13 of 13 on commit 361458c |
 | Line coverage of the RTL by the top-level short case: 93.5% (3,082 of 3,297 lines) | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7), `make coverage` |
 | Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlists of 48085d6 and db2bde7, `make netlist-smoke` |
 | Engine testbench written from the specification, 131 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07, probe interval length): 131 passed under Icarus and Verilator, and each off-by-one planted in the interval compare fails one check | `tests/unit/transport_engine_spec`, bench of commit ddfe593 on the RTL of 5f5af5e |
@@ -85,14 +85,16 @@ below names the run record or commit it comes from.
 | Unit testbenches of every unit, Icarus; engine and MAC also Verilator | `make unit` |
 | Protocol models: message model and admission sequencer model pass, all eight seeded variants fail as they must, each under five minutes | `runs/formal-models.md`, `make model` |
 | Reference model with 127 pytest cases written from the specification | `make pytest` |
-| Three engine copies kept apart in the netlist with equal cell counts (2,757 cells each); the check rejects a netlist with two copies merged | `flow/check_tmr.py` in `make synth` |
-| Single upsets in one engine copy under traffic, flip-flops, register files and control stores: all masked; single RAM flips corrected; double errors in table words and tracker entries reset only their connection | `tests/upset`, 37 passed, 0 failed on commit 2cf009d |
+| Three engine copies kept apart in the netlist with equal cell counts (2,576 cells each, commit 361458c); the check rejects a netlist with two copies merged | `flow/check_tmr.py` in `make synth` |
+| Single upsets in one engine copy under traffic, flip-flops, register files and control stores: all masked; single RAM flips corrected; double errors in table words and tracker entries reset only their connection | `tests/upset`, 37 passed, 0 failed on commits 2cf009d and 361458c |
 | SDRAM read side under upsets: a lost read frame, a request with a flipped port or slot bit in the queue or while it waits, and three lost frames in a row each end with every read answered, the bad ones by one error word, and no data of another slot or port delivered as valid (7 checks that fail on the earlier RTL) | `tests/unit/sdram_controller`, 25 passed, 0 failed under Icarus and Verilator on commit 47620ac |
 | SDRAM controller with 1 KB packets: writes alone 387.0 MB/s of slot data (96.8% of the raw 400 MB/s), writes with reads 411.4 MB/s | `tests/unit/sdram_controller` on commit ca2b467 |
 | Every unit but the engine meets its real clock out of context on seeds 1 and 2; the link receiver, packet builder, register block and SDRAM controller (Section 7, commit e6395d5) and the port datapath (121.3 and 120.8 MHz of 120, Section 8, commit 09c1490) also meet the one-third margin | `runs/unit-timing.md` |
 | Hold check of a routed netlist from the routed net delays and the fast-corner figures of the timing database, seen to fail on a database with a large hold time | `flow/check_hold.py`, `tests/flow/test_check_hold.py` |
 | Copy LUTs that the placer leaves outside their region are moved back before routing and the region check passes (1,353 to 1,602 cells at 88%, 479 in the 71% diagnostic; none since the copies are packed) | `flow/restore_regions.py`, runs/full-pnr.md, Sections 5 to 7 |
 | Generated files match their generators | `tests/flow/test_generated_files.py` |
+| Stream FIFOs with in-band SECDED frame headers, reviewed against the plan: the five findings DR-31 to DR-35 are fixed, and each fix has a check that failed on the RTL before it | doc/design_review.rst, runs/area-reduction.md, Section 7.5 |
+| Stream FIFO bench written from the specification: 362 checks in three clock pairings, each seen to fail on at least one of 44 planted faults (two not caught, one equivalent, one inside the stated bound) | `tests/unit/common_fifo/frame_fifo_spec_bench.v`, runs/planted-faults.md, Section 6 |
 | Planted faults: every open row caught, after every check has passed on the unchanged tree (a check that cannot run fails the run, seen on a tree without a netlist) | `runs/planted-faults.md`, `make mutation`, `tests/flow/test_mutation.py` |
 | Flow test of the full device with empty engines placed and routed: 38 clock crossings, each below its destination period | `runs/full-pnr.md`, Section 1 |
 
@@ -100,24 +102,25 @@ below names the run record or commit it comes from.
 
 | Item | Best figure and cause |
 |---|---|
-| Route of the full design | Not achieved in seven attempts (runs/full-pnr.md, Sections 3 to 9). The copies are packed into their regions before placement, annealed there by wire length and by the nets that enter each tile, the engine block RAMs are placed under their port's columns, and routing runs without timing weights on the placed netlist. On the netlist of db2bde7 (87.5%) router2 went from about 139,000 overused wires to 64,135 and 65,087 in five iterations (seeds 60 and 61), then rose on every iteration. On 9c090f1 (89.3%) it turned near 77,000 and, run on to iteration 11, rose to about 125,000 with 18% more wires in use, so more iterations do not help. At its best iteration three quarters of the device's V02 and H02 wires are in use, and the overuse at a tile grows with the number of nets that enter it. By net 26% of the overuse falls on the copies' own nets, 23% on the engines' shared nets (the voted state between the copies alone about 8%), 14% on the MACs and 12% on the configuration block, and the centre region of each port, which the voting of its neighbours crosses, is the hottest. Placement changes (block RAM placement, placement without timing, wider gaps, the tile-input cost, seven LUTs per copy tile with blockers, the heap placer) moved the lowest overuse by a few percent or not at all, while the smaller frame FIFO (2% of the LUT sites, 328 distributed RAMs) moved it by 13%. What limits it is the wire that the design asks for. The next steps are fewer distinct nets: the remaining 770 distributed RAMs (288 in the engine copies, 208 in the link FIFO descriptor queues, 152 in the port datapaths), the configuration fan-out to the ports and MAC crossings, and the voting across each port's centre region. No routed timing, crossing, hold or bitstream figure of the full design exists |
-| Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After the area changes of commit e7e9c0f the engine reaches 102.3 and 104.2 MHz. After placement on the full device nextpnr estimated 26.2 MHz for core_clk with the copies in their regions (seed 60, netlist of db2bde7), 26.8 MHz on seed 21 of 9c090f1, and 37.6 MHz without regions (92.8%). Specification, Section 3.4 |
+| Route of the full design | Not achieved in eight attempts (runs/full-pnr.md, Sections 3 to 10). The copies are packed into their regions before placement and annealed there by wire length and by the nets that enter each tile, the engine block RAMs are placed under their port's columns, and routing runs without timing weights on the placed netlist. The third area pass (runs/area-reduction.md, Section 7) took the design from 87.5% to 81.9% of the LUT sites and from 770 to 336 distributed RAMs, and router2's lowest overuse fell from 64,135 wires (seed 60, db2bde7) to 35,196 to 37,081 (seeds 64 to 67, 361458c), reached at the sixth or seventh iteration, after which it rises on every seed. By net, half of the overuse falls on the engine copies and their shared logic, 14% on the MACs and 11% on the configuration block, whose copies the placer spreads over the upper two thirds of the device. Router settings (a slower growth of the present cost, a stronger history cost), the resets on global networks (nextpnr gives non-clock nets only networks 0 to 7, all held by block RAM clocks) and the configuration copies in the engine copies' regions (the strict legaliser did not finish) did not help or could not run. What limits it is still the wire that the design asks for. An estimate from the trend puts the need at 8,000 to 10,000 more LUT sites or as much wire in fewer long nets: fewer bits voted between the copies, the command and configuration buses held at the copies, and configuration regions that the placer can legalise. No routed timing, crossing, hold or bitstream figure of the full design exists |
+| Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After the area changes of commit e7e9c0f the engine reaches 102.3 and 104.2 MHz. After placement on the full device nextpnr estimated 27.0 to 28.3 MHz for core_clk with the copies in their regions (seeds 64 to 67, netlist of 361458c), 26.2 MHz on seed 60 of db2bde7, 26.8 MHz on seed 21 of 9c090f1, and 37.6 MHz without regions (92.8%). Specification, Section 3.4 |
 | Engine throughput | Two-cycle steps take about 2.2 times the cycles per event: at the full port rate the engine keeps up with packets of 165 bytes or more on average, and unpacked 64-byte frames exceed it (Specification, Section 8.6). The sweep visits entries less often under load than with one-cycle steps, and its pass time was not measured |
-| Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. The stalling read pipeline of the frame FIFO (commit 50272a2) put a new path from the transmit FIFO's stall control into the read address of its block RAM, which limits the MAC harness's eth_tx_clk to 129.8 MHz, 0.29 ns inside the real 125 MHz (seed 1 only; runs/area-reduction.md, Section 6.4). Placement estimates on the full device are below (seed 60 of the netlist of db2bde7: eth_tx_clk 92.2, fe_clk 107.5, sdram_clk 70.1, RGMII receive clocks 69.3 to 91.6 MHz). No routed figure |
+| Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. The stalling read pipeline of the frame FIFO (commit 50272a2) put a new path from the transmit FIFO's stall control into the read address of its block RAM, which limits the MAC harness's eth_tx_clk to 129.8 MHz, 0.29 ns inside the real 125 MHz (seed 1 only; runs/area-reduction.md, Section 6.4). After the third area pass the link FIFO reaches 150.1 and 150.0 MHz on its write side and 146.6 and 146.8 MHz on its read side of 167 (seeds 1 and 2, runs/area-reduction.md, Section 7.5.5), and the MAC harness's eth_tx_clk 138.4 and 141.2 MHz (Section 7.8). Placement estimates on the full device are below (seeds 64 to 67 of the netlist of 361458c: eth_tx_clk 100.9 to 118.3, fe_clk 68.1 to 99.7, sdram_clk 72.5 to 86.9, RGMII receive clocks 72.4 to 122.6 MHz). No routed figure |
 | Hold | The check exists, but no routed netlist of the full design exists to run it on |
 | Copy packing | `flow/place_copies.py` orders a copy's cells by a force-directed layout and anneals them by wire length and by the nets entering each tile, not by timing. The copies' own nets took 126,417 tiles of wire length on seed 21 of 9c090f1, about what the placer reached without regions, and the voting between the regions of one port crosses 4 to 26 columns (84,860 tiles). The tile-input cost cut the nets entering a copy's tiles by 10% (runs/full-pnr.md, Section 9) |
 | Clock buffer order | The routing run serves the clock-only buffers last by renaming them, which relies on nextpnr handing out global networks in reverse name order. `flow/check_globals.py` fails any run in which a clock is left off the global networks |
 | Engine departures | Listed once in Specification, Section 4.11: control stores in block RAM without SECDED or scrub, free-slot queue not scrubbed, long single events for ACK walks, owner search and purge, timeouts above 15 sweeps act as 15, the broken tracker entry's own slot is lost |
 | Register block | One voter in front of the shared next-state logic, a departure from rule 2 of Specification, Section 6.1 |
-| Configuration regions | Every triplicated item, the configuration registers among them, is to be placed in three separated regions. Only the engine copies have regions. The three configuration copies are kept apart in synthesis but placed freely (Specification, Section 6.1), and no region plan for them was tried |
+| Configuration regions | Every triplicated item, the configuration registers among them, is to be placed in three separated regions. Only the engine copies have regions. The three configuration copies are kept apart in synthesis but placed freely (Specification, Section 6.1). A plan that packed each configuration copy into the free tiles of the matching engine copy's regions left half-filled slices, and the static placer's strict legalisation did not finish in 30 minutes (runs/full-pnr.md, Section 10) |
 | Engine commands | The engine reads a command's fields when it runs it, up to about 32,000 cycles after the request, so a register write while a command is pending can change it; Interface, Section 3.5 forbids such writes |
 | Tracker scrub under load | The sweep pass has no upper bound while the sequencer is busy, so the 10 ms coverage of the tracker is not guaranteed (Specification, Section 4.11) |
 | Link FIFO margin after a long stall | New packets rank below control records in the engine's dispatch. The stall case passes with the two-cycle engine, but the link FIFO peaks were not measured again, and a longer backlog can still overflow the link FIFOs. The top-level testbench fails on any frame lost to a full link FIFO (`runs/top-level-short.md`, Section 3) |
-| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's decoded head descriptor stays exposed until the next gap in its read pipeline, and an upset in its single buffer count can skew the released pointer by up to four words; the new decoded-word register and stage bits of the frame FIFO were not included in an upset campaign. In the SDRAM controller the per-port counts of owed reads, the sequencer's own copies of the port of a read in progress (`transfer_port`, `frame_port`, the tag pipe) and the request toggle of the crossing are unprotected, so one upset can send a frame to another port, duplicate a read or make the recovery send an error word that was not asked for. An upset in `header_length` of the port datapath between the descriptor fetch and header word 2 changes the payload word count as well as the header. The frame FIFO's descriptor queue (`async_fifo`) keeps its write and read pointers in single flip-flops, so one upset can create or lose a descriptor (found by reading the RTL). An upset in the port datapath's `buffer_slots` that makes two buffers hold one slot makes the lookup match both, and the wrong data leaves with good framing. The frame FIFO's read-ahead flags (`memory_data`, `stage_data`) are single flip-flops that set the read-ahead address, so an upset can repeat or skip one word of a frame without an ECC event, as the stage bits before them could; the stalling read pipeline was not included in an upset campaign |
+| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's frame registers (metadata and byte count) carry one parity bit, checked one cycle late, so an upset in the cycle before the word that uses them goes unflagged, and a parity failure after an SDRAM write has started poisons the rest of that frame; an upset in its single buffer count can skew the released pointer by up to four words; the new decoded-word register and stage bits of the frame FIFO were not included in an upset campaign. In the SDRAM controller the per-port counts of owed reads, the sequencer's own copies of the port of a read in progress (`transfer_port`, `frame_port`, the tag pipe) and the request toggle of the crossing are unprotected, so one upset can send a frame to another port, duplicate a read or make the recovery send an error word that was not asked for. An upset in `header_length` of the port datapath between the descriptor fetch and header word 2 changes the payload word count as well as the header. The frame FIFO's descriptor queue (`async_fifo`) keeps its write and read pointers in single flip-flops, so one upset can create or lose a descriptor (found by reading the RTL). An upset in the port datapath's `buffer_slots` that makes two buffers hold one slot makes the lookup match both, and the wrong data leaves with good framing. The frame FIFO's read-ahead flags (`memory_data`, `stage_data`) are single flip-flops that set the read-ahead address, so an upset can repeat or skip one word of a frame without an ECC event, as the stage bits before them could; the stalling read pipeline was not included in an upset campaign |
 | SDRAM read recovery | A read frame lost on the SDRAM read side, or a request with bad parity, is answered with one error word once the channel's read side has been quiet for 128 core cycles (Specification, Section 3.7), so a steady stream of reads by other ports delays the answer without a fixed bound. The margin of the plain 7-bit quiet counter against an upset rests on the unit testbench, in which the other conditions never held for more than 6 cycles in a row. A spurious `frame_done` or `active` in a frame FIFO can jam the read buffer until a reset (found by reading the RTL, not simulated) |
-| Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its descriptor width limit of 41 bits is not checked at elaboration. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine. The specification bench measures the probe interval only at 64 units with the scrub tick held high. It catches an interval compare one unit long or short and a register of 0 taken as 32 units or more, but cannot tell 0 from a count below about 24 units, and it relies on the reading that a connection's first scrub slot in an interval sends its PROBE, which Specification, Section 4.9 does not state. The bench's PROBE gap record is not reset when a connection is reopened. The port datapath loads header word 1 from the descriptor decoder one or more cycles after the fetch, which is timed as a single cycle and is correct only because the descriptor address holds; no assertion checks it |
+| Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its header's metadata width limit of 25 bits is not checked at elaboration. While the read side searches past a bad header, a data word passes as a header about once in 2^26 words. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine. The specification bench measures the probe interval only at 64 units with the scrub tick held high. It catches an interval compare one unit long or short and a register of 0 taken as 32 units or more, but cannot tell 0 from a count below about 24 units, and it relies on the reading that a connection's first scrub slot in an interval sends its PROBE, which Specification, Section 4.9 does not state. The bench's PROBE gap record is not reset when a connection is reopened. The port datapath loads header word 1 from the descriptor decoder one or more cycles after the fetch, which is timed as a single cycle and is correct only because the descriptor address holds; no assertion checks it |
 | Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset. The port datapath bench runs seeds 0 and 15 in the unit stage, and seeds 0 to 64 passed on the RTL of commit 5f5af5e (runs/planted-faults.md, Section 5). Its check of the packet after a reset in mid-traffic is seen to fail only on a planted fault that fails most of the bench, and its early-retransmission phase holds the SDRAM copy, so a retransmission queued while the copy runs and read from SDRAM after it ends is checked only by the read-request check. The datapath bench was not run under Verilator. The specification bench of the frame FIFO missed 2 of 44 faults planted by hand, one equivalent and one that lengthens a lag within the bound of Specification, Section 2.2, and its bound for in_ready after a reset is its own, because the specification gives none (runs/planted-faults.md, Section 6). |
-| Frame FIFO after a read reset alone | The source on the write side is not told of the reset, so the words of its frame accepted after the reset are committed as a frame of their own with the metadata of the whole frame. After a core reset alone the link FIFO can thus deliver a frame shorter than its payload length. Specification, Sections 3.2 and 5.3 do not say how the packet builder treats it, and no test covers the builder's side (runs/planted-faults.md, Section 6) |
+| Frame FIFO after a read reset alone | Fixed by DR-35: every writer drives `in_first`, and after a reset the FIFO drops words up to the next first word, so a cut frame leaves no trace (unit benches). The top-level case with an eth_tx reset in mid-traffic that the finding asks for was not written |
+| Third area pass | Listed with each unit in runs/area-reduction.md, Section 7. The engine's RAM write data and its datapath words share one voter, its response, release and probe words carry other data while their valid is low, and a popped free slot must be taken two steps after its read, which the microcode generator checks but the hardware does not. The port datapath offers the engine packet fields before they are corrected, changes its port timing (a header six cycles after its grant, `pkt_ready` low for three cycles after each answer), counts a correction twice when a scrub write-back is blocked, and leaves the 448 unused words of its descriptor block RAM unscrubbed. The MAC drops a record on the FIFO's `ecc_uncorrectable` pulse in the cycle the word is first offered, which Specification, Section 2.2 does not fix, and its two pulse flip-flops are unprotected; a receive clock that stops delays configuration changes to its transmitter until the receive side is reset. The register block's read pairs rely on `(* keep *)` and on how ABC maps them in yosys 0.69. Seven front-end registers have no reset and are set before use. Specification, Section 1.2 still gives the sizes of an earlier commit |
 | Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run. The SDRAM write buffer's scrub pass under stalls rests on the sequencer's alternation of reads and writes (about 1.5 ms per pass, an estimate), which no test checks |
 
 The known misses that CI runs and reports without failing are listed in

@@ -296,6 +296,53 @@ A run that turns like these would hold its core for the whole routing limit of e
 
 in about half an hour each, placement included.
 
-The following picture shows the placement of seed 60 (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow, the engine's under the columns of its copies).
+The placement picture of seed 60 was replaced by the one in Section 10.
 
-![Placement of the netlist of db2bde7, seed 60](placement-db2bde7-seed60.png)
+## 10. Third area pass
+
+The flow of Section 9 was first run again on a new machine. `make pnr SEED=60` of commit 621eb20 on the netlist of db2bde7 placed with 831,442 tiles of wire length and went through 139,367, 93,442, 73,548, 65,689, 64,135, 67,005, 71,484 and 77,919 overused wires, the figures of Section 9 to the wire, so the flow repeats from its committed files.
+
+Section 9 had shown that the router needs less wire and that LUT sites and distributed RAMs were the only lever that moved the overuse by more than a few percent. Every unit was therefore examined again (runs/area-reduction.md, Section 7). The engine copies lost their write-data register and voter and their 12-bit decoder, the port datapath its second descriptor decoder and the duplicate packet fields, the register block its per-register write selects, the packet builder its select muxes and the MAC its second configuration copy. The stream FIFOs now keep each frame's descriptor as an in-band header word in their block RAM under the data code, so their 326 distributed RAMs and descriptor encoders are gone. The netlists were synthesized by `flow/synth.sh` of the named commits. The following table gives the packed design (`flow/pack.sh`) and the routing runs of `flow/pnr.sh` on each netlist.
+
+| Netlist | TRELLIS_COMB | TRELLIS_FF | DPR16X4 | Seed | Placed wire length | Overused wires by iteration | Lowest |
+|---------|-------------:|-----------:|--------:|-----:|-------------------:|-----------------------------|-------:|
+| db2bde7 | 73,190 (87.5%) | 43,708 | 770 | 60 | 831,442 | 139,367, 93,442, 73,548, 65,689, 64,135, 67,005, 71,484, 77,919 | 64,135 |
+| 9e278df (engine, datapath, register block, front end) | 70,384 (84.2%) | 42,413 | 750 | 60 | 784,690 | 131,044, 84,723, 63,231, 53,362, 50,028, 50,611, 53,182, 57,510, 62,771 | 50,028 |
+| 9e278df | | | | 61 | 796,183 | 131,327, 85,138, 63,719, 54,259, 51,896, 52,470, then 71,136 at iteration 10 | 51,896 |
+| 003552b (all six units) | 68,051 (81.4%) | 39,213 | 424 | 62 | 723,934 | 120,193, 75,020, 52,317, 41,343, 36,004, 33,928, 33,448, 34,450, 36,593, 39,697, 43,844 | 33,448 |
+| 003552b | | | | 63 | 733,334 | 120,890, 75,448, 52,990, 42,039, 36,842, 34,711, 34,626, 35,976, 37,991, 41,081, 44,773 | 34,626 |
+| 361458c (review fixes, datapath descriptors in block RAM, MAC records) | 68,513 (81.9%) | 40,977 | 336 | 64 | 742,510 | 122,029, 76,724, 54,087, 42,987, 37,755, 36,292, 36,157, 37,485, 40,429, 44,115, 48,252 | 36,157 |
+| 361458c | | | | 65 | 755,848 | 122,800, 77,146, 54,683, 43,592, 38,694, 37,081, 37,203, 38,638, 41,385, 45,100, 49,914 | 37,081 |
+| 361458c | | | | 66 | 756,182 | 122,552, 77,021, 54,131, 43,093, 38,268, 36,386, 36,314, 37,697, 40,332, 43,950 | 36,314 |
+| 361458c | | | | 67 | 739,606 | 121,829, 76,110, 53,414, 41,948, 37,249, 35,196, 35,621, 37,430, 39,907, 43,604, 48,002 | 35,196 |
+
+Each pass of LUT sites bought more than its share of overuse: 3.3 points of the LUT sites took 22% off the lowest overuse, and the next 2.8 points another 33%, and the router now gains for seven iterations instead of five. It still turns upwards after that, so no run routed the design.
+
+Router2's congestion report of seed 60 on the netlist of 9e278df at its fourth iteration (`--router2-heatmap`, in a separate routing run of the same placement, which repeated the overuse of the flow run to within 0.5%) gives the overuse by net as follows.
+
+| Net group | Share of overuse |
+|-----------|-----------------:|
+| engine copies' own nets | 29.7% |
+| engines' shared logic | 17.7% |
+| MACs | 14.0% |
+| configuration block | 10.6% |
+| link receivers | 6.6% |
+| port datapaths | 5.4% |
+| SDRAM controllers | 3.9% |
+| command and configuration buses to the engine copies | 2.5% |
+
+The single nets with the most overuse are the core resets (`core_rst_tmr[0..2]` and `core_rst`, 845 wires together), `fe_rst` and `eth_tx_rst`, and then the shared next-state nets of the configuration block. Those reach configuration copies that the placer spreads over the upper two thirds of the device: 80% of each copy's flip-flops lie between columns 8 and 105.
+
+The resets were considered for spare global networks. The tile's LSR multiplexers reach global networks 4 to 8, 14 and 15 (Trellis database, tile type PLC2), but nextpnr-ecp5 0.11.1 gives a buffered net that drives any pin other than a clock pin only one of networks 0 to 7, and the eight clock domains that drive block RAMs hold all of those. A reset behind a DCCA would stay on general routing, so none was moved.
+
+The configuration copies were then given the regions of the engine copies, in an uncommitted copy of the flow of 003552b: a flip-flop of configuration copy c that holds a field of port p was packed into the free tiles of engine copy c of port p, the link delays into port 2 and the write crossing and selects into port 3 (seed 62). The copy packing placed every cell, with 272 to 287 of the 304 tiles of a region in use, but the static placer's strict legalisation of the other 55,180 cells then ran for 30 minutes without finishing and was stopped, as with the blockers and the exclusion region of Sections 8 and 9. The lone configuration flip-flops leave half-filled slices in the copy regions that only LUTs without a flip-flop can fill. The configuration copies therefore stay unconstrained.
+
+At the lower overuse two router2 settings were tried once more on the placement of seed 62 of 003552b, each against the cause seen in the logs, where every iteration after the turn adds about 20,000 wires as the present-congestion cost doubles. A slower growth of that cost (`router2/currCongWeightMult` 1.5 instead of 2.0) went through 120,354, 79,983, 56,273, 43,742, 37,514, 34,053, 32,593, 31,971, 32,540 and 34,214 overused wires, 4% below the default at its lowest and turning one iteration later. A stronger history cost (`router2/histCongWeight` 2.0) stopped at 41,922. Neither changes the outcome, and the flow keeps the defaults.
+
+The design review of the in-band headers (DR-31 to DR-35 in doc/design_review.rst) led to a triplicated commit handshake, a parity bit over the frame registers, a first-word flag after a reset and two changes in the SDRAM controller, which took back about 460 LUT sites (commit 361458c), and its lowest overuse is 35,196 to 37,081 wires on seeds 64 to 67, turning at the sixth or seventh iteration. Every seed ended with `routing diverged` from the watch of Section 9, after about 35 minutes, placement included. After placement nextpnr estimated core_clk at 27.0 to 28.3 MHz, eth_tx_clk 100.9 to 118.3, sdram_clk 72.5 to 86.9, fe_clk 68.1 to 99.7, the RGMII receive clocks 72.4 to 122.6 and reg_clk 107.5 to 132.2 MHz (met), over the four seeds.
+
+No run routed the design, so no routed timing, hold, crossing or bitstream figure exists. With 5.6 points of the LUT sites less the lowest overuse fell from 64,135 to about 36,000, and the router now turns later. Carrying on the trend of this section, an estimate and not a measurement, another 8,000 to 10,000 LUT sites, or as much wire in fewer long nets, would be needed before it converges. The engine copies and their shared logic carry half of the overuse, so the next steps are there and in the configuration block: fewer bits voted between the copies, the command and configuration buses to the copies held at the copies, and a region plan for the configuration copies that the placer can legalise, such as regions of their own with whole tiles of flip-flop and LUT pairs.
+
+The following picture shows the placement of seed 67 of the netlist of 361458c (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
+
+![Placement of the netlist of 361458c, seed 67](placement-361458c-seed67.png)

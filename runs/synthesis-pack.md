@@ -18,6 +18,9 @@ Each run synthesized the whole design with `make synth` (yosys 0.69, `synth_ecp5
 | cee09ee | the same, frame FIFO decoded-word register, SDRAM request parity | 77,870 (93.1%) | 44,220 (53%) | 196 | 2,882 cells |
 | 9c090f1 | the same, smaller engine copy, datapath and link receiver | 74,657 (89.3%) | 43,948 (53%) | 196 | 2,757 cells |
 | db2bde7 | the same, stalling frame FIFO read pipeline | 73,190 (87.5%) | 43,708 (52%) | 196 | 2,757 cells |
+| 9e278df | the same, third area pass of the engine, datapath, register block and front end | 70,384 (84.2%) | 42,413 (51%) | 196 | 2,576 cells |
+| 003552b | the same, in-band frame headers in the stream FIFOs, smaller MAC | 68,051 (81.4%) | 39,213 (47%) | 196 | 2,576 cells |
+| 361458c | the same, review fixes of the stream FIFOs, datapath descriptors in block RAM, one code on the MAC records | 68,513 (81.9%) | 40,977 (49%) | 200 | 2,576 cells |
 
 The run of c707945 also carries the timing fixes of the register block (+590 LUT cells), the link receiver and the frame FIFO. Its 16-descriptor link FIFOs dropped two frames of the top-level short case and were taken back in 12f1a4d. Commit ebaf619 moved most of the engine's microcode control bits into a second block RAM per copy and is the first that packs into the device. The same netlist synthesized with `-abc2` packed to the same figures, and `-dff` stopped yosys on an internal assertion (abc9_ops.cc:1039). With `-noccu2` it packed into 79,160 sites, which located the 3,296 cells that nextpnr had added at pack in the carry chains. Commit 411fa7d therefore maps every `$alu` cell of up to 14 bits to LUTs before the carry mapping, and keeps the wider adders of the engine datapath on carry chains. The following table gives the trial runs of that threshold on the RTL of commit 1bf5247.
 
