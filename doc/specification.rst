@@ -502,6 +502,138 @@ every packet advances one of them, so it is not stored. The slots held by a
 connection are the two counts together. A core reset writes every word to
 zero, which is a CLOSED connection.
 
+2.9  Record FIFO
+================
+
+The record FIFO (``record_fifo_async``) carries one-word records from a
+writing clock to a reading clock. It holds the control records of the MAC
+receiver on their way from ``eth_rx[p]`` to ``core``, with a record width of
+45 bits and 512 records. Each record takes exactly one word of a block RAM,
+coded as a (52,45) extended Hamming codeword, and there are no header words.
+The producer writes the records of a frame one at a time. They become visible
+to the read side only when the last record of the frame is written, and a
+frame that is aborted or dropped leaves no trace on the read side.
+
+The following table gives the parameters and their values at the MAC.
+
+==================  =====  ==================================================
+Parameter           MAC    Meaning
+==================  =====  ==================================================
+``WIDTH``           45     record width in bits
+``ADDR_WIDTH``      9      512 records
+``SCRUB_INTERVAL``  64     read cycles between two scrub reads
+==================  =====  ==================================================
+
+The following table gives the ports. Every output comes from a register,
+and ``in_ready`` and ``out_valid`` are also gated by the reset of their side.
+
+=====================  =====  ==========  ===================================================
+Port                   Dir    Clock       Function
+=====================  =====  ==========  ===================================================
+``wr_clk``             in                 write clock
+``wr_rst``             in     async       write side reset, active high
+``in_valid``           in     ``wr_clk``  a record is offered
+``in_ready``           out    ``wr_clk``  the FIFO takes the record offered
+``in_data``            in     ``wr_clk``  record, ``WIDTH`` bits
+``in_first``           in     ``wr_clk``  the record is the first of its frame
+``in_last``            in     ``wr_clk``  the record is the last of its frame and commits it
+``in_abort``           in     ``wr_clk``  drop the open frame (needs no ``in_ready``)
+``in_pointer_error``   out    ``wr_clk``  pulse, write pointers disagreed
+``rd_clk``             in                 read clock
+``rd_rst``             in     async       read side reset, active high
+``out_valid``          out    ``rd_clk``  a record is offered
+``out_ready``          in     ``rd_clk``  the consumer takes the record offered
+``out_data``           out    ``rd_clk``  record, corrected, ``WIDTH`` bits
+``out_error``          out    ``rd_clk``  the record offered had a double error
+``pointer_error``      out    ``rd_clk``  pulse, read pointers out of range
+``ecc_corrected``      out    ``rd_clk``  pulse, a word with a single error was read
+``ecc_uncorrectable``  out    ``rd_clk``  pulse, a word with a double error was read
+``scrub_wrap``         out    ``rd_clk``  pulse, the scrub address wrapped
+=====================  =====  ==========  ===================================================
+
+A record is written when ``in_valid`` and ``in_ready`` are both high. The
+records written since the last commit form the open frame. A record written
+with ``in_last`` commits the open frame, and all its records become visible
+to the read side in the order written. ``in_abort`` drops the open frame in
+the cycle in which it is high, and a record written in that cycle is dropped
+with it. ``in_ready`` is registered, so it lags one write. It is low while
+either side is in reset and falls when 511 or more written records, committed
+or not, have not yet been loaded into the output register. The FIFO therefore
+holds at most 513 records, 512 in its RAM and one on its outputs. After the
+read side loads records into the output register, ``in_ready`` rises within
+two read cycles and five write cycles.
+
+Every record is offered with ``in_first``, which marks the first record of a
+frame. After a reset the write side takes and drops records until one carries
+``in_first``. A record with ``in_first`` while a frame is open marks that
+frame for dropping up to and including the next record with ``in_last``, so
+an upset of the open-frame state never merges two frames. Three pointers of
+the write side are triplicated with voted feedback: the write pointer, the
+frame start (the commit point) and the count of records in the open frame.
+When the write pointer disagrees with the frame start plus the count, the
+open frame is dropped and ``in_pointer_error`` pulses.
+
+The read side offers the committed records in the order written, one record
+per handshake, and a record on the outputs stays unchanged until it is taken.
+``out_data`` is the corrected record. ``out_error`` is high while the offered
+record had a double error, and such a record must be dropped by the consumer,
+which alone loses it. The records before and after it are delivered as
+usual. ``ecc_corrected`` and ``ecc_uncorrectable`` pulse once for each record
+with a single or a double error, in the first cycle in which that record is
+offered, and once for each scrub word with such an error, in a cycle in which
+no record is newly offered. A pulse therefore belongs to a record exactly
+when ``out_valid`` rises with it or a new record follows a taken one in that
+cycle.
+
+The triplicated read pointer counts the records loaded into the output
+register and crosses to the write side in Gray code as the released pointer.
+The commit point reaches the read side through a triplicated published
+pointer, which follows the frame start by one record per write cycle, so it
+too crosses in Gray code. Each copy of it is sampled by its own two-flop
+synchronizer, the three samples are voted on the read side, and the read
+side keeps the committed pointer in a triplicated register. When the
+committed pointer is more than 512 records ahead of the read pointer, counted
+modulo 1,024, which a working FIFO never shows, ``pointer_error`` pulses, no
+record is read, and the read pointer is moved to the committed pointer,
+dropping the records in between.
+
+A record is read from the RAM into the RAM output register, then into the
+pipeline register, and is decoded into the output register. The following
+table gives the latency and rate bounds, in which a write cycle is a cycle of
+``wr_clk`` and a read cycle one of ``rd_clk``.
+
+=========================================  ====================================================
+Case                                       Bound
+=========================================  ====================================================
+first record of a frame on an empty FIFO   offered within 2 write and 8 read cycles of the
+with ``out_ready`` high                    write of the last record of its frame
+later records of the same frame            record k of a frame becomes visible at most k write
+                                           cycles after the first
+committed records waiting, ``out_ready``   one record per read cycle, with one idle read
+held high                                  cycle for each scrub read
+next record after a pop                    offered in the cycle after the pop, or within 4
+                                           read cycles when a scrub read fell due during the
+                                           stall before it
+=========================================  ====================================================
+
+A scrub read is issued every ``SCRUB_INTERVAL`` read cycles, at the next
+address in turn, and takes the RAM read of its cycle. It is read-only and is
+never written back. When the output is stalled, the scrub read replaces the
+record waiting in the RAM output register, and the scrub word then replaces
+the record in the pipeline register. Both records are read again from the
+RAM and are not reported twice. A pass over 512 words takes 32,768 read
+cycles (364 us at ``core``), and ``scrub_wrap`` pulses once at the end of
+each pass.
+
+A reset of either side resets both sides and empties the FIFO, committed and
+open records alike, and a record on the outputs is lost. Each side releases
+its reset through its own synchronizer once both reset inputs are low, and
+``in_ready`` and ``out_valid`` are low until then. No record is delivered twice
+across a reset, and no part of a frame cut by a reset is delivered, because
+its earlier records were never committed and the rest of it is dropped for
+want of ``in_first``. A write in the first cycle in which ``in_ready`` is
+high after a reset is taken.
+
 --------
 3  Units
 --------
