@@ -13,3 +13,4 @@ rtl/common/ram_sdp_dc.v
 rtl/common/ram_lut_dc.v
 rtl/common/ecc_ram_sdp.v
 rtl/common/frame_fifo_async.v
+rtl/common/record_fifo_async.v
