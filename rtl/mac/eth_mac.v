@@ -280,41 +280,33 @@ module eth_mac #(
 
     wire        rx_fifo_valid;
     wire        rx_fifo_ready;
-    wire [63:0] rx_fifo_data;
+    wire [44:0] record;
+    wire        record_double;
     wire        rx_fifo_write_error;
     wire        rx_fifo_pointer_error;
     wire        rx_fifo_corrected;
     wire        rx_fifo_uncorrectable;
     wire        rx_fifo_scrub_wrap;
 
-    frame_fifo_async #(
-        .ADDR_WIDTH      (9),
-        .META_WIDTH      (1)
+    record_fifo_async #(
+        .WIDTH      (45),
+        .ADDR_WIDTH (9)
     ) rx_fifo (
         .wr_clk            (eth_rx_clk),
         .wr_rst            (eth_rx_rst),
         .in_valid          (record_valid),
         .in_ready          (record_ready),
-        .in_data           (record_data),
+        .in_data           (record_data[44:0]),
         .in_first          (record_first),
         .in_last           (record_last),
-        .in_count          (4'd8),
-        .in_meta           (1'b0),
-        .in_drop           (1'b0),
         .in_abort          (record_abort),
         .in_pointer_error  (rx_fifo_write_error),
         .rd_clk            (core_clk),
         .rd_rst            (core_rst),
         .out_valid         (rx_fifo_valid),
         .out_ready         (rx_fifo_ready),
-        .out_data          (rx_fifo_data),
-        .out_first         (),
-        .out_last          (),
-        .out_count         (),
-        .out_meta          (),
-        .out_error         (),
-        .out_pending       (),
-        .out_meta_error    (),
+        .out_data          (record),
+        .out_error         (record_double),
         .pointer_error     (rx_fifo_pointer_error),
         .ecc_corrected     (rx_fifo_corrected),
         .ecc_uncorrectable (rx_fifo_uncorrectable),
@@ -326,29 +318,12 @@ module eth_mac #(
     // ========================================================================
 
     // A record word is {parity, bad, type, class, connection, value,
-    // incarnation}. The FIFO pulses ecc_uncorrectable for a word in the cycle
-    // in which that word is first offered, so the pulse is kept with the
-    // word while it waits. A pulse in any other cycle belongs to a header or
-    // a scrub word and drops no record.
-    wire [44:0] record        = rx_fifo_data[44:0];
-    wire        record_parity = ^record;
-    wire        record_take   = rx_fifo_valid && rx_fifo_ready;
-    reg         record_fresh;
-    reg         record_held;
-
-    wire record_double = record_fresh ? rx_fifo_uncorrectable : record_held;
+    // incarnation}, and the FIFO flags a word with a double error.
+    wire record_parity = ^record;
+    wire record_take   = rx_fifo_valid && rx_fifo_ready;
     wire record_reject = record[43] || record_double || record_parity;
 
     assign rx_fifo_ready = !ctrl_valid || ctrl_ready;
-
-    always @(posedge core_clk or posedge core_rst)
-        if (core_rst) begin
-            record_fresh <= 1'b1;
-            record_held  <= 1'b0;
-        end else begin
-            record_fresh <= !rx_fifo_valid || rx_fifo_ready;
-            record_held  <= record_double;
-        end
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst)

@@ -674,7 +674,7 @@ module tb_eth_mac;
     initial
         for (address = 0; address < 512; address = address + 1) begin
             dut.tx_fifo.data_memory.memory[address] = 72'd0;
-            dut.rx_fifo.data_memory.memory[address] = 72'd0;
+            dut.rx_fifo.record_memory.memory[address] = 52'd0;
         end
 
     // ========================================================================
@@ -814,20 +814,20 @@ module tb_eth_mac;
         hold_ready = 1'b1;
         peer_send(1'b0);
         repeat (100) @(posedge core_clk);
-        dut.rx_fifo.data_memory.memory[(address + 7) % 512] =
-            dut.rx_fifo.data_memory.memory[(address + 7) % 512] ^ 72'h000000000000000003;
-        dut.rx_fifo.data_memory.memory[(address + 8) % 512] =
-            dut.rx_fifo.data_memory.memory[(address + 8) % 512] ^ 72'h000000000000000400;
+        dut.rx_fifo.record_memory.memory[(address + 7) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 7) % 512] ^ 52'h0000000000003;
+        dut.rx_fifo.record_memory.memory[(address + 8) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 8) % 512] ^ 52'h0000000000400;
         #1 hold_ready = 1'b0;
         wait_records;
         check(records_seen == saved + 9 && record_errors == 0, "double error drops one record");
         check(event_total[7] == saved_fcs + 1, "dropped record counted");
         check(uncorrectable_total > good_after, "uncorrectable error reported");
         check(corrected_total > base, "single error corrected and reported");
-        dut.rx_fifo.data_memory.memory[(address + 7) % 512] =
-            dut.rx_fifo.data_memory.memory[(address + 7) % 512] ^ 72'h000000000000000003;
-        dut.rx_fifo.data_memory.memory[(address + 8) % 512] =
-            dut.rx_fifo.data_memory.memory[(address + 8) % 512] ^ 72'h000000000000000400;
+        dut.rx_fifo.record_memory.memory[(address + 7) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 7) % 512] ^ 52'h0000000000003;
+        dut.rx_fifo.record_memory.memory[(address + 8) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 8) % 512] ^ 52'h0000000000400;
 
         expect_head  = expect_tail;
         saved_errors = record_errors;
@@ -848,10 +848,10 @@ module tb_eth_mac;
         hold_ready = 1'b1;
         peer_start(1'b0);
         wait (dut.rx_fifo.wr_pointer[8:0] == (address + 5) % 512);
-        dut.rx_fifo.data_memory.memory[(address + 1) % 512] =
-            dut.rx_fifo.data_memory.memory[(address + 1) % 512] ^ 72'h000000100000000010;
-        dut.rx_fifo.data_memory.memory[(address + 4) % 512] =
-            dut.rx_fifo.data_memory.memory[(address + 4) % 512] ^ 72'h030000000000000000;
+        dut.rx_fifo.record_memory.memory[(address + 1) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 1) % 512] ^ 52'h0001000000010;
+        dut.rx_fifo.record_memory.memory[(address + 4) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 4) % 512] ^ 52'h6000000000000;
         peer_wait;
         repeat (300) @(posedge core_clk);
         #1 hold_ready = 1'b0;
@@ -860,10 +860,10 @@ module tb_eth_mac;
               "double errors drop their own records alone");
         check(event_total[7] == saved_fcs + 2, "two dropped records counted");
         check(uncorrectable_total >= good_after + 2, "double errors reported");
-        dut.rx_fifo.data_memory.memory[(address + 1) % 512] =
-            dut.rx_fifo.data_memory.memory[(address + 1) % 512] ^ 72'h000000100000000010;
-        dut.rx_fifo.data_memory.memory[(address + 4) % 512] =
-            dut.rx_fifo.data_memory.memory[(address + 4) % 512] ^ 72'h030000000000000000;
+        dut.rx_fifo.record_memory.memory[(address + 1) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 1) % 512] ^ 52'h0001000000010;
+        dut.rx_fifo.record_memory.memory[(address + 4) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 4) % 512] ^ 52'h6000000000000;
 
         expect_head  = expect_tail;
         saved_errors = record_errors;
@@ -881,8 +881,8 @@ module tb_eth_mac;
         peer_send(1'b0);
         repeat (50) @(posedge core_clk);
         address = (dut.rx_fifo.scrub_address + 1) % 512;
-        dut.rx_fifo.data_memory.memory[address] =
-            dut.rx_fifo.data_memory.memory[address] ^ 72'h000000000000000300;
+        dut.rx_fifo.record_memory.memory[address] =
+            dut.rx_fifo.record_memory.memory[address] ^ 52'h0000000000300;
         k = 0;
         while (!(dut.rx_fifo_uncorrectable && dut.rx_fifo_valid && !dut.rx_fifo_ready) && k < 1000) begin
             @(posedge core_clk) #1;
@@ -890,8 +890,8 @@ module tb_eth_mac;
         end
         hold_ready = 1'b0;
         check(k < 1000, "scrub double error seen during a stall");
-        dut.rx_fifo.data_memory.memory[address] =
-            dut.rx_fifo.data_memory.memory[address] ^ 72'h000000000000000300;
+        dut.rx_fifo.record_memory.memory[address] =
+            dut.rx_fifo.record_memory.memory[address] ^ 52'h0000000000300;
         wait_records;
         check(records_seen == saved + 4 && record_errors == saved_errors,
               "scrub double error drops no record");
@@ -927,6 +927,42 @@ module tb_eth_mac;
               "receiver upsets drop their own records alone");
         check(event_total[7] == saved_fcs + 2, "records with bad parity counted");
         check(uncorrectable_total == good_after + 2, "parity errors reported once");
+
+        expect_head  = expect_tail;
+        saved_errors = record_errors;
+
+        // Double errors in two records that wait behind a stalled output,
+        // where scrub reads displace them from the read pipeline and they
+        // are read again. Each is dropped, counted and reported once.
+        for (k = 0; k < 6; k = k + 1)
+            set_record(k, 8'd1, 8'd1, 16'd100 + k, 16'hA000 + k, 16'h00A0 + k);
+        build_control(6, LOCAL_MAC, LOCAL_UDP);
+        for (k = 0; k < 6; k = k + 1)
+            if (k != 2 && k != 3)
+                expect_record(k);
+        saved      = records_seen;
+        saved_fcs  = event_total[7];
+        good_after = uncorrectable_total;
+        address    = dut.rx_fifo.wr_pointer[8:0];
+        hold_ready = 1'b1;
+        peer_start(1'b0);
+        wait (dut.rx_fifo.wr_pointer[8:0] == (address + 5) % 512);
+        dut.rx_fifo.record_memory.memory[(address + 2) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 2) % 512] ^ 52'h0000000050000;
+        dut.rx_fifo.record_memory.memory[(address + 3) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 3) % 512] ^ 52'h0100000000001;
+        peer_wait;
+        repeat (400) @(posedge core_clk);
+        #1 hold_ready = 1'b0;
+        wait_records;
+        check(records_seen == saved + 4 && record_errors == saved_errors,
+              "double errors behind a stalled output drop their own records");
+        check(event_total[7] == saved_fcs + 2, "records displaced by scrub reads counted once");
+        check(uncorrectable_total == good_after + 2, "displaced double errors reported once each");
+        dut.rx_fifo.record_memory.memory[(address + 2) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 2) % 512] ^ 52'h0000000050000;
+        dut.rx_fifo.record_memory.memory[(address + 3) % 512] =
+            dut.rx_fifo.record_memory.memory[(address + 3) % 512] ^ 52'h0100000000001;
 
         // --------------------------------------------------------------------
         // ARP
@@ -999,6 +1035,35 @@ module tb_eth_mac;
         check(records_seen == saved + 4 && record_errors == 0,
               "frame in first cycle after eth_rx reset received");
 
+        // Records committed and waiting in the receive FIFO are lost with a
+        // reset of eth_rx alone and none leaves twice. The record already
+        // held in the MAC output still leaves.
+        for (k = 0; k < 6; k = k + 1)
+            set_record(k, 8'd2, 8'd1, 16'd110 + k, 16'hB000 + k, 16'h00B0 + k);
+        build_control(6, LOCAL_MAC, LOCAL_UDP);
+        expect_record(0);
+        saved      = records_seen;
+        hold_ready = 1'b1;
+        peer_send(1'b0);
+        repeat (100) @(posedge core_clk);
+        @(posedge eth_rx_clk) #1 eth_rx_rst = 1'b1;
+        repeat (6) @(posedge eth_rx_clk);
+        #1 eth_rx_rst = 1'b0;
+        repeat (50) @(posedge core_clk);
+        #1 hold_ready = 1'b0;
+        wait_records;
+        check(records_seen == saved + 1 && record_errors == 0,
+              "records waiting in the FIFO lost with an eth_rx reset, none repeated");
+
+        for (k = 0; k < 3; k = k + 1)
+            set_record(k, 8'd1, 8'd0, 16'd116 + k, 16'hB600 + k, 16'h00B6 + k);
+        build_control(3, LOCAL_MAC, LOCAL_UDP);
+        expect_records(3);
+        peer_send(1'b0);
+        wait_records;
+        check(records_seen == saved + 4 && record_errors == 0,
+              "control frame after an eth_rx reset with records waiting");
+
         // --------------------------------------------------------------------
         // Reset of core alone
         // --------------------------------------------------------------------
@@ -1031,6 +1096,48 @@ module tb_eth_mac;
         peer_send(1'b0);
         wait_records;
         check(records_seen == saved + 1 && record_errors == 0, "control frame after core reset");
+
+        // Records waiting in the receive FIFO and in the MAC output are lost
+        // with a reset of core alone, and none leaves twice.
+        for (k = 0; k < 6; k = k + 1)
+            set_record(k, 8'd3, 8'd0, 16'd120 + k, 16'hC000 + k, 16'h00C0 + k);
+        build_control(6, LOCAL_MAC, LOCAL_UDP);
+        saved      = records_seen;
+        hold_ready = 1'b1;
+        peer_send(1'b0);
+        repeat (100) @(posedge core_clk);
+        #1 core_rst = 1'b1;
+        repeat (20) @(posedge core_clk);
+        #1 core_rst = 1'b0;
+        hold_ready = 1'b0;
+        repeat (300) @(posedge core_clk);
+        check(records_seen == saved && record_errors == 0,
+              "records waiting lost with a core reset, none repeated");
+
+        // A short core reset inside a long control frame drops the whole
+        // frame, and the next frame arrives whole.
+        for (k = 0; k < 40; k = k + 1)
+            set_record(k, 8'd1, 8'd1, 16'd130 + k, 16'hD000 + k, 16'h00D0 + k);
+        build_control(40, LOCAL_MAC, LOCAL_UDP);
+        address = dut.rx_fifo.wr_pointer[8:0];
+        peer_start(1'b0);
+        wait (dut.rx_fifo.wr_pointer[8:0] == (address + 10) % 512);
+        @(posedge core_clk) #1 core_rst = 1'b1;
+        repeat (10) @(posedge core_clk);
+        #1 core_rst = 1'b0;
+        peer_wait;
+        repeat (300) @(posedge core_clk);
+        check(records_seen == saved && record_errors == 0,
+              "frame cut by a short core reset dropped whole");
+
+        for (k = 0; k < 5; k = k + 1)
+            set_record(k, 8'd2, 8'd0, 16'd170 + k, 16'hE000 + k, 16'h00E0 + k);
+        build_control(5, LOCAL_MAC, LOCAL_UDP);
+        expect_records(5);
+        peer_send(1'b0);
+        wait_records;
+        check(records_seen == saved + 5 && record_errors == 0,
+              "control frame after a core reset inside a frame");
 
         // --------------------------------------------------------------------
         // Reset of eth_tx alone
