@@ -181,7 +181,6 @@ FIFO                Words  Metadata  FLUSH_ON_STALL
 ==================  =====  ========  ==============
 link FIFO           512    20 bits   1
 MAC transmit FIFO   512    12 bits   1
-MAC receive FIFO    512    1 bit     1
 SDRAM write buffer  512    22 bits   0
 SDRAM read buffer   512    3 bits    1
 ==================  =====  ========  ==============
@@ -214,7 +213,6 @@ FIFO                ``in_first``
 ==================  ==========================================================
 link FIFO           first word that the frame parser offers for a frame
 MAC transmit FIFO   ``tx_first`` of the port datapath
-MAC receive FIFO    first record that the receiver offers for a frame
 SDRAM write buffer  first word of the frame granted to a port
 SDRAM read buffer   first word that the sequencer pushes for a read
 ==================  ==========================================================
@@ -222,7 +220,7 @@ SDRAM read buffer   first word that the sequencer pushes for a read
 The frame parser is reset with either side of the link FIFO, the SDRAM
 controller drops a port's frame that starts without ``wr_first``, and the
 sequencer takes no read beat of a read cut by a reset, so at these three
-FIFOs the flag is a second guard. At the MAC FIFOs it is the only one.
+FIFOs the flag is a second guard. At the MAC transmit FIFO it is the only one.
 
 The committed pointer is the address of the next header word to be
 written. It moves by a whole frame at a commit, so it crosses to the read
@@ -273,8 +271,6 @@ FIFO                Frame with a parity failure
 link FIFO           dropped by the packet builder like a double error
                     (``pkt_error``)
 MAC transmit FIFO   sent with a bad FCS, as a poisoned packet
-MAC receive FIFO    no effect, because its metadata is a constant 0 and its
-                    ``out_error`` is not used
 SDRAM write buffer  not written (the sequencer drains it), so a read of its
                     slot fails the header check of the port datapath. A
                     failure after the write has started poisons the rest of
@@ -684,13 +680,17 @@ so that it is centred in the data, an assumed PHY setting). It checks
 preamble, FCS, destination MAC (local, or broadcast for ARP), IPv4
 destination, UDP port, transport version and type CONTROL with a record count
 that matches the UDP length. The records of a good CONTROL frame go through
-the receive FIFO (512 words, SECDED, ``eth_rx[p]`` to ``core``) and leave it
-one per cycle with parity. An ARP request for the local IPv4 address is
+the receive FIFO, a record FIFO of 512 records (Section 2.9, ``eth_rx[p]`` to
+``core``), and leave it one per cycle with parity. The receiver offers the
+first record of a frame with ``in_first`` and commits the frame with its last
+record once the frame has passed every check above, and otherwise aborts
+it. An ARP request for the local IPv4 address is
 answered by the transmitter between frames, ahead of the next data frame.
 Every other frame is dropped and counted.
 
-Each record is written into the receive FIFO as one word, which the FIFO
-codes with its own SECDED code. The following table gives the record word.
+Each record is written into the receive FIFO as one 45-bit word, which the
+FIFO codes with its own (52,45) SECDED code. The following table gives the
+record word.
 
 =======  ===================================================================
 Bits     Content
@@ -702,15 +702,12 @@ Bits     Content
 42:41    type, bits 1:0
 43       malformed (type 0 or above 3, class above 1, connection above 255)
 44       even parity over bits 43:0
-63:45    zero
 =======  ===================================================================
 
 The receiver forms the parity from the record bytes as they arrive, so an
 upset in its record registers or in the FIFO output register shows as a
-parity error. The FIFO pulses ``ecc_uncorrectable`` for a
-data word with a double error in the cycle in which that word is first
-offered, and the MAC keeps the pulse with the word until it is taken. A
-pulse in any other cycle belongs to a header or a scrub word. On ``core`` a
+parity error. The FIFO marks a record whose word has a double error with
+``out_error``, which stays with the record until it is taken. On ``core`` a
 record is dropped and counted (MAC event 7) when it is malformed, when its
 word has a double error or when its parity is wrong, and the records after it
 are delivered. A parity error without a double error is also reported as an
@@ -1517,7 +1514,7 @@ core             fe               DELAYF tap, x8                               h
 core             eth_tx           UDP payloads, x4                             frame FIFO
 core             eth_tx           addresses and UDP ports, x4                  handshake
 eth_tx           core             frame and error strobes, x4                  toggle pulse
-eth_rx[p]        core             control records                              frame FIFO
+eth_rx[p]        core             control records                              record FIFO
 eth_rx[p]        core             frame and error strobes                      toggle pulse
 core             eth_rx[p]        addresses and UDP port                       handshake
 eth_rx[p]        eth_tx           ARP request (sender MAC and IPv4)            handshake
@@ -1544,7 +1541,9 @@ any              any              reset release                                r
 
 A frame FIFO crosses its released pointer in Gray code and its committed
 pointer, which moves by a whole frame at a time, by a toggle handshake with
-held data (Section 2.2).
+held data (Section 2.2). The record FIFO crosses both in Gray code, because
+its published pointer follows the commit point one record at a time (Section
+2.9).
 
 A toggle pulse synchronizer keeps its toggle and its synchronizer chain
 through a reset of either side, since neither has a reset. A reset of one
@@ -1569,7 +1568,8 @@ synchronized.
 Triplicated are the control of the admission engine and the tracker
 (micro-sequencer, register file, queues, pointers, sweep, timers), the
 connection record and tracker entries while an event works on them, the
-configuration registers, the pointer registers of every frame FIFO, the
+configuration registers, the pointer registers of every frame FIFO and of
+the record FIFO, the
 watchdog, and every flip-flop whose upset would reach all three copies at
 once: the core reset synchronizers, the command and configuration
 synchronizers and the clock-loss flags. Events that enter from units that are
@@ -1634,8 +1634,9 @@ of the register crossing.
 An upset in the flip-flops of one copy is outvoted and repaired in the next
 cycle. A fault in the shared voter or in the shared next-state logic reaches
 all three copies at once, and these are the listed
-departures from rule 2. The pointer registers of the frame FIFOs (Section
-2.2) share one voter and one next-state path in the same way. The FIFO
+departures from rule 2. The pointer registers of the frame FIFOs and of
+the record FIFO (Sections 2.2 and 2.9) share one voter and one next-state
+path in the same way. The FIFO
 pointers and the configuration registers are not placed in the regions of
 Section 10, which hold only the engine copies.
 
@@ -1646,7 +1647,8 @@ and scrubbed by their own read-correct-write (Interface, Section 3).
 ===========
 
 Every EBR word is a (72,64) extended Hamming codeword, the frame headers of
-the stream FIFOs included, and every SDRAM beat is a SECDED(39,32) codeword.
+the stream FIFOs included, except the records of the MAC receive FIFO, which
+are (52,45) codewords. Every SDRAM beat is a SECDED(39,32) codeword.
 The free-slot queue words are (18,12) codewords, which are (72,64) codewords
 shortened to 12 data bits, because check bits 5 and 6 of the (72,64) code
 cover none of those bits. The control stores of the engine carry no code
@@ -1669,8 +1671,10 @@ Staging cancels a scrub write-back when a functional write reaches the same
 word between the scrub read and its write-back. Dual-clock FIFOs are scrubbed
 read-only from the read side in the first read cycle after each 64-cycle tick
 in which the RAM output register is free, the output is stalled or a header
-leaves the pipeline register (Section 2.2), and are never written back. SDRAM
-is not scrubbed. The following table gives the pass time of each RAM.
+leaves the pipeline register (Section 2.2), and are never written back. The
+record FIFO of the MAC takes the RAM read of the cycle in which its scrub
+read falls due (Section 2.9), so its pass takes 364 us under any traffic.
+SDRAM is not scrubbed. The following table gives the pass time of each RAM.
 
 ======================  ==========  ===============================  =========
 RAM                     Words       Pass                             Time
@@ -1723,7 +1727,7 @@ SDRAM array             the read reports an uncorrectable word and the connectio
 SDRAM read buffer       handled like an uncorrectable SDRAM word
 MAC transmit FIFO       the frame goes out with a bad FCS and the retransmission from SDRAM
                         recovers it
-MAC receive FIFO        the record is dropped, which is harmless
+MAC receive FIFO        the record alone is dropped and counted, which is harmless
 connection table        the connection is purged and its record cleared (Section 3.4,
                         Section 4.11, item 1)
 tracker entry           met by an event on the lists of a connection, that connection's
@@ -1865,7 +1869,7 @@ staging                 16 x 1,024 bytes per port   207 us of the port with 1,02
 tracker                 4,096 slots per port        52.9 ms with 1,024-byte packets, 18.6 ms with 360
 SDRAM                   2 x 16 MB                   one 2 KB slot for every tracker slot
 MAC transmit FIFO       512 words                   3 packets, so a whole packet is held before send
-MAC receive FIFO        512 words                   7 CONTROL packets of 64 records
+MAC receive FIFO        512 records                 8 CONTROL packets of 64 records
 SDRAM buffers           512 words each              3 bursts of 1,024-byte packets
 ======================  ==========================  ===============================================
 
@@ -1874,7 +1878,10 @@ A frame of L payload bytes takes ceil(L / 8) + 1 words of a link FIFO and L +
 / (ceil(L / 8) + 1) x (L + 9) / 40 MB/s. The cover is least for 1-byte frames,
 256 x 10 / 40 MB/s = 64 us, and is 102 us for 1,024-byte frames and 104 us for
 64-byte frames. The other FIFOs of the table hold the stated number of frames
-with their header words. A credit stall of 1 ms leaves 77 packets of 1,024
+with their header words. The MAC receive FIFO holds its records without
+header words. A 52-bit word takes two EBRs in the 512 x 36 mode, as a 72-bit
+word does, so the depth is kept at 512 records, twice the 256 records of the
+frame FIFO that it replaced, at no cost in block RAM. A credit stall of 1 ms leaves 77 packets of 1,024
 bytes (220 of 360 bytes) outstanding per port, far inside the tracker. The
 wire's spare 30 MB/s per port then drains that backlog in 2.9 ms at full
 input.
