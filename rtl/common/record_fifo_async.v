@@ -161,8 +161,10 @@ module record_fifo_async #(
     // so the published pointer steps by one and can cross in Gray code. Its
     // Gray form is held in three copies, each with its own synchronizer on
     // the read side, because a wrong value there would read records that
-    // are not committed.
+    // are not committed. The Gray copies follow the voted pointer a cycle
+    // later to keep the step logic out of their inputs.
     wire [ADDR_WIDTH:0] published_next = (published != frame_start) ? published + 1'b1 : published;
+    wire [ADDR_WIDTH:0] published_gray = to_gray(published);
     wire [ADDR_WIDTH:0] published_gray_a;
     wire [ADDR_WIDTH:0] published_gray_b;
     wire [ADDR_WIDTH:0] published_gray_c;
@@ -171,11 +173,11 @@ module record_fifo_async #(
         .clk (wr_clk), .rst (wr_side_rst), .d (published_next), .q (published));
 
     (* keep_hierarchy *) tmr_register_copy #(.WIDTH(POINTER)) published_gray_register_a (
-        .clk (wr_clk), .rst (wr_side_rst), .d (to_gray(published_next)), .q (published_gray_a));
+        .clk (wr_clk), .rst (wr_side_rst), .d (published_gray), .q (published_gray_a));
     (* keep_hierarchy *) tmr_register_copy #(.WIDTH(POINTER)) published_gray_register_b (
-        .clk (wr_clk), .rst (wr_side_rst), .d (to_gray(published_next)), .q (published_gray_b));
+        .clk (wr_clk), .rst (wr_side_rst), .d (published_gray), .q (published_gray_b));
     (* keep_hierarchy *) tmr_register_copy #(.WIDTH(POINTER)) published_gray_register_c (
-        .clk (wr_clk), .rst (wr_side_rst), .d (to_gray(published_next)), .q (published_gray_c));
+        .clk (wr_clk), .rst (wr_side_rst), .d (published_gray), .q (published_gray_c));
 
     // record memory
     wire [CHECK_WIDTH-1:0] memory_check;
