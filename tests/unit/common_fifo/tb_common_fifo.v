@@ -1,14 +1,14 @@
 // ============================================================================
-// tb_common_fifo.v  Frame FIFO tests
+// tb_common_fifo.v  Frame and record FIFO tests
 // ============================================================================
 `timescale 1ns/1ps
 
 module tb_common_fifo;
 
     // 90 MHz and 125 MHz, each way round, with unrelated start phases
-    wire [31:0] passed [0:6];
-    wire [31:0] failed [0:6];
-    wire [6:0]  done;
+    wire [31:0] passed [0:9];
+    wire [31:0] failed [0:9];
+    wire [9:0]  done;
 
     frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(1.1)) frame_up (
         .passed (passed[0]), .failed (failed[0]), .done (done[0]));
@@ -34,6 +34,17 @@ module tb_common_fifo;
     frame_fifo_spec_bench #(.WR_HALF(5.5556), .RD_HALF(5.0), .RD_START(0.7), .FLUSH_ON_STALL(0)) spec_hold (
         .passed (passed[6]), .failed (failed[6]), .done (done[6]));
 
+    // Record FIFO from its specification: writes faster, reads faster and
+    // near equal. The start phases keep the edges of the two clocks apart.
+    record_fifo_spec_bench #(.WR_HALF(4.0), .RD_HALF(5.5556), .RD_START(1.13), .SEED(11)) record_down (
+        .passed (passed[7]), .failed (failed[7]), .done (done[7]));
+
+    record_fifo_spec_bench #(.WR_HALF(5.5556), .RD_HALF(4.0), .RD_START(2.31), .SEED(23)) record_up (
+        .passed (passed[8]), .failed (failed[8]), .done (done[8]));
+
+    record_fifo_spec_bench #(.WR_HALF(5.0), .RD_HALF(5.05), .RD_START(0.73), .SEED(37)) record_near (
+        .passed (passed[9]), .failed (failed[9]), .done (done[9]));
+
     integer total_passed;
     integer total_failed;
     integer bench;
@@ -43,7 +54,7 @@ module tb_common_fifo;
         #10;
         total_passed = 0;
         total_failed = 0;
-        for (bench = 0; bench < 7; bench = bench + 1) begin
+        for (bench = 0; bench < 10; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
@@ -56,7 +67,7 @@ module tb_common_fifo;
         #20000000;
         total_passed = 0;
         total_failed = 1;
-        for (bench = 0; bench < 7; bench = bench + 1) begin
+        for (bench = 0; bench < 10; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
