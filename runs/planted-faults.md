@@ -149,3 +149,62 @@ Forty-four faults were planted by hand, one at a time, in a copy of rtl/common o
 The first of the two faults that were not caught writes the header of a dropped frame into its own reserved word and sends the committed pointer again with the value it already had, so nothing changes at the ports. The second lengthens the lag after a scrub drop from two to three read cycles, which Section 2.2 allows. The bound of four write and three read cycles for in_ready after a reset is the bench's own, taken from the two-flop synchronizers of Section 5.2, because Section 2.2 says only that in_ready rises as the reset ends.
 
 After a reset of the read side alone the source on the write side goes on with its frame, because nothing tells it of the reset. The FIFO then commits the words accepted after the reset as a frame of their own, with out_first on the first of them and the metadata of the whole frame. The bench expects exactly that, and the RTL does it. Sections 3.2 and 5.3 do not say what happens to such a tail after a core reset alone, where the link FIFO's metadata gives a payload length longer than the frame that arrives.
+
+## 7. Record FIFO bench
+
+A specification bench of the record FIFO (`record_fifo_spec_bench.v` in tests/unit/common_fifo) was written from Specification, Sections 2.9, 5.2 and 5.3 and the FIFO's port list, before the body of the RTL was read. It checks the order and single delivery of committed records under random handshakes, the commit, abort and first-record rules, capacity and in_ready, the latency and rate bounds, single and double errors with `out_error` and the pulses of each record, the scrub cadence, address order, wrap and read-only pass, pointer upsets, and a reset of either side alone in mid-traffic with an access in the first cycle after it. Its internal references are the RAM array and two copies of each triplicated pointer, whose instance names were taken from the RTL. Errors are planted without knowledge of the word layout, because one flipped bit is a single error and two a double error in any extended Hamming code, and the word of each record is found by comparing the array before and after its write. The bench finds the scrub timing from planted errors on an idle FIFO in ten scrub reads and then predicts every scrub pulse of a pass.
+
+Three instances run in the unit: 125 MHz writes to 90 MHz reads (the MAC), 90 to 125 MHz and 100 to 99 MHz. With the bench of commit 08d45d7 on the RTL of 896243d, the unit passed 5923 checks, 327 of them new, under Icarus and under Verilator. No check failed on the RTL. Five faults of the bench were found and fixed on the way, and none was a fault of the RTL. Errors planted by one case were left in the RAM and upset the scrub timing of the next. The scrub pulses of the timing run were counted in the case after it. The count of loads into the output register took `out_ready` from the edge before. Verilator did not run a block that waits on a level change of the reset inputs, so the bench now waits on their edges. A pop whose next record had been displaced by a scrub read loads up to four cycles later, as Section 2.9 allows, and the bench had counted the records in use before that load.
+
+The following table gives the measured figures against the bounds of Section 2.9.
+
+| Figure                                                  | 125 to 90 MHz     | 90 to 125 MHz     | 100 to 99 MHz     |
+|---------------------------------------------------------|-------------------|-------------------|-------------------|
+| first record after the last write, empty FIFO           | 73.9 of 104.9 ns  | 57.7 of 86.2 ns   | 75.6 of 100.8 ns  |
+| in_ready after the load that leaves 510 in use          | 40.8 of 62.2 ns   | 52.0 of 71.6 ns   | 49.3 of 70.2 ns   |
+| records held with the reader stalled                    | 513               | 513               | 513               |
+| records of one open frame held                          | 512               | 512               | 512               |
+| read cycles for 480 waiting records, scrub reads        | 488, 8            | 488, 8            | 488, 8            |
+| records late after a pop, scrub reads, widest lag       | 10 of 21, 3       | 7 of 22, 3        | 10 of 20, 3       |
+| read cycles between two scrub wraps, idle and busy      | 32,768            | 32,768            | 32,768            |
+| write cycles to in_ready after a reset of one side      | 2 to 3            | 2 to 3            | 2                 |
+
+Section 2.9 gives no bound for in_ready after a reset, so the bench uses four write cycles of its own, from a two-flop synchronizer and a registered in_ready. After a two-copy upset of the write pointer, the RTL also drops the rest of the frame up to its last record. The text says only that the open frame is dropped, so the bench accepts that tail either way. After a two-copy upset of the read pointer, only the record on the outputs was delivered of the 20 waiting, and the frames written after it came out whole.
+
+Twenty-seven faults were planted by hand, one at a time, in a copy of the RTL outside the repository, and the three instances were run on each under Icarus. In the first round of twenty, five faults were missed. Three of them (F04, F12, F20) were missed because no case reached them: a FIFO full of committed records only, a first record after an open frame of one record, and a double-error record held on a stalled output. Three cases with 18 checks were added for them, and all three faults are now caught. The following table gives the result with the bench of commit 08d45d7, with the number of distinct checks that failed. Of the bench's 109 distinct checks, 80 failed on at least one fault.
+
+| Fault | Change                                                   | Checks failed | Among them |
+|-------|----------------------------------------------------------|---------------|------------|
+| F01   | in_ready falls at 512 in use                             | 11            | 513 records held, records at capacity delivered in order |
+| F02   | in_ready falls at 510 in use                             | 5             | 513 records held |
+| F03   | Gray decode from the Gray neighbour bit                  | 35, time-out  | every committed record delivered once and in order |
+| F04   | overrun at exactly 512 unread                            | 4             | a full FIFO of committed records raises no pointer_error |
+| F05   | double-error flag not carried to `out_error`             | 8             | out_error with exactly the records that had a double error |
+| F06   | scrub_wrap every half pass                               | 4             | scrub_wrap once per pass of 32,768 read cycles |
+| F07   | scrub_wrap one scrub read late                           | 0             | missed |
+| F08   | reset does not set the wait for in_first                 | 3             | records before the first in_first after a reset dropped |
+| F09   | scrub tick of 63 cycles                                  | 4             | every planted word reported once per pass, in address order |
+| F10   | scrub words not reported                                 | 5             | scrub reads report planted errors on an idle FIFO |
+| F11   | single error reported again while stalled                | 1             | no scrub pulse beyond the planted words it read |
+| F12   | first record after an open frame of one record missed    | 2             | a first record in an open frame drops both frames |
+| F13   | abort with a last record commits the frame               | 5             | aborted frames leave no trace |
+| F14   | published pointer jumps to the frame start               | 0             | missed |
+| F15   | output register loaded while stalled                     | 1             | a record offered stays unchanged until taken |
+| F16   | in_ready not gated by the reset                          | 13            | in_ready and out_valid low while either side is in reset |
+| F17   | read side not reset by the write reset                   | 5             | only whole frames written after the reset |
+| F18   | pointer disagreement never flagged                       | 2             | in_pointer_error pulses once |
+| F19   | read stops one record short of the committed pointer     | 53            | every committed record delivered once and in order |
+| F20   | `out_error` cleared while the output is stalled          | 2             | out_error high with the stalled record |
+| F21   | third flip-flop on the released pointer                  | 0             | missed, within the bound |
+| F22   | frame start registered once more before publishing       | 0             | missed, within the bound |
+| F23   | RAM read only into an empty RAM output register          | 29, time-out  | preloaded records delivered at full rate |
+| F24   | two idle read cycles for each scrub read                 | 2             | one record per read cycle, one idle cycle per scrub read |
+| F25   | ecc_corrected one cycle late                             | 4             | one pulse for each record with an error, in its first offered cycle |
+| F26   | out_valid not gated by the reset                         | 0             | equivalent |
+| F27   | in_pointer_error held high                               | 2             | in_pointer_error pulses once |
+
+F03 and F23 slow the bench so much that the three instances reach their time limit, which also counts as a failure. F26 is equivalent, because the output flag is itself cleared by the same reset. F21 and F22 each add one write cycle to a path that Section 2.9 bounds. With F21, in_ready rose at most 61.5 ns after the load (bound 71.6 ns at 90 to 125 MHz), and with F22 the first record came at most 80.9 ns after its last write (bound 104.9 ns at 125 to 90 MHz). The bounds leave about one write cycle of slack, so the bench cannot catch these two. F07 moves the wrap pulse from the read of word 511 to that of word 0, which still falls at the end of a pass as Section 2.9 states it, and the bench accepts a wrap within one scrub interval of the read of word 511. F14 breaks the single-step Gray crossing of the published pointer, which a simulation without metastability cannot show, because every sample of the synchronizer is a consistent value.
+
+The unit took 151 s and 175 s under Icarus in two runs on a shared machine (175 s from a clean build of commit 08d45d7) and 167 s under Verilator, where the frame FIFO benches alone took 86 s under Icarus. The record benches now set the unit's run time, because their scrub passes take about 1.3 ms of simulated time. The planted faults were run under Icarus only, with one seed for each instance. The CI flow and flow/mutation.py were not run, and the bench was not added to the drawn mutation table.
+
+The RTL failed no check of the bench. Reading the RTL showed that the released pointer crosses to the write side through single flip-flops and that in_ready comes from one flip-flop (`space`). In a simulation of a full FIFO, one flip of `space` let a 514th record in, and it overwrote a record that had not been read. Section 2.9 does not say how the released pointer crosses, so no check of the bench covers this. It is listed with the unprotected storage in the README.
