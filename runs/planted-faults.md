@@ -207,4 +207,8 @@ F03 and F23 slow the bench so much that the three instances reach their time lim
 
 The unit took 151 s and 175 s under Icarus in two runs on a shared machine (175 s from a clean build of commit 08d45d7) and 167 s under Verilator, where the frame FIFO benches alone took 86 s under Icarus. The record benches now set the unit's run time, because their scrub passes take about 1.3 ms of simulated time. The planted faults were run under Icarus only, with one seed for each instance. The CI flow and flow/mutation.py were not run, and the bench was not added to the drawn mutation table.
 
+Commit c274374 then loaded the Gray copies of the published pointer from the voted pointer, a write cycle later, which is the change of F22. On the merge commit 592dff8 the unit passed the same 5923 checks under Icarus. The first record came at most 80.9, 69.8 and 80.4 ns after its last write in the three pairings, and in_ready rose at most 43.0, 50.8 and 49.1 ns after the load. The 27 faults gave the same result on that RTL, except that F03 and F23 reached other checks before the time limit. F22 then adds a second write cycle and still stays inside the bound (81.0 of 86.2 ns at 90 to 125 MHz).
+
+Under Verilator the merge commit failed one check of the first frame FIFO bench, and 5922 passed. Verilator's `$random` with a seed variable also advances the generator of plain `$random`, which Icarus keeps apart, so the record benches change the frame FIFO benches' stimulus under Verilator only. With that stimulus, the instance with 90 MHz writes and 125 MHz reads failed "back-to-back frames at most four read cycles apart" with a gap of five read cycles at 267.0 us. Built without the record benches, the same tree passed 5596 of 5596 under Verilator. Specification, Section 2.2 bounds that gap only once the next frame is committed and seen by the read side, and whether this case met that condition was not analysed. The record bench keeps its generator, so the case stays reproducible. The unit stage of CI runs common_fifo under Icarus only.
+
 The RTL failed no check of the bench. Reading the RTL showed that the released pointer crosses to the write side through single flip-flops and that in_ready comes from one flip-flop (`space`). In a simulation of a full FIFO, one flip of `space` let a 514th record in, and it overwrote a record that had not been read. Section 2.9 does not say how the released pointer crosses, so no check of the bench covers this. It is listed with the unprotected storage in the README.
