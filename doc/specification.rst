@@ -1963,29 +1963,31 @@ oscillator figures are for assumed parts.
 
 The logic columns of the device are 2 to 124, with 85 logic tiles each (8
 LUTs per tile) in rows 2 to 93. The three copies of each port's engine are
-placed in three regions of 9 columns and 41 rows, side by side with four
-columns between them, so they share neither logic tiles nor configuration
+placed in three regions of 9 columns and 41 rows, side by side with one
+column between them, so they share neither logic tiles nor configuration
 frames. Ports 0 and 1 take the upper band of rows and ports 2 and 3 the
-lower band, and the 50 columns between the left and right groups are left to
+lower band, and the 62 columns between the left and right groups are left to
 the datapaths and MACs. The following table gives the regions
 (``flow/tmr_regions.py``).
 
 ====  =========  =========  =========  =========
 Port  copy_a     copy_b     copy_c     Rows
 ====  =========  =========  =========  =========
-0     3 to 11    16 to 24   29 to 37   4 to 44
-1     88 to 96   101 to 109 114 to 122 4 to 44
-2     3 to 11    16 to 24   29 to 37   50 to 90
-3     88 to 96   101 to 109 114 to 122 50 to 90
+0     3 to 11    13 to 21   23 to 31   4 to 44
+1     94 to 102  104 to 112 114 to 122 4 to 44
+2     3 to 11    13 to 21   23 to 31   50 to 90
+3     94 to 102  104 to 112 114 to 122 50 to 90
 ====  =========  =========  =========  =========
 
 One copy of one port's engine with its tracker control takes about 2,200 LUT
 sites and is packed into about 295 of the 304 logic tiles that the placer may
 use in its region. Every copy sends its state registers to the two other
 copies, whose voters take them (237 state bits, 26 write bits and 9
-sequencer bits), so each copy receives 544 wires from the others, across 4
-to 26 columns. The regions were 13 columns wide before, and the voting then
-crossed up to 38 columns. Earlier plans placed the copies in full-height
+sequencer bits), so each copy receives 544 wires from the others, across 1
+to 20 columns. The regions were four columns apart before, and router2's
+lowest overuse fell by about 7% with one column (Full-Device Place and
+Route, Section 11). Before that the regions were 13 columns wide, and the
+voting crossed up to 38 columns. Earlier plans placed the copies in full-height
 stripes of six columns, interleaved with the copies of another port, and
 before that in stripes of 18 columns split into four bands. A copy packed
 into a region five or six columns wide spreads its own nets over some 60
@@ -2019,7 +2021,7 @@ RAMs) are given sites in the block RAM rows under the port's own columns,
 nearest the middle of its centre region. Left to the placer, with 94% of the
 block RAMs in use, they were spread over the whole width of the device. A
 check on the placed design, run before routing, fails on any cell outside its
-region and on copies of one port less than four columns apart.
+region and on copies of one port that touch.
 
 --------------------
 11  Protocol models

@@ -5,16 +5,16 @@
 import re
 
 # Tile columns of each copy's region. The three copies of a port sit side by
-# side in one band of rows, four columns apart, so they never share a logic
+# side in one band of rows, one column apart, so they never share a logic
 # tile or a configuration frame. Ports 0 and 1 take the upper band and ports
 # 2 and 3 the lower one, and the columns between the two groups are left to
 # the datapaths and MACs. A region is nine columns wide, so the state that
-# every copy votes crosses 26 columns from copy a to copy c.
+# every copy votes crosses 20 columns from copy a to copy c.
 REGIONS = {
-    0: {"a": (3, 11), "b": (16, 24), "c": (29, 37)},
-    1: {"a": (88, 96), "b": (101, 109), "c": (114, 122)},
-    2: {"a": (3, 11), "b": (16, 24), "c": (29, 37)},
-    3: {"a": (88, 96), "b": (101, 109), "c": (114, 122)},
+    0: {"a": (3, 11), "b": (13, 21), "c": (23, 31)},
+    1: {"a": (94, 102), "b": (104, 112), "c": (114, 122)},
+    2: {"a": (3, 11), "b": (13, 21), "c": (23, 31)},
+    3: {"a": (94, 102), "b": (104, 112), "c": (114, 122)},
 }
 BANDS = {0: (4, 44), 1: (4, 44), 2: (50, 90), 3: (50, 90)}
 
@@ -22,7 +22,7 @@ BANDS = {0: (4, 44), 1: (4, 44), 2: (50, 90), 3: (50, 90)}
 ROWS = (2, 93)
 COLUMNS = (2, 124)
 
-MINIMUM_GAP = 4
+MINIMUM_GAP = 1
 
 COPY_CELL = re.compile(r"port\[(\d)\]\.engine\..*?copy_([abc])\.")
 
