@@ -764,15 +764,15 @@ The MAC relies on the FIFO pulsing `ecc_uncorrectable` for a data word in the cy
 
 Each MAC carried its control records from `eth_rx` to `core` through a full frame FIFO (`rx_fifo`, `ADDR_WIDTH` 9, `META_WIDTH` 1). A record is one 45-bit word, but the FIFO gave every CONTROL frame a header word with its check and search logic, coded each word with the 64-bit SECDED codec, crossed the commit point by the triplicated toggle handshake and kept five triplicated pointers. Kept as hierarchy it took 785 LUT4 of the MAC.
 
-Commit 896243d adds `record_fifo_async`, described in Section 2.9 of the Specification, which commit dabf956 put in place before the RTL. A record is one (52,45) codeword and there are no header words. The write side keeps the write pointer, the frame start and the word count of the frame FIFO, triplicated with its carry-free sum check, together with the `in_first` guard after a reset and the rewind on `in_abort`. The commit point reaches the read side through a triplicated published pointer that follows the frame start by one record per write cycle. It therefore crosses in Gray code, each of its three Gray copies through its own synchronizer, and the read side votes them into a triplicated committed register. The released pointer crosses back in Gray code as before. The read pipeline and the read-only scrub of one word per 64 core cycles are kept. A due scrub read takes the RAM read of its cycle, and under a stall it displaces the records read ahead, which are read again and reported once. A double error travels with its record as `out_error`.
+Commit d2488ba adds `record_fifo_async`, described in Section 2.9 of the Specification, which commit 85c1b15 put in place before the RTL. A record is one (52,45) codeword and there are no header words. The write side keeps the write pointer, the frame start and the word count of the frame FIFO, triplicated with its carry-free sum check, together with the `in_first` guard after a reset and the rewind on `in_abort`. The commit point reaches the read side through a triplicated published pointer that follows the frame start by one record per write cycle. It therefore crosses in Gray code, each of its three Gray copies through its own synchronizer, and the read side votes them into a triplicated committed register. The released pointer crosses back in Gray code as before. The read pipeline and the read-only scrub of one word per 64 core cycles are kept. A due scrub read takes the RAM read of its cycle, and under a stall it displaces the records read ahead, which are read again and reported once. A double error travels with its record as `out_error`.
 
-Commit b119df9 puts the record FIFO into `eth_mac`, drops a record on that flag and removes the two flip-flops that held the `ecc_uncorrectable` pulse with a waiting word, so the drop no longer depends on the timing of the pulse. Commit c274374 loads the three Gray registers from the voted published pointer one cycle later, which takes the step logic off their inputs (Section 8.1.2). The depth stays at 512 records, because a 52-bit word takes two EBRs in the 512 x 36 mode just as a 72-bit word does. That is twice the 256 records that the frame FIFO held at two words per record, at no cost in block RAM.
+Commit 673ca7d puts the record FIFO into `eth_mac`, drops a record on that flag and removes the two flip-flops that held the `ecc_uncorrectable` pulse with a waiting word, so the drop no longer depends on the timing of the pulse. Commit 6a8c013 loads the three Gray registers from the voted published pointer one cycle later, which takes the step logic off their inputs (Section 8.1.2). The depth stays at 512 records, because a 52-bit word takes two EBRs in the 512 x 36 mode just as a 72-bit word does. That is twice the 256 records that the frame FIFO held at two words per record, at no cost in block RAM.
 
 #### 8.1.2 Result
 
-The MAC was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread, `PORT` 0), on exports of commit 4568f7b and of commit c274374. The following table gives one instance and the four instances of the design. LUT sites are LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
+The MAC was synthesized alone as `flow/synth.sh` does it (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread, `PORT` 0), on exports of commit 4568f7b and of commit 6a8c013. The following table gives one instance and the four instances of the design. LUT sites are LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
 
-| Measure           | 4568f7b, one | c274374, one | 4568f7b, four | c274374, four | Change, four |
+| Measure           | 4568f7b, one | 6a8c013, one | 4568f7b, four | 6a8c013, four | Change, four |
 |-------------------|-------------:|-------------:|--------------:|--------------:|-------------:|
 | LUT4              | 2,517        | 2,325        | 10,068        | 9,300         | -768         |
 | CCU2C             | 26           | 26           | 104           | 104           | 0            |
@@ -793,7 +793,7 @@ The flat run saves 192 LUT sites per MAC rather than the 244 of the split, becau
 
 The MAC harness (`tests/unit/eth_mac/harness_timing.sh`, nextpnr-ecp5 0.11.1) was placed and routed with seeds 1 and 2. The following table gives the post-route maximum frequencies in MHz, with targets of 167 MHz for `eth_tx_clk` and `rgmii_rxc` and 120 MHz for `core_clk`.
 
-| Clock       | Seed | 4568f7b | 896243d | c274374 |
+| Clock       | Seed | 4568f7b | d2488ba | 6a8c013 |
 |-------------|-----:|--------:|--------:|--------:|
 | eth_tx_clk  | 1    | 141.26  | 141.06  | 136.69  |
 | eth_tx_clk  | 2    | 138.41  | 137.46  | 141.44  |
@@ -802,17 +802,17 @@ The MAC harness (`tests/unit/eth_mac/harness_timing.sh`, nextpnr-ecp5 0.11.1) wa
 | core_clk    | 1    | 138.64  | 145.77  | 144.86  |
 | core_clk    | 2    | 133.89  | 138.58  | 152.35  |
 
-On 896243d both `rgmii_rxc` seeds were limited by the step of the published pointer, from a copy through the voter, the compare with the frame start and the increment into a Gray register:
+On d2488ba both `rgmii_rxc` seeds were limited by the step of the published pointer, from a copy through the voter, the compare with the frame start and the increment into a Gray register:
 
     Info:   clk-to-q  0.40  0.40 Source mac.rx_fifo.published_register.register_c.q_TRELLIS_FF_Q.Q
     Info:      setup  0.00  6.51 Source mac.rx_fifo.published_gray_register_b.q_TRELLIS_FF_Q_6.M
     Info: 1.84 ns logic, 4.67 ns routing
 
-On c274374 the worst `rgmii_rxc` paths run into the word count register (6.36 and 6.43 ns), in seed 1 from the write side's reset synchronizer through `in_ready`, and the worst `core_clk` paths run into the transmit FIFO's data EBR (seed 1) and from the read pointer into the clock enable of the record EBR (seed 2). The transmit side did not change, and its figures moved by placement alone. The harness still misses its 167 MHz margin targets for `eth_tx_clk` and `rgmii_rxc`, as it did before.
+On 6a8c013 the worst `rgmii_rxc` paths run into the word count register (6.36 and 6.43 ns), in seed 1 from the write side's reset synchronizer through `in_ready`, and the worst `core_clk` paths run into the transmit FIFO's data EBR (seed 1) and from the read pointer into the clock enable of the record EBR (seed 2). The transmit side did not change, and its figures moved by placement alone. The harness still misses its 167 MHz margin targets for `eth_tx_clk` and `rgmii_rxc`, as it did before.
 
 #### 8.1.3 Tests
 
-The following table gives the tests run on the RTL of commit c274374.
+The following table gives the tests run on the RTL of commit 6a8c013.
 
 | Test                                          | Result               |
 |-----------------------------------------------|----------------------|
@@ -825,7 +825,7 @@ The following table gives the tests run on the RTL of commit c274374.
 
 The bench now flips bits in the 52-bit record words, at the same record positions as before, because a record's address no longer skips a header. It gained eight checks in four cases. Double errors in two records that wait behind a stalled output, while scrub reads displace them from the read pipeline for 400 core cycles, drop those records alone and are counted and reported once each. Records committed and waiting in the FIFO are lost with a reset of `eth_rx` alone, none leaves twice, and the next frame arrives whole. The same holds for a reset of `core` alone. A 10-cycle core reset inside a 40-record frame drops the whole frame. In scratch copies outside the repository the new cases failed with the uncorrectable pulse taken from the pipeline register in every cycle, with the write side's reset taken from `wr_rst` alone (five checks) and with the read side's from `rd_rst` alone (seven checks). The existing double-error checks failed with `out_error` left out of the MAC's drop, and a copy that let a read issue in the cycle of a scrub displacement failed thirteen checks.
 
-The MAC of commits 4568f7b and c274374 was run side by side in a scratch bench outside the repository on random stimulus: CONTROL frames of 1 to 64 records with malformed records, bad FCS, a foreign UDP port and ARP requests, random transmit frames with poison, a random or held `ctrl_ready`, and in some runs resets of `eth_rx` or `core` in mid-traffic. In fourteen runs of 250 frames without resets the delivered records and the totals of every MAC event were equal, and the transmit outputs were equal in every cycle. `ctrl_valid` is not cycle-equivalent. In the runs of seeds 51 and 52 a record left between 10 core cycles earlier and 6 later than before, one cycle earlier at the median, and one record of seed 51 left 449 cycles earlier. In ten runs with resets both designs delivered the records in the order sent, with no duplicate and no record that was not sent, and the new one delivered up to one record more or less than the old around a reset. The bench failed without resets on a copy that ignores `in_abort`. It did not fail on that copy in its reset mode, because that fault only loses records. Upsets and ECC errors were not injected in this bench.
+The MAC of commits 4568f7b and 6a8c013 was run side by side in a scratch bench outside the repository on random stimulus: CONTROL frames of 1 to 64 records with malformed records, bad FCS, a foreign UDP port and ARP requests, random transmit frames with poison, a random or held `ctrl_ready`, and in some runs resets of `eth_rx` or `core` in mid-traffic. In fourteen runs of 250 frames without resets the delivered records and the totals of every MAC event were equal, and the transmit outputs were equal in every cycle. `ctrl_valid` is not cycle-equivalent. In the runs of seeds 51 and 52 a record left between 10 core cycles earlier and 6 later than before, one cycle earlier at the median, and one record of seed 51 left 449 cycles earlier. In ten runs with resets both designs delivered the records in the order sent, with no duplicate and no record that was not sent, and the new one delivered up to one record more or less than the old around a reset. The bench failed without resets on a copy that ignores `in_abort`. It did not fail on that copy in its reset mode, because that fault only loses records. Upsets and ECC errors were not injected in this bench.
 
 The bounds of Section 2.9 were measured on the FIFO alone in another scratch bench, at write and read periods of 8 and 11.1 ns, 11.1 and 8 ns, and 8 and 8.3 ns. The first record of a frame on an empty FIFO was offered at most 88.95, 77.62 and 73.65 ns after the write of its last record, against bounds of 104.89, 86.22 and 82.40 ns. The FIFO held at most 512 records, a stream had no more idle read cycles than scrub reads, and at the first two pairs of periods, after 200 stalls of 1 to 256 cycles each, the next record followed a pop by at most two read cycles. The rise of `in_ready` after a read was not measured.
 

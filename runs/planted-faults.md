@@ -154,7 +154,7 @@ After a reset of the read side alone the source on the write side goes on with i
 
 A specification bench of the record FIFO (`record_fifo_spec_bench.v` in tests/unit/common_fifo) was written from Specification, Sections 2.9, 5.2 and 5.3 and the FIFO's port list, before the body of the RTL was read. It checks the order and single delivery of committed records under random handshakes, the commit, abort and first-record rules, capacity and in_ready, the latency and rate bounds, single and double errors with `out_error` and the pulses of each record, the scrub cadence, address order, wrap and read-only pass, pointer upsets, and a reset of either side alone in mid-traffic with an access in the first cycle after it. Its internal references are the RAM array and two copies of each triplicated pointer, whose instance names were taken from the RTL. Errors are planted without knowledge of the word layout, because one flipped bit is a single error and two a double error in any extended Hamming code, and the word of each record is found by comparing the array before and after its write. The bench finds the scrub timing from planted errors on an idle FIFO in ten scrub reads and then predicts every scrub pulse of a pass.
 
-Three instances run in the unit: 125 MHz writes to 90 MHz reads (the MAC), 90 to 125 MHz and 100 to 99 MHz. With the bench of commit 08d45d7 on the RTL of 896243d, the unit passed 5923 checks, 327 of them new, under Icarus and under Verilator. No check failed on the RTL. Five faults of the bench were found and fixed on the way, and none was a fault of the RTL. Errors planted by one case were left in the RAM and upset the scrub timing of the next. The scrub pulses of the timing run were counted in the case after it. The count of loads into the output register took `out_ready` from the edge before. Verilator did not run a block that waits on a level change of the reset inputs, so the bench now waits on their edges. A pop whose next record had been displaced by a scrub read loads up to four cycles later, as Section 2.9 allows, and the bench had counted the records in use before that load.
+Three instances run in the unit: 125 MHz writes to 90 MHz reads (the MAC), 90 to 125 MHz and 100 to 99 MHz. With the bench of commit 273dbf2 on the RTL of d2488ba, the unit passed 5923 checks, 327 of them new, under Icarus and under Verilator. No check failed on the RTL. Five faults of the bench were found and fixed on the way, and none was a fault of the RTL. Errors planted by one case were left in the RAM and upset the scrub timing of the next. The scrub pulses of the timing run were counted in the case after it. The count of loads into the output register took `out_ready` from the edge before. Verilator did not run a block that waits on a level change of the reset inputs, so the bench now waits on their edges. A pop whose next record had been displaced by a scrub read loads up to four cycles later, as Section 2.9 allows, and the bench had counted the records in use before that load.
 
 The following table gives the measured figures against the bounds of Section 2.9.
 
@@ -171,7 +171,7 @@ The following table gives the measured figures against the bounds of Section 2.9
 
 Section 2.9 gives no bound for in_ready after a reset, so the bench uses four write cycles of its own, from a two-flop synchronizer and a registered in_ready. After a two-copy upset of the write pointer, the RTL also drops the rest of the frame up to its last record. The text says only that the open frame is dropped, so the bench accepts that tail either way. After a two-copy upset of the read pointer, only the record on the outputs was delivered of the 20 waiting, and the frames written after it came out whole.
 
-Twenty-seven faults were planted by hand, one at a time, in a copy of the RTL outside the repository, and the three instances were run on each under Icarus. In the first round of twenty, five faults were missed. Three of them (F04, F12, F20) were missed because no case reached them: a FIFO full of committed records only, a first record after an open frame of one record, and a double-error record held on a stalled output. Three cases with 18 checks were added for them, and all three faults are now caught. The following table gives the result with the bench of commit 08d45d7, with the number of distinct checks that failed. Of the bench's 109 distinct checks, 80 failed on at least one fault.
+Twenty-seven faults were planted by hand, one at a time, in a copy of the RTL outside the repository, and the three instances were run on each under Icarus. In the first round of twenty, five faults were missed. Three of them (F04, F12, F20) were missed because no case reached them: a FIFO full of committed records only, a first record after an open frame of one record, and a double-error record held on a stalled output. Three cases with 18 checks were added for them, and all three faults are now caught. The following table gives the result with the bench of commit 273dbf2, with the number of distinct checks that failed. Of the bench's 109 distinct checks, 80 failed on at least one fault.
 
 | Fault | Change                                                   | Checks failed | Among them |
 |-------|----------------------------------------------------------|---------------|------------|
@@ -205,9 +205,9 @@ Twenty-seven faults were planted by hand, one at a time, in a copy of the RTL ou
 
 F03 and F23 slow the bench so much that the three instances reach their time limit, which also counts as a failure. F26 is equivalent, because the output flag is itself cleared by the same reset. F21 and F22 each add one write cycle to a path that Section 2.9 bounds. With F21, in_ready rose at most 61.5 ns after the load (bound 71.6 ns at 90 to 125 MHz), and with F22 the first record came at most 80.9 ns after its last write (bound 104.9 ns at 125 to 90 MHz). The bounds leave about one write cycle of slack, so the bench cannot catch these two. F07 moves the wrap pulse from the read of word 511 to that of word 0, which still falls at the end of a pass as Section 2.9 states it, and the bench accepts a wrap within one scrub interval of the read of word 511. F14 breaks the single-step Gray crossing of the published pointer, which a simulation without metastability cannot show, because every sample of the synchronizer is a consistent value.
 
-The unit took 151 s and 175 s under Icarus in two runs on a shared machine (175 s from a clean build of commit 08d45d7) and 167 s under Verilator, where the frame FIFO benches alone took 86 s under Icarus. The record benches now set the unit's run time, because their scrub passes take about 1.3 ms of simulated time. The planted faults were run under Icarus only, with one seed for each instance. The CI flow and flow/mutation.py were not run, and the bench was not added to the drawn mutation table.
+The unit took 151 s and 175 s under Icarus in two runs on a shared machine (175 s from a clean build of commit 273dbf2) and 167 s under Verilator, where the frame FIFO benches alone took 86 s under Icarus. The record benches now set the unit's run time, because their scrub passes take about 1.3 ms of simulated time. The planted faults were run under Icarus only, with one seed for each instance. The CI flow and flow/mutation.py were not run, and the bench was not added to the drawn mutation table.
 
-Commit c274374 then loaded the Gray copies of the published pointer from the voted pointer, a write cycle later, which is the change of F22. On the merge commit 592dff8 the unit passed the same 5923 checks under Icarus. The first record came at most 80.9, 69.8 and 80.4 ns after its last write in the three pairings, and in_ready rose at most 43.0, 50.8 and 49.1 ns after the load. The 27 faults gave the same result on that RTL, except that F03 and F23 reached other checks before the time limit. F22 then adds a second write cycle and still stays inside the bound (81.0 of 86.2 ns at 90 to 125 MHz).
+Commit 6a8c013 then loaded the Gray copies of the published pointer from the voted pointer, a write cycle later, which is the change of F22. On commit bf4e26d, which holds the same RTL and bench, the unit passed the same 5923 checks under Icarus. The first record came at most 80.9, 69.8 and 80.4 ns after its last write in the three pairings, and in_ready rose at most 43.0, 50.8 and 49.1 ns after the load. The 27 faults gave the same result on that RTL, except that F03 and F23 reached other checks before the time limit. F22 then adds a second write cycle and still stays inside the bound (81.0 of 86.2 ns at 90 to 125 MHz).
 
 Under Verilator the merge commit failed one check of the first frame FIFO bench, and 5922 passed. Verilator's `$random` with a seed variable also advances the generator of plain `$random`, which Icarus keeps apart, so the record benches change the frame FIFO benches' stimulus under Verilator only. With that stimulus, the instance with 90 MHz writes and 125 MHz reads failed "back-to-back frames at most four read cycles apart" with a gap of five read cycles at 267.0 us. Built without the record benches, the same tree passed 5596 of 5596 under Verilator. Specification, Section 2.2 bounds that gap only once the next frame is committed and seen by the read side, and whether this case met that condition was not analysed. The record bench keeps its generator, so the case stays reproducible. The unit stage of CI runs common_fifo under Icarus only.
 
