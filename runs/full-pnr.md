@@ -343,6 +343,39 @@ The design review of the in-band headers (DR-31 to DR-35 in doc/design_review.rs
 
 No run routed the design, so no routed timing, hold, crossing or bitstream figure exists. With 5.6 points of the LUT sites less the lowest overuse fell from 64,135 to about 36,000, and the router now turns later. Carrying on the trend of this section, an estimate and not a measurement, another 8,000 to 10,000 LUT sites, or as much wire in fewer long nets, would be needed before it converges. The engine copies and their shared logic carry half of the overuse, so the next steps are there and in the configuration block: fewer bits voted between the copies, the command and configuration buses to the copies held at the copies, and a region plan for the configuration copies that the placer can legalise, such as regions of their own with whole tiles of flip-flop and LUT pairs.
 
-The following picture shows the placement of seed 67 of the netlist of 361458c (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
+The placement picture of seed 67 was replaced by the one in Section 11.
 
-![Placement of the netlist of 361458c, seed 67](placement-361458c-seed67.png)
+
+## 11. Copies one column apart, and what the regions cost
+
+Section 10 left half of the overuse on the engine copies and their shared logic. Five changes were tried on the netlist of 361458c, each in an uncommitted copy of the flow of 4568f7b with that change alone, and then the one that helped was committed and run on a smaller netlist. The following table gives the runs. The wire length is the placer's own figure at the end of its refinement, and every run ended with `routing diverged`.
+
+| Seed | Change | Wire length | Overused wires by iteration | Lowest |
+|-----:|--------|------------:|-----------------------------|-------:|
+| 64 to 67 | none (Section 10) | 739,606 to 756,182 | | 35,196 to 37,081 |
+| 71 | ABC with an area-oriented script (`&if -a` after a second `&dch`), 67,518 TRELLIS_COMB | 814,065 | 128,325, 85,092, 64,242, 55,936, 53,866, 54,314, 57,217 | 53,866 |
+| 72 | every free LUT site of the copy regions taken by an unconnected blocker cell | 761,357 | 123,983, 79,042, 56,899, 46,376, 41,561, 40,363, 40,603 | 40,363 |
+| 73, 74 | as 72, at most seven copy LUTs to a tile in regions of rows 2 to 46 and 48 to 92 | 799,348 and 803,774 | 127,534, 81,297, 58,778, 48,040, 43,965, 43,095 (seed 73) | 43,095 and 44,336 |
+| 76, 77 | regions one column apart instead of four | 739,635 and 744,345 | 121,045, 75,106, 52,098, 40,986, 36,055, 33,885, 33,246, 33,552 (seed 76) | 33,246 and 32,998 |
+| 70 | no regions at all (a diagnostic, not a result of the design) | 659,043 | 110,871, 66,291, 43,787, 33,183, 28,646, 26,582, 25,781, 26,326 | 25,781 |
+
+The area-oriented mapping took 995 LUT sites out of the pack but added 10% of wire length, and the overuse rose by half, so LUT sites are not the measure by themselves and the flow keeps the default ABC script. Keeping other logic out of the copy regions with blocker cells, with the copies packed eight or seven LUTs to a tile, left the placer less room for the logic around the copies and was worse on three seeds. Without regions the placer mixed the three copies of a port in one area of about 32 by 26 tiles, and router2 still turned after its seventh iteration at 25,781 overused wires. The separation of the copies therefore costs about a quarter of the overuse, and the design would not route at this size even without it.
+
+Commit daa376b moves the copies of a port to one column apart (Specification, Section 10), which still keeps them out of each other's logic tiles and configuration frames. The voting then crosses 1 to 20 columns instead of 4 to 26, and the overuse on the state voting nets fell from 7,575 to 5,333 in router2's congestion report at its seventh iteration. The netlist of 6699ac3, in which the MAC's received control records move through a record FIFO (runs/area-reduction.md, Section 8.1; 67,629 TRELLIS_COMB, 80.9%), was then placed and routed by `flow/pnr.sh` of daa376b on four seeds.
+
+| Seed | Wire length | Overused wires by iteration | Lowest |
+|-----:|------------:|-----------------------------|-------:|
+| 80 | 737,581 | 120,819, 75,544, 52,414, 40,864, 35,215, 32,937, 32,021, 32,399, 33,381, 35,755, 38,742, 43,052 | 32,021 |
+| 81 | 748,245 | 121,593, 76,225, 53,358, 42,455, 37,143, 34,775, 34,150, 35,229, 36,741, 39,177, 42,870 | 34,150 |
+| 82 | 741,904 | 120,903, 74,729, 52,178, 41,204, 35,706, 33,859, 33,385, 33,732, ... 46,146 at iteration 12 | 33,385 |
+| 83 | 731,659 | 120,090, 74,490, 51,069, 39,228, 34,156, 31,458, 30,800, 31,075, 32,672, ... 41,377 at iteration 12 | 30,800 |
+
+The lowest overuse is 30,800 to 34,150 wires against 35,196 to 37,081 in Section 10, and every seed turns after its seventh iteration. By net, in router2's report of seed 83 at its seventh iteration, the engine copies' own nets carry 35.6% of the overuse, the engines' shared logic 18.7%, the MACs 10.8%, the configuration block 9.2% and the link receivers 6.6%. After placement nextpnr estimated core_clk at 27.4 to 28.9 MHz, eth_tx_clk 105.6 to 114.6, sdram_clk 79.6 to 90.9, fe_clk 80.4 to 107.1, the RGMII receive clocks 70.5 to 129.1 and reg_clk 134.4 to 153.6 MHz (met), over the four seeds.
+
+The configuration copies were also tried once more in the engine regions (seeds 78 and 79), this time as lone flip-flops only in slices whose two LUTs belong to the engine copy, so that no half-filled slice is left to the placer. The pre-place script bound all 4,549 cells, but the placer moved 917 flip-flops of configuration copy c out of their places, whose BEL attributes it did not keep (seed 78). Each shared next-state LUT drives the same bit of all three copies, and a likely cause, not verified, is that the packer pairs that LUT with the flip-flop of copy c and the placer then moves the pair as one, and with the configuration cells also constrained to the regions its strict legalisation ran for 32 minutes without finishing and was stopped (seed 79). The configuration copies stay unconstrained.
+
+No run routed the design, so no routed timing, hold, crossing or bitstream figure exists. The diagnostic without regions shows that even then about 26,000 wires stay overused, so the design must lose wire in its logic, not only in its floorplan, and the engine copies and their shared logic, which carry more than half of the overuse, remain where that is largest.
+
+The following picture shows the placement of seed 83 of the netlist of 6699ac3 (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
+
+![Placement of the netlist of 6699ac3, seed 83](placement-6699ac3-seed83.png)
