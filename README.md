@@ -58,11 +58,11 @@ missing.
 
 The design is complete at full size in RTL, simulates self-checking at the
 top level in CI, passes the long top-level cases, the rate case and the
-release simulations, and packs into 81.9% of the device's LUT sites (commit
-361458c). It is placed legally with every engine copy inside its region,
-but it has not been routed: router2 reaches its lowest overuse, 35,196 to
-37,081 wires on four seeds, in six or seven iterations and then rises
-(runs/full-pnr.md, Section 10). Every figure below names the run record or
+release simulations, and packs into 80.9% of the device's LUT sites (commit
+6699ac3). It is placed legally with every engine copy inside its region,
+but it has not been routed: router2 reaches its lowest overuse, 30,800 to
+34,150 wires on four seeds, in seven iterations and then rises
+(runs/full-pnr.md, Section 11). Every figure below names the run record or
 commit it comes from.
 
 ### Met
@@ -70,10 +70,10 @@ commit it comes from.
 | Item | Evidence |
 |---|---|
 | All units at full size: 8 link receivers, 4 packet builders, 4 triplicated micro-sequenced engines with 4,096-entry trackers, 4 port datapaths, 2 SDRAM controllers, 4 MACs, register side | `rtl/system/readout_top.v`, synthesized by `make synth` |
-| The whole design packs into the LFE5U-85F: 68,513 TRELLIS_COMB (81.9%), 40,977 flip-flops (49%), 200 DP16KD (96%), 336 distributed RAMs, 202 I/O, 3 PLLs, on commit 361458c (87.5% on db2bde7, 93.1% on cee09ee) | `runs/synthesis-pack.md`, runs/area-reduction.md, Sections 5 to 7 |
+| The whole design packs into the LFE5U-85F: 67,629 TRELLIS_COMB (80.9%), 40,697 flip-flops (49%), 200 DP16KD (96%), 336 distributed RAMs, 202 I/O, 3 PLLs, on commit 6699ac3 (81.9% on 361458c, 87.5% on db2bde7, 93.1% on cee09ee) | `runs/synthesis-pack.md`, runs/area-reduction.md, Sections 5 to 7 |
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
 | All twelve clocks on global networks, checked in every run; in the routing run of the placed netlist the clock-only buffers are served last (`flow/route_settings.py`) | `flow/check_globals.py`, runs/full-pnr.md, Sections 5 and 7 |
-| Full design placed legally with every engine-copy cell inside its region of 9 by 41 tiles, four columns apart, and the engine block RAMs under their port's columns, in about 20 minutes per seed (seeds 64 to 67 of the netlist of 361458c, 81.9%; seeds 60 and 61 of db2bde7, 87.5%; seeds 20 and 21 of 9c090f1; earlier regions on seeds 4 to 6 and 8 to 13 of b5a679d) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Sections 7 and 8 |
+| Full design placed legally with every engine-copy cell inside its region of 9 by 41 tiles, one column apart, and the engine block RAMs under their port's columns, in about 20 minutes per seed (seeds 80 to 83 of the netlist of 6699ac3, 80.9%, flow of daa376b; four columns apart on seeds 64 to 67 of the netlist of 361458c, 81.9%; seeds 60 and 61 of db2bde7, 87.5%; seeds 20 and 21 of 9c090f1; earlier regions on seeds 4 to 6 and 8 to 13 of b5a679d) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Sections 7 and 8 |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model |
 | Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7; 43, 35 and 43 passed on commit e624e97 (RTL of 361458c) |
 | Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7, and 79.0 to 79.1 MB/s per port (44 passed) on commit e624e97, `tests/top/check_rates.py` |
@@ -103,16 +103,16 @@ commit it comes from.
 
 | Item | Best figure and cause |
 |---|---|
-| Route of the full design | Not achieved in eight attempts (runs/full-pnr.md, Sections 3 to 10). The copies are packed into their regions before placement and annealed there by wire length and by the nets that enter each tile, the engine block RAMs are placed under their port's columns, and routing runs without timing weights on the placed netlist. The third area pass (runs/area-reduction.md, Section 7) took the design from 87.5% to 81.9% of the LUT sites and from 770 to 336 distributed RAMs, and router2's lowest overuse fell from 64,135 wires (seed 60, db2bde7) to 35,196 to 37,081 (seeds 64 to 67, 361458c), reached at the sixth or seventh iteration, after which it rises on every seed. By net, half of the overuse falls on the engine copies and their shared logic, 14% on the MACs and 11% on the configuration block, whose copies the placer spreads over the upper two thirds of the device. Router settings (a slower growth of the present cost, a stronger history cost), the resets on global networks (nextpnr gives non-clock nets only networks 0 to 7, all held by block RAM clocks) and the configuration copies in the engine copies' regions (the strict legaliser did not finish) did not help or could not run. What limits it is still the wire that the design asks for. An estimate from the trend puts the need at 8,000 to 10,000 more LUT sites or as much wire in fewer long nets: fewer bits voted between the copies, the command and configuration buses held at the copies, and configuration regions that the placer can legalise. No routed timing, crossing, hold or bitstream figure of the full design exists |
-| Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After the area changes of commit e7e9c0f the engine reaches 102.3 and 104.2 MHz. After placement on the full device nextpnr estimated 27.0 to 28.3 MHz for core_clk with the copies in their regions (seeds 64 to 67, netlist of 361458c), 26.2 MHz on seed 60 of db2bde7, 26.8 MHz on seed 21 of 9c090f1, and 37.6 MHz without regions (92.8%). Specification, Section 3.4 |
+| Route of the full design | Not achieved in nine attempts (runs/full-pnr.md, Sections 3 to 11). The copies are packed into their regions before placement and annealed there by wire length and by the nets that enter each tile, the engine block RAMs are placed under their port's columns, and routing runs without timing weights on the placed netlist. The third area pass (runs/area-reduction.md, Section 7) took the design from 87.5% to 81.9% of the LUT sites and from 770 to 336 distributed RAMs, and router2's lowest overuse fell from 64,135 wires (seed 60, db2bde7) to 35,196 to 37,081 (seeds 64 to 67, 361458c), reached at the sixth or seventh iteration, after which it rises on every seed. With the copies of a port one column apart instead of four and the record FIFO in the MAC (runs/full-pnr.md, Section 11; 80.9%) the lowest overuse is 30,800 to 34,150 (seeds 80 to 83), still turning after the seventh iteration. By net, 54% of the overuse falls on the engine copies and their shared logic, 11% on the MACs and 9% on the configuration block, whose copies the placer spreads over the upper two thirds of the device. Without any regions (a diagnostic) the lowest overuse is 25,781, so the separation of the copies costs about a quarter of the overuse, and the design does not route at this size even without it. An area-oriented ABC script took 995 LUT sites out but added 10% of wire and half again of overuse, and keeping other logic out of the copy regions with blocker cells was worse on three seeds. Router settings (a slower growth of the present cost, a stronger history cost), the resets on global networks (nextpnr gives non-clock nets only networks 0 to 7, all held by block RAM clocks) and the configuration copies in the engine copies' regions (the strict legaliser did not finish) did not help or could not run. What limits it is still the wire that the design asks for. An estimate from the trend puts the need at 8,000 to 10,000 more LUT sites or as much wire in fewer long nets, above all in the engine copies and their shared logic: fewer bits voted between the copies and the command and configuration buses held at the copies. No routed timing, crossing, hold or bitstream figure of the full design exists |
+| Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After the area changes of commit e7e9c0f the engine reaches 102.3 and 104.2 MHz. After placement on the full device nextpnr estimated 27.4 to 28.9 MHz for core_clk with the copies in their regions (seeds 80 to 83, netlist of 6699ac3), 27.0 to 28.3 MHz on seeds 64 to 67 of 361458c, 26.2 MHz on seed 60 of db2bde7, 26.8 MHz on seed 21 of 9c090f1, and 37.6 MHz without regions (92.8%). Specification, Section 3.4 |
 | Engine throughput | Two-cycle steps take about 2.2 times the cycles per event: at the full port rate the engine keeps up with packets of 165 bytes or more on average, and unpacked 64-byte frames exceed it (Specification, Section 8.6). The sweep visits entries less often under load than with one-cycle steps, and its pass time was not measured |
-| Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. The stalling read pipeline of the frame FIFO (commit 50272a2) put a new path from the transmit FIFO's stall control into the read address of its block RAM, which limits the MAC harness's eth_tx_clk to 129.8 MHz, 0.29 ns inside the real 125 MHz (seed 1 only; runs/area-reduction.md, Section 6.4). After the third area pass the link FIFO reaches 150.1 and 150.0 MHz on its write side and 146.6 and 146.8 MHz on its read side of 167 (seeds 1 and 2, runs/area-reduction.md, Section 7.5.5), and the MAC harness's eth_tx_clk 138.4 and 141.2 MHz (Section 7.8). Placement estimates on the full device are below (seeds 64 to 67 of the netlist of 361458c: eth_tx_clk 100.9 to 118.3, fe_clk 68.1 to 99.7, sdram_clk 72.5 to 86.9, RGMII receive clocks 72.4 to 122.6 MHz). No routed figure |
+| Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. The stalling read pipeline of the frame FIFO (commit 50272a2) put a new path from the transmit FIFO's stall control into the read address of its block RAM, which limits the MAC harness's eth_tx_clk to 129.8 MHz, 0.29 ns inside the real 125 MHz (seed 1 only; runs/area-reduction.md, Section 6.4). After the third area pass the link FIFO reaches 150.1 and 150.0 MHz on its write side and 146.6 and 146.8 MHz on its read side of 167 (seeds 1 and 2, runs/area-reduction.md, Section 7.5.5), and the MAC harness's eth_tx_clk 138.4 and 141.2 MHz (Section 7.8). With the record FIFO the MAC harness reaches eth_tx_clk 136.7 and 141.4, rgmii_rxc 157.1 and 155.6 and core_clk 144.9 and 152.4 MHz (seeds 1 and 2, runs/area-reduction.md, Section 8.1). Placement estimates on the full device are below (seeds 80 to 83 of the netlist of 6699ac3: eth_tx_clk 105.6 to 114.6, fe_clk 80.4 to 107.1, sdram_clk 79.6 to 90.9, RGMII receive clocks 70.5 to 129.1 MHz). No routed figure |
 | Hold | The check exists, but no routed netlist of the full design exists to run it on |
-| Copy packing | `flow/place_copies.py` orders a copy's cells by a force-directed layout and anneals them by wire length and by the nets entering each tile, not by timing. The copies' own nets took 126,417 tiles of wire length on seed 21 of 9c090f1, about what the placer reached without regions, and the voting between the regions of one port crosses 4 to 26 columns (84,860 tiles). The tile-input cost cut the nets entering a copy's tiles by 10% (runs/full-pnr.md, Section 9) |
+| Copy packing | `flow/place_copies.py` orders a copy's cells by a force-directed layout and anneals them by wire length and by the nets entering each tile, not by timing. The copies' own nets took 126,417 tiles of wire length on seed 21 of 9c090f1, about what the placer reached without regions, and the voting between the regions of one port crossed 4 to 26 columns (84,860 tiles); since commit daa376b it crosses 1 to 20. The tile-input cost cut the nets entering a copy's tiles by 10% (runs/full-pnr.md, Section 9) |
 | Clock buffer order | The routing run serves the clock-only buffers last by renaming them, which relies on nextpnr handing out global networks in reverse name order. `flow/check_globals.py` fails any run in which a clock is left off the global networks |
 | Engine departures | Listed once in Specification, Section 4.11: control stores in block RAM without SECDED or scrub, free-slot queue not scrubbed, long single events for ACK walks, owner search and purge, timeouts above 15 sweeps act as 15, the broken tracker entry's own slot is lost |
 | Register block | One voter in front of the shared next-state logic, a departure from rule 2 of Specification, Section 6.1 |
-| Configuration regions | Every triplicated item, the configuration registers among them, is to be placed in three separated regions. Only the engine copies have regions. The three configuration copies are kept apart in synthesis but placed freely (Specification, Section 6.1). A plan that packed each configuration copy into the free tiles of the matching engine copy's regions left half-filled slices, and the static placer's strict legalisation did not finish in 30 minutes (runs/full-pnr.md, Section 10) |
+| Configuration regions | Every triplicated item, the configuration registers among them, is to be placed in three separated regions. Only the engine copies have regions. The three configuration copies are kept apart in synthesis but placed freely (Specification, Section 6.1). A plan that packed each configuration copy into the free tiles of the matching engine copy's regions left half-filled slices, and the static placer's strict legalisation did not finish in 30 minutes (runs/full-pnr.md, Section 10). Packing them as lone flip-flops beside the engine copies' LUTs placed every cell, but the placer moved 917 flip-flops of copy c away from their places, and with region constraints added its legalisation did not finish in 32 minutes (Section 11) |
 | Engine commands | The engine reads a command's fields when it runs it, up to about 32,000 cycles after the request, so a register write while a command is pending can change it; Interface, Section 3.5 forbids such writes |
 | Tracker scrub under load | The sweep pass has no upper bound while the sequencer is busy, so the 10 ms coverage of the tracker is not guaranteed (Specification, Section 4.11) |
 | Link FIFO margin after a long stall | New packets rank below control records in the engine's dispatch. The stall case passes with the two-cycle engine, but the link FIFO peaks were not measured again, and a longer backlog can still overflow the link FIFOs. The top-level testbench fails on any frame lost to a full link FIFO (`runs/top-level-short.md`, Section 3) |
@@ -121,7 +121,8 @@ commit it comes from.
 | Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its header's metadata width limit of 25 bits is not checked at elaboration. While the read side searches past a bad header, a data word passes as a header about once in 2^26 words. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine. The specification bench measures the probe interval only at 64 units with the scrub tick held high. It catches an interval compare one unit long or short and a register of 0 taken as 32 units or more, but cannot tell 0 from a count below about 24 units, and it relies on the reading that a connection's first scrub slot in an interval sends its PROBE, which Specification, Section 4.9 does not state. The bench's PROBE gap record is not reset when a connection is reopened. The port datapath loads header word 1 from the descriptor decoder one or more cycles after the fetch, which is timed as a single cycle and is correct only because the descriptor address holds; no assertion checks it |
 | Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset. The port datapath bench runs seeds 0 and 15 in the unit stage, and seeds 0 to 64 passed on the RTL of commit 5f5af5e (runs/planted-faults.md, Section 5). Its check of the packet after a reset in mid-traffic is seen to fail only on a planted fault that fails most of the bench, and its early-retransmission phase holds the SDRAM copy, so a retransmission queued while the copy runs and read from SDRAM after it ends is checked only by the read-request check. The datapath bench was not run under Verilator. The specification bench of the frame FIFO missed 2 of 44 faults planted by hand, one equivalent and one that lengthens a lag within the bound of Specification, Section 2.2, and its bound for in_ready after a reset is its own, because the specification gives none (runs/planted-faults.md, Section 6). The record FIFO's specification bench missed 5 of 27 planted faults: two that add one write cycle inside the bounds of Specification, Section 2.9, one equivalent, a wrap pulse one scrub read late and a Gray crossing that steps by more than one, which simulation cannot show. It also has its own bound for in_ready after a reset, and runs one seed per clock pairing (runs/planted-faults.md, Section 7). Under Verilator, which CI does not use for this unit, the record benches change the stimulus of the frame FIFO bench, and on commit bf4e26d its check of at most four read cycles between back-to-back frames failed once with five. The cause, the FIFO or a case outside the condition of Specification, Section 2.2, was not analysed |
 | Frame FIFO after a read reset alone | Fixed by DR-35: every writer drives `in_first`, and after a reset the FIFO drops words up to the next first word, so a cut frame leaves no trace (unit benches). The top-level case with an eth_tx reset in mid-traffic that the finding asks for was not written |
-| Third area pass | Listed with each unit in runs/area-reduction.md, Section 7. The engine's RAM write data and its datapath words share one voter, its response, release and probe words carry other data while their valid is low, and a popped free slot must be taken two steps after its read, which the microcode generator checks but the hardware does not. The port datapath offers the engine packet fields before they are corrected, changes its port timing (a header six cycles after its grant, `pkt_ready` low for three cycles after each answer), counts a correction twice when a scrub write-back is blocked, and leaves the 448 unused words of its descriptor block RAM unscrubbed. The MAC drops a record on the FIFO's `ecc_uncorrectable` pulse in the cycle the word is first offered, which Specification, Section 2.2 does not fix, and its two pulse flip-flops are unprotected; a receive clock that stops delays configuration changes to its transmitter until the receive side is reset. The register block's read pairs rely on `(* keep *)` and on how ABC maps them in yosys 0.69. Seven front-end registers have no reset and are set before use. Specification, Section 1.2 still gives the sizes of an earlier commit |
+| Third area pass | Listed with each unit in runs/area-reduction.md, Section 7. The engine's RAM write data and its datapath words share one voter, its response, release and probe words carry other data while their valid is low, and a popped free slot must be taken two steps after its read, which the microcode generator checks but the hardware does not. The port datapath offers the engine packet fields before they are corrected, changes its port timing (a header six cycles after its grant, `pkt_ready` low for three cycles after each answer), counts a correction twice when a scrub write-back is blocked, and leaves the 448 unused words of its descriptor block RAM unscrubbed. The MAC's record drop on the FIFO's `ecc_uncorrectable` pulse was replaced by the record FIFO's per-word error flag (Section 8.1). A receive clock that stops delays configuration changes to its transmitter until the receive side is reset. The register block's read pairs rely on `(* keep *)` and on how ABC maps them in yosys 0.69. Seven front-end registers have no reset and are set before use. Specification, Section 1.2 still gives the sizes of an earlier commit |
+| Fourth area pass | The MAC's receive path moved to a record FIFO (runs/area-reduction.md, Section 8.1, 768 LUT sites fewer over the four MACs). Its read-side pipeline flags and output register are single flip-flops, as in the frame FIFO, so an upset there can drop a record or deliver a stale one that passes the parity check. Its sum check covers only the write pointers, so an upset in two copies of the published or committed pointer can expose records that are not committed or were already read, and when the read side's range check restarts it the released pointer jumps for one cycle, which the Gray crossing does not cover. A pointer disagreement drops the whole next frame, as in the frame FIFO. A record reaches the engine up to 10 core cycles earlier or 6 later than before, which was compared on random stimulus without upsets or ECC errors. Reading the RTL also showed that a one-word frame with both `in_first` and `in_last` inside an open frame is committed merged with that frame in `frame_fifo_async`, which only an upset of its producer can cause |
 | Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run. The SDRAM write buffer's scrub pass under stalls rests on the sequencer's alternation of reads and writes (about 1.5 ms per pass, an estimate), which no test checks |
 
 The known misses that CI runs and reports without failing are listed in
