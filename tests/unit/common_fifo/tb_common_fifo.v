@@ -6,9 +6,9 @@
 module tb_common_fifo;
 
     // 90 MHz and 125 MHz, each way round, with unrelated start phases
-    wire [31:0] passed [0:9];
-    wire [31:0] failed [0:9];
-    wire [9:0]  done;
+    wire [31:0] passed [0:10];
+    wire [31:0] failed [0:10];
+    wire [10:0] done;
 
     frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(1.1)) frame_up (
         .passed (passed[0]), .failed (failed[0]), .done (done[0]));
@@ -45,6 +45,10 @@ module tb_common_fifo;
     record_fifo_spec_bench #(.WR_HALF(5.0), .RD_HALF(5.05), .RD_START(0.73), .SEED(37)) record_near (
         .passed (passed[9]), .failed (failed[9]), .done (done[9]));
 
+    // upsets outside the pointers, 125 MHz writes and 90 MHz reads
+    record_fifo_upset_bench #(.WR_HALF(4.0), .RD_HALF(5.5556), .RD_START(1.37)) record_upset (
+        .passed (passed[10]), .failed (failed[10]), .done (done[10]));
+
     integer total_passed;
     integer total_failed;
     integer bench;
@@ -54,7 +58,7 @@ module tb_common_fifo;
         #10;
         total_passed = 0;
         total_failed = 0;
-        for (bench = 0; bench < 10; bench = bench + 1) begin
+        for (bench = 0; bench < 11; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
@@ -67,7 +71,7 @@ module tb_common_fifo;
         #20000000;
         total_passed = 0;
         total_failed = 1;
-        for (bench = 0; bench < 10; bench = bench + 1) begin
+        for (bench = 0; bench < 11; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
