@@ -37,20 +37,41 @@ module record_fifo_async #(
     localparam POINTER      = ADDR_WIDTH + 1;
 
     // joint reset of both sides
-    wire wr_side_rst;
-    wire rd_side_rst;
+    wire [2:0] wr_reset_copies;
+    wire [2:0] rd_reset_copies;
+    wire       wr_side_rst;
+    wire       rd_side_rst;
 
-    reset_sync wr_reset (
-        .clk     (wr_clk),
-        .arst_in (wr_rst | rd_rst),
-        .rst     (wr_side_rst)
+    // An upset in a lone synchronizer would reset all three copies of one
+    // side's pointers, so each side votes three synchronizers. A majority
+    // LUT does not glitch while only one of its inputs changes.
+    reset_sync wr_reset_a (.clk (wr_clk), .arst_in (wr_rst | rd_rst), .rst (wr_reset_copies[0]));
+    reset_sync wr_reset_b (.clk (wr_clk), .arst_in (wr_rst | rd_rst), .rst (wr_reset_copies[1]));
+    reset_sync wr_reset_c (.clk (wr_clk), .arst_in (wr_rst | rd_rst), .rst (wr_reset_copies[2]));
+
+    vote3 wr_reset_voter (
+        .a (wr_reset_copies[0]),
+        .b (wr_reset_copies[1]),
+        .c (wr_reset_copies[2]),
+        .y (wr_side_rst)
     );
 
-    reset_sync rd_reset (
-        .clk     (rd_clk),
-        .arst_in (wr_rst | rd_rst),
-        .rst     (rd_side_rst)
+    reset_sync rd_reset_a (.clk (rd_clk), .arst_in (wr_rst | rd_rst), .rst (rd_reset_copies[0]));
+    reset_sync rd_reset_b (.clk (rd_clk), .arst_in (wr_rst | rd_rst), .rst (rd_reset_copies[1]));
+    reset_sync rd_reset_c (.clk (rd_clk), .arst_in (wr_rst | rd_rst), .rst (rd_reset_copies[2]));
+
+    vote3 rd_reset_voter (
+        .a (rd_reset_copies[0]),
+        .b (rd_reset_copies[1]),
+        .c (rd_reset_copies[2]),
+        .y (rd_side_rst)
     );
+
+    // The scrub has a reset of the read domain alone, so it keeps its pass
+    // while the write side is held in reset for a lost write clock.
+    wire scrub_rst;
+
+    reset_sync scrub_reset (.clk (rd_clk), .arst_in (rd_rst), .rst (scrub_rst));
 
     function [ADDR_WIDTH:0] to_gray;
         input [ADDR_WIDTH:0] value;
@@ -240,12 +261,19 @@ module record_fifo_async #(
     wire [ADDR_WIDTH:0] read_pointer;
     reg  [ADDR_WIDTH:0] read_pointer_next;
 
-    reg                   memory_data;
+    // An upset of a valid flag would offer the word in its register, which
+    // after a scrub read can be a record of an aborted frame, so the flags
+    // are triplicated like the pointers.
+    wire                  memory_data;
+    wire                  stage_data;
+    wire                  output_full;
+    reg                   memory_data_next;
+    reg                   stage_data_next;
+    reg                   output_full_next;
+
     reg                   memory_scrub;
-    reg                   stage_data;
     reg                   stage_scrub;
     reg  [CODE_WIDTH-1:0] stage_word;
-    reg                   output_full;
     reg  [WIDTH-1:0]      output_word;
     reg                   output_double;
     reg  [TIMER_WIDTH-1:0] scrub_timer;
@@ -282,7 +310,7 @@ module record_fifo_async #(
     wire flush        = stalled && memory_scrub;
     wire stage_free   = !stalled || memory_scrub;
     wire memory_free  = !(memory_data || memory_scrub) || stage_free;
-    wire scrub_read   = scrub_due && !rd_side_rst;
+    wire scrub_read   = scrub_due && !scrub_rst;
 
     wire [ADDR_WIDTH:0] ahead_address = read_pointer + {memory_data && stage_data, memory_data ^ stage_data};
     wire readable = committed != ahead_address && !overrun;
@@ -310,49 +338,61 @@ module record_fifo_async #(
     tmr_register #(.WIDTH(POINTER)) read_pointer_register (
         .clk (rd_clk), .rst (rd_side_rst), .d (read_pointer_next), .q (read_pointer));
 
+    // reads ahead of the output
+    always @* begin
+        memory_data_next = memory_data;
+        if (memory_free || scrub_read)
+            memory_data_next = issue;
+
+        stage_data_next = stage_data;
+        if (stage_free)
+            stage_data_next = memory_data;
+
+        if (overrun) begin
+            memory_data_next = 1'b0;
+            stage_data_next  = 1'b0;
+        end
+
+        output_full_next = output_free ? advance : output_full;
+    end
+
+    tmr_register #(.WIDTH(3)) valid_register (
+        .clk (rd_clk), .rst (rd_side_rst),
+        .d   ({memory_data_next, stage_data_next, output_full_next}),
+        .q   ({memory_data, stage_data, output_full}));
+
     always @(posedge rd_clk or posedge rd_side_rst)
         if (rd_side_rst) begin
-            released_gray     <= 0;
-            memory_data       <= 1'b0;
+            released_gray <= 0;
+            output_double <= 1'b0;
+            pointer_error <= 1'b0;
+        end else begin
+            released_gray <= to_gray(read_pointer);
+            pointer_error <= overrun;
+            if (output_free)
+                output_double <= word_double;
+        end
+
+    // read-only scrub, never written back
+    always @(posedge rd_clk or posedge scrub_rst)
+        if (scrub_rst) begin
             memory_scrub      <= 1'b0;
-            stage_data        <= 1'b0;
             stage_scrub       <= 1'b0;
-            output_full       <= 1'b0;
-            output_double     <= 1'b0;
             scrub_timer       <= SCRUB_INTERVAL - 1;
             scrub_address     <= 0;
-            pointer_error     <= 1'b0;
             ecc_corrected     <= 1'b0;
             ecc_uncorrectable <= 1'b0;
             scrub_wrap        <= 1'b0;
         end else begin
-            released_gray     <= to_gray(read_pointer);
-            pointer_error     <= overrun;
             ecc_corrected     <= (advance || stage_scrub) && word_single;
             ecc_uncorrectable <= (advance || stage_scrub) && word_double;
             scrub_wrap        <= 1'b0;
 
-            // reads ahead of the output
-            if (memory_free || scrub_read) begin
-                memory_data  <= issue;
+            if (memory_free || scrub_read)
                 memory_scrub <= scrub_read;
-            end
-            if (stage_free) begin
-                stage_data  <= memory_data;
+            if (stage_free)
                 stage_scrub <= memory_scrub;
-            end
-            if (overrun) begin
-                memory_data <= 1'b0;
-                stage_data  <= 1'b0;
-            end
 
-            // output register
-            if (output_free) begin
-                output_full   <= advance;
-                output_double <= word_double;
-            end
-
-            // read-only scrub, never written back
             if (scrub_read) begin
                 scrub_timer   <= SCRUB_INTERVAL - 1;
                 scrub_address <= scrub_address + 1'b1;

@@ -3,13 +3,13 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-// Flip-flops hit by the upsets: one stage of each side's reset
-// synchronizer and the valid flags of the read pipeline
-`define WRITE_RESET_STAGE  dut.wr_reset.chain[1]
-`define READ_RESET_STAGE   dut.rd_reset.chain[1]
-`define MEMORY_DATA        dut.memory_data
-`define STAGE_DATA         dut.stage_data
-`define OUTPUT_FULL        dut.output_full
+// Flip-flops hit by the upsets: one stage of one reset synchronizer of
+// each side and one copy of each valid flag of the read pipeline
+`define WRITE_RESET_STAGE  dut.wr_reset_a.chain[1]
+`define READ_RESET_STAGE   dut.rd_reset_b.chain[1]
+`define MEMORY_DATA        dut.valid_register.register_a.q[2]
+`define STAGE_DATA         dut.valid_register.register_b.q[1]
+`define OUTPUT_FULL        dut.valid_register.register_c.q[0]
 `define SCRUB_ADDRESS      dut.scrub_address
 `define RECORD_MEMORY      dut.record_memory.memory
 
