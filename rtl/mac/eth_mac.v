@@ -332,9 +332,12 @@ module eth_mac #(
             ctrl_valid <= rx_fifo_valid && !record_reject;
 
     // The parity of an accepted record equals that of its fields, since
-    // its bad flag is clear and its word parity is even.
+    // its bad flag is clear and its word parity is even. The fields load
+    // only with an accepted record, because on an idle port the FIFO output
+    // follows scrub words, and an upset of ctrl_valid would then offer a
+    // record of a rejected frame.
     always @(posedge core_clk)
-        if (rx_fifo_ready) begin
+        if (record_take && !record_reject) begin
             ctrl_type        <= record[42:41];
             ctrl_class       <= record[40];
             ctrl_conn        <= record[39:32];

@@ -1192,6 +1192,39 @@ module tb_eth_mac;
         check(event_total[5] == saved_dropped + 1, "ARP request during a waiting reply counted as dropped");
 
         // --------------------------------------------------------------------
+        // Upset of ctrl_valid after a frame with a bad FCS
+        // --------------------------------------------------------------------
+
+        // The records of a rejected frame stay in the receive FIFO RAM, and
+        // the scrub reads them. An upset that sets ctrl_valid on an idle
+        // port may repeat the last accepted record but must never offer one
+        // of them.
+        random_stall = 1'b0;
+        set_record(0, 8'd1, 8'd0, 16'd40, 16'h4000, 16'h0040);
+        build_control(1, LOCAL_MAC, LOCAL_UDP);
+        expect_records(1);
+        peer_send(1'b0);
+        wait_records;
+        for (k = 0; k < 4; k = k + 1)
+            set_record(k, 8'd1, 8'd0, 16'd77, 16'hBAD0 + k, 16'h0077);
+        build_control(4, LOCAL_MAC, LOCAL_UDP);
+        address = dut.rx_fifo.wr_pointer[8:0];
+        peer_send(1'b1);
+        wait (dut.rx_fifo.scrub_address == (address + 2) % 512);
+        repeat (5) @(posedge core_clk);
+        set_record(0, 8'd1, 8'd0, 16'd40, 16'h4000, 16'h0040);
+        expect_records(1);
+        saved        = records_seen;
+        saved_errors = record_errors;
+        @(negedge core_clk);
+        dut.ctrl_valid = 1'b1;
+        repeat (20) @(posedge core_clk);
+        $display("ctrl_valid upset: %0d records offered, conn %0d value %h", records_seen - saved,
+                 ctrl_conn, ctrl_value);
+        check(records_seen == saved + 1 && record_errors == saved_errors,
+              "ctrl_valid upset offers the last accepted record, not a rejected one");
+
+        // --------------------------------------------------------------------
         // Result
         // --------------------------------------------------------------------
 
