@@ -288,9 +288,11 @@ module eth_mac #(
     wire        rx_fifo_uncorrectable;
     wire        rx_fifo_scrub_wrap;
 
+    // The engine serves control records ahead of new packets, so the depth
+    // is held to 256 records, which it clears within the staging cover.
     record_fifo_async #(
         .WIDTH      (45),
-        .ADDR_WIDTH (9)
+        .ADDR_WIDTH (8)
     ) rx_fifo (
         .wr_clk            (eth_rx_clk),
         .wr_rst            (eth_rx_rst),

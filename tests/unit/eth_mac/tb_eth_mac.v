@@ -574,8 +574,14 @@ module tb_eth_mac;
     reg     random_stall   = 1'b0;
     reg     hold_ready     = 1'b0;
 
+    // While count_only is set, records are counted and not compared
+    reg     count_only     = 1'b0;
+    integer records_counted = 0;
+
     always @(posedge core_clk) begin
-        if (ctrl_valid && ctrl_ready) begin
+        if (ctrl_valid && ctrl_ready && count_only)
+            records_counted = records_counted + 1;
+        else if (ctrl_valid && ctrl_ready) begin
             records_seen = records_seen + 1;
             if (expect_head == expect_tail) begin
                 record_errors = record_errors + 1;
@@ -671,10 +677,13 @@ module tb_eth_mac;
     // memories start from that state here instead of from unknowns.
     integer address;
 
+    localparam RX_RECORDS = 256;
+
     initial
         for (address = 0; address < 512; address = address + 1) begin
             dut.tx_fifo.data_memory.memory[address] = 72'd0;
-            dut.rx_fifo.record_memory.memory[address] = 52'd0;
+            if (address < RX_RECORDS)
+                dut.rx_fifo.record_memory.memory[address] = 52'd0;
         end
 
     // ========================================================================
@@ -814,20 +823,20 @@ module tb_eth_mac;
         hold_ready = 1'b1;
         peer_send(1'b0);
         repeat (100) @(posedge core_clk);
-        dut.rx_fifo.record_memory.memory[(address + 7) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 7) % 512] ^ 52'h0000000000003;
-        dut.rx_fifo.record_memory.memory[(address + 8) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 8) % 512] ^ 52'h0000000000400;
+        dut.rx_fifo.record_memory.memory[(address + 7) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 7) % RX_RECORDS] ^ 52'h0000000000003;
+        dut.rx_fifo.record_memory.memory[(address + 8) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 8) % RX_RECORDS] ^ 52'h0000000000400;
         #1 hold_ready = 1'b0;
         wait_records;
         check(records_seen == saved + 9 && record_errors == 0, "double error drops one record");
         check(event_total[7] == saved_fcs + 1, "dropped record counted");
         check(uncorrectable_total > good_after, "uncorrectable error reported");
         check(corrected_total > base, "single error corrected and reported");
-        dut.rx_fifo.record_memory.memory[(address + 7) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 7) % 512] ^ 52'h0000000000003;
-        dut.rx_fifo.record_memory.memory[(address + 8) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 8) % 512] ^ 52'h0000000000400;
+        dut.rx_fifo.record_memory.memory[(address + 7) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 7) % RX_RECORDS] ^ 52'h0000000000003;
+        dut.rx_fifo.record_memory.memory[(address + 8) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 8) % RX_RECORDS] ^ 52'h0000000000400;
 
         expect_head  = expect_tail;
         saved_errors = record_errors;
@@ -848,10 +857,10 @@ module tb_eth_mac;
         hold_ready = 1'b1;
         peer_start(1'b0);
         wait (dut.rx_fifo.wr_pointer[8:0] == (address + 5) % 512);
-        dut.rx_fifo.record_memory.memory[(address + 1) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 1) % 512] ^ 52'h0001000000010;
-        dut.rx_fifo.record_memory.memory[(address + 4) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 4) % 512] ^ 52'h6000000000000;
+        dut.rx_fifo.record_memory.memory[(address + 1) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 1) % RX_RECORDS] ^ 52'h0001000000010;
+        dut.rx_fifo.record_memory.memory[(address + 4) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 4) % RX_RECORDS] ^ 52'h6000000000000;
         peer_wait;
         repeat (300) @(posedge core_clk);
         #1 hold_ready = 1'b0;
@@ -860,10 +869,10 @@ module tb_eth_mac;
               "double errors drop their own records alone");
         check(event_total[7] == saved_fcs + 2, "two dropped records counted");
         check(uncorrectable_total >= good_after + 2, "double errors reported");
-        dut.rx_fifo.record_memory.memory[(address + 1) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 1) % 512] ^ 52'h0001000000010;
-        dut.rx_fifo.record_memory.memory[(address + 4) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 4) % 512] ^ 52'h6000000000000;
+        dut.rx_fifo.record_memory.memory[(address + 1) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 1) % RX_RECORDS] ^ 52'h0001000000010;
+        dut.rx_fifo.record_memory.memory[(address + 4) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 4) % RX_RECORDS] ^ 52'h6000000000000;
 
         expect_head  = expect_tail;
         saved_errors = record_errors;
@@ -880,7 +889,7 @@ module tb_eth_mac;
         hold_ready = 1'b1;
         peer_send(1'b0);
         repeat (50) @(posedge core_clk);
-        address = (dut.rx_fifo.scrub_address + 1) % 512;
+        address = (dut.rx_fifo.scrub_address + 1) % RX_RECORDS;
         dut.rx_fifo.record_memory.memory[address] =
             dut.rx_fifo.record_memory.memory[address] ^ 52'h0000000000300;
         k = 0;
@@ -947,10 +956,10 @@ module tb_eth_mac;
         hold_ready = 1'b1;
         peer_start(1'b0);
         wait (dut.rx_fifo.wr_pointer[8:0] == (address + 5) % 512);
-        dut.rx_fifo.record_memory.memory[(address + 2) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 2) % 512] ^ 52'h0000000050000;
-        dut.rx_fifo.record_memory.memory[(address + 3) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 3) % 512] ^ 52'h0100000000001;
+        dut.rx_fifo.record_memory.memory[(address + 2) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 2) % RX_RECORDS] ^ 52'h0000000050000;
+        dut.rx_fifo.record_memory.memory[(address + 3) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 3) % RX_RECORDS] ^ 52'h0100000000001;
         peer_wait;
         repeat (400) @(posedge core_clk);
         #1 hold_ready = 1'b0;
@@ -959,10 +968,10 @@ module tb_eth_mac;
               "double errors behind a stalled output drop their own records");
         check(event_total[7] == saved_fcs + 2, "records displaced by scrub reads counted once");
         check(uncorrectable_total == good_after + 2, "displaced double errors reported once each");
-        dut.rx_fifo.record_memory.memory[(address + 2) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 2) % 512] ^ 52'h0000000050000;
-        dut.rx_fifo.record_memory.memory[(address + 3) % 512] =
-            dut.rx_fifo.record_memory.memory[(address + 3) % 512] ^ 52'h0100000000001;
+        dut.rx_fifo.record_memory.memory[(address + 2) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 2) % RX_RECORDS] ^ 52'h0000000050000;
+        dut.rx_fifo.record_memory.memory[(address + 3) % RX_RECORDS] =
+            dut.rx_fifo.record_memory.memory[(address + 3) % RX_RECORDS] ^ 52'h0100000000001;
 
         // --------------------------------------------------------------------
         // ARP
@@ -1192,6 +1201,31 @@ module tb_eth_mac;
         check(event_total[5] == saved_dropped + 1, "ARP request during a waiting reply counted as dropped");
 
         // --------------------------------------------------------------------
+        // Burst of control frames while the engine is busy
+        // --------------------------------------------------------------------
+
+        // Control records rank above new packets in the engine at 55 cycles
+        // each, with 80% of the cycles left by the scrub slots, so the
+        // records that the MAC holds must take no longer than the 207 us
+        // that staging covers at full rate, which is 270 records.
+        random_stall = 1'b0;
+        hold_ready   = 1'b1;
+        count_only   = 1'b1;
+        records_counted = 0;
+        for (k = 0; k < 64; k = k + 1)
+            set_record(k, 8'd2, 8'd1, k, 16'h5000 + k, 16'h0050);
+        for (base = 0; base < 6; base = base + 1) begin
+            build_control(64, LOCAL_MAC, LOCAL_UDP);
+            peer_send(1'b0);
+        end
+        repeat (50) @(posedge core_clk);
+        hold_ready = 1'b0;
+        repeat (1000) @(posedge core_clk);
+        count_only = 1'b0;
+        $display("control burst: %0d records of six 64-record frames held for the engine", records_counted);
+        check(records_counted <= 270, "control burst held within the staging cover");
+
+        // --------------------------------------------------------------------
         // Upset of ctrl_valid after a frame with a bad FCS
         // --------------------------------------------------------------------
 
@@ -1210,7 +1244,7 @@ module tb_eth_mac;
         build_control(4, LOCAL_MAC, LOCAL_UDP);
         address = dut.rx_fifo.wr_pointer[8:0];
         peer_send(1'b1);
-        wait (dut.rx_fifo.scrub_address == (address + 2) % 512);
+        wait (dut.rx_fifo.scrub_address == (address + 2) % RX_RECORDS);
         repeat (5) @(posedge core_clk);
         set_record(0, 8'd1, 8'd0, 16'd40, 16'h4000, 16'h0040);
         expect_records(1);
@@ -1222,7 +1256,7 @@ module tb_eth_mac;
         $display("ctrl_valid upset: %0d records offered, conn %0d value %h", records_seen - saved,
                  ctrl_conn, ctrl_value);
         check(records_seen == saved + 1 && record_errors == saved_errors,
-              "ctrl_valid upset offers the last accepted record, not a rejected one");
+              "ctrl_valid upset repeats only an accepted record");
 
         // --------------------------------------------------------------------
         // Result
