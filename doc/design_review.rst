@@ -17,8 +17,13 @@ DR-16 to DR-20. The change of the admission engine from a pipeline to a
 sequential engine was reviewed in the same way and found DR-21 to DR-30. The
 change of the stream FIFOs from a descriptor queue in LUT RAM to an in-band
 SECDED frame header in the data RAM was reviewed in the same way and found
-DR-31 to DR-35. Later changes to the architecture, such as the priority class
-in the release logic, get the same review and add rows.
+DR-31 to DR-35. The record FIFO that carries the control records of the MAC
+receiver, and its use in the MAC, were reviewed in the same way and found
+DR-36 to DR-40. That review found the Gray crossing of the published pointer,
+the frame and abort rules, the read rate against the record rate of the wire
+and the MAC's drop of a record with a double error correct. Later changes to
+the architecture, such as the priority class in the release logic, get the
+same review and add rows.
 
 ----------------
 2  Review table
@@ -29,11 +34,12 @@ covers it. Rows DR-21 to DR-30 come from the review of the change to a
 sequential engine, and their fixes are those of the micro-sequenced engine
 that was built (Specification, Section 3.4). Rows DR-31 to DR-35 come from the
 review of the in-band frame headers, and their fixes are in Sections 2.2 and
-3.7 of the specification. Each test or run is marked "passes", "fails (listed
-miss)", "not yet written", "not yet run" or "to be covered" with the test that
-should be written. A seeded model variant "fails as it must" when the checker
-reports the error that the variant was seeded for. A part of a fix that has no
-RTL yet is marked "not built".
+3.7 of the specification. Rows DR-36 to DR-40 come from the review of the
+record FIFO, and their fixes are in Sections 2.9, 3.3 and 8.5. Each test or
+run is marked "passes", "fails (listed miss)", "not yet written", "not yet
+run" or "to be covered" with the test that should be written. A seeded model
+variant "fails as it must" when the checker reports the error that the variant
+was seeded for. A part of a fix that has no RTL yet is marked "not built".
 
 =====  =========================================  ========  =========================================  ================================================
 ID     Failing case                               Severity  Fix                                        Covered by
@@ -308,4 +314,69 @@ DR-35  An eth_tx reset of a few cycles falls      medium    The write side takes
        the read buffer, whose ``in_ready`` the
        sequencer does not use, after a core
        reset.
+DR-36  Each side of the record FIFO leaves reset  medium    Each side votes three synchronizers, and   tests/unit/common_fifo, reset synchronizer
+       through one two-flop synchronizer, which             the vote drives its resets, so an upset    upsets on an idle FIFO at 700 and 300 records:
+       resets all three copies of its pointers.             in one of them is outvoted                 nothing offered again and later frames delivered
+       On an idle receive FIFO with 700 records             (Specification, Section 2.9). The frame    (passes on commit 259d339; on commit e87fc97 324
+       written and read, an upset in the last               FIFO keeps one synchronizer per side,      and 300 records came out again).
+       stage on the write side resets that side             which is listed with the known issues.
+       alone. The published pointer falls to 0,
+       and the read side reads the 324 records
+       from its read pointer to the end of the
+       lap, each for the second time. The same
+       upset on the read side at 300 records
+       repeats all 300.
+DR-37  A lost RXC holds eth_rx[p] in reset,       medium    The scrub timer, address, word flags and   tests/unit/common_fifo, scrub through a write
+       which resets both sides of the receive               pulses have a reset of the read domain     reset of 67,636 read cycles: two wraps and the
+       FIFO, and the scrub stops with the read              alone, so the scrub keeps its period       planted error found (passes on commit 259d339;
+       side. A PHY that takes seconds to link               through a reset of the write side and      on commit e87fc97 no wrap and no error).
+       again leaves the RAM unscrubbed for that             reports what it finds (Specification,
+       long against the 10 ms of the                        Section 2.9). The frame FIFOs still stop
+       requirement, and the scrubber, which                 their scrub in a reset of either side,
+       needs a wrap from the MAC every 10 ms,               which is listed with the known issues.
+       reports a coverage miss (found by reading
+       the RTL). With the write side held in
+       reset for two pass times, no scrub read
+       was made and a planted single error was
+       not found.
+DR-38  The read valid flags (memory_data,         high      The three flags form one triplicated       tests/unit/common_fifo, valid flag upsets: one
+       stage_data, output_full) are single                  register with voted feedback, like the     copy of each flag set just after the scrub read
+       flip-flops. On an idle receive FIFO the              pointers (Specification, Sections 2.9 and  a record of an aborted frame, and nothing
+       RAM output, pipeline and output registers            6.1).                                      offered (passes on commit 259d339; on commit
+       hold the last scrub word, which can be a                                                        e87fc97 each of the three flags offered that
+       record of a frame that failed its FCS and                                                       record).
+       was aborted. An upset that sets any one
+       of the flags offers that word as a
+       record. Its parity is good, because the
+       receiver forms it from the received
+       bytes, so a corrupted ACK can free
+       packets that the far end never received.
+DR-39  The MAC loaded the record fields toward    high      The fields load only with an accepted      tests/unit/eth_mac, ctrl_valid upset after a
+       the engine in every cycle in which it was            record, so the same upset repeats the      frame with a bad FCS: the last accepted record
+       ready, so on an idle port they followed              last accepted record, which is harmless    is repeated (passes on commit b8bae21 under
+       the FIFO output register and with it the             (Specification, Section 3.3). ctrl_valid   Icarus and Verilator; on the MAC of commit
+       scrub words. An upset that sets                      stays a single flip-flop.                  259d339 the rejected record was offered).
+       ctrl_valid then offers a record of a
+       rejected frame with good parity. After a
+       CONTROL frame with a bad FCS the engine
+       got its record for connection 77 with
+       value BAD1.
+DR-40  The engine serves control records ahead    medium    The MAC instantiates the FIFO with 256     tests/unit/eth_mac, burst of six 64-record
+       of new packets at about 55 cycles each,              records in the same two EBRs, which the    CONTROL frames with the engine not ready: at
+       with 80% of its cycles left by the scrub             engine clears in 196 us (Specification,    most 270 records held (passes with 256 on commit
+       slots. Six CONTROL frames of 64 records              Section 8.5). The margin of 11 us rests    b8bae21 under Icarus and Verilator; on commit
+       that arrive in 29 us while the engine is             on the 55-cycle average, and records that  5fa3dd5 384 were held).
+       busy all fit the 512-record FIFO, and the            free many entries take longer. The
+       engine then spends 384 x 55 / 72 MHz =               dispatch order of the engine, which
+       293 us on them without taking a new                  causes the wait, is not changed and stays
+       packet, against the 207 us that staging              listed with the known issues.
+       covers at full rate. Nine frames (43 us
+       on the wire, 1.3 M records/s over the 433
+       us that follow, below the 1.6 M records/s
+       of Specification, Section 8.6) fill it,
+       which is 390 us of such work, more than
+       staging and the link FIFOs cover
+       together, so front-end frames are
+       dropped. The top level was not simulated
+       with such a burst.
 =====  =========================================  ========  =========================================  ================================================

@@ -504,7 +504,7 @@ zero, which is a CLOSED connection.
 The record FIFO (``record_fifo_async``) carries one-word records from a
 writing clock to a reading clock. It holds the control records of the MAC
 receiver on their way from ``eth_rx[p]`` to ``core``, with a record width of
-45 bits and 512 records. Each record takes exactly one word of a block RAM,
+45 bits and 256 records. Each record takes exactly one word of a block RAM,
 coded as a (52,45) extended Hamming codeword, and there are no header words.
 The producer writes the records of a frame one at a time. They become visible
 to the read side only when the last record of the frame is written, and a
@@ -516,9 +516,13 @@ The following table gives the parameters and their values at the MAC.
 Parameter           MAC    Meaning
 ==================  =====  ==================================================
 ``WIDTH``           45     record width in bits
-``ADDR_WIDTH``      9      512 records
+``ADDR_WIDTH``      8      depth of 2^ADDR_WIDTH records
 ``SCRUB_INTERVAL``  64     read cycles between two scrub reads
 ==================  =====  ==================================================
+
+The depths and times below are given for 512 records, the size at which the
+unit is tested on its own. At the MAC every depth is halved, and a scrub pass
+takes 16,384 read cycles (182 us).
 
 The following table gives the ports. Every output comes from a register,
 and ``in_ready`` and ``out_valid`` are also gated by the reset of their side.
@@ -587,7 +591,10 @@ The commit point reaches the read side through a triplicated published
 pointer, which follows the frame start by one record per write cycle, so it
 too crosses in Gray code. Each copy of it is sampled by its own two-flop
 synchronizer, the three samples are voted on the read side, and the read
-side keeps the committed pointer in a triplicated register. When the
+side keeps the committed pointer in a triplicated register. The valid flags
+of the RAM output, pipeline and output registers are triplicated in the same
+way, because after a scrub read those registers can hold a record of an
+aborted frame, which one upset of a lone flag would offer. When the
 committed pointer is more than 512 records ahead of the read pointer, counted
 modulo 1,024, which a working FIFO never shows, ``pointer_error`` pulses, no
 record is read, and the read pointer is moved to the committed pointer,
@@ -623,12 +630,15 @@ each pass.
 
 A reset of either side resets both sides and empties the FIFO, committed and
 open records alike, and a record on the outputs is lost. Each side releases
-its reset through its own synchronizer once both reset inputs are low, and
-``in_ready`` and ``out_valid`` are low until then. No record is delivered twice
-across a reset, and no part of a frame cut by a reset is delivered, because
-its earlier records were never committed and the rest of it is dropped for
-want of ``in_first``. A write in the first cycle in which ``in_ready`` is
-high after a reset is taken.
+its reset through three synchronizers and their vote once both reset inputs
+are low, and ``in_ready`` and ``out_valid`` are low until then. An upset in
+one synchronizer is outvoted, so it never resets one side alone. The scrub has
+a reset of ``rd_rst`` alone and keeps its period, its error pulses and
+``scrub_wrap`` while the write side alone is held in reset. No record is
+delivered twice across a reset, and no part of a frame cut by a reset is
+delivered, because its earlier records were never committed and the rest of it
+is dropped for want of ``in_first``. A write in the first cycle in which
+``in_ready`` is high after a reset is taken.
 
 --------
 3  Units
@@ -680,7 +690,7 @@ so that it is centred in the data, an assumed PHY setting). It checks
 preamble, FCS, destination MAC (local, or broadcast for ARP), IPv4
 destination, UDP port, transport version and type CONTROL with a record count
 that matches the UDP length. The records of a good CONTROL frame go through
-the receive FIFO, a record FIFO of 512 records (Section 2.9, ``eth_rx[p]`` to
+the receive FIFO, a record FIFO of 256 records (Section 2.9, ``eth_rx[p]`` to
 ``core``), and leave it one per cycle with parity. The receiver offers the
 first record of a frame with ``in_first`` and commits the frame with its last
 record once the frame has passed every check above, and otherwise aborts
@@ -712,7 +722,10 @@ record is dropped and counted (MAC event 7) when it is malformed, when its
 word has a double error or when its parity is wrong, and the records after it
 are delivered. A parity error without a double error is also reported as an
 uncorrectable error. An accepted record leaves with the parity bit of its
-word as ``ctrl_parity``, which then equals the even parity of its fields.
+word as ``ctrl_parity``, which then equals the even parity of its fields. The
+record fields are loaded only with an accepted record, so an upset of
+``ctrl_valid`` can repeat that record but never offers a rejected one or a
+scrubbed word.
 
 One reply can wait at a time. The receiver holds the sender addresses of the
 request until its reply has been sent, and the transmitter reads them there,
@@ -1484,6 +1497,7 @@ eth_tx           The four transmitters stop, a frame on the wire is cut and
                  are emptied. Lost packets are recovered by timeout.
 eth_rx[p]        The receiver of port p and its receive FIFO are emptied.
                  Control records in flight are lost, which is harmless.
+                 The scrub of the receive FIFO continues.
 fe               The eight link receivers lose alignment and the link FIFOs
                  are emptied. A frame being received is lost, and a packet
                  whose frame is cut in the builder is dropped (Section 3.2).
@@ -1569,9 +1583,9 @@ Triplicated are the control of the admission engine and the tracker
 (micro-sequencer, register file, queues, pointers, sweep, timers), the
 connection record and tracker entries while an event works on them, the
 configuration registers, the pointer registers of every frame FIFO and of
-the record FIFO, the
-watchdog, and every flip-flop whose upset would reach all three copies at
-once: the core reset synchronizers, the command and configuration
+the record FIFO, the read valid flags and reset synchronizers of the record
+FIFO, the watchdog, and every flip-flop whose upset would reach all three
+copies at once: the core reset synchronizers, the command and configuration
 synchronizers and the clock-loss flags. Events that enter from units that are
 not triplicated carry parity from the point where their CRC or ECC was last
 checked, and an event with bad parity is dropped and counted. The
@@ -1673,7 +1687,8 @@ read-only from the read side in the first read cycle after each 64-cycle tick
 in which the RAM output register is free, the output is stalled or a header
 leaves the pipeline register (Section 2.2), and are never written back. The
 record FIFO of the MAC takes the RAM read of the cycle in which its scrub
-read falls due (Section 2.9), so its pass takes 364 us under any traffic.
+read falls due (Section 2.9), so its pass takes 182 us under any traffic and
+through a reset of ``eth_rx[p]`` alone.
 SDRAM is not scrubbed. The following table gives the pass time of each RAM.
 
 ======================  ==========  ===============================  =========
@@ -1688,7 +1703,7 @@ control stores          3 x 512     not scrubbed (Section 4.11)
 staging, descriptors    2,112       one word per 64 cycles           1.50 ms
 link FIFO               512         one word per 64 core cycles      364 us
 MAC transmit FIFO       512         one word per 64 eth_tx cycles    262 us
-MAC receive FIFO        512         one word per 64 core cycles      364 us
+MAC receive FIFO        256         one word per 64 core cycles      182 us
 SDRAM write buffer      512         one word per 64 sdram cycles     328 us
 SDRAM read buffer       512         one word per 64 core cycles      364 us
 ======================  ==========  ===============================  =========
@@ -1869,7 +1884,7 @@ staging                 16 x 1,024 bytes per port   207 us of the port with 1,02
 tracker                 4,096 slots per port        52.9 ms with 1,024-byte packets, 18.6 ms with 360
 SDRAM                   2 x 16 MB                   one 2 KB slot for every tracker slot
 MAC transmit FIFO       512 words                   3 packets, so a whole packet is held before send
-MAC receive FIFO        512 records                 8 CONTROL packets of 64 records
+MAC receive FIFO        256 records                 4 CONTROL packets of 64 records
 SDRAM buffers           512 words each              3 bursts of 1,024-byte packets
 ======================  ==========================  ===============================================
 
@@ -1878,13 +1893,19 @@ A frame of L payload bytes takes ceil(L / 8) + 1 words of a link FIFO and L +
 / (ceil(L / 8) + 1) x (L + 9) / 40 MB/s. The cover is least for 1-byte frames,
 256 x 10 / 40 MB/s = 64 us, and is 102 us for 1,024-byte frames and 104 us for
 64-byte frames. The other FIFOs of the table hold the stated number of frames
-with their header words. The MAC receive FIFO holds its records without
-header words. A 52-bit word takes two EBRs in the 512 x 36 mode, as a 72-bit
-word does, so the depth is kept at 512 records, twice the 256 records of the
-frame FIFO that it replaced, at no cost in block RAM. A credit stall of 1 ms leaves 77 packets of 1,024
+with their header words. A credit stall of 1 ms leaves 77 packets of 1,024
 bytes (220 of 360 bytes) outstanding per port, far inside the tracker. The
 wire's spare 30 MB/s per port then drains that backlog in 2.9 ms at full
 input.
+
+The MAC receive FIFO holds its records without header words in two EBRs, and
+its depth is set by the engine, not by the RAM. Control records rank above new
+packets and take about 55 cycles each, and the scrub slots leave 80% of the
+cycles, so N queued records hold new packets back for N x 55 / 72 MHz. Staging
+covers 207 us, which allows 270 records, and the depth is therefore 256
+records (196 us). With 512 records a burst of nine CONTROL packets, whose
+average rate stays below the 1.6 M records/s of Section 8.6, would hold new
+packets back for 390 us, more than staging and the link FIFOs cover together.
 
 The engine does not take new packets while it releases a backlog, because
 new packets rank below control records (Section 3.4), and a release waits
