@@ -317,7 +317,7 @@ DR-35  An eth_tx reset of a few cycles falls      medium    The write side takes
 DR-36  Each side of the record FIFO leaves reset  medium    Each side votes three synchronizers, and   tests/unit/common_fifo, reset synchronizer
        through one two-flop synchronizer, which             the vote drives its resets, so an upset    upsets on an idle FIFO at 700 and 300 records:
        resets all three copies of its pointers.             in one of them is outvoted                 nothing offered again and later frames delivered
-       On an idle receive FIFO with 700 records             (Specification, Section 2.9). The frame    (passes on commit 259d339; on commit e87fc97 324
+       On an idle receive FIFO with 700 records             (Specification, Section 2.9). The frame    (passes on commit d36cc6f; on commit e87fc97 324
        written and read, an upset in the last               FIFO keeps one synchronizer per side,      and 300 records came out again).
        stage on the write side resets that side             which is listed with the known issues.
        alone. The published pointer falls to 0,
@@ -328,7 +328,7 @@ DR-36  Each side of the record FIFO leaves reset  medium    Each side votes thre
        repeats all 300.
 DR-37  A lost RXC holds eth_rx[p] in reset,       medium    The scrub timer, address, word flags and   tests/unit/common_fifo, scrub through a write
        which resets both sides of the receive               pulses have a reset of the read domain     reset of 67,636 read cycles: two wraps and the
-       FIFO, and the scrub stops with the read              alone, so the scrub keeps its period       planted error found (passes on commit 259d339;
+       FIFO, and the scrub stops with the read              alone, so the scrub keeps its period       planted error found (passes on commit d36cc6f;
        side. A PHY that takes seconds to link               through a reset of the write side and      on commit e87fc97 no wrap and no error).
        again leaves the RAM unscrubbed for that             reports what it finds (Specification,
        long against the 10 ms of the                        Section 2.9). The frame FIFOs still stop
@@ -342,7 +342,7 @@ DR-37  A lost RXC holds eth_rx[p] in reset,       medium    The scrub timer, add
 DR-38  The read valid flags (memory_data,         high      The three flags form one triplicated       tests/unit/common_fifo, valid flag upsets: one
        stage_data, output_full) are single                  register with voted feedback, like the     copy of each flag set just after the scrub read
        flip-flops. On an idle receive FIFO the              pointers (Specification, Sections 2.9 and  a record of an aborted frame, and nothing
-       RAM output, pipeline and output registers            6.1).                                      offered (passes on commit 259d339; on commit
+       RAM output, pipeline and output registers            6.1).                                      offered (passes on commit d36cc6f; on commit
        hold the last scrub word, which can be a                                                        e87fc97 each of the three flags offered that
        record of a frame that failed its FCS and                                                       record).
        was aborted. An upset that sets any one
@@ -353,9 +353,9 @@ DR-38  The read valid flags (memory_data,         high      The three flags form
        packets that the far end never received.
 DR-39  The MAC loaded the record fields toward    high      The fields load only with an accepted      tests/unit/eth_mac, ctrl_valid upset after a
        the engine in every cycle in which it was            record, so the same upset repeats the      frame with a bad FCS: the last accepted record
-       ready, so on an idle port they followed              last accepted record, which is harmless    is repeated (passes on commit b8bae21 under
+       ready, so on an idle port they followed              last accepted record, which is harmless    is repeated (passes on commit fc55f1a under
        the FIFO output register and with it the             (Specification, Section 3.3). ctrl_valid   Icarus and Verilator; on the MAC of commit
-       scrub words. An upset that sets                      stays a single flip-flop.                  259d339 the rejected record was offered).
+       scrub words. An upset that sets                      stays a single flip-flop.                  d36cc6f the rejected record was offered).
        ctrl_valid then offers a record of a
        rejected frame with good parity. After a
        CONTROL frame with a bad FCS the engine
@@ -364,8 +364,8 @@ DR-39  The MAC loaded the record fields toward    high      The fields load only
 DR-40  The engine serves control records ahead    medium    The MAC instantiates the FIFO with 256     tests/unit/eth_mac, burst of six 64-record
        of new packets at about 55 cycles each,              records in the same two EBRs, which the    CONTROL frames with the engine not ready: at
        with 80% of its cycles left by the scrub             engine clears in 196 us (Specification,    most 270 records held (passes with 256 on commit
-       slots. Six CONTROL frames of 64 records              Section 8.5). The margin of 11 us rests    b8bae21 under Icarus and Verilator; on commit
-       that arrive in 29 us while the engine is             on the 55-cycle average, and records that  5fa3dd5 384 were held).
+       slots. Six CONTROL frames of 64 records              Section 8.5). The margin of 11 us rests    fc55f1a under Icarus and Verilator; on commit
+       that arrive in 29 us while the engine is             on the 55-cycle average, and records that  3c429cb 384 were held).
        busy all fit the 512-record FIFO, and the            free many entries take longer. The
        engine then spends 384 x 55 / 72 MHz =               dispatch order of the engine, which
        293 us on them without taking a new                  causes the wait, is not changed and stays
