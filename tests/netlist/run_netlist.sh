@@ -176,14 +176,14 @@ case $simulator in
     verilator)
         verilator --binary --timing -O2 -j 15 -MAKEFLAGS "OPT_FAST=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
             -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-DEFPARAM -Wno-SPECIFYIGN --timescale 1ns/1ps \
-            -I"$root/rtl/include" +define+NO_INCLUDES --top-module tb_readout_top -GSDRAM_PAGES=1024 \
+            -I"$root/rtl/include" +define+NO_INCLUDES +define+NETLIST_DUT --top-module tb_readout_top -GSDRAM_PAGES=1024 \
             -Mdir "$work/obj" -o sim $models netlist.v readout_top.v > build.log 2>&1 \
             || { tail -30 build.log; fail "verilator build"; finish; }
         command=("$work/obj/sim")
         limit=${NETLIST_LIMIT:-5400}
         ;;
     icarus)
-        iverilog -g2005 -I"$root/rtl/include" -DNO_INCLUDES -s tb_readout_top -P tb_readout_top.SDRAM_PAGES=1024 \
+        iverilog -g2005 -I"$root/rtl/include" -DNO_INCLUDES -DNETLIST_DUT -s tb_readout_top -P tb_readout_top.SDRAM_PAGES=1024 \
             -o sim.vvp $models netlist.v readout_top.v > build.log 2>&1 \
             || { tail -30 build.log; fail "icarus build"; finish; }
         command=(vvp -n sim.vvp)

@@ -36,7 +36,7 @@ case $case_name in
         stimulus="--seed 1 --frames 24 --connections 4 --max-payload 256 --error-rate 0.05"
         plusargs="+data_loss=30 +control_loss=60 +mute_at_us=15 +mute_us=20
                   +stop_port=3 +stop_at_us=25 +stop_us=30 +starve_port=1 +starve_at_us=5 +starve_us=40
-                  +timeout_us=1500"
+                  +tx_reset_port=0 +tx_reset_at_us=5 +tx_reset_gap_us=50 +timeout_us=1500"
         starve=1; pages=1024; limit=420 ;;
     dr01)
         stimulus="--seed 2 --frames 100 --connections 4 --max-payload 1024"
@@ -152,7 +152,7 @@ echo "build done after $(( $(date +%s) - started )) s"
 # ============================================================================
 timeout $limit "${command[@]}" $plusargs > sim.log 2>&1
 status=$?
-grep -E "PEER|RATE|SIM|FAIL|TIMEOUT|stopped|running again|withheld|silent|opened" sim.log
+grep -E "PEER|RATE|SIM|FAIL|TIMEOUT|stopped|running again|withheld|silent|opened|eth_tx" sim.log
 [ $status -eq 124 ] && fail "simulation wall-clock limit of $limit s"
 [ $status -ne 0 ] && [ $status -ne 124 ] && fail "simulation exit status $status"
 

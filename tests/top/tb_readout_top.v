@@ -922,6 +922,262 @@ module tb_readout_top #(
             mute_all;
     end
 
+    // ------------------------------------------------------------------------
+    // eth_tx reset in mid-traffic
+    // ------------------------------------------------------------------------
+    // The netlist wrapper does not carry the MAC probes, so the netlist run
+    // leaves this scenario out.
+`ifndef NETLIST_DUT
+    integer   tx_reset_port;
+    integer   tx_reset_at_us;
+    integer   tx_reset_words;
+    integer   tx_reset_cycles;
+    integer   tx_reset_gap_us;
+    integer   tx_reset_step;
+    reg       tx_reset_busy;
+    reg       tx_reset_held;
+    reg       tx_after_seen [1:2];
+    reg [2:0] tx_after      [1:2];
+    integer   tx_offered    [0:3];
+    integer   tx_starts     [0:3];
+    integer   tx_cut        [0:3];
+    integer   tx_lost       [0:3];
+    integer   tx_ready_in_reset [0:3];
+    integer   tx_index;
+
+    initial begin
+        tx_reset_port    = -1;
+        tx_reset_at_us   = 0;
+        tx_reset_words   = 8;
+        tx_reset_cycles  = 4;
+        tx_reset_gap_us  = 50;
+        tx_reset_step    = 0;
+        tx_reset_busy    = 1'b0;
+        tx_reset_held    = 1'b0;
+        tx_after_seen[1] = 1'b0;
+        tx_after_seen[2] = 1'b0;
+        tx_after[1]      = 3'b000;
+        tx_after[2]      = 3'b000;
+        for (tx_index = 0; tx_index < 4; tx_index = tx_index + 1) begin
+            tx_offered[tx_index]        = 0;
+            tx_starts[tx_index]         = 0;
+            tx_cut[tx_index]            = 0;
+            tx_lost[tx_index]           = 0;
+            tx_ready_in_reset[tx_index] = 0;
+        end
+        if ($value$plusargs("tx_reset_port=%d", tx_reset_port)) ;
+        if ($value$plusargs("tx_reset_at_us=%d", tx_reset_at_us)) ;
+        if ($value$plusargs("tx_reset_words=%d", tx_reset_words)) ;
+        if ($value$plusargs("tx_reset_cycles=%d", tx_reset_cycles)) ;
+        if ($value$plusargs("tx_reset_gap_us=%d", tx_reset_gap_us)) ;
+    end
+
+    // datapath to MAC transfers and frames on the pins, per port
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : transmit
+            wire    valid      = dut.port[p].tx_valid;
+            wire    ready      = dut.port[p].tx_ready;
+            wire    first      = dut.port[p].tx_first;
+            wire    last       = dut.port[p].tx_last;
+            wire    fifo_reset = dut.port[p].mac.tx_fifo.wr_side_rst;
+            wire    sending    = dut.port[p].mac.transmitter.state != 3'd0 || dut.port[p].mac.payload_valid;
+            // The byte in the output register never reaches the pins once
+            // the reset clears it, so a frame is cut if that byte belongs to
+            // a frame that has already started on the pins.
+            wire    on_wire    = dut.port[p].mac.transmitter.tx_en && rgmii_tx_ctl[p];
+            integer words;
+            reg     whole;
+            reg     was_reset;
+
+            initial begin
+                words     = 0;
+                whole     = 1'b0;
+                was_reset = 1'b1;
+            end
+
+            always @(posedge dut.core_clk) begin
+                if (valid && ready) begin
+                    words <= last ? 0 : first ? 1 : words + 1;
+                    if (last && (first || whole))
+                        tx_offered[p] <= tx_offered[p] + 1;
+                end
+                if (fifo_reset)
+                    whole <= 1'b0;
+                else if (valid && ready)
+                    whole <= !last && (first || whole);
+
+                if (ready && dut.eth_tx_rst)
+                    tx_ready_in_reset[p] <= tx_ready_in_reset[p] + 1;
+
+                // transfer in the first cycle after a reset of the watched FIFO
+                if (p == tx_reset_port && tx_reset_step > 0 && was_reset && !fifo_reset) begin
+                    tx_after_seen[tx_reset_step] <= 1'b1;
+                    tx_after[tx_reset_step]      <= {valid, valid && ready, first};
+                end
+                was_reset <= fifo_reset;
+            end
+
+            always @(posedge rgmii_tx_ctl[p])
+                tx_starts[p] = tx_starts[p] + 1;
+        end
+    endgenerate
+
+    wire [3:0] tx_offering       = {transmit[3].valid, transmit[2].valid, transmit[1].valid, transmit[0].valid};
+    wire [3:0] tx_offering_first = {transmit[3].first, transmit[2].first, transmit[1].first, transmit[0].first};
+    wire [3:0] tx_offering_last  = {transmit[3].last, transmit[2].last, transmit[1].last, transmit[0].last};
+    wire [3:0] tx_sending        = {transmit[3].sending, transmit[2].sending, transmit[1].sending, transmit[0].sending};
+    wire [3:0] tx_on_wire        = {transmit[3].on_wire, transmit[2].on_wire, transmit[1].on_wire, transmit[0].on_wire};
+
+    function integer open_words;
+        input integer port;
+        case (port)
+            0: open_words = transmit[0].words;
+            1: open_words = transmit[1].words;
+            2: open_words = transmit[2].words;
+            default: open_words = transmit[3].words;
+        endcase
+    endfunction
+
+    function integer peer_bad_frames;
+        input integer port;
+        case (port)
+            0: peer_bad_frames = side[0].peer.bad_frames;
+            1: peer_bad_frames = side[1].peer.bad_frames;
+            2: peer_bad_frames = side[2].peer.bad_frames;
+            default: peer_bad_frames = side[3].peer.bad_frames;
+        endcase
+    endfunction
+
+    function integer peer_arp_replies;
+        input integer port;
+        case (port)
+            0: peer_arp_replies = side[0].peer.arp_replies_seen;
+            1: peer_arp_replies = side[1].peer.arp_replies_seen;
+            2: peer_arp_replies = side[2].peer.arp_replies_seen;
+            default: peer_arp_replies = side[3].peer.arp_replies_seen;
+        endcase
+    endfunction
+
+    // frames accepted by a MAC and not yet started on its pins
+    function integer tx_pending;
+        input integer port;
+        tx_pending = tx_offered[port] + peer_arp_replies(port) - tx_starts[port] - tx_lost[port];
+    endfunction
+
+    // The eth_tx domain has no soft reset and no clock monitor. Its reset is
+    // applied by forcing the input of its reset synchronizer, which the
+    // Ethernet PLL lock drives.
+    task eth_tx_reset_on;
+        input integer step;
+        integer index;
+        begin
+            tx_reset_step = step;
+            for (index = 0; index < 4; index = index + 1) begin
+                if (tx_on_wire[index])
+                    tx_cut[index] = tx_cut[index] + 1;
+                tx_lost[index] = tx_lost[index] + tx_pending(index);
+            end
+            force dut.eth_tx_reset.arst_in = 1'b1;
+        end
+    endtask
+
+    task reset_eth_tx;
+        real    deadline;
+        real    give_up;
+        real    held_from;
+        reg     found;
+        begin
+            #(tx_reset_at_us * 1000.0);
+
+            // A frame of the watched port is partly written into its FIFO,
+            // at a time when every port is sending if one comes soon.
+            deadline = $realtime + 100000.0;
+            give_up  = $realtime + 400000.0;
+            found    = 1'b0;
+            while (!found && $realtime < give_up) begin
+                @(posedge dut.eth_tx_clk);
+                #(2.0);
+                found = open_words(tx_reset_port) >= tx_reset_words && tx_offering[tx_reset_port] &&
+                        !tx_offering_last[tx_reset_port] && (tx_sending == 4'hF || $realtime > deadline);
+            end
+            if (!found)
+                $display("%0t eth_tx reset not applied, no frame partly written on port %0d", $time, tx_reset_port);
+            else begin
+                tx_reset_busy = tx_sending == 4'hF;
+                $display("%0t eth_tx reset for %0d cycles, %0d words of a frame written on port %0d, ports sending %b, frames cut %b",
+                         $time, tx_reset_cycles, open_words(tx_reset_port), tx_reset_port, tx_sending, tx_on_wire);
+                eth_tx_reset_on(1);
+                repeat (tx_reset_cycles)
+                    @(posedge dut.eth_tx_clk);
+                #(2.0);
+                release dut.eth_tx_reset.arst_in;
+
+                // Between two frames of the watched port, and held until the
+                // datapath offers it the first word of the next frame.
+                #(tx_reset_gap_us * 1000.0);
+                found = 1'b0;
+                while (!found) begin
+                    @(posedge dut.eth_tx_clk);
+                    #(2.0);
+                    found = open_words(tx_reset_port) == 0 && !tx_offering[tx_reset_port];
+                end
+                $display("%0t eth_tx reset between frames of port %0d, ports sending %b, frames cut %b",
+                         $time, tx_reset_port, tx_sending, tx_on_wire);
+                eth_tx_reset_on(2);
+                held_from = $realtime;
+                while (!(tx_offering[tx_reset_port] && tx_offering_first[tx_reset_port]) &&
+                       $realtime < held_from + 200000.0)
+                    @(posedge dut.core_clk);
+                tx_reset_held = tx_offering[tx_reset_port] && tx_offering_first[tx_reset_port];
+                @(posedge dut.eth_tx_clk);
+                #(2.0);
+                release dut.eth_tx_reset.arst_in;
+                $display("%0t eth_tx reset released after %0.1f us, next frame of port %0d waiting: %0d",
+                         $time, ($realtime - held_from) / 1000.0, tx_reset_port, tx_reset_held);
+            end
+        end
+    endtask
+
+    initial begin
+        wait (traffic_on === 1'b1);
+        if (tx_reset_port >= 0)
+            reset_eth_tx;
+    end
+
+    task eth_tx_reset_checks;
+        integer index;
+        reg     frames_kept;
+        reg     cut_bad;
+        reg     ready_low;
+        begin
+            frames_kept = 1'b1;
+            cut_bad     = 1'b1;
+            ready_low   = 1'b1;
+            for (index = 0; index < 4; index = index + 1) begin
+                $display("eth_tx reset port=%0d offered=%0d started=%0d lost_in_fifo=%0d cut_on_wire=%0d bad_frames=%0d ready_in_reset=%0d",
+                         index, tx_offered[index], tx_starts[index], tx_lost[index], tx_cut[index],
+                         peer_bad_frames(index), tx_ready_in_reset[index]);
+                // a frame still in the MAC at the end has not started
+                if (tx_pending(index) < 0 || (tx_pending(index) > 0 && !tx_sending[index]))
+                    frames_kept = 1'b0;
+                if (peer_bad_frames(index) != tx_cut[index])
+                    cut_bad = 1'b0;
+                if (tx_ready_in_reset[index] != 0)
+                    ready_low = 1'b0;
+            end
+            check(tx_reset_step == 2, "both eth_tx resets applied");
+            check(tx_reset_busy, "first eth_tx reset while every port was sending");
+            check(tx_after_seen[1] && tx_after[1] == 3'b110,
+                  "rest of the cut frame taken in the first cycle after the reset");
+            check(tx_reset_held && tx_after_seen[2] && tx_after[2] == 3'b111,
+                  "next frame taken in the first cycle after the reset");
+            check(ready_low, "no transmit FIFO ready while eth_tx is in reset");
+            check(frames_kept, "frames lost only from the transmit FIFOs at a reset");
+            check(cut_bad, "frames cut on the wire, and only those, fail the FCS");
+        end
+    endtask
+`endif
+
     // ========================================================================
     // Main sequence
     // ========================================================================
@@ -1064,6 +1320,10 @@ module tb_readout_top #(
                 check(stop_seen_lost, "stopped RXC declared lost");
                 check(stop_seen_down && stop_seen_up, "stopped port went down and came back");
             end
+`ifndef NETLIST_DUT
+            if (tx_reset_port >= 0)
+                eth_tx_reset_checks;
+`endif
             $display("SIM time_us=%0.1f traffic_us=%0.1f", $realtime / 1000.0, ($realtime - start_ns) / 1000.0);
             $display("%0d passed, %0d failed", passed, failed);
             $finish;
