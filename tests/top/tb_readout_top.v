@@ -943,6 +943,7 @@ module tb_readout_top #(
     integer   tx_cut        [0:3];
     integer   tx_lost       [0:3];
     integer   tx_ready_in_reset [0:3];
+    integer   tx_unexpected [0:3];
     integer   tx_index;
 
     initial begin
@@ -964,6 +965,7 @@ module tb_readout_top #(
             tx_cut[tx_index]            = 0;
             tx_lost[tx_index]           = 0;
             tx_ready_in_reset[tx_index] = 0;
+            tx_unexpected[tx_index]     = 0;
         end
         if ($value$plusargs("tx_reset_port=%d", tx_reset_port)) ;
         if ($value$plusargs("tx_reset_at_us=%d", tx_reset_at_us)) ;
@@ -1017,8 +1019,13 @@ module tb_readout_top #(
                 was_reset <= fifo_reset;
             end
 
+            // a frame that starts with none pending was never accepted whole
             always @(posedge rgmii_tx_ctl[p])
-                tx_starts[p] = tx_starts[p] + 1;
+                if (!dut.port[p].mac.transmitter.frame_arp) begin
+                    tx_starts[p] = tx_starts[p] + 1;
+                    if (tx_pending(p) < 0)
+                        tx_unexpected[p] = tx_unexpected[p] + 1;
+                end
         end
     endgenerate
 
@@ -1048,20 +1055,10 @@ module tb_readout_top #(
         endcase
     endfunction
 
-    function integer peer_arp_replies;
-        input integer port;
-        case (port)
-            0: peer_arp_replies = side[0].peer.arp_replies_seen;
-            1: peer_arp_replies = side[1].peer.arp_replies_seen;
-            2: peer_arp_replies = side[2].peer.arp_replies_seen;
-            default: peer_arp_replies = side[3].peer.arp_replies_seen;
-        endcase
-    endfunction
-
-    // frames accepted by a MAC and not yet started on its pins
+    // frames accepted by a MAC and not yet started on its pins, ARP replies aside
     function integer tx_pending;
         input integer port;
-        tx_pending = tx_offered[port] + peer_arp_replies(port) - tx_starts[port] - tx_lost[port];
+        tx_pending = tx_offered[port] + tx_unexpected[port] - tx_starts[port] - tx_lost[port];
     endfunction
 
     // The eth_tx domain has no soft reset and no clock monitor. Its reset is
@@ -1154,11 +1151,11 @@ module tb_readout_top #(
             cut_bad     = 1'b1;
             ready_low   = 1'b1;
             for (index = 0; index < 4; index = index + 1) begin
-                $display("eth_tx reset port=%0d offered=%0d started=%0d lost_in_fifo=%0d cut_on_wire=%0d bad_frames=%0d ready_in_reset=%0d",
-                         index, tx_offered[index], tx_starts[index], tx_lost[index], tx_cut[index],
-                         peer_bad_frames(index), tx_ready_in_reset[index]);
+                $display("eth_tx reset port=%0d offered=%0d started=%0d lost_in_fifo=%0d unexpected=%0d cut_on_wire=%0d bad_frames=%0d ready_in_reset=%0d",
+                         index, tx_offered[index], tx_starts[index], tx_lost[index], tx_unexpected[index],
+                         tx_cut[index], peer_bad_frames(index), tx_ready_in_reset[index]);
                 // a frame still in the MAC at the end has not started
-                if (tx_pending(index) < 0 || (tx_pending(index) > 0 && !tx_sending[index]))
+                if (tx_unexpected[index] != 0 || (tx_pending(index) > 0 && !tx_sending[index]))
                     frames_kept = 1'b0;
                 if (peer_bad_frames(index) != tx_cut[index])
                     cut_bad = 1'b0;
