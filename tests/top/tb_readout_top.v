@@ -1019,9 +1019,10 @@ module tb_readout_top #(
                 was_reset <= fifo_reset;
             end
 
-            // a frame that starts with none pending was never accepted whole
+            // A frame that starts with none pending was never accepted whole.
+            // The unknown level that the pins take before reset is no start.
             always @(posedge rgmii_tx_ctl[p])
-                if (!dut.port[p].mac.transmitter.frame_arp) begin
+                if (rgmii_tx_ctl[p] === 1'b1 && dut.port[p].mac.transmitter.frame_arp === 1'b0) begin
                     tx_starts[p] = tx_starts[p] + 1;
                     if (tx_pending(p) < 0)
                         tx_unexpected[p] = tx_unexpected[p] + 1;
