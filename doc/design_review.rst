@@ -301,15 +301,15 @@ DR-35  An eth_tx reset of a few cycles falls      medium    The write side takes
        after the datapath has written 50 of the             (in_first) with each word, and after a     reset under a held word: the source finishes its
        131 data words of a frame into the MAC               reset it drops words up to the next word   frame after a reset of either side, and no part
        transmit FIFO. The FIFO is emptied and               that carries it, so a frame cut by a       of it is read (pass; on commit 1e06592 the tail
-       reserves a new header word, and the                  reset of either side leaves no trace. A    came out as a frame). The top-level testbench
-       datapath, which is not reset, offers the             first word inside an open frame drops      case with an eth_tx reset in mid-traffic is not
-       other 81 words when ``in_ready`` rises.              that frame. Every writer gives the flag    yet written.
-       They are committed as a frame with the               (Specification, Section 2.2).
-       metadata registered at the last word, so
-       the MAC sends them with the IPv4 and UDP
-       lengths of the whole packet and payload
-       in place of the transport header. The
-       SDRAM write buffer keeps a packet tail in
+       reserves a new header word, and the                  reset of either side leaves no trace. A    came out as a frame). Top-level case ``short``
+       datapath, which is not reset, offers the             first word inside an open frame drops      of tests/top/run_top.sh, an eth_tx reset of four
+       other 81 words when ``in_ready`` rises.              that frame. Every writer gives the flag    cycles while 8 words of a frame of port 0 are
+       They are committed as a frame with the               (Specification, Section 2.2).              written and every port sends, and one held until
+       metadata registered at the last word, so                                                        port 0 offers its next frame, each followed by a
+       the MAC sends them with the IPv4 and UDP                                                        transfer in the first cycle after it (passes on
+       lengths of the whole packet and payload                                                         commit b69b13b). With the first-word drop
+       in place of the transport header. The                                                           removed the tail went out with the IPv4 length
+       SDRAM write buffer keeps a packet tail in                                                       of the whole packet, and the far end failed it.
        the same way after an sdram reset, and
        the read buffer, whose ``in_ready`` the
        sequencer does not use, after a core

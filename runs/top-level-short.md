@@ -116,6 +116,61 @@ With the two-cycle micro-steps of commit 2cf009d the engine takes about 2.2 time
 
 On commit 166d435, which registers the frame FIFO's decoded word and forms the datapath's last-word index from the registered length, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 316.1 of 317.2 MB/s delivered) passed again with no failure. On commit ca2b467, with the SDRAM request parity and read recovery, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 316.1 of 317.2 MB/s delivered) passed again with no failure. On commit 1376e88, with the smaller engine copy, port datapath and link receiver, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 79.0 to 79.1 MB/s delivered per port, 316.1 of 317.2 MB/s) passed again with no failure, in 230, 165, 270 and 925 s of simulation. On the RTL of commit db2bde7, with the stalling read pipeline of the frame FIFO, dr01 (43 passed), retransmit (35), stall (43) and rate (44, 79.0 to 79.1 MB/s delivered per port, 316.1 of 317.2 MB/s) passed again with no failure, in 289, 255, 344 and 972 s of wall time in the working tree of commit 13055c7. The full case was not run again on any of these RTLs.
 
-## 6. Not run
+## 6. eth_tx reset in mid-traffic
+
+The eth_tx domain has one reset source, the lock of the Ethernet PLL, and has neither a soft reset nor a clock monitor. The testbench therefore asserts its reset by forcing the input of the eth_tx reset synchronizer (`dut.eth_tx_reset.arst_in`). The short case applies two such resets (`+tx_reset_port=0 +tx_reset_at_us=5 +tx_reset_gap_us=50`). The first lasts four eth_tx cycles. It is asserted at the first eth_tx edge, at least 5 us into the traffic, at which the MAC of every port is sending a frame or holds one, and at least 8 words of a frame of port 0 are written into its MAC transmit FIFO while the datapath offers a word that is not the last. The second is asserted 50 us later between two frames of port 0 and is held until the datapath offers the first word of the next one. After each reset the testbench records the transfer in the first cycle in which the FIFO's write side is out of reset. The checks follow Specification, Section 5.3, and are listed in the following table.
+
+| Check | Condition |
+|-------|-----------|
+| rest of the cut frame taken in the first cycle after the reset | after the first reset, the next word of the cut frame is offered and accepted in that cycle |
+| next frame taken in the first cycle after the reset | after the second reset, the first word of a frame is offered and accepted in that cycle |
+| no transmit FIFO ready while eth_tx is in reset | `tx_ready` of every port is low at every core edge while `eth_tx_rst` is asserted |
+| frames lost only from the transmit FIFOs at a reset | a frame accepted whole by a MAC either starts on the pins or was still in the MAC at a reset, and no frame starts while none is pending (ARP replies aside) |
+| frames cut on the wire, and only those, fail the FCS | each far end counts as many bad frames as the resets cut on its port |
+
+The far-end peers check the FCS, the Ethernet, IPv4 and UDP headers, the transport header and the frame length of every frame, and the delivery check requires every payload once and in order. The case ran under Verilator on commit b69b13b:
+
+```
+869173000 eth_tx reset for 4 cycles, 8 words of a frame written on port 0, ports sending 1111, frames cut 1110
+919207000 eth_tx reset between frames of port 0, ports sending 0111, frames cut 0111
+919287000 eth_tx reset released after 0.1 us, next frame of port 0 waiting: 1
+check_delivery: 16 connections, 186 frames in 153 packets, 22870 bytes, all delivered once and in order
+testbench: 46 passed, 0 failed
+52 passed, 0 failed
+```
+
+The following table gives the frame counts of each port over the run. Frames started exclude the ARP reply of port 0, and frames lost are those accepted by the MAC and not yet started on the pins when a reset came.
+
+| Port | Accepted whole | Started | Lost in the MAC | Cut on the wire | Bad frames at the far end | Retransmissions |
+|------|----------------|---------|-----------------|-----------------|---------------------------|-----------------|
+| 0    | 43             | 41      | 2               | 1               | 1                         | 4               |
+| 1    | 49             | 48      | 1               | 2               | 2                         | 4               |
+| 2    | 45             | 44      | 1               | 2               | 2                         | 5               |
+| 3    | 47             | 47      | 0               | 1               | 1                         | 2               |
+
+No protocol or order error was seen, and every engine trace replays against the reference model. The same case with the behavioural engine model passes all 52 checks. Its first reset found every port with a frame on the wire, and its held reset lasted 0.6 us.
+
+The case was seen to fail on a planted fault. In a scratch copy of commit b69b13b, the write condition of `rtl/common/frame_fifo_async.v` was reduced to `in_valid && in_ready`, which removes the drop of words up to the next first word after a reset. The tail of the cut frame was then committed as a frame of its own, and the MAC sent it with the IPv4 length of the whole packet and payload bytes in place of the transport header:
+
+```
+870541000 far_end_peer 0: IPv4 total length (169)
+eth_tx reset port=0 offered=43 started=42 lost_in_fifo=2 unexpected=1 cut_on_wire=1 bad_frames=1 ready_in_reset=0
+1276823000 FAIL no transport protocol error at the far ends
+1276823000 FAIL frames lost only from the transmit FIFOs at a reset
+50 passed, 2 failed
+```
+
+Every payload was still delivered once and in order, because the far end dropped the frame with the wrong header and the packet was sent again, so the failure comes from the header check and the frame count. The following table compares the two runs.
+
+| RTL | Result | Port 0 at the far end |
+|-----|--------|-----------------------|
+| commit b69b13b | 52 passed, 0 failed | one bad frame, the one cut on the wire |
+| first-word drop removed | 50 passed, 2 failed | one bad frame, and the tail of the cut frame sent as a frame with a good FCS |
+
+Run one after the other, with one or two Icarus runs beside them, the short case took 107 s of wall time on commit e87fc97 (29 s build) and 117 s and 95 s on commits d654357 and b69b13b (30 s build). `make top`, which runs the short case with the RTL engine and with the engine model side by side, took 111 s on commit e87fc97 and 94 s and 117 s on commits d654357 and b69b13b. The resets thus add less than the spread between runs, and the case stays in the short case. It simulates 1,276.8 us against 1,458.8 us without the resets, because the last delivery of port 3 comes about 185 us earlier, which was not analysed further. Under Icarus the case gave the same log lines and frame counts, with 52 passed, in 850 s of wall time on commit d654357 and 672 s on commit b69b13b. An Icarus run of commit 5d67a0d showed every TX_CTL pin going from zero to unknown before the power-up reset of eth_tx, a posedge that the frame count of that commit took for a start. Commit d654357 ignored it only because `frame_arp` was unknown at the same time, and commit b69b13b counts only a rise to one.
+
+The netlist smoke case leaves the scenario out, because the netlist wrapper carries no MAC probes, and it was not run. Line coverage, the four-state release run and the long cases were not run again either, and the planted fault was run under Verilator only. The resets of the sdram, core and fe domains alone are not applied in mid-traffic by any top-level case.
+
+## 7. Not run
 
 The four-state run under Icarus (about 1.5 us of simulated time per second, so the short case would take 20 to 30 minutes), the run on the synthesized netlist and line coverage were not run. The replay does not check timeouts, because the trace has no SWEEP lines, and slot numbers are checked for ownership only (`--alloc any`).
