@@ -307,7 +307,7 @@ DR-35  An eth_tx reset of a few cycles falls      medium    The write side takes
        They are committed as a frame with the               (Specification, Section 2.2).              written and every port sends, and one held until
        metadata registered at the last word, so                                                        port 0 offers its next frame, each followed by a
        the MAC sends them with the IPv4 and UDP                                                        transfer in the first cycle after it (passes on
-       lengths of the whole packet and payload                                                         commit b69b13b). With the first-word drop
+       lengths of the whole packet and payload                                                         commit eef3361). With the first-word drop
        in place of the transport header. The                                                           removed the tail went out with the IPv4 length
        SDRAM write buffer keeps a packet tail in                                                       of the whole packet, and the far end failed it.
        the same way after an sdram reset, and

@@ -128,7 +128,7 @@ The eth_tx domain has one reset source, the lock of the Ethernet PLL, and has ne
 | frames lost only from the transmit FIFOs at a reset | a frame accepted whole by a MAC either starts on the pins or was still in the MAC at a reset, and no frame starts while none is pending (ARP replies aside) |
 | frames cut on the wire, and only those, fail the FCS | each far end counts as many bad frames as the resets cut on its port |
 
-The far-end peers check the FCS, the Ethernet, IPv4 and UDP headers, the transport header and the frame length of every frame, and the delivery check requires every payload once and in order. The case ran under Verilator on commit b69b13b:
+The far-end peers check the FCS, the Ethernet, IPv4 and UDP headers, the transport header and the frame length of every frame, and the delivery check requires every payload once and in order. The case ran under Verilator on commit eef3361:
 
 ```
 869173000 eth_tx reset for 4 cycles, 8 words of a frame written on port 0, ports sending 1111, frames cut 1110
@@ -150,7 +150,7 @@ The following table gives the frame counts of each port over the run. Frames sta
 
 No protocol or order error was seen, and every engine trace replays against the reference model. The same case with the behavioural engine model passes all 52 checks. Its first reset found every port with a frame on the wire, and its held reset lasted 0.6 us.
 
-The case was seen to fail on a planted fault. In a scratch copy of commit b69b13b, the write condition of `rtl/common/frame_fifo_async.v` was reduced to `in_valid && in_ready`, which removes the drop of words up to the next first word after a reset. The tail of the cut frame was then committed as a frame of its own, and the MAC sent it with the IPv4 length of the whole packet and payload bytes in place of the transport header:
+The case was seen to fail on a planted fault. In a scratch copy of commit eef3361, the write condition of `rtl/common/frame_fifo_async.v` was reduced to `in_valid && in_ready`, which removes the drop of words up to the next first word after a reset. The tail of the cut frame was then committed as a frame of its own, and the MAC sent it with the IPv4 length of the whole packet and payload bytes in place of the transport header:
 
 ```
 870541000 far_end_peer 0: IPv4 total length (169)
@@ -164,10 +164,10 @@ Every payload was still delivered once and in order, because the far end dropped
 
 | RTL | Result | Port 0 at the far end |
 |-----|--------|-----------------------|
-| commit b69b13b | 52 passed, 0 failed | one bad frame, the one cut on the wire |
+| commit eef3361 | 52 passed, 0 failed | one bad frame, the one cut on the wire |
 | first-word drop removed | 50 passed, 2 failed | one bad frame, and the tail of the cut frame sent as a frame with a good FCS |
 
-Run one after the other, with one or two Icarus runs beside them, the short case took 107 s of wall time on commit e87fc97 (29 s build) and 117 s and 95 s on commits d654357 and b69b13b (30 s build). `make top`, which runs the short case with the RTL engine and with the engine model side by side, took 111 s on commit e87fc97 and 94 s and 117 s on commits d654357 and b69b13b. The resets thus add less than the spread between runs, and the case stays in the short case. It simulates 1,276.8 us against 1,458.8 us without the resets, because the last delivery of port 3 comes about 185 us earlier, which was not analysed further. Under Icarus the case gave the same log lines and frame counts, with 52 passed, in 850 s of wall time on commit d654357 and 672 s on commit b69b13b. An Icarus run of commit 5d67a0d showed every TX_CTL pin going from zero to unknown before the power-up reset of eth_tx, a posedge that the frame count of that commit took for a start. Commit d654357 ignored it only because `frame_arp` was unknown at the same time, and commit b69b13b counts only a rise to one.
+Run one after the other, with one or two Icarus runs beside them, the short case took 107 s of wall time on commit e87fc97 (29 s build) and 117 s and 95 s on commits eab4afc and eef3361 (30 s build). `make top`, which runs the short case with the RTL engine and with the engine model side by side, took 111 s on commit e87fc97 and 94 s and 117 s on commits eab4afc and eef3361. The resets thus add less than the spread between runs, and the case stays in the short case. It simulates 1,276.8 us against 1,458.8 us without the resets, because the last delivery of port 3 comes about 185 us earlier, which was not analysed further. Under Icarus the case gave the same log lines and frame counts, with 52 passed, in 850 s of wall time on commit eab4afc and 672 s on commit eef3361. An Icarus run of commit 92aad65 showed every TX_CTL pin going from zero to unknown before the power-up reset of eth_tx, a posedge that the frame count of that commit took for a start. Commit eab4afc ignored it only because `frame_arp` was unknown at the same time, and commit eef3361 counts only a rise to one.
 
 The netlist smoke case leaves the scenario out, because the netlist wrapper carries no MAC probes, and it was not run. Line coverage, the four-state release run and the long cases were not run again either, and the planted fault was run under Verilator only. The resets of the sdram, core and fe domains alone are not applied in mid-traffic by any top-level case.
 
