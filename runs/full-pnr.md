@@ -370,7 +370,7 @@ Commit daa376b moves the copies of a port to one column apart (Specification, Se
 | 82 | 741,904 | 120,903, 74,729, 52,178, 41,204, 35,706, 33,859, 33,385, 33,732, ... 46,146 at iteration 12 | 33,385 |
 | 83 | 731,659 | 120,090, 74,490, 51,069, 39,228, 34,156, 31,458, 30,800, 31,075, 32,672, ... 41,377 at iteration 12 | 30,800 |
 
-The lowest overuse is 30,800 to 34,150 wires against 35,196 to 37,081 in Section 10, and every seed turns after its seventh iteration. By net, in router2's report of seed 83 at its seventh iteration, the engine copies' own nets carry 35.6% of the overuse, the engines' shared logic 18.7%, the MACs 10.8%, the configuration block 9.2% and the link receivers 6.6%. After placement nextpnr estimated core_clk at 27.4 to 28.9 MHz, eth_tx_clk 105.6 to 114.6, sdram_clk 79.6 to 90.9, fe_clk 80.4 to 107.1, the RGMII receive clocks 70.5 to 129.1 and reg_clk 134.4 to 153.6 MHz (met), over the four seeds.
+The lowest overuse is 30,800 to 34,150 wires against 35,196 to 37,081 in Section 10, and every seed turns after its seventh iteration. Two other region shapes one column apart were tried on the same netlist, each on one seed in an uncommitted copy of the flow: regions of 8 columns and rows 2 to 46 and 48 to 92 (seed 84, wire length 763,922) reached 33,085, and regions of 10 columns and rows 6 to 42 and 52 to 88 (seed 85, 707,605) reached 33,875, both within the spread of the four seeds, so the regions stay 9 columns wide. By net, in router2's report of seed 83 at its seventh iteration, the engine copies' own nets carry 35.6% of the overuse, the engines' shared logic 18.7%, the MACs 10.8%, the configuration block 9.2% and the link receivers 6.6%. After placement nextpnr estimated core_clk at 27.4 to 28.9 MHz, eth_tx_clk 105.6 to 114.6, sdram_clk 79.6 to 90.9, fe_clk 80.4 to 107.1, the RGMII receive clocks 70.5 to 129.1 and reg_clk 134.4 to 153.6 MHz (met), over the four seeds.
 
 The configuration copies were also tried once more in the engine regions (seeds 78 and 79), this time as lone flip-flops only in slices whose two LUTs belong to the engine copy, so that no half-filled slice is left to the placer. The pre-place script bound all 4,549 cells, but the placer moved 917 flip-flops of configuration copy c out of their places, whose BEL attributes it did not keep (seed 78). Each shared next-state LUT drives the same bit of all three copies, and a likely cause, not verified, is that the packer pairs that LUT with the flip-flop of copy c and the placer then moves the pair as one, and with the configuration cells also constrained to the regions its strict legalisation ran for 32 minutes without finishing and was stopped (seed 79). The configuration copies stay unconstrained.
 
