@@ -75,8 +75,8 @@ commit it comes from.
 | All twelve clocks on global networks, checked in every run; in the routing run of the placed netlist the clock-only buffers are served last (`flow/route_settings.py`) | `flow/check_globals.py`, runs/full-pnr.md, Sections 5 and 7 |
 | Full design placed legally with every engine-copy cell inside its region of 9 by 41 tiles, one column apart, and the engine block RAMs under their port's columns, in about 20 minutes per seed (seeds 80 to 83 of the netlist of 6699ac3, 80.9%, flow of daa376b; four columns apart on seeds 64 to 67 of the netlist of 361458c, 81.9%; seeds 60 and 61 of db2bde7, 87.5%; seeds 20 and 21 of 9c090f1; earlier regions on seeds 4 to 6 and 8 to 13 of b5a679d) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Sections 7 and 8 |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, eth_tx resets in mid-traffic, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model; 52 passed, 0 failed with the eth_tx resets on commit eef3361 (Section 6) |
-| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7; 43, 35 and 43 passed on commit e624e97 (RTL of 361458c) |
-| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7, and 79.0 to 79.1 MB/s per port (44 passed) on commit e624e97, `tests/top/check_rates.py` |
+| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7; 43, 35 and 43 passed on commit e624e97 (RTL of 361458c), and again on commit e87fc97 (RTL of 6699ac3) and on commit 37fa8ff (RTL of fc55f1a) |
+| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7, and 79.0 to 79.1 MB/s per port (44 passed) on commit e624e97, e87fc97 and 37fa8ff, `tests/top/check_rates.py` |
 | Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7); `make fourstate` also passed 13 of 13 on commits 361458c and 37fa8ff |
 | Line coverage of the RTL by the top-level short case: 93.5% (3,082 of 3,297 lines) | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7), `make coverage` |
 | Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlists of 48085d6 and db2bde7, `make netlist-smoke`; also 34 passed on the netlist of 361458c after the wrapper followed the engine's new voters, and on the netlist of 6699ac3 |
