@@ -128,6 +128,6 @@ commit it comes from.
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which is empty at present. The last completed run of
 `bash .ci/run` on a clean clone with an empty home folder, of commit
-e624e97, passed 8 of 8 stages in 12.0 minutes (lint 7 s, pytest 63 s, unit
-187 s, top 104 s, upset 69 s, synthesis 430 s beside them, pack 9 s,
-planted faults 280 s).
+d5384e2, passed 8 of 8 stages in 12.4 minutes (lint 7 s, pytest 36 s, unit
+178 s, top 86 s, upset 72 s, synthesis 379 s beside them, pack 9 s,
+planted faults 352 s).
