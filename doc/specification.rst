@@ -64,46 +64,46 @@ distributed RAMs per port, so it needs 9 rather than 8. The LUT total of the est
 =====================
 
 The full design was synthesized with ``make synth`` and packed with ``make
-pack`` on commit db2bde7 (Full-Design Synthesis and Pack, Section 1). The
-following table gives the figures of the pack.
+pack`` on the RTL of commit fc55f1a (Full-Design Synthesis and Pack, Section
+1). The following table gives the figures of the pack.
 
 ============  =======  =======  =====
 Resource         Used   Device    Use
 ============  =======  =======  =====
-TRELLIS_COMB   73,190   83,640  87.5%
-TRELLIS_FF     43,708   83,640    52%
-DP16KD            196      208    94%
+TRELLIS_COMB   67,538   83,640  80.7%
+TRELLIS_FF     40,633   83,640    49%
+DP16KD            200      208    96%
 TRELLIS_IO        202      365    55%
 EHXPLLL             3        4    75%
 ============  =======  =======  =====
 
-Each engine copy takes 2,757 cells and two control-store block RAMs, a
-port's engine and tracker about 7,100 LUT sites and 30 EBRs. The engines of the earlier designs took 149% (wide sequencer) and
-169% (pipeline) of the device together with the rest. Adders and comparators
-of up to 14 bits are built from LUTs, because on carry chains nextpnr added
-about 3,300 feed-in and feed-out cells for them (98.7% of the LUT sites before
-this). Of the 73,190 LUT sites, 4,620 hold the 770 distributed RAMs (six
-sites each). The 196 EBRs exceed the 192 of Section 1.1
-by the two event counter RAMs of the register block and the scrubber (2 EBRs
-each), for which the estimate gives none.
+Each engine copy takes 2,576 cells and two control-store block RAMs, a
+port's engine and tracker about 6,800 LUT sites and 30 EBRs. The engines of
+the earlier designs took 149% (wide sequencer) and 169% (pipeline) of the
+device together with the rest. Adders and comparators of up to 14 bits are
+built from LUTs, because on carry chains nextpnr added about 3,300 feed-in
+and feed-out cells for them. The design holds 336 distributed RAMs. The 200
+EBRs exceed the 192 of Section 1.1 by the two event counter RAMs of the
+register block and the scrubber (2 EBRs each), for which the estimate gives
+none, and by the descriptor RAM of each port datapath.
 
 Most units exceed the estimate of the requirement. The following table gives
-each unit synthesized with its hierarchy kept (``make area`` on commit
-2cf009d), in LUT sites (LUT4, two per CCU2C and six per DPR16X4), beside its
-estimate.
+each unit synthesized with its hierarchy kept (``make area`` on the RTL of
+commit fc55f1a), in LUT sites (LUT4, two per CCU2C and six per DPR16X4),
+beside its estimate.
 
 ========================================  =====  ========  =========
 Unit                                      Count  Estimate  LUT sites
 ========================================  =====  ========  =========
-admission engine and tracker              4      6,300         7,436
-front-end link receiver                   8      700           1,540
-Ethernet MAC with IP/UDP framing          4      3,000         2,902
-port datapath (staging and scheduler)     4      600           2,044
-packet builder                            4      (none)          639
-SDRAM controller with ECC                 2      1,900         2,696
-register block (configuration, counters)  1      (none)        5,613
-RAM scrubber and upset counters           1      1,200           925
-register bus, watchdog, clock monitors    5      1,000         1,244
+admission engine and tracker              4      6,300         6,777
+front-end link receiver                   8      700           1,180
+Ethernet MAC with IP/UDP framing          4      3,000         2,395
+port datapath (staging and scheduler)     4      600           1,648
+packet builder                            4      (none)          522
+SDRAM controller with ECC                 2      1,900         2,623
+register block (configuration, counters)  1      (none)        5,248
+RAM scrubber and upset counters           1      1,200           933
+register bus, watchdog, clock monitors    5      1,000         1,243
 ========================================  =====  ========  =========
 
 The engine's estimate is the sum of the requirement's 4,500 for the
@@ -1991,14 +1991,14 @@ lower band, and the 62 columns between the left and right groups are left to
 the datapaths and MACs. The following table gives the regions
 (``flow/tmr_regions.py``).
 
-====  =========  =========  =========  =========
-Port  copy_a     copy_b     copy_c     Rows
-====  =========  =========  =========  =========
-0     3 to 11    13 to 21   23 to 31   4 to 44
-1     94 to 102  104 to 112 114 to 122 4 to 44
-2     3 to 11    13 to 21   23 to 31   50 to 90
-3     94 to 102  104 to 112 114 to 122 50 to 90
-====  =========  =========  =========  =========
+====  ==========  ==========  ==========  ========
+Port  copy_a      copy_b      copy_c      Rows
+====  ==========  ==========  ==========  ========
+0     3 to 11     13 to 21    23 to 31    4 to 44
+1     94 to 102   104 to 112  114 to 122  4 to 44
+2     3 to 11     13 to 21    23 to 31    50 to 90
+3     94 to 102   104 to 112  114 to 122  50 to 90
+====  ==========  ==========  ==========  ========
 
 One copy of one port's engine with its tracker control takes about 2,200 LUT
 sites and is packed into about 295 of the 304 logic tiles that the placer may

@@ -121,7 +121,7 @@ commit it comes from.
 | Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its header's metadata width limit of 25 bits is not checked at elaboration. While the read side searches past a bad header, a data word passes as a header about once in 2^26 words. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine. The specification bench measures the probe interval only at 64 units with the scrub tick held high. It catches an interval compare one unit long or short and a register of 0 taken as 32 units or more, but cannot tell 0 from a count below about 24 units, and it relies on the reading that a connection's first scrub slot in an interval sends its PROBE, which Specification, Section 4.9 does not state. The bench's PROBE gap record is not reset when a connection is reopened. The port datapath loads header word 1 from the descriptor decoder one or more cycles after the fetch, which is timed as a single cycle and is correct only because the descriptor address holds; no assertion checks it |
 | Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset. The port datapath bench runs seeds 0 and 15 in the unit stage, and seeds 0 to 64 passed on the RTL of commit 5f5af5e (runs/planted-faults.md, Section 5). Its check of the packet after a reset in mid-traffic is seen to fail only on a planted fault that fails most of the bench, and its early-retransmission phase holds the SDRAM copy, so a retransmission queued while the copy runs and read from SDRAM after it ends is checked only by the read-request check. The datapath bench was not run under Verilator. The specification bench of the frame FIFO missed 2 of 44 faults planted by hand, one equivalent and one that lengthens a lag within the bound of Specification, Section 2.2, and its bound for in_ready after a reset is its own, because the specification gives none (runs/planted-faults.md, Section 6). The record FIFO's specification bench missed 5 of 27 planted faults: two that add one write cycle inside the bounds of Specification, Section 2.9, one equivalent, a wrap pulse one scrub read late and a Gray crossing that steps by more than one, which simulation cannot show. It also has its own bound for in_ready after a reset, and runs one seed per clock pairing (runs/planted-faults.md, Section 7). Under Verilator, which CI does not use for this unit, the record benches change the stimulus of the frame FIFO bench, and on commit bf4e26d its check of at most four read cycles between back-to-back frames failed once with five. The cause, the FIFO or a case outside the condition of Specification, Section 2.2, was not analysed |
 | Frame FIFO after a read reset alone | Fixed by DR-35: every writer drives `in_first`, and after a reset the FIFO drops words up to the next first word, so a cut frame leaves no trace (unit benches). The top-level short case resets eth_tx in mid-traffic with a frame partly written into a MAC transmit FIFO and fails when the drop is removed (`runs/top-level-short.md`, Section 6), but no top-level case resets the sdram, core or fe domain alone in mid-traffic, so the SDRAM write and read buffers named in the same finding see a reset in mid-traffic only in the SDRAM controller's unit bench. The netlist smoke case leaves the eth_tx resets out |
-| Third area pass | Listed with each unit in runs/area-reduction.md, Section 7. The engine's RAM write data and its datapath words share one voter, its response, release and probe words carry other data while their valid is low, and a popped free slot must be taken two steps after its read, which the microcode generator checks but the hardware does not. The port datapath offers the engine packet fields before they are corrected, changes its port timing (a header six cycles after its grant, `pkt_ready` low for three cycles after each answer), counts a correction twice when a scrub write-back is blocked, and leaves the 448 unused words of its descriptor block RAM unscrubbed. The MAC's record drop on the FIFO's `ecc_uncorrectable` pulse was replaced by the record FIFO's per-word error flag (Section 8.1). A receive clock that stops delays configuration changes to its transmitter until the receive side is reset. The register block's read pairs rely on `(* keep *)` and on how ABC maps them in yosys 0.69. Seven front-end registers have no reset and are set before use. Specification, Section 1.2 still gives the sizes of an earlier commit |
+| Third area pass | Listed with each unit in runs/area-reduction.md, Section 7. The engine's RAM write data and its datapath words share one voter, its response, release and probe words carry other data while their valid is low, and a popped free slot must be taken two steps after its read, which the microcode generator checks but the hardware does not. The port datapath offers the engine packet fields before they are corrected, changes its port timing (a header six cycles after its grant, `pkt_ready` low for three cycles after each answer), counts a correction twice when a scrub write-back is blocked, and leaves the 448 unused words of its descriptor block RAM unscrubbed. The MAC's record drop on the FIFO's `ecc_uncorrectable` pulse was replaced by the record FIFO's per-word error flag (Section 8.1). A receive clock that stops delays configuration changes to its transmitter until the receive side is reset. The register block's read pairs rely on `(* keep *)` and on how ABC maps them in yosys 0.69. Seven front-end registers have no reset and are set before use. |
 | Fourth area pass | The MAC's receive path moved to a record FIFO (runs/area-reduction.md, Section 8.1, 768 LUT sites fewer over the four MACs). Its read-side pipeline flags and output register are single flip-flops, as in the frame FIFO, so an upset there can drop a record or deliver a stale one that passes the parity check. Its sum check covers only the write pointers, so an upset in two copies of the published or committed pointer can expose records that are not committed or were already read, and when the read side's range check restarts it the released pointer jumps for one cycle, which the Gray crossing does not cover. A pointer disagreement drops the whole next frame, as in the frame FIFO. A record reaches the engine up to 10 core cycles earlier or 6 later than before, which was compared on random stimulus without upsets or ECC errors. Reading the RTL also showed that a one-word frame with both `in_first` and `in_last` inside an open frame is committed merged with that frame in `frame_fifo_async`, which only an upset of its producer can cause |
 | Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run. The SDRAM write buffer's scrub pass under stalls rests on the sequencer's alternation of reads and writes (about 1.5 ms per pass, an estimate), which no test checks |
 
