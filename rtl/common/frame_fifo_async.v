@@ -49,20 +49,41 @@ module frame_fifo_async #(
     localparam [15:0] MARKER = 16'h5AC3;
 
     // joint reset of both sides
-    wire wr_side_rst;
-    wire rd_side_rst;
+    wire [2:0] wr_reset_copies;
+    wire [2:0] rd_reset_copies;
+    wire       wr_side_rst;
+    wire       rd_side_rst;
 
-    reset_sync wr_reset (
-        .clk     (wr_clk),
-        .arst_in (wr_rst | rd_rst),
-        .rst     (wr_side_rst)
+    // An upset in a lone synchronizer would reset all three copies of one
+    // side's pointers, so each side votes three synchronizers. A majority
+    // LUT does not glitch while only one of its inputs changes.
+    reset_sync wr_reset_a (.clk (wr_clk), .arst_in (wr_rst | rd_rst), .rst (wr_reset_copies[0]));
+    reset_sync wr_reset_b (.clk (wr_clk), .arst_in (wr_rst | rd_rst), .rst (wr_reset_copies[1]));
+    reset_sync wr_reset_c (.clk (wr_clk), .arst_in (wr_rst | rd_rst), .rst (wr_reset_copies[2]));
+
+    vote3 wr_reset_voter (
+        .a (wr_reset_copies[0]),
+        .b (wr_reset_copies[1]),
+        .c (wr_reset_copies[2]),
+        .y (wr_side_rst)
     );
 
-    reset_sync rd_reset (
-        .clk     (rd_clk),
-        .arst_in (wr_rst | rd_rst),
-        .rst     (rd_side_rst)
+    reset_sync rd_reset_a (.clk (rd_clk), .arst_in (wr_rst | rd_rst), .rst (rd_reset_copies[0]));
+    reset_sync rd_reset_b (.clk (rd_clk), .arst_in (wr_rst | rd_rst), .rst (rd_reset_copies[1]));
+    reset_sync rd_reset_c (.clk (rd_clk), .arst_in (wr_rst | rd_rst), .rst (rd_reset_copies[2]));
+
+    vote3 rd_reset_voter (
+        .a (rd_reset_copies[0]),
+        .b (rd_reset_copies[1]),
+        .c (rd_reset_copies[2]),
+        .y (rd_side_rst)
     );
+
+    // The scrub has a reset of the read domain alone, so it keeps its pass
+    // while the write side is held in reset for a lost write clock.
+    wire scrub_rst;
+
+    reset_sync scrub_reset (.clk (rd_clk), .arst_in (rd_rst), .rst (scrub_rst));
 
     function [ADDR_WIDTH:0] to_gray;
         input [ADDR_WIDTH:0] value;
@@ -356,12 +377,12 @@ module frame_fifo_async #(
     wire holding      = stage_data && checking;
     wire free_room    = !memory_valid || !holding;
     wire issue_free   = readable_ahead && free_room && !(scrub_due && stage_data && !checking && !active) && !rd_side_rst;
-    wire scrub_free   = !issue_free && scrub_due && free_room && !rd_side_rst;
+    wire scrub_free   = !issue_free && scrub_due && free_room && !scrub_rst;
     wire flush_full   = FLUSH_ON_STALL && stage_data && memory_scrub;
     wire full_room    = !memory_valid || !stage_data || flush_full;
     wire issue_full   = (flush_full ? readable_now : readable_ahead && full_room) && !rd_side_rst;
     wire scrub_steal  = stage_data && memory_data && !flush_full && scrub_due;
-    wire scrub_full   = !issue_full && scrub_due && (full_room || scrub_steal) && !rd_side_rst;
+    wire scrub_full   = !issue_full && scrub_due && (full_room || scrub_steal) && !scrub_rst;
     wire issue        = output_free ? issue_free : issue_full;
     wire scrub_read   = output_free ? scrub_free : scrub_full;
     wire returned     = leave || stage_scrub;
@@ -421,27 +442,17 @@ module frame_fifo_async #(
             out_meta_error      <= 1'b0;
             released_gray       <= 0;
             memory_data         <= 1'b0;
-            memory_scrub        <= 1'b0;
             stage_data          <= 1'b0;
-            stage_scrub         <= 1'b0;
             output_full         <= 1'b0;
             output_first        <= 1'b0;
             output_last         <= 1'b0;
             output_double       <= 1'b0;
             output_bad          <= 1'b0;
-            scrub_timer         <= SCRUB_INTERVAL - 1;
-            scrub_address       <= 0;
             pointer_error       <= 1'b0;
-            ecc_corrected       <= 1'b0;
-            ecc_uncorrectable   <= 1'b0;
-            scrub_wrap          <= 1'b0;
         end else begin
             released_gray     <= to_gray(read_pointer - (output_full | checking));
             checking          <= take;
             pointer_error     <= checking && !output_double && !header_good && !hunting;
-            ecc_corrected     <= returned && word_single;
-            ecc_uncorrectable <= returned && word_double;
-            scrub_wrap        <= 1'b0;
 
             // After a bad header every following word is tried as a header
             // until one carries the pattern and its own address.
@@ -462,14 +473,10 @@ module frame_fifo_async #(
             out_meta_error <= !checking && (out_meta_error || (^{frame_meta, frame_tail}) != frame_parity);
 
             // reads ahead of the output
-            if (memory_free || scrub_read) begin
-                memory_data  <= issue;
-                memory_scrub <= scrub_read;
-            end
-            if (stage_free) begin
-                stage_data  <= memory_data && !scrub_take;
-                stage_scrub <= memory_scrub;
-            end
+            if (memory_free || scrub_read)
+                memory_data <= issue;
+            if (stage_free)
+                stage_data <= memory_data && !scrub_take;
 
             // output register
             if (output_free) begin
@@ -483,8 +490,28 @@ module frame_fifo_async #(
                 first_pending <= 1'b0;
                 frame_bad     <= frame_bad | word_double;
             end
+        end
 
-            // read-only scrub, never written back
+    // read-only scrub, never written back
+    always @(posedge rd_clk or posedge scrub_rst)
+        if (scrub_rst) begin
+            memory_scrub      <= 1'b0;
+            stage_scrub       <= 1'b0;
+            scrub_timer       <= SCRUB_INTERVAL - 1;
+            scrub_address     <= 0;
+            ecc_corrected     <= 1'b0;
+            ecc_uncorrectable <= 1'b0;
+            scrub_wrap        <= 1'b0;
+        end else begin
+            ecc_corrected     <= returned && word_single;
+            ecc_uncorrectable <= returned && word_double;
+            scrub_wrap        <= 1'b0;
+
+            if (memory_free || scrub_read)
+                memory_scrub <= scrub_read;
+            if (stage_free)
+                stage_scrub <= memory_scrub;
+
             if (scrub_read) begin
                 scrub_timer   <= SCRUB_INTERVAL - 1;
                 scrub_address <= scrub_address + 1'b1;

@@ -6,9 +6,9 @@
 module tb_common_fifo;
 
     // 90 MHz and 125 MHz, each way round, with unrelated start phases
-    wire [31:0] passed [0:10];
-    wire [31:0] failed [0:10];
-    wire [10:0] done;
+    wire [31:0] passed [0:12];
+    wire [31:0] failed [0:12];
+    wire [12:0] done;
 
     frame_fifo_bench #(.WR_HALF(5.5556), .RD_HALF(3.9998), .RD_START(1.1)) frame_up (
         .passed (passed[0]), .failed (failed[0]), .done (done[0]));
@@ -49,6 +49,13 @@ module tb_common_fifo;
     record_fifo_upset_bench #(.WR_HALF(4.0), .RD_HALF(5.5556), .RD_START(1.37)) record_upset (
         .passed (passed[10]), .failed (failed[10]), .done (done[10]));
 
+    // frame FIFO reset upsets and scrub in a write reset, both stall modes
+    frame_fifo_upset_bench #(.WR_HALF(4.0), .RD_HALF(5.5556), .RD_START(1.37)) frame_upset (
+        .passed (passed[11]), .failed (failed[11]), .done (done[11]));
+
+    frame_fifo_upset_bench #(.WR_HALF(5.5556), .RD_HALF(4.0), .RD_START(2.61), .FLUSH_ON_STALL(0)) frame_upset_hold (
+        .passed (passed[12]), .failed (failed[12]), .done (done[12]));
+
     integer total_passed;
     integer total_failed;
     integer bench;
@@ -58,7 +65,7 @@ module tb_common_fifo;
         #10;
         total_passed = 0;
         total_failed = 0;
-        for (bench = 0; bench < 11; bench = bench + 1) begin
+        for (bench = 0; bench < 13; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
@@ -71,7 +78,7 @@ module tb_common_fifo;
         #20000000;
         total_passed = 0;
         total_failed = 1;
-        for (bench = 0; bench < 11; bench = bench + 1) begin
+        for (bench = 0; bench < 13; bench = bench + 1) begin
             total_passed = total_passed + passed[bench];
             total_failed = total_failed + failed[bench];
         end
