@@ -318,23 +318,23 @@ DR-36  Each side of the record FIFO leaves reset  medium    Each side votes thre
        through one two-flop synchronizer, which             the vote drives its resets, so an upset    upsets on an idle FIFO at 700 and 300 records:
        resets all three copies of its pointers.             in one of them is outvoted                 nothing offered again and later frames delivered
        On an idle receive FIFO with 700 records             (Specification, Section 2.9). The frame    (passes on commit d36cc6f; on commit e87fc97 324
-       written and read, an upset in the last               FIFO keeps one synchronizer per side,      and 300 records came out again).
-       stage on the write side resets that side             which is listed with the known issues.
-       alone. The published pointer falls to 0,
-       and the read side reads the 324 records
-       from its read pointer to the end of the
-       lap, each for the second time. The same
-       upset on the read side at 300 records
-       repeats all 300.
+       written and read, an upset in the last               FIFO has the same fix (Specification,      and 300 records came out again). The frame FIFO
+       stage on the write side resets that side             Section 2.2).                              in both stall modes, tests/unit/common_fifo,
+       alone. The published pointer falls to 0,                                                        reset synchronizer upsets on each side with
+       and the read side reads the 324 records                                                         frames in flight: every word delivered once and
+       from its read pointer to the end of the                                                         in order (passes on commit b0a2284; on commit
+       lap, each for the second time. The same                                                         94d9d00 a write-side upset gave 203 wrong words
+       upset on the read side at 300 records                                                           and a pointer error, and a read-side upset left
+       repeats all 300.                                                                                up to 325 of 980 words undelivered).
 DR-37  A lost RXC holds eth_rx[p] in reset,       medium    The scrub timer, address, word flags and   tests/unit/common_fifo, scrub through a write
        which resets both sides of the receive               pulses have a reset of the read domain     reset of 67,636 read cycles: two wraps and the
        FIFO, and the scrub stops with the read              alone, so the scrub keeps its period       planted error found (passes on commit d36cc6f;
-       side. A PHY that takes seconds to link               through a reset of the write side and      on commit e87fc97 no wrap and no error).
-       again leaves the RAM unscrubbed for that             reports what it finds (Specification,
-       long against the 10 ms of the                        Section 2.9). The frame FIFOs still stop
-       requirement, and the scrubber, which                 their scrub in a reset of either side,
-       needs a wrap from the MAC every 10 ms,               which is listed with the known issues.
-       reports a coverage miss (found by reading
+       side. A PHY that takes seconds to link               through a reset of the write side and      on commit e87fc97 no wrap and no error). The
+       again leaves the RAM unscrubbed for that             reports what it finds (Specification,      frame FIFO in both stall modes,
+       long against the 10 ms of the                        Section 2.9). The frame FIFO has the same  tests/unit/common_fifo, scrub through a write
+       requirement, and the scrubber, which                 fix (Specification, Sections 2.2 and       reset of 67,636 read cycles: two wraps and the
+       needs a wrap from the MAC every 10 ms,               6.3).                                      planted error found (passes on commit b0a2284;
+       reports a coverage miss (found by reading                                                       on commit 94d9d00 no wrap and no error).
        the RTL). With the write side held in
        reset for two pass times, no scrub read
        was made and a planted single error was

@@ -222,6 +222,14 @@ controller drops a port's frame that starts without ``wr_first``, and the
 sequencer takes no read beat of a read cut by a reset, so at these three
 FIFOs the flag is a second guard. At the MAC transmit FIFO it is the only one.
 
+Each side releases its reset through three two-flop synchronizers and their
+vote once both reset inputs are low. An upset in one synchronizer is
+outvoted, because a side reset alone would let the read side read old frames
+again or lose frames in flight. The scrub has a synchronizer of ``rd_rst``
+alone, and it keeps its period, its error pulses and ``scrub_wrap`` while the
+write side alone is held in reset, for instance while ``fe_clk`` is lost at a
+link FIFO.
+
 The committed pointer is the address of the next header word to be
 written. It moves by a whole frame at a commit, so it crosses to the read
 side by a toggle handshake with a held value (Section 5.4). A new value is
@@ -1486,7 +1494,8 @@ core             Every connection becomes CLOSED and every slot free, the
                  counters clear. Every FIFO with a core side is emptied on
                  both sides. The engine is not ready until the tracker has
                  been rebuilt (Section 3.5). Register accesses to the core
-                 during the reset time out, and writes are lost.
+                 during the reset time out, and writes are lost. The scrub of
+                 the MAC transmit FIFOs and the SDRAM write buffers continues.
 reg              An SPI frame in progress is discarded, and a write whose last
                  data byte had not arrived is not performed. An MDIO
                  transaction is cut. The clock monitors restart in the state
@@ -1501,11 +1510,13 @@ eth_rx[p]        The receiver of port p and its receive FIFO are emptied.
 fe               The eight link receivers lose alignment and the link FIFOs
                  are emptied. A frame being received is lost, and a packet
                  whose frame is cut in the builder is dropped (Section 3.2).
+                 The scrub of the link FIFOs continues.
 sdram            Both controllers rerun their initialization (200 us) and
                  their buffers are emptied. Writes not yet in the array are
                  lost and their slots are caught by the header check on
                  read (Section 3.6). Staging fills in about 200 us at full
-                 rate, after which frames are dropped and counted.
+                 rate, after which frames are dropped and counted. The
+                 scrub of the read buffers continues.
 ===============  ============================================================
 
 5.4  Clock crossings
@@ -1583,10 +1594,11 @@ Triplicated are the control of the admission engine and the tracker
 (micro-sequencer, register file, queues, pointers, sweep, timers), the
 connection record and tracker entries while an event works on them, the
 configuration registers, the pointer registers of every frame FIFO and of
-the record FIFO, the read valid flags and reset synchronizers of the record
-FIFO, the watchdog, and every flip-flop whose upset would reach all three
-copies at once: the core reset synchronizers, the command and configuration
-synchronizers and the clock-loss flags. Events that enter from units that are
+the record FIFO, the reset synchronizers of every frame FIFO, the read valid
+flags and reset synchronizers of the record FIFO, the watchdog, and every
+flip-flop whose upset would reach all three copies at once: the core reset
+synchronizers, the command and configuration synchronizers and the
+clock-loss flags. Events that enter from units that are
 not triplicated carry parity from the point where their CRC or ECC was last
 checked, and an event with bad parity is dropped and counted. The
 per-connection and per-packet tables are single, in SECDED RAM. Triplication
@@ -1688,7 +1700,10 @@ in which the RAM output register is free, the output is stalled or a header
 leaves the pipeline register (Section 2.2), and are never written back. The
 record FIFO of the MAC takes the RAM read of the cycle in which its scrub
 read falls due (Section 2.9), so its pass takes 182 us under any traffic and
-through a reset of ``eth_rx[p]`` alone.
+through a reset of ``eth_rx[p]`` alone. A frame FIFO likewise keeps its scrub
+through a reset of its write domain alone and stops it only while its read
+domain is in reset, so the link FIFOs are still scrubbed while ``fe_clk`` is
+lost.
 SDRAM is not scrubbed. The following table gives the pass time of each RAM.
 
 ======================  ==========  ===============================  =========
