@@ -322,7 +322,7 @@ DR-36  Each side of the record FIFO leaves reset  medium    Each side votes thre
        stage on the write side resets that side             Section 2.2).                              in both stall modes, tests/unit/common_fifo,
        alone. The published pointer falls to 0,                                                        reset synchronizer upsets on each side with
        and the read side reads the 324 records                                                         frames in flight: every word delivered once and
-       from its read pointer to the end of the                                                         in order (passes on commit b0a2284; on commit
+       from its read pointer to the end of the                                                         in order (passes on commit b2f3c99; on commit
        lap, each for the second time. The same                                                         94d9d00 a write-side upset gave 203 wrong words
        upset on the read side at 300 records                                                           and a pointer error, and a read-side upset left
        repeats all 300.                                                                                up to 325 of 980 words undelivered).
@@ -333,7 +333,7 @@ DR-37  A lost RXC holds eth_rx[p] in reset,       medium    The scrub timer, add
        again leaves the RAM unscrubbed for that             reports what it finds (Specification,      frame FIFO in both stall modes,
        long against the 10 ms of the                        Section 2.9). The frame FIFO has the same  tests/unit/common_fifo, scrub through a write
        requirement, and the scrubber, which                 fix (Specification, Sections 2.2 and       reset of 67,636 read cycles: two wraps and the
-       needs a wrap from the MAC every 10 ms,               6.3).                                      planted error found (passes on commit b0a2284;
+       needs a wrap from the MAC every 10 ms,               6.3).                                      planted error found (passes on commit b2f3c99;
        reports a coverage miss (found by reading                                                       on commit 94d9d00 no wrap and no error).
        the RTL). With the write side held in
        reset for two pass times, no scrub read
