@@ -116,7 +116,7 @@ commit it comes from.
 | Engine commands | The engine reads a command's fields when it runs it, up to about 32,000 cycles after the request, so a register write while a command is pending can change it; Interface, Section 3.5 forbids such writes |
 | Tracker scrub under load | The sweep pass has no upper bound while the sequencer is busy, so the 10 ms coverage of the tracker is not guaranteed (Specification, Section 4.11) |
 | Link FIFO margin after a long stall | New packets rank below control records in the engine's dispatch. The stall case passes with the two-cycle engine, but the link FIFO peaks were not measured again, and a longer backlog can still overflow the link FIFOs. The top-level testbench fails on any frame lost to a full link FIFO (`runs/top-level-short.md`, Section 3). The MAC receive FIFO is held to 256 records, which the engine clears in about 196 us against the 207 us of staging, a margin that rests on the 55-cycle average of a control record (Design Review, DR-40) |
-| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's frame registers (metadata and byte count) carry one parity bit, checked one cycle late, so an upset in the cycle before the word that uses them goes unflagged, and a parity failure after an SDRAM write has started poisons the rest of that frame; an upset in its single buffer count can skew the released pointer by up to four words; the new decoded-word register and stage bits of the frame FIFO were not included in an upset campaign. In the SDRAM controller the per-port counts of owed reads, the sequencer's own copies of the port of a read in progress (`transfer_port`, `frame_port`, the tag pipe) and the request toggle of the crossing are unprotected, so one upset can send a frame to another port, duplicate a read or make the recovery send an error word that was not asked for. An upset in `header_length` of the port datapath between the descriptor fetch and header word 2 changes the payload word count as well as the header. The frame FIFO's descriptor queue (`async_fifo`) keeps its write and read pointers in single flip-flops, so one upset can create or lose a descriptor (found by reading the RTL). An upset in the port datapath's `buffer_slots` that makes two buffers hold one slot makes the lookup match both, and the wrong data leaves with good framing. The frame FIFO's read-ahead flags (`memory_data`, `stage_data`) are single flip-flops that set the read-ahead address, so an upset can repeat or skip one word of a frame without an ECC event, as the stage bits before them could; the stalling read pipeline was not included in an upset campaign. The record FIFO's released pointer crosses to the write side through single flip-flops, and its in_ready comes from one flip-flop, so one upset with a full FIFO can let in a record that overwrites one not yet read (seen in a simulation that flipped that flip-flop, found by reading the RTL). Its other single flip-flops (scrub flags, timer and address, `output_double`, `unsynced`, `discard`, `disagree`) can drop, lose or repeat committed records or give a false error pulse, but by reading the RTL none offers a word that was not committed. The MAC's `ctrl_valid` is a single flip-flop whose upset repeats the last accepted record (Design Review, DR-39). |
+| Unprotected storage | The datapath's release, answer and copy queues and word buffers in LUT RAM carry no SECDED. The frame FIFO's frame registers (metadata and byte count) carry one parity bit, checked one cycle late, so an upset in the cycle before the word that uses them goes unflagged, and a parity failure after an SDRAM write has started poisons the rest of that frame; an upset in its single buffer count can skew the released pointer by up to four words; the new decoded-word register and stage bits of the frame FIFO were not included in an upset campaign. In the SDRAM controller the per-port counts of owed reads, the sequencer's own copies of the port of a read in progress (`transfer_port`, `frame_port`, the tag pipe) and the request toggle of the crossing are unprotected, so one upset can send a frame to another port, duplicate a read or make the recovery send an error word that was not asked for. An upset in `header_length` of the port datapath between the descriptor fetch and header word 2 changes the payload word count as well as the header. The frame FIFO's descriptor queue (`async_fifo`) keeps its write and read pointers in single flip-flops, so one upset can create or lose a descriptor (found by reading the RTL). An upset in the port datapath's `buffer_slots` that makes two buffers hold one slot makes the lookup match both, and the wrong data leaves with good framing. The frame FIFO's read-ahead flags (`memory_data`, `stage_data`) are single flip-flops that set the read-ahead address, so an upset can repeat or skip one word of a frame without an ECC event, as the stage bits before them could; the stalling read pipeline was not included in an upset campaign. The record FIFO's released pointer crosses to the write side through single flip-flops, and its in_ready comes from one flip-flop, so one upset with a full FIFO can let in a record that overwrites one not yet read (seen in a simulation that flipped that flip-flop, found by reading the RTL). Its other single flip-flops (scrub flags, timer and address, `output_double`, `unsynced`, `discard`, `disagree`) can drop, lose or repeat committed records or give a false error pulse, but by reading the RTL none offers a word that was not committed. The MAC's `ctrl_valid` is a single flip-flop whose upset repeats the last accepted record (Design Review, DR-39). A stream FIFO still stops its scrub while its own read side is in reset, as Specification, Section 6.3 states, so the MAC transmit FIFOs are not scrubbed during an eth_tx reset and the SDRAM write buffers not during an sdram reset (a PLL out of lock), and the scrub's own reset synchronizer in the frame and record FIFOs is a single one, whose upset restarts a scrub pass and can drop one error pulse |
 | SDRAM read recovery | A read frame lost on the SDRAM read side, or a request with bad parity, is answered with one error word once the channel's read side has been quiet for 128 core cycles (Specification, Section 3.7), so a steady stream of reads by other ports delays the answer without a fixed bound. The margin of the plain 7-bit quiet counter against an upset rests on the unit testbench, in which the other conditions never held for more than 6 cycles in a row. A spurious `frame_done` or `active` in a frame FIFO can jam the read buffer until a reset (found by reading the RTL, not simulated) |
 | Proof and test gaps | The frame FIFO's carry-based write-pointer check was proved equal to the adder for 10 bits but is not simulated on its own, and its header's metadata width limit of 25 bits is not checked at elaboration. While the read side searches past a bad header, a data word passes as a header about once in 2^26 words. The MAC's byte-serial checksum was compared with the earlier RTL only by random simulation. The port datapath's unit check of the re-read path is sensitive to testbench timing, and re-read traffic under stop-and-go was not exercised. The upset testbench runs close to its time limit with the two-cycle engine. The specification bench measures the probe interval only at 64 units with the scrub tick held high. It catches an interval compare one unit long or short and a register of 0 taken as 32 units or more, but cannot tell 0 from a count below about 24 units, and it relies on the reading that a connection's first scrub slot in an interval sends its PROBE, which Specification, Section 4.9 does not state. The bench's PROBE gap record is not reset when a connection is reopened. The port datapath loads header word 1 from the descriptor decoder one or more cycles after the fetch, which is timed as a single cycle and is correct only because the descriptor address holds; no assertion checks it |
 | Testbenches | The frame FIFO's two benches each miss one planted fault that the other catches (`runs/planted-faults.md`, Section 4); under Verilator the MAC bench's checks for unknown outputs cannot fail; the netlist smoke case has no loss, stall or reset. The port datapath bench runs seeds 0 and 15 in the unit stage, and seeds 0 to 64 passed on the RTL of commit 5f5af5e (runs/planted-faults.md, Section 5). Its check of the packet after a reset in mid-traffic is seen to fail only on a planted fault that fails most of the bench, and its early-retransmission phase holds the SDRAM copy, so a retransmission queued while the copy runs and read from SDRAM after it ends is checked only by the read-request check. The datapath bench was not run under Verilator. The specification bench of the frame FIFO missed 2 of 44 faults planted by hand, one equivalent and one that lengthens a lag within the bound of Specification, Section 2.2, and its bound for in_ready after a reset is its own, because the specification gives none (runs/planted-faults.md, Section 6). The record FIFO's specification bench missed 5 of 27 planted faults: two that add one write cycle inside the bounds of Specification, Section 2.9, one equivalent, a wrap pulse one scrub read late and a Gray crossing that steps by more than one, which simulation cannot show. It also has its own bound for in_ready after a reset, and runs one seed per clock pairing (runs/planted-faults.md, Section 7). Under Verilator, which CI does not use for this unit, the record benches change the stimulus of the frame FIFO bench, and on commit bf4e26d its check of at most four read cycles between back-to-back frames failed once with five. The cause, the FIFO or a case outside the condition of Specification, Section 2.2, was not analysed |
