@@ -70,14 +70,14 @@ commit it comes from.
 | Item | Evidence |
 |---|---|
 | All units at full size: 8 link receivers, 4 packet builders, 4 triplicated micro-sequenced engines with 4,096-entry trackers, 4 port datapaths, 2 SDRAM controllers, 4 MACs, register side | `rtl/system/readout_top.v`, synthesized by `make synth` |
-| The whole design packs into the LFE5U-85F: 67,629 TRELLIS_COMB (80.9%), 40,697 flip-flops (49%), 200 DP16KD (96%), 336 distributed RAMs, 202 I/O, 3 PLLs, on commit 6699ac3 (81.9% on 361458c, 87.5% on db2bde7, 93.1% on cee09ee); the RTL of fc55f1a, with the review fixes DR-36 to DR-40, packs into 67,538 TRELLIS_COMB (80.7%) and 40,633 flip-flops | `runs/synthesis-pack.md`, runs/area-reduction.md, Sections 5 to 8 |
+| The whole design packs into the LFE5U-85F: 67,629 TRELLIS_COMB (80.9%), 40,697 flip-flops (49%), 200 DP16KD (96%), 336 distributed RAMs, 202 I/O, 3 PLLs, on commit 6699ac3 (81.9% on 361458c, 87.5% on db2bde7, 93.1% on cee09ee); the RTL of fc55f1a, with the review fixes DR-36 to DR-40, packs into 67,538 TRELLIS_COMB (80.7%) and 40,633 flip-flops, and that of b2f3c99, with the frame FIFO's voted reset synchronizers, into 67,431 (80.6%) and 40,793 (CI run of 24be1ec) | `runs/synthesis-pack.md`, runs/area-reduction.md, Sections 5 to 8 |
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
 | All twelve clocks on global networks, checked in every run; in the routing run of the placed netlist the clock-only buffers are served last (`flow/route_settings.py`) | `flow/check_globals.py`, runs/full-pnr.md, Sections 5 and 7 |
 | Full design placed legally with every engine-copy cell inside its region of 9 by 41 tiles, one column apart, and the engine block RAMs under their port's columns, in about 20 minutes per seed (seeds 80 to 83 of the netlist of 6699ac3, 80.9%, flow of daa376b; four columns apart on seeds 64 to 67 of the netlist of 361458c, 81.9%; seeds 60 and 61 of db2bde7, 87.5%; seeds 20 and 21 of 9c090f1; earlier regions on seeds 4 to 6 and 8 to 13 of b5a679d) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Sections 7 and 8 |
 | Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, eth_tx resets in mid-traffic, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model; 52 passed, 0 failed with the eth_tx resets on commit eef3361 (Section 6) |
-| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7; 43, 35 and 43 passed on commit e624e97 (RTL of 361458c), and again on commit e87fc97 (RTL of 6699ac3) and on commit 37fa8ff (RTL of fc55f1a) |
-| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7, and 79.0 to 79.1 MB/s per port (44 passed) on commit e624e97, e87fc97 and 37fa8ff, `tests/top/check_rates.py` |
-| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7); `make fourstate` also passed 13 of 13 on commits 361458c and 37fa8ff |
+| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7; 43, 35 and 43 passed on commit e624e97 (RTL of 361458c), and again on commit e87fc97 (RTL of 6699ac3), on commit 37fa8ff (RTL of fc55f1a) and on commit 24be1ec |
+| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7, and 79.0 to 79.1 MB/s per port (44 passed) on commits e624e97, e87fc97, 37fa8ff and 24be1ec, `tests/top/check_rates.py` |
+| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7); `make fourstate` also passed 13 of 13 on commits 361458c, 37fa8ff and 24be1ec |
 | Line coverage of the RTL by the top-level short case: 93.5% (3,082 of 3,297 lines) | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7), `make coverage` |
 | Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlists of 48085d6 and db2bde7, `make netlist-smoke`; also 34 passed on the netlist of 361458c after the wrapper followed the engine's new voters, and on the netlist of 6699ac3 |
 | Engine testbench written from the specification, 131 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07, probe interval length): 131 passed under Icarus and Verilator, and each off-by-one planted in the interval compare fails one check | `tests/unit/transport_engine_spec`, bench of commit ddfe593 on the RTL of 5f5af5e |
@@ -128,6 +128,7 @@ commit it comes from.
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which is empty at present. The last completed run of
 `bash .ci/run` on a clean clone with an empty home folder, of commit
-d5384e2, passed 8 of 8 stages in 12.4 minutes (lint 7 s, pytest 36 s, unit
-178 s, top 86 s, upset 72 s, synthesis 379 s beside them, pack 9 s,
-planted faults 352 s).
+24be1ec, passed 8 of 8 stages in 14.4 minutes (lint 9 s, pytest 70 s, unit
+188 s, top 97 s, upset 78 s, synthesis 442 s beside them, pack 10 s,
+planted faults 407 s). Later commits change only the README and the run
+records.
