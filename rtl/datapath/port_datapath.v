@@ -94,6 +94,7 @@ module port_datapath #(
 
     integer b;
     integer i;
+    integer n;
 
     // ========================================================================
     // Buffer state
@@ -685,15 +686,15 @@ module port_datapath #(
                                    copy_read_last && !header_push_copy,
                                    staged_word};
 
+    always @(posedge core_clk)
+        if (copy_push)
+            copy_entry <= copy_push_entry;
+
     always @(posedge core_clk or posedge core_rst)
-        if (core_rst) begin
-            copy_entry <= 0;
-            copy_held  <= 1'b0;
-        end else begin
-            if (copy_push)
-                copy_entry <= copy_push_entry;
+        if (core_rst)
+            copy_held <= 1'b0;
+        else
             copy_held <= copy_push || (copy_held && !copy_pop);
-        end
 
     assign sd_wr_valid  = !copy_held ? 2'b00 : copy_slot[0] ? 2'b10 : 2'b01;
     assign sd_wr_data   = copy_entry[63:0];
@@ -719,15 +720,15 @@ module port_datapath #(
             send_push_entry = {stage_double, 1'b0, send_read_last, send_read_last ? send_last_count : 4'd8,
                                staged_word};
 
+    always @(posedge core_clk)
+        if (send_push)
+            send_entry <= send_push_entry;
+
     always @(posedge core_clk or posedge core_rst)
-        if (core_rst) begin
-            send_entry <= 0;
-            send_held  <= 1'b0;
-        end else begin
-            if (send_push)
-                send_entry <= send_push_entry;
+        if (core_rst)
+            send_held <= 1'b0;
+        else
             send_held <= send_push || (send_held && !send_pop);
-        end
 
     assign tx_valid  = send_held;
     assign tx_data   = send_entry[63:0];
@@ -752,7 +753,6 @@ module port_datapath #(
             held         <= 0;
             copied       <= 0;
             sent         <= 0;
-            buffer_slots <= 0;
         end else
             for (i = 0; i < BUFFERS; i = i + 1) begin
                 // a buffer both copied and sent, or retired and copied, is no longer needed
@@ -781,10 +781,9 @@ module port_datapath #(
                     held[i] <= 1'b0;
 
                 if (resp_valid && answer_select[i]) begin
-                    if (resp_accept) begin
-                        held[i]                  <= 1'b1;
-                        buffer_slots[12*i +: 12] <= resp_slot;
-                    end else
+                    if (resp_accept)
+                        held[i] <= 1'b1;
+                    else
                         in_use[i] <= 1'b0;
                 end
 
@@ -796,6 +795,11 @@ module port_datapath #(
                     sent[i] <= 1'b1;
             end
 
+    always @(posedge core_clk)
+        for (n = 0; n < BUFFERS; n = n + 1)
+            if (resp_taken && answer_select[n])
+                buffer_slots[12*n +: 12] <= resp_slot;
+
     // ========================================================================
     // Sequential
     // ========================================================================
@@ -803,7 +807,6 @@ module port_datapath #(
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             ingest_active        <= 1'b0;
-            ingest_buffer        <= 0;
             ingest_word          <= 0;
             new_valid            <= 1'b0;
             new_conn             <= 0;
@@ -811,19 +814,11 @@ module port_datapath #(
             new_length           <= 0;
             answer_head          <= 0;
             answer_tail          <= 0;
-            answer_buffer        <= 0;
-            answer_select        <= 0;
             answer_wait          <= 1'b0;
             answer_read          <= 1'b0;
             retire               <= 1'b0;
-            retire_slot          <= 0;
-            retire_keep          <= 0;
-            lookup_match         <= 0;
             answer_count         <= 0;
-            desc_read_buffer     <= 0;
             desc_write_part      <= 0;
-            desc_write_buffer    <= 0;
-            desc_answer          <= 0;
             desc_capture         <= 1'b0;
             header_busy          <= 1'b0;
             header_fetch_part    <= 0;
@@ -842,39 +837,15 @@ module port_datapath #(
             copy_count           <= 0;
             copy_active          <= 1'b0;
             copy_payload         <= 1'b0;
-            copy_buffer          <= 0;
-            copy_slot            <= 0;
-            copy_last            <= 0;
-            copy_bad             <= 1'b0;
-            copy_word            <= 0;
             copy_issue_done      <= 1'b0;
             copy_read_issued     <= 1'b0;
             copy_read_pending    <= 1'b0;
-            copy_issued_index    <= 0;
-            copy_pending_index   <= 0;
-            copy_issued_last     <= 1'b0;
-            copy_read_last       <= 1'b0;
-            copy_ready_seen      <= 1'b0;
             send_state           <= SEND_IDLE;
-            send_buffer          <= 0;
-            send_select          <= 0;
             send_staged          <= 1'b0;
-            send_last            <= 0;
-            send_tail            <= 0;
-            send_bad             <= 1'b0;
-            send_word            <= 0;
             send_issue_done      <= 1'b0;
-            send_issued_index    <= 0;
-            send_pending_index   <= 0;
-            send_ready_seen      <= 1'b0;
-            send_error           <= 1'b0;
-            sdram_word_index     <= 0;
             send_read_issued     <= 1'b0;
             send_read_pending    <= 1'b0;
-            send_issued_last     <= 1'b0;
-            send_read_last       <= 1'b0;
             done_valid           <= 1'b0;
-            done_slot            <= 0;
             rd_error_valid       <= 1'b0;
             scrub_address        <= 0;
             scrub_due            <= 1'b0;
@@ -883,7 +854,6 @@ module port_datapath #(
             scrub_dirty          <= 1'b0;
             scrub_finish         <= 1'b0;
             scrub_correct        <= 1'b0;
-            scrub_single         <= 1'b0;
             ev_ecc_corrected     <= 1'b0;
             ev_ecc_uncorrectable <= 1'b0;
             ev_scrub_wrap        <= 1'b0;
@@ -898,8 +868,6 @@ module port_datapath #(
 
             // ---------------- ingest ----------------
             if (ingest) begin
-                if (!ingest_active)
-                    ingest_buffer <= first_free;
                 ingest_active <= !pkt_last;
                 ingest_word   <= pkt_last ? 7'd0 : ingest_word + 1'b1;
                 if (pkt_last && pkt_error) begin
@@ -914,8 +882,6 @@ module port_datapath #(
             if (offer) begin
                 answer_wait   <= 1'b1;
                 answer_head   <= answer_head + 1'b1;
-                answer_buffer <= answer_queue_head;
-                answer_select <= 1'b1 << answer_queue_head;
             end
 
             answer_read <= offer;
@@ -935,23 +901,13 @@ module port_datapath #(
                 else
                     ev_counts[7] <= 1'b1;
             end
-            retire       <= resp_taken;
-            retire_keep  <= answer_select;
-            // A buffer both copied and sent is freed at this edge, so it is not a
-            // match. The result is taken in every cycle and read only in
-            // SEND_LOOKUP, which always follows the cycle of the lookup.
-            lookup_match <= slot_match & ~(copied & sent);
+            retire <= resp_taken;
 
             answer_count <= answer_count + ingest_whole - resp_valid;
             copy_count   <= copy_count + resp_taken - copy_grant;
 
             // ---------------- descriptor write ----------------
             desc_write_part <= {desc_write_part[1:0], resp_taken};
-            if (resp_taken) begin
-                desc_write_buffer <= answer_buffer;
-                retire_slot       <= resp_slot;
-                desc_answer       <= {resp_seq, resp_order, resp_incarnation};
-            end
 
             // ---------------- header port ----------------
             header_fetch_part   <= {header_fetch_part[1:0], header_grant};
@@ -965,7 +921,6 @@ module port_datapath #(
                 header_probe     <= 1'b0;
                 header_retx      <= send_grant && head_retx;
                 header_word      <= 3'b001;
-                desc_read_buffer <= copy_grant ? copy_queue_head : send_buffer;
             end
 
             if (probe_grant) begin
@@ -991,89 +946,44 @@ module port_datapath #(
             // ---------------- SDRAM copy ----------------
             if (copy_grant) begin
                 copy_active <= 1'b1;
-                copy_buffer <= copy_queue_head;
                 copy_head   <= copy_head + 1'b1;
             end
 
-            if (header_for_copy) begin
-                if (header_decode_part[0]) begin
-                    copy_slot[11:4] <= desc_part[7:0];
-                    copy_bad        <= stage_double;
-                end
-                if (header_decode_part[1])
-                    copy_slot[3:0] <= desc_part[27:24];
-                if (header_decode_part[1] || header_decode_part[2])
-                    copy_bad <= copy_bad | stage_double;
-            end
-
             if (header_push_copy && header_last_word) begin
-                copy_last       <= header_last_index;
                 copy_payload    <= 1'b1;
-                copy_word       <= 0;
                 copy_issue_done <= 1'b0;
             end
 
-            if (copy_read_grant) begin
-                copy_word <= copy_word + 1'b1;
-                if (copy_last_word)
-                    copy_issue_done <= 1'b1;
-            end
+            if (copy_read_grant && copy_last_word)
+                copy_issue_done <= 1'b1;
 
-            if (copy_reject) begin
-                copy_word       <= copy_pending_index;
+            if (copy_reject)
                 copy_issue_done <= 1'b0;
-            end
 
             if (copy_accept && copy_read_last) begin
                 copy_payload <= 1'b0;
                 copy_active  <= 1'b0;
             end
 
-            copy_read_issued   <= copy_read_grant && !copy_reject;
-            copy_issued_index  <= copy_word;
-            copy_issued_last   <= copy_last_word;
-            copy_read_pending  <= copy_read_issued && !copy_reject;
-            copy_pending_index <= copy_issued_index;
-            copy_read_last     <= copy_issued_last;
-            copy_ready_seen    <= sd_wr_ready[copy_slot[0]];
+            copy_read_issued  <= copy_read_grant && !copy_reject;
+            copy_read_pending <= copy_read_issued && !copy_reject;
 
             // ---------------- send sequencer ----------------
             if (rel_valid && rel_ready)
                 release_tail <= release_tail + 1'b1;
 
-            send_read_issued   <= send_wants_read && !send_reject;
-            send_issued_index  <= send_word;
-            send_issued_last   <= send_last_word;
-            send_read_pending  <= send_read_issued && !send_reject;
-            send_pending_index <= send_issued_index;
-            send_read_last     <= send_issued_last;
-            send_ready_seen    <= tx_ready;
+            send_read_issued  <= send_wants_read && !send_reject;
+            send_read_pending <= send_read_issued && !send_reject;
 
-            if (!header_for_copy) begin
-                if (header_decode_part[0]) begin
-                    send_tail <= desc_part[10:8];
-                    send_bad  <= stage_double;
-                end
-                if (header_decode_part[1] || header_decode_part[2])
-                    send_bad <= send_bad | stage_double;
-            end
-
-            if (probe_grant) begin
-                send_bad   <= 1'b0;
+            if (probe_grant)
                 send_state <= SEND_HEADER;
-            end
 
             case (send_state)
                 SEND_IDLE:
-                    if (lookup) begin
-                        send_error       <= 1'b0;
-                        sdram_word_index <= 0;
-                        send_state       <= SEND_LOOKUP;
-                    end
+                    if (lookup)
+                        send_state <= SEND_LOOKUP;
 
                 SEND_LOOKUP: begin
-                    send_buffer <= head_buffer;
-                    send_select <= lookup_match;
                     send_staged <= head_found;
                     send_state  <= head_found ? SEND_WAIT : SEND_REQUEST;
                 end
@@ -1084,8 +994,6 @@ module port_datapath #(
 
                 SEND_HEADER:
                     if (header_push_send && header_last_word) begin
-                        send_last       <= header_last_index;
-                        send_word       <= 0;
                         send_issue_done <= 1'b0;
                         if (header_probe) begin
                             send_state   <= SEND_IDLE;
@@ -1095,16 +1003,11 @@ module port_datapath #(
                     end
 
                 SEND_STAGED: begin
-                    if (send_wants_read) begin
-                        send_word <= send_word + 1'b1;
-                        if (send_last_word)
-                            send_issue_done <= 1'b1;
-                    end
+                    if (send_wants_read && send_last_word)
+                        send_issue_done <= 1'b1;
 
-                    if (send_reject) begin
-                        send_word       <= send_pending_index;
+                    if (send_reject)
                         send_issue_done <= 1'b0;
-                    end
 
                     if (send_accept && send_read_last)
                         send_state <= SEND_DONE;
@@ -1113,12 +1016,11 @@ module port_datapath #(
                 SEND_DONE:
                     // wait until the last staged word has reached the buffer
                     if (send_complete) begin
-                        send_staged          <= 1'b0;
-                        done_valid           <= 1'b1;
-                        done_slot            <= head_slot;
-                        release_head         <= release_head + 1'b1;
-                        send_state           <= SEND_IDLE;
-                        ev_counts[1]         <= 1'b1;
+                        send_staged  <= 1'b0;
+                        done_valid   <= 1'b1;
+                        release_head <= release_head + 1'b1;
+                        send_state   <= SEND_IDLE;
+                        ev_counts[1] <= 1'b1;
                     end
 
                 SEND_REQUEST:
@@ -1126,19 +1028,13 @@ module port_datapath #(
                         send_state <= SEND_SDRAM;
 
                 SEND_SDRAM:
-                    if (sdram_take) begin
-                        send_error <= sdram_bad;
-                        if (sdram_word_index != 2'd2)
-                            sdram_word_index <= sdram_word_index + 1'b1;
-                        if (sdram_word_last) begin
+                    if (sdram_take && sdram_word_last) begin
                             done_valid     <= 1'b1;
-                            done_slot      <= head_slot;
                             rd_error_valid <= sdram_bad;
                             release_head   <= release_head + 1'b1;
                             send_state     <= SEND_IDLE;
                             ev_counts[2]   <= 1'b1;
                             ev_counts[5]   <= sdram_bad;
-                        end
                     end
 
                 default:
@@ -1163,7 +1059,6 @@ module port_datapath #(
             scrub_finish  <= scrub_pending;
             scrub_dirty   <= scrub_issued && scrub_target;
             scrub_correct <= stage_single && !scrub_dirty && !scrub_target && !scrub_filling;
-            scrub_single  <= stage_single;
             if (scrub_finish && !scrub_retry) begin
                 scrub_address <= scrub_address == SCRUB_LAST ? 12'd0 : scrub_address + 1'b1;
                 ev_scrub_wrap <= scrub_address == SCRUB_LAST;
@@ -1173,5 +1068,127 @@ module port_datapath #(
             ev_ecc_corrected     <= (scrub_pending || copy_accept || send_accept) && stage_single;
             ev_ecc_uncorrectable <= (scrub_pending || copy_accept || send_accept) && stage_double;
         end
+
+    // ========================================================================
+    // Sequential, data registers
+    // ========================================================================
+
+    // These registers are read only under a control flag that reset clears,
+    // so they take no reset.
+    always @(posedge core_clk) begin
+        if (ingest && !ingest_active)
+            ingest_buffer <= first_free;
+
+        if (offer) begin
+            answer_buffer <= answer_queue_head;
+            answer_select <= 1'b1 << answer_queue_head;
+        end
+
+        retire_keep <= answer_select;
+        // A buffer both copied and sent is freed at this edge, so it is not a
+        // match. The result is taken in every cycle and read only in
+        // SEND_LOOKUP, which always follows the cycle of the lookup.
+        lookup_match <= slot_match & ~(copied & sent);
+
+        if (resp_taken) begin
+            desc_write_buffer <= answer_buffer;
+            retire_slot       <= resp_slot;
+            desc_answer       <= {resp_seq, resp_order, resp_incarnation};
+        end
+
+        if (header_grant)
+            desc_read_buffer <= copy_grant ? copy_queue_head : send_buffer;
+
+        // copy sequencer
+        if (copy_grant)
+            copy_buffer <= copy_queue_head;
+
+        if (header_for_copy) begin
+            if (header_decode_part[0]) begin
+                copy_slot[11:4] <= desc_part[7:0];
+                copy_bad        <= stage_double;
+            end
+            if (header_decode_part[1])
+                copy_slot[3:0] <= desc_part[27:24];
+            if (header_decode_part[1] || header_decode_part[2])
+                copy_bad <= copy_bad | stage_double;
+        end
+
+        if (header_push_copy && header_last_word) begin
+            copy_last <= header_last_index;
+            copy_word <= 0;
+        end
+        if (copy_read_grant)
+            copy_word <= copy_word + 1'b1;
+        if (copy_reject)
+            copy_word <= copy_pending_index;
+
+        copy_issued_index  <= copy_word;
+        copy_issued_last   <= copy_last_word;
+        copy_pending_index <= copy_issued_index;
+        copy_read_last     <= copy_issued_last;
+        copy_ready_seen    <= sd_wr_ready[copy_slot[0]];
+
+        // send sequencer
+        send_issued_index  <= send_word;
+        send_issued_last   <= send_last_word;
+        send_pending_index <= send_issued_index;
+        send_read_last     <= send_issued_last;
+        send_ready_seen    <= tx_ready;
+
+        if (!header_for_copy) begin
+            if (header_decode_part[0]) begin
+                send_tail <= desc_part[10:8];
+                send_bad  <= stage_double;
+            end
+            if (header_decode_part[1] || header_decode_part[2])
+                send_bad <= send_bad | stage_double;
+        end
+        if (probe_grant)
+            send_bad <= 1'b0;
+
+        case (send_state)
+            SEND_IDLE:
+                if (lookup) begin
+                    send_error       <= 1'b0;
+                    sdram_word_index <= 0;
+                end
+
+            SEND_LOOKUP: begin
+                send_buffer <= head_buffer;
+                send_select <= lookup_match;
+            end
+
+            SEND_HEADER:
+                if (header_push_send && header_last_word) begin
+                    send_last <= header_last_index;
+                    send_word <= 0;
+                end
+
+            SEND_STAGED: begin
+                if (send_wants_read)
+                    send_word <= send_word + 1'b1;
+                if (send_reject)
+                    send_word <= send_pending_index;
+            end
+
+            SEND_DONE:
+                if (send_complete)
+                    done_slot <= head_slot;
+
+            SEND_SDRAM:
+                if (sdram_take) begin
+                    send_error <= sdram_bad;
+                    if (sdram_word_index != 2'd2)
+                        sdram_word_index <= sdram_word_index + 1'b1;
+                    if (sdram_word_last)
+                        done_slot <= head_slot;
+                end
+
+            default: ;
+        endcase
+
+        scrub_single <= stage_single;
+    end
 
 endmodule
