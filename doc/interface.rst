@@ -627,9 +627,9 @@ a PROBE request and a waiting release          The PROBE goes first once the sen
                                                probe_ready is raised only then. The release waits.
 releases of different connections              Sent strictly in release order. A release that is read from
                                                SDRAM holds back every later release of the port.
-an engine answer that reuses a slot still      The stale buffer is retired in the cycle after the answer, and
-named by a staging buffer, and the lookup of   the lookup waits in that cycle. The stale buffer stays in use
-that slot for a send                           until its queued SDRAM copy has read it.
+an engine answer that reuses a slot still      A walk of 16 cycles after the answer retires the stale buffer,
+named by a staging buffer, and the lookup of   and the lookup and the next offer wait for it. The stale buffer
+that slot for a send                           stays in use until its queued SDRAM copy has read it.
 a sweep read and a functional write of one     The sweep writes a corrected single error back only if the
 tracker entry                                  engine has not written the tracker since the sweep read. An event
                                                that acts on a sweep finding reads the entry again and acts only

@@ -957,8 +957,9 @@ part 0 of the buffer at the head of the queue, and ``new_valid`` rises in the
 next cycle with the packet fields as read, without correction. An upset in
 part 0 before the offer can therefore reach the engine, as in a RAM without
 check bits, but the descriptor stays consistent with it. An offer does not
-start while a header fetch reads the descriptor RAM or in the cycle in
-which a descriptor scrub may write back.
+start while a header fetch reads the descriptor RAM, in the cycle in which a
+descriptor scrub may write back, or before the retire walk of the last
+accepted answer has ended.
 
 An accepted packet is written to its SDRAM slot with the header built from
 its descriptor. The buffer is freed when the packet has been sent and its
@@ -982,11 +983,15 @@ to 2 are formed from the header registers and pushed. The index
 of the last payload word is formed from the registered length and loaded with
 header word 2, before the first payload read, so the descriptor decode and
 this subtraction fall in different cycles. A PROBE loads the header registers
-from the request and takes the same header path as a send from staging. When
-the engine hands out a slot that a held buffer still names for an earlier
-packet, that stale buffer is retired in the next cycle. It stays in use until
-its queued SDRAM copy has read it, so a new packet cannot overwrite it under
-the copy.
+from the request and takes the same header path as a send from staging.
+
+The slot of every accepted buffer is written to a slot table of 16 entries
+in LUT RAM, which one walk reads at one buffer per cycle. After an accepted
+answer the walk visits all 16 buffers and retires every other held buffer
+that still names the answered slot for an earlier packet. The walk starts in
+the cycle after the answer, or after a running lookup ends, and takes 16
+cycles. A retired buffer stays in use until its queued SDRAM copy has read
+it, so a new packet cannot overwrite it under the copy.
 
 The SDRAM copy and the send each hold one output word, and staging reads run
 ahead of it. A word that arrives while its output word is full is read again,
@@ -1031,9 +1036,11 @@ release order. It looks the slot of the head up among the held buffers and
 sends the packet from staging if it is found, or else reads it from SDRAM,
 and the next release waits until the head is done. A packet that waits for
 its SDRAM read therefore holds back every later release of the port. The
-result of the lookup is registered, and the lookup waits in the cycle after
-an accepted engine answer, in which the slot comparators serve the retire of
-a stale buffer. Nothing is sent while the port is down.
+lookup walks the slot table from buffer 0 and claims the first held buffer
+that names the slot, in the cycle in which it reads that entry, so it takes
+1 to 16 cycles, and 16 for a packet that is read from SDRAM. A lookup does
+not start while a retire walk is pending or running, and no buffer is
+evicted during a lookup. Nothing is sent while the port is down.
 
 A PROBE is header only. It is taken when ``probe_valid`` is high and the send
 path is empty, ahead of a waiting release, and ``probe_ready`` is raised only

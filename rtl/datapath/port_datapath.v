@@ -92,22 +92,19 @@ module port_datapath #(
 
     localparam BUFFERS = 16;
 
-    integer b;
     integer i;
-    integer n;
 
     // ========================================================================
     // Buffer state
     // ========================================================================
 
     // A buffer is free when in_use is clear. held marks a buffer that the
-    // engine accepted, whose slot is in buffer_slots and may be looked up.
-    reg [BUFFERS-1:0]    in_use;
-    reg [BUFFERS-1:0]    held;
-    reg [BUFFERS-1:0]    copied;
-    reg [BUFFERS-1:0]    sent;
-    wire [BUFFERS-1:0]   sending;
-    reg [12*BUFFERS-1:0] buffer_slots;
+    // engine accepted, whose slot is in the slot table and may be looked up.
+    reg [BUFFERS-1:0]  in_use;
+    reg [BUFFERS-1:0]  held;
+    reg [BUFFERS-1:0]  copied;
+    reg [BUFFERS-1:0]  sent;
+    wire [BUFFERS-1:0] sending;
 
     // lowest free and lowest evictable buffer
     function [3:0] lowest;
@@ -220,8 +217,9 @@ module port_datapath #(
     // can hold new_ready low for longer than the link FIFOs last while it
     // releases the backlog, so packets gather in staging instead.
     // The offer reads part 0 of the head buffer's descriptor and takes the
-    // packet fields one cycle later, unchecked. It waits for a header fetch
-    // and a descriptor write-back, and the scrub waits for it.
+    // packet fields one cycle later, unchecked. It waits for a header fetch,
+    // a descriptor write-back and the retire walk after an answer, and the
+    // scrub waits for it.
     wire        header_grant;
     reg  [2:0]  header_fetch_part;
     wire        header_fetch = |header_fetch_part;
@@ -230,7 +228,10 @@ module port_datapath #(
     reg         scrub_correct;
     wire        desc_scrub_read;
     wire        desc_scrub_finish = scrub_finish && scrub_address[11];
-    wire        offer      = answer_count != 0 && !answer_wait && !header_fetch && !desc_scrub_finish;
+    reg         retire_pending;
+    reg         retire;
+    wire        offer      = answer_count != 0 && !answer_wait && !header_fetch && !desc_scrub_finish &&
+                             !retire_pending && !retire;
     wire        resp_taken = resp_valid && resp_accept;
 
     assign new_parity = ^{new_conn, new_class, new_length};
@@ -413,43 +414,33 @@ module port_datapath #(
     wire [15:0] head_seq   = release_entry[15:0];
 
     // ========================================================================
-    // Slot match
+    // Slot search
     // ========================================================================
 
-    // One comparator bank serves the retire of a stale buffer that names the
-    // slot just answered, one cycle after the answer, and the scheduler's
-    // lookup, which waits in that cycle. The lookup result is registered.
-    reg                retire;
-    reg  [BUFFERS-1:0] retire_keep;
-    reg  [BUFFERS-1:0] lookup_match;
-    wire [11:0]        match_slot = retire ? retire_slot : head_slot;
-    reg  [BUFFERS-1:0] slot_match;
-    reg  [3:0]         head_buffer;
+    // The slots of the accepted buffers are kept in LUT RAM, and a walk
+    // compares one buffer per cycle. After an accepted answer the walk
+    // retires every other held buffer that names the same slot. A lookup
+    // walks until it finds the head's slot and claims that buffer in the
+    // same cycle. A retire waits for a running lookup, and a lookup and the
+    // next offer wait for the retire, so retire_slot and desc_write_buffer
+    // hold still for its walk.
+    reg  [3:0]  search_index;
+    wire [11:0] search_value;
+    wire [11:0] search_slot = retire ? retire_slot : head_slot;
 
-    // Each two-bit compare is kept as its own net, so that every LUT takes
-    // two bit pairs. Synthesis otherwise spends about 15 LUTs per buffer.
-    (* keep *) wire [6*BUFFERS-1:0] slot_pairs;
+    ram_lut_dc #(.WIDTH(12), .ADDR_WIDTH(4)) slot_table (
+        .wr_clk  (core_clk),
+        .wr_en   (resp_taken),
+        .wr_addr (answer_buffer),
+        .wr_data (resp_slot),
+        .rd_addr (search_index),
+        .rd_data (search_value)
+    );
 
-    genvar pair_buffer, pair_bit;
-    generate
-        for (pair_buffer = 0; pair_buffer < BUFFERS; pair_buffer = pair_buffer + 1) begin : slot_compare
-            for (pair_bit = 0; pair_bit < 6; pair_bit = pair_bit + 1) begin : pair
-                assign slot_pairs[6*pair_buffer + pair_bit] =
-                    buffer_slots[12*pair_buffer + 2*pair_bit +: 2] == match_slot[2*pair_bit +: 2];
-            end
-        end
-    endgenerate
-
-    always @* begin
-        head_buffer = 0;
-        for (b = 0; b < BUFFERS; b = b + 1) begin
-            slot_match[b] = held[b] && &slot_pairs[6*b +: 6];
-            if (lookup_match[b])
-                head_buffer = head_buffer | b[3:0];
-        end
-    end
-
-    wire head_found = |lookup_match;
+    wire               search_equal  = held[search_index] && search_value == search_slot;
+    wire               search_last   = search_index == 4'd15;
+    wire [BUFFERS-1:0] search_select = 1'b1 << search_index;
+    wire               retire_hit    = retire && search_equal && search_index != desc_write_buffer;
 
     // ========================================================================
     // SDRAM copy queue
@@ -538,6 +529,10 @@ module port_datapath #(
     // send_select holds from the claim to the end of the send.
     assign sending = {BUFFERS{send_staged}} & send_select;
     wire send_last_word = send_word == send_last;
+
+    // A buffer both copied and sent is freed at this edge, so it is not found.
+    wire head_found = send_state == SEND_LOOKUP && search_equal &&
+                      !(copied[search_index] && sent[search_index]);
     wire [3:0] send_last_count = {send_tail == 3'd0, send_tail};
 
     assign scheduler_picking = (send_state == SEND_IDLE && !port_down && release_count != 0) ||
@@ -546,7 +541,7 @@ module port_datapath #(
     assign probe_grant = send_state == SEND_IDLE && !port_down && probe_valid && send_idle &&
                        !header_busy && !copy_grant;
     wire lookup      = send_state == SEND_IDLE && !port_down && !probe_valid && release_count != 0 &&
-                       !retire;
+                       !retire_pending && !retire;
     wire send_grant  = send_state == SEND_WAIT && send_idle && !header_busy && !copy_grant;
     assign header_grant = copy_grant || send_grant;
 
@@ -743,7 +738,7 @@ module port_datapath #(
 
     wire copy_finished = copy_pop && copy_entry[64];
     wire send_finished = send_complete;
-    wire send_claim    = send_state == SEND_LOOKUP && head_found;
+    wire send_claim    = head_found;
     wire fill_start    = ingest && !ingest_active;
     wire fill_drop     = ingest && pkt_last && pkt_error;
 
@@ -757,7 +752,7 @@ module port_datapath #(
             for (i = 0; i < BUFFERS; i = i + 1) begin
                 // a buffer both copied and sent, or retired and copied, is no longer needed
                 if ((in_use[i] && copied[i] && !sending[i] && (sent[i] || !held[i]) &&
-                     !(send_claim && lookup_match[i])) ||
+                     !(send_claim && search_select[i])) ||
                     (evict && first_evict == i)) begin
                     in_use[i] <= 1'b0;
                     held[i]   <= 1'b0;
@@ -777,7 +772,7 @@ module port_datapath #(
                 // A slot taken again retires any stale buffer that still names it.
                 // The buffer stays in use until its queued SDRAM copy has read it,
                 // so ingest cannot overwrite it under the copy.
-                if (retire && slot_match[i] && !retire_keep[i])
+                if (retire_hit && search_select[i])
                     held[i] <= 1'b0;
 
                 if (resp_valid && answer_select[i]) begin
@@ -795,11 +790,6 @@ module port_datapath #(
                     sent[i] <= 1'b1;
             end
 
-    always @(posedge core_clk)
-        for (n = 0; n < BUFFERS; n = n + 1)
-            if (resp_taken && answer_select[n])
-                buffer_slots[12*n +: 12] <= resp_slot;
-
     // ========================================================================
     // Sequential
     // ========================================================================
@@ -816,7 +806,9 @@ module port_datapath #(
             answer_tail          <= 0;
             answer_wait          <= 1'b0;
             answer_read          <= 1'b0;
+            retire_pending       <= 1'b0;
             retire               <= 1'b0;
+            search_index         <= 0;
             answer_count         <= 0;
             desc_write_part      <= 0;
             desc_capture         <= 1'b0;
@@ -901,7 +893,16 @@ module port_datapath #(
                 else
                     ev_counts[7] <= 1'b1;
             end
-            retire <= resp_taken;
+            // ---------------- retire walk ----------------
+            if (resp_taken)
+                retire_pending <= 1'b1;
+            if (retire_pending && send_state != SEND_LOOKUP) begin
+                retire_pending <= 1'b0;
+                retire         <= 1'b1;
+            end
+            if (retire && search_last)
+                retire <= 1'b0;
+            search_index <= retire || send_state == SEND_LOOKUP ? search_index + 1'b1 : 4'd0;
 
             answer_count <= answer_count + ingest_whole - resp_valid;
             copy_count   <= copy_count + resp_taken - copy_grant;
@@ -983,10 +984,12 @@ module port_datapath #(
                     if (lookup)
                         send_state <= SEND_LOOKUP;
 
-                SEND_LOOKUP: begin
-                    send_staged <= head_found;
-                    send_state  <= head_found ? SEND_WAIT : SEND_REQUEST;
-                end
+                SEND_LOOKUP:
+                    if (head_found) begin
+                        send_staged <= 1'b1;
+                        send_state  <= SEND_WAIT;
+                    end else if (search_last)
+                        send_state <= SEND_REQUEST;
 
                 SEND_WAIT:
                     if (send_grant)
@@ -1084,12 +1087,6 @@ module port_datapath #(
             answer_select <= 1'b1 << answer_queue_head;
         end
 
-        retire_keep <= answer_select;
-        // A buffer both copied and sent is freed at this edge, so it is not a
-        // match. The result is taken in every cycle and read only in
-        // SEND_LOOKUP, which always follows the cycle of the lookup.
-        lookup_match <= slot_match & ~(copied & sent);
-
         if (resp_taken) begin
             desc_write_buffer <= answer_buffer;
             retire_slot       <= resp_slot;
@@ -1154,10 +1151,11 @@ module port_datapath #(
                     sdram_word_index <= 0;
                 end
 
-            SEND_LOOKUP: begin
-                send_buffer <= head_buffer;
-                send_select <= lookup_match;
-            end
+            SEND_LOOKUP:
+                if (head_found) begin
+                    send_buffer <= search_index;
+                    send_select <= search_select;
+                end
 
             SEND_HEADER:
                 if (header_push_send && header_last_word) begin
