@@ -407,11 +407,22 @@ module port_datapath #(
         .rd_data (release_entry)
     );
 
-    wire [11:0] head_slot  = release_entry[37:26];
-    wire        head_retx  = release_entry[25];
-    wire [7:0]  head_conn  = release_entry[24:17];
-    wire        head_class = release_entry[16];
-    wire [15:0] head_seq   = release_entry[15:0];
+    wire [11:0] head_slot = release_entry[37:26];
+    wire        head_retx = release_entry[25];
+
+    // The SDRAM channel and the fields for the header check of an SDRAM
+    // read are taken from a register, which keeps the LUT RAM read out of
+    // the path into the send output word. The head changes only when it is
+    // done, and an SDRAM read starts two or more cycles after the lookup, so
+    // the register always holds the head by then.
+    reg  [25:0] head_check;
+    wire        send_channel = head_check[25];
+    wire [7:0]  head_conn    = head_check[24:17];
+    wire        head_class   = head_check[16];
+    wire [15:0] head_seq     = head_check[15:0];
+
+    always @(posedge core_clk)
+        head_check <= {release_entry[26], release_entry[24:0]};
 
     // ========================================================================
     // Slot search
@@ -554,7 +565,6 @@ module port_datapath #(
     wire send_complete = send_state == SEND_DONE && !send_read_issued && !send_read_pending;
 
     // SDRAM read of the channel that holds the slot
-    wire        send_channel     = head_slot[0];
     wire        sdram_word_valid = sd_rd_valid[send_channel];
     wire [63:0] sdram_word       = send_channel ? sd_rd_data[127:64] : sd_rd_data[63:0];
     wire        sdram_word_first = sd_rd_first[send_channel];
