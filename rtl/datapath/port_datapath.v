@@ -171,10 +171,11 @@ module port_datapath #(
 
     // Whole packets wait here for the engine's answer, in arrival order. One
     // at a time is offered on new_*, which with answer_buffer holds its
-    // fields until the answer comes.
-    reg [3:0]         answer_head;
-    reg [3:0]         answer_tail;
-    reg [4:0]         answer_count;
+    // fields until the answer comes. Every queued packet keeps its own buffer
+    // in use until it is answered, so the 16 places never overflow, and the
+    // pointers carry a lap bit to tell a full queue from an empty one.
+    reg [4:0]         answer_head;
+    reg [4:0]         answer_tail;
     reg [3:0]         answer_buffer;
     reg [BUFFERS-1:0] answer_select;
     reg               answer_wait;
@@ -184,7 +185,7 @@ module port_datapath #(
     wire scrub_writeback;
     reg  [2:0] desc_write_part;
 
-    assign pkt_ready = !core_rst && ingest_buffer_ok && answer_count < BUFFERS && !scrub_writeback &&
+    assign pkt_ready = !core_rst && ingest_buffer_ok && !scrub_writeback &&
                        !(|desc_write_part);
 
     wire        ingest        = pkt_valid && pkt_ready;
@@ -207,9 +208,9 @@ module port_datapath #(
     ram_lut_dc #(.WIDTH(4), .ADDR_WIDTH(4)) answer_queue (
         .wr_clk  (core_clk),
         .wr_en   (ingest_whole),
-        .wr_addr (answer_tail),
+        .wr_addr (answer_tail[3:0]),
         .wr_data (ingest_target),
-        .rd_addr (answer_head),
+        .rd_addr (answer_head[3:0]),
         .rd_data (answer_queue_head)
     );
 
@@ -230,7 +231,7 @@ module port_datapath #(
     wire        desc_scrub_finish = scrub_finish && scrub_address[11];
     reg         retire_pending;
     reg         retire;
-    wire        offer      = answer_count != 0 && !answer_wait && !header_fetch && !desc_scrub_finish &&
+    wire        offer      = answer_tail != answer_head && !answer_wait && !header_fetch && !desc_scrub_finish &&
                              !retire_pending && !retire;
     wire        resp_taken = resp_valid && resp_accept;
 
@@ -457,17 +458,17 @@ module port_datapath #(
     // SDRAM copy queue
     // ========================================================================
 
+    // accepted buffers, one place each, pointers with a lap bit
     wire [3:0] copy_queue_head;
-    reg  [3:0] copy_head;
-    reg  [3:0] copy_tail;
-    reg  [4:0] copy_count;
+    reg  [4:0] copy_head;
+    reg  [4:0] copy_tail;
 
     ram_lut_dc #(.WIDTH(4), .ADDR_WIDTH(4)) copy_queue (
         .wr_clk  (core_clk),
         .wr_en   (resp_taken),
-        .wr_addr (copy_tail),
+        .wr_addr (copy_tail[3:0]),
         .wr_data (answer_buffer),
-        .rd_addr (copy_head),
+        .rd_addr (copy_head[3:0]),
         .rd_data (copy_queue_head)
     );
 
@@ -496,7 +497,7 @@ module port_datapath #(
     reg         copy_ready_seen;
 
     wire copy_idle  = !copy_held && !copy_read_issued && !copy_read_pending;
-    wire copy_grant = !copy_active && copy_count != 0 && copy_idle && !header_busy;
+    wire copy_grant = !copy_active && copy_tail != copy_head && copy_idle && !header_busy;
     wire copy_last_word = copy_word == copy_last;
 
     // ========================================================================
@@ -819,7 +820,6 @@ module port_datapath #(
             retire_pending       <= 1'b0;
             retire               <= 1'b0;
             search_index         <= 0;
-            answer_count         <= 0;
             desc_write_part      <= 0;
             desc_capture         <= 1'b0;
             header_busy          <= 1'b0;
@@ -836,7 +836,6 @@ module port_datapath #(
             release_count        <= 0;
             copy_head            <= 0;
             copy_tail            <= 0;
-            copy_count           <= 0;
             copy_active          <= 1'b0;
             copy_payload         <= 1'b0;
             copy_issue_done      <= 1'b0;
@@ -914,8 +913,6 @@ module port_datapath #(
                 retire <= 1'b0;
             search_index <= retire || send_state == SEND_LOOKUP ? search_index + 1'b1 : 4'd0;
 
-            answer_count <= answer_count + ingest_whole - resp_valid;
-            copy_count   <= copy_count + resp_taken - copy_grant;
 
             // ---------------- descriptor write ----------------
             desc_write_part <= {desc_write_part[1:0], resp_taken};
