@@ -414,8 +414,8 @@ module port_datapath #(
     // The SDRAM channel and the fields for the header check of an SDRAM
     // read are taken from a register, which keeps the LUT RAM read out of
     // the path into the send output word. The head changes only when it is
-    // done, and an SDRAM read starts two or more cycles after the lookup, so
-    // the register always holds the head by then.
+    // done, and an SDRAM read starts only after a lookup has walked all 16
+    // buffers, so the register holds the head by then.
     reg  [25:0] head_check;
     wire        send_channel = head_check[25];
     wire [7:0]  head_conn    = head_check[24:17];
