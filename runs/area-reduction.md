@@ -845,9 +845,9 @@ The flip-flop count fell by 70 per MAC, and the record FIFO's own share was not 
 
 After Section 7.7 the largest block of each port datapath outside the staging codec was the slot comparator bank. It held the slots of the 16 buffers in 192 flip-flops and compared all of them with the head release or the answered slot in every cycle (151 LUT4 by a run with the bank removed), and its 12-bit key fanned out to 96 compare LUTs. Most data registers also took the asynchronous reset, so `core_rst` reached 772 flip-flops per port.
 
-Commit 0952663 keeps the slots in a 16-entry slot table in LUT RAM (three TRELLIS_DPR16X4), written at an accepted answer and read by a walk of one buffer per cycle. A lookup walks from buffer 0 and claims the first held buffer that names the head's slot in the cycle that reads it, so it takes 1 to 16 cycles. After an accepted answer a retire walk of 16 cycles retires every other held buffer that names the answered slot. The retire waits for a running lookup, and the next lookup and the next offer wait for the retire, so the retire slot and the answered buffer stay put for its walk. The engine does not hand out a slot while its release is queued or in service, so a lookup that runs before a pending retire never looks for the retired slot. Section 3.6 of the Specification and Section 5 of the Interface give the new waits.
+Commit 0952663 keeps the slots in a 16-entry slot table in LUT RAM (three TRELLIS_DPR16X4), written at an accepted answer and read by a walk of one buffer per cycle. A lookup walks from buffer 0 and claims the first held buffer that names the head's slot in the cycle that reads it, so it takes 1 to 16 cycles. After an accepted answer a retire walk of 16 cycles retires every other held buffer that names the answered slot. The retire waits for a running lookup, and the next lookup and the next offer wait for the retire, so the retire slot and the answered buffer stay put for its walk. The engine does not hand out a slot again while it is BUSY or ACKED_BUSY (Section 2.7 of the Specification), so a lookup that runs before a pending retire never looks for the retired slot. Section 3.6 of the Specification and Section 5 of the Interface give the new waits.
 
-Commit 35938a7 takes the reset off the data registers that are read only under a control flag that reset clears (buffer slots, output words, descriptor answer fields, indices, select masks and held slots). Commit 7dedc2e registers the SDRAM channel and the header check fields of the release head (Section 9.2.2). Commit a4a09ec counts the answer and copy queues by their pointers, which carry a lap bit, and drops the answer count from `pkt_ready`, because every queued packet keeps its own buffer until it is answered and the 16 places cannot overflow.
+Commit 35938a7 takes the reset off the data registers that are read only under a control flag that reset clears (buffer slots, output words, answer fields, word indices, select masks and the retire slot). Commit 7dedc2e registers the SDRAM channel and the header check fields of the release head (Section 9.2.2). Commit a4a09ec counts the answer and copy queues by their pointers, which carry a lap bit, and drops the answer count from `pkt_ready`, because every queued packet keeps its own buffer until it is answered and the 16 places cannot overflow.
 
 #### 9.2.2 Result
 
@@ -871,18 +871,18 @@ The following table gives the steps for port 0 and the flip-flops on `core_rst` 
 | 7dedc2e | registered head check fields   | 1,543     | 792 | 199            |
 | a4a09ec | queue pointers with a lap bit  | 1,526     | 786 | 199            |
 
-Over the four ports 481 LUT4, 24 CCU2C and 792 flip-flops leave for 12 distributed RAMs, and the 12-bit key of 16 comparators and the 192 slot flip-flops are gone. Two changes were measured and not taken, each within the spread of synthesis. Freeing a buffer by a combinational finished mask instead of clearing its flags gave +9 LUT4, and decoding the answered buffer in place of the one-hot answer select gave +6 LUT4 for 16 flip-flops fewer.
+Over the four ports 481 LUT4, 24 CCU2C and 792 flip-flops leave for 12 distributed RAMs, and the 12-bit key that fed 96 compare LUTs and the 192 slot flip-flops are gone. Two changes were measured and not taken, each within the spread of synthesis. Freeing a buffer by a combinational finished mask instead of clearing its flags gave +9 LUT4, and decoding the answered buffer in place of the one-hot answer select gave +6 LUT4 for 16 flip-flops fewer.
 
 The unit was placed and routed out of context by `flow/ooc_unit.sh port_datapath "core_clk=120"`. The following table gives the post-route maximum frequencies in MHz. The run of de49563 has the RTL of commit 831d9ac, which Section 7.7 gives at 132.96 and 132.56 MHz for seeds 1 and 2.
 
-| RTL                                              | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Real |
-|--------------------------------------------------|-------:|-------:|-------:|-------:|-------:|-----:|
-| de49563                                          | 133.49 | 134.63 | 133.26 | 127.63 | 120    | 90   |
-| 0952663                                          | 133.00 | 122.34 |        |        | 120    | 90   |
-| check fields registered, channel not, uncommitted | 125.50 | 119.47 | 136.54 | 130.70 | 120    | 90   |
-| a4a09ec                                          | 130.94 | 136.17 | 134.61 | 134.41 | 120    | 90   |
+| RTL                                         | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Real |
+|---------------------------------------------|-------:|-------:|-------:|-------:|-------:|-----:|
+| de49563                                     | 133.49 | 134.63 | 133.26 | 127.63 | 120    | 90   |
+| 0952663                                     | 133.00 | 122.34 |        |        | 120    | 90   |
+| check fields without the channel, not taken | 125.50 | 119.47 | 136.54 | 130.70 | 120    | 90   |
+| a4a09ec                                     | 130.94 | 136.17 | 134.61 | 134.41 | 120    | 90   |
 
-On 0952663 seed 2 ran from the release queue read through the header check of an SDRAM word into `tx_poison`, 8.17 ns with seven LUT levels, a path that the smaller placement had made longer. Registering the check fields alone left the channel select of the SDRAM word on the path (119.47 MHz), so commit 7dedc2e registers the channel too. An SDRAM read starts more than 16 cycles after the head changes, because a lookup that finds nothing walks all 16 buffers, so the register holds the head by then. On a4a09ec the worst paths are ones that this pass did not touch, from `desc_write_part` through the write select and the encoder into the descriptor EBR in seed 1 and from the staging decoder into `send_entry` in seed 2:
+On 0952663 seed 2 ran from the release queue read through the header check of an SDRAM word into `tx_poison`, 8.17 ns with seven LUT levels, a path that was not the worst one before. Registering the check fields alone left the channel select of the SDRAM word on the path (119.47 MHz), so commit 7dedc2e registers the channel too. An SDRAM read starts more than 16 cycles after the head changes, because a lookup that finds nothing walks all 16 buffers, so the register holds the head by then. On a4a09ec the worst paths are ones that this pass did not touch, from `desc_write_part` through the write select and the encoder into the descriptor EBR in seed 1 and from the staging decoder into `send_entry` in seed 2:
 
     Info:   clk-to-q  0.40  0.40 Source desc_write_part_TRELLIS_FF_Q.Q
     Info:      setup  0.13  7.64 Source desc_memory.memory.0.0.DIB12
@@ -892,16 +892,19 @@ The lowest of four seeds rose from 127.63 to 130.94 MHz and the mean from 132.25
 
 #### 9.2.3 Tests
 
-The following table gives the tests run on the RTL of commit a4a09ec. The commit of this record changes one RTL comment, after which lint and the unit bench (seeds 0 and 15) gave the same results.
+The following table gives the tests run on the RTL of commit a4a09ec. The commit of this record changes one RTL comment, after which lint and the unit bench (seeds 0 and 15) gave the same results. The rate case delivered 79.0 to 79.1 MB/s of the 79.3 MB/s offered to every port, as on commit 831d9ac (Section 7.7.3), and the dr01, rate and extra unit seeds ran on the tree of that record commit.
 
 | Test                                                        | Result                 |
 |-------------------------------------------------------------|------------------------|
 | `tests/run_unit.sh port_datapath icarus`, seeds 0 and 15    | 3358 passed, 0 failed  |
 | the same with `UNIT_SEEDS` 0 to 15                          | 26902 passed, 0 failed |
+| the same with `UNIT_SEEDS` 16 to 31                         | 26737 passed, 0 failed |
 | `make top`, RTL engine                                      | 52 passed, 0 failed    |
 | `make top`, engine model                                    | 52 passed, 0 failed    |
 | `tests/top/run_top.sh retransmit`                           | 35 passed, 0 failed    |
 | `tests/top/run_top.sh stall`                                | 43 passed, 0 failed    |
+| `tests/top/run_top.sh dr01`                                 | 43 passed, 0 failed    |
+| `tests/top/run_top.sh rate`                                 | 44 passed, 0 failed    |
 | `tests/release/fourstate.sh`                                | 13 passed, 0 failed    |
 | `flow/lint.sh`                                              | PASS                   |
 | `python3 -m pytest -q model/tests tests/flow`               | 154 passed             |
@@ -910,4 +913,4 @@ Old and new RTL were run side by side in a scratch copy of the unit bench outsid
 
 #### 9.2.4 Open points
 
-What got worse: a lookup now takes up to 16 cycles, 16 for every packet that is read from SDRAM, and no buffer is evicted during it, so a full staging holds ingest for up to 16 more cycles. After each accepted answer the next offer waits for the retire walk, up to 33 cycles when a lookup is running, which limits the offers to about one per 20 cycles (4.5 M per second), far above the 0.48 M new packets per second that the engine takes by Section 8.6 of the Specification. The rate case (`tests/top/run_top.sh rate`) was not run. The slot table is LUT RAM without ECC, as the slot flip-flops were, so an upset that makes two held buffers name one slot makes the lookup take the lower one, and the known issue in the README still names `buffer_slots`. The registered head check fields rest on the ordering argument of Section 9.2.2 and on no assertion. The release queue keeps its 38 bits in 10 distributed RAMs. Its connection, class and sequence number could move into the 448 unused words of the descriptor block RAM, which needs a write slot for every release and a decoded read before each SDRAM read, and this was not done. The full design was not synthesized, packed or routed, so the effect on router overuse is not measured, and the upset campaign (`make upset`), which covers the engine only, was not run.
+What got worse: a lookup now takes up to 16 cycles, 16 for every packet that is read from SDRAM, and no buffer is evicted during it, so a full staging holds ingest for up to 16 more cycles. After each accepted answer the next offer waits for the retire walk, up to 33 cycles when a lookup is running, which limits the offers to about one per 20 cycles (4.5 M per second), far above the 0.48 M new packets per second that the engine takes by Section 8.6 of the Specification. The slot table is LUT RAM without ECC, as the slot flip-flops were, so an upset that makes two held buffers name one slot makes the lookup take the lower one, and the known issue in the README still names `buffer_slots`. The registered head check fields rest on the ordering argument of Section 9.2.2 and on no assertion. The release queue keeps its 38 bits in 10 distributed RAMs. Its connection, class and sequence number could move into the 448 unused words of the descriptor block RAM, which needs a write slot for every release and a decoded read before each SDRAM read, and this was not done. The full design was not synthesized, packed or routed, so the effect on router overuse is not measured, and the upset campaign (`make upset`), which covers the engine only, was not run.
