@@ -1058,7 +1058,7 @@ read port and the header word register, on commit 621eb20, on commit
 08f5b68, which holds the packet fields per buffer and decodes the descriptor
 in the staging decoder, on commit 1d753a0, whose datapath RTL is that of
 08f5b68, on commit 831d9ac, which holds the descriptors in block RAM, and on
-commit a4a09ec, which walks a slot table in LUT RAM in place of the slot
+commit ead9d60, which walks a slot table in LUT RAM in place of the slot
 comparators. LUT sites count LUT4, two per CCU2C and six per
 TRELLIS_DPR16X4.
 
@@ -1071,17 +1071,17 @@ a570f7a  1,894      924         8       124.27, 123.00
 08f5b68  1,759      940         8       122.07, 132.00
 1d753a0  1,759      940         8       128.78, 128.24
 831d9ac  1,646      984         9       132.96, 132.56
-a4a09ec  1,522      786         9       130.94, 136.17
+ead9d60  1,522      786         9       130.94, 136.17
 =======  =========  ==========  ======  ==================
 
 Commit 621eb20 has 39 TRELLIS_DPR16X4, commits 08f5b68 and 1d753a0 have 34,
-commit 831d9ac has 12 and commit a4a09ec has 15. Commits 039a8b0, a570f7a,
-08f5b68, 831d9ac and a4a09ec pass the unit testbench and the top-level short
+commit 831d9ac has 12 and commit ead9d60 has 15. Commits 039a8b0, a570f7a,
+08f5b68, 831d9ac and ead9d60 pass the unit testbench and the top-level short
 case. On commit 08f5b68 the
 critical path of seed 1 runs from the staging decoder's pipeline register
 through the decoder and the selects of the staged word and the send output
 word into ``send_entry``. On seeds 3 and 4 commit 1d753a0 reaches 127.24 and 125.83 MHz,
-commit 831d9ac reaches 129.90 and 132.08 MHz, and commit a4a09ec reaches
+commit 831d9ac reaches 129.90 and 132.08 MHz, and commit ead9d60 reaches
 134.61 and 134.41 MHz. The datapath remains about two and a half times the
 600 LUTs of its estimate in Section 1.1.
 

@@ -845,13 +845,13 @@ The flip-flop count fell by 70 per MAC, and the record FIFO's own share was not 
 
 After Section 7.7 the largest block of each port datapath outside the staging codec was the slot comparator bank. It held the slots of the 16 buffers in 192 flip-flops and compared all of them with the head release or the answered slot in every cycle (151 LUT4 by a run with the bank removed), and its 12-bit key fanned out to 96 compare LUTs. Most data registers also took the asynchronous reset, so `core_rst` reached 772 flip-flops per port.
 
-Commit 0952663 keeps the slots in a 16-entry slot table in LUT RAM (three TRELLIS_DPR16X4), written at an accepted answer and read by a walk of one buffer per cycle. A lookup walks from buffer 0 and claims the first held buffer that names the head's slot in the cycle that reads it, so it takes 1 to 16 cycles. After an accepted answer a retire walk of 16 cycles retires every other held buffer that names the answered slot. The retire waits for a running lookup, and the next lookup and the next offer wait for the retire, so the retire slot and the answered buffer stay put for its walk. The engine does not hand out a slot again while it is BUSY or ACKED_BUSY (Section 2.7 of the Specification), so a lookup that runs before a pending retire never looks for the retired slot. Section 3.6 of the Specification and Section 5 of the Interface give the new waits.
+Commit 2d3cee1 keeps the slots in a 16-entry slot table in LUT RAM (three TRELLIS_DPR16X4), written at an accepted answer and read by a walk of one buffer per cycle. A lookup walks from buffer 0 and claims the first held buffer that names the head's slot in the cycle that reads it, so it takes 1 to 16 cycles. After an accepted answer a retire walk of 16 cycles retires every other held buffer that names the answered slot. The retire waits for a running lookup, and the next lookup and the next offer wait for the retire, so the retire slot and the answered buffer stay put for its walk. The engine does not hand out a slot again while it is BUSY or ACKED_BUSY (Section 2.7 of the Specification), so a lookup that runs before a pending retire never looks for the retired slot. Section 3.6 of the Specification and Section 5 of the Interface give the new waits.
 
-Commit 35938a7 takes the reset off the data registers that are read only under a control flag that reset clears (buffer slots, output words, answer fields, word indices, select masks and the retire slot). Commit 7dedc2e registers the SDRAM channel and the header check fields of the release head (Section 9.2.2). Commit a4a09ec counts the answer and copy queues by their pointers, which carry a lap bit, and drops the answer count from `pkt_ready`, because every queued packet keeps its own buffer until it is answered and the 16 places cannot overflow.
+Commit 863dc74 takes the reset off the data registers that are read only under a control flag that reset clears (buffer slots, output words, answer fields, word indices, select masks and the retire slot). Commit c5121fe registers the SDRAM channel and the header check fields of the release head (Section 9.2.2). Commit ead9d60 counts the answer and copy queues by their pointers, which carry a lap bit, and drops the answer count from `pkt_ready`, because every queued packet keeps its own buffer until it is answered and the 16 places cannot overflow.
 
 #### 9.2.2 Result
 
-Each instance was synthesized alone with the commands of `flow/synth.sh` (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread), with `PORT` set by `hierarchy -chparam`, on exports of commit de49563 and of commit a4a09ec. The following table gives the result, with LUT sites counted as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Every instance keeps its 9 DP16KD.
+Each instance was synthesized alone with the commands of `flow/synth.sh` (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread), with `PORT` set by `hierarchy -chparam`, on exports of commit de49563 and of commit ead9d60. The following table gives the result, with LUT sites counted as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Every instance keeps its 9 DP16KD.
 
 | Instance | LUT4 before | LUT4 after | CCU2C before | CCU2C after | DPR16X4 before | DPR16X4 after | Sites before | Sites after | Change | FF before | FF after |
 |----------|------------:|-----------:|-------------:|------------:|---------------:|--------------:|-------------:|------------:|-------:|----------:|---------:|
@@ -866,10 +866,10 @@ The following table gives the steps for port 0 and the flip-flops on `core_rst` 
 | Commit  | Change                         | LUT sites | FF  | FF on core_rst |
 |---------|--------------------------------|----------:|----:|---------------:|
 | de49563 | before                         | 1,637     | 984 | 772            |
-| 35938a7 | data registers without reset   | 1,635     | 984 | 199            |
-| 0952663 | slot table and walks           | 1,540     | 766 | 199            |
-| 7dedc2e | registered head check fields   | 1,543     | 792 | 199            |
-| a4a09ec | queue pointers with a lap bit  | 1,526     | 786 | 199            |
+| 863dc74 | data registers without reset   | 1,635     | 984 | 199            |
+| 2d3cee1 | slot table and walks           | 1,540     | 766 | 199            |
+| c5121fe | registered head check fields   | 1,543     | 792 | 199            |
+| ead9d60 | queue pointers with a lap bit  | 1,526     | 786 | 199            |
 
 Over the four ports 481 LUT4, 24 CCU2C and 792 flip-flops leave for 12 distributed RAMs, and the 12-bit key that fed 96 compare LUTs and the 192 slot flip-flops are gone. Two changes were measured and not taken, each within the spread of synthesis. Freeing a buffer by a combinational finished mask instead of clearing its flags gave +9 LUT4, and decoding the answered buffer in place of the one-hot answer select gave +6 LUT4 for 16 flip-flops fewer.
 
@@ -878,11 +878,11 @@ The unit was placed and routed out of context by `flow/ooc_unit.sh port_datapath
 | RTL                                         | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Real |
 |---------------------------------------------|-------:|-------:|-------:|-------:|-------:|-----:|
 | de49563                                     | 133.49 | 134.63 | 133.26 | 127.63 | 120    | 90   |
-| 0952663                                     | 133.00 | 122.34 |        |        | 120    | 90   |
+| 2d3cee1                                     | 133.00 | 122.34 |        |        | 120    | 90   |
 | check fields without the channel, not taken | 125.50 | 119.47 | 136.54 | 130.70 | 120    | 90   |
-| a4a09ec                                     | 130.94 | 136.17 | 134.61 | 134.41 | 120    | 90   |
+| ead9d60                                     | 130.94 | 136.17 | 134.61 | 134.41 | 120    | 90   |
 
-On 0952663 seed 2 ran from the release queue read through the header check of an SDRAM word into `tx_poison`, 8.17 ns with seven LUT levels, a path that was not the worst one before. Registering the check fields alone left the channel select of the SDRAM word on the path (119.47 MHz), so commit 7dedc2e registers the channel too. An SDRAM read starts more than 16 cycles after the head changes, because a lookup that finds nothing walks all 16 buffers, so the register holds the head by then. On a4a09ec the worst paths are ones that this pass did not touch, from `desc_write_part` through the write select and the encoder into the descriptor EBR in seed 1 and from the staging decoder into `send_entry` in seed 2:
+On 2d3cee1 seed 2 ran from the release queue read through the header check of an SDRAM word into `tx_poison`, 8.17 ns with seven LUT levels, a path that was not the worst one before. Registering the check fields alone left the channel select of the SDRAM word on the path (119.47 MHz), so commit c5121fe registers the channel too. An SDRAM read starts more than 16 cycles after the head changes, because a lookup that finds nothing walks all 16 buffers, so the register holds the head by then. On ead9d60 the worst paths are ones that this pass did not touch, from `desc_write_part` through the write select and the encoder into the descriptor EBR in seed 1 and from the staging decoder into `send_entry` in seed 2:
 
     Info:   clk-to-q  0.40  0.40 Source desc_write_part_TRELLIS_FF_Q.Q
     Info:      setup  0.13  7.64 Source desc_memory.memory.0.0.DIB12
@@ -892,7 +892,7 @@ The lowest of four seeds rose from 127.63 to 130.94 MHz and the mean from 132.25
 
 #### 9.2.3 Tests
 
-The following table gives the tests run on the RTL of commit a4a09ec. The commit of this record changes one RTL comment, after which lint and the unit bench (seeds 0 and 15) gave the same results. The rate case delivered 79.0 to 79.1 MB/s of the 79.3 MB/s offered to every port, as on commit 831d9ac (Section 7.7.3), and the dr01, rate and extra unit seeds ran on the tree of that record commit.
+The following table gives the tests run on the RTL of commit ead9d60. The commit of this record changes one RTL comment, after which lint and the unit bench (seeds 0 and 15) gave the same results. The rate case delivered 79.0 to 79.1 MB/s of the 79.3 MB/s offered to every port, as on commit 831d9ac (Section 7.7.3), and the dr01, rate and extra unit seeds ran on the tree of that record commit.
 
 | Test                                                        | Result                 |
 |-------------------------------------------------------------|------------------------|
@@ -909,7 +909,7 @@ The following table gives the tests run on the RTL of commit a4a09ec. The commit
 | `flow/lint.sh`                                              | PASS                   |
 | `python3 -m pytest -q model/tests tests/flow`               | 154 passed             |
 
-Old and new RTL were run side by side in a scratch copy of the unit bench outside the repository, with the descriptor and staging upsets and the scrub moves applied to both. The ready, valid and event outputs were compared in every cycle and the data outputs in their valid cycles. Commit 35938a7 against de49563 (seeds 0 to 3 and 15) and commit a4a09ec against 0952663 (seeds 0 to 7, and seeds 0 to 15 for the pointer change alone) gave no difference. With `send_ready_seen` tied high in the new RTL the check gave 99,446 differences on seed 0, where the bench itself passed. Commit 0952663 changes the timing at the ports, so it was checked against the bench's model only. The bench failed on it with the retire walk taken out (183 checks over seeds 0 to 3) and with the answered buffer retired as well (73 checks). It passed with the copied-and-sent test left out of the lookup. The claim keeps such a buffer from being freed in its cycle, so without the test it would be sent from staging once more instead of being read from SDRAM.
+Old and new RTL were run side by side in a scratch copy of the unit bench outside the repository, with the descriptor and staging upsets and the scrub moves applied to both. The ready, valid and event outputs were compared in every cycle and the data outputs in their valid cycles. Commit 863dc74 against de49563 (seeds 0 to 3 and 15) and commit ead9d60 against 2d3cee1 (seeds 0 to 7, and seeds 0 to 15 for the pointer change alone) gave no difference. With `send_ready_seen` tied high in the new RTL the check gave 99,446 differences on seed 0, where the bench itself passed. Commit 2d3cee1 changes the timing at the ports, so it was checked against the bench's model only. The bench failed on it with the retire walk taken out (183 checks over seeds 0 to 3) and with the answered buffer retired as well (73 checks). It passed with the copied-and-sent test left out of the lookup. The claim keeps such a buffer from being freed in its cycle, so without the test it would be sent from staging once more instead of being read from SDRAM.
 
 #### 9.2.4 Open points
 
