@@ -66,15 +66,28 @@ def collect_nets(netlist, location, top):
         module = modules.get(cell_type)
         return module is None or module.get("attributes", {}).get("blackbox") or not module["cells"]
 
-    def walk(module_name, prefix):
+    # A net that enters a kept module, an engine copy among them, is one net
+    # with the parent's net, so a module's port bits take the parent's key.
+    def walk(module_name, prefix, outer):
         module = modules[module_name]
+
+        def key(bit):
+            return outer.get(bit, (prefix, bit))
+
         for net_name, net in module["netnames"].items():
             for bit in net["bits"]:
                 if isinstance(bit, int):
-                    names.setdefault((prefix, bit), prefix + net_name)
+                    names.setdefault(key(bit), prefix + net_name)
         for cell_name, cell in module["cells"].items():
             if not leaf(cell["type"]):
-                walk(cell["type"], prefix + cell_name + ".")
+                child = modules[cell["type"]]
+                inner = {}
+                for port_name, bits in cell["connections"].items():
+                    port_bits = child["ports"][port_name]["bits"]
+                    for child_bit, bit in zip(port_bits, bits):
+                        if isinstance(child_bit, int) and isinstance(bit, int):
+                            inner[child_bit] = key(bit)
+                walk(cell["type"], prefix + cell_name + ".", inner)
                 continue
             full = prefix + cell_name
             place = location.get(full)
@@ -88,9 +101,9 @@ def collect_nets(netlist, location, top):
             for bits in cell["connections"].values():
                 for bit in bits:
                     if isinstance(bit, int):
-                        pins[(prefix, bit)].append(place)
+                        pins[key(bit)].append(place)
 
-    walk(top, "")
+    walk(top, "", {})
     return pins, names, counts
 
 

@@ -47,3 +47,15 @@ def test_unparsed_line_fails(tmp_path):
     result = run(NETLIST, str(placement))
     assert result.returncode != 0
     assert "unparsed line" in result.stdout
+
+
+def test_net_into_a_kept_module_is_one_net():
+    # the flip-flop at column 2 drives a voter at column 40 inside a kept
+    # module, and its output comes back, so both nets are 38 tiles long
+    result = run(os.path.join(CASES, "congestion_hierarchy.json"), os.path.join(CASES, "congestion_hierarchy.txt"))
+    assert result.returncode == 0, result.stdout
+    assert "cells placed 2 of 2" in result.stdout
+    lines = result.stdout.splitlines()
+    longest = lines[lines.index("longest nets (length, pins, name)") + 1:][:2]
+    assert sorted(line.split()[2] for line in longest) == ["state", "voted"]
+    assert all(line.split()[:2] == ["38", "2"] for line in longest)

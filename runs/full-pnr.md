@@ -379,3 +379,41 @@ No run routed the design, so no routed timing, hold, crossing or bitstream figur
 The following picture shows the placement of seed 83 of the netlist of 6699ac3 (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
 
 ![Placement of the netlist of 6699ac3, seed 83](placement-6699ac3-seed83.png)
+
+
+## 12. Placer settings, and the datapath of the fifth area pass
+
+Section 11 left the overuse spread over the whole device. Router2's wire-type report of seed 83 at its seventh iteration (`--router2-heatmap`) puts 74% of the H02 and 71% of the V02 wires in use, and about 60% of the H06 and V06 wires. The following table gives the overused wires by type in that iteration.
+
+| Wire type            | Overused |
+|----------------------|---------:|
+| V02                  | 7,048    |
+| inside the tiles     | 5,668    |
+| H06                  | 5,031    |
+| H02                  | 4,913    |
+| H01                  | 2,713    |
+| V06                  | 1,863    |
+
+The 1,000 tiles with the most overuse hold only 33% of it, so there is no hot spot for a floorplan to relieve. Three placer settings were then tried on the netlist of fc55f1a (67,538 TRELLIS_COMB) in uncommitted copies of the flow of de49563, each with that change alone. The following table gives the runs. The wire length is the placer's own figure at the end of its refinement, and every run ended with `routing diverged`.
+
+| Seed | Placer                               | Wire length | Lowest overuse            |
+|-----:|--------------------------------------|------------:|---------------------------|
+| 80 to 83 | static (Section 11)              | 731,659 to 748,245 | 30,800 to 34,150, iteration 7 |
+| 90   | heap, `--placer-heap-beta 0.9`       | 760,805     | 49,417, iteration 5       |
+| 91   | heap, `--placer-heap-beta 0.8`       | 768,100     | 48,699, iteration 6       |
+| 94   | static, `--no-tmdriv`                | 725,393     | 31,809, iteration 7 (42,038 at iteration 12) |
+
+With the copies bound by the pre-place script the heap placer legalised in about seven minutes (strict legalisation 267 s, 858,845 tiles of legal wire length), but its refined placement left more wire and half again as much overuse as the static placer. A lower density limit spread the other logic without gain. Placement without timing weights gave the shortest wire but the same overuse. Two runs of the heap placer without regions (seeds 92 and 93, a diagnostic) stopped in their first strict legalisation with `Unable to find legal placement for cell ... TRELLIS_FF after 10001 attempts`, and `--placer-heap-cell-placement-timeout 4` did not raise that limit. The flow therefore keeps the static placer with timing weights.
+
+The port datapath of the fifth area pass (runs/area-reduction.md, Section 9.2) then took 457 LUT sites and 792 flip-flops out of the design. The netlist of commit 5c3e173 packs into 66,912 TRELLIS_COMB (80.0%) and 40,001 flip-flops (runs/synthesis-pack.md), and was placed and routed by `flow/pnr.sh` of that commit on four seeds. The following table gives the runs.
+
+| Seed | Wire length | Overused wires by iteration | Lowest |
+|-----:|------------:|-----------------------------|-------:|
+| 100  | 725,289     | 118,347, 72,658, 50,393, 38,468, 33,511, 31,404, 30,572, 30,658, 31,599, 33,638, 36,428, 39,512 | 30,572 |
+| 101  | 724,055     | 118,159, 72,672, 49,843, 38,521, 33,397, 31,137, 30,396, 30,752, 32,037, 33,664, 36,606, 39,660 | 30,396 |
+| 102  | 750,526     | 120,146, 75,013, 52,394, 41,532, 36,368, 34,276, 33,729, 34,815, 36,640, 39,308, 43,125 | 33,729 |
+| 103  | 729,024     | 118,814, 73,185, 50,428, 38,997, 33,798, 31,279, 30,648, 31,368, 32,789, 34,770, 37,326, 40,750 | 30,648 |
+
+The lowest overuse, 30,396 to 33,729 wires, is within the spread of Section 11, as 0.6% of the LUT sites leads one to expect. After placement nextpnr estimated core_clk at 27.3 to 28.2 MHz, eth_tx_clk 100.2 to 112.6, sdram_clk 68.8 to 79.2, fe_clk 87.8 to 106.4, the RGMII receive clocks 74.0 to 136.0 and reg_clk 130.0 to 158.0 MHz over the four seeds.
+
+The half-perimeter of the placed netlist of seed 100 was also split by unit, from the netlist that nextpnr wrote, in which the copies are flattened. The engines take 309,000 of the 725,000 tiles, the MACs 116,000, the configuration block 95,000 (its copies' state 35,000 and the shared next state 28,000), the port datapaths 65,000 and the link receivers 60,000. Of the engines' share, the copies' own nets take 143,000 and the nets from copy to copy 92,000, with a mean height of 5 rows and width of 17 to 21 columns, which is close to the least that regions one column apart allow, because the three copies are laid out alike. The MACs' own copy of the configuration (`config_sync`) takes 28,600. Until this section `flow/congestion_estimate.py` split every net that enters a module kept in the synthesized netlist, an engine copy among them, at the module's ports, so its engine figures of Sections 6 and 9 leave out the voting between the copies. It now joins such a net with the parent's net, which a new case of `tests/flow/test_congestion_estimate.py` checks and which fails on the earlier script. On the placement of seed 100 it gives the following shares of the estimated demand: the copies' own nets 18.8%, the engines' shared and voting nets 17.1%, the configuration block 15.3%, the MACs 14.0%, the port datapaths 11.4%, the front end 9.4%, the SDRAM controllers 5.5% and the resets 3.7%.
