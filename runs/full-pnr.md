@@ -416,4 +416,4 @@ The port datapath of the fifth area pass (runs/area-reduction.md, Section 9.2) t
 
 The lowest overuse, 30,396 to 33,729 wires, is within the spread of Section 11, as 0.6% of the LUT sites leads one to expect. After placement nextpnr estimated core_clk at 27.3 to 28.2 MHz, eth_tx_clk 100.2 to 112.6, sdram_clk 68.8 to 79.2, fe_clk 87.8 to 106.4, the RGMII receive clocks 74.0 to 136.0 and reg_clk 130.0 to 158.0 MHz over the four seeds.
 
-The half-perimeter of the placed netlist of seed 100 was also split by unit, from the netlist that nextpnr wrote, in which the copies are flattened. The engines take 309,000 of the 725,000 tiles, the MACs 116,000, the configuration block 95,000 (its copies' state 35,000 and the shared next state 28,000), the port datapaths 65,000 and the link receivers 60,000. Of the engines' share, the copies' own nets take 143,000 and the nets from copy to copy 92,000, with a mean height of 5 rows and width of 17 to 21 columns, which is close to the least that regions one column apart allow, because the three copies are laid out alike. The MACs' own copy of the configuration (`config_sync`) takes 28,600. Until this section `flow/congestion_estimate.py` split every net that enters a module kept in the synthesized netlist, an engine copy among them, at the module's ports, so its engine figures of Sections 6 and 9 leave out the voting between the copies. It now joins such a net with the parent's net, which a new case of `tests/flow/test_congestion_estimate.py` checks and which fails on the earlier script. On the placement of seed 100 it gives the following shares of the estimated demand: the copies' own nets 18.8%, the engines' shared and voting nets 17.1%, the configuration block 15.3%, the MACs 14.0%, the port datapaths 11.4%, the front end 9.4%, the SDRAM controllers 5.5% and the resets 3.7%.
+The half-perimeter of the placed netlist of seed 100 was also split by unit, from the netlist that nextpnr wrote, in which the copies are flattened. The engines take 309,000 of the 725,000 tiles, the MACs 116,000, the configuration block 95,000 (its copies' state 35,000 and the shared next state 28,000), the port datapaths 65,000 and the link receivers 60,000. Of the engines' share, the copies' own nets take 143,000 and the nets from copy to copy 92,000, with a mean height of 5 rows and width of 17 to 21 columns, which is close to the least that regions one column apart allow, because the three copies are laid out alike. The MACs' own copy of the configuration (`config_sync`) takes 28,600. Until this section `flow/congestion_estimate.py` split every net that enters a module kept in the synthesized netlist, an engine copy among them, at the module's ports, so its engine figures in Section 6 leave out the voting between the copies. It now joins such a net with the parent's net, which a new case of `tests/flow/test_congestion_estimate.py` checks and which fails on the earlier script. On the placement of seed 100 it gives the following shares of the estimated demand: the copies' own nets 18.8%, the engines' shared and voting nets 17.1%, the configuration block 15.3%, the MACs 14.0%, the port datapaths 11.4%, the front end 9.4%, the SDRAM controllers 5.5% and the resets 3.7%.
