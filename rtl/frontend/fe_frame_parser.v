@@ -59,6 +59,15 @@ module fe_frame_parser (
 
     wire good_k = symbol_valid && !symbol_error && symbol_k;
 
+    // byte value and its tests, read only with class_byte
+    always @(posedge fe_clk) begin
+        byte_value     <= symbol_data;
+        byte_zero      <= symbol_data == 8'd0;
+        byte_one       <= symbol_data == 8'd1;
+        byte_class_ok  <= symbol_data[7:1] == 7'd0;
+        byte_length_ok <= symbol_data[7:3] == 5'd0;
+    end
+
     always @(posedge fe_clk or posedge fe_rst)
         if (fe_rst) begin
             link_up        <= 1'b0;
@@ -68,11 +77,6 @@ module fe_frame_parser (
             class_end      <= 1'b0;
             class_other    <= 1'b0;
             class_byte     <= 1'b0;
-            byte_value     <= 8'd0;
-            byte_zero      <= 1'b0;
-            byte_one       <= 1'b0;
-            byte_class_ok  <= 1'b0;
-            byte_length_ok <= 1'b0;
         end else begin
             link_up        <= aligned;
             class_error    <= symbol_valid && symbol_error;
@@ -81,11 +85,6 @@ module fe_frame_parser (
             class_end      <= good_k && symbol_data == K_EOF;
             class_other    <= good_k && symbol_data != K_IDLE && symbol_data != K_SOF && symbol_data != K_EOF;
             class_byte     <= symbol_valid && !symbol_error && !symbol_k;
-            byte_value     <= symbol_data;
-            byte_zero      <= symbol_data == 8'd0;
-            byte_one       <= symbol_data == 8'd1;
-            byte_class_ok  <= symbol_data[7:1] == 7'd0;
-            byte_length_ok <= symbol_data[7:3] == 5'd0;
         end
 
     // ------------------------------------------------------------------------
@@ -173,13 +172,10 @@ module fe_frame_parser (
         else if (header_byte)
             header_index <= header_index + 2'd1;
 
-    always @(posedge fe_clk or posedge fe_rst)
-        if (fe_rst) begin
-            connection    <= 8'd0;
-            traffic_class <= 1'b0;
-            length_high   <= 3'd0;
-            length        <= 11'd0;
-        end else if (header_byte)
+    // The header fields are written before any flag that reads them is set,
+    // so neither they nor the byte register above take the reset.
+    always @(posedge fe_clk)
+        if (header_byte)
             case (header_index)
             2'd0:    connection    <= byte_value;
             2'd1:    traffic_class <= byte_value[0];
@@ -225,16 +221,17 @@ module fe_frame_parser (
             crc <= crc_byte(crc, byte_value);
 
     // Each lane has its own write enable, because a part-select written by
-    // the lane index was synthesized as a shifter of the whole word.
+    // the lane index was synthesized as a shifter of the whole word. The
+    // lanes start at zero from configuration and keep their bytes through a
+    // reset. Bytes above the count of a last word are encoded with it, so
+    // they must never be unknown in simulation.
     genvar index;
     generate
         for (index = 0; index < 8; index = index + 1) begin : payload_lanes
-            reg [7:0] value;
+            reg [7:0] value = 8'd0;
 
-            always @(posedge fe_clk or posedge fe_rst)
-                if (fe_rst)
-                    value <= 8'd0;
-                else if (payload_byte && lane == index)
+            always @(posedge fe_clk)
+                if (payload_byte && lane == index)
                     value <= byte_value;
 
             assign lanes[8*index +: 8] = value;

@@ -122,25 +122,25 @@ module fe_symbol_aligner #(
             symbol_comma <= 1'b0;
             decode_ready <= 1'b0;
             decode_comma <= 1'b0;
-            output_comma <= 1'b0;
             disparity    <= 1'b0;
             symbol_valid <= 1'b0;
-            symbol_data  <= 8'd0;
-            symbol_k     <= 1'b0;
-            symbol_error <= 1'b0;
         end else begin
             symbol_comma <= realign || in_step;
             decode_ready <= symbol_ready;
             symbol_valid <= decode_ready;
             if (symbol_ready)
                 decode_comma <= symbol_comma;
-            if (decode_ready) begin
-                disparity    <= disparity_next;
-                output_comma <= decode_comma;
-                symbol_data  <= decoded_data;
-                symbol_k     <= decoded_k;
-                symbol_error <= decoded_error;
-            end
+            if (decode_ready)
+                disparity <= disparity_next;
+        end
+
+    // symbol fields, read only with symbol_valid
+    always @(posedge fe_clk)
+        if (decode_ready) begin
+            output_comma <= decode_comma;
+            symbol_data  <= decoded_data;
+            symbol_k     <= decoded_k;
+            symbol_error <= decoded_error;
         end
 
     // ------------------------------------------------------------------------
