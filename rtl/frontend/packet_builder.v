@@ -124,23 +124,26 @@ module packet_builder #(
     // A held byte is written only where the merged word takes the incoming
     // byte, so held needs no select of its own. The output word takes held
     // below the count and the incoming bytes above it, or all of held at the
-    // close. Neither takes the reset. Both start at zero from configuration,
-    // because the bytes above the count of a last word are sent as they are.
+    // close.
     wire closing   = state == CLOSE && out_free;
     wire send_word = take && overflow;
 
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : byte_lanes
-            reg [7:0] held_byte = 8'd0;
-            reg [7:0] out_byte  = 8'd0;
+            reg [7:0] held_byte;
+            reg [7:0] out_byte;
 
-            always @(posedge core_clk)
-                if (take && (overflow || !below[lane]))
+            always @(posedge core_clk or posedge core_rst)
+                if (core_rst)
+                    held_byte <= 8'd0;
+                else if (take && (overflow || !below[lane]))
                     held_byte <= rotated[8*lane +: 8];
 
-            always @(posedge core_clk)
-                if (send_word || closing)
+            always @(posedge core_clk or posedge core_rst)
+                if (core_rst)
+                    out_byte <= 8'd0;
+                else if (send_word || closing)
                     out_byte <= (closing || below[lane]) ? held_byte : rotated[8*lane +: 8];
 
             assign held[8*lane +: 8]     = held_byte;
