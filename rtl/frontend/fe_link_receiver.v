@@ -70,27 +70,32 @@ module fe_link_receiver #(
     reg       delay_loadn;
     reg       delay_move;
 
+    // The target is read only once tap_known is set and the loaded tap only
+    // once tap_set is, so neither takes the reset.
+    always @(posedge fe_clk)
+        if (tap_valid)
+            tap_target <= tap_value;
+
+    always @(posedge fe_clk)
+        if (tap_state == TAP_IDLE && tap_known && (!tap_set || tap_target != tap_loaded))
+            tap_loaded <= tap_target;
+
     // reload from zero, then one MOVE pulse per tap
     always @(posedge fe_clk or posedge fe_rst)
         if (fe_rst) begin
             tap_state   <= TAP_IDLE;
-            tap_target  <= 7'd0;
             tap_known   <= 1'b0;
-            tap_loaded  <= 7'd0;
             tap_set     <= 1'b0;
             delay_loadn <= 1'b0;
             delay_move  <= 1'b0;
         end else begin
-            if (tap_valid) begin
-                tap_target <= tap_value;
-                tap_known  <= 1'b1;
-            end
+            if (tap_valid)
+                tap_known <= 1'b1;
             case (tap_state)
             TAP_IDLE: begin
                 delay_loadn <= 1'b1;
                 if (tap_known && (!tap_set || tap_target != tap_loaded)) begin
                     delay_loadn <= 1'b0;
-                    tap_loaded  <= tap_target;
                     tap_set     <= 1'b0;
                     tap_state   <= TAP_LOAD;
                 end
