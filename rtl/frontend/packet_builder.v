@@ -51,13 +51,14 @@ module packet_builder #(
     reg  [1:0] state;
     reg        link;
     reg        last_link;
+    reg        data_link;
 
     // ------------------------------------------------------------------------
     // Selected link
     // ------------------------------------------------------------------------
 
     wire        head_valid  = link ? b_frame_valid  : a_frame_valid;
-    wire [63:0] head_data   = link ? b_frame_data   : a_frame_data;
+    wire [63:0] head_data   = data_link ? b_frame_data : a_frame_data;
     wire        head_last   = link ? b_frame_last   : a_frame_last;
     wire [3:0]  head_count  = link ? b_frame_count  : a_frame_count;
     wire [7:0]  head_conn   = link ? b_frame_conn   : a_frame_conn;
@@ -124,26 +125,23 @@ module packet_builder #(
     // A held byte is written only where the merged word takes the incoming
     // byte, so held needs no select of its own. The output word takes held
     // below the count and the incoming bytes above it, or all of held at the
-    // close.
+    // close. Neither takes the reset. Both start at zero from configuration,
+    // because the bytes above the count of a last word are sent as they are.
     wire closing   = state == CLOSE && out_free;
     wire send_word = take && overflow;
 
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : byte_lanes
-            reg [7:0] held_byte;
-            reg [7:0] out_byte;
+            reg [7:0] held_byte = 8'd0;
+            reg [7:0] out_byte  = 8'd0;
 
-            always @(posedge core_clk or posedge core_rst)
-                if (core_rst)
-                    held_byte <= 8'd0;
-                else if (take && (overflow || !below[lane]))
+            always @(posedge core_clk)
+                if (take && (overflow || !below[lane]))
                     held_byte <= rotated[8*lane +: 8];
 
-            always @(posedge core_clk or posedge core_rst)
-                if (core_rst)
-                    out_byte <= 8'd0;
-                else if (send_word || closing)
+            always @(posedge core_clk)
+                if (send_word || closing)
                     out_byte <= (closing || below[lane]) ? held_byte : rotated[8*lane +: 8];
 
             assign held[8*lane +: 8]     = held_byte;
@@ -166,6 +164,15 @@ module packet_builder #(
     // round robin at packet boundaries
     wire       prefer_b  = last_link ? !a_frame_valid : b_frame_valid;
     wire       any_valid = a_frame_valid || b_frame_valid;
+
+    // The data word has a select of its own, which takes its 64 loads off
+    // link. It follows the preferred link in IDLE and equals link in every
+    // other state, since IDLE sets link to the same value on leaving.
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            data_link <= 1'b0;
+        else if (state == IDLE)
+            data_link <= prefer_b;
 
     wire [11:0] joined   = packet_bytes + head_length;
     wire        fits     = joined <= MAX_BYTES;
