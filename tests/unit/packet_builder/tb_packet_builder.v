@@ -198,6 +198,14 @@ module tb_packet_builder;
                 packet_check;
         end
 
+    // The data word is selected by a register of its own, which must equal
+    // link in every state but IDLE.
+    integer select_errors = 0;
+
+    always @(posedge core_clk)
+        if (!core_rst && dut.state != 0 && dut.data_link !== dut.link)
+            select_errors = select_errors + 1;
+
     // ------------------------------------------------------------------------
     // Helpers
     // ------------------------------------------------------------------------
@@ -380,6 +388,7 @@ module tb_packet_builder;
 
         check(packet_errors == 0, "every packet holds whole frames of one link, connection and class");
         check(flag_errors == 0, "first, last and count flags");
+        check(select_errors == 0, "data select equals link outside IDLE");
         $display("%0d packets", packets);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
