@@ -1633,9 +1633,14 @@ is loaded from that copy's vote of the three copies' state. The operand,
 control-word, decoded-word and write-request registers of a copy are
 reloaded in every step from voted state, the store at the voted address or
 the shared RAMs, and they are not voted, because an upset there spoils one
-step of one copy and is outvoted. Each copy fetches from its own control
-store at the vote of the three copies' fetch addresses, and a copy in reset
-fetches word 0. Each copy registers its RAM write request before the voter in
+step of one copy and is outvoted. The delay lines that mark the word load
+after a table or tracker read, the stages of a sweep read and the cycles
+after a tracker write are not voted either. They only delay strobes formed
+from voted state and the control word, so every loop through them closes
+through voted state, and a flip in one of them acts like a flip of the
+copy's decoded word or sweep registers. Each copy fetches from its own
+control store at the vote of the three copies' fetch addresses, and a copy
+in reset fetches word 0. Each copy registers its RAM write request before the voter in
 ``transport_engine``, so the voter still feeds the RAM directly. The write data
 is the copy's register-file word in hand, which stays unchanged in the cycle
 in which the write lands and is loaded with the swept word for a sweep

@@ -90,9 +90,8 @@ module admission_copy_lean #(
     wire [7:0]  conn, scrub_ptr, prescale, probe_epoch;
     wire        klass, derr, serr, ready, scrub_pending, cmd_pending, rderr_pending;
     wire        read_last, read_free, sweep_held;
-    wire [1:0]  ctype, kind, blocked, phase, read_pipe;
-    wire [2:0]  chunk, wrote;
-    wire [3:0]  sweep_pipe;
+    wire [1:0]  ctype, kind, blocked, phase;
+    wire [2:0]  chunk;
     wire [12:0] free_head, free_tail, linger;
     wire [4:0]  done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd;
     wire [11:0] sweep_ptr, rderr_slot;
@@ -102,9 +101,9 @@ module admission_copy_lean #(
     // LEAN_* positions of the state word.
     assign {pc, pc_step, ret_pc, ctype, kind, flags, chunk, blocked, derr, serr, ready,
             done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd,
-            sweep_ptr, phase, sweep_pipe, epoch, prescale, interval, probe_epoch,
+            sweep_ptr, phase, epoch, prescale, interval, probe_epoch,
             scrub_pending, scrub_ptr, scrub_pass, cmd_pending, rderr_pending, rderr_slot, linger,
-            wrote, sweep_held, read_pipe, free_head, free_tail, acc, conn, klass, read_free, read_last} = voted;
+            sweep_held, free_head, free_tail, acc, conn, klass, read_free, read_last} = voted;
 
     reg [8:0]  pc_next, pc_step_next, ret_next;
     reg [15:0] acc_next, flags_next, interval_next;
@@ -113,7 +112,6 @@ module admission_copy_lean #(
     reg        rderr_pending_next, sweep_held_next;
     reg [1:0]  ctype_next, kind_next, blocked_next, phase_next;
     reg [2:0]  chunk_next;
-    reg [3:0]  sweep_pipe_next;
     reg [12:0] free_head_next, free_tail_next, linger_next;
     reg [4:0]  done_wr_next, done_rd_next, attn_wr_next, attn_rd_next, cont_wr_next, cont_rd_next;
     reg [11:0] sweep_ptr_next, rderr_slot_next;
@@ -218,6 +216,8 @@ module admission_copy_lean #(
     // is the code of the free-slot queue.
     reg [63:0] word, swept;
     reg        word_single, word_double, swept_single, swept_double;
+    reg [1:0]  read_pipe;
+    reg [3:0]  sweep_pipe;
 
     always @(posedge clk) begin
         if (read_pipe[1]) begin
@@ -633,12 +633,28 @@ module admission_copy_lean #(
     wire [1:0]  sweep_later = {1'b0, sweep_pipe[0]} + {1'b0, sweep_pipe[1]} + {1'b0, sweep_pipe[2]};
     wire [11:0] sweep_slot = sweep_ptr - 12'd1 - {10'd0, sweep_later};
 
-    reg fix_ready, finding_ready;
+    reg       fix_ready, finding_ready;
+    reg [2:0] wrote;
 
     always @(posedge clk) begin
         fix_ready     <= sweep_pipe[2] && swept_single && !due(swept, swept_double);
         finding_ready <= sweep_pipe[2] && (due(swept, swept_double) || swept_double);
     end
+
+    // Read, sweep and write delay lines
+    // They only delay strobes formed from voted state and the control word,
+    // so they are kept per copy without a vote. A flip in one of them acts
+    // like a flip of this copy's read word or sweep registers.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            read_pipe  <= 2'd0;
+            sweep_pipe <= 4'd0;
+            wrote      <= 3'd0;
+        end else begin
+            read_pipe  <= {read_pipe[0], execute && u_rd != 2'd0};
+            sweep_pipe <= {sweep_pipe[2:0], sweep_issue};
+            wrote      <= {wrote[1:0], sequencer_write};
+        end
 
     // A corrected word goes straight back unless the sequencer wrote the
     // tracker since the sweep read it, because that write may be newer. It
@@ -660,7 +676,6 @@ module admission_copy_lean #(
         cont_rd_next   = cont_rd + {4'd0, started == S_CONT};
 
         sweep_ptr_next  = sweep_ptr + {11'd0, sweep_issue};
-        sweep_pipe_next = {sweep_pipe[2:0], sweep_issue};
         sweep_held_next = (sweep_held && !(execute && u_dispatch)) || (execute && u_fl_op == FL_SWEEP_OFF);
         epoch_next      = epoch + {3'd0, sweep_wrap && !port_down};
 
@@ -793,10 +808,10 @@ module admission_copy_lean #(
             held <= {pc_next, pc_step_next, ret_next, ctype_next, kind_next, flags_next,
                      chunk_next, blocked_next, derr_next, serr_next, ready_next,
                      done_wr_next, done_rd_next, attn_wr_next, attn_rd_next,
-                     cont_wr_next, cont_rd_next, sweep_ptr_next, phase_next, sweep_pipe_next, epoch_next,
+                     cont_wr_next, cont_rd_next, sweep_ptr_next, phase_next, epoch_next,
                      prescale_next, interval_next, probe_epoch_next, scrub_pending_next, scrub_ptr_next, scrub_pass_next,
                      cmd_pending_next, rderr_pending_next, rderr_slot_next, linger_next,
-                     wrote[1:0], sequencer_write, sweep_held_next, read_pipe[0], execute && u_rd != 2'd0,
+                     sweep_held_next,
                      free_head_next, free_tail_next, acc_next, conn_next, klass_next, free_rd, tracker_rd};
 
     assign state_out = held;
