@@ -776,8 +776,11 @@ cycle the copy reads its register file, latches the operand, the adder
 inputs, the register-file word and the settled condition inputs into
 registers of its own, and fetches the successor that the program marks as
 likely. The jump and fall successors and the return address are registered
-there, and a hold step carries its exit address in its target field. In the
-execute cycle the adder runs, the condition selects the successor, the voted
+there, and a hold step carries its exit address in its target field. The
+voted state holds the address after the step but not the step's own address.
+A hold step that stays is fetched again from one below that address, which
+is formed only into the registered fall successor, because that side is
+never fetched ahead. In the execute cycle the adder runs, the condition selects the successor, the voted
 state is loaded and the other successor is fetched. A step that branches
 against its prediction costs one refetch cycle. The field operations of the
 tracker entry (top bit, state with stamp, retry count) pass the operand

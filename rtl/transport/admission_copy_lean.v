@@ -85,7 +85,7 @@ module admission_copy_lean #(
         .a (state_a), .b (state_b), .c (state_c), .y (voted)
     );
 
-    wire [8:0]  pc, pc_step, ret_pc;
+    wire [8:0]  pc_step, ret_pc;
     wire [15:0] acc, flags, interval;
     wire [7:0]  conn, scrub_ptr, prescale, probe_epoch;
     wire        klass, derr, serr, ready, scrub_pending, cmd_pending, rderr_pending;
@@ -99,13 +99,13 @@ module admission_copy_lean #(
 
     // The last seven fields are also voted by the shared logic, at the
     // LEAN_* positions of the state word.
-    assign {pc, pc_step, ret_pc, ctype, kind, flags, chunk, blocked, derr, serr, ready,
+    assign {pc_step, ret_pc, ctype, kind, flags, chunk, blocked, derr, serr, ready,
             done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd,
             sweep_ptr, phase, epoch, prescale, interval, probe_epoch,
             scrub_pending, scrub_ptr, scrub_pass, cmd_pending, rderr_pending, rderr_slot, linger,
             sweep_held, free_head, free_tail, acc, conn, klass, read_free, read_last} = voted;
 
-    reg [8:0]  pc_next, pc_step_next, ret_next;
+    reg [8:0]  pc_step_next, ret_next;
     reg [15:0] acc_next, flags_next, interval_next;
     reg [7:0]  conn_next, scrub_ptr_next, prescale_next, probe_epoch_next;
     reg        klass_next, derr_next, serr_next, ready_next, scrub_pending_next, cmd_pending_next;
@@ -318,11 +318,14 @@ module admission_copy_lean #(
     // Next addresses
     // ========================================================================
     // Both successors of the step are worked out in the operand cycle, and
-    // the condition picks one in the execute cycle. The address after pc is
-    // kept as voted state, so no incrementer lies on the way to the store.
-    wire [8:0] fall_plain = u_hold ? pc : u_call ? u_target : u_ret ? ret_pc : pc_step;
+    // the condition picks one in the execute cycle. The address after the
+    // step is kept as voted state, so no incrementer lies on the way to the
+    // store. A hold step that stays goes back to the address below that one.
+    // Its stay side is never fetched ahead, so the decrement only reaches a
+    // register.
+    wire [8:0] fall_plain = u_call ? u_target : u_ret ? ret_pc : pc_step;
     wire [8:0] jump_plain = u_retc && !u_hold ? ret_pc : u_target;
-    wire [8:0] fall = u_dispatch ? entry : fall_plain;
+    wire [8:0] fall = u_dispatch ? entry : u_hold ? pc_step - 9'd1 : fall_plain;
     wire [8:0] jump = u_dispatch ? entry : jump_plain;
 
     // Only unconditional steps call, so the return address needs no
@@ -334,7 +337,7 @@ module admission_copy_lean #(
     wire       expect_jump = u_hold || (u_cond != C_NONE && u_likely);
     wire [8:0] expected = u_dispatch ? entry : expect_jump ? jump_plain : fall_plain;
     wire [8:0] jump_step = jump + 9'd1;
-    wire [8:0] fall_step = fall + 9'd1;
+    wire [8:0] fall_step = !u_dispatch && u_hold ? pc_step : fall + 9'd1;
 
     // ========================================================================
     // Conditions settled in the operand cycle
@@ -515,7 +518,6 @@ module admission_copy_lean #(
     wire [2:0] started = execute && u_dispatch ? source_q : S_NONE;
 
     always @* begin
-        pc_next = pc;
         pc_step_next = pc_step;
         ret_next = ret_pc;
         kind_next = kind;
@@ -523,7 +525,6 @@ module admission_copy_lean #(
         if (operand_cycle && !burst)
             phase_next = PH_EXECUTE;
         if (execute) begin
-            pc_next = take ? jump_q : fall_q;
             pc_step_next = take ? jump_step_q : fall_step_q;
             ret_next = return_q;
             if (u_dispatch)
@@ -799,13 +800,13 @@ module admission_copy_lean #(
     reg [`LEAN_STATE_BITS-1:0] held;
 
     // all zero but the step after address 0
-    localparam [`LEAN_STATE_BITS-1:0] RESET_STATE = {9'd0, 9'd1, {(`LEAN_STATE_BITS - 18){1'b0}}};
+    localparam [`LEAN_STATE_BITS-1:0] RESET_STATE = {9'd1, {(`LEAN_STATE_BITS - 9){1'b0}}};
 
     always @(posedge clk or posedge rst)
         if (rst)
             held <= RESET_STATE;
         else
-            held <= {pc_next, pc_step_next, ret_next, ctype_next, kind_next, flags_next,
+            held <= {pc_step_next, ret_next, ctype_next, kind_next, flags_next,
                      chunk_next, blocked_next, derr_next, serr_next, ready_next,
                      done_wr_next, done_rd_next, attn_wr_next, attn_rd_next,
                      cont_wr_next, cont_rd_next, sweep_ptr_next, phase_next, epoch_next,

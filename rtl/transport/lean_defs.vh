@@ -8,7 +8,7 @@
 // ============================================================================
 // Copy buses
 // ============================================================================
-`define LEAN_STATE_BITS 229
+`define LEAN_STATE_BITS 220
 `define LEAN_WRITE_BITS 26
 
 // state fields read by the shared logic, at the low end of the state word
