@@ -796,8 +796,10 @@ before the condition is known, and on a zero test after a field operation,
 because the zero flags are taken from the adder inputs.
 
 A RAM read is issued in cycle t and decoded by each copy in cycle t + 2 from
-one held word, which a voted select takes from the connection table, the
-tracker or the free-slot queue. A free slot enters the held word with the
+one held word, which is the OR of the outputs of the connection table, the
+tracker and the free-slot queue. At most one of the three is read in a
+cycle, and the output register of a block RAM that was not read is cleared
+by its synchronous reset, so the OR needs no select. A free slot enters the held word with the
 data and check bits that the shortened code leaves out set to zero, so the
 copy decodes it with the decoder of the table words. The following table
 gives the RAMs of one port.
@@ -1657,7 +1659,7 @@ outputs to the datapath are voted in ``transport_engine``, and write data is
 encoded after the vote with no register in between. The response, release
 and probe outputs are slices of the same register-file word as the write
 data, so one voter serves all three and the RAM writes. Their connection and
-class, the pointers and data of the free-slot queue and the read select are
+class and the pointers and data of the free-slot queue are
 fields of the voted state, and ``transport_engine`` votes them straight from
 the three copies' state registers. Outside its valid cycles an output word
 can carry a swept word or zero. An upset in a copy's

@@ -5,7 +5,8 @@
 module ram_sdp #(
     parameter WIDTH          = 72,
     parameter ADDR_WIDTH     = 9,
-    parameter COLLISION_FREE = 0
+    parameter COLLISION_FREE = 0,
+    parameter ZERO_IDLE      = 0
 ) (
     input  wire                  clk,
     input  wire                  wr_en,
@@ -28,11 +29,15 @@ module ram_sdp #(
         for (word = 0; word < (1 << ADDR_WIDTH); word = word + 1)
             memory[word] = {WIDTH{1'b0}};
 
+    // With ZERO_IDLE set the read data is zero after a cycle without a read,
+    // which the block RAM's synchronous output reset does at no LUT cost.
     always @(posedge clk) begin
         if (wr_en)
             memory[wr_addr] <= wr_data;
         if (rd_en)
             rd_data <= memory[rd_addr];
+        else if (ZERO_IDLE)
+            rd_data <= {WIDTH{1'b0}};
 `ifndef SYNTHESIS
         if (COLLISION_FREE && rd_en && wr_en && rd_addr == wr_addr)
             rd_data <= {WIDTH{1'bx}};

@@ -89,7 +89,7 @@ module admission_copy_lean #(
     wire [15:0] acc, flags, interval;
     wire [7:0]  conn, scrub_ptr, prescale, probe_epoch;
     wire        klass, derr, serr, ready, scrub_pending, cmd_pending, rderr_pending;
-    wire        read_last, read_free, sweep_held;
+    wire        sweep_held;
     wire [1:0]  ctype, kind, blocked, phase;
     wire [2:0]  chunk;
     wire [12:0] free_head, free_tail, linger;
@@ -97,13 +97,13 @@ module admission_copy_lean #(
     wire [11:0] sweep_ptr, rderr_slot;
     wire [3:0]  epoch, scrub_pass;
 
-    // The last seven fields are also voted by the shared logic, at the
+    // The last five fields are also voted by the shared logic, at the
     // LEAN_* positions of the state word.
     assign {pc_step, ret_pc, ctype, kind, flags, chunk, blocked, derr, serr, ready,
             done_wr, done_rd, attn_wr, attn_rd, cont_wr, cont_rd,
             sweep_ptr, phase, epoch, prescale, interval, probe_epoch,
             scrub_pending, scrub_ptr, scrub_pass, cmd_pending, rderr_pending, rderr_slot, linger,
-            sweep_held, free_head, free_tail, acc, conn, klass, read_free, read_last} = voted;
+            sweep_held, free_head, free_tail, acc, conn, klass} = voted;
 
     reg [8:0]  pc_step_next, ret_next;
     reg [15:0] acc_next, flags_next, interval_next;
@@ -813,7 +813,7 @@ module admission_copy_lean #(
                      prescale_next, interval_next, probe_epoch_next, scrub_pending_next, scrub_ptr_next, scrub_pass_next,
                      cmd_pending_next, rderr_pending_next, rderr_slot_next, linger_next,
                      sweep_held_next,
-                     free_head_next, free_tail_next, acc_next, conn_next, klass_next, free_rd, tracker_rd};
+                     free_head_next, free_tail_next, acc_next, conn_next, klass_next};
 
     assign state_out = held;
 

@@ -8,17 +8,15 @@
 // ============================================================================
 // Copy buses
 // ============================================================================
-`define LEAN_STATE_BITS 220
+`define LEAN_STATE_BITS 218
 `define LEAN_WRITE_BITS 26
 
 // state fields read by the shared logic, at the low end of the state word
-`define LEAN_FREE_HEAD  51:40
-`define LEAN_FREE_TAIL  38:27
-`define LEAN_ACC_SLOT   22:11
-`define LEAN_CONN       10:3
-`define LEAN_CLASS      2
-`define LEAN_READ_FREE  1
-`define LEAN_READ_LAST  0
+`define LEAN_FREE_HEAD  49:38
+`define LEAN_FREE_TAIL  36:25
+`define LEAN_ACC_SLOT   20:9
+`define LEAN_CONN       8:1
+`define LEAN_CLASS      0
 
 // ============================================================================
 // Tracker entry, lanes of 16 bits

@@ -195,17 +195,15 @@ module transport_engine #(
     // Fields of the copies' state are voted straight from the three state
     // registers.
     wire [11:0] free_read_addr, free_write_addr, free_write_data;
-    wire        read_free_voted, read_tracker_voted;
 
-    vote3 #(.WIDTH(47)) field_voter (
+    vote3 #(.WIDTH(45)) field_voter (
         .a ({state[0][`LEAN_FREE_HEAD], state[0][`LEAN_FREE_TAIL], state[0][`LEAN_ACC_SLOT],
-             state[0][`LEAN_CONN], state[0][`LEAN_CLASS], state[0][`LEAN_READ_FREE], state[0][`LEAN_READ_LAST]}),
+             state[0][`LEAN_CONN], state[0][`LEAN_CLASS]}),
         .b ({state[1][`LEAN_FREE_HEAD], state[1][`LEAN_FREE_TAIL], state[1][`LEAN_ACC_SLOT],
-             state[1][`LEAN_CONN], state[1][`LEAN_CLASS], state[1][`LEAN_READ_FREE], state[1][`LEAN_READ_LAST]}),
+             state[1][`LEAN_CONN], state[1][`LEAN_CLASS]}),
         .c ({state[2][`LEAN_FREE_HEAD], state[2][`LEAN_FREE_TAIL], state[2][`LEAN_ACC_SLOT],
-             state[2][`LEAN_CONN], state[2][`LEAN_CLASS], state[2][`LEAN_READ_FREE], state[2][`LEAN_READ_LAST]}),
-        .y ({free_read_addr, free_write_addr, free_write_data, rel_conn, rel_class, read_free_voted,
-             read_tracker_voted})
+             state[2][`LEAN_CONN], state[2][`LEAN_CLASS]}),
+        .y ({free_read_addr, free_write_addr, free_write_data, rel_conn, rel_class})
     );
 
     assign {resp_incarnation, resp_seq, resp_order} = out_entry[63:16];
@@ -248,7 +246,7 @@ module transport_engine #(
 
     // The copies never read a word in the cycle they write it, so the RAMs
     // need no read-write bypass.
-    ram_sdp #(.WIDTH(72), .COLLISION_FREE(1), .ADDR_WIDTH(10)) connection_table (
+    ram_sdp #(.WIDTH(72), .COLLISION_FREE(1), .ZERO_IDLE(1), .ADDR_WIDTH(10)) connection_table (
         .clk     (core_clk),
         .wr_en   (table_write),
         .wr_addr (write_addr[9:0]),
@@ -258,7 +256,7 @@ module transport_engine #(
         .rd_data (table_q)
     );
 
-    ram_sdp #(.WIDTH(72), .COLLISION_FREE(1), .ADDR_WIDTH(12)) tracker_table (
+    ram_sdp #(.WIDTH(72), .COLLISION_FREE(1), .ZERO_IDLE(1), .ADDR_WIDTH(12)) tracker_table (
         .clk     (core_clk),
         .wr_en   (tracker_write),
         .wr_addr (write_addr),
@@ -288,7 +286,7 @@ module transport_engine #(
 
     wire [17:0] free_q;
 
-    ram_sdp #(.WIDTH(18), .COLLISION_FREE(1), .ADDR_WIDTH(12)) free_queue (
+    ram_sdp #(.WIDTH(18), .COLLISION_FREE(1), .ZERO_IDLE(1), .ADDR_WIDTH(12)) free_queue (
         .clk     (core_clk),
         .wr_en   (free_write),
         .wr_addr (free_write_addr),
@@ -302,15 +300,16 @@ module transport_engine #(
     // Held read word
     // ========================================================================
     // One held word serves every copy. An upset in it is a single error of
-    // the codeword, which each copy corrects, and the select is voted. The
-    // (18,12) code of the free-slot queue is the (72,64) code shortened to
-    // its 12 data bits, whose check bits 5 and 6 are zero, so a free slot
-    // takes the same decoder as the table words.
+    // the codeword, which each copy corrects. The (18,12) code of the
+    // free-slot queue is the (72,64) code shortened to its 12 data bits,
+    // whose check bits 5 and 6 are zero, so a free slot takes the same
+    // decoder as the table words. At most one of the three RAMs is read in a
+    // cycle and the others then put out zero, so the held word is their OR.
     wire [71:0] free_word = {free_q[17], 2'b00, free_q[16:12], 52'd0, free_q[11:0]};
     reg  [71:0] word_held;
 
     always @(posedge core_clk)
-        word_held <= read_tracker_voted ? tracker_q : read_free_voted ? free_word : table_q;
+        word_held <= tracker_q | free_word | table_q;
 
     assign word_raw = word_held;
 
