@@ -863,20 +863,22 @@ tracker, synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context with nextpnr-ecp5 at a 120 MHz target
 (``flow/ooc_unit.sh``), with one cycle per step (commit b9e103b), with two,
 with two after the area changes of commit e7e9c0f (jump and fall
-successors, field operations through the adder, one output voter), and after
+successors, field operations through the adder, one output voter), after
 those of commit e8e5ce8 (register-file word as write data, shared fields
-voted from state, free slots through the word decoder).
+voted from state, free slots through the word decoder), and after those of
+commit dd7a965 (delay lines kept per copy, no program counter in the voted
+state, held read word as the OR of the RAM outputs).
 
-=======================  ================  ================  ================  ================
-Quantity                 One-cycle steps   Two-cycle steps   Commit e7e9c0f    Commit e8e5ce8
-=======================  ================  ================  ================  ================
-LUT sites                6,550             7,436             7,078             6,777
-LUT sites per copy       1,997             2,296             2,192             2,107
-flip-flops               758               2,315             2,252             1,946
-DP16KD                   30                30                30                30
-fmax, seed 1             43.5 MHz          104.9 MHz         102.3 MHz         107.0 MHz
-fmax, seed 2             43.2 MHz          103.5 MHz         104.2 MHz         104.2 MHz
-=======================  ================  ================  ================  ================
+=======================  ================  ================  ================  ================  ================
+Quantity                 One-cycle steps   Two-cycle steps   Commit e7e9c0f    Commit e8e5ce8    Commit dd7a965
+=======================  ================  ================  ================  ================  ================
+LUT sites                6,550             7,436             7,078             6,777             6,596
+LUT sites per copy       1,997             2,296             2,192             2,107             2,077
+flip-flops               758               2,315             2,252             1,946             1,913
+DP16KD                   30                30                30                30                30
+fmax, seed 1             43.5 MHz          104.9 MHz         102.3 MHz         107.0 MHz         106.3 MHz
+fmax, seed 2             43.2 MHz          103.5 MHz         104.2 MHz         104.2 MHz         106.0 MHz
+=======================  ================  ================  ================  ================  ================
 
 The LUT figure compares with the 6,300 LUTs that the requirement gives to the
 admission engine and tracker of a port. With one cycle per step, the critical
@@ -889,7 +891,10 @@ operand cycle and the vote of the fetch address (about 10.5 ns). After
 commit e7e9c0f the critical path on both seeds still runs from the adder
 inputs or the settled condition to the voted state (9.8 and 9.6 ns), and
 after commit e8e5ce8 from the adder inputs through the zero test and the
-condition to the voted state (9.4 and 9.6 ns). The
+condition to the voted state (9.4 and 9.6 ns). After commit dd7a965 it runs
+on seed 1 from the control word to the voted state, and on seed 2 from the
+step phase through the sweep issue and the read voter to the output reset of
+the tracker RAM (9.4 ns on both). The
 engine alone meets 90 MHz but not the 120 MHz that leaves room for the full
 device.
 
