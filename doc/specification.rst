@@ -772,37 +772,37 @@ assembles the program into ``lean_microcode_rom.v`` and ``lean_entries.vh``,
 which are generated and are not edited by hand.
 
 Each micro-step takes an operand cycle and an execute cycle. In the operand
-cycle the copy reads its register file, latches the operand, the adder
-inputs, the register-file word and the settled condition inputs into
-registers of its own, and fetches the successor that the program marks as
-likely. The jump and fall successors and the return address are registered
-there, and a hold step carries its exit address in its target field. The
-voted state holds the address after the step but not the step's own address.
-A hold step that stays is fetched again from one below that address, which
-is formed only into the registered fall successor, because that side is
-never fetched ahead. In the execute cycle the adder runs, the condition selects the successor, the voted
+cycle the copy reads its register file, latches the operand, the adder inputs,
+the register-file word and the settled condition inputs into registers of its
+own, and fetches the successor that the program marks as likely. The jump and
+fall successors and the return address are registered there, and a hold step
+carries its exit address in its target field. The voted state holds the
+address after the step but not the step's own address. A hold step that stays
+is fetched again from one below that address, which is formed only into the
+registered fall successor, because that side is never fetched ahead. In the
+execute cycle the adder runs, the condition selects the successor, the voted
 state is loaded and the other successor is fetched. A step that branches
 against its prediction costs one refetch cycle. The field operations of the
 tracker entry (top bit, state with stamp, retry count) pass the operand
-through the adder and replace only their own bits of the sum. The
-control word is held in flip-flops after the store, because the block RAM
-output (4.26 ns clock to out) is too slow to use in the same cycle. RAM
-writes leave each copy through a register and land in the cycle after the
-execute cycle, in which no read is issued. The rebuild after a reset clears
-one slot in every operand cycle. ``gen_microcode.py`` fails when a step that
-reads a RAM word is followed, after a refetch, by a step that loads it. It
-also fails on a call with a condition, because the return address is chosen
-before the condition is known, and on a zero test after a field operation,
-because the zero flags are taken from the adder inputs.
+through the adder and replace only their own bits of the sum. The control word
+is held in flip-flops after the store, because the block RAM output (4.26 ns
+clock to out) is too slow to use in the same cycle. RAM writes leave each copy
+through a register and land in the cycle after the execute cycle, in which no
+read is issued. The rebuild after a reset clears one slot in every operand
+cycle. ``gen_microcode.py`` fails when a step that reads a RAM word is
+followed, after a refetch, by a step that loads it. It also fails on a call
+with a condition, because the return address is chosen before the condition is
+known, and on a zero test after a field operation, because the zero flags are
+taken from the adder inputs.
 
 A RAM read is issued in cycle t and decoded by each copy in cycle t + 2 from
 one held word, which is the OR of the outputs of the connection table, the
-tracker and the free-slot queue. At most one of the three is read in a
-cycle, and the output register of a block RAM that was not read is cleared
-by its synchronous reset, so the OR needs no select. A free slot enters the held word with the
-data and check bits that the shortened code leaves out set to zero, so the
-copy decodes it with the decoder of the table words. The following table
-gives the RAMs of one port.
+tracker and the free-slot queue. At most one of the three is read in a cycle,
+and the output register of a block RAM that was not read is cleared by its
+synchronous reset, so the OR needs no select. A free slot enters the held word
+with the data and check bits that the shortened code leaves out set to zero,
+so the copy decodes it with the decoder of the table words. The following
+table gives the RAMs of one port.
 
 ===================  =======================  ====  ==========================================
 RAM                  Words                    EBRs  Contents
@@ -1640,38 +1640,37 @@ follows these rules.
 
 In the engine every persistent flip-flop of a copy, the step phase included,
 is loaded from that copy's vote of the three copies' state. The operand,
-control-word, decoded-word and write-request registers of a copy are
-reloaded in every step from voted state, the store at the voted address or
-the shared RAMs, and they are not voted, because an upset there spoils one
-step of one copy and is outvoted. The delay lines that mark the word load
-after a table or tracker read, the stages of a sweep read and the cycles
-after a tracker write are not voted either. They only delay strobes formed
-from voted state and the control word, so every loop through them closes
-through voted state, and a flip in one of them acts like a flip of the
-copy's decoded word or sweep registers. Each copy fetches from its own
-control store at the vote of the three copies' fetch addresses, and a copy
-in reset fetches word 0. Each copy registers its RAM write request before the voter in
-``transport_engine``, so the voter still feeds the RAM directly. The write data
-is the copy's register-file word in hand, which stays unchanged in the cycle
-in which the write lands and is loaded with the swept word for a sweep
-write-back and with zero for a rebuild write.
-Register-file writes take the vote of the three copies' enables, word, lane
-and arithmetic result, and a word loaded from a RAM comes from the copy's own
-decoder, because every copy decodes the same held codeword. The queues are
-written from voted state or from shared inputs. Each copy has its own adder,
-which the netlist check counts with the copy's cells. RAM requests and the
-outputs to the datapath are voted in ``transport_engine``, and write data is
-encoded after the vote with no register in between. The response, release
-and probe outputs are slices of the same register-file word as the write
-data, so one voter serves all three and the RAM writes. Their connection and
-class and the pointers and data of the free-slot queue are
-fields of the voted state, and ``transport_engine`` votes them straight from
-the three copies' state registers. Outside its valid cycles an output word
-can carry a swept word or zero. An upset in a copy's
-register file or queues is outvoted and remains until that word is written
-again. The two held read words after the RAMs are single registers, and an
-upset there is a single error of the codeword, which every copy corrects. The
-control store carries no code and is not scrubbed (Section 4.11, item 9).
+control-word, decoded-word and write-request registers of a copy are reloaded
+in every step from voted state, the store at the voted address or the shared
+RAMs, and they are not voted, because an upset there spoils one step of one
+copy and is outvoted. The delay lines that mark the word load after a table or
+tracker read, the stages of a sweep read and the cycles after a tracker write
+are not voted either. They only delay strobes formed from voted state and the
+control word, so every loop through them closes through voted state, and a
+flip in one of them acts like a flip of the copy's decoded word or sweep
+registers. Each copy fetches from its own control store at the vote of the
+three copies' fetch addresses, and a copy in reset fetches word 0. Each copy
+registers its RAM write request before the voter in ``transport_engine``, so
+the voter still feeds the RAM directly. The write data is the copy's
+register-file word in hand, which stays unchanged in the cycle in which the
+write lands and is loaded with the swept word for a sweep write-back and with
+zero for a rebuild write. Register-file writes take the vote of the three
+copies' enables, word, lane and arithmetic result, and a word loaded from a
+RAM comes from the copy's own decoder, because every copy decodes the same
+held codeword. The queues are written from voted state or from shared inputs.
+Each copy has its own adder, which the netlist check counts with the copy's
+cells. RAM requests and the outputs to the datapath are voted in
+``transport_engine``, and write data is encoded after the vote with no
+register in between. The response, release and probe outputs are slices of the
+same register-file word as the write data, so one voter serves all three and
+the RAM writes. Their connection and class and the pointers and data of the
+free-slot queue are fields of the voted state, and ``transport_engine`` votes
+them straight from the three copies' state registers. Outside its valid cycles
+an output word can carry a swept word or zero. An upset in a copy's register
+file or queues is outvoted and remains until that word is written again. The
+two held read words after the RAMs are single registers, and an upset there is
+a single error of the codeword, which every copy corrects. The control store
+carries no code and is not scrubbed (Section 4.11, item 9).
 
 The configuration registers depart from rule 2 to save area. Their three
 copies share one voter and one next-state path per bit, which would
