@@ -893,10 +893,9 @@ inputs or the settled condition to the voted state (9.8 and 9.6 ns), and
 after commit e8e5ce8 from the adder inputs through the zero test and the
 condition to the voted state (9.4 and 9.6 ns). After commit dd7a965 it runs
 on seed 1 from the control word to the voted state, and on seed 2 from the
-step phase through the sweep issue and the read voter to the output reset of
-the tracker RAM (9.4 ns on both). The
-engine alone meets 90 MHz but not the 120 MHz that leaves room for the full
-device.
+voted state through the phase decode, the sweep issue and the read voter to
+the output reset of the tracker RAM (9.4 ns on both). The engine alone meets
+90 MHz but not the 120 MHz that leaves room for the full device.
 
 The control of the engine has three copies under the rules of Section 6.1.
 The tables, the free-slot queue, the encoders and the held read words are
