@@ -417,3 +417,14 @@ The port datapath of the fifth area pass (runs/area-reduction.md, Section 9.2) t
 The lowest overuse, 30,396 to 33,729 wires, is within the spread of Section 11, as 0.6% of the LUT sites leads one to expect. After placement nextpnr estimated core_clk at 27.3 to 28.2 MHz, eth_tx_clk 100.2 to 112.6, sdram_clk 68.8 to 79.2, fe_clk 87.8 to 106.4, the RGMII receive clocks 74.0 to 136.0 and reg_clk 130.0 to 158.0 MHz over the four seeds.
 
 The half-perimeter of the placed netlist of seed 100 was also split by unit, from the netlist that nextpnr wrote, in which the copies are flattened. The engines take 309,000 of the 725,000 tiles, the MACs 116,000, the configuration block 95,000 (its copies' state 35,000 and the shared next state 28,000), the port datapaths 65,000 and the link receivers 60,000. Of the engines' share, the copies' own nets take 143,000 and the nets from copy to copy 92,000, with a mean height of 5 rows and width of 17 to 21 columns, which is close to the least that regions one column apart allow, because the three copies are laid out alike. The MACs' own copy of the configuration (`config_sync`) takes 28,600. Until this section `flow/congestion_estimate.py` split every net that enters a module kept in the synthesized netlist, an engine copy among them, at the module's ports, so its engine figures in Section 6 leave out the voting between the copies. It now joins such a net with the parent's net, which a new case of `tests/flow/test_congestion_estimate.py` checks and which fails on the earlier script. On the placement of seed 100 it gives the following shares of the estimated demand: the copies' own nets 18.8%, the engines' shared and voting nets 17.1%, the configuration block 15.3%, the MACs 14.0%, the port datapaths 11.4%, the front end 9.4%, the SDRAM controllers 5.5% and the resets 3.7%.
+
+To find the size at which the flow routes, three diagnostic netlists were built from the RTL of 5c3e173 in an uncommitted copy of the tree, with the engines of one, two or all four ports replaced by a stub that drives the engine's outputs from a 128-bit register folded from its inputs, so that the logic around a stub stays in the netlist. The region count of the pre-place script and the region check followed the number of engines left. These netlists are diagnostics and not results of the design. Each was placed and routed by `flow/pnr.sh` of 5c3e173 on seeds 1 and 2. The following table gives the runs.
+
+| Engines | TRELLIS_COMB   | FF     | DP16KD | Wire length        | Lowest overuse                          |
+|--------:|---------------:|-------:|-------:|-------------------:|-----------------------------------------|
+| 4       | 66,912 (80.0%) | 40,001 | 200    | 724,055 to 750,526 | 30,396 to 33,729, iteration 7 (seeds 100 to 103) |
+| 3       | 60,055 (71.8%) | 38,102 | 170    | 652,277 and 649,574 | 24,195 and 24,015, iteration 7         |
+| 2       | 53,265 (63.7%) | 36,203 | 140    | 555,249 and 557,996 | 12,159 (iteration 9) and 13,010 (iteration 8) |
+| 0       | 39,594 (47.3%) | 32,405 | 80     | 415,629 and 404,768 | 13,053 (iteration 7) and 9,233 (iteration 8), then rising |
+
+Without any engine, at 47% of the LUT sites, router2 still stops near 9,000 to 13,000 overused wires. The same netlist placed and routed in one nextpnr run with timing weights (seed 1) went through 64,573, 40,639, 27,328, 19,635, 15,847 and 14,295 overused wires in its first six iterations, so the split into a placement run and a routing run is not the cause. Router2's congestion report of seed 2 of that netlist at its sixth iteration (10,025 overused wires) puts 65% of the overuse into 1,000 tiles, in columns 23 to 47 and rows 3 to 24, next to the RGMII banks, where the placer put 1,010 LUTs of the MACs and about 1,300 of the configuration block. The nets with the most overuse there are the configuration block's read fields, the select nets of its shared next state and the MACs' configuration loads. The configuration block and the MACs' copies of the configuration are therefore a hot spot of their own, which smaller engines do not relieve. The overuse does not grow in proportion to the engines. The engines of ports 0 and 1 add little to it, and those of ports 2 and 3, in the lower band, add about 11,000 and 6,000 to 9,000 wires.
