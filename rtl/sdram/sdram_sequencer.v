@@ -89,6 +89,9 @@ module sdram_sequencer #(
     localparam       SLOT_BEATS    = 512;
     localparam       READ_DELAY    = CAS_LATENCY + CAPTURE_CYCLES;
     localparam       ROW_CYCLES    = (T_RC - T_RP > T_RAS) ? T_RC - T_RP : T_RAS;
+    localparam       ACTIVATE_SPAN = (ROW_CYCLES > T_RRD) ? ROW_CYCLES : T_RRD;
+    localparam       ACTIVATE_BITS = $clog2(ACTIVATE_SPAN + 1);
+    localparam       RECOVERY_BITS = $clog2(T_WR + 1);
 
     // The power-up wait runs on the refresh timer, a first part of INIT_REST
     // cycles and then INIT_LAPS whole intervals, so wait_count only has to
@@ -128,10 +131,13 @@ module sdram_sequencer #(
     reg        transfer_cut;
     reg        draining;
 
-    // bank timers, saturating
-    reg [3:0]  since_first_activate;
-    reg [3:0]  since_second_activate;
-    reg [3:0]  since_write_data;
+    // Bank timers, saturating. One timer counts from the latest activate,
+    // because the second bank always opens after the first.
+    localparam [ACTIVATE_BITS-1:0] ACTIVATE_FULL = {ACTIVATE_BITS{1'b1}};
+    localparam [RECOVERY_BITS-1:0] RECOVERY_FULL = {RECOVERY_BITS{1'b1}};
+
+    reg [ACTIVATE_BITS-1:0] since_activate;
+    reg [RECOVERY_BITS-1:0] since_write_data;
 
     // refresh
     reg [9:0]  refresh_timer;
@@ -257,9 +263,8 @@ module sdram_sequencer #(
             last_taken            <= 1'b0;
             transfer_cut          <= 1'b0;
             draining              <= 1'b0;
-            since_first_activate  <= 4'd15;
-            since_second_activate <= 4'd15;
-            since_write_data      <= 4'd15;
+            since_activate        <= ACTIVATE_FULL;
+            since_write_data      <= RECOVERY_FULL;
             refresh_timer         <= INIT_REST - 1;
             refresh_debt          <= 3'd0;
             refresh_tick          <= 1'b0;
@@ -277,11 +282,9 @@ module sdram_sequencer #(
             if (wait_count != 0)
                 wait_count <= wait_count - 1'b1;
 
-            if (since_first_activate != 4'd15)
-                since_first_activate <= since_first_activate + 1'b1;
-            if (since_second_activate != 4'd15)
-                since_second_activate <= since_second_activate + 1'b1;
-            if (since_write_data != 4'd15)
+            if (since_activate != ACTIVATE_FULL)
+                since_activate <= since_activate + 1'b1;
+            if (since_write_data != RECOVERY_FULL)
                 since_write_data <= since_write_data + 1'b1;
 
             // refresh interval, counted from the end of initialization
@@ -354,7 +357,7 @@ module sdram_sequencer #(
                             prefer_read          <= start_write;
                             beat                 <= 10'd0;
                             second_bank_open     <= 1'b0;
-                            since_first_activate <= 4'd1;
+                            since_activate       <= 1;
                             wait_count           <= T_RCD - 1;
                             state                <= ST_ACTIVATE;
                             // Slot k = {port, slot} is row k >> 1 of bank pair k[0]. Its first
@@ -403,12 +406,12 @@ module sdram_sequencer #(
                             {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= is_write ? CMD_WRITE : CMD_READ;
                             command_ba <= {bank_pair, 1'b1};
                         end else if ((is_write || length_known && last_word[7]) && !second_bank_open &&
-                                     since_first_activate >= T_RRD) begin
+                                     since_activate >= T_RRD) begin
                             {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_ACTIVE;
                             command_ba            <= {bank_pair, 1'b1};
                             command_a             <= {1'b0, row};
                             second_bank_open      <= 1'b1;
-                            since_second_activate <= 4'd1;
+                            since_activate        <= 1;
                         end
                     end
                 end
@@ -416,8 +419,7 @@ module sdram_sequencer #(
                 // precharge all once write recovery and tRAS allow
                 ST_CLOSE: begin
                     write_drive <= 1'b0;
-                    if (since_write_data >= T_WR && since_first_activate >= ROW_CYCLES &&
-                        since_second_activate >= ROW_CYCLES) begin
+                    if (since_write_data >= T_WR && since_activate >= ROW_CYCLES) begin
                         {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_PRECHARGE;
                         command_a[10] <= 1'b1;
                         wait_count    <= T_RP - 1;
@@ -437,7 +439,7 @@ module sdram_sequencer #(
             if (beat_issued) begin
                 poisoning        <= poisoning || poison_start;
                 write_beat       <= {beat_check, write_half};
-                since_write_data <= 4'd1;
+                since_write_data <= 1;
                 event_poison     <= beat[0] && word_poison;
             end
 
