@@ -42,7 +42,7 @@ module sdram_sequencer #(
 
     // read buffer
     output reg         push_valid,
-    output reg  [63:0] push_data,
+    output wire [63:0] push_data,
     output reg         push_first,
     output reg         push_last,
     output reg  [3:0]  push_count,
@@ -154,6 +154,7 @@ module sdram_sequencer #(
     // length learnt from the header
     wire       length_valid;
     wire [7:0] length_last;
+    wire       length_capture = state == ST_BURST && !is_write && !length_known && length_valid;
 
     // ------------------------------------------------------------------------
     // Write beat source
@@ -247,17 +248,10 @@ module sdram_sequencer #(
             {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= CMD_INHIBIT;
             command_ba            <= 2'd0;
             command_a             <= 13'd0;
-            write_beat            <= 40'd0;
             write_drive           <= 1'b0;
             is_write              <= 1'b0;
-            row                   <= 12'd0;
-            bank_pair             <= 1'b0;
-            beat                  <= 10'd0;
-            last_word             <= 8'd0;
             length_known          <= 1'b0;
             second_bank_open      <= 1'b0;
-            transfer_port         <= 2'd0;
-            poison_index          <= 9'd0;
             poisoning             <= 1'b0;
             prefer_read           <= 1'b0;
             last_taken            <= 1'b0;
@@ -355,7 +349,6 @@ module sdram_sequencer #(
                             last_taken           <= 1'b0;
                             poisoning            <= 1'b0;
                             prefer_read          <= start_write;
-                            beat                 <= 10'd0;
                             second_bank_open     <= 1'b0;
                             since_activate       <= 1;
                             wait_count           <= T_RCD - 1;
@@ -364,21 +357,13 @@ module sdram_sequencer #(
                             // 1 KB is in the even bank and the rest in the odd bank, which is
                             // opened while the first page bursts.
                             if (start_write) begin
-                                row             <= {write_port, write_slot[10:1]};
-                                bank_pair       <= write_slot[0];
                                 command_ba      <= {write_slot[0], 1'b0};
                                 command_a       <= {1'b0, write_port, write_slot[10:1]};
-                                transfer_port   <= write_port;
-                                poison_index    <= write_poison_index;
                                 write_drive     <= 1'b1;
                             end else begin
-                                row              <= {request_port, request_slot[10:1]};
-                                bank_pair        <= request_slot[0];
-                                command_ba       <= {request_slot[0], 1'b0};
-                                command_a        <= {1'b0, request_port, request_slot[10:1]};
-                                last_word        <= 8'd0;
-                                length_known     <= 1'b0;
-                                transfer_port    <= request_port;
+                                command_ba      <= {request_slot[0], 1'b0};
+                                command_a       <= {1'b0, request_port, request_slot[10:1]};
+                                length_known    <= 1'b0;
                             end
                         end
                     end
@@ -389,7 +374,6 @@ module sdram_sequencer #(
                     if (wait_count == 0) begin
                         {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= is_write ? CMD_WRITE : CMD_READ;
                         command_ba <= {bank_pair, 1'b0};
-                        beat       <= 10'd1;
                         state      <= ST_BURST;
                     end
                 end
@@ -401,7 +385,6 @@ module sdram_sequencer #(
                         draining <= is_write && !last_taken && !transfer_cut;
                         state    <= ST_CLOSE;
                     end else begin
-                        beat <= beat + 1'b1;
                         if (beat == PAGE_BEATS) begin
                             {command_cs_n, command_ras_n, command_cas_n, command_we_n} <= is_write ? CMD_WRITE : CMD_READ;
                             command_ba <= {bank_pair, 1'b1};
@@ -438,16 +421,13 @@ module sdram_sequencer #(
             // write data, one beat per cycle of the burst
             if (beat_issued) begin
                 poisoning        <= poisoning || poison_start;
-                write_beat       <= {beat_check, write_half};
                 since_write_data <= 1;
                 event_poison     <= beat[0] && word_poison;
             end
 
             // read length from the header
-            if (state == ST_BURST && !is_write && !length_known && length_valid) begin
+            if (length_capture)
                 length_known <= 1'b1;
-                last_word    <= length_last;
-            end
 
             if (start_write || skip_start)
                 write_frames_started <= write_frames_started + 1'b1;
@@ -467,22 +447,56 @@ module sdram_sequencer #(
         end
 
     // ------------------------------------------------------------------------
+    // Transfer fields
+    // ------------------------------------------------------------------------
+
+    // These are loaded at the start of a transfer and read only while it
+    // runs, so they take no reset. The last word counts only once
+    // length_known is set, and the poison index only in a write.
+    always @(posedge clk) begin
+        if (start_read || start_write) begin
+            row           <= start_write ? {write_port, write_slot[10:1]} : {request_port, request_slot[10:1]};
+            bank_pair     <= start_write ? write_slot[0] : request_slot[0];
+            transfer_port <= start_write ? write_port : request_port;
+            poison_index  <= write_poison_index;
+            beat          <= 10'd0;
+        end else if (state == ST_ACTIVATE && wait_count == 0)
+            beat <= 10'd1;
+        else if (state == ST_BURST && !burst_end)
+            beat <= beat + 1'b1;
+
+        if (length_capture)
+            last_word <= length_last;
+    end
+
+    // The data pins stay driven for a few cycles after a reset, so the beat
+    // register keeps its reset and the bus shows zeros then.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            write_beat <= 40'd0;
+        else if (beat_issued)
+            write_beat <= {beat_check, write_half};
+
+    // ------------------------------------------------------------------------
     // Read beat tags
     // ------------------------------------------------------------------------
 
-    // One tag per issued read beat, delayed to the cycle its data reaches read_beat.
+    // One tag per issued read beat, delayed to the cycle its data reaches
+    // read_beat. The tag carries no port. The first beat's tag arrives
+    // READ_DELAY + 1 cycles after it was issued, long before the shortest
+    // read ends, so transfer_port still holds the port of its read then.
     wire       read_beat_issued = !is_write && !transfer_cut && !link_rst &&
                                   ((state == ST_ACTIVATE && wait_count == 0) || (state == ST_BURST && !burst_end));
-    wire [3:0] tag_in = {read_beat_issued, state == ST_ACTIVATE, transfer_port};
-    reg  [4*READ_DELAY-1:0] tag_pipe;
+    wire [1:0] tag_in = {read_beat_issued, state == ST_ACTIVATE};
+    reg  [2*READ_DELAY-1:0] tag_pipe;
 
     always @(posedge clk or posedge rst)
         if (rst)
-            tag_pipe <= {4*READ_DELAY{1'b0}};
+            tag_pipe <= {2*READ_DELAY{1'b0}};
         else
-            tag_pipe <= {tag_pipe[4*READ_DELAY-5:0], tag_in};
+            tag_pipe <= {tag_pipe[2*READ_DELAY-3:0], tag_in};
 
-    wire [3:0] tag_out = tag_pipe[4*READ_DELAY-1 -: 4];
+    wire [1:0] tag_out = tag_pipe[2*READ_DELAY-1 -: 2];
 
     // ------------------------------------------------------------------------
     // Read beat path
@@ -504,7 +518,7 @@ module sdram_sequencer #(
     reg [31:0] read_data;
     reg        read_single;
     reg        read_double;
-    reg [3:0]  read_tag;
+    reg [1:0]  read_tag;
 
     always @(posedge clk) begin
         read_data   <= read_data_raw;
@@ -514,20 +528,21 @@ module sdram_sequencer #(
 
     always @(posedge clk or posedge rst)
         if (rst)
-            read_tag <= 4'd0;
+            read_tag <= 2'd0;
         else
             read_tag <= tag_out;
 
-    wire tag_valid = read_tag[3];
-    wire tag_first = read_tag[2];
+    wire tag_valid = read_tag[1];
+    wire tag_first = read_tag[0];
 
     // from the start of a read to its last word in the read buffer
     assign reading = (!is_write && (state == ST_ACTIVATE || state == ST_BURST || state == ST_CLOSE)) ||
-                     |(tag_pipe & {READ_DELAY{4'b1000}}) || read_tag[3] || push_valid;
+                     |(tag_pipe & {READ_DELAY{2'b10}}) || read_tag[1] || push_valid;
 
     reg        frame_active;
     reg [8:0]  frame_beat;
     reg [31:0] low_half;
+    reg [31:0] high_half;
     reg        frame_error;
     reg [1:0]  frame_port;
     reg [7:0]  frame_last;
@@ -553,59 +568,53 @@ module sdram_sequencer #(
     assign length_valid = length_strobe;
     assign length_last  = frame_last;
 
+    // The low half of a pushed word stays in low_half, which the next word
+    // overwrites only after the push.
+    assign push_data = {high_half, low_half};
+
     always @(posedge clk or posedge link_rst)
         if (link_rst) begin
             frame_active        <= 1'b0;
-            frame_beat          <= 9'd0;
-            low_half            <= 32'd0;
-            frame_error         <= 1'b0;
-            frame_port          <= 2'd0;
-            frame_last          <= 8'd0;
-            tail_count          <= 4'd8;
             length_strobe       <= 1'b0;
             push_valid          <= 1'b0;
-            push_data           <= 64'd0;
-            push_first          <= 1'b0;
-            push_last           <= 1'b0;
-            push_count          <= 4'd8;
-            push_port           <= 2'd0;
-            push_error          <= 1'b0;
             event_corrected     <= 1'b0;
             event_uncorrectable <= 1'b0;
         end else begin
-            push_valid          <= 1'b0;
-            length_strobe       <= 1'b0;
+            push_valid          <= beat_taken && beat_number[0];
+            length_strobe       <= beat_taken && header_word;
             event_corrected     <= beat_taken && read_single;
             event_uncorrectable <= beat_taken && read_double;
 
-            if (beat_taken) begin
-                frame_beat  <= beat_number + 1'b1;
-                frame_error <= error_now;
-                if (tag_first) begin
-                    frame_active <= 1'b1;
-                    frame_port   <= read_tag[1:0];
-                    frame_last   <= 8'd130;
-                end
+            if (beat_taken && tag_first)
+                frame_active <= 1'b1;
+            else if (beat_taken && word_last)
+                frame_active <= 1'b0;
+        end
 
-                if (!beat_number[0])
-                    low_half <= read_data;
-                else begin
-                    push_valid <= 1'b1;
-                    push_data  <= {read_data, low_half};
-                    push_first <= word_number == 8'd0;
-                    push_last  <= word_last;
-                    push_count <= word_last ? tail_count : 4'd8;
-                    push_port  <= frame_port;
-                    push_error <= error_now;
-                    if (word_last)
-                        frame_active <= 1'b0;
-                end
+    // frame and push fields, read only under frame_active and push_valid
+    always @(posedge clk)
+        if (beat_taken) begin
+            frame_beat  <= beat_number + 1'b1;
+            frame_error <= error_now;
+            if (tag_first) begin
+                frame_port <= transfer_port;
+                frame_last <= 8'd130;
+            end
 
-                if (header_word) begin
-                    frame_last    <= decided_last;
-                    tail_count    <= decided_tail;
-                    length_strobe <= 1'b1;
-                end
+            if (!beat_number[0])
+                low_half <= read_data;
+            else begin
+                high_half  <= read_data;
+                push_first <= word_number == 8'd0;
+                push_last  <= word_last;
+                push_count <= word_last ? tail_count : 4'd8;
+                push_port  <= frame_port;
+                push_error <= error_now;
+            end
+
+            if (header_word) begin
+                frame_last <= decided_last;
+                tail_count <= decided_tail;
             end
         end
 
