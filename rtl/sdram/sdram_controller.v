@@ -388,40 +388,33 @@ module sdram_controller #(
     // Read requests, sdram side
     // ------------------------------------------------------------------------
 
-    reg        request_held;
-    reg        request_good;
-    reg        request_parity;
-    reg [1:0]  request_port;
-    reg [10:0] request_slot;
-    reg [8:0]  request_after;
-    reg        request_taken_toggle;
-    wire       request_taken;
-    wire       request_valid = request_held && request_good;
+    reg         request_held;
+    reg         request_good;
+    reg         request_taken_toggle;
+    wire        request_taken;
+    wire        request_valid = request_held && request_good;
+    wire [1:0]  request_port  = request_fields[12:11];
+    wire [10:0] request_slot  = request_fields[10:0];
+    wire [8:0]  request_after = request_fields[21:13];
 
-    // The parity is checked on arrival and again in every cycle while the
-    // request waits, one cycle late. A bad request is reported taken without
-    // a read, and the core side answers it once the read side is idle.
+    // The request is read from the crossing's own output register, which
+    // changes only at the next arrival. The parity is checked on arrival and
+    // again in every cycle while the request waits, one cycle late. A bad
+    // request is reported taken without a read, and the core side answers it
+    // once the read side is idle.
     always @(posedge sdram_clk or posedge sdram_link_rst)
         if (sdram_link_rst) begin
             request_held         <= 1'b0;
             request_good         <= 1'b0;
-            request_parity       <= 1'b0;
-            request_port         <= 2'd0;
-            request_slot         <= 11'd0;
-            request_after        <= 9'd0;
             request_taken_toggle <= 1'b0;
         end else if (request_arrived) begin
-            request_held   <= 1'b1;
-            request_good   <= !(^request_fields);
-            request_parity <= request_fields[22];
-            request_port   <= request_fields[12:11];
-            request_slot   <= request_fields[10:0];
-            request_after  <= request_fields[21:13];
+            request_held <= 1'b1;
+            request_good <= !(^request_fields);
         end else if (request_taken || (request_held && !request_good)) begin
             request_held         <= 1'b0;
             request_taken_toggle <= !request_taken_toggle;
         end else
-            request_good <= !(^{request_parity, request_after, request_port, request_slot});
+            request_good <= !(^request_fields);
 
     // A read is busy from its start to its last word in the read buffer, and
     // owed from the arrival of its request. Each is one register, so that

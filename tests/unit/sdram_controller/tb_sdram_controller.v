@@ -836,7 +836,7 @@ module tb_sdram_controller #(
         port[2].driver.request_read(11, 1'b1);
         repeat (50) @(posedge sdram_clk);
         @(negedge sdram_clk);
-        dut.request_port = dut.request_port ^ 2'b01;
+        dut.request_crossing.dst_data = dut.request_crossing.dst_data ^ (23'd1 << 11);
         errors_before = port[2].driver.error_frames;
         drain_read_buffer;
         wait_reads_done(20000);
