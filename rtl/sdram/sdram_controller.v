@@ -272,10 +272,8 @@ module sdram_controller #(
         else if (write_move && write_in_last && !write_discard)
             write_frames_accepted <= write_frames_accepted + 1'b1;
 
-    // Request queue, four entries in flip-flops. Each entry has even parity,
+    // Request queue, four entries in LUT RAM. Each entry has even parity,
     // which is checked on the sdram side up to the start of the read.
-    reg  [87:0] queue_fields;
-    reg  [3:0]  queue_parity;
     reg  [2:0]  queue_head;
     reg  [2:0]  queue_tail;
     wire [22:0] queue_out;
@@ -290,14 +288,14 @@ module sdram_controller #(
     wire [21:0] queue_in     = {write_frames_accepted, request_grant, request_slot_in};
     wire        queue_in_odd = request_slot_parity ^ (^write_frames_accepted) ^ (^request_grant);
 
-    integer entry;
-
-    always @(posedge core_clk)
-        for (entry = 0; entry < 4; entry = entry + 1)
-            if (request_move && queue_tail[1:0] == entry) begin
-                queue_fields[22*entry +: 22] <= queue_in;
-                queue_parity[entry]          <= queue_in_odd;
-            end
+    ram_lut_dc #(.WIDTH(23), .ADDR_WIDTH(2)) request_queue (
+        .wr_clk  (core_clk),
+        .wr_en   (request_move),
+        .wr_addr (queue_tail[1:0]),
+        .wr_data ({queue_in_odd, queue_in}),
+        .rd_addr (queue_head[1:0]),
+        .rd_data (queue_out)
+    );
 
     // A flush also drops a request accepted in its first cycle, which the
     // flush answers.
@@ -355,20 +353,20 @@ module sdram_controller #(
     // first LUT passes the low select bit through for the upper pair, but the
     // mapper undoes that split, so the two LUTs are instantiated directly.
     // The simulation branch has the same structure.
-    wire [109:0] pick_port0 = {queue_parity[0], queue_fields[21:0],  ^rd_req_slot[10:0],  rd_req_slot[10:0],
-                               wr_slot[10:0],  wr_data[63:0]};
-    wire [109:0] pick_port1 = {queue_parity[1], queue_fields[43:22], ^rd_req_slot[21:11], rd_req_slot[21:11],
-                               wr_slot[21:11], wr_data[127:64]};
-    wire [109:0] pick_port2 = {queue_parity[2], queue_fields[65:44], ^rd_req_slot[32:22], rd_req_slot[32:22],
-                               wr_slot[32:22], wr_data[191:128]};
-    wire [109:0] pick_port3 = {queue_parity[3], queue_fields[87:66], ^rd_req_slot[43:33], rd_req_slot[43:33],
-                               wr_slot[43:33], wr_data[255:192]};
-    wire [109:0] picked;
+    wire [86:0] pick_port0 = {^rd_req_slot[10:0],  rd_req_slot[10:0],
+                              wr_slot[10:0],  wr_data[63:0]};
+    wire [86:0] pick_port1 = {^rd_req_slot[21:11], rd_req_slot[21:11],
+                              wr_slot[21:11], wr_data[127:64]};
+    wire [86:0] pick_port2 = {^rd_req_slot[32:22], rd_req_slot[32:22],
+                              wr_slot[32:22], wr_data[191:128]};
+    wire [86:0] pick_port3 = {^rd_req_slot[43:33], rd_req_slot[43:33],
+                              wr_slot[43:33], wr_data[255:192]};
+    wire [86:0] picked;
 
     genvar lane;
     generate
-        for (lane = 0; lane < 110; lane = lane + 1) begin : pick
-            wire [1:0] select = (lane < 75) ? write_port : (lane < 87) ? request_grant : queue_head[1:0];
+        for (lane = 0; lane < 87; lane = lane + 1) begin : pick
+            wire [1:0] select = (lane < 75) ? write_port : request_grant;
             wire       lower;
 `ifdef SYNTHESIS
             LUT4 #(.INIT(16'hf0ca)) lower_lut (
@@ -382,7 +380,7 @@ module sdram_controller #(
         end
     endgenerate
 
-    assign {queue_out, request_slot_parity, request_slot_in, write_slot_in, write_word} = picked;
+    assign {request_slot_parity, request_slot_in, write_slot_in, write_word} = picked;
 
     // ------------------------------------------------------------------------
     // Read requests, sdram side

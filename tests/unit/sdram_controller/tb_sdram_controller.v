@@ -804,7 +804,7 @@ module tb_sdram_controller #(
         port[1].driver.request_read(10, 1'b0);
         port[2].driver.request_read(9, 1'b1);
         queue_entry = (dut.queue_tail - 1) % 4;
-        dut.queue_fields = dut.queue_fields ^ (88'd1 << (22 * queue_entry + 11));
+        dut.request_queue.memory[queue_entry] = dut.request_queue.memory[queue_entry] ^ (23'd1 << 11);
         errors_before = port[2].driver.error_frames;
         drain_read_buffer;
         wait_reads_done(20000);
@@ -820,7 +820,7 @@ module tb_sdram_controller #(
         port[1].driver.request_read(10, 1'b0);
         port[2].driver.request_read(10, 1'b1);
         queue_entry = (dut.queue_tail - 1) % 4;
-        dut.queue_fields = dut.queue_fields ^ (88'd1 << (22 * queue_entry + 0));
+        dut.request_queue.memory[queue_entry] = dut.request_queue.memory[queue_entry] ^ 23'd1;
         errors_before = port[2].driver.error_frames;
         drain_read_buffer;
         wait_reads_done(20000);
