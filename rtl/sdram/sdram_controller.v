@@ -262,8 +262,9 @@ module sdram_controller #(
 
     // A request carries the count of write frames accepted before it and is
     // served once that many have started, so a read never overtakes a write.
-    // Nine bits cover the 16 frames of the write buffer with a wide margin
-    // for frames lost to pointer upsets.
+    // The write buffer holds up to 102 frames of the shortest packet (four
+    // words and a header word each), so nine bits leave a margin of about
+    // 150 frames lost to pointer upsets.
     reg  [8:0] write_frames_accepted;
 
     always @(posedge core_clk or posedge core_link_rst)
