@@ -1128,17 +1128,17 @@ presents no word and holds no committed word is let through. A header search
 after a double error in the write buffer holds committed words for up to 262
 cycles, and the read waits for it.
 
-Read requests wait in a four-entry queue in the ``core`` domain and cross
-one at a time, and the next crosses when the sequencer's taken toggle has
-come back. A read starts only while fewer than three frames are counted
+Read requests wait in a four-entry queue in LUT RAM in the ``core`` domain and
+cross one at a time, and the next crosses when the sequencer's taken toggle
+has come back. A read starts only while fewer than three frames are counted
 between the start of their read and the departure of their last word from the
 read buffer, which leaves room for a third frame of the largest size (131
-words and a header word). The sequencer pushes a word into the read buffer
-at most every second ``sdram`` cycle, so no push meets the reserve cycle that
+words and a header word). The sequencer pushes a word into the read buffer at
+most every second ``sdram`` cycle, so no push meets the reserve cycle that
 follows a last word (Section 2.2), and the read buffer's ``in_ready`` is not
-used. The count is kept in the ``core`` domain and reaches the sequencer as
-a level up to seven ``sdram`` cycles after a start. The shortest read keeps
-the sequencer busy for 17 cycles, so no read starts on a stale level. A write
+used. The count is kept in the ``core`` domain and reaches the sequencer as a
+level up to seven ``sdram`` cycles after a start. The shortest read keeps the
+sequencer busy for 17 cycles, so no read starts on a stale level. A write
 opens both banks of its pair, because its length is known only at its last
 word.
 
