@@ -150,31 +150,31 @@ module sdram_controller #(
 
     always @(posedge core_clk or posedge core_link_rst)
         if (core_link_rst) begin
-            write_busy    <= 1'b0;
-            write_discard <= 1'b0;
-            write_port    <= 2'd0;
-            write_turn    <= 2'd0;
+            write_busy      <= 1'b0;
+            write_discard   <= 1'b0;
+            write_port      <= 2'd0;
+            write_turn      <= 2'd0;
+            write_slot_held <= 11'd0;
+            write_count     <= 9'd0;
+            write_poisoned  <= 1'b0;
+            write_poison_at <= 9'd0;
         end else if (!write_busy) begin
             if (write_grant_valid) begin
-                write_busy    <= 1'b1;
-                write_discard <= !wr_first[write_grant];
-                write_port    <= write_grant;
+                write_busy     <= 1'b1;
+                write_discard  <= !wr_first[write_grant];
+                write_port     <= write_grant;
+                write_count    <= 9'd0;
+                write_poisoned <= 1'b0;
             end
-        end else if (write_move && write_in_last) begin
-            write_busy <= 1'b0;
-            write_turn <= write_port + 1'b1;
-        end
-
-    // frame fields, read only while write_busy is set
-    always @(posedge core_clk)
-        if (!write_busy) begin
-            write_count    <= 9'd0;
-            write_poisoned <= 1'b0;
         end else if (write_move) begin
             write_slot_held <= write_slot_now;
             write_poisoned  <= poison_now;
             write_poison_at <= poison_at_now;
             write_count     <= words_now;
+            if (write_in_last) begin
+                write_busy <= 1'b0;
+                write_turn <= write_port + 1'b1;
+            end
         end
 
     // ------------------------------------------------------------------------
