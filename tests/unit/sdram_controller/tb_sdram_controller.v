@@ -292,6 +292,21 @@ module tb_sdram_controller #(
         end
     end
 
+    // The sequencer takes the port of a read frame from transfer_port when
+    // the first beat's tag arrives, and the sdram side reads a waiting
+    // request from the crossing's output register. Neither may change under
+    // a frame or request in flight.
+    integer port_changes_in_flight = 0;
+    integer arrivals_while_held    = 0;
+
+    always @(posedge sdram_clk) begin
+        if ((dut.sequencer.start_read || dut.sequencer.start_write) &&
+            ((dut.sequencer.tag_pipe & {(CAPTURE_CYCLES + 2){2'b01}}) != 0 || dut.sequencer.read_tag[0]))
+            port_changes_in_flight = port_changes_in_flight + 1;
+        if (dut.request_arrived && dut.request_held)
+            arrivals_while_held = arrivals_while_held + 1;
+    end
+
     // A double error is placed in the header word of the next frame that the
     // write buffer commits, after the header is written and before it is read.
     reg     spoil_next_header = 1'b0;
@@ -858,6 +873,9 @@ module tb_sdram_controller #(
         check(total_pending(0) == 0 && total_mismatches(0) == 0, "every port reads after the upsets");
 
         check(reads_overtaking == 0, "no read overtook an earlier write of its slot");
+        $display("in flight: %0d port changes, %0d arrivals while held", port_changes_in_flight, arrivals_while_held);
+        check(port_changes_in_flight == 0 && arrivals_while_held == 0,
+              "read port and waiting request held while in flight");
 
         $display("model: %0d commands, %0d refreshes, %0d runaway beats in the sdram reset",
                  model.commands, model.refreshes, model.runaway_beats);
