@@ -31,33 +31,8 @@ module config_copy #(
 
     `include "register_map.vh"
 
-    localparam PORT_BITS    = 315;
-    localparam F_RETX       = 192;
-    localparam F_FLUSH      = 218;
-    localparam LINK_BASE    = PORTS * PORT_BITS;
     localparam FIELD_SELECT = PORTS;
     localparam LINK_SELECT  = PORTS + 14;
-
-    // ========================================================================
-    // Reset values
-    // ========================================================================
-    wire [STATE_BITS-1:0] reset_state;
-
-    genvar p;
-    generate
-        for (p = 0; p < PORTS; p = p + 1) begin : port
-            assign reset_state[p*PORT_BITS +: PORT_BITS] = {
-                {(PORT_BITS - F_FLUSH - 16){1'b0}},
-                DEFAULT_FLUSH,
-                DEFAULT_PROBE,
-                DEFAULT_MAX_RETRY,
-                DEFAULT_RETX_SWEEPS,
-                {F_RETX{1'b0}}
-            };
-        end
-    endgenerate
-
-    assign reset_state[LINK_BASE +: STATE_BITS - LINK_BASE] = {(STATE_BITS - LINK_BASE){1'b0}};
 
     // ========================================================================
     // Write decode
@@ -90,6 +65,7 @@ module config_copy #(
         offset == REG_LOCAL_MAC_HIGH[9:0]
     };
 
+    genvar p;
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : port_decode
             assign decode[p] = port_hit && (address[11:10] == p);
@@ -103,14 +79,18 @@ module config_copy #(
     // ========================================================================
     // Registers
     // ========================================================================
+    // The state has no reset of its own. The shared voter gives the reset
+    // values while the voted core reset is asserted, so the copies take them
+    // on the first clock edge of a reset.
+    always @(posedge core_clk)
+        state <= next;
+
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
-            state     <= reset_state;
             select    <= {SELECTS{1'b0}};
             cmd_valid <= {PORTS{1'b0}};
             seen      <= 1'b0;
         end else begin
-            state     <= next;
             select    <= decode;
             cmd_valid <= command;
 

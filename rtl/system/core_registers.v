@@ -203,12 +203,40 @@ module core_registers #(
     wire [PORTS-1:0]      cmd_done;
     wire [2*PORTS-1:0]    cmd_result;
 
+    // reset values
+    localparam F_RETX  = 192;
+    localparam F_FLUSH = 218;
+
+    wire [STATE_BITS-1:0] reset_state;
+    wire [STATE_BITS-1:0] majority;
+
+    generate
+        for (p = 0; p < PORTS; p = p + 1) begin : port_reset
+            assign reset_state[p*PORT_BITS +: PORT_BITS] = {
+                {(PORT_BITS - F_FLUSH - 16){1'b0}},
+                DEFAULT_FLUSH,
+                DEFAULT_PROBE,
+                DEFAULT_MAX_RETRY,
+                DEFAULT_RETX_SWEEPS,
+                {F_RETX{1'b0}}
+            };
+        end
+    endgenerate
+
+    assign reset_state[LINK_BASE +: STATE_BITS - LINK_BASE] = {(STATE_BITS - LINK_BASE){1'b0}};
+
+    // The voted reset takes the spare input of every voter LUT in place of
+    // an asynchronous reset on the 3 x 1,318 state flip-flops. The state
+    // therefore resets only with core_clk running, which the two-flop release
+    // of the reset synchronizers guarantees for at least two edges.
     vote3 #(.WIDTH(STATE_BITS)) state_voter (
         .a (state[0 +: STATE_BITS]),
         .b (state[STATE_BITS +: STATE_BITS]),
         .c (state[2*STATE_BITS +: STATE_BITS]),
-        .y (voted)
+        .y (majority)
     );
+
+    assign voted = core_rst ? reset_state : majority;
 
     vote3 #(.WIDTH(SELECTS)) select_voter (
         .a (select[0 +: SELECTS]),

@@ -424,6 +424,65 @@ module tb_system_config;
         check(output_glitches == 0, "no wrong value at the voted outputs");
         check(copies_agree(0), "copies agree at the end");
 
+        // ====================================================================
+        // Resets
+        // ====================================================================
+        // A reset upset in one copy's synchronizer changes nothing.
+        watching = 1'b1;
+        for (copy = 0; copy < 3; copy = copy + 1) begin
+            @(negedge core_clk);
+            case (copy)
+                0 : core_reset[0].sync.chain[0] = 1'b1;
+                1 : core_reset[1].sync.chain[0] = 1'b1;
+                default : core_reset[2].sync.chain[0] = 1'b1;
+            endcase
+            repeat (4) @(negedge core_clk);
+        end
+        watching = 1'b0;
+        check(output_glitches == 0, "reset upset in one copy masked");
+        check(copies_agree(0) && cmd_data_tmr[6*72 +: 70] == cmd_data_tmr[7*72 +: 70],
+              "copies agree after a reset upset");
+
+        // A core reset in mid-traffic returns every field to its reset value.
+        // The write that it cuts gets no answer, so its wait is ended here.
+        fork
+            begin : cut_write
+                write_register(PORT2 + REG_FLUSH_CYCLES, 32'd77);
+            end
+            begin
+                @(negedge core_clk);
+                while (!dut.prepare)
+                    @(negedge core_clk);
+                core_arst = 1'b1;
+                repeat (3) @(negedge core_clk);
+                core_arst = 1'b0;
+                repeat (100) @(negedge core_clk);
+                disable cut_write;
+            end
+        join
+        for (i = 0; i < 4; i = i + 1)
+            check(cfg_flush_cycles[16*i +: 16] == DEFAULT_FLUSH, "flush cycles reset");
+        check(cfg_local_ip == 128'd0 && cfg_local_mac == 192'd0 && cfg_delay == 56'd0,
+              "addresses and delays reset");
+        check(cmd_data_tmr[0 +: 70] == 70'd0 && cmd_data_tmr[11*72 +: 70] == 70'd0,
+              "connection fields reset in every copy");
+        check(cfg_tmr[0 +: 26] == {DEFAULT_RETX_SWEEPS, DEFAULT_PROBE, DEFAULT_MAX_RETRY}
+              && cfg_tmr[11*26 +: 26] == {DEFAULT_RETX_SWEEPS, DEFAULT_PROBE, DEFAULT_MAX_RETRY},
+              "engine configuration reset in every copy");
+        check(copies_agree(0), "copies agree after the reset");
+
+        // An access in the first cycle after the reset ends.
+        @(negedge core_clk);
+        while (dut.core_rst)
+            @(negedge core_clk);
+        write_register(PORT3 + REG_UDP_PORTS, 32'h1111_2222);
+        read_register(PORT3 + REG_UDP_PORTS, value);
+        check(value == 32'h1111_2222, "write right after the reset");
+        read_register(PORT3 + REG_RETRANSMIT, value);
+        check(value == {12'd0, DEFAULT_MAX_RETRY, 10'd0, DEFAULT_RETX_SWEEPS}, "retransmit reset value read");
+        read_register(PORT2 + REG_CONN_COMMAND, value);
+        check(value == 32'd0, "command status reset");
+
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
