@@ -28,18 +28,40 @@ module clock_monitor #(
     // ========================================================================
     // Window timer
     // ========================================================================
-    reg [7:0] window_count;
-    wire      window_end = (window_count == WINDOW_CYCLES - 1);
+    localparam COUNT_BITS = $clog2(WINDOW_CYCLES);
+
+    reg  [COUNT_BITS-1:0] window_count;
+    wire                  window_end = (window_count == WINDOW_CYCLES - 1);
 
     always @(posedge reg_clk or posedge reg_rst)
         if (reg_rst)
-            window_count <= 8'd0;
+            window_count <= {COUNT_BITS{1'b0}};
         else
-            window_count <= window_end ? 8'd0 : window_count + 8'd1;
+            window_count <= window_end ? {COUNT_BITS{1'b0}} : window_count + 1'b1;
 
     // ========================================================================
     // Per clock
     // ========================================================================
+    // Present windows count in a six-bit linear feedback sequence, which
+    // needs no carry. PRESENT_STATE is the count after PRESENT_WINDOWS - 1
+    // windows.
+    function [5:0] present_step;
+        input [5:0] count;
+        present_step = {count[4:0], !(count[5] ^ count[4])};
+    endfunction
+
+    function [5:0] present_after;
+        input integer windows;
+        integer window;
+        begin
+            present_after = 6'd0;
+            for (window = 0; window < windows; window = window + 1)
+                present_after = present_step(present_after);
+        end
+    endfunction
+
+    localparam [5:0] PRESENT_STATE = present_after(PRESENT_WINDOWS - 1);
+
     genvar k;
     genvar c;
     generate
@@ -104,12 +126,12 @@ module clock_monitor #(
                             seen <= 1'b0;
                             if (voted[8]) begin
                                 own[6] <= 1'b0;
-                                if (voted[7] && voted[5:0] == PRESENT_WINDOWS - 1) begin
+                                if (voted[7] && voted[5:0] == PRESENT_STATE) begin
                                     own[7]   <= 1'b0;
                                     own[5:0] <= 6'd0;
                                 end else if (voted[7]) begin
                                     own[7]   <= 1'b1;
-                                    own[5:0] <= voted[5:0] + 6'd1;
+                                    own[5:0] <= present_step(voted[5:0]);
                                 end else begin
                                     own[7]   <= 1'b0;
                                     own[5:0] <= 6'd0;
@@ -130,20 +152,23 @@ module clock_monitor #(
                              | (lost_tmr[3*k+1] & lost_tmr[3*k+2]);
 
             // divided edges per window, for the rate register
-            reg [7:0] edges;
-            reg [7:0] rate;
+            // At most one edge is counted per reg cycle and none at the
+            // window end, so the count never exceeds WINDOW_CYCLES - 1 and
+            // needs no saturation.
+            reg [COUNT_BITS-1:0] edges;
+            reg [COUNT_BITS-1:0] rate;
 
             assign edge_count[8*k +: 8] = rate;
 
             always @(posedge reg_clk or posedge reg_rst)
                 if (reg_rst) begin
-                    edges <= 8'd0;
-                    rate  <= 8'd0;
+                    edges <= {COUNT_BITS{1'b0}};
+                    rate  <= {COUNT_BITS{1'b0}};
                 end else if (window_end) begin
-                    edges <= 8'd0;
+                    edges <= {COUNT_BITS{1'b0}};
                     rate  <= edges;
-                end else if (toggled[0] && edges != 8'hFF)
-                    edges <= edges + 8'd1;
+                end else if (toggled[0])
+                    edges <= edges + 1'b1;
         end
     endgenerate
 
