@@ -1682,14 +1682,17 @@ its register is selected and the vote in every other cycle. The operation of
 a connection command is not stored, and each copy takes it from its own end
 of the register crossing.
 
-The state flip-flops of the configuration copies have no reset of their own.
-While the voted core reset is asserted, the shared voter gives the reset
-values in place of the vote, so every copy takes them at the first
-``core_clk`` edge of a core reset, and the two-flop release of the reset
-synchronizers makes sure that this edge comes. Until that edge the
-per-copy command and configuration outputs to the engine copies keep their
-old values, while the voted outputs show the reset values at once. A reset
-asserted by one copy's synchronizer alone is outvoted and changes no state.
+The configuration fields in the copies have no reset of their own. While
+the voted core reset is asserted, the shared voter gives their reset values
+in place of the vote, so every copy takes them at the first ``core_clk``
+edge of a core reset, and the two-flop release of the reset synchronizers
+makes sure that this edge comes. Until that edge the per-copy command and
+configuration outputs to the engine copies keep their old values, while the
+voted outputs show the reset values at once. A reset asserted by one copy's
+synchronizer alone is outvoted and changes none of these fields. The request
+stage and the command status (pending, result and completed count) are
+cleared at the same edge by the reset of their own copy, so the reset does
+not pass through the completed-command incrementer.
 
 An upset in the flip-flops of one copy is outvoted and repaired in the next
 cycle. A fault in the shared voter or in the shared next-state logic reaches

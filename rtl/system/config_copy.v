@@ -7,7 +7,10 @@ module config_copy #(
     parameter PORTS      = 4,
     parameter LINKS      = 8,
     parameter STATE_BITS = PORTS * 315 + 7 * LINKS + 2,
-    parameter SELECTS    = PORTS + 14 + LINKS
+    parameter SELECTS    = PORTS + 14 + LINKS,
+
+    // state bits with a synchronous reset of their own, all to zero
+    parameter [STATE_BITS-1:0] RESET_KEPT = {STATE_BITS{1'b0}}
 ) (
     input  wire                   core_clk,
     input  wire                   core_rst,
@@ -79,11 +82,25 @@ module config_copy #(
     // ========================================================================
     // Registers
     // ========================================================================
-    // The state has no reset of its own. The shared voter gives the reset
-    // values while the voted core reset is asserted, so the copies take them
-    // on the first clock edge of a reset.
-    always @(posedge core_clk)
-        state <= next;
+    // Most state bits have no reset of their own. The shared voter gives
+    // their reset values while the voted core reset is asserted, so the
+    // copies take them on the first clock edge of a reset. The bits of
+    // RESET_KEPT are cleared by this copy's reset at the same edge.
+    genvar index;
+    generate
+        for (index = 0; index < STATE_BITS; index = index + 1) begin : state_bit
+            if (RESET_KEPT[index]) begin : kept
+                always @(posedge core_clk)
+                    if (core_rst)
+                        state[index] <= 1'b0;
+                    else
+                        state[index] <= next[index];
+            end else begin : plain
+                always @(posedge core_clk)
+                    state[index] <= next[index];
+            end
+        end
+    endgenerate
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin

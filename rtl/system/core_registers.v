@@ -76,6 +76,22 @@ module core_registers #(
     localparam WORD_BITS     = 7;
     localparam READ_CYCLES   = 12;
 
+    // The request stage and the command status are cleared by each copy's
+    // own reset, so the reset does not reach them through the voter and the
+    // completed-command incrementer.
+    function [STATE_BITS-1:0] kept_map;
+        input integer unused;
+        integer port;
+        begin
+            kept_map = {STATE_BITS{1'b0}};
+            for (port = 0; port < PORTS; port = port + 1)
+                kept_map[port*PORT_BITS + 304 +: 11] = {11{1'b1}};
+            kept_map[STATE_BITS-2 +: 2] = 2'b11;
+        end
+    endfunction
+
+    localparam [STATE_BITS-1:0] RESET_KEPT = kept_map(0);
+
     function [2*WORDS-1:0] carry_map;
         input integer first;
         integer word;
@@ -140,7 +156,8 @@ module core_registers #(
                 .PORTS      (PORTS),
                 .LINKS      (LINKS),
                 .STATE_BITS (STATE_BITS),
-                .SELECTS    (SELECTS)
+                .SELECTS    (SELECTS),
+                .RESET_KEPT (RESET_KEPT)
             ) registers (
                 .core_clk      (core_clk),
                 .core_rst      (core_rst_tmr[c]),
@@ -204,8 +221,8 @@ module core_registers #(
     wire [2*PORTS-1:0]    cmd_result;
 
     // reset values
-    localparam F_RETX  = 192;
-    localparam F_FLUSH = 218;
+    localparam F_RETX    = 192;
+    localparam F_FLUSH   = 218;
 
     wire [STATE_BITS-1:0] reset_state;
     wire [STATE_BITS-1:0] majority;
@@ -225,10 +242,10 @@ module core_registers #(
 
     assign reset_state[LINK_BASE +: STATE_BITS - LINK_BASE] = {(STATE_BITS - LINK_BASE){1'b0}};
 
-    // The voted reset takes the spare input of every voter LUT in place of
-    // an asynchronous reset on the 3 x 1,318 state flip-flops. The state
-    // therefore resets only with core_clk running, which the two-flop release
-    // of the reset synchronizers guarantees for at least two edges.
+    // The voted reset takes the spare input of the voter LUTs in place of an
+    // asynchronous reset on 3 x 1,272 state flip-flops. That state therefore
+    // resets only with core_clk running, which the two-flop release of the
+    // reset synchronizers guarantees for at least two edges.
     vote3 #(.WIDTH(STATE_BITS)) state_voter (
         .a (state[0 +: STATE_BITS]),
         .b (state[STATE_BITS +: STATE_BITS]),
@@ -236,7 +253,8 @@ module core_registers #(
         .y (majority)
     );
 
-    assign voted = core_rst ? reset_state : majority;
+    assign voted = (majority & ~({STATE_BITS{core_rst}} & ~RESET_KEPT))
+                   | ({STATE_BITS{core_rst}} & reset_state & ~RESET_KEPT);
 
     vote3 #(.WIDTH(SELECTS)) select_voter (
         .a (select[0 +: SELECTS]),
