@@ -534,9 +534,22 @@ module core_registers #(
         end
     endgenerate
 
+    // The delay is selected by a compare per link, because the part-select
+    // at 7 x read_link became a MULT18X18D in the full design, 3.07 ns on
+    // the way to link_sample.
+    reg [6:0] link_delay;
+    integer   link_index;
+
+    always @(*) begin
+        link_delay = 7'd0;
+        for (link_index = 0; link_index < LINKS; link_index = link_index + 1)
+            if (read_link == link_index)
+                link_delay = voted[LINK_BASE + 7*link_index +: 7];
+    end
+
     always @(posedge core_clk)
         if (link_block && read_address[3:2] == 2'd0)
-            link_sample <= {15'd0, link_aligned[read_link], 9'd0, voted[LINK_BASE + 7*read_link +: 7]};
+            link_sample <= {15'd0, link_aligned[read_link], 9'd0, link_delay};
         else
             link_sample <= 32'd0;
 
