@@ -91,6 +91,7 @@ module clock_monitor #(
                 reg        sampled_last;
                 reg        seen;
                 reg  [7:0] own;
+                reg        present_done;
                 wire [8:0] voted;
 
                 (* keep_hierarchy *)
@@ -114,19 +115,23 @@ module clock_monitor #(
                 assign lost_tmr[3*k + c] = own[7];
 
                 // A clock is lost after two empty windows and back after
-                // PRESENT_WINDOWS full ones in a row.
+                // PRESENT_WINDOWS full ones in a row. The voted count changes
+                // only at a window end, so its compare is registered one
+                // cycle ahead of the next window end.
                 always @(posedge reg_clk or posedge reg_rst_tmr[c])
                     if (reg_rst_tmr[c]) begin
                         sampled_last <= 1'b0;
                         seen         <= 1'b0;
                         own          <= 8'h80;
+                        present_done <= 1'b0;
                     end else begin
                         sampled_last <= sampled;
+                        present_done <= (voted[5:0] == PRESENT_STATE);
                         if (window_end) begin
                             seen <= 1'b0;
                             if (voted[8]) begin
                                 own[6] <= 1'b0;
-                                if (voted[7] && voted[5:0] == PRESENT_STATE) begin
+                                if (voted[7] && present_done) begin
                                     own[7]   <= 1'b0;
                                     own[5:0] <= 6'd0;
                                 end else if (voted[7]) begin
