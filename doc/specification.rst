@@ -740,8 +740,12 @@ request until its reply has been sent, and the transmitter reads them there,
 so a request that arrives while a reply waits is dropped and counted with
 the other dropped frames. A reply that a reset of ``eth_tx`` cuts is sent
 again after the reset. The port addresses cross from ``core`` through one
-held copy that serves both MAC clocks, and each side keeps its own copy
-through a reset of another domain.
+held copy that serves both MAC clocks (Section 5.4). The transmitter reads
+the held copy in place, and the receiver keeps its own copy through a reset
+of another domain. A frame that finds the transmitter idle starts once the
+held copy is offered to it, at most 10 ``eth_tx`` cycles later. An ARP reply
+whose header is cut by a ``core`` reset is sent with an inverted FCS and is
+not sent again.
 
 3.4  Admission engine
 =====================
@@ -1558,7 +1562,7 @@ fe               core             frame and error strobes, x8                  t
 fe               core             aligned, x8                                  two-flop level
 core             fe               DELAYF tap, x8                               handshake
 core             eth_tx           UDP payloads, x4                             frame FIFO
-core             eth_tx           addresses and UDP ports, x4                  handshake
+core             eth_tx           addresses and UDP ports, x4                  handshake, read
 eth_tx           core             frame and error strobes, x4                  toggle pulse
 eth_rx[p]        core             control records                              record FIFO
 eth_rx[p]        core             frame and error strobes                      toggle pulse
@@ -1598,6 +1602,41 @@ source is reset still arrives. After its own reset the destination takes one
 cycle to settle, in which it takes the toggle as its reference and gives no
 pulse, so an event that reaches it during its reset or in that cycle is not
 seen.
+
+The MAC configuration crossing holds one copy of the port addresses in
+``core`` for both MAC clocks. The copy is reloaded from the configuration
+registers only when both links have acknowledged the last offer, and every
+load toggles the request of each link that is out of reset, so it is offered
+again about every 10 ``eth_tx`` cycles. The receiver copies it into its own
+register one cycle after its acknowledge. The transmitter has no copy. It
+reads the held copy in place while its request is open, which is its
+window, and holds the acknowledge back from the start of a frame through the
+last header byte and from there until the next frame starts. It releases the
+window only in the last header byte and in an idle cycle without a frame to
+start, so back-to-back frames find it open. The read is safe for the
+following reasons.
+
+1. The held copy is loaded only in a cycle in which ``core`` has seen the
+   acknowledge of the last offer. While the window is open that acknowledge
+   has not been given, so the copy cannot change.
+2. The acknowledge reaches the load through two ``core`` synchronizer
+   flip-flops, so the copy changes at least two ``core`` cycles (22 ns)
+   after the edge that releases the window. The last header byte is read at
+   that edge.
+3. A reset of ``core`` or ``eth_tx`` closes the window at once through the
+   link reset, while the copy follows the configuration registers during a
+   ``core`` reset. A frame in ``PREAMBLE`` or ``HEADER`` with the window
+   closed is poisoned.
+
+The MAC testbench checks every load against the window and every frame
+whose header was read with the window closed against its poison flag. With
+``core`` at 90 MHz a new offer reaches the transmitter at most 10 ``eth_tx``
+cycles after a release (four ``core`` cycles for the acknowledge, the
+metastable one included, and three ``eth_tx`` cycles for the request), 6 in
+the testbench, and the last header byte is at least 33 cycles before the
+next frame can start. While a stopped receive clock holds back its
+acknowledge, nothing is reloaded and the transmitter waits in its idle state
+until the clock monitor resets that receiver, at most 10 us later.
 
 The capture of SDRAM read data is the one transfer outside the four forms.
 The ``sdram_capture`` clock has the frequency of ``sdram`` and a fixed phase

@@ -90,10 +90,12 @@ module eth_mac #(
     // Configuration crossings
     // ========================================================================
 
-    // The configuration is offered again after every transfer, so each side
-    // reloads it after its own reset and keeps it through a reset of another.
-    wire         tx_config_loaded;
-    wire [191:0] tx_config;
+    // The configuration is offered again after every transfer. The
+    // transmitter reads the held copy while its window is open, and the
+    // receiver keeps its own copy through a reset of another domain.
+    wire [191:0] held_config;
+    wire         tx_config_open;
+    wire         tx_config_release;
     wire         rx_config_loaded;
     wire [95:0]  rx_config;
 
@@ -103,11 +105,11 @@ module eth_mac #(
         .core_rx_rst (core_rx_rst),
         .core_config ({cfg_local_mac, cfg_remote_mac, cfg_local_ip, cfg_remote_ip,
                        cfg_local_udp, cfg_remote_udp}),
+        .held        (held_config),
         .eth_tx_clk  (eth_tx_clk),
-        .eth_tx_rst  (eth_tx_rst),
         .tx_link_rst (tx_link_rst),
-        .tx_loaded   (tx_config_loaded),
-        .tx_config   (tx_config),
+        .tx_release  (tx_config_release),
+        .tx_open     (tx_config_open),
         .eth_rx_clk  (eth_rx_clk),
         .eth_rx_rst  (eth_rx_rst),
         .rx_link_rst (rx_link_rst),
@@ -199,13 +201,14 @@ module eth_mac #(
         .rgmii_txc      (rgmii_txc),
         .rgmii_tx_ctl   (rgmii_tx_ctl),
         .rgmii_txd      (rgmii_txd),
-        .cfg_loaded     (tx_config_loaded),
-        .cfg_local_mac  (tx_config[191:144]),
-        .cfg_remote_mac (tx_config[143:96]),
-        .cfg_local_ip   (tx_config[95:64]),
-        .cfg_remote_ip  (tx_config[63:32]),
-        .cfg_local_udp  (tx_config[31:16]),
-        .cfg_remote_udp (tx_config[15:0]),
+        .cfg_open       (tx_config_open),
+        .cfg_release    (tx_config_release),
+        .cfg_local_mac  (held_config[191:144]),
+        .cfg_remote_mac (held_config[143:96]),
+        .cfg_local_ip   (held_config[95:64]),
+        .cfg_remote_ip  (held_config[63:32]),
+        .cfg_local_udp  (held_config[31:16]),
+        .cfg_remote_udp (held_config[15:0]),
         .payload_valid  (payload_valid),
         .payload_ready  (payload_ready),
         .payload_data   (payload_data),

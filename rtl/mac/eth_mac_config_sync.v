@@ -8,11 +8,12 @@ module eth_mac_config_sync (
     input  wire         core_rx_rst,
     input  wire [191:0] core_config,
 
+    output reg  [191:0] held,
+
     input  wire         eth_tx_clk,
-    input  wire         eth_tx_rst,
     input  wire         tx_link_rst,
-    output reg          tx_loaded,
-    output reg  [191:0] tx_config,
+    input  wire         tx_release,
+    output wire         tx_open,
 
     input  wire         eth_rx_clk,
     input  wire         eth_rx_rst,
@@ -22,8 +23,8 @@ module eth_mac_config_sync (
 );
 
     // Each link is reset from both of its ends, so no stale request survives
-    // a reset of either. The destination registers keep their value through
-    // a core reset, and only the loaded flags follow the own domain reset.
+    // a reset of either. The receive register keeps its value through a core
+    // reset, and only its loaded flag follows the own domain reset.
 
     // ========================================================================
     // Core side
@@ -38,7 +39,6 @@ module eth_mac_config_sync (
     reg          rx_acknowledge;
     wire         tx_acknowledge_sync;
     wire         rx_acknowledge_sync;
-    reg  [191:0] held;
 
     wire tx_idle = core_tx_rst || tx_request == tx_acknowledge_sync;
     wire rx_idle = core_rx_rst || rx_request == rx_acknowledge_sync;
@@ -78,10 +78,10 @@ module eth_mac_config_sync (
     // Transmit side
     // ========================================================================
 
-    // The held copy is read one cycle after the acknowledge toggles. It
-    // changes two core cycles after the acknowledge at the earliest, which
-    // is later while the core clock is below twice the destination clock.
-    reg  tx_valid;
+    // The transmitter reads the held copy in place while the request is open,
+    // and acknowledges it only once it has stopped reading. The copy changes
+    // at least two core cycles after the acknowledge toggles, so the last
+    // read may share the cycle of the toggle.
     wire tx_request_sync;
 
     sync_bit tx_request_crossing (
@@ -92,23 +92,12 @@ module eth_mac_config_sync (
     );
 
     always @(posedge eth_tx_clk or posedge tx_link_rst)
-        if (tx_link_rst) begin
+        if (tx_link_rst)
             tx_acknowledge <= 1'b0;
-            tx_valid       <= 1'b0;
-        end else begin
+        else if (tx_release)
             tx_acknowledge <= tx_request_sync;
-            tx_valid       <= tx_request_sync != tx_acknowledge;
-        end
 
-    always @(posedge eth_tx_clk)
-        if (tx_valid)
-            tx_config <= held;
-
-    always @(posedge eth_tx_clk or posedge eth_tx_rst)
-        if (eth_tx_rst)
-            tx_loaded <= 1'b0;
-        else if (tx_valid)
-            tx_loaded <= 1'b1;
+    assign tx_open = tx_request_sync != tx_acknowledge;
 
     // ========================================================================
     // Receive side

@@ -11,7 +11,8 @@ module eth_mac_tx (
     output wire        rgmii_tx_ctl,
     output wire [3:0]  rgmii_txd,
 
-    input  wire        cfg_loaded,
+    input  wire        cfg_open,
+    output wire        cfg_release,
     input  wire [47:0] cfg_local_mac,
     input  wire [47:0] cfg_remote_mac,
     input  wire [31:0] cfg_local_ip,
@@ -190,6 +191,7 @@ module eth_mac_tx (
     // words follow, and the head term the last UDP header byte.
     reg  ready_rest;
     reg  ready_head;
+    wire frame_start = cfg_open && (arp_pending || (payload_valid && payload_first));
     wire next_word_done = payload_count[2:0] == 3'd1 && !payload_last;
 
     always @(posedge eth_tx_clk or posedge eth_tx_rst)
@@ -200,7 +202,7 @@ module eth_mac_tx (
             ready_head <= state == HEADER && udp_select[40];
             case (state)
                 IDLE:
-                    ready_rest <= !(cfg_loaded && (arp_pending || (payload_valid && payload_first)));
+                    ready_rest <= !frame_start;
                 HEADER:
                     ready_rest <= udp_select[41] && payload_valid && payload_first && next_word_done;
                 PAYLOAD:
@@ -217,6 +219,13 @@ module eth_mac_tx (
 
     always @(*)
         payload_ready = (ready_rest && !payload_first) || (ready_head && payload_first);
+
+    // The addresses are read from the held copy in core, which is reloaded
+    // only after the window has been released. The window is kept from the
+    // frame start through the last header byte and from there to the next
+    // IDLE, so back-to-back frames find it open. Only a core reset closes it
+    // early, and the frame then goes out poisoned.
+    assign cfg_release = (state == IDLE && !frame_start) || (state == HEADER && count == 6'd41);
 
     always @(posedge eth_tx_clk or posedge eth_tx_rst)
         if (eth_tx_rst) begin
@@ -243,11 +252,11 @@ module eth_mac_tx (
                     send_kind <= KIND_IDLE;
                     send_byte <= 8'h00;
                     count     <= 6'd26;
-                    if (arp_pending && cfg_loaded) begin
+                    if (arp_pending && cfg_open) begin
                         state        <= PREAMBLE;
                         frame_arp    <= 1'b1;
                         frame_poison <= 1'b0;
-                    end else if (cfg_loaded && payload_valid && payload_first) begin
+                    end else if (frame_start) begin
                         state          <= PREAMBLE;
                         frame_arp      <= 1'b0;
                         frame_poison   <= payload_meta[11];
@@ -256,6 +265,8 @@ module eth_mac_tx (
                 end
 
                 PREAMBLE: begin
+                    if (!cfg_open)
+                        frame_poison <= 1'b1;
                     send_kind <= KIND_PREAMBLE;
                     send_byte <= (count == 6'd33) ? 8'hD5 : 8'h55;
                     count     <= count + 6'd1;
@@ -266,6 +277,8 @@ module eth_mac_tx (
                 end
 
                 HEADER: begin
+                    if (!cfg_open)
+                        frame_poison <= 1'b1;
                     send_kind <= KIND_DATA;
                     send_byte <= next_byte;
                     count     <= count + 6'd1;

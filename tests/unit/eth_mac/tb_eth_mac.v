@@ -669,6 +669,36 @@ module tb_eth_mac;
         end
 
     // ========================================================================
+    // Configuration window
+    // ========================================================================
+
+    // The held configuration must not be reloaded while the transmit window
+    // is open, and a frame whose header was read with the window closed must
+    // leave poisoned.
+    integer window_violations = 0;
+    reg     read_closed       = 1'b0;
+
+    always @(posedge core_clk)
+        if (dut.config_sync.load && dut.config_sync.tx_open === 1'b1) begin
+            if (window_violations == 0)
+                $display("  held configuration reloaded in an open window at %0t", $time);
+            window_violations = window_violations + 1;
+        end
+
+    always @(posedge eth_tx_clk) begin
+        if (dut.transmitter.state == 3'd0)
+            read_closed <= 1'b0;
+        else if ((dut.transmitter.state == 3'd1 || dut.transmitter.state == 3'd2) &&
+                 dut.config_sync.tx_open !== 1'b1)
+            read_closed <= 1'b1;
+        if (dut.transmitter.state == 3'd5 && read_closed && !dut.transmitter.frame_poison) begin
+            if (window_violations == 0)
+                $display("  header read outside the window at %0t", $time);
+            window_violations = window_violations + 1;
+        end
+    end
+
+    // ========================================================================
     // Block RAM contents after configuration
     // ========================================================================
 
@@ -1099,6 +1129,20 @@ module tb_eth_mac;
         check(records_seen == saved && record_errors == 0, "control frame during core reset dropped");
         check(reset_violations == 0, "no ready or valid during core reset");
 
+        // An ARP reply whose header is cut by a core reset is poisoned,
+        // because the held addresses are reloaded under it.
+        base = frames_seen;
+        build_arp_request(LOCAL_IP);
+        peer_send(1'b0);
+        wait (dut.transmitter.state == 3'd2 && dut.transmitter.count == 6'd8);
+        @(posedge core_clk) #1 core_rst = 1'b1;
+        repeat (10) @(posedge core_clk);
+        #1 core_rst = 1'b0;
+        wait_frames(base + 1);
+        repeat (300) @(posedge core_clk);
+        check(frames_seen == base + 1 && frame_word(base, 12) == 16'h0806 &&
+              !captured_fcs[base % 16], "ARP reply cut by a core reset poisoned");
+
         set_record(0, 8'd2, 8'd1, 16'd51, 16'h5100, 16'h0051);
         build_control(1, LOCAL_MAC, LOCAL_UDP);
         expect_records(1);
@@ -1263,6 +1307,7 @@ module tb_eth_mac;
         // --------------------------------------------------------------------
 
         check(unknown_outputs == 0, "no unknown core-side outputs after reset");
+        check(window_violations == 0, "held configuration stable in every open window");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
