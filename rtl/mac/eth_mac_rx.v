@@ -155,12 +155,6 @@ module eth_mac_rx (
     // Header fields
     // ========================================================================
 
-    // Addresses are captured here and compared only at the end of the frame,
-    // so a frame that starts just after a reset of this side is not lost
-    // while the configuration is still crossing.
-    reg [47:0] destination_mac;
-    reg [31:0] target_ip;
-    reg [15:0] target_udp;
     reg [15:0] ip_total_length;
     reg [15:0] udp_length;
     reg [15:0] transport_length;
@@ -181,27 +175,65 @@ module eth_mac_rx (
 
     always @(posedge eth_rx_clk)
         if (frame_byte) begin
-            if (|position[5:0])
-                destination_mac <= {destination_mac[39:0], rx_byte};
             if (|position[17:16])
                 ip_total_length <= {ip_total_length[7:0], rx_byte};
             if (sender_open && (|position[27:22]))
                 sender_mac <= {sender_mac[39:0], rx_byte};
             if (sender_open && (|position[31:28]))
                 sender_ip <= {sender_ip[23:0], rx_byte};
-            if (|position[37:36])
-                target_udp <= {target_udp[7:0], rx_byte};
             if (|position[39:38])
                 udp_length <= {udp_length[7:0], rx_byte};
             if (|position[55:54])
                 transport_length <= {transport_length[7:0], rx_byte};
+        end
 
-            // The target address of an ARP frame (bytes 38 to 41) replaces
-            // that of IPv4 (bytes 30 to 33) once the frame is known not to be
-            // IPv4. Both frame kinds differ by byte 13, so the choice is made
-            // long before byte 38.
-            if ((|position[33:30]) || (ip_bad && (|position[41:38])))
-                target_ip <= {target_ip[23:0], rx_byte};
+    // Address compares
+    // Each address byte is compared with the local configuration as it
+    // arrives. The receive copy keeps its value through a reset of this side,
+    // so a frame that starts before the copy is offered again is still
+    // compared with the right address, and the loaded flag is checked at the
+    // end of the frame.
+    reg [7:0] local_byte;
+    reg       mac_differs;
+    reg       ip_differs;
+    reg       arp_ip_differs;
+    reg       udp_differs;
+
+    always @(*) begin
+        local_byte =
+            ({8{position[0]}}  & cfg_local_mac[47:40]) |
+            ({8{position[1]}}  & cfg_local_mac[39:32]) |
+            ({8{position[2]}}  & cfg_local_mac[31:24]) |
+            ({8{position[3]}}  & cfg_local_mac[23:16]) |
+            ({8{position[4]}}  & cfg_local_mac[15:8])  |
+            ({8{position[5]}}  & cfg_local_mac[7:0])   |
+            ({8{position[30] | position[38]}} & cfg_local_ip[31:24]) |
+            ({8{position[31] | position[39]}} & cfg_local_ip[23:16]) |
+            ({8{position[32] | position[40]}} & cfg_local_ip[15:8])  |
+            ({8{position[33] | position[41]}} & cfg_local_ip[7:0])   |
+            ({8{position[36]}} & cfg_local_udp[15:8]) |
+            ({8{position[37]}} & cfg_local_udp[7:0]);
+    end
+
+    wire byte_differs = rx_byte != local_byte;
+
+    // The IPv4 target is bytes 30 to 33 and the ARP target bytes 38 to 41
+
+    always @(posedge eth_rx_clk)
+        if (state != FRAME) begin
+            mac_differs    <= 1'b0;
+            ip_differs     <= 1'b0;
+            arp_ip_differs <= 1'b0;
+            udp_differs    <= 1'b0;
+        end else if (rx_dv && byte_differs) begin
+            if (|position[5:0])
+                mac_differs <= 1'b1;
+            if (|position[33:30])
+                ip_differs <= 1'b1;
+            if (|position[41:38])
+                arp_ip_differs <= 1'b1;
+            if (|position[37:36])
+                udp_differs <= 1'b1;
         end
 
     // IPv4 header checksum over bytes 14 to 33. Each step turns the sum by a
@@ -265,6 +297,7 @@ module eth_mac_rx (
     reg        checksum_ok;
     reg        address_ok;
     reg        ip_match;
+    reg        arp_ip_match;
     reg        udp_match;
 
     // Lengths in units of 8 bytes. The record area holds 1 to 64 records,
@@ -283,11 +316,12 @@ module eth_mac_rx (
     wire sum_zero = ip_sum[16] ? (ip_sum[15:0] == 16'hFFFE) : (ip_sum[15:0] == 16'hFFFF);
 
     always @(posedge eth_rx_clk) begin
-        length_ok   <= records_ok && ip_length_ok && udp_length_ok;
-        checksum_ok <= sum_zero;
-        address_ok  <= cfg_loaded && (destination_mac == cfg_local_mac);
-        ip_match    <= target_ip == cfg_local_ip;
-        udp_match   <= target_udp == cfg_local_udp;
+        length_ok    <= records_ok && ip_length_ok && udp_length_ok;
+        checksum_ok  <= sum_zero;
+        address_ok   <= cfg_loaded && !mac_differs;
+        ip_match     <= !ip_differs;
+        arp_ip_match <= !arp_ip_differs;
+        udp_match    <= !udp_differs;
     end
 
     // ========================================================================
@@ -412,7 +446,7 @@ module eth_mac_rx (
     wire control_ok = !ip_bad && address_ok && ip_match && udp_match &&
                       checksum_ok && length_ok && long_enough;
 
-    wire arp_ok = !arp_bad && cfg_loaded && ip_match && arp_long_enough &&
+    wire arp_ok = !arp_bad && cfg_loaded && arp_ip_match && arp_long_enough &&
                   (address_ok || broadcast) && sender_open;
 
     assign arp_request = closing && fcs_good && !control_ok && arp_ok;
