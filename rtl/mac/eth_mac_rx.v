@@ -66,16 +66,18 @@ module eth_mac_rx (
     reg       rx_er;
     reg [7:0] rx_byte;
 
+    // The byte is read only with rx_dv, so it needs no reset
     always @(posedge eth_rx_clk or posedge eth_rx_rst)
         if (eth_rx_rst) begin
-            rx_dv   <= 1'b0;
-            rx_er   <= 1'b0;
-            rx_byte <= 8'h00;
+            rx_dv <= 1'b0;
+            rx_er <= 1'b0;
         end else begin
-            rx_dv   <= ctl_rise;
-            rx_er   <= ctl_rise ^ ctl_fall;
-            rx_byte <= {nibble_high, nibble_low};
+            rx_dv <= ctl_rise;
+            rx_er <= ctl_rise ^ ctl_fall;
         end
+
+    always @(posedge eth_rx_clk)
+        rx_byte <= {nibble_high, nibble_low};
 
     // ========================================================================
     // Preamble and frame state
@@ -350,10 +352,8 @@ module eth_mac_rx (
     always @(posedge eth_rx_clk or posedge eth_rx_rst)
         if (eth_rx_rst) begin
             records_on    <= 1'b0;
-            records_left  <= 7'd0;
             records_done  <= 1'b0;
             trailer_bytes <= 3'd0;
-            record_lane   <= 3'd0;
             packed_strobe <= 1'b0;
         end else begin
             packed_strobe <= 1'b0;
@@ -364,14 +364,10 @@ module eth_mac_rx (
                     trailer_bytes <= 3'd0;
                 end
             end else if (position[65]) begin
-                records_on   <= !ip_bad && length_ok;
-                records_left <= transport_length[9:3];
-                record_lane  <= 3'd0;
+                records_on <= !ip_bad && length_ok;
             end else if (records_on) begin
-                record_lane <= record_lane + 3'd1;
                 if (record_lane == 3'd7) begin
                     packed_strobe <= 1'b1;
-                    records_left  <= records_left - 7'd1;
                     if (records_left == 7'd1) begin
                         records_on   <= 1'b0;
                         records_done <= 1'b1;
@@ -379,6 +375,18 @@ module eth_mac_rx (
                 end
             end else if (records_done && trailer_bytes != 3'd4)
                 trailer_bytes <= trailer_bytes + 3'd1;
+        end
+
+    // Record count and byte lane, loaded at the last header byte before
+    // records_on can be set, so they need no reset
+    always @(posedge eth_rx_clk)
+        if (frame_byte && position[65]) begin
+            records_left <= transport_length[9:3];
+            record_lane  <= 3'd0;
+        end else if (frame_byte && records_on) begin
+            record_lane <= record_lane + 3'd1;
+            if (record_lane == 3'd7)
+                records_left <= records_left - 7'd1;
         end
 
     // The frame is long enough once the four FCS bytes follow the last record
@@ -489,6 +497,11 @@ module eth_mac_rx (
     wire middle_next  = strobe_next && room_next;
     wire final_next   = frame_end && room_next && fcs_next && control_next;
 
+    // The held record is read by the FIFO only with record_valid
+    always @(posedge eth_rx_clk)
+        if (packed_strobe)
+            held_word <= {packed_parity, packed_record};
+
     // ========================================================================
     // End of frame
     // ========================================================================
@@ -509,7 +522,6 @@ module eth_mac_rx (
     always @(posedge eth_rx_clk or posedge eth_rx_rst)
         if (eth_rx_rst) begin
             held_valid    <= 1'b0;
-            held_word     <= 45'd0;
             frame_written <= 1'b0;
             overflow      <= 1'b0;
             record_valid  <= 1'b0;
@@ -544,11 +556,8 @@ module eth_mac_rx (
             if (starting)
                 frame_written <= 1'b0;
 
-            if (packed_strobe) begin
-                held_word <= {packed_parity, packed_record};
-                if (middle_write)
-                    frame_written <= 1'b1;
-            end
+            if (packed_strobe && middle_write)
+                frame_written <= 1'b1;
 
             if (closing) begin
                 abort <= frame_written && !accept;

@@ -231,14 +231,9 @@ module eth_mac_tx (
         if (eth_tx_rst) begin
             state          <= IDLE;
             count          <= 6'd0;
-            lane           <= 3'd0;
             frame_arp      <= 1'b0;
             frame_poison   <= 1'b0;
-            payload_length <= 11'd0;
             identification <= 16'd0;
-            word           <= 64'd0;
-            bytes_left     <= 3'd0;
-            word_last      <= 1'b0;
             send_byte      <= 8'h00;
             send_kind      <= KIND_IDLE;
             ev_frame_sent  <= 1'b0;
@@ -257,10 +252,9 @@ module eth_mac_tx (
                         frame_arp    <= 1'b1;
                         frame_poison <= 1'b0;
                     end else if (frame_start) begin
-                        state          <= PREAMBLE;
-                        frame_arp      <= 1'b0;
-                        frame_poison   <= payload_meta[11];
-                        payload_length <= payload_meta[10:0];
+                        state        <= PREAMBLE;
+                        frame_arp    <= 1'b0;
+                        frame_poison <= payload_meta[11];
                     end
                 end
 
@@ -283,14 +277,10 @@ module eth_mac_tx (
                     send_byte <= next_byte;
                     count     <= count + 6'd1;
                     if (count == 6'd41) begin
-                        lane <= 3'd0;
                         if (frame_arp)
                             state <= PAD;
                         else if (payload_valid && payload_first) begin
-                            state      <= PAYLOAD;
-                            word       <= payload_data;
-                            bytes_left <= payload_count[2:0] - 3'd1;
-                            word_last  <= payload_last;
+                            state <= PAYLOAD;
                             if (payload_last && payload_error)
                                 frame_poison <= 1'b1;
                         end else begin
@@ -305,16 +295,10 @@ module eth_mac_tx (
                     send_kind <= KIND_DATA;
                     send_byte <= word[8 * lane +: 8];
                     count     <= position_up;
-                    lane       <= lane + 3'd1;
-                    bytes_left <= bytes_left - 3'd1;
                     if (lane_done) begin
-                        lane <= 3'd0;
                         if (word_last)
                             state <= next_short ? PAD : FCS;
                         else if (word_usable) begin
-                            word       <= payload_data;
-                            bytes_left <= payload_count[2:0] - 3'd1;
-                            word_last  <= payload_last;
                             if (payload_last && payload_error)
                                 frame_poison <= 1'b1;
                         end else begin
@@ -364,6 +348,29 @@ module eth_mac_tx (
                     state <= IDLE;
             endcase
         end
+
+    // Payload word and lengths
+    // These registers have no reset, because each is loaded in the header
+    // before PAYLOAD or the UDP header reads it.
+    wire take_word = state == HEADER ||
+                     (state == PAYLOAD && lane_done && !word_last && word_usable);
+
+    always @(posedge eth_tx_clk) begin
+        if (state == IDLE)
+            payload_length <= payload_meta[10:0];
+
+        if (take_word) begin
+            word       <= payload_data;
+            bytes_left <= payload_count[2:0] - 3'd1;
+            word_last  <= payload_last;
+        end else
+            bytes_left <= bytes_left - 3'd1;
+
+        if (state != PAYLOAD || lane_done)
+            lane <= 3'd0;
+        else
+            lane <= lane + 3'd1;
+    end
 
     // ========================================================================
     // FCS and output register
