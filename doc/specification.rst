@@ -1607,11 +1607,12 @@ The MAC configuration crossing holds one copy of the port addresses in
 ``core`` for both MAC clocks. The copy is reloaded from the configuration
 registers only when both links have acknowledged the last offer, and every
 load toggles the request of each link that is out of reset, so it is offered
-again about every 10 ``eth_tx`` cycles. The receiver copies it into its own
-register one cycle after its acknowledge. The transmitter has no copy. It
-reads the held copy in place while its request is open, which is its
-window, and holds the acknowledge back from the start of a frame through the
-last header byte and from there until the next frame starts. It releases the
+again as soon as both links have taken it. The receiver copies it into its
+own register one cycle after its acknowledge, which it gives at once. The
+transmitter has no copy. It reads the held copy in place while its request
+is open, which is its window, and holds the acknowledge back from the start
+of a frame through the last header byte and from there until the next frame
+starts. It releases the
 window only in the last header byte and in an idle cycle without a frame to
 start, so back-to-back frames find it open. The read is safe for the
 following reasons.
@@ -1621,8 +1622,8 @@ following reasons.
    has not been given, so the copy cannot change.
 2. The acknowledge reaches the load through two ``core`` synchronizer
    flip-flops, so the copy changes at least two ``core`` cycles (22 ns)
-   after the edge that releases the window. The last header byte is read at
-   that edge.
+   after the edge that releases the window. The addresses are read before
+   that edge, and the last header byte is sent at it.
 3. A reset of ``core`` or ``eth_tx`` closes the window at once through the
    link reset, while the copy follows the configuration registers during a
    ``core`` reset. A frame in ``PREAMBLE`` or ``HEADER`` with the window
@@ -1632,11 +1633,13 @@ The MAC testbench checks every load against the window and every frame
 whose header was read with the window closed against its poison flag. With
 ``core`` at 90 MHz a new offer reaches the transmitter at most 10 ``eth_tx``
 cycles after a release (four ``core`` cycles for the acknowledge, the
-metastable one included, and three ``eth_tx`` cycles for the request), 6 in
-the testbench, and the last header byte is at least 33 cycles before the
-next frame can start. While a stopped receive clock holds back its
-acknowledge, nothing is reloaded and the transmitter waits in its idle state
-until the clock monitor resets that receiver, at most 10 us later.
+metastable one included, and three ``eth_tx`` cycles for the request, 68 ns),
+because the receive link acknowledges the same offer in about the same time.
+The testbench saw at most 6 cycles. The last header byte is at least 33
+cycles before the next frame can start. While a stopped receive clock holds
+back its acknowledge, nothing is reloaded and the transmitter waits in its
+idle state until the clock monitor resets that receiver, at most 10 us
+later.
 
 The capture of SDRAM read data is the one transfer outside the four forms.
 The ``sdram_capture`` clock has the frequency of ``sdram`` and a fixed phase
