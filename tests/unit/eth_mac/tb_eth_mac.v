@@ -685,6 +685,22 @@ module tb_eth_mac;
             window_violations = window_violations + 1;
         end
 
+    // A frame that finds the transmitter idle waits at most 10 cycles for
+    // the window.
+    integer window_wait     = 0;
+    integer window_wait_max = 0;
+
+    always @(posedge eth_tx_clk)
+        if (!eth_tx_rst && !core_rst && dut.transmitter.state == 3'd0 &&
+            (dut.transmitter.arp_pending ||
+             (dut.transmitter.payload_valid && dut.transmitter.payload_first)) &&
+            dut.config_sync.tx_open !== 1'b1) begin
+            window_wait = window_wait + 1;
+            if (window_wait > window_wait_max)
+                window_wait_max = window_wait;
+        end else
+            window_wait = 0;
+
     always @(posedge eth_tx_clk) begin
         if (dut.transmitter.state == 3'd0)
             read_closed <= 1'b0;
@@ -1308,6 +1324,8 @@ module tb_eth_mac;
 
         check(unknown_outputs == 0, "no unknown core-side outputs after reset");
         check(window_violations == 0, "held configuration stable in every open window");
+        $display("idle frame start waited at most %0d eth_tx cycles for the window", window_wait_max);
+        check(window_wait_max <= 10, "idle frame start within 10 eth_tx cycles");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
