@@ -1611,10 +1611,10 @@ again as soon as both links have taken it. The receiver copies it into its
 own register one cycle after its acknowledge, which it gives at once. The
 transmitter has no copy. It reads the held copy in place while its request
 is open, which is its window, and holds the acknowledge back from the start
-of a frame through the last header byte and from there until the next frame
-starts. It releases the
-window only in the last header byte and in an idle cycle without a frame to
-start, so back-to-back frames find it open. The read is safe for the
+of a frame through the last header byte and from its last payload word until
+the next frame starts. It releases the window in the last header byte, in
+every payload byte before the last word and in an idle cycle without a frame
+to start, so back-to-back frames find it open. The read is safe for the
 following reasons.
 
 1. The held copy is loaded only in a cycle in which ``core`` has seen the
@@ -1635,8 +1635,14 @@ whose header was read with the window closed against its poison flag. With
 cycles after a release (four ``core`` cycles for the acknowledge, the
 metastable one included, and three ``eth_tx`` cycles for the request, 68 ns),
 because the receive link acknowledges the same offer in about the same time.
-The testbench saw at most 6 cycles. The last header byte is at least 33
-cycles before the next frame can start. While a stopped receive clock holds
+The testbench saw at most 6 cycles. The last release of a frame comes at
+least 16 cycles before the next frame can start (a byte of the last word,
+four FCS bytes and eleven gap cycles), or 33 cycles when the payload is one
+word. An upset of the held copy or of the receive copy lasts until the next
+load. That is about 10 cycles while the transmitter is idle or in a payload,
+and at most about 90 cycles from the last payload word of one frame through
+the header of the next (8 for the last word, 17 of padding, 4 of FCS, 12 of
+gap, 8 of preamble and 42 of header). While a stopped receive clock holds
 back its acknowledge, nothing is reloaded and the transmitter waits in its
 idle state until the clock monitor resets that receiver, at most 10 us
 later.

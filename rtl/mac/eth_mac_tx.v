@@ -222,10 +222,12 @@ module eth_mac_tx (
 
     // The addresses are read from the held copy in core, which is reloaded
     // only after the window has been released. The window is kept from the
-    // frame start through the last header byte and from there to the next
-    // IDLE, so back-to-back frames find it open. Only a core reset closes it
-    // early, and the frame then goes out poisoned.
-    assign cfg_release = (state == IDLE && !frame_start) || (state == HEADER && count == 6'd41);
+    // frame start through the last header byte, and from the last payload
+    // word to the next IDLE, so back-to-back frames find it open. Only a core
+    // reset closes it early, and the frame then goes out poisoned.
+    assign cfg_release = (state == IDLE && !frame_start) ||
+                         (state == HEADER && count == 6'd41) ||
+                         (state == PAYLOAD && !word_last);
 
     always @(posedge eth_tx_clk or posedge eth_tx_rst)
         if (eth_tx_rst) begin

@@ -678,6 +678,14 @@ module tb_eth_mac;
     integer window_violations = 0;
     reg     read_closed       = 1'b0;
 
+    // The held copy is reloaded during a payload, which repairs an upset
+    // before the next header reads it.
+    integer payload_loads = 0;
+
+    always @(posedge core_clk)
+        if (dut.config_sync.load && !dut.config_sync.core_tx_rst && dut.transmitter.state == 3'd3)
+            payload_loads = payload_loads + 1;
+
     always @(posedge core_clk)
         if (dut.config_sync.load && dut.config_sync.tx_open === 1'b1) begin
             if (window_violations == 0)
@@ -1326,6 +1334,7 @@ module tb_eth_mac;
         check(window_violations == 0, "held configuration stable in every open window");
         $display("idle frame start waited at most %0d eth_tx cycles for the window", window_wait_max);
         check(window_wait_max <= 10, "idle frame start within 10 eth_tx cycles");
+        check(payload_loads > 100, "held configuration reloaded during payloads");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
