@@ -220,7 +220,6 @@ module eth_mac_rx (
     wire byte_differs = rx_byte != local_byte;
 
     // The IPv4 target is bytes 30 to 33 and the ARP target bytes 38 to 41
-
     always @(posedge eth_rx_clk)
         if (state != FRAME) begin
             mac_differs    <= 1'b0;

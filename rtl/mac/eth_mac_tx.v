@@ -352,8 +352,8 @@ module eth_mac_tx (
         end
 
     // Payload word and lengths
-    // These registers have no reset, because each is loaded in the header
-    // before PAYLOAD or the UDP header reads it.
+    // These registers have no reset, because each is loaded in IDLE or in
+    // the header before the UDP header or PAYLOAD reads it.
     wire take_word = state == HEADER ||
                      (state == PAYLOAD && lane_done && !word_last && word_usable);
 
