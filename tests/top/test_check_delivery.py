@@ -23,10 +23,43 @@ EXPECTED_CODES = {
 }
 
 
+# cases after a reset: log, window file, new incarnation allowed, links given, exit code
+RESET = os.path.join(CASES, "delivery_reset")
+RESET_CASES = [
+    ("lost_in_window.txt", "window.txt", False, 2, 0),
+    ("lost_in_window.txt", None, False, 0, 1),
+    ("cut_packet.txt", "window.txt", False, 2, 1),
+    ("lost_outside.txt", "window.txt", False, 2, 1),
+    ("two_runs.txt", "window_wide.txt", False, 2, 1),
+    ("reopened.txt", "window.txt", True, 2, 0),
+    ("reopened.txt", "window.txt", False, 2, 1),
+    ("lost_in_window.txt", "window.txt", True, 2, 1),
+    ("reopened_gap_inside.txt", "window.txt", True, 2, 1),
+    ("reopened_back.txt", "window.txt", True, 2, 1),
+    ("lost_in_window.txt", "window_conn.txt", False, 2, 1),
+    ("unordered_hole.txt", "window_unordered.txt", True, 2, 0),
+    ("unordered_hole.txt", "window.txt", True, 2, 1),
+    ("unordered_hole.txt", "window_unordered.txt", False, 2, 1),
+    ("lost_in_window.txt", "window_garbled.txt", False, 2, 2),
+    ("lost_in_window.txt", "window.txt", False, 1, 2),
+]
+
+
 def run_check(log):
     return subprocess.run(
         [sys.executable, CHECK, "--expected", os.path.join(CASES, "delivery_expected.hex"),
          os.path.join(CASES, log)], capture_output=True, text=True).returncode
+
+
+def run_reset_check(log, window, reopen, links):
+    command = [sys.executable, CHECK, "--expected", os.path.join(RESET, "expected.hex")]
+    if window:
+        command += ["--links"] + [os.path.join(RESET, f"link{link}.hex") for link in range(links)]
+        command += ["--window", os.path.join(RESET, window)]
+    if reopen:
+        command.append("--reopen")
+    command.append(os.path.join(RESET, log))
+    return subprocess.run(command, capture_output=True, text=True).returncode
 
 
 def test_exit_codes():
@@ -34,8 +67,20 @@ def test_exit_codes():
         assert run_check(log) == code, log
 
 
+def test_reset_exit_codes():
+    for log, window, reopen, links, code in RESET_CASES:
+        assert run_reset_check(log, window, reopen, links) == code, (log, window, reopen, links)
+
+
 if __name__ == "__main__":
     passed = failed = 0
+    for log, window, reopen, links, code in RESET_CASES:
+        result = run_reset_check(log, window, reopen, links)
+        if result == code:
+            passed += 1
+        else:
+            failed += 1
+            print(f"FAIL {log} window={window} reopen={reopen} links={links}: exit code {result}, expected {code}")
     for log, code in EXPECTED_CODES.items():
         result = run_check(log)
         if result == code:
