@@ -646,9 +646,9 @@ module far_end_peer #(
         integer i;
         begin
             if (log_handle != 0) begin
-                $fwrite(log_handle, "DELIVER port=%0d conn=%0d class=%0d seq=%0d order=%0d len=%0d t=%0d data=",
-                        PORT, hold_conn_of[slot], hold_class[slot], hold_seq[slot], hold_order[slot],
-                        hold_length[slot], $time);
+                $fwrite(log_handle, "DELIVER port=%0d conn=%0d inc=%0d class=%0d seq=%0d order=%0d len=%0d t=%0d data=",
+                        PORT, hold_conn_of[slot], incarnation[hold_conn_of[slot]], hold_class[slot],
+                        hold_seq[slot], hold_order[slot], hold_length[slot], $time);
                 for (i = 0; i < hold_length[slot]; i = i + 1)
                     $fwrite(log_handle, "%02x", hold_data[slot*1024 + i]);
                 $fwrite(log_handle, "\n");

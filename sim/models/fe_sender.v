@@ -43,6 +43,7 @@ module fe_sender #(
     integer    queue_write;
     integer    queue_read;
     integer    frames_queued;
+    integer    frames_started;
     integer    symbols_sent;
 
     reg [7:0]  frame_payload [0:2047];
@@ -50,8 +51,9 @@ module fe_sender #(
     initial begin
         queue_write   = 0;
         queue_read    = 0;
-        frames_queued = 0;
-        symbols_sent  = 0;
+        frames_queued  = 0;
+        frames_started = 0;
+        symbols_sent   = 0;
         link_data     = 1'b0;
     end
 
@@ -346,6 +348,8 @@ module fe_sender #(
             if (queue_read != queue_write) begin
                 entry      = queue[queue_read % QUEUE_DEPTH];
                 queue_read = queue_read + 1;
+                if (entry == {1'b0, 1'b1, 8'hFB})
+                    frames_started = frames_started + 1;
             end else
                 entry = {1'b0, 1'b1, 8'hBC};
             coded = encode(entry[7:0], entry[8], disparity);

@@ -52,6 +52,7 @@ module sdram_model #(
     integer write_beats;
     integer read_beats;
     integer refreshes;
+    integer mode_sets;
     integer page_misses;
     integer i;
 
@@ -63,6 +64,7 @@ module sdram_model #(
         write_beats = 0;
         read_beats  = 0;
         refreshes   = 0;
+        mode_sets   = 0;
         page_misses = 0;
         for (i = 0; i < PAGES; i = i + 1)
             page_used[i] = 1'b0;
@@ -316,6 +318,7 @@ module sdram_model #(
                 if (a[6:4] != CAS_LATENCY)
                     report("CAS latency differs from the model");
                 mode_set      = 1'b1;
+                mode_sets     = mode_sets + 1;
                 last_mode     = now;
                 refresh_timer = now;
             end
