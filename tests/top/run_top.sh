@@ -58,8 +58,18 @@ case $case_name in
         stimulus="--seed 6 --frames 300 --connections 4 --min-payload 1024 --max-payload 1024 --max-idles 0"
         plusargs="+timeout_us=20000"
         pages=16384; limit=7200 ;;
+    reset_sdram|reset_fe|reset_core|reset_reg|reset_eth_rx)
+        # one domain reset alone in mid-traffic (Specification, Section 5.3)
+        domain=${case_name#reset_}
+        hold_ns=$(case $domain in sdram) echo 2000 ;; fe) echo 1000 ;; core) echo 40000 ;; eth_rx) echo 200 ;; *) echo 500 ;; esac)
+        # the ports are set up again over SPI after a core reset, which takes about 1 ms
+        frames=$([ "$domain" = core ] && echo 320 || echo 32)
+        stimulus="--seed 7 --frames $frames --connections 4 --max-payload 256"
+        plusargs="+data_loss=30 +control_loss=30 +reset_domain=$domain +reset_at_us=20 +reset_ns=$hold_ns
+                  +timeout_us=3000"
+        pages=1024; limit=900 ;;
     *)
-        echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate)"
+        echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate, reset_sdram, reset_fe, reset_core, reset_reg, reset_eth_rx)"
         fail "case name"; finish ;;
 esac
 
@@ -152,7 +162,7 @@ echo "build done after $(( $(date +%s) - started )) s"
 # ============================================================================
 timeout $limit "${command[@]}" $plusargs > sim.log 2>&1
 status=$?
-grep -E "PEER|RATE|SIM|FAIL|TIMEOUT|stopped|running again|withheld|silent|opened|eth_tx" sim.log
+grep -E "PEER|RATE|SIM|FAIL|TIMEOUT|stopped|running again|withheld|silent|opened|eth_tx|reset" sim.log
 [ $status -eq 124 ] && fail "simulation wall-clock limit of $limit s"
 [ $status -ne 0 ] && [ $status -ne 124 ] && fail "simulation exit status $status"
 
@@ -173,7 +183,13 @@ fi
 /usr/bin/python3 "$root/tests/top/test_check_delivery.py" > check_selftest.log 2>&1
 [ $? -eq 0 ] && pass "delivery check rejects its bad cases" || { cat check_selftest.log; fail "delivery check self-test"; }
 
-/usr/bin/python3 "$root/tests/top/check_delivery.py" --expected expected.hex \
+# frames that a reset of fe, core or sdram may lose, from the window the testbench wrote
+window=()
+case $case_name in
+    reset_fe)   window=(--links link?.hex --window loss_window.txt) ;;
+    reset_core|reset_sdram) window=(--links link?.hex --window loss_window.txt --reopen) ;;
+esac
+/usr/bin/python3 "$root/tests/top/check_delivery.py" --expected expected.hex "${window[@]}" \
     delivery_port0.txt delivery_port1.txt delivery_port2.txt delivery_port3.txt
 [ $? -eq 0 ] && pass "delivery" || fail "delivery"
 

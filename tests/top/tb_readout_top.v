@@ -517,6 +517,46 @@ module tb_readout_top #(
         end
     endgenerate
 
+    // connections reset by an SDRAM read error, for the crate controller to reopen
+    integer read_error_port [0:63];
+    integer read_error_conn [0:63];
+    integer read_errors;
+
+    initial read_errors = 0;
+
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : owner
+            reg [7:0]  slot_conn [0:4095];
+            reg [7:0]  offered [0:63];
+            integer    offered_head;
+            integer    offered_tail;
+
+            initial begin
+                offered_head = 0;
+                offered_tail = 0;
+            end
+
+            always @(posedge dut.core_clk) begin
+                if (dut.port[p].engine.new_valid && dut.port[p].engine.new_ready) begin
+                    offered[offered_tail % 64] = dut.port[p].engine.new_conn;
+                    offered_tail = offered_tail + 1;
+                end
+                if (dut.port[p].engine.resp_valid && offered_head != offered_tail) begin
+                    if (dut.port[p].engine.resp_accept)
+                        slot_conn[dut.port[p].engine.resp_slot] = offered[offered_head % 64];
+                    offered_head = offered_head + 1;
+                end
+                if (dut.port[p].engine.rd_error_valid && read_errors < 64) begin
+                    read_error_port[read_errors] = p;
+                    read_error_conn[read_errors] = slot_conn[dut.port[p].engine.rd_error_slot];
+                    read_errors = read_errors + 1;
+                end
+                if (dut.core_rst)
+                    offered_head = offered_tail;
+            end
+        end
+    endgenerate
+
     // ========================================================================
     // Unknown values on control outputs after reset
     // ========================================================================
@@ -696,8 +736,12 @@ module tb_readout_top #(
     real    locked_ns;
     real    inputs_done_ns;
     reg     timed_out;
+    reg     reset_lossy;
+    reg     reset_done;
 
     initial begin
+        reset_lossy       = 1'b0;
+        reset_done        = 1'b1;
         timeout_us        = 3000;
         data_loss         = 0;
         control_loss      = 0;
@@ -807,6 +851,30 @@ module tb_readout_top #(
             for (port = 0; port < 4; port = port + 1)
                 if (peer_bytes(port) < expected_bytes[port] || !peer_quiet(port))
                     all_delivered = 1'b0;
+        end
+    endfunction
+
+    // After a reset that may lose frames, the run ends once the front end has
+    // sent everything, the scenario has ended and no port has delivered for
+    // 400 us.
+    function real last_delivery;
+        input integer port;
+        case (port)
+            0: last_delivery = side[0].peer.last_delivery_ns;
+            1: last_delivery = side[1].peer.last_delivery_ns;
+            2: last_delivery = side[2].peer.last_delivery_ns;
+            default: last_delivery = side[3].peer.last_delivery_ns;
+        endcase
+    endfunction
+
+    function all_settled;
+        input dummy;
+        integer port;
+        begin
+            all_settled = link_idle == 8'hFF && inputs_done_ns > 0.0 && reset_done;
+            for (port = 0; port < 4; port = port + 1)
+                if (!peer_quiet(port) || $realtime < last_delivery(port) + 400000.0)
+                    all_settled = 1'b0;
         end
     endfunction
 
@@ -1174,6 +1242,757 @@ module tb_readout_top #(
             check(cut_bad, "frames cut on the wire, and only those, fail the FCS");
         end
     endtask
+
+    // ------------------------------------------------------------------------
+    // Reset of one domain alone in mid-traffic
+    // ------------------------------------------------------------------------
+    // Each domain's reset is applied by forcing the input of its reset
+    // synchronizers, which its PLL lock or clock monitor drives.
+    reg [8*8-1:0] reset_domain;
+    integer       reset_at_us;
+    integer       reset_ns;
+    integer       reset_step;
+    integer       reset_index;
+    integer       lose_from    [0:7];
+    integer       deliver_from [0:7];
+    integer       frames_taken [0:7];
+    integer       frames_safe  [0:7];
+    reg   [7:0]   link_mid_frame;
+    reg   [31:0]  reset_read;
+    integer       core_reopen_failures;
+
+    initial begin
+        reset_domain = "none";
+        reset_at_us  = 20;
+        reset_ns     = 2000;
+        reset_step   = 0;
+        for (reset_index = 0; reset_index < 8; reset_index = reset_index + 1) begin
+            lose_from[reset_index]    = 0;
+            deliver_from[reset_index] = 0;
+            frames_taken[reset_index] = 0;
+            frames_safe[reset_index]  = 0;
+        end
+        link_mid_frame = 8'd0;
+        core_reopen_failures = 0;
+        if ($value$plusargs("reset_domain=%s", reset_domain)) ;
+        if ($value$plusargs("reset_at_us=%d", reset_at_us)) ;
+        if ($value$plusargs("reset_ns=%d", reset_ns)) ;
+        reset_lossy = reset_domain == "fe" || reset_domain == "core" || reset_domain == "sdram";
+        reset_done  = reset_domain == "none";
+    end
+
+
+    function integer frames_started;
+        input integer link;
+        case (link)
+            0: frames_started = sender0.frames_started;
+            1: frames_started = sender1.frames_started;
+            2: frames_started = sender2.frames_started;
+            3: frames_started = sender3.frames_started;
+            4: frames_started = sender4.frames_started;
+            5: frames_started = sender5.frames_started;
+            6: frames_started = sender6.frames_started;
+            default: frames_started = sender7.frames_started;
+        endcase
+    endfunction
+
+    task force_domain_reset;
+        begin
+            case (reset_domain)
+                "sdram": begin
+                    memory0.warm_reset_begin;
+                    memory1.warm_reset_begin;
+                    force dut.sdram_reset.arst_in = 1'b1;
+                end
+                "fe":
+                    force dut.fe_reset.arst_in = 1'b1;
+                "eth_rx":
+                    force dut.eth_rx_reset[1].sync.arst_in = 1'b1;
+                "core": begin
+                    force dut.core_reset[0].sync.arst_in = 1'b1;
+                    force dut.core_reset[1].sync.arst_in = 1'b1;
+                    force dut.core_reset[2].sync.arst_in = 1'b1;
+                end
+                default: begin
+                    force dut.reg_reset.arst_in = 1'b1;
+                    force dut.reg_reset_copy[0].sync.arst_in = 1'b1;
+                    force dut.reg_reset_copy[1].sync.arst_in = 1'b1;
+                    force dut.reg_reset_copy[2].sync.arst_in = 1'b1;
+                end
+            endcase
+        end
+    endtask
+
+    task release_domain_reset;
+        begin
+            case (reset_domain)
+                "sdram":
+                    release dut.sdram_reset.arst_in;
+                "fe":
+                    release dut.fe_reset.arst_in;
+                "eth_rx":
+                    release dut.eth_rx_reset[1].sync.arst_in;
+                "core": begin
+                    release dut.core_reset[0].sync.arst_in;
+                    release dut.core_reset[1].sync.arst_in;
+                    release dut.core_reset[2].sync.arst_in;
+                end
+                default: begin
+                    release dut.reg_reset.arst_in;
+                    release dut.reg_reset_copy[0].sync.arst_in;
+                    release dut.reg_reset_copy[1].sync.arst_in;
+                    release dut.reg_reset_copy[2].sync.arst_in;
+                end
+            endcase
+        end
+    endtask
+
+    // frames of each link in packets that the builder has closed
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : link_watch
+            wire    taken = dut.frame_valid[p] && dut.frame_ready[p];
+            integer overflows;
+
+            initial overflows = 0;
+
+            always @(posedge dut.core_clk) begin
+                if (dut.link[p].receiver.ev_overflow && reset_step > 0) begin
+                    overflows = overflows + 1;
+                    if (overflows == 1)
+                        $display("%0t link %0d: first frame lost to a full link FIFO since the reset", $time, p);
+                end
+                if (dut.port[p / 2].pkt_valid && dut.port[p / 2].pkt_ready && dut.port[p / 2].pkt_last)
+                    frames_safe[p] = frames_taken[p];
+                if (taken && dut.frame_last[p])
+                    frames_taken[p] = frames_taken[p] + 1;
+                if (taken)
+                    link_mid_frame[p] = !dut.frame_last[p];
+                if (dut.link[p].receiver.link_fifo.rd_side_rst)
+                    link_mid_frame[p] = 1'b0;
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // sdram
+    // ------------------------------------------------------------------------
+    integer sd_taken_in_reset;
+    integer sd_mode_sets_before;
+    integer sd_first_seen;
+    reg     sd_first_offered;
+    integer sd_first_wait;
+    reg     sd_busy_at_reset;
+    reg     sd_link_was_reset;
+    reg     sd_counting;
+
+    initial begin
+        sd_taken_in_reset = 0;
+        sd_first_seen     = 0;
+        sd_first_offered  = 1'b0;
+        sd_first_wait     = -1;
+        sd_busy_at_reset  = 1'b0;
+        sd_link_was_reset = 1'b0;
+        sd_counting       = 1'b0;
+    end
+
+    wire sd_channel_rst = dut.sdram0.core_link_rst || dut.sdram1.core_link_rst;
+
+    always @(posedge dut.core_clk) if (reset_step > 0 && reset_domain == "sdram") begin
+        if (sd_channel_rst && (dut.channel_wr_ready != 0 || dut.channel_rd_valid != 0))
+            sd_taken_in_reset = sd_taken_in_reset + 1;
+
+        // a copy offered in the first cycle after the reset, and the cycles until it is taken
+        if (sd_link_was_reset && !sd_channel_rst && sd_first_seen == 0) begin
+            sd_first_seen    = 1;
+            sd_first_offered = dut.channel_wr_valid != 0;
+            sd_counting      = sd_first_offered;
+            sd_first_wait    = 0;
+        end
+        if (sd_counting) begin
+            if ((dut.channel_wr_valid & dut.channel_wr_ready) != 0)
+                sd_counting = 1'b0;
+            else
+                sd_first_wait = sd_first_wait + 1;
+        end
+        sd_link_was_reset = sd_channel_rst;
+    end
+
+    task reset_sdram;
+        reg     found;
+        integer reopened;
+        integer link;
+        begin
+            // a copy partly written into the write buffer of channel 0
+            found = 1'b0;
+            while (!found) begin
+                @(posedge dut.core_clk);
+                #(1.0);
+                found = dut.sdram0.write_busy && !dut.sdram0.write_discard && dut.sdram0.write_count >= 4 &&
+                        (dut.channel_wr_valid[3:0] & ~dut.channel_wr_ready[3:0]) == 4'd0;
+            end
+            sd_busy_at_reset    = 1'b1;
+            sd_mode_sets_before = memory0.mode_sets + memory1.mode_sets;
+            $display("%0t sdram reset for %0d ns, %0d words of a copy of port %0d written on channel 0",
+                     $time, reset_ns, dut.sdram0.write_count, dut.sdram0.write_port);
+            reset_step = 1;
+            force_domain_reset;
+            #(reset_ns);
+            release_domain_reset;
+            reset_step = 2;
+
+            // The crate controller reopens every connection that an SDRAM read
+            // error resets, and frames started after that must arrive.
+            reopened = 0;
+            while (inputs_done_ns == 0.0 || $realtime < inputs_done_ns + 600000.0 || reopened < read_errors) begin
+                if (reopened < read_errors) begin
+                    #(5000.0);
+                    reopen_connection(read_error_port[reopened], read_error_conn[reopened]);
+                    reopened = reopened + 1;
+                    for (link = 0; link < 8; link = link + 1)
+                        deliver_from[link] = frames_started(link);
+                end else
+                    #(1000.0);
+            end
+            reset_done = 1'b1;
+        end
+    endtask
+
+    task sdram_reset_checks;
+        begin
+            $display("sdram reset: taken_in_reset=%0d first_offered=%0d first_wait=%0d mode_sets=%0d",
+                     sd_taken_in_reset, sd_first_offered, sd_first_wait,
+                     memory0.mode_sets + memory1.mode_sets - sd_mode_sets_before);
+            check(reset_step == 2 && sd_busy_at_reset, "sdram reset applied during a copy");
+            check(sd_taken_in_reset == 0, "no SDRAM write taken or read word offered in reset");
+            check(sd_first_seen == 1 && sd_first_offered, "a copy offered in the first cycle after the reset");
+            check(sd_first_wait >= 0 && sd_first_wait <= 2 && !sd_counting,
+                  "the copy offered after the reset is taken");
+            check(memory0.mode_sets + memory1.mode_sets - sd_mode_sets_before == 2,
+                  "both channels initialized again");
+            check(core_reopen_failures == 0, "every connection reset by a read error opened again");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // fe
+    // ------------------------------------------------------------------------
+    integer fe_taken_in_reset;
+    reg     fe_cut_seen;
+    reg     fe_aligned_lost;
+    reg     fe_aligned_again;
+    reg     fe_fifo_was_reset;
+    reg     fe_first_seen;
+    reg     fe_first_quiet;
+    reg     fe_cut_armed;
+
+    initial begin
+        fe_taken_in_reset = 0;
+        fe_cut_seen       = 1'b0;
+        fe_aligned_lost   = 1'b0;
+        fe_aligned_again  = 1'b0;
+        fe_fifo_was_reset = 1'b0;
+        fe_first_seen     = 1'b0;
+        fe_first_quiet    = 1'b0;
+        fe_cut_armed      = 1'b0;
+    end
+
+    wire [7:0] fe_fifo_rst = {dut.link[7].receiver.link_fifo.rd_side_rst, dut.link[6].receiver.link_fifo.rd_side_rst,
+                              dut.link[5].receiver.link_fifo.rd_side_rst, dut.link[4].receiver.link_fifo.rd_side_rst,
+                              dut.link[3].receiver.link_fifo.rd_side_rst, dut.link[2].receiver.link_fifo.rd_side_rst,
+                              dut.link[1].receiver.link_fifo.rd_side_rst, dut.link[0].receiver.link_fifo.rd_side_rst};
+
+    always @(posedge dut.core_clk) if (reset_step > 0 && reset_domain == "fe") begin
+        if ((dut.frame_valid & dut.frame_ready & fe_fifo_rst) != 0)
+            fe_taken_in_reset = fe_taken_in_reset + 1;
+
+        // the builder of port 0 holds part of a frame of link 0 when its FIFO resets
+        if (fe_fifo_rst[0] && !fe_fifo_was_reset && fe_cut_armed)
+            fe_cut_seen = dut.port[0].builder.state == 2'd1 && dut.port[0].builder.link == 1'b0;
+
+        // the builder's first cycle with the link FIFO out of reset
+        if (!fe_fifo_rst[0] && fe_fifo_was_reset && !fe_first_seen) begin
+            fe_first_seen  = 1'b1;
+            fe_first_quiet = !dut.frame_valid[0];
+        end
+        fe_fifo_was_reset = fe_fifo_rst[0];
+
+        if (dut.link_aligned != 8'hFF && reset_step >= 1)
+            fe_aligned_lost = 1'b1;
+    end
+
+    task reset_fe;
+        reg found;
+        integer link;
+        begin
+            // the builder of port 0 in the middle of a frame of link 0
+            found = 1'b0;
+            while (!found) begin
+                @(posedge dut.core_clk);
+                #(1.0);
+                found = link_mid_frame[0] && dut.port[0].builder.state == 2'd1 && dut.port[0].builder.link == 1'b0 &&
+                        dut.frame_valid[0] && !dut.frame_last[0];
+            end
+            for (link = 0; link < 8; link = link + 1)
+                lose_from[link] = frames_safe[link];
+            $display("%0t fe reset for %0d ns, builder of port 0 in a frame of link 0, links in a frame %b",
+                     $time, reset_ns, link_mid_frame);
+            fe_cut_armed = 1'b1;
+            reset_step = 1;
+            force_domain_reset;
+            #(reset_ns);
+            release_domain_reset;
+            reset_step = 2;
+
+            // frames started once every receiver is aligned again must arrive
+            wait (fe_aligned_lost);
+            wait (dut.link_aligned == 8'hFF);
+            fe_aligned_again = 1'b1;
+            for (link = 0; link < 8; link = link + 1)
+                deliver_from[link] = frames_started(link);
+            reset_done = 1'b1;
+            $display("%0t fe links aligned again, frames that may be lost: %0d..%0d %0d..%0d %0d..%0d %0d..%0d %0d..%0d %0d..%0d %0d..%0d %0d..%0d",
+                     $time, lose_from[0], deliver_from[0] - 1, lose_from[1], deliver_from[1] - 1,
+                     lose_from[2], deliver_from[2] - 1, lose_from[3], deliver_from[3] - 1,
+                     lose_from[4], deliver_from[4] - 1, lose_from[5], deliver_from[5] - 1,
+                     lose_from[6], deliver_from[6] - 1, lose_from[7], deliver_from[7] - 1);
+        end
+    endtask
+
+    task fe_reset_checks;
+        begin
+            $display("fe reset: taken_in_reset=%0d cut_in_builder=%0d first_cycle_quiet=%0d realigned=%0d",
+                     fe_taken_in_reset, fe_cut_seen, fe_first_quiet, fe_aligned_again);
+            check(reset_step == 2 && fe_cut_seen, "fe reset reached the builder in a frame of link 0");
+            check(fe_taken_in_reset == 0, "no word taken from a link FIFO in reset");
+            check(fe_first_seen && fe_first_quiet, "link FIFO empty in the first cycle after the reset");
+            check(fe_aligned_lost && fe_aligned_again, "every link lost alignment and aligned again");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // core
+    // ------------------------------------------------------------------------
+    integer core_taken_in_reset;
+    reg     core_first_seen;
+    reg [1:0] core_first;
+    reg     core_crossing_was_reset;
+    integer core_rebuild_cycles [0:3];
+    integer core_cycles_out;
+    reg     core_read_timed_out;
+    reg     core_status_after_reset;
+    reg     core_write_lost;
+    reg     core_first_performed;
+    reg     core_configuration_reset;
+    real    forced_ns;
+
+    initial begin
+        core_taken_in_reset     = 0;
+        core_first_seen         = 1'b0;
+        core_first              = 2'b00;
+        core_crossing_was_reset = 1'b0;
+        core_cycles_out         = -1;
+        core_read_timed_out     = 1'b0;
+        core_status_after_reset = 1'b0;
+        core_write_lost         = 1'b0;
+        core_first_performed    = 1'b0;
+        core_configuration_reset = 1'b0;
+        for (reset_index = 0; reset_index < 4; reset_index = reset_index + 1)
+            core_rebuild_cycles[reset_index] = -1;
+    end
+
+    wire core_crossing_rst = dut.configuration.copy[0].crossing.src_side_rst || dut.configuration.copy[1].crossing.src_side_rst ||
+                             dut.configuration.copy[2].crossing.src_side_rst;
+
+    always @(posedge dut.reg_clk) if (reset_step > 0 && reset_domain == "core") begin
+        if (dut.core_rst && dut.core_req_valid && dut.core_req_ready)
+            core_taken_in_reset = core_taken_in_reset + 1;
+        if (core_crossing_was_reset && !core_crossing_rst && !core_first_seen) begin
+            core_first_seen = 1'b1;
+            core_first      = {dut.core_req_valid, dut.core_req_valid && dut.core_req_ready};
+        end
+        core_crossing_was_reset = core_crossing_rst;
+    end
+
+    // cycles from the end of the reset until each engine takes a packet or record again
+    always @(posedge dut.core_clk) if (reset_step >= 2 && reset_domain == "core") begin
+        if (!dut.core_rst && core_cycles_out >= 0)
+            core_cycles_out = core_cycles_out + 1;
+        if (!dut.core_rst && core_cycles_out < 0)
+            core_cycles_out = 0;
+        for (reset_index = 0; reset_index < 4; reset_index = reset_index + 1)
+            if (core_rebuild_cycles[reset_index] < 0 && core_cycles_out >= 0 && engine_ready(reset_index))
+                core_rebuild_cycles[reset_index] = core_cycles_out;
+    end
+
+    function engine_ready;
+        input integer port;
+        case (port)
+            0: engine_ready = dut.port[0].engine.new_ready || dut.port[0].engine.ctrl_ready;
+            1: engine_ready = dut.port[1].engine.new_ready || dut.port[1].engine.ctrl_ready;
+            2: engine_ready = dut.port[2].engine.new_ready || dut.port[2].engine.ctrl_ready;
+            default: engine_ready = dut.port[3].engine.new_ready || dut.port[3].engine.ctrl_ready;
+        endcase
+    endfunction
+
+    task reopen_connections;
+        integer index;
+        integer port;
+        integer polls;
+        reg [15:0] address;
+        reg [31:0] data;
+        begin
+            index = 0;
+            while (index < OPEN_DEPTH && open_writes[index] != 48'hFFFFFFFFFFFF) begin
+                address = open_writes[index][47:32];
+                data    = open_writes[index][31:0];
+                port    = (address - REG_PORT_BASE) / REG_PORT_STRIDE;
+                if ((address & 16'h03FF) == REG_CONN_TARGET) begin
+                    data[31:16] = data[31:16] + 16'd1;
+                    peer_expect(port, data[7:0], data[31:16], data[8]);
+                end
+                write_register(address, data);
+                if ((address & 16'h03FF) == REG_CONN_COMMAND) begin
+                    polls = 0;
+                    read_register(address, read_data);
+                    while (read_data[4] && polls < 50) begin
+                        polls = polls + 1;
+                        read_register(address, read_data);
+                    end
+                    if (read_data[4] || read_data[1:0] != 2'd0)
+                        core_reopen_failures = core_reopen_failures + 1;
+                end
+                index = index + 1;
+            end
+        end
+    endtask
+
+    task reopen_connection;
+        input integer port;
+        input integer conn;
+        integer index;
+        integer step;
+        integer tries;
+        integer polls;
+        reg [15:0] address;
+        reg [31:0] data;
+        reg        done;
+        begin
+            index = 0;
+            while (index < OPEN_DEPTH && open_writes[index] != 48'hFFFFFFFFFFFF &&
+                   !(open_writes[index][47:32] == port_register(port, REG_CONN_TARGET) &&
+                     open_writes[index][7:0] == conn))
+                index = index + 1;
+            done  = 1'b0;
+            tries = 0;
+            while (!done && tries < 20 && open_writes[index] != 48'hFFFFFFFFFFFF) begin
+                for (step = 0; step < 4; step = step + 1) begin
+                    address = open_writes[index + step][47:32];
+                    data    = open_writes[index + step][31:0];
+                    if (step == 0) begin
+                        data[31:16] = data[31:16] + 16'd1;
+                        peer_expect(port, data[7:0], data[31:16], data[8]);
+                    end
+                    write_register(address, data);
+                end
+                polls = 0;
+                read_register(address, read_data);
+                while (read_data[4] && polls < 50) begin
+                    polls = polls + 1;
+                    read_register(address, read_data);
+                end
+                // an open is answered busy while purged entries of the port wait
+                done  = !read_data[4] && read_data[1:0] == 2'd0;
+                tries = tries + 1;
+                if (!done)
+                    #(20000.0);
+            end
+            if (!done)
+                core_reopen_failures = core_reopen_failures + 1;
+            $display("%0t port %0d connection %0d opened again after %0d tries", $time, port, conn, tries);
+        end
+    endtask
+
+    task reset_core;
+        reg found;
+        integer link;
+        begin
+            // a send of port 0 leaving the engine
+            found = 1'b0;
+            while (!found) begin
+                @(posedge dut.core_clk);
+                #(1.0);
+                found = dut.port[0].engine.rel_valid && dut.port[0].engine.rel_ready;
+            end
+            $display("%0t core reset, a release of port 0 in progress", $time);
+            reset_step = 1;
+            force_domain_reset;
+            forced_ns = $realtime;
+
+            // accesses during the reset
+            read_register(port_register(2, REG_FLUSH_CYCLES), reset_read);
+            core_read_timed_out = reset_read == BUS_TIMEOUT_VALUE;
+            write_register(port_register(2, REG_FLUSH_CYCLES), 32'd777);
+            read_register(REG_BUS_STATUS, reset_read);
+            core_status_after_reset = reset_read[0];
+            write_register(REG_BUS_STATUS, 32'd1);
+            while ($realtime < forced_ns + reset_ns)
+                #(100.0);
+
+            // a write that waits at the crossing when the reset ends
+            fork
+                write_register(port_register(3, REG_FLUSH_CYCLES), 32'd555);
+                begin
+                    wait (dut.core_req_valid === 1'b1);
+                    @(posedge dut.reg_clk);
+                    #(1.0);
+                    release_domain_reset;
+                    reset_step = 2;
+                end
+            join
+            $display("%0t core reset released", $time);
+            read_register(REG_BUS_STATUS, reset_read);
+            read_register(port_register(3, REG_FLUSH_CYCLES), read_data);
+            core_first_performed = !reset_read[0] && read_data == 32'd555;
+            read_register(port_register(2, REG_FLUSH_CYCLES), read_data);
+            core_write_lost = read_data == 32'd900;
+            read_register(port_register(1, REG_RETRANSMIT), read_data);
+            core_configuration_reset = read_data == 32'h000F0004;
+
+            // the tracker rebuild takes 4,096 cycles, and the ports are set up again
+            while (core_rebuild_cycles[0] < 0 || core_rebuild_cycles[1] < 0 ||
+                   core_rebuild_cycles[2] < 0 || core_rebuild_cycles[3] < 0)
+                @(posedge dut.core_clk);
+            write_register(port_register(3, REG_FLUSH_CYCLES), 32'd900);
+            for (link = 0; link < 4; link = link + 1)
+                configure_port(link, retransmit_sweeps, probe_interval);
+            reopen_connections;
+            for (link = 0; link < 8; link = link + 1)
+                deliver_from[link] = frames_started(link);
+            reset_done = 1'b1;
+            $display("%0t connections open again, rebuild cycles %0d %0d %0d %0d", $time,
+                     core_rebuild_cycles[0], core_rebuild_cycles[1], core_rebuild_cycles[2], core_rebuild_cycles[3]);
+        end
+    endtask
+
+    task core_reset_checks;
+        integer port;
+        reg     rebuilt;
+        begin
+            rebuilt = 1'b1;
+            for (port = 0; port < 4; port = port + 1)
+                if (core_rebuild_cycles[port] < 4096)
+                    rebuilt = 1'b0;
+            $display("core reset: taken_in_reset=%0d first_cycle=%b read_timed_out=%0d timeout_flag=%0d write_lost=%0d first_performed=%0d config_reset=%0d reopen_failures=%0d",
+                     core_taken_in_reset, core_first, core_read_timed_out, core_status_after_reset,
+                     core_write_lost, core_first_performed, core_configuration_reset, core_reopen_failures);
+            check(reset_step == 2, "core reset applied during a release");
+            check(core_read_timed_out && core_status_after_reset, "core read during the reset times out");
+            check(core_write_lost, "core write during the reset is not performed");
+            check(core_taken_in_reset == 0, "no register access taken while the core is in reset");
+            check(core_first_seen && core_first == 2'b11, "register write taken in the first cycle after the reset");
+            check(core_first_performed, "register write of the first cycle performed and answered");
+            check(core_configuration_reset, "port configuration back to its reset values");
+            check(rebuilt, "no packet or record taken before the tracker is rebuilt");
+            check(core_reopen_failures == 0, "every connection opened again");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // reg
+    // ------------------------------------------------------------------------
+    integer reg_lost_seen;
+    reg     reg_partial_lost;
+    reg     reg_first_performed;
+    reg     reg_kept;
+    reg     reg_present;
+    reg     reg_first_seen;
+    reg     reg_first_started;
+
+    initial begin
+        reg_lost_seen       = 0;
+        reg_partial_lost    = 1'b0;
+        reg_first_performed = 1'b0;
+        reg_kept            = 1'b0;
+        reg_present         = 1'b0;
+        reg_first_seen      = 1'b0;
+        reg_first_started   = 1'b0;
+    end
+
+    // clocks declared lost, and receive or front-end resets, after the reg reset
+    always @(posedge dut.reg_clk) if (reset_step > 0 && reset_domain == "reg")
+        if (dut.clock_lost != 5'd0 || dut.eth_rx_rst != 4'd0 || dut.fe_rst)
+            reg_lost_seen = reg_lost_seen + 1;
+
+    task reset_reg;
+        integer port;
+        begin
+            // a write frame cut after its address
+            $display("%0t reg reset during an SPI write frame", $time);
+            reset_step = 1;
+            fork
+                write_register(port_register(1, REG_FLUSH_CYCLES), 32'd333);
+                begin
+                    #(3500.0);
+                    force_domain_reset;
+                    #(reset_ns);
+                    release_domain_reset;
+                end
+            join
+            read_register(port_register(1, REG_FLUSH_CYCLES), read_data);
+            reg_partial_lost = read_data == 32'd900;
+
+            // a write frame that starts in the first cycle after the reset
+            #(2000.0);
+            force_domain_reset;
+            #(reset_ns);
+            release_domain_reset;
+            wait (dut.reg_rst === 1'b0);
+            @(posedge dut.reg_clk);
+            reg_first_seen = 1'b1;
+            write_register(port_register(1, REG_FLUSH_CYCLES), 32'd901);
+            reset_step = 2;
+            read_register(port_register(1, REG_FLUSH_CYCLES), read_data);
+            reg_first_performed = read_data == 32'd901;
+            write_register(port_register(1, REG_FLUSH_CYCLES), 32'd900);
+
+            reg_kept = 1'b1;
+            for (port = 0; port < 4; port = port + 1) begin
+                read_register(port_register(port, REG_UDP_PORTS), read_data);
+                if (read_data != {16'd48000 + port[15:0], 16'd47000 + port[15:0]})
+                    reg_kept = 1'b0;
+            end
+            read_register(REG_CLOCK_PRESENT, read_data);
+            reg_present = read_data[4:0] == 5'b11111;
+            reset_done = 1'b1;
+            $display("%0t reg resets done", $time);
+        end
+    endtask
+
+    task reg_reset_checks;
+        begin
+            $display("reg reset: partial_write_lost=%0d first_performed=%0d core_kept=%0d present=%0d lost_cycles=%0d",
+                     reg_partial_lost, reg_first_performed, reg_kept, reg_present, reg_lost_seen);
+            check(reset_step == 2, "reg resets applied");
+            check(reg_partial_lost, "SPI write cut by the reg reset is not performed");
+            check(reg_first_performed, "SPI write starting in the first cycle after the reset performed");
+            check(reg_kept, "core registers keep their values through a reg reset");
+            check(reg_present, "every clock present after a reg reset");
+            check(reg_lost_seen == 0, "no clock declared lost and no receiver reset by a reg reset");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // eth_rx of port 1
+    // ------------------------------------------------------------------------
+    integer rx_taken_in_reset;
+    reg     rx_was_reset;
+    reg     rx_first_seen;
+    reg     rx_first_in_frame;
+    reg     rx_cut_over;
+    reg     rx_cut_good;
+    reg     rx_next_good;
+
+    initial begin
+        rx_taken_in_reset = 0;
+        rx_was_reset      = 1'b0;
+        rx_first_seen     = 1'b0;
+        rx_first_in_frame = 1'b0;
+        rx_cut_over       = 1'b0;
+        rx_cut_good       = 1'b0;
+        rx_next_good      = 1'b0;
+    end
+
+    always @(posedge rgmii_rxc[1]) if (reset_step > 0 && reset_domain == "eth_rx") begin
+        if (dut.eth_rx_rst[1] && dut.port[1].mac.record_valid && dut.port[1].mac.record_ready)
+            rx_taken_in_reset = rx_taken_in_reset + 1;
+
+        // the receiver's first cycle out of reset falls inside a frame
+        if (rx_was_reset && !dut.eth_rx_rst[1] && !rx_first_seen) begin
+            rx_first_seen     = 1'b1;
+            rx_first_in_frame = rgmii_rx_ctl[1];
+        end
+        if (rx_first_seen && !rx_cut_over && dut.port[1].mac.rx_frame_good)
+            rx_cut_good = 1'b1;
+        if (rx_cut_over && dut.port[1].mac.rx_frame_good)
+            rx_next_good = 1'b1;
+        rx_was_reset = dut.eth_rx_rst[1];
+    end
+
+    task reset_eth_rx;
+        begin
+            // a frame from the far end of port 1 has started
+            @(posedge rgmii_rx_ctl[1]);
+            #(16.0);
+            $display("%0t eth_rx reset of port 1 for %0d ns inside a frame", $time, reset_ns);
+            reset_step = 1;
+            force_domain_reset;
+            #(reset_ns);
+            release_domain_reset;
+            reset_step = 2;
+            @(posedge rgmii_rx_ctl[1]);
+            rx_cut_over = 1'b1;
+            #(20000.0);
+            reset_done = 1'b1;
+        end
+    endtask
+
+    task eth_rx_reset_checks;
+        begin
+            $display("eth_rx reset: taken_in_reset=%0d first_cycle_in_frame=%0d cut_frame_good=%0d next_frame_good=%0d",
+                     rx_taken_in_reset, rx_first_in_frame, rx_cut_good, rx_next_good);
+            check(reset_step == 2 && rx_first_seen, "eth_rx reset of port 1 applied");
+            check(rx_taken_in_reset == 0, "no record written to the receive FIFO in reset");
+            check(rx_first_in_frame, "a frame on the wire in the first cycle after the reset");
+            check(!rx_cut_good, "the frame cut by the reset is not taken as good");
+            check(rx_next_good, "the next frame is taken");
+        end
+    endtask
+
+    initial begin
+        wait (traffic_on === 1'b1);
+        if (reset_domain != "none") begin
+            #(reset_at_us * 1000.0);
+            case (reset_domain)
+                "sdram": reset_sdram;
+                "fe":    reset_fe;
+                "core":  reset_core;
+                "reg":   reset_reg;
+                "eth_rx": reset_eth_rx;
+                default: $display("FAIL unknown reset domain %0s", reset_domain);
+            endcase
+        end
+    end
+
+    task reset_window;
+        integer handle;
+        integer link;
+        begin
+            handle = $fopen("loss_window.txt", "w");
+            $fdisplay(handle, "# frames of each link that the %0s reset may lose", reset_domain);
+            for (link = 0; link < 8; link = link + 1)
+                $fdisplay(handle, "LINK %0d %0d %0d", link, lose_from[link], deliver_from[link]);
+            if (reset_domain == "sdram") begin
+                // only connections reset by a read error may lose frames
+                for (link = 0; link < read_errors; link = link + 1)
+                    $fdisplay(handle, "CONN %0d %0d", read_error_port[link], read_error_conn[link]);
+            end
+            $fclose(handle);
+        end
+    endtask
+
+    task domain_reset_checks;
+        begin
+            reset_window;
+            case (reset_domain)
+                "sdram": sdram_reset_checks;
+                "fe":    fe_reset_checks;
+                "core":  core_reset_checks;
+                "reg":   reg_reset_checks;
+                "eth_rx": eth_rx_reset_checks;
+                default: check(1'b0, "known reset domain");
+            endcase
+        end
+    endtask
 `endif
 
     // ========================================================================
@@ -1234,9 +2053,9 @@ module tb_readout_top #(
         inputs_done_ns = $realtime;
         $display("%0t front-end stimulus sent", $time);
 
-        while (!all_delivered(0) && $realtime < start_ns + timeout_us * 1000.0)
+        while (!(reset_lossy ? all_settled(0) : all_delivered(0)) && $realtime < start_ns + timeout_us * 1000.0)
             #(1000.0);
-        if (!all_delivered(0)) begin
+        if (!(reset_lossy ? all_settled(0) : all_delivered(0))) begin
             timed_out = 1'b1;
             $display("%0t TIMEOUT after %0d us of traffic", $time, timeout_us);
         end
@@ -1301,7 +2120,9 @@ module tb_readout_top #(
             for (port = 0; port < 4; port = port + 1) begin
                 if (peer_bytes(port) != expected_bytes[port])
                     $display("port %0d delivered %0d of %0d bytes", port, peer_bytes(port), expected_bytes[port]);
-                check(peer_bytes(port) == expected_bytes[port], "delivered bytes equal the expected bytes");
+                // frames lost to a reset are judged by the delivery check
+                if (!reset_lossy)
+                    check(peer_bytes(port) == expected_bytes[port], "delivered bytes equal the expected bytes");
             end
             check(side[0].peer.protocol_errors == 0 && side[1].peer.protocol_errors == 0 &&
                   side[2].peer.protocol_errors == 0 && side[3].peer.protocol_errors == 0,
@@ -1321,6 +2142,8 @@ module tb_readout_top #(
 `ifndef NETLIST_DUT
             if (tx_reset_port >= 0)
                 eth_tx_reset_checks;
+            if (reset_domain != "none")
+                domain_reset_checks;
 `endif
             $display("SIM time_us=%0.1f traffic_us=%0.1f", $realtime / 1000.0, ($realtime - start_ns) / 1000.0);
             $display("%0d passed, %0d failed", passed, failed);
