@@ -65,7 +65,10 @@ seeds: synth
 full: ci model seeds fourstate coverage netlist-smoke
 	flow/run_tests.sh dr01="tests/top/run_top.sh dr01" retransmit="tests/top/run_top.sh retransmit" \
 	                  stall="tests/top/run_top.sh stall" full="tests/top/run_top.sh full" \
-	                  rate="tests/top/run_top.sh rate"
+	                  rate="tests/top/run_top.sh rate" \
+	                  reset_sdram="tests/top/run_top.sh reset_sdram" reset_fe="tests/top/run_top.sh reset_fe" \
+	                  reset_core="tests/top/run_top.sh reset_core" reset_reg="tests/top/run_top.sh reset_reg" \
+	                  reset_eth_rx="tests/top/run_top.sh reset_eth_rx"
 
 clean:
 	rm -rf build/*

@@ -62,12 +62,18 @@ case $case_name in
         # one domain reset alone in mid-traffic (Specification, Section 5.3)
         domain=${case_name#reset_}
         hold_ns=$(case $domain in sdram) echo 2000 ;; fe) echo 1000 ;; core) echo 40000 ;; eth_rx) echo 200 ;; *) echo 500 ;; esac)
-        # the ports are set up again over SPI after a core reset, which takes about 1 ms
-        frames=$([ "$domain" = core ] && echo 320 || echo 32)
-        stimulus="--seed 7 --frames $frames --connections 4 --max-payload 256"
+        stimulus="--seed 7 --frames 32 --connections 4 --max-payload 256"
+        pages=1024
+        # The ports are set up again over SPI after a core reset, which takes
+        # about 1 ms, so the front end sends for longer, in packets above the
+        # smallest mean packet of Specification, Section 8.4.
+        if [ "$domain" = core ]; then
+            stimulus="--seed 7 --frames 64 --connections 4 --min-payload 512 --max-payload 1024"
+            pages=4096
+        fi
         plusargs="+data_loss=30 +control_loss=30 +reset_domain=$domain +reset_at_us=20 +reset_ns=$hold_ns
                   +timeout_us=3000"
-        pages=1024; limit=900 ;;
+        limit=900 ;;
     *)
         echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate, reset_sdram, reset_fe, reset_core, reset_reg, reset_eth_rx)"
         fail "case name"; finish ;;
