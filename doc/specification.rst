@@ -678,7 +678,9 @@ another connection or class, or when no next frame has arrived for the flush
 time-out (in core cycles, from the port register). A flush time-out of 0
 closes a packet as soon as the link has no complete frame waiting. A packet
 whose frame is cut by a reset of the link FIFO is dropped and never reaches
-the engine. A double error in a link FIFO word is flagged on the last word of
+the engine. The builder sees the cut as the first word of a later frame
+while its frame is still open, and closes the packet there with
+``pkt_error`` set. A double error in a link FIFO word is flagged on the last word of
 its packet (``pkt_error``).
 
 3.3  Ethernet MAC with IP/UDP framing
@@ -870,11 +872,11 @@ with two after the area changes of commit e7e9c0f (jump and fall
 successors, field operations through the adder, one output voter), after
 those of commit e8e5ce8 (register-file word as write data, shared fields
 voted from state, free slots through the word decoder), and after those of
-commit dd7a965 (delay lines kept per copy, no program counter in the voted
+commit ff812c9 (delay lines kept per copy, no program counter in the voted
 state, held read word as the OR of the RAM outputs).
 
 =======================  ================  ================  ================  ================  ================
-Quantity                 One-cycle steps   Two-cycle steps   Commit e7e9c0f    Commit e8e5ce8    Commit dd7a965
+Quantity                 One-cycle steps   Two-cycle steps   Commit e7e9c0f    Commit e8e5ce8    Commit ff812c9
 =======================  ================  ================  ================  ================  ================
 LUT sites                6,550             7,436             7,078             6,777             6,596
 LUT sites per copy       1,997             2,296             2,192             2,107             2,077
@@ -895,7 +897,7 @@ operand cycle and the vote of the fetch address (about 10.5 ns). After
 commit e7e9c0f the critical path on both seeds still runs from the adder
 inputs or the settled condition to the voted state (9.8 and 9.6 ns), and
 after commit e8e5ce8 from the adder inputs through the zero test and the
-condition to the voted state (9.4 and 9.6 ns). After commit dd7a965 it runs
+condition to the voted state (9.4 and 9.6 ns). After commit ff812c9 it runs
 on seed 1 from the control word to the voted state, and on seed 2 from the
 voted state through the phase decode, the sweep issue and the read voter to
 the output reset of the tracker RAM (9.4 ns on both). The engine alone meets

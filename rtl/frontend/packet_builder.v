@@ -59,6 +59,7 @@ module packet_builder #(
 
     wire        head_valid  = link ? b_frame_valid  : a_frame_valid;
     wire [63:0] head_data   = data_link ? b_frame_data : a_frame_data;
+    wire        head_first  = link ? b_frame_first  : a_frame_first;
     wire        head_last   = link ? b_frame_last   : a_frame_last;
     wire [3:0]  head_count  = link ? b_frame_count  : a_frame_count;
     wire [7:0]  head_conn   = link ? b_frame_conn   : a_frame_conn;
@@ -101,7 +102,12 @@ module packet_builder #(
     wire [63:0] held;
     reg  [3:0]  fill;
 
-    wire take = state == FRAME && head_valid && out_free;
+    // An fe reset empties a link FIFO under an open frame, and the next word
+    // is then the first of a later frame. The packet is closed with its error
+    // flag there, and the word waits for the next packet.
+    reg  frame_open;
+    wire cut  = state == FRAME && frame_open && head_valid && head_first;
+    wire take = state == FRAME && head_valid && out_free && !cut;
 
     assign a_frame_ready = take && !link;
     assign b_frame_ready = take && link;
@@ -206,6 +212,7 @@ module packet_builder #(
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             state        <= IDLE;
+            frame_open   <= 1'b0;
             link         <= 1'b0;
             last_link    <= 1'b1;
             fill         <= 4'd0;
@@ -242,7 +249,12 @@ module packet_builder #(
                 end
 
             FRAME:
-                if (take) begin
+                if (cut) begin
+                    frame_open   <= 1'b0;
+                    packet_error <= 1'b1;
+                    state        <= CLOSE;
+                end else if (take) begin
+                    frame_open   <= !head_last;
                     packet_error <= packet_error | head_error;
                     if (overflow) begin
                         out_valid    <= 1'b1;
