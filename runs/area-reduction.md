@@ -839,6 +839,145 @@ The flip-flop count fell by 70 per MAC, and the record FIFO's own share was not 
 
 ## 9. Fifth pass
 
+Section 8 left the design at 80.7% of the LUT sites, and router2's lowest overuse near 31,000 wires (runs/full-pnr.md, Section 11). The fifth pass went through every unit again for wire more than for LUT sites: copies of values that are already held elsewhere, wide registers and buses that cross the device, and the asynchronous resets of data registers, which bind the flip-flops of a slice to one reset net and whose nets span the device. The following table gives each unit synthesized alone before and after, from the subsections below (LUT sites as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4).
+
+| Unit, instances       | LUT sites before | LUT sites after | FF before | FF after | Section |
+|-----------------------|-----------------:|----------------:|----------:|---------:|--------:|
+| engine, 4             | 27,108           | 26,384          | 7,784     | 7,652    | 9.1     |
+| port datapath, 4      | 6,558            | 6,101           | 3,936     | 3,144    | 9.2     |
+| Ethernet MAC, 4       | 9,352            | 9,336           | 9,872     | 8,732    | 9.3     |
+| register block, 1     | 5,255            | 5,254           | 5,590     | 5,590    | 9.4     |
+| clock monitors, 1     | 500              | 454             | 298       | 302      | 9.4     |
+| link receiver, 8      | 9,280            | 9,408           | 7,200     | 7,200    | 9.5     |
+| packet builder, 4     | 2,084            | 2,044           | 812       | 816      | 9.5     |
+| SDRAM controller, 2   | 5,240            | 5,190           | 3,896     | 3,560    | 9.6     |
+
+The link receiver's LUT4 figures lie within the spread of yosys between runs (Section 9.5). The full design of commit 7e5ccef, which holds every change of this pass, packs into 65,797 TRELLIS_COMB (78.7%) and 38,401 flip-flops, against 66,912 and 40,001 at commit 5c3e173 (runs/synthesis-pack.md). The largest effect is not in LUT sites. In the register block the configuration state lost its asynchronous reset, the block's nets fell from 97,845 to 43,775 tiles of wire, and router2's lowest overuse on one seed fell from 31,951 to 21,382 wires (Section 9.4). runs/full-pnr.md, Section 12 gives the full design placed and routed after the pass.
+
+### 9.1 Admission engine
+
+#### 9.1.1 Cause and fix
+
+Each of the twelve engine copies voted 238 state bits, 9 fetch-address bits and 26 register-file write bits from all three copies, so every copy sent 273 nets to the other two regions. Part of the voted state did not need a vote, and the shared logic selected the held read word through a voted select. Three changes took these out without a change at the engine's ports (commits 911484d, 2503142 and ff812c9).
+
+Commit 911484d keeps the read, sweep and write delay lines (`read_pipe`, `sweep_pipe` and `wrote`, 9 bits) per copy. Rule 2 of Section 6.1 of the Specification asks a vote only of feedback registers, and none of these is one. The following table gives the reason for each bit.
+
+| Register         | Bits | Loaded from                                                    | Read by                                                                  |
+|------------------|-----:|----------------------------------------------------------------|--------------------------------------------------------------------------|
+| `read_pipe[0]`   | 1    | execute phase (voted) and the read code of the control word    | `read_pipe[1]` only                                                      |
+| `read_pipe[1]`   | 1    | `read_pipe[0]`                                                 | enable of the decoded word `word`, which is not voted either             |
+| `sweep_pipe[0]`  | 1    | `sweep_issue`, formed from voted phase, `ready`, `sweep_held`, queue pointers and the control word | `sweep_pipe[1]`, the sweep slot                                          |
+| `sweep_pipe[2:1]`| 2    | the stage before                                               | enable of `swept`, `fix_ready`, `finding_ready`, the sweep slot          |
+| `sweep_pipe[3]`  | 1    | `sweep_pipe[2]`                                                | `sweep_fix` and `sweep_finding`, which reach only voted state, the copy's write request and its finding queue |
+| `wrote[2:0]`     | 3    | `sequencer_write`, formed from the voted phase and the control word, then the stage before | `sweep_fix` only                                                         |
+
+None of the nine depends on its own value, and every loop through them (for example `sweep_pipe[3]` to `attn_wr` to `sweep_issue` to `sweep_pipe[0]`) closes through a voted state register. A flip in one of them acts like a flip of the copy's decoded word, its sweep registers or its finding queue entry, which were already unvoted per-copy registers, so it is outvoted at every voted output and state bit.
+
+Commit 2503142 takes the program counter out of the voted state. The step address `pc` was kept beside `pc_step`, which is always `pc + 1`, and was read only by a hold step that stays. Such a step now takes `pc_step - 1` into its registered fall successor, and `pc_step` into its registered step successor. The stay side of a hold step is never fetched ahead (`expect_jump` is set for every hold), so the decrement feeds only the fall register and not the store address. This is the opposite of the change of Section 7.1.4, which kept `pc` and formed `pc + 1` on the way to the store, and was slower on both seeds tried.
+
+Commit ff812c9 forms the held read word as the OR of the connection table, tracker and free-slot queue outputs. At most one of the three is read in a cycle, because the table and free reads are sequencer reads of different codes and the sweep reads only when the sequencer reads nothing. `ram_sdp` takes a parameter `ZERO_IDLE` that clears the read data in a cycle without a read, and yosys maps it onto the synchronous output reset of the DP16KD (`RESETMODE` SYNC, `RSTB` from the voted read enable), so it costs no LUT. The read select and its two state bits (`read_free`, `read_last`) go. Sections 3.4 and 6.1 of the Specification give the three changes.
+
+#### 9.1.2 Result
+
+`transport_engine` was synthesized alone with the commands of `flow/synth.sh` (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread, copies kept as hierarchy) on exports of commit 5c3e173 and of each commit. The following table gives the result, with LUT sites counted as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Every copy keeps 37 CCU2C, 24 DPR16X4 and 2 DP16KD, and every engine 30 DP16KD.
+
+| Commit  | Change                      | Copy LUT4 | Copy sites | Copy FF | Shared LUT4 | Shared FF | Engine sites | Engine FF | Voted state bits |
+|---------|-----------------------------|----------:|-----------:|--------:|------------:|----------:|-------------:|----------:|-----------------:|
+| 5c3e173 | before                      | 1,889     | 2,107      | 624     | 456         | 74        | 6,777        | 1,946     | 238              |
+| 911484d | delay lines per copy        | 1,870     | 2,088      | 624     | 458         | 74        | 6,722        | 1,946     | 229              |
+| 2503142 | no program counter          | 1,859     | 2,077      | 615     | 451         | 74        | 6,682        | 1,919     | 220              |
+| ff812c9 | held word as an OR          | 1,859     | 2,077      | 613     | 365         | 74        | 6,596        | 1,913     | 218              |
+
+Over the four engines the LUT sites fall from 27,108 to 26,384 (-724, 2.7%) and the flip-flops from 7,784 to 7,652 (-132). The copies give 360 of the sites and the shared logic 364. The nets between the copies were counted in the synthesized engine (a script on the yosys JSON in the build folder, not in the repository). The following table gives them per engine.
+
+| Nets of one engine                                  | 5c3e173 | ff812c9 |
+|-----------------------------------------------------|--------:|--------:|
+| copy outputs that leave their copy                  | 1,152   | 1,092   |
+| of these, nets that reach another copy              | 819     | 759     |
+| sink pins outside the driving copy                  | 2,157   | 2,034   |
+
+Scaled by the 61,000 tiles that the voted state of the four engines took in the placed full design (238 bits), the 18 bits that the copies read are worth about 4,600 tiles of the 725,000 (`read_free` and `read_last` reached only the shared logic). This is an estimate, because the full design was not placed or routed with these commits.
+
+The full design was synthesized by `make synth` and packed by `flow/pack.sh` on the tree of ff812c9 and on an export of 5c3e173. The following table gives the packed figures of nextpnr-ecp5.
+
+| Resource      | 5c3e173 | ff812c9 | Change |
+|---------------|--------:|--------:|-------:|
+| TRELLIS_COMB  | 66,912  | 66,191  | -721   |
+| LUT4 at synthesis | 62,951 | 62,230 | -721 |
+| TRELLIS_FF    | 40,001  | 39,869  | -132   |
+| DP16KD        | 200     | 200     | 0      |
+
+The packed design falls from 80.0% to 79.1% of the device's LUT sites. `flow/check_tmr.py` in `make synth` found three equal copies of 2,535 cells in each of the four engines (2,576 before) and rejected the netlist with two copies merged.
+
+The engine was placed and routed out of context by `flow/ooc_unit.sh transport_engine "core_clk=120" rtl/common/files.f rtl/transport/files.f` with seeds 1 to 4, two seeds at a time, on exports of 5c3e173 and ff812c9. The following table gives the post-route maximum frequency of `core_clk` in MHz.
+
+| RTL     | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest | Spread |
+|---------|-------:|-------:|-------:|-------:|-------:|-------:|
+| 5c3e173 | 105.98 | 105.91 | 104.25 | 101.65 | 101.65 | 4.33   |
+| ff812c9 | 106.27 | 106.00 | 105.66 | 104.69 | 104.69 | 1.58   |
+
+The lowest seed rose by 3.04 MHz. Before, every worst path ran from an operand, adder or state register of a copy to a voted state register. After, seeds 1, 3 and 4 end the same way, and seed 2 runs from a state register of copy b through the phase decode, the sweep issue and the read voter to the new output reset of the tracker RAM, which has a setup of 0.45 ns:
+
+    Info:   clk-to-q  0.40  0.40 Source copy_b.state_out_TRELLIS_FF_Q_147.Q
+    Info:      logic  0.18  4.94 Source copy_b.sweep_issue_LUT4_Z.F
+    Info:      logic  0.18  7.40 Source tracker_rd[2]_LUT4_D.F
+    Info:      setup  0.45  9.43 Source tracker_table.memory.0.10.RSTB
+
+The placer's wire length at the end of placement (`wirelen` in the nextpnr log) was 40,603, 41,888, 39,351 and 39,651 before and 42,242, 39,292, 38,704 and 39,787 after, within the spread of the seeds. Out of context the copies are not held in their regions, so this figure does not show the wire between regions.
+
+#### 9.1.3 Tests
+
+The following table gives the tests run on the RTL of commit ff812c9. The later commits abeadcd, f7be4b2 and b81c3a3 change only the Specification. Of the intermediate commits, 911484d also passed both unit benches under Icarus (34 and 131 passed), and 2503142 was checked by the side-by-side bench below only.
+
+| Test                                                           | Result                               |
+|----------------------------------------------------------------|--------------------------------------|
+| `tests/run_unit.sh transport_engine icarus`                    | 34 passed, 0 failed                  |
+| `tests/run_unit.sh transport_engine verilator`                 | 34 passed, 0 failed                  |
+| `tests/run_unit.sh transport_engine_spec icarus`               | 131 passed, 0 failed                 |
+| `tests/run_unit.sh transport_engine_spec verilator`            | 131 passed, 0 failed                 |
+| `tests/upset/run_campaign.sh verilator` (JOBS=2)               | 37 passed, 0 failed                  |
+| the campaign's simulator with only the 9 delay-line bits listed, one copy | 6 runs, 560 flips, all masked |
+| the same, each flip into all three copies (control)            | 2 runs, unmasked as required         |
+| `make top` (`tests/top/run_top.sh short`), RTL engine          | 52 passed, 0 failed                  |
+| `make top`, engine model                                       | 52 passed, 0 failed                  |
+| `flow/lint.sh`                                                 | PASS                                 |
+| `python3 -m pytest -q model/tests tests/flow`                  | 154 passed                           |
+| `tests/top/run_top.sh retransmit`                              | 35 passed, 0 failed                  |
+| `tests/top/run_top.sh stall`                                   | 43 passed, 0 failed                  |
+| `tests/top/run_top.sh dr01`                                    | 43 passed, 0 failed                  |
+| `tests/top/run_top.sh rate`                                    | 44 passed, 0 failed, 79.0 to 79.1 of 79.3 MB/s per port |
+| `make fourstate` (`tests/release/fourstate.sh`)                | 13 passed, 0 failed                  |
+| `make synth` with `flow/check_tmr.py`, `flow/pack.sh`          | PASS, PASS                           |
+| `make netlist-smoke` (netlist of the full design, Verilator)   | 34 passed, 0 failed                  |
+
+The upset campaign draws its flips over all 38,572 storage bits of a copy, most of them in the control store, so it would hit one of the nine new unvoted bits about once in 4,300 flips, and its 240 flips most likely hit none. The targeted runs above therefore used the campaign's Verilator build with a flip-flop list of only `read_pipe`, `sweep_pipe` and `wrote`, 40 or 200 flips per run into copies a, b and c, compared with the clean trace by `tests/upset/compare.py`.
+
+Old and new RTL were run side by side in a scratch bench outside the repository. Both engines took the same random stimulus: new packets and control records on ten connections and on random ones (with bad parity now and then), open, configure and close commands, done reports of released slots and of random slots, SDRAM read errors, port-down periods, configuration changes, release and probe backpressure, core resets in mid-traffic, and single and double bit flips in the tracker, the connection table and the free-slot queue, written into both engines at once. Every output, the words included, was compared in every cycle. The following table gives the runs.
+
+| New RTL               | Seeds and cycles                         | RAM flips per run | Differences |
+|-----------------------|------------------------------------------|------------------:|------------:|
+| 911484d               | 1 (60,000), 2 and 3 (150,000)            | 4 to 8            | 0           |
+| 2503142               | 1 and 2 (150,000)                        | 4 and 9           | 0           |
+| ff812c9               | 1 and 2 (150,000)                        | 4 and 9           | 0           |
+| ff812c9               | 3 and 4 (150,000), flips 28 times as often | 197 and 211     | 0           |
+| ff812c9               | 5 and 6 (150,000), flips 7 times as often | 54 and 44        | 0           |
+| netlist of ff812c9    | 1 (60,000), no RAM flips                 | 0                 | 0, and 3,001 cycles that differ only where the old RTL shows unknown bits |
+
+The netlist run used the synthesized engine of 9.1.2, written out by yosys with the ECP5 cell models and `sim/models/netlist/DP16KD.v`, which checks the mapping of `ZERO_IDLE` onto the block RAM reset. The comparison was seen to fail on planted faults in copies of the new RTL. A hold step that stays at `pc_step` instead of `pc_step - 1` gave 47,891 differences on seed 1, the sweep slot counted without `sweep_pipe[1]` 47,243, the free-slot queue without `ZERO_IDLE` 200,059 (its unread output is unknown in simulation and spoils the OR), and a free word without its check bit 0 gave 78 (ECC strobes of corrected pops). The write check `wrote == 3'd0` narrowed to `wrote[1:0] == 2'd0` was not caught in 60,000 cycles of seed 1, with 4 and with 405 RAM flips, nor by the two unit benches (34 and 131 passed). This fault is equivalent: a write-back in execute cycle t follows a sweep read in execute cycle t - 4, and two execute cycles four apart have operand cycles at t - 3 and t - 1, in which the sequencer writes the tracker only during the rebuild, before the sweep starts. Only `wrote[1]` can be set when it is tested.
+
+#### 9.1.4 Open points
+
+What got worse: the nine delay-line bits are no longer repaired by a vote in the next cycle. A flip there now leaves the same lasting trace as a flip of the copy's decoded word or finding queue entry, which is outvoted but stays until rewritten, so a second flip in another copy's same entry would not be masked, as for the register file and queues before. The read enable of the tracker now drives the reset input of its block RAMs, which adds 0.45 ns of setup on a path that was the worst one on seed 2. The read ports of the 24 engine block RAMs now have their clock enable tied high and read in every cycle, with the output reset taking the place of the enable, so they draw more power, which was not estimated. The held read word carries zero in cycles after no read instead of the last word read, which no copy loads.
+
+Not run or open: the full design was not placed or routed, so the effect on router2's overuse is not measured. The long case full, line coverage and the planted-fault runner were not run. The upset campaign ran under Verilator only. The side-by-side bench is not part of the repository. The write delay line `wrote` keeps three bits of which only the middle one can be set when `sweep_fix` tests it (Section 9.1.3), so two flip-flops per copy could go, which was not made. The measured and not made changes are listed below.
+
+- Clearing only the 5-bit strobe code of the control word at reset, and not its other 66 bits, which are read only in operand and execute cycles, takes 66 flip-flops per copy off the copy's reset net. It was measured in `gen_microcode.py` and gave 1,878 LUT4 per copy instead of 1,859, so it was not made.
+- The control word of each copy is held in 71 flip-flops after the control-store RAM. The DP16KD output register (`REGMODE` OUTREG with its clock enable) could hold it and save 852 flip-flops over the twelve copies, but yosys does not map an output register, so the store would have to be instantiated with its contents as parameters, and its clock-to-out would lie on the critical path. It was not tried.
+- The command of a connection reaches each copy as 72 parallel bits (`cmd_data_tmr`, about 11,000 tiles in the placed design), while the microcode reads it in 16-bit lanes at separate steps. A lane-serial command port would take out about three quarters of these nets, but it changes the register block as well and was not made.
+- Of the remaining 218 voted bits, each is a feedback register (counters, pointers, held event fields, flags and the step and return addresses). Merging the event kind and control type (4 bits into 3) and voting the 3-bit write mode in place of four decoded write strobes would each save one bit and were not made.
+- The probe stamp (8 bits) is held both in the voted connection flags and in lane 3 of record word 3 in the register file. Testing and setting it in the register file would take 8 voted bits out, but the record store, the open command and the probe step would each need a byte write of lane 3, which adds a write mode and steps to the program, and it was not made.
+- Reserved flag bit 8 of the connection record is carried in the voted flags although it is always zero. Holding it at zero would save one bit, but after a double error in record word 3 it could change an output word outside its valid cycle, so it was left.
+
 ### 9.2 Port datapath
 
 #### 9.2.1 Cause and fix
@@ -914,3 +1053,460 @@ Old and new RTL were run side by side in a scratch copy of the unit bench outsid
 #### 9.2.4 Open points
 
 What got worse: a lookup now takes up to 16 cycles, 16 for every packet that is read from SDRAM, and no buffer is evicted during it, so a full staging holds ingest for up to 16 more cycles. After each accepted answer the next offer waits for the retire walk, up to 33 cycles when a lookup is running, which limits the offers to about one per 20 cycles (4.5 M per second), far above the 0.48 M new packets per second that the engine takes by Section 8.6 of the Specification. The slot table is LUT RAM without ECC, as the slot flip-flops were, so an upset that makes two held buffers name one slot makes the lookup take the lower one, and the known issue in the README still names `buffer_slots`. The registered head check fields rest on the ordering argument of Section 9.2.2 and on no assertion. The release queue keeps its 38 bits in 10 distributed RAMs. Its connection, class and sequence number could move into the 448 unused words of the descriptor block RAM, which needs a write slot for every release and a decoded read before each SDRAM read, and this was not done. The full design was not synthesized, packed or routed, so the effect on router overuse is not measured, and the upset campaign (`make upset`), which covers the engine only, was not run.
+
+### 9.3 Ethernet MAC
+
+#### 9.3.1 Cause and fix
+
+The placed full design gave the configuration path into the MAC the largest wire block outside the engines: `config_sync.held` 15,344 tiles of half-perimeter wire length over the four MACs, `tx_config` 8,300 and `rx_config` 4,991. Each MAC held the 192-bit port configuration once in `core` (`held`), once more in `eth_tx` for the transmitter (`tx_config`) and its 96 receive bits once more in `eth_rx` (`rx_config`). The receiver also captured the destination MAC, the IPv4 or ARP target and the UDP port of every frame in 96 flip-flops and compared them with `rx_config` at the end of the frame. Most data registers of the transmitter and the receiver took their domain's asynchronous reset although they are loaded before they are read.
+
+Commit 1a22bf6 removes `tx_config`. The transmitter reads `held` in place while its request is open, which is its window. `held` is reloaded only after both links have acknowledged the last offer, and the acknowledge reaches the load through two `core` synchronizer flip-flops, so the copy cannot change while the window is open and changes at least two `core` cycles after a release. The transmitter holds the acknowledge from the frame start through the last header byte and releases it there and in an idle cycle with no frame to start. A `core` or `eth_tx` reset closes the window at once through the link reset, and a frame whose preamble or header sees the window closed is poisoned. Commit d311379 also releases the window in the payload before its last word. The window is then held only from the last payload word through the gap and the next header, which keeps back-to-back frames at their old timing, and an upset of `held` or `rx_config` lasts until the next load, about 10 `eth_tx` cycles in a payload and at most about 90 cycles around a header, where with 1a22bf6 alone it could last a whole frame.
+
+The port timing changes in one place. A frame that finds the transmitter idle waits for the next offer, at most 10 `eth_tx` cycles with `core` at 90 MHz (68 ns: four `core` cycles for the acknowledge, the metastable one included, and three `eth_tx` cycles for the request). The last release of a frame comes at least 16 cycles before the next frame can start. An ARP reply whose header is cut by a `core` reset now leaves poisoned and is not sent again, where it went out whole before. Sections 3.3 and 5.4 of the Specification give the window, the argument, the wait and the repair time (commits 1a22bf6, 44d4fe2 and d311379).
+
+Commit f9f5598 compares the destination MAC (bytes 0 to 5), the IPv4 target (30 to 33), the ARP target (38 to 41) and the UDP port (36 and 37) byte by byte with `rx_config` as they arrive, into four mismatch flags that are cleared outside a frame. The three capture registers and the three end-of-frame comparators leave. `rx_config` keeps its value through a reset of `eth_rx`, so a frame that starts before the copy is offered again is compared with the right address, as before.
+
+Commit e7d9c07 takes the reset off registers that are loaded before they are read: the transmitter's payload word, byte count, last flag, byte lane and payload length, which move into a process of their own, and the receiver's input byte, held record word, record count and record lane.
+
+#### 9.3.2 Result
+
+The MAC was synthesized alone with the commands of `flow/synth.sh` (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, `YOSYS_MAX_THREADS=1`, `PORT` 0, flattened), on exports of commit 5c3e173 and of each RTL commit. `PORT` selects nothing in the RTL, so the four instances are four times one. The following table gives one instance. LUT sites are LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
+
+| Measure         | 5c3e173 | 1a22bf6 | f9f5598 | e7d9c07 | d311379 | Change, one | Change, four |
+|-----------------|--------:|--------:|--------:|--------:|--------:|------------:|-------------:|
+| LUT4            | 2,286   | 2,278   | 2,274   | 2,252   | 2,282   | -4          | -16          |
+| CCU2C           | 26      | 26      | 26      | 26      | 26      | 0           | 0            |
+| TRELLIS_DPR16X4 | 0       | 0       | 0       | 0       | 0       | 0           | 0            |
+| LUT sites       | 2,338   | 2,330   | 2,326   | 2,304   | 2,334   | -4          | -16          |
+| TRELLIS_FF      | 2,468   | 2,274   | 2,183   | 2,183   | 2,183   | -285        | -1,140       |
+| DP16KD          | 4       | 4       | 4       | 4       | 4       | 0           | 0            |
+
+With every module whose name contains `eth_mac` kept as hierarchy, as `flow/area_by_unit.sh` keeps it, one MAC went from 2,370 to 2,359 LUT sites and from 2,469 to 2,184 flip-flops. The LUT figures move by up to 30 LUT4 between runs for changes of one or two LUTs (d311379 adds one term to the release and gave +30 flat and +4 kept), so the change in LUT sites is within the spread of synthesis. The gain of this pass is in flip-flops and nets.
+
+The following table gives the nets that carry the configuration and the resets in the flattened netlist of one MAC (sinks counted on cell inputs).
+
+| Net group                    | 5c3e173   | d311379   |
+|------------------------------|----------:|----------:|
+| `held`, 192 bits             | 288 sinks | 288 sinks |
+| `tx_config`, 192 bits        | 192 sinks | removed   |
+| `rx_config`, 96 bits         | 141 sinks | 96 sinks  |
+| flip-flops on `eth_tx_rst`   | 137       | 54        |
+| flip-flops on `eth_rx_rst`   | 93        | 30        |
+
+The 192 nets from `held` into `tx_config` and the 192 nets from `tx_config` into the header select became 192 nets from `held` into the header select, so per MAC 192 nets and 192 flip-flops leave the crossing. The long leg from the configuration registers into `held` did not change.
+
+The full design was synthesized by `flow/synth.sh` and packed by `flow/pack.sh` on exports of 5c3e173 and d311379 (7 minutes 16 s and 7 minutes 25 s of synthesis on one thread, `flow/check_tmr.py` passed on both). The following table gives the result.
+
+| Measure                 | 5c3e173 | d311379 | Change |
+|-------------------------|--------:|--------:|-------:|
+| LUT sites, synthesis    | 66,525  | 66,445  | -80    |
+| TRELLIS_FF, synthesis   | 40,001  | 38,861  | -1,140 |
+| TRELLIS_COMB, pack      | 66,912  | 66,832  | -80    |
+| TRELLIS_COMB, pack, %   | 80      | 79      |        |
+| DP16KD, pack            | 200     | 200     | 0      |
+
+Both netlists were also placed without routing by the placement step of `flow/pnr.sh` (static placer, pre-place script and LPF of the flow, `--no-route`), seeds 2 and 4, which legalised in about 9 minutes each. The half-perimeter wire length was taken from the placed netlist by a scratch script outside the repository, over every net of 2 to 500 placed pins, in tiles, with each net named by its shortest name. The following table gives the total, the nets of the four MACs and the groups of the task's list.
+
+| Nets                        | 5c3e173, seed 2 | d311379, seed 2 | 5c3e173, seed 4 | d311379, seed 4 |
+|-----------------------------|----------------:|----------------:|----------------:|----------------:|
+| all                         | 724,603         | 711,763         | 722,471         | 718,262         |
+| the four MACs               | 108,341         | 90,674          | 107,493         | 91,815          |
+| `held`, 768 nets            | 14,072          | 8,983           | 14,068          | 9,114           |
+| `tx_config`, 768 nets       | 8,483           | removed         | 8,692           | removed         |
+| `rx_config`, 384 nets       | 5,068           | 4,762           | 5,119           | 5,171           |
+| ARP sender fields, 320 nets | 3,976           | 4,623           | 3,627           | 4,196           |
+| `rx_fifo.memory_word`       | 5,260           | 5,831           | 4,797           | 6,104           |
+
+The MAC nets lost 15,678 and 17,667 tiles, of which `tx_config` and `held` account for 13,572 and 13,646. The total fell by 12,840 and 4,209 tiles, so the rest of the design moved by several thousand tiles with placement. nextpnr's own wire length at the end of placement went from 725,727 to 712,770 (seed 2) and from 723,571 to 719,237 (seed 4). The placements were not routed, so the effect on the router's overuse is not known.
+
+`flow/ooc_unit.sh eth_mac` was not run, because the MAC's IDDRX1F and ODDRX1F need placed pads (Unit Timing with the Current Common Library, Section 1). The MAC was placed and routed in its harness by `SEEDS="1 2" tests/unit/eth_mac/harness_timing.sh` and `SEEDS="3 4"` (nextpnr-ecp5 0.11.1, in context with the harness LPF), as in Section 8.1, on the same exports. Its targets are the one-third margins, 167 MHz for `eth_tx_clk` and `rgmii_rxc` and 120 MHz for `core_clk`. The following table gives the post-route maximum frequencies in MHz.
+
+| Clock      | Seed | 5c3e173 | 1a22bf6 | f9f5598 | e7d9c07 | d311379 |
+|------------|-----:|--------:|--------:|--------:|--------:|--------:|
+| eth_tx_clk | 1    | 142.51  | 135.17  | 128.19  | 134.55  | 144.78  |
+| eth_tx_clk | 2    | 136.74  | 131.27  | 144.76  | 143.04  | 138.18  |
+| eth_tx_clk | 3    | 132.22  | 139.49  | 134.66  | 141.76  | 138.37  |
+| eth_tx_clk | 4    | 147.06  | 141.96  | 138.85  | 140.85  | 140.33  |
+| rgmii_rxc  | 1    | 163.45  | 140.39  | 142.27  | 156.69  | 148.92  |
+| rgmii_rxc  | 2    | 157.83  | 153.80  | 150.31  | 151.98  | 150.85  |
+| rgmii_rxc  | 3    | 155.47  | 151.58  | 146.86  | 148.41  | 155.64  |
+| rgmii_rxc  | 4    | 158.98  | 151.61  | 143.33  | 150.08  | 151.52  |
+| core_clk   | 1    | 140.41  | 146.56  | 148.10  | 144.55  | 152.32  |
+| core_clk   | 2    | 150.63  | 145.52  | 151.47  | 147.67  | 149.28  |
+| core_clk   | 3    | 147.65  | 150.51  | 156.91  | 144.07  | 148.57  |
+| core_clk   | 4    | 141.90  | 151.38  | 149.63  | 149.61  | 156.89  |
+
+On d311379 the lowest seed of `eth_tx_clk` rose from 132.22 to 138.18 MHz and that of `core_clk` from 140.41 to 148.57 MHz. The lowest seed of `rgmii_rxc` fell from 155.47 to 148.92 MHz, 6.55 MHz against a spread of 7.98 MHz over the four seeds of 5c3e173, and its mean fell from 158.93 to 151.73 MHz. The intermediate commits 1a22bf6 and f9f5598 fell further (140.39 and 142.27 MHz), below that spread. The worst `rgmii_rxc` paths of d311379 in seeds 1, 3 and 4 are unchanged RTL, from `rx_byte` into the clock enable of `arp_bad` and in the record FIFO's write pointer and frame start registers. In seed 2 the new compare is the worst path, from the position register through the local byte select into the clock enable of a mismatch flag (6.63 ns, 1.84 ns of logic). e7d9c07 seed 2 had the same path:
+
+    Info:   clk-to-q  0.40  0.40 Source mac.receiver.position_TRELLIS_FF_Q_33.Q
+    Info:      setup  0.00  6.58 Source mac.receiver.mac_differs_TRELLIS_FF_Q.CE
+    Info: 1.84 ns logic, 4.74 ns routing
+
+Selecting the local byte one cycle ahead was built and measured and not taken (Section 9.3.4).
+
+`flow/check_crossings.py` was run on the routed report of every seed. The worst `core_clk` to `eth_tx_clk` crossing was 5.05 to 5.87 ns on 5c3e173, all below the 5.99 ns of the harness target, and 4.96 to 6.22 ns on d311379, where seeds 2 and 4 exceed it (6.05 and 6.22 ns). e7d9c07 and 1a22bf6 also failed in two seeds each. In every failing seed the path is the transmit FIFO's commit handshake, from `tx_fifo.commit_register` through the vote into `tx_fifo.committed_register`, whose RTL did not change:
+
+    Info:   clk-to-q  0.40  0.40 Source mac.tx_fifo.commit_register.register_c.q_TRELLIS_FF_Q_11.Q
+    Info:      setup  0.00  6.60 Source mac.tx_fifo.committed_register.register_b.q_TRELLIS_FF_Q_5.M
+    Info: 1.84 ns logic, 4.76 ns routing
+
+The new crossing from `held` into the header byte was the worst path of the pair in seed 3 of d311379 only, at 4.97 ns (`config_sync.held` bit 154 into a transmitter flip-flop). In the other seeds its delay is not reported. Every crossing stays below the 8.0 ns of the real transmit clock.
+
+#### 9.3.3 Tests
+
+The following table gives the tests run on the RTL of commit d311379. The top-level cases and the four-state run ran in clean `git archive` exports of the commit.
+
+| Test                                          | Result                                  |
+|-----------------------------------------------|-----------------------------------------|
+| `tests/run_unit.sh eth_mac icarus`            | 127 passed, 0 failed                    |
+| `tests/run_unit.sh eth_mac verilator`         | 127 passed, 0 failed                    |
+| `flow/lint.sh`                                | PASS                                    |
+| `python3 -m pytest -q model/tests tests/flow` | 154 passed                              |
+| `make top`, RTL engine                        | 52 passed, 0 failed                     |
+| `make top`, engine model                      | 52 passed, 0 failed                     |
+| `tests/top/run_top.sh rate`                   | 44 passed, 0 failed, 79.0 to 79.1 MB/s  |
+| `make fourstate`                              | 13 passed, 0 failed                     |
+| `tests/top/run_top.sh retransmit`             | 35 passed, 0 failed                     |
+| `tests/top/run_top.sh stall`                  | 43 passed, 0 failed                     |
+
+Commit 5fcb9a9 changes two RTL comments only, after which the unit bench under Icarus and Verilator (127 passed each) and lint gave the same results. The rate case delivered 79.0, 79.0, 79.1 and 79.0 MB/s on ports 0 to 3 of the 79.3 MB/s offered, every frame once and in order, in 795 s of wall time. On e7d9c07 the rate case gave the same figures (44 passed), `make top` passed both runs with 52 checks and `make fourstate` passed 13 checks with no unknown output.
+
+The MAC bench gained four checks. A monitor counts every load of `held` in a cycle in which the transmit window is open, and every frame whose preamble or header was read with the window closed and that reaches its FCS unpoisoned, and the bench ends with a check that both counts are zero. A case sends an ARP request and asserts a 10-cycle `core` reset in the eighth header byte of the reply, which must reach the peer with a bad FCS. A frame that finds the transmitter idle must wait at most 10 `eth_tx` cycles for the window (6 seen), and `held` must be reloaded during payloads. In scratch copies outside the repository, a copy without the poison on a closed window failed the first two checks, a copy whose load does not wait for the transmit acknowledge failed the window check and the FCS checks of the UDP and ARP frames, a six-stage acknowledge synchronizer gave an 11-cycle wait and failed the wait check, and the RTL of e7d9c07 failed the reload check.
+
+The MAC of each RTL commit was also run against its predecessor in a scratch bench outside the repository, both designs on one RGMII receive stream from the behavioural PHY, each with its own transmit driver on its own ready, and a random `ctrl_ready` that stalls a quarter of the cycles. The receive stream is 400 frames of twelve kinds: CONTROL frames of 1 to 12 records with malformed records, frames with one bit flipped in the destination MAC, the IPv4 target or the UDP port, frames with a bad FCS, broadcast CONTROL frames, CONTROL frames with a changed byte 38 to 41, and ARP requests for the local address, for a neighbouring address, to the local MAC and to a foreign MAC. The transmit stream is 300 frames of 1 to 1,048 bytes with poison and idle gaps. In the strict mode `tx_ready`, `ctrl_valid`, the record fields while valid and the event outputs were compared in every `core` cycle, and TX_CTL and TXD at both edges of `eth_tx_clk`.
+
+| Pair                      | Mode                     | Seeds                      | Result                         | Planted difference                               |
+|---------------------------|--------------------------|----------------------------|--------------------------------|--------------------------------------------------|
+| f9f5598 against 1a22bf6   | strict                   | 1 to 4, 5 and 6 with resets | no difference                  | ARP target compare without byte 41: differences  |
+| e7d9c07 against f9f5598   | strict                   | 1 to 3, 4 to 6 with resets  | no difference                  | record count skips a decrement: differences      |
+| d311379 against e7d9c07   | strict                   | 1 to 3, 4 and 5 with resets | no difference                  |                                                  |
+| 1a22bf6 against 5c3e173   | frames, records, totals  | 1 to 4                     | equal, starts -1 to +6 cycles     | local UDP port from the far-end port: 289 frames differ |
+| d311379 against 5c3e173   | frames, records, totals  | 1 to 4                     | equal, starts -1 to +6 cycles     |                                                  |
+
+Each run carried about 350 transmitted frames, 64 ARP replies at most and 435 to 568 records. Because 1a22bf6 changes the start of a frame, the frames were compared one by one by a signature of their bytes. In seeds 1 to 4 (353, 354, 317 and 352 frames) every frame was equal and in the same order, and so were the record streams and the totals of every MAC event. 261 to 321 frames per run started later than before, and in seed 4 26 frames started one cycle earlier, which was not traced. Resets were not used in the frame comparison, because the two designs cut different frames.
+
+#### 9.3.4 Open points
+
+What got worse: a frame that finds the transmitter idle waits up to 10 `eth_tx` cycles for the window (6 seen in the bench). A receive clock that stops now holds back the transmitter of its port after its current frame, until the clock monitor resets that receiver, at most 10 us later, where before it held back only a change of the configuration. An ARP reply cut by a `core` reset is lost, and the far end must ask again. Around each header an upset of `held` or `rx_config` can last up to about 90 cycles, against about 20 before. The lowest `rgmii_rxc` seed of the harness fell by 6.55 MHz, within the spread, and the worst `core_clk` to `eth_tx_clk` crossing of the harness now exceeds the 5.99 ns of its margin target in two of four seeds, on the transmit FIFO's commit handshake, whose RTL did not change. In the two placements the nets of the ARP sender fields grew by 569 to 647 tiles and `rx_fifo.memory_word` by 571 to 1,307 tiles, unchanged logic that moved with the rest. The receiver compares address bytes at their arrival, so a frame that arrives before the first offer after power-up is compared with the unloaded copy and dropped, where it could pass before if the offer came before its end. A change of the configuration during a frame can mix the old and the new address in either design. The window flags (`tx_request`, `tx_acknowledge` and its synchronizers) are single flip-flops as before, and an upset that opens the window while `held` is reloaded can send one header with a mixed address and a good FCS, as an upset of the old `tx_valid` could.
+
+Measured and not taken: selecting the receiver's local byte one cycle ahead from the next position registered the select (8 flip-flops) and cost 23 LUT4, and `rgmii_rxc` gave 149.32, 148.68, 145.58 and 163.93 MHz in seeds 1 to 4, its lowest seed 2.83 MHz below e7d9c07, because the worst paths stay in the record FIFO. Keeping only bits 9:3 of the three length fields and checking the other bits as they arrive saved 26 flip-flops and gave 278 against 282 LUT4 for the receiver alone, but +22 LUT4 for the flat MAC, so it was left out. Not built: reading the payload bytes from the transmit FIFO's output register instead of the 64-bit `word` register would save 64 flip-flops, but it leaves one cycle instead of eight for the FIFO to present the next word, and a scrub read in the read pipeline could then starve a frame. A receive copy of the configuration in distributed RAM, loaded a byte at a time, would trade 96 flip-flops for about 45 LUT sites of RAM, address and select. The record FIFO's two EBRs hold 52-bit words at 256 of their 512 addresses, and one EBR would hold the 256 records as two 26-bit halves, which saves one EBR per MAC and half of `memory_word`, but it rebuilds the triplicated pointers, the read pipeline and the scrub of the record FIFO and was left for a later pass.
+
+Not run: the routing of the full design, so the effect on router overuse is unmeasured, the netlist smoke test, `flow/mutation.sh`, the upset campaign (which covers the engine only) and the long top-level cases dr01 and full. No upset was injected into the new window or compare logic.
+
+### 9.4 Register block
+
+#### 9.4.1 Cause and fix
+
+In the placed full design the configuration block took about 95,000 tiles of half-perimeter wire (97,845 by the measure of 9.4.2), most of it in the state of the three configuration copies and in the shared next state that goes back to them. Every one of the 3 x 1,318 state flip-flops took the asynchronous reset of its copy (`core_rst_tmr[c]`, 1,349 loads per copy inside `config_copy`). A slice has one LSR input for its flip-flops, so a copy's state could share slices only with flip-flops on the same copy reset. This is the likely cause, not verified, of the spread of the three copies of a bit and of the next-state LUT that feeds them.
+
+Commit 2208468 takes the reset off the state flip-flops. The voted core reset takes the spare fourth input of each voter LUT, which gives the reset value in place of the vote, so every copy loads the reset values through the shared next state at the first `core_clk` edge of a core reset. The reset synchronizers release after two edges, so that edge always comes. A reset asserted by one copy's synchronizer alone is now outvoted and changes no state, where before it reset that copy for two cycles. The per-copy command and configuration outputs to the engine copies keep their old values until that first edge, while the voted outputs change at once.
+
+Out of context with reset synchronizers in front of the block (a scratch wrapper, see 9.4.2) and with the link compare below, commit 2208468 put the reset on a new path through the voter into the completed-command incrementer, 6.97 ns with seven LUT levels (143.43 MHz, seed 1):
+
+    Info:   clk-to-q  0.40  0.40 Source sync[2].core_reset.rst_TRELLIS_FF_Q.Q
+    Info:      logic  0.18  1.49 Source inner.core_rst_LUT4_Z.F
+    Info:      setup  0.00  6.97 Source inner.copy[1].registers.state_TRELLIS_FF_Q_193.M
+
+Commit dab04af therefore leaves the voter ungated for the request stage and the command status (pending, result and completed count, 46 bits per copy), which each copy clears with a synchronous reset of its own. The other 1,272 bits per copy stay without reset. The same wrapper showed that the read of a link delay, a part-select at `7 * read_link`, was synthesized to a MULT18X18D (also the one MULT18X18D in the full netlists of `flow/synth.sh` of 5c3e173 and 2208468), 9.61 ns through the multiplier into `link_sample` (104.12 MHz, seed 1 of the RTL before this pass). The unit alone as top did not infer the multiplier, so the run of the unit did not show the path. Commit 6967625 selects the delay by a compare per link.
+
+The clock monitor counted its present windows with a binary adder and held 8-bit window and edge counters, of which the edge count could never reach its saturation value, because at most one edge is counted per `reg_clk` cycle and none in the window-end cycle. Commit 4b2276c counts the present windows in a six-bit linear feedback sequence, whose state after 49 windows is computed at elaboration, and gives the window timer and the edge counts the width of `WINDOW_CYCLES` without saturation. The lost flags, the loss and return times and the rate registers are unchanged cycle by cycle. Out of context the compare of the sequence state then lay on the worst `reg_clk` path of seed 1 (4.89 ns, four LUT levels from a copy's `seen` through its voter into `own[7]`), and the lowest of four seeds fell from 219.59 to 204.71 MHz, more than the spread of 8.25 MHz. Commit c91ff00 registers that compare one cycle ahead of the window end, which is exact because the voted count changes only at a window end, at a cost of 15 LUT4 and 15 flip-flops.
+
+#### 9.4.2 Result
+
+Each unit was synthesized alone with the commands of `flow/synth.sh` (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread) on exports of commit 5c3e173 and of commit c91ff00, with CLOCKS 5 for the clock monitor and GROUPS 22 for the scrubber. The following table gives the result, with LUT sites counted as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4.
+
+| Unit           | LUT4 before | LUT4 after | CCU2C | DPR16X4 | Sites before | Sites after | FF before | FF after | DP16KD |
+|----------------|------------:|-----------:|------:|--------:|-------------:|------------:|----------:|---------:|-------:|
+| core_registers | 5,183       | 5,182      | 36    | 0       | 5,255        | 5,254       | 5,590     | 5,590    | 2      |
+| clock_monitor  | 500         | 454        | 0     | 0       | 500          | 454         | 298       | 302      | 0      |
+| watchdog       | 285         | 285        | 63    | 0       | 411          | 411         | 305       | 305      | 0      |
+| scrubber       | 853         | 853        | 24    | 0       | 901          | 901         | 728       | 728      | 2      |
+
+The register block keeps its size. Its gain is in the wire and in the reset loads. Inside each copy the loads of `core_rst_tmr[c]` fell from 1,349 to 77 (31 flip-flops with an asynchronous reset and the synchronous clear of the 46 stage and status bits), and the voted `core_rst` of the block went from 251 to 1,523 loads, most of them voter LUTs.
+
+The full design was synthesized by `flow/synth.sh` and placed by the placement step of `flow/pnr.sh` (`--placer static`, seed 1, the pre-place region script, `--no-route`) on exports of commit 5c3e173 and of commit 2208468, and routed by its routing step with `flow/route_watch.py`. The third column is commit 6967625, synthesized, placed and routed the same way. The netlists have 40,001, 40,001 and 39,990 flip-flops and 66,912, 66,951 and 66,750 TRELLIS_COMB at placement, and the netlist of 6967625 holds no MULT18X18D. The following table gives nextpnr's placed wire length and the half-perimeter wire length of the block's nets in the placed netlist (a scratch script over the placed JSON, clock nets left out).
+
+| Measure, full design, seed 1                 | 5c3e173 | 2208468 | 6967625 |
+|----------------------------------------------|--------:|--------:|--------:|
+| placed wire length (nextpnr, all nets)        | 745,728 | 664,176 | 657,321 |
+| configuration block, all nets                 | 97,845  | 38,938  | 43,775  |
+| configuration, shared next state              | 41,461  | 15,933  | 17,300  |
+| configuration, copy state and other           | 41,940  | 9,154   | 11,930  |
+| configuration, port samples                   | 5,729   | 5,845   | 6,075   |
+| configuration, counters                       | 5,886   | 6,013   | 5,913   |
+| `cmd_data_tmr`                                | 10,771  | 11,688  | 11,716  |
+| voted configuration `cfg_*`                   | 7,054   | 4,571   | 4,471   |
+| all other nets of the design                  | 621,587 | 600,661 | 589,371 |
+| router2 lowest overused wires (iteration)     | 31,951 (7) | 21,002 (9) | 21,382 (8) |
+| router2 at stop (iteration)                   | 42,570 (12) | 28,594 (14) | 27,282 (13) |
+
+All three runs ended with `routing diverged`, so no routed timing, hold or bitstream figure exists. The run of 5c3e173 repeats the lowest overuse of about 31,000 wires at the seventh iteration of runs/full-pnr.md, Section 11. One seed was run of each netlist.
+
+The block was placed and routed out of context by `flow/ooc_unit.sh core_registers "core_clk=120 reg_clk=67" rtl/system/files.f` with seeds 1 to 4, on exports of commit 5c3e173, of the RTL of commit 2208468 and of commit 6967625. The following table gives the post-route maximum frequencies in MHz and the placer's wire length.
+
+| Clock or measure   | RTL     | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest | Target | Real |
+|--------------------|---------|-------:|-------:|-------:|-------:|-------:|-------:|-----:|
+| core_clk           | 5c3e173 | 140.98 | 151.26 | 141.50 | 148.28 | 140.98 | 120    | 90   |
+| core_clk           | 2208468 | 154.70 | 151.49 | 158.96 | 148.77 | 148.77 | 120    | 90   |
+| core_clk           | 6967625 | 155.35 | 149.25 | 156.13 | 152.72 | 149.25 | 120    | 90   |
+| reg_clk            | 5c3e173 | 211.77 | 151.45 | 183.25 | 190.01 | 151.45 | 67     | 50   |
+| reg_clk            | 2208468 | 198.10 | 195.27 | 223.61 | 175.13 | 175.13 | 67     | 50   |
+| reg_clk            | 6967625 | 173.61 | 203.58 | 226.60 | 183.72 | 173.61 | 67     | 50   |
+| placed wire length | 5c3e173 | 46,457 | 43,786 | 42,520 | 44,535 |        |        |      |
+| placed wire length | 2208468 | 17,029 | 17,611 | 16,312 | 18,265 |        |        |      |
+| placed wire length | 6967625 | 19,376 | 17,362 | 17,786 | 19,432 |        |        |      |
+
+Before, the worst core_clk paths of seeds 1, 2 and 4 ran from the counter RAM's sum register into its block RAM and that of seed 3 from a configuration copy through the voter and the next state back to a copy. After, every worst core_clk path lies in the counter RAM (its sum, read address and clear stage), whose RTL did not change, and every worst reg_clk path before and after in the source side of the register crossing. The block's own reset inputs are top-level ports out of context, so this run does not time any reset path.
+
+The clock monitor was timed alone by `flow/ooc_unit.sh clock_monitor "reg_clk=67" rtl/system/files.f`, one seed per run. The following table gives `reg_clk` in MHz.
+
+| RTL     | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Lowest | Target | Real |
+|---------|-------:|-------:|-------:|-------:|-------:|-------:|-----:|
+| 5c3e173 | 226.50 | 219.59 | 227.84 | 225.28 | 219.59 | 67     | 50   |
+| 4b2276c | 204.71 | 224.87 | 213.86 | 223.16 | 204.71 | 67     | 50   |
+| c91ff00 | 236.02 | 224.01 | 211.69 | 218.01 | 211.69 | 67     | 50   |
+
+A scratch wrapper with three `reset_sync` instances in front of the block, timed the same way, covers the reset paths. The following table gives core_clk in MHz.
+
+| RTL in the wrapper | Seed 1 | Seed 2 | Seed 3 | Worst path                                                    |
+|--------------------|-------:|-------:|-------:|---------------------------------------------------------------|
+| 5c3e173            | 104.12 |        |        | `read_address` through the MULT18X18D into `link_sample`       |
+| 2208468            | 99.48  |        |        | the same                                                      |
+| 2208468 with the link compare (not committed) | 143.43 | | | core reset through a voter into the completed-command incrementer (6.97 ns) |
+| 6967625 with an asynchronous reset on the stage and status (not committed, rejected by lint for two always blocks on one vector) | 147.99 | 151.17 | 147.56 | counter RAM |
+| 6967625            | 146.37 | 152.56 | 151.22 | counter RAM (seed 1), core reset through a voter and the read pair into `port_sample` (seeds 2 and 3, 6.55 and 6.61 ns) |
+
+#### 9.4.3 Tests
+
+The following table gives the tests run on the tree of commit c91ff00.
+
+| Test                                                  | Result               |
+|-------------------------------------------------------|----------------------|
+| `tests/run_unit.sh system_config icarus`              | 41 passed, 0 failed  |
+| `tests/run_unit.sh system_counters icarus`            | 12 passed, 0 failed  |
+| `tests/run_unit.sh system_regbus icarus`              | 47 passed, 0 failed  |
+| `tests/run_unit.sh system_clock_monitor icarus`       | 44 passed, 0 failed  |
+| `tests/run_unit.sh system_watchdog icarus`            | 20 passed, 0 failed  |
+| `tests/run_unit.sh system_scrubber icarus`            | 21 passed, 0 failed  |
+| `make top`, RTL engine                                | 52 passed, 0 failed  |
+| `make top`, engine model                              | 52 passed, 0 failed  |
+| `tests/release/fourstate.sh`                          | 13 passed, 0 failed  |
+| `flow/lint.sh`                                        | PASS                 |
+| `python3 -m pytest -q model/tests tests/flow`         | 154 passed           |
+| `make pytest`                                         | 170 passed           |
+
+The configuration bench gained 13 checks: a reset upset in each copy's synchronizer alone changes no output and leaves the copies equal, a core reset in the middle of a write returns the voted outputs and every copy's command and configuration outputs to their reset values, and a write in the first cycles after the reset ends lands and reads back, as do the retransmit reset value and the cleared command status. With the reset values of the voter inverted in a scratch copy the bench failed 20 of 41 checks, and with no reset through the voter at all it timed out, because the state then stays unknown in simulation.
+
+Old and new RTL were run side by side in scratch benches outside the repository. The register block bench drove both blocks with random register traffic (reads and writes over every port register, the link registers, the counters, the scrubber range and random addresses, commands with every operation), an engine stand-in that answers every command after 1 to 40 cycles with a random result, random events, link alignment and clock-loss flags in all or one copy, a flip of one state or select bit of one copy about every 64 core cycles in both blocks, and core and register resets in mid-traffic. Every output was compared on every edge of both clocks. On three seeds of 1,500 accesses each (94,040 to 104,559 compares, 16 to 18 commands, 914 to 1,012 upsets, 13 to 25 core resets) commit 2208468 showed no difference, except in the per-copy command and configuration outputs while a core reset was asserted (11 to 15 compares per seed), which is the first-edge difference of 9.4.1. On the RTL of 6967625 the same three seeds gave the same counts and again no difference outside those reset edges, and with the link delay read from the neighbouring link (index XOR 1) the bench found 630 differences on seed 1. With the maximum retry reset value planted wrong, the same bench found 38,005 differences on seed 1. The clock monitor bench ran the old and new monitors on five clocks that stop, restart and change rate at random, with reg resets and a flip of one bit of one copy's detector state every 50 cycles in both, for 5,635,512 compares (684 losses, 687 returns, 112,400 upsets) and found no difference. This was the RTL of 4b2276c. With the present state taken after 48 windows instead of 49 it found 8,050 differences, and the unit bench failed 12 of 44 checks. On the RTL of c91ff00 a second seed gave 5,206,884 compares (680 losses, 684 returns, 103,934 upsets) and no difference, and with the registered compare set one window late the bench found 7,700 differences.
+
+#### 9.4.4 Open points
+
+What got worse: the core reset now reaches the configuration through the voters, so a core reset takes effect in the copies only with `core_clk` running, and the reset paths from the synchronizers through the voted reset (about 1,500 loads) into the next state, the read samples and the voted outputs are timed as single-cycle paths. Out of context they reach 6.61 ns. In the full design that net is longer, and the routed full design, which does not route, gave no figure for it. The voted `core_rst` of the block is now its largest net. The clock monitor holds 4 flip-flops more than before the pass, and its lowest `reg_clk` seed fell from 219.59 to 211.69 MHz, within the spread of 8.25 MHz. During the first edge of a reset the per-copy command outputs still hold old values, while the engine copies are in reset.
+
+Not taken: the read path with its field selects held per port and one sample register for all ports, in place of four port samples, gave 5,297 LUT sites (+42) for 55 flip-flops fewer, because the per-port decode takes 60 registers and LUTs in place of 19. Write data and field selects voted per port would cut the fan-out of the 61-load write-data nets, but each copy's crossing would then drive four voters across the device, which is more long wire, not less, and a per-port write register without three copies would be the single point of failure of Section 5. The read-path data registers (`read_data`, `counter_word`, `counter_half`, 40 flip-flops on `core_rst`) could lose their reset, which is within the spread of synthesis. The watchdog's adders (13 CCU2C per copy for the 26-bit count, 8 for the timeout compare) and the scrubber's counters were examined and not changed. A linear feedback prescaler has 1,023 states where the timeout unit is 1,024 cycles, the timeout compare must stay a magnitude compare because a timeout can be written below the count, and the scrubber's coverage counter would need its terminal state over 45,000 steps computed at elaboration.
+
+Not run: the upset campaign (`make upset`, engine only), the long top-level cases, the planted-fault runner (none of its rows is on these files) and more than one seed of the full design. Section 1.2 of the Specification still gives the unit sizes of commit fc55f1a.
+
+### 9.5 Link receiver, packet builder and stream FIFO
+
+#### 9.5.1 Cause and fix
+
+The high-fanout resets on general routing are the most congested single nets of the full design, among them `core_rst` and `link_rst`, each with several hundred overused wires (runs/full-pnr.md, Section 4). In the link receiver and the packet builder most of the flip-flops on these resets are data registers that nothing reads before a control flag that the reset clears has been set again.
+
+Commit 27ef4bd takes the reset off 110 such flip-flops in each receiver: the eight payload lanes, the header fields, the byte register with its four byte tests and the symbol fields of the aligner. The header fields are written by their header byte before any flag that reads them is set, the byte register and its tests are read only with `class_byte`, and the symbol fields only with `symbol_valid`. Commit 943703d does the same for the tap target and the loaded tap, which are read only once `tap_known` and `tap_set` are set. Commit 6a4d65f takes the reset off the 128 held and output byte flip-flops of each packet builder and selects the incoming data word by a register of its own (`data_link`). That register follows the preferred link in IDLE and equals `link` in every other state, so the 64 select loads leave `link`, which starts the builder's critical paths.
+
+The payload lanes of the parser and the byte lanes of the builder keep a power-up value of zero in place of the reset, because the bytes above the count of a last word are encoded or sent with that word. Without the reset and without the power-up value those parser bytes were unknown in simulation, the ECC flags of the first frames went unknown, and the receiver bench failed three checks (two frames and the ECC event count). The lint configuration waives PROCASSINIT for both files, as it already did for the other files with power-up values.
+
+The ports of both units are unchanged cycle by cycle, except that `pkt_data` keeps its last bytes through a reset while `pkt_valid` is low, so the Specification did not change. The frame FIFO is unchanged. The changes measured on it and on the other two units and not kept are given in Section 9.5.4.
+
+#### 9.5.2 Result
+
+Each unit was synthesized alone with the commands of `flow/synth.sh` (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread), on exports of commit 5c3e173 and of commit 6a4d65f, with the frame FIFO's parameters set by `hierarchy -chparam`. The following table gives one instance of each type, with LUT sites counted as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. No instance has a DPR16X4.
+
+| Instance type, count            | LUT4 before | LUT4 after | CCU2C | Sites before | Sites after | FF before | FF after | EBR |
+|---------------------------------|------------:|-----------:|------:|-------------:|------------:|----------:|---------:|----:|
+| fe_link_receiver, 8             | 1,160       | 1,176      | 0     | 1,160        | 1,176       | 900       | 900      | 2   |
+| packet_builder, 4               | 489         | 479        | 16    | 521          | 511         | 203       | 204      | 0   |
+| link FIFO (META 20), 8          | 785         | 785        | 0     | 785          | 785         | 575       | 575      | 2   |
+| MAC transmit FIFO (META 12), 4  | 795         | 795        | 0     | 795          | 795         | 559       | 559      | 2   |
+| SDRAM write buffer (META 22), 2 | 775         | 775        | 0     | 775          | 775         | 579       | 579      | 2   |
+| SDRAM read buffer (META 3), 2   | 800         | 800        | 0     | 800          | 800         | 541       | 541      | 2   |
+
+The LUT4 counts of both units move within the spread of synthesis, and no LUT change is claimed. With the source files read in reverse order the receiver goes from 1,169 to 1,147 and the builder from 486 to 483, and commit 27ef4bd alone gave the receiver 1,166 LUT4 in the order of `flow/synth.sh` and 1,167 in reverse order. The builder gains one flip-flop for `data_link`.
+
+The gain is in reset wiring. The following table gives the flip-flops of one instance whose LSR input is driven by each reset, counted in the synthesized netlist of the unit outside the triplicated registers of the link FIFO.
+
+| Commit  | Change                                   | Receiver `link_rst` | Receiver `fe_rst` | Builder `core_rst` |
+|---------|------------------------------------------|--------------------:|------------------:|-------------------:|
+| 5c3e173 | before                                   | 138                 | 87                | 166                |
+| 27ef4bd | parser and aligner data registers        | 39                  | 76                | 166                |
+| 943703d | tap target and loaded tap                | 39                  | 62                | 166                |
+| 6a4d65f | builder byte lanes, data select register | 39                  | 62                | 39                 |
+
+Over the design, 792 sinks leave the eight `link_rst` nets, 200 leave `fe_rst` and 508 leave `core_rst`. The full design was not synthesized, packed or routed, so the effect on the router's overuse and on the wire length is not measured.
+
+The units were placed and routed out of context by `flow/ooc_unit.sh` with the file lists of runs/unit-timing.md, Section 1: `fe_link_receiver "fe_clk=133 core_clk=120"`, `packet_builder "core_clk=120"` and `frame_fifo_async "wr_clk=167 rd_clk=167"`, seeds 1 to 4. The following table gives the post-route maximum frequencies in MHz. The frame FIFO was run before the change only, because its RTL did not change.
+
+| Unit and clock                   | RTL     | Seeds 1 to 4                   | Lowest | Spread | Mean  |
+|----------------------------------|---------|--------------------------------|-------:|-------:|------:|
+| fe_link_receiver core_clk        | 5c3e173 | 136.67, 143.14, 145.10, 138.66 | 136.67 | 8.43   | 140.9 |
+| fe_link_receiver core_clk        | 27ef4bd | 133.46, 134.03, 143.16, 134.26 | 133.46 | 9.70   | 136.2 |
+| fe_link_receiver core_clk        | 943703d | 145.73, 142.25, 145.39, 141.82 | 141.82 | 3.91   | 143.8 |
+| fe_link_receiver fe_clk          | 5c3e173 | 150.69, 144.40, 153.54, 158.65 | 144.40 | 14.25  | 151.8 |
+| fe_link_receiver fe_clk          | 27ef4bd | 155.59, 146.39, 154.77, 150.83 | 146.39 | 9.20   | 151.9 |
+| fe_link_receiver fe_clk          | 943703d | 156.25, 156.89, 149.97, 158.30 | 149.97 | 8.33   | 155.4 |
+| packet_builder core_clk          | 5c3e173 | 154.82, 152.91, 147.34, 149.68 | 147.34 | 7.48   | 151.2 |
+| packet_builder core_clk          | 6a4d65f | 160.26, 168.41, 145.86, 155.69 | 145.86 | 22.55  | 157.6 |
+| frame_fifo_async wr_clk          | 5c3e173 | 159.90, 163.35, 161.00, 162.81 | 159.90 | 3.45   | 161.8 |
+| frame_fifo_async rd_clk          | 5c3e173 | 147.69, 144.59, 138.48, 139.43 | 138.48 | 9.21   | 142.5 |
+
+Every clock of the receiver and the builder meets its target on every seed. At 27ef4bd the lowest receiver `core_clk` seed fell by 3.2 MHz, within the spread of 8.43 MHz before. At 943703d both receiver clocks are above their figures before on the lowest seed and on the mean. The builder's lowest seed is 1.5 MHz below its figure before, within the spread of 7.48 MHz, and its critical path still runs from `link` through the length select and the byte total into the next state (seed 3):
+
+    Info:   clk-to-q  0.40  0.40 Source link_TRELLIS_FF_Q.Q
+    Info:    routing  0.83  1.23 Net link (61,38) -> (61,35)
+    Info:      setup  0.00  6.86 Source a_frame_valid_LUT4_D_Z_LUT4_C_1_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_C_TRELLIS_FF_Q.DI
+
+The frame FIFO misses its target of 167 MHz on both clocks, as it did before this pass, and stays above the real 125 MHz.
+
+#### 9.5.3 Tests
+
+The following table gives the tests run on the tree of commit 6a4d65f. The receiver did not change after commit 943703d, and the rows marked so ran on that tree. Commit e005764 adds one check to the builder bench, which requires `data_link` to equal `link` in every state but IDLE. It failed, with five of the bench's own data checks, on a copy of the RTL whose select skips its update in the cycle that leaves IDLE.
+
+| Test                                                          | Result                                        |
+|---------------------------------------------------------------|-----------------------------------------------|
+| `tests/run_unit.sh fe_link_receiver icarus`, 943703d          | 142 passed, 0 failed                          |
+| `tests/run_unit.sh packet_builder icarus`, e005764            | 19 passed, 0 failed                           |
+| `tests/run_unit.sh common_fifo icarus`                        | 5965 passed, 0 failed                         |
+| `flow/lint.sh`                                                | PASS                                          |
+| `python3 -m pytest -q model/tests tests/flow`                 | 154 passed                                    |
+| `make top`, RTL engine (`tests/top/run_top.sh short`)         | 52 passed, 0 failed                           |
+| `make top`, engine model                                      | 52 passed, 0 failed                           |
+| `tests/top/run_top.sh rate`                                   | 44 passed, 0 failed, 79.0 to 79.1 of 79.3 MB/s delivered per port |
+| `tests/release/fourstate.sh`                                  | 13 passed, 0 failed                           |
+| `tests/top/run_top.sh stall`                                  | 43 passed, 0 failed                           |
+| `make top`, both engines, 943703d                             | 52 and 52 passed, 0 failed                    |
+| `tests/top/run_top.sh rate`, 943703d                          | 44 passed, 0 failed, 79.0 to 79.1 of 79.3 MB/s delivered per port |
+| `tests/release/fourstate.sh`, 943703d                         | 13 passed, 0 failed                           |
+
+The old and new receivers were run side by side in a scratch copy of the receiver bench outside the repository. Both took the same sender, resets, delay changes, stalls and the upset of a connection field, and every port of the receiver and its DELAYF controls and input were compared with `!==` on every edge of `fe_clk` and `core_clk`. Commit 943703d against 5c3e173 (bench seeds 17, 101 and 20202, which set the payload and the bit offset) gave no difference, and the bench itself passed in every run. The same bench had run earlier on the RTL of 27ef4bd together with the frame FIFO header change of Section 9.5.4 (seeds 17, 1, 2, 3, 101, 20202 and 3030303), also with no difference. A parser that takes the class from bit 1 of its byte gave 21,207 differences, and a loaded tap one above its target gave 564,074. The lanes without reset and without a power-up value were caught by the unit bench itself, as Section 9.5.1 says.
+
+The builders were compared in a scratch bench outside the repository with two random link sources (frames of 1 to 1,024 bytes, connections chosen to join and split packets, random valid gaps and error flags), random sink stalls, changes of the flush time-out and resets. Every output was compared in every cycle, `pkt_data` in the cycles with `pkt_valid`. Commit 6a4d65f against 5c3e173 gave no difference in three runs of 2,000,000 cycles (seeds 1 to 3, 51,157 to 53,254 packets). A select register that skips its update in the cycle that leaves IDLE gave 77,023 differences, and a held byte that is written only above the count gave 91,900.
+
+#### 9.5.4 Not taken
+
+The following changes were measured and left out. Each was synthesized as above, and those with frequencies were also placed and routed out of context on seeds 1 to 4.
+
+| Change                                                                 | Commit or copy               | Measured                                                                                                      | Reason not taken |
+|------------------------------------------------------------------------|------------------------------|---------------------------------------------------------------------------------------------------------------|------------------|
+| Builder byte lanes without reset, without the select register          | 3cce9d1, reverted by e064c3a | `core_rst` sinks 166 to 38, LUT4 489 to 487, seeds 1 to 4 of 144.38, 137.34, 147.71, 141.68 MHz              | lowest seed 10.0 MHz below 147.34, more than the spread of 7.48 |
+| The same with the overflow test formed per link before the link select | scratch copy                 | LUT4 493, seeds 1 to 4 of 142.69, 139.63, 152.44, 144.30 MHz                                                  | lowest seed 0.23 MHz below the bound of 139.86, four more LUT4 |
+| Frame FIFO header address taken from the voted frame start             | scratch copy                 | 10 flip-flops fewer in each of the 16 FIFOs, LUT4 within the spread, `wr_clk` seeds of 152.95, 150.78, 152.93, 148.39 MHz | lowest `wr_clk` seed 11.5 MHz below 159.90, because the voter now stands in front of the header select and the encoder |
+| Parser event strobes formed without their registers                    | scratch copy                 | parser alone 133 to 130 LUT4 and 152 to 148 flip-flops                                                         | every event one `fe_clk` cycle earlier at the ports for 4 flip-flops |
+| Aligner symbol register without reset                                  | uncommitted copy             | aligner alone 173 to 196 LUT4 and 78 to 86 flip-flops                                                          | larger after synthesis |
+| Packet connection and class taken from the head frame in FRAME         | scratch copy                 | LUT4 493 to 485 with the per-link overflow test, no difference against the old builder in the side-by-side bench | an upset of the link FIFO's frame registers in the cycle before a last word would then name the packet's connection unflagged |
+
+The builder's figures out of context move by about 10 MHz with changes that leave its logic alone. Two runs had a second select register that synthesis merges into `link`, so the netlist differed only in the order of its cells. On the RTL of 5c3e173 it gave 142.84, 159.54, 150.47 and 155.18 MHz (lowest 4.5 MHz below the run without it), and on that of 3cce9d1 it gave 155.11, 150.94, 146.84 and 150.78 MHz (lowest 9.5 MHz above). The figures of commit 6a4d65f therefore show that its timing is within the spread, not that the select register raised it.
+
+The frame FIFO header change was compared in the four `frame_fifo_bench` instances of the FIFO bench, each with the old FIFO beside it and the same upsets applied to both, with no difference and 5965 checks passed. Taking the header address from the next frame start instead gave differences in all four instances and failed the bench.
+
+The EBR output register (`REGMODE_B` set to `OUTREG`, enabled by the stage's enable) could replace the 72 pipeline flip-flops of every frame FIFO and the 72 nets from the block RAM to them, 1,152 flip-flops over the 16 FIFOs. It was not made. In the 512 x 36 mode, which yosys maps onto a DP16KD with 36-bit ports, half of the read data leaves on the DOA pins, whose output register nextpnr times from `CLKA`, the write clock. The netlist RAM model of the project models `NOREG` only, and no run could show how the silicon clocks that register in this mode. Keeping the tap target in the destination register of the tap crossing would save 7 flip-flops per receiver, but that register is cleared by a core reset alone, and the DELAYF would then be reloaded to tap 0 for a few cycles.
+
+Kept as hierarchy, the link FIFO has 795 LUT4: 167 in its decoder, 77 in its encoder, 89 in its voters and 462 in its own logic, of which 64 select the header word into the encoder. Each of its nine adders and subtractors of up to 10 bits serves one pointer, count or timer, and no smaller change within the rules was found.
+
+#### 9.5.5 Open points
+
+The LUT counts did not fall beyond the spread of synthesis, and the flip-flop count rose by one per builder. The pass removes reset sinks, and the stream FIFO, the receiver's datapath and the builder's rotate and merge logic are unchanged. The full design was not synthesized, packed or routed, so the router's overuse and the wire of `core_rst`, `link_rst` and `fe_rst` after this change are not measured. The upset campaign (`make upset`), the netlist smoke test and `make mutation` were not run, and the MAC and SDRAM benches were not run, because the frame FIFO did not change. The registers that lost their reset hold their old values through a reset, and only the byte lanes have a power-up value. The side-by-side benches injected no RAM errors, and the DELAYF and IDDRX2F were their simulation models. The builder's `data_link` is checked by the unit bench only, and it is one more single flip-flop whose upset during a packet corrupts that packet's data without a flag, as an upset of `link` already does.
+
+### 9.6 SDRAM controller
+
+#### 9.6.1 Cause and fix
+
+Outside its two frame FIFOs, which this pass did not touch, each channel held several registers that copied a value already held elsewhere, and most of its data registers took an asynchronous reset. The waiting read request was copied from the request crossing's output register into a second 23-bit register, the sequencer carried the port of a read in every stage of its beat tags although `transfer_port` still held it, and it kept the low half of every pushed word twice (`low_half` and `push_data`). The four-entry request queue took 92 flip-flops and a 23-lane four-way pick. Out of 1,372 flip-flops outside the triplicated copies, 825 had an asynchronous reset (190 on `sdram_rst`, 188 on the sequencer's link reset `sdram_link_rst`, 100 on `core_link_rst`).
+
+Commit 2644e12 replaces the two bank timers by one saturating timer from the latest activate, because the second bank always opens after the first, so that timer always holds the tighter of the two row times. The timers take the width of their largest wait (3 and 2 bits instead of 4). Commit ad85200 takes the reset off the sequencer's transfer fields (row, bank pair, beat, last word, port, poison index), which a transfer loads at its start and reads only while it runs, and off the frame and push fields of the read path, which are read only under `frame_active` and `push_valid`. The low half of a pushed word is read from `low_half`, which the next word overwrites only after the push has been written, and the read beat tags lose their two port bits. The first beat's tag reaches the read path seven cycles after it was issued, while the shortest read keeps the sequencer out of the idle state for 17 cycles, so `frame_port` is taken from `transfer_port`. The write beat keeps its reset, because the data pins stay driven for a few cycles after a reset and showed the last beat instead of zeros without it. Commit f582ede reads the waiting request from the crossing's output register, which changes only at the next arrival, and checks its parity there as before. Commit dbed9ba holds the request queue in LUT RAM (`ram_lut_dc`, 23 bits with the parity, six TRELLIS_DPR16X4), read at the head and written at the tail as before.
+
+Commit 2d59c0a took the reset off the write arbiter's frame fields as well, and commit c6c57ee reverts it, because with it `sdram_clk` out of context ended 16 to 19 MHz below the lowest seed before the pass on two seeds (Section 9.6.2). Commit 2c6811e corrects the comment on the width of the write-frame count, which still named 16 descriptors of an earlier write buffer. The in-band header buffer holds up to 102 frames of the shortest packet, which leaves the nine bits a margin of about 150 frames lost to upsets. Commit 824e0bd names the LUT RAM in Section 3.7 of the Specification, and commit 83fac64 adds a bench check on the two orderings that the copies removed by ad85200 and f582ede rest on.
+
+#### 9.6.2 Result
+
+The controller was synthesized alone with the commands of `flow/synth.sh` (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread) on `git archive` exports of commit 5c3e173 and of commit c6c57ee. The following table gives the result per channel and for both, with LUT sites counted as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Each channel keeps its 4 DP16KD.
+
+| Instance     | LUT4 before | LUT4 after | CCU2C before | CCU2C after | DPR16X4 before | DPR16X4 after | Sites before | Sites after | Change | FF before | FF after |
+|--------------|------------:|-----------:|-------------:|------------:|---------------:|--------------:|-------------:|------------:|-------:|----------:|---------:|
+| one channel  | 2,612       | 2,551      | 4            | 4           | 0              | 6             | 2,620        | 2,595       | -25    | 1,948     | 1,780    |
+| both         | 5,224       | 5,102      | 8            | 8           | 0              | 12            | 5,240        | 5,190       | -50    | 3,896     | 3,560    |
+
+The following table gives the steps for one channel, flattened as above, and the sequencer and the controller's own logic with the hierarchy kept (frame FIFOs, crossings and codecs apart).
+
+| Commit  | Change                                         | LUT4  | DPR16X4 | LUT sites | FF    | Sequencer LUT4 / FF | Controller LUT4 / FF |
+|---------|------------------------------------------------|------:|--------:|----------:|------:|--------------------:|---------------------:|
+| 5c3e173 | before                                         | 2,612 | 0       | 2,620     | 1,948 | 403 / 358           | 592 / 354            |
+| 2644e12 | one activate timer, narrow timers              | 2,617 | 0       | 2,625     | 1,941 | 386 / 351           | 592 / 354            |
+| ad85200 | sequencer fields without reset, tags, low half | 2,598 | 0       | 2,606     | 1,895 | 371 / 305           | 592 / 354            |
+| f582ede | request read from the crossing register        | 2,595 | 0       | 2,603     | 1,872 | 371 / 305           | 589 / 331            |
+| 2d59c0a | write fields without reset (reverted)          | 2,594 | 0       | 2,602     | 1,872 | 371 / 305           | 582 / 331            |
+| dbed9ba | request queue in LUT RAM                       | 2,534 | 6       | 2,578     | 1,780 | 371 / 305           | 535 / 239            |
+| c6c57ee | 2d59c0a reverted                               | 2,551 | 6       | 2,595     | 1,780 | 371 / 305           | 530 / 239            |
+
+The flattened LUT4 count moves by up to 17 between runs that differ in a few registers, as 2644e12 (+5 flattened, -17 in the sequencer alone) and c6c57ee (+17 flattened, -5 in the controller alone) show, so the per-step LUT4 figures below about 20 are within the spread of synthesis. The flip-flop figures are exact. Of the 1,372 flip-flops outside the triplicated copies, 1,204 remain, and 614 of them take an asynchronous reset instead of 825 (`sdram_rst` 190 to 129, `sdram_link_rst` 188 to 38, `core_link_rst` 100). Packed out of context with `nextpnr-ecp5 --pack-only` on the same netlists, one channel went from 2,626 to 2,601 TRELLIS_COMB and from 0 to 6 TRELLIS_RAMW, and with the synthesis of the unit's timing script (`-abc9`) from 2,829 to 2,743 TRELLIS_COMB.
+
+Two more changes were measured and not taken. With the eight event counter adders kept on carry chains the flattened channel gave 2,529 LUT4 and 22 CCU2C instead of 2,594 and 4 (on 2d59c0a), but packed only 9 TRELLIS_COMB fewer (2,599 against 2,608), and the flow maps every adder of up to 14 bits to LUTs, so the RTL would need instantiated CCU2C. The event path as a whole (counters, crossing, reported counts) costs 87 LUT4, the 4 CCU2C of the channel and 117 flip-flops, measured by tying the four event outputs low. Four kept copies of the write port select, to shorten the routes of the `core_clk` critical path, were merged back by synthesis and not pursued. The two timers of 2644e12 kept at 4 bits gave 2,609 LUT4, within the spread.
+
+The channel was placed and routed out of context with a copy of `tests/unit/sdram_controller/ooc_timing.sh` outside the repository that adds `ctx.addClock` for `sdram_clk` at 133 MHz and `core_clk` at 120 MHz (the script itself constrains every clock at 133 MHz), seeds 1 to 4. The following table gives the post-route maximum frequencies in MHz.
+
+| RTL     | Clock     | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Real |
+|---------|-----------|-------:|-------:|-------:|-------:|-------:|-----:|
+| 5c3e173 | sdram_clk | 144.82 | 153.87 | 149.75 | 147.36 | 133    | 100  |
+| 5c3e173 | core_clk  | 127.45 | 130.68 | 130.02 | 130.82 | 120    | 90   |
+| f582ede | sdram_clk | 144.55 | 151.70 | 143.47 |        | 133    | 100  |
+| f582ede | core_clk  | 136.04 | 132.75 | 135.04 |        | 120    | 90   |
+| 2d59c0a | sdram_clk | 126.55 | 144.09 | 141.64 |        | 133    | 100  |
+| 2d59c0a | core_clk  | 117.88 | 129.82 | 126.23 |        | 120    | 90   |
+| dbed9ba | sdram_clk | 125.82 | 129.13 | 140.63 | 136.39 | 133    | 100  |
+| dbed9ba | core_clk  | 123.61 | 125.25 | 138.93 | 126.39 | 120    | 90   |
+| c6c57ee | sdram_clk | 142.37 | 139.53 | 137.17 | 139.45 | 133    | 100  |
+| c6c57ee | core_clk  | 124.72 | 131.46 | 128.19 | 134.10 | 120    | 90   |
+
+Before the pass the lowest seeds were 144.82 MHz (spread 9.05) and 127.45 MHz (spread 3.37). On dbed9ba (the tree with 2d59c0a) `sdram_clk` fell to 125.82 MHz on seed 1, on a path of eight LUT levels inside the write buffer's read side, which this pass did not change:
+
+    Info:   clk-to-q  0.40  0.40 Source write_buffer.committed_register.register_b.q_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.17  7.95 Source write_buffer.data_memory.memory.0.1.ADB6
+    Info: 2.01 ns logic, 5.94 ns routing
+
+The same path had six LUT levels and 5.26 ns of routing on 5c3e173. On c6c57ee the lowest seeds are 137.17 MHz and 124.72 MHz, 7.65 and 2.73 MHz below the lowest before-seeds and inside both spreads, so the unit meets the rule of this pass with 1.40 and 0.64 MHz to spare. Its worst `sdram_clk` path on seed 1 runs from `beat` through the page compare, which the script's `-abc9` synthesis puts on a carry chain, into `command_a` (7.02 ns), and the worst `core_clk` path is the one of Section 3.7 of the Specification, from `write_port` through the word pick and the write buffer's encoder into the EBR (8.02 ns on seed 1). The routed crossing from the falling-edge beat register to the capture clock grew from 2.46 to 3.51 ns on seed 1, inside the half period of 5 ns at 100 MHz.
+
+The same placement was also run on netlists from the synthesis of `flow/synth.sh` instead of the script's `-abc9`, because that is the synthesis of the full design. The following table gives the result in MHz.
+
+| RTL     | Clock     | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---------|-----------|-------:|-------:|-------:|-------:|
+| 5c3e173 | sdram_clk | 142.78 | 151.24 | 140.45 | 139.82 |
+| 5c3e173 | core_clk  | 125.82 | 129.87 | 132.28 | 117.86 |
+| c6c57ee | sdram_clk | 146.41 | 132.86 | 139.86 | 152.81 |
+| c6c57ee | core_clk  | 119.79 | 129.40 | 127.24 | 121.83 |
+
+Here the lowest `sdram_clk` seed fell by 6.96 MHz against a spread of 11.42 MHz, and the lowest `core_clk` seed rose by 1.93 MHz. Seed 2 of `sdram_clk` ends below the 133 MHz target, on a path of nine LUT levels from the write buffer's decoder into the sequencer's beat logic with 5.69 ns of routing, and seed 4 before the pass and seed 1 after it end below 120 MHz on the `write_port` path. No clock came near its real frequency in any run.
+
+#### 9.6.3 Tests
+
+The following table gives the tests run on commit 83fac64, whose RTL is that of c6c57ee. The bench gained one check in 83fac64 and now has 31.
+
+| Test                                                        | Result                |
+|-------------------------------------------------------------|-----------------------|
+| `tests/run_unit.sh sdram_controller icarus`                 | 31 passed, 0 failed   |
+| `tests/run_unit.sh sdram_controller verilator`              | 31 passed, 0 failed   |
+| `make top`, RTL engine                                      | 52 passed, 0 failed   |
+| `make top`, engine model                                    | 52 passed, 0 failed   |
+| `tests/top/run_top.sh rate`                                 | 44 passed, 0 failed   |
+| `tests/release/fourstate.sh`                                | 13 passed, 0 failed   |
+| `flow/lint.sh`                                              | PASS                  |
+| `python3 -m pytest -q model/tests tests/flow`               | 154 passed            |
+
+The rate case delivered 79.0 to 79.1 MB/s of the 79.3 MB/s offered to every port (316.1 of 317.2 MB/s in all) in 678 s. It gave the same figures on 2c6811e, the tree with 2d59c0a, where `make top` also passed with 52 and 52.
+
+Old and new RTL were run side by side in a scratch copy of the unit bench outside the repository: the controller of 5c3e173 under renamed modules with its own SDRAM model, driven by the same port drivers, with write and read stall rates of 0 to 39% drawn per port from the seed, and with every upset of the bench applied to both (the queue and held-request flips to the old registers, the buffer and SDRAM flips to both). Every output, pins and tri-stated data bus included, was compared four times per `sdram_clk` period and on every `core_clk` edge with a four-state compare. Commit c6c57ee with the bench of 83fac64 gave no difference on seeds 0 to 7 (182,644 to 185,723 compares each), and each of the commits 2644e12, ad85200, f582ede, 2d59c0a and dbed9ba gave none on seeds 0 to 3. A first version of ad85200 without the reset of `write_beat` gave 12 differences on seed 0, zeros against the last beat on the data pins after the resets, and the reset was put back. With the precharge after a write planted one cycle late (`since_write_data >= T_WR + 1`) the comparison gave 150,521 differences on seed 0, while the bench itself passed all 31 checks. Raising the row-time or the activate-to-activate threshold by one gave no difference, because with the assumed part neither timer ever holds the sequencer in the bench, so the merged activate timer rests on the argument of 2644e12 (the latest activate holds the smaller count), not on the comparison.
+
+The deposits of the bench moved with the registers: the held-request flip now goes into the crossing's output register and the queued flips into the LUT RAM word. With the waiting-cycle parity check removed the bench failed the held-request check and the final one (28 passed, 2 failed, 1 mismatch), and with both parity checks removed it failed the queued, held and final checks (26 passed, 4 failed). The new check of 83fac64 failed with the core side sending requests without waiting for the taken toggle (7 passed, 24 failed), and its start monitor fired with reads cut to four beats, where the bench ran into its time limit.
+
+#### 9.6.4 Open points
+
+What got worse: the channel uses 6 distributed RAMs and 6 RAMW sites, which the pass of Section 7.5 had brought to none. Without its reset, an upset in `frame_port` or in the crossing's output register behaves as before, but a new arrival while a request is held, which only a toggle upset can cause, now changes the fields one cycle before the parity flag that covers them is formed again. The same tree that gained the most (dbed9ba with 2d59c0a) ended up to 19 MHz below the lowest `sdram_clk` seed before the pass, on paths it did not change, and c6c57ee keeps the lowest seeds within the spreads by 1.40 and 0.64 MHz only, so the margin of this unit against placement noise is small. The orderings that ad85200 and f582ede rest on are checked by the unit bench and by no proof, and the remark of Section 3.7 on the unprotected port copies (`transfer_port`, `frame_port`) still holds. The full design was not synthesized, packed or routed, so the effect on router overuse is not measured. The out-of-context runs used a copy of the unit's script with per-clock targets, not the script itself, and the upset campaign and the other long top-level cases (stall, retransmit, dr01) were not run.

@@ -174,3 +174,83 @@ The netlist smoke case leaves the scenario out, because the netlist wrapper carr
 ## 7. Not run
 
 The four-state run under Icarus (about 1.5 us of simulated time per second, so the short case would take 20 to 30 minutes), the run on the synthesized netlist and line coverage were not run. The replay does not check timeouts, because the trace has no SWEEP lines, and slot numbers are checked for ownership only (`--alloc any`).
+
+## 8. Resets of one domain alone
+
+### Cause
+
+Specification, Section 5.3 gives the effect of a reset of each domain while the others run, and Section 5.2 requires that no interface accepts a transfer while the logic behind it is in reset. Until now only eth_tx was reset in mid-traffic (Section 6), and eth_rx only through the clock loss of port 3. The new cases reset the sdram, fe, core, reg and eth_rx domains alone, each in mid-traffic and each with an access in the first cycle after the reset ends.
+
+### Cases
+
+Each case is a run of `tests/top/run_top.sh reset_<domain>` under Verilator with the real top level, all eight links, four ports and both SDRAM channels, and peers that lose 3% of data and control frames. The testbench asserts the reset by forcing the input of the domain's reset synchronizers (`+reset_domain`), which the PLL lock or the clock monitor drives in the design. No domain has a reset input of its own, and the core and reg resets share the core PLL lock, so forcing the synchronizers is the only way to reset one of them alone. Front-end frames come from `refmodel.stimulus --seed 7 --frames 32 --connections 4 --max-payload 256`. The core case sends 64 frames of 512 to 1,024 bytes per link instead, because the ports are set up again over SPI after its reset, which takes about 1 ms, and smaller packets overflow the link FIFOs even without a reset (a run of that stimulus with 1 to 256 bytes and no reset lost 59 to 81 frames per link, below the smallest mean packet of Specification, Section 8.4).
+
+The following table gives the scenario and the checks of each case.
+
+| Case | Reset and first access | Checks of the testbench |
+|------|------------------------|-------------------------|
+| reset_sdram | `sdram_reset` input for 2 us while a copy of a packet is 4 words into the write buffer of channel 0. The copy still offered in the first core cycle after the reset ends. Every connection that an SDRAM read error resets is opened again with the next incarnation, as the crate controller does (Specification, Section 6.4). | no write taken and no read word offered while a channel's core side is in reset; a copy offered in the first cycle and taken within 2 cycles; both channels run their initialization again (two mode register sets); SDRAM timing and protocol; every reset connection opened again |
+| reset_fe | `fe_reset` input for 1 us while the builder of port 0 is inside a frame of link 0 | no word taken from a link FIFO in reset; link FIFO empty in the first cycle after the reset; the builder held part of a frame when its link FIFO reset; every link lost alignment and aligned again |
+| reset_core | the three core synchronizers for 40 us after a release of port 0; a register read and write during the reset; a write that waits at the register crossing when the reset ends; ports set up and every connection opened again with the next incarnation | read during the reset returns 0xDEAD0BAD and sets BUS_STATUS; the write during the reset is not performed; no register access taken in reset; the waiting write taken in the first reg cycle after the reset and performed; port configuration at its reset values; no packet or record taken for 4,096 cycles of tracker rebuild |
+| reset_reg | reg synchronizers for 0.5 us inside an SPI write frame, then a second reset and an SPI write frame that starts in the first reg cycle after it | the cut write is not performed; the write of the first cycle is performed; core registers keep their values; every clock present afterwards; no clock declared lost and no receiver reset by the reg reset |
+| reset_eth_rx | `eth_rx_reset[1]` input for 200 ns, 16 ns into a frame from the far end of port 1, so the frame is still on the wire in the first RXC cycle after the reset | no record written to the receive FIFO in reset; the cut frame is not taken as good; the next frame is taken |
+
+The delivery check (`tests/top/check_delivery.py`) takes the frames that a reset may lose from a window that the testbench writes. A frame of link n may be lost when its index on the link is at least the number of frames in packets that the builder had closed before the reset (fe) or 0 (core, sdram), and below the number of frames that the sender had started when every receiver was aligned again (fe) or when the connections were open again (core, sdram). Every other frame must be delivered once and in order. Lost frames of a connection form one run between two packets, so a packet that holds part of a cut frame fails. After a core or sdram reset a connection may continue under one new incarnation (`--reopen`), and its frames may then be lost only before the first packet of an incarnation or, on an unordered connection, where one class was held back. In the sdram case only the connections reset by a read error may lose frames. The pytest cases of `tests/top/test_check_delivery.py` include a cut packet, a loss outside the window, a second lost run, a gap inside one incarnation, a return to an old incarnation and a loss by a connection not named, and each is rejected.
+
+### Results
+
+The following table gives the results with the testbench of commit 7e5ccef on the RTL of commit 5c3e173.
+
+| Case | Result | Wall time | Delivery |
+|------|--------|----------:|----------|
+| reset_sdram | 43 passed, 2 failed | 172 s | 249 of 256 frames, the 7 lost all of connection 190 of port 3, reset by a read error and opened again |
+| reset_fe | 42 passed, 1 failed | 167 s | a cut packet on port 0 |
+| reset_core | 52 passed, 0 failed | 323 s | 270 of 512 frames, every frame started after the connections were open again delivered |
+| reset_reg | 41 passed, 8 failed | 349 s | 1,114 to 1,287 of 7,704 to 8,754 bytes per port before the time-out |
+| reset_eth_rx | 48 passed, 0 failed | 118 s | every payload once and in order |
+| short | 52 passed, 0 failed | 126 s | unchanged |
+
+reset_fe, reset_reg and reset_sdram run in `make full` and are listed in `tests/known_misses.txt`. Every engine trace replays against the reference model in all five cases, the core case with its RESET line.
+
+### Failures
+
+**reset_fe, a cut packet reaches the far end.** The reset came at 861.29 us with the builder of port 0 in state FRAME on link 0, one word (8 bytes) into frame 2 of that link (169 bytes, connection 165, class 1). The link FIFO's read side (`link[0].receiver.link_fifo.rd_side_rst`) emptied the FIFO under the open frame. `rtl/frontend/packet_builder.v` has no input that tells it so: `take` is `state == FRAME && head_valid && out_free`, the builder resets only with `core_rst`, and `a_frame_first`/`b_frame_first` are not used. It therefore stays in FRAME with `packet_conn`, `packet_class` and `fill` of the cut frame, takes the first word of the next frame that arrives after the links align again (frame 4, 54 bytes) as the rest of the cut frame, and joins frame 5 (4 bytes) in GAP. Frame 3 of link 0 was lost in the emptied FIFO, which the window allows. `packet_error` stays low, so the datapath asks the engine for a slot and the packet goes out with a good FCS (the check counts the frames of the connection, in which frame 5 is frame 4 of the link):
+
+```
+check_delivery: delivery_port0.txt:5: port 0 conn 165 order 1 differs from frame 5 at packet byte 0
+```
+
+The delivered packet (order 1, sequence 1, 66 bytes) holds the first 8 bytes of frame 2 and frames 4 and 5 of link 0. Specification, Section 3.2 requires that such a packet is dropped. Here the next frame belonged to the same connection and class, but the builder does not compare them, so the tail could as well be another connection's frame.
+
+**reset_reg, every clock declared lost.** `rtl/system/clock_monitor.v` loads `own <= 8'h80` on `reg_rst_tmr[c]`, so bit 7 (lost) of every copy is set by a reg reset, and `lost[k]` holds for all five clocks until 50 windows with toggles have passed. `readout_top` feeds `clock_lost[3:0]` to the eth_rx reset synchronizers, `clock_lost[4]` to the fe reset and `clock_lost_tmr` to the port-down flags of the engines. The testbench saw the lost flags or a receiver reset for 5,582 reg cycles (111.6 us), and the engine of port 0 went down at core cycle 77,701 and up at 87,747. The front-end traffic ended inside that time, so most frames were lost in the fe reset and the case timed out. Specification, Section 5.3 says that a reg reset restarts the clock monitors in the state present. Either reading of that sentence (present, or the state at the reset) excludes declaring running clocks lost. The SPI checks of the case passed: the cut write was not performed, the write in the first cycle after the reset was, and the core registers kept their values.
+
+**reset_sdram, no refresh during the new initialization.** Both channels ran their initialization again (two mode register sets), and no write was taken nor read word offered in reset. The copy offered in the first cycle after the reset was taken one cycle later, after the controller's grant (`write_busy` is clear after `core_link_rst`), and by the RTL (`write_discard`) the rest of a copy cut by the reset is taken and dropped, which the testbench did not check word by word. `rtl/sdram/sdram_sequencer.v` enters ST_INIT_WAIT on `rst` and waits 200 us with no refresh while the array holds live slots, as Specification, Section 3.7 states. Section 3.7 also states that refresh is issued at the assumed interval (7.8 us), and the two conflict during the wait. The SDRAM model reports the refresh interval exceeded from 70.8 us after the reset, when its debt passes 8 intervals, and keeps reporting after the initialization, because the controller then refreshes once per interval and the debt of about 26 intervals is never paid back. Only the first report is a new violation. The stated loss was seen: packet (port 3, connection 190, slot 4) was accepted 142 cycles before the reset and its copy was the one cut. Its first send (REL at core cycle 98,451, not a retransmission) was read from SDRAM, which Specification, Section 3.6 does only once all 16 staging buffers were taken while its copy counted as complete. The read failed (RDERR at cycle 99,475) and reset the connection. The testbench opened it again (one try), and its 7 lost frames fall in the window.
+
+### Planted faults
+
+Each fault was put into a copy of the RTL outside the repository and the case was run on it with `TOP_FILE_LIST` and `TOP_TAG`. Two candidate fixes were run the same way, to show that the failing cases pass once the cause is gone. Neither fix is committed.
+
+| Case | RTL change | Result | Caught by |
+|------|------------|--------|-----------|
+| reset_fe | candidate fix: the builder closes its packet with `packet_error` when a first word arrives while a frame is open | 43 passed, 0 failed; 239 of 256 frames, 17 lost of 36 in the window | |
+| reset_fe | RTL of main (the fix removed) | 42 passed, 1 failed | delivery check, cut packet |
+| reset_reg | candidate fix: `own <= 8'h00` on reset | 49 passed, 0 failed | |
+| reset_reg | candidate fix plus `spi_slave` reset tied low | 48 passed, 1 failed | SPI write cut by the reg reset is not performed |
+| reset_core | `req_ready` of `core_registers` tied high | 49 passed, 3 failed | no register access taken while the core is in reset (3 taken); register write taken in the first cycle after the reset; register write of the first cycle performed and answered |
+| reset_sdram | `rd_error_valid` of the port datapath never set | 42 passed, 3 failed | delivery check (port 3 conn 190 order 3 class 0 where frame 2 of class 1 is next); the SDRAM protocol checks fail as on main |
+| reset_sdram | header check of an SDRAM read removed (`header_mismatch` held low) | 43 passed, 2 failed, as on main | not caught: the read of slot 4 was flagged by the read data itself, so the header check was not reached in this case |
+| reset_eth_rx | MAC receiver's `eth_rx_rst` tied low | 47 passed, 1 failed | the frame cut by the reset is not taken as good |
+
+### Fixes
+
+Commit 5ebe8f3 takes the candidate fix of the builder into the RTL. In state FRAME a first word that arrives while a frame is open closes the packet with `pkt_error` set and is left for the next packet, and Specification, Section 3.2 now says so. On the RTL of that commit reset_fe passed 43 of 43 checks under Verilator, the unit bench of the builder 19 of 19 and the short case 52 of 52, so reset_fe left the known misses.
+
+The candidate fix of the clock monitor, a restart with every clock present, passed reset_reg (49 of 49) and a changed unit bench, but the short case then failed 2 of 52 checks. With the ports no longer down for the first 100 us, the traffic of the four ports no longer started together, so the case's first eth_tx reset found no moment in which every port was sending, and port 0 offered no next frame within 200 us of its second reset. Interface, Section 3.1 also states that every clock reads absent for about 100 us after a reg reset, which conflicts with Specification, Section 5.3. The monitor was therefore left as it is and reset_reg stays a known miss, until the two documents agree and the short case's timing is set for the new start-up. reset_sdram stays a known miss, because Specification, Section 3.7 asks for both a 200 us initialization after every sdram reset and a refresh every 7.8 us.
+
+### Other observations
+
+After every core reset the engines see their port down for two core cycles (PORT DOWN at core cycle 82,297 and UP at 82,299 on port 1 of the final core run), because the port-down synchronizers of `core_registers` reset to 1. Specification, Section 5.3 does not mention it, and the replay accepts it. By reading the RTL, `sdram_pads` ties DQM low, so a full-page write burst cut by an sdram reset runs on with an undriven bus until the precharge of the new initialization and writes over the rest of that row, which belongs to the cut slot. The SDRAM model counts such beats (`runaway_beats`) but the count was not read.
+
+### Not run
+
+The cases ran under Verilator. Under Icarus, with its check for unknown control outputs, reset_eth_rx passed 48 of 48 (765 s), reset_fe gave 42 passed, 1 failed with the same cut packet (1,006 s), and reset_sdram 43 passed, 2 failed with the same refresh reports and 9 frames of connection 190 lost instead of 7 (1,091 s). reset_reg gave 41 passed, 8 failed with the same lost clocks (5,582 reg cycles, 2,085 s). reset_core was not run under Icarus. No case ran on the netlist or with the engine model. The MDIO transaction cut by a reg reset, the scrub of the FIFOs during each reset, a core reset with a connection command pending, and an sdram reset with a read in flight were not provoked. Whether the SDRAM read error of the sdram case came from an uncorrectable word or from an error word was not traced. The sdram case does not fill staging long enough for frames to be dropped at the link FIFOs, so that statement of Section 5.3 was not checked. Line coverage, the four-state run and the long cases were not run again.
