@@ -376,9 +376,7 @@ The configuration copies were also tried once more in the engine regions (seeds 
 
 No run routed the design, so no routed timing, hold, crossing or bitstream figure exists. The diagnostic without regions shows that even then about 26,000 wires stay overused, so the design must lose wire in its logic, not only in its floorplan, and the engine copies and their shared logic, which carry more than half of the overuse, remain where that is largest.
 
-The following picture shows the placement of seed 83 of the netlist of 6699ac3 (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
-
-![Placement of the netlist of 6699ac3, seed 83](placement-6699ac3-seed83.png)
+The placement picture of seed 83 was replaced by the one in Section 12.
 
 
 ## 12. Placer settings, and the datapath of the fifth area pass
@@ -428,3 +426,20 @@ To find the size at which the flow routes, three diagnostic netlists were built 
 | 0       | 39,594 (47.3%) | 32,405 | 80     | 415,629 and 404,768 | 13,053 (iteration 7) and 9,233 (iteration 8), then rising |
 
 Without any engine, at 47% of the LUT sites, router2 still stops near 9,000 to 13,000 overused wires. The same netlist placed and routed in one nextpnr run with timing weights (seed 1) went through 64,573, 40,639, 27,328, 19,635, 15,847 and 14,295 overused wires in its first six iterations, so the split into a placement run and a routing run is not the cause. Router2's congestion report of seed 2 of that netlist at its sixth iteration (10,025 overused wires) puts 65% of the overuse into 1,000 tiles, in columns 23 to 47 and rows 3 to 24, next to the RGMII banks, where the placer put 1,010 LUTs of the MACs and about 1,300 of the configuration block. The nets with the most overuse there are the configuration block's read fields, the select nets of its shared next state and the MACs' configuration loads. The configuration block and the MACs' copies of the configuration are therefore a hot spot of their own, which smaller engines do not relieve. The overuse does not grow in proportion to the engines. The engines of ports 0 and 1 add little to it, and those of ports 2 and 3, in the lower band, add about 11,000 and 6,000 to 9,000 wires.
+
+The rest of the fifth area pass (runs/area-reduction.md, Section 9) then went into the RTL of commit 7e5ccef. Its netlist packs into 65,797 TRELLIS_COMB (78.7%) and 38,401 flip-flops, and was placed and routed by `flow/pnr.sh` of that commit on four seeds. The following table gives the runs.
+
+| Seed | Wire length | Overused wires by iteration | Lowest |
+|-----:|------------:|-----------------------------|-------:|
+| 110  | 665,801     | 112,893, 67,829, 45,577, 34,431, 29,270, 26,785, 25,632, 25,901, 26,755, 28,106, 30,191, 32,624 | 25,632 |
+| 111  | 656,984     | 112,064, 68,044, 44,917, 33,784, 28,737, 26,244, 25,227, 24,673, 25,340, 26,531, 27,980, 30,042, 32,688 | 24,673 |
+| 112  | 658,075     | 112,296, 67,229, 45,037, 33,672, 28,093, 25,488, 24,349, 24,252, 24,789, 25,960, 27,346, 29,672, 32,284 | 24,252 |
+| 113  | 673,572     | 113,584, 68,741, 46,286, 34,868, 29,827, 27,306, 26,366, 26,280, 27,268, 28,914, 30,432, 33,039 | 26,280 |
+
+The wire length fell by 9% and the lowest overuse by 20%, from 30,396 to 33,729 wires to 24,252 to 26,280, for 1.3% of the LUT sites. Every seed still ended with `routing diverged`, now after its eighth iteration. The register block's state without its reset gave most of it, as its single seed in runs/area-reduction.md, Section 9.4 showed (21,382 wires). In the placed netlist of seed 112 the engines now take 322,000 of the 658,000 tiles of half-perimeter, the MACs 92,000, the port datapaths 65,000, the link receivers 59,000 and the configuration block 44,000. The estimate of `flow/congestion_estimate.py` gives the copies' own nets 23.0% of the demand, the engines' shared and voting nets 18.3%, the port datapaths 13.2%, the MACs 12.3%, the front end 10.0% and the configuration block 9.1%. After placement nextpnr estimated core_clk at 26.8 to 28.0 MHz, eth_tx_clk 97.1 to 111.0, sdram_clk 71.8 to 85.1, fe_clk 83.2 to 106.1, the RGMII receive clocks 74.1 to 109.3 and reg_clk 123.1 to 133.3 MHz over the four seeds.
+
+No run routed the design, so no routed timing, hold, crossing or bitstream figure exists. Two lessons of this section decide the next steps. The asynchronous resets of wide data registers cost far more wire than their LUT count suggests, and the engines, now half of the wire, are where most of the remaining demand is. The diagnostic netlists show that a design with fewer engines does not route either, so the engines must shed wire in their own structure, above all the 64-bit datapath of every copy and the voting between the copies, and the MACs and configuration block must not gather next to the RGMII banks.
+
+The following picture shows the placement of seed 112 of the netlist of 7e5ccef (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
+
+![Placement of the netlist of 7e5ccef, seed 112](placement-7e5ccef-seed112.png)
