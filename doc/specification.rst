@@ -64,46 +64,46 @@ distributed RAMs per port, so it needs 9 rather than 8. The LUT total of the est
 =====================
 
 The full design was synthesized with ``make synth`` and packed with ``make
-pack`` on the RTL of commit fc55f1a (Full-Design Synthesis and Pack, Section
+pack`` on the RTL of commit 7e5ccef (Full-Design Synthesis and Pack, Section
 1). The following table gives the figures of the pack.
 
 ============  =======  =======  =====
 Resource         Used   Device    Use
 ============  =======  =======  =====
-TRELLIS_COMB   67,538   83,640  80.7%
-TRELLIS_FF     40,633   83,640    49%
+TRELLIS_COMB   65,797   83,640  78.7%
+TRELLIS_FF     38,401   83,640    46%
 DP16KD            200      208    96%
 TRELLIS_IO        202      365    55%
 EHXPLLL             3        4    75%
 ============  =======  =======  =====
 
-Each engine copy takes 2,576 cells and two control-store block RAMs, a
-port's engine and tracker about 6,800 LUT sites and 30 EBRs. The engines of
+Each engine copy takes 2,535 cells and two control-store block RAMs, a
+port's engine and tracker about 6,600 LUT sites and 30 EBRs. The engines of
 the earlier designs took 149% (wide sequencer) and 169% (pipeline) of the
 device together with the rest. Adders and comparators of up to 14 bits are
 built from LUTs, because on carry chains nextpnr added about 3,300 feed-in
-and feed-out cells for them. The design holds 336 distributed RAMs. The 200
+and feed-out cells for them. The design holds 360 distributed RAMs. The 200
 EBRs exceed the 192 of Section 1.1 by the two event counter RAMs of the
 register block and the scrubber (2 EBRs each), for which the estimate gives
 none, and by the descriptor RAM of each port datapath.
 
 Most units exceed the estimate of the requirement. The following table gives
 each unit synthesized with its hierarchy kept (``make area`` on the RTL of
-commit fc55f1a), in LUT sites (LUT4, two per CCU2C and six per DPR16X4),
+commit 5ebe8f3), in LUT sites (LUT4, two per CCU2C and six per DPR16X4),
 beside its estimate.
 
 ========================================  =====  ========  =========
 Unit                                      Count  Estimate  LUT sites
 ========================================  =====  ========  =========
-admission engine and tracker              4      6,300         6,777
-front-end link receiver                   8      700           1,180
-Ethernet MAC with IP/UDP framing          4      3,000         2,395
-port datapath (staging and scheduler)     4      600           1,648
-packet builder                            4      (none)          522
-SDRAM controller with ECC                 2      1,900         2,623
-register block (configuration, counters)  1      (none)        5,248
+admission engine and tracker              4      6,300         6,596
+front-end link receiver                   8      700           1,158
+Ethernet MAC with IP/UDP framing          4      3,000         2,347
+port datapath (staging and scheduler)     4      600           1,538
+packet builder                            4      (none)          523
+SDRAM controller with ECC                 2      1,900         2,573
+register block (configuration, counters)  1      (none)        5,250
 RAM scrubber and upset counters           1      1,200           933
-register bus, watchdog, clock monitors    5      1,000         1,243
+register bus, watchdog, clock monitors    5      1,000         1,197
 ========================================  =====  ========  =========
 
 The engine's estimate is the sum of the requirement's 4,500 for the
