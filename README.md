@@ -131,7 +131,7 @@ figure below names the run record or commit it comes from.
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which lists reset_sdram and reset_reg (both in `make full`). The last completed run of
 `bash .ci/run` on a clean clone with an empty home folder, of commit
-24be1ec, passed 8 of 8 stages in 14.4 minutes (lint 9 s, pytest 70 s, unit
-188 s, top 97 s, upset 78 s, synthesis 442 s beside them, pack 10 s,
-planted faults 407 s). Later commits change only the README and the run
-records.
+01d5108, passed 8 of 8 stages in 18.6 minutes on a machine loaded by other
+runs (lint 13 s, pytest 75 s, unit 411 s, top 109 s, upset 72 s, synthesis
+680 s beside them, pack 12 s, planted faults 423 s). Later commits change
+only the README, the specification's text and the run records.
