@@ -80,7 +80,7 @@ figure below names the run record or commit it comes from.
 | Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7); `make fourstate` also passed 13 of 13 on commits 361458c, 37fa8ff and 24be1ec and on the RTL of 5ebe8f3 |
 | Resets of one domain alone in mid-traffic, each with an access in the first cycle after it: core (52 passed), eth_rx (48 passed) and fe (43 passed, after the packet builder drops a packet whose frame the reset cut), with the delivery check extended to the frames that a reset may lose | `runs/top-level-short.md`, Section 8, RTL of 5ebe8f3, `make full`; reset_sdram and reset_reg are open, below |
 | Line coverage of the RTL by the top-level short case: 93.5% (3,082 of 3,297 lines) | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7), `make coverage` |
-| Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlists of 48085d6 and db2bde7, `make netlist-smoke`; also 34 passed on the netlist of 361458c after the wrapper followed the engine's new voters, and on the netlist of 6699ac3 |
+| Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlists of 48085d6 and db2bde7, `make netlist-smoke`; also 34 passed on the netlist of 361458c after the wrapper followed the engine's new voters, on the netlist of 6699ac3, and on the netlist of 5ebe8f3 (65,841 TRELLIS_COMB) |
 | Engine testbench written from the specification, 131 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07, probe interval length): 131 passed under Icarus and Verilator, and each off-by-one planted in the interval compare fails one check | `tests/unit/transport_engine_spec`, bench of commit ddfe593 on the RTL of 5f5af5e |
 | A connection reset by a double error is purged: every live tracker entry of it is freed, also behind a broken list link | engine unit testbench, 34 passed under Icarus and Verilator, commit 2cf009d |
 | Unit testbenches of every unit, Icarus; engine and MAC also Verilator | `make unit` |
