@@ -252,12 +252,19 @@ module frame_fifo_async #(
     wire commit_free = commit_request == commit_acknowledge_sync;
     wire publish     = commit_free && (header_due || commit_pending);
 
-    tmr_register #(.WIDTH(ADDR_WIDTH + 3)) commit_register (
+    tmr_register #(.WIDTH(2)) commit_register (
         .clk (wr_clk),
         .rst (wr_side_rst),
-        .d   ({commit_request ^ publish, (header_due || commit_pending) && !commit_free,
-               publish ? frame_start_next : commit_held}),
-        .q   ({commit_request, commit_pending, commit_held}));
+        .d   ({commit_request ^ publish, (header_due || commit_pending) && !commit_free}),
+        .q   ({commit_request, commit_pending}));
+
+    // The held value is read only after a toggle of the request, which
+    // loads it in the same cycle, so it needs no reset.
+    tmr_register #(.WIDTH(ADDR_WIDTH + 1)) commit_held_register (
+        .clk (wr_clk),
+        .rst (1'b0),
+        .d   (publish ? frame_start_next : commit_held),
+        .q   (commit_held));
 
     sync_vote acknowledge_sync (
         .clk (wr_clk), .rst (wr_side_rst), .d (commit_acknowledge), .q (commit_acknowledge_sync));
@@ -293,9 +300,9 @@ module frame_fifo_async #(
     reg                  hunting;
     reg                  checking;
     reg [ADDR_WIDTH:0]   header_address;
-    reg [META_WIDTH-1:0] frame_meta;
-    reg [2:0]            frame_tail;
-    reg                  frame_parity;
+    reg [META_WIDTH-1:0] frame_meta   = 0;
+    reg [2:0]            frame_tail   = 0;
+    reg                  frame_parity = 1'b0;
 
     reg         memory_data;
     reg         memory_scrub;
@@ -435,19 +442,11 @@ module frame_fifo_async #(
             frame_bad           <= 1'b0;
             hunting             <= 1'b0;
             checking            <= 1'b0;
-            header_address      <= 0;
-            frame_meta          <= 0;
-            frame_tail          <= 0;
-            frame_parity        <= 1'b0;
             out_meta_error      <= 1'b0;
             released_gray       <= 0;
             memory_data         <= 1'b0;
             stage_data          <= 1'b0;
             output_full         <= 1'b0;
-            output_first        <= 1'b0;
-            output_last         <= 1'b0;
-            output_double       <= 1'b0;
-            output_bad          <= 1'b0;
             pointer_error       <= 1'b0;
         end else begin
             released_gray     <= to_gray(read_pointer - (output_full | checking));
@@ -456,15 +455,10 @@ module frame_fifo_async #(
 
             // After a bad header every following word is tried as a header
             // until one carries the pattern and its own address.
-            if (take)
-                header_address <= read_pointer;
             if (checking) begin
                 hunting       <= !header_good;
                 first_pending <= 1'b1;
                 frame_bad     <= 1'b0;
-                frame_meta    <= header_meta;
-                frame_tail    <= header_tail;
-                frame_parity  <= ^{header_meta, header_tail};
             end
 
             // The frame registers can wait at the head for a long time, so
@@ -478,19 +472,35 @@ module frame_fifo_async #(
             if (stage_free)
                 stage_data <= memory_data && !scrub_take;
 
-            // output register
-            if (output_free) begin
-                output_full   <= advance;
-                output_first  <= first_pending;
-                output_last   <= last_word;
-                output_double <= word_double;
-                output_bad    <= frame_bad;
-            end
+            if (output_free)
+                output_full <= advance;
             if (advance) begin
                 first_pending <= 1'b0;
                 frame_bad     <= frame_bad | word_double;
             end
         end
+
+    // The header address, the frame registers and the flags of the output
+    // word are read only in the check cycle or with a full output register,
+    // which the reset clears, so they take no reset. The frame registers
+    // start at zero because their parity check runs in every cycle.
+    always @(posedge rd_clk) begin
+        if (take)
+            header_address <= read_pointer;
+        if (checking) begin
+            frame_meta   <= header_meta;
+            frame_tail   <= header_tail;
+            frame_parity <= ^{header_meta, header_tail};
+        end
+
+        // output register
+        if (output_free) begin
+            output_first  <= first_pending;
+            output_last   <= last_word;
+            output_double <= word_double;
+            output_bad    <= frame_bad;
+        end
+    end
 
     // read-only scrub, never written back
     always @(posedge rd_clk or posedge scrub_rst)
