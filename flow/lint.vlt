@@ -9,7 +9,6 @@
 lint_off -file "*/sim/models/*"
 
 // power-up values of flip-flops without a reset are intended
-lint_off -rule PROCASSINIT -file "*/rtl/common/frame_fifo_async.v"
 lint_off -rule PROCASSINIT -file "*/rtl/common/sync_pulse.v"
 lint_off -rule PROCASSINIT -file "*/rtl/system/power_on_reset.v"
 lint_off -rule PROCASSINIT -file "*/rtl/mac/eth_mac_arp_sync.v"

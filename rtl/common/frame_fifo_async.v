@@ -178,14 +178,12 @@ module frame_fifo_async #(
             header_due         <= 1'b0;
             released_gray_meta <= 0;
             released_gray_sync <= 0;
-            released_seen      <= 0;
             space              <= 1'b1;
             unsynced           <= 1'b1;
             in_pointer_error   <= 1'b0;
         end else begin
             released_gray_meta <= released_gray;
             released_gray_sync <= released_gray_meta;
-            released_seen      <= from_gray(released_gray_sync);
             space              <= used < DEPTH - 2;
             in_pointer_error   <= 1'b0;
             disagree           <= |sum_error;
@@ -204,6 +202,12 @@ module frame_fifo_async #(
             else if (!consistent || (write && in_first && word_count != 1))
                 discard <= 1'b1;
         end
+
+    // The released pointer is decoded from the cleared synchronizer in every
+    // cycle and read only through space, which the reset holds, so the
+    // decoded value needs no reset of its own.
+    always @(posedge wr_clk)
+        released_seen <= from_gray(released_gray_sync);
 
     // The header holds the metadata, the addresses of the header itself and
     // of the last word, and the byte count of the last word modulo 8. It is
@@ -298,11 +302,12 @@ module frame_fifo_async #(
     reg                  first_pending;
     reg                  frame_bad;
     reg                  hunting;
+    reg                  framed;
     reg                  checking;
     reg [ADDR_WIDTH:0]   header_address;
-    reg [META_WIDTH-1:0] frame_meta   = 0;
-    reg [2:0]            frame_tail   = 0;
-    reg                  frame_parity = 1'b0;
+    reg [META_WIDTH-1:0] frame_meta;
+    reg [2:0]            frame_tail;
+    reg                  frame_parity;
 
     reg         memory_data;
     reg         memory_scrub;
@@ -427,11 +432,20 @@ module frame_fifo_async #(
     sync_vote request_sync (
         .clk (rd_clk), .rst (rd_side_rst), .d (commit_request), .q (commit_request_sync));
 
-    tmr_register #(.WIDTH(2 * ADDR_WIDTH + 4)) committed_register (
+    tmr_register #(.WIDTH(ADDR_WIDTH + 2)) committed_register (
         .clk (rd_clk),
         .rst (rd_side_rst),
-        .d   ({commit_request_sync, leave, committed_next, committed_next - read_pointer}),
-        .q   ({commit_acknowledge, left, committed, unread}));
+        .d   ({commit_request_sync, committed_next}),
+        .q   ({commit_acknowledge, committed}));
+
+    // The distance is formed in every cycle from cleared registers, so the
+    // first edge of a reset loads zero. Until that edge it is read only
+    // under the reset's own gates.
+    tmr_register #(.WIDTH(ADDR_WIDTH + 2)) unread_register (
+        .clk (rd_clk),
+        .rst (1'b0),
+        .d   ({leave, committed_next - read_pointer}),
+        .q   ({left, unread}));
 
     // A header word is released after its check cycle, in which the output
     // register is always empty, so the released pointer moves by at most
@@ -441,6 +455,7 @@ module frame_fifo_async #(
             first_pending       <= 1'b0;
             frame_bad           <= 1'b0;
             hunting             <= 1'b0;
+            framed              <= 1'b0;
             checking            <= 1'b0;
             out_meta_error      <= 1'b0;
             released_gray       <= 0;
@@ -457,14 +472,16 @@ module frame_fifo_async #(
             // until one carries the pattern and its own address.
             if (checking) begin
                 hunting       <= !header_good;
+                framed        <= 1'b1;
                 first_pending <= 1'b1;
                 frame_bad     <= 1'b0;
             end
 
             // The frame registers can wait at the head for a long time, so
             // they carry a parity bit. A failure marks the frame from the
-            // cycle after the upset up to the next header.
-            out_meta_error <= !checking && (out_meta_error || (^{frame_meta, frame_tail}) != frame_parity);
+            // cycle after the upset up to the next header. The registers
+            // take no reset, so the check waits for the first header.
+            out_meta_error <= !checking && (out_meta_error || (framed && (^{frame_meta, frame_tail}) != frame_parity));
 
             // reads ahead of the output
             if (memory_free || scrub_read)
@@ -482,8 +499,7 @@ module frame_fifo_async #(
 
     // The header address, the frame registers and the flags of the output
     // word are read only in the check cycle or with a full output register,
-    // which the reset clears, so they take no reset. The frame registers
-    // start at zero because their parity check runs in every cycle.
+    // which the reset clears, so they take no reset.
     always @(posedge rd_clk) begin
         if (take)
             header_address <= read_pointer;
@@ -542,6 +558,6 @@ module frame_fifo_async #(
     assign out_meta  = frame_meta;
 
     // committed words not yet taken, headers and searched words included
-    assign out_pending = output_full || unread != 0;
+    assign out_pending = output_full || (unread != 0 && !rd_side_rst);
 
 endmodule
