@@ -156,12 +156,10 @@ module record_fifo_async #(
             space              <= 1'b1;
             released_gray_meta <= 0;
             released_gray_sync <= 0;
-            released_seen      <= 0;
             in_pointer_error   <= 1'b0;
         end else begin
             released_gray_meta <= released_gray;
             released_gray_sync <= released_gray_meta;
-            released_seen      <= from_gray(released_gray_sync);
             space              <= used < DEPTH - 1;
 
             // A rewind leaves the pointers consistent, so the check of its
@@ -177,6 +175,10 @@ module record_fifo_async #(
             else if (!consistent || intrude)
                 discard <= 1'b1;
         end
+
+    // decoded from the cleared synchronizer, read only through space
+    always @(posedge wr_clk)
+        released_seen <= from_gray(released_gray_sync);
 
     // Committed records are published one per cycle behind the frame start,
     // so the published pointer steps by one and can cross in Gray code. Its
@@ -250,8 +252,11 @@ module record_fifo_async #(
         .y (published_seen)
     );
 
+    // The committed pointer is decoded from the cleared synchronizers in
+    // every cycle, so the first edge of a reset loads zero. Until that edge
+    // it is read only under the reset's own gates.
     tmr_register #(.WIDTH(POINTER)) committed_register (
-        .clk (rd_clk), .rst (rd_side_rst), .d (from_gray(published_seen)), .q (committed));
+        .clk (rd_clk), .rst (1'b0), .d (from_gray(published_seen)), .q (committed));
 
     // Reads go RAM -> RAM output register -> pipeline register -> decoder
     // -> output register, and each stage holds while the one after it is
@@ -364,14 +369,15 @@ module record_fifo_async #(
     always @(posedge rd_clk or posedge rd_side_rst)
         if (rd_side_rst) begin
             released_gray <= 0;
-            output_double <= 1'b0;
             pointer_error <= 1'b0;
         end else begin
             released_gray <= to_gray(read_pointer);
             pointer_error <= overrun;
-            if (output_free)
-                output_double <= word_double;
         end
+
+    always @(posedge rd_clk)
+        if (output_free)
+            output_double <= word_double;
 
     // read-only scrub, never written back
     always @(posedge rd_clk or posedge scrub_rst)
