@@ -271,7 +271,8 @@ The frame registers can hold a frame at the head for a long time (up to
 formed from the decoded header in the check cycle. A parity failure is
 reported from the cycle after the upset up to the next header on
 ``out_meta_error`` and on ``out_error``, so the last word of the frame is
-marked. The following table gives what each consumer does with such a frame.
+marked. The frame registers take no reset, so they are not checked from a
+reset up to the first header. The following table gives what each consumer does with such a frame.
 
 ==================  ==========================================================
 FIFO                Frame with a parity failure
