@@ -852,7 +852,7 @@ Section 8 left the design at 80.7% of the LUT sites, and router2's lowest overus
 | packet builder, 4     | 2,084            | 2,044           | 812       | 816      | 9.5     |
 | SDRAM controller, 2   | 5,240            | 5,190           | 3,896     | 3,560    | 9.6     |
 
-The link receiver's LUT4 figures lie within the spread of yosys between runs (Section 9.5). The full design of commit 7e5ccef, which holds every change of this pass, packs into 65,797 TRELLIS_COMB (78.7%) and 38,401 flip-flops, against 66,912 and 40,001 at commit 5c3e173 (runs/synthesis-pack.md). The largest effect is not in LUT sites. In the register block the configuration state lost its asynchronous reset, the block's nets fell from 97,845 to 43,775 tiles of wire, and router2's lowest overuse on one seed fell from 31,951 to 21,382 wires (Section 9.4). runs/full-pnr.md, Section 12 gives the full design placed and routed after the pass.
+The link receiver's LUT4 figures lie within the spread of yosys between runs (Section 9.5). The twenty stream FIFOs kept their size, and 1,846 of their flip-flops left the side resets (Section 9.7). The full design of commit 7e5ccef, which holds every change of this pass, packs into 65,797 TRELLIS_COMB (78.7%) and 38,401 flip-flops, against 66,912 and 40,001 at commit 5c3e173 (runs/synthesis-pack.md). The largest effect is not in LUT sites. In the register block the configuration state lost its asynchronous reset, the block's nets fell from 97,845 to 43,775 tiles of wire, and router2's lowest overuse on one seed fell from 31,951 to 21,382 wires (Section 9.4). runs/full-pnr.md, Section 12 gives the full design placed and routed after the pass.
 
 ### 9.1 Admission engine
 
@@ -1510,3 +1510,113 @@ The deposits of the bench moved with the registers: the held-request flip now go
 #### 9.6.4 Open points
 
 What got worse: the channel uses 6 distributed RAMs and 6 RAMW sites, which the pass of Section 7.5 had brought to none. Without its reset, an upset in `frame_port` or in the crossing's output register behaves as before, but a new arrival while a request is held, which only a toggle upset can cause, now changes the fields one cycle before the parity flag that covers them is formed again. The same tree that gained the most (dbed9ba with 2d59c0a) ended up to 19 MHz below the lowest `sdram_clk` seed before the pass, on paths it did not change, and c6c57ee keeps the lowest seeds within the spreads by 1.40 and 0.64 MHz only, so the margin of this unit against placement noise is small. The orderings that ad85200 and f582ede rest on are checked by the unit bench and by no proof, and the remark of Section 3.7 on the unprotected port copies (`transfer_port`, `frame_port`) still holds. The full design was not synthesized, packed or routed, so the effect on router overuse is not measured. The out-of-context runs used a copy of the unit's script with per-clock targets, not the script itself, and the upset campaign and the other long top-level cases (stall, retransmit, dr01) were not run.
+
+### 9.7 Stream FIFO resets
+
+#### 9.7.1 Cause and fix
+
+After the register block of Section 9.4, the largest asynchronous reset nets of the synthesized full design were the side resets of the stream FIFOs. Each of the 16 frame FIFOs (link FIFOs, MAC transmit FIFOs, SDRAM write and read buffers) and the 4 record FIFOs (MAC receive) votes one reset per side from three synchronizers, and on commit 01d5108 these 40 nets drove 6,890 flip-flops, 128 to 194 per net. A slice has one LSR input for its flip-flops, so a flip-flop on a FIFO side reset can share its slice only with flip-flops on the same net, as with the configuration copies of Section 9.4. Most of those loads were registers that are loaded before anything reads them, or that are loaded in every cycle from registers that the reset clears.
+
+Commit 3960d02 takes the reset off the following flip-flops of the frame FIFO. The held commit value (3 x 10) is read on the read side only after a toggle of the request, which loads it in the same write cycle. The header address is loaded when a header is taken and read only in the check cycle that follows. The frame registers (metadata, byte count of the last word and their parity) are loaded in the check cycle and drive only `out_meta`, `out_count` and the parity check. The flags of the output word (first, last, double error, bad frame) are loaded with the output word whenever the output register is free, which includes every cycle of a reset, and are read with `out_valid` or in the check cycle. In this commit the frame registers had a power-up value of zero.
+
+Commit 9e79d87 takes the reset off three registers that are loaded in every cycle from cleared registers, so the first edge of a reset loads the reset value: the write side's binary copy of the released pointer (decoded from the cleared synchronizer, read only through `space`, which the reset holds), and on the read side the count of committed words not yet read with the flag of a word that left in the last cycle (formed from the committed pointer, the read pointer and the handshake toggles). Until that first edge the count is read only under the reset's gates. The reads are already gated by the read-side reset, and `out_pending` gains that gate, so it is still low from the assertion of a reset. Both registers stay triplicated with voted feedback (a `tmr_register` with its reset input tied low). The same commit replaces the power-up value of the frame registers by a flag, set in the check cycle and cleared by the reset, that enables their parity check. A reset therefore still clears `out_meta_error`, no lint waiver is needed, and the FIFO gains one flip-flop.
+
+Commit 0a96a2a does the same in the record FIFO for the write side's binary copy of the released pointer, the committed pointer (3 x 10 on the read side, decoded from the cleared synchronizer chains, read only by the gated read and by registers that the reset holds) and the error flag of the output record.
+
+The reset stays on the pointers, the frame end and its flag, the valid flags of the read pipeline, the handshake toggles and their synchronizers, the released Gray pointer with the write side's synchronizer stages, and the record FIFO's published Gray copies with their read-side chains. These either hold their own value or cross to the other side, which keeps running while the clock of this side is lost. The published Gray copies without a reset would, for example, keep the old published pointer while the write clock is stopped, and the read side would take it for committed records.
+
+The ports are unchanged cycle by cycle after a reset, with two exceptions. `out_meta`, `out_count`, `out_first`, `out_last` and `out_error` keep or load values through a reset while `out_valid` is low, as `out_data` did before. An upset of the frame registers between a reset and the next header used to raise `out_meta_error` while the output was empty, and it does not now, because the check waits for the first header (found by the side-by-side bench of 9.7.3). `out_meta_error` is cleared in every check cycle, so no offered word carries a different flag. Commit 9d822f1 adds this to the frame FIFO section of the Specification. The only consumer of `out_meta_error` outside the FIFO is the SDRAM sequencer, which reads it with a valid first word.
+
+#### 9.7.2 Result
+
+Each FIFO was synthesized alone with the commands of `flow/synth.sh` (yosys 0.69, `synth_ecp5 -nowidelut`, adders up to 14 bits from LUTs, one thread) with its default parameters (frame FIFO ADDR_WIDTH 9 and META_WIDTH 20, which is the link FIFO; record FIFO WIDTH 45 and ADDR_WIDTH 9) on exports of commit 01d5108 and of each commit. The flip-flops per reset net were counted after a flatten of the synthesized netlist, by the net on each TRELLIS_FF's LSR input (a scratch script). No FIFO has CCU2C or DPR16X4, so LUT sites equal LUT4. The following table gives the results.
+
+| FIFO and commit             | LUT4 | FF  | DP16KD | Read-side reset | Write-side reset | Scrub reset | No reset |
+|-----------------------------|-----:|----:|-------:|----------------:|-----------------:|------------:|---------:|
+| frame FIFO, 01d5108         | 792  | 575 | 2      | 192             | 169              | 21          | 179      |
+| frame FIFO, 3960d02         | 784  | 575 | 2      | 154             | 139              | 21          | 247      |
+| frame FIFO, 9e79d87         | 789  | 576 | 2      | 122             | 129              | 21          | 290      |
+| record FIFO, 01d5108        | 548  | 457 | 2      | 141             | 185              | 20          | 97       |
+| record FIFO, 0a96a2a        | 550  | 457 | 2      | 110             | 175              | 20          | 138      |
+
+The reset synchronizers themselves (14 flip-flops per FIFO) are left out of the table. The LUT4 counts move within the spread of synthesis. A variant of 9e79d87 with `out_pending` gated as a whole, `(output_full || unread != 0) && !rd_side_rst`, gave 808 LUT4 and one with no gate 788, so the form `output_full || (unread != 0 && !rd_side_rst)` was kept.
+
+The full design was synthesized by `flow/synth.sh` and packed by `flow/pack.sh` on exports of commit 01d5108 and commit 0a96a2a. The following table gives the pack and the flip-flops on the FIFO side resets, counted by the same script over the hierarchy of the synthesized netlist.
+
+| Measure, full design                              | 01d5108 | 0a96a2a |
+|---------------------------------------------------|--------:|--------:|
+| TRELLIS_COMB at pack                              | 65,841  | 65,863  |
+| TRELLIS_FF at pack                                | 38,421  | 38,437  |
+| flip-flops without a reset (constant LSR)         | 17,867  | 19,729  |
+| flip-flops on the 40 FIFO side resets             | 6,890   | 5,044   |
+| link FIFO, read side / write side (8 each)        | 192 / 169 | 122 / 129 |
+| MAC transmit FIFO, read side / write side (4)     | 184 / 169 | 122 / 129 |
+| SDRAM write buffer, read side / write side (2)    | 194 / 168 | 122 / 128 |
+| SDRAM read buffer, read side / write side (2)     | 175 / 168 | 122 / 128 |
+| MAC receive record FIFO, read side / write side (4) | 128 / 167 | 100 / 158 |
+
+The 16 flip-flops more are the frame register flag of each frame FIFO. The full design was not placed or routed, so no wire length or router2 overuse is given for this change.
+
+The frame FIFO was placed and routed out of context by `flow/ooc_unit.sh frame_fifo_async "wr_clk=167 rd_clk=167" rtl/common/files.f` on exports of 01d5108 and 9e79d87 (the frame FIFO RTL of 0a96a2a), with seeds 1 to 4 and then seeds 5 to 8 to gauge the noise. The seeds were run two or one at a time. The following table gives the post-route maximum frequencies in MHz.
+
+| Clock  | RTL     | Seeds 1 to 4                   | Lowest | Spread | Seeds 5 to 8                   | Lowest of 8 |
+|--------|---------|--------------------------------|-------:|-------:|--------------------------------|------------:|
+| wr_clk | 01d5108 | 159.90, 163.35, 161.00, 162.81 | 159.90 | 3.45   | 149.63, 147.95, 152.42, 151.61 | 147.95      |
+| wr_clk | 9e79d87 | 155.23, 164.83, 151.33, 157.80 | 151.33 | 13.50  | 159.13, 161.50, 150.65, 151.15 | 150.65      |
+| rd_clk | 01d5108 | 147.69, 144.59, 138.48, 139.43 | 138.48 | 9.21   | 139.57, 133.53, 132.26, 148.15 | 132.26      |
+| rd_clk | 9e79d87 | 139.49, 139.39, 142.31, 141.64 | 139.39 | 2.92   | 136.31, 134.41, 138.79, 136.20 | 134.41      |
+
+The figures of 01d5108 on seeds 1 to 4 repeat those of Section 9.5.2. `rd_clk` meets the rule on seeds 1 to 4. `wr_clk` does not, because its lowest seed (151.33 MHz) is 8.57 MHz below the lowest seed before, more than the spread of 3.45 MHz before. The worst `wr_clk` path after the change is the same path as the worst path of seed 1 before, from `header_due` through the header select and the SECDED encoder into the data input of the block RAM, whose logic did not change (6.61 ns on seed 3 after, 6.25 ns on seed 1 before):
+
+    Info:   clk-to-q  0.40  0.40 Source commit_TRELLIS_FF_DI.Q
+    Info:      logic  0.18  5.80 Source data_memory.wr_data_LUT4_Z.F
+    Info:      setup  0.13  6.61 Source data_memory.memory.0.1.DIB17
+
+On seeds 5 to 8, 01d5108 itself falls to 147.95 MHz on `wr_clk`, below every seed after the change, so the difference on seeds 1 to 4 is taken to be placement noise. This is a reading of eight seeds, not a proof. Both clocks miss the 167 MHz target before and after, as in Section 9.5.2, and stay above the real 125 MHz.
+
+#### 9.7.3 Tests
+
+The following table gives the tests run on the tree of commit 0a96a2a (9d822f1 changes the Specification only).
+
+| Test                                                  | Result               |
+|-------------------------------------------------------|----------------------|
+| `tests/run_unit.sh common_fifo icarus`                | 5,965 passed, 0 failed (also on 3960d02 and 9e79d87) |
+| `tests/run_unit.sh fe_link_receiver icarus`           | 142 passed, 0 failed |
+| `tests/run_unit.sh eth_mac icarus`                    | 127 passed, 0 failed |
+| `tests/run_unit.sh eth_mac verilator`                 | 127 passed, 0 failed |
+| `tests/run_unit.sh sdram_controller icarus`           | 31 passed, 0 failed  |
+| `tests/run_unit.sh sdram_controller verilator`        | 31 passed, 0 failed  |
+| `tests/run_unit.sh packet_builder icarus`             | 19 passed, 0 failed  |
+| `flow/lint.sh`                                        | PASS                 |
+| `python3 -m pytest -q model/tests tests/flow`         | 155 passed           |
+| `make top`, RTL engine                                | 52 passed, 0 failed  |
+| `make top`, engine model                              | 52 passed, 0 failed  |
+| `tests/release/fourstate.sh`                          | 13 passed, 0 failed (556 s) |
+| `tests/top/run_top.sh rate`                           | 44 passed, 0 failed (705 s) |
+| `flow/mutation.py run 4 6` (the rows on the FIFO files) | baseline passes, row 4 caught (its line moved from 202 to 200 and was found by its text), row 6 (line 148) caught, RESULT PASS |
+
+The frame FIFO bench prints 12 notes "held word changed while out_ready was low" in its frame register upset checks, before and after, with the same pass count. The record FIFO has no row in the planted-fault table.
+
+Old and new RTL were run side by side in scratch benches outside the repository, one for each FIFO, with the old module renamed. Each bench drives both FIFOs with random frames of 1 to 90 words (the record bench 1 to 40), random `in_valid` and `out_ready` in phases of steady, light and heavy stall, first words inside frames, aborts, drops and random byte counts, a reset of the write side, the read side or both every 0.5 to 6.5 us with a random length of 0.5 to 40 ns off the clock edges, and clock periods of 5 to 9 ns per side and seed. Every 100 to 500 ns the same upset is applied to both FIFOs, off the clock edges: a bit of one copy of the write pointer, the read pointer, the committed pointer, the read distance (the old FIFO's field of the same register), the held commit value, the write side's released pointer, the released Gray pointer, the frame metadata or a RAM word (the record bench: the write, read and committed pointers, a published Gray copy, a published synchronizer chain, the released pointers, the valid flags and a RAM word). The control outputs are compared with four states on every falling edge of their clock, and the data outputs (`out_data`, `out_first`, `out_last`, `out_count`, `out_meta`, `out_error`) whenever the old FIFO's `out_valid` is high. The following table gives the runs of 200,000 read cycles each on the RTL of 0a96a2a.
+
+| Bench, seed, parameters           | Compares | Data compares | Words in | Resets | Upsets (frame registers) | Differences | `out_meta_error`, output empty |
+|-----------------------------------|---------:|--------------:|---------:|-------:|-------------------------:|------------:|-------------------------------:|
+| frame, 1, META 20, FLUSH 1        | 368,176  | 97,901        | 121,552  | 309    | 3,651 (414)              | 0           | 3,036                          |
+| frame, 2, META 12, FLUSH 1        | 324,931  | 83,258        | 90,137   | 292    | 3,688 (384)              | 0           | 5,324                          |
+| frame, 3, META 22, FLUSH 0        | 440,706  | 111,501       | 173,072  | 476    | 5,600 (623)              | 0           | 4,114                          |
+| frame, 4, META 3, FLUSH 1         | 481,734  | 130,592       | 202,305  | 417    | 4,900 (533)              | 0           | 1,754                          |
+| frame, 5, META 20, FLUSH 0        | 407,417  | 105,233       | 149,206  | 430    | 5,150 (561)              | 0           | 4,297                          |
+| frame, 1, META 20, no frame register upsets | 368,176 | 99,237 | 121,072 | 314  | 3,673 (0)                | 0           | 0                              |
+| record, 1, WIDTH 45, ADDR 8       | 368,176  | 131,135       | 121,874  | 341    | 3,686                    | 0           | none                           |
+| record, 2, WIDTH 45, ADDR 9       | 324,931  | 110,234       | 92,865   | 309    | 3,654                    | 0           | none                           |
+| record, 3, WIDTH 20, ADDR 8       | 440,706  | 155,375       | 169,731  | 457    | 5,639                    | 0           | none                           |
+
+The last column counts the cycles in which only `out_meta_error` differed, with both `out_valid` low. These are the upsets of the frame registers between a reset and the next header of 9.7.1, and without frame register upsets there are none. With the power-up value of 3960d02 in place of the flag, seed 1 gave 4,161 such cycles in the other direction, a flag that an upset from before the reset raised again after it. The benches were seen to fail on planted differences: with `out_pending` not gated by the reset the frame bench found 98 differences on seed 1, all in the cycle after the assertion of a reset, with the read distance held through a reset in place of being loaded 481,917, and with the record FIFO's committed pointer held through a reset 65,477.
+
+#### 9.7.4 Open points
+
+What got worse: the lowest `wr_clk` seed of the frame FIFO out of context fell from 159.90 to 151.33 MHz, more than the spread before (see 9.7.2), on a path whose logic did not change. Each frame FIFO holds one flip-flop more, 16 in the design, and TRELLIS_COMB rose by 22 (0.03%). The registers without a reset now hold their old values, or toggle, through a reset, so a frame register upset that happened just before a reset is no longer cleared by it. It is only checked again after the next header loads the registers. `out_meta` and the flags of the output word are no longer zero after a reset while `out_valid` is low.
+
+Not taken: the record FIFO's published synchronizer chains would sample the write side during a read-side reset without their own reset, and would then differ after the reset whenever the write side leaves its reset first and publishes. The first synchronizer stage of the released Gray pointer (10 flip-flops per FIFO, 200 in the design) looks safe by the same reasoning as 9.7.1, because the read side cannot release a word before the write side, which is in reset with it, has committed one. It was not changed or tested in the time of this pass. The frame FIFO's `disagree`, `header_due` and acknowledge toggle are single flip-flops whose stale value before the first edge of a reset would reach the RAM write enable or the other side. The read-path data registers of the SDRAM controller and the MAC were not examined.
+
+Not run: placement and routing of the full design, so the gain in wire and in router2 overuse is not measured. `make upset` (engine only), the long top-level cases other than `rate`, and Verilator runs of `common_fifo` (the Makefile runs it under Icarus only). Section 1.2 of the Specification was not updated with the FIFO sizes.
