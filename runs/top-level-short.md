@@ -247,6 +247,8 @@ Commit 5ebe8f3 takes the candidate fix of the builder into the RTL. In state FRA
 
 The candidate fix of the clock monitor, a restart with every clock present, passed reset_reg (49 of 49) and a changed unit bench, but the short case then failed 2 of 52 checks. With the ports no longer down for the first 100 us, the traffic of the four ports no longer started together, so the case's first eth_tx reset found no moment in which every port was sending, and port 0 offered no next frame within 200 us of its second reset. Interface, Section 3.1 also states that every clock reads absent for about 100 us after a reg reset, which conflicts with Specification, Section 5.3. The monitor was therefore left as it is and reset_reg stays a known miss, until the two documents agree and the short case's timing is set for the new start-up. reset_sdram stays a known miss, because Specification, Section 3.7 asks for both a 200 us initialization after every sdram reset and a refresh every 7.8 us.
 
+On the RTL of commit 9d822f1, after the stream FIFO resets of runs/area-reduction.md, Section 9.7, the five cases gave the same results: reset_core 52 passed, reset_eth_rx 48, reset_fe 43, reset_sdram 43 passed and 2 failed, and reset_reg 41 passed and 8 failed. The short, dr01, retransmit and stall cases passed 52, 43, 35 and 43 checks on the same RTL.
+
 ### Other observations
 
 After every core reset the engines see their port down for two core cycles (PORT DOWN at core cycle 82,297 and UP at 82,299 on port 1 of the final core run), because the port-down synchronizers of `core_registers` reset to 1. Specification, Section 5.3 does not mention it, and the replay accepts it. By reading the RTL, `sdram_pads` ties DQM low, so a full-page write burst cut by an sdram reset runs on with an undriven bus until the precharge of the new initialization and writes over the rest of that row, which belongs to the cut slot. The SDRAM model counts such beats (`runaway_beats`) but the count was not read.
