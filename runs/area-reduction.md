@@ -1555,7 +1555,7 @@ The full design was synthesized by `flow/synth.sh` and packed by `flow/pack.sh` 
 | SDRAM read buffer, read side / write side (2)     | 175 / 168 | 122 / 128 |
 | MAC receive record FIFO, read side / write side (4) | 128 / 167 | 100 / 158 |
 
-The 16 flip-flops more are the frame register flag of each frame FIFO. The full design was not placed or routed, so no wire length or router2 overuse is given for this change.
+The 16 flip-flops more are the frame register flag of each frame FIFO. The full design of commit 9d822f1, which holds the same RTL, was placed and routed on seeds 110 to 113, and router2's lowest overuse stayed within the spread of the seeds (24,566 to 27,461 wires against 24,252 to 26,280, runs/full-pnr.md, Section 12).
 
 The frame FIFO was placed and routed out of context by `flow/ooc_unit.sh frame_fifo_async "wr_clk=167 rd_clk=167" rtl/common/files.f` on exports of 01d5108 and 9e79d87 (the frame FIFO RTL of 0a96a2a), with seeds 1 to 4 and then seeds 5 to 8 to gauge the noise. The seeds were run two or one at a time. The following table gives the post-route maximum frequencies in MHz.
 

@@ -440,6 +440,17 @@ The wire length fell by 9% and the lowest overuse by 20%, from 30,396 to 33,729 
 
 No run routed the design, so no routed timing, hold, crossing or bitstream figure exists. Two lessons of this section decide the next steps. The asynchronous resets of wide data registers cost far more wire than their LUT count suggests, and the engines, now half of the wire, are where most of the remaining demand is. The diagnostic netlists show that a design with fewer engines does not route either, so the engines must shed wire in their own structure, above all the 64-bit datapath of every copy and the voting between the copies, and the MACs and configuration block must not gather next to the RGMII banks.
 
+The stream FIFO resets of runs/area-reduction.md, Section 9.7 then took 1,846 flip-flops off the 40 side resets of the FIFOs. The netlist of commit 9d822f1 packs into 65,863 TRELLIS_COMB and 38,437 flip-flops and was placed and routed by `flow/pnr.sh` of that commit on the same four seeds. The following table gives the runs.
+
+| Seed | Wire length | Lowest overuse | Before (7e5ccef) |
+|-----:|------------:|---------------:|-----------------:|
+| 110  | 681,808     | 25,300, iteration 8 | 25,632      |
+| 111  | 672,174     | 24,566, iteration 8 | 24,673      |
+| 112  | 685,741     | 27,461, iteration 7 | 24,252      |
+| 113  | 666,072     | 24,734, iteration 7 | 26,280      |
+
+The overuse stayed within the spread of the seeds, and the wire length rose by 2%. Unlike the register block, whose three reset nets of 1,349 loads spanned the device, each FIFO side reset drives at most 194 flip-flops inside its own FIFO, so taking loads off it frees few slices and little wire. Every seed still ended with `routing diverged`.
+
 The following picture shows the placement of seed 112 of the netlist of 7e5ccef (copies a, b and c in red, green and blue, lighter for ports 2 and 3; block RAMs in yellow).
 
 ![Placement of the netlist of 7e5ccef, seed 112](placement-7e5ccef-seed112.png)
