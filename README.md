@@ -61,8 +61,9 @@ top level in CI, passes the long top-level cases, the rate case and the
 release simulations, and packs into 78.7% of the device's LUT sites (commit
 7e5ccef). It is placed legally with every engine copy inside its region,
 but it has not been routed. After the fifth area pass router2's lowest
-overuse is 24,252 to 26,280 wires on four seeds, reached at the seventh or
-eighth iteration, after which it rises (runs/full-pnr.md, Section 12). Every
+overuse is 24,252 to 26,280 wires on four seeds (24,566 to 27,461 with the
+stream FIFO resets of commit 9d822f1), reached at the seventh or eighth
+iteration, after which it rises (runs/full-pnr.md, Section 12). Every
 figure below names the run record or commit it comes from.
 
 ### Met
@@ -104,7 +105,7 @@ figure below names the run record or commit it comes from.
 
 | Item | Best figure and cause |
 |---|---|
-| Route of the full design | Not achieved in ten attempts (runs/full-pnr.md, Sections 3 to 12). The copies are packed into their regions before placement and annealed there by wire length and by the nets that enter each tile, the engine block RAMs are placed under their port's columns, and routing runs without timing weights on the placed netlist. Router2's lowest overuse fell from 64,135 wires at 87.5% of the LUT sites (seed 60, db2bde7) to 30,396 to 33,729 at 80.0% (seeds 100 to 103, 5c3e173) and to 24,252 to 26,280 at 78.7% after the fifth area pass (seeds 110 to 113, 7e5ccef), reached at the seventh or eighth iteration, after which it rises on every seed. The largest single gain of that pass came from taking the asynchronous reset off the configuration state (runs/area-reduction.md, Section 9.4). Diagnostic netlists with the engines of one, two or all four ports replaced by stubs (71.8%, 63.7% and 47.3%) still stop at about 24,000, 12,000 and 9,000 to 13,000 overused wires. Without engines the overuse gathers next to the RGMII banks, where the placer puts the MACs and the configuration block, so that block and the MACs form a hot spot of their own (Section 12). The heap placer (two densities), placement without timing weights, router settings, other region shapes, blocker cells, an area-oriented ABC script and the configuration copies in the engine regions did not help or could not run (Sections 8 to 12). The engines now take half of the placed wire (322,000 of 658,000 tiles on seed 112). What limits the route is still the wire that the design asks for: the engine copies' 64-bit datapaths and the voting between them, the remaining asynchronous resets of wide registers (above all in the stream FIFOs) and the MAC and configuration hot spot. No routed timing, crossing, hold or bitstream figure of the full design exists |
+| Route of the full design | Not achieved in ten attempts (runs/full-pnr.md, Sections 3 to 12). The copies are packed into their regions before placement and annealed there by wire length and by the nets that enter each tile, the engine block RAMs are placed under their port's columns, and routing runs without timing weights on the placed netlist. Router2's lowest overuse fell from 64,135 wires at 87.5% of the LUT sites (seed 60, db2bde7) to 30,396 to 33,729 at 80.0% (seeds 100 to 103, 5c3e173) and to 24,252 to 26,280 at 78.7% after the fifth area pass (seeds 110 to 113, 7e5ccef), reached at the seventh or eighth iteration, after which it rises on every seed. The stream FIFO resets of 9d822f1 left it within that spread (24,566 to 27,461). The largest single gain of that pass came from taking the asynchronous reset off the configuration state (runs/area-reduction.md, Section 9.4). Diagnostic netlists with the engines of one, two or all four ports replaced by stubs (71.8%, 63.7% and 47.3%) still stop at about 24,000, 12,000 and 9,000 to 13,000 overused wires. Without engines the overuse gathers next to the RGMII banks, where the placer puts the MACs and the configuration block, so that block and the MACs form a hot spot of their own (Section 12). The heap placer (two densities), placement without timing weights, router settings, other region shapes, blocker cells, an area-oriented ABC script and the configuration copies in the engine regions did not help or could not run (Sections 8 to 12). The engines now take half of the placed wire (322,000 of 658,000 tiles on seed 112). What limits the route is still the wire that the design asks for: the engine copies' 64-bit datapaths and the voting between them, the remaining asynchronous resets of wide registers that span the device, and the MAC and configuration hot spot. No routed timing, crossing, hold or bitstream figure of the full design exists |
 | Core clock 90 MHz | The engine with two-cycle micro-steps reaches 104.9 and 103.5 MHz out of context (seeds 1 and 2, commit 2cf009d), which meets 90 MHz alone but not the 120 MHz that leaves room for the full device. This is the third engine design that missed the margin (wide sequencer, one-cycle micro-steps at 43.5 MHz, two-cycle). After the area changes of commit e7e9c0f the engine reaches 102.3 and 104.2 MHz. After placement on the full device nextpnr estimated 26.8 to 28.0 MHz for core_clk with the copies in their regions (seeds 110 to 113, netlist of 7e5ccef), 27.4 to 28.9 MHz on seeds 80 to 83 of 6699ac3, 27.0 to 28.3 MHz on seeds 64 to 67 of 361458c, 26.2 MHz on seed 60 of db2bde7, 26.8 MHz on seed 21 of 9c090f1, and 37.6 MHz without regions (92.8%). Specification, Section 3.4 |
 | Engine throughput | Two-cycle steps take about 2.2 times the cycles per event: at the full port rate the engine keeps up with packets of 165 bytes or more on average, and unpacked 64-byte frames exceed it (Specification, Section 8.6). The sweep visits entries less often under load than with one-cycle steps, and its pass time was not measured |
 | Other clocks | Out of context the frame FIFO (read side 164.4 and 142.4 MHz, write side 155.2 and 152.6 MHz of 167) and the MAC (eth_tx_clk 131.5 and 140.5, receive 143.6 and 148.6 of 167, core 114.0 and 115.5 of 120) miss the one-third margin on seeds 1 and 2 (`runs/unit-timing.md`, Section 8, commit 3728f4a). The FIFO read side is now the 64-bit decoder alone, and its write side is the voted pointer path. The stalling read pipeline of the frame FIFO (commit 50272a2) put a new path from the transmit FIFO's stall control into the read address of its block RAM, which limits the MAC harness's eth_tx_clk to 129.8 MHz, 0.29 ns inside the real 125 MHz (seed 1 only; runs/area-reduction.md, Section 6.4). After the third area pass the link FIFO reaches 150.1 and 150.0 MHz on its write side and 146.6 and 146.8 MHz on its read side of 167 (seeds 1 and 2, runs/area-reduction.md, Section 7.5.5), and the MAC harness's eth_tx_clk 138.4 and 141.2 MHz (Section 7.8). With the record FIFO the MAC harness reaches eth_tx_clk 136.7 and 141.4, rgmii_rxc 157.1 and 155.6 and core_clk 144.9 and 152.4 MHz (seeds 1 and 2, runs/area-reduction.md, Section 8.1). Placement estimates on the full device are below (seeds 110 to 113 of the netlist of 7e5ccef: eth_tx_clk 97.1 to 111.0, fe_clk 83.2 to 106.1, sdram_clk 71.8 to 85.1, RGMII receive clocks 74.1 to 109.3 MHz). No routed figure |
@@ -131,7 +132,7 @@ figure below names the run record or commit it comes from.
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which lists reset_sdram and reset_reg (both in `make full`). The last completed run of
 `bash .ci/run` on a clean clone with an empty home folder, of commit
-01d5108, passed 8 of 8 stages in 18.6 minutes on a machine loaded by other
-runs (lint 13 s, pytest 75 s, unit 411 s, top 109 s, upset 72 s, synthesis
-680 s beside them, pack 12 s, planted faults 423 s). Later commits change
-only the README, the specification's text and the run records.
+9d822f1, passed 8 of 8 stages in 19.8 minutes on a machine loaded by other
+runs (lint 11 s, pytest 89 s, unit 377 s, top 121 s, upset 97 s, synthesis
+695 s beside them, pack 12 s, planted faults 478 s). Later commits change only the README and the run
+records.

@@ -49,7 +49,7 @@ Commit b9e103b keeps every reset synchronizer as its own instance, because yosys
 
 The MAC and SDRAM figures include their frame FIFOs before the FIFO change.
 
-Commit 2cf009d gives every engine micro-step an operand and an execute cycle (Specification, Section 3.4). The operand, control-word and write-request registers add 1,557 flip-flops and 886 LUT sites per port, which took the pack from 88.3% to 92.8% of the LUT sites. The pack of 9c090f1 was run in the working tree of that commit, and its area changes are in runs/area-reduction.md, Section 5. On two clean clones of that commit yosys then stopped on a segmentation fault in `opt_clean`, at a different point each time, while a third run of the same RTL finished, so commit 48085d6 runs yosys on one thread (`YOSYS_MAX_THREADS=1`), which gave the same netlist figures in 11 minutes 47 seconds. The pack of cee09ee comes from the continuous-integration run on a clean clone of that commit; the frame FIFO's decoded-word register adds about 1,350 flip-flops over its twenty instances. The pack of db2bde7 was run in the working tree of that commit (synthesis 8 minutes on one thread), and its change is in runs/area-reduction.md, Section 6: the netlist holds 66,617 LUT4, 767 CCU2C and 770 DPR16X4 against 66,116, 767 and 1,098 on 9c090f1. The pack of 6699ac3 was run in the working tree of commit daa376b, which holds the same RTL, and its change is in runs/area-reduction.md, Section 8.1. The pack of fc55f1a was run in the working tree of commit 37fa8ff, which holds the same RTL, and that of b2f3c99 comes from the continuous-integration run on a clean clone of commit 24be1ec. The pack of 5c3e173 was run in the working tree of that commit (synthesis about 7 minutes on one thread). The pack of 7e5ccef was run in the working tree of commit 5fcb9a9, which holds the same RTL. Commit 5ebe8f3 then changed the packet builder's cut-frame drop, and its netlist packs into 65,841 TRELLIS_COMB and 38,421 flip-flops, on which `make netlist-smoke` passed 34 of 34 checks. The pack of 9d822f1 was run in an export of that commit.
+Commit 2cf009d gives every engine micro-step an operand and an execute cycle (Specification, Section 3.4). The operand, control-word and write-request registers add 1,557 flip-flops and 886 LUT sites per port, which took the pack from 88.3% to 92.8% of the LUT sites. The pack of 9c090f1 was run in the working tree of that commit, and its area changes are in runs/area-reduction.md, Section 5. On two clean clones of that commit yosys then stopped on a segmentation fault in `opt_clean`, at a different point each time, while a third run of the same RTL finished, so commit 48085d6 runs yosys on one thread (`YOSYS_MAX_THREADS=1`), which gave the same netlist figures in 11 minutes 47 seconds. The pack of cee09ee comes from the continuous-integration run on a clean clone of that commit; the frame FIFO's decoded-word register adds about 1,350 flip-flops over its twenty instances. The pack of db2bde7 was run in the working tree of that commit (synthesis 8 minutes on one thread), and its change is in runs/area-reduction.md, Section 6: the netlist holds 66,617 LUT4, 767 CCU2C and 770 DPR16X4 against 66,116, 767 and 1,098 on 9c090f1. The pack of 6699ac3 was run in the working tree of commit daa376b, which holds the same RTL, and its change is in runs/area-reduction.md, Section 8.1. The pack of fc55f1a was run in the working tree of commit 37fa8ff, which holds the same RTL, and that of b2f3c99 comes from the continuous-integration run on a clean clone of commit 24be1ec. The pack of 5c3e173 was run in the working tree of that commit (synthesis about 7 minutes on one thread). The pack of 7e5ccef was run in the working tree of commit 5fcb9a9, which holds the same RTL. Commit 5ebe8f3 then changed the packet builder's cut-frame drop, and its netlist packs into 65,841 TRELLIS_COMB and 38,421 flip-flops, on which `make netlist-smoke` passed 34 of 34 checks. The pack of 9d822f1 was run on a checkout that holds the same tree.
 
 The engine alone, timed out of context with the 14-bit threshold, reached 44.8 MHz against 45.9 MHz before, within the spread of seeds. Synthesis without `-nowidelut` and with the 14-bit threshold packed into 84,341 sites (100.8%), so the wide-LUT muxes do not help.
 
