@@ -90,7 +90,8 @@ osc_25m                6       LVCMOS33      in         25 MHz oscillator on LLC
 spi_sck                6       LVCMOS33      in         SPI clock, 10 MHz or less
 spi_cs_n               6       LVCMOS33      in         SPI chip select
 spi_mosi               6       LVCMOS33      in         SPI data in
-spi_miso               6       LVCMOS33      out        SPI data out, low while spi_cs_n is high
+spi_miso               6       LVCMOS33      out        SPI data out, low from 80 ns after
+                                                        spi_cs_n rises until it falls
 wdog_reload_n          6       LVCMOS33      out        held low from watchdog expiry, wired to
                                                         PROGRAMN
 led[3:0]               6       LVCMOS33      out        status, active high (Section 3.1)
@@ -120,7 +121,9 @@ A write is performed when the last data bit has been received. A frame that
 ends earlier writes nothing. Bytes after the last data byte are ignored. A
 frame with another command byte is ignored and returns zero. Note that a read
 frame that ends before its last data bit leaves the unsent bits in the MISO
-shift register, and they are returned at the start of the next frame.
+shift register. MISO is held low while spi_cs_n is high, so the next frame
+starts with a 0 in place of the first unsent bit, and the bits after it
+follow.
 
 2.2  Timing
 ===========
@@ -137,6 +140,7 @@ spi_cs_n low to first SCK rising edge                      100      ns, min
 last SCK falling edge to spi_cs_n high                     100      ns, min
 spi_cs_n high between frames                               100      ns, min
 MISO valid after the SCK rising edge of the previous bit   80       ns, max
+MISO low after spi_cs_n rises                              80       ns, max
 =========================================================  =======  =========
 
 At 10 MHz the MISO limit leaves 20 ns for the board and the master's setup
@@ -156,7 +160,8 @@ for example while the core domain is in reset, times out. A read then returns
 ----------------
 
 The following table gives the address blocks. Bits 1:0 of an address are
-ignored.
+ignored. Register bits that a table does not list read 0, and writes to them
+are ignored. The write-only registers WDOG_KICK and MDIO_COMMAND read 0.
 
 =================  ============================================  =========
 Addresses          Block                                         Domain
@@ -316,7 +321,12 @@ Offset   Name            Type  Reset   Content
 =======  ==============  ====  ======  ==================================================
 
 A code error is an 8b/10b code or disparity error, a control symbol out of
-place, a data byte outside a frame, or loss of alignment within a frame. A
+place, a data byte outside a frame, or loss of alignment within a frame.
+Every dropped frame is counted once. An EOF before the stated length counts
+as a length error in LINK_FRAMES bits 31:16, a frame dropped for a code or
+disparity error counts only in LINK_ERRORS bits 15:0, and a good frame that
+finds the link FIFO full counts only in LINK_ERRORS bits 31:16. LINK_FRAMES
+bits 15:0 therefore count the frames written to the link FIFO. A
 new tap is loaded into the DELAYF when the value of LINK_DELAY changes and
 after every fe reset.
 
@@ -394,8 +404,9 @@ Configure replaces the quota and both windows of a connection that is not
 CLOSED and keeps its state, sequence numbers, order index, credit limit,
 incarnation and ordered flag. It takes the connection from CONN_TARGET and
 ignores the incarnation and ordered flag there. A raised window or quota
-takes effect at once, and a lower one only holds back later packets. Rejected
-commands are counted (engine event 15), and busy ones are not.
+takes effect at once, and a lower one only holds back later packets. Close
+likewise takes only the connection from CONN_TARGET. Rejected commands are
+counted (engine event 15), and busy ones are not.
 
 The engine reads the command fields when it carries the command out, not
 when the command is written. It takes the connection, ordered flag,
@@ -448,7 +459,8 @@ i    Counts
 5    first releases
 6    retransmissions by timeout
 7    control records dropped for bad parity
-8    control records whose incarnation differs from the connection's
+8    control records whose incarnation differs from that of the OPENING or
+     OPEN connection
 9    control records ignored (connection CLOSED, ACK or NAK value out of
      range, NAK of an entry that is not SENT, or NAK while the port is down)
 10   done reports for a slot that is neither BUSY nor ACKED_BUSY
@@ -627,6 +639,11 @@ a PROBE request and a waiting release          The PROBE goes first once the sen
                                                probe_ready is raised only then. The release waits.
 releases of different connections              Sent strictly in release order. A release that is read from
                                                SDRAM holds back every later release of the port.
+a release queued before an ACK or a close of   The packet may still be sent, and it leaves, if at all, before
+its connection                                 any release queued after the ACK or the close.
+a frame that waits in a link FIFO or the       The packet takes the incarnation that the connection holds when
+builder while its connection is closed and     the engine accepts it, so it is sent with the new incarnation.
+opened again
 an engine answer that reuses a slot still      A walk of 16 cycles after the answer retires the stale buffer,
 named by a staging buffer, and the lookup of   and the lookup and the next offer wait for it. The stale buffer
 that slot for a send                           stays in use until its queued SDRAM copy has read it.
@@ -647,8 +664,9 @@ an SDRAM read and a write of one slot          A read accepted after the last wo
 a CREDIT and a timeout for one connection      A sweep finding that is queued when the CREDIT arrives is served
                                                first. The CREDIT then releases up to seven packets, and a
                                                continuation event releases the rest.
-a control record with a stale incarnation      Dropped and counted (engine event 8), with no change
-                                               in any state, also while the connection is OPENING.
+a control record with a stale incarnation      Dropped with no change in any state. It is counted as engine event
+                                               8 while the connection is OPENING or OPEN, and as event 9, whatever
+                                               its incarnation, while it is CLOSED.
 a close command and a control record of one    The command is applied first, and the record then finds the
 connection in one cycle                        connection CLOSED and is dropped and counted (engine event 9).
 frames of links 2p and 2p+1                    Served round robin at packet boundaries. The order between the

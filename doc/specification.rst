@@ -350,11 +350,11 @@ three read cycles later when a value for an earlier frame is still on its way.
 =====================
 
 A transport packet is an Ethernet II frame carrying IPv4 (20-byte header
-without options, TTL 64, DF set, protocol 17, identification incrementing per
-frame) and UDP (checksum 0). The UDP payload is the 24-byte transport header
-of Section 2.4 followed by the packet payload. Frames shorter than 60 bytes
-before the FCS are padded with zeros. The MAC addresses, IPv4 addresses and
-UDP ports are set per port by registers.
+without options, type of service 0, TTL 64, DF set, protocol 17,
+identification incrementing per frame) and UDP (checksum 0). The UDP payload
+is the 24-byte transport header of Section 2.4 followed by the packet payload.
+Frames shorter than 60 bytes before the FCS are padded with zeros. The MAC
+addresses, IPv4 addresses and UDP ports are set per port by registers.
 
 2.4  Transport header
 =====================
@@ -696,18 +696,22 @@ is forwarded by an ODDRX1F on the 90-degree clock so that it is centred in
 the data. A poisoned frame or a frame with a double error in the FIFO is sent
 with an inverted FCS.
 
-The receiver captures RGMII with IDDRX1F on its own RXC (the PHY delays RXC
-so that it is centred in the data, an assumed PHY setting). It checks
-preamble, FCS, destination MAC (local, or broadcast for ARP), IPv4
-destination, UDP port, transport version and type CONTROL with a record count
-that matches the UDP length. The records of a good CONTROL frame go through
-the receive FIFO, a record FIFO of 256 records (Section 2.9, ``eth_rx[p]`` to
-``core``), and leave it one per cycle with parity. The receiver offers the
-first record of a frame with ``in_first`` and commits the frame with its last
-record once the frame has passed every check above, and otherwise aborts
-it. An ARP request for the local IPv4 address is
-answered by the transmitter between frames, ahead of the next data frame.
-Every other frame is dropped and counted.
+The receiver captures RGMII with IDDRX1F on its own RXC (the PHY delays RXC so
+that it is centred in the data, an assumed PHY setting). A frame starts at the
+SFD (0xD5) after one or more 0x55 bytes, and any other byte before the SFD
+drops it up to the next idle. False carrier is ignored. Runts and oversize
+frames get no length check of their own, because the length is checked only
+through the IPv4 and UDP lengths of a CONTROL frame and the length of an ARP
+request. The receiver checks FCS, destination MAC (local, or broadcast for
+ARP), IPv4 destination, UDP port, transport version and type CONTROL with a
+record count that matches the UDP length. The records of a good CONTROL frame
+go through the receive FIFO, a record FIFO of 256 records (Section 2.9,
+``eth_rx[p]`` to ``core``), and leave it one per cycle with parity. The
+receiver offers the first record of a frame with ``in_first`` and commits the
+frame with its last record once the frame has passed every check above, and
+otherwise aborts it. An ARP request for the local IPv4 address is answered by
+the transmitter between frames, ahead of the next data frame. Every other
+frame is dropped and counted.
 
 Each record is written into the receive FIFO as one 45-bit word, which the
 FIFO codes with its own (52,45) SECDED code. The following table gives the
@@ -924,16 +928,19 @@ slots are pushed at the tail.
 
 The timer sweep starts after the rebuild. It may read one tracker entry every
 second cycle, and does so when the sequencer reads no RAM and writes no
-tracker entry in that cycle, so a pass takes at least 8,192 cycles (91 us)
-and has no upper bound under load. A 4-bit sweep epoch advances at the end of each pass while the port is
-up. The sweep never holds an entry. It posts a SENT entry that is due
-(Section 4.8), or an entry with a double error, to the findings queue, and it
-waits while fewer than three places are free there. The finding event reads
-the entry again and acts only if the entry now in the slot is due by its own
-stamp, so an entry that was freed or reused after the sweep read is left
-alone. A single error is written back by the sweep two cycles after its read,
-unless the sequencer has written the tracker since that read, in which case
-the word is left for the next pass.
+tracker entry in that cycle, so a pass takes at least 8,192 cycles (91 us) and
+has no upper bound under load. With no event but the scrub slots, a pass takes
+8,456 cycles (94 us) while every connection is CLOSED and 10,488 cycles (117
+us) while all 256 are OPENING (run record Document figures, Section 1). A
+4-bit sweep epoch advances at the end of each pass while the port is up. The
+sweep never holds an entry. It posts a SENT entry that is due (Section 4.8),
+or an entry with a double error, to the findings queue, and it waits while
+fewer than three places are free there. The finding event reads the entry
+again and acts only if the entry now in the slot is due by its own stamp, so
+an entry that was freed or reused after the sweep read is left alone. A single
+error is written back by the sweep two cycles after its read, unless the
+sequencer has written the tracker since that read, in which case the word is
+left for the next pass.
 
 The free-slot queue is read only when a slot is popped and is not scrubbed
 (Section 4.11, item 8). The tracker's control is triplicated with the
@@ -1104,9 +1111,9 @@ commit 831d9ac reaches 129.90 and 132.08 MHz, and commit ead9d60 reaches
 3.7  SDRAM controller with ECC
 ==============================
 
-Each of the two controllers drives one 40-bit SDR SDRAM channel at 100 MHz
-and serves the four ports' writes and reads round robin at burst granularity,
-so neither writes nor reads starve. Each packet is one burst as long as the
+Each of the two controllers drives one 40-bit SDR SDRAM channel at 100 MHz and
+serves the four ports' writes and reads round robin at burst granularity, so
+neither writes nor reads starve. Each packet is one burst as long as the
 packet, in full-page mode with burst terminate, and the two pages of a slot
 lie in different banks (Section 2.6). A read accepted after the last word of a
 write to the same slot returns the written data. Address, command and data
@@ -1116,9 +1123,11 @@ by 90 degrees (PLL output CLKOS at 1.5 VCO periods), the phase for which the
 capture latency of the controller is set. The phase suits the assumed board
 delays of clock and data and is an assumed board figure. The write buffer and
 the read buffer (512 words each, SECDED, ``core`` to ``sdram`` and back) take
-4 EBRs. Refresh is issued at the assumed interval, and the initialization
-sequence (200 us wait, precharge all, 8 auto refresh, mode register) runs
-after every ``sdram`` reset.
+4 EBRs. A refresh falls due every 780 cycles (the assumed interval), waits for
+the running burst and is never dropped, so two refreshes can lie up to about
+1,050 cycles apart (the longest burst of Section 8.3 after a due time). The
+initialization sequence (200 us wait, precharge all, 8 auto refresh, mode
+register) runs after every ``sdram`` reset.
 
 A read is kept behind every write accepted before it in the following way. The
 ``core`` side counts the write frames whose last word the write buffer has
@@ -1148,6 +1157,12 @@ level up to seven ``sdram`` cycles after a start. The shortest read keeps the
 sequencer busy for 17 cycles, so no read starts on a stale level. A write
 opens both banks of its pair, because its length is known only at its last
 word.
+
+DQM is held low, so the SDRAM and the controller must never drive the data
+pins at once. After a read the controller drives them from the activate of
+the next write, at least two idle cycles after the SDRAM's output has turned
+off (22 ns at the pins without pin delays, run record Document figures,
+Section 2), and the first write beat follows tRCD later.
 
 The following table gives the assumed timing of the part, which the load
 budget of Section 8.3 uses.
@@ -1293,13 +1308,15 @@ moves it to OPENING. An open command on a connection that is not CLOSED, or
 with a quota or window outside 1 to 4,095, is rejected. A configure command on
 a connection that is not CLOSED replaces its quota and windows and changes
 nothing else, and on a CLOSED connection it is rejected. A lower quota or
-window only holds back later packets. An OPENING connection accepts and
-admits packets but releases none, and sends PROBEs (Section 4.9). The first control record that carries
-the connection's incarnation moves it to OPEN and is then applied. A control
-record whose incarnation differs from the connection's is dropped and counted,
-in every state. Every DATA, PROBE and CONTROL packet carries the incarnation,
-so data from before a reset is never acknowledged by the far end's new
-state.
+window only holds back later packets. An OPENING connection accepts and admits
+packets but releases none, and sends PROBEs (Section 4.9). The first control
+record that carries the connection's incarnation moves it to OPEN and is then
+applied. A control record whose incarnation differs from that of an OPENING or
+OPEN connection is dropped and counted as stale, and every record for a CLOSED
+connection is dropped and counted as ignored, whatever its incarnation
+(Interface, Section 3.6, engine events 8 and 9). Every DATA, PROBE and CONTROL
+packet carries the incarnation, so data from before a reset is never
+acknowledged by the far end's new state.
 
 4.2  Sequence numbers and wrap
 ==============================
@@ -1371,18 +1388,19 @@ is ignored and counted. A NAK is a hint, and the timeout covers its loss.
 4.8  Timeout and retry
 ======================
 
-Every entry keeps the sweep epoch of its last change of state as its stamp,
-so a SENT entry carries the epoch of its done. The epoch advances at the end
-of each sweep pass while the port is up. A SENT entry is due when the epoch
-has moved on from its stamp by the retransmit timeout (in sweeps, from the
-port register), and the sweep then has it sent again as a retransmission.
-The retransmission therefore follows the done by between (timeout - 1) and
-(timeout + 1) sweep passes of at least 8,192 core cycles, plus the queueing
-time. A timeout of 0 disables retransmission by timeout, and a timeout above
-15 acts as 15, because the epoch is 4 bits wide. Each retransmission by
-timeout raises the retry count by one up to the retry limit (0 to 7, from the
-port register), and reaching a limit of 1 or more is counted once. The entry
-keeps being sent and is never dropped by the timeout.
+Every entry keeps the sweep epoch of its last change of state as its stamp, so
+a SENT entry carries the epoch of its done. The epoch advances at the end of
+each sweep pass while the port is up. A SENT entry is due when the epoch has
+moved on from its stamp by the retransmit timeout (in sweeps, from the port
+register), and the sweep then has it sent again as a retransmission. The
+retransmission therefore follows the done by between (timeout - 1) and
+(timeout + 1) sweep passes of at least 8,192 core cycles (8,456 to 10,488 with
+the engine otherwise idle, Section 3.5), plus the queueing time. A timeout of
+0 disables retransmission by timeout, and a timeout above 15 acts as 15,
+because the epoch is 4 bits wide. Each retransmission by timeout raises the
+retry count by one up to the retry limit (0 to 7, from the port register), and
+reaching a limit of 1 or more is counted once. The entry keeps being sent and
+is never dropped by the timeout.
 
 4.9  Probe
 ==========
@@ -1393,17 +1411,20 @@ probe epoch. PROBEs are decided in the scrub slots of Section 6.3. A PROBE
 carrying the connection's incarnation is sent for an OPENING connection, and
 for an OPEN connection that has packets waiting for window or credit with none
 released and unacknowledged. At most one PROBE per connection is sent per
-probe interval. While the condition holds, a PROBE is sent within one probe
-interval plus one connection table pass (16,384 core cycles) after the
-previous one. The far end answers every PROBE with an ACK record for each
-class and a CREDIT record.
+probe interval. The first PROBE after an open is sent within one probe
+interval plus one connection table pass. While the condition holds, a PROBE is
+sent within one probe interval plus one connection table pass (16,384 core
+cycles) after the previous one. The far end answers every PROBE with an ACK
+record for each class and a CREDIT record.
 
 4.10  Close
 ===========
 
 A close command on a connection that is not CLOSED moves it to CLOSED and
 frees every entry of the connection in the same event. Entries in BUSY enter
-ACKED_BUSY and are freed on done. The command is answered when the freeing
+ACKED_BUSY and are freed on done. The request list is freed first and then
+the data list, each from its head, so the free-slot queue receives the slots
+in that order. The command is answered when the freeing
 starts. An open command on that connection is answered busy while entries
 in ACKED_BUSY remain (Section 4.11, item 4). A close on a CLOSED connection
 is rejected. A double error in a connection table word or
@@ -1873,16 +1894,25 @@ synchronizer delay, within the 10 us of the requirement. A lost clock is
 declared present again after 50 consecutive windows with toggles (100 us).
 
 A lost RXC p holds ``eth_rx[p]`` in reset and sets the port-down flag of port
-p. While a port is down, its engine releases nothing, the sweep epoch stops,
-so no entry falls due, new packets are accepted up to the quota, and the
-sweep and the scrub continue. When the port returns, its outstanding packets are sent again
-as their timeouts expire. A lost ``fe_clk`` holds the ``fe`` domain in reset,
+p. Until the loss is declared the port sends as usual, and after it the MAC
+transmit FIFO still sends the frames that it holds. While a port is down, its
+engine releases nothing, the sweep epoch stops, so no entry falls due, new
+packets are accepted up to the quota, and the sweep and the scrub continue.
+When RXC p is declared present again, the reset of ``eth_rx[p]`` and the
+port-down flag are released. A frame in progress at that moment is ignored up
+to its end (RX_DV low) and is not counted, and the receiver takes the next
+frame. The outstanding packets of the port are then sent again as their
+timeouts expire. A lost ``fe_clk`` holds the ``fe`` domain in reset,
 which drops the eight links and leaves the ports running. A PLL that loses
 lock holds its domains in reset.
 
-The watchdog runs on OSCG at about 2.4 MHz with a power-on reset only, in
-three voted copies, and counts on while the core PLL is unlocked. It starts
-at power-on with its reset timeout, and a write of the kick key reloads it.
+The watchdog runs on OSCG at 2.4 MHz with a power-on reset only, in three
+voted copies, and counts on while the core PLL is unlocked. The oscillator is
+taken to lie within 15% of its nominal frequency, 2.04 to 2.76 MHz (assumed),
+and the clock constraint uses 2.8 MHz. The watchdog starts at power-on with
+its reset timeout. A write of the kick key restarts the whole count, so the
+watchdog expires the timeout times 1,024 oscillator cycles after the last
+kick, 0.89 s to 1.20 s for the reset timeout of 2,400.
 On expiry it drives the reload output low and holds it low. The board wires this output to PROGRAMN (an assumed board connection), and the
 image is packed with a boot address that points at the golden image in
 flash.
