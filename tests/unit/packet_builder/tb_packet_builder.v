@@ -86,8 +86,16 @@ module tb_packet_builder;
         end
     endtask
 
-    // Link A carries connections below 128 and link B the others, so every
-    // packet names its link.
+    // Every connection is carried by one link, so every packet names its
+    // link. Link A carries connections below 128 and link B the others,
+    // except where a case moves one.
+    reg        conn_link [0:255];
+    integer    i_conn;
+
+    initial
+        for (i_conn = 0; i_conn < 256; i_conn = i_conn + 1)
+            conn_link[i_conn] = i_conn >= 128;
+
     reg [7:0]  packet_bytes [0:2047];
     integer    packet_fill     = 0;
     integer    packet_words    = 0;
@@ -101,6 +109,7 @@ module tb_packet_builder;
     integer    last_link       = 0;
     reg        last_error      = 1'b0;
     integer    last_close_time = 0;
+    integer    least_size      = 2048;
     reg [7:0]  open_conn;
     reg        open_class;
     reg        in_packet       = 1'b0;
@@ -124,7 +133,7 @@ module tb_packet_builder;
         reg     good;
         reg     error;
         begin
-            link        = pkt_conn >= 128;
+            link        = conn_link[pkt_conn];
             frame       = frames_done[link];
             offset      = 0;
             good        = packet_fill <= 1024 && packet_fill > 0;
@@ -171,6 +180,8 @@ module tb_packet_builder;
             last_link         = link;
             last_error        = pkt_error;
             last_close_time   = $time;
+            if (packet_fill < least_size)
+                least_size = packet_fill;
             link_history      = {link_history[62:0], link[0]};
             packets           = packets + 1;
         end
@@ -232,6 +243,58 @@ module tb_packet_builder;
         integer i;
         for (i = 0; i < count; i = i + 1)
             source_a.add_frame(connection, traffic_class, length, 1'b0);
+    endtask
+
+    // Both links send frames of one connection each, back to back at the
+    // full link rate of 40 MB/s. A frame of L payload bytes takes L + 9
+    // symbols of 25 ns with its one K28.5, so every next frame arrives far
+    // inside a flush time-out of 900 cycles (10 us) and each packet must
+    // close full.
+    task both_links_full;
+        input integer length;
+        integer count;
+        integer sent;
+        integer start_bytes_a;
+        integer start_bytes_b;
+        integer first_packet;
+        integer start_dropped;
+        real    period;
+        real    start;
+        begin
+            count            = 32;
+            period           = (length + 9) * 25.0;
+            cfg_flush_cycles = 16'd900;
+            first_packet     = packets;
+            start_bytes_a    = bytes_done[0];
+            start_bytes_b    = bytes_done[1];
+            start_dropped    = source_a.dropped + source_b.dropped;
+            least_size       = 2048;
+            conn_link[21]    = 1'b1;
+
+            @(posedge core_clk);
+            start = $realtime;
+            sent  = 0;
+            while (sent < count) begin
+                if ($realtime - start >= sent * period) begin
+                    source_a.add_frame(8'd20, 1'b1, length, 1'b0);
+                    source_b.add_frame(8'd21, 1'b1, length, 1'b0);
+                    sent = sent + 1;
+                end
+                @(posedge core_clk);
+            end
+            wait_idle;
+            conn_link[21] = 1'b0;
+
+            $display("%0d-byte frames on both links at the link rate: %0d packets, smallest %0d bytes",
+                     length, packets - first_packet, least_size);
+            check(source_a.dropped + source_b.dropped == start_dropped &&
+                  frames_done[0] == source_a.tail && frames_done[1] == source_b.tail,
+                  "every frame delivered with both links at the link rate");
+            check(packets - first_packet == 2 * count * length / 1024 && least_size == 1024 &&
+                  bytes_done[0] - start_bytes_a == count * length &&
+                  bytes_done[1] - start_bytes_b == count * length,
+                  "both links at the link rate fill every packet");
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -367,6 +430,10 @@ module tb_packet_builder;
         check(source_a.dropped == 0 && source_b.dropped == 0, "no frame lost with mixed sizes at the link rate");
         check(frames_done[0] == source_a.tail && frames_done[1] == source_b.tail,
               "every mixed frame delivered");
+
+        // both links busy, packets closed on the packing rules alone
+        both_links_full(64);
+        both_links_full(128);
 
         // reset in mid-traffic, then a frame in the first cycle after it
         for (i = 0; i < 10; i = i + 1)
