@@ -330,6 +330,8 @@ module tb_port_datapath;
     integer down_watch = 0;
     integer present_at_reset = 0;
     integer retransmit_early = 0;
+    integer fixed_length = 0;
+    integer write_budget = -1;
 
     // ========================================================================
     // Model state
@@ -414,6 +416,12 @@ module tb_port_datapath;
     integer tx_starts_down = 0;
     integer early_retransmissions = 0;
 
+    // DATAPATH_COUNT[4] against the first sends read from SDRAM, and the
+    // accepted packets never sent, which bound it from above
+    integer given_up = 0;
+    integer first_sdram_sends = 0;
+    integer never_sent = 0;
+
     integer k, j, c, id, w, length, start;
     reg [63:0] word, expected, mask;
     reg [31:0] pick;
@@ -456,6 +464,8 @@ module tb_port_datapath;
             hold_count = 0;
             tx_active = 0;
             for (k = 0; k < SLOTS; k = k + 1) begin
+                if (slot_busy[k] && slot_sends[k] == 0)
+                    never_sent = never_sent + 1;
                 slot_busy[k] = 1'b0;
                 slot_outstanding[k] = 0;
                 slot_queued[k] = 1'b0;
@@ -504,6 +514,8 @@ module tb_port_datapath;
                 pkt_data <= word;
             end
         end else begin
+
+            given_up = given_up + ev_counts[4];
 
             if (after_reset) begin
                 if (first_cycle_packet >= 0)
@@ -686,6 +698,8 @@ module tb_port_datapath;
                 fail("both SDRAM write channels valid at once");
             for (c = 0; c < 2; c = c + 1)
                 if (sd_wr_valid[c] && sd_wr_ready[c]) begin
+                    if (write_budget > 0)
+                        write_budget = write_budget - 1;
                     if (sd_wr_first) begin
                         if (write_active[c])
                             fail("SDRAM write restarts before its last word");
@@ -736,7 +750,7 @@ module tb_port_datapath;
             // request for the slot ends the wait, so that a wrong read cannot deadlock.
             rng_sdram = xorshift(rng_sdram);
             for (c = 0; c < 2; c = c + 1)
-                sd_wr_ready[c] <= rng_sdram[8*(1-c) +: 8] % 100 < sdram_rate &&
+                sd_wr_ready[c] <= rng_sdram[8*(1-c) +: 8] % 100 < sdram_rate && write_budget != 0 &&
                                   !(retransmit_early && write_active[c] && write_id[c] >= 0 &&
                                     write_word[c] == words_of(packet_length[write_id[c]]) - 1 &&
                                     slot_sends[write_slot[c]] < 2 && !read_waiting(write_slot[c]));
@@ -749,6 +763,8 @@ module tb_port_datapath;
                         fail("SDRAM read of a slot or channel without a packet");
                     else begin
                         check(write_pending[k] == 0, "no SDRAM read of a packet still held in staging");
+                        if (slot_sends[k] == 0)
+                            first_sdram_sends = first_sdram_sends + 1;
                         read_queue[c * 8 + read_tail[c] % 8] = k;
                         read_tail[c] = read_tail[c] + 1;
                     end
@@ -912,6 +928,8 @@ module tb_port_datapath;
                         7: length = 17;
                         default: length = 1 + (rng_source[31:20] % 300);
                     endcase
+                    if (fixed_length > 0)
+                        length = fixed_length;
                     packet_length[id] = length;
                     source_active = 1;
                     source_id = id;
@@ -1043,7 +1061,7 @@ module tb_port_datapath;
     // ========================================================================
 
     integer reads_before, accepted_before, retx_before, target, other_target, m;
-    integer probes_before, sends_before;
+    integer probes_before, sends_before, given_up_before;
     integer held_slots [0:7];
     integer stale_errors;
 
@@ -1235,6 +1253,63 @@ module tb_port_datapath;
         check(sdram_reads - reads_before == packets_accepted - accepted_before - BUFFERS,
               "late sends beyond staging read from SDRAM");
 
+        // ---------------- sent buffer freed with staging full ----------------
+        // Sixteen held packets fill staging. The SDRAM copy of the first ends,
+        // and the copy of the second stops after five words, so the first is
+        // the only copied buffer. The first is released and sent from staging,
+        // and a seventeenth packet arrives during that send. The sent buffer
+        // is freed as the send ends, while no buffer is free yet, and the
+        // packet takes it. No buffer is given up before its first send.
+        $display("sent buffer freed with staging full");
+        wait_cycles(200);
+        free_all;
+        check(dut.in_use == 0, "staging empty before the full-staging send");
+        acknowledge = 0; release_hold = 1; source_gap = 0; tx_rate = 100; sdram_rate = 90;
+        fixed_length = 1024;
+        write_budget = words_of(1024) + 5;
+        reads_before = sdram_reads;
+        accepted_before = packets_accepted;
+        given_up_before = given_up;
+        source_budget = BUFFERS;
+        guard = 0;
+        while ((hold_count < BUFFERS || write_budget != 0) && guard < 20000) begin
+            @(negedge core_clk);
+            guard = guard + 1;
+        end
+        check(hold_count == BUFFERS && write_budget == 0, "staging full of held packets");
+        target = hold_list[0];
+        for (m = 1; m < hold_count; m = m + 1)
+            hold_list[m - 1] = hold_list[m];
+        hold_count = hold_count - 1;
+        slot_held[target] = 1'b0;
+        release_queue[release_tail % RING] = target;
+        release_retx[release_tail % RING] = 1'b0;
+        release_tail = release_tail + 1;
+        slot_queued[target] = 1'b1;
+        guard = 0;
+        while (!(tx_active && tx_id == slot_packet[target]) && guard < 20000) begin
+            @(negedge core_clk);
+            guard = guard + 1;
+        end
+        source_budget = 1;
+        while (!pkt_valid && guard < 20000) begin
+            @(negedge core_clk);
+            guard = guard + 1;
+        end
+        check(guard < 20000 && tx_active && tx_id == slot_packet[target] && slot_sends[target] == 0 &&
+              dut.in_use == {BUFFERS{1'b1}}, "a packet waits with staging full during the send");
+        wait_cycles(400);
+        write_budget = -1;
+        release_held(1'b0);
+        release_hold = 0;
+        drain("drain after the full-staging send");
+        fixed_length = 0;
+        $display("  %0d buffers given up, %0d SDRAM reads", given_up - given_up_before,
+                 sdram_reads - reads_before);
+        check(packets_accepted - accepted_before == BUFFERS + 1 && sdram_reads == reads_before,
+              "every packet of the full-staging send sent from staging");
+        check(given_up == given_up_before, "a buffer freed by its send is not given up");
+
         // ---------------- retransmissions ----------------
         $display("retransmissions");
         reads_before = sdram_reads;
@@ -1299,6 +1374,7 @@ module tb_port_datapath;
             slot_busy[hold_list[m]] = 1'b0;
             slot_held[hold_list[m]] = 1'b0;
         end
+        never_sent = never_sent + hold_count;
         check(hold_count == 6, "six packets held for abort");
         hold_count = 0;
         release_hold = 0;
@@ -1440,6 +1516,11 @@ module tb_port_datapath;
         for (m = 0; m < SLOTS; m = m + 1)
             if (slot_error_expected[m] != 0 || slot_outstanding[m] != 0)
                 fail("release without done or expected rd_error at the end");
+
+        $display("%0d buffers given up before the first send, %0d first sends read from SDRAM, %0d packets never sent",
+                 given_up, first_sdram_sends, never_sent);
+        check(given_up >= first_sdram_sends && given_up <= first_sdram_sends + never_sent,
+              "buffers given up before the first send");
 
         $display("%0d descriptor upsets", desc_upsets);
         check(desc_upsets > 0, "single upsets in held descriptors");
