@@ -26,20 +26,46 @@ module tb_eth_mac;
     // Stimulus changes 1 ns after a rising edge. A coroutine that assigns on
     // the edge itself races the clocked logic under Verilator.
 
-    reg core_clk     = 1'b0;
-    reg eth_tx_clk   = 1'b0;
-    reg eth_tx_clk90 = 1'b0;
     reg core_rst     = 1'b1;
     reg eth_tx_rst   = 1'b1;
     reg eth_rx_rst   = 1'b1;
 
-    always #5.555 core_clk = !core_clk;
-    always #4.0   eth_tx_clk = !eth_tx_clk;
+    reg core_clk_free     = 1'b0;
+    reg eth_tx_clk_free   = 1'b0;
+    reg eth_tx_clk90_free = 1'b0;
+
+    always #5.555 core_clk_free = !core_clk_free;
+    always #4.0   eth_tx_clk_free = !eth_tx_clk_free;
 
     initial begin
         #2.0;
-        forever #4.0 eth_tx_clk90 = !eth_tx_clk90;
+        forever #4.0 eth_tx_clk90_free = !eth_tx_clk90_free;
     end
+
+    // The core and Ethernet PLLs share the board oscillator, so the clocks
+    // of the device stop with it, while RXC comes from the PHY and runs on.
+    // Each clock is gated while low, so it stops and starts again without a
+    // runt pulse and with its phase to the others unchanged.
+    reg oscillator_stopped = 1'b0;
+    reg core_clk_run       = 1'b1;
+    reg eth_tx_clk_run     = 1'b1;
+    reg eth_tx_clk90_run   = 1'b1;
+
+    always @(negedge core_clk_free)     core_clk_run     <= !oscillator_stopped;
+    always @(negedge eth_tx_clk_free)   eth_tx_clk_run   <= !oscillator_stopped;
+    always @(negedge eth_tx_clk90_free) eth_tx_clk90_run <= !oscillator_stopped;
+
+    wire core_clk     = core_clk_free && core_clk_run;
+    wire eth_tx_clk   = eth_tx_clk_free && eth_tx_clk_run;
+    wire eth_tx_clk90 = eth_tx_clk90_free && eth_tx_clk90_run;
+
+    // port addresses, cleared by a core reset like the port registers
+    reg [47:0] cfg_local_mac  = LOCAL_MAC;
+    reg [47:0] cfg_remote_mac = REMOTE_MAC;
+    reg [31:0] cfg_local_ip   = LOCAL_IP;
+    reg [31:0] cfg_remote_ip  = REMOTE_IP;
+    reg [15:0] cfg_local_udp  = LOCAL_UDP;
+    reg [15:0] cfg_remote_udp = REMOTE_UDP;
 
     // ========================================================================
     // Device and PHY
@@ -88,12 +114,12 @@ module tb_eth_mac;
         .rgmii_txd            (rgmii_txd),
         .rgmii_rx_ctl         (rgmii_rx_ctl),
         .rgmii_rxd            (rgmii_rxd),
-        .cfg_local_mac        (LOCAL_MAC),
-        .cfg_remote_mac       (REMOTE_MAC),
-        .cfg_local_ip         (LOCAL_IP),
-        .cfg_remote_ip        (REMOTE_IP),
-        .cfg_local_udp        (LOCAL_UDP),
-        .cfg_remote_udp       (REMOTE_UDP),
+        .cfg_local_mac        (cfg_local_mac),
+        .cfg_remote_mac       (cfg_remote_mac),
+        .cfg_local_ip         (cfg_local_ip),
+        .cfg_remote_ip        (cfg_remote_ip),
+        .cfg_local_udp        (cfg_local_udp),
+        .cfg_remote_udp       (cfg_remote_udp),
         .tx_valid             (tx_valid),
         .tx_ready             (tx_ready),
         .tx_data              (tx_data),
@@ -741,6 +767,78 @@ module tb_eth_mac;
         end
 
     // ========================================================================
+    // Loss of the board oscillator
+    // ========================================================================
+
+    // The oscillator stops, and the core and Ethernet PLLs lose lock 1 us
+    // later, which resets core and eth_tx together and clears the port
+    // registers. The oscillator starts again after stop_ns, the PLLs lock
+    // 1 us after that, and each reset is released on its own clock. The
+    // port addresses stay clear until the register bus writes them again.
+    task pll_loss;
+        input integer stop_ns;
+        begin
+            oscillator_stopped = 1'b1;
+            #1000;
+            core_rst       = 1'b1;
+            eth_tx_rst     = 1'b1;
+            cfg_local_mac  = 48'd0;
+            cfg_remote_mac = 48'd0;
+            cfg_local_ip   = 32'd0;
+            cfg_remote_ip  = 32'd0;
+            cfg_local_udp  = 16'd0;
+            cfg_remote_udp = 16'd0;
+            #(stop_ns - 1000);
+            oscillator_stopped = 1'b0;
+            #1000;
+            @(posedge core_clk) #1 core_rst = 1'b0;
+            @(posedge eth_tx_clk) #1 eth_tx_rst = 1'b0;
+        end
+    endtask
+
+    task write_addresses;
+        begin
+            cfg_local_mac  = LOCAL_MAC;
+            cfg_remote_mac = REMOTE_MAC;
+            cfg_local_ip   = LOCAL_IP;
+            cfg_remote_ip  = REMOTE_IP;
+            cfg_local_udp  = LOCAL_UDP;
+            cfg_remote_udp = REMOTE_UDP;
+        end
+    endtask
+
+    // frames sent from first on, after a PLL loss
+    integer loss_replies;
+    integer loss_wrong;
+    integer loss_zero;
+
+    task frames_after_loss;
+        input integer first;
+        integer frame;
+        begin
+            loss_replies = 0;
+            loss_wrong   = 0;
+            loss_zero    = 0;
+            for (frame = first; frame < frames_seen; frame = frame + 1) begin
+                $display("  frame %0d: %0d bytes, type %h, FCS %0s, source %h, sender %h %h, target %h %h",
+                         frame, captured_len[frame % 16], frame_word(frame, 12),
+                         captured_fcs[frame % 16] ? "good" : "bad",
+                         frame_mac(frame, 6), frame_mac(frame, 22), frame_ip(frame, 28),
+                         frame_mac(frame, 32), frame_ip(frame, 38));
+                if (captured_fcs[frame % 16] && frame_mac(frame, 6) == 48'd0)
+                    loss_zero = loss_zero + 1;
+                if (captured_fcs[frame % 16] && frame_word(frame, 12) == 16'h0806) begin
+                    loss_replies = loss_replies + 1;
+                    if (!(frame_mac(frame, 0) == ASKER_MAC && frame_mac(frame, 6) == LOCAL_MAC &&
+                          frame_mac(frame, 22) == LOCAL_MAC && frame_ip(frame, 28) == LOCAL_IP &&
+                          frame_mac(frame, 32) == ASKER_MAC && frame_ip(frame, 38) == ASKER_IP))
+                        loss_wrong = loss_wrong + 1;
+                end
+            end
+        end
+    endtask
+
+    // ========================================================================
     // Sequence
     // ========================================================================
 
@@ -1325,6 +1423,48 @@ module tb_eth_mac;
                  ctrl_conn, ctrl_value);
         check(records_seen == saved + 1 && record_errors == saved_errors,
               "ctrl_valid upset repeats only an accepted record");
+
+        // --------------------------------------------------------------------
+        // ARP request and a PLL loss
+        // --------------------------------------------------------------------
+
+        // The reply is on the wire when the oscillator stops. It leaves cut,
+        // and is not sent again.
+        repeat (200) @(posedge core_clk);
+        base = frames_seen;
+        build_arp_request(LOCAL_IP);
+        peer_send(1'b0);
+        wait (frames_seen == base && bytes_seen > 24);
+        pll_loss(5000);
+        repeat (900) @(posedge core_clk);
+        write_addresses;
+        repeat (1800) @(posedge core_clk);
+        $display("ARP reply cut by a PLL loss:");
+        frames_after_loss(base);
+        check(frames_seen > base && !captured_fcs[base % 16], "ARP reply cut by a PLL loss has a bad FCS");
+        check(loss_replies == 0, "ARP reply cut by a PLL loss not sent again");
+        check(loss_zero == 0, "no frame with a zero source address after a PLL loss");
+
+        // The request has ended and waits behind a data frame when the
+        // oscillator stops, 1.2 us later. A reply after the PLLs lock again
+        // carries the addresses that the request asked for.
+        repeat (200) @(posedge core_clk);
+        base = frames_seen;
+        send_payload(1048, 17, 1'b0);
+        wait (bytes_seen > 100);
+        build_arp_request(LOCAL_IP);
+        peer_send(1'b0);
+        #1000;
+        check(frames_seen == base && dut.arp_pending && !dut.transmitter.frame_arp,
+              "ARP reply waits behind a data frame at the PLL loss");
+        pll_loss(12000);
+        repeat (900) @(posedge core_clk);
+        write_addresses;
+        repeat (1800) @(posedge core_clk);
+        $display("ARP request waiting at a PLL loss:");
+        frames_after_loss(base);
+        check(loss_replies <= 1 && loss_wrong == 0, "ARP reply after a PLL loss carries the asked addresses");
+        check(loss_zero == 0, "no frame with a zero source address after a PLL loss");
 
         // --------------------------------------------------------------------
         // Result
