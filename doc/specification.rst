@@ -677,12 +677,22 @@ gaps, and at most 1,024 payload bytes. The builder closes a packet when it is
 full, when the next frame would not fit, when the next frame belongs to
 another connection or class, or when no next frame has arrived for the flush
 time-out (in core cycles, from the port register). A flush time-out of 0
-closes a packet as soon as the link has no complete frame waiting. A packet
-whose frame is cut by a reset of the link FIFO is dropped and never reaches
-the engine. The builder sees the cut as the first word of a later frame
-while its frame is still open, and closes the packet there with
-``pkt_error`` set. A double error in a link FIFO word is flagged on the last word of
-its packet (``pkt_error``).
+closes a packet as soon as the link has no complete frame waiting. Between two
+frames the builder also closes a packet once the backlog of the other link has
+reached 3,200 core cycles (35.6 us), which bounds the wait of that link
+(Section 8.5). The backlog of a link is counted in link time. It starts from
+zero at the end of an empty spell of the link FIFO (16 core cycles without a
+complete frame), grows by one every core cycle and falls by the link time of
+every frame that the builder takes after the first of the spell, (L + 9) x 9/4
+core cycles for L payload bytes. It is therefore never less than the wait of
+the oldest frame in the link FIFO, also across packets. A link that falls
+behind by more than one packet per turn thus gets every other packet, and the
+packets of the other link close after one frame each until the backlog is
+below the bound again. A packet whose frame is cut by a reset of the link FIFO
+is dropped and never reaches the engine. The builder sees the cut as the first
+word of a later frame while its frame is still open, and closes the packet
+there with ``pkt_error`` set. A double error in a link FIFO word is flagged on
+the last word of its packet (``pkt_error``).
 
 3.3  Ethernet MAC with IP/UDP framing
 =====================================
@@ -2001,6 +2011,18 @@ The detector data is assumed to give a mean packet of at least 360 bytes at
 full rate. Below 208 bytes the wire saturates, the tracker fills to the
 quotas and frames are dropped and counted.
 
+The backlog bound of the packet builder (Section 3.2, 35.6 us) closes a packet
+before the data does only when the other link has waited that long. With both
+links at full rate this takes frames below 32 bytes (Section 8.5), which carry
+at most 2 x 40 MB/s x 31 / 40 = 62 MB/s per port, and it adds at most one
+packet per 35.6 us (28,100 packets/s) to a port. With the data's own packets
+at 360 bytes, the recovery after a stall then needs 2.1 x (2 x (62 MB/s / 360
+B + 28,100/s) x 16 + 124 MB/s / 4) x 10 ns = 0.79 of a channel, within the
+0.981 of the table. Packets that close after one frame while the other link
+catches up (Section 3.2) are not part of this figure. They occur only while
+one link receives more packets per turn than it is served, which means that
+its own packets are shorter than those of the other link.
+
 8.5  Buffer depths
 ==================
 
@@ -2011,7 +2033,8 @@ at full rate.
 Buffer                  Depth                       Covers
 ======================  ==========================  ===============================================
 link FIFO               512 words (4 KB), one       64 us of one link or more, against a wait of at
-                        header word per frame       most one packet of the other link (1.4 us) and one
+                        header word per frame       most 59 us: the backlog bound of Section 3.2 (35.6
+                                                    us), one frame of the other link (1.4 us) and one
                                                     staging buffer (Section 8.3, about 22 us at worst)
 staging                 16 x 1,024 bytes per port   207 us of the port with 1,024-byte packets
 tracker                 4,096 slots per port        52.9 ms with 1,024-byte packets, 18.6 ms with 360
@@ -2030,6 +2053,20 @@ with their header words. A credit stall of 1 ms leaves 77 packets of 1,024
 bytes (220 of 360 bytes) outstanding per port, far inside the tracker. The
 wire's spare 30 MB/s per port then drains that backlog in 2.9 ms at full
 input.
+
+The backlog bound of the packet builder (Section 3.2) lies between two limits.
+With both links at full rate, a packet of L-byte frames fills while
+floor(1,024 / L) - 1 further frames arrive after its first, in (floor(1,024 /
+L) - 1) x (L + 9) / 40 MB/s, and the backlog of a link that waits meanwhile
+grows by about as much. That is 27.4 us for 64-byte frames and 31.8 us for
+32-byte frames, the most for frames of 32 bytes and more, so the bound must
+exceed 31.8 us, with a margin for the few cycles that the builder spends on
+each frame, for such frames to fill their packets. Once the bound is reached,
+the open packet closes after at most one more frame (129 words, 1.4 us), and
+the waiting link is served next. With one staging buffer of wait (22 us) the
+oldest frame of that link has then waited at most 35.6 + 1.4 + 22 = 59 us,
+inside the least cover of 64 us, so the bound must stay below 64 - 23.4 = 40.6
+us. The bound of 3,200 core cycles (35.6 us) lies between the two.
 
 The MAC receive FIFO holds its records without header words in two EBRs, and
 its depth is set by the engine, not by the RAM. Control records rank above new

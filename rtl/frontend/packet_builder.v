@@ -4,7 +4,8 @@
 
 module packet_builder #(
     parameter MAX_BYTES     = 1024,
-    parameter STARVE_CYCLES = 384
+    parameter STARVE_CYCLES = 3200,
+    parameter DRAIN_CYCLES  = 16
 ) (
     input  wire        core_clk,
     input  wire        core_rst,
@@ -165,7 +166,6 @@ module packet_builder #(
     reg        packet_first;
     reg        packet_error;
     reg [15:0] flush_timer;
-    reg [9:0]  starve_timer;
 
     // round robin at packet boundaries
     wire       prefer_b  = last_link ? !a_frame_valid : b_frame_valid;
@@ -183,7 +183,79 @@ module packet_builder #(
     wire [11:0] joined   = packet_bytes + head_length;
     wire        fits     = joined <= MAX_BYTES;
     wire        same     = head_conn == packet_conn && head_class == packet_class;
-    wire        starving = starve_timer >= STARVE_CYCLES;
+
+    // Backlog of each link
+    // The backlog is kept in link time, in core cycles. It grows by one
+    // every cycle from the end of an empty spell of the link FIFO and falls
+    // by the link time of every frame taken after the first, (L + 9) x 9/4
+    // cycles for L payload bytes. The first frame's link time went by before
+    // the count started, so the backlog is never less than the wait of the
+    // oldest frame of the link, also across packets. The FIFO counts as empty
+    // after DRAIN_CYCLES without a whole frame, longer than its gap between
+    // two frames.
+    reg  [4:0]  a_idle;
+    reg  [4:0]  b_idle;
+    reg         a_fresh;
+    reg         b_fresh;
+    reg  [12:0] a_backlog;
+    reg  [12:0] b_backlog;
+
+    wire        a_drained = a_idle == DRAIN_CYCLES;
+    wire        b_drained = b_idle == DRAIN_CYCLES;
+    wire        taken     = take && head_last;
+
+    // only the link in service takes frames, so one subtraction serves both
+    wire [11:0] framed    = head_length + 11'd9;
+    wire [13:0] link_time = {framed, 1'b0} + framed[11:2];
+    wire [12:0] served    = link ? b_backlog : a_backlog;
+    wire [12:0] reduced   = {1'b0, served} > link_time ? served - link_time[12:0] : 13'd0;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            a_idle    <= DRAIN_CYCLES;
+            b_idle    <= DRAIN_CYCLES;
+            a_fresh   <= 1'b1;
+            b_fresh   <= 1'b1;
+            a_backlog <= 13'd0;
+            b_backlog <= 13'd0;
+        end else begin
+            if (a_frame_valid)
+                a_idle <= 5'd0;
+            else if (!a_drained)
+                a_idle <= a_idle + 5'd1;
+            if (b_frame_valid)
+                b_idle <= 5'd0;
+            else if (!b_drained)
+                b_idle <= b_idle + 5'd1;
+
+            if (a_drained)
+                a_fresh <= 1'b1;
+            else if (taken && !link)
+                a_fresh <= 1'b0;
+            if (b_drained)
+                b_fresh <= 1'b1;
+            else if (taken && link)
+                b_fresh <= 1'b0;
+
+            if (a_drained)
+                a_backlog <= 13'd0;
+            else if (taken && !link && !a_fresh)
+                a_backlog <= reduced;
+            else if (!(&a_backlog))
+                a_backlog <= a_backlog + 13'd1;
+            if (b_drained)
+                b_backlog <= 13'd0;
+            else if (taken && link && !b_fresh)
+                b_backlog <= reduced;
+            else if (!(&b_backlog))
+                b_backlog <= b_backlog + 13'd1;
+        end
+
+    // STARVE_CYCLES (35.6 us) is longer than frames of 32 bytes and more
+    // take to fill a packet at the full link rate, and short enough for the
+    // link FIFO of the waiting link.
+    wire [12:0] other_backlog = link ? a_backlog : b_backlog;
+    wire        starving      = other_valid && other_backlog >= STARVE_CYCLES;
 
     // The byte count takes each frame's length at its last word, through the
     // adder that also tests whether the next frame fits.
@@ -193,21 +265,14 @@ module packet_builder #(
         else if (take && head_last)
             packet_bytes <= joined[10:0];
 
-    // The timers are cleared synchronously in the states that do not read
-    // them, which maps onto the flip-flop's own reset input instead of a LUT.
-    // They need no asynchronous reset, because IDLE clears them first.
-    always @(posedge core_clk) begin
+    // The flush timer is cleared synchronously in the states that do not
+    // read it, which maps onto the flip-flop's own reset input instead of a
+    // LUT. It needs no asynchronous reset, because IDLE clears it first.
+    always @(posedge core_clk)
         if (state != GAP)
             flush_timer <= 16'd0;
         else
             flush_timer <= flush_timer + 16'd1;
-
-        // time the other link has waited while this packet is open
-        if (state == IDLE || !other_valid)
-            starve_timer <= 10'd0;
-        else if (!starving)
-            starve_timer <= starve_timer + 10'd1;
-    end
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
