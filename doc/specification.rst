@@ -994,14 +994,16 @@ start while a header fetch reads the descriptor RAM, in the cycle in which a
 descriptor scrub may write back, or before the retire walk of the last
 accepted answer has ended.
 
-An accepted packet is written to its SDRAM slot with the header built from
-its descriptor. The buffer is freed when the packet has been sent and its
-SDRAM write is complete, or earlier when all 16 buffers are taken and the
-write is complete, in which case the first send is read from SDRAM. A
-packet that the engine drops frees its buffer at once. A packet is not
-accepted from the builder while no buffer is free. A packet whose last word
-carries ``pkt_error`` is dropped before the engine is asked for a slot, so it
-never gets a sequence number.
+An accepted packet is written to its SDRAM slot with the header built from its
+descriptor. The buffer is freed when the packet has been sent and its SDRAM
+write is complete, or earlier when all 16 buffers are taken and the write is
+complete, in which case the first send is read from SDRAM. Only a buffer whose
+packet has not been sent is given up early, and none in a cycle in which
+another buffer is freed, so datapath event 4 (Interface, Section 3.6) counts
+only buffers given up before their first send. A packet that the engine drops
+frees its buffer at once. A packet is not accepted from the builder while no
+buffer is free. A packet whose last word carries ``pkt_error`` is dropped
+before the engine is asked for a slot, so it never gets a sequence number.
 
 The SDRAM copy and the send share the descriptor RAM and one header
 generator, and the copy is served first when both ask. The path that is

@@ -105,6 +105,7 @@ module port_datapath #(
     reg [BUFFERS-1:0]  copied;
     reg [BUFFERS-1:0]  sent;
     wire [BUFFERS-1:0] sending;
+    wire [BUFFERS-1:0] finished;
 
     // lowest free and lowest evictable buffer
     function [3:0] lowest;
@@ -119,7 +120,7 @@ module port_datapath #(
     endfunction
 
     wire [BUFFERS-1:0] free_mask   = ~in_use;
-    wire [BUFFERS-1:0] evict_mask  = held & copied & ~sending;
+    wire [BUFFERS-1:0] evict_mask  = held & copied & ~sent & ~sending;
     wire [3:0]         first_free  = lowest(free_mask);
     wire [3:0]         first_evict = lowest(evict_mask);
 
@@ -197,10 +198,14 @@ module port_datapath #(
     wire        ingest_whole  = ingest && pkt_last && !pkt_error;
 
     // No buffer is evicted in a cycle where the scheduler may pick one, which
-    // keeps the slot lookup out of the eviction path.
+    // keeps the slot lookup out of the eviction path. Nor is one evicted
+    // while another buffer frees itself or is dropped, since that one is
+    // free in the next cycle.
     reg  [2:0] send_state;
     wire       scheduler_picking;
-    wire       evict = pkt_valid && !ingest_active && !(|free_mask) && (|evict_mask) && !scheduler_picking;
+    wire       dropping;
+    wire       evict = pkt_valid && !ingest_active && !(|free_mask) && (|evict_mask) && !scheduler_picking &&
+                       !(|finished) && !dropping;
 
     // buffer numbers in arrival order
     wire [3:0] answer_queue_head;
@@ -753,6 +758,10 @@ module port_datapath #(
     wire fill_start    = ingest && !ingest_active;
     wire fill_drop     = ingest && pkt_last && pkt_error;
 
+    // a buffer both copied and sent, or retired and copied, is no longer needed
+    assign finished = in_use & copied & ~sending & (sent | ~held) & ~({BUFFERS{send_claim}} & search_select);
+    assign dropping = resp_valid && !resp_accept;
+
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             in_use       <= 0;
@@ -761,10 +770,7 @@ module port_datapath #(
             sent         <= 0;
         end else
             for (i = 0; i < BUFFERS; i = i + 1) begin
-                // a buffer both copied and sent, or retired and copied, is no longer needed
-                if ((in_use[i] && copied[i] && !sending[i] && (sent[i] || !held[i]) &&
-                     !(send_claim && search_select[i])) ||
-                    (evict && first_evict == i)) begin
+                if (finished[i] || (evict && first_evict == i)) begin
                     in_use[i] <= 1'b0;
                     held[i]   <= 1'b0;
                 end
