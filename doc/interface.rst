@@ -531,7 +531,8 @@ total length must be 52 + 8 N, the UDP length 32 + 8 N, and the IPv4 header
 checksum must be correct. The source addresses are not checked. The records
 (specification, Section 2.5, Control records) are applied in the order they
 appear. Every other frame is counted and dropped, except an ARP request for
-LOCAL_IP, which is answered.
+LOCAL_IP, which is answered unless a core reset comes before its reply has
+been sent (specification, Section 3.3, Ethernet MAC with IP/UDP framing).
 
 4.3  Far-end duties
 ===================

@@ -755,14 +755,21 @@ scrubbed word.
 One reply can wait at a time. The receiver holds the sender addresses of the
 request until its reply has been sent, and the transmitter reads them there,
 so a request that arrives while a reply waits is dropped and counted with
-the other dropped frames. A reply that a reset of ``eth_tx`` cuts is sent
-again after the reset. The port addresses cross from ``core`` through one
-held copy that serves both MAC clocks (Section 5.4). The transmitter reads
-the held copy in place, and the receiver keeps its own copy through a reset
-of another domain. A frame that finds the transmitter idle starts once the
-held copy is offered to it, at most 10 ``eth_tx`` cycles later. An ARP reply
-whose header is cut by a ``core`` reset is sent with an inverted FCS and is
-not sent again.
+the other dropped frames. A reply that a reset of ``eth_tx`` alone cuts is
+sent again after the reset. The port addresses cross from ``core`` through
+one held copy that serves both MAC clocks (Section 5.4). The transmitter
+reads the held copy in place, and the receiver keeps its own copy through
+every reset. A frame that finds the transmitter idle starts once the held
+copy is offered to it, at most 10 ``eth_tx`` cycles later.
+
+A ``core`` reset returns the port addresses to their reset values, so a
+request matched against the earlier ones must not be answered. The reset
+therefore closes a request whose reply has not been sent, and the receiver
+matches no ARP request or CONTROL frame from the start of the reset until
+the held copy has been offered to it again. A reply whose header the reset
+cuts is sent with an inverted FCS. A reply that is cut or not yet started is
+not sent again, also when ``eth_tx`` is reset at the same time, as on a loss
+of PLL lock, because the receiver closes the request on its own clock.
 
 3.4  Admission engine
 =====================
@@ -1553,10 +1560,12 @@ Domain           Effect
 core             Every connection becomes CLOSED and every slot free, the
                  port configuration returns to its reset values, and the core
                  counters clear. Every FIFO with a core side is emptied on
-                 both sides. The engine is not ready until the tracker has
-                 been rebuilt (Section 3.5). Register accesses to the core
-                 during the reset time out, and writes are lost. The scrub of
-                 the MAC transmit FIFOs and the SDRAM write buffers continues.
+                 both sides. An ARP request that waits for its reply is
+                 closed without one (Section 3.3). The engine is not ready
+                 until the tracker has been rebuilt (Section 3.5). Register
+                 accesses to the core during the reset time out, and writes
+                 are lost. The scrub of the MAC transmit FIFOs and the SDRAM
+                 write buffers continues.
 reg              An SPI frame in progress is discarded, and a write whose last
                  data byte had not arrived is not performed. An MDIO
                  transaction is cut. The clock monitors restart in the state
@@ -1585,8 +1594,9 @@ sdram            Both controllers rerun their initialization (200 us) and
 
 Crossings use four forms only: an asynchronous FIFO with Gray-coded pointers,
 a two-flop synchronizer for a level, a toggle synchronizer for a rare pulse
-(pulses at least three destination cycles apart), and a toggle handshake with
-held data for a multi-bit value. The following table gives every crossing.
+(pulses at least three destination cycles apart), and a handshake with held
+data for a multi-bit value, whose request and answer are toggles or, for the
+ARP request, two-bit Gray counts. The following table gives every crossing.
 Because nextpnr does not honour false paths, every crossing path is bounded
 below the destination clock period in the routed timing report.
 
@@ -1603,7 +1613,7 @@ eth_tx           core             frame and error strobes, x4                  t
 eth_rx[p]        core             control records                              record FIFO
 eth_rx[p]        core             frame and error strobes                      toggle pulse
 core             eth_rx[p]        addresses and UDP port                       handshake
-eth_rx[p]        eth_tx           ARP request (sender MAC and IPv4)            handshake
+eth_rx[p]        eth_tx           ARP request (sender MAC and IPv4)            Gray handshake
 core             sdram            write words, x2                              FIFO
 core             sdram            read requests, x2                            handshake
 sdram            core             read request taken, x2                       two-flop level
@@ -1629,7 +1639,11 @@ A frame FIFO crosses its released pointer in Gray code and its committed
 pointer, which moves by a whole frame at a time, by a toggle handshake with
 held data (Section 2.2). The record FIFO crosses both in Gray code, because
 its published pointer follows the commit point one record at a time (Section
-2.9).
+2.9). The ARP request is a handshake with held data whose request and
+answer are two-bit Gray counts in place of toggles. The receiver steps its
+count to ask for a reply and once more to close the request, and the
+transmitter copies the count back, so a ``core`` reset can close a request
+from the receive side alone (Section 3.3).
 
 A toggle pulse synchronizer keeps its toggle and its synchronizer chain
 through a reset of either side, since neither has a reset. A reset of one

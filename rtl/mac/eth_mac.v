@@ -86,6 +86,15 @@ module eth_mac #(
         .rst     (rx_link_rst)
     );
 
+    // core reset alone, for the ARP handshake
+    wire rx_core_rst;
+
+    reset_sync rx_core_reset (
+        .clk     (eth_rx_clk),
+        .arst_in (core_rst),
+        .rst     (rx_core_rst)
+    );
+
     // ========================================================================
     // Configuration crossings
     // ========================================================================
@@ -111,7 +120,6 @@ module eth_mac #(
         .tx_release  (tx_config_release),
         .tx_open     (tx_config_open),
         .eth_rx_clk  (eth_rx_clk),
-        .eth_rx_rst  (eth_rx_rst),
         .rx_link_rst (rx_link_rst),
         .rx_loaded   (rx_config_loaded),
         .rx_config   (rx_config)
@@ -190,6 +198,7 @@ module eth_mac #(
     // ========================================================================
 
     wire        arp_pending;
+    wire        arp_replying;
     wire [79:0] arp_data;
     wire        tx_frame_sent;
     wire        tx_arp_sent;
@@ -218,6 +227,7 @@ module eth_mac #(
         .payload_meta   (payload_meta),
         .payload_error  (payload_error),
         .arp_pending    (arp_pending),
+        .arp_replying   (arp_replying),
         .arp_data       (arp_data),
         .ev_frame_sent  (tx_frame_sent),
         .ev_arp_sent    (tx_arp_sent)
@@ -269,12 +279,14 @@ module eth_mac #(
     // The reply reads the sender fields from the receiver, which holds them
     // until the handshake returns.
     eth_mac_arp_sync arp_sync (
-        .eth_rx_clk (eth_rx_clk),
-        .rx_request (arp_request),
-        .rx_busy    (arp_busy),
-        .eth_tx_clk (eth_tx_clk),
-        .tx_pending (arp_pending),
-        .tx_done    (tx_arp_sent)
+        .eth_rx_clk  (eth_rx_clk),
+        .rx_core_rst (rx_core_rst),
+        .rx_request  (arp_request),
+        .rx_busy     (arp_busy),
+        .eth_tx_clk  (eth_tx_clk),
+        .tx_replying (arp_replying),
+        .tx_pending  (arp_pending),
+        .tx_done     (tx_arp_sent)
     );
 
     // ========================================================================

@@ -4,40 +4,59 @@
 
 module eth_mac_arp_sync (
     input  wire eth_rx_clk,
+    input  wire rx_core_rst,
     input  wire rx_request,
     output wire rx_busy,
 
     input  wire eth_tx_clk,
+    input  wire tx_replying,
     output wire tx_pending,
     input  wire tx_done
 );
 
     // The receiver holds the sender fields while a request is open, and the
-    // transmitter reads them there. Neither toggle nor chain has a reset, so
-    // a reset of one side alone never drops an open request or frees the
-    // fields under a reply in progress.
-    reg request = 1'b0;
-    reg done    = 1'b0;
+    // transmitter reads them there. The receiver steps a two-bit Gray count,
+    // which crosses like a FIFO pointer, and the transmitter copies it back
+    // once it has acted on it. A count of odd parity asks for a reply, and
+    // the step after it closes the request once the reply is done. Neither
+    // count has a reset, so a reset of eth_rx or eth_tx alone never drops an
+    // open request or frees the fields under a reply in progress.
+    reg [1:0] request = 2'b00;
+    reg [1:0] done    = 2'b00;
 
-    (* async_reg = "true" *) reg [1:0] request_chain = 2'b00;
-    (* async_reg = "true" *) reg [1:0] done_chain    = 2'b00;
+    (* async_reg = "true" *) reg [1:0] request_meta = 2'b00;
+    (* async_reg = "true" *) reg [1:0] request_sync = 2'b00;
+    (* async_reg = "true" *) reg [1:0] done_meta    = 2'b00;
+    (* async_reg = "true" *) reg [1:0] done_sync    = 2'b00;
 
     // receive side
-    always @(posedge eth_rx_clk) begin
-        done_chain <= {done_chain[0], done};
-        if (rx_request)
-            request <= !request;
-    end
+    // A core reset returns the port addresses that the request was matched
+    // against to their reset values, so it closes an open request at once,
+    // and a reply that has not started is never sent. eth_rx keeps its clock
+    // when a PLL loss resets core and eth_tx together.
+    wire asking = ^request;
 
-    assign rx_busy = request != done_chain[1];
+    assign rx_busy = asking || request != done_sync;
+
+    always @(posedge eth_rx_clk) begin
+        done_meta <= done;
+        done_sync <= done_meta;
+        if (rx_request || (asking && (request == done_sync || rx_core_rst)))
+            request <= {request[0], !request[1]};
+    end
 
     // transmit side
-    always @(posedge eth_tx_clk) begin
-        request_chain <= {request_chain[0], request};
-        if (tx_done)
-            done <= !done;
-    end
+    // A closed request is copied back at once, but not while a reply is on
+    // the wire, whose end then copies it.
+    wire wanted = ^request_sync;
 
-    assign tx_pending = request_chain[1] != done;
+    assign tx_pending = wanted && request_sync != done;
+
+    always @(posedge eth_tx_clk) begin
+        request_meta <= request;
+        request_sync <= request_meta;
+        if (tx_done || (!tx_replying && !wanted))
+            done <= request_sync;
+    end
 
 endmodule

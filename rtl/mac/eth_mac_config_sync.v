@@ -16,15 +16,15 @@ module eth_mac_config_sync (
     output wire         tx_open,
 
     input  wire         eth_rx_clk,
-    input  wire         eth_rx_rst,
     input  wire         rx_link_rst,
     output reg          rx_loaded,
     output reg  [95:0]  rx_config
 );
 
     // Each link is reset from both of its ends, so no stale request survives
-    // a reset of either. The receive register keeps its value through a core
-    // reset, and only its loaded flag follows the own domain reset.
+    // a reset of either. The receive register keeps its value through every
+    // reset, and its loaded flag is cleared by the link reset, because after
+    // a core reset the copy no longer holds the port addresses.
 
     // ========================================================================
     // Core side
@@ -127,8 +127,8 @@ module eth_mac_config_sync (
         if (rx_valid)
             rx_config <= {held[191:144], held[95:64], held[31:16]};
 
-    always @(posedge eth_rx_clk or posedge eth_rx_rst)
-        if (eth_rx_rst)
+    always @(posedge eth_rx_clk or posedge rx_link_rst)
+        if (rx_link_rst)
             rx_loaded <= 1'b0;
         else if (rx_valid)
             rx_loaded <= 1'b1;

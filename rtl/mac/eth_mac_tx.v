@@ -30,6 +30,7 @@ module eth_mac_tx (
     input  wire        payload_error,
 
     input  wire        arp_pending,
+    output wire        arp_replying,
     input  wire [79:0] arp_data,
 
     output reg         ev_frame_sent,
@@ -65,6 +66,8 @@ module eth_mac_tx (
 
     reg [7:0]  send_byte;
     reg [1:0]  send_kind;
+
+    assign arp_replying = frame_arp && state != IDLE;
 
     // ========================================================================
     // IPv4 header checksum
