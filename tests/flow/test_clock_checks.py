@@ -163,7 +163,8 @@ def test_summary_of_every_clock_passes(tmp_path):
     assert "RESULT PASS" in result.stdout
 
 
-@pytest.mark.parametrize("clock", ["eth_tx_clk90", "sdram_capture_clk", "wdog_clk", "fe_eclk", "core_clk"])
+@pytest.mark.parametrize("clock", ["eth_tx_clk90", "sdram_capture_clk", "wdog_clk", "fe_eclk",
+                                   "eth_tx_clk", "core_clk"])
 def test_summary_without_a_plan_clock_fails(tmp_path, clock):
     result = summarize(tmp_path, report(absent=(clock,)))
     assert result.returncode != 0, result.stdout
