@@ -58,9 +58,27 @@ area:
 pnr: synth
 	flow/pnr.sh $(SEED)
 
+# The committed seed and at least one other must pass, hold and crossings
+# included. A seed without a status file counts as failed.
 seeds: synth
-	@for seed in $(SEEDS); do flow/pnr.sh $$seed > build/pnr-seed$$seed.out 2>&1 & done; wait; \
-	for seed in $(SEEDS); do echo "seed $$seed"; tail -3 build/pnr-seed$$seed.out; done
+	@mkdir -p build; \
+	for seed in $(SEED) $(filter-out $(SEED),$(SEEDS)); do \
+	    rm -f build/pnr-seed$$seed.status; \
+	    ( flow/pnr.sh $$seed > build/pnr-seed$$seed.out 2>&1; echo $$? > build/pnr-seed$$seed.status ) & \
+	done; wait; \
+	others=0; committed=fail; \
+	for seed in $(SEED) $(filter-out $(SEED),$(SEEDS)); do \
+	    tail -3 build/pnr-seed$$seed.out 2> /dev/null; \
+	    result=$$(cat build/pnr-seed$$seed.status 2> /dev/null || echo none); \
+	    if [ "$$result" = 0 ]; then \
+	        echo "seed $$seed: pass"; \
+	        if [ "$$seed" = "$(SEED)" ]; then committed=pass; else others=$$((others + 1)); fi; \
+	    else \
+	        echo "seed $$seed: FAIL (pnr.sh status $$result)"; \
+	    fi; \
+	done; \
+	echo "committed seed $(SEED): $$committed, other seeds passed: $$others"; \
+	[ "$$committed" = pass ] && [ "$$others" -ge 1 ]
 
 full: ci model seeds fourstate coverage netlist-smoke
 	flow/run_tests.sh dr01="tests/top/run_top.sh dr01" retransmit="tests/top/run_top.sh retransmit" \

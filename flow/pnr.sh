@@ -21,7 +21,7 @@ stamp="$stamp $seed ${PLACER:-static} $*"
 if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr seed $seed: up to date"
     cat "$build/timing.txt"
-    grep -q "^RESULT PASS" "$build/timing.txt"
+    [ "$(tail -1 "$build/timing.txt")" = "pnr seed $seed: PASS" ]
     exit
 fi
 rm -f "$build/stamp" "$build/timing.txt" "$build/report.json" "$build/readout_top.config" "$build/readout_top.bit" \
@@ -102,5 +102,10 @@ python3 flow/timing_summary.py "$build/report.json" "$build/hold.txt" > "$build/
 python3 flow/check_crossings.py "$build/report.json" >> "$build/timing.txt" || summary=1
 cat "$build/timing.txt"
 echo "nextpnr exit status $status" | tee -a "$build/timing.txt"
+
+# A seed passes only with every clock, hold and crossing met and a bitstream.
+result=PASS
+[ "$status" -eq 0 ] && [ "$summary" -eq 0 ] && [ -f "$build/readout_top.bit" ] || result=FAIL
+echo "pnr seed $seed: $result" | tee -a "$build/timing.txt"
 echo "$stamp" > "$build/stamp"
-[ "$status" -eq 0 ] && [ "$summary" -eq 0 ] && [ -f "$build/readout_top.bit" ]
+[ "$result" = PASS ]
