@@ -1597,8 +1597,10 @@ a two-flop synchronizer for a level, a toggle synchronizer for a rare pulse
 (pulses at least three destination cycles apart), and a handshake with held
 data for a multi-bit value, whose request and answer are toggles or, for the
 ARP request, two-bit Gray counts. The following table gives every crossing.
-Because nextpnr does not honour false paths, every crossing path is bounded
-below the destination clock period in the routed timing report.
+Because nextpnr does not honour false paths, every synchronized crossing path
+is bounded below the destination clock period in the routed timing report.
+The two fixed-phase SDRAM transfers have windows of their own, given at the
+end of this section.
 
 ===============  ===============  ===========================================  =================
 From             To               Signal                                       Method
@@ -1623,6 +1625,7 @@ sdram            core             read words, x2                               F
 sdram            core             error and poison counts, x2                  handshake
 sdram            core             initialization done, x2                      two-flop level
 sdram_capture    sdram            read data, x2                                fixed phase, timed
+sdram, falling   sdram_capture    write data, check bits, output enable, x2    fixed phase, timed
 reg              core             register writes and commands, per copy       handshake
 core             reg              register read data and command results       handshake
 reg              core             clock-loss flags, per copy                   two-flop level
@@ -1697,10 +1700,33 @@ back its acknowledge, nothing is reloaded and the transmitter waits in its
 idle state until the clock monitor resets that receiver, at most 10 us
 later.
 
-The capture of SDRAM read data is the one transfer outside the four forms.
-The ``sdram_capture`` clock has the frequency of ``sdram`` and a fixed phase
-from the same PLL, so the transfer is timed as a related path, not
-synchronized.
+The SDRAM read and write data are the two transfers outside the four forms.
+The ``sdram_capture`` clock has the frequency of ``sdram`` and comes from the
+same PLL 2.5 ns later, so neither transfer is synchronized. CLKOS is set to
+CPHASE 3 and FPHASE 4 against CPHASE 2 and FPHASE 0 of CLKOP, which is 1.5
+periods of the 600 MHz VCO. Read data leaves the IDDRX1F input registers on
+``sdram_capture`` and is taken into ``read_beat`` on ``sdram``. Write data and
+its output enable are registered on the falling edge of ``sdram``
+(``write_beat_fall``, ``write_drive_fall``) and taken by the ODDRX1F data
+registers and ``release_pipe`` on ``sdram_capture``. nextpnr does not relate
+two outputs of one PLL and leaves both transfers unconstrained. The following
+table gives their windows in ns, with the edges placed in the 10 ns period
+that starts at a rising edge of ``sdram``. The setup window runs from the
+launching edge to the next capturing edge, and the hold window from the
+capturing edge before the launch to the launch.
+
+=============================================  ======  =======  =====  ====
+Transfer                                       Launch  Capture  Setup  Hold
+=============================================  ======  =======  =====  ====
+read, sdram_capture to sdram                   2.5     10.0     7.5    2.5
+write, falling edge of sdram to sdram_capture  5.0     12.5     7.5    2.5
+=============================================  ======  =======  =====  ====
+
+``flow/check_crossings.py`` derives both windows from the PLL settings of the
+top level and fails a routed path of either transfer that is not shorter than
+its setup window. ``flow/check_hold.py`` checks hold across both on the routed
+netlist with the minimum delays, against the hold window less the difference
+between the two clock arrivals, each taken from its PLL output.
 
 ----------------------
 6  Radiation tolerance

@@ -7,12 +7,22 @@
 # every clocked input from the routed net delays and the fast-corner figures
 # of the Trellis timing database, with every LUT and carry cell counted as
 # zero delay, so the arrival is a lower bound and the slack is pessimistic.
-# Only launch and capture on the same clock net are checked. The crossings
-# between clocks are bounded by check_crossings.py.
+# Launch and capture on one clock net are checked against the launching
+# edge, whichever edges the cells use. Launch and capture on two outputs of
+# one PLL with one divider, a fixed-phase transfer, are checked against the
+# capturing edge before the launching edge, placed by the PLL settings in
+# the netlist (2.5 ns before it between sdram_clk and sdram_capture_clk).
+# There each clock arrival runs from the PLL output through the routed nets.
+# The DCCA on the way is counted as zero delay, the same for both clocks,
+# since each passes one. Every other crossing is synchronized and is bounded
+# by check_crossings.py.
 
 import json
 import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pll_phase
 
 report_path = os.environ.get("HOLD_REPORT", "hold.txt")
 
@@ -112,6 +122,26 @@ def launch_clock(cell, port):
     return None
 
 
+def falling(cell, mux):
+    return mux in cell.params and str(cell.params[mux]).strip().strip('"') == "INV"
+
+
+def launch_falling(cell, port):
+    if cell.type == "DP16KD":
+        return falling(cell, "CLKAMUX" if port.startswith("DOA") else "CLKBMUX")
+    if cell.type in ("IOLOGIC", "SIOLOGIC"):
+        return falling(cell, "CLKIMUX")
+    return falling(cell, "WCKMUX" if cell.type == "TRELLIS_COMB" else "CLKMUX")
+
+
+def capture_falling(cell, capture):
+    if cell.type == "DP16KD":
+        return falling(cell, capture + "MUX")
+    if cell.type in ("IOLOGIC", "SIOLOGIC"):
+        return falling(cell, "CLKOMUX")
+    return falling(cell, "WCKMUX" if cell.type == "TRELLIS_COMB" else "CLKMUX")
+
+
 def port_net(cell, pin):
     return cell.ports[pin].net if pin in cell.ports else None
 
@@ -123,17 +153,60 @@ def user_delay(net, cell, pin):
     return 0
 
 
+# ----------------------------------------------------------------------------
+# Clock sources
+# ----------------------------------------------------------------------------
+
+BUFFER_INPUT = {"DCCA": "CLKI"}
+pll_outputs = {}
+clock_sources = {}
+source_errors = []
+
+
+def clock_source(net):
+    """PLL output that drives a clock net through buffers, and the routed delay from it."""
+    if net.name in clock_sources:
+        return clock_sources[net.name]
+    first = net
+    output, delay = None, 0
+    while net is not None and net.driver.cell is not None:
+        cell = net.driver.cell
+        if cell.type == "EHXPLLL":
+            if cell.name not in pll_outputs:
+                pll_outputs[cell.name] = {}
+                parameters = {}
+                for key, value in cell.params:
+                    parameters[key] = str(value)
+                try:
+                    if "FREQUENCY_PIN_CLKI" not in cell.attrs:
+                        raise pll_phase.PllError("%s has no FREQUENCY_PIN_CLKI" % cell.name)
+                    pll_outputs[cell.name] = pll_phase.outputs(cell.name, parameters, str(cell.attrs["FREQUENCY_PIN_CLKI"]))
+                except pll_phase.PllError as error:
+                    source_errors.append(str(error))
+            output = pll_outputs[cell.name].get(net.driver.port)
+            break
+        if cell.type not in BUFFER_INPUT:
+            break
+        upstream = port_net(cell, BUFFER_INPUT[cell.type])
+        if upstream is None:
+            break
+        delay += user_delay(upstream, cell, BUFFER_INPUT[cell.type])
+        net = upstream
+    clock_sources[first.name] = (output, delay)
+    return clock_sources[first.name]
+
+
 clock_arrival = {}
 
 
 def clock_at(cell, pin):
-    """Clock net name and routed arrival at a clock pin."""
+    """Clock net name and routed arrival at a clock pin, from its PLL output where it has one."""
     net = port_net(cell, pin)
     if net is None:
         return None
     key = (cell.name, pin)
     if key not in clock_arrival:
-        clock_arrival[key] = (net.name, user_delay(net, cell, pin))
+        clock_arrival[key] = (net.name, clock_source(net)[1] + user_delay(net, cell, pin))
     return clock_arrival[key]
 
 
@@ -146,7 +219,7 @@ sys.setrecursionlimit(100000)
 
 
 def net_arrival(net):
-    """Dictionary clock net -> earliest data change at the driver output."""
+    """Dictionary (clock net, falling edge) -> earliest data change at the driver output."""
     name = net.name
     if name in arrival:
         return arrival[name]
@@ -161,13 +234,13 @@ def net_arrival(net):
         clock = clock_at(cell, launch)
         if clock is not None:
             cq = FF_CQ if cell.type == "TRELLIS_FF" else EBR_CQ if cell.type == "DP16KD" else IO_CQ
-            result[clock[0]] = clock[1] + cq
+            result[(clock[0], launch_falling(cell, driver.port))] = clock[1] + cq
     elif cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW", "MULT18X18D"):
         # a LUT RAM read also changes at its write clock
         if ram_mode(cell):
             clock = clock_at(cell, "WCK")
             if clock is not None:
-                result[clock[0]] = clock[1]
+                result[(clock[0], launch_falling(cell, "WCK"))] = clock[1]
         for pin, port in cell.ports:
             if port.net is None or not str(port.type).endswith("_IN") or pin == "WCK":
                 continue
@@ -189,6 +262,7 @@ def net_arrival(net):
 
 worst = {}
 checked = 0
+across = 0
 failures = []
 for name, cell in ctx.cells:
     for pin, port in cell.ports:
@@ -201,7 +275,23 @@ for name, cell in ctx.cells:
         if clock is None:
             continue
         upstream = net_arrival(port.net)
-        if clock[0] not in upstream:
+        capture_output = clock_source(port_net(cell, capture))[0]
+        edge = capture_falling(cell, capture)
+
+        # launch on the same net, either edge, or on a fixed-phase partner
+        launches = []
+        same = [time for (clock_name, _), time in upstream.items() if clock_name == clock[0]]
+        if same:
+            launches.append((clock[0], min(same), None))
+        for (clock_name, launch_edge), time in upstream.items():
+            if clock_name == clock[0]:
+                continue
+            launch_output = clock_sources.get(clock_name, (None, 0))[0]
+            if pll_phase.fixed_phase(launch_output, capture_output) and launch_output is not capture_output:
+                margin = pll_phase.window(launch_output, launch_edge, capture_output, edge)[1]
+                where = "%s %s -> %s" % ("negedge" if launch_edge else "posedge", clock_name, clock[0])
+                launches.append((where, time, int(round(margin * 1000))))
+        if not launches:
             continue
         if cell.type == "TRELLIS_FF":
             hold = FF_HOLD.get({"DI": "DI0", "M": "M0"}.get(pin, pin), FF_HOLD_MAX)
@@ -211,20 +301,26 @@ for name, cell in ctx.cells:
             hold = IO_HOLD_MAX
         else:
             hold = RAM_HOLD_MAX
-        data = upstream[clock[0]] + user_delay(port.net, cell, pin)
-        slack = data - (clock[1] + hold)
-        checked += 1
-        if clock[0] not in worst or slack < worst[clock[0]][0]:
-            worst[clock[0]] = (slack, "%s.%s" % (name, pin))
-        if slack < 0:
-            failures.append("%s.%s slack %d ps on %s" % (name, pin, slack, clock[0]))
+        wire = user_delay(port.net, cell, pin)
+        for where, time, margin in launches:
+            slack = time + wire + (margin or 0) - (clock[1] + hold)
+            checked += 1
+            if margin is not None:
+                across += 1
+            if where not in worst or slack < worst[where][0]:
+                worst[where] = (slack, "%s.%s" % (name, pin), margin)
+            if slack < 0:
+                failures.append("%s.%s slack %d ps on %s" % (name, pin, slack, where))
 
 lines = []
-for clock_name in sorted(worst):
-    slack, where = worst[clock_name]
-    lines.append("hold %-32s worst slack %6d ps at %s" % (clock_name, slack, where))
+for where in sorted(worst):
+    slack, pin_name, margin = worst[where]
+    phase = ", phase margin %d ps" % margin if margin is not None else ""
+    lines.append("hold %-32s worst slack %6d ps at %s%s" % (where, slack, pin_name, phase))
+lines += ["ERROR %s" % error for error in source_errors]
 lines += failures[:20]
-status = "PASS" if checked > 0 and not failures else "FAIL"
-lines.append("HOLD %s: %d clocked inputs checked, %d with negative slack" % (status, checked, len(failures)))
+status = "PASS" if checked > 0 and not failures and not source_errors else "FAIL"
+lines.append("HOLD %s: %d clocked inputs checked, %d with negative slack, %d across fixed-phase clocks" % (
+    status, checked, len(failures), across))
 open(report_path, "w").write("\n".join(lines) + "\n")
 print("\n".join(lines))

@@ -21,8 +21,9 @@ PLAN = [
 RXC_FUNCTIONS = ["PCLKT0_0", "PCLKT0_1", "PCLKT1_0", "PCLKT1_1"]
 
 CLOCK_PLAN = {
-    "core_clk": 90.0, "reg_clk": 50.0, "eth_tx_clk": 125.0, "sdram_clk": 100.0,
-    "fe_clk": 100.0, "fe_eclk": 200.0, "osc_25m": 25.0, "fe_clk_p": 200.0,
+    "core_clk": 90.0, "reg_clk": 50.0, "eth_tx_clk": 125.0, "eth_tx_clk90": 125.0,
+    "sdram_clk": 100.0, "sdram_capture_clk": 100.0, "fe_clk": 100.0, "fe_eclk": 200.0,
+    "wdog_clk": 2.8, "osc_25m": 25.0, "fe_clk_p": 200.0,
     "rgmii_rxc[0]": 125.0, "rgmii_rxc[1]": 125.0, "rgmii_rxc[2]": 125.0, "rgmii_rxc[3]": 125.0,
 }
 

@@ -16,7 +16,8 @@ cd "$root"
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first"; exit 1; }
 
 stamp=$(cat "$netlist" constraints/readout_top.lpf flow/preplace.py flow/place_copies.py flow/tmr_regions.py flow/check_regions.py flow/restore_regions.py flow/route_clocks.py flow/preroute.py \
-        flow/pnr.sh flow/route_settings.py flow/route_watch.py flow/timing_summary.py flow/check_crossings.py flow/check_hold.py flow/check_globals.py | sha256sum | cut -c1-16)
+        flow/pnr.sh flow/route_settings.py flow/route_watch.py flow/timing_summary.py flow/check_crossings.py flow/check_hold.py flow/check_globals.py \
+        flow/pll_phase.py | sha256sum | cut -c1-16)
 stamp="$stamp $seed ${PLACER:-static} $*"
 if [ -f "$build/timing.txt" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "pnr seed $seed: up to date"
@@ -98,7 +99,7 @@ HOLD_REPORT=$build/hold.txt nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$build/routed.json" --run flow/check_hold.py --log "$build/hold.log" > /dev/null 2>&1 || true
 
 summary=0
-python3 flow/timing_summary.py "$build/report.json" "$build/hold.txt" > "$build/timing.txt" || summary=$?
+python3 flow/timing_summary.py "$build/report.json" "$build/hold.txt" "$build/nextpnr.log" > "$build/timing.txt" || summary=$?
 python3 flow/check_crossings.py "$build/report.json" >> "$build/timing.txt" || summary=1
 cat "$build/timing.txt"
 echo "nextpnr exit status $status" | tee -a "$build/timing.txt"

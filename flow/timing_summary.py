@@ -2,24 +2,40 @@
 # ============================================================================
 # timing_summary.py  Clock, hold and utilization summary of a routed run
 # ============================================================================
+# usage: timing_summary.py <report.json> <hold.txt> [nextpnr log]
+# Every clock of the clock plan must be constrained at its frequency in the
+# routed report. eth_tx_clk90 and fe_eclk have no register-to-register path
+# of their own and no figure in the report, so theirs is read from the
+# constraints that the log lists. Every constraint found in either must
+# match the plan.
 
 import json
 import os
 import re
 import sys
 
-# every clock of the clock plan must appear in the routed report
-REQUIRED_CLOCKS = {
-    "core_clk": 90.0,
-    "reg_clk": 50.0,
-    "eth_tx_clk": 125.0,
-    "fe_clk": 100.0,
-    "sdram_clk": 100.0,
-    "rgmii_rxc[0]": 125.0,
-    "rgmii_rxc[1]": 125.0,
-    "rgmii_rxc[2]": 125.0,
-    "rgmii_rxc[3]": 125.0,
+from check_globals import clock_name
+
+CLOCK_PLAN = {
+    "core_clk":             90.0,
+    "reg_clk":              50.0,
+    "eth_tx_clk":          125.0,
+    "eth_tx_clk90":        125.0,
+    "rgmii_rxc[0]":        125.0,
+    "rgmii_rxc[1]":        125.0,
+    "rgmii_rxc[2]":        125.0,
+    "rgmii_rxc[3]":        125.0,
+    "fe_eclk":             200.0,
+    "fe_clk":              100.0,
+    "sdram_clk":           100.0,
+    "sdram_capture_clk":   100.0,
+    # OSCG at the top of its 15 % tolerance, as constrained
+    "wdog_clk":              2.8,
 }
+
+NO_FIGURE = {"eth_tx_clk90", "fe_eclk"}
+
+CONSTRAINED = re.compile(r"^Info: constraining clock net '([^']+)' to ([0-9.]+) MHz\s*$")
 
 
 def main():
@@ -41,10 +57,30 @@ def main():
             failures.append(clock)
         print("%-40s %10.2f %10.2f %8s" % (clock, achieved, target, result))
 
-    for wanted in REQUIRED_CLOCKS:
-        if not any(wanted in clock for clock in fmax):
-            failures.append("%s absent" % wanted)
-            print("%-40s %10s %10.2f %8s" % (wanted, "-", REQUIRED_CLOCKS[wanted], "ABSENT"))
+    # clock plan
+    constrained = {}
+    for clock, figures in fmax.items():
+        constrained.setdefault(clock_name(clock), []).append(("report", figures["constraint"]))
+    log_path = sys.argv[3] if len(sys.argv) > 3 else None
+    if log_path:
+        if not os.path.exists(log_path):
+            print("ERROR no nextpnr log %s" % log_path)
+            failures.append("no nextpnr log")
+        else:
+            for line in open(log_path):
+                match = CONSTRAINED.match(line)
+                if match:
+                    constrained.setdefault(clock_name(match.group(1)), []).append(("log", float(match.group(2))))
+    for clock, planned in CLOCK_PLAN.items():
+        sources = [source for source, _ in constrained.get(clock, [])]
+        if not sources or (clock not in NO_FIGURE and "report" not in sources):
+            failures.append("%s absent" % clock)
+            print("%-40s %10s %10.2f %8s" % (clock, "-", planned, "ABSENT"))
+            continue
+        for source, frequency in constrained[clock]:
+            if abs(frequency - planned) > 1e-3 * planned:
+                failures.append("%s constrained at %.2f MHz in the %s, plan %.2f" % (clock, frequency, source, planned))
+                print("%-40s %10s %10.2f %8s" % (clock, "-", frequency, "WRONG"))
 
     # Hold is read from the report of check_hold.py. A missing report, or
     # one without its result line, fails.
