@@ -151,6 +151,9 @@ def main():
             print("%-36s %-36s %9.3f %9s %-6s %s" % (source[:36], destination[:36], delay, "-", "-", "from pad"))
             continue
         launch_clock, capture_clock = clock_name(start.group(2)), clock_name(end.group(2))
+        if launch_clock == capture_clock:
+            # opposite edges of one clock, which nextpnr times itself
+            continue
         if capture_clock not in constraints:
             failures.append("no constraint for %s" % capture_clock)
             continue
