@@ -47,6 +47,7 @@ module sdram_model #(
     reg warm_reset;
 
     integer errors;
+    integer refresh_errors;
     integer runaway_beats;
     integer commands;
     integer write_beats;
@@ -58,6 +59,7 @@ module sdram_model #(
 
     initial begin
         errors      = 0;
+        refresh_errors = 0;
         runaway_beats = 0;
         warm_reset  = 1'b0;
         commands    = 0;
@@ -356,8 +358,10 @@ module sdram_model #(
         if (mode_set && now - refresh_timer >= REFRESH_CYCLES) begin
             refresh_timer = refresh_timer + REFRESH_CYCLES;
             refresh_debt  = refresh_debt + 1;
-            if (refresh_debt > REFRESH_SLACK)
+            if (refresh_debt > REFRESH_SLACK) begin
+                refresh_errors = refresh_errors + 1;
                 report("refresh interval exceeded");
+            end
         end
 
         // CAS latency pipeline

@@ -308,7 +308,7 @@ module tb_readout_top #(
                 passed = passed + 1;
             else begin
                 failed = failed + 1;
-                $display("%0t FAIL %0s", $time, text);
+                $display("FAIL %0s at %0t", text, $time);
             end
         end
     endtask
@@ -2131,8 +2131,10 @@ module tb_readout_top #(
                   side[2].peer.order_errors == 0 && side[3].peer.order_errors == 0,
                   "first sends leave in release order");
             check(side[0].peer.arp_replies_seen == 1, "ARP request answered");
-            check(memory0.errors == 0, "SDRAM channel 0 timing and protocol");
-            check(memory1.errors == 0, "SDRAM channel 1 timing and protocol");
+            check(memory0.errors == memory0.refresh_errors, "SDRAM channel 0 timing and protocol");
+            check(memory1.errors == memory1.refresh_errors, "SDRAM channel 1 timing and protocol");
+            check(memory0.refresh_errors == 0, "SDRAM channel 0 refresh interval");
+            check(memory1.refresh_errors == 0, "SDRAM channel 1 refresh interval");
             check(memory0.write_beats > 0 && memory1.write_beats > 0, "both SDRAM channels written");
             check(x_events == 0, "no unknown value on a control output after reset");
             if (stop_port >= 0) begin
