@@ -4,8 +4,11 @@
 # ============================================================================
 # usage: flow/run_tests.sh <name>=<command> ...
 # The tests run side by side (TEST_JOBS at a time). A test named in
-# tests/known_misses.txt may fail and is reported as a listed miss; if it
-# passes, the list is out of date and the run fails.
+# tests/known_misses.txt is reported as a listed miss only when it fails on
+# its listed checks alone. Its log must hold at least one line that starts
+# with "FAIL ", every such line must match one of its "fails:" patterns and
+# every pattern must match such a line. Any other failure, a listed test
+# that passes and a listed test without patterns fail the run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,24 +33,71 @@ wait
 
 # report in the order given
 for name in "${names[@]}"; do
-    listed=$(grep -E "^$name[[:space:]]*:" "$misses" 2>/dev/null | head -1)
     log=build/tests/$name.log
     result=$(cat "build/tests/$name.status" 2>/dev/null || echo 1)
-    if [ "$result" = 0 ]; then
-        if [ -n "$listed" ]; then
-            echo "$name: passes but is listed as a miss, update $misses"
-            status=1
-        else
+    reason=$(awk -v name="$name" '/^#/ { next } { head = $0; sub(/:.*/, "", head); sub(/[ \t]+$/, "", head) }
+                                  head == name { sub(/^[^:]*:[ \t]*/, ""); print; exit }' "$misses" 2>/dev/null)
+    mapfile -t patterns < <(awk -v name="$name" '/^#/ { next } { head = $0; sub(/:.*/, "", head); sub(/[ \t]+$/, "", head) }
+                                  head == name " fails" { sub(/^[^:]*:[ \t]*/, ""); print }' "$misses" 2>/dev/null)
+    mapfile -t failing < <(sed -n 's/^FAIL //p' "$log" 2>/dev/null)
+
+    if [ -z "$reason" ] && [ ${#patterns[@]} -eq 0 ]; then
+        if [ "$result" = 0 ]; then
             echo "$name: pass ($(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" | tail -1))"
-        fi
-    else
-        if [ -n "$listed" ]; then
-            echo "$name: listed miss (${listed#*:})"
         else
             echo "$name: FAIL"
             tail -15 "$log"
             status=1
         fi
+        continue
     fi
+
+    if [ "$result" = 0 ]; then
+        echo "$name: passes but is listed as a miss, update $misses"
+        status=1
+        continue
+    fi
+
+    # each failing check against the patterns, and each pattern against them
+    problems=()
+    [ -n "$reason" ] || problems+=("no \"$name: <reason>\" line in $misses")
+    [ ${#patterns[@]} -gt 0 ] || problems+=("no \"$name fails: <pattern>\" line in $misses")
+    [ ${#failing[@]} -gt 0 ] || problems+=("no line starting with \"FAIL \" in its log")
+    for pattern in "${patterns[@]}"; do
+        grep -Eq -e "$pattern" <<< "" 2>/dev/null
+        [ $? -eq 2 ] && problems+=("pattern is not an extended regular expression: $pattern")
+    done
+    unlisted=()
+    for line in "${failing[@]}"; do
+        matched=0
+        for pattern in "${patterns[@]}"; do
+            grep -Eq -e "$pattern" <<< "$line" 2>/dev/null && { matched=1; break; }
+        done
+        [ $matched = 1 ] || unlisted+=("$line")
+    done
+    for pattern in "${patterns[@]}"; do
+        matched=0
+        for line in "${failing[@]}"; do
+            grep -Eq -e "$pattern" <<< "$line" 2>/dev/null && { matched=1; break; }
+        done
+        [ $matched = 1 ] || problems+=("listed check not among the failures: $pattern")
+    done
+    [ ${#unlisted[@]} -eq 0 ] || problems+=("failing checks outside the listed miss: ${#unlisted[@]}")
+
+    if [ ${#problems[@]} -eq 0 ]; then
+        echo "$name: listed miss ($reason)"
+    else
+        echo "$name: FAIL, listed miss does not account for the failure"
+        printf '    %s\n' "${problems[@]}"
+        status=1
+    fi
+    for line in "${failing[@]}"; do
+        listed=listed
+        for other in "${unlisted[@]}"; do
+            [ "$other" = "$line" ] && listed=UNLISTED
+        done
+        echo "    FAIL $line ($listed)"
+    done
+    [ ${#failing[@]} -gt 0 ] || tail -15 "$log"
 done
 exit $status
