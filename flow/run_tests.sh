@@ -7,8 +7,10 @@
 # tests/known_misses.txt is reported as a listed miss only when it fails on
 # its listed checks alone. Its log must hold at least one line that starts
 # with "FAIL ", every such line must match one of its "fails:" patterns and
-# every pattern must match such a line. Any other failure, a listed test
-# that passes and a listed test without patterns fail the run.
+# every pattern must match such a line. Where the log has summary lines
+# "<N> passed, <M> failed", M of the last must equal the number of FAIL
+# lines. Any other failure, a listed test that passes and a listed test
+# without patterns fail the run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -83,6 +85,11 @@ for name in "${names[@]}"; do
         [ $matched = 1 ] || problems+=("listed check not among the failures: $pattern")
     done
     [ ${#unlisted[@]} -eq 0 ] || problems+=("failing checks outside the listed miss: ${#unlisted[@]}")
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" 2>/dev/null | tail -1)
+    if [ -n "$summary" ]; then
+        counted=${summary#*, }; counted=${counted%% failed*}
+        [ "$counted" -eq ${#failing[@]} ] || problems+=("$counted failed in its summary, ${#failing[@]} FAIL lines")
+    fi
 
     if [ ${#problems[@]} -eq 0 ]; then
         echo "$name: listed miss ($reason)"
