@@ -1710,10 +1710,10 @@ its output enable are registered on the falling edge of ``sdram``
 (``write_beat_fall``, ``write_drive_fall``) and taken by the ODDRX1F data
 registers and ``release_pipe`` on ``sdram_capture``. nextpnr does not relate
 two outputs of one PLL and leaves both transfers unconstrained. The following
-table gives their windows in ns, with the edges placed in the 10 ns period
-that starts at a rising edge of ``sdram``. The setup window runs from the
-launching edge to the next capturing edge, and the hold window from the
-capturing edge before the launch to the launch.
+table gives their windows in ns, with edge times counted from a rising edge
+of ``sdram``. The setup window runs from the launching edge to the next
+capturing edge, and the hold window from the capturing edge before the launch
+to the launch.
 
 =============================================  ======  =======  =====  ====
 Transfer                                       Launch  Capture  Setup  Hold
