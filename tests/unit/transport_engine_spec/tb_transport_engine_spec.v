@@ -19,6 +19,7 @@ module tb_transport_engine_spec;
     localparam PROBE_LONG_CYCLES = PROBE_LONG_UNITS * 256;
     localparam PROBE_SPREAD      = 3;
     localparam DOWN_GRACE   = 32;     // releases already in flight when the port drops
+    localparam EVENT_WAIT   = 32000;  // longest wait of a command for the running event
     localparam LOG_SIZE     = 32768;
     localparam QUIET        = 400;
 
@@ -513,6 +514,18 @@ module tb_transport_engine_spec;
     reg         cmd_in_flight = 1'b0;
     integer     ctrl_last_at = 0;
     reg         ctrl_stuck = 1'b0;
+
+    // last release offered while rel_ready is low
+    integer     held_offers = 0;
+    reg  [11:0] held_slot = 12'd0;
+    reg         held_retransmit = 1'b0;
+
+    always @(posedge clk)
+        if (rel_valid && !rel_ready) begin
+            held_offers     <= held_offers + 1;
+            held_slot       <= rel_slot;
+            held_retransmit <= rel_retransmit;
+        end
 
     // ========================================================================
     // Monitor and model update
@@ -1086,6 +1099,7 @@ module tb_transport_engine_spec;
             @(negedge clk);
             port_down_tmr = {3{down}};
             port_down = down;
+            probe_ready = !down;    // no PROBE grant from the datapath while down
             port_down_at = cycle;
         end
     endtask
@@ -1159,6 +1173,118 @@ module tb_transport_engine_spec;
                 violations_total = violations_total + violations[which];
         end
     endfunction
+
+    // Command answered within a bound. A later answer still reaches the
+    // model, so the command fields are left in place until finish_command.
+    task issue_within;
+        input  [1:0]   op;
+        input  [7:0]   conn_in;
+        input  [15:0]  inc_in;
+        input  [12:0]  quota;
+        input  [15:0]  req_window;
+        input  [15:0]  data_window;
+        output [1:0]   result;
+        output integer took;
+        begin
+            @(negedge clk);
+            command = {op, 1'b0, conn_in, inc_in, quota, req_window, data_window};
+            cmd_valid_tmr = 3'b111;
+            cmd_answered = 1'b0;
+            cmd_in_flight = 1'b1;
+            @(negedge clk);
+            cmd_valid_tmr = 3'b000;
+            took = 1;
+            while (!cmd_answered && took < EVENT_WAIT) begin
+                @(negedge clk);
+                took = took + 1;
+            end
+            result = cmd_answered ? cmd_result : 2'd3;
+        end
+    endtask
+
+    task finish_command;
+        integer waited;
+        begin
+            waited = 0;
+            while (!cmd_answered && waited < 60000) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            cmd_in_flight = 1'b0;
+        end
+    endtask
+
+    // Four packets and a configure on an OPEN connection with credit while
+    // the port is down. All must be answered within the longest wait of a
+    // command, and nothing may be released.
+    reg  [8*48-1:0] check_name;
+    integer         down_first, down_last, down_start, down_rel, down_took, down_base;
+    reg  [1:0]      down_result;
+
+    task down_traffic;
+        input [7:0]      conn_in;
+        input [8*32-1:0] prefix;
+        integer          taken_here, packet;
+        begin
+            down_rel  = rel_count;
+            down_base = first_releases[conn_in];
+            @(negedge clk);
+            down_start = cycle;
+            down_first = newq_tail;
+            for (packet = 0; packet < 4; packet = packet + 1)
+                queue_packet(conn_in, 1'b1);
+            down_last = newq_tail;
+            issue_within(2'd3, conn_in, 16'd0, 13'd4095, 16'd4095, 16'd4095, down_result, down_took);
+            while (resp_count < down_last && cycle - down_start < EVENT_WAIT)
+                @(negedge clk);
+            taken_here = accepted_between(down_first, down_last, conn_in);
+            $display("%0s: %0d of 4 packets accepted in %0d cycles, configure %0s after %0d cycles", prefix,
+                     taken_here, cycle - down_start, down_result == 2'd3 ? "unanswered" : "answered", down_took);
+            $sformat(check_name, "%0s_accepts", prefix);
+            check(taken_here == 4, check_name);
+            $sformat(check_name, "%0s_command_answered", prefix);
+            check(down_result == 2'd0, check_name);
+            idle(QUIET);
+            $sformat(check_name, "%0s_releases_nothing", prefix);
+            check(rel_count == down_rel, check_name);
+        end
+    endtask
+
+    // after the port returns, the packets of down_traffic go out on a CREDIT
+    task down_recover;
+        input [7:0]      conn_in;
+        input [8*32-1:0] prefix;
+        begin
+            finish_command;
+            wait_response(down_last - 1);
+            credit(conn_in, 16'd64);
+            wait_first_releases(conn_in, down_base + 4, EVENT_WAIT);
+            $sformat(check_name, "%0s_released_when_up", prefix);
+            check(first_releases[conn_in] == down_base + 4, check_name);
+        end
+    endtask
+
+    // any send of a slot, first or again, from a log position on
+    task wait_any_release_of;
+        input  integer from;
+        input  [11:0]  slot_in;
+        input  integer cycles;
+        output integer position;
+        integer waited;
+        begin
+            waited = 0;
+            position = find_release(from, slot_in, 1'b0);
+            if (position < 0)
+                position = find_release(from, slot_in, 1'b1);
+            while (position < 0 && waited < cycles) begin
+                repeat (16) @(negedge clk);
+                waited = waited + 16;
+                position = find_release(from, slot_in, 1'b0);
+                if (position < 0)
+                    position = find_release(from, slot_in, 1'b1);
+            end
+        end
+    endtask
 
     // ========================================================================
     // Scenario
@@ -1997,6 +2123,106 @@ module tb_transport_engine_spec;
         ack(1'b0, 8'd60, 16'd1);
         set_config(6'd0, PROBE_UNITS, 4'd2);
 
+        // ====================================================================
+        // Port down with an OPENING connection or a held release
+        // ====================================================================
+        // The datapath grants no PROBE and drains no release while the port
+        // is down, so an event that waits for either would never end.
+        $display("port down with a waiting event from cycle %0d", cycle);
+        close_all;
+
+        // OPENING connection, then the port drops
+        open_conn(8'd91, 16'h0910, 1'b0, 13'd8, 16'd4, 16'd4, 1'b1, result);
+        credit(8'd91, 16'd32);
+        open_conn(8'd92, 16'h0920, 1'b0, 13'd8, 16'd4, 16'd4, 1'b0, result);
+        idle(2700);
+        set_port_down(1'b1);
+        idle(TABLE_PASS + 1024);
+        down_traffic(8'd91, "opening_then_down");
+        set_port_down(1'b0);
+        down_recover(8'd91, "opening_then_down");
+        ack(1'b1, 8'd91, 16'd4);
+        close_conn(8'd91, result);
+        close_conn(8'd92, result);
+
+        // port down, then a connection opened
+        open_conn(8'd94, 16'h0940, 1'b0, 13'd8, 16'd4, 16'd4, 1'b1, result);
+        credit(8'd94, 16'd32);
+        set_port_down(1'b1);
+        idle(50);
+        issue_within(2'd1, 8'd95, 16'h0950, 13'd8, 16'd4, 16'd4, result, waited);
+        check(result == 2'd0, "down_then_opening_open_ok");
+        finish_command;
+        idle(TABLE_PASS + 1024);
+        down_traffic(8'd94, "down_then_opening");
+        set_port_down(1'b0);
+        down_recover(8'd94, "down_then_opening");
+        ack(1'b1, 8'd94, 16'd4);
+        close_conn(8'd94, result);
+        close_conn(8'd95, result);
+
+        // A release held by a full release queue when the port drops. The
+        // timeout of 2 sweeps sends the held packet again if the engine
+        // leaves its release to the timeout.
+        set_config(6'd2, PROBE_UNITS, 4'd2);
+        open_conn(8'd97, 16'h0970, 1'b0, 13'd8, 16'd4, 16'd4, 1'b1, result);
+        credit(8'd97, 16'd32);
+        open_conn(8'd98, 16'h0980, 1'b0, 13'd8, 16'd4, 16'd4, 1'b1, result);
+        credit(8'd98, 16'd32);
+        @(negedge clk);
+        rel_ready = 1'b0;
+        events = held_offers;
+        new_packet(8'd97, 1'b1, n0);
+        wait_response(n0);
+        idle(100);
+        slot_a = resp_slot_log[n0 % LOG_SIZE];
+        check(accepted(n0) && held_offers > events && held_slot == slot_a && !held_retransmit,
+              "held_release_offered_before_drop");
+        set_port_down(1'b1);
+        idle(200);
+        down_traffic(8'd98, "held_release_down");
+        set_port_down(1'b0);
+        idle(100);
+        first = rel_count;
+        @(negedge clk);
+        rel_ready = 1'b1;
+        wait_any_release_of(first, slot_a, 3 * SWEEP_MAX + TABLE_PASS, position);
+        check(position >= 0, "held_release_sent_when_up");
+        down_recover(8'd98, "held_release_down");
+        ack(1'b1, 8'd97, 16'd1);
+        ack(1'b1, 8'd98, 16'd4);
+
+        // a NAK retransmission held by a full release queue when the port drops
+        open_conn(8'd100, 16'h1000, 1'b0, 13'd8, 16'd4, 16'd4, 1'b1, result);
+        credit(8'd100, 16'd32);
+        open_conn(8'd101, 16'h1010, 1'b0, 13'd8, 16'd4, 16'd4, 1'b1, result);
+        credit(8'd101, 16'd32);
+        base = first_releases[100];
+        new_packet(8'd100, 1'b1, n0);
+        wait_first_releases(8'd100, base + 1, 2000);
+        idle(50);
+        slot_b = resp_slot_log[n0 % LOG_SIZE];
+        @(negedge clk);
+        rel_ready = 1'b0;
+        events = held_offers;
+        nak(1'b1, 8'd100, 16'd0);
+        idle(100);
+        check(held_offers > events && held_slot == slot_b && held_retransmit,
+              "held_retransmission_offered_before_drop");
+        set_port_down(1'b1);
+        idle(200);
+        down_traffic(8'd101, "held_retransmission_down");
+        set_port_down(1'b0);
+        idle(100);
+        first = rel_count;
+        @(negedge clk);
+        rel_ready = 1'b1;
+        wait_any_release_of(first, slot_b, 3 * SWEEP_MAX + TABLE_PASS, position);
+        check(position >= 0, "held_retransmission_sent_when_up");
+        down_recover(8'd101, "held_retransmission_down");
+        ack(1'b1, 8'd100, 16'd1);
+        ack(1'b1, 8'd101, 16'd4);
+        set_config(6'd0, PROBE_UNITS, 4'd2);
 
         // ====================================================================
         // Invariants
