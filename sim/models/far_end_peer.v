@@ -76,6 +76,7 @@ module far_end_peer #(
     integer delivered_packets;
     integer delivered_bytes;
     integer probes_seen;
+    integer probes_unanswered;
     integer records_queued;
     integer control_frames;
     integer control_lost;
@@ -112,6 +113,7 @@ module far_end_peer #(
         delivered_packets     = 0;
         delivered_bytes       = 0;
         probes_seen           = 0;
+        probes_unanswered     = 0;
         records_queued        = 0;
         control_frames        = 0;
         control_lost          = 0;
@@ -179,6 +181,7 @@ module far_end_peer #(
     // Connection state
     // ========================================================================
     reg        known      [0:255];
+    reg        deaf       [0:255];
     reg        expected   [0:255];
     reg        ordered    [0:255];
     reg [15:0] incarnation [0:255];
@@ -204,9 +207,16 @@ module far_end_peer #(
         for (n = 0; n < 256; n = n + 1) begin
             known[n]    = 1'b0;
             expected[n] = 1'b0;
+            deaf[n]     = 1'b0;
             ordered[n]  = 1'b0;
             dirty[n]    = 1'b0;
         end
+
+    // PROBEs of a deaf connection are counted and never answered
+    task ignore_probes;
+        input integer conn;
+        deaf[conn] = 1'b1;
+    endtask
 
     // the testbench names every connection it opens
     task expect_connection;
@@ -468,6 +478,8 @@ module far_end_peer #(
                 complain("PROBE of a connection never opened", conn);
             else if (probe_incarnation != opened_incarnation[conn])
                 complain("PROBE incarnation", probe_incarnation);
+            else if (deaf[conn])
+                probes_unanswered = probes_unanswered + 1;
             else begin
                 if (!known[conn] || incarnation[conn] != probe_incarnation) begin
                     known[conn]       = 1'b1;
