@@ -31,6 +31,7 @@ finish() {
 # pages:    SDRAM model pages per channel
 # limit:    wall-clock limit of the simulation in seconds
 starve=""
+opening=""
 case $case_name in
     short)
         stimulus="--seed 1 --frames 24 --connections 4 --max-payload 256 --error-rate 0.05"
@@ -74,8 +75,18 @@ case $case_name in
         plusargs="+data_loss=30 +control_loss=30 +reset_domain=$domain +reset_at_us=20 +reset_ns=$hold_ns
                   +timeout_us=3000"
         limit=900 ;;
+    opening_down|down_opening)
+        # Port 2 goes down with an OPENING connection, opened before its RXC
+        # stops or once it reads down (Specification, Section 7).
+        stimulus="--seed 8 --frames 16 --connections 2 --max-payload 256"
+        after=0
+        [ "$case_name" = down_opening ] && after=1
+        stop_at=80
+        plusargs="+stop_port=2 +stop_at_us=$stop_at +stop_us=1100 +opening_port=2 +opening_after=$after
+                  +timeout_us=3000"
+        opening=2; pages=1024; limit=900 ;;
     *)
-        echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate, reset_sdram, reset_fe, reset_core, reset_reg, reset_eth_rx)"
+        echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate, reset_sdram, reset_fe, reset_core, reset_reg, reset_eth_rx, opening_down, down_opening)"
         fail "case name"; finish ;;
 esac
 
@@ -103,6 +114,20 @@ if [ -n "$starve" ]; then
     conn=$(awk -v port="$starve" '$1 == "OPEN" && $2 == "port=" port { sub("conn=", "", $3); print $3; exit }' open.txt)
     [ -n "$conn" ] || { fail "no connection on port $starve to starve"; finish; }
     plusargs="$plusargs +starve_conn=$conn"
+fi
+
+# The OPENING connection takes the lowest number unused on its port, and
+# the links of the port start 260 us after the stop, one table pass and a
+# margin, at 40 idles per us.
+if [ -n "$opening" ]; then
+    conn=$(awk -v port="$opening" '$1 == "OPEN" && $2 == "port=" port { sub("conn=", "", $3); used[$3] = 1 }
+           END { for (n = 0; n < 256; n++) if (!(n in used)) { print n; exit } }' open.txt)
+    [ -n "$conn" ] || { fail "no free connection on port $opening"; finish; }
+    plusargs="$plusargs +opening_conn=$conn"
+    gap=$(printf '3000%04x' $(( (stop_at + 260) * 40 )))
+    for link in $((2 * opening)) $((2 * opening + 1)); do
+        { echo "$gap"; cat link$link.hex; } > link$link.tmp && mv link$link.tmp link$link.hex
+    done
 fi
 
 # ============================================================================
@@ -168,7 +193,7 @@ echo "build done after $(( $(date +%s) - started )) s"
 # ============================================================================
 timeout $limit "${command[@]}" $plusargs > sim.log 2>&1
 status=$?
-grep -E "PEER|RATE|SIM|FAIL|TIMEOUT|stopped|running again|withheld|silent|opened|eth_tx|reset" sim.log
+grep -E "PEER|RATE|SIM|FAIL|TIMEOUT|stopped|running again|withheld|silent|opened|OPENING|eth_tx|reset" sim.log
 [ $status -eq 124 ] && fail "simulation wall-clock limit of $limit s"
 [ $status -ne 0 ] && [ $status -ne 124 ] && fail "simulation exit status $status"
 

@@ -991,6 +991,152 @@ module tb_readout_top #(
     end
 
     // ------------------------------------------------------------------------
+    // Port down with an OPENING connection
+    // ------------------------------------------------------------------------
+    // A connection whose PROBEs the far end never answers is opened on the
+    // port whose RXC stops, before the stop or once the port reads down.
+    // One connection table pass later, while frames of the port's links
+    // arrive, the OPENING connection is closed. The port must accept packets
+    // and answer the close within the longest wait of a command for the
+    // running event (Interface, Section 3.5), and release nothing
+    // (Specification, Section 7).
+    localparam real EVENT_WAIT_NS = 360000.0;
+
+    integer opening_port;
+    integer opening_conn;
+    integer opening_after;
+
+    initial begin
+        opening_port  = -1;
+        opening_conn  = -1;
+        opening_after = 0;
+        if ($value$plusargs("opening_port=%d", opening_port)) ;
+        if ($value$plusargs("opening_conn=%d", opening_conn)) ;
+        if ($value$plusargs("opening_after=%d", opening_after)) ;
+    end
+
+    function [15:0] opening_register;
+        input [15:0] offset;
+        opening_register = port_register(opening_port, offset);
+    endfunction
+
+    task open_unanswered;
+        integer polls;
+        begin
+            case (opening_port)
+                0: side[0].peer.ignore_probes(opening_conn);
+                1: side[1].peer.ignore_probes(opening_conn);
+                2: side[2].peer.ignore_probes(opening_conn);
+                default: side[3].peer.ignore_probes(opening_conn);
+            endcase
+            peer_expect(opening_port, opening_conn, 16'h0606, 0);
+            write_register(opening_register(REG_CONN_TARGET), {16'h0606, 8'd0, opening_conn[7:0]});
+            write_register(opening_register(REG_CONN_QUOTA), 32'd64);
+            write_register(opening_register(REG_CONN_WINDOWS), {16'd16, 16'd16});
+            write_register(opening_register(REG_CONN_COMMAND), {30'd0, CONN_OP_OPEN});
+            polls = 0;
+            read_register(opening_register(REG_CONN_COMMAND), read_data);
+            while (read_data[4] && polls < 50) begin
+                polls = polls + 1;
+                read_register(opening_register(REG_CONN_COMMAND), read_data);
+            end
+            $display("%0t port %0d connection %0d opened, its PROBEs unanswered", $time, opening_port, opening_conn);
+            check(!read_data[4] && read_data[1:0] == 2'd0, "OPENING connection opened with result ok");
+        end
+    endtask
+
+    task port_down_opening;
+        real       command_ns;
+        real       answered_ns;
+        real       accepted_ns;
+        real       read_ns;
+        reg [31:0] status;
+        reg [31:0] accepted_before;
+        reg [31:0] released_before;
+        reg [31:0] resent_before;
+        reg [31:0] count;
+        reg [7:0]  completed;
+        reg [1:0]  result;
+        integer    unanswered;
+        begin
+            // The open takes about 30 us of SPI writes, so its command lands
+            // about 30 us before the stop.
+            if (!opening_after) begin
+                #((stop_at_us - 60) * 1000.0);
+                open_unanswered;
+            end else begin
+                #(stop_at_us * 1000.0);
+                status = 32'd0;
+                while (!status[0] && $realtime < start_ns + (stop_at_us + 50) * 1000.0)
+                    read_register(opening_register(REG_PORT_STATUS), status);
+                check(status[0], "PORT_STATUS reads down after the RXC stops");
+                open_unanswered;
+            end
+
+            // one table pass after the stop
+            while ($realtime < start_ns + (stop_at_us + 250) * 1000.0)
+                #(1000.0);
+            read_register(opening_register(REG_PORT_STATUS), status);
+            check(status[0], "port down one table pass after the RXC stops");
+            read_register(opening_register(REG_ENGINE_COUNT + 16'd0), accepted_before);
+            read_register(opening_register(REG_ENGINE_COUNT + 16'd20), released_before);
+            read_register(opening_register(REG_ENGINE_COUNT + 16'd24), resent_before);
+            read_register(opening_register(REG_CONN_COMMAND), read_data);
+            completed = read_data[15:8];
+
+            // close of the OPENING connection, polled beside the accept count
+            write_register(opening_register(REG_CONN_TARGET), {16'h0606, 8'd0, opening_conn[7:0]});
+            write_register(opening_register(REG_CONN_COMMAND), {30'd0, CONN_OP_CLOSE});
+            command_ns  = $realtime;
+            answered_ns = 0.0;
+            accepted_ns = 0.0;
+            result      = 2'd3;
+            read_ns     = 0.0;
+            while ((answered_ns == 0.0 || accepted_ns == 0.0) && $realtime < command_ns + 700000.0) begin
+                read_ns = $realtime;
+                read_register(opening_register(REG_CONN_COMMAND), read_data);
+                read_ns = $realtime - read_ns;
+                if (answered_ns == 0.0 && !read_data[4] && read_data[15:8] == completed + 8'd1) begin
+                    answered_ns = $realtime;
+                    result = read_data[1:0];
+                end
+                read_register(opening_register(REG_ENGINE_COUNT + 16'd0), count);
+                if (accepted_ns == 0.0 && count != accepted_before)
+                    accepted_ns = $realtime;
+            end
+            case (opening_port)
+                0: unanswered = side[0].peer.probes_unanswered;
+                1: unanswered = side[1].peer.probes_unanswered;
+                2: unanswered = side[2].peer.probes_unanswered;
+                default: unanswered = side[3].peer.probes_unanswered;
+            endcase
+            $display("%0t OPENING connection, port %0d down: %0d PROBEs unanswered, close %0s after %0.1f us, packets %0s after %0.1f us, %0d accepted",
+                     $time, opening_port, unanswered, answered_ns > 0.0 ? "answered" : "pending",
+                     ((answered_ns > 0.0 ? answered_ns : $realtime) - command_ns) / 1000.0,
+                     accepted_ns > 0.0 ? "accepted" : "not accepted",
+                     ((accepted_ns > 0.0 ? accepted_ns : $realtime) - command_ns) / 1000.0, count - accepted_before);
+
+            // The bound adds one poll read, the resolution of the answer.
+            check(answered_ns > 0.0 && answered_ns - command_ns <= EVENT_WAIT_NS + read_ns && result == 2'd0,
+                  "close answered ok within the running event, port down");
+            check(accepted_ns > 0.0 && accepted_ns - command_ns <= EVENT_WAIT_NS + 2.0 * read_ns,
+                  "packets accepted while the port is down");
+            read_register(opening_register(REG_ENGINE_COUNT + 16'd20), count);
+            check(count == released_before, "no first release while the port is down");
+            read_register(opening_register(REG_ENGINE_COUNT + 16'd24), count);
+            check(count == resent_before, "no retransmission while the port is down");
+            read_register(opening_register(REG_PORT_STATUS), status);
+            check(status[0], "port still down at the end of the window");
+        end
+    endtask
+
+    initial begin
+        wait (traffic_on === 1'b1);
+        if (opening_port >= 0)
+            port_down_opening;
+    end
+
+    // ------------------------------------------------------------------------
     // eth_tx reset in mid-traffic
     // ------------------------------------------------------------------------
     // The netlist wrapper does not carry the MAC probes, so the netlist run
