@@ -789,7 +789,7 @@ written in 4-bit nibbles. It contains the connection record in hand, two
 tracker entries, temporaries and a zero word. Beside it are a 16-bit
 accumulator, the flag and pointer registers, and three queues of 16 places in
 LUT RAM for done reports, sweep findings and release continuations. The
-control store has 270 words held in two block RAMs of 512 x 36 per copy.
+control store has 272 words held in two block RAMs of 512 x 36 per copy.
 The first holds the densest fields (branch target and condition,
 register-file address and lane, operand select, write mode and accumulator
 enable), the second the busiest control fields as they are and a 5-bit code
@@ -1430,11 +1430,13 @@ probe epoch. PROBEs are decided in the scrub slots of Section 6.3. A PROBE
 carrying the connection's incarnation is sent for an OPENING connection, and
 for an OPEN connection that has packets waiting for window or credit with none
 released and unacknowledged. At most one PROBE per connection is sent per
-probe interval. The first PROBE after an open is sent within one probe
-interval plus one connection table pass. While the condition holds, a PROBE is
-sent within one probe interval plus one connection table pass (16,384 core
-cycles) after the previous one. The far end answers every PROBE with an ACK
-record for each class and a CREDIT record.
+probe interval. While the port is up, the first PROBE after an open is sent
+within one probe interval plus one connection table pass, and while the
+condition holds, each further PROBE within one probe interval plus one
+connection table pass (16,384 core cycles) after the previous one. No PROBE
+is requested while the port is down, and a request that the datapath has not
+taken when the port goes down is dropped. The far end answers every PROBE
+with an ACK record for each class and a CREDIT record.
 
 4.10  Close
 ===========

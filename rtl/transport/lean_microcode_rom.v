@@ -83,7 +83,7 @@ module lean_microcode_rom (
         store[6] = 36'h180;
         store[7] = 36'h188;
         store[8] = 36'h2591;
-        store[9] = 36'h7eae12599;
+        store[9] = 36'h7fae12599;
         store[10] = 36'h200;
         store[11] = 36'h208;
         store[12] = 36'h10210;
@@ -180,7 +180,7 @@ module lean_microcode_rom (
         store[110] = 36'h338240000;
         store[111] = 36'h33af00000;
         store[112] = 36'h200;
-        store[113] = 36'h7f0200208;
+        store[113] = 36'h800200208;
         store[114] = 36'h4b5c30000;
         store[115] = 36'h484e00000;
         store[116] = 36'h8001;
@@ -291,10 +291,10 @@ module lean_microcode_rom (
         store[229] = 36'h73e200198;
         store[230] = 36'h18200000;
         store[231] = 36'h20000000;
-        store[232] = 36'h7d0e00000;
-        store[233] = 36'h7c1000000;
-        store[234] = 36'h5e0000000;
-        store[235] = 36'h7a800000;
+        store[232] = 36'h7e0e00000;
+        store[233] = 36'h7a800000;
+        store[234] = 36'h7c1000000;
+        store[235] = 36'h5e0000000;
         store[236] = 36'h79c00000;
         store[237] = 36'h79b00000;
         store[238] = 36'h789400000;
@@ -309,25 +309,27 @@ module lean_microcode_rom (
         store[247] = 36'h78714400;
         store[248] = 36'h7a400000;
         store[249] = 36'h7b630000;
-        store[250] = 36'h1b100000;
+        store[250] = 36'h7ca900000;
         store[251] = 36'h78200000;
-        store[252] = 36'h5e0000000;
-        store[254] = 36'hf00c0;
-        store[255] = 36'h80401;
-        store[256] = 36'h850480540;
-        store[257] = 36'h8066805a1;
-        store[258] = 36'h801;
-        store[259] = 36'h833c40000;
-        store[260] = 36'h844040000;
-        store[261] = 36'h8402f0000;
-        store[262] = 36'h460a6;
-        store[263] = 36'h40000;
-        store[264] = 36'h860400800;
-        store[265] = 36'h800280401;
-        store[266] = 36'h8666001a0;
-        store[267] = 36'h818200000;
-        store[268] = 36'h332600000;
-        store[269] = 36'h50200000;
+        store[252] = 36'h1b100000;
+        store[253] = 36'h78200000;
+        store[254] = 36'h5e0000000;
+        store[256] = 36'hf00c0;
+        store[257] = 36'h80401;
+        store[258] = 36'h860480540;
+        store[259] = 36'h8166805a1;
+        store[260] = 36'h801;
+        store[261] = 36'h843c40000;
+        store[262] = 36'h854040000;
+        store[263] = 36'h8502f0000;
+        store[264] = 36'h460a6;
+        store[265] = 36'h40000;
+        store[266] = 36'h870400800;
+        store[267] = 36'h810280401;
+        store[268] = 36'h8766001a0;
+        store[269] = 36'h828200000;
+        store[270] = 36'h332600000;
+        store[271] = 36'h50200000;
     end
 
     initial begin
@@ -494,7 +496,7 @@ module lean_microcode_rom (
         extra_store[230] = 35'h40;
         extra_store[231] = 35'h100;
         extra_store[232] = 35'h40;
-        extra_store[234] = 35'h100;
+        extra_store[235] = 35'h100;
         extra_store[237] = 35'h40;
         extra_store[240] = 35'h40;
         extra_store[242] = 35'h100000000;
@@ -503,19 +505,21 @@ module lean_microcode_rom (
         extra_store[249] = 35'h201e;
         extra_store[250] = 35'h40;
         extra_store[251] = 35'h40;
-        extra_store[252] = 35'h1112;
-        extra_store[253] = 35'h8000;
-        extra_store[254] = 35'h280002400;
-        extra_store[255] = 35'h200000;
-        extra_store[256] = 35'h280000200;
+        extra_store[252] = 35'h40;
+        extra_store[253] = 35'h40;
+        extra_store[254] = 35'h1112;
+        extra_store[255] = 35'h8000;
+        extra_store[256] = 35'h280002400;
         extra_store[257] = 35'h200000;
-        extra_store[258] = 35'h200000000;
-        extra_store[261] = 35'h80041;
-        extra_store[262] = 35'h380000014;
-        extra_store[263] = 35'h80000;
-        extra_store[265] = 35'h200040;
-        extra_store[267] = 35'h40;
+        extra_store[258] = 35'h280000200;
+        extra_store[259] = 35'h200000;
+        extra_store[260] = 35'h200000000;
+        extra_store[263] = 35'h80041;
+        extra_store[264] = 35'h380000014;
+        extra_store[265] = 35'h80000;
+        extra_store[267] = 35'h200040;
         extra_store[269] = 35'h40;
+        extra_store[271] = 35'h40;
     end
 
     always @(posedge clk) begin
@@ -597,7 +601,7 @@ module lean_microcode_rom (
             5'd27: begin chunk_inc = 1'd1; rel = 1'd1; hold = 1'd1; end
             5'd28: begin blk_set = 1'd1; end
             5'd29: begin push_cont = 1'd1; end
-            5'd30: begin probe = 1'd1; hold = 1'd1; end
+            5'd30: begin probe = 1'd1; end
             default: ;
         endcase
     end
