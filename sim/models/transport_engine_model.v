@@ -230,10 +230,12 @@ module transport_engine #(parameter PORT = 0) (
             if (rel_valid && rel_ready) rq_head = rq_head + 1;
             if (probe_valid && probe_ready) pq_head = pq_head + 1;
 
-            // port state
+            // port state, with probes not yet taken dropped on the way down
             if (port_down_tmr[0] != port_down_q) begin
                 port_down_q = port_down_tmr[0];
-                if (!port_down_q)
+                if (port_down_q)
+                    pq_head = pq_tail;
+                else
                     for (i = 0; i < 256; i = i + 1) release_scan(i);
             end
 
@@ -351,9 +353,9 @@ module transport_engine #(parameter PORT = 0) (
             if (probe_timer >= 256 * (cfg_probe == 0 ? 1 : cfg_probe)) begin
                 probe_timer = 0;
                 for (i = 0; i < 256; i = i + 1)
-                    if (c_state[i] == 1 ||
+                    if (!port_down_q && (c_state[i] == 1 ||
                         (c_state[i] == 2 && (c_front[2*i] != c_next[2*i] || c_front[2*i+1] != c_next[2*i+1]) &&
-                         c_front[2*i] == c_acked[2*i] && c_front[2*i+1] == c_acked[2*i+1])) begin
+                         c_front[2*i] == c_acked[2*i] && c_front[2*i+1] == c_acked[2*i+1]))) begin
                         pq[pq_tail % 1024] = {i[7:0], c_inc[i]};
                         pq_tail = pq_tail + 1;
                     end
