@@ -56,11 +56,11 @@ Timeout sweep
     not age.  ``retx_timeout_sweeps = 0`` disables timeouts.
 
 Probes
-    ``probe_scan()`` stands for one probe interval.  It queues a probe for
-    every OPENING connection and for every OPEN connection that has an
-    unadmitted packet and no released packet awaiting acknowledgement, in
-    connection order.  ``probe_allowed(conn)`` tells whether a probe for the
-    connection is legal now.
+    ``probe_scan()`` stands for one probe interval.  While the port is up it
+    queues a probe for every OPENING connection and for every OPEN
+    connection that has an unadmitted packet and no released packet
+    awaiting acknowledgement, in connection order.  ``probe_allowed(conn)``
+    tells whether a probe for the connection is legal now.
 
 Decisions not fixed elsewhere
     The following choices are made here and the RTL must match them.
@@ -561,6 +561,8 @@ class Engine:
     def probe_allowed(self, conn):
         """True when a probe for ``conn`` is legal now."""
         connection = self.connections[conn]
+        if self.down:
+            return False
         if connection.state == OPENING:
             return True
         if connection.state != OPEN:

@@ -360,7 +360,8 @@ class Replay:
         engine = state.engine
         conn = fields["conn"]
         if not engine.probe_allowed(conn):
-            raise Mismatch(f"probe not allowed (conn {engine.connection(conn).state})")
+            down = ", port down" if engine.down else ""
+            raise Mismatch(f"probe not allowed (conn {engine.connection(conn).state}{down})")
         if fields["inc"] != engine.connection(conn).incarnation:
             raise Mismatch(f"probe with inc={fields['inc']}, connection has "
                            f"{engine.connection(conn).incarnation}")
