@@ -789,7 +789,7 @@ written in 4-bit nibbles. It contains the connection record in hand, two
 tracker entries, temporaries and a zero word. Beside it are a 16-bit
 accumulator, the flag and pointer registers, and three queues of 16 places in
 LUT RAM for done reports, sweep findings and release continuations. The
-control store has 272 words held in two block RAMs of 512 x 36 per copy.
+control store has 280 words held in two block RAMs of 512 x 36 per copy.
 The first holds the densest fields (branch target and condition,
 register-file address and lane, operand select, write mode and accumulator
 enable), the second the busiest control fields as they are and a 5-bit code
@@ -858,19 +858,24 @@ Priority  Source                Work                                            
 3         register command      open, configure or close                              56
 4         scrub slot            one connection word, or the whole record when       12.9
                                 the connection is open
-5         sweep finding         timeout retransmission or tracker double error       24
+5         sweep finding         timeout retransmission or tracker double error       30
 6         control record        ACK, CREDIT or NAK and the releases it allows         55
-7         new packet            accept or drop, append, release in place             107
+7         new packet            accept or drop, append, release in place             108
 8         release continuation  up to seven first sends                               25
 ========  ====================  ================================================  ======
 
 An event releases at most seven packets. A connection that still has an
 admissible packet after that is posted to the continuation queue, unless its
-continuation flag (Section 2.8) shows that it is queued already. On an
-ordered connection with unreleased packets of both classes, the entries at
-both release pointers are read and the one with the earlier order index is
-released. With one cycle per step, freeing by ACK or close cost 6 cycles per
-entry and every first send after the first about 18. These and the figures of
+continuation flag (Section 2.8) shows that it is queued already. A release or
+retransmission waits for room in the release queue before it changes the
+tracker entry, and one that is still waiting when the port goes down is given
+up and leaves the entry as it was, because no send starts while the port is
+down. A NAK given up in this way is ignored and counted, and a timeout is found
+again by the sweep once the port is up. On an ordered connection with
+unreleased packets of both classes, the entries at both release pointers are
+read and the one with the earlier order index is released. With one cycle per
+step, freeing by ACK or close cost 6 cycles per entry and every first send
+after the first about 18. These and the figures of
 the next paragraph were measured with one cycle per step and were not
 measured again; two-cycle steps take about 2.2 times as many cycles.
 
@@ -2141,15 +2146,15 @@ load of one port's engine at 90 MHz.
 Quantity                                    Derivation                      Value
 ==========================================  ==============================  ==================
 scrub slots                                 12.9 cycles per 64              20% of cycles
-packet, one control record per two packets  107 + 14 + 55 / 2               149 cycles
-sustained rate                              90 MHz x 0.80 / 149             0.48 M packets/s
-packet, 1.5 control records per packet      107 + 14 + 1.5 x 55             204 cycles
-sustained rate                              90 MHz x 0.80 / 204             0.35 M packets/s
-load with 1,024-byte packets                77,400 packets/s x 149 cycles   13% of cycles
-load with 360-byte packets                  220,000 packets/s x 149 cycles  36% of cycles
+packet, one control record per two packets  108 + 14 + 55 / 2               150 cycles
+sustained rate                              90 MHz x 0.80 / 150             0.48 M packets/s
+packet, 1.5 control records per packet      108 + 14 + 1.5 x 55             205 cycles
+sustained rate                              90 MHz x 0.80 / 205             0.35 M packets/s
+load with 1,024-byte packets                77,400 packets/s x 150 cycles   13% of cycles
+load with 360-byte packets                  220,000 packets/s x 150 cycles  37% of cycles
 ==========================================  ==============================  ==================
 
-A retransmission by timeout adds a sweep finding and a done report (38
+A retransmission by timeout adds a sweep finding and a done report (44
 cycles). At the full 79.3 MB/s of a port the engine keeps up with packets of
 165 bytes and more on average (79.3 MB/s / 0.48 M packets/s), below the 208
 bytes at which the wire saturates (Section 8.4). With 64-byte frames that are
