@@ -227,13 +227,6 @@ label("search_next")
 v(a(S, 1), op("INC"), acc_we=1, **br("BYTEZ", "idle"))
 v(goto("search_conn"))
 
-# A release waits for room in the release queue before it changes the entry,
-# and gives up once the port is down, because no send starts then. Only the
-# engine fills the queue, so the hold on RELRDY that follows passes at once.
-label("attn_due")
-v(likely=1, **br("RELRDY", "attn_retry"))
-v(likely=1, **br("DOWN", "attn_due", inv=True))
-v(goto("idle"))
 label("attn_retry")
 v(a(E0, 0), op("RETRY"), w(E0, 0), conn_ld="entry", class_ld="entry", **br("RHIT", "resend", inv=True))
 v(ev="RETRY_LIMIT")
@@ -243,10 +236,6 @@ v(ra=E0, wr="tracker")
 v(m("ACC"), op("TOPSET"), w(E0, 0))
 v(ra=E0, rel=1, hold=1, cond="RELRDY", ev="RETRANSMIT")
 v(likely=1, **br("KCTRL", "ctrl_advance"))
-v(goto("idle"))
-label("resend_wait")
-v(likely=1, **br("DOWN", "resend", inv=True))
-v(br("KCTRL", "ctrl_ignored"))
 v(goto("idle"))
 
 # Uncorrectable SDRAM read of a slot
@@ -481,9 +470,6 @@ v(a(E0, 0, w12=True), op("PASS"), w(R2, 0, w12=True, cl=True), wr="tracker")
 v(a(R0, 3, w12=True, cw=True), op("SUB"), fl_op="CLR_HU_Z")
 v(a(T, 0, w12=True), op("PASS"), w(E0, 0))
 v(ra=E0, rel=1, hold=1, cond="RELRDY", ev="RELEASE", chunk_inc=1, target="rel_loop")
-label("rel_wait")
-v(likely=1, **br("DOWN", "rel_go", inv=True))
-v(goto("rel_loop"))
 label("rel_block")
 v(blk_set=1, retc=1, **br("ORDERED", "release"))
 v(goto("rel_loop"))
@@ -534,9 +520,6 @@ label("scrub_probe")
 v(ra=R3, probe=1, fl_op="STAMP", **br("PRBRDY", "storerec"))
 v(likely=1, **br("DOWN", "scrub_probe", inv=True))
 v(goto("storerec"))
-label("scrub_closed")
-v(likely=1, **br("SERR", "idle", inv=True))
-v(goto("storerec"))
 
 # Continuation of a connection with more to release
 label("cont_post")
@@ -574,6 +557,27 @@ v(goto("purge_entry"))
 label("purge_end")
 v(br("CLASS", "reset_end"))
 v(goto("rec_derr"))
+
+# Scrub slot of a closed connection
+label("scrub_closed")
+v(likely=1, **br("SERR", "idle", inv=True))
+v(goto("storerec"))
+
+# A release waits for room before it changes the entry, and gives up once the
+# port is down, because no send starts then. Only the engine fills the queue,
+# so the hold on RELRDY that follows passes at once. A timeout waits ahead of
+# its RETRY step, so a given-up retransmission leaves the retry count alone.
+label("attn_due")
+v(likely=1, **br("RELRDY", "attn_retry"))
+v(likely=1, **br("DOWN", "attn_due", inv=True))
+v(goto("idle"))
+label("resend_wait")
+v(likely=1, **br("DOWN", "resend", inv=True))
+v(br("KCTRL", "ctrl_ignored"))
+v(goto("idle"))
+label("rel_wait")
+v(likely=1, **br("DOWN", "rel_go", inv=True))
+v(goto("rel_loop"))
 
 # ============================================================================
 # Assembly

@@ -4,15 +4,15 @@
 // Written by gen_microcode.py.
 
 localparam [8:0] ENTRY_DONE   = 9'd19;
-localparam [8:0] ENTRY_RDERR  = 9'd64;
-localparam [8:0] ENTRY_CMD    = 9'd71;
+localparam [8:0] ENTRY_RDERR  = 9'd58;
+localparam [8:0] ENTRY_CMD    = 9'd65;
 localparam [8:0] ENTRY_ATTN   = 9'd28;
 localparam [8:0] ENTRY_IDLE   = 9'd3;
 localparam [8:0] ENTRY_LOADREC = 9'd4;
-localparam [8:0] ENTRY_SCRUB  = 9'd235;
-localparam [8:0] ENTRY_CTRL_POST = 9'd120;
-localparam [8:0] ENTRY_NEW_POST = 9'd161;
-localparam [8:0] ENTRY_CONT_POST = 9'd262;
+localparam [8:0] ENTRY_SCRUB  = 9'd227;
+localparam [8:0] ENTRY_CTRL_POST = 9'd114;
+localparam [8:0] ENTRY_NEW_POST = 9'd155;
+localparam [8:0] ENTRY_CONT_POST = 9'd252;
 localparam [8:0] ENTRY_STOREREC = 9'd15;
 localparam [5:0] C_NONE     = 6'd0;
 localparam [5:0] C_ALWAYS   = 6'd1;
