@@ -14,7 +14,8 @@ is cited by section.
 Ball assignments are in the LPF. The following tables give every top-level
 signal with its bank, I/O standard and direction. Index p is the Ethernet
 port (0 to 3), c the SDRAM channel (0 or 1) and n the front-end link (0 to
-7). The bank plan is in the specification, Section 9, Pin and bank plan.
+7). The bank plan is in the specification, Section 9, Pin and bank plan, and
+the timing budget of every interface is in Section 6.
 
 1.1  Ethernet
 =============
@@ -678,3 +679,133 @@ a register read and a counter increment        The read returns the count before
 a watchdog kick and expiry in one cycle        The order is free. If the expiry wins, the image is reloaded.
 a register access and a core reset             The access times out (Section 2.3).
 =============================================  ================================================================
+
+------------------
+6  Timing budgets
+------------------
+
+Every external interface is budgeted by calculation, because nextpnr does not
+time the pads. Times are in ns. Each figure is taken at whichever end of its
+range is worse for the check, independently of the others, so every slack
+below holds at every corner of the stated figures. A negative slack is a
+violation.
+
+6.1  Figures
+============
+
+The following table gives the figures of the budgets. Device figures are the
+speed-8 figures of the Trellis timing database that the flow uses, minimum to
+maximum. Figures of the SDRAM part, the PHYs, the front end and the board are
+assumed, and so are the device figures that the database does not hold.
+
+==============================================================  ==================  =================
+Figure                                                          Value               Source
+==============================================================  ==================  =================
+ODDRX1F, clock to output                                        0.739 to 0.743      database
+IDDRX1F setup, hold                                             0.305, 0.197        database
+IDDRX2F setup, hold, to ECLK                                    0.284, 0.098        database
+IDDRX2F and LVDS input, least ECLK high or low                  1.250               database
+LVCMOS33 output, PADDO to pad                                   1.819 to 2.193      database
+LVCMOS33 tristate, PADDT to pad                                 2.113 to 2.542      database
+LVCMOS33 input, pad to PADDI                                    0.921 to 0.970      database
+LVCMOS25 output, PADDO to pad                                   1.736 to 1.766      database
+LVCMOS25 input, pad to PADDI                                    0.826 to 0.876      database
+LVDS input, pad to PADDI                                        0.437               database
+slice flip-flop hold                                            0.232               database
+PCLK pin clock, PADDI through the global network to an IOLOGIC  1.5 to 2.5          assumed
+insertion of two outputs of one PLL                             equal               assumed
+PLL output duty cycle                                           50 %                assumed
+DELAYF, per tap, and at tap 0                                   0.025, 0            assumed
+fabric path between a pad buffer and its flip-flop              0 to 5.0            assumed
+board trace, each clock or data line                            0 to 0.5            assumed
+SDRAM tAC, tOH                                                  5.4 max, 2.7 min    assumed part
+SDRAM tDS, tCMS                                                 1.5                 assumed part
+SDRAM tDH, tCMH                                                 0.8                 assumed part
+SDRAM tHZ, output off after a clock rise                        5.4 max             assumed part
+RGMII RXD, RX_CTL valid about each RXC edge at the FPGA pins    -1.2 to +1.2        assumed PHY
+RGMII TXD, TX_CTL setup and hold about TXC at the PHY pins      1.0, 1.0            assumed PHY
+MDIO setup and hold about MDC rising at the PHY                 10, 10              assumed PHY
+MDIO driven by the PHY after MDC rising                         0 to 300            assumed PHY
+front-end data eye at the FPGA pins, per bit of 2.5 ns          1.5 min             assumed front end
+forwarded front-end clock, high or low time                     2.25 min            assumed front end
+==============================================================  ==================  =================
+
+The RGMII receive figures are those of RGMII version 2.0 with the RXC delay
+inside the PHY, and the MDIO figures those of IEEE 802.3, Clause 22. The
+database holds no figure for the clock network. nextpnr times no clock net in
+its report, and its ECP5 chip database gives the switches of the network only
+a default delay, so the insertion of a pin clock is an assumed figure. The
+fabric path includes the clock to output of the flip-flop, and it is assumed
+because the design has not been routed.
+
+6.2  SDRAM
+==========
+
+Times are measured from the ``sdram_clk`` rising edge at which the output
+registers take a command (t = 0). The clock is forwarded inverted, so it
+rises at the SDRAM after the falling edge at 5.0 ns. The DQ and CB registers
+run on ``sdram_capture_clk``, which lags by 7.5 ns (270 degrees), so they
+take the beat of a command at -2.5 ns. Each output path is an ODDRX1F, an
+LVCMOS33 output and a trace. The following table gives the outputs at the
+SDRAM pins.
+
+==========================  ==========  ========  ========
+Output                      Launch      Earliest  Latest
+==========================  ==========  ========  ========
+command and address         0           2.558     3.436
+write data                  -2.5        0.058     0.936
+clock, rising               5.0         7.558     8.436
+==========================  ==========  ========  ========
+
+The following table gives the checks at the SDRAM input registers. An output
+stays valid until its next launch, 10 ns later.
+
+==========================  ================================  =======
+Check                       Calculation                       Slack
+==========================  ================================  =======
+command setup, tCMS         7.558 - 3.436 - 1.5               2.622
+command hold, tCMH          12.558 - 8.436 - 0.8              3.322
+write data setup, tDS       7.558 - 0.936 - 1.5               5.122
+write data hold, tDH        10.058 - 8.436 - 0.8              0.822
+==========================  ================================  =======
+
+The SDRAM drives each read beat tAC after one clock rise and holds it for tOH
+after the next. The path back is a trace and an LVCMOS33 input into the
+IDDRX1F. The following table gives the read window.
+
+============================================================  ======  ======
+Step                                                          Start   End
+============================================================  ======  ======
+beat valid at the SDRAM pins (8.436 + 5.4, 7.558 + 10 + 2.7)  13.836  20.258
+beat valid at the IDDRX1F                                     15.306  21.179
+capture edge allowed (IDDRX1F setup, hold)                    15.611  20.982
+capture edge, ``sdram_capture_clk`` rising                    17.500  17.500
+slack                                                         1.889   3.482
+============================================================  ======  ======
+
+The window is 5.37 ns wide and centred at 18.30 ns. The capture edge is
+placed at 270 degrees, 0.80 ns before the centre, because it then also lies
+inside the window of the testbench's pin models without delay, which ends at
+17.7 ns. The edges at 7.5 and 27.5 ns lie outside the window by 8.1 and 6.5
+ns.
+
+The DQ and CB drive enable is a fabric register on the capture clock, which
+reaches the pins through the fabric path and the LVCMOS33 tristate path. It
+turns the pins on one capture cycle before the first write beat leaves its
+register, so they are driven at least 5.0 ns before that beat, and off three
+cycles after the last beat. A write that follows a read drives the pins at the
+earliest 21.2 ns after the clock rise that follows the last read beat, 15.8 ns
+after the SDRAM has released them (tHZ).
+
+The pin registers and the controller exchange beats across the fixed phase
+of the two PLL outputs. The following table gives the time of each internal
+path. The routed delays of these paths are given in the specification,
+Section 3.7.
+
+====================================================  =======================================  ====
+Path                                                  Edges                                    Time
+====================================================  =======================================  ====
+``write_beat`` and drive enable to the pin registers  ``sdram_clk`` rising to capture rising   7.5
+IDDRX1F to the falling-edge register                  capture rising to ``sdram_clk`` falling  7.5
+falling-edge register to ``read_beat``                ``sdram_clk`` falling to rising          5.0
+====================================================  =======================================  ====

@@ -1141,11 +1141,19 @@ neither writes nor reads starve. Each packet is one burst as long as the
 packet, in full-page mode with burst terminate, and the two pages of a slot
 lie in different banks (Section 2.6). A read accepted after the last word of a
 write to the same slot returns the written data. Address, command and data
-leave through I/O registers, the SDRAM clock is forwarded by an ODDRX1F, and
-read data is captured on ``sdram_capture_clk``. That clock lags ``sdram_clk``
-by 90 degrees (PLL output CLKOS at 1.5 VCO periods), the phase for which the
-capture latency of the controller is set. The phase suits the assumed board
-delays of clock and data and is an assumed board figure. The write buffer and
+leave through I/O registers, the SDRAM clock is forwarded inverted by an
+ODDRX1F, and read data is captured by IDDRX1F on ``sdram_capture_clk``. That
+clock lags ``sdram_clk`` by 270 degrees, 7.5 ns (PLL output CLKOS at 4.5 VCO
+periods), the phase for which the capture latency of the controller is set
+(CAPTURE_CYCLES 5). The pin budget (Interface, Section 6.2) places this
+capture edge 1.889 ns after the start and 3.482 ns before the end of the read
+window at every corner of its figures, and the write data 5.122 ns ahead of
+the SDRAM clock for setup and 0.822 ns after it for hold. The DQ and CB pin
+registers run on the capture clock, because an IOLOGIC has one clock. Write
+beats and the drive enable reach them from ``sdram_clk`` registers in 7.5 ns.
+A captured beat leaves the IDDRX1F at the next capture edge, crosses to a
+register on the falling edge of ``sdram_clk`` in 7.5 ns, and reaches
+``read_beat`` 5 ns later. The write buffer and
 the read buffer (512 words each, SECDED, ``core`` to ``sdram`` and back) take
 4 EBRs. A refresh falls due every 780 cycles (the assumed interval), waits for
 the running burst and is never dropped, so two refreshes can lie up to about
@@ -1275,6 +1283,27 @@ before and after, from ``write_port`` through the word pick and the write
 buffer's encoder to the EBR, and it now has about 0.4 ns more routing. Both
 seeds of ``core_clk`` stay above the 120 MHz to which units are timed out of
 context, but below the 133 MHz that the script sets.
+
+The transfers between ``sdram_clk`` and ``sdram_capture_clk`` (Section 5.4)
+were routed by the same script on the RTL with the capture clock at 270
+degrees. The following table gives their routed delays, clock to output and
+setup included, against the time of each.
+
+==========================================  ======  ==========  ==========
+Path                                        Time    Seed 1, ns  Seed 2, ns
+==========================================  ======  ==========  ==========
+``write_beat`` and drive enable to the pin  7.5     2.093       2.149
+registers
+IDDRX1F to the falling-edge register        7.5     1.563       1.496
+falling-edge register to ``read_beat``      5.0     2.029       2.029
+drive enable to the DQ and CB pads          none    2.963       3.619
+==========================================  ======  ==========  ==========
+
+In the same runs ``sdram_clk`` reached 130.55 and 134.41 MHz and
+``core_clk`` 131.18 and 133.23 MHz, against 151.79 and 140.39 MHz and 132.00
+and 126.69 MHz with the capture clock at 90 degrees. The critical path of
+``sdram_clk`` lies in the write buffer in both, and no path of the changed
+registers comes near it.
 
 The quiet time is counted by a plain 7-bit counter. In the unit testbench
 without upsets, the conditions of the flush other than the quiet time never
@@ -1526,7 +1555,7 @@ eth_rx[0..3]    125 MHz     RXC of each PHY                       one MAC receiv
 fe_eclk         200 MHz     forwarded LVDS clock, edge clock      IDDRX2F gearing
 fe              100 MHz     CLKDIVF, fe_eclk / 2                  eight link receivers
 sdram           100 MHz     SDRAM PLL, lower right                two SDRAM controllers
-sdram_capture   100 MHz     SDRAM PLL, 90 degrees behind          read data capture
+sdram_capture   100 MHz     SDRAM PLL, 270 degrees behind         SDRAM pin registers of DQ and CB
 ==============  ==========  ====================================  =====================================
 
 The SPI clock (at most 10 MHz) is oversampled in ``reg`` and is not a clock
@@ -1631,8 +1660,8 @@ sdram            core             read in progress, request held, x2           t
 sdram            core             read words, x2                               FIFO
 sdram            core             error and poison counts, x2                  handshake
 sdram            core             initialization done, x2                      two-flop level
-sdram_capture    sdram            read data, x2                                fixed phase, timed
-sdram, falling   sdram_capture    write data, check bits, output enable, x2    fixed phase, timed
+sdram_capture    sdram, falling   read data, x2                                fixed phase, timed
+sdram            sdram_capture    write data and drive enable, x2              fixed phase, timed
 reg              core             register writes and commands, per copy       handshake
 core             reg              register read data and command results       handshake
 reg              core             clock-loss flags, per copy                   two-flop level
@@ -1709,31 +1738,33 @@ later.
 
 The SDRAM read and write data are the two transfers outside the four forms.
 The ``sdram_capture`` clock has the frequency of ``sdram`` and comes from the
-same PLL 2.5 ns later, so neither transfer is synchronized. CLKOS is set to
-CPHASE 3 and FPHASE 4 against CPHASE 2 and FPHASE 0 of CLKOP, which is 1.5
+same PLL 7.5 ns later, so neither transfer is synchronized. CLKOS is set to
+CPHASE 6 and FPHASE 4 against CPHASE 2 and FPHASE 0 of CLKOP, which is 4.5
 periods of the 600 MHz VCO. Read data leaves the IDDRX1F input registers on
-``sdram_capture`` and is taken into ``read_beat`` on ``sdram``. Write data and
-its output enable are registered on the falling edge of ``sdram``
-(``write_beat_fall``, ``write_drive_fall``) and taken by the ODDRX1F data
-registers and ``release_pipe`` on ``sdram_capture``. nextpnr does not relate
-two outputs of one PLL and leaves both transfers unconstrained. The following
-table gives their windows in ns, with edge times counted from a rising edge
-of ``sdram``. The setup window runs from the launching edge to the next
-capturing edge, and the hold window from the capturing edge before the launch
-to the launch.
+``sdram_capture`` and is taken on the falling edge of ``sdram``
+(``read_beat_fall``), from which it reaches ``read_beat`` within the clock.
+Write data and its drive enable leave ``sdram`` registers (``write_beat``,
+``write_drive``) and are taken by the ODDRX1F data registers and
+``release_pipe`` on ``sdram_capture``. nextpnr does not relate two outputs of
+one PLL and leaves both transfers unconstrained. The following table gives
+their windows in ns, with edge times counted from a rising edge of ``sdram``.
+The setup window runs from the launching edge to the next capturing edge, and
+the hold window from the capturing edge before the launch to the launch.
 
 =============================================  ======  =======  =====  ====
 Transfer                                       Launch  Capture  Setup  Hold
 =============================================  ======  =======  =====  ====
-read, sdram_capture to sdram                   2.5     10.0     7.5    2.5
-write, falling edge of sdram to sdram_capture  5.0     12.5     7.5    2.5
+read, sdram_capture to falling edge of sdram   7.5     15.0     7.5    2.5
+write, sdram to sdram_capture                  0.0     7.5      7.5    2.5
 =============================================  ======  =======  =====  ====
 
 ``flow/check_crossings.py`` derives both windows from the PLL settings of the
 top level and fails a routed path of either transfer that is not shorter than
 its setup window. ``flow/check_hold.py`` checks hold across both on the routed
 netlist with the minimum delays, against the hold window less the difference
-between the two clock arrivals, each taken from its PLL output.
+between the two clock arrivals, each taken from its PLL output. The path from
+``read_beat_fall`` to ``read_beat`` is a half-period path within ``sdram``,
+which nextpnr times itself.
 
 ----------------------
 6  Radiation tolerance

@@ -19,9 +19,10 @@ module sdram_controller #(
     parameter INIT_CYCLES    = 20000,
 
     // Cycles from a command leaving its fabric register to its read beat
-    // reaching read_beat, less the CAS latency. Four holds for the pin
-    // registers as modelled and a capture lag below 180 degrees.
-    parameter CAPTURE_CYCLES = 4
+    // reaching read_beat, less the CAS latency. Five holds for the pin
+    // registers as modelled, a capture lag of 270 degrees and the
+    // falling-edge stage of the read crossing.
+    parameter CAPTURE_CYCLES = 5
 ) (
     input  wire         core_clk,
     input  wire         core_rst,

@@ -86,22 +86,14 @@ module sdram_pads (
     // ------------------------------------------------------------------------
 
     // The pin registers of DQ and CB run on the capture clock, because an
-    // IOLOGIC has one clock for input and output. Write data crosses from
-    // sdram_clk through a falling-edge register, which leaves half a period
-    // each way for a capture phase between 0 and 180 degrees.
-    reg [39:0] write_beat_fall;
-    reg        write_drive_fall;
-
-    always @(negedge sdram_clk) begin
-        write_beat_fall  <= write_beat;
-        write_drive_fall <= write_drive;
-    end
-
-    // Two stages on the enable match the output register latency of the data.
+    // IOLOGIC has one clock for input and output. The capture clock lags
+    // sdram_clk by 270 degrees, so write beats and the drive enable reach it
+    // straight from sdram_clk registers, with 7.5 ns for the path.
     reg [1:0] release_pipe;
 
+    // two stages release the pins two cycles after the last beat is taken
     always @(posedge sdram_capture_clk)
-        release_pipe <= {release_pipe[0], !write_drive_fall};
+        release_pipe <= {release_pipe[0], !write_drive};
 
     wire [39:0] lane_pins_out;
     wire [39:0] lane_pins_in;
@@ -114,8 +106,8 @@ module sdram_pads (
             ODDRX1F out_register (
                 .SCLK (sdram_capture_clk),
                 .RST  (1'b0),
-                .D0   (write_beat_fall[i]),
-                .D1   (write_beat_fall[i]),
+                .D0   (write_beat[i]),
+                .D1   (write_beat[i]),
                 .Q    (lane_pins_out[i])
             );
 
@@ -135,8 +127,15 @@ module sdram_pads (
         end
     endgenerate
 
-    // capture to sdram_clk, fixed phase from one PLL
+    // Read beats cross to sdram_clk on its falling edge, because the next
+    // rising edge follows the capture edge by only 2.5 ns. The path from the
+    // capture edge then has 7.5 ns and the half-cycle path 5 ns.
+    reg [39:0] read_beat_fall;
+
+    always @(negedge sdram_clk)
+        read_beat_fall <= lane_capture;
+
     always @(posedge sdram_clk)
-        read_beat <= lane_capture;
+        read_beat <= read_beat_fall;
 
 endmodule

@@ -14,7 +14,7 @@ module sdram_sequencer #(
     parameter T_MRD          = 2,
     parameter REFRESH_CYCLES = 780,
     parameter INIT_CYCLES    = 20000,
-    parameter CAPTURE_CYCLES = 4
+    parameter CAPTURE_CYCLES = 5
 ) (
     input  wire        clk,
     input  wire        rst,

@@ -201,7 +201,7 @@ module readout_top #(
         .CLKINTFB     ()
     );
 
-    // SDRAM PLL, VCO 600 MHz; the capture clock lags by 2.5 ns (90 degrees)
+    // SDRAM PLL, VCO 600 MHz; the capture clock lags by 7.5 ns (270 degrees)
     (* BEL = "X124/Y94/EHXPLL_LR" *)
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "100" *)
@@ -213,10 +213,11 @@ module readout_top #(
         .CLKOP_CPHASE (2),
         .CLKOP_FPHASE (0),
         .CLKOP_ENABLE ("ENABLED"),
-        // capture clock 90 degrees behind (1.5 VCO periods), the phase the
-        // controller's capture latency is set for
+        // Capture clock 4.5 VCO periods behind. The phase comes from the
+        // pin budget of the read data, and the controller's capture latency
+        // is set for it.
         .CLKOS_DIV    (6),
-        .CLKOS_CPHASE (3),
+        .CLKOS_CPHASE (6),
         .CLKOS_FPHASE (4),
         .CLKOS_ENABLE ("ENABLED"),
         .FEEDBK_PATH  ("CLKOP")

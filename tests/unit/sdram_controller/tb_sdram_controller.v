@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module tb_sdram_controller #(
-    parameter CAPTURE_CYCLES = 4
+    parameter CAPTURE_CYCLES = 5
 );
 
     localparam INIT_CYCLES = 200;
@@ -23,8 +23,10 @@ module tb_sdram_controller #(
     always #5.55 core_clk = !core_clk;
     always #5.0  sdram_clk = !sdram_clk;
 
-    // capture clock lags by 90 degrees
-    always @(sdram_clk) sdram_capture_clk <= #2.5 sdram_clk;
+    // Capture clock lags by 270 degrees, made as the inverse lagging by 90
+    // degrees, because Verilator mistimes a delayed update that is issued
+    // while an earlier one is still pending.
+    always @(sdram_clk) sdram_capture_clk <= #2.5 !sdram_clk;
 
     // ------------------------------------------------------------------------
     // Ports
