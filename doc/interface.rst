@@ -809,3 +809,27 @@ Path                                                  Edges                     
 IDDRX1F to the falling-edge register                  capture rising to ``sdram_clk`` falling  7.5
 falling-edge register to ``read_beat``                ``sdram_clk`` falling to rising          5.0
 ====================================================  =======================================  ====
+
+6.3  RGMII receive
+==================
+
+RXC enters on its PCLK pin and reaches the IDDRX1F cells of its port through
+the global network, while RXD and RX_CTL reach theirs through their input
+buffers alone. Each data pin therefore passes a DELAYF with a fixed tap of 78
+(1.95 ns), which brings the clock edge back inside the data window. Times are
+measured from an RXC edge at the FPGA pin, rising or falling. The following
+table gives the window at the IDDRX1F with the delay and, for comparison,
+without it.
+
+=====================================================================  ==============  ===============
+Step                                                                   With delay      Without delay
+=====================================================================  ==============  ===============
+data valid at the IDDRX1F (-1.2 + 0.876, 1.2 + 0.826, and the DELAYF)  1.626 to 3.976  -0.324 to 2.026
+RXC edge at the IDDRX1F (0.826 + 1.5, 0.876 + 2.5)                     2.326 to 3.376  2.326 to 3.376
+setup slack                                                            0.395           2.345
+hold slack                                                             0.403           -1.547
+=====================================================================  ==============  ===============
+
+Without the delay, hold fails at every clock insertion above 0.95 ns. With
+it, the receiver works for an insertion from 1.11 to 2.90 ns, which covers
+the assumed range with 0.4 ns to spare at each end.

@@ -707,21 +707,23 @@ the data. A poisoned frame or a frame with a double error in the FIFO is sent
 with an inverted FCS.
 
 The receiver captures RGMII with IDDRX1F on its own RXC (the PHY delays RXC so
-that it is centred in the data, an assumed PHY setting). A frame starts at the
-SFD (0xD5) after one or more 0x55 bytes, and any other byte before the SFD
-drops it up to the next idle. False carrier is ignored. Runts and oversize
-frames get no length check of their own, because the length is checked only
-through the IPv4 and UDP lengths of a CONTROL frame and the length of an ARP
-request. The receiver checks FCS, destination MAC (local, or broadcast for
-ARP), IPv4 destination, UDP port, transport version and type CONTROL with a
-record count that matches the UDP length. The records of a good CONTROL frame
-go through the receive FIFO, a record FIFO of 256 records (Section 2.9,
-``eth_rx[p]`` to ``core``), and leave it one per cycle with parity. The
-receiver offers the first record of a frame with ``in_first`` and commits the
-frame with its last record once the frame has passed every check above, and
-otherwise aborts it. An ARP request for the local IPv4 address is answered by
-the transmitter between frames, ahead of the next data frame. Every other
-frame is dropped and counted.
+that it is centred in the data, an assumed PHY setting). RXC reaches the
+IDDRX1F through the global network, so RXD and RX_CTL pass a DELAYF with a
+fixed tap of 78 (Interface, Section 6.3). A frame starts at the SFD (0xD5)
+after one or more 0x55 bytes, and any other byte before the SFD drops it up to
+the next idle. False carrier is ignored. Runts and oversize frames get no
+length check of their own, because the length is checked only through the IPv4
+and UDP lengths of a CONTROL frame and the length of an ARP request. The
+receiver checks FCS, destination MAC (local, or broadcast for ARP), IPv4
+destination, UDP port, transport version and type CONTROL with a record count
+that matches the UDP length. The records of a good CONTROL frame go through
+the receive FIFO, a record FIFO of 256 records (Section 2.9, ``eth_rx[p]`` to
+``core``), and leave it one per cycle with parity. The receiver offers the
+first record of a frame with ``in_first`` and commits the frame with its last
+record once the frame has passed every check above, and otherwise aborts it.
+An ARP request for the local IPv4 address is answered by the transmitter
+between frames, ahead of the next data frame. Every other frame is dropped and
+counted.
 
 Each record is written into the receive FIFO as one 45-bit word, which the
 FIFO codes with its own (52,45) SECDED code. The following table gives the

@@ -36,24 +36,47 @@ module eth_mac_rx (
     // Input DDR registers
     // ========================================================================
 
+    // RXC reaches the IDDRX1F through its PCLK pin and the global network,
+    // and the data pins do not. Each data pin is delayed by 78 taps (1.95 ns
+    // nominal) so that the clock edge falls back inside the data window.
+    localparam RX_DELAY_TAPS = 78;
+
     wire       ctl_rise;
     wire       ctl_fall;
     wire [3:0] nibble_low;
     wire [3:0] nibble_high;
+    wire [4:0] rx_pins = {rgmii_rx_ctl, rgmii_rxd};
+    wire [4:0] rx_delayed;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : input_delay
+            DELAYF #(
+                .DEL_MODE  ("USER_DEFINED"),
+                .DEL_VALUE (RX_DELAY_TAPS)
+            ) delay (
+                .A         (rx_pins[bit_index]),
+                .LOADN     (1'b1),
+                .MOVE      (1'b0),
+                .DIRECTION (1'b0),
+                .Z         (rx_delayed[bit_index]),
+                .CFLAG     ()
+            );
+        end
+    endgenerate
 
     IDDRX1F ctl_iddr (
-        .D    (rgmii_rx_ctl),
+        .D    (rx_delayed[4]),
         .SCLK (eth_rx_clk),
         .RST  (1'b0),
         .Q0   (ctl_rise),
         .Q1   (ctl_fall)
     );
 
-    genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : data_iddr
             IDDRX1F iddr (
-                .D    (rgmii_rxd[bit_index]),
+                .D    (rx_delayed[bit_index]),
                 .SCLK (eth_rx_clk),
                 .RST  (1'b0),
                 .Q0   (nibble_low[bit_index]),
