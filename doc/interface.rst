@@ -145,7 +145,7 @@ MISO low after spi_cs_n rises                              80       ns, max
 =========================================================  =======  =========
 
 At 10 MHz the MISO limit leaves 20 ns for the board and the master's setup
-time.
+time. Section 6.7 gives the budget of these limits.
 
 2.3  Access outcomes
 ====================
@@ -833,3 +833,86 @@ hold slack                                                             0.403    
 Without the delay, hold fails at every clock insertion above 0.95 ns. With
 it, the receiver works for an insertion from 1.11 to 2.90 ns, which covers
 the assumed range with 0.4 ns to spare at each end.
+
+6.4  RGMII transmit
+===================
+
+TXD and TX_CTL leave ODDRX1F registers on ``eth_tx_clk``, and TXC leaves an
+ODDRX1F on ``eth_tx_clk90``, 2.0 ns later. Each path is an ODDRX1F, an
+LVCMOS25 output and a trace. Times are measured from an ``eth_tx_clk`` edge,
+rising or falling, at which the data changes. The following table gives the
+budget at the PHY pins.
+
+======================  ====================================  ==============
+Step or check           Calculation                           Value
+======================  ====================================  ==============
+data change at the PHY  0.739 + 1.736 to 0.743 + 1.766 + 0.5  2.475 to 3.009
+TXC edge at the PHY     2.0 + 2.475 to 2.0 + 3.009            4.475 to 5.009
+setup slack             4.475 - 3.009 - 1.0                   0.466
+hold slack              4.0 + 2.475 - 5.009 - 1.0             0.466
+======================  ====================================  ==============
+
+6.5  Front-end links
+====================
+
+Each link enters an IDDRX2F on the edge clock of the forwarded clock through
+its own DELAYF, whose tap is set from LINK_DELAY. The tap range, 127 x 0.025
+= 3.2 ns, exceeds the bit time of 2.5 ns, so a tap exists that centres the
+sampling edge in the eye whatever the fixed offset between clock and data
+(front end, board traces and edge clock insertion). The crate controller
+sets each link's tap to the middle of the taps that give no code errors
+(LINK_ERRORS). The following table gives the budget of one bit.
+
+=========================================================  =====
+Step                                                       Value
+=========================================================  =====
+data eye at the FPGA pins                                  1.500
+IDDRX2F setup and hold                                     0.382
+tap step                                                   0.025
+slack at each side of the centred edge                     0.546
+forwarded clock high or low time, least                    2.250
+least ECLK high or low time of the IDDRX2F and LVDS input  1.250
+clock pulse slack                                          1.000
+=========================================================  =====
+
+The LVDS inputs of clock and data have the same figure, which cancels. Drift
+of the tap and of the edge clock after the tap has been set is not budgeted.
+
+6.6  MDIO
+=========
+
+MDC runs at 2.5 MHz from ``reg_clk`` flip-flops, with no I/O register. MDIO
+changes with the falling edge of MDC, and MDC rises 200 ns later. The
+synchronizer of a read bit takes the pad 40 ns before the ``reg_clk`` edge
+that raises MDC. Each output path is the fabric path, an LVCMOS25 output and
+a trace, 1.736 to 7.266 ns, and the input path is a trace, an LVCMOS25 input
+and the fabric path, 0.826 to 6.376 ns. The following table gives the
+budget, with times measured from the ``reg_clk`` edge that raises MDC.
+
+==================================  ===================================  =======
+Check                               Calculation                          Slack
+==================================  ===================================  =======
+write setup at the PHY              200 + 1.736 - 7.266 - 10             184.470
+write hold at the PHY               200 + 1.736 - 7.266 - 10             184.470
+read setup at the synchronizer      -40 - (-400 + 7.266 + 300 + 6.376)   46.358
+read hold at the synchronizer       1.736 + 0.826 + 40 - 0.232           42.330
+==================================  ===================================  =======
+
+6.7  SPI
+========
+
+SPI is sampled by ``reg_clk`` (20 ns) through two-flop synchronizers, and
+MOSI is taken from its synchronizer at the same edge as the first SCK sample
+that reads high. That edge comes 0 to 20 ns after SCK rises at the
+synchronizer. The input paths differ by at most 5.049 ns (pad and fabric),
+and MISO leaves a flip-flop two ``reg_clk`` edges after that edge. The
+following table gives the budget at the FPGA pins against the limits of
+Section 2.2, for a master that changes MOSI on the falling edge of SCK.
+
+=============================  ==========================================  ======
+Check                          Calculation                                 Slack
+=============================  ==========================================  ======
+MOSI setup, from SCK low time  40 - 5.049                                  34.951
+MOSI hold, from SCK high time  40 - 20 - 5.049 - 0.232                     14.719
+MISO valid after SCK rising    80 - (0.970 + 5.0 + 20 + 40 + 5.0 + 2.193)  6.837
+=============================  ==========================================  ======
