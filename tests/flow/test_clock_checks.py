@@ -35,8 +35,8 @@ PATHS = [
     ("posedge reg_clk",           "posedge core_clk",           1.6),
     ("posedge core_clk",          "posedge sdram_clk",          4.1),
     ("posedge sdram_clk",         "posedge core_clk",           3.6),
-    ("posedge sdram_capture_clk", "posedge sdram_clk",          2.1),
-    ("negedge sdram_clk",         "posedge sdram_capture_clk",  1.9),
+    ("posedge sdram_capture_clk", "negedge sdram_clk",          2.1),
+    ("posedge sdram_clk",         "posedge sdram_capture_clk",  1.9),
     ("posedge wdog_clk",          "posedge reg_clk",            2.4),
     ("posedge rgmii_rxc[0]",      "posedge eth_tx_clk",         4.9),
 ]
@@ -124,15 +124,23 @@ def test_crossings_within_bounds_pass(tmp_path):
     assert "RESULT PASS" in result.stdout
 
 
-# The capture clock is CLKOS of the SDRAM PLL, 2.5 ns behind CLKOP
-# (sdram_clk), so either transfer between them has 7.5 ns of the 10 ns period.
+# The capture clock is CLKOS of the SDRAM PLL, 7.5 ns behind CLKOP
+# (sdram_clk). Write data goes from a rising edge of sdram_clk to the capture
+# clock and read data from the capture clock to the falling edge of sdram_clk,
+# 7.5 ns each. The two other edge pairs leave 2.5 ns.
 @pytest.mark.parametrize("source, destination, delay, bounded", [
-    ("posedge sdram_capture_clk", "posedge sdram_clk",         7.0, True),
+    ("posedge sdram_clk",         "posedge sdram_capture_clk", 7.0, True),
+    ("posedge sdram_clk",         "posedge sdram_capture_clk", 8.0, False),
+    ("posedge sdram_clk",         "posedge sdram_capture_clk", 9.9, False),
+    ("posedge sdram_capture_clk", "negedge sdram_clk",         7.0, True),
+    ("posedge sdram_capture_clk", "negedge sdram_clk",         8.0, False),
+    ("posedge sdram_capture_clk", "negedge sdram_clk",         9.9, False),
+    ("posedge sdram_capture_clk", "posedge sdram_clk",         2.1, True),
+    ("posedge sdram_capture_clk", "posedge sdram_clk",         3.0, False),
     ("posedge sdram_capture_clk", "posedge sdram_clk",         8.0, False),
-    ("posedge sdram_capture_clk", "posedge sdram_clk",         9.9, False),
-    ("negedge sdram_clk",         "posedge sdram_capture_clk", 7.0, True),
+    ("negedge sdram_clk",         "posedge sdram_capture_clk", 1.9, True),
+    ("negedge sdram_clk",         "posedge sdram_capture_clk", 3.0, False),
     ("negedge sdram_clk",         "posedge sdram_capture_clk", 8.0, False),
-    ("negedge sdram_clk",         "posedge sdram_capture_clk", 9.9, False),
     ("posedge core_clk",          "posedge sdram_clk",        10.5, False),
 ])
 def test_crossing_limit(tmp_path, source, destination, delay, bounded):
