@@ -1149,8 +1149,8 @@ clock lags ``sdram_clk`` by 270 degrees, 7.5 ns (PLL output CLKOS at 4.5 VCO
 periods), the phase for which the capture latency of the controller is set
 (CAPTURE_CYCLES 5). The pin budget (Interface, Section 6.2) places this
 capture edge 1.889 ns after the start and 3.482 ns before the end of the read
-window at every corner of its figures, and the write data 5.122 ns ahead of
-the SDRAM clock for setup and 0.822 ns after it for hold. The DQ and CB pin
+window at every corner of its figures, and gives the write data 5.122 ns of
+setup slack and 0.822 ns of hold slack at the SDRAM. The DQ and CB pin
 registers run on the capture clock, because an IOLOGIC has one clock. Write
 beats and the drive enable reach them from ``sdram_clk`` registers in 7.5 ns.
 A captured beat leaves the IDDRX1F at the next capture edge, crosses to a
