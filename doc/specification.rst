@@ -1193,10 +1193,10 @@ opens both banks of its pair, because its length is known only at its last
 word.
 
 DQM is held low, so the SDRAM and the controller must never drive the data
-pins at once. After a read the controller drives them from the activate of
-the next write, at least two idle cycles after the SDRAM's output has turned
-off (22 ns at the pins without pin delays, run record Document figures,
-Section 2), and the first write beat follows tRCD later.
+pins at once. After a read the controller drives them again at the earliest
+15.8 ns after the SDRAM has released them (Interface, Section 6.2). In the
+SDRAM controller testbench, whose pin models have no delay, the gap is at
+least 17.1 ns (run record Document figures, Section 2).
 
 The following table gives the assumed timing of the part, which the load
 budget of Section 8.3 uses.
