@@ -53,27 +53,55 @@ module rgmii_phy #(
     // Receive clock, drifted and shifted
     // ========================================================================
 
+    io_timing timing ();
+
     // RXC is delayed by a quarter period inside the PHY, so every edge sits
-    // in the middle of its nibble.
-    reg  launch;
-    real quarter;
+    // in the middle of its nibble. The nibble is held valid only for the
+    // assumed window about each edge. Outside it every bit takes the
+    // inverse of the last nibble, then, from the launch edge in the middle,
+    // the inverse of the next, so it changes at both ends of the window and
+    // the pad path downstream stays invalid throughout.
+    reg       launch;
+    reg       invalid;
+    reg [4:0] noise;
+    reg [7:0] line_byte;
+    reg       line_dv;
+    real      quarter;
+    real      valid;
 
     initial begin
-        launch    = 1'b0;
-        rgmii_rxc = 1'b0;
-        quarter   = RX_PERIOD_NS * (1.0 + RX_PPM * 1.0e-6) / 4.0;
+        launch     = 1'b0;
+        invalid    = 1'b0;
+        noise      = 5'd0;
+        rgmii_rxc  = 1'b0;
+        quarter    = RX_PERIOD_NS * (1.0 + RX_PPM * 1.0e-6) / 4.0;
+        valid      = timing.RGMII_RX_VALID;
         #(RX_PHASE_NS);
         forever begin
             launch    = 1'b1;
-            #(quarter);
+            #(quarter - valid);
+            invalid   = 1'b0;
+            #(valid);
             rgmii_rxc = 1'b1;
-            #(quarter);
+            #(valid);
+            invalid   = 1'b1;
+            #(quarter - valid);
             launch    = 1'b0;
-            #(quarter);
+            #(quarter - valid);
+            invalid   = 1'b0;
+            #(valid);
             rgmii_rxc = 1'b0;
-            #(quarter);
+            #(valid);
+            invalid   = 1'b1;
+            #(quarter - valid);
         end
     end
+
+    wire [4:0] nibble = {line_dv, launch ? line_byte[3:0] : line_byte[7:4]};
+
+    always @(posedge invalid or nibble)
+        if (invalid)
+            noise = ~nibble;
 
     assign peer_tx_clk = launch;
 
@@ -91,8 +119,6 @@ module rgmii_phy #(
     reg [4:0]  send_count;
     reg [31:0] send_crc;
     reg        send_bad;
-    reg [7:0]  line_byte;
-    reg        line_dv;
 
     initial begin
         send_state    = SEND_IDLE;
@@ -104,8 +130,8 @@ module rgmii_phy #(
         peer_tx_ready = 1'b0;
     end
 
-    assign rgmii_rxd    = launch ? line_byte[3:0] : line_byte[7:4];
-    assign rgmii_rx_ctl = line_dv;
+    assign rgmii_rxd    = invalid ? noise[3:0] : nibble[3:0];
+    assign rgmii_rx_ctl = invalid ? noise[4] : nibble[4];
 
     always @(posedge launch) begin
         case (send_state)
@@ -213,6 +239,69 @@ module rgmii_phy #(
         peer_rx_gap         = 16'd0;
     end
 
+    // ------------------------------------------------------------------------
+    // Transmit setup and hold at the PHY pins
+    // ------------------------------------------------------------------------
+
+    // Both TXC and the data come through the ODDRX1F, the pad and the board
+    // at their max delays, so each limit is widened by the launch spread.
+    real    txc_edge;
+    real    tx_data_changed;
+    integer timing_errors;
+
+    initial begin
+        txc_edge        = -1.0e9;
+        tx_data_changed = -1.0e9;
+        timing_errors   = 0;
+    end
+
+    function real launch_spread;
+        input dummy;
+        launch_spread = timing.zero_rgmii ? 0.0 : timing.RGMII_LAUNCH_SPREAD;
+    endfunction
+
+    task timing_violation;
+        input [8*8-1:0] limit_name;
+        input real      apart;
+        input real      limit;
+        begin
+            if (timing_errors < 10)
+                $display("%0t FAIL %m: TXD or TX_CTL %0s violated, %0.3f ns at the pins against %0.3f ns with the launch spread",
+                         $time, limit_name, apart, limit);
+            timing_errors = timing_errors + 1;
+        end
+    endtask
+
+    // the first known levels after power-up are no edge and no change
+    reg       txc_known;
+    reg [4:0] tx_data_last;
+
+    initial begin
+        txc_known    = 1'b0;
+        tx_data_last = 5'bxxxxx;
+    end
+
+    always @(rgmii_txc) begin
+        if (txc_known && (rgmii_txc === 1'b0 || rgmii_txc === 1'b1)) begin
+            if ($realtime - tx_data_changed < timing.RGMII_TX_SETUP + launch_spread(1'b0))
+                timing_violation("setup", $realtime - tx_data_changed, timing.RGMII_TX_SETUP + launch_spread(1'b0));
+            txc_edge = $realtime;
+        end
+        txc_known = rgmii_txc === 1'b0 || rgmii_txc === 1'b1;
+    end
+
+    always @(rgmii_txd or rgmii_tx_ctl) begin
+        if (^tx_data_last !== 1'bx) begin
+            if ($realtime - txc_edge < timing.RGMII_TX_HOLD + launch_spread(1'b0))
+                timing_violation("hold", $realtime - txc_edge, timing.RGMII_TX_HOLD + launch_spread(1'b0));
+            tx_data_changed = $realtime;
+        end
+        tx_data_last = {rgmii_tx_ctl, rgmii_txd};
+    end
+
+    // ------------------------------------------------------------------------
+    // Frames from the MAC
+    // ------------------------------------------------------------------------
     always @(posedge rgmii_txc) begin
         low_nibble <= rgmii_txd;
         ctl_rise   <= rgmii_tx_ctl;

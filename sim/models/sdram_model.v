@@ -17,9 +17,7 @@ module sdram_model #(
     parameter T_MRD          = 2,
     parameter REFRESH_CYCLES = 780,
     parameter REFRESH_SLACK  = 8,
-    parameter INIT_CYCLES    = 20000,
-    parameter T_AC           = 5.4,
-    parameter T_OH           = 2.7
+    parameter INIT_CYCLES    = 20000
 ) (
     input  wire        clk,
     input  wire        cke,
@@ -194,6 +192,98 @@ module sdram_model #(
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Setup and hold at the pins
+    // ------------------------------------------------------------------------
+
+    // Clock, command and write data come through alike ODDRX1F cells, pads
+    // and traces, left out here, so the relative timing at the pins is kept.
+    // The launch spread widens each limit, because the clock edge can be
+    // that much earlier and an input change that much earlier too.
+    io_timing timing ();
+
+    wire [24:0] command_pins = {cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm};
+
+    real    clock_rose;
+    real    command_changed;
+    real    data_changed;
+    reg     write_edge;
+    integer timing_reports;
+
+    initial begin
+        clock_rose      = -1.0e9;
+        command_changed = -1.0e9;
+        data_changed    = -1.0e9;
+        write_edge      = 1'b0;
+        timing_reports  = 0;
+    end
+
+    function real launch_spread;
+        input dummy;
+        launch_spread = timing.zero_sdram ? 0.0 : timing.SDRAM_LAUNCH_SPREAD;
+    endfunction
+
+    function real pad_delay;
+        input dummy;
+        pad_delay = timing.zero_sdram ? 0.0 : timing.SDRAM_OUT_MAX;
+    endfunction
+
+    function real return_min;
+        input dummy;
+        return_min = timing.zero_sdram ? 0.0 : timing.SDRAM_RETURN_MIN;
+    endfunction
+
+    function real return_max;
+        input dummy;
+        return_max = timing.zero_sdram ? 0.0 : timing.SDRAM_RETURN_MAX;
+    endfunction
+
+    task timing_violation;
+        input [8*8-1:0] limit_name;
+        input real      apart;
+        input real      limit;
+        begin
+            errors = errors + 1;
+            if (timing_reports < 10)
+                $display("%0t FAIL %m: %0s violated, %0.3f ns at the pins against %0.3f ns with the launch spread",
+                         $time, limit_name, apart, limit);
+            timing_reports = timing_reports + 1;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if ($realtime - command_changed < timing.SDRAM_T_CMS + launch_spread(1'b0))
+            timing_violation("tCMS", $realtime - command_changed, timing.SDRAM_T_CMS + launch_spread(1'b0));
+        clock_rose = $realtime;
+    end
+
+    always @(command_pins) begin
+        if ($realtime - clock_rose < timing.SDRAM_T_CMH + launch_spread(1'b0))
+            timing_violation("tCMH", $realtime - clock_rose, timing.SDRAM_T_CMH + launch_spread(1'b0));
+        command_changed = $realtime;
+    end
+
+    // the model's own read data is no input
+    always @(dq or cb)
+        if (!drive) begin
+            if (write_edge && $realtime - clock_rose < timing.SDRAM_T_DH + launch_spread(1'b0))
+                timing_violation("tDH", $realtime - clock_rose, timing.SDRAM_T_DH + launch_spread(1'b0));
+            data_changed = $realtime;
+        end
+
+    // read beats handed to the bus processes
+    reg        beat_parity;
+    reg        out_valid_last;
+    reg        beat_valid_q [0:1];
+    reg [39:0] beat_data_q  [0:1];
+    event      beat_even;
+    event      beat_odd;
+
+    initial begin
+        beat_parity    = 1'b0;
+        out_valid_last = 1'b0;
+    end
+
     wire [3:0] command = {cs_n, ras_n, cas_n, we_n};
     wire [39:0] bus = {cb, dq};
 
@@ -333,9 +423,12 @@ module sdram_model #(
             report("tMRD violated");
 
         // burst data at this edge
+        write_edge = burst_active && burst_write;
         if (burst_active) begin
             page = bank_page[burst_bank];
             if (burst_write) begin
+                if ($realtime - data_changed < timing.SDRAM_T_DS + launch_spread(1'b0))
+                    timing_violation("tDS", $realtime - data_changed, timing.SDRAM_T_DS + launch_spread(1'b0));
                 if (^bus === 1'bx && warm_reset)
                     runaway_beats = runaway_beats + 1;
                 else if (^bus === 1'bx)
@@ -374,13 +467,59 @@ module sdram_model #(
         pipe_valid[0] = beat_valid;
         pipe_data[0]  = beat_data;
 
-        if (drive || out_valid) begin
-            #(T_OH) drive_value = 40'bx;
-            drive = 1'b1;
-            #(T_AC - T_OH);
-            drive       = out_valid;
-            drive_value = out_data;
+        // one process per beat in turn, because the window of a beat at the
+        // IDDRX1F ends after the next rising clock
+        if (out_valid_last || out_valid) begin
+            beat_parity               = !beat_parity;
+            beat_valid_q[beat_parity] = out_valid;
+            beat_data_q[beat_parity]  = out_data;
+            if (beat_parity)
+                -> beat_odd;
+            else
+                -> beat_even;
         end
+        out_valid_last = out_valid;
     end
+
+    // ------------------------------------------------------------------------
+    // Read data on the bus
+    // ------------------------------------------------------------------------
+
+    // Read data is invalid from tOH after the earliest clock edge that the
+    // launch spread allows to tAC after this one, at the pins of the part.
+    // The bus carries it as the IDDRX1F sees it, so the output cell, pad and
+    // trace of the clock come before and the return trace and pad after.
+    // Every bit toggles there on the noise grid, the last grid point taking
+    // the inverse of the new beat. The beat after the last one is invalid
+    // as well before the bus is released.
+    task automatic drive_beat;
+        input        valid;
+        input [39:0] data;
+        real         left;
+        real         step;
+        begin
+            #(pad_delay(1'b0) + timing.SDRAM_T_OH - launch_spread(1'b0) + return_min(1'b0));
+            drive_value = ~drive_value;
+            drive       = 1'b1;
+            left        = timing.SDRAM_T_AC - timing.SDRAM_T_OH + launch_spread(1'b0) +
+                          return_max(1'b0) - return_min(1'b0);
+            step        = timing.noise_step(1'b0);
+            while (step < left - 0.0005) begin
+                #(step);
+                left        = left - step;
+                step        = timing.noise_step(1'b0);
+                drive_value = (step < left - 0.0005) ? ~drive_value : ~data;
+            end
+            #(left);
+            drive       = valid;
+            drive_value = data;
+        end
+    endtask
+
+    always @(beat_even)
+        drive_beat(beat_valid_q[0], beat_data_q[0]);
+
+    always @(beat_odd)
+        drive_beat(beat_valid_q[1], beat_data_q[1]);
 
 endmodule

@@ -11,7 +11,10 @@ module BB (
     inout  wire B
 );
 
-    // T high releases the pad
+    // The pad and board delays of the SDRAM lanes, the only use, are applied
+    // by the SDRAM model for the whole bus, because a waiting process in each
+    // pad cell made the top-level run several times slower (see io_timing).
+    // T high releases the pad.
     assign B = (T === 1'b0) ? I : 1'bz;
     assign O = B;
 

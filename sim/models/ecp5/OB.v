@@ -9,6 +9,9 @@ module OB (
     output wire O
 );
 
+    // The pad and board delays of the SDRAM lanes, the only use, are applied
+    // by the SDRAM model for the whole bus, because a waiting process in each
+    // pad cell made the top-level run several times slower (see io_timing).
     assign O = I;
 
 endmodule

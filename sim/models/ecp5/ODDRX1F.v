@@ -29,7 +29,10 @@ module ODDRX1F (
             second_half <= D1;
         end
 
-    // D0 is driven while SCLK is high, D1 while it is low
+    // D0 is driven while SCLK is high, D1 while it is low. CLK to IOLDO is
+    // applied together with the pad by the SDRAM model and by the RGMII
+    // paths of the testbench (see io_timing), because a waiting process in
+    // each of these cells halved the speed of the top-level run.
     assign Q = SCLK ? first_half : second_half;
 
 endmodule

@@ -1,5 +1,7 @@
 rtl/common/files.f
 rtl/sdram/files.f
+sim/models/ecp5/io_timing.v
+sim/models/ecp5/io_path.v
 sim/models/ecp5/ODDRX1F.v
 sim/models/ecp5/IDDRX1F.v
 sim/models/ecp5/BB.v
