@@ -3,6 +3,8 @@
 # run_top.sh  Build, run and check one top-level case
 # ============================================================================
 # usage: tests/top/run_top.sh <case> [verilator|icarus]
+# TOP_PLUSARGS adds plusargs to the case, e.g. +zero_io_delays for a run
+# without pin delays
 set -uo pipefail
 
 case_name=${1:?usage: run_top.sh <case> [verilator|icarus]}
@@ -191,7 +193,7 @@ echo "build done after $(( $(date +%s) - started )) s"
 # ============================================================================
 # Run
 # ============================================================================
-timeout $limit "${command[@]}" $plusargs > sim.log 2>&1
+timeout $limit "${command[@]}" $plusargs ${TOP_PLUSARGS:-} > sim.log 2>&1
 status=$?
 grep -E "PEER|RATE|SIM|FAIL|TIMEOUT|stopped|running again|withheld|silent|opened|OPENING|eth_tx|reset" sim.log
 [ $status -eq 124 ] && fail "simulation wall-clock limit of $limit s"
@@ -207,6 +209,12 @@ else
     failed=$((failed + tb_failed))
     echo "testbench: $summary"
 fi
+
+# every input DDR register reports its first setup or hold violation
+violated=$(grep -c "FAIL IDDRX1F" sim.log)
+[ "$violated" = 0 ] && pass "input DDR setup and hold" || fail "input DDR setup and hold at ${violated:-unknown} registers"
+overrun=$(grep -c "inside the path delay" sim.log)
+[ "$overrun" = 0 ] && pass "pad path inputs held over their delay" || fail "pad path inputs changed inside the delay at ${overrun:-unknown} paths"
 
 # ============================================================================
 # Checks

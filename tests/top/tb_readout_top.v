@@ -93,6 +93,31 @@ module tb_readout_top #(
 
     assign rgmii_rxc = phy_rxc & rxc_running;
 
+    // RGMII pads and traces, which the RTL leaves to the inferred buffers
+    wire [3:0]  device_rxc;
+    wire [3:0]  device_rx_ctl;
+    wire [15:0] device_rxd;
+    wire [3:0]  phy_txc;
+    wire [3:0]  phy_tx_ctl;
+    wire [15:0] phy_txd;
+
+    // TXC and the data change at different times, so each has its own path
+    io_delay #(
+        .WIDTH (4),
+        .PATH  ("rgmii_out")
+    ) txc_path (
+        .in  (rgmii_txc),
+        .out (phy_txc)
+    );
+
+    io_delay #(
+        .WIDTH (20),
+        .PATH  ("rgmii_out")
+    ) tx_data_path (
+        .in  ({rgmii_tx_ctl, rgmii_txd}),
+        .out ({phy_tx_ctl, phy_txd})
+    );
+
     // ========================================================================
     // Device under test
     // ========================================================================
@@ -103,9 +128,9 @@ module tb_readout_top #(
         .rgmii_txc     (rgmii_txc),
         .rgmii_tx_ctl  (rgmii_tx_ctl),
         .rgmii_txd     (rgmii_txd),
-        .rgmii_rxc     (rgmii_rxc),
-        .rgmii_rx_ctl  (rgmii_rx_ctl),
-        .rgmii_rxd     (rgmii_rxd),
+        .rgmii_rxc     (device_rxc),
+        .rgmii_rx_ctl  (device_rx_ctl),
+        .rgmii_rxd     (device_rxd),
         .mdc           (mdc),
         .mdio          (mdio),
         .phy_rst_n     (phy_rst_n),
@@ -188,14 +213,29 @@ module tb_readout_top #(
             wire       peer_tx_last;
             wire       peer_tx_bad_fcs;
 
+            io_delay #(
+                .PATH ("rxc_in")
+            ) rxc_path (
+                .in  (rgmii_rxc[p]),
+                .out (device_rxc[p])
+            );
+
+            io_window #(
+                .WIDTH (5),
+                .PATH  ("rgmii_rx")
+            ) rx_data_path (
+                .in  ({rgmii_rx_ctl[p], rgmii_rxd[4*p +: 4]}),
+                .out ({device_rx_ctl[p], device_rxd[4*p +: 4]})
+            );
+
             rgmii_phy #(
                 .RX_PERIOD_NS (8.0),
                 .RX_PPM       ((p == 0) ? 250 : (p == 1) ? -180 : (p == 2) ? 320 : -90),
                 .RX_PHASE_NS  (0.7 + 1.9 * p)
             ) phy (
-                .rgmii_txc           (rgmii_txc[p]),
-                .rgmii_tx_ctl        (rgmii_tx_ctl[p]),
-                .rgmii_txd           (rgmii_txd[4*p +: 4]),
+                .rgmii_txc           (phy_txc[p]),
+                .rgmii_tx_ctl        (phy_tx_ctl[p]),
+                .rgmii_txd           (phy_txd[4*p +: 4]),
                 .rgmii_rxc           (phy_rxc[p]),
                 .rgmii_rx_ctl        (rgmii_rx_ctl[p]),
                 .rgmii_rxd           (rgmii_rxd[4*p +: 4]),
@@ -2055,7 +2095,7 @@ module tb_readout_top #(
         // the receiver's first cycle out of reset falls inside a frame
         if (rx_was_reset && !dut.eth_rx_rst[1] && !rx_first_seen) begin
             rx_first_seen     = 1'b1;
-            rx_first_in_frame = rgmii_rx_ctl[1];
+            rx_first_in_frame = side[1].phy.line_dv;
         end
         if (rx_first_seen && !rx_cut_over && dut.port[1].mac.rx_frame_good)
             rx_cut_good = 1'b1;
@@ -2066,8 +2106,9 @@ module tb_readout_top #(
 
     task reset_eth_rx;
         begin
-            // a frame from the far end of port 1 has started
-            @(posedge rgmii_rx_ctl[1]);
+            // a frame from the far end of port 1 has started, seen before
+            // the pin noise of the PHY's invalid window
+            @(posedge side[1].phy.line_dv);
             #(16.0);
             $display("%0t eth_rx reset of port 1 for %0d ns inside a frame", $time, reset_ns);
             reset_step = 1;
@@ -2075,7 +2116,7 @@ module tb_readout_top #(
             #(reset_ns);
             release_domain_reset;
             reset_step = 2;
-            @(posedge rgmii_rx_ctl[1]);
+            @(posedge side[1].phy.line_dv);
             rx_cut_over = 1'b1;
             #(20000.0);
             reset_done = 1'b1;
@@ -2277,6 +2318,9 @@ module tb_readout_top #(
                   side[2].peer.order_errors == 0 && side[3].peer.order_errors == 0,
                   "first sends leave in release order");
             check(side[0].peer.arp_replies_seen == 1, "ARP request answered");
+            check(side[0].phy.timing_errors == 0 && side[1].phy.timing_errors == 0 &&
+                  side[2].phy.timing_errors == 0 && side[3].phy.timing_errors == 0,
+                  "RGMII transmit setup and hold at the PHYs");
             check(memory0.errors == memory0.refresh_errors, "SDRAM channel 0 timing and protocol");
             check(memory1.errors == memory1.refresh_errors, "SDRAM channel 1 timing and protocol");
             check(memory0.refresh_errors == 0, "SDRAM channel 0 refresh interval");
