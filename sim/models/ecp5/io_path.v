@@ -39,8 +39,11 @@ module io_delay #(
         endcase
     end
 
+    // the power-up level passes at once, since it is no edge
     always @(in)
-        if (!timing.zero_rgmii) begin
+        if (!timing.zero_rgmii && $realtime == 0.0)
+            late = in;
+        else if (!timing.zero_rgmii) begin
             busy    = 1'b1;
             started = $realtime;
             #(delay);
