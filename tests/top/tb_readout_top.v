@@ -931,12 +931,16 @@ module tb_readout_top #(
         stop_seen_up   = 1'b0;
     end
 
+    // The clock stops and restarts while the PHY holds it low, so no runt
+    // pulse reaches the pin.
     task stop_rxc;
         begin
             #(stop_at_us * 1000.0);
+            wait (phy_rxc[stop_port] == 1'b0);
             $display("%0t RXC of port %0d stopped for %0d us", $time, stop_port, stop_us);
             rxc_running[stop_port] = 1'b0;
             #(stop_us * 1000.0);
+            wait (phy_rxc[stop_port] == 1'b0);
             rxc_running[stop_port] = 1'b1;
             $display("%0t RXC of port %0d running again", $time, stop_port);
         end
