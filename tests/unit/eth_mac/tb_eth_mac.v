@@ -77,7 +77,26 @@ module tb_eth_mac;
     wire        rgmii_rxc;
     wire        rgmii_rx_ctl;
     wire [3:0]  rgmii_rxd;
-    wire        eth_rx_clk = rgmii_rxc;
+    wire        device_rxc;
+    wire        device_rx_ctl;
+    wire [3:0]  device_rxd;
+    wire        eth_rx_clk = device_rxc;
+
+    // pad, board and clock network paths of the receive pins
+    io_delay #(
+        .PATH ("rxc_in")
+    ) rxc_path (
+        .in  (rgmii_rxc),
+        .out (device_rxc)
+    );
+
+    io_window #(
+        .WIDTH (5),
+        .PATH  ("rgmii_rx")
+    ) rx_data_path (
+        .in  ({rgmii_rx_ctl, rgmii_rxd}),
+        .out ({device_rx_ctl, device_rxd})
+    );
 
     reg         tx_valid  = 1'b0;
     wire        tx_ready;
@@ -112,8 +131,8 @@ module tb_eth_mac;
         .rgmii_txc            (rgmii_txc),
         .rgmii_tx_ctl         (rgmii_tx_ctl),
         .rgmii_txd            (rgmii_txd),
-        .rgmii_rx_ctl         (rgmii_rx_ctl),
-        .rgmii_rxd            (rgmii_rxd),
+        .rgmii_rx_ctl         (device_rx_ctl),
+        .rgmii_rxd            (device_rxd),
         .cfg_local_mac        (cfg_local_mac),
         .cfg_remote_mac       (cfg_remote_mac),
         .cfg_local_ip         (cfg_local_ip),
