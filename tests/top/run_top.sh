@@ -31,7 +31,8 @@ finish() {
 # stimulus: arguments of refmodel.stimulus
 # plusargs: scenario of the testbench (times from the start of traffic)
 # pages:    SDRAM model pages per channel
-# limit:    wall-clock limit of the simulation in seconds
+# limit:    wall-clock limit of the simulation in seconds, which allows for
+#           the pin models slowing a run about fivefold on a loaded machine
 starve=""
 opening=""
 case $case_name in
@@ -40,27 +41,27 @@ case $case_name in
         plusargs="+data_loss=30 +control_loss=60 +mute_at_us=15 +mute_us=20
                   +stop_port=3 +stop_at_us=25 +stop_us=30 +starve_port=1 +starve_at_us=5 +starve_us=40
                   +tx_reset_port=0 +tx_reset_at_us=5 +tx_reset_gap_us=50 +timeout_us=1500"
-        starve=1; pages=1024; limit=420 ;;
+        starve=1; pages=1024; limit=1200 ;;
     dr01)
         stimulus="--seed 2 --frames 100 --connections 4 --max-payload 1024"
         plusargs="+starve_port=0 +starve_at_us=5 +starve_us=600 +credit_window=16 +timeout_us=4000"
-        starve=0; pages=4096; limit=1800 ;;
+        starve=0; pages=4096; limit=7200 ;;
     retransmit)
         stimulus="--seed 3 --frames 60 --connections 2 --max-payload 1024"
         plusargs="+data_loss=100 +control_loss=100 +stall_at_us=5 +stall_us=300 +timeout_us=6000"
-        pages=4096; limit=1800 ;;
+        pages=4096; limit=7200 ;;
     stall)
         stimulus="--seed 4 --frames 120 --connections 4 --max-payload 1024"
         plusargs="+stall_at_us=5 +stall_us=800 +timeout_us=8000"
-        pages=4096; limit=3600 ;;
+        pages=4096; limit=14400 ;;
     full)
         stimulus="--seed 5 --frames 400 --connections 4 --max-payload 1024 --error-rate 0.01"
         plusargs="+data_loss=10 +control_loss=10 +timeout_us=20000"
-        pages=16384; limit=14400 ;;
+        pages=16384; limit=57600 ;;
     rate)
         stimulus="--seed 6 --frames 300 --connections 4 --min-payload 1024 --max-payload 1024 --max-idles 0"
         plusargs="+timeout_us=20000"
-        pages=16384; limit=7200 ;;
+        pages=16384; limit=28800 ;;
     reset_sdram|reset_fe|reset_core|reset_reg|reset_eth_rx)
         # one domain reset alone in mid-traffic (Specification, Section 5.3)
         domain=${case_name#reset_}
@@ -76,7 +77,7 @@ case $case_name in
         fi
         plusargs="+data_loss=30 +control_loss=30 +reset_domain=$domain +reset_at_us=20 +reset_ns=$hold_ns
                   +timeout_us=3000"
-        limit=900 ;;
+        limit=3600 ;;
     opening_down|down_opening)
         # Port 2 goes down with an OPENING connection, opened before its RXC
         # stops or once it reads down (Specification, Section 7).
@@ -86,7 +87,7 @@ case $case_name in
         stop_at=80
         plusargs="+stop_port=2 +stop_at_us=$stop_at +stop_us=1100 +opening_port=2 +opening_after=$after
                   +timeout_us=3000"
-        opening=2; pages=1024; limit=900 ;;
+        opening=2; pages=1024; limit=3600 ;;
     *)
         echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate, reset_sdram, reset_fe, reset_core, reset_reg, reset_eth_rx, opening_down, down_opening)"
         fail "case name"; finish ;;
