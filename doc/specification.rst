@@ -1195,8 +1195,8 @@ word.
 DQM is held low, so the SDRAM and the controller must never drive the data
 pins at once. After a read the controller drives them again at the earliest
 15.8 ns after the SDRAM has released them (Interface, Section 6.2). In the
-SDRAM controller testbench, whose pin models have no delay, the gap is at
-least 17.1 ns (run record Document figures, Section 2).
+SDRAM controller testbench with its pin delays off, the gap is at least
+17.1 ns (run record Document figures, Section 2).
 
 The following table gives the assumed timing of the part, which the load
 budget of Section 8.3 uses.
