@@ -38,7 +38,26 @@ module DELAYF #(
 
     assign CFLAG = DIRECTION ? (tap == 0) : (tap == 127);
 
-    always @(A)
-        Z <= #(tap * STEP_NS) A;
+    // Transport delay through a queue of pending changes. An intra-assignment
+    // delay loses changes under Verilator when the input changes again
+    // within the delay, which the RGMII data windows do.
+    real    due [0:63];
+    reg     level [0:63];
+    integer head = 0;
+    integer tail = 0;
+
+    always @(A) begin
+        due[tail % 64]   = $realtime + tap * STEP_NS;
+        level[tail % 64] = A;
+        tail = tail + 1;
+    end
+
+    always begin
+        wait (head != tail);
+        if (due[head % 64] > $realtime)
+            #(due[head % 64] - $realtime);
+        Z = level[head % 64];
+        head = head + 1;
+    end
 
 endmodule
