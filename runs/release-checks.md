@@ -265,3 +265,17 @@ had not reached 50 us after 17 minutes, so only Verilator is used, and an
 unknown value cannot be seen in this run. The run is a zero-delay functional
 simulation.
 
+
+## 5. Checks that could not fail
+
+Three release checks passed on inputs that they must fail. Each now has a flow test that failed on the old script and passes on the new one.
+
+| Check | What let it pass | Fix | Flow test, old scripts |
+|---|---|---|---|
+| `make seeds` (and `make full`) | the recipe's status was that of its last `tail`, so four failing seeds exited 0 | each seed's status is collected, and the recipe fails unless the committed seed (SEED) and one other pass; flow/pnr.sh no longer passes a cached seed whose crossing check failed (df32777) | `test_make_seeds.py`, 4 of 7 failed |
+| crossing and hold checks | the two fixed-phase SDRAM transfers had the whole 10 ns period, and hold across them was checked nowhere; four clocks of the clock plan were not required | `flow/check_crossings.py` and `flow/check_hold.py` take the windows of the transfers from the PLL settings of the top level (`flow/pll_phase.py`), `flow/timing_summary.py` requires every clock of the plan (eth_tx_clk90 and fe_eclk from the nextpnr log, since nextpnr reports no path of theirs), and `flow/check_lpf.py` requires eth_tx_clk90, sdram_capture_clk and wdog_clk (74f1363, b4faccc) | `test_clock_checks.py`, 15 of 24 failed |
+| listed known misses | any failure of a listed test counted as its miss, and no failing line was shown | `tests/known_misses.txt` names the failing check lines of each miss as patterns, and `flow/run_tests.sh` reports the miss only when every `FAIL` line matches a pattern, every pattern matches a line and the summary counts as many failures, and shows the lines either way (2aa0f59, 2d67914); the top-level testbench prints `FAIL <check> at <time>` and checks the SDRAM refresh interval apart from the rest of the protocol (6738d41) | `test_run_tests.py`, 8 of 11 failed |
+
+After the capture phase moved to 270 degrees, the crossing cases follow it (cc40c92): write data from a rising edge of `sdram_clk` and read data to its falling edge have 7.5 ns each, and an 8 ns path on either fails. `check_hold.py` was seen to fail at -8,706 ps on a small routed design with the SDRAM PLL and an inflated hold time. The new reset_sdram and reset_reg entries matched their real logs (45 passed, 2 failed and 43 passed, 8 failed, and 48 passed, 2 failed and 46 passed, 8 failed on 384daa8), and a reset_reg log with the cut SPI write check failing was reported as a failure.
+
+Not checked. None of the three was run on the full design, which does not route, so `make seeds` and `make full` now fail there. The clock insertion of the two PLL outputs is taken as equal, and each DCCA as no delay. The four-state run and the RAM-model check still print the time before `FAIL`; they do not run through `flow/run_tests.sh`.

@@ -256,3 +256,25 @@ After every core reset the engines see their port down for two core cycles (PORT
 ### Not run
 
 The cases ran under Verilator. Under Icarus, with its check for unknown control outputs, reset_eth_rx passed 48 of 48 (765 s), reset_fe gave 42 passed, 1 failed with the same cut packet (1,006 s), and reset_sdram 43 passed, 2 failed with the same refresh reports and 9 frames of connection 190 lost instead of 7 (1,091 s). reset_reg gave 41 passed, 8 failed with the same lost clocks (5,582 reg cycles, 2,085 s). reset_core was not run under Icarus. No case ran on the netlist or with the engine model. The MDIO transaction cut by a reg reset, the scrub of the FIFOs during each reset, a core reset with a connection command pending, and an sdram reset with a read in flight were not provoked. Whether the SDRAM read error of the sdram case came from an uncorrectable word or from an error word was not traced. The sdram case does not fill staging long enough for frames to be dropped at the link FIFOs, so that statement of Section 5.3 was not checked. Line coverage, the four-state run and the long cases were not run again.
+
+## 9. Pin models, port-down cases and the release runs of 384daa8
+
+The models now carry the pin delays of Interface, Section 6 (runs/pin-timing.md). On the first runs with them, ports 0 to 2 of the short case received no frame (47 passed, 10 failed with the engine model), because the DELAYF model lost every change after the first under Verilator when its input changed again within its delay. With a queue of pending changes in the model (384daa8) the short case passed 57 of 57 with the RTL engine (717 s) and with the engine model (636 s), three runs side by side. The new cases `opening_down` and `down_opening` stop RXC of port 2 for 1,100 us with a connection OPENING and close it while the port is down (runs/design-faults.md, Section 1).
+
+The following table gives the cases on the RTL of 384daa8, Verilator 5.046, eleven side by side beside a CI run.
+
+| Case | Result | Wall time |
+|---|---|---|
+| dr01 | 48 passed, 0 failed | 1,381 s |
+| retransmit | 40 passed, 0 failed | 1,102 s |
+| stall | 48 passed, 0 failed | 1,504 s |
+| rate | 49 passed, 0 failed, 79.0 to 79.1 MB/s delivered per port of 79.3 offered | 4,219 s |
+| reset_core | 57 passed, 0 failed | 1,606 s |
+| reset_eth_rx | 53 passed, 0 failed | 821 s |
+| reset_fe | 48 passed, 0 failed | 1,006 s |
+| reset_sdram | 48 passed, 2 failed, the listed refresh interval of both channels | 1,109 s |
+| reset_reg | 46 passed, 8 failed, the listed lost clocks and the delivery they cost | 1,969 s |
+| opening_down | 49 passed, 0 failed | 1,260 s |
+| down_opening | 50 passed, 0 failed | 1,261 s |
+
+The check counts rose against Section 8 by the pin checks of `run_top.sh` and the RGMII transmit and refresh checks of the testbench. `flow/run_tests.sh` reported reset_sdram and reset_reg as their listed misses, matched on their failing lines. The four-state run passed 13 of 13 under Icarus on the RTL of f94ddca (1,050 s), whose RTL and Icarus models equal those of 384daa8. The netlist smoke case passed 37 of 37 on the netlist of the same RTL (826 s). The full case was not run.

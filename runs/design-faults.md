@@ -1,0 +1,59 @@
+# Design Faults: Port Down, Packing, Eviction Count and ARP
+
+Four faults of the design were each first caught by a new check that failed on the RTL of 65c0f82, then mended. Each bench below was run on the old RTL and on the mended one. Figures are from Icarus Verilog 13 and Verilator 5.046 unless a line says otherwise.
+
+## 1. A port that is down stops its engine
+
+Cause. In the scrub slot an OPENING connection went straight to the PROBE step, which held on PRBRDY, and the port datapath grants no PROBE while the port is down. The engine then ran no other event for as long as RXC was stopped: no packet was accepted and no command answered. The RELRDY holds of a release and of a retransmission had the same form when the release queue could not drain. An OPEN connection was not affected, because its scrub slot tests DOWN first.
+
+Fix (8ce9c9b, e99b925, 710e1f4). The scrub slot tests DOWN ahead of the OPENING branch, and the PROBE step polls its request and leaves when the port goes down. A release or retransmission checks for room in the release queue before it changes the entry, and gives up when the port goes down: a release stops, a NAK is ignored and counted, and a timeout leaves its entry SENT for the sweep to find again. The behavioural engine model and the reference model follow (955c08b, 693e5c3); the reference replay now fails on a PROBE logged while the port is down. 710e1f4 put every event entry address back where it was, because e99b925 had moved constants on the critical path: out of context the engine reached 105.1 to 106.2 MHz on seeds 1 to 4 (104.4 to 108.5 before, 100.5 to 102.9 in between). The engine alone grew from 5,942 to 5,948 LUT4.
+
+| Check | RTL of 65c0f82 | Mended |
+|---|---|---|
+| transport_engine_spec, four port-down cases (OPENING before and after the drop, release and NAK retransmission waiting for room) | 144 passed, 8 failed (`_accepts`, `_command_answered` of each) | 152 passed, 0 failed |
+| top-level `opening_down` (RXC of port 2 stops 30 us after an OPENING open) | 42 passed, 2 failed: close pending after 710.2 us, 0 packets accepted | 49 passed, 0 failed (with the pin models, 384daa8) |
+| top-level `down_opening` (open after PORT_STATUS reads down) | 43 passed, 2 failed | 50 passed, 0 failed (with the pin models, 384daa8) |
+
+The two scene-setting checks of the waiting-release cases first asked for a held offer on `rel_valid`. The mended engine waits without raising it, so they failed on it (150 passed, 2 failed) and were changed to accept a packet that is accepted and not yet released (af63ae6). The outcome checks are unchanged, and the bench still fails 8 checks on the old engine.
+
+Not checked. The top-level cases use a close, because the engine trace replay knows only OPEN and CLOSE; the configure is checked in the engine bench. A NAK walk that spans the drop checks the port only at its start, and a release that passed its port check just before the drop still leaves about 40 to 60 cycles later (counted from the microcode, not measured).
+
+## 2. The packet builder closed packets when both links were busy
+
+Cause. The builder closed a packet in its gap state once the other link had waited 384 core cycles, a rule that Specification, Section 3.2 does not have. With both links at the full rate, every packet closed after one to three frames.
+
+Fix (5d3c57c). The wait of each link is kept as a backlog in link time that carries across packets, and a packet closes between frames only once the other link's backlog reaches 3,200 cycles (35.6 us). Sections 3.2, 8.4 and 8.5 give the rule and its derivation: 32-byte frames at the full rate of both links still fill 1,024 bytes within 31.8 us, and the link FIFO cover leaves 40.6 us. A bound of 3,200 cycles per packet alone filled the packets but lost 43 frames in the bench's case of mixed sizes at the link rate, which is why the backlog carries across packets. The four builders grew the design by about 650 LUT sites.
+
+| Case (tests/unit/packet_builder) | RTL of 65c0f82 | Mended |
+|---|---|---|
+| 32 frames of 64 bytes on each link at the link rate | 12 packets, smallest 128 bytes | 4 packets of 1,024 bytes |
+| 32 frames of 128 bytes on each link at the link rate | 17 packets, smallest 256 bytes | 8 packets of 1,024 bytes |
+| bench | 21 passed, 2 failed | 23 passed, 0 failed |
+
+The rate case still delivers 79.0 to 79.1 MB/s per port (44 passed without the pin models, 49 with them on 384daa8). Frames below 32 bytes at the full rate of both links can still close packets early, and while one link is behind, the other link's packets close after one frame.
+
+## 3. DATAPATH_COUNT[4] counted a sent buffer
+
+Cause. `evict_mask = held & copied & ~sending` included buffers already sent. In the cycle in which such a buffer frees itself, the evict could pick it and count it, or give up another unsent buffer a cycle before a buffer came free.
+
+Fix (8e83d3c). Only a buffer whose packet has not been sent can be evicted, and none in a cycle in which another buffer frees itself or is dropped.
+
+| Check (tests/unit/port_datapath, seeds 0 and 15) | RTL of 65c0f82 | Mended |
+|---|---|---|
+| directed: a copied buffer sent from staging with a 17th packet waiting, event 4 stays 0 | fails on both seeds | passes |
+| whole run: event 4 between first SDRAM sends and that plus the packets never sent | seed 0: 121 against 94 to 111 | passes |
+| bench | 3,560 passed, 4 failed | 3,564 passed, 0 failed |
+
+## 4. ARP replies with the reset addresses after a PLL loss
+
+Cause. The ARP handshake between receiver and transmitter kept a waiting request through every reset, and the transmitter sent it again after its own reset, while the core reset had returned the port addresses to 0. A PLL loss resets core and eth_tx together.
+
+Fix (7e6cae9). The handshake is a pair of two-bit Gray counts. A core reset, seen on the receive clock, closes an open request, and the receiver matches no request from the start of a core reset until the addresses are offered again. An eth_tx reset alone still resends a cut reply.
+
+| Case (tests/unit/eth_mac, oscillator stopped, RXC running) | RTL of 65c0f82 | Mended |
+|---|---|---|
+| (a) reply on the wire when the oscillator stops | reply with source and sender 0 and a good FCS | no reply |
+| (b) request ended 1.2 us before the stop, reply waiting | reply with source and sender 0 | no reply |
+| bench | 129 passed, 4 failed | 133 passed, 0 failed |
+
+Not checked. The case runs at unit level only, so the path through the register block, PLL lock and reset synchronizers is not exercised. If RXC stops with the oscillator and returns only after the addresses are offered again, a waiting reply can still leave with the reset addresses (found by reading the RTL). A request closed by a core reset is counted by no event.
