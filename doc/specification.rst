@@ -770,8 +770,11 @@ therefore closes a request whose reply has not been sent, and the receiver
 matches no ARP request or CONTROL frame from the start of the reset until
 the held copy has been offered to it again. A reply whose header the reset
 cuts is sent with an inverted FCS. A reply that is cut or not yet started is
-not sent again, also when ``eth_tx`` is reset at the same time, as on a loss
-of PLL lock, because the receiver closes the request on its own clock.
+not sent again, whichever of ``eth_tx`` and ``eth_rx`` keeps its clock. The
+transmitter takes every request that it has seen before or during the reset
+as answered, and the receiver closes the request on its own clock, once RXC
+runs. On a loss of PLL lock, RXC can stop with the oscillator and return
+only after the PLLs have locked again.
 
 3.4  Admission engine
 =====================
@@ -1683,8 +1686,12 @@ its published pointer follows the commit point one record at a time (Section
 2.9). The ARP request is a handshake with held data whose request and
 answer are two-bit Gray counts in place of toggles. The receiver steps its
 count to ask for a reply and once more to close the request, and the
-transmitter copies the count back, so a ``core`` reset can close a request
-from the receive side alone (Section 3.3).
+transmitter copies the count back. During a ``core`` reset the transmitter
+copies back the count in hand as if its reply had been sent, and the
+receiver closes the request, so either side alone ends it (Section 3.3). The
+``core`` reset reaches the transmitter through a synchronizer of three
+stages, so after the ``eth_tx`` clock returns the count passes both of its
+stages before the reset is released.
 
 A toggle pulse synchronizer keeps its toggle and its synchronizer chain
 through a reset of either side, since neither has a reset. A reset of one

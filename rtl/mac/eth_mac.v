@@ -88,11 +88,20 @@ module eth_mac #(
 
     // core reset alone, for the ARP handshake
     wire rx_core_rst;
+    wire tx_core_rst;
 
     reset_sync rx_core_reset (
         .clk     (eth_rx_clk),
         .arst_in (core_rst),
         .rst     (rx_core_rst)
+    );
+
+    reset_sync #(
+        .STAGES  (3)
+    ) tx_core_reset (
+        .clk     (eth_tx_clk),
+        .arst_in (core_rst),
+        .rst     (tx_core_rst)
     );
 
     // ========================================================================
@@ -284,6 +293,7 @@ module eth_mac #(
         .rx_request  (arp_request),
         .rx_busy     (arp_busy),
         .eth_tx_clk  (eth_tx_clk),
+        .tx_core_rst (tx_core_rst),
         .tx_replying (arp_replying),
         .tx_pending  (arp_pending),
         .tx_done     (tx_arp_sent)

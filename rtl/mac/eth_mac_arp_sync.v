@@ -9,6 +9,7 @@ module eth_mac_arp_sync (
     output wire rx_busy,
 
     input  wire eth_tx_clk,
+    input  wire tx_core_rst,
     input  wire tx_replying,
     output wire tx_pending,
     input  wire tx_done
@@ -31,9 +32,8 @@ module eth_mac_arp_sync (
 
     // receive side
     // A core reset returns the port addresses that the request was matched
-    // against to their reset values, so it closes an open request at once,
-    // and a reply that has not started is never sent. eth_rx keeps its clock
-    // when a PLL loss resets core and eth_tx together.
+    // against to their reset values, so each side ends an open request on its
+    // own clock, and a reply that has not started is never sent.
     wire asking = ^request;
 
     assign rx_busy = asking || request != done_sync;
@@ -47,15 +47,19 @@ module eth_mac_arp_sync (
 
     // transmit side
     // A closed request is copied back at once, but not while a reply is on
-    // the wire, whose end then copies it.
+    // the wire, whose end then copies it. During a core reset the request in
+    // hand is copied back as if answered, because RXC can stop with the
+    // oscillator and leave the receiver unable to close it. tx_core_rst is
+    // held for three eth_tx cycles after the clock returns, so the count has
+    // passed both synchronizer stages before the copy ends.
     wire wanted = ^request_sync;
 
-    assign tx_pending = wanted && request_sync != done;
+    assign tx_pending = wanted && request_sync != done && !tx_core_rst;
 
     always @(posedge eth_tx_clk) begin
         request_meta <= request;
         request_sync <= request_meta;
-        if (tx_done || (!tx_replying && !wanted))
+        if (tx_done || (!tx_replying && (!wanted || tx_core_rst)))
             done <= request_sync;
     end
 
