@@ -549,7 +549,11 @@ module frame_fifo_async #(
     // The metadata and the byte count of the last word come from the frame
     // registers, which hold until that word has left, since the next header
     // is taken only into an empty or emptying output register.
-    assign out_valid = output_full && !rd_side_rst;
+    //
+    // The read side reset clears output_full at once, so out_valid takes no
+    // gate of its own. Such a gate would put the reset voter and its fanout
+    // ahead of a consumer's ready that is formed from out_valid.
+    assign out_valid = output_full;
     assign out_data  = output_word;
     assign out_last  = output_last;
     assign out_first = output_first;
