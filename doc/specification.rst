@@ -1304,11 +1304,16 @@ falling-edge register to ``read_beat``      5.0     2.029       2.029
 drive enable to the DQ and CB pads          none    2.963       3.619
 ==========================================  ======  ==========  ==========
 
-In the same runs ``sdram_clk`` reached 130.55 and 134.41 MHz and
-``core_clk`` 131.18 and 133.23 MHz, against 151.79 and 140.39 MHz and 132.00
-and 126.69 MHz with the capture clock at 90 degrees. The critical path of
-``sdram_clk`` lies in the write buffer in both, and no path of the changed
-registers comes near it.
+On commit 54cf51d the same script reached 147.34, 139.49, 136.84 and
+136.61 MHz for ``sdram_clk`` on seeds 1 to 4, and 123.62, 125.91, 129.97 and
+131.16 MHz for ``core_clk``. The worst ``sdram_clk`` paths run through the
+sequencer's end-of-burst compare or its choice of transfer, or through the
+write buffer's read decision to the enable of its EBR. The worst ``core_clk``
+path runs from ``write_port`` through the word pick and the write buffer's
+encoder to the EBR. In these runs the write beats and the drive enable reached
+the pin registers in at most 2.24 ns, a captured beat reached the
+falling-edge register in at most 1.69 ns, and the drive enable reached the
+pads in at most 2.69 ns.
 
 The quiet time is counted by a plain 7-bit counter. In the unit testbench
 without upsets, the conditions of the flush other than the quiet time never
