@@ -19,6 +19,12 @@ module tb_eth_mac;
     localparam [47:0] ASKER_MAC  = 48'h021122334455;
     localparam [31:0] ASKER_IP   = 32'h0A000099;
 
+    // port addresses written after a PLL loss, and the host that asks then
+    localparam [47:0] NEW_MAC    = 48'h02005E000020;
+    localparam [31:0] NEW_IP     = 32'h0A000020;
+    localparam [47:0] LATER_MAC  = 48'h02AABBCCDDEE;
+    localparam [31:0] LATER_IP   = 32'h0A000077;
+
     // ========================================================================
     // Clocks and resets
     // ========================================================================
@@ -43,17 +49,19 @@ module tb_eth_mac;
     end
 
     // The core and Ethernet PLLs share the board oscillator, so the clocks
-    // of the device stop with it, while RXC comes from the PHY and runs on.
-    // Each clock is gated while low, so it stops and starts again without a
-    // runt pulse and with its phase to the others unchanged.
+    // of the device stop with it, and the eth_tx clocks also stay stopped
+    // while the Ethernet PLL locks later than the core PLL. Each clock is
+    // gated while low, so it stops and starts again without a runt pulse and
+    // with its phase to the others unchanged.
     reg oscillator_stopped = 1'b0;
+    reg eth_pll_unlocked   = 1'b0;
     reg core_clk_run       = 1'b1;
     reg eth_tx_clk_run     = 1'b1;
     reg eth_tx_clk90_run   = 1'b1;
 
     always @(negedge core_clk_free)     core_clk_run     <= !oscillator_stopped;
-    always @(negedge eth_tx_clk_free)   eth_tx_clk_run   <= !oscillator_stopped;
-    always @(negedge eth_tx_clk90_free) eth_tx_clk90_run <= !oscillator_stopped;
+    always @(negedge eth_tx_clk_free)   eth_tx_clk_run   <= !oscillator_stopped && !eth_pll_unlocked;
+    always @(negedge eth_tx_clk90_free) eth_tx_clk90_run <= !oscillator_stopped && !eth_pll_unlocked;
 
     wire core_clk     = core_clk_free && core_clk_run;
     wire eth_tx_clk   = eth_tx_clk_free && eth_tx_clk_run;
@@ -74,13 +82,21 @@ module tb_eth_mac;
     wire        rgmii_txc;
     wire        rgmii_tx_ctl;
     wire [3:0]  rgmii_txd;
-    wire        rgmii_rxc;
+    wire        phy_rxc;
     wire        rgmii_rx_ctl;
     wire [3:0]  rgmii_rxd;
     wire        device_rxc;
     wire        device_rx_ctl;
     wire [3:0]  device_rxd;
     wire        eth_rx_clk = device_rxc;
+
+    // A PHY that takes its clock from the board oscillator stops RXC with
+    // it. RXC is gated while low, like the device clocks.
+    reg  rxc_stopped = 1'b0;
+    reg  rxc_run     = 1'b1;
+    wire rgmii_rxc   = phy_rxc && rxc_run;
+
+    always @(negedge phy_rxc) rxc_run <= !rxc_stopped;
 
     // pad, board and clock network paths of the receive pins
     io_delay #(
@@ -185,7 +201,7 @@ module tb_eth_mac;
         .rgmii_txc           (rgmii_txc),
         .rgmii_tx_ctl        (rgmii_tx_ctl),
         .rgmii_txd           (rgmii_txd),
-        .rgmii_rxc           (rgmii_rxc),
+        .rgmii_rxc           (phy_rxc),
         .rgmii_rx_ctl        (rgmii_rx_ctl),
         .rgmii_rxd           (rgmii_rxd),
         .peer_rx_clk         (peer_rx_clk),
@@ -244,6 +260,7 @@ module tb_eth_mac;
     integer   captured_gap  [0:15];
     integer   frames_seen   = 0;
     integer   bytes_seen    = 0;
+    reg       loss_watch    = 1'b0;
 
     always @(posedge peer_rx_clk) begin
         if (peer_rx_valid) begin
@@ -258,6 +275,8 @@ module tb_eth_mac;
             captured_gap[frames_seen % 16] = peer_rx_gap;
             frames_seen = frames_seen + 1;
             bytes_seen  = 0;
+            if (loss_watch)
+                watch_frame(frames_seen - 1);
         end
     end
 
@@ -530,20 +549,22 @@ module tb_eth_mac;
         end
     endtask
 
-    task build_arp_request;
+    task build_arp_request_from;
+        input [47:0] asker_mac;
+        input [31:0] asker_ip;
         input [31:0] target;
         integer i;
         begin
             put_mac(0, 48'hFFFFFFFFFFFF);
-            put_mac(6, ASKER_MAC);
+            put_mac(6, asker_mac);
             put_word(12, 16'h0806);
             put_word(14, 16'h0001);
             put_word(16, 16'h0800);
             put_word(18, 16'h0604);
             put_word(20, 16'h0001);
-            put_mac(22, ASKER_MAC);
-            put_word(28, ASKER_IP[31:16]);
-            put_word(30, ASKER_IP[15:0]);
+            put_mac(22, asker_mac);
+            put_word(28, asker_ip[31:16]);
+            put_word(30, asker_ip[15:0]);
             put_mac(32, 48'h000000000000);
             put_word(38, target[31:16]);
             put_word(40, target[15:0]);
@@ -551,6 +572,11 @@ module tb_eth_mac;
                 peer_frame[i] = 8'h00;
             peer_length = 60;
         end
+    endtask
+
+    task build_arp_request;
+        input [31:0] target;
+        build_arp_request_from(ASKER_MAC, ASKER_IP, target);
     endtask
 
     // Run the peer transmitter as a separate process and start it from the
@@ -854,6 +880,125 @@ module tb_eth_mac;
                         loss_wrong = loss_wrong + 1;
                 end
             end
+        end
+    endtask
+
+    // ========================================================================
+    // Loss of the oscillator and RXC together
+    // ========================================================================
+
+    // Every frame with a good FCS that leaves while loss_watch is set is
+    // sorted here. A reply to the host that asked before the loss is stale,
+    // and the one reply to the later host must carry the new addresses.
+    integer watch_stale;
+    integer watch_zero;
+    integer watch_later;
+    integer watch_other;
+
+    task watch_start;
+        begin
+            watch_stale = 0;
+            watch_zero  = 0;
+            watch_later = 0;
+            watch_other = 0;
+            loss_watch  = 1'b1;
+        end
+    endtask
+
+    task watch_frame;
+        input integer frame;
+        reg arp;
+        begin
+            arp = frame_word(frame, 12) == 16'h0806;
+            $display("  frame %0d: %0d bytes, type %h, FCS %0s, source %h, sender %h %h, target %h %h",
+                     frame, captured_len[frame % 16], frame_word(frame, 12),
+                     captured_fcs[frame % 16] ? "good" : "bad",
+                     frame_mac(frame, 6), frame_mac(frame, 22), frame_ip(frame, 28),
+                     frame_mac(frame, 32), frame_ip(frame, 38));
+            if (captured_fcs[frame % 16]) begin
+                if (frame_mac(frame, 6) == 48'd0 ||
+                    (arp && (frame_mac(frame, 22) == 48'd0 || frame_ip(frame, 28) == 32'd0)))
+                    watch_zero = watch_zero + 1;
+                if (arp && frame_mac(frame, 32) == ASKER_MAC)
+                    watch_stale = watch_stale + 1;
+                else if (arp && captured_len[frame % 16] == 64 && frame_mac(frame, 0) == LATER_MAC &&
+                         frame_mac(frame, 6) == NEW_MAC && frame_word(frame, 14) == 16'h0001 &&
+                         frame_word(frame, 16) == 16'h0800 && frame_word(frame, 18) == 16'h0604 &&
+                         frame_word(frame, 20) == 16'h0002 && frame_mac(frame, 22) == NEW_MAC &&
+                         frame_ip(frame, 28) == NEW_IP && frame_mac(frame, 32) == LATER_MAC &&
+                         frame_ip(frame, 38) == LATER_IP)
+                    watch_later = watch_later + 1;
+                else if (arp)
+                    watch_other = watch_other + 1;
+            end
+        end
+    endtask
+
+    // The PLLs lose lock, which resets core and eth_tx and clears the port
+    // registers. The clock monitor has declared RXC lost, so eth_rx is held
+    // in reset too.
+    task pll_unlock;
+        begin
+            core_rst       = 1'b1;
+            eth_tx_rst     = 1'b1;
+            eth_rx_rst     = 1'b1;
+            cfg_local_mac  = 48'd0;
+            cfg_remote_mac = 48'd0;
+            cfg_local_ip   = 32'd0;
+            cfg_remote_ip  = 32'd0;
+            cfg_local_udp  = 16'd0;
+            cfg_remote_udp = 16'd0;
+        end
+    endtask
+
+    // The oscillator starts again, and the core PLL locks 1 us later, the
+    // Ethernet PLL eth_late_ns after it. The new port addresses are written
+    // 10 us after the core lock and RXC returns rxc_ns after it. The clock
+    // monitor releases eth_rx once RXC has been back for 400 cycles.
+    real    relock_ns;
+    reg     offered_first;
+
+    task pll_relock;
+        input integer eth_late_ns;
+        input integer rxc_ns;
+        begin
+            eth_pll_unlocked   = eth_late_ns > 0;
+            oscillator_stopped = 1'b0;
+            #1000;
+            relock_ns = $realtime;
+            @(posedge core_clk) #1 core_rst = 1'b0;
+            if (eth_late_ns > 0) begin
+                #(eth_late_ns);
+                eth_pll_unlocked = 1'b0;
+                repeat (20) @(posedge eth_tx_clk);
+            end
+            @(posedge eth_tx_clk) #1 eth_tx_rst = 1'b0;
+            if ($realtime < relock_ns + 10000.0)
+                #(relock_ns + 10000.0 - $realtime);
+            cfg_local_mac  = NEW_MAC;
+            cfg_remote_mac = REMOTE_MAC;
+            cfg_local_ip   = NEW_IP;
+            cfg_remote_ip  = REMOTE_IP;
+            cfg_local_udp  = LOCAL_UDP;
+            cfg_remote_udp = REMOTE_UDP;
+            if ($realtime < relock_ns + rxc_ns)
+                #(relock_ns + rxc_ns - $realtime);
+            offered_first = dut.held_config[191:144] == NEW_MAC && dut.held_config[95:64] == NEW_IP &&
+                            !dut.tx_link_rst && dut.receiver.cfg_loaded == 1'b0;
+            rxc_stopped = 1'b0;
+            repeat (400) @(posedge eth_rx_clk);
+            #1 eth_rx_rst = 1'b0;
+        end
+    endtask
+
+    // A host that knows the new address asks once the port is up again.
+    // Nothing else may leave for 20 us after its reply.
+    task ask_after_loss;
+        begin
+            repeat (200) @(posedge core_clk);
+            build_arp_request_from(LATER_MAC, LATER_IP, NEW_IP);
+            peer_send(1'b0);
+            repeat (2000) @(posedge core_clk);
         end
     endtask
 
@@ -1484,6 +1629,105 @@ module tb_eth_mac;
         frames_after_loss(base);
         check(loss_replies <= 1 && loss_wrong == 0, "ARP reply after a PLL loss carries the asked addresses");
         check(loss_zero == 0, "no frame with a zero source address after a PLL loss");
+
+        // --------------------------------------------------------------------
+        // ARP request and a PLL loss with RXC stopped
+        // --------------------------------------------------------------------
+
+        // The reply is on the wire when the oscillator and RXC stop together.
+        // eth_tx and its resets come back first, the new addresses are
+        // offered, and RXC returns last.
+        repeat (200) @(posedge core_clk);
+        watch_start;
+        build_arp_request(LOCAL_IP);
+        peer_start(1'b0);
+        k = 0;
+        while (!(dut.transmitter.frame_arp && dut.transmitter.state == 3'd2 && dut.transmitter.count == 6'd8) &&
+               k < 2000) begin
+            @(posedge eth_tx_clk) #1;
+            k = k + 1;
+        end
+        $display("ARP reply on the wire, oscillator and RXC stopped:");
+        check(dut.arp_sync.tx_replying, "ARP reply on the wire at the stop");
+        oscillator_stopped = 1'b1;
+        rxc_stopped        = 1'b1;
+        peer_wait;
+        #1000;
+        pll_unlock;
+        #4000;
+        pll_relock(0, 20000);
+        check(offered_first, "new addresses offered before RXC returns");
+        ask_after_loss;
+        loss_watch = 1'b0;
+        check(watch_stale == 0, "no ARP reply to a request from before the PLL loss");
+        check(watch_zero == 0, "no frame with a zero source or sender after the loss");
+        check(watch_later == 1 && watch_other == 0, "request after the loss answered once, new addresses");
+
+        // The request has ended and its reply waits behind a data frame when
+        // the oscillator and RXC stop.
+        write_addresses;
+        repeat (200) @(posedge core_clk);
+        watch_start;
+        send_payload(1048, 18, 1'b0);
+        wait (bytes_seen > 100);
+        build_arp_request(LOCAL_IP);
+        peer_start(1'b0);
+        k = 0;
+        while (!dut.arp_pending && k < 2000) begin
+            @(posedge eth_tx_clk) #1;
+            k = k + 1;
+        end
+        $display("ARP reply waiting behind a data frame, oscillator and RXC stopped:");
+        check(dut.arp_pending && !dut.transmitter.frame_arp && dut.transmitter.state != 3'd0,
+              "ARP reply waits behind a data frame at the stop");
+        oscillator_stopped = 1'b1;
+        rxc_stopped        = 1'b1;
+        peer_wait;
+        #1000;
+        pll_unlock;
+        #11000;
+        pll_relock(0, 15000);
+        check(offered_first, "new addresses offered before RXC returns");
+        ask_after_loss;
+        loss_watch = 1'b0;
+        check(watch_stale == 0, "no ARP reply to a request from before the PLL loss");
+        check(watch_zero == 0, "no frame with a zero source or sender after the loss");
+        check(watch_later == 1 && watch_other == 0, "request after the loss answered once, new addresses");
+
+        // The oscillator stops while the request arrives, so the count steps
+        // after the eth_tx clock has stopped, and RXC stops before the PLLs
+        // lose lock. The core PLL locks 2 us before the Ethernet PLL, so the
+        // core reset ends while eth_tx has no clock and the count reaches
+        // the transmitter only as the clock returns.
+        write_addresses;
+        repeat (200) @(posedge core_clk);
+        watch_start;
+        saved = dut.arp_sync.request;
+        build_arp_request(LOCAL_IP);
+        peer_start(1'b0);
+        wait (phy.line_dv);
+        #300;
+        oscillator_stopped = 1'b1;
+        k = 0;
+        while (dut.arp_sync.request == saved[1:0] && k < 200) begin
+            @(posedge eth_rx_clk);
+            k = k + 1;
+        end
+        rxc_stopped = 1'b1;
+        peer_wait;
+        $display("ARP request matched after the eth_tx clock stopped, Ethernet PLL locks late:");
+        check(^dut.arp_sync.request && dut.arp_sync.request_sync != dut.arp_sync.request,
+              "request matched after the eth_tx clock stopped");
+        #200;
+        pll_unlock;
+        #5000;
+        pll_relock(2000, 20000);
+        check(offered_first, "new addresses offered before RXC returns");
+        ask_after_loss;
+        loss_watch = 1'b0;
+        check(watch_stale == 0, "no ARP reply to a request from before the PLL loss");
+        check(watch_zero == 0, "no frame with a zero source or sender after the loss");
+        check(watch_later == 1 && watch_other == 0, "request after the loss answered once, new addresses");
 
         // --------------------------------------------------------------------
         // Result
