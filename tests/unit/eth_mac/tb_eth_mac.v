@@ -1648,7 +1648,8 @@ module tb_eth_mac;
             k = k + 1;
         end
         $display("ARP reply on the wire, oscillator and RXC stopped:");
-        check(dut.arp_sync.tx_replying, "ARP reply on the wire at the stop");
+        check(dut.transmitter.frame_arp && dut.transmitter.state != 3'd0 && dut.transmitter.state != 3'd6,
+              "ARP reply on the wire at the stop");
         oscillator_stopped = 1'b1;
         rxc_stopped        = 1'b1;
         peer_wait;
