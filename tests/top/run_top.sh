@@ -88,8 +88,19 @@ case $case_name in
         plusargs="+stop_port=2 +stop_at_us=$stop_at +stop_us=1100 +opening_port=2 +opening_after=$after
                   +timeout_us=3000"
         opening=2; pages=1024; limit=3600 ;;
+    arp_wire|arp_wait)
+        # Once every payload has been delivered, the oscillator and RXC of
+        # port 2 stop together, with the port's ARP reply on the wire or
+        # waiting behind a retransmission (Specification, Section 3.3).
+        stimulus="--seed 9 --frames 8 --connections 2 --min-payload 512 --max-payload 1024"
+        if [ "$case_name" = arp_wire ]; then
+            plusargs="+arp_loss_port=2 +arp_loss_wait=0 +osc_stop_us=20 +rxc_back_us=120 +timeout_us=2000"
+        else
+            plusargs="+arp_loss_port=2 +arp_loss_wait=1 +osc_stop_us=2 +rxc_back_us=5 +timeout_us=2000"
+        fi
+        pages=1024; limit=3600 ;;
     *)
-        echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate, reset_sdram, reset_fe, reset_core, reset_reg, reset_eth_rx, opening_down, down_opening)"
+        echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate, reset_sdram, reset_fe, reset_core, reset_reg, reset_eth_rx, opening_down, down_opening, arp_wire, arp_wait)"
         fail "case name"; finish ;;
 esac
 
@@ -196,7 +207,7 @@ echo "build done after $(( $(date +%s) - started )) s"
 # ============================================================================
 timeout $limit "${command[@]}" $plusargs ${TOP_PLUSARGS:-} > sim.log 2>&1
 status=$?
-grep -E "PEER|RATE|SIM|FAIL|TIMEOUT|stopped|running again|withheld|silent|opened|OPENING|eth_tx|reset" sim.log
+grep -E "PEER|RATE|SIM|FAIL|TIMEOUT|stopped|running again|withheld|silent|opened|OPENING|eth_tx|reset|ARP|PLL|addresses|receiver up|data frame" sim.log
 [ $status -eq 124 ] && fail "simulation wall-clock limit of $limit s"
 [ $status -ne 0 ] && [ $status -ne 124 ] && fail "simulation exit status $status"
 

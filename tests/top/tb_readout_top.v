@@ -32,6 +32,20 @@ module tb_readout_top #(
         forever #(OSC_HALF_NS) osc_25m = !osc_25m;
     end
 
+    // The oscillator is gated while low, so the PLLs see it stop and start
+    // without a runt pulse.
+    reg  osc_running;
+    reg  osc_gate;
+    wire osc_pin = osc_25m & osc_gate;
+
+    initial begin
+        osc_running = 1'b1;
+        osc_gate    = 1'b1;
+    end
+
+    always @(negedge osc_25m)
+        osc_gate <= osc_running;
+
     initial begin
         fe_clk_p = 1'b0;
         #(1.7);
@@ -124,7 +138,7 @@ module tb_readout_top #(
     readout_top #(
         .CLOCK_PRESENT_WINDOWS (PRESENT_WINDOWS)
     ) dut (
-        .osc_25m       (osc_25m),
+        .osc_25m       (osc_pin),
         .rgmii_txc     (rgmii_txc),
         .rgmii_tx_ctl  (rgmii_tx_ctl),
         .rgmii_txd     (rgmii_txd),
@@ -2184,6 +2198,301 @@ module tb_readout_top #(
             endcase
         end
     endtask
+
+    // ------------------------------------------------------------------------
+    // ARP request across a loss of the oscillator
+    // ------------------------------------------------------------------------
+    // On a board whose PHYs take their clock from the oscillator, RXC stops
+    // with it. Once every payload has been delivered, the oscillator and RXC
+    // of one port stop together while the port's ARP reply is on the wire,
+    // or while the reply waits behind a retransmission. The three PLLs lose
+    // lock, which resets every domain and clears the port addresses. After
+    // the lock the addresses are written again over SPI and RXC returns, each
+    // at its own time, and a new request must be answered with the port's
+    // own addresses. No reply to the earlier request and no frame with a
+    // zero address may leave any port.
+    integer arp_loss_port;
+    integer arp_loss_wait;
+    integer osc_stop_us;
+    integer rxc_back_us;
+    reg     arp_loss_watch;
+    reg     arp_loss_asked;
+    reg     arp_stop_watch;
+    reg     arp_setup_ok;
+    reg     arp_port_up;
+    real    arp_stop_ns;
+    real    arp_unlock_ns;
+    real    arp_relock_ns;
+
+    initial begin
+        arp_loss_port  = -1;
+        arp_loss_wait  = 0;
+        osc_stop_us    = 10;
+        rxc_back_us    = 60;
+        arp_loss_watch = 1'b0;
+        arp_loss_asked = 1'b0;
+        arp_stop_watch = 1'b0;
+        arp_setup_ok   = 1'b0;
+        arp_port_up    = 1'b0;
+        if ($value$plusargs("arp_loss_port=%d", arp_loss_port)) ;
+        if ($value$plusargs("arp_loss_wait=%d", arp_loss_wait)) ;
+        if ($value$plusargs("osc_stop_us=%d", osc_stop_us)) ;
+        if ($value$plusargs("rxc_back_us=%d", rxc_back_us)) ;
+    end
+
+    // transmitter state and frames at the far end, per port
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : arp_watch
+            localparam [47:0] ENDPOINT_MAC = 48'h02_52_54_00_01_00 + p;
+            localparam [31:0] ENDPOINT_IP  = 32'h0A_00_10_01 + (p << 8);
+            localparam [47:0] PEER_MAC     = 48'h02_43_52_00_02_00 + p;
+            localparam [31:0] PEER_IP      = 32'h0A_00_10_80 + (p << 8);
+
+            wire       pending   = dut.port[p].mac.arp_pending;
+            wire       frame_arp = dut.port[p].mac.transmitter.frame_arp;
+            wire [2:0] state     = dut.port[p].mac.transmitter.state;
+            wire [5:0] count     = dut.port[p].mac.transmitter.count;
+            wire       long_data = !frame_arp && state == 3'd3 && dut.port[p].mac.transmitter.payload_length >= 11'd512;
+            wire       loaded    = dut.port[p].mac.rx_config_loaded;
+
+            reg [7:0] head [0:41];
+            integer   length;
+            integer   zero;
+            integer   stale;
+            integer   answered;
+            integer   wrong;
+            reg       reply_sent;
+            reg       reply_started;
+
+            wire [47:0] destination = {head[0], head[1], head[2], head[3], head[4], head[5]};
+            wire [47:0] source      = {head[6], head[7], head[8], head[9], head[10], head[11]};
+            wire [15:0] ethertype   = {head[12], head[13]};
+            wire [15:0] operation   = {head[20], head[21]};
+            wire [47:0] sender_mac  = {head[22], head[23], head[24], head[25], head[26], head[27]};
+            wire [31:0] sender_ip   = {head[28], head[29], head[30], head[31]};
+            wire [47:0] target_mac  = {head[32], head[33], head[34], head[35], head[36], head[37]};
+            wire [31:0] target_ip   = {head[38], head[39], head[40], head[41]};
+
+            initial begin
+                length        = 0;
+                zero          = 0;
+                stale         = 0;
+                answered      = 0;
+                wrong         = 0;
+                reply_sent    = 1'b0;
+                reply_started = 1'b0;
+            end
+
+            // Only frames with a good FCS count, because a frame that the
+            // PLL loss cuts never reaches a host.
+            always @(posedge side[p].peer_rx_clk) begin
+                if (side[p].peer_rx_valid) begin
+                    if (length < 42)
+                        head[length] = side[p].peer_rx_byte;
+                    length = length + 1;
+                end
+                if (side[p].peer_rx_end) begin
+                    if (arp_loss_watch && side[p].peer_rx_fcs_ok && side[p].peer_rx_preamble_ok &&
+                        !side[p].peer_rx_error && length >= 64) begin
+                        if (source == 48'd0 || (ethertype == 16'h0806 && (sender_mac == 48'd0 || sender_ip == 32'd0)))
+                            zero = zero + 1;
+                        if (ethertype == 16'h0806 && operation == 16'd2) begin
+                            $display("%0t ARP reply of port %0d after the PLL loss: source %h, sender %h %h, target %h %h",
+                                     $time, p, source, sender_mac, sender_ip, target_mac, target_ip);
+                            if (!arp_loss_asked)
+                                stale = stale + 1;
+                            else if (length == 64 && destination == PEER_MAC && source == ENDPOINT_MAC &&
+                                     sender_mac == ENDPOINT_MAC && sender_ip == ENDPOINT_IP &&
+                                     target_mac == PEER_MAC && target_ip == PEER_IP)
+                                answered = answered + 1;
+                            else
+                                wrong = wrong + 1;
+                        end
+                    end
+                    length = 0;
+                end
+            end
+
+            // replies sent or started between the stop and the loss of lock
+            always @(posedge dut.eth_tx_clk)
+                if (arp_stop_watch) begin
+                    if (dut.port[p].mac.tx_arp_sent)
+                        reply_sent <= 1'b1;
+                    if (frame_arp && state == 3'd1)
+                        reply_started <= 1'b1;
+                end
+        end
+    endgenerate
+
+    wire [3:0] arp_long_port    = {arp_watch[3].long_data, arp_watch[2].long_data, arp_watch[1].long_data, arp_watch[0].long_data};
+    wire [3:0] arp_pending_port = {arp_watch[3].pending, arp_watch[2].pending, arp_watch[1].pending, arp_watch[0].pending};
+    wire [3:0] arp_frame_port   = {arp_watch[3].frame_arp, arp_watch[2].frame_arp, arp_watch[1].frame_arp, arp_watch[0].frame_arp};
+    wire [3:0] arp_loaded_port  = {arp_watch[3].loaded, arp_watch[2].loaded, arp_watch[1].loaded, arp_watch[0].loaded};
+    wire [3:0] arp_replied_port = {arp_watch[3].reply_sent, arp_watch[2].reply_sent, arp_watch[1].reply_sent, arp_watch[0].reply_sent};
+    wire [3:0] arp_started_port = {arp_watch[3].reply_started, arp_watch[2].reply_started, arp_watch[1].reply_started, arp_watch[0].reply_started};
+
+    function [2:0] arp_state;
+        input integer port;
+        case (port)
+            0: arp_state = arp_watch[0].state;
+            1: arp_state = arp_watch[1].state;
+            2: arp_state = arp_watch[2].state;
+            default: arp_state = arp_watch[3].state;
+        endcase
+    endfunction
+
+    function [5:0] arp_count;
+        input integer port;
+        case (port)
+            0: arp_count = arp_watch[0].count;
+            1: arp_count = arp_watch[1].count;
+            2: arp_count = arp_watch[2].count;
+            default: arp_count = arp_watch[3].count;
+        endcase
+    endfunction
+
+    // The last ACKs of the watched port are lost from the moment its last
+    // payload arrives, so that port retransmits a packet whose payload has
+    // already been delivered.
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : ack_cut
+            always @(side[p].peer.delivered_bytes)
+                if (p == arp_loss_port && arp_loss_wait && expected_bytes[p] > 0 &&
+                    side[p].peer.delivered_bytes >= expected_bytes[p])
+                    side[p].peer.control_loss_permille = 1000;
+        end
+    endgenerate
+
+    task ask_peer;
+        input integer port;
+        case (port)
+            0: side[0].peer.arp_request_pending = 1'b1;
+            1: side[1].peer.arp_request_pending = 1'b1;
+            2: side[2].peer.arp_request_pending = 1'b1;
+            default: side[3].peer.arp_request_pending = 1'b1;
+        endcase
+    endtask
+
+    task arp_across_pll_loss;
+        integer cycles;
+        integer port;
+        begin
+            // a retransmission of the port, at least 512 bytes long, starts its payload
+            if (arp_loss_wait) begin
+                cycles = 0;
+                while (!arp_long_port[arp_loss_port] && cycles < 125000) begin
+                    @(posedge dut.eth_tx_clk);
+                    #(1.0);
+                    cycles = cycles + 1;
+                end
+                $display("%0t data frame of port %0d on the wire after every payload was delivered: %0d",
+                         $time, arp_loss_port, cycles < 125000);
+            end
+
+            // The oscillator stops at the reply's ninth header byte, or as
+            // soon as the reply is pending behind the data frame.
+            ask_peer(arp_loss_port);
+            cycles = 0;
+            while (!(arp_loss_wait ? arp_pending_port[arp_loss_port] :
+                     arp_frame_port[arp_loss_port] && arp_state(arp_loss_port) == 3'd2 && arp_count(arp_loss_port) == 6'd8) &&
+                   cycles < 20000) begin
+                @(posedge dut.eth_tx_clk);
+                #(1.0);
+                cycles = cycles + 1;
+            end
+            arp_setup_ok = arp_loss_wait ? arp_pending_port[arp_loss_port] && !arp_frame_port[arp_loss_port] &&
+                                           arp_state(arp_loss_port) != 3'd0 :
+                                           arp_frame_port[arp_loss_port] && arp_state(arp_loss_port) != 3'd0 &&
+                                           arp_state(arp_loss_port) != 3'd6;
+            arp_stop_watch = 1'b1;
+            arp_loss_watch = 1'b1;
+            osc_running    = 1'b0;
+            wait (osc_gate == 1'b0);
+            wait (phy_rxc[arp_loss_port] == 1'b0);
+            rxc_running[arp_loss_port] = 1'b0;
+            arp_stop_ns = $realtime;
+
+            // The PLL loss resets sdram as an sdram reset alone does, so a
+            // burst may be cut. The new initialization of 200 us issues no
+            // refresh, which the model reports as the refresh interval
+            // exceeded (Specification, Section 3.7).
+            memory0.warm_reset_begin;
+            memory1.warm_reset_begin;
+            $display("%0t oscillator and RXC of port %0d stopped for %0d us, ARP reply %0s",
+                     $time, arp_loss_port, osc_stop_us, arp_loss_wait ? "waiting behind a data frame" : "on the wire");
+
+            // every PLL loses lock two input periods later
+            while ((dut.core_locked || dut.eth_locked || dut.sdram_locked) && $realtime < arp_stop_ns + 2000.0)
+                #(10.0);
+            arp_stop_watch = 1'b0;
+            arp_unlock_ns  = $realtime;
+            if (arp_loss_wait ? arp_started_port[arp_loss_port] : arp_replied_port[arp_loss_port])
+                arp_setup_ok = 1'b0;
+            $display("%0t PLLs unlocked: core %0d eth %0d sdram %0d", $time, dut.core_locked, dut.eth_locked, dut.sdram_locked);
+
+            #(arp_stop_ns + osc_stop_us * 1000.0 - $realtime);
+            osc_running = 1'b1;
+            while (!(dut.core_locked === 1'b1 && dut.eth_locked === 1'b1 && dut.sdram_locked === 1'b1) &&
+                   $realtime < arp_stop_ns + osc_stop_us * 1000.0 + 10000.0)
+                #(10.0);
+            arp_relock_ns = $realtime;
+            $display("%0t PLLs locked again", $time);
+
+            // addresses over SPI 30 us after the lock, the watched port first
+            fork
+                begin
+                    #(30000.0);
+                    configure_port(arp_loss_port, retransmit_sweeps, probe_interval);
+                    $display("%0t port %0d addresses written again", $time, arp_loss_port);
+                    for (port = 0; port < 4; port = port + 1)
+                        if (port != arp_loss_port)
+                            configure_port(port, retransmit_sweeps, probe_interval);
+                end
+                begin
+                    #(rxc_back_us * 1000.0);
+                    wait (phy_rxc[arp_loss_port] == 1'b0);
+                    rxc_running[arp_loss_port] = 1'b1;
+                    $display("%0t RXC of port %0d running again", $time, arp_loss_port);
+                end
+            join
+
+            // a new request once the port's receiver is up and loaded
+            while (!(dut.eth_rx_rst[arp_loss_port] === 1'b0 && arp_loaded_port[arp_loss_port] === 1'b1) &&
+                   $realtime < arp_relock_ns + (rxc_back_us + 400) * 1000.0)
+                #(1000.0);
+            arp_port_up = dut.eth_rx_rst[arp_loss_port] === 1'b0 && arp_loaded_port[arp_loss_port] === 1'b1;
+            $display("%0t port %0d receiver up again: %0d", $time, arp_loss_port, arp_port_up);
+            #(5000.0);
+            arp_loss_asked = 1'b1;
+            ask_peer(arp_loss_port);
+            #(50000.0);
+        end
+    endtask
+
+    task arp_loss_checks;
+        integer zero;
+        integer stale;
+        integer answered;
+        integer wrong;
+        begin
+            zero = arp_watch[0].zero + arp_watch[1].zero + arp_watch[2].zero + arp_watch[3].zero;
+            case (arp_loss_port)
+                0: begin stale = arp_watch[0].stale; answered = arp_watch[0].answered; wrong = arp_watch[0].wrong; end
+                1: begin stale = arp_watch[1].stale; answered = arp_watch[1].answered; wrong = arp_watch[1].wrong; end
+                2: begin stale = arp_watch[2].stale; answered = arp_watch[2].answered; wrong = arp_watch[2].wrong; end
+                default: begin stale = arp_watch[3].stale; answered = arp_watch[3].answered; wrong = arp_watch[3].wrong; end
+            endcase
+            $display("ARP across a PLL loss: port=%0d stopped_at_us=%0.1f unlocked_after_ns=%0.1f locked_at_us=%0.1f stale=%0d answered=%0d wrong=%0d zero_address=%0d port_up=%0d",
+                     arp_loss_port, arp_stop_ns / 1000.0, arp_unlock_ns - arp_stop_ns, arp_relock_ns / 1000.0,
+                     stale, answered, wrong, zero, arp_port_up);
+            check(arp_setup_ok, arp_loss_wait ? "ARP reply waits behind a data frame until the PLLs lose lock" :
+                                                "ARP reply on the wire until the PLLs lose lock");
+            check(stale == 0, "no ARP reply to the request from before the PLL loss");
+            check(zero == 0, "no frame with a zero source or sender after the PLL loss");
+            check(arp_port_up && answered == 1 && wrong == 0,
+                  "ARP request after the PLL loss answered once, own addresses");
+        end
+    endtask
 `endif
 
     // ========================================================================
@@ -2250,6 +2559,10 @@ module tb_readout_top #(
             timed_out = 1'b1;
             $display("%0t TIMEOUT after %0d us of traffic", $time, timeout_us);
         end
+`ifndef NETLIST_DUT
+        if (arp_loss_port >= 0)
+            arp_across_pll_loss;
+`endif
         #(20000.0);
         finish_run;
     end
@@ -2340,6 +2653,8 @@ module tb_readout_top #(
                 eth_tx_reset_checks;
             if (reset_domain != "none")
                 domain_reset_checks;
+            if (arp_loss_port >= 0)
+                arp_loss_checks;
 `endif
             $display("SIM time_us=%0.1f traffic_us=%0.1f", $realtime / 1000.0, ($realtime - start_ns) / 1000.0);
             $display("%0d passed, %0d failed", passed, failed);
