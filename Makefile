@@ -87,7 +87,8 @@ full: ci model seeds fourstate coverage netlist-smoke
 	                  reset_sdram="tests/top/run_top.sh reset_sdram" reset_fe="tests/top/run_top.sh reset_fe" \
 	                  reset_core="tests/top/run_top.sh reset_core" reset_reg="tests/top/run_top.sh reset_reg" \
 	                  reset_eth_rx="tests/top/run_top.sh reset_eth_rx" \
-	                  opening_down="tests/top/run_top.sh opening_down" down_opening="tests/top/run_top.sh down_opening"
+	                  opening_down="tests/top/run_top.sh opening_down" down_opening="tests/top/run_top.sh down_opening" \
+	                  arp_wire="tests/top/run_top.sh arp_wire" arp_wait="tests/top/run_top.sh arp_wait"
 
 clean:
 	rm -rf build/*
