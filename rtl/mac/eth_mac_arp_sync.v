@@ -50,8 +50,8 @@ module eth_mac_arp_sync (
     // the wire, whose end then copies it. During a core reset the request in
     // hand is copied back as if answered, because RXC can stop with the
     // oscillator and leave the receiver unable to close it. tx_core_rst is
-    // held for three eth_tx cycles after the clock returns, so the count has
-    // passed both synchronizer stages before the copy ends.
+    // held for at least three eth_tx cycles after the clock returns, so the
+    // count has passed both synchronizer stages before the copy ends.
     wire wanted = ^request_sync;
 
     assign tx_pending = wanted && request_sync != done && !tx_core_rst;
