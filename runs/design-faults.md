@@ -57,3 +57,22 @@ Fix (7e6cae9). The handshake is a pair of two-bit Gray counts. A core reset, see
 | bench | 129 passed, 4 failed | 133 passed, 0 failed |
 
 Not checked. The case runs at unit level only, so the path through the register block, PLL lock and reset synchronizers is not exercised. If RXC stops with the oscillator and returns only after the addresses are offered again, a waiting reply can still leave with the reset addresses (found by reading the RTL). A request closed by a core reset is counted by no event.
+
+## 5. ARP reply after a PLL loss with RXC stopped
+
+Cause. The mend of Section 4 closed an open request on the receive side only, on the core reset synchronized to RXC. When RXC stops with the oscillator that side does not run, while the transmitter forms its pending request from counts that no reset clears. After its own reset eth_tx therefore still saw the request open and sent the reply with the reset addresses once the held configuration was offered, 0.67 us after the PLLs locked, with RXC still stopped.
+
+Fix (f2dd2a1). The core reset also reaches eth_tx, through a synchronizer of three stages. While it is asserted the transmitter offers no reply and copies back the request count in hand as if its reply had been sent, so the receiver closes the request on the handshake once RXC runs. The three stages let the count pass both synchronizer stages after the eth_tx clock returns before the copy ends.
+
+The MAC bench stops the eth_tx clock and RXC together with all three resets, brings eth_tx back first, offers new addresses and returns RXC last, in three cases: reply on the wire, reply waiting behind a data frame, and a request matched after the eth_tx clock stopped with the Ethernet PLL locking 2 us after the core PLL. The top-level cases gate the oscillator, so the three PLL models lose lock, and stop RXC of port 2 at the same moment once every payload has been delivered: `arp_wire` with the reply on the wire (20 us stop, RXC back 120 us after the lock) and `arp_wait` with the reply waiting behind a retransmitted data frame (2 us stop, RXC back 5 us after the lock). The port addresses are written over SPI from 30 us after the lock, and a new request must then be answered once with them.
+
+| Bench | RTL of 29e1851 | RTL of f2dd2a1 |
+|---|---|---|
+| MAC bench, Icarus and Verilator | 142 passed, 6 failed (a reply with source and sender 0 and a good FCS in each case) | 148 passed, 0 failed |
+| MAC bench, transmitter synchronizer cut to two stages | | 146 passed, 2 failed (late-lock case) |
+| top level `arp_wire` | 43 passed, 5 failed | 46 passed, 2 failed |
+| top level `arp_wait` | 43 passed, 5 failed | 46 passed, 2 failed |
+
+On the old RTL the top-level cases fail the stale reply, the zero source or sender and the far end's protocol check. On both RTLs they fail the refresh interval of both SDRAM channels, because the PLL loss resets sdram and its 200 us initialization issues no refresh, the cause listed for reset_sdram. Both cases are listed in `tests/known_misses.txt` on those lines only. The release runs of Section 10 of runs/top-level-short.md repeat them on the RTL of 54cf51d.
+
+Not checked. A request that arrives between the lock of the core PLL and that of the Ethernet PLL is matched and then taken as answered without a reply, and no event counts it or a request closed by a core reset (seen in a unit run that was not committed). Only RXC of port 2 stops in the top-level cases, and no PLL loss falls in mid-traffic. The new cases were not run under Icarus.

@@ -278,3 +278,27 @@ The following table gives the cases on the RTL of 384daa8, Verilator 5.046, elev
 | down_opening | 50 passed, 0 failed | 1,261 s |
 
 The check counts rose against Section 8 by the pin checks of `run_top.sh` and the RGMII transmit and refresh checks of the testbench. `flow/run_tests.sh` reported reset_sdram and reset_reg as their listed misses, matched on their failing lines. The four-state run passed 13 of 13 under Icarus on the RTL of f94ddca (1,050 s), whose RTL and Icarus models equal those of 384daa8. The netlist smoke case passed 37 of 37 on the netlist of the same RTL (826 s). The full case was not run.
+
+## 10. Release runs of 54cf51d
+
+Commit 54cf51d carries the ARP mend of f2dd2a1 (runs/design-faults.md, Section 5) and the frame FIFO's `out_valid` without the reset gate (runs/unit-timing.md, Section 9), which is proved equal at the ports. The cases were run from a clean clone of that commit, thirteen side by side, and the two ARP cases afterwards on commit 2d6da30, whose RTL equals that of 54cf51d and whose testbench adds them. The following table gives the results, Verilator 5.046 with the pin models.
+
+| Case | Result | Wall time |
+|---|---|---|
+| short, RTL engine | 57 passed, 0 failed | 808 s |
+| short, engine model | 57 passed, 0 failed | 728 s |
+| dr01 | 48 passed, 0 failed | 1,384 s |
+| retransmit | 40 passed, 0 failed | 1,016 s |
+| stall | 48 passed, 0 failed | 1,525 s |
+| rate | 49 passed, 0 failed, 79.0 to 79.1 MB/s delivered per port of 79.3 offered | 4,249 s |
+| reset_core | 57 passed, 0 failed | 1,594 s |
+| reset_eth_rx | 53 passed, 0 failed | 726 s |
+| reset_fe | 48 passed, 0 failed | 943 s |
+| reset_sdram | 48 passed, 2 failed, the listed refresh interval of both channels | 1,083 s |
+| reset_reg | 46 passed, 8 failed, the listed lost clocks and the delivery they cost | 2,057 s |
+| opening_down | 49 passed, 0 failed | 1,268 s |
+| down_opening | 50 passed, 0 failed | 1,253 s |
+| arp_wire | 46 passed, 2 failed, the listed refresh interval of both channels | 548 s |
+| arp_wait | 46 passed, 2 failed, the listed refresh interval of both channels | 602 s |
+
+`flow/run_tests.sh` reported reset_sdram, reset_reg, arp_wire and arp_wait as their listed misses, matched on their failing lines. The four-state run passed 13 of 13 under Icarus (1,010 s). Synthesis kept the three engine copies apart at 2,537 cells each, and the design packed into 66,640 TRELLIS_COMB (79.7%), 38,579 flip-flops, 200 DP16KD, 202 I/O and 3 PLLs, with every pin checked against the bank plan. The netlist smoke case passed 37 of 37 on that netlist (822 s). The full case and the route of the full design were not run.

@@ -340,3 +340,39 @@ Mutation row 2 checks the LPF against the netlist of `flow/synth.sh`, which was 
 The link receiver and the SDRAM controller, which hold frame FIFOs, were not timed again, and the full design was not placed. Hold was not checked, and no seed other than 1 and 2 was run. The frame FIFO read and write sides and every MAC clock still miss their targets.
 
 No upset was injected into the new FIFO registers, and the upset campaign was not run. The argument of Section 8.1 rests on their likeness to the existing stage flags. In the datapath `header_length` now also sets the payload word count. An upset in it between the fetch and header word 2, three cycles or more, now changes the number of payload words read as well as the length field of the header, where it changed only the length field before. `copy_last` and `send_last` were already single registers held for the whole payload.
+
+## 9. SDRAM controller after the capture change
+
+### 9.1 Cause
+
+With the capture clock at 270 degrees (runs/pin-timing.md) `sdram_clk` fell to 130.55 MHz on seed 1, below the 133 MHz of the one-third margin. The path started at a copy of the write buffer's read-side reset synchronizer, passed its voter, because the frame FIFO gated `out_valid` with the voted reset, and went on through the sequencer's pop, `output_free`, `leave`, `take`, `issue` and the read address mux to the ADB pins of the data EBR, 8 LUTs and 5.65 ns of routing. The reset net has 127 sinks. Seed 1 of main f2dd2a1 (`tests/unit/sdram_controller/ooc_timing.sh`):
+
+    clk-to-q   0.40  0.40 write_buffer.rd_reset_c.rst_TRELLIS_FF_Q.Q
+    logic      0.18  1.12 write_buffer.committed_register.rst_LUT4_Z.F
+    logic      0.18  2.98 write_buffer.output_free_LUT4_Z.F
+    logic      0.18  5.84 write_buffer.issue_LUT4_Z.F
+    setup      0.17  7.66 write_buffer.data_memory.memory.0.0.ADB13
+    2.01 ns logic, 5.65 ns routing
+
+The gate changed no value, since the same reset clears `output_full` asynchronously.
+
+### 9.2 Fix and proof
+
+Commit 54cf51d takes `out_valid` from `output_full` alone, so `output_free` is one LUT of four registers and the reset voter leaves the path (15 LUTs fewer in the controller). `tests/unit/common_fifo/equivalence.sh f2dd2a1` proves the new frame FIFO equal to the old one for the parameter sets of the link FIFO, the MAC transmit FIFO and the SDRAM write and read buffers (40,691, 40,651, 40,701 and 40,606 points, `equiv_simple` and `equiv_induct`, RAM mapped to flip-flops). On a copy with `out_valid = output_full || checking` it leaves `out_valid` unproven in each set and exits 1. The proof matches state by name and assumes a common start for the data registers and the RAM, which have no reset.
+
+### 9.3 Results
+
+The following table gives the script's figures, every clock constrained at 133 MHz, before (f2dd2a1) and after (54cf51d).
+
+| Clock     | Seed 1        | Seed 2 | Seed 3 | Seed 4        | Target |
+|-----------|---------------|--------|--------|---------------|--------|
+| sdram_clk before | 130.55 *miss* | 134.41 | 139.26 | 116.23 *miss* | 133 |
+| sdram_clk after  | 147.34        | 139.49 | 136.84 | 136.61        | 133 |
+| core_clk before  | 131.18        | 133.23 | 136.37 | 131.32        | 120 |
+| core_clk after   | 123.62        | 125.91 | 129.97 | 131.16        | 120 |
+
+The worst `sdram_clk` paths are now the sequencer's end-of-burst compare into the `write_beat` enable (6.79 ns, seed 1) or its transfer choice, and the write buffer's unread count into the EBR enable (7.17 ns, seed 2). The other users of the FIFO, timed on seeds 1 and 2 with the scripts of Section 7.1, moved within their spread: link receiver `core_clk` 137.36 and 131.46 MHz (139.94 and 132.35 before), MAC harness `eth_tx_clk` 138.91 and 146.63 MHz (132.66 and 135.67 before, still below its 167 MHz target on the transmit FIFO's unread compare). The unit benches of the common library, SDRAM controller (Icarus and Verilator), link receiver, MAC and port datapath and the lint passed on 54cf51d.
+
+### 9.4 Not checked
+
+Seeds 3 and 4 leave about 0.2 ns to the margin. `core_clk` fell on every seed, to 123.62 MHz on seed 1, because synthesis maps the unchanged write-side encoder cone one LUT deeper. The worst paths were ranked from the routed net delays with fixed cell delays beside nextpnr's single critical path per clock.
