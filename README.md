@@ -146,10 +146,8 @@ figure below names the run record or commit it comes from.
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which lists reset_sdram, reset_reg, arp_wire and
 arp_wait (all in `make full`), each with the patterns of its failing check
-lines. The last
-completed run of `bash .ci/run` on a clean clone with an empty home folder,
-of commit 384daa8, passed 8 of 8 stages in about 36 minutes on a machine
-loaded by eleven top-level cases (lint 13 s, pytest 177 s, unit 454 s, top
-651 s, upset 67 s, synthesis 1,362 s beside them, pack 10 s, planted faults
-437 s). The top-level stage takes about five times longer than before with
-the pin models. Later commits change only the README and the run records.
+lines. The last completed run of `bash .ci/run` on a clean clone with an
+empty home folder, of commit 1462dab, passed 8 of 8 stages in about 23
+minutes (lint 9 s, pytest 45 s, unit 244 s, top 588 s, upset 71 s, synthesis
+957 s beside them, pack 9 s, planted faults 428 s). Later commits change
+only the README.
