@@ -9,7 +9,8 @@ module eth_mac_arp_sync (
     output wire rx_busy,
 
     input  wire eth_tx_clk,
-    input  wire tx_core_rst,
+    input  wire tx_open,
+    input  wire tx_current,
     input  wire tx_replying,
     output wire tx_pending,
     input  wire tx_done
@@ -31,9 +32,8 @@ module eth_mac_arp_sync (
     (* async_reg = "true" *) reg [1:0] done_sync    = 2'b00;
 
     // receive side
-    // A core reset returns the port addresses that the request was matched
-    // against to their reset values, so each side ends an open request on its
-    // own clock, and a reply that has not started is never sent.
+    // A core reset returns the port addresses to their reset values, so the
+    // receiver closes an open request on its own clock once RXC runs.
     wire asking = ^request;
 
     assign rx_busy = asking || request != done_sync;
@@ -46,20 +46,21 @@ module eth_mac_arp_sync (
     end
 
     // transmit side
-    // A closed request is copied back at once, but not while a reply is on
-    // the wire, whose end then copies it. During a core reset the request in
-    // hand is copied back as if answered, because RXC can stop with the
-    // oscillator and leave the receiver unable to close it. tx_core_rst is
-    // held for at least three eth_tx cycles after the clock returns, so the
-    // count has passed both synchronizer stages before the copy ends.
+    // The request carries the core reset count of the addresses that it was
+    // matched against. While the held copy is open, a request whose count
+    // differs from the copy's is copied back unanswered, because a core
+    // reset has come since, and the eth_tx clock may have been stopped
+    // through all of it. A closed request is copied back at once, but not
+    // while a reply is on the wire, whose end then copies it.
     wire wanted = ^request_sync;
+    wire stale  = tx_open && !tx_current;
 
-    assign tx_pending = wanted && request_sync != done && !tx_core_rst;
+    assign tx_pending = wanted && request_sync != done && !stale;
 
     always @(posedge eth_tx_clk) begin
         request_meta <= request;
         request_sync <= request_meta;
-        if (tx_done || (!tx_replying && (!wanted || tx_core_rst)))
+        if (tx_done || (!tx_replying && (!wanted || stale)))
             done <= request_sync;
     end
 

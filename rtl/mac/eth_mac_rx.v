@@ -13,6 +13,7 @@ module eth_mac_rx (
     input  wire [47:0] cfg_local_mac,
     input  wire [31:0] cfg_local_ip,
     input  wire [15:0] cfg_local_udp,
+    input  wire [3:0]  cfg_epoch,
 
     output reg         record_valid,
     input  wire        record_ready,
@@ -24,6 +25,7 @@ module eth_mac_rx (
     output wire        arp_request,
     input  wire        arp_busy,
     output wire [79:0] arp_data,
+    output reg  [3:0]  arp_epoch,
 
     output reg         ev_frame_good,
     output reg         ev_fcs_error,
@@ -489,6 +491,13 @@ module eth_mac_rx (
 
     assign record_data  = {19'd0, held_word};
     assign record_abort = abort;
+
+    // A request keeps the core reset count of the addresses loaded when its
+    // frame started. The addresses can be loaded again inside a frame that a
+    // core reset cuts, and such a request must not be answered.
+    always @(posedge eth_rx_clk)
+        if (starting && sender_open)
+            arp_epoch <= cfg_epoch;
 
     always @* begin
         held_valid_next = held_valid;
