@@ -12,11 +12,18 @@ COPY_INSTANCE = re.compile(r"^(.*engine)\.(?:.*\.)?copy_([abc])$")
 PORTS = 4
 
 
-def cell_count(modules, module_name, cache):
-    """Leaf cells below a module, counting kept submodules through."""
+# ABC maps the three identical copies differently when the order of yosys's
+# internal names shifts, which a change anywhere else in the design can cause
+# (2,535 to 2,561 cells per copy for one RTL). Only the LUT count may differ,
+# by at most this fraction of the largest copy's LUTs.
+LUT_SPREAD = 0.02
+
+
+def cell_types(modules, module_name, cache):
+    """Leaf cell counts by type below a module, counting kept submodules through."""
     if module_name in cache:
         return cache[module_name]
-    total = 0
+    totals = {}
     for cell in modules[module_name]["cells"].values():
         kind = cell["type"]
         if kind == "$scopeinfo":
@@ -24,11 +31,29 @@ def cell_count(modules, module_name, cache):
         child = modules.get(kind)
         # primitives appear as empty blackbox modules and count as one cell
         if child is not None and child.get("cells") and not child.get("attributes", {}).get("blackbox"):
-            total += cell_count(modules, kind, cache)
+            for child_kind, count in cell_types(modules, kind, cache).items():
+                totals[child_kind] = totals.get(child_kind, 0) + count
         else:
-            total += 1
-    cache[module_name] = total
-    return total
+            totals[kind] = totals.get(kind, 0) + 1
+    cache[module_name] = totals
+    return totals
+
+
+def compare(engine, types):
+    """Errors for copies whose cells differ by more than the LUT mapping can."""
+    errors = []
+    if any(not sum(counts.values()) for counts in types.values()):
+        return ["%s has an empty copy" % engine]
+    for kind in sorted(set().union(*types.values())):
+        counts = {key: types[key].get(kind, 0) for key in sorted(types)}
+        largest = max(counts.values())
+        if kind == "LUT4":
+            if largest - min(counts.values()) > LUT_SPREAD * largest:
+                errors.append("%s copies differ in LUT4 by more than %.0f%%: %s" %
+                              (engine, 100 * LUT_SPREAD, counts))
+        elif len(set(counts.values())) != 1:
+            errors.append("%s copies differ in %s: %s" % (engine, kind, counts))
+    return errors
 
 
 def check(netlist, top="readout_top"):
@@ -51,12 +76,13 @@ def check(netlist, top="readout_top"):
         if sorted(copies) != ["a", "b", "c"]:
             errors.append("%s has copies %s" % (engine, "".join(sorted(copies))))
             continue
-        counts = {key: cell_count(modules, copies[key], cache) if copies[key] in modules else 0
-                  for key in copies}
-        lines.append("%-24s copy_a %6d  copy_b %6d  copy_c %6d cells" % (
-            engine, counts["a"], counts["b"], counts["c"]))
-        if len(set(counts.values())) != 1 or counts["a"] == 0:
-            errors.append("%s copies differ or are empty: %s" % (engine, counts))
+        types = {key: cell_types(modules, copies[key], cache) if copies[key] in modules else {}
+                 for key in copies}
+        counts = {key: sum(types[key].values()) for key in types}
+        luts = {key: types[key].get("LUT4", 0) for key in types}
+        lines.append("%-24s copy_a %6d  copy_b %6d  copy_c %6d cells, LUT4 %d %d %d" % (
+            engine, counts["a"], counts["b"], counts["c"], luts["a"], luts["b"], luts["c"]))
+        errors += compare(engine, types)
         if len(set(copies.values())) != 3:
             errors.append("%s copies share one module: %s" % (engine, copies))
     return errors, lines
@@ -71,21 +97,42 @@ def merged_variant(netlist):
     return bad
 
 
+def thinned_variant(netlist, kind, share):
+    """The same netlist with a share of one cell type, at least one cell, removed from one copy_b."""
+    bad = copying.deepcopy(netlist)
+    modules = bad["modules"]
+    cells = modules["readout_top"]["cells"]
+    victim = sorted(name for name in cells if COPY_INSTANCE.match(name) and name.endswith("copy_b"))[0]
+    module = modules[cells[victim]["type"]]["cells"]
+    doomed = sorted(name for name, cell in module.items() if cell["type"] == kind)
+    for name in doomed[:max(1, int(share * len(doomed)))]:
+        del module[name]
+    return bad
+
+
 def main():
     netlist = json.load(open(sys.argv[1]))
     errors, lines = check(netlist)
     print("\n".join(lines))
 
-    # the check must reject a netlist with two copies merged
-    bad_errors, _ = check(merged_variant(netlist)) if not errors else (["skipped"], [])
-    if not bad_errors:
-        errors.append("check did not reject a netlist with merged copies")
+    # the check must reject a netlist with two copies merged, one flip-flop
+    # lost from a copy, or a copy's LUTs cut by more than the mapping spread
+    rejected = []
+    if not errors:
+        for label, bad in (("merged-copy", merged_variant(netlist)),
+                           ("one-flip-flop-short", thinned_variant(netlist, "TRELLIS_FF", 0.0)),
+                           ("LUT-thinned", thinned_variant(netlist, "LUT4", 2.5 * LUT_SPREAD))):
+            bad_errors, _ = check(bad)
+            if bad_errors:
+                rejected.append("%s netlist rejected: %s" % (label, bad_errors[0]))
+            else:
+                errors.append("check did not reject the %s netlist" % label)
 
     if errors:
         print("\n".join("ERROR " + error for error in errors))
         print("RESULT FAIL")
         sys.exit(1)
-    print("merged-copy netlist rejected: %s" % bad_errors[0])
+    print("\n".join(rejected))
     print("RESULT PASS")
 
 
