@@ -894,6 +894,7 @@ module tb_eth_mac;
     integer watch_zero;
     integer watch_later;
     integer watch_other;
+    real    watch_later_ns;
 
     task watch_start;
         begin
@@ -927,7 +928,11 @@ module tb_eth_mac;
                          frame_word(frame, 20) == 16'h0002 && frame_mac(frame, 22) == NEW_MAC &&
                          frame_ip(frame, 28) == NEW_IP && frame_mac(frame, 32) == LATER_MAC &&
                          frame_ip(frame, 38) == LATER_IP)
+                begin
+                    if (watch_later == 0)
+                        watch_later_ns = $realtime;
                     watch_later = watch_later + 1;
+                end
                 else if (arp)
                     watch_other = watch_other + 1;
             end
@@ -999,6 +1004,108 @@ module tb_eth_mac;
             build_arp_request_from(LATER_MAC, LATER_IP, NEW_IP);
             peer_send(1'b0);
             repeat (2000) @(posedge core_clk);
+        end
+    endtask
+
+    // ========================================================================
+    // Core reset while the Ethernet PLL is unlocked
+    // ========================================================================
+
+    task clear_addresses;
+        begin
+            cfg_local_mac  = 48'd0;
+            cfg_remote_mac = 48'd0;
+            cfg_local_ip   = 32'd0;
+            cfg_remote_ip  = 32'd0;
+            cfg_local_udp  = 16'd0;
+            cfg_remote_udp = 16'd0;
+        end
+    endtask
+
+    task write_new_addresses;
+        begin
+            cfg_local_mac  = NEW_MAC;
+            cfg_remote_mac = REMOTE_MAC;
+            cfg_local_ip   = NEW_IP;
+            cfg_remote_ip  = REMOTE_IP;
+            cfg_local_udp  = LOCAL_UDP;
+            cfg_remote_udp = REMOTE_UDP;
+        end
+    endtask
+
+    // A core reset alone, which clears the port registers
+    task core_reset_alone;
+        input integer cycles;
+        begin
+            @(posedge core_clk) #1;
+            core_rst = 1'b1;
+            clear_addresses;
+            repeat (cycles) @(posedge core_clk);
+            #1 core_rst = 1'b0;
+        end
+    endtask
+
+    // The Ethernet PLL loses lock, and eth_tx is held in reset 1 us after
+    // its clocks stop.
+    task eth_pll_unlock;
+        begin
+            eth_pll_unlocked = 1'b1;
+            #1000;
+            eth_tx_rst = 1'b1;
+        end
+    endtask
+
+    real eth_start_ns;
+
+    // addresses that the receiver compares
+    wire [95:0] receiver_addresses = {dut.receiver.cfg_local_mac, dut.receiver.cfg_local_ip,
+                                      dut.receiver.cfg_local_udp};
+
+    task eth_pll_lock;
+        begin
+            eth_pll_unlocked = 1'b0;
+            eth_start_ns     = $realtime;
+            repeat (20) @(posedge eth_tx_clk);
+            #1 eth_tx_rst = 1'b0;
+        end
+    endtask
+
+    // The receiver holds the new addresses, then an ARP request for NEW_IP
+    // arrives while eth_tx has no clock. Its count must step there.
+    task ask_with_eth_tx_stopped;
+        input [47:0] asker_mac;
+        input [31:0] asker_ip;
+        integer   cycles;
+        reg [1:0] count_before;
+        begin
+            cycles = 0;
+            while (!(dut.receiver.cfg_loaded === 1'b1 &&
+                     receiver_addresses === {NEW_MAC, NEW_IP, LOCAL_UDP}) && cycles < 2000) begin
+                @(posedge core_clk) #1;
+                cycles = cycles + 1;
+            end
+            check(cycles < 2000 && !eth_tx_clk_run, "new addresses offered to the receiver, eth_tx stopped");
+            repeat (200) @(posedge core_clk);
+            count_before = dut.arp_sync.request;
+            build_arp_request_from(asker_mac, asker_ip, NEW_IP);
+            peer_send(1'b0);
+            repeat (50) @(posedge core_clk);
+            check(!eth_tx_clk_run && ^dut.arp_sync.request && dut.arp_sync.request != count_before,
+                  "request for NEW_IP matched with eth_tx stopped");
+        end
+    endtask
+
+    // An ARP request that fills a long frame, so that a short core reset
+    // and the offer of the addresses after it fit inside the frame
+    task build_long_arp_request;
+        input [31:0]  target;
+        input integer length;
+        integer i;
+        begin
+            build_arp_request(target);
+            for (i = 60; i < length; i = i + 1)
+                peer_frame[i] = 8'h00;
+            peer_length = length;
         end
     endtask
 
@@ -1729,6 +1836,186 @@ module tb_eth_mac;
         check(watch_stale == 0, "no ARP reply to a request from before the PLL loss");
         check(watch_zero == 0, "no frame with a zero source or sender after the loss");
         check(watch_later == 1 && watch_other == 0, "request after the loss answered once, new addresses");
+
+        // --------------------------------------------------------------------
+        // ARP request matched after a core reset, eth_tx stopped
+        // --------------------------------------------------------------------
+
+        // The Ethernet PLL is unlocked across a core reset alone, and RXC
+        // runs. The new addresses are written after the reset, and the
+        // request for NEW_IP is matched while eth_tx has no clock, so no
+        // core reset comes before its reply. The reply leaves once the
+        // Ethernet PLL locks 150 us later. eth_tx is released 20 cycles after
+        // its clock starts and the reply takes 0.6 us on the line, so 2 us
+        // bounds it.
+        write_addresses;
+        repeat (200) @(posedge core_clk);
+        $display("ARP request matched after a core reset alone, eth_tx stopped:");
+        watch_start;
+        saved_sent = event_total[1];
+        eth_pll_unlock;
+        #2000;
+        core_reset_alone(20);
+        relock_ns = $realtime;
+        #2000;
+        write_new_addresses;
+        ask_with_eth_tx_stopped(LATER_MAC, LATER_IP);
+        #(relock_ns + 150000.0 - $realtime);
+        eth_pll_lock;
+        repeat (2000) @(posedge core_clk);
+        loss_watch = 1'b0;
+        check(watch_stale == 0 && watch_zero == 0 && watch_other == 0,
+              "core reset, eth_tx stopped: no other ARP reply");
+        check(watch_later == 1, "core reset, eth_tx stopped: request answered once");
+        check(watch_later == 1 && watch_later_ns - eth_start_ns <= 2000.0,
+              "core reset, eth_tx stopped: reply within 2 us");
+        check(event_total[1] == saved_sent + 1, "core reset, eth_tx stopped: reply is MAC event 1");
+
+        // The oscillator stops and RXC runs on. Both PLLs lose lock, the core
+        // PLL locks 1 us after the oscillator returns and the Ethernet PLL
+        // 100 us after that.
+        write_addresses;
+        repeat (200) @(posedge core_clk);
+        $display("ARP request matched after a PLL loss with RXC running, Ethernet PLL locks 100 us late:");
+        watch_start;
+        saved_sent = event_total[1];
+        oscillator_stopped = 1'b1;
+        #1000;
+        core_rst   = 1'b1;
+        eth_tx_rst = 1'b1;
+        clear_addresses;
+        #4000;
+        eth_pll_unlocked   = 1'b1;
+        oscillator_stopped = 1'b0;
+        #1000;
+        @(posedge core_clk) #1 core_rst = 1'b0;
+        relock_ns = $realtime;
+        #10000;
+        write_new_addresses;
+        ask_with_eth_tx_stopped(LATER_MAC, LATER_IP);
+        #(relock_ns + 100000.0 - $realtime);
+        eth_pll_lock;
+        repeat (2000) @(posedge core_clk);
+        loss_watch = 1'b0;
+        check(watch_stale == 0 && watch_zero == 0 && watch_other == 0,
+              "PLL loss, eth_tx late: no other ARP reply");
+        check(watch_later == 1, "PLL loss, eth_tx late: request answered once");
+        check(watch_later == 1 && watch_later_ns - eth_start_ns <= 2000.0,
+              "PLL loss, eth_tx late: reply within 2 us");
+        check(event_total[1] == saved_sent + 1, "PLL loss, eth_tx late: reply is MAC event 1");
+
+        // --------------------------------------------------------------------
+        // Second core reset before eth_tx runs
+        // --------------------------------------------------------------------
+
+        // The request is matched with eth_tx stopped as above. The
+        // oscillator then stops with RXC, so a second core reset comes before
+        // the reply and closes the request. eth_tx runs 30 us after the core
+        // PLL locks again and RXC 20 us after that. A later request is
+        // answered once.
+        write_addresses;
+        repeat (200) @(posedge core_clk);
+        $display("ARP request matched with eth_tx stopped, second core reset with RXC stopped:");
+        watch_start;
+        eth_pll_unlock;
+        #2000;
+        core_reset_alone(20);
+        #2000;
+        write_new_addresses;
+        ask_with_eth_tx_stopped(ASKER_MAC, ASKER_IP);
+        #20000;
+        oscillator_stopped = 1'b1;
+        rxc_stopped        = 1'b1;
+        #1000;
+        pll_unlock;
+        #4000;
+        pll_relock(30000, 50000);
+        check(offered_first, "second reset, RXC stopped: addresses offered before RXC");
+        ask_after_loss;
+        loss_watch = 1'b0;
+        check(watch_stale == 0, "second reset, RXC stopped: earlier request unanswered");
+        check(watch_zero == 0, "second reset, RXC stopped: no zero source or sender");
+        check(watch_later == 1 && watch_other == 0, "second reset, RXC stopped: later request answered once");
+
+        // The same with RXC running and a second core reset alone
+        write_addresses;
+        repeat (200) @(posedge core_clk);
+        $display("ARP request matched with eth_tx stopped, second core reset with RXC running:");
+        watch_start;
+        eth_pll_unlock;
+        #2000;
+        core_reset_alone(20);
+        #2000;
+        write_new_addresses;
+        ask_with_eth_tx_stopped(ASKER_MAC, ASKER_IP);
+        #20000;
+        core_reset_alone(20);
+        relock_ns = $realtime;
+        #2000;
+        write_new_addresses;
+        #(relock_ns + 100000.0 - $realtime);
+        eth_pll_lock;
+        ask_after_loss;
+        loss_watch = 1'b0;
+        check(watch_stale == 0, "second reset, RXC running: earlier request unanswered");
+        check(watch_zero == 0, "second reset, RXC running: no zero source or sender");
+        check(watch_later == 1 && watch_other == 0, "second reset, RXC running: later request answered once");
+
+        // --------------------------------------------------------------------
+        // ARP request across a short core reset
+        // --------------------------------------------------------------------
+
+        // A core reset of three cycles comes once the target address of a
+        // long request has been compared. The addresses are written again in
+        // the first cycle after the reset, and they are offered to the
+        // receiver again well before the frame ends. The request was matched
+        // against addresses that the reset cleared, so no reply may leave.
+        write_addresses;
+        repeat (400) @(posedge core_clk);
+        $display("ARP request across a short core reset, target compared before it:");
+        watch_start;
+        build_long_arp_request(LOCAL_IP, 200);
+        peer_start(1'b0);
+        wait (dut.receiver.state == 2'd3 && dut.receiver.position[44]);
+        core_reset_alone(3);
+        write_addresses;
+        wait (dut.receiver.closing);
+        check(dut.receiver.cfg_loaded === 1'b1 && receiver_addresses === {LOCAL_MAC, LOCAL_IP, LOCAL_UDP},
+              "addresses offered again before the request ended");
+        peer_wait;
+        repeat (2000) @(posedge core_clk);
+        loss_watch = 1'b0;
+        check(watch_stale == 0 && watch_other == 0, "request across a core reset after its target ignored");
+
+        // The reset comes during the destination address instead, and the
+        // addresses are offered again before the target address arrives.
+        // The frame started before the reset, so it is not matched.
+        repeat (200) @(posedge core_clk);
+        $display("ARP request across a short core reset, offered again before its target:");
+        watch_start;
+        build_arp_request(LOCAL_IP);
+        peer_start(1'b0);
+        wait (dut.receiver.state == 2'd3 && dut.receiver.position[2]);
+        core_reset_alone(3);
+        write_addresses;
+        wait (dut.receiver.position[38]);
+        check(dut.receiver.cfg_loaded === 1'b1 && receiver_addresses === {LOCAL_MAC, LOCAL_IP, LOCAL_UDP},
+              "addresses offered again before the target arrived");
+        peer_wait;
+        repeat (2000) @(posedge core_clk);
+        loss_watch = 1'b0;
+        check(watch_stale == 0 && watch_other == 0, "request begun before a core reset ignored");
+
+        // the handshake is free again
+        base = frames_seen;
+        build_arp_request(LOCAL_IP);
+        peer_send(1'b0);
+        wait_frames(base + 1);
+        repeat (400) @(posedge core_clk);
+        check(frames_seen == base + 1 && captured_fcs[base % 16] && frame_word(base, 12) == 16'h0806 &&
+              frame_mac(base, 0) == ASKER_MAC && frame_mac(base, 22) == LOCAL_MAC &&
+              frame_ip(base, 28) == LOCAL_IP && frame_ip(base, 38) == ASKER_IP,
+              "request after the short core resets answered once");
 
         // --------------------------------------------------------------------
         // Result
