@@ -2018,6 +2018,44 @@ module tb_eth_mac;
               "request after the short core resets answered once");
 
         // --------------------------------------------------------------------
+        // ARP request open through sixteen core resets
+        // --------------------------------------------------------------------
+
+        // The request is matched with eth_tx stopped, then RXC stops, so the
+        // receiver cannot close it, and sixteen core resets come and go
+        // before eth_tx runs. Each of them comes before the reply, which
+        // must not be sent.
+        write_addresses;
+        repeat (200) @(posedge core_clk);
+        $display("ARP request open through sixteen core resets, RXC and eth_tx stopped:");
+        watch_start;
+        eth_pll_unlock;
+        #2000;
+        core_reset_alone(20);
+        #2000;
+        write_new_addresses;
+        ask_with_eth_tx_stopped(ASKER_MAC, ASKER_IP);
+        rxc_stopped = 1'b1;
+        #4000;
+        eth_rx_rst = 1'b1;
+        for (k = 0; k < 16; k = k + 1) begin
+            core_reset_alone(20);
+            #2000;
+        end
+        write_new_addresses;
+        #10000;
+        eth_pll_lock;
+        #20000;
+        rxc_stopped = 1'b0;
+        repeat (400) @(posedge eth_rx_clk);
+        #1 eth_rx_rst = 1'b0;
+        ask_after_loss;
+        loss_watch = 1'b0;
+        check(watch_stale == 0, "sixteen core resets: earlier request unanswered");
+        check(watch_zero == 0, "sixteen core resets: no zero source or sender");
+        check(watch_later == 1 && watch_other == 0, "sixteen core resets: later request answered once");
+
+        // --------------------------------------------------------------------
         // Result
         // --------------------------------------------------------------------
 
