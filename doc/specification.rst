@@ -774,17 +774,14 @@ not sent again, whichever of ``eth_tx`` and ``eth_rx`` keeps its clock. A
 request matched after the reset is answered once ``eth_tx`` runs.
 
 On a loss of PLL lock, RXC can stop with the oscillator, and each PLL locks
-again on its own, so ``eth_tx`` can start long after ``core`` and ``eth_rx``.
-The transmitter therefore does not rely on seeing the reset. The MAC counts
-``core`` resets in a 4-bit count without a reset, which steps at the end of
-each reset and is carried in the held copy of the addresses. A request keeps
-the count of the copy that the receiver had loaded when its frame started,
-and the transmitter answers it only while its own held copy carries the same
-count. A request with another count is taken as answered without a reply.
-The receiver also closes an open request when it sees the reset, once RXC
-runs. A request left open through a multiple of 16 ``core`` resets, with
-both RXC and the ``eth_tx`` clock stopped throughout, would be answered with
-the addresses held after the last one.
+again on its own, so ``eth_tx`` can start long before or after ``eth_rx``.
+The receiver therefore ends the request on its own clock. It closes an open
+request in the first cycle of its ``core`` reset, which is released at least
+one cycle later, and the transmitter starts no reply while it sees that
+reset. A request left open by a stopped RXC thus waits until RXC runs and is
+then closed. The receiver matches an ARP request only if the addresses were
+loaded through its whole frame, so a frame that a reset cuts is not
+answered even when the addresses are loaded again before it ends.
 
 3.4  Admission engine
 =====================
@@ -1666,12 +1663,12 @@ fe               core             frame and error strobes, x8                  t
 fe               core             aligned, x8                                  two-flop level
 core             fe               DELAYF tap, x8                               handshake
 core             eth_tx           UDP payloads, x4                             frame FIFO
-core             eth_tx           addresses, UDP ports and reset count, x4     handshake, read
+core             eth_tx           addresses and UDP ports, x4                  handshake, read
 eth_tx           core             frame and error strobes, x4                  toggle pulse
 eth_rx[p]        core             control records                              record FIFO
 eth_rx[p]        core             frame and error strobes                      toggle pulse
-core             eth_rx[p]        addresses, UDP port and reset count          handshake
-eth_rx[p]        eth_tx           ARP request (sender addresses, reset count)  Gray handshake
+core             eth_rx[p]        addresses and UDP port                       handshake
+eth_rx[p]        eth_tx           ARP request (sender MAC and IPv4), reset     Gray handshake
 core             sdram            write words, x2                              FIFO
 core             sdram            read requests, x2                            handshake
 sdram            core             read request taken, x2                       two-flop level
@@ -1701,11 +1698,11 @@ its published pointer follows the commit point one record at a time (Section
 2.9). The ARP request is a handshake with held data whose request and
 answer are two-bit Gray counts in place of toggles. The receiver steps its
 count to ask for a reply and once more to close the request, and the
-transmitter copies the count back. The held data also holds the ``core``
-reset count of the request, which the transmitter compares with that of its
-held copy of the addresses while that copy is open, and a request whose
-count differs is copied back without a reply (Section 3.3). No reset of
-``core`` reaches the transmitter's side of the handshake.
+transmitter copies the count back. The receiver's ``core`` reset crosses
+beside the count, through a two-flop synchronizer, and holds back the reply
+(Section 3.3). The receiver closes the request at least one cycle before that
+reset is released, so the three bits change one at a time and cross like a
+Gray count.
 
 A toggle pulse synchronizer keeps its toggle and its synchronizer chain
 through a reset of either side, since neither has a reset. A reset of one

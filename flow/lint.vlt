@@ -12,6 +12,5 @@ lint_off -file "*/sim/models/*"
 lint_off -rule PROCASSINIT -file "*/rtl/common/sync_pulse.v"
 lint_off -rule PROCASSINIT -file "*/rtl/system/power_on_reset.v"
 lint_off -rule PROCASSINIT -file "*/rtl/mac/eth_mac_arp_sync.v"
-lint_off -rule PROCASSINIT -file "*/rtl/mac/eth_mac.v"
 lint_off -rule PROCASSINIT -file "*/rtl/frontend/fe_frame_parser.v"
 lint_off -rule PROCASSINIT -file "*/rtl/frontend/packet_builder.v"

@@ -95,24 +95,6 @@ module eth_mac #(
         .rst     (rx_core_rst)
     );
 
-    // core reset count
-    // It steps in the first cycle after each core reset, one cycle before
-    // the link resets of core_clk are released, so every copy of the
-    // addresses offered after a reset carries the new count. The count has
-    // no reset of its own.
-    reg       reset_fresh;
-    reg [3:0] reset_epoch = 4'd0;
-
-    always @(posedge core_clk or posedge core_rst)
-        if (core_rst)
-            reset_fresh <= 1'b1;
-        else
-            reset_fresh <= 1'b0;
-
-    always @(posedge core_clk)
-        if (reset_fresh && !core_rst)
-            reset_epoch <= reset_epoch + 4'd1;
-
     // ========================================================================
     // Configuration crossings
     // ========================================================================
@@ -120,18 +102,18 @@ module eth_mac #(
     // The configuration is offered again after every transfer. The
     // transmitter reads the held copy while its window is open, and the
     // receiver keeps its own copy through a reset of another domain.
-    wire [195:0] held_config;
+    wire [191:0] held_config;
     wire         tx_config_open;
     wire         tx_config_release;
     wire         rx_config_loaded;
-    wire [99:0]  rx_config;
+    wire [95:0]  rx_config;
 
     eth_mac_config_sync config_sync (
         .core_clk    (core_clk),
         .core_tx_rst (core_tx_rst),
         .core_rx_rst (core_rx_rst),
-        .core_config ({reset_epoch, cfg_local_mac, cfg_remote_mac, cfg_local_ip,
-                       cfg_remote_ip, cfg_local_udp, cfg_remote_udp}),
+        .core_config ({cfg_local_mac, cfg_remote_mac, cfg_local_ip, cfg_remote_ip,
+                       cfg_local_udp, cfg_remote_udp}),
         .held        (held_config),
         .eth_tx_clk  (eth_tx_clk),
         .tx_link_rst (tx_link_rst),
@@ -263,7 +245,6 @@ module eth_mac #(
     wire        record_abort;
     wire        arp_request;
     wire        arp_busy;
-    wire [3:0]  arp_epoch;
     wire        rx_frame_good;
     wire        rx_fcs_error;
     wire        rx_control;
@@ -279,7 +260,6 @@ module eth_mac #(
         .cfg_local_mac (rx_config[95:48]),
         .cfg_local_ip  (rx_config[47:16]),
         .cfg_local_udp (rx_config[15:0]),
-        .cfg_epoch     (rx_config[99:96]),
         .record_valid  (record_valid),
         .record_ready  (record_ready),
         .record_data   (record_data),
@@ -289,7 +269,6 @@ module eth_mac #(
         .arp_request   (arp_request),
         .arp_busy      (arp_busy),
         .arp_data      (arp_data),
-        .arp_epoch     (arp_epoch),
         .ev_frame_good (rx_frame_good),
         .ev_fcs_error  (rx_fcs_error),
         .ev_control    (rx_control),
@@ -297,19 +276,14 @@ module eth_mac #(
         .ev_overflow   (rx_overflow)
     );
 
-    // The reply reads the sender fields and the core reset count of the
-    // request from the receiver, which holds them until the handshake
-    // returns.
-    wire arp_current = arp_epoch == held_config[195:192];
-
+    // The reply reads the sender fields from the receiver, which holds them
+    // until the handshake returns.
     eth_mac_arp_sync arp_sync (
         .eth_rx_clk  (eth_rx_clk),
         .rx_core_rst (rx_core_rst),
         .rx_request  (arp_request),
         .rx_busy     (arp_busy),
         .eth_tx_clk  (eth_tx_clk),
-        .tx_open     (tx_config_open),
-        .tx_current  (arp_current),
         .tx_replying (arp_replying),
         .tx_pending  (arp_pending),
         .tx_done     (tx_arp_sent)

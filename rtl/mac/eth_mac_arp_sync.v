@@ -9,8 +9,6 @@ module eth_mac_arp_sync (
     output wire rx_busy,
 
     input  wire eth_tx_clk,
-    input  wire tx_open,
-    input  wire tx_current,
     input  wire tx_replying,
     output wire tx_pending,
     input  wire tx_done
@@ -28,12 +26,16 @@ module eth_mac_arp_sync (
 
     (* async_reg = "true" *) reg [1:0] request_meta = 2'b00;
     (* async_reg = "true" *) reg [1:0] request_sync = 2'b00;
+    (* async_reg = "true" *) reg       reset_meta   = 1'b0;
+    (* async_reg = "true" *) reg       reset_sync   = 1'b0;
     (* async_reg = "true" *) reg [1:0] done_meta    = 2'b00;
     (* async_reg = "true" *) reg [1:0] done_sync    = 2'b00;
 
     // receive side
     // A core reset returns the port addresses to their reset values, so the
-    // receiver closes an open request on its own clock once RXC runs.
+    // receiver closes an open request in the first eth_rx cycle of the
+    // reset. The reset is released at least one cycle later, so the close
+    // and the release cross in that order, one bit at a time.
     wire asking = ^request;
 
     assign rx_busy = asking || request != done_sync;
@@ -46,21 +48,21 @@ module eth_mac_arp_sync (
     end
 
     // transmit side
-    // The request carries the core reset count of the addresses that it was
-    // matched against. While the held copy is open, a request whose count
-    // differs from the copy's is copied back unanswered, because a core
-    // reset has come since, and the eth_tx clock may have been stopped
-    // through all of it. A closed request is copied back at once, but not
-    // while a reply is on the wire, whose end then copies it.
+    // No reply starts while the receiver's core reset is seen, because RXC
+    // can stop with the oscillator and leave a request of the earlier
+    // addresses open until the receiver closes it. A closed request is
+    // copied back at once, but not while a reply is on the wire, whose end
+    // then copies it.
     wire wanted = ^request_sync;
-    wire stale  = tx_open && !tx_current;
 
-    assign tx_pending = wanted && request_sync != done && !stale;
+    assign tx_pending = wanted && request_sync != done && !reset_sync;
 
     always @(posedge eth_tx_clk) begin
         request_meta <= request;
         request_sync <= request_meta;
-        if (tx_done || (!tx_replying && (!wanted || stale)))
+        reset_meta   <= rx_core_rst;
+        reset_sync   <= reset_meta;
+        if (tx_done || (!tx_replying && !wanted))
             done <= request_sync;
     end
 

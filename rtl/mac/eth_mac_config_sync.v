@@ -6,9 +6,9 @@ module eth_mac_config_sync (
     input  wire         core_clk,
     input  wire         core_tx_rst,
     input  wire         core_rx_rst,
-    input  wire [195:0] core_config,
+    input  wire [191:0] core_config,
 
-    output reg  [195:0] held,
+    output reg  [191:0] held,
 
     input  wire         eth_tx_clk,
     input  wire         tx_link_rst,
@@ -18,7 +18,7 @@ module eth_mac_config_sync (
     input  wire         eth_rx_clk,
     input  wire         rx_link_rst,
     output reg          rx_loaded,
-    output reg  [99:0]  rx_config
+    output reg  [95:0]  rx_config
 );
 
     // Each link is reset from both of its ends, so no stale request survives
@@ -122,13 +122,10 @@ module eth_mac_config_sync (
             rx_valid       <= rx_request_sync != rx_acknowledge;
         end
 
-    // core reset count, local MAC, local IPv4 address and local UDP port
-    initial
-        rx_config[99:96] = 4'd0;
-
+    // local MAC, local IPv4 address and local UDP port
     always @(posedge eth_rx_clk)
         if (rx_valid)
-            rx_config <= {held[195:192], held[191:144], held[95:64], held[31:16]};
+            rx_config <= {held[191:144], held[95:64], held[31:16]};
 
     always @(posedge eth_rx_clk or posedge rx_link_rst)
         if (rx_link_rst)

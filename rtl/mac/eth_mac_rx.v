@@ -13,7 +13,6 @@ module eth_mac_rx (
     input  wire [47:0] cfg_local_mac,
     input  wire [31:0] cfg_local_ip,
     input  wire [15:0] cfg_local_udp,
-    input  wire [3:0]  cfg_epoch,
 
     output reg         record_valid,
     input  wire        record_ready,
@@ -25,7 +24,6 @@ module eth_mac_rx (
     output wire        arp_request,
     input  wire        arp_busy,
     output wire [79:0] arp_data,
-    output reg  [3:0]  arp_epoch,
 
     output reg         ev_frame_good,
     output reg         ev_fcs_error,
@@ -468,6 +466,7 @@ module eth_mac_rx (
     // registered checks only.
     reg        closing;
     reg        fcs_good;
+    reg        frame_loaded;
     reg        long_enough;
     reg        arp_long_enough;
     reg        held_valid_next;
@@ -478,8 +477,8 @@ module eth_mac_rx (
     wire control_ok = !ip_bad && address_ok && ip_match && udp_match &&
                       checksum_ok && length_ok && long_enough;
 
-    wire arp_ok = !arp_bad && cfg_loaded && arp_ip_match && arp_long_enough &&
-                  (address_ok || broadcast) && sender_open;
+    wire arp_ok = !arp_bad && cfg_loaded && frame_loaded && arp_ip_match &&
+                  arp_long_enough && (address_ok || broadcast) && sender_open;
 
     assign arp_request = closing && fcs_good && !control_ok && arp_ok;
 
@@ -492,12 +491,14 @@ module eth_mac_rx (
     assign record_data  = {19'd0, held_word};
     assign record_abort = abort;
 
-    // A request keeps the core reset count of the addresses loaded when its
-    // frame started. The addresses can be loaded again inside a frame that a
-    // core reset cuts, and such a request must not be answered.
+    // An ARP request is matched only against addresses that were loaded
+    // through its whole frame. A core reset inside the frame unloads them
+    // for at least two cycles, and the frame can end after a new load.
     always @(posedge eth_rx_clk)
-        if (starting && sender_open)
-            arp_epoch <= cfg_epoch;
+        if (starting)
+            frame_loaded <= cfg_loaded;
+        else if (!cfg_loaded)
+            frame_loaded <= 1'b0;
 
     always @* begin
         held_valid_next = held_valid;
