@@ -74,8 +74,12 @@ module EHXPLLL #(
     real    last_edge;
     real    vco_period;
     real    start_time;
+    real    late_ns;
+    integer late_us;
+    integer lock_edges;
     integer steady;
     reg     running;
+    reg [8*256-1:0] path;
 
     assign INTLOCK  = LOCK;
     assign REFCLK   = CLKI;
@@ -91,6 +95,15 @@ module EHXPLLL #(
         CLKOS        = 1'b0;
         CLKOS2       = 1'b0;
         CLKOS3       = 1'b0;
+
+        // The PLLs of the device lock each on its own. +eth_pll_late_us=N
+        // holds off the clocks and the lock of the Ethernet PLL for N us
+        // after the lock condition, at every lock.
+        late_ns = 0.0;
+        late_us = 0;
+        $sformat(path, "%m");
+        if (path[63:0] == ".eth_pll" && $value$plusargs("eth_pll_late_us=%d", late_us))
+            late_ns = late_us * 1000.0;
     end
 
     // input period and lock
@@ -108,13 +121,14 @@ module EHXPLLL #(
                     steady = 0;
                 input_period = $realtime - last_edge;
             end
-            last_edge = $realtime;
-            if (steady == LOCK_EDGES && !running) begin
+            last_edge  = $realtime;
+            lock_edges = LOCK_EDGES + (input_period > 0.0 ? $rtoi(late_ns / input_period) : 0);
+            if (steady >= lock_edges && !running) begin
                 vco_period = input_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
                 start_time = $realtime + input_period;
                 running    = 1'b1;
             end
-            if (steady >= LOCK_EDGES + 4)
+            if (steady >= lock_edges + 4)
                 LOCK = 1'b1;
         end
 
