@@ -99,8 +99,16 @@ case $case_name in
             plusargs="+arp_loss_port=2 +arp_loss_wait=1 +osc_stop_us=2 +rxc_back_us=5 +timeout_us=2000"
         fi
         pages=1024; limit=3600 ;;
+    arp_late)
+        # Once every payload has been delivered, the oscillator stops while
+        # RXC of port 2 runs on. The Ethernet PLL locks 200 us after the core
+        # PLL, and a request ends on port 2 120 us after the core lock, before
+        # eth_tx has a clock (Specification, Sections 3.3 and 5.2).
+        stimulus="--seed 9 --frames 8 --connections 2 --min-payload 512 --max-payload 1024"
+        plusargs="+arp_loss_port=2 +arp_request_at_us=120 +osc_stop_us=10 +eth_pll_late_us=200 +timeout_us=2000"
+        pages=1024; limit=3600 ;;
     *)
-        echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate, reset_sdram, reset_fe, reset_core, reset_reg, reset_eth_rx, opening_down, down_opening, arp_wire, arp_wait)"
+        echo "unknown case $case_name (short, dr01, retransmit, stall, full, rate, reset_sdram, reset_fe, reset_core, reset_reg, reset_eth_rx, opening_down, down_opening, arp_wire, arp_wait, arp_late)"
         fail "case name"; finish ;;
 esac
 

@@ -2254,6 +2254,8 @@ module tb_readout_top #(
             wire [5:0] count     = dut.port[p].mac.transmitter.count;
             wire       long_data = !frame_arp && state == 3'd3 && dut.port[p].mac.transmitter.payload_length >= 11'd512;
             wire       loaded    = dut.port[p].mac.rx_config_loaded;
+            wire       asking    = side[p].peer_tx_valid || side[p].phy.line_dv;
+            wire [31:0] requests = side[p].peer.arp_requests_sent;
 
             reg [7:0] head [0:41];
             integer   length;
@@ -2261,6 +2263,9 @@ module tb_readout_top #(
             integer   stale;
             integer   answered;
             integer   wrong;
+            integer   taken;
+            real      answered_ns;
+            real      taken_ns;
             reg       reply_sent;
             reg       reply_started;
 
@@ -2279,6 +2284,9 @@ module tb_readout_top #(
                 stale         = 0;
                 answered      = 0;
                 wrong         = 0;
+                taken         = 0;
+                answered_ns   = 0.0;
+                taken_ns      = 0.0;
                 reply_sent    = 1'b0;
                 reply_started = 1'b0;
             end
@@ -2303,15 +2311,25 @@ module tb_readout_top #(
                                 stale = stale + 1;
                             else if (length == 64 && destination == PEER_MAC && source == ENDPOINT_MAC &&
                                      sender_mac == ENDPOINT_MAC && sender_ip == ENDPOINT_IP &&
-                                     target_mac == PEER_MAC && target_ip == PEER_IP)
+                                     target_mac == PEER_MAC && target_ip == PEER_IP) begin
                                 answered = answered + 1;
-                            else
+                                if (answered == 1)
+                                    answered_ns = $realtime;
+                            end else
                                 wrong = wrong + 1;
                         end
                     end
                     length = 0;
                 end
             end
+
+            // requests matched by the receiver
+            always @(posedge dut.port[p].mac.eth_rx_clk)
+                if (arp_loss_watch && dut.port[p].mac.arp_request === 1'b1) begin
+                    taken    = taken + 1;
+                    taken_ns = $realtime;
+                    $display("%0t ARP request taken by the receiver of port %0d", $time, p);
+                end
 
             // replies sent or started between the stop and the loss of lock
             always @(posedge dut.eth_tx_clk)
@@ -2330,6 +2348,7 @@ module tb_readout_top #(
     wire [3:0] arp_loaded_port  = {arp_watch[3].loaded, arp_watch[2].loaded, arp_watch[1].loaded, arp_watch[0].loaded};
     wire [3:0] arp_replied_port = {arp_watch[3].reply_sent, arp_watch[2].reply_sent, arp_watch[1].reply_sent, arp_watch[0].reply_sent};
     wire [3:0] arp_started_port = {arp_watch[3].reply_started, arp_watch[2].reply_started, arp_watch[1].reply_started, arp_watch[0].reply_started};
+    wire [3:0] arp_asking_port  = {arp_watch[3].asking, arp_watch[2].asking, arp_watch[1].asking, arp_watch[0].asking};
 
     function [2:0] arp_state;
         input integer port;
@@ -2362,6 +2381,16 @@ module tb_readout_top #(
                     side[p].peer.control_loss_permille = 1000;
         end
     endgenerate
+
+    function [31:0] arp_requests;
+        input integer port;
+        case (port)
+            0: arp_requests = arp_watch[0].requests;
+            1: arp_requests = arp_watch[1].requests;
+            2: arp_requests = arp_watch[2].requests;
+            default: arp_requests = arp_watch[3].requests;
+        endcase
+    endfunction
 
     task ask_peer;
         input integer port;
@@ -2493,6 +2522,180 @@ module tb_readout_top #(
                   "ARP request after the PLL loss answered once, own addresses");
         end
     endtask
+
+    // ------------------------------------------------------------------------
+    // ARP request before the Ethernet PLL locks
+    // ------------------------------------------------------------------------
+    // A PHY with its own crystal keeps RXC running while the oscillator
+    // stops. The core and SDRAM PLLs lock again first, and the Ethernet PLL
+    // later (+eth_pll_late_us of the PLL model), so eth_tx has no clock for
+    // that time. The addresses are written 30 us after the core lock, and a
+    // request that ends on the port before the Ethernet PLL locks must be
+    // answered once with them after it locks.
+    localparam real ETH_LATE_MIN_NS = 180000.0;
+    localparam real ETH_LATE_MAX_NS = 300000.0;
+    localparam real REPLY_WITHIN_NS = 250000.0;
+
+    integer arp_request_at_us;
+    real    core_lock_ns;
+    real    sdram_lock_ns;
+    real    eth_lock_ns;
+    real    arp_config_ns;
+    real    arp_asked_ns;
+    real    arp_request_end_ns;
+    reg     arp_domains_ok;
+
+    initial begin
+        arp_request_at_us  = 0;
+        core_lock_ns       = 0.0;
+        sdram_lock_ns      = 0.0;
+        eth_lock_ns        = 0.0;
+        arp_config_ns      = 0.0;
+        arp_asked_ns       = 0.0;
+        arp_request_end_ns = 0.0;
+        arp_domains_ok     = 1'b0;
+        if ($value$plusargs("arp_request_at_us=%d", arp_request_at_us)) ;
+    end
+
+    // lock times
+    always @(dut.core_locked)
+        if (arp_request_at_us > 0) begin
+            $display("%0t core PLL lock %0d", $time, dut.core_locked);
+            if (dut.core_locked === 1'b1)
+                core_lock_ns = $realtime;
+        end
+
+    always @(dut.sdram_locked)
+        if (arp_request_at_us > 0) begin
+            $display("%0t SDRAM PLL lock %0d", $time, dut.sdram_locked);
+            if (dut.sdram_locked === 1'b1)
+                sdram_lock_ns = $realtime;
+        end
+
+    always @(dut.eth_locked)
+        if (arp_request_at_us > 0) begin
+            $display("%0t Ethernet PLL lock %0d", $time, dut.eth_locked);
+            if (dut.eth_locked === 1'b1)
+                eth_lock_ns = $realtime;
+        end
+
+    task arp_before_eth_lock;
+        integer port;
+        integer sent;
+        real    ask_ns;
+        begin
+            arp_loss_watch = 1'b1;
+            osc_running    = 1'b0;
+            wait (osc_gate == 1'b0);
+            arp_stop_ns = $realtime;
+            memory0.warm_reset_begin;
+            memory1.warm_reset_begin;
+            $display("%0t oscillator stopped for %0d us, RXC of port %0d running", $time, osc_stop_us, arp_loss_port);
+
+            while ((dut.core_locked || dut.eth_locked || dut.sdram_locked) && $realtime < arp_stop_ns + 2000.0)
+                #(10.0);
+            arp_unlock_ns = $realtime;
+            $display("%0t PLLs unlocked: core %0d eth %0d sdram %0d", $time, dut.core_locked, dut.eth_locked, dut.sdram_locked);
+
+            // lock times after the stop only
+            core_lock_ns  = 0.0;
+            sdram_lock_ns = 0.0;
+            eth_lock_ns   = 0.0;
+            #(arp_stop_ns + osc_stop_us * 1000.0 - $realtime);
+            osc_running = 1'b1;
+            while (dut.core_locked !== 1'b1 && $realtime < arp_stop_ns + osc_stop_us * 1000.0 + 10000.0)
+                #(10.0);
+            arp_relock_ns = $realtime;
+
+            // addresses over SPI 30 us after the core lock, the watched port first
+            #(arp_relock_ns + 30000.0 - $realtime);
+            configure_port(arp_loss_port, retransmit_sweeps, probe_interval);
+            arp_config_ns = $realtime;
+            $display("%0t port %0d addresses written again", $time, arp_loss_port);
+            fork
+                for (port = 0; port < 4; port = port + 1)
+                    if (port != arp_loss_port)
+                        configure_port(port, retransmit_sweeps, probe_interval);
+                begin
+                    // A request takes about 0.7 us from the ask to its end.
+                    ask_ns = arp_relock_ns + arp_request_at_us * 1000.0 - 700.0;
+                    while (!(dut.eth_rx_rst[arp_loss_port] === 1'b0 && arp_loaded_port[arp_loss_port] === 1'b1) &&
+                           $realtime < arp_relock_ns + 400000.0)
+                        #(100.0);
+                    arp_port_up = dut.eth_rx_rst[arp_loss_port] === 1'b0 && arp_loaded_port[arp_loss_port] === 1'b1;
+                    $display("%0t port %0d receiver up again: %0d", $time, arp_loss_port, arp_port_up);
+                    if ($realtime < ask_ns)
+                        #(ask_ns - $realtime);
+
+                    sent = arp_requests(arp_loss_port);
+                    arp_loss_asked = 1'b1;
+                    arp_asked_ns   = $realtime;
+                    ask_peer(arp_loss_port);
+                    while (arp_requests(arp_loss_port) == sent && $realtime < arp_asked_ns + 20000.0)
+                        #(1.0);
+                    #(1.0);
+                    while (arp_asking_port[arp_loss_port] && $realtime < arp_asked_ns + 20000.0)
+                        #(1.0);
+                    arp_request_end_ns = $realtime;
+                    arp_domains_ok = dut.core_rst === 1'b0 && dut.eth_tx_rst === 1'b1 && dut.eth_locked === 1'b0;
+                    $display("%0t ARP request of port %0d ended on the wire, %0.1f us after the core lock: core_rst %0d eth_tx_rst %0d eth_locked %0d",
+                             $time, arp_loss_port, ($realtime - arp_relock_ns) / 1000.0,
+                             dut.core_rst, dut.eth_tx_rst, dut.eth_locked);
+                end
+            join
+
+            // the reply window after the Ethernet lock
+            while (dut.eth_locked !== 1'b1 && $realtime < arp_relock_ns + ETH_LATE_MAX_NS + 100000.0)
+                #(1000.0);
+            if (dut.eth_locked === 1'b1)
+                #(eth_lock_ns + REPLY_WITHIN_NS - $realtime);
+        end
+    endtask
+
+    task arp_late_checks;
+        integer zero;
+        integer stale;
+        integer answered;
+        integer wrong;
+        integer taken;
+        real    answered_ns;
+        real    taken_ns;
+        reg [31:0] replies;
+        reg [31:0] dropped;
+        begin
+            zero = arp_watch[0].zero + arp_watch[1].zero + arp_watch[2].zero + arp_watch[3].zero;
+            case (arp_loss_port)
+                0: begin stale = arp_watch[0].stale; answered = arp_watch[0].answered; wrong = arp_watch[0].wrong;
+                         taken = arp_watch[0].taken; taken_ns = arp_watch[0].taken_ns; answered_ns = arp_watch[0].answered_ns; end
+                1: begin stale = arp_watch[1].stale; answered = arp_watch[1].answered; wrong = arp_watch[1].wrong;
+                         taken = arp_watch[1].taken; taken_ns = arp_watch[1].taken_ns; answered_ns = arp_watch[1].answered_ns; end
+                2: begin stale = arp_watch[2].stale; answered = arp_watch[2].answered; wrong = arp_watch[2].wrong;
+                         taken = arp_watch[2].taken; taken_ns = arp_watch[2].taken_ns; answered_ns = arp_watch[2].answered_ns; end
+                default: begin stale = arp_watch[3].stale; answered = arp_watch[3].answered; wrong = arp_watch[3].wrong;
+                         taken = arp_watch[3].taken; taken_ns = arp_watch[3].taken_ns; answered_ns = arp_watch[3].answered_ns; end
+            endcase
+            read_register(port_register(arp_loss_port, REG_MAC_COUNT + 16'd4), replies);
+            read_register(port_register(arp_loss_port, REG_MAC_COUNT + 16'd20), dropped);
+            $display("ARP before the Ethernet lock: port=%0d stopped_at_us=%0.1f core_lock_us=%0.1f sdram_lock_us=%0.1f eth_lock_us=%0.1f addresses_us=%0.1f request_end_us=%0.1f taken=%0d taken_us=%0.1f reply_us=%0.1f",
+                     arp_loss_port, arp_stop_ns / 1000.0, core_lock_ns / 1000.0, sdram_lock_ns / 1000.0, eth_lock_ns / 1000.0,
+                     arp_config_ns / 1000.0, arp_request_end_ns / 1000.0, taken, taken_ns / 1000.0, answered_ns / 1000.0);
+            $display("ARP before the Ethernet lock: stale=%0d answered=%0d wrong=%0d zero_address=%0d port_up=%0d mac_arp_replies=%0d mac_dropped=%0d",
+                     stale, answered, wrong, zero, arp_port_up, replies, dropped);
+
+            check(core_lock_ns > 0.0 && sdram_lock_ns > 0.0 && eth_lock_ns >= core_lock_ns + ETH_LATE_MIN_NS &&
+                  eth_lock_ns <= core_lock_ns + ETH_LATE_MAX_NS,
+                  "Ethernet PLL locks 180 to 300 us after the core PLL");
+            check(arp_port_up && arp_request_end_ns > arp_config_ns && arp_request_end_ns < eth_lock_ns && arp_domains_ok,
+                  "ARP request ends after the addresses, eth_tx in reset");
+            check(taken == 1 && taken_ns > arp_config_ns && taken_ns < eth_lock_ns,
+                  "receiver takes the ARP request before the Ethernet lock");
+            check(stale == 0, "no ARP reply before the request");
+            check(zero == 0, "no frame with a zero source or sender after the PLL loss");
+            check(answered == 1 && wrong == 0 && answered_ns > eth_lock_ns && answered_ns <= eth_lock_ns + REPLY_WITHIN_NS,
+                  "ARP request before the Ethernet lock answered once");
+            check(replies == 1, "MAC event 1 counts the ARP reply");
+        end
+    endtask
 `endif
 
     // ========================================================================
@@ -2560,7 +2763,9 @@ module tb_readout_top #(
             $display("%0t TIMEOUT after %0d us of traffic", $time, timeout_us);
         end
 `ifndef NETLIST_DUT
-        if (arp_loss_port >= 0)
+        if (arp_loss_port >= 0 && arp_request_at_us > 0)
+            arp_before_eth_lock;
+        else if (arp_loss_port >= 0)
             arp_across_pll_loss;
 `endif
         #(20000.0);
@@ -2653,7 +2858,9 @@ module tb_readout_top #(
                 eth_tx_reset_checks;
             if (reset_domain != "none")
                 domain_reset_checks;
-            if (arp_loss_port >= 0)
+            if (arp_loss_port >= 0 && arp_request_at_us > 0)
+                arp_late_checks;
+            else if (arp_loss_port >= 0)
                 arp_loss_checks;
 `endif
             $display("SIM time_us=%0.1f traffic_us=%0.1f", $realtime / 1000.0, ($realtime - start_ns) / 1000.0);
