@@ -88,7 +88,8 @@ full: ci model seeds fourstate coverage netlist-smoke
 	                  reset_core="tests/top/run_top.sh reset_core" reset_reg="tests/top/run_top.sh reset_reg" \
 	                  reset_eth_rx="tests/top/run_top.sh reset_eth_rx" \
 	                  opening_down="tests/top/run_top.sh opening_down" down_opening="tests/top/run_top.sh down_opening" \
-	                  arp_wire="tests/top/run_top.sh arp_wire" arp_wait="tests/top/run_top.sh arp_wait"
+	                  arp_wire="tests/top/run_top.sh arp_wire" arp_wait="tests/top/run_top.sh arp_wait" \
+	                  arp_late="tests/top/run_top.sh arp_late"
 
 clean:
 	rm -rf build/*
