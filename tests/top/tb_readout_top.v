@@ -2647,7 +2647,7 @@ module tb_readout_top #(
             // the reply window after the Ethernet lock
             while (dut.eth_locked !== 1'b1 && $realtime < arp_relock_ns + ETH_LATE_MAX_NS + 100000.0)
                 #(1000.0);
-            if (dut.eth_locked === 1'b1)
+            if (dut.eth_locked === 1'b1 && $realtime < eth_lock_ns + REPLY_WITHIN_NS)
                 #(eth_lock_ns + REPLY_WITHIN_NS - $realtime);
         end
     endtask
