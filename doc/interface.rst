@@ -533,7 +533,9 @@ checksum must be correct. The source addresses are not checked. The records
 (specification, Section 2.5, Control records) are applied in the order they
 appear. Every other frame is counted and dropped, except an ARP request for
 LOCAL_IP, which is answered unless a core reset comes before its reply has
-been sent (specification, Section 3.3, Ethernet MAC with IP/UDP framing).
+been sent. A request whose frame overlaps a core reset, or the time until
+the port addresses are loaded into the receiver again, is dropped and
+counted (specification, Section 3.3, Ethernet MAC with IP/UDP framing).
 
 4.3  Far-end duties
 ===================
