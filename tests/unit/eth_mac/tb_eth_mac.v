@@ -1962,6 +1962,45 @@ module tb_eth_mac;
         check(watch_later == 1 && watch_other == 0, "second reset, RXC running: later request answered once");
 
         // --------------------------------------------------------------------
+        // Request after a core reset that closed another, eth_tx stopped
+        // --------------------------------------------------------------------
+
+        // The first request is matched with eth_tx stopped, and a core reset
+        // alone with RXC running closes it. A second host asks after the
+        // addresses are offered again, still with eth_tx stopped. No core
+        // reset comes before its reply, so it must be answered once eth_tx
+        // runs, and the closed request must not be.
+        write_addresses;
+        repeat (200) @(posedge core_clk);
+        $display("ARP request after a core reset that closed another, eth_tx stopped:");
+        watch_start;
+        eth_pll_unlock;
+        #2000;
+        core_reset_alone(20);
+        #2000;
+        write_new_addresses;
+        ask_with_eth_tx_stopped(ASKER_MAC, ASKER_IP);
+        #20000;
+        core_reset_alone(20);
+        relock_ns = $realtime;
+        #2000;
+        write_new_addresses;
+        $display("  request %b done_sync %b busy %b before the second request",
+                 dut.arp_sync.request, dut.arp_sync.done_sync, dut.arp_busy);
+        saved_dropped = event_total[5];
+        ask_with_eth_tx_stopped(LATER_MAC, LATER_IP);
+        repeat (200) @(posedge core_clk);
+        $display("  request %b busy %b, MAC event 5 up by %0d after it",
+                 dut.arp_sync.request, dut.arp_busy, event_total[5] - saved_dropped);
+        #(relock_ns + 100000.0 - $realtime);
+        eth_pll_lock;
+        repeat (2000) @(posedge core_clk);
+        loss_watch = 1'b0;
+        check(watch_stale == 0, "closed request: earlier one unanswered");
+        check(watch_later == 1 && watch_other == 0,
+              "closed request: later one answered");
+
+        // --------------------------------------------------------------------
         // ARP request across a short core reset
         // --------------------------------------------------------------------
 
