@@ -2045,6 +2045,24 @@ module tb_eth_mac;
         loss_watch = 1'b0;
         check(watch_stale == 0 && watch_other == 0, "request begun before a core reset ignored");
 
+        // The reset comes during the sender fields and lasts past the end of
+        // the frame. The request overlaps the reset, so it is dropped and
+        // counted as MAC event 5.
+        repeat (200) @(posedge core_clk);
+        $display("ARP request that ends inside a core reset:");
+        watch_start;
+        saved_dropped = event_total[5];
+        build_arp_request(LOCAL_IP);
+        peer_start(1'b0);
+        wait (dut.receiver.state == 2'd3 && dut.receiver.position[24]);
+        core_reset_alone(200);
+        write_addresses;
+        peer_wait;
+        repeat (2000) @(posedge core_clk);
+        loss_watch = 1'b0;
+        check(watch_stale == 0 && watch_other == 0, "request ending inside a core reset ignored");
+        check(event_total[5] == saved_dropped + 1, "request ending inside a core reset counted");
+
         // the handshake is free again
         base = frames_seen;
         build_arp_request(LOCAL_IP);
