@@ -493,7 +493,7 @@ The following table gives the MAC events.
 i    Counts
 ===  ========================================================================
 0    frames sent, ARP replies excluded
-1    ARP replies sent
+1    ARP replies sent, including a reply cut by a core reset
 2    frames received with a good FCS
 3    frames received with a bad FCS or with RX_ERR
 4    CONTROL frames accepted
@@ -532,10 +532,15 @@ total length must be 52 + 8 N, the UDP length 32 + 8 N, and the IPv4 header
 checksum must be correct. The source addresses are not checked. The records
 (specification, Section 2.5, Control records) are applied in the order they
 appear. Every other frame is counted and dropped, except an ARP request for
-LOCAL_IP, which is answered unless a core reset comes before its reply has
-been sent. A request whose frame overlaps a core reset, or the time until
-the port addresses are loaded into the receiver again, is dropped and
-counted (specification, Section 3.3, Ethernet MAC with IP/UDP framing).
+LOCAL_IP, which is answered unless a core reset comes before the ARP payload
+of its reply has been sent (specification, Section 3.3, Ethernet MAC with
+IP/UDP framing). One request is held at a time, and a request that arrives
+while an earlier one is held is dropped and counted. A request closed by a
+core reset is held until eth_tx runs, so while the Ethernet PLL is unlocked
+after such a reset every request is dropped. A request whose frame overlaps a
+core reset, or the time until the port addresses are loaded into the
+receiver again, is dropped, and it is counted if its frame ends after the
+reset.
 
 4.3  Far-end duties
 ===================

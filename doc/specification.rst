@@ -779,9 +779,12 @@ The receiver therefore ends the request on its own clock. It closes an open
 request in the first cycle of its ``core`` reset, which is released at least
 one cycle later, and the transmitter starts no reply while it sees that
 reset. A request left open by a stopped RXC thus waits until RXC runs and is
-then closed. The receiver matches an ARP request only if the addresses were
-loaded through its whole frame, so a frame that a reset cuts is not
-answered even when the addresses are loaded again before it ends.
+then closed. A closed request still holds the handshake until the
+transmitter has copied the close back, so while ``eth_tx`` has no clock the
+receiver takes no new request and counts each one as dropped. The receiver
+matches an ARP request only if the addresses were loaded through its whole
+frame, so a frame that a reset cuts is not answered even when the addresses
+are loaded again before it ends.
 
 3.4  Admission engine
 =====================
@@ -1698,11 +1701,16 @@ its published pointer follows the commit point one record at a time (Section
 2.9). The ARP request is a handshake with held data whose request and
 answer are two-bit Gray counts in place of toggles. The receiver steps its
 count to ask for a reply and once more to close the request, and the
-transmitter copies the count back. The receiver's ``core`` reset crosses
-beside the count, through a two-flop synchronizer, and holds back the reply
-(Section 3.3). The receiver closes the request at least one cycle before that
-reset is released, so the three bits change one at a time and cross like a
-Gray count.
+transmitter copies the count back. The receiver compares the copy with its
+own count for equality only, so a copy that jumps two steps, when a request
+closed by a reset is copied back unanswered, never matches a count in
+between. The receiver's ``core`` reset crosses beside the count, through a
+two-flop synchronizer, and holds back the reply (Section 3.3). It rises
+asynchronously, and a request can step within the same ``eth_rx`` cycle, but
+the same reset closes the transmitter's window on the held copy at once, so
+no reply can start in that gap. The receiver closes an open request at least
+one cycle before the reset is released, so the close and the release cross
+in that order.
 
 A toggle pulse synchronizer keeps its toggle and its synchronizer chain
 through a reset of either side, since neither has a reset. A reset of one
