@@ -1,0 +1,672 @@
+-- ============================================================================
+-- arp_handshake.m  ARP request handshake across MAC clock resets
+-- ============================================================================
+-- expect: fail matched request closed without a reply
+-- rumur-options: --threads 4 --pack-state off --set-capacity 4000000000
+
+-- One port at the cycle level of each clock, with the three clocks free
+-- against each other. Left out: payload frames of the transmitter, received
+-- frames other than ARP requests for the local address, the address values
+-- (only the core reset count of the copies is held), register writes to the
+-- addresses, resets of eth_tx and eth_rx other than by a lost Ethernet PLL
+-- or a lost RXC, and any bound on cycle counts. The count never wraps within
+-- the reset budget. A first configuration with payload frames and a separate
+-- flag for the end of core resets ran past 15 minutes.
+
+-- ============================================================================
+-- Sizes
+-- ============================================================================
+
+const
+  RESET_BUDGET : 3;         -- core resets after the power-on reset
+  EPOCH_SPACE  : 16;
+
+-- The seeded variants differ from this file only in SEEDED_BUG.
+  BUG_NONE           : 0;
+  BUG_COPY_IN_RESET  : 1;
+  BUG_EPOCH_AT_CLOSE : 2;
+  BUG_ONE_BIT_EPOCH  : 3;
+  SEEDED_BUG         : 0;
+
+-- ============================================================================
+-- Types
+-- ============================================================================
+
+type
+  Epoch   : 0..EPOCH_SPACE - 1;
+  Gray    : 0..3;             -- two-bit Gray count, bit 1 times two plus bit 0
+  Chain   : 0..2;             -- flip-flops of a reset synchronizer still set
+  Chain3  : 0..3;
+  TxState : enum { TX_IDLE, TX_HEADER, TX_TAIL, TX_GAP_FIRST, TX_GAP };
+
+-- ============================================================================
+-- State
+-- ============================================================================
+
+var
+  -- core
+  core_reset          : boolean;
+  reset_fresh         : boolean;
+  reset_epoch         : Epoch;
+  held_epoch          : Epoch;
+  core_tx_reset       : Chain;
+  core_rx_reset       : Chain;
+  tx_request          : boolean;
+  rx_request          : boolean;
+  tx_acknowledge_meta : boolean;
+  tx_acknowledge_sync : boolean;
+  rx_acknowledge_meta : boolean;
+  rx_acknowledge_sync : boolean;
+
+  -- eth_tx
+  tx_running          : boolean;
+  eth_tx_reset        : Chain;
+  tx_link_reset       : Chain;
+  tx_core_reset       : Chain3;   -- BUG_COPY_IN_RESET only
+  tx_request_meta     : boolean;
+  tx_request_sync     : boolean;
+  tx_acknowledge      : boolean;
+  request_meta        : Gray;
+  request_sync        : Gray;
+  done                : Gray;
+  tx_state            : TxState;
+  frame_arp           : boolean;
+  frame_poison        : boolean;
+  arp_sent            : boolean;
+
+  -- eth_rx
+  rx_running          : boolean;
+  clock_lost          : boolean;
+  eth_rx_reset        : Chain;
+  rx_link_reset       : Chain;
+  rx_core_reset       : Chain;
+  rx_request_meta     : boolean;
+  rx_request_sync     : boolean;
+  rx_acknowledge      : boolean;
+  rx_valid            : boolean;
+  rx_loaded           : boolean;
+  rx_epoch            : Epoch;
+  in_frame            : boolean;
+  closing             : boolean;
+  sender_open         : boolean;
+  arp_epoch           : Epoch;
+  request             : Gray;
+  done_meta           : Gray;
+  done_sync           : Gray;
+
+  -- environment
+  resets_left         : 0..RESET_BUDGET;
+
+  -- ghosts
+  frame_loaded        : boolean;  -- receive copy loaded when the frame started
+  fields_reset        : boolean;  -- core reset since the held request's frame started
+  owed                : boolean;  -- matched request that must be answered
+  reply_tainted       : boolean;  -- core reset while the reply header was read
+
+-- ============================================================================
+-- Helpers
+-- ============================================================================
+
+function gray_next(value : Gray) : Gray;
+begin
+  switch value
+    case 0: return 1;
+    case 1: return 3;
+    case 3: return 2;
+  else
+    return 0;
+  end;
+end;
+
+function asking(value : Gray) : boolean;
+begin
+  return value = 1 | value = 2;
+end;
+
+function epoch_next(value : Epoch) : Epoch;
+begin
+  if SEEDED_BUG = BUG_ONE_BIT_EPOCH then
+    return (value + 1) % 2;
+  end;
+  return (value + 1) % EPOCH_SPACE;
+end;
+
+function release_chain(value : Chain) : Chain;
+begin
+  if value = 0 then
+    return 0;
+  end;
+  return value - 1;
+end;
+
+function tx_open() : boolean;
+begin
+  return tx_request_sync != tx_acknowledge;
+end;
+
+function tx_replying() : boolean;
+begin
+  return tx_state != TX_IDLE & frame_arp;
+end;
+
+-- The transmitter reads the sender fields in the reply header, and the count
+-- of the request while the request is open in its view outside a reply.
+function tx_holds_request() : boolean;
+begin
+  if tx_replying() then
+    return tx_state = TX_HEADER;
+  end;
+  return asking(request_sync) & request_sync != done;
+end;
+
+function rx_busy() : boolean;
+begin
+  return asking(request) | request != done_sync;
+end;
+
+function at_rest() : boolean;
+begin
+  return !asking(request) & request_meta = request & request_sync = request &
+         done = request & done_meta = request & done_sync = request;
+end;
+
+-- asynchronous assertion of each reset and what it clears at once
+procedure tx_link_assert();
+begin
+  tx_link_reset   := 2;
+  tx_request_meta := false;
+  tx_request_sync := false;
+  tx_acknowledge  := false;
+end;
+
+procedure rx_link_assert();
+begin
+  rx_link_reset   := 2;
+  rx_request_meta := false;
+  rx_request_sync := false;
+  rx_acknowledge  := false;
+  rx_valid        := false;
+  rx_loaded       := false;
+end;
+
+procedure core_tx_assert();
+begin
+  core_tx_reset       := 2;
+  tx_request          := false;
+  tx_acknowledge_meta := false;
+  tx_acknowledge_sync := false;
+end;
+
+procedure core_rx_assert();
+begin
+  core_rx_reset       := 2;
+  rx_request          := false;
+  rx_acknowledge_meta := false;
+  rx_acknowledge_sync := false;
+end;
+
+procedure tx_frame_reset();
+begin
+  tx_state := TX_IDLE;
+  undefine frame_arp;
+  undefine frame_poison;
+  undefine reply_tainted;
+  arp_sent := false;
+end;
+
+procedure rx_frame_reset();
+begin
+  in_frame := false;
+  closing  := false;
+  undefine frame_loaded;
+end;
+
+-- ============================================================================
+-- Power-on
+-- ============================================================================
+
+startstate "power-on, every domain in reset"
+begin
+  core_reset  := true;
+  reset_fresh := true;
+  reset_epoch := 0;
+  held_epoch  := 0;
+  core_tx_assert();
+  core_rx_assert();
+
+  tx_running := false;
+  eth_tx_reset := 2;
+  tx_link_assert();
+  if SEEDED_BUG = BUG_COPY_IN_RESET then
+    tx_core_reset := 3;
+  else
+    undefine tx_core_reset;
+  end;
+  request_meta := 0;
+  request_sync := 0;
+  done         := 0;
+  tx_frame_reset();
+
+  rx_running   := false;
+  clock_lost   := true;
+  eth_rx_reset := 2;
+  rx_core_reset := 2;
+  rx_link_assert();
+  rx_epoch     := 0;
+  rx_frame_reset();
+  sender_open  := false;
+  arp_epoch    := 0;
+  request      := 0;
+  done_meta    := 0;
+  done_sync    := 0;
+
+  resets_left  := RESET_BUDGET;
+  fields_reset := true;
+  owed         := false;
+end;
+
+-- ============================================================================
+-- Core clock
+-- ============================================================================
+
+rule "core reset starts"
+  !core_reset & resets_left > 0
+==>
+begin
+  core_reset  := true;
+  reset_fresh := true;
+  resets_left := resets_left - 1;
+  core_tx_assert();
+  core_rx_assert();
+  tx_link_assert();
+  rx_link_assert();
+  rx_core_reset := 2;
+  if SEEDED_BUG = BUG_COPY_IN_RESET then
+    tx_core_reset := 3;
+  end;
+
+  fields_reset := true;
+  owed := false;
+  if tx_state = TX_HEADER & frame_arp then
+    reply_tainted := true;
+  end;
+end;
+
+rule "core reset ends"
+  core_reset
+==>
+begin
+  core_reset := false;
+end;
+
+-- The held copy follows the configuration registers while both links are
+-- idle, and the count steps in the first cycle after a reset.
+rule "core clock edge"
+  !core_reset
+==>
+var tx_idle : boolean;
+    rx_idle : boolean;
+    load    : boolean;
+begin
+  tx_idle := core_tx_reset > 0 | tx_request = tx_acknowledge_sync;
+  rx_idle := core_rx_reset > 0 | rx_request = rx_acknowledge_sync;
+  load    := tx_idle & rx_idle;
+
+  if load & tx_open() then
+    error "held copy reloaded while the transmitter reads it";
+  end;
+
+  if load then
+    held_epoch := reset_epoch;
+  end;
+  if reset_fresh then
+    reset_epoch := epoch_next(reset_epoch);
+  end;
+  reset_fresh := false;
+
+  if core_tx_reset > 0 then
+    tx_request          := false;
+    tx_acknowledge_meta := false;
+    tx_acknowledge_sync := false;
+  else
+    if load then
+      tx_request := !tx_request;
+    end;
+    tx_acknowledge_sync := tx_acknowledge_meta;
+    tx_acknowledge_meta := tx_acknowledge;
+  end;
+
+  if core_rx_reset > 0 then
+    rx_request          := false;
+    rx_acknowledge_meta := false;
+    rx_acknowledge_sync := false;
+  else
+    if load then
+      rx_request := !rx_request;
+    end;
+    rx_acknowledge_sync := rx_acknowledge_meta;
+    rx_acknowledge_meta := rx_acknowledge;
+  end;
+
+  if eth_tx_reset > 0 then
+    core_tx_reset := 2;
+  else
+    core_tx_reset := release_chain(core_tx_reset);
+  end;
+  if eth_rx_reset > 0 then
+    core_rx_reset := 2;
+  else
+    core_rx_reset := release_chain(core_rx_reset);
+  end;
+end;
+
+-- ============================================================================
+-- Transmit clock
+-- ============================================================================
+
+-- The Ethernet PLL can lose lock and lock again in any order against core.
+-- While it is unlocked eth_tx_clk is stopped and eth_tx_rst is asserted.
+rule "Ethernet PLL loses lock"
+  tx_running
+==>
+begin
+  tx_running   := false;
+  eth_tx_reset := 2;
+  tx_frame_reset();
+  tx_link_assert();
+  core_tx_assert();
+end;
+
+rule "Ethernet PLL locks"
+  !tx_running
+==>
+begin
+  tx_running := true;
+end;
+
+-- choice: the reply moves on from a state that lasts several cycles
+ruleset choice : boolean do
+  rule "eth_tx clock edge"
+    tx_running
+  ==>
+  var open     : boolean;
+      wanted   : boolean;
+      stale    : boolean;
+      pending  : boolean;
+      replying : boolean;
+      release  : boolean;
+      copy     : boolean;
+  begin
+    open     := tx_open();
+    wanted   := asking(request_sync);
+    if SEEDED_BUG = BUG_COPY_IN_RESET then
+      stale := tx_core_reset > 0;
+    else
+      stale := open & arp_epoch != held_epoch;
+    end;
+    pending  := wanted & request_sync != done & !stale;
+    replying := tx_replying();
+    release  := false;
+
+    -- ARP handshake, transmit side
+    copy := arp_sent | (!replying & (!wanted | stale));
+    if copy then
+      if owed & asking(request_sync) then
+        error "matched request closed without a reply";
+      end;
+      done := request_sync;
+    end;
+    request_sync := request_meta;
+    request_meta := request;
+
+    -- frame state
+    if eth_tx_reset > 0 then
+      tx_frame_reset();
+    else
+      switch tx_state
+        case TX_IDLE:
+          arp_sent := false;
+          if pending & open then
+            if fields_reset then
+              error "reply started for a request older than a core reset";
+            end;
+            tx_state      := TX_HEADER;
+            frame_arp     := true;
+            frame_poison  := false;
+            reply_tainted := false;
+          else
+            release := true;
+          end;
+
+        case TX_HEADER:
+          if !open then
+            frame_poison := true;
+          end;
+          if choice then
+            release  := true;
+            tx_state := TX_TAIL;
+          end;
+
+        case TX_TAIL:
+          if choice then
+            tx_state := TX_GAP_FIRST;
+          end;
+
+        case TX_GAP_FIRST:
+          arp_sent := frame_arp;
+          if frame_arp & !frame_poison then
+            if reply_tainted then
+              error "reply sent with addresses read across a core reset";
+            end;
+            owed := false;
+          end;
+          tx_state := TX_GAP;
+
+        case TX_GAP:
+          arp_sent := false;
+          if choice then
+            tx_frame_reset();
+          end;
+      end;
+    end;
+
+    -- configuration window
+    if tx_link_reset > 0 then
+      tx_request_meta := false;
+      tx_request_sync := false;
+      tx_acknowledge  := false;
+    else
+      if release then
+        tx_acknowledge := tx_request_sync;
+      end;
+      tx_request_sync := tx_request_meta;
+      tx_request_meta := tx_request;
+    end;
+
+    -- reset synchronizers
+    if core_reset | eth_tx_reset > 0 then
+      tx_link_reset := 2;
+    else
+      tx_link_reset := release_chain(tx_link_reset);
+    end;
+    eth_tx_reset := release_chain(eth_tx_reset);
+    if SEEDED_BUG = BUG_COPY_IN_RESET then
+      if core_reset then
+        tx_core_reset := 3;
+      elsif tx_core_reset > 0 then
+        tx_core_reset := tx_core_reset - 1;
+      end;
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Receive clock
+-- ============================================================================
+
+-- RXC can stop with the oscillator. The clock monitor may then declare it
+-- lost, which holds eth_rx_rst until RXC has been back for a while.
+rule "RXC stops"
+  rx_running
+==>
+begin
+  rx_running := false;
+end;
+
+rule "RXC runs"
+  !rx_running
+==>
+begin
+  rx_running := true;
+end;
+
+rule "clock monitor declares RXC lost"
+  !rx_running & !clock_lost
+==>
+begin
+  clock_lost   := true;
+  eth_rx_reset := 2;
+  rx_frame_reset();
+  rx_link_assert();
+  core_rx_assert();
+end;
+
+rule "clock monitor sees RXC again"
+  rx_running & clock_lost
+==>
+begin
+  clock_lost := false;
+end;
+
+-- line: an ARP request for the local address starts in IDLE, or the frame
+-- in progress ends
+ruleset line : boolean do
+  rule "eth_rx clock edge"
+    rx_running
+  ==>
+  var starting    : boolean;
+      ending      : boolean;
+      arp_request : boolean;
+      busy        : boolean;
+      open_next   : boolean;
+  begin
+    busy        := rx_busy();
+    arp_request := closing & rx_loaded & sender_open;
+    starting    := eth_rx_reset = 0 & !in_frame & !closing & line;
+    ending      := in_frame & line;
+    open_next   := !busy & !arp_request;
+
+    -- request fields and count
+    -- The count is taken with sender_open from before the SFD, the sender
+    -- fields and the match with the value loaded at the SFD, as in the RTL.
+    if starting then
+      if sender_open & SEEDED_BUG != BUG_EPOCH_AT_CLOSE then
+        if tx_holds_request() then
+          error "request count overwritten while the transmitter reads it";
+        end;
+        arp_epoch := rx_epoch;
+      end;
+      if open_next then
+        if tx_holds_request() then
+          error "sender fields overwritten while the transmitter reads them";
+        end;
+        fields_reset := false;
+      end;
+      frame_loaded := rx_loaded;
+    end;
+    if arp_request & SEEDED_BUG = BUG_EPOCH_AT_CLOSE then
+      arp_epoch := rx_epoch;
+    end;
+    if arp_request then
+      if owed then
+        error "matched request closed without a reply";
+      end;
+      owed := frame_loaded & !fields_reset;
+    end;
+    if !in_frame then
+      sender_open := open_next;
+    end;
+
+    -- ARP handshake, receive side
+    if arp_request | (asking(request) & (request = done_sync | rx_core_reset > 0)) then
+      request := gray_next(request);
+    end;
+    done_sync := done_meta;
+    done_meta := done;
+
+    -- frame state
+    if eth_rx_reset > 0 then
+      rx_frame_reset();
+    else
+      if closing then
+        undefine frame_loaded;
+      end;
+      closing  := ending;
+      in_frame := starting | (in_frame & !ending);
+    end;
+
+    -- configuration copy
+    if rx_link_reset > 0 then
+      rx_request_meta := false;
+      rx_request_sync := false;
+      rx_acknowledge  := false;
+      rx_valid        := false;
+      rx_loaded       := false;
+    else
+      if rx_valid then
+        rx_epoch  := held_epoch;
+        rx_loaded := true;
+      end;
+      rx_valid        := rx_request_sync != rx_acknowledge;
+      rx_acknowledge  := rx_request_sync;
+      rx_request_sync := rx_request_meta;
+      rx_request_meta := rx_request;
+    end;
+
+    -- reset synchronizers
+    if core_reset | eth_rx_reset > 0 then
+      rx_link_reset := 2;
+    else
+      rx_link_reset := release_chain(rx_link_reset);
+    end;
+    if core_reset then
+      rx_core_reset := 2;
+    else
+      rx_core_reset := release_chain(rx_core_reset);
+    end;
+    if clock_lost then
+      eth_rx_reset := 2;
+    else
+      eth_rx_reset := release_chain(eth_rx_reset);
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Environment
+-- ============================================================================
+
+-- Giving up the rest of the budget leaves a twin of every state from which
+-- no core reset can start. The liveness properties below are required only
+-- of such states, so a reset never excuses a request that is owed.
+rule "no further core resets"
+  resets_left > 0
+==>
+begin
+  resets_left := 0;
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "transmit window open only on the current count"
+  tx_open() -> (!core_reset & held_epoch = reset_epoch);
+
+-- rumur requires a state with the property to be reachable from every state,
+-- with no fairness assumed.
+liveness "matched request answered"
+  resets_left > 0 | !owed;
+
+liveness "handshake returns to rest"
+  resets_left > 0 | at_rest();
