@@ -7,12 +7,15 @@
 
 -- One port at the cycle level of each clock, with the three clocks free
 -- against each other. Left out: payload frames of the transmitter, received
--- frames other than ARP requests for the local address, the address values
--- (only the core reset count of the copies is held), register writes to the
--- addresses, resets of eth_tx and eth_rx other than by a lost Ethernet PLL
--- or a lost RXC, and any bound on cycle counts. The count never wraps within
--- the reset budget. A first configuration with payload frames and a separate
--- flag for the end of core resets ran past 15 minutes.
+-- frames other than ARP requests for the local address, the address values,
+-- register writes to the addresses, resets of eth_tx and eth_rx other than by
+-- a lost Ethernet PLL or a lost RXC, and any bound on cycle counts.
+
+-- A bit that crosses a clock boundary may be seen one sample late if it
+-- changed at the last edge of its own clock, or by the asynchronous assertion
+-- of a reset that no sample has seen yet. Each bit of a count is late or not
+-- on its own. A later edge of the source clock settles it, which holds while
+-- the routed skew of the crossing stays under one source period.
 
 -- ============================================================================
 -- Sizes
@@ -20,24 +23,24 @@
 
 const
   RESET_BUDGET : 3;         -- core resets after the power-on reset
-  EPOCH_SPACE  : 16;
 
 -- The seeded variants differ from this file only in SEEDED_BUG.
-  BUG_NONE           : 0;
-  BUG_COPY_IN_RESET  : 1;
-  BUG_EPOCH_AT_CLOSE : 2;
-  BUG_ONE_BIT_EPOCH  : 3;
-  SEEDED_BUG         : BUG_COPY_IN_RESET;
+  BUG_NONE               : 0;
+  BUG_COPY_IN_RESET      : 1;
+  BUG_NO_RESET_HOLD      : 2;
+  BUG_NO_FRAME_LOADED    : 3;
+  BUG_RELEASE_WITH_CLOSE : 4;
+  SEEDED_BUG             : BUG_COPY_IN_RESET;
 
 -- ============================================================================
 -- Types
 -- ============================================================================
 
 type
-  Epoch   : 0..EPOCH_SPACE - 1;
   Gray    : 0..3;             -- two-bit Gray count, bit 1 times two plus bit 0
   Chain   : 0..2;             -- flip-flops of a reset synchronizer still set
   Chain3  : 0..3;
+  Moved   : array [0..1] of boolean;
   TxState : enum { TX_IDLE, TX_HEADER, TX_TAIL, TX_GAP_FIRST, TX_GAP };
 
 -- ============================================================================
@@ -47,9 +50,6 @@ type
 var
   -- core
   core_reset          : boolean;
-  reset_fresh         : boolean;
-  reset_epoch         : Epoch;
-  held_epoch          : Epoch;
   core_tx_reset       : Chain;
   core_rx_reset       : Chain;
   tx_request          : boolean;
@@ -69,6 +69,8 @@ var
   tx_acknowledge      : boolean;
   request_meta        : Gray;
   request_sync        : Gray;
+  reset_meta          : boolean;
+  reset_sync          : boolean;
   done                : Gray;
   tx_state            : TxState;
   frame_arp           : boolean;
@@ -86,20 +88,24 @@ var
   rx_acknowledge      : boolean;
   rx_valid            : boolean;
   rx_loaded           : boolean;
-  rx_epoch            : Epoch;
   in_frame            : boolean;
   closing             : boolean;
+  frame_loaded        : boolean;
   sender_open         : boolean;
-  arp_epoch           : Epoch;
   request             : Gray;
   done_meta           : Gray;
   done_sync           : Gray;
+
+  -- crossing bits not yet settled
+  request_moved       : Moved;
+  reset_moved         : boolean;
+  done_moved          : Moved;
 
   -- environment
   resets_left         : 0..RESET_BUDGET;
 
   -- ghosts
-  frame_loaded        : boolean;  -- receive copy loaded when the frame started
+  held_fresh          : boolean;  -- held copy loaded since the last core reset
   fields_reset        : boolean;  -- core reset since the held request's frame started
   owed                : boolean;  -- matched request that must be answered
   reply_tainted       : boolean;  -- core reset while the reply header was read
@@ -124,12 +130,35 @@ begin
   return value = 1 | value = 2;
 end;
 
-function epoch_next(value : Epoch) : Epoch;
+function bit_of(value : Gray; index : 0..1) : 0..1;
 begin
-  if SEEDED_BUG = BUG_ONE_BIT_EPOCH then
-    return (value + 1) % 2;
+  if index = 0 then
+    return value % 2;
   end;
-  return (value + 1) % EPOCH_SPACE;
+  return value / 2;
+end;
+
+-- value seen by a sample that takes the flagged bits before their last change
+function sampled(value : Gray; late_low : boolean; late_high : boolean) : Gray;
+var low  : 0..1;
+    high : 0..1;
+begin
+  low  := bit_of(value, 0);
+  high := bit_of(value, 1);
+  if late_low then
+    low := 1 - low;
+  end;
+  if late_high then
+    high := 1 - high;
+  end;
+  return high * 2 + low;
+end;
+
+procedure mark_moved(var moved : Moved; before : Gray; after : Gray);
+begin
+  for index : 0..1 do
+    moved[index] := bit_of(before, index) != bit_of(after, index);
+  end;
 end;
 
 function release_chain(value : Chain) : Chain;
@@ -150,8 +179,8 @@ begin
   return tx_state != TX_IDLE & frame_arp;
 end;
 
--- The transmitter reads the sender fields in the reply header, and the count
--- of the request while the request is open in its view outside a reply.
+-- The transmitter reads the sender fields in the reply header, and holds the
+-- request while it is open in its view outside a reply.
 function tx_holds_request() : boolean;
 begin
   if tx_replying() then
@@ -206,6 +235,14 @@ begin
   rx_acknowledge_sync := false;
 end;
 
+procedure rx_core_assert();
+begin
+  if rx_core_reset = 0 then
+    reset_moved := true;
+  end;
+  rx_core_reset := 2;
+end;
+
 procedure tx_frame_reset();
 begin
   tx_state := TX_IDLE;
@@ -228,10 +265,8 @@ end;
 
 startstate "power-on, every domain in reset"
 begin
-  core_reset  := true;
-  reset_fresh := true;
-  reset_epoch := 0;
-  held_epoch  := 0;
+  core_reset := true;
+  held_fresh := false;
   core_tx_assert();
   core_rx_assert();
 
@@ -245,21 +280,27 @@ begin
   end;
   request_meta := 0;
   request_sync := 0;
+  reset_meta   := false;
+  reset_sync   := false;
   done         := 0;
   tx_frame_reset();
 
-  rx_running   := false;
-  clock_lost   := true;
-  eth_rx_reset := 2;
-  rx_core_reset := 2;
+  rx_running    := false;
+  clock_lost    := true;
+  eth_rx_reset  := 2;
+  rx_core_reset := 0;
+  rx_core_assert();
   rx_link_assert();
-  rx_epoch     := 0;
   rx_frame_reset();
-  sender_open  := false;
-  arp_epoch    := 0;
-  request      := 0;
-  done_meta    := 0;
-  done_sync    := 0;
+  sender_open   := false;
+  request       := 0;
+  done_meta     := 0;
+  done_sync     := 0;
+
+  for index : 0..1 do
+    request_moved[index] := false;
+    done_moved[index]    := false;
+  end;
 
   resets_left  := RESET_BUDGET;
   fields_reset := true;
@@ -275,19 +316,19 @@ rule "core reset starts"
 ==>
 begin
   core_reset  := true;
-  reset_fresh := true;
   resets_left := resets_left - 1;
   core_tx_assert();
   core_rx_assert();
   tx_link_assert();
   rx_link_assert();
-  rx_core_reset := 2;
+  rx_core_assert();
   if SEEDED_BUG = BUG_COPY_IN_RESET then
     tx_core_reset := 3;
   end;
 
+  held_fresh   := false;
   fields_reset := true;
-  owed := false;
+  owed         := false;
   if tx_state = TX_HEADER & frame_arp then
     reply_tainted := true;
   end;
@@ -301,7 +342,7 @@ begin
 end;
 
 -- The held copy follows the configuration registers while both links are
--- idle, and the count steps in the first cycle after a reset.
+-- idle.
 rule "core clock edge"
   !core_reset
 ==>
@@ -316,14 +357,9 @@ begin
   if load & tx_open() then
     error "held copy reloaded while the transmitter reads it";
   end;
-
   if load then
-    held_epoch := reset_epoch;
+    held_fresh := true;
   end;
-  if reset_fresh then
-    reset_epoch := epoch_next(reset_epoch);
-  end;
-  reset_fresh := false;
 
   if core_tx_reset > 0 then
     tx_request          := false;
@@ -386,39 +422,61 @@ begin
 end;
 
 -- choice: the reply moves on from a state that lasts several cycles
-ruleset choice : boolean do
+-- late_low, late_high, late_reset: crossing bits sampled before their change
+ruleset choice : boolean; late_low : boolean; late_high : boolean;
+        late_reset : boolean do
   rule "eth_tx clock edge"
-    tx_running
+    tx_running & (!late_low | request_moved[0]) &
+    (!late_high | request_moved[1]) & (!late_reset | reset_moved)
   ==>
-  var open     : boolean;
-      wanted   : boolean;
-      stale    : boolean;
-      pending  : boolean;
-      replying : boolean;
-      release  : boolean;
-      copy     : boolean;
+  var open      : boolean;
+      wanted    : boolean;
+      hold      : boolean;
+      pending   : boolean;
+      replying  : boolean;
+      release   : boolean;
+      copy      : boolean;
+      done_next : Gray;
   begin
     open     := tx_open();
     wanted   := asking(request_sync);
-    if SEEDED_BUG = BUG_COPY_IN_RESET then
-      stale := tx_core_reset > 0;
-    else
-      stale := open & arp_epoch != held_epoch;
-    end;
-    pending  := wanted & request_sync != done & !stale;
     replying := tx_replying();
     release  := false;
+    switch SEEDED_BUG
+      case BUG_COPY_IN_RESET:
+        hold := tx_core_reset > 0;
+      case BUG_NO_RESET_HOLD:
+        hold := false;
+    else
+      hold := reset_sync;
+    end;
+    pending := wanted & request_sync != done & !hold;
 
     -- ARP handshake, transmit side
-    copy := arp_sent | (!replying & (!wanted | stale));
+    if SEEDED_BUG = BUG_COPY_IN_RESET then
+      copy := arp_sent | (!replying & (!wanted | hold));
+    else
+      copy := arp_sent | (!replying & !wanted);
+    end;
+    done_next := done;
     if copy then
-      if owed & asking(request_sync) then
+      if owed & wanted then
         error "matched request closed without a reply";
       end;
-      done := request_sync;
+      done_next := request_sync;
     end;
+    mark_moved(done_moved, done, done_next);
+    done := done_next;
+
     request_sync := request_meta;
-    request_meta := request;
+    request_meta := sampled(request, late_low & request_moved[0],
+                            late_high & request_moved[1]);
+    reset_sync   := reset_meta;
+    reset_meta   := (rx_core_reset > 0) != (late_reset & reset_moved);
+    for index : 0..1 do
+      request_moved[index] := false;
+    end;
+    reset_moved := false;
 
     -- frame state
     if eth_tx_reset > 0 then
@@ -541,32 +599,31 @@ end;
 
 -- line: an ARP request for the local address starts in IDLE, or the frame
 -- in progress ends
-ruleset line : boolean do
+-- late_low, late_high: crossing bits of done sampled before their change
+ruleset line : boolean; late_low : boolean; late_high : boolean do
   rule "eth_rx clock edge"
-    rx_running
+    rx_running & (!late_low | done_moved[0]) & (!late_high | done_moved[1])
   ==>
-  var starting    : boolean;
-      ending      : boolean;
-      arp_request : boolean;
-      busy        : boolean;
-      open_next   : boolean;
+  var starting      : boolean;
+      ending        : boolean;
+      arp_request   : boolean;
+      busy          : boolean;
+      open_next     : boolean;
+      closing_reset : boolean;
+      reset_before  : boolean;
+      request_next  : Gray;
   begin
     busy        := rx_busy();
-    arp_request := closing & rx_loaded & sender_open;
+    arp_request := false;
+    if closing & rx_loaded & sender_open then
+      arp_request := SEEDED_BUG = BUG_NO_FRAME_LOADED | frame_loaded;
+    end;
     starting    := eth_rx_reset = 0 & !in_frame & !closing & line;
     ending      := in_frame & line;
     open_next   := !busy & !arp_request;
 
-    -- request fields and count
-    -- The count is taken with sender_open from before the SFD, the sender
-    -- fields and the match with the value loaded at the SFD, as in the RTL.
+    -- request fields
     if starting then
-      if sender_open & SEEDED_BUG != BUG_EPOCH_AT_CLOSE then
-        if tx_holds_request() then
-          error "request count overwritten while the transmitter reads it";
-        end;
-        arp_epoch := rx_epoch;
-      end;
       if open_next then
         if tx_holds_request() then
           error "sender fields overwritten while the transmitter reads them";
@@ -574,26 +631,36 @@ ruleset line : boolean do
         fields_reset := false;
       end;
       frame_loaded := rx_loaded;
-    end;
-    if arp_request & SEEDED_BUG = BUG_EPOCH_AT_CLOSE then
-      arp_epoch := rx_epoch;
+    elsif in_frame & !rx_loaded then
+      frame_loaded := false;
     end;
     if arp_request then
+      if fields_reset then
+        error "request matched from a frame that a core reset cut";
+      end;
       if owed then
         error "matched request closed without a reply";
       end;
-      owed := frame_loaded & !fields_reset;
+      owed := true;
     end;
     if !in_frame then
       sender_open := open_next;
     end;
 
     -- ARP handshake, receive side
-    if arp_request | (asking(request) & (request = done_sync | rx_core_reset > 0)) then
-      request := gray_next(request);
+    closing_reset := asking(request) & rx_core_reset > 0;
+    request_next  := request;
+    if arp_request | (asking(request) & request = done_sync) | closing_reset then
+      request_next := gray_next(request);
     end;
+    mark_moved(request_moved, request, request_next);
+    request := request_next;
+
     done_sync := done_meta;
-    done_meta := done;
+    done_meta := sampled(done, late_low & done_moved[0], late_high & done_moved[1]);
+    for index : 0..1 do
+      done_moved[index] := false;
+    end;
 
     -- frame state
     if eth_rx_reset > 0 then
@@ -615,7 +682,6 @@ ruleset line : boolean do
       rx_loaded       := false;
     else
       if rx_valid then
-        rx_epoch  := held_epoch;
         rx_loaded := true;
       end;
       rx_valid        := rx_request_sync != rx_acknowledge;
@@ -625,15 +691,23 @@ ruleset line : boolean do
     end;
 
     -- reset synchronizers
+    -- An asserted rx_core_rst keeps the flag of its asynchronous assertion,
+    -- since an eth_rx edge gives no bound on the time since it.
     if core_reset | eth_rx_reset > 0 then
       rx_link_reset := 2;
     else
       rx_link_reset := release_chain(rx_link_reset);
     end;
+    reset_before := rx_core_reset > 0;
     if core_reset then
       rx_core_reset := 2;
+    elsif SEEDED_BUG = BUG_RELEASE_WITH_CLOSE then
+      rx_core_reset := 0;
     else
       rx_core_reset := release_chain(rx_core_reset);
+    end;
+    if rx_core_reset = 0 then
+      reset_moved := reset_before;
     end;
     if clock_lost then
       eth_rx_reset := 2;
@@ -661,8 +735,8 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "transmit window open only on the current count"
-  tx_open() -> (!core_reset & held_epoch = reset_epoch);
+invariant "transmit window open only on a copy loaded after the last core reset"
+  tx_open() -> (!core_reset & held_fresh);
 
 -- rumur requires a state with the property to be reachable from every state,
 -- with no fairness assumed.

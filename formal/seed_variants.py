@@ -25,9 +25,10 @@ VARIANTS = {
         ("no_order_merge",     "BUG_NO_ORDER_MERGE",     "release out of order index"),
     ],
     "arp_handshake": [
-        ("copy_in_reset",  "BUG_COPY_IN_RESET",  "matched request closed without a reply"),
-        ("epoch_at_close", "BUG_EPOCH_AT_CLOSE", "reply started for a request older than a core reset"),
-        ("one_bit_epoch",  "BUG_ONE_BIT_EPOCH",  "reply started for a request older than a core reset"),
+        ("copy_in_reset",      "BUG_COPY_IN_RESET",      "matched request closed without a reply"),
+        ("no_reset_hold",      "BUG_NO_RESET_HOLD",      "reply started for a request older than a core reset"),
+        ("no_frame_loaded",    "BUG_NO_FRAME_LOADED",    "request matched from a frame that a core reset cut"),
+        ("release_with_close", "BUG_RELEASE_WITH_CLOSE", "reply started for a request older than a core reset"),
     ],
 }
 
