@@ -32,6 +32,12 @@ VARIANTS = {
     ],
 }
 
+# Variants of these models run on one thread, so that the first error found,
+# and with it the message, is the same in every run. With four threads
+# transport_messages_no_incarnation_check sometimes stops on another error.
+# admission_sequencer_drop_continuation takes about 250 s on one thread.
+ONE_THREAD = {"transport_messages", "arp_handshake"}
+
 
 def render(source, text, suffix, constant, message):
     name = f"{source}_{suffix}.m"
@@ -47,6 +53,14 @@ def render(source, text, suffix, constant, message):
                           body, flags=re.M)
     if count != 1:
         sys.exit(f"seed_variants: expect line not found in {source}.m")
+
+    if source in ONE_THREAD:
+        match = re.search(r"^-- rumur-options:(.*)$", body, flags=re.M)
+        if not match:
+            sys.exit(f"seed_variants: rumur-options line not found in {source}.m")
+        options = re.sub(r"\s*--threads \d+", "", match.group(1)) + " --threads 1"
+        body = body[:match.start(1)] + options + body[match.end(1):]
+
     body, count = re.subn(r"^(  SEEDED_BUG\s*: )BUG_NONE;$|^(  SEEDED_BUG\s*: )0;$",
                           lambda m: (m.group(1) or m.group(2)) + constant + ";",
                           body, flags=re.M)
