@@ -2326,10 +2326,11 @@ region and on copies of one port that touch.
 11  Protocol models
 --------------------
 
-Two Murphi models check the transport protocol and the admission sequencer
-at the smallest sizes at which requests collide. Both are run by ``make model``
-outside CI, each with seeded variants that must fail. Each counterexample is
-kept as a test case.
+Three Murphi models check the transport protocol, the admission sequencer
+and the ARP request handshake of the MAC at the smallest sizes at which
+requests collide. All three are run by ``make model`` outside CI, each with
+seeded variants that must fail. Each counterexample of the first two is kept
+as a test case.
 
 11.1  Transport message model
 =============================
@@ -2535,25 +2536,142 @@ the model does not cover.
 =============
 
 The following table gives the last run of ``make model``, recorded in Murphi
-Model Runs, Section 6. The state counts of the failing variants change from
-run to run, because the first error found depends on the thread schedule.
+Model Runs, Section 7. The variants of the transport and ARP models run on
+one thread, so their first error and state count repeat from run to run. The
+admission sequencer variants run on several threads, and their state counts
+change from run to run, because the first error found depends on the thread
+schedule.
 
 ===========================================  ======  ======  ==========  ====  ===========================================
 Model                                        Expect  Result  States      Time  Error reported
 ===========================================  ======  ======  ==========  ====  ===========================================
-admission_sequencer                          pass    pass    37,075,580  105
-admission_sequencer_drop_continuation        fail    fail    3,526,534   12    deadlock
-admission_sequencer_free_busy                fail    fail    2,167       0     invariant "queued send matches its slot"
+admission_sequencer                          pass    pass    37,075,580  60
+admission_sequencer_drop_continuation        fail    fail    6,792,691   11    deadlock
+admission_sequencer_free_busy                fail    fail    1,395       0     invariant "queued send matches its slot"
                                                                                failed
-admission_sequencer_no_order_merge           fail    fail    8,657       0     release out of order index
-admission_sequencer_no_timeout_recheck       fail    fail    29,803      0     retransmission of a slot that is not SENT
-transport_messages                           pass    pass    15,275,650  188
-transport_messages_far_end_ignores_order     fail    fail    36,733      0     payload delivered out of order or twice
-transport_messages_free_busy_on_ack          fail    fail    59,761      0     invariant "slot queued exactly while busy"
+admission_sequencer_no_order_merge           fail    fail    3,894       0     release out of order index
+admission_sequencer_no_timeout_recheck       fail    fail    14,871      0     retransmission of a slot that is not SENT
+arp_handshake                                pass    pass    6,380,884   85
+arp_handshake_copy_in_reset                  fail    fail    184,638     2     matched request closed without a reply
+arp_handshake_no_frame_loaded                fail    fail    64,068      1     request matched from a frame that a core
+                                                                               reset cut
+arp_handshake_no_reset_hold                  fail    fail    298,442     4     reply started for a request older than a
+                                                                               core reset
+arp_handshake_release_with_close             fail    fail    333,490     5     reply started for a request older than a
+                                                                               core reset
+transport_messages                           pass    pass    15,275,650  132
+transport_messages_far_end_ignores_order     fail    fail    46,789      3     payload delivered out of order or twice
+transport_messages_free_busy_on_ack          fail    fail    173,862     11    invariant "slot queued exactly while busy"
                                                                                failed
-transport_messages_no_incarnation_check      fail    fail    53,686      1     data of an incarnation the far end never
+transport_messages_no_incarnation_check      fail    fail    26,273      1     data of an incarnation the far end never
                                                                                opened
-transport_messages_no_probe                  fail    fail    2,229       0     deadlock
+transport_messages_no_probe                  fail    fail    35,346      3     deadlock
 ===========================================  ======  ======  ==========  ====  ===========================================
 
-Times are in seconds. Both passing models stay under the five-minute limit.
+Times are in seconds. The three passing models stay under the five-minute
+limit.
+
+11.4  ARP request handshake model
+=================================
+
+The model follows one MAC port edge by edge in ``core``, ``eth_tx`` and
+``eth_rx``, with the three clocks free against each other. It holds the
+request and done counts of the ARP handshake with their synchronizers, the
+receiver's ``core`` reset (``rx_core_rst``) with its own synchronizer into
+``eth_tx``, the held copy of the addresses with its offers to both links,
+the link and ``core`` reset synchronizers, and the receiver's frame state
+with ``sender_open`` and ``frame_loaded``. The transmitter runs idle, reply
+header, tail and gap, and each of these takes any number of cycles. The
+Ethernet PLL can lose lock and lock again at any time, which stops
+``eth_tx_clk`` and asserts ``eth_tx_rst``. RXC can stop and run again, and
+the clock monitor can then hold ``eth_rx_rst``. Every received frame is an
+ARP request for the local address, and any frame can straddle a ``core``
+reset.
+
+Each bit that crosses into ``eth_tx`` (``request[1:0]`` and ``rx_core_rst``)
+or back into ``eth_rx`` (``done[1:0]``) is sampled on its own. A bit that
+changed at the last edge of its source clock can be taken one sample late,
+and so can the asynchronous assertion of ``rx_core_rst`` until a sample has
+seen it. The next edge of the source clock, or a sample that has taken the
+bit, settles it. This stands for a routed skew between the bits of one
+crossing of less than one source period. The following table gives the size
+that was checked.
+
+==================================  ==========================================
+Quantity                            Value
+==================================  ==========================================
+``core`` resets                     power-on, then up to 3 at any time
+Ethernet PLL losses, RXC stops      any number, at any time
+reset synchronizers                 2 stages, 3 for the transmitter's
+                                    ``core`` reset of copy_in_reset
+==================================  ==========================================
+
+The model checks that no reply starts for a request whose frame started
+before a ``core`` reset, that no reply leaves with a good FCS after its
+header was read across a ``core`` reset, and that no request is matched
+from a frame that a ``core`` reset cut. A request matched with no ``core``
+reset after its frame started must never be copied back or closed without
+its reply. The held copy must never be reloaded while the transmitter's
+window is open, the window opens only on a copy loaded after the last
+``core`` reset, and the sender fields are never overwritten while the
+transmitter reads them. As rumur liveness properties, which assume no
+fairness, every matched request is answered and the handshake returns to
+rest (both counts equal and even) from every state after the last ``core``
+reset.
+
+The model leaves out payload frames of the transmitter, received frames
+other than ARP requests for the local address with their checks, the
+address values and register writes to them. Resets of ``eth_tx`` and
+``eth_rx`` come only from a lost Ethernet PLL or a lost RXC. Cycle counts
+are left out, so the 10-cycle bound on an offer and the 42 header bytes are
+not checked. The receiver's read of the held copy one cycle after its
+acknowledge is not checked against the reload in ``core``, which rests on
+the timing of Section 5.4, and triplication and upsets are not modelled.
+
+The seeded variants each break one rule, and each fails as it must. The
+following table gives what each shows.
+
+===================  ==========================================================
+Variant              Fault and what it shows
+===================  ==========================================================
+copy_in_reset        While its own ``core`` reset, synchronized in three
+                     stages and released only by ``eth_tx`` edges, is
+                     asserted, the transmitter copies back the request in hand
+                     as if answered. When the Ethernet PLL locks after the
+                     receiver has matched a request of the new addresses, that
+                     request is closed without a reply. The transmitter must
+                     take nothing as answered during a reset.
+no_reset_hold        The transmitter ignores the receiver's reset. With RXC
+                     stopped through a ``core`` reset, a request matched
+                     before the reset is answered once the held copy is
+                     offered again. No reply may start while the reset is
+                     seen.
+no_frame_loaded      The receiver checks the loaded flag only at the end of
+                     the frame. A frame that starts before a ``core`` reset
+                     and ends after the addresses are loaded again is
+                     matched. The flag must hold through the whole frame.
+release_with_close   ``rx_core_rst`` is released in the same ``eth_rx``
+                     cycle in which the receiver closes the request. The
+                     transmitter takes the request bit one sample late and
+                     the release on time, sees the earlier request open with
+                     no reset, and answers it. The close must come at least
+                     one cycle before the release.
+===================  ==========================================================
+
+With the settling rule removed, so that a bit can still be taken late after
+a later edge of its source, the model of the design fails in the same way
+as release_with_close. The close and the release then fall between two
+``eth_tx`` samples. The ordering of the close before the release therefore
+holds only while the routed skew between ``request[1:0]`` and
+``rx_core_rst`` stays below one RXC period (8 ns). Section 5.4 bounds each
+synchronized path below the ``eth_tx`` period, which is the same 8 ns only
+nominally. With every bit sampled on time, release_with_close passes, so the
+separate synchronizers of the three bits are what the model needs to find
+it.
+
+The counterexamples are not kept as cycle tables. The rules that
+copy_in_reset, no_reset_hold and no_frame_loaded break are exercised by the
+MAC testbench cases with a late Ethernet PLL lock, with a ``core`` reset
+while RXC is stopped, and with a request across a short ``core`` reset. No
+testbench case shows release_with_close, because a simulation takes every
+bit of a crossing on time.
