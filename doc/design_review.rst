@@ -21,9 +21,12 @@ DR-31 to DR-35. The record FIFO that carries the control records of the MAC
 receiver, and its use in the MAC, were reviewed in the same way and found
 DR-36 to DR-40. That review found the Gray crossing of the published pointer,
 the frame and abort rules, the read rate against the record rate of the wire
-and the MAC's drop of a record with a double error correct. Later changes to
-the architecture, such as the priority class in the release logic, get the
-same review and add rows.
+and the MAC's drop of a record with a double error correct. The ARP request
+handshake across core resets and PLL losses was reviewed in the same way and
+found DR-41 to DR-44. That review found no stale reply and no stuck handshake
+in the lock orders, stopped clocks, repeated resets and one-domain resets it
+worked through. Later changes to the architecture, such as the priority class
+in the release logic, get the same review and add rows.
 
 ----------------
 2  Review table
@@ -35,11 +38,13 @@ sequential engine, and their fixes are those of the micro-sequenced engine
 that was built (Specification, Section 3.4). Rows DR-31 to DR-35 come from the
 review of the in-band frame headers, and their fixes are in Sections 2.2 and
 3.7 of the specification. Rows DR-36 to DR-40 come from the review of the
-record FIFO, and their fixes are in Sections 2.9, 3.3 and 8.5. Each test or
-run is marked "passes", "fails (listed miss)", "not yet written", "not yet
-run" or "to be covered" with the test that should be written. A seeded model
-variant "fails as it must" when the checker reports the error that the variant
-was seeded for. A part of a fix that has no RTL yet is marked "not built".
+record FIFO, and their fixes are in Sections 2.9, 3.3 and 8.5. Rows DR-41 to
+DR-44 come from the review of the ARP handshake, and their fixes are in
+Sections 3.3 and 5.4 of the specification and Section 4.2 of the interface.
+Each test or run is marked "passes", "fails (listed miss)", "not yet
+written", "not yet run" or "to be covered" with the test that should be
+written. A seeded model variant "fails as it must" when the checker reports
+the error that the variant was seeded for. A part of a fix that has no RTL yet is marked "not built".
 
 =====  =========================================  ========  =========================================  ================================================
 ID     Failing case                               Severity  Fix                                        Covered by
@@ -379,4 +384,26 @@ DR-40  The engine serves control records ahead    medium    The MAC instantiates
        together, so front-end frames are
        dropped. The top level was not simulated
        with such a burst.
+DR-41  A request is closed by a core reset while  low       Kept, and stated: a closed request holds   tests/unit/eth_mac, request after a core reset
+       eth_tx has no clock. The close waits for             the handshake until eth_tx copies the      that closed another: fails (listed miss) on
+       eth_tx, so the receiver stays busy, and a            close back, and requests meanwhile are     commit b9ca6da under Icarus and Verilator.
+       second request for the new address,                  dropped and counted (Interface, Section
+       matched after the addresses are offered              4.2). Freeing the handshake earlier lets
+       again, is dropped and never answered.                a two-bit count alias after two more
+                                                            resets, so a wider count would be needed.
+DR-42  A request frame cut by a core reset that   low       Text: such a frame is counted only if it   tests/unit/eth_mac, request that ends inside a
+       outlasts the frame is not counted,                   ends after the reset, because the event    core reset: fails (listed miss) on commit
+       against the interface's new sentence that            bridge and the counters are held in the    b9ca6da under Icarus and Verilator.
+       it is dropped and counted.                           reset (Interface, Section 4.2).
+DR-43  A core reset that hits a reply in its      low       Text: a reply is cancelled only if the     Worked by hand. The poisoned header is checked
+       padding lets a good reply with the                   reset comes before its ARP payload has     by tests/unit/eth_mac, ARP reply cut by a PLL
+       earlier addresses leave, and MAC event 1             left, and event 1 counts a cut reply       loss (passes on b9ca6da).
+       counts a reply cut in its header.                    (Interface, Section 4.2 and the MAC
+                                                            events).
+DR-44  The crossing argument of Specification,    low       Text: the receiver compares the copy for   formal/arp_handshake.m, with the three bits
+       Section 5.4 was wrong. The copy jumps two            equality only, and the same reset closes   crossing on separate synchronizers: passes, and
+       steps when a request closed by a reset is            the transmitter's window at once           its variant that releases the reset with the
+       copied back, and the reset rises                     (Specification, Section 5.4).              close fails as it must (Murphi Model Runs,
+       asynchronously, so a request can step in                                                        Section 7).
+       the same cycle.
 =====  =========================================  ========  =========================================  ================================================

@@ -1,6 +1,6 @@
 # Design Faults: Port Down, Packing, Eviction Count and ARP
 
-Four faults of the design were each first caught by a new check that failed on the RTL of 65c0f82, then mended. Each bench below was run on the old RTL and on the mended one. Figures are from Icarus Verilog 13 and Verilator 5.046 unless a line says otherwise.
+Each fault below was first caught by a new check that failed on the RTL before its mend (65c0f82 for Sections 1 to 4), then mended. Each bench was run on the old RTL and on the mended one. Figures are from Icarus Verilog 13 and Verilator 5.046 unless a line says otherwise.
 
 ## 1. A port that is down stops its engine
 
@@ -76,3 +76,25 @@ The MAC bench stops the eth_tx clock and RXC together with all three resets, bri
 On the old RTL the top-level cases fail the stale reply, the zero source or sender and the far end's protocol check. On both RTLs they fail the refresh interval of both SDRAM channels, because the PLL loss resets sdram and its 200 us initialization issues no refresh, the cause listed for reset_sdram. Both cases are listed in `tests/known_misses.txt` on those lines only. The release runs of Section 10 of runs/top-level-short.md repeat them on the RTL of 54cf51d.
 
 Not checked. A request that arrives between the lock of the core PLL and that of the Ethernet PLL is matched and then taken as answered without a reply, and no event counts it or a request closed by a core reset (seen in a unit run that was not committed). Only RXC of port 2 stops in the top-level cases, and no PLL loss falls in mid-traffic. The new cases were not run under Icarus.
+
+## 6. ARP request after a core reset while the Ethernet PLL is unlocked
+
+Cause. The mend of Section 5 formed a copy of the core reset in a three-stage synchronizer on `eth_tx_clk`, and the transmitter took the request count in hand as answered while that copy was asserted. Only `eth_tx_clk` edges release it, so while the Ethernet PLL was still unlocked it stayed asserted after the core reset had ended. A request that the receiver matched in that time, against the new addresses, was copied back without a reply in the first `eth_tx` cycles after the Ethernet PLL locked.
+
+First fix, not kept (99a25e9). The MAC counted core resets in a 4-bit count that travelled with the held addresses, and the transmitter answered a request only when the request's count equalled that of its own held copy. It passed the new cases of the MAC bench but answered a request left open through sixteen resets with RXC and `eth_tx` stopped, and the Murphi model of the handshake (formal/arp_handshake.m in its first form) found a race: the receiver took the count with the `sender_open` of the cycle before the SFD, so a request whose frame started as the handshake came to rest kept the count of an earlier frame and was dropped without a reply after a reset.
+
+Fix (b9ca6da). The receiver already closes an open request in the first `eth_rx` cycle of its core reset, which is released at least one cycle later. That reset now crosses to `eth_tx` beside the Gray count, through its own two-flop synchronizer, and no reply starts while it is seen. The transmitter takes nothing as answered during a reset. A request left open by a stopped RXC therefore waits, whatever the order of the PLL locks and however many resets pass, until RXC runs and the receiver closes it. The receiver also matches a request only if the addresses were loaded through its whole frame, because a frame that a reset cuts could end after a new load and be matched against it in part. The new top-level case `arp_late` uses a PLL model option (`+eth_pll_late_us`) that locks the Ethernet PLL 200 us after the others.
+
+| Bench | RTL of 8456244 | RTL of 99a25e9 | RTL of b9ca6da |
+|---|---|---|---|
+| MAC bench with the cases of the late `eth_tx` clock, a second reset, a request across a reset and sixteen resets, Icarus and Verilator | 173 passed, 8 failed | 180 passed, 1 failed (sixteen resets) | 181 passed, 0 failed |
+| the same without the reply hold, Icarus | | | 173 passed, 8 failed |
+| the same without the whole-frame rule, Icarus | | | 179 passed, 2 failed |
+| top level `arp_late` | 47 passed, 4 failed | 49 passed, 2 failed | 49 passed, 2 failed |
+| top level `arp_wire`, `arp_wait` | 46 passed, 2 failed | | 46 passed, 2 failed each |
+
+On 8456244 `arp_late` fails the reply and MAC event 1 checks: the request ends 119.9 us after the core PLL locks and is taken by the receiver, the Ethernet PLL locks 80 us later, and no reply follows. On b9ca6da the reply leaves 0.72 us after the Ethernet PLL locks, with the addresses written after the loss. All top-level ARP cases fail the listed SDRAM refresh interval of both channels, as in Section 5. With the late lock taken out, `arp_late` fails its own set-up checks, so the order of locks is checked.
+
+A review of the new handshake against Specification, Sections 3.3 and 5.4 and Interface, Section 4.2 (Design Review, DR-41 to DR-44) found no stale reply and no stuck handshake, and four places where the text was wrong. Two of them have MAC bench cases that fail as listed misses: a request closed by a core reset holds the handshake until `eth_tx` copies the close back, so with the Ethernet PLL unlocked a later request is dropped and counted, and a request frame that ends inside the core reset is not counted, because the event bridge and the counters are held in that reset. The texts now state both, and the cases stay listed (186 passed, 3 failed with both engines).
+
+Not checked. The ARP cases stop RXC of one port only, and no PLL loss falls in mid-traffic. The far-end peer of the top-level bench asks for the same addresses before and after the loss, so a reply with the earlier addresses cannot be told from a right one there. No upset of the handshake flip-flops was injected: by reading the RTL, an upset of the crossed reset while a stopped RXC holds a request open sends that reply, one of `request` or `request_sync` at rest sends a reply built from the last sender fields, and one of `done` or of the reset chain can close a waiting request.

@@ -149,3 +149,23 @@ The following are not covered by the kept configuration.
 The plan leaves the following open, and the model takes the simplest choice. Every event of a connection ends with one bounded step that frees one acknowledged entry or else releases one packet, and a step that did work with more pending queues its connection as a continuation. An ACK records the entries it covers in the release word (a count per class), and a close marks every list entry, so both are freed by steps. Acknowledged entries that are not yet freed still count against the quota. While the continuation queue is full, only a continuation or a done is selected, so the queue never overflows. Done is an event of its own that reads and writes only the tracker entry, and it sits after the control records in priority. The release and done queues have one place per slot.
 
 The sweep never writes. A timeout carries the slot with the connection, class and sequence number that the sweep read, and the timeout event reads the entry again and retransmits only if the entry is still SENT and unchanged. Because the timeout sits above new packets in priority and events do not overlap, a slot freed after its sweep read is never reused before its timeout event runs in this model, so the recheck only had to catch a freed slot. In the RTL the reused case also needs the identity check if the sweep takes longer from its read to its queue write than an event takes to free a slot and the next to take it.
+
+## 7. ARP request handshake model
+
+The ARP request handshake model (formal/arp_handshake.m) follows one MAC port edge by edge in core, eth_tx and eth_rx with free relative rates. It holds the two-bit Gray request and done counts, the receiver's core reset rx_core_rst with its own two-flop synchronizer into eth_tx, the held copy of the addresses with its offers to both links, the link and core reset synchronizers, and the receiver's sender_open and frame_loaded. The Ethernet PLL can lose and regain lock and RXC can stop at any time, and any request frame can straddle a core reset. Each crossing bit is sampled on its own and may be taken one sample late until the next edge of its source clock, so the order of the close before the release of rx_core_rst is checked, not assumed.
+
+A first version modelled the 4-bit core reset count of 99a25e9 and failed there: the request count was taken with sender_open from before the SFD, so a request matched in the cycle in which the handshake came back to rest kept an older count and was copied back without a reply. That design was replaced by the reset hold of b9ca6da, and the model was rewritten for it. The rewritten model passes with three core resets after power-on, both liveness properties included.
+
+The following table is the run of `make model` (7 min 21 s wall, all 15 models as expected).
+
+| Model                              | Expect | Result | States    | Rules fired | Time (s) | Error reported |
+|------------------------------------|--------|--------|-----------|-------------|----------|----------------|
+| arp_handshake                      | pass   | pass   | 6,380,884 | 52,309,734  | 85       |                |
+| arp_handshake_copy_in_reset        | fail   | fail   | 184,638   | 1,353,730   | 2        | matched request closed without a reply |
+| arp_handshake_no_frame_loaded      | fail   | fail   | 64,068    | 452,332     | 1        | request matched from a frame that a core reset cut |
+| arp_handshake_no_reset_hold        | fail   | fail   | 298,442   | 2,065,074   | 4        | reply started for a request older than a core reset |
+| arp_handshake_release_with_close   | fail   | fail   | 333,490   | 2,312,736   | 5        | reply started for a request older than a core reset |
+
+In copy_in_reset the transmitter copies back the request in hand while its own three-stage core reset is asserted, and a request matched before the Ethernet PLL locks is closed without a reply. In no_reset_hold a request matched before a core reset with RXC stopped is answered once the held copy is offered again. In no_frame_loaded a frame that starts before a core reset and ends after the reload is matched. In release_with_close rx_core_rst is released in the cycle of the close, and the transmitter takes the request bit late and the release on time. With every bit sampled on time, release_with_close passes (4,368,394 states). With the settling rule removed, the design itself fails like release_with_close (526,219 states), so the ordering holds only while the routed skew between request[1:0] and rx_core_rst stays below one RXC period, and the crossing check bounds each path only below the eth_tx period of the same nominal 8 ns.
+
+Two runs of make model before this one deviated on transport_messages_no_incarnation_check, which with four threads stopped on "acknowledgement of a packet never sent" (30,647 and 57,635 states). The variants of the transport and ARP models now run on one thread, and two runs of all variants gave equal state counts. The admission sequencer variants still run on several threads, because drop_continuation takes about 250 s on one. The counterexamples of the ARP model are not kept as cycle tables, and the MAC testbench was not run for this record.
