@@ -376,3 +376,15 @@ The worst `sdram_clk` paths are now the sequencer's end-of-burst compare into th
 ### 9.4 Not checked
 
 Seeds 3 and 4 leave about 0.2 ns to the margin. `core_clk` fell on every seed, to 123.62 MHz on seed 1, because synthesis maps the unchanged write-side encoder cone one LUT deeper. The worst paths were ranked from the routed net delays with fixed cell delays beside nextpnr's single critical path per clock.
+
+## 10. MAC after the ARP handshake change
+
+The MAC was placed and routed in its harness by `SEEDS="1 2" tests/unit/eth_mac/harness_timing.sh` (nextpnr-ecp5 0.11.1, in context with the harness LPF) on the working tree of 99a25e9, which carried a 4-bit core reset count with the addresses, and of b9ca6da, which holds the reply while the receiver's core reset is seen (runs/design-faults.md, Section 6). The targets are the one-third margins, 167 MHz for `eth_tx_clk` and `rgmii_rxc` and 120 MHz for `core_clk`. The following table gives the post-route maximum frequencies in MHz, with those of 54cf51d from Section 9.3.
+
+| Clock      | 54cf51d, seeds 1 and 2 | 99a25e9, seeds 1 and 2 | b9ca6da, seeds 1 and 2 | Target |
+|------------|------------------------|------------------------|------------------------|--------|
+| eth_tx_clk | 138.91, 146.63         | 135.91, 136.78         | 151.42, 152.14         | 167    |
+| rgmii_rxc  |                        | 147.17, 143.99         | 152.70, 146.09         | 167    |
+| core_clk   |                        | 154.46, 151.38         | 150.44, 148.63         | 120    |
+
+On 99a25e9 the worst `eth_tx_clk` paths of both seeds run from the transmit FIFO's unread count (`unread_register.copy_c`) into its scrub logic (7.36 and 7.32 ns), the path of the earlier runs, and the worst `rgmii_rxc` path of seed 1 runs from the receive FIFO's write-side reset synchronizers to its frame-start register. Neither the count compare nor the new crossing bit appears on a worst path. The harness still misses its 167 MHz targets for `eth_tx_clk` and `rgmii_rxc` on the transmit and receive FIFO paths, as before, and the figures moved within the spread of earlier runs. On b9ca6da nextpnr's worst `eth_tx_clk` paths start at the transmit FIFO's unread count (seed 1) and scrub logic (seed 2), and its worst `rgmii_rxc` paths start at the receiver's header position into its IPv4 address compare (seed 1) and at the receive FIFO's write-side reset synchronizers (seed 2), none at the handshake. Only nextpnr's single critical path per clock was read, and seeds 3 and 4 were not run.
