@@ -87,13 +87,13 @@ figure below names the run record or commit it comes from.
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
 | All twelve clocks on global networks, checked in every run; in the routing run of the placed netlist the clock-only buffers are served last (`flow/route_settings.py`) | `flow/check_globals.py`, runs/full-pnr.md, Sections 5 and 7 |
 | Full design placed legally with every engine-copy cell inside its region of 9 by 41 tiles, one column apart, and the engine block RAMs under their port's columns, in about 20 minutes per seed (seeds 80 to 83 of the netlist of 6699ac3, 80.9%, flow of daa376b; four columns apart on seeds 64 to 67 of the netlist of 361458c, 81.9%; seeds 60 and 61 of db2bde7, 87.5%; seeds 20 and 21 of 9c090f1; earlier regions on seeds 4 to 6 and 8 to 13 of b5a679d) | `flow/place_copies.py`, `flow/check_regions.py`, runs/full-pnr.md, Sections 7 and 8 |
-| Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, eth_tx resets in mid-traffic, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model; 52 passed, 0 failed with the eth_tx resets on commit eef3361 (Section 6), and again with both engines on the RTL of 5ebe8f3 and of 9d822f1; 57 passed, 0 failed with both engines and the pin models on commit 384daa8 (Section 9) and on 54cf51d (Section 10) |
-| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7; 43, 35 and 43 passed on commit e624e97 (RTL of 361458c), and again on commit e87fc97 (RTL of 6699ac3), on commit 37fa8ff (RTL of fc55f1a), on commit 24be1ec and on the RTL of 5ebe8f3 and of 9d822f1; 48, 40 and 48 passed with the pin models on commit 384daa8 (Section 9) and on 54cf51d (Section 10) |
-| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7, and 79.0 to 79.1 MB/s per port (44 passed) on commits e624e97, e87fc97, 37fa8ff, 24be1ec and on the RTL of 5ebe8f3 and of 9d822f1, and again (49 passed) with the packet builder's backlog bound and the pin models on 384daa8 and on 54cf51d (runs/top-level-short.md, Sections 9 and 10), `tests/top/check_rates.py` |
-| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7); `make fourstate` also passed 13 of 13 on commits 361458c, 37fa8ff and 24be1ec, on the RTL of 5ebe8f3 and of 9d822f1, and with the pin models on f94ddca and 54cf51d (runs/top-level-short.md, Sections 9 and 10) |
-| Resets of one domain alone in mid-traffic, each with an access in the first cycle after it: core (52 passed), eth_rx (48 passed) and fe (43 passed, after the packet builder drops a packet whose frame the reset cut), with the delivery check extended to the frames that a reset may lose | `runs/top-level-short.md`, Section 8, RTL of 5ebe8f3, and the same results on the RTL of 9d822f1; with the pin models on 384daa8 and on 54cf51d core 57, eth_rx 53 and fe 48 passed (Sections 9 and 10), `make full`; reset_sdram and reset_reg are open, below |
+| Self-checking top level, all links, ports and SDRAM channels, losses, stalls, clock loss of one port, eth_tx resets in mid-traffic, drifting clocks: every payload once and in order, engine traces replay against the reference model | `runs/top-level-short.md`, 45 passed, 0 failed on commit 2cf009d, with the RTL engine and with the engine model; 52 passed, 0 failed with the eth_tx resets on commit eef3361 (Section 6), and again with both engines on the RTL of 5ebe8f3 and of 9d822f1; 57 passed, 0 failed with both engines and the pin models on commit 384daa8 (Section 9) and on 54cf51d (Section 10); 57 passed, 0 failed on the RTL of b9ca6da (Section 11) |
+| Long top-level cases: dr01 (one connection starved for 600 us), retransmit (10% of data and control frames lost) and stall (credit of every port withheld for 800 us) each deliver every payload once and in order, no frame lost to a full link FIFO | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7; 43, 35 and 43 passed on commit e624e97 (RTL of 361458c), and again on commit e87fc97 (RTL of 6699ac3), on commit 37fa8ff (RTL of fc55f1a), on commit 24be1ec and on the RTL of 5ebe8f3 and of 9d822f1; 48, 40 and 48 passed with the pin models on commit 384daa8 (Section 9) and on 54cf51d (Section 10); 48, 40 and 48 passed on the RTL of b9ca6da (Section 11). The full case (400 frames per link, 1% CRC errors, 10% of frames lost, 16 connections) passed 48 of 48 on the RTL of b9ca6da, delivering 3,170 frames in 2,875 packets once and in order (Section 11) |
+| Rate case: 1,024-byte frames on all eight links, 317.2 MB/s offered and 316.1 MB/s delivered (79.0 to 79.1 MB/s per port) | `runs/top-level-short.md`, Section 5, on commits 2cf009d, ca2b467, 1376e88 and db2bde7, and 79.0 to 79.1 MB/s per port (44 passed) on commits e624e97, e87fc97, 37fa8ff, 24be1ec and on the RTL of 5ebe8f3 and of 9d822f1, and again (49 passed) with the packet builder's backlog bound and the pin models on 384daa8 and on 54cf51d (runs/top-level-short.md, Sections 9 and 10), `tests/top/check_rates.py`, and again (49 passed, 79.0 to 79.1 MB/s per port) on the RTL of b9ca6da (Section 11) |
+| Four-state run under Icarus after every reset alone, idle and with traffic: no unknown output, 13 passed | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7); `make fourstate` also passed 13 of 13 on commits 361458c, 37fa8ff and 24be1ec, on the RTL of 5ebe8f3 and of 9d822f1, and with the pin models on f94ddca and 54cf51d (runs/top-level-short.md, Sections 9 and 10); 13 of 13 on the RTL of b9ca6da (Section 11) |
+| Resets of one domain alone in mid-traffic, each with an access in the first cycle after it: core (52 passed), eth_rx (48 passed) and fe (43 passed, after the packet builder drops a packet whose frame the reset cut), with the delivery check extended to the frames that a reset may lose | `runs/top-level-short.md`, Section 8, RTL of 5ebe8f3, and the same results on the RTL of 9d822f1; with the pin models on 384daa8 and on 54cf51d core 57, eth_rx 53 and fe 48 passed (Sections 9 and 10), `make full`; reset_sdram and reset_reg are open, below; core 57, eth_rx 53 and fe 48 passed on the RTL of b9ca6da (Section 11) |
 | Line coverage of the RTL by the top-level short case: 93.5% (3,082 of 3,297 lines) | `runs/release-checks.md`, Section 3.9, commit 13055c7 (RTL of db2bde7), `make coverage` |
-| Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlists of 48085d6 and db2bde7, `make netlist-smoke`; also 34 passed on the netlist of 361458c after the wrapper followed the engine's new voters, on the netlist of 6699ac3, on the netlist of 5ebe8f3 (65,841 TRELLIS_COMB), and 37 passed with the pin models on the netlists of the RTL of 384daa8 and of 54cf51d |
+| Smoke case on the synthesized netlist: 34 passed, 0 failed, with the block RAM model checked against the RTL and seen to fail without port B writes | `runs/release-checks.md`, Section 4, netlists of 48085d6 and db2bde7, `make netlist-smoke`; also 34 passed on the netlist of 361458c after the wrapper followed the engine's new voters, on the netlist of 6699ac3, on the netlist of 5ebe8f3 (65,841 TRELLIS_COMB), and 37 passed with the pin models on the netlists of the RTL of 384daa8 and of 54cf51d, and 37 passed on the netlist of b9ca6da |
 | Engine testbench written from the specification, 131 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07, probe interval length): 131 passed under Icarus and Verilator, and each off-by-one planted in the interval compare fails one check | `tests/unit/transport_engine_spec`, bench of commit ddfe593 on the RTL of 5f5af5e |
 | A connection reset by a double error is purged: every live tracker entry of it is freed, also behind a broken list link | engine unit testbench, 34 passed under Icarus and Verilator, commit 2cf009d |
 | Unit testbenches of every unit, Icarus; engine and MAC also Verilator | `make unit` |
@@ -138,19 +138,19 @@ figure below names the run record or commit it comes from.
 | Third area pass | Listed with each unit in runs/area-reduction.md, Section 7. The engine's RAM write data and its datapath words share one voter, its response, release and probe words carry other data while their valid is low, and a popped free slot must be taken two steps after its read, which the microcode generator checks but the hardware does not. The port datapath offers the engine packet fields before they are corrected, changes its port timing (a header six cycles after its grant, `pkt_ready` low for three cycles after each answer), counts a correction twice when a scrub write-back is blocked, and leaves the 448 unused words of its descriptor block RAM unscrubbed. The MAC's record drop on the FIFO's `ecc_uncorrectable` pulse was replaced by the record FIFO's per-word error flag (Section 8.1). A receive clock that stops delays configuration changes to its transmitter until the receive side is reset. The register block's read pairs rely on `(* keep *)` and on how ABC maps them in yosys 0.69. Seven front-end registers have no reset and are set before use. |
 | Fourth area pass | The MAC's receive path moved to a record FIFO (runs/area-reduction.md, Section 8.1, 768 LUT sites fewer over the four MACs). Its read-side pipeline flags and output register are single flip-flops, as in the frame FIFO, so an upset there can drop a record or deliver a stale one that passes the parity check. Its sum check covers only the write pointers, so an upset in two copies of the published or committed pointer can expose records that are not committed or were already read, and when the read side's range check restarts it the released pointer jumps for one cycle, which the Gray crossing does not cover. A pointer disagreement drops the whole next frame, as in the frame FIFO. A record reaches the engine up to 10 core cycles earlier or 6 later than before, which was compared on random stimulus without upsets or ECC errors. Reading the RTL also showed that a one-word frame with both `in_first` and `in_last` inside an open frame is committed merged with that frame in `frame_fifo_async`, which only an upset of its producer can cause |
 | Fifth area pass | Listed with each unit in runs/area-reduction.md, Section 9. The port datapath's slot lookup takes up to 16 cycles and the next offer after an answer waits for a retire walk of up to 33 cycles, and its registered head-check fields rest on an ordering argument without an assertion. The engine's nine delay-line bits per copy are no longer voted, so an upset there lasts until it is rewritten (still outvoted), the tracker read enable now drives a block RAM reset on the worst path of one seed, and the engine's block RAMs read in every cycle. The MAC transmitter reads the held configuration only while its request window is open, so a frame that finds the transmitter idle waits up to 10 eth_tx cycles, a stopped receive clock holds back its port's transmitter until the receiver is reset (at most 10 us), an ARP reply cut by a core reset is sent poisoned, and the MAC harness's crossing check exceeded its margin target on 2 of 4 seeds (6.05 and 6.22 ns against 5.99, below the 8 ns period). The core reset reaches the configuration copies through the voters, so it takes effect only with core_clk running, and those paths (about 1,500 loads) were timed out of context only (6.61 ns). The SDRAM controller's merged bank timer is correct by argument, since its limits never bind in the unit bench, and its request queue is back in LUT RAM. Registers that lost their reset keep their values through a reset and are loaded before use. In the stream FIFOs 1,846 flip-flops left the side resets, their output flags and frame fields keep values through a reset while `out_valid` is low, an upset of the frame registers between a reset and the next header no longer raises `out_meta_error`, and out of context the write clock's lowest of seeds 1 to 4 fell from 159.90 to 151.33 MHz, within the spread of eight seeds but not of four (Section 9.7). None of these changes went through the upset campaign except the engine's, and none was put through a design review |
-| Resets of one domain alone | Two of the five reset cases fail and are listed in `tests/known_misses.txt` (`runs/top-level-short.md`, Section 8). After an sdram reset the 200 us initialization issues no refresh while the array holds live slots, and Specification, Section 3.7 asks for both. The same initialization after a loss of PLL lock fails the refresh check of the ARP cases `arp_wire` and `arp_wait`, which are listed for it. A reg reset restarts every clock monitor with its clock lost, as Interface, Section 3.1 states, so every port and link goes down for about 100 us, against Specification, Section 5.3. Monitors that restart with their clocks present passed the reg case but changed the start-up of the short case, whose first eth_tx reset then no longer met every port sending, so that fix was not taken. After a core reset the engines see their port down for two cycles, and a write burst cut by an sdram reset runs on over the rest of its row because DQM is tied low (found by reading the RTL). The MDIO cut, the FIFO scrub during each reset, a core reset with a command pending and an sdram reset with a read in flight were not provoked |
+| Resets of one domain alone | Two of the five reset cases fail and are listed in `tests/known_misses.txt` (`runs/top-level-short.md`, Section 8). After an sdram reset the 200 us initialization issues no refresh while the array holds live slots, and Specification, Section 3.7 asks for both. The same initialization after a loss of PLL lock fails the refresh check of the ARP cases `arp_wire`, `arp_wait` and `arp_late`, which are listed for it. A reg reset restarts every clock monitor with its clock lost, as Interface, Section 3.1 states, so every port and link goes down for about 100 us, against Specification, Section 5.3. Monitors that restart with their clocks present passed the reg case but changed the start-up of the short case, whose first eth_tx reset then no longer met every port sending, so that fix was not taken. After a core reset the engines see their port down for two cycles, and a write burst cut by an sdram reset runs on over the rest of its row because DQM is tied low (found by reading the RTL). The MDIO cut, the FIFO scrub during each reset, a core reset with a command pending and an sdram reset with a read in flight were not provoked |
 | Pin timing | The budgets rest on assumed figures for the clock network (1.5 to 2.5 ns), the DELAYF step (25 ps), the fabric paths (0 to 5 ns, since the design is not routed), the SDRAM part, the PHYs and the board (Interface, Section 6.1). The capture edge at 270 degrees lies 0.80 ns before the centre of the read window, so the smallest SDRAM slack is the write hold, 0.822 ns; 300 degrees would give at least 1.655 ns but lies outside the window of the models with their delays off. The RGMII receive slack is about 0.4 ns each side, and the DELAYF and the clock network do not track each other. The IDDRX1F latency of one edge, on which CAPTURE_CYCLES rests, is taken from the project's models, not the device. Out of context `sdram_clk` leaves about 0.2 ns to the one-third margin on seeds 3 and 4 (runs/unit-timing.md, Section 9). The pin models slow the top-level simulation about fivefold, do not model the turnaround of the bidirectional pads, and report falling-edge samples of the SDRAM IDDRX1F cells, which the design does not use, without failing (runs/pin-timing.md, Section 4) |
 | Port down and packing | A PROBE can still be overtaken by a waiting release, so the PROBE bound of Specification, Section 4.9 can be missed under load (found by reading the RTL). A NAK walk that spans the drop checks the port only at its start, and a release that passed its port check just before the drop leaves about 40 to 60 cycles later. The scrub slot takes 12.37 cycles on average in the upset testbench against the 12.9 of Specification, Section 8.6. The builder's backlog bound still closes packets early for frames below 32 bytes at the full rate of both links, and while one link is behind the other link's packets close after one frame, which the SDRAM check of Section 8.4 leaves out. |
 | ARP across a core reset | A request closed by a core reset holds the handshake until eth_tx copies the close back, so while the Ethernet PLL is unlocked after such a reset every request is dropped and counted (Interface, Section 4.2); answering them would need a wider handshake count. A request frame that ends inside a core reset is not counted, and no event counts a request closed by a core reset. Both behaviours are stated, and the MAC bench cases that expect otherwise are listed misses (Design Review, DR-41 and DR-42). An upset of the crossed receiver reset while a stopped RXC holds a request open sends that reply, an upset of the request count at rest sends a reply built from the last sender fields, and one of the answer count can close a waiting request (found by reading the RTL, not injected). The top-level ARP cases stop RXC of one port only, with no PLL loss in mid-traffic, and the peer asks for the same addresses before and after the loss (runs/design-faults.md, Section 6). The change to the handshake was reviewed, but not put through the upset campaign. The handshake is safe only while the routed skew between the request count and the crossed reset stays below one RXC period (Murphi Model Runs, Section 7), and the crossing check bounds each path only below the eth_tx period |
 | Release checks | `flow/timing_summary.py` takes eth_tx_clk90 and fe_eclk from the nextpnr log, because nextpnr reports no path of theirs, the crossing and hold checks take the two outputs of one PLL as arriving together, and none of the new checks has run on the full design, which does not route, so `make seeds` and `make full` fail there (runs/release-checks.md, Section 5) |
-| Release runs | Four seeds with routed figures, routed crossing delays with the engines, and the full case on the two-cycle engine were not run. The SDRAM write buffer's scrub pass under stalls rests on the sequencer's alternation of reads and writes (about 1.5 ms per pass, an estimate), which no test checks |
+| Release runs | Four seeds with routed figures and routed crossing delays with the engines were not run. The SDRAM write buffer's scrub pass under stalls rests on the sequencer's alternation of reads and writes (about 1.5 ms per pass, an estimate), which no test checks |
 
 The known misses that CI runs and reports without failing are listed in
 `tests/known_misses.txt`, which lists reset_sdram, reset_reg, arp_wire,
 arp_wait and arp_late (all in `make full`) and the MAC bench under both
 engines (in CI), each with the patterns of its failing check
 lines. The last completed run of `bash .ci/run` on a clean clone with an
-empty home folder, of commit 1462dab, passed 8 of 8 stages in about 23
-minutes (lint 9 s, pytest 45 s, unit 244 s, top 588 s, upset 71 s, synthesis
-957 s beside them, pack 9 s, planted faults 428 s). Later commits change
-only the README.
+empty home folder, of commit f41801a, passed 8 of 8 stages in about 31
+minutes beside the release runs (lint 17 s, pytest 65 s, unit 372 s, top
+769 s, upset 91 s, synthesis 1,314 s beside them, pack 14 s, planted faults
+562 s). Later commits change only the run records and the README.

@@ -302,3 +302,28 @@ Commit 54cf51d carries the ARP mend of f2dd2a1 (runs/design-faults.md, Section 5
 | arp_wait | 46 passed, 2 failed, the listed refresh interval of both channels | 602 s |
 
 `flow/run_tests.sh` reported reset_sdram, reset_reg, arp_wire and arp_wait as their listed misses, matched on their failing lines. The four-state run passed 13 of 13 under Icarus (1,010 s). Synthesis kept the three engine copies apart at 2,537 cells each, and the design packed into 66,640 TRELLIS_COMB (79.7%), 38,579 flip-flops, 200 DP16KD, 202 I/O and 3 PLLs, with every pin checked against the bank plan. The netlist smoke case passed 37 of 37 on that netlist (822 s). The full case and the route of the full design were not run.
+
+## 11. Release runs of b9ca6da
+
+Commit b9ca6da holds the reply of the ARP handshake while the receiver's core reset is seen (runs/design-faults.md, Section 6). The RTL has not changed since. The cases were run under Verilator 5.046 with the pin models from three clean clones: short, `arp_wire`, `arp_wait`, the four-state run, the netlist smoke case, reset_core, reset_eth_rx and the full case on b9ca6da, and the other long cases on 0696db6, whose testbench adds `arp_late` and whose PLL model can lock the Ethernet PLL late. Up to eleven cases ran side by side beside other work, so the wall times are longer than in Section 10. The following table gives the results.
+
+| Case | Result | Wall time |
+|---|---|---|
+| short | 57 passed, 0 failed | 781 s |
+| full (400 frames per link, 1% CRC errors, 10% of data and control frames lost, 16 connections) | 48 passed, 0 failed, 3,170 frames in 2,875 packets delivered once and in order | 3,994 s |
+| dr01 | 48 passed, 0 failed | 1,408 s |
+| retransmit | 40 passed, 0 failed | 1,035 s |
+| stall | 48 passed, 0 failed | 1,679 s |
+| rate | 49 passed, 0 failed, 79.0 to 79.1 MB/s delivered per port of 79.3 offered | 5,218 s |
+| reset_core | 57 passed, 0 failed | 1,968 s |
+| reset_eth_rx | 53 passed, 0 failed | 713 s |
+| reset_fe | 48 passed, 0 failed | 939 s |
+| reset_sdram | 48 passed, 2 failed, the listed refresh interval of both channels | 1,058 s |
+| reset_reg | 46 passed, 8 failed, the listed lost clocks and the delivery they cost | 2,255 s |
+| opening_down | 49 passed, 0 failed | 1,240 s |
+| down_opening | 50 passed, 0 failed | 1,207 s |
+| arp_wire | 46 passed, 2 failed, the listed refresh interval of both channels | 699 s |
+| arp_wait | 46 passed, 2 failed, the listed refresh interval of both channels | 723 s |
+| arp_late | 49 passed, 2 failed, the listed refresh interval of both channels | 937 s |
+
+`flow/run_tests.sh` reported reset_sdram, reset_reg, `arp_wire`, `arp_wait` and `arp_late` as their listed misses, matched on their failing lines. The four-state run passed 13 of 13 under Icarus (1,051 s). Synthesis kept the three engine copies apart at 2,537 cells each, and the design packed into 66,604 TRELLIS_COMB (79.6%), 38,579 flip-flops, 200 DP16KD, 202 I/O and 3 PLLs, with every pin checked against the bank plan. The netlist smoke case passed 37 of 37 on that netlist (1,064 s). The continuous-integration run on a clean clone of f41801a, with the engine model beside the RTL engine in its top stage, passed 8 of 8 stages. The full case ran for the first time with the pin models and the two-cycle engine. Place and route of the full design was not run.
