@@ -535,9 +535,10 @@ appear. Every other frame is counted and dropped, except an ARP request for
 LOCAL_IP, which is answered unless a core reset comes before the ARP payload
 of its reply has been sent (specification, Section 3.3, Ethernet MAC with
 IP/UDP framing). One request is held at a time, and a request that arrives
-while an earlier one is held is dropped and counted. A request closed by a
-core reset is held until eth_tx runs, so while the Ethernet PLL is unlocked
-after such a reset every request is dropped. A request whose frame overlaps a
+while an earlier one is held is dropped and counted. While eth_tx has no
+clock, as while the Ethernet PLL is unlocked, at most two requests are taken,
+the second after a core reset has closed the first, and the rest are dropped
+and counted. A request whose frame overlaps a
 core reset, or the time until the port addresses are loaded into the
 receiver again, is dropped, and it is counted if its frame ends after the
 reset.

@@ -779,9 +779,12 @@ The receiver therefore ends the request on its own clock. It closes an open
 request in the first cycle of its ``core`` reset, which is released at least
 one cycle later, and the transmitter starts no reply while it sees that
 reset. A request left open by a stopped RXC thus waits until RXC runs and is
-then closed. A closed request still holds the handshake until the
-transmitter has copied the close back, so while ``eth_tx`` has no clock the
-receiver takes no new request and counts each one as dropped. The receiver
+then closed. A closed request frees the sender addresses at once, because
+its reply has ended or will not start, so the receiver can take the next
+request before the transmitter has copied the close back. It opens one only
+while its count is at most two steps ahead of that copy, so while ``eth_tx``
+has no clock it takes at most two requests, the second after a core reset
+has closed the first, and drops and counts the rest. The receiver
 matches an ARP request only if the addresses were loaded through its whole
 frame, so a frame that a reset cuts is not answered even when the addresses
 are loaded again before it ends.
@@ -1652,7 +1655,7 @@ Crossings use four forms only: an asynchronous FIFO with Gray-coded pointers,
 a two-flop synchronizer for a level, a toggle synchronizer for a rare pulse
 (pulses at least three destination cycles apart), and a handshake with held
 data for a multi-bit value, whose request and answer are toggles or, for the
-ARP request, two-bit Gray counts. The following table gives every crossing.
+ARP request, three-bit Gray counts. The following table gives every crossing.
 Because nextpnr does not honour false paths, every synchronized crossing path
 is bounded below the destination clock period in the routed timing report.
 The two fixed-phase SDRAM transfers have windows of their own, given at the
@@ -1699,12 +1702,14 @@ pointer, which moves by a whole frame at a time, by a toggle handshake with
 held data (Section 2.2). The record FIFO crosses both in Gray code, because
 its published pointer follows the commit point one record at a time (Section
 2.9). The ARP request is a handshake with held data whose request and
-answer are two-bit Gray counts in place of toggles. The receiver steps its
+answer are three-bit Gray counts in place of toggles. The receiver steps its
 count to ask for a reply and once more to close the request, and the
-transmitter copies the count back. The receiver compares the copy with its
-own count for equality only, so a copy that jumps two steps, when a request
-closed by a reset is copied back unanswered, never matches a count in
-between. The receiver's ``core`` reset crosses beside the count, through a
+transmitter copies back the count that its reply started on, or the count in
+hand once it is closed. The count runs at most four steps ahead of the copy,
+so the distance between them is unambiguous in three bits. The receiver
+closes an answered request when the copy equals its count, and a copy that
+jumps, when closed requests are copied back unanswered, never equals an open
+count. The receiver's ``core`` reset crosses beside the count, through a
 two-flop synchronizer, and holds back the reply (Section 3.3). It rises
 asynchronously, and a request can step within the same ``eth_rx`` cycle, but
 the same reset closes the transmitter's window on the held copy at once, so

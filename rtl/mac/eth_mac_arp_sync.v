@@ -15,44 +15,61 @@ module eth_mac_arp_sync (
 );
 
     // The receiver holds the sender fields while a request is open, and the
-    // transmitter reads them there. The receiver steps a two-bit Gray count,
-    // which crosses like a FIFO pointer, and the transmitter copies it back
-    // once it has acted on it. A count of odd parity asks for a reply, and
-    // the step after it closes the request once the reply is done. Neither
+    // transmitter reads them there. The receiver steps a three-bit Gray
+    // count, which crosses like a FIFO pointer, and the transmitter copies
+    // back the count that it answered or found closed. A count of odd parity
+    // asks for a reply, and the step after it closes the request. Neither
     // count has a reset, so a reset of eth_rx or eth_tx alone never drops an
     // open request or frees the fields under a reply in progress.
-    reg [1:0] request = 2'b00;
-    reg [1:0] done    = 2'b00;
+    reg [2:0] request = 3'b000;
+    reg [2:0] done    = 3'b000;
+    reg [2:0] replied = 3'b000;
 
-    (* async_reg = "true" *) reg [1:0] request_meta = 2'b00;
-    (* async_reg = "true" *) reg [1:0] request_sync = 2'b00;
+    (* async_reg = "true" *) reg [2:0] request_meta = 3'b000;
+    (* async_reg = "true" *) reg [2:0] request_sync = 3'b000;
     (* async_reg = "true" *) reg       reset_meta   = 1'b0;
     (* async_reg = "true" *) reg       reset_sync   = 1'b0;
-    (* async_reg = "true" *) reg [1:0] done_meta    = 2'b00;
-    (* async_reg = "true" *) reg [1:0] done_sync    = 2'b00;
+    (* async_reg = "true" *) reg [2:0] done_meta    = 3'b000;
+    (* async_reg = "true" *) reg [2:0] done_sync    = 3'b000;
+
+    function [2:0] to_binary;
+        input [2:0] gray;
+        to_binary = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+    endfunction
+
+    function [2:0] to_gray;
+        input [2:0] binary;
+        to_gray = binary ^ (binary >> 1);
+    endfunction
 
     // receive side
     // A core reset returns the port addresses to their reset values, so the
     // receiver closes an open request in the first eth_rx cycle of the
     // reset. The reset is released at least one cycle later, so the close
-    // and the release cross in that order, one bit at a time.
-    wire asking = ^request;
+    // and the release cross in that order.
+    // A closed request frees the sender fields, because its reply has ended
+    // or will not start, so the next request need not wait for the copy of
+    // the close. The count runs at most four steps ahead of the copy, which
+    // keeps the distance unambiguous in three bits.
+    wire       asking = ^request;
+    wire [2:0] ahead  = to_binary(request) - to_binary(done_sync);
 
-    assign rx_busy = asking || request != done_sync;
+    assign rx_busy = asking || ahead > 3'd2;
 
     always @(posedge eth_rx_clk) begin
         done_meta <= done;
         done_sync <= done_meta;
         if (rx_request || (asking && (request == done_sync || rx_core_rst)))
-            request <= {request[0], !request[1]};
+            request <= to_gray(to_binary(request) + 3'd1);
     end
 
     // transmit side
     // No reply starts while the receiver's core reset is seen, because RXC
     // can stop with the oscillator and leave a request of the earlier
-    // addresses open until the receiver closes it. A closed request is
-    // copied back at once, but not while a reply is on the wire, whose end
-    // then copies it.
+    // addresses open until the receiver closes it. A reply copies back the
+    // count that it started on, since a later request can open while it is
+    // on the wire. A closed request is copied back at once, but not while a
+    // reply is on the wire.
     wire wanted = ^request_sync;
 
     assign tx_pending = wanted && request_sync != done && !reset_sync;
@@ -62,7 +79,11 @@ module eth_mac_arp_sync (
         request_sync <= request_meta;
         reset_meta   <= rx_core_rst;
         reset_sync   <= reset_meta;
-        if (tx_done || (!tx_replying && !wanted))
+        if (!tx_replying)
+            replied <= request_sync;
+        if (tx_done)
+            done <= replied;
+        else if (!tx_replying && !wanted)
             done <= request_sync;
     end
 

@@ -1076,7 +1076,7 @@ module tb_eth_mac;
         input [47:0] asker_mac;
         input [31:0] asker_ip;
         integer   cycles;
-        reg [1:0] count_before;
+        reg [2:0] count_before;
         begin
             cycles = 0;
             while (!(dut.receiver.cfg_loaded === 1'b1 &&
@@ -1817,7 +1817,7 @@ module tb_eth_mac;
         #300;
         oscillator_stopped = 1'b1;
         k = 0;
-        while (dut.arp_sync.request == saved[1:0] && k < 200) begin
+        while (dut.arp_sync.request == saved[2:0] && k < 200) begin
             @(posedge eth_rx_clk);
             k = k + 1;
         end
