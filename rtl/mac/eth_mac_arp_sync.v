@@ -22,6 +22,7 @@ module eth_mac_arp_sync (
     // count has a reset, so a reset of eth_rx or eth_tx alone never drops an
     // open request or frees the fields under a reply in progress.
     reg [2:0] request = 3'b000;
+    reg [2:0] answer  = 3'b000;
     reg [2:0] done    = 3'b000;
     reg [2:0] replied = 3'b000;
 
@@ -66,13 +67,16 @@ module eth_mac_arp_sync (
     // transmit side
     // No reply starts while the receiver's core reset is seen, because RXC
     // can stop with the oscillator and leave a request of the earlier
-    // addresses open until the receiver closes it. A reply copies back the
-    // count that it started on, since a later request can open while it is
-    // on the wire. A closed request is copied back at once, but not while a
-    // reply is on the wire.
+    // addresses open until the receiver closes it. A reply answers the count
+    // that it started on, since a later request can open while it is on the
+    // wire. A closed request is answered at once, but not while a reply is
+    // on the wire.
+    // The answer can move several steps at once, while the receiver may
+    // already ask on a later count, so the crossing copy follows it one Gray
+    // step per cycle and never shows a mix of two counts.
     wire wanted = ^request_sync;
 
-    assign tx_pending = wanted && request_sync != done && !reset_sync;
+    assign tx_pending = wanted && request_sync != answer && !reset_sync;
 
     always @(posedge eth_tx_clk) begin
         request_meta <= request;
@@ -82,9 +86,11 @@ module eth_mac_arp_sync (
         if (!tx_replying)
             replied <= request_sync;
         if (tx_done)
-            done <= replied;
+            answer <= replied;
         else if (!tx_replying && !wanted)
-            done <= request_sync;
+            answer <= request_sync;
+        if (done != answer)
+            done <= to_gray(to_binary(done) + 3'd1);
     end
 
 endmodule
