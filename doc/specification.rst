@@ -1704,12 +1704,14 @@ its published pointer follows the commit point one record at a time (Section
 2.9). The ARP request is a handshake with held data whose request and
 answer are three-bit Gray counts in place of toggles. The receiver steps its
 count to ask for a reply and once more to close the request, and the
-transmitter copies back the count that its reply started on, or the count in
-hand once it is closed. The count runs at most four steps ahead of the copy,
-so the distance between them is unambiguous in three bits. The receiver
-closes an answered request when the copy equals its count, and a copy that
-jumps, when closed requests are copied back unanswered, never equals an open
-count. The receiver's ``core`` reset crosses beside the count, through a
+transmitter answers with the count that its reply started on, or with the
+count in hand once it is closed. The answer can move several steps at once,
+so the copy that crosses back follows it one Gray step per ``eth_tx`` cycle,
+and the receiver samples only counts that the copy has held. The count runs
+at most four steps ahead of the copy, so the distance between them is
+unambiguous in three bits. The receiver closes an answered request when the
+copy equals its count, which the copy of an unanswered open count never
+does. The receiver's ``core`` reset crosses beside the count, through a
 two-flop synchronizer, and holds back the reply (Section 3.3). It rises
 asynchronously, and a request can step within the same ``eth_rx`` cycle, but
 the same reset closes the transmitter's window on the held copy at once, so
