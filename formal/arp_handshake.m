@@ -16,6 +16,13 @@
 -- on its own. A later edge of the source clock settles it, which holds while
 -- the routed skew of the crossing stays under one source period.
 
+-- The request count and every copy taken whole from it are held as binary
+-- values modulo 16, whose low bits give the Gray register. The spare bit
+-- tells the true distance between counts apart from an alias, and the model
+-- subtracts 8 from all of them together once the request count reaches 8.
+-- The copies of done in eth_rx are held as Gray bits, since a sample there
+-- can mix the bits of a copy that jumps.
+
 -- ============================================================================
 -- Sizes
 -- ============================================================================
@@ -29,17 +36,26 @@ const
   BUG_NO_RESET_HOLD      : 2;
   BUG_NO_FRAME_LOADED    : 3;
   BUG_RELEASE_WITH_CLOSE : 4;
+  BUG_DONE_AT_END        : 5;
+  BUG_NO_AHEAD_LIMIT     : 6;
+  BUG_TWO_BIT_COUNT      : 7;
   SEEDED_BUG             : 0;
+
+  AHEAD_LIMIT : 2;          -- receiver opens a request up to this distance
+  AHEAD_BOUND : 4;          -- request count never further ahead of done
+  FULL_RANGE  : 16;
 
 -- ============================================================================
 -- Types
 -- ============================================================================
 
 type
-  Gray    : 0..3;             -- two-bit Gray count, bit 1 times two plus bit 0
+  Count   : 0..15;            -- binary count modulo FULL_RANGE
+  Gray    : 0..7;             -- Gray register value
+  Bit     : 0..2;
   Chain   : 0..2;             -- flip-flops of a reset synchronizer still set
   Chain3  : 0..3;
-  Moved   : array [0..1] of boolean;
+  Moved   : array [Bit] of boolean;
   TxState : enum { TX_IDLE, TX_HEADER, TX_TAIL, TX_GAP_FIRST, TX_GAP };
 
 -- ============================================================================
@@ -66,11 +82,12 @@ var
   tx_request_meta     : boolean;
   tx_request_sync     : boolean;
   tx_acknowledge      : boolean;
-  request_meta        : Gray;
-  request_sync        : Gray;
+  request_meta        : Count;
+  request_sync        : Count;
   reset_meta          : boolean;
   reset_sync          : boolean;
-  done                : Gray;
+  replied             : Count;
+  done                : Count;
   tx_state            : TxState;
   frame_arp           : boolean;
   frame_poison        : boolean;
@@ -91,12 +108,12 @@ var
   closing             : boolean;
   frame_loaded        : boolean;
   sender_open         : boolean;
-  request             : Gray;
+  request             : Count;
   done_meta           : Gray;
   done_sync           : Gray;
 
   -- crossing bits not yet settled
-  request_moved       : Moved;
+  request_moved       : boolean;
   reset_moved         : boolean;
   done_moved          : Moved;
 
@@ -106,56 +123,112 @@ var
   -- ghosts
   held_fresh          : boolean;  -- held copy loaded since the last core reset
   fields_reset        : boolean;  -- core reset since the held request's frame started
+  held_count          : Count;    -- count of the matched request held, if any
   owed                : boolean;  -- matched request that must be answered
+  owed_count          : Count;
   reply_tainted       : boolean;  -- core reset while the reply header was read
+  reply_overwritten   : boolean;  -- sender fields written while the header was read
 
 -- ============================================================================
 -- Helpers
 -- ============================================================================
 
-function gray_next(value : Gray) : Gray;
+function count_bits() : Bit;
 begin
-  switch value
-    case 0: return 1;
-    case 1: return 3;
-    case 3: return 2;
-  else
-    return 0;
+  if SEEDED_BUG = BUG_TWO_BIT_COUNT then
+    return 2;
   end;
+  return 3;
 end;
 
-function asking(value : Gray) : boolean;
+function count_range() : 0..8;
 begin
-  return value = 1 | value = 2;
+  if SEEDED_BUG = BUG_TWO_BIT_COUNT then
+    return 4;
+  end;
+  return 8;
 end;
 
-function bit_of(value : Gray; index : 0..1) : 0..1;
+function count_next(value : Count) : Count;
+begin
+  return (value + 1) % FULL_RANGE;
+end;
+
+function count_back(value : Count) : Count;
+begin
+  return (value + FULL_RANGE - 1) % FULL_RANGE;
+end;
+
+function distance(ahead : Count; behind : Count) : Count;
+begin
+  return (ahead + FULL_RANGE - behind) % FULL_RANGE;
+end;
+
+function bit_of(value : 0..15; index : Bit) : 0..1;
 begin
   if index = 0 then
     return value % 2;
+  elsif index = 1 then
+    return (value / 2) % 2;
   end;
-  return value / 2;
+  return (value / 4) % 2;
 end;
 
--- value seen by a sample that takes the flagged bits before their last change
-function sampled(value : Gray; late_low : boolean; late_high : boolean) : Gray;
-var low  : 0..1;
-    high : 0..1;
+function weight_of(index : Bit) : 1..4;
 begin
-  low  := bit_of(value, 0);
-  high := bit_of(value, 1);
-  if late_low then
-    low := 1 - low;
+  if index = 0 then
+    return 1;
+  elsif index = 1 then
+    return 2;
   end;
-  if late_high then
-    high := 1 - high;
+  return 4;
+end;
+
+-- Gray register of a binary count
+function gray(value : Count) : Gray;
+var binary : 0..7;
+    result : Gray;
+    weight : 1..8;
+begin
+  binary := value % count_range();
+  result := 0;
+  weight := 1;
+  for index : Bit do
+    if index < count_bits() then
+      if bit_of(binary, index) != bit_of(binary / 2, index) then
+        result := result + weight;
+      end;
+      weight := weight * 2;
+    end;
   end;
-  return high * 2 + low;
+  return result;
+end;
+
+function binary_of(value : Gray) : 0..7;
+var result : 0..7;
+    parity : 0..1;
+begin
+  result := 0;
+  parity := 0;
+  for step : Bit do
+    if 2 - step < count_bits() then
+      parity := (parity + bit_of(value, 2 - step)) % 2;
+      if parity = 1 then
+        result := result + weight_of(2 - step);
+      end;
+    end;
+  end;
+  return result;
+end;
+
+function asking(value : Count) : boolean;
+begin
+  return value % 2 = 1;
 end;
 
 procedure mark_moved(var moved : Moved; before : Gray; after : Gray);
 begin
-  for index : 0..1 do
+  for index : Bit do
     moved[index] := bit_of(before, index) != bit_of(after, index);
   end;
 end;
@@ -178,25 +251,47 @@ begin
   return tx_state != TX_IDLE & frame_arp;
 end;
 
--- The transmitter reads the sender fields in the reply header, and holds the
--- request while it is open in its view outside a reply.
-function tx_holds_request() : boolean;
+-- The transmitter reads the sender fields in the reply header. Past the ARP
+-- payload, or in a reply that a core reset has poisoned, the receiver may
+-- write them again.
+function tx_reads_header() : boolean;
 begin
-  if tx_replying() then
-    return tx_state = TX_HEADER;
-  end;
-  return asking(request_sync) & request_sync != done;
+  return tx_replying() & tx_state = TX_HEADER;
 end;
 
 function rx_busy() : boolean;
+var ahead : 0..7;
 begin
-  return asking(request) | request != done_sync;
+  ahead := (binary_of(gray(request)) + count_range() - binary_of(done_sync)) %
+           count_range();
+  if SEEDED_BUG = BUG_NO_AHEAD_LIMIT then
+    return asking(request);
+  end;
+  return asking(request) | ahead > AHEAD_LIMIT;
 end;
 
 function at_rest() : boolean;
 begin
   return !asking(request) & request_meta = request & request_sync = request &
-         done = request & done_meta = request & done_sync = request;
+         done = request & done_meta = gray(request) & done_sync = gray(request);
+end;
+
+-- Shifting every count by 8 keeps each Gray register and each distance.
+procedure fold_counts();
+begin
+  if request >= 8 then
+    request      := request - 8;
+    request_meta := (request_meta + 8) % FULL_RANGE;
+    request_sync := (request_sync + 8) % FULL_RANGE;
+    replied      := (replied + 8) % FULL_RANGE;
+    done         := (done + 8) % FULL_RANGE;
+    if !isundefined(held_count) then
+      held_count := (held_count + 8) % FULL_RANGE;
+    end;
+    if !isundefined(owed_count) then
+      owed_count := (owed_count + 8) % FULL_RANGE;
+    end;
+  end;
 end;
 
 -- asynchronous assertion of each reset and what it clears at once
@@ -248,6 +343,7 @@ begin
   undefine frame_arp;
   undefine frame_poison;
   undefine reply_tainted;
+  undefine reply_overwritten;
   arp_sent := false;
 end;
 
@@ -281,6 +377,7 @@ begin
   request_sync := 0;
   reset_meta   := false;
   reset_sync   := false;
+  replied      := 0;
   done         := 0;
   tx_frame_reset();
 
@@ -296,14 +393,16 @@ begin
   done_meta     := 0;
   done_sync     := 0;
 
-  for index : 0..1 do
-    request_moved[index] := false;
-    done_moved[index]    := false;
+  request_moved := false;
+  for index : Bit do
+    done_moved[index] := false;
   end;
 
   resets_left  := RESET_BUDGET;
   fields_reset := true;
+  undefine held_count;
   owed         := false;
+  undefine owed_count;
 end;
 
 -- ============================================================================
@@ -328,6 +427,7 @@ begin
   held_fresh   := false;
   fields_reset := true;
   owed         := false;
+  undefine owed_count;
   if tx_state = TX_HEADER & frame_arp then
     reply_tainted := true;
   end;
@@ -421,12 +521,12 @@ begin
 end;
 
 -- choice: the reply moves on from a state that lasts several cycles
--- late_low, late_high, late_reset: crossing bits sampled before their change
-ruleset choice : boolean; late_low : boolean; late_high : boolean;
-        late_reset : boolean do
+-- late_request, late_reset: crossing bits sampled before their change. A
+-- step of the request count moves one bit, so a late sample of it gives the
+-- count before the step.
+ruleset choice : boolean; late_request : boolean; late_reset : boolean do
   rule "eth_tx clock edge"
-    tx_running & (!late_low | request_moved[0]) &
-    (!late_high | request_moved[1]) & (!late_reset | reset_moved)
+    tx_running & (!late_request | request_moved) & (!late_reset | reset_moved)
   ==>
   var open      : boolean;
       wanted    : boolean;
@@ -435,7 +535,7 @@ ruleset choice : boolean; late_low : boolean; late_high : boolean;
       replying  : boolean;
       release   : boolean;
       copy      : boolean;
-      done_next : Gray;
+      done_next : Count;
   begin
     open     := tx_open();
     wanted   := asking(request_sync);
@@ -449,33 +549,38 @@ ruleset choice : boolean; late_low : boolean; late_high : boolean;
     else
       hold := reset_sync;
     end;
-    pending := wanted & request_sync != done & !hold;
+    pending := wanted & gray(request_sync) != gray(done) & !hold;
 
     -- ARP handshake, transmit side
-    if SEEDED_BUG = BUG_COPY_IN_RESET then
-      copy := arp_sent | (!replying & (!wanted | hold));
-    else
-      copy := arp_sent | (!replying & !wanted);
-    end;
     done_next := done;
-    if copy then
-      if owed & wanted then
-        error "matched request closed without a reply";
+    if arp_sent then
+      if SEEDED_BUG = BUG_DONE_AT_END then
+        done_next := request_sync;
+      else
+        done_next := replied;
       end;
+    elsif !replying & (!wanted | (SEEDED_BUG = BUG_COPY_IN_RESET & hold)) then
       done_next := request_sync;
     end;
-    mark_moved(done_moved, done, done_next);
+    if done_next != done & owed & done_next = owed_count then
+      error "matched request closed without a reply";
+    end;
+    mark_moved(done_moved, gray(done), gray(done_next));
     done := done_next;
+    if !replying then
+      replied := request_sync;
+    end;
 
     request_sync := request_meta;
-    request_meta := sampled(request, late_low & request_moved[0],
-                            late_high & request_moved[1]);
-    reset_sync   := reset_meta;
-    reset_meta   := (rx_core_reset > 0) != (late_reset & reset_moved);
-    for index : 0..1 do
-      request_moved[index] := false;
+    if late_request then
+      request_meta := count_back(request);
+    else
+      request_meta := request;
     end;
-    reset_moved := false;
+    reset_sync    := reset_meta;
+    reset_meta    := (rx_core_reset > 0) != (late_reset & reset_moved);
+    request_moved := false;
+    reset_moved   := false;
 
     -- frame state
     if eth_tx_reset > 0 then
@@ -488,10 +593,17 @@ ruleset choice : boolean; late_low : boolean; late_high : boolean;
             if fields_reset then
               error "reply started for a request older than a core reset";
             end;
-            tx_state      := TX_HEADER;
-            frame_arp     := true;
-            frame_poison  := false;
-            reply_tainted := false;
+            if isundefined(held_count) then
+              error "reply started while the sender fields hold no request";
+            end;
+            if held_count != replied then
+              error "reply started for a request other than the one held";
+            end;
+            tx_state          := TX_HEADER;
+            frame_arp         := true;
+            frame_poison      := false;
+            reply_tainted     := false;
+            reply_overwritten := false;
           else
             release := true;
           end;
@@ -516,7 +628,13 @@ ruleset choice : boolean; late_low : boolean; late_high : boolean;
             if reply_tainted then
               error "reply sent with addresses read across a core reset";
             end;
-            owed := false;
+            if reply_overwritten then
+              error "reply sent with sender fields overwritten while read";
+            end;
+            if owed & owed_count = replied then
+              owed := false;
+              undefine owed_count;
+            end;
           end;
           tx_state := TX_GAP;
 
@@ -598,10 +716,13 @@ end;
 
 -- line: an ARP request for the local address starts in IDLE, or the frame
 -- in progress ends
--- late_low, late_high: crossing bits of done sampled before their change
-ruleset line : boolean; late_low : boolean; late_high : boolean do
+-- late: crossing bits of done sampled before their change, one flag each,
+-- since a copy that jumps moves several bits
+ruleset line : boolean; late_0 : boolean; late_1 : boolean;
+        late_2 : boolean do
   rule "eth_rx clock edge"
-    rx_running & (!late_low | done_moved[0]) & (!late_high | done_moved[1])
+    rx_running & (!late_0 | done_moved[0]) & (!late_1 | done_moved[1]) &
+    (!late_2 | done_moved[2])
   ==>
   var starting      : boolean;
       ending        : boolean;
@@ -610,7 +731,8 @@ ruleset line : boolean; late_low : boolean; late_high : boolean do
       open_next     : boolean;
       closing_reset : boolean;
       reset_before  : boolean;
-      request_next  : Gray;
+      request_next  : Count;
+      sample        : Gray;
   begin
     busy        := rx_busy();
     arp_request := false;
@@ -624,10 +746,14 @@ ruleset line : boolean; late_low : boolean; late_high : boolean do
     -- request fields
     if starting then
       if open_next then
-        if tx_holds_request() then
-          error "sender fields overwritten while the transmitter reads them";
+        if tx_reads_header() then
+          if !frame_poison & !reply_tainted then
+            error "sender fields overwritten while the transmitter reads them";
+          end;
+          reply_overwritten := true;
         end;
         fields_reset := false;
+        undefine held_count;
       end;
       frame_loaded := rx_loaded;
     elsif in_frame & !rx_loaded then
@@ -640,7 +766,9 @@ ruleset line : boolean; late_low : boolean; late_high : boolean do
       if owed then
         error "matched request closed without a reply";
       end;
-      owed := true;
+      owed       := true;
+      held_count := count_next(request);
+      owed_count := held_count;
     end;
     if !in_frame then
       sender_open := open_next;
@@ -649,15 +777,29 @@ ruleset line : boolean; late_low : boolean; late_high : boolean do
     -- ARP handshake, receive side
     closing_reset := asking(request) & rx_core_reset > 0;
     request_next  := request;
-    if arp_request | (asking(request) & request = done_sync) | closing_reset then
-      request_next := gray_next(request);
+    if asking(request) & gray(request) = done_sync & owed then
+      error "matched request closed without a reply";
     end;
-    mark_moved(request_moved, request, request_next);
-    request := request_next;
+    if arp_request | (asking(request) & gray(request) = done_sync) |
+       closing_reset then
+      request_next := count_next(request);
+    end;
+    request_moved := request_next != request;
+    request       := request_next;
 
+    sample := gray(done);
+    if late_0 & done_moved[0] then
+      sample := sample + 1 - 2 * bit_of(sample, 0);
+    end;
+    if late_1 & done_moved[1] then
+      sample := sample + 2 - 4 * bit_of(sample, 1);
+    end;
+    if late_2 & done_moved[2] then
+      sample := sample + 4 - 8 * bit_of(sample, 2);
+    end;
     done_sync := done_meta;
-    done_meta := sampled(done, late_low & done_moved[0], late_high & done_moved[1]);
-    for index : 0..1 do
+    done_meta := sample;
+    for index : Bit do
       done_moved[index] := false;
     end;
 
@@ -713,6 +855,8 @@ ruleset line : boolean; late_low : boolean; late_high : boolean do
     else
       eth_rx_reset := release_chain(eth_rx_reset);
     end;
+
+    fold_counts();
   end;
 end;
 
@@ -736,6 +880,9 @@ end;
 
 invariant "transmit window open only on a copy loaded after the last core reset"
   tx_open() -> (!core_reset & held_fresh);
+
+invariant "request count at most four steps ahead of done"
+  distance(request, done) <= AHEAD_BOUND;
 
 -- rumur requires a state with the property to be reachable from every state,
 -- with no fairness assumed.

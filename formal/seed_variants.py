@@ -29,6 +29,9 @@ VARIANTS = {
         ("no_reset_hold",      "BUG_NO_RESET_HOLD",      "reply started for a request older than a core reset"),
         ("no_frame_loaded",    "BUG_NO_FRAME_LOADED",    "request matched from a frame that a core reset cut"),
         ("release_with_close", "BUG_RELEASE_WITH_CLOSE", "reply started for a request older than a core reset"),
+        ("done_at_end",        "BUG_DONE_AT_END",        "matched request closed without a reply"),
+        ("no_ahead_limit",     "BUG_NO_AHEAD_LIMIT",     "request count at most four steps ahead of done"),
+        ("two_bit_count",      "BUG_TWO_BIT_COUNT",      "request count at most four steps ahead of done"),
     ],
 }
 
