@@ -2552,30 +2552,37 @@ schedule.
 ===========================================  ======  ======  ==========  ====  ===========================================
 Model                                        Expect  Result  States      Time  Error reported
 ===========================================  ======  ======  ==========  ====  ===========================================
-admission_sequencer                          pass    pass    37,075,580  60
-admission_sequencer_drop_continuation        fail    fail    6,792,691   11    deadlock
-admission_sequencer_free_busy                fail    fail    1,395       0     invariant "queued send matches its slot"
+admission_sequencer                          pass    pass    37,075,580  47
+admission_sequencer_drop_continuation        fail    fail    6,834,518   8     deadlock
+admission_sequencer_free_busy                fail    fail    2,718       0     invariant "queued send matches its slot"
                                                                                failed
-admission_sequencer_no_order_merge           fail    fail    3,894       0     release out of order index
-admission_sequencer_no_timeout_recheck       fail    fail    14,871      0     retransmission of a slot that is not SENT
-arp_handshake                                pass    pass    6,380,884   85
-arp_handshake_copy_in_reset                  fail    fail    184,638     2     matched request closed without a reply
-arp_handshake_no_frame_loaded                fail    fail    64,068      1     request matched from a frame that a core
+admission_sequencer_no_order_merge           fail    fail    3,470       0     release out of order index
+admission_sequencer_no_timeout_recheck       fail    fail    33,691      0     retransmission of a slot that is not SENT
+arp_handshake                                pass    fail    1,563,362   10    matched request closed without a reply
+arp_handshake_copy_in_reset                  fail    fail    184,640     4     matched request closed without a reply
+arp_handshake_done_at_end                    fail    fail    1,756,266   44    matched request closed without a reply
+arp_handshake_no_ahead_limit                 fail    fail    1,696,405   42    matched request closed without a reply
+arp_handshake_no_frame_loaded                fail    fail    64,069      2     request matched from a frame that a core
                                                                                reset cut
-arp_handshake_no_reset_hold                  fail    fail    298,442     4     reply started for a request older than a
+arp_handshake_no_reset_hold                  fail    fail    426,745     10    reply started for a request older than a
                                                                                core reset
-arp_handshake_release_with_close             fail    fail    333,490     5     reply started for a request older than a
+arp_handshake_release_with_close             fail    fail    537,186     12    reply started for a request older than a
                                                                                core reset
-transport_messages                           pass    pass    15,275,650  132
+arp_handshake_two_bit_count                  fail    fail    1,729,597   40    matched request closed without a reply
+transport_messages                           pass    pass    15,275,650  138
 transport_messages_far_end_ignores_order     fail    fail    46,789      3     payload delivered out of order or twice
-transport_messages_free_busy_on_ack          fail    fail    173,862     11    invariant "slot queued exactly while busy"
+transport_messages_free_busy_on_ack          fail    fail    173,862     12    invariant "slot queued exactly while busy"
                                                                                failed
 transport_messages_no_incarnation_check      fail    fail    26,273      1     data of an incarnation the far end never
                                                                                opened
-transport_messages_no_probe                  fail    fail    35,346      3     deadlock
+transport_messages_no_probe                  fail    fail    35,346      2     deadlock
 ===========================================  ======  ======  ==========  ====  ===========================================
 
-Times are in seconds. The three passing models stay under the five-minute
+Times are in seconds. The ARP request handshake model fails on the design
+(Section 11.4), and three of its variants then stop on the same error. Of
+these, no_ahead_limit and two_bit_count deviate from their expected errors,
+and done_at_end matches its expected error only because the error of the
+design has the same text. The two passing models stay under the five-minute
 limit.
 
 11.4  ARP request handshake model
@@ -2583,32 +2590,45 @@ limit.
 
 The model follows one MAC port edge by edge in ``core``, ``eth_tx`` and
 ``eth_rx``, with the three clocks free against each other. It holds the
-request and done counts of the ARP handshake with their synchronizers, the
-receiver's ``core`` reset (``rx_core_rst``) with its own synchronizer into
-``eth_tx``, the held copy of the addresses with its offers to both links,
-the link and ``core`` reset synchronizers, and the receiver's frame state
-with ``sender_open`` and ``frame_loaded``. The transmitter runs idle, reply
-header, tail and gap, and each of these takes any number of cycles. The
-Ethernet PLL can lose lock and lock again at any time, which stops
-``eth_tx_clk`` and asserts ``eth_tx_rst``. RXC can stop and run again, and
-the clock monitor can then hold ``eth_rx_rst``. Every received frame is an
-ARP request for the local address, and any frame can straddle a ``core``
-reset.
+three-bit Gray request and done counts of the ARP handshake with their
+synchronizers, the transmitter's ``replied`` register, the receiver's
+``core`` reset (``rx_core_rst``) with its own synchronizer into ``eth_tx``,
+the held copy of the addresses with its offers to both links, the link and
+``core`` reset synchronizers, and the receiver's frame state with
+``sender_open`` and ``frame_loaded``. The receiver opens a request while it
+is not asking and its count is at most two steps ahead of its copy of done.
+The transmitter runs idle, reply header, tail and gap, and each of these
+takes any number of cycles. The Ethernet PLL can lose lock and lock again at
+any time, which stops ``eth_tx_clk`` and asserts ``eth_tx_rst``. RXC can
+stop and run again, and the clock monitor can then hold ``eth_rx_rst``.
+Every received frame is an ARP request for the local address, and any frame
+can straddle a ``core`` reset.
 
-Each bit that crosses into ``eth_tx`` (``request[1:0]`` and ``rx_core_rst``)
-or back into ``eth_rx`` (``done[1:0]``) is sampled on its own. A bit that
-changed at the last edge of its source clock can be taken one sample late,
-and so can the asynchronous assertion of ``rx_core_rst`` until a sample has
-seen it. The next edge of the source clock, or a sample that has taken the
-bit, settles it. This stands for a routed skew between the bits of one
-crossing of less than one source period. The following table gives the size
-that was checked.
+Each bit that crosses into ``eth_tx`` (``request[2:0]`` and
+``rx_core_rst``) or back into ``eth_rx`` (``done[2:0]``) is sampled on its
+own. A bit that changed at the last edge of its source clock can be taken
+one sample late, and so can the asynchronous assertion of ``rx_core_rst``
+until a sample has seen it. The next edge of the source clock, or a sample
+that has taken the bit, settles it. This stands for a routed skew between
+the bits of one crossing of less than one source period. A step of the
+request count moves one bit, so a late sample of it is the count before the
+step. A copy of done can move several bits in one edge, and ``eth_rx`` can
+then take any mix of its old and new bits.
+
+The request count and its copies in ``eth_tx`` (``request_sync``,
+``replied`` and ``done``) are kept as binary values modulo 16, whose low
+three bits give the register. The true distance between the count and done
+is therefore checked, and not only its value modulo 8. All of them are
+lowered by 8 together when the request count reaches 8, which changes no
+register and no distance. The following table gives the size that was
+checked.
 
 ==================================  ==========================================
 Quantity                            Value
 ==================================  ==========================================
 ``core`` resets                     power-on, then up to 3 at any time
 Ethernet PLL losses, RXC stops      any number, at any time
+requests                            any number
 reset synchronizers                 2 stages, 3 for the transmitter's
                                     ``core`` reset of copy_in_reset
 ==================================  ==========================================
@@ -2616,27 +2636,69 @@ reset synchronizers                 2 stages, 3 for the transmitter's
 The model checks that no reply starts for a request whose frame started
 before a ``core`` reset, that no reply leaves with a good FCS after its
 header was read across a ``core`` reset, and that no request is matched
-from a frame that a ``core`` reset cut. A request matched with no ``core``
-reset after its frame started must never be copied back or closed without
-its reply. The held copy must never be reloaded while the transmitter's
-window is open, the window opens only on a copy loaded after the last
-``core`` reset, and the sender fields are never overwritten while the
-transmitter reads them. As rumur liveness properties, which assume no
-fairness, every matched request is answered and the handshake returns to
-rest (both counts equal and even) from every state after the last ``core``
-reset.
+from a frame that a ``core`` reset cut. A reply must start on the count of
+the request whose sender fields are held, and only its own reply settles
+that request. A request matched with no ``core`` reset after its frame
+started must never be copied back or closed without its reply. The held
+copy must never be reloaded while the transmitter's window is open, and the
+window opens only on a copy loaded after the last ``core`` reset. The
+receiver may write the sender fields while the transmitter reads a reply
+header only if a ``core`` reset has poisoned that reply, and a reply that
+leaves with a good FCS must not have had its fields written during its
+header. The request count must never run more than four steps ahead of
+done. As rumur liveness properties, which assume no fairness, every matched
+request is answered and the handshake returns to rest (both counts equal
+and even) from every state after the last ``core`` reset.
 
 The model leaves out payload frames of the transmitter, received frames
 other than ARP requests for the local address with their checks, the
 address values and register writes to them. Resets of ``eth_tx`` and
 ``eth_rx`` come only from a lost Ethernet PLL or a lost RXC. Cycle counts
-are left out, so the 10-cycle bound on an offer and the 42 header bytes are
-not checked. The receiver's read of the held copy one cycle after its
-acknowledge is not checked against the reload in ``core``, which rests on
-the timing of Section 5.4, and triplication and upsets are not modelled.
+are left out, so the 10-cycle bound on an offer, the 42 header bytes and
+the length of a received frame are not checked. The receiver's read of the
+held copy one cycle after its acknowledge is not checked against the
+reload in ``core``, which rests on the timing of Section 5.4, and
+triplication and upsets are not modelled.
 
-The seeded variants each break one rule, and each fails as it must. The
-following table gives what each shows.
+The model of the design fails. On one thread the checker reports "matched
+request closed without a reply" after 1,729,585 states, in a trace of 36
+steps, and ``make model`` stops on the same error with four threads. The
+following table gives the steps that matter.
+
+====  =========================================================================
+Step  Event
+====  =========================================================================
+1     A request is matched, and the count goes from 0 to 1. ``eth_tx`` has
+      not yet run an edge, so done stays 0.
+2     A ``core`` reset starts, and the first ``eth_rx`` edge of the reset
+      closes the request, so the count goes to 2.
+3     The reset is released and the addresses are loaded into ``eth_rx``
+      again. The next request starts, and the receiver, two steps ahead of
+      done (0), takes it.
+4     ``eth_tx`` copies the close back, and done goes from 0 to 2 (Gray 000
+      to 011) in one edge.
+5     ``eth_rx`` takes bit 1 of done on time and bit 0 late, which gives
+      010. The request is matched in the same cycle, and the count goes to
+      3, whose Gray code is 010.
+6     The copy of done equals the count, and the receiver closes the
+      request, which has had no reply.
+====  =========================================================================
+
+A copy of done that jumps two steps can be read as the count between its
+ends or as the count beyond them, and the count beyond is the next request
+that the receiver opens. Section 5.4 states that a jumping copy never
+equals an open count. That held while the receiver opened no request until
+its copy equalled its count, but it does not hold once a request can open
+while a closed one is still being copied back. With the check of step 6
+removed, the receiver goes on to match a further request while the first
+is still owed. With every copy of done taken whole, the model of the design
+passes every safety check over more than 60 million states in 390 s on six
+threads, and its liveness proof did not finish within 15 minutes. A design
+that passes will therefore also need the model cut down, for example to
+two ``core`` resets, to stay within five minutes.
+
+The seeded variants each break one rule. The following table gives what
+each shows.
 
 ===================  ==========================================================
 Variant              Fault and what it shows
@@ -2663,22 +2725,39 @@ release_with_close   ``rx_core_rst`` is released in the same ``eth_rx``
                      the release on time, sees the earlier request open with
                      no reset, and answers it. The close must come at least
                      one cycle before the release.
+done_at_end          At the end of a reply the transmitter copies back the
+                     count in hand instead of ``replied``. A ``core`` reset
+                     closes a request while its reply is on the wire, the
+                     next request is matched before the reply ends, and the
+                     end of the reply closes it as answered.
+no_ahead_limit       The receiver opens a request whenever it is not asking.
+                     With ``eth_tx`` stopped, each ``core`` reset closes one
+                     request and the next one opens, so the count runs more
+                     than four steps ahead of done.
+two_bit_count        The counts are two bits wide with the same limit of two
+                     steps. Four steps ahead of done, the count reads as
+                     level with it.
 ===================  ==========================================================
 
+Each variant fails, but because the model of the design fails first, the
+first four fail on their own errors and the last three stop on the error of
+the design in the same 36 steps. With every copy of done taken whole,
+done_at_end fails with "matched request closed without a reply" (4,298,853
+states), and no_ahead_limit (6,356,581 states) and two_bit_count (6,236,091
+states) fail the invariant on the distance, each on its own fault.
+
 With the settling rule removed, so that a bit can still be taken late after
-a later edge of its source, the model of the design fails in the same way
-as release_with_close. The close and the release then fall between two
-``eth_tx`` samples. The ordering of the close before the release therefore
-holds only while the routed skew between ``request[1:0]`` and
-``rx_core_rst`` stays below one RXC period (8 ns). Section 5.4 bounds each
-synchronized path below the ``eth_tx`` period, which is the same 8 ns only
-nominally. With every bit sampled on time, release_with_close passes, so the
-separate synchronizers of the three bits are what the model needs to find
-it.
+a later edge of its source, the design as it stood before the three-bit
+counts failed in the same way as release_with_close. The close and the
+release then fall between two ``eth_tx`` samples. The ordering of the close
+before the release therefore holds only while the routed skew between the
+request count and ``rx_core_rst`` stays below one RXC period (8 ns).
+Section 5.4 bounds each synchronized path below the ``eth_tx`` period, which
+is the same 8 ns only nominally.
 
 The counterexamples are not kept as cycle tables. The rules that
 copy_in_reset, no_reset_hold and no_frame_loaded break are exercised by the
 MAC testbench cases with a late Ethernet PLL lock, with a ``core`` reset
 while RXC is stopped, and with a request across a short ``core`` reset. No
-testbench case shows release_with_close, because a simulation takes every
-bit of a crossing on time.
+testbench case shows release_with_close or the failure of the design,
+because a simulation takes every bit of a crossing on time.
