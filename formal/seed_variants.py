@@ -32,6 +32,7 @@ VARIANTS = {
         ("done_at_end",        "BUG_DONE_AT_END",        "matched request closed without a reply"),
         ("no_ahead_limit",     "BUG_NO_AHEAD_LIMIT",     "request count at most four steps ahead of done"),
         ("two_bit_count",      "BUG_TWO_BIT_COUNT",      "request count at most four steps ahead of done"),
+        ("copy_jumps",         "BUG_COPY_JUMPS",         "matched request closed without a reply"),
     ],
 }
 
