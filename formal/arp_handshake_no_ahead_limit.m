@@ -35,6 +35,7 @@
 
 const
   RESET_BUDGET : 1;         -- core resets after the power-on reset
+  RESET_LIMIT  : 2;         -- the same for no_ahead_limit
 
 -- The seeded variants differ from this file only in SEEDED_BUG.
   BUG_NONE               : 0;
@@ -126,7 +127,7 @@ var
   done_moved          : Moved;
 
   -- environment
-  resets_left         : 0..RESET_BUDGET;
+  resets_left         : 0..RESET_LIMIT;
   reset_seen          : boolean;  -- core reset after the power-on reset
 
   -- ghosts
@@ -409,7 +410,13 @@ begin
     done_moved[index] := false;
   end;
 
-  resets_left  := RESET_BUDGET;
+  -- Without the ahead limit the count passes four steps ahead of done only
+  -- after a second core reset.
+  if SEEDED_BUG = BUG_NO_AHEAD_LIMIT then
+    resets_left := RESET_LIMIT;
+  else
+    resets_left := RESET_BUDGET;
+  end;
   reset_seen   := false;
   fields_reset := true;
   undefine held_count;
