@@ -35,7 +35,7 @@
 
 const
   RESET_BUDGET : 1;         -- core resets after the power-on reset
-  RESET_LIMIT  : 2;         -- the same for no_ahead_limit
+  RESET_LIMIT  : 2;         -- the same for no_ahead_limit and two_bit_count
 
 -- The seeded variants differ from this file only in SEEDED_BUG.
   BUG_NONE               : 0;
@@ -410,9 +410,9 @@ begin
     done_moved[index] := false;
   end;
 
-  -- Without the ahead limit the count passes four steps ahead of done only
-  -- after a second core reset.
-  if SEEDED_BUG = BUG_NO_AHEAD_LIMIT then
+  -- Without the ahead limit, or with two-bit counts, the count passes four
+  -- steps ahead of done only after a second core reset.
+  if SEEDED_BUG = BUG_NO_AHEAD_LIMIT | SEEDED_BUG = BUG_TWO_BIT_COUNT then
     resets_left := RESET_LIMIT;
   else
     resets_left := RESET_BUDGET;
