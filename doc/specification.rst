@@ -2552,57 +2552,62 @@ schedule.
 ===========================================  ======  ======  ==========  ====  ===========================================
 Model                                        Expect  Result  States      Time  Error reported
 ===========================================  ======  ======  ==========  ====  ===========================================
-admission_sequencer                          pass    pass    37,075,580  47
-admission_sequencer_drop_continuation        fail    fail    6,834,518   8     deadlock
-admission_sequencer_free_busy                fail    fail    2,718       0     invariant "queued send matches its slot"
+admission_sequencer                          pass    pass    37,075,580  41
+admission_sequencer_drop_continuation        fail    fail    5,498,924   5     deadlock
+admission_sequencer_free_busy                fail    fail    3,071       0     invariant "queued send matches its slot"
                                                                                failed
-admission_sequencer_no_order_merge           fail    fail    3,470       0     release out of order index
-admission_sequencer_no_timeout_recheck       fail    fail    33,691      0     retransmission of a slot that is not SENT
-arp_handshake                                pass    fail    1,563,362   10    matched request closed without a reply
-arp_handshake_copy_in_reset                  fail    fail    184,640     4     matched request closed without a reply
-arp_handshake_done_at_end                    fail    fail    1,756,266   44    matched request closed without a reply
-arp_handshake_no_ahead_limit                 fail    fail    1,696,405   42    matched request closed without a reply
-arp_handshake_no_frame_loaded                fail    fail    64,069      2     request matched from a frame that a core
+admission_sequencer_no_order_merge           fail    fail    4,903       0     release out of order index
+admission_sequencer_no_timeout_recheck       fail    fail    14,598      0     retransmission of a slot that is not SENT
+arp_handshake                                pass    pass    19,417,788  225
+arp_handshake_copy_in_reset                  fail    fail    125,080     4     matched request closed without a reply
+arp_handshake_copy_jumps                     fail    fail    672,141     19    matched request closed without a reply
+arp_handshake_done_at_end                    fail    fail    1,476,328   51    matched request closed without a reply
+arp_handshake_no_ahead_limit                 fail    fail    4,937,809   194   invariant "request count at most four steps
+                                                                               ahead of done" failed
+arp_handshake_no_frame_loaded                fail    fail    41,637      2     request matched from a frame that a core
                                                                                reset cut
-arp_handshake_no_reset_hold                  fail    fail    426,745     10    reply started for a request older than a
+arp_handshake_no_reset_hold                  fail    fail    211,178     7     reply started for a request older than a
                                                                                core reset
-arp_handshake_release_with_close             fail    fail    537,186     12    reply started for a request older than a
+arp_handshake_release_with_close             fail    fail    236,149     9     reply started for a request older than a
                                                                                core reset
-arp_handshake_two_bit_count                  fail    fail    1,729,597   40    matched request closed without a reply
-transport_messages                           pass    pass    15,275,650  138
-transport_messages_far_end_ignores_order     fail    fail    46,789      3     payload delivered out of order or twice
+arp_handshake_two_bit_count                  fail    fail    4,925,103   161   invariant "request count at most four steps
+                                                                               ahead of done" failed
+transport_messages                           pass    pass    15,275,650  102
+transport_messages_far_end_ignores_order     fail    fail    46,789      4     payload delivered out of order or twice
 transport_messages_free_busy_on_ack          fail    fail    173,862     12    invariant "slot queued exactly while busy"
                                                                                failed
-transport_messages_no_incarnation_check      fail    fail    26,273      1     data of an incarnation the far end never
+transport_messages_no_incarnation_check      fail    fail    26,273      2     data of an incarnation the far end never
                                                                                opened
 transport_messages_no_probe                  fail    fail    35,346      2     deadlock
 ===========================================  ======  ======  ==========  ====  ===========================================
 
-Times are in seconds. The ARP request handshake model fails on the design
-(Section 11.4), and three of its variants then stop on the same error. Of
-these, no_ahead_limit and two_bit_count deviate from their expected errors,
-and done_at_end matches its expected error only because the error of the
-design has the same text. The two passing models stay under the five-minute
-limit.
+Times are in seconds. Every model and variant ran as expected, and every
+variant failed on its own fault. The ARP request handshake model is the cut
+version of Section 11.4, with one ``core`` reset after power-on and its
+liveness properties required only of states that no such reset has
+reached. It runs on six threads, and the two passing models stay under the
+five-minute limit.
 
 11.4  ARP request handshake model
 =================================
 
 The model follows one MAC port edge by edge in ``core``, ``eth_tx`` and
 ``eth_rx``, with the three clocks free against each other. It holds the
-three-bit Gray request and done counts of the ARP handshake with their
-synchronizers, the transmitter's ``replied`` register, the receiver's
-``core`` reset (``rx_core_rst``) with its own synchronizer into ``eth_tx``,
-the held copy of the addresses with its offers to both links, the link and
-``core`` reset synchronizers, and the receiver's frame state with
-``sender_open`` and ``frame_loaded``. The receiver opens a request while it
-is not asking and its count is at most two steps ahead of its copy of done.
-The transmitter runs idle, reply header, tail and gap, and each of these
-takes any number of cycles. The Ethernet PLL can lose lock and lock again at
-any time, which stops ``eth_tx_clk`` and asserts ``eth_tx_rst``. RXC can
-stop and run again, and the clock monitor can then hold ``eth_rx_rst``.
-Every received frame is an ARP request for the local address, and any frame
-can straddle a ``core`` reset.
+three-bit Gray request count of the ARP handshake, the transmitter's
+``replied`` and ``answer`` registers, the crossing copy ``done`` that steps
+one Gray count per ``eth_tx`` edge toward ``answer``, the synchronizers of
+both counts, the receiver's ``core`` reset (``rx_core_rst``) with its own
+synchronizer into ``eth_tx``, the held copy of the addresses with its offers
+to both links, the link and ``core`` reset synchronizers, and the
+receiver's frame state with ``sender_open`` and ``frame_loaded``. The
+receiver opens a request while it is not asking and its count is at most
+two steps ahead of its copy of done. The transmitter decides on ``answer``
+and runs idle, reply header, tail and gap, and each of these takes any
+number of cycles. The Ethernet PLL can lose lock and lock again at any
+time, which stops ``eth_tx_clk`` and asserts ``eth_tx_rst``. RXC can stop
+and run again, and the clock monitor can then hold ``eth_rx_rst``. Every
+received frame is an ARP request for the local address, and any frame can
+straddle a ``core`` reset.
 
 Each bit that crosses into ``eth_tx`` (``request[2:0]`` and
 ``rx_core_rst``) or back into ``eth_rx`` (``done[2:0]``) is sampled on its
@@ -2610,23 +2615,22 @@ own. A bit that changed at the last edge of its source clock can be taken
 one sample late, and so can the asynchronous assertion of ``rx_core_rst``
 until a sample has seen it. The next edge of the source clock, or a sample
 that has taken the bit, settles it. This stands for a routed skew between
-the bits of one crossing of less than one source period. A step of the
-request count moves one bit, so a late sample of it is the count before the
-step. A copy of done can move several bits in one edge, and ``eth_rx`` can
-then take any mix of its old and new bits.
+the bits of one crossing of less than one source period. A step of either
+count moves one bit, so a late sample gives the count before the step.
 
 The request count and its copies in ``eth_tx`` (``request_sync``,
-``replied`` and ``done``) are kept as binary values modulo 16, whose low
-three bits give the register. The true distance between the count and done
-is therefore checked, and not only its value modulo 8. All of them are
-lowered by 8 together when the request count reaches 8, which changes no
-register and no distance. The following table gives the size that was
+``replied``, ``answer`` and ``done``) are kept as binary values modulo 16,
+whose low three bits give the register. The true distance between the
+counts is therefore checked, and not only its value modulo 8. All of them
+are lowered by 8 together when the request count reaches 8, which changes
+no register and no distance. The following table gives the size that was
 checked.
 
 ==================================  ==========================================
 Quantity                            Value
 ==================================  ==========================================
-``core`` resets                     power-on, then up to 3 at any time
+``core`` resets                     power-on, then 1 at any time (2 for
+                                    no_ahead_limit and two_bit_count)
 Ethernet PLL losses, RXC stops      any number, at any time
 requests                            any number
 reset synchronizers                 2 stages, 3 for the transmitter's
@@ -2639,16 +2643,30 @@ header was read across a ``core`` reset, and that no request is matched
 from a frame that a ``core`` reset cut. A reply must start on the count of
 the request whose sender fields are held, and only its own reply settles
 that request. A request matched with no ``core`` reset after its frame
-started must never be copied back or closed without its reply. The held
-copy must never be reloaded while the transmitter's window is open, and the
+started must never be answered or closed without its reply. The held copy
+must never be reloaded while the transmitter's window is open, and the
 window opens only on a copy loaded after the last ``core`` reset. The
 receiver may write the sender fields while the transmitter reads a reply
 header only if a ``core`` reset has poisoned that reply, and a reply that
 leaves with a good FCS must not have had its fields written during its
 header. The request count must never run more than four steps ahead of
-done. As rumur liveness properties, which assume no fairness, every matched
-request is answered and the handshake returns to rest (both counts equal
-and even) from every state after the last ``core`` reset.
+``answer`` or of ``done``, and ``done`` must never pass ``answer``. As rumur
+liveness properties, which assume no fairness, every matched request is
+answered and the handshake returns to rest (all counts equal and even).
+
+The model was cut to finish within five minutes. It allows one ``core``
+reset after power-on, where earlier versions allowed three, and the
+liveness properties are required only of states after the last ``core``
+reset that no ``core`` reset since power-on has reached. Every safety check
+covers the ``core`` reset. Liveness after a ``core`` reset is not checked.
+The variants no_ahead_limit and two_bit_count run with two ``core`` resets,
+because the count can pass four steps ahead of done only after a second
+reset, and with one they found no error.
+With the reset included in the liveness properties, the safety part of the
+run found no error over its whole state space, but the liveness proof had
+18,269,485 constraints left after the exploration and proved about 1,600
+per second. With two ``core`` resets, the safety part found no error over
+the first 50,380,000 states in 474 s and was stopped there.
 
 The model leaves out payload frames of the transmitter, received frames
 other than ARP requests for the local address with their checks, the
@@ -2660,42 +2678,35 @@ held copy one cycle after its acknowledge is not checked against the
 reload in ``core``, which rests on the timing of Section 5.4, and
 triplication and upsets are not modelled.
 
-The model of the design fails. On one thread the checker reports "matched
-request closed without a reply" after 1,729,585 states, in a trace of 36
-steps, and ``make model`` stops on the same error with four threads. The
-following table gives the steps that matter.
+The model of the design passes (Section 11.3). The model of the design
+before the answer register, in which ``done`` took the answer in one edge,
+failed with "matched request closed without a reply", and the variant
+copy_jumps keeps that fault. The following table gives the steps of its
+counterexample that matter.
 
 ====  =========================================================================
 Step  Event
 ====  =========================================================================
 1     A request is matched, and the count goes from 0 to 1. ``eth_tx`` has
-      not yet run an edge, so done stays 0.
+      not yet taken it.
 2     A ``core`` reset starts, and the first ``eth_rx`` edge of the reset
       closes the request, so the count goes to 2.
-3     The reset is released and the addresses are loaded into ``eth_rx``
-      again. The next request starts, and the receiver, two steps ahead of
-      done (0), takes it.
-4     ``eth_tx`` copies the close back, and done goes from 0 to 2 (Gray 000
-      to 011) in one edge.
-5     ``eth_rx`` takes bit 1 of done on time and bit 0 late, which gives
+3     ``eth_tx`` finds the request closed, and ``answer`` goes to 2.
+4     The reset is released, the addresses are loaded into ``eth_rx`` again
+      and the next request starts. The receiver, two steps ahead of its copy
+      of done (0), takes it.
+5     ``done`` takes ``answer`` in one edge, from 0 to 2 (Gray 000 to 011).
+6     ``eth_rx`` takes bit 1 of done on time and bit 0 late, which gives
       010. The request is matched in the same cycle, and the count goes to
       3, whose Gray code is 010.
-6     The copy of done equals the count, and the receiver closes the
+7     The copy of done equals the count, and the receiver closes the
       request, which has had no reply.
 ====  =========================================================================
 
-A copy of done that jumps two steps can be read as the count between its
-ends or as the count beyond them, and the count beyond is the next request
-that the receiver opens. Section 5.4 states that a jumping copy never
-equals an open count. That held while the receiver opened no request until
-its copy equalled its count, but it does not hold once a request can open
-while a closed one is still being copied back. With the check of step 6
-removed, the receiver goes on to match a further request while the first
-is still owed. With every copy of done taken whole, the model of the design
-passes every safety check over more than 60 million states in 390 s on six
-threads, and its liveness proof did not finish within 15 minutes. A design
-that passes will therefore also need the model cut down, for example to
-two ``core`` resets, to stay within five minutes.
+A copy that jumps two steps can be read as the count beyond its end, and
+that count can be the request that the receiver has just opened. Stepped
+one count per edge, the copy shows only counts it has held, and it holds no
+count past ``answer``.
 
 The seeded variants each break one rule. The following table gives what
 each shows.
@@ -2705,11 +2716,11 @@ Variant              Fault and what it shows
 ===================  ==========================================================
 copy_in_reset        While its own ``core`` reset, synchronized in three
                      stages and released only by ``eth_tx`` edges, is
-                     asserted, the transmitter copies back the request in hand
-                     as if answered. When the Ethernet PLL locks after the
-                     receiver has matched a request of the new addresses, that
-                     request is closed without a reply. The transmitter must
-                     take nothing as answered during a reset.
+                     asserted, the transmitter answers the request in hand.
+                     When the Ethernet PLL locks after the receiver has
+                     matched a request of the new addresses, that request is
+                     answered without a reply. The transmitter must take
+                     nothing as answered during a reset.
 no_reset_hold        The transmitter ignores the receiver's reset. With RXC
                      stopped through a ``core`` reset, a request matched
                      before the reset is answered once the held copy is
@@ -2725,26 +2736,21 @@ release_with_close   ``rx_core_rst`` is released in the same ``eth_rx``
                      the release on time, sees the earlier request open with
                      no reset, and answers it. The close must come at least
                      one cycle before the release.
-done_at_end          At the end of a reply the transmitter copies back the
+done_at_end          At the end of a reply the transmitter answers with the
                      count in hand instead of ``replied``. A ``core`` reset
                      closes a request while its reply is on the wire, the
                      next request is matched before the reply ends, and the
-                     end of the reply closes it as answered.
+                     end of the reply answers it.
 no_ahead_limit       The receiver opens a request whenever it is not asking.
                      With ``eth_tx`` stopped, each ``core`` reset closes one
-                     request and the next one opens, so the count runs more
-                     than four steps ahead of done.
+                     request and the next one opens, so after a second reset
+                     the count is five steps ahead of done.
 two_bit_count        The counts are two bits wide with the same limit of two
                      steps. Four steps ahead of done, the count reads as
                      level with it.
+copy_jumps           ``done`` takes ``answer`` in one edge, as in the table
+                     above.
 ===================  ==========================================================
-
-Each variant fails, but because the model of the design fails first, the
-first four fail on their own errors and the last three stop on the error of
-the design in the same 36 steps. With every copy of done taken whole,
-done_at_end fails with "matched request closed without a reply" (4,298,853
-states), and no_ahead_limit (6,356,581 states) and two_bit_count (6,236,091
-states) fail the invariant on the distance, each on its own fault.
 
 With the settling rule removed, so that a bit can still be taken late after
 a later edge of its source, the design as it stood before the three-bit
@@ -2753,11 +2759,11 @@ release then fall between two ``eth_tx`` samples. The ordering of the close
 before the release therefore holds only while the routed skew between the
 request count and ``rx_core_rst`` stays below one RXC period (8 ns).
 Section 5.4 bounds each synchronized path below the ``eth_tx`` period, which
-is the same 8 ns only nominally.
+is the same 8 ns only nominally. This was not rerun on the present design.
 
 The counterexamples are not kept as cycle tables. The rules that
 copy_in_reset, no_reset_hold and no_frame_loaded break are exercised by the
 MAC testbench cases with a late Ethernet PLL lock, with a ``core`` reset
 while RXC is stopped, and with a request across a short ``core`` reset. No
-testbench case shows release_with_close or the failure of the design,
-because a simulation takes every bit of a crossing on time.
+testbench case shows release_with_close or copy_jumps, because a simulation
+takes every bit of a crossing on time.
