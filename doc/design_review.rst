@@ -384,13 +384,15 @@ DR-40  The engine serves control records ahead    medium    The MAC instantiates
        together, so front-end frames are
        dropped. The top level was not simulated
        with such a burst.
-DR-41  A request is closed by a core reset while  low       Kept, and stated: a closed request holds   tests/unit/eth_mac, request after a core reset
-       eth_tx has no clock. The close waits for             the handshake until eth_tx copies the      that closed another: fails (listed miss) on
-       eth_tx, so the receiver stays busy, and a            close back, and requests meanwhile are     commit b9ca6da under Icarus and Verilator.
-       second request for the new address,                  dropped and counted (Interface, Section
-       matched after the addresses are offered              4.2). Freeing the handshake earlier lets
-       again, is dropped and never answered.                a two-bit count alias after two more
-                                                            resets, so a wider count would be needed.
+DR-41  A request is closed by a core reset while  low       A closed request frees the sender fields   tests/unit/eth_mac, request after a core reset
+       eth_tx has no clock. The close waits for             at once, so the receiver opens the next    that closed another: passes on commit d1262bb
+       eth_tx, so the receiver stays busy, and a            request while its count is at most two     under Icarus and Verilator (fails on b9ca6da).
+       second request for the new address,                  steps ahead of the transmitter's copy.     formal/arp_handshake.m passes with one core
+       matched after the addresses are offered              The counts have three bits, a reply        reset, and its variants without the two-step
+       again, is dropped and never answered.                answers the count it started on, and the   limit, with the answer taken at the end of the
+                                                            copy follows the answer one Gray step per  reply and with a copy that jumps fail as they
+                                                            cycle (Specification, Sections 3.3 and     must (Murphi Model Runs, Section 7).
+                                                            5.4).
 DR-42  A request frame cut by a core reset that   low       Text: such a frame is counted only if it   tests/unit/eth_mac, request that ends inside a
        outlasts the frame is not counted,                   ends after the reset, because the event    core reset: fails (listed miss) on commit
        against the interface's new sentence that            bridge and the counters are held in the    b9ca6da under Icarus and Verilator.

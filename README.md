@@ -62,8 +62,8 @@ missing.
 The design is complete at full size in RTL, simulates self-checking at the
 top level in CI with the pin delays of its timing budgets, passes the long
 top-level cases, the rate case and the release simulations, and packs into
-79.6% of the device's LUT sites (66,604 TRELLIS_COMB on the RTL of commit
-b9ca6da, 78.7% on 7e5ccef). It is placed legally with every engine copy inside its region,
+79.8% of the device's LUT sites (66,750 TRELLIS_COMB on the RTL of commit
+d1262bb, 78.7% on 7e5ccef). It is placed legally with every engine copy inside its region,
 but it has not been routed. After the fifth area pass router2's lowest
 overuse is 24,252 to 26,280 wires on four seeds (24,566 to 27,461 with the
 stream FIFO resets of commit 9d822f1), reached at the seventh or eighth
@@ -75,14 +75,14 @@ figure below names the run record or commit it comes from.
 | Item | Evidence |
 |---|---|
 | All units at full size: 8 link receivers, 4 packet builders, 4 triplicated micro-sequenced engines with 4,096-entry trackers, 4 port datapaths, 2 SDRAM controllers, 4 MACs, register side | `rtl/system/readout_top.v`, synthesized by `make synth` |
-| The whole design packs into the LFE5U-85F: 66,604 TRELLIS_COMB (79.6%), 38,579 flip-flops (46%), 200 DP16KD (96%), 202 I/O, 3 PLLs on the RTL of commit b9ca6da (runs/synthesis-pack.md, Section 1); 66,640 TRELLIS_COMB on 54cf51d (runs/top-level-short.md, Section 10); 66,585 TRELLIS_COMB on 384daa8 (the packet builder's backlog bound adds about 650); 65,797 TRELLIS_COMB (78.7%), 38,401 flip-flops, 360 distributed RAMs on commit 7e5ccef after the fifth area pass (66,912 and 40,001 on 5c3e173, 67,629 on 6699ac3, 81.9% on 361458c, 87.5% on db2bde7, 93.1% on cee09ee); the RTL of fc55f1a, with the review fixes DR-36 to DR-40, packs into 67,538 TRELLIS_COMB (80.7%) and 40,633 flip-flops, and that of b2f3c99, with the frame FIFO's voted reset synchronizers, into 67,431 (80.6%) and 40,793 (CI run of 24be1ec) | `runs/synthesis-pack.md`, runs/area-reduction.md, Sections 5 to 9 |
+| The whole design packs into the LFE5U-85F: 66,750 TRELLIS_COMB (79.8%), 38,627 flip-flops (46%), 200 DP16KD (96%), 202 I/O, 3 PLLs on the RTL of commit d1262bb (runs/synthesis-pack.md, Section 1); 66,604 TRELLIS_COMB on b9ca6da; 66,640 TRELLIS_COMB on 54cf51d (runs/top-level-short.md, Section 10); 66,585 TRELLIS_COMB on 384daa8 (the packet builder's backlog bound adds about 650); 65,797 TRELLIS_COMB (78.7%), 38,401 flip-flops, 360 distributed RAMs on commit 7e5ccef after the fifth area pass (66,912 and 40,001 on 5c3e173, 67,629 on 6699ac3, 81.9% on 361458c, 87.5% on db2bde7, 93.1% on cee09ee); the RTL of fc55f1a, with the review fixes DR-36 to DR-40, packs into 67,538 TRELLIS_COMB (80.7%) and 40,633 flip-flops, and that of b2f3c99, with the frame FIFO's voted reset synchronizers, into 67,431 (80.6%) and 40,793 (CI run of 24be1ec) | `runs/synthesis-pack.md`, runs/area-reduction.md, Sections 5 to 9 |
 | Timing budget of every external interface (SDRAM both ways, RGMII receive and transmit, front-end links, MDIO, SPI) from the speed-8 database figures, assumed figures marked: SDRAM read capture at 270 degrees with 1.889 ns setup and 3.482 ns hold slack, write data 5.122 and 0.822 ns, RGMII receive through a 78-tap DELAYF with 0.395 and 0.403 ns | Interface, Section 6; runs/pin-timing.md |
 | Simulation models with the pin delays, read windows and setup and hold checks of the budgets: the short case fails on the old capture phase (every RGMII receive register on hold, all 80 SDRAM read lanes on setup) and passes on the new one, 57 passed, 0 failed with the RTL engine and with the engine model on commit 384daa8, and again on 54cf51d (runs/top-level-short.md, Section 10) | runs/pin-timing.md, `make top` |
 | A port that is down no longer stops its engine: with an OPENING connection, or a release waiting for room, new packets are accepted and commands answered while RXC is stopped (engine bench 152 passed, 8 of its checks fail on the old engine; top-level `opening_down` and `down_opening` fail 2 checks each on the old RTL) | runs/design-faults.md, Section 1 |
 | Packets fill when both links of a port are busy: 64-byte frames at the full rate of both links give packets of 1,024 bytes (12 packets, none full, before), with the other link's wait bounded by a backlog of 3,200 cycles derived in Specification, Sections 3.2 and 8.5 | runs/design-faults.md, Section 2 |
 | DATAPATH_COUNT[4] counts only buffers given up before their first send, and no sent buffer is evicted | runs/design-faults.md, Section 3 |
 | No ARP reply with the reset addresses after a PLL loss, in either order of reply and oscillator stop, also when RXC stops with the oscillator and returns after the PLLs have locked: MAC bench 148 passed (142 passed, 6 failed on the RTL before f2dd2a1), top-level `arp_wire` and `arp_wait` pass every ARP check on 54cf51d and fail 3 of them on 29e1851; both fail only the listed SDRAM refresh interval | runs/design-faults.md, Sections 4 and 5, runs/top-level-short.md, Section 10 |
-| An ARP request matched after a core reset is answered once eth_tx runs, whatever the order of the PLL locks, and none matched before it is answered, also through sixteen resets with RXC and eth_tx stopped or across a frame that the reset cuts: MAC bench 181 of its checks pass on b9ca6da (8 of them fail on 8456244, and 8 or 2 with the reply hold or the whole-frame rule taken out), top-level `arp_late` with the Ethernet PLL locking 200 us late passes every ARP check on b9ca6da and fails 2 of them on 8456244 | runs/design-faults.md, Section 6 |
+| An ARP request matched after a core reset is answered once eth_tx runs, whatever the order of the PLL locks, also when the reset closed an earlier request, and none matched before it is answered, also through sixteen resets with RXC and eth_tx stopped or across a frame that the reset cuts: MAC bench 188 of its checks pass on d1262bb (8 of them fail on 8456244, 8 or 2 with the reply hold or the whole-frame rule taken out, and 2 on b9ca6da), top-level `arp_late` with the Ethernet PLL locking 200 us late passes every ARP check on b9ca6da and d1262bb and fails 2 of them on 8456244 | runs/design-faults.md, Section 6, runs/top-level-short.md, Section 11 |
 | `make seeds` fails unless the committed seed and one other pass; the two fixed-phase SDRAM transfers are bounded by their phase, hold is checked across them, and every clock of the clock plan is required; a listed known miss is matched on its failing check lines; each has a flow test that failed on the old scripts | runs/release-checks.md, Section 5, `tests/flow` |
 | Every pin with its bank and I/O standard from the bank plan, RXC on PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1, three PLLs | `constraints/readout_top.lpf` (generated), checked by `flow/check_lpf.py` in `make pack` |
 | All twelve clocks on global networks, checked in every run; in the routing run of the placed netlist the clock-only buffers are served last (`flow/route_settings.py`) | `flow/check_globals.py`, runs/full-pnr.md, Sections 5 and 7 |
@@ -97,9 +97,9 @@ figure below names the run record or commit it comes from.
 | Engine testbench written from the specification, 131 checks (open, configure, ranges, quota, window, credit, ordered release, ACK range, slot reuse while BUSY, NAK, timeouts, probes, close, resets, DR-01, DR-02, DR-03, DR-07, probe interval length): 131 passed under Icarus and Verilator, and each off-by-one planted in the interval compare fails one check | `tests/unit/transport_engine_spec`, bench of commit ddfe593 on the RTL of 5f5af5e |
 | A connection reset by a double error is purged: every live tracker entry of it is freed, also behind a broken list link | engine unit testbench, 34 passed under Icarus and Verilator, commit 2cf009d |
 | Unit testbenches of every unit, Icarus; engine and MAC also Verilator | `make unit` |
-| Protocol models: message model, admission sequencer model and ARP request handshake model pass, all twelve seeded variants fail as they must, each under five minutes; the ARP model takes each crossing bit on its own and covers every order of PLL locks and RXC stops with three core resets | `runs/formal-models.md`, Sections 2, 6 and 7, `make model` |
+| Protocol models: message model, admission sequencer model and ARP request handshake model pass, all sixteen seeded variants fail as they must, each under five minutes; the ARP model of d1262bb takes each crossing bit on its own and covers every order of PLL locks and RXC stops with one core reset after power-on, and failed on the jumping copy of c84cb6c | `runs/formal-models.md`, Sections 2, 6 and 7, `make model` |
 | Reference model with 127 pytest cases written from the specification | `make pytest` |
-| Three engine copies kept apart in the netlist with equal counts of every cell type but LUT4, and LUT4 within 2% (2,537 cells each on the RTL of b9ca6da and of 384daa8, 2,535 on commit 7e5ccef; 2,576 on 361458c); the check rejects a netlist with two copies merged, one with a flip-flop taken from a copy and one with 5% of a copy's LUTs taken | `flow/check_tmr.py` in `make synth`, runs/synthesis-pack.md, Section 1 |
+| Three engine copies kept apart in the netlist with equal counts of every cell type but LUT4, and LUT4 within 2% (2,537 cells each on the RTL of b9ca6da and of 384daa8, 2,537, 2,537 and 2,554 on d1262bb, 2,535 on commit 7e5ccef; 2,576 on 361458c); the check rejects a netlist with two copies merged, one with a flip-flop taken from a copy and one with 5% of a copy's LUTs taken | `flow/check_tmr.py` in `make synth`, runs/synthesis-pack.md, Section 1 |
 | Single upsets in one engine copy under traffic, flip-flops, register files and control stores: all masked; single RAM flips corrected; double errors in table words and tracker entries reset only their connection | `tests/upset`, 37 passed, 0 failed on commits 2cf009d and 361458c |
 | SDRAM read side under upsets: a lost read frame, a request with a flipped port or slot bit in the queue or while it waits, and three lost frames in a row each end with every read answered, the bad ones by one error word, and no data of another slot or port delivered as valid (7 checks that fail on the earlier RTL) | `tests/unit/sdram_controller`, 25 passed, 0 failed under Icarus and Verilator on commit 47620ac |
 | SDRAM controller with 1 KB packets: writes alone 387.0 MB/s of slot data (96.8% of the raw 400 MB/s), writes with reads 411.4 MB/s | `tests/unit/sdram_controller` on commit ca2b467 |
@@ -141,7 +141,7 @@ figure below names the run record or commit it comes from.
 | Resets of one domain alone | Two of the five reset cases fail and are listed in `tests/known_misses.txt` (`runs/top-level-short.md`, Section 8). After an sdram reset the 200 us initialization issues no refresh while the array holds live slots, and Specification, Section 3.7 asks for both. The same initialization after a loss of PLL lock fails the refresh check of the ARP cases `arp_wire`, `arp_wait` and `arp_late`, which are listed for it. A reg reset restarts every clock monitor with its clock lost, as Interface, Section 3.1 states, so every port and link goes down for about 100 us, against Specification, Section 5.3. Monitors that restart with their clocks present passed the reg case but changed the start-up of the short case, whose first eth_tx reset then no longer met every port sending, so that fix was not taken. After a core reset the engines see their port down for two cycles, and a write burst cut by an sdram reset runs on over the rest of its row because DQM is tied low (found by reading the RTL). The MDIO cut, the FIFO scrub during each reset, a core reset with a command pending and an sdram reset with a read in flight were not provoked |
 | Pin timing | The budgets rest on assumed figures for the clock network (1.5 to 2.5 ns), the DELAYF step (25 ps), the fabric paths (0 to 5 ns, since the design is not routed), the SDRAM part, the PHYs and the board (Interface, Section 6.1). The capture edge at 270 degrees lies 0.80 ns before the centre of the read window, so the smallest SDRAM slack is the write hold, 0.822 ns; 300 degrees would give at least 1.655 ns but lies outside the window of the models with their delays off. The RGMII receive slack is about 0.4 ns each side, and the DELAYF and the clock network do not track each other. The IDDRX1F latency of one edge, on which CAPTURE_CYCLES rests, is taken from the project's models, not the device. Out of context `sdram_clk` leaves about 0.2 ns to the one-third margin on seeds 3 and 4 (runs/unit-timing.md, Section 9). The pin models slow the top-level simulation about fivefold, do not model the turnaround of the bidirectional pads, and report falling-edge samples of the SDRAM IDDRX1F cells, which the design does not use, without failing (runs/pin-timing.md, Section 4) |
 | Port down and packing | A PROBE can still be overtaken by a waiting release, so the PROBE bound of Specification, Section 4.9 can be missed under load (found by reading the RTL). A NAK walk that spans the drop checks the port only at its start, and a release that passed its port check just before the drop leaves about 40 to 60 cycles later. The scrub slot takes 12.37 cycles on average in the upset testbench against the 12.9 of Specification, Section 8.6. The builder's backlog bound still closes packets early for frames below 32 bytes at the full rate of both links, and while one link is behind the other link's packets close after one frame, which the SDRAM check of Section 8.4 leaves out. |
-| ARP across a core reset | A request closed by a core reset holds the handshake until eth_tx copies the close back, so while the Ethernet PLL is unlocked after such a reset every request is dropped and counted (Interface, Section 4.2); answering them would need a wider handshake count. A request frame that ends inside a core reset is not counted, and no event counts a request closed by a core reset. Both behaviours are stated, and the MAC bench cases that expect otherwise are listed misses (Design Review, DR-41 and DR-42). An upset of the crossed receiver reset while a stopped RXC holds a request open sends that reply, an upset of the request count at rest sends a reply built from the last sender fields, and one of the answer count can close a waiting request (found by reading the RTL, not injected). The top-level ARP cases stop RXC of one port only, with no PLL loss in mid-traffic, and the peer asks for the same addresses before and after the loss (runs/design-faults.md, Section 6). The change to the handshake was reviewed, but not put through the upset campaign. The handshake is safe only while the routed skew between the request count and the crossed reset stays below one RXC period (Murphi Model Runs, Section 7), and the crossing check bounds each path only below the eth_tx period |
+| ARP across a core reset | While eth_tx has no clock the receiver takes at most two requests, the second after a core reset has closed the first, and drops and counts the rest (Interface, Section 4.2). A request frame that ends inside a core reset is not counted, and no event counts a request closed by a core reset. This is stated, and the MAC bench case that expects the frame counted is a listed miss (Design Review, DR-42). The bench does not catch a reply that answers the count in hand at its end, a receiver without the two-step limit or a copy that jumps two Gray steps, which only the handshake model's variants show. An upset of the crossed receiver reset while a stopped RXC holds a request open sends that reply, an upset of the request count at rest sends a reply built from the last sender fields, and one of the answer count can close a waiting request (found by reading the RTL, not injected). The top-level ARP cases stop RXC of one port only, with no PLL loss in mid-traffic, and the peer asks for the same addresses before and after the loss (runs/design-faults.md, Section 6). The change to the handshake was reviewed, but not put through the upset campaign. The handshake is safe only while the routed skew between the request count and the crossed reset stays below one RXC period (Murphi Model Runs, Section 7), and the crossing check bounds each path only below the eth_tx period. The handshake model of d1262bb allows one core reset after power-on and checks liveness only before it, and its pass takes 201 to 232 s of its five minutes (Murphi Model Runs, Section 7) |
 | Release checks | `flow/timing_summary.py` takes eth_tx_clk90 and fe_eclk from the nextpnr log, because nextpnr reports no path of theirs, the crossing and hold checks take the two outputs of one PLL as arriving together, and none of the new checks has run on the full design, which does not route, so `make seeds` and `make full` fail there (runs/release-checks.md, Section 5) |
 | Release runs | Four seeds with routed figures and routed crossing delays with the engines were not run. The SDRAM write buffer's scrub pass under stalls rests on the sequencer's alternation of reads and writes (about 1.5 ms per pass, an estimate), which no test checks |
 

@@ -85,16 +85,19 @@ First fix, not kept (99a25e9). The MAC counted core resets in a 4-bit count that
 
 Fix (b9ca6da). The receiver already closes an open request in the first `eth_rx` cycle of its core reset, which is released at least one cycle later. That reset now crosses to `eth_tx` beside the Gray count, through its own two-flop synchronizer, and no reply starts while it is seen. The transmitter takes nothing as answered during a reset. A request left open by a stopped RXC therefore waits, whatever the order of the PLL locks and however many resets pass, until RXC runs and the receiver closes it. The receiver also matches a request only if the addresses were loaded through its whole frame, because a frame that a reset cuts could end after a new load and be matched against it in part. The new top-level case `arp_late` uses a PLL model option (`+eth_pll_late_us`) that locks the Ethernet PLL 200 us after the others.
 
-| Bench | RTL of 8456244 | RTL of 99a25e9 | RTL of b9ca6da |
-|---|---|---|---|
-| MAC bench with the cases of the late `eth_tx` clock, a second reset, a request across a reset and sixteen resets, Icarus and Verilator | 173 passed, 8 failed | 180 passed, 1 failed (sixteen resets) | 181 passed, 0 failed |
-| the same without the reply hold, Icarus | | | 173 passed, 8 failed |
-| the same without the whole-frame rule, Icarus | | | 179 passed, 2 failed |
-| top level `arp_late` | 47 passed, 4 failed | 49 passed, 2 failed | 49 passed, 2 failed |
-| top level `arp_wire`, `arp_wait` | 46 passed, 2 failed | | 46 passed, 2 failed each |
+| Bench | RTL of 8456244 | RTL of 99a25e9 | RTL of b9ca6da | RTL of d1262bb |
+|---|---|---|---|---|
+| MAC bench with the cases of the late `eth_tx` clock, a second reset, a request across a reset and sixteen resets, Icarus and Verilator | 173 passed, 8 failed | 180 passed, 1 failed (sixteen resets) | 181 passed, 0 failed | |
+| the same with the two review cases | | | 186 passed, 3 failed | 188 passed, 1 failed (the listed uncounted frame) |
+| the same without the reply hold, Icarus | | | 173 passed, 8 failed | 180 passed, 9 failed |
+| the same without the whole-frame rule, Icarus | | | 179 passed, 2 failed | 186 passed, 3 failed |
+| top level `arp_late` | 47 passed, 4 failed | 49 passed, 2 failed | 49 passed, 2 failed | 49 passed, 2 failed |
+| top level `arp_wire`, `arp_wait` | 46 passed, 2 failed | | 46 passed, 2 failed each | 46 passed, 2 failed each |
 
 On 8456244 `arp_late` fails the reply and MAC event 1 checks: the request ends 119.9 us after the core PLL locks and is taken by the receiver, the Ethernet PLL locks 80 us later, and no reply follows. On b9ca6da the reply leaves 0.72 us after the Ethernet PLL locks, with the addresses written after the loss. All top-level ARP cases fail the listed SDRAM refresh interval of both channels, as in Section 5. With the late lock taken out, `arp_late` fails its own set-up checks, so the order of locks is checked.
 
-A review of the new handshake against Specification, Sections 3.3 and 5.4 and Interface, Section 4.2 (Design Review, DR-41 to DR-44) found no stale reply and no stuck handshake, and four places where the text was wrong. Two of them have MAC bench cases that fail as listed misses: a request closed by a core reset holds the handshake until `eth_tx` copies the close back, so with the Ethernet PLL unlocked a later request is dropped and counted, and a request frame that ends inside the core reset is not counted, because the event bridge and the counters are held in that reset. The texts now state both, and the cases stay listed (186 passed, 3 failed with both engines).
+A review of the new handshake against Specification, Sections 3.3 and 5.4 and Interface, Section 4.2 (Design Review, DR-41 to DR-44) found no stale reply and no stuck handshake, and four places where the text was wrong. Two of them have MAC bench cases that fail as listed misses: a request closed by a core reset holds the handshake until `eth_tx` copies the close back, so with the Ethernet PLL unlocked a later request is dropped and counted, and a request frame that ends inside the core reset is not counted, because the event bridge and the counters are held in that reset. The texts stated both, and the cases were listed (186 passed, 3 failed with both engines).
+
+Held request, mended (c84cb6c and d1262bb). A closed request frees the sender fields at once, because its reply has ended or will not start, so the receiver now opens the next request while its count is at most two steps ahead of the transmitter's copy, and no longer waits for the copy of the close. The counts have three bits, so the count runs at most four steps ahead and the distance stays unambiguous, and a reply answers the count that it started on, since a later request can open while it is on the wire. With `eth_tx` stopped the receiver now takes at most two requests, the second after a core reset has closed the first. The handshake model failed on c84cb6c: the transmitter copied a closed count back two Gray steps at once (000 to 011), and the receiver, already asking on the next count, sampled the mix 010, its own open count, and closed that request without a reply. In d1262bb the transmitter keeps its answer in a register of its own and the crossing copy follows it one Gray step per cycle. The review case of the held request passes, and only the uncounted frame stays listed. The bench does not fail when a reply copies back the count in hand at its end, when the receiver has no two-step limit, or when the copy jumps (188 passed, 1 failed, the listed line, for each of the first two under Icarus), because a simulation takes every bit of a crossing on time; only the handshake model's variants show those (Murphi Model Runs, Section 7).
 
 Not checked. The ARP cases stop RXC of one port only, and no PLL loss falls in mid-traffic. The far-end peer of the top-level bench asks for the same addresses before and after the loss, so a reply with the earlier addresses cannot be told from a right one there. No upset of the handshake flip-flops was injected: by reading the RTL, an upset of the crossed reset while a stopped RXC holds a request open sends that reply, one of `request` or `request_sync` at rest sends a reply built from the last sender fields, and one of `done` or of the reset chain can close a waiting request.

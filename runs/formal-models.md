@@ -152,20 +152,39 @@ The sweep never writes. A timeout carries the slot with the connection, class an
 
 ## 7. ARP request handshake model
 
-The ARP request handshake model (formal/arp_handshake.m) follows one MAC port edge by edge in core, eth_tx and eth_rx with free relative rates. It holds the two-bit Gray request and done counts, the receiver's core reset rx_core_rst with its own two-flop synchronizer into eth_tx, the held copy of the addresses with its offers to both links, the link and core reset synchronizers, and the receiver's sender_open and frame_loaded. The Ethernet PLL can lose and regain lock and RXC can stop at any time, and any request frame can straddle a core reset. Each crossing bit is sampled on its own and may be taken one sample late until the next edge of its source clock, so the order of the close before the release of rx_core_rst is checked, not assumed.
+The ARP request handshake model (formal/arp_handshake.m) follows one MAC port edge by edge in core, eth_tx and eth_rx with free relative rates. It holds the three-bit Gray request count, the transmitter's replied and answer registers, the crossing copy done that steps one Gray count per eth_tx edge toward answer, the receiver's rule that opens a request while its count is at most two steps ahead of its copy of done, the receiver's core reset rx_core_rst with its own synchronizer into eth_tx, the held copy of the addresses with its offers to both links, the link and core reset synchronizers, and the receiver's sender_open and frame_loaded. Each crossing bit is sampled on its own and may be taken one sample late until the next edge of its source clock. The counts and their copies in eth_tx are kept modulo 16, so the true distances are checked.
 
-A first version modelled the 4-bit core reset count of 99a25e9 and failed there: the request count was taken with sender_open from before the SFD, so a request matched in the cycle in which the handshake came back to rest kept an older count and was copied back without a reply. That design was replaced by the reset hold of b9ca6da, and the model was rewritten for it. The rewritten model passes with three core resets after power-on, both liveness properties included.
+The model of c84cb6c failed in 10 s: done took a closed count two steps at once (Gray 000 to 011), eth_rx read the mix 010, which was the Gray code of the request just matched, and closed that request without a reply. d1262bb keeps the answer in its own register and steps done one Gray count per eth_tx edge toward it. The model of d1262bb passes. The variant copy_jumps restores the one-edge copy and fails with the same error in the same way.
 
-The following table is the run of `make model` (7 min 21 s wall, all 15 models as expected).
+The model had to be cut to finish within five minutes. It allows one core reset after power-on (three before), and its liveness properties are required only of states that no core reset after power-on has reached, so liveness after a core reset is not checked. With the reset inside the liveness properties, the safety part finished without an error, but the liveness proof had 18,269,485 constraints left and proved about 1,600 per second. With two core resets the safety part found no error in the first 50,380,000 states (474 s) and was stopped. The variants no_ahead_limit and two_bit_count run with two core resets, because the count passes four steps ahead of done only after a second reset. With one reset no_ahead_limit timed out at 6,670,000 states and two_bit_count ran past 2,700,000 states without an error.
 
-| Model                              | Expect | Result | States    | Rules fired | Time (s) | Error reported |
-|------------------------------------|--------|--------|-----------|-------------|----------|----------------|
-| arp_handshake                      | pass   | pass   | 6,380,884 | 52,309,734  | 85       |                |
-| arp_handshake_copy_in_reset        | fail   | fail   | 184,638   | 1,353,730   | 2        | matched request closed without a reply |
-| arp_handshake_no_frame_loaded      | fail   | fail   | 64,068    | 452,332     | 1        | request matched from a frame that a core reset cut |
-| arp_handshake_no_reset_hold        | fail   | fail   | 298,442   | 2,065,074   | 4        | reply started for a request older than a core reset |
-| arp_handshake_release_with_close   | fail   | fail   | 333,490   | 2,312,736   | 5        | reply started for a request older than a core reset |
+The following table is the run of `make model` (16 min 23 s wall, rc 0, all 19 models as expected).
 
-In copy_in_reset the transmitter copies back the request in hand while its own three-stage core reset is asserted, and a request matched before the Ethernet PLL locks is closed without a reply. In no_reset_hold a request matched before a core reset with RXC stopped is answered once the held copy is offered again. In no_frame_loaded a frame that starts before a core reset and ends after the reload is matched. In release_with_close rx_core_rst is released in the cycle of the close, and the transmitter takes the request bit late and the release on time. With every bit sampled on time, release_with_close passes (4,368,394 states). With the settling rule removed, the design itself fails like release_with_close (526,219 states), so the ordering holds only while the routed skew between request[1:0] and rx_core_rst stays below one RXC period, and the crossing check bounds each path only below the eth_tx period of the same nominal 8 ns.
+```
+model                                        expect result         states          rules  seconds  error
+admission_sequencer                          pass   pass         37075580       61462875       41  
+admission_sequencer_drop_continuation        fail   fail          5498924        8897526        5  deadlock
+admission_sequencer_free_busy                fail   fail             3071           4635        0  invariant "queued send matches its slot" failed
+admission_sequencer_no_order_merge           fail   fail             4903           7465        0  release out of order index
+admission_sequencer_no_timeout_recheck       fail   fail            14598          22476        0  retransmission of a slot that is not SENT
+arp_handshake                                pass   pass         19417788      134381190      225  
+arp_handshake_copy_in_reset                  fail   fail           125080         818599        4  matched request closed without a reply
+arp_handshake_copy_jumps                     fail   fail           672141        4063212       19  matched request closed without a reply
+arp_handshake_done_at_end                    fail   fail          1476328        8976590       51  matched request closed without a reply
+arp_handshake_no_ahead_limit                 fail   fail          4937809       32711302      194  invariant "request count at most four steps ahead of done" failed
+arp_handshake_no_frame_loaded                fail   fail            41637         269270        2  request matched from a frame that a core reset cut
+arp_handshake_no_reset_hold                  fail   fail           211178        1245988        7  reply started for a request older than a core reset
+arp_handshake_release_with_close             fail   fail           236149        1390551        9  reply started for a request older than a core reset
+arp_handshake_two_bit_count                  fail   fail          4925103       32654378      161  invariant "request count at most four steps ahead of done" failed
+transport_messages                           pass   pass         15275650      124699623      102  
+transport_messages_far_end_ignores_order     fail   fail            46789         282448        4  payload delivered out of order or twice
+transport_messages_free_busy_on_ack          fail   fail           173862        1116175       12  invariant "slot queued exactly while busy" failed
+transport_messages_no_incarnation_check      fail   fail            26273         148699        2  data of an incarnation the far end never opened
+transport_messages_no_probe                  fail   fail            35346         207343        2  deadlock
+```
 
-Two runs of make model before this one deviated on transport_messages_no_incarnation_check, which with four threads stopped on "acknowledgement of a packet never sent" (30,647 and 57,635 states). The variants of the transport and ARP models now run on one thread, and two runs of all variants gave equal state counts. The admission sequencer variants still run on several threads, because drop_continuation takes about 250 s on one. The counterexamples of the ARP model are not kept as cycle tables, and the MAC testbench was not run for this record.
+In copy_in_reset the transmitter answers the request in hand while its own three-stage core reset is still asserted after the Ethernet PLL locks. In copy_jumps done takes a closed count two steps at once and eth_rx reads the open count. In done_at_end the end of a reply answers the count in hand, a request matched during the tail after a core reset. In no_ahead_limit the Ethernet PLL never locks and two core resets each close a request, so the count reaches five steps ahead of done. In no_frame_loaded a frame that starts before a core reset and ends after the reload is matched. In no_reset_hold a reply starts while the receiver's reset is seen. In release_with_close the release and the close share an eth_rx edge, and eth_tx takes the request bit late and the release on time. In two_bit_count the count four steps ahead of done reads as level with it and the receiver opens a fifth. Each trace was read and each fails on its own fault.
+
+The ARP model now runs on six threads, and its pass took between 201 s and 232 s in three runs on a shared machine, so it has little margin under the 300 s limit. The settling-rule experiment of the earlier record was not rerun on this design. The counterexamples are not kept as cycle tables, and the MAC testbench was not run for this record.
+
+An earlier form of the model, on the two-bit counts of b9ca6da, showed that the order of the close before the release of the receiver's reset holds only while the routed skew between the request count and the crossed reset stays below one RXC period, and the crossing check bounds each path only below the `eth_tx` period of the same nominal 8 ns.

@@ -28,6 +28,7 @@ Each run synthesized the whole design with `make synth` (yosys 0.69, `synth_ecp5
 | 7e5ccef | the same, fifth area pass of the engine, MAC, register block, front end and SDRAM controller | 65,797 (78.7%) | 38,401 (46%) | 200 | 2,535 cells |
 | 9d822f1 | the same, packet builder's cut-frame drop and stream FIFO resets | 65,863 (78.7%) | 38,437 (46%) | 200 | 2,535 cells |
 | b9ca6da | the same, ARP reply held while the receiver's core reset is seen | 66,604 (79.6%) | 38,579 (46%) | 200 | 2,537 cells |
+| d1262bb | the same, three-bit ARP counts with a stepped copy | 66,750 (79.8%) | 38,627 (46%) | 200 | 2,537, 2,537 and 2,554 cells |
 
 The run of c707945 also carries the timing fixes of the register block (+590 LUT cells), the link receiver and the frame FIFO. Its 16-descriptor link FIFOs dropped two frames of the top-level short case and were taken back in 12f1a4d. Commit ebaf619 moved most of the engine's microcode control bits into a second block RAM per copy and is the first that packs into the device. The same netlist synthesized with `-abc2` packed to the same figures, and `-dff` stopped yosys on an internal assertion (abc9_ops.cc:1039). With `-noccu2` it packed into 79,160 sites, which located the 3,296 cells that nextpnr had added at pack in the carry chains. Commit 411fa7d therefore maps every `$alu` cell of up to 14 bits to LUTs before the carry mapping, and keeps the wider adders of the engine datapath on carry chains. The following table gives the trial runs of that threshold on the RTL of commit 1bf5247.
 
@@ -53,6 +54,8 @@ The MAC and SDRAM figures include their frame FIFOs before the FIFO change.
 Commit 2cf009d gives every engine micro-step an operand and an execute cycle (Specification, Section 3.4). The operand, control-word and write-request registers add 1,557 flip-flops and 886 LUT sites per port, which took the pack from 88.3% to 92.8% of the LUT sites. The pack of 9c090f1 was run in the working tree of that commit, and its area changes are in runs/area-reduction.md, Section 5. On two clean clones of that commit yosys then stopped on a segmentation fault in `opt_clean`, at a different point each time, while a third run of the same RTL finished, so commit 48085d6 runs yosys on one thread (`YOSYS_MAX_THREADS=1`), which gave the same netlist figures in 11 minutes 47 seconds. The pack of cee09ee comes from the continuous-integration run on a clean clone of that commit; the frame FIFO's decoded-word register adds about 1,350 flip-flops over its twenty instances. The pack of db2bde7 was run in the working tree of that commit (synthesis 8 minutes on one thread), and its change is in runs/area-reduction.md, Section 6: the netlist holds 66,617 LUT4, 767 CCU2C and 770 DPR16X4 against 66,116, 767 and 1,098 on 9c090f1. The pack of 6699ac3 was run in the working tree of commit daa376b, which holds the same RTL, and its change is in runs/area-reduction.md, Section 8.1. The pack of fc55f1a was run in the working tree of commit 37fa8ff, which holds the same RTL, and that of b2f3c99 comes from the continuous-integration run on a clean clone of commit 24be1ec. The pack of 5c3e173 was run in the working tree of that commit (synthesis about 7 minutes on one thread). The pack of 7e5ccef was run in the working tree of commit 5fcb9a9, which holds the same RTL. Commit 5ebe8f3 then changed the packet builder's cut-frame drop, and its netlist packs into 65,841 TRELLIS_COMB and 38,421 flip-flops, on which `make netlist-smoke` passed 34 of 34 checks. The pack of 9d822f1 was run on a checkout that holds the same tree.
 
 The pack of b9ca6da was run on a clean clone of that commit. Its MAC change takes out the three-stage core reset synchronizer on `eth_tx_clk` and adds a two-flop synchronizer and one frame flag per port, so the flip-flop count equals that of 54cf51d. The first attempt at that change, 99a25e9, which carried a 4-bit core reset count with the addresses, packed into 66,739 TRELLIS_COMB and 38,632 flip-flops, and `flow/check_tmr.py` failed on it: copy_c of every engine held 1,879 LUT4 against 1,861 in copy_a and copy_b, with every other cell count equal. The copies are the same RTL. In a synthesis of the engine alone the copies came out at 2,542 cells each, and after reading and processing the MAC first, which only advances yosys's counter of internal names, at 2,561, 2,535 and 2,537. ABC's mapping of a copy thus depends on the order of those names. Since aae490d the check demands equal counts of every cell type but LUT4, and LUT4 counts within 2% of the largest copy. It rejects, besides the netlist with a copy removed, one with a flip-flop taken from a copy and one with 5% of a copy's LUTs taken, on the netlists of 99a25e9, 54cf51d and b9ca6da. A copy that loses less than 2% of its LUTs and no flip-flop or RAM would pass it.
+
+The pack of d1262bb was run on a clean clone of that commit. Its three-bit ARP counts, the transmitter's answer register and the receiver's distance compare add 146 LUT sites and 48 flip-flops over the four MACs against b9ca6da, of which copy_c's mapping (1,878 LUT4 against 1,861) accounts for 68 LUT sites. The check passed on it with that spread.
 
 The engine alone, timed out of context with the 14-bit threshold, reached 44.8 MHz against 45.9 MHz before, within the spread of seeds. Synthesis without `-nowidelut` and with the 14-bit threshold packed into 84,341 sites (100.8%), so the wide-LUT muxes do not help.
 

@@ -327,3 +327,16 @@ Commit b9ca6da holds the reply of the ARP handshake while the receiver's core re
 | arp_late | 49 passed, 2 failed, the listed refresh interval of both channels | 937 s |
 
 `flow/run_tests.sh` reported reset_sdram, reset_reg, `arp_wire`, `arp_wait` and `arp_late` as their listed misses, matched on their failing lines. The four-state run passed 13 of 13 under Icarus (1,051 s). Synthesis kept the three engine copies apart at 2,537 cells each, and the design packed into 66,604 TRELLIS_COMB (79.6%), 38,579 flip-flops, 200 DP16KD, 202 I/O and 3 PLLs, with every pin checked against the bank plan. The netlist smoke case passed 37 of 37 on that netlist (1,064 s). The continuous-integration run on a clean clone of f41801a, with the engine model beside the RTL engine in its top stage, passed 8 of 8 stages. The full case ran for the first time with the pin models and the two-cycle engine. Place and route of the full design was not run.
+
+Commit d1262bb then changed the ARP handshake to three-bit counts with a stepped copy (runs/design-faults.md, Section 6), and the cases that reach the MAC's handshake or its resets were run again on a clean clone of that commit. The following table gives the results.
+
+| Case | Result | Wall time |
+|---|---|---|
+| short | 57 passed, 0 failed | 805 s |
+| reset_core | 57 passed, 0 failed | 1,834 s |
+| reset_eth_rx | 53 passed, 0 failed | 695 s |
+| arp_wire | 46 passed, 2 failed, the listed refresh interval of both channels | 734 s |
+| arp_wait | 46 passed, 2 failed, the listed refresh interval of both channels | 787 s |
+| arp_late | 49 passed, 2 failed, the listed refresh interval of both channels | 886 s |
+
+The four-state run passed 13 of 13 (1,060 s), and the netlist smoke case 37 of 37 (1,036 s) on the netlist of d1262bb, which packed into 66,750 TRELLIS_COMB (79.8%) and 38,627 flip-flops. The full, dr01, retransmit, stall, rate, reset_fe, reset_sdram, reset_reg, opening_down and down_opening cases were not run again on d1262bb; their figures above are of b9ca6da.
