@@ -150,7 +150,9 @@ The known misses that CI runs and reports without failing are listed in
 arp_wait and arp_late (all in `make full`) and the MAC bench under both
 engines (in CI), each with the patterns of its failing check
 lines. The last completed run of `bash .ci/run` on a clean clone with an
-empty home folder, of commit f41801a, passed 8 of 8 stages in about 31
-minutes beside the release runs (lint 17 s, pytest 65 s, unit 372 s, top
-769 s, upset 91 s, synthesis 1,314 s beside them, pack 14 s, planted faults
-562 s). Later commits change only the run records and the README.
+empty home folder, of commit 3e71e94, passed 8 of 8 stages in about 33
+minutes beside other runs (lint 15 s, pytest 66 s, unit 336 s, top 775 s,
+upset 83 s, synthesis 1,275 s beside them, pack 13 s, planted faults 542 s).
+`make model` on a clean clone of the same commit gave all 19 models as
+expected, the ARP model's pass in 208 s. Later commits change only the
+README.
